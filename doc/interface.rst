@@ -1,0 +1,513 @@
+Interfaces
+==========
+
+This document fixes what is seen at the device pins, on the host link and at the
+boundaries between units. The package ``rtl/common/itm_pkg.sv`` carries the same
+types and addresses for the RTL. The pin assignment itself is in the pin table
+(``pins/pins.csv``) and is not repeated here.
+
+Data formats
+------------
+
+All pixel data inside a channel move two pixels per processing clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Width
+     - Meaning
+   * - Video word
+     - 20
+     - Bits 19:10 carry Y, bits 9:0 carry C (Cb, Cr alternating, Cb first after SAV), 10-bit narrow range
+   * - LF15
+     - 15
+     - Unsigned float, exponent e in bits 14:10, mantissa m in bits 9:0. The value is
+       2^(e-25) x (1 + m/1024), and e = 0 is zero. 1.0 is SDR nominal white before tone
+       expansion and HDR reference white (203 cd/m2) after it.
+   * - LOG16
+     - 16
+     - Signed Q5.10, log2 of an LF15 value. Zero light reads as -25.0.
+   * - Loop sample
+     - 13
+     - Signed Q5.7 (1/128 stop), the base-layer recursion's own format
+   * - Range table entry
+     - 9
+     - Signed, 1/128 stop. 2048 entries indexed by d from -1024 to 1023.
+   * - Tone curve entry
+     - 16
+     - Signed Q5.10 boost added to the base layer. 1024 entries.
+   * - SDRAM word
+     - 16
+     - One quarter-resolution base-layer sample, LOG16
+
+The exact arithmetic of each unit (rounding, table contents and indexing) is given
+in the numerics section of the specification and in the bit-exact model, which
+agree bit for bit.
+
+Range table bounds
+~~~~~~~~~~~~~~~~~~
+
+A range table is accepted only if phi(d) is zero for every abs(d) > PHI_W = 576
+(4.5 stops) and abs(phi(d)) <= PHI_M = 192 (1.5 stops) everywhere. The loop input
+dx is saturated at plus or minus PHI_W + PHI_M + 1 = 769, so the table index never
+leaves plus or minus 961.
+
+Host link packets
+-----------------
+
+The host link carries 16-bit words. Every packet is a four-word header, a payload
+of the declared length and one payload check word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+   * - H0
+     - Sync word 0xA5C3
+   * - H1
+     - Type in bits 15:12, queue in bits 11:8, tag in bits 7:0. Answers echo the tag.
+   * - H2
+     - Payload length in words
+   * - H3
+     - Header check: CRC-16 (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR) over H1 and H2, each word most significant bit first
+   * - P0 .. Pn-1
+     - Payload
+   * - C
+     - Payload check: the same CRC-16 over the payload words. A zero-length payload gives 0xFFFF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Direction
+     - Queue
+     - Payload
+     - Length
+   * - 1
+     - Register write
+     - host to FPGA
+     - 0
+     - address high (bit 0 is address bit 16), address low, data high, data low
+     - exactly 4
+   * - 2
+     - Register read
+     - host to FPGA
+     - 0
+     - address high, address low
+     - exactly 2
+   * - 3
+     - Register acknowledge
+     - FPGA to host
+     - 0
+     - address high, address low, outcome, data high, data low
+     - exactly 5
+   * - 4
+     - Control descriptor
+     - host to FPGA
+     - 1 or 2
+     - eight descriptor words, then data
+     - 8 to 2056 on queue 1, exactly 8 on queue 2
+   * - 5
+     - Status descriptor
+     - FPGA to host
+     - 1 or 2
+     - eight descriptor words, then data
+     - 8 on queue 1, 8 + 136 on queue 2
+   * - 6
+     - Interrupt
+     - FPGA to host
+     - 3
+     - cause bitmap high, cause bitmap low
+     - exactly 2
+
+Register outcome codes: 0 done, 1 no register at this address, 2 outcome unknown
+(the target's reset cut the request off), 3 target in reset (request not issued),
+4 rejected (read-only register, live table half, or an upload rule), 5 packet error
+(the request's own packet failed its payload check, length rule or receive timeout).
+
+Control descriptor words: D0 command (1 table load on queue 1, 2 statistics read on
+queue 2), D1 channel in bits 1:0 and table kind in bits 9:8 (0 tone curve, 1 range
+table), D2 first entry (must be 0), D3 entry count (must be the full table), D4 bit 0
+commit after load, D5 to D7 zero. Table data follow, one entry a word (range entries
+sign-extended from 9 bits).
+
+Status descriptor words: D0 command echoed, D1 channel and kind echoed, D2 result
+(0 done, 1 packet error, 2 range bounds broken, 3 swap still pending, 4 target in
+reset, 5 bad descriptor), D3 live half after the operation, D4 to D7 zero. A
+statistics read is followed by 64 histogram bins of two words each (high, low) and
+knee, peak and mean of the last complete frame, each two words.
+
+Register map
+------------
+
+Addresses are 17-bit word addresses of 32-bit registers. The domain column says
+which clock domain holds the register. A register in another domain than the host
+link's is reached through that domain's handshake crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Fields
+   * - 0x00000
+     - ID
+     - host
+     - RO
+     - 0x49544D31
+     -
+   * - 0x00001
+     - VERSION
+     - host
+     - RO
+     - 0x00010000
+     -
+   * - 0x00002
+     - SCRATCH
+     - host
+     - RW
+     - 0
+     -
+   * - 0x00003
+     - DOMAIN_RESET
+     - host
+     - RW
+     - 0
+     - Holds a domain in reset while set. 0 proc, 1 vout, 2 sdram, 3 to 6 vin0 to vin3
+   * - 0x00004
+     - DOMAIN_READY
+     - host
+     - RO
+     -
+     - Synchronized ready of each target domain, same bit order as DOMAIN_RESET
+   * - 0x00010
+     - IRQ_STATUS
+     - host
+     - RW1C
+     - 0
+     - 3:0 lock state change of channel 0 to 3, 7:4 upload finished, 8 SDRAM deadline miss, 9 reference realigned, 10 packet dropped
+   * - 0x00011
+     - IRQ_MASK
+     - host
+     - RW
+     - 0
+     - Same bits as IRQ_STATUS
+   * - 0x00020
+     - RX_TIMEOUT
+     - host
+     - RW
+     - 100000
+     - Host clocks without a word before a partly received packet fails
+   * - 0x00021
+     - PKT_DROPPED
+     - host
+     - RO
+     - 0
+     - Count of failed packets
+   * - 0x00022
+     - PKT_LAST_ERROR
+     - host
+     - RO
+     - 0
+     - 1 payload check, 2 length, 3 timeout, 4 unknown type or queue
+   * - 0x00100
+     - SDRAM_STATUS
+     - sdram
+     - RO
+     -
+     - 0 initialized, 7:4 refresh debt, 8 deadline miss seen
+   * - 0x00101
+     - SDRAM_MAX_WAIT
+     - sdram
+     - RO
+     - 0
+     - Longest wait of any port request, in SDRAM clocks
+   * - 0x00102
+     - SDRAM_MISSES
+     - sdram
+     - RO
+     - 0
+     - Count of row transfers that missed their deadline
+   * - 0x00200
+     - REF_STATUS
+     - vout
+     - RO
+     -
+     - 0 reference pulse seen, 1 raster aligned, 2 recorded proc parity
+   * - 0x00201
+     - REF_REALIGNS
+     - vout
+     - RO
+     - 0
+     - Count of raster realignments to the reference pulse
+   * - 0x00300
+     - H_TOTAL
+     - proc
+     - RW
+     - 2200
+     - Samples per line
+   * - 0x00301
+     - H_ACTIVE
+     - proc
+     - RW
+     - 1920
+     - Active samples per line, a multiple of 8
+   * - 0x00302
+     - V_TOTAL
+     - proc
+     - RW
+     - 1125
+     - Lines per frame
+   * - 0x00303
+     - V_ACTIVE
+     - proc
+     - RW
+     - 1080
+     - Active lines, a multiple of 4
+   * - 0x00304
+     - V_START
+     - proc
+     - RW
+     - 41
+     - First active line, counted from 0 at the reference frame pulse
+   * - 0x00400
+     - I2C_CMD
+     - host
+     - WO
+     -
+     - 7:0 write data, 14:8 device address, 15 read, 23:16 register address, 31 start
+   * - 0x00401
+     - I2C_STATUS
+     - host
+     - RO
+     - 0
+     - 0 busy, 1 no acknowledge, 15:8 read data
+   * - 0x00402
+     - I2C_DIVIDER
+     - host
+     - RW
+     - 250
+     - Host clocks per quarter SCL period
+   * - 0x01000 + 0x100 c
+     - VIN_STATUS
+     - vin c
+     - RO
+     -
+     - 0 timing codes locked, 1 flywheel running, 15:4 learned line length
+   * - 0x01001 + 0x100 c
+     - VIN_CORRECTED
+     - vin c
+     - RO
+     - 0
+     - Timing codes corrected in one bit
+   * - 0x01002 + 0x100 c
+     - VIN_UNCORRECTABLE
+     - vin c
+     - RO
+     - 0
+     - Timing codes with more than one bit in error
+   * - 0x01003 + 0x100 c
+     - VIN_CONTROL
+     - vin c
+     - RW
+     - 0x41
+     - 0 single-bit correction enable, 7:4 flywheel lines
+   * - 0x02000 + 0x100 c
+     - CH_CONTROL
+     - proc
+     - RW
+     - 0x5
+     - 0 enable, 1 transfer (0 PQ, 1 HLG), 2 local contrast enable, 3 force black
+   * - 0x02001 + 0x100 c
+     - CH_STATUS
+     - proc
+     - RO
+     -
+     - 1:0 lock state (0 lost, 1 searching, 2 locked), 2 base valid, 3 statistics valid, 4 curve live half, 5 range live half, 6 curve swap pending, 7 range swap pending, 19:8 FIFO fill at the last processing frame start
+   * - 0x02002 + 0x100 c
+     - CH_CONTRAST_GAIN
+     - proc
+     - RW
+     - 0x100
+     - Local contrast gain, unsigned Q2.8
+   * - 0x02003 + 0x100 c
+     - CH_CHROMA_GAIN
+     - proc
+     - RW
+     - 0x500
+     - Chroma expansion, unsigned Q2.10
+   * - 0x02004 + 0x100 c
+     - CH_KNEE_DEFAULT
+     - proc
+     - RW
+     - 0xFC00
+     - LOG16 knee used while statistics are not valid
+   * - 0x02005 + 0x100 c
+     - CH_KNEE_MIN
+     - proc
+     - RW
+     - 0xF400
+     - LOG16 lower limit of the statistics knee
+   * - 0x02006 + 0x100 c
+     - CH_KNEE_MAX
+     - proc
+     - RW
+     - 0x0000
+     - LOG16 upper limit of the statistics knee
+   * - 0x02007 + 0x100 c
+     - CH_HL_FRACTION
+     - proc
+     - RW
+     - 1311
+     - Share of pixels above the knee, in 1/65536
+   * - 0x02008 + 0x100 c
+     - CH_TARGET_PEAK
+     - proc
+     - RW
+     - 0x0933
+     - LOG16 output peak relative to reference white
+   * - 0x02009 + 0x100 c
+     - CH_TABLE_COMMIT
+     - proc
+     - WO
+     -
+     - 0 commit curve, 1 commit range table
+   * - 0x0200A + 0x100 c
+     - CH_STATS_KNEE
+     - proc
+     - RO
+     -
+     - LOG16, last complete frame
+   * - 0x0200B + 0x100 c
+     - CH_STATS_PEAK
+     - proc
+     - RO
+     -
+     - LOG16, last complete frame
+   * - 0x0200C + 0x100 c
+     - CH_STATS_MEAN
+     - proc
+     - RO
+     -
+     - LOG16, last complete frame
+   * - 0x0200D + 0x100 c
+     - CH_LOCK_EVENTS
+     - proc
+     - RO
+     - 0
+     - Entries to searching
+   * - 0x03000 + 0x100 c + i
+     - CH_HIST
+     - proc
+     - RO
+     -
+     - Histogram bin i (0 to 63) of the last complete frame
+   * - 0x08000 + 0x2000 c + i
+     - CH_CURVE
+     - proc
+     - RW
+     -
+     - Idle half of the tone curve, entry i (0 to 1023) in bits 15:0
+   * - 0x09000 + 0x2000 c + i
+     - CH_RANGE
+     - proc
+     - RW
+     -
+     - Idle half of the range table, entry i (0 to 2047, d = i - 1024) in bits 8:0
+
+Table upload rules
+~~~~~~~~~~~~~~~~~~
+
+The channel owns the live half of each table, and only the idle half is written.
+A load starts with a write to entry 0 and must continue in address order. A write
+to any other entry than the next one, or a range entry that breaks the bounds, is
+rejected and leaves the load broken until it restarts at entry 0. CH_TABLE_COMMIT is
+accepted only for a complete, unbroken load and with no swap of that table pending.
+The swap takes effect at the next processing frame start and clears the pending bit.
+A processing reset discards a pending swap and a partial load, and leaves the live
+half as it was. The live halves are set to 0 only at configuration.
+
+Internal interfaces
+-------------------
+
+Register target port
+~~~~~~~~~~~~~~~~~~~~
+
+Every domain's register file sees the same port behind its handshake crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - rq_valid
+     - in
+     - One-cycle pulse, a new request
+   * - rq_write, rq_addr[16:0], rq_wdata[31:0]
+     - in
+     - Held from rq_valid until rs_valid
+   * - rs_valid
+     - out
+     - One-cycle pulse, exactly one per request, at the earliest one cycle after rq_valid
+   * - rs_rdata[31:0], rs_status[2:0]
+     - out
+     - Valid with rs_valid
+
+Channel units
+~~~~~~~~~~~~~
+
+The channel units run in the processing clock without back-pressure. Each has a
+fixed latency and delays the raster flags (raster_t) with its pixels. The order is
+video input FIFO, 4:2:2 to 4:4:4, linearize, base layer, tone expansion, gamut
+expansion. The linearize, base layer and tone units exchange chan_bus_t. Highlight
+statistics read the log luminance beside the bus and present curve_param_t for the
+next frame before its first active pair. A double-buffered table is written through
+a plain write port (write strobe, entry, data) into the idle half, and the unit
+latches the live-half index from the channel registers at its own frame flag.
+
+SDRAM ports
+~~~~~~~~~~~
+
+The controller serves eight ports, the row writer (port 2c) and row reader (port
+2c+1) of each channel c. All signals are in the SDRAM clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction (at the buffer)
+     - Meaning
+   * - port_req[p]
+     - out
+     - A row transfer is wanted. Held until port_done[p].
+   * - port_row[p][9:0]
+     - out
+     - Buffer select in bit 9, quarter-resolution row in bits 8:0. Held with port_req.
+   * - port_words[p][8:0]
+     - out
+     - Words in the row (H_ACTIVE / 4). Held with port_req.
+   * - port_done[p]
+     - in
+     - One-cycle pulse when the transfer is complete
+   * - xfer_col[8:0]
+     - in
+     - Column of the current data beat, shared by all ports
+   * - xfer_rd[p]
+     - in
+     - The controller reads the writer buffer at xfer_col. Data appear on xfer_rdata[p] exactly two clocks later.
+   * - xfer_wr[p], xfer_wdata[15:0]
+     - in
+     - The controller writes the reader buffer at xfer_col
+   * - port_error
+     - in
+     - Level, held for a frame after an SDRAM deadline miss
+
+Channel c uses bank c. Row transfers address SDRAM row {buffer, quarter row} and
+columns 0 to port_words - 1.
