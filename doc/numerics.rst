@@ -1,0 +1,536 @@
+Numerics
+========
+
+The channel path carries video as 10-bit codes at its two ends and as two internal
+number systems in between. Linear light is the short float LF15, and everything that
+is filtered or compared in stops is a fixed-point log2 value (LOG16, or the Q5.7 loop
+sample inside the base layer). This document gives the exact integer arithmetic of
+every unit in the order of the path. The bit-exact model (``model/``) implements it
+line for line, and every table ROM is generated once by ``tools/tables/gen_tables.py``
+into ``rtl/tables/``, which both the RTL and the model read.
+
+Conventions
+-----------
+
+All arithmetic is on two's-complement integers of unlimited width unless a width is
+given. The following operators are used throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Notation
+     - Meaning
+   * - ``a >>> n``
+     - Arithmetic right shift, which is floor(a / 2^n) for negative a too
+   * - ``rnd(a, n)``
+     - ``(a + 2^(n-1)) >>> n``, round half up. Every rounding in the path is this one
+       unless stated otherwise.
+   * - ``clamp(a, lo, hi)``
+     - ``min(max(a, lo), hi)``
+   * - ``lz1(a)``
+     - Position of the leading one of a positive integer, floor(log2 a)
+   * - ``T[i]``
+     - Entry i of a table ROM listed under Tables
+
+Both pixels of a pair go through identical arithmetic. Where a pair is combined (chroma
+and the 2:1 decimation) it is said so. Fixed coefficients are integers that the RTL
+builds as shift-and-add networks. Products of two variables are marked *(mult)* and are
+the only places an 18x18 multiplier is needed.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Bits
+     - Value
+   * - LF15
+     - e[14:10], m[9:0]
+     - 2^(e-25) x (1 + m/1024). The all-zero word is zero, and every unit writes zero
+       as 0x0000, never as e = 0 with m != 0.
+   * - LOG16
+     - signed 16, Q5.10
+     - log2 of an LF15 value, 1/1024 stop. Zero light reads as -25.0 (-25600).
+   * - Loop sample
+     - signed 13, Q5.7
+     - 1/128 stop
+   * - Range entry
+     - signed 9
+     - phi(d) in 1/128 stop for d = i - 1024
+   * - Curve entry
+     - signed 16, Q5.10
+     - Boost at unit slope (see Tone expansion)
+   * - Encoded light
+     - unsigned 17, Q1.16
+     - PQ or HLG signal value E' x 65536, 0 to 65536
+   * - SDRAM word
+     - 16
+     - LOG16, quarter-resolution base sample
+
+Why LF15
+~~~~~~~~
+
+The format is set by two limits at opposite ends of the output range.
+
+At the top, one PQ code is 1.05% of linear light between 100 and 10,000 cd/m2. A
+10-bit mantissa with round to nearest has a relative error of at most 2^-11 (0.049%),
+which is about a twentieth of one PQ code, so rounding in the float never moves an
+output code by itself. A 9-bit mantissa would leave a tenth of a code per rounding, and
+the gamut and tone units round four or five times in a row. Each mantissa fits an
+18-bit multiplier port with its hidden bit (11 bits), which is what keeps the tone and
+gamut products to one MULT18X18D each.
+
+At the bottom, BT.1886 code 65 is (1/876)^2.4 = 8.67e-8 of SDR white, which is
+2^-23.46. With bias 25 the smallest normal value is 2^-24 = 5.96e-8, so code 65 lands
+in the lowest binade (e = 1) with its full 10-bit mantissa. Bias 24 would flush it to
+zero. One PQ code near black is about 9e-5 cd/m2, that is 4.4e-7 of reference white
+(2^-21.1), and LF15 resolves 2^-31 there, far below a code.
+
+The top binade (e = 31) reaches 2^7 = 128, or 26,000 cd/m2 after tone expansion. The
+PQ ceiling of 10,000 cd/m2 is 49.26, so one binade of headroom is left for gains and
+matrix overshoot before anything saturates.
+
+Video input, 4:2:2 to 4:4:4
+---------------------------
+
+Pair k of a line carries Y0, Y1, Cb[k] and Cr[k]. Pixel 0 takes Cb[k] and Cr[k].
+Pixel 1 takes ``(Cb[k] + Cb[k+1] + 1) >> 1`` and the same for Cr, where the last pair of
+a line uses its own chroma for pair k+1. The unit therefore looks one pair ahead.
+
+Linearize
+---------
+
+Matrix
+~~~~~~
+
+With y = Y - 64, u = Cb - 512 and v = Cr - 512 (signed), the R'G'B' index is formed in
+units of one luma code, so a grey pixel maps exactly onto the index grid.
+
+.. code-block:: text
+
+   R4096 = 4096*y + 6306*v
+   G4096 = 4096*y -  750*u - 1875*v
+   B4096 = 4096*y + 7431*u
+
+   iR = clamp(rnd(R4096, 12), 0, 1023)        and the same for iG, iB
+
+The coefficients are 4096 x (876/896) x (1.5748, 0.1873, 0.4681, 1.8556), the BT.709
+values rescaled from chroma to luma code steps.
+
+Inverse transfer
+~~~~~~~~~~~~~~~~
+
+R = BT1886[iR], and likewise G and B. Entry i holds LF15((min(i, 876) / 876)^2.4)
+rounded to nearest (see Tables). Entries above 876 hold 1.0, so the clamp to [0, 1] is
+in the table and superwhite saturates at SDR white.
+
+Luminance
+~~~~~~~~~
+
+Luminance is a weighted sum on mantissas aligned to the pixel's largest exponent.
+
+.. code-block:: text
+
+   E  = max(eR, eG, eB)                      all zero: Y = 0
+   Ac = ((1024 + mc) << 5) >> (E - ec)       per component, 0 if ec = 0
+   S  = 3483*AR + 11718*AG + 1183*AB          weights sum to 16384
+   p  = lz1(S)
+   M  = rnd(S, p - 10)                         if M = 2048: M = 1024, p = p + 1
+   eY = E + p - 29                             eY <= 0: Y = 0
+   Y  = {eY, M - 1024}
+
+White (R = G = B = 1.0) gives S = 2^29 and Y = 1.0 exactly. S stays below 2^30, so eY
+never exceeds E.
+
+Log luminance
+~~~~~~~~~~~~~
+
+``logy = ((eY - 25) << 10) + LOG2[mY]``, with LOG2[m] = round(1024 x log2(1 + m/1024)).
+Zero gives -25600 with no special case, because m is 0 there.
+
+Highlight statistics
+--------------------
+
+Every active pixel (both of each pair) of a frame is counted. With N = H_ACTIVE x
+V_ACTIVE:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Definition
+   * - Histogram bin
+     - ``clamp((logy + 14336) >>> 8, 0, 63)``, 1/4 stop from -14 to +2 stops, 32-bit counts
+   * - peak
+     - Largest logy of the frame
+   * - mean
+     - floor(sum of logy / N), exact, rounding toward minus infinity
+   * - knee
+     - ``clamp(-14336 + 256*k, CH_KNEE_MIN, CH_KNEE_MAX)``, where k is the largest bin
+       index whose count summed with all higher bins is at least
+       ``(N * CH_HL_FRACTION) >> 16``
+
+The knee threshold is one product (mult), made once per frame in vertical blanking. If
+the threshold is zero, k is 63. The knee limits are compared as signed LOG16.
+
+Base layer
+----------
+
+Half-resolution sample
+~~~~~~~~~~~~~~~~~~~~~~
+
+``x = (logy0 + logy1 + 8) >>> 4``, the rounded mean of the pair in Q5.7. The range is
+-3200 to 0, well inside 13 bits.
+
+Horizontal passes
+~~~~~~~~~~~~~~~~~
+
+A line has P = H_ACTIVE / 2 samples x[0..P-1]. The causal pass runs n = 0 to P-1 and the
+anti-causal pass runs n = P-1 down to 0 with x[n+1] in place of x[n-1].
+
+.. code-block:: text
+
+   dx[n] = x[n] - x[n-1]                     x[-1] = x[0]
+   s[n]  = clamp(dx[n], -769, 769) + e[n-1]  e[-1] = 0
+   e[n]  = PHI[s[n] + 1024]                   signed 9-bit entry
+   yc[n] = x[n] - e[n]
+
+   h[n]  = (yc[n] + ya[n] + 1) >>> 1          rounded mean of the two passes
+
+Because every accepted range table has phi(d) = 0 for abs(d) > 576 and abs(phi) <= 192,
+the clamp at 769 never changes a result, and s stays within plus or minus 961. The
+clamp is outside the loop, so the loop is table read, one add and table address.
+
+Quarter resolution
+~~~~~~~~~~~~~~~~~~
+
+Quarter sample (i, j), for i < V_ACTIVE / 4 and j < H_ACTIVE / 4, is the mean of the
+2 x 4 block of h covering full-resolution rows 4i to 4i+3 and columns 4j to 4j+3:
+
+.. code-block:: text
+
+   q[i][j] = (sum over r = 0..3 of (h[4i+r][2j] + h[4i+r][2j+1]) + 4) >>> 3
+
+One rounding is made for the whole block, so a column accumulator of 16 bits per
+quarter column carries the four lines.
+
+Vertical pass
+~~~~~~~~~~~~~
+
+Each quarter column j runs the same recursion down the rows, with the same live range
+table and per-column state.
+
+.. code-block:: text
+
+   dv[i]  = q[i][j] - q[i-1][j]              q[-1][j] = q[0][j]
+   ev[i]  = PHI[clamp(dv[i], -769, 769) + ev[i-1] + 1024]      ev[-1] = 0
+   base_q = q[i][j] - ev[i]
+   word   = base_q << 3                      LOG16, stored to SDRAM
+
+Upsampling
+~~~~~~~~~~
+
+Pixel (r, c) of the next frame, in full-resolution active coordinates, reads the stored
+words B[i][j] of the previous frame. Quarter sample (i, j) is centred at (4i + 1.5,
+4j + 1.5), so the fractions are always odd eighths.
+
+.. code-block:: text
+
+   pr = 2r - 3          i0 = pr >>> 3    fy = pr & 7
+   pc = 2c - 3          j0 = pc >>> 3    fx = pc & 7
+   rows i0, i0+1 and columns j0, j0+1 clamped to the quarter raster
+
+   base = ((8-fx)*(8-fy)*B00 + fx*(8-fy)*B01 + (8-fx)*fy*B10 + fx*fy*B11 + 32) >>> 6
+
+The weights are constants from {1, 3, 5, 7} x {1, 3, 5, 7}, so no multiplier is needed.
+A separable implementation gives the same result if it keeps the vertical sum
+unrounded (1/8 units) and rounds once after the horizontal step.
+
+Tone expansion
+--------------
+
+Per frame
+~~~~~~~~~
+
+The tone unit uses the curve parameters and registers latched at its frame flag. While
+the parameters are not valid, knee = CH_KNEE_DEFAULT and peak = 0 (SDR white).
+
+.. code-block:: text
+
+   num   = max(CH_TARGET_PEAK - peak, 0)
+   den   = max(peak - knee, 256)
+   slope = min(floor(num * 1024 / den), 4095)      unsigned Q2.10
+
+The division is exact (a restoring divider has many clocks in vertical blanking). With
+the reset values and no statistics, slope is 2355, so SDR white lands on 2^2.3 x 203 =
+1000 cd/m2.
+
+Per pixel
+~~~~~~~~~
+
+.. code-block:: text
+
+   L     = logy
+   b     = base_ok ? base : L
+   d     = L - b
+   idx   = clamp(((b - knee) >>> 4) + 512, 0, 1023)
+   boost = rnd(CURVE[idx] * slope, 10)                          (mult)
+   g     = CH_CONTROL.2 ? CH_CONTRAST_GAIN : 256
+   out   = b + boost + rnd(g * d, 8)                            (mult)
+   G     = clamp(out - L, -32768, 32767)                        gain in LOG16
+
+The curve index covers the knee plus or minus 8 stops in 1/64 stop. A curve entry is
+therefore the boost at unit slope, and the slope stretches the whole curve so that a
+pixel at the frame peak is lifted to CH_TARGET_PEAK. With unit gain, G is the boost
+alone.
+
+Gain on linear light
+~~~~~~~~~~~~~~~~~~~~
+
+Each of R, G, B (LF15, exponent e, mantissa m) is multiplied by 2^G.
+
+.. code-block:: text
+
+   k  = G >>> 10        f = G & 1023
+   Q  = (1024 + m) * (1024 + EXP2[f])                            (mult, 11 x 11)
+   if Q >= 2^21:  M = rnd(Q, 11), e' = e + k + 1
+   else:          M = rnd(Q, 10), e' = e + k
+   if M = 2048:   M = 1024, e' = e' + 1
+   e' <= 0: zero      e' >= 32: 0x7FFF      input zero: zero
+   out = {e', M - 1024}
+
+EXP2[f] = round(1024 x (2^(f/1024) - 1)). After this unit, 1.0 is HDR reference white
+(203 cd/m2).
+
+Gamut expansion and encode
+--------------------------
+
+Alignment and matrix
+~~~~~~~~~~~~~~~~~~~~
+
+The three components are aligned to the largest exponent E as in the luminance step,
+``Ac = ((1024 + mc) << 5) >> (E - ec)``, so each value is Ac x 2^(E-40). A pixel with
+all components zero is encoded directly as E' = 0. The BT.709 to BT.2020 matrix has
+rows that sum to 16384, so grey stays grey.
+
+.. code-block:: text
+
+   T_R = rnd(10279*AR +  5395*AG +   710*AB, 14)
+   T_G = rnd( 1132*AR + 15066*AG +   186*AB, 14)
+   T_B = rnd(  269*AR +  1442*AG + 14673*AB, 14)
+   Yn  = rnd( 4304*T_R + 11108*T_G + 972*T_B, 14)       BT.2020 luminance
+
+Every T and Yn is at most 65504 (16 bits).
+
+Chroma limit
+~~~~~~~~~~~~
+
+The gain k = CH_CHROMA_GAIN (Q2.10) is lowered where the expansion would push a
+component below zero or above the peak of the transfer. The peak is PQ_PEAK =
+0x7A28 (49.25, 9,998 cd/m2) or HLG_PEAK = 0x6CED (4.926, 1,000 cd/m2), aligned to E:
+
+.. code-block:: text
+
+   Pa = ((1024 + mP) << 5) >> (E - eP)      if E >= eP
+   Pa = ((1024 + mP) << 5) << (eP - E)      if E <  eP, saturated at 2^18
+
+A limit is a quotient n / D with D > 0, computed by a reciprocal table:
+
+.. code-block:: text
+
+   s = lz1(D)
+   r = ((D << 10) >> s) - 1024              10 bits below the leading one, truncated
+   q(n, D) = (n * RCP[r] + 2^(s+1) - 1) >> (s + 1)                 (mult)
+
+RCP[r] = ceil(2^21 / (1024 + r)), 1025 to 2048. Truncating D and rounding the
+reciprocal up make q an upper bound of n x 1024 / D, at most about 0.3% high. The limited
+component is then clamped, so it lands on zero or on the peak exactly as in the
+reference.
+
+.. code-block:: text
+
+   Cmin = min(T_R, T_G, T_B)     Cmax = max(T_R, T_G, T_B)
+   kneg = Cmin < Yn ? q(Yn, Yn - Cmin) : 4095
+   kpos = Pa >= 2^18 ? 4095 : Cmax <= Yn ? 4095 :
+          Pa <= Yn ? 0 : q(Pa - Yn, Cmax - Yn)
+   k    = min(CH_CHROMA_GAIN, kneg, kpos, 4095)
+   Cc'  = clamp(Yn + rnd(k * (Tc - Yn), 10), 0, min(Pa, 2^18 - 1))    (mult, each c)
+
+When Pa is at least 2^18 the peak cannot be reached, because Yn + k(Cmax - Yn) is below
+4 x 65504. All operands fit 18-bit ports (n below 2^18 unsigned, Tc - Yn 17-bit signed).
+
+Encode
+~~~~~~
+
+Each C' (value C' x 2^(E-40)) is turned into a table index from its binade and top
+mantissa bits, and the table is interpolated linearly.
+
+.. code-block:: text
+
+   C' = 0:        E'16 = 0
+   s  = lz1(C')   bn = s + E - 14           bn < 0: E'16 = 0
+   F  = (C' << (17 - s)) & 0x1FFFF          17 bits below the leading one
+   i  = 32*bn + (F >> 12)                    f = (F >> 4) & 255
+   E'16 = TF[i] + ((TF[min(i+1, 1023)] - TF[i]) * f + 128) >> 8  (mult)
+
+Entry i of a transfer table lies at v = 2^(i/32 - 26) x (1 + (i mod 32)/32), with i/32
+taken as floor. TF is PQ or HLG after CH_CONTROL.1, latched at the frame flag. Binade
+31 ends at 64, above both peaks, so bn never exceeds 31.
+
+Y'CbCr and 4:2:2
+~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   SY  =  58912*R' + 152046*G' +  13298*B'          rows of 876 x 256 x weights
+   SB  = -32028*R' -  82660*G' + 114688*B'          rows sum to zero
+   SR  = 114688*R' - 105464*G' -   9224*B'
+
+   Y   = clamp(64  + rnd(SY, 24), 4, 1019)                  per pixel
+   Cb  = clamp(512 + rnd(SB0 + SB1, 25), 4, 1019)           per pair, SB of pixels 0 and 1
+   Cr  = clamp(512 + rnd(SR0 + SR1, 25), 4, 1019)
+
+R', G', B' here are the E'16 values. White (65536 each) gives Y = 940 and C = 512.
+
+Output
+------
+
+A pair is replaced by black (Y 64, Cb 512, Cr 512) when the channel is not locked, when
+CH_CONTROL.3 (force black) is set or when CH_CONTROL.0 (enable) is clear.
+
+Tables
+------
+
+Each table is a text file of hexadecimal words, one entry a line, readable by
+``$readmemh``, with a first comment line naming its generator. Real-valued entries are
+rounded half away from zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Entries x bits
+     - Entry i
+     - Used by
+   * - ``bt1886_lf15.hex``
+     - 1024 x 15
+     - LF15 of (min(i, 876) / 876)^2.4, mantissa rounded to nearest
+     - linearize
+   * - ``log2_frac.hex``
+     - 1024 x 10
+     - round(1024 x log2(1 + i/1024))
+     - linearize
+   * - ``exp2_frac.hex``
+     - 1024 x 10
+     - round(1024 x (2^(i/1024) - 1))
+     - tone
+   * - ``curve_default.hex``
+     - 1024 x 16
+     - round(1024 x c(t)), t = (i - 512)/64 stops, c = 0 for t <= -1/2,
+       (t + 1/2)^2 / 2 for abs(t) < 1/2, t for t >= 1/2
+     - tone, half 0 at configuration
+   * - ``phi_default.hex``
+     - 2048 x 9
+     - d = i - 1024, 0 for abs(d) > 576, else round(a x exp(-d^2 / (2 sigma^2)) x d)
+       with a = 15/16 and sigma = 96 (0.75 stop)
+     - base, half 0 at configuration
+   * - ``recip.hex``
+     - 1024 x 12
+     - ceil(2^21 / (1024 + i))
+     - gamut
+   * - ``pq_encode.hex``
+     - 1024 x 17
+     - round(65536 x PQ(v x 203 / 10000)), ST 2084 inverse EOTF, v at entry i as above
+     - gamut
+   * - ``hlg_encode.hex``
+     - 1024 x 17
+     - round(65536 x OETF((min(v x 203/1000, 1))^(1/1.2))), BT.2100 HLG
+     - gamut
+
+The HLG table inverts the reference OOTF (system gamma 1.2, 1000 cd/m2 peak, zero
+black) on each component rather than on luminance, because the table sees one
+component at a time. The reference model does the same, so this is a property of the
+product and not a model error. The default phi peaks at 55 (0.43 stop), is zero beyond
+abs(d) = 345 (2.7 stops) and so meets both bounds with room. The default curve is zero below the
+knee minus half a stop and follows t exactly above the knee plus half a stop.
+
+Frame-level behaviour
+---------------------
+
+Statistics and the base layer of frame N are used in frame N+1. A frame counts as
+locked when the lock state is locked at its first active pair and stays locked through
+its last. The channel keeps two valid flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set at the end of frame N when
+     - Cleared by
+   * - statistics valid
+     - frame N was locked
+     - loss, drift, processing reset
+   * - base valid
+     - frame N was locked and its whole base was written without an SDRAM error
+     - loss, drift, processing reset, SDRAM error (port_error) while frame N+1 reads it
+
+The first locked frame after searching therefore sees neither flag, and it is shown
+through the global curve alone (b = logy, knee CH_KNEE_DEFAULT, peak 0). The second
+locked frame is fully processed. While only statistics are valid, the curve uses them
+and b = logy. The vertical recursion starts afresh at quarter row 0 of every frame and
+keeps no state across frames.
+
+The model takes the lock state and an SDRAM error once per frame, so it applies an
+error or a loss to the whole frame. The RTL clears a flag at the pair where the cause
+is seen, and a comparison with the model covers only frames in which neither changes.
+
+A committed table swap takes effect at the next processing frame start. The range table
+live at the start of frame N shapes every sample of the base stored in frame N, and
+therefore first shows in the picture of frame N+1. The curve live at the start of frame
+N is used for all of frame N. The picture registers (CH_CONTROL, CH_CONTRAST_GAIN,
+CH_CHROMA_GAIN, CH_KNEE_DEFAULT, CH_KNEE_MIN, CH_KNEE_MAX, CH_HL_FRACTION,
+CH_TARGET_PEAK) are latched at the frame flag of each unit that uses them, so a register
+write during a frame acts from the next frame on.
+
+Multipliers
+-----------
+
+Counted for two pixels per clock, the path needs the following products of two
+variables. Everything else is shift-and-add or table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Products per pair
+     - MULT18X18D
+   * - Linearize
+     - none
+     - 0
+   * - Highlight statistics
+     - knee threshold, once per frame
+     - 1
+   * - Base layer
+     - none (upsampling weights are constants)
+     - 0
+   * - Tone expansion
+     - curve x slope, gain x detail, three 11 x 11 mantissa products, per pixel
+     - 10
+   * - Gamut expansion
+     - two chroma limits, three chroma gains and three interpolations, per pixel
+     - 16
+
+The channel total is 27, or 108 for the device.
+
+Reference model
+---------------
+
+The double-precision reference runs the same algorithm without quantization. It uses
+the exact BT.709 and BT.2020 coefficients, the continuous BT.1886, PQ and HLG
+functions, phi(d) = a x exp(-d^2 / (2 sigma^2)) x d for abs(d) <= 4.5 stops and zero
+beyond, the continuous default curve, exact divisions for the slope and the chroma
+limits, and the same clamps (R'G'B' to [0, 1], log luminance at -25 stops, the knee
+limits and the peaks). It rounds only the output codes. The pair decisions (chroma
+mean, 2:1 decimation, block mean) are the same means taken exactly.
