@@ -1,0 +1,116 @@
+Base layer
+----------
+
+The base layer is a recursive bilateral filter on log luminance. The unit averages
+each pair's LOG16 luminance into one half-resolution loop sample, so a line of 1920
+pixels becomes 960 samples, one per processing clock. A causal pass runs along the
+line as it arrives. An anti-causal pass runs the same recursion backwards over the
+line, reading it from a ping-pong line buffer while the next line is written. The
+two passes are averaged, decimated 2:1 again to quarter resolution, and averaged
+over four lines, which gives 480 x 270 samples a frame. A causal vertical recursion
+then runs down each column, with the state of every column in a row memory. It
+needs one sample every nine clocks (480 samples in the 4400 clocks of four lines),
+so it is pipelined freely. Finished quarter rows go to SDRAM. In the next frame they
+are read back and upsampled bilinearly to every pixel, and that is the base the
+tone unit sees. The numerics document gives the averaging, rounding, start values
+and upsampling weights.
+
+The recursion
+~~~~~~~~~~~~~
+
+Each horizontal pass computes
+
+  y[n] = x[n] - a w(abs(d[n])) d[n], with d[n] = x[n] - y[n-1].
+
+The feedback weight a w falls to zero across a strong edge, so the output follows
+the input there and keeps smoothing within flat regions. A first sketch put the
+range weight on the update instead. It held its old level across an edge, and a
+4-stop step was still not followed after 100 samples.
+
+We carry the residual e[n] = x[n] - y[n] instead of y. Since
+d[n] = x[n] - x[n-1] + e[n-1], the loop becomes
+
+  e[n] = phi(dx[n] + e[n-1]), with dx[n] = x[n] - x[n-1] and phi(d) = a w(abs(d)) d.
+
+One block RAM holds phi, indexed by d. The loop is then the RAM clock-to-output
+delay, one 11-bit add and the RAM address setup, and it carries one sample per
+processing clock. The difference dx and the output y[n] = x[n] - e[n] are formed
+outside the loop, where they can be pipelined. The loop cannot be, because every
+index depends on the previous read. The routed report gives the loop's slack on its
+own line, found by the loop register names that the base-layer RTL documents.
+
+Bounds and saturation
+~~~~~~~~~~~~~~~~~~~~~
+
+Two bounds describe every table we accept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Value
+     - Meaning
+   * - PHI_W
+     - 576 (4.5 stops)
+     - phi(d) = 0 for every abs(d) > PHI_W
+   * - PHI_M
+     - 192 (1.5 stops)
+     - abs(phi(d)) <= PHI_M for every d
+   * - PHI_DX_SAT
+     - PHI_W + PHI_M + 1 = 769
+     - dx is limited to plus or minus this value before the loop
+   * - Index range
+     - plus or minus (PHI_W + 2 PHI_M + 1) = 961
+     - the largest abs(d) the loop can form
+
+Neighbouring samples can differ by about 25 stops (zero light next to SDR white),
+which no 11-bit index can take, so dx must be limited. Limiting it at plus or minus S changes no result if
+S >= PHI_W + PHI_M + 1. Since every residual is a table output, abs(e[n-1]) <=
+PHI_M. If abs(dx) >= S, then abs(dx + e[n-1]) >= S - PHI_M > PHI_W, and the same
+holds for the limited dx, so both read zero. If abs(dx) < S the limit does nothing.
+The two loops therefore produce the same e[n] at every n, by induction from the
+line start.
+
+The plan first stated the limit as PHI_W + PHI_M, which is one short, because phi
+need not be zero at exactly PHI_W. For example, with e[n-1] = -192 and dx = 775 the
+true index is 583 and reads zero, while a limit of 768 gives an index of 576, where
+a legal table may hold a nonzero value. The interface document and the package
+carry 769.
+
+With the limit in place abs(d) <= 769 + 192 = 961, inside the table's range of
+-1024 to 1023, so the index never wraps. This is the failure the limit exists to
+prevent. Before it, a ramp of 20 codes a sample into a 1000-code step drifted the
+state by 780 codes in 200 samples, and a falling ramp wrapped the index and reversed
+the sign of the correction.
+
+The vertical recursion has the same form and the same bounds, with the sample
+above in place of the sample to the left.
+
+Table check
+~~~~~~~~~~~
+
+A range table arrives from the host over the curve queue or through the CH_RANGE
+registers. Entry i holds phi(i - 1024). Each entry is checked as it is written into
+the idle half, and the load is broken by the first entry that fails either rule:
+
+- abs(phi) <= 192,
+- phi = 0 wherever abs(i - 1024) > 576.
+
+A broken load cannot be committed, and the live table is unchanged. The upload
+rules in the interface document say how a load restarts. The entries beyond
+plus or minus 961 are never read, but they are checked like the rest, so a table
+is either valid everywhere or rejected.
+
+The check does not ask for a contracting table. Any table inside the bounds keeps
+the residual within plus or minus 192 and the output within 1.5 stops of the input,
+so a poor table can blur or ring but never overflow.
+
+Frame use
+~~~~~~~~~
+
+Frame N writes its quarter-resolution layer to SDRAM buffer N mod 2 and reads
+frame N-1's layer from the other buffer. The layer read back is valid only if the
+whole of frame N-1 was written while the channel was locked and without an SDRAM
+error. Otherwise base_ok is low for the whole of frame N, and the tone unit uses
+the global curve alone. A valid flag is cleared by input loss, drift, a processing
+or SDRAM reset and an SDRAM deadline miss.

@@ -1,0 +1,153 @@
+SDRAM
+-----
+
+The SDRAM holds nothing but the base layers. Each channel double-buffers a
+480 x 270 layer of 16-bit words, writing one buffer and reading the other every
+frame. One controller in the sdram clock serves eight ports, a row writer (port 2c)
+and a row reader (port 2c+1) for each channel c. A request moves one
+quarter-resolution row, 480 words, between a dual-clock row buffer and one SDRAM
+page in one burst.
+
+Part
+~~~~
+
+The part is a 256 Mbit x16 SDR SDRAM with four banks of 8192 rows and 512 columns,
+at 3.3 V, in its 143 MHz grade at CAS latency 3. We need that grade because
+133.65 MHz is faster than a 133 MHz grade allows. The figures below are those of
+the -7 grade in the AS4C16M16SA data sheet (256M (16Mx16bit) Synchronous DRAM, table
+of A.C. operating conditions), and any part we buy must meet them. A different part
+is checked against this table before it goes on the board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Figure
+     - Clocks at 7.482 ns
+   * - tCK at CAS latency 3
+     - 7 ns minimum
+     - 1
+   * - tAC, access from clock
+     - 5.4 ns maximum
+     -
+   * - tOH, output hold
+     - 2.5 ns minimum
+     -
+   * - tIS, tIH, input setup and hold
+     - 1.5 ns, 0.8 ns
+     -
+   * - tRCD, activate to read or write
+     - 21 ns
+     - 3
+   * - tRP, precharge period
+     - 21 ns
+     - 3
+   * - tRAS, activate to precharge
+     - 42 ns
+     - 6
+   * - tRC, activate to activate in one bank
+     - 63 ns
+     - 9
+   * - tRFC, refresh cycle
+     - 63 ns
+     - 9
+   * - tRRD, activate to activate in another bank
+     - 14 ns
+     - 2
+   * - tWR, write recovery
+     - 14 ns
+     - 2
+   * - tMRD, mode register set
+     - 14 ns
+     - 2
+   * - Refresh
+     - 8192 in 64 ms, 7.8 us average
+     - 1044
+
+Address map
+~~~~~~~~~~~
+
+Channel c uses bank c only. Within the bank the row address is {buffer, quarter
+row}, with the buffer in bit 9 and the quarter row (0 to 269) in bits 8:0. A row
+transfer covers columns 0 to port_words - 1, which is 0 to 479 at full size. For
+example, channel 2 writing quarter row 100 of buffer 1 uses bank 2, row 0x264,
+columns 0 to 479. Rows 270 to 511 and 782 to 8191 of each bank and columns 480 to
+511 are never used.
+
+Putting each channel in its own bank lets the controller activate the next row
+while the current burst is still running, as long as consecutive transfers go to
+different banks. A channel's writer and reader share a bank, so the arbiter's order
+must place other channels' transfers between them. The SDRAM README states the
+order the controller uses.
+
+Bandwidth
+~~~~~~~~~
+
+The demand is 4 channels x 2 directions x 480 x 270 words x 2 bytes x 60 frames,
+which is 124.4 MB/s. A 16-bit bus at 133.65 MHz peaks at 267.3 MB/s, so the
+demand is 46.5% of the peak. At 70% efficiency the bus gives 187 MB/s, against the
+186 MB/s that the requirements state for about 133 MHz. The figures section
+records the difference. Either way the margin is over 60 MB/s.
+
+Schedule and refresh
+~~~~~~~~~~~~~~~~~~~~
+
+Each channel writes one quarter row and reads one quarter row every four lines,
+59.26 us. In the worst case all eight requests are raised in the same clock. A
+transfer takes its 480 data clocks plus at most 10 clocks for the command gap, CAS
+latency, write recovery and bus turnaround, because the activate and precharge of
+the other banks overlap the running burst. Eight transfers therefore take at most
+8 x 490 = 3920 clocks, 29.3 us.
+
+A refresh is due every 1044 clocks. The controller raises it a few clocks early,
+counts it as debt, and issues it before the next transfer starts. A refresh costs
+about 15 clocks (precharge of all banks, tRFC and the lost activate overlap), and
+eight of them fall into a 59.26 us window, so refresh takes about 0.9 us of it. A
+refresh never waits more than one transfer, 490 clocks or 3.7 us, which is less
+than the 7.8 us interval. The debt is therefore at most one in normal operation,
+and a debt of two or more is an error that SDRAM_STATUS shows.
+
+The longest wait for a port is seven transfers and one refresh, 3445 clocks or
+25.8 us. With its own transfer it is done 29.4 us after its request.
+
+.. list-table:: Worst-case row period
+   :header-rows: 1
+
+   * - Item
+     - Clocks
+     - Time
+   * - Eight transfers
+     - 3920
+     - 29.3 us
+   * - Eight refreshes
+     - 120
+     - 0.9 us
+   * - Total
+     - 4040
+     - 30.2 us
+   * - Row period
+     - 7920
+     - 59.26 us
+
+Buffer deadlines
+~~~~~~~~~~~~~~~~
+
+The writer's buffer holds two rows. The vertical pass finishes quarter row k,
+raises the request, and starts writing row k+1 into the other half about 1 us
+later. Row k's half is needed again when row k+2 starts, one row period after row
+k+1 started. The writer's deadline is therefore one row period, 59.26 us, from its
+request, against a worst case of 29.4 us. A one-row buffer would have had about
+1 us.
+
+The reader's buffer holds three rows. The upsampler reads two neighbouring quarter
+rows i and i+1. When it moves on to rows i+1 and i+2, row i's slot is released and
+the request for row i+3 is raised into it. Row i+3 is first needed four lines
+later, so the reader's deadline is also one row period from its request. With two
+rows the released slot would be needed at once. The first three rows of a frame
+are read during vertical blanking, which is 45 lines at full size.
+
+A transfer that is not done by its deadline counts in SDRAM_MISSES, raises
+port_error for one frame and sets the SDRAM deadline interrupt. The channel's base
+valid flag is cleared, so the next frame uses the global curve alone. SDRAM_MAX_WAIT
+holds the longest request-to-start wait seen, which the full-length runs compare
+with the 25.8 us above.
