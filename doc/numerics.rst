@@ -275,16 +275,23 @@ Per pixel
    L     = logy
    b     = base_ok ? base : L
    d     = L - b
-   idx   = clamp(((b - knee) >>> 4) + 512, 0, 1023)
-   boost = rnd(CURVE[idx] * slope, 10)                          (mult)
+   u     = clamp(b - knee + 8192, 0, 16368)
+   idx   = u >> 4            frac = u & 15
+   c     = CURVE[idx] + rnd((CURVE[min(idx+1, 1023)] - CURVE[idx]) * frac, 4)
+   boost = rnd(c * slope, 10)                                   (mult)
    g     = CH_CONTROL.2 ? CH_CONTRAST_GAIN : 256
    out   = b + boost + rnd(g * d, 8)                            (mult)
    G     = clamp(out - L, -32768, 32767)                        gain in LOG16
 
-The curve index covers the knee plus or minus 8 stops in 1/64 stop. A curve entry is
-therefore the boost at unit slope, and the slope stretches the whole curve so that a
-pixel at the frame peak is lifted to CH_TARGET_PEAK. With unit gain, G is the boost
-alone.
+The curve covers the knee plus or minus 8 stops with an entry every 1/64 stop, and it
+is interpolated between entries. Without the interpolation the boost would move in
+steps of slope/64 stop (2.5% of linear light at the default slope), which is more than
+two PQ codes. The product by the 4-bit fraction is a shift-and-add, and the RTL can
+read idx and idx + 1 in one cycle by keeping even and odd entries in separate RAMs.
+
+A curve entry is the boost at unit slope, and the slope stretches the whole curve so
+that a pixel at the frame peak is lifted to CH_TARGET_PEAK. With unit gain, G is the
+boost alone.
 
 Gain on linear light
 ~~~~~~~~~~~~~~~~~~~~
