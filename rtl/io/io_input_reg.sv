@@ -1,0 +1,18 @@
+// Input pins registered in the I/O cell
+module io_input_reg #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] pad,
+  output logic [WIDTH-1:0] q
+);
+
+`ifdef SYNTHESIS
+  for (genvar i = 0; i < WIDTH; i++) begin : bit_reg
+    IFS1P3DX ff (.D(pad[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(q[i]));
+  end
+`else
+  always_ff @(posedge clk) q <= pad;
+`endif
+
+endmodule
