@@ -66,4 +66,7 @@ clocks.
 
 .. include:: spec/formats.rst
 .. include:: spec/base_layer.rst
+.. include:: spec/raster.rst
+.. include:: spec/resets.rst
+.. include:: spec/host_link.rst
 .. include:: spec/sdram.rst

@@ -1,0 +1,74 @@
+Host link
+---------
+
+The bridge is a 16-bit synchronous USB FIFO bridge in 245-style FIFO mode that
+supplies the 100 MHz host clock. Its bus is shared between the two directions, so a
+transmit controller decides when to turn it around. Every word on the link belongs
+to a packet in the format of the interface document. A packet is received whole into
+a buffer and checked before anything in it is committed, which means its header
+check, its type's length rule and its payload check all pass.
+
+Receiving
+~~~~~~~~~
+
+The receiver hunts for the sync word. After a sync it reads three more header words
+and checks H3. A header that fails is counted and not answered, because its type and
+tag cannot be trusted, and the hunt resumes at the word after the sync. A header that
+passes gives the type, queue and length, and a length above the type's maximum fails
+the packet at once. Otherwise the payload and its check word are buffered. A packet
+that fails its length rule, payload check or receive timeout is dropped, counted in
+PKT_DROPPED with its cause in PKT_LAST_ERROR, and answered with an error (outcome 5
+for a register request, result 1 for a control descriptor). The hunt then resumes at
+the word after the failed header, so the words that followed it are scanned again
+and a truncated packet loses only itself.
+
+The receive timeout closes the one case the length rule cannot. A partly received
+packet, one whose sync has been seen, fails after RX_TIMEOUT host clocks (1 ms at the
+reset value of 100,000) without a new word.
+
+For example, the host starts a curve upload with a declared length of 1032 words,
+sends only 200 of them, then sends one register read of seven words and nothing more.
+The receiver takes the read's words as payload words 201 to 207 of the upload and
+waits. After 1 ms the upload fails with cause 3, and its status descriptor goes out
+with result 1. The hunt restarts at the word after the upload's header, runs through
+the 200 payload words, finds the read's sync at word 201, and answers the read from
+words that are already in the buffer. Without the timeout the receiver would wait
+for 825 more words and the read would never be answered.
+
+The buffer therefore keeps every word of a packet in progress until it is committed
+or rescanned, which takes the longest packet, 4 + 2056 + 1 words. A false sync inside
+a failed payload can only start a packet that must pass a 16-bit header check and a
+16-bit payload check before it commits anything. A false header with a long length
+is ended by the timeout like any other.
+
+Register bus
+~~~~~~~~~~~~
+
+The register bus has a 17-bit address and 32-bit data and lives in the host domain.
+Registers of other domains are reached through a four-phase handshake crossing per
+domain. The protocol model in the formal folder checks this crossing clock by clock,
+and these are the rules it settled.
+
+- The host raises a request only while the target's synchronized ready is high. If
+  ready is low, the request is answered outcome 3 (target in reset) and never
+  reaches the target.
+- The request is held until the acknowledge or the target's reset is seen. A request
+  that the reset cuts off is answered outcome 2 (outcome unknown), because the target
+  may or may not have acted on it.
+- After its reset the target raises ready only once it has seen the request line
+  low, and it acts only on a request edge seen after that. A request left high from
+  before the reset can therefore never act twice.
+- The host does not retry. After outcome 2 the host software reads the register back
+  or repeats the access if that is harmless.
+
+Every request gets exactly one answer, with the tag of its packet echoed. Requests
+from the register queue and from the curve queue share the bus one at a time.
+
+Interrupts
+~~~~~~~~~~
+
+An interrupt packet carries the bitmap of IRQ_STATUS bits that are set and unmasked.
+It is sent when such a bit becomes set while none was pending. After that, no further
+interrupt packet is sent until the host has cleared every pending bit by writing ones
+to IRQ_STATUS, so at most one interrupt is ever unhandled. Causes from other domains
+cross as toggles and set their bits in the host domain.

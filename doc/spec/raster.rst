@@ -1,0 +1,179 @@
+Raster, latency and input loss
+------------------------------
+
+The processing raster and all four output rasters come from the reference, never
+from an input. The vout domain samples the reference frame pulse and runs the
+output raster at a fixed phase to it. The processing raster is the same raster,
+running one processing latency ahead, so a pair read from an input FIFO at
+raster position P reaches the output pins exactly when the output raster is at P.
+An input only writes its FIFO. Where the input stands against the reference
+decides the FIFO's fill, and nothing else.
+
+Input FIFO
+~~~~~~~~~~
+
+Each input FIFO holds 1024 pairs (two 20-bit words each) in a dual-clock RAM with
+gray-coded pointers. The input writes one pair per active pair it receives. The
+processing raster reads one pair per active raster pair, at raster positions, with
+no empty or full handshake. The fill at the processing frame start is therefore the
+number of pairs the input has written ahead of the raster, which is its offset from
+the processing raster in processing clocks.
+
+For an offset of f pairs, the fill during the frame peaks at f as long as f is no
+more than 960, the active pairs of one line, because the input writes a pair and the
+raster reads one in every active clock. Between 960 and 1100 the peak is a whole
+line, 960, and beyond that it grows again. We use only offsets up to 960, where the
+frame-start fill measures the offset one to one. A depth of 1024 leaves 64 pairs
+above the largest offset we keep. The lower limit is set by the write-to-read delay
+through the RAM and the pointer synchronizers, a few clocks.
+
+Accept window and keep bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lock state machine judges the fill at every processing frame start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Fill at frame start (pairs)
+     - Offset
+   * - Keep bounds
+     - 32 to 944
+     - 0.43 us to 12.7 us ahead of the raster
+   * - Accept window
+     - 96 to 880
+     - 1.29 us to 11.9 us ahead of the raster
+   * - Nominal
+     - 488
+     - 6.57 us, the centre of the window
+
+A searching channel locks only if the fill is inside the accept window. A locked
+channel stays locked while the fill is inside the keep bounds and the FIFO neither
+runs over nor under. The window is 64 pairs narrower than the bounds on each side,
+so an input that sits at the edge of the window either locks and stays locked or
+never locks. Before this rule a single window made such an input alternate between
+locked and black.
+
+Latency
+~~~~~~~
+
+The processing raster is placed so that an input co-timed with the reference has
+the nominal fill of 488 pairs. The pin-to-pin latency is then
+
+  D = capture latency + 2 x 488 samples + processing latency,
+
+where the capture latency runs from the input pins to the FIFO write, and the
+processing latency from the FIFO read through every unit to the output pins. Both
+are fixed numbers of clocks by construction, the same on every channel, so D is one
+constant for every co-timed input. The video README gives the clock counts of both
+parts and the resulting D, which is about half a line. The requirement is at most
+eight lines, 17,600 samples, which leaves a large margin because nothing the pixel
+path needs comes from later in the frame than the current lines. An input that
+arrives earlier or later than the reference by up to the accept window still locks.
+Its output timing does not move, since the output follows the reference, and only
+its latency changes.
+
+Lock state machine
+~~~~~~~~~~~~~~~~~~
+
+Each channel has three states in the processing domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Output
+     - Left when
+   * - lost
+     - black
+     - the input clock runs, the vin domain is out of reset and the timing codes are locked, to searching
+   * - searching
+     - black
+     - a processing frame start finds the fill in the accept window and the line phase stable, to locked
+   * - locked
+     - picture
+     - the fill at a frame start leaves the keep bounds, or the FIFO runs over or under, to searching
+
+From any state the channel goes to lost when the clock-activity monitor sees the
+input clock stop, when the vin domain is in reset, or when the timing codes have
+failed for longer than the flywheel allows (VIN_CONTROL bits 7:4, in lines). A
+disabled channel (CH_CONTROL bit 0 clear) is held in lost.
+
+Every entry to searching re-aligns the FIFO. The processing side holds both
+pointers at zero for at least eight clocks and until the write side confirms. The
+writer then starts at the input's next frame start, and the reader starts at the
+next processing frame start. If that frame start does not lock, the FIFO is
+re-aligned again and the next frame is tried. Re-aligning on every entry, and not
+only when the input clock was absent, is what makes a vin reset in mid-traffic
+recover. Without it the fill after a reset had nothing to do with the input's
+position, and the channel stayed black or showed a shifted picture.
+
+The line phase is the processing raster's column at each input line start. Every
+eighth input line it is compared with the value eight lines earlier. The phase is
+stable after two comparisons in a row that differ by at most one clock, which is the
+synchronizer's jitter. A 59.94 Hz feed is 1001/1000 of a line long and moves about
+nine clocks in eight lines, so it never becomes stable and never locks. At reduced
+rasters the drift per line shrinks with the line, so the testbench sets the input's
+clock offset to give the same nine clocks in eight lines.
+
+Valid flags
+~~~~~~~~~~~
+
+Each channel keeps a base valid flag for each base-layer buffer and a statistics
+valid flag. They are cleared by loss, drift, a processing reset and, for the base,
+an SDRAM error, and set only by a whole frame that was locked from its first pair to
+its last. The numerics document gives the exact rule. The first locked frame after
+searching therefore has neither flag and is shown through the global curve with
+CH_KNEE_DEFAULT, and the next frame is fully processed.
+
+Recovery
+~~~~~~~~
+
+The requirement is that an output recovers within two frames of its input's
+return. We count from the moment the input clock and valid timing codes are back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Worst case
+   * - Clock-activity monitor sees the clock, vin reset released, decoder sees two agreeing lines
+     - 3 lines
+   * - Searching, up to the first processing frame start that can lock
+     - 1 frame and 17 lines
+   * - First locked pair reaches the output pins
+     - D, under one line
+   * - Total
+     - 1 frame and 21 lines, 17.0 ms
+
+The FIFO alignment and the line-phase check run side by side, and the phase is
+stable 17 lines after the decoder locks. The first processing frame start after
+entry to searching comes within one frame. It fails only if it comes before the
+phase is stable or before the writer was armed, that is within 17 lines of entry,
+and then the next one, a frame later, locks. The worst case is therefore about one
+frame and 21 lines against the 33.3 ms allowed. The first recovered frame uses the
+global curve and the next one is fully processed, so full processing returns within
+two frames and 21 lines.
+
+Reference and output parity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proc clock is vout divided by two in the same PLL, and which vout edge it shares
+with the reference pulse is random at every PLL lock. The vout domain derives a
+phase signal that marks the vout cycle of each proc edge, from a proc-domain toggle
+sampled as a related-clock path. When the output raster aligns to a reference pulse,
+the output unit records whether the aligned position falls on a proc edge or one
+vout cycle after it. In the second case it adds one vout cycle of delay to every
+channel's output. The latency from the reference pulse to the first SAV is then a
+fixed number of vout cycles, and Cb stays first after SAV, whichever parity the PLL
+came up with.
+
+The parity is measured again whenever the raster aligns to a reference pulse, not
+only after PLL lock. The raster aligns at the first pulse after a vout or proc reset
+and whenever a pulse arrives at another position than the running raster expects,
+which REF_REALIGNS counts. A reference that moves by one vout cycle with the PLL
+locked therefore flips the recorded parity and the compensation follows it. A vout
+reset alone restarts the phase signal, and a proc reset alone restarts the toggle it
+is derived from, so both force a new alignment and a new measurement. REF_STATUS bit
+2 shows the recorded parity.

@@ -1,0 +1,155 @@
+Resets
+------
+
+Each clock domain has its own reset. It is asserted asynchronously and released
+through a synchronizer in the domain's own clock. The pin reset_n and the lock of
+the domain's PLL reset every domain fed by that PLL. The DOMAIN_RESET register can
+hold proc, vout, sdram and vin0 to vin3 in reset one by one. The host domain is reset
+only by the pin and its own PLL.
+
+Three rules hold at every boundary.
+
+- No port accepts a transfer while the logic behind it is in reset. The table below
+  says what each port does instead.
+- No crossing keeps state in a toggle's parity across a reset. The receive side of
+  every toggle or slot crossing is held in reset while its partner is, so both sides
+  restart from the same value.
+- A double-buffered table is owned by the domain that uses it. That domain keeps the
+  live index, sets it only at configuration, and reports it. The host writes only
+  the idle half.
+
+Each domain alone
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What stops and restarts
+     - What the other domains see
+     - Recovery
+   * - vin c
+     - decoder, flywheel, FIFO write side and VIN registers of input c
+     - channel c goes to lost and its output is black. The other channels, the
+       output timing and the tables are unchanged.
+     - the decoder relocks, searching re-aligns the FIFO, and the output returns
+       within two frames of the release
+   * - proc
+     - all channel processing, the processing raster, lock state machines, statistics,
+       the proc side of the base layer, the proc registers, table load state and
+       valid flags
+     - every output is black with its timing kept. The SDRAM sees no requests, and
+       requests cut off by the reset are dropped.
+     - the raster aligns at the next reference pulse and the parity is measured
+       again. Each channel searches and locks, and its first frame uses the global
+       curve.
+   * - vout
+     - output rasters, reference pulse sampling, parity, output I/O and REF registers
+     - the outputs carry black words without timing codes, and the forwarded clocks
+       keep running. Processing and locks go on.
+     - the raster aligns at the next reference pulse, the parity is measured again,
+       and the outputs return with the same latency
+   * - sdram
+     - controller, arbiter, PHY and SDRAM registers. The SDRAM contents are lost
+       because refresh stops.
+     - every base valid flag is cleared, so all channels use the global curve.
+       The video goes on.
+     - the init sequence runs (about 100 us). The next whole frame writes a new
+       base, and the frame after it uses that base.
+   * - host
+     - bridge I/O, receiver, transmitter, register bus master, host registers, I2C
+       master and the curve and statistics queues
+     - the channels go on with their live tables. Nothing the host had asked for is
+       answered.
+     - DOMAIN_RESET returns to 0 and releases any domain it held. The host software
+       treats every request it had not seen answered as outcome unknown.
+
+Note that a proc reset returns the raster geometry registers to 1080p60 along with
+every other proc register. A testbench running reduced rasters must write them again
+after each proc reset, before the raster aligns.
+
+Ports in reset
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Behind it
+     - While that side is in reset
+   * - Register target port of a domain
+     - the domain's register file
+     - its synchronized ready is low, and the host answers outcome 3 without issuing.
+       A request already issued is answered outcome 2.
+   * - Register bus master
+     - host domain
+     - nothing is issued. A target sees its request line held low.
+   * - Input FIFO write side
+     - vin c
+     - no pair is written. The write side is also held in reset from the proc domain
+       while the input clock is absent, and released when the clock returns.
+   * - Input FIFO read side
+     - proc
+     - no pair is read, and the lock state machine is in lost
+   * - Row writer and reader, proc side
+     - proc
+     - no request is raised. The sdram side of the request crossing is held in reset
+       until proc is released.
+   * - Controller ports, sdram side
+     - sdram
+     - no transfer starts and no port_done is sent. The proc side of the done
+       crossing is held in reset, and the base layer clears its valid flags.
+   * - proc to vout pixel path
+     - proc
+     - vout treats every channel as not locked and sends black
+   * - Bridge bus
+     - host
+     - usb_rd_n, usb_wr_n and usb_oe_n stay high, so no word is taken from or given to
+       the bridge
+
+Toggle, slot and table rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Event crossings (interrupt causes, the base layer's request and done) use a toggle
+in the sender and an edge detector in the receiver. Both are reset to zero, and the
+receiver is held in reset while the sender's domain is in reset, so an odd number of
+events before a reset cannot look like one more event after it.
+
+Slot indices (the writer's two rows, the reader's three rows) return to zero at every
+processing frame start, on both sides of the crossing. A slot index that a reset has
+separated from its partner is therefore corrected within one frame, and the base
+layer does not trust its buffers until a whole frame has run without a reset.
+
+Each channel holds two double-buffered tables, the tone curve and the range table.
+Their live indices are flip-flops with a configuration value of zero and no reset.
+Register writes to CH_CURVE and CH_RANGE always go to the idle half. A commit is
+accepted only for a complete, unbroken load with no swap of that table pending, and
+the swap takes effect at the next processing frame start, where the live index flips
+and the pending bit clears in the same clock. That flip is the swap's acknowledge,
+which the host sees as the pending bit clearing in CH_STATUS and as the channel's
+upload-finished interrupt. The host waits for it before it starts the next upload of
+that table.
+
+A proc reset discards a pending swap and a partial load and leaves the live index as
+it was. A host or sdram reset touches neither. A reset of any domain, after any number
+of uploads, therefore leaves every channel on the last table whose swap it performed.
+
+Reset during a table copy
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The curve queue copies a table into the idle half through register writes, commits
+it and polls CH_STATUS until the swap is seen. If a proc reset falls anywhere in this
+copy, the channel keeps the last acknowledged table live.
+
+- During the entry writes, the write in flight is answered outcome unknown and later
+  ones are not issued. The proc side has discarded the partial load.
+- After the commit and before the frame start, the pending swap is discarded and the
+  old half stays live.
+- After the frame start, the swap has already been performed and acknowledged in the
+  proc domain. The new half stays live, because the reset does not touch the live
+  index.
+
+In every case the queue stops the copy and answers with a status descriptor whose
+result is 4 (target in reset). Its live half (D3) is read from CH_STATUS once the
+proc domain is ready again, so the host learns which table is live and restarts the
+upload from entry 0 when it needs to. The test is listed in the test plan.
