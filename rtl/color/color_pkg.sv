@@ -3,7 +3,7 @@ package color_pkg;
 
   // Unit latencies in processing clocks, input pair to output pair
   localparam int LINEARIZE_LATENCY = 14;
-  localparam int TONE_LATENCY      = 12;
+  localparam int TONE_LATENCY      = 19;
   localparam int GAMUT_LATENCY     = 16;
 
   // Canonical signed digit of c at bit position i (-1, 0 or +1)

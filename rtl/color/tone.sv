@@ -1,0 +1,306 @@
+// Tone expansion looks up a boost for each pixel's base level in the live half of a
+// double-buffered curve, scales it by a per-frame slope, adds the detail back with the
+// local contrast gain, and applies the difference to the log luminance as one gain on
+// linear RGB. The slope is divided out at the frame flag while the first pairs are still
+// in the front of the pipeline, so every register is taken exactly at that flag.
+module tone
+  import itm_pkg::*;
+  import color_pkg::*;
+#(
+  parameter string TABLE_DIR = "rtl/tables"
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  chan_bus_t             bus_in,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  curve_param_t          params,          // mean unused
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [9:0]            contrast_gain,
+  input  logic                  local_contrast,
+  input  logic [15:0]           knee_default,
+  input  logic [15:0]           target_peak,
+  input  logic                  curve_select,
+  output logic                  curve_live,
+  input  logic                  curve_wr,
+  input  logic [9:0]            curve_addr,
+  input  logic [15:0]           curve_data,
+  output raster_t               raster_out,
+  output logic [1:0][2:0][14:0] rgb_out
+);
+
+  // Stage at which the pairs wait for the slope, which is final after this many clocks
+  localparam int WAIT_STAGE = 14;
+
+  color_delay #(.WIDTH($bits(raster_t)), .DEPTH(TONE_LATENCY), .RESET(1)) u_raster (
+    .clk, .rst, .d(bus_in.r), .q(raster_out)
+  );
+
+  // Frame registers
+  logic signed [15:0] knee, peak, target;
+  logic [9:0]         gain;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      curve_live <= 1'b0;
+    end else if (bus_in.r.frame) begin
+      curve_live <= curve_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_in.r.frame) begin
+      knee   <= params.valid ? signed'(params.knee) : signed'(knee_default);
+      peak   <= params.valid ? signed'(params.peak) : 16'sd0;
+      target <= signed'(target_peak);
+      gain   <= local_contrast ? contrast_gain : 10'd256;
+    end
+  end
+
+  // Slope by restoring division, final just as the flag pair leaves WAIT_STAGE
+  logic               divide_start;
+  logic [3:0]         divide_step;
+  logic [27:0]        dividend;
+  logic [16:0]        divisor;
+  logic [11:0]        quotient, slope;
+  logic               divide_busy;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) divide_start <= 1'b0;
+    else     divide_start <= bus_in.r.frame;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      divide_busy <= 1'b0;
+      divide_step <= '0;
+      slope <= 12'd1024;
+    end else if (divide_start) begin
+      logic signed [17:0] numerator, denominator;
+      numerator = 18'(target) - 18'(peak);
+      denominator = 18'(peak) - 18'(knee);
+      if (numerator < 0) numerator = '0;
+      if (denominator < 18'sd256) denominator = 18'sd256;
+      dividend <= 28'(numerator) << 10;
+      divisor <= 17'(denominator);
+      divide_busy <= 1'b1;
+      divide_step <= 4'd11;
+      quotient <= '0;
+    end else if (divide_busy) begin
+      logic [28:0] trial;
+      if (dividend >= (28'(divisor) << 12)) begin
+        slope <= 12'd4095;
+        divide_busy <= 1'b0;
+      end else begin
+        trial = {1'b0, dividend} - (29'(divisor) << divide_step);
+        if (!trial[28]) begin
+          dividend <= trial[27:0];
+          quotient[divide_step] <= 1'b1;
+        end
+        divide_step <= divide_step - 1'b1;
+        if (divide_step == 4'd0) begin
+          slope <= trial[28] ? quotient : (quotient | 12'd1);
+          divide_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Base level and detail
+  logic signed [1:0][15:0] luma, level;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      luma[p]  <= signed'(bus_in.logy[p]);
+      level[p] <= bus_in.base_ok ? signed'(bus_in.base[p]) : signed'(bus_in.logy[p]);
+    end
+  end
+
+  logic [1:0][9:0]         index;
+  logic [1:0][3:0]         fraction;
+  logic signed [1:0][16:0] detail;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      logic signed [17:0] u;
+      u = 18'(level[p]) - 18'(knee) + 18'sd8192;
+      if (u < 0) u = '0;
+      if (u > 18'sd16368) u = 18'sd16368;
+      index[p] <= u[13:4];
+      fraction[p] <= u[3:0];
+      detail[p] <= 17'(luma[p]) - 17'(level[p]);
+    end
+  end
+
+  // Curve halves, one copy per pixel so each reads idx and idx + 1 on its two ports
+  logic [1:0][1:0][1:0][15:0] curve_read;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic write_here;
+
+    assign write_here = curve_wr && (curve_live != 1'(h));
+
+    for (genvar p = 0; p < 2; p++) begin : g_copy
+      (* no_rw_check *) logic [15:0] memory [CURVE_ENTRIES];
+      logic [9:0] address_a, address_b;
+
+      if (h == 0) begin : g_default
+        initial $readmemh({TABLE_DIR, "/curve_default.hex"}, memory);
+      end else begin : g_empty
+        initial for (int i = 0; i < CURVE_ENTRIES; i++) memory[i] = '0;
+      end
+
+      assign address_a = write_here ? curve_addr : index[p];
+      assign address_b = (index[p] == 10'd1023) ? 10'd1023 : index[p] + 10'd1;
+
+      always_ff @(posedge clk) begin
+        if (write_here) memory[address_a] <= curve_data;
+        else curve_read[h][p][0] <= memory[address_a];
+      end
+
+      always_ff @(posedge clk) curve_read[h][p][1] <= memory[address_b];
+    end
+  end
+
+  // Live entries and the interpolation
+  logic                    live_read;
+  logic signed [1:0][15:0] entry, entry_next;
+  logic [1:0][3:0]         fraction_read, fraction_entry;
+
+  always_ff @(posedge clk) begin
+    live_read <= curve_live;
+    fraction_read <= fraction;
+    fraction_entry <= fraction_read;
+    for (int p = 0; p < 2; p++) begin
+      entry[p] <= signed'(curve_read[live_read][p][0]);
+      entry_next[p] <= signed'(curve_read[live_read][p][1]);
+    end
+  end
+
+  // Fraction product, shift-and-add over its four bits
+  logic signed [1:0][20:0] step_product;
+  logic signed [1:0][15:0] entry_base;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      logic signed [20:0] difference, scaled;
+      difference = 21'(entry_next[p]) - 21'(entry[p]);
+      scaled = '0;
+      for (int i = 0; i < 4; i++) if (fraction_entry[p][i]) scaled = scaled + (difference <<< i);
+      step_product[p] <= scaled;
+      entry_base[p] <= entry[p];
+    end
+  end
+
+  logic signed [1:0][17:0] curve_value;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++)
+      curve_value[p] <= 18'(entry_base[p]) + 18'((step_product[p] + 21'sd8) >>> 4);
+  end
+
+  // Wait for the slope
+  logic signed [1:0][17:0] curve_wait;
+  logic signed [1:0][16:0] detail_wait;
+  logic signed [1:0][15:0] level_wait, luma_wait;
+
+  color_delay #(.WIDTH(36), .DEPTH(WAIT_STAGE - 6)) u_curve_wait (
+    .clk, .rst, .d(curve_value), .q(curve_wait));
+  color_delay #(.WIDTH(34), .DEPTH(WAIT_STAGE - 2)) u_detail_wait (
+    .clk, .rst, .d(detail), .q(detail_wait));
+  color_delay #(.WIDTH(32), .DEPTH(WAIT_STAGE - 1)) u_level_wait (
+    .clk, .rst, .d(level), .q(level_wait));
+  color_delay #(.WIDTH(32), .DEPTH(WAIT_STAGE - 1)) u_luma_wait (
+    .clk, .rst, .d(luma), .q(luma_wait));
+
+  // Boost and detail gain
+  logic signed [1:0][29:0] boost_product;
+  logic signed [1:0][27:0] detail_product;
+  logic signed [1:0][15:0] level_product, luma_product;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      boost_product[p]  <= curve_wait[p] * signed'({1'b0, slope});
+      detail_product[p] <= detail_wait[p] * signed'({1'b0, gain});
+      level_product[p]  <= level_wait[p];
+      luma_product[p]   <= luma_wait[p];
+    end
+  end
+
+  logic signed [1:0][15:0] gain_log;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      logic signed [20:0] out_level, difference;
+      out_level = 21'(level_product[p]) + 21'((boost_product[p] + 30'sd512) >>> 10)
+                + 21'((detail_product[p] + 28'sd128) >>> 8);
+      difference = out_level - 21'(luma_product[p]);
+      if (difference < -21'sd32768)     gain_log[p] <= -16'sd32768;
+      else if (difference > 21'sd32767) gain_log[p] <= 16'sd32767;
+      else                              gain_log[p] <= difference[15:0];
+    end
+  end
+
+  // exp2 of the gain fraction
+  logic [1:0][9:0]        exp2_fraction;
+  logic signed [1:0][5:0] gain_integer;
+
+  color_rom #(.ADDR_BITS(10), .DATA_BITS(10), .FILE({TABLE_DIR, "/exp2_frac.hex"})) u_exp2 (
+    .clk,
+    .addr_a(gain_log[0][9:0]),
+    .addr_b(gain_log[1][9:0]),
+    .data_a(exp2_fraction[0]),
+    .data_b(exp2_fraction[1])
+  );
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) gain_integer[p] <= gain_log[p][15:10];
+  end
+
+  // Linear RGB brought level with the gain
+  logic [1:0][2:0][14:0] rgb_wait;
+
+  color_delay #(.WIDTH(90), .DEPTH(WAIT_STAGE + 3)) u_rgb_wait (
+    .clk, .rst, .d(bus_in.rgb), .q(rgb_wait));
+
+  // Mantissa products
+  logic [1:0][2:0][21:0]  mantissa_product;
+  logic [1:0][2:0][4:0]   exponent_in;
+  logic signed [1:0][5:0] gain_integer_product;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        mantissa_product[p][c] <= 22'({1'b1, rgb_wait[p][c][9:0]}) * 22'({1'b1, exp2_fraction[p]});
+        exponent_in[p][c] <= rgb_wait[p][c][14:10];
+      end
+      gain_integer_product[p] <= gain_integer[p];
+    end
+  end
+
+  // Normalize, round and saturate
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int c = 0; c < 3; c++) begin
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [11:0] mantissa;   // bit 10 is the hidden one
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic signed [7:0] exponent;
+        exponent = 8'(exponent_in[p][c]) + 8'(gain_integer_product[p]);
+        if (mantissa_product[p][c][21]) begin
+          mantissa = 12'(mantissa_product[p][c][21:11]) + 12'(mantissa_product[p][c][10]);
+          exponent = exponent + 8'sd1;
+        end else begin
+          mantissa = 12'(mantissa_product[p][c][20:10]) + 12'(mantissa_product[p][c][9]);
+        end
+        if (mantissa[11]) begin
+          mantissa = 12'd1024;
+          exponent = exponent + 8'sd1;
+        end
+        if (exponent_in[p][c] == 5'd0 || exponent <= 0) rgb_out[p][c] <= '0;
+        else if (exponent >= 8'sd32)                    rgb_out[p][c] <= 15'h7FFF;
+        else                                            rgb_out[p][c] <= {exponent[4:0], mantissa[9:0]};
+      end
+    end
+  end
+
+endmodule
