@@ -69,4 +69,6 @@ clocks.
 .. include:: spec/raster.rst
 .. include:: spec/resets.rst
 .. include:: spec/host_link.rst
+.. include:: spec/crossings.rst
 .. include:: spec/sdram.rst
+.. include:: spec/resources.rst

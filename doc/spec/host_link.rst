@@ -49,17 +49,25 @@ Registers of other domains are reached through a four-phase handshake crossing p
 domain. The protocol model in the formal folder checks this crossing clock by clock,
 and these are the rules it settled.
 
-- The host raises a request only while the target's synchronized ready is high. If
-  ready is low, the request is answered outcome 3 (target in reset) and never
-  reaches the target.
-- The request is held until the acknowledge or the target's reset is seen. A request
-  that the reset cuts off is answered outcome 2 (outcome unknown), because the target
-  may or may not have acted on it.
-- After its reset the target raises ready only once it has seen the request line
-  low, and it acts only on a request edge seen after that. A request left high from
-  before the reset can therefore never act twice.
-- The host does not retry. After outcome 2 the host software reads the register back
-  or repeats the access if that is harmless.
+- The host raises a request only while the target's synchronized ready is high and
+  its cut flag is low. Otherwise the request is answered outcome 3 (target in reset)
+  and never reaches the target.
+- The request and its address and data are held until the target acknowledges. The
+  target's reset sets a cut flag asynchronously, released through the host clock,
+  which answers the request outcome 2 (outcome unknown) at once because the target
+  may or may not have acted. The crossing then keeps holding the request until the
+  acknowledge comes, and answers every further request to that domain outcome 3.
+- A reset clears the target's ready, and ready rises again only once the target has
+  seen the request line low since the reset ended. Its request synchronizer is
+  preset to 1 by the reset so that a stale low cannot count. A target that finds the
+  request high before it is ready acknowledges with status cut and does not act.
+  A request left high from before a reset can therefore never act twice.
+- The target's response data and status registers are not reset, so an acknowledge
+  already in the host's synchronizer still carries its own data.
+- A register-file access that is open when the host reset arrives is allowed to
+  finish and its answer is dropped.
+- The host link does not retry. After outcome 2 the host software reads the
+  register back or repeats the access if that is harmless.
 
 Every request gets exactly one answer, with the tag of its packet echoed. Requests
 from the register queue and from the curve queue share the bus one at a time.
@@ -68,7 +76,10 @@ Interrupts
 ~~~~~~~~~~
 
 An interrupt packet carries the bitmap of IRQ_STATUS bits that are set and unmasked.
-It is sent when such a bit becomes set while none was pending. After that, no further
-interrupt packet is sent until the host has cleared every pending bit by writing ones
-to IRQ_STATUS, so at most one interrupt is ever unhandled. Causes from other domains
-cross as toggles and set their bits in the host domain.
+One packet is sent when such a bit is set while the link is armed, and sending
+disarms it. Any write to IRQ_STATUS re-arms the link and clears the bits written as
+1. A cause set in the same clock as its clear stays set, and a cause still set after
+the clear sends a new packet, so at most one interrupt is ever unhandled and none is
+lost. Causes from other domains cross as toggles and set their bits in the host
+domain. An event still in flight is lost if either end is reset, so the host software
+reads the status registers after any reset and relies on no event across it.

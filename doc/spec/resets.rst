@@ -54,13 +54,13 @@ Each domain alone
        because refresh stops.
      - every base valid flag is cleared, so all channels use the global curve.
        The video goes on.
-     - the init sequence runs (about 100 us). The next whole frame writes a new
+     - the init sequence runs (200 us of power-up wait, then precharge, eight refreshes and the mode register). The next whole frame writes a new
        base, and the frame after it uses that base.
    * - host
      - bridge I/O, receiver, transmitter, register bus master, host registers, I2C
        master and the curve and statistics queues
-     - the channels go on with their live tables. Nothing the host had asked for is
-       answered.
+     - the channels go on with their live tables, and a partial load is discarded.
+       Nothing the host had asked for is answered.
      - DOMAIN_RESET returns to 0 and releases any domain it held. The host software
        treats every request it had not seen answered as outcome unknown.
 
@@ -131,8 +131,15 @@ upload-finished interrupt. The host waits for it before it starts the next uploa
 that table.
 
 A proc reset discards a pending swap and a partial load and leaves the live index as
-it was. A host or sdram reset touches neither. A reset of any domain, after any number
-of uploads, therefore leaves every channel on the last table whose swap it performed.
+it was. A host reset, seen in the proc domain through the register crossing's partner
+reset, discards a partial load but keeps a pending swap, because its commit was
+accepted. An sdram reset touches neither. A reset of any domain, after any number of
+uploads, therefore leaves every channel on the last table whose swap it performed.
+
+While the curve queue works on a table, register writes to that table and to that
+channel's CH_TABLE_COMMIT from the register queue are answered outcome 4. Without
+this rule a load could be split between the two writers, and a commit would make a
+mixed table live.
 
 Reset during a table copy
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,7 +156,10 @@ copy, the channel keeps the last acknowledged table live.
   proc domain. The new half stays live, because the reset does not touch the live
   index.
 
-In every case the queue stops the copy and answers with a status descriptor whose
-result is 4 (target in reset). Its live half (D3) is read from CH_STATUS once the
-proc domain is ready again, so the host learns which table is live and restarts the
-upload from entry 0 when it needs to. The test is listed in the test plan.
+A reset during the entry writes or the commit ends the upload with result 4 (target
+in reset). A reset while the queue polls for the swap does not end it, because the
+queue retries its CH_STATUS reads through outcomes 2 and 3. When the pending bit is
+seen clear, the result is 0 if the live half differs from the one read before the
+copy, and 4 if the swap was discarded. The status descriptor's D3 gives the live half
+the queue last read, so the host knows which table is live and restarts the upload
+from entry 0 when it needs to. The test is listed in the test plan.

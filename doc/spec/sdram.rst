@@ -77,8 +77,10 @@ columns 0 to 479. Rows 270 to 511 and 782 to 8191 of each bank and columns 480 t
 Putting each channel in its own bank lets the controller activate the next row
 while the current burst is still running, as long as consecutive transfers go to
 different banks. A channel's writer and reader share a bank, so the arbiter's order
-must place other channels' transfers between them. The SDRAM README states the
-order the controller uses.
+must place other channels' transfers between them. The arbiter's round robin runs
+over the writers of channels 0 to 3 and then the readers of channels 0 to 3 (ports 0,
+2, 4, 6, 1, 3, 5, 7), so two grants in a row land in different banks whenever both
+kinds of port are busy. A refresh that is due goes ahead of the next grant.
 
 Bandwidth
 ~~~~~~~~~

@@ -1,0 +1,212 @@
+Resources and floorplan
+-----------------------
+
+Fixed coefficients, such as the colour matrices and luminance weights, are built as
+shift-and-add networks in LUTs. DSP multipliers are kept for products of two
+variables, and every such product is needed twice per clock, once for each pixel of
+a pair. A block RAM (DP16KD) has two ports, so one copy of a table serves two reads
+per clock. The counts below follow from the numerics document on those two rules.
+The per-unit synthesis report is the judge, and a unit whose synthesized count
+differs from this table is recorded here with the reason.
+
+Multipliers
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Products of two variables
+     - Derived, per channel
+     - Requirement estimate
+   * - Linearize
+     - none, the matrix and weights are constants
+     - 0
+     - 6
+   * - Highlight statistics
+     - knee threshold, once a frame
+     - 1
+     - 1
+   * - Base layer
+     - none, the upsampling weights are constants
+     - 0
+     - 4
+   * - Tone expansion
+     - curve times slope, gain times detail, three mantissa products, per pixel
+     - 10
+     - 5
+   * - Gamut expansion
+     - two chroma limits, three chroma gains and three interpolations, per pixel
+     - 16
+     - 9
+   * - Channel
+     -
+     - 27
+     - 25
+   * - Device, four channels
+     -
+     - 108 of 156 (69%)
+     - 100 of 156 (64%)
+
+The plan expected about 31 a channel and 124 for the device, before the numerics
+moved the luminance weights and the upsampling weights to constants and the linear
+formats to one 11-bit mantissa. The figures section records why 108 stands instead of
+the requirement's 100.
+
+Block RAM
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Tables and buffers
+     - Derived, per instance
+     - Requirement estimate
+   * - Host link
+     - receive buffer for the longest packet (2061 words), transmit buffer
+     - 4
+     - 8
+   * - SDRAM controller
+     - none, the row buffers belong to the base layer
+     - 0
+     - 8
+   * - Video input
+     - FIFO of 1024 pairs of 40 bits
+     - 3
+     - 2
+   * - Linearize
+     - BT.1886 table in three copies (six reads a clock), log2 table
+     - 4
+     - 4
+   * - Highlight statistics
+     - histogram bank per pixel of the pair, result copy for readback
+     - 3
+     - 4
+   * - Base layer
+     - range table live and idle for the horizontal and the vertical passes (4), line
+       buffer ping-pong (2), column state (2), row writer (1), row reader (2)
+     - 11
+     - 10
+   * - Tone expansion
+     - curve live and idle, split into even and odd entries for interpolation (4),
+       exp2 table (1)
+     - 5
+     - 6
+   * - Gamut expansion
+     - reciprocal table in two copies, PQ and HLG tables split into even and odd entries
+       in three copies (twelve reads a clock)
+     - 8
+     - 6
+   * - Output timing
+     - none
+     - 0
+     - 1
+   * - Device
+     -
+     - 4 + 4 x 34 = 140 of 208 (67%)
+     - 148 of 208 (71%)
+
+The base layer could save one block per range table copy by moving the vertical
+pass's reads into horizontal blanking, where the live table has free ports (120 reads
+a line against 140 blanking clocks). We keep the simpler split until synthesis shows
+a need.
+
+LUTs are tracked against the requirement's estimates, which sum to 49,000 of 83,640
+(59%), in the same per-unit report.
+
+Site map
+~~~~~~~~
+
+The device has multipliers and block RAMs in a few full-width rows only. We read the
+site map from nextpnr's own chip database for the LFE5U-85F (a pre-pack script that
+lists every MULT18X18D and DP16KD bel), and it agrees with the tile types of the
+Trellis tilegrid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Sites
+     - Columns
+   * - R10, R34, R58
+     - 52 MULT18X18D each
+     - 4 to 63 (28 sites) and 69 to 119 (24 sites), four to a group of nine columns
+   * - R22, R46, R70, R82
+     - 52 DP16KD each
+     - 4 to 64 (28 sites) and 69 to 120 (24 sites), four to a group of nine columns
+
+The upper half of the device (rows 0 to 47) therefore holds two multiplier rows and
+two block RAM rows, and the lower half one multiplier row and two block RAM rows.
+The lower half has 52 multiplier sites for two channels that need 54.
+
+Regions
+~~~~~~~
+
+Each channel flows left to right, from its input bank to its output bank. Channels 0
+and 1 sit in the upper half beside banks 7 and 2, channels 2 and 3 in the lower half
+beside banks 6 and 3. The host link and the SDRAM controller run along the top edge,
+next to banks 0 and 1, and the row buffers of all four channels sit beside the
+controller, so the long wires are on the slow processing side of their crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows
+     - Columns
+     - MULT sites
+     - DP16KD sites
+     - Holds
+     - MULT needed
+     - DP16KD needed
+   * - Top
+     - 1 to 9, plus R22
+     - all, R22 at 4 to 10 and 96 to 120
+     - 0
+     - 16
+     - host link, SDRAM controller, all twelve row buffers
+     - 0
+     - 16
+   * - Channel 0
+     - 10 to 28
+     - all, R22 at 13 to 93
+     - 52 (R10)
+     - 36 (R22)
+     - channel 0 without its row buffers
+     - 27
+     - 31
+   * - Channel 1
+     - 29 to 52
+     - all
+     - 52 (R34)
+     - 52 (R46)
+     - channel 1 without its row buffers, statistics multipliers of channels 2 and 3
+     - 29
+     - 31
+   * - Channel 2
+     - 53 to 76
+     - all, R58 at 4 to 59
+     - 26 (R58)
+     - 52 (R70)
+     - channel 2 without its row buffers, tone and gamut RAMs of channel 3
+     - 26
+     - 44
+   * - Channel 3
+     - 59 to 94
+     - R58 at 62 to 119, rows 77 to 94 elsewhere
+     - 26 (R58)
+     - 52 (R82)
+     - channel 3 without its row buffers, tone and gamut RAMs, and statistics multiplier
+     - 26
+     - 18
+
+Channel 3's tone and gamut need 26 multipliers, which takes the right part of R58,
+so those two units are placed up against channel 2, and their 13 block RAMs come from
+R70 next to them. The two statistics multipliers of the lower channels go to spare
+sites in R34. They compute one product a frame, with registers at both ends, so the
+distance costs nothing. R58 is then full, with no spare site. Any multiplier that
+synthesis adds in the lower channels moves to R34, which has 23 spare sites.
+
+The flow places the regions and the per-region counts are compared with the routed
+utilization in each full-size run record.
