@@ -72,3 +72,6 @@ clocks.
 .. include:: spec/crossings.rst
 .. include:: spec/sdram.rst
 .. include:: spec/resources.rst
+.. include:: spec/io_timing.rst
+.. include:: spec/figures.rst
+.. include:: spec/test_plan.rst

@@ -8,9 +8,10 @@ PLL and is timed the same way. Every other pair of domains is unrelated, and eve
 signal between them passes one of the crossings below.
 
 nextpnr does not honour set_false_path, so an unrelated crossing cannot simply be cut
-from the analysis. Instead the flow checks the routed delay of every crossing net
-against the bound in the table, by net name, and fails if a net is missing or over
-its bound. A single-bit synchronizer only needs its first stage reached well within
+from the analysis. Instead the first stage of every synchronizer is named cdc_meta,
+and the flow checks the routed delay into every such stage against the bound in the
+table. It fails if a listed crossing has no such net, if a net is over its bound, or
+if a path between unrelated clocks ends anywhere else. A single-bit synchronizer only needs its first stage reached well within
 a destination clock. A gray pointer needs its bits to arrive within one clock of the
 faster side, so that a sample never sees two bits changing. A bus held stable under a
 handshake needs to arrive before the synchronized control that releases it, which

@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working
+concrete cases through it and recomputing its budgets. R1 to R13 are the faults that
+review showed, each with its failing case. R14 to R16 are cases we found ourselves
+while writing the specification. A test marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - The first recursion form put the range weight on the update, so it held its old
+       level across a strong edge. A 4-stop step was still not followed after 100
+       half-resolution samples.
+     - high
+     - Edge-preserving form y = x - a w(abs(d)) d, carried as the residual
+       e[n] = phi(dx[n] + e[n-1]).
+     - model report cases r1_step_1.2, r1_step_1.8, r1_step_4 (exist). Base unit
+       testbench on the same cases (planned).
+   * - R2
+     - A limit on the loop input that was not exact. A ramp of 20 codes a sample into a
+       1000-code step drifted the state by 780 codes in 200 samples, and a falling ramp
+       wrapped the index and reversed the sign.
+     - high
+     - dx limited at plus or minus 769 (PHI_W + PHI_M + 1) outside the loop, index
+       within plus or minus 961, uploaded tables checked against both bounds.
+     - model report cases r2_rise, r2_fall (exist). Base unit testbench on the same
+       cases and range_table_bounds (planned).
+   * - R3
+     - proc is vout divided by two, and its parity against the reference pulse is
+       random at each PLL lock. Output timing moved by a sample between power-ups, or
+       Cb and Cr swapped after SAV.
+     - high
+     - The output unit records the parity and adds one vout cycle when needed.
+     - output_parity (planned)
+   * - R4
+     - The multiplier estimates counted one pixel per clock. At two pixels a clock a
+       24-bit fixed linear format needed 164 of 156 multipliers.
+     - high
+     - LF15 with an 11-bit mantissa operand, fixed coefficients as shift-and-add, 108
+       multipliers counted per unit.
+     - per-unit synthesis report (planned)
+   * - R5
+     - Equal horizontal bands left channel 3 with no multiplier row. Multipliers exist
+       only in rows R10, R34 and R58.
+     - medium
+     - Regions drawn from the site map with per-region counts. Channel 3's tone and
+       gamut take the right part of R58, and the lower statistics multipliers go to R34.
+     - floorplan against the routed utilization in the full-size run record (planned)
+   * - R6
+     - A one-row writer buffer is overwritten. A writer served last of eight waits
+       about 26 us, and the next row starts arriving after about 1 us.
+     - medium
+     - Two-row writer buffer, with a deadline of one row period.
+     - refresh_contention (planned), tb_sdram case_all_eight (exists)
+   * - R7
+     - The input FIFO was re-aligned only while the input clock was absent. After a vin
+       reset in mid-traffic the channel stayed black or showed a shifted picture.
+     - high
+     - Every entry to searching holds both pointers at zero and restarts them at the
+       input's and the processing frame starts.
+     - reset_vin0 to reset_vin3, reset_proc, pulled_input_clock_running,
+       pulled_input_clock_stop (planned)
+   * - R8
+     - Toggled slot and table indices split when one side was reset alone. A host
+       reset after an odd number of uploads put up to four channels on a stale or
+       half-written table.
+     - high
+     - No state in a toggle's parity across a reset. The table's user owns the live
+       index, the host writes only the idle half, slot indices return to zero at each
+       frame start.
+     - table_parity_resets (planned), host_link.m in make -C formal model (exists)
+   * - R9
+     - Lock at one frame start inside one window let a 59.94 Hz feed lock about every
+       40 s and flash partial frames, and an input at the window edge alternated
+       between locked and black.
+     - high
+     - Lock needs a line phase that held still while searching and a fill inside an
+       accept window 64 pairs narrower than the keep bounds. Valid flags clear on
+       drift.
+     - input_59_94, accept_window_edges (planned)
+   * - R10
+     - Trusting a header's length let a truncated 1,024-word upload swallow about 90
+       following register requests and commit headers as table entries.
+     - medium
+     - Per-type maximum length, payload check, whole-packet check before commit, hunt
+       resumed after the failed header.
+     - truncated_upload_traffic, malformed_descriptors (planned)
+   * - R11
+     - A register request that timed out could still complete later, so a retry acted
+       twice or a stale acknowledge answered the next request.
+     - medium
+     - Requests only while the target's ready is high, held until the acknowledge,
+       answered outcome unknown when a reset cuts them off, no retry.
+     - vin_register_near_timeout, first_access_after_reset (planned), reg_cdc.m in
+       make -C formal model (exists)
+   * - R12
+     - Precision sized from the wrong end. A 24-bit fixed format over 10,000 cd/m2
+       truncates BT.1886 codes 67 and 68 to PQ black.
+     - medium
+     - Formats derived from both limits, rounded, with a 10-bit mantissa.
+     - model report cases near_black and highlights (exist)
+   * - R13
+     - The plan reserved four bottom-edge pins of banks 3 and 6 that the package does
+       not have.
+     - low
+     - Sentence removed from the plan.
+     - make -C pins check (exists)
+   * - R14
+     - A truncated upload followed by a single register read and no other traffic.
+       The receiver took the read as upload payload and waited for the rest, so the
+       read was never answered.
+     - medium
+     - A partly received packet fails after RX_TIMEOUT host clocks without a word, and
+       the hunt resumes after its header, which finds the buffered read.
+     - truncated_upload_single_read (planned)
+   * - R15
+     - Output parity measured only at PLL lock. A reference that moved by one vout
+       cycle with the PLL locked, or a vout or proc reset alone, left the old
+       compensation, and the outputs moved by a sample.
+     - high
+     - Parity measured again at every alignment to a reference pulse and after each
+       vout or proc reset.
+     - output_parity, with both PLL phases, a one-cycle reference shift and each reset
+       alone (planned)
+   * - R16
+     - A processing reset during a curve-queue table copy. Without a rule the
+       channel could be left on a partial table or on a swap the host never saw.
+     - high
+     - The proc reset discards a pending swap and a partial load, the live index has no
+       reset, and the queue reports the live half it reads afterwards. The last
+       acknowledged table stays live.
+     - proc_reset_during_copy (planned), host_link.m in make -C formal model (exists)

@@ -1,0 +1,158 @@
+External interface timing
+-------------------------
+
+Every bus pin is registered in its I/O cell, so the FPGA's share of each budget is
+fixed by the cell and the clock network rather than by placement. Where a domain
+comes from a PLL whose feedback runs through the clock tree, the clock edge at the
+I/O cell lines up with the clock at the PLL's input pin, and the budget can be drawn
+against that pin. The video input clocks have no PLL, so their insertion delay is in
+the budget.
+
+Figures marked assumed are not taken from a data sheet of the part on the board.
+They are placeholders for the board's parts and traces, or for ECP5 I/O cell figures
+that we take from the routed design instead of the family data sheet (ECP5 and
+ECP5-5G Family Data Sheet, External Switching Characteristics). Each must be replaced
+by a real figure before the board is released, and the margin recomputed.
+
+Video input
+~~~~~~~~~~~
+
+Each input's receiver launches 20 data bits on its 148.5 MHz clock (6.734 ns), and
+the data and the clock travel together to one bank. The capture register sits in
+the I/O cell and is clocked by the same input clock through the primary network.
+Data launched on one edge are captured on the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Period
+     - 6.734 ns
+   * - Receiver output delay after its clock, minimum to maximum
+     - 0.5 to 2.5 ns (assumed)
+   * - Board skew between clock and any data bit
+     - plus or minus 0.2 ns (assumed)
+   * - Data window at the FPGA pins
+     - 6.734 - 2.0 - 0.4 = 4.33 ns
+   * - Clock insertion from the PCLK pin to the I/O cells, less the data pin's delay to its cell
+     - taken from the routed report
+   * - I/O register setup plus hold, with the spread across the bus
+     - 1.6 ns (assumed)
+   * - Margin, shared between setup and hold
+     - 2.73 ns
+
+Because the clock insertion is larger than the data path, a plain same-edge capture
+fails hold by about the insertion delay. The data input delay in the I/O cell must
+therefore be set so that the routed window lies inside the 4.33 ns the pins offer,
+and the routed report shows both setup and hold slack for every vin data bit.
+
+Video output
+~~~~~~~~~~~~
+
+The output registers in the I/O cells are clocked by vout, and the forwarded clock
+leaves through an ODDRX1F in the middle of the same bank. The clock is inverted, so
+its rising edge sits half a period after the data change at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Half period
+     - 3.367 ns
+   * - Skew between data pins and the forwarded clock pin within a bank
+     - plus or minus 0.3 ns (assumed)
+   * - Board skew
+     - plus or minus 0.2 ns (assumed)
+   * - Transmitter setup and hold
+     - 1.0 ns and 0.8 ns (assumed)
+   * - Setup margin
+     - 3.367 - 0.5 - 1.0 = 1.87 ns
+   * - Hold margin
+     - 3.367 - 0.5 - 0.8 = 2.07 ns
+
+Reference pulse
+~~~~~~~~~~~~~~~
+
+The reference frame pulse comes with the 148.5 MHz reference clock, and a copy of
+that clock feeds the LRC PLL, whose feedback makes the vout edge at the I/O cell
+line up with the reference clock at its pin. The pulse is captured in its I/O cell
+on vout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Period
+     - 6.734 ns
+   * - Pulse output delay after the reference clock, minimum to maximum
+     - 1.0 to 4.0 ns (assumed)
+   * - Board skew between the pulse and the clock copy
+     - plus or minus 0.3 ns (assumed)
+   * - PLL phase error and jitter
+     - plus or minus 0.2 ns (assumed)
+   * - I/O register setup and hold at the pin
+     - 0.8 ns and 0.8 ns (assumed)
+   * - Setup margin
+     - 6.734 - 4.0 - 0.5 - 0.8 = 1.43 ns
+   * - Hold margin
+     - 1.0 - 0.5 - 0.8 = -0.3 ns
+
+The hold margin is negative with these placeholders. A pulse captured one vout clock
+late still aligns the raster, but one clock late on one power-up and not on the next
+would move every output by a sample. Either the pulse source must hold its output
+for at least 1.6 ns after the clock, or the input delay of the pulse's I/O cell must
+be set to move the window, and the routed report must then show positive hold. This
+stays open until the board's pulse source is known.
+
+SDRAM
+~~~~~
+
+The SDRAM runs at 133.65 MHz (7.482 ns). Commands, address, mask and write data
+leave from I/O cell registers on the sdram clock, and the forwarded sdram_clk leaves
+through an ODDRX1F. Read data come back CAS latency 3 clocks after the read
+command. The SDRAM README derives the budget and the capture phase from the part's
+figures of the SDRAM section (tAC 5.4 ns, tOH 2.5 ns, tIS 1.5 ns, tIH 0.8 ns) and
+assumed board and I/O cell figures, and this specification takes its result.
+
+Bridge
+~~~~~~
+
+The bridge drives usb_clk at 100 MHz, and the ULC PLL's feedback lines the host
+clock up with it at the pin. The bridge's figures below are those we read for a
+245-style synchronous FIFO bus of this class (FT600Q-FT601Q IC Datasheet, FIFO bus
+timing). We could not confirm them from a complete copy of the data sheet, so they
+are marked assumed until the bridge on the board is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Period
+     - 10.0 ns
+   * - Bridge output delay after usb_clk (data, byte enables, RXF_N, TXE_N)
+     - 1.0 to 7.0 ns (assumed)
+   * - Bridge input setup and hold (data, byte enables, RD_N, WR_N, OE_N)
+     - 1.0 ns and 0.0 ns (assumed)
+   * - FPGA output delay from the I/O register with a compensated clock
+     - 1.5 to 5.0 ns (assumed)
+   * - FPGA input setup and hold at the pin
+     - 0.6 ns and 0.6 ns (assumed)
+   * - Board delay
+     - 0.2 to 0.5 ns (assumed)
+   * - Input setup margin
+     - 10.0 - 7.0 - 0.5 - 0.6 = 1.9 ns
+   * - Input hold margin
+     - 1.0 + 0.2 - 0.6 = 0.6 ns
+   * - Output setup margin
+     - 10.0 - 5.0 - 0.5 - 1.0 = 3.5 ns
+   * - Output hold margin
+     - 1.5 + 0.2 - 0.0 = 1.7 ns
+
+The bus is shared, so the transmit controller turns it around with one idle clock in
+each direction, with OE_N asserted and the FPGA's drivers off before the bridge
+drives, and the bridge's drivers off before the FPGA drives. The output enable
+register resets to not driving, so a host reset releases the bus at once.

@@ -1,0 +1,237 @@
+Test plan
+---------
+
+The top-level testbench drives all four inputs with reduced rasters, a behavioural
+SDRAM and bridge, and a host model that speaks the packet format. The bit-exact model
+is its reference for every output pixel. Each test below has the name it is run by.
+A test marked planned does not exist yet. Pass criteria are the rules and figures of
+the sections above and of the interface document, which the tests do not restate.
+
+Unless a test says otherwise, every top-level test runs with both values of the
+simulated PLL phase (SIM_PROC_PHASE 0 and 1), checks every output pair against the
+model, and checks that every register request and upload gets exactly one answer.
+
+Video and raster
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+     - Checks
+     - Status
+   * - offset_clocks
+     - each input clock offset from the reference by a different amount within 100 ppm,
+       inputs co-timed at the start
+     - every channel locks, D is the same on every co-timed channel, outputs match the
+       model
+     - planned
+   * - drifting_input
+     - one input drifts until its fill leaves the keep bounds, then is brought back
+     - only that output goes black, output timing is kept, it recovers within the
+       recovery bound
+     - planned
+   * - pulled_input_clock_stop
+     - one input clock stops in mid-frame and returns
+     - only that output is black, recovery within two frames, no shifted picture
+     - planned
+   * - pulled_input_clock_running
+     - one input's words are replaced by blanking with the clock running, then restored
+     - as pulled_input_clock_stop
+     - planned
+   * - corrupted_timing_codes
+     - single-bit errors in XYZ, two-bit errors, codes missing for fewer and for more
+       lines than VIN_CONTROL allows
+     - single-bit codes corrected and counted, two-bit codes counted, flywheel bridges
+       the gap, a longer gap gives lost and recovery
+     - planned
+   * - input_59_94
+     - one input whose line phase drifts nine clocks in eight lines, as a 59.94 Hz feed
+       does at full size
+     - that channel never locks and shows no picture
+     - planned
+   * - accept_window_edges
+     - one input one clock inside and one input one clock outside the accept window
+     - each stays in one state, locked and searching, for the whole run
+     - planned
+   * - output_parity
+     - both PLL phases, the reference pulse moved by one vout cycle with the PLL locked,
+       vout reset alone, proc reset alone
+     - SAV position in vout cycles from the reference pulse is the same in every case,
+       Cb is first after SAV, REF_REALIGNS counts each alignment
+     - planned
+   * - latency_full_size
+     - full-length Verilator run at 1920 x 1080, co-timed inputs
+     - D is within eight lines and the same on every channel, rates as stated
+     - planned, outside CI
+
+Host link
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+     - Checks
+     - Status
+   * - malformed_descriptors
+     - bad sync, bad header check, length over the type's maximum, wrong length for the
+       type, bad payload check, unknown type or queue, descriptor words out of rule
+     - each failed packet dropped, counted and answered as the host link section says,
+       the following packet answered, nothing committed
+     - planned
+   * - truncated_upload_traffic
+     - a 1032-word upload cut after 200 words, followed by 90 register requests
+     - every request answered, the table not committed
+     - planned
+   * - truncated_upload_single_read
+     - a 1032-word upload cut after 200 words, followed by one register read and nothing
+       else
+     - the read is answered after RX_TIMEOUT, the upload fails with cause 3
+     - planned
+   * - range_table_bounds
+     - uploads with abs(phi) = 193 at one entry, and with phi = 1 at d = 577
+     - each load broken and its commit rejected, the live table unchanged
+     - planned
+   * - interrupts
+     - causes raised from every domain, cleared in every order, one cause raised in the
+       clock of a clear
+     - one interrupt packet per arming, none lost, none with an empty bitmap
+     - planned
+
+Resets
+~~~~~~
+
+Every domain's reset is tested alone, in mid-traffic (video running on all channels,
+register requests in flight and an upload in progress), followed by a register access
+in the first cycle after the reset ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+     - Checks
+     - Status
+   * - reset_vin0 to reset_vin3
+     - DOMAIN_RESET bit of one input, in mid-frame
+     - only that output black, recovery within two frames, no shift, VIN registers at
+       their reset values
+     - planned
+   * - reset_proc
+     - DOMAIN_RESET bit 0 in mid-frame, with an upload's commit pending
+     - outputs black with timing kept, the pending swap and partial load discarded, the
+       live tables kept, every channel recovers
+     - planned
+   * - reset_vout
+     - DOMAIN_RESET bit 1 in mid-frame
+     - outputs return aligned to the reference with the same latency, locks kept
+     - planned
+   * - reset_sdram
+     - DOMAIN_RESET bit 2 during row transfers
+     - base valid cleared on every channel, global curve until a new base is written,
+       video uninterrupted
+     - planned
+   * - reset_host
+     - reset of the host domain during register traffic and a curve-queue copy
+     - video and live tables unchanged, DOMAIN_RESET released, the partial load
+       discarded
+     - planned
+   * - first_access_after_reset
+     - a register access in the first cycle after each of the resets above ends
+     - answered with outcome 0 or 3, and outcome 2 never for an access that did not act
+     - planned
+   * - table_parity_resets
+     - host, proc and sdram resets each alone after an odd number of commits on one
+       channel
+     - every channel keeps the table of its last performed swap, the other channels'
+       video unchanged
+     - planned
+   * - proc_reset_during_copy
+     - a proc reset during the entry writes, between commit and frame start, and
+       after the frame start, in three runs
+     - the last acknowledged table stays live, the status descriptor gives result 4,
+       0 and 0 as the resets section says, with the right live half
+     - planned
+   * - vin_register_near_timeout
+     - a VIN_CONTROL write while that input's clock is pulled, with the clock returning
+       about when the request is cut off
+     - answered exactly once, acts at most once
+     - planned
+
+The protocol models' counterexamples become directed tests of the same kind. They
+are host_reset_then_write (C1), proc_reset_read_in_flight (C2),
+proc_reset_every_phase (C3), vin0_reset_write_in_flight (C4),
+upload_with_register_writes (C5), upload_with_register_writes_reset (C5 with reset)
+and host_reset_during_copy (C6), all planned, with the stimulus and checks that the
+formal README gives.
+
+SDRAM
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stimulus
+     - Checks
+     - Status
+   * - refresh_contention
+     - all eight ports requested in one clock with a refresh due, the last writer
+       served last, repeated every row period
+     - SDRAM model contents match the model's base layers, no deadline miss,
+       SDRAM_MAX_WAIT within the worst-case wait
+     - planned
+   * - sdram_deadline_miss
+     - the SDRAM model stalls one transfer past its deadline
+     - SDRAM_MISSES counts it, port_error raised for a frame, base valid cleared
+     - planned
+   * - tb_sdram case_all_eight, case_reset, case_misses
+     - unit testbench of the controller with its own SDRAM model
+     - as the SDRAM README states
+     - exists
+
+Model, synthesis and flow
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test or run
+     - Checks
+     - Status
+   * - model report, every case of tests/cases/cases.txt
+     - 99% of pixels within one 10-bit code of the reference, misses listed, hue drift
+       reported, R1 steps followed within the report's stated samples
+     - exists
+   * - model report on a corrupted table
+     - the report fails
+     - exists
+   * - base, colour and SDRAM unit testbenches against the model
+     - bit-exact unit outputs on the R1 and R2 cases and the charts
+     - planned
+   * - make -C formal model, make -C formal planted
+     - both protocol models pass, each planted bug is caught
+     - exists
+   * - make -C pins check
+     - every pin legal, every bad table rejected
+     - exists
+   * - per-unit synthesis report
+     - multipliers and block RAMs per unit against the resources section
+     - planned
+   * - netlist smoke test
+     - the reduced-raster smoke test passes on the synthesized netlist
+     - planned
+   * - four-state run
+     - a short Icarus run shows no unknown value on any control output after reset
+     - planned
+   * - coverage
+     - the testbench covers 90% of the RTL's lines
+     - planned
+   * - routed runs on four seeds
+     - every clock meets setup and hold on the committed seed and on one of three
+       others, the loop slack on its own line, every crossing within its bound, the
+       floorplan counts against the routed utilization
+     - planned, outside CI
