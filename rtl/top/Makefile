@@ -1,0 +1,19 @@
+# Lint and synthesis of the device top from rtl/top/files.f
+ROOT      := $(abspath ../..)
+BUILD_DIR ?= $(ROOT)/build/video
+DATDIR    := $(shell yosys-config --datdir)
+
+.PHONY: lint synth
+
+lint:
+	cd $(ROOT) && verilator --lint-only -Wall rtl/top/lint.vlt -f rtl/top/files.f --top-module itm_top
+
+synth: $(BUILD_DIR)
+	cd $(ROOT) && yosys -q -l $(BUILD_DIR)/synth.log -p "\
+	  read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_slang -v $(DATDIR)/ecp5/cells_bb.v -f rtl/top/files.f --top itm_top; \
+	  synth_ecp5 -nowidelut -top itm_top -json $(BUILD_DIR)/itm_top.json; \
+	  tee -q -o $(BUILD_DIR)/stat.txt stat"
+
+$(BUILD_DIR):
+	mkdir -p $@

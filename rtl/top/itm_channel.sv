@@ -1,0 +1,179 @@
+// One channel from its input pins' clock to its output word.
+// The video input unit reads its FIFO on the shared processing raster and hands 4:4:4
+// pairs to linearize, the base layer, tone and gamut expansion in turn, each of fixed
+// latency with the raster flags alongside. Statistics watch the log luminance at the
+// linearize output. The output unit realigns its own raster to the frame flag that
+// comes out of gamut expansion and blacks the picture unless the channel is locked.
+module itm_channel
+  import itm_pkg::*;
+#(
+  parameter string TABLE_DIR = "rtl/tables"
+) (
+  // Input clock
+  input  logic              vin_clk,
+  input  logic              vin_rst,
+  input  logic [19:0]       vin_word,
+  input  logic              vin_rq_valid,
+  input  logic              vin_rq_write,
+  input  logic [16:0]       vin_rq_addr,
+  input  logic [31:0]       vin_rq_wdata,
+  output logic              vin_rs_valid,
+  output logic [31:0]       vin_rs_rdata,
+  output logic [2:0]        vin_rs_status,
+
+  // Processing clock
+  input  logic              clk,
+  input  logic              rst,
+  input  raster_t           raster,
+  input  logic [10:0]       raster_column,
+  input  logic [11:0]       h_total,
+  input  logic [11:0]       h_active,
+  input  logic [10:0]       v_total,
+  input  logic [10:0]       v_active,
+  input  logic [10:0]       v_start,
+  input  logic [3:0]        control,
+  input  logic [9:0]        contrast_gain,
+  input  logic [11:0]       chroma_gain,
+  input  logic [15:0]       knee_default,
+  input  logic [15:0]       knee_min,
+  input  logic [15:0]       knee_max,
+  input  logic [15:0]       hl_fraction,
+  input  logic [15:0]       target_peak,
+  input  logic              curve_wr,
+  input  logic [9:0]        curve_addr,
+  input  logic [15:0]       curve_data,
+  input  logic              curve_select,
+  output logic              curve_live,
+  input  logic              range_wr,
+  input  logic [10:0]       range_addr,
+  input  logic [8:0]        range_data,
+  input  logic              range_select,
+  output logic              range_live,
+  input  logic [5:0]        hist_addr,
+  output logic [31:0]       hist_data,
+  output curve_param_t      params,
+  output lock_state_t       lock_state,
+  output logic              search_entry,
+  output logic              lock_change,
+  output logic [10:0]       fill_at_frame,
+  output logic              base_valid,
+  output logic              clock_active,
+
+  // SDRAM clock, writer and reader ports
+  input  logic              sdram_clk,
+  input  logic              sdram_rst,
+  output logic [1:0]        port_req,
+  output logic [1:0][9:0]   port_row,
+  output logic [1:0][8:0]   port_words,
+  input  logic [1:0]        port_done,
+  input  logic [8:0]        xfer_col,
+  input  logic [1:0]        xfer_rd,
+  output logic [1:0][15:0]  xfer_rdata,
+  input  logic [1:0]        xfer_wr,
+  input  logic [15:0]       xfer_wdata,
+  input  logic              port_error,
+
+  // Output clock
+  input  logic              vout_clk,
+  input  logic              vout_rst,
+  input  logic              proc_phase,
+  input  logic              delay_select,
+  output logic [19:0]       vout_word
+);
+
+  logic enable, hlg, local_contrast, force_black, channel_ok;
+
+  assign enable         = control[0];
+  assign hlg            = control[1];
+  assign local_contrast = control[2];
+  assign force_black    = control[3];
+  assign channel_ok     = lock_state == LOCK_LOCKED;
+
+  // Video input
+  raster_t      input_raster;
+  yuv444_pair_t input_pixels;
+
+  video_input video_in (
+    .vin_clk(vin_clk), .vin_rst(vin_rst), .vin_word(vin_word),
+    .vin_rq_valid(vin_rq_valid), .vin_rq_write(vin_rq_write), .vin_rq_addr(vin_rq_addr),
+    .vin_rq_wdata(vin_rq_wdata), .vin_rs_valid(vin_rs_valid), .vin_rs_rdata(vin_rs_rdata),
+    .vin_rs_status(vin_rs_status),
+    .clk(clk), .rst(rst), .enable(enable), .raster(raster), .raster_column(raster_column),
+    .clock_active(clock_active), .lock_state(lock_state), .search_entry(search_entry),
+    .fill_at_frame(fill_at_frame), .raster_out(input_raster), .pixels_out(input_pixels)
+  );
+
+  lock_state_t lock_state_last;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lock_state_last <= LOCK_LOST;
+      lock_change     <= 1'b0;
+    end else begin
+      lock_state_last <= lock_state;
+      lock_change     <= lock_state != lock_state_last;
+    end
+
+  // Linearize and statistics
+  chan_bus_t linear_bus;
+
+  linearize #(.TABLE_DIR(TABLE_DIR)) linear (
+    .clk(clk), .rst(rst), .raster_in(input_raster), .pixels_in(input_pixels),
+    .bus_out(linear_bus)
+  );
+
+  stats statistics (
+    .clk(clk), .rst(rst), .raster_in(linear_bus.r), .logy_in(linear_bus.logy),
+    .channel_ok(channel_ok), .knee_min(knee_min), .knee_max(knee_max),
+    .hl_fraction(hl_fraction), .params(params), .hist_addr(hist_addr),
+    .hist_data(hist_data)
+  );
+
+  // Base layer
+  chan_bus_t base_bus;
+
+  base_layer base (
+    .clk(clk), .rst(rst), .bus_in(linear_bus), .bus_out(base_bus),
+    .channel_ok(channel_ok), .h_active(h_active), .v_active(v_active),
+    .range_wr(range_wr), .range_addr(range_addr), .range_data(range_data),
+    .range_select(range_select), .range_live(range_live), .base_valid(base_valid),
+    .sdram_clk(sdram_clk), .sdram_rst(sdram_rst),
+    .port_req(port_req), .port_row(port_row), .port_words(port_words),
+    .port_done(port_done), .xfer_col(xfer_col), .xfer_rd(xfer_rd),
+    .xfer_wr(xfer_wr), .xfer_wdata(xfer_wdata), .port_error(port_error),
+    .xfer_rdata(xfer_rdata)
+  );
+
+  // Tone and gamut expansion
+  raster_t                tone_raster;
+  logic [1:0][2:0][14:0]  tone_rgb;
+
+  tone #(.TABLE_DIR(TABLE_DIR)) tone_expansion (
+    .clk(clk), .rst(rst), .bus_in(base_bus), .params(params),
+    .contrast_gain(contrast_gain), .local_contrast(local_contrast),
+    .knee_default(knee_default), .target_peak(target_peak),
+    .curve_select(curve_select), .curve_live(curve_live),
+    .curve_wr(curve_wr), .curve_addr(curve_addr), .curve_data(curve_data),
+    .raster_out(tone_raster), .rgb_out(tone_rgb)
+  );
+
+  raster_t      gamut_raster;
+  yuv422_pair_t gamut_pixels;
+
+  gamut gamut_expansion (
+    .clk(clk), .rst(rst), .raster_in(tone_raster), .rgb_in(tone_rgb),
+    .chroma_gain(chroma_gain), .hlg(hlg),
+    .raster_out(gamut_raster), .pixels_out(gamut_pixels)
+  );
+
+  // Output
+  video_output video_out (
+    .clk(clk), .rst(rst), .raster_in(gamut_raster), .pixels_in(gamut_pixels),
+    .black(~channel_ok | force_black | ~enable),
+    .h_total(h_total), .h_active(h_active), .v_total(v_total), .v_active(v_active),
+    .v_start(v_start),
+    .vout_clk(vout_clk), .vout_rst(vout_rst), .proc_phase(proc_phase),
+    .delay_select(delay_select), .word_out(vout_word)
+  );
+
+endmodule

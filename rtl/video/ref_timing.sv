@@ -1,0 +1,158 @@
+// Reference timing in the output clock.
+// A frame counter runs on H_TOTAL x V_TOTAL and is moved onto the reference pulse
+// whenever a pulse finds it anywhere but at its origin. Each origin sends a strobe of
+// two output clocks to the processing raster, so exactly one processing edge sees it.
+// Which of the two it was is recorded, and the outputs add one output clock when the
+// processing edge came first, so the pin timing does not depend on the clock parity.
+module ref_timing
+  import itm_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        ref_frame_sample,
+  input  logic        proc_toggle,
+  input  logic [11:0] h_total,
+  input  logic [10:0] v_total,
+
+  output logic        proc_phase,
+  output logic        frame_strobe,
+  output logic        delay_select,
+  output logic        realign_event,
+
+  // Only the offset within the domain is decoded, because the crossing routes by
+  // domain, and a write uses only the bits of its register.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        rq_valid,
+  input  logic        rq_write,
+  input  logic [16:0] rq_addr,
+  input  logic [31:0] rq_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        rs_valid,
+  output logic [31:0] rs_rdata,
+  output logic [2:0]  rs_status
+);
+
+  // Processing clock phase
+  // proc_toggle comes from a processing register and is timed as a related-clock
+  // path. proc_phase is high in the output cycle that ends on a processing edge.
+  logic toggle_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      toggle_seen <= 1'b0;
+      proc_phase  <= 1'b0;
+    end else begin
+      toggle_seen <= proc_toggle;
+      proc_phase  <= proc_toggle != toggle_seen;
+    end
+
+  // Reference pulse
+  logic [2:0] pulse_delay;
+  logic       pulse;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pulse_delay <= '0;
+    else     pulse_delay <= {pulse_delay[1:0], ref_frame_sample};
+
+  assign pulse = pulse_delay[1] & ~pulse_delay[2];
+
+  // Frame counter
+  logic [11:0] column, column_last;
+  logic [10:0] line, line_last;
+  logic        at_origin, origin, realign;
+
+  assign at_origin = (column == 12'd0) & (line == 11'd0);
+  assign origin    = at_origin | pulse;
+  assign realign   = pulse & ~at_origin;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      column      <= '0;
+      line        <= '0;
+      column_last <= 12'd2199;
+      line_last   <= 11'd1124;
+    end else begin
+      if (origin) begin
+        column      <= 12'd1;
+        line        <= 11'd0;
+        column_last <= h_total - 12'd1;
+        line_last   <= v_total - 11'd1;
+      end else if (column == column_last) begin
+        column <= '0;
+        line   <= (line == line_last) ? 11'd0 : line + 11'd1;
+      end else begin
+        column <= column + 12'd1;
+      end
+    end
+
+  // Strobe and parity
+  logic       strobe_hold, parity;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      frame_strobe  <= 1'b0;
+      strobe_hold   <= 1'b0;
+      parity        <= 1'b0;
+      delay_select  <= 1'b0;
+      realign_event <= 1'b0;
+    end else begin
+      frame_strobe  <= origin | strobe_hold;
+      strobe_hold   <= origin;
+      realign_event <= realign;
+      if (origin) begin
+        parity       <= proc_phase;
+        delay_select <= ~proc_phase;
+      end
+    end
+
+  // Reference status
+  logic [1:0]  frames_without_pulse;
+  logic        pulse_seen, aligned;
+  logic [31:0] realigns;
+
+  assign pulse_seen = frames_without_pulse != 2'd2;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      frames_without_pulse <= 2'd2;
+      aligned              <= 1'b0;
+      realigns             <= '0;
+    end else begin
+      if (pulse)
+        frames_without_pulse <= '0;
+      else if (at_origin & pulse_seen)
+        frames_without_pulse <= frames_without_pulse + 2'd1;
+
+      if (pulse)
+        aligned <= at_origin;
+      else if (~pulse_seen)
+        aligned <= 1'b0;
+
+      if (realign) realigns <= realigns + 32'd1;
+    end
+
+  // Register target
+  localparam logic [7:0] REF_STATUS   = 8'h00;
+  localparam logic [7:0] REF_REALIGNS = 8'h01;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rs_valid  <= 1'b0;
+      rs_rdata  <= '0;
+      rs_status <= RB_OK;
+    end else begin
+      rs_valid  <= rq_valid;
+      rs_rdata  <= '0;
+      rs_status <= RB_OK;
+      if (rq_valid) begin
+        case (rq_addr[7:0])
+          REF_STATUS:   rs_rdata <= {29'd0, parity, aligned, pulse_seen};
+          REF_REALIGNS: rs_rdata <= realigns;
+          default:      rs_status <= RB_DECODE;
+        endcase
+        if (rq_write && (rq_addr[7:0] == REF_STATUS || rq_addr[7:0] == REF_REALIGNS))
+          rs_status <= RB_REJECTED;
+      end
+    end
+
+endmodule

@@ -1,0 +1,191 @@
+// Output unit of one channel.
+// An output raster in the processing clock is set by the frame flag that arrives with
+// the channel's pixels, so it follows the channel latency without knowing it. Each
+// processing clock builds one pair of 20-bit words with EAV, line number, CRC, SAV,
+// blanking and active video, and the output clock sends the two words in turn. The
+// word after the pair is delayed by one more output clock when delay_select is set.
+module video_output
+  import itm_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  raster_t      raster_in,
+  input  yuv422_pair_t pixels_in,
+  input  logic         black,
+  // Line lengths are even in samples, so bit 0 is not used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]  h_total,
+  input  logic [11:0]  h_active,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [10:0]  v_total,
+  input  logic [10:0]  v_active,
+  input  logic [10:0]  v_start,
+
+  input  logic         vout_clk,
+  input  logic         vout_rst,
+  input  logic         proc_phase,
+  input  logic         delay_select,
+  output logic [19:0]  word_out
+);
+
+  localparam logic [9:0] Y_BLACK = 10'h040;
+  localparam logic [9:0] C_BLACK = 10'h200;
+
+  // CRC-18 per channel
+  // x^18 + x^5 + x^4 + 1, zero at the first active word, bits fed LSB first.
+  function automatic logic [17:0] crc_word(input logic [17:0] crc, input logic [9:0] data);
+    logic [17:0] next;
+    logic        feedback;
+    next = crc;
+    for (int i = 0; i < 10; i++) begin
+      feedback = data[i] ^ next[0];
+      next = next >> 1;
+      if (feedback) next = next ^ 18'h23000;
+    end
+    return next;
+  endfunction
+
+  function automatic logic [9:0] xyz(input logic v, input logic h);
+    return {1'b1, 1'b0, v, h, v ^ h, h, v, v ^ h, 2'b00};
+  endfunction
+
+  // Output raster
+  logic [10:0] column, line;
+  logic [10:0] column_last, column_first, line_last, line_first, line_end;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      column       <= '0;
+      line         <= '0;
+      column_last  <= 11'd1099;
+      column_first <= 11'd140;
+      line_last    <= 11'd1124;
+      line_first   <= 11'd41;
+      line_end     <= 11'd1121;
+    end else if (raster_in.frame) begin
+      column       <= column_first + 11'd1;
+      line         <= line_first;
+      column_last  <= h_total[11:1] - 11'd1;
+      column_first <= h_total[11:1] - h_active[11:1];
+      line_last    <= v_total - 11'd1;
+      line_first   <= v_start;
+      line_end     <= v_start + v_active;
+    end else if (column == column_last) begin
+      column <= '0;
+      line   <= (line == line_last) ? 11'd0 : line + 11'd1;
+    end else begin
+      column <= column + 11'd1;
+    end
+
+  // Pair slots
+  // The EAV, line number and SAV at the start of a line belong to that line, and the
+  // CRC covers the previous line's active words up to the line number.
+  logic        active_line, active_column, vertical;
+  logic [10:0] line_number;
+
+  assign active_line   = line >= line_first && line < line_end;
+  assign active_column = column >= column_first;
+  assign vertical      = ~active_line;
+  assign line_number   = line + 11'd1;
+
+  logic [1:0][9:0] y_words, c_words;
+  logic [17:0]     y_crc, c_crc;
+
+  always_comb begin
+    y_words = '{Y_BLACK, Y_BLACK};
+    c_words = '{C_BLACK, C_BLACK};
+    if (raster_in.frame | active_column) begin
+      if (active_line & ~black) begin
+        y_words = pixels_in.y;
+        c_words = '{pixels_in.cr, pixels_in.cb};
+      end
+    end else if (column == 11'd0) begin
+      y_words = '{10'h000, 10'h3FF};
+      c_words = '{10'h000, 10'h3FF};
+    end else if (column == 11'd1) begin
+      y_words = '{xyz(vertical, 1'b1), 10'h000};
+      c_words = '{xyz(vertical, 1'b1), 10'h000};
+    end else if (column == 11'd2) begin
+      y_words = '{{1'b1, 3'b000, line_number[10:7], 2'b00},
+                  {~line_number[6], line_number[6:0], 2'b00}};
+      c_words = y_words;
+    end else if (column == 11'd3) begin
+      y_words = '{{~y_crc[17], y_crc[17:9]}, {~y_crc[8], y_crc[8:0]}};
+      c_words = '{{~c_crc[17], c_crc[17:9]}, {~c_crc[8], c_crc[8:0]}};
+    end else if (column == column_first - 11'd2) begin
+      y_words = '{10'h000, 10'h3FF};
+      c_words = '{10'h000, 10'h3FF};
+    end else if (column == column_first - 11'd1) begin
+      y_words = '{xyz(vertical, 1'b0), 10'h000};
+      c_words = '{xyz(vertical, 1'b0), 10'h000};
+    end
+  end
+
+  // CRC
+  logic crc_first, crc_take;
+
+  assign crc_first = raster_in.frame | (column == column_first);
+  assign crc_take  = raster_in.frame | active_column | (column <= 11'd2);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      y_crc <= '0;
+      c_crc <= '0;
+    end else if (crc_take) begin
+      y_crc <= crc_word(crc_word(crc_first ? 18'd0 : y_crc, y_words[0]), y_words[1]);
+      c_crc <= crc_word(crc_word(crc_first ? 18'd0 : c_crc, c_words[0]), c_words[1]);
+    end
+
+`ifndef SYNTHESIS
+  // Raster agreement
+  // Once the first frame flag has set the output raster, every flag arriving with
+  // the pixels must match the raster's own view of the position.
+  logic raster_set;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) raster_set <= 1'b0;
+    else if (raster_in.frame) raster_set <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (raster_set) begin
+      assert (raster_in.active == (active_line & active_column))
+        else $error("output raster disagrees with the active flag");
+      assert (raster_in.line == (active_line & (column == column_first)))
+        else $error("output raster disagrees with the line flag");
+      assert (raster_in.last == (active_line & (column == column_last)))
+        else $error("output raster disagrees with the last flag");
+      assert (raster_in.vblank == ~active_line)
+        else $error("output raster disagrees with the vblank flag");
+    end
+`endif
+
+  // Pair register
+  logic [1:0][19:0] pair_words;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) pair_words <= '{{Y_BLACK, C_BLACK}, {Y_BLACK, C_BLACK}};
+    else     pair_words <= '{{y_words[1], c_words[1]}, {y_words[0], c_words[0]}};
+
+  // Serializer
+  // The pair register is read in the output cycle after a processing edge, a
+  // related-clock path of one output period.
+  logic [19:0] second_word, word_now, word_late;
+
+  always_ff @(posedge vout_clk or posedge vout_rst)
+    if (vout_rst) begin
+      second_word <= {Y_BLACK, C_BLACK};
+      word_now    <= {Y_BLACK, C_BLACK};
+      word_late   <= {Y_BLACK, C_BLACK};
+    end else begin
+      if (~proc_phase) begin
+        word_now    <= pair_words[0];
+        second_word <= pair_words[1];
+      end else begin
+        word_now <= second_word;
+      end
+      word_late <= word_now;
+    end
+
+  assign word_out = delay_select ? word_late : word_now;
+
+endmodule

@@ -1,0 +1,245 @@
+// Timing-reference decoder and flywheel for one video input.
+// We look for 3FF 000 000 XYZ on the Y words, check the protection bits of XYZ and
+// correct a single-bit error when that is enabled. Line and active lengths are learned
+// from the codes, and once two lines agree the position counter runs free, so a code
+// is only accepted at its predicted place and a missing or damaged one is bridged for
+// flywheel_lines lines. Active words leave as Y0 Cb Y1 Cr pairs.
+module vin_decode
+  import itm_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [19:0]  word,
+  input  logic         correct_enable,
+  input  logic [3:0]   flywheel_lines,
+  output logic         pair_valid,
+  output yuv422_pair_t pair,
+  output logic         pair_frame,
+  output logic         line_toggle,
+  output logic         locked,
+  output logic         flywheel_running,
+  output logic [11:0]  line_length,
+  output logic         code_corrected,
+  output logic         code_uncorrectable
+);
+
+  // XYZ check
+  // The eight legal codes over bits 9:2 are at least four bits apart, so one flipped
+  // bit has exactly one nearest code and two flipped bits have none.
+  typedef struct packed {
+    logic       exact;
+    logic       close;
+    logic [2:0] fvh;
+  } xyz_result_t;
+
+  function automatic xyz_result_t xyz_check(input logic [7:0] bits);
+    xyz_result_t result;
+    logic [7:0] legal;
+    logic f, v, h;
+    result = '0;
+    for (int code = 0; code < 8; code++) begin
+      f = code[2];
+      v = code[1];
+      h = code[0];
+      legal = {1'b1, f, v, h, v ^ h, f ^ h, f ^ v, f ^ v ^ h};
+      if (bits == legal) begin
+        result.exact = 1'b1;
+        result.fvh = code[2:0];
+      end else if ($countones(bits ^ legal) == 1) begin
+        result.close = 1'b1;
+        result.fvh = code[2:0];
+      end
+    end
+    return result;
+  endfunction
+
+  // Word pipeline
+  logic [19:0] word_1;
+  logic [3:0]  y_ones;
+  logic [2:0]  y_zeros;
+
+  always_ff @(posedge clk) begin
+    word_1  <= word;
+    y_ones  <= {y_ones[2:0], word[19:10] == 10'h3FF};
+    y_zeros <= {y_zeros[1:0], word[19:10] == 10'h000};
+  end
+
+  // Code detection
+  logic        code_seen;
+  xyz_result_t xyz;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      code_seen <= 1'b0;
+      xyz       <= '0;
+    end else begin
+      code_seen <= y_ones[3] & y_zeros[2] & y_zeros[1];
+      xyz       <= xyz_check(word_1[19:12]);
+    end
+
+  logic code_good, sav_seen, eav_seen;
+
+  assign code_good = xyz.exact | (xyz.close & correct_enable);
+  assign sav_seen  = code_seen & code_good & ~xyz.fvh[0];
+  assign eav_seen  = code_seen & code_good & xyz.fvh[0];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      code_corrected     <= 1'b0;
+      code_uncorrectable <= 1'b0;
+    end else begin
+      code_corrected     <= code_seen & ~xyz.exact & xyz.close & correct_enable;
+      code_uncorrectable <= code_seen & ~xyz.exact & ~xyz.close;
+    end
+
+  // Horizontal flywheel
+  // position is the place of word_1 counted from the first word after SAV.
+  // Two equal SAV-to-SAV intervals, each with an EAV inside, acquire the timing.
+  logic [11:0] position, candidate, active_length, line_last;
+  logic        sav_before, candidate_valid, eav_in_line;
+  logic [3:0]  misses;
+  logic        line_start, acquire;
+
+  assign line_start = locked & (position == 12'd0);
+  assign acquire    = ~locked & sav_seen & candidate_valid & eav_in_line
+                      & (position == candidate);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      locked        <= 1'b0;
+      position      <= '0;
+      candidate       <= '0;
+      sav_before      <= 1'b0;
+      candidate_valid <= 1'b0;
+      eav_in_line     <= 1'b0;
+      active_length   <= '0;
+      line_length     <= '0;
+      line_last       <= '0;
+      misses          <= '0;
+    end else if (locked) begin
+      position <= (position == line_last) ? 12'd0 : position + 12'd1;
+
+      if (line_start) begin
+        if (sav_seen) begin
+          misses <= '0;
+        end else if (misses >= flywheel_lines) begin
+          locked          <= 1'b0;
+          sav_before      <= 1'b0;
+          candidate_valid <= 1'b0;
+          misses          <= '0;
+        end else begin
+          misses <= misses + 4'd1;
+        end
+      end
+    end else begin
+      if (sav_seen)
+        position <= 12'd1;
+      else if (position != 12'hFFF)
+        position <= position + 12'd1;
+
+      if (eav_seen) begin
+        active_length <= position - 12'd4;
+        eav_in_line   <= 1'b1;
+      end
+
+      if (sav_seen) begin
+        sav_before      <= 1'b1;
+        eav_in_line     <= 1'b0;
+        candidate       <= position;
+        candidate_valid <= sav_before & eav_in_line;
+        if (acquire) begin
+          locked      <= 1'b1;
+          line_length <= position;
+          line_last   <= position - 12'd1;
+        end
+      end
+    end
+
+  assign flywheel_running = locked & (misses != 4'd0);
+
+  // Vertical flywheel
+  // Lines count from the first active line. A missing SAV takes its V bit from the
+  // line counts of the last frame, so the frame start survives a bridged line too.
+  logic [10:0] line_index, active_lines, frame_lines;
+  logic        vertical_blank, first_line, last_active, last_line;
+  logic        new_line, v_next, frame_start;
+
+  // While unlocked the V bit still follows the codes, so that acquiring on the first
+  // active line is recognised as a frame start and acquiring later is not.
+  assign new_line = line_start | acquire;
+
+  always_comb begin
+    if (sav_seen)
+      v_next = xyz.fvh[1];
+    else if (~vertical_blank & last_active)
+      v_next = 1'b1;
+    else if (vertical_blank & last_line)
+      v_next = 1'b0;
+    else
+      v_next = vertical_blank;
+  end
+
+  assign frame_start = vertical_blank & ~v_next;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      line_index     <= '0;
+      active_lines   <= '0;
+      frame_lines    <= '0;
+      vertical_blank <= 1'b1;
+      first_line     <= 1'b0;
+      last_active    <= 1'b0;
+      last_line      <= 1'b0;
+      line_toggle    <= 1'b0;
+    end else begin
+      last_active <= line_index + 11'd1 == active_lines;
+      last_line   <= line_index + 11'd1 == frame_lines;
+
+      if (new_line) begin
+        line_toggle    <= ~line_toggle;
+        vertical_blank <= v_next;
+        first_line     <= frame_start;
+        line_index     <= frame_start ? 11'd0 : line_index + 11'd1;
+        if (frame_start & sav_seen)
+          frame_lines <= line_index + 11'd1;
+        if (~vertical_blank & v_next & sav_seen)
+          active_lines <= line_index + 11'd1;
+      end else if (~locked & sav_seen) begin
+        vertical_blank <= xyz.fvh[1];
+        first_line     <= 1'b0;
+      end
+    end
+
+  // Pair assembly
+  logic [19:0] out_word, even_word;
+  logic [11:0] out_position;
+  logic        out_locked;
+
+  always_ff @(posedge clk) begin
+    out_word     <= word_1;
+    out_position <= acquire ? 12'd0 : position;
+    if (~out_position[0])
+      even_word <= out_word;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) out_locked <= 1'b0;
+    else     out_locked <= locked | acquire;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pair_valid <= 1'b0;
+      pair_frame <= 1'b0;
+    end else begin
+      pair_valid <= out_locked & ~vertical_blank & out_position[0]
+                    & (out_position < active_length);
+      pair_frame <= first_line & (out_position == 12'd1);
+    end
+
+  always_ff @(posedge clk) begin
+    pair.y  <= {out_word[19:10], even_word[19:10]};
+    pair.cb <= even_word[9:0];
+    pair.cr <= out_word[9:0];
+  end
+
+endmodule
