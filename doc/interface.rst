@@ -6,6 +6,130 @@ boundaries between units. The package ``rtl/common/itm_pkg.sv`` carries the same
 types and addresses for the RTL. The pin assignment itself is in the pin table
 (``pins/pins.csv``) and is not repeated here.
 
+Device ports
+------------
+
+Every bus pin is registered in its I/O cell. The clock column names the domain whose
+clock launches or captures the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Standard
+     - Clock
+     - Meaning
+   * - vin0_clk to vin3_clk
+     - 1 each
+     - in
+     - LVCMOS18
+     -
+     - 148.5 MHz clock of each video input, on a PCLK pin of its bank
+   * - vin0_data to vin3_data
+     - 20 each
+     - in
+     - LVCMOS18
+     - vin c
+     - video word, Y in 19:10, C in 9:0, captured on the rising edge
+   * - vout0_clk to vout3_clk
+     - 1 each
+     - out
+     - LVCMOS18
+     - vout
+     - forwarded 148.5 MHz clock, rising edge in the middle of each data word
+   * - vout0_data to vout3_data
+     - 20 each
+     - out
+     - LVCMOS18
+     - vout
+     - video word with EAV, SAV, line number and CRC words
+   * - ref_clk_lrc, ref_clk_urc
+     - 1 each
+     - in
+     - LVCMOS18, LVCMOS33
+     -
+     - 148.5 MHz reference copies into the LRC and URC PLLs
+   * - ref_frame
+     - 1
+     - in
+     - LVCMOS18
+     - vout
+     - reference frame pulse, whose rising edge marks the start of each reference frame
+   * - sdram_clk
+     - 1
+     - out
+     - LVCMOS33
+     - sdram
+     - forwarded SDRAM clock
+   * - sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n
+     - 1 each
+     - out
+     - LVCMOS33
+     - sdram
+     - SDRAM command
+   * - sdram_ba, sdram_a, sdram_dqm
+     - 2, 13, 2
+     - out
+     - LVCMOS33
+     - sdram
+     - bank, address and data mask
+   * - sdram_dq
+     - 16
+     - inout
+     - LVCMOS33
+     - sdram
+     - SDRAM data
+   * - usb_clk
+     - 1
+     - in
+     - LVCMOS33
+     -
+     - 100 MHz bridge clock into the ULC PLL
+   * - usb_data, usb_be
+     - 16, 2
+     - inout
+     - LVCMOS33
+     - host
+     - bridge data and byte enables, both bytes valid in every word the FPGA sends
+   * - usb_rxf_n, usb_txe_n
+     - 1 each
+     - in
+     - LVCMOS33
+     - host
+     - bridge has a word for the FPGA, bridge can take a word
+   * - usb_rd_n, usb_wr_n, usb_oe_n
+     - 1 each
+     - out
+     - LVCMOS33
+     - host
+     - read strobe, write strobe, bridge output enable, all high while the host domain is in reset
+   * - usb_siwu_n, usb_reset_n
+     - 1 each
+     - out
+     - LVCMOS33
+     - host
+     - held high
+   * - i2c_scl, i2c_sda
+     - 1 each
+     - inout
+     - LVCMOS18
+     - host
+     - I2C master to the video chips, open drain
+   * - reset_n
+     - 1
+     - in
+     - LVCMOS33
+     -
+     - board reset, low resets every domain
+   * - led
+     - 4
+     - out
+     - LVCMOS33
+     - proc
+     - lit while channel 0 to 3 is locked
+
 Data formats
 ------------
 
@@ -125,7 +249,8 @@ of the declared length and one payload check word.
 
 Register outcome codes: 0 done, 1 no register at this address, 2 outcome unknown
 (the target's reset cut the request off), 3 target in reset (request not issued),
-4 rejected (read-only register, live table half, or an upload rule), 5 packet error
+4 rejected (read-only register, read of a table entry, live table half, or an
+upload rule), 5 packet error
 (the request's own packet failed its payload check, length rule or receive timeout).
 
 Control descriptor words: D0 command (1 table load on queue 1, 2 statistics read on
@@ -411,13 +536,13 @@ link's is reached through that domain's handshake crossing.
    * - 0x08000 + 0x2000 c + i
      - CH_CURVE
      - proc
-     - RW
+     - WO
      -
      - Idle half of the tone curve, entry i (0 to 1023) in bits 15:0
    * - 0x09000 + 0x2000 c + i
      - CH_RANGE
      - proc
-     - RW
+     - WO
      -
      - Idle half of the range table, entry i (0 to 2047, d = i - 1024) in bits 8:0
 
@@ -432,6 +557,62 @@ accepted only for a complete, unbroken load and with no swap of that table pendi
 The swap takes effect at the next processing frame start and clears the pending bit.
 A processing reset discards a pending swap and a partial load, and leaves the live
 half as it was. The live halves are set to 0 only at configuration.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+These are the cases where two requests can meet on one register, table or resource,
+with the outcome of each. Where the order is free it is said so, and a test must
+accept either order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two register requests from the host
+     - served one at a time in arrival order, each answered before the next is issued
+   * - A register request and a curve-queue access to the same domain
+     - served one at a time, order free
+   * - A register write to CH_CURVE, CH_RANGE or CH_TABLE_COMMIT of a table that the
+       curve queue is loading
+     - outcome 4, the queue's load is unchanged
+   * - A table entry write while a swap of that table is pending
+     - outcome 4, the load state is unchanged
+   * - CH_TABLE_COMMIT while a swap of that table is pending, or for an incomplete or
+       broken load
+     - outcome 4
+   * - A read of CH_CURVE or CH_RANGE
+     - outcome 4, because the table ports belong to the unit. These registers are in
+       effect write-only.
+   * - A commit accepted in the clock of a processing frame start
+     - the swap takes effect at that frame start or the next, order free. The pending
+       bit in CH_STATUS shows which.
+   * - A curve upload while a swap of that table is pending
+     - status result 3, nothing written
+   * - A write to a picture register (CH_CONTROL, the gains, knees, fraction and peak)
+       during a frame
+     - read back at once. The units use it from their next frame flag.
+   * - A write to a geometry register during a frame
+     - read back at once. The raster uses it from its next frame start, and channels
+       may drop to searching for one frame.
+   * - A read of CH_HIST, CH_STATS_KNEE, CH_STATS_PEAK or CH_STATS_MEAN across the end of
+       a frame
+     - each read returns one complete frame, but a sequence of reads that spans a frame
+       end may mix two frames, order free
+   * - A write of ones to IRQ_STATUS in the clock a cause is set
+     - the cause stays set and a new interrupt packet is sent
+   * - A DOMAIN_RESET bit set while a request to that domain is in flight
+     - outcome 2 for that request, outcome 3 for requests while the bit is set, normal
+       outcomes once the domain's ready is back
+   * - A reset of a target domain while its request is held
+     - outcome 2, and every further request to that domain outcome 3 until the held
+       request is acknowledged
+   * - Eight SDRAM row requests in one clock, with a refresh due
+     - refresh first, then ports 0, 2, 4, 6, 1, 3, 5, 7 in round-robin order from the
+       last port served. Every transfer completes.
+   * - A channel's row writer and row reader
+     - never the same SDRAM row within a frame, because they use opposite buffers
 
 Internal interfaces
 -------------------

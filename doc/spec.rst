@@ -61,8 +61,8 @@ Clocks
 
 A 1080p60 line is 2200 samples, which is 14.815 us, 2200 vin or vout clocks and
 1100 proc clocks. Four lines, the period of one quarter-resolution row, take
-59.26 us. The sdram clock is 148.5 MHz x 9/10 and has no fixed phase to the video
-clocks.
+59.26 us. The sdram clock is the reference times 9/10. It comes from another PLL than
+the video clocks, so we treat it as unrelated to them.
 
 .. include:: spec/formats.rst
 .. include:: spec/base_layer.rst

@@ -162,18 +162,20 @@ Reference and output parity
 The proc clock is vout divided by two in the same PLL, and which vout edge it shares
 with the reference pulse is random at every PLL lock. The vout domain derives a
 phase signal that marks the vout cycle of each proc edge, from a proc-domain toggle
-sampled as a related-clock path. When the output raster aligns to a reference pulse,
-the output unit records whether the aligned position falls on a proc edge or one
-vout cycle after it. In the second case it adds one vout cycle of delay to every
-channel's output. The latency from the reference pulse to the first SAV is then a
+sampled as a related-clock path. The rising edge of the reference pulse moves the
+output raster's origin onto it. At each origin the raster sends a strobe of two vout
+clocks to the processing raster, so exactly one proc edge sees it, and records which
+of the two that was. When the proc edge came first, every channel's output is
+delayed by one vout cycle. The latency from the reference pulse to the first SAV is then a
 fixed number of vout cycles, and Cb stays first after SAV, whichever parity the PLL
 came up with.
 
-The parity is measured again whenever the raster aligns to a reference pulse, not
-only after PLL lock. The raster aligns at the first pulse after a vout or proc reset
-and whenever a pulse arrives at another position than the running raster expects,
-which REF_REALIGNS counts. A reference that moves by one vout cycle with the PLL
-locked therefore flips the recorded parity and the compensation follows it. A vout
-reset alone restarts the phase signal, and a proc reset alone restarts the toggle it
-is derived from, so both force a new alignment and a new measurement. REF_STATUS bit
-2 shows the recorded parity.
+The parity is recorded again at every origin of the output raster, that is at every
+frame and at every alignment to a reference pulse, not only after PLL lock. The
+raster aligns at the first pulse after a vout or proc reset and whenever a pulse
+finds the running raster anywhere but at its origin, which REF_REALIGNS counts. A
+reference that moves by one vout cycle with the PLL locked therefore flips the
+recorded parity, and the compensation follows it within the same frame. A vout reset
+alone restarts the phase detection, and a proc reset alone restarts the toggle it
+is derived from, and the next origin measures the parity afresh in both cases.
+REF_STATUS bit 2 shows the recorded parity.
