@@ -114,17 +114,34 @@ units of one luma code, so a grey pixel maps exactly onto the index grid.
    G4096 = 4096*y -  750*u - 1875*v
    B4096 = 4096*y + 7431*u
 
-   iR = clamp(rnd(R4096, 12), 0, 1023)        and the same for iG, iB
+   xR = clamp(rnd(R4096, 8), 0, 16368)       and the same for xG, xB
 
 The coefficients are 4096 x (876/896) x (1.5748, 0.1873, 0.4681, 1.8556), the BT.709
-values rescaled from chroma to luma code steps.
+values rescaled from chroma to luma code steps. xR carries the index in its upper ten
+bits and a 4-bit fraction below them.
 
 Inverse transfer
 ~~~~~~~~~~~~~~~~
 
-R = BT1886[iR], and likewise G and B. Entry i holds LF15((min(i, 876) / 876)^2.4)
-rounded to nearest (see Tables). Entries above 876 hold 1.0, so the clamp to [0, 1] is
-in the table and superwhite saturates at SDR white.
+Each component is interpolated between two neighbouring entries of BT1886, whose entry
+i holds LF15((min(i, 876) / 876)^2.4). Entries above 876 hold 1.0, so the clamp to
+[0, 1] is in the table and superwhite saturates at SDR white.
+
+.. code-block:: text
+
+   i  = xR >> 4            f = xR & 15
+   lo = BT1886[i]          hi = BT1886[min(i + 1, 1023)]      hi = 0: R = 0
+   Alo = ((1024 + m_lo) << 4) >> (e_hi - e_lo)               0 if lo = 0
+   Ahi = (1024 + m_hi) << 4
+   S   = Alo * (16 - f) + Ahi * f
+   R   = S normalized as under Luminance, with exponent e_hi + lz1(S) - 18
+
+The normalization is the same rounding as in the luminance step (M = rnd(S, p - 10),
+carry at 2048, exponent e_hi + p - 18). The weights are 4-bit, so the interpolation is
+shift-and-add. Without it the index would round R' to a whole luma code, which is
+up to 0.7% of linear light at code 244, and it moved a saturated colour by two output codes after
+chroma expansion. With two reads per component the BT.1886 table needs six read ports
+per pair (three dual-port copies of the even entries and three of the odd ones).
 
 Luminance
 ~~~~~~~~~
@@ -181,8 +198,12 @@ Base layer
 Half-resolution sample
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``x = (logy0 + logy1 + 8) >>> 4``, the rounded mean of the pair in Q5.7. The range is
--3200 to 0, well inside 13 bits.
+Each pair gives two versions of its mean log luminance. The loop sample
+``x = (logy0 + logy1 + 8) >>> 4`` (Q5.7, -3200 to 0) feeds the recursion, and the fine
+sample ``z = (logy0 + logy1 + 1) >>> 1`` (Q5.10) carries the signal past it. Only the
+residual lives in the loop format. We keep the signal at Q5.10 because an 1/256-stop
+rounding of the base is multiplied by the tone slope (up to 3) and would by itself take
+a third of a PQ code.
 
 Horizontal passes
 ~~~~~~~~~~~~~~~~~
@@ -195,9 +216,9 @@ anti-causal pass runs n = P-1 down to 0 with x[n+1] in place of x[n-1].
    dx[n] = x[n] - x[n-1]                     x[-1] = x[0]
    s[n]  = clamp(dx[n], -769, 769) + e[n-1]  e[-1] = 0
    e[n]  = PHI[s[n] + 1024]                   signed 9-bit entry
-   yc[n] = x[n] - e[n]
+   yc[n] = z[n] - 8*e[n]                      Q5.10
 
-   h[n]  = (yc[n] + ya[n] + 1) >>> 1          rounded mean of the two passes
+   h[n]  = (yc[n] + ya[n] + 1) >>> 1          rounded mean of the two passes, Q5.10
 
 Because every accepted range table has phi(d) = 0 for abs(d) > 576 and abs(phi) <= 192,
 the clamp at 769 never changes a result, and s stays within plus or minus 961. The
@@ -213,8 +234,8 @@ Quarter sample (i, j), for i < V_ACTIVE / 4 and j < H_ACTIVE / 4, is the mean of
 
    q[i][j] = (sum over r = 0..3 of (h[4i+r][2j] + h[4i+r][2j+1]) + 4) >>> 3
 
-One rounding is made for the whole block, so a column accumulator of 16 bits per
-quarter column carries the four lines.
+One rounding is made for the whole block. The column accumulator holds eight Q5.10
+values (19 bits signed) per quarter column over the four lines.
 
 Vertical pass
 ~~~~~~~~~~~~~
@@ -224,10 +245,10 @@ table and per-column state.
 
 .. code-block:: text
 
-   dv[i]  = q[i][j] - q[i-1][j]              q[-1][j] = q[0][j]
+   w[i]   = rnd(q[i][j], 3)                  loop sample, Q5.7
+   dv[i]  = w[i] - w[i-1]                    w[-1] = w[0]
    ev[i]  = PHI[clamp(dv[i], -769, 769) + ev[i-1] + 1024]      ev[-1] = 0
-   base_q = q[i][j] - ev[i]
-   word   = base_q << 3                      LOG16, stored to SDRAM
+   word   = q[i][j] - 8*ev[i]                LOG16, stored to SDRAM
 
 Upsampling
 ~~~~~~~~~~
@@ -260,12 +281,14 @@ the parameters are not valid, knee = CH_KNEE_DEFAULT and peak = 0 (SDR white).
 .. code-block:: text
 
    num   = max(CH_TARGET_PEAK - peak, 0)
-   den   = max(peak - knee, 256)
-   slope = min(floor(num * 1024 / den), 4095)      unsigned Q2.10
+   den   = max(peak - knee, 1024)
+   slope = min(floor(num * 1024 / den), 3072)      unsigned Q2.10
 
 The division is exact (a restoring divider has many clocks in vertical blanking). With
 the reset values and no statistics, slope is 2355, so SDR white lands on 2^2.3 x 203 =
-1000 cd/m2.
+1000 cd/m2. The floor of one stop under den keeps a frame whose knee sits at its peak
+(a chart with a large white area) from being stretched by the limit, and the limit of
+3.0 bounds how far a base-layer error of one loop step can move the output.
 
 Per pixel
 ~~~~~~~~~
@@ -441,7 +464,7 @@ rounded half away from zero.
    * - ``phi_default.hex``
      - 2048 x 9
      - d = i - 1024, 0 for abs(d) > 576, else round(a x exp(-d^2 / (2 sigma^2)) x d)
-       with a = 15/16 and sigma = 96 (0.75 stop)
+       with a = 3/4 and sigma = 96 (0.75 stop)
      - base, half 0 at configuration
    * - ``recip.hex``
      - 1024 x 12
@@ -459,8 +482,15 @@ rounded half away from zero.
 The HLG table inverts the reference OOTF (system gamma 1.2, 1000 cd/m2 peak, zero
 black) on each component rather than on luminance, because the table sees one
 component at a time. The reference model does the same, so this is a property of the
-product and not a model error. The default phi peaks at 55 (0.43 stop), is zero beyond
-abs(d) = 345 (2.7 stops) and so meets both bounds with room. The default curve is zero below the
+product and not a model error. The default phi peaks at 44 (0.34 stop), is zero beyond
+abs(d) = 338 (2.6 stops) and so meets both bounds with room.
+
+The feedback gain a is held at 3/4 by the loop resolution, not by the look. On a smooth
+ramp the table index is rounded to 1/128 stop at every step, and that error settles in
+the residual multiplied by a / (1 - a). At a = 15/16 this reached 0.03 stop in the base
+and three output codes after the tone slope, and at 3/4 it stays within one code. The
+spatial smoothing that a lower a gives up is made up by the 2 x 4 block mean and the
+bilinear upsampling. The default curve is zero below the
 knee minus half a stop and follows t exactly above the knee plus half a stop.
 
 Frame-level behaviour

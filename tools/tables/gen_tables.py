@@ -63,7 +63,7 @@ def encode_point(index):
 
 
 # Default range weight and curve
-PHI_GAIN = 15.0 / 16.0
+PHI_GAIN = 3.0 / 4.0
 PHI_SIGMA = 96.0
 PHI_W = 576
 PHI_M = 192
@@ -99,7 +99,7 @@ def build_tables():
     tables["hlg_encode"] = (17, "HLG OETF of the inverse OOTF per component, Q1.16",
                             [round_half_away(65536.0 * hlg_encode(encode_point(i) * REFERENCE_WHITE))
                              for i in range(1024)])
-    tables["phi_default"] = (9, "default range table, a = 15/16, sigma = 0.75 stop",
+    tables["phi_default"] = (9, "default range table, a = 3/4, sigma = 0.75 stop",
                              [phi_default(i - 1024) for i in range(2048)])
     tables["curve_default"] = (16, "default tone curve, soft ramp of half a stop at the knee",
                                [round_half_away(1024.0 * curve_shape((i - 512) / 64.0)) for i in range(1024)])
