@@ -72,13 +72,13 @@ takes at least two destination clocks.
      - inside the RAM
    * - Row request with its row and length
      - proc, sdram
-     - toggle with a held bus
-     - two flops on the toggle
-     - toggle 7.4 ns, bus 7.4 ns
-   * - Row done
+     - four-phase handshake with a held bus
+     - two flops on the request
+     - request 7.4 ns, bus 7.4 ns
+   * - Row done (the handshake's acknowledge)
      - sdram, proc
-     - toggle
-     - two flops
+     - four-phase handshake
+     - two flops on the acknowledge
      - 13.4 ns
    * - port_error
      - sdram, proc

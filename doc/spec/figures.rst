@@ -43,5 +43,5 @@ treated as a target, and none of these changes a requirement.
      - the pin table
    * - Block RAMs
      - 148 of 208, from the unit estimates
-     - 140 from the tables and buffers at two pixels per clock
+     - 136 from the tables and buffers at two pixels per clock
      - the synthesized count, tracked per unit

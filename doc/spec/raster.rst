@@ -44,9 +44,9 @@ The lock state machine judges the fill at every processing frame start.
    * - Accept window
      - 96 to 880
      - 1.29 us to 11.9 us ahead of the raster
-   * - Nominal
+   * - Centre of the window
      - 488
-     - 6.57 us, the centre of the window
+     - 6.57 us
 
 A searching channel locks only if the fill is inside the accept window. A locked
 channel stays locked while the fill is inside the keep bounds and the FIFO neither
@@ -58,21 +58,27 @@ locked and black.
 Latency
 ~~~~~~~
 
-The processing raster is placed so that an input co-timed with the reference has
-the nominal fill of 488 pairs. The pin-to-pin latency is then
+The processing raster's origin follows the reference origin by LAG = 512 processing
+clocks, 1024 samples. A co-timed input has written its first pairs by then, less the
+few pairs its capture pipeline holds, so its fill at the frame start is a little
+under 512, near the centre of the accept window. The pin-to-pin latency is
 
-  D = capture latency + 2 x 488 samples + processing latency,
+  D = 2 x LAG + processing latency, in samples,
 
-where the capture latency runs from the input pins to the FIFO write, and the
-processing latency from the FIFO read through every unit to the output pins. Both
-are fixed numbers of clocks by construction, the same on every channel, so D is one
-constant for every co-timed input. The video README gives the clock counts of both
-parts and the resulting D, which is about half a line. The requirement is at most
-eight lines, 17,600 samples, which leaves a large margin because nothing the pixel
-path needs comes from later in the frame than the current lines. An input that
-arrives earlier or later than the reference by up to the accept window still locks.
-Its output timing does not move, since the output follows the reference, and only
-its latency changes.
+where the processing latency runs from the FIFO read through every unit to the
+output pins. The capture latency does not appear, because it only lowers the fill.
+Every unit has a fixed latency and the output raster follows the raster flags that
+travel with the pixels, so D is one constant on every channel. With the unit
+latencies of the RTL (linearize 14, base layer 7, tone 19 and gamut 21 processing
+clocks, plus the FIFO read, the chroma interpolation and the output stage) the
+processing latency is about 70 processing clocks, and D is about 1160 samples, 0.53
+of a line. The video README gives the exact count. The requirement is at most eight
+lines, 17,600 samples, which leaves a large margin because nothing the pixel path
+needs comes from later in the frame than the current lines.
+
+An input that arrives earlier or later than the reference, by as much as the accept
+window allows, still locks. Its output timing does not move, since the output
+follows the reference, and only its latency changes.
 
 Lock state machine
 ~~~~~~~~~~~~~~~~~~

@@ -110,10 +110,12 @@ Ports in reset
 Toggle, slot and table rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Event crossings (interrupt causes, the base layer's request and done) use a toggle
-in the sender and an edge detector in the receiver. Both are reset to zero, and the
-receiver is held in reset while the sender's domain is in reset, so an odd number of
-events before a reset cannot look like one more event after it.
+Event crossings (interrupt causes) use a toggle in the sender and an edge detector in
+the receiver. Both are reset to zero, and the receiver is held in reset while the
+sender's domain is in reset, so an odd number of events before a reset cannot look
+like one more event after it. The base layer's row requests use a four-phase
+handshake of plain levels instead, so neither side keeps anything in a parity, and
+each side sees the other's reset as a failed transfer.
 
 Slot indices (the writer's two rows, the reader's three rows) return to zero at every
 processing frame start, on both sides of the crossing. A slot index that a reset has

@@ -84,9 +84,10 @@ Block RAM
      - 3
      - 4
    * - Base layer
-     - range table live and idle for the horizontal and the vertical passes (4), line
-       buffer ping-pong (2), column state (2), row writer (1), row reader (2)
-     - 11
+     - range table live and idle for each horizontal pass, with the vertical pass
+       reading through a spare port (4), line buffer ping-pong (2), column state (1),
+       row writer (1), row reader (2)
+     - 10
      - 10
    * - Tone expansion
      - curve live and idle, split into even and odd entries for interpolation (4),
@@ -104,13 +105,8 @@ Block RAM
      - 1
    * - Device
      -
-     - 4 + 4 x 34 = 140 of 208 (67%)
+     - 4 + 4 x 33 = 136 of 208 (65%)
      - 148 of 208 (71%)
-
-The base layer could save one block per range table copy by moving the vertical
-pass's reads into horizontal blanking, where the live table has free ports (120 reads
-a line against 140 blanking clocks). We keep the simpler split until synthesis shows
-a need.
 
 LUTs are tracked against the requirement's estimates, which sum to 49,000 of 83,640
 (59%), in the same per-unit report.
@@ -175,7 +171,7 @@ controller, so the long wires are on the slow processing side of their crossings
      - 36 (R22)
      - channel 0 without its row buffers
      - 27
-     - 31
+     - 30
    * - Channel 1
      - 29 to 52
      - all
@@ -183,7 +179,7 @@ controller, so the long wires are on the slow processing side of their crossings
      - 52 (R46)
      - channel 1 without its row buffers, statistics multipliers of channels 2 and 3
      - 29
-     - 31
+     - 30
    * - Channel 2
      - 53 to 76
      - all, R58 at 4 to 59
@@ -191,7 +187,7 @@ controller, so the long wires are on the slow processing side of their crossings
      - 52 (R70)
      - channel 2 without its row buffers, tone and gamut RAMs of channel 3
      - 26
-     - 44
+     - 43
    * - Channel 3
      - 59 to 94
      - R58 at 62 to 119, rows 77 to 94 elsewhere
@@ -199,7 +195,7 @@ controller, so the long wires are on the slow processing side of their crossings
      - 52 (R82)
      - channel 3 without its row buffers, tone and gamut RAMs, and statistics multiplier
      - 26
-     - 18
+     - 17
 
 Channel 3's tone and gamut need 26 multipliers, which takes the right part of R58,
 so those two units are placed up against channel 2, and their 13 block RAMs come from
