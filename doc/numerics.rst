@@ -138,9 +138,9 @@ i holds LF15((min(i, 876) / 876)^2.4). Entries above 876 hold 1.0, so the clamp 
 
 The normalization is the same rounding as in the luminance step (M = rnd(S, p - 10),
 carry at 2048, exponent e_hi + p - 18). The weights are 4-bit, so the interpolation is
-shift-and-add. Without it the index would round R' to a whole luma code, which is
-up to 0.7% of linear light at code 244, and it moved a saturated colour by two output codes after
-chroma expansion. With two reads per component the BT.1886 table needs six read ports
+shift-and-add. Without it the index would round R' to a whole luma code, which is up
+to 0.7% of linear light at code 244, and it moved a saturated colour by two output
+codes after chroma expansion. With two reads per component the BT.1886 table needs six read ports
 per pair (three dual-port copies of the even entries and three of the odd ones).
 
 Luminance
@@ -489,9 +489,11 @@ The feedback gain a is held at 3/4 by the loop resolution, not by the look. On a
 ramp the table index is rounded to 1/128 stop at every step, and that error settles in
 the residual multiplied by a / (1 - a). At a = 15/16 this reached 0.03 stop in the base
 and three output codes after the tone slope, and at 3/4 it stays within one code. The
-spatial smoothing that a lower a gives up is made up by the 2 x 4 block mean and the
-bilinear upsampling. The default curve is zero below the
-knee minus half a stop and follows t exactly above the knee plus half a stop.
+spatial smoothing that a lower a gives up is made up in part by the 2 x 4 block mean
+and the bilinear upsampling.
+
+The default curve is zero below the knee minus half a stop and follows t exactly above
+the knee plus half a stop.
 
 Frame-level behaviour
 ---------------------
