@@ -1,0 +1,502 @@
+// Gamut expansion converts each pixel's BT.709 linear RGB to BT.2020 on mantissas aligned
+// to its largest exponent, then pushes the components away from their luminance by the
+// chroma gain. The gain is lowered per pixel so no component drops below zero or rises
+// above the transfer's peak, using two reciprocal-table quotients. Each component is then
+// PQ or HLG encoded by an interpolated table and the pair leaves as BT.2020 4:2:2.
+module gamut
+  import itm_pkg::*;
+  import color_pkg::*;
+#(
+  parameter string TABLE_DIR = "rtl/tables",
+  parameter string BANK_DIR  = "rtl/color/tables"
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  raster_t               raster_in,
+  input  logic [1:0][2:0][14:0] rgb_in,
+  input  logic [11:0]           chroma_gain,
+  input  logic                  transfer_hlg,
+  output raster_t               raster_out,
+  output yuv422_pair_t          pixels_out
+);
+
+  // BT.709 to BT.2020 rows and BT.2020 luminance, Q14
+  localparam longint M_RR = 10279, M_RG = 5395,  M_RB = 710;
+  localparam longint M_GR = 1132,  M_GG = 15066, M_GB = 186;
+  localparam longint M_BR = 269,   M_BG = 1442,  M_BB = 14673;
+  localparam longint L_R  = 4304,  L_G  = 11108, L_B  = 972;
+
+  // Y'CbCr rows on Q1.16 signals
+  localparam longint Y_R  = 58912,  Y_G  = 152046,  Y_B  = 13298;
+  localparam longint CB_R = -32028, CB_G = -82660,  CB_B = 114688;
+  localparam longint CR_R = 114688, CR_G = -105464, CR_B = -9224;
+
+  // Transfer peaks in LF15
+  localparam logic [14:0] PQ_PEAK  = 15'h7A28;
+  localparam logic [14:0] HLG_PEAK = 15'h6CED;
+
+  localparam logic [18:0] PEAK_SATURATED = 19'h40000;
+
+  color_delay #(.WIDTH($bits(raster_t)), .DEPTH(GAMUT_LATENCY), .RESET(1)) u_raster (
+    .clk, .rst, .d(raster_in), .q(raster_out)
+  );
+
+  // Frame registers
+  logic [11:0] gain;
+  logic        hlg;
+  logic [4:0]  peak_exponent;
+  logic [9:0]  peak_mantissa;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      gain <= 12'h400;
+      hlg <= 1'b0;
+    end else if (raster_in.frame) begin
+      gain <= chroma_gain;
+      hlg <= transfer_hlg;
+    end
+  end
+
+  assign peak_exponent = hlg ? HLG_PEAK[14:10] : PQ_PEAK[14:10];
+  assign peak_mantissa = hlg ? HLG_PEAK[9:0] : PQ_PEAK[9:0];
+
+  // Per-pixel arithmetic up to the encoded signal
+  logic [1:0][2:0][16:0] signal;
+  logic [1:0][2:0][9:0]  even_address, odd_address;
+  logic [1:0][2:0][16:0] even_entry, odd_entry;
+  logic [1:0][1:0][9:0]  reciprocal_address;
+  logic [1:0][1:0][11:0] reciprocal_data;
+
+  for (genvar p = 0; p < 2; p++) begin : g_pixel
+
+    // Largest exponent
+    logic [2:0][14:0] rgb;
+    logic [4:0]       exponent_max;
+
+    always_ff @(posedge clk) begin
+      logic [4:0] e_max;
+      e_max = rgb_in[p][0][14:10];
+      if (rgb_in[p][1][14:10] > e_max) e_max = rgb_in[p][1][14:10];
+      if (rgb_in[p][2][14:10] > e_max) e_max = rgb_in[p][2][14:10];
+      exponent_max <= e_max;
+      rgb <= rgb_in[p];
+    end
+
+    // Align mantissas and the transfer peak
+    logic [2:0][15:0] aligned;
+    logic [18:0]      peak;
+    logic [4:0]       exponent_aligned;
+
+    always_ff @(posedge clk) begin
+      logic [4:0]  distance;
+      logic [20:0] peak_wide;
+      for (int c = 0; c < 3; c++) begin
+        distance = exponent_max - rgb[c][14:10];
+        if (rgb[c][14:10] == 5'd0 || distance > 5'd15) aligned[c] <= '0;
+        else aligned[c] <= {1'b1, rgb[c][9:0], 5'd0} >> distance;
+      end
+      if (exponent_max >= peak_exponent) begin
+        peak <= 19'({1'b1, peak_mantissa, 5'd0} >> (exponent_max - peak_exponent));
+      end else begin
+        peak_wide = 21'({1'b1, peak_mantissa, 5'd0}) << (peak_exponent - exponent_max);
+        peak <= (peak_exponent - exponent_max > 5'd3 || peak_wide >= 21'(PEAK_SATURATED))
+              ? PEAK_SATURATED : peak_wide[18:0];
+      end
+      exponent_aligned <= exponent_max;
+    end
+
+    // Primaries, products then rounded row sums
+    logic signed [30:0] product [3][3];
+
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_RR)) u_rr (.x(signed'({1'b0, aligned[0]})), .p(product[0][0]));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_RG)) u_rg (.x(signed'({1'b0, aligned[1]})), .p(product[0][1]));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_RB)) u_rb (.x(signed'({1'b0, aligned[2]})), .p(product[0][2]));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_GR)) u_gr (.x(signed'({1'b0, aligned[0]})), .p(product[1][0]));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_GG)) u_gg (.x(signed'({1'b0, aligned[1]})), .p(product[1][1]));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_GB)) u_gb (.x(signed'({1'b0, aligned[2]})), .p(product[1][2]));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_BR)) u_br (.x(signed'({1'b0, aligned[0]})), .p(product[2][0]));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_BG)) u_bg (.x(signed'({1'b0, aligned[1]})), .p(product[2][1]));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_BB)) u_bb (.x(signed'({1'b0, aligned[2]})), .p(product[2][2]));
+
+    logic [2:0][29:0] row_part, row_last;
+    logic [18:0]      peak_row;
+    logic [4:0]       exponent_row;
+    logic             zero_row;
+
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < 3; r++) begin
+        row_part[r] <= 30'(product[r][0] + product[r][1]) + 30'd8192;
+        row_last[r] <= product[r][2][29:0];
+      end
+      peak_row <= peak;
+      exponent_row <= exponent_aligned;
+      zero_row <= exponent_aligned == 5'd0;
+    end
+
+    logic [2:0][15:0] primary;
+    logic [18:0]      peak_primary;
+    logic [4:0]       exponent_primary;
+    logic             zero_primary;
+
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < 3; r++) primary[r] <= 16'((row_part[r] + row_last[r]) >> 14);
+      peak_primary <= peak_row;
+      exponent_primary <= exponent_row;
+      zero_primary <= zero_row;
+    end
+
+    // BT.2020 luminance and the component extremes
+    logic signed [30:0] luma_product [3];
+
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_R)) u_lr (.x(signed'({1'b0, primary[0]})), .p(luma_product[0]));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_G)) u_lg (.x(signed'({1'b0, primary[1]})), .p(luma_product[1]));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_B)) u_lb (.x(signed'({1'b0, primary[2]})), .p(luma_product[2]));
+
+    logic [29:0]      luma_part, luma_last;
+    logic [2:0][15:0] primary_luma;
+    logic [15:0]      component_min, component_max;
+    logic [18:0]      peak_luma;
+    logic [4:0]       exponent_luma;
+    logic             zero_luma;
+
+    always_ff @(posedge clk) begin
+      logic [15:0] low, high;
+      luma_part <= 30'(luma_product[0] + luma_product[1]) + 30'd8192;
+      luma_last <= luma_product[2][29:0];
+      low = primary[0];
+      high = primary[0];
+      for (int c = 1; c < 3; c++) begin
+        if (primary[c] < low) low = primary[c];
+        if (primary[c] > high) high = primary[c];
+      end
+      component_min <= low;
+      component_max <= high;
+      primary_luma <= primary;
+      peak_luma <= peak_primary;
+      exponent_luma <= exponent_primary;
+      zero_luma <= zero_primary;
+    end
+
+    logic [15:0]      luminance;
+    logic [2:0][15:0] primary_limit;
+    logic [15:0]      min_limit, max_limit;
+    logic [18:0]      peak_limit;
+    logic [4:0]       exponent_limit;
+    logic             zero_limit;
+
+    always_ff @(posedge clk) begin
+      luminance <= 16'((luma_part + luma_last) >> 14);
+      primary_limit <= primary_luma;
+      min_limit <= component_min;
+      max_limit <= component_max;
+      peak_limit <= peak_luma;
+      exponent_limit <= exponent_luma;
+      zero_limit <= zero_luma;
+    end
+
+    // Quotient operands for the two limits
+    logic [17:0] negative_numerator, positive_numerator;
+    logic [16:0] negative_divisor, positive_divisor;
+    logic        negative_free, positive_free, positive_zero;
+
+    always_ff @(posedge clk) begin
+      negative_free <= !(min_limit < luminance);
+      negative_numerator <= 18'(luminance);
+      negative_divisor <= 17'(luminance) - 17'(min_limit);
+      positive_free <= peak_limit >= PEAK_SATURATED || max_limit <= luminance;
+      positive_zero <= 19'(peak_limit) <= 19'(luminance);
+      positive_numerator <= 18'(peak_limit - 19'(luminance));
+      positive_divisor <= 17'(max_limit) - 17'(luminance);
+    end
+
+    // Reciprocal addresses from the leading one of each divisor
+    logic [1:0][4:0] divisor_lead;
+
+    always_ff @(posedge clk) begin
+      logic [16:0] divisor [2];
+      divisor[0] = negative_divisor;
+      divisor[1] = positive_divisor;
+      for (int l = 0; l < 2; l++) begin
+        int lead;
+        lead = 0;
+        for (int i = 0; i < 17; i++) if (divisor[l][i]) lead = i;
+        divisor_lead[l] <= 5'(lead);
+        reciprocal_address[l][p] <= 10'((27'(divisor[l]) << 10) >> lead);
+      end
+    end
+
+    // Quotient products
+    logic [1:0][17:0] numerator_wait;
+    logic [1:0][4:0]  lead_wait;
+    logic [1:0][29:0] quotient_product;
+    logic [1:0][4:0]  lead_product;
+
+    logic [1:0][17:0] numerator_read;
+
+    always_ff @(posedge clk) begin
+      numerator_wait[0] <= negative_numerator;
+      numerator_wait[1] <= positive_numerator;
+      numerator_read <= numerator_wait;
+      lead_wait <= divisor_lead;
+    end
+
+    always_ff @(posedge clk) begin
+      for (int l = 0; l < 2; l++)
+        quotient_product[l] <= 30'(numerator_read[l]) * 30'(reciprocal_data[l][p]);
+      lead_product <= lead_wait;
+    end
+
+    // Flags and operands kept beside the quotients
+    localparam int QUOTIENT_WAIT = 3;
+
+    logic [2:0][15:0] primary_quotient;
+    logic [15:0]      luminance_quotient;
+    logic [18:0]      peak_quotient;
+    logic [4:0]       exponent_quotient;
+    logic             zero_quotient;
+    logic             negative_free_quotient, positive_free_quotient, positive_zero_quotient;
+
+    color_delay #(.WIDTH(48 + 16 + 19 + 5 + 1), .DEPTH(QUOTIENT_WAIT + 1)) u_beside (
+      .clk, .rst,
+      .d({primary_limit, luminance, peak_limit, exponent_limit, zero_limit}),
+      .q({primary_quotient, luminance_quotient, peak_quotient, exponent_quotient, zero_quotient})
+    );
+
+    color_delay #(.WIDTH(3), .DEPTH(QUOTIENT_WAIT)) u_flags (
+      .clk, .rst,
+      .d({negative_free, positive_free, positive_zero}),
+      .q({negative_free_quotient, positive_free_quotient, positive_zero_quotient})
+    );
+
+    // Limited gain
+    logic [11:0]      chroma;
+    logic [2:0][15:0] primary_gain;
+    logic [15:0]      luminance_gain;
+    logic [18:0]      peak_gain;
+    logic [4:0]       exponent_gain;
+    logic             zero_gain;
+
+    always_ff @(posedge clk) begin
+      logic [29:0] quotient [2];
+      logic [11:0] limited;
+      for (int l = 0; l < 2; l++)
+        quotient[l] = (quotient_product[l] + ((30'd2 << lead_product[l]) - 30'd1)) >> (lead_product[l] + 5'd1);
+      limited = gain;
+      if (!negative_free_quotient && quotient[0] < 30'(limited)) limited = 12'(quotient[0]);
+      if (positive_zero_quotient && !positive_free_quotient) limited = '0;
+      else if (!positive_free_quotient && quotient[1] < 30'(limited)) limited = 12'(quotient[1]);
+      chroma <= limited;
+      primary_gain <= primary_quotient;
+      luminance_gain <= luminance_quotient;
+      peak_gain <= peak_quotient;
+      exponent_gain <= exponent_quotient;
+      zero_gain <= zero_quotient;
+    end
+
+    // Expansion along the line through luminance
+    logic signed [2:0][29:0] chroma_product;
+    logic [15:0]             luminance_chroma;
+    logic [17:0]             ceiling;
+    logic [4:0]              exponent_chroma;
+    logic                    zero_chroma;
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) begin
+        logic signed [17:0] spread;
+        spread = 18'(primary_gain[c]) - 18'(luminance_gain);
+        chroma_product[c] <= spread * signed'({1'b0, chroma});
+      end
+      luminance_chroma <= luminance_gain;
+      ceiling <= peak_gain < 19'h3FFFF ? peak_gain[17:0] : 18'h3FFFF;
+      exponent_chroma <= exponent_gain;
+      zero_chroma <= zero_gain;
+    end
+
+    logic [2:0][17:0] expanded;
+    logic [4:0]       exponent_expanded;
+    logic             zero_expanded;
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) begin
+        logic signed [20:0] value;
+        value = 21'(luminance_chroma) + 21'((chroma_product[c] + 30'sd512) >>> 10);
+        if (value < 0)                        expanded[c] <= '0;
+        else if (value > 21'(ceiling))        expanded[c] <= ceiling;
+        else                                  expanded[c] <= value[17:0];
+      end
+      exponent_expanded <= exponent_chroma;
+      zero_expanded <= zero_chroma;
+    end
+
+    // Table index from the binade and top mantissa bits
+    logic [2:0][9:0] index;
+    logic [2:0][7:0] fraction;
+    logic [2:0]      black;
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) begin
+        int lead;
+        logic signed [6:0] binade;
+        logic [16:0] below;
+        lead = 0;
+        for (int i = 0; i < 18; i++) if (expanded[c][i]) lead = i;
+        binade = 7'(lead) + 7'(exponent_expanded) - 7'sd14;
+        below = 17'(35'(expanded[c]) << (17 - lead));
+        black[c] <= zero_expanded || expanded[c] == '0 || binade < 0;
+        index[c] <= {binade[4:0], below[16:12]};
+        fraction[c] <= 8'(below >> 4);
+      end
+    end
+
+    // Even and odd banks hold entries i and i + 1 in one read
+    always_comb begin
+      for (int c = 0; c < 3; c++) begin
+        even_address[p][c] = {hlg, 9'((index[c] + 10'd1) >> 1)};
+        odd_address[p][c]  = {hlg, index[c][9:1]};
+      end
+    end
+
+    logic [2:0][9:0] index_read;
+    logic [2:0][7:0] fraction_read;
+    logic [2:0]      black_read;
+
+    always_ff @(posedge clk) begin
+      index_read <= index;
+      fraction_read <= fraction;
+      black_read <= black;
+    end
+
+    logic [2:0][16:0] entry, entry_next;
+    logic [2:0][7:0]  fraction_entry;
+    logic [2:0]       black_entry;
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) begin
+        if (index_read[c][0]) begin
+          entry[c] <= odd_entry[p][c];
+          entry_next[c] <= (index_read[c] == 10'd1023) ? odd_entry[p][c] : even_entry[p][c];
+        end else begin
+          entry[c] <= even_entry[p][c];
+          entry_next[c] <= odd_entry[p][c];
+        end
+      end
+      fraction_entry <= fraction_read;
+      black_entry <= black_read;
+    end
+
+    // Interpolation
+    logic signed [2:0][26:0] step_product;
+    logic [2:0][16:0] entry_step;
+    logic [2:0]       black_step;
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) begin
+        logic signed [17:0] rise;
+        rise = 18'(entry_next[c]) - 18'(entry[c]);
+        step_product[c] <= rise * signed'({1'b0, fraction_entry[c]});
+      end
+      entry_step <= entry;
+      black_step <= black_entry;
+    end
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++)
+        signal[p][c] <= black_step[c] ? 17'd0 : entry_step[c] + 17'((step_product[c] + 27'sd128) >>> 8);
+    end
+  end
+
+  // Reciprocal tables, one per limit, both pixels on its two ports
+  for (genvar l = 0; l < 2; l++) begin : g_reciprocal
+    color_rom #(.ADDR_BITS(10), .DATA_BITS(12), .FILE({TABLE_DIR, "/recip.hex"})) u_rom (
+      .clk,
+      .addr_a(reciprocal_address[l][0]),
+      .addr_b(reciprocal_address[l][1]),
+      .data_a(reciprocal_data[l][0]),
+      .data_b(reciprocal_data[l][1])
+    );
+  end
+
+  // Transfer banks, one even and one odd per component, both pixels on their two ports
+  for (genvar c = 0; c < 3; c++) begin : g_transfer
+    color_rom #(.ADDR_BITS(10), .DATA_BITS(17), .FILE({BANK_DIR, "/transfer_even.hex"})) u_even (
+      .clk,
+      .addr_a(even_address[0][c]),
+      .addr_b(even_address[1][c]),
+      .data_a(even_entry[0][c]),
+      .data_b(even_entry[1][c])
+    );
+
+    color_rom #(.ADDR_BITS(10), .DATA_BITS(17), .FILE({BANK_DIR, "/transfer_odd.hex"})) u_odd (
+      .clk,
+      .addr_a(odd_address[0][c]),
+      .addr_b(odd_address[1][c]),
+      .data_a(odd_entry[0][c]),
+      .data_b(odd_entry[1][c])
+    );
+  end
+
+  // Luma sums per pixel, and chroma on the pair sums since only their total is rounded
+  logic signed [1:0][36:0] sum_y;
+  logic signed [36:0]      sum_b, sum_r;
+
+  for (genvar p = 0; p < 2; p++) begin : g_luma
+    logic signed [36:0] term [3];
+
+    const_mult #(.IN_BITS(18), .OUT_BITS(37), .COEF(Y_R)) u_yr (.x(signed'({1'b0, signal[p][0]})), .p(term[0]));
+    const_mult #(.IN_BITS(18), .OUT_BITS(37), .COEF(Y_G)) u_yg (.x(signed'({1'b0, signal[p][1]})), .p(term[1]));
+    const_mult #(.IN_BITS(18), .OUT_BITS(37), .COEF(Y_B)) u_yb (.x(signed'({1'b0, signal[p][2]})), .p(term[2]));
+
+    logic signed [36:0] part, last;
+
+    always_ff @(posedge clk) begin
+      part <= term[0] + term[1];
+      last <= term[2];
+    end
+
+    always_ff @(posedge clk) sum_y[p] <= part + last;
+  end
+
+  logic signed [2:0][18:0] pair_signal;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) pair_signal[c] = 19'(signal[0][c]) + 19'(signal[1][c]);
+  end
+
+  logic signed [38:0] chroma_term [2][3];
+
+  const_mult #(.IN_BITS(19), .OUT_BITS(39), .COEF(CB_R)) u_cbr (.x(pair_signal[0]), .p(chroma_term[0][0]));
+  const_mult #(.IN_BITS(19), .OUT_BITS(39), .COEF(CB_G)) u_cbg (.x(pair_signal[1]), .p(chroma_term[0][1]));
+  const_mult #(.IN_BITS(19), .OUT_BITS(39), .COEF(CB_B)) u_cbb (.x(pair_signal[2]), .p(chroma_term[0][2]));
+  const_mult #(.IN_BITS(19), .OUT_BITS(39), .COEF(CR_R)) u_crr (.x(pair_signal[0]), .p(chroma_term[1][0]));
+  const_mult #(.IN_BITS(19), .OUT_BITS(39), .COEF(CR_G)) u_crg (.x(pair_signal[1]), .p(chroma_term[1][1]));
+  const_mult #(.IN_BITS(19), .OUT_BITS(39), .COEF(CR_B)) u_crb (.x(pair_signal[2]), .p(chroma_term[1][2]));
+
+  logic signed [1:0][38:0] chroma_part, chroma_last;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      chroma_part[r] <= chroma_term[r][0] + chroma_term[r][1];
+      chroma_last[r] <= chroma_term[r][2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sum_b <= 37'(chroma_part[0] + chroma_last[0]);
+    sum_r <= 37'(chroma_part[1] + chroma_last[1]);
+  end
+
+  // Codes
+  function automatic logic [9:0] clamp_code(input logic signed [13:0] code);
+    if (code < 14'sd4)         return 10'd4;
+    else if (code > 14'sd1019) return 10'd1019;
+    else                       return code[9:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++)
+      pixels_out.y[p] <= clamp_code(14'sd64 + 14'((sum_y[p] + 37'sd8388608) >>> 24));
+    pixels_out.cb <= clamp_code(14'sd512 + 14'((sum_b + 37'sd16777216) >>> 25));
+    pixels_out.cr <= clamp_code(14'sd512 + 14'((sum_r + 37'sd16777216) >>> 25));
+  end
+
+endmodule
