@@ -2,8 +2,10 @@ Base layer
 ----------
 
 The base layer is a recursive bilateral filter on log luminance. The unit averages
-each pair's LOG16 luminance into one half-resolution loop sample, so a line of 1920
-pixels becomes 960 samples, one per processing clock. A causal pass runs along the
+each pair's LOG16 luminance into one half-resolution sample, so a line of 1920 pixels
+becomes 960 samples, one per processing clock. Each sample exists twice, as a Q5.7
+loop sample x that drives the recursion and as a Q5.10 sample z that carries the
+signal past it. A causal pass runs along the
 line as it arrives. An anti-causal pass runs the same recursion backwards over the
 line, reading it from a ping-pong line buffer while the next line is written. The
 two passes are averaged, decimated 2:1 again to quarter resolution, and averaged
@@ -34,8 +36,8 @@ d[n] = x[n] - x[n-1] + e[n-1], the loop becomes
 
 One block RAM holds phi, indexed by d. The loop is then the RAM clock-to-output
 delay, one 11-bit add and the RAM address setup, and it carries one sample per
-processing clock. The difference dx and the output y[n] = x[n] - e[n] are formed
-outside the loop, where they can be pipelined. The loop cannot be, because every
+processing clock. The difference dx and the output y[n] = z[n] - 8 e[n] (Q5.10) are
+formed outside the loop, where they can be pipelined. The loop cannot be, because every
 index depends on the previous read. The routed report gives the loop's slack on its
 own line, found by the loop register names that the base-layer RTL documents.
 

@@ -61,18 +61,19 @@ the ST 2084 curve ourselves and get 1.14% at 100 cd/m2, 1.05% at 1000 cd/m2 and
 one code of the reference, the linear value reaching the PQ encoder should be off
 by less than half a code, 0.525%. A float with an m-bit mantissa that is rounded to
 nearest is off by at most 2^-(m+1) of its value after each rounding. Between the
-input and the encoder, the numerics document rounds a component or the gain applied
-to it five times at LF15 precision or coarser (the BT.1886 entry, the two LOG16 gain
-terms, the exp2 entry and the gain product). The gamut unit works on 16-bit aligned
-values, and its roundings together stay below one more. With six roundings in the
-budget we need
+input and the encoder, the numerics document rounds each component four times at
+LF15 precision (the BT.1886 entry, the interpolation between two entries, the exp2
+entry and the gain product). The gain itself is rounded three times in LOG16, at
+2^-11 stop or 0.034% each, whatever the mantissa. The worst case is then
 
-  6 x 2^-(m+1) <= 0.00525, which gives m >= 9.2.
+  4 x 2^-(m+1) + 3 x 0.034%.
 
-A 10-bit mantissa gives a worst case of 6 x 0.049% = 0.29%. A 9-bit mantissa would
-give 0.59%, more than half a code by itself. Truncation would double the error and
-bias it downward, so every conversion into LF15 rounds to nearest, with a mantissa
-carry moving into the exponent.
+With m = 10 this is 0.20% + 0.10% = 0.30%, which leaves 0.22% of the half code for
+the gamut unit's roundings on its 16-bit aligned values and the encoder's table
+interpolation. With m = 9 it is 0.49%, and nothing would be left for the encoder.
+Truncation would double the float errors and bias them downward, so every
+conversion into LF15 rounds to nearest, with a mantissa carry moving into the
+exponent.
 
 Near black the limit is absolute, and it sets the exponent range instead of the
 mantissa. On the SDR side, BT.1886 code 65 (gamma 2.4, black at zero) is
@@ -161,11 +162,10 @@ section derives it). At 1/128 stop that index fits 11 bits, and the whole table 
 halve the range the table can cover, and a coarser one would make the range weight
 visibly stepped across its support.
 
-The coarse step matters less than it looks. The detail signal is the LOG16
-luminance minus the base at full LOG16 precision, so rounding the base moves light
-between base and detail and does not lose it. The tone unit recombines them, and
-the rounding reaches the output only in proportion to how far the curve's slope
-differs from the contrast gain.
+Only the residual lives in the loop format. The signal itself stays at Q5.10 on its
+way past the loop, through the two passes, the block mean, the vertical pass and the
+stored words. A rounding of the base to 1/256 stop is multiplied by the tone slope,
+which can reach 3, and would then take a third of a PQ code by itself.
 
 Range table entries are phi(d) in signed 1/128 stop. They are 9 bits wide because
 abs(phi) never exceeds PHI_M = 192, which is within plus or minus 255. Tone curve

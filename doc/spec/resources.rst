@@ -76,8 +76,9 @@ Block RAM
      - 3
      - 2
    * - Linearize
-     - BT.1886 table in three copies (six reads a clock), log2 table
-     - 4
+     - BT.1886 table split into even and odd entries for interpolation, each in three
+       copies (twelve reads a clock), log2 table
+     - 7
      - 4
    * - Highlight statistics
      - histogram bank per pixel of the pair, result copy for readback
@@ -105,7 +106,7 @@ Block RAM
      - 1
    * - Device
      -
-     - 4 + 4 x 33 = 136 of 208 (65%)
+     - 4 + 4 x 36 = 148 of 208 (71%)
      - 148 of 208 (71%)
 
 LUTs are tracked against the requirement's estimates, which sum to 49,000 of 83,640
@@ -171,7 +172,7 @@ controller, so the long wires are on the slow processing side of their crossings
      - 36 (R22)
      - channel 0 without its row buffers
      - 27
-     - 30
+     - 33
    * - Channel 1
      - 29 to 52
      - all
@@ -179,7 +180,7 @@ controller, so the long wires are on the slow processing side of their crossings
      - 52 (R46)
      - channel 1 without its row buffers, statistics multipliers of channels 2 and 3
      - 29
-     - 30
+     - 33
    * - Channel 2
      - 53 to 76
      - all, R58 at 4 to 59
@@ -187,7 +188,7 @@ controller, so the long wires are on the slow processing side of their crossings
      - 52 (R70)
      - channel 2 without its row buffers, tone and gamut RAMs of channel 3
      - 26
-     - 43
+     - 46
    * - Channel 3
      - 59 to 94
      - R58 at 62 to 119, rows 77 to 94 elsewhere
@@ -195,7 +196,7 @@ controller, so the long wires are on the slow processing side of their crossings
      - 52 (R82)
      - channel 3 without its row buffers, tone and gamut RAMs, and statistics multiplier
      - 26
-     - 17
+     - 20
 
 Channel 3's tone and gamut need 26 multipliers, which takes the right part of R58,
 so those two units are placed up against channel 2, and their 13 block RAMs come from
