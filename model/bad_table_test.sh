@@ -1,0 +1,60 @@
+#!/bin/sh
+# The report and the self-test must fail on a corrupted table, a missing table and a broken case list
+set -u
+report=$1
+selftest=$2
+work=$3/bad_tables
+status=0
+
+rm -rf "$work"
+mkdir -p "$work/corrupt" "$work/missing" "$work/white"
+cp ../rtl/tables/*.hex "$work/corrupt/"
+cp ../rtl/tables/*.hex "$work/missing/"
+cp ../rtl/tables/*.hex "$work/white/"
+sed -i '878s/.*/6401/' "$work/white/bt1886_lf15.hex"
+
+# PQ entries 700 to 799 two codes high, still a well-formed table
+python3 - ../rtl/tables/pq_encode.hex "$work/corrupt/pq_encode.hex" <<'PYTHON'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+for i in range(701, 801):
+    lines[i] = "%05x" % (int(lines[i], 16) + 150)
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+PYTHON
+rm "$work/missing/exp2_frac.hex"
+printf 'bars bars 512\n' > "$work/broken_cases.txt"
+
+# A corrupted table must be caught by the targets (exit 1), not by the parser
+ITM_TABLE_DIR="$work/corrupt" "$report" --cases ../tests/cases/cases.txt --out "$work/report" > "$work/corrupt.log" 2>&1
+result=$?
+if [ $result -eq 1 ] && grep -q "targets missed" "$work/corrupt.log"; then
+  echo "ok   report misses its targets with a corrupted PQ table"
+  grep MISSED "$work/corrupt.log"
+else
+  echo "FAIL report exit $result with a corrupted PQ table"
+  status=1
+fi
+
+if ITM_TABLE_DIR="$work/missing" "$report" --cases ../tests/cases/cases.txt --out "$work/report" > "$work/missing.log" 2>&1; then
+  echo "FAIL report passed with a missing table"
+  status=1
+else
+  echo "ok   report fails with a missing table"
+fi
+
+if "$report" --cases "$work/broken_cases.txt" --out "$work/report" > "$work/cases.log" 2>&1; then
+  echo "FAIL report passed with a broken case list"
+  status=1
+else
+  echo "ok   report fails with a broken case list"
+fi
+
+if ITM_TABLE_DIR="$work/white" "$selftest" > "$work/selftest.log" 2>&1; then
+  echo "FAIL self-test passed with white one step off"
+  status=1
+else
+  echo "ok   self-test fails with white one step off"
+  grep FAIL "$work/selftest.log"
+fi
+
+exit $status

@@ -1,0 +1,28 @@
+// Generated test inputs of the model report
+#pragma once
+
+#include <map>
+#include <string>
+#include <vector>
+
+#include "itm_model.h"
+
+namespace itm::patterns {
+
+struct Case {
+  std::string name;
+  std::string pattern;
+  Geometry geometry;
+  int frames = 3;
+  std::map<std::string, double> parameters;
+
+  double parameter(const std::string& key, double fallback) const;
+};
+
+std::vector<Case> read_cases(const std::string& path);
+std::vector<Pair422> make_frame(const Case& test_case);
+
+// Half-resolution sample where a step or ramp pattern places its edge
+int edge_sample(const Case& test_case);
+
+}  // namespace itm::patterns

@@ -1,0 +1,152 @@
+// Unit checks of the bit-exact model
+#include <cstdio>
+#include <string>
+#include <vector>
+
+#include "itm_model.h"
+
+using namespace itm;
+
+namespace {
+
+int failures = 0;
+int checks = 0;
+
+void check(bool condition, const std::string& what) {
+  checks += 1;
+  if (!condition) {
+    failures += 1;
+    std::printf("FAIL %s\n", what.c_str());
+  }
+}
+
+void check_equal(long got, long expected, const std::string& what) {
+  check(got == expected, what + " (got " + std::to_string(got) + ", expected " + std::to_string(expected) + ")");
+}
+
+std::vector<Pair422> flat_frame(const Geometry& geometry, uint16_t y) {
+  return std::vector<Pair422>(size_t(geometry.h_active / 2) * geometry.v_active, Pair422{{y, y}, 512, 512});
+}
+
+}  // namespace
+
+int main() {
+  const Tables tables = load_tables(default_table_directory());
+
+  // Formats and linearize
+  LinearPixel white = linearize({940, 512, 512}, tables);
+  for (int c = 0; c < 3; ++c) check_equal(white.rgb[c], 0x6400, "white is 1.0");
+  check_equal(white.logy, 0, "log of white");
+  LinearPixel black = linearize({64, 512, 512}, tables);
+  check_equal(black.rgb[0], 0, "black is zero");
+  check_equal(black.logy, kLogFloor, "log of black");
+  check_equal(luminance({0x6400, 0x6400, 0x6400}), 0x6400, "luminance of white");
+  check_equal(luminance({0, 0, 0}), 0, "luminance of black");
+  check_equal(normalize_to_lf15(4095, -11 + 25), (25 + 1) << 10, "mantissa carry");
+  check_equal(linearize({65, 512, 512}, tables).rgb[1], tables.bt1886[1], "code 65 on a table entry");
+  check_equal(tables.bt1886[1] >> 10, 1, "code 65 in the lowest binade");
+
+  // Chroma
+  Pair422 pairs[2] = {{{100, 100}, 511, 600}, {{100, 100}, 512, 700}};
+  Pixel444 pixels[4];
+  chroma_upsample(pairs, 2, pixels);
+  check_equal(pixels[1].cb, 512, "pixel 1 chroma mean rounds up");
+  check_equal(pixels[1].cr, 650, "pixel 1 chroma mean");
+  check_equal(pixels[3].cr, 700, "last pair repeats its chroma");
+
+  // Statistics
+  check_equal(histogram_bin(-14336), 0, "bin 0 lower edge");
+  check_equal(histogram_bin(-14337), 0, "bin clamps low");
+  check_equal(histogram_bin(-14080), 1, "bin 1 lower edge");
+  check_equal(histogram_bin(2047), 63, "bin 63");
+  check_equal(histogram_bin(9000), 63, "bin clamps high");
+  std::vector<int32_t> flat(1000, 0);
+  ChannelRegisters registers;
+  Statistics stats = statistics(flat.data(), int(flat.size()), registers);
+  check_equal(stats.knee, 0, "knee of a white frame");
+  check_equal(stats.peak, 0, "peak of a white frame");
+  check_equal(stats.mean, 0, "mean of a white frame");
+  std::vector<int32_t> odd = {-3, -2};
+  check_equal(statistics(odd.data(), 2, registers).mean, -3, "mean rounds toward minus infinity");
+
+  // Base layer
+  check_equal(half_sample(-1, 0), 0, "loop sample rounds half up");
+  check_equal(half_fine(-1, 0), 0, "fine sample rounds half up");
+  check(range_table_accepted(tables.phi), "default range table meets the bounds");
+  std::vector<int32_t> wide = tables.phi;
+  wide[1024 + 577] = 1;
+  check(!range_table_accepted(wide), "entry beyond the support is rejected");
+  std::vector<int32_t> tall = tables.phi;
+  tall[1024 + 10] = 193;
+  check(!range_table_accepted(tall), "entry above the bound is rejected");
+  Geometry small{64, 16};
+  std::vector<uint16_t> words(size_t(16) * 4, uint16_t(-2048 & 0xFFFF));
+  check_equal(base_upsample(words.data(), small, 0, 0), -2048, "upsampling a constant, corner");
+  check_equal(base_upsample(words.data(), small, 7, 33), -2048, "upsampling a constant, inside");
+  std::vector<int32_t> logy(size_t(64) * 16, -3000);
+  std::vector<uint16_t> stored = base_layer(logy.data(), small, tables.phi.data());
+  check_equal(sign_extend16(stored[5]), -3000, "base of a flat frame");
+
+  // Tone
+  CurveParameters invalid;
+  ToneSetup setup = tone_setup(invalid, registers);
+  check_equal(setup.slope, 2355, "default slope");
+  check_equal(setup.knee, -1024, "default knee");
+  check_equal(tone_gain(1024, 0, false, setup, registers, tables.curve.data()), 4710, "boost two stops above the knee");
+  check_equal(tone_gain(-4096, 0, false, setup, registers, tables.curve.data()), 0, "no boost far below the knee");
+  check_equal(apply_gain(0x6400, 1024, tables), 0x6800, "gain of one stop");
+  check_equal(apply_gain(0x6400, -1024, tables), 0x6000, "gain of minus one stop");
+  check_equal(apply_gain(0x5123, 0, tables), 0x5123, "unit gain");
+  check_equal(apply_gain(0, 4000, tables), 0, "zero stays zero");
+  check_equal(apply_gain(0x7C00, 8192, tables), 0x7FFF, "gain saturates");
+
+  // Gamut and output
+  std::array<int32_t, 3> encoded;
+  gamut_encode({0x5C00, 0x5C00, 0x5C00}, registers, tables, encoded);
+  check(encoded[0] == encoded[1] && encoded[1] == encoded[2], "grey stays grey");
+  OutputSums top = output_sums({65536, 65536, 65536});
+  Pair422 out = output_pair(top, top);
+  check_equal(out.y[0], 940, "full signal is code 940");
+  check_equal(out.cb, 512, "full signal has no chroma");
+  gamut_encode({0, 0, 0}, registers, tables, encoded);
+  check_equal(encoded[0], 0, "black encodes to zero");
+
+  // Channel across frames
+  Channel channel(small, tables);
+  FrameTrace trace;
+  std::vector<Pair422> input = flat_frame(small, 700);
+  channel.process_frame(input, FrameInput{}, &trace);
+  check(!trace.base_ok && !trace.parameters.valid, "first locked frame uses the global curve");
+  channel.process_frame(input, FrameInput{}, &trace);
+  check(trace.base_ok && trace.parameters.valid, "second locked frame is fully processed");
+  std::vector<Pair422> lost = channel.process_frame(input, FrameInput{false, false}, &trace);
+  check(lost[0].y[0] == 64 && lost[0].cb == 512, "unlocked frame is black");
+  check(!channel.status().base_valid && !channel.status().statistics_valid, "loss clears both flags");
+  channel.process_frame(input, FrameInput{}, &trace);
+  channel.process_frame(input, FrameInput{true, true}, &trace);
+  check(trace.parameters.valid && !trace.base_ok, "SDRAM error drops the base only");
+  check(!channel.status().base_valid, "SDRAM error leaves the next base invalid");
+
+  check(!channel.commit(TableKind::curve), "commit without a load is rejected");
+  check(channel.load_idle_half(TableKind::curve, std::vector<int32_t>(1024, 0)), "curve load accepted");
+  check(channel.commit(TableKind::curve), "commit after a load");
+  check(!channel.commit(TableKind::curve), "second commit while pending is rejected");
+  check_equal(channel.status().curve_live, 0, "swap waits for the frame start");
+  channel.process_frame(input, FrameInput{}, &trace);
+  check_equal(channel.status().curve_live, 1, "swap at the frame start");
+  check(!channel.load_idle_half(TableKind::range, wide), "range load that breaks the bounds");
+  check(!channel.commit(TableKind::range), "broken load cannot be committed");
+  check(channel.load_idle_half(TableKind::range, tables.phi), "range load accepted");
+  check(channel.commit(TableKind::range), "range commit");
+  channel.processing_reset();
+  check(!channel.status().range_pending, "processing reset discards a pending swap");
+  channel.process_frame(input, FrameInput{}, &trace);
+  check_equal(channel.status().range_live, 0, "live half unchanged after the reset");
+
+  channel.registers.control |= kControlForceBlack;
+  std::vector<Pair422> forced = channel.process_frame(input, FrameInput{}, &trace);
+  check(forced[3].y[1] == 64 && forced[3].cr == 512, "force black");
+
+  std::printf("itm_selftest: %d checks, %d failed\n", checks, failures);
+  return failures == 0 ? 0 : 1;
+}
