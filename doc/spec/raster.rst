@@ -2,12 +2,13 @@ Raster, latency and input loss
 ------------------------------
 
 The processing raster and all four output rasters come from the reference, never
-from an input. The vout domain samples the reference frame pulse and runs the
-output raster at a fixed phase to it. The processing raster is the same raster,
-running one processing latency ahead, so a pair read from an input FIFO at
-raster position P reaches the output pins exactly when the output raster is at P.
-An input only writes its FIFO. Where the input stands against the reference
-decides the FIFO's fill, and nothing else.
+from an input. The vout domain samples the reference frame pulse and keeps a frame
+counter on it. The processing raster follows that counter's origin by a fixed lag,
+and each output raster follows the processing raster by the channel's fixed
+latency, because the output unit takes its raster from the flags that travel with
+the pixels. The outputs therefore have a fixed phase to the reference pins. An input
+only writes its FIFO. Where the input stands against the reference decides the
+FIFO's fill, and nothing else.
 
 Input FIFO
 ~~~~~~~~~~

@@ -38,8 +38,9 @@ Each domain alone
      - all channel processing, the processing raster, lock state machines, statistics,
        the proc side of the base layer, the proc registers, table load state and
        valid flags
-     - every output is black with its timing kept. The SDRAM sees no requests, and
-       requests cut off by the reset are dropped.
+     - every output carries black words without timing codes, because the output
+       words are built in the proc domain, and the forwarded clocks keep running. The
+       SDRAM sees no requests, and requests cut off by the reset are dropped.
      - the raster aligns at the next reference pulse and the parity is measured
        again. Each channel searches and locks, and its first frame uses the global
        curve.
@@ -101,7 +102,7 @@ Ports in reset
        crossing is held in reset, and the base layer clears its valid flags.
    * - proc to vout pixel path
      - proc
-     - vout treats every channel as not locked and sends black
+     - vout sends black words without timing codes
    * - Bridge bus
      - host
      - usb_rd_n, usb_wr_n and usb_oe_n stay high, so no word is taken from or given to

@@ -122,8 +122,8 @@ in the first cycle after the reset ends.
      - planned
    * - reset_proc
      - DOMAIN_RESET bit 0 in mid-frame, with an upload's commit pending
-     - outputs black with timing kept, the pending swap and partial load discarded, the
-       live tables kept, every channel recovers
+     - outputs black, the pending swap and partial load discarded, the live tables
+       kept, every channel recovers with the same latency
      - planned
    * - reset_vout
      - DOMAIN_RESET bit 1 in mid-frame
