@@ -1,0 +1,73 @@
+# Model report
+
+Made by `make -C model report` at commit b18fc75. Every case runs three frames through the bit-exact model and the double-precision reference with the reset register values. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
+
+## Output codes
+
+| Case | Pixels | Within one code | Share | Worst | Met |
+|---|---|---|---|---|---|
+| bars | 98304 | 98304 | 100.000% | 1 | yes |
+| hue_chart | 110592 | 110592 | 100.000% | 1 | yes |
+| grey_ramp | 49152 | 49152 | 100.000% | 1 | yes |
+| colour_ramps | 147456 | 147454 | 99.999% | 2 | yes |
+| near_black | 49152 | 49152 | 100.000% | 1 | yes |
+| highlights | 49152 | 49152 | 100.000% | 1 | yes |
+| skin | 98304 | 98304 | 100.000% | 1 | yes |
+| skin_hlg | 98304 | 98302 | 99.998% | 2 | yes |
+| bars_hlg | 98304 | 98304 | 100.000% | 1 | yes |
+| r1_step_1.2 | 24576 | 24576 | 100.000% | 1 | yes |
+| r1_step_1.8 | 24576 | 24576 | 100.000% | 1 | yes |
+| r1_step_4 | 24576 | 24576 | 100.000% | 0 | yes |
+| r2_rise | 24576 | 24576 | 100.000% | 0 | yes |
+| r2_fall | 24576 | 24576 | 100.000% | 1 | yes |
+
+## Misses
+
+### colour_ramps
+
+2 components off by more than one code.
+
+| Frame | Row | Column | Component | Model | Reference | Exact |
+|---|---|---|---|---|---|---|
+| 1 | 42 | 1022 | Y | 584 | 582 | 582.46 |
+| 2 | 42 | 1022 | Y | 584 | 582 | 582.46 |
+
+### skin_hlg
+
+2 components off by more than one code.
+
+| Frame | Row | Column | Component | Model | Reference | Exact |
+|---|---|---|---|---|---|---|
+| 1 | 61 | 55 | Y | 682 | 684 | 683.55 |
+| 2 | 61 | 55 | Y | 682 | 684 | 683.55 |
+
+## Hue drift
+
+Hue is the ICtCp angle (BT.2100) of each pixel of the last frame, decoded from the PQ signal before 4:2:2. Drift is the angle between the pixel with chroma expansion and the reference pixel without it (gain 1.0), in degrees, over pixels whose unexpanded chroma is at least 0.01. The reference columns give the drift of the method itself.
+
+| Case | Pixels | Model mean | Model max | Reference mean | Reference max |
+|---|---|---|---|---|---|
+| bars | 24576 | 2.21 | 6.50 | 2.22 | 6.54 |
+| hue_chart | 36864 | 1.72 | 11.96 | 1.73 | 11.99 |
+| skin | 32768 | 3.32 | 4.43 | 3.33 | 4.43 |
+
+## Step following (R1)
+
+Samples are half-resolution loop samples after the step on line 0, counted until the pass stays within 1/16 stop of its input. The last column counts full-resolution pixels of the upsampled base of the previous frame. The model must follow within one sample of the reference.
+
+| Case | Stops | Causal, model | Causal, reference | Mean, model | Mean, reference | Base pixels | Met |
+|---|---|---|---|---|---|---|---|
+| r1_step_1.2 | 1.2 | 5 | 5 | 3 | 3 | 6 | yes |
+| r1_step_1.8 | 1.8 | 1 | 1 | 0 | 0 | 2 | yes |
+| r1_step_4 | 4 | 0 | 0 | 0 | 0 | 2 | yes |
+
+## Ramp into step (R2)
+
+Largest difference of the causal pass between model and reference on line 0, and largest residual of the model, both in loop codes (1/128 stop). The difference must stay within 4 codes.
+
+| Case | Model against reference | Largest residual | Met |
+|---|---|---|---|
+| r2_rise | 0.7 | 39.00 | yes |
+| r2_fall | 0.7 | 36.00 | yes |
+
+Result: every target met
