@@ -86,7 +86,7 @@ At the bottom, BT.1886 code 65 is (1/876)^2.4 = 8.67e-8 of SDR white, which is
 2^-23.46. With bias 25 the smallest normal value is 2^-24 = 5.96e-8, so code 65 lands
 in the lowest binade (e = 1) with its full 10-bit mantissa. Bias 24 would flush it to
 zero. One PQ code near black is about 9e-5 cd/m2, that is 4.4e-7 of reference white
-(2^-21.1), and LF15 resolves 2^-31 there, far below a code.
+(2^-21.1), and LF15 resolves 2^-32 there, far below a code.
 
 The top binade (e = 31) reaches 2^7 = 128, or 26,000 cd/m2 after tone expansion. The
 PQ ceiling of 10,000 cd/m2 is 49.26, so one binade of headroom is left for gains and
@@ -286,8 +286,8 @@ the parameters are not valid, knee = CH_KNEE_DEFAULT and peak = 0 (SDR white).
 
 The division is exact (a restoring divider has many clocks in vertical blanking). With
 the reset values and no statistics, slope is 2355, so SDR white lands on 2^2.3 x 203 =
-1000 cd/m2. The floor of one stop under den keeps a frame whose knee sits at its peak
-(a chart with a large white area) from being stretched by the limit, and the limit of
+1000 cd/m2. Holding den at one stop or more keeps a frame whose knee sits at its peak
+(a chart with a large white area) from being stretched to the limit, and the limit of
 3.0 bounds how far a base-layer error of one loop step can move the output.
 
 Per pixel
@@ -312,9 +312,10 @@ steps of slope/64 stop (2.5% of linear light at the default slope), which is mor
 two PQ codes. The product by the 4-bit fraction is a shift-and-add, and the RTL can
 read idx and idx + 1 in one cycle by keeping even and odd entries in separate RAMs.
 
-A curve entry is the boost at unit slope, and the slope stretches the whole curve so
-that a pixel at the frame peak is lifted to CH_TARGET_PEAK. With unit gain, G is the
-boost alone.
+A curve entry is the boost at unit slope, and the slope stretches the whole curve. With
+the default curve, a pixel whose base lies at the frame peak is lifted exactly to
+CH_TARGET_PEAK whenever the peak is at least a stop above the knee and the slope is
+below its limit. With unit gain, G is the boost alone.
 
 Gain on linear light
 ~~~~~~~~~~~~~~~~~~~~
@@ -403,7 +404,7 @@ mantissa bits, and the table is interpolated linearly.
    s  = lz1(C')   bn = s + E - 14           bn < 0: E'16 = 0
    F  = (C' << (17 - s)) & 0x1FFFF          17 bits below the leading one
    i  = 32*bn + (F >> 12)                    f = (F >> 4) & 255
-   E'16 = TF[i] + ((TF[min(i+1, 1023)] - TF[i]) * f + 128) >> 8  (mult)
+   E'16 = TF[i] + rnd((TF[min(i+1, 1023)] - TF[i]) * f, 8)      (mult)
 
 Entry i of a transfer table lies at v = 2^(i/32 - 26) x (1 + (i mod 32)/32), with i/32
 taken as floor. TF is PQ or HLG after CH_CONTROL.1, latched at the frame flag. Binade
@@ -563,6 +564,44 @@ variables. Everything else is shift-and-add or table.
 
 The channel total is 27, or 108 for the device.
 
+Table reads
+-----------
+
+A DP16KD gives two reads per clock, so a table read k times per pair needs k/2 copies.
+Where an interpolation reads entries i and i + 1, even and odd entries sit in separate
+RAMs, and each read takes one port of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Reads per pair
+     - Block RAMs
+   * - BT1886 (even and odd)
+     - 6 interpolated
+     - 6
+   * - LOG2
+     - 2
+     - 1
+   * - CURVE, two halves (even and odd)
+     - 2 interpolated
+     - 2
+   * - EXP2
+     - 2
+     - 1
+   * - RCP
+     - 4
+     - 2
+   * - PQ and HLG, one transfer live (even and odd, both tables in one RAM)
+     - 6 interpolated
+     - 6
+   * - PHI, two halves
+     - 2 horizontal and 1 vertical per loop step
+     - 2 or more
+
+The table ROMs of one channel come to 20 block RAMs plus the range tables. Line,
+row and histogram memories are counted by their units.
+
 Reference model
 ---------------
 
@@ -573,3 +612,14 @@ beyond, the continuous default curve, exact divisions for the slope and the chro
 limits, and the same clamps (R'G'B' to [0, 1], log luminance at -25 stops, the knee
 limits and the peaks). It rounds only the output codes. The pair decisions (chroma
 mean, 2:1 decimation, block mean) are the same means taken exactly.
+
+Verification
+------------
+
+``make -C model test`` runs the unit self-test of the model and shows that the report
+fails on a corrupted PQ table, a missing table and a broken case list. ``make -C model
+report`` runs every case of ``tests/cases/cases.txt`` through the model and the
+reference and writes ``build/model/report/REPORT.md``, with every miss in a file per
+case. The committed summary is ``model/REPORT.md``, which names the commit it was made
+at. The cases use reduced rasters of 512 to 1024 samples by 16 to 64 lines. Full-size
+rasters and uploaded tables other than the defaults are not part of the report.
