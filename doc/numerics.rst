@@ -599,8 +599,9 @@ RAMs, and each read takes one port of each.
      - 2 horizontal and 1 vertical per loop step
      - 2 or more
 
-The table ROMs of one channel come to 18 block RAMs plus the range tables, against 16 in the requirements' estimates for linearize, tone and gamut. Line,
-row and histogram memories are counted by their units.
+The table ROMs of one channel come to 18 block RAMs plus the range tables, against 16
+in the requirements' estimates for linearize, tone and gamut. Line, row and histogram
+memories are counted by their units.
 
 Reference model
 ---------------
