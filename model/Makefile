@@ -15,7 +15,7 @@ LIBRARY := $(BUILD_DIR)/libitm_model.a
 REPORT := $(BUILD_DIR)/itm_report
 SELFTEST := $(BUILD_DIR)/itm_selftest
 
-.PHONY: all report test clean
+.PHONY: all report report-full test clean
 
 all: $(LIBRARY) $(REPORT) $(SELFTEST)
 
@@ -37,6 +37,9 @@ $(BUILD_DIR):
 
 report: $(REPORT)
 	$(REPORT) --cases ../tests/cases/cases.txt --out $(BUILD_DIR)/report --commit "$(COMMIT)"
+
+report-full: $(REPORT)
+	$(REPORT) --cases ../tests/cases/full.txt --out $(BUILD_DIR)/report_full --commit "$(COMMIT)"
 
 test: $(SELFTEST) $(REPORT)
 	$(SELFTEST)

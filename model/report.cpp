@@ -19,6 +19,7 @@ namespace {
 constexpr double kShareTarget = 0.99;
 constexpr double kFollowTolerance = 1.0 / 16.0;
 constexpr double kRampTolerance = 4.0 / 128.0;
+constexpr size_t kListedMisses = 40;
 
 struct Miss {
   int frame, row, column;
@@ -265,8 +266,9 @@ int main(int argc, char** argv) {
   std::ostringstream report;
   report << "# Model report\n\n";
   report << "Made by `make -C model report` at commit " << shell_quote_free(commit)
-         << ". Every case runs three frames through the bit-exact model and the double-precision reference "
-            "with the reset register values. A pixel counts as within when its Y and its pair's Cb and Cr "
+         << " from the case list " << case_path
+         << ". Every case runs its frames (three unless the list says otherwise) through the bit-exact model "
+            "and the double-precision reference with the reset register values. A pixel counts as within when its Y and its pair's Cb and Cr "
             "are each within one 10-bit code of the rounded reference. The target is "
          << kShareTarget * 100 << "% per case.\n\n";
   report << "## Output codes\n\n| Case | Pixels | Within one code | Share | Worst | Met |\n|---|---|---|---|---|---|\n";
@@ -281,9 +283,13 @@ int main(int argc, char** argv) {
   for (const CaseResult& r : results) {
     if (r.misses.empty()) continue;
     any = true;
-    report << "### " << r.name << "\n\n" << r.misses.size() << " components off by more than one code.\n\n";
+    report << "### " << r.name << "\n\n" << r.misses.size() << " components off by more than one code";
+    if (r.misses.size() > kListedMisses)
+      report << ", the first " << kListedMisses << " below and all of them in " << r.name << ".misses";
+    report << ".\n\n";
     report << "| Frame | Row | Column | Component | Model | Reference | Exact |\n|---|---|---|---|---|---|---|\n";
-    for (const Miss& m : r.misses) {
+    for (size_t index = 0; index < r.misses.size() && index < kListedMisses; ++index) {
+      const Miss& m = r.misses[index];
       char line[256];
       std::snprintf(line, sizeof line, "| %d | %d | %d | %s | %d | %d | %.2f |\n", m.frame, m.row, m.column,
                     m.component, m.model, m.reference, m.exact);
