@@ -31,12 +31,12 @@ package sdram_pkg;
 
   // Beat timing at the port side. Write data come from a buffer two clocks after
   // xfer_rd and pass one mux register, so commands wait three stages in the
-  // fabric before the pad register. A read beat is captured CAPTURE_EXTRA clocks
-  // after CAS latency, for the shifted launch, the inverted forwarded clock and
-  // the board round trip.
+  // fabric before the pad register. A read beat reaches the pad register
+  // CAPTURE_EXTRA clocks after CAS latency, which covers the shifted launch, the
+  // inverted forwarded clock and the board round trip. The README derives it.
   localparam int BUFFER_LATENCY = 2;
   localparam int COMMAND_DELAY  = BUFFER_LATENCY + 1;
-  localparam int CAPTURE_EXTRA  = 3;
+  localparam int CAPTURE_EXTRA  = 2;
   localparam int READ_CAPTURE   = COMMAND_DELAY + CAS_LATENCY + CAPTURE_EXTRA;
   localparam int READ_RETURN    = READ_CAPTURE + 1;
 
