@@ -1,7 +1,8 @@
 // Linearize converts each BT.709 Y'CbCr pixel to linear RGB and log2 luminance.
-// The matrix is a fixed shift-and-add network that yields a 10-bit R'G'B' index, and
-// three tables give the BT.1886 inverse as LF15. Luminance is summed on mantissas
-// aligned to the pixel's largest exponent, then a fourth table gives its log2.
+// A fixed shift-and-add matrix gives each R'G'B' component as a table position with a
+// 4-bit fraction, and the BT.1886 inverse is interpolated between the two neighbouring
+// LF15 entries. Luminance is summed on mantissas aligned to the pixel's largest
+// exponent, then a table gives its log2.
 module linearize
   import itm_pkg::*;
   import color_pkg::*;
@@ -56,14 +57,14 @@ module linearize
     const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF(K_BU)) u_kbu (.x(blue), .p(product_bu));
 
     always_ff @(posedge clk) begin
-      term_y  <= (25'(luma) <<< 12) + 25'sd2048;
+      term_y  <= 25'(luma) <<< 12;
       term_rv <= product_rv;
       term_gu <= product_gu;
       term_gv <= product_gv;
       term_bu <= product_bu;
     end
 
-    // Matrix sums, rounding included in term_y
+    // Matrix sums
     logic signed [24:0] sum_r, sum_g, sum_b;
 
     always_ff @(posedge clk) begin
@@ -72,40 +73,125 @@ module linearize
       sum_b <= term_y + term_bu;
     end
 
-    // Clamp to the table index
-    logic [2:0][9:0] index;
-
-    function automatic logic [9:0] clamp_index(input logic signed [24:0] sum);
-      logic signed [12:0] code;
-      code = 13'(sum >>> 12);
-      if (code < 0)            return 10'd0;
-      else if (code > 13'sd1023) return 10'd1023;
-      else                     return code[9:0];
-    endfunction
+    // Table position, index in the upper ten bits and a 4-bit fraction
+    logic [2:0][9:0] index, index_next;
+    logic [2:0][3:0] fraction;
 
     always_ff @(posedge clk) begin
-      index[0] <= clamp_index(sum_r);
-      index[1] <= clamp_index(sum_g);
-      index[2] <= clamp_index(sum_b);
+      logic signed [24:0] sums [3];
+      sums[0] = sum_r;
+      sums[1] = sum_g;
+      sums[2] = sum_b;
+      for (int c = 0; c < 3; c++) begin
+        logic signed [16:0] position;
+        position = 17'((sums[c] + 25'sd128) >>> 8);
+        if (position < 0)          position = '0;
+        if (position > 17'sd16368) position = 17'sd16368;
+        index[c] <= position[13:4];
+        index_next[c] <= (position[13:4] == 10'd1023) ? 10'd1023 : position[13:4] + 10'd1;
+        fraction[c] <= position[3:0];
+      end
     end
-  end
 
-  // BT.1886 inverse, one table per component serving both pixels
-  logic [1:0][2:0][14:0] table_linear;
+    // BT.1886 inverse, one table copy per component reading both neighbours
+    logic [2:0][14:0] low, high;
 
-  for (genvar c = 0; c < 3; c++) begin : g_inverse
-    color_rom #(.ADDR_BITS(10), .DATA_BITS(15), .FILE({TABLE_DIR, "/bt1886_lf15.hex"})) u_rom (
-      .clk,
-      .addr_a(g_pixel[0].index[c]),
-      .addr_b(g_pixel[1].index[c]),
-      .data_a(table_linear[0][c]),
-      .data_b(table_linear[1][c])
-    );
-  end
+    for (genvar c = 0; c < 3; c++) begin : g_inverse
+      color_rom #(.ADDR_BITS(10), .DATA_BITS(15), .FILE({TABLE_DIR, "/bt1886_lf15.hex"})) u_rom (
+        .clk,
+        .addr_a(index[c]),
+        .addr_b(index_next[c]),
+        .data_a(low[c]),
+        .data_b(high[c])
+      );
+    end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++)
-      for (int c = 0; c < 3; c++) rgb_linear[p][c] <= table_linear[p][c];
+    logic [2:0][14:0] low_table, high_table;
+    logic [2:0][3:0]  fraction_read, fraction_table;
+
+    always_ff @(posedge clk) begin
+      fraction_read <= fraction;
+      fraction_table <= fraction_read;
+      low_table <= low;
+      high_table <= high;
+    end
+
+    // Align the lower neighbour to the upper one
+    logic [2:0][14:0] low_aligned, high_aligned;
+    logic [2:0][3:0]  fraction_aligned;
+    logic [2:0][4:0]  exponent_high;
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) begin
+        logic [4:0] distance;
+        distance = high_table[c][14:10] - low_table[c][14:10];
+        if (low_table[c][14:10] == 5'd0 || distance > 5'd14) low_aligned[c] <= '0;
+        else low_aligned[c] <= {1'b1, low_table[c][9:0], 4'd0} >> distance;
+        high_aligned[c] <= {1'b1, high_table[c][9:0], 4'd0};
+        exponent_high[c] <= high_table[c][14:10];
+      end
+      fraction_aligned <= fraction_table;
+    end
+
+    // Weighted neighbours by shift and add over the 4-bit weights
+    logic [2:0][19:0] low_weighted, high_weighted;
+    logic [2:0][4:0]  exponent_weighted;
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) begin
+        logic [4:0]  low_weight;
+        logic [19:0] low_sum, high_sum;
+        low_weight = 5'd16 - 5'(fraction_aligned[c]);
+        low_sum = '0;
+        high_sum = '0;
+        for (int i = 0; i < 5; i++) if (low_weight[i]) low_sum = low_sum + (20'(low_aligned[c]) << i);
+        for (int i = 0; i < 4; i++) if (fraction_aligned[c][i]) high_sum = high_sum + (20'(high_aligned[c]) << i);
+        low_weighted[c] <= low_sum;
+        high_weighted[c] <= high_sum;
+      end
+      exponent_weighted <= exponent_high;
+    end
+
+    logic [2:0][19:0] mixed;
+    logic [2:0][4:0]  exponent_mixed;
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) mixed[c] <= low_weighted[c] + high_weighted[c];
+      exponent_mixed <= exponent_weighted;
+    end
+
+    // Leading one
+    logic [2:0][19:0] mixed_lead;
+    logic [2:0][4:0]  lead, exponent_lead;
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) begin
+        lead[c] <= '0;
+        for (int i = 0; i < 20; i++) if (mixed[c][i]) lead[c] <= 5'(i);
+      end
+      mixed_lead <= mixed;
+      exponent_lead <= exponent_mixed;
+    end
+
+    // Round to LF15 with the hidden bit at 2**lead
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) begin
+        logic [11:0] shifted;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [11:0] rounded;   // bit 10 is the hidden one
+        /* verilator lint_on UNUSEDSIGNAL */
+        logic signed [7:0] exponent;
+        shifted = 12'((mixed_lead[c] << (5'd19 - lead[c])) >> 8);
+        rounded = 12'(shifted[11:1]) + 12'(shifted[0]);
+        exponent = 8'(exponent_lead[c]) + 8'(lead[c]) - 8'sd18;
+        if (rounded[11]) begin
+          rounded = 12'd1024;
+          exponent = exponent + 8'sd1;
+        end
+        if (exponent_lead[c] == 5'd0 || mixed_lead[c] == '0 || exponent <= 0) rgb_linear[p][c] <= '0;
+        else rgb_linear[p][c] <= {exponent[4:0], rounded[9:0]};
+      end
+    end
   end
 
   // Luminance and its log2
@@ -225,7 +311,7 @@ module linearize
   // Bus out, with the linear RGB delayed to match the luminance path
   logic [1:0][2:0][14:0] rgb_aligned;
 
-  color_delay #(.WIDTH(90), .DEPTH(8)) u_rgb_delay (
+  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_LATENCY - 11)) u_rgb_delay (
     .clk, .rst, .d(rgb_linear), .q(rgb_aligned)
   );
 

@@ -213,7 +213,7 @@ module stats
     if (raster_in.vblank && !vblank_seen) begin
       above <= '0;
       knee_found <= 1'b0;
-      knee_bin <= '0;
+      knee_bin <= 6'd63;
     end else if (scan_merge) begin
       above <= reached;
       if (!knee_found && reached >= threshold) begin

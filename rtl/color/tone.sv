@@ -31,6 +31,8 @@ module tone
   // Stage at which the pairs wait for the slope, which is final after this many clocks
   localparam int WAIT_STAGE = 14;
 
+  localparam logic [11:0] SLOPE_LIMIT = 12'd3072;
+
   color_delay #(.WIDTH($bits(raster_t)), .DEPTH(TONE_LATENCY), .RESET(1)) u_raster (
     .clk, .rst, .d(bus_in.r), .q(raster_out)
   );
@@ -79,7 +81,7 @@ module tone
       numerator = 18'(target) - 18'(peak);
       denominator = 18'(peak) - 18'(knee);
       if (numerator < 0) numerator = '0;
-      if (denominator < 18'sd256) denominator = 18'sd256;
+      if (denominator < 18'sd1024) denominator = 18'sd1024;
       dividend <= 28'(numerator) << 10;
       divisor <= 17'(denominator);
       divide_busy <= 1'b1;
@@ -88,7 +90,7 @@ module tone
     end else if (divide_busy) begin
       logic [28:0] trial;
       if (dividend >= (28'(divisor) << 12)) begin
-        slope <= 12'd4095;
+        slope <= SLOPE_LIMIT;
         divide_busy <= 1'b0;
       end else begin
         trial = {1'b0, dividend} - (29'(divisor) << divide_step);
@@ -98,7 +100,9 @@ module tone
         end
         divide_step <= divide_step - 1'b1;
         if (divide_step == 4'd0) begin
-          slope <= trial[28] ? quotient : (quotient | 12'd1);
+          logic [11:0] result;
+          result = trial[28] ? quotient : (quotient | 12'd1);
+          slope <= (result > SLOPE_LIMIT) ? SLOPE_LIMIT : result;
           divide_busy <= 1'b0;
         end
       end
@@ -131,7 +135,8 @@ module tone
     end
   end
 
-  // Curve halves, one copy per pixel so each reads idx and idx + 1 on its two ports
+  // Curve halves, both holding the default at configuration, with one copy per pixel so
+  // each reads idx and idx + 1 on its two ports
   logic [1:0][1:0][1:0][15:0] curve_read;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
@@ -143,11 +148,7 @@ module tone
       (* no_rw_check *) logic [15:0] memory [CURVE_ENTRIES];
       logic [9:0] address_a, address_b;
 
-      if (h == 0) begin : g_default
-        initial $readmemh({TABLE_DIR, "/curve_default.hex"}, memory);
-      end else begin : g_empty
-        initial for (int i = 0; i < CURVE_ENTRIES; i++) memory[i] = '0;
-      end
+      initial $readmemh({TABLE_DIR, "/curve_default.hex"}, memory);
 
       assign address_a = write_here ? curve_addr : index[p];
       assign address_b = (index[p] == 10'd1023) ? 10'd1023 : index[p] + 10'd1;

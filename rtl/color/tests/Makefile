@@ -1,0 +1,29 @@
+# Unit testbenches of the colour units against the bit-exact model
+ROOT := $(abspath ../../..)
+BUILD_DIR ?= $(ROOT)/build/color/tests
+MODEL_BUILD := $(BUILD_DIR)/model
+TABLE_DIR := $(ROOT)/rtl/tables
+BANK_DIR := $(ROOT)/rtl/color/tables
+
+COMMON := $(ROOT)/rtl/common/itm_pkg.sv $(addprefix $(ROOT)/rtl/color/,color_pkg.sv color_delay.sv const_mult.sv color_rom.sv)
+UNITS := linearize stats tone gamut
+
+VERILATOR_FLAGS := --cc --exe --build -j 2 -O2 -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
+  -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model -I$(CURDIR)" \
+  -GTABLE_DIR='"$(TABLE_DIR)"'
+
+.PHONY: all banks $(UNITS)
+
+all: banks $(UNITS)
+
+banks:
+	cd $(ROOT) && python3 rtl/color/split_tables.py --check
+
+$(MODEL_BUILD)/libitm_model.a: $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
+	$(MAKE) -C $(ROOT)/model BUILD_DIR=$(MODEL_BUILD) $@
+
+$(UNITS): %: $(MODEL_BUILD)/libitm_model.a
+	verilator $(VERILATOR_FLAGS) $(if $(filter gamut,$@),-GBANK_DIR='"$(BANK_DIR)"') \
+	  --top-module $@_wrap -Mdir $(BUILD_DIR)/$@ \
+	  $(COMMON) $(ROOT)/rtl/color/$@.sv wrappers.sv tb_$@.cpp $(MODEL_BUILD)/libitm_model.a
+	ITM_TABLE_DIR=$(TABLE_DIR) $(BUILD_DIR)/$@/V$@_wrap
