@@ -42,7 +42,9 @@ report-full: $(REPORT)
 	$(REPORT) --cases ../tests/cases/full.txt --out $(BUILD_DIR)/report_full --commit "$(COMMIT)"
 
 test: $(SELFTEST) $(REPORT)
+	python3 ../tools/tables/gen_tables.py --check
 	$(SELFTEST)
+	$(REPORT) --cases ../tests/cases/cases.txt --out $(BUILD_DIR)/report --commit "$(COMMIT)"
 	./bad_table_test.sh $(REPORT) $(SELFTEST) $(BUILD_DIR)
 
 clean:

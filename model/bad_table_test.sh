@@ -49,6 +49,13 @@ else
   echo "ok   report fails with a broken case list"
 fi
 
+if python3 ../tools/tables/gen_tables.py --check --out "$work/corrupt" > "$work/generator.log" 2>&1; then
+  echo "FAIL generator check passed with a corrupted PQ table"
+  status=1
+else
+  echo "ok   generator check fails with a corrupted PQ table"
+fi
+
 if ITM_TABLE_DIR="$work/white" "$selftest" > "$work/selftest.log" 2>&1; then
   echo "FAIL self-test passed with white one step off"
   status=1
