@@ -429,7 +429,8 @@ Output
 ------
 
 A pair is replaced by black (Y 64, Cb 512, Cr 512) when the channel is not locked, when
-CH_CONTROL.3 (force black) is set or when CH_CONTROL.0 (enable) is clear.
+CH_CONTROL.3 (force black) is set or when CH_CONTROL.0 (enable) is clear. Forcing black
+changes only the output, and statistics and the base layer go on as in a shown frame.
 
 Tables
 ------

@@ -61,7 +61,7 @@ if ITM_TABLE_DIR="$work/white" "$selftest" > "$work/selftest.log" 2>&1; then
   status=1
 else
   echo "ok   self-test fails with white one step off"
-  grep FAIL "$work/selftest.log"
+  sed -n 's/^FAIL /     seen: /p' "$work/selftest.log"
 fi
 
 exit $status

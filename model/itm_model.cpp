@@ -203,7 +203,7 @@ lf15 luminance(const std::array<lf15, 3>& rgb) {
 int32_t log_luminance(lf15 y, const Tables& tables) {
   int exponent = exponent_of(y);
   if (exponent == 0) return kLogFloor;
-  return ((exponent - 25) << 10) + tables.log2[mantissa_of(y)];
+  return (exponent - 25) * 1024 + tables.log2[mantissa_of(y)];
 }
 
 // Highlight statistics

@@ -147,6 +147,29 @@ int main() {
   std::vector<Pair422> forced = channel.process_frame(input, FrameInput{}, &trace);
   check(forced[3].y[1] == 64 && forced[3].cr == 512, "force black");
 
+  // Random codes, every register value in range
+  uint32_t seed = 12345;
+  auto random = [&seed](uint32_t range) {
+    seed = seed * 1664525u + 1013904223u;
+    return (seed >> 8) % range;
+  };
+  Channel noisy(small, tables);
+  bool in_range = true;
+  for (int frame = 0; frame < 6; ++frame) {
+    std::vector<Pair422> noise(size_t(32) * 16);
+    for (Pair422& pair : noise)
+      pair = {{uint16_t(4 + random(1016)), uint16_t(4 + random(1016))}, uint16_t(4 + random(1016)),
+              uint16_t(4 + random(1016))};
+    noisy.registers.control = random(16) | kControlEnable;
+    noisy.registers.contrast_gain = random(1024);
+    noisy.registers.chroma_gain = random(4096);
+    noisy.registers.knee_default = random(65536);
+    noisy.registers.target_peak = random(65536);
+    for (const Pair422& pair : noisy.process_frame(noise, FrameInput{}, nullptr))
+      in_range = in_range && pair.y[0] >= 4 && pair.y[1] <= 1019 && pair.cb >= 4 && pair.cr <= 1019;
+  }
+  check(in_range, "random input and registers give legal output codes");
+
   std::printf("itm_selftest: %d checks, %d failed\n", checks, failures);
   return failures == 0 ? 0 : 1;
 }
