@@ -43,6 +43,6 @@ treated as a target, and none of these changes a requirement.
      - the pin table
    * - Block RAMs
      - 148 of 208, from the unit estimates
-     - 148 from the tables and buffers at two pixels per clock, the same total split
-       differently between the units
+     - 149 from the tables and buffers at two pixels per clock, nearly the same total
+       split differently between the units
      - the synthesized count, tracked per unit

@@ -12,10 +12,12 @@ Receiving
 ~~~~~~~~~
 
 The receiver hunts for the sync word. After a sync it reads three more header words
-and checks H3. A header that fails is counted and not answered, because its type and
-tag cannot be trusted, and the hunt resumes at the word after the sync. A header that
-passes gives the type, queue and length, and a length above the type's maximum fails
-the packet at once. Otherwise the payload and its check word are buffered. A packet
+and checks H3. A header that fails its check, or times out before H3, is counted and
+not answered, because its type and tag cannot be trusted, and the hunt resumes at the
+word after the sync. A header that passes gives the type, queue and length. An
+unknown type or queue is counted with cause 4 and not answered, since there is no
+answer type for it. A length that breaks the type's rule fails the packet at once.
+Otherwise the payload and its check word are buffered. A packet with a good header
 that fails its length rule, payload check or receive timeout is dropped, counted in
 PKT_DROPPED with its cause in PKT_LAST_ERROR, and answered with an error (outcome 5
 for a register request, result 1 for a control descriptor). The hunt then resumes at
@@ -36,7 +38,8 @@ words that are already in the buffer. Without the timeout the receiver would wai
 for 825 more words and the read would never be answered.
 
 The buffer therefore keeps every word of a packet in progress until it is committed
-or rescanned, which takes the longest packet, 4 + 2056 + 1 words. A false sync inside
+or rescanned. It is a ring of 4096 words, which holds the longest packet (4 + 2056 + 1
+words) with the words that follow it. A false sync inside
 a failed payload can only start a packet that must pass a 16-bit header check and a
 16-bit payload check before it commits anything. A false header with a long length
 is ended by the timeout like any other.

@@ -64,8 +64,8 @@ Block RAM
      - Derived, per instance
      - Requirement estimate
    * - Host link
-     - receive buffer for the longest packet (2061 words), transmit buffer
-     - 4
+     - receive ring of 4096 words, transmit buffer
+     - 5
      - 8
    * - SDRAM controller
      - none, the row buffers belong to the base layer
@@ -106,7 +106,7 @@ Block RAM
      - 1
    * - Device
      -
-     - 4 + 4 x 36 = 148 of 208 (71%)
+     - 5 + 4 x 36 = 149 of 208 (72%)
      - 148 of 208 (71%)
 
 LUTs are tracked against the requirement's estimates, which sum to 49,000 of 83,640
@@ -159,17 +159,17 @@ controller, so the long wires are on the slow processing side of their crossings
      - DP16KD needed
    * - Top
      - 1 to 9, plus R22
-     - all, R22 at 4 to 10 and 96 to 120
+     - all, R22 at 4 to 13 and 96 to 120
      - 0
-     - 16
+     - 17
      - host link, SDRAM controller, all twelve row buffers
      - 0
-     - 16
+     - 17
    * - Channel 0
      - 10 to 28
-     - all, R22 at 13 to 93
+     - all, R22 at 15 to 93
      - 52 (R10)
-     - 36 (R22)
+     - 35 (R22)
      - channel 0 without its row buffers
      - 27
      - 33
