@@ -1,0 +1,116 @@
+# Synthesis, packing, place and route and their checks, run with make -C flow
+
+ROOT   := $(abspath ..)
+BUILD  ?= $(ROOT)/build/flow
+TOP    ?= itm_top
+FILES  ?= flow/files.f
+PYTHON ?= python3
+
+DEVICE := --85k --package CABGA756 --speed 8
+LPF    := $(BUILD)/itm.lpf
+RTL    := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/$(FILES)))
+
+.PHONY: synth units pack pnr seeds bitstream ooc facts
+
+# Synthesis
+SYNTH := $(BUILD)/synth
+
+synth: $(SYNTH)/$(TOP).json
+
+$(SYNTH)/$(TOP).json: $(RTL) $(ROOT)/$(FILES) synth.tcl $(ROOT)/pins/pins.csv
+	mkdir -p $(SYNTH)
+	cd $(ROOT) && TOP=$(TOP) FILES=$(FILES) OUT=$(SYNTH) yosys -q -l $(SYNTH)/yosys.log -c flow/synth.tcl
+	$(PYTHON) $(ROOT)/pins/check_pins.py $(ROOT)/pins/pins.csv --netlist $@ --top $(TOP)
+
+# Per-unit resources
+UNITS := $(BUILD)/units
+
+units: $(UNITS)/units.md
+
+$(UNITS)/units.md: $(RTL) $(ROOT)/$(FILES) synth_units.tcl units.csv unit_report.py $(SYNTH)/$(TOP).json
+	mkdir -p $(UNITS)
+	cd $(ROOT) && TOP=$(TOP) FILES=$(FILES) OUT=$(UNITS) yosys -q -l $(UNITS)/yosys.log -c flow/synth_units.tcl
+	$(PYTHON) unit_report.py $(UNITS)/$(TOP).units.json units.csv --top $(TOP) --flat $(SYNTH)/$(TOP).json --output $@
+
+$(LPF): $(ROOT)/pins/pins.csv $(ROOT)/pins/gen_lpf.py
+	mkdir -p $(BUILD)
+	$(PYTHON) $(ROOT)/pins/gen_lpf.py $(ROOT)/pins/pins.csv $@
+
+# Packing only, for CI
+pack: $(SYNTH)/$(TOP).json $(LPF)
+	mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --pack-only -l $(BUILD)/pack/nextpnr.log -q
+
+# Place and route of one seed, judged by timing_check.py
+SEED      ?= 1
+COMMITTED := 1
+SEEDS     := 1 2 3 4
+RUN        = $(BUILD)/pnr/seed$(SEED)
+LOOP      ?= phi_table
+
+pnr: $(SYNTH)/$(TOP).json $(LPF)
+	mkdir -p $(RUN)
+	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --placer static --seed $(SEED) \
+	  --report $(RUN)/report.json --detailed-timing-report --write $(RUN)/routed.json \
+	  --textcfg $(RUN)/$(TOP).config -l $(RUN)/nextpnr.log -q; echo $$? > $(RUN)/nextpnr.status
+	$(PYTHON) place_png.py $(RUN)/routed.json $(RUN)/placement.png
+	$(PYTHON) timing_check.py --report $(RUN)/report.json --log $(RUN)/nextpnr.log --routed $(RUN)/routed.json \
+	  --clocks clocks.csv --crossings crossings.csv --loop '$(LOOP)' --output $(RUN)/timing.txt
+	test "$$(cat $(RUN)/nextpnr.status)" = 0
+
+# Four seeds side by side, all reported
+seeds: $(SYNTH)/$(TOP).json $(LPF)
+	-$(MAKE) -j4 $(addprefix seed-,$(SEEDS))
+	$(PYTHON) summarize_seeds.py --committed $(COMMITTED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/timing.txt) \
+	  | tee $(BUILD)/pnr/seeds.md
+
+seed-%:
+	$(MAKE) pnr SEED=$*
+
+bitstream: pnr
+	ecppack --compress $(RUN)/$(TOP).config $(RUN)/$(TOP).bit
+
+# Out-of-context timing of one unit
+UNIT ?= base_layer
+FREQ ?= 99
+OOC   = $(BUILD)/ooc/$(UNIT)
+
+ooc:
+	mkdir -p $(OOC)
+	cd $(ROOT) && TOP=$(UNIT) FILES=$(FILES) OUT=$(OOC) yosys -q -l $(OOC)/yosys.log -c flow/synth.tcl
+	nextpnr-ecp5 $(DEVICE) --json $(OOC)/$(UNIT).json --out-of-context --placer static --freq $(FREQ) \
+	  $(if $(wildcard ooc/$(UNIT).sdc),--sdc ooc/$(UNIT).sdc) \
+	  --report $(OOC)/report.json -l $(OOC)/nextpnr.log -q; echo $$? > $(OOC)/nextpnr.status
+	grep -E "Max frequency|Max delay" $(OOC)/nextpnr.log | tail -n 20
+	test "$$(cat $(OOC)/nextpnr.status)" = 0
+
+# Small designs behind runs/nextpnr-facts.md
+FACTS    := $(BUILD)/facts
+CELLS_BB  = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+WRAPPERS := $(wildcard $(ROOT)/rtl/io/*.sv) $(wildcard $(ROOT)/rtl/clock/*.sv)
+
+facts: $(LPF)
+	mkdir -p $(FACTS)
+	yosys -q -l $(FACTS)/pin_demo.yosys.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_slang -v $(CELLS_BB) $(WRAPPERS) facts/pin_demo.sv --top pin_demo; \
+	  synth_ecp5 -nowidelut -top pin_demo -json $(FACTS)/pin_demo.json"
+	nextpnr-ecp5 $(DEVICE) --json $(FACTS)/pin_demo.json --lpf $(LPF) --seed 1 \
+	  --report $(FACTS)/pin_demo.report.json --detailed-timing-report --write $(FACTS)/pin_demo.routed.json \
+	  -l $(FACTS)/pin_demo.log -q
+	$(PYTHON) $(ROOT)/pins/check_pins.py $(ROOT)/pins/pins.csv --netlist $(FACTS)/pin_demo.json --top pin_demo
+	nextpnr-ecp5 $(DEVICE) --json $(FACTS)/pin_demo.json --lpf $(LPF) --sdc facts/false_path.sdc \
+	  --pack-only -l $(FACTS)/false_path.log -q
+	grep -q "does not do anything" $(FACTS)/false_path.log
+	yosys -q -l $(FACTS)/hold_demo.yosys.log -p "read_slang facts/hold_demo.sv --top hold_demo; \
+	  synth_ecp5 -nowidelut -top hold_demo -json $(FACTS)/hold_demo.json"
+	nextpnr-ecp5 $(DEVICE) --json $(FACTS)/hold_demo.json --lpf facts/hold_demo.lpf --seed 1 \
+	  -l $(FACTS)/hold_demo.log -q
+	yosys -q -l $(FACTS)/io_conflict.yosys.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_slang -v $(CELLS_BB) facts/io_conflict.sv --top io_conflict; \
+	  synth_ecp5 -nowidelut -top io_conflict -json $(FACTS)/io_conflict.json"
+	! nextpnr-ecp5 $(DEVICE) --json $(FACTS)/io_conflict.json --lpf facts/io_conflict.lpf --pack-only \
+	  -l $(FACTS)/io_conflict.log -q
+	grep -q "has conflicting clocks" $(FACTS)/io_conflict.log
+	grep -h -E "placed PLL|Derived frequency|Max frequency|Max delay|Hold|conflicting|does not do anything" \
+	  $(FACTS)/pin_demo.log $(FACTS)/hold_demo.log $(FACTS)/io_conflict.log $(FACTS)/false_path.log \
+	  > $(FACTS)/lines.txt

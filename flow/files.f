@@ -1,0 +1,39 @@
+rtl/common/itm_pkg.sv
+rtl/color/color_pkg.sv
+rtl/base/base_pkg.sv
+rtl/sdram/sdram_pkg.sv
+rtl/clock/cdc_sync.sv
+rtl/clock/reset_sync.sv
+rtl/clock/clock_monitor.sv
+rtl/clock/pll_video.sv
+rtl/clock/pll_sdram.sv
+rtl/clock/pll_host.sv
+rtl/io/io_input_reg.sv
+rtl/io/io_output_reg.sv
+rtl/io/io_clock_out.sv
+rtl/io/io_bidir_reg.sv
+rtl/color/color_delay.sv
+rtl/color/color_rom.sv
+rtl/color/const_mult.sv
+rtl/color/linearize.sv
+rtl/color/stats.sv
+rtl/color/tone.sv
+rtl/top/stubs/gamut.sv
+rtl/top/stubs/base_layer.sv
+rtl/sdram/sdram_phy.sv
+rtl/sdram/sdram_arbiter.sv
+rtl/sdram/sdram_engine.sv
+rtl/sdram/sdram_regs.sv
+rtl/sdram/sdram_ctrl.sv
+rtl/top/stubs/host_link.sv
+rtl/top/stubs/proc_regs.sv
+rtl/video/vin_decode.sv
+rtl/video/vin_regs.sv
+rtl/video/vin_fifo.sv
+rtl/video/vin_lock.sv
+rtl/video/video_input.sv
+rtl/video/ref_timing.sv
+rtl/video/proc_raster.sv
+rtl/video/video_output.sv
+rtl/top/itm_channel.sv
+rtl/top/itm_top.sv

@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""Table of the judged runs of several seeds."""
+
+import argparse
+import os
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--committed", required=True, help="the committed seed")
+    parser.add_argument("summaries", nargs="+", help="timing_check summaries, one per seed, named seed<N>/timing.txt")
+    args = parser.parse_args()
+
+    rows, passing = [], []
+    for path in args.summaries:
+        seed = re.search(r"seed(\d+)", path).group(1)
+        if not os.path.exists(path):
+            rows.append(f"| {seed} | no summary | | | |")
+            continue
+        with open(path) as handle:
+            text = handle.read()
+        result = re.search(r"^Result: (\w+)", text, re.MULTILINE)
+        loop = re.search(r"^Recursion loop slack: ([+-][\d.]+) ns", text, re.MULTILINE)
+        hold = re.search(r"^Hold bound: worst ([+-][\d.]+) ns", text, re.MULTILINE)
+        clocks = re.findall(r"^  (\S+)\s+([\d.]+) MHz of\s+([\d.]+) MHz", text, re.MULTILINE)
+        margin = min(((float(a) / float(c) - 1) * 100, name) for name, a, c in clocks) if clocks else None
+        state = result.group(1) if result else "unparsed"
+        if state == "PASS":
+            passing.append(seed)
+        rows.append(f"| {seed}{' (committed)' if seed == args.committed else ''} | {state} "
+                    f"| {f'{margin[0]:+.1f}% ({margin[1]})' if margin else '-'} "
+                    f"| {loop.group(1) + ' ns' if loop else '-'} | {hold.group(1) + ' ns' if hold else '-'} |")
+
+    print("| Seed | Result | Smallest clock margin | Loop slack | Hold bound |")
+    print("|---|---|---|---|---|")
+    print("\n".join(rows))
+    others = [seed for seed in passing if seed != args.committed]
+    met = args.committed in passing and len(others) >= 1
+    print(f"\nCommitted seed {'passes' if args.committed in passing else 'fails'}, "
+          f"{len(others)} of {len(args.summaries) - 1} other seeds pass: {'met' if met else 'not met'}")
+    sys.exit(0 if met else 1)
+
+
+if __name__ == "__main__":
+    main()

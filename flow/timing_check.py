@@ -1,0 +1,242 @@
+#!/usr/bin/env python3
+"""Judge one routed run: clocks, hold, crossings, recursion loop and utilization."""
+
+import argparse
+import collections
+import csv
+import json
+import os
+import re
+import sys
+
+SPEED_DATABASE = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
+ASYNC = "<async>"
+
+
+def clock_name(event):
+    """'posedge $glbnet$vin0_clk$TRELLIS_IO_IN' -> 'vin0_clk'"""
+    name = event.split(" ", 1)[-1]
+    name = name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+    return name.split(".")[-1]
+
+
+# Timing database cell of each packed cell type, for its setup time
+SETUP_CELL = {
+    "TRELLIS_FF": "SLOGICB", "TRELLIS_COMB": "SLOGICB", "TRELLIS_RAMW": "SDPRAME",
+    "DP16KD": "DP16KD", "MULT18X18D": "MULT18X18D", "IOLOGIC": "IOLOGIC", "SIOLOGIC": "IOLOGIC",
+}
+
+
+def load_speed_limits(path):
+    """Largest hold time overall and largest setup time per timing database cell."""
+    with open(path) as handle:
+        cells = json.load(handle)
+    hold, setup = [], collections.defaultdict(float)
+    for key, entries in cells.items():
+        for entry in entries:
+            if entry.get("type") == "SetupHold":
+                hold.append(max(entry["hold"]))
+                prefix = key.split(":")[0]
+                setup[prefix] = max(setup[prefix], max(entry["setup"]) / 1000.0)
+    if not hold:
+        sys.exit(f"timing_check: no clocked cells found in {path}")
+    return max(hold) / 1000.0, dict(setup)
+
+
+def load_clocks(path):
+    clocks = {}
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            names = row["clock"].split("|")
+            for name in names:
+                clocks[name] = {"label": names[0], "mhz": float(row["frequency_mhz"])}
+    return clocks
+
+
+def cells_from_source(routed, pattern):
+    """Cells whose source location names the given file."""
+    module = next(iter(routed["modules"].values()))
+    return {name for name, cell in module["cells"].items()
+            if pattern in cell.get("attributes", {}).get("src", "")}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--report", required=True, help="nextpnr --report JSON with detailed net timings")
+    parser.add_argument("--log", required=True, help="nextpnr log")
+    parser.add_argument("--routed", required=True, help="routed JSON written by nextpnr --write")
+    parser.add_argument("--clocks", required=True)
+    parser.add_argument("--crossings", required=True)
+    parser.add_argument("--loop", default="phi_table", help="name pattern of the recursion loop RAM cells")
+    parser.add_argument("--loop-clock", default="proc_clk")
+    parser.add_argument("--speed", default=SPEED_DATABASE)
+    parser.add_argument("--output", help="summary file to write")
+    args = parser.parse_args()
+
+    for path in (args.report, args.log, args.routed, args.clocks, args.crossings, args.speed):
+        if not os.path.exists(path):
+            sys.exit(f"timing_check: {path} not found")
+
+    with open(args.report) as handle:
+        report = json.load(handle)
+    with open(args.log) as handle:
+        log = handle.read()
+    with open(args.routed) as handle:
+        routed = json.load(handle)
+    if "detailed_net_timings" not in report:
+        sys.exit("timing_check: report has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
+
+    hold_limit, setup_by_cell = load_speed_limits(args.speed)
+    cell_types = {name: cell["type"] for name, cell in next(iter(routed["modules"].values()))["cells"].items()}
+
+    def setup_of(cell):
+        return setup_by_cell.get(SETUP_CELL.get(cell_types.get(cell), ""), max(setup_by_cell.values()))
+    clocks = load_clocks(args.clocks)
+    with open(args.crossings, newline="") as handle:
+        crossing_rows = list(csv.DictReader(handle))
+    related = {(row["from"], row["to"]): float(row["bound_ns"])
+               for row in crossing_rows if row["kind"] == "related"}
+    endpoint_sources = {row["kind"]: row["source"] for row in crossing_rows
+                        if row["kind"] in ("synchronizer", "reset")}
+    if set(endpoint_sources) != {"synchronizer", "reset"}:
+        sys.exit(f"timing_check: {args.crossings} must name the synchronizer and reset sources")
+
+    lines, failures = [], []
+
+    def fail(message):
+        failures.append(message)
+        lines.append(f"FAIL {message}")
+
+    # Clock frequencies
+    lines.append("Clocks:")
+    seen = set()
+    for net, figures in sorted(report["fmax"].items()):
+        name = clock_name(net)
+        achieved, constraint = figures["achieved"], figures["constraint"]
+        if name not in clocks:
+            fail(f"clock {net} is not in the clock table (constraint {constraint:.2f} MHz)")
+            continue
+        label = clocks[name]["label"]
+        seen.add(label)
+        if abs(constraint - clocks[name]["mhz"]) > 0.01:
+            fail(f"clock {label} is constrained to {constraint:.2f} MHz, the table says {clocks[name]['mhz']}")
+        state = "PASS" if achieved >= constraint else "FAIL"
+        lines.append(f"  {label:18s} {achieved:8.2f} MHz of {constraint:7.2f} MHz  {state}")
+        if state == "FAIL":
+            failures.append(f"clock {label} reaches {achieved:.2f} MHz of {constraint:.2f} MHz")
+    for name, entry in sorted(clocks.items()):
+        if entry["label"] == name and name not in seen:
+            lines.append(f"  {name:18s} no paths in this design")
+
+    # nextpnr's own errors and hold report
+    for match in re.finditer(r"^ERROR: (.*)$", log, re.MULTILINE):
+        fail(f"nextpnr: {match.group(1)}")
+    hold_lines = re.findall(r"(\d+) Hold/min time violations", log)
+    lines.append(f"nextpnr hold violations reported: {sum(int(n) for n in hold_lines)}")
+    if hold_lines and sum(int(n) for n in hold_lines):
+        failures.append("nextpnr reports hold violations")
+
+    # Endpoints by launch and capture clock
+    periods = {clock_name(net): 1000.0 / figures["constraint"] for net, figures in report["fmax"].items()}
+    synchronizers = cells_from_source(routed, endpoint_sources["synchronizer"])
+    reset_chains = cells_from_source(routed, endpoint_sources["reset"])
+    if not synchronizers or not reset_chains:
+        fail("no synchronizer or reset synchronizer cells found by their source file")
+
+    worst_hold = None
+    crossing_worst = {}
+    unlisted = collections.Counter()
+    unlisted_example = {}
+    loop_worst = None
+
+    for net in report["detailed_net_timings"]:
+        launch = net["event"]
+        for endpoint in net["endpoints"]:
+            capture = endpoint["event"]
+            if not capture or capture == ASYNC:
+                continue
+            low, high = endpoint["delay"]
+            source, sink = clock_name(launch), clock_name(capture)
+            key = (source, sink)
+
+            if launch == ASYNC:
+                if endpoint["cell"] not in reset_chains and endpoint["cell"] not in synchronizers:
+                    unlisted[("<async>", sink)] += 1
+                    unlisted_example.setdefault(("<async>", sink), f"{endpoint['cell']}.{endpoint['port']}")
+                continue
+
+            if source == sink or key in related:
+                slack = low - hold_limit
+                if worst_hold is None or slack < worst_hold[0]:
+                    worst_hold = (slack, f"{endpoint['cell']}.{endpoint['port']}", source, sink)
+
+            if source != sink:
+                if key in related:
+                    bound = related[key] - setup_of(endpoint["cell"])
+                elif endpoint["cell"] in synchronizers or endpoint["cell"] in reset_chains:
+                    bound = min(periods.get(source, 1e9), periods.get(sink, 1e9))
+                else:
+                    unlisted[key] += 1
+                    unlisted_example.setdefault(key, f"{endpoint['cell']}.{endpoint['port']}")
+                    continue
+                entry = crossing_worst.get(key)
+                if entry is None or high > entry[0]:
+                    crossing_worst[key] = (high, bound, f"{endpoint['cell']}.{endpoint['port']}")
+
+            if args.loop in endpoint["cell"] and sink == args.loop_clock and source == sink:
+                setup = setup_of(endpoint["cell"])
+                slack = periods[sink] - high - setup
+                if loop_worst is None or slack < loop_worst[0]:
+                    loop_worst = (slack, high, setup, f"{endpoint['cell']}.{endpoint['port']}")
+
+    # Hold
+    if worst_hold is None:
+        fail("no register-to-register endpoint found for the hold bound")
+    else:
+        slack, where, source, sink = worst_hold
+        lines.append(f"Hold bound: worst {slack:+.3f} ns at {where} ({source} to {sink}), "
+                     f"least arrival less the largest hold time {hold_limit:.3f} ns")
+        if slack < 0:
+            failures.append(f"hold bound {slack:.3f} ns at {where}")
+
+    # Recursion loop
+    if loop_worst is None:
+        fail(f"recursion loop: no {args.loop_clock} endpoint on a cell matching '{args.loop}'")
+    else:
+        slack, arrival, setup, where = loop_worst
+        lines.append(f"Recursion loop slack: {slack:+.3f} ns (arrival {arrival:.3f} ns at {where}, "
+                     f"period {periods[args.loop_clock]:.3f} ns, setup {setup:.3f} ns)")
+        if slack < 0:
+            failures.append(f"recursion loop slack {slack:.3f} ns")
+
+    # Crossings
+    lines.append("Crossings (worst routed arrival against its bound):")
+    for (source, sink), (high, bound, where) in sorted(crossing_worst.items()):
+        state = "PASS" if high <= bound else "FAIL"
+        kind = "related" if (source, sink) in related else "synchronized"
+        lines.append(f"  {source:16s} -> {sink:16s} {kind:12s} {high:6.3f} ns of {bound:6.3f} ns  {state}  {where}")
+        if state == "FAIL":
+            failures.append(f"crossing {source} -> {sink} arrives at {high:.3f} ns, bound {bound:.3f} ns")
+    for key, count in sorted(unlisted.items()):
+        fail(f"unlisted crossing {key[0]} -> {key[1]}: {count} endpoints, for example {unlisted_example[key]}")
+
+    # Utilization
+    lines.append("Utilization:")
+    for kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "TRELLIS_IO",
+                 "IOLOGIC", "SIOLOGIC", "EHXPLLL", "DCCA"):
+        entry = report["utilization"].get(kind)
+        if entry:
+            lines.append(f"  {kind:14s} {entry['used']:6d} of {entry['available']:6d} "
+                         f"({100.0 * entry['used'] / entry['available']:.0f}%)")
+
+    lines.append(f"Result: {'FAIL' if failures else 'PASS'} ({len(failures)} failures)")
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    if args.output:
+        with open(args.output, "w") as handle:
+            handle.write(text)
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,138 @@
+# How nextpnr 0.11.1 treats this design's clocks and I/O
+
+We needed to know what nextpnr-ecp5 0.11.1 checks on its own before writing the
+constraints and the timing checker. We built three small designs in `flow/facts/` with
+the same yosys and nextpnr commands as the device flow, on the LFE5U-85F-8 in CABGA756
+with the project's LPF. `make -C flow facts` rebuilds all of them in about 30 seconds and
+collects the lines quoted below into `build/flow/facts/lines.txt`.
+
+| Design | What it holds |
+|---|---|
+| pin_demo | every pin of the table, all I/O and clock wrappers, the three PLLs, a related proc to vout path, unsynchronized vin to proc and sdram to host paths, and `cdc_sync` crossings |
+| hold_demo | a register whose clock comes through a LUT, fed by a register on the original clock |
+| io_conflict | one bidirectional pin whose input register has another clock than its output register |
+
+## I/O cell registers
+
+IFS1P3DX, OFS1P3DX, OFS1P3BX and ODDRX1F all pack into the I/O cell, as does a BB whose
+output, enable and input are each registered by those primitives. The packer reports every
+one with a line such as
+
+```
+Info: IOLOGIC component usb_bus.bit_reg[9].tristate_ff connected to PIO Bel X15/Y0/PIOB
+```
+
+and pin_demo places no fabric flip-flop for any of them (IOLOGIC 167 of 224 and SIOLOGIC
+68 of 141 used). One I/O cell has one clock and one set or reset signal. A second clock or
+a second LSR on the same pin stops the packer:
+
+```
+ERROR: IOLOGIC 'buffer$IOL' has conflicting clocks 'clk_a$TRELLIS_IO_IN' and 'clk_b$TRELLIS_IO_IN'
+ERROR: IOLOGIC 'usb_bus.bit_reg[9].buffer$IOL' has conflicting LSR signals 'host_rst' and 'usb_bus.bit_reg[9].in_ff.LSR$const'
+```
+
+The second message came from the first version of `io_bidir_reg`, whose input register
+had no reset. DRIVE on an LVCMOS18 pin is dropped with
+`Warning: Trellis limitation: DRIVE can only be set on 3V3 IO pins.`, so the pin table
+sets drive strength only on 3.3 V outputs.
+
+## PLLs and their input pins
+
+Each PLL was placed at the corner of its GPLL input pin without a location constraint,
+and its outputs got derived constraints from the FREQUENCY of that pin:
+
+```
+Info: placed PLL 'video_pll.pll' at bel 'X124/Y94/EHXPLL_LR'
+Info: placed PLL 'sdram_pll.pll' at bel 'X125/Y4/EHXPLL_UR'
+Info: placed PLL 'host_pll.pll' at bel 'X1/Y4/EHXPLL_UL'
+Info:     Derived frequency constraint of 148.5 MHz for net vout_clk
+Info:     Derived frequency constraint of 74.3 MHz for net proc_clk
+```
+
+The routed net of `ref_clk_lrc` uses only the dedicated path from the pad to the PLL
+(`JPADDIC_PIO`, `JREFCLK1_3`, `REFCLK1`, `CLK1_PLLREFCS`, `PLLCSOUT_PLLREFCS`, `CLKI_PLL`),
+and the URC and ULC inputs look the same. No general routing lies between a GPLL input
+pin and its PLL.
+
+## Related and unrelated clocks
+
+nextpnr gives a frequency for each clock and judges it, but a path between two PLL outputs
+is only reported. vout_clk and proc_clk come from one PLL with coinciding edges, so a proc
+to vout path has one vout period (6.73 ns). In pin_demo it took 7.14 ns after routing and
+nothing failed:
+
+```
+Info: Max delay posedge $glbnet$proc_clk               -> posedge $glbnet$vout_clk       : 7.14 ns
+```
+
+Unrelated pairs (two PLLs, or a pin clock and a PLL) are listed the same way, and so are
+paths from unclocked inputs (`<async>`). The only cross-clock paths that nextpnr did judge
+were those into a clock made from another one through logic. hold_demo's gated clock got
+no derived constraint at all and fell back to the 12 MHz default:
+
+```
+Info: Max frequency for clock 'late_clk': 1303.78 MHz (PASS at 12.00 MHz)
+Info: Max frequency for posedge clk$TRELLIS_IO_IN -> posedge late_clk         : 276.78 MHz (PASS at 12.00 MHz)
+```
+
+So a clock made in logic passes unnoticed unless something compares the clock list with
+the plan. `flow/timing_check.py` fails on any clock missing from `flow/clocks.csv` or
+constrained to another frequency, and it judges the related pairs of
+`flow/crossings.csv` itself.
+
+## Hold
+
+No run printed a hold line. The log format has one (`N Hold/min time violations`, printed
+only when N is above zero), but hold_demo, whose capture clock arrives later than its launch
+clock by a LUT and its routing, reported none. We therefore do not rely on nextpnr for hold.
+The speed 8 timing database gives a least clock-to-output of 0.328 ns (a slice flip-flop)
+and a largest hold time of 0.323 ns (DP16KD write enable). With the clock network taken as
+skew-free, as nextpnr models it, no register-to-register path in one domain can break hold.
+`timing_check.py` still computes a bound on every run. It takes the least routed arrival at
+every same-clock or related-clock endpoint and subtracts the largest hold time. The bound
+was +0.316 ns in pin_demo. Real skew on the global network and between two outputs of one
+PLL is not in this model and stays unchecked.
+
+## Bounding crossings
+
+`--detailed-timing-report` adds every net's endpoints to the report JSON, with the launch
+clock of the net, the capture clock of the endpoint and the routed arrival as a least and
+greatest value:
+
+```
+{"cell": "vout[2].word_TRELLIS_FF_Q", "delay": [5.962, 6.757], "event": "posedge $glbnet$vout_clk", "port": "DI"}
+```
+
+`timing_check.py` walks these endpoints. An endpoint on another clock than its launch
+must be in a related pair or in a cell built from `rtl/clock/cdc_sync.sv` or
+`rtl/clock/reset_sync.sv`, which it finds by the `src` attribute that nextpnr keeps in the
+routed JSON. Cell names are no use for this, because yosys names a flip-flop after any net
+alias (the last reset stage of vout was called `vout[0].launch.rst_TRELLIS_FF_Q`). The
+routed arrival into a synchronizer must stay below the shorter of the two clock periods,
+so a gray-coded word settles within one period. Any other cross-clock endpoint fails as an
+unlisted crossing. In pin_demo the deliberate unsynchronized paths failed that way:
+
+```
+FAIL unlisted crossing vin0_clk -> proc_clk: 28 endpoints, for example proc_word_TRELLIS_FF_Q_11.DI
+```
+
+Paths through a dual-clock block RAM do not appear at all, because nextpnr does not time
+from one port of a DP16KD to the other.
+
+## set_false_path
+
+nextpnr 0.11.1 reads an SDC file with `--sdc`. It accepts `create_clock`, and it accepts
+`set_false_path` between nets only to warn that it has no effect:
+
+```
+Warning: set_false_path from: proc_word[0], to: vout[0].word[0] does not do anything(yet).
+```
+
+Nothing in the flow relies on it, nor on `--timing-allow-fail` or
+`--lpf-allow-unconstrained`.
+
+## Not checked
+
+We did not look for a way to make nextpnr print a hold violation on ECP5, so whether it
+analyses hold at all is still open. Clock skew, PLL output jitter and the skew between two
+outputs of one PLL are not in any figure here.
