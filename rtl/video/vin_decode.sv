@@ -95,14 +95,28 @@ module vin_decode
   // Horizontal flywheel
   // position is the place of word_1 counted from the first word after SAV.
   // Two equal SAV-to-SAV intervals, each with an EAV inside, acquire the timing.
-  logic [11:0] position, candidate, active_length, line_last;
+  // The position compares are made a clock ahead, because line_start and acquire
+  // fan out to most of the decoder.
+  // A good code away from its predicted place means the input timing has moved, and
+  // it unlocks at once instead of being bridged, so the old timing writes no more pairs.
+  logic [11:0] position, candidate, active_length, line_last, eav_last;
   logic        sav_before, candidate_valid, eav_in_line;
+  logic        line_start, eav_place, at_candidate, acquire, moved;
   logic [3:0]  misses;
-  logic        line_start, acquire;
 
-  assign line_start = locked & (position == 12'd0);
-  assign acquire    = ~locked & sav_seen & candidate_valid & eav_in_line
-                      & (position == candidate);
+  assign acquire = ~locked & sav_seen & candidate_valid & eav_in_line & at_candidate;
+  assign moved   = (sav_seen & ~line_start) | (eav_seen & ~eav_place);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      line_start   <= 1'b0;
+      eav_place    <= 1'b0;
+      at_candidate <= 1'b0;
+    end else begin
+      line_start   <= locked & (position == line_last);
+      eav_place    <= locked & (position == eav_last);
+      at_candidate <= ~sav_seen & (position + 12'd1 == candidate);
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -115,11 +129,17 @@ module vin_decode
       active_length   <= '0;
       line_length     <= '0;
       line_last       <= '0;
+      eav_last        <= '0;
       misses          <= '0;
     end else if (locked) begin
       position <= (position == line_last) ? 12'd0 : position + 12'd1;
 
-      if (line_start) begin
+      if (moved) begin
+        locked          <= 1'b0;
+        sav_before      <= 1'b0;
+        candidate_valid <= 1'b0;
+        misses          <= '0;
+      end else if (line_start) begin
         if (sav_seen) begin
           misses <= '0;
         end else if (misses >= flywheel_lines) begin
@@ -139,6 +159,7 @@ module vin_decode
 
       if (eav_seen) begin
         active_length <= position - 12'd4;
+        eav_last      <= position - 12'd1;
         eav_in_line   <= 1'b1;
       end
 

@@ -83,18 +83,11 @@ module vin_lock
     end
 
   // Fill windows
-  logic accept_ok, keep_ok, fill_zero;
+  // The windows judge the same fill that is recorded for CH_STATUS.
+  logic accept_ok, keep_ok;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      accept_ok <= 1'b0;
-      keep_ok   <= 1'b0;
-      fill_zero <= 1'b1;
-    end else begin
-      accept_ok <= fill >= 11'(ACCEPT_LOW) && fill <= 11'(ACCEPT_HIGH);
-      keep_ok   <= fill >= 11'(KEEP_LOW) && fill <= 11'(KEEP_HIGH);
-      fill_zero <= fill == 11'd0;
-    end
+  assign accept_ok = fill >= 11'(ACCEPT_LOW) && fill <= 11'(ACCEPT_HIGH);
+  assign keep_ok   = fill >= 11'(KEEP_LOW) && fill <= 11'(KEEP_HIGH);
 
   // State machine
   // The align request is held at least eight clocks, so an acknowledge left over
@@ -138,7 +131,7 @@ module vin_lock
             if (~waiting) begin
               if (align_count != 4'd8)
                 align_count <= align_count + 4'd1;
-              else if (fifo_aligned & fill_zero) begin
+              else if (fifo_aligned & (fill == 11'd0)) begin
                 align   <= 1'b0;
                 waiting <= 1'b1;
               end

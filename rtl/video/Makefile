@@ -1,0 +1,62 @@
+# Unit tests and out-of-context timing of the video units
+ROOT      := $(abspath ../..)
+BUILD_DIR ?= $(ROOT)/build/video
+DATDIR    := $(shell yosys-config --datdir)
+VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Itests
+
+.PHONY: test test_decode test_decode_fault test_lock test_lock_fault test_output ooc
+
+test: test_decode test_decode_fault test_lock test_lock_fault test_output
+
+# Decoder
+$(BUILD_DIR)/tb_vin_decode/tb: vin_decode.sv tests/tb_vin_decode.sv tests/video_source.svh
+	$(VERILATOR) --top-module tb_vin_decode -Mdir $(BUILD_DIR)/tb_vin_decode -o tb \
+	  $(ROOT)/rtl/common/itm_pkg.sv vin_decode.sv tests/tb_vin_decode.sv
+
+test_decode: $(BUILD_DIR)/tb_vin_decode/tb
+	$< | tee $(BUILD_DIR)/tb_vin_decode.log | grep -q "^PASS"
+
+# The testbench must notice that correction is off.
+test_decode_fault: $(BUILD_DIR)/tb_vin_decode/tb
+	! $< +no_correction | grep -q "^PASS"
+
+# Lock state machine with FIFO and raster
+LOCK_FILES := $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/cdc_sync.sv \
+  $(ROOT)/rtl/clock/clock_monitor.sv $(ROOT)/rtl/clock/reset_sync.sv vin_decode.sv vin_regs.sv vin_fifo.sv vin_lock.sv \
+  video_input.sv proc_raster.sv tests/tb_vin_lock.sv
+
+$(BUILD_DIR)/tb_vin_lock/tb: $(LOCK_FILES) tests/video_source.svh
+	$(VERILATOR) --top-module tb_vin_lock -Mdir $(BUILD_DIR)/tb_vin_lock -o tb $(LOCK_FILES)
+
+test_lock: $(BUILD_DIR)/tb_vin_lock/tb
+	$< | tee $(BUILD_DIR)/tb_vin_lock.log | grep -q "^PASS"
+
+# The testbench must notice a lock state machine that ignores the line phase.
+test_lock_fault: $(BUILD_DIR)/tb_vin_lock/tb
+	! $< +ignore_phase | grep -q "^PASS"
+
+# Output timing against the reference, both processing clock phases
+OUTPUT_FILES := $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/pll_video.sv \
+  ref_timing.sv proc_raster.sv video_output.sv tests/tb_video_output.sv
+
+$(BUILD_DIR)/tb_video_output/tb: $(OUTPUT_FILES)
+	$(VERILATOR) --top-module tb_video_output -Mdir $(BUILD_DIR)/tb_video_output -o tb \
+	  $(OUTPUT_FILES)
+
+test_output: $(BUILD_DIR)/tb_video_output/tb
+	$< | tee $(BUILD_DIR)/tb_video_output.log | grep -q "^PASS"
+
+# Out-of-context place and route of one unit, clocks a third above their rates
+UNIT ?= video_input
+OOC_DIR := $(BUILD_DIR)/ooc_$(UNIT)
+
+ooc:
+	mkdir -p $(OOC_DIR)
+	cd $(ROOT) && yosys -q -l $(OOC_DIR)/synth.log -p "\
+	  read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_slang -v $(DATDIR)/ecp5/cells_bb.v -f rtl/top/files.f --top $(UNIT); \
+	  synth_ecp5 -nowidelut -top $(UNIT) -json $(OOC_DIR)/$(UNIT).json; \
+	  tee -q -o $(OOC_DIR)/stat.txt stat"
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+	  --seed 1 --pre-pack tests/ooc_clocks.py --json $(OOC_DIR)/$(UNIT).json \
+	  --report $(OOC_DIR)/report.json -l $(OOC_DIR)/nextpnr.log
