@@ -109,141 +109,123 @@ module tone
     end
   end
 
-  // Base level and detail
-  logic signed [1:0][15:0] luma, level;
+  // Per-pixel path up to the gain in log2
+  logic [1:0][15:0] gain_log;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      luma[p]  <= signed'(bus_in.logy[p]);
-      level[p] <= bus_in.base_ok ? signed'(bus_in.base[p]) : signed'(bus_in.logy[p]);
+  for (genvar p = 0; p < 2; p++) begin : g_pixel
+
+    // Base level and detail
+    logic signed [15:0] luma, level;
+
+    always_ff @(posedge clk) begin
+      luma  <= signed'(bus_in.logy[p]);
+      level <= bus_in.base_ok ? signed'(bus_in.base[p]) : signed'(bus_in.logy[p]);
     end
-  end
 
-  logic [1:0][9:0]         index;
-  logic [1:0][3:0]         fraction;
-  logic signed [1:0][16:0] detail;
+    logic [9:0]         index;
+    logic [3:0]         fraction;
+    logic signed [16:0] detail;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
+    always_ff @(posedge clk) begin
       logic signed [17:0] u;
-      u = 18'(level[p]) - 18'(knee) + 18'sd8192;
+      u = 18'(level) - 18'(knee) + 18'sd8192;
       if (u < 0) u = '0;
       if (u > 18'sd16368) u = 18'sd16368;
-      index[p] <= u[13:4];
-      fraction[p] <= u[3:0];
-      detail[p] <= 17'(luma[p]) - 17'(level[p]);
+      index <= u[13:4];
+      fraction <= u[3:0];
+      detail <= 17'(luma) - 17'(level);
     end
-  end
 
-  // Curve halves, both holding the default at configuration, with one copy per pixel so
-  // each reads idx and idx + 1 on its two ports
-  logic [1:0][1:0][1:0][15:0] curve_read;
+    // Curve halves, both holding the default at configuration, each read at idx and idx + 1
+    logic [1:0][1:0][15:0] curve_read;
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    logic write_here;
-
-    assign write_here = curve_wr && (curve_live != 1'(h));
-
-    for (genvar p = 0; p < 2; p++) begin : g_copy
+    for (genvar h = 0; h < 2; h++) begin : g_half
       (* no_rw_check *) logic [15:0] memory [CURVE_ENTRIES];
+      logic       write_here;
       logic [9:0] address_a, address_b;
 
       initial $readmemh({TABLE_DIR, "/curve_default.hex"}, memory);
 
-      assign address_a = write_here ? curve_addr : index[p];
-      assign address_b = (index[p] == 10'd1023) ? 10'd1023 : index[p] + 10'd1;
+      assign write_here = curve_wr && (curve_live != 1'(h));
+      assign address_a = write_here ? curve_addr : index;
+      assign address_b = (index == 10'd1023) ? 10'd1023 : index + 10'd1;
 
       always_ff @(posedge clk) begin
         if (write_here) memory[address_a] <= curve_data;
-        else curve_read[h][p][0] <= memory[address_a];
+        else curve_read[h][0] <= memory[address_a];
       end
 
-      always_ff @(posedge clk) curve_read[h][p][1] <= memory[address_b];
+      always_ff @(posedge clk) curve_read[h][1] <= memory[address_b];
     end
-  end
 
-  // Live entries and the interpolation
-  logic                    live_read;
-  logic signed [1:0][15:0] entry, entry_next;
-  logic [1:0][3:0]         fraction_read, fraction_entry;
+    // Live entries and the interpolation
+    logic               live_read;
+    logic signed [15:0] entry, entry_next;
+    logic [3:0]         fraction_read, fraction_entry;
 
-  always_ff @(posedge clk) begin
-    live_read <= curve_live;
-    fraction_read <= fraction;
-    fraction_entry <= fraction_read;
-    for (int p = 0; p < 2; p++) begin
-      entry[p] <= signed'(curve_read[live_read][p][0]);
-      entry_next[p] <= signed'(curve_read[live_read][p][1]);
+    always_ff @(posedge clk) begin
+      live_read <= curve_live;
+      fraction_read <= fraction;
+      fraction_entry <= fraction_read;
+      entry <= signed'(curve_read[live_read][0]);
+      entry_next <= signed'(curve_read[live_read][1]);
     end
-  end
 
-  // Fraction product, shift-and-add over its four bits
-  logic signed [1:0][20:0] step_product;
-  logic signed [1:0][15:0] entry_base;
+    // Fraction product, shift-and-add over its four bits
+    logic signed [20:0] step_product;
+    logic signed [15:0] entry_base;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
+    always_ff @(posedge clk) begin
       logic signed [20:0] difference, scaled;
-      difference = 21'(entry_next[p]) - 21'(entry[p]);
+      difference = 21'(entry_next) - 21'(entry);
       scaled = '0;
-      for (int i = 0; i < 4; i++) if (fraction_entry[p][i]) scaled = scaled + (difference <<< i);
-      step_product[p] <= scaled;
-      entry_base[p] <= entry[p];
+      for (int i = 0; i < 4; i++) if (fraction_entry[i]) scaled = scaled + (difference <<< i);
+      step_product <= scaled;
+      entry_base <= entry;
     end
-  end
 
-  logic signed [1:0][17:0] curve_value;
+    logic signed [17:0] curve_value;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++)
-      curve_value[p] <= 18'(entry_base[p]) + 18'((step_product[p] + 21'sd8) >>> 4);
-  end
+    always_ff @(posedge clk) curve_value <= 18'(entry_base) + 18'((step_product + 21'sd8) >>> 4);
 
-  // Wait for the slope
-  logic signed [1:0][17:0] curve_wait;
-  logic signed [1:0][16:0] detail_wait;
-  logic signed [1:0][15:0] level_wait, luma_wait;
+    // Wait for the slope
+    logic signed [17:0] curve_wait;
+    logic signed [16:0] detail_wait;
+    logic signed [15:0] level_wait, luma_wait;
 
-  color_delay #(.WIDTH(36), .DEPTH(WAIT_STAGE - 6)) u_curve_wait (
-    .clk, .rst, .d(curve_value), .q(curve_wait));
-  color_delay #(.WIDTH(34), .DEPTH(WAIT_STAGE - 2)) u_detail_wait (
-    .clk, .rst, .d(detail), .q(detail_wait));
-  color_delay #(.WIDTH(32), .DEPTH(WAIT_STAGE - 1)) u_level_wait (
-    .clk, .rst, .d(level), .q(level_wait));
-  color_delay #(.WIDTH(32), .DEPTH(WAIT_STAGE - 1)) u_luma_wait (
-    .clk, .rst, .d(luma), .q(luma_wait));
+    color_delay #(.WIDTH(18), .DEPTH(WAIT_STAGE - 6)) u_curve_wait (
+      .clk, .rst, .d(curve_value), .q(curve_wait));
+    color_delay #(.WIDTH(17), .DEPTH(WAIT_STAGE - 2)) u_detail_wait (
+      .clk, .rst, .d(detail), .q(detail_wait));
+    color_delay #(.WIDTH(32), .DEPTH(WAIT_STAGE - 1)) u_level_wait (
+      .clk, .rst, .d({level, luma}), .q({level_wait, luma_wait}));
 
-  // Boost and detail gain
-  logic signed [1:0][29:0] boost_product;
-  logic signed [1:0][27:0] detail_product;
-  logic signed [1:0][15:0] level_product, luma_product;
+    // Boost and detail gain
+    logic signed [29:0] boost_product;
+    logic signed [27:0] detail_product;
+    logic signed [15:0] level_product, luma_product;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      boost_product[p]  <= curve_wait[p] * signed'({1'b0, slope});
-      detail_product[p] <= detail_wait[p] * signed'({1'b0, gain});
-      level_product[p]  <= level_wait[p];
-      luma_product[p]   <= luma_wait[p];
+    always_ff @(posedge clk) begin
+      boost_product  <= curve_wait * signed'({1'b0, slope});
+      detail_product <= detail_wait * signed'({1'b0, gain});
+      level_product  <= level_wait;
+      luma_product   <= luma_wait;
     end
-  end
 
-  logic signed [1:0][15:0] gain_log;
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
+    always_ff @(posedge clk) begin
       logic signed [20:0] out_level, difference;
-      out_level = 21'(level_product[p]) + 21'((boost_product[p] + 30'sd512) >>> 10)
-                + 21'((detail_product[p] + 28'sd128) >>> 8);
-      difference = out_level - 21'(luma_product[p]);
-      if (difference < -21'sd32768)     gain_log[p] <= -16'sd32768;
-      else if (difference > 21'sd32767) gain_log[p] <= 16'sd32767;
+      out_level = 21'(level_product) + 21'((boost_product + 30'sd512) >>> 10)
+                + 21'((detail_product + 28'sd128) >>> 8);
+      difference = out_level - 21'(luma_product);
+      if (difference < -21'sd32768)     gain_log[p] <= 16'h8000;
+      else if (difference > 21'sd32767) gain_log[p] <= 16'h7FFF;
       else                              gain_log[p] <= difference[15:0];
     end
   end
 
   // exp2 of the gain fraction
-  logic [1:0][9:0]        exp2_fraction;
-  logic signed [1:0][5:0] gain_integer;
+  logic [1:0][9:0] exp2_fraction;
+  logic [1:0][5:0] gain_integer;
 
   color_rom #(.ADDR_BITS(10), .DATA_BITS(10), .FILE({TABLE_DIR, "/exp2_frac.hex"})) u_exp2 (
     .clk,
@@ -264,9 +246,9 @@ module tone
     .clk, .rst, .d(bus_in.rgb), .q(rgb_wait));
 
   // Mantissa products
-  logic [1:0][2:0][21:0]  mantissa_product;
-  logic [1:0][2:0][4:0]   exponent_in;
-  logic signed [1:0][5:0] gain_integer_product;
+  logic [1:0][2:0][21:0] mantissa_product;
+  logic [1:0][2:0][4:0]  exponent_in;
+  logic [1:0][5:0]       gain_integer_product;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -286,7 +268,7 @@ module tone
         logic [11:0] mantissa;   // bit 10 is the hidden one
         /* verilator lint_on UNUSEDSIGNAL */
         logic signed [7:0] exponent;
-        exponent = 8'(exponent_in[p][c]) + 8'(gain_integer_product[p]);
+        exponent = 8'(exponent_in[p][c]) + 8'(signed'(gain_integer_product[p]));
         if (mantissa_product[p][c][21]) begin
           mantissa = 12'(mantissa_product[p][c][21:11]) + 12'(mantissa_product[p][c][10]);
           exponent = exponent + 8'sd1;

@@ -9,8 +9,7 @@ COMMON := $(ROOT)/rtl/common/itm_pkg.sv $(addprefix $(ROOT)/rtl/color/,color_pkg
 UNITS := linearize stats tone gamut
 
 VERILATOR_FLAGS := --cc --exe --build -j 2 -O2 -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
-  -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model -I$(CURDIR)" \
-  -GTABLE_DIR='"$(TABLE_DIR)"'
+  -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model -I$(CURDIR)"
 
 .PHONY: all banks $(UNITS)
 
@@ -23,7 +22,8 @@ $(MODEL_BUILD)/libitm_model.a: $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
 	$(MAKE) -C $(ROOT)/model BUILD_DIR=$(MODEL_BUILD) $@
 
 $(UNITS): %: $(MODEL_BUILD)/libitm_model.a
-	verilator $(VERILATOR_FLAGS) $(if $(filter gamut,$@),-GBANK_DIR='"$(BANK_DIR)"') \
+	verilator $(VERILATOR_FLAGS) $(if $(filter-out stats,$@),-GTABLE_DIR='"$(TABLE_DIR)"') \
+	  $(if $(filter gamut,$@),-GBANK_DIR='"$(BANK_DIR)"') \
 	  --top-module $@_wrap -Mdir $(BUILD_DIR)/$@ \
 	  $(COMMON) $(ROOT)/rtl/color/$@.sv wrappers.sv tb_$@.cpp $(MODEL_BUILD)/libitm_model.a
 	ITM_TABLE_DIR=$(TABLE_DIR) $(BUILD_DIR)/$@/V$@_wrap
