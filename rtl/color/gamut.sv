@@ -319,7 +319,7 @@ module gamut
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
         logic signed [20:0] value;
-        value = 21'(luminance_chroma) + 21'((chroma_product[c] + 30'sd512) >>> 10);
+        value = 21'(luminance_chroma) + 21'((signed'(chroma_product[c]) + 30'sd512) >>> 10);
         if (value < 0)                        expanded[c] <= '0;
         else if (value > 21'(ceiling))        expanded[c] <= ceiling;
         else                                  expanded[c] <= value[17:0];
@@ -343,7 +343,7 @@ module gamut
         binade = 7'(lead) + 7'(exponent_expanded) - 7'sd14;
         below = 17'(35'(expanded[c]) << (17 - lead));
         black[c] <= zero_expanded || expanded[c] == '0 || binade < 0;
-        index[c] <= {binade[4:0], below[16:12]};
+        index[c] <= (binade > 7'sd31) ? 10'd1023 : {binade[4:0], below[16:12]};
         fraction[c] <= 8'(below >> 4);
       end
     end
@@ -401,7 +401,7 @@ module gamut
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++)
-        signal[p][c] <= black_step[c] ? 17'd0 : entry_step[c] + 17'((step_product[c] + 27'sd128) >>> 8);
+        signal[p][c] <= black_step[c] ? 17'd0 : entry_step[c] + 17'((signed'(step_product[c]) + 27'sd128) >>> 8);
     end
   end
 
@@ -494,7 +494,7 @@ module gamut
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++)
-      pixels_out.y[p] <= clamp_code(14'sd64 + 14'((sum_y[p] + 37'sd8388608) >>> 24));
+      pixels_out.y[p] <= clamp_code(14'sd64 + 14'((signed'(sum_y[p]) + 37'sd8388608) >>> 24));
     pixels_out.cb <= clamp_code(14'sd512 + 14'((sum_b + 37'sd16777216) >>> 25));
     pixels_out.cr <= clamp_code(14'sd512 + 14'((sum_r + 37'sd16777216) >>> 25));
   end
