@@ -14,10 +14,11 @@ COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quie
 LIBRARY := $(BUILD_DIR)/libitm_model.a
 REPORT := $(BUILD_DIR)/itm_report
 SELFTEST := $(BUILD_DIR)/itm_selftest
+DUMP := $(BUILD_DIR)/itm_dump
 
 .PHONY: all report report-full test clean
 
-all: $(LIBRARY) $(REPORT) $(SELFTEST)
+all: $(LIBRARY) $(REPORT) $(SELFTEST) $(DUMP)
 
 $(BUILD_DIR)/%.o: %.cpp $(HEADERS) | $(BUILD_DIR)
 	$(CXX) $(CPPFLAGS) $(CXXFLAGS) -c $< -o $@
@@ -32,6 +33,9 @@ $(REPORT): $(REPORT_SOURCES:%.cpp=$(BUILD_DIR)/%.o) $(LIBRARY)
 $(SELFTEST): $(BUILD_DIR)/selftest.o $(LIBRARY)
 	$(CXX) $(CXXFLAGS) $^ -o $@
 
+$(DUMP): $(BUILD_DIR)/dump.o $(BUILD_DIR)/patterns.o $(LIBRARY)
+	$(CXX) $(CXXFLAGS) $^ -o $@
+
 $(BUILD_DIR):
 	mkdir -p $@
 
@@ -41,10 +45,17 @@ report: $(REPORT)
 report-full: $(REPORT)
 	$(REPORT) --cases ../tests/cases/full.txt --out $(BUILD_DIR)/report_full --commit "$(COMMIT)"
 
-test: $(SELFTEST) $(REPORT)
+CHECKED_CASES := bars_hlg r2_fall
+
+test: $(SELFTEST) $(REPORT) $(DUMP)
 	python3 ../tools/tables/gen_tables.py --check
 	$(SELFTEST)
 	$(REPORT) --cases ../tests/cases/cases.txt --out $(BUILD_DIR)/report --commit "$(COMMIT)"
+	for name in $(CHECKED_CASES); do \
+	  rm -rf $(BUILD_DIR)/trace/$$name && mkdir -p $(BUILD_DIR)/trace/$$name && \
+	  $(DUMP) ../tests/cases/cases.txt $$name $(BUILD_DIR)/trace/$$name && \
+	  python3 numerics_check.py $(BUILD_DIR)/trace/$$name || exit 1; \
+	done
 	./bad_table_test.sh $(REPORT) $(SELFTEST) $(BUILD_DIR)
 
 clean:

@@ -1,5 +1,5 @@
 #!/bin/sh
-# The report and the self-test must fail on a corrupted table, a missing table and a broken case list
+# Every check of the model must fail on a corrupted table, a missing table or a broken case list
 set -u
 report=$1
 selftest=$2
@@ -54,6 +54,14 @@ if python3 ../tools/tables/gen_tables.py --check --out "$work/corrupt" > "$work/
   status=1
 else
   echo "ok   generator check fails with a corrupted PQ table"
+fi
+
+if python3 numerics_check.py --tables "$work/corrupt" "$work/../trace/r2_fall" > "$work/numerics.log" 2>&1; then
+  echo "FAIL numerics check passed against a corrupted PQ table"
+  status=1
+else
+  echo "ok   numerics check fails against a corrupted PQ table"
+  sed 's/^/     seen: /' "$work/numerics.log"
 fi
 
 if ITM_TABLE_DIR="$work/white" "$selftest" > "$work/selftest.log" 2>&1; then

@@ -1,0 +1,72 @@
+// Frame traces of one case as text arrays, for the independent numerics check
+#include <cstdio>
+#include <fstream>
+#include <iostream>
+#include <string>
+
+#include "itm_model.h"
+#include "patterns.h"
+
+using namespace itm;
+
+namespace {
+
+template <typename Values>
+void write(const std::string& path, const Values& values, int columns) {
+  std::ofstream file(path);
+  int column = 0;
+  for (const auto& value : values) {
+    file << value << (++column % columns == 0 ? '\n' : ' ');
+  }
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  if (argc != 4) {
+    std::cerr << "usage: itm_dump CASES NAME OUT_DIR\n";
+    return 2;
+  }
+  try {
+    Tables tables = load_tables(default_table_directory());
+    for (const patterns::Case& c : patterns::read_cases(argv[1])) {
+      if (c.name != argv[2]) continue;
+      Channel channel(c.geometry, tables);
+      if (c.parameter("hlg", 0) != 0) channel.registers.control |= kControlHlg;
+      const std::vector<Pair422> input = patterns::make_frame(c);
+      std::vector<int> pairs;
+      for (const Pair422& p : input) pairs.insert(pairs.end(), {p.y[0], p.y[1], p.cb, p.cr});
+      const std::string out = argv[3];
+      write(out + "/input.txt", pairs, 4);
+      std::ofstream(out + "/geometry.txt") << c.geometry.h_active << " " << c.geometry.v_active << " "
+                                           << channel.registers.control << "\n";
+
+      for (int frame = 0; frame < c.frames; ++frame) {
+        FrameTrace trace;
+        std::vector<Pair422> output = channel.process_frame(input, FrameInput{}, &trace);
+        const std::string prefix = out + "/f" + std::to_string(frame) + "_";
+        std::vector<long> linear, toned, encoded, result;
+        for (const LinearPixel& p : trace.linear) linear.insert(linear.end(), {p.rgb[0], p.rgb[1], p.rgb[2], p.logy});
+        for (const auto& p : trace.toned) toned.insert(toned.end(), {p[0], p[1], p[2]});
+        for (const auto& p : trace.encoded) encoded.insert(encoded.end(), {p[0], p[1], p[2]});
+        for (const Pair422& p : output) result.insert(result.end(), {p.y[0], p.y[1], p.cb, p.cr});
+        write(prefix + "linear.txt", linear, 4);
+        write(prefix + "base.txt", trace.base, 1);
+        write(prefix + "toned.txt", toned, 3);
+        write(prefix + "encoded.txt", encoded, 3);
+        write(prefix + "stored.txt", trace.stored_base, 1);
+        write(prefix + "output.txt", result, 4);
+        std::ofstream(prefix + "frame.txt")
+            << trace.base_ok << " " << trace.parameters.valid << " " << trace.parameters.knee << " "
+            << trace.parameters.peak << " " << trace.setup.knee << " " << trace.setup.slope << " "
+            << trace.statistics.knee << " " << trace.statistics.peak << " " << trace.statistics.mean << "\n";
+        write(prefix + "histogram.txt", trace.statistics.histogram, 1);
+      }
+      return 0;
+    }
+    std::cerr << "itm_dump: no case " << argv[2] << "\n";
+  } catch (const std::exception& error) {
+    std::cerr << "itm_dump: " << error.what() << "\n";
+  }
+  return 2;
+}
