@@ -618,8 +618,11 @@ mean, 2:1 decimation, block mean) are the same means taken exactly.
 Verification
 ------------
 
-``make -C model test`` runs the unit self-test of the model and shows that the report
-fails on a corrupted PQ table, a missing table and a broken case list. ``make -C model
+``make -C model test`` runs the unit self-test of the model, checks the committed
+tables against their generator, runs the report below, and compares two cases stage by
+stage with ``model/numerics_check.py``, a second implementation of this document in
+Python. It then shows each of these checks failing on a corrupted table, a missing
+table or a broken case list. ``make -C model
 report`` runs every case of ``tests/cases/cases.txt`` through the model and the
 reference and writes ``build/model/report/REPORT.md``, with every miss in a file per
 case. The committed summary is ``model/REPORT.md``, which names the commit it was made

@@ -8,7 +8,7 @@ arithmetic is the one in `doc/numerics.rst`, and the table contents come from
 
 ```
 make -C model                 # library, report program and self-test in build/model
-make -C model test            # self-test and the failing-input checks
+make -C model test            # self-test, report, Python cross-check, failing-input checks
 make -C model report          # reduced-raster cases, build/model/report/REPORT.md
 make -C model report-full     # full-size cases, outside CI (about a minute)
 ```
@@ -37,3 +37,6 @@ returns every intermediate value of a frame (4:4:4 pixels, linear light and log
 luminance, upsampled base, toned light, encoded signal, the base written for the next
 frame, statistics and tone setup), so a unit testbench can compare one unit at a time
 on the data of a whole frame.
+
+`numerics_check.py` implements `doc/numerics.rst` a second time, in Python, and compares
+every stage of a trace written by `build/model/itm_dump CASES NAME DIR` bit for bit.
