@@ -45,7 +45,7 @@ report: $(REPORT)
 report-full: $(REPORT)
 	$(REPORT) --cases ../tests/cases/full.txt --out $(BUILD_DIR)/report_full --commit "$(COMMIT)"
 
-CHECKED_CASES := bars_hlg r2_fall
+CHECKED_CASES := bars_hlg r2_fall skin_contrast
 
 test: $(SELFTEST) $(REPORT) $(DUMP)
 	python3 ../tools/tables/gen_tables.py --check

@@ -32,14 +32,18 @@ int main(int argc, char** argv) {
     for (const patterns::Case& c : patterns::read_cases(argv[1])) {
       if (c.name != argv[2]) continue;
       Channel channel(c.geometry, tables);
-      if (c.parameter("hlg", 0) != 0) channel.registers.control |= kControlHlg;
+      ChannelRegisters& registers = channel.registers;
+      if (c.parameter("hlg", 0) != 0) registers.control |= kControlHlg;
+      registers.chroma_gain = uint32_t(c.parameter("chroma_gain", registers.chroma_gain));
+      registers.contrast_gain = uint32_t(c.parameter("contrast_gain", registers.contrast_gain));
       const std::vector<Pair422> input = patterns::make_frame(c);
       std::vector<int> pairs;
       for (const Pair422& p : input) pairs.insert(pairs.end(), {p.y[0], p.y[1], p.cb, p.cr});
       const std::string out = argv[3];
       write(out + "/input.txt", pairs, 4);
       std::ofstream(out + "/geometry.txt") << c.geometry.h_active << " " << c.geometry.v_active << " "
-                                           << channel.registers.control << "\n";
+                                           << registers.control << " " << registers.contrast_gain << " "
+                                           << registers.chroma_gain << "\n";
 
       for (int frame = 0; frame < c.frames; ++frame) {
         FrameTrace trace;

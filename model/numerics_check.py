@@ -275,8 +275,8 @@ def main():
     trace = pathlib.Path(arguments.trace)
     numerics = Numerics(arguments.tables)
 
-    width, height, control = load(trace / "geometry.txt")[0]
-    registers = {"control": control, "contrast_gain": 0x100, "chroma_gain": 0x500, "knee_default": 0xFC00,
+    width, height, control, contrast_gain, chroma_gain = load(trace / "geometry.txt")[0]
+    registers = {"control": control, "contrast_gain": contrast_gain, "chroma_gain": chroma_gain, "knee_default": 0xFC00,
                  "knee_min": 0xF400, "knee_max": 0, "hl_fraction": 1311, "target_peak": 0x0933}
     pairs = load(trace / "input.txt")
     mismatches = {}

@@ -104,6 +104,24 @@ Pixel444 skin(const Case& test_case, int row, int column) {
   return encode709({t.r * shade, t.g * shade, t.b * shade});
 }
 
+// Skin tones with a fixed pseudo-random luma texture
+Pixel444 skin_texture(const Case& test_case, int row, int column) {
+  Pixel444 p = skin(test_case, row, column);
+  uint32_t hash = uint32_t(row) * 73856093u ^ uint32_t(column) * 19349663u;
+  hash = (hash ^ (hash >> 13)) * 0x5bd1e995u;
+  int amplitude = int(test_case.parameter("texture", 8));
+  int offset = int((hash >> 16) % uint32_t(2 * amplitude + 1)) - amplitude;
+  p.y = uint16_t(std::clamp(int(p.y) + offset, 64, 940));
+  return p;
+}
+
+// Diagonal ramp of hue and level
+Pixel444 diagonal(const Case& test_case, int row, int column) {
+  const Geometry& g = test_case.geometry;
+  double u = double(column) / (g.h_active - 1), v = double(row) / (g.v_active - 1);
+  return encode709(from_hue(360.0 * u, 0.6, 0.3 + 0.7 * (0.5 * u + 0.5 * v)));
+}
+
 Pixel444 step(const Case& test_case, int, int column) {
   double stops = test_case.parameter("stops", 4.0), top = test_case.parameter("top", -0.5);
   return grey_stops(column / 2 < edge_sample(test_case) ? top - stops : top);
@@ -130,7 +148,7 @@ Pixel444 ramp_step(const Case& test_case, int, int column) {
 PixelFunction pattern_function(const std::string& name) {
   static const std::map<std::string, PixelFunction> functions = {
       {"bars", bars},     {"hue_chart", hue_chart}, {"grey_ramp", grey_ramp}, {"colour_ramps", colour_ramps},
-      {"near_black", near_black}, {"highlights", highlights}, {"skin", skin}, {"step", step},
+      {"near_black", near_black}, {"highlights", highlights}, {"skin", skin}, {"skin_texture", skin_texture}, {"diagonal", diagonal}, {"step", step},
       {"ramp_step", ramp_step}};
   auto found = functions.find(name);
   if (found == functions.end()) throw std::runtime_error("unknown pattern " + name);
