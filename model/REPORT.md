@@ -1,6 +1,6 @@
 # Model report
 
-Made by `make -C model report` at commit 195362a from the case list ../tests/cases/cases.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
+Made by `make -C model report` at commit a1d540f from the case list ../tests/cases/cases.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
 
 ## Output codes
 
@@ -20,6 +20,10 @@ Made by `make -C model report` at commit 195362a from the case list ../tests/cas
 | r1_step_4 | 24576 | 24576 | 100.000% | 0 | yes |
 | r2_rise | 24576 | 24576 | 100.000% | 0 | yes |
 | r2_fall | 24576 | 24576 | 100.000% | 1 | yes |
+| skin_texture | 98304 | 98304 | 100.000% | 1 | yes |
+| diagonal | 98304 | 98304 | 100.000% | 1 | yes |
+| skin_contrast | 98304 | 98304 | 100.000% | 1 | yes |
+| chart_chroma | 110592 | 110144 | 99.595% | 2 | yes |
 
 ## Misses
 
@@ -41,6 +45,53 @@ Made by `make -C model report` at commit 195362a from the case list ../tests/cas
 | 1 | 61 | 55 | Y | 682 | 684 | 683.55 |
 | 2 | 61 | 55 | Y | 682 | 684 | 683.55 |
 
+### chart_chroma
+
+448 components off by more than one code, the first 40 below and all of them in chart_chroma.misses.
+
+| Frame | Row | Column | Component | Model | Reference | Exact |
+|---|---|---|---|---|---|---|
+| 0 | 48 | 240 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 241 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 242 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 243 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 244 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 245 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 246 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 247 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 248 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 249 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 250 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 251 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 252 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 253 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 254 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 255 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 256 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 257 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 258 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 259 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 260 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 261 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 262 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 263 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 264 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 265 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 266 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 267 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 268 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 269 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 270 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 271 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 272 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 273 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 274 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 275 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 276 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 277 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 278 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 279 | Cb | 430 | 432 | 431.50 |
+
 ## Hue drift
 
 Hue is the ICtCp angle (BT.2100) of each pixel of the last frame, decoded from the PQ signal before 4:2:2. Drift is the angle between the pixel with chroma expansion and the reference pixel without it (gain 1.0), in degrees, over pixels whose unexpanded chroma is at least 0.01. The reference columns give the drift of the method itself.
@@ -50,6 +101,7 @@ Hue is the ICtCp angle (BT.2100) of each pixel of the last frame, decoded from t
 | bars | 24576 | 2.21 | 6.50 | 2.22 | 6.54 |
 | hue_chart | 36864 | 1.72 | 11.96 | 1.73 | 11.99 |
 | skin | 32768 | 3.32 | 4.43 | 3.33 | 4.43 |
+| chart_chroma | 36864 | 3.78 | 20.33 | 3.79 | 20.39 |
 
 ## Step following (R1)
 
