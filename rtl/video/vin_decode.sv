@@ -24,8 +24,9 @@ module vin_decode
 );
 
   // XYZ check
-  // The eight legal codes over bits 9:2 are at least four bits apart, so one flipped
-  // bit has exactly one nearest code and two flipped bits have none.
+  // The four protection bits give a syndrome against the received F, V and H. The
+  // legal codes are four bits apart, so a single flipped bit, including bit 9, has
+  // a syndrome of its own and two flipped bits never look like one.
   typedef struct packed {
     logic       exact;
     logic       close;
@@ -34,22 +35,22 @@ module vin_decode
 
   function automatic xyz_result_t xyz_check(input logic [7:0] bits);
     xyz_result_t result;
-    logic [7:0] legal;
-    logic f, v, h;
-    result = '0;
-    for (int code = 0; code < 8; code++) begin
-      f = code[2];
-      v = code[1];
-      h = code[0];
-      legal = {1'b1, f, v, h, v ^ h, f ^ h, f ^ v, f ^ v ^ h};
-      if (bits == legal) begin
-        result.exact = 1'b1;
-        result.fvh = code[2:0];
-      end else if ($countones(bits ^ legal) == 1) begin
-        result.close = 1'b1;
-        result.fvh = code[2:0];
-      end
-    end
+    logic       f, v, h;
+    logic [3:0] syndrome;
+    f = bits[6];
+    v = bits[5];
+    h = bits[4];
+    syndrome = bits[3:0] ^ {v ^ h, f ^ h, f ^ v, f ^ v ^ h};
+    result.exact = bits[7] & (syndrome == 4'b0000);
+    result.fvh   = {f ^ (syndrome == 4'b0111), v ^ (syndrome == 4'b1011),
+                    h ^ (syndrome == 4'b1101)};
+    case (syndrome)
+      4'b0000:                   result.close = ~bits[7];
+      4'b0001, 4'b0010, 4'b0100,
+      4'b1000, 4'b0111, 4'b1011,
+      4'b1101:                   result.close = bits[7];
+      default:                   result.close = 1'b0;
+    endcase
     return result;
   endfunction
 
@@ -65,23 +66,26 @@ module vin_decode
   end
 
   // Code detection
-  logic        code_seen;
-  xyz_result_t xyz;
+  // The verdict on a code is registered with it, because acquire and the vertical
+  // flywheel build on it in the next clock.
+  logic        code_seen, sav_seen, eav_seen, preamble;
+  xyz_result_t xyz, xyz_now;
+
+  assign preamble = y_ones[3] & y_zeros[2] & y_zeros[1];
+  assign xyz_now  = xyz_check(word_1[19:12]);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       code_seen <= 1'b0;
+      sav_seen  <= 1'b0;
+      eav_seen  <= 1'b0;
       xyz       <= '0;
     end else begin
-      code_seen <= y_ones[3] & y_zeros[2] & y_zeros[1];
-      xyz       <= xyz_check(word_1[19:12]);
+      code_seen <= preamble;
+      sav_seen  <= preamble & (xyz_now.exact | (xyz_now.close & correct_enable)) & ~xyz_now.fvh[0];
+      eav_seen  <= preamble & (xyz_now.exact | (xyz_now.close & correct_enable)) & xyz_now.fvh[0];
+      xyz       <= xyz_now;
     end
-
-  logic code_good, sav_seen, eav_seen;
-
-  assign code_good = xyz.exact | (xyz.close & correct_enable);
-  assign sav_seen  = code_seen & code_good & ~xyz.fvh[0];
-  assign eav_seen  = code_seen & code_good & xyz.fvh[0];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
