@@ -120,7 +120,7 @@ int main(int argc, char** argv) {
   }
 
   std::vector<CaseResult> results;
-  std::ostringstream r1_table, r2_table, hue_table;
+  std::ostringstream r1_table, r2_table, hue_table, hue_columns;
   bool all_met = true;
 
   for (const patterns::Case& c : cases) {
@@ -179,6 +179,7 @@ int main(int argc, char** argv) {
     if (c.parameter("hlg", 0) == 0 && (c.pattern == "bars" || c.pattern == "hue_chart" || c.pattern == "skin")) {
       double model_max = 0, model_sum = 0, ref_max = 0, ref_sum = 0;
       long count = 0;
+      std::array<double, 12> by_hue{};
       for (size_t i = 0; i < trace.encoded.size(); ++i) {
         double plain_hue, plain_chroma, hue, chroma, ref_hue, ref_chroma;
         ictcp(plain_trace.encoded[i], plain_hue, plain_chroma);
@@ -193,6 +194,18 @@ int main(int argc, char** argv) {
         model_sum += dm;
         ref_sum += dr;
         count += 1;
+        int column = int(i % size_t(width));
+        int hue_index = std::min(column * 12 / width, 11);
+        by_hue[hue_index] = std::max(by_hue[hue_index], dm);
+      }
+      if (c.pattern == "hue_chart") {
+        hue_columns << "| " << c.name;
+        for (double value : by_hue) {
+          char cell[32];
+          std::snprintf(cell, sizeof cell, " | %.1f", value);
+          hue_columns << cell;
+        }
+        hue_columns << " |\n";
       }
       char line[256];
       std::snprintf(line, sizeof line, "| %s | %ld | %.2f | %.2f | %.2f | %.2f |\n", c.name.c_str(), count,
@@ -305,6 +318,10 @@ int main(int argc, char** argv) {
             "least 0.01. The reference columns give the drift of the method itself.\n\n";
   report << "| Case | Pixels | Model mean | Model max | Reference mean | Reference max |\n|---|---|---|---|---|---|\n"
          << hue_table.str();
+  report << "\nLargest model drift per chart hue (BT.709 R'G'B' hue angle of the patch column), in degrees:\n\n"
+            "| Case | 0 | 30 | 60 | 90 | 120 | 150 | 180 | 210 | 240 | 270 | 300 | 330 |\n"
+            "|---|---|---|---|---|---|---|---|---|---|---|---|---|\n"
+         << hue_columns.str();
 
   report << "\n## Step following (R1)\n\nSamples are half-resolution loop samples after the step on line 0, "
             "counted until the pass stays within 1/16 stop of its input. The last column counts "
