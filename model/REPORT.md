@@ -1,6 +1,6 @@
 # Model report
 
-Made by `make -C model report` at commit a1d540f from the case list ../tests/cases/cases.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
+Made by `make -C model report` at commit 4af9682 from the case list ../tests/cases/cases.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
 
 ## Output codes
 
@@ -102,6 +102,13 @@ Hue is the ICtCp angle (BT.2100) of each pixel of the last frame, decoded from t
 | hue_chart | 36864 | 1.72 | 11.96 | 1.73 | 11.99 |
 | skin | 32768 | 3.32 | 4.43 | 3.33 | 4.43 |
 | chart_chroma | 36864 | 3.78 | 20.33 | 3.79 | 20.39 |
+
+Largest model drift per chart hue (BT.709 R'G'B' hue angle of the patch column), in degrees:
+
+| Case | 0 | 30 | 60 | 90 | 120 | 150 | 180 | 210 | 240 | 270 | 300 | 330 |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| hue_chart | 12.0 | 8.1 | 1.0 | 2.8 | 3.1 | 2.4 | 2.3 | 2.9 | 2.3 | 1.0 | 1.2 | 0.2 |
+| chart_chroma | 20.3 | 12.9 | 2.0 | 4.3 | 8.1 | 8.2 | 8.4 | 10.4 | 6.7 | 3.3 | 3.4 | 0.4 |
 
 ## Step following (R1)
 
