@@ -3,7 +3,7 @@ ROOT      := $(abspath ../..)
 BUILD_DIR ?= $(ROOT)/build/video
 DATDIR    := $(shell yosys-config --datdir)
 
-.PHONY: lint synth
+.PHONY: lint synth snapshot-lint
 
 lint:
 	cd $(ROOT) && verilator --lint-only -Wall rtl/top/lint.vlt -f rtl/top/files.f --top-module itm_top
@@ -17,3 +17,13 @@ synth: $(BUILD_DIR)
 
 $(BUILD_DIR):
 	mkdir -p $@
+
+# Lint of the committed tree with this folder's and rtl/video's working files on top,
+# so the other units are seen as a clean checkout has them
+SNAPSHOT := $(BUILD_DIR)/snapshot
+
+snapshot-lint:
+	rm -rf $(SNAPSHOT) && mkdir -p $(SNAPSHOT)
+	cd $(ROOT) && git archive HEAD | tar -x -C $(SNAPSHOT)
+	cp -r $(ROOT)/rtl/top $(ROOT)/rtl/video $(SNAPSHOT)/rtl/
+	cd $(SNAPSHOT) && verilator --lint-only -Wall rtl/top/lint.vlt -f rtl/top/files.f --top-module itm_top

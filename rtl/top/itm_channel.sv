@@ -54,7 +54,6 @@ module itm_channel
   output curve_param_t      params,
   output lock_state_t       lock_state,
   output logic              search_entry,
-  output logic              lock_change,
   output logic [10:0]       fill_at_frame,
   output logic              base_valid,
   output logic              clock_active,
@@ -102,17 +101,6 @@ module itm_channel
     .clock_active(clock_active), .lock_state(lock_state), .search_entry(search_entry),
     .fill_at_frame(fill_at_frame), .raster_out(input_raster), .pixels_out(input_pixels)
   );
-
-  lock_state_t lock_state_last;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      lock_state_last <= LOCK_LOST;
-      lock_change     <= 1'b0;
-    end else begin
-      lock_state_last <= lock_state;
-      lock_change     <= lock_state != lock_state_last;
-    end
 
   // Linearize and statistics
   chan_bus_t linear_bus;
@@ -162,7 +150,7 @@ module itm_channel
 
   gamut gamut_expansion (
     .clk(clk), .rst(rst), .raster_in(tone_raster), .rgb_in(tone_rgb),
-    .chroma_gain(chroma_gain), .hlg(hlg),
+    .chroma_gain(chroma_gain), .transfer_hlg(hlg),
     .raster_out(gamut_raster), .pixels_out(gamut_pixels)
   );
 

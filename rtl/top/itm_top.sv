@@ -122,12 +122,14 @@ module itm_top
   end
 
   // Register crossings
-  logic [DOMAINS-1:0]        target_clk, target_rst;
+  // Only the processing register file discards state when the host link resets,
+  // so the other crossings' link resets stay open.
+  logic [DOMAINS-1:0]        target_clk, target_rst, target_link_reset;
   logic [DOMAINS-1:0]        rq_valid, rq_write, rs_valid;
   logic [DOMAINS-1:0][16:0]  rq_addr;
   logic [DOMAINS-1:0][31:0]  rq_wdata, rs_rdata;
   logic [DOMAINS-1:0][2:0]   rs_status;
-  logic [3:0]                lock_change;
+  logic [3:0]                lock_changed, upload_done;
   logic                      sdram_miss, ref_realign;
 
   assign target_clk = {vin_clk, sdram_clk_int, vout_clk, proc_clk};
@@ -140,11 +142,12 @@ module itm_top
     .usb_siwu_n(usb_siwu_n), .usb_reset_n(usb_reset_n),
     .i2c_scl(i2c_scl), .i2c_sda(i2c_sda),
     .domain_reset(domain_reset),
-    .target_clk(target_clk), .target_rst(target_rst),
+    .target_clk(target_clk), .target_rst(target_rst), .target_link_reset(target_link_reset),
     .target_rq_valid(rq_valid), .target_rq_write(rq_write), .target_rq_addr(rq_addr),
     .target_rq_wdata(rq_wdata), .target_rs_valid(rs_valid), .target_rs_rdata(rs_rdata),
     .target_rs_status(rs_status),
-    .lock_change(lock_change), .sdram_miss(sdram_miss), .ref_realign(ref_realign)
+    .proc_event({upload_done, lock_changed}), .sdram_event(sdram_miss),
+    .vout_event(ref_realign)
   );
 
   // Processing registers
@@ -170,7 +173,7 @@ module itm_top
   logic [10:0]            raster_column;
 
   proc_regs proc_registers (
-    .clk(proc_clk), .rst(proc_rst),
+    .clk(proc_clk), .rst(proc_rst), .link_reset(target_link_reset[DOMAIN_PROC]),
     .rq_valid(rq_valid[DOMAIN_PROC]), .rq_write(rq_write[DOMAIN_PROC]),
     .rq_addr(rq_addr[DOMAIN_PROC]), .rq_wdata(rq_wdata[DOMAIN_PROC]),
     .rs_valid(rs_valid[DOMAIN_PROC]), .rs_rdata(rs_rdata[DOMAIN_PROC]),
@@ -187,7 +190,7 @@ module itm_top
     .hist_addr(hist_addr), .hist_data(hist_data),
     .lock_state(lock_state), .search_entry(search_entry), .fill_at_frame(fill_at_frame),
     .base_valid(base_valid), .params(params), .curve_live(curve_live),
-    .range_live(range_live)
+    .range_live(range_live), .lock_changed(lock_changed), .upload_done(upload_done)
   );
 
   // Reference and processing raster
@@ -281,7 +284,7 @@ module itm_top
       .range_select(range_select[c]), .range_live(range_live[c]),
       .hist_addr(hist_addr[c]), .hist_data(hist_data[c]), .params(params[c]),
       .lock_state(lock_state[c]), .search_entry(search_entry[c]),
-      .lock_change(lock_change[c]), .fill_at_frame(fill_at_frame[c]),
+      .fill_at_frame(fill_at_frame[c]),
       .base_valid(base_valid[c]), .clock_active(clock_active[c]),
       .sdram_clk(sdram_clk_int), .sdram_rst(sdram_rst),
       .port_req(port_req[2*c +: 2]), .port_row(port_row[2*c +: 2]),

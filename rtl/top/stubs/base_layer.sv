@@ -1,8 +1,9 @@
 // Stand-in for the base layer until the unit lands, with its planned ports
 module base_layer
   import itm_pkg::*;
-  import base_pkg::*;
-(
+#(
+  parameter int BASE_LATENCY = 7
+) (
   input  logic              clk,
   input  logic              rst,
   input  chan_bus_t         bus_in,
