@@ -458,13 +458,15 @@ Pair422 output_pair(const OutputSums& pixel0, const OutputSums& pixel1) {
 Pair422 black_pair() { return Pair422{{64, 64}, 512, 512}; }
 
 // Channel
+bool range_entry_accepted(int index, int32_t value) {
+  if (std::abs(value) > kPhiBound) return false;
+  return std::abs(index - 1024) <= kPhiSupport || value == 0;
+}
+
 bool range_table_accepted(const std::vector<int32_t>& entries) {
   if (entries.size() != 2048) return false;
-  for (int i = 0; i < 2048; ++i) {
-    int d = i - 1024;
-    if (std::abs(entries[i]) > kPhiBound) return false;
-    if (std::abs(d) > kPhiSupport && entries[i] != 0) return false;
-  }
+  for (int i = 0; i < 2048; ++i)
+    if (!range_entry_accepted(i, entries[i])) return false;
   return true;
 }
 
@@ -475,28 +477,45 @@ Channel::Channel(const Geometry& geometry, const Tables& tables) : geometry_(geo
   range_.half = {tables.phi, tables.phi};
 }
 
-bool Channel::load_idle_half(TableKind kind, const std::vector<int32_t>& entries) {
+bool Channel::write_entry(TableKind kind, int index, int32_t value) {
   DoubleTable& t = table(kind);
-  size_t size = kind == TableKind::curve ? 1024 : 2048;
-  t.loaded = false;
-  if (entries.size() != size || t.pending) return false;
-  if (kind == TableKind::range && !range_table_accepted(entries)) return false;
-  t.half[t.live ^ 1] = entries;
-  t.loaded = true;
-  return true;
+  const int size = kind == TableKind::curve ? 1024 : 2048;
+  if (kind == TableKind::curve)
+    value = sign_extend16(uint32_t(value));
+  else
+    value = (value & 0x100) ? (value & 0x1FF) - 0x200 : (value & 0x1FF);
+  bool in_order = index == 0 || (!t.broken && index == t.next);
+  bool accepted = !t.pending && index >= 0 && index < size && in_order &&
+                  (kind == TableKind::curve || range_entry_accepted(index, value));
+  if (accepted) {
+    t.half[t.live ^ 1][index] = value;
+    t.next = index + 1;
+    t.broken = false;
+  } else if (!t.pending) {
+    t.broken = true;
+  }
+  return accepted;
 }
 
-bool Channel::commit(TableKind kind) {
-  DoubleTable& t = table(kind);
-  if (!t.loaded || t.pending) return false;
-  t.loaded = false;
-  t.pending = true;
+bool Channel::load_idle_half(TableKind kind, const std::vector<int32_t>& entries) {
+  bool accepted = true;
+  for (size_t i = 0; i < entries.size(); ++i) accepted = write_entry(kind, int(i), entries[i]) && accepted;
+  return accepted && entries.size() == (kind == TableKind::curve ? 1024u : 2048u);
+}
+
+bool Channel::commit(bool curve, bool range) {
+  auto ready = [](const DoubleTable& t, int size) { return t.next == size && !t.broken && !t.pending; };
+  if (!curve && !range) return false;
+  if ((curve && !ready(curve_, 1024)) || (range && !ready(range_, 2048))) return false;
+  if (curve) curve_.pending = true;
+  if (range) range_.pending = true;
   return true;
 }
 
 void Channel::processing_reset() {
   for (DoubleTable* t : {&curve_, &range_}) {
-    t->loaded = false;
+    t->next = 0;
+    t->broken = false;
     t->pending = false;
   }
   statistics_valid_ = false;
@@ -519,6 +538,7 @@ std::vector<Pair422> Channel::process_frame(const std::vector<Pair422>& input, c
     if (t->pending) {
       t->live ^= 1;
       t->pending = false;
+      t->next = 0;
     }
   }
   const ChannelRegisters latched = registers;

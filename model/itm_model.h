@@ -169,8 +169,11 @@ class Channel {
 
   ChannelRegisters registers;
 
+  // Upload rules of the register map, one entry at a time or a whole table
+  bool write_entry(TableKind kind, int index, int32_t value);
   bool load_idle_half(TableKind kind, const std::vector<int32_t>& entries);
-  bool commit(TableKind kind);
+  bool commit(bool curve, bool range);
+  bool commit(TableKind kind) { return commit(kind == TableKind::curve, kind == TableKind::range); }
   void processing_reset();
 
   std::vector<Pair422> process_frame(const std::vector<Pair422>& input, const FrameInput& frame,
@@ -184,7 +187,8 @@ class Channel {
   struct DoubleTable {
     std::array<std::vector<int32_t>, 2> half;
     int live = 0;
-    bool loaded = false;
+    int next = 0;
+    bool broken = false;
     bool pending = false;
   };
 
@@ -200,6 +204,7 @@ class Channel {
   bool base_valid_ = false;
 };
 
+bool range_entry_accepted(int index, int32_t value);
 bool range_table_accepted(const std::vector<int32_t>& entries);
 
 }  // namespace itm

@@ -128,13 +128,21 @@ int main() {
   check(!channel.status().base_valid, "SDRAM error leaves the next base invalid");
 
   check(!channel.commit(TableKind::curve), "commit without a load is rejected");
+  check(channel.write_entry(TableKind::range, 0, 0), "range load starts at entry 0");
+  check(!channel.write_entry(TableKind::range, 2, 0), "range entry out of order is rejected");
+  check(!channel.write_entry(TableKind::range, 1, 0), "broken load rejects the next entry too");
+  check(channel.write_entry(TableKind::range, 0, 0), "load restarts at entry 0");
+  check(!channel.commit(TableKind::range), "partial load cannot be committed");
   check(channel.load_idle_half(TableKind::curve, std::vector<int32_t>(1024, 0)), "curve load accepted");
   check(channel.commit(TableKind::curve), "commit after a load");
   check(!channel.commit(TableKind::curve), "second commit while pending is rejected");
+  check(!channel.write_entry(TableKind::curve, 0, 5), "write while a swap is pending is rejected");
   check_equal(channel.status().curve_live, 0, "swap waits for the frame start");
   channel.process_frame(input, FrameInput{}, &trace);
   check_equal(channel.status().curve_live, 1, "swap at the frame start");
+  check(!channel.commit(TableKind::curve), "the load ends at the swap");
   check(!channel.load_idle_half(TableKind::range, wide), "range load that breaks the bounds");
+  check(!channel.write_entry(TableKind::range, 1024 + 577, 0x1FF), "entry beyond the support, 9-bit -1");
   check(!channel.commit(TableKind::range), "broken load cannot be committed");
   check(channel.load_idle_half(TableKind::range, tables.phi), "range load accepted");
   check(channel.commit(TableKind::range), "range commit");

@@ -23,7 +23,7 @@ A testbench includes `model/itm_model.h` and links `build/model/libitm_model.a`.
 | Use | Calls |
 |---|---|
 | Whole channel, frame by frame | `Channel(geometry, tables)`, `registers`, `process_frame(input, {locked, sdram_error}, &trace)` |
-| Table uploads | `load_idle_half(kind, entries)`, `commit(kind)`, `processing_reset()`, `status()` |
+| Table uploads | `write_entry(kind, index, value)`, `load_idle_half(kind, entries)`, `commit(curve, range)`, `processing_reset()`, `status()` |
 | 4:2:2 to 4:4:4 | `chroma_upsample` |
 | Linearize | `linearize`, `luminance`, `log_luminance` |
 | Highlight statistics | `histogram_bin`, `statistics` |
