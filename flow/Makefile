@@ -73,13 +73,14 @@ bitstream: pnr
 # Out-of-context timing of one unit
 UNIT ?= base_layer
 FREQ ?= 99
+SDC  ?= $(wildcard ooc/$(UNIT).sdc)
 OOC   = $(BUILD)/ooc/$(UNIT)
 
 ooc:
 	mkdir -p $(OOC)
 	cd $(ROOT) && TOP=$(UNIT) FILES=$(FILES) OUT=$(OOC) yosys -q -l $(OOC)/yosys.log -c flow/synth.tcl
 	nextpnr-ecp5 $(DEVICE) --json $(OOC)/$(UNIT).json --out-of-context --placer static --freq $(FREQ) \
-	  $(if $(wildcard ooc/$(UNIT).sdc),--sdc ooc/$(UNIT).sdc) \
+	  $(if $(SDC),--sdc $(SDC)) \
 	  --report $(OOC)/report.json -l $(OOC)/nextpnr.log -q; echo $$? > $(OOC)/nextpnr.status
 	grep -E "Max frequency|Max delay" $(OOC)/nextpnr.log | tail -n 20
 	test "$$(cat $(OOC)/nextpnr.status)" = 0

@@ -43,6 +43,54 @@ def load_speed_limits(path):
     return max(hold) / 1000.0, dict(setup)
 
 
+def parameter(cell, name):
+    value = cell["parameters"].get(name, "0")
+    return int(value, 2) if set(value) <= {"0", "1"} else int(value)
+
+
+def pll_outputs(routed):
+    """For each PLL output net, its PLL and its edges in VCO cycles (first rising edge, divider)."""
+    module = next(iter(routed["modules"].values()))
+    names_by_bit = collections.defaultdict(list)
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            names_by_bit[bit].append(name)
+    outputs = {}
+    for cell_name, cell in module["cells"].items():
+        if cell["type"] != "EHXPLLL":
+            continue
+        for port in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
+            bits = cell["connections"].get(port, [])
+            if not bits or not isinstance(bits[0], int):
+                continue
+            phase = parameter(cell, f"{port}_CPHASE") + parameter(cell, f"{port}_FPHASE") / 8.0
+            for name in names_by_bit.get(bits[0], []):
+                outputs[name.split(".")[-1]] = (cell_name, phase, parameter(cell, f"{port}_DIV"))
+    return outputs
+
+
+def relation(launch, capture):
+    """Setup and hold capture edges after a launch edge, in VCO cycles, for two outputs of one PLL.
+
+    Each edge argument is (first rising edge, period). A falling-edge event has already been
+    moved by half a period. The setup edge is the first capture edge after the launch
+    edge, and the hold edge the last capture edge at or before it.
+    """
+    (launch_start, launch_period), (capture_start, capture_period) = launch, capture
+    common = launch_period * capture_period
+    setup, hold = None, None
+    for k in range(int(common / launch_period) + 1):
+        edge = launch_start + k * launch_period
+        steps = (edge - capture_start) // capture_period
+        last = capture_start + steps * capture_period
+        if last > edge:
+            last -= capture_period
+        following = last + capture_period
+        setup = following - edge if setup is None else min(setup, following - edge)
+        hold = last - edge if hold is None else max(hold, last - edge)
+    return setup, hold
+
+
 def load_clocks(path):
     clocks = {}
     with open(path, newline="") as handle:
@@ -66,7 +114,7 @@ def main():
     parser.add_argument("--log", required=True, help="nextpnr log")
     parser.add_argument("--routed", required=True, help="routed JSON written by nextpnr --write")
     parser.add_argument("--clocks", required=True)
-    parser.add_argument("--crossings", required=True)
+    parser.add_argument("--crossings", required=True, help="source files of synchronizer and reset cells")
     parser.add_argument("--loop", default="phi_table", help="name pattern of the recursion loop RAM cells")
     parser.add_argument("--loop-clock", default="proc_clk")
     parser.add_argument("--speed", default=SPEED_DATABASE)
@@ -93,11 +141,7 @@ def main():
         return setup_by_cell.get(SETUP_CELL.get(cell_types.get(cell), ""), max(setup_by_cell.values()))
     clocks = load_clocks(args.clocks)
     with open(args.crossings, newline="") as handle:
-        crossing_rows = list(csv.DictReader(handle))
-    related = {(row["from"], row["to"]): float(row["bound_ns"])
-               for row in crossing_rows if row["kind"] == "related"}
-    endpoint_sources = {row["kind"]: row["source"] for row in crossing_rows
-                        if row["kind"] in ("synchronizer", "reset")}
+        endpoint_sources = {row["kind"]: row["source"] for row in csv.DictReader(handle)}
     if set(endpoint_sources) != {"synchronizer", "reset"}:
         sys.exit(f"timing_check: {args.crossings} must name the synchronizer and reset sources")
 
@@ -138,12 +182,39 @@ def main():
 
     # Endpoints by launch and capture clock
     periods = {clock_name(net): 1000.0 / figures["constraint"] for net, figures in report["fmax"].items()}
+
+    # Two outputs of one PLL are related, and their edges follow from its dividers and phases
+    outputs = pll_outputs(routed)
+    relations = {}
+
+    def related(launch, capture):
+        key = (launch, capture)
+        if key not in relations:
+            relations[key] = None
+            source, sink = clock_name(launch), clock_name(capture)
+            if source in outputs and sink in outputs and outputs[source][0] == outputs[sink][0]:
+                _, source_phase, source_divider = outputs[source]
+                _, sink_phase, sink_divider = outputs[sink]
+                if launch.startswith("negedge"):
+                    source_phase += source_divider / 2.0
+                if capture.startswith("negedge"):
+                    sink_phase += sink_divider / 2.0
+                if sink in periods:
+                    vco = periods[sink] / sink_divider
+                elif source in periods:
+                    vco = periods[source] / source_divider
+                else:
+                    sys.exit(f"timing_check: no period known for {source} or {sink}")
+                setup, hold = relation((source_phase, source_divider), (sink_phase, sink_divider))
+                relations[key] = (setup * vco, hold * vco)
+        return relations[key]
     synchronizers = cells_from_source(routed, endpoint_sources["synchronizer"])
     reset_chains = cells_from_source(routed, endpoint_sources["reset"])
     if not synchronizers or not reset_chains:
         fail("no synchronizer or reset synchronizer cells found by their source file")
 
     worst_hold = None
+    visible_pairs = set()
     crossing_worst = {}
     unlisted = collections.Counter()
     unlisted_example = {}
@@ -158,6 +229,7 @@ def main():
             low, high = endpoint["delay"]
             source, sink = clock_name(launch), clock_name(capture)
             key = (source, sink)
+            visible_pairs.add((clock_name(launch) if launch != ASYNC else ASYNC, sink))
 
             if launch == ASYNC:
                 if endpoint["cell"] not in reset_chains and endpoint["cell"] not in synchronizers:
@@ -165,16 +237,19 @@ def main():
                     unlisted_example.setdefault(("<async>", sink), f"{endpoint['cell']}.{endpoint['port']}")
                 continue
 
-            if source == sink or key in related:
-                slack = low - hold_limit
+            pair = related(launch, capture) if source != sink else None
+            if source == sink or pair:
+                slack = low - hold_limit - (pair[1] if pair else 0.0)
                 if worst_hold is None or slack < worst_hold[0]:
                     worst_hold = (slack, f"{endpoint['cell']}.{endpoint['port']}", source, sink)
 
             if source != sink:
-                if key in related:
-                    bound = related[key] - setup_of(endpoint["cell"])
+                if pair:
+                    bound = pair[0] - setup_of(endpoint["cell"])
                 elif endpoint["cell"] in synchronizers or endpoint["cell"] in reset_chains:
-                    bound = min(periods.get(source, 1e9), periods.get(sink, 1e9))
+                    if source not in periods and sink not in periods:
+                        sys.exit(f"timing_check: no period known for {source} or {sink}")
+                    bound = min(periods.get(source, float("inf")), periods.get(sink, float("inf")))
                 else:
                     unlisted[key] += 1
                     unlisted_example.setdefault(key, f"{endpoint['cell']}.{endpoint['port']}")
@@ -188,6 +263,19 @@ def main():
                 slack = periods[sink] - high - setup
                 if loop_worst is None or slack < loop_worst[0]:
                     loop_worst = (slack, high, setup, f"{endpoint['cell']}.{endpoint['port']}")
+
+    # Every cross-clock pair that nextpnr reports must also be in the detailed timings,
+    # which leave out nets launched by a clock without paths of its own.
+    for path in report["critical_paths"]:
+        if path["from"] == path["to"]:
+            continue
+        source = ASYNC if path["from"] == ASYNC else clock_name(path["from"])
+        sink = clock_name(path["to"])
+        if path["to"] == ASYNC or (source, sink) in visible_pairs:
+            continue
+        last = path["path"][-1]["to"]
+        fail(f"crossing {source} -> {sink} is reported by nextpnr but has no endpoint in the detailed "
+             f"timings, so it cannot be checked (worst path ends at {last['cell']}.{last['port']})")
 
     # Hold
     if worst_hold is None:
@@ -213,7 +301,8 @@ def main():
     lines.append("Crossings (worst routed arrival against its bound):")
     for (source, sink), (high, bound, where) in sorted(crossing_worst.items()):
         state = "PASS" if high <= bound else "FAIL"
-        kind = "related" if (source, sink) in related else "synchronized"
+        kind = "related" if any(clock_name(l) == source and clock_name(c) == sink and v
+                                for (l, c), v in relations.items()) else "synchronized"
         lines.append(f"  {source:16s} -> {sink:16s} {kind:12s} {high:6.3f} ns of {bound:6.3f} ns  {state}  {where}")
         if state == "FAIL":
             failures.append(f"crossing {source} -> {sink} arrives at {high:.3f} ns, bound {bound:.3f} ns")

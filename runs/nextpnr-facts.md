@@ -77,8 +77,8 @@ Info: Max frequency for posedge clk$TRELLIS_IO_IN -> posedge late_clk         : 
 
 So a clock made in logic passes unnoticed unless something compares the clock list with
 the plan. `flow/timing_check.py` fails on any clock missing from `flow/clocks.csv` or
-constrained to another frequency, and it judges the related pairs of
-`flow/crossings.csv` itself.
+constrained to another frequency, and it judges every pair of outputs of one PLL itself,
+with the edge relation worked out from the PLL's dividers and phases.
 
 ## Hold
 
@@ -104,7 +104,7 @@ greatest value:
 ```
 
 `timing_check.py` walks these endpoints. An endpoint on another clock than its launch
-must be in a related pair or in a cell built from `rtl/clock/cdc_sync.sv` or
+must be in a related pair (two outputs of one PLL) or in a cell built from `rtl/clock/cdc_sync.sv` or
 `rtl/clock/reset_sync.sv`, which it finds by the `src` attribute that nextpnr keeps in the
 routed JSON. Cell names are no use for this, because yosys names a flip-flop after any net
 alias (the last reset stage of vout was called `vout[0].launch.rst_TRELLIS_FF_Q`). The
@@ -116,8 +116,12 @@ unlisted crossing. In pin_demo the deliberate unsynchronized paths failed that w
 FAIL unlisted crossing vin0_clk -> proc_clk: 28 endpoints, for example proc_word_TRELLIS_FF_Q_11.DI
 ```
 
-Paths through a dual-clock block RAM do not appear at all, because nextpnr does not time
-from one port of a DP16KD to the other.
+The detailed timings are not complete, though. pin_demo's shifted SDRAM clock has no
+paths of its own, and no net launched by it appears, although nextpnr lists its path to
+host_clk (`Max delay posedge $glbnet$sdram_shift_clk -> posedge $glbnet$host_clk`). The
+checker therefore compares the cross-clock pairs of the critical path list with those it
+saw and fails on any pair it could not check. Paths through a dual-clock block RAM do not
+appear at all, because nextpnr does not time from one port of a DP16KD to the other.
 
 ## set_false_path
 

@@ -1,0 +1,72 @@
+# Implementation flow
+
+The flow turns the RTL listed in `files.f` into a routed, judged and packed design for
+the LFE5U-85F-8 in CABGA756. Everything runs from `flow/` with make and writes only under
+`build/flow/`. yosys synthesizes the whole design flat for nextpnr, and a second synthesis
+keeps every instance as its own module so that resources can be counted per unit. nextpnr
+places and routes with the static placer and the LPF made from `pins/pins.csv`.
+`timing_check.py` then decides whether the run meets its targets, because nextpnr itself
+judges only each clock on its own (see `runs/nextpnr-facts.md`).
+
+## Targets
+
+| Target | Does | Time |
+|---|---|---|
+| `make synth` | flat synthesis into `build/flow/synth/itm_top.json`, then the pin table is compared with the top's ports | about 4 min |
+| `make units` | per-unit synthesis and `build/flow/units/units.md` against the estimates | about 4 min |
+| `make pack` | nextpnr packing only, for CI | under 1 min after synthesis |
+| `make pnr SEED=n` | place and route of one seed into `build/flow/pnr/seed<n>/`, with the PNG and `timing.txt` | see the run records |
+| `make seeds` | seeds 1 to 4 side by side and `build/flow/pnr/seeds.md` | as one seed, four cores |
+| `make bitstream SEED=n` | `pnr`, then ecppack | |
+| `make ooc UNIT=name FREQ=mhz` | one unit out of context, every clock at FREQ, or per clock from `SDC=file` | under 1 min for most units |
+| `make facts` | the small designs behind `runs/nextpnr-facts.md` | about 30 s |
+
+`TOP` and `FILES` can be overridden to run the same steps on another top. A target whose
+check fails exits non-zero, and `pnr` runs the checker even when nextpnr has failed, so
+the figures of a failing run are still written.
+
+An SDC file for `ooc` holds one `create_clock -period <ns> [get_ports <clock>]` line per
+clock port. nextpnr reads nothing else from it that has an effect.
+
+## What a routed run must show
+
+`timing_check.py` reads the report JSON (written with `--detailed-timing-report`), the
+log and the routed JSON. It fails the run on any of these:
+
+- a clock below its constraint, a clock that is not in `clocks.csv`, or one constrained to
+  another frequency than the table gives
+- any `ERROR` line or hold violation in the nextpnr log
+- a negative hold bound, which is the least routed arrival at a same-clock or related-clock
+  endpoint less the largest hold time of the speed 8 database
+- a related crossing whose greatest arrival plus the setup time of its endpoint exceeds
+  the time from the launch edge to the next capture edge
+- a synchronized crossing whose arrival exceeds the shorter of the two periods
+- a cross-clock endpoint that is neither related nor in a cell of `cdc_sync.sv` or
+  `reset_sync.sv` (the source files named in `crossings.csv`), and an unclocked input path
+  into anything else than those cells
+- a cross-clock pair that nextpnr reports but whose endpoints are missing from the detailed
+  timings, which happens for nets launched by a clock that has no paths of its own
+- a recursion loop with negative slack, or no loop found
+
+Two clocks are related when they are outputs of one PLL. The checker reads the dividers
+and phases of every EHXPLLL from the routed JSON and works out, for each pair, the time
+from a launch edge to the next capture edge (setup) and to the last capture edge at or
+before it (hold). For vout_clk and proc_clk both directions get one vout period, 6.73 ns.
+For sdram_clk and the shifted clock the figures follow SHIFT_STEPS, so changing the
+shift needs no change in the flow.
+
+The recursion loop is found as the proc_clk endpoints on cells whose name contains `LOOP`
+(default `phi_table`, the range table RAM of `base_recursion`). Its slack is the proc
+period less the worst arrival at those RAM inputs and their setup time, and it has its own
+line in `timing.txt`.
+
+`make seeds` passes when the committed seed (1) and at least one of seeds 2 to 4 pass. Every
+seed's result is in the table whether it passes or not.
+
+## Resource report
+
+`unit_report.py` sums LUT4 equivalents (a CCU2C counts two, a 16x4 distributed RAM four),
+flip-flops, DP16KD and MULT18X18D over every instance of each unit in `units.csv` and
+prints them against the estimates of the requirements. The flat netlist is always somewhat
+smaller than the sum of the units, because flattening lets constants and unused outputs
+cross unit boundaries, so both totals are printed. A unit that is still a stub is marked.
