@@ -2,7 +2,7 @@
 package color_pkg;
 
   // Unit latencies in processing clocks, input pair to output pair
-  localparam int LINEARIZE_LATENCY = 19;
+  localparam int LINEARIZE_LATENCY = 20;
   localparam int TONE_LATENCY      = 19;
   localparam int GAMUT_LATENCY     = 21;
 

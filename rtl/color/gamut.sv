@@ -15,7 +15,7 @@ module gamut
   input  raster_t               raster_in,
   input  logic [1:0][2:0][14:0] rgb_in,
   input  logic [11:0]           chroma_gain,
-  input  logic                  transfer_hlg,
+  input  logic                  hlg,
   output raster_t               raster_out,
   output yuv422_pair_t          pixels_out
 );
@@ -43,22 +43,22 @@ module gamut
 
   // Frame registers
   logic [11:0] gain;
-  logic        hlg;
+  logic        hlg_live;
   logic [4:0]  peak_exponent;
   logic [9:0]  peak_mantissa;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       gain <= 12'h400;
-      hlg <= 1'b0;
+      hlg_live <= 1'b0;
     end else if (raster_in.frame) begin
       gain <= chroma_gain;
-      hlg <= transfer_hlg;
+      hlg_live <= hlg;
     end
   end
 
-  assign peak_exponent = hlg ? HLG_PEAK[14:10] : PQ_PEAK[14:10];
-  assign peak_mantissa = hlg ? HLG_PEAK[9:0] : PQ_PEAK[9:0];
+  assign peak_exponent = hlg_live ? HLG_PEAK[14:10] : PQ_PEAK[14:10];
+  assign peak_mantissa = hlg_live ? HLG_PEAK[9:0] : PQ_PEAK[9:0];
 
   // Per-pixel arithmetic up to the encoded signal
   logic [1:0][2:0][16:0] signal;
@@ -351,8 +351,8 @@ module gamut
     // Even and odd banks hold entries i and i + 1 in one read
     always_comb begin
       for (int c = 0; c < 3; c++) begin
-        even_address[p][c] = {hlg, 9'((index[c] + 10'd1) >> 1)};
-        odd_address[p][c]  = {hlg, index[c][9:1]};
+        even_address[p][c] = {hlg_live, 9'((index[c] + 10'd1) >> 1)};
+        odd_address[p][c]  = {hlg_live, index[c][9:1]};
       end
     end
 

@@ -133,31 +133,40 @@ module linearize
       fraction_aligned <= fraction_table;
     end
 
-    // Weighted neighbours by shift and add over the 4-bit weights
-    logic [2:0][19:0] low_weighted, high_weighted;
-    logic [2:0][4:0]  exponent_weighted;
+    // Mix the neighbours as low * 16 + (high - low) * f, by shift and add over f
+    logic [2:0][14:0] rise;
+    logic [2:0][18:0] low_scaled;
+    logic [2:0][3:0]  fraction_rise;
+    logic [2:0][4:0]  exponent_rise;
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
-        logic [4:0]  low_weight;
-        logic [19:0] low_sum, high_sum;
-        low_weight = 5'd16 - 5'(fraction_aligned[c]);
-        low_sum = '0;
-        high_sum = '0;
-        for (int i = 0; i < 5; i++) if (low_weight[i]) low_sum = low_sum + (20'(low_aligned[c]) << i);
-        for (int i = 0; i < 4; i++) if (fraction_aligned[c][i]) high_sum = high_sum + (20'(high_aligned[c]) << i);
-        low_weighted[c] <= low_sum;
-        high_weighted[c] <= high_sum;
+        rise[c] <= high_aligned[c] - low_aligned[c];
+        low_scaled[c] <= {low_aligned[c], 4'd0};
       end
-      exponent_weighted <= exponent_high;
+      fraction_rise <= fraction_aligned;
+      exponent_rise <= exponent_high;
+    end
+
+    logic [2:0][19:0] part_low, part_high;
+    logic [2:0][4:0]  exponent_part;
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) begin
+        part_low[c] <= 20'(low_scaled[c]) + (fraction_rise[c][0] ? 20'(rise[c]) : 20'd0)
+                     + (fraction_rise[c][1] ? 20'(rise[c]) << 1 : 20'd0);
+        part_high[c] <= (fraction_rise[c][2] ? 20'(rise[c]) << 2 : 20'd0)
+                      + (fraction_rise[c][3] ? 20'(rise[c]) << 3 : 20'd0);
+      end
+      exponent_part <= exponent_rise;
     end
 
     logic [2:0][19:0] mixed;
     logic [2:0][4:0]  exponent_mixed;
 
     always_ff @(posedge clk) begin
-      for (int c = 0; c < 3; c++) mixed[c] <= low_weighted[c] + high_weighted[c];
-      exponent_mixed <= exponent_weighted;
+      for (int c = 0; c < 3; c++) mixed[c] <= part_low[c] + part_high[c];
+      exponent_mixed <= exponent_part;
     end
 
     // Leading one
@@ -311,7 +320,7 @@ module linearize
   // Bus out, with the linear RGB delayed to match the luminance path
   logic [1:0][2:0][14:0] rgb_aligned;
 
-  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_LATENCY - 11)) u_rgb_delay (
+  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_LATENCY - 12)) u_rgb_delay (
     .clk, .rst, .d(rgb_linear), .q(rgb_aligned)
   );
 

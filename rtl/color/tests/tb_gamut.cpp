@@ -43,8 +43,9 @@ int main(int argc, char** argv) {
   };
 
   const Raster raster{64, 72, 16, 18, 1};
-  const int latency = 21;
 
+  dut->eval();
+  const int latency = dut->latency;
   dut->rst = 1;
   dut->chroma_gain = 0x500;
   dut->transfer_hlg = 0;

@@ -42,7 +42,6 @@ int main(int argc, char** argv) {
   if (inputs.size() % 2) inputs.push_back({64, 512, 512});
 
   const Raster raster;
-  const int latency = 19;
   std::deque<Expected> pipeline;
   size_t next = 0;
   long clock = 0;
@@ -55,6 +54,8 @@ int main(int argc, char** argv) {
   };
 
   // Reset
+  dut->eval();
+  const int latency = dut->latency;
   dut->rst = 1;
   dut->raster_in = 0;
   tick();

@@ -51,10 +51,11 @@ int main(int argc, char** argv) {
   };
 
   const Raster raster{32, 40, 16, 20, 2};
-  const int latency = 19;
   std::vector<int32_t> halves[2] = {tables.curve, tables.curve};
   int select = 0;
 
+  dut->eval();
+  const int latency = dut->latency;
   dut->rst = 1;
   dut->curve_select = 0;
   dut->contrast_gain = 0x100;

@@ -1,6 +1,7 @@
 // Flat-port wrappers of the colour units for the Verilator unit testbenches
 module linearize_wrap
   import itm_pkg::*;
+  import color_pkg::*;
 #(
   parameter string TABLE_DIR = "rtl/tables"
 ) (
@@ -12,8 +13,11 @@ module linearize_wrap
   output logic [44:0] rgb0,
   output logic [44:0] rgb1,
   output logic [31:0] logy,
-  output logic [32:0] base
+  output logic [32:0] base,
+  output logic [7:0]  latency
 );
+
+  assign latency = 8'(LINEARIZE_LATENCY);
 
   chan_bus_t bus;
 
@@ -58,6 +62,7 @@ endmodule
 
 module tone_wrap
   import itm_pkg::*;
+  import color_pkg::*;
 #(
   parameter string TABLE_DIR = "rtl/tables"
 ) (
@@ -81,8 +86,11 @@ module tone_wrap
   input  logic [15:0] curve_data,
   output logic [4:0]  raster_out,
   output logic [44:0] rgb0,
-  output logic [44:0] rgb1
+  output logic [44:0] rgb1,
+  output logic [7:0]  latency
 );
+
+  assign latency = 8'(TONE_LATENCY);
 
   chan_bus_t             bus;
   logic [1:0][2:0][14:0] rgb;
@@ -110,6 +118,7 @@ endmodule
 
 module gamut_wrap
   import itm_pkg::*;
+  import color_pkg::*;
 #(
   parameter string TABLE_DIR = "rtl/tables",
   parameter string BANK_DIR  = "rtl/color/tables"
@@ -122,15 +131,18 @@ module gamut_wrap
   input  logic [11:0] chroma_gain,
   input  logic        transfer_hlg,
   output logic [4:0]  raster_out,
-  output logic [39:0] pixels_out
+  output logic [39:0] pixels_out,
+  output logic [7:0]  latency
 );
+
+  assign latency = 8'(GAMUT_LATENCY);
 
   raster_t      raster;
   yuv422_pair_t pixels;
 
   gamut #(.TABLE_DIR(TABLE_DIR), .BANK_DIR(BANK_DIR)) u_dut (
     .clk, .rst, .raster_in(raster_t'(raster_in)), .rgb_in({rgb1_in, rgb0_in}), .chroma_gain,
-    .transfer_hlg, .raster_out(raster), .pixels_out(pixels)
+    .hlg(transfer_hlg), .raster_out(raster), .pixels_out(pixels)
   );
 
   assign raster_out = raster;
