@@ -626,5 +626,7 @@ table or a broken case list. ``make -C model
 report`` runs every case of ``tests/cases/cases.txt`` through the model and the
 reference and writes ``build/model/report/REPORT.md``, with every miss in a file per
 case. The committed summary is ``model/REPORT.md``, which names the commit it was made
-at. The cases use reduced rasters of 512 to 1024 samples by 16 to 64 lines. Full-size
-rasters and uploaded tables other than the defaults are not part of the report.
+at. The cases use reduced rasters of 512 to 1024 samples by 16 to 64 lines.
+``make -C model report-full`` runs five cases at 1920 x 1080 outside CI, with its
+summary in ``model/REPORT_FULL.md``. Uploaded tables other than the defaults are not
+part of either report.
