@@ -93,9 +93,9 @@ module host_bridge (
         if (!usb_txe_n) begin
           head_done <= write_pointer_before + 1'b1;
         end else begin
-          // We assume the bridge holds txe_n high for at least two clocks once it
-          // is full, so the word on the pins behind the refused one is refused too.
-          // The word not yet on the pins is cancelled on its way out.
+          // We assume the bridge holds txe_n high for at least three clocks once
+          // it is full, so the word on the pins behind the refused one is refused
+          // too. The word not yet on the pins is cancelled on its way out.
           head_send     <= write_pointer_before;
           write_discard <= write_pins;
         end

@@ -60,8 +60,9 @@ module host_tx
     end else begin
       done <= '0;
       case (state)
+        // A source drops its request a clock after its done
         IDLE:
-          if (request != '0) begin
+          if (request != '0 && done == '0) begin
             source     <= pick;
             head_index <= '0;
             state      <= HEAD;
