@@ -43,7 +43,8 @@ report: $(REPORT)
 	$(REPORT) --cases ../tests/cases/cases.txt --out $(BUILD_DIR)/report --commit "$(COMMIT)"
 
 report-full: $(REPORT)
-	$(REPORT) --cases ../tests/cases/full.txt --out $(BUILD_DIR)/report_full --commit "$(COMMIT)"
+	$(REPORT) --cases ../tests/cases/full.txt --out $(BUILD_DIR)/report_full --commit "$(COMMIT)" \
+	  --command "make -C model report-full"
 
 CHECKED_CASES := bars_hlg r2_fall skin_contrast
 

@@ -91,6 +91,7 @@ int main(int argc, char** argv) {
   std::string case_path = "../tests/cases/cases.txt";
   std::string out_dir = "../build/model/report";
   std::string commit;
+  std::string command = "make -C model report";
   for (int i = 1; i + 1 < argc; i += 2) {
     std::string key = argv[i];
     if (key == "--cases")
@@ -99,6 +100,8 @@ int main(int argc, char** argv) {
       out_dir = argv[i + 1];
     else if (key == "--commit")
       commit = argv[i + 1];
+    else if (key == "--command")
+      command = argv[i + 1];
     else {
       std::cerr << "unknown option " << key << "\n";
       return 2;
@@ -278,7 +281,7 @@ int main(int argc, char** argv) {
   // Summary
   std::ostringstream report;
   report << "# Model report\n\n";
-  report << "Made by `make -C model report` at commit " << shell_quote_free(commit)
+  report << "Made by `" << command << "` at commit " << shell_quote_free(commit)
          << " from the case list " << case_path
          << ". Every case runs its frames (three unless the list says otherwise) through the bit-exact model "
             "and the double-precision reference with the reset register values. A pixel counts as within when its Y and its pair's Cb and Cr "
