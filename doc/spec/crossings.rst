@@ -7,15 +7,24 @@ by a clock between power-ups. The sdram capture clock comes from the controller'
 PLL and is timed the same way. Every other pair of domains is unrelated, and every
 signal between them passes one of the crossings below.
 
-nextpnr does not honour set_false_path, so an unrelated crossing cannot simply be cut
-from the analysis. Instead the first stage of every synchronizer is named cdc_meta,
-and the flow checks the routed delay into every such stage against the bound in the
-table. It fails if a listed crossing has no such net, if a net is over its bound, or
-if a path between unrelated clocks ends anywhere else. A single-bit synchronizer only needs its first stage reached well within
-a destination clock. A gray pointer needs its bits to arrive within one clock of the
-faster side, so that a sample never sees two bits changing. A bus held stable under a
-handshake needs to arrive before the synchronized control that releases it, which
-takes at least two destination clocks.
+nextpnr does not honour set_false_path and only reports paths between clocks, so the
+flow judges every cross-clock endpoint of the routed design itself. An endpoint on
+another clock than its launch must lie in a related pair, or in a cell built from the
+synchronizer or reset synchronizer modules of the clock folder, which the checker finds
+by the source attribute that nextpnr keeps. Its routed arrival must stay below the
+shorter of the two clock periods. For a single-bit synchronizer that keeps the
+resolution time of its first stage, and for a gray pointer it makes every bit settle
+within one clock, so a sample never sees two bits changing. A bus held stable under
+a handshake is released by the synchronized control at least two destination clocks
+later, so the same bound covers it with room. Any other cross-clock endpoint fails as
+an unlisted crossing, and so does a clock pair that nextpnr lists but the checker could
+not see endpoints for. Paths through a dual-clock block RAM are not timed by nextpnr at
+all, which is why the FIFO and row buffers read only behind their pointers or slot
+indices.
+
+The bound is the shorter period rounded down to a tenth of a nanosecond, that is
+6.7 ns with vin or vout on either side, 7.4 ns with sdram, and 10.0 ns between host and
+proc.
 
 .. list-table::
    :header-rows: 1
@@ -49,12 +58,12 @@ takes at least two destination clocks.
      - vin c, proc
      - level and toggle
      - two flops
-     - 13.4 ns
+     - 6.7 ns
    * - Clock activity
      - vin c, proc
      - toggle of a divided vin counter
      - two flops
-     - 13.4 ns
+     - 6.7 ns
    * - FIFO write-side reset while the clock is absent
      - proc, vin c
      - reset, asynchronous assert
@@ -79,32 +88,32 @@ takes at least two destination clocks.
      - sdram, proc
      - four-phase handshake
      - two flops on the acknowledge
-     - 13.4 ns
+     - 7.4 ns
    * - port_error
      - sdram, proc
      - level
      - two flops
-     - 13.4 ns
+     - 7.4 ns
    * - Register request with address and write data
      - host, each of proc, vout, sdram, vin0 to vin3
      - four-phase handshake with a held bus
      - two flops on the request
-     - one target clock (6.7 ns for vout and vin, 7.4 ns for sdram, 13.4 ns for proc)
+     - 6.7 ns for vout and vin, 7.4 ns for sdram, 10.0 ns for proc
    * - Register acknowledge with read data and outcome
      - each target, host
      - four-phase handshake with a held bus
      - two flops on the acknowledge
-     - 10 ns
+     - as the request
    * - Target ready
      - each target, host
      - level
      - two flops
-     - 10 ns
+     - as the request
    * - Interrupt causes (lock change, upload finished, SDRAM miss, reference realigned)
      - proc, sdram, vout, host
      - toggle
      - two flops and an edge detector
-     - 10 ns
+     - 10.0 ns from proc, 7.4 ns from sdram, 6.7 ns from vout
    * - Reset release
      - reset_n pin, PLL lock and DOMAIN_RESET bits, every domain
      - asynchronous assert, synchronous release
@@ -114,34 +123,35 @@ takes at least two destination clocks.
      - the domain on each side of a toggle, slot or handshake crossing, the other side
      - level into the receive side's reset
      - reset synchronizer
-     - one period of the receiving domain
+     - the shorter period of the two
    * - Pixel pairs, raster flags, lock state
      - proc, vout
      - related clocks
      - none, timed with the phase signal
-     - setup and hold met in the routed report
-   * - Phase toggle, reference alignment
+     - one vout period, 6.73 ns, judged by the flow
+   * - Phase toggle, frame strobe
      - proc and vout, both ways
      - related clocks
      - none
-     - setup and hold met in the routed report
-   * - DQ capture to controller
-     - sdram capture clock, sdram
+     - one vout period, 6.73 ns, judged by the flow
+   * - Shifted clock and controller clock
+     - sdram shift clock, sdram
      - related clocks
      - none
-     - setup and hold met in the routed report
+     - the edge relation from the PLL's dividers and phase, judged by the flow
    * - I2C SCL and SDA inputs
      - pins, host
      - asynchronous input at 400 kHz or less
      - two flops
-     - 10 ns
+     - 10.0 ns
 
-The bounds are the clock periods (6.734, 7.482, 10.000 and 13.468 ns) rounded down
-to a tenth of a nanosecond. The video, SDRAM
-and bridge buses are synchronous to their own clocks and have I/O budgets instead of
+The video, SDRAM and bridge buses are synchronous to their own clocks and have I/O budgets instead of
 crossing bounds. The reference frame pulse is synchronous to the reference clock
 and is budgeted with the vout I/O.
 
 No multicycle path is used inside any clock. The proc to vout path is timed at one
 vout period, the tighter of the two edges it could be captured on, so it needs no
-exception.
+exception. nextpnr prints no hold figure for ECP5, so the flow bounds hold itself from
+the least routed arrival at every same-clock and related-clock endpoint and the
+largest hold time of the speed grade. Clock skew on the global network and between
+two outputs of one PLL is not in that bound, and stays unchecked.
