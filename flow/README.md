@@ -19,7 +19,7 @@ judges only each clock on its own (see `runs/nextpnr-facts.md`).
 | `make seeds` | seeds 1 to 4 side by side and `build/flow/pnr/seeds.md` | as one seed, four cores |
 | `make bitstream SEED=n` | `pnr`, then ecppack | |
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context, every clock at FREQ, or per clock from `SDC=file` | under 1 min for most units |
-| `make facts` | the small designs behind `runs/nextpnr-facts.md` | about 30 s |
+| `make facts` | the small designs behind `runs/nextpnr-facts.md`, and the checks that `timing_check.py` rejects pin_demo's unsynchronized paths and a clock table with a wrong frequency | about 30 s |
 
 `TOP` and `FILES` can be overridden to run the same steps on another top. A target whose
 check fails exits non-zero, and `pnr` runs the checker even when nextpnr has failed, so
