@@ -152,7 +152,15 @@ are marked assumed until the bridge on the board is fixed.
    * - Output hold margin
      - 1.5 + 0.2 - 0.0 = 1.7 ns
 
-The bus is shared, so the transmit controller turns it around with one idle clock in
-each direction, with OE_N asserted and the FPGA's drivers off before the bridge
-drives, and the bridge's drivers off before the FPGA drives. The output enable
-register resets to not driving, so a host reset releases the bus at once.
+Every bridge pin is registered in its I/O cell, including the strobes, so no path
+runs from RXF_N or TXE_N through logic to RD_N or WR_N within one clock, and each
+budget above is a plain register-to-pin or pin-to-register path. The price is that a
+strobe's outcome is known only two clocks after it was decided. A read word counts
+when RD_N and RXF_N were both low at its edge, and a written word when WR_N and TXE_N
+were. Written words stay in a small replay buffer until they are known to be taken,
+and a refused word is sent again.
+
+The bus is shared, so the transmit controller turns it around with an idle clock
+between the bridge driving and the FPGA driving, and OE_N is asserted only while the
+FPGA's drivers are off. The output enable registers reset to not driving, so a host
+reset releases the bus at once.
