@@ -24,23 +24,34 @@ module sdram_arbiter
       slot_eligible[s] = eligible[slot_port(3'(s))];
 
   // First eligible slot after the last one served
+  logic       pick_valid;
+  logic [2:0] pick_port;
+
   always_comb begin
     logic [2:0] slot;
-    grant_valid = 1'b0;
-    grant_port  = '0;
+    pick_valid = 1'b0;
+    pick_port  = '0;
     for (int k = PORTS; k >= 1; k--) begin
       slot = last_slot + 3'(k);
       if (slot_eligible[slot]) begin
-        grant_valid = 1'b1;
-        grant_port  = slot_port(slot);
+        pick_valid = 1'b1;
+        pick_port  = slot_port(slot);
       end
     end
   end
 
+  // The choice is registered, so a grant may see a port that has just been
+  // served. The engine checks the port again before it takes the grant.
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      last_slot <= 3'd7;
-    else if (take && grant_valid)
-      last_slot <= {grant_port[0], grant_port[2:1]};
+    if (rst) begin
+      last_slot   <= 3'd7;
+      grant_valid <= 1'b0;
+      grant_port  <= '0;
+    end else begin
+      grant_valid <= pick_valid && !take;
+      grant_port  <= pick_port;
+      if (take && grant_valid)
+        last_slot <= {grant_port[0], grant_port[2:1]};
+    end
 
 endmodule

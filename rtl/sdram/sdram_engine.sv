@@ -65,31 +65,31 @@ module sdram_engine
   logic [9:0]  staged_row;
   logic [8:0]  staged_words;
   logic        staged_open;
-  logic [3:0]  staged_rcd;
 
   // Burst in its data phase
   logic        burst_active;
   logic [2:0]  burst_port;
-  logic [8:0]  burst_words;
   logic [8:0]  burst_col;
+  logic [8:0]  burst_left;
+  logic        burst_last;
+  logic        burst_near;
 
   // Bank and bus timers
-  logic [BANKS-1:0]      bank_open;
-  logic [BANKS-1:0]      bank_close;
-  logic [BANKS-1:0][3:0] bank_ras;
-  logic [BANKS-1:0][3:0] bank_rc;
-  logic [BANKS-1:0][3:0] bank_rp;
-  logic [BANKS-1:0][3:0] bank_wr;
-  logic [3:0]            rrd_count;
-  logic [3:0]            rfc_count;
-  logic [3:0]            mrd_count;
-  logic [3:0]            turn_count;
+  logic [BANKS-1:0] bank_open;
+  logic [BANKS-1:0] bank_close;
+  logic [BANKS-1:0] ras_idle, rc_idle, rp_idle, wr_idle;
+  logic [BANKS-1:0] ras_load, rc_load, rp_load, wr_load;
+  logic             rrd_idle, rfc_idle, mrd_idle, turn_idle, rcd_idle;
+  logic             refresh_command, mode_command, precharge_all;
+  logic             write_end, read_end;
 
   // Port bookkeeping
   logic [PORTS-1:0] in_service;
   logic [PORTS-1:0] done_previous;
   logic [PORTS-1:0] zero_done;
   logic [PORTS-1:0] eligible;
+  logic [PORTS-1:0] eligible_seen;
+  logic [PORTS-1:0] zero_words;
 
   // Read return and done tokens, delayed to the port side
   typedef struct packed {
@@ -114,13 +114,14 @@ module sdram_engine
   sdram_arbiter arbiter (
     .clk         (clk),
     .rst         (rst),
-    .eligible    (initialized ? eligible : '0),
+    .eligible    (eligible_seen & ~in_service),
     .take        (grant_take),
     .grant_valid (grant_valid),
     .grant_port  (grant_port)
   );
 
   // Decisions for this clock
+  command_word_t command_next;
   logic       staged_bank_free;
   logic       start_burst;
   logic       terminate;
@@ -129,45 +130,68 @@ module sdram_engine
   logic       activate;
   logic       refresh;
   logic       all_idle;
-  logic [8:0] remaining;
   logic [1:0] staged_bank;
 
   assign staged_bank = staged_port[2:1];
-  assign remaining   = burst_words - burst_col;
 
   always_comb begin
-    staged_bank_free = !bank_open[staged_bank] && bank_rp[staged_bank] == 0
-                       && bank_rc[staged_bank] == 0;
+    staged_bank_free = !bank_open[staged_bank] && rp_idle[staged_bank] && rc_idle[staged_bank];
 
-    terminate   = burst_active && burst_col == burst_words;
-    start_burst = !burst_active && staged_valid && staged_open && staged_rcd == 0
-                  && (staged_port[0] || turn_count == 0);
+    terminate   = burst_active && burst_last;
+    start_burst = !burst_active && staged_valid && staged_open && rcd_idle
+                  && (staged_port[0] || turn_idle);
 
     precharge      = 1'b0;
     precharge_bank = '0;
     for (int b = BANKS - 1; b >= 0; b--)
-      if (bank_close[b] && bank_ras[b] == 0 && bank_wr[b] == 0) begin
+      if (bank_close[b] && ras_idle[b] && wr_idle[b]) begin
         precharge      = !terminate && !start_burst;
         precharge_bank = 2'(b);
       end
 
-    activate = init_state == RUNNING && !terminate && !start_burst && !precharge
+    activate = initialized && !terminate && !start_burst && !precharge
                && staged_valid && !staged_open && staged_bank_free
-               && rrd_count == 0 && rfc_count == 0 && mrd_count == 0;
+               && rrd_idle && rfc_idle && mrd_idle;
 
-    all_idle = bank_open == '0 && bank_close == '0;
-    for (int b = 0; b < BANKS; b++)
-      if (bank_rp[b] != 0 || bank_rc[b] != 0) all_idle = 1'b0;
+    all_idle = bank_open == '0 && bank_close == '0 && &rp_idle && &rc_idle;
 
-    refresh = init_state == RUNNING && refresh_debt != 0 && !staged_valid
-              && !burst_active && all_idle && rfc_count == 0 && mrd_count == 0;
+    refresh = initialized && refresh_debt != 0 && !staged_valid
+              && !burst_active && all_idle && rfc_idle && mrd_idle;
 
-    grant_take = init_state == RUNNING && refresh_debt == 0 && !staged_valid
-                 && (!burst_active || remaining <= 9'(LOOKAHEAD)) && grant_valid;
+    grant_take = initialized && refresh_debt == 0 && !staged_valid
+                 && (!burst_active || burst_near)
+                 && grant_valid && eligible[grant_port];
   end
 
+  // Timer loads
+  assign refresh_command = command_next.code == CMD_REFRESH;
+  assign mode_command    = command_next.code == CMD_MODE;
+  assign precharge_all   = init_state == INIT_WAIT_STATE && init_count == 0;
+  assign write_end       = terminate && !burst_port[0];
+  assign read_end        = terminate && burst_port[0];
+
+  always_comb
+    for (int b = 0; b < BANKS; b++) begin
+      ras_load[b] = activate && staged_bank == 2'(b);
+      rc_load[b]  = ras_load[b];
+      rp_load[b]  = precharge_all || precharge && precharge_bank == 2'(b);
+      wr_load[b]  = write_end && burst_port[2:1] == 2'(b);
+    end
+
+  for (genvar b = 0; b < BANKS; b++) begin : bank_timer
+    sdram_timer ras (.clk, .rst, .load (ras_load[b]), .value (gap(T_RAS)),    .idle (ras_idle[b]));
+    sdram_timer rc  (.clk, .rst, .load (rc_load[b]),  .value (gap(T_RC)),     .idle (rc_idle[b]));
+    sdram_timer rp  (.clk, .rst, .load (rp_load[b]),  .value (gap(T_RP)),     .idle (rp_idle[b]));
+    sdram_timer wr  (.clk, .rst, .load (wr_load[b]),  .value (gap(T_WR - 1)), .idle (wr_idle[b]));
+  end
+
+  sdram_timer rrd  (.clk, .rst, .load (activate),        .value (gap(T_RRD)),   .idle (rrd_idle));
+  sdram_timer rfc  (.clk, .rst, .load (refresh_command), .value (gap(T_RFC)),   .idle (rfc_idle));
+  sdram_timer mrd  (.clk, .rst, .load (mode_command),    .value (gap(T_MRD)),   .idle (mrd_idle));
+  sdram_timer rcd  (.clk, .rst, .load (activate),        .value (gap(T_RCD)),   .idle (rcd_idle));
+  sdram_timer turn (.clk, .rst, .load (read_end),        .value (4'(READ_RETURN - 1)), .idle (turn_idle));
+
   // Command word and beat strobes
-  command_word_t command_next;
   logic          fetch_valid;
   logic [2:0]    fetch_port;
   logic [8:0]    fetch_col;
@@ -190,11 +214,11 @@ module sdram_engine
       INIT_PRECHARGE: command_next.mask = 2'b11;
       INIT_REFRESHES: begin
         command_next.mask = 2'b11;
-        if (rfc_count == 0) command_next.code = CMD_REFRESH;
+        if (rfc_idle) command_next.code = CMD_REFRESH;
       end
       INIT_MODE: begin
         command_next.mask = 2'b11;
-        if (rfc_count == 0) begin
+        if (rfc_idle) begin
           command_next.code    = CMD_MODE;
           command_next.address = MODE_REGISTER;
         end
@@ -253,14 +277,14 @@ module sdram_engine
           if (init_count == 0) init_state <= INIT_REFRESHES;
           else                 init_count <= init_count - 1'b1;
         INIT_REFRESHES:
-          if (rfc_count == 0) begin
+          if (rfc_idle) begin
             init_refreshes <= init_refreshes + 1'b1;
             if (init_refreshes == 4'(INIT_REFRESH - 1)) init_state <= INIT_MODE;
           end
         INIT_MODE:
-          if (rfc_count == 0) init_state <= INIT_SETTLE;
+          if (rfc_idle) init_state <= INIT_SETTLE;
         INIT_SETTLE:
-          if (mrd_count == 0) begin
+          if (mrd_idle) begin
             init_state  <= RUNNING;
             initialized <= 1'b1;
           end
@@ -292,50 +316,22 @@ module sdram_engine
       staged_row    <= '0;
       staged_words  <= '0;
       staged_open   <= 1'b0;
-      staged_rcd    <= '0;
       burst_active  <= 1'b0;
       burst_port    <= '0;
-      burst_words   <= '0;
       burst_col     <= '0;
+      burst_left    <= '0;
+      burst_last    <= 1'b0;
+      burst_near    <= 1'b0;
       bank_open     <= '0;
       bank_close    <= '0;
-      bank_ras      <= '0;
-      bank_rc       <= '0;
-      bank_rp       <= '0;
-      bank_wr       <= '0;
-      rrd_count     <= '0;
-      rfc_count     <= '0;
-      mrd_count     <= '0;
-      turn_count    <= '0;
       in_service    <= '0;
       zero_done     <= '0;
     end else begin
 
-      // Timers count down to zero
-      for (int b = 0; b < BANKS; b++) begin
-        if (bank_ras[b] != 0) bank_ras[b] <= bank_ras[b] - 1'b1;
-        if (bank_rc[b]  != 0) bank_rc[b]  <= bank_rc[b]  - 1'b1;
-        if (bank_rp[b]  != 0) bank_rp[b]  <= bank_rp[b]  - 1'b1;
-        if (bank_wr[b]  != 0) bank_wr[b]  <= bank_wr[b]  - 1'b1;
-      end
-      if (rrd_count  != 0) rrd_count  <= rrd_count  - 1'b1;
-      if (rfc_count  != 0) rfc_count  <= rfc_count  - 1'b1;
-      if (mrd_count  != 0) mrd_count  <= mrd_count  - 1'b1;
-      if (turn_count != 0) turn_count <= turn_count - 1'b1;
-      if (staged_rcd != 0) staged_rcd <= staged_rcd - 1'b1;
-
-      // Initialization commands
-      if (command_next.code == CMD_PRECHARGE && command_next.address[10])
-        bank_rp <= {BANKS{gap(T_RP)}};
-      if (command_next.code == CMD_REFRESH)
-        rfc_count <= gap(T_RFC);
-      if (command_next.code == CMD_MODE)
-        mrd_count <= gap(T_MRD);
-
       // Grant
       zero_done <= '0;
       if (grant_take) begin
-        if (port_words[grant_port] == 0) begin
+        if (zero_words[grant_port]) begin
           zero_done[grant_port] <= 1'b1;
         end else begin
           staged_valid <= 1'b1;
@@ -350,11 +346,7 @@ module sdram_engine
       // Activate
       if (activate) begin
         staged_open            <= 1'b1;
-        staged_rcd             <= gap(T_RCD);
         bank_open[staged_bank] <= 1'b1;
-        bank_ras[staged_bank]  <= gap(T_RAS);
-        bank_rc[staged_bank]   <= gap(T_RC);
-        rrd_count              <= gap(T_RRD);
       end
 
       // Data phase
@@ -362,28 +354,40 @@ module sdram_engine
         staged_valid <= 1'b0;
         burst_active <= 1'b1;
         burst_port   <= staged_port;
-        burst_words  <= staged_words;
         burst_col    <= 9'd1;
+        burst_left   <= staged_words - 1'b1;
+        burst_last   <= staged_words == 9'd1;
+        burst_near   <= staged_words <= 9'(LOOKAHEAD + 1);
       end else if (terminate) begin
-        burst_active                 <= 1'b0;
-        bank_close[burst_port[2:1]]  <= 1'b1;
-        bank_wr[burst_port[2:1]]     <= burst_port[0] ? 4'd0 : gap(T_WR - 1);
-        if (burst_port[0]) turn_count <= 4'(READ_RETURN - 1);
+        burst_active                <= 1'b0;
+        bank_close[burst_port[2:1]] <= 1'b1;
       end else if (burst_active) begin
-        burst_col <= burst_col + 1'b1;
+        burst_col  <= burst_col + 1'b1;
+        burst_left <= burst_left - 1'b1;
+        burst_last <= burst_left == 9'd1;
+        burst_near <= burst_left <= 9'(LOOKAHEAD + 1);
       end
 
       // Close
       if (precharge) begin
         bank_open[precharge_bank]  <= 1'b0;
         bank_close[precharge_bank] <= 1'b0;
-        bank_rp[precharge_bank]    <= gap(T_RP);
       end
 
       // Completion
       for (int p = 0; p < PORTS; p++)
         if (token_pipe[0].done && token_pipe[0].port == 3'(p) || zero_done[p])
           in_service[p] <= 1'b0;
+    end
+
+  // Requests as seen one clock ago, for the registered arbiter
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      eligible_seen <= '0;
+      zero_words    <= '0;
+    end else begin
+      eligible_seen <= initialized ? eligible : '0;
+      for (int p = 0; p < PORTS; p++) zero_words[p] <= port_words[p] == 0;
     end
 
   // Port-side delay of read beats and completions

@@ -37,12 +37,26 @@ module sdram_regs
   logic [PORTS-1:0]       waiting;
 
   // Per-port age, counted from the first clock a request is seen. Its wait
-  // ends when the burst starts, and its deadline applies to the done.
-  assign waiting = port_pending & ~started;
+  // ends when the burst starts, and its deadline applies to the done. The
+  // counters run one clock behind the engine, which leaves every figure as it is.
+  logic [PORTS-1:0] pending;
+  logic [PORTS-1:0] start_seen;
+  logic [PORTS-1:0] miss_event;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pending    <= '0;
+      start_seen <= '0;
+    end else begin
+      pending    <= port_pending;
+      start_seen <= port_started;
+    end
+
+  assign waiting = pending & ~started;
 
   always_comb
     for (int p = 0; p < PORTS; p++) begin
-      miss[p]   = port_pending[p] && wait_count[p] == 16'(DEADLINE - 1);
+      miss[p]   = pending[p] && wait_count[p] == 16'(DEADLINE - 1);
       at_max[p] = waiting[p] && wait_count[p] == max_wait && wait_count[p] != 16'hFFFF;
     end
 
@@ -51,9 +65,9 @@ module sdram_regs
       wait_count <= '0;
       started    <= '0;
     end else begin
-      started <= (started | port_started) & port_pending;
+      started <= (started | start_seen) & pending;
       for (int p = 0; p < PORTS; p++)
-        if (!port_pending[p])               wait_count[p] <= '0;
+        if (!pending[p])                    wait_count[p] <= '0;
         else if (wait_count[p] != 16'hFFFF) wait_count[p] <= wait_count[p] + 1'b1;
     end
 
@@ -70,15 +84,17 @@ module sdram_regs
       miss_seen  <= 1'b0;
       hold_count <= '0;
       port_error <= 1'b1;
+      miss_event <= '0;
     end else begin
-      if (|miss) begin
-        misses     <= misses + 32'($countones(miss));
+      miss_event <= miss;
+      if (|miss_event) begin
+        misses     <= misses + 32'($countones(miss_event));
         miss_seen  <= 1'b1;
         hold_count <= HOLD_BITS'(ERROR_HOLD);
       end else if (hold_count != 0) begin
         hold_count <= hold_count - 1'b1;
       end
-      port_error <= !initialized || |miss || hold_count > 1;
+      port_error <= !initialized || |miss_event || hold_count > 1;
     end
 
   // Register target

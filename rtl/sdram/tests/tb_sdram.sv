@@ -7,6 +7,8 @@ module tb_sdram;
   parameter int TEST_DEADLINE = DEADLINE_CLOCKS;
   parameter int TEST_HOLD     = 20000;
   parameter int ROW_PERIODS   = 40;
+  parameter int MODEL_EXTRA   = 0;
+  parameter int MODEL_DELAY   = 8000;
 
   localparam time PERIOD = 7482;
   localparam time HALF   = PERIOD / 2;
@@ -58,10 +60,11 @@ module tb_sdram;
   // The model checks contention against the controller's drive register.
   sdram_model #(
     .CAS_LATENCY (CAS_LATENCY),
-    .T_RCD (T_RCD), .T_RP (T_RP), .T_RAS (T_RAS), .T_RC (T_RC), .T_RFC (T_RFC),
+    .T_RCD (T_RCD + MODEL_EXTRA), .T_RP (T_RP), .T_RAS (T_RAS), .T_RC (T_RC), .T_RFC (T_RFC),
     .T_RRD (T_RRD), .T_WR (T_WR), .T_MRD (T_MRD),
     .REFRESH_CLOCKS (T_REFI),
-    .INIT_CLOCKS (TEST_INIT)
+    .INIT_CLOCKS (TEST_INIT),
+    .OUTPUT_DELAY (MODEL_DELAY)
   ) memory (
     .clk (sdram_clk), .cke (sdram_cke), .cs_n (sdram_cs_n), .ras_n (sdram_ras_n),
     .cas_n (sdram_cas_n), .we_n (sdram_we_n), .ba (sdram_ba), .a (sdram_a),
