@@ -523,6 +523,58 @@ locked frame is fully processed. While only statistics are valid, the curve uses
 and b = logy. The vertical recursion starts afresh at quarter row 0 of every frame and
 keeps no state across frames.
 
+For example, a channel whose input is found at frame 1, pulled during frame 3 and hit
+by an SDRAM error in frame 5 runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Input
+     - Output
+     - Curve parameters
+     - Base
+   * - 0
+     - searching
+     - black
+     -
+     -
+   * - 1
+     - locked
+     - global curve
+     - knee default, peak 0
+     - none
+   * - 2
+     - locked
+     - full
+     - frame 1
+     - frame 1
+   * - 3
+     - lost
+     - black
+     -
+     -
+   * - 4
+     - locked
+     - global curve
+     - knee default, peak 0
+     - none
+   * - 5
+     - locked, SDRAM error
+     - curve only
+     - frame 4
+     - none
+   * - 6
+     - locked
+     - curve only
+     - frame 5
+     - none, frame 5 was not written whole
+   * - 7
+     - locked
+     - full
+     - frame 6
+     - frame 6
+
 The model takes the lock state and an SDRAM error once per frame, so it applies an
 error or a loss to the whole frame. The RTL clears a flag at the pair where the cause
 is seen, and a comparison with the model covers only frames in which neither changes.

@@ -155,6 +155,26 @@ int main() {
   std::vector<Pair422> forced = channel.process_frame(input, FrameInput{}, &trace);
   check(forced[3].y[1] == 64 && forced[3].cr == 512, "force black");
 
+  // Frame sequence of the numerics example
+  {
+    Channel sequence(small, tables);
+    const FrameInput inputs[8] = {{false, false}, {true, false}, {true, false}, {false, false},
+                                  {true, false},  {true, true},  {true, false}, {true, false}};
+    const int expected_parameters[8] = {-1, 0, 1, -1, 0, 1, 1, 1};
+    const int expected_base[8] = {-1, 0, 1, -1, 0, 0, 0, 1};
+    for (int frame = 0; frame < 8; ++frame) {
+      FrameTrace step;
+      std::vector<Pair422> out = sequence.process_frame(input, inputs[frame], &step);
+      std::string name = "sequence frame " + std::to_string(frame);
+      if (!inputs[frame].locked) {
+        check(out[0].y[0] == 64, name + " black");
+        continue;
+      }
+      check(step.parameters.valid == bool(expected_parameters[frame]), name + " curve parameters");
+      check(step.base_ok == bool(expected_base[frame]), name + " base");
+    }
+  }
+
   // Random codes, every register value in range
   uint32_t seed = 12345;
   auto random = [&seed](uint32_t range) {
