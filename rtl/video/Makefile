@@ -4,9 +4,10 @@ BUILD_DIR ?= $(ROOT)/build/video
 DATDIR    := $(shell yosys-config --datdir)
 VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Itests
 
-.PHONY: test test_decode test_decode_fault test_lock test_lock_fault test_output ooc
+.PHONY: test test_decode test_decode_fault test_lock test_lock_fault test_output \
+  test_output_fault ooc
 
-test: test_decode test_decode_fault test_lock test_lock_fault test_output
+test: test_decode test_decode_fault test_lock test_lock_fault test_output test_output_fault
 
 # Decoder
 $(BUILD_DIR)/tb_vin_decode/tb: vin_decode.sv tests/tb_vin_decode.sv tests/video_source.svh
@@ -36,8 +37,7 @@ test_lock_fault: $(BUILD_DIR)/tb_vin_lock/tb
 	! $< +ignore_phase | grep -q "^PASS"
 
 # Output timing against the reference, both processing clock phases
-OUTPUT_FILES := $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/pll_video.sv \
-  ref_timing.sv proc_raster.sv video_output.sv tests/tb_video_output.sv
+OUTPUT_FILES := $(ROOT)/rtl/common/itm_pkg.sv ref_timing.sv proc_raster.sv video_output.sv tests/tb_video_output.sv
 
 $(BUILD_DIR)/tb_video_output/tb: $(OUTPUT_FILES)
 	$(VERILATOR) --top-module tb_video_output -Mdir $(BUILD_DIR)/tb_video_output -o tb \
@@ -45,6 +45,11 @@ $(BUILD_DIR)/tb_video_output/tb: $(OUTPUT_FILES)
 
 test_output: $(BUILD_DIR)/tb_video_output/tb
 	$< | tee $(BUILD_DIR)/tb_video_output.log | grep -q "^PASS"
+	$< +phase1 | tee $(BUILD_DIR)/tb_video_output_phase1.log | grep -q "^PASS"
+
+# The testbench must notice outputs that ignore the recorded parity.
+test_output_fault: $(BUILD_DIR)/tb_video_output/tb
+	! $< +no_compensation | grep -q "^PASS"
 
 # Out-of-context place and route of one unit, clocks a third above their rates
 UNIT ?= video_input

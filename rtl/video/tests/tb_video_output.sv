@@ -1,0 +1,168 @@
+// Output timing test: latency from the reference pulse to the first SAV and Cb-first
+// order, with both processing clock phases, a phase flip and a one-cycle pulse move
+module tb_video_output;
+  import itm_pkg::*;
+
+  localparam int H_TOTAL  = 200;
+  localparam int H_ACTIVE = 128;
+  localparam int V_TOTAL  = 24;
+  localparam int V_START  = 4;
+  localparam int V_ACTIVE = 16;
+  localparam int FRAME    = H_TOTAL * V_TOTAL;
+  localparam int CHANNEL_LATENCY = 37;
+
+  // Clocks
+  // proc_clk is the output clock halved. skip_edge holds it for one output cycle,
+  // which flips its phase as a new PLL lock would.
+  logic vout_clk = 1'b0, proc_clk = 1'b0, skip_edge = 1'b0;
+  int   cycle = 0;
+
+  always #5 vout_clk = ~vout_clk;
+
+  initial proc_clk = $test$plusargs("phase1");
+  always @(posedge vout_clk) begin
+    cycle <= cycle + 1;
+    if (skip_edge) skip_edge = 1'b0;
+    else proc_clk = ~proc_clk;
+  end
+
+  // Reference pulse, one output cycle wide, every frame at ref_shift
+  int   ref_shift = 0;
+  logic ref_frame_sample = 1'b0;
+  int   last_pulse = 0;
+
+  always @(posedge vout_clk) begin
+    ref_frame_sample <= (cycle - ref_shift) % FRAME == 0 && cycle > 100;
+    if ((cycle - ref_shift) % FRAME == 0 && cycle > 100) last_pulse <= cycle;
+  end
+
+  // Device under test
+  logic        rst = 1'b1, vout_rst = 1'b1;
+  logic        proc_toggle, proc_phase, frame_strobe, delay_select, realign_event;
+  logic        rs_valid;
+  logic [31:0] rs_rdata;
+  logic [2:0]  rs_status;
+  raster_t     raster;
+  logic [10:0] column;
+  logic [19:0] word_out;
+
+  ref_timing reference (
+    .clk(vout_clk), .rst(vout_rst), .ref_frame_sample(ref_frame_sample),
+    .proc_toggle(proc_toggle), .h_total(12'(H_TOTAL)), .v_total(11'(V_TOTAL)),
+    .proc_phase(proc_phase), .frame_strobe(frame_strobe), .delay_select(delay_select),
+    .realign_event(realign_event),
+    .rq_valid(1'b0), .rq_write(1'b0), .rq_addr('0), .rq_wdata('0),
+    .rs_valid(rs_valid), .rs_rdata(rs_rdata), .rs_status(rs_status)
+  );
+
+  proc_raster #(.LAG(64)) raster_gen (
+    .clk(proc_clk), .rst(rst), .frame_strobe(frame_strobe),
+    .h_total(12'(H_TOTAL)), .h_active(12'(H_ACTIVE)), .v_total(11'(V_TOTAL)),
+    .v_active(11'(V_ACTIVE)), .v_start(11'(V_START)),
+    .proc_toggle(proc_toggle), .raster(raster), .column(column)
+  );
+
+  // Channel stand-in: a fixed delay, with the pair's column in Y and fixed chroma
+  raster_t      [CHANNEL_LATENCY-1:0] raster_delay;
+  yuv422_pair_t [CHANNEL_LATENCY-1:0] pixel_delay;
+  yuv422_pair_t pixels;
+
+  assign pixels = '{y: '{10'(100 + column), 10'(100 + column)}, cb: 10'h111, cr: 10'h222};
+
+  always @(posedge proc_clk) begin
+    raster_delay <= {raster_delay[CHANNEL_LATENCY-2:0], raster};
+    pixel_delay  <= {pixel_delay[CHANNEL_LATENCY-2:0], pixels};
+  end
+
+  video_output dut (
+    .clk(proc_clk), .rst(rst), .raster_in(raster_delay[CHANNEL_LATENCY-1]),
+    .pixels_in(pixel_delay[CHANNEL_LATENCY-1]), .black(1'b0),
+    .h_total(12'(H_TOTAL)), .h_active(12'(H_ACTIVE)), .v_total(11'(V_TOTAL)),
+    .v_active(11'(V_ACTIVE)), .v_start(11'(V_START)),
+    .vout_clk(vout_clk), .vout_rst(vout_rst), .proc_phase(proc_phase),
+    .delay_select(delay_select), .word_out(word_out)
+  );
+
+  // Parity compensation switched off, for the fault run
+  initial if ($test$plusargs("no_compensation")) force reference.delay_select = 1'b0;
+
+  // Output watch
+  // The first SAV with V clear after one with V set opens a frame. Its latency from
+  // the last reference pulse and the first active word after it are recorded.
+  logic [3:0][19:0] history;
+  logic             vertical_last = 1'b1;
+  int               latency = -1, first_word_pending = 0;
+  int               latencies[$];
+  int               errors = 0;
+
+  always @(posedge vout_clk) begin
+    history <= {history[2:0], word_out};
+    if (history[2] == {10'h3FF, 10'h3FF} && history[1] == 20'h0 && history[0] == 20'h0
+        && word_out[19:18] == 2'b10 && word_out[16] == 1'b0) begin
+      if (vertical_last && !word_out[17]) begin
+        latency = cycle - last_pulse;
+        latencies.push_back(latency);
+        first_word_pending = 1;
+      end
+      vertical_last <= word_out[17];
+    end else if (first_word_pending == 1) begin
+      first_word_pending = 0;
+      if (word_out[9:0] != 10'h111) begin
+        errors++;
+        $display("cycle %0d: first active word %h, Cb expected first", cycle, word_out);
+      end
+    end
+  end
+
+  // Sequence
+  initial begin
+    int settled;
+    repeat (20) @(posedge vout_clk);
+    rst = 1'b0;
+    vout_rst = 1'b0;
+
+    repeat (6 * FRAME) @(posedge vout_clk);
+    settled = latencies[$];
+
+    // New PLL phase
+    skip_edge = 1'b1;
+    repeat (4 * FRAME) @(posedge vout_clk);
+    if (latencies[$] != settled) begin
+      errors++;
+      $display("after phase flip: latency %0d, was %0d", latencies[$], settled);
+    end
+
+    // Reference one output cycle later
+    ref_shift = 1;
+    repeat (4 * FRAME) @(posedge vout_clk);
+    if (latencies[$] != settled) begin
+      errors++;
+      $display("after pulse move: latency %0d, was %0d", latencies[$], settled);
+    end
+
+    // Output reset alone, then processing reset alone
+    vout_rst = 1'b1;
+    repeat (10) @(posedge vout_clk);
+    vout_rst = 1'b0;
+    repeat (4 * FRAME) @(posedge vout_clk);
+    if (latencies[$] != settled) begin
+      errors++;
+      $display("after vout reset: latency %0d, was %0d", latencies[$], settled);
+    end
+    rst = 1'b1;
+    repeat (10) @(posedge vout_clk);
+    rst = 1'b0;
+    repeat (4 * FRAME) @(posedge vout_clk);
+    if (latencies[$] != settled) begin
+      errors++;
+      $display("after proc reset: latency %0d, was %0d", latencies[$], settled);
+    end
+
+    $display("latency from reference pulse to first SAV: %0d output cycles, %0d frames seen",
+             settled, latencies.size());
+    if (errors == 0 && latencies.size() > 15) $display("PASS tb_video_output");
+    else $display("FAIL tb_video_output: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
