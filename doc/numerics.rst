@@ -392,6 +392,11 @@ reference.
 When Pa is at least 2^18 the peak cannot be reached, because Yn + k(Cmax - Yn) is below
 4 x 65504. All operands fit 18-bit ports (n below 2^18 unsigned, Tc - Yn 17-bit signed).
 
+A straight line through grey in linear BT.2020 keeps the direction of the chromaticity
+from white, which is not quite perceptual hue. The model report gives the hue drift
+that this leaves, measured as an ICtCp angle. It is largest on saturated reds, where a
+component is clamped at zero.
+
 Encode
 ~~~~~~
 
@@ -474,7 +479,8 @@ rounded half away from zero.
      - gamut
    * - ``pq_encode.hex``
      - 1024 x 17
-     - round(65536 x PQ(v x 203 / 10000)), ST 2084 inverse EOTF, v at entry i as above
+     - round(65536 x PQ(min(v x 203 / 10000, 1))), ST 2084 inverse EOTF, v at entry i as
+       above
      - gamut
    * - ``hlg_encode.hex``
      - 1024 x 17
@@ -663,8 +669,9 @@ The double-precision reference runs the same algorithm without quantization. It 
 the exact BT.709 and BT.2020 coefficients, the continuous BT.1886, PQ and HLG
 functions, phi(d) = a x exp(-d^2 / (2 sigma^2)) x d for abs(d) <= 4.5 stops and zero
 beyond, the continuous default curve, exact divisions for the slope and the chroma
-limits, and the same clamps (R'G'B' to [0, 1], log luminance at -25 stops, the knee
-limits and the peaks). It rounds only the output codes. The pair decisions (chroma
+limits, and the same clamps and limits (R'G'B' to [0, 1], log luminance at -25 stops,
+the knee limits, the floor and limit of the slope, the LF15 ceiling and the transfer
+peaks). It rounds only the output codes. The pair decisions (chroma
 mean, 2:1 decimation, block mean) are the same means taken exactly.
 
 Verification
