@@ -13,11 +13,43 @@ SPEED_DATABASE = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.js
 ASYNC = "<async>"
 
 
+# Clock net name to the clock table's name, filled by label_clocks
+LABELS = {}
+
+
 def clock_name(event):
     """'posedge $glbnet$vin0_clk$TRELLIS_IO_IN' -> 'vin0_clk'"""
-    name = event.split(" ", 1)[-1]
-    name = name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
-    return name.split(".")[-1]
+    name = event.split(" ", 1)[-1].replace("$glbnet$", "")
+    return LABELS.get(name, name)
+
+
+def label_clocks(routed, clocks_path):
+    """Name every clock net after its source, a PLL output of a wrapper or a pin.
+
+    yosys keeps one of several aliases for a net, so the PLL output that is vout_clk
+    in the top can reach nextpnr as target_clk[1]. The source is found instead from the
+    wrapper file in the PLL cell's src attribute and from the output port.
+    """
+    module = next(iter(routed["modules"].values()))
+    net_of_bit = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            net_of_bit.setdefault(bit, name)
+    clocks = {}
+    with open(clocks_path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            clocks[row["clock"]] = {"mhz": float(row["frequency_mhz"]), "source": row["source"].split()}
+    for label, entry in clocks.items():
+        kind, what = entry["source"]
+        if kind == "pin":
+            LABELS[f"{what}$TRELLIS_IO_IN"] = label
+            continue
+        for cell in module["cells"].values():
+            if cell["type"] == "EHXPLLL" and kind in cell.get("attributes", {}).get("src", ""):
+                bits = cell["connections"].get(what, [])
+                if bits and bits[0] in net_of_bit:
+                    LABELS[net_of_bit[bits[0]]] = label
+    return {label: entry["mhz"] for label, entry in clocks.items()}
 
 
 # Timing database cell of each packed cell type, for its setup time
@@ -65,7 +97,7 @@ def pll_outputs(routed):
                 continue
             phase = parameter(cell, f"{port}_CPHASE") + parameter(cell, f"{port}_FPHASE") / 8.0
             for name in names_by_bit.get(bits[0], []):
-                outputs[name.split(".")[-1]] = (cell_name, phase, parameter(cell, f"{port}_DIV"))
+                outputs[LABELS.get(name, name)] = (cell_name, phase, parameter(cell, f"{port}_DIV"))
     return outputs
 
 
@@ -89,16 +121,6 @@ def relation(launch, capture):
         setup = following - edge if setup is None else min(setup, following - edge)
         hold = last - edge if hold is None else max(hold, last - edge)
     return setup, hold
-
-
-def load_clocks(path):
-    clocks = {}
-    with open(path, newline="") as handle:
-        for row in csv.DictReader(handle):
-            names = row["clock"].split("|")
-            for name in names:
-                clocks[name] = {"label": names[0], "mhz": float(row["frequency_mhz"])}
-    return clocks
 
 
 def cells_from_source(routed, pattern):
@@ -139,7 +161,7 @@ def main():
 
     def setup_of(cell):
         return setup_by_cell.get(SETUP_CELL.get(cell_types.get(cell), ""), max(setup_by_cell.values()))
-    clocks = load_clocks(args.clocks)
+    clocks = label_clocks(routed, args.clocks)
     with open(args.crossings, newline="") as handle:
         endpoint_sources = {row["kind"]: row["source"] for row in csv.DictReader(handle)}
     if set(endpoint_sources) != {"synchronizer", "reset"}:
@@ -160,16 +182,16 @@ def main():
         if name not in clocks:
             fail(f"clock {net} is not in the clock table (constraint {constraint:.2f} MHz)")
             continue
-        label = clocks[name]["label"]
+        label = name
         seen.add(label)
-        if abs(constraint - clocks[name]["mhz"]) > 0.01:
-            fail(f"clock {label} is constrained to {constraint:.2f} MHz, the table says {clocks[name]['mhz']}")
+        if abs(constraint - clocks[name]) > 0.01:
+            fail(f"clock {label} is constrained to {constraint:.2f} MHz, the table says {clocks[name]}")
         state = "PASS" if achieved >= constraint else "FAIL"
         lines.append(f"  {label:18s} {achieved:8.2f} MHz of {constraint:7.2f} MHz  {state}")
         if state == "FAIL":
             failures.append(f"clock {label} reaches {achieved:.2f} MHz of {constraint:.2f} MHz")
-    for name, entry in sorted(clocks.items()):
-        if entry["label"] == name and name not in seen:
+    for name in sorted(clocks):
+        if name not in seen:
             lines.append(f"  {name:18s} no paths in this design")
 
     # nextpnr's own errors and hold report

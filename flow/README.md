@@ -34,7 +34,9 @@ clock port. nextpnr reads nothing else from it that has an effect.
 log and the routed JSON. It fails the run on any of these:
 
 - a clock below its constraint, a clock that is not in `clocks.csv`, or one constrained to
-  another frequency than the table gives
+  another frequency than the table gives. The table names each clock by its source, a
+  PLL wrapper file and output port or a pin, because the net that reaches nextpnr can carry
+  any of its aliases (vout_clk arrives as `target_clk[1]`).
 - any `ERROR` line or hold violation in the nextpnr log
 - a negative hold bound, which is the least routed arrival at a same-clock or related-clock
   endpoint less the largest hold time of the speed 8 database
