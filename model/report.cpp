@@ -19,7 +19,7 @@ namespace {
 constexpr double kShareTarget = 0.99;
 constexpr double kFollowTolerance = 1.0 / 16.0;
 constexpr double kRampTolerance = 4.0 / 128.0;
-constexpr size_t kListedMisses = 40;
+constexpr size_t kListedMisses = 60;
 
 struct Miss {
   int frame, row, column;
@@ -83,7 +83,7 @@ void apply_parameters(const patterns::Case& c, ChannelRegisters& registers) {
   registers.contrast_gain = uint32_t(c.parameter("contrast_gain", registers.contrast_gain));
 }
 
-std::string shell_quote_free(const std::string& text) { return text.empty() ? "(unknown)" : text; }
+std::string or_unknown(const std::string& text) { return text.empty() ? "(unknown)" : text; }
 
 }  // namespace
 
@@ -281,7 +281,7 @@ int main(int argc, char** argv) {
   // Summary
   std::ostringstream report;
   report << "# Model report\n\n";
-  report << "Made by `" << command << "` at commit " << shell_quote_free(commit)
+  report << "Made by `" << command << "` at commit " << or_unknown(commit)
          << " from the case list " << case_path
          << ". Every case runs its frames (three unless the list says otherwise) through the bit-exact model "
             "and the double-precision reference with the reset register values. A pixel counts as within when its Y and its pair's Cb and Cr "
@@ -299,15 +299,37 @@ int main(int argc, char** argv) {
   for (const CaseResult& r : results) {
     if (r.misses.empty()) continue;
     any = true;
-    report << "### " << r.name << "\n\n" << r.misses.size() << " components off by more than one code";
-    if (r.misses.size() > kListedMisses)
-      report << ", the first " << kListedMisses << " below and all of them in " << r.name << ".misses";
+    // Runs of neighbouring columns with the same values share one line
+    struct Run {
+      Miss first;
+      int last_column;
+    };
+    std::vector<Run> runs;
+    for (const Miss& m : r.misses) {
+      if (!runs.empty()) {
+        Run& run = runs.back();
+        const Miss& f = run.first;
+        if (f.frame == m.frame && f.row == m.row && std::string(f.component) == m.component &&
+            f.model == m.model && f.reference == m.reference && run.last_column + 1 == m.column) {
+          run.last_column = m.column;
+          continue;
+        }
+      }
+      runs.push_back({m, m.column});
+    }
+    report << "### " << r.name << "\n\n" << r.misses.size() << " components off by more than one code, in "
+           << runs.size() << " runs";
+    if (runs.size() > kListedMisses)
+      report << ". The first " << kListedMisses << " runs are below, and every miss is in "
+             << out_dir << "/" << r.name << ".misses";
     report << ".\n\n";
-    report << "| Frame | Row | Column | Component | Model | Reference | Exact |\n|---|---|---|---|---|---|---|\n";
-    for (size_t index = 0; index < r.misses.size() && index < kListedMisses; ++index) {
-      const Miss& m = r.misses[index];
+    report << "| Frame | Row | Columns | Component | Model | Reference | Exact, first |\n|---|---|---|---|---|---|---|\n";
+    for (size_t index = 0; index < runs.size() && index < kListedMisses; ++index) {
+      const Miss& m = runs[index].first;
+      std::string columns = std::to_string(m.column);
+      if (runs[index].last_column != m.column) columns += " to " + std::to_string(runs[index].last_column);
       char line[256];
-      std::snprintf(line, sizeof line, "| %d | %d | %d | %s | %d | %d | %.2f |\n", m.frame, m.row, m.column,
+      std::snprintf(line, sizeof line, "| %d | %d | %s | %s | %d | %d | %.2f |\n", m.frame, m.row, columns.c_str(),
                     m.component, m.model, m.reference, m.exact);
       report << line;
     }
