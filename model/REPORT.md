@@ -1,6 +1,6 @@
 # Model report
 
-Made by `make -C model report` at commit a7b8f67 from the case list ../tests/cases/cases.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
+Made by `make -C model report` at commit ab79048 from the case list ../tests/cases/cases.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
 
 ## Output codes
 
@@ -29,68 +29,40 @@ Made by `make -C model report` at commit a7b8f67 from the case list ../tests/cas
 
 ### colour_ramps
 
-2 components off by more than one code.
+2 components off by more than one code, in 2 runs.
 
-| Frame | Row | Column | Component | Model | Reference | Exact |
+| Frame | Row | Columns | Component | Model | Reference | Exact, first |
 |---|---|---|---|---|---|---|
 | 1 | 42 | 1022 | Y | 584 | 582 | 582.46 |
 | 2 | 42 | 1022 | Y | 584 | 582 | 582.46 |
 
 ### skin_hlg
 
-2 components off by more than one code.
+2 components off by more than one code, in 2 runs.
 
-| Frame | Row | Column | Component | Model | Reference | Exact |
+| Frame | Row | Columns | Component | Model | Reference | Exact, first |
 |---|---|---|---|---|---|---|
 | 1 | 61 | 55 | Y | 682 | 684 | 683.55 |
 | 2 | 61 | 55 | Y | 682 | 684 | 683.55 |
 
 ### chart_chroma
 
-448 components off by more than one code, the first 40 below and all of them in chart_chroma.misses.
+448 components off by more than one code, in 12 runs.
 
-| Frame | Row | Column | Component | Model | Reference | Exact |
+| Frame | Row | Columns | Component | Model | Reference | Exact, first |
 |---|---|---|---|---|---|---|
-| 0 | 48 | 240 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 241 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 242 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 243 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 244 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 245 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 246 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 247 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 248 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 249 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 250 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 251 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 252 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 253 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 254 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 255 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 256 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 257 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 258 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 259 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 260 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 261 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 262 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 263 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 264 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 265 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 266 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 267 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 268 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 269 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 270 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 271 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 272 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 273 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 274 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 275 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 276 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 277 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 278 | Cb | 430 | 432 | 431.50 |
-| 0 | 48 | 279 | Cb | 430 | 432 | 431.50 |
+| 0 | 48 | 240 to 285 | Cb | 430 | 432 | 431.50 |
+| 0 | 49 | 240 to 285 | Cb | 430 | 432 | 431.50 |
+| 0 | 50 | 240 to 285 | Cb | 430 | 432 | 431.50 |
+| 0 | 51 | 240 to 285 | Cb | 430 | 432 | 431.50 |
+| 0 | 52 | 240 to 285 | Cb | 430 | 432 | 431.50 |
+| 0 | 53 | 240 to 285 | Cb | 430 | 432 | 431.50 |
+| 0 | 54 | 240 to 285 | Cb | 430 | 432 | 431.50 |
+| 0 | 55 | 240 to 285 | Cb | 430 | 432 | 431.50 |
+| 1 | 48 | 248 to 281 | Cb | 430 | 432 | 432.19 |
+| 1 | 49 | 276 to 281 | Cb | 430 | 432 | 432.19 |
+| 2 | 48 | 248 to 281 | Cb | 430 | 432 | 432.19 |
+| 2 | 49 | 276 to 281 | Cb | 430 | 432 | 432.19 |
 
 ## Hue drift
 
