@@ -1,6 +1,5 @@
 rtl/common/itm_pkg.sv
 rtl/color/color_pkg.sv
-rtl/base/base_pkg.sv
 rtl/sdram/sdram_pkg.sv
 rtl/clock/cdc_sync.sv
 rtl/clock/reset_sync.sv
@@ -18,15 +17,22 @@ rtl/color/const_mult.sv
 rtl/color/linearize.sv
 rtl/color/stats.sv
 rtl/color/tone.sv
-rtl/top/stubs/gamut.sv
+rtl/color/gamut.sv
 rtl/top/stubs/base_layer.sv
 rtl/sdram/sdram_phy.sv
 rtl/sdram/sdram_arbiter.sv
 rtl/sdram/sdram_engine.sv
 rtl/sdram/sdram_regs.sv
 rtl/sdram/sdram_ctrl.sv
-rtl/top/stubs/host_link.sv
-rtl/top/stubs/proc_regs.sv
+rtl/host/host_crc.sv
+rtl/host/event_cross.sv
+rtl/host/reg_cdc.sv
+rtl/host/host_bridge.sv
+rtl/host/host_rx.sv
+rtl/host/host_tx.sv
+rtl/host/host_i2c.sv
+rtl/host/host_link.sv
+rtl/host/proc_regs.sv
 rtl/video/vin_decode.sv
 rtl/video/vin_regs.sv
 rtl/video/vin_fifo.sv
