@@ -18,6 +18,7 @@ namespace {
 
 constexpr double kShareTarget = 0.99;
 constexpr double kFollowTolerance = 1.0 / 16.0;
+constexpr int kFollowBound = 8;
 constexpr double kRampTolerance = 4.0 / 128.0;
 constexpr size_t kListedMisses = 60;
 
@@ -246,7 +247,7 @@ int main(int argc, char** argv) {
           logy[column] = trace.linear[column].logy / 1024.0;
         }
         int model_full = settle(base, logy, 2 * edge, width, kFollowTolerance);
-        bool met = model_causal <= ref_causal + 1 && model_mean <= ref_mean + 1;
+        bool met = model_causal <= ref_causal + 1 && model_mean <= ref_mean + 1 && model_causal <= kFollowBound;
         result.met = result.met && met;
         char line[256];
         std::snprintf(line, sizeof line, "| %s | %g | %d | %d | %d | %d | %d | %s |\n", c.name.c_str(),
@@ -351,7 +352,8 @@ int main(int argc, char** argv) {
   report << "\n## Step following (R1)\n\nSamples are half-resolution loop samples after the step on line 0, "
             "counted until the pass stays within 1/16 stop of its input. The last column counts "
             "full-resolution pixels of the upsampled base of the previous frame. The model must follow "
-            "within one sample of the reference.\n\n";
+            "within one sample of the reference, and its causal pass within "
+         << kFollowBound << " samples.\n\n";
   report << "| Case | Stops | Causal, model | Causal, reference | Mean, model | Mean, reference | Base pixels | Met |\n"
             "|---|---|---|---|---|---|---|---|\n"
          << r1_table.str();
