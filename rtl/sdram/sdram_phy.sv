@@ -49,7 +49,7 @@ module sdram_phy
     else     beat_pipe <= {write_beat, beat_pipe[COMMAND_DELAY-1:1]};
 
   // Command pads on the shifted clock
-  // The shifted clock runs 22.5 degrees ahead of clk, so the fabric-to-pad
+  // The shifted clock runs 11.25 degrees ahead of clk, so the fabric-to-pad
   // path gets nearly a full period and the read data eye lands on a clk edge.
   command_word_t pad_command;
 

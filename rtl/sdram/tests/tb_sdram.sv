@@ -12,9 +12,9 @@ module tb_sdram;
 
   localparam time PERIOD = 7482;
   localparam time HALF   = PERIOD / 2;
-  localparam time LEAD   = 468;
+  localparam time LEAD   = 234;
 
-  // Clocks, with the shifted clock 22.5 degrees ahead
+  // Clocks, with the shifted clock 11.25 degrees ahead
   logic clk = 1'b0;
   logic clk_shift = 1'b0;
   logic rst = 1'b1;

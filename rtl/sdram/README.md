@@ -1,0 +1,131 @@
+# SDRAM controller
+
+The controller moves base-layer rows between the eight row buffers and one 16-bit SDR SDRAM. Port 2c is the row writer of channel c and port 2c+1 its row reader, and channel c lives in bank c. A request moves one row, `{buffer, quarter row}`, from column 0 in a single full-page burst that a burst terminate ends, and the bank is precharged after every burst. Everything runs in the sdram clock (133.65 MHz) except the command pads and the forwarded clock, which use a copy of it shifted 11.25 degrees earlier.
+
+## Operation
+
+After reset the engine waits 200 us with DQM high, precharges all banks, issues eight refreshes and loads the mode register (0x037: full page, sequential, CAS latency 3). From then on `SDRAM_STATUS[0]` is set and requests are served.
+
+Each clock the engine issues at most one command, in this priority: the READ or WRITE that starts a staged burst, the burst terminate, a precharge, the activate of the staged burst, and a refresh. The next request is chosen and staged when the running burst has at most eight beats left, so its activate falls inside the running burst whenever the two use different banks. Requests are granted round robin in this order of ports:
+
+| Slot | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|---|---|---|---|---|---|---|---|---|
+| Port | 0 | 2 | 4 | 6 | 1 | 3 | 5 | 7 |
+
+The search starts at the slot after the last one served. With all eight ports busy, two grants in a row therefore never share a bank except at the wrap from port 6 to port 1.
+
+A refresh falls due every 1044 clocks (7.81 us) and adds one to the refresh debt. While the debt is not zero no request is granted, and the refresh is issued as soon as the banks are idle. A refresh that falls due while a burst runs waits for that burst, and for the staged one if it was chosen in the last eight beats, so it waits at most one burst and eight clocks (490 clocks, 3.7 us).
+
+A burst of n words occupies the bus for n + 1 clocks. The gaps between bursts come from the activate and tRCD when two bursts share a bank, and from the nine-clock turnaround before a write that follows a read. The turnaround keeps the shared `xfer_col` free until the last read beat has reached its buffer.
+
+## Ports
+
+| Signal | Direction | Meaning |
+|---|---|---|
+| clk | in | sdram clock, 133.65 MHz (`pll_sdram.sdram_clk`) |
+| clk_shift | in | same clock 11.25 degrees earlier (`pll_sdram.shift_clk` with `SHIFT_STEPS` = 31) |
+| rst | in | sdram domain reset, asserted asynchronously, released in clk |
+| port_req, port_row, port_words, port_done | | row ports as in the interface document |
+| xfer_col, xfer_rd, xfer_rdata, xfer_wr, xfer_wdata | | beat strobes as in the interface document |
+| port_error | out | high in reset, until initialization ends, and for ERROR_HOLD clocks after a miss |
+| rq_*, rs_* | | register target port |
+| sdram_* | | pads, `sdram_dq` bidirectional |
+
+The interface document leaves two points open, which the controller settles as follows. A port's `port_req` is ignored in the clock of its `port_done` and the clock after it, so it must fall within two clocks. A request that is still high after that is a new request. A zero-word request is answered with `port_done` and no SDRAM access.
+
+| Parameter | Default | Meaning |
+|---|---|---|
+| INIT_CLOCKS | 26731 (200 us) | power-up wait, shortened in simulation |
+| REFRESH_INTERVAL | 1044 | clocks per refresh |
+| DEADLINE | 7920 | clocks from request to done before a transfer counts as a miss (one row period of four lines) |
+| ERROR_HOLD | 2227500 | clocks that port_error stays high after a miss (one frame) |
+
+## Registers
+
+| Address | Name | Fields |
+|---|---|---|
+| 0x00100 | SDRAM_STATUS | 0 initialized, 7:4 refresh debt, 8 set by the first miss after an sdram reset |
+| 0x00101 | SDRAM_MAX_WAIT | longest wait in clocks, from the first clock a request is seen to the clock its READ or WRITE is issued |
+| 0x00102 | SDRAM_MISSES | transfers whose done came DEADLINE or more clocks after the request |
+
+All three are read-only. A write is answered with status 4 (rejected) and any other address with status 1. The response comes one clock after `rq_valid`.
+
+## Reset
+
+A reset of the sdram domain alone puts the pads into command inhibit with DQM high and the data pins released, so a burst that the reset cuts off writes nothing more. No port sees `xfer_rd`, `xfer_wr` or `port_done` while the reset is asserted or during the following initialization, and `port_error` stays high through both. A request that is held across the reset is served again from column 0 once initialization ends, and the SDRAM contents of the row it was moving are undefined until then. A register request in the first clock after the reset is answered normally, with `SDRAM_STATUS[0]` still clear.
+
+## Part timing
+
+The figures come from the AS4C16M16SA data sheet (256M (16M x 16 bit) Synchronous DRAM, table of A.C. operating conditions, -7 column), the same part as the specification's. `sdram_pkg.sv` holds them and derives the clock counts at 7.482 ns.
+
+| Parameter | Figure | Clocks |
+|---|---|---|
+| tRCD, tRP | 21 ns | 3 |
+| tRAS | 42 ns | 6 |
+| tRC, tRFC | 63 ns | 9 |
+| tRRD, tWR, tMRD | 14 ns | 2 |
+| tAC at CAS latency 3 | 5.4 ns maximum | |
+| tOH | 2.5 ns minimum | |
+| tIS, tIH (also tDS, tDH) | 1.5 ns, 0.8 ns | |
+| Refresh | 8192 in 64 ms | 1044 |
+
+## I/O timing budget
+
+The command, address and DQM pads are registered in the I/O cell on clk_shift, and the forwarded clock leaves through an ODDRX1F on clk_shift, inverted. The SDRAM therefore samples commands half a period after they launch. The data pads hold their output, enable and input registers in the I/O cell on clk, because an ECP5 I/O cell has one clock for all three. This is why the shift goes on the launch side rather than on the capture side. The shift also gives the fabric-to-command-pad path T minus 0.234 ns.
+
+The ECP5 and board figures below are assumed, since we have not found them in a data sheet.
+
+| Figure | Value | Source |
+|---|---|---|
+| T | 7.482 ns | 133.65 MHz |
+| Shift of clk_shift ahead of clk | 0.234 ns | 11.25 degrees, one PLL phase step |
+| Output clock to pad, I/O cell register or ODDR | 2.0 to 4.0 ns | assumed |
+| Skew between two SDRAM outputs of bank 1 | 0.5 ns | assumed |
+| Board trace, each way | 0.3 to 0.8 ns | assumed |
+| Clock and data trace mismatch | 0.2 ns | assumed |
+| Input register setup and hold at the pin | 0.5 ns, 1.0 ns | assumed |
+
+Commands are launched by clk_shift and sampled T/2 later, so they get T/2 less the skew and mismatch on each side.
+
+| Path | Available | Needed | Margin |
+|---|---|---|---|
+| Command setup | 3.741 - 0.7 = 3.04 ns | 1.5 ns | 1.54 ns |
+| Command hold | 3.741 - 0.7 = 3.04 ns | 0.8 ns | 2.24 ns |
+| Write data setup | 3.741 - 0.234 - 0.7 = 2.81 ns | 1.5 ns | 1.31 ns |
+| Write data hold | 3.741 + 0.234 - 0.7 = 3.28 ns | 0.8 ns | 2.48 ns |
+
+For reads, beat 0 leaves the SDRAM tAC after the SDRAM clock edge CAS latency minus one after the READ, and stays until tOH after the next edge. Counted from the clk edge that captures it, four periods after the clk_shift edge that launched the READ, the data at the FPGA pin are valid from
+
+- start = T/2 + 2T + 4.0 + 0.8 + 5.4 + 0.8 - 4T - 0.234 = -0.46 ns, to
+- end = T/2 + 3T + 2.0 + 0.3 + 2.5 + 0.3 - 4T - 0.234 = +1.13 ns.
+
+| Path | Available | Needed | Margin |
+|---|---|---|---|
+| Read capture setup | 0.46 ns | 0.5 ns | -0.04 ns |
+| Read capture hold | 1.13 ns | 1.0 ns | 0.13 ns |
+
+The eye is 1.58 ns wide against a 1.5 ns aperture, so with these figures no phase closes both sides. We take 11.25 degrees because it has the smaller worst margin. The next step, 22.5 degrees, gives +0.19 ns and -0.11 ns. Nearly all of the loss is the assumed 2 ns spread of the output delay, which enters the round trip twice, so the budget must be redone once the ECP5 figures are taken from its data sheet. Only `SHIFT_STEPS` of `pll_sdram` changes with the phase, as long as the eye stays around the same clk edge.
+
+That edge is why read data reach the I/O cell register CAS latency plus two clocks after the READ leaves the command pipeline (`CAPTURE_EXTRA` in `sdram_pkg.sv`). The READ reaches the pads in the fourth clock after the engine issues it, and the beat is captured in the eighth and handed to the buffer in the ninth.
+
+## Simulation
+
+The controller only works in simulation if the SDRAM model drives read data between 4.0 and 11.2 ns after the rising edge of `sdram_clk`, because the beat must be stable at the clk edge that the board delays put it at. This holds with the shifted clock of 11.25 degrees and with the unshifted clocks of the simulation PLL model. Our model uses 8 ns.
+
+In Verilator 5.046 an intra-assignment delay on a non-blocking assignment (`x <= #8000 y`) longer than the clock period took effect one period early in our model, so the model schedules its output from a forked process instead.
+
+## Tests
+
+`make -C rtl/sdram/tests test` builds the unit testbench twice and runs it against our behavioural SDRAM model, which checks every command spacing above, the refresh rate (at most eight refreshes behind), the initialization order, auto-precharge, bus contention and unknown write data. The testbench compares every read row and, at the end, the whole SDRAM contents with what was written. `make -C rtl/sdram/tests check-fails` passes only if the testbench fails with a model that needs one more clock of tRCD and with a model that drives read data 3 ns after the clock edge.
+
+| Case | Result |
+|---|---|
+| Write and read back one 480-word row per channel, and a 511-word row | pass |
+| Short rows on one bank back to back, a one-word and a zero-word row | pass |
+| All eight ports in one clock with a refresh due and writer 6 served last | pass, refresh first, last done 3921 clocks after the request |
+| 40 full-size row periods, all eight ports each period with up to 40 clocks of jitter | pass, longest request to done 3929 clocks, SDRAM_MAX_WAIT 3442 |
+| Registers, decode and reject answers, one response per request | pass |
+| sdram reset in mid-traffic, request and register read in the first clock after it | pass |
+| DEADLINE of 1500 with all eight ports (second build) | pass, 5 misses counted as expected, port_error held for ERROR_HOLD then released |
+
+The measured figures agree with the specification's schedule, which allows 3445 clocks of waiting and a done 29.4 us (3929 clocks) after the request. Nothing here was run against the netlist, against the top-level testbench's SDRAM model or with real I/O delays.
