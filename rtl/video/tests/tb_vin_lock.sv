@@ -1,15 +1,16 @@
 // Lock test: co-timed lock, pulled clock, lost codes, vin reset, a 59.94 Hz feed and
 // the accept-window edge, on the video input unit and the processing raster
-module tb_vin_lock;
+module tb_vin_lock
   import itm_pkg::*;
+#(
+  parameter int H_TOTAL  = 200,
+  parameter int H_ACTIVE = 128,
+  parameter int V_TOTAL  = 40,
+  parameter int V_START  = 6,
+  parameter int V_ACTIVE = 28
+);
 
   `include "video_source.svh"
-
-  localparam int H_TOTAL  = 200;
-  localparam int H_ACTIVE = 128;
-  localparam int V_TOTAL  = 40;
-  localparam int V_START  = 6;
-  localparam int V_ACTIVE = 28;
   localparam int FRAME    = H_TOTAL * V_TOTAL;
   localparam int PERIOD   = 6734;
 
@@ -129,7 +130,7 @@ module tb_vin_lock;
         if (errors < 10) $display("%t bad pixels %h in state %0d", $time, pixels_out, lock_state);
       end else begin
         checked++;
-        if (v != raster_line || k != raster_pair) begin
+        if (v != raster_line % 896 || k != raster_pair % 896) begin
           errors++;
           if (errors < 10)
             $display("%t pixel of line %0d pair %0d at raster line %0d pair %0d",
@@ -217,6 +218,14 @@ module tb_vin_lock;
     expect_state("co-timed lock", LOCK_LOCKED, 2.5);
     expect_steady("co-timed hold", LOCK_LOCKED, 3);
     nominal_fill = int'(fill_at_frame);
+
+    // +nominal stops here, for a run at full raster that measures the nominal fill
+    if ($test$plusargs("nominal")) begin
+      $display("nominal fill %0d, %0d pixels checked", nominal_fill, checked);
+      if (errors == 0) $display("PASS tb_vin_lock nominal");
+      else $display("FAIL tb_vin_lock: %0d errors", errors);
+      $finish;
+    end
 
     // Pulled input: clock stops in mid-frame and comes back co-timed
     frames(0);

@@ -1,0 +1,193 @@
+# Video input, raster and output
+
+Each channel's input is decoded in its own clock, written into a 1024-pair FIFO and
+read by the processing raster, which all four channels share. The processing raster
+follows the reference pulse by a fixed lag, so the input's place against the
+reference shows up only as the FIFO fill. At the far end every channel builds complete
+lines of 20-bit words in the processing clock, two words a clock, and the output clock
+sends them one at a time.
+
+| Module | Clocks | Job |
+|---|---|---|
+| `vin_decode` | vin | EAV/SAV search on the Y words, protection-bit check and single-bit correction, flywheel, packing of active words into pairs |
+| `vin_regs` | vin | VIN_STATUS, VIN_CORRECTED, VIN_UNCORRECTABLE, VIN_CONTROL |
+| `vin_fifo` | vin, proc | 1024 x 40-bit dual-clock RAM, gray pointers, re-alignment |
+| `vin_lock` | proc | lock state machine, line-phase check, fill windows |
+| `video_input` | vin, proc | the four above, clock-activity monitor, 4:2:2 to 4:4:4 |
+| `ref_timing` | vout | reference pulse, frame counter, strobe to proc, parity, REF_STATUS, REF_REALIGNS |
+| `proc_raster` | proc | the processing raster (`raster_t`) and its column count |
+| `video_output` | proc, vout | output raster, EAV, LN, CRC, SAV, blanking, black, serializer |
+
+## Timing codes
+
+Codes are searched for on the Y words only. The C copies are not checked, so a code
+damaged on Y and intact on C still counts as damaged. The XYZ word is checked by its
+syndrome, the XOR of the received protection bits with those computed from the
+received F, V and H.
+
+| Syndrome (P3 P2 P1 P0) | Bit 9 | Verdict |
+|---|---|---|
+| 0000 | 1 | exact |
+| 1000, 0100, 0010, 0001 | 1 | one protection bit flipped, F V H kept |
+| 0111, 1011, 1101 | 1 | F, V or H flipped, corrected |
+| 0000 | 0 | bit 9 flipped |
+| anything else | | uncorrectable |
+
+A single-bit verdict counts in VIN_CORRECTED only while VIN_CONTROL bit 0 is set. With
+correction off such a code is dropped like a missing one and is counted nowhere.
+
+The decoder acquires when two SAV-to-SAV intervals in a row are equal and each held an
+EAV, so lock comes at the third SAV. The learned line length is what VIN_STATUS shows.
+From then on the position counter runs free. A line whose SAV is missing or damaged is
+bridged, and the decoder unlocks at the first missed SAV after VIN_CONTROL[7:4]
+bridged lines in a row. The V bit of a bridged line is predicted from the active and
+total line counts of the last frame, so a frame start survives a damaged code too. A
+good code away from its predicted place means the input timing has moved. The decoder
+then unlocks at once instead of bridging, and no pairs are written on the old timing
+after that code. The words between the jump and that code, at most the rest of one
+line, still pass.
+
+## FIFO, accept window and keep bounds
+
+The FIFO is written with every active pair once the writer is armed and read at every
+active pair of the processing raster. For an input whose active pairs arrive f pairs
+ahead of the raster, every pair stays in the FIFO for the same time, and the fill
+peaks at f while f is at most 960, the active pairs of one line. Above 960 the peak
+stays one line until the offset passes the blanking (140 pairs at 1080p) and then
+grows again. The fill at a processing frame start is therefore the offset itself, one
+to one, up to 960. We keep to that range.
+
+The low end is set by the pointer crossing. A pair written at vin edge n is visible to
+the reader about six vout cycles later (write register, two synchronizer stages and
+the fill register), so any fill above a few pairs is safe. The high end is the depth,
+less the write side's stale view of the read pointer, a few pairs.
+
+| Bound | Fill at frame start (pairs) | Input against co-timed (samples) |
+|---|---|---|
+| Keep | 32 to 944 | 954 late to 870 early |
+| Accept | 96 to 880 | 826 late to 742 early |
+| Nominal | 509 | 0 |
+
+The nominal fill was measured at 1080p (`tb_vin_lock` built with the full geometry,
+run with `+nominal`). It follows from the lag of 512 processing clocks between the
+reference origin and the raster origin, less the capture and crossing latency of the
+first pair. Each sample an input comes later lowers the fill by half a pair. The
+accept window is 64 pairs inside the keep bounds on each side, and the keep bounds
+leave 80 pairs to the depth and 32 above an empty FIFO.
+
+The reduced raster of the unit testbench (200 x 40) shows a nominal fill of 329,
+because its 512-clock lag spans several lines with their blanking.
+
+## Lock
+
+The state machine is described in the specification. The numbers it needs are these.
+
+| Item | Value |
+|---|---|
+| Align hold | at least 8 processing clocks, and until the writer reports zeroed pointers |
+| Line-phase check | every 8th input line start against the one 8 lines before, at most 1 clock apart |
+| Phase stable | 2 checks in a row, about 17 lines after the decoder locks |
+| Clock-activity timeout | 64 processing clocks without a change of the vin/16 beat |
+| Monitor settle after a processing reset | 128 processing clocks, no vin reset from the monitor before that |
+
+A 59.94 Hz feed moves 1.1 processing clocks a line at 1080p, nine clocks in eight
+lines, and never passes the phase check. The recovery bound of one frame and 21 lines
+after the input returns comes from decoder lock (3 lines), the phase check (17 lines)
+and at most one missed processing frame start.
+
+## Latency
+
+With the output raster set by the frame flag that comes out of gamut expansion, a word
+at raster position p leaves the output pins
+
+    D = 2 (LAG + L) + 16 output clocks
+
+after the word at position p of a co-timed input reached the input pins. LAG is the
+processing raster's lag of 512 clocks. L is the channel latency in processing clocks
+from the raster to the output unit, the sum of the unit latencies.
+
+| Unit | Latency (processing clocks) |
+|---|---|
+| Video input (FIFO read 2, chroma neighbour 1, output 1) | 4 |
+| Linearize | 14 |
+| Base layer | 7 |
+| Tone expansion | 12 |
+| Gamut expansion | 16 |
+| L | 53 |
+
+The constant was measured. `tb_video_output` (LAG = 64, L = 37) finds 14 output
+clocks between the pulse leaving its I/O register and the word entering the output
+I/O register, beyond 2 (LAG + L) and the position itself, and the two I/O registers add
+one each. The parity compensation makes it the same for both processing phases. At
+1080p, D = 2 (512 + 53) + 16 = 1146 samples, 7.7 us or 0.52 lines, against the
+specification's limit of eight lines. D is the same on every
+channel because every channel is built from the same units.
+
+## Output line
+
+The output raster counts pairs from the EAV, so the active pairs are the last
+H_ACTIVE / 2 of a line. The EAV, line number and SAV at the start of a line belong to
+that line.
+
+| Pair column | Word 0 (Y, C) | Word 1 (Y, C) |
+|---|---|---|
+| 0 | 3FF, 3FF | 000, 000 |
+| 1 | 000, 000 | XYZ (H = 1), same |
+| 2 | LN0, LN0 | LN1, LN1 |
+| 3 | CR0 of Y, CR0 of C | CR1 of Y, CR1 of C |
+| 4 to B - 3 | 040, 200 | 040, 200 |
+| B - 2 | 3FF, 3FF | 000, 000 |
+| B - 1 | 000, 000 | XYZ (H = 0), same |
+| B to H_TOTAL / 2 - 1 | Y0, Cb | Y1, Cr |
+
+B is (H_TOTAL - H_ACTIVE) / 2, 140 at 1080p. Lines outside V_START to
+V_START + V_ACTIVE - 1 carry 040, 200 in the active columns and V = 1 in their codes.
+F is always 0. The line number L is the line index plus one, and LN0 is
+{not L6, L6..L0, 0, 0}, LN1 is {1, 0, 0, 0, L10..L7, 0, 0}.
+
+The CRC of each of Y and C is CRC-18 with polynomial x^18 + x^5 + x^4 + 1, cleared to
+zero before the first active word of a line and fed with every word from there up to
+LN1 of the next line, each word least significant bit first. For each bit b the
+register c is updated as f = b XOR c0, c = c >> 1, and if f is set, c = c XOR 0x23000.
+CR0 is {not c8, c8..c0} and CR1 is {not c17, c17..c9}.
+
+A pair is black (Y 040, C 200) when the channel is not locked, when force black is set
+or when the channel is disabled. Pairs read while searching enter the channel as black
+already, so nothing of an unlocked input reaches the statistics.
+
+## Reference and parity
+
+The frame counter in the output clock runs on H_TOTAL x V_TOTAL and is moved onto the
+reference pulse whenever a pulse finds it elsewhere than at its origin (REF_REALIGNS).
+Each origin, from the pulse or from the counter alone, sends a strobe two output
+clocks long, so exactly one processing edge sees it. The output clock records whether
+the strobe started on a processing edge. If not, the processing edge came one output
+clock early and every output is delayed by one output clock. The parity is recorded at
+every origin, so a new PLL lock, a pulse that moves by one clock and a reset of either
+domain are all followed within a frame.
+
+The phase signal comes from a processing toggle sampled in the output clock. The toggle
+has no reset, so the output clock keeps its phase while the processing domain is in
+reset. The pair register is read by the output clock one output period after the
+processing edge, and that is the only processing-to-output path. It is a related-clock
+path of one output period.
+
+## Tests
+
+`make -C rtl/video test` builds and runs the unit testbenches with Verilator. Each has
+a fault run that must fail.
+
+| Testbench | Covers | Fault run |
+|---|---|---|
+| `tb_vin_decode` | acquisition, one-bit correction of SAV and EAV, four bridged lines, a damaged code on the first active line, five lost preambles and re-acquisition, correction off | `+no_correction` |
+| `tb_vin_lock` | co-timed lock and picture, pulled clock, lost codes, vin reset, proc reset, timing jump, fill 96 locks and 95 does not, a feed nine clocks per eight lines off never locks | `+ignore_phase` |
+| `tb_video_output` | latency from the pulse to the first SAV with both proc phases, a phase flip, a one-cycle pulse move, vout and proc resets, Cb first after SAV | `+no_compensation` |
+
+All three pass, and all three fault runs fail as they must. `tb_vin_lock` also checks
+every active pair while locked against the source pattern at its raster position,
+including the 4:2:2 to 4:4:4 rounding. The CRC and line-number words are produced but
+not checked by these testbenches.
+
+`make -C rtl/video ooc UNIT=...` places and routes one unit out of context with the
+video clocks at 198 MHz and the processing clock at 99 MHz. The figures are in
+`TIMING.md`.
