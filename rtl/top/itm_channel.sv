@@ -150,7 +150,7 @@ module itm_channel
 
   gamut gamut_expansion (
     .clk(clk), .rst(rst), .raster_in(tone_raster), .rgb_in(tone_rgb),
-    .chroma_gain(chroma_gain), .transfer_hlg(hlg),
+    .chroma_gain(chroma_gain), .hlg(hlg),
     .raster_out(gamut_raster), .pixels_out(gamut_pixels)
   );
 

@@ -9,7 +9,7 @@ module gamut
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0][2:0][14:0] rgb_in,
   input  logic [11:0]           chroma_gain,
-  input  logic                  transfer_hlg,
+  input  logic                  hlg,
   /* verilator lint_on UNUSEDSIGNAL */
   output raster_t               raster_out,
   output yuv422_pair_t          pixels_out
