@@ -262,7 +262,8 @@ void horizontal_passes(const int32_t* x, const int32_t* fine, int count, const i
   for (int n = 0; n < count; ++n) mean[n] = int32_t(floor_shift(int64_t(causal[n]) + anticausal[n] + 1, 1));
 }
 
-std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, const int32_t* phi) {
+std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, const int32_t* phi,
+                                 std::vector<int32_t>* block_means) {
   const int half_width = geometry.h_active / 2;
   const int quarter_width = geometry.h_active / 4;
   const int quarter_rows = geometry.v_active / 4;
@@ -272,6 +273,7 @@ std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, 
   std::vector<int64_t> block(quarter_width);
   std::vector<int32_t> previous(quarter_width), residual(quarter_width, 0);
   std::vector<uint16_t> words(size_t(quarter_rows) * quarter_width);
+  if (block_means) block_means->assign(words.size(), 0);
 
   for (int row = 0; row < quarter_rows * 4; ++row) {
     const int32_t* line = logy + size_t(row) * geometry.h_active;
@@ -289,6 +291,7 @@ std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, 
     const int i = row / 4;
     for (int j = 0; j < quarter_width; ++j) {
       int32_t q = int32_t(floor_shift(block[j] + 4, 3));
+      if (block_means) (*block_means)[size_t(i) * quarter_width + j] = q;
       int32_t coarse = int32_t(round_shift(q, 3));
       int32_t dv = coarse - (i > 0 ? previous[j] : coarse);
       int32_t sum = int32_t(clamp64(dv, -kPhiSaturation, kPhiSaturation)) + (i > 0 ? residual[j] : 0);

@@ -113,7 +113,8 @@ int32_t half_sample(int32_t logy0, int32_t logy1);
 int32_t half_fine(int32_t logy0, int32_t logy1);
 void horizontal_passes(const int32_t* x, const int32_t* fine, int count, const int32_t* phi, int32_t* causal,
                        int32_t* anticausal, int32_t* mean);
-std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, const int32_t* phi);
+std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, const int32_t* phi,
+                                 std::vector<int32_t>* block_means = nullptr);
 int32_t base_upsample(const uint16_t* words, const Geometry& geometry, int row, int column);
 
 ToneSetup tone_setup(const CurveParameters& parameters, const ChannelRegisters& registers);
