@@ -19,6 +19,7 @@ rtl/color/stats.sv
 rtl/color/tone.sv
 rtl/color/gamut.sv
 rtl/top/stubs/base_layer.sv
+rtl/sdram/sdram_timer.sv
 rtl/sdram/sdram_phy.sv
 rtl/sdram/sdram_arbiter.sv
 rtl/sdram/sdram_engine.sv
