@@ -243,6 +243,8 @@ int32_t half_fine(int32_t logy0, int32_t logy1) { return int32_t(floor_shift(int
 
 void horizontal_passes(const int32_t* x, const int32_t* fine, int count, const int32_t* phi, int32_t* causal,
                        int32_t* anticausal, int32_t* mean) {
+  // The index wraps at 11 bits like the RAM address, so a table that breaks the bounds
+  // misbehaves here exactly as in the RTL.
   int32_t residual = 0;
   for (int n = 0; n < count; ++n) {
     int32_t dx = x[n] - (n > 0 ? x[n - 1] : x[0]);
