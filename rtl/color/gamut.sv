@@ -20,16 +20,16 @@ module gamut
   output yuv422_pair_t          pixels_out
 );
 
-  // BT.709 to BT.2020 rows and BT.2020 luminance, Q14
-  localparam longint M_RR = 10279, M_RG = 5395,  M_RB = 710;
-  localparam longint M_GR = 1132,  M_GG = 15066, M_GB = 186;
-  localparam longint M_BR = 269,   M_BG = 1442,  M_BB = 14673;
-  localparam longint L_R  = 4304,  L_G  = 11108, L_B  = 972;
+  // Off-diagonal BT.709 to BT.2020 coefficients and BT.2020 luminance weights, Q14
+  localparam longint M_RG = 5395, M_RB = 710;
+  localparam longint M_GR = 1132, M_GB = 186;
+  localparam longint M_BR = 269,  M_BG = 1442;
+  localparam longint L_R  = 4304, L_B  = 972;
 
-  // Y'CbCr rows on Q1.16 signals
+  // Y'CbCr rows on Q1.16 signals, the chroma rows by their negative terms
   localparam longint Y_R  = 58912,  Y_G  = 152046,  Y_B  = 13298;
-  localparam longint CB_R = -32028, CB_G = -82660,  CB_B = 114688;
-  localparam longint CR_R = 114688, CR_G = -105464, CR_B = -9224;
+  localparam longint CB_R = -32028, CB_G = -82660;
+  localparam longint CR_G = -105464, CR_B = -9224;
 
   // Transfer peaks in LF15
   localparam logic [14:0] PQ_PEAK  = 15'h7A28;
@@ -105,32 +105,45 @@ module gamut
       exponent_aligned <= exponent_max;
     end
 
-    // Primaries, products then rounded row sums
-    logic signed [30:0] product [3][3];
-
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_RR)) u_rr (.x(signed'({1'b0, aligned[0]})), .p(product[0][0]));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_RG)) u_rg (.x(signed'({1'b0, aligned[1]})), .p(product[0][1]));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_RB)) u_rb (.x(signed'({1'b0, aligned[2]})), .p(product[0][2]));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_GR)) u_gr (.x(signed'({1'b0, aligned[0]})), .p(product[1][0]));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_GG)) u_gg (.x(signed'({1'b0, aligned[1]})), .p(product[1][1]));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_GB)) u_gb (.x(signed'({1'b0, aligned[2]})), .p(product[1][2]));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_BR)) u_br (.x(signed'({1'b0, aligned[0]})), .p(product[2][0]));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_BG)) u_bg (.x(signed'({1'b0, aligned[1]})), .p(product[2][1]));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_BB)) u_bb (.x(signed'({1'b0, aligned[2]})), .p(product[2][2]));
-
-    logic [2:0][29:0] row_part, row_last;
-    logic [18:0]      peak_row;
-    logic [4:0]       exponent_row;
-    logic             zero_row;
+    // Primaries. Every row sums to 16384, so each is its own component plus rounded
+    // products of the component differences, which needs six products instead of nine.
+    logic signed [16:0] green_red, blue_red, blue_green;
+    logic [2:0][15:0]   aligned_rows;
+    logic [18:0]        peak_rows;
+    logic [4:0]         exponent_rows;
 
     always_ff @(posedge clk) begin
-      for (int r = 0; r < 3; r++) begin
-        row_part[r] <= 30'(product[r][0] + product[r][1]) + 30'd8192;
-        row_last[r] <= product[r][2][29:0];
-      end
-      peak_row <= peak;
-      exponent_row <= exponent_aligned;
-      zero_row <= exponent_aligned == 5'd0;
+      green_red  <= 17'(aligned[1]) - 17'(aligned[0]);
+      blue_red   <= 17'(aligned[2]) - 17'(aligned[0]);
+      blue_green <= 17'(aligned[2]) - 17'(aligned[1]);
+      aligned_rows <= aligned;
+      peak_rows <= peak;
+      exponent_rows <= exponent_aligned;
+    end
+
+    logic signed [30:0] red_green, red_blue, green_red_product, green_blue, blue_red_product, blue_green_product;
+
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_RG))  u_rg (.x(green_red),  .p(red_green));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_RB))  u_rb (.x(blue_red),   .p(red_blue));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(-M_GR)) u_gr (.x(green_red),  .p(green_red_product));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_GB))  u_gb (.x(blue_green), .p(green_blue));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(-M_BR)) u_br (.x(blue_red),   .p(blue_red_product));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(-M_BG)) u_bg (.x(blue_green), .p(blue_green_product));
+
+    logic signed [30:0] row [3];
+    logic [2:0][15:0]   aligned_sum;
+    logic [18:0]        peak_row;
+    logic [4:0]         exponent_row;
+    logic               zero_row;
+
+    always_ff @(posedge clk) begin
+      row[0] <= red_green + red_blue + 31'sd8192;
+      row[1] <= green_red_product + green_blue + 31'sd8192;
+      row[2] <= blue_red_product + blue_green_product + 31'sd8192;
+      aligned_sum <= aligned_rows;
+      peak_row <= peak_rows;
+      exponent_row <= exponent_rows;
+      zero_row <= exponent_rows == 5'd0;
     end
 
     logic [2:0][15:0] primary;
@@ -139,30 +152,24 @@ module gamut
     logic             zero_primary;
 
     always_ff @(posedge clk) begin
-      for (int r = 0; r < 3; r++) primary[r] <= 16'((row_part[r] + row_last[r]) >> 14);
+      for (int r = 0; r < 3; r++) primary[r] <= 16'(17'(aligned_sum[r]) + 17'(row[r] >>> 14));
       peak_primary <= peak_row;
       exponent_primary <= exponent_row;
       zero_primary <= zero_row;
     end
 
-    // BT.2020 luminance and the component extremes
-    logic signed [30:0] luma_product [3];
-
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_R)) u_lr (.x(signed'({1'b0, primary[0]})), .p(luma_product[0]));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_G)) u_lg (.x(signed'({1'b0, primary[1]})), .p(luma_product[1]));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_B)) u_lb (.x(signed'({1'b0, primary[2]})), .p(luma_product[2]));
-
-    logic [29:0]      luma_part, luma_last;
-    logic [2:0][15:0] primary_luma;
-    logic [15:0]      component_min, component_max;
-    logic [18:0]      peak_luma;
-    logic [4:0]       exponent_luma;
-    logic             zero_luma;
+    // BT.2020 luminance in the same form around green, and the component extremes
+    logic signed [16:0] red_luma, blue_luma;
+    logic [2:0][15:0]   primary_extremes;
+    logic [15:0]        component_min, component_max;
+    logic [18:0]        peak_extremes;
+    logic [4:0]         exponent_extremes;
+    logic               zero_extremes;
 
     always_ff @(posedge clk) begin
       logic [15:0] low, high;
-      luma_part <= 30'(luma_product[0] + luma_product[1]) + 30'd8192;
-      luma_last <= luma_product[2][29:0];
+      red_luma  <= 17'(primary[0]) - 17'(primary[1]);
+      blue_luma <= 17'(primary[2]) - 17'(primary[1]);
       low = primary[0];
       high = primary[0];
       for (int c = 1; c < 3; c++) begin
@@ -171,10 +178,32 @@ module gamut
       end
       component_min <= low;
       component_max <= high;
-      primary_luma <= primary;
-      peak_luma <= peak_primary;
-      exponent_luma <= exponent_primary;
-      zero_luma <= zero_primary;
+      primary_extremes <= primary;
+      peak_extremes <= peak_primary;
+      exponent_extremes <= exponent_primary;
+      zero_extremes <= zero_primary;
+    end
+
+    logic signed [30:0] luma_red, luma_blue;
+
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_R)) u_lr (.x(red_luma),  .p(luma_red));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_B)) u_lb (.x(blue_luma), .p(luma_blue));
+
+    logic signed [30:0] luma_row;
+    logic [2:0][15:0]   primary_luma;
+    logic [15:0]        min_luma, max_luma;
+    logic [18:0]        peak_luma;
+    logic [4:0]         exponent_luma;
+    logic               zero_luma;
+
+    always_ff @(posedge clk) begin
+      luma_row <= luma_red + luma_blue + 31'sd8192;
+      primary_luma <= primary_extremes;
+      min_luma <= component_min;
+      max_luma <= component_max;
+      peak_luma <= peak_extremes;
+      exponent_luma <= exponent_extremes;
+      zero_luma <= zero_extremes;
     end
 
     logic [15:0]      luminance;
@@ -185,10 +214,10 @@ module gamut
     logic             zero_limit;
 
     always_ff @(posedge clk) begin
-      luminance <= 16'((luma_part + luma_last) >> 14);
+      luminance <= 16'(17'(primary_luma[1]) + 17'(luma_row >>> 14));
       primary_limit <= primary_luma;
-      min_limit <= component_min;
-      max_limit <= component_max;
+      min_limit <= min_luma;
+      max_limit <= max_luma;
       peak_limit <= peak_luma;
       exponent_limit <= exponent_luma;
       zero_limit <= zero_luma;
@@ -435,7 +464,8 @@ module gamut
     );
   end
 
-  // Luma sums per pixel, and chroma on the pair sums since only their total is rounded
+  // Luma per pixel. Chroma is formed on the pair sums, since only their total is rounded,
+  // and its rows sum to zero, so two differences and four products cover both.
   logic signed [1:0][36:0] sum_y;
   logic signed [36:0]      sum_b, sum_r;
 
@@ -446,43 +476,46 @@ module gamut
     const_mult #(.IN_BITS(18), .OUT_BITS(37), .COEF(Y_G)) u_yg (.x(signed'({1'b0, signal[p][1]})), .p(term[1]));
     const_mult #(.IN_BITS(18), .OUT_BITS(37), .COEF(Y_B)) u_yb (.x(signed'({1'b0, signal[p][2]})), .p(term[2]));
 
+    logic signed [36:0] product [3];
     logic signed [36:0] part, last;
 
+    always_ff @(posedge clk) for (int c = 0; c < 3; c++) product[c] <= term[c];
+
     always_ff @(posedge clk) begin
-      part <= term[0] + term[1];
-      last <= term[2];
+      part <= product[0] + product[1];
+      last <= product[2];
     end
 
     always_ff @(posedge clk) sum_y[p] <= part + last;
   end
 
-  logic signed [2:0][18:0] pair_signal;
-
-  always_comb begin
-    for (int c = 0; c < 3; c++) pair_signal[c] = 19'(signal[0][c]) + 19'(signal[1][c]);
-  end
-
-  logic signed [38:0] chroma_term [2][3];
-
-  const_mult #(.IN_BITS(19), .OUT_BITS(39), .COEF(CB_R)) u_cbr (.x(pair_signal[0]), .p(chroma_term[0][0]));
-  const_mult #(.IN_BITS(19), .OUT_BITS(39), .COEF(CB_G)) u_cbg (.x(pair_signal[1]), .p(chroma_term[0][1]));
-  const_mult #(.IN_BITS(19), .OUT_BITS(39), .COEF(CB_B)) u_cbb (.x(pair_signal[2]), .p(chroma_term[0][2]));
-  const_mult #(.IN_BITS(19), .OUT_BITS(39), .COEF(CR_R)) u_crr (.x(pair_signal[0]), .p(chroma_term[1][0]));
-  const_mult #(.IN_BITS(19), .OUT_BITS(39), .COEF(CR_G)) u_crg (.x(pair_signal[1]), .p(chroma_term[1][1]));
-  const_mult #(.IN_BITS(19), .OUT_BITS(39), .COEF(CR_B)) u_crb (.x(pair_signal[2]), .p(chroma_term[1][2]));
-
-  logic signed [1:0][38:0] chroma_part, chroma_last;
+  logic signed [19:0] blue_red, blue_green, red_green, red_blue;
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 2; r++) begin
-      chroma_part[r] <= chroma_term[r][0] + chroma_term[r][1];
-      chroma_last[r] <= chroma_term[r][2];
-    end
+    logic signed [19:0] red, green, blue;
+    red   = 20'(signal[0][0]) + 20'(signal[1][0]);
+    green = 20'(signal[0][1]) + 20'(signal[1][1]);
+    blue  = 20'(signal[0][2]) + 20'(signal[1][2]);
+    blue_red   <= blue - red;
+    blue_green <= blue - green;
+    red_green  <= red - green;
+    red_blue   <= red - blue;
   end
 
+  logic signed [38:0] chroma_term [4];
+
+  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CB_R)) u_cbr (.x(blue_red),   .p(chroma_term[0]));
+  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CB_G)) u_cbg (.x(blue_green), .p(chroma_term[1]));
+  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CR_G)) u_crg (.x(red_green),  .p(chroma_term[2]));
+  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CR_B)) u_crb (.x(red_blue),   .p(chroma_term[3]));
+
+  logic signed [38:0] chroma_product [4];
+
+  always_ff @(posedge clk) for (int t = 0; t < 4; t++) chroma_product[t] <= chroma_term[t];
+
   always_ff @(posedge clk) begin
-    sum_b <= 37'(chroma_part[0] + chroma_last[0]);
-    sum_r <= 37'(chroma_part[1] + chroma_last[1]);
+    sum_b <= 37'(chroma_product[0] + chroma_product[1]);
+    sum_r <= 37'(chroma_product[2] + chroma_product[3]);
   end
 
   // Codes

@@ -22,9 +22,8 @@ module linearize
   localparam longint K_GV = 1875;
   localparam longint K_BU = 7431;
 
-  // Luminance weights, summing to 16384
+  // Red and blue luminance weights, green taking the rest of 16384
   localparam longint W_R = 3483;
-  localparam longint W_G = 11718;
   localparam longint W_B = 1183;
 
   raster_t raster_out;
@@ -235,29 +234,36 @@ module linearize
       exponent_aligned <= exponent_max;
     end
 
-    // Weighted sum
-    logic signed [30:0] weighted_r, weighted_g;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [30:0] weighted_b;   // positive below 2**30
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [29:0]        part_rg, part_b, weighted;
-    logic [4:0]         exponent_weighted, exponent_sum;
-
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(W_R)) u_wr (
-      .x(signed'({1'b0, aligned[0]})), .p(weighted_r));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(W_G)) u_wg (
-      .x(signed'({1'b0, aligned[1]})), .p(weighted_g));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(W_B)) u_wb (
-      .x(signed'({1'b0, aligned[2]})), .p(weighted_b));
+    // Weighted sum. The weights sum to 16384, so green enters as a shift and the other
+    // two as products of their difference to green.
+    logic signed [16:0] red_green, blue_green;
+    logic [29:0]        green_scaled;
+    logic [4:0]         exponent_difference;
 
     always_ff @(posedge clk) begin
-      part_rg <= 30'(weighted_r + weighted_g);
-      part_b  <= weighted_b[29:0];
-      exponent_weighted <= exponent_aligned;
+      red_green  <= 17'(aligned[0]) - 17'(aligned[1]);
+      blue_green <= 17'(aligned[2]) - 17'(aligned[1]);
+      green_scaled <= {aligned[1], 14'd0};
+      exponent_difference <= exponent_aligned;
+    end
+
+    logic signed [30:0] weighted_red, weighted_blue;
+
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(W_R)) u_wr (.x(red_green),  .p(weighted_red));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(W_B)) u_wb (.x(blue_green), .p(weighted_blue));
+
+    logic signed [30:0] part;
+    logic [29:0]        green_part, weighted;
+    logic [4:0]         exponent_weighted, exponent_sum;
+
+    always_ff @(posedge clk) begin
+      part <= weighted_red + weighted_blue;
+      green_part <= green_scaled;
+      exponent_weighted <= exponent_difference;
     end
 
     always_ff @(posedge clk) begin
-      weighted <= part_rg + part_b;
+      weighted <= 30'(31'(green_part) + part);
       exponent_sum <= exponent_weighted;
     end
 

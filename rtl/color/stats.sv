@@ -26,7 +26,7 @@ module stats
 
   // Scan timing in clocks from the first vblank pair
   localparam int SCAN_START  = 20;
-  localparam int SCAN_MERGED = SCAN_START + BINS + 2;
+  localparam int SCAN_MERGED = SCAN_START + BINS + 4;
   localparam int SCAN_DONE   = SCAN_MERGED + 41;
 
   // Bin of each pixel
@@ -201,25 +201,40 @@ module stats
 
   assign threshold = 32'(product >> 16);
 
-  // Knee is the highest bin at which the count from the top reaches the threshold
-  logic [31:0] above, merged, reached;
-  logic        knee_found;
-  logic [5:0]  knee_bin;
+  // Merged count of each bin, then its running total from the top
+  logic [31:0] merged, above;
+  logic [5:0]  merged_bin, above_bin;
+  logic        merged_valid, above_valid;
 
-  assign merged = lane_count[0] + lane_count[1];
-  assign reached = above + merged;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      merged_valid <= 1'b0;
+      above_valid <= 1'b0;
+    end else begin
+      merged_valid <= scan_merge;
+      above_valid <= merged_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merged <= lane_count[0] + lane_count[1];
+    merged_bin <= merge_bin;
+    above_bin <= merged_bin;
+    if (raster_in.vblank && !vblank_seen) above <= '0;
+    else if (merged_valid) above <= above + merged;
+  end
+
+  // Knee is the highest bin at which the count from the top reaches the threshold
+  logic       knee_found;
+  logic [5:0] knee_bin;
 
   always_ff @(posedge clk) begin
     if (raster_in.vblank && !vblank_seen) begin
-      above <= '0;
       knee_found <= 1'b0;
       knee_bin <= 6'd63;
-    end else if (scan_merge) begin
-      above <= reached;
-      if (!knee_found && reached >= threshold) begin
-        knee_found <= 1'b1;
-        knee_bin <= merge_bin;
-      end
+    end else if (above_valid && !knee_found && above >= threshold) begin
+      knee_found <= 1'b1;
+      knee_bin <= above_bin;
     end
   end
 
@@ -230,7 +245,7 @@ module stats
   initial for (int i = 0; i < 2 * BINS; i++) result[i] = '0;
 
   always_ff @(posedge clk) begin
-    if (scan_merge) result[{~result_half, merge_bin}] <= merged;
+    if (merged_valid) result[{~result_half, merged_bin}] <= merged;
     hist_data <= result[{result_half, hist_addr}];
   end
 
@@ -256,6 +271,11 @@ module stats
     end
   end
 
+  // Knee level before its limits
+  logic signed [15:0] knee_level;
+
+  always_ff @(posedge clk) knee_level <= BIN_FLOOR + 16'(signed'({1'b0, knee_bin, 8'd0}));
+
   // Parameters for the next frame
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -263,7 +283,7 @@ module stats
       result_half <= 1'b0;
     end else if (scanning && scan_step == 8'(SCAN_DONE)) begin
       logic signed [15:0] knee;
-      knee = BIN_FLOOR + 16'(signed'({1'b0, knee_bin, 8'd0}));
+      knee = knee_level;
       if (knee < frame_knee_min) knee = frame_knee_min;
       if (knee > frame_knee_max) knee = frame_knee_max;
       params.knee <= knee;

@@ -172,28 +172,43 @@ module tone
     end
 
     // Fraction product, shift-and-add over its four bits
-    logic signed [20:0] step_product;
-    logic signed [15:0] entry_base;
+    logic signed [16:0] rise;
+    logic signed [15:0] entry_rise;
+    logic [3:0]         fraction_rise;
 
     always_ff @(posedge clk) begin
-      logic signed [20:0] difference, scaled;
-      difference = 21'(entry_next) - 21'(entry);
-      scaled = '0;
-      for (int i = 0; i < 4; i++) if (fraction_entry[i]) scaled = scaled + (difference <<< i);
-      step_product <= scaled;
-      entry_base <= entry;
+      rise <= 17'(entry_next) - 17'(entry);
+      entry_rise <= entry;
+      fraction_rise <= fraction_entry;
+    end
+
+    logic signed [20:0] step_low, step_high;
+    logic signed [15:0] entry_step;
+
+    always_ff @(posedge clk) begin
+      step_low  <= (fraction_rise[0] ? 21'(rise) : 21'sd0) + (fraction_rise[1] ? 21'(rise) <<< 1 : 21'sd0);
+      step_high <= (fraction_rise[2] ? 21'(rise) <<< 2 : 21'sd0) + (fraction_rise[3] ? 21'(rise) <<< 3 : 21'sd0);
+      entry_step <= entry_rise;
+    end
+
+    logic signed [20:0] step;
+    logic signed [15:0] entry_sum;
+
+    always_ff @(posedge clk) begin
+      step <= step_low + step_high + 21'sd8;
+      entry_sum <= entry_step;
     end
 
     logic signed [17:0] curve_value;
 
-    always_ff @(posedge clk) curve_value <= 18'(entry_base) + 18'((step_product + 21'sd8) >>> 4);
+    always_ff @(posedge clk) curve_value <= 18'(entry_sum) + 18'(step >>> 4);
 
     // Wait for the slope
     logic signed [17:0] curve_wait;
     logic signed [16:0] detail_wait;
     logic signed [15:0] level_wait, luma_wait;
 
-    color_delay #(.WIDTH(18), .DEPTH(WAIT_STAGE - 6)) u_curve_wait (
+    color_delay #(.WIDTH(18), .DEPTH(WAIT_STAGE - 8)) u_curve_wait (
       .clk, .rst, .d(curve_value), .q(curve_wait));
     color_delay #(.WIDTH(17), .DEPTH(WAIT_STAGE - 2)) u_detail_wait (
       .clk, .rst, .d(detail), .q(detail_wait));
