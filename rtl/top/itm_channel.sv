@@ -145,7 +145,11 @@ module itm_channel
     .raster_out(tone_raster), .rgb_out(tone_rgb)
   );
 
+  // Only the frame flag reaches the output unit, which makes the other flags from its
+  // own raster.
+  /* verilator lint_off UNUSEDSIGNAL */
   raster_t      gamut_raster;
+  /* verilator lint_on UNUSEDSIGNAL */
   yuv422_pair_t gamut_pixels;
 
   gamut gamut_expansion (
@@ -156,7 +160,7 @@ module itm_channel
 
   // Output
   video_output video_out (
-    .clk(clk), .rst(rst), .raster_in(gamut_raster), .pixels_in(gamut_pixels),
+    .clk(clk), .rst(rst), .frame_in(gamut_raster.frame), .pixels_in(gamut_pixels),
     .black(~channel_ok | force_black | ~enable),
     .h_total(h_total), .h_active(h_active), .v_total(v_total), .v_active(v_active),
     .v_start(v_start),

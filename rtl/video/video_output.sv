@@ -9,7 +9,7 @@ module video_output
 (
   input  logic         clk,
   input  logic         rst,
-  input  raster_t      raster_in,
+  input  logic         frame_in,
   input  yuv422_pair_t pixels_in,
   input  logic         black,
   // Line lengths are even in samples, so bit 0 is not used.
@@ -62,7 +62,7 @@ module video_output
       line_last    <= 11'd1124;
       line_first   <= 11'd41;
       line_end     <= 11'd1121;
-    end else if (raster_in.frame) begin
+    end else if (frame_in) begin
       column       <= h_total[11:1] - h_active[11:1] + 11'd1;
       line         <= v_start;
       column_last  <= h_total[11:1] - 11'd1;
@@ -94,7 +94,7 @@ module video_output
   always_comb begin
     y_words = '{Y_BLACK, Y_BLACK};
     c_words = '{C_BLACK, C_BLACK};
-    if (raster_in.frame | active_column) begin
+    if (frame_in | active_column) begin
       if (active_line & ~black) begin
         y_words = pixels_in.y;
         c_words = '{pixels_in.cr, pixels_in.cb};
@@ -124,8 +124,8 @@ module video_output
   // CRC
   logic crc_first, crc_take;
 
-  assign crc_first = raster_in.frame | (column == column_first);
-  assign crc_take  = raster_in.frame | active_column | (column <= 11'd2);
+  assign crc_first = frame_in | (column == column_first);
+  assign crc_take  = frame_in | active_column | (column <= 11'd2);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -148,7 +148,7 @@ module video_output
 
   always_ff @(posedge clk or posedge rst)
     if (rst) raster_misses <= '0;
-    else if (raster_in.frame) begin
+    else if (frame_in) begin
       raster_misses <= raster_placed ? 2'd0 : raster_misses + {1'b0, raster_misses != 2'd2};
       assert (raster_placed || raster_misses != 2'd2)
         else $error("output raster misplaced at three frame flags in a row");

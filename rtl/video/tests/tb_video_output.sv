@@ -75,7 +75,7 @@ module tb_video_output;
   end
 
   video_output dut (
-    .clk(proc_clk), .rst(rst), .raster_in(raster_delay[CHANNEL_LATENCY-1]),
+    .clk(proc_clk), .rst(rst), .frame_in(raster_delay[CHANNEL_LATENCY-1].frame),
     .pixels_in(pixel_delay[CHANNEL_LATENCY-1]), .black(1'b0),
     .h_total(12'(H_TOTAL)), .h_active(12'(H_ACTIVE)), .v_total(11'(V_TOTAL)),
     .v_active(11'(V_ACTIVE)), .v_start(11'(V_START)),
