@@ -1,6 +1,6 @@
 # Model report
 
-Made by `make -C model report` at commit 12c8744 from the case list ../tests/cases/cases.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
+Made by `make -C model report` at commit f5aba44 from the case list ../tests/cases/cases.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
 
 ## Output codes
 
