@@ -692,3 +692,10 @@ The controller serves eight ports, the row writer (port 2c) and row reader (port
 
 Channel c uses bank c. Row transfers address SDRAM row {buffer, quarter row} and
 columns 0 to port_words - 1.
+
+A port's port_req is ignored in the clock of its port_done and in the clock after
+it, so it must fall within two clocks of port_done. A request still high after that
+is a new request. A request of zero words is answered with port_done and no SDRAM
+access. While the sdram domain is in reset or initializing, no port sees xfer_rd,
+xfer_wr or port_done, port_error is high, and a request held across the reset is
+served from column 0 once initialization ends.

@@ -110,12 +110,55 @@ stays open until the board's pulse source is known.
 SDRAM
 ~~~~~
 
-The SDRAM runs at 133.65 MHz (7.482 ns). Commands, address, mask and write data
-leave from I/O cell registers on the sdram clock, and the forwarded sdram_clk leaves
-through an ODDRX1F. Read data come back CAS latency 3 clocks after the read
-command. The SDRAM README derives the budget and the capture phase from the part's
-figures of the SDRAM section (tAC 5.4 ns, tOH 2.5 ns, tIS 1.5 ns, tIH 0.8 ns) and
-assumed board and I/O cell figures, and this specification takes its result.
+The SDRAM runs at 133.65 MHz (7.482 ns). An ECP5 I/O cell has one clock for its
+output, enable and input registers, so the data pins capture and launch on the sdram
+clock and the shift goes on the launch side instead. The command, address and mask
+pads and the forwarded clock run on the shifted clock, 11.25 degrees (0.234 ns)
+ahead, and the forwarded clock is inverted, so the SDRAM samples a command half a
+period after it leaves. The SDRAM README derives the budget from the part's figures in
+the SDRAM section and from assumed I/O cell and board figures (2.0 to 4.0 ns clock to
+pad, 0.5 ns skew between outputs, 0.3 to 0.8 ns traces, 0.2 ns mismatch, 0.5 ns setup
+and 1.0 ns hold at the input register). Its results are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Available
+     - Needed
+     - Margin
+   * - Command setup
+     - 3.04 ns
+     - 1.5 ns
+     - 1.54 ns
+   * - Command hold
+     - 3.04 ns
+     - 0.8 ns
+     - 2.24 ns
+   * - Write data setup
+     - 2.81 ns
+     - 1.5 ns
+     - 1.31 ns
+   * - Write data hold
+     - 3.28 ns
+     - 0.8 ns
+     - 2.48 ns
+   * - Read capture setup
+     - 0.46 ns
+     - 0.5 ns
+     - -0.04 ns
+   * - Read capture hold
+     - 1.13 ns
+     - 1.0 ns
+     - 0.13 ns
+
+Read capture does not close with these figures. The read data eye at the pin is
+1.58 ns wide against a 1.5 ns register aperture, and no phase step closes both sides.
+Nearly all of the loss is the assumed 2 ns spread of the output delay, which enters
+the round trip twice. The figure stays open until the ECP5 I/O figures come from the
+data sheet or a measurement, and then only the phase setting of the SDRAM PLL changes.
+Read data reach the I/O cell register CAS latency plus two clocks after the read
+command leaves the command pipeline.
 
 Bridge
 ~~~~~~

@@ -38,16 +38,16 @@ The lock state machine judges the fill at every processing frame start.
 
    * - Bound
      - Fill at frame start (pairs)
-     - Offset
+     - Input against a co-timed one
    * - Keep bounds
      - 32 to 944
-     - 0.43 us to 12.7 us ahead of the raster
+     - 954 samples late to 870 samples early
    * - Accept window
      - 96 to 880
-     - 1.29 us to 11.9 us ahead of the raster
-   * - Centre of the window
-     - 488
-     - 6.57 us
+     - 826 samples late to 742 samples early
+   * - Co-timed input
+     - 509
+     - 0
 
 A searching channel locks only if the fill is inside the accept window. A locked
 channel stays locked while the fill is inside the keep bounds and the FIFO neither
@@ -60,22 +60,44 @@ Latency
 ~~~~~~~
 
 The processing raster's origin follows the reference origin by LAG = 512 processing
-clocks, 1024 samples. A co-timed input has written its first pairs by then, less the
-few pairs its capture pipeline holds, so its fill at the frame start is a little
-under 512, near the centre of the accept window. The pin-to-pin latency is
+clocks. A co-timed input has written its first pairs by then, less the pairs its
+capture and pointer crossing hold, so its fill at the frame start is 509 pairs,
+measured at full size. Each sample the input arrives later lowers the fill by half a
+pair. The pin-to-pin latency is
 
-  D = 2 x LAG + processing latency, in samples,
+  D = 2 (LAG + L) + 16 output clocks,
 
-where the processing latency runs from the FIFO read through every unit to the
-output pins. The capture latency does not appear, because it only lowers the fill.
-Every unit has a fixed latency and the output raster follows the raster flags that
-travel with the pixels, so D is one constant on every channel. With the unit
-latencies of the RTL (linearize 14, base layer 7, tone 19 and gamut 21 processing
-clocks, plus the FIFO read, the chroma interpolation and the output stage) the
-processing latency is about 70 processing clocks, and D is about 1160 samples, 0.53
-of a line. The video README gives the exact count. The requirement is at most eight
-lines, 17,600 samples, which leaves a large margin because nothing the pixel path
-needs comes from later in the frame than the current lines.
+where L is the channel latency in processing clocks, the sum of the unit latencies,
+and the 16 clocks are the I/O registers, the output serializer and the parity stage,
+as measured by the output unit's testbench. The capture latency does not appear,
+because it only lowers the fill. Every channel is built from the same units and the
+output raster follows the raster flags that travel with the pixels, so D is one
+constant on every channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Latency (processing clocks)
+   * - Video input (FIFO read, chroma neighbour, output)
+     - 4
+   * - Linearize
+     - 21
+   * - Base layer
+     - 7
+   * - Tone expansion
+     - 19
+   * - Gamut expansion
+     - 24
+   * - L
+     - 75
+
+With these, D = 2 (512 + 75) + 16 = 1190 samples, which is 8.0 us or 0.54 lines. The
+unit latencies follow the RTL's exported constants and can change as units are
+retimed, and the testbench measures D from the pins rather than taking this figure.
+The requirement is at most eight lines, 17,600 samples, which leaves a large margin
+because nothing the pixel path needs comes from later in the frame than the current
+lines.
 
 An input that arrives earlier or later than the reference, by as much as the accept
 window allows, still locks. Its output timing does not move, since the output
@@ -103,9 +125,13 @@ Each channel has three states in the processing domain.
      - the fill at a frame start leaves the keep bounds, or the FIFO runs over or under, to searching
 
 From any state the channel goes to lost when the clock-activity monitor sees the
-input clock stop, when the vin domain is in reset, or when the timing codes have
-failed for longer than the flywheel allows (VIN_CONTROL bits 7:4, in lines). A
-disabled channel (CH_CONTROL bit 0 clear) is held in lost.
+input clock stop (64 processing clocks without a change of the divided input clock),
+when the vin domain is in reset, or when the timing codes have failed for longer than
+the flywheel allows (VIN_CONTROL bits 7:4, in lines). A good timing code away from its
+predicted place means the input's timing has moved, and the decoder unlocks at once
+instead of bridging. A disabled channel (CH_CONTROL bit 0 clear) is held in lost.
+Pairs read while the channel is not locked enter the channel as black, so nothing of
+an unlocked input reaches the statistics.
 
 Every entry to searching re-aligns the FIFO. The processing side holds both
 pointers at zero for at least eight clocks and until the write side confirms. The

@@ -101,16 +101,20 @@ latency, write recovery and bus turnaround, because the activate and precharge o
 the other banks overlap the running burst. Eight transfers therefore take at most
 8 x 490 = 3920 clocks, 29.3 us.
 
-A refresh is due every 1044 clocks. The controller raises it a few clocks early,
-counts it as debt, and issues it before the next transfer starts. A refresh costs
-about 15 clocks (precharge of all banks, tRFC and the lost activate overlap), and
-eight of them fall into a 59.26 us window, so refresh takes about 0.9 us of it. A
-refresh never waits more than one transfer, 490 clocks or 3.7 us, which is less
-than the 7.8 us interval. The debt is therefore at most one in normal operation,
-and a debt of two or more is an error that SDRAM_STATUS shows.
+A refresh is due every 1044 clocks and adds one to the refresh debt. While the debt
+is not zero no request is granted, and the refresh is issued as soon as the banks are
+idle. The bank is precharged after every burst, so that is right after the running
+burst, or after the staged one if it was chosen in the burst's last eight beats. A
+refresh therefore waits at most one burst and eight clocks, 490 clocks or 3.7 us,
+which is less than the 7.8 us interval. The debt is at most one in normal operation,
+and SDRAM_STATUS shows it. A refresh costs about 15 clocks (tRFC and the lost activate
+overlap), and eight of them fall into a 59.26 us window, so refresh takes about 0.9 us
+of it.
 
 The longest wait for a port is seven transfers and one refresh, 3445 clocks or
-25.8 us. With its own transfer it is done 29.4 us after its request.
+25.8 us. With its own transfer it is done 29.4 us after its request. The controller's
+unit testbench measured 3442 clocks of waiting and a done 3929 clocks (29.4 us) after
+the request, over 40 full-size row periods with all eight ports busy.
 
 .. list-table:: Worst-case row period
    :header-rows: 1
