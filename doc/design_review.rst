@@ -39,7 +39,7 @@ while writing the specification. A test marked planned does not exist yet.
        Cb and Cr swapped after SAV.
      - high
      - The output unit records the parity and adds one vout cycle when needed.
-     - output_parity (planned)
+     - tb_video_output (exists), output_parity (planned)
    * - R4
      - The multiplier estimates counted one pixel per clock. At two pixels a clock a
        24-bit fixed linear format needed 164 of 156 multipliers.
@@ -66,7 +66,8 @@ while writing the specification. A test marked planned does not exist yet.
      - high
      - Every entry to searching holds both pointers at zero and restarts them at the
        input's and the processing frame starts.
-     - reset_vin0 to reset_vin3, reset_proc, pulled_input_clock_running,
+     - tb_vin_lock with vin reset, proc reset and a pulled clock (exists).
+       reset_vin0 to reset_vin3, reset_proc, pulled_input_clock_running,
        pulled_input_clock_stop (planned)
    * - R8
      - Toggled slot and table indices split when one side was reset alone. A host
@@ -85,7 +86,8 @@ while writing the specification. A test marked planned does not exist yet.
      - Lock needs a line phase that held still while searching and a fill inside an
        accept window 64 pairs narrower than the keep bounds. Valid flags clear on
        drift.
-     - input_59_94, accept_window_edges (planned)
+     - tb_vin_lock with fill 96 and 95 and a feed nine clocks per eight lines off
+       (exists). input_59_94, accept_window_edges (planned)
    * - R10
      - Trusting a header's length let a truncated 1,024-word upload swallow about 90
        following register requests and commit headers as table entries.
@@ -128,8 +130,8 @@ while writing the specification. A test marked planned does not exist yet.
      - high
      - Parity measured again at every alignment to a reference pulse and after each
        vout or proc reset.
-     - output_parity, with both PLL phases, a one-cycle reference shift and each reset
-       alone (planned)
+     - tb_video_output, with both proc phases, a phase flip, a one-cycle pulse move and
+       each reset alone (exists). output_parity at the top level (planned)
    * - R16
      - A processing reset during a curve-queue table copy. Without a rule the
        channel could be left on a partial table or on a swap the host never saw.

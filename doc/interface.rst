@@ -130,6 +130,104 @@ clock launches or captures the pin.
      - proc
      - lit while channel 0 to 3 is locked
 
+Video at the pins
+-----------------
+
+Input
+~~~~~
+
+Each input carries 10-bit 4:2:2 video on 20 bits, Y in 19:10 and C in 9:0, with
+BT.1120-style timing references (3FF 000 000 XYZ). The decoder looks for the preamble
+on the Y words only, so a code damaged on Y counts as damaged even if its C copy is
+intact. XYZ is judged by its syndrome, the XOR of the received protection bits P3 to
+P0 with those computed from the received F, V and H.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome (P3 P2 P1 P0)
+     - Bit 9
+     - Verdict
+   * - 0000
+     - 1
+     - exact
+   * - 1000, 0100, 0010 or 0001
+     - 1
+     - one protection bit flipped, F, V and H kept
+   * - 0111, 1011 or 1101
+     - 1
+     - F, V or H flipped, corrected
+   * - 0000
+     - 0
+     - bit 9 flipped, corrected
+   * - any other
+     -
+     - uncorrectable, counted in VIN_UNCORRECTABLE
+
+A one-bit verdict counts in VIN_CORRECTED and the code is used only while VIN_CONTROL
+bit 0 is set. With correction off such a code is dropped like a missing one and
+counted nowhere.
+
+The decoder locks when two SAV-to-SAV intervals in a row are equal and each held an
+EAV, that is at the third SAV, and VIN_STATUS then shows the learned line length.
+From then on its position counter runs free. A line whose SAV is missing or damaged
+is bridged, and the decoder unlocks at the first missed SAV after VIN_CONTROL bits 7:4
+bridged lines in a row. A good code away from its predicted place unlocks it at once.
+The first active pair of a frame is the first active pair of the first line whose V
+bit is 0 after a line with V = 1.
+
+Output
+~~~~~~
+
+Each output line is built as pairs of 20-bit words, counted from the EAV, so the
+active pairs are the last H_ACTIVE / 2 of the line. With B = (H_TOTAL - H_ACTIVE) / 2
+(140 at 1080p), a line is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Word 0 (Y, C)
+     - Word 1 (Y, C)
+   * - 0
+     - 3FF, 3FF
+     - 000, 000
+   * - 1
+     - 000, 000
+     - XYZ with H = 1, on both
+   * - 2
+     - LN0, LN0
+     - LN1, LN1
+   * - 3
+     - CR0 of Y, CR0 of C
+     - CR1 of Y, CR1 of C
+   * - 4 to B - 3
+     - 040, 200
+     - 040, 200
+   * - B - 2
+     - 3FF, 3FF
+     - 000, 000
+   * - B - 1
+     - 000, 000
+     - XYZ with H = 0, on both
+   * - B to H_TOTAL / 2 - 1
+     - Y0, Cb
+     - Y1, Cr
+
+Lines outside V_START to V_START + V_ACTIVE - 1 carry 040 and 200 in their active
+pairs and V = 1 in their codes. F is always 0. The line number is the line index
+plus one, LN0 is {not L6, L6 to L0, 0, 0} and LN1 is {1, 0, 0, 0, L10 to L7, 0, 0}.
+The CRC of Y and of C is CRC-18 with polynomial x^18 + x^5 + x^4 + 1, cleared before the
+first active word of a line and fed with every word from there to LN1 of the next line,
+least significant bit first. For each bit b the register c becomes c >> 1, XORed with
+0x23000 when b XOR c0 was 1. CR0 is {not c8, c8 to c0} and CR1 is {not c17, c17 to c9}.
+
+An active pair is black (Y 040, C 200) when the channel is not locked, when CH_CONTROL
+bit 3 is set or when CH_CONTROL bit 0 is clear. While the vout or proc domain is in
+reset every word is 040 or 200 and no timing code is sent, and the forwarded clock
+keeps running. The latency from input pins to output pins and the placement of the
+output raster against the reference pulse are derived in the specification.
+
 Data formats
 ------------
 

@@ -61,6 +61,24 @@ Video and raster
      - SAV position in vout cycles from the reference pulse is the same in every case,
        Cb is first after SAV, REF_REALIGNS counts each alignment
      - planned
+   * - tb_vin_decode
+     - unit testbench of the decoder: acquisition, one-bit correction of SAV and EAV,
+       bridged lines, damaged code on the first active line, lost preambles, correction
+       off
+     - as the video README states, and its fault run fails
+     - exists
+   * - tb_vin_lock
+     - unit testbench of one input path: co-timed lock, pulled clock, lost codes, vin
+       reset, proc reset, timing jump, fill 96 locks and 95 does not, a feed nine clocks
+       per eight lines off
+     - every locked pair against its source, and its fault run fails
+     - exists
+   * - tb_video_output
+     - unit testbench of the output: both proc phases, a phase flip, a one-cycle pulse
+       move, vout and proc resets
+     - latency from the pulse to the first SAV the same in every case, Cb first after
+       SAV, and its fault run fails
+     - exists
    * - latency_full_size
      - full-length Verilator run at 1920 x 1080, co-timed inputs
      - D is within eight lines and the same on every channel, rates as stated
