@@ -170,5 +170,6 @@ which can reach 3, and would then take a third of a PQ code by itself.
 Range table entries are phi(d) in signed 1/128 stop. They are 9 bits wide because
 abs(phi) never exceeds PHI_M = 192, which is within plus or minus 255. Tone curve
 entries are signed Q5.10 boosts in LOG16 units, 1024 of them in one DP16KD in its
-1024 x 18 mode. Both tables are double-buffered, so each takes two blocks per
-channel. Stored base samples are LOG16 words, one per SDRAM column.
+1024 x 18 mode. Both tables are double-buffered and read by more than two ports a
+clock, and the resources section counts their copies. Stored base samples are LOG16
+words, one per SDRAM column.

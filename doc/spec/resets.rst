@@ -51,12 +51,14 @@ Each domain alone
      - the raster aligns at the next reference pulse, the parity is measured again,
        and the outputs return with the same latency
    * - sdram
-     - controller, arbiter, PHY and SDRAM registers. The SDRAM contents are lost
+     - controller, arbiter, PHY and SDRAM registers. The pads go to command inhibit
+       with DQM high and the data pins released, and the SDRAM contents are lost
        because refresh stops.
      - every base valid flag is cleared, so all channels use the global curve.
        The video goes on.
-     - the init sequence runs (200 us of power-up wait, then precharge, eight refreshes and the mode register). The next whole frame writes a new
-       base, and the frame after it uses that base.
+     - the init sequence runs (200 us of power-up wait, then precharge, eight
+       refreshes and the mode register). The next whole frame writes a new base, and
+       the frame after it uses that base.
    * - host
      - bridge I/O, receiver, transmitter, register bus master, host registers, I2C
        master and the curve and statistics queues
