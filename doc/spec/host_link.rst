@@ -75,6 +75,57 @@ and these are the rules it settled.
 Every request gets exactly one answer, with the tag of its packet echoed. Requests
 from the register queue and from the curve queue share the bus one at a time.
 
+Protocol model findings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two Murphi models were checked before the host-link RTL was written, one of the
+message protocol between the host software, the host link and the processing domain,
+and one of the register crossing clock by clock in both domains. Both hold every
+property with no error. Each counterexample they found on an earlier version became a
+rule above and a directed test in the test plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What went wrong
+     - Rule now
+   * - C1
+     - A host reset reached the target's ready flop a clock late, so after a fast
+       release the target acted on a request nobody held.
+     - The host reset clears the target side's ready, acknowledge and request
+       synchronizer asynchronously.
+   * - C2
+     - A target reset cleared its request synchronizer to 0, so at release it saw a
+       low, armed, and acted again on the request the host still held.
+     - The synchronizer is preset to 1, and ready rises only after a real low.
+   * - C3
+     - The host gave up on a short dip of ready while its request was still in the
+       synchronizer, and the re-armed target later took the next request's data.
+     - The host never gives up on a ready dip. A cut flag answers outcome 2, and the
+       request stays held until the acknowledge.
+   * - C4
+     - A request held across a target reset was never acknowledged, so the host held
+       it for good.
+     - A target that leaves reset with its request high acknowledges with status cut
+       and does not act.
+   * - C5
+     - An upload and register writes continued one load between them, and a commit
+       made a table of two writers live.
+     - While the curve queue loads a table, register writes to it and its commit are
+       answered outcome 4.
+   * - C6
+     - After a host reset in the middle of a copy, a register write continued the
+       load at the next entry.
+     - A host reset discards a partial load and keeps a pending swap.
+
+The message model has one channel and one table kind of two entries, allows one
+reset of each end per run, and treats packet framing as one packet that fails its
+check. It leaves out the statistics queue, which only reads. The crossing model
+issues three requests and represents a stopped target clock as a target reset with
+no clock. The formal README gives the state counts and the planted faults that each
+model is seen to catch.
+
 Interrupts
 ~~~~~~~~~~
 
