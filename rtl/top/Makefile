@@ -3,7 +3,7 @@ ROOT      := $(abspath ../..)
 BUILD_DIR ?= $(ROOT)/build/video
 DATDIR    := $(shell yosys-config --datdir)
 
-.PHONY: lint synth snapshot-lint
+.PHONY: lint synth snapshot-lint smoke
 
 lint:
 	cd $(ROOT) && verilator --lint-only -Wall rtl/top/lint.vlt -f rtl/top/files.f --top-module itm_top
@@ -27,3 +27,12 @@ snapshot-lint:
 	cd $(ROOT) && git archive HEAD | tar -x -C $(SNAPSHOT)
 	cp -r $(ROOT)/rtl/top $(ROOT)/rtl/video $(SNAPSHOT)/rtl/
 	cd $(SNAPSHOT) && verilator --lint-only -Wall rtl/top/lint.vlt -f rtl/top/files.f --top-module itm_top
+
+# Simulation smoke test of the whole top on a reduced raster
+$(BUILD_DIR)/tb_top_smoke/tb: $(shell cat files.f | sed 's#^#$(ROOT)/#') tests/tb_top_smoke.sv
+	cd $(ROOT) && verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint \
+	  -Wno-style -Irtl/video/tests --top-module tb_top_smoke -Mdir $(BUILD_DIR)/tb_top_smoke \
+	  -o tb -f rtl/top/files.f rtl/top/tests/tb_top_smoke.sv
+
+smoke: $(BUILD_DIR)/tb_top_smoke/tb
+	cd $(ROOT) && $< | tee $(BUILD_DIR)/tb_top_smoke.log | grep -q "^PASS"

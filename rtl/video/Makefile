@@ -53,6 +53,7 @@ test_output_fault: $(BUILD_DIR)/tb_video_output/tb
 
 # Out-of-context place and route of one unit, clocks a third above their rates
 UNIT ?= video_input
+SEED ?= 1
 OOC_DIR := $(BUILD_DIR)/ooc_$(UNIT)
 
 ooc:
@@ -63,5 +64,5 @@ ooc:
 	  synth_ecp5 -nowidelut -top $(UNIT) -json $(OOC_DIR)/$(UNIT).json; \
 	  tee -q -o $(OOC_DIR)/stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-	  --seed 1 --pre-pack tests/ooc_clocks.py --json $(OOC_DIR)/$(UNIT).json \
-	  --report $(OOC_DIR)/report.json -l $(OOC_DIR)/nextpnr.log
+	  --seed $(SEED) --pre-pack tests/ooc_clocks.py --json $(OOC_DIR)/$(UNIT).json \
+	  --report $(OOC_DIR)/report_$(SEED).json -l $(OOC_DIR)/nextpnr_$(SEED).log

@@ -100,28 +100,30 @@ and at most one missed processing frame start.
 With the output raster set by the frame flag that comes out of gamut expansion, a word
 at raster position p leaves the output pins
 
-    D = 2 (LAG + L) + 16 output clocks
+    D = 2 (LAG + L) + 12 output clocks
 
 after the word at position p of a co-timed input reached the input pins. LAG is the
-processing raster's lag of 512 clocks. L is the channel latency in processing clocks
-from the raster to the output unit, the sum of the unit latencies.
+processing raster's lag of 512 clocks behind the reference origin. L is the channel
+latency in processing clocks from the raster to the output unit, the sum of the unit
+latencies.
 
 | Unit | Latency (processing clocks) |
 |---|---|
 | Video input (FIFO read 2, chroma neighbour 1, output 1) | 4 |
-| Linearize | 14 |
+| Linearize | 21 |
 | Base layer | 7 |
-| Tone expansion | 12 |
-| Gamut expansion | 16 |
-| L | 53 |
+| Tone expansion | 19 |
+| Gamut expansion | 24 |
+| L | 75 |
 
-The constant was measured. `tb_video_output` (LAG = 64, L = 37) finds 14 output
-clocks between the pulse leaving its I/O register and the word entering the output
-I/O register, beyond 2 (LAG + L) and the position itself, and the two I/O registers add
-one each. The parity compensation makes it the same for both processing phases. At
-1080p, D = 2 (512 + 53) + 16 = 1146 samples, 7.7 us or 0.52 lines, against the
-specification's limit of eight lines. D is the same on every
-channel because every channel is built from the same units.
+The constant 12 covers the I/O registers, finding the pulse edge, the strobe, the
+raster and output registers and the parity delay, and it was measured rather than
+counted. The top smoke test (`make -C rtl/top smoke`) compares the SAV of the first
+active line at the inputs and at all four outputs and finds D = 1186 samples with the
+latencies above, which is 2 (512 + 75) + 12. At 1080p that is 8.0 us or 0.54 lines,
+against the specification's limit of eight lines. D is the same on every channel
+because every channel is built from the same units, and the smoke test checks that the
+four outputs agree.
 
 ## Output line
 
