@@ -1,0 +1,56 @@
+# Top-level testbench of itm_top
+ROOT      := $(abspath ..)
+BUILD_DIR ?= $(ROOT)/build/tb
+JOBS      ?= 4
+MODEL_DIR := $(BUILD_DIR)/model
+
+RTL_FILES := $(addprefix $(ROOT)/,$(shell grep -v '^\s*\#' $(ROOT)/rtl/top/files.f))
+TB_FILES  := tb_dpi.sv sdram_model.sv usb_bridge.sv tb_top.sv
+CPP_FILES := tb_dpi.cpp video_model.cpp host_model.cpp
+HEADERS   := video_model.h host_model.h tb_tests.svh
+
+MODEL_LIBRARY := $(MODEL_DIR)/libitm_model.a
+MODEL_OBJECTS := $(MODEL_DIR)/patterns.o
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
+  -j $(JOBS) -CFLAGS "-O1 -std=c++17 -I$(ROOT)/model" \
+  +define+TABLE_DIR=\"$(ROOT)/rtl/tables\" $(ROOT)/rtl/top/lint.vlt
+
+# Variants: the PLL phase of the processing clock, and line coverage
+BINARY_0 := $(BUILD_DIR)/phase0/Vtb_top
+BINARY_1 := $(BUILD_DIR)/phase1/Vtb_top
+BINARY_COVERAGE := $(BUILD_DIR)/coverage/Vtb_top
+
+.PHONY: all test full coverage model clean
+
+all: $(BINARY_0) $(BINARY_1)
+
+$(MODEL_LIBRARY) $(MODEL_OBJECTS): $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
+	$(MAKE) -C $(ROOT)/model BUILD_DIR=$(MODEL_DIR) $(MODEL_DIR)/libitm_model.a $(MODEL_DIR)/patterns.o
+
+define verilate
+	verilator $(VERILATOR_FLAGS) $(2) -Mdir $(dir $(1)) -o Vtb_top \
+	  $(RTL_FILES) $(TB_FILES) $(CPP_FILES) $(MODEL_OBJECTS) $(MODEL_LIBRARY)
+endef
+
+$(BINARY_0): $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIBRARY)
+	$(call verilate,$@,-GSIM_PROC_PHASE=0)
+
+$(BINARY_1): $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIBRARY)
+	$(call verilate,$@,-GSIM_PROC_PHASE=1)
+
+$(BINARY_COVERAGE): $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIBRARY)
+	$(call verilate,$@,-GSIM_PROC_PHASE=0 --coverage-line)
+
+test: $(BINARY_0) $(BINARY_1)
+	./run_tests.py --build $(BUILD_DIR) --jobs $(JOBS) --set ci
+
+full: $(BINARY_0) $(BINARY_1)
+	./run_tests.py --build $(BUILD_DIR) --jobs $(JOBS) --set full
+
+coverage: $(BINARY_COVERAGE)
+	./run_tests.py --build $(BUILD_DIR) --jobs $(JOBS) --set ci --coverage
+	./coverage_report.py --build $(BUILD_DIR) --root $(ROOT)
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,188 @@
+// Host side of the bridge: packet framing, requests and answer checking
+#include "host_model.h"
+
+#include <cstdio>
+
+namespace tb {
+
+namespace {
+
+constexpr uint16_t kSync = 0xA5C3;
+
+std::string hex(uint32_t value) {
+  char text[16];
+  std::snprintf(text, sizeof text, "0x%X", value);
+  return text;
+}
+
+}  // namespace
+
+uint16_t crc16(const uint16_t* words, size_t count) {
+  uint16_t crc = 0xFFFF;
+  for (size_t i = 0; i < count; ++i) {
+    for (int b = 15; b >= 0; --b) {
+      bool feedback = ((crc >> 15) ^ (words[i] >> b)) & 1;
+      crc = uint16_t(crc << 1);
+      if (feedback) crc ^= 0x1021;
+    }
+  }
+  return crc;
+}
+
+int HostModel::new_tag(bool expects_answer, int type, uint32_t address, double time) {
+  // Tags are reused only once their request is settled
+  for (int tries = 0; tries < 256; ++tries) {
+    int tag = next_tag_;
+    next_tag_ = next_tag_ % 255 + 1;
+    auto found = requests_.find(tag);
+    if (found == requests_.end() || found->second.seen || !found->second.expected) {
+      Answer a;
+      a.expected = expects_answer;
+      a.type = type;
+      a.address = address;
+      a.sent = time;
+      requests_[tag] = a;
+      return tag;
+    }
+  }
+  report_.error("host: no free tag, 255 requests unanswered");
+  return 0;
+}
+
+void HostModel::send(int type, int queue, int tag, const std::vector<uint16_t>& payload, Spoil spoil,
+                     int cut_after) {
+  std::vector<uint16_t> words;
+  uint16_t length = uint16_t(payload.size());
+  if (spoil == Spoil::unknown_type) type = 9;
+  if (spoil == Spoil::unknown_queue) queue = 7;
+  if (spoil == Spoil::over_length) length = 2100;
+  if (spoil == Spoil::wrong_length) length = uint16_t(payload.size() + 1);
+  words.push_back(spoil == Spoil::sync ? 0xA5C2 : kSync);
+  words.push_back(uint16_t((type << 12) | (queue << 8) | tag));
+  words.push_back(length);
+  uint16_t check = crc16(&words[1], 2);
+  words.push_back(spoil == Spoil::header_check ? uint16_t(check ^ 0x0100) : check);
+  words.insert(words.end(), payload.begin(), payload.end());
+  uint16_t payload_check = crc16(payload.data(), payload.size());
+  if (spoil == Spoil::wrong_length) words.push_back(0x0000);
+  words.push_back(spoil == Spoil::payload_check ? uint16_t(payload_check ^ 1) : payload_check);
+  if (cut_after >= 0) words.resize(size_t(4 + cut_after));
+  outgoing_.insert(outgoing_.end(), words.begin(), words.end());
+}
+
+int HostModel::register_write(uint32_t address, uint32_t data, double time, Spoil spoil) {
+  bool answered = spoil != Spoil::sync && spoil != Spoil::header_check && spoil != Spoil::unknown_type &&
+                  spoil != Spoil::unknown_queue;
+  int tag = new_tag(answered, kRegisterWrite, address, time);
+  send(kRegisterWrite, 0, tag,
+       {uint16_t(address >> 16), uint16_t(address), uint16_t(data >> 16), uint16_t(data)}, spoil);
+  return tag;
+}
+
+int HostModel::register_read(uint32_t address, double time, Spoil spoil) {
+  bool answered = spoil != Spoil::sync && spoil != Spoil::header_check && spoil != Spoil::unknown_type &&
+                  spoil != Spoil::unknown_queue;
+  int tag = new_tag(answered, kRegisterRead, address, time);
+  send(kRegisterRead, 0, tag, {uint16_t(address >> 16), uint16_t(address)}, spoil);
+  return tag;
+}
+
+int HostModel::upload(int channel, int kind, bool commit, const std::vector<int32_t>& entries, double time,
+                      int cut_after, Spoil spoil) {
+  bool answered = spoil != Spoil::sync && spoil != Spoil::header_check && spoil != Spoil::unknown_type &&
+                  spoil != Spoil::unknown_queue;
+  int tag = new_tag(answered, kControl, uint32_t(channel), time);
+  std::vector<uint16_t> payload = {1, uint16_t((kind << 8) | channel), 0, uint16_t(entries.size()),
+                                   uint16_t(commit ? 1 : 0), 0, 0, 0};
+  if (spoil == Spoil::bad_descriptor) payload[2] = 5;
+  for (int32_t e : entries) payload.push_back(uint16_t(e));
+  send(kControl, 1, tag, payload, spoil, cut_after);
+  return tag;
+}
+
+int HostModel::statistics_read(int channel, double time) {
+  int tag = new_tag(true, kControl, uint32_t(channel), time);
+  send(kControl, 2, tag, {2, uint16_t(channel), 0, 0, 0, 0, 0, 0}, Spoil::none);
+  return tag;
+}
+
+void HostModel::receive(uint16_t word, double time) {
+  incoming_.push_back(word);
+  if (incoming_.size() == 1 && word != kSync) {
+    stray_ += 1;
+    report_.error("host: word " + hex(word) + " outside a packet");
+    incoming_.clear();
+    return;
+  }
+  if (incoming_.size() < 4) return;
+  if (incoming_.size() == 4 && crc16(&incoming_[1], 2) != incoming_[3]) {
+    report_.error("host: header check fails on an answer");
+    incoming_.clear();
+    return;
+  }
+  size_t length = incoming_[2];
+  if (incoming_.size() == 4 + length + 1) {
+    packet(incoming_, time);
+    incoming_.clear();
+  }
+}
+
+void HostModel::packet(const std::vector<uint16_t>& words, double time) {
+  const int type = words[1] >> 12, queue = (words[1] >> 8) & 0xF, tag = words[1] & 0xFF;
+  const size_t length = words[2];
+  std::vector<uint16_t> payload(words.begin() + 4, words.begin() + 4 + long(length));
+  if (crc16(payload.data(), payload.size()) != words.back()) {
+    report_.error("host: payload check fails on a packet of type " + std::to_string(type));
+    return;
+  }
+
+  // Interrupts
+  if (type == kInterrupt) {
+    if (queue != 3 || length != 2) report_.error("host: interrupt packet on queue " + std::to_string(queue));
+    uint32_t bitmap = (uint32_t(payload[0]) << 16) | payload[1];
+    if (bitmap == 0) report_.error("host: interrupt with an empty bitmap");
+    interrupts_.push_back(bitmap);
+    return;
+  }
+
+  // Answers
+  bool length_ok = (type == kRegisterAck && queue == 0 && length == 5) ||
+                   (type == kStatus && queue == 1 && length == 8) ||
+                   (type == kStatus && queue == 2 && length == 8 + 136);
+  if (!length_ok) {
+    report_.error("host: answer of type " + std::to_string(type) + " queue " + std::to_string(queue) +
+                  " with length " + std::to_string(length));
+    return;
+  }
+  auto found = requests_.find(tag);
+  if (found == requests_.end()) {
+    report_.error("host: answer with tag " + std::to_string(tag) + " that was never sent");
+    return;
+  }
+  Answer& a = found->second;
+  bool kind_ok = type == kRegisterAck ? (a.type == kRegisterWrite || a.type == kRegisterRead) : a.type == kControl;
+  if (!kind_ok) report_.error("host: answer type " + std::to_string(type) + " to tag " + std::to_string(tag));
+  if (!a.expected) report_.error("host: answer to a packet that must be dropped silently, tag " + std::to_string(tag));
+  if (a.seen) report_.error("host: second answer to tag " + std::to_string(tag));
+  a.count += 1;
+  a.seen = true;
+  a.answered = time;
+  a.payload = payload;
+  if (type == kRegisterAck) {
+    uint32_t address = (uint32_t(payload[0] & 1) << 16) | payload[1];
+    if (address != a.address)
+      report_.error("host: answer to tag " + std::to_string(tag) + " names address " + hex(address) + " not " +
+                    hex(a.address));
+    a.outcome = payload[2];
+    a.data = (uint32_t(payload[3]) << 16) | payload[4];
+  } else {
+    a.outcome = payload[2];
+    a.data = payload[3];
+  }
+}
+
+void HostModel::final_check() {
+  if (!incoming_.empty()) report_.error("host: a packet from the FPGA is incomplete at the end");
+}
+
+}  // namespace tb

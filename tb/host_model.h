@@ -1,0 +1,76 @@
+// Host side of the bridge: packet framing, requests and answer checking
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <map>
+#include <string>
+#include <vector>
+
+#include "video_model.h"
+
+namespace tb {
+
+uint16_t crc16(const uint16_t* words, size_t count);
+
+enum PacketType { kRegisterWrite = 1, kRegisterRead = 2, kRegisterAck = 3, kControl = 4, kStatus = 5, kInterrupt = 6 };
+
+// Ways to spoil a packet on purpose
+enum class Spoil { none, sync, header_check, over_length, wrong_length, payload_check, unknown_type, unknown_queue,
+                   bad_descriptor };
+
+struct Answer {
+  bool expected = true;
+  bool seen = false;
+  int count = 0;
+  int type = 0;
+  uint32_t address = 0;
+  int outcome = -1;
+  uint32_t data = 0;
+  std::vector<uint16_t> payload;
+  double sent = 0;
+  double answered = 0;
+};
+
+class HostModel {
+ public:
+  explicit HostModel(Report& report) : report_(report) {}
+
+  // Words toward the FPGA
+  bool word_ready() const { return !outgoing_.empty(); }
+  uint16_t next_word() const { return outgoing_.front(); }
+  void pop_word() { outgoing_.pop_front(); }
+  size_t words_waiting() const { return outgoing_.size(); }
+
+  // Words from the FPGA
+  void receive(uint16_t word, double time);
+
+  int register_write(uint32_t address, uint32_t data, double time, Spoil spoil = Spoil::none);
+  int register_read(uint32_t address, double time, Spoil spoil = Spoil::none);
+  int upload(int channel, int kind, bool commit, const std::vector<int32_t>& entries, double time,
+             int cut_after = -1, Spoil spoil = Spoil::none);
+  int statistics_read(int channel, double time);
+
+  const Answer& answer(int tag) const { return requests_.at(tag); }
+  bool answered(int tag) const { return requests_.count(tag) && requests_.at(tag).seen; }
+  const std::vector<uint32_t>& interrupts() const { return interrupts_; }
+  int stray_words() const { return stray_; }
+
+  // Every request that expects an answer has exactly one, and none came without a request
+  void final_check();
+
+ private:
+  int new_tag(bool expects_answer, int type, uint32_t address, double time);
+  void send(int type, int queue, int tag, const std::vector<uint16_t>& payload, Spoil spoil, int cut_after = -1);
+  void packet(const std::vector<uint16_t>& words, double time);
+
+  Report& report_;
+  std::deque<uint16_t> outgoing_;
+  std::vector<uint16_t> incoming_;
+  std::map<int, Answer> requests_;
+  std::vector<uint32_t> interrupts_;
+  int next_tag_ = 1;
+  int stray_ = 0;
+};
+
+}  // namespace tb

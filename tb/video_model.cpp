@@ -1,0 +1,462 @@
+// Video sources, output checkers and SDRAM contents of the top-level testbench
+#include "video_model.h"
+
+#include <cmath>
+#include <cstdio>
+#include <sstream>
+
+namespace tb {
+
+namespace {
+
+constexpr uint32_t kBlankWord = (0x040u << 10) | 0x200u;
+
+uint32_t luma(uint32_t word) { return (word >> 10) & 0x3FF; }
+uint32_t chroma(uint32_t word) { return word & 0x3FF; }
+uint32_t both(uint32_t value) { return (value << 10) | value; }
+
+bool is_black(const itm::Pair422& p) { return p.y[0] == 64 && p.y[1] == 64 && p.cb == 512 && p.cr == 512; }
+
+bool same_pair(const itm::Pair422& a, const itm::Pair422& b) {
+  return a.y[0] == b.y[0] && a.y[1] == b.y[1] && a.cb == b.cb && a.cr == b.cr;
+}
+
+bool same_frame(const std::vector<itm::Pair422>& a, const std::vector<itm::Pair422>& b) {
+  if (a.size() != b.size()) return false;
+  for (size_t i = 0; i < a.size(); ++i)
+    if (!same_pair(a[i], b[i])) return false;
+  return true;
+}
+
+}  // namespace
+
+// Timing words
+uint32_t crc18_word(uint32_t crc, uint32_t word) {
+  for (int b = 0; b < 10; ++b) {
+    uint32_t feedback = ((word >> b) ^ crc) & 1;
+    crc >>= 1;
+    if (feedback) crc ^= 0x23000;
+  }
+  return crc;
+}
+
+uint32_t xyz_code(bool vertical, bool horizontal) {
+  const uint32_t f = 0, v = vertical, h = horizontal;
+  uint32_t protection = ((v ^ h) << 3) | ((f ^ h) << 2) | ((f ^ v) << 1) | (f ^ v ^ h);
+  return (1u << 9) | (f << 8) | (v << 7) | (h << 6) | (protection << 2);
+}
+
+uint32_t line_number_word(int line_number, int which) {
+  uint32_t l = uint32_t(line_number);
+  if (which == 0) return ((((l >> 6) & 1) ^ 1) << 9) | ((l & 0x7F) << 2);
+  return (1u << 9) | (((l >> 7) & 0xF) << 2);
+}
+
+uint32_t crc_word(uint32_t crc, int which) {
+  uint32_t part = which == 0 ? (crc & 0x1FF) : ((crc >> 9) & 0x1FF);
+  return ((((part >> 8) & 1) ^ 1) << 9) | part;
+}
+
+void Report::error(const std::string& text) {
+  errors_ += 1;
+  if (messages_.size() < 40) messages_.push_back(text);
+}
+
+// Source
+VideoSource::VideoSource(int channel, const Raster& raster, std::vector<itm::patterns::Case> cycle)
+    : channel_(channel), raster_(raster), cycle_(std::move(cycle)) {}
+
+void VideoSource::start(double origin, double period) {
+  started_ = true;
+  origin_ = origin;
+  period_ = period;
+  last_index_ = -1;
+}
+
+void VideoSource::set_period(double time, double period) {
+  if (!started_) {
+    period_ = period;
+    return;
+  }
+  double index = (time - origin_) / period_;
+  period_ = period;
+  origin_ = time - index * period;
+}
+
+int VideoSource::faults_applied(CodeFault fault) const {
+  int count = 0;
+  for (const auto& [key, value] : applied_)
+    if (value == fault) count += 1;
+  return count;
+}
+
+int64_t VideoSource::frame_before(double time) const {
+  int64_t found = -1;
+  for (const auto& [frame, when] : frame_times_)
+    if (when < time) found = frame;
+  return found;
+}
+
+const std::vector<itm::Pair422>& VideoSource::frame(int64_t frame) {
+  auto found = frames_.find(frame);
+  if (found != frames_.end()) return found->second;
+  itm::patterns::Case c = cycle_[size_t((frame + channel_) % int64_t(cycle_.size()))];
+  c.geometry.h_active = raster_.h_active;
+  c.geometry.v_active = raster_.v_active;
+  if (frames_.size() > 64) frames_.erase(frames_.begin());
+  return frames_[frame] = itm::patterns::make_frame(c);
+}
+
+uint32_t VideoSource::timing_word(int64_t frame, int line, int sample) {
+  const int blank = raster_.blank();
+  const bool vertical = !(line >= raster_.v_start && line < raster_.v_start + raster_.v_active);
+  const bool eav = sample < 4;
+  const int code_word = eav ? sample : sample - (blank - 4);
+  CodeFault fault = CodeFault::none;
+  auto found = faults_.find({frame, line, !eav});
+  if (found != faults_.end()) {
+    fault = found->second;
+    applied_[found->first] = fault;
+  }
+  if (fault == CodeFault::missing) return kBlankWord;
+  uint32_t value = code_word == 0 ? 0x3FF : code_word == 3 ? xyz_code(vertical, eav) : 0;
+  uint32_t y = value;
+  if (code_word == 3 && fault == CodeFault::single) y ^= 1u << 7;
+  if (code_word == 3 && fault == CodeFault::two_bits) y ^= (1u << 7) | (1u << 3);
+  return (y << 10) | value;
+}
+
+uint32_t VideoSource::word(double time) {
+  if (!started_ || time < origin_ - period_ / 2) return kBlankWord;
+  const int64_t index = std::llround((time - origin_) / period_);
+  last_index_ = index;
+  const int64_t frame = index / raster_.frame_samples();
+  const int line = int(index % raster_.frame_samples()) / raster_.h_total;
+  const int sample = int(index % raster_.h_total);
+  const int blank = raster_.blank();
+  const bool vertical = !(line >= raster_.v_start && line < raster_.v_start + raster_.v_active);
+  const bool pulled = time >= blank_from_ && time < blank_to_;
+
+  uint32_t value;
+  if (sample < 4 || (sample >= blank - 4 && sample < blank)) {
+    value = timing_word(frame, line, sample);
+  } else if (sample == 4 || sample == 5) {
+    value = both(line_number_word(line + 1, sample - 4));
+  } else if (sample == 6 || sample == 7) {
+    value = (crc_word(crc_y_, sample - 6) << 10) | crc_word(crc_c_, sample - 6);
+  } else if (sample < blank || vertical) {
+    value = kBlankWord;
+  } else {
+    const int k = (sample - blank) / 2;
+    const itm::Pair422& pair = this->frame(frame)[size_t(line - raster_.v_start) * (raster_.h_active / 2) + k];
+    if (sample == blank && line == raster_.v_start && !pulled) frame_times_[frame] = time;
+    value = (sample - blank) % 2 == 0 ? (uint32_t(pair.y[0]) << 10) | pair.cb : (uint32_t(pair.y[1]) << 10) | pair.cr;
+  }
+
+  if (sample == blank) crc_y_ = crc_c_ = 0;
+  if (sample >= blank || sample < 6) {
+    crc_y_ = crc18_word(crc_y_, luma(value));
+    crc_c_ = crc18_word(crc_c_, chroma(value));
+  }
+  if (frame_times_.size() > 256) frame_times_.erase(frame_times_.begin());
+  return pulled ? kBlankWord : value;
+}
+
+// Output checker
+OutputChecker::OutputChecker(int channel, const Raster& raster, VideoSource& source, const itm::Tables& tables,
+                             Report& report)
+    : channel_(channel), raster_(raster), source_(source), tables_(tables), report_(report) {
+  itm::Geometry geometry;
+  geometry.h_active = raster.h_active;
+  geometry.v_active = raster.v_active;
+  hypotheses_.push_back({std::make_shared<itm::Channel>(geometry, tables), 0});
+}
+
+void OutputChecker::relax(bool on) { relaxed_ = on; }
+
+void OutputChecker::processing_reset() {
+  for (auto& h : hypotheses_) h.channel->processing_reset();
+}
+
+void OutputChecker::set_register(int index, uint32_t value) {
+  for (auto& h : hypotheses_) {
+    itm::ChannelRegisters& r = h.channel->registers;
+    uint32_t* fields[] = {&r.control, nullptr, &r.contrast_gain, &r.chroma_gain, &r.knee_default,
+                          &r.knee_min, &r.knee_max, &r.hl_fraction, &r.target_peak};
+    if (index >= 0 && index < 9 && fields[index]) *fields[index] = value;
+  }
+}
+
+void OutputChecker::set_geometry(const Raster& raster) { raster_ = raster; }
+
+void OutputChecker::expect_commit(itm::TableKind kind, const std::vector<int32_t>& entries) {
+  pending_.push_back({kind, entries});
+}
+
+void OutputChecker::timing_error(const std::string& text) {
+  synced_ = false;
+  in_frame_ = false;
+  if (relaxed_) {
+    counts_.relaxed_timing += 1;
+    return;
+  }
+  counts_.timing_errors += 1;
+  report_.error("output " + std::to_string(channel_) + ": " + text);
+}
+
+void OutputChecker::word(uint32_t value, double time) {
+  const uint32_t y = luma(value), c = chroma(value);
+  const int blank = raster_.blank();
+  const uint32_t w1 = history_words_[0], w2 = history_words_[1], w3 = history_words_[2];
+  history_words_[3] = w3;
+  history_words_[2] = w2;
+  history_words_[1] = w1;
+  history_words_[0] = value;
+  const bool preamble = w3 == both(0x3FF) && w2 == 0 && w1 == 0 && (y & 0x200);
+
+  // Hunt
+  if (!synced_) {
+    if (!preamble || y != c) return;
+    synced_ = true;
+    crc_valid_ = false;
+    in_frame_ = false;
+    line_number_ = 0;
+    position_ = (y & 0x40) ? 3 : blank - 1;
+    vertical_ = (y >> 7) & 1;
+    return;
+  }
+
+  position_ += 1;
+  if (position_ == raster_.h_total) position_ = 0;
+  const int p = position_;
+
+  // Timing reference codes
+  if (p < 4 || (p >= blank - 4 && p < blank)) {
+    const bool eav = p < 4;
+    const int code_word = eav ? p : p - (blank - 4);
+    if (eav) {
+      crc_y_ = crc18_word(crc_y_, y);
+      crc_c_ = crc18_word(crc_c_, c);
+    }
+    if (code_word == 3) {
+      const int index = line_number_ == 0 ? -1 : (eav ? line_number_ % raster_.v_total : line_number_ - 1);
+      const bool expect_vertical =
+          index < 0 ? ((y >> 7) & 1) : !(index >= raster_.v_start && index < raster_.v_start + raster_.v_active);
+      if (value != both(xyz_code(expect_vertical, eav))) {
+        std::ostringstream text;
+        text << (eav ? "EAV" : "SAV") << " word " << std::hex << value << " at line index " << std::dec << index;
+        timing_error(text.str());
+        return;
+      }
+      vertical_ = expect_vertical;
+      if (!eav && index == raster_.v_start && reference_time_ >= 0 && !relaxed_) {
+        double frame = raster_.frame_samples() * period_;
+        double offset = std::fmod(time - reference_time_, frame);
+        sav_offsets_.insert(std::lround(offset / period_));
+      }
+    } else if (value != (code_word == 0 ? both(0x3FF) : 0)) {
+      timing_error("timing reference word " + std::to_string(code_word) + " missing");
+      return;
+    }
+    return;
+  }
+
+  // Line number and CRC
+  if (p == 4 || p == 5) {
+    crc_y_ = crc18_word(crc_y_, y);
+    crc_c_ = crc18_word(crc_c_, c);
+    if (y != c) {
+      timing_error("line number words differ on Y and C");
+      return;
+    }
+    if (p == 4) return;
+    const uint32_t first = luma(history_words_[1]);
+    const int found = int(((y >> 2) & 0xF) << 7) | int((first >> 2) & 0x7F);
+    const int expected = line_number_ == 0 ? found : line_number_ % raster_.v_total + 1;
+    if (found != expected || line_number_word(found, 0) != first || line_number_word(found, 1) != y) {
+      timing_error("line number " + std::to_string(found) + " where " + std::to_string(expected) + " was due");
+      return;
+    }
+    line_number_ = found;
+    return;
+  }
+  if (p == 6 || p == 7) {
+    if (crc_valid_ && (y != crc_word(crc_y_, p - 6) || c != crc_word(crc_c_, p - 6))) {
+      timing_error("CRC word " + std::to_string(p - 6) + " of line " + std::to_string(line_number_));
+      return;
+    }
+    return;
+  }
+
+  // Blanking and active words
+  if (p >= 8 && p < blank - 4) {
+    if (value != kBlankWord) timing_error("horizontal blanking word " + std::to_string(p));
+    return;
+  }
+  if (p >= blank) {
+    if (p == blank) {
+      crc_y_ = crc_c_ = 0;
+      crc_valid_ = true;
+      line_pairs_.clear();
+      line_active_time_ = time;
+      const int index = line_number_ - 1;
+      if (index == raster_.v_start && !vertical_) {
+        in_frame_ = true;
+        frame_line_ = 0;
+        frame_time_ = time;
+        frame_.clear();
+      }
+    }
+    crc_y_ = crc18_word(crc_y_, y);
+    crc_c_ = crc18_word(crc_c_, c);
+    if (vertical_) {
+      if (value != kBlankWord) timing_error("vertical blanking word in line " + std::to_string(line_number_));
+      return;
+    }
+    const int k = (p - blank) / 2;
+    if ((p - blank) % 2 == 0) {
+      line_pairs_.push_back(itm::Pair422{{uint16_t(y), 0}, uint16_t(c), 0});
+    } else {
+      line_pairs_[size_t(k)].y[1] = uint16_t(y);
+      line_pairs_[size_t(k)].cr = uint16_t(c);
+    }
+    if (p == raster_.h_total - 1) end_of_line();
+    return;
+  }
+}
+
+void OutputChecker::end_of_line() {
+  if (!in_frame_) return;
+  frame_.insert(frame_.end(), line_pairs_.begin(), line_pairs_.end());
+  frame_line_ += 1;
+  if (frame_line_ == raster_.v_active) {
+    in_frame_ = false;
+    frame_done();
+  }
+}
+
+std::string OutputChecker::describe_mismatch(const std::vector<itm::Pair422>& got,
+                                             const std::vector<itm::Pair422>& want) {
+  int count = 0;
+  size_t first = 0;
+  for (size_t i = 0; i < got.size() && i < want.size(); ++i)
+    if (!same_pair(got[i], want[i])) {
+      if (count == 0) first = i;
+      count += 1;
+    }
+  const int pairs = raster_.h_active / 2;
+  char text[200];
+  std::snprintf(text, sizeof text,
+                "%d of %zu pairs differ, first at row %zu pair %zu: got %03x %03x %03x %03x, model %03x %03x %03x %03x",
+                count, got.size(), first / pairs, first % pairs, got[first].y[0], got[first].y[1], got[first].cb,
+                got[first].cr, want[first].y[0], want[first].y[1], want[first].cb, want[first].cr);
+  return text;
+}
+
+double OutputChecker::first_picture_after(double time) const {
+  for (double t : picture_times_)
+    if (t >= time) return t;
+  return -1;
+}
+
+void OutputChecker::frame_done() {
+  bool black = true;
+  for (const auto& p : frame_)
+    if (!is_black(p)) black = false;
+
+  const int64_t input_frame = source_.frame_before(frame_time_ - 100 * period_);
+  std::vector<itm::Pair422> blank_input(frame_.size(), itm::black_pair());
+  const std::vector<itm::Pair422>& input = input_frame >= 0 ? source_.frame(input_frame) : blank_input;
+
+  // Each hypothesis branches on a pending commit and, while relaxed, on the frame's lock and SDRAM state
+  std::vector<itm::FrameInput> variants;
+  if (relaxed_)
+    variants = {{true, false}, {true, true}, {false, false}};
+  else
+    variants = {black ? itm::FrameInput{false, false} : itm::FrameInput{true, base_absent_}};
+
+  std::vector<Hypothesis> starts;
+  for (auto& h : hypotheses_) {
+    starts.push_back(h);
+    if (h.commits < pending_.size()) {
+      const PendingCommit& commit = pending_[h.commits];
+      auto branch = std::make_shared<itm::Channel>(*h.channel);
+      if (branch->load_idle_half(commit.kind, commit.entries) && branch->commit(commit.kind))
+        starts.push_back({branch, h.commits + 1});
+    }
+  }
+
+  std::vector<Hypothesis> matched, all;
+  std::vector<itm::Pair422> first_expected;
+  for (auto& start : starts) {
+    for (const auto& variant : variants) {
+      Hypothesis next{std::make_shared<itm::Channel>(*start.channel), start.commits};
+      itm::FrameTrace trace;
+      std::vector<itm::Pair422> expected = next.channel->process_frame(input, variant, &trace);
+      if (matched.empty() && !trace.stored_base.empty() && same_frame(expected, frame_))
+        stored_base_ = trace.stored_base;
+      if (wrong_ && !expected.empty()) expected[0].y[0] ^= 1;
+      if (first_expected.empty()) first_expected = expected;
+      if (same_frame(expected, frame_)) matched.push_back(next);
+      all.push_back(next);
+    }
+  }
+
+  if (!matched.empty()) {
+    hypotheses_ = matched;
+    if (black) {
+      counts_.black += 1;
+      history_ += 'B';
+    } else {
+      counts_.compared += 1;
+      history_ += 'P';
+      picture_times_.push_back(frame_time_);
+      last_picture_time_ = frame_time_;
+      if (!relaxed_ && input_frame >= 0)
+        latencies_.insert(std::lround((frame_time_ - source_.frame_time(input_frame)) / period_));
+    }
+  } else if (relaxed_) {
+    counts_.skipped += 1;
+    history_ += '?';
+    hypotheses_ = all;
+  } else {
+    counts_.mismatched += 1;
+    history_ += 'X';
+    report_.error("output " + std::to_string(channel_) + " frame from input frame " + std::to_string(input_frame) +
+                  ": " + describe_mismatch(frame_, first_expected));
+    hypotheses_.assign(all.begin(), all.begin() + 1);
+  }
+  if (hypotheses_.size() > 24) hypotheses_.resize(24);
+}
+
+bool OutputChecker::settle_commits() {
+  std::vector<Hypothesis> done;
+  for (auto& h : hypotheses_)
+    if (h.commits == pending_.size()) done.push_back({h.channel, 0});
+  pending_.clear();
+  if (done.empty()) {
+    for (auto& h : hypotheses_) h.commits = 0;
+    return false;
+  }
+  hypotheses_ = done;
+  return true;
+}
+
+// SDRAM contents
+void SdramStore::write(int bank, int row, int column, uint32_t data, uint32_t mask) {
+  uint32_t key = (uint32_t(bank) << 24) | (uint32_t(row) << 10) | uint32_t(column);
+  uint16_t old = words_.count(key) ? words_[key] : 0;
+  uint16_t keep = uint16_t((mask & 1 ? 0x00FF : 0) | (mask & 2 ? 0xFF00 : 0));
+  words_[key] = uint16_t((old & keep) | (data & ~keep));
+}
+
+uint32_t SdramStore::read(int bank, int row, int column) const {
+  auto found = words_.find((uint32_t(bank) << 24) | (uint32_t(row) << 10) | uint32_t(column));
+  return found == words_.end() ? 0 : found->second;
+}
+
+bool SdramStore::written(int bank, int row, int column) const {
+  return words_.count((uint32_t(bank) << 24) | (uint32_t(row) << 10) | uint32_t(column)) != 0;
+}
+
+}  // namespace tb

@@ -1,0 +1,193 @@
+// Video sources, output checkers and SDRAM contents of the top-level testbench
+#pragma once
+
+#include <cstdint>
+#include <map>
+#include <memory>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "itm_model.h"
+#include "patterns.h"
+
+namespace tb {
+
+struct Raster {
+  int h_total = 160;
+  int h_active = 64;
+  int v_total = 24;
+  int v_active = 16;
+  int v_start = 4;
+  int blank() const { return h_total - h_active; }
+  int frame_samples() const { return h_total * v_total; }
+};
+
+// Timing words
+uint32_t crc18_word(uint32_t crc, uint32_t word);
+uint32_t xyz_code(bool vertical, bool horizontal);
+uint32_t line_number_word(int line_number, int which);
+uint32_t crc_word(uint32_t crc, int which);
+
+class Report {
+ public:
+  void error(const std::string& text);
+  int errors() const { return errors_; }
+  const std::vector<std::string>& messages() const { return messages_; }
+
+ private:
+  int errors_ = 0;
+  std::vector<std::string> messages_;
+};
+
+enum class CodeFault { none, single, two_bits, missing };
+
+class VideoSource {
+ public:
+  VideoSource(int channel, const Raster& raster, std::vector<itm::patterns::Case> cycle);
+
+  // Sample 0 of line 0 of frame 0 falls on the clock edge at origin
+  void start(double origin, double period);
+  void set_period(double time, double period);
+  uint32_t word(double time);
+
+  void blank_between(double from, double to) { blank_from_ = from; blank_to_ = to; }
+  void code_fault(int64_t frame, int line, bool sav, CodeFault fault) { faults_[{frame, line, sav}] = fault; }
+  int faults_applied(CodeFault fault) const;
+
+  bool has_frame(int64_t frame) const { return frame_times_.count(frame) != 0; }
+  // Latest frame whose first active word left the source before time
+  int64_t frame_before(double time) const;
+  double frame_time(int64_t frame) const { return frame_times_.at(frame); }
+  const std::vector<itm::Pair422>& frame(int64_t frame);
+
+  int channel() const { return channel_; }
+  double period() const { return period_; }
+
+ private:
+  uint32_t timing_word(int64_t frame, int line, int sample);
+
+  int channel_;
+  Raster raster_;
+  std::vector<itm::patterns::Case> cycle_;
+  std::map<int64_t, std::vector<itm::Pair422>> frames_;
+  std::map<int64_t, double> frame_times_;
+  std::map<std::tuple<int64_t, int, bool>, CodeFault> faults_;
+  std::map<std::tuple<int64_t, int, bool>, CodeFault> applied_;
+  bool started_ = false;
+  double origin_ = 0;
+  double period_ = 1;
+  int64_t last_index_ = -1;
+  double blank_from_ = -1, blank_to_ = -1;
+  uint32_t crc_y_ = 0, crc_c_ = 0;
+};
+
+// Checks one output's words against the timing rules and the bit-exact model
+class OutputChecker {
+ public:
+  OutputChecker(int channel, const Raster& raster, VideoSource& source, const itm::Tables& tables,
+                Report& report);
+
+  void word(uint32_t value, double time);
+  void reference_pulse(double time) { reference_time_ = time; }
+  void set_period(double period) { period_ = period; }
+
+  // Scenario hooks
+  void relax(bool on);
+  void processing_reset();
+  void expect_commit(itm::TableKind kind, const std::vector<int32_t>& entries);
+  // Keeps the hypotheses that took every expected commit, false if none did
+  bool settle_commits();
+  void set_register(int index, uint32_t value);
+  void set_geometry(const Raster& raster);
+  void wrong_expectation() { wrong_ = true; }
+  // The base layer is a stand-in that never marks a base valid
+  void base_absent() { base_absent_ = true; }
+
+  struct Counts {
+    int compared = 0;
+    int black = 0;
+    int skipped = 0;
+    int mismatched = 0;
+    int timing_errors = 0;
+    int relaxed_timing = 0;
+  };
+  const Counts& counts() const { return counts_; }
+  const std::set<long>& sav_offsets() const { return sav_offsets_; }
+  const std::set<long>& latencies() const { return latencies_; }
+  // Output frame state in order: 'B' black, 'P' picture matched, 'X' mismatch, '?' skipped
+  const std::string& history() const { return history_; }
+  double last_picture_time() const { return last_picture_time_; }
+  double first_picture_after(double time) const;
+  int hypotheses() const { return int(hypotheses_.size()); }
+  const itm::Channel& model() const { return *hypotheses_.front().channel; }
+  const std::vector<uint16_t>& stored_base() const { return stored_base_; }
+
+ private:
+  void timing_error(const std::string& text);
+  void end_of_line();
+  void frame_done();
+  std::string describe_mismatch(const std::vector<itm::Pair422>& got, const std::vector<itm::Pair422>& want);
+
+  int channel_;
+  Raster raster_;
+  VideoSource& source_;
+  const itm::Tables& tables_;
+  Report& report_;
+  double period_ = 6734.0;
+
+  // Stream state
+  uint32_t history_words_[4] = {0, 0, 0, 0};
+  bool synced_ = false;
+  int position_ = 0;
+  int line_number_ = 0;
+  bool vertical_ = true;
+  bool crc_valid_ = false;
+  uint32_t crc_y_ = 0, crc_c_ = 0;
+  double reference_time_ = -1;
+  double line_active_time_ = 0;
+
+  // Frame assembly
+  bool in_frame_ = false;
+  int frame_line_ = 0;
+  double frame_time_ = 0;
+  std::vector<itm::Pair422> frame_;
+  std::vector<itm::Pair422> line_pairs_;
+
+  // Model hypotheses
+  struct Hypothesis {
+    std::shared_ptr<itm::Channel> channel;
+    size_t commits;
+  };
+  std::vector<Hypothesis> hypotheses_;
+  struct PendingCommit {
+    itm::TableKind kind;
+    std::vector<int32_t> entries;
+  };
+  std::vector<PendingCommit> pending_;
+  bool relaxed_ = false;
+  bool wrong_ = false;
+  bool base_absent_ = false;
+
+  std::vector<uint16_t> stored_base_;
+  Counts counts_;
+  std::set<long> sav_offsets_;
+  std::set<long> latencies_;
+  std::string history_;
+  std::vector<double> picture_times_;
+  double last_picture_time_ = -1;
+};
+
+// SDRAM contents, written by the SDRAM model
+class SdramStore {
+ public:
+  void write(int bank, int row, int column, uint32_t data, uint32_t mask);
+  uint32_t read(int bank, int row, int column) const;
+  bool written(int bank, int row, int column) const;
+  void clear() { words_.clear(); }
+
+ private:
+  std::map<uint32_t, uint16_t> words_;
+};
+
+}  // namespace tb
