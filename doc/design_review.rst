@@ -67,7 +67,7 @@ while writing the specification. A test marked planned does not exist yet.
      - Every entry to searching holds both pointers at zero and restarts them at the
        input's and the processing frame starts.
      - tb_vin_lock with vin reset, proc reset and a pulled clock (exists).
-       reset_vin0 to reset_vin3, reset_proc, pulled_input_clock_running,
+       reset_vin0, reset_vin3, reset_proc, pulled_input_clock_running,
        pulled_input_clock_stop (planned)
    * - R8
      - Toggled slot and table indices split when one side was reset alone. A host
@@ -139,4 +139,6 @@ while writing the specification. A test marked planned does not exist yet.
      - The proc reset discards a pending swap and a partial load, the live index has no
        reset, and the queue reports the live half it reads afterwards. The last
        acknowledged table stays live.
-     - proc_reset_during_copy (planned), host_link.m in make -C formal model (exists)
+     - proc_reset_during_copy_entries, proc_reset_during_copy_commit,
+       proc_reset_during_copy_after (planned), host_link.m in make -C formal model
+       (exists)

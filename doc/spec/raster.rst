@@ -65,11 +65,11 @@ capture and pointer crossing hold, so its fill at the frame start is 509 pairs,
 measured at full size. Each sample the input arrives later lowers the fill by half a
 pair. The pin-to-pin latency is
 
-  D = 2 (LAG + L) + 16 output clocks,
+  D = 2 (LAG + L) + 12 output clocks,
 
 where L is the channel latency in processing clocks, the sum of the unit latencies,
-and the 16 clocks are the I/O registers, the output serializer and the parity stage,
-as measured by the output unit's testbench. The capture latency does not appear,
+and the 12 clocks cover the I/O registers, finding the pulse edge, the strobe, the
+raster and output registers and the parity delay. The 12 was measured, not counted. The capture latency does not appear,
 because it only lowers the fill. Every channel is built from the same units and the
 output raster follows the raster flags that travel with the pixels, so D is one
 constant on every channel.
@@ -92,9 +92,11 @@ constant on every channel.
    * - L
      - 75
 
-With these, D = 2 (512 + 75) + 16 = 1190 samples, which is 8.0 us or 0.54 lines. The
-unit latencies follow the RTL's exported constants and can change as units are
-retimed, and the testbench measures D from the pins rather than taking this figure.
+With these, D = 2 (512 + 75) + 12 = 1186 samples, which is 8.0 us or 0.54 lines. The
+top-level smoke test measured exactly this from the SAV of the first active line at
+the inputs and at all four outputs, and found the four outputs equal. The unit
+latencies follow the RTL's exported constants and can change as units are retimed,
+so the testbench measures D from the pins rather than taking this figure.
 The requirement is at most eight lines, 17,600 samples, which leaves a large margin
 because nothing the pixel path needs comes from later in the frame than the current
 lines.

@@ -11,6 +11,9 @@ Unless a test says otherwise, every top-level test runs with both values of the
 simulated PLL phase (SIM_PROC_PHASE 0 and 1), checks every output pair against the
 model, and checks that every register request and upload gets exactly one answer.
 
+The top-level tests are run by ``tb/run_tests.py``, which builds the testbench for
+each simulated PLL phase and runs the CI list or, outside CI, the full list.
+
 Video and raster
 ~~~~~~~~~~~~~~~~
 
@@ -21,6 +24,19 @@ Video and raster
      - Stimulus
      - Checks
      - Status
+   * - co_timed, co_timed_phase1
+     - four co-timed inputs with each PLL phase
+     - every output pair against the model, SAV at one distance from the reference on
+       all four outputs
+     - exists
+   * - co_timed_stalls
+     - as co_timed for 30 frames, with the bridge stalling 30% of the time
+     - as co_timed, and every register answer arrives
+     - planned, outside CI
+   * - checker_must_fail
+     - the output checker fed a deliberately wrong model result
+     - the run fails
+     - exists
    * - offset_clocks
      - each input clock offset from the reference by a different amount within 100 ppm,
        inputs co-timed at the start
@@ -113,6 +129,10 @@ Host link
      - uploads with abs(phi) = 193 at one entry, and with phi = 1 at d = 577
      - each load broken and its commit rejected, the live table unchanged
      - planned
+   * - bridge_pins
+     - bridge traffic in both directions with turnarounds
+     - pin-level bus rules of the bridge, no contention, every word taken once
+     - planned
    * - interrupts
      - causes raised from every domain, cleared in every order, one cause raised in the
        clock of a clear
@@ -133,8 +153,8 @@ in the first cycle after the reset ends.
      - Stimulus
      - Checks
      - Status
-   * - reset_vin0 to reset_vin3
-     - DOMAIN_RESET bit of one input, in mid-frame
+   * - reset_vin0, reset_vin3
+     - DOMAIN_RESET bit of one input, in mid-frame, one with each PLL phase
      - only that output black, recovery within two frames, no shift, VIN registers at
        their reset values
      - planned
@@ -167,11 +187,12 @@ in the first cycle after the reset ends.
      - every channel keeps the table of its last performed swap, the other channels'
        video unchanged
      - planned
-   * - proc_reset_during_copy
+   * - proc_reset_during_copy_entries, proc_reset_during_copy_commit,
+       proc_reset_during_copy_after
      - a proc reset during the entry writes, between commit and frame start, and
-       after the frame start, in three runs
+       after the frame start
      - the last acknowledged table stays live, the status descriptor gives result 4,
-       0 and 0 as the resets section says, with the right live half
+       4 and 0 as the resets section says, with the right live half
      - planned
    * - vin_register_near_timeout
      - a VIN_CONTROL write while that input's clock is pulled, with the clock returning
