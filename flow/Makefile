@@ -117,7 +117,7 @@ facts: $(LPF)
 	  --loop proc_word --output $(FACTS)/pin_demo.timing.txt > /dev/null; test $$? = 1
 	grep -q "FAIL unlisted crossing vin0_clk -> proc_clk" $(FACTS)/pin_demo.timing.txt
 	grep -q "proc_clk *-> vout_clk *related" $(FACTS)/pin_demo.timing.txt
-	grep -q "cannot be checked" $(FACTS)/pin_demo.timing.txt
+	grep -q "FAIL unlisted crossing sdram_shift_clk -> host_clk" $(FACTS)/pin_demo.timing.txt
 	sed 's/^vin0_clk,148.5/vin0_clk,100/' clocks.csv > $(FACTS)/wrong_clocks.csv
 	$(PYTHON) timing_check.py --report $(FACTS)/pin_demo.report.json --log $(FACTS)/pin_demo.log \
 	  --routed $(FACTS)/pin_demo.routed.json --clocks $(FACTS)/wrong_clocks.csv --crossings crossings.csv \

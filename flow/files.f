@@ -21,6 +21,7 @@ rtl/color/gamut.sv
 rtl/top/stubs/base_layer.sv
 rtl/sdram/sdram_phy.sv
 rtl/sdram/sdram_arbiter.sv
+rtl/sdram/sdram_timer.sv
 rtl/sdram/sdram_engine.sv
 rtl/sdram/sdram_regs.sv
 rtl/sdram/sdram_ctrl.sv

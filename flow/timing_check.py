@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judge one routed run: clocks, hold, crossings, recursion loop and utilization."""
+"""Judge one routed run: clocks, crossings, hold, recursion loop and utilization."""
 
 import argparse
 import collections
@@ -11,7 +11,14 @@ import sys
 
 SPEED_DATABASE = "/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json"
 ASYNC = "<async>"
+PAD = "<pad>"
+LOCK = "<pll lock>"
 
+# Timing database cell of each packed cell type, for its setup time
+SETUP_CELL = {
+    "TRELLIS_FF": "SLOGICB", "TRELLIS_COMB": "SLOGICB", "DP16KD": "DP16KD",
+    "MULT18X18D": "MULT18X18D", "IOLOGIC": "IOLOGIC", "SIOLOGIC": "IOLOGIC",
+}
 
 # Clock net name to the clock table's name, filled by label_clocks
 LABELS = {}
@@ -23,40 +30,9 @@ def clock_name(event):
     return LABELS.get(name, name)
 
 
-def label_clocks(routed, clocks_path):
-    """Name every clock net after its source, a PLL output of a wrapper or a pin.
-
-    yosys keeps one of several aliases for a net, so the PLL output that is vout_clk
-    in the top can reach nextpnr as target_clk[1]. The source is found instead from the
-    wrapper file in the PLL cell's src attribute and from the output port.
-    """
-    module = next(iter(routed["modules"].values()))
-    net_of_bit = {}
-    for name, net in module["netnames"].items():
-        for bit in net["bits"]:
-            net_of_bit.setdefault(bit, name)
-    clocks = {}
-    with open(clocks_path, newline="") as handle:
-        for row in csv.DictReader(handle):
-            clocks[row["clock"]] = {"mhz": float(row["frequency_mhz"]), "source": row["source"].split()}
-    for label, entry in clocks.items():
-        kind, what = entry["source"]
-        if kind == "pin":
-            LABELS[f"{what}$TRELLIS_IO_IN"] = label
-            continue
-        for cell in module["cells"].values():
-            if cell["type"] == "EHXPLLL" and kind in cell.get("attributes", {}).get("src", ""):
-                bits = cell["connections"].get(what, [])
-                if bits and bits[0] in net_of_bit:
-                    LABELS[net_of_bit[bits[0]]] = label
-    return {label: entry["mhz"] for label, entry in clocks.items()}
-
-
-# Timing database cell of each packed cell type, for its setup time
-SETUP_CELL = {
-    "TRELLIS_FF": "SLOGICB", "TRELLIS_COMB": "SLOGICB", "TRELLIS_RAMW": "SDPRAME",
-    "DP16KD": "DP16KD", "MULT18X18D": "MULT18X18D", "IOLOGIC": "IOLOGIC", "SIOLOGIC": "IOLOGIC",
-}
+def parameter(cell, name):
+    value = cell["parameters"].get(name, "0")
+    return int(value, 2) if set(value) <= {"0", "1"} else int(value)
 
 
 def load_speed_limits(path):
@@ -75,46 +51,130 @@ def load_speed_limits(path):
     return max(hold) / 1000.0, dict(setup)
 
 
-def parameter(cell, name):
-    value = cell["parameters"].get(name, "0")
-    return int(value, 2) if set(value) <= {"0", "1"} else int(value)
+class Netlist:
+    """The routed design as cells, bit drivers and clocks."""
+
+    def __init__(self, routed):
+        module = next(iter(routed["modules"].values()))
+        self.cells = module["cells"]
+        self.net_of_bit = {}
+        for name, net in module["netnames"].items():
+            for bit in net["bits"]:
+                self.net_of_bit.setdefault(bit, name)
+        self.driver = {}
+        for name, cell in self.cells.items():
+            for port, direction in cell.get("port_directions", {}).items():
+                if direction == "output":
+                    for bit in cell["connections"].get(port, []):
+                        if isinstance(bit, int):
+                            self.driver[bit] = (name, port)
+
+    def bit(self, cell, port):
+        bits = self.cells[cell]["connections"].get(port, [])
+        return bits[0] if bits and isinstance(bits[0], int) else None
+
+    def clock_of(self, cell, port):
+        """Clock that captures an input pin or launches an output pin, or None if combinational."""
+        kind = self.cells[cell]["type"]
+        if kind in ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC"):
+            clock_port = "CLK"
+        elif kind == "TRELLIS_COMB":
+            clock_port = "WCK" if self.bit(cell, "WCK") is not None and port in ("F", "WD", "WAD", "WRE") else None
+        elif kind == "DP16KD":
+            side = re.match(r"(DI|DO|AD|CS|CE|OCE|WE|RST)([AB])", port)
+            clock_port = f"CLK{side.group(2)}" if side else None
+        elif kind == "MULT18X18D":
+            clock_port = next((f"CLK{i}" for i in range(4) if self.bit(cell, f"CLK{i}") is not None), None)
+        else:
+            clock_port = None
+        if clock_port is None:
+            return None
+        net = self.net_of_bit.get(self.bit(cell, clock_port))
+        return clock_name(net) if net else None
+
+    def launches(self, start_bit, memo):
+        """Clocks (or PAD and LOCK) that launch the data on a net, through combinational cells."""
+        stack = [start_bit]
+        while stack:
+            bit = stack[-1]
+            if bit in memo:
+                stack.pop()
+                continue
+            if bit not in self.driver:
+                memo[bit] = frozenset()
+                stack.pop()
+                continue
+            cell, port = self.driver[bit]
+            kind = self.cells[cell]["type"]
+            if kind == "TRELLIS_IO":
+                memo[bit] = frozenset([PAD])
+            elif kind == "EHXPLLL":
+                memo[bit] = frozenset([LOCK]) if port == "LOCK" else frozenset()
+            elif kind == "DCCA":
+                memo[bit] = frozenset()
+            elif self.clock_of(cell, port) is not None:
+                memo[bit] = frozenset([self.clock_of(cell, port)])
+            else:
+                inputs = [b for p, d in self.cells[cell]["port_directions"].items() if d == "input"
+                          for b in self.cells[cell]["connections"].get(p, []) if isinstance(b, int)]
+                missing = [b for b in inputs if b not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                memo[bit] = frozenset().union(*(memo[b] for b in inputs)) if inputs else frozenset()
+            stack.pop()
+        return memo[start_bit]
 
 
-def pll_outputs(routed):
-    """For each PLL output net, its PLL and its edges in VCO cycles (first rising edge, divider)."""
-    module = next(iter(routed["modules"].values()))
-    names_by_bit = collections.defaultdict(list)
-    for name, net in module["netnames"].items():
-        for bit in net["bits"]:
-            names_by_bit[bit].append(name)
+def label_clocks(netlist, clocks_path):
+    """Name every clock net after its source, a PLL output of a wrapper or a pin.
+
+    yosys keeps one of several aliases for a net, so the PLL output that is vout_clk
+    in the top can reach nextpnr as target_clk[1]. The source is found instead from the
+    wrapper file in the PLL cell's src attribute and from the output port.
+    """
+    clocks = {}
+    with open(clocks_path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            clocks[row["clock"]] = {"mhz": float(row["frequency_mhz"]), "source": row["source"].split()}
+    for label, entry in clocks.items():
+        kind, what = entry["source"]
+        if kind == "pin":
+            LABELS[f"{what}$TRELLIS_IO_IN"] = label
+            continue
+        for name, cell in netlist.cells.items():
+            if cell["type"] == "EHXPLLL" and kind in cell.get("attributes", {}).get("src", ""):
+                net = netlist.net_of_bit.get(netlist.bit(name, what))
+                if net:
+                    LABELS[net] = label
+    return {label: entry["mhz"] for label, entry in clocks.items()}
+
+
+def pll_outputs(netlist):
+    """For each PLL output clock, its PLL and its edges in VCO cycles (first rising edge, divider)."""
     outputs = {}
-    for cell_name, cell in module["cells"].items():
+    for name, cell in netlist.cells.items():
         if cell["type"] != "EHXPLLL":
             continue
         for port in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
-            bits = cell["connections"].get(port, [])
-            if not bits or not isinstance(bits[0], int):
-                continue
-            phase = parameter(cell, f"{port}_CPHASE") + parameter(cell, f"{port}_FPHASE") / 8.0
-            for name in names_by_bit.get(bits[0], []):
-                outputs[LABELS.get(name, name)] = (cell_name, phase, parameter(cell, f"{port}_DIV"))
+            net = netlist.net_of_bit.get(netlist.bit(name, port))
+            if net:
+                phase = parameter(cell, f"{port}_CPHASE") + parameter(cell, f"{port}_FPHASE") / 8.0
+                outputs[clock_name(net)] = (name, phase, parameter(cell, f"{port}_DIV"))
     return outputs
 
 
 def relation(launch, capture):
     """Setup and hold capture edges after a launch edge, in VCO cycles, for two outputs of one PLL.
 
-    Each edge argument is (first rising edge, period). A falling-edge event has already been
-    moved by half a period. The setup edge is the first capture edge after the launch
-    edge, and the hold edge the last capture edge at or before it.
+    Each argument is (first rising edge, period). The setup edge is the first capture edge
+    after the launch edge, and the hold edge the last capture edge at or before it.
     """
     (launch_start, launch_period), (capture_start, capture_period) = launch, capture
-    common = launch_period * capture_period
     setup, hold = None, None
-    for k in range(int(common / launch_period) + 1):
+    for k in range(capture_period + 1):
         edge = launch_start + k * launch_period
-        steps = (edge - capture_start) // capture_period
-        last = capture_start + steps * capture_period
+        last = capture_start + ((edge - capture_start) // capture_period) * capture_period
         if last > edge:
             last -= capture_period
         following = last + capture_period
@@ -123,19 +183,12 @@ def relation(launch, capture):
     return setup, hold
 
 
-def cells_from_source(routed, pattern):
-    """Cells whose source location names the given file."""
-    module = next(iter(routed["modules"].values()))
-    return {name for name, cell in module["cells"].items()
-            if pattern in cell.get("attributes", {}).get("src", "")}
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="nextpnr --report JSON with detailed net timings")
     parser.add_argument("--log", required=True, help="nextpnr log")
     parser.add_argument("--routed", required=True, help="routed JSON written by nextpnr --write")
-    parser.add_argument("--clocks", required=True)
+    parser.add_argument("--clocks", required=True, help="clock table")
     parser.add_argument("--crossings", required=True, help="source files of synchronizer and reset cells")
     parser.add_argument("--loop", default="phi_table", help="name pattern of the recursion loop RAM cells")
     parser.add_argument("--loop-clock", default="proc_clk")
@@ -146,26 +199,32 @@ def main():
     for path in (args.report, args.log, args.routed, args.clocks, args.crossings, args.speed):
         if not os.path.exists(path):
             sys.exit(f"timing_check: {path} not found")
-
     with open(args.report) as handle:
         report = json.load(handle)
     with open(args.log) as handle:
         log = handle.read()
     with open(args.routed) as handle:
-        routed = json.load(handle)
+        netlist = Netlist(json.load(handle))
     if "detailed_net_timings" not in report:
         sys.exit("timing_check: report has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
-
-    hold_limit, setup_by_cell = load_speed_limits(args.speed)
-    cell_types = {name: cell["type"] for name, cell in next(iter(routed["modules"].values()))["cells"].items()}
-
-    def setup_of(cell):
-        return setup_by_cell.get(SETUP_CELL.get(cell_types.get(cell), ""), max(setup_by_cell.values()))
-    clocks = label_clocks(routed, args.clocks)
     with open(args.crossings, newline="") as handle:
         endpoint_sources = {row["kind"]: row["source"] for row in csv.DictReader(handle)}
     if set(endpoint_sources) != {"synchronizer", "reset"}:
         sys.exit(f"timing_check: {args.crossings} must name the synchronizer and reset sources")
+
+    hold_limit, setup_by_cell = load_speed_limits(args.speed)
+    clocks = label_clocks(netlist, args.clocks)
+
+    def setup_of(cell):
+        kind = netlist.cells.get(cell, {}).get("type", "")
+        return setup_by_cell.get(SETUP_CELL.get(kind, ""), max(setup_by_cell.values()))
+
+    def from_source(pattern):
+        return {name for name, cell in netlist.cells.items()
+                if pattern in cell.get("attributes", {}).get("src", "")}
+
+    synchronizers = from_source(endpoint_sources["synchronizer"])
+    reset_chains = from_source(endpoint_sources["reset"])
 
     lines, failures = [], []
 
@@ -175,141 +234,154 @@ def main():
 
     # Clock frequencies
     lines.append("Clocks:")
-    seen = set()
+    periods, seen = {}, set()
     for net, figures in sorted(report["fmax"].items()):
         name = clock_name(net)
         achieved, constraint = figures["achieved"], figures["constraint"]
+        periods[name] = 1000.0 / constraint
         if name not in clocks:
             fail(f"clock {net} is not in the clock table (constraint {constraint:.2f} MHz)")
             continue
-        label = name
-        seen.add(label)
+        seen.add(name)
         if abs(constraint - clocks[name]) > 0.01:
-            fail(f"clock {label} is constrained to {constraint:.2f} MHz, the table says {clocks[name]}")
+            fail(f"clock {name} is constrained to {constraint:.2f} MHz, the table says {clocks[name]}")
         state = "PASS" if achieved >= constraint else "FAIL"
-        lines.append(f"  {label:18s} {achieved:8.2f} MHz of {constraint:7.2f} MHz  {state}")
+        lines.append(f"  {name:18s} {achieved:8.2f} MHz of {constraint:7.2f} MHz  {state}")
         if state == "FAIL":
-            failures.append(f"clock {label} reaches {achieved:.2f} MHz of {constraint:.2f} MHz")
+            failures.append(f"clock {name} reaches {achieved:.2f} MHz of {constraint:.2f} MHz")
     for name in sorted(clocks):
         if name not in seen:
-            lines.append(f"  {name:18s} no paths in this design")
+            periods.setdefault(name, 1000.0 / clocks[name])
+            lines.append(f"  {name:18s} no paths of its own")
 
     # nextpnr's own errors and hold report
     for match in re.finditer(r"^ERROR: (.*)$", log, re.MULTILINE):
         fail(f"nextpnr: {match.group(1)}")
-    hold_lines = re.findall(r"(\d+) Hold/min time violations", log)
-    lines.append(f"nextpnr hold violations reported: {sum(int(n) for n in hold_lines)}")
-    if hold_lines and sum(int(n) for n in hold_lines):
+    held = sum(int(n) for n in re.findall(r"(\d+) Hold/min time violations", log))
+    lines.append(f"nextpnr hold violations reported: {held}")
+    if held:
         failures.append("nextpnr reports hold violations")
 
-    # Endpoints by launch and capture clock
-    periods = {clock_name(net): 1000.0 / figures["constraint"] for net, figures in report["fmax"].items()}
+    # Related clocks, from the dividers and phases of each PLL
+    outputs = pll_outputs(netlist)
 
-    # Two outputs of one PLL are related, and their edges follow from its dividers and phases
-    outputs = pll_outputs(routed)
-    relations = {}
+    def related(source, sink):
+        if source in outputs and sink in outputs and outputs[source][0] == outputs[sink][0]:
+            _, source_phase, source_divider = outputs[source]
+            _, sink_phase, sink_divider = outputs[sink]
+            vco = periods[sink] / sink_divider
+            setup, hold = relation((source_phase, source_divider), (sink_phase, sink_divider))
+            return setup * vco, hold * vco
+        return None
 
-    def related(launch, capture):
-        key = (launch, capture)
-        if key not in relations:
-            relations[key] = None
-            source, sink = clock_name(launch), clock_name(capture)
-            if source in outputs and sink in outputs and outputs[source][0] == outputs[sink][0]:
-                _, source_phase, source_divider = outputs[source]
-                _, sink_phase, sink_divider = outputs[sink]
-                if launch.startswith("negedge"):
-                    source_phase += source_divider / 2.0
-                if capture.startswith("negedge"):
-                    sink_phase += sink_divider / 2.0
-                if sink in periods:
-                    vco = periods[sink] / sink_divider
-                elif source in periods:
-                    vco = periods[source] / source_divider
-                else:
-                    sys.exit(f"timing_check: no period known for {source} or {sink}")
-                setup, hold = relation((source_phase, source_divider), (sink_phase, sink_divider))
-                relations[key] = (setup * vco, hold * vco)
-        return relations[key]
-    synchronizers = cells_from_source(routed, endpoint_sources["synchronizer"])
-    reset_chains = cells_from_source(routed, endpoint_sources["reset"])
-    if not synchronizers or not reset_chains:
-        fail("no synchronizer or reset synchronizer cells found by their source file")
-
-    worst_hold = None
-    visible_pairs = set()
-    crossing_worst = {}
+    # Crossings found in the netlist, one launch clock set per sequential input pin
+    memo = {}
+    crossing_pairs = collections.defaultdict(set)
     unlisted = collections.Counter()
     unlisted_example = {}
-    loop_worst = None
+    for name, cell in netlist.cells.items():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction != "input" or port in ("CLK", "CLKA", "CLKB", "WCK") or port.startswith("CLK"):
+                continue
+            capture = netlist.clock_of(name, port)
+            bit = netlist.bit(name, port)
+            if capture is None or bit is None:
+                continue
+            for launch in netlist.launches(bit, memo):
+                if launch == capture:
+                    continue
+                if launch in (PAD, LOCK):
+                    allowed = name in reset_chains or name in synchronizers or port == "PADDI"
+                    kind = "unclocked input"
+                elif related(launch, capture):
+                    crossing_pairs[(launch, capture)].add("related")
+                    continue
+                else:
+                    allowed = name in synchronizers or name in reset_chains
+                    kind = "unlisted crossing"
+                    if allowed:
+                        crossing_pairs[(launch, capture)].add("synchronized")
+                if not allowed:
+                    key = (kind, launch, capture)
+                    unlisted[key] += 1
+                    unlisted_example.setdefault(key, f"{name}.{port}")
 
+    # Outputs driven from the fabric instead of an I/O cell register. A pin tied to a
+    # constant has no timing and passes.
+    for name, cell in netlist.cells.items():
+        if cell["type"] != "TRELLIS_IO":
+            continue
+        pin = re.sub(r"\[\d+\]$", "", name.replace("$tr_io", ""))
+        for port in ("I", "T"):
+            bit = netlist.bit(name, port)
+            if bit is None:
+                continue
+            source, source_port = netlist.driver.get(bit, ("", ""))
+            if source_port in ("IOLDO", "IOLTO") or source.startswith("$PACKER_"):
+                continue
+            kind = "undriven output" if not source else "output not registered in its I/O cell"
+            unlisted[(kind, pin, port)] += 1
+            unlisted_example.setdefault((kind, pin, port), source or name)
+
+    # Crossing bounds, from nextpnr's worst path of each clock pair
+    worst = {}
+    for path in report["critical_paths"]:
+        if path["from"] == path["to"] or ASYNC in (path["from"], path["to"]):
+            continue
+        key = (clock_name(path["from"]), clock_name(path["to"]))
+        total = sum(segment["delay"] for segment in path["path"])
+        end = path["path"][-1]["to"]
+        worst[key] = (total, f"{end['cell']}.{end['port']}")
+    lines.append("Crossings (worst routed path against its bound):")
+    for (source, sink), kinds in sorted(crossing_pairs.items()):
+        if (source, sink) not in worst:
+            fail(f"crossing {source} -> {sink} has no path in the nextpnr report")
+            continue
+        total, where = worst[(source, sink)]
+        pair = related(source, sink)
+        if pair:
+            bound, kind = pair[0], "related"
+        else:
+            bound, kind = min(periods.get(source, float("inf")), periods.get(sink, float("inf"))), "synchronized"
+        state = "PASS" if total <= bound else "FAIL"
+        lines.append(f"  {source:16s} -> {sink:16s} {kind:12s} {total:6.3f} ns of {bound:6.3f} ns  {state}  {where}")
+        if state == "FAIL":
+            failures.append(f"crossing {source} -> {sink} takes {total:.3f} ns, bound {bound:.3f} ns")
+    for key, count in sorted(unlisted.items()):
+        if key[0] in ("undriven output", "output not registered in its I/O cell"):
+            fail(f"{key[0]}: {key[1]} ({key[2]} input of {count} pins), for example {unlisted_example[key]}")
+        else:
+            fail(f"{key[0]} {key[1]} -> {key[2]}: {count} pins, for example {unlisted_example[key]}")
+
+    # Hold bound and recursion loop, from the routed arrivals
+    worst_hold, loop_worst = None, None
     for net in report["detailed_net_timings"]:
-        launch = net["event"]
+        driver = netlist.cells.get(net["driver"], {}).get("type", "")
         for endpoint in net["endpoints"]:
-            capture = endpoint["event"]
-            if not capture or capture == ASYNC:
+            if not endpoint["event"] or endpoint["event"] == ASYNC:
                 continue
             low, high = endpoint["delay"]
-            source, sink = clock_name(launch), clock_name(capture)
-            key = (source, sink)
-            visible_pairs.add((clock_name(launch) if launch != ASYNC else ASYNC, sink))
-
-            if launch == ASYNC:
-                if endpoint["cell"] not in reset_chains and endpoint["cell"] not in synchronizers:
-                    unlisted[("<async>", sink)] += 1
-                    unlisted_example.setdefault(("<async>", sink), f"{endpoint['cell']}.{endpoint['port']}")
-                continue
-
-            pair = related(launch, capture) if source != sink else None
-            if source == sink or pair:
-                slack = low - hold_limit - (pair[1] if pair else 0.0)
+            cell = endpoint["cell"]
+            if driver not in ("TRELLIS_IO", "EHXPLLL") and endpoint["port"] != "PADDI" \
+                    and cell not in synchronizers and cell not in reset_chains:
+                slack = low - hold_limit
                 if worst_hold is None or slack < worst_hold[0]:
-                    worst_hold = (slack, f"{endpoint['cell']}.{endpoint['port']}", source, sink)
-
-            if source != sink:
-                if pair:
-                    bound = pair[0] - setup_of(endpoint["cell"])
-                elif endpoint["cell"] in synchronizers or endpoint["cell"] in reset_chains:
-                    if source not in periods and sink not in periods:
-                        sys.exit(f"timing_check: no period known for {source} or {sink}")
-                    bound = min(periods.get(source, float("inf")), periods.get(sink, float("inf")))
-                else:
-                    unlisted[key] += 1
-                    unlisted_example.setdefault(key, f"{endpoint['cell']}.{endpoint['port']}")
-                    continue
-                entry = crossing_worst.get(key)
-                if entry is None or high > entry[0]:
-                    crossing_worst[key] = (high, bound, f"{endpoint['cell']}.{endpoint['port']}")
-
-            if args.loop in endpoint["cell"] and sink == args.loop_clock and source == sink:
-                setup = setup_of(endpoint["cell"])
-                slack = periods[sink] - high - setup
+                    worst_hold = (slack, f"{cell}.{endpoint['port']}", clock_name(endpoint["event"]))
+            if args.loop in cell and clock_name(endpoint["event"]) == args.loop_clock:
+                setup = setup_of(cell)
+                slack = periods[args.loop_clock] - high - setup
                 if loop_worst is None or slack < loop_worst[0]:
-                    loop_worst = (slack, high, setup, f"{endpoint['cell']}.{endpoint['port']}")
+                    loop_worst = (slack, high, setup, f"{cell}.{endpoint['port']}")
 
-    # Every cross-clock pair that nextpnr reports must also be in the detailed timings,
-    # which leave out nets launched by a clock without paths of its own.
-    for path in report["critical_paths"]:
-        if path["from"] == path["to"]:
-            continue
-        source = ASYNC if path["from"] == ASYNC else clock_name(path["from"])
-        sink = clock_name(path["to"])
-        if path["to"] == ASYNC or (source, sink) in visible_pairs:
-            continue
-        last = path["path"][-1]["to"]
-        fail(f"crossing {source} -> {sink} is reported by nextpnr but has no endpoint in the detailed "
-             f"timings, so it cannot be checked (worst path ends at {last['cell']}.{last['port']})")
-
-    # Hold
     if worst_hold is None:
-        fail("no register-to-register endpoint found for the hold bound")
+        fail("no register endpoint found for the hold bound")
     else:
-        slack, where, source, sink = worst_hold
-        lines.append(f"Hold bound: worst {slack:+.3f} ns at {where} ({source} to {sink}), "
+        slack, where, clock = worst_hold
+        lines.append(f"Hold bound: worst {slack:+.3f} ns at {where} ({clock}), "
                      f"least arrival less the largest hold time {hold_limit:.3f} ns")
         if slack < 0:
             failures.append(f"hold bound {slack:.3f} ns at {where}")
 
-    # Recursion loop
     if loop_worst is None:
         fail(f"recursion loop: no {args.loop_clock} endpoint on a cell matching '{args.loop}'")
     else:
@@ -318,18 +390,6 @@ def main():
                      f"period {periods[args.loop_clock]:.3f} ns, setup {setup:.3f} ns)")
         if slack < 0:
             failures.append(f"recursion loop slack {slack:.3f} ns")
-
-    # Crossings
-    lines.append("Crossings (worst routed arrival against its bound):")
-    for (source, sink), (high, bound, where) in sorted(crossing_worst.items()):
-        state = "PASS" if high <= bound else "FAIL"
-        kind = "related" if any(clock_name(l) == source and clock_name(c) == sink and v
-                                for (l, c), v in relations.items()) else "synchronized"
-        lines.append(f"  {source:16s} -> {sink:16s} {kind:12s} {high:6.3f} ns of {bound:6.3f} ns  {state}  {where}")
-        if state == "FAIL":
-            failures.append(f"crossing {source} -> {sink} arrives at {high:.3f} ns, bound {bound:.3f} ns")
-    for key, count in sorted(unlisted.items()):
-        fail(f"unlisted crossing {key[0]} -> {key[1]}: {count} endpoints, for example {unlisted_example[key]}")
 
     # Utilization
     lines.append("Utilization:")

@@ -38,24 +38,30 @@ log and the routed JSON. It fails the run on any of these:
   PLL wrapper file and output port or a pin, because the net that reaches nextpnr can carry
   any of its aliases (vout_clk arrives as `target_clk[1]`).
 - any `ERROR` line or hold violation in the nextpnr log
-- a negative hold bound, which is the least routed arrival at a same-clock or related-clock
-  endpoint less the largest hold time of the speed 8 database
-- a related crossing whose greatest arrival plus the setup time of its endpoint exceeds
-  the time from the launch edge to the next capture edge
-- a synchronized crossing whose arrival exceeds the shorter of the two periods
-- a cross-clock endpoint that is neither related nor in a cell of `cdc_sync.sv` or
-  `reset_sync.sv` (the source files named in `crossings.csv`), and an unclocked input path
-  into anything else than those cells
-- a cross-clock pair that nextpnr reports but whose endpoints are missing from the detailed
-  timings, which happens for nets launched by a clock that has no paths of its own
+- a register input that is reached from another clock, unless the two clocks are related
+  or the register belongs to `cdc_sync.sv` or `reset_sync.sv` (the source files named in
+  `crossings.csv`)
+- a register input reached from an input pad or a PLL lock output, other than the I/O cell
+  capture itself and those two synchronizers
+- an output or enable pin that is driven from the fabric instead of an I/O cell register,
+  or not driven at all
+- a crossing whose worst routed path in the nextpnr report is longer than its bound, which
+  is the time to the next capture edge for related clocks and the shorter of the two
+  periods for synchronized ones
+- a negative hold bound, which is the least routed arrival at any register input other than
+  a synchronizer, less the largest hold time of the speed 8 database
 - a recursion loop with negative slack, or no loop found
+
+The crossings are found in the routed netlist itself. For every register, RAM or I/O cell
+input the checker walks back through the combinational cells to the registers that launch
+its data and compares their clocks. The report's own per-net timing is no use for this,
+because it writes one launch clock per net even where several clocks reach it.
 
 Two clocks are related when they are outputs of one PLL. The checker reads the dividers
 and phases of every EHXPLLL from the routed JSON and works out, for each pair, the time
-from a launch edge to the next capture edge (setup) and to the last capture edge at or
-before it (hold). For vout_clk and proc_clk both directions get one vout period, 6.73 ns.
-For sdram_clk and the shifted clock the figures follow SHIFT_STEPS, so changing the
-shift needs no change in the flow.
+from a launch edge to the next capture edge. For vout_clk and proc_clk both directions get
+one vout period, 6.73 ns. For sdram_clk and the shifted clock the figure follows
+SHIFT_STEPS, so changing the shift needs no change in the flow.
 
 The recursion loop is found as the proc_clk endpoints on cells whose name contains `LOOP`
 (default `phi_table`, the range table RAM of `base_recursion`). Its slack is the proc

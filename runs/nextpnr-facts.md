@@ -95,32 +95,40 @@ PLL is not in this model and stays unchecked.
 
 ## Bounding crossings
 
-`--detailed-timing-report` adds every net's endpoints to the report JSON, with the launch
-clock of the net, the capture clock of the endpoint and the routed arrival as a least and
+`--detailed-timing-report` adds every net's endpoints to the report JSON, with a launch
+clock for the net, the capture clock of each endpoint and the routed arrival as a least and
 greatest value:
 
 ```
 {"cell": "vout[2].word_TRELLIS_FF_Q", "delay": [5.962, 6.757], "event": "posedge $glbnet$vout_clk", "port": "DI"}
 ```
 
-`timing_check.py` walks these endpoints. An endpoint on another clock than its launch
-must be in a related pair (two outputs of one PLL) or in a cell built from `rtl/clock/cdc_sync.sv` or
+We first built the crossing check on these entries and found two faults in them. A net
+reached from several clocks carries only one launch clock, so on the device an endpoint of
+the proc raster was listed as launched by vout_clk with an arrival of 8.90 ns, while
+nextpnr's own worst vout to proc path was 1.66 ns. And in pin_demo no net launched by the
+shifted SDRAM clock appeared at all, although nextpnr lists its path to host_clk
+(`Max delay posedge $glbnet$sdram_shift_clk -> posedge $glbnet$host_clk`).
+
+`timing_check.py` therefore finds crossings in the routed netlist. For every register, RAM
+and I/O cell input it walks back through the combinational cells to the launching
+registers and compares clocks. An input reached from another clock must be in a related
+pair (two outputs of one PLL) or in a cell built from `rtl/clock/cdc_sync.sv` or
 `rtl/clock/reset_sync.sv`, which it finds by the `src` attribute that nextpnr keeps in the
 routed JSON. Cell names are no use for this, because yosys names a flip-flop after any net
-alias (the last reset stage of vout was called `vout[0].launch.rst_TRELLIS_FF_Q`). The
-routed arrival into a synchronizer must stay below the shorter of the two clock periods,
-so a gray-coded word settles within one period. Any other cross-clock endpoint fails as an
-unlisted crossing. In pin_demo the deliberate unsynchronized paths failed that way:
+alias (the last reset stage of vout was called `vout[0].launch.rst_TRELLIS_FF_Q`). Each
+crossing pair is then bounded by nextpnr's worst path for that pair, which is complete.
+In pin_demo the deliberate faults all failed:
 
 ```
-FAIL unlisted crossing vin0_clk -> proc_clk: 28 endpoints, for example proc_word_TRELLIS_FF_Q_11.DI
+FAIL unclocked input <pll lock> -> host_clk: 3 pins, for example led[3]$tr_io$IOL.TXDATA0
+FAIL unlisted crossing sdram_shift_clk -> host_clk: 16 pins, for example host_count_TRELLIS_FF_Q_9.DI
+FAIL unlisted crossing vin0_clk -> proc_clk: 20 pins, for example proc_word_TRELLIS_FF_Q_9.DI
+  proc_clk         -> vout_clk         related       7.139 ns of  6.734 ns  FAIL  vout[1].word_TRELLIS_FF_Q_1.DI
 ```
 
-The detailed timings are not complete, though. pin_demo's shifted SDRAM clock has no
-paths of its own, and no net launched by it appears, although nextpnr lists its path to
-host_clk (`Max delay posedge $glbnet$sdram_shift_clk -> posedge $glbnet$host_clk`). The
-checker therefore compares the cross-clock pairs of the critical path list with those it
-saw and fails on any pair it could not check. Paths through a dual-clock block RAM do not
+The first of these was not planted. pin_demo shows the PLL lock bits on the LEDs through a
+host_clk register, and the check caught it. Paths through a dual-clock block RAM do not
 appear at all, because nextpnr does not time from one port of a DP16KD to the other.
 
 ## set_false_path
