@@ -89,8 +89,9 @@ The speed 8 timing database gives a least clock-to-output of 0.328 ns (a slice f
 and a largest hold time of 0.323 ns (DP16KD write enable). With the clock network taken as
 skew-free, as nextpnr models it, no register-to-register path in one domain can break hold.
 `timing_check.py` still computes a bound on every run. It takes the least routed arrival at
-every same-clock or related-clock endpoint and subtracts the largest hold time. The bound
-was +0.316 ns in pin_demo. Real skew on the global network and between two outputs of one
+every register input other than a synchronizer and subtracts the largest hold time. The
+bound was +0.316 ns in pin_demo and +0.090 ns on the first device run, at a block RAM
+address input. Real skew on the global network and between two outputs of one
 PLL is not in this model and stays unchecked.
 
 ## Bounding crossings
