@@ -67,7 +67,9 @@ seeds: $(SYNTH)/$(TOP).json $(LPF)
 seed-%:
 	$(MAKE) pnr SEED=$*
 
-bitstream: pnr
+# Packs the routed configuration of SEED, run after pnr
+bitstream:
+	test -f $(RUN)/$(TOP).config
 	ecppack --compress $(RUN)/$(TOP).config $(RUN)/$(TOP).bit
 
 # Out-of-context timing of one unit

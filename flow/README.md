@@ -17,7 +17,7 @@ judges only each clock on its own (see `runs/nextpnr-facts.md`).
 | `make pack` | nextpnr packing only, for CI | under 1 min after synthesis |
 | `make pnr SEED=n` | place and route of one seed into `build/flow/pnr/seed<n>/`, with the PNG and `timing.txt` | see the run records |
 | `make seeds` | seeds 1 to 4 side by side and `build/flow/pnr/seeds.md` | as one seed, four cores |
-| `make bitstream SEED=n` | `pnr`, then ecppack | |
+| `make bitstream SEED=n` | ecppack of the routed configuration that `pnr` left for that seed | 4 s |
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context, every clock at FREQ, or per clock from `SDC=file` | under 1 min for most units |
 | `make facts` | the small designs behind `runs/nextpnr-facts.md`, and the checks that `timing_check.py` rejects pin_demo's unsynchronized paths and a clock table with a wrong frequency | about 30 s |
 
