@@ -4,7 +4,7 @@ package color_pkg;
   // Unit latencies in processing clocks, input pair to output pair
   localparam int LINEARIZE_LATENCY = 21;
   localparam int TONE_LATENCY      = 19;
-  localparam int GAMUT_LATENCY     = 24;
+  localparam int GAMUT_LATENCY     = 29;
 
   // Canonical signed digit of c at bit position i (-1, 0 or +1)
   function automatic int csd_digit(input longint c, input int i);

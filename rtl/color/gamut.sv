@@ -238,45 +238,69 @@ module gamut
       positive_divisor <= 17'(max_limit) - 17'(luminance);
     end
 
-    // Reciprocal addresses from the leading one of each divisor
-    logic [1:0][4:0] divisor_lead;
+    // Leading one of each divisor, then the reciprocal address below it
+    logic [1:0][16:0] divisor;
+    logic [1:0][4:0]  divisor_lead;
 
     always_ff @(posedge clk) begin
-      logic [16:0] divisor [2];
-      divisor[0] = negative_divisor;
-      divisor[1] = positive_divisor;
+      logic [16:0] operand [2];
+      operand[0] = negative_divisor;
+      operand[1] = positive_divisor;
       for (int l = 0; l < 2; l++) begin
-        int lead;
-        lead = 0;
-        for (int i = 0; i < 17; i++) if (divisor[l][i]) lead = i;
-        divisor_lead[l] <= 5'(lead);
-        reciprocal_address[l][p] <= 10'((27'(divisor[l]) << 10) >> lead);
+        divisor_lead[l] <= '0;
+        for (int i = 0; i < 17; i++) if (operand[l][i]) divisor_lead[l] <= 5'(i);
+        divisor[l] <= operand[l];
       end
     end
 
-    // Quotient products
-    logic [1:0][17:0] numerator_wait;
-    logic [1:0][4:0]  lead_wait;
-    logic [1:0][29:0] quotient_product;
-    logic [1:0][4:0]  lead_product;
-
-    logic [1:0][17:0] numerator_read;
+    logic [1:0][4:0] lead_address;
 
     always_ff @(posedge clk) begin
-      numerator_wait[0] <= negative_numerator;
-      numerator_wait[1] <= positive_numerator;
-      numerator_read <= numerator_wait;
-      lead_wait <= divisor_lead;
+      for (int l = 0; l < 2; l++)
+        reciprocal_address[l][p] <= 10'((27'(divisor[l]) << 10) >> divisor_lead[l]);
+      lead_address <= divisor_lead;
+    end
+
+    // Quotient products
+    logic [1:0][17:0] numerator_lead, numerator_address, numerator_read;
+    logic [1:0][4:0]  lead_read, lead_product;
+    logic [1:0][29:0] quotient_product;
+
+    always_ff @(posedge clk) begin
+      numerator_lead[0] <= negative_numerator;
+      numerator_lead[1] <= positive_numerator;
+      numerator_address <= numerator_lead;
+      numerator_read <= numerator_address;
+      lead_read <= lead_address;
     end
 
     always_ff @(posedge clk) begin
       for (int l = 0; l < 2; l++)
         quotient_product[l] <= 30'(numerator_read[l]) * 30'(reciprocal_data[l][p]);
-      lead_product <= lead_wait;
+      lead_product <= lead_read;
+    end
+
+    // Quotients, rounded up, shifted down and held at 4095
+    logic [1:0][29:0] quotient_rounded;
+    logic [1:0][4:0]  lead_rounded;
+    logic [1:0][11:0] quotient;
+
+    always_ff @(posedge clk) begin
+      for (int l = 0; l < 2; l++)
+        quotient_rounded[l] <= quotient_product[l] + ((30'd2 << lead_product[l]) - 30'd1);
+      lead_rounded <= lead_product;
+    end
+
+    always_ff @(posedge clk) begin
+      for (int l = 0; l < 2; l++) begin
+        logic [29:0] shifted;
+        shifted = quotient_rounded[l] >> (lead_rounded[l] + 5'd1);
+        quotient[l] <= (shifted > 30'd4095) ? 12'd4095 : shifted[11:0];
+      end
     end
 
     // Flags and operands kept beside the quotients
-    localparam int QUOTIENT_WAIT = 3;
+    localparam int QUOTIENT_WAIT = 6;
 
     logic [2:0][15:0] primary_quotient;
     logic [15:0]      luminance_quotient;
@@ -306,14 +330,11 @@ module gamut
     logic             zero_gain;
 
     always_ff @(posedge clk) begin
-      logic [29:0] quotient [2];
       logic [11:0] limited;
-      for (int l = 0; l < 2; l++)
-        quotient[l] = (quotient_product[l] + ((30'd2 << lead_product[l]) - 30'd1)) >> (lead_product[l] + 5'd1);
       limited = gain;
-      if (!negative_free_quotient && quotient[0] < 30'(limited)) limited = 12'(quotient[0]);
+      if (!negative_free_quotient && quotient[0] < limited) limited = quotient[0];
       if (positive_zero_quotient && !positive_free_quotient) limited = '0;
-      else if (!positive_free_quotient && quotient[1] < 30'(limited)) limited = 12'(quotient[1]);
+      else if (!positive_free_quotient && quotient[1] < limited) limited = quotient[1];
       chroma <= limited;
       primary_gain <= primary_quotient;
       luminance_gain <= luminance_quotient;
@@ -341,6 +362,20 @@ module gamut
       zero_chroma <= zero_gain;
     end
 
+    logic signed [2:0][20:0] spread_gain;
+    logic [15:0]             luminance_spread;
+    logic [17:0]             ceiling_spread;
+    logic [4:0]              exponent_spread;
+    logic                    zero_spread;
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) spread_gain[c] <= 21'((signed'(chroma_product[c]) + 30'sd512) >>> 10);
+      luminance_spread <= luminance_chroma;
+      ceiling_spread <= ceiling;
+      exponent_spread <= exponent_chroma;
+      zero_spread <= zero_chroma;
+    end
+
     logic [2:0][17:0] expanded;
     logic [4:0]       exponent_expanded;
     logic             zero_expanded;
@@ -348,30 +383,44 @@ module gamut
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
         logic signed [20:0] value;
-        value = 21'(luminance_chroma) + 21'((signed'(chroma_product[c]) + 30'sd512) >>> 10);
-        if (value < 0)                        expanded[c] <= '0;
-        else if (value > 21'(ceiling))        expanded[c] <= ceiling;
-        else                                  expanded[c] <= value[17:0];
+        value = 21'(luminance_spread) + signed'(spread_gain[c]);
+        if (value < 0)                       expanded[c] <= '0;
+        else if (value > 21'(ceiling_spread)) expanded[c] <= ceiling_spread;
+        else                                 expanded[c] <= value[17:0];
       end
-      exponent_expanded <= exponent_chroma;
-      zero_expanded <= zero_chroma;
+      exponent_expanded <= exponent_spread;
+      zero_expanded <= zero_spread;
     end
 
-    // Table index from the binade and top mantissa bits
+    // Leading one of each component, then the table index from the binade and the bits below
+    logic [2:0][17:0] expanded_lead;
+    logic [2:0][4:0]  lead;
+    logic [2:0]       empty;
+    logic [4:0]       exponent_lead;
+    logic             zero_lead;
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) begin
+        lead[c] <= '0;
+        for (int i = 0; i < 18; i++) if (expanded[c][i]) lead[c] <= 5'(i);
+        empty[c] <= expanded[c] == '0;
+      end
+      expanded_lead <= expanded;
+      exponent_lead <= exponent_expanded;
+      zero_lead <= zero_expanded;
+    end
+
     logic [2:0][9:0] index;
     logic [2:0][7:0] fraction;
     logic [2:0]      black;
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
-        int lead;
         logic signed [6:0] binade;
         logic [16:0] below;
-        lead = 0;
-        for (int i = 0; i < 18; i++) if (expanded[c][i]) lead = i;
-        binade = 7'(lead) + 7'(exponent_expanded) - 7'sd14;
-        below = 17'(35'(expanded[c]) << (17 - lead));
-        black[c] <= zero_expanded || expanded[c] == '0 || binade < 0;
+        binade = 7'(lead[c]) + 7'(exponent_lead) - 7'sd14;
+        below = 17'(35'(expanded_lead[c]) << (5'd17 - lead[c]));
+        black[c] <= zero_lead || empty[c] || binade < 0;
         index[c] <= (binade > 7'sd31) ? 10'd1023 : {binade[4:0], below[16:12]};
         fraction[c] <= 8'(below >> 4);
       end
@@ -482,7 +531,7 @@ module gamut
     always_ff @(posedge clk) for (int c = 0; c < 3; c++) product[c] <= term[c];
 
     always_ff @(posedge clk) begin
-      part <= product[0] + product[1];
+      part <= product[0] + product[1] + 37'sd8388608;
       last <= product[2];
     end
 
@@ -514,8 +563,8 @@ module gamut
   always_ff @(posedge clk) for (int t = 0; t < 4; t++) chroma_product[t] <= chroma_term[t];
 
   always_ff @(posedge clk) begin
-    sum_b <= 37'(chroma_product[0] + chroma_product[1]);
-    sum_r <= 37'(chroma_product[2] + chroma_product[3]);
+    sum_b <= 37'(chroma_product[0] + chroma_product[1] + 39'sd16777216);
+    sum_r <= 37'(chroma_product[2] + chroma_product[3] + 39'sd16777216);
   end
 
   // Codes
@@ -527,9 +576,9 @@ module gamut
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++)
-      pixels_out.y[p] <= clamp_code(14'sd64 + 14'((signed'(sum_y[p]) + 37'sd8388608) >>> 24));
-    pixels_out.cb <= clamp_code(14'sd512 + 14'((sum_b + 37'sd16777216) >>> 25));
-    pixels_out.cr <= clamp_code(14'sd512 + 14'((sum_r + 37'sd16777216) >>> 25));
+      pixels_out.y[p] <= clamp_code(14'sd64 + 14'(signed'(sum_y[p]) >>> 24));
+    pixels_out.cb <= clamp_code(14'sd512 + 14'(sum_b >>> 25));
+    pixels_out.cr <= clamp_code(14'sd512 + 14'(sum_r >>> 25));
   end
 
 endmodule
