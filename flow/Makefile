@@ -27,9 +27,12 @@ UNITS := $(BUILD)/units
 
 units: $(UNITS)/units.md
 
-$(UNITS)/units.md: $(RTL) $(ROOT)/$(FILES) synth_units.tcl units.csv unit_report.py $(SYNTH)/$(TOP).json
+# Both syntheses run side by side with make -j2
+$(UNITS)/$(TOP).units.json: $(RTL) $(ROOT)/$(FILES) synth_units.tcl
 	mkdir -p $(UNITS)
 	cd $(ROOT) && TOP=$(TOP) FILES=$(FILES) OUT=$(UNITS) yosys -q -l $(UNITS)/yosys.log -c flow/synth_units.tcl
+
+$(UNITS)/units.md: $(UNITS)/$(TOP).units.json $(SYNTH)/$(TOP).json units.csv unit_report.py
 	$(PYTHON) unit_report.py $(UNITS)/$(TOP).units.json units.csv --top $(TOP) --flat $(SYNTH)/$(TOP).json --output $@
 
 $(LPF): $(ROOT)/pins/pins.csv $(ROOT)/pins/gen_lpf.py
