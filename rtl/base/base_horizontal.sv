@@ -1,0 +1,276 @@
+// Half-resolution sample, causal and anti-causal passes, and the 2:1 decimation.
+//
+// The causal pass runs on each line as it arrives and stores the sample and its
+// residual. At the end of the line the anti-causal pass reads the line back in
+// reverse, averages the two passes and emits one pair sum per quarter column.
+// One line buffer serves both passes because every other line is stored in
+// reverse address order, so the backward read of a line always stays ahead
+// of the forward write of the next one.
+module base_horizontal
+  import itm_pkg::*;
+#(
+  parameter string TABLE_DIR = "rtl/tables"
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic [9:0]         half_width,
+  input  logic               live,
+
+  input  logic               pair_frame,
+  input  logic               pair_first,
+  input  logic               pair_last,
+  input  logic               pair_active,
+  input  log16_t [1:0]       pair_logy,
+
+  output logic               column_valid,
+  output logic               column_first,
+  output logic [8:0]         column_index,
+  output logic signed [13:0] column_sum,
+  output logic [10:0]        column_line,
+
+  input  logic               range_wr,
+  input  logic [10:0]        range_addr,
+  input  logic [8:0]         range_data,
+  input  logic               range_live,
+  input  logic               side_read,
+  input  logic [10:0]        side_index,
+  output logic signed [8:0]  side_residual
+);
+
+  // Half-resolution sample
+  logic  sample_valid, sample_first, sample_last, sample_frame;
+  logh_t sample;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sample_valid <= 1'b0;
+      sample_first <= 1'b0;
+      sample_last  <= 1'b0;
+      sample_frame <= 1'b0;
+    end else begin
+      sample_valid <= pair_active;
+      sample_first <= pair_active & (pair_first | pair_frame);
+      sample_last  <= pair_active & pair_last;
+      sample_frame <= pair_active & pair_frame;
+    end
+
+  always_ff @(posedge clk) begin
+    logic signed [16:0] pair_total;
+    pair_total = 17'(pair_logy[0]) + 17'(pair_logy[1]) + 17'sd8;
+    sample <= logh_t'(pair_total >>> 4);
+  end
+
+  // Range table writes
+  // A write waits in table_pending while the vertical pass holds port A. The
+  // vertical pass reads at most every other clock, so a write strobe two or
+  // more clocks after the previous one never finds the register full.
+  logic        table_pending, table_write, table_half, pending_half;
+  logic [10:0] pending_address;
+  logic [8:0]  pending_data;
+
+  assign table_write = table_pending & !side_read;
+  assign table_half  = pending_half;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) table_pending <= 1'b0;
+    else     table_pending <= range_wr | (table_pending & side_read);
+
+  always_ff @(posedge clk)
+    if (range_wr) begin
+      pending_half    <= ~range_live;
+      pending_address <= range_addr;
+      pending_data    <= range_data;
+    end
+
+  // Causal pass
+  // Only the anti-causal table serves the vertical pass.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [8:0] causal_side_residual;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic              causal_valid;
+  logh_t             causal_sample;
+  logic signed [8:0] causal_residual;
+  logic [1:0]        first_delay, last_delay, frame_delay;
+
+  base_recursion #(.TABLE_DIR(TABLE_DIR)) u_causal (
+    .clk             (clk),
+    .live            (live),
+    .sample_valid    (sample_valid),
+    .sample_first    (sample_first),
+    .sample          (sample),
+    .residual_valid  (causal_valid),
+    .residual_sample (causal_sample),
+    .residual        (causal_residual),
+    .table_write     (table_write),
+    .table_half      (table_half),
+    .table_address   (pending_address),
+    .table_data      (pending_data),
+    .side_index      (11'd0),
+    .side_residual   (causal_side_residual)
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      first_delay <= '0;
+      last_delay  <= '0;
+      frame_delay <= '0;
+    end else begin
+      first_delay <= {first_delay[0], sample_first};
+      last_delay  <= {last_delay[0], sample_last};
+      frame_delay <= {frame_delay[0], sample_frame};
+    end
+
+  // Line store
+  (* no_rw_check *) logic [21:0] line_store [0:1023];
+
+  logic        write_reverse;
+  logic [9:0]  write_count, write_position, write_address;
+  logic [10:0] write_line;
+
+  assign write_position = first_delay[1] ? 10'd0 : write_count;
+  assign write_address  = write_reverse ? half_width - 10'd1 - write_position : write_position;
+
+  always_ff @(posedge clk)
+    if (causal_valid) line_store[write_address] <= {causal_sample, causal_residual};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_count   <= '0;
+      write_reverse <= 1'b0;
+      write_line    <= '0;
+    end else if (causal_valid) begin
+      write_count <= write_position + 10'd1;
+      if (last_delay[1]) write_reverse <= ~write_reverse;
+      if (frame_delay[1])     write_line <= {10'd0, last_delay[1]};
+      else if (last_delay[1]) write_line <= write_line + 11'd1;
+    end
+
+  // Backward read
+  logic        read_active, read_reverse;
+  logic [9:0]  read_count;
+  logic [10:0] read_line;
+  logic [9:0]  read_address;
+  logic        stored_valid, stored_first;
+
+  assign read_address = read_reverse ? read_count : half_width - 10'd1 - read_count;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      read_active  <= 1'b0;
+      read_reverse <= 1'b0;
+      read_count   <= '0;
+      read_line    <= '0;
+      stored_valid <= 1'b0;
+      stored_first <= 1'b0;
+    end else begin
+      stored_valid <= read_active;
+      stored_first <= read_active & (read_count == '0);
+
+      if (causal_valid && last_delay[1]) begin
+        read_active  <= 1'b1;
+        read_reverse <= write_reverse;
+        read_count   <= '0;
+        read_line    <= frame_delay[1] ? 11'd0 : write_line;
+      end else if (read_active) begin
+        read_count <= read_count + 10'd1;
+        if (read_count == half_width - 10'd1) read_active <= 1'b0;
+      end
+    end
+
+  logic [21:0] stored;
+
+  always_ff @(posedge clk) stored <= line_store[read_address];
+
+  // Anti-causal pass
+  logic              anti_valid;
+  logh_t             anti_sample;
+  logic signed [8:0] anti_residual;
+  logic signed [8:0] causal_delay [2];
+  logic [1:0]        anti_first_delay;
+
+  base_recursion #(.TABLE_DIR(TABLE_DIR)) u_anticausal (
+    .clk             (clk),
+    .live            (live),
+    .sample_valid    (stored_valid),
+    .sample_first    (stored_first),
+    .sample          (stored[21:9]),
+    .residual_valid  (anti_valid),
+    .residual_sample (anti_sample),
+    .residual        (anti_residual),
+    .table_write     (table_write),
+    .table_half      (table_half),
+    .table_address   (pending_address),
+    .table_data      (pending_data),
+    .side_index      (side_index),
+    .side_residual   (side_residual)
+  );
+
+  always_ff @(posedge clk) begin
+    causal_delay[0] <= stored[8:0];
+    causal_delay[1] <= causal_delay[0];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) anti_first_delay <= '0;
+    else     anti_first_delay <= {anti_first_delay[0], stored_first};
+
+  // Mean of the passes
+  // (yc + ya + 1) >>> 1 with yc = x - ec and ya = x - ea, and since 2x is even
+  // this is x + ((1 - ec - ea) >>> 1).
+  logic        mean_valid, mean_first;
+  logh_t       mean;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      mean_valid <= 1'b0;
+      mean_first <= 1'b0;
+    end else begin
+      mean_valid <= anti_valid;
+      mean_first <= anti_valid & anti_first_delay[1];
+    end
+
+  always_ff @(posedge clk) begin
+    logic signed [10:0] correction;
+    correction = 11'sd1 - 11'(causal_delay[1]) - 11'(anti_residual);
+    mean <= anti_sample + logh_t'(13'(correction) >>> 1);
+  end
+
+  // Pair sums
+  // The backward read starts at the odd sample P - 1, so odd samples open a
+  // quarter column and even samples close it.
+  logic  odd_phase, first_pending;
+  logh_t odd_mean;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      odd_phase     <= 1'b1;
+      first_pending <= 1'b0;
+      column_valid  <= 1'b0;
+      column_first  <= 1'b0;
+      column_index  <= '0;
+      column_line   <= '0;
+    end else begin
+      column_valid <= 1'b0;
+      column_first <= 1'b0;
+      if (mean_valid) begin
+        odd_phase <= mean_first ? 1'b0 : ~odd_phase;
+        if (mean_first) begin
+          first_pending <= 1'b1;
+          column_index  <= half_width[9:1];
+          column_line   <= read_line;
+        end
+        if (!mean_first && !odd_phase) begin
+          column_valid  <= 1'b1;
+          column_first  <= first_pending;
+          first_pending <= 1'b0;
+          column_index  <= column_index - 9'd1;
+        end
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (mean_valid && (mean_first || odd_phase)) odd_mean <= mean;
+    if (mean_valid && !mean_first && !odd_phase) column_sum <= 14'(mean) + 14'(odd_mean);
+  end
+
+endmodule
