@@ -1,8 +1,9 @@
 // Two-port table in one block RAM, loaded at configuration
 module color_rom #(
-  parameter int    ADDR_BITS = 10,
-  parameter int    DATA_BITS = 18,
-  parameter string FILE      = ""
+  parameter int ADDR_BITS = 10,
+  parameter int DATA_BITS = 18,
+  parameter     DIR       = "rtl/tables",
+  parameter     NAME      = ""
 ) (
   input  logic                 clk,
   input  logic [ADDR_BITS-1:0] addr_a,
@@ -13,7 +14,7 @@ module color_rom #(
 
   logic [DATA_BITS-1:0] mem [2**ADDR_BITS];
 
-  initial $readmemh(FILE, mem);
+  initial $readmemh({DIR, "/", NAME}, mem);
 
   always_ff @(posedge clk) begin
     data_a <= mem[addr_a];

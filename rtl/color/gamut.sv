@@ -7,8 +7,8 @@ module gamut
   import itm_pkg::*;
   import color_pkg::*;
 #(
-  parameter string TABLE_DIR = "rtl/tables",
-  parameter string BANK_DIR  = "rtl/color/tables"
+  parameter TABLE_DIR = "rtl/tables",
+  parameter BANK_DIR  = "rtl/color/tables"
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -91,9 +91,11 @@ module gamut
       logic [4:0]  distance;
       logic [20:0] peak_wide;
       for (int c = 0; c < 3; c++) begin
-        distance = exponent_max - rgb[c][14:10];
-        if (rgb[c][14:10] == 5'd0 || distance > 5'd15) aligned[c] <= '0;
-        else aligned[c] <= {1'b1, rgb[c][9:0], 5'd0} >> distance;
+        logic [14:0] component;
+        component = rgb[c];
+        distance = exponent_max - component[14:10];
+        if (component[14:10] == 5'd0 || distance > 5'd15) aligned[c] <= '0;
+        else aligned[c] <= {1'b1, component[9:0], 5'd0} >> distance;
       end
       if (exponent_max >= peak_exponent) begin
         peak <= 19'({1'b1, peak_mantissa, 5'd0} >> (exponent_max - peak_exponent));
@@ -256,8 +258,8 @@ module gamut
     logic [1:0][4:0] lead_address;
 
     always_ff @(posedge clk) begin
-      for (int l = 0; l < 2; l++)
-        reciprocal_address[l][p] <= 10'((27'(divisor[l]) << 10) >> divisor_lead[l]);
+      reciprocal_address[0][p] <= 10'((27'(divisor[0]) << 10) >> divisor_lead[0]);
+      reciprocal_address[1][p] <= 10'((27'(divisor[1]) << 10) >> divisor_lead[1]);
       lead_address <= divisor_lead;
     end
 
@@ -275,8 +277,8 @@ module gamut
     end
 
     always_ff @(posedge clk) begin
-      for (int l = 0; l < 2; l++)
-        quotient_product[l] <= 30'(numerator_read[l]) * 30'(reciprocal_data[l][p]);
+      quotient_product[0] <= 30'(numerator_read[0]) * 30'(reciprocal_data[0][p]);
+      quotient_product[1] <= 30'(numerator_read[1]) * 30'(reciprocal_data[1][p]);
       lead_product <= lead_read;
     end
 
@@ -401,9 +403,11 @@ module gamut
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
+        logic [17:0] component;
+        component = expanded[c];
         lead[c] <= '0;
-        for (int i = 0; i < 18; i++) if (expanded[c][i]) lead[c] <= 5'(i);
-        empty[c] <= expanded[c] == '0;
+        for (int i = 0; i < 18; i++) if (component[i]) lead[c] <= 5'(i);
+        empty[c] <= component == '0;
       end
       expanded_lead <= expanded;
       exponent_lead <= exponent_expanded;
@@ -418,8 +422,10 @@ module gamut
       for (int c = 0; c < 3; c++) begin
         logic signed [6:0] binade;
         logic [16:0] below;
-        binade = 7'(lead[c]) + 7'(exponent_lead) - 7'sd14;
-        below = 17'(35'(expanded_lead[c]) << (5'd17 - lead[c]));
+        logic [4:0]  position;
+        position = lead[c];
+        binade = 7'(position) + 7'(exponent_lead) - 7'sd14;
+        below = 17'(35'(expanded_lead[c]) << (5'd17 - position));
         black[c] <= zero_lead || empty[c] || binade < 0;
         index[c] <= (binade > 7'sd31) ? 10'd1023 : {binade[4:0], below[16:12]};
         fraction[c] <= 8'(below >> 4);
@@ -429,8 +435,10 @@ module gamut
     // Even and odd banks hold entries i and i + 1 in one read
     always_comb begin
       for (int c = 0; c < 3; c++) begin
-        even_address[p][c] = {hlg_live, 9'((index[c] + 10'd1) >> 1)};
-        odd_address[p][c]  = {hlg_live, index[c][9:1]};
+        logic [9:0] entry_index;
+        entry_index = index[c];
+        even_address[p][c] = {hlg_live, 9'((entry_index + 10'd1) >> 1)};
+        odd_address[p][c]  = {hlg_live, 9'(entry_index >> 1)};
       end
     end
 
@@ -450,9 +458,11 @@ module gamut
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
-        if (index_read[c][0]) begin
+        logic [9:0] entry_index;
+        entry_index = index_read[c];
+        if (entry_index[0]) begin
           entry[c] <= odd_entry[p][c];
-          entry_next[c] <= (index_read[c] == 10'd1023) ? odd_entry[p][c] : even_entry[p][c];
+          entry_next[c] <= (entry_index == 10'd1023) ? odd_entry[p][c] : even_entry[p][c];
         end else begin
           entry[c] <= even_entry[p][c];
           entry_next[c] <= odd_entry[p][c];
@@ -485,7 +495,7 @@ module gamut
 
   // Reciprocal tables, one per limit, both pixels on its two ports
   for (genvar l = 0; l < 2; l++) begin : g_reciprocal
-    color_rom #(.ADDR_BITS(10), .DATA_BITS(12), .FILE({TABLE_DIR, "/recip.hex"})) u_rom (
+    color_rom #(.ADDR_BITS(10), .DATA_BITS(12), .DIR(TABLE_DIR), .NAME("recip.hex")) u_rom (
       .clk,
       .addr_a(reciprocal_address[l][0]),
       .addr_b(reciprocal_address[l][1]),
@@ -496,7 +506,7 @@ module gamut
 
   // Transfer banks, one even and one odd per component, both pixels on their two ports
   for (genvar c = 0; c < 3; c++) begin : g_transfer
-    color_rom #(.ADDR_BITS(10), .DATA_BITS(17), .FILE({BANK_DIR, "/transfer_even.hex"})) u_even (
+    color_rom #(.ADDR_BITS(10), .DATA_BITS(17), .DIR(BANK_DIR), .NAME("transfer_even.hex")) u_even (
       .clk,
       .addr_a(even_address[0][c]),
       .addr_b(even_address[1][c]),
@@ -504,7 +514,7 @@ module gamut
       .data_b(even_entry[1][c])
     );
 
-    color_rom #(.ADDR_BITS(10), .DATA_BITS(17), .FILE({BANK_DIR, "/transfer_odd.hex"})) u_odd (
+    color_rom #(.ADDR_BITS(10), .DATA_BITS(17), .DIR(BANK_DIR), .NAME("transfer_odd.hex")) u_odd (
       .clk,
       .addr_a(odd_address[0][c]),
       .addr_b(odd_address[1][c]),
@@ -575,8 +585,8 @@ module gamut
   endfunction
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++)
-      pixels_out.y[p] <= clamp_code(14'sd64 + 14'(signed'(sum_y[p]) >>> 24));
+    pixels_out.y[0] <= clamp_code(14'sd64 + 14'(signed'(sum_y[0]) >>> 24));
+    pixels_out.y[1] <= clamp_code(14'sd64 + 14'(signed'(sum_y[1]) >>> 24));
     pixels_out.cb <= clamp_code(14'sd512 + 14'(sum_b >>> 25));
     pixels_out.cr <= clamp_code(14'sd512 + 14'(sum_r >>> 25));
   end

@@ -7,7 +7,7 @@ module linearize
   import itm_pkg::*;
   import color_pkg::*;
 #(
-  parameter string TABLE_DIR = "rtl/tables"
+  parameter TABLE_DIR = "rtl/tables"
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -96,7 +96,7 @@ module linearize
     logic [2:0][14:0] low, high;
 
     for (genvar c = 0; c < 3; c++) begin : g_inverse
-      color_rom #(.ADDR_BITS(10), .DATA_BITS(15), .FILE({TABLE_DIR, "/bt1886_lf15.hex"})) u_rom (
+      color_rom #(.ADDR_BITS(10), .DATA_BITS(15), .DIR(TABLE_DIR), .NAME("bt1886_lf15.hex")) u_rom (
         .clk,
         .addr_a(index[c]),
         .addr_b(index_next[c]),
@@ -122,12 +122,15 @@ module linearize
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
-        logic [4:0] distance;
-        distance = high_table[c][14:10] - low_table[c][14:10];
-        if (low_table[c][14:10] == 5'd0 || distance > 5'd14) low_aligned[c] <= '0;
-        else low_aligned[c] <= {1'b1, low_table[c][9:0], 4'd0} >> distance;
-        high_aligned[c] <= {1'b1, high_table[c][9:0], 4'd0};
-        exponent_high[c] <= high_table[c][14:10];
+        logic [14:0] below, above;
+        logic [4:0]  distance;
+        below = low_table[c];
+        above = high_table[c];
+        distance = above[14:10] - below[14:10];
+        if (below[14:10] == 5'd0 || distance > 5'd14) low_aligned[c] <= '0;
+        else low_aligned[c] <= {1'b1, below[9:0], 4'd0} >> distance;
+        high_aligned[c] <= {1'b1, above[9:0], 4'd0};
+        exponent_high[c] <= above[14:10];
       end
       fraction_aligned <= fraction_table;
     end
@@ -152,10 +155,12 @@ module linearize
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
-        part_low[c] <= 20'(low_scaled[c]) + (fraction_rise[c][0] ? 20'(rise[c]) : 20'd0)
-                     + (fraction_rise[c][1] ? 20'(rise[c]) << 1 : 20'd0);
-        part_high[c] <= (fraction_rise[c][2] ? 20'(rise[c]) << 2 : 20'd0)
-                      + (fraction_rise[c][3] ? 20'(rise[c]) << 3 : 20'd0);
+        logic [3:0]  weight;
+        logic [19:0] step;
+        weight = fraction_rise[c];
+        step = 20'(rise[c]);
+        part_low[c] <= 20'(low_scaled[c]) + (weight[0] ? step : 20'd0) + (weight[1] ? step << 1 : 20'd0);
+        part_high[c] <= (weight[2] ? step << 2 : 20'd0) + (weight[3] ? step << 3 : 20'd0);
       end
       exponent_part <= exponent_rise;
     end
@@ -174,8 +179,10 @@ module linearize
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
+        logic [19:0] value;
+        value = mixed[c];
         lead[c] <= '0;
-        for (int i = 0; i < 20; i++) if (mixed[c][i]) lead[c] <= 5'(i);
+        for (int i = 0; i < 20; i++) if (value[i]) lead[c] <= 5'(i);
       end
       mixed_lead <= mixed;
       exponent_lead <= exponent_mixed;
@@ -226,10 +233,12 @@ module linearize
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
-        logic [4:0] distance;
-        distance = exponent_max - rgb[c][14:10];
-        if (rgb[c][14:10] == 5'd0 || distance > 5'd15) aligned[c] <= '0;
-        else aligned[c] <= {1'b1, rgb[c][9:0], 5'd0} >> distance;
+        logic [14:0] component;
+        logic [4:0]  distance;
+        component = rgb[c];
+        distance = exponent_max - component[14:10];
+        if (component[14:10] == 5'd0 || distance > 5'd15) aligned[c] <= '0;
+        else aligned[c] <= {1'b1, component[9:0], 5'd0} >> distance;
       end
       exponent_aligned <= exponent_max;
     end
@@ -305,7 +314,7 @@ module linearize
   logic [1:0][9:0]  table_log;
   logic [1:0][4:0]  exponent_log;
 
-  color_rom #(.ADDR_BITS(10), .DATA_BITS(10), .FILE({TABLE_DIR, "/log2_frac.hex"})) u_log (
+  color_rom #(.ADDR_BITS(10), .DATA_BITS(10), .DIR(TABLE_DIR), .NAME("log2_frac.hex")) u_log (
     .clk,
     .addr_a(luminance[0][9:0]),
     .addr_b(luminance[1][9:0]),
@@ -319,8 +328,8 @@ module linearize
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++)
-      logy[p] <= 16'((signed'({11'd0, exponent_log[p]}) - 16'sd25) <<< 10) + 16'(table_log[p][9:0]);
+    logy[0] <= 16'((signed'({11'd0, exponent_log[0]}) - 16'sd25) <<< 10) + 16'(table_log[0]);
+    logy[1] <= 16'((signed'({11'd0, exponent_log[1]}) - 16'sd25) <<< 10) + 16'(table_log[1]);
   end
 
   // Bus out, with the linear RGB delayed to match the luminance path

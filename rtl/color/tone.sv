@@ -7,7 +7,7 @@ module tone
   import itm_pkg::*;
   import color_pkg::*;
 #(
-  parameter string TABLE_DIR = "rtl/tables"
+  parameter TABLE_DIR = "rtl/tables"
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -167,8 +167,8 @@ module tone
       live_read <= curve_live;
       fraction_read <= fraction;
       fraction_entry <= fraction_read;
-      entry <= signed'(curve_read[live_read][0]);
-      entry_next <= signed'(curve_read[live_read][1]);
+      entry <= signed'(live_read ? curve_read[1][0] : curve_read[0][0]);
+      entry_next <= signed'(live_read ? curve_read[1][1] : curve_read[0][1]);
     end
 
     // Fraction product, shift-and-add over its four bits
@@ -242,7 +242,7 @@ module tone
   logic [1:0][9:0] exp2_fraction;
   logic [1:0][5:0] gain_integer;
 
-  color_rom #(.ADDR_BITS(10), .DATA_BITS(10), .FILE({TABLE_DIR, "/exp2_frac.hex"})) u_exp2 (
+  color_rom #(.ADDR_BITS(10), .DATA_BITS(10), .DIR(TABLE_DIR), .NAME("exp2_frac.hex")) u_exp2 (
     .clk,
     .addr_a(gain_log[0][9:0]),
     .addr_b(gain_log[1][9:0]),
@@ -251,7 +251,8 @@ module tone
   );
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) gain_integer[p] <= gain_log[p][15:10];
+    gain_integer[0] <= gain_log[0][15:10];
+    gain_integer[1] <= gain_log[1][15:10];
   end
 
   // Linear RGB brought level with the gain
@@ -260,43 +261,42 @@ module tone
   color_delay #(.WIDTH(90), .DEPTH(WAIT_STAGE + 3)) u_rgb_wait (
     .clk, .rst, .d(bus_in.rgb), .q(rgb_wait));
 
-  // Mantissa products
-  logic [1:0][2:0][21:0] mantissa_product;
-  logic [1:0][2:0][4:0]  exponent_in;
-  logic [1:0][5:0]       gain_integer_product;
+  // Mantissa products, then normalize, round and saturate
+  logic [1:0][5:0] gain_integer_product;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      for (int c = 0; c < 3; c++) begin
-        mantissa_product[p][c] <= 22'({1'b1, rgb_wait[p][c][9:0]}) * 22'({1'b1, exp2_fraction[p]});
-        exponent_in[p][c] <= rgb_wait[p][c][14:10];
+  always_ff @(posedge clk) gain_integer_product <= gain_integer;
+
+  for (genvar p = 0; p < 2; p++) begin : g_gain
+    for (genvar c = 0; c < 3; c++) begin : g_component
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [21:0] mantissa_product;   // low bits fall below the rounding
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic [4:0]  exponent_in;
+
+      always_ff @(posedge clk) begin
+        mantissa_product <= 22'({1'b1, rgb_wait[p][c][9:0]}) * 22'({1'b1, exp2_fraction[p]});
+        exponent_in <= rgb_wait[p][c][14:10];
       end
-      gain_integer_product[p] <= gain_integer[p];
-    end
-  end
 
-  // Normalize, round and saturate
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      for (int c = 0; c < 3; c++) begin
+      always_ff @(posedge clk) begin
         /* verilator lint_off UNUSEDSIGNAL */
         logic [11:0] mantissa;   // bit 10 is the hidden one
         /* verilator lint_on UNUSEDSIGNAL */
         logic signed [7:0] exponent;
-        exponent = 8'(exponent_in[p][c]) + 8'(signed'(gain_integer_product[p]));
-        if (mantissa_product[p][c][21]) begin
-          mantissa = 12'(mantissa_product[p][c][21:11]) + 12'(mantissa_product[p][c][10]);
+        exponent = 8'(exponent_in) + 8'(signed'(gain_integer_product[p]));
+        if (mantissa_product[21]) begin
+          mantissa = 12'(mantissa_product[21:11]) + 12'(mantissa_product[10]);
           exponent = exponent + 8'sd1;
         end else begin
-          mantissa = 12'(mantissa_product[p][c][20:10]) + 12'(mantissa_product[p][c][9]);
+          mantissa = 12'(mantissa_product[20:10]) + 12'(mantissa_product[9]);
         end
         if (mantissa[11]) begin
           mantissa = 12'd1024;
           exponent = exponent + 8'sd1;
         end
-        if (exponent_in[p][c] == 5'd0 || exponent <= 0) rgb_out[p][c] <= '0;
-        else if (exponent >= 8'sd32)                    rgb_out[p][c] <= 15'h7FFF;
-        else                                            rgb_out[p][c] <= {exponent[4:0], mantissa[9:0]};
+        if (exponent_in == 5'd0 || exponent <= 0) rgb_out[p][c] <= '0;
+        else if (exponent >= 8'sd32)              rgb_out[p][c] <= 15'h7FFF;
+        else                                      rgb_out[p][c] <= {exponent[4:0], mantissa[9:0]};
       end
     end
   end

@@ -11,9 +11,9 @@ UNITS := linearize stats tone gamut
 VERILATOR_FLAGS := --cc --exe --build -j 2 -O2 -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
   -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model -I$(CURDIR)"
 
-.PHONY: all banks $(UNITS)
+.PHONY: all banks icarus $(UNITS)
 
-all: banks $(UNITS)
+all: banks icarus $(UNITS)
 
 banks:
 	cd $(ROOT) && python3 rtl/color/split_tables.py --check
@@ -27,3 +27,10 @@ $(UNITS): %: $(MODEL_BUILD)/libitm_model.a
 	  --top-module $@_wrap -Mdir $(BUILD_DIR)/$@ \
 	  $(COMMON) $(ROOT)/rtl/color/$@.sv wrappers.sv tb_$@.cpp $(MODEL_BUILD)/libitm_model.a
 	ITM_TABLE_DIR=$(TABLE_DIR) $(BUILD_DIR)/$@/V$@_wrap
+
+# Four-state run in Icarus
+icarus:
+	mkdir -p $(BUILD_DIR)
+	cd $(ROOT) && iverilog -g2012 -o $(BUILD_DIR)/icarus_smoke $$(cat rtl/color/files.f) rtl/color/tests/icarus_smoke.sv
+	cd $(ROOT) && vvp -n $(BUILD_DIR)/icarus_smoke | tee $(BUILD_DIR)/icarus_smoke.log
+	grep -q "icarus smoke: pass" $(BUILD_DIR)/icarus_smoke.log

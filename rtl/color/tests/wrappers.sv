@@ -3,7 +3,7 @@ module linearize_wrap
   import itm_pkg::*;
   import color_pkg::*;
 #(
-  parameter string TABLE_DIR = "rtl/tables"
+  parameter TABLE_DIR = "rtl/tables"
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -64,7 +64,7 @@ module tone_wrap
   import itm_pkg::*;
   import color_pkg::*;
 #(
-  parameter string TABLE_DIR = "rtl/tables"
+  parameter TABLE_DIR = "rtl/tables"
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -120,8 +120,8 @@ module gamut_wrap
   import itm_pkg::*;
   import color_pkg::*;
 #(
-  parameter string TABLE_DIR = "rtl/tables",
-  parameter string BANK_DIR  = "rtl/color/tables"
+  parameter TABLE_DIR = "rtl/tables",
+  parameter BANK_DIR  = "rtl/color/tables"
 ) (
   input  logic        clk,
   input  logic        rst,
