@@ -245,8 +245,10 @@ module host_link
       curve_fetched <= 1'b0;
 
       case (curve_state)
+        // The register queue's last request finishes first, so that the check
+        // below covers every register write that could touch this table.
         CURVE_IDLE:
-          if (is_curve) begin
+          if (is_curve && register_state != REG_BUS) begin
             curve_tag       <= packet_tag;
             curve_command   <= packet_head[0];
             curve_kind_word <= packet_head[1];
@@ -371,7 +373,8 @@ module host_link
   assign curve_active = curve_state != CURVE_IDLE && curve_state != CURVE_ANSWER;
 
   logic curve_take;
-  assign curve_take = is_curve && curve_state == CURVE_IDLE && (packet_failed || !descriptor_ok)
+  assign curve_take = is_curve && curve_state == CURVE_IDLE && register_state != REG_BUS
+                      && (packet_failed || !descriptor_ok)
                    || curve_holding && (curve_state == CURVE_COMMIT || curve_state == CURVE_ANSWER);
 
   assign tx_request[2] = curve_state == CURVE_ANSWER && !curve_holding;

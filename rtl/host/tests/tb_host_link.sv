@@ -14,16 +14,17 @@ module tb_host_link;
   always #3.741 sdram_clk = ~sdram_clk;
 
   // Resets
-  logic       power_reset = 1;
+  logic       power_reset = 1, host_kick = 0, proc_kick = 0;
   logic [6:0] domain_reset, target_rst, target_clk, link_reset;
   logic       rst;
 
-  reset_sync u_host_reset (.clk, .rst_in(power_reset), .rst);
+  reset_sync u_host_reset (.clk, .rst_in(power_reset || host_kick), .rst);
 
   assign target_clk = {video_clk, video_clk, video_clk, video_clk, sdram_clk, video_clk, proc_clk};
 
   for (genvar d = 0; d < 7; d++) begin : domain
-    reset_sync u_reset (.clk(target_clk[d]), .rst_in(power_reset || domain_reset[d]), .rst(target_rst[d]));
+    reset_sync u_reset (.clk(target_clk[d]), .rst_in(power_reset || domain_reset[d] || d == 0 && proc_kick),
+                        .rst(target_rst[d]));
   end
 
   // Bridge model
@@ -36,6 +37,7 @@ module tb_host_link;
   logic [15:0] up [$];
   int          stall_percent = 0;
   int          stall_left = 0;
+  int          epoch = 0;
 
   pullup (i2c_scl);
   pullup (i2c_sda);
@@ -56,6 +58,12 @@ module tb_host_link;
     if (give) up.push_back(word);
     if (stall_left > 0) stall_left--;
     else if (stall_percent > 0 && $urandom_range(99) < stall_percent) stall_left = $urandom_range(6, 3);
+    // A bridge reset empties both of its FIFOs
+    if (!usb_reset_n) begin
+      down = {};
+      up = {};
+      epoch++;
+    end
     usb_rxf_n = down.size() == 0;
     usb_txe_n = stall_left > 0;
   end
@@ -152,11 +160,12 @@ module tb_host_link;
     end
   end
 
-  initial forever begin
-    repeat (frame_clocks) @(posedge proc_clk);
-    frame_start <= 1;
-    @(posedge proc_clk);
-    frame_start <= 0;
+  int   frame_count = 0;
+  logic frame_kick = 0;
+
+  always @(posedge proc_clk) begin
+    frame_count <= frame_count + 1 >= frame_clocks ? 0 : frame_count + 1;
+    frame_start <= frame_count + 1 >= frame_clocks || frame_kick;
   end
 
   // Host software
@@ -203,33 +212,45 @@ module tb_host_link;
     if (declared < 0) down.push_back(crc_of(payload) ^ (bad_payload ? 16'h0001 : 16'h0));
   endtask
 
-  // Parser of the words sent to the host
+  // Parser of the words sent to the host, restarted by a bridge reset
+  task automatic next_word(input int start, output logic [15:0] word, output logic lost);
+    wait (up.size() > 0 || epoch != start);
+    lost = epoch != start;
+    word = lost ? 16'h0 : up.pop_front();
+  endtask
+
   initial forever begin
     packet_t     packet;
     logic [15:0] header [$];
-    logic [15:0] word;
-    int          length;
-    wait (up.size() > 0);
-    word = up.pop_front();
+    logic [15:0] word, check_word;
+    logic        lost;
+    int          length, start;
+    start = epoch;
+    next_word(start, word, lost);
+    if (lost) continue;
     if (word != PKT_SYNC) begin
       fail($sformatf("word %h where a sync word was expected", word));
       continue;
     end
-    wait (up.size() >= 3);
-    header = '{up.pop_front(), up.pop_front()};
-    word = up.pop_front();
-    if (word != crc_of(header)) fail("header check of a sent packet");
+    header = {};
+    for (int i = 0; i < 3 && !lost; i++) begin
+      next_word(start, word, lost);
+      header.push_back(word);
+    end
+    if (lost) continue;
+    check_word = header.pop_back();
+    if (check_word != crc_of(header)) fail("header check of a sent packet");
     packet.kind  = header[0][15:12];
     packet.queue = header[0][11:8];
     packet.tag   = header[0][7:0];
     length = header[1];
     packet.words = {};
-    for (int i = 0; i < length; i++) begin
-      wait (up.size() > 0);
-      packet.words.push_back(up.pop_front());
+    for (int i = 0; i < length && !lost; i++) begin
+      next_word(start, word, lost);
+      packet.words.push_back(word);
     end
-    wait (up.size() > 0);
-    word = up.pop_front();
+    if (!lost) next_word(start, word, lost);
+    if (lost) continue;
     if (word != crc_of(packet.words)) fail("payload check of a sent packet");
     if (packet.kind == PT_INTERRUPT) interrupts.push_back(packet);
     else answers.push_back(packet);
@@ -292,31 +313,47 @@ module tb_host_link;
       check(data == expected, $sformatf("read %h gave %h, expected %h", address, data, expected));
   endtask
 
-  task automatic upload_curve(input int channel, input logic commit, input int seed,
+  // Tone curves get a ramp, range tables a small odd phi inside the bounds
+  task automatic upload_table(input int channel, input logic range, input logic commit, input int seed,
                               input logic [3:0] result, input logic [15:0] live,
-                              input int truncate = 0);
+                              input int truncate = 0, input int bad_entry = -1,
+                              input logic wait_answer = 1);
     packet_t answer;
     logic [15:0] payload [$];
     logic [7:0]  tag = next_tag++;
-    payload = '{16'd1, 16'(channel), 16'd0, 16'd1024, {15'd0, commit}, 16'd0, 16'd0, 16'd0};
-    for (int i = 0; i < 1024; i++) payload.push_back(16'(seed * 7 + i * 3));
+    int          count = range ? 2048 : 1024;
+    payload = '{16'd1, 16'(channel) | (range ? 16'h100 : 16'h0), 16'd0, 16'(count),
+                {15'd0, commit}, 16'd0, 16'd0, 16'd0};
+    for (int i = 0; i < count; i++) begin
+      int d = i - 1024;
+      if (!range) payload.push_back(16'(seed * 7 + i * 3));
+      else if (i == bad_entry) payload.push_back(16'd1);
+      else if (d > -64 && d < 64) payload.push_back(16'(-(d + seed) / 2));
+      else payload.push_back(16'd0);
+    end
     if (truncate > 0) begin
       while (payload.size() > truncate) void'(payload.pop_back());
-      send(PT_CONTROL, Q_CURVE, tag, payload, 1032);
+      send(PT_CONTROL, Q_CURVE, tag, payload, count + 8);
       return;
     end
     send(PT_CONTROL, Q_CURVE, tag, payload);
-    expect_answer(PT_STATUS, tag, answer, 2000000);
+    if (!wait_answer) return;
+    expect_answer(PT_STATUS, tag, answer, 4000000);
     if (answer.words.size() == 8) begin
       check(answer.words[2] == 16'(result), $sformatf("upload result %0d, expected %0d", answer.words[2], result));
       check(answer.words[3] == live, $sformatf("upload live half %0d, expected %0d", answer.words[3], live));
     end else fail("curve status of the wrong length");
   endtask
 
+  task automatic upload_curve(input int channel, input logic commit, input int seed,
+                              input logic [3:0] result, input logic [15:0] live,
+                              input int truncate = 0);
+    upload_table(channel, 0, commit, seed, result, live, truncate);
+  endtask
+
   // Tests
-  logic [31:0] value;
   packet_t     answer;
-  logic [15:0] empty [$];
+  int          stopped_entry;
 
   initial begin
     #200 power_reset = 0;
@@ -368,6 +405,21 @@ module tb_host_link;
       end
     join
     check(curve_written[2][5] == 16'(9 * 7 + 15), "queue's entry 5 kept");
+
+    $display("register write to a table after its swap, while the queue still polls");
+    frame_clocks = 1000000;
+    fork
+      upload_curve(2, 1, 10, 4'd0, 16'd0);
+      begin
+        while (!(dut.curve_state == dut.CURVE_WAIT && dut.curve_wait > 16'd900)) #10;
+        @(posedge proc_clk) frame_kick <= 1;
+        @(posedge proc_clk) frame_kick <= 0;
+        while (u_proc.curve_pending[2]) #10;
+        write_register(17'h0C000, 32'h9, RB_REJECTED);
+        check(dut.curve_state == dut.CURVE_WAIT, "queue still waiting to poll");
+      end
+    join
+    frame_clocks = 2000;
 
     $display("out-of-order load and commit rules");
     write_register(17'h0A000 + 17'd3, 32'h1, RB_REJECTED);
@@ -432,6 +484,61 @@ module tb_host_link;
       check(answer.words[8 + 132 + 1] == 16'hF002, "mean of channel 2");
     end
     stall_percent = 0;
+
+    $display("range table bounds");
+    upload_table(0, 1, 1, 3, 4'd2, 16'd0, 0, 1024 + 600);
+    upload_table(0, 1, 1, 3, 4'd0, 16'd1);
+    read_register(17'h02001, 32'h2E);
+
+    $display("proc reset during a copy, then register writes continuing the load");
+    fork
+      upload_table(3, 0, 1, 4, 4'd4, 16'd0);
+      begin
+        #100000;
+        stopped_entry = u_proc.curve_next[3];
+        proc_kick = 1;
+        #200 proc_kick = 0;
+      end
+    join
+    #2000;
+    write_register(17'h0E000 + 17'(stopped_entry), 32'h5, RB_REJECTED);
+    write_register(17'h02309, 32'h1, RB_REJECTED);
+    read_register(17'h02301, 32'h0E);
+
+    $display("proc reset between the commit and the frame start");
+    frame_clocks = 200000;
+    fork
+      upload_curve(0, 1, 6, 4'd4, 16'd0);
+      begin
+        while (!u_proc.curve_armed[0]) #100;
+        #5000;
+        proc_kick = 1;
+        #200 proc_kick = 0;
+      end
+    join
+    frame_clocks = 2000;
+    #60000;
+    read_register(17'h02001, 32'h2E);
+
+    $display("host-link reset during a copy, then register writes continuing the load");
+    upload_table(2, 0, 1, 8, 4'd0, 16'd0, 0, -1, 0);
+    #100000;
+    check(curve_writes[2] > 1024, "copy under way at the host-link reset");
+    stopped_entry = u_proc.curve_next[2];
+    host_kick = 1;
+    #200 host_kick = 0;
+    wait (!rst);
+    #2000;
+    answers = {};
+    write_register(17'h0C000 + 17'(stopped_entry), 32'h5, RB_REJECTED);
+    write_register(17'h02209, 32'h1, RB_REJECTED);
+    read_register(17'h02201, 32'h0E);
+
+    $display("I2C write with no device answering");
+    write_register(17'h00402, 32'd4);
+    write_register(17'h00400, 32'h8012_3456);
+    #20000;
+    read_register(17'h00401, 32'h2);
 
     $display("domain reset");
     write_register(17'h00003, 32'h1);

@@ -1,0 +1,80 @@
+# Unit testbenches of the host link and the register crossing
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+OUT  := $(ROOT)/build/host/tests
+HOST := $(ROOT)/rtl/host
+
+COMMON := $(ROOT)/rtl/common/itm_pkg.sv $(HOST)/host_crc.sv \
+          $(ROOT)/rtl/clock/cdc_sync.sv $(ROOT)/rtl/clock/reset_sync.sv \
+          $(ROOT)/rtl/io/io_bidir_reg.sv $(ROOT)/rtl/io/io_input_reg.sv $(ROOT)/rtl/io/io_output_reg.sv
+LINK   := $(HOST)/event_cross.sv $(HOST)/host_bridge.sv $(HOST)/host_rx.sv $(HOST)/host_tx.sv \
+          $(HOST)/host_i2c.sv $(HOST)/host_link.sv $(HOST)/proc_regs.sv
+
+# Verilator splits large timing code into files that then miss a fork's state,
+# so the testbenches are built unsplit.
+VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+             --output-split 0 --output-split-cfuncs 0 -j 2
+
+# Planted bugs: name, file, sed expression; each must make its testbench fail
+PLANT_ready   := reg_cdc.sv|s/if (!request_seen) target_ready/if (request_seen || !request_seen) target_ready/
+PLANT_owner   := host_link.sv|s/assign register_blocked = curve_active/assign register_blocked = !curve_active \&\& curve_active/
+PLANT_discard := proc_regs.sv|s/if (link_reset) begin/if (link_reset \&\& !link_reset) begin/
+PLANTS := ready owner discard
+BENCH_ready   := reg_cdc
+BENCH_owner   := host_link
+BENCH_discard := host_link
+
+.PHONY: test lint planted clean
+test: $(OUT)/reg_cdc.pass $(OUT)/host_link.pass
+planted: $(PLANTS:%=$(OUT)/planted_%.pass)
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(COMMON) $(HOST)/reg_cdc.sv $(LINK) --top-module host_link
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(ROOT)/rtl/common/itm_pkg.sv $(HOST)/proc_regs.sv --top-module proc_regs
+
+# A run passes only on its closing line with nothing failed
+define judge
+	timeout 600 $(1) > $(2) 2>&1; status=$$?; tail -n 3 $(2); \
+	line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(2) | tail -n 1); \
+	if [ $$status -ne 0 ] || [ -z "$$line" ] || ! echo "$$line" | grep -q ', 0 failed$$'; then \
+	  echo "FAIL $(2)"; exit 1; fi
+endef
+
+$(OUT)/reg_cdc/Vtb_reg_cdc: $(COMMON) $(HOST)/reg_cdc.sv target_model.sv tb_reg_cdc.sv
+	@mkdir -p $(OUT)
+	$(VERILATOR) --top-module tb_reg_cdc -Mdir $(OUT)/reg_cdc $^ > $(OUT)/reg_cdc.build.log 2>&1 || (tail -20 $(OUT)/reg_cdc.build.log; exit 1)
+
+$(OUT)/host_link/Vtb_host_link: $(COMMON) $(HOST)/reg_cdc.sv $(LINK) target_model.sv tb_host_link.sv
+	@mkdir -p $(OUT)
+	$(VERILATOR) --top-module tb_host_link -Mdir $(OUT)/host_link $^ > $(OUT)/host_link.build.log 2>&1 || (tail -20 $(OUT)/host_link.build.log; exit 1)
+
+$(OUT)/reg_cdc.pass: $(OUT)/reg_cdc/Vtb_reg_cdc
+	@rm -f $@
+	$(call judge,$<,$(OUT)/reg_cdc.log)
+	@touch $@
+
+$(OUT)/host_link.pass: $(OUT)/host_link/Vtb_host_link
+	@rm -f $@
+	$(call judge,$<,$(OUT)/host_link.log)
+	@touch $@
+
+# Each planted copy is built from the sources with one file replaced
+$(OUT)/planted_%.pass: $(COMMON) $(HOST)/reg_cdc.sv $(LINK) target_model.sv tb_reg_cdc.sv tb_host_link.sv
+	@rm -f $@; mkdir -p $(OUT)/planted_$*
+	plant='$(PLANT_$*)'; file=$${plant%%|*}; expression=$${plant#*|}; \
+	sed "$$expression" $(HOST)/$$file > $(OUT)/planted_$*/$$file; \
+	if cmp -s $(HOST)/$$file $(OUT)/planted_$*/$$file; then echo "planted $* did not apply"; exit 1; fi; \
+	sources=""; for source in $(COMMON) $(HOST)/reg_cdc.sv $(LINK) target_model.sv tb_$(BENCH_$*).sv; do \
+	  if [ "$$(basename $$source)" = "$$file" ]; then sources="$$sources $(OUT)/planted_$*/$$file"; \
+	  else sources="$$sources $$source"; fi; done; \
+	$(VERILATOR) --top-module tb_$(BENCH_$*) -Mdir $(OUT)/planted_$*/obj $$sources > $(OUT)/planted_$*/build.log 2>&1 \
+	  || (tail -20 $(OUT)/planted_$*/build.log; exit 1); \
+	timeout 600 $(OUT)/planted_$*/obj/Vtb_$(BENCH_$*) > $(OUT)/planted_$*/run.log 2>&1; \
+	line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(OUT)/planted_$*/run.log | tail -n 1); \
+	if [ -z "$$line" ] || echo "$$line" | grep -q ', 0 failed$$'; then \
+	  echo "FAIL planted $* was not caught: $$line"; exit 1; fi; \
+	echo "PASS planted $* caught: $$line"
+	@touch $@
+
+clean:
+	rm -rf $(OUT)
