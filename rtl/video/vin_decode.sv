@@ -103,9 +103,10 @@ module vin_decode
   // fan out to most of the decoder.
   // A good code away from its predicted place means the input timing has moved, and
   // it unlocks at once instead of being bridged, so the old timing writes no more pairs.
-  logic [11:0] position, candidate, active_length, line_last, eav_last;
+  logic [11:0] position, candidate_last, active_length, line_penultimate;
+  logic [11:0] eav_last;
   logic        sav_before, candidate_valid, eav_in_line;
-  logic        line_start, eav_place, at_candidate, acquire, moved;
+  logic        line_start, line_end, eav_place, at_candidate, acquire, moved;
   logic [3:0]  misses;
 
   assign acquire = ~locked & sav_seen & candidate_valid & eav_in_line & at_candidate;
@@ -114,29 +115,31 @@ module vin_decode
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       line_start   <= 1'b0;
+      line_end     <= 1'b0;
       eav_place    <= 1'b0;
       at_candidate <= 1'b0;
     end else begin
-      line_start   <= locked & (position == line_last);
+      line_start   <= locked & line_end;
+      line_end     <= locked & (position == line_penultimate);
       eav_place    <= locked & (position == eav_last);
-      at_candidate <= ~sav_seen & (position + 12'd1 == candidate);
+      at_candidate <= ~sav_seen & (position == candidate_last);
     end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       locked        <= 1'b0;
       position      <= '0;
-      candidate       <= '0;
+      candidate_last  <= '0;
       sav_before      <= 1'b0;
       candidate_valid <= 1'b0;
       eav_in_line     <= 1'b0;
       active_length   <= '0;
       line_length     <= '0;
-      line_last       <= '0;
+      line_penultimate <= '0;
       eav_last        <= '0;
       misses          <= '0;
     end else if (locked) begin
-      position <= (position == line_last) ? 12'd0 : position + 12'd1;
+      position <= line_end ? 12'd0 : position + 12'd1;
 
       if (moved) begin
         locked          <= 1'b0;
@@ -156,10 +159,7 @@ module vin_decode
         end
       end
     end else begin
-      if (sav_seen)
-        position <= 12'd1;
-      else if (position != 12'hFFF)
-        position <= position + 12'd1;
+      position <= sav_seen ? 12'd1 : position + 12'd1;
 
       if (eav_seen) begin
         active_length <= position - 12'd4;
@@ -170,12 +170,12 @@ module vin_decode
       if (sav_seen) begin
         sav_before      <= 1'b1;
         eav_in_line     <= 1'b0;
-        candidate       <= position;
+        candidate_last  <= position - 12'd1;
         candidate_valid <= sav_before & eav_in_line;
         if (acquire) begin
           locked      <= 1'b1;
-          line_length <= position;
-          line_last   <= position - 12'd1;
+          line_length      <= position;
+          line_penultimate <= position - 12'd2;
         end
       end
     end
@@ -185,7 +185,7 @@ module vin_decode
   // Vertical flywheel
   // Lines count from the first active line. A missing SAV takes its V bit from the
   // line counts of the last frame, so the frame start survives a bridged line too.
-  logic [10:0] line_index, active_lines, frame_lines;
+  logic [10:0] line_index, active_last, frame_last;
   logic        vertical_blank, first_line, last_active, last_line;
   logic        new_line, v_next, frame_start;
 
@@ -209,16 +209,16 @@ module vin_decode
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       line_index     <= '0;
-      active_lines   <= '0;
-      frame_lines    <= '0;
+      active_last    <= 11'h7FF;
+      frame_last     <= 11'h7FF;
       vertical_blank <= 1'b1;
       first_line     <= 1'b0;
       last_active    <= 1'b0;
       last_line      <= 1'b0;
       line_toggle    <= 1'b0;
     end else begin
-      last_active <= line_index + 11'd1 == active_lines;
-      last_line   <= line_index + 11'd1 == frame_lines;
+      last_active <= line_index == active_last;
+      last_line   <= line_index == frame_last;
 
       if (new_line) begin
         line_toggle    <= ~line_toggle;
@@ -226,9 +226,9 @@ module vin_decode
         first_line     <= frame_start;
         line_index     <= frame_start ? 11'd0 : line_index + 11'd1;
         if (frame_start & sav_seen)
-          frame_lines <= line_index + 11'd1;
+          frame_last <= line_index;
         if (~vertical_blank & v_next & sav_seen)
-          active_lines <= line_index + 11'd1;
+          active_last <= line_index;
       end else if (~locked & sav_seen) begin
         vertical_blank <= xyz.fvh[1];
         first_line     <= 1'b0;
@@ -238,11 +238,12 @@ module vin_decode
   // Pair assembly
   logic [19:0] out_word, even_word;
   logic [11:0] out_position;
-  logic        out_locked;
+  logic        out_locked, out_active;
 
   always_ff @(posedge clk) begin
     out_word     <= word_1;
     out_position <= acquire ? 12'd0 : position;
+    out_active   <= acquire | (position < active_length);
     if (~out_position[0])
       even_word <= out_word;
   end
@@ -256,8 +257,7 @@ module vin_decode
       pair_valid <= 1'b0;
       pair_frame <= 1'b0;
     end else begin
-      pair_valid <= out_locked & ~vertical_blank & out_position[0]
-                    & (out_position < active_length);
+      pair_valid <= out_locked & ~vertical_blank & out_position[0] & out_active;
       pair_frame <= first_line & (out_position == 12'd1);
     end
 
