@@ -25,7 +25,7 @@ module base_horizontal
   output logic               column_valid,
   output logic               column_first,
   output logic [8:0]         column_index,
-  output logic signed [13:0] column_sum,
+  output logic signed [16:0] column_sum,
   output logic [10:0]        column_line,
 
   input  logic               range_wr,
@@ -38,8 +38,11 @@ module base_horizontal
 );
 
   // Half-resolution sample
-  logic  sample_valid, sample_first, sample_last, sample_frame;
-  logh_t sample;
+  // The loop runs on x in Q5.7, but the pair sum travels beside it so the
+  // output can be formed from the finer mean z in Q5.10.
+  logic               sample_valid, sample_first, sample_last, sample_frame;
+  logh_t              sample;
+  logic signed [16:0] sample_total;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -56,8 +59,9 @@ module base_horizontal
 
   always_ff @(posedge clk) begin
     logic signed [16:0] pair_total;
-    pair_total = 17'(pair_logy[0]) + 17'(pair_logy[1]) + 17'sd8;
-    sample <= logh_t'(pair_total >>> 4);
+    pair_total   = 17'(pair_logy[0]) + 17'(pair_logy[1]);
+    sample_total <= pair_total;
+    sample       <= logh_t'((pair_total + 17'sd8) >>> 4);
   end
 
   // Range table writes
@@ -88,9 +92,9 @@ module base_horizontal
   logic signed [8:0] causal_side_residual;
   /* verilator lint_on UNUSEDSIGNAL */
   logic              causal_valid;
-  logh_t             causal_sample;
   logic signed [8:0] causal_residual;
-  logic [1:0]        first_delay, last_delay, frame_delay;
+  logic [1:0]         first_delay, last_delay, frame_delay;
+  logic signed [16:0] total_delay [2];
 
   base_recursion #(.TABLE_DIR(TABLE_DIR)) u_causal (
     .clk             (clk),
@@ -99,7 +103,6 @@ module base_horizontal
     .sample_first    (sample_first),
     .sample          (sample),
     .residual_valid  (causal_valid),
-    .residual_sample (causal_sample),
     .residual        (causal_residual),
     .table_write     (table_write),
     .table_half      (table_half),
@@ -120,8 +123,13 @@ module base_horizontal
       frame_delay <= {frame_delay[0], sample_frame};
     end
 
-  // Line store
-  (* no_rw_check *) logic [21:0] line_store [0:1023];
+  always_ff @(posedge clk) begin
+    total_delay[0] <= sample_total;
+    total_delay[1] <= total_delay[0];
+  end
+
+  // Line store, pair sum over causal residual
+  (* no_rw_check *) logic [25:0] line_store [0:1023];
 
   logic        write_reverse;
   logic [9:0]  write_count, write_position, write_address;
@@ -131,7 +139,7 @@ module base_horizontal
   assign write_address  = write_reverse ? half_width - 10'd1 - write_position : write_position;
 
   always_ff @(posedge clk)
-    if (causal_valid) line_store[write_address] <= {causal_sample, causal_residual};
+    if (causal_valid) line_store[write_address] <= {total_delay[1], causal_residual};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -150,7 +158,7 @@ module base_horizontal
   logic [9:0]  read_count;
   logic [10:0] read_line;
   logic [9:0]  read_address;
-  logic        stored_valid, stored_first;
+  logic        stored_valid, stored_first, loaded_valid, loaded_first;
 
   assign read_address = read_reverse ? read_count : half_width - 10'd1 - read_count;
 
@@ -162,9 +170,13 @@ module base_horizontal
       read_line    <= '0;
       stored_valid <= 1'b0;
       stored_first <= 1'b0;
+      loaded_valid <= 1'b0;
+      loaded_first <= 1'b0;
     end else begin
       stored_valid <= read_active;
       stored_first <= read_active & (read_count == '0);
+      loaded_valid <= stored_valid;
+      loaded_first <= stored_first;
 
       if (causal_valid && last_delay[1]) begin
         read_active  <= 1'b1;
@@ -177,25 +189,36 @@ module base_horizontal
       end
     end
 
-  logic [21:0] stored;
+  logic [25:0]        stored;
+  logh_t              loaded_sample;
+  logic signed [15:0] loaded_fine;
+  logic signed [8:0]  loaded_residual;
 
   always_ff @(posedge clk) stored <= line_store[read_address];
 
+  // Loop sample and fine mean of the stored pair
+  always_ff @(posedge clk) begin
+    logic signed [16:0] total;
+    total           = $signed(stored[25:9]);
+    loaded_sample   <= logh_t'((total + 17'sd8) >>> 4);
+    loaded_fine     <= 16'((total + 17'sd1) >>> 1);
+    loaded_residual <= $signed(stored[8:0]);
+  end
+
   // Anti-causal pass
-  logic              anti_valid;
-  logh_t             anti_sample;
-  logic signed [8:0] anti_residual;
-  logic signed [8:0] causal_delay [2];
-  logic [1:0]        anti_first_delay;
+  logic               anti_valid;
+  logic signed [8:0]  anti_residual;
+  logic signed [8:0]  causal_delay [2];
+  logic signed [15:0] fine_delay [2];
+  logic [1:0]         anti_first_delay;
 
   base_recursion #(.TABLE_DIR(TABLE_DIR)) u_anticausal (
     .clk             (clk),
     .live            (live),
-    .sample_valid    (stored_valid),
-    .sample_first    (stored_first),
-    .sample          (stored[21:9]),
+    .sample_valid    (loaded_valid),
+    .sample_first    (loaded_first),
+    .sample          (loaded_sample),
     .residual_valid  (anti_valid),
-    .residual_sample (anti_sample),
     .residual        (anti_residual),
     .table_write     (table_write),
     .table_half      (table_half),
@@ -206,19 +229,21 @@ module base_horizontal
   );
 
   always_ff @(posedge clk) begin
-    causal_delay[0] <= stored[8:0];
+    causal_delay[0] <= loaded_residual;
     causal_delay[1] <= causal_delay[0];
+    fine_delay[0]   <= loaded_fine;
+    fine_delay[1]   <= fine_delay[0];
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) anti_first_delay <= '0;
-    else     anti_first_delay <= {anti_first_delay[0], stored_first};
+    else     anti_first_delay <= {anti_first_delay[0], loaded_first};
 
   // Mean of the passes
-  // (yc + ya + 1) >>> 1 with yc = x - ec and ya = x - ea, and since 2x is even
-  // this is x + ((1 - ec - ea) >>> 1).
-  logic        mean_valid, mean_first;
-  logh_t       mean;
+  // (yc + ya + 1) >>> 1 with yc = z - 8 ec and ya = z - 8 ea is exactly
+  // z - 4 (ec + ea), because the rounding bit never reaches the result.
+  logic               mean_valid, mean_first;
+  logic signed [15:0] mean;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -230,16 +255,16 @@ module base_horizontal
     end
 
   always_ff @(posedge clk) begin
-    logic signed [10:0] correction;
-    correction = 11'sd1 - 11'(causal_delay[1]) - 11'(anti_residual);
-    mean <= anti_sample + logh_t'(13'(correction) >>> 1);
+    logic signed [9:0] residual_sum;
+    residual_sum = 10'(causal_delay[1]) + 10'(anti_residual);
+    mean <= fine_delay[1] - (16'(residual_sum) <<< 2);
   end
 
   // Pair sums
   // The backward read starts at the odd sample P - 1, so odd samples open a
   // quarter column and even samples close it.
-  logic  odd_phase, first_pending;
-  logh_t odd_mean;
+  logic               odd_phase, first_pending;
+  logic signed [15:0] odd_mean;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -270,7 +295,7 @@ module base_horizontal
 
   always_ff @(posedge clk) begin
     if (mean_valid && (mean_first || odd_phase)) odd_mean <= mean;
-    if (mean_valid && !mean_first && !odd_phase) column_sum <= 14'(mean) + 14'(odd_mean);
+    if (mean_valid && !mean_first && !odd_phase) column_sum <= 17'(mean) + 17'(odd_mean);
   end
 
 endmodule

@@ -58,14 +58,24 @@ module base_layer
   assign quarter_rows  = v_active[10:2];
 
   // Frame control
-  logic frame_start, write_buffer, live;
+  logic frame_start, pair_active, pair_ok, write_buffer, live;
   logic frame_locked, frame_error, read_ok, read_error, rows_missing;
   logic error_seen, writer_partner_reset, reader_partner_reset;
   logic frame_written, reader_fault, row_missing;
+  logic [8:0] rows_written;
 
+  // The lock flag is registered with the frame flag, so the first pair of a
+  // frame counts toward that frame and not the one before.
   always_ff @(posedge clk or posedge rst)
-    if (rst) frame_start <= 1'b0;
-    else     frame_start <= bus_in.r.active & bus_in.r.frame;
+    if (rst) begin
+      frame_start <= 1'b0;
+      pair_active <= 1'b0;
+      pair_ok     <= 1'b0;
+    end else begin
+      frame_start <= bus_in.r.active & bus_in.r.frame;
+      pair_active <= bus_in.r.active;
+      pair_ok     <= channel_ok;
+    end
 
   cdc_sync #(.WIDTH(1)) u_error_sync (
     .clk (clk),
@@ -88,7 +98,7 @@ module base_layer
         live         <= range_live;
         write_buffer <= ~write_buffer;
         read_ok      <= frame_written & frame_locked & !frame_error;
-        frame_locked <= 1'b1;
+        frame_locked <= pair_ok;
         frame_error  <= 1'b0;
         read_error   <= 1'b0;
         rows_missing <= 1'b0;
@@ -98,7 +108,7 @@ module base_layer
         frame_error <= 1'b1;
         read_error  <= 1'b1;
       end
-      if (bus_in.r.active && !channel_ok) frame_locked <= 1'b0;
+      if (pair_active && !pair_ok) frame_locked <= 1'b0;
       if (row_missing) rows_missing <= 1'b1;
     end
 
@@ -107,7 +117,7 @@ module base_layer
   // Horizontal passes
   logic               column_valid, column_first;
   logic [8:0]         column_index;
-  logic signed [13:0] column_sum;
+  logic signed [16:0] column_sum;
   logic [10:0]        column_line;
   logic               side_read;
   logic [10:0]        side_index;
@@ -180,6 +190,7 @@ module base_layer
     .row_done       (row_done),
     .row_index      (row_index),
     .frame_written  (frame_written),
+    .rows_done      (rows_written),
     .partner_reset  (writer_partner_reset),
     .sdram_clk      (sdram_clk),
     .sdram_rst      (sdram_rst),
@@ -209,6 +220,8 @@ module base_layer
     .quarter_width (quarter_width),
     .quarter_rows  (quarter_rows),
     .allowed_row   (allowed_row),
+    .frame_start   (frame_start),
+    .rows_written  (rows_written),
     .read_address  (read_address),
     .read_data     (read_data),
     .rows_done     (rows_done),

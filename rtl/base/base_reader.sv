@@ -12,6 +12,8 @@ module base_reader (
   input  logic [8:0]  quarter_width,
   input  logic [8:0]  quarter_rows,
   input  logic [8:0]  allowed_row,
+  input  logic        frame_start,
+  input  logic [8:0]  rows_written,
 
   input  logic [10:0] read_address,
   output logic [15:0] read_data,
@@ -43,10 +45,14 @@ module base_reader (
   // Row bookkeeping
   logic [8:0] next_row;
   logic [1:0] next_slot;
-  logic       armed, failed_seen, stale, buffer_latched;
+  logic       armed, failed_seen, stale, buffer_latched, same_frame;
   logic       start, ready, done, failed;
 
-  assign start = armed & ready & !stale & !restart & (next_row <= allowed_row) & (next_row < quarter_rows);
+  // Until the frame flag the layer is still being written, so a row is fetched
+  // only once the writer has moved it to SDRAM. This matters on short rasters,
+  // where rows 0 to 2 include the last rows of the frame.
+  assign start = armed & ready & !stale & !restart & (next_row <= allowed_row) & (next_row < quarter_rows)
+               & (!same_frame | (next_row < rows_written));
   assign fault = !armed | failed_seen;
 
   always_ff @(posedge clk or posedge rst)
@@ -58,8 +64,10 @@ module base_reader (
       failed_seen <= 1'b0;
       stale       <= 1'b0;
       buffer_latched <= 1'b0;
+      same_frame     <= 1'b0;
     end else if (restart) begin
       buffer_latched <= read_buffer;
+      same_frame     <= 1'b1;
       next_row    <= '0;
       next_slot   <= '0;
       rows_done   <= '0;
@@ -67,6 +75,7 @@ module base_reader (
       failed_seen <= 1'b0;
       stale       <= !ready || stale;
     end else begin
+      if (frame_start) same_frame <= 1'b0;
       if (start) begin
         next_row  <= next_row + 9'd1;
         next_slot <= next_slot == 2'd2 ? 2'd0 : next_slot + 2'd1;

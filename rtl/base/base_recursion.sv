@@ -17,7 +17,6 @@ module base_recursion
   input  logic              sample_first,
   input  logh_t             sample,
   output logic              residual_valid,
-  output logh_t             residual_sample,
   output logic signed [8:0] residual,
 
   input  logic              table_write,
@@ -43,14 +42,12 @@ module base_recursion
   logic signed [13:0] difference;
   logic signed [10:0] step;
   logic               step_valid;
-  logh_t              step_sample;
 
   assign difference = sample_first ? 14'sd0 : 14'(sample) - 14'(previous);
 
   always_ff @(posedge clk) begin
     if (sample_valid) previous <= sample;
     step_valid  <= sample_valid;
-    step_sample <= sample;
     if (difference > LIMIT)       step <= 11'(LIMIT);
     else if (difference < -LIMIT) step <= 11'(-LIMIT);
     else                          step <= 11'(difference);
@@ -69,10 +66,7 @@ module base_recursion
     if (sample_first) loop_residual <= '0;
     else              loop_residual <= phi_table[{live, ~loop_index[10], loop_index[9:0]}];
 
-  always_ff @(posedge clk) begin
-    residual_valid  <= step_valid;
-    residual_sample <= step_sample;
-  end
+  always_ff @(posedge clk) residual_valid <= step_valid;
 
   assign residual = loop_residual;
 

@@ -157,7 +157,8 @@ module base_upsample
 
   assign step         = line_start ? 10'd0 : read_step;
   assign read_column  = step[9:1] < quarter_width ? step[9:1] : quarter_width - 9'd1;
-  assign read_address = {step[0] ? line_bottom_slot : line_top_slot, read_column};
+  // The first step of a line reads before the line registers have loaded.
+  assign read_address = {step[0] ? line_bottom_slot : (line_start ? start_top_slot : line_top_slot), read_column};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

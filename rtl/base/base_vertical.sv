@@ -1,10 +1,11 @@
 // Four-line block mean and the causal vertical recursion on quarter columns.
 //
 // Lines 0 to 2 of a block add their pair sums into a per-column accumulator.
-// Line 3 completes the block mean q and runs ev[i] = phi(dv[i] + ev[i-1]) down
-// the column. The state memory keeps the accumulator and q of the row above,
-// and ev of the row above is recovered from that row's word, which is still in
-// the writer buffer, so the state fits one block RAM.
+// Line 3 completes the block mean q, rounds it to the loop sample w and runs
+// ev[i] = phi(dv[i] + ev[i-1]) down the column. The state memory keeps the
+// accumulator and w of the row above. The residual of the row above is
+// recovered from that row's word, which is still in the writer buffer, so the
+// state fits one block RAM.
 module base_vertical
   import itm_pkg::*;
 (
@@ -14,7 +15,7 @@ module base_vertical
   input  logic               column_valid,
   input  logic               column_first,
   input  logic [8:0]         column_index,
-  input  logic signed [13:0] column_sum,
+  input  logic signed [16:0] column_sum,
   input  logic [10:0]        column_line,
 
   output logic               side_read,
@@ -44,13 +45,13 @@ module base_vertical
   } column_tag_t;
 
   column_tag_t        tag [6];
-  logic signed [13:0] sum_delay;
+  logic signed [16:0] sum_delay;
 
-  // Column state, accumulator over q of the row above
-  (* no_rw_check *) logic [28:0] state [0:511];
+  // Column state, accumulator over w of the row above
+  (* no_rw_check *) logic [31:0] state [0:511];
 
-  logic [28:0] state_read;
-  logic [28:0] state_write_data;
+  logic [31:0] state_read;
+  logic [31:0] state_write_data;
   logic        state_write;
   logic [8:0]  state_write_address;
 
@@ -77,53 +78,57 @@ module base_vertical
   always_ff @(posedge clk) sum_delay <= column_sum;
 
   // Block total
-  logic signed [15:0] total [2:5];
-  logh_t              above_q [2:5];
+  logic signed [18:0] total [2:5];
+  logh_t              above_w [2:5];
 
   always_ff @(posedge clk) begin
-    total[2]   <= (tag[0].opening ? 16'sd0 : $signed(state_read[28:13])) + 16'(sum_delay);
-    above_q[2] <= logh_t'(state_read[12:0]);
+    total[2]   <= (tag[0].opening ? 19'sd0 : $signed(state_read[31:13])) + 19'(sum_delay);
+    above_w[2] <= logh_t'(state_read[12:0]);
     for (int k = 3; k <= 5; k++) begin
       total[k]   <= total[k-1];
-      above_q[k] <= above_q[k-1];
+      above_w[k] <= above_w[k-1];
     end
   end
 
   // Block mean and the row above
-  logh_t q [3:5];
-  logh_t above_base;
+  // The word above is q - 8 ev, so rounding it like w gives w - ev exactly.
+  log16_t q [3:5];
+  logh_t  above_rounded;
 
   always_ff @(posedge clk) begin
-    logic signed [16:0] rounded;
-    rounded    = 17'(total[2]) + 17'sd4;
-    q[3]       <= logh_t'(rounded >>> 3);
-    above_base <= logh_t'($signed(buffer_rdata) >>> 3);
-    q[4]       <= q[3];
-    q[5]       <= q[4];
+    q[3]          <= 16'((total[2] + 19'sd4) >>> 3);
+    above_rounded <= logh_t'((17'($signed(buffer_rdata)) + 17'sd4) >>> 3);
+    q[4]          <= q[3];
+    q[5]          <= q[4];
   end
 
-  // Limit and residual of the row above
+  // Loop sample, limit and residual of the row above
+  logh_t              w [4:5];
   logic signed [10:0] step;
   logic signed [8:0]  above_residual;
 
   always_ff @(posedge clk) begin
+    logh_t              sample;
     logic signed [13:0] difference;
-    difference = 14'(q[3]) - 14'(above_q[3]);
+    sample     = logh_t'((17'(q[3]) + 17'sd4) >>> 3);
+    difference = 14'(sample) - 14'(above_w[3]);
     if (tag[2].top)               step <= '0;
     else if (difference > LIMIT)  step <= 11'(LIMIT);
     else if (difference < -LIMIT) step <= 11'(-LIMIT);
     else                          step <= 11'(difference);
-    above_residual <= tag[2].top ? 9'sd0 : 9'(above_q[3] - above_base);
+    above_residual <= tag[2].top ? 9'sd0 : 9'(above_w[3] - above_rounded);
+    w[4] <= sample;
+    w[5] <= w[4];
   end
 
   // Table read
   assign side_read  = tag[3].valid & tag[3].closing;
   assign side_index = step + 11'(above_residual);
 
-  // Base sample
-  logh_t base_q;
+  // Stored word
+  log16_t word;
 
-  always_ff @(posedge clk) base_q <= q[5] - logh_t'(side_residual);
+  always_ff @(posedge clk) word <= q[5] - (16'(side_residual) <<< 3);
 
   // Writes
   // The row above is read while a column opens and the new row is written five
@@ -131,11 +136,11 @@ module base_vertical
   // the write never share port A.
   assign state_write         = tag[4].valid;
   assign state_write_address = tag[4].column;
-  assign state_write_data    = {total[5], tag[4].closing ? q[5] : above_q[5]};
+  assign state_write_data    = {total[5], tag[4].closing ? w[5] : above_w[5]};
 
   assign buffer_write   = tag[5].valid & tag[5].closing;
   assign buffer_address = buffer_write ? {tag[5].row[0], tag[5].column} : {~tag[0].row[0], tag[0].column};
-  assign buffer_wdata   = {base_q, 3'b000};
+  assign buffer_wdata   = word;
 
   // Row events
   assign row_begin = tag[0].valid & tag[0].first & tag[0].closing;

@@ -22,6 +22,7 @@ module base_writer (
   input  logic [8:0]  row_index,
 
   output logic        frame_written,
+  output logic [8:0]  rows_done,
   output logic        partner_reset,
 
   input  logic        sdram_clk,
@@ -44,9 +45,11 @@ module base_writer (
   end
 
   // Row bookkeeping
-  logic [8:0] rows_written, rows_requested, rows_done;
+  logic [8:0] rows_written, rows_requested;
   logic       frame_open, fault, stale;
   logic       start, ready, done, failed;
+
+  assign frame_written = frame_open & !fault & (rows_done == quarter_rows);
 
   assign start = ready & !stale & !frame_start & (rows_requested != rows_written);
 
@@ -58,9 +61,7 @@ module base_writer (
       frame_open     <= 1'b0;
       fault          <= 1'b0;
       stale          <= 1'b0;
-      frame_written  <= 1'b0;
     end else if (frame_start) begin
-      frame_written  <= frame_open & !fault & (rows_done == quarter_rows);
       frame_open     <= 1'b1;
       fault          <= 1'b0;
       rows_written   <= '0;

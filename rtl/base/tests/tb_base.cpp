@@ -1,0 +1,690 @@
+// Base-layer unit testbench against the bit-exact model
+#include <cmath>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <functional>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vbase_layer_wrap.h"
+#include "itm_model.h"
+#include "verilated.h"
+
+namespace {
+
+constexpr int kLatency = 7;
+
+constexpr uint32_t kFrame = 1u << 4;
+constexpr uint32_t kLine = 1u << 3;
+constexpr uint32_t kLast = 1u << 2;
+constexpr uint32_t kActive = 1u << 1;
+constexpr uint32_t kVblank = 1u << 0;
+
+struct Raster {
+  int h_active;
+  int v_active;
+  int blank_pairs;
+  int blank_lines;
+
+  int pairs() const { return h_active / 2; }
+  int line_clocks() const { return pairs() + blank_pairs; }
+  int total_lines() const { return v_active + blank_lines; }
+  long frame_clocks() const { return long(line_clocks()) * total_lines(); }
+};
+
+// What happens to one frame, counted in lines from its first active line
+struct FrameEvents {
+  bool locked = true;
+  int port_error_line = -1;
+  int proc_reset_line = -1;
+  int sdram_reset_line = -1;
+  int writer_wait = -1;
+  int reader_wait = -1;
+  bool upload = false;
+  bool upload_after_reset = false;
+  bool swap = false;
+};
+
+struct Counters {
+  long checks = 0;
+  long failures = 0;
+
+  void expect(bool ok, const char* what, long a = 0, long b = 0, long c = 0) {
+    checks += 1;
+    if (ok) return;
+    failures += 1;
+    if (failures <= 30) std::printf("  mismatch: %s (%ld, %ld, %ld)\n", what, a, b, c);
+  }
+};
+
+int32_t sign16(uint32_t value) { return int32_t(int16_t(uint16_t(value))); }
+
+std::vector<int32_t> other_table() {
+  std::vector<int32_t> phi(2048, 0);
+  for (int i = 0; i < 2048; ++i) {
+    int d = i - 1024;
+    if (std::abs(d) > 576) continue;
+    double value = 0.75 * std::exp(-double(d) * d / (2.0 * 64.0 * 64.0)) * d;
+    phi[i] = int32_t(std::lround(value));
+  }
+  return phi;
+}
+
+// Test images in LOG16
+std::vector<int32_t> make_steps(const Raster& raster, int seed) {
+  std::vector<int32_t> logy(size_t(raster.h_active) * raster.v_active);
+  const double stops[] = {1.2, 1.8, 4.0, -1.2, -1.8, -4.0};
+  for (int r = 0; r < raster.v_active; ++r) {
+    double step = stops[(r / 2 + seed) % 6];
+    int edge = raster.h_active / 3 + 2 * ((r * 7 + seed) % 11);
+    for (int c = 0; c < raster.h_active; ++c) {
+      int32_t level = -4096 + (c >= edge ? int32_t(std::lround(step * 1024)) : 0);
+      logy[size_t(r) * raster.h_active + c] = level;
+    }
+  }
+  return logy;
+}
+
+// Ramps of 20 loop codes a sample (80 LOG16 a pixel) into a 1000-code step
+std::vector<int32_t> make_ramps(const Raster& raster, int seed) {
+  std::vector<int32_t> logy(size_t(raster.h_active) * raster.v_active);
+  for (int r = 0; r < raster.v_active; ++r) {
+    bool rising = ((r / 4 + seed) % 2) == 0;
+    int edge = raster.h_active * 3 / 4 + (r % 4) * 3;
+    for (int c = 0; c < raster.h_active; ++c) {
+      int32_t value;
+      if (rising) {
+        value = -20000 + 80 * std::min(c, edge) + (c >= edge ? 8000 : 0);
+      } else {
+        value = 2000 - 80 * std::min(c, edge) - (c >= edge ? 8000 : 0);
+      }
+      logy[size_t(r) * raster.h_active + c] = std::max(value, -25600);
+    }
+  }
+  return logy;
+}
+
+std::vector<int32_t> make_texture(const Raster& raster, int seed) {
+  std::mt19937 random(uint32_t(seed) * 7919u + 17u);
+  std::vector<int32_t> logy(size_t(raster.h_active) * raster.v_active);
+  for (int r = 0; r < raster.v_active; ++r) {
+    int32_t level = -6000;
+    for (int c = 0; c < raster.h_active; ++c) {
+      uint32_t draw = random() % 100;
+      if (draw < 3) level = -25600;
+      else if (draw < 8) level = int32_t(random() % 26000) - 25000;
+      else level += int32_t(random() % 401) - 200;
+      level = std::min(std::max(level, -25600), 6000);
+      logy[size_t(r) * raster.h_active + c] = level;
+    }
+  }
+  return logy;
+}
+
+class Bench {
+ public:
+  Bench(const Raster& raster, const itm::Tables& tables, uint32_t seed, int sdram_period)
+      : raster_(raster), tables_(tables), random_(seed), sdram_period_(sdram_period) {
+    top_ = std::make_unique<Vbase_layer_wrap>();
+    top_->h_active = raster.h_active;
+    top_->v_active = raster.v_active;
+    top_->rst = 1;
+    top_->sdram_rst = 1;
+    top_->channel_ok = 1;
+    halves_[0] = tables.phi;
+    halves_[1] = tables.phi;
+    memory_.assign(2, std::vector<std::vector<uint16_t>>(512, std::vector<uint16_t>(512, 0)));
+    geometry_.h_active = raster.h_active;
+    geometry_.v_active = raster.v_active;
+  }
+
+  Counters counters;
+
+  // Runs the frames in order and checks every output pixel and stored row
+  void run(const std::vector<std::vector<int32_t>>& images, const std::vector<FrameEvents>& events,
+           const std::vector<bool>& expect_ok) {
+    images_ = &images;
+    events_ = &events;
+    expect_ok_ = &expect_ok;
+
+    // Reset, then one blank frame period to settle
+    for (int k = 0; k < 8; ++k) step_proc();
+    top_->rst = 0;
+    top_->sdram_rst = 0;
+    for (int k = 0; k < 8; ++k) step_proc();
+
+    long total = raster_.frame_clocks() * long(images.size() + 1);
+    for (long k = 0; k < total; ++k) step_proc();
+  }
+
+  int frames_checked() const { return frames_checked_; }
+
+ private:
+  // Clocks
+  void step_proc() {
+    long next_proc = proc_time_ + kProcPeriod;
+    while (sdram_time_ + sdram_period_ <= next_proc) {
+      sdram_time_ += sdram_period_;
+      sdram_edge();
+    }
+    proc_time_ = next_proc;
+    proc_edge();
+  }
+
+  void proc_edge() {
+    top_->clk = 1;
+    top_->eval();
+    proc_outputs();
+    proc_inputs();
+    top_->eval();
+    top_->clk = 0;
+    top_->eval();
+    proc_clock_ += 1;
+  }
+
+  void sdram_edge() {
+    top_->sdram_clk = 1;
+    top_->eval();
+    responder();
+    top_->eval();
+    top_->sdram_clk = 0;
+    top_->eval();
+    sdram_clock_ += 1;
+  }
+
+  // Raster position of the input in the clock now being driven
+  struct Position {
+    long frame;
+    int line;
+    int pair;
+    bool active;
+  };
+
+  Position input_position() const {
+    long k = proc_clock_ - kStart;
+    if (k < 0) return {-1, 0, 0, false};
+    long frame = k / raster_.frame_clocks();
+    long in_frame = k % raster_.frame_clocks();
+    int line = int(in_frame / raster_.line_clocks()) - raster_.blank_lines;
+    int pair = int(in_frame % raster_.line_clocks());
+    bool active = line >= 0 && pair < raster_.pairs();
+    return {frame, line, pair, active};
+  }
+
+  const FrameEvents& events_for(long frame) const {
+    static const FrameEvents none;
+    if (frame < 0 || frame >= long(events_->size())) return none;
+    return (*events_)[size_t(frame)];
+  }
+
+  // Line number of an event counts from the first active line, so lines at
+  // or beyond V_ACTIVE fall in the blanking that follows the frame.
+  bool at_line_start(const Position& p, int line) const {
+    if (line < 0) return false;
+    int blank = raster_.blank_lines;
+    long k = proc_clock_ - kStart;
+    long start = (p.frame * raster_.total_lines() + blank + line) * long(raster_.line_clocks());
+    return k == start;
+  }
+
+  void proc_inputs() {
+    Position p = input_position();
+    const FrameEvents& ev = events_for(p.frame);
+
+    // Resets and errors
+    if (at_line_start(p, ev.proc_reset_line)) proc_reset_left_ = 20;
+    if (proc_reset_left_ > 0) {
+      top_->rst = 1;
+      proc_reset_left_ -= 1;
+      if (proc_reset_left_ == 0) upload_at_release_ = ev.upload_after_reset;
+    } else {
+      top_->rst = 0;
+    }
+    if (at_line_start(p, ev.sdram_reset_line)) sdram_reset_left_ = 30;
+    if (at_line_start(p, ev.port_error_line)) port_error_left_ = 300;
+
+    // Table upload into the idle half, one entry every other clock. Both
+    // tables are zero outside plus or minus 576, so only the middle is sent.
+    top_->range_wr = 0;
+    if (top_->rst == 0 && upload_at_release_) {
+      upload_at_release_ = false;
+      upload_index_ = kUploadFirst;
+      upload_gap_ = 0;
+    }
+    if (ev.upload && p.active && p.line == 0 && p.pair == 0 && upload_index_ < 0) {
+      upload_index_ = kUploadFirst;
+      upload_gap_ = 0;
+    }
+    if (top_->rst == 0 && upload_index_ >= 0) {
+      if (upload_gap_ == 0) {
+        int idle = 1 - live_;
+        top_->range_wr = 1;
+        top_->range_addr = uint32_t(upload_index_);
+        top_->range_data = uint32_t(upload_table_[size_t(upload_index_)]) & 0x1FF;
+        halves_[idle][size_t(upload_index_)] = upload_table_[size_t(upload_index_)];
+        upload_index_ += 1;
+        if (upload_index_ > kUploadLast) upload_index_ = -1;
+        upload_gap_ = 1;
+      } else {
+        upload_gap_ -= 1;
+      }
+    }
+
+    // The live half changes in blanking, ahead of the frame flag.
+    if (ev.swap && p.line == -1 && p.pair == 0) live_ = 1 - live_;
+    top_->range_live = uint32_t(live_);
+
+    // Pixels
+    uint32_t raster = 0;
+    int32_t logy0 = -25600, logy1 = -25600;
+    if (p.frame >= 0 && p.frame < long(images_->size()) && p.active) {
+      raster = kActive;
+      if (p.pair == 0) raster |= kLine;
+      if (p.pair == raster_.pairs() - 1) raster |= kLast;
+      if (p.pair == 0 && p.line == 0) raster |= kFrame;
+      const std::vector<int32_t>& image = (*images_)[size_t(p.frame)];
+      logy0 = image[size_t(p.line) * raster_.h_active + 2 * p.pair];
+      logy1 = image[size_t(p.line) * raster_.h_active + 2 * p.pair + 1];
+    } else if (p.line < 0) {
+      raster = kVblank;
+    }
+    if (p.frame >= 0 && p.frame < long(images_->size()) && p.line == 0 && p.pair == 0) frame_begin(p.frame);
+
+    top_->raster_in = raster;
+    top_->logy0_in = uint32_t(logy0) & 0xFFFF;
+    top_->logy1_in = uint32_t(logy1) & 0xFFFF;
+    top_->red_in = uint32_t(proc_clock_ * 37 + 11) & 0x3FFF;
+    top_->channel_ok = ev.locked ? 1 : 0;
+    history_.push_back({raster, top_->logy0_in, top_->logy1_in, top_->red_in});
+    if (history_.size() > 64) history_.pop_front();
+  }
+
+  // Expected words of a frame, from the live table at its flag
+  void frame_begin(long frame) {
+    if (long(words_.size()) <= frame) words_.resize(size_t(frame) + 1);
+    words_[size_t(frame)] = itm::base_layer((*images_)[size_t(frame)].data(), geometry_, halves_[live_].data());
+    check_stored(frame - 1);
+    written_rows_.clear();
+  }
+
+  // The rows of the previous frame must all be in one SDRAM buffer
+  void check_stored(long frame) {
+    if (frame < 0 || frame + 1 >= long(expect_ok_->size()) || !(*expect_ok_)[size_t(frame) + 1]) return;
+    int quarter_rows = raster_.v_active / 4;
+    int quarter_width = raster_.h_active / 4;
+    // A late row of the frame before may still land after this frame's flag,
+    // in the other buffer, so rows are taken by their buffer bit.
+    int parity = -1;
+    for (int word : written_rows_)
+      if ((word & 511) == 0) {
+        parity = word >> 9;
+        break;
+      }
+    std::vector<int> rows;
+    for (int word : written_rows_)
+      if ((word >> 9) == parity) rows.push_back(word);
+    counters.expect(int(rows.size()) == quarter_rows, "rows written in a frame", frame, long(rows.size()));
+    for (size_t k = 0; k < rows.size(); ++k) {
+      int buffer = rows[k] >> 9;
+      int row = rows[k] & 511;
+      counters.expect(row == int(k), "row order", frame, row);
+      if (row >= quarter_rows) continue;
+      for (int j = 0; j < quarter_width; ++j) {
+        uint16_t expected = words_[size_t(frame)][size_t(row) * quarter_width + j];
+        uint16_t got = memory_[size_t(buffer)][size_t(row)][size_t(j)];
+        counters.expect(expected == got, "stored word (frame, row, column)", frame, row, j);
+      }
+    }
+  }
+
+  void proc_outputs() {
+    // Passthrough, except while the delay line refills after a reset
+    reset_guard_ = top_->rst ? kLatency + 1 : std::max(reset_guard_ - 1, 0);
+    if (history_.size() >= size_t(kLatency) && reset_guard_ == 0) {
+      const Sample& in = history_[history_.size() - kLatency];
+      counters.expect(top_->raster_out == in.raster, "raster delay", proc_clock_, top_->raster_out, in.raster);
+      if (in.raster & kActive) {
+        counters.expect(top_->logy0_out == in.logy0 && top_->logy1_out == in.logy1, "logy delay", proc_clock_);
+        counters.expect(top_->red_out == in.red, "rgb delay", proc_clock_);
+      }
+    }
+
+    // Output raster position
+    if (top_->rst) reset_in_frame_ = out_frame_;
+    uint32_t raster = top_->raster_out;
+    if (!(raster & kActive)) return;
+    if (raster & kFrame) {
+      out_frame_ += 1;
+      out_line_ = 0;
+      if (out_frame_ >= 1 && out_frame_ < long(expect_ok_->size()) && (*expect_ok_)[size_t(out_frame_)])
+        frames_checked_ += 1;
+    } else if (raster & kLine) {
+      out_line_ += 1;
+    }
+    if (raster & kLine) out_pair_ = 0;
+    else out_pair_ += 1;
+
+    if (out_frame_ < 0 || out_frame_ >= long(expect_ok_->size())) return;
+    bool expected = (*expect_ok_)[size_t(out_frame_)];
+    const FrameEvents& ev = events_for(out_frame_);
+    int event_line = 1 << 20;
+    for (int line : {ev.port_error_line, ev.sdram_reset_line, ev.proc_reset_line})
+      if (line >= 0) event_line = std::min(event_line, line);
+    if (!ev.locked) event_line = -1;
+
+    if (reset_in_frame_ == out_frame_) {
+      // Output lines are no longer counted reliably once a reset has cut the
+      // delay line, and the flag must stay clear for the rest of the frame.
+      counters.expect(top_->base_ok_out == 0, "base_ok clear after reset (frame)", out_frame_);
+      return;
+    }
+    if (out_line_ != event_line) {
+      bool want_ok = expected && out_line_ < event_line;
+      counters.expect(top_->base_ok_out == uint32_t(want_ok), "base_ok (frame, line, pair)", out_frame_, out_line_,
+                      out_pair_);
+    }
+    if (top_->base_ok_out && out_frame_ >= 1 && size_t(out_frame_) <= words_.size()) {
+      const std::vector<uint16_t>& words = words_[size_t(out_frame_) - 1];
+      for (int x = 0; x < 2; ++x) {
+        int32_t want = itm::base_upsample(words.data(), geometry_, out_line_, 2 * out_pair_ + x);
+        int32_t got = sign16(x == 0 ? top_->base0_out : top_->base1_out);
+        counters.expect(want == got, "base (frame, line, column)", out_frame_, out_line_, 2 * out_pair_ + x);
+      }
+    }
+  }
+
+  // SDRAM port responder
+  void responder() {
+    const FrameEvents& ev = events_for(input_position().frame);
+
+    if (sdram_reset_left_ > 0) {
+      top_->sdram_rst = 1;
+      sdram_reset_left_ -= 1;
+      state_ = Idle;
+      captures_.clear();
+      eligible_[0] = eligible_[1] = -1;
+    } else {
+      top_->sdram_rst = 0;
+    }
+    if (port_error_left_ > 0) {
+      top_->port_error = 1;
+      port_error_left_ -= 1;
+    } else {
+      top_->port_error = 0;
+    }
+
+    // Writer data two clocks after each read beat
+    while (!captures_.empty() && captures_.front().clock == sdram_clock_) {
+      const Capture& c = captures_.front();
+      memory_[size_t(c.buffer)][size_t(c.row)][size_t(c.column)] = uint16_t(top_->writer_xfer_rdata);
+      captures_.pop_front();
+    }
+
+    top_->writer_done = 0;
+    top_->reader_done = 0;
+    top_->writer_xfer_rd = 0;
+    top_->reader_xfer_wr = 0;
+    if (top_->sdram_rst) return;
+
+    switch (state_) {
+      case Idle: {
+        // A request becomes eligible after its programmed or random wait, and
+        // a waiting port never blocks the other one.
+        bool wanted[2] = {top_->writer_req != 0, top_->reader_req != 0};
+        for (int q = 0; q < 2; ++q) {
+          if (!wanted[q]) {
+            eligible_[q] = -1;
+            continue;
+          }
+          if (eligible_[q] >= 0) continue;
+          int row_word = q == 0 ? int(top_->writer_row) : int(top_->reader_row);
+          int row = row_word & 511;
+          long frame = input_position().frame;
+          int extra = -1;
+          if (q == 0 && row == 0 && ev.writer_wait >= 0 && writer_wait_frame_ != frame) {
+            extra = ev.writer_wait;
+            writer_wait_frame_ = frame;
+          }
+          // Row 0 for frame f + 1 is fetched at the end of frame f.
+          const FrameEvents& next = events_for(frame + 1);
+          if (q == 1 && row == 0 && next.reader_wait >= 0 && reader_wait_frame_ != frame) {
+            extra = next.reader_wait;
+            reader_wait_frame_ = frame;
+          }
+          eligible_[q] = sdram_clock_ + (extra >= 0 ? extra : long(random_() % 40));
+        }
+        bool ready[2] = {wanted[0] && eligible_[0] <= sdram_clock_, wanted[1] && eligible_[1] <= sdram_clock_};
+        if (!ready[0] && !ready[1]) break;
+        port_ = (ready[0] && ready[1]) ? (prefer_reader_ ? 1 : 0) : (ready[0] ? 0 : 1);
+        prefer_reader_ = port_ == 0;
+        eligible_[port_] = -1;
+        int row_word = port_ == 0 ? int(top_->writer_row) : int(top_->reader_row);
+        words_count_ = port_ == 0 ? int(top_->writer_words) : int(top_->reader_words);
+        buffer_ = row_word >> 9;
+        row_ = row_word & 511;
+        if (port_ == 0) written_rows_.push_back(row_word);
+        column_ = 0;
+        wait_ = 0;
+        state_ = Wait;
+        break;
+      }
+      case Wait:
+        if (wait_ > 0) {
+          wait_ -= 1;
+          break;
+        }
+        state_ = Beat;
+        [[fallthrough]];
+      case Beat:
+        top_->xfer_col = uint32_t(column_);
+        if (port_ == 0) {
+          top_->writer_xfer_rd = 1;
+          captures_.push_back({sdram_clock_ + 2, buffer_, row_, column_});
+        } else {
+          top_->reader_xfer_wr = 1;
+          top_->xfer_wdata = memory_[size_t(buffer_)][size_t(row_)][size_t(column_)];
+        }
+        column_ += 1;
+        if (column_ == words_count_) {
+          state_ = Tail;
+          wait_ = 3;
+        }
+        break;
+      case Tail:
+        if (--wait_ > 0) break;
+        if (port_ == 0) top_->writer_done = 1;
+        else top_->reader_done = 1;
+        state_ = Idle;
+        break;
+    }
+  }
+
+  static constexpr long kProcPeriod = 13468;
+  static constexpr int kUploadFirst = 1024 - 600;
+  static constexpr int kUploadLast = 1024 + 600;
+  static constexpr long kStart = 16;
+
+  struct Sample {
+    uint32_t raster, logy0, logy1, red;
+  };
+  struct Capture {
+    long clock;
+    int buffer, row, column;
+  };
+  enum State { Idle, Wait, Beat, Tail };
+
+  Raster raster_;
+  const itm::Tables& tables_;
+  std::mt19937 random_;
+  long sdram_period_;
+  std::unique_ptr<Vbase_layer_wrap> top_;
+  itm::Geometry geometry_;
+
+  const std::vector<std::vector<int32_t>>* images_ = nullptr;
+  const std::vector<FrameEvents>* events_ = nullptr;
+  const std::vector<bool>* expect_ok_ = nullptr;
+
+  long proc_time_ = 0, sdram_time_ = 0;
+  long proc_clock_ = 0, sdram_clock_ = 0;
+
+  std::vector<int32_t> halves_[2];
+  std::vector<int32_t> upload_table_ = other_table();
+  int live_ = 0;
+  int upload_index_ = -1, upload_gap_ = 0;
+  bool upload_at_release_ = false;
+  int proc_reset_left_ = 0, sdram_reset_left_ = 0, port_error_left_ = 0;
+
+  std::vector<std::vector<uint16_t>> words_;
+  std::vector<std::vector<std::vector<uint16_t>>> memory_;
+  std::vector<int> written_rows_;
+  std::deque<Sample> history_;
+
+  long out_frame_ = -1;
+  int out_line_ = 0, out_pair_ = 0;
+  int frames_checked_ = 0;
+  int reset_guard_ = 0;
+  long reset_in_frame_ = -1;
+  long writer_wait_frame_ = -1, reader_wait_frame_ = -1;
+
+  State state_ = Idle;
+  int port_ = 0, buffer_ = 0, row_ = 0, column_ = 0, words_count_ = 0, wait_ = 0;
+  bool prefer_reader_ = false;
+  long eligible_[2] = {-1, -1};
+  std::deque<Capture> captures_;
+
+ public:
+  friend int main(int, char**);
+};
+
+struct Case {
+  const char* name;
+  Raster raster;
+  int sdram_period;
+  std::vector<std::vector<int32_t>> images;
+  std::vector<FrameEvents> events;
+  std::vector<bool> expect_ok;
+};
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  const char* only = nullptr;
+  bool corrupt = false;
+  for (int k = 1; k < argc; ++k) {
+    if (std::strcmp(argv[k], "--corrupt-model-table") == 0) corrupt = true;
+    else if (argv[k][0] != '+') only = argv[k];
+  }
+  itm::Tables tables = itm::load_tables(itm::default_table_directory());
+
+  // The self-check moves one model entry near d = 40, which every textured
+  // frame reaches, and the comparison must then fail.
+  if (corrupt) tables.phi[1024 + 40] += 1;
+
+  std::vector<Case> cases;
+  const Raster wide{512, 16, 32, 6};
+  const Raster narrow{64, 16, 16, 6};
+  const Raster full_width{1920, 8, 140, 4};
+
+  {
+    Case c{"r1_steps", wide, 7482, {}, {}, {}};
+    for (int f = 0; f < 4; ++f) c.images.push_back(make_steps(wide, f));
+    c.events.assign(4, FrameEvents{});
+    c.expect_ok = {false, true, true, true};
+    cases.push_back(c);
+  }
+  {
+    Case c{"r2_ramps", wide, 7482, {}, {}, {}};
+    for (int f = 0; f < 4; ++f) c.images.push_back(make_ramps(wide, f));
+    c.events.assign(4, FrameEvents{});
+    c.expect_ok = {false, true, true, true};
+    cases.push_back(c);
+  }
+  {
+    Case c{"texture_offset_clock", narrow, 7001, {}, {}, {}};
+    for (int f = 0; f < 6; ++f) c.images.push_back(make_texture(narrow, f));
+    c.events.assign(6, FrameEvents{});
+    c.expect_ok = {false, true, true, true, true, true};
+    cases.push_back(c);
+  }
+  {
+    Case c{"full_width", full_width, 7482, {}, {}, {}};
+    for (int f = 0; f < 3; ++f) c.images.push_back(make_texture(full_width, f + 9));
+    c.events.assign(3, FrameEvents{});
+    c.expect_ok = {false, true, true};
+    cases.push_back(c);
+  }
+  const Raster medium{256, 16, 32, 6};
+  {
+    // Upload into the idle half during frame 1, swap before frame 2, and
+    // swap back before frame 4 after a second upload.
+    Case c{"table_swap", medium, 7482, {}, {}, {}};
+    for (int f = 0; f < 6; ++f) c.images.push_back(make_texture(medium, f + 20));
+    c.events.assign(6, FrameEvents{});
+    c.events[1].upload = true;
+    c.events[2].swap = true;
+    c.events[3].upload = true;
+    c.events[4].swap = true;
+    c.expect_ok = {false, true, true, true, true, true};
+    cases.push_back(c);
+  }
+  {
+    // Loss in frame 1, an SDRAM error in frame 3, a late writer in frame 5
+    Case c{"loss_and_errors", narrow, 7482, {}, {}, {}};
+    for (int f = 0; f < 9; ++f) c.images.push_back(make_texture(narrow, f + 30));
+    c.events.assign(9, FrameEvents{});
+    c.events[1].locked = false;
+    c.events[3].port_error_line = 5;
+    c.events[5].writer_wait = 900;
+    c.expect_ok = {false, false, false, true, false, true, false, true, true};
+    cases.push_back(c);
+  }
+  {
+    // A late reader misses rows 0 and 1 of frame 2
+    Case c{"late_reader", narrow, 7482, {}, {}, {}};
+    for (int f = 0; f < 5; ++f) c.images.push_back(make_texture(narrow, f + 40));
+    c.events.assign(5, FrameEvents{});
+    c.events[2].reader_wait = 900;
+    c.expect_ok = {false, true, false, true, true};
+    cases.push_back(c);
+  }
+  {
+    // Processing reset in mid-frame 2 with a table load from the first clock
+    // after it, and an SDRAM reset in mid-frame 5 during traffic
+    Case c{"resets", medium, 7482, {}, {}, {}};
+    for (int f = 0; f < 9; ++f) c.images.push_back(make_texture(medium, f + 50));
+    c.events.assign(9, FrameEvents{});
+    c.events[2].proc_reset_line = 7;
+    c.events[2].upload_after_reset = true;
+    c.events[4].swap = true;
+    c.events[5].sdram_reset_line = 9;
+    c.expect_ok = {false, true, true, false, true, true, false, true, true};
+    cases.push_back(c);
+  }
+
+  int failed_cases = 0;
+  int ran = 0;
+  for (const Case& c : cases) {
+    if (only && std::strcmp(only, c.name) != 0) continue;
+    Bench bench(c.raster, tables, 12345u + uint32_t(ran), c.sdram_period);
+    bench.run(c.images, c.events, c.expect_ok);
+    int wanted = 0;
+    for (size_t f = 1; f < c.expect_ok.size(); ++f) wanted += c.expect_ok[f] ? 1 : 0;
+    bench.counters.expect(bench.frames_checked() == wanted, "frames compared", bench.frames_checked(), wanted);
+    std::printf("%-22s %8ld checks %6ld mismatches %s\n", c.name, bench.counters.checks, bench.counters.failures,
+                bench.counters.failures == 0 ? "pass" : "FAIL");
+    if (bench.counters.failures != 0) failed_cases += 1;
+    ran += 1;
+  }
+  if (ran == 0) {
+    std::printf("no case ran\n");
+    return 1;
+  }
+  std::printf("%d of %d cases failed\n", failed_cases, ran);
+  return failed_cases == 0 ? 0 : 1;
+}
