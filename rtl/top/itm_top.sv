@@ -325,9 +325,14 @@ module itm_top
   assign {vout3_clk, vout2_clk, vout1_clk, vout0_clk}     = vout_clk_pin;
 
   // Status lights
-  always_ff @(posedge proc_clk or posedge proc_rst)
-    if (proc_rst) led <= '0;
-    else
-      for (int c = 0; c < CHANNELS; c++) led[c] <= lock_state[c] == LOCK_LOCKED;
+  logic [3:0] channel_locked;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : status
+    assign channel_locked[c] = lock_state[c] == LOCK_LOCKED;
+  end
+
+  io_output_reg #(.WIDTH(4)) led_pins (
+    .clk(proc_clk), .rst(proc_rst), .d(channel_locked), .pad(led)
+  );
 
 endmodule
