@@ -66,7 +66,9 @@ module host_link
   io_input_reg #(.WIDTH(2)) u_usb_flags (
     .clk, .pad({usb_rxf_n, usb_txe_n}), .q({rxf_n, txe_n}));
 
-  io_output_reg #(.WIDTH(5), .RESET_VALUE(5'b11110)) u_usb_strobes (
+  // usb_reset_n stays high. A bridge reset would stop the clock that our own reset
+  // needs for its release, so the board resets the bridge from the reset pin.
+  io_output_reg #(.WIDTH(5), .RESET_VALUE(5'b11111)) u_usb_strobes (
     .clk, .rst, .d({rd_n, wr_n, oe_n, 1'b1, 1'b1}),
     .pad({usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, usb_reset_n}));
 

@@ -75,7 +75,8 @@ module host_tx
               index <= '0;
               count <= length[source];
               crc   <= CRC_INIT;
-              state <= length[source] == '0 ? CHECK : FETCH;
+              if (length[source] == '0) state <= CHECK;
+              else                      state <= FETCH;
             end
           end
 
@@ -90,7 +91,8 @@ module host_tx
           if (word_ready) begin
             crc   <= crc_word(crc, held);
             index <= index + 1'b1;
-            state <= index + 12'd1 == count ? CHECK : FETCH;
+            if (index + 12'd1 == count) state <= CHECK;
+            else                        state <= FETCH;
           end
 
         CHECK:

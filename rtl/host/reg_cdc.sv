@@ -53,6 +53,16 @@ module reg_cdc
   logic [31:0] response_rdata;
   logic [2:0]  response_status;
 
+  // Configuration values only, for the registers without a reset
+  initial begin
+    bundle_write    = 1'b0;
+    bundle_addr     = '0;
+    bundle_wdata    = '0;
+    response_cut    = 1'b0;
+    response_rdata  = '0;
+    response_status = '0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       phase     <= IDLE;

@@ -34,10 +34,11 @@ lint:
 
 # A run passes only on its closing line with nothing failed
 define judge
-	timeout 600 $(1) > $(2) 2>&1; status=$$?; tail -n 3 $(2); \
+	@timeout 600 $(1) > $(2) 2>&1; status=$$?; \
 	line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(2) | tail -n 1); \
+	echo "$(notdir $(2)): $${line:-no closing line}"; \
 	if [ $$status -ne 0 ] || [ -z "$$line" ] || ! echo "$$line" | grep -q ', 0 failed$$'; then \
-	  echo "FAIL $(2)"; exit 1; fi
+	  grep FAIL $(2) | head -n 20; exit 1; fi
 endef
 
 $(OUT)/reg_cdc/Vtb_reg_cdc: $(COMMON) $(HOST)/reg_cdc.sv target_model.sv tb_reg_cdc.sv

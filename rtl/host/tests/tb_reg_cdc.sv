@@ -187,14 +187,14 @@ module tb_reg_cdc;
 
     $display("reg_cdc: %0d requests, %0d done, %0d unknown, %0d not ready",
              requests, done_count, unknown_count, not_ready_count);
-    $display("%0d passed, %0d failed", failures == 0 ? 1 : 0, failures == 0 ? 0 : 1);
+    $display("%0d passed, %0d failed", requests + 3 - failures, failures);
     $finish;
   end
 
   initial begin
     #20ms;
     $display("FAIL: time-out");
-    $display("0 passed, 1 failed");
+    $display("%0d passed, %0d failed", requests - failures, failures + 1);
     $finish;
   end
 
