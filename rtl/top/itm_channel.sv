@@ -61,15 +61,19 @@ module itm_channel
   // SDRAM clock, writer and reader ports
   input  logic              sdram_clk,
   input  logic              sdram_rst,
-  output logic [1:0]        port_req,
-  output logic [1:0][9:0]   port_row,
-  output logic [1:0][8:0]   port_words,
-  input  logic [1:0]        port_done,
-  input  logic [8:0]        xfer_col,
-  input  logic [1:0]        xfer_rd,
-  output logic [1:0][15:0]  xfer_rdata,
-  input  logic [1:0]        xfer_wr,
+  output logic              writer_req,
+  output logic [9:0]        writer_row,
+  output logic [8:0]        writer_words,
+  input  logic              writer_done,
+  input  logic              writer_xfer_rd,
+  output logic [15:0]       writer_xfer_rdata,
+  output logic              reader_req,
+  output logic [9:0]        reader_row,
+  output logic [8:0]        reader_words,
+  input  logic              reader_done,
+  input  logic              reader_xfer_wr,
   input  logic [15:0]       xfer_wdata,
+  input  logic [8:0]        xfer_col,
   input  logic              port_error,
 
   // Output clock
@@ -120,17 +124,33 @@ module itm_channel
   // Base layer
   chan_bus_t base_bus;
 
-  base_layer base (
-    .clk(clk), .rst(rst), .bus_in(linear_bus), .bus_out(base_bus),
-    .channel_ok(channel_ok), .h_active(h_active), .v_active(v_active),
+  base_layer #(.TABLE_DIR(TABLE_DIR)) base_filter (
+    .clk(clk), .rst(rst), .h_active(h_active), .v_active(v_active),
+    .bus_in(linear_bus), .bus_out(base_bus), .channel_ok(channel_ok),
+    .base_valid(base_valid),
     .range_wr(range_wr), .range_addr(range_addr), .range_data(range_data),
-    .range_select(range_select), .range_live(range_live), .base_valid(base_valid),
+    .range_live(range_select),
     .sdram_clk(sdram_clk), .sdram_rst(sdram_rst),
-    .port_req(port_req), .port_row(port_row), .port_words(port_words),
-    .port_done(port_done), .xfer_col(xfer_col), .xfer_rd(xfer_rd),
-    .xfer_wr(xfer_wr), .xfer_wdata(xfer_wdata), .port_error(port_error),
-    .xfer_rdata(xfer_rdata)
+    .writer_req(writer_req), .writer_row(writer_row), .writer_words(writer_words),
+    .writer_done(writer_done), .writer_xfer_rd(writer_xfer_rd),
+    .writer_xfer_rdata(writer_xfer_rdata),
+    .reader_req(reader_req), .reader_row(reader_row), .reader_words(reader_words),
+    .reader_done(reader_done), .reader_xfer_wr(reader_xfer_wr), .xfer_wdata(xfer_wdata),
+    .xfer_col(xfer_col), .port_error(port_error)
   );
+
+  // The base layer takes the range half at the clock after its frame flag without
+  // reporting it, so we keep a copy made at the same clock for the register file.
+  logic base_frame;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      base_frame <= 1'b0;
+      range_live <= 1'b0;
+    end else begin
+      base_frame <= linear_bus.r.active & linear_bus.r.frame;
+      if (base_frame) range_live <= range_select;
+    end
 
   // Tone and gamut expansion
   raster_t                tone_raster;

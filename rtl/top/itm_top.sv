@@ -219,7 +219,12 @@ module itm_top
   );
 
   // SDRAM
-  logic [7:0]        port_req, port_done, xfer_rd, xfer_wr;
+  // Port 2c is channel c's row writer and port 2c + 1 its row reader. The controller
+  // never reads a reader's buffer or writes a writer's, so those strobes stay open.
+  logic [7:0]        port_req, port_done;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]        xfer_rd, xfer_wr;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0][9:0]   port_row;
   logic [7:0][8:0]   port_words;
   logic [7:0][15:0]  xfer_rdata;
@@ -266,6 +271,8 @@ module itm_top
       .clk(vin_clk[c]), .pad(vin_data[c]), .q(vin_word[c])
     );
 
+    assign xfer_rdata[2*c+1] = '0;
+
     itm_channel #(.TABLE_DIR(TABLE_DIR)) path (
       .vin_clk(vin_clk[c]), .vin_rst(vin_rst[c]), .vin_word(vin_word[c]),
       .vin_rq_valid(rq_valid[DOMAIN_VIN + c]), .vin_rq_write(rq_write[DOMAIN_VIN + c]),
@@ -287,11 +294,13 @@ module itm_top
       .fill_at_frame(fill_at_frame[c]),
       .base_valid(base_valid[c]), .clock_active(clock_active[c]),
       .sdram_clk(sdram_clk_int), .sdram_rst(sdram_rst),
-      .port_req(port_req[2*c +: 2]), .port_row(port_row[2*c +: 2]),
-      .port_words(port_words[2*c +: 2]), .port_done(port_done[2*c +: 2]),
-      .xfer_col(xfer_col), .xfer_rd(xfer_rd[2*c +: 2]),
-      .xfer_rdata(xfer_rdata[2*c +: 2]), .xfer_wr(xfer_wr[2*c +: 2]),
-      .xfer_wdata(xfer_wdata), .port_error(port_error),
+      .writer_req(port_req[2*c]), .writer_row(port_row[2*c]),
+      .writer_words(port_words[2*c]), .writer_done(port_done[2*c]),
+      .writer_xfer_rd(xfer_rd[2*c]), .writer_xfer_rdata(xfer_rdata[2*c]),
+      .reader_req(port_req[2*c+1]), .reader_row(port_row[2*c+1]),
+      .reader_words(port_words[2*c+1]), .reader_done(port_done[2*c+1]),
+      .reader_xfer_wr(xfer_wr[2*c+1]), .xfer_wdata(xfer_wdata), .xfer_col(xfer_col),
+      .port_error(port_error),
       .vout_clk(vout_clk), .vout_rst(vout_rst), .proc_phase(proc_phase),
       .delay_select(delay_select), .vout_word(vout_word[c])
     );
