@@ -2,9 +2,9 @@
 package color_pkg;
 
   // Unit latencies in processing clocks, input pair to output pair
-  localparam int LINEARIZE_LATENCY = 21;
-  localparam int TONE_LATENCY      = 19;
-  localparam int GAMUT_LATENCY     = 29;
+  localparam int LINEARIZE_LATENCY = 23;
+  localparam int TONE_LATENCY      = 20;
+  localparam int GAMUT_LATENCY     = 30;
 
   // Canonical signed digit of c at bit position i (-1, 0 or +1)
   function automatic int csd_digit(input longint c, input int i);

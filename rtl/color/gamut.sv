@@ -264,8 +264,9 @@ module gamut
     end
 
     // Quotient products
-    logic [1:0][17:0] numerator_lead, numerator_address, numerator_read;
-    logic [1:0][4:0]  lead_read, lead_product;
+    logic [1:0][17:0] numerator_lead, numerator_address, numerator_read, numerator_table;
+    logic [1:0][4:0]  lead_read, lead_table, lead_product;
+    logic [1:0][11:0] reciprocal;
     logic [1:0][29:0] quotient_product;
 
     always_ff @(posedge clk) begin
@@ -274,12 +275,16 @@ module gamut
       numerator_address <= numerator_lead;
       numerator_read <= numerator_address;
       lead_read <= lead_address;
+      numerator_table <= numerator_read;
+      lead_table <= lead_read;
+      reciprocal[0] <= reciprocal_data[0][p];
+      reciprocal[1] <= reciprocal_data[1][p];
     end
 
     always_ff @(posedge clk) begin
-      quotient_product[0] <= 30'(numerator_read[0]) * 30'(reciprocal_data[0][p]);
-      quotient_product[1] <= 30'(numerator_read[1]) * 30'(reciprocal_data[1][p]);
-      lead_product <= lead_read;
+      quotient_product[0] <= 30'(numerator_table[0]) * 30'(reciprocal[0]);
+      quotient_product[1] <= 30'(numerator_table[1]) * 30'(reciprocal[1]);
+      lead_product <= lead_table;
     end
 
     // Quotients, rounded up, shifted down and held at 4095
@@ -302,7 +307,7 @@ module gamut
     end
 
     // Flags and operands kept beside the quotients
-    localparam int QUOTIENT_WAIT = 6;
+    localparam int QUOTIENT_WAIT = 7;
 
     logic [2:0][15:0] primary_quotient;
     logic [15:0]      luminance_quotient;

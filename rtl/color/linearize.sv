@@ -188,22 +188,35 @@ module linearize
       exponent_lead <= exponent_mixed;
     end
 
-    // Round to LF15 with the hidden bit at 2**lead
+    // Top twelve bits from the leading one down, and the exponent they give
+    logic [2:0][11:0]       shifted;
+    logic signed [2:0][7:0] exponent_shifted;
+    logic [2:0]             empty;
+
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
-        logic [11:0] shifted;
+        shifted[c] <= 12'((mixed_lead[c] << (5'd19 - lead[c])) >> 8);
+        exponent_shifted[c] <= 8'(exponent_lead[c]) + 8'(lead[c]) - 8'sd18;
+        empty[c] <= exponent_lead[c] == 5'd0 || mixed_lead[c] == '0;
+      end
+    end
+
+    // Round to LF15
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) begin
+        logic [11:0] top;
         /* verilator lint_off UNUSEDSIGNAL */
         logic [11:0] rounded;   // bit 10 is the hidden one
         /* verilator lint_on UNUSEDSIGNAL */
         logic signed [7:0] exponent;
-        shifted = 12'((mixed_lead[c] << (5'd19 - lead[c])) >> 8);
-        rounded = 12'(shifted[11:1]) + 12'(shifted[0]);
-        exponent = 8'(exponent_lead[c]) + 8'(lead[c]) - 8'sd18;
+        top = shifted[c];
+        rounded = 12'(top[11:1]) + 12'(top[0]);
+        exponent = signed'(exponent_shifted[c]);
         if (rounded[11]) begin
           rounded = 12'd1024;
           exponent = exponent + 8'sd1;
         end
-        if (exponent_lead[c] == 5'd0 || mixed_lead[c] == '0 || exponent <= 0) rgb_linear[p][c] <= '0;
+        if (empty[c] || exponent <= 0) rgb_linear[p][c] <= '0;
         else rgb_linear[p][c] <= {exponent[4:0], rounded[9:0]};
       end
     end
@@ -287,23 +300,31 @@ module linearize
       exponent_lead <= exponent_sum;
     end
 
-    // Round to an 11-bit mantissa and form LF15
+    // Top twelve bits from the leading one down, then round to LF15
+    logic [11:0]       shifted;
+    logic signed [7:0] exponent_shifted;
+    logic              empty;
+
+    always_ff @(posedge clk) begin
+      shifted <= 12'((weighted_lead << (5'd29 - lead)) >> 18);
+      exponent_shifted <= 8'(exponent_lead) + 8'(lead) - 8'sd29;
+      empty <= weighted_lead == '0;
+    end
+
     logic [14:0] normalized;
 
     always_ff @(posedge clk) begin
-      logic [11:0] shifted;
       /* verilator lint_off UNUSEDSIGNAL */
       logic [11:0] rounded;   // bit 10 is the hidden one
       /* verilator lint_on UNUSEDSIGNAL */
       logic signed [7:0] exponent;
-      shifted = 12'((weighted_lead << (5'd29 - lead)) >> 18);
       rounded = 12'(shifted[11:1]) + 12'(shifted[0]);
-      exponent = 8'(exponent_lead) + 8'(lead) - 8'sd29;
+      exponent = exponent_shifted;
       if (rounded[11]) begin
         rounded = 12'd1024;
         exponent = exponent + 8'sd1;
       end
-      if (weighted_lead == '0 || exponent <= 0) normalized <= '0;
+      if (empty || exponent <= 0) normalized <= '0;
       else normalized <= {exponent[4:0], rounded[9:0]};
     end
 
@@ -335,7 +356,7 @@ module linearize
   // Bus out, with the linear RGB delayed to match the luminance path
   logic [1:0][2:0][14:0] rgb_aligned;
 
-  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_LATENCY - 12)) u_rgb_delay (
+  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_LATENCY - 13)) u_rgb_delay (
     .clk, .rst, .d(rgb_linear), .q(rgb_aligned)
   );
 

@@ -239,26 +239,32 @@ module tone
   end
 
   // exp2 of the gain fraction
-  logic [1:0][9:0] exp2_fraction;
-  logic [1:0][5:0] gain_integer;
+  logic [1:0][9:0] exp2_read, exp2_fraction;
+  logic [1:0][5:0] gain_integer, gain_integer_read;
 
   color_rom #(.ADDR_BITS(10), .DATA_BITS(10), .DIR(TABLE_DIR), .NAME("exp2_frac.hex")) u_exp2 (
     .clk,
     .addr_a(gain_log[0][9:0]),
     .addr_b(gain_log[1][9:0]),
-    .data_a(exp2_fraction[0]),
-    .data_b(exp2_fraction[1])
+    .data_a(exp2_read[0]),
+    .data_b(exp2_read[1])
   );
 
   always_ff @(posedge clk) begin
-    gain_integer[0] <= gain_log[0][15:10];
-    gain_integer[1] <= gain_log[1][15:10];
+    gain_integer_read[0] <= gain_log[0][15:10];
+    gain_integer_read[1] <= gain_log[1][15:10];
+  end
+
+  // Table output registered ahead of the multipliers
+  always_ff @(posedge clk) begin
+    exp2_fraction <= exp2_read;
+    gain_integer <= gain_integer_read;
   end
 
   // Linear RGB brought level with the gain
   logic [1:0][2:0][14:0] rgb_wait;
 
-  color_delay #(.WIDTH(90), .DEPTH(WAIT_STAGE + 3)) u_rgb_wait (
+  color_delay #(.WIDTH(90), .DEPTH(WAIT_STAGE + 4)) u_rgb_wait (
     .clk, .rst, .d(bus_in.rgb), .q(rgb_wait));
 
   // Mantissa products, then normalize, round and saturate

@@ -1,0 +1,137 @@
+# Colour units
+
+The colour path of a channel is four units in the processing clock. Linearize turns
+each 4:4:4 pair into linear RGB (LF15) and log2 luminance (LOG16). Highlight
+statistics count the log luminance of a frame and give the curve parameters for the
+next one. Tone expansion applies the curve and the local contrast gain as one gain on
+linear RGB, and gamut expansion widens the chroma into BT.2020, encodes PQ or HLG and
+packs 4:2:2. Every unit takes one pair each clock with no back-pressure, and the
+linearize, tone and gamut units delay the raster flags by exactly their latency. Their
+arithmetic is the one in the numerics document, bit for bit, and the unit testbenches
+compare each unit with the model's function for it.
+
+| Unit | Module | Latency (clocks) | MULT18X18D | DP16KD |
+|---|---|---|---|---|
+| Linearize | `linearize` | `LINEARIZE_LATENCY` = 21 | 0 | 7 |
+| Highlight statistics | `stats` | results per frame | 0 | 3 |
+| Tone expansion | `tone` | `TONE_LATENCY` = 19 | 10 | 5 |
+| Gamut expansion | `gamut` | `GAMUT_LATENCY` = 29 | 16 | 8 |
+
+The latencies are in `color_pkg`. All four share `clk` and `rst` of the processing
+domain. `rst` is asserted asynchronously and clears the raster flags, the frame
+registers and the live table index. Pixel data are not reset.
+
+## Ports
+
+### linearize
+
+| Port | Direction | Meaning |
+|---|---|---|
+| `raster_in` | in | Raster flags of the input pair |
+| `pixels_in` | in | 4:4:4 Y'CbCr pair, 10-bit narrow range |
+| `bus_out` | out | `chan_bus_t` with `r`, `rgb` and `logy`. `base` and `base_ok` are zero. |
+
+### stats
+
+| Port | Direction | Meaning |
+|---|---|---|
+| `raster_in`, `logy_in` | in | The linearize output flags and log luminance |
+| `channel_ok` | in | The channel is locked |
+| `knee_min`, `knee_max`, `hl_fraction` | in | CH_KNEE_MIN, CH_KNEE_MAX, CH_HL_FRACTION, taken at the frame flag |
+| `params` | out | `curve_param_t` of the last complete frame, for tone expansion and CH_STATS_* |
+| `hist_addr` | in | Histogram bin to read |
+| `hist_data` | out | Count of that bin in the last complete frame, valid the clock after `hist_addr` |
+
+### tone
+
+| Port | Direction | Meaning |
+|---|---|---|
+| `bus_in` | in | `chan_bus_t` from the base layer |
+| `params` | in | From statistics, taken at the frame flag |
+| `contrast_gain`, `local_contrast` | in | CH_CONTRAST_GAIN and CH_CONTROL.2, taken at the frame flag |
+| `knee_default`, `target_peak` | in | CH_KNEE_DEFAULT and CH_TARGET_PEAK, taken at the frame flag |
+| `curve_select` | in | Curve half that the channel registers want live |
+| `curve_live` | out | Curve half in use, taken from `curve_select` at the frame flag |
+| `curve_wr`, `curve_addr`, `curve_data` | in | Write of one entry into the half that is not `curve_live` |
+| `raster_out`, `rgb_out` | out | Raster flags and linear RGB pair after the gain |
+
+### gamut
+
+| Port | Direction | Meaning |
+|---|---|---|
+| `raster_in`, `rgb_in` | in | Tone expansion output |
+| `chroma_gain`, `hlg` | in | CH_CHROMA_GAIN and CH_CONTROL.1, taken at the frame flag |
+| `raster_out`, `pixels_out` | out | Raster flags and the 4:2:2 Y'CbCr pair |
+
+The table directories are the parameters `TABLE_DIR` (default `rtl/tables`) and, for
+gamut, `BANK_DIR` (default `rtl/color/tables`). They are untyped, because Icarus
+cannot pass a `string` parameter down a hierarchy, and they are relative to the
+directory the tool runs in.
+
+## Frame behaviour
+
+Each unit takes its registers at the frame flag that it sees itself, so a register
+written during a frame acts from the next frame on. Tone expansion starts its slope
+division at that flag. The division takes 13 clocks, and the pixels wait for it in a
+delay line, so the first pair of the frame already uses the new slope.
+
+Statistics scan their bins when the active lines end, which is the first pair with
+`vblank` set. The scan merges the two lane histograms, finds the knee, divides out the
+mean and then swaps the readable histogram and `params` together, 130 clocks after
+that pair. The vertical blanking of any raster must therefore last at least 130
+processing clocks, which a reduced raster has to respect (1080p60 has 49,500). While
+the scan runs, `hist_data` still reads the previous frame. `params.valid` is cleared
+at once when `channel_ok` falls, and it is set at the end of the scan only if
+`channel_ok` held from the frame's first active pair to the end of the scan.
+
+When `bus_in.base_ok` is clear, tone expansion uses the pixel's own log luminance as
+the base, so the detail is zero and only the global curve acts. When `params.valid` is
+clear it uses `knee_default` and a peak of 0.
+
+The curve is double-buffered. Both halves hold `curve_default.hex` at configuration,
+with two block RAM copies each, so that every pixel reads entries idx and idx + 1 in
+one clock. `curve_live` changes only at the frame flag of the tone unit, which comes
+later than the processing frame start by the latency of the units ahead of it. The
+register file should clear the swap-pending bit when `curve_live` equals
+`curve_select`, and refuse curve writes while they differ, because until then the
+half it calls idle is still being read.
+
+## Tables
+
+| File | Unit | Copies |
+|---|---|---|
+| `rtl/tables/bt1886_lf15.hex` | linearize | 6, one per component and pixel, ports at i and i + 1 |
+| `rtl/tables/log2_frac.hex` | linearize | 1 |
+| `rtl/tables/curve_default.hex` | tone | 4, two per half |
+| `rtl/tables/exp2_frac.hex` | tone | 1 |
+| `rtl/tables/recip.hex` | gamut | 2, one per chroma limit |
+| `rtl/color/tables/transfer_even.hex`, `transfer_odd.hex` | gamut | 3 of each, one per component |
+
+The transfer banks hold the even and the odd entries of `pq_encode.hex` (addresses 0 to
+511) and `hlg_encode.hex` (512 to 1023), so that entries i and i + 1 of the live
+transfer come from two block RAMs in one read. They are generated by
+`split_tables.py` from the tables in `rtl/tables`, and `split_tables.py --check`
+fails when they are stale.
+
+## Tests
+
+`make -C rtl/color/tests` builds the model library and runs every check below.
+
+| Target | What it drives | Compared with |
+|---|---|---|
+| `banks` | The committed transfer banks | `split_tables.py` output |
+| `linearize` | Every Y with neutral chroma, every third Y with extreme chroma, 200,000 random pixels | `itm::linearize`, every pixel, and the flags |
+| `stats` | Two reduced rasters, six level patterns, registers changed in mid-frame, a lock drop | `itm::statistics`: knee, peak, mean, valid and all 64 bins |
+| `tone` | 24 frames of random levels, bases and LF15 values, valid and invalid statistics and base, a curve upload and swap every third frame, registers changed in mid-frame | `itm::tone_setup`, `tone_gain`, `apply_gain` |
+| `gamut` | 16 frames of random LF15 triples up to the top binade, five chroma gains, PQ and HLG | `itm::gamut_encode`, `output_sums`, `output_pair` |
+| `icarus` | The four units chained, in Icarus | Known grey levels, and no unknown flag after reset |
+
+Each testbench was seen to fail on a fault. The linearize testbench found a doubled
+rounding constant in the matrix. The statistics testbench fails with the bypass of the
+bin written two clocks earlier removed (88 bin mismatches) and with the knee comparison
+made strict. The tone testbench fails when the pixels wait one clock less for the slope
+(13 mismatches on first pairs of frames), and the gamut testbench fails with the HLG
+peak one code off (168 mismatches). The Icarus run fails on a wrong expected grey.
+
+All checks passed at the last commit. Pixel flags and timing are covered by the unit
+testbenches only. The channel and device testbenches are outside this folder.
