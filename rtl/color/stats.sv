@@ -77,6 +77,12 @@ module stats
 
   always_ff @(posedge clk) merge_bin <= scan_bin;
 
+`ifndef SYNTHESIS
+  // A raster whose vertical blanking is shorter than the scan mixes two frames
+  always_ff @(posedge clk)
+    if (scanning && raster_in.active) $error("stats: active pair during the bin scan");
+`endif
+
   // Lane histograms
   logic [1:0][31:0] lane_count;
 
