@@ -62,7 +62,7 @@ $(OUT)/host_link.pass: $(OUT)/host_link/Vtb_host_link
 # Each planted copy is built from the sources with one file replaced
 $(OUT)/planted_%.pass: $(COMMON) $(HOST)/reg_cdc.sv $(LINK) target_model.sv tb_reg_cdc.sv tb_host_link.sv
 	@rm -f $@; mkdir -p $(OUT)/planted_$*
-	plant='$(PLANT_$*)'; file=$${plant%%|*}; expression=$${plant#*|}; \
+	@plant='$(PLANT_$*)'; file=$${plant%%|*}; expression=$${plant#*|}; \
 	sed "$$expression" $(HOST)/$$file > $(OUT)/planted_$*/$$file; \
 	if cmp -s $(HOST)/$$file $(OUT)/planted_$*/$$file; then echo "planted $* did not apply"; exit 1; fi; \
 	sources=""; for source in $(COMMON) $(HOST)/reg_cdc.sv $(LINK) target_model.sv tb_$(BENCH_$*).sv; do \

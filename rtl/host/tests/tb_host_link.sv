@@ -322,6 +322,7 @@ module tb_host_link;
     logic [15:0] payload [$];
     logic [7:0]  tag = next_tag++;
     int          count = range ? 2048 : 1024;
+    realtime     started;
     payload = '{16'd1, 16'(channel) | (range ? 16'h100 : 16'h0), 16'd0, 16'(count),
                 {15'd0, commit}, 16'd0, 16'd0, 16'd0};
     for (int i = 0; i < count; i++) begin
@@ -338,7 +339,9 @@ module tb_host_link;
     end
     send(PT_CONTROL, Q_CURVE, tag, payload);
     if (!wait_answer) return;
+    started = $realtime;
     expect_answer(PT_STATUS, tag, answer, 4000000);
+    $display("  upload of %0d entries answered after %0.1f us", count, ($realtime - started) / 1000.0);
     if (answer.words.size() == 8) begin
       check(answer.words[2] == 16'(result), $sformatf("upload result %0d, expected %0d", answer.words[2], result));
       check(answer.words[3] == live, $sformatf("upload live half %0d, expected %0d", answer.words[3], live));

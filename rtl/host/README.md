@@ -1,0 +1,155 @@
+# Host link
+
+The host link is everything that runs in the 100 MHz bridge clock, plus the register
+crossings into the other domains and the processing domain's register file. `host_link`
+contains the bridge bus, the packet receiver and transmitter, the register bus with the host
+registers and the I2C master, the curve and statistics queues, interrupt packets and one
+`reg_cdc` per target domain. `proc_regs` sits in the processing domain behind the proc
+crossing and is wired by the device top.
+
+| File | Contents |
+|---|---|
+| host_link.sv | host-domain top, register queue, curve queue, statistics queue, host registers, interrupts, bus arbitration and domain decode |
+| host_bridge.sv | 245-mode bus: turnaround, read strobes, write replay buffer |
+| host_rx.sv | receive ring, sync hunt, header, length and payload checks, time-out, rescan |
+| host_tx.sv | packet transmitter for four sources |
+| host_crc.sv | CRC-16 of the packet format |
+| host_i2c.sv | I2C master for one register write or read per command |
+| reg_cdc.sv | four-phase register crossing, both sides |
+| event_cross.sv | toggle crossing for interrupt causes |
+| proc_regs.sv | processing-domain registers and table upload rules |
+
+## How a request flows
+
+A packet from the host is written into a 4096-word ring as the bridge delivers it. The
+receiver scans the ring one word every three clocks, so it never loses bridge words but reads
+the bus only while at least eight words are free. A packet that passes its checks is handed to
+the register queue, the curve queue or the statistics queue, and the ring keeps its words until
+that queue releases it. The three queues share the register bus. A request to another domain
+goes through that domain's `reg_cdc`, and the answer comes back to the queue that asked. Each
+queue then gives the transmitter a packet, and the transmitter sends one packet at a time in the
+order interrupt, register acknowledge, curve status, statistics status.
+
+For example, a register read of H_TOTAL takes about 1.2 us from the last word on the bridge to
+the acknowledge's first word, most of it in the two synchronizers of the proc crossing. A tone
+curve upload of 1024 entries with a commit is answered about 230 us after it is sent in the unit
+testbench, with a frame start every 27 us.
+
+## Ports of host_link
+
+| Port | Direction | Width | Clock | Meaning |
+|---|---|---|---|---|
+| clk, rst | in | 1 | host | bridge clock from the ULC PLL and the host reset |
+| usb_data, usb_be | inout | 16, 2 | host | bridge data and byte enables, registered in the I/O cells |
+| usb_rxf_n, usb_txe_n | in | 1 | host | bridge flags, registered in the I/O cells |
+| usb_rd_n, usb_wr_n, usb_oe_n | out | 1 | host | bridge strobes, high in reset |
+| usb_siwu_n, usb_reset_n | out | 1 | host | held high |
+| i2c_scl, i2c_sda | inout | 1 | host | open-drain I2C to the video chips |
+| domain_reset | out | 7 | host | DOMAIN_RESET bits: 0 proc, 1 vout, 2 sdram, 3 to 6 vin0 to vin3 |
+| target_clk, target_rst | in | 7 | each target | each target domain's clock and synchronized reset, same order |
+| target_link_reset | out | 7 | each target | host reset as seen in each target domain, for proc_regs.link_reset |
+| target_rq_valid, target_rq_write | out | 7 | each target | register target port, one per domain |
+| target_rq_addr, target_rq_wdata | out | 7 x 17, 7 x 32 | each target | held from rq_valid until rs_valid |
+| target_rs_valid, target_rs_rdata, target_rs_status | in | 7, 7 x 32, 7 x 3 | each target | the target's answer |
+| proc_event | in | 8 | proc | one-clock events: 3:0 lock change, 7:4 upload finished |
+| sdram_event | in | 1 | sdram | deadline miss |
+| vout_event | in | 1 | vout | reference realigned |
+
+## Ports of proc_regs
+
+All ports are in the processing clock. The register target port and the raster and channel
+outputs are as in the interface document.
+
+| Port | Direction | Width | Meaning |
+|---|---|---|---|
+| clk, rst | in | 1 | processing clock and reset |
+| link_reset | in | 1 | host reset as seen in proc (`target_link_reset[0]`), discards a partial load |
+| rq_*, rs_* | | | register target port |
+| frame_start | in | 1 | processing frame start, where an armed swap flips the live index |
+| h_total, h_active, v_total, v_active, v_start | out | 12, 12, 11, 11, 11 | raster geometry |
+| ch_control, contrast_gain, chroma_gain | out | 4 x 4, 4 x 10, 4 x 12 | CH_CONTROL and gains |
+| knee_default, knee_min, knee_max, hl_fraction, target_peak | out | 4 x 16 each | curve parameter registers |
+| curve_wr, curve_addr, curve_data | out | 4, 4 x 10, 4 x 16 | tone curve write port to the idle half |
+| range_wr, range_addr, range_data | out | 4, 4 x 11, 4 x 9 | range table write port to the idle half |
+| curve_select, range_select | out | 4 each | live index, set at configuration and flipped only by a swap |
+| curve_live, range_live | in | 4 each | live index that each unit latched at its own frame flag |
+| hist_addr, hist_data | out, in | 4 x 6, 4 x 32 | histogram read port, data one clock after the address |
+| lock_state, search_entry, fill_at_frame, base_valid, params | in | | channel status for CH_STATUS, CH_LOCK_EVENTS and CH_STATS_* |
+| lock_changed, upload_done | out | 4 each | one-clock events for IRQ_STATUS, wired to `proc_event` |
+
+## Choices the interface document leaves open
+
+- A swap stays pending, in CH_STATUS and for the upload rules, until the unit reports the new
+  live index. A write between our flip and the unit's latch would otherwise land in the half
+  the unit is still reading. The upload-finished event is raised at that point too.
+- Register reads of CH_CURVE and CH_RANGE are answered with outcome 4, because the units'
+  table ports only write.
+- A commit that names both tables is accepted only if both may be committed.
+- A header that fails its check is counted with PKT_LAST_ERROR 1 and not answered. A header of
+  an unknown type or queue is counted with cause 4 and not answered either.
+- The statistics status carries 8 descriptor words, 134 words of bins, knee, peak and mean, and
+  2 zero words to make up the interface document's length of 144.
+- A curve upload's D3 is the live half from the queue's last CH_STATUS read. The queue keeps
+  polling through a processing reset after its commit, so result 0 means the uploaded half is
+  live and result 4 means it is not.
+- An I2C command while the master is busy is answered with outcome 4. The master does not
+  support clock stretching.
+
+## Assumptions about the board and the bridge
+
+These figures are assumed, not taken from a datasheet, and the interface timing budget must
+confirm them.
+
+- Once the bridge raises txe_n it keeps it high for at least three clocks. Our strobes and
+  flags pass through I/O-cell registers, so we learn a word's fate two clocks after we decide
+  to send it. The word behind a refused one is then refused too and is sent again from the
+  replay buffer. A shorter pulse would let that word through out of order, and the host would
+  drop the packet on its payload check.
+- The board resets the bridge from the same reset pin as the FPGA. We never pull usb_reset_n
+  low, because the bridge supplies the clock that our own reset needs for its release. A host
+  reset therefore always comes with empty bridge FIFOs, as the protocol model assumes.
+- The bridge releases the data bus within one clock of usb_oe_n going high.
+
+## Unit testbenches
+
+```
+make -C rtl/host/tests lint test planted
+```
+
+`tb_reg_cdc` runs one crossing with target reset pulses of 1 ns to 40 ns at 200 phases of a
+write, host reset pulses at 120 phases, a stopped target clock with its reset held, and a slow
+target. Every write carries its own number, so the target model can count how often each one
+acted. `tb_host_link` drives the pins through a bridge model and a host that builds and parses
+packets, with `proc_regs` and stand-ins for the units in the processing domain.
+
+| Case | What is checked |
+|---|---|
+| host registers and decode | ID, VERSION, SCRATCH, a read-only write, an unmapped address, DOMAIN_READY, RX_TIMEOUT |
+| crossings | proc and vin register writes and reads |
+| failed packets | payload check, header check and length rule, with PKT_DROPPED and PKT_LAST_ERROR |
+| curve upload | 1024 entries copied to the idle half, swap at a frame start, result 0 and the live half |
+| table owned by the queue (C5) | register writes to the table and its commit during an upload answer 4 |
+| write after the swap (C5) | a register write while the queue still polls answers 4 |
+| load and commit rules | out-of-order entry, commit of a broken or incomplete load |
+| truncated upload | a read behind a truncated upload is answered after RX_TIMEOUT |
+| interrupts | masked causes, one packet until the clear, a new cause after the clear |
+| statistics | 144-word status with a stalling bridge |
+| range table | an entry outside the bounds gives result 2, a good table result 0 |
+| proc reset in a copy (C5) | result 4, and a register write of the next entry answers 4 |
+| proc reset after the commit | result 4 and the old half live |
+| host reset in a copy (C6) | a register write of the next entry and a commit answer 4 |
+| I2C | a command with no device answering ends with no acknowledge |
+| domain reset | outcome 3 while held, reset values and the kept live half after release |
+
+| Bench | Result |
+|---|---|
+| tb_reg_cdc | 931 passed, 0 failed |
+| tb_host_link | 176 passed, 0 failed |
+
+`make planted` builds each bench once more with one fault put into a copy of the RTL, and
+passes only when the bench fails. The faults are a target that arms without seeing the request
+low, a register queue that ignores the curve queue's table, and a proc register file that
+ignores the host reset.
+
+Not yet run on this RTL: the top-level testbench, nextpnr, and an Icarus run of these benches
+(the RTL itself compiles in Icarus).
