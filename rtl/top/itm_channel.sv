@@ -7,7 +7,7 @@
 module itm_channel
   import itm_pkg::*;
 #(
-  parameter string TABLE_DIR = "rtl/tables"
+  parameter TABLE_DIR = "rtl/tables"
 ) (
   // Input clock
   input  logic              vin_clk,

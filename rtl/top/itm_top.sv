@@ -6,7 +6,7 @@
 module itm_top
   import itm_pkg::*;
 #(
-  parameter string TABLE_DIR          = "rtl/tables",
+  parameter        TABLE_DIR          = "rtl/tables",
   parameter bit    SIM_PROC_PHASE     = 1'b0,
   parameter int    SDRAM_INIT_CLOCKS  = sdram_pkg::INIT_WAIT
 ) (

@@ -109,9 +109,11 @@ module video_input
   // 4:2:2 to 4:4:4
   // Pixel 1 takes the rounded mean of its own and the next pair's chroma, so the
   // pair waits one clock for its neighbour. The last pair of a line repeats its own.
+  localparam yuv422_pair_t BLACK = {10'd64, 10'd64, 10'd512, 10'd512};
+
   yuv422_pair_t current, next;
 
-  assign next = read_delay[1] ? read_pair : '{y: '{10'd64, 10'd64}, cb: 10'd512, cr: 10'd512};
+  assign next = read_delay[1] ? read_pair : BLACK;
 
   always_ff @(posedge clk) current <= next;
 

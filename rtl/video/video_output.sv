@@ -92,32 +92,32 @@ module video_output
   logic [17:0]     y_crc, c_crc;
 
   always_comb begin
-    y_words = '{Y_BLACK, Y_BLACK};
-    c_words = '{C_BLACK, C_BLACK};
+    y_words = {Y_BLACK, Y_BLACK};
+    c_words = {C_BLACK, C_BLACK};
     if (frame_in | active_column) begin
       if (active_line & ~black) begin
         y_words = pixels_in.y;
-        c_words = '{pixels_in.cr, pixels_in.cb};
+        c_words = {pixels_in.cr, pixels_in.cb};
       end
     end else if (column == 11'd0) begin
-      y_words = '{10'h000, 10'h3FF};
-      c_words = '{10'h000, 10'h3FF};
+      y_words = {10'h000, 10'h3FF};
+      c_words = {10'h000, 10'h3FF};
     end else if (column == 11'd1) begin
-      y_words = '{xyz(vertical, 1'b1), 10'h000};
-      c_words = '{xyz(vertical, 1'b1), 10'h000};
+      y_words = {xyz(vertical, 1'b1), 10'h000};
+      c_words = {xyz(vertical, 1'b1), 10'h000};
     end else if (column == 11'd2) begin
-      y_words = '{{1'b1, 3'b000, line_number[10:7], 2'b00},
+      y_words = {{1'b1, 3'b000, line_number[10:7], 2'b00},
                   {~line_number[6], line_number[6:0], 2'b00}};
       c_words = y_words;
     end else if (column == 11'd3) begin
-      y_words = '{{~y_crc[17], y_crc[17:9]}, {~y_crc[8], y_crc[8:0]}};
-      c_words = '{{~c_crc[17], c_crc[17:9]}, {~c_crc[8], c_crc[8:0]}};
+      y_words = {{~y_crc[17], y_crc[17:9]}, {~y_crc[8], y_crc[8:0]}};
+      c_words = {{~c_crc[17], c_crc[17:9]}, {~c_crc[8], c_crc[8:0]}};
     end else if (column == column_first - 11'd2) begin
-      y_words = '{10'h000, 10'h3FF};
-      c_words = '{10'h000, 10'h3FF};
+      y_words = {10'h000, 10'h3FF};
+      c_words = {10'h000, 10'h3FF};
     end else if (column == column_first - 11'd1) begin
-      y_words = '{xyz(vertical, 1'b0), 10'h000};
-      c_words = '{xyz(vertical, 1'b0), 10'h000};
+      y_words = {xyz(vertical, 1'b0), 10'h000};
+      c_words = {xyz(vertical, 1'b0), 10'h000};
     end
   end
 
@@ -159,8 +159,8 @@ module video_output
   logic [1:0][19:0] pair_words;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) pair_words <= '{{Y_BLACK, C_BLACK}, {Y_BLACK, C_BLACK}};
-    else     pair_words <= '{{y_words[1], c_words[1]}, {y_words[0], c_words[0]}};
+    if (rst) pair_words <= {{Y_BLACK, C_BLACK}, {Y_BLACK, C_BLACK}};
+    else     pair_words <= {{y_words[1], c_words[1]}, {y_words[0], c_words[0]}};
 
   // Serializer
   // The pair register is read in the output cycle after a processing edge, a
