@@ -5,12 +5,14 @@ DATDIR    := $(shell yosys-config --datdir)
 VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Itests
 
 .PHONY: test test_decode test_decode_fault test_lock test_lock_fault test_output \
-  test_output_fault ooc
+  test_output_fault test_xcheck test_xcheck_fault ooc
 
-test: test_decode test_decode_fault test_lock test_lock_fault test_output test_output_fault
+test: test_decode test_decode_fault test_lock test_lock_fault test_output test_output_fault \
+  test_xcheck test_xcheck_fault
 
 # Decoder
-$(BUILD_DIR)/tb_vin_decode/tb: vin_decode.sv tests/tb_vin_decode.sv tests/video_source.svh
+$(BUILD_DIR)/tb_vin_decode/tb: vin_decode.sv tests/tb_vin_decode.sv tests/video_source.svh \
+  tests/video_check.svh
 	$(VERILATOR) --top-module tb_vin_decode -Mdir $(BUILD_DIR)/tb_vin_decode -o tb \
 	  $(ROOT)/rtl/common/itm_pkg.sv vin_decode.sv tests/tb_vin_decode.sv
 
@@ -26,7 +28,7 @@ LOCK_FILES := $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/cdc_sync.sv \
   $(ROOT)/rtl/clock/clock_monitor.sv $(ROOT)/rtl/clock/reset_sync.sv vin_decode.sv vin_regs.sv vin_fifo.sv vin_lock.sv \
   video_input.sv proc_raster.sv tests/tb_vin_lock.sv
 
-$(BUILD_DIR)/tb_vin_lock/tb: $(LOCK_FILES) tests/video_source.svh
+$(BUILD_DIR)/tb_vin_lock/tb: $(LOCK_FILES) tests/video_source.svh tests/video_check.svh
 	$(VERILATOR) --top-module tb_vin_lock -Mdir $(BUILD_DIR)/tb_vin_lock -o tb $(LOCK_FILES)
 
 test_lock: $(BUILD_DIR)/tb_vin_lock/tb
@@ -50,6 +52,21 @@ test_output: $(BUILD_DIR)/tb_video_output/tb
 # The testbench must notice outputs that ignore the recorded parity.
 test_output_fault: $(BUILD_DIR)/tb_video_output/tb
 	! $< +no_compensation | grep -q "^PASS"
+
+# Four-state run in Icarus, no unknown bit after the resets
+XCHECK_FILES := $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/cdc_sync.sv \
+  $(ROOT)/rtl/clock/clock_monitor.sv vin_decode.sv vin_regs.sv vin_fifo.sv vin_lock.sv \
+  video_input.sv ref_timing.sv proc_raster.sv video_output.sv tests/tb_video_xcheck.sv
+
+$(BUILD_DIR)/tb_video_xcheck.vvp: $(XCHECK_FILES) tests/video_source.svh
+	iverilog -g2012 -Itests -o $@ $(XCHECK_FILES)
+
+test_xcheck: $(BUILD_DIR)/tb_video_xcheck.vvp
+	vvp -n $< | tee $(BUILD_DIR)/tb_video_xcheck.log | grep -q "^PASS"
+
+# The run must notice a planted unknown output word.
+test_xcheck_fault: $(BUILD_DIR)/tb_video_xcheck.vvp
+	! vvp -n $< +plant_unknown | grep -q "^PASS"
 
 # Out-of-context place and route of one unit, clocks a third above their rates
 UNIT ?= video_input

@@ -3,6 +3,7 @@ module tb_vin_decode;
   import itm_pkg::*;
 
   `include "video_source.svh"
+  `include "video_check.svh"
 
   localparam int H_TOTAL  = 100;
   localparam int H_ACTIVE = 64;

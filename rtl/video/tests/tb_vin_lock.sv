@@ -11,6 +11,7 @@ module tb_vin_lock
 );
 
   `include "video_source.svh"
+  `include "video_check.svh"
   localparam int FRAME    = H_TOTAL * V_TOTAL;
   localparam int PERIOD   = 6734;
 

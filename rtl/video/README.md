@@ -176,16 +176,17 @@ path of one output period.
 
 ## Tests
 
-`make -C rtl/video test` builds and runs the unit testbenches with Verilator. Each has
-a fault run that must fail.
+`make -C rtl/video test` builds and runs the unit testbenches, three with Verilator and
+a four-state one with Icarus. Each has a fault run that must fail.
 
 | Testbench | Covers | Fault run |
 |---|---|---|
 | `tb_vin_decode` | acquisition, one-bit correction of SAV and EAV, four bridged lines, a damaged code on the first active line, five lost preambles and re-acquisition, correction off | `+no_correction` |
 | `tb_vin_lock` | co-timed lock and picture, pulled clock, lost codes, vin reset, proc reset, timing jump, fill 96 locks and 95 does not, a feed nine clocks per eight lines off never locks | `+ignore_phase` |
 | `tb_video_output` | latency from the pulse to the first SAV with both proc phases, a phase flip, a one-cycle pulse move, vout and proc resets, Cb first after SAV | `+no_compensation` |
+| `tb_video_xcheck` (Icarus) | no unknown bit on any control or output of the input, raster, reference and output units after the resets, with a co-timed input that locks | `+plant_unknown` |
 
-All three pass, and all three fault runs fail as they must. `tb_vin_lock` also checks
+All four pass, and all four fault runs fail as they must. `tb_vin_lock` also checks
 every active pair while locked against the source pattern at its raster position,
 including the 4:2:2 to 4:4:4 rounding. The CRC and line-number words are produced but
 not checked by these testbenches.
