@@ -38,6 +38,7 @@ module tb_host_link;
   int          stall_percent = 0;
   int          stall_left = 0;
   int          epoch = 0;
+  realtime     last_take, first_give;
 
   pullup (i2c_scl);
   pullup (i2c_sda);
@@ -55,6 +56,8 @@ module tb_host_link;
     if (!usb_oe_n && dut.u_usb_data.drive_bits != '0) fail("bus driven from both ends");
     #1;
     if (take) void'(down.pop_front());
+    if (take && down.size() == 0) last_take = $realtime;
+    if (give && up.size() == 0 && first_give < last_take) first_give = $realtime;
     if (give) up.push_back(word);
     if (stall_left > 0) stall_left--;
     else if (stall_percent > 0 && $urandom_range(99) < stall_percent) stall_left = $urandom_range(6, 3);
@@ -376,6 +379,8 @@ module tb_host_link;
     $display("proc and vin registers through the crossings");
     write_register(17'h00300, 32'd200);
     read_register(17'h00300, 32'd200);
+    $display("  H_TOTAL read: %0.2f us from its last word in to the answer's first word out",
+             (first_give - last_take) / 1000.0);
     read_register(17'h02101, 32'h0E);
     write_register(17'h01203, 32'h1234);
     read_register(17'h01203, 32'h1234 ^ 32'h01203);

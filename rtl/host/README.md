@@ -30,10 +30,10 @@ goes through that domain's `reg_cdc`, and the answer comes back to the queue tha
 queue then gives the transmitter a packet, and the transmitter sends one packet at a time in the
 order interrupt, register acknowledge, curve status, statistics status.
 
-For example, a register read of H_TOTAL takes about 1.2 us from the last word on the bridge to
-the acknowledge's first word, most of it in the two synchronizers of the proc crossing. A tone
-curve upload of 1024 entries with a commit is answered about 230 us after it is sent in the unit
-testbench, with a frame start every 27 us.
+For example, in the unit testbench a register read of H_TOTAL takes 0.39 us from its last word
+on the bridge to the acknowledge's first word, most of it in the synchronizers of the proc
+crossing. A tone curve upload of 1024 entries with a commit reaches the host model about 230 us
+after it was sent, with a frame start every 27 us.
 
 ## Ports of host_link
 
