@@ -1,4 +1,4 @@
-# Synthesis, packing, place and route and their checks, run with make -C flow
+# Implementation flow of the device
 
 ROOT   := $(abspath ..)
 BUILD  ?= $(ROOT)/build/flow

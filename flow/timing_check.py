@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judge one routed run: clocks, crossings, hold, recursion loop and utilization."""
+"""Judge one routed run against the targets of the flow."""
 
 import argparse
 import collections

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Count LUTs, flip-flops, block RAMs and multipliers per unit against the estimates."""
+"""Resources of each unit against the estimates of the requirements."""
 
 import argparse
 import collections
