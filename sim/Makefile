@@ -1,0 +1,64 @@
+# Four-state run of the device top in Icarus, on a yosys-elaborated netlist
+
+ROOT   := $(abspath ..)
+BUILD  ?= $(ROOT)/build/faults/sim
+PYTHON ?= python3
+SRC    ?= $(ROOT)
+FILES  := $(SRC)/rtl/top/files.f
+
+# The SDRAM power-up wait is shortened, so refresh and the idle command stream
+# are inside the run.
+SDRAM_INIT_CLOCKS ?= 1000
+SIM_PROC_PHASE    ?= 0
+
+.PHONY: fourstate fourstate-planted netlist
+
+# Netlist
+# Icarus does not take the RTL's struct assignment patterns, so yosys elaborates the
+# design as synthesis sees it. The PLL and I/O wrappers are black boxes there and
+# Icarus compiles their simulation branches from source, because the PLL divider
+# relies on a blocking assignment that a netlist would turn into a register.
+NET      := $(BUILD)/net
+WRAPPERS := $(wildcard $(SRC)/rtl/clock/pll_*.sv) $(wildcard $(SRC)/rtl/io/io_*.sv)
+
+netlist: $(NET)/itm_top.v
+
+$(NET)/itm_top.v: $(FILES) $(shell sed 's|^|$(SRC)/|' $(FILES)) readmem.py
+	mkdir -p $(NET)
+	for file in $(WRAPPERS); do \
+	  echo "(* blackbox *)"; \
+	  awk '/^module/ { keep = 1 } keep { print } keep && /^\);/ { print "endmodule"; exit }' $$file; \
+	done > $(NET)/blackbox.sv
+	grep -v -e '^rtl/clock/pll_' -e '^rtl/io/io_' $(FILES) > $(NET)/files.f
+	cd $(SRC) && yosys -q -l $(NET)/yosys.log -p "\
+	  read_slang -v $(NET)/blackbox.sv -f $(NET)/files.f --top itm_top \
+	    -G SDRAM_INIT_CLOCKS=$(SDRAM_INIT_CLOCKS) -G SIM_PROC_PHASE=$(SIM_PROC_PHASE); \
+	  hierarchy -top itm_top; proc; bwmuxmap; opt -keepdc; \
+	  write_verilog -noattr $(NET)/itm_top.yosys.v"
+	$(PYTHON) readmem.py $(NET)/itm_top.yosys.v $@ --tables $(NET)/tables
+
+# Run
+$(BUILD)/fourstate.vvp: $(NET)/itm_top.v fourstate_tb.sv
+	iverilog -g2012 -o $@ -s fourstate_tb fourstate_tb.sv $(NET)/itm_top.v $(WRAPPERS)
+
+fourstate: $(BUILD)/fourstate.vvp
+	vvp -n $< > $(BUILD)/fourstate.log; status=$$?; grep "^fourstate:" $(BUILD)/fourstate.log; test $$status = 0
+	grep -q "^fourstate: PASSED" $(BUILD)/fourstate.log
+
+# Planted X
+# The bridge's turnaround state is given an unknown reset value in a copy of the
+# tree. The run must fail and must name a bridge strobe.
+PLANT      := $(BUILD)/planted
+PLANT_FILE := rtl/host/host_bridge.sv
+PLANT_FROM := mode          <= READ;
+PLANT_TO   := mode          <= mode_t'('x);
+
+fourstate-planted:
+	rm -rf $(PLANT) && mkdir -p $(PLANT)/tree
+	cd $(ROOT) && git ls-files -z | xargs -0 cp --parents -t $(PLANT)/tree
+	test "$$(grep -cF '$(PLANT_FROM)' $(PLANT)/tree/$(PLANT_FILE))" = 1
+	sed -i "s/$(PLANT_FROM)/$(PLANT_TO)/" $(PLANT)/tree/$(PLANT_FILE)
+	grep -qF "$(PLANT_TO)" $(PLANT)/tree/$(PLANT_FILE)
+	! $(MAKE) fourstate SRC=$(PLANT)/tree BUILD=$(PLANT)/build > $(PLANT)/make.log 2>&1
+	grep -E "^fourstate: FAIL usb_oe_n" $(PLANT)/build/fourstate.log
+	@echo "fourstate-planted: the planted X was caught"

@@ -1,0 +1,38 @@
+# Four-state run
+
+The four-state run checks that no output of the device top is unknown once reset has been applied. It runs the whole of `itm_top` in Icarus Verilog, where every flip-flop without a reset or an initial value starts as X. Verilator, which the top-level testbench uses, has only two states and can't show this.
+
+```
+make -C sim fourstate            # the run itself
+make -C sim fourstate-planted    # passes only if the run fails on a planted X
+```
+
+## How the design gets into Icarus
+
+Icarus 13 does not accept the RTL as written (struct assignment patterns in the SDRAM controller and the video input, among others). So yosys elaborates the design from `rtl/top/files.f` with `read_slang`, runs `proc` and a don't-care-preserving `opt`, and writes a Verilog netlist of word-level cells. The PLL and I/O cell wrappers (`rtl/clock/pll_*.sv`, `rtl/io/io_*.sv`) are black boxes in that netlist, and Icarus compiles their simulation branches from source. This keeps the simulated PLL's divider as written, because it uses a blocking assignment so that proc flops sample vout data from before the shared edge, and a netlist would make it an ordinary register. `readmem.py` then moves the table contents out of the netlist into `$readmemh` files, since Icarus needs about 80 s to compile them as single assignments.
+
+Yosys elaborates with `SYNTHESIS` defined, so simulation-only checks inside the units are not part of this run. The netlist is also more pessimistic than the RTL. A mux whose select is X gives X wherever its inputs differ, where an RTL `if` would take the else branch.
+
+Two parameters are changed for the run. `SDRAM_INIT_CLOCKS` is 1000, so the controller finishes its power-up sequence and issues refreshes within the run, and `SIM_PROC_PHASE` is 0.
+
+## Stimulus
+
+All clocks run from time zero. The reference is 148.5 MHz and feeds both PLL inputs, the bridge clock is 100 MHz, and each video input runs a few hundred ppm off the reference at its own phase. The video inputs carry constant black without timing codes, the bridge has no word for the FPGA and room for its words, and the reference frame pulse never comes. `reset_n` is low for the first 3 us and the run ends at 40 us, which gives about 2,700 proc, 3,700 host and 5,500 vout clocks after reset.
+
+## What is checked
+
+Every port is judged from 100 ns onwards, once at that point and again at each change. The run fails if any output bit is X or Z at any of these points. The SDRAM must issue at least one command and `vout0_data` must change, so that a design stuck in reset can't pass.
+
+| Ports | Rule |
+|---|---|
+| `vout0_clk` to `vout3_clk`, `vout0_data` to `vout3_data`, `led` | never X or Z |
+| `sdram_clk`, `sdram_cke`, `sdram_cs_n`, `sdram_ras_n`, `sdram_cas_n`, `sdram_we_n`, `sdram_ba`, `sdram_a`, `sdram_dqm` | never X or Z |
+| `usb_rd_n`, `usb_wr_n`, `usb_oe_n`, `usb_siwu_n`, `usb_reset_n` | never X or Z |
+| `i2c_scl`, `i2c_sda` | never X or Z, with the board's pull-ups modelled in the testbench |
+| `sdram_dq`, `usb_data`, `usb_be` | all bits Z, or all bits known |
+
+The shared data buses are the only ports with an exception. Nothing drives them between transfers, so a bus that floats as a whole is correct, but a partly driven bus or an unknown bit is a failure.
+
+## Planted X
+
+`fourstate-planted` copies the tree, gives the bridge's turnaround state (`mode` in `rtl/host/host_bridge.sv`) an X reset value instead of `READ`, and runs the check on the copy. It passes only if the run fails and names `usb_oe_n`. The edit itself fails loudly if the reset line is no longer found exactly once.
