@@ -26,6 +26,7 @@ module itm_channel
   input  logic              rst,
   input  raster_t           raster,
   input  logic [10:0]       raster_column,
+  input  logic [10:0]       raster_column_last,
   input  logic [11:0]       h_total,
   input  logic [11:0]       h_active,
   input  logic [10:0]       v_total,
@@ -102,7 +103,8 @@ module itm_channel
     .vin_rq_wdata(vin_rq_wdata), .vin_rs_valid(vin_rs_valid), .vin_rs_rdata(vin_rs_rdata),
     .vin_rs_status(vin_rs_status),
     .clk(clk), .rst(rst), .enable(enable), .raster(raster), .raster_column(raster_column),
-    .clock_active(clock_active), .lock_state(lock_state), .search_entry(search_entry),
+    .column_last(raster_column_last), .clock_active(clock_active),
+    .lock_state(lock_state), .search_entry(search_entry),
     .fill_at_frame(fill_at_frame), .raster_out(input_raster), .pixels_out(input_pixels)
   );
 

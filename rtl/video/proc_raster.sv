@@ -21,7 +21,8 @@ module proc_raster
   input  logic [10:0] v_start,
   output logic        proc_toggle,
   output raster_t     raster,
-  output logic [10:0] column
+  output logic [10:0] column,
+  output logic [10:0] column_last
 );
 
   // Phase marker
@@ -54,7 +55,7 @@ module proc_raster
     end
 
   // Geometry
-  logic [10:0] column_last, column_first, line_last, line_first, line_end;
+  logic [10:0] column_first, line_last, line_first, line_end;
 
   // Counters
   logic [10:0] column_count, line_count;

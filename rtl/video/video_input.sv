@@ -23,6 +23,7 @@ module video_input
   input  logic         enable,
   input  raster_t      raster,
   input  logic [10:0]  raster_column,
+  input  logic [10:0]  column_last,
   output logic         clock_active,
   output lock_state_t  lock_state,
   output logic         search_entry,
@@ -88,6 +89,7 @@ module video_input
     .input_ready(vin_ready), .codes_locked_input(codes_locked),
     .line_toggle_input(line_toggle), .raster_frame(raster.frame),
     .raster_active(raster.active), .raster_column(raster_column),
+    .column_last(column_last),
     .fill(fill), .fifo_aligned(fifo_aligned), .fifo_overflow(fifo_overflow),
     .state(lock_state), .align(align), .read(read), .search_entry(search_entry),
     .fill_at_frame(fill_at_frame)

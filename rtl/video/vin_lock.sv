@@ -23,6 +23,7 @@ module vin_lock
   input  logic        raster_frame,
   input  logic        raster_active,
   input  logic [10:0] raster_column,
+  input  logic [10:0] column_last,
   input  logic [10:0] fill,
   input  logic        fifo_aligned,
   input  logic        fifo_overflow,
@@ -55,8 +56,11 @@ module vin_lock
   logic [1:0]  phase_checks;
   logic        phase_stable, phase_close;
 
+  // The step is taken modulo the line, so a phase that sits on the column wrap and
+  // moves by one clock either way still counts as still.
   assign phase_step  = raster_column - phase_reference;
-  assign phase_close = (phase_step == 11'd0) | (phase_step == 11'd1) | (phase_step == 11'h7FF);
+  assign phase_close = (phase_step == 11'd0) | (phase_step == 11'd1) | (phase_step == 11'h7FF)
+                       | (phase_step == column_last) | (phase_step == -column_last);
   assign phase_stable = phase_checks == 2'd2;
 
   always_ff @(posedge clk or posedge rst)

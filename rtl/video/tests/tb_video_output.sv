@@ -59,7 +59,7 @@ module tb_video_output;
     .clk(proc_clk), .rst(rst), .frame_strobe(frame_strobe),
     .h_total(12'(H_TOTAL)), .h_active(12'(H_ACTIVE)), .v_total(11'(V_TOTAL)),
     .v_active(11'(V_ACTIVE)), .v_start(11'(V_START)),
-    .proc_toggle(proc_toggle), .raster(raster), .column(column)
+    .proc_toggle(proc_toggle), .raster(raster), .column(column), .column_last()
   );
 
   // Channel stand-in: a fixed delay, with the pair's column in Y and fixed chroma

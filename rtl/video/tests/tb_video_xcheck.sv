@@ -29,7 +29,7 @@ module tb_video_xcheck;
   logic [31:0] rs_rdata, vin_rs_rdata;
   logic [2:0]  rs_status, vin_rs_status;
   raster_t     raster, input_raster;
-  logic [10:0] column, fill_at_frame;
+  logic [10:0] column, column_last, fill_at_frame;
   lock_state_t lock_state;
   yuv444_pair_t input_pixels;
   logic [19:0] word_out;
@@ -45,7 +45,7 @@ module tb_video_xcheck;
   proc_raster raster_gen (
     .clk(proc_clk), .rst(rst), .frame_strobe(frame_strobe), .h_total(12'd200),
     .h_active(12'd128), .v_total(11'd40), .v_active(11'd28), .v_start(11'd6),
-    .proc_toggle(proc_toggle), .raster(raster), .column(column)
+    .proc_toggle(proc_toggle), .raster(raster), .column(column), .column_last(column_last)
   );
 
   video_input video_in (
@@ -53,6 +53,7 @@ module tb_video_xcheck;
     .vin_rq_valid(1'b0), .vin_rq_write(1'b0), .vin_rq_addr(17'd0), .vin_rq_wdata(32'd0),
     .vin_rs_valid(vin_rs_valid), .vin_rs_rdata(vin_rs_rdata), .vin_rs_status(vin_rs_status),
     .clk(proc_clk), .rst(rst), .enable(1'b1), .raster(raster), .raster_column(column),
+    .column_last(column_last),
     .clock_active(clock_active), .lock_state(lock_state), .search_entry(search_entry),
     .fill_at_frame(fill_at_frame), .raster_out(input_raster), .pixels_out(input_pixels)
   );

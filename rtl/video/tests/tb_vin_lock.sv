@@ -27,7 +27,21 @@ module tb_vin_lock
   always @(posedge ref_clk) proc_clk = ~proc_clk;
   always #(own_period / 2) own_clk = ~own_clk;
 
-  assign vin_clk = vin_running & (vin_own ? own_clk : ref_clk);
+  // The jittered clock puts each input edge within 30 ps of the next reference edge,
+  // either side, so the processing clock sees the input's line starts one clock early
+  // or late at random.
+  logic vin_jitter = 1'b0, jitter_clk = 1'b0;
+
+  always @(posedge ref_clk)
+    if (vin_jitter)
+      fork
+        begin
+          #(PERIOD - 30 + $urandom_range(0, 60)) jitter_clk = 1'b1;
+          #(PERIOD / 2) jitter_clk = 1'b0;
+        end
+      join_none
+
+  assign vin_clk = vin_running & (vin_jitter ? jitter_clk : vin_own ? own_clk : ref_clk);
 
   // Reference position and processing strobe
   int   ref_position = 0;
@@ -60,7 +74,7 @@ module tb_vin_lock
   // Device under test
   logic        vin_rst, rst = 1'b1, enable = 1'b1;
   raster_t     raster, raster_out;
-  logic [10:0] raster_column, fill_at_frame;
+  logic [10:0] raster_column, column_last, fill_at_frame;
   lock_state_t lock_state;
   logic        clock_active, search_entry, vin_rs_valid;
   logic [31:0] vin_rs_rdata;
@@ -71,7 +85,7 @@ module tb_vin_lock
     .clk(proc_clk), .rst(rst), .frame_strobe(frame_strobe),
     .h_total(12'(H_TOTAL)), .h_active(12'(H_ACTIVE)), .v_total(11'(V_TOTAL)),
     .v_active(11'(V_ACTIVE)), .v_start(11'(V_START)),
-    .proc_toggle(), .raster(raster), .column(raster_column)
+    .proc_toggle(), .raster(raster), .column(raster_column), .column_last(column_last)
   );
 
   video_input dut (
@@ -79,7 +93,8 @@ module tb_vin_lock
     .vin_rq_valid(1'b0), .vin_rq_write(1'b0), .vin_rq_addr('0), .vin_rq_wdata('0),
     .vin_rs_valid(vin_rs_valid), .vin_rs_rdata(vin_rs_rdata), .vin_rs_status(vin_rs_status),
     .clk(proc_clk), .rst(rst), .enable(enable), .raster(raster),
-    .raster_column(raster_column), .clock_active(clock_active), .lock_state(lock_state),
+    .raster_column(raster_column), .column_last(column_last),
+    .clock_active(clock_active), .lock_state(lock_state),
     .search_entry(search_entry), .fill_at_frame(fill_at_frame),
     .raster_out(raster_out), .pixels_out(pixels_out)
   );
@@ -284,6 +299,29 @@ module tb_vin_lock
     repeat (8) @(posedge ref_clk);
     jump_window = 1'b0;
     expect_steady("after jump", LOCK_LOCKED, 2);
+
+    // Line phase on the column wrap
+    // We move the input until its line starts reach the processing raster at column 0,
+    // then let them jitter by a clock across the wrap. The phase must still count as
+    // still, and the channel must lock and hold.
+    begin
+      int column_now, wrap_offset;
+      @(posedge dut.lock.line_seen);
+      @(negedge proc_clk);
+      column_now = int'(raster_column);
+      wrap_offset = 2 * ((H_TOTAL / 2 - column_now) % (H_TOTAL / 2));
+      place_source(wrap_offset);
+      @(posedge dut.lock.line_seen);
+      @(negedge proc_clk);
+      $display("line starts at column %0d, moved to column %0d", column_now, raster_column);
+      vin_jitter = 1'b1;
+      place_source(wrap_offset);
+      expect_state("jitter on the wrap", LOCK_LOCKED, 2.5);
+      expect_steady("jitter on the wrap", LOCK_LOCKED, 4);
+      vin_jitter = 1'b0;
+      place_source(0);
+      expect_state("back from the wrap", LOCK_LOCKED, 2.5);
+    end
 
     // Accept window, lower edge
     // Moving the input later lowers the fill one pair per two samples while the

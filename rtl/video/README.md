@@ -85,7 +85,7 @@ The state machine is described in the specification. The numbers it needs are th
 | Item | Value |
 |---|---|
 | Align hold | at least 8 processing clocks, and until the writer reports zeroed pointers |
-| Line-phase check | every 8th input line start against the one 8 lines before, at most 1 clock apart |
+| Line-phase check | every 8th input line start against the one 8 lines before, at most 1 clock apart modulo the line |
 | Phase stable | 2 checks in a row, about 17 lines after the decoder locks |
 | Clock-activity timeout | 64 processing clocks without a change of the vin/16 beat |
 | Monitor settle after a processing reset | 128 processing clocks, no vin reset from the monitor before that |
@@ -182,7 +182,7 @@ a four-state one with Icarus. Each has a fault run that must fail.
 | Testbench | Covers | Fault run |
 |---|---|---|
 | `tb_vin_decode` | acquisition, one-bit correction of SAV and EAV, four bridged lines, a damaged code on the first active line, five lost preambles and re-acquisition, correction off | `+no_correction` |
-| `tb_vin_lock` | co-timed lock and picture, pulled clock, lost codes, vin reset, proc reset, timing jump, fill 96 locks and 95 does not, a feed nine clocks per eight lines off never locks | `+ignore_phase` |
+| `tb_vin_lock` | co-timed lock and picture, pulled clock, lost codes, vin reset, proc reset, timing jump, line starts jittering across the column wrap, fill 96 locks and 95 does not, a feed nine clocks per eight lines off never locks | `+ignore_phase` |
 | `tb_video_output` | latency from the pulse to the first SAV with both proc phases, a phase flip, a one-cycle pulse move, vout and proc resets, Cb first after SAV | `+no_compensation` |
 | `tb_video_xcheck` (Icarus) | no unknown bit on any control or output of the input, raster, reference and output units after the resets, with a co-timed input that locks | `+plant_unknown` |
 
