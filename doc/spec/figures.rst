@@ -17,7 +17,7 @@ treated as a target, and none of these changes a requirement.
      - the video rate fixes two pixels per clock at 74.25 MHz, and the products of the
        numerics at that rate need 27 a channel, 108 for the device. The plan's 124 was
        counted before the formats were settled.
-     - two pixels per clock, so 108, tracked against synthesis
+     - two pixels per clock, so 108 derived and 104 synthesized, tracked per unit
    * - SDRAM bandwidth
      - 186 MB/s at 70% of about 133 MHz
      - 133.65 MHz x 2 bytes x 0.7 = 187.1 MB/s, while 133 MHz gives 186.2 MB/s
@@ -37,6 +37,10 @@ treated as a target, and none of these changes a requirement.
      - 25.8 us, and 3.7 us once the 10 clocks of command overhead are added to the
        480 data clocks
      - our figures, which are the same bounds worked out in clocks
+   * - LUTs
+     - 49,000 of 83,640, from the unit estimates
+     - the first synthesis needs 78,923 before the base layer
+     - the estimate as the target, listed as missed until the design fits
    * - Pins
      - about 245 of 365
      - the pin table uses 243

@@ -12,46 +12,58 @@ differs from this table is recorded here with the reason.
 Multipliers
 ~~~~~~~~~~~
 
+The synthesized column is the first per-unit synthesis of the whole top, with the
+base layer still a stub. The flow's run record holds the full table.
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Products of two variables
      - Derived, per channel
+     - Synthesized, per channel
      - Requirement estimate
    * - Linearize
      - none, the matrix and weights are constants
+     - 0
      - 0
      - 6
    * - Highlight statistics
      - knee threshold, once a frame
      - 1
+     - 0
      - 1
    * - Base layer
      - none, the upsampling weights are constants
      - 0
+     - not yet
      - 4
    * - Tone expansion
      - curve times slope, gain times detail, three mantissa products, per pixel
+     - 10
      - 10
      - 5
    * - Gamut expansion
      - two chroma limits, three chroma gains and three interpolations, per pixel
      - 16
+     - 16
      - 9
    * - Channel
      -
      - 27
+     - 26
      - 25
    * - Device, four channels
      -
      - 108 of 156 (69%)
+     - 104 of 156 (67%)
      - 100 of 156 (64%)
 
-The plan expected about 31 a channel and 124 for the device, before the numerics
-moved the luminance weights and the upsampling weights to constants and the linear
-formats to one 11-bit mantissa. The figures section records why 108 stands instead of
-the requirement's 100.
+The statistics unit builds its one product a frame from LUTs, which is why it has
+none. The plan expected about 31 a channel and 124 for the device, before the
+numerics moved the luminance weights and the upsampling weights to constants and the
+linear formats to one 11-bit mantissa. The figures section records why the count
+stands above the requirement's 100.
 
 Block RAM
 ~~~~~~~~~
@@ -62,26 +74,32 @@ Block RAM
    * - Unit
      - Tables and buffers
      - Derived, per instance
+     - Synthesized, per instance
      - Requirement estimate
    * - Host link
      - receive ring of 4096 words, transmit buffer
+     - 5
      - 5
      - 8
    * - SDRAM controller
      - none, the row buffers belong to the base layer
      - 0
+     - 0
      - 8
    * - Video input
      - FIFO of 1024 pairs of 40 bits
+     - 3
      - 3
      - 2
    * - Linearize
      - BT.1886 table split into even and odd entries for interpolation, each in three
        copies (twelve reads a clock), log2 table
      - 7
+     - 7
      - 4
    * - Highlight statistics
      - histogram bank per pixel of the pair, result copy for readback
+     - 3
      - 3
      - 4
    * - Base layer
@@ -89,28 +107,42 @@ Block RAM
        reading through a spare port (4), line buffer ping-pong (2), column state (1),
        row writer (1), row reader (2)
      - 10
+     - not yet
      - 10
    * - Tone expansion
-     - curve live and idle, split into even and odd entries for interpolation (4),
+     - curve live and idle, one copy per pixel, each read at idx and idx + 1 (4),
        exp2 table (1)
+     - 5
      - 5
      - 6
    * - Gamut expansion
      - reciprocal table in two copies, PQ and HLG tables split into even and odd entries
        in three copies (twelve reads a clock)
      - 8
+     - 8
      - 6
    * - Output timing
      - none
+     - 0
      - 0
      - 1
    * - Device
      -
      - 5 + 4 x 36 = 149 of 208 (72%)
+     - 109 without the base layer, 149 with its derived 40
      - 148 of 208 (71%)
 
+LUTs
+~~~~
+
 LUTs are tracked against the requirement's estimates, which sum to 49,000 of 83,640
-(59%), in the same per-unit report.
+(59%), in the same per-unit report. The first synthesis does not fit. Before the base
+layer's estimated 10,400 LUTs are added, the flat netlist already needs 78,923 LUT4
+equivalents, 94% of the device. Gamut expansion takes 38,841 against its 8,800 and
+linearize 20,489 against 5,600, so their constant products and table logic are built
+on a much larger scale than the plan allows. Until those two units are brought down,
+every timing and floorplan figure of this section is provisional, and the LUT target
+is a known miss.
 
 Site map
 ~~~~~~~~
@@ -135,7 +167,8 @@ Trellis tilegrid.
 
 The upper half of the device (rows 0 to 47) therefore holds two multiplier rows and
 two block RAM rows, and the lower half one multiplier row and two block RAM rows.
-The lower half has 52 multiplier sites for two channels that need 54.
+The lower half has 52 multiplier sites for two channels that need 52 with the
+statistics products in LUTs, and 54 if they ever move to DSP blocks.
 
 Regions
 ~~~~~~~
@@ -171,15 +204,15 @@ controller, so the long wires are on the slow processing side of their crossings
      - 52 (R10)
      - 35 (R22)
      - channel 0 without its row buffers
-     - 27
+     - 26
      - 33
    * - Channel 1
      - 29 to 52
      - all
      - 52 (R34)
      - 52 (R46)
-     - channel 1 without its row buffers, statistics multipliers of channels 2 and 3
-     - 29
+     - channel 1 without its row buffers
+     - 26
      - 33
    * - Channel 2
      - 53 to 76
@@ -194,16 +227,16 @@ controller, so the long wires are on the slow processing side of their crossings
      - R58 at 62 to 119, rows 77 to 94 elsewhere
      - 26 (R58)
      - 52 (R82)
-     - channel 3 without its row buffers, tone and gamut RAMs, and statistics multiplier
+     - channel 3 without its row buffers, tone and gamut RAMs
      - 26
      - 20
 
 Channel 3's tone and gamut need 26 multipliers, which takes the right part of R58,
 so those two units are placed up against channel 2, and their 13 block RAMs come from
-R70 next to them. The two statistics multipliers of the lower channels go to spare
-sites in R34. They compute one product a frame, with registers at both ends, so the
-distance costs nothing. R58 is then full, with no spare site. Any multiplier that
-synthesis adds in the lower channels moves to R34, which has 23 spare sites.
+R70 next to them. R58 is then full, with no spare site. Any multiplier that synthesis
+adds in the lower channels, such as a statistics product moved to a DSP block, goes to
+R34, which has 26 spare sites. Such a unit computes one product a frame with registers
+at both ends, so the distance costs nothing.
 
 The flow places the regions and the per-region counts are compared with the routed
 utilization in each full-size run record.

@@ -7,12 +7,11 @@ is its reference for every output pixel. Each test below has the name it is run 
 A test marked planned does not exist yet. Pass criteria are the rules and figures of
 the sections above and of the interface document, which the tests do not restate.
 
-Unless a test says otherwise, every top-level test runs with both values of the
-simulated PLL phase (SIM_PROC_PHASE 0 and 1), checks every output pair against the
-model, and checks that every register request and upload gets exactly one answer.
-
-The top-level tests are run by ``tb/run_tests.py``, which builds the testbench for
-each simulated PLL phase and runs the CI list or, outside CI, the full list.
+Every top-level test checks every output pair against the model and checks that
+every register request and upload gets exactly one answer. The tests are run by
+``tb/run_tests.py``, which builds the testbench once for each simulated PLL phase
+(SIM_PROC_PHASE 0 and 1) and runs the CI list or, outside CI, the full list, each
+test with the phase its entry names.
 
 Video and raster
 ~~~~~~~~~~~~~~~~
