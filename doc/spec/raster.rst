@@ -145,9 +145,10 @@ recover. Without it the fill after a reset had nothing to do with the input's
 position, and the channel stayed black or showed a shifted picture.
 
 The line phase is the processing raster's column at each input line start. Every
-eighth input line it is compared with the value eight lines earlier. The phase is
-stable after two comparisons in a row that differ by at most one clock, which is the
-synchronizer's jitter. A 59.94 Hz feed is 1001/1000 of a line long and moves about
+eighth input line it is compared with the value eight lines earlier, modulo the line
+length, so that a line start jittering across the column wrap still compares as
+close. The phase is stable after two comparisons in a row that differ by at most one
+clock, which is the synchronizer's jitter. A 59.94 Hz feed is 1001/1000 of a line long and moves about
 nine clocks in eight lines, so it never becomes stable and never locks. At reduced
 rasters the drift per line shrinks with the line, so the testbench sets the input's
 clock offset to give the same nine clocks in eight lines.
