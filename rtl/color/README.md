@@ -12,10 +12,10 @@ compare each unit with the model's function for it.
 
 | Unit | Module | Latency (clocks) | MULT18X18D | DP16KD |
 |---|---|---|---|---|
-| Linearize | `linearize` | `LINEARIZE_LATENCY` = 21 | 0 | 7 |
+| Linearize | `linearize` | `LINEARIZE_LATENCY` = 23 | 0 | 7 |
 | Highlight statistics | `stats` | results per frame | 0 | 3 |
-| Tone expansion | `tone` | `TONE_LATENCY` = 19 | 10 | 5 |
-| Gamut expansion | `gamut` | `GAMUT_LATENCY` = 29 | 16 | 8 |
+| Tone expansion | `tone` | `TONE_LATENCY` = 20 | 10 | 5 |
+| Gamut expansion | `gamut` | `GAMUT_LATENCY` = 30 | 16 | 8 |
 
 The latencies are in `color_pkg`. All four share `clk` and `rst` of the processing
 domain. `rst` is asserted asynchronously and clears the raster flags, the frame
