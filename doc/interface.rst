@@ -361,7 +361,8 @@ Status descriptor words: D0 command echoed, D1 channel and kind echoed, D2 resul
 (0 done, 1 packet error, 2 range bounds broken, 3 swap still pending, 4 target in
 reset, 5 bad descriptor), D3 live half after the operation, D4 to D7 zero. A
 statistics read is followed by 64 histogram bins of two words each (high, low) and
-knee, peak and mean of the last complete frame, each two words.
+knee, peak and mean of the last complete frame, each two words. Those are 134 words,
+and two zero words make up the 136 of the length rule.
 
 Register map
 ------------
@@ -679,6 +680,13 @@ accept either order.
      - outcome 4, the load state is unchanged
    * - CH_TABLE_COMMIT while a swap of that table is pending, or for an incomplete or
        broken load
+     - outcome 4
+   * - CH_TABLE_COMMIT naming both tables when only one may be committed
+     - outcome 4, neither is committed
+   * - A swap flipped at a frame start, before the unit has latched the new live index
+     - the swap stays pending in CH_STATUS and for the upload rules until the unit
+       reports the new index, and the upload-finished event is raised then
+   * - An I2C_CMD write while the I2C master is busy
      - outcome 4
    * - A read of CH_CURVE or CH_RANGE
      - outcome 4, because the table ports belong to the unit. These registers are in

@@ -186,6 +186,10 @@ are marked assumed until the bridge on the board is fixed.
      - 0.6 ns and 0.6 ns (assumed)
    * - Board delay
      - 0.2 to 0.5 ns (assumed)
+   * - TXE_N high, once raised
+     - at least 3 clocks (assumed)
+   * - Bridge releases the data bus after OE_N rises
+     - within 1 clock (assumed)
    * - Input setup margin
      - 10.0 - 7.0 - 0.5 - 0.6 = 1.9 ns
    * - Input hold margin
@@ -201,7 +205,12 @@ budget above is a plain register-to-pin or pin-to-register path. The price is th
 strobe's outcome is known only two clocks after it was decided. A read word counts
 when RD_N and RXF_N were both low at its edge, and a written word when WR_N and TXE_N
 were. Written words stay in a small replay buffer until they are known to be taken,
-and a refused word is sent again.
+and a refused word is sent again. The word behind a refused one is refused too,
+which holds only if TXE_N stays high for three clocks once raised. A shorter pulse
+would let that word through out of order, and the host would drop the packet on its
+payload check. The bridge is reset from the same pin as the FPGA and usb_reset_n is
+never pulled low, because the bridge supplies the clock our own reset needs for its
+release.
 
 The bus is shared, so the transmit controller turns it around with an idle clock
 between the bridge driving and the FPGA driving, and OE_N is asserted only while the
