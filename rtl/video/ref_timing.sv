@@ -57,6 +57,8 @@ module ref_timing
   assign pulse = pulse_delay[1] & ~pulse_delay[2];
 
   // Frame counter
+  // The counter leaves reset just past its origin, so the first strobe comes from the
+  // first pulse, or a frame later without one, once proc_phase is valid.
   logic [11:0] column, column_last;
   logic [10:0] line, line_last;
   logic        at_origin, origin, realign;
@@ -67,7 +69,7 @@ module ref_timing
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      column      <= '0;
+      column      <= 12'd1;
       line        <= '0;
       column_last <= 12'd2199;
       line_last   <= 11'd1124;
