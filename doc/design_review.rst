@@ -94,15 +94,16 @@ while writing the specification. A test marked planned does not exist yet.
      - medium
      - Per-type maximum length, payload check, whole-packet check before commit, hunt
        resumed after the failed header.
-     - truncated_upload_traffic, malformed_descriptors (planned)
+     - tb_host_link failed packets (exists). truncated_upload_traffic,
+       malformed_descriptors (planned)
    * - R11
      - A register request that timed out could still complete later, so a retry acted
        twice or a stale acknowledge answered the next request.
      - medium
      - Requests only while the target's ready is high, held until the acknowledge,
        answered outcome unknown when a reset cuts them off, no retry.
-     - vin_register_near_timeout, first_access_after_reset (planned), reg_cdc.m in
-       make -C formal model (exists)
+     - tb_reg_cdc and reg_cdc.m in make -C formal model (exist).
+       vin_register_near_timeout, first_access_after_reset (planned)
    * - R12
      - Precision sized from the wrong end. A 24-bit fixed format over 10,000 cd/m2
        truncates BT.1886 codes 67 and 68 to PQ black.
@@ -122,7 +123,7 @@ while writing the specification. A test marked planned does not exist yet.
      - medium
      - A partly received packet fails after RX_TIMEOUT host clocks without a word, and
        the hunt resumes after its header, which finds the buffered read.
-     - truncated_upload_single_read (planned)
+     - tb_host_link truncated upload (exists), truncated_upload_single_read (planned)
    * - R15
      - Output parity measured only at PLL lock. A reference that moved by one vout
        cycle with the PLL locked, or a vout or proc reset alone, left the old
@@ -139,6 +140,6 @@ while writing the specification. A test marked planned does not exist yet.
      - The proc reset discards a pending swap and a partial load, the live index has no
        reset, and the queue reports the live half it reads afterwards. The last
        acknowledged table stays live.
-     - proc_reset_during_copy_entries, proc_reset_during_copy_commit,
-       proc_reset_during_copy_after (planned), host_link.m in make -C formal model
-       (exists)
+     - tb_host_link proc reset in a copy and after the commit, host_link.m in make -C
+       formal model (exist). proc_reset_during_copy_entries,
+       proc_reset_during_copy_commit, proc_reset_during_copy_after (planned)

@@ -128,6 +128,18 @@ Host link
      - uploads with abs(phi) = 193 at one entry, and with phi = 1 at d = 577
      - each load broken and its commit rejected, the live table unchanged
      - planned
+   * - tb_reg_cdc
+     - unit testbench of one register crossing: target reset pulses of 1 to 40 ns at
+       200 phases of a write, host reset pulses at 120 phases, a stopped target clock,
+       a slow target
+     - every write acts at most once and is answered once, and its planted fault fails
+     - exists
+   * - tb_host_link
+     - unit testbench of the host link through a bridge model: failed packets, uploads,
+       load and commit rules, a read behind a truncated upload, interrupts, statistics
+       with a stalling bridge, range bounds, proc and host resets in a copy, domain reset
+     - as the host-link README states, and its planted faults fail
+     - exists
    * - bridge_pins
      - bridge traffic in both directions with turnarounds
      - pin-level bus rules of the bridge, no contention, every word taken once
@@ -199,12 +211,13 @@ in the first cycle after the reset ends.
      - answered exactly once, acts at most once
      - planned
 
-The protocol models' counterexamples become directed tests of the same kind. They
-are host_reset_then_write (C1), proc_reset_read_in_flight (C2),
-proc_reset_every_phase (C3), vin0_reset_write_in_flight (C4),
-upload_with_register_writes (C5), upload_with_register_writes_reset (C5 with reset)
-and host_reset_during_copy (C6), all planned, with the stimulus and checks that the
-formal README gives.
+The protocol models' counterexamples are directed tests too. At unit level,
+tb_reg_cdc sweeps the reset phases of C1 to C4 and tb_host_link runs C5, C5 with a
+reset and C6, and both exist. At the top level they are host_reset_then_write (C1),
+proc_reset_read_in_flight (C2), proc_reset_every_phase (C3),
+vin0_reset_write_in_flight (C4), upload_with_register_writes (C5),
+upload_with_register_writes_reset (C5 with reset) and host_reset_during_copy (C6), all
+planned, with the stimulus and checks that the formal README gives.
 
 SDRAM
 ~~~~~
