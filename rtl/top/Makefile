@@ -3,7 +3,7 @@ ROOT      := $(abspath ../..)
 BUILD_DIR ?= $(ROOT)/build/video
 DATDIR    := $(shell yosys-config --datdir)
 
-.PHONY: lint synth snapshot-lint smoke
+.PHONY: lint synth snapshot-lint snapshot-synth smoke
 
 lint:
 	cd $(ROOT) && verilator --lint-only -Wall rtl/top/lint.vlt -f rtl/top/files.f --top-module itm_top
@@ -27,6 +27,16 @@ snapshot-lint:
 	cd $(ROOT) && git archive HEAD | tar -x -C $(SNAPSHOT)
 	cp -r $(ROOT)/rtl/top $(ROOT)/rtl/video $(SNAPSHOT)/rtl/
 	cd $(SNAPSHOT) && verilator --lint-only -Wall rtl/top/lint.vlt -f rtl/top/files.f --top-module itm_top
+
+# Synthesis of the same kind of tree, in a folder of its own so that a lint run
+# cannot pull the sources away from under it
+SYNTH_TREE := $(BUILD_DIR)/snapshot_synth/tree
+
+snapshot-synth:
+	rm -rf $(SYNTH_TREE) && mkdir -p $(SYNTH_TREE)
+	cd $(ROOT) && git archive HEAD | tar -x -C $(SYNTH_TREE)
+	cp -r $(ROOT)/rtl/top $(ROOT)/rtl/video $(SYNTH_TREE)/rtl/
+	$(MAKE) -C $(SYNTH_TREE)/rtl/top synth BUILD_DIR=$(BUILD_DIR)/snapshot_synth
 
 # Simulation smoke test of the whole top on a reduced raster
 $(BUILD_DIR)/tb_top_smoke/tb: $(shell cat files.f | sed 's#^#$(ROOT)/#') tests/tb_top_smoke.sv
