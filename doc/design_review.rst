@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by working
 concrete cases through it and recomputing its budgets. R1 to R13 are the faults that
 review showed, each with its failing case. R14 to R16 are cases we found ourselves
-while writing the specification. A test marked planned does not exist yet.
+while writing the specification. A test marked exists is written, and one marked planned does not exist yet. The
+table records no results, which are in the run output and the unit READMEs.
 
 .. list-table::
    :header-rows: 1
@@ -31,15 +32,15 @@ while writing the specification. A test marked planned does not exist yet.
      - high
      - dx limited at plus or minus 769 (PHI_W + PHI_M + 1) outside the loop, index
        within plus or minus 961, uploaded tables checked against both bounds.
-     - model report cases r2_rise, r2_fall (exist). Base unit testbench on the same
-       cases and range_table_bounds (planned).
+     - model report cases r2_rise, r2_fall, range_table_bounds (exist). Base unit
+       testbench on the same cases (planned).
    * - R3
      - proc is vout divided by two, and its parity against the reference pulse is
        random at each PLL lock. Output timing moved by a sample between power-ups, or
        Cb and Cr swapped after SAV.
      - high
      - The output unit records the parity and adds one vout cycle when needed.
-     - tb_video_output (exists), output_parity (planned)
+     - tb_video_output, output_parity (exist)
    * - R4
      - The multiplier estimates counted one pixel per clock. At two pixels a clock a
        24-bit fixed linear format needed 164 of 156 multipliers.
@@ -59,16 +60,16 @@ while writing the specification. A test marked planned does not exist yet.
        about 26 us, and the next row starts arriving after about 1 us.
      - medium
      - Two-row writer buffer, with a deadline of one row period.
-     - refresh_contention (planned), tb_sdram case_all_eight (exists)
+     - refresh_contention, tb_sdram case_all_eight (exist)
    * - R7
      - The input FIFO was re-aligned only while the input clock was absent. After a vin
        reset in mid-traffic the channel stayed black or showed a shifted picture.
      - high
      - Every entry to searching holds both pointers at zero and restarts them at the
        input's and the processing frame starts.
-     - tb_vin_lock with vin reset, proc reset and a pulled clock (exists).
-       reset_vin0, reset_vin3, reset_proc, pulled_input_clock_running,
-       pulled_input_clock_stop (planned)
+     - tb_vin_lock with vin reset, proc reset and a pulled clock, reset_vin0 to
+       reset_vin3, reset_proc, pulled_input_clock_running, pulled_input_clock_stop
+       (exist)
    * - R8
      - Toggled slot and table indices split when one side was reset alone. A host
        reset after an odd number of uploads put up to four channels on a stale or
@@ -94,8 +95,8 @@ while writing the specification. A test marked planned does not exist yet.
      - medium
      - Per-type maximum length, payload check, whole-packet check before commit, hunt
        resumed after the failed header.
-     - tb_host_link failed packets (exists). truncated_upload_traffic,
-       malformed_descriptors (planned)
+     - tb_host_link failed packets, truncated_upload_traffic, malformed_descriptors
+       (exist)
    * - R11
      - A register request that timed out could still complete later, so a retry acted
        twice or a stale acknowledge answered the next request.
@@ -123,7 +124,7 @@ while writing the specification. A test marked planned does not exist yet.
      - medium
      - A partly received packet fails after RX_TIMEOUT host clocks without a word, and
        the hunt resumes after its header, which finds the buffered read.
-     - tb_host_link truncated upload (exists), truncated_upload_single_read (planned)
+     - tb_host_link truncated upload, truncated_upload_single_read (exist)
    * - R15
      - Output parity measured only at PLL lock. A reference that moved by one vout
        cycle with the PLL locked, or a vout or proc reset alone, left the old
@@ -132,7 +133,7 @@ while writing the specification. A test marked planned does not exist yet.
      - Parity measured again at every alignment to a reference pulse and after each
        vout or proc reset.
      - tb_video_output, with both proc phases, a phase flip, a one-cycle pulse move and
-       each reset alone (exists). output_parity at the top level (planned)
+       each reset alone, and output_parity at the top level (exist)
    * - R16
      - A processing reset during a curve-queue table copy. Without a rule the
        channel could be left on a partial table or on a swap the host never saw.
@@ -141,5 +142,5 @@ while writing the specification. A test marked planned does not exist yet.
        reset, and the queue reports the live half it reads afterwards. The last
        acknowledged table stays live.
      - tb_host_link proc reset in a copy and after the commit, host_link.m in make -C
-       formal model (exist). proc_reset_during_copy_entries,
-       proc_reset_during_copy_commit, proc_reset_during_copy_after (planned)
+       formal model, proc_reset_during_copy_entries, proc_reset_during_copy_commit,
+       proc_reset_during_copy_after (exist)

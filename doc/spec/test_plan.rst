@@ -4,8 +4,10 @@ Test plan
 The top-level testbench drives all four inputs with reduced rasters, a behavioural
 SDRAM and bridge, and a host model that speaks the packet format. The bit-exact model
 is its reference for every output pixel. Each test below has the name it is run by.
-A test marked planned does not exist yet. Pass criteria are the rules and figures of
-the sections above and of the interface document, which the tests do not restate.
+A test marked exists is written, and one marked planned does not exist yet. This
+document records no results, which are in the run output and the unit READMEs. Pass
+criteria are the rules and figures of the sections above and of the interface
+document, which the tests do not restate.
 
 Every top-level test checks every output pair against the model and checks that
 every register request and upload gets exactly one answer. The tests are run by
@@ -31,7 +33,7 @@ Video and raster
    * - co_timed_stalls
      - as co_timed for 30 frames, with the bridge stalling 30% of the time
      - as co_timed, and every register answer arrives
-     - planned, outside CI
+     - exists, outside CI
    * - checker_must_fail
      - the output checker fed a deliberately wrong model result
      - the run fails
@@ -41,7 +43,7 @@ Video and raster
        inputs co-timed at the start
      - every channel locks, D is the same on every co-timed channel, outputs match the
        model
-     - planned
+     - exists
    * - drifting_input
      - one input drifts until its fill leaves the keep bounds, then is brought back
      - only that output goes black, output timing is kept, it recovers within the
@@ -50,17 +52,17 @@ Video and raster
    * - pulled_input_clock_stop
      - one input clock stops in mid-frame and returns
      - only that output is black, recovery within two frames, no shifted picture
-     - planned
+     - exists
    * - pulled_input_clock_running
      - one input's words are replaced by blanking with the clock running, then restored
      - as pulled_input_clock_stop
-     - planned
+     - exists
    * - corrupted_timing_codes
      - single-bit errors in XYZ, two-bit errors, codes missing for fewer and for more
        lines than VIN_CONTROL allows
      - single-bit codes corrected and counted, two-bit codes counted, flywheel bridges
        the gap, a longer gap gives lost and recovery
-     - planned
+     - exists
    * - input_59_94
      - one input whose line phase drifts nine clocks in eight lines, as a 59.94 Hz feed
        does at full size
@@ -75,7 +77,7 @@ Video and raster
        vout reset alone, proc reset alone
      - SAV position in vout cycles from the reference pulse is the same in every case,
        Cb is first after SAV, REF_REALIGNS counts each alignment
-     - planned
+     - exists
    * - tb_vin_decode
      - unit testbench of the decoder: acquisition, one-bit correction of SAV and EAV,
        bridged lines, damaged code on the first active line, lost preambles, correction
@@ -97,7 +99,7 @@ Video and raster
    * - latency_full_size
      - full-length Verilator run at 1920 x 1080, co-timed inputs
      - D is within eight lines and the same on every channel, rates as stated
-     - planned, outside CI
+     - exists, outside CI
 
 Host link
 ~~~~~~~~~
@@ -114,20 +116,20 @@ Host link
        type, bad payload check, unknown type or queue, descriptor words out of rule
      - each failed packet dropped, counted and answered as the host link section says,
        the following packet answered, nothing committed
-     - planned
+     - exists
    * - truncated_upload_traffic
      - a 1032-word upload cut after 200 words, followed by 90 register requests
      - every request answered, the table not committed
-     - planned
+     - exists
    * - truncated_upload_single_read
      - a 1032-word upload cut after 200 words, followed by one register read and nothing
        else
      - the read is answered after RX_TIMEOUT, the upload fails with cause 3
-     - planned
+     - exists
    * - range_table_bounds
      - uploads with abs(phi) = 193 at one entry, and with phi = 1 at d = 577
      - each load broken and its commit rejected, the live table unchanged
-     - planned
+     - exists
    * - tb_reg_cdc
      - unit testbench of one register crossing: target reset pulses of 1 to 40 ns at
        200 phases of a write, host reset pulses at 120 phases, a stopped target clock,
@@ -143,7 +145,7 @@ Host link
    * - bridge_pins
      - bridge traffic in both directions with turnarounds
      - pin-level bus rules of the bridge, no contention, every word taken once
-     - planned
+     - exists
    * - interrupts
      - causes raised from every domain, cleared in every order, one cause raised in the
        clock of a clear
@@ -164,30 +166,31 @@ in the first cycle after the reset ends.
      - Stimulus
      - Checks
      - Status
-   * - reset_vin0, reset_vin3
-     - DOMAIN_RESET bit of one input, in mid-frame, one with each PLL phase
+   * - reset_vin0 to reset_vin3
+     - DOMAIN_RESET bit of one input, in mid-frame (CI runs vin0 and vin3, one with
+       each PLL phase)
      - only that output black, recovery within two frames, no shift, VIN registers at
        their reset values
-     - planned
+     - exists
    * - reset_proc
      - DOMAIN_RESET bit 0 in mid-frame, with an upload's commit pending
      - outputs black, the pending swap and partial load discarded, the live tables
        kept, every channel recovers with the same latency
-     - planned
+     - exists
    * - reset_vout
      - DOMAIN_RESET bit 1 in mid-frame
      - outputs return aligned to the reference with the same latency, locks kept
-     - planned
+     - exists
    * - reset_sdram
      - DOMAIN_RESET bit 2 during row transfers
      - base valid cleared on every channel, global curve until a new base is written,
        video uninterrupted
-     - planned
+     - exists
    * - reset_host
      - reset of the host domain during register traffic and a curve-queue copy
      - video and live tables unchanged, DOMAIN_RESET released, the partial load
        discarded
-     - planned
+     - exists
    * - first_access_after_reset
      - a register access in the first cycle after each of the resets above ends
      - answered with outcome 0 or 3, and outcome 2 never for an access that did not act
@@ -204,7 +207,7 @@ in the first cycle after the reset ends.
        after the frame start
      - the last acknowledged table stays live, the status descriptor gives result 4,
        4 and 0 as the resets section says, with the right live half
-     - planned
+     - exists
    * - vin_register_near_timeout
      - a VIN_CONTROL write while that input's clock is pulled, with the clock returning
        about when the request is cut off
@@ -234,7 +237,7 @@ SDRAM
        served last, repeated every row period
      - SDRAM model contents match the model's base layers, no deadline miss,
        SDRAM_MAX_WAIT within the worst-case wait
-     - planned
+     - exists
    * - sdram_deadline_miss
      - the SDRAM model stalls one transfer past its deadline
      - SDRAM_MISSES counts it, port_error raised for a frame, base valid cleared
