@@ -52,11 +52,12 @@ RUN        = $(BUILD)/pnr/seed$(SEED)
 LOOP      ?= phi_table
 
 pnr: $(SYNTH)/$(TOP).json $(LPF)
+	rm -rf $(RUN)
 	mkdir -p $(RUN)
 	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --placer static --seed $(SEED) \
 	  --report $(RUN)/report.json --detailed-timing-report --write $(RUN)/routed.json \
 	  --textcfg $(RUN)/$(TOP).config -l $(RUN)/nextpnr.log -q; echo $$? > $(RUN)/nextpnr.status
-	$(PYTHON) place_png.py $(RUN)/routed.json $(RUN)/placement.png
+	-$(PYTHON) place_png.py $(RUN)/routed.json $(RUN)/placement.png
 	$(PYTHON) timing_check.py --report $(RUN)/report.json --log $(RUN)/nextpnr.log --routed $(RUN)/routed.json \
 	  --clocks clocks.csv --crossings crossings.csv --loop '$(LOOP)' --output $(RUN)/timing.txt
 	test "$$(cat $(RUN)/nextpnr.status)" = 0
@@ -65,7 +66,7 @@ pnr: $(SYNTH)/$(TOP).json $(LPF)
 seeds: $(SYNTH)/$(TOP).json $(LPF)
 	-$(MAKE) -j4 $(addprefix seed-,$(SEEDS))
 	$(PYTHON) summarize_seeds.py --committed $(COMMITTED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/timing.txt) \
-	  | tee $(BUILD)/pnr/seeds.md
+	  > $(BUILD)/pnr/seeds.md; status=$$?; cat $(BUILD)/pnr/seeds.md; exit $$status
 
 seed-%:
 	$(MAKE) pnr SEED=$*

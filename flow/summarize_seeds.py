@@ -17,7 +17,14 @@ def main():
     for path in args.summaries:
         seed = re.search(r"seed(\d+)", path).group(1)
         if not os.path.exists(path):
-            rows.append(f"| {seed} | no summary | | | |")
+            # Without a summary, the first error of the nextpnr log says why
+            log = os.path.join(os.path.dirname(path), "nextpnr.log")
+            error = "no summary and no nextpnr log"
+            if os.path.exists(log):
+                with open(log) as handle:
+                    found = re.search(r"^ERROR: (.*)$", handle.read(), re.MULTILINE)
+                error = f"nextpnr: {found.group(1)}" if found else "no summary"
+            rows.append(f"| {seed}{' (committed)' if seed == args.committed else ''} | FAIL, {error} | | | |")
             continue
         with open(path) as handle:
             text = handle.read()
