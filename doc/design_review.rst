@@ -23,8 +23,8 @@ table records no results, which are in the run output and the unit READMEs.
      - high
      - Edge-preserving form y = x - a w(abs(d)) d, carried as the residual
        e[n] = phi(dx[n] + e[n-1]).
-     - model report cases r1_step_1.2, r1_step_1.8, r1_step_4 (exist). Base unit
-       testbench on the same cases (planned).
+     - model report cases r1_step_1.2, r1_step_1.8, r1_step_4, and tb_base case
+       r1_steps against the model (exist)
    * - R2
      - A limit on the loop input that was not exact. A ramp of 20 codes a sample into a
        1000-code step drifted the state by 780 codes in 200 samples, and a falling ramp
@@ -32,8 +32,8 @@ table records no results, which are in the run output and the unit READMEs.
      - high
      - dx limited at plus or minus 769 (PHI_W + PHI_M + 1) outside the loop, index
        within plus or minus 961, uploaded tables checked against both bounds.
-     - model report cases r2_rise, r2_fall, range_table_bounds (exist). Base unit
-       testbench on the same cases (planned).
+     - model report cases r2_rise, r2_fall, tb_base case r2_ramps against the model,
+       and range_table_bounds (exist)
    * - R3
      - proc is vout divided by two, and its parity against the reference pulse is
        random at each PLL lock. Output timing moved by a sample between power-ups, or

@@ -263,9 +263,9 @@ Model, synthesis and flow
    * - model report on a corrupted table
      - the report fails
      - exists
-   * - base, colour and SDRAM unit testbenches against the model
-     - bit-exact unit outputs on the R1 and R2 cases and the charts
-     - planned
+   * - tb_base (cases r1_steps, r2_ramps), tb_linearize, tb_stats, tb_tone, tb_gamut
+     - bit-exact unit outputs against the model's unit functions
+     - exists
    * - make -C formal model, make -C formal planted
      - both protocol models pass, each planted bug is caught
      - exists
