@@ -2,20 +2,19 @@ Base layer
 ----------
 
 The base layer is a recursive bilateral filter on log luminance. The unit averages
-each pair's LOG16 luminance into one half-resolution sample, so a line of 1920 pixels
-becomes 960 samples, one per processing clock. Each sample exists twice, as a Q5.7
-loop sample x that drives the recursion and as a Q5.10 sample z that carries the
-signal past it. A causal pass runs along the
-line as it arrives. An anti-causal pass runs the same recursion backwards over the
-line, reading it from a ping-pong line buffer while the next line is written. The
-two passes are averaged, decimated 2:1 again to quarter resolution, and averaged
-over four lines, which gives 480 x 270 samples a frame. A causal vertical recursion
-then runs down each column, with the state of every column in a row memory. It
-needs one sample every nine clocks (480 samples in the 4400 clocks of four lines),
-so it is pipelined freely. Finished quarter rows go to SDRAM. In the next frame they
-are read back and upsampled bilinearly to every pixel, and that is the base the
-tone unit sees. The numerics document gives the averaging, rounding, start values
-and upsampling weights.
+each pair's LOG16 luminance into one half-resolution sample, so a line of 1920
+pixels becomes 960 samples, one per processing clock. Each sample exists twice, as a
+Q5.7 loop sample x that drives the recursion and as a Q5.10 sample z that carries
+the signal past it. A causal pass runs along the line as it arrives. An anti-causal
+pass runs the same recursion backwards over the line, reading it from a ping-pong
+line buffer while the next line is written. The two passes are averaged, decimated
+2:1 again to quarter resolution, and averaged over four lines, which gives 480 x 270
+samples a frame. A causal vertical recursion then runs down each column, with the
+state of every column in a row memory. It needs one sample every nine clocks (480
+samples in the 4400 clocks of four lines), so it is pipelined freely. Finished
+quarter rows go to SDRAM. In the next frame they are read back and upsampled
+bilinearly to every pixel, and that is the base the tone unit sees. The numerics
+document gives the averaging, rounding, start values and upsampling weights.
 
 The recursion
 ~~~~~~~~~~~~~
@@ -37,9 +36,9 @@ d[n] = x[n] - x[n-1] + e[n-1], the loop becomes
 One block RAM holds phi, indexed by d. The loop is then the RAM clock-to-output
 delay, one 11-bit add and the RAM address setup, and it carries one sample per
 processing clock. The difference dx and the output y[n] = z[n] - 8 e[n] (Q5.10) are
-formed outside the loop, where they can be pipelined. The loop cannot be, because every
-index depends on the previous read. The routed report gives the loop's slack on its
-own line, found by the loop register names that the base-layer RTL documents.
+formed outside the loop, where they can be pipelined. The loop cannot be, because
+every index depends on the previous read. The routed report gives the loop's slack
+on its own line, found by the loop register names that the base-layer RTL documents.
 
 Bounds and saturation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -66,12 +65,12 @@ Two bounds describe every table we accept.
      - the largest abs(d) the loop can form
 
 Neighbouring samples can differ by about 25 stops (zero light next to SDR white),
-which no 11-bit index can take, so dx must be limited. Limiting it at plus or minus S changes no result if
-S >= PHI_W + PHI_M + 1. Since every residual is a table output, abs(e[n-1]) <=
-PHI_M. If abs(dx) >= S, then abs(dx + e[n-1]) >= S - PHI_M > PHI_W, and the same
-holds for the limited dx, so both read zero. If abs(dx) < S the limit does nothing.
-The two loops therefore produce the same e[n] at every n, by induction from the
-line start.
+which no 11-bit index can take, so dx must be limited. Limiting it at plus or minus
+S changes no result if S >= PHI_W + PHI_M + 1. Since every residual is a table
+output, abs(e[n-1]) <= PHI_M. If abs(dx) >= S, then abs(dx + e[n-1]) >= S - PHI_M >
+PHI_W, and the same holds for the limited dx, so both read zero. If abs(dx) < S the
+limit does nothing. The two loops therefore produce the same e[n] at every n, by
+induction from the line start.
 
 The plan first stated the limit as PHI_W + PHI_M, which is one short, because phi
 need not be zero at exactly PHI_W. For example, with e[n-1] = -192 and dx = 775 the

@@ -9,21 +9,21 @@ signal between them passes one of the crossings below.
 
 nextpnr does not honour set_false_path and only reports paths between clocks, so the
 flow judges every cross-clock endpoint of the routed design itself. An endpoint on
-another clock than its launch must lie in a related pair, or in a cell built from the
-synchronizer or reset synchronizer modules of the clock folder, which the checker finds
-by the source attribute that nextpnr keeps. Its routed arrival must stay below the
-shorter of the two clock periods. For a single-bit synchronizer that keeps the
-resolution time of its first stage, and for a gray pointer it makes every bit settle
-within one clock, so a sample never sees two bits changing. A bus held stable under
-a handshake is released by the synchronized control at least two destination clocks
-later, so the same bound covers it with room. Any other cross-clock endpoint fails as
-an unlisted crossing, and so does a clock pair that nextpnr lists but the checker could
-not see endpoints for. Paths through a dual-clock block RAM are not timed by nextpnr at
-all, which is why the FIFO and row buffers read only behind their pointers or slot
-indices.
+another clock than its launch must lie in a related pair, or in a cell built from
+the synchronizer or reset synchronizer modules of the clock folder, which the
+checker finds by the source attribute that nextpnr keeps. Its routed arrival must
+stay below the shorter of the two clock periods. For a single-bit synchronizer that
+keeps the resolution time of its first stage, and for a gray pointer it makes every
+bit settle within one clock, so a sample never sees two bits changing. A bus held
+stable under a handshake is released by the synchronized control at least two
+destination clocks later, so the same bound covers it with room. Any other cross-
+clock endpoint fails as an unlisted crossing, and so does a clock pair that nextpnr
+lists but the checker could not see endpoints for. Paths through a dual-clock block
+RAM are not timed by nextpnr at all, which is why the FIFO and row buffers read only
+behind their pointers or slot indices.
 
-The bound is the shorter period rounded down to a tenth of a nanosecond, that is
-6.7 ns with vin or vout on either side, 7.4 ns with sdram, and 10.0 ns between host and
+The bound is the shorter period rounded down to a tenth of a nanosecond, that is 6.7
+ns with vin or vout on either side, 7.4 ns with sdram, and 10.0 ns between host and
 proc.
 
 .. list-table::
@@ -145,9 +145,9 @@ proc.
      - two flops
      - 10.0 ns
 
-The video, SDRAM and bridge buses are synchronous to their own clocks and have I/O budgets instead of
-crossing bounds. The reference frame pulse is synchronous to the reference clock
-and is budgeted with the vout I/O.
+The video, SDRAM and bridge buses are synchronous to their own clocks and have I/O
+budgets instead of crossing bounds. The reference frame pulse is synchronous to the
+reference clock and is budgeted with the vout I/O.
 
 No multicycle path is used inside any clock. The proc to vout path is timed at one
 vout period, the tighter of the two edges it could be captured on, so it needs no

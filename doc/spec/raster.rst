@@ -69,10 +69,10 @@ pair. The pin-to-pin latency is
 
 where L is the channel latency in processing clocks, the sum of the unit latencies,
 and the 12 clocks cover the I/O registers, finding the pulse edge, the strobe, the
-raster and output registers and the parity delay. The 12 was measured, not counted. The capture latency does not appear,
-because it only lowers the fill. Every channel is built from the same units and the
-output raster follows the raster flags that travel with the pixels, so D is one
-constant on every channel.
+raster and output registers and the parity delay. The 12 was measured, not counted.
+The capture latency does not appear, because it only lowers the fill. Every channel
+is built from the same units and the output raster follows the raster flags that
+travel with the pixels, so D is one constant on every channel.
 
 .. list-table::
    :header-rows: 1
@@ -148,10 +148,10 @@ The line phase is the processing raster's column at each input line start. Every
 eighth input line it is compared with the value eight lines earlier, modulo the line
 length, so that a line start jittering across the column wrap still compares as
 close. The phase is stable after two comparisons in a row that differ by at most one
-clock, which is the synchronizer's jitter. A 59.94 Hz feed is 1001/1000 of a line long and moves about
-nine clocks in eight lines, so it never becomes stable and never locks. At reduced
-rasters the drift per line shrinks with the line, so the testbench sets the input's
-clock offset to give the same nine clocks in eight lines.
+clock, which is the synchronizer's jitter. A 59.94 Hz feed is 1001/1000 of a line
+long and moves about nine clocks in eight lines, so it never becomes stable and
+never locks. At reduced rasters the drift per line shrinks with the line, so the
+testbench sets the input's clock offset to give the same nine clocks in eight lines.
 
 Valid flags
 ~~~~~~~~~~~
@@ -202,9 +202,9 @@ sampled as a related-clock path. The rising edge of the reference pulse moves th
 output raster's origin onto it. At each origin the raster sends a strobe of two vout
 clocks to the processing raster, so exactly one proc edge sees it, and records which
 of the two that was. When the proc edge came first, every channel's output is
-delayed by one vout cycle. The latency from the reference pulse to the first SAV is then a
-fixed number of vout cycles, and Cb stays first after SAV, whichever parity the PLL
-came up with.
+delayed by one vout cycle. The latency from the reference pulse to the first SAV is
+then a fixed number of vout cycles, and Cb stays first after SAV, whichever parity
+the PLL came up with.
 
 The parity is recorded again at every origin of the output raster, that is at every
 frame and at every alignment to a reference pulse, not only after PLL lock. The
