@@ -16,11 +16,11 @@ stay below the shorter of the two clock periods. For a single-bit synchronizer t
 keeps the resolution time of its first stage, and for a gray pointer it makes every
 bit settle within one clock, so a sample never sees two bits changing. A bus held
 stable under a handshake is released by the synchronized control at least two
-destination clocks later, so the same bound covers it with room. Any other cross-
-clock endpoint fails as an unlisted crossing, and so does a clock pair that nextpnr
-lists but the checker could not see endpoints for. Paths through a dual-clock block
-RAM are not timed by nextpnr at all, which is why the FIFO and row buffers read only
-behind their pointers or slot indices.
+destination clocks later, so the same bound covers it with room. Any other
+cross-clock endpoint fails as an unlisted crossing, and so does a clock pair that
+nextpnr lists but the checker could not see endpoints for. Paths through a
+dual-clock block RAM are not timed by nextpnr at all, which is why the FIFO and row
+buffers read only behind their pointers or slot indices.
 
 The bound is the shorter period rounded down to a tenth of a nanosecond, that is 6.7
 ns with vin or vout on either side, 7.4 ns with sdram, and 10.0 ns between host and
