@@ -129,11 +129,12 @@ Each channel holds two double-buffered tables, the tone curve and the range tabl
 Their live indices are flip-flops with a configuration value of zero and no reset.
 Register writes to CH_CURVE and CH_RANGE always go to the idle half. A commit is
 accepted only for a complete, unbroken load with no swap of that table pending, and
-the swap takes effect at the next processing frame start, where the live index flips
-and the pending bit clears in the same clock. That flip is the swap's acknowledge,
-which the host sees as the pending bit clearing in CH_STATUS and as the channel's
-upload-finished interrupt. The host waits for it before it starts the next upload of
-that table.
+the swap takes effect at the next processing frame start, where the live index
+flips. The pending bit clears only when the unit reports that it has latched the new
+index at its own frame flag, so no write can land in a half that the unit is still
+reading. That report is the swap's acknowledge, which the host sees as the pending
+bit clearing in CH_STATUS and as the channel's upload-finished interrupt. The host
+waits for it before it starts the next upload of that table.
 
 A proc reset discards a pending swap and a partial load and leaves the live index as
 it was. A host reset, seen in the proc domain through the register crossing's partner
