@@ -97,12 +97,10 @@ module vin_decode
     end
 
   // Horizontal flywheel
-  // position is the place of word_1 counted from the first word after SAV.
-  // Two equal SAV-to-SAV intervals, each with an EAV inside, acquire the timing.
-  // The position compares are made a clock ahead, because line_start and acquire
-  // fan out to most of the decoder.
-  // A good code away from its predicted place means the input timing has moved, and
-  // it unlocks at once instead of being bridged, so the old timing writes no more pairs.
+  // position counts word_1 from the first word after SAV. The compares behind
+  // line_start and acquire are made a clock ahead, because both fan out to most of
+  // the decoder. A good code away from its predicted place means that the input
+  // timing has moved, so it unlocks at once instead of being bridged.
   logic [11:0] position, candidate_last, active_length, line_penultimate;
   logic [11:0] eav_last;
   logic        sav_before, candidate_valid, eav_in_line;
@@ -127,17 +125,17 @@ module vin_decode
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      locked        <= 1'b0;
-      position      <= '0;
-      candidate_last  <= '0;
-      sav_before      <= 1'b0;
-      candidate_valid <= 1'b0;
-      eav_in_line     <= 1'b0;
-      active_length   <= '0;
-      line_length     <= '0;
+      locked           <= 1'b0;
+      position         <= '0;
+      candidate_last   <= '0;
+      sav_before       <= 1'b0;
+      candidate_valid  <= 1'b0;
+      eav_in_line      <= 1'b0;
+      active_length    <= '0;
+      line_length      <= '0;
       line_penultimate <= '0;
-      eav_last        <= '0;
-      misses          <= '0;
+      eav_last         <= '0;
+      misses           <= '0;
     end else if (locked) begin
       position <= line_end ? 12'd0 : position + 12'd1;
 
@@ -167,13 +165,14 @@ module vin_decode
         eav_in_line   <= 1'b1;
       end
 
+      // Two equal SAV-to-SAV intervals, each with an EAV inside, acquire the timing.
       if (sav_seen) begin
         sav_before      <= 1'b1;
         eav_in_line     <= 1'b0;
         candidate_last  <= position - 12'd1;
         candidate_valid <= sav_before & eav_in_line;
         if (acquire) begin
-          locked      <= 1'b1;
+          locked           <= 1'b1;
           line_length      <= position;
           line_penultimate <= position - 12'd2;
         end
