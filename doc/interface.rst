@@ -653,9 +653,11 @@ A load starts with a write to entry 0 and must continue in address order. A writ
 to any other entry than the next one, or a range entry that breaks the bounds, is
 rejected and leaves the load broken until it restarts at entry 0. CH_TABLE_COMMIT is
 accepted only for a complete, unbroken load and with no swap of that table pending.
-The swap takes effect at the next processing frame start and clears the pending bit.
-A processing reset discards a pending swap and a partial load, and leaves the live
-half as it was. The live halves are set to 0 only at configuration.
+The swap takes effect at the next processing frame start, and the pending bit
+clears once the unit has latched the new live half. A processing reset discards a
+pending swap and a partial load, and leaves the live half as it was. A host-link
+reset discards a partial load and keeps a pending swap. The live halves are set to 0
+only at configuration.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
