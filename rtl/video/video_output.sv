@@ -2,8 +2,8 @@
 // An output raster in the processing clock is set by the frame flag that arrives with
 // the channel's pixels, so it follows the channel latency without knowing it. Each
 // processing clock builds one pair of 20-bit words with EAV, line number, CRC, SAV,
-// blanking and active video, and the output clock sends the two words in turn. The
-// word after the pair is delayed by one more output clock when delay_select is set.
+// blanking and active video, and the output clock sends the two words in turn, one
+// output clock later when delay_select is set.
 module video_output
   import itm_pkg::*;
 (

@@ -75,6 +75,12 @@ first pair. Each sample an input comes later lowers the fill by half a pair. The
 accept window is 64 pairs inside the keep bounds on each side, and the keep bounds
 leave 80 pairs to the depth and 32 above an empty FIFO.
 
+Neither side of the FIFO is reset with the other, but neither keeps anything of an
+earlier alignment across the other's reset. A vin reset zeroes the write side, and
+the processing side sees the input's ready flag fall within three clocks, goes to lost
+and holds its read pointer at zero. A processing reset sets the align request, which
+the write side obeys like any other.
+
 The reduced raster of the unit testbench (200 x 40) shows a nominal fill of 329,
 because its 512-clock lag spans several lines with their blanking.
 
