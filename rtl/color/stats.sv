@@ -29,13 +29,28 @@ module stats
   localparam int SCAN_MERGED = SCAN_START + BINS + 4;
   localparam int SCAN_DONE   = SCAN_MERGED + 41;
 
+  // Both lane histograms are cleared after a reset, because one that lands in the scan
+  // would leave the bins of the frame before it behind.
+  logic       clearing;
+  logic [5:0] clear_bin;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      clearing <= 1'b1;
+      clear_bin <= '0;
+    end else if (clearing) begin
+      clear_bin <= clear_bin + 1'b1;
+      if (clear_bin == 6'(BINS - 1)) clearing <= 1'b0;
+    end
+  end
+
   // Bin of each pixel
   logic [1:0][5:0] bin;
   logic            counting;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) counting <= 1'b0;
-    else     counting <= raster_in.active;
+    else     counting <= raster_in.active && !clearing;
   end
 
   always_ff @(posedge clk) begin
@@ -79,7 +94,7 @@ module stats
 
 `ifndef SYNTHESIS
   // A raster whose vertical blanking is shorter than the scan mixes two frames
-  always_ff @(posedge clk)
+  always @(posedge clk)
     if (scanning && raster_in.active) $error("stats: active pair during the bin scan");
 `endif
 
@@ -109,7 +124,7 @@ module stats
         written <= 1'b0;
       end else begin
         pending <= counting;
-        write_enable <= pending || scan_merge;
+        write_enable <= pending || scan_merge || clearing;
         written <= write_enable;
       end
     end
@@ -119,8 +134,8 @@ module stats
       pending_bin <= bin[p];
       written_bin <= write_bin;
       written_data <= write_data;
-      write_bin <= scan_merge ? merge_bin : pending_bin;
-      if (scan_merge)
+      write_bin <= clearing ? clear_bin : (scan_merge ? merge_bin : pending_bin);
+      if (scan_merge || clearing)
         write_data <= '0;
       else if (write_enable && write_bin == pending_bin)
         write_data <= write_data + 1'b1;
@@ -165,14 +180,14 @@ module stats
       peak <= pair_peak;
       sum <= 40'(signed'(logy_in[0])) + 40'(signed'(logy_in[1]));
       pixels <= 23'd2;
-      frame_ok <= channel_ok;
+      frame_ok <= channel_ok && !clearing;
     end else begin
       if (raster_in.active) begin
         if (pair_peak > peak) peak <= pair_peak;
         sum <= sum + 40'(signed'(logy_in[0])) + 40'(signed'(logy_in[1]));
         pixels <= pixels + 23'd2;
       end
-      frame_ok <= frame_ok && channel_ok;
+      frame_ok <= frame_ok && channel_ok && !clearing;
     end
   end
 

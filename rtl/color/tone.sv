@@ -20,7 +20,9 @@ module tone
   input  logic [15:0]           knee_default,
   input  logic [15:0]           target_peak,
   input  logic                  curve_select,
-  output logic                  curve_live,
+  /* verilator lint_off PROCASSINIT */
+  output logic                  curve_live = 1'b0,   // configuration value, kept through reset
+  /* verilator lint_on PROCASSINIT */
   input  logic                  curve_wr,
   input  logic [9:0]            curve_addr,
   input  logic [15:0]           curve_data,
@@ -41,13 +43,8 @@ module tone
   logic signed [15:0] knee, peak, target;
   logic [9:0]         gain;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      curve_live <= 1'b0;
-    end else if (bus_in.r.frame) begin
-      curve_live <= curve_select;
-    end
-  end
+  // Live half, kept through a processing reset as the channel registers keep theirs
+  always_ff @(posedge clk) if (bus_in.r.frame) curve_live <= curve_select;
 
   always_ff @(posedge clk) begin
     if (bus_in.r.frame) begin

@@ -55,6 +55,7 @@ int main(int argc, char** argv) {
 
   std::deque<Beat> pipeline;
   long clock = 0;
+  bool settled = true;
   const int frames = 16;
   itm::ChannelRegisters registers;
 
@@ -67,6 +68,7 @@ int main(int argc, char** argv) {
     for (int step = 0; step < raster.frame_clocks(); ++step, ++clock) {
       const uint32_t flags = raster.flags(clock);
       if (flags & kFrame) {
+        settled = true;
         dut->chroma_gain = next.chroma_gain;
         dut->transfer_hlg = (next.control >> 1) & 1;
         registers = next;
@@ -83,7 +85,7 @@ int main(int argc, char** argv) {
         if (random() % 16 == 0) rgb[p] = {rgb[p][0], rgb[p][0], rgb[p][0]};
       }
 
-      Beat beat{flags, bool(flags & kActive), {}};
+      Beat beat{flags, (flags & kActive) && settled, {}};
       if (beat.check) {
         std::array<int32_t, 3> encoded[2];
         for (int p = 0; p < 2; ++p) itm::gamut_encode(rgb[p], registers, tables, encoded[p]);
@@ -95,6 +97,17 @@ int main(int argc, char** argv) {
       dut->rgb1_in = pack_rgb(rgb[1]);
       pipeline.push_back(beat);
       tick();
+
+      // Reset in mid-frame: the frame registers restart, so values are checked from the next flag on
+      if (frame == 9 && step == 4 * raster.line_clocks) {
+        dut->rst = 1;
+        tick();
+        tick();
+        dut->rst = 0;
+        pipeline.assign(latency - 1, Beat{});
+        settled = false;
+        continue;
+      }
 
       if (int(pipeline.size()) == latency) {
         const Beat& out = pipeline.front();

@@ -88,6 +88,16 @@ int main(int argc, char** argv) {
     tick();
     clock += 1;
 
+    // Reset in mid-traffic: the pairs in flight are dropped and the flags read zero
+    if (clock == 5000) {
+      dut->rst = 1;
+      tick();
+      tick();
+      dut->rst = 0;
+      pipeline.assign(latency - 1, Expected{});
+      continue;
+    }
+
     if (int(pipeline.size()) == latency) {
       const Expected& out = pipeline.front();
       check.expect(dut->raster_out == out.raster, "raster at clock " + std::to_string(clock));

@@ -60,6 +60,7 @@ int main(int argc, char** argv) {
     itm::Statistics expected{};
     bool expected_valid = false;
     bool have_expected = false;
+    bool skip_values = false;
     Registers latched{0xF400, 0x0000, 1311};
     long clock = 0;
 
@@ -74,11 +75,20 @@ int main(int argc, char** argv) {
                      uint16_t(frame % 4 == 0 ? 0 : (frame % 4 == 1 ? 65535 : random() % 8000))};
       int hist_read = -1;
 
+      // A reset in the active lines of one frame and one just after the scan starts in another
+      int reset_step = -1;
+      if (&raster == &rasters[0] && frame == 9) reset_step = raster.frame_clocks() / 3;
+      if (&raster == &rasters[0] && frame == 11)
+        reset_step = (raster.first_line + raster.active_lines) * raster.line_clocks + 30;
+      bool reset_seen = false;
+
       for (int step = 0; step < raster.frame_clocks(); ++step, ++clock) {
         uint32_t flags = raster.flags(clock);
         if (flags & kFrame) {
           // Parameters of the previous frame must be in place at the flag
-          if (have_expected) {
+          if (have_expected && skip_values) {
+            check.expect((dut->params & 1) == 0, "valid after a reset, frame " + std::to_string(frame));
+          } else if (have_expected) {
             uint64_t params = dut->params;
             int32_t knee = int16_t(params >> 33), peak = int16_t(params >> 17), mean = int16_t(params >> 1);
             bool valid = params & 1;
@@ -123,6 +133,14 @@ int main(int argc, char** argv) {
         if (flags & kFrame) {
           latched = Registers{uint16_t(dut->knee_min), uint16_t(dut->knee_max), uint16_t(dut->hl_fraction)};
         }
+        if (step == reset_step) {
+          dut->rst = 1;
+          tick();
+          tick();
+          dut->rst = 0;
+          reset_seen = true;
+          hist_read = -1;
+        }
         tick();
         if (hist_read >= 0 && hist_read < 128) hist_read += 1;
       }
@@ -132,7 +150,8 @@ int main(int argc, char** argv) {
       registers.knee_max = latched.knee_max;
       registers.hl_fraction = latched.hl_fraction;
       expected = itm::statistics(logy.data(), int(logy.size()), registers);
-      expected_valid = frame_ok;
+      expected_valid = frame_ok && !reset_seen;
+      skip_values = reset_seen;
       have_expected = true;
     }
   }

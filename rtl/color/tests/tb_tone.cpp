@@ -68,7 +68,12 @@ int main(int argc, char** argv) {
 
   std::deque<Beat> pipeline;
   long clock = 0;
-  const int frames = 24;
+  bool uploading = false;
+  int upload_index = 0;
+  int swaps = 0;
+  std::vector<int32_t> upload_curve(1024);
+  bool settled = true;
+  const int frames = 30;
 
   for (int frame = 0; frame < frames; ++frame) {
     // Frame setup, applied at the frame flag
@@ -83,10 +88,12 @@ int main(int argc, char** argv) {
     registers.knee_default = uint16_t(-int32_t(random() % 4096));
     registers.target_peak = frame % 6 == 5 ? 0x7FFF : 0x0933 + (random() % 2048);
     const bool base_ok = frame % 4 != 0;
-    const bool upload = frame % 3 == 1;
-    std::vector<int32_t> upload_curve(1024);
-    for (int i = 0; i < 1024; ++i) upload_curve[i] = int32_t(int16_t(random() & 0xFFFF)) / (1 + frame % 7);
-    int upload_index = 0;
+    // An upload starts every third frame and runs over the frames it needs
+    if (!uploading && frame % 3 == 1) {
+      uploading = true;
+      upload_index = 0;
+      for (int i = 0; i < 1024; ++i) upload_curve[i] = int32_t(int16_t(random() & 0xFFFF)) / (1 + frame % 7);
+    }
 
     itm::ToneSetup setup{};
     const int32_t* curve = nullptr;
@@ -96,6 +103,7 @@ int main(int argc, char** argv) {
       Beat beat{flags, false, {}};
 
       if (flags & kFrame) {
+        settled = true;
         dut->params = (uint64_t(uint16_t(parameters.knee)) << 33) | (uint64_t(uint16_t(parameters.peak)) << 17) |
                       (uint64_t(uint16_t(parameters.mean)) << 1) | uint64_t(parameters.valid);
         dut->contrast_gain = registers.contrast_gain;
@@ -115,7 +123,7 @@ int main(int argc, char** argv) {
 
       // Upload into the idle half while the frame runs
       dut->curve_wr = 0;
-      if (upload && step > raster.line_clocks && upload_index < 1024 && (random() % 4)) {
+      if (uploading && step > raster.line_clocks && upload_index < 1024 && (random() % 4)) {
         const int idle = select ^ 1;
         check.expect(dut->curve_live == unsigned(select), "live half before upload");
         dut->curve_wr = 1;
@@ -133,7 +141,7 @@ int main(int argc, char** argv) {
         base[p] = int32_t(int16_t(base[p]));
         for (int c = 0; c < 3; ++c) rgb[p][c] = random_lf15(random);
       }
-      if ((flags & kActive) && curve) {
+      if ((flags & kActive) && curve && settled) {
         beat.check = true;
         for (int p = 0; p < 2; ++p) {
           int32_t gain = itm::tone_gain(logy[p], base[p], base_ok, setup, registers, curve);
@@ -149,6 +157,20 @@ int main(int argc, char** argv) {
       dut->base_ok = base_ok;
       pipeline.push_back(beat);
       tick();
+
+      // Reset in mid-frame: the slope restarts, so values are checked from the next flag on
+      if (frame == 10 && step == 5 * raster.line_clocks) {
+        const unsigned live = dut->curve_live;
+        dut->rst = 1;
+        dut->curve_wr = 0;
+        tick();
+        tick();
+        dut->rst = 0;
+        check.expect(dut->curve_live == live, "live half kept through reset");
+        pipeline.assign(latency - 1, Beat{});
+        settled = false;
+        continue;
+      }
 
       if (int(pipeline.size()) == latency) {
         const Beat& out = pipeline.front();
@@ -167,10 +189,15 @@ int main(int argc, char** argv) {
       }
     }
 
-    // Commit the upload for the next frame
-    if (upload && upload_index == 1024) select ^= 1;
+    // Commit a finished upload for the next frame
+    if (uploading && upload_index == 1024) {
+      select ^= 1;
+      uploading = false;
+      swaps += 1;
+    }
   }
 
+  check.expect(swaps >= 3, "curve swaps exercised: " + std::to_string(swaps));
   dut->final();
   return check.finish();
 }

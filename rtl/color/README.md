@@ -12,14 +12,18 @@ compare each unit with the model's function for it.
 
 | Unit | Module | Latency (clocks) | MULT18X18D | DP16KD |
 |---|---|---|---|---|
-| Linearize | `linearize` | `LINEARIZE_LATENCY` = 23 | 0 | 7 |
+| Linearize | `linearize` | `LINEARIZE_LATENCY` | 0 | 7 |
 | Highlight statistics | `stats` | results per frame | 0 | 3 |
-| Tone expansion | `tone` | `TONE_LATENCY` = 20 | 10 | 5 |
-| Gamut expansion | `gamut` | `GAMUT_LATENCY` = 30 | 16 | 8 |
+| Tone expansion | `tone` | `TONE_LATENCY` | 10 | 5 |
+| Gamut expansion | `gamut` | `GAMUT_LATENCY` | 16 | 8 |
 
-The latencies are in `color_pkg`. All four share `clk` and `rst` of the processing
-domain. `rst` is asserted asynchronously and clears the raster flags, the frame
-registers and the live table index. Pixel data are not reset.
+The latencies are localparams of `color_pkg`. All four share `clk` and `rst` of the processing
+domain. `rst` is asserted asynchronously and clears the raster flags, the statistics
+and the slope. It leaves the tone curve's live half as it was, because the channel
+registers keep theirs through a processing reset, and the live half starts at 0 only at
+configuration. Pixel data are not reset. After a reset, statistics clear both lane
+histograms over 64 clocks, and a frame whose first active pair comes before that is
+not valid.
 
 ## Ports
 
@@ -120,10 +124,10 @@ fails when they are stale.
 | Target | What it drives | Compared with |
 |---|---|---|
 | `banks` | The committed transfer banks | `split_tables.py` output |
-| `linearize` | Every Y with neutral chroma, every third Y with extreme chroma, 200,000 random pixels | `itm::linearize`, every pixel, and the flags |
-| `stats` | Two reduced rasters, six level patterns, registers changed in mid-frame, a lock drop | `itm::statistics`: knee, peak, mean, valid and all 64 bins |
-| `tone` | 24 frames of random levels, bases and LF15 values, valid and invalid statistics and base, a curve upload and swap every third frame, registers changed in mid-frame | `itm::tone_setup`, `tone_gain`, `apply_gain` |
-| `gamut` | 16 frames of random LF15 triples up to the top binade, five chroma gains, PQ and HLG | `itm::gamut_encode`, `output_sums`, `output_pair` |
+| `linearize` | Every Y with neutral chroma, every third Y with extreme chroma, 200,000 random pixels, a reset in mid-traffic | `itm::linearize`, every pixel, and the flags |
+| `stats` | Two reduced rasters, six level patterns, registers changed in mid-frame, a lock drop, a reset in the active lines and one in the scan | `itm::statistics`: knee, peak, mean, valid and all 64 bins |
+| `tone` | 30 frames of random levels, bases and LF15 values, valid and invalid statistics and base, curve uploads over several frames with their swaps, registers changed in mid-frame, a reset in mid-frame with half 1 live | `itm::tone_setup`, `tone_gain`, `apply_gain`, and the live half |
+| `gamut` | 16 frames of random LF15 triples up to the top binade, five chroma gains, PQ and HLG, a reset in mid-frame | `itm::gamut_encode`, `output_sums`, `output_pair` |
 | `icarus` | The four units chained, in Icarus | Known grey levels, and no unknown flag after reset |
 
 Each testbench was seen to fail on a fault. The linearize testbench found a doubled
@@ -131,7 +135,12 @@ rounding constant in the matrix. The statistics testbench fails with the bypass 
 bin written two clocks earlier removed (88 bin mismatches) and with the knee comparison
 made strict. The tone testbench fails when the pixels wait one clock less for the slope
 (13 mismatches on first pairs of frames), and the gamut testbench fails with the HLG
-peak one code off (168 mismatches). The Icarus run fails on a wrong expected grey.
+peak one code off (168 mismatches). Without the clearing sweep after a reset, the
+statistics testbench finds bin 0 of the frame after a reset in the scan still holding
+old counts, and with the live half cleared by reset the tone testbench fails. The
+statistics unit also stops a simulation when an active pair arrives during the scan,
+which a raster with 120 clocks of vertical blanking was seen to do. The Icarus run
+fails on a wrong expected grey.
 
 All checks passed at the last commit. Pixel flags and timing are covered by the unit
 testbenches only. The channel and device testbenches are outside this folder.
