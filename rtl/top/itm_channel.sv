@@ -27,6 +27,7 @@ module itm_channel
   input  raster_t           raster,
   input  logic [10:0]       raster_column,
   input  logic [10:0]       raster_column_last,
+  input  logic              raster_origin,
   input  logic [11:0]       h_total,
   input  logic [11:0]       h_active,
   input  logic [10:0]       v_total,
@@ -182,7 +183,8 @@ module itm_channel
 
   // Output
   video_output video_out (
-    .clk(clk), .rst(rst), .frame_in(gamut_raster.frame), .pixels_in(gamut_pixels),
+    .clk(clk), .rst(rst), .raster_origin(raster_origin), .raster_frame(raster.frame),
+    .frame_in(gamut_raster.frame), .pixels_in(gamut_pixels),
     .black(~channel_ok | force_black | ~enable),
     .h_total(h_total), .h_active(h_active), .v_total(v_total), .v_active(v_active),
     .v_start(v_start),

@@ -171,6 +171,7 @@ module itm_top
   curve_param_t [3:0]     params;
   raster_t                raster;
   logic [10:0]            raster_column, raster_column_last;
+  logic                   raster_origin;
 
   proc_regs proc_registers (
     .clk(proc_clk), .rst(proc_rst), .link_reset(target_link_reset[DOMAIN_PROC]),
@@ -215,7 +216,7 @@ module itm_top
     .clk(proc_clk), .rst(proc_rst), .frame_strobe(frame_strobe),
     .h_total(h_total), .h_active(h_active), .v_total(v_total), .v_active(v_active),
     .v_start(v_start), .proc_toggle(proc_toggle), .raster(raster),
-    .column(raster_column), .column_last(raster_column_last)
+    .column(raster_column), .column_last(raster_column_last), .raster_origin(raster_origin)
   );
 
   // SDRAM
@@ -280,7 +281,7 @@ module itm_top
       .vin_rs_valid(rs_valid[DOMAIN_VIN + c]), .vin_rs_rdata(rs_rdata[DOMAIN_VIN + c]),
       .vin_rs_status(rs_status[DOMAIN_VIN + c]),
       .clk(proc_clk), .rst(proc_rst), .raster(raster), .raster_column(raster_column),
-      .raster_column_last(raster_column_last), .h_total(h_total), .h_active(h_active), .v_total(v_total), .v_active(v_active),
+      .raster_column_last(raster_column_last), .raster_origin(raster_origin), .h_total(h_total), .h_active(h_active), .v_total(v_total), .v_active(v_active),
       .v_start(v_start), .control(ch_control[c]), .contrast_gain(contrast_gain[c]),
       .chroma_gain(chroma_gain[c]), .knee_default(knee_default[c]),
       .knee_min(knee_min[c]), .knee_max(knee_max[c]), .hl_fraction(hl_fraction[c]),

@@ -22,7 +22,8 @@ module proc_raster
   output logic        proc_toggle,
   output raster_t     raster,
   output logic [10:0] column,
-  output logic [10:0] column_last
+  output logic [10:0] column_last,
+  output logic        raster_origin
 );
 
   // Phase marker
@@ -35,8 +36,10 @@ module proc_raster
   assign proc_toggle = toggle;
 
   // Origin delay
-  // The countdown ignores strobes while it runs, so a frame shorter than LAG clocks
-  // still gets a steady origin.
+  // A strobe restarts the countdown even while it runs. A pulse that moves later
+  // merges its strobe into the counter's own, and the last processing edge to see
+  // the strobe is the one whose parity the output clock recorded. The frame must be
+  // longer than LAG clocks.
   logic [$clog2(LAG+1)-1:0] countdown;
   logic                     counting, origin;
 
@@ -46,12 +49,12 @@ module proc_raster
     if (rst) begin
       countdown <= '0;
       counting  <= 1'b0;
-    end else if (counting) begin
-      countdown <= countdown - 1'b1;
-      if (countdown == '0) counting <= 1'b0;
     end else if (frame_strobe) begin
       countdown <= ($clog2(LAG+1))'(LAG - 1);
       counting  <= 1'b1;
+    end else if (counting) begin
+      countdown <= countdown - 1'b1;
+      if (countdown == '0) counting <= 1'b0;
     end
 
   // Geometry
@@ -94,9 +97,11 @@ module proc_raster
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      raster <= '0;
-      column <= '0;
+      raster        <= '0;
+      column        <= '0;
+      raster_origin <= 1'b0;
     end else begin
+      raster_origin <= (line_count == 11'd0) & (column_count == 11'd0);
       raster.frame  <= active & (line_count == line_first) & (column_count == column_first);
       raster.line   <= active & (column_count == column_first);
       raster.last   <= active & (column_count == column_last);

@@ -1,6 +1,6 @@
 // Output unit of one channel.
-// An output raster in the processing clock is set by the frame flag that arrives with
-// the channel's pixels, so it follows the channel latency without knowing it. Each
+// An output raster in the processing clock follows the processing raster by the
+// channel latency, which is measured on the frame flag that arrives with the pixels. Each
 // processing clock builds one pair of 20-bit words with EAV, line number, CRC, SAV,
 // blanking and active video, and the output clock sends the two words in turn, one
 // output clock later when delay_select is set.
@@ -9,6 +9,8 @@ module video_output
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         raster_origin,
+  input  logic         raster_frame,
   input  logic         frame_in,
   input  yuv422_pair_t pixels_in,
   input  logic         black,
@@ -49,6 +51,45 @@ module video_output
     return {1'b1, 1'b0, v, h, v ^ h, h, v, v ^ h, 2'b00};
   endfunction
 
+  // Channel latency
+  // The frame flag comes late in the frame, after the codes of every blanking line.
+  // We measure how long it takes through the channel and replay the processing
+  // raster's origin that much later, so that a jump of the processing raster moves
+  // the output raster at line 0.
+  logic [11:0] latency_count, latency, origin_countdown;
+  logic        latency_counting, latency_known, origin_counting, origin_out;
+
+  assign origin_out = origin_counting & (origin_countdown == 12'd0);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      latency_count    <= '0;
+      latency_counting <= 1'b0;
+      latency          <= '0;
+      latency_known    <= 1'b0;
+      origin_countdown <= '0;
+      origin_counting  <= 1'b0;
+    end else begin
+      if (raster_frame) begin
+        latency_count    <= 12'd1;
+        latency_counting <= 1'b1;
+      end else if (latency_counting & frame_in) begin
+        latency          <= latency_count;
+        latency_known    <= 1'b1;
+        latency_counting <= 1'b0;
+      end else if (latency_counting) begin
+        latency_count <= latency_count + 12'd1;
+      end
+
+      if (raster_origin & latency_known) begin
+        origin_countdown <= latency - 12'd1;
+        origin_counting  <= 1'b1;
+      end else if (origin_counting) begin
+        origin_countdown <= origin_countdown - 12'd1;
+        if (origin_countdown == 12'd0) origin_counting <= 1'b0;
+      end
+    end
+
   // Output raster
   logic [10:0] column, line;
   logic [10:0] column_last, column_first, line_last, line_first, line_end;
@@ -62,6 +103,14 @@ module video_output
       line_last    <= 11'd1124;
       line_first   <= 11'd41;
       line_end     <= 11'd1121;
+    end else if (origin_out) begin
+      column       <= 11'd1;
+      line         <= 11'd0;
+      column_last  <= h_total[11:1] - 11'd1;
+      column_first <= h_total[11:1] - h_active[11:1];
+      line_last    <= v_total - 11'd1;
+      line_first   <= v_start;
+      line_end     <= v_start + v_active;
     end else if (frame_in) begin
       column       <= h_total[11:1] - h_active[11:1] + 11'd1;
       line         <= v_start;

@@ -45,6 +45,7 @@ module tb_video_output;
   raster_t     raster;
   logic [10:0] column;
   logic [19:0] word_out;
+  logic        raster_origin;
 
   ref_timing reference (
     .clk(vout_clk), .rst(vout_rst), .ref_frame_sample(ref_frame_sample),
@@ -59,7 +60,8 @@ module tb_video_output;
     .clk(proc_clk), .rst(rst), .frame_strobe(frame_strobe),
     .h_total(12'(H_TOTAL)), .h_active(12'(H_ACTIVE)), .v_total(11'(V_TOTAL)),
     .v_active(11'(V_ACTIVE)), .v_start(11'(V_START)),
-    .proc_toggle(proc_toggle), .raster(raster), .column(column), .column_last()
+    .proc_toggle(proc_toggle), .raster(raster), .column(column), .column_last(),
+    .raster_origin(raster_origin)
   );
 
   // Channel stand-in: a fixed delay, with the pair's column in Y and fixed chroma
@@ -75,7 +77,8 @@ module tb_video_output;
   end
 
   video_output dut (
-    .clk(proc_clk), .rst(rst), .frame_in(raster_delay[CHANNEL_LATENCY-1].frame),
+    .clk(proc_clk), .rst(rst), .raster_origin(raster_origin), .raster_frame(raster.frame),
+    .frame_in(raster_delay[CHANNEL_LATENCY-1].frame),
     .pixels_in(pixel_delay[CHANNEL_LATENCY-1]), .black(1'b0),
     .h_total(12'(H_TOTAL)), .h_active(12'(H_ACTIVE)), .v_total(11'(V_TOTAL)),
     .v_active(11'(V_ACTIVE)), .v_start(11'(V_START)),
@@ -132,12 +135,21 @@ module tb_video_output;
       $display("after phase flip: latency %0d, was %0d", latencies[$], settled);
     end
 
-    // Reference one output cycle later
-    ref_shift = 1;
-    repeat (4 * FRAME) @(posedge vout_clk);
-    if (latencies[$] != settled) begin
-      errors++;
-      $display("after pulse move: latency %0d, was %0d", latencies[$], settled);
+    // Reference one and then two output cycles later
+    // The first frame after each move must already follow it.
+    for (int shift = 1; shift <= 3; shift += 2) begin
+      int seen;
+      seen = latencies.size();
+      ref_shift = shift;
+      repeat (4 * FRAME) @(posedge vout_clk);
+      for (int i = seen; i < latencies.size(); i++) begin
+        if ($test$plusargs("verbose")) $display("shift %0d frame %0d latency %0d", shift, i - seen, latencies[i]);
+        if (latencies[i] != settled) begin
+          errors++;
+          $display("after pulse move to %0d: latency %0d in frame %0d, was %0d", shift,
+                   latencies[i], i - seen, settled);
+        end
+      end
     end
 
     // Output reset alone, then processing reset alone

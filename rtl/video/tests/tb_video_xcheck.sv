@@ -30,6 +30,7 @@ module tb_video_xcheck;
   logic [2:0]  rs_status, vin_rs_status;
   raster_t     raster, input_raster;
   logic [10:0] column, column_last, fill_at_frame;
+  logic        raster_origin;
   lock_state_t lock_state;
   yuv444_pair_t input_pixels;
   logic [19:0] word_out;
@@ -45,7 +46,8 @@ module tb_video_xcheck;
   proc_raster raster_gen (
     .clk(proc_clk), .rst(rst), .frame_strobe(frame_strobe), .h_total(12'd200),
     .h_active(12'd128), .v_total(11'd40), .v_active(11'd28), .v_start(11'd6),
-    .proc_toggle(proc_toggle), .raster(raster), .column(column), .column_last(column_last)
+    .proc_toggle(proc_toggle), .raster(raster), .column(column), .column_last(column_last),
+    .raster_origin(raster_origin)
   );
 
   video_input video_in (
@@ -59,7 +61,8 @@ module tb_video_xcheck;
   );
 
   video_output video_out (
-    .clk(proc_clk), .rst(rst), .frame_in(input_raster.frame),
+    .clk(proc_clk), .rst(rst), .raster_origin(raster_origin), .raster_frame(raster.frame),
+    .frame_in(input_raster.frame),
     .pixels_in({input_pixels.y, input_pixels.cb[0], input_pixels.cr[0]}), .black(1'b1),
     .h_total(12'd200), .h_active(12'd128), .v_total(11'd40), .v_active(11'd28),
     .v_start(11'd6), .vout_clk(vout_clk), .vout_rst(vout_rst), .proc_phase(proc_phase),
@@ -77,8 +80,8 @@ module tb_video_xcheck;
 
   always @(posedge vout_clk)
     if (!rst && !vout_rst && !vin_rst) begin
-      if ($isunknown({proc_phase, frame_strobe, delay_select, realign_event, rs_valid,
-                      vin_rs_valid, clock_active, search_entry, raster, column, lock_state,
+      if ($isunknown({proc_phase, raster_origin, frame_strobe, delay_select, realign_event,
+                      rs_valid, vin_rs_valid, clock_active, search_entry, raster, column, lock_state,
                       fill_at_frame, input_raster, input_pixels, word_out})) begin
         unknown++;
         if (unknown < 5) $display("%t unknown output bit", $time);

@@ -85,7 +85,8 @@ module tb_vin_lock
     .clk(proc_clk), .rst(rst), .frame_strobe(frame_strobe),
     .h_total(12'(H_TOTAL)), .h_active(12'(H_ACTIVE)), .v_total(11'(V_TOTAL)),
     .v_active(11'(V_ACTIVE)), .v_start(11'(V_START)),
-    .proc_toggle(), .raster(raster), .column(raster_column), .column_last(column_last)
+    .proc_toggle(), .raster(raster), .column(raster_column), .column_last(column_last),
+    .raster_origin()
   );
 
   video_input dut (

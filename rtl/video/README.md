@@ -103,8 +103,8 @@ and at most one missed processing frame start.
 
 ## Latency
 
-With the output raster set by the frame flag that comes out of gamut expansion, a word
-at raster position p leaves the output pins
+With the output raster set from the channel latency, a word at raster position p
+leaves the output pins
 
     D = 2 (LAG + L) + 12 output clocks
 
@@ -132,6 +132,13 @@ because every channel is built from the same units, and the smoke test checks th
 four outputs agree.
 
 ## Output line
+
+Each output unit measures the channel latency as the time from the processing
+raster's frame flag to the frame flag that comes out of gamut expansion, and replays
+the processing raster's origin that much later to set its own raster at line 0. The
+frame flag alone would come too late, after the codes of every blanking line, so a
+jump of the processing raster would leave one frame of blanking codes on the old
+timing. The frame flag still resets the raster too.
 
 The output raster counts pairs from the EAV, so the active pairs are the last
 H_ACTIVE / 2 of a line. The EAV, line number and SAV at the start of a line belong to
@@ -189,7 +196,7 @@ a four-state one with Icarus. Each has a fault run that must fail.
 |---|---|---|
 | `tb_vin_decode` | acquisition, one-bit correction of SAV and EAV, four bridged lines, a damaged code on the first active line, five lost preambles and re-acquisition, correction off | `+no_correction` |
 | `tb_vin_lock` | co-timed lock and picture, pulled clock, lost codes, vin reset, proc reset, timing jump, line starts jittering across the column wrap, fill 96 locks and 95 does not, a feed nine clocks per eight lines off never locks | `+ignore_phase` |
-| `tb_video_output` | latency from the pulse to the first SAV with both proc phases, a phase flip, a one-cycle pulse move, vout and proc resets, Cb first after SAV | `+no_compensation` |
+| `tb_video_output` | latency from the pulse to the first SAV with both proc phases, a phase flip, pulse moves of one and two cycles followed from the first frame, vout and proc resets, Cb first after SAV | `+no_compensation` |
 | `tb_video_xcheck` (Icarus) | no unknown bit on any control or output of the input, raster, reference and output units after the resets, with a co-timed input that locks | `+plant_unknown` |
 
 All four pass, and all four fault runs fail as they must. `tb_vin_lock` also checks
