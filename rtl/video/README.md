@@ -179,7 +179,11 @@ clocks long, so exactly one processing edge sees it. The output clock records wh
 the strobe started on a processing edge. If not, the processing edge came one output
 clock early and every output is delayed by one output clock. The parity is recorded at
 every origin, so a new PLL lock, a pulse that moves by one clock and a reset of either
-domain are all followed within a frame.
+domain are all followed within a frame. A pulse that arrives a clock or two after the
+counter's own origin merges its strobe into the counter's. Every strobe restarts the
+raster's lag countdown, so the last processing edge that sees the merged strobe wins,
+and that is the edge whose parity was recorded. The frame must therefore be longer than
+the lag of 512 processing clocks.
 
 The phase signal comes from a processing toggle sampled in the output clock. The toggle
 has no reset, so the output clock keeps its phase while the processing domain is in
