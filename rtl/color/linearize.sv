@@ -115,7 +115,8 @@ module linearize
       high_table <= high;
     end
 
-    // Align the lower neighbour to the upper one
+    // Align the lower neighbour to the upper one. Neighbours of the table differ by at
+    // most three binades, which split_tables.py checks, so the shift has four places.
     logic [2:0][14:0] low_aligned, high_aligned;
     logic [2:0][3:0]  fraction_aligned;
     logic [2:0][4:0]  exponent_high;
@@ -123,17 +124,29 @@ module linearize
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
         logic [14:0] below, above;
-        logic [4:0]  distance;
+        logic [1:0]  distance;
         below = low_table[c];
         above = high_table[c];
-        distance = above[14:10] - below[14:10];
-        if (below[14:10] == 5'd0 || distance > 5'd14) low_aligned[c] <= '0;
+        distance = 2'(above[14:10] - below[14:10]);
+        if (below[14:10] == 5'd0) low_aligned[c] <= '0;
         else low_aligned[c] <= {1'b1, below[9:0], 4'd0} >> distance;
         high_aligned[c] <= {1'b1, above[9:0], 4'd0};
         exponent_high[c] <= above[14:10];
       end
       fraction_aligned <= fraction_table;
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      for (int c = 0; c < 3; c++) begin
+        logic [14:0] below, above;
+        below = low_table[c];
+        above = high_table[c];
+        if (below != '0 && (above >> 10) - (below >> 10) > 15'd3)
+          $error("linearize: BT.1886 neighbours more than three binades apart");
+      end
+    end
+`endif
 
     // Mix the neighbours as low * 16 + (high - low) * f, by shift and add over f
     logic [2:0][14:0] rise;
@@ -173,16 +186,18 @@ module linearize
       exponent_mixed <= exponent_part;
     end
 
-    // Leading one
+    // Leading one. A nonzero mix lies in [2**14, 2**19) with those neighbours, so only
+    // bits 18 to 14 are searched.
     logic [2:0][19:0] mixed_lead;
-    logic [2:0][4:0]  lead, exponent_lead;
+    logic [2:0][2:0]  lead;
+    logic [2:0][4:0]  exponent_lead;
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
         logic [19:0] value;
         value = mixed[c];
         lead[c] <= '0;
-        for (int i = 0; i < 20; i++) if (value[i]) lead[c] <= 5'(i);
+        for (int i = 0; i < 5; i++) if (value[14 + i]) lead[c] <= 3'(i);
       end
       mixed_lead <= mixed;
       exponent_lead <= exponent_mixed;
@@ -195,8 +210,8 @@ module linearize
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
-        shifted[c] <= 12'((mixed_lead[c] << (5'd19 - lead[c])) >> 8);
-        exponent_shifted[c] <= 8'(exponent_lead[c]) + 8'(lead[c]) - 8'sd18;
+        shifted[c] <= 12'(mixed_lead[c] >> (5'd3 + 5'(lead[c])));
+        exponent_shifted[c] <= 8'(exponent_lead[c]) + 8'(lead[c]) - 8'sd4;
         empty[c] <= exponent_lead[c] == 5'd0 || mixed_lead[c] == '0;
       end
     end
@@ -289,13 +304,15 @@ module linearize
       exponent_sum <= exponent_weighted;
     end
 
-    // Leading one
+    // Leading one. The largest component is at least 2**15 after alignment and the
+    // smallest weight exceeds 2**10, so a nonzero sum lies in [2**25, 2**30).
     logic [29:0] weighted_lead;
-    logic [4:0]  lead, exponent_lead;
+    logic [2:0]  lead;
+    logic [4:0]  exponent_lead;
 
     always_ff @(posedge clk) begin
       lead <= '0;
-      for (int i = 0; i < 30; i++) if (weighted[i]) lead <= 5'(i);
+      for (int i = 0; i < 5; i++) if (weighted[25 + i]) lead <= 3'(i);
       weighted_lead <= weighted;
       exponent_lead <= exponent_sum;
     end
@@ -306,8 +323,8 @@ module linearize
     logic              empty;
 
     always_ff @(posedge clk) begin
-      shifted <= 12'((weighted_lead << (5'd29 - lead)) >> 18);
-      exponent_shifted <= 8'(exponent_lead) + 8'(lead) - 8'sd29;
+      shifted <= 12'(weighted_lead >> (5'd14 + 5'(lead)));
+      exponent_shifted <= 8'(exponent_lead) + 8'(lead) - 8'sd4;
       empty <= weighted_lead == '0;
     end
 

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Even and odd banks of the transfer tables, so the gamut unit reads i and i + 1 at once."""
+"""Even and odd banks of the transfer tables, so the gamut unit reads i and i + 1 at once.
+
+With --check it also fails when the BT.1886 table breaks the property that linearize
+relies on: entry 0 is zero, every other entry is nonzero, and neighbours lie at most
+three binades apart.
+"""
 
 import argparse
 import pathlib
@@ -19,6 +24,21 @@ def read_table(path):
     if len(entries) != 1024:
         raise SystemExit(f"{path}: {len(entries)} entries, expected 1024")
     return entries
+
+
+def bt1886_faults(path):
+    entries = read_table(path)
+    exponents = [value >> 10 for value in entries]
+    faults = []
+    if entries[0] != 0:
+        faults.append("entry 0 is not zero")
+    for i in range(1, 1024):
+        following = min(i + 1, 1023)
+        if exponents[i] == 0:
+            faults.append(f"entry {i} is zero")
+        elif exponents[following] - exponents[i] > 3:
+            faults.append(f"entries {i} and {following} are more than three binades apart")
+    return faults
 
 
 def render(name, entries):
@@ -58,6 +78,12 @@ def main():
     if stale:
         print("stale transfer banks: " + ", ".join(stale), file=sys.stderr)
         return 1
+    if args.check:
+        faults = bt1886_faults(args.tables / "bt1886_lf15.hex")
+        for fault in faults:
+            print(f"bt1886_lf15: {fault}", file=sys.stderr)
+        if faults:
+            return 1
     return 0
 
 
