@@ -5,8 +5,10 @@ The processing raster and all four output rasters come from the reference, never
 from an input. The vout domain samples the reference frame pulse and keeps a frame
 counter on it. The processing raster follows that counter's origin by a fixed lag,
 and each output raster follows the processing raster by the channel's fixed
-latency, because the output unit takes its raster from the flags that travel with
-the pixels. The outputs therefore have a fixed phase to the reference pins. An input
+latency. The output unit measures that latency as the time from the processing
+raster's frame flag to the frame flag that comes out of gamut expansion, and replays
+the processing origin that much later, so a jump of the processing raster moves the
+output timing from the first frame on. The outputs therefore have a fixed phase to the reference pins. An input
 only writes its FIFO. Where the input stands against the reference decides the
 FIFO's fill, and nothing else.
 
@@ -215,3 +217,9 @@ recorded parity, and the compensation follows it within the same frame. A vout r
 alone restarts the phase detection, and a proc reset alone restarts the toggle it
 is derived from, and the next origin measures the parity afresh in both cases.
 REF_STATUS bit 2 shows the recorded parity.
+
+A pulse that arrives a clock or two after the counter's own origin merges its strobe
+into the counter's. Every strobe restarts the processing raster's lag countdown, so
+the last proc edge that sees the merged strobe wins, and that is the edge whose
+parity was recorded. A frame must therefore be longer than the lag, 512 processing
+clocks, which every reduced raster of the testbench has to respect.

@@ -140,9 +140,10 @@ LUTs are tracked against the requirement's estimates, which sum to 49,000 of 83,
 layer's estimated 10,400 LUTs are added, the flat netlist already needs 78,923 LUT4
 equivalents, 94% of the device. Gamut expansion takes 38,841 against its 8,800 and
 linearize 20,489 against 5,600, so their constant products and table logic are built
-on a much larger scale than the plan allows. Until those two units are brought down,
-every timing and floorplan figure of this section is provisional, and the LUT target
-is a known miss.
+on a much larger scale than the plan allows. Packing needs 85,541 LUT sites (102%),
+because carry chains and lone flip-flops take sites too, and no seed finds a legal
+placement. Until those two units are brought down, every timing and floorplan figure
+of this section is provisional, and the LUT target is a known miss.
 
 Site map
 ~~~~~~~~
