@@ -120,6 +120,12 @@ like one more event after it. The base layer's row requests use a four-phase
 handshake of plain levels instead, so neither side keeps anything in a parity, and
 each side sees the other's reset as a failed transfer.
 
+The two sides of an input FIFO are not reset together, and neither keeps anything of
+an earlier alignment across the other's reset. A vin reset zeroes the write side, and
+the processing side sees the input's ready fall within three clocks, goes to lost and
+holds its read pointer at zero. A proc reset raises the align request, which the
+write side obeys as it does on every entry to searching.
+
 Slot indices (the writer's two rows, the reader's three rows) return to zero at every
 processing frame start, on both sides of the crossing. A slot index that a reset has
 separated from its partner is therefore corrected within one frame, and the base
