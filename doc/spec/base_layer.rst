@@ -28,6 +28,13 @@ the input there and keeps smoothing within flat regions. A first sketch put the
 range weight on the update instead. It held its old level across an edge, and a
 4-stop step was still not followed after 100 samples.
 
+With the default table (a = 3/4, a Gaussian weight of 0.75 stop that is zero beyond
+2.6 stops) the causal pass follows a 1.8-stop step within 1/16 stop after one
+sample, and a 4-stop step at once, because phi is already zero there. A 1.2-stop
+step, inside the weight's support, is smoothed for five samples. The model report
+gives these figures for every step case, and its bound of eight samples for the
+causal pass is the one the tests apply.
+
 We carry the residual e[n] = x[n] - y[n] instead of y. Since
 d[n] = x[n] - x[n-1] + e[n-1], the loop becomes
 
