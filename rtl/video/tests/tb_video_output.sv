@@ -117,6 +117,69 @@ module tb_video_output;
     end
   end
 
+  // CRC and line numbers
+  // The CRC is recomputed here in the plain MSB-first form on bit-reversed words and
+  // reflected at the end, which must equal the RTL's LSB-first register. Words count
+  // from the first after each SAV up to LN1, and line numbers must step by one.
+  logic [17:0] crc_y, crc_c;
+  int          word_index = -1, crc_checked = 0, line_number_last = -1;
+  logic        crc_armed = 1'b0, checking = 1'b0;
+
+  function automatic logic [17:0] crc_normal(input logic [17:0] crc, input logic [9:0] data);
+    logic feedback;
+    for (int i = 0; i < 10; i++) begin
+      feedback = data[i] ^ crc[17];
+      crc = {crc[16:0], 1'b0};
+      if (feedback) crc = crc ^ 18'h00031;
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [19:0] crc_words(input logic [17:0] crc);
+    logic [17:0] reflected;
+    for (int i = 0; i < 18; i++) reflected[i] = crc[17 - i];
+    return {~reflected[17], reflected[17:9], ~reflected[8], reflected[8:0]};
+  endfunction
+
+  always @(posedge vout_clk) begin
+    int line_number;
+    logic [19:0] y_expected, c_expected;
+    if (history[2] == {10'h3FF, 10'h3FF} && history[1] == 20'h0 && history[0] == 20'h0
+        && word_out[19:18] == 2'b10 && word_out[16] == 1'b0) begin
+      word_index = 0;
+      crc_y = '0;
+      crc_c = '0;
+      crc_armed = 1'b1;
+    end else if (crc_armed && word_index >= 0) begin
+      if (word_index < H_ACTIVE + 6) begin
+        crc_y = crc_normal(crc_y, word_out[19:10]);
+        crc_c = crc_normal(crc_c, word_out[9:0]);
+      end
+      if (word_index == H_ACTIVE + 5) begin
+        line_number = {word_out[15:12], history[0][18:12]};
+        if (checking && line_number_last > 0 && line_number != line_number_last % V_TOTAL + 1) begin
+          errors++;
+          $display("cycle %0d: line number %0d after %0d", cycle, line_number, line_number_last);
+        end
+        line_number_last = line_number;
+      end
+      if (word_index == H_ACTIVE + 6 || word_index == H_ACTIVE + 7) begin
+        y_expected = crc_words(crc_y);
+        c_expected = crc_words(crc_c);
+        if (!checking) begin
+          // settling after a reset or a move
+        end else if (word_index == H_ACTIVE + 6 && (word_out[19:10] != y_expected[9:0]
+                                           || word_out[9:0] != c_expected[9:0]) ||
+            word_index == H_ACTIVE + 7 && (word_out[19:10] != y_expected[19:10]
+                                           || word_out[9:0] != c_expected[19:10])) begin
+          errors++;
+          if (errors < 5) $display("cycle %0d: CRC word %h", cycle, word_out);
+        end else if (word_index == H_ACTIVE + 7) crc_checked++;
+      end
+      word_index++;
+    end
+  end
+
   // Sequence
   initial begin
     int settled;
@@ -124,12 +187,19 @@ module tb_video_output;
     rst = 1'b0;
     vout_rst = 1'b0;
 
-    repeat (6 * FRAME) @(posedge vout_clk);
+    repeat (3 * FRAME) @(posedge vout_clk);
+    checking = 1'b1;
+    repeat (3 * FRAME) @(posedge vout_clk);
     settled = latencies[$];
 
     // New PLL phase
+    // A phase change or a moved pulse makes the raster jump at line 0 of the next
+    // frame and breaks that line, so the word checks pause for two frames.
+    checking = 1'b0;
     skip_edge = 1'b1;
-    repeat (4 * FRAME) @(posedge vout_clk);
+    repeat (2 * FRAME) @(posedge vout_clk);
+    checking = 1'b1;
+    repeat (2 * FRAME) @(posedge vout_clk);
     if (latencies[$] != settled) begin
       errors++;
       $display("after phase flip: latency %0d, was %0d", latencies[$], settled);
@@ -140,8 +210,11 @@ module tb_video_output;
     for (int shift = 1; shift <= 3; shift += 2) begin
       int seen;
       seen = latencies.size();
+      checking = 1'b0;
       ref_shift = shift;
-      repeat (4 * FRAME) @(posedge vout_clk);
+      repeat (2 * FRAME) @(posedge vout_clk);
+      checking = 1'b1;
+      repeat (2 * FRAME) @(posedge vout_clk);
       for (int i = seen; i < latencies.size(); i++) begin
         if ($test$plusargs("verbose")) $display("shift %0d frame %0d latency %0d", shift, i - seen, latencies[i]);
         if (latencies[i] != settled) begin
@@ -153,6 +226,7 @@ module tb_video_output;
     end
 
     // Output reset alone, then processing reset alone
+    checking = 1'b0;
     vout_rst = 1'b1;
     repeat (10) @(posedge vout_clk);
     vout_rst = 1'b0;
@@ -172,7 +246,8 @@ module tb_video_output;
 
     $display("latency from reference pulse to first SAV: %0d output cycles, %0d frames seen",
              settled, latencies.size());
-    if (errors == 0 && latencies.size() > 15) $display("PASS tb_video_output");
+    $display("%0d line CRCs checked", crc_checked);
+    if (errors == 0 && latencies.size() > 15 && crc_checked > 100) $display("PASS tb_video_output");
     else $display("FAIL tb_video_output: %0d errors", errors);
     $finish;
   end

@@ -200,13 +200,15 @@ a four-state one with Icarus. Each has a fault run that must fail.
 |---|---|---|
 | `tb_vin_decode` | acquisition, one-bit correction of SAV and EAV, four bridged lines, a damaged code on the first active line, five lost preambles and re-acquisition, correction off | `+no_correction` |
 | `tb_vin_lock` | co-timed lock and picture, pulled clock, lost codes, vin reset, proc reset, timing jump, line starts jittering across the column wrap, fill 96 locks and 95 does not, a feed nine clocks per eight lines off never locks | `+ignore_phase` |
-| `tb_video_output` | latency from the pulse to the first SAV with both proc phases, a phase flip, pulse moves of one and two cycles followed from the first frame, vout and proc resets, Cb first after SAV | `+no_compensation` |
+| `tb_video_output` | latency from the pulse to the first SAV with both proc phases, a phase flip, pulse moves of one and two cycles followed from the first frame, vout and proc resets, Cb first after SAV, every line's CRC words against an MSB-first recomputation, line numbers stepping by one | `+no_compensation` |
 | `tb_video_xcheck` (Icarus) | no unknown bit on any control or output of the input, raster, reference and output units after the resets, with a co-timed input that locks | `+plant_unknown` |
 
 All four pass, and all four fault runs fail as they must. `tb_vin_lock` also checks
 every active pair while locked against the source pattern at its raster position,
-including the 4:2:2 to 4:4:4 rounding. The CRC and line-number words are produced but
-not checked by these testbenches.
+including the 4:2:2 to 4:4:4 rounding. A phase change or a moved pulse makes the
+raster jump at line 0 of the next frame and breaks that one line, so the CRC and
+line-number checks pause for two frames after each. A CRC polynomial changed by one bit
+was seen to fail every line.
 
 `make -C rtl/video ooc UNIT=...` places and routes one unit out of context with the
 video clocks at 198 MHz and the processing clock at 99 MHz. The figures are in
