@@ -272,9 +272,18 @@ def csv_candidates(name, kind):
     return candidates
 
 
-def draw_one(rng, kind):
+def draw_one(rng, kind, check=None):
     if kind == "rtl":
         candidates = rtl_candidates()
+
+        # A draw for one check keeps only the lines and operators that it judges.
+        if check:
+            candidates = [(name, number, line, [(operator, sites) for operator, sites in options
+                                                if rtl_check(name, operator) == check])
+                          for name, number, line, options in candidates]
+            candidates = [candidate for candidate in candidates if candidate[3]]
+            if not candidates:
+                sys.exit("draw: no line is judged by %s" % check)
         name, number, line, options = rng.choice(candidates)
         operator, sites = rng.choice(options)
         original, faulty = rng.choice(sites)
@@ -300,6 +309,7 @@ def main():
     parser.add_argument("--rtl", type=int, default=0, help="RTL faults to add")
     parser.add_argument("--constraints", type=int, default=0,
                         help="faults to add in the pin table and the clock table")
+    parser.add_argument("--check", help="draw the RTL faults only where this check judges them")
     parser.add_argument("--table", default=str(TABLE))
     parser.add_argument("--dry-run", action="store_true", help="print the rows, do not write")
     args = parser.parse_args()
@@ -319,7 +329,7 @@ def main():
         attempt = 0
         while True:
             rng = random.Random("%d:%d:%d" % (SEED, len(rows) + len(added), attempt))
-            row = draw_one(rng, kind)
+            row = draw_one(rng, kind, args.check)
             key = (row["file"], row["anchor"], row["original"], row["faulty"])
             if key not in known:
                 break
