@@ -613,6 +613,15 @@ int main(int argc, char** argv) {
     cases.push_back(c);
   }
   {
+    // Three pairs of horizontal blanking, the least the unit takes
+    const Raster tight{64, 16, 3, 4};
+    Case c{"short_blanking", tight, 7482, {}, {}, {}};
+    for (int f = 0; f < 4; ++f) c.images.push_back(make_texture(tight, f + 60));
+    c.events.assign(4, FrameEvents{});
+    c.expect_ok = {false, true, true, true};
+    cases.push_back(c);
+  }
+  {
     Case c{"full_width", full_width, 7482, {}, {}, {}};
     for (int f = 0; f < 3; ++f) c.images.push_back(make_texture(full_width, f + 9));
     c.events.assign(3, FrameEvents{});

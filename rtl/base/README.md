@@ -1,0 +1,172 @@
+# Base layer
+
+The base layer unit filters each frame's log luminance with the edge-preserving
+recursion, keeps the result at quarter resolution in SDRAM, and hands the tone unit
+the previous frame's layer upsampled to every pixel. The arithmetic is the one in the
+numerics document, section Base layer, and the unit testbench holds the RTL to the
+bit-exact model word for word and pixel for pixel.
+
+## Data path
+
+A pair of LOG16 values enters every processing clock. We reduce it to the loop sample
+x in Q5.7 and keep the pair sum beside it, because the output is formed from the finer
+mean z in Q5.10. The causal pass (`base_recursion`, instance `u_causal`) runs along the
+line as it arrives and stores the pair sum and its residual in the line store.
+
+When the line ends, the anti-causal pass (`u_anticausal`) reads the line back in
+reverse. Every other line is written in reverse address order, so the backward read of
+line L and the forward write of line L+1 visit each address in the same order, and the
+read is always ahead. One 1024-entry store therefore does the work of a ping-pong pair
+and saves a block RAM. The two passes are averaged as h = z - 4 (ec + ea), which is
+the rounded mean of the numerics exactly, and each pair of h values is summed into one
+quarter column.
+
+The vertical pass (`base_vertical`) adds the pair sums of lines 0 to 2 of each
+four-line block into a per-column accumulator. Line 3 completes the block mean q,
+rounds it to the loop sample w and runs the recursion down the column. The state
+memory holds the accumulator and w of the row above. The residual of the row above is
+not stored. It is recovered as w - ((word + 4) >>> 3) from that row's word, which is
+still in the writer buffer, and this is exact because the word is q - 8 ev. The state
+then fits one 512 x 36 block RAM. The vertical pass runs inline with the anti-causal
+pass of line 3, one column every other clock, much faster than the one sample in nine
+clocks it needs.
+
+Finished quarter rows go to SDRAM buffer N mod 2 through the row writer. In frame N+1
+the row reader fetches them back from the other buffer, and `base_upsample` blends two
+rows and two columns around each pixel with odd-eighth weights built from shifts and
+adds. The output bus is the input bus delayed by exactly `base_pkg::BASE_LATENCY` (7)
+clocks, with `base` and `base_ok` filled in. While `base_ok` is low, `base` reads 0.
+
+## The recursion loop
+
+The loop of each horizontal pass is the range table's read register, one 11-bit add
+and the table address. In the RTL the read register is `loop_residual` and the adder
+output is `loop_index`, both in `base_recursion`, so a timing report finds the loop as
+the path from `u_causal.phi_table` or `u_anticausal.phi_table` through `loop_index`
+back into the same RAM. The limit of dx at plus or minus 769 and the output are
+formed outside the loop. The read register is cleared as the first sample of a line
+enters, which gives e[-1] = 0 without a gate inside the loop.
+
+Each table is a double-buffered pair of 2048 x 9 block RAMs, with the live half
+selected by address bit 11. The live index is latched from `range_live` at the frame
+flag. Port A of both pairs takes the writes from the register file into the idle half,
+and port A of the anti-causal pair also serves the vertical pass's table read, which
+has priority. A write waits in a one-entry register while the vertical pass holds the
+port. Since the vertical pass reads at most every other clock, writes may come as
+often as every other clock. The output of the second RAM of a pair is selected by
+the live bit, so the loop also contains one LUT level for that multiplexer.
+
+## Ports
+
+All signals not marked otherwise are in the processing clock.
+
+| Port | Direction | Meaning |
+|---|---|---|
+| `clk`, `rst` | in | Processing clock and its reset, asserted asynchronously |
+| `h_active[11:0]`, `v_active[10:0]` | in | H_ACTIVE and V_ACTIVE, quasi-static |
+| `bus_in`, `bus_out` | in, out | `chan_bus_t`, with `bus_out` equal to `bus_in` delayed by BASE_LATENCY except `base` and `base_ok` |
+| `channel_ok` | in | Channel locked, sampled with every active pair |
+| `base_valid` | out | The same level as `base_ok`, for CH_STATUS bit 2 |
+| `range_wr`, `range_addr[10:0]`, `range_data[8:0]` | in | Range table write into the idle half, entry i holds phi(i - 1024) |
+| `range_live` | in | Live half of the range table, latched at the frame flag |
+| `sdram_clk`, `sdram_rst` | in | SDRAM clock and its reset |
+| `writer_req`, `writer_row[9:0]`, `writer_words[8:0]`, `writer_done` | out, out, out, in | Port 2c, SDRAM clock |
+| `writer_xfer_rd`, `writer_xfer_rdata[15:0]` | in, out | Writer buffer read at `xfer_col`, data two clocks later |
+| `reader_req`, `reader_row[9:0]`, `reader_words[8:0]`, `reader_done` | out, out, out, in | Port 2c+1, SDRAM clock |
+| `reader_xfer_wr`, `xfer_wdata[15:0]` | in | Reader buffer write at `xfer_col` |
+| `xfer_col[8:0]` | in | Column of the current beat, SDRAM clock |
+| `port_error` | in | SDRAM deadline miss, level in the SDRAM clock |
+
+## Buffers and deadlines
+
+The writer buffer holds two quarter rows. Row i goes into slot i mod 2, so its transfer
+must finish before row i+2 starts to overwrite the slot. Row i is complete at the end
+of the anti-causal pass of line 4i+3, and row i+2 starts with the anti-causal pass of
+line 4i+11, eight line periods later less one pass. The writer's deadline is therefore
+
+  8 x H_TOTAL / 2 - H_ACTIVE / 2 = 8 x 1100 - 960 = 7840 processing clocks (105.6 us)
+
+at full size, against a worst-case wait of about 29 us for all eight ports. The unit
+checks it when a row begins and marks the frame unwritten on a miss.
+
+The reader buffer holds three quarter rows. Line r blends rows i0 and i0+1 with
+i0 = (2r - 3) >>> 3. When the first line with a new i0 starts, row i0-1 is no longer
+needed and row i0+2 is requested into its slot. That row is first needed four line
+periods later, 4400 processing clocks (59.3 us). After the last active line of a frame
+the reader restarts and fetches rows 0 to 2 of the layer just written, but only rows
+that the writer has already moved to SDRAM, which matters on short test rasters.
+Rows 0 and 1 must arrive before the first active line and row 2 before line 6. A row
+that is missing when its line starts clears `base_ok` for the rest of the frame.
+
+| Memory | Size | Block RAMs | Clocks |
+|---|---|---|---|
+| Causal range table | 2 x 2048 x 9 | 2 | proc |
+| Anti-causal range table | 2 x 2048 x 9 | 2 | proc |
+| Line store (pair sum, residual) | 1024 x 26 | 2 | proc |
+| Column state (accumulator, w) | 512 x 32 | 1 | proc |
+| Writer buffer | 2 x 512 x 16 | 1 | proc, sdram |
+| Reader buffer | 3 x 512 x 16 | 2 | sdram, proc |
+
+The ten block RAMs match the estimate of the requirements. The unit uses no
+multiplier.
+
+## Raster limits
+
+The unit works on any raster whose H_ACTIVE is a multiple of 8 up to 1920 and whose
+V_ACTIVE is a multiple of 4 up to 1080. Horizontal blanking must be at least 3 pairs,
+because the last blends of a line run 5 clocks past its last pair. Vertical blanking
+must be at least 2 lines, so that the last anti-causal and vertical passes end before
+the next frame flag latches the live table, and long enough for the SDRAM to take the
+last row and return rows 0 and 1 of the next frame. Full-size blanking is 140 pairs
+and 45 lines.
+
+## Frame flags and validity
+
+`base_ok` is high in frame N+1 only if frame N was locked from its first active pair
+to its last, all of its rows were written without a missed deadline, and no SDRAM
+error or SDRAM reset was seen from frame N's flag to frame N+1's flag. Within frame
+N+1 it falls and stays low on loss of lock, `port_error`, an SDRAM reset or a missing
+reader row. After a processing reset the partly processed frame is not used, so the
+second full frame after the reset is the first with `base_ok` high.
+
+## Clock crossings
+
+| Crossing | From, to | Kind | Bound on routed delay |
+|---|---|---|---|
+| Writer and reader `request_level` | proc, sdram | `cdc_sync`, two stages | one SDRAM clock period (7.48 ns) |
+| Writer and reader `cdc_payload` (19 and 21 bits) | proc, sdram | held by the handshake, captured after the request is seen | one SDRAM clock period (7.48 ns) |
+| Writer and reader busy, acknowledge and fresh levels | sdram, proc | `cdc_sync`, three independent bits | one processing clock period (13.47 ns) |
+| `port_error` | sdram, proc | `cdc_sync`, two stages | one processing clock period (13.47 ns) |
+| Writer buffer | proc write, sdram read | dual-clock block RAM, ordered by the handshake | in the block RAM |
+| Reader buffer | sdram write, proc read | dual-clock block RAM, ordered by the handshake | in the block RAM |
+
+The handshake is four-phase, so no state is kept in a toggle's parity. The SDRAM side
+acts only on a request that it sees rise after its own reset, and a transfer the
+controller has started is always finished, because a port must hold `port_req` until
+`port_done`. The proc side raises a request only while all three levels read low, and
+abandons a request when the SDRAM side reports a fresh reset. The SDRAM side is not
+held in reset while proc is. During a proc reset the request level is low, so no new
+transfer is accepted, and a transfer already started runs to its end into a layer
+that is no longer valid. Slot indices come from the row numbers, which restart at
+every frame.
+
+## Unit testbench
+
+`make -C rtl/base/tests` builds the testbench with Verilator against the model library
+and runs every case, and then checks that a model table moved by one code is caught.
+A behavioural SDRAM port responder serves both ports with random waits, one transfer
+at a time, and keeps the two buffers in memory. Every stored word is compared with
+`itm::base_layer`, and every output pixel with `base_ok` high with `itm::base_upsample`
+of the previous frame's words. The flag is checked on every pixel, and the rest of
+the bus on every clock.
+
+| Case | Raster | What it covers |
+|---|---|---|
+| r1_steps | 512 x 16 | Steps of 1.2, 1.8 and 4 stops in both directions |
+| r2_ramps | 512 x 16 | Rising and falling ramps of 20 loop codes a sample into a 1000-code step |
+| texture_offset_clock | 64 x 16 | Random texture with zero-light pixels, SDRAM clock at 142.8 MHz |
+| full_width | 1920 x 8 | Full line length, two quarter rows |
+| table_swap | 256 x 16 | Uploads into the idle half at one write every other clock, two swaps |
+| loss_and_errors | 64 x 16 | Loss of lock, `port_error` in mid-frame, a writer past its deadline |
+| late_reader | 64 x 16 | Row 0 of a frame arriving after the first active line |
+| resets | 256 x 16 | Processing reset in mid-frame with a table load from the first clock after it, SDRAM reset during a transfer |
