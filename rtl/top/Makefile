@@ -38,11 +38,16 @@ snapshot-synth:
 	cp -r $(ROOT)/rtl/top $(ROOT)/rtl/video $(SYNTH_TREE)/rtl/
 	$(MAKE) -C $(SYNTH_TREE)/rtl/top synth BUILD_DIR=$(BUILD_DIR)/snapshot_synth
 
-# Simulation smoke test of the whole top on a reduced raster
-$(BUILD_DIR)/tb_top_smoke/tb: $(shell cat files.f | sed 's#^#$(ROOT)/#') tests/tb_top_smoke.sv
-	cd $(ROOT) && verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint \
-	  -Wno-style -Irtl/video/tests --top-module tb_top_smoke -Mdir $(BUILD_DIR)/tb_top_smoke \
-	  -o tb -f rtl/top/files.f rtl/top/tests/tb_top_smoke.sv
+# Simulation smoke test of the whole top on a reduced raster, once for each processing
+# clock phase. Both must pass and report the same latency.
+SMOKE_FILES := $(shell cat files.f | sed 's#^#$(ROOT)/#') tests/tb_top_smoke.sv
 
-smoke: $(BUILD_DIR)/tb_top_smoke/tb
-	cd $(ROOT) && $< | tee $(BUILD_DIR)/tb_top_smoke.log | grep -q "^PASS"
+$(BUILD_DIR)/tb_top_smoke_%/tb: $(SMOKE_FILES)
+	cd $(ROOT) && verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint \
+	  -Wno-style -Irtl/video/tests --top-module tb_top_smoke -GSIM_PROC_PHASE=$* \
+	  -Mdir $(BUILD_DIR)/tb_top_smoke_$* -o tb -f rtl/top/files.f rtl/top/tests/tb_top_smoke.sv
+
+smoke: $(BUILD_DIR)/tb_top_smoke_0/tb $(BUILD_DIR)/tb_top_smoke_1/tb
+	cd $(ROOT) && $(BUILD_DIR)/tb_top_smoke_0/tb | tee $(BUILD_DIR)/tb_top_smoke_0.log | grep -q "^PASS"
+	cd $(ROOT) && $(BUILD_DIR)/tb_top_smoke_1/tb | tee $(BUILD_DIR)/tb_top_smoke_1.log | grep -q "^PASS"
+	test "$$(grep -h 'D = ' $(BUILD_DIR)/tb_top_smoke_0.log)" = "$$(grep -h 'D = ' $(BUILD_DIR)/tb_top_smoke_1.log)"

@@ -1,8 +1,11 @@
 // Smoke test of the device top on a reduced raster: four co-timed inputs lock and
 // every output carries its SAVs at one fixed distance from the reference pulse after
 // the third frame
-module tb_top_smoke;
+module tb_top_smoke
   import itm_pkg::*;
+#(
+  parameter bit SIM_PROC_PHASE = 1'b0
+);
 
   `include "video_source.svh"
 
@@ -45,7 +48,7 @@ module tb_top_smoke;
   pullup (i2c_scl);
   pullup (i2c_sda);
 
-  itm_top #(.SDRAM_INIT_CLOCKS(100)) dut (
+  itm_top #(.SIM_PROC_PHASE(SIM_PROC_PHASE), .SDRAM_INIT_CLOCKS(100)) dut (
     .vin0_clk(ref_clk), .vin0_data(source), .vin1_clk(ref_clk), .vin1_data(source),
     .vin2_clk(ref_clk), .vin2_data(source), .vin3_clk(ref_clk), .vin3_data(source),
     .vout0_clk(vout_clk[0]), .vout0_data(vout_data[0]),

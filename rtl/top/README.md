@@ -42,13 +42,14 @@ flow's `flow/files.f` follows it.
 | `make -C rtl/top snapshot-lint` | the same on the committed tree with this folder and `rtl/video` on top |
 | `make -C rtl/top synth` | yosys `synth_ecp5 -nowidelut` into `build/video/` |
 | `make -C rtl/top snapshot-synth` | the same on the committed tree with this folder and `rtl/video` on top |
-| `make -C rtl/top smoke` | Verilator run of the whole top on a 200 x 40 raster |
+| `make -C rtl/top smoke` | Verilator runs of the whole top on a 200 x 40 raster, one for each processing clock phase |
 
 The smoke test sets the geometry by forcing the register file's outputs instead of
 writing them through the host link, leaves the SDRAM and the bridge without models,
 and checks only that the four co-timed inputs lock and that every output carries the
 SAV of its first active line at one fixed distance from the reference pulse. It
-reports that distance as the pin-to-pin latency D. The full testbench is in `tb/`.
+reports that distance as the pin-to-pin latency D, which must be the same for both
+processing clock phases. The full testbench is in `tb/`.
 
 For simulation, `SIM_PROC_PHASE` picks the reference edge on which the processing clock
 rises, and `SDRAM_INIT_CLOCKS` shortens the SDRAM power-up wait.
