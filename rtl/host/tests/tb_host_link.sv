@@ -43,6 +43,56 @@ module tb_host_link;
   pullup (i2c_scl);
   pullup (i2c_sda);
 
+  // I2C device that acknowledges every byte and answers reads with 0xA5
+  logic       device_present = 0, device_low = 0, device_reading = 0, device_acking = 0;
+  int         device_bit = 0;
+  logic [7:0] device_byte, device_last_write;
+  logic [7:0] device_answer = 8'hA5;
+  int         device_bytes = 0;
+
+  assign i2c_sda = device_low ? 1'b0 : 1'bz;
+
+  // The clock's fall that ends a start is not a bit
+  always @(negedge i2c_sda) if (i2c_scl === 1'b1 && device_present) begin
+    device_bit = -1;
+    device_bytes = 0;
+    device_reading = 0;
+    device_low = 0;
+  end
+
+  always @(posedge i2c_scl) if (device_present && !device_acking && !(device_reading && device_bytes > 0)) begin
+    device_byte = {device_byte[6:0], i2c_sda === 1'b0 ? 1'b0 : 1'b1};
+  end
+
+  always @(negedge i2c_scl) if (device_present) begin
+    if (device_acking) begin
+      device_acking = 0;
+      device_low = 0;
+      device_bit = 0;
+      if (device_reading) begin
+        device_low = !device_answer[7];
+        device_bit = 1;
+      end
+    end else if (device_reading && device_bytes > 0) begin
+      if (device_bit < 8) begin
+        device_low = !device_answer[7 - device_bit];
+        device_bit++;
+      end else begin
+        device_low = 0;
+        device_bit = 0;
+      end
+    end else begin
+      device_bit++;
+      if (device_bit == 8) begin
+        if (device_bytes == 0) device_reading = device_byte[0];
+        else device_last_write = device_byte;
+        device_bytes++;
+        device_acking = 1;
+        device_low = 1;
+      end
+    end
+  end
+
   assign usb_data = !usb_oe_n ? (down.size() > 0 ? down[0] : 16'hDEAD) : 16'hzzzz;
   assign usb_be   = !usb_oe_n ? 2'b11 : 2'bzz;
 
@@ -187,12 +237,13 @@ module tb_host_link;
 
   task automatic fail(input string message);
     failures++;
+    checks++;
     $display("FAIL at %0t: %s", $time, message);
   endtask
 
   task automatic check(input logic condition, input string message);
-    checks++;
-    if (!condition) fail(message);
+    if (condition) checks++;
+    else fail(message);
   endtask
 
   function automatic logic [15:0] crc_of(input logic [15:0] words [$]);
@@ -272,7 +323,7 @@ module tb_host_link;
         waited += 100;
       end
     end
-    checks++;
+    if (found >= 0) checks++;
     if (found < 0) begin
       fail($sformatf("no answer of type %0d with tag %0d", kind, tag));
       packet.kind = 0;
@@ -547,6 +598,81 @@ module tb_host_link;
     write_register(17'h00400, 32'h8012_3456);
     #20000;
     read_register(17'h00401, 32'h2);
+
+    $display("I2C write and read with a device answering");
+    device_present = 1;
+    write_register(17'h00400, 32'h8012_3456);
+    #30000;
+    read_register(17'h00401, 32'h0);
+    check(device_last_write == 8'h56, $sformatf("device got %h", device_last_write));
+    write_register(17'h00400, 32'h8012_B400);
+    write_register(17'h00400, 32'h8012_B400, RB_REJECTED);
+    #40000;
+    read_register(17'h00401, 32'hA500);
+    device_present = 0;
+
+    $display("every proc register written and read back");
+    for (int k = 0; k < 5; k++) begin
+      write_register(17'h00300 + 17'(k), 32'd100 + 32'(k));
+      read_register(17'h00300 + 17'(k), 32'd100 + 32'(k));
+    end
+    for (int k = 0; k < 9; k++)
+      if (k != 1) begin
+        write_register(17'h02300 + 17'(k), 32'h5 + 32'(k));
+        read_register(17'h02300 + 17'(k), 32'h5 + 32'(k));
+      end
+    write_register(17'h02301, 32'h0, RB_REJECTED);
+    write_register(17'h0230A, 32'h0, RB_REJECTED);
+    write_register(17'h03300, 32'h0, RB_REJECTED);
+    read_register(17'h02309, 32'h0, RB_REJECTED);
+    read_register(17'h0E000, 32'h0, RB_REJECTED);
+    read_register(17'h0230E, 32'h0, RB_DECODE);
+    read_register(17'h0230A, 32'hF803);
+    read_register(17'h0230D, 32'h0);
+    read_register(17'h00100, 32'h00100);
+    read_register(17'h00200, 32'h00200);
+
+    $display("bad descriptors and a bad statistics packet");
+    begin
+      packet_t status;
+      send(PT_CONTROL, Q_CURVE, 8'h61, '{16'd1, 16'd0, 16'd4, 16'd1024, 16'd0, 16'd0, 16'd0, 16'd0});
+      expect_answer(PT_STATUS, 8'h61, status);
+      check(status.words.size() == 8 && status.words[2] == 16'd5, "curve descriptor with D2 = 4 gives result 5");
+      send(PT_CONTROL, Q_STATS, 8'h62, '{16'd7, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0});
+      expect_answer(PT_STATUS, 8'h62, status);
+      check(status.words.size() == 144 && status.words[2] == 16'd5, "statistics command 7 gives result 5");
+      send(PT_CONTROL, Q_STATS, 8'h63, '{16'd2, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0, 16'd0}, -1, 0, 1);
+      expect_answer(PT_STATUS, 8'h63, status);
+      check(status.words.size() == 144 && status.words[2] == 16'd1, "statistics packet error gives result 1");
+      send(PT_CONTROL, Q_CURVE, 8'h64, '{16'd1, 16'd0, 16'd0, 16'd1024, 16'd0, 16'd0, 16'd0, 16'd0}, -1, 0, 1);
+      expect_answer(PT_STATUS, 8'h64, status);
+      check(status.words.size() == 8 && status.words[2] == 16'd1, "curve packet error gives result 1");
+    end
+
+    $display("upload without commit, then a commit through the register queue");
+    upload_curve(1, 0, 11, 4'd0, 16'd1);
+    write_register(17'h02109, 32'h1);
+    #60000;
+    read_register(17'h02101, 32'h0E);
+    check(curve_written[1][2] == 16'(11 * 7 + 6), "uploaded entry 2 of channel 1");
+
+    $display("upload while a swap is still pending");
+    frame_clocks = 1000000;
+    upload_curve(1, 0, 13, 4'd0, 16'd0);
+    write_register(17'h02109, 32'h1);
+    upload_curve(1, 1, 14, 4'd3, 16'd0);
+    read_register(17'h02101, 32'h4E);
+    frame_clocks = 2000;
+    #60000;
+    read_register(17'h02101, 32'h1E);
+    check(curve_written[1][2] == 16'(13 * 7 + 6), "the pending table is the one that went live");
+
+    $display("header cut short");
+    write_register(17'h00020, 32'd3000);
+    down.push_back(PKT_SYNC);
+    down.push_back({PT_REG_READ, Q_REGISTER, 8'h70});
+    #40000;
+    read_register(17'h00022, 32'd3);
 
     $display("domain reset");
     write_register(17'h00003, 32'h1);

@@ -138,13 +138,22 @@ packets, with `proc_regs` and stand-ins for the units in the processing domain.
 | proc reset in a copy (C5) | result 4, and a register write of the next entry answers 4 |
 | proc reset after the commit | result 4 and the old half live |
 | host reset in a copy (C6) | a register write of the next entry and a commit answer 4 |
-| I2C | a command with no device answering ends with no acknowledge |
+| I2C | a write with no device ends with no acknowledge, a write and a read to a device model succeed, a command while busy answers 4 |
+| proc registers | every global and channel register written and read back, read-only and write-only rules, sdram and vout targets |
+| bad descriptors | result 5 for a bad curve or statistics descriptor, result 1 for a failed payload check on either queue |
+| commit through the register queue | an upload without commit, then CH_TABLE_COMMIT, swaps to the uploaded half |
+| swap pending | an upload to a table with a swap pending gives result 3, and the pending table goes live |
+| header cut short | a header with no more words fails after RX_TIMEOUT with cause 3 |
 | domain reset | outcome 3 while held, reset values and the kept live half after release |
 
 | Bench | Result |
 |---|---|
 | tb_reg_cdc | 931 passed, 0 failed |
-| tb_host_link | 176 passed, 0 failed |
+| tb_host_link | 315 passed, 0 failed |
+
+A line-coverage run of `tb_host_link` (Verilator `--coverage-line`) leaves 14 lines of the
+host-link RTL unexecuted, all of them error exits of the curve queue for outcomes that the
+processing domain does not give in this bench, and default branches of case statements.
 
 `make planted` builds each bench once more with one fault put into a copy of the RTL, and
 passes only when the bench fails. The faults are a target that arms without seeing the request
