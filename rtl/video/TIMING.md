@@ -15,20 +15,19 @@ frequencies from the nextpnr log.
 
 | Unit | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| `video_input` | vin_clk | 228.4 | 222.5 | 210.5 | 197.6 |
-| `video_input` | clk (proc) | 132.6 | 129.9 | 131.1 | 132.8 |
+| `video_input` | vin_clk | 215.7 | 208.5 | 206.7 | 213.4 |
+| `video_input` | clk (proc) | 125.0 | 132.2 | 132.8 | 132.8 |
 | `ref_timing` | clk (vout) | 231.6 | 232.9 | 214.2 | 247.8 |
-| `video_output` | vout_clk | 786.8 | 810.4 | 810.4 | 641.4 |
-| `video_output` | clk (proc) | 120.6 | 126.2 | 124.0 | 118.9 |
+| `video_output` | vout_clk | 739.1 | 804.5 | 765.1 | 688.2 |
+| `video_output` | clk (proc) | 122.2 | 116.5 | 120.7 | 120.2 |
 
-All figures are in MHz. Every run meets 148.5 MHz and 74.25 MHz with room, and all but
-one meet the 198 MHz goal. Seed 4 of `video_input` misses it by 0.4 MHz.
+All figures are in MHz. Every run meets the 198 MHz and 99 MHz goals.
 
 | Unit | LUT4 | CCU2C | Flip-flops | DP16KD |
 |---|---|---|---|---|
-| `video_input` | 425 | 113 | 682 | 3 |
+| `video_input` | 439 | 125 | 683 | 3 |
 | `ref_timing` | 103 | 40 | 126 | 0 |
-| `video_output` | 390 | 73 | 213 | 0 |
+| `video_output` | 423 | 91 | 252 | 0 |
 
 The input FIFO needs three block RAMs, not the two of the estimate, because 1024 pairs
 of 40 bits do not fit two DP16KD (1024 x 18 each). The four channels therefore use four
@@ -36,7 +35,9 @@ more block RAMs than estimated.
 
 ## What changed the input clock
 
-The first decoder reached 176 MHz. Three changes brought it over 198 MHz.
+The first decoder reached 176 MHz. Three changes brought it over 198 MHz. The table
+gives seed 1 at each step. The line-phase fix and the output raster's origin replay
+came later and touched only the processing clock.
 
 | Step | vin_clk, seed 1 |
 |---|---|
@@ -54,8 +55,8 @@ feeds them now comes from a register.
 ## Not covered here
 
 Out of context, nextpnr treats the two clocks of a unit as unrelated. The
-processing-to-output path of `video_output` (worst 1.57 ns over the four seeds) and the
+processing-to-output path of `video_output` (worst 1.6 ns over the four seeds) and the
 proc toggle into `ref_timing` are related-clock paths of one output period (6.73 ns),
 and only the full device run times them against that. The input FIFO's gray pointers
 and status bits cross asynchronously. Their routed delays out of context were at most
-1.2 ns, and the device run bounds them by name through `cdc_meta`.
+1.3 ns, and the device run bounds them by name through `cdc_meta`.
