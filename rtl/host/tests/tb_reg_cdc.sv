@@ -52,6 +52,7 @@ module tb_reg_cdc;
   int stored_known = 0;
   logic [31:0] stored_value;
   logic target_reset_seen = 0;
+  logic clock_stopped = 0;
 
   always @(posedge target_rst) target_reset_seen = 1;
 
@@ -154,14 +155,19 @@ module tb_reg_cdc;
     end
 
     // Stopped target clock with its reset held, as for a pulled input (case C4)
-    fork
-      write_and_check(next_id++);
-      begin
-        #15;
-        target_clock_on = 0;
-        target_reset_in = 1;
-      end
-    join
+    while (!clock_stopped) begin
+      fork
+        write_and_check(next_id++);
+        begin
+          for (int t = 0; t < 2000 && dut.phase != dut.REQUEST; t++) #1;
+          if (dut.phase == dut.REQUEST) begin
+            clock_stopped = 1;
+            target_clock_on = 0;
+            #5 target_reset_in = 1;
+          end
+        end
+      join
+    end
     repeat (3) write_and_check(next_id++);
     #5000;
     target_clock_on = 1;

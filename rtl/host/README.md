@@ -148,12 +148,14 @@ packets, with `proc_regs` and stand-ins for the units in the processing domain.
 
 | Bench | Result |
 |---|---|
-| tb_reg_cdc | 931 passed, 0 failed |
+| tb_reg_cdc | 932 passed, 0 failed |
 | tb_host_link | 315 passed, 0 failed |
 
 A line-coverage run of `tb_host_link` (Verilator `--coverage-line`) leaves 14 lines of the
-host-link RTL unexecuted, all of them error exits of the curve queue for outcomes that the
-processing domain does not give in this bench, and default branches of case statements.
+host-link RTL unexecuted. Six are error exits of the curve queue (a failed CH_STATUS read before
+a copy, and a rejected commit), four are default branches of case statements, and four are the
+crossing's answer to a request that arrives while it still holds an abandoned one. `tb_reg_cdc`
+executes every line of `reg_cdc`.
 
 `make planted` builds each bench once more with one fault put into a copy of the RTL, and
 passes only when the bench fails. The faults are a target that arms without seeing the request
