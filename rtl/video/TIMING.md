@@ -37,7 +37,8 @@ more block RAMs than estimated.
 
 The first decoder reached 176 MHz. Three changes brought it over 198 MHz. The table
 gives seed 1 at each step. The line-phase fix and the output raster's origin replay
-came later and touched only the processing clock.
+came later and touched only the processing clock, and seed 1 of the input clock then
+placed to 215.7 MHz.
 
 | Step | vin_clk, seed 1 |
 |---|---|
