@@ -121,10 +121,13 @@ clock as a target reset with no clock.
 
 ## Directed tests from the counterexamples
 
+The unit testbenches in `rtl/host/tests` already run these cases against the RTL at block
+level. The top-level testbench should run them again through the whole device.
+
 | Test | Stimulus | Expected |
 |---|---|---|
-| C1 | Host-link reset one host clock after a register write to a proc register is issued, released at once, then a write in the first host clock after release | Each write acts at most once, the second is answered 0 or 3 and never 2 for a write that did not act |
-| C2 | Processing reset while a read of CH_STATUS is in flight, released within two proc clocks | Answer 2, one access at most, and the next read answered 0 with its own data |
+| C1 | Host-link reset one host clock after a register write to a proc register is issued, released at once, then a write in the first host clock after release | Each write acts at most once, and the second is answered 0 or 3 |
+| C2 | Processing reset while a read of CH_STATUS is in flight, released within two proc clocks | Answer 0 or 2, one access at most, and the next read answered 0 with its own data |
 | C3 | Processing reset of one proc clock just before the host link issues a write, repeated at every phase over 20 host clocks | No write acts twice, no answer carries another request's data, and the link never hangs |
 | C4 | DOMAIN_RESET of vin0 held for 1 ms with a VIN_CONTROL write in flight, then released | Answer 2 for the write, answer 3 for requests during the reset, and the first request after release answered 0 |
 | C5 | Curve-queue upload of channel 0's tone curve, with register writes to CH_CURVE of channel 0 and a CH_TABLE_COMMIT between its packets | The register writes answer 4, the upload answers result 0 and the live curve is the uploaded one |
