@@ -358,6 +358,36 @@ module tb_vin_lock
       end
     end
 
+    // Locked input that drifts
+    // An input 2% fast gains about 51 pairs of fill a frame. It must stay locked past
+    // the accept window, up to the keep bound, and then search.
+    begin
+      int frames_locked, highest;
+      place_source(0);
+      expect_state("before drift", LOCK_LOCKED, 3.0);
+      @(posedge ref_clk);
+      own_period = PERIOD * 100 / 102;
+      vin_own = 1'b1;
+      frames_locked = 0;
+      highest = 0;
+      while (lock_state == LOCK_LOCKED && frames_locked < 30) begin
+        @(posedge raster.frame);
+        @(posedge proc_clk);
+        @(posedge proc_clk);
+        if (lock_state == LOCK_LOCKED) begin
+          frames_locked++;
+          if (int'(fill_at_frame) > highest) highest = int'(fill_at_frame);
+        end
+      end
+      if (lock_state != LOCK_SEARCHING || highest <= 880 || highest > 944) begin
+        errors++;
+        $display("drift: state %0d after %0d frames, highest fill %0d", lock_state,
+                 frames_locked, highest);
+      end else $display("drift: locked %0d frames up to fill %0d, then searching, fill %0d",
+                        frames_locked, highest, fill_at_frame);
+      vin_own = 1'b0;
+    end
+
     // 59.94 Hz feed, scaled so it moves nine clocks in eight lines
     place_source(0);
     expect_state("back to co-timed", LOCK_LOCKED, 3.0);
