@@ -6,15 +6,19 @@ each pair's LOG16 luminance into one half-resolution sample, so a line of 1920
 pixels becomes 960 samples, one per processing clock. Each sample exists twice, as a
 Q5.7 loop sample x that drives the recursion and as a Q5.10 sample z that carries
 the signal past it. A causal pass runs along the line as it arrives. An anti-causal
-pass runs the same recursion backwards over the line, reading it from a ping-pong
-line buffer while the next line is written. The two passes are averaged, decimated
-2:1 again to quarter resolution, and averaged over four lines, which gives 480 x 270
-samples a frame. A causal vertical recursion then runs down each column, with the
-state of every column in a row memory. It needs one sample every nine clocks (480
-samples in the 4400 clocks of four lines), so it is pipelined freely. Finished
-quarter rows go to SDRAM. In the next frame they are read back and upsampled
-bilinearly to every pixel, and that is the base the tone unit sees. The numerics
-document gives the averaging, rounding, start values and upsampling weights.
+pass runs the same recursion backwards over the line, reading it from a line store
+while the next line is written into it. Every other line is written in reverse
+address order, so the backward read and the forward write visit each address in the
+same order with the read ahead, and one store does the work of a ping-pong pair. The
+two passes are averaged, decimated 2:1 again to quarter resolution, and averaged
+over four lines, which gives 480 x 270 samples a frame. A causal vertical recursion
+then runs down each column, with the state of every column in a row memory. It needs
+only one sample every nine clocks on average (480 samples in the 4400 clocks of four
+lines), and the RTL runs it inline with the anti-causal pass of each block's fourth
+line, one column every other clock, pipelined freely. Finished quarter rows go to
+SDRAM. In the next frame they are read back and upsampled bilinearly to every pixel,
+and that is the base the tone unit sees. The numerics document gives the averaging,
+rounding, start values and upsampling weights.
 
 The recursion
 ~~~~~~~~~~~~~
@@ -35,17 +39,18 @@ step, inside the weight's support, is smoothed for five samples. The model repor
 gives these figures for every step case, and its bound of eight samples for the
 causal pass is the one the tests apply.
 
-We carry the residual e[n] = x[n] - y[n] instead of y. Since
-d[n] = x[n] - x[n-1] + e[n-1], the loop becomes
+We carry the residual e[n] = x[n] - y[n] instead of y. Since d[n] = x[n] - x[n-1] +
+e[n-1], the loop becomes
 
   e[n] = phi(dx[n] + e[n-1]), with dx[n] = x[n] - x[n-1] and phi(d) = a w(abs(d)) d.
 
 One block RAM holds phi, indexed by d. The loop is then the RAM clock-to-output
-delay, one 11-bit add and the RAM address setup, and it carries one sample per
-processing clock. The difference dx and the output y[n] = z[n] - 8 e[n] (Q5.10) are
-formed outside the loop, where they can be pipelined. The loop cannot be, because
-every index depends on the previous read. The routed report gives the loop's slack
-on its own line, found by the loop register names that the base-layer RTL documents.
+delay, one LUT level that selects the live half, one 11-bit add and the RAM address
+setup, and it carries one sample per processing clock. The difference dx and the
+output y[n] = z[n] - 8 e[n] (Q5.10) are formed outside the loop, where they can be
+pipelined. The loop cannot be, because every index depends on the previous read. The
+routed report gives the loop's slack on its own line, found by the loop register
+names that the base-layer RTL documents.
 
 Bounds and saturation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -82,8 +87,8 @@ induction from the line start.
 The plan first stated the limit as PHI_W + PHI_M, which is one short, because phi
 need not be zero at exactly PHI_W. For example, with e[n-1] = -192 and dx = 775 the
 true index is 583 and reads zero, while a limit of 768 gives an index of 576, where
-a legal table may hold a nonzero value. The interface document and the package
-carry 769.
+a legal table may hold a nonzero value. The interface document and the package carry
+769.
 
 With the limit in place abs(d) <= 769 + 192 = 961, inside the table's range of
 -1024 to 1023, so the index never wraps. This is the failure the limit exists to
@@ -91,8 +96,8 @@ prevent. Before it, a ramp of 20 codes a sample into a 1000-code step drifted th
 state by 780 codes in 200 samples, and a falling ramp wrapped the index and reversed
 the sign of the correction.
 
-The vertical recursion has the same form and the same bounds, with the sample
-above in place of the sample to the left.
+The vertical recursion has the same form and the same bounds, with the sample above
+in place of the sample to the left.
 
 Table check
 ~~~~~~~~~~~
@@ -104,10 +109,10 @@ the idle half, and the load is broken by the first entry that fails either rule:
 - abs(phi) <= 192,
 - phi = 0 wherever abs(i - 1024) > 576.
 
-A broken load cannot be committed, and the live table is unchanged. The upload
-rules in the interface document say how a load restarts. The entries beyond
-plus or minus 961 are never read, but they are checked like the rest, so a table
-is either valid everywhere or rejected.
+A broken load cannot be committed, and the live table is unchanged. The upload rules
+in the interface document say how a load restarts. The entries beyond plus or minus
+961 are never read, but they are checked like the rest, so a table is either valid
+everywhere or rejected.
 
 The check does not ask for a contracting table. Any table inside the bounds keeps
 the residual within plus or minus 192 and the output within 1.5 stops of the input,

@@ -84,10 +84,10 @@ proc.
      - four-phase handshake with a held bus
      - two flops on the request
      - request 7.4 ns, bus 7.4 ns
-   * - Row done (the handshake's acknowledge)
+   * - Row busy, acknowledge and fresh-reset levels
      - sdram, proc
-     - four-phase handshake
-     - two flops on the acknowledge
+     - four-phase handshake, three independent levels
+     - two flops each
      - 7.4 ns
    * - port_error
      - sdram, proc
@@ -120,7 +120,7 @@ proc.
      - reset synchronizer in each domain
      - one period of that domain
    * - Partner reset
-     - the domain on each side of a toggle, slot or handshake crossing, the other side
+     - the domain on each side of a toggle or register crossing, the other side
      - level into the receive side's reset
      - reset synchronizer
      - the shorter period of the two

@@ -107,6 +107,32 @@ An input that arrives earlier or later than the reference, by as much as the acc
 window allows, still locks. Its output timing does not move, since the output
 follows the reference, and only its latency changes.
 
+Raster limits
+~~~~~~~~~~~~~
+
+The geometry registers reset to 1080p60, and the testbench runs reduced rasters
+through the same registers. Any raster must keep these limits, which come from the
+units that depend on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Reason
+   * - H_ACTIVE a multiple of 8, at most 1920
+     - quarter-resolution columns and the pair datapath
+   * - V_ACTIVE a multiple of 4, at most 1080
+     - four-line blocks of the base layer
+   * - Horizontal blanking of at least 3 pairs
+     - the base layer's last blends of a line run 5 clocks past its last pair
+   * - Vertical blanking of at least 2 lines, and enough for the last row write and
+       the first two row reads
+     - the last anti-causal and vertical passes end before the next frame flag
+       latches the live table, and the reader needs rows 0 and 1 before the first
+       active line
+   * - A frame longer than 512 processing clocks
+     - the processing raster's lag, which every strobe restarts
+
 Lock state machine
 ~~~~~~~~~~~~~~~~~~
 

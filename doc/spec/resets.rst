@@ -12,8 +12,9 @@ Three rules hold at every boundary.
 - No port accepts a transfer while the logic behind it is in reset. The table below
   says what each port does instead.
 - No crossing keeps state in a toggle's parity across a reset. The receive side of
-  every toggle or slot crossing is held in reset while its partner is, so both sides
-  restart from the same value.
+  every toggle crossing is held in reset while its partner is, so both sides restart
+  from the same value, and handshakes and slot crossings use plain levels and row
+  numbers that each side reads afresh after the other's reset.
 - A double-buffered table is owned by the domain that uses it. That domain keeps the
   live index, sets it only at configuration, and reports it. The host writes only
   the idle half.
@@ -96,12 +97,13 @@ Ports in reset
      - no pair is read, and the lock state machine is in lost
    * - Row writer and reader, proc side
      - proc
-     - no request is raised. The sdram side of the request crossing is held in reset
-       until proc is released.
+     - no request is raised, because the request level is low in reset. A transfer
+       that the controller has already started runs to its end, into a layer that is
+       no longer valid.
    * - Controller ports, sdram side
      - sdram
-     - no transfer starts and no port_done is sent. The proc side of the done
-       crossing is held in reset, and the base layer clears its valid flags.
+     - no transfer starts and no port_done is sent. The base layer sees the sdram
+       side report a fresh reset, abandons its request and clears its valid flags.
    * - proc to vout pixel path
      - proc
      - vout sends black words without timing codes
@@ -117,8 +119,10 @@ Event crossings (interrupt causes) use a toggle in the sender and an edge detect
 the receiver. Both are reset to zero, and the receiver is held in reset while the
 sender's domain is in reset, so an odd number of events before a reset cannot look
 like one more event after it. The base layer's row requests use a four-phase
-handshake of plain levels instead, so neither side keeps anything in a parity, and
-each side sees the other's reset as a failed transfer.
+handshake of plain levels instead. The sdram side acts only on a request it sees rise
+after its own reset, and the proc side raises a request only while the sdram side's
+busy, acknowledge and fresh-reset levels all read low. Neither side is held in reset
+with the other, and neither keeps anything in a parity.
 
 The two sides of an input FIFO are not reset together, and neither keeps anything of
 an earlier alignment across the other's reset. A vin reset zeroes the write side, and

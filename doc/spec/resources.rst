@@ -104,8 +104,8 @@ Block RAM
      - 4
    * - Base layer
      - range table live and idle for each horizontal pass, with the vertical pass
-       reading through a spare port (4), line buffer ping-pong (2), column state (1),
-       row writer (1), row reader (2)
+       reading through a spare port (4), line store of pair sums and residuals (2),
+       column state (1), row writer (1), row reader (2)
      - 10
      - not yet
      - 10

@@ -138,22 +138,32 @@ the request, over 40 full-size row periods with all eight ports busy.
 Buffer deadlines
 ~~~~~~~~~~~~~~~~
 
-The writer's buffer holds two rows. The vertical pass finishes quarter row k,
-raises the request, and starts writing row k+1 into the other half about 1 us
-later. Row k's half is needed again when row k+2 starts, one row period after row
-k+1 started. The writer's deadline is therefore one row period, 59.26 us, from its
-request, against a worst case of 29.4 us. A one-row buffer would have had about
-1 us.
+The writer's buffer holds two quarter rows, and row i goes into slot i mod 2. The
+vertical pass runs inline with the anti-causal pass of the last line of each
+four-line block, so row i is complete at the end of line 4i+3, and row i+2 starts to
+overwrite its slot with the anti-causal pass of line 4i+11. The writer's deadline is
+therefore eight line periods less one pass,
 
-The reader's buffer holds three rows. The upsampler reads two neighbouring quarter
-rows i and i+1. When it moves on to rows i+1 and i+2, row i's slot is released and
-the request for row i+3 is raised into it. Row i+3 is first needed four lines
-later, so the reader's deadline is also one row period from its request. With two
-rows the released slot would be needed at once. The first three rows of a frame
-are read during vertical blanking, which is 45 lines at full size.
+  8 x H_TOTAL / 2 - H_ACTIVE / 2 = 8 x 1100 - 960 = 7840 processing clocks (105.6 us)
 
-A transfer that is not done by its deadline counts in SDRAM_MISSES, raises
-port_error for one frame and sets the SDRAM deadline interrupt. The channel's base
-valid flag is cleared, so the next frame uses the global curve alone. SDRAM_MAX_WAIT
-holds the longest request-to-start wait seen, which the full-length runs compare
-with the 25.8 us above.
+at full size, against a worst case of 29.4 us. A one-row buffer would have left
+only the rest of line 4i+3, so a writer served last of eight would have been
+overwritten.
+
+The reader's buffer holds three quarter rows. Line r blends rows i0 and i0+1 with
+i0 = (2r - 3) >>> 3. When the first line with a new i0 starts, row i0-1 is released
+and row i0+2 is requested into its slot. That row is first needed four line periods
+later, 4400 processing clocks (59.3 us). With two rows the released slot would be
+needed at once. After the last active line of a frame the reader fetches rows 0 to
+2 of the layer just written, as far as the writer has moved them to SDRAM. Rows 0
+and 1 must arrive before the first active line and row 2 before line 6, which the
+45 lines of vertical blanking give at full size.
+
+The controller counts a transfer as missed when its done comes 7920 sdram clocks
+(one row period, 59.26 us) or more after the request, tighter than either buffer
+needs. A miss counts in SDRAM_MISSES, raises port_error for one frame and sets the
+SDRAM deadline interrupt. A reader row that is still missing when its line starts
+clears base_ok for the rest of the frame, and a writer row that misses its own
+deadline marks the frame unwritten, so the next frame uses the global curve alone.
+SDRAM_MAX_WAIT holds the longest request-to-start wait seen, which the full-length
+runs compare with the 25.8 us above.
