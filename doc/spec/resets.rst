@@ -40,8 +40,8 @@ Each domain alone
        the proc side of the base layer, the proc registers, table load state and
        valid flags
      - every output carries black words without timing codes, because the output
-       words are built in the proc domain, and the forwarded clocks keep running. The
-       SDRAM sees no requests, and requests cut off by the reset are dropped.
+       words are built in the proc domain, and the forwarded clocks keep running. No new
+       row request is raised, and a transfer already started runs to its end.
      - the raster aligns at the next reference pulse and the parity is measured
        again. Each channel searches and locks, and its first frame uses the global
        curve.
