@@ -137,7 +137,7 @@ module host_rx
     end else begin
       dropped <= 1'b0;
 
-      // One word a two clocks: address, then data
+      // One word per three clocks: address, data, then a free clock
       fetched <= fetch;
       fetch   <= 1'b0;
       if (state != HANDED && state != CHECK && word_ready && !fetch && !fetched) begin

@@ -110,6 +110,21 @@ confirm them.
   reset therefore always comes with empty bridge FIFOs, as the protocol model assumes.
 - The bridge releases the data bus within one clock of usb_oe_n going high.
 
+## Resources
+
+Yosys (`synth_ecp5`) gives these counts for the two tops alone. Together they are above the
+requirement's estimate of 2,600 LUTs for the host link, mostly because the estimate did not
+include the processing domain's register file with its four channels' upload state.
+
+| Module | LUT4 | Flip-flops | Carry cells | Block RAMs | LUT RAMs |
+|---|---|---|---|---|---|
+| host_link | 2,704 | 2,283 | 195 | 5 | 8 |
+| proc_regs | 1,980 | 1,033 | 92 | 0 | 0 |
+
+The block RAMs are the 4096-word receive ring (four) and the statistics buffer (one). The
+replay buffer of the bridge is in LUT RAM. Place and route has not been run on these modules
+alone, because their crossing ports need the device top to reach pins.
+
 ## Unit testbenches
 
 ```
