@@ -214,3 +214,15 @@ was seen to fail every line.
 `make -C rtl/video ooc UNIT=...` places and routes one unit out of context with the
 video clocks at 198 MHz and the processing clock at 99 MHz. The figures are in
 `TIMING.md`.
+
+## Known limits
+
+- Timing codes are taken from the Y words alone.
+- When an input's timing jumps, the rest of the line on the old timing still enters
+  the FIFO before the moved code unlocks the decoder.
+- A jump of the processing raster, after a moved reference pulse or a new PLL phase,
+  breaks line 0 of the next output frame.
+- The accept window is tested at its lower edge only. The upper edge uses the same
+  compare.
+- A raster must be longer than 512 processing clocks a frame, the lag of the
+  processing raster.
