@@ -2,9 +2,9 @@
 //
 // Samples arrive one a clock, and the pass forms dx and limits it outside the
 // loop. The loop itself is the range table read, one add and the table
-// address: loop_residual is the table's read register and holds e[n-1] while
-// loop_index for sample n is formed. The table is a double-buffered pair whose
-// port A takes writes into the idle half and, between writes, side reads.
+// address: loop_residual holds the read registers of the two table halves,
+// and loop_address is formed from the live one in the carry chain. Port A of
+// each half takes writes into the idle half and, between writes, side reads.
 module base_recursion
   import itm_pkg::*;
 #(
@@ -29,56 +29,63 @@ module base_recursion
 
   localparam logic signed [13:0] LIMIT = 14'(PHI_DX_SAT);
 
-  // Reset contents, both halves
-  (* no_rw_check *) logic signed [8:0] phi_table [0:2*PHI_ENTRIES-1];
-
-  initial begin
-    $readmemh({TABLE_DIR, "/phi_default.hex"}, phi_table, 0, PHI_ENTRIES - 1);
-    $readmemh({TABLE_DIR, "/phi_default.hex"}, phi_table, PHI_ENTRIES, 2*PHI_ENTRIES - 1);
-  end
-
   // Difference and limit
+  // The step carries the table offset of 1024, so the loop sum is the RAM
+  // address with no inverter after the carry chain.
   logh_t              previous;
   logic signed [13:0] difference;
-  logic signed [10:0] step;
+  logic [10:0]        loop_offset;
   logic               step_valid;
 
   assign difference = sample_first ? 14'sd0 : 14'(sample) - 14'(previous);
 
   always_ff @(posedge clk) begin
     if (sample_valid) previous <= sample;
-    step_valid  <= sample_valid;
-    if (difference > LIMIT)       step <= 11'(LIMIT);
-    else if (difference < -LIMIT) step <= 11'(-LIMIT);
-    else                          step <= 11'(difference);
+    step_valid <= sample_valid;
+    if (difference > LIMIT)       loop_offset <= 11'(1024 + PHI_DX_SAT);
+    else if (difference < -LIMIT) loop_offset <= 11'(1024 - PHI_DX_SAT);
+    else                          loop_offset <= 11'(difference + 14'sd1024);
   end
 
   // Loop
-  logic signed [8:0]  loop_residual;
-  logic signed [10:0] loop_index;
+  logic [10:0] loop_address;
 
-  assign loop_index = step + 11'(loop_residual);
+  base_loop_adder u_loop_adder (
+    .live           (live),
+    .offset         (loop_offset),
+    .residual_lower (gen_half[0].loop_residual),
+    .residual_upper (gen_half[1].loop_residual),
+    .address        (loop_address)
+  );
 
-  // Entry i of a half holds phi(i - 1024), so the address is the index with its
-  // sign bit inverted. The read register is cleared as the first sample of a
-  // line moves into step, which gives e[-1] = 0 without a gate in the loop.
-  always_ff @(posedge clk)
-    if (sample_first) loop_residual <= '0;
-    else              loop_residual <= phi_table[{live, ~loop_index[10], loop_index[9:0]}];
+  for (genvar h = 0; h < 2; h++) begin : gen_half
+    (* no_rw_check *) logic [8:0] phi_table [0:PHI_ENTRIES-1];
+    logic [8:0] loop_residual, side_read;
+
+    initial $readmemh({TABLE_DIR, "/phi_default.hex"}, phi_table);
+
+    // The read registers are cleared as the first sample of a line moves into
+    // the step register, which gives e[-1] = 0 without a gate in the loop.
+    always_ff @(posedge clk)
+      if (sample_first) loop_residual <= '0;
+      else              loop_residual <= phi_table[loop_address];
+
+    // Port A, writes first
+    logic        write_here;
+    logic [10:0] port_a_address;
+
+    assign write_here     = table_write & (table_half == h[0]);
+    assign port_a_address = write_here ? table_address : {~side_index[10], side_index[9:0]};
+
+    always_ff @(posedge clk) begin
+      if (write_here) phi_table[port_a_address] <= table_data;
+      side_read <= phi_table[port_a_address];
+    end
+  end
 
   always_ff @(posedge clk) residual_valid <= step_valid;
 
-  assign residual = loop_residual;
-
-  // Port A, writes first
-  logic [11:0] port_a_address;
-
-  assign port_a_address = table_write ? {table_half, table_address}
-                                      : {live, ~side_index[10], side_index[9:0]};
-
-  always_ff @(posedge clk) begin
-    if (table_write) phi_table[port_a_address] <= table_data;
-    side_residual <= phi_table[port_a_address];
-  end
+  assign residual      = $signed(live ? gen_half[1].loop_residual : gen_half[0].loop_residual);
+  assign side_residual = $signed(live ? gen_half[1].side_read : gen_half[0].side_read);
 
 endmodule

@@ -5,16 +5,16 @@ MODEL_BUILD := $(BUILD_DIR)/model
 TABLE_DIR := $(ROOT)/rtl/tables
 
 SOURCES := $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/cdc_sync.sv \
-  $(addprefix $(ROOT)/rtl/base/,base_pkg.sv base_request_crossing.sv base_recursion.sv \
+  $(addprefix $(ROOT)/rtl/base/,base_pkg.sv base_request_crossing.sv base_loop_adder.sv base_recursion.sv \
     base_horizontal.sv base_vertical.sv base_writer.sv base_reader.sv base_upsample.sv base_layer.sv) \
   base_layer_wrap.sv
 
 VERILATOR_FLAGS := --cc --exe --build -j 2 -O2 -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
   -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model"
 
-.PHONY: all run check-fails
+.PHONY: all run check-fails equiv equiv-fails ooc
 
-all: run check-fails
+all: equiv equiv-fails run check-fails
 
 $(MODEL_BUILD)/libitm_model.a: $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
 	$(MAKE) -C $(ROOT)/model BUILD_DIR=$(MODEL_BUILD) $@
@@ -29,3 +29,28 @@ run: $(BUILD_DIR)/sim/Vbase_layer_wrap
 # Passes only when the testbench catches a model table moved by one code
 check-fails: $(BUILD_DIR)/sim/Vbase_layer_wrap
 	! $(BUILD_DIR)/sim/Vbase_layer_wrap texture_offset_clock --corrupt-model-table
+
+# Carry-cell loop adder proved equal to its behavioural form
+equiv:
+	yosys -q equiv.ys
+
+# Passes only when the proof fails on a loop adder with its select inputs swapped
+equiv-fails:
+	mkdir -p $(BUILD_DIR)/equiv_bad
+	sed "s/16'h569A),/16'h596A),/" ../base_loop_adder.sv > $(BUILD_DIR)/equiv_bad/base_loop_adder.sv
+	grep -q "16'h596A" $(BUILD_DIR)/equiv_bad/base_loop_adder.sv
+	sed "s#\.\./base_loop_adder.sv#$(BUILD_DIR)/equiv_bad/base_loop_adder.sv#" equiv.ys > $(BUILD_DIR)/equiv_bad/equiv.ys
+	! yosys -q $(BUILD_DIR)/equiv_bad/equiv.ys > $(BUILD_DIR)/equiv_bad/yosys.log 2>&1
+
+# Out-of-context place and route of the unit with the loop on its own line, run outside CI
+OOC := $(ROOT)/build/base/ooc
+SEED ?= 1
+
+ooc:
+	mkdir -p $(OOC)
+	cd $(ROOT) && TOP=base_layer FILES=rtl/base/files.f OUT=$(OOC) yosys -q -l $(OOC)/yosys.log -c flow/synth.tcl
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(OOC)/base_layer.json --out-of-context \
+	  --placer heap --seed $(SEED) --sdc $(ROOT)/rtl/base/ooc.sdc --report $(OOC)/report.json \
+	  --detailed-timing-report -l $(OOC)/nextpnr.log -q
+	grep -E "Max frequency" $(OOC)/nextpnr.log | tail -n 2
+	python3 loop_slack.py $(OOC)/report.json --period 10.1

@@ -40,21 +40,29 @@ clocks, with `base` and `base_ok` filled in. While `base_ok` is low, `base` read
 ## The recursion loop
 
 The loop of each horizontal pass is the range table's read register, one 11-bit add
-and the table address. In the RTL the read register is `loop_residual` and the adder
-output is `loop_index`, both in `base_recursion`, so a timing report finds the loop as
-the path from `u_causal.phi_table` or `u_anticausal.phi_table` through `loop_index`
-back into the same RAM. The limit of dx at plus or minus 769 and the output are
-formed outside the loop. The read register is cleared as the first sample of a line
-enters, which gives e[-1] = 0 without a gate inside the loop.
+and the table address. The step register carries dx already limited to plus or minus
+769 and offset by 1024, so the sum is the RAM address itself. Each table is a
+double-buffered pair of 2048 x 9 block RAMs, one per half, and both halves are read
+at the loop address every clock. The carry cells of `base_loop_adder` pick the live
+half inside their own LUTs (propagate A ^ (B ? D : C), whose low quarter, A alone, is
+also the generate), so there is no multiplexer level between the RAMs and the carry
+chain. In simulation the same module is a plain add, and `make -C rtl/base/tests
+equiv` proves the two equal with the installed CCU2C model.
 
-Each table is a double-buffered pair of 2048 x 9 block RAMs, with the live half
-selected by address bit 11. The live index is latched from `range_live` at the frame
-flag. Port A of both pairs takes the writes from the register file into the idle half,
-and port A of the anti-causal pair also serves the vertical pass's table read, which
-has priority. A write waits in a one-entry register while the vertical pass holds the
-port. Since the vertical pass reads at most every other clock, writes may come as
-often as every other clock. The output of the second RAM of a pair is selected by
-the live bit, so the loop also contains one LUT level for that multiplexer.
+A timing report finds the loop by its names. The read registers are
+`gen_half[0].loop_residual` and `gen_half[1].loop_residual` in `u_causal` and
+`u_anticausal`, the sum is `loop_address`, and every net from `u_loop_adder` into a
+`phi_table` address pin is part of the loop. Other paths into `phi_table` (table
+writes and the vertical pass's side reads on port A) are not. The read registers are
+cleared as the first sample of a line enters, which gives e[-1] = 0 without a gate
+inside the loop.
+
+The live index is latched from `range_live` at the frame flag. Port A of each half
+takes the writes from the register file into the idle half, and port A of the
+anti-causal pair also serves the vertical pass's table read, which has priority. A
+write waits in a one-entry register while the vertical pass holds the port. Since the
+vertical pass reads at most every other clock, writes may come as often as every other
+clock.
 
 ## Ports
 
@@ -100,8 +108,8 @@ that is missing when its line starts clears `base_ok` for the rest of the frame.
 
 | Memory | Size | Block RAMs | Clocks |
 |---|---|---|---|
-| Causal range table | 2 x 2048 x 9 | 2 | proc |
-| Anti-causal range table | 2 x 2048 x 9 | 2 | proc |
+| Causal range table, two halves | 2 x 2048 x 9 | 2 | proc |
+| Anti-causal range table, two halves | 2 x 2048 x 9 | 2 | proc |
 | Line store (pair sum, residual) | 1024 x 26 | 2 | proc |
 | Column state (accumulator, w) | 512 x 32 | 1 | proc |
 | Writer buffer | 2 x 512 x 16 | 1 | proc, sdram |
@@ -152,8 +160,10 @@ every frame.
 
 ## Unit testbench
 
-`make -C rtl/base/tests` builds the testbench with Verilator against the model library
-and runs every case, and then checks that a model table moved by one code is caught.
+`make -C rtl/base/tests` proves the loop adder, builds the testbench with Verilator
+against the model library and runs every case. Two further targets pass only when
+their check fails on a planted fault: a loop adder with its select inputs swapped, and
+a model table moved by one code.
 A behavioural SDRAM port responder serves both ports with random waits, one transfer
 at a time, and keeps the two buffers in memory. Every stored word is compared with
 `itm::base_layer`, and every output pixel with `base_ok` high with `itm::base_upsample`
