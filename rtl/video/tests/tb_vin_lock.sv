@@ -225,6 +225,7 @@ module tb_vin_lock
   // Sequence
   initial begin
     int   fill, edge_offset, nominal_fill;
+    bit   edge_found;
     real  took;
 
     repeat (20) @(posedge ref_clk);
@@ -338,11 +339,13 @@ module tb_vin_lock
       errors++;
       $display("window edge not reached");
     end else begin
-      for (int offset = edge_offset - 16; offset <= edge_offset; offset += 2) begin
+      edge_found = 1'b0;
+      for (int offset = edge_offset - 16; offset <= edge_offset && !edge_found; offset += 2) begin
         place_source(offset);
         searching_fill(fill);
         searching_fill(fill);
         if (fill == 96) begin
+          edge_found = 1'b1;
           expect_state("fill 96, inside", LOCK_LOCKED, 2.0);
           expect_steady("fill 96, inside", LOCK_LOCKED, 6);
           place_source(offset + 2);
@@ -353,8 +356,50 @@ module tb_vin_lock
             $display("fill %0d one pair later, expected 95", fill);
           end
           expect_steady("fill 95, outside", LOCK_SEARCHING, 6);
-          break;
         end
+      end
+      if (!edge_found) begin
+        errors++;
+        $display("fill 96 not met at any offset");
+      end
+    end
+
+    // Accept window, upper edge
+    // Moving the input earlier raises the fill. We find the earliest offset that still
+    // locks and check fill 880 and 881 as at the lower edge.
+    edge_offset = 1;
+    for (int offset = 0; offset > -12 * H_TOTAL && edge_offset > 0; offset -= 16) begin
+      place_source(offset);
+      searching_fill(fill);
+      searching_fill(fill);
+      if (fill > 880) edge_offset = offset;
+    end
+    if (edge_offset > 0) begin
+      errors++;
+      $display("upper window edge not reached");
+    end else begin
+      edge_found = 1'b0;
+      for (int offset = edge_offset + 16; offset >= edge_offset && !edge_found; offset -= 2) begin
+        place_source(offset);
+        searching_fill(fill);
+        searching_fill(fill);
+        if (fill == 880) begin
+          edge_found = 1'b1;
+          expect_state("fill 880, inside", LOCK_LOCKED, 2.0);
+          expect_steady("fill 880, inside", LOCK_LOCKED, 6);
+          place_source(offset - 2);
+          searching_fill(fill);
+          searching_fill(fill);
+          if (fill != 881) begin
+            errors++;
+            $display("fill %0d one pair earlier, expected 881", fill);
+          end
+          expect_steady("fill 881, outside", LOCK_SEARCHING, 6);
+        end
+      end
+      if (!edge_found) begin
+        errors++;
+        $display("fill 880 not met at any offset");
       end
     end
 

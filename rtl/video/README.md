@@ -200,7 +200,7 @@ a four-state one with Icarus. Each has a fault run that must fail.
 | Testbench | Covers | Fault run |
 |---|---|---|
 | `tb_vin_decode` | acquisition, one-bit correction of SAV and EAV, four bridged lines, a damaged code on the first active line, five lost preambles and re-acquisition, correction off | `+no_correction` |
-| `tb_vin_lock` | co-timed lock and picture, pulled clock, lost codes, vin reset, proc reset, timing jump, line starts jittering across the column wrap, fill 96 locks and 95 does not, a locked input 2% fast holds past the accept window up to the keep bound and then searches, a feed nine clocks per eight lines off never locks | `+ignore_phase` |
+| `tb_vin_lock` | co-timed lock and picture, pulled clock, lost codes, vin reset, proc reset, timing jump, line starts jittering across the column wrap, fill 96 locks and 95 does not, fill 880 locks and 881 does not, a locked input 2% fast holds past the accept window up to the keep bound and then searches, a feed nine clocks per eight lines off never locks | `+ignore_phase` |
 | `tb_video_output` | latency from the pulse to the first SAV with both proc phases, a phase flip, pulse moves of one and two cycles followed from the first frame, vout and proc resets, Cb first after SAV, every line's CRC words against an MSB-first recomputation, line numbers stepping by one | `+no_compensation` |
 | `tb_video_xcheck` (Icarus) | no unknown bit on any control or output of the input, raster, reference and output units after the resets, with a co-timed input that locks | `+plant_unknown` |
 
@@ -222,7 +222,5 @@ video clocks at 198 MHz and the processing clock at 99 MHz. The figures are in
   the FIFO before the moved code unlocks the decoder.
 - A jump of the processing raster, after a moved reference pulse or a new PLL phase,
   breaks line 0 of the next output frame.
-- The accept window is tested at its lower edge only. The upper edge uses the same
-  compare.
 - A raster must be longer than 512 processing clocks a frame, the lag of the
   processing raster.
