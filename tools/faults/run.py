@@ -262,6 +262,8 @@ def main():
     for row in selected:
         if not baseline[row["check"]]:
             results.append((row, "not judged", 0.0, "baseline of %s fails" % row["check"]))
+            print("%s %-14s %-22s %-16s        %s" % (row["id"], "not judged", row["check"], row["operator"],
+                                                      results[-1][3]), flush=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for result in pool.map(lambda r: run_fault(r, build, args.from_head), runnable):
             row, verdict, seconds, why = result
