@@ -9,7 +9,7 @@
 module base_horizontal
   import itm_pkg::*;
 #(
-  parameter string TABLE_DIR = "rtl/tables"
+  parameter TABLE_DIR = "rtl/tables"
 ) (
   input  logic               clk,
   input  logic               rst,

@@ -8,7 +8,7 @@
 module base_recursion
   import itm_pkg::*;
 #(
-  parameter string TABLE_DIR = "rtl/tables"
+  parameter TABLE_DIR = "rtl/tables"
 ) (
   input  logic              clk,
   input  logic              live,

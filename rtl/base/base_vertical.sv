@@ -44,7 +44,7 @@ module base_vertical
     logic [8:0] column;
   } column_tag_t;
 
-  column_tag_t        tag [6];
+  column_tag_t [5:0]  tag;
   logic signed [16:0] sum_delay;
 
   // Column state, accumulator over w of the row above

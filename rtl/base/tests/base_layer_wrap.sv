@@ -2,7 +2,7 @@
 module base_layer_wrap
   import itm_pkg::*;
 #(
-  parameter string TABLE_DIR = "rtl/tables"
+  parameter TABLE_DIR = "rtl/tables"
 ) (
   input  logic        clk,
   input  logic        rst,
