@@ -272,6 +272,10 @@ def csv_candidates(name, kind):
     return candidates
 
 
+def table_check(operator):
+    return "pins" if operator in ("change_bank", "change_io_type") else "timing"
+
+
 def draw_one(rng, kind, check=None):
     if kind == "rtl":
         candidates = rtl_candidates()
@@ -291,6 +295,13 @@ def draw_one(rng, kind, check=None):
     else:
         sources = [("pins/pins.csv", "pins"), ("flow/clocks.csv", "clocks")]
         candidates = [c for name, source in sources for c in csv_candidates(name, source)]
+        if check:
+            candidates = [(name, number, line, header, [(operator, sites) for operator, sites in options
+                                                        if table_check(operator) == check])
+                          for name, number, line, header, options in candidates]
+            candidates = [candidate for candidate in candidates if candidate[4]]
+            if not candidates:
+                sys.exit("draw: no table row is judged by %s" % check)
         # A table row is found by its first field, so edits elsewhere in the row keep it.
         name, number, line, header, options = rng.choice(candidates)
         operator, sites = rng.choice(options)
@@ -298,7 +309,7 @@ def draw_one(rng, kind, check=None):
         fields = dict(zip(header, line.split(",")))
         line = fields[header[0]]
         original, faulty = "%s=%s" % (column, fields[column]), "%s=%s" % (column, value)
-        check = "pins" if operator in ("change_bank", "change_io_type") else "timing"
+        check = table_check(operator)
     return {"file": name, "anchor": normalize(line), "operator": operator,
             "original": original, "faulty": faulty, "check": check, "status": "active",
             "note": "line %d when drawn" % (number + 1)}
@@ -309,7 +320,7 @@ def main():
     parser.add_argument("--rtl", type=int, default=0, help="RTL faults to add")
     parser.add_argument("--constraints", type=int, default=0,
                         help="faults to add in the pin table and the clock table")
-    parser.add_argument("--check", help="draw the RTL faults only where this check judges them")
+    parser.add_argument("--check", help="draw only the faults that this check judges")
     parser.add_argument("--table", default=str(TABLE))
     parser.add_argument("--dry-run", action="store_true", help="print the rows, do not write")
     args = parser.parse_args()
