@@ -5,7 +5,11 @@ BUILD  ?= $(ROOT)/build/faults
 PYTHON ?= python3
 JOBS   ?= 1
 
-.PHONY: run full check-fails
+.PHONY: run full anchors check-fails
+
+# Every row must still find its line, equivalent and full-set rows too
+anchors:
+	$(PYTHON) run.py --anchors --build $(BUILD)/anchors
 
 # CI set: every active fault whose check runs in minutes
 run:

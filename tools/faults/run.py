@@ -213,6 +213,8 @@ def main():
     parser.add_argument("--set", choices=["ci", "full"], default="ci")
     parser.add_argument("--only", nargs="*", help="fault ids to run")
     parser.add_argument("--jobs", type=int, default=1, help="faults run side by side")
+    parser.add_argument("--anchors", action="store_true",
+                        help="only apply every row, equivalent and full-set ones too, and run no check")
     parser.add_argument("--from-head", action="store_true",
                         help="copy the committed tree instead of the working files")
     args = parser.parse_args()
@@ -222,6 +224,25 @@ def main():
         rows = list(csv.DictReader(handle))
     if not rows:
         sys.exit("run: %s has no rows" % args.table)
+
+    # Anchors only
+    # Each row is applied to a fresh copy of its file, so rows on one file can't meet.
+    if args.anchors:
+        tree = build / "anchors"
+        copy_tree(tree, args.from_head)
+        lost = 0
+        for row in rows:
+            original = (tree / row["file"]).read_bytes() if (tree / row["file"]).is_file() else None
+            try:
+                line = apply_fault(tree, row)
+                print("%s applied at %s:%d" % (row["id"], row["file"], line))
+            except FaultError as error:
+                print("%s not applied: %s" % (row["id"], error))
+                lost += 1
+            if original is not None:
+                (tree / row["file"]).write_bytes(original)
+        print("run: %d of %d rows applied" % (len(rows) - lost, len(rows)))
+        return 1 if lost else 0
 
     # Selection
     skipped = []

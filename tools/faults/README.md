@@ -5,6 +5,7 @@ We plant known bugs in copies of the design and its constraints, and expect the 
 ```
 make -C tools/faults run           # CI set
 make -C tools/faults full          # every active row, place and route included
+make -C tools/faults anchors       # every row still finds its line, no check is run
 make -C tools/faults check-fails   # the runner must fail on bad rows
 ```
 
