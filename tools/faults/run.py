@@ -225,6 +225,18 @@ def main():
     if not rows:
         sys.exit("run: %s has no rows" % args.table)
 
+    # Table sanity
+    columns = ["id", "file", "anchor", "operator", "original", "faulty", "check", "status", "note"]
+    if list(rows[0].keys()) != columns:
+        sys.exit("run: %s columns are %s, expected %s" % (args.table, ",".join(rows[0].keys()),
+                                                          ",".join(columns)))
+    ids = [row["id"] for row in rows]
+    if len(set(ids)) != len(ids):
+        sys.exit("run: repeated fault id in %s" % args.table)
+    for row in rows:
+        if row["status"] not in ("active", "equivalent") or not row["anchor"] or not row["original"]:
+            sys.exit("run: row %s is incomplete or has an unknown status" % row["id"])
+
     # Anchors only
     # Each row is applied to a fresh copy of its file, so rows on one file can't meet.
     if args.anchors:
