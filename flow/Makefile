@@ -51,10 +51,13 @@ SEEDS     := 1 2 3 4
 RUN        = $(BUILD)/pnr/seed$(SEED)
 LOOP      ?= phi_table
 
+# A placer that stops converging is cut off, and the run fails
+PNR_LIMIT ?= 3600
+
 pnr: $(SYNTH)/$(TOP).json $(LPF)
 	rm -rf $(RUN)
 	mkdir -p $(RUN)
-	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --placer static --seed $(SEED) \
+	timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --placer static --seed $(SEED) \
 	  --report $(RUN)/report.json --detailed-timing-report --write $(RUN)/routed.json \
 	  --textcfg $(RUN)/$(TOP).config -l $(RUN)/nextpnr.log -q; echo $$? > $(RUN)/nextpnr.status
 	-$(PYTHON) place_png.py $(RUN)/routed.json $(RUN)/placement.png
@@ -77,16 +80,21 @@ bitstream:
 	ecppack --compress $(RUN)/$(TOP).config $(RUN)/$(TOP).bit
 
 # Out-of-context timing of one unit
-UNIT ?= base_layer
-FREQ ?= 99
-SDC  ?= $(wildcard ooc/$(UNIT).sdc)
+# The static placer ran for 30 min without converging on the base layer out of
+# context, where the heap placer needs 30 s.
+UNIT       ?= base_layer
+FREQ       ?= 99
+SDC        ?=
+OOC_PLACER ?= heap
+OOC_LIMIT  ?= 900
 OOC   = $(BUILD)/ooc/$(UNIT)
 
 ooc:
 	mkdir -p $(OOC)
 	cd $(ROOT) && TOP=$(UNIT) FILES=$(FILES) OUT=$(OOC) yosys -q -l $(OOC)/yosys.log -c flow/synth.tcl
-	nextpnr-ecp5 $(DEVICE) --json $(OOC)/$(UNIT).json --out-of-context --placer static --freq $(FREQ) \
-	  $(if $(SDC),--sdc $(SDC)) \
+	timeout $(OOC_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(OOC)/$(UNIT).json --out-of-context \
+	  --placer $(OOC_PLACER) --freq $(FREQ) \
+	  $(if $(SDC),--sdc $(ROOT)/$(SDC)) \
 	  --report $(OOC)/report.json -l $(OOC)/nextpnr.log -q; echo $$? > $(OOC)/nextpnr.status
 	grep -E "Max frequency|Max delay" $(OOC)/nextpnr.log | tail -n 20
 	test "$$(cat $(OOC)/nextpnr.status)" = 0

@@ -18,8 +18,12 @@ judges only each clock on its own (see `runs/nextpnr-facts.md`).
 | `make pnr SEED=n` | place and route of one seed into `build/flow/pnr/seed<n>/`, with the PNG and `timing.txt` | see the run records |
 | `make seeds` | seeds 1 to 4 side by side and `build/flow/pnr/seeds.md` | as one seed, four cores |
 | `make bitstream SEED=n` | ecppack of the routed configuration that `pnr` left for that seed | 4 s |
-| `make ooc UNIT=name FREQ=mhz` | one unit out of context, every clock at FREQ, or per clock from `SDC=file` | under 1 min for most units |
+| `make ooc UNIT=name FREQ=mhz` | one unit out of context, every clock at FREQ, or per clock from `SDC=file` (a path from the repository root, like `FILES`) | under 1 min for most units |
 | `make facts` | the small designs behind `runs/nextpnr-facts.md`, and the checks that `timing_check.py` rejects pin_demo's unsynchronized paths and a clock table with a wrong frequency | about 30 s |
+
+Out-of-context runs use the heap placer (`OOC_PLACER`), because the static placer did not
+converge on the base layer alone. Each nextpnr run is cut off after `PNR_LIMIT` or
+`OOC_LIMIT` seconds and then fails.
 
 `TOP` and `FILES` can be overridden to run the same steps on another top. A target whose
 check fails exits non-zero, and `pnr` runs the checker even when nextpnr has failed, so

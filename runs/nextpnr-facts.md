@@ -132,6 +132,15 @@ The first of these was not planted. pin_demo shows the PLL lock bits on the LEDs
 host_clk register, and the check caught it. Paths through a dual-clock block RAM do not
 appear at all, because nextpnr does not time from one port of a DP16KD to the other.
 
+## The static placer out of context
+
+On the base layer out of context (`make -C flow ooc UNIT=base_layer`, about 1,600 LUT4
+equivalents and 10 block RAMs), the static placer had not converged after 30 minutes and
+27,700 iterations, with its density penalty still growing (`penalty=[27232.55, ...]`).
+The heap placer placed and routed the same netlist in 30 s. Out-of-context runs therefore
+use the heap placer, and every nextpnr run of the flow has a time limit, after which the
+run fails. The device runs keep the static placer, which converged on the whole top.
+
 ## set_false_path
 
 nextpnr 0.11.1 reads an SDC file with `--sdc`. It accepts `create_clock`, and it accepts
