@@ -143,8 +143,9 @@ module base_request_crossing #(
   // Payload capture, bounded in routed delay like a synchronizer input
   (* keep *) logic [PAYLOAD-1:0] cdc_payload;
 
-  always_ff @(posedge sdram_clk)
-    if (sdram_state == S_IDLE && request_seen) cdc_payload <= request_payload;
+  always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst)                             cdc_payload <= '0;
+    else if (sdram_state == S_IDLE && request_seen) cdc_payload <= request_payload;
 
   assign port_payload = cdc_payload;
 

@@ -12,9 +12,9 @@ SOURCES := $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/cdc_sync.sv \
 VERILATOR_FLAGS := --cc --exe --build -j 2 -O2 -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
   -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model"
 
-.PHONY: all run check-fails equiv equiv-fails ooc
+.PHONY: all run check-fails equiv equiv-fails four-state ooc
 
-all: equiv equiv-fails run check-fails
+all: equiv equiv-fails run check-fails four-state
 
 $(MODEL_BUILD)/libitm_model.a: $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
 	$(MAKE) -C $(ROOT)/model BUILD_DIR=$(MODEL_BUILD) $@
@@ -42,6 +42,13 @@ equiv-fails:
 	sed "s#\.\./base_loop_adder.sv#$(BUILD_DIR)/equiv_bad/base_loop_adder.sv#" equiv.ys > $(BUILD_DIR)/equiv_bad/equiv.ys
 	! yosys -q $(BUILD_DIR)/equiv_bad/equiv.ys > $(BUILD_DIR)/equiv_bad/yosys.log 2>&1
 
+# Icarus run with no unknown control output after reset
+four-state:
+	mkdir -p $(BUILD_DIR)/icarus
+	cd $(ROOT) && iverilog -g2012 -o $(BUILD_DIR)/icarus/tb_base_x.vvp -s tb_base_x \
+	  $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/base/files.f)) $(CURDIR)/tb_base_x.sv
+	cd $(ROOT) && vvp -n $(BUILD_DIR)/icarus/tb_base_x.vvp
+
 # Out-of-context place and route of the unit with the loop on its own line, run outside CI
 OOC := $(ROOT)/build/base/ooc
 SEED ?= 1
@@ -50,7 +57,7 @@ ooc:
 	mkdir -p $(OOC)
 	cd $(ROOT) && TOP=base_layer FILES=rtl/base/files.f OUT=$(OOC) yosys -q -l $(OOC)/yosys.log -c flow/synth.tcl
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(OOC)/base_layer.json --out-of-context \
-	  --placer heap --seed $(SEED) --sdc $(ROOT)/rtl/base/ooc.sdc --report $(OOC)/report.json \
+	  --placer static --seed $(SEED) --sdc $(ROOT)/rtl/base/ooc.sdc --report $(OOC)/report.json \
 	  --detailed-timing-report -l $(OOC)/nextpnr.log -q
 	grep -E "Max frequency" $(OOC)/nextpnr.log | tail -n 2
 	python3 loop_slack.py $(OOC)/report.json --period 10.1
