@@ -45,12 +45,15 @@ e[n-1], the loop becomes
   e[n] = phi(dx[n] + e[n-1]), with dx[n] = x[n] - x[n-1] and phi(d) = a w(abs(d)) d.
 
 One block RAM holds phi, indexed by d. The loop is then the RAM clock-to-output
-delay, one LUT level that selects the live half, one 11-bit add and the RAM address
-setup, and it carries one sample per processing clock. The difference dx and the
-output y[n] = z[n] - 8 e[n] (Q5.10) are formed outside the loop, where they can be
-pipelined. The loop cannot be, because every index depends on the previous read. The
-routed report gives the loop's slack on its own line, found by the loop register
-names that the base-layer RTL documents.
+delay, one 11-bit carry chain and the RAM address setup, and it carries one sample
+per processing clock. Both halves of the double-buffered table are read at the loop
+address every clock, and the adder's carry cells pick the live half inside their own
+LUTs, so no multiplexer level sits between the RAMs and the chain. The difference
+dx, already limited and offset by 1024 so that the sum is the RAM address itself,
+and the output y[n] = z[n] - 8 e[n] (Q5.10) are formed outside the loop, where they
+can be pipelined. The loop cannot be, because every index depends on the previous
+read. The routed report gives the loop's slack on its own line, found by the loop's
+register and RAM names that the base-layer RTL documents.
 
 Bounds and saturation
 ~~~~~~~~~~~~~~~~~~~~~
