@@ -86,12 +86,25 @@ module base_request_crossing #(
   always_ff @(posedge clk)
     if (!waiting && start && ready) request_payload <= payload;
 
-  // Request into the SDRAM clock
-  cdc_sync #(.WIDTH(1)) sync_to_sdram (
+  // Request and payload into the SDRAM clock
+  // The payload changes only with a rising request and is held until the
+  // handshake ends, so each bit may be synchronized on its own. The request
+  // takes one stage more, which makes every payload bit settled by the time
+  // the request is seen.
+  logic [PAYLOAD-1:0] payload_seen;
+
+  cdc_sync #(.WIDTH(1), .STAGES(3)) sync_to_sdram (
     .clk (sdram_clk),
     .rst (sdram_rst),
     .d   (request_level),
     .q   (request_seen)
+  );
+
+  cdc_sync #(.WIDTH(PAYLOAD), .STAGES(2)) sync_payload (
+    .clk (sdram_clk),
+    .rst (sdram_rst),
+    .d   (request_payload),
+    .q   (payload_seen)
   );
 
   // After its own reset the SDRAM side waits for the request to read low, so
@@ -140,13 +153,13 @@ module base_request_crossing #(
       endcase
     end
 
-  // Payload capture, bounded in routed delay like a synchronizer input
-  (* keep *) logic [PAYLOAD-1:0] cdc_payload;
+  // Payload held for the port
+  logic [PAYLOAD-1:0] held_payload;
 
   always_ff @(posedge sdram_clk or posedge sdram_rst)
-    if (sdram_rst)                             cdc_payload <= '0;
-    else if (sdram_state == S_IDLE && request_seen) cdc_payload <= request_payload;
+    if (sdram_rst)                                   held_payload <= '0;
+    else if (sdram_state == S_IDLE && request_seen) held_payload <= payload_seen;
 
-  assign port_payload = cdc_payload;
+  assign port_payload = held_payload;
 
 endmodule

@@ -141,12 +141,18 @@ second full frame after the reset is the first with `base_ok` high.
 
 | Crossing | From, to | Kind | Bound on routed delay |
 |---|---|---|---|
-| Writer and reader `request_level` | proc, sdram | `cdc_sync`, two stages | one SDRAM clock period (7.48 ns) |
-| Writer and reader `cdc_payload` (19 and 21 bits) | proc, sdram | held by the handshake, captured after the request is seen | one SDRAM clock period (7.48 ns) |
-| Writer and reader busy, acknowledge and fresh levels | sdram, proc | `cdc_sync`, three independent bits | one processing clock period (13.47 ns) |
-| `port_error` | sdram, proc | `cdc_sync`, two stages | one processing clock period (13.47 ns) |
-| Writer buffer | proc write, sdram read | dual-clock block RAM, ordered by the handshake | in the block RAM |
-| Reader buffer | sdram write, proc read | dual-clock block RAM, ordered by the handshake | in the block RAM |
+| Writer and reader `request_level` | proc, sdram | `cdc_sync`, three stages | one SDRAM clock period (7.48 ns) |
+| Writer and reader `request_payload` (19 and 21 bits) | proc, sdram | `cdc_sync`, two stages, each bit alone | one SDRAM clock period (7.48 ns) |
+| Writer and reader busy, acknowledge and fresh levels | sdram, proc | `cdc_sync`, two stages, each bit alone | one SDRAM clock period (7.48 ns) |
+| `port_error` | sdram, proc | `cdc_sync`, two stages | one SDRAM clock period (7.48 ns) |
+| Writer buffer | proc write, sdram read | dual-clock block RAM, ordered by the handshake | none, no fabric path |
+| Reader buffer | sdram write, proc read | dual-clock block RAM, ordered by the handshake | none, no fabric path |
+
+The payload is loaded with a rising request and held until the handshake ends, so
+its bits may be synchronized one by one. The request has one stage more, so that a
+payload bit whose routed delay is within one SDRAM clock period has settled in its
+synchronizer by the time the request is seen. Every fabric path between the clocks
+ends in a `cdc_sync` first stage, and the bound is the shorter of the two periods.
 
 The handshake is four-phase, so no state is kept in a toggle's parity. The SDRAM side
 acts only on a request that it sees rise after its own reset, and a transfer the
