@@ -244,6 +244,9 @@ alone restarts the phase detection, and a proc reset alone restarts the toggle i
 is derived from, and the next origin measures the parity afresh in both cases.
 REF_STATUS bit 2 shows the recorded parity.
 
+A jump of the processing raster, after a moved reference pulse or a new PLL phase,
+still breaks line 0 of the next output frame, and we list that as a known limit.
+
 A pulse that arrives a clock or two after the counter's own origin merges its strobe
 into the counter's. Every strobe restarts the processing raster's lag countdown, so
 the last proc edge that sees the merged strobe wins, and that is the edge whose
