@@ -36,6 +36,21 @@ had no reset. DRIVE on an LVCMOS18 pin is dropped with
 `Warning: Trellis limitation: DRIVE can only be set on 3V3 IO pins.`, so the pin table
 sets drive strength only on 3.3 V outputs.
 
+A DELAYG in front of IFS1P3DX packs into the same cell, and its value reaches the
+configuration (`word: IOLOGICA.DELAY.DEL_VALUE 0101000` for 40). The timing model does not
+follow it. The SDF that nextpnr writes with `--sdf` gives the delay line a fixed 100 ps,
+the pad 50 ps to the cell, the clock pad 250 ps to its global buffer and every global
+clock connection 0 ps:
+
+```
+(INTERCONNECT \$gbuf\$clk\$TRELLIS_IO_IN/CLKO pin\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
+(INTERCONNECT clk\$tr_io/O \$gbuf\$clk\$TRELLIS_IO_IN/CLKI (250:250:250) (250:250:250))
+(INTERCONNECT pin\$tr_io\$IOL/INDD pin\$tr_io\$IOL/DI (100:100:100) (100:100:100))
+```
+
+So the clock insertion delay of a video input, which sets its capture window, is not in
+any routed figure, and an input budget must take it from the family data sheet.
+
 ## PLLs and their input pins
 
 Each PLL was placed at the corner of its GPLL input pin without a location constraint,

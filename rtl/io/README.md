@@ -7,7 +7,7 @@ flip-flops in simulation.
 
 | Module | Primitive | Use |
 |---|---|---|
-| io_input_reg | IFS1P3DX | video input capture, bridge status flags, reference frame pulse |
+| io_input_reg | IFS1P3DX, behind a DELAYG when INPUT_DELAY is above 0 | video input capture, bridge status flags, reference frame pulse |
 | io_output_reg | OFS1P3DX, or OFS1P3BX where RESET_VALUE is 1 | video output, SDRAM command and address, bridge strobes, LEDs |
 | io_bidir_reg | OFS1P3DX/BX for data, OFS1P3BX for the enable, BB, IFS1P3DX | sdram_dq, usb_data, usb_be, I2C |
 | io_clock_out | ODDRX1F with D0 = 1 and D1 = 0 (swapped when INVERT is set) | vout0_clk to vout3_clk, sdram_clk |
@@ -26,6 +26,14 @@ and shift the forwarded `sdram_clk` instead.
 The output and enable registers reset asynchronously. The enable register resets to "not
 driving", so a bus is released as soon as its domain enters reset. The input registers have
 no reset in `io_input_reg`, and reset to zero in `io_bidir_reg`.
+
+## Input delay
+
+`INPUT_DELAY` (0 to 127) sets the fixed delay line of the I/O cell in front of the input
+register, and it lands in the configuration as `IOLOGIC.DELAY.DEL_VALUE`. nextpnr times
+the line as a constant 0.1 ns whatever its value, and it models the global clock network
+as free of delay. Neither the capture window nor the effect of the delay can therefore be
+read from the routed report, so the value is chosen from the interface budget.
 
 ## Synthesis
 
