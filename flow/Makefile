@@ -126,6 +126,12 @@ facts: $(LPF)
 	! nextpnr-ecp5 $(DEVICE) --json $(FACTS)/io_conflict.json --lpf facts/io_conflict.lpf --pack-only \
 	  -l $(FACTS)/io_conflict.log -q
 	grep -q "has conflicting clocks" $(FACTS)/io_conflict.log
+	yosys -q -l $(FACTS)/input_delay.yosys.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_slang -v $(CELLS_BB) $(ROOT)/rtl/io/io_input_reg.sv facts/input_delay.sv --top input_delay; \
+	  synth_ecp5 -nowidelut -top input_delay -json $(FACTS)/input_delay.json"
+	nextpnr-ecp5 $(DEVICE) --json $(FACTS)/input_delay.json --lpf facts/input_delay.lpf --seed 1 \
+	  --sdf $(FACTS)/input_delay.sdf --textcfg $(FACTS)/input_delay.config -l $(FACTS)/input_delay.log -q
+	grep -q "DELAY.DEL_VALUE 0101000" $(FACTS)/input_delay.config
 	$(PYTHON) timing_check.py --report $(FACTS)/pin_demo.report.json --log $(FACTS)/pin_demo.log \
 	  --routed $(FACTS)/pin_demo.routed.json --clocks clocks.csv --crossings crossings.csv \
 	  --loop proc_word --output $(FACTS)/pin_demo.timing.txt > /dev/null; test $$? = 1
@@ -140,3 +146,4 @@ facts: $(LPF)
 	grep -h -E "placed PLL|Derived frequency|Max frequency|Max delay|Hold|conflicting|does not do anything" \
 	  $(FACTS)/pin_demo.log $(FACTS)/hold_demo.log $(FACTS)/io_conflict.log $(FACTS)/false_path.log \
 	  > $(FACTS)/lines.txt
+	grep -E "INTERCONNECT.*(CLKO|CLKI|INDD)" $(FACTS)/input_delay.sdf >> $(FACTS)/lines.txt

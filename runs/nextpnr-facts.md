@@ -1,7 +1,7 @@
 # How nextpnr 0.11.1 treats this design's clocks and I/O
 
 We needed to know what nextpnr-ecp5 0.11.1 checks on its own before writing the
-constraints and the timing checker. We built three small designs in `flow/facts/` with
+constraints and the timing checker. We built four small designs in `flow/facts/` with
 the same yosys and nextpnr commands as the device flow, on the LFE5U-85F-8 in CABGA756
 with the project's LPF. `make -C flow facts` rebuilds all of them in about 30 seconds and
 collects the lines quoted below into `build/flow/facts/lines.txt`.
@@ -11,6 +11,7 @@ collects the lines quoted below into `build/flow/facts/lines.txt`.
 | pin_demo | every pin of the table, all I/O and clock wrappers, the three PLLs, a related proc to vout path, unsynchronized vin to proc and sdram to host paths, and `cdc_sync` crossings |
 | hold_demo | a register whose clock comes through a LUT, fed by a register on the original clock |
 | io_conflict | one bidirectional pin whose input register has another clock than its output register |
+| input_delay | two inputs captured through `io_input_reg` with INPUT_DELAY set to 40 |
 
 ## I/O cell registers
 
@@ -36,7 +37,7 @@ had no reset. DRIVE on an LVCMOS18 pin is dropped with
 `Warning: Trellis limitation: DRIVE can only be set on 3V3 IO pins.`, so the pin table
 sets drive strength only on 3.3 V outputs.
 
-A DELAYG in front of IFS1P3DX packs into the same cell, and its value reaches the
+In input_delay, a DELAYG in front of IFS1P3DX packs into the same cell, and its value reaches the
 configuration (`word: IOLOGICA.DELAY.DEL_VALUE 0101000` for 40). The timing model does not
 follow it. The SDF that nextpnr writes with `--sdf` gives the delay line a fixed 100 ps,
 the pad 50 ps to the cell, the clock pad 250 ps to its global buffer and every global
