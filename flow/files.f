@@ -1,5 +1,6 @@
 rtl/common/itm_pkg.sv
 rtl/color/color_pkg.sv
+rtl/base/base_pkg.sv
 rtl/sdram/sdram_pkg.sv
 rtl/clock/cdc_sync.sv
 rtl/clock/reset_sync.sv
@@ -18,10 +19,17 @@ rtl/color/linearize.sv
 rtl/color/stats.sv
 rtl/color/tone.sv
 rtl/color/gamut.sv
-rtl/top/stubs/base_layer.sv
+rtl/base/base_request_crossing.sv
+rtl/base/base_recursion.sv
+rtl/base/base_horizontal.sv
+rtl/base/base_vertical.sv
+rtl/base/base_writer.sv
+rtl/base/base_reader.sv
+rtl/base/base_upsample.sv
+rtl/base/base_layer.sv
+rtl/sdram/sdram_timer.sv
 rtl/sdram/sdram_phy.sv
 rtl/sdram/sdram_arbiter.sv
-rtl/sdram/sdram_timer.sv
 rtl/sdram/sdram_engine.sv
 rtl/sdram/sdram_regs.sv
 rtl/sdram/sdram_ctrl.sv
