@@ -9,7 +9,9 @@ module pll_sdram #(
   output logic locked
 );
 
-  initial assert (SHIFT_STEPS >= 0 && SHIFT_STEPS < 32);
+  if (SHIFT_STEPS < 0 || SHIFT_STEPS > 31) begin : shift_range
+    $error("pll_sdram: SHIFT_STEPS must lie in 0 to 31");
+  end
 
 `ifdef SYNTHESIS
   // shift_clk lags sdram_clk by SHIFT_STEPS eighths of a VCO period, which is

@@ -56,3 +56,13 @@ that has no reset, because the monitored clock can be absent while everything el
 reset. With the default values, a 148.5 MHz clock seen from the 74.25 MHz proc clock
 changes the synchronized bit every two sampling clocks, and `active` falls 64 proc clocks
 (0.86 us) after the last change.
+
+## Testbench
+
+`make -C rtl/clock/tests test` runs `clock_tb.sv` in Icarus. It checks both proc phases of
+the video PLL model and that proc samples vout values from before the shared edge, the
+reset synchronizer from configuration and after an asynchronous assertion, the two-clock
+latency of `cdc_sync`, the monitor falling within 64 to 72 sampling clocks of a stopped
+clock (67 in the run) and rising again when it returns, and the bidirectional pin wrapper
+releasing its pin in reset. The same testbench is then run with a wrong timeout
+expectation and must fail.
