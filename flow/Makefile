@@ -43,6 +43,8 @@ $(LPF): $(ROOT)/pins/pins.csv $(ROOT)/pins/gen_lpf.py
 pack: $(SYNTH)/$(TOP).json $(LPF)
 	mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --pack-only -l $(BUILD)/pack/nextpnr.log -q
+	@# Packing alone passes a design that cannot be placed
+	$(PYTHON) check_utilization.py $(BUILD)/pack/nextpnr.log
 
 # Place and route of one seed, judged by timing_check.py
 SEED      ?= 1
