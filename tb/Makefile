@@ -4,7 +4,18 @@ BUILD_DIR ?= $(ROOT)/build/tb
 JOBS      ?= 4
 MODEL_DIR := $(BUILD_DIR)/model
 
-RTL_FILES := $(addprefix $(ROOT)/,$(shell grep -v '^\s*\#' $(ROOT)/rtl/top/files.f))
+# SOURCE=head builds the RTL, tables and model of a commit (COMMIT, the last one unless
+# given), extracted into the build folder, so that files being edited in the checkout do
+# not enter the run
+COMMIT ?= HEAD
+ifeq ($(SOURCE),head)
+SOURCE_ROOT := $(BUILD_DIR)/head
+$(shell rm -rf $(SOURCE_ROOT) && mkdir -p $(SOURCE_ROOT) && git -C $(ROOT) archive $(COMMIT) rtl model | tar -x -C $(SOURCE_ROOT))
+else
+SOURCE_ROOT := $(ROOT)
+endif
+
+RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(shell grep -v '^\s*\#' $(SOURCE_ROOT)/rtl/top/files.f)) $(EXTRA_RTL)
 TB_FILES  := tb_dpi.sv sdram_model.sv usb_bridge.sv tb_top.sv
 CPP_FILES := tb_dpi.cpp video_model.cpp host_model.cpp
 HEADERS   := video_model.h host_model.h tb_tests.svh
@@ -13,8 +24,8 @@ MODEL_LIBRARY := $(MODEL_DIR)/libitm_model.a
 MODEL_OBJECTS := $(MODEL_DIR)/patterns.o
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
-  -j $(JOBS) -CFLAGS "-O1 -std=c++17 -I$(ROOT)/model" \
-  +define+TABLE_DIR=\"$(ROOT)/rtl/tables\" $(ROOT)/rtl/top/lint.vlt
+  -j $(JOBS) -CFLAGS "-O1 -std=c++17 -I$(SOURCE_ROOT)/model" \
+  +define+TABLE_DIR=\"$(SOURCE_ROOT)/rtl/tables\" $(SOURCE_ROOT)/rtl/top/lint.vlt
 
 # Variants: the PLL phase of the processing clock, and line coverage
 BINARY_0 := $(BUILD_DIR)/phase0/Vtb_top
@@ -25,8 +36,8 @@ BINARY_COVERAGE := $(BUILD_DIR)/coverage/Vtb_top
 
 all: $(BINARY_0) $(BINARY_1)
 
-$(MODEL_LIBRARY) $(MODEL_OBJECTS): $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
-	$(MAKE) -C $(ROOT)/model BUILD_DIR=$(MODEL_DIR) $(MODEL_DIR)/libitm_model.a $(MODEL_DIR)/patterns.o
+$(MODEL_LIBRARY) $(MODEL_OBJECTS): $(wildcard $(SOURCE_ROOT)/model/*.cpp $(SOURCE_ROOT)/model/*.h)
+	$(MAKE) -C $(SOURCE_ROOT)/model BUILD_DIR=$(MODEL_DIR) $(MODEL_DIR)/libitm_model.a $(MODEL_DIR)/patterns.o
 
 define verilate
 	verilator $(VERILATOR_FLAGS) $(2) -Mdir $(dir $(1)) -o Vtb_top \
@@ -42,15 +53,17 @@ $(BINARY_1): $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIBRARY)
 $(BINARY_COVERAGE): $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIBRARY)
 	$(call verilate,$@,-GSIM_PROC_PHASE=0 --coverage-line)
 
+RUN := ./run_tests.py --build $(BUILD_DIR) --root $(SOURCE_ROOT) --jobs $(JOBS)
+
 test: $(BINARY_0) $(BINARY_1)
-	./run_tests.py --build $(BUILD_DIR) --jobs $(JOBS) --set ci
+	$(RUN) --set ci
 
 full: $(BINARY_0) $(BINARY_1)
-	./run_tests.py --build $(BUILD_DIR) --jobs $(JOBS) --set full
+	$(RUN) --set full
 
 coverage: $(BINARY_COVERAGE)
-	./run_tests.py --build $(BUILD_DIR) --jobs $(JOBS) --set ci --coverage
-	./coverage_report.py --build $(BUILD_DIR) --root $(ROOT)
+	$(RUN) --set ci --coverage
+	./coverage_report.py --build $(BUILD_DIR) --root $(SOURCE_ROOT)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -162,7 +162,7 @@ void HostModel::packet(const std::vector<uint16_t>& words, double time) {
   Answer& a = found->second;
   bool kind_ok = type == kRegisterAck ? (a.type == kRegisterWrite || a.type == kRegisterRead) : a.type == kControl;
   if (!kind_ok) report_.error("host: answer type " + std::to_string(type) + " to tag " + std::to_string(tag));
-  if (!a.expected) report_.error("host: answer to a packet that must be dropped silently, tag " + std::to_string(tag));
+  if (!a.expected && !a.optional) report_.error("host: answer to a packet that must be dropped silently, tag " + std::to_string(tag));
   if (a.seen) report_.error("host: second answer to tag " + std::to_string(tag));
   a.count += 1;
   a.seen = true;
@@ -183,6 +183,14 @@ void HostModel::packet(const std::vector<uint16_t>& words, double time) {
 
 void HostModel::final_check() {
   if (!incoming_.empty()) report_.error("host: a packet from the FPGA is incomplete at the end");
+  for (const auto& [tag, a] : requests_)
+    if (a.expected && !a.optional && !a.seen) report_.error("host: request with tag " + std::to_string(tag) + " never answered");
+}
+
+void HostModel::link_reset() {
+  incoming_.clear();
+  for (auto& [tag, a] : requests_)
+    if (!a.seen) a.optional = true;
 }
 
 }  // namespace tb

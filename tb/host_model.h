@@ -21,6 +21,7 @@ enum class Spoil { none, sync, header_check, over_length, wrong_length, payload_
 
 struct Answer {
   bool expected = true;
+  bool optional = false;
   bool seen = false;
   int count = 0;
   int type = 0;
@@ -58,6 +59,8 @@ class HostModel {
 
   // Every request that expects an answer has exactly one, and none came without a request
   void final_check();
+  // A host reset: unanswered requests may stay so, and a partly received packet is dropped
+  void link_reset();
 
  private:
   int new_tag(bool expects_answer, int type, uint32_t address, double time);

@@ -34,6 +34,10 @@ module sdram_model
 
   // Read data leave this long after the clock edge, within the controller's window
   real read_delay = 5400.0;
+  bit  trace = 0;
+  int  traced = 0;
+
+  initial trace = $test$plusargs("trace_sdram");
 
   initial if ($value$plusargs("sdram_read_delay=%f", read_delay)) $display("SDRAM read delay %0.0f ps", read_delay);
 
@@ -62,6 +66,7 @@ module sdram_model
   longint refresh_count;
   real    longest_refresh_gap, last_refresh_time;
   int     violations;
+  longint activates, reads, writes;
 
   // Running burst
   bit     burst_read, burst_write, burst_auto_precharge;
@@ -90,6 +95,9 @@ module sdram_model
     longest_refresh_gap = 0;
     last_refresh_time = 0;
     violations = 0;
+    activates = 0;
+    reads = 0;
+    writes = 0;
   end
 
   function automatic void fail(string text);
@@ -121,15 +129,21 @@ module sdram_model
 
     cycle++;
     command = cs_n ? CMD_NOP : {1'b0, ras_n, cas_n, we_n};
+    if (trace && command != CMD_NOP && traced < 4000) begin
+      traced++;
+      $display("SDRAM %0d: command %b ba %0d a %04x dq %04x drives %0d dqm %b", cycle, command, ba, a, dq,
+               controller_drives, dqm);
+    end
+    if (trace && burst_write && traced < 4000 && cycle < burst_end) $display("SDRAM %0d: beat dq %04x drives %0d dqm %b", cycle, dq, controller_drives, dqm);
     if (!cke) fail("CKE low, power-down is never used");
 
     if (controller_drives && dq_drive) fail("data bus driven from both ends");
 
     // Write beats of the running burst
     if (burst_write && cycle >= burst_start && cycle < burst_end) begin
-      if (command == CMD_BST || command == CMD_PRE || command == CMD_READ ||
-          (command == CMD_WRITE && cycle != burst_start)) begin
-        // a cutting command takes no data
+      // A precharge cuts the burst only in its own bank, and a cutting command takes no data
+      if (command == CMD_BST || command == CMD_READ || command == CMD_WRITE ||
+          (command == CMD_PRE && (a[10] || ba == 2'(burst_bank)))) begin
       end else begin
         if (!controller_drives) fail("write beat with the data bus undriven");
         tb_sdram_write(burst_bank, burst_row, (burst_column + int'(cycle - burst_start)) % 512, int'(dq),
@@ -155,12 +169,15 @@ module sdram_model
         open_row[ba] = int'(a);
         activated[ba] = cycle;
         last_activate = cycle;
+        activates++;
       end
       CMD_READ, CMD_WRITE: begin
         if (!row_open[ba]) fail($sformatf("read or write on idle bank %0d", ba));
         need(activated[ba], T_RCD, "activate to read or write");
         if (a[10] && burst_length == 512) fail("auto-precharge with a full-page burst");
         if (burst_read || burst_write) end_burst();
+        if (command == CMD_READ) reads++;
+        else writes++;
         burst_read = command == CMD_READ;
         burst_write = command == CMD_WRITE;
         burst_auto_precharge = a[10];
@@ -266,8 +283,9 @@ module sdram_model
   end
 
   function automatic void summary();
-    $display("SDRAM model: %0d refreshes since the last mode register load, longest gap %0.2f us, %0d violations",
-             refresh_count, longest_refresh_gap / 1.0e6, violations);
+    $display("SDRAM model: %0d activates, %0d reads, %0d writes, %0d refreshes since the last mode register load, %s",
+             activates, reads, writes, refresh_count,
+             $sformatf("longest refresh gap %0.2f us, %0d violations", longest_refresh_gap / 1.0e6, violations));
   endfunction
 
 endmodule

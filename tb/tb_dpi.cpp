@@ -101,6 +101,7 @@ void tb_source_blank(int c, double from, double to) { env().sources.at(size_t(c)
 void tb_source_fault(int c, long long frame, int line, int sav, int kind) {
   env().sources.at(size_t(c))->code_fault(frame, line, sav != 0, tb::CodeFault(kind));
 }
+long long tb_source_frame(int c, double time) { return env().sources.at(size_t(c))->frame_at(time); }
 int tb_source_faults(int c, int kind) { return env().sources.at(size_t(c))->faults_applied(tb::CodeFault(kind)); }
 
 // Output checkers
@@ -130,7 +131,7 @@ void tb_checker_wrong() {
 void tb_checker_expect_commit(int c, int kind, int table_id) {
   env().checkers.at(size_t(c))->expect_commit(itm::TableKind(kind), table(table_id));
 }
-int tb_checker_settle(int c) { return env().checkers.at(size_t(c))->settle_commits() ? 1 : 0; }
+int tb_checker_settle(int c, int taken) { return env().checkers.at(size_t(c))->settle_commits(taken != 0) ? 1 : 0; }
 
 // 0 compared, 1 black, 2 skipped, 3 mismatched, 4 timing errors, 5 relaxed timing errors
 int tb_checker_count(int c, int what) {
@@ -182,6 +183,15 @@ int tb_sdram_check_base(int c) {
         same = e.sdram.read(c, buffer * 512 + r, k) == base[size_t(r * columns + k)];
     if (same) return buffer;
   }
+  for (int buffer = 0; buffer < 2; ++buffer) {
+    std::string text = "channel " + std::to_string(c) + " buffer " + std::to_string(buffer) + ", row 0:";
+    for (int k = 0; k < columns; ++k) {
+      char word[16];
+      std::snprintf(word, sizeof word, " %04x/%04x", e.sdram.read(c, buffer * 512, k), base[size_t(k)]);
+      text += word;
+    }
+    std::printf("  SDRAM against model: %s\n", text.c_str());
+  }
   return -1;
 }
 
@@ -214,6 +224,7 @@ int tb_host_interrupts() { return int(env().host->interrupts().size()); }
 int tb_host_interrupt(int i) { return int(env().host->interrupts().at(size_t(i))); }
 int tb_host_waiting() { return int(env().host->words_waiting()); }
 void tb_host_final() { env().host->final_check(); }
+void tb_host_link_reset() { env().host->link_reset(); }
 
 // Bridge
 int tb_bridge_ready() { return env().host->word_ready() ? 1 : 0; }

@@ -14,6 +14,7 @@ import "DPI-C" function void tb_source_blank(input int c, input real from_time, 
 import "DPI-C" function void tb_source_fault(input int c, input longint frame, input int line, input int sav,
                                              input int kind);
 import "DPI-C" function int tb_source_faults(input int c, input int kind);
+import "DPI-C" function longint tb_source_frame(input int c, input real time_now);
 
 import "DPI-C" function void tb_output_word(input int c, input int word, input real time_now);
 import "DPI-C" function void tb_reference_pulse(input real time_now);
@@ -24,7 +25,7 @@ import "DPI-C" function void tb_checker_register(input int c, input int index, i
 import "DPI-C" function void tb_checker_wrong();
 import "DPI-C" function void tb_checker_base_absent();
 import "DPI-C" function void tb_checker_expect_commit(input int c, input int kind, input int table_id);
-import "DPI-C" function int tb_checker_settle(input int c);
+import "DPI-C" function int tb_checker_settle(input int c, input int taken);
 import "DPI-C" function int tb_checker_count(input int c, input int what);
 import "DPI-C" function int tb_checker_history_length(input int c);
 import "DPI-C" function void tb_checker_print(input int c);
@@ -52,6 +53,7 @@ import "DPI-C" function int tb_host_interrupts();
 import "DPI-C" function int tb_host_interrupt(input int i);
 import "DPI-C" function int tb_host_waiting();
 import "DPI-C" function void tb_host_final();
+import "DPI-C" function void tb_host_link_reset();
 
 import "DPI-C" function int tb_bridge_ready();
 import "DPI-C" function int tb_bridge_word();

@@ -196,9 +196,13 @@ endtask
 
 // Scenarios
 task automatic test_co_timed();
+  int count;
+  count = 6;
+  void'($value$plusargs("frames=%d", count));
   bring_up();
-  steady(6);
+  steady(count);
   check_timing('hF);
+  check_sdram_clean();
 endtask
 
 task automatic test_checker_must_fail();
@@ -207,10 +211,430 @@ task automatic test_checker_must_fail();
   steady(3);
 endtask
 
+task automatic test_bridge_pins();
+  bring_up();
+  frames(1);
+  check(bridge_pin_faults == 0, $sformatf("usb_siwu_n or usb_reset_n low for %0d clocks", bridge_pin_faults));
+endtask
+
+// A pulse moved by one vout cycle flips the recorded parity and leaves the SAV where it was
+task automatic test_output_parity();
+  int status_before, status_after, realigns_before, realigns_after;
+  longint offset;
+  bring_up();
+  steady(3);
+  offset = tb_checker_sav_offset(0);
+  read_ok(REF_STATUS, status_before);
+  read_ok(REF_STATUS + 1, realigns_before);
+  tb_checker_relax(-1, 1);
+  @(posedge ref_clk);
+  reference_phase = (reference_phase + h_total * v_total - 1) % (h_total * v_total);
+  frames(6);
+  tb_checker_relax(-1, 0);
+  steady(3);
+  read_ok(REF_STATUS, status_after);
+  read_ok(REF_STATUS + 1, realigns_after);
+  for (int c = 0; c < 4; c++)
+    check(tb_checker_sav_offset(c) == offset,
+          $sformatf("output %0d SAV offset moved from %0d", c, offset));
+  check(status_before[2] != status_after[2], $sformatf("REF_STATUS parity %0d before and %0d after", status_before[2],
+                                                       status_after[2]));
+  check(realigns_after == realigns_before + 1, $sformatf("REF_REALIGNS went from %0d to %0d", realigns_before,
+                                                          realigns_after));
+  $display("timing: sav_offset=%0d", offset);
+endtask
+
+task automatic test_offset_clocks();
+  real ppm [4] = '{100.0, -100.0, 60.0, -35.0};
+  for (int c = 0; c < 4; c++) vin_half[c] = real'(longint'(REF_HALF * (1.0 + ppm[c] * 1.0e-6) * 1000.0)) / 1000.0;
+  bring_up();
+  steady(8);
+  for (int c = 0; c < 4; c++)
+    check(tb_checker_sav_offset(c) == tb_checker_sav_offset(0), $sformatf("output %0d SAV offset", c));
+endtask
+
+// SDRAM health and base-layer contents
+task automatic check_sdram_clean();
+  int status, misses, wait_clocks;
+  read_ok(SDRAM_STATUS, status);
+  read_ok(SDRAM_MISSES, misses);
+  read_ok(SDRAM_MAX_WAIT, wait_clocks);
+  check(status[0] && !status[8] && status[7:4] < 2, $sformatf("SDRAM_STATUS 0x%03x", status));
+  check(misses == 0, $sformatf("SDRAM_MISSES %0d", misses));
+  check(wait_clocks <= 3445, $sformatf("SDRAM_MAX_WAIT %0d clocks", wait_clocks));
+endtask
+
+// Row requests seen by the controller, for the arbitration order
+int  all_eight_events = 0;
+int  grant_order [$];
+bit  watching_grants = 0;
+
+always @(posedge dut.sdram_clk_int) begin
+  if (dut.port_req == 8'hFF && !watching_grants) begin
+    all_eight_events++;
+    watching_grants = 1;
+    grant_order.delete();
+  end
+  if (watching_grants)
+    for (int p = 0; p < 8; p++)
+      if (dut.port_done[p]) begin
+        grant_order.push_back(p);
+        if (grant_order.size() == 8) watching_grants = 0;
+      end
+end
+
+task automatic test_refresh_contention();
+  localparam int SLOT_PORT [8] = '{0, 2, 4, 6, 1, 3, 5, 7};
+  int start, ok;
+  bring_up();
+  steady(4);
+  check_sdram_clean();
+  check(all_eight_events > 0, "all eight ports never requested together");
+  if (grant_order.size() == 8) begin
+    start = 0;
+    for (int s = 0; s < 8; s++) if (SLOT_PORT[s] == grant_order[0]) start = s;
+    ok = 1;
+    for (int k = 0; k < 8; k++) if (grant_order[k] != SLOT_PORT[(start + k) % 8]) ok = 0;
+    check(ok == 1, $sformatf("grant order %p", grant_order));
+  end
+  for (int c = 0; c < 4; c++) begin
+    int buffer;
+    buffer = tb_sdram_check_base(c);
+    check(buffer >= 0, $sformatf("channel %0d: no SDRAM buffer holds the model's last base layer", c));
+  end
+  $display("all eight ports requested together %0d times", all_eight_events);
+endtask
+
+// Input loss on one channel while the others stay compared
+task automatic expect_recovery(input int c, input real returned);
+  real first;
+  frames(4);
+  first = tb_checker_first_picture_after(c, returned);
+  check(first > 0 && first - returned <= 2.0 * frame_time,
+        $sformatf("output %0d picture back %0.2f frames after the input", c, first < 0 ? -1.0 :
+                  (first - returned) / frame_time));
+  if (first > 0) $display("output %0d recovered %0.2f frames after the input returned", c,
+                          (first - returned) / frame_time);
+  tb_checker_relax(c, 0);
+  steady(3);
+endtask
+
+task automatic test_pulled_input_clock_stop();
+  real returned;
+  bring_up();
+  steady(2);
+  tb_checker_relax(1, 1);
+  #(0.4 * frame_time);
+  vin_running[1] = 0;
+  #(1.5 * frame_time);
+  vin_running[1] = 1;
+  returned = $realtime;
+  expect_recovery(1, returned);
+endtask
+
+task automatic test_pulled_input_clock_running();
+  real returned;
+  bring_up();
+  steady(2);
+  tb_checker_relax(2, 1);
+  #(0.3 * frame_time);
+  returned = $realtime + 1.5 * frame_time;
+  tb_source_blank(2, $realtime, returned);
+  #(1.5 * frame_time);
+  expect_recovery(2, returned);
+endtask
+
+task automatic test_corrupted_timing_codes();
+  localparam int C = 2;
+  longint frame;
+  int corrected_before, uncorrectable_before, corrected, uncorrectable, status;
+  real returned;
+  bring_up();
+  steady(1);
+  read_ok(VIN_CORRECTED + 'h100 * C, corrected_before);
+  read_ok(VIN_UNCORRECTABLE + 'h100 * C, uncorrectable_before);
+  frame = tb_source_frame(C, $realtime);
+
+  // Single-bit errors, two-bit errors, and codes missing for two lines
+  tb_source_fault(C, frame + 2, 5, 1, 1);
+  tb_source_fault(C, frame + 2, 9, 1, 1);
+  tb_source_fault(C, frame + 2, 7, 0, 1);
+  tb_source_fault(C, frame + 2, 21, 1, 1);
+  tb_source_fault(C, frame + 3, 6, 1, 2);
+  tb_source_fault(C, frame + 3, 12, 0, 2);
+  for (int line = 8; line < 10; line++) begin
+    tb_source_fault(C, frame + 4, line, 0, 3);
+    tb_source_fault(C, frame + 4, line, 1, 3);
+  end
+  frames(6);
+  read_ok(VIN_CORRECTED + 'h100 * C, corrected);
+  read_ok(VIN_UNCORRECTABLE + 'h100 * C, uncorrectable);
+  check(corrected - corrected_before == tb_source_faults(C, 1),
+        $sformatf("VIN_CORRECTED rose by %0d for %0d single-bit codes", corrected - corrected_before,
+                  tb_source_faults(C, 1)));
+  check(uncorrectable - uncorrectable_before == tb_source_faults(C, 2),
+        $sformatf("VIN_UNCORRECTABLE rose by %0d for %0d two-bit codes", uncorrectable - uncorrectable_before,
+                  tb_source_faults(C, 2)));
+
+  // Codes missing for longer than the flywheel's four lines
+  tb_checker_relax(C, 1);
+  frame = tb_source_frame(C, $realtime);
+  for (int line = 4; line < 14; line++) begin
+    tb_source_fault(C, frame + 2, line, 0, 3);
+    tb_source_fault(C, frame + 2, line, 1, 3);
+  end
+  while (tb_source_frame(C, $realtime) < frame + 2) @(posedge ref_clk);
+  #(14.0 * h_total * 2.0 * REF_HALF);
+  returned = $realtime;
+  read_ok(CH_STATUS + 'h100 * C, status);
+  check(status[1:0] != 2'd2, $sformatf("channel %0d still locked after ten lines without codes", C));
+  expect_recovery(C, returned);
+endtask
+
+// Host link faults; each spoiled write to SCRATCH must leave it as it was
+task automatic test_malformed_descriptors();
+  localparam int SCRATCH = 'h00002;
+  int spoils [8] = '{SPOIL_SYNC, SPOIL_HEADER, SPOIL_OVER_LENGTH, SPOIL_WRONG_LENGTH, SPOIL_PAYLOAD, SPOIL_TYPE,
+                     SPOIL_QUEUE, SPOIL_NONE};
+  int answered [8] = '{0, 0, 1, 1, 1, 0, 0, 1};
+  int counted [8] = '{0, 1, 1, 1, 1, 1, 1, 0};
+  int cause [8] = '{-1, -1, 2, 2, 1, 4, 4, -1};
+  int dropped_before, dropped, last_error, value, outcome, data, tag;
+  bring_up();
+  write_ok(SCRATCH, 'h1234);
+  for (int k = 0; k < 8; k++) begin
+    read_ok(PKT_DROPPED, dropped_before);
+    tag = tb_host_write(SCRATCH, 'hBAD0 + k, $realtime, spoils[k]);
+    read_ok(SCRATCH, value);
+    if (answered[k]) begin
+      wait_answer(tag, outcome, data);
+      check(outcome == (spoils[k] == SPOIL_NONE ? DONE : PACKET_ERROR),
+            $sformatf("spoil %0d answered %0d", spoils[k], outcome));
+    end else begin
+      check(tb_host_answered(tag) == 0, $sformatf("spoil %0d answered", spoils[k]));
+    end
+    check(value == (spoils[k] == SPOIL_NONE ? 'hBAD0 + k : 'h1234),
+          $sformatf("spoil %0d left SCRATCH at 0x%0x", spoils[k], value));
+    read_ok(PKT_DROPPED, dropped);
+    read_ok(PKT_LAST_ERROR, last_error);
+    check(dropped - dropped_before == counted[k], $sformatf("spoil %0d: PKT_DROPPED rose by %0d", spoils[k],
+                                                            dropped - dropped_before));
+    if (cause[k] >= 0)
+      check(last_error == cause[k], $sformatf("spoil %0d: PKT_LAST_ERROR %0d", spoils[k], last_error));
+  end
+
+  // A descriptor that breaks the descriptor rules
+  tag = tb_host_upload(3, 0, 1, 1, $realtime, -1, SPOIL_DESCRIPTOR);
+  wait_answer(tag, outcome, data);
+  check(outcome == 5, $sformatf("bad descriptor answered result %0d", outcome));
+  frames(2);
+endtask
+
+// An upload cut short, then register reads that the receiver must still answer
+task automatic truncated_upload(input int reads);
+  int tags [$];
+  int status_before, status_after, outcome, data, tag, last_error;
+  real started;
+  bring_up();
+  write_ok(RX_TIMEOUT, 3000);
+  read_ok(CH_STATUS, status_before);
+  tag = tb_host_upload(0, 0, 1, 1, $realtime, 200, SPOIL_NONE);
+  for (int k = 0; k < reads; k++) tags.push_back(tb_host_read(0, $realtime, SPOIL_NONE));
+  started = $realtime;
+  foreach (tags[k]) begin
+    wait_answer(tags[k], outcome, data);
+    check(outcome == DONE && data == 'h49544D31, $sformatf("read %0d after the cut upload: outcome %0d data 0x%0x", k,
+                                                           outcome, data));
+  end
+  wait_answer(tag, outcome, data);
+  check(outcome == 1, $sformatf("cut upload answered result %0d", outcome));
+  read_ok(PKT_LAST_ERROR, last_error);
+  check(last_error == 3, $sformatf("PKT_LAST_ERROR %0d after the timeout", last_error));
+  frames(2);
+  read_ok(CH_STATUS, status_after);
+  check(status_after[4] == status_before[4] && !status_after[6],
+        $sformatf("CH_STATUS 0x%0x before and 0x%0x after the cut upload", status_before, status_after));
+  steady(2);
+endtask
+
+task automatic test_range_table_bounds();
+  int status_before, status_after, outcome, data;
+  bring_up();
+  read_ok(CH_STATUS + 'h100, status_before);
+  for (int t = 3; t <= 4; t++) begin
+    wait_answer(tb_host_upload(1, 1, 1, t, $realtime, -1, SPOIL_NONE), outcome, data, 2000.0 * US);
+    check(outcome == 2, $sformatf("range table %0d answered result %0d", t, outcome));
+  end
+  read_ok(CH_STATUS + 'h100, status_after);
+  check(status_after[5] == status_before[5] && !status_after[7],
+        $sformatf("CH_STATUS 0x%0x before and 0x%0x after", status_before, status_after));
+  steady(2);
+endtask
+
+// Domain resets
+// The release and an access to the same domain go out together, so the access reaches
+// the target in the first cycles after its reset ends.
+task automatic reset_domain(input int domain, input int probe, input real hold);
+  int release_tag, probe_tag, outcome, data;
+  write_ok(DOMAIN_RESET, 1 << domain);
+  #(hold);
+  release_tag = tb_host_write(DOMAIN_RESET, 0, $realtime, SPOIL_NONE);
+  probe_tag = tb_host_read(probe, $realtime, SPOIL_NONE);
+  wait_answer(release_tag, outcome, data);
+  check(outcome == DONE, $sformatf("release of domain %0d answered %0d", domain, outcome));
+  wait_answer(probe_tag, outcome, data);
+  check(outcome == DONE || outcome == IN_RESET,
+        $sformatf("access right after the reset of domain %0d answered %0d", domain, outcome));
+  $display("access right after the reset of domain %0d answered %0d", domain, outcome);
+endtask
+
+task automatic test_reset_vin(input int c);
+  real returned;
+  int value;
+  bring_up();
+  steady(2);
+  tb_checker_relax(c, 1);
+  #(0.5 * frame_time);
+  reset_domain(VIN_DOMAIN + c, VIN_STATUS + 'h100 * c, 2.0 * US);
+  returned = $realtime;
+  read_ok(VIN_CONTROL + 'h100 * c, value);
+  check(value == 'h41, $sformatf("VIN_CONTROL 0x%0x after the reset", value));
+  read_ok(VIN_CORRECTED + 'h100 * c, value);
+  check(value == 0, $sformatf("VIN_CORRECTED %0d after the reset", value));
+  expect_recovery(c, returned);
+endtask
+
+task automatic test_reset_proc();
+  real returned, first;
+  longint offset;
+  bring_up();
+  steady(2);
+  offset = tb_checker_sav_offset(0);
+  tb_checker_relax(-1, 1);
+  #(0.5 * frame_time);
+  reset_domain(PROC_DOMAIN, CH_STATUS, 2.0 * US);
+  returned = $realtime;
+  tb_checker_processing_reset();
+  program_geometry();
+  program_channels();
+  frames(4);
+  for (int c = 0; c < 4; c++) begin
+    first = tb_checker_first_picture_after(c, returned);
+    check(first > 0 && first - returned <= 2.0 * frame_time,
+          $sformatf("output %0d picture back %0.2f frames after the reset", c, (first - returned) / frame_time));
+  end
+  tb_checker_relax(-1, 0);
+  steady(3);
+  check_timing('hF);
+  check(tb_checker_sav_offset(0) == offset, "SAV offset moved");
+endtask
+
+int led_drops = 0;
+bit watch_leds = 0;
+
+always @(posedge ref_clk) if (watch_leds && led != 4'hF) led_drops++;
+
+task automatic test_reset_vout();
+  longint offset;
+  bring_up();
+  steady(2);
+  offset = tb_checker_sav_offset(0);
+  tb_checker_relax(-1, 1);
+  watch_leds = 1;
+  #(0.5 * frame_time);
+  reset_domain(VOUT_DOMAIN, REF_STATUS, 2.0 * US);
+  frames(3);
+  watch_leds = 0;
+  check(led_drops == 0, $sformatf("a lock light went out for %0d clocks during the vout reset", led_drops));
+  tb_checker_relax(-1, 0);
+  steady(3);
+  check_timing('hF);
+  check(tb_checker_sav_offset(0) == offset, "SAV offset moved");
+endtask
+
+task automatic test_reset_sdram();
+  int first [4];
+  bring_up();
+  steady(2);
+  for (int c = 0; c < 4; c++) first[c] = tb_checker_history_length(c);
+  tb_checker_relax(-1, 1);
+  #(0.5 * frame_time);
+  reset_domain(SDRAM_DOMAIN, SDRAM_STATUS, 2.0 * US);
+  frames(4);
+  for (int c = 0; c < 4; c++)
+    check(tb_checker_history_count(c, first[c], "B") == 0 && tb_checker_history_count(c, first[c], "?") <= 1,
+          $sformatf("output %0d was interrupted by the sdram reset", c));
+  tb_checker_relax(-1, 0);
+  steady(3);
+  check_sdram_clean();
+endtask
+
+// The host domain has no reset of its own at the pins, so its synchronizer output is forced
+task automatic test_reset_host();
+  int value, tag;
+  bring_up();
+  steady(2);
+  tb_checker_relax(2, 1);
+  write_ok(DOMAIN_RESET, 1 << (VIN_DOMAIN + 2));
+  tag = tb_host_upload(3, 0, 1, 1, $realtime, -1, SPOIL_NONE);
+  #(15.0 * US);
+  force dut.host_rst = 1'b1;
+  #(1.0 * US);
+  tb_host_link_reset();
+  release dut.host_rst;
+  #(1.0 * US);
+  read_ok(DOMAIN_RESET, value);
+  check(value == 0, $sformatf("DOMAIN_RESET 0x%0x after the host reset", value));
+  read_ok(CH_STATUS + 'h300, value);
+  check(!value[6] && !value[4], $sformatf("CH_STATUS of channel 3 0x%0x after the host reset", value));
+  expect_recovery(2, $realtime);
+endtask
+
+// A processing reset at three points of a curve copy on channel 0
+task automatic test_proc_reset_during_copy(input int point);
+  int status, outcome, data, tag, live_before;
+  bring_up();
+  steady(1);
+  read_ok(CH_STATUS, status);
+  live_before = status[4];
+  if (point > 0) tb_checker_expect_commit(0, 0, 1);
+  tag = tb_host_upload(0, 0, 1, 1, $realtime, -1, SPOIL_NONE);
+  tb_checker_relax(-1, 1);
+  case (point)
+    0: #(40.0 * US);
+    1: begin
+      status = 0;
+      while (!status[6] && tb_host_answered(tag) == 0) read_ok(CH_STATUS, status);
+    end
+    default: begin
+      while (tb_host_answered(tag) == 0) @(posedge usb_clk);
+    end
+  endcase
+  reset_domain(PROC_DOMAIN, CH_STATUS, 1.0 * US);
+  tb_checker_processing_reset();
+  program_geometry();
+  program_channels();
+  wait_answer(tag, outcome, data, 2000.0 * US);
+  read_ok(CH_STATUS, status);
+  $display("upload answered result %0d, live half %0d, CH_STATUS live half %0d", outcome, data, status[4]);
+  check(data == status[4], $sformatf("D3 %0d against live half %0d", data, status[4]));
+  case (point)
+    0: check(outcome == 4 && status[4] == live_before, "reset during the entry writes");
+    1: check((outcome == 4 && status[4] == live_before) || (outcome == 0 && status[4] != live_before),
+             "reset between commit and frame start");
+    default: check(outcome == 0 && status[4] != live_before, "reset after the frame start");
+  endcase
+  frames(4);
+  if (point > 0) check(tb_checker_settle(0, status[4] != live_before) == 1, "picture does not follow the live table");
+  tb_checker_relax(-1, 0);
+  steady(3);
+endtask
+
 // Run
 initial begin
   real limit_us;
   void'($value$plusargs("test=%s", test_name));
+  void'($value$plusargs("contrast2=%h", channel_contrast[2]));
   void'($value$plusargs("h_total=%d", h_total));
   void'($value$plusargs("h_active=%d", h_active));
   void'($value$plusargs("v_total=%d", v_total));
@@ -226,6 +650,28 @@ initial begin
   case (test_name)
     "co_timed": test_co_timed();
     "checker_must_fail": test_checker_must_fail();
+    "bridge_pins": test_bridge_pins();
+    "output_parity": test_output_parity();
+    "offset_clocks": test_offset_clocks();
+    "refresh_contention": test_refresh_contention();
+    "pulled_input_clock_stop": test_pulled_input_clock_stop();
+    "pulled_input_clock_running": test_pulled_input_clock_running();
+    "corrupted_timing_codes": test_corrupted_timing_codes();
+    "malformed_descriptors": test_malformed_descriptors();
+    "truncated_upload_single_read": truncated_upload(1);
+    "truncated_upload_traffic": truncated_upload(90);
+    "range_table_bounds": test_range_table_bounds();
+    "reset_vin0": test_reset_vin(0);
+    "reset_vin1": test_reset_vin(1);
+    "reset_vin2": test_reset_vin(2);
+    "reset_vin3": test_reset_vin(3);
+    "reset_proc": test_reset_proc();
+    "reset_vout": test_reset_vout();
+    "reset_sdram": test_reset_sdram();
+    "reset_host": test_reset_host();
+    "proc_reset_during_copy_entries": test_proc_reset_during_copy(0);
+    "proc_reset_during_copy_commit": test_proc_reset_during_copy(1);
+    "proc_reset_during_copy_after": test_proc_reset_during_copy(2);
     default: begin
       $display("unknown test %s", test_name);
       failures++;
@@ -251,3 +697,26 @@ initial begin
   $display("FAIL %s: time limit of %0.0f us", test_name, limit_us);
   $finish;
 end
+
+// Base-layer flags of channel 0 at each frame start, for debugging
+always @(posedge dut.proc_clk)
+  if ($test$plusargs("trace_base") && dut.channel[0].path.base_filter.frame_start)
+    $display("base 0 at %0.3f us: written %b locked %b error %b read_ok %b fault %b missing %b port_error %b",
+             $realtime / US, dut.channel[0].path.base_filter.frame_written, dut.channel[0].path.base_filter.frame_locked,
+             dut.channel[0].path.base_filter.frame_error, dut.channel[0].path.base_filter.read_ok,
+             dut.channel[0].path.base_filter.reader_fault, dut.channel[0].path.base_filter.rows_missing, dut.port_error);
+
+always @(posedge dut.proc_clk)
+  if ($test$plusargs("trace_base") && $changed(dut.channel[0].path.base_filter.base_valid))
+    $display("base 0 valid %b at %0.3f us: fault %b missing %b read_error %b", dut.channel[0].path.base_filter.base_valid,
+             $realtime / US, dut.channel[0].path.base_filter.reader_fault, dut.channel[0].path.base_filter.rows_missing,
+             dut.channel[0].path.base_filter.read_error);
+
+int traced_pairs = 0;
+always @(posedge dut.proc_clk)
+  if ($test$plusargs("trace_base") && $realtime > 200.0 * US && dut.channel[0].path.base_bus.r.active && traced_pairs < 12) begin
+    traced_pairs++;
+    $display("base 0 pair: ok %b base %h %h logy %h %h", dut.channel[0].path.base_bus.base_ok,
+             dut.channel[0].path.base_bus.base[0], dut.channel[0].path.base_bus.base[1],
+             dut.channel[0].path.base_bus.logy[0], dut.channel[0].path.base_bus.logy[1]);
+  end

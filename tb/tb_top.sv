@@ -40,6 +40,7 @@ module tb_top
     if (reference_phase == 0 && environment_ready) begin
       last_pulse = $realtime + REF_HALF;
       tb_reference_pulse(last_pulse);
+      if ($test$plusargs("trace_pulses")) $display("reference pulse at %0.3f ns", last_pulse / 1000.0);
       -> reference_event;
     end
   end

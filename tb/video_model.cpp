@@ -97,6 +97,11 @@ int64_t VideoSource::frame_before(double time) const {
   return found;
 }
 
+int64_t VideoSource::frame_at(double time) const {
+  if (!started_ || time < origin_) return -1;
+  return std::llround((time - origin_) / period_) / raster_.frame_samples();
+}
+
 const std::vector<itm::Pair422>& VideoSource::frame(int64_t frame) {
   auto found = frames_.find(frame);
   if (found != frames_.end()) return found->second;
@@ -249,10 +254,13 @@ void OutputChecker::word(uint32_t value, double time) {
         return;
       }
       vertical_ = expect_vertical;
-      if (!eav && index == raster_.v_start && reference_time_ >= 0 && !relaxed_) {
+      if (!eav && index == raster_.v_start && reference_time_ >= 0) {
         double frame = raster_.frame_samples() * period_;
         double offset = std::fmod(time - reference_time_, frame);
-        sav_offsets_.insert(std::lround(offset / period_));
+        // Words are captured on the forwarded clock, half a period after the vout edge
+        if (!relaxed_) sav_offsets_.insert(long(std::floor(offset / period_)));
+        if (trace_) std::printf("output %d SAV of line %d at %.3f ns, offset %ld\n", channel_, index, time / 1000.0,
+                                long(std::floor(offset / period_)));
       }
     } else if (value != (code_word == 0 ? both(0x3FF) : 0)) {
       timing_error("timing reference word " + std::to_string(code_word) + " missing");
@@ -345,6 +353,13 @@ std::string OutputChecker::describe_mismatch(const std::vector<itm::Pair422>& go
       count += 1;
     }
   const int pairs = raster_.h_active / 2;
+  if (trace_) {
+    for (size_t i = 0; i < got.size(); ++i) {
+      if (i % size_t(pairs) == 0) std::printf("\n  row %2zu ", i / size_t(pairs));
+      std::printf("%c", same_pair(got[i], want[i]) ? '.' : 'x');
+    }
+    std::printf("\n");
+  }
   char text[200];
   std::snprintf(text, sizeof text,
                 "%d of %zu pairs differ, first at row %zu pair %zu: got %03x %03x %03x %03x, model %03x %03x %03x %03x",
@@ -371,9 +386,9 @@ void OutputChecker::frame_done() {
   // Each hypothesis branches on a pending commit and, while relaxed, on the frame's lock and SDRAM state
   std::vector<itm::FrameInput> variants;
   if (relaxed_)
-    variants = {{true, false}, {true, true}, {false, false}};
+    variants = {{true, base_absent_}, {true, true}, {false, false}};
   else
-    variants = {black ? itm::FrameInput{false, false} : itm::FrameInput{true, base_absent_}};
+    variants = {itm::FrameInput{true, base_absent_}};
 
   std::vector<Hypothesis> starts;
   for (auto& h : hypotheses_) {
@@ -393,7 +408,7 @@ void OutputChecker::frame_done() {
       Hypothesis next{std::make_shared<itm::Channel>(*start.channel), start.commits};
       itm::FrameTrace trace;
       std::vector<itm::Pair422> expected = next.channel->process_frame(input, variant, &trace);
-      if (matched.empty() && !trace.stored_base.empty() && same_frame(expected, frame_))
+      if (!trace.stored_base.empty() && (same_frame(expected, frame_) || (!relaxed_ && first_expected.empty())))
         stored_base_ = trace.stored_base;
       if (wrong_ && !expected.empty()) expected[0].y[0] ^= 1;
       if (first_expected.empty()) first_expected = expected;
@@ -429,10 +444,10 @@ void OutputChecker::frame_done() {
   if (hypotheses_.size() > 24) hypotheses_.resize(24);
 }
 
-bool OutputChecker::settle_commits() {
+bool OutputChecker::settle_commits(bool taken) {
   std::vector<Hypothesis> done;
   for (auto& h : hypotheses_)
-    if (h.commits == pending_.size()) done.push_back({h.channel, 0});
+    if (h.commits == (taken ? pending_.size() : 0)) done.push_back({h.channel, 0});
   pending_.clear();
   if (done.empty()) {
     for (auto& h : hypotheses_) h.commits = 0;

@@ -2,6 +2,7 @@
 #pragma once
 
 #include <cstdint>
+#include <cstdlib>
 #include <map>
 #include <memory>
 #include <set>
@@ -59,6 +60,7 @@ class VideoSource {
   // Latest frame whose first active word left the source before time
   int64_t frame_before(double time) const;
   double frame_time(int64_t frame) const { return frame_times_.at(frame); }
+  int64_t frame_at(double time) const;
   const std::vector<itm::Pair422>& frame(int64_t frame);
 
   int channel() const { return channel_; }
@@ -96,8 +98,8 @@ class OutputChecker {
   void relax(bool on);
   void processing_reset();
   void expect_commit(itm::TableKind kind, const std::vector<int32_t>& entries);
-  // Keeps the hypotheses that took every expected commit, false if none did
-  bool settle_commits();
+  // Keeps the hypotheses that took every expected commit, or none of them, false if there are none such
+  bool settle_commits(bool taken);
   void set_register(int index, uint32_t value);
   void set_geometry(const Raster& raster);
   void wrong_expectation() { wrong_ = true; }
@@ -168,6 +170,7 @@ class OutputChecker {
   bool relaxed_ = false;
   bool wrong_ = false;
   bool base_absent_ = false;
+  bool trace_ = std::getenv("TB_TRACE") != nullptr;
 
   std::vector<uint16_t> stored_base_;
   Counts counts_;

@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+"""Runs the top-level testbench scenarios and prints one line per test and a summary."""
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# Name, build variant, plusargs, expected verdict
+CI_TESTS = [
+    ("co_timed", 0, [], "pass"),
+    ("co_timed_phase1", 1, ["+test=co_timed"], "pass"),
+    ("output_parity", 0, [], "pass"),
+    ("offset_clocks", 0, [], "pass"),
+    ("refresh_contention", 0, [], "pass"),
+    ("pulled_input_clock_stop", 0, [], "pass"),
+    ("pulled_input_clock_running", 0, [], "pass"),
+    ("corrupted_timing_codes", 0, [], "pass"),
+    ("malformed_descriptors", 0, [], "pass"),
+    ("truncated_upload_single_read", 0, [], "pass"),
+    ("truncated_upload_traffic", 0, [], "pass"),
+    ("range_table_bounds", 0, [], "pass"),
+    ("reset_vin0", 0, [], "pass"),
+    ("reset_vin3", 1, [], "pass"),
+    ("reset_proc", 0, [], "pass"),
+    ("reset_vout", 1, [], "pass"),
+    ("reset_sdram", 0, [], "pass"),
+    ("reset_host", 0, [], "pass"),
+    ("proc_reset_during_copy_entries", 0, [], "pass"),
+    ("proc_reset_during_copy_commit", 0, [], "pass"),
+    ("proc_reset_during_copy_after", 0, [], "pass"),
+    ("bridge_pins", 0, [], "pass"),
+    ("checker_must_fail", 0, [], "fail"),
+]
+
+FULL_TESTS = CI_TESTS + [
+    ("co_timed_stalls", 0, ["+test=co_timed", "+usb_stall=30", "+frames=30"], "pass"),
+    ("drifting_input", 0, [], "pass"),
+    ("input_59_94", 0, [], "pass"),
+    ("accept_window_edges", 0, [], "pass"),
+    ("latency_full_size", 0, ["+test=co_timed", "+h_total=2200", "+h_active=1920", "+v_total=1125",
+                              "+v_active=1080", "+v_start=41", "+limit_us=200000"], "pass"),
+]
+
+
+def base_absent():
+    with open(os.path.join(ROOT, "rtl/top/files.f")) as f:
+        return any("stubs/base_layer.sv" in line for line in f)
+
+
+def run(test, build, coverage, timeout):
+    name, variant, plusargs, expected = test
+    binary = os.path.join(build, "coverage" if coverage else f"phase{variant}", "Vtb_top")
+    args = [binary] + (plusargs if any(a.startswith("+test=") for a in plusargs) else [f"+test={name}"] + plusargs)
+    if base_absent():
+        args.append("+base_absent")
+    log_dir = os.path.join(build, "logs")
+    os.makedirs(log_dir, exist_ok=True)
+    if coverage:
+        args.append(f"+verilator+coverage+file+{os.path.join(build, 'coverage', name + '.dat')}")
+    start = time.time()
+    try:
+        result = subprocess.run(args, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+        output = result.stdout + result.stderr
+    except subprocess.TimeoutExpired as e:
+        output = (e.stdout or b"").decode() if isinstance(e.stdout, bytes) else (e.stdout or "")
+        output += f"\nFAIL {name}: wall-clock limit of {timeout} s\n"
+    with open(os.path.join(log_dir, name + ".log"), "w") as f:
+        f.write(" ".join(args) + "\n" + output)
+    verdicts = re.findall(r"^(PASS|FAIL) ", output, re.M)
+    verdict = verdicts[-1].lower() if verdicts else "fail"
+    timing = re.findall(r"^timing: (.*)$", output, re.M)
+    reason = ""
+    failed = re.findall(r"^FAIL .*$", output, re.M)
+    if failed:
+        reason = failed[-1]
+    elif not verdicts:
+        reason = "no verdict line (crash or abort)"
+    return name, verdict, expected, time.time() - start, timing[-1] if timing else "", reason
+
+
+def main():
+    global ROOT
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--root", default=ROOT, help="tree whose rtl/tables and file list the binaries were built from")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--set", choices=["ci", "full"], default="ci")
+    parser.add_argument("--coverage", action="store_true")
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--timeout", type=int, default=300)
+    args = parser.parse_args()
+
+    ROOT = os.path.abspath(args.root)
+    tests = CI_TESTS if args.set == "ci" else FULL_TESTS
+    if args.only:
+        tests = [t for t in tests if t[0] in args.only]
+    if args.coverage:
+        tests = [t for t in tests if t[3] == "pass" and t[1] == 0]
+    timeout = args.timeout if args.set == "ci" else 3600
+
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run, t, args.build, args.coverage, timeout) for t in tests]
+        for future in concurrent.futures.as_completed(futures):
+            name, verdict, expected, seconds, timing, reason = future.result()
+            results[name] = (verdict, expected, timing)
+            ok = verdict == expected
+            note = "" if expected == "pass" else f" (must fail, {verdict}ed)"
+            print(f"{'PASS' if ok else 'FAIL'} {name}{note} {seconds:.0f} s" + ("" if ok else f"  [{reason}]"),
+                  flush=True)
+
+    passed = sum(1 for v, e, _ in results.values() if v == e)
+    failed = len(results) - passed
+
+    # The SAV position and latency must not depend on the processing clock's phase
+    if "co_timed" in results and "co_timed_phase1" in results:
+        same = results["co_timed"][2] != "" and results["co_timed"][2] == results["co_timed_phase1"][2]
+        print(f"{'PASS' if same else 'FAIL'} proc_phase_parity ({results['co_timed'][2]} and "
+              f"{results['co_timed_phase1'][2]})")
+        passed += same
+        failed += not same
+
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
