@@ -1,9 +1,11 @@
 // Bus side of the 16-bit synchronous FIFO bridge in 245 mode. Every pin is registered in
 // its I/O cell, so a strobe reaches the pins a clock after it is decided here and its
 // outcome comes back a clock after that: a read word counts when rd_n was low and rxf_n
-// low at that edge, and a written word when wr_n was low and txe_n low. Written words stay in a small replay buffer until they are known to
-// be taken, and a refused word is sent again. The transmit side decides the turnaround,
-// with one idle clock between the bridge driving the bus and the FPGA driving it.
+// low at that edge, and a written word when wr_n was low and txe_n low. Reads stream at
+// one word a clock. A written word stays at the head of the transmit buffer until it is
+// known to be taken, and the next one goes out only then, so a refused word can never be
+// overtaken. The transmit side decides the turnaround, with one idle clock between the
+// bridge driving the bus and the FPGA driving it.
 module host_bridge (
   input  logic        clk,
   input  logic        rst,
@@ -32,48 +34,40 @@ module host_bridge (
 
   typedef enum logic [2:0] { READ, LEAVE_READ, TURN, WRITE, LEAVE_WRITE, ENTER_READ } mode_t;
 
-  // Replay buffer
+  // Transmit buffer
   logic [15:0]            buffer [DEPTH];
-  logic [$clog2(DEPTH):0] tail, head_send, head_done;
-  logic                   buffer_empty, all_taken;
+  logic [$clog2(DEPTH):0] tail, head;
+  logic                   buffer_empty;
 
-  assign tx_ready     = (tail - head_done) < ($clog2(DEPTH)+1)'(DEPTH);
-  assign buffer_empty = head_send == tail;
-  assign all_taken    = head_done == tail;
+  assign tx_ready     = (tail - head) < ($clog2(DEPTH)+1)'(DEPTH);
+  assign buffer_empty = head == tail;
 
   always_ff @(posedge clk)
     if (tx_valid && tx_ready) buffer[tail[$clog2(DEPTH)-1:0]] <= tx_word;
 
-  // Pin history: what was on the pins during the clock whose flags arrive now
-  mode_t                  mode;
-  logic                   read_strobe, read_pins, read_before;
-  logic                   write_strobe, write_pins, write_before, write_discard;
-  logic [$clog2(DEPTH):0] write_pointer, write_pointer_pins, write_pointer_before;
-  logic                   read_wanted, turn_wanted, write_allowed, refused;
+  // Strobe history: decided, on the pins, and judged by the flags that arrive now
+  mode_t mode;
+  logic  read_strobe, read_pins, read_before;
+  logic  write_strobe, write_pins, write_before;
+  logic  write_idle, read_wanted, turn_wanted;
 
-  assign read_wanted   = !usb_rxf_n && rx_room && !turn_wanted;
-  assign turn_wanted   = !buffer_empty && !usb_txe_n;
-  assign refused       = write_before && !write_discard && usb_txe_n;
-  assign write_allowed = mode == WRITE && !buffer_empty && !usb_txe_n && !refused;
+  assign write_idle  = !write_strobe && !write_pins && !write_before;
+  assign read_wanted = !usb_rxf_n && rx_room && !turn_wanted;
+  assign turn_wanted = !buffer_empty && !usb_txe_n;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      mode          <= READ;
-      read_strobe   <= 1'b0;
-      read_pins     <= 1'b0;
-      read_before   <= 1'b0;
-      write_strobe  <= 1'b0;
-      write_pins    <= 1'b0;
-      write_before  <= 1'b0;
-      write_discard <= 1'b0;
-      write_pointer <= '0;
-      write_pointer_pins   <= '0;
-      write_pointer_before <= '0;
-      tail          <= '0;
-      head_send     <= '0;
-      head_done     <= '0;
-      rx_valid      <= 1'b0;
-      rx_word       <= '0;
+      mode         <= READ;
+      read_strobe  <= 1'b0;
+      read_pins    <= 1'b0;
+      read_before  <= 1'b0;
+      write_strobe <= 1'b0;
+      write_pins   <= 1'b0;
+      write_before <= 1'b0;
+      tail         <= '0;
+      head         <= '0;
+      rx_valid     <= 1'b0;
+      rx_word      <= '0;
     end else begin
       if (tx_valid && tx_ready) tail <= tail + 1'b1;
 
@@ -83,23 +77,10 @@ module host_bridge (
       rx_valid    <= read_before && !usb_rxf_n;
       rx_word     <= usb_data_in;
 
-      // Transmit bookkeeping for the word that was on the pins
-      write_pins           <= write_strobe && !refused;
-      write_before         <= write_pins;
-      write_pointer_pins   <= write_pointer;
-      write_pointer_before <= write_pointer_pins;
-      write_discard        <= 1'b0;
-      if (write_before && !write_discard) begin
-        if (!usb_txe_n) begin
-          head_done <= write_pointer_before + 1'b1;
-        end else begin
-          // We assume the bridge holds txe_n high for at least three clocks once
-          // it is full, so the word on the pins behind the refused one is refused
-          // too. The word not yet on the pins is cancelled on its way out.
-          head_send     <= write_pointer_before;
-          write_discard <= write_pins;
-        end
-      end
+      // Transmit: the head word leaves the buffer once the bridge has taken it
+      write_pins   <= write_strobe;
+      write_before <= write_pins;
+      if (write_before && !usb_txe_n) head <= head + 1'b1;
 
       // Turnaround
       read_strobe  <= 1'b0;
@@ -111,13 +92,8 @@ module host_bridge (
         LEAVE_READ:  mode <= TURN;
         TURN:        mode <= WRITE;
         WRITE:
-          if (write_allowed) begin
-            write_strobe  <= 1'b1;
-            write_pointer <= head_send;
-            head_send     <= head_send + 1'b1;
-          end else if (!write_strobe && !write_pins && !write_before && (all_taken || usb_txe_n)) begin
-            mode <= LEAVE_WRITE;
-          end
+          if (write_idle && !buffer_empty && !usb_txe_n) write_strobe <= 1'b1;
+          else if (write_idle && (buffer_empty || usb_txe_n)) mode <= LEAVE_WRITE;
         LEAVE_WRITE: mode <= ENTER_READ;
         ENTER_READ:  mode <= READ;
         default:     mode <= READ;
@@ -127,12 +103,12 @@ module host_bridge (
   // Pin values, registered in the I/O cells outside this module
   always_comb begin
     usb_rd_n       = !read_strobe;
-    usb_wr_n       = !(write_strobe && !refused);
+    usb_wr_n       = !write_strobe;
     usb_oe_n       = !(mode == READ || mode == LEAVE_READ || mode == ENTER_READ);
     usb_data_drive = {16{mode == WRITE}};
     usb_be_drive   = {2{mode == WRITE}};
     usb_be_out     = 2'b11;
-    usb_data_out   = buffer[write_pointer[$clog2(DEPTH)-1:0]];
+    usb_data_out   = buffer[head[$clog2(DEPTH)-1:0]];
   end
 
 endmodule

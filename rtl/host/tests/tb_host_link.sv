@@ -110,7 +110,7 @@ module tb_host_link;
     if (give && up.size() == 0 && first_give < last_take) first_give = $realtime;
     if (give) up.push_back(word);
     if (stall_left > 0) stall_left--;
-    else if (stall_percent > 0 && $urandom_range(99) < stall_percent) stall_left = $urandom_range(6, 3);
+    else if (stall_percent > 0 && $urandom_range(99) < stall_percent) stall_left = $urandom_range(4, 1);
     // A bridge reset empties both of its FIFOs
     if (!usb_reset_n) begin
       down = {};

@@ -10,7 +10,7 @@ crossing and is wired by the device top.
 | File | Contents |
 |---|---|
 | host_link.sv | host-domain top, register queue, curve queue, statistics queue, host registers, interrupts, bus arbitration and domain decode |
-| host_bridge.sv | 245-mode bus: turnaround, read strobes, write replay buffer |
+| host_bridge.sv | 245-mode bus: turnaround, read strobes, transmit buffer |
 | host_rx.sv | receive ring, sync hunt, header, length and payload checks, time-out, rescan |
 | host_tx.sv | packet transmitter for four sources |
 | host_crc.sv | CRC-16 of the packet format |
@@ -29,6 +29,12 @@ that queue releases it. The three queues share the register bus. A request to an
 goes through that domain's `reg_cdc`, and the answer comes back to the queue that asked. Each
 queue then gives the transmitter a packet, and the transmitter sends one packet at a time in the
 order interrupt, register acknowledge, curve status, statistics status.
+
+Words to the host go out one every three clocks. Our strobes and the bridge's flags pass
+through I/O-cell registers, so we learn whether a word was taken two clocks after we decided to
+send it, and we send the next word only then. A refused word is sent again and can never be
+overtaken, whatever txe_n does. That gives 66 MB/s towards the host, far more than the
+acknowledges and status descriptors need. Reads from the bridge stream at one word a clock.
 
 For example, in the unit testbench a register read of H_TOTAL takes 0.39 us from its last word
 on the bridge to the acknowledge's first word, most of it in the synchronizers of the proc
@@ -97,14 +103,9 @@ outputs are as in the interface document.
 
 ## Assumptions about the board and the bridge
 
-These figures are assumed, not taken from a datasheet, and the interface timing budget must
-confirm them.
+These are assumed, not taken from a datasheet, and the interface timing budget must confirm
+them.
 
-- Once the bridge raises txe_n it keeps it high for at least three clocks. Our strobes and
-  flags pass through I/O-cell registers, so we learn a word's fate two clocks after we decide
-  to send it. The word behind a refused one is then refused too and is sent again from the
-  replay buffer. A shorter pulse would let that word through out of order, and the host would
-  drop the packet on its payload check.
 - The board resets the bridge from the same reset pin as the FPGA. We never pull usb_reset_n
   low, because the bridge supplies the clock that our own reset needs for its release. A host
   reset therefore always comes with empty bridge FIFOs, as the protocol model assumes.
@@ -118,11 +119,11 @@ include the processing domain's register file with its four channels' upload sta
 
 | Module | LUT4 | Flip-flops | Carry cells | Block RAMs | LUT RAMs |
 |---|---|---|---|---|---|
-| host_link | 2,704 | 2,283 | 195 | 5 | 8 |
+| host_link | 2,628 | 2,258 | 187 | 5 | 8 |
 | proc_regs | 1,980 | 1,033 | 92 | 0 | 0 |
 
 The block RAMs are the 4096-word receive ring (four) and the statistics buffer (one). The
-replay buffer of the bridge is in LUT RAM. Place and route has not been run on these modules
+transmit buffer of the bridge is in LUT RAM. Place and route has not been run on these modules
 alone, because their crossing ports need the device top to reach pins.
 
 ## Unit testbenches
@@ -148,7 +149,7 @@ packets, with `proc_regs` and stand-ins for the units in the processing domain.
 | load and commit rules | out-of-order entry, commit of a broken or incomplete load |
 | truncated upload | a read behind a truncated upload is answered after RX_TIMEOUT |
 | interrupts | masked causes, one packet until the clear, a new cause after the clear |
-| statistics | 144-word status with a stalling bridge |
+| statistics | 144-word status while the bridge holds txe_n high for 1 to 4 clocks at random |
 | range table | an entry outside the bounds gives result 2, a good table result 0 |
 | proc reset in a copy (C5) | result 4, and a register write of the next entry answers 4 |
 | proc reset after the commit | result 4 and the old half live |
