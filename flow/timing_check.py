@@ -79,7 +79,10 @@ class Netlist:
         if kind in ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC"):
             clock_port = "CLK"
         elif kind == "TRELLIS_COMB":
-            clock_port = "WCK" if self.bit(cell, "WCK") is not None and port in ("F", "WD", "WAD", "WRE") else None
+            # A distributed RAM captures its write port on WCK and reads through as logic,
+            # so like a block RAM its stored data form no path from one clock to the other.
+            writes = port == "WD" or port == "WRE" or port.startswith("WAD")
+            clock_port = "WCK" if writes and self.bit(cell, "WCK") is not None else None
         elif kind == "DP16KD":
             side = re.match(r"(DI|DO|AD|CS|CE|OCE|WE|RST)([AB])", port)
             clock_port = f"CLK{side.group(2)}" if side else None
@@ -115,7 +118,8 @@ class Netlist:
             elif self.clock_of(cell, port) is not None:
                 memo[bit] = frozenset([self.clock_of(cell, port)])
             else:
-                inputs = [b for p, d in self.cells[cell]["port_directions"].items() if d == "input"
+                inputs = [b for p, d in self.cells[cell]["port_directions"].items()
+                          if d == "input" and self.clock_of(cell, p) is None and p != "WCK"
                           for b in self.cells[cell]["connections"].get(p, []) if isinstance(b, int)]
                 missing = [b for b in inputs if b not in memo]
                 if missing:
