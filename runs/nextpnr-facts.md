@@ -4,7 +4,9 @@ We needed to know what nextpnr-ecp5 0.11.1 checks on its own before writing the
 constraints and the timing checker. We built four small designs in `flow/facts/` with
 the same yosys and nextpnr commands as the device flow, on the LFE5U-85F-8 in CABGA756
 with the project's LPF. `make -C flow facts` rebuilds all of them in about 30 seconds and
-collects the lines quoted below into `build/flow/facts/lines.txt`.
+collects the lines quoted below into `build/flow/facts/lines.txt`. The delays move by a few
+tenths of a nanosecond whenever a wrapper changes the netlist, and the figures here are
+from the last change to `io_input_reg`.
 
 | Design | What it holds |
 |---|---|
@@ -74,11 +76,11 @@ pin and its PLL.
 
 nextpnr gives a frequency for each clock and judges it, but a path between two PLL outputs
 is only reported. vout_clk and proc_clk come from one PLL with coinciding edges, so a proc
-to vout path has one vout period (6.73 ns). In pin_demo it took 7.14 ns after routing and
+to vout path has one vout period (6.73 ns). In pin_demo it took 7.38 ns after routing and
 nothing failed:
 
 ```
-Info: Max delay posedge $glbnet$proc_clk               -> posedge $glbnet$vout_clk       : 7.14 ns
+Info: Max delay posedge $glbnet$proc_clk               -> posedge $glbnet$vout_clk       : 7.38 ns
 ```
 
 Unrelated pairs (two PLLs, or a pin clock and a PLL) are listed the same way, and so are
@@ -106,7 +108,7 @@ and a largest hold time of 0.323 ns (DP16KD write enable). With the clock networ
 skew-free, as nextpnr models it, no register-to-register path in one domain can break hold.
 `timing_check.py` still computes a bound on every run. It takes the least routed arrival at
 every register input other than a synchronizer and subtracts the largest hold time. The
-bound was +0.316 ns in pin_demo and +0.090 ns on the first device run, at a block RAM
+bound was +0.501 ns in pin_demo and +0.090 ns on the first device run, at a block RAM
 address input. Real skew on the global network and between two outputs of one
 PLL is not in this model and stays unchecked.
 
@@ -141,7 +143,7 @@ In pin_demo the deliberate faults all failed:
 FAIL unclocked input <pll lock> -> host_clk: 3 pins, for example led[3]$tr_io$IOL.TXDATA0
 FAIL unlisted crossing sdram_shift_clk -> host_clk: 16 pins, for example host_count_TRELLIS_FF_Q_9.DI
 FAIL unlisted crossing vin0_clk -> proc_clk: 20 pins, for example proc_word_TRELLIS_FF_Q_9.DI
-  proc_clk         -> vout_clk         related       7.139 ns of  6.734 ns  FAIL  vout[1].word_TRELLIS_FF_Q_1.DI
+  proc_clk         -> vout_clk         related       7.383 ns of  6.734 ns  FAIL  vout[1].word_TRELLIS_FF_Q_1.DI
 ```
 
 The first of these was not planted. pin_demo shows the PLL lock bits on the LEDs through a
