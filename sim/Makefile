@@ -15,21 +15,29 @@ SIM_PROC_PHASE    ?= 0
 
 # Netlist
 # Icarus does not take the RTL's struct assignment patterns, so yosys elaborates the
-# design as synthesis sees it. The PLL and I/O wrappers are black boxes there and
-# Icarus compiles their simulation branches from source, because the PLL divider
-# relies on a blocking assignment that a netlist would turn into a register.
+# design into a netlist. The files with a synthesis branch (the PLL and I/O wrappers
+# and the hand-built carry chain) go in with their simulation branch, preprocessed by
+# Icarus. The PLLs are black boxes instead, and Icarus compiles them from source,
+# because their divider relies on a blocking assignment that a netlist would turn into
+# a register. Their ports do not depend on parameters, which matters because yosys
+# gives every instance of a black box the port widths of one of them.
 NET      := $(BUILD)/net
-WRAPPERS := $(wildcard $(SRC)/rtl/clock/pll_*.sv) $(wildcard $(SRC)/rtl/io/io_*.sv)
+SOURCES  := $(addprefix $(SRC)/,$(shell cat $(FILES)))
+PLLS     := $(filter $(SRC)/rtl/clock/pll_%,$(SOURCES))
+WRAPPERS := $(filter-out $(PLLS),$(shell grep -l '^`ifdef SYNTHESIS' $(SOURCES)))
 
 netlist: $(NET)/itm_top.v
 
-$(NET)/itm_top.v: $(FILES) $(shell sed 's|^|$(SRC)/|' $(FILES)) readmem.py
-	mkdir -p $(NET)
-	for file in $(WRAPPERS); do \
+$(NET)/itm_top.v: $(FILES) $(SOURCES) readmem.py
+	mkdir -p $(NET)/simulation
+	for file in $(PLLS); do \
 	  echo "(* blackbox *)"; \
 	  awk '/^module/ { keep = 1 } keep { print } keep && /^\);/ { print "endmodule"; exit }' $$file; \
 	done > $(NET)/blackbox.sv
-	grep -v -e '^rtl/clock/pll_' -e '^rtl/io/io_' $(FILES) > $(NET)/files.f
+	for file in $(WRAPPERS); do iverilog -E -o $(NET)/simulation/$$(basename $$file) $$file || exit 1; done
+	for file in $(filter-out $(PLLS),$(SOURCES)); do \
+	  case " $(WRAPPERS) " in *" $$file "*) echo $(NET)/simulation/$$(basename $$file) ;; *) echo $$file ;; esac; \
+	done > $(NET)/files.f
 	cd $(SRC) && yosys -q -l $(NET)/yosys.log -p "\
 	  read_slang -v $(NET)/blackbox.sv -f $(NET)/files.f --top itm_top \
 	    -G SDRAM_INIT_CLOCKS=$(SDRAM_INIT_CLOCKS) -G SIM_PROC_PHASE=$(SIM_PROC_PHASE); \
@@ -38,8 +46,11 @@ $(NET)/itm_top.v: $(FILES) $(shell sed 's|^|$(SRC)/|' $(FILES)) readmem.py
 	$(PYTHON) readmem.py $(NET)/itm_top.yosys.v $@ --tables $(NET)/tables
 
 # Run
+# A port width mismatch in the netlist is a conversion fault, never a warning to pass.
 $(BUILD)/fourstate.vvp: $(NET)/itm_top.v fourstate_tb.sv
-	iverilog -g2012 -o $@ -s fourstate_tb fourstate_tb.sv $(NET)/itm_top.v $(WRAPPERS)
+	iverilog -g2012 -o $@ -s fourstate_tb fourstate_tb.sv $(NET)/itm_top.v $(PLLS) > $(BUILD)/iverilog.log 2>&1; \
+	  status=$$?; cat $(BUILD)/iverilog.log; test $$status = 0
+	if grep -E "Padding|Pruning|expects [0-9]+ bit" $(BUILD)/iverilog.log; then rm -f $@; exit 1; fi
 
 fourstate: $(BUILD)/fourstate.vvp
 	vvp -n $< > $(BUILD)/fourstate.log; status=$$?; grep "^fourstate:" $(BUILD)/fourstate.log; test $$status = 0

@@ -9,7 +9,9 @@ make -C sim fourstate-planted    # passes only if the run fails on a planted X
 
 ## How the design gets into Icarus
 
-Icarus 13 does not accept the RTL as written (struct assignment patterns in the SDRAM controller and the video input, among others). So yosys elaborates the design from `rtl/top/files.f` with `read_slang`, runs `proc` and a don't-care-preserving `opt`, and writes a Verilog netlist of word-level cells. The PLL and I/O cell wrappers (`rtl/clock/pll_*.sv`, `rtl/io/io_*.sv`) are black boxes in that netlist, and Icarus compiles their simulation branches from source. This keeps the simulated PLL's divider as written, because it uses a blocking assignment so that proc flops sample vout data from before the shared edge, and a netlist would make it an ordinary register. `readmem.py` then moves the table contents out of the netlist into `$readmemh` files, since Icarus needs about 80 s to compile them as single assignments.
+Icarus 13 does not accept the RTL as written (struct assignment patterns in the SDRAM controller and the video input, among others). So yosys elaborates the design from `rtl/top/files.f` with `read_slang`, runs `proc` and a don't-care-preserving `opt`, and writes a Verilog netlist of word-level cells. The files with a `` `ifdef SYNTHESIS `` branch (the I/O cell wrappers and the hand-built carry chain of the base-layer loop) are first run through the Icarus preprocessor, so that yosys reads their simulation branch. `readmem.py` then moves the table contents out of the netlist into `$readmemh` files, since Icarus needs about 80 s to compile them as single assignments.
+
+The three PLL wrappers are black boxes in the netlist, and Icarus compiles them from source. Their simulated divider uses a blocking assignment so that proc flops sample vout data from before the shared edge, and a netlist would make it an ordinary register. Only modules whose ports do not depend on parameters can be black boxes here. Yosys gives every instance of a black box the port widths of one of them, which in a first version cut the 22-bit SDRAM command pads to 20 bits and left `sdram_cke` and `sdram_cs_n` as constants. The Icarus step now fails on any port width mismatch.
 
 Yosys elaborates with `SYNTHESIS` defined, so simulation-only checks inside the units are not part of this run. The netlist is also more pessimistic than the RTL. A mux whose select is X gives X wherever its inputs differ, where an RTL `if` would take the else branch.
 
