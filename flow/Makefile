@@ -51,7 +51,8 @@ SEED      ?= 1
 COMMITTED := 1
 SEEDS     := 1 2 3 4
 RUN        = $(BUILD)/pnr/seed$(SEED)
-LOOP      ?= phi_table
+LOOP        ?= phi_table
+LOOP_DRIVER ?= u_loop_adder
 
 # A placer that stops converging is cut off, and the run fails
 PNR_LIMIT ?= 3600
@@ -64,7 +65,8 @@ pnr: $(SYNTH)/$(TOP).json $(LPF)
 	  --textcfg $(RUN)/$(TOP).config -l $(RUN)/nextpnr.log -q; echo $$? > $(RUN)/nextpnr.status
 	-$(PYTHON) place_png.py $(RUN)/routed.json $(RUN)/placement.png
 	$(PYTHON) timing_check.py --report $(RUN)/report.json --log $(RUN)/nextpnr.log --routed $(RUN)/routed.json \
-	  --clocks clocks.csv --crossings crossings.csv --loop '$(LOOP)' --output $(RUN)/timing.txt
+	  --clocks clocks.csv --crossings crossings.csv --loop '$(LOOP)' --loop-driver '$(LOOP_DRIVER)' \
+	  --output $(RUN)/timing.txt
 	test "$$(cat $(RUN)/nextpnr.status)" = 0
 
 # Four seeds side by side, all reported

@@ -195,6 +195,8 @@ def main():
     parser.add_argument("--clocks", required=True, help="clock table")
     parser.add_argument("--crossings", required=True, help="source files of synchronizer and reset cells")
     parser.add_argument("--loop", default="phi_table", help="name pattern of the recursion loop RAM cells")
+    parser.add_argument("--loop-driver", default="u_loop_adder",
+                        help="name pattern of the loop's adder cells, whose nets into the RAM address are the loop")
     parser.add_argument("--loop-clock", default="proc_clk")
     parser.add_argument("--speed", default=SPEED_DATABASE)
     parser.add_argument("--output", help="summary file to write")
@@ -371,7 +373,8 @@ def main():
                 slack = low - hold_limit
                 if worst_hold is None or slack < worst_hold[0]:
                     worst_hold = (slack, f"{cell}.{endpoint['port']}", clock_name(endpoint["event"]))
-            if args.loop in cell and clock_name(endpoint["event"]) == args.loop_clock:
+            if args.loop in cell and args.loop_driver in net["driver"] and endpoint["port"].startswith("AD") \
+                    and clock_name(endpoint["event"]) == args.loop_clock:
                 setup = setup_of(cell)
                 slack = periods[args.loop_clock] - high - setup
                 if loop_worst is None or slack < loop_worst[0]:
@@ -387,7 +390,8 @@ def main():
             failures.append(f"hold bound {slack:.3f} ns at {where}")
 
     if loop_worst is None:
-        fail(f"recursion loop: no {args.loop_clock} endpoint on a cell matching '{args.loop}'")
+        fail(f"recursion loop: no {args.loop_clock} address pin of a cell matching '{args.loop}' "
+             f"driven from a cell matching '{args.loop_driver}'")
     else:
         slack, arrival, setup, where = loop_worst
         lines.append(f"Recursion loop slack: {slack:+.3f} ns (arrival {arrival:.3f} ns at {where}, "

@@ -67,9 +67,11 @@ from a launch edge to the next capture edge. For vout_clk and proc_clk both dire
 one vout period, 6.73 ns. For sdram_clk and the shifted clock the figure follows
 SHIFT_STEPS, so changing the shift needs no change in the flow.
 
-The recursion loop is found as the proc_clk endpoints on cells whose name contains `LOOP`
-(default `phi_table`, the range table RAM of `base_recursion`). Its slack is the proc
-period less the worst arrival at those RAM inputs and their setup time, and it has its own
+The recursion loop is found as the proc_clk address pins of cells whose name contains
+`LOOP` (default `phi_table`, the range table RAMs of `base_recursion`) that are driven from
+cells whose name contains `LOOP_DRIVER` (default `u_loop_adder`, the loop's carry chain).
+Other paths into the same RAMs, such as table writes, are left out. The slack is the proc
+period less the worst arrival at those pins and the RAM's setup time, and it has its own
 line in `timing.txt`.
 
 `make seeds` passes when the committed seed (1) and at least one of seeds 2 to 4 pass. Every
