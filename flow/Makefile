@@ -90,6 +90,7 @@ UNIT       ?= base_layer
 FREQ       ?= 99
 SDC        ?=
 OOC_PLACER ?= heap
+LOOP_CLOCK ?=
 OOC_LIMIT  ?= 900
 OOC   = $(BUILD)/ooc/$(UNIT)
 
@@ -99,8 +100,12 @@ ooc:
 	timeout $(OOC_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(OOC)/$(UNIT).json --out-of-context \
 	  --placer $(OOC_PLACER) --freq $(FREQ) \
 	  $(if $(SDC),--sdc $(ROOT)/$(SDC)) \
-	  --report $(OOC)/report.json -l $(OOC)/nextpnr.log -q; echo $$? > $(OOC)/nextpnr.status
+	  --report $(OOC)/report.json --detailed-timing-report --write $(OOC)/routed.json \
+	  -l $(OOC)/nextpnr.log -q; echo $$? > $(OOC)/nextpnr.status
 	grep -E "Max frequency|Max delay" $(OOC)/nextpnr.log | tail -n 20
+	$(if $(LOOP_CLOCK),$(PYTHON) timing_check.py --loop-only --report $(OOC)/report.json \
+	  --routed $(OOC)/routed.json --loop '$(LOOP)' --loop-driver '$(LOOP_DRIVER)' --loop-clock $(LOOP_CLOCK) \
+	  --output $(OOC)/loop.txt)
 	test "$$(cat $(OOC)/nextpnr.status)" = 0
 
 # Small designs behind runs/nextpnr-facts.md

@@ -187,22 +187,83 @@ def relation(launch, capture):
     return setup, hold
 
 
+def loop_slack(report, periods, setup_of, args):
+    """Worst slack of the recursion loop, from the routed arrivals at its RAM address pins."""
+    worst = None
+    for net in report["detailed_net_timings"]:
+        if args.loop_driver not in net["driver"]:
+            continue
+        for endpoint in net["endpoints"]:
+            cell = endpoint["cell"]
+            if args.loop in cell and endpoint["port"].startswith("AD") and endpoint["event"] \
+                    and clock_name(endpoint["event"]) == args.loop_clock:
+                setup = setup_of(cell)
+                slack = periods[args.loop_clock] - endpoint["delay"][1] - setup
+                if worst is None or slack < worst[0]:
+                    worst = (slack, endpoint["delay"][1], setup, f"{cell}.{endpoint['port']}")
+    return worst
+
+
+def loop_line(worst, period, args):
+    if worst is None:
+        return (f"FAIL recursion loop: no {args.loop_clock} address pin of a cell matching '{args.loop}' "
+                f"driven from a cell matching '{args.loop_driver}'")
+    slack, arrival, setup, where = worst
+    return (f"Recursion loop slack: {slack:+.3f} ns (arrival {arrival:.3f} ns at {where}, "
+            f"period {period:.3f} ns, setup {setup:.3f} ns)")
+
+
+def loop_only(args):
+    for path in (args.report, args.routed, args.speed):
+        if not os.path.exists(path):
+            sys.exit(f"timing_check: {path} not found")
+    with open(args.report) as handle:
+        report = json.load(handle)
+    with open(args.routed) as handle:
+        netlist = Netlist(json.load(handle))
+    if "detailed_net_timings" not in report:
+        sys.exit("timing_check: report has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
+    _, setup_by_cell = load_speed_limits(args.speed)
+    periods = {clock_name(net): 1000.0 / figures["constraint"] for net, figures in report["fmax"].items()}
+    if args.loop_clock not in periods:
+        sys.exit(f"timing_check: no clock {args.loop_clock} in the report")
+
+    def setup_of(cell):
+        kind = netlist.cells.get(cell, {}).get("type", "")
+        return setup_by_cell.get(SETUP_CELL.get(kind, ""), max(setup_by_cell.values()))
+
+    worst = loop_slack(report, periods, setup_of, args)
+    line = loop_line(worst, periods[args.loop_clock], args)
+    print(line)
+    if args.output:
+        with open(args.output, "w") as handle:
+            handle.write(line + "\n")
+    return 1 if worst is None or worst[0] < 0 else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="nextpnr --report JSON with detailed net timings")
-    parser.add_argument("--log", required=True, help="nextpnr log")
+    parser.add_argument("--log", help="nextpnr log")
     parser.add_argument("--routed", required=True, help="routed JSON written by nextpnr --write")
-    parser.add_argument("--clocks", required=True, help="clock table")
-    parser.add_argument("--crossings", required=True, help="source files of synchronizer and reset cells")
+    parser.add_argument("--clocks", help="clock table")
+    parser.add_argument("--crossings", help="source files of synchronizer and reset cells")
     parser.add_argument("--loop", default="phi_table", help="name pattern of the recursion loop RAM cells")
     parser.add_argument("--loop-driver", default="u_loop_adder",
                         help="name pattern of the loop's adder cells, whose nets into the RAM address are the loop")
     parser.add_argument("--loop-clock", default="proc_clk")
     parser.add_argument("--speed", default=SPEED_DATABASE)
     parser.add_argument("--output", help="summary file to write")
+    parser.add_argument("--loop-only", action="store_true",
+                        help="judge only the recursion loop, for out-of-context runs without the clock table")
     args = parser.parse_args()
 
+    if args.loop_only:
+        sys.exit(loop_only(args))
+
     for path in (args.report, args.log, args.routed, args.clocks, args.crossings, args.speed):
+        if path is None:
+            sys.exit("timing_check: --log, --clocks and --crossings are needed unless --loop-only is given")
         if not os.path.exists(path):
             sys.exit(f"timing_check: {path} not found")
     with open(args.report) as handle:
@@ -360,25 +421,19 @@ def main():
             fail(f"{key[0]} {key[1]} -> {key[2]}: {count} pins, for example {unlisted_example[key]}")
 
     # Hold bound and recursion loop, from the routed arrivals
-    worst_hold, loop_worst = None, None
+    worst_hold = None
     for net in report["detailed_net_timings"]:
         driver = netlist.cells.get(net["driver"], {}).get("type", "")
         for endpoint in net["endpoints"]:
             if not endpoint["event"] or endpoint["event"] == ASYNC:
                 continue
-            low, high = endpoint["delay"]
             cell = endpoint["cell"]
             if driver not in ("TRELLIS_IO", "EHXPLLL") and endpoint["port"] != "PADDI" \
                     and cell not in synchronizers and cell not in reset_chains:
-                slack = low - hold_limit
+                slack = endpoint["delay"][0] - hold_limit
                 if worst_hold is None or slack < worst_hold[0]:
                     worst_hold = (slack, f"{cell}.{endpoint['port']}", clock_name(endpoint["event"]))
-            if args.loop in cell and args.loop_driver in net["driver"] and endpoint["port"].startswith("AD") \
-                    and clock_name(endpoint["event"]) == args.loop_clock:
-                setup = setup_of(cell)
-                slack = periods[args.loop_clock] - high - setup
-                if loop_worst is None or slack < loop_worst[0]:
-                    loop_worst = (slack, high, setup, f"{cell}.{endpoint['port']}")
+    loop_worst = loop_slack(report, periods, setup_of, args)
 
     if worst_hold is None:
         fail("no register endpoint found for the hold bound")
@@ -389,15 +444,13 @@ def main():
         if slack < 0:
             failures.append(f"hold bound {slack:.3f} ns at {where}")
 
+    line = loop_line(loop_worst, periods.get(args.loop_clock, 0.0), args)
     if loop_worst is None:
-        fail(f"recursion loop: no {args.loop_clock} address pin of a cell matching '{args.loop}' "
-             f"driven from a cell matching '{args.loop_driver}'")
+        fail(line[len("FAIL "):])
     else:
-        slack, arrival, setup, where = loop_worst
-        lines.append(f"Recursion loop slack: {slack:+.3f} ns (arrival {arrival:.3f} ns at {where}, "
-                     f"period {periods[args.loop_clock]:.3f} ns, setup {setup:.3f} ns)")
-        if slack < 0:
-            failures.append(f"recursion loop slack {slack:.3f} ns")
+        lines.append(line)
+        if loop_worst[0] < 0:
+            failures.append(f"recursion loop slack {loop_worst[0]:.3f} ns")
 
     # Utilization
     lines.append("Utilization:")

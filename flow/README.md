@@ -21,6 +21,10 @@ judges only each clock on its own (see `runs/nextpnr-facts.md`).
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context, every clock at FREQ, or per clock from `SDC=file` (a path from the repository root, like `FILES`) | under 1 min for most units |
 | `make facts` | the small designs behind `runs/nextpnr-facts.md`, and the checks that `timing_check.py` rejects pin_demo's unsynchronized paths and a clock table with a wrong frequency | about 30 s |
 
+With `LOOP_CLOCK=clk` (the unit's name for the proc clock port), `ooc` also prints the
+recursion loop's slack line, for example
+`make ooc UNIT=base_layer FILES=rtl/base/files.f SDC=rtl/base/ooc.sdc LOOP_CLOCK=clk`.
+
 Out-of-context runs use the heap placer (`OOC_PLACER`), because the static placer did not
 converge on the base layer alone. Each nextpnr run is cut off after `PNR_LIMIT` or
 `OOC_LIMIT` seconds and then fails.
