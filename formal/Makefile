@@ -37,7 +37,7 @@ $(OUT)/%: $(OUT)/%.c
 # A run passes only on a clean exit that reports no error
 $(OUT)/%.pass: $(OUT)/%
 	@rm -f $@
-	timeout $(LIMIT) $< > $(OUT)/$*.log 2>&1; status=$$?; \
+	@timeout $(LIMIT) $< > $(OUT)/$*.log 2>&1; status=$$?; \
 	tail -n 8 $(OUT)/$*.log; \
 	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(OUT)/$*.log; then \
 	  echo "FAIL $* (exit $$status, log $(OUT)/$*.log)"; exit 1; fi
@@ -47,7 +47,7 @@ $(OUT)/%.pass: $(OUT)/%
 # A planted run passes only when the checker stops on the expected property
 $(OUT)/%.planted.pass: $(OUT)/%.planted
 	@rm -f $@
-	timeout $(LIMIT) $< > $(OUT)/$*.planted.log 2>&1; status=$$?; \
+	@timeout $(LIMIT) $< > $(OUT)/$*.planted.log 2>&1; status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q '$(CATCH_$*)" failed' $(OUT)/$*.planted.log; then \
 	  echo "FAIL planted $* was not caught (exit $$status)"; exit 1; fi
 	@echo "PASS planted $* caught: $(CATCH_$*)"

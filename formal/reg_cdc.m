@@ -123,6 +123,10 @@ begin
     end;
 
   case HOST_ABANDONED:
+    if take_request & issued < REQUESTS then
+      issued := issued + 1;
+      outcome[issued] := NOT_READY;
+    end;
     if ack_sync then
       next_req := false;
       next_phase := HOST_RELEASE;

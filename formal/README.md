@@ -19,8 +19,8 @@ state only stutters.
 
 | Model | States | Rules fired | Time (2 threads) | Result |
 |---|---|---|---|---|
-| reg_cdc | 169,839 | 977,432 | 1 s | no error |
-| host_link | 10,389,834 | 50,767,725 | 120 s | no error |
+| reg_cdc | 174,326 | 1,003,564 | 1 s | no error |
+| host_link | 10,389,834 | 50,767,725 | 120 to 135 s | no error |
 | reg_cdc, planted | | | under 1 s | "a request acts at most once" failed |
 | host_link, planted | | | under 1 s | "the live half holds one whole table" failed |
 
@@ -30,7 +30,9 @@ and `QUEUE_OWNS_TABLE`), so the same properties are seen to fail once.
 ## What the crossing model checks
 
 The host side holds the request and its bundle, the target side has a two-flop synchronizer for
-the request, and the host side has synchronizers for acknowledge, ready and a cut flag. The
+the request, and the host side has synchronizers for acknowledge, ready and a cut flag. A
+request that arrives while the host side still holds an abandoned one is answered target in
+reset at once, as in the RTL. The
 target register file answers one or two clocks after `rq_valid`. The properties are:
 
 - a request acts on the register file at most once;
