@@ -93,8 +93,8 @@ module base_horizontal
   /* verilator lint_on UNUSEDSIGNAL */
   logic              causal_valid;
   logic signed [8:0] causal_residual;
-  logic [1:0]         first_delay, last_delay, frame_delay;
-  logic signed [16:0] total_delay [2];
+  logic [2:0]         first_delay, last_delay, frame_delay;
+  logic signed [16:0] total_delay [3];
 
   base_recursion #(.TABLE_DIR(TABLE_DIR)) u_causal (
     .clk             (clk),
@@ -118,14 +118,15 @@ module base_horizontal
       last_delay  <= '0;
       frame_delay <= '0;
     end else begin
-      first_delay <= {first_delay[0], sample_first};
-      last_delay  <= {last_delay[0], sample_last};
-      frame_delay <= {frame_delay[0], sample_frame};
+      first_delay <= {first_delay[1:0], sample_first};
+      last_delay  <= {last_delay[1:0], sample_last};
+      frame_delay <= {frame_delay[1:0], sample_frame};
     end
 
   always_ff @(posedge clk) begin
     total_delay[0] <= sample_total;
     total_delay[1] <= total_delay[0];
+    total_delay[2] <= total_delay[1];
   end
 
   // Line store, pair sum over causal residual
@@ -135,11 +136,11 @@ module base_horizontal
   logic [9:0]  write_count, write_position, write_address;
   logic [10:0] write_line;
 
-  assign write_position = first_delay[1] ? 10'd0 : write_count;
+  assign write_position = first_delay[2] ? 10'd0 : write_count;
   assign write_address  = write_reverse ? half_width - 10'd1 - write_position : write_position;
 
   always_ff @(posedge clk)
-    if (causal_valid) line_store[write_address] <= {total_delay[1], causal_residual};
+    if (causal_valid) line_store[write_address] <= {total_delay[2], causal_residual};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -148,9 +149,9 @@ module base_horizontal
       write_line    <= '0;
     end else if (causal_valid) begin
       write_count <= write_position + 10'd1;
-      if (last_delay[1]) write_reverse <= ~write_reverse;
-      if (frame_delay[1])     write_line <= {10'd0, last_delay[1]};
-      else if (last_delay[1]) write_line <= write_line + 11'd1;
+      if (last_delay[2]) write_reverse <= ~write_reverse;
+      if (frame_delay[2])     write_line <= {10'd0, last_delay[2]};
+      else if (last_delay[2]) write_line <= write_line + 11'd1;
     end
 
   // Backward read
@@ -178,11 +179,11 @@ module base_horizontal
       loaded_valid <= stored_valid;
       loaded_first <= stored_first;
 
-      if (causal_valid && last_delay[1]) begin
+      if (causal_valid && last_delay[2]) begin
         read_active  <= 1'b1;
         read_reverse <= write_reverse;
         read_count   <= '0;
-        read_line    <= frame_delay[1] ? 11'd0 : write_line;
+        read_line    <= frame_delay[2] ? 11'd0 : write_line;
       end else if (read_active) begin
         read_count <= read_count + 10'd1;
         if (read_count == half_width - 10'd1) read_active <= 1'b0;
@@ -208,9 +209,9 @@ module base_horizontal
   // Anti-causal pass
   logic               anti_valid;
   logic signed [8:0]  anti_residual;
-  logic signed [8:0]  causal_delay [2];
-  logic signed [15:0] fine_delay [2];
-  logic [1:0]         anti_first_delay;
+  logic signed [8:0]  causal_delay [3];
+  logic signed [15:0] fine_delay [3];
+  logic [2:0]         anti_first_delay;
 
   base_recursion #(.TABLE_DIR(TABLE_DIR)) u_anticausal (
     .clk             (clk),
@@ -231,13 +232,15 @@ module base_horizontal
   always_ff @(posedge clk) begin
     causal_delay[0] <= loaded_residual;
     causal_delay[1] <= causal_delay[0];
+    causal_delay[2] <= causal_delay[1];
     fine_delay[0]   <= loaded_fine;
     fine_delay[1]   <= fine_delay[0];
+    fine_delay[2]   <= fine_delay[1];
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) anti_first_delay <= '0;
-    else     anti_first_delay <= {anti_first_delay[0], loaded_first};
+    else     anti_first_delay <= {anti_first_delay[1:0], loaded_first};
 
   // Mean of the passes
   // (yc + ya + 1) >>> 1 with yc = z - 8 ec and ya = z - 8 ea is exactly
@@ -251,13 +254,13 @@ module base_horizontal
       mean_first <= 1'b0;
     end else begin
       mean_valid <= anti_valid;
-      mean_first <= anti_valid & anti_first_delay[1];
+      mean_first <= anti_valid & anti_first_delay[2];
     end
 
   always_ff @(posedge clk) begin
     logic signed [9:0] residual_sum;
-    residual_sum = 10'(causal_delay[1]) + 10'(anti_residual);
-    mean <= fine_delay[1] - (16'(residual_sum) <<< 2);
+    residual_sum = 10'(causal_delay[2]) + 10'(anti_residual);
+    mean <= fine_delay[2] - (16'(residual_sum) <<< 2);
   end
 
   // Pair sums

@@ -83,9 +83,16 @@ module base_recursion
     end
   end
 
-  always_ff @(posedge clk) residual_valid <= step_valid;
+  // Output, registered once more so the half select stays out of the next stage
+  logic loop_valid;
 
-  assign residual      = $signed(live ? gen_half[1].loop_residual : gen_half[0].loop_residual);
+  always_ff @(posedge clk) begin
+    loop_valid     <= step_valid;
+    residual_valid <= loop_valid;
+    residual       <= $signed(live ? gen_half[1].loop_residual : gen_half[0].loop_residual);
+  end
+
+
   assign side_residual = $signed(live ? gen_half[1].side_read : gen_half[0].side_read);
 
 endmodule

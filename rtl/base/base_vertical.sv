@@ -90,35 +90,36 @@ module base_vertical
     end
   end
 
-  // Block mean and the row above
-  // The word above is q - 8 ev, so rounding it like w gives w - ev exactly.
+  // Block mean, loop sample and the row above
+  // w = rnd(rnd(total, 3), 3) is (total + 36) >>> 6, so both come from the
+  // total in one stage. The word above is q - 8 ev, and rounding it like w
+  // gives w - ev exactly.
   log16_t q [3:5];
+  logh_t  w [3:5];
   logh_t  above_rounded;
 
   always_ff @(posedge clk) begin
     q[3]          <= 16'((total[2] + 19'sd4) >>> 3);
+    w[3]          <= logh_t'((total[2] + 19'sd36) >>> 6);
     above_rounded <= logh_t'((17'($signed(buffer_rdata)) + 17'sd4) >>> 3);
-    q[4]          <= q[3];
-    q[5]          <= q[4];
+    for (int k = 4; k <= 5; k++) begin
+      q[k] <= q[k-1];
+      w[k] <= w[k-1];
+    end
   end
 
-  // Loop sample, limit and residual of the row above
-  logh_t              w [4:5];
+  // Limit and residual of the row above
   logic signed [10:0] step;
   logic signed [8:0]  above_residual;
 
   always_ff @(posedge clk) begin
-    logh_t              sample;
     logic signed [13:0] difference;
-    sample     = logh_t'((17'(q[3]) + 17'sd4) >>> 3);
-    difference = 14'(sample) - 14'(above_w[3]);
+    difference = 14'(w[3]) - 14'(above_w[3]);
     if (tag[2].top)               step <= '0;
     else if (difference > LIMIT)  step <= 11'(LIMIT);
     else if (difference < -LIMIT) step <= 11'(-LIMIT);
     else                          step <= 11'(difference);
     above_residual <= tag[2].top ? 9'sd0 : 9'(above_w[3] - above_rounded);
-    w[4] <= sample;
-    w[5] <= w[4];
   end
 
   // Table read
