@@ -59,7 +59,7 @@ module base_layer
 
   // Frame control
   logic frame_start, pair_active, pair_ok, write_buffer, live;
-  logic frame_locked, frame_error, read_ok, read_error, rows_missing;
+  logic frame_locked, frame_error, read_ok, rows_missing;
   logic error_seen, writer_partner_reset, reader_partner_reset;
   logic frame_written, reader_fault, row_missing;
   logic [8:0] rows_written;
@@ -91,7 +91,6 @@ module base_layer
       frame_locked <= 1'b0;
       frame_error  <= 1'b0;
       read_ok      <= 1'b0;
-      read_error   <= 1'b0;
       rows_missing <= 1'b0;
     end else begin
       if (frame_start) begin
@@ -100,19 +99,17 @@ module base_layer
         read_ok      <= frame_written & frame_locked & !frame_error;
         frame_locked <= pair_ok;
         frame_error  <= 1'b0;
-        read_error   <= 1'b0;
         rows_missing <= 1'b0;
       end
 
-      if (error_seen || writer_partner_reset || reader_partner_reset) begin
-        frame_error <= 1'b1;
-        read_error  <= 1'b1;
-      end
+      // An SDRAM error or reset spoils both the layer being written and the
+      // one being read.
+      if (error_seen || writer_partner_reset || reader_partner_reset) frame_error <= 1'b1;
       if (pair_active && !pair_ok) frame_locked <= 1'b0;
       if (row_missing) rows_missing <= 1'b1;
     end
 
-  assign base_valid = read_ok & frame_locked & !read_error & !reader_fault & !rows_missing;
+  assign base_valid = read_ok & frame_locked & !frame_error & !reader_fault & !rows_missing;
 
   // Horizontal passes
   logic               column_valid, column_first;
