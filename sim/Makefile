@@ -58,18 +58,18 @@ fourstate: $(BUILD)/fourstate.vvp
 
 # Planted X
 # The bridge's turnaround state is given an unknown reset value in a copy of the
-# tree. The run must fail and must name a bridge strobe.
+# committed tree. The run must fail and must name a bridge strobe.
 PLANT      := $(BUILD)/planted
 PLANT_FILE := rtl/host/host_bridge.sv
-PLANT_FROM := mode          <= READ;
-PLANT_TO   := mode          <= mode_t'('x);
+PLANT_LINE := ^([[:space:]]*mode[[:space:]]*<=) READ;$$
+PLANT_TO   := \1 mode_t'('x);
 
 fourstate-planted:
 	rm -rf $(PLANT) && mkdir -p $(PLANT)/tree
-	cd $(ROOT) && git ls-files -z | xargs -0 cp --parents -t $(PLANT)/tree
-	test "$$(grep -cF '$(PLANT_FROM)' $(PLANT)/tree/$(PLANT_FILE))" = 1
-	sed -i "s/$(PLANT_FROM)/$(PLANT_TO)/" $(PLANT)/tree/$(PLANT_FILE)
-	grep -qF "$(PLANT_TO)" $(PLANT)/tree/$(PLANT_FILE)
+	cd $(ROOT) && git archive HEAD | tar -x -C $(PLANT)/tree
+	test "$$(grep -cE "$(PLANT_LINE)" $(PLANT)/tree/$(PLANT_FILE))" = 1
+	sed -i -E "s/$(PLANT_LINE)/$(PLANT_TO)/" $(PLANT)/tree/$(PLANT_FILE)
+	grep -qF "mode_t'('x);" $(PLANT)/tree/$(PLANT_FILE)
 	! $(MAKE) fourstate SRC=$(PLANT)/tree BUILD=$(PLANT)/build > $(PLANT)/make.log 2>&1
 	grep -E "^fourstate: FAIL usb_oe_n" $(PLANT)/build/fourstate.log
 	@echo "fourstate-planted: the planted X was caught"

@@ -37,4 +37,4 @@ The shared data buses are the only ports with an exception. Nothing drives them 
 
 ## Planted X
 
-`fourstate-planted` copies the tree, gives the bridge's turnaround state (`mode` in `rtl/host/host_bridge.sv`) an X reset value instead of `READ`, and runs the check on the copy. It passes only if the run fails and names `usb_oe_n`. The edit itself fails loudly if the reset line is no longer found exactly once.
+`fourstate-planted` copies the committed tree, gives the bridge's turnaround state (`mode` in `rtl/host/host_bridge.sv`) an X reset value instead of `READ`, and runs the check on the copy. It passes only if the run fails and names `usb_oe_n`. The edit itself fails loudly if the reset line is no longer found exactly once.
