@@ -284,6 +284,10 @@ Model, synthesis and flow
    * - coverage
      - the testbench covers 90% of the RTL's lines
      - planned
+   * - planted faults of tools/faults
+     - every fault drawn into a copy of the design, the constraints or the flow settings
+       is caught by the check its row names
+     - exists
    * - routed runs on four seeds
      - every clock meets setup and hold on the committed seed and on one of three
        others, the loop slack on its own line, every crossing within its bound, the
