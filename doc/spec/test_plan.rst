@@ -278,9 +278,10 @@ Model, synthesis and flow
    * - netlist smoke test
      - the reduced-raster smoke test passes on the synthesized netlist
      - planned
-   * - four-state run
-     - a short Icarus run shows no unknown value on any control output after reset
-     - planned
+   * - four-state run of sim/, with its planted-unknown run
+     - a short Icarus run shows no unknown value on any control output after reset,
+       and the planted run fails
+     - exists
    * - coverage
      - the testbench covers 90% of the RTL's lines
      - planned
