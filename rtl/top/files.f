@@ -20,6 +20,8 @@ rtl/color/stats.sv
 rtl/color/tone.sv
 rtl/color/gamut.sv
 rtl/base/base_request_crossing.sv
+rtl/base/base_carry_cell.sv
+rtl/base/base_loop_adder.sv
 rtl/base/base_recursion.sv
 rtl/base/base_horizontal.sv
 rtl/base/base_vertical.sv
