@@ -72,15 +72,15 @@ module fourstate_tb;
   );
 
   // Port checks
-  // Each port is known or it is not, bit by bit. The shared data buses may also
-  // float as a whole, because nothing on the board drives them between transfers,
-  // so only a partly driven or unknown bus counts against them.
+  // A port fails on any X or Z bit. The shared data buses may also float as a
+  // whole, because nothing on the board drives them between transfers, so only a
+  // partly driven or unknown bus counts against them.
   localparam int PORTS = 28;
 
   string   port_name [PORTS];
   time     first_bad [PORTS];
-  int      bad_samples [PORTS];
-  longint  samples;
+  int      bad_values [PORTS];
+  longint  judged;
 
   function automatic bit unknown(input logic [19:0] value);
     return $isunknown(value);
@@ -133,8 +133,8 @@ module fourstate_tb;
                   "sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n", "sdram_ba",
                   "sdram_a", "sdram_dqm", "usb_rd_n", "usb_wr_n", "usb_oe_n", "usb_siwu_n",
                   "usb_reset_n", "i2c_scl", "i2c_sda", "sdram_dq", "usb_data", "usb_be"};
-    for (int p = 0; p < PORTS; p++) bad_samples[p] = 0;
-    samples = 0;
+    for (int p = 0; p < PORTS; p++) bad_values[p] = 0;
+    judged = 0;
   end
 
   // Every port is judged once when checking starts and again at each change.
@@ -142,10 +142,10 @@ module fourstate_tb;
 
   task automatic judge(input int port);
     if (checking && port_unknown(port)) begin
-      if (bad_samples[port] == 0) first_bad[port] = $time;
-      bad_samples[port]++;
+      if (bad_values[port] == 0) first_bad[port] = $time;
+      bad_values[port]++;
     end
-    samples++;
+    judged++;
   endtask
 
   initial begin
@@ -201,11 +201,11 @@ module fourstate_tb;
 
     failures = 0;
     $display("fourstate: %0d port values judged from %0t to %0t, reset released at %0t",
-             samples, CHECK_FROM, RUN_END, RESET_LOW);
+             judged, CHECK_FROM, RUN_END, RESET_LOW);
     for (int p = 0; p < PORTS; p++)
-      if (bad_samples[p] != 0) begin
+      if (bad_values[p] != 0) begin
         $display("fourstate: FAIL %s unknown in %0d values, first at %0t", port_name[p],
-                 bad_samples[p], first_bad[p]);
+                 bad_values[p], first_bad[p]);
         failures++;
       end else begin
         $display("fourstate: ok   %s", port_name[p]);
