@@ -75,7 +75,8 @@ module itm_top
     .ref_clk(ref_clk_lrc), .vout_clk(vout_clk), .proc_clk(proc_clk), .locked(video_locked)
   );
 
-  pll_sdram sdram_pll (
+  // SDRAM command pads launch on a clock 11.25 degrees ahead of the controller clock
+  pll_sdram #(.SHIFT_STEPS(31)) sdram_pll (
     .ref_clk(ref_clk_urc), .sdram_clk(sdram_clk_int), .shift_clk(sdram_shift_clk),
     .locked(sdram_locked)
   );
