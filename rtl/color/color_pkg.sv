@@ -1,10 +1,11 @@
 // Latencies and shared helpers of the colour units
 package color_pkg;
 
-  // Unit latencies in processing clocks, input pair to output pair
-  localparam int LINEARIZE_LATENCY = 23;
+  // Unit latencies in processing clocks, input pair to output pair, and of const_mult
+  localparam int LINEARIZE_LATENCY = 30;
   localparam int TONE_LATENCY      = 20;
-  localparam int GAMUT_LATENCY     = 30;
+  localparam int GAMUT_LATENCY     = 39;
+  localparam int PRODUCT_LATENCY   = 3;
 
   // Canonical signed digit of c at bit position i (-1, 0 or +1)
   function automatic int csd_digit(input longint c, input int i);
@@ -24,12 +25,39 @@ package color_pkg;
     return int'(digit);
   endfunction
 
-  // Digit masks of c for shift-and-add products
-  function automatic logic [63:0] csd_mask(input longint c, input int sign);
-    logic [63:0] mask;
-    mask = '0;
-    for (int i = 0; i < 64; i++) mask[i] = (csd_digit(c, i) == sign);
-    return mask;
+  // Terms of a product by c, the positive digits first: shift of term k, or -1 past the last
+  function automatic int term_shift(input longint c, input int k);
+    int found;
+    found = 0;
+    for (int sign = 1; sign >= -1; sign -= 2)
+      for (int i = 63; i >= 0; i--)
+        if (csd_digit(c, i) == sign) begin
+          if (found == k) return i;
+          found++;
+        end
+    return -1;
+  endfunction
+
+  function automatic bit term_negative(input longint c, input int k);
+    int shift;
+    shift = term_shift(c, k);
+    return shift >= 0 && csd_digit(c, shift) < 0;
+  endfunction
+
+  // A group of terms first to first + count - 1, present and negative as a whole
+  function automatic bit group_present(input longint c, input int first, input int count);
+    bit present;
+    present = 1'b0;
+    for (int k = first; k < first + count; k++) present |= term_shift(c, k) >= 0;
+    return present;
+  endfunction
+
+  function automatic bit group_negative(input longint c, input int first, input int count);
+    bit negative;
+    negative = group_present(c, first, count);
+    for (int k = first; k < first + count; k++)
+      if (term_shift(c, k) >= 0 && !term_negative(c, k)) negative = 1'b0;
+    return negative;
   endfunction
 
 endpackage

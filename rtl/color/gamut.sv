@@ -125,13 +125,23 @@ module gamut
 
     logic signed [30:0] red_green, red_blue, green_red_product, green_blue, blue_red_product, blue_green_product;
 
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_RG))  u_rg (.x(green_red),  .p(red_green));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_RB))  u_rb (.x(blue_red),   .p(red_blue));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(-M_GR)) u_gr (.x(green_red),  .p(green_red_product));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_GB))  u_gb (.x(blue_green), .p(green_blue));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(-M_BR)) u_br (.x(blue_red),   .p(blue_red_product));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(-M_BG)) u_bg (.x(blue_green), .p(blue_green_product));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_RG)) u_rg (.clk, .x(green_red),  .p(red_green));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_RB)) u_rb (.clk, .x(blue_red),   .p(red_blue));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_GR)) u_gr (.clk, .x(green_red),  .p(green_red_product));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_GB)) u_gb (.clk, .x(blue_green), .p(green_blue));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_BR)) u_br (.clk, .x(blue_red),   .p(blue_red_product));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_BG)) u_bg (.clk, .x(blue_green), .p(blue_green_product));
 
+    logic [2:0][15:0] aligned_products;
+    logic [18:0]      peak_products;
+    logic [4:0]       exponent_products;
+
+    color_delay #(.WIDTH(48 + 19 + 5), .DEPTH(PRODUCT_LATENCY)) u_rows_wait (
+      .clk, .rst, .d({aligned_rows, peak_rows, exponent_rows}),
+      .q({aligned_products, peak_products, exponent_products}));
+
+    // The blue row holds the magnitude of its two negative products, and its rounding
+    // turns to A - ((n + 8191) >>> 14), which equals A + ((8192 - n) >>> 14).
     logic signed [30:0] row [3];
     logic [2:0][15:0]   aligned_sum;
     logic [18:0]        peak_row;
@@ -139,13 +149,13 @@ module gamut
     logic               zero_row;
 
     always_ff @(posedge clk) begin
-      row[0] <= red_green + red_blue + 31'sd8192;
-      row[1] <= green_red_product + green_blue + 31'sd8192;
-      row[2] <= blue_red_product + blue_green_product + 31'sd8192;
-      aligned_sum <= aligned_rows;
-      peak_row <= peak_rows;
-      exponent_row <= exponent_rows;
-      zero_row <= exponent_rows == 5'd0;
+      row[0] <= red_green + red_blue;
+      row[1] <= green_blue - green_red_product;
+      row[2] <= blue_red_product + blue_green_product;
+      aligned_sum <= aligned_products;
+      peak_row <= peak_products;
+      exponent_row <= exponent_products;
+      zero_row <= exponent_products == 5'd0;
     end
 
     logic [2:0][15:0] primary;
@@ -154,7 +164,9 @@ module gamut
     logic             zero_primary;
 
     always_ff @(posedge clk) begin
-      for (int r = 0; r < 3; r++) primary[r] <= 16'(17'(aligned_sum[r]) + 17'(row[r] >>> 14));
+      primary[0] <= 16'(17'(aligned_sum[0]) + 17'((row[0] + 31'sd8192) >>> 14));
+      primary[1] <= 16'(17'(aligned_sum[1]) + 17'((row[1] + 31'sd8192) >>> 14));
+      primary[2] <= 16'(17'(aligned_sum[2]) - 17'((row[2] + 31'sd8191) >>> 14));
       peak_primary <= peak_row;
       exponent_primary <= exponent_row;
       zero_primary <= zero_row;
@@ -188,8 +200,20 @@ module gamut
 
     logic signed [30:0] luma_red, luma_blue;
 
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_R)) u_lr (.x(red_luma),  .p(luma_red));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_B)) u_lb (.x(blue_luma), .p(luma_blue));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_R)) u_lr (.clk, .x(red_luma),  .p(luma_red));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_B)) u_lb (.clk, .x(blue_luma), .p(luma_blue));
+
+    logic [2:0][15:0] primary_products;
+    logic [15:0]      min_products, max_products;
+    logic [18:0]      peak_luma_products;
+    logic [4:0]       exponent_luma_products;
+    logic             zero_products;
+
+    color_delay #(.WIDTH(48 + 32 + 19 + 5 + 1), .DEPTH(PRODUCT_LATENCY)) u_luma_wait (
+      .clk, .rst,
+      .d({primary_extremes, component_min, component_max, peak_extremes, exponent_extremes, zero_extremes}),
+      .q({primary_products, min_products, max_products, peak_luma_products, exponent_luma_products,
+          zero_products}));
 
     logic signed [30:0] luma_row;
     logic [2:0][15:0]   primary_luma;
@@ -199,13 +223,13 @@ module gamut
     logic               zero_luma;
 
     always_ff @(posedge clk) begin
-      luma_row <= luma_red + luma_blue + 31'sd8192;
-      primary_luma <= primary_extremes;
-      min_luma <= component_min;
-      max_luma <= component_max;
-      peak_luma <= peak_extremes;
-      exponent_luma <= exponent_extremes;
-      zero_luma <= zero_extremes;
+      luma_row <= luma_red + luma_blue;
+      primary_luma <= primary_products;
+      min_luma <= min_products;
+      max_luma <= max_products;
+      peak_luma <= peak_luma_products;
+      exponent_luma <= exponent_luma_products;
+      zero_luma <= zero_products;
     end
 
     logic [15:0]      luminance;
@@ -216,7 +240,7 @@ module gamut
     logic             zero_limit;
 
     always_ff @(posedge clk) begin
-      luminance <= 16'(17'(primary_luma[1]) + 17'(luma_row >>> 14));
+      luminance <= 16'(17'(primary_luma[1]) + 17'((luma_row + 31'sd8192) >>> 14));
       primary_limit <= primary_luma;
       min_limit <= min_luma;
       max_limit <= max_luma;
@@ -536,21 +560,18 @@ module gamut
   for (genvar p = 0; p < 2; p++) begin : g_luma
     logic signed [36:0] term [3];
 
-    const_mult #(.IN_BITS(18), .OUT_BITS(37), .COEF(Y_R)) u_yr (.x(signed'({1'b0, signal[p][0]})), .p(term[0]));
-    const_mult #(.IN_BITS(18), .OUT_BITS(37), .COEF(Y_G)) u_yg (.x(signed'({1'b0, signal[p][1]})), .p(term[1]));
-    const_mult #(.IN_BITS(18), .OUT_BITS(37), .COEF(Y_B)) u_yb (.x(signed'({1'b0, signal[p][2]})), .p(term[2]));
+    const_mult #(.IN_BITS(18), .OUT_BITS(37), .COEF(Y_R)) u_yr (.clk, .x(signed'({1'b0, signal[p][0]})), .p(term[0]));
+    const_mult #(.IN_BITS(18), .OUT_BITS(37), .COEF(Y_G)) u_yg (.clk, .x(signed'({1'b0, signal[p][1]})), .p(term[1]));
+    const_mult #(.IN_BITS(18), .OUT_BITS(37), .COEF(Y_B)) u_yb (.clk, .x(signed'({1'b0, signal[p][2]})), .p(term[2]));
 
-    logic signed [36:0] product [3];
-    logic signed [36:0] part, last;
-
-    always_ff @(posedge clk) for (int c = 0; c < 3; c++) product[c] <= term[c];
+    logic signed [36:0] part, last, sum;
 
     always_ff @(posedge clk) begin
-      part <= product[0] + product[1] + 37'sd8388608;
-      last <= product[2];
+      part <= term[0] + term[1];
+      last <= term[2] + 37'sd8388608;
+      sum <= part + last;
+      sum_y[p] <= sum;
     end
-
-    always_ff @(posedge clk) sum_y[p] <= part + last;
   end
 
   logic signed [19:0] blue_red, blue_green, red_green, red_blue;
@@ -568,18 +589,21 @@ module gamut
 
   logic signed [38:0] chroma_term [4];
 
-  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CB_R)) u_cbr (.x(blue_red),   .p(chroma_term[0]));
-  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CB_G)) u_cbg (.x(blue_green), .p(chroma_term[1]));
-  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CR_G)) u_crg (.x(red_green),  .p(chroma_term[2]));
-  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CR_B)) u_crb (.x(red_blue),   .p(chroma_term[3]));
+  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CB_R)) u_cbr (.clk, .x(blue_red),   .p(chroma_term[0]));
+  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CB_G)) u_cbg (.clk, .x(blue_green), .p(chroma_term[1]));
+  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CR_G)) u_crg (.clk, .x(red_green),  .p(chroma_term[2]));
+  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CR_B)) u_crb (.clk, .x(red_blue),   .p(chroma_term[3]));
 
-  logic signed [38:0] chroma_product [4];
-
-  always_ff @(posedge clk) for (int t = 0; t < 4; t++) chroma_product[t] <= chroma_term[t];
+  logic signed [38:0] chroma_b, chroma_r;
 
   always_ff @(posedge clk) begin
-    sum_b <= 37'(chroma_product[0] + chroma_product[1] + 39'sd16777216);
-    sum_r <= 37'(chroma_product[2] + chroma_product[3] + 39'sd16777216);
+    chroma_b <= chroma_term[0] + chroma_term[1];
+    chroma_r <= chroma_term[2] + chroma_term[3];
+  end
+
+  always_ff @(posedge clk) begin
+    sum_b <= 37'(chroma_b + 39'sd16777216);
+    sum_r <= 37'(chroma_r + 39'sd16777216);
   end
 
   // Codes

@@ -48,28 +48,32 @@ module linearize
 
     // Coefficient products
     logic signed [24:0] product_rv, product_gu, product_gv, product_bu;
-    logic signed [24:0] term_y, term_rv, term_gu, term_gv, term_bu;
+    logic signed [24:0] term_y;
 
-    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF(K_RV)) u_krv (.x(red),  .p(product_rv));
-    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF(K_GU)) u_kgu (.x(blue), .p(product_gu));
-    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF(K_GV)) u_kgv (.x(red),  .p(product_gv));
-    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF(K_BU)) u_kbu (.x(blue), .p(product_bu));
+    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF(K_RV)) u_krv (.clk, .x(red),  .p(product_rv));
+    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF(K_GU)) u_kgu (.clk, .x(blue), .p(product_gu));
+    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF(K_GV)) u_kgv (.clk, .x(red),  .p(product_gv));
+    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF(K_BU)) u_kbu (.clk, .x(blue), .p(product_bu));
+
+    color_delay #(.WIDTH(25), .DEPTH(PRODUCT_LATENCY)) u_luma_wait (
+      .clk, .rst, .d(25'(luma) <<< 12), .q(term_y));
+
+    // Matrix sums, two operands a stage
+    logic signed [24:0] partial_r, partial_g, partial_b, product_gv_late;
 
     always_ff @(posedge clk) begin
-      term_y  <= 25'(luma) <<< 12;
-      term_rv <= product_rv;
-      term_gu <= product_gu;
-      term_gv <= product_gv;
-      term_bu <= product_bu;
+      partial_r <= term_y + product_rv;
+      partial_g <= term_y - product_gu;
+      partial_b <= term_y + product_bu;
+      product_gv_late <= product_gv;
     end
 
-    // Matrix sums
     logic signed [24:0] sum_r, sum_g, sum_b;
 
     always_ff @(posedge clk) begin
-      sum_r <= term_y + term_rv;
-      sum_g <= term_y - term_gu - term_gv;
-      sum_b <= term_y + term_bu;
+      sum_r <= partial_r;
+      sum_g <= partial_g - product_gv_late;
+      sum_b <= partial_b;
     end
 
     // Table position, index in the upper ten bits and a 4-bit fraction
@@ -164,6 +168,7 @@ module linearize
     end
 
     logic [2:0][19:0] part_low, part_high;
+    logic [2:0][18:0] low_part;
     logic [2:0][4:0]  exponent_part;
 
     always_ff @(posedge clk) begin
@@ -172,18 +177,29 @@ module linearize
         logic [19:0] step;
         weight = fraction_rise[c];
         step = 20'(rise[c]);
-        part_low[c] <= 20'(low_scaled[c]) + (weight[0] ? step : 20'd0) + (weight[1] ? step << 1 : 20'd0);
+        part_low[c] <= (weight[0] ? step : 20'd0) + (weight[1] ? step << 1 : 20'd0);
         part_high[c] <= (weight[2] ? step << 2 : 20'd0) + (weight[3] ? step << 3 : 20'd0);
       end
+      low_part <= low_scaled;
       exponent_part <= exponent_rise;
+    end
+
+    logic [2:0][19:0] steps;
+    logic [2:0][18:0] low_steps;
+    logic [2:0][4:0]  exponent_steps;
+
+    always_ff @(posedge clk) begin
+      for (int c = 0; c < 3; c++) steps[c] <= part_low[c] + part_high[c];
+      low_steps <= low_part;
+      exponent_steps <= exponent_part;
     end
 
     logic [2:0][19:0] mixed;
     logic [2:0][4:0]  exponent_mixed;
 
     always_ff @(posedge clk) begin
-      for (int c = 0; c < 3; c++) mixed[c] <= part_low[c] + part_high[c];
-      exponent_mixed <= exponent_part;
+      for (int c = 0; c < 3; c++) mixed[c] <= 20'(low_steps[c]) + steps[c];
+      exponent_mixed <= exponent_steps;
     end
 
     // Leading one. A nonzero mix lies in [2**14, 2**19) with those neighbours, so only
@@ -285,9 +301,14 @@ module linearize
     end
 
     logic signed [30:0] weighted_red, weighted_blue;
+    logic [29:0]        green_product;
+    logic [4:0]         exponent_product;
 
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(W_R)) u_wr (.x(red_green),  .p(weighted_red));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(W_B)) u_wb (.x(blue_green), .p(weighted_blue));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(W_R)) u_wr (.clk, .x(red_green),  .p(weighted_red));
+    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(W_B)) u_wb (.clk, .x(blue_green), .p(weighted_blue));
+
+    color_delay #(.WIDTH(35), .DEPTH(PRODUCT_LATENCY)) u_green_wait (
+      .clk, .rst, .d({green_scaled, exponent_difference}), .q({green_product, exponent_product}));
 
     logic signed [30:0] part;
     logic [29:0]        green_part, weighted;
@@ -295,8 +316,8 @@ module linearize
 
     always_ff @(posedge clk) begin
       part <= weighted_red + weighted_blue;
-      green_part <= green_scaled;
-      exponent_weighted <= exponent_difference;
+      green_part <= green_product;
+      exponent_weighted <= exponent_product;
     end
 
     always_ff @(posedge clk) begin
@@ -373,7 +394,7 @@ module linearize
   // Bus out, with the linear RGB delayed to match the luminance path
   logic [1:0][2:0][14:0] rgb_aligned;
 
-  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_LATENCY - 13)) u_rgb_delay (
+  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_LATENCY - 17)) u_rgb_delay (
     .clk, .rst, .d(rgb_linear), .q(rgb_aligned)
   );
 
