@@ -41,6 +41,7 @@ module tone
 
   // Frame registers
   logic signed [15:0] knee, peak, target;
+  logic signed [16:0] knee_offset;
   logic [9:0]         gain;
 
   // Live half, kept through a processing reset as the channel registers keep theirs
@@ -49,6 +50,7 @@ module tone
   always_ff @(posedge clk) begin
     if (bus_in.r.frame) begin
       knee   <= params.valid ? signed'(params.knee) : signed'(knee_default);
+      knee_offset <= 17'sd8192 - 17'(params.valid ? signed'(params.knee) : signed'(knee_default));
       peak   <= params.valid ? signed'(params.peak) : 16'sd0;
       target <= signed'(target_peak);
       gain   <= local_contrast ? contrast_gain : 10'd256;
@@ -125,7 +127,7 @@ module tone
 
     always_ff @(posedge clk) begin
       logic signed [17:0] u;
-      u = 18'(level) - 18'(knee) + 18'sd8192;
+      u = 18'(level) + 18'(knee_offset);
       if (u < 0) u = '0;
       if (u > 18'sd16368) u = 18'sd16368;
       index <= u[13:4];
@@ -192,13 +194,13 @@ module tone
     logic signed [15:0] entry_sum;
 
     always_ff @(posedge clk) begin
-      step <= step_low + step_high + 21'sd8;
+      step <= step_low + step_high;
       entry_sum <= entry_step;
     end
 
     logic signed [17:0] curve_value;
 
-    always_ff @(posedge clk) curve_value <= 18'(entry_sum) + 18'(step >>> 4);
+    always_ff @(posedge clk) curve_value <= 18'(entry_sum) + 18'((step + 21'sd8) >>> 4);
 
     // Wait for the slope
     logic signed [17:0] curve_wait;
@@ -224,11 +226,27 @@ module tone
       luma_product   <= luma_wait;
     end
 
+    // Output level less the pixel's own, one two-operand add a stage
+    logic signed [19:0] boost_rounded, detail_rounded;
+    logic signed [15:0] level_rounded, luma_rounded;
+
     always_ff @(posedge clk) begin
-      logic signed [20:0] out_level, difference;
-      out_level = 21'(level_product) + 21'((boost_product + 30'sd512) >>> 10)
-                + 21'((detail_product + 28'sd128) >>> 8);
-      difference = out_level - 21'(luma_product);
+      boost_rounded  <= 20'((boost_product + 30'sd512) >>> 10);
+      detail_rounded <= 20'((detail_product + 28'sd128) >>> 8);
+      level_rounded  <= level_product;
+      luma_rounded   <= luma_product;
+    end
+
+    logic signed [20:0] boosted, detail_less_luma;
+
+    always_ff @(posedge clk) begin
+      boosted <= 21'(level_rounded) + 21'(boost_rounded);
+      detail_less_luma <= 21'(detail_rounded) - 21'(luma_rounded);
+    end
+
+    always_ff @(posedge clk) begin
+      logic signed [20:0] difference;
+      difference = boosted + detail_less_luma;
       if (difference < -21'sd32768)     gain_log[p] <= 16'h8000;
       else if (difference > 21'sd32767) gain_log[p] <= 16'h7FFF;
       else                              gain_log[p] <= difference[15:0];
@@ -261,7 +279,7 @@ module tone
   // Linear RGB brought level with the gain
   logic [1:0][2:0][14:0] rgb_wait;
 
-  color_delay #(.WIDTH(90), .DEPTH(WAIT_STAGE + 4)) u_rgb_wait (
+  color_delay #(.WIDTH(90), .DEPTH(WAIT_STAGE + 6)) u_rgb_wait (
     .clk, .rst, .d(bus_in.rgb), .q(rgb_wait));
 
   // Mantissa products, then normalize, round and saturate
