@@ -12,7 +12,7 @@ SOURCES := $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/cdc_sync.sv \
 VERILATOR_FLAGS := --cc --exe --build -j 2 -O2 -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
   -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model"
 
-.PHONY: all run check-fails equiv equiv-fails four-state ooc
+.PHONY: all run check-fails equiv equiv-fails four-state coverage ooc
 
 all: equiv equiv-fails run check-fails four-state
 
@@ -41,6 +41,13 @@ equiv-fails:
 	grep -q "16'h596A" $(BUILD_DIR)/equiv_bad/base_loop_adder.sv
 	sed "s#\.\./base_loop_adder.sv#$(BUILD_DIR)/equiv_bad/base_loop_adder.sv#" equiv.ys > $(BUILD_DIR)/equiv_bad/equiv.ys
 	! yosys -q $(BUILD_DIR)/equiv_bad/equiv.ys > $(BUILD_DIR)/equiv_bad/yosys.log 2>&1
+
+# Line coverage of the unit over every case
+coverage: $(MODEL_BUILD)/libitm_model.a
+	verilator $(VERILATOR_FLAGS) --coverage-line -GTABLE_DIR='"$(TABLE_DIR)"' --top-module base_layer_wrap \
+	  -Mdir $(BUILD_DIR)/coverage $(SOURCES) tb_base.cpp $(MODEL_BUILD)/libitm_model.a
+	cd $(BUILD_DIR)/coverage && ./Vbase_layer_wrap
+	verilator_coverage --annotate-min 1 --annotate $(BUILD_DIR)/coverage/annotated $(BUILD_DIR)/coverage/coverage.dat
 
 # Icarus run with no unknown control output after reset
 four-state:

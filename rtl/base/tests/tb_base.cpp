@@ -14,6 +14,9 @@
 #include "Vbase_layer_wrap.h"
 #include "itm_model.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 namespace {
 
@@ -695,5 +698,8 @@ int main(int argc, char** argv) {
     return 1;
   }
   std::printf("%d of %d cases failed\n", failed_cases, ran);
+#if VM_COVERAGE
+  Verilated::threadContextp()->coveragep()->write("coverage.dat");
+#endif
   return failed_cases == 0 ? 0 : 1;
 }

@@ -167,14 +167,19 @@ every frame.
 ## Unit testbench
 
 `make -C rtl/base/tests` proves the loop adder, builds the testbench with Verilator
-against the model library and runs every case. Two further targets pass only when
-their check fails on a planted fault: a loop adder with its select inputs swapped, and
-a model table moved by one code.
+against the model library, runs every case and runs the unit in Icarus. Two further
+steps pass only when their check fails on a planted fault: a loop adder with its
+select inputs swapped, and a model table moved by one code.
+
 A behavioural SDRAM port responder serves both ports with random waits, one transfer
 at a time, and keeps the two buffers in memory. Every stored word is compared with
 `itm::base_layer`, and every output pixel with `base_ok` high with `itm::base_upsample`
 of the previous frame's words. The flag is checked on every pixel, and the rest of
-the bus on every clock.
+the bus on every clock. `make -C rtl/base/tests coverage` reports line coverage over
+all cases, and at the time of writing every line of the unit is reached. The Icarus
+run (`tb_base_x.sv`) drives three frames after reset with its own small responder and
+fails on any unknown port request, row, word count, flag or base value. It caught the
+unreset SDRAM-side payload, which now resets with the SDRAM domain.
 
 | Case | Raster | What it covers |
 |---|---|---|
