@@ -4,10 +4,8 @@ BUILD_DIR ?= $(ROOT)/build/base/tests
 MODEL_BUILD := $(BUILD_DIR)/model
 TABLE_DIR := $(ROOT)/rtl/tables
 
-SOURCES := $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/cdc_sync.sv \
-  $(addprefix $(ROOT)/rtl/base/,base_pkg.sv base_request_crossing.sv base_loop_adder.sv base_recursion.sv \
-    base_horizontal.sv base_vertical.sv base_writer.sv base_reader.sv base_upsample.sv base_layer.sv) \
-  base_layer_wrap.sv
+UNIT_FILES := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/base/files.f))
+SOURCES := $(UNIT_FILES) base_layer_wrap.sv
 
 VERILATOR_FLAGS := --cc --exe --build -j 2 -O2 -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
   -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model"
@@ -29,6 +27,7 @@ run: $(BUILD_DIR)/sim/Vbase_layer_wrap
 # Passes only when the testbench catches a model table moved by one code
 check-fails: $(BUILD_DIR)/sim/Vbase_layer_wrap
 	! $(BUILD_DIR)/sim/Vbase_layer_wrap texture_offset_clock --corrupt-model-table
+	@echo "check-fails: the testbench caught the planted table fault"
 
 # Carry-cell loop adder proved equal to its behavioural form
 equiv:
@@ -41,6 +40,7 @@ equiv-fails:
 	grep -q "16'h596A" $(BUILD_DIR)/equiv_bad/base_loop_adder.sv
 	sed "s#\.\./base_loop_adder.sv#$(BUILD_DIR)/equiv_bad/base_loop_adder.sv#" equiv.ys > $(BUILD_DIR)/equiv_bad/equiv.ys
 	! yosys -q $(BUILD_DIR)/equiv_bad/equiv.ys > $(BUILD_DIR)/equiv_bad/yosys.log 2>&1
+	@echo "equiv-fails: the proof caught the planted select swap"
 
 # Line coverage of the unit over every case
 coverage: $(MODEL_BUILD)/libitm_model.a
@@ -53,7 +53,7 @@ coverage: $(MODEL_BUILD)/libitm_model.a
 four-state:
 	mkdir -p $(BUILD_DIR)/icarus
 	cd $(ROOT) && iverilog -g2012 -o $(BUILD_DIR)/icarus/tb_base_x.vvp -s tb_base_x \
-	  $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/base/files.f)) $(CURDIR)/tb_base_x.sv
+	  $(UNIT_FILES) $(CURDIR)/tb_base_x.sv
 	cd $(ROOT) && vvp -n $(BUILD_DIR)/icarus/tb_base_x.vvp
 
 # Out-of-context place and route of the unit with the loop on its own line, run outside CI
