@@ -79,6 +79,12 @@ module base_horizontal
     if (rst) table_pending <= 1'b0;
     else     table_pending <= range_wr | (table_pending & side_read);
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (range_wr && table_pending && side_read)
+      $error("range table write lost: writes must be at least two clocks apart");
+`endif
+
   always_ff @(posedge clk)
     if (range_wr) begin
       pending_half    <= ~range_live;
