@@ -10,7 +10,7 @@ SOURCES := $(UNIT_FILES) base_layer_wrap.sv
 VERILATOR_FLAGS := --cc --exe --build -j 2 -O2 -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
   -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model"
 
-.PHONY: all run check-fails equiv equiv-fails four-state coverage ooc
+.PHONY: all run full check-fails equiv equiv-fails four-state coverage ooc
 
 all: equiv equiv-fails run check-fails four-state
 
@@ -23,6 +23,10 @@ $(BUILD_DIR)/sim/Vbase_layer_wrap: $(SOURCES) tb_base.cpp $(MODEL_BUILD)/libitm_
 
 run: $(BUILD_DIR)/sim/Vbase_layer_wrap
 	$(BUILD_DIR)/sim/Vbase_layer_wrap $(CASE)
+
+# Three full-size frames with port waits up to 26 us, run outside CI
+full: $(BUILD_DIR)/sim/Vbase_layer_wrap
+	$(BUILD_DIR)/sim/Vbase_layer_wrap full_size
 
 # Passes only when the testbench catches a model table moved by one code
 check-fails: $(BUILD_DIR)/sim/Vbase_layer_wrap

@@ -131,8 +131,8 @@ std::vector<int32_t> make_texture(const Raster& raster, int seed) {
 
 class Bench {
  public:
-  Bench(const Raster& raster, const itm::Tables& tables, uint32_t seed, int sdram_period)
-      : raster_(raster), tables_(tables), random_(seed), sdram_period_(sdram_period) {
+  Bench(const Raster& raster, const itm::Tables& tables, uint32_t seed, int sdram_period, int max_wait)
+      : raster_(raster), tables_(tables), random_(seed), sdram_period_(sdram_period), max_wait_(max_wait) {
     top_ = std::make_unique<Vbase_layer_wrap>();
     top_->h_active = raster.h_active;
     top_->v_active = raster.v_active;
@@ -459,7 +459,7 @@ class Bench {
             extra = next.reader_wait;
             reader_wait_frame_ = frame;
           }
-          eligible_[q] = sdram_clock_ + (extra >= 0 ? extra : long(random_() % 40));
+          eligible_[q] = sdram_clock_ + (extra >= 0 ? extra : long(random_() % uint32_t(max_wait_)));
         }
         bool ready[2] = {wanted[0] && eligible_[0] <= sdram_clock_, wanted[1] && eligible_[1] <= sdram_clock_};
         if (!ready[0] && !ready[1]) break;
@@ -525,6 +525,7 @@ class Bench {
   const itm::Tables& tables_;
   std::mt19937 random_;
   long sdram_period_;
+  int max_wait_;
   std::unique_ptr<Vbase_layer_wrap> top_;
   itm::Geometry geometry_;
 
@@ -568,6 +569,7 @@ struct Case {
   const char* name;
   Raster raster;
   int sdram_period;
+  int max_wait;
   std::vector<std::vector<int32_t>> images;
   std::vector<FrameEvents> events;
   std::vector<bool> expect_ok;
@@ -595,21 +597,21 @@ int main(int argc, char** argv) {
   const Raster full_width{1920, 8, 140, 4};
 
   {
-    Case c{"r1_steps", wide, 7482, {}, {}, {}};
+    Case c{"r1_steps", wide, 7482, 40, {}, {}, {}};
     for (int f = 0; f < 4; ++f) c.images.push_back(make_steps(wide, f));
     c.events.assign(4, FrameEvents{});
     c.expect_ok = {false, true, true, true};
     cases.push_back(c);
   }
   {
-    Case c{"r2_ramps", wide, 7482, {}, {}, {}};
+    Case c{"r2_ramps", wide, 7482, 40, {}, {}, {}};
     for (int f = 0; f < 4; ++f) c.images.push_back(make_ramps(wide, f));
     c.events.assign(4, FrameEvents{});
     c.expect_ok = {false, true, true, true};
     cases.push_back(c);
   }
   {
-    Case c{"texture_offset_clock", narrow, 7001, {}, {}, {}};
+    Case c{"texture_offset_clock", narrow, 7001, 40, {}, {}, {}};
     for (int f = 0; f < 6; ++f) c.images.push_back(make_texture(narrow, f));
     c.events.assign(6, FrameEvents{});
     c.expect_ok = {false, true, true, true, true, true};
@@ -618,14 +620,14 @@ int main(int argc, char** argv) {
   {
     // Three pairs of horizontal blanking, the least the unit takes
     const Raster tight{64, 16, 3, 4};
-    Case c{"short_blanking", tight, 7482, {}, {}, {}};
+    Case c{"short_blanking", tight, 7482, 40, {}, {}, {}};
     for (int f = 0; f < 4; ++f) c.images.push_back(make_texture(tight, f + 60));
     c.events.assign(4, FrameEvents{});
     c.expect_ok = {false, true, true, true};
     cases.push_back(c);
   }
   {
-    Case c{"full_width", full_width, 7482, {}, {}, {}};
+    Case c{"full_width", full_width, 7482, 40, {}, {}, {}};
     for (int f = 0; f < 3; ++f) c.images.push_back(make_texture(full_width, f + 9));
     c.events.assign(3, FrameEvents{});
     c.expect_ok = {false, true, true};
@@ -635,7 +637,7 @@ int main(int argc, char** argv) {
   {
     // Upload into the idle half during frame 1, swap before frame 2, and
     // swap back before frame 4 after a second upload.
-    Case c{"table_swap", medium, 7482, {}, {}, {}};
+    Case c{"table_swap", medium, 7482, 40, {}, {}, {}};
     for (int f = 0; f < 6; ++f) c.images.push_back(make_texture(medium, f + 20));
     c.events.assign(6, FrameEvents{});
     c.events[1].upload = true;
@@ -647,7 +649,7 @@ int main(int argc, char** argv) {
   }
   {
     // Loss in frame 1, an SDRAM error in frame 3, a late writer in frame 5
-    Case c{"loss_and_errors", narrow, 7482, {}, {}, {}};
+    Case c{"loss_and_errors", narrow, 7482, 40, {}, {}, {}};
     for (int f = 0; f < 9; ++f) c.images.push_back(make_texture(narrow, f + 30));
     c.events.assign(9, FrameEvents{});
     c.events[1].locked = false;
@@ -658,7 +660,7 @@ int main(int argc, char** argv) {
   }
   {
     // A late reader misses rows 0 and 1 of frame 2
-    Case c{"late_reader", narrow, 7482, {}, {}, {}};
+    Case c{"late_reader", narrow, 7482, 40, {}, {}, {}};
     for (int f = 0; f < 5; ++f) c.images.push_back(make_texture(narrow, f + 40));
     c.events.assign(5, FrameEvents{});
     c.events[2].reader_wait = 900;
@@ -668,7 +670,7 @@ int main(int argc, char** argv) {
   {
     // Processing reset in mid-frame 2 with a table load from the first clock
     // after it, and an SDRAM reset in mid-frame 5 during traffic
-    Case c{"resets", medium, 7482, {}, {}, {}};
+    Case c{"resets", medium, 7482, 40, {}, {}, {}};
     for (int f = 0; f < 9; ++f) c.images.push_back(make_texture(medium, f + 50));
     c.events.assign(9, FrameEvents{});
     c.events[2].proc_reset_line = 7;
@@ -679,11 +681,21 @@ int main(int argc, char** argv) {
     cases.push_back(c);
   }
 
+  {
+    // Full size with waits up to 26 us, run only when named
+    const Raster full{1920, 1080, 140, 45};
+    Case c{"full_size", full, 7482, 3475, {}, {}, {}};
+    for (int f = 0; f < 3; ++f) c.images.push_back(make_texture(full, f + 70));
+    c.events.assign(3, FrameEvents{});
+    c.expect_ok = {false, true, true};
+    cases.push_back(c);
+  }
+
   int failed_cases = 0;
   int ran = 0;
   for (const Case& c : cases) {
-    if (only && std::strcmp(only, c.name) != 0) continue;
-    Bench bench(c.raster, tables, 12345u + uint32_t(ran), c.sdram_period);
+    if (only ? std::strcmp(only, c.name) != 0 : std::strcmp(c.name, "full_size") == 0) continue;
+    Bench bench(c.raster, tables, 12345u + uint32_t(ran), c.sdram_period, c.max_wait);
     bench.run(c.images, c.events, c.expect_ok);
     int wanted = 0;
     for (size_t f = 1; f < c.expect_ok.size(); ++f) wanted += c.expect_ok[f] ? 1 : 0;

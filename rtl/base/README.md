@@ -171,8 +171,8 @@ against the model library, runs every case and runs the unit in Icarus. Two furt
 steps pass only when their check fails on a planted fault: a loop adder with its
 select inputs swapped, and a model table moved by one code.
 
-A behavioural SDRAM port responder serves both ports with random waits, one transfer
-at a time, and keeps the two buffers in memory. Every stored word is compared with
+A behavioural SDRAM port responder serves both ports with random waits (up to 40
+SDRAM clocks on the reduced rasters), one transfer at a time, and keeps the two buffers in memory. Every stored word is compared with
 `itm::base_layer`, and every output pixel with `base_ok` high with `itm::base_upsample`
 of the previous frame's words. The flag is checked on every pixel, and the rest of
 the bus on every clock. `make -C rtl/base/tests coverage` reports line coverage over
@@ -191,3 +191,4 @@ unreset SDRAM-side payload, which now resets with the SDRAM domain.
 | loss_and_errors | 64 x 16 | Loss of lock, `port_error` in mid-frame, a writer past its deadline |
 | late_reader | 64 x 16 | Row 0 of a frame arriving after the first active line |
 | resets | 256 x 16 | Processing reset in mid-frame with a table load from the first clock after it, SDRAM reset during a transfer |
+| full_size | 1920 x 1080 | Three full frames with random port waits up to 26 us, run by `make -C rtl/base/tests full` outside CI |
