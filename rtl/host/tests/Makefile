@@ -20,13 +20,16 @@ PLANT_ready   := reg_cdc.sv|s/if (!request_seen) target_ready/if (request_seen |
 PLANT_owner   := host_link.sv|s/assign register_blocked = curve_active/assign register_blocked = !curve_active \&\& curve_active/
 PLANT_discard := proc_regs.sv|s/if (link_reset) begin/if (link_reset \&\& !link_reset) begin/
 PLANTS := ready owner discard
+
+# The four-state bench must see a target ready flop that has lost its reset
+UNRESET := s/      target_ready <= 1'b0;//
 BENCH_ready   := reg_cdc
 BENCH_owner   := host_link
 BENCH_discard := host_link
 
 .PHONY: test lint planted clean
-test: $(OUT)/reg_cdc.pass $(OUT)/host_link.pass
-planted: $(PLANTS:%=$(OUT)/planted_%.pass)
+test: $(OUT)/reg_cdc.pass $(OUT)/host_link.pass $(OUT)/reg_cdc_icarus.pass
+planted: $(PLANTS:%=$(OUT)/planted_%.pass) $(OUT)/planted_unreset.pass
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM $(COMMON) $(HOST)/reg_cdc.sv $(LINK) --top-module host_link
@@ -54,6 +57,17 @@ $(OUT)/reg_cdc.pass: $(OUT)/reg_cdc/Vtb_reg_cdc
 	$(call judge,$<,$(OUT)/reg_cdc.log)
 	@touch $@
 
+# The crossing bench again in Icarus, four-state, so that an unknown after reset shows
+$(OUT)/reg_cdc_icarus.vvp: $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/cdc_sync.sv \
+                           $(ROOT)/rtl/clock/reset_sync.sv $(HOST)/reg_cdc.sv target_model.sv tb_reg_cdc.sv
+	@mkdir -p $(OUT)
+	iverilog -g2012 -o $@ -s tb_reg_cdc $^ > $(OUT)/reg_cdc_icarus.build.log 2>&1 || (cat $(OUT)/reg_cdc_icarus.build.log; exit 1)
+
+$(OUT)/reg_cdc_icarus.pass: $(OUT)/reg_cdc_icarus.vvp
+	@rm -f $@
+	$(call judge,vvp -n $<,$(OUT)/reg_cdc_icarus.log)
+	@touch $@
+
 $(OUT)/host_link.pass: $(OUT)/host_link/Vtb_host_link
 	@rm -f $@
 	$(call judge,$<,$(OUT)/host_link.log)
@@ -75,6 +89,21 @@ $(OUT)/planted_%.pass: $(COMMON) $(HOST)/reg_cdc.sv $(LINK) target_model.sv tb_r
 	if [ -z "$$line" ] || echo "$$line" | grep -q ', 0 failed$$'; then \
 	  echo "FAIL planted $* was not caught: $$line"; exit 1; fi; \
 	echo "PASS planted $* caught: $$line"
+	@touch $@
+
+$(OUT)/planted_unreset.pass: $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/cdc_sync.sv \
+                              $(ROOT)/rtl/clock/reset_sync.sv $(HOST)/reg_cdc.sv target_model.sv tb_reg_cdc.sv
+	@rm -f $@; mkdir -p $(OUT)/planted_unreset
+	@sed "$(UNRESET)" $(HOST)/reg_cdc.sv > $(OUT)/planted_unreset/reg_cdc.sv; \
+	if cmp -s $(HOST)/reg_cdc.sv $(OUT)/planted_unreset/reg_cdc.sv; then echo "planted unreset did not apply"; exit 1; fi; \
+	iverilog -g2012 -o $(OUT)/planted_unreset/tb.vvp -s tb_reg_cdc $(ROOT)/rtl/common/itm_pkg.sv \
+	  $(ROOT)/rtl/clock/cdc_sync.sv $(ROOT)/rtl/clock/reset_sync.sv $(OUT)/planted_unreset/reg_cdc.sv \
+	  target_model.sv tb_reg_cdc.sv > $(OUT)/planted_unreset/build.log 2>&1 || (cat $(OUT)/planted_unreset/build.log; exit 1); \
+	timeout 600 vvp -n $(OUT)/planted_unreset/tb.vvp > $(OUT)/planted_unreset/run.log 2>&1; \
+	line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(OUT)/planted_unreset/run.log | tail -n 1); \
+	if [ -z "$$line" ] || echo "$$line" | grep -q ', 0 failed$$' || ! grep -q 'unknown target-side' $(OUT)/planted_unreset/run.log; then \
+	  echo "FAIL planted unreset was not caught: $$line"; exit 1; fi; \
+	echo "PASS planted unreset caught: $$line"
 	@touch $@
 
 clean:

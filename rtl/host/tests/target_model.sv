@@ -19,7 +19,10 @@ module target_model
   logic [31:0]      stored;
   logic             busy;
 
-  int writes [int];
+  // Writes seen, by the low bits of their data, which the crossing bench uses as an id
+  int writes [4096];
+
+  initial for (int i = 0; i < 4096; i++) writes[i] = 0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -36,7 +39,7 @@ module target_model
         busy <= 1'b1;
         if (rq_write) begin
           stored <= rq_wdata;
-          writes[int'(rq_wdata)] = writes.exists(int'(rq_wdata)) ? writes[int'(rq_wdata)] + 1 : 1;
+          writes[rq_wdata[11:0]] = writes[rq_wdata[11:0]] + 1;
         end
       end
       if (delay[DELAY-1]) begin

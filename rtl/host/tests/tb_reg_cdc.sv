@@ -87,9 +87,8 @@ module tb_reg_cdc;
         done_count++;
         stored_known = !target_reset_seen;
         stored_value = id;
-        if (!u_target.writes.exists(id) || u_target.writes[id] != 1)
-          fail($sformatf("write %0d answered done but acted %0d times", id,
-                         u_target.writes.exists(id) ? u_target.writes[id] : 0));
+        if (u_target.writes[id] != 1)
+          fail($sformatf("write %0d answered done but acted %0d times", id, u_target.writes[id]));
       end
       RB_UNKNOWN:   begin unknown_count++; stored_known = 0; end
       RB_NOT_READY: begin not_ready_count++; not_ready_ids.push_back(id); end
@@ -106,6 +105,20 @@ module tb_reg_cdc;
         && rs_rdata != (stored_value ^ 32'h00100))
       fail($sformatf("read returned %h, expected %h", rs_rdata, stored_value ^ 32'h00100));
   endtask
+
+  // Control outputs are never unknown outside reset, which the four-state run checks.
+  // An unknown bit makes the reduction unknown, and Icarus 13 gets $isunknown of a
+  // concatenation wrong.
+  always @(posedge clk)
+    if (!rst && (^{rs_valid, ready, link_reset}) === 1'bx)
+      fail("unknown host-side control output");
+
+  always @(posedge target_clk)
+    if (!target_rst && (^{t_rq_valid, link_reset}) === 1'bx)
+      fail("unknown target-side control output");
+
+  always @(posedge clk)
+    if (rs_valid && (^rs_status) === 1'bx) fail("unknown outcome");
 
   // Stimulus
   initial begin
@@ -182,9 +195,9 @@ module tb_reg_cdc;
 
     // Nothing answered "target in reset" may ever act
     foreach (not_ready_ids[k])
-      if (u_target.writes.exists(not_ready_ids[k]))
+      if (u_target.writes[not_ready_ids[k]] != 0)
         fail($sformatf("write %0d answered target in reset but acted", not_ready_ids[k]));
-    foreach (u_target.writes[id])
+    for (int id = 0; id < 4096; id++)
       if (u_target.writes[id] > 1) fail($sformatf("write %0d acted %0d times", id, u_target.writes[id]));
 
     if (done_count < 100 || unknown_count == 0 || not_ready_count == 0)
@@ -193,14 +206,14 @@ module tb_reg_cdc;
 
     $display("reg_cdc: %0d requests, %0d done, %0d unknown, %0d not ready",
              requests, done_count, unknown_count, not_ready_count);
-    $display("%0d passed, %0d failed", requests + 3 - failures, failures);
+    $display("%0d passed, %0d failed", requests + 3 > failures ? requests + 3 - failures : 0, failures);
     $finish;
   end
 
   initial begin
     #20ms;
     $display("FAIL: time-out");
-    $display("%0d passed, %0d failed", requests - failures, failures + 1);
+    $display("%0d passed, %0d failed", requests > failures ? requests - failures : 0, failures + 1);
     $finish;
   end
 

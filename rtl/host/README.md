@@ -162,10 +162,14 @@ packets, with `proc_regs` and stand-ins for the units in the processing domain.
 | header cut short | a header with no more words fails after RX_TIMEOUT with cause 3 |
 | domain reset | outcome 3 while held, reset values and the kept live half after release |
 
+`make test` also runs `tb_reg_cdc` in Icarus, four-state, where it checks that no control
+output of the crossing is unknown outside reset.
+
 | Bench | Result |
 |---|---|
-| tb_reg_cdc | 932 passed, 0 failed |
-| tb_host_link | 315 passed, 0 failed |
+| tb_reg_cdc, Verilator | 932 passed, 0 failed |
+| tb_reg_cdc, Icarus | 931 passed, 0 failed |
+| tb_host_link, Verilator | 315 passed, 0 failed |
 
 A line-coverage run of `tb_host_link` (Verilator `--coverage-line`) leaves 14 lines of the
 host-link RTL unexecuted. Six are error exits of the curve queue (a failed CH_STATUS read before
@@ -175,8 +179,9 @@ executes every line of `reg_cdc`.
 
 `make planted` builds each bench once more with one fault put into a copy of the RTL, and
 passes only when the bench fails. The faults are a target that arms without seeing the request
-low, a register queue that ignores the curve queue's table, and a proc register file that
-ignores the host reset.
+low, a register queue that ignores the curve queue's table, a proc register file that ignores
+the host reset, and (in the Icarus run) a target ready flop without its reset.
 
-Not yet run on this RTL: the top-level testbench, nextpnr, and an Icarus run of these benches
-(the RTL itself compiles in Icarus).
+Not yet run on this RTL: the top-level testbench, nextpnr, and an Icarus run of
+`tb_host_link`, whose queues of packets Icarus does not take. The host-link RTL itself compiles
+in Icarus.
