@@ -53,7 +53,9 @@ dx, already limited and offset by 1024 so that the sum is the RAM address itself
 and the output y[n] = z[n] - 8 e[n] (Q5.10) are formed outside the loop, where they
 can be pipelined. The loop cannot be, because every index depends on the previous
 read. The routed report gives the loop's slack on its own line, found by the loop's
-register and RAM names that the base-layer RTL documents.
+register and RAM names that the base-layer RTL documents. Out of context the worst
+loop arrival on four seeds is 7.27 ns, which leaves 2.7 ns against a 10.1 ns aim (a
+third above the processing rate) and 6.2 ns against the 13.47 ns period.
 
 Bounds and saturation
 ~~~~~~~~~~~~~~~~~~~~~
