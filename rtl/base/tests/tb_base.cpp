@@ -618,8 +618,8 @@ int main(int argc, char** argv) {
     cases.push_back(c);
   }
   {
-    // Three pairs of horizontal blanking, the least the unit takes
-    const Raster tight{64, 16, 3, 4};
+    // Three pairs and two lines of blanking, the least the unit takes
+    const Raster tight{256, 16, 3, 2};
     Case c{"short_blanking", tight, 7482, 40, {}, {}, {}};
     for (int f = 0; f < 4; ++f) c.images.push_back(make_texture(tight, f + 60));
     c.events.assign(4, FrameEvents{});

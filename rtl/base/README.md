@@ -186,6 +186,7 @@ unreset SDRAM-side payload, which now resets with the SDRAM domain.
 | r1_steps | 512 x 16 | Steps of 1.2, 1.8 and 4 stops in both directions |
 | r2_ramps | 512 x 16 | Rising and falling ramps of 20 loop codes a sample into a 1000-code step |
 | texture_offset_clock | 64 x 16 | Random texture with zero-light pixels, SDRAM clock at 142.8 MHz |
+| short_blanking | 256 x 16 | Three pairs of horizontal and two lines of vertical blanking, the limits above |
 | full_width | 1920 x 8 | Full line length, two quarter rows |
 | table_swap | 256 x 16 | Uploads into the idle half at one write every other clock, two swaps |
 | loss_and_errors | 64 x 16 | Loss of lock, `port_error` in mid-frame, a writer past its deadline |
