@@ -183,5 +183,5 @@ low, a register queue that ignores the curve queue's table, a proc register file
 the host reset, and (in the Icarus run) a target ready flop without its reset.
 
 Not yet run on this RTL: the top-level testbench, nextpnr, and an Icarus run of
-`tb_host_link`, whose unpacked packet structures Icarus 13 does not support. The host-link RTL itself compiles
-in Icarus.
+`tb_host_link`, whose unpacked packet structures Icarus 13 does not support. The host-link RTL
+itself compiles in Icarus.
