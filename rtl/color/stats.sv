@@ -173,18 +173,15 @@ module stats
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       peak <= LOG16_FLOOR;
-      sum <= '0;
       pixels <= '0;
       frame_ok <= 1'b0;
     end else if (raster_in.frame) begin
       peak <= pair_peak;
-      sum <= 40'(signed'(logy_in[0])) + 40'(signed'(logy_in[1]));
       pixels <= 23'd2;
       frame_ok <= channel_ok && !clearing;
     end else begin
       if (raster_in.active) begin
         if (pair_peak > peak) peak <= pair_peak;
-        sum <= sum + 40'(signed'(logy_in[0])) + 40'(signed'(logy_in[1]));
         pixels <= pixels + 23'd2;
       end
       frame_ok <= frame_ok && channel_ok && !clearing;
@@ -206,6 +203,30 @@ module stats
       frame_valid <= frame_ok;
       fraction_bits <= frame_fraction;
     end
+  end
+
+  // Sum of the frame, a clock behind the other totals so that each add has two operands.
+  // The horizontal blanking after the last active pair leaves it complete when the
+  // active lines end.
+  logic signed [16:0] pair_sum;
+  logic               sum_frame, sum_active;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sum_frame <= 1'b0;
+      sum_active <= 1'b0;
+    end else begin
+      sum_frame <= raster_in.frame;
+      sum_active <= raster_in.active;
+    end
+  end
+
+  always_ff @(posedge clk) pair_sum <= 17'(signed'(logy_in[0])) + 17'(signed'(logy_in[1]));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)             sum <= '0;
+    else if (sum_frame)  sum <= 40'(pair_sum);
+    else if (sum_active) sum <= sum + 40'(pair_sum);
   end
 
   // Threshold by shift and add, one fraction bit a clock, ahead of the bin scan
