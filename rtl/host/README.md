@@ -83,6 +83,23 @@ outputs are as in the interface document.
 | lock_state, search_entry, fill_at_frame, base_valid, params | in | | channel status for CH_STATUS, CH_LOCK_EVENTS and CH_STATS_* |
 | lock_changed, upload_done | out | 4 each | one-clock events for IRQ_STATUS, wired to `proc_event` |
 
+## Crossings
+
+Every signal that leaves the host clock domain, or enters it, passes one of these. The held
+buses have no synchronizer, since the handshake keeps them still while the other side samples
+them, so their routed delay must stay within the bound of the specification's crossing table.
+
+| Signal | From, to | Kind | Instance or register in reg_cdc and event_cross |
+|---|---|---|---|
+| request | host, target | level, two flops preset to 1 | `u_request_sync` |
+| request bundle | host, target | held bus | `bundle_write`, `bundle_addr`, `bundle_wdata` |
+| acknowledge, ready | target, host | level, two flops | `u_host_sync` |
+| response | target, host | held bus | `response_cut`, `response_rdata`, `response_status` |
+| target reset (cut flag) | target, host | asynchronous set, synchronous release | `u_cut` |
+| host reset (partner reset) | host, target | asynchronous set, synchronous release | `u_partner` |
+| interrupt causes | proc, vout, sdram, host | toggle, two flops, edge detector | `u_sync` in event_cross |
+| sender reset of an event crossing | proc, vout, sdram, host | asynchronous set, synchronous release | `u_hold` in event_cross |
+
 ## Choices the interface document leaves open
 
 - A swap stays pending, in CH_STATUS and for the upload rules, until the unit reports the new
