@@ -99,6 +99,7 @@ them, so their routed delay must stay within the bound of the specification's cr
 | host reset (partner reset) | host, target | asynchronous set, synchronous release | `u_partner` |
 | interrupt causes | proc, vout, sdram, host | toggle, two flops, edge detector | `u_sync` in event_cross |
 | sender reset of an event crossing | proc, vout, sdram, host | asynchronous set, synchronous release | `u_hold` in event_cross |
+| SCL and SDA inputs | pins, host | I/O register, then two flops | `u_sync` in host_i2c |
 
 ## Choices the interface document leaves open
 
