@@ -107,8 +107,8 @@ for at least 1.6 ns after the clock, or the input delay of the pulse's I/O cell 
 be set to move the window, and the routed report must then show positive hold. This
 stays open until the board's pulse source is known.
 
-SDRAM
-~~~~~
+SDRAM bus
+~~~~~~~~~
 
 The SDRAM runs at 133.65 MHz (7.482 ns). An ECP5 I/O cell has one clock for its
 output, enable and input registers, so the data pins capture and launch on the sdram

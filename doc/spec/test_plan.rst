@@ -15,8 +15,8 @@ every register request and upload gets exactly one answer. The tests are run by
 (SIM_PROC_PHASE 0 and 1) and runs the CI list or, outside CI, the full list, each
 test with the phase its entry names.
 
-Video and raster
-~~~~~~~~~~~~~~~~
+Video and raster tests
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +101,8 @@ Video and raster
      - D is within eight lines and the same on every channel, rates as stated
      - exists, outside CI
 
-Host link
-~~~~~~~~~
+Host-link tests
+~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +152,8 @@ Host link
      - one interrupt packet per arming, none lost, none with an empty bitmap
      - planned
 
-Resets
-~~~~~~
+Reset tests
+~~~~~~~~~~~
 
 Every domain's reset is tested alone, in mid-traffic (video running on all channels,
 register requests in flight and an upload in progress), followed by a register access
@@ -222,8 +222,8 @@ vin0_reset_write_in_flight (C4), upload_with_register_writes (C5),
 upload_with_register_writes_reset (C5 with reset) and host_reset_during_copy (C6), all
 planned, with the stimulus and checks that the formal README gives.
 
-SDRAM
-~~~~~
+SDRAM tests
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
