@@ -46,7 +46,7 @@ module base_reader (
   logic [8:0] next_row;
   logic [1:0] next_slot;
   logic       armed, failed_seen, stale, buffer_latched, same_frame;
-  logic       start, ready, done, failed;
+  logic       start, ready, pending, done, failed;
 
   // Until the frame flag the layer is still being written, so a row is fetched
   // only once the writer has moved it to SDRAM. This matters on short rasters,
@@ -73,7 +73,7 @@ module base_reader (
       rows_done   <= '0;
       armed       <= 1'b1;
       failed_seen <= 1'b0;
-      stale       <= !ready || stale;
+      stale       <= pending;
     end else begin
       if (frame_start) same_frame <= 1'b0;
       if (start) begin
@@ -95,6 +95,7 @@ module base_reader (
     .start         (start),
     .payload       ({buffer_latched, next_row, next_slot, quarter_width}),
     .ready         (ready),
+    .pending       (pending),
     .done          (done),
     .failed        (failed),
     .partner_reset (partner_reset),

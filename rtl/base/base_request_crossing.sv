@@ -13,6 +13,7 @@ module base_request_crossing #(
   input  logic               start,
   input  logic [PAYLOAD-1:0] payload,
   output logic               ready,
+  output logic               pending,
   output logic               done,
   output logic               failed,
   output logic               partner_reset,
@@ -53,6 +54,7 @@ module base_request_crossing #(
   // A new request waits until all three levels read low, because they are
   // synchronized separately and one may lag the others by a clock.
   assign ready         = !waiting && !busy_seen && !ack_seen && !fresh_seen;
+  assign pending       = waiting;
   assign partner_reset = fresh_seen;
 
   always_ff @(posedge clk or posedge rst)

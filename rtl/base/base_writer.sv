@@ -47,7 +47,7 @@ module base_writer (
   // Row bookkeeping
   logic [8:0] rows_written, rows_requested;
   logic       frame_open, fault, stale;
-  logic       start, ready, done, failed;
+  logic       start, ready, pending, done, failed;
 
   assign frame_written = frame_open & !fault & (rows_done == quarter_rows);
 
@@ -68,7 +68,7 @@ module base_writer (
       rows_requested <= '0;
       rows_done      <= '0;
       // A transfer still open at the frame flag belongs to the old frame.
-      stale          <= !ready || stale;
+      stale          <= pending;
     end else begin
       if (row_done) rows_written <= rows_written + 9'd1;
       if (start) rows_requested <= rows_requested + 9'd1;
@@ -90,6 +90,7 @@ module base_writer (
     .start         (start),
     .payload       ({write_buffer, rows_requested, quarter_width}),
     .ready         (ready),
+    .pending       (pending),
     .done          (done),
     .failed        (failed),
     .partner_reset (partner_reset),
