@@ -51,6 +51,8 @@ struct FrameEvents {
   bool upload = false;
   bool upload_after_reset = false;
   bool swap = false;
+  // Waits up to this many SDRAM clocks, and base_ok is not predicted
+  int loose_wait = -1;
 };
 
 struct Counters {
@@ -318,6 +320,7 @@ class Bench {
   // The rows of the previous frame must all be in one SDRAM buffer
   void check_stored(long frame) {
     if (frame < 0 || frame + 1 >= long(expect_ok_->size()) || !(*expect_ok_)[size_t(frame) + 1]) return;
+    if (events_for(frame).loose_wait > 0 || events_for(frame + 1).loose_wait > 0) return;
     int quarter_rows = raster_.v_active / 4;
     int quarter_width = raster_.h_active / 4;
     // A late row of the frame before may still land after this frame's flag,
@@ -364,7 +367,8 @@ class Bench {
     if (raster & kFrame) {
       out_frame_ += 1;
       out_line_ = 0;
-      if (out_frame_ >= 1 && out_frame_ < long(expect_ok_->size()) && (*expect_ok_)[size_t(out_frame_)])
+      if (out_frame_ >= 1 && out_frame_ < long(expect_ok_->size()) && (*expect_ok_)[size_t(out_frame_)] &&
+          events_for(out_frame_).loose_wait <= 0 && events_for(out_frame_ - 1).loose_wait <= 0)
         frames_checked_ += 1;
     } else if (raster & kLine) {
       out_line_ += 1;
@@ -386,7 +390,10 @@ class Bench {
       counters.expect(top_->base_ok_out == 0, "base_ok clear after reset (frame)", out_frame_);
       return;
     }
-    if (out_line_ != event_line) {
+    // A frame read while the waits were loose, or written then, may go either
+    // way, but whatever it shows with base_ok high must be right.
+    bool loose = ev.loose_wait > 0 || events_for(out_frame_ - 1).loose_wait > 0;
+    if (out_line_ != event_line && !loose) {
       bool want_ok = expected && out_line_ < event_line;
       counters.expect(top_->base_ok_out == uint32_t(want_ok), "base_ok (frame, line, pair)", out_frame_, out_line_,
                       out_pair_);
@@ -459,7 +466,8 @@ class Bench {
             extra = next.reader_wait;
             reader_wait_frame_ = frame;
           }
-          eligible_[q] = sdram_clock_ + (extra >= 0 ? extra : long(random_() % uint32_t(max_wait_)));
+          int range = ev.loose_wait > 0 ? ev.loose_wait : max_wait_;
+          eligible_[q] = sdram_clock_ + (extra >= 0 ? extra : long(random_() % uint32_t(range)));
         }
         bool ready[2] = {wanted[0] && eligible_[0] <= sdram_clock_, wanted[1] && eligible_[1] <= sdram_clock_};
         if (!ready[0] && !ready[1]) break;
@@ -581,8 +589,10 @@ int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   const char* only = nullptr;
   bool corrupt = false;
+  uint32_t seed = 12345u;
   for (int k = 1; k < argc; ++k) {
     if (std::strcmp(argv[k], "--corrupt-model-table") == 0) corrupt = true;
+    else if (std::strcmp(argv[k], "--seed") == 0 && k + 1 < argc) seed = uint32_t(std::atol(argv[++k]));
     else if (argv[k][0] != '+') only = argv[k];
   }
   itm::Tables tables = itm::load_tables(itm::default_table_directory());
@@ -682,6 +692,17 @@ int main(int argc, char** argv) {
   }
 
   {
+    // Waits often past the deadlines for twelve frames, then the port must
+    // recover within two frames.
+    Case c{"loose_waits", narrow, 7482, 40, {}, {}, {}};
+    for (int f = 0; f < 16; ++f) c.images.push_back(make_texture(narrow, f + 80));
+    c.events.assign(16, FrameEvents{});
+    for (int f = 1; f <= 12; ++f) c.events[size_t(f)].loose_wait = 400;
+    c.expect_ok.assign(16, true);
+    c.expect_ok[0] = false;
+    cases.push_back(c);
+  }
+  {
     // Full size with waits up to 26 us, run only when named
     const Raster full{1920, 1080, 140, 45};
     Case c{"full_size", full, 7482, 3475, {}, {}, {}};
@@ -695,10 +716,11 @@ int main(int argc, char** argv) {
   int ran = 0;
   for (const Case& c : cases) {
     if (only ? std::strcmp(only, c.name) != 0 : std::strcmp(c.name, "full_size") == 0) continue;
-    Bench bench(c.raster, tables, 12345u + uint32_t(ran), c.sdram_period, c.max_wait);
+    Bench bench(c.raster, tables, seed + uint32_t(ran), c.sdram_period, c.max_wait);
     bench.run(c.images, c.events, c.expect_ok);
     int wanted = 0;
-    for (size_t f = 1; f < c.expect_ok.size(); ++f) wanted += c.expect_ok[f] ? 1 : 0;
+    for (size_t f = 1; f < c.expect_ok.size(); ++f)
+      wanted += c.expect_ok[f] && c.events[f].loose_wait <= 0 && c.events[f - 1].loose_wait <= 0 ? 1 : 0;
     bench.counters.expect(bench.frames_checked() == wanted, "frames compared", bench.frames_checked(), wanted);
     std::printf("%-22s %8ld checks %6ld mismatches %s\n", c.name, bench.counters.checks, bench.counters.failures,
                 bench.counters.failures == 0 ? "pass" : "FAIL");

@@ -176,7 +176,9 @@ SDRAM clocks on the reduced rasters), one transfer at a time, and keeps the two 
 `itm::base_layer`, and every output pixel with `base_ok` high with `itm::base_upsample`
 of the previous frame's words. The flag is checked on every pixel, and the rest of
 the bus on every clock. `make -C rtl/base/tests coverage` reports line coverage over
-all cases, and at the time of writing every line of the unit is reached. The Icarus
+all cases, and at the time of writing every line of the unit is reached. The testbench
+takes `--seed N` for the responder's waits, and 31 seeds of every case were run once
+without a mismatch. The Icarus
 run (`tb_base_x.sv`) drives three frames after reset with its own small responder and
 fails on any unknown port request, row, word count, flag or base value. It caught the
 unreset SDRAM-side payload, which now resets with the SDRAM domain.
@@ -192,4 +194,5 @@ unreset SDRAM-side payload, which now resets with the SDRAM domain.
 | loss_and_errors | 64 x 16 | Loss of lock, `port_error` in mid-frame, a writer past its deadline |
 | late_reader | 64 x 16 | Row 0 of a frame arriving after the first active line |
 | resets | 256 x 16 | Processing reset in mid-frame with a table load from the first clock after it, SDRAM reset during a transfer |
+| loose_waits | 64 x 16 | Twelve frames with waits up to 400 SDRAM clocks, often past the deadlines, where only pixels shown with `base_ok` are checked, then recovery within two frames |
 | full_size | 1920 x 1080 | Three full frames with random port waits up to 26 us, run by `make -C rtl/base/tests full` outside CI |
