@@ -1,0 +1,30 @@
+# First pack with every unit in place
+
+`make -C flow pack` on the file list with the real base layer, after the colour units'
+first reduction. Flat synthesis took about 12 minutes and gave 35,918 LUT4, 19,336
+CCU2C, 8 distributed RAMs, 97,038 flip-flops, 149 DP16KD and 104 MULT18X18D. Packing then
+failed the new utilization check, so no seed was placed.
+
+```
+check_utilization: TRELLIS_FF needs 96738 of 83640
+check_utilization: TRELLIS_COMB needs 84294 of 83640
+```
+
+| Resource | Netlist with base layer stubbed (14:41 build) | Netlist with every unit |
+|---|---|---|
+| LUT4 equivalents from synthesis | 78,923 | 74,590 |
+| Flip-flops | 57,788 | 97,038 |
+| LUT sites after packing | 85,541 (102.3%) | 84,294 (100.8%) |
+| Flip-flop sites after packing | 57,508 (68.8%) | 96,738 (115.7%) |
+| DP16KD | 109 | 149 (72%) |
+| MULT18X18D | 104 | 104 (67%) |
+
+The LUT count fell by about 4,300 although the base layer was added, so the colour units
+have shrunk. The flip-flops grew by about 39,000, which is more than the base layer's
+estimate of 10,400 LUTs could explain, and they now exceed the device by 15.7%. The per-unit
+count of this netlist is in `build/flow/units/units.md` after `make -C flow -j2 units`
+and says where they are.
+
+nextpnr's packer prints the utilization table but does not stop on it, so before
+`flow/check_utilization.py` was added the pack target passed a netlist like this one, and
+the first netlist over capacity was only caught by the placer, 15 minutes later.
