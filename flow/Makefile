@@ -39,12 +39,18 @@ $(LPF): $(ROOT)/pins/pins.csv $(ROOT)/pins/gen_lpf.py
 	mkdir -p $(BUILD)
 	$(PYTHON) $(ROOT)/pins/gen_lpf.py $(ROOT)/pins/pins.csv $@
 
-# Packing only, for CI
-pack: $(SYNTH)/$(TOP).json $(LPF)
+# Packing only, for CI, and the gate in front of place and route
+PACKED := $(BUILD)/pack/packed
+
+pack: $(PACKED)
+
+$(PACKED): $(SYNTH)/$(TOP).json $(LPF) check_utilization.py
+	rm -f $@
 	mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --pack-only -l $(BUILD)/pack/nextpnr.log -q
 	@# Packing alone passes a design that cannot be placed
 	$(PYTHON) check_utilization.py $(BUILD)/pack/nextpnr.log
+	touch $@
 
 # Place and route of one seed, judged by timing_check.py
 SEED      ?= 1
@@ -57,7 +63,7 @@ LOOP_DRIVER ?= u_loop_adder
 # A placer that stops converging is cut off, and the run fails
 PNR_LIMIT ?= 3600
 
-pnr: $(SYNTH)/$(TOP).json $(LPF)
+pnr: $(PACKED)
 	rm -rf $(RUN)
 	mkdir -p $(RUN)
 	timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --placer static --seed $(SEED) \
@@ -70,7 +76,7 @@ pnr: $(SYNTH)/$(TOP).json $(LPF)
 	test "$$(cat $(RUN)/nextpnr.status)" = 0
 
 # Four seeds side by side, all reported
-seeds: $(SYNTH)/$(TOP).json $(LPF)
+seeds: $(PACKED)
 	-$(MAKE) -j4 $(addprefix seed-,$(SEEDS))
 	$(PYTHON) summarize_seeds.py --committed $(COMMITTED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/timing.txt) \
 	  > $(BUILD)/pnr/seeds.md; status=$$?; cat $(BUILD)/pnr/seeds.md; exit $$status

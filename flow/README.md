@@ -15,7 +15,7 @@ judges only each clock on its own (see `runs/nextpnr-facts.md`).
 | `make synth` | flat synthesis into `build/flow/synth/itm_top.json`, then the pin table is compared with the top's ports | about 4 min |
 | `make -j2 units` | per-unit synthesis beside the flat one, and `build/flow/units/units.md` against the estimates | about 5 min |
 | `make pack` | nextpnr packing only, for CI, failing when any resource is used beyond the device | under 1 min after synthesis |
-| `make pnr SEED=n` | place and route of one seed into `build/flow/pnr/seed<n>/`, with the PNG and `timing.txt` | see the run records |
+| `make pnr SEED=n` | after `pack`, place and route of one seed into `build/flow/pnr/seed<n>/`, with the PNG and `timing.txt` | see the run records |
 | `make seeds` | seeds 1 to 4 side by side and `build/flow/pnr/seeds.md` | as one seed, four cores |
 | `make bitstream SEED=n` | ecppack of the routed configuration that `pnr` left for that seed | 4 s |
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context, every clock at FREQ, or per clock from `SDC=file` (a path from the repository root, like `FILES`) | under 1 min for most units |
