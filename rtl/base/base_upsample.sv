@@ -84,10 +84,21 @@ module base_upsample
     end
   end
 
-  assign next_bottom_slot = (start_i0 + 10'sd1 <= $signed({1'b0, quarter_rows}) - 10'sd1)
-                            ? start_below_slot : start_top_slot;
-  assign next_need        = (start_i0 + 10'sd2 <= $signed({1'b0, quarter_rows}))
-                            ? 9'(start_i0 + 10'sd2) : quarter_rows;
+  // The lower slot and the rows a line needs are formed from the next_
+  // registers a clock after they change, long before the line starts. Line 0
+  // needs row 0 only, in slot 0.
+  logic [1:0] planned_bottom_slot;
+  logic [8:0] planned_need;
+
+  always_ff @(posedge clk) begin
+    planned_bottom_slot <= (next_i0 + 10'sd1 <= $signed({1'b0, quarter_rows}) - 10'sd1)
+                           ? next_below_slot : next_top_slot;
+    planned_need        <= (next_i0 + 10'sd2 <= $signed({1'b0, quarter_rows}))
+                           ? 9'(next_i0 + 10'sd2) : quarter_rows;
+  end
+
+  assign next_bottom_slot = frame_start ? 2'd0 : planned_bottom_slot;
+  assign next_need        = frame_start ? 9'd1 : planned_need;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
