@@ -39,7 +39,8 @@ treated as a target, and none of these changes a requirement.
      - our figures, which are the same bounds worked out in clocks
    * - LUTs
      - 49,000 of 83,640, from the unit estimates
-     - the first synthesis needs 78,923 before the base layer
+     - the first netlist with every unit needs 74,590, and 84,294 LUT sites after
+       packing (100.8%)
      - the estimate as the target, listed as missed until the design fits
    * - Pins
      - about 245 of 365
@@ -47,6 +48,6 @@ treated as a target, and none of these changes a requirement.
      - the pin table
    * - Block RAMs
      - 148 of 208, from the unit estimates
-     - 149 from the tables and buffers at two pixels per clock, nearly the same total
-       split differently between the units
+     - 149 from the tables and buffers at two pixels per clock, and 149 in the first
+       netlist with every unit, split differently between the units
      - the synthesized count, tracked per unit

@@ -13,7 +13,8 @@ Multipliers
 ~~~~~~~~~~~
 
 The synthesized column is the first per-unit synthesis of the whole top, with the
-base layer still a stub. The flow's run record holds the full table.
+base layer still a stub, and the base layer's figure is from the first flat netlist
+with every unit. The flow's run records hold the full tables.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ base layer still a stub. The flow's run record holds the full table.
    * - Base layer
      - none, the upsampling weights are constants
      - 0
-     - not yet
+     - 0
      - 4
    * - Tone expansion
      - curve times slope, gain times detail, three mantissa products, per pixel
@@ -107,7 +108,7 @@ Block RAM
        reading through a spare port (4), line store of pair sums and residuals (2),
        column state (1), row writer (1), row reader (2)
      - 10
-     - not yet
+     - 10
      - 10
    * - Tone expansion
      - curve live and idle, one copy per pixel, each read at idx and idx + 1 (4),
@@ -129,21 +130,21 @@ Block RAM
    * - Device
      -
      - 5 + 4 x 36 = 149 of 208 (72%)
-     - 109 without the base layer, 149 with its derived 40
+     - 149 of 208 (72%)
      - 148 of 208 (71%)
 
 LUTs
 ~~~~
 
 LUTs are tracked against the requirement's estimates, which sum to 49,000 of 83,640
-(59%), in the same per-unit report. The first synthesis does not fit. Before the base
-layer's estimated 10,400 LUTs are added, the flat netlist already needs 78,923 LUT4
-equivalents, 94% of the device. Gamut expansion takes 38,841 against its 8,800 and
-linearize 20,489 against 5,600, so their constant products and table logic are built
-on a much larger scale than the plan allows. Packing needs 85,541 LUT sites (102%),
-because carry chains and lone flip-flops take sites too, and no seed finds a legal
-placement. Until those two units are brought down, every timing and floorplan figure
-of this section is provisional, and the LUT target is a known miss.
+(59%), in the same per-unit report. The design does not fit yet. With the base layer
+still a stub, gamut expansion took 38,841 LUTs against its 8,800 and linearize 20,489
+against 5,600, because wide constant sums were mapped to LUT compressors. After the
+first reductions of those two units, the first flat netlist with every unit needs
+74,590 LUT4 equivalents and 97,038 flip-flops. Packing needs 84,294 LUT sites
+(100.8%) and 96,738 flip-flop sites (115.7%), so no seed can be placed. Until the
+logic is brought down, every timing and floorplan figure of this section is
+provisional, and the LUT and flip-flop budgets are known misses.
 
 Site map
 ~~~~~~~~
