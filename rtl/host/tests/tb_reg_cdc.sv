@@ -58,7 +58,7 @@ module tb_reg_cdc;
 
   task automatic fail(input string message);
     failures++;
-    $display("FAIL at %0t: %s", $time, message);
+    if (failures <= 20) $display("FAIL at %0t: %s", $time, message);
   endtask
 
   // One request; gives up only when the host side is reset
