@@ -17,24 +17,24 @@ runs
 with both clocks constrained by `rtl/base/ooc.sdc`. `loop_slack.py` then takes every
 net from a loop adder into a range-table address pin out of the detailed report and
 prints the worst arrival of each of the two loops. It fails if it finds no loop or a
-negative slack. The figures below are from the tree at commit bd50740, seeds 1 to 4.
+negative slack. The figures below are from the tree at commit c1ad48c, seeds 1 to 4.
 
 ## Results
 
 | Seed | proc clock | SDRAM clock | Causal loop arrival | Anti-causal loop arrival | Worst loop slack at 10.1 ns |
 |---|---|---|---|---|---|
-| 1 | 117.66 MHz | 195.69 MHz | 6.927 ns | 6.804 ns | +3.003 ns |
-| 2 | 120.21 MHz | 195.85 MHz | 6.733 ns | 6.794 ns | +3.136 ns |
-| 3 | 117.87 MHz | 195.69 MHz | 6.838 ns | 7.270 ns | +2.660 ns |
-| 4 | 122.04 MHz | 196.23 MHz | 6.786 ns | 6.974 ns | +2.956 ns |
+| 1 | 128.19 MHz | 197.01 MHz | 6.988 ns | 7.131 ns | +2.799 ns |
+| 2 | 121.24 MHz | 196.97 MHz | 7.964 ns | 6.930 ns | +1.966 ns |
+| 3 | 121.54 MHz | 195.24 MHz | 6.963 ns | 6.891 ns | +2.967 ns |
+| 4 | 120.25 MHz | 197.47 MHz | 6.855 ns | 6.931 ns | +2.999 ns |
 
-At the device's 74.25 MHz (13.47 ns) the worst loop slack is 13.47 - 7.27 - 0.17 =
-+6.03 ns. Arrivals are at the address pin, and the setup of 0.17 ns comes from the
+At the device's 74.25 MHz (13.47 ns) the worst loop slack is 13.47 - 7.96 - 0.17 =
++5.34 ns. Arrivals are at the address pin, and the setup of 0.17 ns comes from the
 path reports.
 
 The loop path is the block RAM clock-to-output (4.26 ns without the output register),
 one net into the carry chain, six carry cells for the 11-bit sum and one net back to
-the address pins of both halves, so the nets and the chain take 2.5 to 3.0 ns of each
+the address pins of both halves, so the nets and the chain take 2.6 to 3.7 ns of each
 arrival above. Before the rework described below, the heap placer's path report gave
 the same path with a LUT level on each side of the chain:
 
@@ -49,8 +49,8 @@ the same path with a LUT level on each side of the chain:
     setup       0.17  u_horizontal.u_anticausal.phi_table.0.0 (ADB13)
     9.78 ns in all, 102.29 MHz
 
-Unit utilization is 10 DP16KD, no MULT18X18D, 776 LUT4 and 426 CCU2C (1,898
-TRELLIS_COMB after packing) and 2,171 flip-flops. Of the flip-flops, 1,120 are the
+Unit utilization is 10 DP16KD, no MULT18X18D, 790 LUT4 and 430 CCU2C (1,924
+TRELLIS_COMB after packing) and 2,182 flip-flops. Of the flip-flops, 1,120 are the
 seven-clock delay of the channel bus.
 
 ## What changed on the way
@@ -66,14 +66,15 @@ We now keep each half as its own memory and read both at the loop address. The c
 cells of `base_loop_adder` select the live half in their own LUTs, and the step
 register carries the offset of 1024, so the sum is the address. Both extra LUT levels
 are gone, the static placer finishes in about a minute, and the loop arrival dropped
-from 9.6 ns to between 6.7 and 7.3 ns.
+from 9.6 ns to between 6.9 and 8.0 ns.
 
 After that the longest processing paths were in the vertical pass (the loop sample
-formed from the block mean, 9.77 ns) and after the half select of the pass outputs
-(9.05 ns). We form the loop sample straight from the block total and register the pass
-outputs once more, and the processing clock went from 102 to 111 MHz to between 117.7
-and 122.0 MHz. The longest paths are now in the upsampler's column blend and its row
-bookkeeping, at about 8.2 to 8.5 ns.
+formed from the block mean, 9.77 ns), after the half select of the pass outputs
+(9.05 ns) and in the upsampler's line bookkeeping (9.11 ns). We form the loop sample
+straight from the block total, register the pass outputs once more and plan each
+line's rows a clock after the line before. The processing clock went from 102 to
+111 MHz to between 120.3 and 128.2 MHz. The longest paths are now the upsampler's
+vertical blend, from the two captured words to the blended column, at 7.8 to 8.3 ns.
 
 ## Not covered here
 
