@@ -75,7 +75,7 @@ The report goes to `report.md` in the run's build folder, with the first line of
 
 ## Results
 
-These are from `run.py --from-head` on the committed tree, one row at a time.
+`run.py --from-head --set ci` on the committed tree took 24 min on two cores. About 5 min of that are the baselines, and the host link testbench alone takes about 150 s a run.
 
 | Fault | Line | Operator | Check | Verdict | Evidence |
 |---|---|---|---|---|---|
@@ -85,11 +85,12 @@ These are from `run.py --from-head` on the committed tree, one row at a time.
 | F004 | `base_horizontal.sv`, rounding of `loaded_fine` | `off_by_one` | `unit:base:run` | caught | stored word mismatch at (0, 0, 0) |
 | F005 | `vout3_data[0]` | `change_bank` | `pins` | caught | ball T32 is in bank 3, table says 6 |
 | F006 | `vout1_data[9]` | `change_bank` | `pins` | caught | ball H27 is in bank 2, table says 6 |
-| F007 | `itm_channel.sv`, black output select | `swap_logic` | `tb` | not judged | `tb/run_tests.py` is not committed yet |
+| F007 | `itm_channel.sv`, black output select | `swap_logic` | `tb` | not judged | the testbench does not build on the committed RTL (`base_filter.read_error`) |
 | F008 | `host_rx.sv`, `idle_clocks` | `drop_reset` | `fourstate` | equivalent | |
 | F009 | `sdram_engine.sv`, `staged_row` | `drop_reset` | `fourstate` | equivalent | |
 | F010 | `host_link.sv`, `irq_sent` | `drop_reset` | `fourstate` | equivalent | |
 | F011 | `vin_decode.sv`, `line_end` | `drop_reset` | `fourstate` | ESCAPED | |
+| F012 | `vin0_clk` in `flow/clocks.csv` | `change_frequency` | `timing` | not run | the design does not place yet, so no routed run can be judged |
 
 F003 makes `burst_near` rise one beat earlier in the middle of a burst, so the next port is granted nine beats before the end of the burst instead of eight. Every command still waits for its bank timers, so the SDRAM model sees no violation and the data are unchanged. The unit testbench does not check when the next burst is chosen, and we have not shown the fault to be equivalent, so it stays an escape.
 
