@@ -90,7 +90,7 @@ The report goes to `report.md` in the run's build folder, with the first line of
 | F009 | `sdram_engine.sv`, `staged_row` | `drop_reset` | `fourstate` | equivalent | |
 | F010 | `host_link.sv`, `irq_sent` | `drop_reset` | `fourstate` | equivalent | |
 | F011 | `vin_decode.sv`, `line_end` | `drop_reset` | `fourstate` | ESCAPED | |
-| F012 | `vin0_clk` in `flow/clocks.csv` | `change_frequency` | `timing` | not run | the design does not place yet, so no routed run can be judged |
+| F012 | `vin0_clk` in `flow/clocks.csv` | `change_frequency` | `timing` | not run | full set only, which needs synthesis and a routed run (over 20 min), and we have not run it |
 
 F003 makes `burst_near` rise one beat earlier in the middle of a burst, so the next port is granted nine beats before the end of the burst instead of eight. Every command still waits for its bank timers, so the SDRAM model sees no violation and the data are unchanged. The unit testbench does not check when the next burst is chosen, and we have not shown the fault to be equivalent, so it stays an escape.
 
