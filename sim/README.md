@@ -38,3 +38,17 @@ The shared data buses are the only ports with an exception. Nothing drives them 
 ## Planted X
 
 `fourstate-planted` copies the committed tree, gives the bridge's turnaround state (`mode` in `rtl/host/host_bridge.sv`) an X reset value instead of `READ`, and runs the check on the copy. It passes only if the run fails and names `usb_oe_n`. The edit itself fails loudly if the reset line is no longer found exactly once.
+
+## Results
+
+On the committed tree with the real base layer, the run passes in about 2 min on one core (30 s of yosys, 20 s of Icarus compilation and about 60 s of simulation).
+
+```
+fourstate: 59660 port values judged from 100000 to 40000000, reset released at 3000000
+fourstate: 5487 SDRAM commands, 37 vout0_data changes
+fourstate: PASSED
+```
+
+The planted X fails the run as it should, with `fourstate: FAIL usb_oe_n unknown in 1 values, first at 3035000`, the first vout edge after the bridge leaves reset.
+
+The run is blind to unknowns that only traffic brings to an output. A planted fault that drops the reset of `line_end` in the timing-code decoder (F011 in the planted-fault table) leaves the decoder's position counter X from the first clock after reset, but with idle inputs `sav_seen` stays low and masks it, and the run passes.
