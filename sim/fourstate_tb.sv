@@ -204,7 +204,7 @@ module fourstate_tb;
              judged, CHECK_FROM, RUN_END, RESET_LOW);
     for (int p = 0; p < PORTS; p++)
       if (bad_values[p] != 0) begin
-        $display("fourstate: FAIL %s unknown in %0d values, first at %0t", port_name[p],
+        $display("fourstate: FAIL %s unknown %0d times, first at %0t", port_name[p],
                  bad_values[p], first_bad[p]);
         failures++;
       end else begin
