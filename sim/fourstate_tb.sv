@@ -204,8 +204,8 @@ module fourstate_tb;
              judged, CHECK_FROM, RUN_END, RESET_LOW);
     for (int p = 0; p < PORTS; p++)
       if (bad_values[p] != 0) begin
-        $display("fourstate: FAIL %s unknown %0d times, first at %0t", port_name[p],
-                 bad_values[p], first_bad[p]);
+        $display("fourstate: FAIL %s unknown, first at %0t, count %0d", port_name[p],
+                 first_bad[p], bad_values[p]);
         failures++;
       end else begin
         $display("fourstate: ok   %s", port_name[p]);

@@ -49,6 +49,6 @@ fourstate: 5487 SDRAM commands, 37 vout0_data changes
 fourstate: PASSED
 ```
 
-The planted X fails the run as it should, with `fourstate: FAIL usb_oe_n unknown 1 times, first at 3035000`, the first host clock edge after the bridge leaves reset.
+The planted X fails the run as it should, with `fourstate: FAIL usb_oe_n unknown, first at 3035000, count 1`, the first host clock edge after the bridge leaves reset.
 
 The run is blind to unknowns that only traffic brings to an output. A planted fault that drops the reset of `line_end` in the timing-code decoder (F011 in the planted-fault table) leaves the decoder's position counter X from the first clock after reset, but with idle inputs `sav_seen` stays low and masks it, and the run passes.
