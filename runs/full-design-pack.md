@@ -21,9 +21,20 @@ check_utilization: TRELLIS_COMB needs 84294 of 83640
 
 The LUT count fell by about 4,300 although the base layer was added, so the colour units
 have shrunk. The flip-flops grew by about 39,000, which is more than the base layer's
-estimate of 10,400 LUTs could explain, and they now exceed the device by 15.7%. The per-unit
-count of this netlist is in `build/flow/units/units.md` after `make -C flow -j2 units`
-and says where they are.
+estimate of 10,400 LUTs could explain, and they now exceed the device by 15.7%. The
+per-unit synthesis of a few minutes later (unit files unchanged in between, the colour
+units excepted) shows where they are:
+
+| Unit | Instances | LUTs | Estimate | FFs | Block RAMs | Multipliers |
+|---|---|---|---|---|---|---|
+| Linearize | 4 | 15,798 | 5,600 | 18,828 | 28 | 0 |
+| Base layer | 4 | 6,688 | 10,400 | 8,764 | 40 | 0 |
+| Tone expansion | 4 | 8,037 | 7,600 | 7,752 | 20 | 40 |
+| Gamut expansion | 4 | 31,655 | 8,800 | 37,024 | 32 | 64 |
+| All units and glue | | 78,640 | 49,000 | 83,530 | 149 | 104 |
+
+Gamut expansion and linearize hold 56,000 of the 83,500 flip-flops and 47,000 of the
+78,600 LUTs, so the fix lies there. The base layer comes in under its estimate.
 
 nextpnr's packer prints the utilization table but does not stop on it, so before
 `flow/check_utilization.py` was added the pack target passed a netlist like this one, and
