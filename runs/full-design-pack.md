@@ -22,8 +22,8 @@ check_utilization: TRELLIS_COMB needs 84294 of 83640
 The LUT count fell by about 4,300 although the base layer was added, so the colour units
 have shrunk. The flip-flops grew by about 39,000, which is more than the base layer's
 estimate of 10,400 LUTs could explain, and they now exceed the device by 15.7%. The
-per-unit synthesis of a few minutes later (unit files unchanged in between, the colour
-units excepted) shows where they are:
+per-unit synthesis ran a few minutes later on a tree in which the base layer had changed
+once more, so its totals differ slightly from the flat ones, but it shows where they are:
 
 | Unit | Instances | LUTs | Estimate | FFs | Block RAMs | Multipliers |
 |---|---|---|---|---|---|---|
