@@ -44,10 +44,13 @@ PACKED := $(BUILD)/pack/packed
 
 pack: $(PACKED)
 
-$(PACKED): $(SYNTH)/$(TOP).json $(LPF) check_utilization.py
+$(PACKED): $(SYNTH)/$(TOP).json $(LPF) check_utilization.py timing_check.py clocks.csv crossings.csv
 	rm -f $@
 	mkdir -p $(BUILD)/pack
-	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --pack-only -l $(BUILD)/pack/nextpnr.log -q
+	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --pack-only --write $(BUILD)/pack/packed.json \
+	  -l $(BUILD)/pack/nextpnr.log -q
+	$(PYTHON) timing_check.py --structure-only --routed $(BUILD)/pack/packed.json --clocks clocks.csv \
+	  --crossings crossings.csv --output $(BUILD)/pack/crossings.txt
 	@# Packing alone passes a design that cannot be placed
 	$(PYTHON) check_utilization.py $(BUILD)/pack/nextpnr.log
 	touch $@

@@ -51,8 +51,13 @@ def load_speed_limits(path):
     return max(hold) / 1000.0, dict(setup)
 
 
+HELD = " held"
+
+
 class Netlist:
     """The routed design as cells, bit drivers and clocks."""
+
+    held = set()
 
     def __init__(self, routed):
         module = next(iter(routed["modules"].values()))
@@ -116,7 +121,8 @@ class Netlist:
             elif kind == "DCCA":
                 memo[bit] = frozenset()
             elif self.clock_of(cell, port) is not None:
-                memo[bit] = frozenset([self.clock_of(cell, port)])
+                # A register of a held bus launches a crossing that its handshake protects
+                memo[bit] = frozenset([self.clock_of(cell, port) + (HELD if cell in self.held else "")])
             else:
                 inputs = [b for p, d in self.cells[cell]["port_directions"].items()
                           if d == "input" and self.clock_of(cell, p) is None and p != "WCK"
@@ -215,7 +221,7 @@ def loop_line(worst, period, args):
 
 def loop_only(args):
     for path in (args.report, args.routed, args.speed):
-        if not os.path.exists(path):
+        if path is None or not os.path.exists(path):
             sys.exit(f"timing_check: {path} not found")
     with open(args.report) as handle:
         report = json.load(handle)
@@ -241,19 +247,37 @@ def loop_only(args):
     return 1 if worst is None or worst[0] < 0 else 0
 
 
+def load_crossings(path, netlist):
+    """Cells of each crossing kind, by source file and an optional name pattern."""
+    kinds = collections.defaultdict(set)
+    with open(path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            pattern = re.compile(row["cells"]) if row.get("cells") else None
+            for name, cell in netlist.cells.items():
+                if row["source"] in cell.get("attributes", {}).get("src", "") and \
+                        (pattern is None or pattern.search(name)):
+                    kinds[row["kind"]].add(name)
+    for kind in ("synchronizer", "reset"):
+        if kind not in kinds:
+            sys.exit(f"timing_check: no {kind} cells found from {path}")
+    return kinds
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--report", required=True, help="nextpnr --report JSON with detailed net timings")
+    parser.add_argument("--report", help="nextpnr --report JSON with detailed net timings")
     parser.add_argument("--log", help="nextpnr log")
     parser.add_argument("--routed", required=True, help="routed JSON written by nextpnr --write")
     parser.add_argument("--clocks", help="clock table")
-    parser.add_argument("--crossings", help="source files of synchronizer and reset cells")
+    parser.add_argument("--crossings", help="table of synchronizer, reset and held-bus cells")
     parser.add_argument("--loop", default="phi_table", help="name pattern of the recursion loop RAM cells")
     parser.add_argument("--loop-driver", default="u_loop_adder",
                         help="name pattern of the loop's adder cells, whose nets into the RAM address are the loop")
     parser.add_argument("--loop-clock", default="proc_clk")
     parser.add_argument("--speed", default=SPEED_DATABASE)
     parser.add_argument("--output", help="summary file to write")
+    parser.add_argument("--structure-only", action="store_true",
+                        help="check only the crossings and output registers of a packed netlist, before placement")
     parser.add_argument("--loop-only", action="store_true",
                         help="judge only the recursion loop, for out-of-context runs without the clock table")
     args = parser.parse_args()
@@ -261,23 +285,25 @@ def main():
     if args.loop_only:
         sys.exit(loop_only(args))
 
-    for path in (args.report, args.log, args.routed, args.clocks, args.crossings, args.speed):
+    needed = (args.routed, args.clocks, args.crossings, args.speed)
+    if not args.structure_only:
+        needed += (args.report, args.log)
+    for path in needed:
         if path is None:
-            sys.exit("timing_check: --log, --clocks and --crossings are needed unless --loop-only is given")
+            sys.exit("timing_check: --report, --log, --clocks and --crossings are needed for a routed run")
         if not os.path.exists(path):
             sys.exit(f"timing_check: {path} not found")
-    with open(args.report) as handle:
-        report = json.load(handle)
-    with open(args.log) as handle:
-        log = handle.read()
     with open(args.routed) as handle:
         netlist = Netlist(json.load(handle))
-    if "detailed_net_timings" not in report:
-        sys.exit("timing_check: report has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
-    with open(args.crossings, newline="") as handle:
-        endpoint_sources = {row["kind"]: row["source"] for row in csv.DictReader(handle)}
-    if set(endpoint_sources) != {"synchronizer", "reset"}:
-        sys.exit(f"timing_check: {args.crossings} must name the synchronizer and reset sources")
+    if args.structure_only:
+        report, log = {"fmax": {}, "critical_paths": [], "detailed_net_timings": [], "utilization": {}}, ""
+    else:
+        with open(args.report) as handle:
+            report = json.load(handle)
+        with open(args.log) as handle:
+            log = handle.read()
+        if "detailed_net_timings" not in report:
+            sys.exit("timing_check: report has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
 
     hold_limit, setup_by_cell = load_speed_limits(args.speed)
     clocks = label_clocks(netlist, args.clocks)
@@ -286,12 +312,9 @@ def main():
         kind = netlist.cells.get(cell, {}).get("type", "")
         return setup_by_cell.get(SETUP_CELL.get(kind, ""), max(setup_by_cell.values()))
 
-    def from_source(pattern):
-        return {name for name, cell in netlist.cells.items()
-                if pattern in cell.get("attributes", {}).get("src", "")}
-
-    synchronizers = from_source(endpoint_sources["synchronizer"])
-    reset_chains = from_source(endpoint_sources["reset"])
+    kinds = load_crossings(args.crossings, netlist)
+    synchronizers, reset_chains = kinds["synchronizer"], kinds["reset"]
+    Netlist.held = kinds.get("held", set())
 
     lines, failures = [], []
 
@@ -300,7 +323,7 @@ def main():
         lines.append(f"FAIL {message}")
 
     # Clock frequencies
-    lines.append("Clocks:")
+    lines.append("Clocks:" if not args.structure_only else "Crossings of the packed netlist, before placement:")
     periods, seen = {}, set()
     for net, figures in sorted(report["fmax"].items()):
         name = clock_name(net)
@@ -319,13 +342,15 @@ def main():
     for name in sorted(clocks):
         if name not in seen:
             periods.setdefault(name, 1000.0 / clocks[name])
-            lines.append(f"  {name:18s} no paths of its own")
+            if not args.structure_only:
+                lines.append(f"  {name:18s} no paths of its own")
 
     # nextpnr's own errors and hold report
     for match in re.finditer(r"^ERROR: (.*)$", log, re.MULTILINE):
         fail(f"nextpnr: {match.group(1)}")
     held = sum(int(n) for n in re.findall(r"(\d+) Hold/min time violations", log))
-    lines.append(f"nextpnr hold violations reported: {held}")
+    if not args.structure_only:
+        lines.append(f"nextpnr hold violations reported: {held}")
     if held:
         failures.append("nextpnr reports hold violations")
 
@@ -355,7 +380,12 @@ def main():
             if capture is None or bit is None:
                 continue
             for launch in netlist.launches(bit, memo):
+                held = launch.endswith(HELD)
+                launch = launch[:-len(HELD)] if held else launch
                 if launch == capture:
+                    continue
+                if held and launch not in (PAD, LOCK) and not related(launch, capture):
+                    crossing_pairs[(launch, capture)].add("held")
                     continue
                 if launch in (PAD, LOCK):
                     allowed = name in reset_chains or name in synchronizers or port == "PADDI"
@@ -399,8 +429,12 @@ def main():
         total = sum(segment["delay"] for segment in path["path"])
         end = path["path"][-1]["to"]
         worst[key] = (total, f"{end['cell']}.{end['port']}")
-    lines.append("Crossings (worst routed path against its bound):")
-    for (source, sink), kinds in sorted(crossing_pairs.items()):
+    if not args.structure_only:
+        lines.append("Crossings (worst routed path against its bound):")
+    for (source, sink), pair_kinds in sorted(crossing_pairs.items()):
+        if args.structure_only:
+            lines.append(f"  {source:16s} -> {sink:16s} {'/'.join(sorted(pair_kinds))}")
+            continue
         if (source, sink) not in worst:
             fail(f"crossing {source} -> {sink} has no path in the nextpnr report")
             continue
@@ -409,7 +443,8 @@ def main():
         if pair:
             bound, kind = pair[0], "related"
         else:
-            bound, kind = min(periods.get(source, float("inf")), periods.get(sink, float("inf"))), "synchronized"
+            bound = min(periods.get(source, float("inf")), periods.get(sink, float("inf")))
+            kind = "/".join(sorted(pair_kinds))
         state = "PASS" if total <= bound else "FAIL"
         lines.append(f"  {source:16s} -> {sink:16s} {kind:12s} {total:6.3f} ns of {bound:6.3f} ns  {state}  {where}")
         if state == "FAIL":
@@ -435,7 +470,9 @@ def main():
                     worst_hold = (slack, f"{cell}.{endpoint['port']}", clock_name(endpoint["event"]))
     loop_worst = loop_slack(report, periods, setup_of, args)
 
-    if worst_hold is None:
+    if args.structure_only:
+        pass
+    elif worst_hold is None:
         fail("no register endpoint found for the hold bound")
     else:
         slack, where, clock = worst_hold
@@ -445,7 +482,9 @@ def main():
             failures.append(f"hold bound {slack:.3f} ns at {where}")
 
     line = loop_line(loop_worst, periods.get(args.loop_clock, 0.0), args)
-    if loop_worst is None:
+    if args.structure_only:
+        pass
+    elif loop_worst is None:
         fail(line[len("FAIL "):])
     else:
         lines.append(line)

@@ -14,7 +14,7 @@ judges only each clock on its own (see `runs/nextpnr-facts.md`).
 |---|---|---|
 | `make synth` | flat synthesis into `build/flow/synth/itm_top.json`, then the pin table is compared with the top's ports | about 4 min |
 | `make -j2 units` | per-unit synthesis beside the flat one, and `build/flow/units/units.md` against the estimates | about 5 min |
-| `make pack` | nextpnr packing only, for CI, failing when any resource is used beyond the device | under 1 min after synthesis |
+| `make pack` | nextpnr packing only, for CI, then the crossing and output-register checks on the packed netlist (`build/flow/pack/crossings.txt`), failing also when any resource is used beyond the device | about 1 min after synthesis |
 | `make pnr SEED=n` | after `pack`, place and route of one seed into `build/flow/pnr/seed<n>/`, with the PNG and `timing.txt` | see the run records |
 | `make seeds` | seeds 1 to 4 side by side and `build/flow/pnr/seeds.md` | as one seed, four cores |
 | `make bitstream SEED=n` | ecppack of the routed configuration that `pnr` left for that seed | 4 s |
@@ -46,21 +46,24 @@ log and the routed JSON. It fails the run on any of these:
   PLL wrapper file and output port or a pin, because the net that reaches nextpnr can carry
   any of its aliases (vout_clk arrives as `target_clk[1]`).
 - any `ERROR` line or hold violation in the nextpnr log
-- a register input that is reached from another clock, unless the two clocks are related
-  or the register belongs to `cdc_sync.sv` or `reset_sync.sv` (the source files named in
-  `crossings.csv`)
+- a register input that is reached from another clock, unless the two clocks are related,
+  the register belongs to `cdc_sync.sv` or `reset_sync.sv`, or the launching register
+  belongs to a held bus (the register crossing's request and response registers, whose
+  handshake keeps them still). `crossings.csv` names these by source file and cell name.
 - a register input reached from an input pad or a PLL lock output, other than the I/O cell
   capture itself and those two synchronizers
 - an output or enable pin that is driven from the fabric instead of an I/O cell register,
   or not driven at all
 - a crossing whose worst routed path in the nextpnr report is longer than its bound, which
   is the time to the next capture edge for related clocks and the shorter of the two
-  periods for synchronized ones
+  periods for synchronized and held ones
 - a negative hold bound, which is the least routed arrival at any register input other than
   a synchronizer, less the largest hold time of the speed 8 database
 - a recursion loop with negative slack, or no loop found
 
-The crossings are found in the routed netlist itself. For every register, RAM or I/O cell
+The crossings are found in the netlist itself, so the same walk also runs on the packed
+netlist in `make pack` (with `--structure-only`), where it needs no placement and gives
+no delays. For every register, RAM or I/O cell
 input the checker walks back through the combinational cells to the registers that launch
 its data and compares their clocks. The report's own per-net timing is no use for this,
 because it writes one launch clock per net even where several clocks reach it.
