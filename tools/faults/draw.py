@@ -13,10 +13,11 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 TABLE = ROOT / "tools" / "faults" / "faults.csv"
 COLUMNS = ["id", "file", "anchor", "operator", "original", "faulty", "check", "status", "note"]
 
-# Row k of the table is always drawn from Random(f"{SEED}:{k}"), so a draw can be
-# repeated on the commit it was made from.
+# Row k of the table is drawn from its own stream, seeded with SEED, k and a retry
+# count, so a draw can be repeated on the commit it was made from.
 SEED = 5417
 
+# The fixed operator list of each kind of file
 OPERATORS = {
     "rtl": ["invert_condition", "swap_equality", "off_by_one", "swap_operands", "swap_logic",
             "drop_reset"],
@@ -50,18 +51,21 @@ def normalize(line):
     return " ".join(line.split())
 
 
-def git_files(pattern):
-    result = subprocess.run(["git", "ls-files", pattern], cwd=ROOT, capture_output=True,
-                            text=True, check=True)
-    return result.stdout.split()
+# Files are read from the commit, never from the working tree, so a draw does not
+# depend on uncommitted edits.
+REVISION = "HEAD"
+
+
+def committed(name):
+    result = subprocess.run(["git", "show", "%s:%s" % (REVISION, name)], cwd=ROOT,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit("draw: %s is not in %s" % (name, REVISION))
+    return result.stdout
 
 
 def design_files():
-    listed = (ROOT / "rtl" / "top" / "files.f").read_text().split()
-    tracked = set(git_files("rtl"))
-    missing = [name for name in listed if name not in tracked]
-    if missing:
-        sys.exit("draw: files.f lists untracked files: " + " ".join(missing))
+    listed = committed("rtl/top/files.f").split()
     return [name for name in listed if "/tests/" not in name and "/stubs/" not in name]
 
 
@@ -226,7 +230,7 @@ def code_lines(text):
 def rtl_candidates():
     candidates = []
     for name in design_files():
-        text = (ROOT / name).read_text()
+        text = committed(name)
         raw = text.split("\n")
         code = code_lines(text)
         counts = {}
@@ -237,11 +241,13 @@ def rtl_candidates():
             if line is None or counts[normalize(raw[number])] != 1:
                 continue
             options = []
-            for operator, finder in RTL_SITES.items():
-                sites = [s for s in finder(line) if raw[number].count(s[0]) == 1]
+            for operator in OPERATORS["rtl"]:
+                if operator not in RTL_SITES:
+                    continue
+                sites = [s for s in RTL_SITES[operator](line) if raw[number].count(s[0]) == 1]
                 if sites:
                     options.append((operator, sites))
-            if number in resets:
+            if number in resets and "drop_reset" in OPERATORS["rtl"]:
                 options.append(("drop_reset", [(raw[number].strip(), "")]))
             if options:
                 candidates.append((name, number, raw[number], options))
@@ -250,8 +256,7 @@ def rtl_candidates():
 
 # Constraint operators
 def csv_candidates(name, kind):
-    path = ROOT / name
-    lines = path.read_text().split("\n")
+    lines = committed(name).split("\n")
     header = lines[0].split(",")
     candidates = []
     for number, line in enumerate(lines[1:], start=1):
@@ -268,6 +273,7 @@ def csv_candidates(name, kind):
                 options.append(("change_frequency", [("frequency_mhz", "150")]))
         else:
             options.append(("change_frequency", [("frequency_mhz", "150")]))
+        options = [option for option in options if option[0] in OPERATORS[kind]]
         candidates.append((name, number, line, header, options))
     return candidates
 
@@ -322,9 +328,12 @@ def main():
                         help="faults to add in the pin table and the clock table")
     parser.add_argument("--check", help="draw only the faults that this check judges")
     parser.add_argument("--table", default=str(TABLE))
+    parser.add_argument("--revision", default="HEAD", help="commit whose files are drawn from")
     parser.add_argument("--dry-run", action="store_true", help="print the rows, do not write")
     args = parser.parse_args()
 
+    global REVISION
+    REVISION = args.revision
     table = pathlib.Path(args.table)
     rows = []
     if table.exists():
