@@ -39,3 +39,22 @@ Gamut expansion and linearize hold 56,000 of the 83,500 flip-flops and 47,000 of
 nextpnr's packer prints the utilization table but does not stop on it, so before
 `flow/check_utilization.py` was added the pack target passed a netlist like this one, and
 the first netlist over capacity was only caught by the placer, 15 minutes later.
+
+## Crossings before placement
+
+The crossing walk of `timing_check.py` also runs on the packed netlist now
+(`--structure-only`, part of `make pack`). On this netlist it found 27 clock pairs, every
+one of them synchronized, held by the register crossing's handshake, or related, and no
+output outside an I/O cell register:
+
+```
+  host_clk         -> proc_clk         held/synchronized
+  proc_clk         -> sdram_clk        synchronized
+  proc_clk         -> vout_clk         related
+  sdram_clk        -> sdram_shift_clk  related
+  vin0_clk         -> proc_clk         synchronized
+  vout_clk         -> proc_clk         related
+Result: PASS (0 failures)
+```
+
+Their routed delays are still unknown, since nothing was placed.
