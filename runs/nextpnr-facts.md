@@ -135,8 +135,11 @@ registers and compares clocks. An input reached from another clock must be in a 
 pair (two outputs of one PLL) or in a cell built from `rtl/clock/cdc_sync.sv` or
 `rtl/clock/reset_sync.sv`, which it finds by the `src` attribute that nextpnr keeps in the
 routed JSON. Cell names are no use for this, because yosys names a flip-flop after any net
-alias (the last reset stage of vout was called `vout[0].launch.rst_TRELLIS_FF_Q`). Each
-crossing pair is then bounded by nextpnr's worst path for that pair, which is complete.
+alias (the last reset stage of vout was called `vout[0].launch.rst_TRELLIS_FF_Q`). The request and response registers of the
+register crossing (held buses, kept still by its handshake) are named as launch cells in
+`flow/crossings.csv` in the same way. Each crossing pair is then bounded by nextpnr's worst
+path for that pair, which is complete. Since the walk needs no placement, it also runs on
+the packed netlist in `make -C flow pack`.
 In pin_demo the deliberate faults all failed:
 
 ```
