@@ -29,6 +29,11 @@ Out-of-context runs use the heap placer (`OOC_PLACER`), because the static place
 converge on the base layer alone. Each nextpnr run is cut off after `PNR_LIMIT` or
 `OOC_LIMIT` seconds and then fails.
 
+CI runs `make -C pins check`, `make -C rtl/clock/tests test`, `make -C flow -j2 units`
+(which builds both syntheses), `make -C flow pack` and `make -C flow facts`. On the full
+design the two syntheses take about 12 minutes side by side, and the rest about 2 minutes.
+`make seeds` and `make bitstream` are the full-size runs outside CI.
+
 `TOP` and `FILES` can be overridden to run the same steps on another top. A target whose
 check fails exits non-zero, and `pnr` runs the checker even when nextpnr has failed, so
 the figures of a failing run are still written.
