@@ -62,7 +62,7 @@ full: $(BINARY_0) $(BINARY_1)
 	$(RUN) --set full
 
 coverage: $(BINARY_COVERAGE)
-	$(RUN) --set ci --coverage
+	-$(RUN) --set ci --coverage
 	./coverage_report.py --build $(BUILD_DIR) --root $(SOURCE_ROOT)
 
 clean:

@@ -170,7 +170,8 @@ void HostModel::packet(const std::vector<uint16_t>& words, double time) {
   a.payload = payload;
   if (type == kRegisterAck) {
     uint32_t address = (uint32_t(payload[0] & 1) << 16) | payload[1];
-    if (address != a.address)
+    // A request whose own packet failed cannot be trusted for its address
+    if (address != a.address && payload[2] != 5)
       report_.error("host: answer to tag " + std::to_string(tag) + " names address " + hex(address) + " not " +
                     hex(a.address));
     a.outcome = payload[2];

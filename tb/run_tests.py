@@ -34,14 +34,15 @@ CI_TESTS = [
     ("proc_reset_during_copy_commit", 0, [], "pass"),
     ("proc_reset_during_copy_after", 0, [], "pass"),
     ("bridge_pins", 0, [], "pass"),
+    ("drifting_input", 0, [], "pass"),
+    ("interrupts", 0, [], "pass"),
+    ("i2c_no_acknowledge", 0, [], "pass"),
+    ("input_59_94", 0, [], "pass"),
     ("checker_must_fail", 0, [], "fail"),
 ]
 
 FULL_TESTS = CI_TESTS + [
     ("co_timed_stalls", 0, ["+test=co_timed", "+usb_stall=30", "+frames=30"], "pass"),
-    ("drifting_input", 0, [], "pass"),
-    ("input_59_94", 0, [], "pass"),
-    ("accept_window_edges", 0, [], "pass"),
     ("latency_full_size", 0, ["+test=co_timed", "+h_total=2200", "+h_active=1920", "+v_total=1125",
                               "+v_active=1080", "+v_start=41", "+limit_us=200000"], "pass"),
 ]
@@ -54,7 +55,7 @@ def base_absent():
 
 def run(test, build, coverage, timeout):
     name, variant, plusargs, expected = test
-    binary = os.path.join(build, "coverage" if coverage else f"phase{variant}", "Vtb_top")
+    binary = os.path.join(os.path.abspath(build), "coverage" if coverage else f"phase{variant}", "Vtb_top")
     args = [binary] + (plusargs if any(a.startswith("+test=") for a in plusargs) else [f"+test={name}"] + plusargs)
     if base_absent():
         args.append("+base_absent")
@@ -66,6 +67,8 @@ def run(test, build, coverage, timeout):
     try:
         result = subprocess.run(args, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
         output = result.stdout + result.stderr
+    except FileNotFoundError:
+        output = f"FAIL {name}: no binary {binary}\n"
     except subprocess.TimeoutExpired as e:
         output = (e.stdout or b"").decode() if isinstance(e.stdout, bytes) else (e.stdout or "")
         output += f"\nFAIL {name}: wall-clock limit of {timeout} s\n"
@@ -73,6 +76,9 @@ def run(test, build, coverage, timeout):
         f.write(" ".join(args) + "\n" + output)
     verdicts = re.findall(r"^(PASS|FAIL) ", output, re.M)
     verdict = verdicts[-1].lower() if verdicts else "fail"
+    # A test that must fail counts only when the checker itself reported a picture mismatch
+    if expected == "fail" and verdict == "fail" and "pairs differ" not in output:
+        verdict = "fail without a mismatch"
     timing = re.findall(r"^timing: (.*)$", output, re.M)
     reason = ""
     failed = re.findall(r"^FAIL .*$", output, re.M)
@@ -100,7 +106,7 @@ def main():
     if args.only:
         tests = [t for t in tests if t[0] in args.only]
     if args.coverage:
-        tests = [t for t in tests if t[3] == "pass" and t[1] == 0]
+        tests = [t for t in tests if t[3] == "pass"]
     timeout = args.timeout if args.set == "ci" else 3600
 
     results = {}

@@ -68,10 +68,14 @@ module sdram_model
   int     violations;
   longint activates, reads, writes;
 
-  // Running burst
+  // Running burst, and a read burst that a later command cut off but whose last beats
+  // are still on their way
   bit     burst_read, burst_write, burst_auto_precharge;
   int     burst_bank, burst_row, burst_column;
   longint burst_start, burst_end;
+  bit     drain_read;
+  int     drain_bank, drain_row, drain_column;
+  longint drain_start, drain_end;
 
   initial begin
     cycle = 0;
@@ -91,6 +95,7 @@ module sdram_model
     burst_length = 512;
     burst_read = 0;
     burst_write = 0;
+    drain_read = 0;
     refresh_count = 0;
     longest_refresh_gap = 0;
     last_refresh_time = 0;
@@ -176,6 +181,14 @@ module sdram_model
         need(activated[ba], T_RCD, "activate to read or write");
         if (a[10] && burst_length == 512) fail("auto-precharge with a full-page burst");
         if (burst_read || burst_write) end_burst();
+        if (burst_read) begin
+          drain_read = 1;
+          drain_bank = burst_bank;
+          drain_row = burst_row;
+          drain_column = burst_column;
+          drain_start = burst_start;
+          drain_end = burst_end;
+        end
         if (command == CMD_READ) reads++;
         else writes++;
         burst_read = command == CMD_READ;
@@ -269,7 +282,12 @@ module sdram_model
     beat_valid = burst_read && sample_edge >= burst_start && sample_edge < burst_end;
     beat_data = beat_valid ? 16'(tb_sdram_read(burst_bank, burst_row,
                                                (burst_column + int'(sample_edge - burst_start)) % 512)) : '0;
+    if (!beat_valid && drain_read && sample_edge >= drain_start && sample_edge < drain_end) begin
+      beat_valid = 1;
+      beat_data = 16'(tb_sdram_read(drain_bank, drain_row, (drain_column + int'(sample_edge - drain_start)) % 512));
+    end
     if (burst_read && sample_edge >= burst_end) burst_read = 0;
+    if (drain_read && sample_edge >= drain_end) drain_read = 0;
 
     // A delayed non-blocking assignment longer than the clock period took effect one
     // period early in Verilator 5.046, so the drive is scheduled in its own process.

@@ -150,6 +150,11 @@ task automatic start_source(input int c, input int offset);
 endtask
 
 task automatic bring_up();
+  bring_up_without(0);
+endtask
+
+// Brings the device up with the channels in mask left relaxed and not waited for
+task automatic bring_up_without(input int mask);
   reset_n = 1'b0;
   #(2.0 * US);
   reset_n = 1'b1;
@@ -163,18 +168,18 @@ task automatic bring_up();
     start_source(2, 0);
     start_source(3, 0);
   join
-  wait_locked('hF);
+  wait_locked('hF & ~mask);
   frames(2);
-  tb_checker_relax(-1, 0);
+  for (int c = 0; c < 4; c++) if (!mask[c]) tb_checker_relax(c, 0);
 endtask
 
 // Steady run with every output compared
-task automatic steady(input int count);
+task automatic steady(input int count, input int mask = 'hF);
   int first [4];
   for (int c = 0; c < 4; c++) first[c] = tb_checker_count(c, 0);
   frames(count);
   for (int c = 0; c < 4; c++)
-    check(tb_checker_count(c, 0) - first[c] >= count - 1,
+    if (mask[c]) check(tb_checker_count(c, 0) - first[c] >= count - 1,
           $sformatf("output %0d compared %0d frames of %0d", c, tb_checker_count(c, 0) - first[c], count));
 endtask
 
@@ -264,45 +269,60 @@ task automatic check_sdram_clean();
   check(wait_clocks <= 3445, $sformatf("SDRAM_MAX_WAIT %0d clocks", wait_clocks));
 endtask
 
-// Row requests seen by the controller, for the arbitration order
-int  all_eight_events = 0;
+// Row requests seen by the controller, for the arbitration order. From each clock in
+// which all eight ports start to request together, the ports are listed in the order of
+// their bursts at the SDRAM pins (port 2c writes bank c, port 2c+1 reads it) and checked
+// against the round robin from the port of the last burst before that clock.
+localparam int SLOT_PORT [8] = '{0, 2, 4, 6, 1, 3, 5, 7};
+int  all_eight_events = 0, order_faults = 0, writer_last = 0;
 int  grant_order [$];
-bit  watching_grants = 0;
+int  last_served = -1, served_before = -1;
+bit  watching_grants = 0, was_all_eight = 0;
 
 always @(posedge dut.sdram_clk_int) begin
-  if (dut.port_req == 8'hFF && !watching_grants) begin
+  if (dut.port_req == 8'hFF && !was_all_eight && !watching_grants) begin
     all_eight_events++;
     watching_grants = 1;
+    served_before = last_served;
     grant_order.delete();
   end
-  if (watching_grants)
-    for (int p = 0; p < 8; p++)
-      if (dut.port_done[p]) begin
-        grant_order.push_back(p);
-        if (grant_order.size() == 8) watching_grants = 0;
-      end
+  was_all_eight = dut.port_req == 8'hFF;
 end
 
+always @(posedge sdram_clk)
+  if (!sdram_cs_n && sdram_ras_n && !sdram_cas_n) begin
+    int p, start;
+    p = 2 * int'(sdram_ba) + int'(sdram_we_n);
+    last_served = p;
+    if (watching_grants && !(p inside {grant_order})) grant_order.push_back(p);
+    if (watching_grants && grant_order.size() == 8) begin
+      watching_grants = 0;
+      start = 0;
+      for (int k = 0; k < 8; k++) if (SLOT_PORT[k] == served_before) start = k + 1;
+      for (int k = 0; k < 8; k++)
+        if (grant_order[k] != SLOT_PORT[(start + k) % 8]) begin
+          if (order_faults == 0) $display("grant order %p after port %0d was served", grant_order, served_before);
+          order_faults++;
+          break;
+        end
+      if (grant_order[7] % 2 == 0) writer_last++;
+    end
+  end
+
 task automatic test_refresh_contention();
-  localparam int SLOT_PORT [8] = '{0, 2, 4, 6, 1, 3, 5, 7};
-  int start, ok;
   bring_up();
   steady(4);
   check_sdram_clean();
   check(all_eight_events > 0, "all eight ports never requested together");
-  if (grant_order.size() == 8) begin
-    start = 0;
-    for (int s = 0; s < 8; s++) if (SLOT_PORT[s] == grant_order[0]) start = s;
-    ok = 1;
-    for (int k = 0; k < 8; k++) if (grant_order[k] != SLOT_PORT[(start + k) % 8]) ok = 0;
-    check(ok == 1, $sformatf("grant order %p", grant_order));
-  end
+  check(order_faults == 0, $sformatf("%0d of %0d all-eight rounds out of order", order_faults, all_eight_events));
+  check(writer_last > 0, "no all-eight round served a writer last");
+  $display("%0d rounds with all eight ports requested together, %0d with a writer served last", all_eight_events,
+           writer_last);
   for (int c = 0; c < 4; c++) begin
     int buffer;
     buffer = tb_sdram_check_base(c);
     check(buffer >= 0, $sformatf("channel %0d: no SDRAM buffer holds the model's last base layer", c));
   end
-  $display("all eight ports requested together %0d times", all_eight_events);
 endtask
 
 // Input loss on one channel while the others stay compared
@@ -630,6 +650,119 @@ task automatic test_proc_reset_during_copy(input int point);
   steady(3);
 endtask
 
+// A feed whose line phase drifts nine processing clocks in eight lines never locks
+task automatic test_input_59_94();
+  localparam int C = 3;
+  int status, locks;
+  real drift;
+  drift = 18.0 / (8.0 * h_total);
+  vin_half[C] = real'(longint'(REF_HALF * (1.0 + drift) * 1000.0)) / 1000.0;
+  tb_checker_relax(C, 1);
+  bring_up_without(1 << C);
+  locks = 0;
+  for (int k = 0; k < 8; k++) begin
+    frames(1);
+    read_ok(CH_STATUS + 'h100 * C, status);
+    if (status[1:0] == 2'd2) locks++;
+  end
+  check(locks == 0, $sformatf("channel %0d locked at %0d of 8 frame checks", C, locks));
+  check(tb_checker_history_count(C, 0, "P") == 0 && tb_checker_history_count(C, 0, "?") == 0,
+        $sformatf("output %0d showed a picture", C));
+  steady(2, 'h7);
+endtask
+
+// One input slows until its fill leaves the keep bounds, then comes back co-timed
+task automatic test_drifting_input();
+  localparam int C = 0;
+  int status, fill, lost;
+  int first [4];
+  real returned;
+  bring_up();
+  steady(2);
+  for (int c = 0; c < 4; c++) first[c] = tb_checker_history_length(c);
+  tb_checker_relax(C, 1);
+  vin_half[C] = real'(longint'(REF_HALF * 1.015 * 1000.0)) / 1000.0;
+  tb_source_period(C, $realtime, 2.0 * vin_half[C]);
+  lost = 0;
+  for (int k = 0; k < 40 && !lost; k++) begin
+    frames(1);
+    read_ok(CH_STATUS + 'h100 * C, status);
+    fill = status[19:8];
+    if (status[1:0] != 2'd2) lost = 1;
+  end
+  check(lost == 1, "the drifting channel never left locked");
+  $display("channel %0d left locked with a frame-start fill of %0d pairs", C, fill);
+  for (int c = 0; c < 4; c++)
+    if (c != C) check(tb_checker_history_count(c, first[c], "B") == 0, $sformatf("output %0d went black", c));
+  vin_half[C] = REF_HALF;
+  start_source(C, 0);
+  @(reference_event);
+  returned = last_pulse;
+  expect_recovery(C, returned);
+endtask
+
+// Interrupts: one packet per arming, cleared by a write of ones to IRQ_STATUS
+task automatic test_interrupts();
+  int status, count, bitmap;
+  reset_n = 1'b0;
+  #(2.0 * US);
+  reset_n = 1'b1;
+  wait_domains_ready();
+  write_ok(IRQ_MASK, 'h7FF);
+  program_geometry();
+  program_channels();
+  frames(1);
+  fork
+    start_source(0, 0);
+    start_source(1, 0);
+    start_source(2, 0);
+    start_source(3, 0);
+  join
+  wait_locked('hF);
+  frames(2);
+  tb_checker_relax(-1, 0);
+  count = tb_host_interrupts();
+  check(count == 1, $sformatf("%0d interrupt packets before the first clear", count));
+  read_ok(IRQ_STATUS, status);
+  check(status[3:0] == 4'hF, $sformatf("IRQ_STATUS 0x%03x after lock", status));
+  write_ok(IRQ_STATUS, status);
+  frames(2);
+  read_ok(IRQ_STATUS, status);
+  check(tb_host_interrupts() == count, $sformatf("%0d interrupt packets after a clear with no cause",
+                                                 tb_host_interrupts() - count));
+
+  // A lock change re-raises one packet
+  tb_checker_relax(1, 1);
+  vin_running[1] = 0;
+  frames(2);
+  check(tb_host_interrupts() == count + 1, $sformatf("%0d packets for a pulled input", tb_host_interrupts() - count));
+  if (tb_host_interrupts() > count) begin
+    bitmap = tb_host_interrupt(count);
+    check(bitmap[1] == 1, $sformatf("interrupt bitmap 0x%03x for a pulled input 1", bitmap));
+  end
+  vin_running[1] = 1;
+  read_ok(IRQ_STATUS, status);
+  write_ok(IRQ_STATUS, status);
+  expect_recovery(1, $realtime);
+endtask
+
+// I2C master with no device on the bus: the address byte is not acknowledged
+task automatic test_i2c_no_acknowledge();
+  localparam int I2C_CMD = 'h00400, I2C_STATUS = 'h00401, I2C_DIVIDER = 'h00402;
+  int status;
+  bring_up();
+  write_ok(I2C_DIVIDER, 5);
+  write_ok(I2C_CMD, 32'h8012_5034);
+  status = 1;
+  for (int tries = 0; tries < 200 && status[0]; tries++) read_ok(I2C_STATUS, status);
+  check(!status[0] && status[1], $sformatf("I2C_STATUS 0x%0x after a write to an absent device", status));
+  write_ok(I2C_CMD, 32'h8092_5000);
+  status = 1;
+  for (int tries = 0; tries < 200 && status[0]; tries++) read_ok(I2C_STATUS, status);
+  check(!status[0] && status[1], $sformatf("I2C_STATUS 0x%0x after a read of an absent device", status));
+  steady(1);
+endtask
+
 // Run
 initial begin
   real limit_us;
@@ -669,6 +802,10 @@ initial begin
     "reset_vout": test_reset_vout();
     "reset_sdram": test_reset_sdram();
     "reset_host": test_reset_host();
+    "input_59_94": test_input_59_94();
+    "drifting_input": test_drifting_input();
+    "interrupts": test_interrupts();
+    "i2c_no_acknowledge": test_i2c_no_acknowledge();
     "proc_reset_during_copy_entries": test_proc_reset_during_copy(0);
     "proc_reset_during_copy_commit": test_proc_reset_during_copy(1);
     "proc_reset_during_copy_after": test_proc_reset_during_copy(2);
@@ -698,25 +835,3 @@ initial begin
   $finish;
 end
 
-// Base-layer flags of channel 0 at each frame start, for debugging
-always @(posedge dut.proc_clk)
-  if ($test$plusargs("trace_base") && dut.channel[0].path.base_filter.frame_start)
-    $display("base 0 at %0.3f us: written %b locked %b error %b read_ok %b fault %b missing %b port_error %b",
-             $realtime / US, dut.channel[0].path.base_filter.frame_written, dut.channel[0].path.base_filter.frame_locked,
-             dut.channel[0].path.base_filter.frame_error, dut.channel[0].path.base_filter.read_ok,
-             dut.channel[0].path.base_filter.reader_fault, dut.channel[0].path.base_filter.rows_missing, dut.port_error);
-
-always @(posedge dut.proc_clk)
-  if ($test$plusargs("trace_base") && $changed(dut.channel[0].path.base_filter.base_valid))
-    $display("base 0 valid %b at %0.3f us: fault %b missing %b read_error %b", dut.channel[0].path.base_filter.base_valid,
-             $realtime / US, dut.channel[0].path.base_filter.reader_fault, dut.channel[0].path.base_filter.rows_missing,
-             dut.channel[0].path.base_filter.read_error);
-
-int traced_pairs = 0;
-always @(posedge dut.proc_clk)
-  if ($test$plusargs("trace_base") && $realtime > 200.0 * US && dut.channel[0].path.base_bus.r.active && traced_pairs < 12) begin
-    traced_pairs++;
-    $display("base 0 pair: ok %b base %h %h logy %h %h", dut.channel[0].path.base_bus.base_ok,
-             dut.channel[0].path.base_bus.base[0], dut.channel[0].path.base_bus.base[1],
-             dut.channel[0].path.base_bus.logy[0], dut.channel[0].path.base_bus.logy[1]);
-  end

@@ -68,6 +68,7 @@ VideoSource::VideoSource(int channel, const Raster& raster, std::vector<itm::pat
 
 void VideoSource::start(double origin, double period) {
   started_ = true;
+  frame_times_.clear();
   origin_ = origin;
   period_ = period;
   last_index_ = -1;
@@ -92,8 +93,12 @@ int VideoSource::faults_applied(CodeFault fault) const {
 
 int64_t VideoSource::frame_before(double time) const {
   int64_t found = -1;
+  double latest = -1;
   for (const auto& [frame, when] : frame_times_)
-    if (when < time) found = frame;
+    if (when < time && when > latest) {
+      found = frame;
+      latest = when;
+    }
   return found;
 }
 
