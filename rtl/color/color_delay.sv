@@ -6,11 +6,14 @@ module color_delay #(
 ) (
   input  logic             clk,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic             rst,        // used only with RESET
+  input  logic             rst,        // unused by a short line without RESET
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
+
+  // Depth at which a LUT RAM ring replaces the register chain
+  localparam int RING_DEPTH = 8;
 
   if (DEPTH == 0) begin : g_wire
     assign q = d;
@@ -27,7 +30,7 @@ module color_delay #(
     end
 
     assign q = stage[DEPTH-1];
-  end else begin : g_plain
+  end else if (DEPTH < RING_DEPTH) begin : g_plain
     logic [WIDTH-1:0] stage [DEPTH];
 
     always_ff @(posedge clk) begin
@@ -36,6 +39,41 @@ module color_delay #(
     end
 
     assign q = stage[DEPTH-1];
+  end else begin : g_ring
+    // A 16-entry ring read DEPTH - 1 entries behind its write, then one register. Deeper
+    // lines put plain registers ahead of it.
+    localparam int RING = (DEPTH > 17) ? 17 : DEPTH;
+    localparam int AHEAD = DEPTH - RING;
+
+    logic [WIDTH-1:0] ring_in;
+
+    if (AHEAD > 0) begin : g_ahead
+      logic [WIDTH-1:0] stage [AHEAD];
+
+      always_ff @(posedge clk) begin
+        stage[0] <= d;
+        for (int i = 1; i < AHEAD; i++) stage[i] <= stage[i-1];
+      end
+
+      assign ring_in = stage[AHEAD-1];
+    end else begin : g_direct
+      assign ring_in = d;
+    end
+
+    logic [WIDTH-1:0] memory [16];
+    logic [3:0]       write_address, read_address;
+
+    assign read_address = write_address - 4'(RING - 1);
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) write_address <= '0;
+      else     write_address <= write_address + 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      memory[write_address] <= ring_in;
+      q <= memory[read_address];
+    end
   end
 
 endmodule
