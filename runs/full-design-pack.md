@@ -58,3 +58,13 @@ Result: PASS (0 failures)
 ```
 
 Their routed delays are still unknown, since nothing was placed.
+
+## Next build
+
+A rebuild about half an hour later, after further changes in the colour and base units,
+gave 76,081 LUT4 equivalents and 79,472 flip-flops in the flat netlist. Packing now fits
+the flip-flops but still not the LUTs, and the crossing walk still passes:
+
+```
+check_utilization: TRELLIS_COMB needs 86925 of 83640
+```
