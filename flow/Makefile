@@ -3,7 +3,7 @@
 ROOT   := $(abspath ..)
 BUILD  ?= $(ROOT)/build/flow
 TOP    ?= itm_top
-FILES  ?= flow/files.f
+FILES  ?= rtl/top/files.f
 PYTHON ?= python3
 
 DEVICE := --85k --package CABGA756 --speed 8

@@ -1,6 +1,6 @@
 # Implementation flow
 
-The flow turns the RTL listed in `files.f` into a routed, judged and packed design for
+The flow turns the RTL listed in `rtl/top/files.f` into a routed, judged and packed design for
 the LFE5U-85F-8 in CABGA756. Everything runs from `flow/` with make and writes only under
 `build/flow/`. yosys synthesizes the whole design flat for nextpnr, and a second synthesis
 keeps every instance as its own module so that resources can be counted per unit. nextpnr

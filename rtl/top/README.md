@@ -34,7 +34,7 @@ receiver. `led[c]` is lit while channel c is locked.
 ## Building
 
 `files.f` lists every RTL file of the device in compile order, packages first. The
-flow's `flow/files.f` follows it.
+flow synthesizes from the same list.
 
 | Target | Does |
 |---|---|
