@@ -3,7 +3,7 @@
 BUILD ?= $(CURDIR)/build
 JOBS  ?= 4
 
-.PHONY: ci lint pins model-test unit-test unit-color unit-base unit-video unit-sdram unit-host tb synth pack model accuracy pnr release clean
+.PHONY: ci lint pins model-test unit-test unit-clock unit-color unit-base unit-video unit-sdram unit-host tb synth pack model accuracy pnr release clean
 
 # CI set
 ci: lint pins model-test unit-test tb synth pack
@@ -18,7 +18,10 @@ pins:
 model-test:
 	$(MAKE) -C model test
 
-unit-test: unit-color unit-base unit-video unit-sdram unit-host
+unit-test: unit-clock unit-color unit-base unit-video unit-sdram unit-host
+
+unit-clock:
+	$(MAKE) -C rtl/clock/tests test
 
 unit-color:
 	$(MAKE) -C rtl/color/tests
@@ -38,11 +41,13 @@ unit-host:
 tb:
 	$(MAKE) -C tb test
 
+# Flat and per-unit synthesis, then packing with the crossing walk and the timing checker's own faults
 synth:
-	$(MAKE) -C flow synth
+	$(MAKE) -C flow -j2 units
 
 pack: synth
 	$(MAKE) -C flow pack
+	$(MAKE) -C flow facts
 
 # Outside CI
 model:
