@@ -11,9 +11,11 @@ UNITS := linearize stats tone gamut
 VERILATOR_FLAGS := --cc --exe --build -j 2 -O2 -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
   -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model -I$(CURDIR)"
 
-.PHONY: all banks icarus $(UNITS)
+PRODUCT_COEFFICIENTS := 3483 5395 152046 43690
 
-all: banks icarus $(UNITS)
+.PHONY: all banks icarus const_mult $(UNITS)
+
+all: banks icarus const_mult $(UNITS)
 
 banks:
 	cd $(ROOT) && python3 rtl/color/split_tables.py --check
@@ -34,3 +36,12 @@ icarus:
 	cd $(ROOT) && iverilog -g2012 -o $(BUILD_DIR)/icarus_smoke $$(cat rtl/color/files.f) rtl/color/tests/icarus_smoke.sv
 	cd $(ROOT) && vvp -n $(BUILD_DIR)/icarus_smoke | tee $(BUILD_DIR)/icarus_smoke.log
 	grep -q "icarus smoke: pass" $(BUILD_DIR)/icarus_smoke.log
+
+# Fixed-coefficient products over every 17-bit input, for coefficients of four to eight digits
+const_mult:
+	for coefficient in $(PRODUCT_COEFFICIENTS); do \
+	  verilator $(VERILATOR_FLAGS) -GCOEF=$$coefficient --top-module const_mult_wrap \
+	    -Mdir $(BUILD_DIR)/const_mult_$$coefficient $(COMMON) wrappers.sv tb_const_mult.cpp \
+	    > $(BUILD_DIR)/const_mult_$$coefficient.log && \
+	  $(BUILD_DIR)/const_mult_$$coefficient/Vconst_mult_wrap || exit 1; \
+	done

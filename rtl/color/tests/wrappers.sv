@@ -149,3 +149,22 @@ module gamut_wrap
   assign pixels_out = pixels;
 
 endmodule
+
+module const_mult_wrap
+  import color_pkg::*;
+#(
+  parameter int COEF = 1
+) (
+  input  logic        clk,
+  input  logic [16:0] x,
+  output logic [36:0] p,
+  output logic [31:0] coefficient,
+  output logic [7:0]  latency
+);
+
+  const_mult #(.IN_BITS(17), .OUT_BITS(37), .COEF(longint'(COEF))) u_dut (.clk, .x(signed'(x)), .p);
+
+  assign coefficient = COEF;
+  assign latency = 8'(PRODUCT_LATENCY);
+
+endmodule

@@ -123,14 +123,17 @@ fails when they are stale.
 
 | Target | What it drives | Compared with |
 |---|---|---|
-| `banks` | The committed transfer banks | `split_tables.py` output |
+| `banks` | The committed transfer banks and the BT.1886 table | `split_tables.py` output and the neighbour rule |
+| `const_mult` | Every 17-bit input, coefficients 3483, 5395, 152046 and 43690 (four to eight digits, both signs) | Plain multiplication |
 | `linearize` | Every Y with neutral chroma, every third Y with extreme chroma, 200,000 random pixels, a reset in mid-traffic | `itm::linearize`, every pixel, and the flags |
 | `stats` | Two reduced rasters, six level patterns, registers changed in mid-frame, a lock drop, a reset in the active lines and one in the scan | `itm::statistics`: knee, peak, mean, valid and all 64 bins |
 | `tone` | 30 frames of random levels, bases and LF15 values, valid and invalid statistics and base, curve uploads over several frames with their swaps, registers changed in mid-frame, a reset in mid-frame with half 1 live | `itm::tone_setup`, `tone_gain`, `apply_gain`, and the live half |
 | `gamut` | 16 frames of random LF15 triples up to the top binade, five chroma gains, PQ and HLG, a reset in mid-frame | `itm::gamut_encode`, `output_sums`, `output_pair` |
 | `icarus` | The four units chained, in Icarus | Known grey levels, and no unknown flag after reset |
 
-Each testbench was seen to fail on a fault. The linearize testbench found a doubled
+Each testbench was seen to fail on a fault. The product testbench found a tree that
+negated a group with an empty half twice (every input wrong for 3483, 152046 and
+82660). The linearize testbench found a doubled
 rounding constant in the matrix. The statistics testbench fails with the bypass of the
 bin written two clocks earlier removed (88 bin mismatches) and with the knee comparison
 made strict. The tone testbench fails when the pixels wait one clock less for the slope
