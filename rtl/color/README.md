@@ -17,13 +17,17 @@ compare each unit with the model's function for it.
 | Tone expansion | `tone` | `TONE_LATENCY` | 10 | 5 |
 | Gamut expansion | `gamut` | `GAMUT_LATENCY` | 16 | 8 |
 
-The latencies are localparams of `color_pkg`. All four share `clk` and `rst` of the processing
-domain. `rst` is asserted asynchronously and clears the raster flags, the statistics
-and the slope. It leaves the tone curve's live half as it was, because the channel
-registers keep theirs through a processing reset, and the live half starts at 0 only at
-configuration. Pixel data are not reset. After a reset, statistics clear both lane
-histograms over 64 clocks, and a frame whose first active pair comes before that is
-not valid.
+The latencies are localparams of `color_pkg`. All four units share `clk` and `rst` of
+the processing domain. `rst` is asserted asynchronously and clears the raster flags,
+the statistics, the tone slope and the gamut frame registers. It leaves the tone
+curve's live half as it was, because the channel registers keep theirs through a
+processing reset, and the live half starts at 0 only at configuration. Pixel data are
+not reset. After a reset, statistics clear both lane histograms over 64 clocks, and a
+frame whose first active pair comes before that is not valid.
+
+Fixed-coefficient products (`const_mult`) are registered trees of two-operand adds with
+`PRODUCT_LATENCY` clocks, and delay lines of eight clocks or more (`color_delay`) run
+through LUT RAM rings. `TIMING.md` gives the reason for both.
 
 ## Ports
 
