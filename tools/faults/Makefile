@@ -29,16 +29,16 @@ check-fails:
 	printf '%s\n%s\n' '$(HEADER)' \
 	  'S001,pins/pins.csv,reset_n,change_io_type,io_type=LVCMOS33,io_type=LVCMOS18,lint,active,' \
 	  > $(SELF)/escape.csv
-	! $(PYTHON) run.py --table $(SELF)/escape.csv --build $(SELF)/escape > $(SELF)/escape.log 2>&1
+	! $(PYTHON) run.py --from-head --table $(SELF)/escape.csv --build $(SELF)/escape > $(SELF)/escape.log 2>&1
 	grep -q "^S001 ESCAPED" $(SELF)/escape.log
 	printf '%s\n%s\n' '$(HEADER)' \
 	  'S002,pins/pins.csv,no_such_port,change_bank,bank=0,bank=1,pins,active,' \
 	  > $(SELF)/anchor.csv
-	! $(PYTHON) run.py --table $(SELF)/anchor.csv --build $(SELF)/anchor > $(SELF)/anchor.log 2>&1
+	! $(PYTHON) run.py --from-head --table $(SELF)/anchor.csv --build $(SELF)/anchor > $(SELF)/anchor.log 2>&1
 	grep -q "^S002 not applied .*anchor not found" $(SELF)/anchor.log
 	printf '%s\n%s\n' '$(HEADER)' \
 	  'S003,rtl/top/itm_top.sv,module itm_top,swap_logic,module itm_top,module itm_top (,lint,active,' \
 	  > $(SELF)/build.csv
-	! $(PYTHON) run.py --table $(SELF)/build.csv --build $(SELF)/build > $(SELF)/build.log 2>&1
+	! $(PYTHON) run.py --from-head --table $(SELF)/build.csv --build $(SELF)/build > $(SELF)/build.log 2>&1
 	grep -q "^S003 does not build" $(SELF)/build.log
 	@echo "check-fails: the runner failed on each bad row"

@@ -96,4 +96,4 @@ F003 makes `burst_near` rise one beat earlier in the middle of a burst, so the n
 
 Three of the four dropped resets are equivalent. Each register is loaded in the same clock as the flag that guards every read of it, or is cleared by the state that reset leaves behind, so its value after reset never matters. The notes in the table give the argument for each. F011 is not equivalent in four-state terms. Without its reset, `line_end` is X at the first clock after reset and makes the decoder's `position` X until the decoder locks. The four-state run drives the inputs idle, though, and without timing codes `sav_seen` stays low and masks the X before it reaches the lock state machine. So the run can't see unknowns that only live traffic would bring to an output.
 
-F007 could not be judged on the committed tree, because the testbench did not build there. On the working files of the same day the full testbench baseline failed in `refresh_contention`, so we ran the same fault against only `co_timed`, `output_parity` and `pulled_input_clock_stop`, and all three passed with it. With the fault, an unlocked channel is no longer blacked by the output unit, and the input unit's own black pixels hide this in those tests. That run does not count as a verdict, but it suggests the testbench does not check the lines that are still in the pipeline when an input is lost.
+F007 could not be judged on the committed tree, because the testbench did not build there. On the working files at that time the full testbench baseline failed in `refresh_contention`, so we ran the same fault against only `co_timed`, `output_parity` and `pulled_input_clock_stop`, and all three passed with it. With the fault, an unlocked channel is no longer blacked by the output unit, and the input unit's own black pixels hide this in those tests. That run does not count as a verdict, but it suggests the testbench does not check the lines that are still in the pipeline when an input is lost.
