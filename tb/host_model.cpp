@@ -171,9 +171,9 @@ void HostModel::packet(const std::vector<uint16_t>& words, double time) {
   if (type == kRegisterAck) {
     uint32_t address = (uint32_t(payload[0] & 1) << 16) | payload[1];
     // A request whose own packet failed cannot be trusted for its address
-    if (address != a.address && payload[2] != 5)
+    if (address != a.address + address_offset_ && payload[2] != 5)
       report_.error("host: answer to tag " + std::to_string(tag) + " names address " + hex(address) + " not " +
-                    hex(a.address));
+                    hex(a.address + address_offset_));
     a.outcome = payload[2];
     a.data = (uint32_t(payload[3]) << 16) | payload[4];
   } else {

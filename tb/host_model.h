@@ -61,6 +61,7 @@ class HostModel {
   void final_check();
   // A host reset: unanswered requests may stay so, and a partly received packet is dropped
   void link_reset();
+  void wrong_addresses() { address_offset_ = 1; }
 
  private:
   int new_tag(bool expects_answer, int type, uint32_t address, double time);
@@ -74,6 +75,7 @@ class HostModel {
   std::vector<uint32_t> interrupts_;
   int next_tag_ = 1;
   int stray_ = 0;
+  uint32_t address_offset_ = 0;
 };
 
 }  // namespace tb

@@ -39,7 +39,20 @@ CI_TESTS = [
     ("i2c_no_acknowledge", 0, [], "pass"),
     ("input_59_94", 0, [], "pass"),
     ("checker_must_fail", 0, [], "fail"),
+    ("line_numbers_must_fail", 0, ["+test=co_timed", "+checker_fault=2"], "fail"),
+    ("answer_address_must_fail", 0, ["+test=co_timed", "+checker_fault=3"], "fail"),
+    ("sdram_trcd_must_fail", 0, ["+test=co_timed", "+sdram_trcd=4"], "fail"),
+    ("sdram_read_early_must_fail", 0, ["+test=co_timed", "+sdram_read_delay=3000"], "fail"),
 ]
+
+# What a test that must fail has to report, so that it fails for its own reason
+MUST_FAIL_MARKERS = {
+    "checker_must_fail": "pairs differ",
+    "line_numbers_must_fail": "where",
+    "answer_address_must_fail": "names address",
+    "sdram_trcd_must_fail": "activate to read or write after 3 clocks",
+    "sdram_read_early_must_fail": "pairs differ",
+}
 
 FULL_TESTS = CI_TESTS + [
     ("co_timed_stalls", 0, ["+test=co_timed", "+usb_stall=30", "+frames=30"], "pass"),
@@ -76,9 +89,9 @@ def run(test, build, coverage, timeout):
         f.write(" ".join(args) + "\n" + output)
     verdicts = re.findall(r"^(PASS|FAIL) ", output, re.M)
     verdict = verdicts[-1].lower() if verdicts else "fail"
-    # A test that must fail counts only when the checker itself reported a picture mismatch
-    if expected == "fail" and verdict == "fail" and "pairs differ" not in output:
-        verdict = "fail without a mismatch"
+    # A test that must fail counts only when it fails for its own reason
+    if expected == "fail" and verdict == "fail" and MUST_FAIL_MARKERS[name] not in output:
+        verdict = "fail for another reason"
     timing = re.findall(r"^timing: (.*)$", output, re.M)
     reason = ""
     failed = re.findall(r"^FAIL .*$", output, re.M)

@@ -39,6 +39,11 @@ module sdram_model
 
   initial trace = $test$plusargs("trace_sdram");
 
+  // A stricter tRCD, for the run that shows the command checks failing
+  int t_rcd = T_RCD;
+
+  initial void'($value$plusargs("sdram_trcd=%d", t_rcd));
+
   initial if ($value$plusargs("sdram_read_delay=%f", read_delay)) $display("SDRAM read delay %0.0f ps", read_delay);
 
   logic [15:0] dq_out;
@@ -178,7 +183,7 @@ module sdram_model
       end
       CMD_READ, CMD_WRITE: begin
         if (!row_open[ba]) fail($sformatf("read or write on idle bank %0d", ba));
-        need(activated[ba], T_RCD, "activate to read or write");
+        need(activated[ba], t_rcd, "activate to read or write");
         if (a[10] && burst_length == 512) fail("auto-precharge with a full-page burst");
         if (burst_read || burst_write) end_burst();
         if (burst_read) begin

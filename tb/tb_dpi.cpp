@@ -125,6 +125,14 @@ void tb_checker_register(int c, int index, int value) {
 void tb_checker_base_absent() {
   for (auto& checker : env().checkers) checker->base_absent();
 }
+// Deliberately wrong expectations: 1 pixels, 2 line numbers, 3 answer addresses
+void tb_checker_fault(int kind) {
+  for (auto& checker : env().checkers) {
+    if (kind == 1) checker->wrong_expectation();
+    if (kind == 2) checker->wrong_line_numbers();
+  }
+  if (kind == 3) env().host->wrong_addresses();
+}
 void tb_checker_wrong() {
   for (auto& checker : env().checkers) checker->wrong_expectation();
 }

@@ -306,12 +306,13 @@ always @(posedge sdram_clk)
           break;
         end
       if (grant_order[7] % 2 == 0) writer_last++;
+      if ($test$plusargs("trace_grants")) $display("round after port %0d: %p", served_before, grant_order);
     end
   end
 
 task automatic test_refresh_contention();
   bring_up();
-  steady(4);
+  steady(5);
   check_sdram_clean();
   check(all_eight_events > 0, "all eight ports never requested together");
   check(order_faults == 0, $sformatf("%0d of %0d all-eight rounds out of order", order_faults, all_eight_events));
@@ -778,6 +779,10 @@ initial begin
   tb_output_period(2.0 * REF_HALF);
   tb_checker_relax(-1, 1);
   if ($test$plusargs("base_absent")) tb_checker_base_absent();
+  begin
+    int fault;
+    if ($value$plusargs("checker_fault=%d", fault)) tb_checker_fault(fault);
+  end
   environment_ready = 1;
 
   case (test_name)

@@ -285,7 +285,7 @@ void OutputChecker::word(uint32_t value, double time) {
     if (p == 4) return;
     const uint32_t first = luma(history_words_[1]);
     const int found = int(((y >> 2) & 0xF) << 7) | int((first >> 2) & 0x7F);
-    const int expected = line_number_ == 0 ? found : line_number_ % raster_.v_total + 1;
+    const int expected = line_number_ == 0 ? found : (line_number_ + line_offset_) % raster_.v_total + 1;
     if (found != expected || line_number_word(found, 0) != first || line_number_word(found, 1) != y) {
       timing_error("line number " + std::to_string(found) + " where " + std::to_string(expected) + " was due");
       return;

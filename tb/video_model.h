@@ -103,6 +103,7 @@ class OutputChecker {
   void set_register(int index, uint32_t value);
   void set_geometry(const Raster& raster);
   void wrong_expectation() { wrong_ = true; }
+  void wrong_line_numbers() { line_offset_ = 1; }
   // The base layer is a stand-in that never marks a base valid
   void base_absent() { base_absent_ = true; }
 
@@ -170,6 +171,7 @@ class OutputChecker {
   bool relaxed_ = false;
   bool wrong_ = false;
   bool base_absent_ = false;
+  int line_offset_ = 0;
   bool trace_ = std::getenv("TB_TRACE") != nullptr;
 
   std::vector<uint16_t> stored_base_;
