@@ -110,7 +110,7 @@ clock launches or captures the pin.
      - out
      - LVCMOS33
      - host
-     - held high
+     - held high. The board must reset the bridge from reset_n.
    * - i2c_scl, i2c_sda
      - 1 each
      - inout
@@ -258,7 +258,8 @@ All pixel data inside a channel move two pixels per processing clock.
      - Signed, 1/128 stop. 2048 entries indexed by d from -1024 to 1023.
    * - Tone curve entry
      - 16
-     - Signed Q5.10 boost added to the base layer. 1024 entries.
+     - Signed Q5.10 boost at unit slope. The tone unit scales it by the frame's slope
+       before adding it to the base layer. 1024 entries.
    * - SDRAM word
      - 16
      - One quarter-resolution base-layer sample, LOG16
@@ -451,13 +452,15 @@ link's is reached through that domain's handshake crossing.
      - sdram
      - RO
      - 0
-     - Longest wait of any port request, in SDRAM clocks
+     - Longest wait of any port request, in SDRAM clocks from the first clock the
+       request is seen to the clock its READ or WRITE command is issued
    * - 0x00102
      - SDRAM_MISSES
      - sdram
      - RO
      - 0
-     - Count of row transfers that missed their deadline
+     - Count of row transfers whose port_done came 7920 or more SDRAM clocks after
+       the request
    * - 0x00200
      - REF_STATUS
      - vout
@@ -553,7 +556,12 @@ link's is reached through that domain's handshake crossing.
      - proc
      - RO
      -
-     - 1:0 lock state (0 lost, 1 searching, 2 locked), 2 base valid, 3 statistics valid, 4 curve live half, 5 range live half, 6 curve swap pending, 7 range swap pending, 19:8 FIFO fill at the last processing frame start
+     - 1:0 lock state (0 lost, 1 searching, 2 locked), 2 base valid, 3 statistics
+       valid, 4 curve live half, 5 range live half, 6 curve swap pending, 7 range swap
+       pending, 18:8 FIFO fill at the last processing frame start. Bits 4 and 5 give the
+       half that the register file has made live, which flips at the processing frame
+       start of a swap. The unit follows at its own frame flag, and bits 6 and 7 stay set
+       until it has.
    * - 0x02002 + 0x100 c
      - CH_CONTRAST_GAIN
      - proc
@@ -653,11 +661,22 @@ A load starts with a write to entry 0 and must continue in address order. A writ
 to any other entry than the next one, or a range entry that breaks the bounds, is
 rejected and leaves the load broken until it restarts at entry 0. CH_TABLE_COMMIT is
 accepted only for a complete, unbroken load and with no swap of that table pending.
-The swap takes effect at the next processing frame start, and the pending bit
-clears once the unit has latched the new live half. A processing reset discards a
-pending swap and a partial load, and leaves the live half as it was. A host-link
-reset discards a partial load and keeps a pending swap. The live halves are set to 0
-only at configuration.
+The swap takes effect at the next processing frame start, where the register file
+flips its live half and ends the load. The unit latches the new half at its own frame
+flag, which follows the processing frame start by the latency of the units ahead of
+it.
+
+A swap of a table is pending from the accepted commit until the unit's latched half
+equals the register file's. While it is pending, a write to any entry of that table
+and a commit naming it are answered outcome 4, and neither the next expected entry
+nor the broken state of the load changes. A write can therefore never land in a half
+that the unit still reads.
+
+A processing reset discards a pending swap and a partial load, and leaves the live
+half as it was. The base layer's latched range half restarts at 0 and is taken again
+at its first frame flag, so after a reset with range half 1 live the range swap reads
+pending until then. A host-link reset discards a partial load and keeps a pending
+swap. The live halves are set to 0 only at configuration.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -796,7 +815,8 @@ The controller serves eight ports, the row writer (port 2c) and row reader (port
      - The controller writes the reader buffer at xfer_col
    * - port_error
      - in
-     - Level, held for a frame after an SDRAM deadline miss
+     - Level, high while the sdram domain is in reset or initializing, and for
+       2,227,500 SDRAM clocks (one full-size frame, on any raster) after a deadline miss
 
 Channel c uses bank c. Row transfers address SDRAM row {buffer, quarter row} and
 columns 0 to port_words - 1.

@@ -115,7 +115,12 @@ the idle half, and the load is broken by the first entry that fails either rule:
 - phi = 0 wherever abs(i - 1024) > 576.
 
 A broken load cannot be committed, and the live table is unchanged. The upload rules
-in the interface document say how a load restarts. The entries beyond plus or minus
+in the interface document say how a load restarts. Writes into the idle half must come
+at least two processing clocks apart, because port A of the anti-causal table is
+shared with the vertical pass, which reads at most every other clock and has
+priority. A write waits one clock in a holding register when it meets such a read.
+The register file issues one write per register request, far more than two clocks
+apart. The entries beyond plus or minus
 961 are never read, but they are checked like the rest, so a table is either valid
 everywhere or rejected.
 
@@ -127,8 +132,14 @@ Frame use
 ~~~~~~~~~
 
 Frame N writes its quarter-resolution layer to SDRAM buffer N mod 2 and reads
-frame N-1's layer from the other buffer. The layer read back is valid only if the
-whole of frame N-1 was written while the channel was locked and without an SDRAM
-error. Otherwise base_ok is low for the whole of frame N, and the tone unit uses
-the global curve alone. A valid flag is cleared by input loss, drift, a processing
-or SDRAM reset and an SDRAM deadline miss.
+frame N-1's layer from the other buffer. base_ok is high at the start of frame N only
+if frame N-1 was locked from its first active pair to its last, every row of it was
+written within the writer's deadline, and no SDRAM error or SDRAM reset was seen from
+frame N-1's flag to frame N's. Otherwise base_ok is low for the whole of frame N.
+
+base_ok can also fall within a frame. It falls on loss of lock, on port_error, on an
+SDRAM reset and when a reader row is missing as its line starts, and it stays low for
+the rest of the frame. While base_ok is low the base word reads 0, and the tone unit
+uses the pixel's own log luminance as the base, which leaves the global curve alone.
+After a processing reset the partly processed frame is not used, so the second full
+frame after the reset is the first with base_ok high.

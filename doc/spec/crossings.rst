@@ -54,9 +54,14 @@ proc.
      - level handshake
      - two flops each way
      - 6.7 ns
-   * - Codes locked, line start toggle
+   * - FIFO overflow flag
      - vin c, proc
-     - level and toggle
+     - level, synchronized beside the align confirmation
+     - two flops
+     - 6.7 ns
+   * - Input ready, codes locked, line start toggle
+     - vin c, proc
+     - levels and toggle
      - two flops
      - 6.7 ns
    * - Clock activity
@@ -81,9 +86,9 @@ proc.
      - inside the RAM
    * - Row request with its row and length
      - proc, sdram
-     - four-phase handshake with a held bus
-     - two flops on the request
-     - request 7.4 ns, bus 7.4 ns
+     - four-phase handshake, the payload loaded with the rising request and held
+     - three flops on the request, two on each payload bit
+     - 7.4 ns
    * - Row busy, acknowledge and fresh-reset levels
      - sdram, proc
      - four-phase handshake, three independent levels
@@ -132,6 +137,11 @@ proc.
    * - Phase toggle, frame strobe
      - proc and vout, both ways
      - related clocks
+     - none
+     - one vout period, 6.73 ns, judged by the flow
+   * - Raster geometry (H_TOTAL, V_TOTAL) into the reference counter
+     - proc, vout
+     - related clocks, quasi-static, taken at each origin
      - none
      - one vout period, 6.73 ns, judged by the flow
    * - Shifted clock and controller clock

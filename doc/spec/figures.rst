@@ -13,11 +13,13 @@ treated as a target, and none of these changes a requirement.
      - Our arithmetic
      - Kept
    * - Multipliers
-     - 100 of 156, from the unit estimates
-     - the video rate fixes two pixels per clock at 74.25 MHz, and the products of the
-       numerics at that rate need 27 a channel, 108 for the device. The plan's 124 was
-       counted before the formats were settled.
-     - two pixels per clock, so 108 derived and 104 synthesized, tracked per unit
+     - 100 of 156 from the unit estimates, and about 124 in the plan
+     - the video rate fixes two pixels per clock at 74.25 MHz. The numerics count 27
+       products of two variables a channel, 108 for the device. Synthesis gives 104,
+       because the statistics unit forms its one product a frame (the knee threshold)
+       by shift and add over sixteen clocks. The plan's 124 was counted before the
+       luminance and upsampling weights became constants.
+     - two pixels per clock, so 104 synthesized, tracked per unit
    * - SDRAM bandwidth
      - 186 MB/s at 70% of about 133 MHz
      - 133.65 MHz x 2 bytes x 0.7 = 187.1 MB/s, while 133 MHz gives 186.2 MB/s
@@ -39,8 +41,8 @@ treated as a target, and none of these changes a requirement.
      - our figures, which are the same bounds worked out in clocks
    * - LUTs
      - 49,000 of 83,640, from the unit estimates
-     - the first netlist with every unit needs 74,590, and 84,294 LUT sites after
-       packing (100.8%)
+     - the latest flat netlist needs 76,081 LUT4 equivalents, and packing needs
+       86,925 LUT sites (103.9%)
      - the estimate as the target, listed as missed until the design fits
    * - Pins
      - about 245 of 365

@@ -38,7 +38,7 @@ the RTL, and the numerics document gives every rounding and table formula.
      - host, base layer
    * - Tone curve entry
      - 16
-     - signed Q5.10 boost, 1024 entries
+     - signed Q5.10 boost at unit slope, 1024 entries
      - host, tone
    * - SDRAM word
      - 16
@@ -168,8 +168,10 @@ stored words. A rounding of the base to 1/256 stop is multiplied by the tone slo
 which can reach 3, and would then take a third of a PQ code by itself.
 
 Range table entries are phi(d) in signed 1/128 stop. They are 9 bits wide because
-abs(phi) never exceeds PHI_M = 192, which is within plus or minus 255. Tone curve
-entries are signed Q5.10 boosts in LOG16 units, 1024 of them in one DP16KD in its
-1024 x 18 mode. Both tables are double-buffered and read by more than two ports a
-clock, and the resources section counts their copies. Stored base samples are LOG16
+abs(phi) never exceeds PHI_M = 192, which is within plus or minus 255. A tone curve
+entry is the boost in LOG16 units that a pixel gets at unit slope. The tone unit
+multiplies it by the frame's slope before adding it to the base, so one uploaded curve
+serves every frame peak. The 1024 entries fit one DP16KD in its 1024 x 18 mode. Both
+tables are double-buffered and read by more than two ports a clock, and the
+resources section counts their copies. Stored base samples are LOG16
 words, one per SDRAM column.

@@ -186,8 +186,6 @@ are marked assumed until the bridge on the board is fixed.
      - 0.6 ns and 0.6 ns (assumed)
    * - Board delay
      - 0.2 to 0.5 ns (assumed)
-   * - TXE_N high, once raised
-     - at least 3 clocks (assumed)
    * - Bridge releases the data bus after OE_N rises
      - within 1 clock (assumed)
    * - Input setup margin
@@ -204,13 +202,13 @@ runs from RXF_N or TXE_N through logic to RD_N or WR_N within one clock, and eac
 budget above is a plain register-to-pin or pin-to-register path. The price is that a
 strobe's outcome is known only two clocks after it was decided. A read word counts
 when RD_N and RXF_N were both low at its edge, and a written word when WR_N and TXE_N
-were. Written words stay in a small replay buffer until they are known to be taken,
-and a refused word is sent again. The word behind a refused one is refused too,
-which holds only if TXE_N stays high for three clocks once raised. A shorter pulse
-would let that word through out of order, and the host would drop the packet on its
-payload check. The bridge is reset from the same pin as the FPGA and usb_reset_n is
-never pulled low, because the bridge supplies the clock our own reset needs for its
-release.
+were. Reads therefore stream at one word a clock. A written word stays at the head of
+the transmit buffer until it is known to be taken, and the next word goes out only
+then, one word every three clocks at most. A refused word is sent again, and no word
+can overtake it whatever TXE_N does. That still gives 66 MB/s towards the host, far
+more than the answers and status descriptors need. We assume that the board resets
+the bridge from the same pin as the FPGA. usb_reset_n is held high, because the
+bridge supplies the clock that our own reset needs for its release.
 
 The bus is shared, so the transmit controller turns it around with an idle clock
 between the bridge driving and the FPGA driving, and OE_N is asserted only while the

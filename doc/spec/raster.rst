@@ -130,6 +130,9 @@ units that depend on them.
      - the last anti-causal and vertical passes end before the next frame flag
        latches the live table, and the reader needs rows 0 and 1 before the first
        active line
+   * - Vertical blanking of at least 130 processing clocks
+     - the statistics scan, which merges the histograms and forms the next frame's
+       curve parameters after the last active line
    * - A frame longer than 512 processing clocks
      - the processing raster's lag, which every strobe restarts
 
@@ -239,10 +242,11 @@ frame and at every alignment to a reference pulse, not only after PLL lock. The
 raster aligns at the first pulse after a vout or proc reset and whenever a pulse
 finds the running raster anywhere but at its origin, which REF_REALIGNS counts. A
 reference that moves by one vout cycle with the PLL locked therefore flips the
-recorded parity, and the compensation follows it within the same frame. A vout reset
-alone restarts the phase detection, and a proc reset alone restarts the toggle it
-is derived from, and the next origin measures the parity afresh in both cases.
-REF_STATUS bit 2 shows the recorded parity.
+recorded parity, and the compensation follows it within the same frame. The proc
+toggle that the phase signal comes from has no reset, so the phase signal keeps
+running through a proc reset and vout never loses track of the proc edges. After a
+vout reset the phase detection restarts, and the next origin records the parity
+afresh. REF_STATUS bit 2 shows the recorded parity.
 
 A jump of the processing raster, after a moved reference pulse or a new PLL phase,
 still breaks line 0 of the next output frame, and we list that as a known limit.

@@ -12,9 +12,8 @@ differs from this table is recorded here with the reason.
 Multipliers
 ~~~~~~~~~~~
 
-The synthesized column is the first per-unit synthesis of the whole top, with the
-base layer still a stub, and the base layer's figure is from the first flat netlist
-with every unit. The flow's run records hold the full tables.
+The synthesized column is the per-unit synthesis of the top with every unit in place,
+from the run record "First pack with every unit in place".
 
 .. list-table::
    :header-rows: 1
@@ -60,11 +59,8 @@ with every unit. The flow's run records hold the full tables.
      - 104 of 156 (67%)
      - 100 of 156 (64%)
 
-The statistics unit builds its one product a frame from LUTs, which is why it has
-none. The plan expected about 31 a channel and 124 for the device, before the
-numerics moved the luminance weights and the upsampling weights to constants and the
-linear formats to one 11-bit mantissa. The figures section records why the count
-stands above the requirement's 100.
+The figures section explains the difference between the derived, synthesized and
+estimated totals.
 
 Block RAM
 ~~~~~~~~~
@@ -111,8 +107,8 @@ Block RAM
      - 10
      - 10
    * - Tone expansion
-     - curve live and idle, one copy per pixel, each read at idx and idx + 1 (4),
-       exp2 table (1)
+     - curve live and idle halves, each in one copy per pixel and read at idx and
+       idx + 1 (4), exp2 table (1)
      - 5
      - 5
      - 6
@@ -133,18 +129,89 @@ Block RAM
      - 149 of 208 (72%)
      - 148 of 208 (71%)
 
-LUTs
-~~~~
+The numerics document counts two block RAMs for the tone curve. Each half must give
+four reads a clock (entries idx and idx + 1 for both pixels of a pair), and the idle
+half must also take writes, so the RTL keeps two copies of each half, four in all. A
+write uses port A of the idle copies, whose reads are not selected.
+
+LUTs and flip-flops
+~~~~~~~~~~~~~~~~~~~
 
 LUTs are tracked against the requirement's estimates, which sum to 49,000 of 83,640
-(59%), in the same per-unit report. The design does not fit yet. With the base layer
-still a stub, gamut expansion took 38,841 LUTs against its 8,800 and linearize 20,489
-against 5,600, because wide constant sums were mapped to LUT compressors. After the
-first reductions of those two units, the first flat netlist with every unit needs
-74,590 LUT4 equivalents and 97,038 flip-flops. Packing needs 84,294 LUT sites
-(100.8%) and 96,738 flip-flop sites (115.7%), so no seed can be placed. Until the
-logic is brought down, every timing and floorplan figure of this section is
-provisional, and the LUT and flip-flop budgets are known misses.
+(59%), in the same per-unit report. The design does not fit the device yet.
+
+The first flat netlist with every unit needed 74,590 LUT4 equivalents and 97,038
+flip-flops, and packing needed 84,294 LUT sites (100.8%) and 96,738 flip-flop sites
+(115.7%). The colour units then moved their long delay lines into LUT RAM rings. The
+latest flat netlist needs 76,081 LUT4 equivalents and 79,472 flip-flops, so the
+flip-flops now fit, but packing still needs 86,925 LUT sites (103.9%). Both builds
+are in the run record "First pack with every unit in place", and no seed has been
+placed on either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - LUTs
+     - Estimate
+     - Source
+   * - Host link with the processing register file
+     - 1
+     - 4,608
+     - 2,600
+     - host-link README, yosys on the two modules alone
+   * - SDRAM controller
+     - 1
+     - 1,673
+     - 2,400
+     - run record "Resources per unit, first synthesis with the host link and gamut in place"
+   * - Video input
+     - 4
+     - 2,740
+     - 3,600
+     - as the SDRAM controller
+   * - Linearize
+     - 4
+     - 15,798
+     - 5,600
+     - run record "First pack with every unit in place"
+   * - Highlight statistics
+     - 4
+     - 5,012
+     - 5,200
+     - as the SDRAM controller
+   * - Base layer
+     - 4
+     - 6,688
+     - 10,400
+     - as linearize
+   * - Tone expansion
+     - 4
+     - 8,037
+     - 7,600
+     - as linearize
+   * - Gamut expansion
+     - 4
+     - 31,655
+     - 8,800
+     - as linearize
+   * - Output
+     - 4
+     - 2,128
+     - 2,800
+     - as the SDRAM controller
+
+The host link is over its estimate mostly because the estimate left out the
+processing domain's register file, which holds the upload state of four channels.
+Linearize and gamut expansion are the units to reduce. Placed alone, out of context,
+one channel's colour units need 16,992 LUT sites and 16,361 flip-flops after the
+area work described in the colour units' timing record, about 68,000 LUT sites for
+four channels against 27,200 estimated. Most of that follows from the arithmetic of
+the numerics document, and the reductions that remain (products of Y' moved into
+spare multipliers, coefficients with fewer signed digits, a cheaper BT.1886
+interpolation) would change that document. Until the logic fits, every timing and
+floorplan figure of this section is provisional, and the LUT budget is a known miss.
 
 Site map
 ~~~~~~~~

@@ -79,8 +79,12 @@ while the current burst is still running, as long as consecutive transfers go to
 different banks. A channel's writer and reader share a bank, so the arbiter's order
 must place other channels' transfers between them. The arbiter's round robin runs
 over the writers of channels 0 to 3 and then the readers of channels 0 to 3 (ports 0,
-2, 4, 6, 1, 3, 5, 7), so two grants in a row land in different banks whenever both
-kinds of port are busy. A refresh that is due goes ahead of the next grant.
+2, 4, 6, 1, 3, 5, 7). With all eight ports busy, two grants in a row therefore always
+land in different banks, at the wrap from port 6 to port 1 (banks 3 and 0) and from
+port 7 to port 0 (banks 3 and 0) too. With fewer ports busy a channel's writer and
+reader can be served back to back in one bank, and the second burst then waits for
+the first one's precharge and its own activate and tRCD. A refresh that is due goes ahead of
+the next grant.
 
 Bandwidth
 ~~~~~~~~~
@@ -159,11 +163,15 @@ needed at once. After the last active line of a frame the reader fetches rows 0 
 and 1 must arrive before the first active line and row 2 before line 6, which the
 45 lines of vertical blanking give at full size.
 
-The controller counts a transfer as missed when its done comes 7920 sdram clocks
-(one row period, 59.26 us) or more after the request, tighter than either buffer
-needs. A miss counts in SDRAM_MISSES, raises port_error for one frame and sets the
-SDRAM deadline interrupt. A reader row that is still missing when its line starts
+The controller counts a transfer as missed when its done comes DEADLINE = 7920 sdram
+clocks (one row period, 59.26 us) or more after the request, tighter than either
+buffer needs. A miss counts in SDRAM_MISSES, raises port_error for ERROR_HOLD =
+2,227,500 sdram clocks (one full-size frame) and sets the SDRAM deadline interrupt.
+Both are parameters of the controller and keep their full-size values on reduced
+rasters, where a row period is much shorter, so a reduced raster can only miss on a
+wait longer than a full-size row period. A reader row that is still missing when its line starts
 clears base_ok for the rest of the frame, and a writer row that misses its own
 deadline marks the frame unwritten, so the next frame uses the global curve alone.
-SDRAM_MAX_WAIT holds the longest request-to-start wait seen, which the full-length
-runs compare with the 25.8 us above.
+SDRAM_MAX_WAIT holds the longest wait seen, counted from the first clock a request is
+seen to the clock its READ or WRITE command is issued. The full-length runs compare
+it with the 25.8 us above.
