@@ -46,8 +46,8 @@ table records no results, which are in the run output and the unit READMEs.
        24-bit fixed linear format needed 164 of 156 multipliers.
      - high
      - LF15 with an 11-bit mantissa operand, fixed coefficients as shift-and-add, 108
-       multipliers counted per unit.
-     - per-unit synthesis report (planned)
+       multipliers derived and 104 synthesized, counted per unit.
+     - per-unit synthesis report, make -C flow units (exists)
    * - R5
      - Equal horizontal bands left channel 3 with no multiplier row. Multipliers exist
        only in rows R10, R34 and R58.
@@ -87,8 +87,8 @@ table records no results, which are in the run output and the unit READMEs.
      - Lock needs a line phase that held still while searching and a fill inside an
        accept window 64 pairs narrower than the keep bounds. Valid flags clear on
        drift.
-     - tb_vin_lock with fill 96 and 95 and a feed nine clocks per eight lines off
-       (exists). input_59_94, accept_window_edges (planned)
+     - tb_vin_lock with fill 96 and 95 and a feed nine clocks per eight lines off,
+       input_59_94 (exist). accept_window_edges (planned)
    * - R10
      - Trusting a header's length let a truncated 1,024-word upload swallow about 90
        following register requests and commit headers as table entries.
@@ -130,8 +130,8 @@ table records no results, which are in the run output and the unit READMEs.
        cycle with the PLL locked, or a vout or proc reset alone, left the old
        compensation, and the outputs moved by a sample.
      - high
-     - Parity measured again at every alignment to a reference pulse and after each
-       vout or proc reset.
+     - Parity recorded again at every origin of the output raster, that is every frame
+       and every alignment to a reference pulse.
      - tb_video_output, with both proc phases, a phase flip, a one-cycle pulse move and
        each reset alone, and output_parity at the top level (exist)
    * - R16

@@ -38,6 +38,16 @@ Video and raster tests
      - the output checker fed a deliberately wrong model result
      - the run fails
      - exists
+   * - line_numbers_must_fail, answer_address_must_fail
+     - co_timed with a fault planted in the line-number check or in the check of
+       the address that an answer names
+     - the run fails with that check's own message
+     - exists
+   * - sdram_trcd_must_fail, sdram_read_early_must_fail
+     - co_timed with the SDRAM model needing one more clock of tRCD, or driving read
+       data 3 ns after the clock edge
+     - the run fails with the model's command check or with wrong pixels
+     - exists
    * - offset_clocks
      - each input clock offset from the reference by a different amount within 100 ppm,
        inputs co-timed at the start
@@ -48,7 +58,7 @@ Video and raster tests
      - one input drifts until its fill leaves the keep bounds, then is brought back
      - only that output goes black, output timing is kept, it recovers within the
        recovery bound
-     - planned
+     - exists
    * - pulled_input_clock_stop
      - one input clock stops in mid-frame and returns
      - only that output is black, recovery within two frames, no shifted picture
@@ -67,7 +77,7 @@ Video and raster tests
      - one input whose line phase drifts nine clocks in eight lines, as a 59.94 Hz feed
        does at full size
      - that channel never locks and shows no picture
-     - planned
+     - exists
    * - accept_window_edges
      - one input one clock inside and one input one clock outside the accept window
      - each stays in one state, locked and searching, for the whole run
@@ -150,7 +160,11 @@ Host-link tests
      - causes raised from every domain, cleared in every order, one cause raised in the
        clock of a clear
      - one interrupt packet per arming, none lost, none with an empty bitmap
-     - planned
+     - exists
+   * - i2c_no_acknowledge
+     - an I2C command to an address that no device answers
+     - I2C_STATUS shows no acknowledge and the master returns to idle
+     - exists
 
 Reset tests
 ~~~~~~~~~~~
@@ -272,9 +286,9 @@ Model, synthesis and flow
    * - make -C pins check
      - every pin legal, every bad table rejected
      - exists
-   * - per-unit synthesis report
+   * - per-unit synthesis report (make -C flow units)
      - multipliers and block RAMs per unit against the resources section
-     - planned
+     - exists
    * - netlist smoke test
      - the reduced-raster smoke test passes on the synthesized netlist
      - planned
@@ -282,9 +296,9 @@ Model, synthesis and flow
      - a short Icarus run shows no unknown value on any control output after reset,
        and the planted run fails
      - exists
-   * - coverage
+   * - coverage (make -C tb coverage)
      - the testbench covers 90% of the RTL's lines
-     - planned
+     - exists
    * - planted faults of tools/faults
      - every fault drawn into a copy of the design, the constraints or the flow settings
        is caught by the check its row names
