@@ -36,16 +36,21 @@ Data launched on one edge are captured on the next.
    * - Data window at the FPGA pins
      - 6.734 - 2.0 - 0.4 = 4.33 ns
    * - Clock insertion from the PCLK pin to the I/O cells, less the data pin's delay to its cell
-     - taken from the routed report
+     - open, to be taken from the family data sheet
    * - I/O register setup plus hold, with the spread across the bus
      - 1.6 ns (assumed)
    * - Margin, shared between setup and hold
      - 2.73 ns
 
 Because the clock insertion is larger than the data path, a plain same-edge capture
-fails hold by about the insertion delay. The data input delay in the I/O cell must
-therefore be set so that the routed window lies inside the 4.33 ns the pins offer,
-and the routed report shows both setup and hold slack for every vin data bit.
+fails hold by about the insertion delay. The data input delay of the I/O cell
+(DELAYG, set through the INPUT_DELAY parameter of the input register) must therefore
+move the capture window inside the 4.33 ns that the pins offer. nextpnr cannot show
+this. It models every global clock connection as 0 ps and gives the delay line a fixed
+100 ps whatever its setting, so neither the insertion nor the delay appears in a
+routed figure. The budget must be closed from the family data sheet's figures, and
+until then the video input capture is an open item. The video inputs are built with
+INPUT_DELAY at 0 for now.
 
 Video output
 ~~~~~~~~~~~~
