@@ -22,9 +22,9 @@ nextpnr lists but the checker could not see endpoints for. Paths through a
 dual-clock block RAM are not timed by nextpnr at all, which is why the FIFO and row
 buffers read only behind their pointers or slot indices.
 
-The bound is the shorter period rounded down to a tenth of a nanosecond, that is 6.7
-ns with vin or vout on either side, 7.4 ns with sdram, and 10.0 ns between host and
-proc.
+The bound is the shorter of the two clock periods, as the flow's timing checker takes
+them from the clock constraints. That is 6.73 ns with vin or vout on either side,
+7.48 ns with sdram, and 10.0 ns between host and proc.
 
 .. list-table::
    :header-rows: 1
@@ -38,12 +38,12 @@ proc.
      - vin c, proc
      - gray pointer
      - two flops
-     - 6.7 ns
+     - 6.73 ns
    * - Input FIFO read pointer
      - proc, vin c
      - gray pointer
      - two flops
-     - 6.7 ns
+     - 6.73 ns
    * - Input FIFO data
      - vin c, proc
      - dual-clock block RAM, read only behind the write pointer
@@ -53,27 +53,27 @@ proc.
      - proc, vin c, and back
      - level handshake
      - two flops each way
-     - 6.7 ns
+     - 6.73 ns
    * - FIFO overflow flag
      - vin c, proc
      - level, synchronized beside the align confirmation
      - two flops
-     - 6.7 ns
+     - 6.73 ns
    * - Input ready, codes locked, line start toggle
      - vin c, proc
      - levels and toggle
      - two flops
-     - 6.7 ns
+     - 6.73 ns
    * - Clock activity
      - vin c, proc
      - toggle of a divided vin counter
      - two flops
-     - 6.7 ns
+     - 6.73 ns
    * - FIFO write-side reset while the clock is absent
      - proc, vin c
      - reset, asynchronous assert
      - reset synchronizer in vin c
-     - 6.7 ns
+     - 6.73 ns
    * - Row writer data
      - proc, sdram
      - dual-clock block RAM with slot index
@@ -88,22 +88,22 @@ proc.
      - proc, sdram
      - four-phase handshake, the payload loaded with the rising request and held
      - three flops on the request, two on each payload bit
-     - 7.4 ns
+     - 7.48 ns
    * - Row busy, acknowledge and fresh-reset levels
      - sdram, proc
      - four-phase handshake, three independent levels
      - two flops each
-     - 7.4 ns
+     - 7.48 ns
    * - port_error
      - sdram, proc
      - level
      - two flops
-     - 7.4 ns
+     - 7.48 ns
    * - Register request with address and write data
      - host, each of proc, vout, sdram, vin0 to vin3
      - four-phase handshake with a held bus
      - two flops on the request
-     - 6.7 ns for vout and vin, 7.4 ns for sdram, 10.0 ns for proc
+     - 6.73 ns for vout and vin, 7.48 ns for sdram, 10.0 ns for proc
    * - Register acknowledge with read data and outcome
      - each target, host
      - four-phase handshake with a held bus
@@ -118,7 +118,7 @@ proc.
      - proc, sdram, vout, host
      - toggle
      - two flops and an edge detector
-     - 10.0 ns from proc, 7.4 ns from sdram, 6.7 ns from vout
+     - 10.0 ns from proc, 7.48 ns from sdram, 6.73 ns from vout
    * - Reset release
      - reset_n pin, PLL lock and DOMAIN_RESET bits, every domain
      - asynchronous assert, synchronous release
