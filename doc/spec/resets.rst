@@ -136,7 +136,10 @@ separated from its partner is therefore corrected within one frame, and the base
 layer does not trust its buffers until a whole frame has run without a reset.
 
 Each channel holds two double-buffered tables, the tone curve and the range table.
-Their live indices are flip-flops with a configuration value of zero and no reset.
+Their live indices in the register file, and the tone unit's latched curve half, are
+flip-flops with a configuration value of zero and no reset. The base layer's latched
+range half is reset with proc and taken again at the first frame flag, which costs
+nothing because the layer of that partial frame is never used.
 Register writes to CH_CURVE and CH_RANGE always go to the idle half. A commit is
 accepted only for a complete, unbroken load with no swap of that table pending, and
 the swap takes effect at the next processing frame start, where the live index
@@ -168,9 +171,9 @@ copy, the channel keeps the last acknowledged table live.
   ones are not issued. The proc side has discarded the partial load.
 - After the commit and before the frame start, the pending swap is discarded and the
   old half stays live.
-- After the frame start, the swap has already been performed and acknowledged in the
-  proc domain. The new half stays live, because the reset does not touch the live
-  index.
+- After the frame start, the register file has already flipped its live index,
+  which the reset does not touch, and the unit takes it at its next frame flag. The
+  new half stays live.
 
 A reset during the entry writes or the commit ends the upload with result 4 (target
 in reset). A reset while the queue polls for the swap does not end it, because the
