@@ -1,0 +1,175 @@
+# Top-level testbench
+
+The testbench runs `itm_top` in Verilator with its own models on every pin. Four video
+sources send reduced-raster 4:2:2 frames with EAV, SAV, line numbers and CRC words on
+their own 148.5 MHz clocks. An SDR SDRAM model sits on the SDRAM pins and a 245-style
+bridge model on the USB pins, fed by a host model in C++ that speaks the packet format.
+Each output is captured on its forwarded clock, parsed line by line, and every active
+pair is compared with the bit-exact channel model (`model/itm_model.h`) for the input
+frame it came from. The host programs the reduced raster through the link at start, as
+the specification requires after every processing reset.
+
+| File | Contents |
+|---|---|
+| `tb_top.sv` | clocks, reference pulse, video sources, device, output capture, models |
+| `tb_tests.svh` | register map, host tasks, bring-up and every scenario |
+| `sdram_model.sv` | 256 Mbit x16 SDR SDRAM with command and timing checks |
+| `usb_bridge.sv` | bridge bus: RXF_N, TXE_N, read and write strobes, output enable |
+| `tb_dpi.sv`, `tb_dpi.cpp` | DPI functions between the harness and the C++ side |
+| `video_model.h`, `video_model.cpp` | sources, output checkers, SDRAM contents |
+| `host_model.h`, `host_model.cpp` | packet framing, requests, answer and interrupt checks |
+| `run_tests.py` | runs a set of scenarios in parallel, one line each and a summary |
+| `coverage_report.py` | merges the coverage files and prints RTL line coverage |
+
+## Running
+
+```
+make -C tb test                # CI set, both processing-clock phases, about two minutes after the build
+make -C tb full                # CI set plus long runs, outside CI
+make -C tb coverage            # line-coverage build, CI set, per-file report
+make -C tb test SOURCE=head    # build from the last commit instead of the checkout
+```
+
+Builds go to `build/tb/` and use at most four cores. `SOURCE=head` extracts `rtl/` and
+`model/` of `HEAD` (or of `COMMIT=...`) into `build/tb/head`, so files that are being
+edited in the checkout do not enter the run. A single scenario runs as
+`build/tb/phase0/Vtb_top +test=NAME` from the tree it was built from. Logs are in
+`build/tb/logs/`. Two binaries are built, with `SIM_PROC_PHASE` 0 and 1, and a third with
+line coverage.
+
+## How a frame is judged
+
+A source builds its lines in the layout of the output line in the video README: EAV in
+words 0 to 3, line number in 4 and 5, CRC in 6 and 7, SAV in the last four blanking
+words, then the active words Y0 Cb, Y1 Cr. Its position is a function of time
+(sample = round((t - origin) / period)), so a stopped clock resumes at the place the
+input would have reached. A co-timed source puts sample 0 of line 0 on the vin edge
+nearest the reference pulse. Frame content cycles through seven model patterns (skin
+texture, bars, hue chart, diagonal, highlights, near black, colour ramps), offset by
+the channel number, so a frame or channel swap cannot match by accident. Channel 1 runs
+HLG, channel 2 a contrast gain of 1.5 and a chroma gain of 1.5, channel 3 without local
+contrast.
+
+The output checker hunts for an EAV, then expects every word of every line at its
+place: both code words with correct protection bits and V, the line number one higher
+than the last, the CRC of each of Y and C, blanking words, and black active words in
+vertical blanking. An output frame is the active pairs of lines V_START to
+V_START + V_ACTIVE - 1. It is matched with the latest input frame whose first active
+word left the source at least 100 samples before the output frame's first active word.
+That choice is unique while the latency lies between 100 samples and one frame, and the
+accept window keeps it near 1240 samples at the reduced raster.
+
+Each output has its own `itm::Channel`. Every output frame is run through it with the
+input frame, so statistics and the base layer carry from frame to frame exactly as in
+the numerics document. In normal operation a frame must equal the model's locked frame
+pair for pair, and a black frame is a mismatch. Around a disturbance (bring-up, a pulled
+input, a reset) the scenario relaxes that output. A relaxed frame may then be any of
+locked, locked with an SDRAM error, or unlocked, and a frame that matches none (a lock
+lost in mid-frame) is skipped. The checker keeps every model state that is consistent
+with what it has seen, and later strict frames decide between them. A table upload that
+the scenario expects to commit branches the states the same way, once per frame, until
+the scenario settles it against the live half that CH_STATUS reports.
+
+The checker also records the SAV position of the first active line in vout cycles from
+the reference pulse, and the latency from each input frame to its output frame.
+
+## Models
+
+The SDRAM model checks every command against the -7 figures of the specification in
+clocks (tRCD, tRP, tRAS, tRC, tRFC, tRRD, tWR, tMRD), that a refresh or mode register load
+finds every bank idle, the order precharge all, eight refreshes, mode register 0x037,
+that no row is activated before that, that refreshes keep within eight intervals of
+7.81 us, and that the data bus is never driven from both ends (through the drive
+enables of the device's data pads). Reads return beats CAS latency 3 after the READ,
+driven 5.4 ns (tAC) after the edge from a forked process, because an intra-assignment
+delay longer than the clock period took effect one period early in Verilator 5.046. A
+precharge cuts a burst only in its own bank, and a READ that cuts a read burst lets its
+last CAS latency beats through.
+
+The bridge model gives a word to the FPGA at every edge where RD_N and RXF_N are both low,
+and takes one at every edge where WR_N and TXE_N are both low. It drives the bus whenever
+OE_N is low and flags RD_N without OE_N, WR_N with OE_N, contention, a written word with
+byte enables other than 11, and usb_siwu_n or usb_reset_n low. `+usb_stall=P` deasserts
+RXF_N and TXE_N in P percent of the clocks.
+
+The host model frames requests with the CRC-16 of the interface document and checks every
+packet from the FPGA: sync, header check, length rule of its type, payload check, a tag
+that belongs to an open request, one answer per request, the echoed address (except on
+outcome 5, whose own packet could not be trusted), and an interrupt bitmap that is never
+empty. A request that a spoiled packet carries and that must be dropped silently fails
+the run if it is answered. At the end every request that expects an answer must have
+one.
+
+## Tests
+
+Every test ends with `PASS name` or `FAIL name: ...`, and `run_tests.py` ends with
+`N passed, N failed`. Unless it says otherwise, a test brings the device up with four
+co-timed inputs and compares every output frame strictly once all channels are locked.
+
+| Test | Stimulus | Checks beyond the frame comparison |
+|---|---|---|
+| co_timed, co_timed_phase1 | both values of SIM_PROC_PHASE | one SAV position and one latency on all outputs, latency within eight full-size lines, SDRAM registers clean |
+| proc_phase_parity | the two runs above | same SAV position and latency in both |
+| output_parity | reference pulse moved by one vout cycle | same SAV position, REF_STATUS parity flipped, REF_REALIGNS one higher |
+| offset_clocks | inputs at +100, -100, +60 and -35 ppm | one SAV position on all outputs |
+| refresh_contention | all eight ports requesting in one clock, every row period | round-robin order from the last burst, a round with a writer served last, SDRAM_MISSES 0, SDRAM_MAX_WAIT within 3445, both base-layer buffers against the model's stored base |
+| pulled_input_clock_stop | vin1 clock stopped for 1.5 frames | other outputs unchanged, picture back within two frames, then strict again |
+| pulled_input_clock_running | vin2 words blanked for 1.5 frames | as above |
+| drifting_input | vin0 1.5% slow until unlocked, then co-timed again | only output 0 black, recovery within two frames |
+| input_59_94 | vin3 drifting 9 proc clocks in 8 lines | never locked, never a picture |
+| corrupted_timing_codes | single-bit and two-bit XYZ errors on SAV and EAV, codes missing for 2 lines, then for 10 | picture unchanged through the first three, VIN_CORRECTED and VIN_UNCORRECTABLE count each, the 10-line gap unlocks and recovers within two frames |
+| malformed_descriptors | bad sync, header check, over-length, wrong length, payload check, unknown type, unknown queue, bad descriptor words | SCRATCH unchanged, answer or silence per kind, PKT_DROPPED and PKT_LAST_ERROR |
+| truncated_upload_single_read | 1032-word upload cut after 200 words, one read | read answered, upload result 1, PKT_LAST_ERROR 3, nothing committed |
+| truncated_upload_traffic | the same with 90 reads | every read answered |
+| range_table_bounds | range uploads with abs(phi) = 193, and phi = 1 at d = 577 | result 2, live half and pending bit unchanged |
+| reset_vin0, reset_vin3 | DOMAIN_RESET of one input in mid-frame | first access after the release answered 0 or 3, VIN registers at reset values, recovery within two frames |
+| reset_proc | DOMAIN_RESET bit 0 in mid-frame | first access answered 0 or 3, every output back within two frames, same SAV position and latency |
+| reset_vout | DOMAIN_RESET bit 1 in mid-frame | lock lights stay on, same SAV position and latency |
+| reset_sdram | DOMAIN_RESET bit 2 during row transfers | no output goes black, SDRAM registers clean afterwards |
+| reset_host | host reset during an upload, with vin2 held in reset | DOMAIN_RESET released, vin2 recovers, channel 3 curve not swapped |
+| proc_reset_during_copy_entries, _commit, _after | proc reset during the entry writes, between commit and frame start, after the swap | result 4, 4 or 0, 0 with D3 equal to the live half, picture follows the live table |
+| interrupts | lock changes with IRQ_MASK set | one packet per arming, none after a clear with no cause, one for a pulled input with its bit |
+| i2c_no_acknowledge | I2C write and read to an absent device | busy clears, no-acknowledge bit set |
+| bridge_pins | bring-up | usb_siwu_n and usb_reset_n never low after reset_n |
+| checker_must_fail | model output changed in one pair | must fail with a picture mismatch |
+| line_numbers_must_fail | checker expects every line number one higher | must fail on a line number |
+| answer_address_must_fail | host expects every answer address one higher | must fail on an answer address |
+| sdram_trcd_must_fail | SDRAM model requires tRCD of 4 clocks | must fail on that check |
+| sdram_read_early_must_fail | read data driven 3 ns after the edge | must fail with a picture mismatch |
+
+`make -C tb full` adds `co_timed_stalls` (30% bridge stalls over 30 frames) and
+`latency_full_size` (the co-timed run at 2200 x 1125, about half an hour).
+
+## Results
+
+At commit 7f38bca (`make -C tb test SOURCE=head`), 31 of 32 pass in 53 s with the builds
+already done. Line coverage of the RTL over the CI set (`make -C tb coverage`) is 95.3%,
+2908 of 3051 lines, with the same RTL at 908eafb. The lowest files are `reg_cdc.sv`
+(76.9%), `const_mult.sv` (78.6%), `host_link.sv` (82.1%) and `sdram_regs.sv` (84.7%).
+
+| Miss | Reason |
+|---|---|
+| refresh_contention: no round with a writer served last | With co-timed channels every all-eight round ends on the port whose burst came just before it, and at these rasters that is always a reader (rounds run 3, 5, 7, 0, 2, 4, 6, 1 after reader 1). Steering the arbiter through a hook upset the round instead, so the case of the design review's R6 is reached only by the SDRAM unit testbench. Order, contents, misses and the longest wait are checked. |
+
+## Found while bringing the testbench up
+
+- The first SDRAM model dropped a write beat when a precharge of another bank fell on it,
+  and the last two beats of a read burst when the next READ cut it. Both showed as
+  wrong base-layer columns at the right edge of the picture and were model faults.
+- Before c828bdf, usb_reset_n was low for four host clocks after reset_n rose.
+- At 8d614f8~1 every active pair was wrong after a vout reset alone while the SAV stayed
+  in place. It passes at 55258f2.
+- With the simulation PLL models, the controller read correctly with the read data driven
+  3.9 to 13 ns after the edge and failed at 3.0 and 15 ns. The SDRAM README gives 4.0
+  to 11.2 ns.
+
+## Not covered, and what was not run
+
+- The host domain has no reset of its own at the pins, so `reset_host` forces the output
+  of its reset synchronizer. Contention checks read the drive enables of the data pads,
+  and the grant-order check reads `port_req` inside the device. No other test reaches
+  inside.
+- Not written: accept_window_edges, vin_register_near_timeout, sdram_deadline_miss,
+  table_parity_resets and the protocol models' counterexample tests (C1 to C6).
+- `make -C tb full` and the netlist smoke test were not run. The reduced raster is
+  160 x 24 with 64 x 16 active, which keeps every frame to about 26 us of simulated time.
