@@ -84,19 +84,21 @@ travel with the pixels, so D is one constant on every channel.
    * - Video input (FIFO read, chroma neighbour, output)
      - 4
    * - Linearize
-     - 21
+     - 30
    * - Base layer
      - 7
    * - Tone expansion
-     - 19
+     - 22
    * - Gamut expansion
-     - 24
+     - 39
    * - L
-     - 75
+     - 102
 
-With these, D = 2 (512 + 75) + 12 = 1186 samples, which is 8.0 us or 0.54 lines. The
-top-level smoke test measured exactly this from the SAV of the first active line at
-the inputs and at all four outputs, and found the four outputs equal. The unit
+With these, D = 2 (512 + 102) + 12 = 1240 samples, which is 8.35 us or 0.56 lines.
+The top-level smoke test (make -C rtl/top smoke, at the commit that set the colour
+latencies to 30, 22 and 39 clocks) measured exactly this from the SAV of the first
+active line at the inputs and at all four outputs, with both proc clock phases, and
+found the four outputs equal. The unit
 latencies follow the RTL's exported constants and can change as units are retimed,
 so the testbench measures D from the pins rather than taking this figure.
 The requirement is at most eight lines, 17,600 samples, which leaves a large margin
