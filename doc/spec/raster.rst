@@ -95,8 +95,8 @@ travel with the pixels, so D is one constant on every channel.
      - 102
 
 With these, D = 2 (512 + 102) + 12 = 1240 samples, which is 8.35 us or 0.56 lines.
-The top-level smoke test (make -C rtl/top smoke, at the commit that set the colour
-latencies to 30, 22 and 39 clocks) measured exactly this from the SAV of the first
+The top-level smoke test (make -C rtl/top smoke) measured exactly this on the tree
+with these latencies from the SAV of the first
 active line at the inputs and at all four outputs, with both proc clock phases, and
 found the four outputs equal. The unit
 latencies follow the RTL's exported constants and can change as units are retimed,
