@@ -96,11 +96,10 @@ travel with the pixels, so D is one constant on every channel.
 
 With these, D = 2 (512 + 102) + 12 = 1240 samples, which is 8.35 us or 0.56 lines.
 The top-level smoke test (make -C rtl/top smoke) measured exactly this on the tree
-with these latencies from the SAV of the first
-active line at the inputs and at all four outputs, with both proc clock phases, and
-found the four outputs equal. The unit
-latencies follow the RTL's exported constants and can change as units are retimed,
-so the testbench measures D from the pins rather than taking this figure.
+with these latencies from the SAV of the first active line at the inputs and at all
+four outputs, with both proc clock phases, and found the four outputs equal. The
+unit latencies follow the RTL's exported constants and can change as units are
+retimed, so the testbench measures D from the pins rather than taking this figure.
 The requirement is at most eight lines, 17,600 samples, which leaves a large margin
 because nothing the pixel path needs comes from later in the frame than the current
 lines.
