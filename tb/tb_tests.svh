@@ -764,6 +764,51 @@ task automatic test_i2c_no_acknowledge();
   steady(1);
 endtask
 
+// After one commit on channel 0, sdram, proc and host resets each leave that table live
+task automatic test_table_parity_resets();
+  int status, outcome, data;
+  bring_up();
+  steady(1);
+  tb_checker_expect_commit(0, 0, 1);
+  tb_checker_relax(0, 1);
+  wait_answer(tb_host_upload(0, 0, 1, 1, $realtime, -1, SPOIL_NONE), outcome, data, 2000.0 * US);
+  check(outcome == DONE && data == 1, $sformatf("upload answered result %0d, live half %0d", outcome, data));
+  frames(2);
+  check(tb_checker_settle(0, 1) == 1, "picture does not follow the uploaded curve");
+  tb_checker_relax(0, 0);
+  steady(2);
+
+  // SDRAM reset
+  tb_checker_relax(-1, 1);
+  reset_domain(SDRAM_DOMAIN, SDRAM_STATUS, 2.0 * US);
+  frames(4);
+  tb_checker_relax(-1, 0);
+  steady(2);
+  read_ok(CH_STATUS, status);
+  check(status[4] == 1, "curve live half lost across the sdram reset");
+
+  // Processing reset
+  tb_checker_relax(-1, 1);
+  reset_domain(PROC_DOMAIN, CH_STATUS, 2.0 * US);
+  tb_checker_processing_reset();
+  program_geometry();
+  program_channels();
+  frames(4);
+  tb_checker_relax(-1, 0);
+  steady(2);
+  read_ok(CH_STATUS, status);
+  check(status[4] == 1, "curve live half lost across the proc reset");
+
+  // Host reset, with every output still compared
+  force dut.host_rst = 1'b1;
+  #(1.0 * US);
+  tb_host_link_reset();
+  release dut.host_rst;
+  steady(2);
+  read_ok(CH_STATUS, status);
+  check(status[4] == 1, "curve live half lost across the host reset");
+endtask
+
 // Run
 initial begin
   real limit_us;
@@ -810,6 +855,7 @@ initial begin
     "input_59_94": test_input_59_94();
     "drifting_input": test_drifting_input();
     "interrupts": test_interrupts();
+    "table_parity_resets": test_table_parity_resets();
     "i2c_no_acknowledge": test_i2c_no_acknowledge();
     "proc_reset_during_copy_entries": test_proc_reset_during_copy(0);
     "proc_reset_during_copy_commit": test_proc_reset_during_copy(1);

@@ -128,6 +128,7 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | reset_sdram | DOMAIN_RESET bit 2 during row transfers | no output goes black, SDRAM registers clean afterwards |
 | reset_host | host reset during an upload, with vin2 held in reset | DOMAIN_RESET released, vin2 recovers, channel 3 curve not swapped |
 | proc_reset_during_copy_entries, _commit, _after | proc reset during the entry writes, between commit and frame start, after the swap | result 4, 4 or 0, 0 with D3 equal to the live half, picture follows the live table |
+| table_parity_resets | one curve commit on channel 0, then sdram, proc and host resets in turn | the uploaded curve stays live and in the picture after each, the host reset with every output compared |
 | interrupts | lock changes with IRQ_MASK set | one packet per arming, none after a clear with no cause, one for a pulled input with its bit |
 | i2c_no_acknowledge | I2C write and read to an absent device | busy clears, no-acknowledge bit set |
 | bridge_pins | bring-up | usb_siwu_n and usb_reset_n never low after reset_n |
@@ -169,7 +170,7 @@ already done. Line coverage of the RTL over the CI set (`make -C tb coverage`) i
   of its reset synchronizer. Contention checks read the drive enables of the data pads,
   and the grant-order check reads `port_req` inside the device. No other test reaches
   inside.
-- Not written: accept_window_edges, vin_register_near_timeout, sdram_deadline_miss,
-  table_parity_resets and the protocol models' counterexample tests (C1 to C6).
+- Not written: accept_window_edges, vin_register_near_timeout, sdram_deadline_miss and
+  the protocol models' counterexample tests (C1 to C6).
 - `make -C tb full` and the netlist smoke test were not run. The reduced raster is
   160 x 24 with 64 x 16 active, which keeps every frame to about 26 us of simulated time.
