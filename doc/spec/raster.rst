@@ -4,13 +4,13 @@ Raster, latency and input loss
 The processing raster and all four output rasters come from the reference, never
 from an input. The vout domain samples the reference frame pulse and keeps a frame
 counter on it. The processing raster follows that counter's origin by a fixed lag,
-and each output raster follows the processing raster by the channel's fixed
-latency. The output unit measures that latency as the time from the processing
-raster's frame flag to the frame flag that comes out of gamut expansion, and replays
-the processing origin that much later, so a jump of the processing raster moves the
-output timing from the first frame on. The outputs therefore have a fixed phase to the reference pins. An input
-only writes its FIFO. Where the input stands against the reference decides the
-FIFO's fill, and nothing else.
+and each output raster follows the processing raster by the channel's fixed latency.
+The output unit measures that latency as the time from the processing raster's frame
+flag to the frame flag that comes out of gamut expansion, and replays the processing
+origin that much later, so a jump of the processing raster moves the output timing
+from the first frame on. The outputs therefore have a fixed phase to the reference
+pins. An input only writes its FIFO. Where the input stands against the reference
+decides the FIFO's fill, and nothing else.
 
 Input FIFO
 ~~~~~~~~~~

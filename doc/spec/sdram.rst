@@ -74,17 +74,17 @@ example, channel 2 writing quarter row 100 of buffer 1 uses bank 2, row 0x264,
 columns 0 to 479. Rows 270 to 511 and 782 to 8191 of each bank and columns 480 to
 511 are never used.
 
-Putting each channel in its own bank lets the controller activate the next row
-while the current burst is still running, as long as consecutive transfers go to
-different banks. A channel's writer and reader share a bank, so the arbiter's order
-must place other channels' transfers between them. The arbiter's round robin runs
-over the writers of channels 0 to 3 and then the readers of channels 0 to 3 (ports 0,
-2, 4, 6, 1, 3, 5, 7). With all eight ports busy, two grants in a row therefore always
-land in different banks, at the wrap from port 6 to port 1 (banks 3 and 0) and from
-port 7 to port 0 (banks 3 and 0) too. With fewer ports busy a channel's writer and
-reader can be served back to back in one bank, and the second burst then waits for
-the first one's precharge and its own activate and tRCD. A refresh that is due goes ahead of
-the next grant.
+Putting each channel in its own bank lets the controller activate the next row while
+the current burst is still running, as long as consecutive transfers go to different
+banks. A channel's writer and reader share a bank, so the arbiter's order must place
+other channels' transfers between them. The arbiter's round robin runs over the
+writers of channels 0 to 3 and then the readers of channels 0 to 3 (ports 0, 2, 4,
+6, 1, 3, 5, 7). With all eight ports busy, two grants in a row therefore always land
+in different banks, at the wrap from port 6 to port 1 (banks 3 and 0) and from port
+7 to port 0 (banks 3 and 0) too. With fewer ports busy a channel's writer and reader
+can be served back to back in one bank, and the second burst then waits for the
+first one's precharge and its own activate and tRCD. A refresh that is due goes
+ahead of the next grant.
 
 Bandwidth
 ~~~~~~~~~
