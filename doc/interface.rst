@@ -466,7 +466,8 @@ link's is reached through that domain's handshake crossing.
      - vout
      - RO
      -
-     - 0 reference pulse seen, 1 raster aligned, 2 recorded proc parity
+     - 0 reference pulse seen within the last two raster frames, 1 the last pulse
+       found the raster at its origin (cleared with bit 0), 2 recorded proc parity
    * - 0x00201
      - REF_REALIGNS
      - vout
