@@ -61,7 +61,9 @@ output and the unit READMEs.
        about 26 us, and the next row starts arriving after about 1 us.
      - medium
      - Two-row writer buffer, with a deadline of one row period.
-     - refresh_contention, tb_sdram case_all_eight (exist)
+     - tb_sdram case_all_eight (exists). refresh_contention checks the order,
+       contents and waits of all-eight rounds, but its rounds have not yet ended on a
+       writer.
    * - R7
      - The input FIFO was re-aligned only while the input clock was absent. After a vin
        reset in mid-traffic the channel stayed black or showed a shifted picture.
@@ -79,7 +81,7 @@ output and the unit READMEs.
      - No state in a toggle's parity across a reset. The table's user owns the live
        index, the host writes only the idle half, slot indices return to zero at each
        frame start.
-     - table_parity_resets (planned), host_link.m in make -C formal model (exists)
+     - table_parity_resets, host_link.m in make -C formal model (exist)
    * - R9
      - Lock at one frame start inside one window let a 59.94 Hz feed lock about every
        40 s and flash partial frames, and an input at the window edge alternated

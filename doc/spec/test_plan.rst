@@ -82,6 +82,10 @@ Video and raster tests
      - one input one clock inside and one input one clock outside the accept window
      - each stays in one state, locked and searching, for the whole run
      - planned
+   * - proc_phase_parity
+     - co_timed and co_timed_phase1 compared
+     - the same SAV position and latency with both proc clock phases
+     - exists
    * - output_parity
      - both PLL phases, the reference pulse moved by one vout cycle with the PLL locked,
        vout reset alone, proc reset alone
@@ -208,13 +212,14 @@ in the first cycle after the reset ends.
    * - first_access_after_reset
      - a register access in the first cycle after each of the resets above ends
      - answered with outcome 0 or 3, and outcome 2 never for an access that did not act
-     - planned
+     - exists for vin and proc inside reset_vin0, reset_vin3 and reset_proc, planned for
+       vout, sdram and host
    * - table_parity_resets
      - host, proc and sdram resets each alone after an odd number of commits on one
        channel
      - every channel keeps the table of its last performed swap, the other channels'
        video unchanged
-     - planned
+     - exists
    * - proc_reset_during_copy_entries, proc_reset_during_copy_commit,
        proc_reset_during_copy_after
      - a proc reset during the entry writes, between commit and frame start, and
@@ -247,8 +252,10 @@ SDRAM tests
      - Checks
      - Status
    * - refresh_contention
-     - all eight ports requested in one clock with a refresh due, the last writer
-       served last, repeated every row period
+     - all eight ports requested in one clock with a refresh due, repeated every row
+       period. The round-robin order decides which port is served last, and at the
+       reduced rasters it has always been a reader, so the writer-last case is reached
+       only by tb_sdram.
      - SDRAM model contents match the model's base layers, no deadline miss,
        SDRAM_MAX_WAIT within the worst-case wait
      - exists
