@@ -182,3 +182,9 @@ seen clear, the result is 0 if the live half differs from the one read before th
 copy, and 4 if the swap was discarded. The status descriptor's D3 gives the live half
 the queue last read, so the host knows which table is live and restarts the upload
 from entry 0 when it needs to. The test is listed in the test plan.
+
+One case is not decided by the poll. When the reset cuts off the commit itself
+(outcome 2), the queue ends with result 4 at once, and its D3 is the half read before
+the copy. The commit may still have acted, and if a frame start fell between the
+commit and the reset, the new half is live. After a result 4 the host therefore reads
+CH_STATUS before it trusts D3.
