@@ -142,8 +142,8 @@ LUTs are tracked against the requirement's estimates, which sum to 49,000 of 83,
 
 The first flat netlist with every unit needed 74,590 LUT4 equivalents and 97,038
 flip-flops, and packing needed 84,294 LUT sites (100.8%) and 96,738 flip-flop sites
-(115.7%). The colour units then moved their long delay lines into LUT RAM rings. The
-latest flat netlist needs 76,081 LUT4 equivalents and 79,472 flip-flops, so the
+(115.7%). After further changes in the colour and base units, the latest flat netlist
+needs 76,081 LUT4 equivalents and 79,472 flip-flops, so the
 flip-flops now fit, but packing still needs 86,925 LUT sites (103.9%). Both builds
 are in the run record "First pack with every unit in place", and no seed has been
 placed on either.
