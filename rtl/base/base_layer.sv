@@ -255,9 +255,9 @@ module base_layer
   );
 
   // Bus delay
-  raster_t               raster_delay [LATENCY];
-  logic [1:0][2:0][14:0] rgb_delay    [LATENCY];
-  log16_t [1:0]          logy_delay   [LATENCY];
+  // The pixel words ride a 16-entry LUT RAM ring read LATENCY - 1 entries behind its
+  // write, then one register. A register chain here cost about 850 flip-flops a channel.
+  raster_t raster_delay [LATENCY];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -267,18 +267,25 @@ module base_layer
       for (int k = 1; k < LATENCY; k++) raster_delay[k] <= raster_delay[k-1];
     end
 
+  localparam int WORD_BITS = $bits(bus_in.rgb) + $bits(bus_in.logy);
+
+  logic [WORD_BITS-1:0] ring [16];
+  logic [3:0]           ring_write, ring_read;
+  logic [WORD_BITS-1:0] ring_out;
+
+  assign ring_read = ring_write - 4'(LATENCY - 1);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ring_write <= '0;
+    else     ring_write <= ring_write + 1'b1;
+
   always_ff @(posedge clk) begin
-    rgb_delay[0]  <= bus_in.rgb;
-    logy_delay[0] <= bus_in.logy;
-    for (int k = 1; k < LATENCY; k++) begin
-      rgb_delay[k]  <= rgb_delay[k-1];
-      logy_delay[k] <= logy_delay[k-1];
-    end
+    ring[ring_write] <= {bus_in.rgb, bus_in.logy};
+    ring_out <= ring[ring_read];
   end
 
   assign bus_out.r       = raster_delay[LATENCY-1];
-  assign bus_out.rgb     = rgb_delay[LATENCY-1];
-  assign bus_out.logy    = logy_delay[LATENCY-1];
+  assign {bus_out.rgb, bus_out.logy} = ring_out;
   assign bus_out.base    = base_valid ? base : '0;
   assign bus_out.base_ok = base_valid;
 
