@@ -36,6 +36,7 @@ CI_TESTS = [
     ("bridge_pins", 0, [], "pass"),
     ("drifting_input", 0, [], "pass"),
     ("interrupts", 0, [], "pass"),
+    ("vin0_reset_write_in_flight", 0, [], "pass"),
     ("table_parity_resets", 1, [], "pass"),
     ("i2c_no_acknowledge", 0, [], "pass"),
     ("input_59_94", 0, [], "pass"),

@@ -809,6 +809,33 @@ task automatic test_table_parity_resets();
   check(status[4] == 1, "curve live half lost across the host reset");
 endtask
 
+// A VIN_CONTROL write reaches vin0's register port, and the input clock stops before the
+// port can answer. The clock monitor then holds vin0 in reset, which cuts the request.
+task automatic test_vin0_reset_write_in_flight();
+  int tag, outcome, data, value, cut_outcome;
+  real returned;
+  bring_up();
+  steady(1);
+  tb_checker_relax(0, 1);
+  tag = tb_host_write(VIN_CONTROL, 'h51, $realtime, SPOIL_NONE);
+  @(posedge vin_clk[0] iff dut.rq_valid[VIN_DOMAIN]);
+  vin_running[0] = 0;
+  wait_answer(tag, outcome, data);
+  cut_outcome = outcome;
+  check(outcome == UNKNOWN, $sformatf("write cut off by the vin0 reset answered %0d", outcome));
+  reg_read(VIN_STATUS, value, outcome);
+  check(outcome == IN_RESET, $sformatf("read of vin0 while its clock is stopped answered %0d", outcome));
+  frames(3);
+  vin_running[0] = 1;
+  returned = $realtime;
+  value = 0;
+  for (int tries = 0; tries < 100 && !value[VIN_DOMAIN]; tries++) read_ok(DOMAIN_READY, value);
+  reg_read(VIN_STATUS, value, outcome);
+  check(outcome == DONE, $sformatf("first read of vin0 after its clock returned answered %0d", outcome));
+  $display("write in flight answered %0d, first read after the return answered %0d", cut_outcome, outcome);
+  expect_recovery(0, returned);
+endtask
+
 // Run
 initial begin
   real limit_us;
@@ -855,6 +882,7 @@ initial begin
     "input_59_94": test_input_59_94();
     "drifting_input": test_drifting_input();
     "interrupts": test_interrupts();
+    "vin0_reset_write_in_flight": test_vin0_reset_write_in_flight();
     "table_parity_resets": test_table_parity_resets();
     "i2c_no_acknowledge": test_i2c_no_acknowledge();
     "proc_reset_during_copy_entries": test_proc_reset_during_copy(0);

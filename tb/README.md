@@ -129,6 +129,7 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | reset_host | host reset during an upload, with vin2 held in reset | DOMAIN_RESET released, vin2 recovers, channel 3 curve not swapped |
 | proc_reset_during_copy_entries, _commit, _after | proc reset during the entry writes, between commit and frame start, after the swap | result 4, 4 or 0, 0 with D3 equal to the live half, picture follows the live table |
 | table_parity_resets | one curve commit on channel 0, then sdram, proc and host resets in turn | the uploaded curve stays live and in the picture after each, the host reset with every output compared |
+| vin0_reset_write_in_flight | VIN_CONTROL write, vin0 clock stopped in the clock its register port takes the request | the write answered 2, a read while stopped 3, the first read after the clock returns 0, recovery within two frames |
 | interrupts | lock changes with IRQ_MASK set | one packet per arming, none after a clear with no cause, one for a pulled input with its bit |
 | i2c_no_acknowledge | I2C write and read to an absent device | busy clears, no-acknowledge bit set |
 | bridge_pins | bring-up | usb_siwu_n and usb_reset_n never low after reset_n |
@@ -143,9 +144,10 @@ co-timed inputs and compares every output frame strictly once all channels are l
 
 ## Results
 
-At commit 7f38bca (`make -C tb test SOURCE=head`), 31 of 32 pass in 53 s with the builds
-already done. Line coverage of the RTL over the CI set (`make -C tb coverage`) is 95.3%,
-2908 of 3051 lines, with the same RTL at 908eafb. The lowest files are `reg_cdc.sv`
+At commit 616f8d7 (`make -C tb test SOURCE=head`), 33 of 34 pass, and the CI set takes
+about a minute on four cores once the two builds (about four minutes each on a loaded
+machine) are done. Line coverage of the RTL over the CI set (`make -C tb coverage`) was
+95.3%, 2908 of 3051 lines, at 908eafb, before the last three tests were added. The lowest files are `reg_cdc.sv`
 (76.9%), `const_mult.sv` (78.6%), `host_link.sv` (82.1%) and `sdram_regs.sv` (84.7%).
 
 | Miss | Reason |
@@ -166,11 +168,15 @@ already done. Line coverage of the RTL over the CI set (`make -C tb coverage`) i
 
 ## Not covered, and what was not run
 
-- The host domain has no reset of its own at the pins, so `reset_host` forces the output
-  of its reset synchronizer. Contention checks read the drive enables of the data pads,
-  and the grant-order check reads `port_req` inside the device. No other test reaches
-  inside.
+- The host domain has no reset of its own at the pins, so `reset_host` and
+  `table_parity_resets` force the output of its reset synchronizer. Contention checks
+  read the drive enables of the data pads, the grant-order check reads `port_req` inside
+  the device, and `vin0_reset_write_in_flight` waits for vin0's `rq_valid` before it
+  stops the clock. No other test reaches inside.
 - Not written: accept_window_edges, vin_register_near_timeout, sdram_deadline_miss and
-  the protocol models' counterexample tests (C1 to C6).
+  the protocol models' counterexample tests C1, C2, C3, C5 and C6. C4 is
+  `vin0_reset_write_in_flight`, with the clock monitor's reset in place of DOMAIN_RESET,
+  because the register bus serves one request at a time and a DOMAIN_RESET write can
+  never overtake a request that is already in flight.
 - `make -C tb full` and the netlist smoke test were not run. The reduced raster is
   160 x 24 with 64 x 16 active, which keeps every frame to about 26 us of simulated time.
