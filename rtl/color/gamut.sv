@@ -37,6 +37,13 @@ module gamut
 
   localparam logic [18:0] PEAK_SATURATED = 19'h40000;
 
+  // Output code limits
+  function automatic logic [9:0] clamp_code(input logic signed [13:0] code);
+    if (code < 14'sd4)         return 10'd4;
+    else if (code > 14'sd1019) return 10'd1019;
+    else                       return code[9:0];
+  endfunction
+
   color_delay #(.WIDTH($bits(raster_t)), .DEPTH(GAMUT_LATENCY), .RESET(1)) u_raster (
     .clk, .rst, .d(raster_in), .q(raster_out)
   );
@@ -552,72 +559,92 @@ module gamut
     );
   end
 
-  // Luma per pixel. Chroma is formed on the pair sums, since only their total is rounded,
-  // and its rows sum to zero, so two differences and four products cover both.
-  logic signed [1:0][36:0] sum_y;
-  logic signed [36:0]      sum_b, sum_r;
+  // Luma per pixel in multipliers. Y_G does not fit an 18-bit signed port, so it enters
+  // as 2**17 + 20974, and the offset of 64 codes joins the rounding constant.
+  localparam longint Y_G_LOW = Y_G - (longint'(1) << 17);
+  localparam logic signed [36:0] Y_ROUND = 37'sd8388608 + (37'sd64 <<< 24);
+
+  logic [1:0][9:0] code_y;
 
   for (genvar p = 0; p < 2; p++) begin : g_luma
-    logic signed [36:0] term [3];
+    logic signed [35:0] product_r, product_g, product_b;
+    logic [16:0]        green;
 
-    const_mult #(.IN_BITS(18), .OUT_BITS(37), .COEF(Y_R)) u_yr (.clk, .x(signed'({1'b0, signal[p][0]})), .p(term[0]));
-    const_mult #(.IN_BITS(18), .OUT_BITS(37), .COEF(Y_G)) u_yg (.clk, .x(signed'({1'b0, signal[p][1]})), .p(term[1]));
-    const_mult #(.IN_BITS(18), .OUT_BITS(37), .COEF(Y_B)) u_yb (.clk, .x(signed'({1'b0, signal[p][2]})), .p(term[2]));
+    always_ff @(posedge clk) begin
+      product_r <= signed'({1'b0, signal[p][0]}) * 18'sd58912;
+      product_g <= signed'({1'b0, signal[p][1]}) * 18'(Y_G_LOW);
+      product_b <= signed'({1'b0, signal[p][2]}) * 18'sd13298;
+      green <= signal[p][1];
+    end
 
     logic signed [36:0] part, last, sum;
 
     always_ff @(posedge clk) begin
-      part <= term[0] + term[1];
-      last <= term[2] + 37'sd8388608;
-      sum <= part + last;
-      sum_y[p] <= sum;
+      part <= 37'(product_r) + 37'(product_g);
+      last <= 37'(product_b) + (signed'({20'd0, green} <<< 17) + Y_ROUND);
     end
+
+    always_ff @(posedge clk) sum <= part + last;
+
+    assign code_y[p] = clamp_code(14'(sum >>> 24));
   end
 
-  logic signed [19:0] blue_red, blue_green, red_green, red_blue;
+  // Chroma is formed on the pair sums, since only their total is rounded, and its rows sum
+  // to zero, so two differences and four products cover both. A difference takes 19 bits,
+  // so the multipliers get it halved and its low bit picks a constant added with the
+  // rounding and the offset of 512 codes.
+  logic signed [18:0] blue_red, blue_green, red_green, red_blue;
 
   always_ff @(posedge clk) begin
-    logic signed [19:0] red, green, blue;
-    red   = 20'(signal[0][0]) + 20'(signal[1][0]);
-    green = 20'(signal[0][1]) + 20'(signal[1][1]);
-    blue  = 20'(signal[0][2]) + 20'(signal[1][2]);
+    logic signed [18:0] red, green, blue;
+    red   = 19'(signal[0][0]) + 19'(signal[1][0]);
+    green = 19'(signal[0][1]) + 19'(signal[1][1]);
+    blue  = 19'(signal[0][2]) + 19'(signal[1][2]);
     blue_red   <= blue - red;
     blue_green <= blue - green;
     red_green  <= red - green;
     red_blue   <= red - blue;
   end
 
-  logic signed [38:0] chroma_term [4];
-
-  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CB_R)) u_cbr (.clk, .x(blue_red),   .p(chroma_term[0]));
-  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CB_G)) u_cbg (.clk, .x(blue_green), .p(chroma_term[1]));
-  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CR_G)) u_crg (.clk, .x(red_green),  .p(chroma_term[2]));
-  const_mult #(.IN_BITS(20), .OUT_BITS(39), .COEF(-CR_B)) u_crb (.clk, .x(red_blue),   .p(chroma_term[3]));
-
-  logic signed [38:0] chroma_b, chroma_r;
+  logic signed [35:0] product_br, product_bg, product_rg, product_rb;
+  logic [1:0]         odd_b, odd_r;
 
   always_ff @(posedge clk) begin
-    chroma_b <= chroma_term[0] + chroma_term[1];
-    chroma_r <= chroma_term[2] + chroma_term[3];
+    product_br <= 18'(blue_red >>> 1)   * 18'(-CB_R);
+    product_bg <= 18'(blue_green >>> 1) * 18'(-CB_G);
+    product_rg <= 18'(red_green >>> 1)  * 18'(-CR_G);
+    product_rb <= 18'(red_blue >>> 1)   * 18'(-CR_B);
+    odd_b <= {blue_green[0], blue_red[0]};
+    odd_r <= {red_blue[0], red_green[0]};
   end
 
+  localparam logic signed [37:0] C_ROUND = 38'sd16777216 + (38'sd512 <<< 25);
+
+  function automatic logic signed [37:0] odd_terms(input logic [1:0] odd, input logic signed [37:0] first,
+                                                   input logic signed [37:0] second);
+    case (odd)
+      2'b00:   return C_ROUND;
+      2'b01:   return C_ROUND + first;
+      2'b10:   return C_ROUND + second;
+      default: return C_ROUND + first + second;
+    endcase
+  endfunction
+
+  logic signed [37:0] half_b, half_r, sum_b, sum_r;
+
+  assign half_b = 38'(product_br) + 38'(product_bg);
+  assign half_r = 38'(product_rg) + 38'(product_rb);
+
   always_ff @(posedge clk) begin
-    sum_b <= 37'(chroma_b + 39'sd16777216);
-    sum_r <= 37'(chroma_r + 39'sd16777216);
+    sum_b <= (half_b <<< 1) + odd_terms(odd_b, 38'(-CB_R), 38'(-CB_G));
+    sum_r <= (half_r <<< 1) + odd_terms(odd_r, 38'(-CR_G), 38'(-CR_B));
   end
 
   // Codes
-  function automatic logic [9:0] clamp_code(input logic signed [13:0] code);
-    if (code < 14'sd4)         return 10'd4;
-    else if (code > 14'sd1019) return 10'd1019;
-    else                       return code[9:0];
-  endfunction
-
   always_ff @(posedge clk) begin
-    pixels_out.y[0] <= clamp_code(14'sd64 + 14'(signed'(sum_y[0]) >>> 24));
-    pixels_out.y[1] <= clamp_code(14'sd64 + 14'(signed'(sum_y[1]) >>> 24));
-    pixels_out.cb <= clamp_code(14'sd512 + 14'(sum_b >>> 25));
-    pixels_out.cr <= clamp_code(14'sd512 + 14'(sum_r >>> 25));
+    pixels_out.y <= code_y;
+    pixels_out.cb <= clamp_code(14'(sum_b >>> 25));
+    pixels_out.cr <= clamp_code(14'(sum_r >>> 25));
   end
 
 endmodule
