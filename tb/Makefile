@@ -15,7 +15,7 @@ else
 SOURCE_ROOT := $(ROOT)
 endif
 
-RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(shell grep -v '^\s*\#' $(SOURCE_ROOT)/rtl/top/files.f)) $(EXTRA_RTL)
+RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(shell grep -v '^\s*\#' $(SOURCE_ROOT)/rtl/top/files.f))
 TB_FILES  := tb_dpi.sv sdram_model.sv usb_bridge.sv tb_top.sv
 CPP_FILES := tb_dpi.cpp video_model.cpp host_model.cpp
 HEADERS   := video_model.h host_model.h tb_tests.svh
@@ -32,7 +32,7 @@ BINARY_0 := $(BUILD_DIR)/phase0/Vtb_top
 BINARY_1 := $(BUILD_DIR)/phase1/Vtb_top
 BINARY_COVERAGE := $(BUILD_DIR)/coverage/Vtb_top
 
-.PHONY: all test full coverage model clean
+.PHONY: all binaries test full coverage model clean
 
 all: $(BINARY_0) $(BINARY_1)
 
@@ -55,10 +55,14 @@ $(BINARY_COVERAGE): $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIB
 
 RUN := ./run_tests.py --build $(BUILD_DIR) --root $(SOURCE_ROOT) --jobs $(JOBS)
 
-test: $(BINARY_0) $(BINARY_1)
+# The two variants build side by side with half the cores each
+binaries:
+	$(MAKE) -j2 JOBS=$$(( $(JOBS) / 2 > 0 ? $(JOBS) / 2 : 1 )) $(BINARY_0) $(BINARY_1)
+
+test: binaries
 	$(RUN) --set ci
 
-full: $(BINARY_0) $(BINARY_1)
+full: binaries
 	$(RUN) --set full
 
 coverage: $(BINARY_COVERAGE)

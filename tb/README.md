@@ -24,7 +24,7 @@ the specification requires after every processing reset.
 ## Running
 
 ```
-make -C tb test                # CI set, both processing-clock phases, about two minutes after the build
+make -C tb test                # both builds side by side, then the CI set, five minutes on four cores
 make -C tb full                # CI set plus long runs, outside CI
 make -C tb coverage            # line-coverage build, CI set, per-file report
 make -C tb test SOURCE=head    # build from the last commit instead of the checkout
@@ -144,10 +144,11 @@ co-timed inputs and compares every output frame strictly once all channels are l
 
 ## Results
 
-At commit 616f8d7 (`make -C tb test SOURCE=head`), 33 of 34 pass, and the CI set takes
-about a minute on four cores once the two builds (about four minutes each on a loaded
-machine) are done. Line coverage of the RTL over the CI set (`make -C tb coverage`) was
-95.3%, 2908 of 3051 lines, at 908eafb, before the last three tests were added. The lowest files are `reg_cdc.sv`
+At commit 616f8d7 (`make -C tb test SOURCE=head`), 33 of 34 pass. The CI set runs in
+about a minute on four cores. With both builds side by side, `make -C tb test` took five
+minutes on the loaded shared machine. Line coverage of
+the RTL over the CI set (`make -C tb coverage`) was 95.3%, 2908 of 3051 lines, at
+908eafb, before the last three tests were added. The lowest files are `reg_cdc.sv`
 (76.9%), `const_mult.sv` (78.6%), `host_link.sv` (82.1%) and `sdram_regs.sv` (84.7%).
 
 | Miss | Reason |
