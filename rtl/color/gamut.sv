@@ -67,6 +67,15 @@ module gamut
   assign peak_exponent = hlg_live ? HLG_PEAK[14:10] : PQ_PEAK[14:10];
   assign peak_mantissa = hlg_live ? HLG_PEAK[9:0] : PQ_PEAK[9:0];
 
+  // Transfer peak aligned to a pixel exponent
+  function automatic logic [18:0] transfer_peak(input logic [4:0] exponent, input logic [4:0] top,
+                                                input logic [9:0] mantissa);
+    logic [20:0] wide;
+    if (exponent >= top) return 19'({1'b1, mantissa, 5'd0} >> (exponent - top));
+    wide = 21'({1'b1, mantissa, 5'd0}) << (top - exponent);
+    return (top - exponent > 5'd3 || wide >= 21'(PEAK_SATURATED)) ? PEAK_SATURATED : wide[18:0];
+  endfunction
+
   // Per-pixel arithmetic up to the encoded signal
   logic [1:0][2:0][16:0] signal;
   logic [1:0][2:0][9:0]  even_address, odd_address;
@@ -89,27 +98,18 @@ module gamut
       rgb <= rgb_in[p];
     end
 
-    // Align mantissas and the transfer peak
+    // Align mantissas
     logic [2:0][15:0] aligned;
-    logic [18:0]      peak;
     logic [4:0]       exponent_aligned;
 
     always_ff @(posedge clk) begin
       logic [4:0]  distance;
-      logic [20:0] peak_wide;
       for (int c = 0; c < 3; c++) begin
         logic [14:0] component;
         component = rgb[c];
         distance = exponent_max - component[14:10];
         if (component[14:10] == 5'd0 || distance > 5'd15) aligned[c] <= '0;
         else aligned[c] <= {1'b1, component[9:0], 5'd0} >> distance;
-      end
-      if (exponent_max >= peak_exponent) begin
-        peak <= 19'({1'b1, peak_mantissa, 5'd0} >> (exponent_max - peak_exponent));
-      end else begin
-        peak_wide = 21'({1'b1, peak_mantissa, 5'd0}) << (peak_exponent - exponent_max);
-        peak <= (peak_exponent - exponent_max > 5'd3 || peak_wide >= 21'(PEAK_SATURATED))
-              ? PEAK_SATURATED : peak_wide[18:0];
       end
       exponent_aligned <= exponent_max;
     end
@@ -118,7 +118,6 @@ module gamut
     // products of the component differences, which needs six products instead of nine.
     logic signed [16:0] green_red, blue_red, blue_green;
     logic [2:0][15:0]   aligned_rows;
-    logic [18:0]        peak_rows;
     logic [4:0]         exponent_rows;
 
     always_ff @(posedge clk) begin
@@ -126,7 +125,6 @@ module gamut
       blue_red   <= 17'(aligned[2]) - 17'(aligned[0]);
       blue_green <= 17'(aligned[2]) - 17'(aligned[1]);
       aligned_rows <= aligned;
-      peak_rows <= peak;
       exponent_rows <= exponent_aligned;
     end
 
@@ -140,18 +138,15 @@ module gamut
     const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_BG)) u_bg (.clk, .x(blue_green), .p(blue_green_product));
 
     logic [2:0][15:0] aligned_products;
-    logic [18:0]      peak_products;
     logic [4:0]       exponent_products;
 
-    color_delay #(.WIDTH(48 + 19 + 5), .DEPTH(PRODUCT_LATENCY)) u_rows_wait (
-      .clk, .rst, .d({aligned_rows, peak_rows, exponent_rows}),
-      .q({aligned_products, peak_products, exponent_products}));
+    color_delay #(.WIDTH(48 + 5), .DEPTH(PRODUCT_LATENCY)) u_rows_wait (
+      .clk, .rst, .d({aligned_rows, exponent_rows}), .q({aligned_products, exponent_products}));
 
     // The blue row holds the magnitude of its two negative products, and its rounding
     // turns to A - ((n + 8191) >>> 14), which equals A + ((8192 - n) >>> 14).
     logic signed [30:0] row [3];
     logic [2:0][15:0]   aligned_sum;
-    logic [18:0]        peak_row;
     logic [4:0]         exponent_row;
     logic               zero_row;
 
@@ -160,13 +155,11 @@ module gamut
       row[1] <= green_blue - green_red_product;
       row[2] <= blue_red_product + blue_green_product;
       aligned_sum <= aligned_products;
-      peak_row <= peak_products;
       exponent_row <= exponent_products;
       zero_row <= exponent_products == 5'd0;
     end
 
     logic [2:0][15:0] primary;
-    logic [18:0]      peak_primary;
     logic [4:0]       exponent_primary;
     logic             zero_primary;
 
@@ -174,33 +167,20 @@ module gamut
       primary[0] <= 16'(17'(aligned_sum[0]) + 17'((row[0] + 31'sd8192) >>> 14));
       primary[1] <= 16'(17'(aligned_sum[1]) + 17'((row[1] + 31'sd8192) >>> 14));
       primary[2] <= 16'(17'(aligned_sum[2]) - 17'((row[2] + 31'sd8191) >>> 14));
-      peak_primary <= peak_row;
       exponent_primary <= exponent_row;
       zero_primary <= zero_row;
     end
 
-    // BT.2020 luminance in the same form around green, and the component extremes
+    // BT.2020 luminance in the same form around green
     logic signed [16:0] red_luma, blue_luma;
     logic [2:0][15:0]   primary_extremes;
-    logic [15:0]        component_min, component_max;
-    logic [18:0]        peak_extremes;
     logic [4:0]         exponent_extremes;
     logic               zero_extremes;
 
     always_ff @(posedge clk) begin
-      logic [15:0] low, high;
       red_luma  <= 17'(primary[0]) - 17'(primary[1]);
       blue_luma <= 17'(primary[2]) - 17'(primary[1]);
-      low = primary[0];
-      high = primary[0];
-      for (int c = 1; c < 3; c++) begin
-        if (primary[c] < low) low = primary[c];
-        if (primary[c] > high) high = primary[c];
-      end
-      component_min <= low;
-      component_max <= high;
       primary_extremes <= primary;
-      peak_extremes <= peak_primary;
       exponent_extremes <= exponent_primary;
       zero_extremes <= zero_primary;
     end
@@ -211,34 +191,40 @@ module gamut
     const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_B)) u_lb (.clk, .x(blue_luma), .p(luma_blue));
 
     logic [2:0][15:0] primary_products;
-    logic [15:0]      min_products, max_products;
-    logic [18:0]      peak_luma_products;
     logic [4:0]       exponent_luma_products;
     logic             zero_products;
 
-    color_delay #(.WIDTH(48 + 32 + 19 + 5 + 1), .DEPTH(PRODUCT_LATENCY)) u_luma_wait (
+    color_delay #(.WIDTH(48 + 5 + 1), .DEPTH(PRODUCT_LATENCY)) u_luma_wait (
       .clk, .rst,
-      .d({primary_extremes, component_min, component_max, peak_extremes, exponent_extremes, zero_extremes}),
-      .q({primary_products, min_products, max_products, peak_luma_products, exponent_luma_products,
-          zero_products}));
+      .d({primary_extremes, exponent_extremes, zero_extremes}),
+      .q({primary_products, exponent_luma_products, zero_products}));
 
     logic signed [30:0] luma_row;
     logic [2:0][15:0]   primary_luma;
     logic [15:0]        min_luma, max_luma;
-    logic [18:0]        peak_luma;
     logic [4:0]         exponent_luma;
     logic               zero_luma;
 
+    // Component extremes
     always_ff @(posedge clk) begin
+      logic [15:0] low, high;
       luma_row <= luma_red + luma_blue;
+      low = primary_products[0];
+      high = primary_products[0];
+      for (int c = 1; c < 3; c++) begin
+        if (primary_products[c] < low) low = primary_products[c];
+        if (primary_products[c] > high) high = primary_products[c];
+      end
+      min_luma <= low;
+      max_luma <= high;
       primary_luma <= primary_products;
-      min_luma <= min_products;
-      max_luma <= max_products;
-      peak_luma <= peak_luma_products;
       exponent_luma <= exponent_luma_products;
       zero_luma <= zero_products;
     end
 
+    // We align the transfer peak here from the exponent instead of carrying it from the
+    // alignment, to save 19 bits over twelve stages. It then takes hlg_live twelve clocks
+    // later, which only the blanking pairs just ahead of a frame flag can notice.
     logic [15:0]      luminance;
     logic [2:0][15:0] primary_limit;
     logic [15:0]      min_limit, max_limit;
@@ -251,7 +237,7 @@ module gamut
       primary_limit <= primary_luma;
       min_limit <= min_luma;
       max_limit <= max_luma;
-      peak_limit <= peak_luma;
+      peak_limit <= transfer_peak(exponent_luma, peak_exponent, peak_mantissa);
       exponent_limit <= exponent_luma;
       zero_limit <= zero_luma;
     end
@@ -571,9 +557,9 @@ module gamut
     logic [16:0]        green;
 
     always_ff @(posedge clk) begin
-      product_r <= signed'({1'b0, signal[p][0]}) * 18'sd58912;
+      product_r <= signed'({1'b0, signal[p][0]}) * 18'(Y_R);
       product_g <= signed'({1'b0, signal[p][1]}) * 18'(Y_G_LOW);
-      product_b <= signed'({1'b0, signal[p][2]}) * 18'sd13298;
+      product_b <= signed'({1'b0, signal[p][2]}) * 18'(Y_B);
       green <= signal[p][1];
     end
 
