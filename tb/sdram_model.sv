@@ -144,7 +144,8 @@ module sdram_model
       $display("SDRAM %0d: command %b ba %0d a %04x dq %04x drives %0d dqm %b", cycle, command, ba, a, dq,
                controller_drives, dqm);
     end
-    if (trace && burst_write && traced < 4000 && cycle < burst_end) $display("SDRAM %0d: beat dq %04x drives %0d dqm %b", cycle, dq, controller_drives, dqm);
+    if (trace && burst_write && traced < 4000 && cycle < burst_end)
+      $display("SDRAM %0d: beat dq %04x drives %0d dqm %b", cycle, dq, controller_drives, dqm);
     if (!cke) fail("CKE low, power-down is never used");
 
     if (controller_drives && dq_drive) fail("data bus driven from both ends");

@@ -838,9 +838,7 @@ endtask
 
 // Run
 initial begin
-  real limit_us;
   void'($value$plusargs("test=%s", test_name));
-  void'($value$plusargs("contrast2=%h", channel_contrast[2]));
   void'($value$plusargs("h_total=%d", h_total));
   void'($value$plusargs("h_active=%d", h_active));
   void'($value$plusargs("v_total=%d", v_total));

@@ -34,8 +34,10 @@ Builds go to `build/tb/` and use at most four cores. `SOURCE=head` extracts `rtl
 `model/` of `HEAD` (or of `COMMIT=...`) into `build/tb/head`, so files that are being
 edited in the checkout do not enter the run. A single scenario runs as
 `build/tb/phase0/Vtb_top +test=NAME` from the tree it was built from. Logs are in
-`build/tb/logs/`. Two binaries are built, with `SIM_PROC_PHASE` 0 and 1, and a third with
-line coverage.
+`build/tb/logs/`. For a closer look, `+trace_pulses`, `+trace_sdram` and `+trace_grants`
+print the reference pulses, SDRAM commands and arbitration rounds, and the environment
+variable `TB_TRACE` prints SAV times and a map of the mismatching pairs. Two binaries
+are built, with `SIM_PROC_PHASE` 0 and 1, and a third with line coverage.
 
 ## How a frame is judged
 
