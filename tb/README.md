@@ -142,7 +142,8 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | sdram_read_early_must_fail | read data driven 3 ns after the edge | must fail with a picture mismatch |
 
 `make -C tb full` adds `co_timed_stalls` (30% bridge stalls over 30 frames) and
-`latency_full_size` (the co-timed run at 2200 x 1125, about half an hour).
+`latency_full_size` (the co-timed run at 2200 x 1125 for three compared frames, about
+half an hour).
 
 ## Results
 
