@@ -312,6 +312,12 @@ always @(posedge sdram_clk)
 
 task automatic test_refresh_contention();
   bring_up();
+
+  // Rounds count from steady operation, since the first ones after SDRAM initialization
+  // can reach the arbiter a clock apart
+  all_eight_events = 0;
+  order_faults = 0;
+  writer_last = 0;
   steady(5);
   check_sdram_clean();
   check(all_eight_events > 0, "all eight ports never requested together");
