@@ -2,7 +2,8 @@
 module color_delay #(
   parameter int WIDTH = 1,
   parameter int DEPTH = 1,
-  parameter bit RESET = 0
+  parameter bit RESET = 0,
+  parameter int RING_DEPTH = 8
 ) (
   input  logic             clk,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -11,9 +12,6 @@ module color_delay #(
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
-
-  // Depth at which a LUT RAM ring replaces the register chain
-  localparam int RING_DEPTH = 8;
 
   if (DEPTH == 0) begin : g_wire
     assign q = d;
@@ -41,7 +39,8 @@ module color_delay #(
     assign q = stage[DEPTH-1];
   end else begin : g_ring
     // A 16-entry ring read DEPTH - 1 entries behind its write, then one register. Deeper
-    // lines put plain registers ahead of it.
+    // lines put plain registers ahead of it. RING_DEPTH sets where the ring takes over,
+    // and it works from a depth of two.
     localparam int RING = (DEPTH > 17) ? 17 : DEPTH;
     localparam int AHEAD = DEPTH - RING;
 

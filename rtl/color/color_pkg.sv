@@ -4,7 +4,7 @@ package color_pkg;
   // Unit latencies in processing clocks, input pair to output pair, and of const_mult
   localparam int LINEARIZE_LATENCY = 30;
   localparam int TONE_LATENCY      = 22;
-  localparam int GAMUT_LATENCY     = 36;
+  localparam int GAMUT_LATENCY     = 33;
   localparam int PRODUCT_LATENCY   = 3;
 
   // Canonical signed digit of c at bit position i (-1, 0 or +1)

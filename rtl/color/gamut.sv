@@ -257,39 +257,35 @@ module gamut
       positive_divisor <= 17'(max_limit) - 17'(luminance);
     end
 
-    // Leading one of each divisor, then the reciprocal address below it
-    logic [1:0][16:0] divisor;
-    logic [1:0][4:0]  divisor_lead;
+    // Leading one of each divisor and the reciprocal address below it
+    logic [1:0][4:0] lead_address;
+    logic [1:0][9:0] address;
 
     always_ff @(posedge clk) begin
       logic [16:0] operand [2];
+      logic [4:0]  position;
       operand[0] = negative_divisor;
       operand[1] = positive_divisor;
       for (int l = 0; l < 2; l++) begin
-        divisor_lead[l] <= '0;
-        for (int i = 0; i < 17; i++) if (operand[l][i]) divisor_lead[l] <= 5'(i);
-        divisor[l] <= operand[l];
+        position = '0;
+        for (int i = 0; i < 17; i++) if (operand[l][i]) position = 5'(i);
+        address[l] <= 10'((27'(operand[l]) << 10) >> position);
+        lead_address[l] <= position;
       end
     end
 
-    logic [1:0][4:0] lead_address;
-
-    always_ff @(posedge clk) begin
-      reciprocal_address[0][p] <= 10'((27'(divisor[0]) << 10) >> divisor_lead[0]);
-      reciprocal_address[1][p] <= 10'((27'(divisor[1]) << 10) >> divisor_lead[1]);
-      lead_address <= divisor_lead;
-    end
+    assign reciprocal_address[0][p] = address[0];
+    assign reciprocal_address[1][p] = address[1];
 
     // Quotient products
-    logic [1:0][17:0] numerator_lead, numerator_address, numerator_read, numerator_table;
+    logic [1:0][17:0] numerator_address, numerator_read, numerator_table;
     logic [1:0][4:0]  lead_read, lead_table, lead_product;
     logic [1:0][11:0] reciprocal;
     logic [1:0][29:0] quotient_product;
 
     always_ff @(posedge clk) begin
-      numerator_lead[0] <= negative_numerator;
-      numerator_lead[1] <= positive_numerator;
-      numerator_address <= numerator_lead;
+      numerator_address[0] <= negative_numerator;
+      numerator_address[1] <= positive_numerator;
       numerator_read <= numerator_address;
       lead_read <= lead_address;
       numerator_table <= numerator_read;
@@ -305,26 +301,19 @@ module gamut
     end
 
     // Quotients, rounded up, shifted down and held at 4095
-    logic [1:0][29:0] quotient_rounded;
-    logic [1:0][4:0]  lead_rounded;
     logic [1:0][11:0] quotient;
 
     always_ff @(posedge clk) begin
-      for (int l = 0; l < 2; l++)
-        quotient_rounded[l] <= quotient_product[l] + ((30'd2 << lead_product[l]) - 30'd1);
-      lead_rounded <= lead_product;
-    end
-
-    always_ff @(posedge clk) begin
       for (int l = 0; l < 2; l++) begin
-        logic [29:0] shifted;
-        shifted = quotient_rounded[l] >> (lead_rounded[l] + 5'd1);
+        logic [29:0] rounded, shifted;
+        rounded = quotient_product[l] + ((30'd2 << lead_product[l]) - 30'd1);
+        shifted = rounded >> (lead_product[l] + 5'd1);
         quotient[l] <= (shifted > 30'd4095) ? 12'd4095 : shifted[11:0];
       end
     end
 
     // Flags and operands kept beside the quotients
-    localparam int QUOTIENT_WAIT = 7;
+    localparam int QUOTIENT_WAIT = 5;
 
     logic [2:0][15:0] primary_quotient;
     logic [15:0]      luminance_quotient;
@@ -333,7 +322,7 @@ module gamut
     logic             zero_quotient;
     logic             negative_free_quotient, positive_free_quotient, positive_zero_quotient;
 
-    color_delay #(.WIDTH(48 + 16 + 19 + 5 + 1), .DEPTH(QUOTIENT_WAIT + 1)) u_beside (
+    color_delay #(.WIDTH(48 + 16 + 19 + 5 + 1), .DEPTH(QUOTIENT_WAIT + 1), .RING_DEPTH(2)) u_beside (
       .clk, .rst,
       .d({primary_limit, luminance, peak_limit, exponent_limit, zero_limit}),
       .q({primary_quotient, luminance_quotient, peak_quotient, exponent_quotient, zero_quotient})
@@ -416,39 +405,23 @@ module gamut
       zero_expanded <= zero_spread;
     end
 
-    // Leading one of each component, then the table index from the binade and the bits below
-    logic [2:0][17:0] expanded_lead;
-    logic [2:0][4:0]  lead;
-    logic [2:0]       empty;
-    logic [4:0]       exponent_lead;
-    logic             zero_lead;
-
-    always_ff @(posedge clk) begin
-      for (int c = 0; c < 3; c++) begin
-        logic [17:0] component;
-        component = expanded[c];
-        lead[c] <= '0;
-        for (int i = 0; i < 18; i++) if (component[i]) lead[c] <= 5'(i);
-        empty[c] <= component == '0;
-      end
-      expanded_lead <= expanded;
-      exponent_lead <= exponent_expanded;
-      zero_lead <= zero_expanded;
-    end
-
+    // Leading one of each component, and the table index from the binade and the bits below
     logic [2:0][9:0] index;
     logic [2:0][7:0] fraction;
     logic [2:0]      black;
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
+        logic [17:0] component;
         logic signed [6:0] binade;
         logic [16:0] below;
         logic [4:0]  position;
-        position = lead[c];
-        binade = 7'(position) + 7'(exponent_lead) - 7'sd14;
-        below = 17'(35'(expanded_lead[c]) << (5'd17 - position));
-        black[c] <= zero_lead || empty[c] || binade < 0;
+        component = expanded[c];
+        position = '0;
+        for (int i = 0; i < 18; i++) if (component[i]) position = 5'(i);
+        binade = 7'(position) + 7'(exponent_expanded) - 7'sd14;
+        below = 17'(35'(component) << (5'd17 - position));
+        black[c] <= zero_expanded || component == '0 || binade < 0;
         index[c] <= (binade > 7'sd31) ? 10'd1023 : {binade[4:0], below[16:12]};
         fraction[c] <= 8'(below >> 4);
       end
