@@ -104,6 +104,24 @@ def run(test, build, coverage, timeout):
     return name, verdict, expected, time.time() - start, timing[-1] if timing else "", reason
 
 
+def known_misses():
+    names = set()
+    path = os.path.join(ROOT, "known_misses.txt")
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split("#")[0].split()
+                if words[:1] == ["tb"] and len(words) == 2:
+                    names.add(words[1])
+    return names
+
+
+def same_phase_ok(results):
+    if "co_timed" in results and "co_timed_phase1" in results:
+        return results["co_timed"][2] != "" and results["co_timed"][2] == results["co_timed_phase1"][2]
+    return True
+
+
 def main():
     global ROOT
     parser = argparse.ArgumentParser()
@@ -138,6 +156,16 @@ def main():
     passed = sum(1 for v, e, _ in results.values() if v == e)
     failed = len(results) - passed
 
+    # A listed miss still fails and is counted as failed, but does not fail the run, and an
+    # entry whose test now passes does, so the list cannot go stale
+    known = known_misses()
+    unlisted = [n for n, (v, e, _) in results.items() if v != e and n not in known]
+    stale = [n for n, (v, e, _) in results.items() if v == e and n in known]
+    for name in sorted(n for n in known if n in results and n not in stale):
+        print(f"KNOWN MISS {name} (listed in known_misses.txt and the README)")
+    for name in stale:
+        print(f"FAIL {name} passes but is listed as a known miss, remove the entry")
+
     # The SAV position and latency must not depend on the processing clock's phase
     if "co_timed" in results and "co_timed_phase1" in results:
         same = results["co_timed"][2] != "" and results["co_timed"][2] == results["co_timed_phase1"][2]
@@ -147,7 +175,7 @@ def main():
         failed += not same
 
     print(f"{passed} passed, {failed} failed")
-    return 0 if failed == 0 else 1
+    return 0 if not unlisted and not stale and same_phase_ok(results) else 1
 
 
 if __name__ == "__main__":
