@@ -9,6 +9,7 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CHECKOUT = ROOT
 
 # Name, build variant, plusargs, expected verdict
 CI_TESTS = [
@@ -106,7 +107,7 @@ def run(test, build, coverage, timeout):
 
 def known_misses():
     names = set()
-    path = os.path.join(ROOT, "known_misses.txt")
+    path = os.path.join(CHECKOUT, "known_misses.txt")
     if os.path.exists(path):
         with open(path) as handle:
             for line in handle:
