@@ -1,73 +1,167 @@
-// Product of a signed input and a fixed positive coefficient, up to eight signed digits,
-// as a registered tree of two-operand adds
+// Fixed-coefficient products of up to three signed inputs, summed with a constant, as one
+// registered tree of two-operand adds over every signed digit. Values that would otherwise
+// wait beside a product (an aligned component, a rounding constant) enter as leaves. The
+// leaves are ordered positive first, and each node holds its value or its negative, chosen
+// at elaboration so that every node is one add or one subtract.
 module const_mult
-  import color_pkg::*;
 #(
-  parameter int     IN_BITS  = 11,
-  parameter int     OUT_BITS = 24,
-  parameter longint COEF     = 1
+  parameter int     IN_BITS  = 17,
+  parameter int     OUT_BITS = 32,
+  parameter longint COEF_A   = 0,
+  parameter longint COEF_B   = 0,
+  parameter longint COEF_C   = 0,
+  parameter longint BIAS     = 0,
+  parameter int     LEVELS   = 4
 ) (
   input  logic                       clk,
-  input  logic signed [IN_BITS-1:0]  x,
+  input  logic signed [IN_BITS-1:0]  a,
+  input  logic signed [IN_BITS-1:0]  b,
+  input  logic signed [IN_BITS-1:0]  c,
   output logic signed [OUT_BITS-1:0] p
 );
 
-  // Every add takes two operands and is registered, because yosys maps a wider sum to
-  // LUT compressors that cost about twice the carry chains.
-  logic signed [OUT_BITS-1:0] wide;
-  logic signed [OUT_BITS-1:0] leaf [8];
-  logic signed [OUT_BITS-1:0] pair [4];
-  logic signed [OUT_BITS-1:0] quad [2];
+  localparam int LEAVES = 1 << LEVELS;
 
-  assign wide = OUT_BITS'(x);
+  function automatic longint source_coefficient(input int source);
+    case (source)
+      0:       return COEF_A;
+      1:       return COEF_B;
+      default: return COEF_C;
+    endcase
+  endfunction
 
-  if (COEF <= 0 || term_shift(COEF, 8) >= 0) begin : g_unsupported
-    $error("const_mult: the coefficient must be positive with at most eight signed digits");
+  // Positive or negative signed digits of value as a mask, in non-adjacent form
+  function automatic longint digit_mask(input longint value, input int sign);
+    longint rest, mask;
+    rest = value;
+    mask = 0;
+    for (int i = 0; i < 48; i++) begin
+      if (rest % 2 != 0) begin
+        if (((rest % 4 + 4) % 4 == 1) == (sign > 0)) mask |= longint'(1) << i;
+        rest = rest - (((rest % 4 + 4) % 4 == 1) ? 1 : -1);
+      end
+      rest = rest / 2;
+    end
+    return mask;
+  endfunction
+
+  // Leaf k as 1024 x negative + 64 x input + shift, input 3 being the constant, or -1
+  function automatic int leaf_code(input int k);
+    int found;
+    found = 0;
+    for (int sign = 1; sign >= -1; sign -= 2) begin
+      for (int source = 0; source < 3; source++) begin
+        longint mask;
+        mask = source_coefficient(source) < 0 ? digit_mask(-source_coefficient(source), -sign)
+                                       : digit_mask(source_coefficient(source), sign);
+        for (int i = 47; i >= 0; i--)
+          if (mask[i]) begin
+            if (found == k) return (sign < 0 ? 1024 : 0) + source * 64 + i;
+            found++;
+          end
+      end
+      if (BIAS != 0 && (BIAS > 0) == (sign > 0)) begin
+        if (found == k) return (sign < 0 ? 1024 : 0) + 3 * 64;
+        found++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit leaf_present(input int k);
+    return leaf_code(k) >= 0;
+  endfunction
+
+  function automatic bit leaf_negative(input int k);
+    return leaf_code(k) >= 1024;
+  endfunction
+
+  // Bound on the magnitude of the leaves under node n of level l
+  function automatic longint node_bound(input int l, input int n);
+    longint bound;
+    bound = 0;
+    for (int k = n << l; k < (n + 1) << l; k++)
+      if (leaf_present(k)) begin
+        int code;
+        code = leaf_code(k) % 1024;
+        if (code / 64 == 3) bound += BIAS < 0 ? -BIAS : BIAS;
+        else bound += longint'(1) << (IN_BITS - 1 + code % 64);
+      end
+    return bound;
+  endfunction
+
+  function automatic int node_bits(input int l, input int n);
+    longint bound;
+    int bits;
+    bound = node_bound(l, n);
+    bits = 0;
+    while ((longint'(1) << bits) <= bound) bits++;
+    return (bits + 1 < OUT_BITS) ? bits + 1 : OUT_BITS;
+  endfunction
+
+  function automatic bit node_present(input int l, input int n);
+    return node_bound(l, n) != 0;
+  endfunction
+
+  // A node is stored negated only when all its leaves are negative
+  function automatic bit node_negative(input int l, input int n);
+    bit negative;
+    negative = node_present(l, n);
+    for (int k = n << l; k < (n + 1) << l; k++)
+      if (leaf_present(k) && !leaf_negative(k)) negative = 1'b0;
+    return negative;
+  endfunction
+
+  if (leaf_present(LEAVES) || !node_present(LEVELS, 0) || node_negative(LEVELS, 0)) begin : g_unsupported
+    $error("const_mult: the digits must fit the tree and include a positive one");
   end
 
-  for (genvar k = 0; k < 8; k++) begin : g_leaf
-    localparam int SHIFT = term_shift(COEF, k);
+  logic signed [OUT_BITS-1:0] node [LEVELS + 1][LEAVES];
 
-    if (SHIFT >= 0) begin : g_term
-      assign leaf[k] = wide <<< SHIFT;
-    end else begin : g_none
-      assign leaf[k] = '0;
+  // Leaves
+  for (genvar k = 0; k < LEAVES; k++) begin : g_leaf
+    localparam int CODE = leaf_code(k) % 1024;
+
+    if (!leaf_present(k)) begin : g_none
+      assign node[0][k] = '0;
+    end else if (CODE / 64 == 3) begin : g_bias
+      assign node[0][k] = OUT_BITS'(BIAS < 0 ? -BIAS : BIAS);
+    end else begin : g_term
+      logic signed [IN_BITS-1:0] x;
+
+      assign x = (CODE / 64 == 0) ? a : (CODE / 64 == 1) ? b : c;
+      assign node[0][k] = OUT_BITS'(x) <<< (CODE % 64);
     end
   end
 
-  // Each node holds the magnitude of its terms and adds its two halves, or subtracts the
-  // negative half from the positive one. An empty half takes its sibling's sign.
-  for (genvar j = 0; j < 4; j++) begin : g_pair
-    localparam bit A_NEGATIVE = group_negative(COEF, 2 * j, 1);
-    localparam bit B_NEGATIVE = group_present(COEF, 2 * j + 1, 1) ? group_negative(COEF, 2 * j + 1, 1)
-                                                                   : A_NEGATIVE;
+  // Tree. Each node is cut to the bits its leaves can reach, so yosys can drop the rest.
+  for (genvar l = 1; l <= LEVELS; l++) begin : g_level
+    for (genvar n = 0; n < (LEAVES >> l); n++) begin : g_node
+      localparam int  BITS = node_bits(l, n);
+      localparam bit  LEFT = node_present(l - 1, 2 * n);
+      localparam bit  RIGHT = node_present(l - 1, 2 * n + 1);
+      localparam bit  LEFT_NEGATIVE = node_negative(l - 1, 2 * n);
+      localparam bit  RIGHT_NEGATIVE = node_negative(l - 1, 2 * n + 1);
 
-    always_ff @(posedge clk) begin
-      if (A_NEGATIVE == B_NEGATIVE) pair[j] <= leaf[2 * j] + leaf[2 * j + 1];
-      else if (B_NEGATIVE)          pair[j] <= leaf[2 * j] - leaf[2 * j + 1];
-      else                          pair[j] <= leaf[2 * j + 1] - leaf[2 * j];
+      logic signed [BITS-1:0] left, right, sum;
+
+      assign left = BITS'(node[l-1][2*n]);
+      assign right = BITS'(node[l-1][2*n+1]);
+
+      always_ff @(posedge clk) begin
+        if (!LEFT || !RIGHT || LEFT_NEGATIVE == RIGHT_NEGATIVE) sum <= left + right;
+        else if (RIGHT_NEGATIVE)                                sum <= left - right;
+        else                                                    sum <= right - left;
+      end
+
+      assign node[l][n] = OUT_BITS'(sum);
+    end
+
+    for (genvar n = LEAVES >> l; n < LEAVES; n++) begin : g_unused
+      assign node[l][n] = '0;
     end
   end
 
-  for (genvar j = 0; j < 2; j++) begin : g_quad
-    localparam bit A_NEGATIVE = group_negative(COEF, 4 * j, 2);
-    localparam bit B_NEGATIVE = group_present(COEF, 4 * j + 2, 2) ? group_negative(COEF, 4 * j + 2, 2)
-                                                                   : A_NEGATIVE;
-
-    always_ff @(posedge clk) begin
-      if (A_NEGATIVE == B_NEGATIVE) quad[j] <= pair[2 * j] + pair[2 * j + 1];
-      else if (B_NEGATIVE)          quad[j] <= pair[2 * j] - pair[2 * j + 1];
-      else                          quad[j] <= pair[2 * j + 1] - pair[2 * j];
-    end
-  end
-
-  localparam bit LOW_NEGATIVE  = group_negative(COEF, 0, 4);
-  localparam bit HIGH_NEGATIVE = group_present(COEF, 4, 4) ? group_negative(COEF, 4, 4) : LOW_NEGATIVE;
-
-  always_ff @(posedge clk) begin
-    if (LOW_NEGATIVE == HIGH_NEGATIVE) p <= quad[0] + quad[1];
-    else if (HIGH_NEGATIVE)            p <= quad[0] - quad[1];
-    else                               p <= quad[1] - quad[0];
-  end
+  assign p = node[LEVELS][0];
 
 endmodule

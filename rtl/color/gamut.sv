@@ -116,6 +116,7 @@ module gamut
 
     // Primaries. Every row sums to 16384, so each is its own component plus rounded
     // products of the component differences, which needs six products instead of nine.
+    // The component and the rounding join the products as leaves of one tree.
     logic signed [16:0] green_red, blue_red, blue_green;
     logic [2:0][15:0]   aligned_rows;
     logic [4:0]         exponent_rows;
@@ -128,47 +129,27 @@ module gamut
       exponent_rows <= exponent_aligned;
     end
 
-    logic signed [30:0] red_green, red_blue, green_red_product, green_blue, blue_red_product, blue_green_product;
+    logic signed [31:0] row [3];
 
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_RG)) u_rg (.clk, .x(green_red),  .p(red_green));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_RB)) u_rb (.clk, .x(blue_red),   .p(red_blue));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_GR)) u_gr (.clk, .x(green_red),  .p(green_red_product));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_GB)) u_gb (.clk, .x(blue_green), .p(green_blue));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_BR)) u_br (.clk, .x(blue_red),   .p(blue_red_product));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(M_BG)) u_bg (.clk, .x(blue_green), .p(blue_green_product));
-
-    logic [2:0][15:0] aligned_products;
-    logic [4:0]       exponent_products;
-
-    color_delay #(.WIDTH(48 + 5), .DEPTH(PRODUCT_LATENCY)) u_rows_wait (
-      .clk, .rst, .d({aligned_rows, exponent_rows}), .q({aligned_products, exponent_products}));
-
-    // The blue row holds the magnitude of its two negative products, and its rounding
-    // turns to A - ((n + 8191) >>> 14), which equals A + ((8192 - n) >>> 14).
-    logic signed [30:0] row [3];
-    logic [2:0][15:0]   aligned_sum;
-    logic [4:0]         exponent_row;
-    logic               zero_row;
-
-    always_ff @(posedge clk) begin
-      row[0] <= red_green + red_blue;
-      row[1] <= green_blue - green_red_product;
-      row[2] <= blue_red_product + blue_green_product;
-      aligned_sum <= aligned_products;
-      exponent_row <= exponent_products;
-      zero_row <= exponent_products == 5'd0;
-    end
+    const_mult #(.IN_BITS(17), .OUT_BITS(32), .COEF_A(16384), .COEF_B(M_RG), .COEF_C(M_RB), .BIAS(8192),
+                 .LEVELS(PRODUCT_LATENCY)) u_red (
+      .clk, .a(signed'({1'b0, aligned_rows[0]})), .b(green_red), .c(blue_red), .p(row[0]));
+    const_mult #(.IN_BITS(17), .OUT_BITS(32), .COEF_A(16384), .COEF_B(-M_GR), .COEF_C(M_GB), .BIAS(8192),
+                 .LEVELS(PRODUCT_LATENCY)) u_green (
+      .clk, .a(signed'({1'b0, aligned_rows[1]})), .b(green_red), .c(blue_green), .p(row[1]));
+    const_mult #(.IN_BITS(17), .OUT_BITS(32), .COEF_A(16384), .COEF_B(-M_BR), .COEF_C(-M_BG), .BIAS(8192),
+                 .LEVELS(PRODUCT_LATENCY)) u_blue (
+      .clk, .a(signed'({1'b0, aligned_rows[2]})), .b(blue_red), .c(blue_green), .p(row[2]));
 
     logic [2:0][15:0] primary;
     logic [4:0]       exponent_primary;
     logic             zero_primary;
 
-    always_ff @(posedge clk) begin
-      primary[0] <= 16'(17'(aligned_sum[0]) + 17'((row[0] + 31'sd8192) >>> 14));
-      primary[1] <= 16'(17'(aligned_sum[1]) + 17'((row[1] + 31'sd8192) >>> 14));
-      primary[2] <= 16'(17'(aligned_sum[2]) - 17'((row[2] + 31'sd8191) >>> 14));
-      exponent_primary <= exponent_row;
-      zero_primary <= zero_row;
+    color_delay #(.WIDTH(6), .DEPTH(PRODUCT_LATENCY)) u_rows_wait (
+      .clk, .rst, .d({exponent_rows, exponent_rows == 5'd0}), .q({exponent_primary, zero_primary}));
+
+    for (genvar c = 0; c < 3; c++) begin : g_primary
+      assign primary[c] = 16'(row[c] >>> 14);
     end
 
     // BT.2020 luminance in the same form around green
@@ -185,45 +166,23 @@ module gamut
       zero_extremes <= zero_primary;
     end
 
-    logic signed [30:0] luma_red, luma_blue;
+    logic signed [31:0] luma_sum;
 
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_R)) u_lr (.clk, .x(red_luma),  .p(luma_red));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(L_B)) u_lb (.clk, .x(blue_luma), .p(luma_blue));
+    const_mult #(.IN_BITS(17), .OUT_BITS(32), .COEF_A(16384), .COEF_B(L_R), .COEF_C(L_B), .BIAS(8192),
+                 .LEVELS(PRODUCT_LATENCY)) u_luma (
+      .clk, .a(signed'({1'b0, primary_extremes[1]})), .b(red_luma), .c(blue_luma), .p(luma_sum));
 
     logic [2:0][15:0] primary_products;
     logic [4:0]       exponent_luma_products;
     logic             zero_products;
 
-    color_delay #(.WIDTH(48 + 5 + 1), .DEPTH(PRODUCT_LATENCY)) u_luma_wait (
+    color_delay #(.WIDTH(48 + 5 + 1), .DEPTH(PRODUCT_LATENCY - 1)) u_luma_wait (
       .clk, .rst,
       .d({primary_extremes, exponent_extremes, zero_extremes}),
       .q({primary_products, exponent_luma_products, zero_products}));
 
-    logic signed [30:0] luma_row;
-    logic [2:0][15:0]   primary_luma;
-    logic [15:0]        min_luma, max_luma;
-    logic [4:0]         exponent_luma;
-    logic               zero_luma;
-
-    // Component extremes
-    always_ff @(posedge clk) begin
-      logic [15:0] low, high;
-      luma_row <= luma_red + luma_blue;
-      low = primary_products[0];
-      high = primary_products[0];
-      for (int c = 1; c < 3; c++) begin
-        if (primary_products[c] < low) low = primary_products[c];
-        if (primary_products[c] > high) high = primary_products[c];
-      end
-      min_luma <= low;
-      max_luma <= high;
-      primary_luma <= primary_products;
-      exponent_luma <= exponent_luma_products;
-      zero_luma <= zero_products;
-    end
-
     // We align the transfer peak here from the exponent instead of carrying it from the
-    // alignment, to save 19 bits over twelve stages. It then takes hlg_live twelve clocks
+    // alignment, to save 19 bits over ten stages. It then takes hlg_live ten clocks
     // later, which only the blanking pairs just ahead of a frame flag can notice.
     logic [15:0]      luminance;
     logic [2:0][15:0] primary_limit;
@@ -232,14 +191,23 @@ module gamut
     logic [4:0]       exponent_limit;
     logic             zero_limit;
 
+    assign luminance = 16'(luma_sum >>> 14);
+
+    // Component extremes
     always_ff @(posedge clk) begin
-      luminance <= 16'(17'(primary_luma[1]) + 17'((luma_row + 31'sd8192) >>> 14));
-      primary_limit <= primary_luma;
-      min_limit <= min_luma;
-      max_limit <= max_luma;
-      peak_limit <= transfer_peak(exponent_luma, peak_exponent, peak_mantissa);
-      exponent_limit <= exponent_luma;
-      zero_limit <= zero_luma;
+      logic [15:0] low, high;
+      low = primary_products[0];
+      high = primary_products[0];
+      for (int c = 1; c < 3; c++) begin
+        if (primary_products[c] < low) low = primary_products[c];
+        if (primary_products[c] > high) high = primary_products[c];
+      end
+      min_limit <= low;
+      max_limit <= high;
+      primary_limit <= primary_products;
+      peak_limit <= transfer_peak(exponent_luma_products, peak_exponent, peak_mantissa);
+      exponent_limit <= exponent_luma_products;
+      zero_limit <= zero_products;
     end
 
     // Quotient operands for the two limits
@@ -301,19 +269,26 @@ module gamut
     end
 
     // Quotients, rounded up, shifted down and held at 4095
+    logic [1:0][29:0] quotient_rounded;
+    logic [1:0][4:0]  lead_rounded;
     logic [1:0][11:0] quotient;
 
     always_ff @(posedge clk) begin
+      for (int l = 0; l < 2; l++)
+        quotient_rounded[l] <= quotient_product[l] + ((30'd2 << lead_product[l]) - 30'd1);
+      lead_rounded <= lead_product;
+    end
+
+    always_ff @(posedge clk) begin
       for (int l = 0; l < 2; l++) begin
-        logic [29:0] rounded, shifted;
-        rounded = quotient_product[l] + ((30'd2 << lead_product[l]) - 30'd1);
-        shifted = rounded >> (lead_product[l] + 5'd1);
+        logic [29:0] shifted;
+        shifted = quotient_rounded[l] >> (lead_rounded[l] + 5'd1);
         quotient[l] <= (shifted > 30'd4095) ? 12'd4095 : shifted[11:0];
       end
     end
 
     // Flags and operands kept beside the quotients
-    localparam int QUOTIENT_WAIT = 5;
+    localparam int QUOTIENT_WAIT = 6;
 
     logic [2:0][15:0] primary_quotient;
     logic [15:0]      luminance_quotient;

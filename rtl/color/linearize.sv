@@ -46,35 +46,15 @@ module linearize
       red  <= 11'(signed'({1'b0, pixels_in.cr[p]}) - 11'sd512);
     end
 
-    // Coefficient products
-    logic signed [24:0] product_rv, product_gu, product_gv, product_bu;
-    logic signed [24:0] term_y;
-
-    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF(K_RV)) u_krv (.clk, .x(red),  .p(product_rv));
-    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF(K_GU)) u_kgu (.clk, .x(blue), .p(product_gu));
-    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF(K_GV)) u_kgv (.clk, .x(red),  .p(product_gv));
-    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF(K_BU)) u_kbu (.clk, .x(blue), .p(product_bu));
-
-    color_delay #(.WIDTH(25), .DEPTH(PRODUCT_LATENCY)) u_luma_wait (
-      .clk, .rst, .d(25'(luma) <<< 12), .q(term_y));
-
-    // Matrix sums, two operands a stage
-    logic signed [24:0] partial_r, partial_g, partial_b, product_gv_late;
-
-    always_ff @(posedge clk) begin
-      partial_r <= term_y + product_rv;
-      partial_g <= term_y - product_gu;
-      partial_b <= term_y + product_bu;
-      product_gv_late <= product_gv;
-    end
-
+    // Matrix sums with the rounding of the table position
     logic signed [24:0] sum_r, sum_g, sum_b;
 
-    always_ff @(posedge clk) begin
-      sum_r <= partial_r;
-      sum_g <= partial_g - product_gv_late;
-      sum_b <= partial_b;
-    end
+    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF_A(4096), .COEF_B(K_RV), .BIAS(128),
+                 .LEVELS(PRODUCT_LATENCY)) u_red (.clk, .a(luma), .b(red), .c('0), .p(sum_r));
+    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF_A(4096), .COEF_B(-K_GU), .COEF_C(-K_GV), .BIAS(128),
+                 .LEVELS(PRODUCT_LATENCY)) u_green (.clk, .a(luma), .b(blue), .c(red), .p(sum_g));
+    const_mult #(.IN_BITS(11), .OUT_BITS(25), .COEF_A(4096), .COEF_B(K_BU), .BIAS(128),
+                 .LEVELS(PRODUCT_LATENCY)) u_blue (.clk, .a(luma), .b(blue), .c('0), .p(sum_b));
 
     // Table position, index in the upper ten bits and a 4-bit fraction
     logic [2:0][9:0] index, index_next;
@@ -87,7 +67,7 @@ module linearize
       sums[2] = sum_b;
       for (int c = 0; c < 3; c++) begin
         logic signed [16:0] position;
-        position = 17'((sums[c] + 25'sd128) >>> 8);
+        position = 17'(sums[c] >>> 8);
         if (position < 0)          position = '0;
         if (position > 17'sd16368) position = 17'sd16368;
         index[c] <= position[13:4];
@@ -289,41 +269,28 @@ module linearize
 
     // Weighted sum. The weights sum to 16384, so green enters as a shift and the other
     // two as products of their difference to green.
-    logic signed [16:0] red_green, blue_green;
-    logic [29:0]        green_scaled;
+    logic signed [16:0] red_green, blue_green, green;
     logic [4:0]         exponent_difference;
 
     always_ff @(posedge clk) begin
       red_green  <= 17'(aligned[0]) - 17'(aligned[1]);
       blue_green <= 17'(aligned[2]) - 17'(aligned[1]);
-      green_scaled <= {aligned[1], 14'd0};
+      green <= signed'({1'b0, aligned[1]});
       exponent_difference <= exponent_aligned;
     end
 
-    logic signed [30:0] weighted_red, weighted_blue;
-    logic [29:0]        green_product;
-    logic [4:0]         exponent_product;
+    logic signed [29:0] weighted_sum;
+    logic [29:0]        weighted;
+    logic [4:0]         exponent_sum;
 
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(W_R)) u_wr (.clk, .x(red_green),  .p(weighted_red));
-    const_mult #(.IN_BITS(17), .OUT_BITS(31), .COEF(W_B)) u_wb (.clk, .x(blue_green), .p(weighted_blue));
+    const_mult #(.IN_BITS(17), .OUT_BITS(30), .COEF_A(16384), .COEF_B(W_R), .COEF_C(W_B),
+                 .LEVELS(PRODUCT_LATENCY)) u_weights (
+      .clk, .a(green), .b(red_green), .c(blue_green), .p(weighted_sum));
 
-    color_delay #(.WIDTH(35), .DEPTH(PRODUCT_LATENCY)) u_green_wait (
-      .clk, .rst, .d({green_scaled, exponent_difference}), .q({green_product, exponent_product}));
+    color_delay #(.WIDTH(5), .DEPTH(PRODUCT_LATENCY)) u_exponent_wait (
+      .clk, .rst, .d(exponent_difference), .q(exponent_sum));
 
-    logic signed [30:0] part;
-    logic [29:0]        green_part, weighted;
-    logic [4:0]         exponent_weighted, exponent_sum;
-
-    always_ff @(posedge clk) begin
-      part <= weighted_red + weighted_blue;
-      green_part <= green_product;
-      exponent_weighted <= exponent_product;
-    end
-
-    always_ff @(posedge clk) begin
-      weighted <= 30'(31'(green_part) + part);
-      exponent_sum <= exponent_weighted;
-    end
+    assign weighted = weighted_sum;
 
     // Leading one. The largest component is at least 2**15 after alignment and the
     // smallest weight exceeds 2**10, so a nonzero sum lies in [2**25, 2**30).
@@ -394,7 +361,7 @@ module linearize
   // Bus out, with the linear RGB delayed to match the luminance path
   logic [1:0][2:0][14:0] rgb_aligned;
 
-  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_LATENCY - 17)) u_rgb_delay (
+  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_LATENCY - 16)) u_rgb_delay (
     .clk, .rst, .d(rgb_linear), .q(rgb_aligned)
   );
 

@@ -162,7 +162,9 @@ module const_mult_wrap
   output logic [7:0]  latency
 );
 
-  const_mult #(.IN_BITS(17), .OUT_BITS(37), .COEF(longint'(COEF))) u_dut (.clk, .x(signed'(x)), .p);
+  const_mult #(.IN_BITS(17), .OUT_BITS(37), .COEF_A(longint'(COEF)), .LEVELS(PRODUCT_LATENCY)) u_dut (
+    .clk, .a(signed'(x)), .b('0), .c('0), .p
+  );
 
   assign coefficient = COEF;
   assign latency = 8'(PRODUCT_LATENCY);
