@@ -7,7 +7,7 @@ JOBS  ?= 4
 
 # CI set
 ci: lint pins model-test unit-test tb synth pack
-	@echo "ci: all stages passed"
+	@echo "ci: all stages passed, listed misses in known_misses.txt"
 
 lint:
 	$(MAKE) -C rtl/top lint
