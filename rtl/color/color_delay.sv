@@ -15,7 +15,7 @@ module color_delay #(
 
   if (DEPTH == 0) begin : g_wire
     assign q = d;
-  end else if (RESET) begin : g_cleared
+  end else if (RESET && DEPTH < RING_DEPTH) begin : g_cleared
     logic [WIDTH-1:0] stage [DEPTH];
 
     always_ff @(posedge clk or posedge rst) begin
@@ -38,13 +38,16 @@ module color_delay #(
 
     assign q = stage[DEPTH-1];
   end else begin : g_ring
-    // A 16-entry ring read DEPTH - 1 entries behind its write, then one register. Deeper
-    // lines put plain registers ahead of it. RING_DEPTH sets where the ring takes over,
-    // and it works from a depth of two.
-    localparam int RING = (DEPTH > 17) ? 17 : DEPTH;
+    // A ring read RING - 1 entries behind its write, then one register. The ring has 16
+    // entries, and deeper lines put plain registers ahead of it. A cleared line deeper
+    // than 17 gets 32 entries instead, which only pays on narrow words such as the raster
+    // flags. RING_DEPTH sets where the ring takes over, and it works from a depth of two.
+    localparam int SIZE = (RESET && DEPTH > 17) ? 32 : 16;
+    localparam int RING = (DEPTH > SIZE + 1) ? SIZE + 1 : DEPTH;
     localparam int AHEAD = DEPTH - RING;
+    localparam int ADDRESS_BITS = $clog2(SIZE);
 
-    logic [WIDTH-1:0] ring_in;
+    logic [WIDTH-1:0] ring_in, ring_out;
 
     if (AHEAD > 0) begin : g_ahead
       logic [WIDTH-1:0] stage [AHEAD];
@@ -59,10 +62,10 @@ module color_delay #(
       assign ring_in = d;
     end
 
-    logic [WIDTH-1:0] memory [16];
-    logic [3:0]       write_address, read_address;
+    logic [WIDTH-1:0]        memory [SIZE];
+    logic [ADDRESS_BITS-1:0] write_address, read_address;
 
-    assign read_address = write_address - 4'(RING - 1);
+    assign read_address = write_address - ADDRESS_BITS'(RING - 1);
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) write_address <= '0;
@@ -71,7 +74,22 @@ module color_delay #(
 
     always_ff @(posedge clk) begin
       memory[write_address] <= ring_in;
-      q <= memory[read_address];
+      ring_out <= memory[read_address];
+    end
+
+    // A cleared line holds its output at zero until DEPTH clocks after reset, which is
+    // what a chain of cleared registers shows, since the ring itself is not reset.
+    if (RESET) begin : g_filling
+      logic [$clog2(DEPTH + 1)-1:0] filled;
+
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst)                                     filled <= '0;
+        else if (filled != $clog2(DEPTH + 1)'(DEPTH)) filled <= filled + 1'b1;
+      end
+
+      assign q = (filled == $clog2(DEPTH + 1)'(DEPTH)) ? ring_out : '0;
+    end else begin : g_open
+      assign q = ring_out;
     end
   end
 

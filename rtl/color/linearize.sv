@@ -182,33 +182,22 @@ module linearize
       exponent_mixed <= exponent_steps;
     end
 
-    // Leading one. A nonzero mix lies in [2**14, 2**19) with those neighbours, so only
-    // bits 18 to 14 are searched.
-    logic [2:0][19:0] mixed_lead;
-    logic [2:0][2:0]  lead;
-    logic [2:0][4:0]  exponent_lead;
-
-    always_ff @(posedge clk) begin
-      for (int c = 0; c < 3; c++) begin
-        logic [19:0] value;
-        value = mixed[c];
-        lead[c] <= '0;
-        for (int i = 0; i < 5; i++) if (value[14 + i]) lead[c] <= 3'(i);
-      end
-      mixed_lead <= mixed;
-      exponent_lead <= exponent_mixed;
-    end
-
-    // Top twelve bits from the leading one down, and the exponent they give
+    // Leading one and the top twelve bits from it down. A nonzero mix lies in
+    // [2**14, 2**19) with those neighbours, so only bits 18 to 14 are searched.
     logic [2:0][11:0]       shifted;
     logic signed [2:0][7:0] exponent_shifted;
     logic [2:0]             empty;
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
-        shifted[c] <= 12'(mixed_lead[c] >> (5'd3 + 5'(lead[c])));
-        exponent_shifted[c] <= 8'(exponent_lead[c]) + 8'(lead[c]) - 8'sd4;
-        empty[c] <= exponent_lead[c] == 5'd0 || mixed_lead[c] == '0;
+        logic [19:0] value;
+        logic [2:0]  lead;
+        value = mixed[c];
+        lead = '0;
+        for (int i = 0; i < 5; i++) if (value[14 + i]) lead = 3'(i);
+        shifted[c] <= 12'(value >> (5'd3 + 5'(lead)));
+        exponent_shifted[c] <= 8'(exponent_mixed[c]) + 8'(lead) - 8'sd4;
+        empty[c] <= exponent_mixed[c] == 5'd0 || value == '0;
       end
     end
 
@@ -292,28 +281,20 @@ module linearize
 
     assign weighted = weighted_sum;
 
-    // Leading one. The largest component is at least 2**15 after alignment and the
-    // smallest weight exceeds 2**10, so a nonzero sum lies in [2**25, 2**30).
-    logic [29:0] weighted_lead;
-    logic [2:0]  lead;
-    logic [4:0]  exponent_lead;
-
-    always_ff @(posedge clk) begin
-      lead <= '0;
-      for (int i = 0; i < 5; i++) if (weighted[25 + i]) lead <= 3'(i);
-      weighted_lead <= weighted;
-      exponent_lead <= exponent_sum;
-    end
-
-    // Top twelve bits from the leading one down, then round to LF15
+    // Leading one and the top twelve bits from it down, then round to LF15. The largest
+    // component is at least 2**15 after alignment and the smallest weight exceeds 2**10,
+    // so a nonzero sum lies in [2**25, 2**30).
     logic [11:0]       shifted;
     logic signed [7:0] exponent_shifted;
     logic              empty;
 
     always_ff @(posedge clk) begin
-      shifted <= 12'(weighted_lead >> (5'd14 + 5'(lead)));
-      exponent_shifted <= 8'(exponent_lead) + 8'(lead) - 8'sd4;
-      empty <= weighted_lead == '0;
+      logic [2:0] lead;
+      lead = '0;
+      for (int i = 0; i < 5; i++) if (weighted[25 + i]) lead = 3'(i);
+      shifted <= 12'(weighted >> (5'd14 + 5'(lead)));
+      exponent_shifted <= 8'(exponent_sum) + 8'(lead) - 8'sd4;
+      empty <= weighted == '0;
     end
 
     logic [14:0] normalized;
@@ -361,7 +342,7 @@ module linearize
   // Bus out, with the linear RGB delayed to match the luminance path
   logic [1:0][2:0][14:0] rgb_aligned;
 
-  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_LATENCY - 16)) u_rgb_delay (
+  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_LATENCY - 15)) u_rgb_delay (
     .clk, .rst, .d(rgb_linear), .q(rgb_aligned)
   );
 
