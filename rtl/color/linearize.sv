@@ -133,20 +133,6 @@ module linearize
 `endif
 
     // Mix the neighbours as low * 16 + (high - low) * f, by shift and add over f
-    logic [2:0][14:0] rise;
-    logic [2:0][18:0] low_scaled;
-    logic [2:0][3:0]  fraction_rise;
-    logic [2:0][4:0]  exponent_rise;
-
-    always_ff @(posedge clk) begin
-      for (int c = 0; c < 3; c++) begin
-        rise[c] <= high_aligned[c] - low_aligned[c];
-        low_scaled[c] <= {low_aligned[c], 4'd0};
-      end
-      fraction_rise <= fraction_aligned;
-      exponent_rise <= exponent_high;
-    end
-
     logic [2:0][19:0] part_low, part_high;
     logic [2:0][18:0] low_part;
     logic [2:0][4:0]  exponent_part;
@@ -155,13 +141,13 @@ module linearize
       for (int c = 0; c < 3; c++) begin
         logic [3:0]  weight;
         logic [19:0] step;
-        weight = fraction_rise[c];
-        step = 20'(rise[c]);
+        weight = fraction_aligned[c];
+        step = 20'(15'(high_aligned[c] - low_aligned[c]));
         part_low[c] <= (weight[0] ? step : 20'd0) + (weight[1] ? step << 1 : 20'd0);
         part_high[c] <= (weight[2] ? step << 2 : 20'd0) + (weight[3] ? step << 3 : 20'd0);
+        low_part[c] <= {low_aligned[c], 4'd0};
       end
-      low_part <= low_scaled;
-      exponent_part <= exponent_rise;
+      exponent_part <= exponent_high;
     end
 
     logic [2:0][19:0] steps;
@@ -342,7 +328,7 @@ module linearize
   // Bus out, with the linear RGB delayed to match the luminance path
   logic [1:0][2:0][14:0] rgb_aligned;
 
-  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_LATENCY - 15)) u_rgb_delay (
+  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_LATENCY - 14)) u_rgb_delay (
     .clk, .rst, .d(rgb_linear), .q(rgb_aligned)
   );
 
