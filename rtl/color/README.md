@@ -15,7 +15,7 @@ compare each unit with the model's function for it.
 | Linearize | `linearize` | `LINEARIZE_LATENCY` | 0 | 7 |
 | Highlight statistics | `stats` | results per frame | 0 | 3 |
 | Tone expansion | `tone` | `TONE_LATENCY` | 10 | 5 |
-| Gamut expansion | `gamut` | `GAMUT_LATENCY` | 16 | 8 |
+| Gamut expansion | `gamut` | `GAMUT_LATENCY` | 26 | 8 |
 
 The latencies are localparams of `color_pkg`. All four units share `clk` and `rst` of
 the processing domain. `rst` is asserted asynchronously and clears the raster flags,
@@ -25,9 +25,13 @@ processing reset, and the live half starts at 0 only at configuration. Pixel dat
 not reset. After a reset, statistics clear both lane histograms over 64 clocks, and a
 frame whose first active pair comes before that is not valid.
 
-Fixed-coefficient products (`const_mult`) are registered trees of two-operand adds with
-`PRODUCT_LATENCY` clocks, and delay lines of eight clocks or more (`color_delay`) run
-through LUT RAM rings. `TIMING.md` gives the reason for both.
+Fixed-coefficient products (`const_mult`) are registered trees of two-operand adds over
+the signed digits of up to three inputs and a constant, in `PRODUCT_LATENCY` clocks. A
+matrix row takes its own component and its rounding constant as leaves of the same tree.
+The Y'CbCr products of gamut expansion are in multipliers. Delay lines of eight clocks or
+more (`color_delay`) run through LUT RAM rings, and so do the raster flag lines, which
+hold their output at zero until they have refilled after a reset. `TIMING.md` gives the
+reasons.
 
 ## Ports
 
@@ -128,7 +132,7 @@ fails when they are stale.
 | Target | What it drives | Compared with |
 |---|---|---|
 | `banks` | The committed transfer banks and the BT.1886 table | `split_tables.py` output and the neighbour rule |
-| `const_mult` | Every 17-bit input, coefficients 3483, 5395, 152046 and 43690 (four to eight digits, both signs) | Plain multiplication |
+| `const_mult` | Every 17-bit input, coefficients 3483, 5395, 152046 and 43690 (four to eight digits, both signs), one input | Plain multiplication |
 | `linearize` | Every Y with neutral chroma, every third Y with extreme chroma, 200,000 random pixels, a reset in mid-traffic | `itm::linearize`, every pixel, and the flags |
 | `stats` | Two reduced rasters, six level patterns, registers changed in mid-frame, a lock drop, a reset in the active lines and one in the scan | `itm::statistics`: knee, peak, mean, valid and all 64 bins |
 | `tone` | 30 frames of random levels, bases and LF15 values, valid and invalid statistics and base, curve uploads over several frames with their swaps, registers changed in mid-frame, a reset in mid-frame with half 1 live | `itm::tone_setup`, `tone_gain`, `apply_gain`, and the live half |
@@ -137,7 +141,9 @@ fails when they are stale.
 
 Each testbench was seen to fail on a fault. The product testbench found a tree that
 negated a group with an empty half twice (every input wrong for 3483, 152046 and
-82660). The linearize testbench found a doubled
+82660), and with the subtract of a mixed node reversed it fails 131,072 of 131,073
+inputs for 3483. The three-input trees are checked through the linearize and gamut
+testbenches only. The linearize testbench found a doubled
 rounding constant in the matrix. The statistics testbench fails with the bypass of the
 bin written two clocks earlier removed (88 bin mismatches) and with the knee comparison
 made strict. The tone testbench fails when the pixels wait one clock less for the slope
