@@ -111,26 +111,13 @@ leaves the output pins
 after the word at position p of a co-timed input reached the input pins. LAG is the
 processing raster's lag of 512 clocks behind the reference origin. L is the channel
 latency in processing clocks from the raster to the output unit, the sum of the unit
-latencies. The colour and base-layer latencies are the constants of `color_pkg` and
-`base_pkg`, and the table gives them as committed when this was written.
-
-| Unit | Latency (processing clocks) |
-|---|---|
-| Video input (FIFO read 2, chroma neighbour 1, output 1) | 4 |
-| Linearize | 23 |
-| Base layer | 7 |
-| Tone expansion | 20 |
-| Gamut expansion | 30 |
-| L | 84 |
-
-The constant 12 covers the I/O registers, finding the pulse edge, the strobe, the
-raster and output registers and the parity delay, and it was measured rather than
-counted. The top smoke test (`make -C rtl/top smoke`) compares the SAV of the first
-active line at the inputs and at all four outputs and prints D. With the latencies
-above it finds 1204 samples, which is 2 (512 + 84) + 12. At 1080p that is 8.1 us or
-0.55 lines, against the specification's limit of eight lines. D is the same on every
-channel because every channel is built from the same units, and the smoke test checks
-that the four outputs agree.
+latencies exported by `color_pkg` and `base_pkg` plus 4 for the video input (FIFO
+read 2, chroma neighbour 1, output 1). The constant 12 covers the I/O registers,
+finding the pulse edge, the strobe, the raster and output registers and the parity
+delay, and it was measured rather than counted. The specification's latency section
+carries the current figure. The top smoke test (`make -C rtl/top smoke`) and the
+top-level testbench both measure D from the pins, compare the SAV of the first active
+line at the inputs and at all four outputs, and check that the four outputs agree.
 
 ## Output line
 
