@@ -84,19 +84,19 @@ travel with the pixels, so D is one constant on every channel.
    * - Video input (FIFO read, chroma neighbour, output)
      - 4
    * - Linearize
-     - 30
+     - 25
    * - Base layer
      - 7
    * - Tone expansion
      - 22
    * - Gamut expansion
-     - 39
+     - 32
    * - L
-     - 102
+     - 90
 
-With these, D = 2 (512 + 102) + 12 = 1240 samples, which is 8.35 us or 0.56 lines.
-The top-level smoke test (make -C rtl/top smoke) measured exactly this on the tree
-with these latencies from the SAV of the first active line at the inputs and at all
+With these, D = 2 (512 + 90) + 12 = 1216 samples, which is 8.19 us or 0.55 lines.
+The top-level smoke test (make -C rtl/top smoke) measured exactly this at commit
+2708e6f from the SAV of the first active line at the inputs and at all
 four outputs, with both proc clock phases, and found the four outputs equal. The
 unit latencies follow the RTL's exported constants and can change as units are
 retimed, so the testbench measures D from the pins rather than taking this figure.
