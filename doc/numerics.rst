@@ -78,7 +78,8 @@ At the top, one PQ code is 1.05% of linear light between 100 and 10,000 cd/m2. A
 10-bit mantissa with round to nearest has a relative error of at most 2^-11 (0.049%),
 which is about a twentieth of one PQ code, so rounding in the float never moves an
 output code by itself. A 9-bit mantissa would leave a tenth of a code per rounding, and
-the gamut and tone units round four or five times in a row. Each mantissa fits an
+the path rounds four times in LF15 and three times in LOG16, 0.30% in the worst case
+against half a PQ code (0.525%), as the specification's rounding budget counts them. Each mantissa fits an
 18-bit multiplier port with its hidden bit (11 bits), which is what keeps the tone and
 gamut products to one MULT18X18D each.
 
@@ -597,7 +598,10 @@ Multipliers
 -----------
 
 Counted for two pixels per clock, the path needs the following products of two
-variables. Everything else is shift-and-add or table.
+variables. Everything else is shift-and-add or table in these numerics. The RTL builds
+the statistics product by shift and add over sixteen clocks, so it uses no multiplier,
+and it moves gamut's ten fixed Y'CbCr products of a pair into multipliers to save LUTs
+(rtl/color/README.md), which gives 36 multipliers a channel and 144 for the device.
 
 .. list-table::
    :header-rows: 1
@@ -644,7 +648,7 @@ RAMs, and each read takes one port of each.
      - 1
    * - CURVE, two halves (even and odd)
      - 2 interpolated
-     - 2
+     - 2 for reading, 4 in the RTL so that the idle half has free ports for its writes
    * - EXP2
      - 2
      - 1
