@@ -2,6 +2,9 @@
 ROOT      := $(abspath ../..)
 BUILD_DIR ?= $(ROOT)/build/video
 DATDIR    := $(shell yosys-config --datdir)
+# Verilator makes its -Mdir folder but not the folders above it
+$(shell mkdir -p $(BUILD_DIR))
+
 VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Itests
 
 .PHONY: test test_decode test_decode_fault test_lock test_lock_fault test_output \
