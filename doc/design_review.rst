@@ -3,10 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by working
 concrete cases through it and recomputing its budgets. R1 to R13 are the faults that
-review showed, each with its failing case. R14 to R16 are cases we found ourselves
-while writing the specification. A test marked exists is written, and one marked
-planned does not exist yet. The table records no results, which are in the run
-output and the unit READMEs.
+review showed, each with its failing case. R14 to R16 came from a second reading of
+the plan against the requirements, with nothing run. A test marked exists is written,
+and one marked planned does not exist yet. The table records no results, which are in
+the run output and the unit READMEs.
 
 .. list-table::
    :header-rows: 1
