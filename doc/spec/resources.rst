@@ -12,8 +12,10 @@ differs from this table is recorded here with the reason.
 Multipliers
 ~~~~~~~~~~~
 
-The synthesized column is the per-unit synthesis of the top with every unit in place,
-from the run record "First pack with every unit in place".
+The synthesized column is the per-unit synthesis of the top at commit 3f92fa8, from
+the run record "First full-size place and route". Gamut expansion builds its ten fixed
+Y'CbCr products of a pair in multipliers there, to save LUTs, so it has 26 where the
+numerics derive 16.
 
 .. list-table::
    :header-rows: 1
@@ -46,17 +48,17 @@ from the run record "First pack with every unit in place".
    * - Gamut expansion
      - two chroma limits, three chroma gains and three interpolations, per pixel
      - 16
-     - 16
+     - 26
      - 9
    * - Channel
      -
      - 27
-     - 26
+     - 36
      - 25
    * - Device, four channels
      -
      - 108 of 156 (69%)
-     - 104 of 156 (67%)
+     - 144 of 156 (92%)
      - 100 of 156 (64%)
 
 The figures section explains the difference between the derived, synthesized and
@@ -138,15 +140,14 @@ LUTs and flip-flops
 ~~~~~~~~~~~~~~~~~~~
 
 LUTs are tracked against the requirement's estimates, which sum to 49,000 of 83,640
-(59%), in the same per-unit report. The design does not fit the device yet.
-
-The first flat netlist with every unit needed 74,590 LUT4 equivalents and 97,038
-flip-flops, and packing needed 84,294 LUT sites (100.8%) and 96,738 flip-flop sites
-(115.7%). After further changes in the colour and base units, the latest flat netlist
-needs 76,081 LUT4 equivalents and 79,472 flip-flops, so the
-flip-flops now fit, but packing still needs 86,925 LUT sites (103.9%). Both builds
-are in the run record "First pack with every unit in place", and no seed has been
-placed on either.
+(59%), in the same per-unit report. The design fits the device only just, and it does
+not meet the estimates. At commit 3f92fa8 the flat netlist packs to 82,683 of 83,640
+LUT sites (98.9%) and 64,919 flip-flops (77.6%). The first flat netlist with every unit
+had needed 84,294 LUT sites (100.8%) and 96,738 flip-flop sites (115.7%), and the
+colour units' area work (delay lines in LUT RAM rings, product trees, gamut's Y'CbCr
+products in multipliers, merged stages) brought it under. The per-unit synthesis of
+the same commit keeps every instance as its own module, so its totals are a few
+percent above the flat ones.
 
 .. list-table::
    :header-rows: 1
@@ -155,63 +156,72 @@ placed on either.
      - Instances
      - LUTs
      - Estimate
-     - Source
-   * - Host link with the processing register file
+     - Flip-flops
+   * - Host link
      - 1
-     - 4,608
+     - 2,860
      - 2,600
-     - host-link README, yosys on the two modules alone
+     - 2,275
    * - SDRAM controller
      - 1
      - 1,673
      - 2,400
-     - run record "Resources per unit, first synthesis with the host link and gamut in place"
+     - 807
    * - Video input
      - 4
-     - 2,740
+     - 2,848
      - 3,600
-     - as the SDRAM controller
+     - 2,732
    * - Linearize
      - 4
-     - 15,798
+     - 14,983
      - 5,600
-     - run record "First pack with every unit in place"
+     - 16,648
    * - Highlight statistics
      - 4
-     - 5,012
+     - 4,752
      - 5,200
-     - as the SDRAM controller
+     - 2,840
    * - Base layer
      - 4
-     - 6,688
+     - 7,212
      - 10,400
-     - as linearize
+     - 5,852
    * - Tone expansion
      - 4
-     - 8,037
+     - 7,821
      - 7,600
-     - as linearize
+     - 8,440
    * - Gamut expansion
      - 4
-     - 31,655
+     - 27,926
      - 8,800
-     - as linearize
+     - 27,008
    * - Output
      - 4
-     - 2,128
+     - 2,440
      - 2,800
-     - as the SDRAM controller
+     - 1,008
+   * - Other logic, with the processing register file
+     -
+     - 1,893
+     -
+     - 1,500
+   * - Total
+     -
+     - 74,408
+     - 49,000
+     - 69,110
 
 The host link is over its estimate mostly because the estimate left out the
 processing domain's register file, which holds the upload state of four channels.
-Linearize and gamut expansion are the units to reduce. Placed alone, out of context,
-one channel's colour units need 16,992 LUT sites and 16,361 flip-flops after the
-area work described in the colour units' timing record, about 68,000 LUT sites for
-four channels against 27,200 estimated. Most of that follows from the arithmetic of
-the numerics document, and the reductions that remain (products of Y' moved into
-spare multipliers, coefficients with fewer signed digits, a cheaper BT.1886
-interpolation) would change that document. Until the logic fits, every timing and
-floorplan figure of this section is provisional, and the LUT budget is a known miss.
+Linearize and gamut expansion are the units still to reduce, at about 2.7 and 3.2 times
+their estimates. Most of what remains follows from the arithmetic of the numerics
+document (carry chains of the fixed products, the variable shifts of the float
+alignment and the BT.1886 interpolation), so the next reductions (coefficients with
+fewer signed digits, a cheaper BT.1886 interpolation, table-based products) change that
+document and the model together. At 98.9% of the LUT sites every timing and floorplan
+figure of this section is provisional, and the LUT budget is a known miss.
 
 Site map
 ~~~~~~~~
@@ -236,8 +246,8 @@ Trellis tilegrid.
 
 The upper half of the device (rows 0 to 47) therefore holds two multiplier rows and
 two block RAM rows, and the lower half one multiplier row and two block RAM rows.
-The lower half has 52 multiplier sites for two channels that need 52 with the
-statistics products in LUTs, and 54 if they ever move to DSP blocks.
+The lower half has 52 multiplier sites for two channels, which needed 52 before gamut's
+Y'CbCr products moved into multipliers and need 72 now.
 
 Regions
 ~~~~~~~
@@ -300,12 +310,14 @@ controller, so the long wires are on the slow processing side of their crossings
      - 26
      - 20
 
-Channel 3's tone and gamut need 26 multipliers, which takes the right part of R58,
-so those two units are placed up against channel 2, and their 13 block RAMs come from
-R70 next to them. R58 is then full, with no spare site. Any multiplier that synthesis
-adds in the lower channels, such as a statistics product moved to a DSP block, goes to
-R34, which has 26 spare sites. Such a unit computes one product a frame with registers
-at both ends, so the distance costs nothing.
+The table was drawn for 26 multipliers a channel. Since gamut expansion moved its ten
+fixed Y'CbCr products of a pair into multipliers, a channel needs 36, so the MULT needed
+column reads 36 for every channel, and the lower half needs 72 sites where R58 has 52.
+The 20 missing sites must come from the 16 spare in R34 and the 16 spare in R10, which
+puts part of channel 2's and channel 3's gamut far from their block RAMs. The better
+fix is to move those products back into LUTs once the numerics make the colour units
+smaller. Before the rework, channel 3's tone and gamut took the right part of R58, up
+against channel 2, with their 13 block RAMs from R70 next to them.
 
-The flow places the regions and the per-region counts are compared with the routed
-utilization in each full-size run record.
+The regions are not yet applied to the placer. The full-size run records give the
+routed utilization, and the regions will be compared with it once they are applied.
