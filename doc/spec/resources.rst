@@ -283,7 +283,7 @@ controller, so the long wires are on the slow processing side of their crossings
      - 52 (R10)
      - 35 (R22)
      - channel 0 without its row buffers
-     - 26
+     - 36
      - 33
    * - Channel 1
      - 29 to 52
@@ -291,7 +291,7 @@ controller, so the long wires are on the slow processing side of their crossings
      - 52 (R34)
      - 52 (R46)
      - channel 1 without its row buffers
-     - 26
+     - 36
      - 33
    * - Channel 2
      - 53 to 76
@@ -299,7 +299,7 @@ controller, so the long wires are on the slow processing side of their crossings
      - 26 (R58)
      - 52 (R70)
      - channel 2 without its row buffers, tone and gamut RAMs of channel 3
-     - 26
+     - 36
      - 46
    * - Channel 3
      - 59 to 94
@@ -307,12 +307,12 @@ controller, so the long wires are on the slow processing side of their crossings
      - 26 (R58)
      - 52 (R82)
      - channel 3 without its row buffers, tone and gamut RAMs
-     - 26
+     - 36
      - 20
 
 The table was drawn for 26 multipliers a channel. Since gamut expansion moved its ten
-fixed Y'CbCr products of a pair into multipliers, a channel needs 36, so the MULT needed
-column reads 36 for every channel, and the lower half needs 72 sites where R58 has 52.
+fixed Y'CbCr products of a pair into multipliers, a channel needs 36, so every channel's
+MULT needed reads 36, and the lower half needs 72 sites where R58 has 52.
 The 20 missing sites must come from the 16 spare in R34 and the 16 spare in R10, which
 puts part of channel 2's and channel 3's gamut far from their block RAMs. The better
 fix is to move those products back into LUTs once the numerics make the colour units
