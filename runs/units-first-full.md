@@ -25,8 +25,8 @@ distributed RAMs) of the device's 83,640, which is 94% before the base layer's e
 Two units are far over their estimates. Gamut expansion takes 38,841 LUTs and 64
 multipliers against 8,800 and 36, and linearize takes 20,489 LUTs against 5,600, with no
 multiplier where 24 were planned. So their fixed-coefficient products, or their function
-tables, are built from LUTs on a much larger scale than the plan allows. Both units
-belong to the colour engineer, who should look at them first. The flip-flop count (69,666
+tables, are built from LUTs on a much larger scale than the plan allows. These two
+are the units to reduce first. The flip-flop count (69,666
 summed over the units, 57,788 flat) is also high, and most of it sits in the same two
 units and in tone expansion.
 
