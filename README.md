@@ -39,7 +39,8 @@ checks, runs the top-level testbench, synthesizes the whole design for the devic
 per-unit resource report, packs it with nextpnr and checks every clock crossing on the
 packed netlist. The FPGA tools (yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack,
 Verilator 5.046, Icarus 13) come with the machine image, and `.ci/run` fails at once if
-one is missing. Build outputs go to `build/`.
+one is missing. Build outputs go to `build/`. On a clean clone at 49fd026 the whole CI set
+took 15 minutes on this machine with other work running.
 
 Outside CI:
 
@@ -67,7 +68,7 @@ requirements' resource estimates, and it has not yet closed timing on the full d
 | Hue drift from chroma expansion, reported from the model | reported | ICtCp angle, mean 1.7 to 3.8 degrees, largest 12.0 at the default gain and 20.3 at gain 2.0 on saturated reds (`model/REPORT.md`) |
 | Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 174,000 states with no error, each seen to fail on a planted bug (`make model`, `formal/README.md`) |
 | Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, eight bad tables each rejected (`make pins`) |
-| Top-level testbench against the bit-exact model | 33 of 34 pass | `make -C tb test` at commit 619c950; the miss is listed below |
+| Top-level testbench against the bit-exact model | 33 of 34 pass | `make -C tb test` inside `make -j4 ci` on a clean clone at 49fd026, with an empty HOME; the miss is listed below |
 | Testbench line coverage of the RTL, 90% | met at 908eafb | 95.3%, 2908 of 3051 lines (`make -C tb coverage`, `tb/README.md`) |
 | Latency at most eight lines, identical on every channel | met | D = 1216 samples (0.55 lines) on all four outputs and both proc phases (`make -C rtl/top smoke` at 2708e6f) |
 | Output recovers within two frames of an input's return | met in simulation | 0.5 to 1.5 frames in `pulled_input_clock_stop` and `pulled_input_clock_running` |
