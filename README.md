@@ -80,7 +80,7 @@ requirements' resource estimates, and it has not yet closed timing on the full d
 | Every clock crossing listed, synchronized and bounded in the routed delays | listed and synchronized | 27 clock pairs on the packed netlist, each synchronized, held by the register handshake or related (`make pack`); routed bounds wait for the full run |
 | Each external interface has a timing budget with assumed figures marked | written, two margins negative | `doc/spec/io_timing.rst`; see known issues |
 | Planted faults in CI | not met | 5 of 8 drawn faults caught, 2 escape, 1 not judged (`tools/faults/README.md`); not in CI |
-| Four-state run shows no unknown control output after reset | met, outside CI | `make -C sim fourstate` and its planted X |
+| Four-state run shows no unknown control output after reset | met, outside CI | `make -C sim fourstate` at 0773116, 59,660 port values judged, and its planted X caught |
 | Netlist smoke test, full-length Verilator runs, bitstream of the full design | not done | one 1080p run of eight frames matched on all four outputs at an earlier commit (`tb/README.md`) |
 
 ## Known issues
