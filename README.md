@@ -76,7 +76,7 @@ requirements' resource estimates, and it has not yet closed timing on the full d
 | Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | not met | the colour units take about 15,900 LUT sites a channel against 6,800 estimated (`rtl/color/TIMING.md`) |
 | Recursion loop about a third faster than 74.25 MHz, alone | met | worst loop slack +1.97 ns at 10.1 ns over four seeds, proc clock 120 to 128 MHz (`rtl/base/TIMING.md`) |
 | Every unit about a third faster than its clock, alone | met except SDRAM | colour units 110 to 141 MHz, video input 207 to 216 MHz at 198, SDRAM controller 154 to 165 MHz against 178 (`rtl/*/TIMING.md`) |
-| Full-size place and route, every clock and hold met on the committed seed and one other | not met yet | the first run of the whole design (`make -C flow seeds`, seeds 1 to 4, netlist of 3f92fa8) was still placing when this was written; the earlier run with stub units routed and met every clock (`runs/first-device-run.md`) |
+| Full-size place and route, every clock and hold met on the committed seed and one other | not met | first run of the whole design (`make -C flow seeds`, netlist of 3f92fa8): all four seeds placed, with placer estimates of 55 to 60 MHz for proc_clk and every other clock below its constraint too, and none had finished routing after 80 minutes (`runs/full-size-first.md`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | listed and synchronized | 27 clock pairs on the packed netlist, each synchronized, held by the register handshake or related (`make pack`); routed bounds wait for the full run |
 | Each external interface has a timing budget with assumed figures marked | written, two margins negative | `doc/spec/io_timing.rst`; see known issues |
 | Planted faults in CI | not met | 5 of 8 drawn faults caught, 2 escape, 1 not judged (`tools/faults/README.md`); not in CI |
@@ -93,7 +93,10 @@ Checks that fail today and still run are listed in `known_misses.txt`.
    a coarser BT.1886 interpolation or table-based products need a change of the numerics
    and the model together.
 2. No routed figure of the whole design exists yet, so the recursion loop's slack in the
-   device, every clock's frequency, hold and the routed crossing delays are open.
+   device, every clock's frequency, hold, the routed crossing delays, the placement
+   picture and the bitstream are open. At 98.9% fill the placer estimates every clock
+   at 40 to 80% of its out-of-context figure (proc_clk 55 to 60 MHz against 74.25), so
+   timing will not close before the colour units shrink (`runs/full-size-first.md`).
 3. `refresh_contention` (top-level testbench) never sees an SDRAM round that serves a
    writer last, because with co-timed channels every round ends on a reader at these
    rasters. The R6 case is reached only by the SDRAM unit testbench. Listed miss.

@@ -55,20 +55,56 @@ instance as a module of its own, so its totals sit a few percent above the flat 
 
 ## Place and route
 
-All four seeds got past the analytic placer into simulated-annealing refinement. At
-the time of this commit they were still refining, about 25 minutes after the start:
+Every seed placed. The analytic placer legalised at an HPWL of 1.21 to 1.26 million and
+simulated-annealing refinement took about 30 minutes, so routing started 31 to 37
+minutes after the run began. nextpnr's timing estimates after placement, before routing:
+
+| Clock (MHz) | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| proc_clk | 74.25 | 57.05 | 54.92 | 55.87 | 60.03 |
+| vout (net target_clk[1]) | 148.5 | 77.14 | 93.78 | 97.76 | 82.72 |
+| vin0_clk | 148.5 | 144.01 | 150.90 | 118.39 | 116.04 |
+| vin1_clk | 148.5 | 152.30 | 109.06 | 103.47 | 126.21 |
+| vin2_clk | 148.5 | 136.48 | 134.64 | 106.89 | 140.04 |
+| vin3_clk | 148.5 | 134.52 | 102.15 | 140.37 | 118.68 |
+| sdram_clk | 133.65 | 111.19 | 84.90 | 88.11 | 86.77 |
+| host_clk | 100 | 72.99 | 69.29 | 72.72 | 66.78 |
+
+The router has 315,947 arcs to route. About 80 minutes after the start none of the seeds
+had finished, and the session ended the runs before they did:
+
+| Seed | Router time (s) | Arcs still to route | Router iterations |
+|---|---|---|---|
+| 1 | 2,590 | 102,149 | 549,000 |
+| 2 | 2,931 | 73,810 | 563,000 |
+| 3 | 2,863 | 57,265 | 613,000 |
+| 4 | 2,956 | 123,422 | 416,000 |
 
 ```
-Info: overlap: COMB=97.3%, FF=96.0%, RAM=69.1%, MUL=78.8%
-Info:   at iteration #20: temp = 0.000000, timing cost = 2647, wirelen = 892574
+Info: Routing 315947 arcs.
+Info:     613000 |   184860     412703 |  371   629 |     57265|       6.73    2862.94|
 ```
 
-No seed has routed yet, so this record has no clock frequency, hold figure, loop slack,
-routed crossing delay or placement picture.
+The best seed was routing about 35 arcs a second at the end, and falling, as rip-ups
+grew with congestion.
+
+## Cause and next step
+
+Out of context every unit reaches about a third above its clock (proc units 110 to 141
+MHz, the recursion loop +1.97 ns of slack at 99 MHz, the video input past 198 MHz), so
+the device figures above are what the fill does. At 98.9% of the LUT sites the placer
+cannot keep a unit together: the overlap stayed at 97% for LUTs and 96% for flip-flops
+through spreading, and every clock's estimate fell to 40 to 80% of its out-of-context
+figure. Even the usual gain of about a seventh from routing would leave proc_clk near
+65 MHz. Timing cannot close until the colour units shrink towards their estimates,
+which needs cheaper numerics (fewer coefficient digits, a coarser BT.1886 interpolation,
+table-based products) changed in the model and the RTL together. The netlist, the LPF
+and the make target are ready to run again as soon as the design is smaller.
 
 ## What failed or went unchecked
 
-Routing, timing, the crossing bounds in the routed delays, the loop slack, the
-placement picture and the bitstream of the whole design are all open. The design meets
-none of the requirements' LUT, block RAM or multiplier estimates, and the 98.9% LUT fill
-leaves the placer almost no room.
+No seed routed, so there is no routed frequency, hold figure, recursion loop slack in the
+device, routed crossing delay, placement picture or bitstream of the whole design. The
+flow's timing check and picture step run after routing and did not run. The floorplan
+regions were not applied. The design meets none of the requirements' LUT, block RAM or
+multiplier estimates.
