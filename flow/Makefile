@@ -191,7 +191,20 @@ facts: $(LPF)
 	  --routed $(FACTS)/pin_demo.routed.json --clocks $(FACTS)/wrong_clocks.csv --crossings crossings.csv \
 	  --loop proc_word --output $(FACTS)/wrong_clocks.timing.txt > /dev/null; test $$? = 1
 	grep -q "FAIL clock vin0_clk is constrained to 148.50 MHz" $(FACTS)/wrong_clocks.timing.txt
-	grep -h -E "placed PLL|Derived frequency|Max frequency|Max delay|Hold|conflicting|does not do anything" \
+	@# Nine globals, seven of them clocking block RAM: one is left unrouted without a word,
+	@# unless the two flip-flop-only clocks have buffers of their own
+	for e in 0 1; do \
+	  yosys -q -l $(FACTS)/global_demo$$e.yosys.log -p "read_verilog -lib +/ecp5/cells_bb.v; \
+	    read_slang facts/global_demo.sv --top global_demo -G EXPLICIT=$$e; \
+	    synth_ecp5 -nowidelut -top global_demo -json $(FACTS)/global_demo$$e.json" || exit 1; \
+	  nextpnr-ecp5 $(DEVICE) --json $(FACTS)/global_demo$$e.json --placer static --seed 1 \
+	    -l $(FACTS)/global_demo$$e.log -q || exit 1; \
+	done
+	test "$$(grep -c 'promoting clock net' $(FACTS)/global_demo0.log)" = 9
+	test "$$(grep -c 'routing clock net' $(FACTS)/global_demo0.log)" = 8
+	test "$$(grep -c 'routing clock net' $(FACTS)/global_demo1.log)" = 9
+	grep -h -E "placed PLL|Derived frequency|Max frequency|Max delay|Hold|conflicting|does not do anything|routing clock net" \
 	  $(FACTS)/pin_demo.log $(FACTS)/hold_demo.log $(FACTS)/io_conflict.log $(FACTS)/false_path.log \
+	  $(FACTS)/global_demo0.log $(FACTS)/global_demo1.log \
 	  > $(FACTS)/lines.txt
 	grep -E "INTERCONNECT.*(CLKO|CLKI|INDD)" $(FACTS)/input_delay.sdf >> $(FACTS)/lines.txt

@@ -62,6 +62,7 @@ class Netlist:
     def __init__(self, routed):
         module = next(iter(routed["modules"].values()))
         self.cells = module["cells"]
+        self.netnames = module["netnames"]
         self.net_of_bit = {}
         for name, net in module["netnames"].items():
             for bit in net["bits"]:
@@ -353,6 +354,23 @@ def main():
         lines.append(f"nextpnr hold violations reported: {held}")
     if held:
         failures.append("nextpnr reports hold violations")
+
+    # Every global buffer's net must carry routing. nextpnr leaves a clock that finds no
+    # free global of its kind unrouted, says nothing, and still times it as ideal.
+    if not args.structure_only:
+        buffers = sorted(name for name, cell in netlist.cells.items() if cell["type"] == "DCCA")
+        unrouted = []
+        for name in buffers:
+            bit = netlist.bit(name, "CLKO")
+            routes = [net.get("attributes", {}).get("ROUTING", "") for net in netlist.netnames.values()
+                      if bit in net["bits"]]
+            if not any(route.strip() for route in routes):
+                unrouted.append(f"{clock_name(netlist.net_of_bit.get(bit, name))} ({name})")
+        lines.append(f"Global clock buffers routed: {len(buffers) - len(unrouted)} of {len(buffers)}")
+        for entry in unrouted:
+            fail(f"global clock net left unrouted: {entry}")
+        if not buffers:
+            fail("no global clock buffer found in the routed netlist")
 
     # Related clocks, from the dividers and phases of each PLL
     outputs = pll_outputs(netlist)

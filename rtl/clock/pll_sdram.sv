@@ -14,6 +14,8 @@ module pll_sdram #(
   end
 
 `ifdef SYNTHESIS
+  logic shift_pll;
+
   // shift_clk lags sdram_clk by SHIFT_STEPS eighths of a VCO period, which is
   // 11.25 degrees or 0.234 ns at 133.65 MHz.
   localparam int SHIFT_COARSE = SHIFT_STEPS / 8;
@@ -37,9 +39,13 @@ module pll_sdram #(
     .RST(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1),
-    .CLKOP(sdram_clk), .CLKOS(shift_clk), .CLKOS2(), .CLKOS3(), .CLKINTFB(), .LOCK(locked),
+    .CLKOP(sdram_clk), .CLKOS(shift_pll), .CLKOS2(), .CLKOS3(), .CLKINTFB(), .LOCK(locked),
     .INTLOCK(), .REFCLK()
   );
+
+  // shift_clk drives only I/O cell clock pins; its own buffer keeps it off the
+  // globals that the block RAM clocks need (see pll_video).
+  DCCA shift_buffer (.CLKI(shift_pll), .CE(1'b1), .CLKO(shift_clk));
 `else
   // Simulation passes the input through on both outputs, so the testbench
   // drives ref_clk at the SDRAM frequency and sees no phase shift.

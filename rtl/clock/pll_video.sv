@@ -10,6 +10,8 @@ module pll_video #(
 );
 
 `ifdef SYNTHESIS
+  logic vout_pll;
+
   // VCO 594 MHz (148.5 x 4). Both outputs keep the same coarse phase, so every
   // rising edge of proc_clk coincides with one of vout_clk.
   (* FREQUENCY_PIN_CLKI = "148.5", FREQUENCY_PIN_CLKOP = "148.5", FREQUENCY_PIN_CLKOS = "74.25" *)
@@ -23,13 +25,20 @@ module pll_video #(
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(4), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(8), .CLKOS_CPHASE(1), .CLKOS_FPHASE(0)
   ) pll (
-    .CLKI(ref_clk), .CLKFB(vout_clk),
+    .CLKI(ref_clk), .CLKFB(vout_pll),
     .RST(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0),
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1),
-    .CLKOP(vout_clk), .CLKOS(proc_clk), .CLKOS2(), .CLKOS3(), .CLKINTFB(), .LOCK(locked),
+    .CLKOP(vout_pll), .CLKOS(proc_clk), .CLKOS2(), .CLKOS3(), .CLKINTFB(), .LOCK(locked),
     .INTLOCK(), .REFCLK()
   );
+
+  // vout_clk drives only flip-flop and I/O cell clock pins. nextpnr routes the
+  // buffers it inserts itself in the reverse order of their fan-out and gives a
+  // clock of that kind the lowest free global, which may be one of the eight that
+  // reach block RAM clock pins; proc_clk, routed last, then found none and was
+  // left unrouted. A buffer placed here is routed after the inserted ones.
+  DCCA vout_buffer (.CLKI(vout_pll), .CE(1'b1), .CLKO(vout_clk));
 `else
   // Simulation passes the reference through and halves it for proc_clk. The
   // divider uses a blocking assignment so that proc flops sample vout data from
