@@ -80,13 +80,13 @@ every clock on two seeds.
 | Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | not met | 62,623 LUTs, 177 block RAMs and 144 multipliers in the per-unit synthesis at 2a251ec (`doc/spec/resources.rst`) |
 | Recursion loop about a third faster than 74.25 MHz, alone and in the device | met | alone +1.97 ns at 10.1 ns over four seeds (`rtl/base/TIMING.md`); in the device +1.91 to +4.11 ns at 13.47 ns over every routed seed, +2.27 and +2.24 ns on the latest (run D seed 3, run E seed 2, `runs/full-size-routed.md`) |
 | Every unit about a third faster than its clock, alone | met | colour units 122 to 152 MHz at 99 (`rtl/color/README.md`), video input 207 to 216 MHz at 198, SDRAM controller 186 to 191 MHz at 178 on four seeds (`rtl/sdram/TIMING.md`), host link 138 to 146 MHz at 133 (`rtl/host/TIMING.md`) |
-| Full-size place and route, every clock and hold met on the committed seed and one other | not met | closest: run F seed 4 (3c93636) meets every clock but vin2_clk, which misses by 0.75 MHz (147.75 against 148.5), with no hold violation, every crossing within its bound and the loop at +3.13 ns; the other routed seeds of runs E and F meet proc, host and most vin clocks and miss vout (132.5 to 147.1) and sdram (95.3 to 132.4); seed 1, the committed one, has not routed on these commits (router stalls, see known issue 2) (`runs/full-size-routed.md`) |
+| Full-size place and route, every clock and hold met on the committed seed and one other | not met | every routed run up to run F left proc_clk without routing (nextpnr gave it no global; found and fixed at 3cdc6cd, see known issue 2), so their proc figures rest on an unrouted clock and their bitstreams do not work; with that caveat the closest was run F seed 4 (3c93636) meets every clock but vin2_clk, which misses by 0.75 MHz (147.75 against 148.5), with no hold violation, every crossing within its bound and the loop at +3.13 ns; the other routed seeds of runs E and F meet proc, host and most vin clocks and miss vout (132.5 to 147.1) and sdram (95.3 to 132.4); seed 1, the committed one, has not routed on these commits (router stalls, see known issue 2) (`runs/full-size-routed.md`) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met on every seed routed since run D | 27 clock pairs, each synchronized, held by the register handshake or related, all 27 within their bounds on run D seed 3, run E seeds 2 and 4 and run F seeds 2, 3 and 4, after the held bundle was copied into target flops in cf1e3b4 (`runs/full-size-routed.md`) |
 | Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`, with the input delays and the SDRAM launch phase set in the top at 63215ca; the delay step size and several device figures are assumed |
 | Planted faults in CI | met | `make faults` in CI: F003 to F006, one of them in the pin table, each caught; F007 caught by `force_black` outside the CI set (`tools/faults/README.md`) |
 | Four-state run shows no unknown control output after reset | met, outside CI | `make -C sim fourstate` at 8ee6abb, with its planted X caught |
 | Testbench smoke test on the synthesized netlist | met, outside CI | `make -C sim netlist-smoke` on the flow's netlist of 63215ca after the carry-chain pass: `co_timed` on both proc phases matches the model frame for frame, SAV 1950 and latency 1216 as on the RTL, and a flipped LUT and a corrupted carry head are each caught (`sim/netlist/README.md`) |
-| Full-length Verilator runs, bitstream of the full design | partly | one 1080p run of eight frames matched on all four outputs at an earlier commit (`tb/README.md`); the bitstream of run F seed 4 packs (1,770,022 bytes), but that seed misses vin2_clk by 0.75 MHz |
+| Full-length Verilator runs, bitstream of the full design | partly | one 1080p run of eight frames matched on all four outputs at an earlier commit (`tb/README.md`); the bitstream of run F seed 4 packs (1,770,022 bytes), but that seed misses vin2_clk by 0.75 MHz and its proc_clk is unrouted, so it would not run |
 
 ## Known issues
 
@@ -98,7 +98,12 @@ Checks that fail today and still run are listed in `known_misses.txt`.
    float arithmetic of the numerics document (alignment, normalization, chroma limits),
    so a further cut needs the numerics and the model to change together.
 2. The whole device has not met every clock on two seeds (`runs/full-size-routed.md`,
-   runs E and F). Run F seed 4 misses only vin2_clk, by 0.75 MHz, on a register read
+   runs E and F). In every run up to run F, nextpnr's global router gave the two clocks
+   that drive no block RAM (vout_clk and sdram_shift_clk) two of the eight globals that
+   reach block RAM clock pins, and proc_clk, routed last, was left with no routing at all
+   and no message. Its timing was still reported as if ideal. Since 3cdc6cd both clocks
+   have a DCCA of their own, which the global router takes last, and `timing_check.py`
+   fails any global buffer net without routing (run F seed 4 fails it). Run F seed 4 misses only vin2_clk, by 0.75 MHz, on a register read
    decode in channel 2 fed by the crossing's copy of the request address, which was
    placed beside the host link. The other seeds miss vout_clk and sdram_clk. There
    vout_clk misses on the vout reset synchronizer's net, which runs from the

@@ -189,3 +189,38 @@ not applied.
 The bitstreams of run B seed 4 and run F seed 4 pack (`make -C flow bitstream SEED=4`,
 ecppack with compression, 1,765,197 and 1,770,022 bytes), though both seeds miss a clock. No seed of any run has
 met every clock, so the requirement of the committed seed plus one other is not met.
+
+## proc_clk was never routed (found after run F)
+
+Reading run F seed 4's routed JSON for the router stalls, we found `$glbnet$proc_clk`
+(56,307 clock pins) with an empty `ROUTING` attribute, and the global router's log lists
+eight of the nine promoted clocks:
+
+```
+Info:     routing clock net $glbnet$sdram_shift_clk using global 0
+Info:     routing clock net $glbnet$vin2_clk$TRELLIS_IO_IN using global 1
+...
+Info:     routing clock net $glbnet$host_clk using global 7
+```
+
+nextpnr 0.11.1 takes the global buffers in the reverse order of their fan-out. A clock
+that drives only flip-flop and I/O cell clock pins gets the lowest free global, and a
+clock that also drives a block RAM clock pin needs one of globals 0 to 7. sdram_shift_clk
+and vout_clk took globals 0 and 5, so proc_clk, last in the order, found none of the eight
+free and was skipped without a message. router1 does not route a global net, and the
+timing analysis treats clocks as ideal, so every figure still came out. Every routed run
+of runs A to F has this fault: their proc_clk figures are those of an unrouted clock, and
+the bitstreams of run B and run F seed 4 would leave the processing domain without a clock.
+
+Since 3cdc6cd, pll_video and pll_sdram give vout_clk and sdram_shift_clk a DCCA of their
+own. nextpnr routes buffers that come with the netlist after those it inserts, so the
+seven clocks that reach block RAM take globals 0 to 6 first. `flow/facts/global_demo.sv`
+shows the skip and the fix with nine clocks (`make -C flow facts`: eight clocks routed
+without the two buffers, nine with them), and `timing_check.py` now fails any global
+buffer whose net has no routing. On run F seed 4 it prints
+
+```
+Global clock buffers routed: 8 of 9
+FAIL global clock net left unrouted: proc_clk ($gbuf$proc_clk)
+```
+
