@@ -75,6 +75,16 @@ class Netlist:
                         if isinstance(bit, int):
                             self.driver[bit] = (name, port)
 
+    def buffered(self, bit):
+        """A clock net and the nets of the global buffers that it feeds, as names."""
+        names = [self.net_of_bit[bit]] if bit in self.net_of_bit else []
+        for name, cell in self.cells.items():
+            if cell["type"] == "DCCA" and self.bit(name, "CLKI") == bit:
+                out = self.bit(name, "CLKO")
+                if out in self.net_of_bit:
+                    names.append(self.net_of_bit[out])
+        return names
+
     def bit(self, cell, port):
         bits = self.cells[cell]["connections"].get(port, [])
         return bits[0] if bits and isinstance(bits[0], int) else None
@@ -155,8 +165,7 @@ def label_clocks(netlist, clocks_path):
             continue
         for name, cell in netlist.cells.items():
             if cell["type"] == "EHXPLLL" and kind in cell.get("attributes", {}).get("src", ""):
-                net = netlist.net_of_bit.get(netlist.bit(name, what))
-                if net:
+                for net in netlist.buffered(netlist.bit(name, what)):
                     LABELS[net] = label
     return {label: entry["mhz"] for label, entry in clocks.items()}
 
@@ -168,8 +177,7 @@ def pll_outputs(netlist):
         if cell["type"] != "EHXPLLL":
             continue
         for port in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
-            net = netlist.net_of_bit.get(netlist.bit(name, port))
-            if net:
+            for net in netlist.buffered(netlist.bit(name, port)):
                 phase = parameter(cell, f"{port}_CPHASE") + parameter(cell, f"{port}_FPHASE") / 8.0
                 outputs[clock_name(net)] = (name, phase, parameter(cell, f"{port}_DIV"))
     return outputs
