@@ -49,6 +49,22 @@ module sdram_ctrl
   inout  wire  [15:0]            sdram_dq
 );
 
+  // Requests registered at the edge
+  // The ports sit beside their channels, far from the controller, so every request,
+  // row and word count passes one plain register before any controller logic sees it.
+  logic [PORTS-1:0]       request;
+  logic [PORTS-1:0][9:0]  request_row;
+  logic [PORTS-1:0][8:0]  request_words;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request <= '0;
+    else     request <= port_req;
+
+  always_ff @(posedge clk) begin
+    request_row   <= port_row;
+    request_words <= port_words;
+  end
+
   command_word_t    command;
   logic             write_beat;
   logic [2:0]       write_port;
@@ -62,22 +78,22 @@ module sdram_ctrl
     .INIT_CLOCKS      (INIT_CLOCKS),
     .REFRESH_INTERVAL (REFRESH_INTERVAL)
   ) engine (
-    .clk          (clk),
-    .rst          (rst),
-    .port_req     (port_req),
-    .port_row     (port_row),
-    .port_words   (port_words),
-    .port_done    (port_done),
-    .port_pending (port_pending),
-    .port_started (port_started),
-    .xfer_col     (xfer_col),
-    .xfer_rd      (xfer_rd),
-    .xfer_wr      (xfer_wr),
-    .command      (command),
-    .write_beat   (write_beat),
-    .write_port   (write_port),
-    .initialized  (initialized),
-    .refresh_debt (refresh_debt)
+    .clk           (clk),
+    .rst           (rst),
+    .request       (request),
+    .request_row   (request_row),
+    .request_words (request_words),
+    .port_done     (port_done),
+    .port_pending  (port_pending),
+    .port_started  (port_started),
+    .xfer_col      (xfer_col),
+    .xfer_rd       (xfer_rd),
+    .xfer_wr       (xfer_wr),
+    .command       (command),
+    .write_beat    (write_beat),
+    .write_port    (write_port),
+    .initialized   (initialized),
+    .refresh_debt  (refresh_debt)
   );
 
   sdram_phy phy (

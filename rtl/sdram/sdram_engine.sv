@@ -15,10 +15,10 @@ module sdram_engine
   input  logic                  clk,
   input  logic                  rst,
 
-  // Ports
-  input  logic [PORTS-1:0]      port_req,
-  input  logic [PORTS-1:0][9:0] port_row,
-  input  logic [PORTS-1:0][8:0] port_words,
+  // Ports, requests as registered at the controller's edge
+  input  logic [PORTS-1:0]      request,
+  input  logic [PORTS-1:0][9:0] request_row,
+  input  logic [PORTS-1:0][8:0] request_words,
   output logic [PORTS-1:0]      port_done,
   output logic [PORTS-1:0]      port_pending,
   output logic [PORTS-1:0]      port_started,
@@ -98,6 +98,7 @@ module sdram_engine
   // Port bookkeeping
   logic [PORTS-1:0] in_service;
   logic [PORTS-1:0] done_previous;
+  logic [PORTS-1:0] done_earlier;
   logic [PORTS-1:0] zero_done;
   logic [PORTS-1:0] eligible;
   logic [PORTS-1:0] zero_words;
@@ -121,7 +122,9 @@ module sdram_engine
   logic             grant_take;
   logic             grant_staged;
 
-  assign eligible     = port_req & ~in_service & ~port_done & ~done_previous;
+  // A port may leave port_req high in the clock of its done and the next, and the
+  // edge register shows both a clock late, so three clocks are masked.
+  assign eligible     = request & ~in_service & ~port_done & ~done_previous & ~done_earlier;
   assign port_pending = (initialized ? eligible : '0) | in_service;
 
   sdram_arbiter arbiter (
@@ -164,7 +167,7 @@ module sdram_engine
     // The arbiter picked from requests a clock old and never a port in
     // service or just done, so only the request itself is checked again.
     grant_take = grant_open && (!burst_active || burst_near)
-                 && (grant_select & port_req) != '0;
+                 && (grant_select & request) != '0;
     grant_staged = grant_take && (grant_select & zero_words) == '0;
   end
 
@@ -410,7 +413,7 @@ module sdram_engine
         $error("sdram_engine: a counter flag differs from its counter");
       if (grant_valid !== (grant_select != '0))
         $error("sdram_engine: grant_select does not follow grant_valid");
-      if (grant_valid && eligible[grant_port] !== port_req[grant_port])
+      if (grant_valid && eligible[grant_port] !== request[grant_port])
         $error("sdram_engine: granted port %0d is in service or just done", grant_port);
     end
 `endif
@@ -443,8 +446,8 @@ module sdram_engine
         end else begin
           staged_valid <= 1'b1;
           staged_port  <= grant_port;
-          staged_row   <= port_row[grant_port];
-          staged_words <= port_words[grant_port];
+          staged_row   <= request_row[grant_port];
+          staged_words <= request_words[grant_port];
           staged_open  <= 1'b0;
         end
         in_service[grant_port] <= 1'b1;
@@ -490,7 +493,7 @@ module sdram_engine
   // Zero-word requests, seen a clock ahead of the grant
   always_ff @(posedge clk or posedge rst)
     if (rst) zero_words <= '0;
-    else     for (int p = 0; p < PORTS; p++) zero_words[p] <= port_words[p] == 0;
+    else     for (int p = 0; p < PORTS; p++) zero_words[p] <= request_words[p] == 0;
 
   // Port-side delay of read beats and completions
   always_ff @(posedge clk or posedge rst)
@@ -511,6 +514,7 @@ module sdram_engine
       port_done     <= '0;
       port_started  <= '0;
       done_previous <= '0;
+      done_earlier  <= '0;
     end else begin
       command       <= command_next;
       write_beat    <= fetch_valid;
@@ -518,6 +522,7 @@ module sdram_engine
       xfer_rd       <= fetch_valid ? PORTS'(1) << fetch_port : '0;
       xfer_wr       <= token_pipe[0].beat ? PORTS'(1) << token_pipe[0].port : '0;
       done_previous <= port_done;
+      done_earlier  <= done_previous;
       port_done     <= zero_done;
       port_started  <= zero_done | (start_burst ? PORTS'(1) << staged_port : '0);
       if (token_pipe[0].done) port_done[token_pipe[0].port] <= 1'b1;

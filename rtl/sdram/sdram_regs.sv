@@ -26,8 +26,8 @@ module sdram_regs
 
   localparam int HOLD_BITS = $clog2(ERROR_HOLD + 1);
 
-  if (DEADLINE < 2 || DEADLINE > 65535) begin : deadline_range
-    $error("sdram_regs: DEADLINE must lie in 2 to 65535");
+  if (DEADLINE < 3 || DEADLINE > 65535) begin : deadline_range
+    $error("sdram_regs: DEADLINE must lie in 3 to 65535");
   end
 
   logic [PORTS-1:0][15:0] wait_count;
@@ -35,8 +35,6 @@ module sdram_regs
   logic [31:0]            misses;
   logic                   miss_seen;
   logic [HOLD_BITS-1:0]   hold_count;
-  logic [PORTS-1:0]       started;
-  logic [PORTS-1:0]       waiting;
 
   // Per-port age, counted from the first clock a request is seen. Its wait
   // ends when the burst starts, and its deadline applies to the done. The
@@ -53,58 +51,65 @@ module sdram_regs
       start_seen <= port_started;
     end
 
-  assign waiting = pending & ~started;
-
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      wait_count <= '0;
-      started    <= '0;
-    end else begin
-      started <= (started | start_seen) & pending;
+    if (rst) wait_count <= '0;
+    else
       for (int p = 0; p < PORTS; p++)
         if (!pending[p])                    wait_count[p] <= '0;
         else if (wait_count[p] != 16'hFFFF) wait_count[p] <= wait_count[p] + 1'b1;
-    end
 
   // Longest wait
-  // The maximum follows whichever waiting counter stands level with it, so it
-  // equals the largest wait so far. Every counter and the maximum move by at most
-  // one a clock, so level[p] is kept a clock ahead from the counter's distance to
-  // the maximum instead of comparing eight counters with it in the same clock.
-  logic [PORTS-1:0] level;
-  logic [15:0]      max_below;
-  logic             max_zero;
-  logic             max_step;
+  // The controller side only registers the wait of the port that starts, and the
+  // maximum is kept two registers further on, next to the register target. The target
+  // is placed beside the host link, and the compare must not span the die.
+  // A burst's port is still waiting in the clock its start is seen, so its wait is
+  // one more than its counter. A zero-word port has already dropped out of pending,
+  // and its counter holds the whole wait.
+  logic [15:0] start_count;
+  logic        start_waiting;
+  logic [15:0] finished_wait;
+  logic        finished_valid;
+  logic [15:0] offered_wait;
+  logic        offered_valid;
 
-  assign max_step = (waiting & level) != '0 && max_wait != 16'hFFFF;
+  always_comb begin
+    start_count   = '0;
+    start_waiting = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      if (start_seen[p]) begin
+        start_count   |= wait_count[p];
+        start_waiting |= pending[p];
+      end
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      max_wait  <= '0;
-      max_below <= 16'hFFFF;
-      max_zero  <= 1'b1;
-      level     <= '1;
+      finished_valid <= 1'b0;
+      offered_valid  <= 1'b0;
+      max_wait       <= '0;
     end else begin
-      if (max_step) begin
-        max_wait  <= max_wait + 1'b1;
-        max_below <= max_below + 1'b1;
-        max_zero  <= 1'b0;
-      end
-      for (int p = 0; p < PORTS; p++)
-        if (!pending[p])   level[p] <= max_zero && !max_step;
-        else if (!max_step) level[p] <= wait_count[p] == max_below;
+      finished_valid <= start_seen != '0;
+      offered_valid  <= finished_valid;
+      if (offered_valid && offered_wait > max_wait) max_wait <= offered_wait;
     end
 
+  always_ff @(posedge clk) begin
+    finished_wait <= start_count + 16'(start_waiting && start_count != 16'hFFFF);
+    offered_wait  <= finished_wait;
+  end
+
 `ifndef SYNTHESIS
+  // The start mux takes one port, and the engine starts at most one port a clock.
   always_ff @(posedge clk)
-    for (int p = 0; p < PORTS; p++)
-      if (waiting[p] === 1'b1 && max_wait != 16'hFFFF && level[p] !== (wait_count[p] == max_wait))
-        $error("sdram_regs: level of port %0d differs from its counter", p);
+    if (!$onehot0(start_seen))
+      $error("sdram_regs: ports %b start in one clock", start_seen);
 `endif
 
   // Misses and the error hold
-  // A miss is found a clock ahead from the counter one short of the deadline,
-  // so that the count of misses in one clock is registered with the miss.
+  // The deadline runs from the request at the port, a clock before the edge register
+  // shows it, so the counter meets it at DEADLINE - 2. A miss is found a clock ahead
+  // from the counter one short of that, so that the count of misses in one clock is
+  // registered with the miss.
   logic [PORTS-1:0] miss;
   logic [PORTS-1:0] miss_event;
   logic [3:0]       miss_count;
@@ -116,7 +121,7 @@ module sdram_regs
       miss_count <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++)
-        miss[p] <= port_pending[p] && pending[p] && wait_count[p] == 16'(DEADLINE - 2);
+        miss[p] <= port_pending[p] && pending[p] && wait_count[p] == 16'(DEADLINE - 3);
       miss_event <= miss;
       miss_count <= 4'($countones(miss));
     end
@@ -124,7 +129,7 @@ module sdram_regs
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
     for (int p = 0; p < PORTS; p++)
-      if (miss[p] !== (pending[p] && wait_count[p] == 16'(DEADLINE - 1)))
+      if (miss[p] !== (pending[p] && wait_count[p] == 16'(DEADLINE - 2)))
         $error("sdram_regs: miss of port %0d differs from its counter", p);
 `endif
 
