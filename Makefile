@@ -64,5 +64,9 @@ accuracy:
 pnr:
 	$(MAKE) -C flow pnr
 
+# Every full-size stage on a clean clone of HEAD, with its record under $(BUILD)/release
+release:
+	$(MAKE) -C tools/release release BUILD=$(BUILD)/release
+
 clean:
 	rm -rf $(BUILD)/*

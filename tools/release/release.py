@@ -1,0 +1,510 @@
+#!/usr/bin/env python3
+"""Release run: every full-size stage on a clean clone of one commit, and its record."""
+
+import argparse
+import datetime
+import os
+import pathlib
+import re
+import subprocess
+import sys
+import threading
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+# Demand and supply of the base layers, in MB/s
+SDRAM_DEMAND = 124.4
+SDRAM_AVAILABLE = 187.0
+FRAME_RATE = 60.0
+FULL_LINE = 2200
+LATENCY_LINES = 8
+CHANNELS = 4
+SEEDS = (1, 2, 3, 4)
+
+
+class Figures:
+    """Figures of one stage and what kept a figure from being read."""
+
+    def __init__(self):
+        self.rows = []
+        self.problems = []
+
+    def add(self, name, value):
+        self.rows.append((name, str(value)))
+
+    def problem(self, text):
+        self.problems.append(text)
+
+    def line(self, text, source, name, key, pattern):
+        """The groups of pattern on the last line that matches key, or None.
+
+        A missing line and a line whose value does not parse are both problems."""
+        lines = [line for line in text.splitlines() if re.search(key, line)]
+        if not lines:
+            self.problem("%s: no line for %s" % (source, name))
+            return None
+        match = re.search(pattern, lines[-1])
+        if not match:
+            self.problem("%s: malformed %s: %s" % (source, name, lines[-1].strip()[:160]))
+            return None
+        return match.groups()
+
+
+def as_number(figures, source, name, text):
+    try:
+        return float(text)
+    except ValueError:
+        figures.problem("%s: malformed %s: %s" % (source, name, text))
+        return None
+
+
+# Parsers
+# Each takes the texts of its stage by name and returns its Figures.
+
+def parse_ci(texts):
+    figures = Figures()
+    output = texts["output"]
+    if figures.line(output, "make ci", "the closing line", r"^ci: ", r"^ci: all stages passed") is not None:
+        figures.add("CI set", "all stages passed")
+    summary = figures.line(output, "make ci", "the testbench summary", r"^\S+ passed, \S+ failed$",
+                           r"^(\d+) passed, (\d+) failed$")
+    if summary:
+        figures.add("top-level testbench", "%s passed, %s failed" % summary)
+    for name in re.findall(r"^KNOWN MISS (\S+)", output, re.M):
+        figures.add("listed miss", name)
+    caught = figures.line(output, "make ci", "the planted-fault verdict", r"^run: .* faults caught",
+                          r"^run: (\d+) of (\d+) faults caught")
+    if caught:
+        figures.add("planted faults of the CI set", "%s of %s caught" % caught)
+    return figures
+
+
+def parse_tb_full(texts):
+    figures = Figures()
+    output = texts["output"]
+    summary = figures.line(output, "make -C tb full", "the summary", r"^\S+ passed, \S+ failed$",
+                           r"^(\d+) passed, (\d+) failed$")
+    if summary:
+        figures.add("full set", "%s passed, %s failed" % summary)
+    for name in re.findall(r"^KNOWN MISS (\S+)", output, re.M):
+        figures.add("listed miss", name)
+    for test in ("latency_full_size", "co_timed_stalls", "sdram_deadline_miss_hold"):
+        verdict = figures.line(output, "make -C tb full", "the verdict of " + test,
+                               r"^(PASS|FAIL) %s\b" % test, r"^(PASS|FAIL) %s\b" % test)
+        if verdict:
+            figures.add(test, verdict[0].lower() + "ed")
+            if verdict[0] != "PASS":
+                figures.problem("%s failed" % test)
+
+    log = texts.get("latency_full_size")
+    source = "latency_full_size.log"
+    if log is None:
+        figures.problem("%s: no log" % source)
+        return figures
+    if not re.search(r"\+h_total=2200 .*\+v_total=1125", log.splitlines()[0] if log else ""):
+        figures.problem("%s: not run at 2200 x 1125" % source)
+    figures.line(log, source, "the verdict", r"^(PASS|FAIL) ", r"^PASS co_timed$")
+
+    timing = figures.line(log, source, "SAV offset and latency", r"^timing: ",
+                          r"^timing: sav_offset=(\d+) latency=(\d+)$")
+    if timing:
+        latency = int(timing[1])
+        figures.add("SAV offset (vout clocks after the reference pulse)", timing[0])
+        figures.add("latency", "%d samples, %.2f lines" % (latency, latency / FULL_LINE))
+        if latency > LATENCY_LINES * FULL_LINE:
+            figures.problem("latency of %d samples is above %d lines" % (latency, LATENCY_LINES))
+
+    for channel in range(CHANNELS):
+        found = figures.line(log, source, "output %d" % channel, r"^\s*output %d: frames" % channel,
+                             r"^\s*output %d: frames ([BPX?]*), SAV offsets((?: -?\d+)*), latencies((?: -?\d+)*)$"
+                             % channel)
+        if found:
+            compared = found[0].count("P")
+            figures.add("output %d frames compared" % channel, "%d (history %s)" % (compared, found[0]))
+            if compared < 3:
+                figures.problem("output %d compared %d frames, fewer than 3" % (channel, compared))
+            if "X" in found[0]:
+                figures.problem("output %d has a mismatched frame" % channel)
+            if len(found[2].split()) != 1:
+                figures.problem("output %d has latencies%s, not one" % (channel, found[2]))
+
+    model = figures.line(log, source, "the SDRAM model summary", r"^SDRAM model: ",
+                         r"^SDRAM model: (\d+) activates, (\d+) reads, (\d+) writes, (\d+) refreshes.*"
+                         r"longest refresh gap ([\d.]+) us, (\d+) violations$")
+    if model:
+        figures.add("SDRAM model", "%s reads, %s writes, longest refresh gap %s us, %s violations"
+                    % (model[1], model[2], model[4], model[5]))
+
+    # Rates that the test must print for a release
+    for channel in range(CHANNELS):
+        rate = figures.line(log, source, "the pair rate of output %d" % channel,
+                            r"^rate: output %d " % channel,
+                            r"^rate: output %d pairs_per_proc_clock=([\d.]+)$" % channel)
+        if rate:
+            figures.add("output %d pairs per processing clock" % channel, rate[0])
+    moved = figures.line(log, source, "the SDRAM bytes per frame", r"^sdram: bytes_per_frame",
+                         r"^sdram: bytes_per_frame=(\d+)$")
+    if moved:
+        rate = int(moved[0]) * FRAME_RATE / 1e6
+        figures.add("SDRAM bytes per frame", "%s (%.1f MB/s against %.1f demanded and %.1f available)"
+                    % (moved[0], rate, SDRAM_DEMAND, SDRAM_AVAILABLE))
+        if rate < SDRAM_DEMAND - 0.05:
+            figures.problem("SDRAM moved %.1f MB/s, below the %.1f MB/s demand" % (rate, SDRAM_DEMAND))
+    registers = figures.line(log, source, "SDRAM_MAX_WAIT and SDRAM_MISSES", r"^sdram: SDRAM_MAX_WAIT",
+                             r"^sdram: SDRAM_MAX_WAIT=(\d+) SDRAM_MISSES=(\d+)$")
+    if registers:
+        figures.add("SDRAM_MAX_WAIT", "%s clocks" % registers[0])
+        figures.add("SDRAM_MISSES", registers[1])
+    return figures
+
+
+def parse_coverage(texts):
+    figures = Figures()
+    output = texts["output"]
+    total = figures.line(output, "make -C tb coverage", "the RTL total", r"^RTL total",
+                         r"^RTL total\s+(\d+)\s+(\d+)\s+([\d.]+)%$")
+    if total:
+        figures.add("RTL line coverage", "%s%%, %s of %s lines" % (total[2], total[1], total[0]))
+    verdict = figures.line(output, "make -C tb coverage", "the verdict", r"^(PASS|FAIL) coverage",
+                           r"^(PASS|FAIL) coverage: ([\d.]+)% of RTL lines against the (\d+)% target$")
+    if verdict and verdict[0] != "PASS":
+        figures.problem("coverage %s%% is below the %s%% target" % (verdict[1], verdict[2]))
+    return figures
+
+
+def parse_netlist_smoke(texts):
+    figures = Figures()
+    output = texts["output"]
+    timings = []
+    for slip in (0, 1):
+        verdict = figures.line(output, "make -C sim netlist-smoke", "the verdict of slip %d" % slip,
+                               r"^slip %d: (PASS|FAIL) co_timed" % slip, r"^slip %d: (PASS) co_timed$" % slip)
+        timing = figures.line(output, "make -C sim netlist-smoke", "the timing of slip %d" % slip,
+                              r"^slip %d: timing:" % slip,
+                              r"^slip %d: timing: sav_offset=(\d+) latency=(\d+)$" % slip)
+        if verdict:
+            figures.add("slip %d co_timed on the netlist" % slip, "passed")
+        if timing:
+            figures.add("slip %d SAV offset and latency" % slip, "%s, %s" % timing)
+            timings.append(timing)
+    if len(timings) == 2 and timings[0] != timings[1]:
+        figures.problem("the two proc phases differ in SAV offset or latency")
+    return figures
+
+
+def parse_fourstate(texts):
+    figures = Figures()
+    output = texts["output"]
+    judged = figures.line(output, "make -C sim fourstate", "the judged count", r"^fourstate: \S+ port values",
+                          r"^fourstate: (\d+) port values judged")
+    if judged:
+        figures.add("port values judged", judged[0])
+    activity = figures.line(output, "make -C sim fourstate", "the activity", r"^fourstate: \S+ SDRAM commands",
+                            r"^fourstate: (\d+) SDRAM commands, (\d+) vout0_data changes$")
+    if activity:
+        figures.add("SDRAM commands, vout0_data changes", "%s, %s" % activity)
+    ports = re.findall(r"^fourstate: ok +(\S+)$", output, re.M)
+    unknown = re.findall(r"^fourstate: FAIL (.*)$", output, re.M)
+    figures.add("control outputs without an unknown value", len(ports))
+    for finding in unknown:
+        figures.problem("fourstate: " + finding)
+    figures.line(output, "make -C sim fourstate", "the verdict", r"^fourstate: (PASSED|FAILED)",
+                 r"^fourstate: (PASSED)$")
+    if not ports:
+        figures.problem("fourstate: no port judged")
+    return figures
+
+
+def parse_faults(texts):
+    figures = Figures()
+    rows = [line.split(",", 8) for line in texts["table"].splitlines()[1:] if line.strip()]
+    report = {}
+    for line in texts["report"].splitlines():
+        cells = [cell.strip() for cell in line.strip().strip("|").split("|")]
+        if re.fullmatch(r"F\d+", cells[0]) and len(cells) == 7:
+            report[cells[0]] = (cells[4], cells[6])
+    proved = set(re.findall(r"^(F\d+) equivalent\b", texts["equiv"], re.M))
+    applied = figures.line(texts["anchors"], "anchors", "the anchor count", r"^run: .* rows applied",
+                           r"^run: (\d+) of (\d+) rows applied$")
+    if applied:
+        figures.add("anchors found", "%s of %s rows" % applied)
+        if applied[0] != applied[1]:
+            figures.problem("%d rows lost their anchor" % (int(applied[1]) - int(applied[0])))
+    for row in rows:
+        if len(row) < 8:
+            figures.problem("faults.csv: malformed row %s" % ",".join(row)[:80])
+            continue
+        fault, check, status = row[0], row[6], row[7]
+        if status == "equivalent":
+            verdict = "equivalent, proved" if fault in proved else "equivalent on a written argument, not proved"
+            figures.add(fault, "%s (%s)" % (verdict, check))
+            continue
+        if fault not in report:
+            figures.add(fault, "not run: no verdict in the report (%s)" % check)
+            figures.problem("%s has no verdict" % fault)
+            continue
+        verdict, evidence = report[fault]
+        figures.add(fault, "%s (%s): %s" % (verdict, check, evidence[:120]))
+        if verdict != "caught":
+            figures.problem("%s %s" % (fault, verdict))
+    return figures
+
+
+def parse_seeds(texts):
+    figures = Figures()
+    for seed in SEEDS:
+        name = "seed%d" % seed
+        text = texts.get(name)
+        if text is None:
+            figures.add("seed %d" % seed, "no timing summary: %s" % texts.get(name + "_error", "not routed"))
+            figures.problem("seed %d has no timing summary" % seed)
+            continue
+        source = name + "/timing.txt"
+        result = figures.line(text, source, "the result", r"^Result:", r"^Result: (PASS|FAIL)")
+        clocks = re.findall(r"^  (\S+)\s+([\d.]+) MHz of\s+([\d.]+) MHz\s+(PASS|FAIL)$", text, re.M)
+        if not clocks:
+            figures.problem("%s: no clock lines" % source)
+        hold = figures.line(text, source, "the hold violations", r"^nextpnr hold violations",
+                            r"^nextpnr hold violations reported: (\d+)$")
+        bound = figures.line(text, source, "the hold bound", r"^Hold bound:", r"^Hold bound: worst ([+-][\d.]+) ns")
+        loop = figures.line(text, source, "the loop slack", r"^Recursion loop slack:",
+                            r"^Recursion loop slack: ([+-][\d.]+) ns")
+        crossings = re.findall(r"^  \S+\s+-> \S+\s+.*\s(PASS|FAIL)\s", text, re.M)
+        short = ", ".join("%s %s of %s" % (c, a, f) for c, a, f, v in clocks if v != "PASS")
+        figures.add("seed %d" % seed, "%s, %s; hold violations %s, hold bound %s ns, loop slack %s ns, "
+                    "crossings %d of %d within bound" % (
+                        result[0] if result else "unparsed", "misses " + short if short else "every clock met",
+                        hold[0] if hold else "?", bound[0] if bound else "?", loop[0] if loop else "?",
+                        crossings.count("PASS"), len(crossings)))
+    summary = figures.line(texts.get("seeds", ""), "seeds.md", "the verdict", r"^Committed seed",
+                           r"^Committed seed (passes|fails), (\d+) of (\d+) other seeds pass: (met|not met)$")
+    if summary:
+        figures.add("committed seed", summary[0])
+        figures.add("other seeds passing", "%s of %s" % (summary[1], summary[2]))
+        if summary[3] != "met":
+            figures.problem("the committed seed and one other do not both meet every clock")
+    return figures
+
+
+def parse_bitstream(texts):
+    figures = Figures()
+    size = figures.line(texts["output"], "make -C flow bitstream", "the bitstream size", r"^bitstream: ",
+                        r"^bitstream: (\S+) (\d+) bytes$")
+    if size:
+        figures.add("bitstream", "%s bytes (%s)" % (size[1], size[0]))
+        if int(size[1]) == 0:
+            figures.problem("the bitstream is empty")
+    return figures
+
+
+PARSERS = {"ci": parse_ci, "tb-full": parse_tb_full, "coverage": parse_coverage,
+           "netlist-smoke": parse_netlist_smoke, "fourstate": parse_fourstate, "faults": parse_faults,
+           "seeds": parse_seeds, "bitstream": parse_bitstream}
+
+
+# Stages
+class Stage:
+    def __init__(self, name, lane, commands, texts):
+        self.name = name
+        self.lane = lane
+        self.commands = commands
+        self.texts = texts
+        self.state = "not run"
+        self.seconds = 0.0
+        self.statuses = []
+        self.figures = Figures()
+        self.log = None
+
+
+def committed_seed():
+    found = re.search(r"^COMMITTED\s*:?=\s*(\d+)\s*$", (ROOT / "flow" / "Makefile").read_text(), re.M)
+    if not found:
+        sys.exit("release: no COMMITTED seed in flow/Makefile")
+    return int(found.group(1))
+
+
+def read(path):
+    return path.read_text(errors="replace") if path.is_file() else None
+
+
+def stages(clone, build, seed):
+    flow = build / "flow"
+    faults = clone / "build" / "faults"
+    bit = flow / "pnr" / ("seed%d" % seed) / "itm_top.bit"
+
+    def output(stage):
+        return {"output": read(stage.log) or ""}
+
+    def tb_full(stage):
+        texts = output(stage)
+        log = read(clone / "build" / "tb" / "logs" / "latency_full_size.log")
+        if log is not None:
+            texts["latency_full_size"] = log
+        return texts
+
+    def fault_texts(stage):
+        log = read(stage.log) or ""
+        parts = re.split(r"^\$ .*$", log, flags=re.M)
+        return {"anchors": parts[1] if len(parts) > 1 else "", "equiv": parts[3] if len(parts) > 3 else "",
+                "report": read(faults / "full" / "report.md") or "",
+                "table": read(clone / "tools" / "faults" / "faults.csv") or ""}
+
+    def seed_texts(stage):
+        texts = {"seeds": read(flow / "pnr" / "seeds.md") or ""}
+        for number in SEEDS:
+            text = read(flow / "pnr" / ("seed%d" % number) / "timing.txt")
+            if text is not None:
+                texts["seed%d" % number] = text
+            else:
+                log = read(flow / "pnr" / ("seed%d" % number) / "nextpnr.log") or ""
+                error = re.search(r"^ERROR: (.*)$", log, re.M)
+                texts["seed%d_error" % number] = error.group(1) if error else "no nextpnr error line"
+        return texts
+
+    return [
+        Stage("ci", "main", [["make", "-j4", "ci"]], output),
+        Stage("tb-full", "main", [["make", "-C", "tb", "full"]], tb_full),
+        Stage("coverage", "main", [["make", "-C", "tb", "coverage"]], output),
+        Stage("netlist-smoke", "smoke", [["make", "-C", "sim", "netlist-smoke"]], output),
+        Stage("fourstate", "main", [["make", "-C", "sim", "fourstate", "BUILD=%s" % (clone / "build" / "sim")]],
+              output),
+        Stage("faults", "main", [["make", "-C", "tools/faults", "anchors"],
+                                 ["make", "-C", "tools/faults", "full", "JOBS=3"],
+                                 ["make", "-C", "tools/faults", "equiv"]], fault_texts),
+        Stage("seeds", "flow", [["make", "-C", "flow", "seeds", "BUILD=%s" % flow]], seed_texts),
+        Stage("bitstream", "flow", [["make", "-C", "flow", "bitstream", "SEED=%d" % seed, "BUILD=%s" % flow],
+                                    ["stat", "-c", "bitstream: %n %s bytes", str(bit)]], output),
+    ]
+
+
+def run_stage(stage, clone, logs):
+    stage.log = logs / (stage.name + ".log")
+    stage.state = "running"
+    start = time.time()
+    with open(stage.log, "w") as log:
+        for command in stage.commands:
+            log.write("$ %s\n" % " ".join(command))
+            log.flush()
+            try:
+                status = subprocess.run(command, cwd=clone, stdout=log, stderr=subprocess.STDOUT).returncode
+            except OSError as error:
+                log.write("release: %s\n" % error)
+                status = 127
+            log.write("release: exit status %d\n" % status)
+            log.flush()
+            stage.statuses.append(status)
+    stage.seconds = time.time() - start
+    try:
+        stage.figures = PARSERS[stage.name](stage.texts(stage))
+    except Exception as error:  # a parser crash is a failed check, never a pass
+        stage.figures = Figures()
+        stage.figures.problem("parser crashed: %r" % error)
+    failed = [" ".join(c) for c, s in zip(stage.commands, stage.statuses) if s != 0]
+    for command in failed:
+        stage.figures.problem("`%s` exited non-zero" % command)
+    stage.state = "failed" if stage.figures.problems else "passed"
+    print("release: %-14s %s in %.0f min" % (stage.name, stage.state, stage.seconds / 60), flush=True)
+
+
+def write_record(path, commit, dirty, clone, all_stages, started):
+    failed = [s for s in all_stages if s.state != "passed"]
+    lines = ["# Release run of %s" % commit, ""]
+    lines.append("Started %s UTC on a clean clone in `%s`, finished %s UTC." % (
+        started, clone, datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M")))
+    if dirty:
+        lines.append("The checkout it was started from had uncommitted changes, which are not in this run.")
+    lines.append("")
+    lines.append("| Stage | Result | Time | Log |")
+    lines.append("|---|---|---|---|")
+    for stage in all_stages:
+        lines.append("| %s | %s | %.0f min | `%s` |" % (stage.name, stage.state, stage.seconds / 60,
+                                                       stage.log or "-"))
+    lines.append("")
+    lines.append("Result: %s" % ("PASS" if not failed else "FAIL (%s)" % ", ".join(s.name for s in failed)))
+    for stage in all_stages:
+        lines += ["", "## %s" % stage.name, ""]
+        lines.append("Commands: %s" % "; ".join("`%s`" % " ".join(c) for c in stage.commands))
+        lines.append("")
+        if stage.state == "not run":
+            lines.append("Not run, because it was left out with --only.")
+            continue
+        if stage.figures.rows:
+            lines += ["| Figure | Value |", "|---|---|"]
+            lines += ["| %s | %s |" % (name, value.replace("|", "/")) for name, value in stage.figures.rows]
+            lines.append("")
+        for problem in stage.figures.problems:
+            lines.append("- FAIL: %s" % problem)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default=str(ROOT / "build" / "release"))
+    parser.add_argument("--commit", default="HEAD")
+    parser.add_argument("--serial", action="store_true", help="run the stages one after another")
+    parser.add_argument("--only", nargs="*", help="stages to run, the others are recorded as not run")
+    parser.add_argument("--parse", metavar="STAGE", help="parse logs only: --parse STAGE NAME=FILE ...")
+    parser.add_argument("texts", nargs="*")
+    args = parser.parse_args()
+
+    # Parsing only
+    if args.parse:
+        if args.parse not in PARSERS:
+            sys.exit("release: unknown stage %s" % args.parse)
+        texts = {}
+        for item in args.texts:
+            name, _, path = item.partition("=")
+            texts[name] = pathlib.Path(path).read_text(errors="replace")
+        figures = PARSERS[args.parse](texts)
+        for name, value in figures.rows:
+            print("%s: %s" % (name, value))
+        for problem in figures.problems:
+            print("FAIL %s" % problem)
+        return 1 if figures.problems else 0
+
+    # Clean clone
+    build = pathlib.Path(args.build).resolve()
+    commit = subprocess.run(["git", "rev-parse", args.commit], cwd=ROOT, capture_output=True, text=True,
+                            check=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=ROOT,
+                           capture_output=True, text=True).stdout.strip() != ""
+    clone = build / "checkout"
+    logs = build / "logs"
+    if build.exists():
+        subprocess.run(["rm", "-rf", str(build)], check=True)
+    logs.mkdir(parents=True)
+    subprocess.run(["git", "clone", "-q", "--no-checkout", str(ROOT), str(clone)], check=True)
+    subprocess.run(["git", "-C", str(clone), "checkout", "-q", commit], check=True)
+    started = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M")
+
+    all_stages = stages(clone, build, committed_seed())
+    selected = [s for s in all_stages if not args.only or s.name in args.only]
+    if args.only and len(selected) != len(args.only):
+        sys.exit("release: unknown stage in --only")
+    print("release: commit %s, clone %s" % (commit, clone), flush=True)
+
+    # Lanes run side by side, each in record order
+    lanes = {}
+    for stage in selected:
+        lanes.setdefault("all" if args.serial else stage.lane, []).append(stage)
+    threads = [threading.Thread(target=lambda lane: [run_stage(s, clone, logs) for s in lane], args=(lane,))
+               for lane in lanes.values()]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+
+    for stage in all_stages:
+        if stage.state == "not run":
+            stage.figures.problem("not run")
+    record = build / "record.md"
+    write_record(record, commit, dirty, clone, all_stages, started)
+    failed = [s.name for s in all_stages if s.state != "passed"]
+    print("release: record in %s" % record)
+    print("release: %s" % ("PASS" if not failed else "FAIL, " + ", ".join(failed)))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
