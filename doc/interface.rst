@@ -684,7 +684,10 @@ Where requests meet
 
 These are the cases where two requests can meet on one register, table or resource,
 with the outcome of each. Where the order is free it is said so, and a test must
-accept either order.
+accept either order. The rows are grouped by what the requests meet on.
+
+Register bus and host registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -693,11 +696,65 @@ accept either order.
      - Outcome
    * - Two register requests from the host
      - served one at a time in arrival order, each answered before the next is issued
-   * - A register request and a curve-queue access to the same domain
-     - served one at a time, order free
-   * - A register write to CH_CURVE, CH_RANGE or CH_TABLE_COMMIT of a table that the
-       curve queue is loading
-     - outcome 4, the queue's load is unchanged
+   * - Two writes to one register from the host
+     - the later value stays. A read sent between them returns the first value.
+   * - Requests of the register queue, the curve queue and the statistics queue
+     - the register bus takes one request at a time from the three queues in turn
+       (register, curve, statistics, then register again). The order between queues
+       is free.
+   * - Packets ready to send in the same clock
+     - sent one at a time, whole, in the order interrupt, register acknowledge, curve
+       status, statistics status
+   * - A write of ones to IRQ_STATUS in the clock a cause is set
+     - the cause stays set and a new interrupt packet is sent
+   * - A cause set after an interrupt packet was sent and before IRQ_STATUS is written,
+       or an IRQ_MASK write that unmasks a cause already set
+     - a packet is sent only while the interrupt is armed. It is armed at reset and by
+       every write to IRQ_STATUS, and a sent packet disarms it. A cause that arrives
+       while it is disarmed is sent after the next write to IRQ_STATUS.
+   * - A read of a counter (PKT_DROPPED, VIN_CORRECTED, VIN_UNCORRECTABLE,
+       CH_LOCK_EVENTS, REF_REALIGNS, SDRAM_MISSES) in the clock the counter steps
+     - the count before or after the step, order free. No event is lost.
+   * - A read of PKT_DROPPED and one of PKT_LAST_ERROR with a packet dropped between
+       them
+     - the two reads may describe different packets, order free
+   * - An I2C_CMD write while the I2C master is busy
+     - outcome 4
+   * - A read of CH_HIST, CH_STATS_KNEE, CH_STATS_PEAK or CH_STATS_MEAN across the end of
+       a frame
+     - each read returns one complete frame, but a sequence of reads that spans a frame
+       end may mix two frames, order free. A statistics descriptor is such a sequence.
+   * - A write to a picture register (CH_CONTROL, the gains, knees, fraction and peak)
+       during a frame
+     - read back at once. The units use it from their next frame flag.
+   * - A write to a geometry register during a frame
+     - read back at once. The raster uses it from its next frame start, and channels
+       may drop to searching for one frame.
+
+Tables
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A register write to CH_CURVE, CH_RANGE or CH_TABLE_COMMIT of the channel that
+       the curve queue is working on, from the queue's first CH_STATUS read until its
+       status descriptor is ready (the poll after its commit included)
+     - outcome 4, for both tables of that channel. The queue's load is unchanged.
+   * - A register write to a table of another channel during a curve upload
+     - accepted or rejected by the upload rules alone, because each channel and table
+       has a load of its own
+   * - A curve upload that arrives while a register request is on the bus
+     - the queue starts once that request is answered, so its CH_STATUS check sees
+       any commit the request made
+   * - A curve upload of a table whose load the register queue had started
+     - the upload's write of entry 0 restarts the load, and the entries written by
+       registers are lost. A later register write of an entry other than 0 is answered
+       outcome 4.
+   * - A curve upload while a swap of that table is pending
+     - status result 3, nothing written
    * - A table entry write while a swap of that table is pending
      - outcome 4, the load state is unchanged
    * - CH_TABLE_COMMIT while a swap of that table is pending, or for an incomplete or
@@ -705,40 +762,68 @@ accept either order.
      - outcome 4
    * - CH_TABLE_COMMIT naming both tables when only one may be committed
      - outcome 4, neither is committed
-   * - A swap flipped at a frame start, before the unit has latched the new live index
-     - the swap stays pending in CH_STATUS and for the upload rules until the unit
-       reports the new index, and the upload-finished event is raised then
-   * - An I2C_CMD write while the I2C master is busy
-     - outcome 4
-   * - A read of CH_CURVE or CH_RANGE
-     - outcome 4, because the table ports belong to the unit. These registers are in
-       effect write-only.
    * - A commit accepted in the clock of a processing frame start
      - the swap takes effect at that frame start or the next, order free. The pending
        bit in CH_STATUS shows which.
-   * - A curve upload while a swap of that table is pending
-     - status result 3, nothing written
-   * - A write to a picture register (CH_CONTROL, the gains, knees, fraction and peak)
-       during a frame
-     - read back at once. The units use it from their next frame flag.
-   * - A write to a geometry register during a frame
-     - read back at once. The raster uses it from its next frame start, and channels
-       may drop to searching for one frame.
-   * - A read of CH_HIST, CH_STATS_KNEE, CH_STATS_PEAK or CH_STATS_MEAN across the end of
-       a frame
-     - each read returns one complete frame, but a sequence of reads that spans a frame
-       end may mix two frames, order free
-   * - A write of ones to IRQ_STATUS in the clock a cause is set
-     - the cause stays set and a new interrupt packet is sent
+   * - A swap flipped at a frame start, before the unit has latched the new live index
+     - the swap stays pending in CH_STATUS and for the upload rules until the unit
+       reports the new index, and the upload-finished event is raised then
+   * - A read of CH_STATUS in the clock of a frame start that flips a live half
+     - the old or the new live half, order free. The pending bit of the same read is set
+       in both cases.
+   * - A read of CH_CURVE or CH_RANGE
+     - outcome 4, because the table ports belong to the unit. These registers are in
+       effect write-only.
+
+Resets
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
    * - A DOMAIN_RESET bit set while a request to that domain is in flight
      - outcome 2 for that request, outcome 3 for requests while the bit is set, normal
        outcomes once the domain's ready is back
    * - A reset of a target domain while its request is held
      - outcome 2, and every further request to that domain outcome 3 until the held
        request is acknowledged
+   * - A request held across a target reset and still present in the first target clock
+       after the release
+     - outcome 2. The target never acts on it after the release.
+   * - A new request to a domain whose reset has just ended
+     - outcome 3 until the domain's ready has crossed to the host link (DOMAIN_READY),
+       so a new request never reaches the target in its first clock after the reset
+   * - A host-link reset while a register request is in flight
+     - no answer is sent. The target acts on the request once or not at all, order
+       free, and DOMAIN_RESET reads 0 afterwards.
+   * - A host-link reset during a curve upload
+     - no status descriptor is sent, a partial load is discarded and an accepted commit
+       is kept
+   * - A proc reset during a curve upload
+     - result 4 when it cuts an entry write or the commit, as the specification's
+       section on resets during a table copy describes
+
+SDRAM
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
    * - Eight SDRAM row requests in one clock, with a refresh due
      - refresh first, then ports 0, 2, 4, 6, 1, 3, 5, 7 in round-robin order from the
        last port served. Every transfer completes.
+   * - A refresh falling due while a burst runs and the next one is staged
+     - no request is granted while the refresh debt is not zero. The refresh follows the
+       running burst, or the staged one if that was chosen in the running burst's last
+       eight beats.
+   * - A row request raised while another port's transfer runs
+     - served in round-robin order from the last port served. Its READ or WRITE
+       command is issued at most 3445 SDRAM clocks after the request, the bound that
+       SDRAM_MAX_WAIT is checked against.
    * - A channel's row writer and row reader
      - never the same SDRAM row within a frame, because they use opposite buffers
 
