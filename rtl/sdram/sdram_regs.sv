@@ -60,43 +60,53 @@ module sdram_regs
 
   // Longest wait
   // The controller side only registers the wait of the port that starts, and the
-  // maximum is kept two registers further on, next to the register target. The target
-  // is placed beside the host link, and the compare must not span the die.
+  // maximum is kept further on, next to the register target. The target is placed
+  // beside the host link, and no compare may span the die.
   // A burst's port is still waiting in the clock its start is seen, so its wait is
   // one more than its counter. A zero-word port has already dropped out of pending,
   // and its counter holds the whole wait.
   logic [15:0] start_count;
   logic        start_waiting;
+  logic        start_valid;
+  logic [16:0] start_sum;
   logic [15:0] finished_wait;
   logic        finished_valid;
   logic [15:0] offered_wait;
   logic        offered_valid;
 
-  always_comb begin
-    start_count   = '0;
-    start_waiting = 1'b0;
+  always_ff @(posedge clk) begin
+    logic [15:0] count;
+    logic        waiting;
+    count   = '0;
+    waiting = 1'b0;
     for (int p = 0; p < PORTS; p++)
       if (start_seen[p]) begin
-        start_count   |= wait_count[p];
-        start_waiting |= pending[p];
+        count   |= wait_count[p];
+        waiting |= pending[p];
       end
+    start_count   <= count;
+    start_waiting <= waiting;
+  end
+
+  assign start_sum = start_count + 17'(start_waiting);
+
+  always_ff @(posedge clk) begin
+    finished_wait <= start_sum[16] ? 16'hFFFF : start_sum[15:0];
+    offered_wait  <= finished_wait;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      start_valid    <= 1'b0;
       finished_valid <= 1'b0;
       offered_valid  <= 1'b0;
       max_wait       <= '0;
     end else begin
-      finished_valid <= start_seen != '0;
+      start_valid    <= start_seen != '0;
+      finished_valid <= start_valid;
       offered_valid  <= finished_valid;
       if (offered_valid && offered_wait > max_wait) max_wait <= offered_wait;
     end
-
-  always_ff @(posedge clk) begin
-    finished_wait <= start_count + 16'(start_waiting && start_count != 16'hFFFF);
-    offered_wait  <= finished_wait;
-  end
 
 `ifndef SYNTHESIS
   // The start mux takes one port, and the engine starts at most one port a clock.
