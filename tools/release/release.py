@@ -6,6 +6,7 @@ import datetime
 import os
 import pathlib
 import re
+import signal
 import subprocess
 import sys
 import threading
@@ -21,6 +22,11 @@ FULL_LINE = 2200
 LATENCY_LINES = 8
 CHANNELS = 4
 SEEDS = (1, 2, 3, 4)
+
+# A full-size seed takes about 90 minutes, so the flow's one-hour default would cut it off.
+# A stage that runs past its limit is stopped and fails.
+PNR_LIMIT = 4 * 3600
+STAGE_LIMIT = 8 * 3600
 
 
 class Figures:
@@ -372,7 +378,8 @@ def stages(clone, build, seed):
         Stage("faults", "main", [["make", "-C", "tools/faults", "anchors"],
                                  ["make", "-C", "tools/faults", "full", "JOBS=3"],
                                  ["make", "-C", "tools/faults", "equiv"]], fault_texts),
-        Stage("seeds", "flow", [["make", "-C", "flow", "seeds", "BUILD=%s" % flow]], seed_texts),
+        Stage("seeds", "flow", [["make", "-C", "flow", "seeds", "BUILD=%s" % flow, "PNR_LIMIT=%d" % PNR_LIMIT]],
+              seed_texts),
         Stage("bitstream", "flow", [["make", "-C", "flow", "bitstream", "SEED=%d" % seed, "BUILD=%s" % flow],
                                     ["stat", "-c", "bitstream: %n %s bytes", str(bit)]], output),
     ]
@@ -387,10 +394,19 @@ def run_stage(stage, clone, logs):
             log.write("$ %s\n" % " ".join(command))
             log.flush()
             try:
-                status = subprocess.run(command, cwd=clone, stdout=log, stderr=subprocess.STDOUT).returncode
+                process = subprocess.Popen(command, cwd=clone, stdout=log, stderr=subprocess.STDOUT,
+                                           start_new_session=True)
             except OSError as error:
                 log.write("release: %s\n" % error)
-                status = 127
+                stage.statuses.append(127)
+                continue
+            try:
+                status = process.wait(timeout=max(1, STAGE_LIMIT - (time.time() - start)))
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGTERM)
+                process.wait()
+                log.write("release: stopped after the stage limit of %d s\n" % STAGE_LIMIT)
+                status = 124
             log.write("release: exit status %d\n" % status)
             log.flush()
             stage.statuses.append(status)
@@ -408,7 +424,8 @@ def run_stage(stage, clone, logs):
 
 
 def write_record(path, commit, dirty, clone, all_stages, started):
-    failed = [s for s in all_stages if s.state != "passed"]
+    failed = [s for s in all_stages if s.state == "failed"]
+    skipped = [s for s in all_stages if s.state == "not run"]
     lines = ["# Release run of %s" % commit, ""]
     lines.append("Started %s UTC on a clean clone in `%s`, finished %s UTC." % (
         started, clone, datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M")))
@@ -418,10 +435,18 @@ def write_record(path, commit, dirty, clone, all_stages, started):
     lines.append("| Stage | Result | Time | Log |")
     lines.append("|---|---|---|---|")
     for stage in all_stages:
-        lines.append("| %s | %s | %.0f min | `%s` |" % (stage.name, stage.state, stage.seconds / 60,
-                                                       stage.log or "-"))
+        lines.append("| %s | %s | %s | %s |" % (
+            stage.name, stage.state, "%.0f min" % (stage.seconds / 60) if stage.log else "-",
+            "`%s`" % stage.log if stage.log else "-"))
     lines.append("")
-    lines.append("Result: %s" % ("PASS" if not failed else "FAIL (%s)" % ", ".join(s.name for s in failed)))
+    lines.append("Result: %s" % ("PASS" if not failed and not skipped else "FAIL"))
+    if failed:
+        lines += ["", "Failed:", ""]
+        lines += ["- %s: %s" % (s.name, "; ".join(s.figures.problems[:3]) +
+                                (" and %d more" % (len(s.figures.problems) - 3) if len(s.figures.problems) > 3 else ""))
+                  for s in failed]
+    if skipped:
+        lines += ["", "Not run: %s." % ", ".join(s.name for s in skipped)]
     for stage in all_stages:
         lines += ["", "## %s" % stage.name, ""]
         lines.append("Commands: %s" % "; ".join("`%s`" % " ".join(c) for c in stage.commands))
@@ -495,12 +520,9 @@ def main():
     for thread in threads:
         thread.join()
 
-    for stage in all_stages:
-        if stage.state == "not run":
-            stage.figures.problem("not run")
     record = build / "record.md"
     write_record(record, commit, dirty, clone, all_stages, started)
-    failed = [s.name for s in all_stages if s.state != "passed"]
+    failed = [s.name + ("" if s.state == "failed" else " (not run)") for s in all_stages if s.state != "passed"]
     print("release: record in %s" % record)
     print("release: %s" % ("PASS" if not failed else "FAIL, " + ", ".join(failed)))
     return 1 if failed else 0
