@@ -63,27 +63,45 @@ module proc_regs
 
   localparam int READ_CLOCKS = 3;
 
+  // Request stage
+  // The request is copied into flops of this unit before the decode, because the
+  // crossing's copy sits beside the host link. The crossing holds it from rq_valid
+  // until rs_valid.
+  logic        request_valid, request_write;
+  logic [16:0] request_addr;
+  logic [15:0] request_data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request_valid <= 1'b0;
+    else     request_valid <= rq_valid;
+
+  always_ff @(posedge clk) begin
+    request_write <= rq_write;
+    request_addr  <= rq_addr;
+    request_data  <= rq_wdata[15:0];
+  end
+
   // Request decode
   logic [1:0]  channel;
   logic        is_global, is_channel, is_hist, is_curve, is_range;
   logic [7:0]  offset;
   logic [10:0] entry;
 
-  assign channel    = rq_addr[15] ? rq_addr[14:13] : rq_addr[9:8];
-  assign is_global  = rq_addr[16:8] == 9'h003 && rq_addr[7:0] <= 8'h04;
-  assign is_channel = rq_addr[16:10] == 7'h08 && rq_addr[7:0] <= 8'h0D;
-  assign is_hist    = rq_addr[16:10] == 7'h0C && rq_addr[7:6] == 2'b00;
-  assign is_curve   = rq_addr[16:15] == 2'b01 && rq_addr[12:10] == 3'b000;
-  assign is_range   = rq_addr[16:15] == 2'b01 && rq_addr[12:11] == 2'b10;
-  assign offset     = rq_addr[7:0];
-  assign entry      = rq_addr[10:0];
+  assign channel    = request_addr[15] ? request_addr[14:13] : request_addr[9:8];
+  assign is_global  = request_addr[16:8] == 9'h003 && request_addr[7:0] <= 8'h04;
+  assign is_channel = request_addr[16:10] == 7'h08 && request_addr[7:0] <= 8'h0D;
+  assign is_hist    = request_addr[16:10] == 7'h0C && request_addr[7:6] == 2'b00;
+  assign is_curve   = request_addr[16:15] == 2'b01 && request_addr[12:10] == 3'b000;
+  assign is_range   = request_addr[16:15] == 2'b01 && request_addr[12:11] == 2'b10;
+  assign offset     = request_addr[7:0];
+  assign entry      = request_addr[10:0];
 
   // Range entry bounds
   logic signed [8:0]  range_value;
   logic signed [11:0] range_d;
   logic               range_in_bounds;
 
-  assign range_value = signed'(rq_wdata[8:0]);
+  assign range_value = signed'(request_data[8:0]);
   assign range_d     = signed'({1'b0, entry}) - 12'sd1024;
   assign range_in_bounds = (range_value <= 9'(PHI_M) && range_value >= -9'(PHI_M))
                         && (range_value == '0 || (range_d <= 12'(PHI_W) && range_d >= -12'(PHI_W)));
@@ -115,9 +133,9 @@ module proc_regs
   logic curve_accept, range_accept, commit_accept;
   logic [1:0] commit_bits;
 
-  assign write_table  = rq_valid && rq_write && (is_curve || is_range);
-  assign commit_table = rq_valid && rq_write && is_channel && offset == 8'h09;
-  assign commit_bits  = rq_wdata[1:0];
+  assign write_table  = request_valid && request_write && (is_curve || is_range);
+  assign commit_table = request_valid && request_write && is_channel && offset == 8'h09;
+  assign commit_bits  = request_data[1:0];
 
   assign curve_accept = !curve_pending[channel]
                         && (entry[9:0] == '0 || !curve_broken[channel] && 11'(entry[9:0]) == curve_next[channel]);
@@ -151,7 +169,7 @@ module proc_regs
           curve_broken[channel] <= 1'b0;
           curve_wr[channel]     <= 1'b1;
           curve_addr[channel]   <= entry[9:0];
-          curve_data[channel]   <= rq_wdata[15:0];
+          curve_data[channel]   <= request_data[15:0];
         end else if (!curve_pending[channel]) begin
           curve_broken[channel] <= 1'b1;
         end
@@ -163,7 +181,7 @@ module proc_regs
           range_broken[channel] <= 1'b0;
           range_wr[channel]     <= 1'b1;
           range_addr[channel]   <= entry;
-          range_data[channel]   <= rq_wdata[8:0];
+          range_data[channel]   <= request_data[8:0];
         end else if (!range_pending[channel]) begin
           range_broken[channel] <= 1'b1;
         end
@@ -249,26 +267,26 @@ module proc_regs
       knee_max      <= {4{16'h0000}};
       hl_fraction   <= {4{16'd1311}};
       target_peak   <= {4{16'h0933}};
-    end else if (rq_valid && rq_write) begin
+    end else if (request_valid && request_write) begin
       if (is_global)
         case (offset)
-          8'h00: h_total  <= rq_wdata[11:0];
-          8'h01: h_active <= rq_wdata[11:0];
-          8'h02: v_total  <= rq_wdata[10:0];
-          8'h03: v_active <= rq_wdata[10:0];
-          8'h04: v_start  <= rq_wdata[10:0];
+          8'h00: h_total  <= request_data[11:0];
+          8'h01: h_active <= request_data[11:0];
+          8'h02: v_total  <= request_data[10:0];
+          8'h03: v_active <= request_data[10:0];
+          8'h04: v_start  <= request_data[10:0];
           default: ;
         endcase
       if (is_channel)
         case (offset)
-          8'h00: ch_control[channel]    <= rq_wdata[3:0];
-          8'h02: contrast_gain[channel] <= rq_wdata[9:0];
-          8'h03: chroma_gain[channel]   <= rq_wdata[11:0];
-          8'h04: knee_default[channel]  <= rq_wdata[15:0];
-          8'h05: knee_min[channel]      <= rq_wdata[15:0];
-          8'h06: knee_max[channel]      <= rq_wdata[15:0];
-          8'h07: hl_fraction[channel]   <= rq_wdata[15:0];
-          8'h08: target_peak[channel]   <= rq_wdata[15:0];
+          8'h00: ch_control[channel]    <= request_data[3:0];
+          8'h02: contrast_gain[channel] <= request_data[9:0];
+          8'h03: chroma_gain[channel]   <= request_data[11:0];
+          8'h04: knee_default[channel]  <= request_data[15:0];
+          8'h05: knee_min[channel]      <= request_data[15:0];
+          8'h06: knee_max[channel]      <= request_data[15:0];
+          8'h07: hl_fraction[channel]   <= request_data[15:0];
+          8'h08: target_peak[channel]   <= request_data[15:0];
           default: ;
         endcase
     end
@@ -303,13 +321,13 @@ module proc_regs
     outcome = RB_OK;
     if (!(is_global || is_channel || is_hist || is_curve || is_range))
       outcome = RB_DECODE;
-    else if (rq_write && (is_hist || is_channel && (offset == 8'h01 || offset >= 8'h0A)))
+    else if (request_write && (is_hist || is_channel && (offset == 8'h01 || offset >= 8'h0A)))
       outcome = RB_REJECTED;
     else if (write_table && (is_curve ? !curve_accept : !range_accept))
       outcome = RB_REJECTED;
     else if (commit_table && !commit_accept)
       outcome = RB_REJECTED;
-    else if (!rq_write && is_channel && offset == 8'h09)
+    else if (!request_write && is_channel && offset == 8'h09)
       outcome = RB_REJECTED;
   end
 
@@ -334,13 +352,13 @@ module proc_regs
       rs_rdata        <= '0;
       rs_status       <= RB_OK;
     end else begin
-      answer_delay <= {answer_delay[READ_CLOCKS-2:0], rq_valid};
+      answer_delay <= {answer_delay[READ_CLOCKS-2:0], request_valid};
       rs_valid     <= answer_delay[READ_CLOCKS-1];
 
-      if (rq_valid) begin
+      if (request_valid) begin
         held_outcome    <= outcome;
-        held_hist       <= is_hist && !rq_write;
-        held_curve_read <= !rq_write && (is_curve || is_range);
+        held_hist       <= is_hist && !request_write;
+        held_curve_read <= !request_write && (is_curve || is_range);
         held_channel    <= channel;
         held_word       <= is_global ? (offset == 8'h00 ? 32'(h_total) :
                                         offset == 8'h01 ? 32'(h_active) :

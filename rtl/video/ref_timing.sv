@@ -165,8 +165,22 @@ module ref_timing
     end
 
   // Register target
+  // The request is copied into flops here before the decode, because the crossing's
+  // copy sits beside the host link. The crossing holds it from rq_valid until rs_valid.
   localparam logic [7:0] REF_STATUS   = 8'h00;
   localparam logic [7:0] REF_REALIGNS = 8'h01;
+
+  logic       request_valid, request_write;
+  logic [7:0] request_offset;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request_valid <= 1'b0;
+    else     request_valid <= rq_valid;
+
+  always_ff @(posedge clk) begin
+    request_write  <= rq_write;
+    request_offset <= rq_addr[7:0];
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -174,16 +188,16 @@ module ref_timing
       rs_rdata  <= '0;
       rs_status <= RB_OK;
     end else begin
-      rs_valid  <= rq_valid;
+      rs_valid  <= request_valid;
       rs_rdata  <= '0;
       rs_status <= RB_OK;
-      if (rq_valid) begin
-        case (rq_addr[7:0])
+      if (request_valid) begin
+        case (request_offset)
           REF_STATUS:   rs_rdata <= {29'd0, parity, aligned, pulse_seen};
           REF_REALIGNS: rs_rdata <= realigns;
           default:      rs_status <= RB_DECODE;
         endcase
-        if (rq_write && (rq_addr[7:0] == REF_STATUS || rq_addr[7:0] == REF_REALIGNS))
+        if (request_write && (request_offset == REF_STATUS || request_offset == REF_REALIGNS))
           rs_status <= RB_REJECTED;
       end
     end

@@ -43,6 +43,24 @@ module vin_regs
       if (code_uncorrectable) uncorrectable_count <= uncorrectable_count + 32'd1;
     end
 
+  // Request stage
+  // The request is copied into flops of this unit before the decode, because the
+  // crossing's own copy sits beside the host link and its route to us took most of
+  // the vin period. The crossing holds its copy from rq_valid until rs_valid.
+  logic       request_valid, request_write;
+  logic [7:0] request_offset;
+  logic [4:0] request_data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request_valid <= 1'b0;
+    else     request_valid <= rq_valid;
+
+  always_ff @(posedge clk) begin
+    request_write  <= rq_write;
+    request_offset <= rq_addr[7:0];
+    request_data   <= {rq_wdata[7:4], rq_wdata[0]};
+  end
+
   // Access
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -52,28 +70,28 @@ module vin_regs
       correct_enable <= 1'b1;
       flywheel_lines <= 4'd4;
     end else begin
-      rs_valid  <= rq_valid;
+      rs_valid  <= request_valid;
       rs_rdata  <= '0;
       rs_status <= RB_OK;
-      if (rq_valid) begin
-        case (rq_addr[7:0])
+      if (request_valid) begin
+        case (request_offset)
           VIN_STATUS: begin
             rs_rdata <= {16'd0, line_length, 2'b00, flywheel_running, codes_locked};
-            if (rq_write) rs_status <= RB_REJECTED;
+            if (request_write) rs_status <= RB_REJECTED;
           end
           VIN_CORRECTED: begin
             rs_rdata <= corrected_count;
-            if (rq_write) rs_status <= RB_REJECTED;
+            if (request_write) rs_status <= RB_REJECTED;
           end
           VIN_UNCORRECTABLE: begin
             rs_rdata <= uncorrectable_count;
-            if (rq_write) rs_status <= RB_REJECTED;
+            if (request_write) rs_status <= RB_REJECTED;
           end
           VIN_CONTROL: begin
-            if (rq_write) begin
-              correct_enable <= rq_wdata[0];
-              flywheel_lines <= rq_wdata[7:4];
-              rs_rdata       <= {24'd0, rq_wdata[7:4], 3'b000, rq_wdata[0]};
+            if (request_write) begin
+              correct_enable <= request_data[0];
+              flywheel_lines <= request_data[4:1];
+              rs_rdata       <= {24'd0, request_data[4:1], 3'b000, request_data[0]};
             end else begin
               rs_rdata <= {24'd0, flywheel_lines, 3'b000, correct_enable};
             end
