@@ -13,11 +13,13 @@ PLANT_host_link := QUEUE_OWNS_TABLE
 CATCH_host_link := the live half holds one whole table
 PLANT_reg_cdc   := READY_WAITS_FOR_LOW_REQUEST
 CATCH_reg_cdc   := a request acts at most once
+PLANT_reg_cdc_early := ACCESS_OPEN_UNTIL_ANSWER
+CATCH_reg_cdc_early := rq_valid while the register file is busy
 
 .PHONY: model planted clean
 .SECONDARY:
 model: $(MODELS:%=$(OUT)/%.pass)
-planted: $(MODELS:%=$(OUT)/%.planted.pass)
+planted: $(MODELS:%=$(OUT)/%.planted.pass) $(OUT)/reg_cdc_early.planted.pass
 
 $(OUT)/%.c: %.m
 	@mkdir -p $(OUT)
@@ -27,6 +29,12 @@ $(OUT)/%.planted.m: %.m
 	@mkdir -p $(OUT)
 	sed 's/^\(  *$(PLANT_$*) : \)true;/\1false;/' $< > $@
 	grep -q '^  *$(PLANT_$*) : false;' $@
+
+# A second plant in the crossing model
+$(OUT)/reg_cdc_early.planted.m: reg_cdc.m
+	@mkdir -p $(OUT)
+	sed 's/^\(  *$(PLANT_reg_cdc_early) : \)true;/\1false;/' $< > $@
+	grep -q '^  *$(PLANT_reg_cdc_early) : false;' $@
 
 $(OUT)/%.planted.c: $(OUT)/%.planted.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
@@ -48,7 +56,7 @@ $(OUT)/%.pass: $(OUT)/%
 $(OUT)/%.planted.pass: $(OUT)/%.planted
 	@rm -f $@
 	@timeout $(LIMIT) $< > $(OUT)/$*.planted.log 2>&1; status=$$?; \
-	if [ $$status -ne 1 ] || ! grep -q '$(CATCH_$*)" failed' $(OUT)/$*.planted.log; then \
+	if [ $$status -ne 1 ] || ! grep -q -e '$(CATCH_$*)" failed' -e 'Assertion failed: .*$(CATCH_$*)$$' $(OUT)/$*.planted.log; then \
 	  echo "FAIL planted $* was not caught (exit $$status)"; exit 1; fi
 	@echo "PASS planted $* caught: $(CATCH_$*)"
 	@touch $@

@@ -2,10 +2,11 @@
 
 const
   REQUESTS : 3;
-  RESPONSE_CLOCKS : 2;
+  RESPONSE_CLOCKS : 3;
 
-  -- The planted-bug run sets this false
+  -- The planted-bug runs set one of these false
   READY_WAITS_FOR_LOW_REQUEST : true;
+  ACCESS_OPEN_UNTIL_ANSWER : true;
 
 type
   request_id : 0..REQUESTS;
@@ -44,6 +45,8 @@ var
   response_data : request_id;
 
   -- Target register file
+  file_staged : boolean;
+  file_id : request_id;
   file_busy : boolean;
   file_clocks : 0..RESPONSE_CLOCKS;
   performed : array [request_id] of 0..2;
@@ -79,6 +82,8 @@ startstate "power up"
   rq_valid := false;
   response_done := false;
   response_data := 0;
+  file_staged := false;
+  undefine file_id;
   file_busy := false;
   file_clocks := 0;
 end;
@@ -151,8 +156,10 @@ begin
 end;
 end;
 
--- Target clock, register file answering or not
-ruleset file_answers : boolean do
+-- Target clock. The register file answers on the clock after its decode or up to
+-- RESPONSE_CLOCKS later, and it either copies the request into its own stage first
+-- or decodes the crossing's copy directly.
+ruleset file_answers : boolean; file_stages : boolean do
 rule "target clock"
   !target_reset
 ==>
@@ -160,25 +167,50 @@ var
   next_ready : boolean;
   next_ack : boolean;
   rs_valid : boolean;
+  answer_id : request_id;
 begin
   next_ready := ready;
   next_ack := ack;
 
-  -- Register file
-  rs_valid := file_busy & file_clocks >= 1 & (file_answers | file_clocks = RESPONSE_CLOCKS);
+  -- Register file answer
+  rs_valid := file_busy & (file_answers | file_clocks = RESPONSE_CLOCKS);
   if rs_valid then
+    answer_id := file_id;
     file_busy := false;
     file_clocks := 0;
+    undefine file_id;
   elsif file_busy then
     file_clocks := file_clocks + 1;
   end;
 
-  -- rq_valid leaves a flop a clock after the issue, with the bundle copied at the issue
-  if rq_valid then
-    assert !file_busy "rq_valid while the register file is busy";
+  -- Decode of the staged copy
+  if file_staged then
+    file_staged := false;
     file_busy := true;
     file_clocks := 0;
-    performed[access_id] := performed[access_id] + 1;
+    performed[file_id] := performed[file_id] + 1;
+  end;
+
+  -- rq_valid leaves a flop a clock after the issue, with the bundle copied at the issue
+  if rq_valid then
+    assert !file_busy & !file_staged "rq_valid while the register file is busy";
+    assert access_open "the register file copies a request that the crossing does not hold";
+    file_id := access_id;
+    if !ACCESS_OPEN_UNTIL_ANSWER then
+      -- Acknowledge as soon as the register file has its own copy
+      access_open := false;
+      undefine access_id;
+      response_done := true;
+      response_data := file_id;
+      next_ack := true;
+    end;
+    if file_stages then
+      file_staged := true;
+    else
+      file_busy := true;
+      file_clocks := 0;
+      performed[file_id] := performed[file_id] + 1;
+    end;
     rq_valid := false;
   end;
 
@@ -206,8 +238,9 @@ begin
     end;
 
     if rs_valid & access_open then
+      assert access_id = answer_id "the crossing's copy changed before the answer";
       response_done := true;
-      response_data := access_id;
+      response_data := answer_id;
       access_open := false;
       undefine access_id;
       next_ack := true;
@@ -244,6 +277,8 @@ begin
   access_open := false;
   undefine access_id;
   rq_valid := false;
+  file_staged := false;
+  undefine file_id;
   file_busy := false;
   file_clocks := 0;
 end;

@@ -67,9 +67,13 @@ and these are the rules it settled.
   A request left high from before a reset can therefore never act twice.
 - The target copies the request's direction, address and data into its own
   registers on the clock that it issues the access, and raises rq_valid from a flop
-  a clock later. A register file therefore decodes only flops of its own domain. Only
-  the target's reset clears that flop, so an issued access reaches the register file
-  even if the host reset arrives in between.
+  a clock later. Only the target's reset clears that flop, so an issued access
+  reaches the register file even if the host reset arrives in between.
+- The crossing's copy is placed beside the host link, far from most register files.
+  Each register file therefore takes the request again into a stage of its own unit
+  on the clock after rq_valid, and decodes only that stage. The crossing holds its
+  copy still from rq_valid until rs_valid, so the stage always takes the request
+  that is being answered.
 - The target's response data and status registers are not reset, so an acknowledge
   already in the host's synchronizer still carries its own data.
 - A register-file access that is open when the host reset arrives is allowed to
@@ -79,6 +83,28 @@ and these are the rules it settled.
 
 Every request gets exactly one answer, with the tag of its packet echoed. Requests
 from the register queue and from the curve queue share the bus one at a time.
+
+The request stage costs one target clock. Each register file answers a fixed number
+of its own clocks after rq_valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register file
+     - Domain
+     - rs_valid after rq_valid
+   * - vin_regs
+     - vin0 to vin3
+     - 2 clocks
+   * - ref_timing
+     - vout
+     - 2 clocks
+   * - proc_regs
+     - proc
+     - 5 clocks (a histogram bin is read from the statistics RAM)
+   * - sdram_regs
+     - sdram
+     - 1 clock (it decodes the crossing's copy, without a request stage)
 
 Protocol model findings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,8 +154,11 @@ The message model has one channel and one table kind of two entries, allows one
 reset of each end per run, and treats packet framing as one packet that fails its
 check. It leaves out the statistics queue, which only reads. The crossing model
 issues three requests and represents a stopped target clock as a target reset with
-no clock. The formal README gives the state counts and the planted faults that each
-model is seen to catch.
+no clock. Its register file answers one to five clocks after rq_valid, with or
+without the request stage, which covers every register file in the table above. It
+checks that the stage copies only a request the crossing holds and that the
+crossing's copy does not change before the answer. The formal README gives the
+state counts and the planted faults that each model is seen to catch.
 
 Interrupts
 ~~~~~~~~~~

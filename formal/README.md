@@ -19,13 +19,16 @@ state only stutters.
 
 | Model | States | Rules fired | Time (2 threads) | Result |
 |---|---|---|---|---|
-| reg_cdc | 176,080 | 1,013,680 | 2 s | no error |
+| reg_cdc | 179,588 | 1,355,552 | 2 s | no error |
 | host_link | 10,389,834 | 50,767,725 | 120 to 135 s | no error |
 | reg_cdc, planted | | | under 1 s | "a request acts at most once" failed |
+| reg_cdc, early acknowledge | | | under 1 s | "rq_valid while the register file is busy" failed |
 | host_link, planted | | | under 1 s | "the live half holds one whole table" failed |
 
-The planted run flips one design constant in a copy of the model (`READY_WAITS_FOR_LOW_REQUEST`
-and `QUEUE_OWNS_TABLE`), so the same properties are seen to fail once.
+Each planted run flips one design constant in a copy of the model (`READY_WAITS_FOR_LOW_REQUEST`,
+`ACCESS_OPEN_UNTIL_ANSWER` and `QUEUE_OWNS_TABLE`), so the same properties are seen to fail once.
+With `ACCESS_OPEN_UNTIL_ANSWER` false the crossing acknowledges as soon as the register file has
+its own copy, and the next request reaches the file while it is still answering.
 
 ## What the crossing model checks
 
@@ -34,14 +37,18 @@ the request, and the host side has synchronizers for acknowledge, ready and a cu
 request that arrives while the host side still holds an abandoned one is answered target in
 reset at once, as in the RTL. The
 target copies the bundle on the clock that issues the access and raises `rq_valid` from a flop a
-clock later, and only its own reset clears that flop. The target register file answers one or
-two clocks after `rq_valid`. The properties are:
+clock later, and only its own reset clears that flop. The register file takes the request into
+its own stage on the next clock and decodes it a clock after that, or decodes the crossing's copy
+at once (sdram has no stage). It answers on the clock after the decode or up to three clocks
+later, so `rs_valid` comes one to five clocks after `rq_valid`. The properties are:
 
 - a request acts on the register file at most once;
 - an answer of done means it acted exactly once and returned its own data;
 - an answer of target in reset means it never acted, then or later;
 - the target samples the request bundle only while the host holds it;
 - `rq_valid` never reaches a busy register file;
+- the register file copies only a request that the crossing holds, and the crossing's copy does
+  not change before the answer;
 - every request is answered (liveness).
 
 ## What the message model checks
