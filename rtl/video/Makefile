@@ -8,10 +8,10 @@ $(shell mkdir -p $(BUILD_DIR))
 VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Itests
 
 .PHONY: test test_decode test_decode_fault test_lock test_lock_fault test_output \
-  test_output_fault test_xcheck test_xcheck_fault ooc
+  test_output_fault test_xcheck test_xcheck_fault test_regs test_regs_fault ooc
 
 test: test_decode test_decode_fault test_lock test_lock_fault test_output test_output_fault \
-  test_xcheck test_xcheck_fault
+  test_xcheck test_xcheck_fault test_regs test_regs_fault
 
 # Decoder
 $(BUILD_DIR)/tb_vin_decode/tb: vin_decode.sv tests/tb_vin_decode.sv tests/video_source.svh \
@@ -55,6 +55,31 @@ test_output: $(BUILD_DIR)/tb_video_output/tb
 # The testbench must notice outputs that ignore the recorded parity.
 test_output_fault: $(BUILD_DIR)/tb_video_output/tb
 	! $< +no_compensation | grep -q "^PASS"
+
+# VIN and REF register targets behind their crossings
+REGS_FILES := $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/cdc_sync.sv \
+  $(ROOT)/rtl/clock/reset_sync.sv $(ROOT)/rtl/host/reg_cdc.sv vin_regs.sv ref_timing.sv \
+  tests/tb_video_regs.sv
+
+$(BUILD_DIR)/tb_video_regs/tb: $(REGS_FILES)
+	$(VERILATOR) --top-module tb_video_regs -Mdir $(BUILD_DIR)/tb_video_regs -o tb $(REGS_FILES)
+
+test_regs: $(BUILD_DIR)/tb_video_regs/tb
+	$< | tee $(BUILD_DIR)/tb_video_regs.log | grep -q "^PASS"
+
+# The testbench must notice a VIN register file that answers from rq_valid, a clock
+# ahead of its request stage.
+UNSTAGED := s/rs_valid  <= request_valid;/rs_valid  <= rq_valid;/
+
+$(BUILD_DIR)/tb_video_regs_fault/tb: $(REGS_FILES)
+	mkdir -p $(BUILD_DIR)/tb_video_regs_fault
+	sed '$(UNSTAGED)' vin_regs.sv > $(BUILD_DIR)/tb_video_regs_fault/vin_regs.sv
+	! cmp -s vin_regs.sv $(BUILD_DIR)/tb_video_regs_fault/vin_regs.sv
+	$(VERILATOR) --top-module tb_video_regs -Mdir $(BUILD_DIR)/tb_video_regs_fault -o tb \
+	  $(subst vin_regs.sv,$(BUILD_DIR)/tb_video_regs_fault/vin_regs.sv,$(REGS_FILES))
+
+test_regs_fault: $(BUILD_DIR)/tb_video_regs_fault/tb
+	! $< | grep -q "^PASS"
 
 # Four-state run in Icarus, no unknown bit after the resets
 XCHECK_FILES := $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/cdc_sync.sv \
