@@ -58,4 +58,16 @@ test:
 	! $(PARSE) tb-full output=$(CASES)/tb_full_output.txt latency_full_size=$(CHECKS)/latency_malformed.txt \
 	  > $(CHECKS)/latency_malformed.out
 	grep -q "^FAIL latency_full_size.log: malformed SAV offset and latency" $(CHECKS)/latency_malformed.out
+
+	@# Planted-fault table, with a report in which one baseline failed and most rows are missing
+	! $(PARSE) faults table=$(ROOT)/tools/faults/faults.csv report=$(CASES)/faults_report.md \
+	  anchors=$(CASES)/faults_anchors.txt equiv=$(CASES)/faults_equiv.txt > $(CHECKS)/faults.out
+	grep -q "^F011: equivalent, proved" $(CHECKS)/faults.out
+	grep -q "^F008: equivalent on a written argument, not proved" $(CHECKS)/faults.out
+	grep -q "^FAIL F007 not judged" $(CHECKS)/faults.out
+	grep -q "^FAIL F013 has no verdict" $(CHECKS)/faults.out
+	sed 's/^run: 13 of 13/run: 13 of x/' $(CASES)/faults_anchors.txt > $(CHECKS)/faults_anchors_malformed.txt
+	! $(PARSE) faults table=$(ROOT)/tools/faults/faults.csv report=$(CASES)/faults_report.md \
+	  anchors=$(CHECKS)/faults_anchors_malformed.txt equiv=$(CASES)/faults_equiv.txt > $(CHECKS)/faults_malformed.out
+	grep -q "^FAIL anchors: malformed the anchor count" $(CHECKS)/faults_malformed.out
 	@echo "test: every parser read its case and failed on each missing or malformed figure"

@@ -2,7 +2,9 @@
 """Release run: every full-size stage on a clean clone of one commit, and its record."""
 
 import argparse
+import csv
 import datetime
+import io
 import os
 import pathlib
 import re
@@ -224,7 +226,7 @@ def parse_fourstate(texts):
 
 def parse_faults(texts):
     figures = Figures()
-    rows = [line.split(",", 8) for line in texts["table"].splitlines()[1:] if line.strip()]
+    rows = list(csv.reader(io.StringIO(texts["table"])))[1:]
     report = {}
     for line in texts["report"].splitlines():
         cells = [cell.strip() for cell in line.strip().strip("|").split("|")]
@@ -237,8 +239,10 @@ def parse_faults(texts):
         figures.add("anchors found", "%s of %s rows" % applied)
         if applied[0] != applied[1]:
             figures.problem("%d rows lost their anchor" % (int(applied[1]) - int(applied[0])))
+    if not rows:
+        figures.problem("faults.csv: no rows")
     for row in rows:
-        if len(row) < 8:
+        if len(row) != 9:
             figures.problem("faults.csv: malformed row %s" % ",".join(row)[:80])
             continue
         fault, check, status = row[0], row[6], row[7]
@@ -323,8 +327,8 @@ class Stage:
         self.log = None
 
 
-def committed_seed():
-    found = re.search(r"^COMMITTED\s*:?=\s*(\d+)\s*$", (ROOT / "flow" / "Makefile").read_text(), re.M)
+def committed_seed(tree):
+    found = re.search(r"^COMMITTED\s*:?=\s*(\d+)\s*$", (tree / "flow" / "Makefile").read_text(), re.M)
     if not found:
         sys.exit("release: no COMMITTED seed in flow/Makefile")
     return int(found.group(1))
@@ -503,7 +507,7 @@ def main():
     subprocess.run(["git", "-C", str(clone), "checkout", "-q", commit], check=True)
     started = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M")
 
-    all_stages = stages(clone, build, committed_seed())
+    all_stages = stages(clone, build, committed_seed(clone))
     selected = [s for s in all_stages if not args.only or s.name in args.only]
     if args.only and len(selected) != len(args.only):
         sys.exit("release: unknown stage in --only")

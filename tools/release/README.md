@@ -1,0 +1,79 @@
+# Release run
+
+`make release` at the top clones the last commit into `build/release/checkout`, runs every
+full-size stage there and writes `build/release/record.md`, whose path it prints at the end.
+Uncommitted files never enter the run, and the record says when the checkout it started from
+had any. The target fails unless every stage ran and every figure that the stage must report
+was found and within its target. Before the run, `make -C tools/release test` checks the
+parsers and the generated pin tables.
+
+| Stage | Command in the clone | Figures in the record |
+|---|---|---|
+| ci | `make -j4 ci` | closing line, testbench summary, listed misses, planted faults of the CI set |
+| tb-full | `make -C tb full` | summary, verdicts of the three long tests, and from `latency_full_size` the SAV offset, latency in samples and lines, frames compared on each output, the SDRAM model's summary, pairs per processing clock at each output, SDRAM bytes per frame against 124.4 MB/s demanded and 187 MB/s available, SDRAM_MAX_WAIT and SDRAM_MISSES |
+| coverage | `make -C tb coverage` | RTL line coverage against 90% |
+| netlist-smoke | `make -C sim netlist-smoke` | verdict, SAV offset and latency of both proc phases, which must agree |
+| fourstate | `make -C sim fourstate` | ports judged, SDRAM commands, every unknown output |
+| faults | `make -C tools/faults anchors`, `full JOBS=3`, `equiv` | the verdict of every row of `faults.csv` |
+| seeds | `make -C flow seeds PNR_LIMIT=14400` | per seed the result, each missed clock, hold violations and bound, loop slack and crossings, then the committed seed's verdict |
+| bitstream | `make -C flow bitstream SEED=<committed>` | size of the bitstream of the seed named by `COMMITTED` in `flow/Makefile` |
+
+The stages run in three lanes side by side, each in the order above: the seeds and the
+bitstream on four cores, the netlist smoke test on about one, and the rest one after another
+on four. The record lists them in the order of the table whatever the lanes did.
+`--serial` runs them one after another, and `--only NAME ...` runs some of them, which
+leaves the others as not run and the target failed. A stage is stopped after eight hours. A
+seed gets four hours before nextpnr is cut off, because a full-size seed takes about 90
+minutes and the flow's own limit is one hour.
+
+An equivalent row of the fault table is recorded as proved when `equiv` proves it, and as
+resting on a written argument otherwise. Neither fails the run. An active row without the
+verdict `caught` fails it, and so does a row that the full set could not run, with the
+runner's reason.
+
+## Lines the full-size test must print
+
+`latency_full_size` is the `co_timed` scenario at 2200 x 1125. At the commit of this
+script it prints its timing, the frame history of each output and the SDRAM model's
+summary, but not the rates below, so the release fails on them until the testbench
+prints these lines:
+
+```
+rate: output <c> pairs_per_proc_clock=<x>
+sdram: bytes_per_frame=<n>
+sdram: SDRAM_MAX_WAIT=<n> SDRAM_MISSES=<n>
+```
+
+The first needs a count of the active pairs that each output checker compares and of the
+processing clocks between the first and the last compared frame. The second needs the SDRAM
+model to count unmasked data beats of each frame, and the third only a print of the two
+values that `check_sdram_clean` already reads.
+
+## Checks of the parsing
+
+`make -C tools/release test` runs each parser on a case in `tests/cases/release/` and then on
+a copy with one figure removed or spoiled, which must fail and name that figure.
+
+| Case | Source | Spoiled copies |
+|---|---|---|
+| `fourstate.txt` | `make -C sim fourstate` at 52d3f66 | verdict line removed, port count malformed |
+| `coverage.txt` | the per-file report of `make -C tb coverage` at 908eafb, last file and total | percent sign dropped from the total |
+| `seed4_timing.txt` | `timing_check.py` of run F seed 4 | sign dropped from the loop slack |
+| `latency_full_size.txt`, `tb_full_output.txt` | the hand-run full-size log at 7f38bca, and summary lines in the format of `run_tests.py` | SAV offset malformed |
+| `faults_report.md`, `faults_anchors.txt`, `faults_equiv.txt` | a `run.py` report of a set in which F007's baseline failed, and lines in the formats of `run.py --anchors` and `equiv.py` | anchor count malformed |
+
+The full-size log was run by hand and has no command line, so its case must also fail on
+the raster check, and on the three rate lines above. The fault case must fail too, on
+F007 not judged and on every active row that its report does not hold.
+
+On the machine of this commit, `make -C tools/release test` passed, and
+`release.py --only fourstate` cloned ce83327 and passed its stage in 2 minutes with 32
+control outputs known after reset. `release.py --only bitstream`, with no routed seed in
+its folder, failed on the missing configuration and the missing size line, as it must.
+The whole release has not been run.
+
+## Pin-plan tables
+
+`pin_plan.py` writes `doc/handoff_pins.rst` from `pins/pins.csv` and the Trellis I/O database,
+and `pin_plan.py --check` fails when the committed file differs from what it would write.
+Run it again after any change to the pin table.
