@@ -795,6 +795,10 @@ Resets
    * - A new request to a domain whose reset has just ended
      - outcome 3 until the domain's ready has crossed to the host link (DOMAIN_READY),
        so a new request never reaches the target in its first clock after the reset
+   * - A register write that acts shortly before a reset of its own domain
+     - the reset returns the register to its reset value, so the write is lost. Its
+       answer is outcome 0 or 2, order free, and a read after the release shows the
+       reset value.
    * - A host-link reset while a register request is in flight
      - no answer is sent. The target acts on the request once or not at all, order
        free, and DOMAIN_RESET reads 0 afterwards.
