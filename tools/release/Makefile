@@ -50,6 +50,7 @@ test:
 	  > $(CHECKS)/tb_full.out
 	grep -q "^latency: 1240 samples, 0.56 lines" $(CHECKS)/tb_full.out
 	grep -q "^output 3 frames compared: 8" $(CHECKS)/tb_full.out
+	grep -q "^full set: 3 passed, 0 failed" $(CHECKS)/tb_full.out
 	grep -q "^FAIL latency_full_size.log: no line for the pair rate of output 0" $(CHECKS)/tb_full.out
 	grep -q "^FAIL latency_full_size.log: no line for the SDRAM bytes per frame" $(CHECKS)/tb_full.out
 	grep -q "^FAIL latency_full_size.log: no line for SDRAM_MAX_WAIT and SDRAM_MISSES" $(CHECKS)/tb_full.out

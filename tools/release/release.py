@@ -70,13 +70,27 @@ def as_number(figures, source, name, text):
 # Parsers
 # Each takes the texts of its stage by name and returns its Figures.
 
+def testbench_summary(figures, output, source):
+    """run_tests.py's closing count, which follows its phase-parity line.
+
+    Unit testbenches print counts in the same words, and make -j interleaves them."""
+    found = re.findall(r"^(?:PASS|FAIL) proc_phase_parity .*\n(.*)$", output, re.M)
+    if not found:
+        figures.problem("%s: no line for the testbench summary" % source)
+        return None
+    match = re.fullmatch(r"(\d+) passed, (\d+) failed", found[-1].strip())
+    if not match:
+        figures.problem("%s: malformed the testbench summary: %s" % (source, found[-1].strip()[:160]))
+        return None
+    return match.groups()
+
+
 def parse_ci(texts):
     figures = Figures()
     output = texts["output"]
     if figures.line(output, "make ci", "the closing line", r"^ci: ", r"^ci: all stages passed") is not None:
         figures.add("CI set", "all stages passed")
-    summary = figures.line(output, "make ci", "the testbench summary", r"^\S+ passed, \S+ failed$",
-                           r"^(\d+) passed, (\d+) failed$")
+    summary = testbench_summary(figures, output, "make ci")
     if summary:
         figures.add("top-level testbench", "%s passed, %s failed" % summary)
     for name in re.findall(r"^KNOWN MISS (\S+)", output, re.M):
@@ -91,8 +105,7 @@ def parse_ci(texts):
 def parse_tb_full(texts):
     figures = Figures()
     output = texts["output"]
-    summary = figures.line(output, "make -C tb full", "the summary", r"^\S+ passed, \S+ failed$",
-                           r"^(\d+) passed, (\d+) failed$")
+    summary = testbench_summary(figures, output, "make -C tb full")
     if summary:
         figures.add("full set", "%s passed, %s failed" % summary)
     for name in re.findall(r"^KNOWN MISS (\S+)", output, re.M):
