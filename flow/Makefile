@@ -50,8 +50,8 @@ $(PACKED): $(SYNTH)/$(TOP).json $(LPF) check_utilization.py timing_check.py cloc
 	mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --pack-only --write $(BUILD)/pack/packed.json \
 	  -l $(BUILD)/pack/nextpnr.log -q
-	$(PYTHON) timing_check.py --structure-only --routed $(BUILD)/pack/packed.json --clocks clocks.csv \
-	  --crossings crossings.csv --output $(BUILD)/pack/crossings.txt
+	$(PYTHON) timing_check.py --structure-only --routed $(BUILD)/pack/packed.json --pack-log $(BUILD)/pack/nextpnr.log \
+	  --clocks clocks.csv --crossings crossings.csv --output $(BUILD)/pack/crossings.txt
 	@# Packing alone passes a design that cannot be placed
 	$(PYTHON) check_utilization.py $(BUILD)/pack/nextpnr.log
 	touch $@
@@ -164,10 +164,15 @@ facts: $(LPF)
 	nextpnr-ecp5 $(DEVICE) --json $(FACTS)/pin_demo.json --lpf $(LPF) --sdc facts/false_path.sdc \
 	  --pack-only -l $(FACTS)/false_path.log -q
 	grep -q "does not do anything" $(FACTS)/false_path.log
-	yosys -q -l $(FACTS)/hold_demo.yosys.log -p "read_slang facts/hold_demo.sv --top hold_demo; \
-	  synth_ecp5 -nowidelut -top hold_demo -json $(FACTS)/hold_demo.json"
-	nextpnr-ecp5 $(DEVICE) --json $(FACTS)/hold_demo.json --lpf facts/hold_demo.lpf --seed 1 \
+	@# nextpnr fails hold_demo on hold, but on the late-to-early pair, whose capture
+	@# clock comes first. The early-to-late pair, the one that breaks in silicon, passes.
+	yosys -q -l $(FACTS)/hold_demo.yosys.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_verilog -sv facts/hold_demo.sv; synth_ecp5 -nowidelut -top hold_demo -json $(FACTS)/hold_demo.json"
+	! nextpnr-ecp5 $(DEVICE) --json $(FACTS)/hold_demo.json --lpf facts/hold_demo.lpf --seed 1 \
 	  -l $(FACTS)/hold_demo.log -q
+	grep -q "^Info: 1 Hold/min time violations" $(FACTS)/hold_demo.log
+	grep -q "Hold/min time violation for path 'posedge late_clk' -> 'posedge clk" $(FACTS)/hold_demo.log
+	test "$$(grep -c "Hold/min time violation for path 'posedge clk" $(FACTS)/hold_demo.log)" = 0
 	yosys -q -l $(FACTS)/io_conflict.yosys.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
 	  read_slang -v $(CELLS_BB) facts/io_conflict.sv --top io_conflict; \
 	  synth_ecp5 -nowidelut -top io_conflict -json $(FACTS)/io_conflict.json"
@@ -191,6 +196,24 @@ facts: $(LPF)
 	  --routed $(FACTS)/pin_demo.routed.json --clocks $(FACTS)/wrong_clocks.csv --crossings crossings.csv \
 	  --loop proc_word --output $(FACTS)/wrong_clocks.timing.txt > /dev/null; test $$? = 1
 	grep -q "FAIL clock vin0_clk is constrained to 148.50 MHz" $(FACTS)/wrong_clocks.timing.txt
+	@# Hold lines on planted skews larger than the margins
+	grep -q "^Hold bound: worst +" $(FACTS)/pin_demo.timing.txt
+	$(PYTHON) timing_check.py --report $(FACTS)/pin_demo.report.json --log $(FACTS)/pin_demo.log \
+	  --routed $(FACTS)/pin_demo.routed.json --clocks clocks.csv --crossings crossings.csv \
+	  --loop proc_word --global-skew 0.5 --pll-skew 5 --output $(FACTS)/wide_skew.timing.txt > /dev/null; test $$? = 1
+	grep -q "^  vout_clk  *-0.[0-9]* ns  FAIL" $(FACTS)/wide_skew.timing.txt
+	grep -q "^  proc_clk -> vout_clk  *-0.[0-9]* ns  FAIL" $(FACTS)/wide_skew.timing.txt
+	@# Frequencies of the packed design against a table with a pin clock and a PLL output
+	@# changed. Both runs fail on pin_demo's deliberate crossings as well.
+	sed -e 's/^vin0_clk,148.5/vin0_clk,150/' -e 's/^proc_clk,74.25/proc_clk,75/' clocks.csv > $(FACTS)/packed_clocks.csv
+	for table in clocks.csv $(FACTS)/packed_clocks.csv; do \
+	  $(PYTHON) timing_check.py --structure-only --routed $(FACTS)/pin_demo.routed.json --pack-log $(FACTS)/pin_demo.log \
+	    --clocks $$table --crossings crossings.csv --output $(FACTS)/$$(basename $$table .csv).packed.txt > /dev/null; \
+	  test $$? = 1 || exit 1; \
+	done
+	test "$$(grep -c "MHz  PASS" $(FACTS)/clocks.packed.txt)" = 9
+	grep -q "FAIL clock vin0_clk runs at 148.50 MHz in the packed design" $(FACTS)/packed_clocks.packed.txt
+	grep -q "FAIL clock proc_clk runs at 74.25 MHz in the packed design" $(FACTS)/packed_clocks.packed.txt
 	@# Nine globals, seven of them clocking block RAM: one is left unrouted without a word,
 	@# unless the two flip-flop-only clocks have buffers of their own
 	for e in 0 1; do \

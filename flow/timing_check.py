@@ -20,6 +20,10 @@ SETUP_CELL = {
     "MULT18X18D": "MULT18X18D", "IOLOGIC": "IOLOGIC", "SIOLOGIC": "IOLOGIC",
 }
 
+# Clock skew, the assumed figures of the specification's clock skew table
+GLOBAL_SKEW = 0.30
+PLL_SKEW = 0.20
+
 # Clock net name to the clock table's name, filled by label_clocks
 LABELS = {}
 
@@ -36,19 +40,43 @@ def parameter(cell, name):
 
 
 def load_speed_limits(path):
-    """Largest hold time overall and largest setup time per timing database cell."""
+    """Largest hold time overall, largest setup time per timing database cell, and
+    largest hold time per database cell and pin over all of the cell's modes."""
     with open(path) as handle:
         cells = json.load(handle)
-    hold, setup = [], collections.defaultdict(float)
+    hold, setup = {}, collections.defaultdict(float)
     for key, entries in cells.items():
+        prefix = key.split(":")[0]
         for entry in entries:
-            if entry.get("type") == "SetupHold":
-                hold.append(max(entry["hold"]))
-                prefix = key.split(":")[0]
+            if entry.get("type") == "SetupHold" and isinstance(entry.get("pin"), str):
+                pin = (prefix, entry["pin"])
+                hold[pin] = max(hold.get(pin, 0.0), max(entry["hold"]) / 1000.0)
                 setup[prefix] = max(setup[prefix], max(entry["setup"]) / 1000.0)
     if not hold:
         sys.exit(f"timing_check: no clocked cells found in {path}")
-    return max(hold) / 1000.0, dict(setup)
+    return max(hold.values()), dict(setup), hold
+
+
+# Timing database cell of each packed cell type, for its hold time. A distributed
+# RAM's write port is an SDPRAME pin, its flip-flops SLOGICB pins.
+HOLD_CELL = {
+    "TRELLIS_FF": "SLOGICB", "TRELLIS_COMB": "SDPRAME", "DP16KD": "DP16KD",
+    "MULT18X18D": "MULT18X18D", "IOLOGIC": "IOLOGIC", "SIOLOGIC": "IOLOGIC",
+}
+
+
+def hold_time(hold_by_pin, kind, port):
+    """Hold time of one capturing pin, or None if the database has no entry for it.
+
+    A packed flip-flop's DI and M are DI0/DI1 and M0/M1 of the slice, so a port
+    matches a database pin of the same name with or without a trailing index.
+    """
+    prefix = HOLD_CELL.get(kind)
+    if prefix is None:
+        return None
+    found = [value for (cell, pin), value in hold_by_pin.items()
+             if cell == prefix and (pin == port or re.fullmatch(re.escape(port) + r"\d+", pin))]
+    return max(found) if found else None
 
 
 HELD = " held"
@@ -131,6 +159,9 @@ class Netlist:
                 memo[bit] = frozenset([LOCK]) if port == "LOCK" else frozenset()
             elif kind == "DCCA":
                 memo[bit] = frozenset()
+            elif kind in ("IOLOGIC", "SIOLOGIC") and port == "INDD":
+                # The pad through the input delay line, not a register output
+                memo[bit] = frozenset([PAD])
             elif self.clock_of(cell, port) is not None:
                 # A register of a held bus launches a crossing that its handshake protects
                 memo[bit] = frozenset([self.clock_of(cell, port) + (HELD if cell in self.held else "")])
@@ -181,6 +212,60 @@ def pll_outputs(netlist):
                 phase = parameter(cell, f"{port}_CPHASE") + parameter(cell, f"{port}_FPHASE") / 8.0
                 outputs[clock_name(net)] = (name, phase, parameter(cell, f"{port}_DIV"))
     return outputs
+
+
+def packed_frequencies(netlist, clocks_path, log):
+    """Frequency of each clock of the table as the packed design has it.
+
+    A pin clock has the FREQUENCY that nextpnr read from the LPF, and a PLL output the
+    frequency of the PLL's input pin through its dividers. Returns the clock's
+    frequency or an error text for each row.
+    """
+    pins = {name: float(mhz) for name, mhz in
+            re.findall(r"^Info: constraining clock net '([^']+)' to ([\d.]+) MHz", log, re.MULTILINE)}
+    feedback = {"CLKOP": "CLKOP", "INT_OP": "CLKOP", "CLKOS": "CLKOS", "INT_OS": "CLKOS",
+                "CLKOS2": "CLKOS2", "INT_OS2": "CLKOS2", "CLKOS3": "CLKOS3", "INT_OS3": "CLKOS3"}
+
+    def source_of(bit):
+        """Cell and port behind a clock net, through any global buffer."""
+        cell, port = netlist.driver.get(bit, (None, None))
+        while cell and netlist.cells[cell]["type"] == "DCCA":
+            cell, port = netlist.driver.get(netlist.bit(cell, "CLKI"), (None, None))
+        return cell, port
+
+    def pll_output(name, port):
+        cell = netlist.cells[name]
+        path = cell["parameters"].get("FEEDBK_PATH", "CLKOP").strip()
+        if path not in feedback:
+            return f"PLL {name} has feedback path {path}, which the check does not model"
+        if not path.startswith("INT_") and source_of(netlist.bit(name, "CLKFB")) != (name, feedback[path]):
+            return f"PLL {name} takes its feedback from another net than its {feedback[path]}"
+        driver, _ = source_of(netlist.bit(name, "CLKI"))
+        if driver is None or netlist.cells[driver]["type"] != "TRELLIS_IO":
+            return f"PLL {name} has no pin on CLKI"
+        pin = driver.replace("$tr_io", "")
+        if pin not in pins:
+            return f"PLL {name} input pin {pin} has no frequency in the pack log"
+        vco = pins[pin] / parameter(cell, "CLKI_DIV") * parameter(cell, "CLKFB_DIV") \
+            * parameter(cell, f"{feedback[path]}_DIV")
+        return vco / parameter(cell, f"{port}_DIV")
+
+    found = {}
+    with open(clocks_path, newline="") as handle:
+        for row in csv.DictReader(handle):
+            kind, what = row["source"].split()
+            if kind == "pin":
+                found[row["clock"]] = pins.get(what, f"pin {what} has no frequency in the pack log")
+                continue
+            plls = [name for name, cell in netlist.cells.items()
+                    if cell["type"] == "EHXPLLL" and kind in cell.get("attributes", {}).get("src", "")]
+            if len(plls) != 1:
+                found[row["clock"]] = f"{len(plls)} PLLs built from {kind}"
+            elif netlist.bit(plls[0], what) is None:
+                found[row["clock"]] = f"PLL {plls[0]} has nothing on {what}"
+            else:
+                found[row["clock"]] = pll_output(plls[0], what)
+    return found
 
 
 def relation(launch, capture):
@@ -238,7 +323,7 @@ def loop_only(args):
         netlist = Netlist(json.load(handle))
     if "detailed_net_timings" not in report:
         sys.exit("timing_check: report has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
-    _, setup_by_cell = load_speed_limits(args.speed)
+    _, setup_by_cell, _ = load_speed_limits(args.speed)
     periods = {clock_name(net): 1000.0 / figures["constraint"] for net, figures in report["fmax"].items()}
     if args.loop_clock not in periods:
         sys.exit(f"timing_check: no clock {args.loop_clock} in the report")
@@ -284,7 +369,12 @@ def main():
                         help="name pattern of the loop's adder cells, whose nets into the RAM address are the loop")
     parser.add_argument("--loop-clock", default="proc_clk")
     parser.add_argument("--speed", default=SPEED_DATABASE)
+    parser.add_argument("--global-skew", type=float, default=GLOBAL_SKEW,
+                        help="skew between two registers of one primary clock, ns")
+    parser.add_argument("--pll-skew", type=float, default=PLL_SKEW,
+                        help="skew between two outputs of one PLL at its outputs, ns")
     parser.add_argument("--output", help="summary file to write")
+    parser.add_argument("--pack-log", help="nextpnr log of the packing, for the clock frequencies")
     parser.add_argument("--structure-only", action="store_true",
                         help="check only the crossings and output registers of a packed netlist, before placement")
     parser.add_argument("--loop-only", action="store_true",
@@ -294,7 +384,9 @@ def main():
     if args.loop_only:
         sys.exit(loop_only(args))
 
-    needed = (args.routed, args.clocks, args.crossings, args.speed)
+    needed = (args.routed, args.clocks, args.crossings, args.speed) + ((args.pack_log,) if args.pack_log else ())
+    if args.structure_only and not args.pack_log:
+        sys.exit("timing_check: --pack-log is needed with --structure-only")
     if not args.structure_only:
         needed += (args.report, args.log)
     for path in needed:
@@ -314,7 +406,7 @@ def main():
         if "detailed_net_timings" not in report:
             sys.exit("timing_check: report has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
 
-    hold_limit, setup_by_cell = load_speed_limits(args.speed)
+    hold_limit, setup_by_cell, hold_by_pin = load_speed_limits(args.speed)
     clocks = label_clocks(netlist, args.clocks)
 
     def setup_of(cell):
@@ -332,7 +424,8 @@ def main():
         lines.append(f"FAIL {message}")
 
     # Clock frequencies
-    lines.append("Clocks:" if not args.structure_only else "Crossings of the packed netlist, before placement:")
+    if not args.structure_only:
+        lines.append("Clocks:")
     periods, seen = {}, set()
     for net, figures in sorted(report["fmax"].items()):
         name = clock_name(net)
@@ -353,6 +446,19 @@ def main():
             periods.setdefault(name, 1000.0 / clocks[name])
             if not args.structure_only:
                 lines.append(f"  {name:18s} no paths of its own")
+
+    # Clock frequencies that the packed design has
+    if args.pack_log:
+        with open(args.pack_log) as handle:
+            found = packed_frequencies(netlist, args.clocks, handle.read())
+        lines.append("Clock frequencies of the packed design:")
+        for name, value in sorted(found.items()):
+            if isinstance(value, str):
+                fail(f"clock {name}: {value}")
+            elif abs(value - clocks[name]) > 0.01:
+                fail(f"clock {name} runs at {value:.2f} MHz in the packed design, the table says {clocks[name]}")
+            else:
+                lines.append(f"  {name:18s} {value:8.2f} MHz  PASS")
 
     # nextpnr's own errors and hold report
     for match in re.finditer(r"^ERROR: (.*)$", log, re.MULTILINE):
@@ -414,7 +520,8 @@ def main():
                     crossing_pairs[(launch, capture)].add("held")
                     continue
                 if launch in (PAD, LOCK):
-                    allowed = name in reset_chains or name in synchronizers or port == "PADDI"
+                    allowed = name in reset_chains or name in synchronizers or port == "PADDI" \
+                        or (cell["type"] in ("IOLOGIC", "SIOLOGIC") and port == "DI")
                     kind = "unclocked input"
                 elif related(launch, capture):
                     crossing_pairs[(launch, capture)].add("related")
@@ -455,8 +562,8 @@ def main():
         total = sum(segment["delay"] for segment in path["path"])
         end = path["path"][-1]["to"]
         worst[key] = (total, f"{end['cell']}.{end['port']}")
-    if not args.structure_only:
-        lines.append("Crossings (worst routed path against its bound):")
+    lines.append("Crossings (worst routed path against its bound):" if not args.structure_only
+                 else "Crossings of the packed netlist, before placement:")
     for (source, sink), pair_kinds in sorted(crossing_pairs.items()):
         if args.structure_only:
             lines.append(f"  {source:16s} -> {sink:16s} {'/'.join(sorted(pair_kinds))}")
@@ -481,31 +588,81 @@ def main():
         else:
             fail(f"{key[0]} {key[1]} -> {key[2]}: {count} pins, for example {unlisted_example[key]}")
 
-    # Hold bound and recursion loop, from the routed arrivals
-    worst_hold = None
+    # Hold of every register input whose data come from its own clock or a related one.
+    # nextpnr's arrival at an endpoint counts from the launching clock edge at the
+    # launching register and already holds its clock-to-output. A global clock reaches
+    # every register with no delay in nextpnr's model, so the skew of the clock network
+    # and the capturing pin's hold time are left to subtract here.
+    least = {}
     for net in report["detailed_net_timings"]:
-        driver = netlist.cells.get(net["driver"], {}).get("type", "")
         for endpoint in net["endpoints"]:
             if not endpoint["event"] or endpoint["event"] == ASYNC:
                 continue
-            cell = endpoint["cell"]
-            if driver not in ("TRELLIS_IO", "EHXPLLL") and endpoint["port"] != "PADDI" \
-                    and cell not in synchronizers and cell not in reset_chains:
-                slack = endpoint["delay"][0] - hold_limit
-                if worst_hold is None or slack < worst_hold[0]:
-                    worst_hold = (slack, f"{cell}.{endpoint['port']}", clock_name(endpoint["event"]))
+            key = (endpoint["cell"], endpoint["port"], clock_name(endpoint["event"]))
+            least[key] = min(least.get(key, float("inf")), endpoint["delay"][0])
+
+    margins, defaulted, pad_arrivals = {}, 0, []
+    for (cell, port, capture), arrival in least.items():
+        bit = netlist.bit(cell, port) if cell in netlist.cells else None
+        if bit is None:
+            continue
+        kind = netlist.cells[cell]["type"]
+        launches = {launch[:-len(HELD)] if launch.endswith(HELD) else launch
+                    for launch in netlist.launches(bit, memo)}
+        if PAD in launches and kind in ("IOLOGIC", "SIOLOGIC"):
+            pad_arrivals.append(arrival)
+        hold = hold_time(hold_by_pin, kind, port)
+        if hold is None:
+            hold, defaulted = hold_limit, defaulted + 1
+        for launch in launches:
+            if launch == capture:
+                skew, edge = args.global_skew, 0.0
+            elif related(launch, capture):
+                skew, edge = args.global_skew + args.pll_skew, related(launch, capture)[1]
+            else:
+                continue
+            margin = arrival - edge - skew - hold
+            if (launch, capture) not in margins or margin < margins[(launch, capture)][0]:
+                margins[(launch, capture)] = (margin, f"{cell}.{port}", arrival, edge, skew, hold)
     loop_worst = loop_slack(report, periods, setup_of, args)
 
-    if args.structure_only:
-        pass
-    elif worst_hold is None:
-        fail("no register endpoint found for the hold bound")
-    else:
-        slack, where, clock = worst_hold
-        lines.append(f"Hold bound: worst {slack:+.3f} ns at {where} ({clock}), "
-                     f"least arrival less the largest hold time {hold_limit:.3f} ns")
-        if slack < 0:
-            failures.append(f"hold bound {slack:.3f} ns at {where}")
+    def hold_line(label, entry):
+        margin, where, arrival, edge, skew, hold = entry
+        state = "PASS" if margin >= 0 else "FAIL"
+        edge_text = f" + {-edge:.3f}" if edge else ""
+        return (f"  {label:34s} {margin:+.3f} ns  {state}  {where} "
+                f"({arrival:.3f}{edge_text} - {skew:.3f} - {hold:.3f})")
+
+    if not args.structure_only:
+        lines.append("Hold (least arrival, less the hold edge, clock skew and the pin's hold time):")
+        for name in sorted(clocks):
+            if (name, name) in margins:
+                lines.append(hold_line(name, margins[(name, name)]))
+            else:
+                lines.append(f"  {name:34s} no register paths of its own")
+        for launch, capture in sorted(key for key in margins if key[0] != key[1]):
+            lines.append(hold_line(f"{launch} -> {capture}", margins[(launch, capture)]))
+        for (source, sink), pair_kinds in sorted(crossing_pairs.items()):
+            if "related" in pair_kinds and (source, sink) not in margins:
+                fail(f"related crossing {source} -> {sink} has no endpoint in the report for its hold line")
+        if defaulted:
+            lines.append(f"  {defaulted} pins have no hold time in the database and took the largest, "
+                         f"{hold_limit:.3f} ns")
+        if pad_arrivals:
+            lines.append(f"  {len(pad_arrivals)} I/O cell inputs from their pads, least arrival "
+                         f"{min(pad_arrivals):.3f} ns, judged in the I/O budgets instead")
+        for (launch, capture), entry in sorted(margins.items()):
+            if entry[0] < 0:
+                label = launch if launch == capture else f"{launch} -> {capture}"
+                failures.append(f"hold of {label} {entry[0]:.3f} ns at {entry[1]}")
+        if not margins:
+            fail("no register endpoint found for the hold check")
+        else:
+            worst = min(((entry, key) for key, entry in margins.items()), key=lambda item: item[0][0])
+            (margin, where, *_), (launch, capture) = worst
+            label = launch if launch == capture else f"{launch} -> {capture}"
+            lines.append(f"Hold bound: worst {margin:+.3f} ns at {where} ({label}), "
+                         f"global skew {args.global_skew:.3f} ns, PLL output skew {args.pll_skew:.3f} ns")
 
     line = loop_line(loop_worst, periods.get(args.loop_clock, 0.0), args)
     if args.structure_only:
