@@ -1,7 +1,10 @@
 #!/bin/sh
-# Runs sdram_ctrl against its own version at an earlier commit: equiv.sh <commit>
+# Runs sdram_ctrl against its own version at an earlier commit: equiv.sh <commit> [edge]
+# Give "edge" when that commit predates the request edge register.
 set -e
-before=${1:?usage: equiv.sh <commit>}
+before=${1:?usage: equiv.sh <commit> [edge]}
+edge=0
+[ "${2:-}" = edge ] && edge=1
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD:-$root/build/sdram}/equiv
 rm -rf "$out/before"
@@ -24,7 +27,7 @@ earlier=$(for file in sdram_pkg io_output_reg io_bidir_reg io_clock_out sdram_ti
 
 # One build per refresh interval, each run with its own traffic
 build() {
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_equiv "-GREFRESH=$2" "-GDEADLINE=$3" \
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_equiv "-GREFRESH=$2" "-GDEADLINE=$3" "-GBEFORE_EDGE=$edge" \
     -Mdir "$out/$1" -o tb_equiv $current $earlier rtl/sdram/timing/tb_equiv.sv > "$out/$1.build.log" 2>&1 \
     || { tail -20 "$out/$1.build.log"; exit 1; }
 }
@@ -34,6 +37,7 @@ run() {
   shift
   "$out/$name/tb_equiv" "$@" > "$out/$name.$1.log" 2>&1 || status=1
   grep "^tb_equiv: seed" "$out/$name.$1.log" || { echo "tb_equiv: $name $* did not finish"; status=1; }
+  grep "MAX_WAIT reads" "$out/$name.$1.log" || true
 }
 
 build busy 60 300

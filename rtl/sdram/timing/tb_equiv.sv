@@ -6,6 +6,12 @@ module tb_equiv;
   parameter int REFRESH  = 60;
   parameter int DEADLINE = 300;
 
+  // Set when the earlier version predates the request edge register. It then gets the
+  // requests through a register of our own, with the third clock after its done masked
+  // as ours does, and a deadline one clock shorter. Its SDRAM_MAX_WAIT followed waits
+  // still under way, so it may read higher than ours.
+  parameter bit BEFORE_EDGE = 1'b0;
+
   // Traffic, from plusargs
   int seed = 1, words_max = 40, load = 3;
   longint cycles = 400000;
@@ -62,8 +68,34 @@ module tb_equiv;
   assign earlier.dq = dq_before;
   assign current.dq  = dq_after;
 
-  sdram_ctrl_before #(.INIT_CLOCKS(30), .REFRESH_INTERVAL(REFRESH), .DEADLINE(DEADLINE), .ERROR_HOLD(500)) reference (
-    .clk, .clk_shift, .rst, .port_req, .port_row, .port_words, .xfer_rdata,
+  // Requests for the earlier version
+  logic [PORTS-1:0]       early_req, late_req, done_previous, done_earlier;
+  logic [PORTS-1:0][9:0]  early_row, late_row;
+  logic [PORTS-1:0][8:0]  early_words, late_words;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      late_req      <= '0;
+      done_previous <= '0;
+      done_earlier  <= '0;
+    end else begin
+      late_req      <= port_req;
+      done_previous <= earlier.port_done;
+      done_earlier  <= done_previous;
+    end
+
+  always_ff @(posedge clk) begin
+    late_row   <= port_row;
+    late_words <= port_words;
+  end
+
+  assign early_req   = BEFORE_EDGE ? late_req & ~done_earlier : port_req;
+  assign early_row   = BEFORE_EDGE ? late_row : port_row;
+  assign early_words = BEFORE_EDGE ? late_words : port_words;
+
+  sdram_ctrl_before #(.INIT_CLOCKS(30), .REFRESH_INTERVAL(REFRESH), .DEADLINE(BEFORE_EDGE ? DEADLINE - 1 : DEADLINE),
+                      .ERROR_HOLD(500)) reference (
+    .clk, .clk_shift, .rst, .port_req (early_req), .port_row (early_row), .port_words (early_words), .xfer_rdata,
     .rq_valid, .rq_write, .rq_addr, .rq_wdata,
     .port_done (earlier.port_done), .xfer_col (earlier.xfer_col), .xfer_rd (earlier.xfer_rd),
     .xfer_wr (earlier.xfer_wr), .xfer_wdata (earlier.xfer_wdata), .port_error (earlier.port_error),
@@ -86,13 +118,26 @@ module tb_equiv;
 
   // Comparison
   longint cycle = 0, differences = 0, dones = 0, resets = 0, refreshes = 0;
+  longint wait_reads = 0, wait_lower = 0;
+  logic   wait_read = 1'b0;
+  logic [16:0] read_address = '0;
+  outputs_t compared;
 
   always @(posedge clk) begin
     cycle++;
-    if (earlier !== current) begin
-      differences++;
-      if (differences <= 5) $display("tb_equiv: cycle %0d\n  earlier %p\n  current  %p", cycle, earlier, current);
+    compared = current;
+    if (BEFORE_EDGE && wait_read && current.rs_valid === 1'b1 && current.rs_status === RB_OK) begin
+      wait_reads++;
+      if (current.rs_rdata < earlier.rs_rdata) wait_lower++;
+      if (current.rs_rdata <= earlier.rs_rdata) compared.rs_rdata = earlier.rs_rdata;
     end
+    if (earlier !== compared) begin
+      differences++;
+      if (differences <= 5) $display("tb_equiv: cycle %0d, read of 0x%05x\n  earlier %h\n  current %h", cycle,
+                                     read_address, earlier, current);
+    end
+    wait_read    = rq_valid && !rq_write && rq_addr == RA_SDRAM_BASE + 17'd1;
+    read_address = rq_addr;
     if (!rst && {current.sdram_cs_n, current.sdram_ras_n, current.sdram_cas_n, current.sdram_we_n} == CMD_REFRESH)
       refreshes++;
   end
@@ -159,6 +204,8 @@ module tb_equiv;
     if (cycle >= cycles) begin
       $display("tb_equiv: seed %0d, refresh every %0d: %0d clocks, %0d dones, %0d refreshes, %0d resets, %0d differing clocks",
                seed, REFRESH, cycle, dones, refreshes, resets, differences);
+      if (BEFORE_EDGE)
+        $display("tb_equiv: %0d SDRAM_MAX_WAIT reads, %0d of them below the earlier version", wait_reads, wait_lower);
       if (differences != 0) $fatal(1, "tb_equiv: FAIL");
       $display("tb_equiv: PASS");
       $finish;
