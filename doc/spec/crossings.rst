@@ -165,7 +165,7 @@ reference clock and is budgeted with the vout I/O.
 
 No multicycle path is used inside any clock. The proc to vout path is timed at one
 vout period, the tighter of the two edges it could be captured on, so it needs no
-exception. nextpnr prints no hold figure for ECP5, so the flow bounds hold itself from
-the least routed arrival at every same-clock and related-clock endpoint and the
-largest hold time of the speed grade. Clock skew on the global network and between
-two outputs of one PLL is not in that bound, and stays unchecked.
+exception. Its hold is judged at the coinciding edge. nextpnr's own hold check sees no
+skew on a global clock, so the flow judges hold on every same-clock and related-clock
+input itself, with the clock skew figures and the margins given in the I/O timing
+section.

@@ -352,3 +352,91 @@ The bus is shared, so the transmit controller turns it around with an idle clock
 between the bridge driving and the FPGA driving, and OE_N is asserted only while the
 FPGA's drivers are off. The output enable registers reset to not driving, so a host
 reset releases the bus at once.
+
+Clock skew and hold inside the device
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr gives every connection of a global clock zero delay, so no routed figure
+contains clock skew, and its own hold check can't fail on our clocks. The flow's timing
+checker closes hold instead. For every register, block RAM, multiplier and I/O cell input
+whose data come from its own clock, or from another output of the same PLL, the margin is
+
+  least routed arrival - hold edge - clock skew - hold time of the capturing pin
+
+nextpnr's arrival counts from the launching edge at the launching register and already
+contains its clock-to-output, so nothing is added for it. The hold edge is the last
+capture edge at or before the launch edge. It is 0 for vout and proc in both directions,
+because every proc edge coincides with a vout edge, and -3.741 ns from sdram_clk to the
+shifted clock. The hold time is the speed 8 database's figure for that pin, the largest
+over the cell's modes (0.232 ns at a slice flip-flop, 0.086 ns at a block RAM port B
+address, 0.323 ns at a port B write enable). Inputs fed only from other clocks are
+crossings, and I/O cell inputs fed from their pads are covered by the budgets above,
+whose data sheet figures already contain the clock network.
+
+.. list-table:: Clock skew used by the timing checker
+   :header-rows: 1
+
+   * - Between
+     - Skew, either sign
+     - Source
+   * - Two registers of one primary clock (vin, vout, proc, sdram, host)
+     - 0.30 ns
+     - assumed, stands for the primary clock skew of the data sheet's External
+       Switching Characteristics
+   * - CLKOP and CLKOS of one PLL, same coarse phase, at the PLL
+     - 0.20 ns
+     - assumed, stands for the output-to-output skew of the PLL timing in the ECP5
+       and ECP5-5G sysCLOCK PLL/DLL Design and Usage Guide
+   * - A register of vout and one of proc, or of sdram_clk and the shifted clock
+     - 0.50 ns
+     - the two above added, since each output has its own primary clock tree
+
+Neither document is in our reference set, and a search of public pages and code did not
+turn up either table, so both figures are our placeholders and must be replaced from
+the documents. They are the defaults of `--global-skew` and `--pll-skew` in the checker.
+
+On the routed run F seeds (3c93636), rechecked with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Worst endpoint
+   * - proc_clk
+     - +0.027 ns
+     - +0.027 ns
+     - +0.027 ns
+     - block RAM port B address (0.413 ns arrival)
+   * - vin0 to vin3, vout, sdram, host
+     - +0.107 ns
+     - +0.107 ns
+     - +0.107 ns
+     - flip-flop M input (0.639 ns arrival)
+   * - vout_clk to proc_clk
+     - +0.207 ns
+     - +0.207 ns
+     - +0.349 ns
+     - processing raster origin flip-flop
+   * - proc_clk to vout_clk
+     - -0.023 ns
+     - -0.034 ns
+     - -0.034 ns
+     - `second_word` of `video_output`, D from `pair_words`
+   * - sdram_clk to the shifted clock
+     - +1.242 ns
+     - +1.338 ns
+     - +1.280 ns
+     - command and address output registers
+
+The proc to vout pair fails by up to 34 ps and tolerates 0.466 ns of skew. Its failing
+endpoints, two or three a seed, are all `second_word` flip-flops, whose D input comes
+straight from a `pair_words` flip-flop (0.698 ns arrival). They load only while `proc_phase` is low
+(their CE pin is `proc_phase` inverted), which is the vout edge halfway through a proc
+period. On the coinciding edge, where the checker puts the hold edge, they don't load, so
+in operation their D input has a whole vout period of hold. The checker does not know
+that. Crediting those pins with that period needs an assertion that `proc_phase` is high
+at every vout edge that coincides with a proc edge, and until then the pair fails. The
+other related and same-clock classes pass with at least 27 ps.

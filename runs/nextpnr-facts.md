@@ -11,7 +11,7 @@ from the last change to `io_input_reg`.
 | Design | What it holds |
 |---|---|
 | pin_demo | every pin of the table, all I/O and clock wrappers, the three PLLs, a related proc to vout path, unsynchronized vin to proc and sdram to host paths, and `cdc_sync` crossings |
-| hold_demo | a register whose clock comes through a LUT, fed by a register on the original clock |
+| hold_demo | a clock delayed by ten LUTs, with a register pair launched from each side of the delay |
 | io_conflict | one bidirectional pin whose input register has another clock than its output register |
 | input_delay | two inputs captured through `io_input_reg` with INPUT_DELAY set to 40 |
 
@@ -85,12 +85,12 @@ Info: Max delay posedge $glbnet$proc_clk               -> posedge $glbnet$vout_c
 
 Unrelated pairs (two PLLs, or a pin clock and a PLL) are listed the same way, and so are
 paths from unclocked inputs (`<async>`). The only cross-clock paths that nextpnr did judge
-were those into a clock made from another one through logic. hold_demo's gated clock got
-no derived constraint at all and fell back to the 12 MHz default:
+were those between a clock and one made from it through logic. hold_demo's delayed clock
+got no derived constraint at all and fell back to the 12 MHz default:
 
 ```
-Info: Max frequency for clock 'late_clk': 1303.78 MHz (PASS at 12.00 MHz)
-Info: Max frequency for posedge clk$TRELLIS_IO_IN -> posedge late_clk         : 276.78 MHz (PASS at 12.00 MHz)
+Info: Max frequency for clock          'late_clk': 1406.47 MHz (PASS at 12.00 MHz)
+Info: Max frequency for posedge clk$TRELLIS_IO_IN -> posedge late_clk         : 232.77 MHz (PASS at 12.00 MHz)
 ```
 
 So a clock made in logic passes unnoticed unless something compares the clock list with
@@ -100,17 +100,60 @@ with the edge relation worked out from the PLL's dividers and phases.
 
 ## Hold
 
-No run printed a hold line. The log format has one (`N Hold/min time violations`, printed
-only when N is above zero), but hold_demo, whose capture clock arrives later than its launch
-clock by a LUT and its routing, reported none. We therefore do not rely on nextpnr for hold.
-The speed 8 timing database gives a least clock-to-output of 0.328 ns (a slice flip-flop)
-and a largest hold time of 0.323 ns (DP16KD write enable). With the clock network taken as
-skew-free, as nextpnr models it, no register-to-register path in one domain can break hold.
-`timing_check.py` still computes a bound on every run. It takes the least routed arrival at
-every register input other than a synchronizer and subtracts the largest hold time. The
-bound was +0.501 ns in pin_demo and +0.090 ns on the first device run, at a block RAM
-address input. Real skew on the global network and between two outputs of one
-PLL is not in this model and stays unchecked.
+nextpnr 0.11.1 does analyse hold on ECP5, and a violation fails the run. It sees clock
+delay only on a clock made in logic, though, and it applies that delay with the wrong sign.
+hold_demo delays `clk` through ten LUTs into `late_clk`. Neither net is promoted to a
+global, so both clocks are routed in the fabric. One pair launches on `clk` and captures on
+`late_clk`, whose edge comes 3.38 ns late by nextpnr's own figures (1.80 ns of LUTs and
+1.58 ns of clock routing), so its hold is broken in silicon. The
+other pair launches on `late_clk` and captures on `clk`, whose edge comes first, so its hold
+is safe. nextpnr reports exactly the opposite:
+
+```
+Info: Clock to clock delay posedge clk$TRELLIS_IO_IN -> posedge late_clk         : 1.80 ns
+Info: 1 Hold/min time violations (showing 10 worst paths):
+ERROR: Hold/min time violation for path 'posedge late_clk' -> 'posedge clk$TRELLIS_IO_IN':
+Info: clk-to-clk -1.80 -1.80 Net  (2,12) -> (2,11)
+Info:   clk-skew -1.58 -3.38 Net  (2,12) -> (2,11)
+Info:   clk-to-q  0.33 -3.05 Source late_launch_TRELLIS_FF_Q.Q
+Info:    routing  0.55 -2.51 Net late_launch (2,12) -> (2,11)
+Info:       hold -0.23 -2.74 Source late_capture_TRELLIS_FF_Q.M
+ERROR: Max frequency for posedge late_clk          -> posedge clk$TRELLIS_IO_IN: -555.56 MHz (FAIL at 12.00 MHz)
+Info: Max delay posedge clk$TRELLIS_IO_IN -> posedge late_clk         : 4.30 ns
+```
+
+The early-to-late pair gets the same 1.80 ns and its clock routing added to its path
+(4.30 ns for a 0.95 ns path), so it passes hold with room and looks slow for setup, and
+the late-to-early pair gets them subtracted. The clock-to-clock figure holds only the LUTs'
+own delay. `make -C flow facts` fails if nextpnr stops reporting this violation or starts
+reporting the other one, so a fixed nextpnr will show up there.
+
+On a global network nextpnr gives every clock connection 0 ps (the SDF lines below) and
+finds no clock-to-clock delay between two PLL outputs, since they have no common driver
+through logic. Its hold check on the device therefore compares the routed arrival with
+the pin's hold time alone, and that can't fail, because the least clock-to-output of the
+speed 8 database (0.328 ns, a slice flip-flop) is above its largest hold time (0.323 ns,
+DP16KD write enable). None of the device runs printed a hold line. We do not rely on
+nextpnr for hold.
+
+`timing_check.py` judges hold on every routed run instead. The arrival of an endpoint in
+nextpnr's report JSON counts from the launching clock edge at the launching register and
+contains its clock-to-output, the routing and the logic. For a global clock it contains no
+clock delay. The checker takes the least arrival at every register, block RAM, multiplier
+and I/O cell input, and for each launching clock that is the capture clock itself or a
+related output of the same PLL it subtracts the hold edge, the clock skew of that class
+and the hold time of the capturing pin from the database. Inputs launched only from other
+clocks are crossings and are bounded separately, and inputs from the pads are judged in
+the I/O budgets. It prints one line per clock and one per direction of each related pair,
+and fails on any negative margin. With the specification's assumed skews, pin_demo gives
++0.107 ns (a vout reset synchronizer stage), and the run F seeds fail on the proc to vout
+pair, as described in the specification's I/O timing section. The facts target also
+plants skews larger than the margins and expects the hold lines to fail:
+
+```
+  vout_clk                           -0.093 ns  FAIL  vout_reset.reset_chain_TRELLIS_FF_Q.M (0.639 - 0.500 - 0.232)
+  proc_clk -> vout_clk               -0.691 ns  FAIL  vout[0].word_TRELLIS_FF_Q_15.M (5.041 - 5.500 - 0.232)
+```
 
 ## Bounding crossings
 
@@ -176,6 +219,7 @@ Nothing in the flow relies on it, nor on `--timing-allow-fail` or
 
 ## Not checked
 
-We did not look for a way to make nextpnr print a hold violation on ECP5, so whether it
-analyses hold at all is still open. Clock skew, PLL output jitter and the skew between two
-outputs of one PLL are not in any figure here.
+The skew figures that the checker subtracts are assumed, not measured or read from the
+data sheet. PLL output jitter is in no figure here. We did not check whether nextpnr
+models any clock delay on a global network that is fed from the fabric instead of a
+dedicated clock pin or PLL.
