@@ -99,11 +99,22 @@ Schedule and refresh
 ~~~~~~~~~~~~~~~~~~~~
 
 Each channel writes one quarter row and reads one quarter row every four lines,
-59.26 us. In the worst case all eight requests are raised in the same clock. A
-transfer takes its 480 data clocks plus at most 10 clocks for the command gap, CAS
-latency, write recovery and bus turnaround, because the activate and precharge of
-the other banks overlap the running burst. Eight transfers therefore take at most
-8 x 490 = 3920 clocks, 29.3 us.
+59.26 us. In the worst case all eight requests are raised in the same clock. The
+controller registers port_req, port_row and port_words at its edge before any of its
+logic uses them, so it sees a request one clock after the port raises it, and the
+arbiter's registered choice adds two more clocks before a grant. A transfer takes
+its 480 data clocks plus at most 10 clocks for the command gap, CAS latency, write
+recovery and bus turnaround, because the activate and precharge of the other banks
+overlap the running burst. Eight transfers therefore take at most 8 x 490 = 3920
+clocks once the controller sees them, and 3921 clocks (29.3 us) from the requests.
+
+The edge register costs a clock only when the bus is idle. Under load the next
+request is chosen from registered requests while the running burst still has eight
+beats left, so bursts follow each other as closely as before. A frame carries
+8 x 270 = 2160 transfers. At 490 clocks each they take 1,058,400 of the 2,227,500
+clocks in a frame (47.5%), and 2133 refreshes of about 15 clocks take another 1.4%.
+Even if every transfer found the bus idle, the edge register would add only 2160
+clocks (0.1%).
 
 A refresh is due every 1044 clocks and adds one to the refresh debt. While the debt
 is not zero no request is granted, and the refresh is issued as soon as the banks are
@@ -115,10 +126,24 @@ and SDRAM_STATUS shows it. A refresh costs about 15 clocks (tRFC and the lost ac
 overlap), and eight of them fall into a 59.26 us window, so refresh takes about 0.9 us
 of it.
 
+The eight-beat boundary is counted in beats of the running burst, so the edge
+register leaves it where it was. A debt counted with eight or more beats left puts
+the refresh ahead of the next burst, and a debt counted later lets the burst chosen
+at eight beats go first. The controller's unit testbench sweeps the request time
+against the refresh interval until the debt lands on both sides of the boundary.
+Because the requests reach the arbiter a clock later, each burst of the sweep starts
+a clock later against the refresh counter. The sweep now counts the debt with -17 to
+31 beats left, where it counted -18 to 30 before the edge register (a negative count
+falls after the end of the burst). Both ranges cover the boundary on either side.
+
 The longest wait for a port is seven transfers and one refresh, 3445 clocks or
-25.8 us. With its own transfer it is done 29.4 us after its request. The controller's
-unit testbench measured 3442 clocks of waiting and a done 3929 clocks (29.4 us) after
-the request, over 40 full-size row periods with all eight ports busy.
+25.8 us, counted like SDRAM_MAX_WAIT from the clock the edge register shows the
+request. With the clock in the edge register and its own transfer it is done 29.4 us
+after its request. The controller's unit testbench measured 3441 clocks of waiting and
+a done 3929 clocks (29.4 us) after the request, over 40 full-size row periods with all
+eight ports busy (commit 92feeeb). The same testbench at e491ffd, before the edge
+register, gave 3441 and 3928, so the register moved the done by its one clock and
+left the wait as it was.
 
 .. list-table:: Worst-case row period
    :header-rows: 1
@@ -132,8 +157,11 @@ the request, over 40 full-size row periods with all eight ports busy.
    * - Eight refreshes
      - 120
      - 0.9 us
+   * - Request edge register
+     - 1
+     - 7.5 ns
    * - Total
-     - 4040
+     - 4041
      - 30.2 us
    * - Row period
      - 7920
@@ -164,14 +192,18 @@ and 1 must arrive before the first active line and row 2 before line 6, which th
 45 lines of vertical blanking give at full size.
 
 The controller counts a transfer as missed when its done comes DEADLINE = 7920 sdram
-clocks (one row period, 59.26 us) or more after the request, tighter than either
-buffer needs. A miss counts in SDRAM_MISSES, raises port_error for ERROR_HOLD =
+clocks (one row period, 59.26 us) or more after port_req rises, tighter than either
+buffer needs. The clock that the request spends in the edge register counts toward
+the deadline. A miss counts in SDRAM_MISSES, raises port_error for ERROR_HOLD =
 2,227,500 sdram clocks (one full-size frame) and sets the SDRAM deadline interrupt.
 Both are parameters of the controller and keep their full-size values on reduced
 rasters, where a row period is much shorter, so a reduced raster can only miss on a
 wait longer than a full-size row period. A reader row that is still missing when its line starts
 clears base_ok for the rest of the frame, and a writer row that misses its own
 deadline marks the frame unwritten, so the next frame uses the global curve alone.
-SDRAM_MAX_WAIT holds the longest wait seen, counted from the first clock a request is
-seen to the clock its READ or WRITE command is issued. The full-length runs compare
-it with the 25.8 us above.
+SDRAM_MAX_WAIT holds the longest wait seen, counted from the first clock the edge
+register holds a request, one clock after port_req rises, to the clock its READ or
+WRITE command is issued. A zero-word request counts up to its port_done. A wait is
+taken into the register when it ends and shows there within five clocks, so a
+request that is still waiting is not included. The full-length runs compare it with
+the 25.8 us above.

@@ -6,6 +6,8 @@ The controller moves base-layer rows between the eight row buffers and one 16-bi
 
 After reset the engine waits 200 us with DQM high, precharges all banks, issues eight refreshes and loads the mode register (0x037: full page, sequential, CAS latency 3). From then on `SDRAM_STATUS[0]` is set and requests are served.
 
+Every `port_req`, `port_row` and `port_words` passes one plain register in `sdram_ctrl` before the engine, the arbiter or the statistics see it. The ports sit beside their channels, so without the register a request crossed the die and entered the arbiter's logic in the same clock. The controller therefore sees a request one clock after the port raises it.
+
 Each clock the engine issues at most one command, in this priority: the READ or WRITE that starts a staged burst, the burst terminate, a precharge, the activate of the staged burst, and a refresh. The next request is chosen and staged when the running burst has at most eight beats left, so its activate falls inside the running burst whenever the two use different banks. Requests are granted round robin in this order of ports:
 
 | Slot | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
@@ -31,13 +33,13 @@ A burst of n words occupies the bus for n + 1 clocks. The gaps between bursts co
 | rq_*, rs_* | | register target port |
 | sdram_* | | pads, `sdram_dq` bidirectional |
 
-The interface document leaves two points open, which the controller settles as follows. A port's `port_req` is ignored in the clock of its `port_done` and the clock after it, so it must fall within two clocks. A request that is still high after that is a new request. A zero-word request is answered with `port_done` and no SDRAM access.
+The interface document leaves two points open, which the controller settles as follows. A port's `port_req` is ignored in the clock of its `port_done` and the clock after it, so it must fall within two clocks. A request that is still high after that is a new request. Behind the edge register the engine masks the three clocks from `port_done` to keep that rule. A zero-word request is answered with `port_done` and no SDRAM access.
 
 | Parameter | Default | Meaning |
 |---|---|---|
 | INIT_CLOCKS | 26731 (200 us) | power-up wait, shortened in simulation |
 | REFRESH_INTERVAL | 1044 | clocks per refresh |
-| DEADLINE | 7920 | clocks from request to done before a transfer counts as a miss (one row period of four lines) |
+| DEADLINE | 7920 | clocks from the rise of `port_req` to done before a transfer counts as a miss (one row period of four lines), 3 to 65,535 |
 | ERROR_HOLD | 2227500 | clocks that port_error stays high after a miss (one frame) |
 
 ## Registers
@@ -45,10 +47,12 @@ The interface document leaves two points open, which the controller settles as f
 | Address | Name | Fields |
 |---|---|---|
 | 0x00100 | SDRAM_STATUS | 0 initialized, 7:4 refresh debt, 8 set by the first miss after an sdram reset |
-| 0x00101 | SDRAM_MAX_WAIT | longest wait in clocks, from the first clock a request is seen to the clock its READ or WRITE is issued |
+| 0x00101 | SDRAM_MAX_WAIT | longest wait in clocks, from the first clock the edge register holds a request to the clock its READ or WRITE is issued (a zero-word request to its done) |
 | 0x00102 | SDRAM_MISSES | transfers whose done came DEADLINE or more clocks after the request |
 
 All three are read-only. A write is answered with status 4 (rejected) and any other address with status 1. The response comes one clock after `rq_valid`.
+
+A wait enters SDRAM_MAX_WAIT when it ends. The side next to the engine registers the wait of the port that starts, and the compare with the maximum happens three registers later, beside the register target, which the placer puts next to the host link. The register shows a wait within five clocks of its READ or WRITE, and a request that is still waiting does not count until it starts.
 
 ## Reset
 
@@ -89,12 +93,15 @@ In Verilator 5.046 an intra-assignment delay on a non-blocking assignment (`x <=
 |---|---|
 | Write and read back one 480-word row per channel, and a 511-word row | pass |
 | Short rows on one bank back to back, a one-word and a zero-word row | pass |
+| Two writers swept against the refresh interval | pass, debt counted with -17 to 31 beats left, both sides of the eight-beat boundary |
 | All eight ports in one clock with a refresh due and writer 6 served last | pass, refresh first, last done 3921 clocks after the request |
-| 40 full-size row periods, all eight ports each period with up to 40 clocks of jitter | pass, longest request to done 3929 clocks, SDRAM_MAX_WAIT 3442 |
+| 40 full-size row periods, all eight ports each period with up to 40 clocks of jitter | pass, longest request to done 3929 clocks, SDRAM_MAX_WAIT 3441 |
 | Registers, decode and reject answers, one response per request | pass |
 | sdram reset in mid-traffic, request and register read in the first clock after it | pass |
 | DEADLINE of 1500 with all eight ports (second build) | pass, 5 misses counted as expected, port_error held for ERROR_HOLD then released |
 
-In every simulation the engine and the register target also compare each decision flag they keep a clock ahead with its plain expression, and stop the run with an error on a difference (`rtl/sdram/TIMING.md`). `rtl/sdram/timing/equiv.sh <commit>` runs the controller side by side with its version at an earlier commit on random traffic and fails on any clock where the two drive something different. It takes about a minute.
+The figures are from commit 92feeeb. The same testbench at e491ffd, before the edge register, gave -18 to 30 beats in the sweep, 3921 and 3928 clocks to the last done, and SDRAM_MAX_WAIT 3441. The edge register thus moved the done of a busy period by its one clock and left the wait alone. The tight-deadline build counted the same 5 misses.
 
-The measured figures agree with the specification's schedule, which allows 3445 clocks of waiting and a done 29.4 us (3929 clocks) after the request. Nothing here was run against the netlist, against the top-level testbench's SDRAM model or with real I/O delays.
+In every simulation the engine and the register target also compare each decision flag they keep a clock ahead with its plain expression, and stop the run with an error on a difference (`rtl/sdram/TIMING.md`). The register target also stops the run if two ports start in one clock, because its start mux takes one port. `rtl/sdram/timing/equiv.sh <commit>` runs the controller side by side with its version at an earlier commit on random traffic and fails on any clock where the two drive something different. It takes about a minute. For a commit before the edge register, `equiv.sh <commit> edge` gives the earlier version the requests through a register of the testbench, masks the third clock after its done as the engine does and shortens its DEADLINE by one. Its SDRAM_MAX_WAIT answers may then only be higher than ours, because it counted waits still under way.
+
+The measured figures agree with the specification's schedule, which allows 3445 clocks of waiting. Nothing here was run against the netlist or with real I/O delays.

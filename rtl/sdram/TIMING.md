@@ -6,14 +6,14 @@ Out of context nextpnr refuses I/O cell registers, ODDRX1F and tristate pins, so
 
 ## Result
 
-| Seed | clk before | clk now | clk to clk_shift now |
-|---|---|---|---|
-| 1 | 161.4 MHz | 186.2 MHz | 0.96 ns |
-| 2 | 154.3 MHz | 186.7 MHz | 0.94 ns |
-| 3 | 156.6 MHz | 191.1 MHz | 1.13 ns |
-| 4 | 164.9 MHz | 189.8 MHz | 0.94 ns |
+| Seed | clk at 9180934 | clk at f947521 | clk at 92feeeb | clk to clk_shift at 92feeeb |
+|---|---|---|---|---|
+| 1 | 161.4 MHz | 186.2 MHz | 203.1 MHz | 1.02 ns |
+| 2 | 154.3 MHz | 186.7 MHz | 194.7 MHz | 1.12 ns |
+| 3 | 156.6 MHz | 191.1 MHz | 200.1 MHz | 1.13 ns |
+| 4 | 164.9 MHz | 189.8 MHz | 205.3 MHz | 0.94 ns |
 
-"Before" is the controller at 9180934 and "now" the one at f947521, both from `run_ooc.sh`. `make -C flow ooc` gave 189.9 MHz. Every seed now meets 178 MHz with at least 4.6% in hand. The run uses 1274 LUT4, 149 CCU2C and 835 flip-flops (1300, 153 and 779 before). The clk to clk_shift figure is the longest path into the command pad registers. Out of context nextpnr reports it as a delay, not as a constrained path, and in the device it has T less the 0.701 ns lead of the shifted clock, 6.78 ns.
+All figures are from `run_ooc.sh`. At 92feeeb `make -C flow ooc` gave 196.4 MHz (189.9 MHz at f947521). Every seed meets 178 MHz with at least 9.3% in hand. The run uses 1202 LUT4, 150 CCU2C and 1026 flip-flops (1274, 149 and 835 at f947521, 1300, 153 and 779 at 9180934). The clk to clk_shift figure is the longest path into the command pad registers. Out of context nextpnr reports it as a delay, not as a constrained path, and in the device it has T less the 0.701 ns lead of the shifted clock, 6.78 ns.
 
 ## What was changed
 
@@ -30,10 +30,20 @@ The command decision is now two LUT levels and the deepest path five. The simula
 | Statistics one clock behind | 156.4 MHz |
 | Timer idle flags | 161.4 MHz |
 | Decision flags a clock ahead, one-hot grant, level flags for the longest wait | 186.2 MHz |
+| Request edge register, longest wait taken at each start (first try, one stage) | 155.7 MHz in `make -C flow ooc` |
+| The same with the start mux and the increment in separate stages | 203.1 MHz |
+
+### In the full design
+
+Out of context the controller had margin, but the routed full-size runs at 3c93636 missed the sdram clock. On one seed (95.3 MHz) the path ran from the longest-wait maximum through `max_step` and back into the maximum's enable, with its cells split between x = 9, beside the host link, and x = 105, beside the controller. The register target is placed next to the host link, where its answer goes, and the maximum went with it while the per-port counters stayed with the engine. On two seeds of run E (131 to 132 MHz) the path ended at `grant_port` after nine LUT levels, starting from a register loaded from the request logic. Its cells carry the names of the row reader's done logic, because nextpnr names cells after net aliases. Before this change the requests went from the row ports' registers, beside their channels, straight into the arbiter and the staging muxes.
+
+We now register `port_req`, `port_row` and `port_words` at the edge of `sdram_ctrl`, so the arbiter and the staging registers only see the controller's own flip-flops. The engine masks a third clock after `port_done`, because a request that a port may still hold in the clock after its done reaches the engine a clock late. The register file dropped the level flags. Next to the engine it registers the wait of the starting port (a one-hot mux of the counters), adds the clock of a burst's last waiting cycle in a second stage, and passes the figure through a plain third register. Only then is it compared with the maximum. A path from the engine to the maximum is thus a bare register-to-register wire, wherever the placer puts the two ends.
+
+The first try did the mux, the increment and a saturation compare in one stage and reached only 155.7 MHz. Splitting the mux from the increment, and saturating on the carry out instead of a compare, gave 196.4 MHz in `make -C flow ooc`.
 
 ## Same behaviour
 
-The change keeps every command and every port strobe on the same clock. We checked this in two ways. The unit testbench's pads, port strobes and register answers, traced on every clock, are identical before and after, in the normal and the tight-deadline build. `rtl/sdram/timing/equiv.sh <commit>` builds the controller of an earlier commit with its modules renamed and runs both side by side on random traffic, with zero-word, one-word and 511-word rows, sdram resets and register reads, and compares everything they drive on every clock.
+The decision flags kept every command and every port strobe on the same clock. We checked this in two ways. The unit testbench's pads, port strobes and register answers, traced on every clock, are identical before and after, in the normal and the tight-deadline build. `rtl/sdram/timing/equiv.sh <commit>` builds the controller of an earlier commit with its modules renamed and runs both side by side on random traffic, with zero-word, one-word and 511-word rows, sdram resets and register reads, and compares everything they drive on every clock.
 
 | Run of `equiv.sh f947521^` | Clocks | Dones | Refreshes | Resets | Differing clocks |
 |---|---|---|---|---|---|
@@ -43,8 +53,22 @@ The change keeps every command and every port strobe on the same clock. We check
 | refresh every 15 clocks, debt builds up | 400,000 | 3,765 | 21,931 | 27 | 0 |
 | refresh every 1044 clocks, rows up to 511 words | 1,500,000 | 6,059 | 1,911 | 65 | 0 |
 
+The edge register moves everything by one clock against the request, and the longest wait now changes only when a wait ends. `equiv.sh e491ffd edge` compares the controller at 8273351 with the one at e491ffd fed through a request register of the testbench, with the third clock after each done masked and DEADLINE one shorter.
+
+| Run of `equiv.sh e491ffd edge` | Clocks | Dones | Refreshes | Resets | SDRAM_MAX_WAIT reads | Reads lower than before | Differing clocks |
+|---|---|---|---|---|---|---|---|
+| busy, refresh every 60 clocks | 400,000 | 6,864 | 6,721 | 17 | 1,216 | 98 | 0 |
+| sparse | 1,000,000 | 12,391 | 16,811 | 33 | 3,139 | 160 | 0 |
+| medium | 1,000,000 | 11,882 | 16,805 | 51 | 3,026 | 240 | 0 |
+| refresh every 15 clocks | 400,000 | 3,765 | 21,931 | 27 | 1,266 | 173 | 0 |
+| refresh every 1044 clocks, rows up to 511 words | 1,500,000 | 6,059 | 1,911 | 65 | 4,600 | 500 | 0 |
+
+A copy of the testbench without the mask of the third clock differs on 164 clocks of the sparse run and fails, because the earlier version then takes a request that a port still holds in the clock after its done for a new one.
+
 Against 5701266^, whose arbiter was still combinational, the same runs differ on most clocks, and a copy of the engine with the planted fault F003 differs within the first run. The sparse run was needed to reach a grant in the clock where a refresh falls due with the banks idle. A copy without the grant term of `refresh_ready` passed the busy runs and failed the sparse one on the flag check.
 
 ## Open
 
-The I/O paths have not been placed on the real pins, and the clk to clk_shift path must be timed as a related-clock path in the full design. The longest wait and the miss flags rest on a counter saturating at 65,535 clocks, and the level flags are only checked while the maximum is below that.
+The I/O paths have not been placed on the real pins, and the clk to clk_shift path must be timed as a related-clock path in the full design. The miss flags rest on a counter saturating at 65,535 clocks. No full-size place and route has been run with the edge register or the new register file, so whether they close the sdram clock in the device is still open.
+
+The edge register does not shorten the arbiter's own choice, from `seen` through the round-robin search to `grant_port`, and the nine-level path of run E may well be that search. We have not checked how deep yosys maps the search in the full-design netlist. If the next routed runs still show it, the search must be cut down or split.
