@@ -66,11 +66,15 @@ The full-size log was run by hand and has no command line, so its case must also
 the raster check, and on the three rate lines above. The fault case must fail too, on
 F007 not judged and on every active row that its report does not hold.
 
-On the machine of this commit, `make -C tools/release test` passed, and
-`release.py --only fourstate` cloned ce83327 and passed its stage in 2 minutes with 32
-control outputs known after reset. `release.py --only bitstream`, with no routed seed in
-its folder, failed on the missing configuration and the missing size line, as it must.
-The whole release has not been run.
+| Run | Commit | Result |
+|---|---|---|
+| `make -C tools/release test` | 7104e79 | every case read, every spoiled copy failed on its figure |
+| `release.py --only fourstate` | ce83327 | stage passed in 2 min, 59,669 port values judged, 32 control outputs known after reset |
+| `release.py --only coverage` | 2754703 | stage passed in 10 min, 94.6% (3067 of 3242 RTL lines) |
+| `release.py --only bitstream`, no routed seed in its folder | 92feeeb | stage failed on the missing configuration and the missing size line, as it must |
+
+Each of these runs also failed as a whole, because `--only` leaves the other stages not
+run. The whole release has not been run.
 
 ## Pin-plan tables
 
