@@ -17,7 +17,7 @@ CI_TESTS = [
     ("co_timed_phase1", 1, ["+test=co_timed"], "pass"),
     ("output_parity", 0, [], "pass"),
     ("offset_clocks", 0, [], "pass"),
-    ("refresh_contention", 0, [], "pass"),
+    ("refresh_contention", 0, ["+h_active=128"], "pass"),
     ("pulled_input_clock_stop", 0, [], "pass"),
     ("pulled_input_clock_running", 0, [], "pass"),
     ("corrupted_timing_codes", 0, [], "pass"),
@@ -55,6 +55,9 @@ CI_TESTS = [
     ("first_access_after_reset_vout", 1, [], "pass"),
     ("first_access_after_reset_sdram", 0, [], "pass"),
     ("first_access_after_reset_host", 0, [], "pass"),
+    ("accept_window_upper_edge", 0, ["+h_active=128"], "pass"),
+    ("channel_enable", 1, [], "pass"),
+    ("row_handshake_cool_down", 0, [], "pass"),
     ("checker_must_fail", 0, [], "fail"),
     ("line_numbers_must_fail", 0, ["+test=co_timed", "+checker_fault=2"], "fail"),
     ("answer_address_must_fail", 0, ["+test=co_timed", "+checker_fault=3"], "fail"),
@@ -62,8 +65,8 @@ CI_TESTS = [
     ("sdram_read_early_must_fail", 0, ["+test=co_timed", "+sdram_read_delay=3000"], "fail"),
 ]
 
-# Each test above from accept_window_edges on, run once more with one expectation turned
-# wrong (+expect_wrong), must fail on that check
+# Each test named here, run once more with one expectation turned wrong (+expect_wrong),
+# must fail on that check
 WRONG_EXPECTATION = {
     "accept_window_edges": "check failed: inside input locked",
     "vin_register_near_timeout": "check failed: write answered 0 with the cut not seen",
@@ -79,6 +82,10 @@ WRONG_EXPECTATION = {
     "first_access_after_reset_vout": "held across the reset answered",
     "first_access_after_reset_sdram": "held across the reset answered",
     "first_access_after_reset_host": "SCRATCH read",
+    "refresh_contention": "served a writer last with a refresh inside",
+    "accept_window_upper_edge": "check failed: inside input locked",
+    "channel_enable": "entered searching",
+    "row_handshake_cool_down": "writer frame flags fell in a cool-down",
 }
 for _name, _variant, _args, _ in list(CI_TESTS):
     if _name in WRONG_EXPECTATION:

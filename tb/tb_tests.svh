@@ -271,45 +271,78 @@ task automatic check_sdram_clean();
 endtask
 
 // Row requests seen by the controller, for the arbitration order. From each clock in
-// which all eight ports start to request together, the ports are listed in the order of
-// their bursts at the SDRAM pins (port 2c writes bank c, port 2c+1 reads it) and checked
-// against the round robin from the port of the last burst before that clock.
+// which all eight ports are requesting, the ports are listed in the order of their
+// bursts at the SDRAM pins (port 2c writes bank c, port 2c+1 reads it). The engine
+// takes a grant during the running burst, so the first port of a round may have been
+// chosen before the last request rose. It must be the round-robin successor of the
+// port of the last burst among the requests of some clock since that burst, and the
+// other seven must follow it in slot order.
 localparam int SLOT_PORT [8] = '{0, 2, 4, 6, 1, 3, 5, 7};
-int  all_eight_events = 0, order_faults = 0, writer_last = 0;
+int  all_eight_events = 0, order_faults = 0, writer_last = 0, writer_last_refreshed = 0, round_refreshes = 0;
 int  grant_order [$];
 int  last_served = -1, served_before = -1;
 bit  watching_grants = 0, was_all_eight = 0;
+bit  [7:0] first_candidates = '0, round_candidates = '0;
+
+function automatic int port_slot(input int port);
+  foreach (SLOT_PORT[k]) if (SLOT_PORT[k] == port) return k;
+  return -1;
+endfunction
+
+function automatic int round_robin_next(input int served, input bit [7:0] requests);
+  int start;
+  start = served < 0 ? 0 : port_slot(served) + 1;
+  for (int k = 0; k < 8; k++)
+    if (requests[SLOT_PORT[(start + k) % 8]]) return SLOT_PORT[(start + k) % 8];
+  return -1;
+endfunction
 
 always @(posedge dut.sdram_clk_int) begin
+  int next_port;
+  next_port = round_robin_next(last_served, dut.port_req);
+  if (next_port >= 0) first_candidates[next_port] = 1'b1;
   if (dut.port_req == 8'hFF && !was_all_eight && !watching_grants) begin
     all_eight_events++;
     watching_grants = 1;
     served_before = last_served;
+    round_candidates = first_candidates;
+    round_refreshes = 0;
     grant_order.delete();
   end
   was_all_eight = dut.port_req == 8'hFF;
 end
 
-always @(posedge sdram_clk)
+always @(posedge sdram_clk) begin
+  if (watching_grants && !sdram_cs_n && !sdram_ras_n && !sdram_cas_n && sdram_we_n) round_refreshes++;
   if (!sdram_cs_n && sdram_ras_n && !sdram_cas_n) begin
     int p, start;
     p = 2 * int'(sdram_ba) + int'(sdram_we_n);
+    if (watching_grants && grant_order.size() == 0) round_candidates |= first_candidates;
     last_served = p;
+    first_candidates = '0;
     if (watching_grants && !(p inside {grant_order})) grant_order.push_back(p);
     if (watching_grants && grant_order.size() == 8) begin
       watching_grants = 0;
-      start = 0;
-      for (int k = 0; k < 8; k++) if (SLOT_PORT[k] == served_before) start = k + 1;
-      for (int k = 0; k < 8; k++)
-        if (grant_order[k] != SLOT_PORT[(start + k) % 8]) begin
-          if (order_faults == 0) $display("grant order %p after port %0d was served", grant_order, served_before);
-          order_faults++;
-          break;
-        end
+      start = port_slot(grant_order[0]);
+      if (!round_candidates[grant_order[0]]) begin
+        if (order_faults == 0) $display("round after port %0d began with port %0d, successors seen %08b",
+                                        served_before, grant_order[0], round_candidates);
+        order_faults++;
+      end else begin
+        for (int k = 1; k < 8; k++)
+          if (grant_order[k] != SLOT_PORT[(start + k) % 8]) begin
+            if (order_faults == 0) $display("grant order %p after port %0d was served", grant_order, served_before);
+            order_faults++;
+            break;
+          end
+      end
       if (grant_order[7] % 2 == 0) writer_last++;
-      if ($test$plusargs("trace_grants")) $display("round after port %0d: %p", served_before, grant_order);
+      if (grant_order[7] % 2 == 0 && round_refreshes > 0) writer_last_refreshed++;
+      if ($test$plusargs("trace_grants"))
+        $display("round after port %0d: %p, %0d refreshes", served_before, grant_order, round_refreshes);
     end
   end
+end
 
 task automatic test_refresh_contention();
   bring_up();
@@ -319,13 +352,16 @@ task automatic test_refresh_contention();
   all_eight_events = 0;
   order_faults = 0;
   writer_last = 0;
+  writer_last_refreshed = 0;
   steady(5);
   check_sdram_clean();
   check(all_eight_events > 0, "all eight ports never requested together");
   check(order_faults == 0, $sformatf("%0d of %0d all-eight rounds out of order", order_faults, all_eight_events));
   check(writer_last > 0, "no all-eight round served a writer last");
-  $display("%0d rounds with all eight ports requested together, %0d with a writer served last", all_eight_events,
-           writer_last);
+  check(writer_last_refreshed > expected(0, all_eight_events),
+        $sformatf("%0d all-eight rounds served a writer last with a refresh inside", writer_last_refreshed));
+  $display("%0d rounds with all eight ports requested together, %0d with a writer served last, %0d of them with a refresh",
+           all_eight_events, writer_last, writer_last_refreshed);
   for (int c = 0; c < 4; c++) begin
     int buffer;
     buffer = tb_sdram_check_base(c);
@@ -966,7 +1002,7 @@ int window_light_faults = 0, first_window_frame = 0;
 
 always @(posedge ref_clk) if (watch_window && (!led[1] || led[2])) window_light_faults++;
 
-// Accept window: one input a pair inside the window's lower edge and one a pair outside.
+// Accept window: one input a pair inside one of the window's edges and one a pair outside.
 // The fill at the frame start falls by one pair for every two samples of delay while
 // active pairs arrive and stays level through blanking, where it is a whole number of
 // lines. From each input's co-timed fill we go up to the end of that level, then down
@@ -978,19 +1014,36 @@ function automatic int window_edge_offset(input int fill_co_timed);
   return (top - 96) / pairs * h_total - 2 * (top - fill_co_timed);
 endfunction
 
-task automatic test_accept_window_edges();
-  localparam int INSIDE = 1, OUTSIDE = 2, ACCEPT_LOW = 96;
+// Samples early for a given fill above the co-timed one. A co-timed input whose fill is
+// a whole number of lines has just sent the last pair of a line, so every level from
+// there up is left only after a whole horizontal blanking.
+function automatic int window_early_offset(input int fill_co_timed, input int fill);
+  int blankings;
+  blankings = 0;
+  for (int level = fill_co_timed; level < fill; level++) if (level % (h_active / 2) == 0) blankings++;
+  return 2 * (fill - fill_co_timed) + blankings * (h_total - h_active);
+endfunction
+
+task automatic test_accept_window_edges(input bit upper);
+  localparam int INSIDE = 1, OUTSIDE = 2, ACCEPT_LOW = 96, ACCEPT_HIGH = 880;
   int status, inside_offset, outside_offset, events_before, events_after, locked_inside, searching_outside;
+  int inside_fill, outside_fill;
   int inside_fills [$], outside_fills [$];
+  inside_fill = upper ? ACCEPT_HIGH : ACCEPT_LOW;
+  outside_fill = upper ? ACCEPT_HIGH + 1 : ACCEPT_LOW - 1;
+  check(h_active / 2 * v_active > ACCEPT_HIGH + 1 || !upper,
+        $sformatf("a frame of %0d pairs cannot reach a fill of %0d", h_active / 2 * v_active, ACCEPT_HIGH + 1));
   bring_up();
   steady(1);
 
   read_ok(CH_STATUS + 'h100 * INSIDE, status);
-  inside_offset = window_edge_offset(status[18:8]);
-  $display("input %0d co-timed with fill %0d, moved %0d samples late", INSIDE, status[18:8], inside_offset);
+  inside_offset = upper ? -window_early_offset(status[18:8], inside_fill) : window_edge_offset(status[18:8]);
+  $display("input %0d co-timed with fill %0d, moved %0d samples %s", INSIDE, status[18:8],
+           upper ? -inside_offset : inside_offset, upper ? "early" : "late");
   read_ok(CH_STATUS + 'h100 * OUTSIDE, status);
-  outside_offset = window_edge_offset(status[18:8]) + 2;
-  $display("input %0d co-timed with fill %0d, moved %0d samples late", OUTSIDE, status[18:8], outside_offset);
+  outside_offset = upper ? -window_early_offset(status[18:8], outside_fill) : window_edge_offset(status[18:8]) + 2;
+  $display("input %0d co-timed with fill %0d, moved %0d samples %s", OUTSIDE, status[18:8],
+           upper ? -outside_offset : outside_offset, upper ? "early" : "late");
   tb_checker_relax(INSIDE, 1);
   tb_checker_relax(OUTSIDE, 1);
   fork
@@ -1022,8 +1075,8 @@ task automatic test_accept_window_edges();
   $display("fills inside %p, outside %p", inside_fills, outside_fills);
 
   foreach (inside_fills[k]) begin
-    check(inside_fills[k] == ACCEPT_LOW, $sformatf("inside input has fill %0d", inside_fills[k]));
-    check(outside_fills[k] == ACCEPT_LOW - 1, $sformatf("outside input has fill %0d", outside_fills[k]));
+    check(inside_fills[k] == inside_fill, $sformatf("inside input has fill %0d", inside_fills[k]));
+    check(outside_fills[k] == outside_fill, $sformatf("outside input has fill %0d", outside_fills[k]));
   end
   check(locked_inside == expected(8, 0), $sformatf("inside input locked at %0d of 8 frame starts", locked_inside));
   check(searching_outside == 8, $sformatf("outside input searching at %0d of 8 frame starts", searching_outside));
@@ -1451,7 +1504,7 @@ endtask
 // and the frame that follows is judged with it.
 localparam int FORCED = 1, FORCE_BLACK = 'h8;
 int  forced_value = -1, forced_frame = -1;
-real forced_write_line = -1.0, forced_flag_time = -1.0, output_flag_time = -1.0;
+real forced_write_line = -1.0, forced_flag_time = -1.0, output_flag_time = -1.0, forced_write_time = -1.0;
 
 always @(posedge dut.proc_clk) begin
   if (dut.channel[FORCED].path.video_out.frame_in) begin
@@ -1466,6 +1519,7 @@ always @(posedge dut.proc_clk) begin
   if (dut.rq_valid[PROC_DOMAIN] && dut.rq_write[PROC_DOMAIN] &&
       int'(dut.rq_addr[PROC_DOMAIN]) == CH_CONTROL + 'h100 * FORCED) begin
     forced_value = int'(dut.rq_wdata[PROC_DOMAIN][3:0]);
+    forced_write_time = $realtime;
     forced_write_line = ($realtime - output_flag_time) / (h_total * 2.0 * REF_HALF);
   end
 end
@@ -1545,6 +1599,161 @@ task automatic test_force_black(input bit mid_frame);
   check(tb_checker_history_letter(FORCED, clear_frame) == letter,
         $sformatf("output %0d frame after the clear is %s", FORCED, frame_letters(FORCED, clear_frame, 1)));
   check_timing('hF);
+endtask
+
+// Channel enable cleared and set again on channel 1, each write landing in the output's
+// vertical blanking. A disabled channel is held in lost, so the output is black from
+// the output unit's next frame flag and comes back as after an input's return, counted
+// from the write of the enable.
+bit watch_disabled = 0;
+int disabled_light_faults = 0;
+
+always @(posedge ref_clk) if (watch_disabled && (led[FORCED] || led != (4'hF & ~(4'h1 << FORCED)))) disabled_light_faults++;
+
+task automatic test_channel_enable();
+  localparam int ENABLE = 'h1;
+  real lines, earliest, latest;
+  int off_frame, on_frame, status, events_before, events_after, black_frames, last;
+  int first [4];
+  longint offset;
+  lines = v_active + 1;
+  earliest = v_active + 0.5;
+  latest = v_total - 0.5;
+  bring_up();
+  steady(2);
+  offset = tb_checker_sav_offset(0);
+  for (int c = 0; c < 4; c++) first[c] = tb_checker_history_length(c);
+  read_ok(CH_CONTROL + 'h100 * FORCED + 'hD, events_before);
+  tb_checker_relax(FORCED, 1);
+
+  // Disable
+  write_forced_control(channel_control[FORCED] & ~ENABLE, lines, earliest, latest, off_frame);
+  frames(1);
+  watch_disabled = 1;
+  for (int k = 0; k < 4; k++) begin
+    read_ok(CH_STATUS + 'h100 * FORCED, status);
+    check(status[1:0] == 2'd0, $sformatf("CH_STATUS 0x%0x while disabled", status));
+    steady(1, 'hF & ~(1 << FORCED));
+  end
+  watch_disabled = 0;
+  last = tb_checker_history_length(FORCED);
+  black_frames = tb_checker_history_count(FORCED, off_frame, "B");
+  $display("output %0d frames from the disable: %s", FORCED, frame_letters(FORCED, off_frame - 1, last - off_frame + 1));
+  check(tb_checker_history_letter(FORCED, off_frame - 1) == "P",
+        $sformatf("output %0d frame before the disable is %s", FORCED, frame_letters(FORCED, off_frame - 1, 1)));
+  check(black_frames == last - off_frame && black_frames >= 4,
+        $sformatf("output %0d black in %0d of the %0d frames from the disable", FORCED, black_frames, last - off_frame));
+  check(disabled_light_faults == 0, $sformatf("lights wrong for %0d clocks while disabled", disabled_light_faults));
+
+  // Enable, and back as after an input's return
+  write_forced_control(channel_control[FORCED], lines, earliest, latest, on_frame);
+  expect_recovery(FORCED, forced_write_time);
+  read_ok(CH_CONTROL + 'h100 * FORCED + 'hD, events_after);
+  read_ok(CH_STATUS + 'h100 * FORCED, status);
+  check(status[1:0] == 2'd2 && status[2] && status[3], $sformatf("CH_STATUS 0x%0x after the enable", status));
+  check(events_after - events_before == expected(1, 0),
+        $sformatf("channel %0d entered searching %0d times", FORCED, events_after - events_before));
+  for (int c = 0; c < 4; c++)
+    if (c != FORCED) check(tb_checker_history_count(c, first[c], "B") == 0 && tb_checker_history_count(c, first[c], "?") == 0,
+                           $sformatf("output %0d disturbed", c));
+  check_timing('hF);
+  check(tb_checker_sav_offset(0) == offset, "SAV offset moved");
+endtask
+
+// Row handshake cool-down. After a row transfer's done the crossing's three levels take
+// a few proc clocks to read low, and a frame event in those clocks must leave the port
+// working. The controller's grants are withheld so that the queued transfers finish
+// across channel 0's writer frame flag or reader restart, a little later at each try.
+// The first try of each kind measures when channel 0's transfer is done after the
+// release. Every channel's events are then judged, and the pictures must come back.
+localparam int COOL_TRIES = 12;
+int  writer_cool [4], reader_cool [4], writer_open [4], reader_open [4];
+real writer_event_time = -1.0, reader_event_time = -1.0, writer_done_time = -1.0, reader_done_time = -1.0;
+bit  watch_cool = 0;
+
+for (genvar c = 0; c < 4; c++) begin : cool_watch
+  always @(posedge dut.proc_clk) begin
+    if (dut.channel[c].path.base_filter.frame_start) begin
+      if (c == 0) writer_event_time = $realtime;
+      if (watch_cool && !dut.channel[c].path.base_filter.u_writer.u_crossing.waiting &&
+          !dut.channel[c].path.base_filter.u_writer.u_crossing.ready) writer_cool[c]++;
+      if (watch_cool && dut.channel[c].path.base_filter.u_writer.u_crossing.waiting) writer_open[c]++;
+    end
+    if (dut.channel[c].path.base_filter.restart) begin
+      if (c == 0) reader_event_time = $realtime;
+      if (watch_cool && !dut.channel[c].path.base_filter.u_reader.u_crossing.waiting &&
+          !dut.channel[c].path.base_filter.u_reader.u_crossing.ready) reader_cool[c]++;
+      if (watch_cool && dut.channel[c].path.base_filter.u_reader.u_crossing.waiting) reader_open[c]++;
+    end
+    if (c == 0 && dut.channel[0].path.base_filter.u_writer.u_crossing.done) writer_done_time = $realtime;
+    if (c == 0 && dut.channel[0].path.base_filter.u_reader.u_crossing.done) reader_done_time = $realtime;
+  end
+end
+
+// Withholds the grants from hold_start to release, both in proc clocks after the last event
+task automatic withhold_grants(input bit reader, input int hold_start, input int release_clock);
+  real base, period;
+  period = 4.0 * REF_HALF;
+  @(posedge dut.proc_clk iff (reader ? dut.channel[0].path.base_filter.restart : dut.channel[0].path.base_filter.frame_start));
+  base = $realtime;
+  #(frame_time + hold_start * period - ($realtime - base));
+  force dut.sdram.engine.grant_take = 1'b0;
+  #(base + frame_time + release_clock * period - $realtime);
+  release dut.sdram.engine.grant_take;
+endtask
+
+task automatic test_row_handshake_cool_down();
+  localparam int WRITER_HOLD = -620, READER_HOLD = -880, AIM = 300;
+  int writer_delay, reader_delay, writer_hits, reader_hits, misses, status;
+  real event_time;
+  bring_up();
+  steady(2);
+  tb_checker_relax(-1, 1);
+
+  // Measuring tries, released AIM proc clocks before the event
+  withhold_grants(0, WRITER_HOLD, -AIM);
+  event_time = writer_event_time;
+  @(posedge dut.proc_clk iff writer_event_time > event_time);
+  writer_delay = int'((writer_done_time - (writer_event_time - AIM * 4.0 * REF_HALF)) / (4.0 * REF_HALF));
+  withhold_grants(1, READER_HOLD, -AIM);
+  event_time = reader_event_time;
+  @(posedge dut.proc_clk iff reader_event_time > event_time);
+  reader_delay = int'((reader_done_time - (reader_event_time - AIM * 4.0 * REF_HALF)) / (4.0 * REF_HALF));
+  $display("channel 0 done %0d proc clocks after the release for the writer, %0d for the reader", writer_delay,
+           reader_delay);
+  check(writer_delay > 0 && writer_delay < AIM && reader_delay > 0 && reader_delay < AIM,
+        "channel 0's transfers did not finish between the release and the event");
+
+  // Each try puts channel 0's done one proc clock later against the event
+  watch_cool = 1;
+  for (int k = 0; k < COOL_TRIES; k++) begin
+    withhold_grants(0, WRITER_HOLD, -writer_delay - COOL_TRIES + 2 + k);
+    withhold_grants(1, READER_HOLD, -reader_delay - COOL_TRIES + 2 + k);
+  end
+  frames(1);
+  watch_cool = 0;
+  writer_hits = 0;
+  reader_hits = 0;
+  for (int c = 0; c < 4; c++) begin
+    writer_hits += writer_cool[c];
+    reader_hits += reader_cool[c];
+  end
+  $display("writer frame flags in a cool-down %p, with the transfer open %p", writer_cool, writer_open);
+  $display("reader restarts in a cool-down %p, with the transfer open %p", reader_cool, reader_open);
+  check(writer_hits > expected(0, 4 * COOL_TRIES), $sformatf("%0d writer frame flags fell in a cool-down", writer_hits));
+  check(reader_hits > 0, $sformatf("%0d reader restarts fell in a cool-down", reader_hits));
+
+  // Every port still moves rows, so the pictures come back with their base layers
+  frames(3);
+  tb_checker_relax(-1, 0);
+  steady(3);
+  for (int c = 0; c < 4; c++) begin
+    read_ok(CH_STATUS + 'h100 * c, status);
+    check(status[1:0] == 2'd2 && status[2], $sformatf("channel %0d CH_STATUS 0x%0x after the tries", c, status));
+    check(tb_sdram_check_base(c) >= 0, $sformatf("channel %0d: no SDRAM buffer holds the model's last base layer", c));
+  end
+  read_ok(SDRAM_MISSES, misses);
+  check(misses == 0, $sformatf("SDRAM_MISSES %0d", misses));
 endtask
 
 // Accesses at the vout and sdram register ports
@@ -1913,7 +2122,8 @@ initial begin
     "proc_reset_during_copy_entries": test_proc_reset_during_copy(0);
     "proc_reset_during_copy_commit": test_proc_reset_during_copy(1);
     "proc_reset_during_copy_after": test_proc_reset_during_copy(2);
-    "accept_window_edges": test_accept_window_edges();
+    "accept_window_edges": test_accept_window_edges(0);
+    "accept_window_upper_edge": test_accept_window_edges(1);
     "vin_register_near_timeout": test_vin_register_near_timeout();
     "sdram_deadline_miss": test_sdram_deadline_miss(0);
     "sdram_deadline_miss_hold": test_sdram_deadline_miss(1);
@@ -1925,6 +2135,8 @@ initial begin
     "host_reset_during_copy": test_host_reset_during_copy();
     "force_black": test_force_black(0);
     "force_black_mid_frame": test_force_black(1);
+    "channel_enable": test_channel_enable();
+    "row_handshake_cool_down": test_row_handshake_cool_down();
     "first_access_after_reset_vout": test_first_access_after_reset(VOUT_DOMAIN);
     "first_access_after_reset_sdram": test_first_access_after_reset(SDRAM_DOMAIN);
     "first_access_after_reset_host": test_first_access_after_reset_host();

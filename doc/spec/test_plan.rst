@@ -82,6 +82,17 @@ Video and raster tests
      - one input one clock inside and one input one clock outside the accept window
      - each stays in one state, locked and searching, for the whole run
      - exists
+   * - accept_window_upper_edge
+     - as accept_window_edges at the window's upper edge, fills 880 and 881, on a
+       raster of 128 active samples a line so that a frame holds enough pairs
+     - as accept_window_edges
+     - exists
+   * - channel_enable
+     - CH_CONTROL bit 0 cleared on a locked channel and set again four frames later
+     - lost and black from the output unit's next frame flag, the other outputs
+       unchanged, the picture back within the recovery bound and then matching the
+       model
+     - exists
    * - force_black, force_black_mid_frame
      - CH_CONTROL bit 3 set and later cleared on a locked channel, the write reaching the
        channel in the output's vertical blanking or in the middle of its active lines
@@ -260,12 +271,18 @@ SDRAM tests
      - Checks
      - Status
    * - refresh_contention
-     - all eight ports requested in one clock with a refresh due, repeated every row
-       period. The round-robin order decides which port is served last, and at the
-       reduced rasters it has always been a reader, so the writer-last case is reached
-       only by tb_sdram.
-     - SDRAM model contents match the model's base layers, no deadline miss,
+     - all eight ports requesting together at the end of every frame, on a raster of
+       128 active samples a line, where the writers' requests rise just after the
+       readers' and a base-layer writer is served last
+     - round-robin order, a writer served last in a round with a refresh inside it,
+       SDRAM model contents match the model's base layers, no deadline miss,
        SDRAM_MAX_WAIT within the worst-case wait
+     - exists
+   * - row_handshake_cool_down
+     - grants withheld so that row transfers finish across a writer frame flag or a
+       reader restart, one processing clock later at each try
+     - some event falls between a transfer's done and the crossing's ready, every
+       port still moves rows, base layers and pictures match the model afterwards
      - exists
    * - sdram_deadline_miss
      - the SDRAM model stalls one transfer past its deadline

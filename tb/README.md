@@ -114,7 +114,7 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | proc_phase_parity | the two runs above | same SAV position and latency in both |
 | output_parity | reference pulse moved by one vout cycle | same SAV position, REF_STATUS parity flipped, REF_REALIGNS one higher |
 | offset_clocks | inputs at +100, -100, +60 and -35 ppm | one SAV position on all outputs |
-| refresh_contention | all eight ports requesting in one clock, every row period | round-robin order from the last burst, a round with a writer served last, SDRAM_MISSES 0, SDRAM_MAX_WAIT within 3445, both base-layer buffers against the model's stored base |
+| refresh_contention | 128 active samples a line (`+h_active=128`), so the writers' row requests rise a few clocks after the readers' and all eight ports request together at the end of every frame | round-robin order in every all-eight round, a round with a writer served last and one with a refresh inside it as well, SDRAM_MISSES 0, SDRAM_MAX_WAIT within 3445, both base-layer buffers against the model's stored base |
 | pulled_input_clock_stop | vin1 clock stopped for 1.5 frames | other outputs unchanged, picture back within two frames, then strict again |
 | pulled_input_clock_running | vin2 words blanked for 1.5 frames | as above |
 | drifting_input | vin0 1.5% slow until unlocked, then co-timed again | only output 0 black, recovery within two frames |
@@ -134,6 +134,7 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | vin0_reset_write_in_flight | VIN_CONTROL write, vin0 clock stopped in the clock its register port takes the request | the write answered 2, a read while stopped 3, the first read after the clock returns 0, recovery within two frames |
 | vin_register_near_timeout | VIN_CONTROL write issued while vin0's clock is stopped, the clock back from 0.24 us before to 0.24 us after the moment the clock monitor cuts the request, in 40 ns steps | one answer each, 0 without a cut and 0 or 2 with one, at most one act at vin0's register port and one for an answer 0, VIN_CONTROL showing the write only if it acted after the last vin0 reset, both outcomes seen over the sweep, recovery within two frames |
 | accept_window_edges | inputs 1 and 2 moved late from co-timed until their frame-start fills are 96 and 95 pairs, one pair inside and one outside the accept window | those fills at eight frame starts in a row, input 1 locked and input 2 searching at each, no entry to searching on input 1, light 1 on and light 2 off throughout, output 2 black, outputs 0, 1 and 3 compared |
+| accept_window_upper_edge | 128 active samples a line (1024 pairs a frame), inputs 1 and 2 moved early until their frame-start fills are 880 and 881 pairs | as accept_window_edges |
 | sdram_deadline_miss | the controller's grants withheld for 8520 SDRAM clocks | SDRAM_MISSES equal to the transfers whose port_done came 7920 or more clocks after their request, SDRAM_STATUS bit 8 and IRQ_STATUS bit 8 set, port_error rising at the first passed deadline and still high after six frames, base valid clear on every channel, four frames compared strictly against the model without a base layer |
 | host_reset_then_write (C1) | host-link reset, the host PLL's lock dropped for one host clock, one host clock after a CH_CONTRAST_GAIN write is issued, a second write waiting in the bridge | each write acting at most once at the proc port, the second answered 0 or 3 and acting exactly when answered 0, no access that no request asked for, every output compared throughout |
 | proc_reset_read_in_flight (C2) | proc reset synchronizer input held for 1 or 2 proc clocks, 0 to 9 proc clocks after a CH_STATUS read is issued | answer 0 or 2, at most one act and one for an answer 0, the next read (V_TOTAL, once DOMAIN_READY bit 0 is back) answered 0 with 1125, pictures back within two frames of the registers being written again |
@@ -143,6 +144,8 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | host_reset_during_copy (C6) | host reset for 1 us after 300 entries of a copy, then a write of the next entry and a commit | both answered 4, live half unchanged with no swap pending, every output compared throughout |
 | force_black | CH_CONTROL bit 3 set on channel 1, then cleared, each write reaching the proc port in the output's vertical blanking | black pairs from the output unit's next frame flag on and the picture from the flag after the clear, both compared with the model, which goes on computing statistics and base layer while black. CH_STATUS locked with base and statistics valid while black, the SDRAM holding the model's base of the last black frame, the other outputs never black, one SAV position and latency |
 | force_black_mid_frame | the same with each write reaching the proc port in the middle of the output's active lines | as force_black, so the frame in which the write lands must stay as it was |
+| channel_enable | CH_CONTROL bit 0 cleared on locked channel 1 and set again four frames later, each write reaching the proc port in the output's vertical blanking | the output frame before the unit's next frame flag a picture and every frame from it black, CH_STATUS lost and light 1 off while disabled with the other lights on, picture back within two frames of the enable and then strict, CH_LOCK_EVENTS one higher, base and statistics valid again, the other outputs never black or skipped, one SAV position and latency |
+| row_handshake_cool_down | the controller's grants withheld for about 600 proc clocks before channel 0's writer frame flag and 880 before its reader restart, released so that channel 0's transfer is done from 10 clocks before to 1 after the event, one clock later at each of 12 tries | at least one writer frame flag and one reader restart on any channel while its crossing is between done and ready, then every output strict, base valid on every channel, both SDRAM buffers against the model, SDRAM_MISSES 0 |
 | first_access_after_reset_vout, first_access_after_reset_sdram | a read of REF_REALIGNS or SDRAM_MAX_WAIT with a read of REF_STATUS or SDRAM_STATUS queued behind it, and the domain's reset synchronizer input held for one clock at 16 host clocks from 6 before to 9 after the first read's issue, each try 1 us after a reference pulse | both reads answered 0, 2 or 3 with at most one act, one act for 0 and none for 3, no access while the domain is in reset, data of the register as it was when the read acted (0 after the release), a request still held in the first clock after the release answered 2 and never acting after it, at least one such try and one read acting after a release, then every output compared, same SAV position and latency, SDRAM registers clean |
 | first_access_after_reset_host | host reset during a curve copy on channel 3 (forced for 1 us), then during a vout read in flight (host PLL lock dropped for one host clock), a write and a read of SCRATCH and reads of REF_REALIGNS, SDRAM_STATUS, CH_CONTROL and DOMAIN_RESET queued in the bridge during each reset | a word waiting at the bridge in the first host clock after the release, no bridge read in reset, the host requests answered 0 and SCRATCH reading the new write, the target reads answered 0 with their values (one act) or 3 (none), the cut read and upload never answered, channel 3's curve not swapped, every output compared throughout |
 | interrupts | lock changes with IRQ_MASK set | one packet per arming, none after a clear with no cause, one for a pulled input with its bit |
@@ -153,7 +156,7 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | answer_address_must_fail | host expects every answer address one higher | must fail on an answer address |
 | sdram_trcd_must_fail | SDRAM model requires tRCD of 4 clocks | must fail on that check |
 | sdram_read_early_must_fail | read data driven 3 ns after the edge | must fail with a picture mismatch |
-| NAME_must_fail for the fourteen tests from accept_window_edges to first_access_after_reset_host | the test with `+expect_wrong`, which turns one of its expectations wrong | must fail on that check, whose message `run_tests.py` looks for |
+| NAME_must_fail for the eighteen tests named in `WRONG_EXPECTATION` of `run_tests.py` | the test with `+expect_wrong`, which turns one of its expectations wrong | must fail on that check, whose message `run_tests.py` looks for |
 
 `make -C tb full` adds `co_timed_stalls` (30% bridge stalls over 30 frames),
 `latency_full_size` (the co-timed run at 2200 x 1125 for three compared frames, about
@@ -176,6 +179,31 @@ channel 1's output unit after the write reaches the proc port, because the outpu
 is where force black is used. Each write is issued so that it lands either in the
 output's vertical blanking (lines 16 to 23 after the flag) or in the middle of its
 active lines, and a write landing outside the window it aims at fails the test.
+
+The upper edge needs a frame of more than 881 active pairs, so that test runs with 128
+active samples a line. Moving an input early raises its fill by one pair every two
+samples while its active pairs arrive, and not at all across horizontal blanking. A
+co-timed input with a fill of 415 is in the middle of a line, so a fill of 880 is 465
+pairs and seven blankings of 32 samples away, 1154 samples early, and 881 is 1156.
+
+In refresh_contention the order rule is the arbiter's, not the pins'. The engine takes
+its next grant during the running burst, and at 128 active samples the readers' row
+requests rise a few clocks before the writers'. The first grant of a round then goes to
+reader 1, taken while writer 0 was not yet requesting, and the round runs 1, 3, 5, 7,
+0, 2, 4, 6 with writer 6 last. The test therefore accepts as the first port any
+round-robin successor of the last burst's port among the requests of a clock since that
+burst, and requires the other seven in slot order after it. At 64 active samples every
+round ended on a reader, because the readers were the later ones.
+
+In row_handshake_cool_down the transfer's done is the proc-side `done` of channel 0's
+crossing, and a frame event falls in the cool-down when the crossing has no transfer
+waiting and `ready` is still low, because its busy and acknowledge levels have not yet
+read low.
+The first try of each kind releases the grants 300 proc clocks before the event and
+measures when channel 0's done follows (35 clocks for the writer and 21 for the reader
+at 64 active samples). The holds stay far below the deadline, so nothing counts as a miss,
+but reader rows can arrive after their line starts, and the outputs are relaxed until
+the tries are over.
 
 A fresh register request cannot reach a target in the first clock after the target's
 reset ends, because the target's ready must first cross to the host and the request
@@ -286,9 +314,17 @@ of 3197 lines. The lowest files are `const_mult.sv` (5.5%, 4 of 73 lines), `host
 - Register writes sent behind an upload reach the register queue only once the copy
   is done, because the receiver keeps the upload's packet until its commit. At the top
   level they therefore meet the curve queue while it commits and polls, and never
-  between its entry writes. That case exists only in the message model.
-- accept_window_edges covers the lower edge of the window only. A reduced frame has 512
-  active pairs, so a fill of 880 cannot occur at 160 x 24.
+  between its entry writes. A write sent ahead of the upload is served and answered
+  before the copy's first entry is issued, since register requests are served one at a
+  time in arrival order. The case of a write arriving between entries therefore exists
+  only in the message model.
+- accept_window_edges and accept_window_upper_edge cover both edges of the accept
+  window. The keep bounds are reached only by drifting_input, which checks that the
+  channel leaves locked but not the fill at which it does.
+- row_handshake_cool_down reads the crossing's `waiting`, `ready` and `done` inside each
+  base layer, and forces the engine's `grant_take` low as sdram_deadline_miss does.
+  refresh_contention reaches its case only at 128 active samples a line, not at the
+  default raster.
 - The C1 write in the first host clock after the release is at the pins a write whose
   nine words wait in the bridge during the reset, so it reaches the crossing after the
   receiver has taken and checked them.
@@ -303,8 +339,8 @@ of 3197 lines. The lowest files are `const_mult.sv` (5.5%, 4 of 73 lines), `host
   upload are cut by separate resets, since a request sent behind an upload waits in the
   receiver until the copy is done.
 - The force-black tests read the output unit's frame flag
-  (`channel[1].path.video_out.frame_in`) and the proc register port. Force black is
-  tested on one channel and one PLL phase each, and CH_CONTROL bit 0 (enable) is not
-  tested on a locked channel.
+  (`channel[1].path.video_out.frame_in`) and the proc register port. Force black and
+  the enable are tested on channel 1 only. Force black runs with each PLL phase and the
+  enable with phase 1, with its writes in vertical blanking only.
 - `make -C tb full` as one target and the netlist smoke test were not run. The reduced raster is 160 x 24 with
   64 x 16 active, which keeps every frame to about 26 us of simulated time.
