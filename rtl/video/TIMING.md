@@ -23,6 +23,13 @@ frequencies from the nextpnr log.
 
 All figures are in MHz. Every run meets the 198 MHz and 99 MHz goals.
 
+These figures predate the request stage of `vin_regs`. With the stage (59faf5e), the same
+runs of `video_input` give 177.0, 202.0, 183.2 and 190.9 MHz on vin_clk for seeds 1 to 4,
+so three seeds miss the goal. Every failing path ends in the FIFO's write enable, which
+the unit-alone synthesis now maps two LUT levels deeper, and none runs through the
+register file. `ref_timing` seed 1 gives 249.1 MHz with its stage.
+`runs/register-request-stage.md` has the paths and the depth counts.
+
 | Unit | LUT4 | CCU2C | Flip-flops | DP16KD |
 |---|---|---|---|---|
 | `video_input` | 439 | 125 | 683 | 3 |
