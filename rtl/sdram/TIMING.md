@@ -71,4 +71,4 @@ Against 5701266^, whose arbiter was still combinational, the same runs differ on
 
 The I/O paths have not been placed on the real pins, and the clk to clk_shift path must be timed as a related-clock path in the full design. The miss flags rest on a counter saturating at 65,535 clocks. No full-size place and route has been run with the edge register or the new register file, so whether they close the sdram clock in the device is still open.
 
-The edge register does not shorten the arbiter's own choice, from `seen` through the round-robin search to `grant_port`, and the nine-level path of run E may well be that search. We have not checked how deep yosys maps the search in the full-design netlist. If the next routed runs still show it, the search must be cut down or split.
+The edge register does not shorten the arbiter's own choice. We counted LUT levels between flip-flops in the flat netlist of `make -C flow synth` at f95b3ce, which holds the edge register. There the round-robin search from `seen` and `after_last` to `grant_port` and `grant_select` is nine levels deep, against five in the out-of-context netlist, and the same count holds in the netlist of run F. The run E path was therefore this search, and the edge register leaves it as it was. No other flip-flop of the controller is deeper than seven levels in the flat netlist. In the out-of-context netlist the port inputs reach only the 160 edge flip-flops, and the longest-wait compare starts at `offered_wait` (five levels with its carry chain). If the next routed runs still fail on the search, it must be split or its structure fixed with kept intermediate nets.
