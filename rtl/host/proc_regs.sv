@@ -75,11 +75,12 @@ module proc_regs
     if (rst) request_valid <= 1'b0;
     else     request_valid <= rq_valid;
 
-  always_ff @(posedge clk) begin
-    request_write <= rq_write;
-    request_addr  <= rq_addr;
-    request_data  <= rq_wdata[15:0];
-  end
+  always_ff @(posedge clk)
+    if (rq_valid) begin
+      request_write <= rq_write;
+      request_addr  <= rq_addr;
+      request_data  <= rq_wdata[15:0];
+    end
 
   // Request decode
   logic [1:0]  channel;

@@ -177,10 +177,11 @@ module ref_timing
     if (rst) request_valid <= 1'b0;
     else     request_valid <= rq_valid;
 
-  always_ff @(posedge clk) begin
-    request_write  <= rq_write;
-    request_offset <= rq_addr[7:0];
-  end
+  always_ff @(posedge clk)
+    if (rq_valid) begin
+      request_write  <= rq_write;
+      request_offset <= rq_addr[7:0];
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

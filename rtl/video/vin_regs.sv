@@ -55,11 +55,12 @@ module vin_regs
     if (rst) request_valid <= 1'b0;
     else     request_valid <= rq_valid;
 
-  always_ff @(posedge clk) begin
-    request_write  <= rq_write;
-    request_offset <= rq_addr[7:0];
-    request_data   <= {rq_wdata[7:4], rq_wdata[0]};
-  end
+  always_ff @(posedge clk)
+    if (rq_valid) begin
+      request_write  <= rq_write;
+      request_offset <= rq_addr[7:0];
+      request_data   <= {rq_wdata[7:4], rq_wdata[0]};
+    end
 
   // Access
   always_ff @(posedge clk or posedge rst)
