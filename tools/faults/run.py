@@ -16,7 +16,7 @@ TABLE = ROOT / "tools" / "faults" / "faults.csv"
 
 # Checks that need place and route run only with --set full
 SLOW_CHECKS = {"timing"}
-TIMEOUT = {"timing": 7200, "tb": 1800}
+TIMEOUT = {"timing": 7200, "tb": 1800, "pack": 1800}
 DEFAULT_TIMEOUT = 900
 
 BUILD_COMMAND = ["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -44,6 +44,8 @@ def check_commands(check, build):
         return [["make", "-C", "rtl/top", "lint"]]
     if kind == "fourstate" and not detail:
         return [["make", "-C", "sim", "fourstate", "BUILD=%s" % (build / "sim")]]
+    if kind == "pack" and not detail:
+        return [["make", "-C", "flow", "pack", "BUILD=%s" % (build / "flow")]]
     if kind == "timing" and not detail:
         return [["make", "-C", "flow", "pnr", "BUILD=%s" % (build / "flow")]]
     if kind == "tb":

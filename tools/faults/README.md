@@ -48,7 +48,7 @@ Candidate RTL lines are design code whose text occurs once in its file. Comments
 | `change_io_type` | a pin table row | LVCMOS18 and LVCMOS33 exchanged |
 | `change_frequency` | a clock in the pin table or in `flow/clocks.csv` | 150 MHz |
 
-The check is the cheapest one that must catch the fault. A colour or video unit, the SDRAM controller, the host link and the base layer have unit testbenches, and a fault there goes to its testbench. Faults anywhere else in the RTL go to the top-level testbench. A dropped reset goes to the four-state run, because Verilator starts every register at zero and would not see it. Bank and I/O standard faults go to the pin check, and frequency faults to the timing check of a routed run.
+The check is the cheapest one that must catch the fault. A colour or video unit, the SDRAM controller, the host link and the base layer have unit testbenches, and a fault there goes to its testbench. Faults anywhere else in the RTL go to the top-level testbench. A dropped reset goes to the four-state run, because Verilator starts every register at zero and would not see it. Bank and I/O standard faults go to the pin check, and frequency faults to the timing check of a routed run. F012 moved to `pack` once packing compared the clock table with the frequencies of the packed design, and `draw.py` still gives a new frequency fault the timing check.
 
 | Check | Runs |
 |---|---|
@@ -60,6 +60,7 @@ The check is the cheapest one that must catch the fault. A colour or video unit,
 | `tb` | `make -C tb test` |
 | `tb:<test>+<test>` | the named tests of `tb/run_tests.py` on the phase 0 build |
 | `fourstate` | `make -C sim fourstate` |
+| `pack` | `make -C flow pack`, synthesis, packing and the packed netlist's crossing and clock frequency checks |
 | `timing` | `make -C flow pnr`, synthesis, place and route and `timing_check.py` (full set only) |
 
 ## Running
@@ -70,7 +71,7 @@ The check is the cheapest one that must catch the fault. A colour or video unit,
 |---|---|---|
 | `caught` | the check failed | passes |
 | `ESCAPED` | the check passed with the fault in place | fails |
-| `timed out` | the check gave no verdict within its time limit (15 min, 30 min for `tb`, 2 h for `timing`) | fails |
+| `timed out` | the check gave no verdict within its time limit (15 min, 30 min for `tb` and `pack`, 2 h for `timing`) | fails |
 | `does not build` | the RTL does not elaborate, so the row must be removed | fails |
 | `not applied` | the anchor or the original text was not found exactly once | fails |
 | `not judged` | the check fails on the unmodified tree | fails |
@@ -88,7 +89,7 @@ The report goes to `report.md` in the run's build folder, with the first line of
 | F005 | `vout3_data[0]` in the pin table | `change_bank` | `pins` |
 | F006 | `vout1_data[9]` in the pin table | `change_bank` | `pins` |
 
-On a fresh clone of 44f4513, `make -j3 faults` took 1 min 23 s of wall time and 4 min 16 s of processor time (1 min 36 s at b38855d). The SDRAM testbench is the long pole, at 39 s for its baseline and 28 s with the fault. The host link faults F001 and F002 stay out of the set, because that testbench takes about 150 s a run, and so does F013, whose four-state run takes about 2 min.
+On a fresh clone of 44f4513, `make -j3 faults` took 1 min 23 s of wall time and 4 min 16 s of processor time (1 min 36 s at b38855d). The SDRAM testbench is the long pole, at 39 s for its baseline and 28 s with the fault. The host link faults F001 and F002 stay out of the set, because that testbench takes about 150 s a run, and so does F013, whose four-state run takes about 2 min. F012 stays out too, because its check synthesizes the whole design (652 s for the baseline and 624 s with the fault).
 
 ## Equivalent faults
 
@@ -109,7 +110,7 @@ F011 is proved this way. F008 to F010 are kept as equivalent on the arguments in
 | F007 | `tb:force_black` | caught | 9478743, again at a96cbbf | `force_black` fails with the fault ("output 1 frame after the set is X"). With the earlier check `tb` at 7d20072 it escaped, because no test set force black on a locked channel |
 | F008 to F010 | `fourstate` | equivalent | | argued in the table notes |
 | F011 | `fourstate` | equivalent | 44f4513 | 266 matched signals proved equal by `equiv.py` |
-| F012 | `timing` | not run | | full set only, and we have not run it |
+| F012 | `pack` | caught | 6db7b6c, baseline 8273351 | `FAIL clock vin0_clk runs at 148.50 MHz in the packed design, the table says 150.0` |
 | F013 | `fourstate` | caught | 8ee6abb | `sdram.port_error` unknown from 100 ns |
 
 F003 makes `burst_near` rise one beat early in the middle of a burst, so the next port is chosen with nine beats left instead of eight. Every command still waits for its bank timers and the data are unchanged, so the SDRAM model saw nothing. The specification says that a refresh waits for the staged burst only if that burst was chosen in the running burst's last eight beats, and no request is chosen while the refresh debt is not zero. The SDRAM testbench now sweeps the request time against the refresh interval with two writers waiting, and checks that a debt counted by the clock with eight beats left puts the refresh first, while a later debt lets the chosen burst go first. The sweep must land on both sides of the boundary, or the case fails. With the fault the debt counted with eight beats left lost to the next burst.
@@ -130,4 +131,4 @@ S002 not applied    pins                   change_bank          0 s  anchor not 
 S003 does not build lint                   swap_logic           0 s  %Error: rtl/top/itm_top.sv:7:3: syntax error, unexpected import, expecting '['
 ```
 
-Nothing was run against F012, and neither the full set nor a whole `make ci` with the faults stage in it has been run.
+F012 was run once with `run.py --only F012 --from-head`, outside CI. Neither the full set nor a whole `make ci` with the faults stage in it has been run.
