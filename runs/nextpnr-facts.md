@@ -3,7 +3,7 @@
 We needed to know what nextpnr-ecp5 0.11.1 checks on its own before writing the
 constraints and the timing checker. We built four small designs in `flow/facts/` with
 the same yosys and nextpnr commands as the device flow, on the LFE5U-85F-8 in CABGA756
-with the project's LPF. `make -C flow facts` rebuilds all of them in about 30 seconds and
+with the project's LPF. `make -C flow facts` rebuilds all of them in about a minute and
 collects the lines quoted below into `build/flow/facts/lines.txt`. The delays move by a few
 tenths of a nanosecond whenever a wrapper changes the netlist, and the figures here are
 from the last change to `io_input_reg`.
@@ -96,7 +96,12 @@ Info: Max frequency for posedge clk$TRELLIS_IO_IN -> posedge late_clk         : 
 So a clock made in logic passes unnoticed unless something compares the clock list with
 the plan. `flow/timing_check.py` fails on any clock missing from `flow/clocks.csv` or
 constrained to another frequency, and it judges every pair of outputs of one PLL itself,
-with the edge relation worked out from the PLL's dividers and phases.
+with the edge relation worked out from the PLL's dividers and phases. In `make -C flow pack`
+it also works out every clock's frequency in the packed netlist, a pin clock from the
+`constraining clock net` line that nextpnr prints for its LPF FREQUENCY and a PLL output from
+its input pin and the EHXPLLL dividers, and fails where the clock table says otherwise. The
+facts target changes vin0_clk to 150 MHz and proc_clk to 75 MHz in a copy of the table and
+expects both to fail.
 
 ## Hold
 
