@@ -13,9 +13,12 @@ module reset_sync #(
 
   initial reset_chain = '1;
 
+  // Kept so that yosys does not merge the one-stage copies of a domain's reset,
+  // which share their clock and input.
+  (* keep *)
   always_ff @(posedge clk or posedge rst_in)
     if (rst_in) reset_chain <= '1;
-    else        reset_chain <= {reset_chain[STAGES-2:0], 1'b0};
+    else        reset_chain <= STAGES'({reset_chain, 1'b0});
 
   assign rst = reset_chain[STAGES-1];
 

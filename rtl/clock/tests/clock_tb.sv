@@ -40,6 +40,10 @@ module clock_tb;
   logic rst_in = 0, rst_out;
   reset_sync #(.STAGES(3)) reset (.clk(other_clk), .rst_in, .rst(rst_out));
 
+  // One-stage copy of that reset, as the top places beside each unit
+  logic rst_copy;
+  reset_sync #(.STAGES(1)) reset_copy (.clk(other_clk), .rst_in(rst_out), .rst(rst_copy));
+
   // Level synchronizer
   logic [3:0] sync_in = 4'h0, sync_out;
   cdc_sync #(.WIDTH(4), .STAGES(2)) level (.clk(other_clk), .rst(rst_out), .d(sync_in), .q(sync_out));
@@ -67,16 +71,25 @@ module clock_tb;
     @(posedge other_clk);
     #0.1;
     check(rst_out === 1'b0, "reset_sync released after three clocks");
+    check(rst_copy === 1'b1, "one-stage copy still in reset as its source releases");
+    @(posedge other_clk);
+    #0.1;
+    check(rst_copy === 1'b0, "one-stage copy released one clock after its source");
 
     // Asynchronous assertion between clock edges
     @(negedge other_clk);
     rst_in = 1;
     #0.1;
     check(rst_out === 1'b1, "reset_sync asserts without a clock edge");
+    check(rst_copy === 1'b1, "one-stage copy asserts with its source without a clock edge");
     rst_in = 0;
     repeat (3) @(posedge other_clk);
     #0.1;
     check(rst_out === 1'b0, "reset_sync releases three clocks after rst_in falls");
+    check(rst_copy === 1'b1, "one-stage copy holds for a clock more");
+    @(posedge other_clk);
+    #0.1;
+    check(rst_copy === 1'b0, "one-stage copy releases four clocks after rst_in falls");
 
     // Lock and proc phase
     wait (locked_low && locked_high);

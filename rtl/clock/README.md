@@ -47,9 +47,12 @@ The testbench should run with both values of `SIM_PROC_PHASE`.
 | clock_monitor | `active` while the monitored clock has been seen toggling within the last `TIMEOUT` sampling clocks |
 
 Each domain reset is made by one `reset_sync` whose `rst_in` combines the pin reset, the
-lock of its PLL and its DOMAIN_RESET bit. The first stage of every `cdc_sync` is named
-`cdc_meta`. The flow finds every crossing by that name and bounds its routed delay, so a
-crossing built without `cdc_sync` shows up as an unlisted cross-clock path.
+lock of its PLL and its DOMAIN_RESET bit. The top gives the proc, vout and sdram resets
+a one-stage `reset_sync` per unit after that. Its flops carry `keep`, because yosys
+would otherwise merge copies that share their clock and input. The first stage of every
+`cdc_sync` is named `cdc_meta`. The flow finds every crossing by that name and bounds its
+routed delay, so a crossing built without `cdc_sync` shows up as an unlisted cross-clock
+path.
 
 `clock_monitor` divides the monitored clock by 2**DIVIDE_LOG2 with a free-running counter
 that has no reset, because the monitored clock can be absent while everything else is in
@@ -61,8 +64,8 @@ changes the synchronized bit every two sampling clocks, and `active` falls 64 pr
 
 `make -C rtl/clock/tests test` runs `clock_tb.sv` in Icarus. It checks both proc phases of
 the video PLL model and that proc samples vout values from before the shared edge, the
-reset synchronizer from configuration and after an asynchronous assertion, the two-clock
-latency of `cdc_sync`, the monitor falling within 64 to 72 sampling clocks of a stopped
-clock (67 in the run) and rising again when it returns, and the bidirectional pin wrapper
-releasing its pin in reset. The same testbench is then run with a wrong timeout
-expectation and must fail.
+reset synchronizer and a one-stage copy of it from configuration and after an
+asynchronous assertion, the two-clock latency of `cdc_sync`, the monitor falling within
+64 to 72 sampling clocks of a stopped clock (67 in the run) and rising again when it
+returns, and the bidirectional pin wrapper releasing its pin in reset. The same
+testbench is then run with a wrong timeout expectation and must fail.
