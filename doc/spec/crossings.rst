@@ -126,7 +126,8 @@ them from the clock constraints. That is 6.73 ns with vin or vout on either side
    * - Reset release
      - reset_n pin, PLL lock and DOMAIN_RESET bits, every domain
      - asynchronous assert, synchronous release
-     - reset synchronizer in each domain
+     - reset synchronizer in each domain, followed in proc, vout and sdram by a
+       one-stage copy per unit
      - one period of that domain
    * - Partner reset
      - the domain on each side of a toggle or register crossing, the other side
@@ -169,3 +170,7 @@ exception. Its hold is judged at the coinciding edge. nextpnr's own hold check s
 skew on a global clock, so the flow judges hold on every same-clock and related-clock
 input itself, with the clock skew figures and the margins given in the I/O timing
 section.
+
+The net from a reset synchronizer to its one-stage copies is an ordinary path of its
+own clock. nextpnr times it in one period, and the flow judges its hold like that of
+any other same-clock input.

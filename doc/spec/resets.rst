@@ -19,6 +19,62 @@ Three rules hold at every boundary.
   live index, sets it only at configuration, and reports it. The host writes only
   the idle half.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The proc, vout and sdram synchronizers are three stages deep, and none of them drives
+a unit directly. Each drives a one-stage copy per unit, and the copy drives that unit's
+flip-flops. A copy is asserted together with its synchronizer, without a clock edge,
+and released one clock after it. These three domains therefore leave reset four clocks
+after the synchronizer input falls, and every unit of a domain leaves on the same
+clock. The order between units is the same as with one synchronizer per domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Copy
+     - Loads
+   * - proc
+     - proc_rst
+     - processing register file, processing raster, status lights, the proc side of
+       the register crossing and the interrupt sources
+   * - proc
+     - channel_rst[c]
+     - channel c from its FIFO read side to the output words, and its input clock
+       monitor
+   * - vout
+     - vout_rst
+     - the vout side of the register crossing and the realign interrupt source
+   * - vout
+     - reference_rst
+     - reference timing and REF registers
+   * - vout
+     - output_rst[c]
+     - channel c's output unit and output pins
+   * - sdram
+     - sdram_rst
+     - controller, arbiter, PHY, SDRAM registers, the sdram side of the register
+       crossing and the miss interrupt source
+   * - sdram
+     - base_sdram_rst[c]
+     - the sdram side of channel c's row writer and reader
+
+We added the stage because one synchronizer per domain gave one reset net across the
+die. In run F the vout synchronizer was placed at the left edge beside the host link,
+and its net reached the reference timing and channel 3's output registers at the right
+edge with 6.1 to 6.4 ns of routing against the 6.73 ns vout period. The proc reset
+was one net of 5,042 sinks. A copy's net stays inside its unit, and the net from a
+synchronizer to its copies has at most six sinks, so the placer can keep it short.
+The copies share their clock and input, so yosys would merge them into one flop.
+reset_sync keeps its flops for that reason, and the crossing check finds the copies
+as reset chains by their source.
+
+The output pins still take their reset through a flop of their own in the I/O cell
+wrapper, so they leave reset one clock after the rest of their channel. The vin and
+host domains keep a single synchronizer each, because every one of their loads lies
+in one unit.
+
 Each domain alone
 ~~~~~~~~~~~~~~~~~
 

@@ -94,31 +94,71 @@ module itm_top
   // stopped, and released when the clock returns, because a clockless domain cannot
   // finish a reset on its own.
   logic [DOMAINS-1:0] domain_reset;
-  logic               host_rst, proc_rst, vout_rst, sdram_rst;
+  logic               host_rst;
   logic [3:0]         vin_rst, vin_clock_absent;
 
   reset_sync host_reset (.clk(host_clk), .rst_in(~reset_n | ~host_locked), .rst(host_rst));
-
-  reset_sync proc_reset (
-    .clk(proc_clk), .rst_in(~reset_n | ~video_locked | domain_reset[DOMAIN_PROC]),
-    .rst(proc_rst)
-  );
-
-  reset_sync vout_reset (
-    .clk(vout_clk), .rst_in(~reset_n | ~video_locked | domain_reset[DOMAIN_VOUT]),
-    .rst(vout_rst)
-  );
-
-  reset_sync sdram_reset (
-    .clk(sdram_clk_int), .rst_in(~reset_n | ~sdram_locked | domain_reset[DOMAIN_SDRAM]),
-    .rst(sdram_rst)
-  );
 
   for (genvar c = 0; c < CHANNELS; c++) begin : vin_reset
     reset_sync sync (
       .clk(vin_clk[c]),
       .rst_in(~reset_n | domain_reset[DOMAIN_VIN + c] | vin_clock_absent[c]),
       .rst(vin_rst[c])
+    );
+  end
+
+  // Reset copies
+  // The proc, vout and sdram synchronizers each drive a one-stage copy per unit, which
+  // the placer keeps beside that unit, so no reset net has to cross the die within one
+  // clock. Every copy is one stage deep, so all units of a domain still leave reset on
+  // the same clock, four clocks after the synchronizer input falls. The copy named after
+  // the domain serves its register crossing and the shared logic.
+  logic       proc_rst_common, vout_rst_common, sdram_rst_common;
+  logic       proc_rst, vout_rst, sdram_rst, reference_rst;
+  logic [3:0] channel_rst, output_rst, base_sdram_rst;
+
+  reset_sync proc_reset (
+    .clk(proc_clk), .rst_in(~reset_n | ~video_locked | domain_reset[DOMAIN_PROC]),
+    .rst(proc_rst_common)
+  );
+
+  reset_sync vout_reset (
+    .clk(vout_clk), .rst_in(~reset_n | ~video_locked | domain_reset[DOMAIN_VOUT]),
+    .rst(vout_rst_common)
+  );
+
+  reset_sync sdram_reset (
+    .clk(sdram_clk_int), .rst_in(~reset_n | ~sdram_locked | domain_reset[DOMAIN_SDRAM]),
+    .rst(sdram_rst_common)
+  );
+
+  reset_sync #(.STAGES(1)) proc_shared_reset (
+    .clk(proc_clk), .rst_in(proc_rst_common), .rst(proc_rst)
+  );
+
+  reset_sync #(.STAGES(1)) vout_shared_reset (
+    .clk(vout_clk), .rst_in(vout_rst_common), .rst(vout_rst)
+  );
+
+  reset_sync #(.STAGES(1)) reference_reset (
+    .clk(vout_clk), .rst_in(vout_rst_common), .rst(reference_rst)
+  );
+
+  reset_sync #(.STAGES(1)) sdram_shared_reset (
+    .clk(sdram_clk_int), .rst_in(sdram_rst_common), .rst(sdram_rst)
+  );
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : unit_reset
+    reset_sync #(.STAGES(1)) channel (
+      .clk(proc_clk), .rst_in(proc_rst_common), .rst(channel_rst[c])
+    );
+
+    reset_sync #(.STAGES(1)) output_unit (
+      .clk(vout_clk), .rst_in(vout_rst_common), .rst(output_rst[c])
+    );
+
+    reset_sync #(.STAGES(1)) base_sdram (
+      .clk(sdram_clk_int), .rst_in(sdram_rst_common), .rst(base_sdram_rst[c])
     );
   end
 
@@ -203,7 +243,7 @@ module itm_top
   );
 
   ref_timing reference (
-    .clk(vout_clk), .rst(vout_rst), .ref_frame_sample(ref_frame_sample),
+    .clk(vout_clk), .rst(reference_rst), .ref_frame_sample(ref_frame_sample),
     .proc_toggle(proc_toggle), .h_total(h_total), .v_total(v_total),
     .proc_phase(proc_phase), .frame_strobe(frame_strobe), .delay_select(delay_select),
     .realign_event(ref_realign),
@@ -283,7 +323,7 @@ module itm_top
       .vin_rq_addr(rq_addr[DOMAIN_VIN + c]), .vin_rq_wdata(rq_wdata[DOMAIN_VIN + c]),
       .vin_rs_valid(rs_valid[DOMAIN_VIN + c]), .vin_rs_rdata(rs_rdata[DOMAIN_VIN + c]),
       .vin_rs_status(rs_status[DOMAIN_VIN + c]),
-      .clk(proc_clk), .rst(proc_rst), .raster(raster), .raster_column(raster_column),
+      .clk(proc_clk), .rst(channel_rst[c]), .raster(raster), .raster_column(raster_column),
       .raster_column_last(raster_column_last), .raster_origin(raster_origin), .h_total(h_total), .h_active(h_active), .v_total(v_total), .v_active(v_active),
       .v_start(v_start), .control(ch_control[c]), .contrast_gain(contrast_gain[c]),
       .chroma_gain(chroma_gain[c]), .knee_default(knee_default[c]),
@@ -297,7 +337,7 @@ module itm_top
       .lock_state(lock_state[c]), .search_entry(search_entry[c]),
       .fill_at_frame(fill_at_frame[c]),
       .base_valid(base_valid[c]), .clock_active(clock_active[c]),
-      .sdram_clk(sdram_clk_int), .sdram_rst(sdram_rst),
+      .sdram_clk(sdram_clk_int), .sdram_rst(base_sdram_rst[c]),
       .writer_req(port_req[2*c]), .writer_row(port_row[2*c]),
       .writer_words(port_words[2*c]), .writer_done(port_done[2*c]),
       .writer_xfer_rd(xfer_rd[2*c]), .writer_xfer_rdata(xfer_rdata[2*c]),
@@ -305,7 +345,7 @@ module itm_top
       .reader_words(port_words[2*c+1]), .reader_done(port_done[2*c+1]),
       .reader_xfer_wr(xfer_wr[2*c+1]), .xfer_wdata(xfer_wdata), .xfer_col(xfer_col),
       .port_error(port_error),
-      .vout_clk(vout_clk), .vout_rst(vout_rst), .proc_phase(proc_phase),
+      .vout_clk(vout_clk), .vout_rst(output_rst[c]), .proc_phase(proc_phase),
       .delay_select(delay_select), .vout_word(vout_word[c])
     );
 
@@ -314,8 +354,8 @@ module itm_top
     logic [7:0] settle;
     logic       absent;
 
-    always_ff @(posedge proc_clk or posedge proc_rst)
-      if (proc_rst) begin
+    always_ff @(posedge proc_clk or posedge channel_rst[c])
+      if (channel_rst[c]) begin
         settle <= '0;
         absent <= 1'b0;
       end else begin
@@ -326,7 +366,7 @@ module itm_top
     assign vin_clock_absent[c] = absent;
 
     io_output_reg #(.WIDTH(20), .RESET_VALUE({10'h040, 10'h200}), .RESET_STAGE(1'b1)) output_pins (
-      .clk(vout_clk), .rst(vout_rst), .d(vout_word[c]), .pad(vout_data[c])
+      .clk(vout_clk), .rst(output_rst[c]), .d(vout_word[c]), .pad(vout_data[c])
     );
 
     // The forwarded clock is inverted, so its rising edge falls in the middle of

@@ -11,7 +11,10 @@ and the SDRAM controller place their own.
 ## Resets
 
 Each domain's reset is asserted asynchronously and released by `reset_sync` in its own
-clock.
+clock. The proc, vout and sdram synchronizers each feed a one-stage `reset_sync` per
+unit (`channel_rst[c]`, `output_rst[c]`, `base_sdram_rst[c]`, `reference_rst` and the
+shared `proc_rst`, `vout_rst` and `sdram_rst`), so those domains leave reset four clocks
+after the input falls, every unit on the same clock.
 
 | Domain | Asserted by |
 |---|---|
