@@ -62,6 +62,24 @@ module vin_regs
       request_data   <= {rq_wdata[7:4], rq_wdata[0]};
     end
 
+  // Read word
+  // The four registers fill offsets 0 to 3, so the low two bits pick the word and
+  // the upper six only decide whether the offset exists.
+  logic        offset_known, control_write;
+  logic [31:0] read_word;
+
+  assign offset_known  = request_offset[7:2] == 6'd0;
+  assign control_write = request_write && request_offset[1:0] == VIN_CONTROL[1:0];
+
+  always_comb
+    case (request_offset[1:0])
+      VIN_STATUS[1:0]:        read_word = {16'd0, line_length, 2'b00, flywheel_running, codes_locked};
+      VIN_CORRECTED[1:0]:     read_word = corrected_count;
+      VIN_UNCORRECTABLE[1:0]: read_word = uncorrectable_count;
+      default:                read_word = request_write ? {24'd0, request_data[4:1], 3'b000, request_data[0]}
+                                                        : {24'd0, flywheel_lines, 3'b000, correct_enable};
+    endcase
+
   // Access
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -72,33 +90,12 @@ module vin_regs
       flywheel_lines <= 4'd4;
     end else begin
       rs_valid  <= request_valid;
-      rs_rdata  <= '0;
-      rs_status <= RB_OK;
-      if (request_valid) begin
-        case (request_offset)
-          VIN_STATUS: begin
-            rs_rdata <= {16'd0, line_length, 2'b00, flywheel_running, codes_locked};
-            if (request_write) rs_status <= RB_REJECTED;
-          end
-          VIN_CORRECTED: begin
-            rs_rdata <= corrected_count;
-            if (request_write) rs_status <= RB_REJECTED;
-          end
-          VIN_UNCORRECTABLE: begin
-            rs_rdata <= uncorrectable_count;
-            if (request_write) rs_status <= RB_REJECTED;
-          end
-          VIN_CONTROL: begin
-            if (request_write) begin
-              correct_enable <= request_data[0];
-              flywheel_lines <= request_data[4:1];
-              rs_rdata       <= {24'd0, request_data[4:1], 3'b000, request_data[0]};
-            end else begin
-              rs_rdata <= {24'd0, flywheel_lines, 3'b000, correct_enable};
-            end
-          end
-          default: rs_status <= RB_DECODE;
-        endcase
+      rs_rdata  <= request_valid && offset_known ? read_word : '0;
+      rs_status <= !request_valid || offset_known && (!request_write || control_write) ? RB_OK
+                 : offset_known ? RB_REJECTED : RB_DECODE;
+      if (request_valid && offset_known && control_write) begin
+        correct_enable <= request_data[0];
+        flywheel_lines <= request_data[4:1];
       end
     end
 
