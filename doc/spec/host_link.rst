@@ -104,7 +104,7 @@ of its own clocks after rq_valid.
      - 5 clocks (a histogram bin is read from the statistics RAM)
    * - sdram_regs
      - sdram
-     - 1 clock (it decodes the crossing's copy, without a request stage)
+     - 2 clocks
 
 Protocol model findings
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -171,21 +171,40 @@ module sdram_regs
     return address[16:2] == RA_SDRAM_BASE[16:2] && address[1:0] != 2'd3;
   endfunction
 
+  // Request stage
+  // The request is copied into flops of this unit before the decode, because the
+  // crossing's own copy sits beside the host link. The crossing holds its copy from
+  // rq_valid until rs_valid, so the stage loads only on rq_valid.
+  logic        request_valid;
+  logic        request_write;
+  logic [16:0] request_address;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request_valid <= 1'b0;
+    else     request_valid <= rq_valid;
+
+  always_ff @(posedge clk)
+    if (rq_valid) begin
+      request_write   <= rq_write;
+      request_address <= rq_addr;
+    end
+
+  // Access
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rs_valid  <= 1'b0;
       rs_rdata  <= '0;
       rs_status <= RB_OK;
     end else begin
-      rs_valid  <= rq_valid;
+      rs_valid  <= request_valid;
       rs_rdata  <= '0;
       rs_status <= RB_OK;
-      if (rq_valid && !register_exists(rq_addr))
+      if (request_valid && !register_exists(request_address))
         rs_status <= RB_DECODE;
-      else if (rq_valid && rq_write)
+      else if (request_valid && request_write)
         rs_status <= RB_REJECTED;
-      else if (rq_valid)
-        case (rq_addr[1:0])
+      else if (request_valid)
+        case (request_address[1:0])
           2'd0:    rs_rdata <= {23'd0, miss_seen, refresh_debt, 3'd0, initialized};
           2'd1:    rs_rdata <= {16'd0, max_wait};
           default: rs_rdata <= misses;

@@ -1,10 +1,19 @@
 #!/bin/sh
-# Runs sdram_ctrl against its own version at an earlier commit: equiv.sh <commit> [edge]
-# Give "edge" when that commit predates the request edge register.
+# Runs sdram_ctrl against its own version at an earlier commit: equiv.sh <commit> [edge] [stage]
+# Give "edge" when that commit predates the request edge register, and "stage" when it
+# predates the register file's request stage.
 set -e
-before=${1:?usage: equiv.sh <commit> [edge]}
+before=${1:?usage: equiv.sh <commit> [edge] [stage]}
+shift
 edge=0
-[ "${2:-}" = edge ] && edge=1
+stage=0
+for mode in "$@"; do
+  case $mode in
+    edge)  edge=1 ;;
+    stage) stage=1 ;;
+    *)     echo "equiv.sh: unknown mode $mode"; exit 2 ;;
+  esac
+done
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD:-$root/build/sdram}/equiv
 rm -rf "$out/before"
@@ -27,7 +36,7 @@ earlier=$(for file in sdram_pkg io_output_reg io_bidir_reg io_clock_out sdram_ti
 
 # One build per refresh interval, each run with its own traffic
 build() {
-  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_equiv "-GREFRESH=$2" "-GDEADLINE=$3" "-GBEFORE_EDGE=$edge" \
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_equiv "-GREFRESH=$2" "-GDEADLINE=$3" "-GBEFORE_EDGE=$edge" "-GBEFORE_STAGE=$stage" \
     -Mdir "$out/$1" -o tb_equiv $current $earlier rtl/sdram/timing/tb_equiv.sv > "$out/$1.build.log" 2>&1 \
     || { tail -20 "$out/$1.build.log"; exit 1; }
 }

@@ -12,6 +12,11 @@ module tb_equiv;
   // still under way, so it may read higher than ours.
   parameter bit BEFORE_EDGE = 1'b0;
 
+  // Set when the earlier version decodes the register request in the clock of
+  // rq_valid. It then gets the request through a register of our own, reset with the
+  // controller, in place of the request stage.
+  parameter bit BEFORE_STAGE = 1'b0;
+
   // Traffic, from plusargs
   int seed = 1, words_max = 40, load = 3;
   longint cycles = 400000;
@@ -89,6 +94,26 @@ module tb_equiv;
     late_words <= port_words;
   end
 
+  logic        late_rq_valid, late_rq_write;
+  logic [16:0] late_rq_addr;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) late_rq_valid <= 1'b0;
+    else     late_rq_valid <= rq_valid;
+
+  always_ff @(posedge clk)
+    if (rq_valid) begin
+      late_rq_write <= rq_write;
+      late_rq_addr  <= rq_addr;
+    end
+
+  logic        early_rq_valid, early_rq_write;
+  logic [16:0] early_rq_addr;
+
+  assign early_rq_valid = BEFORE_STAGE ? late_rq_valid : rq_valid;
+  assign early_rq_write = BEFORE_STAGE ? late_rq_write : rq_write;
+  assign early_rq_addr  = BEFORE_STAGE ? late_rq_addr : rq_addr;
+
   assign early_req   = BEFORE_EDGE ? late_req & ~done_earlier : port_req;
   assign early_row   = BEFORE_EDGE ? late_row : port_row;
   assign early_words = BEFORE_EDGE ? late_words : port_words;
@@ -96,7 +121,7 @@ module tb_equiv;
   sdram_ctrl_before #(.INIT_CLOCKS(30), .REFRESH_INTERVAL(REFRESH), .DEADLINE(BEFORE_EDGE ? DEADLINE - 1 : DEADLINE),
                       .ERROR_HOLD(500)) reference (
     .clk, .clk_shift, .rst, .port_req (early_req), .port_row (early_row), .port_words (early_words), .xfer_rdata,
-    .rq_valid, .rq_write, .rq_addr, .rq_wdata,
+    .rq_valid (early_rq_valid), .rq_write (early_rq_write), .rq_addr (early_rq_addr), .rq_wdata,
     .port_done (earlier.port_done), .xfer_col (earlier.xfer_col), .xfer_rd (earlier.xfer_rd),
     .xfer_wr (earlier.xfer_wr), .xfer_wdata (earlier.xfer_wdata), .port_error (earlier.port_error),
     .rs_valid (earlier.rs_valid), .rs_rdata (earlier.rs_rdata), .rs_status (earlier.rs_status),
@@ -119,8 +144,8 @@ module tb_equiv;
   // Comparison
   longint cycle = 0, differences = 0, dones = 0, resets = 0, refreshes = 0;
   longint wait_reads = 0, wait_lower = 0;
-  logic   wait_read = 1'b0;
-  logic [16:0] read_address = '0;
+  logic   wait_read = 1'b0, wait_asked = 1'b0;
+  logic [16:0] read_address = '0, asked_address = '0;
   outputs_t compared;
 
   always @(posedge clk) begin
@@ -136,8 +161,11 @@ module tb_equiv;
       if (differences <= 5) $display("tb_equiv: cycle %0d, read of 0x%05x\n  earlier %h\n  current %h", cycle,
                                      read_address, earlier, current);
     end
-    wait_read    = rq_valid && !rq_write && rq_addr == RA_SDRAM_BASE + 17'd1;
-    read_address = rq_addr;
+    // Our answer comes two clocks after rq_valid
+    wait_read     = wait_asked;
+    read_address  = asked_address;
+    wait_asked    = rq_valid && !rq_write && rq_addr == RA_SDRAM_BASE + 17'd1;
+    asked_address = rq_addr;
     if (!rst && {current.sdram_cs_n, current.sdram_ras_n, current.sdram_cas_n, current.sdram_we_n} == CMD_REFRESH)
       refreshes++;
   end
