@@ -231,6 +231,27 @@ module video_output
       word_late <= word_now;
     end
 
+`ifndef SYNTHESIS
+  // Serializer load phase
+  // The flow's hold check credits second_word and word_now with one vout period on
+  // their data from pair_words. That holds only while they never take pair_words on a
+  // vout edge that is also a proc edge, so we check it at the falling edge after each
+  // load, once both clocks have settled. A toggle of our own marks the proc edges.
+  logic proc_edge_toggle, toggle_before_edge, pair_loaded;
+
+  always @(posedge clk) proc_edge_toggle <= ~proc_edge_toggle;
+
+  always @(posedge vout_clk) toggle_before_edge <= proc_edge_toggle;
+
+  always @(posedge vout_clk or posedge vout_rst)
+    if (vout_rst) pair_loaded <= 1'b0;
+    else          pair_loaded <= ~proc_phase;
+
+  always @(negedge vout_clk)
+    serializer_load_phase: assert (!(pair_loaded && proc_edge_toggle != toggle_before_edge))
+      else $error("serializer_load_phase: second_word loaded from pair_words on a proc edge");
+`endif
+
   assign word_out = delay_select ? word_late : word_now;
 
 endmodule
