@@ -71,6 +71,7 @@ F007 not judged and on every active row that its report does not hold.
 | `make -C tools/release test` | 7104e79 | every case read, every spoiled copy failed on its figure |
 | `release.py --only fourstate` | ce83327 | stage passed in 2 min, 59,669 port values judged, 32 control outputs known after reset |
 | `release.py --only coverage` | 2754703 | stage passed in 10 min, 94.6% (3067 of 3242 RTL lines) |
+| `release.py --only ci` | 01e3899 | stage passed in 31 min on a loaded machine, testbench 61 passed and 1 failed (refresh_contention, listed), planted faults 4 of 4 caught |
 | `release.py --only bitstream`, no routed seed in its folder | 92feeeb | stage failed on the missing configuration and the missing size line, as it must |
 
 Each of these runs also failed as a whole, because `--only` leaves the other stages not
