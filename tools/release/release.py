@@ -59,14 +59,6 @@ class Figures:
         return match.groups()
 
 
-def as_number(figures, source, name, text):
-    try:
-        return float(text)
-    except ValueError:
-        figures.problem("%s: malformed %s: %s" % (source, name, text))
-        return None
-
-
 # Parsers
 # Each takes the texts of its stage by name and returns its Figures.
 
