@@ -272,6 +272,35 @@ of 3197 lines. The lowest files are `const_mult.sv` (5.5%, 4 of 73 lines), `host
 | first_access_after_reset_sdram | issue 34 host clocks after queueing. The request was held at the release for resets from 1 clock before to 2 after the issue, all answered 2. A reset 3 clocks after gave 2 after an act, later ones gave 0 with SDRAM_MAX_WAIT as in traffic (59 or 127), and every SDRAM_STATUS read after the release had bit 0 clear |
 | first_access_after_reset_host | the first word was taken 3 host clocks after the forced reset ended and 2 after the lock-drop reset, and every queued request was answered 0 with its data. No bridge read in reset, channel 3's curve not swapped |
 
+With the RTL and model of 6db7b6c (`make -C tb test SOURCE=head`, four jobs), all 68
+runs and proc_phase_parity pass, and known_misses.txt is empty. refresh_contention now
+reaches its case, and accept_window_upper_edge, channel_enable and
+row_handshake_cool_down are new. Each of the four `_must_fail` runs fails on the check
+its wrong expectation aims at.
+
+| Test | What the run showed |
+|---|---|
+| refresh_contention | five all-eight rounds, each after reader 7's burst and each running 1, 3, 5, 7, 0, 2, 4, 6 with writer 6 last, two of them with a refresh inside. SDRAM_MAX_WAIT within 3445 and no miss |
+| accept_window_upper_edge | co-timed fill 415 on both inputs, moved 1154 and 1156 samples early, fills 880 and 881 at all eight frame starts |
+| channel_enable | both writes reached the proc port 17.4 lines after the output frame flag, frames P B B B B from the disable, picture back 1.28 frames after the enable |
+| row_handshake_cool_down | channel 0's transfer done 35 proc clocks after the release for the writer and 21 for the reader. Writer frame flags fell in a cool-down 3 times on channel 0 and 2 on channel 1, reader restarts 2 times each on channels 0 and 1 |
+
+The two coverage figures of `const_mult.sv` are both right for their RTL. The 78.6% of
+908eafb was measured on the first version of the file, a plain tree of registered adds.
+Since 3f92fa8 the tree's shape comes from constant functions (`digit_mask`,
+`leaf_code`, `node_bound` and the rest), which Verilator evaluates at elaboration. It
+still places a line point in each of their lines, and 69 of the 73 points are there,
+so no simulation can reach them. Of the runtime lines, 144 and 168 to 170 are reached.
+Line 171 (`sum <= right - left`) cannot be, because the leaves are ordered positive
+first, so a node whose left half is all negative has a right half that is all negative
+or absent. `coverage_report.py` counts the function lines like any other, which costs
+the RTL total about two points.
+
+Line coverage over the CI set (`make -C tb coverage`, RTL of 83f14dc, where the 46 runs
+that must pass did) was 94.6%, 3083 of 3258 lines. The lowest files are `const_mult.sv`
+(5.5%), `host_link.sv` (84.6%) and `host_i2c.sv` (87.5%). The crossing of the row
+handshake is at 98.2% and the row writer, row reader and arbiter at 100%.
+
 ## Found while bringing the testbench up
 
 - The first SDRAM model dropped a write beat when a precharge of another bank fell on it,
