@@ -203,6 +203,18 @@ facts: $(LPF)
 	  --loop proc_word --global-skew 0.5 --pll-skew 5 --output $(FACTS)/wide_skew.timing.txt > /dev/null; test $$? = 1
 	grep -q "^  vout_clk  *-0.[0-9]* ns  FAIL" $(FACTS)/wide_skew.timing.txt
 	grep -q "^  proc_clk -> vout_clk  *-0.[0-9]* ns  FAIL" $(FACTS)/wide_skew.timing.txt
+	@# phase_enabled rows: pin_demo has no serializer, and with a row of its own its vout
+	@# word register, which takes proc data on every edge, must not be credited
+	grep -q "FAIL phase_enabled row of rtl/video/video_output.sv (all cells): no flip-flop" $(FACTS)/pin_demo.timing.txt
+	sed 's/,serializer_load_phase$$/,serializer_phase_missing/' crossings.csv > $(FACTS)/phase_rows.csv
+	echo "phase_enabled,facts/pin_demo.sv,,proc_clk,proc_phase,serializer_load_phase" >> $(FACTS)/phase_rows.csv
+	$(PYTHON) timing_check.py --report $(FACTS)/pin_demo.report.json --log $(FACTS)/pin_demo.log \
+	  --routed $(FACTS)/pin_demo.routed.json --clocks clocks.csv --crossings $(FACTS)/phase_rows.csv \
+	  --loop proc_word --output $(FACTS)/phase_rows.timing.txt > /dev/null; test $$? = 1
+	grep -q "FAIL phase_enabled assertion serializer_phase_missing not found in rtl/video/video_output.sv" \
+	  $(FACTS)/phase_rows.timing.txt
+	grep -q "FAIL phase_enabled cell .*word.* can take proc_clk data while proc_phase is high" $(FACTS)/phase_rows.timing.txt
+	! grep -q "pins credited by" $(FACTS)/phase_rows.timing.txt
 	@# Frequencies of the packed design against a table with a pin clock and a PLL output
 	@# changed. Both runs fail on pin_demo's deliberate crossings as well.
 	sed -e 's/^vin0_clk,148.5/vin0_clk,150/' -e 's/^proc_clk,74.25/proc_clk,75/' clocks.csv > $(FACTS)/packed_clocks.csv

@@ -342,19 +342,98 @@ def loop_only(args):
 
 
 def load_crossings(path, netlist):
-    """Cells of each crossing kind, by source file and an optional name pattern."""
+    """Cells of each crossing kind, by source file and an optional name pattern, and the
+    phase_enabled rows with their own cells."""
     kinds = collections.defaultdict(set)
+    phase_rows = []
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle):
             pattern = re.compile(row["cells"]) if row.get("cells") else None
-            for name, cell in netlist.cells.items():
-                if row["source"] in cell.get("attributes", {}).get("src", "") and \
-                        (pattern is None or pattern.search(name)):
-                    kinds[row["kind"]].add(name)
+            found = {name for name, cell in netlist.cells.items()
+                     if row["source"] in cell.get("attributes", {}).get("src", "")
+                     and (pattern is None or pattern.search(name))}
+            if row["kind"] == "phase_enabled":
+                for column in ("launch", "enable", "assertion"):
+                    if not row.get(column):
+                        sys.exit(f"timing_check: phase_enabled row of {row['source']} has no {column}")
+                phase_rows.append((row, found))
+            else:
+                kinds[row["kind"]] |= found
     for kind in ("synchronizer", "reset"):
         if kind not in kinds:
             sys.exit(f"timing_check: no {kind} cells found from {path}")
-    return kinds
+    return kinds, phase_rows
+
+
+def names_of_bit(netlist, bit):
+    if not hasattr(netlist, "aliases"):
+        netlist.aliases = collections.defaultdict(list)
+        for name, net in netlist.netnames.items():
+            for each in net["bits"]:
+                netlist.aliases[each].append(name)
+    return netlist.aliases.get(bit, [])
+
+
+def is_net(netlist, bit, name):
+    """Whether a bit is the net called name, at any level of the hierarchy."""
+    return any(alias == name or alias.endswith("." + name) for alias in names_of_bit(netlist, bit))
+
+
+def phase_enabled_pins(netlist, phase_rows, memo, crossings_path):
+    """Capture pins of the phase_enabled rows, each checked to ignore its launch clock's
+    data while the enable net is high. Returns the pins with their row and the failures.
+
+    A flip-flop qualifies when its clock enable is the enable net inverted, or when its
+    data come from one LUT that, with the enable input high, does not depend on any
+    input launched by that clock. The row's assertion must be in its source file.
+    """
+    root = os.path.dirname(os.path.dirname(os.path.abspath(crossings_path)))
+    pins, problems = {}, []
+    for row, found in phase_rows:
+        launch, enable, assertion = row["launch"], row["enable"], row["assertion"]
+        source = os.path.join(root, row["source"])
+        text = ""
+        if os.path.exists(source):
+            with open(source) as handle:
+                text = handle.read()
+        if not re.search(rf"\b{re.escape(assertion)}\s*:\s*assert\b", text):
+            problems.append(f"phase_enabled assertion {assertion} not found in {row['source']}")
+        credited = 0
+        for name in sorted(found):
+            cell = netlist.cells[name]
+            if cell["type"] != "TRELLIS_FF":
+                continue
+            port = "M" if netlist.bit(name, "M") is not None else "DI"
+            bit = netlist.bit(name, port)
+            if bit is None or netlist.clock_of(name, port) in (None, launch) \
+                    or launch not in {each.replace(HELD, "") for each in netlist.launches(bit, memo)}:
+                continue
+            enable_bit = netlist.bit(name, "CE")
+            if enable_bit is not None and is_net(netlist, enable_bit, enable) \
+                    and cell["parameters"].get("CEMUX", "").strip() == "INV":
+                pins[(name, port)] = row
+                credited += 1
+                continue
+            driver, _ = netlist.driver.get(bit, (None, None))
+            lut = netlist.cells.get(driver, {})
+            inputs = [netlist.bit(driver, each) for each in "ABCD"] if lut.get("type") == "TRELLIS_COMB" else []
+            table = lut.get("parameters", {}).get("INITVAL", "")
+            select = [k for k, each in enumerate(inputs) if each is not None and is_net(netlist, each, enable)]
+            launched = [k for k, each in enumerate(inputs)
+                        if each is not None and launch in {x.replace(HELD, "") for x in netlist.launches(each, memo)}]
+            if len(table) == 16 and len(select) == 1 and lut["parameters"].get("MODE", "LOGIC") == "LOGIC":
+                value = [int(table[15 - index]) for index in range(16)]
+                ignored = all(value[index] == value[index ^ (1 << k)]
+                              for index in range(16) if index >> select[0] & 1 for k in launched)
+                if ignored:
+                    pins[(name, port)] = row
+                    credited += 1
+                    continue
+            problems.append(f"phase_enabled cell {name}.{port} can take {launch} data while {enable} is high")
+        if not credited:
+            problems.append(f"phase_enabled row of {row['source']} ({row['cells'] or 'all cells'}): "
+                            f"no flip-flop with {launch} data found")
+    return pins, problems
 
 
 def main():
@@ -413,7 +492,7 @@ def main():
         kind = netlist.cells.get(cell, {}).get("type", "")
         return setup_by_cell.get(SETUP_CELL.get(kind, ""), max(setup_by_cell.values()))
 
-    kinds = load_crossings(args.crossings, netlist)
+    kinds, phase_rows = load_crossings(args.crossings, netlist)
     synchronizers, reset_chains = kinds["synchronizer"], kinds["reset"]
     Netlist.held = kinds.get("held", set())
 
@@ -422,6 +501,12 @@ def main():
     def fail(message):
         failures.append(message)
         lines.append(f"FAIL {message}")
+
+    # Capture pins whose hold edge moves by one capture period
+    memo = {}
+    phase_pins, problems = phase_enabled_pins(netlist, phase_rows, memo, args.crossings)
+    for message in problems:
+        fail(message)
 
     # Clock frequencies
     if not args.structure_only:
@@ -499,7 +584,6 @@ def main():
         return None
 
     # Crossings found in the netlist, one launch clock set per sequential input pin
-    memo = {}
     crossing_pairs = collections.defaultdict(set)
     unlisted = collections.Counter()
     unlisted_example = {}
@@ -601,7 +685,7 @@ def main():
             key = (endpoint["cell"], endpoint["port"], clock_name(endpoint["event"]))
             least[key] = min(least.get(key, float("inf")), endpoint["delay"][0])
 
-    margins, defaulted, pad_arrivals = {}, 0, []
+    margins, phase_margins, defaulted, pad_arrivals = {}, {}, 0, []
     for (cell, port, capture), arrival in least.items():
         bit = netlist.bit(cell, port) if cell in netlist.cells else None
         if bit is None:
@@ -621,9 +705,15 @@ def main():
                 skew, edge = args.global_skew + args.pll_skew, related(launch, capture)[1]
             else:
                 continue
+            row = phase_pins.get((cell, port))
+            if row and launch == row["launch"] and launch != capture:
+                edge -= periods[capture]
+                key, table = (launch, capture, row["assertion"]), phase_margins
+            else:
+                key, table = (launch, capture), margins
             margin = arrival - edge - skew - hold
-            if (launch, capture) not in margins or margin < margins[(launch, capture)][0]:
-                margins[(launch, capture)] = (margin, f"{cell}.{port}", arrival, edge, skew, hold)
+            if key not in table or margin < table[key][0]:
+                table[key] = (margin, f"{cell}.{port}", arrival, edge, skew, hold)
     loop_worst = loop_slack(report, periods, setup_of, args)
 
     def hold_line(label, entry):
@@ -642,8 +732,18 @@ def main():
                 lines.append(f"  {name:34s} no register paths of its own")
         for launch, capture in sorted(key for key in margins if key[0] != key[1]):
             lines.append(hold_line(f"{launch} -> {capture}", margins[(launch, capture)]))
+        for launch, capture, assertion in sorted(phase_margins):
+            count = sum(1 for (cell, port), row in phase_pins.items()
+                        if row["assertion"] == assertion and netlist.clock_of(cell, port) == capture)
+            lines.append(hold_line(f"{launch} -> {capture} phase_enabled", phase_margins[(launch, capture, assertion)])
+                         + f", {count} pins credited by {assertion}")
+        for (launch, capture), row in sorted({(row["launch"], netlist.clock_of(cell, port)): row
+                                               for (cell, port), row in phase_pins.items()}.items()):
+            if (launch, capture, row["assertion"]) not in phase_margins:
+                fail(f"phase_enabled pins {launch} -> {capture} have no endpoint in the report for their hold line")
         for (source, sink), pair_kinds in sorted(crossing_pairs.items()):
-            if "related" in pair_kinds and (source, sink) not in margins:
+            if "related" in pair_kinds and (source, sink) not in margins \
+                    and not any(key[:2] == (source, sink) for key in phase_margins):
                 fail(f"related crossing {source} -> {sink} has no endpoint in the report for its hold line")
         if defaulted:
             lines.append(f"  {defaulted} pins have no hold time in the database and took the largest, "
@@ -655,12 +755,17 @@ def main():
             if entry[0] < 0:
                 label = launch if launch == capture else f"{launch} -> {capture}"
                 failures.append(f"hold of {label} {entry[0]:.3f} ns at {entry[1]}")
+        for (launch, capture, _), entry in sorted(phase_margins.items()):
+            if entry[0] < 0:
+                failures.append(f"hold of phase_enabled {launch} -> {capture} {entry[0]:.3f} ns at {entry[1]}")
         if not margins:
             fail("no register endpoint found for the hold check")
         else:
-            worst = min(((entry, key) for key, entry in margins.items()), key=lambda item: item[0][0])
-            (margin, where, *_), (launch, capture) = worst
-            label = launch if launch == capture else f"{launch} -> {capture}"
+            worst = min([(entry, key) for key, entry in margins.items()]
+                        + [(entry, key[:2] + ("phase_enabled",)) for key, entry in phase_margins.items()],
+                        key=lambda item: item[0][0])
+            (margin, where, *_), (launch, capture, *tag) = worst
+            label = " ".join([launch if launch == capture else f"{launch} -> {capture}"] + tag)
             lines.append(f"Hold bound: worst {margin:+.3f} ns at {where} ({label}), "
                          f"global skew {args.global_skew:.3f} ns, PLL output skew {args.pll_skew:.3f} ns")
 
