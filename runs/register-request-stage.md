@@ -13,7 +13,7 @@ setup     0.00  6.77 Source channel[2].path.video_in.registers.rs_rdata_TRELLIS_
 
 We now copy the request (valid, write, the decoded address bits and the used data bits)
 into flops of the register file itself, on the clock after rq_valid, and decode only that
-copy. This was done in `vin_regs`, in the REF registers of `ref_timing` and in `proc_regs`.
+copy. The copy loads only when rq_valid is high. This was done in `vin_regs`, in the REF registers of `ref_timing` and in `proc_regs`.
 Every answer comes one target clock later (two clocks after rq_valid for VIN and REF, five
 for proc). The crossing already held its copy from rq_valid until rs_valid, so
 `reg_cdc.sv` is unchanged. `sdram_regs` has the same shape and still decodes the crossing's
@@ -21,8 +21,12 @@ copy directly.
 
 ## What was run
 
-Everything below ran on a `git archive` of 59faf5e, except the baseline columns, which ran
-on 2754703, the commit before the change.
+The change landed in three steps. 59faf5e copied the request on every clock, 26eb18d
+loads the copy only on rq_valid, and 83f14dc rewrote the VIN read decode so that the
+low two offset bits pick the word and the upper six only decide a decode error. Each
+step was judged on a `git archive` of its commit. The checks in this table ran on
+59faf5e, and the last section says which of them ran again on the later commits. The
+baseline ran on 2754703, the commit before the change.
 
 | Check | Result |
 |---|---|
@@ -42,20 +46,23 @@ difference comes from the commits between the two.
 
 ## Out of context
 
-| Unit and method | Clock | Goal | 2754703 | 59faf5e |
-|---|---|---|---|---|
-| `video_input`, `make -C rtl/video ooc`, seeds 1 to 4 | vin_clk | 198 | 215.7 (seed 1 only) | 177.0, 202.0, 183.2, 190.9 |
-| `video_input`, same runs | clk | 99 | 125.0 (seed 1) | 131.5, 129.7, 135.9, 128.1 |
-| `video_input`, `make -C flow ooc FREQ=198` (heap) | vin_clk | 198 | 188.0 | 166.2 |
-| `ref_timing`, `make -C rtl/video ooc`, seed 1 | clk | 198 | 231.6 (video TIMING.md) | 249.1 |
-| `host_link`, `rtl/host/timing/run_ooc.sh`, default and seeds 1 to 3 | clk | 133 | | 144.3, 138.5, 142.4, 145.8 |
-| `proc_regs`, `make -C flow ooc FREQ=99` (heap) | clk | 99 | | 120.7 |
+| Unit and method | Clock | Goal | 2754703 | 59faf5e | 26eb18d | 83f14dc |
+|---|---|---|---|---|---|---|
+| `video_input`, `make -C rtl/video ooc`, seeds 1 to 4 | vin_clk | 198 | 215.7 (seed 1 only) | 177.0, 202.0, 183.2, 190.9 | 228.7, 183.2, 205.0, 219.8 | 197.6, 216.9, 199.0, 192.2 |
+| `video_input`, same runs | clk | 99 | 125.0 (seed 1 only) | 131.5, 129.7, 135.9, 128.1 | 131.0, 132.1, 136.2, 134.5 | 130.9, 130.5, 133.4, 138.6 |
+| `video_input`, `make -C flow ooc FREQ=198` (heap, both clocks at 198) | vin_clk | 198 | 188.0 | 166.2 | | |
+| `ref_timing`, `make -C rtl/video ooc`, seed 1 | clk | 198 | 231.6 (video TIMING.md) | 249.1 | | |
+| `host_link`, `rtl/host/timing/run_ooc.sh`, default and seeds 1 to 3 | clk | 133 | | 144.3, 138.5, 142.4, 145.8 | | |
+| `proc_regs`, `make -C flow ooc FREQ=99` (heap) | clk | 99 | | 120.7 | | |
 
 Seeds 2 to 4 were not run on the baseline here. The video TIMING.md gives 208.5, 206.7
 and 213.4 MHz for them from an earlier commit with the same FIFO and decoder.
-`host_link` and `ref_timing` keep their margin. `video_input` now misses 198 MHz on seeds
-1, 3 and 4, but not on the register file. Every failing seed ends in the input FIFO's
-write enable, which drives the clock enables of `write_pointer` and `write_overflow`:
+`host_link` and `ref_timing` keep their margin. `host_link` does not contain any of the
+changed files.
+
+At 59faf5e `video_input` missed 198 MHz on seeds 1, 3 and 4, and none of those paths ran
+through the register file. They ended in the input FIFO's write enable, which drives the
+clock enables of `write_pointer`, `write_gray` and `write_overflow`:
 
 ```
 clk-to-q  0.40  0.40 Source fifo.write_gray_TRELLIS_FF_Q_9.Q
@@ -64,15 +71,36 @@ routing   0.98  5.65 Net fifo.write_enable_LUT4_D_Z (59,44) -> (61,48)
 setup     0.00  5.65 Source fifo.write_overflow_TRELLIS_FF_Q_DI_TRELLIS_FF_DI.CE
 ```
 
-`vin_fifo.sv` did not change. In the unit-alone synthesis, ABC mapped this cone deeper
-than before. The clock enables of `write_pointer` sit seven LUT levels deep, and the
-number of flip-flop inputs at depth 7 went from 20 to 43. In the full-design synthesis the
-same enables are not deeper (write_pointer CE inputs at depth 5, 6 and 7: 11, 20 and 10
-now, against 10, 10 and 21 in run F), and the VIN read decode keeps its five to six levels,
-now fed from local flops. The routed effect on the device is not known until the next
-full-size run.
+`vin_fifo.sv` did not change, but ABC maps its write enable differently whenever the
+rest of the unit changes. We counted LUT levels in front of every flip-flop input of the
+unit-alone netlists. The clock enables of `write_pointer` sit 5 levels deep at 2754703, 7
+at 59faf5e, 5 at 26eb18d and 6 at 83f14dc. In the full-design synthesis of 59faf5e the
+same enables sit 5, 6 and 7 levels deep (11, 20 and 10 of them, against 10, 10 and 21 in
+run F). Seed 2 of 26eb18d failed in the VIN read decode itself, seven levels from the
+request stage to rs_rdata (5.46 ns). 83f14dc brought that decode down to four levels, and
+its two failing seeds end in the decoder's line-start logic (seed 1, 197.6 MHz) and in the
+FIFO write enable again (seed 4, 192.2 MHz). The write enable should be made shallow in
+`vin_fifo.sv` itself, for example by registering the full compare, before the unit can
+be relied on to keep its margin. The routed effect on the device is not known until the
+next full-size run.
+
+## Repeated on 83f14dc
+
+| Check | Result |
+|---|---|
+| `make -C rtl/host/tests lint test planted` | reg_cdc 932 passed, host_link 315 passed, Icarus 931 passed, held bus check passes, all five plants caught |
+| `make -C rtl/video test` | every bench passes and every fault run fails |
+| `make -C tb test` | 69 passed, 0 failed (this tree has the other commits since 59faf5e, with more tests and the refresh fix) |
+| `make -C sim fourstate` | passed |
+
+The top-level testbench also ran on 26eb18d's tree, but it was stopped during its build
+when 83f14dc was ready. `tb_video_regs` and its fault run, the lock bench and the
+four-state video bench ran on 83f14dc's `vin_regs` before it was committed.
 
 ## Not run
 
-The full-size place and route was not run here. `sdram_regs` was not changed. `proc_regs`
+The full-size place and route was not run here. The pack, the held-bus checks on the full
+netlist and the crossing model were not repeated after 59faf5e. The later commits touch
+only the register files' logic behind the crossing, so we expect the same results there,
+but they were not checked. `sdram_regs` was not changed. `proc_regs`
 was timed out of context on one run, with no earlier figure to compare.

@@ -23,11 +23,12 @@ frequencies from the nextpnr log.
 
 All figures are in MHz. Every run meets the 198 MHz and 99 MHz goals.
 
-These figures predate the request stage of `vin_regs`. With the stage (59faf5e), the same
-runs of `video_input` give 177.0, 202.0, 183.2 and 190.9 MHz on vin_clk for seeds 1 to 4,
-so three seeds miss the goal. Every failing path ends in the FIFO's write enable, which
-the unit-alone synthesis now maps two LUT levels deeper, and none runs through the
-register file. `ref_timing` seed 1 gives 249.1 MHz with its stage.
+These figures predate the request stage of `vin_regs`. With the stage and the shorter
+read decode (83f14dc), the same runs of `video_input` give 197.6, 216.9, 199.0 and 192.2
+MHz on vin_clk for seeds 1 to 4, so seeds 1 and 4 miss the goal. Seed 1 ends in the
+decoder's line-start logic and seed 4 in the FIFO's write enable, whose mapping moves by
+one or two LUT levels whenever the rest of the unit changes. Neither runs through the
+register file. `ref_timing` seed 1 gave 249.1 MHz with its stage (59faf5e).
 `runs/register-request-stage.md` has the paths and the depth counts.
 
 | Unit | LUT4 | CCU2C | Flip-flops | DP16KD |
