@@ -26,7 +26,7 @@ tight_FLAGS   := -GTEST_DEADLINE=1500
 slow_FLAGS    := -GMODEL_EXTRA=1
 early_FLAGS   := -GMODEL_DELAY=3000
 
-.PHONY: test check-fails lint clean
+.PHONY: test check-fails lint levels levels-fails clean
 
 # A pipe hides the exit status of the testbench, so the log must end with its PASS line.
 test: $(BUILD)/default/tb_sdram $(BUILD)/tight/tb_sdram
@@ -42,6 +42,24 @@ check-fails: $(BUILD)/slow/tb_sdram $(BUILD)/early/tb_sdram
 	! $(BUILD)/early/tb_sdram > $(BUILD)/early.log 2>&1
 	grep -q "read" $(BUILD)/early.log
 	@echo "check-fails: both broken set-ups were caught"
+
+# LUT levels of the arbiter and the register file in a flat netlist of the device
+# (make -C flow synth), deepest path listed first
+NETLIST ?= $(ROOT)/build/flow/synth/itm_top.json
+LEVELS  := $(ROOT)/rtl/sdram/timing/levels.py $(NETLIST) --top itm_top --show 3
+
+levels:
+	python3 $(LEVELS) --source rtl/sdram/sdram_arbiter.sv --limit 5
+	python3 $(LEVELS) --source rtl/sdram/sdram_regs.sv --limit 7
+
+# A limit below the arbiter's depth and a source with no flip-flops must both fail.
+levels-fails:
+	mkdir -p $(BUILD)
+	! python3 $(LEVELS) --source rtl/sdram/sdram_arbiter.sv --limit 2 > $(BUILD)/levels_tight.log 2>&1
+	grep -q "deeper than 2" $(BUILD)/levels_tight.log
+	! python3 $(LEVELS) --source rtl/sdram/no_such_file.sv > $(BUILD)/levels_missing.log 2>&1
+	grep -q "no flip-flop" $(BUILD)/levels_missing.log
+	@echo "levels-fails: both bad runs were caught"
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module sdram_ctrl $(filter-out %model.sv %tb_sdram.sv,$(SOURCES))

@@ -41,9 +41,9 @@ def main():
 
     names = collections.defaultdict(list)
     for name, net in module["netnames"].items():
-        for bit in net["bits"]:
+        for index, bit in enumerate(net["bits"]):
             if isinstance(bit, int):
-                names[bit].append(name)
+                names[bit].append(f"{name}[{index}]" if len(net["bits"]) > 1 else name)
 
     driver = {}
     for cell_name, cell in cells.items():

@@ -50,13 +50,13 @@ The interface document leaves two points open, which the controller settles as f
 | 0x00101 | SDRAM_MAX_WAIT | longest wait in clocks, from the first clock the edge register holds a request to the clock its READ or WRITE is issued (a zero-word request to its done) |
 | 0x00102 | SDRAM_MISSES | transfers whose done came DEADLINE or more clocks after the request |
 
-All three are read-only. A write is answered with status 4 (rejected) and any other address with status 1. The response comes one clock after `rq_valid`.
+All three are read-only. A write is answered with status 4 (rejected) and any other address with status 1. Like the other register files, `sdram_regs` copies the request into a stage of its own in the clock of `rq_valid` and decodes that copy, so the response comes two clocks after `rq_valid`. The crossing holds its copy until `rs_valid`, and the stage loads only while `rq_valid` is high.
 
 A wait enters SDRAM_MAX_WAIT when it ends. The side next to the engine registers the wait of the port that starts, and the compare with the maximum happens three registers later, beside the register target, which the placer puts next to the host link. The register shows a wait within five clocks of its READ or WRITE, and a request that is still waiting does not count until it starts.
 
 ## Reset
 
-A reset of the sdram domain alone puts the pads into command inhibit with DQM high and the data pins released, so a burst that the reset cuts off writes nothing more. No port sees `xfer_rd`, `xfer_wr` or `port_done` while the reset is asserted or during the following initialization, and `port_error` stays high through both. A request that is held across the reset is served again from column 0 once initialization ends, and the SDRAM contents of the row it was moving are undefined until then. A register request in the first clock after the reset is answered normally, with `SDRAM_STATUS[0]` still clear.
+A reset of the sdram domain alone puts the pads into command inhibit with DQM high and the data pins released, so a burst that the reset cuts off writes nothing more. No port sees `xfer_rd`, `xfer_wr` or `port_done` while the reset is asserted or during the following initialization, and `port_error` stays high through both. A request that is held across the reset is served again from column 0 once initialization ends, and the SDRAM contents of the row it was moving are undefined until then. A register request in the first clock after the reset is answered normally, two clocks later, with `SDRAM_STATUS[0]` still clear.
 
 ## Part timing
 
@@ -100,8 +100,8 @@ In Verilator 5.046 an intra-assignment delay on a non-blocking assignment (`x <=
 | sdram reset in mid-traffic, request and register read in the first clock after it | pass |
 | DEADLINE of 1500 with all eight ports (second build) | pass, 5 misses counted as expected, port_error held for ERROR_HOLD then released |
 
-The figures are from commit 92feeeb. The same testbench at e491ffd, before the edge register, gave -18 to 30 beats in the sweep, 3921 and 3928 clocks to the last done, and SDRAM_MAX_WAIT 3441. The edge register thus moved the done of a busy period by its one clock and left the wait alone. The tight-deadline build counted the same 5 misses.
+The figures are from commit 92feeeb, and 8c342d0 gave the same ones. The same testbench at e491ffd, before the edge register, gave -18 to 30 beats in the sweep, 3921 and 3928 clocks to the last done, and SDRAM_MAX_WAIT 3441. The edge register thus moved the done of a busy period by its one clock and left the wait alone. The tight-deadline build counted the same 5 misses.
 
-In every simulation the engine and the register target also compare each decision flag they keep a clock ahead with its plain expression, and stop the run with an error on a difference (`rtl/sdram/TIMING.md`). The register target also stops the run if two ports start in one clock, because its start mux takes one port. `rtl/sdram/timing/equiv.sh <commit>` runs the controller side by side with its version at an earlier commit on random traffic and fails on any clock where the two drive something different. It takes about a minute. For a commit before the edge register, `equiv.sh <commit> edge` gives the earlier version the requests through a register of the testbench, masks the third clock after its done as the engine does and shortens its DEADLINE by one. Its SDRAM_MAX_WAIT answers may then only be higher than ours, because it counted waits still under way.
+In every simulation the engine and the register target also compare each decision flag they keep a clock ahead with its plain expression, and the arbiter its `upper` vector with the requests above the last slot served. Each stops the run with an error on a difference (`rtl/sdram/TIMING.md`). The register target also stops the run if two ports start in one clock, because its start mux takes one port. `rtl/sdram/timing/equiv.sh <commit>` runs the controller side by side with its version at an earlier commit on random traffic and fails on any clock where the two drive something different. It takes about a minute. For a commit before the edge register, `equiv.sh <commit> edge` gives the earlier version the requests through a register of the testbench, masks the third clock after its done as the engine does and shortens its DEADLINE by one. Its SDRAM_MAX_WAIT answers may then only be higher than ours, because it counted waits still under way. For a commit before the register file's request stage (57a76fc and earlier), `stage` must be given as well, and the testbench then passes the earlier version's register request through a register reset with the controller.
 
 The measured figures agree with the specification's schedule, which allows 3445 clocks of waiting. Nothing here was run against the netlist or with real I/O delays.

@@ -6,14 +6,14 @@ Out of context nextpnr refuses I/O cell registers, ODDRX1F and tristate pins, so
 
 ## Result
 
-| Seed | clk at 9180934 | clk at f947521 | clk at 92feeeb | clk to clk_shift at 92feeeb |
-|---|---|---|---|---|
-| 1 | 161.4 MHz | 186.2 MHz | 203.1 MHz | 1.02 ns |
-| 2 | 154.3 MHz | 186.7 MHz | 194.7 MHz | 1.12 ns |
-| 3 | 156.6 MHz | 191.1 MHz | 200.1 MHz | 1.13 ns |
-| 4 | 164.9 MHz | 189.8 MHz | 205.3 MHz | 0.94 ns |
+| Seed | clk at 9180934 | clk at f947521 | clk at 92feeeb | clk at 8c342d0 | clk to clk_shift at 8c342d0 |
+|---|---|---|---|---|---|
+| 1 | 161.4 MHz | 186.2 MHz | 203.1 MHz | 214.3 MHz | 0.94 ns |
+| 2 | 154.3 MHz | 186.7 MHz | 194.7 MHz | 202.3 MHz | 0.94 ns |
+| 3 | 156.6 MHz | 191.1 MHz | 200.1 MHz | 197.8 MHz | 1.12 ns |
+| 4 | 164.9 MHz | 189.8 MHz | 205.3 MHz | 217.7 MHz | 0.94 ns |
 
-All figures are from `run_ooc.sh`. At 92feeeb `make -C flow ooc` gave 196.4 MHz (189.9 MHz at f947521). Every seed meets 178 MHz with at least 9.3% in hand. The run uses 1202 LUT4, 150 CCU2C and 1026 flip-flops (1274, 149 and 835 at f947521, 1300, 153 and 779 at 9180934). The clk to clk_shift figure is the longest path into the command pad registers. Out of context nextpnr reports it as a delay, not as a constrained path, and in the device it has T less the 0.701 ns lead of the shifted clock, 6.78 ns.
+All figures are from `run_ooc.sh`. At 92feeeb `make -C flow ooc` gave 196.4 MHz (189.9 MHz at f947521). Every seed meets 178 MHz with at least 11.1% in hand. At 8c342d0 the run uses 1211 LUT4, 150 CCU2C and 1054 flip-flops (1202, 150 and 1026 at 92feeeb, 1274, 149 and 835 at f947521, 1300, 153 and 779 at 9180934). The 28 new flip-flops are the arbiter's `upper` vector and the register file's request stage. The clk to clk_shift figure is the longest path into the command pad registers. Out of context nextpnr reports it as a delay, not as a constrained path, and in the device it has T less the 0.701 ns lead of the shifted clock, 6.78 ns.
 
 ## What was changed
 
@@ -41,6 +41,28 @@ We now register `port_req`, `port_row` and `port_words` at the edge of `sdram_ct
 
 The first try did the mux, the increment and a saturation compare in one stage and reached only 155.7 MHz. Splitting the mux from the increment, and saturating on the carry out instead of a compare, gave 196.4 MHz in `make -C flow ooc`.
 
+### Round-robin search
+
+The search was five LUT levels deep out of context and nine in the flat netlist. Yosys maps the device in one abc9 run, which recovers area on any path shorter than the deepest one in the whole device, so a cone that is shallow alone can come out much deeper in the flat netlist. The old search ANDed `seen` with `after_last` before its priority chain and fell back to a second chain over all requests, which left abc9 a wide cone to fold.
+
+We now keep `upper`, the requesting slots above the last one served, as a register next to `seen` and `after_last`. It is loaded from `seen_next & after_next`, the values those two registers load, so it needs no new logic ahead of it beyond one AND. The search takes the sixteen bits `{seen by slot, upper}`, finds for each group of four whether a bit is set and which one comes first, picks the lowest group with a bit set, and ORs the two groups that can hold each slot. A bit of `upper` always sits below every bit of the full request vector, so the round order is the one the old search gave. Every input of the search is now a flip-flop of the arbiter, and each step reads at most four signals of the step before. There is no added latency. In every simulation the arbiter compares `upper` with `seen` and `after_last` on every clock and fails the run on a difference.
+
+The register file took the request stage of the other register files at the same time. `rq_addr` and `rq_write` are copied in the clock of `rq_valid`, and the decode and read mux work from that copy. The answer comes a clock later than before, two clocks after `rq_valid`, which the register crossing allows.
+
+The counts below are from `levels.py` on the netlist of `make -C flow synth` (flat, after `carry_chains.py`) and on the out-of-context netlist of `run_ooc.sh`. The earlier flat netlist was made with the SDRAM sources of 57a76fc.
+
+| Path | Flat, before | Flat, 8c342d0 | Out of context, 8c342d0 |
+|---|---|---|---|
+| Search into `grant_port` | 9 | 7 | 5 |
+| Search into `grant_select` and `grant_valid` | 9 | 6 | 4 |
+| Into `seen`, `after_last` and `upper` (from the engine's take) | 4 | 6 | 5 |
+| Register decode into `rs_rdata` and `rs_status` | 7, from the crossing's copy of `rq_addr` | 7, from `request_address` | 5 |
+| Deepest in `sdram_engine` | 7 | 6 | 5 |
+
+The search is two levels shorter in the flat netlist but still seven deep, against the aim of about five. The out-of-context mapping gives five, so abc9 has not kept the four-level structure even alone. Because the slack that abc9 spends on area is set by the deepest path anywhere in the device, no arrangement of the RTL alone bounds the flat count. Only a register, or mapping the controller in its own abc9 run, does that. The decode is as deep as before, but it now starts at flip-flops of the register file, next to the statistics it reads.
+
+`rtl/sdram/timing/levels.py` counts the LUT levels in front of every flip-flop whose `src` attribute names a given file, with a CCU2C counted as one level from its LUT inputs and none along its carry. `make -C rtl/sdram/tests levels NETLIST=<flat netlist>` runs it on the arbiter with a limit of 5 and on the register file with a limit of 7, and `levels-fails` checks that a limit of 2 and a file without flip-flops both fail.
+
 ## Same behaviour
 
 The decision flags kept every command and every port strobe on the same clock. We checked this in two ways. The unit testbench's pads, port strobes and register answers, traced on every clock, are identical before and after, in the normal and the tight-deadline build. `rtl/sdram/timing/equiv.sh <commit>` builds the controller of an earlier commit with its modules renamed and runs both side by side on random traffic, with zero-word, one-word and 511-word rows, sdram resets and register reads, and compares everything they drive on every clock.
@@ -65,10 +87,22 @@ The edge register moves everything by one clock against the request, and the lon
 
 A copy of the testbench without the mask of the third clock differs on 164 clocks of the sparse run and fails, because the earlier version then takes a request that a port still holds in the clock after its done for a new one.
 
+The new search and the register file's request stage were checked with `equiv.sh 57a76fc stage` against the commit before them. In `stage` mode the testbench passes the earlier version's register request through a register of its own, reset with the controller, so both answer two clocks after `rq_valid`.
+
+| Run of `equiv.sh 57a76fc stage` | Clocks | Dones | Refreshes | Resets | Differing clocks |
+|---|---|---|---|---|---|
+| busy, refresh every 60 clocks | 400,000 | 6,864 | 6,721 | 17 | 0 |
+| sparse | 1,000,000 | 12,391 | 16,811 | 33 | 0 |
+| medium | 1,000,000 | 11,882 | 16,805 | 51 | 0 |
+| refresh every 15 clocks | 400,000 | 3,765 | 21,931 | 27 | 0 |
+| refresh every 1044 clocks, rows up to 511 words | 1,500,000 | 6,059 | 1,911 | 65 | 0 |
+
+Without `stage` the same runs differ on 15,703, 39,591, 39,702, 15,515 and 58,991 clocks and fail. The differences the runs print are register answers a clock apart.
+
 Against 5701266^, whose arbiter was still combinational, the same runs differ on most clocks, and a copy of the engine with the planted fault F003 differs within the first run. The sparse run was needed to reach a grant in the clock where a refresh falls due with the banks idle. A copy without the grant term of `refresh_ready` passed the busy runs and failed the sparse one on the flag check.
 
 ## Open
 
 The I/O paths have not been placed on the real pins, and the clk to clk_shift path must be timed as a related-clock path in the full design. The miss flags rest on a counter saturating at 65,535 clocks. No full-size place and route has been run with the edge register or the new register file, so whether they close the sdram clock in the device is still open.
 
-The edge register does not shorten the arbiter's own choice. We counted LUT levels between flip-flops in the flat netlist of `make -C flow synth` at f95b3ce, which holds the edge register. There the round-robin search from `seen` and `after_last` to `grant_port` and `grant_select` is nine levels deep, against five in the out-of-context netlist, and the same count holds in the netlist of run F. The run E path was therefore this search, and the edge register leaves it as it was. No other flip-flop of the controller is deeper than seven levels in the flat netlist. In the out-of-context netlist the port inputs reach only the 160 edge flip-flops, and the longest-wait compare starts at `offered_wait` (five levels with its carry chain). If the next routed runs still fail on the search, it must be split or its structure fixed with kept intermediate nets.
+The edge register did not shorten the arbiter's own choice, which was nine levels deep in the flat netlist and was the sdram clock's critical path in run E. The search from registers only brought it to seven, and `make -C rtl/sdram/tests levels` with its limit of five fails on the flat netlist of 8c342d0. No routed run has been made with this search, so whether seven levels close the sdram clock in the device is open. If they do not, the next steps are a clock of latency between the group search and the grant, which would move every grant a clock later and must be carried into the schedule in the specification, or synthesis of `sdram_ctrl` in its own abc9 run.
