@@ -66,13 +66,16 @@ module vin_decode
   end
 
   // Code detection
-  // The verdict on a code is registered with it, because acquire and the vertical
-  // flywheel build on it in the next clock.
-  logic        code_seen, sav_seen, eav_seen, preamble;
-  xyz_result_t xyz, xyz_now;
+  // Every word is checked as XYZ on its way into word_1, so the preamble only gates a
+  // registered verdict. The verdict is registered again with the code, because acquire
+  // and the vertical flywheel build on it in the next clock.
+  logic        code_seen, sav_seen, eav_seen, preamble, code_good;
+  xyz_result_t xyz, xyz_early;
 
-  assign preamble = y_ones[3] & y_zeros[2] & y_zeros[1];
-  assign xyz_now  = xyz_check(word_1[19:12]);
+  always_ff @(posedge clk) xyz_early <= xyz_check(word[19:12]);
+
+  assign preamble  = y_ones[3] & y_zeros[2] & y_zeros[1];
+  assign code_good = xyz_early.exact | (xyz_early.close & correct_enable);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -82,9 +85,9 @@ module vin_decode
       xyz       <= '0;
     end else begin
       code_seen <= preamble;
-      sav_seen  <= preamble & (xyz_now.exact | (xyz_now.close & correct_enable)) & ~xyz_now.fvh[0];
-      eav_seen  <= preamble & (xyz_now.exact | (xyz_now.close & correct_enable)) & xyz_now.fvh[0];
-      xyz       <= xyz_now;
+      sav_seen  <= preamble & code_good & ~xyz_early.fvh[0];
+      eav_seen  <= preamble & code_good & xyz_early.fvh[0];
+      xyz       <= xyz_early;
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -104,24 +107,35 @@ module vin_decode
   logic [11:0] position, candidate_last, active_length, line_penultimate;
   logic [11:0] eav_last;
   logic        sav_before, candidate_valid, eav_in_line;
-  logic        line_start, line_end, eav_place, at_candidate, acquire, moved;
+  logic        line_start, line_end, eav_place, exhausted, acquire, moved;
+  logic        at_candidate, armed;
   logic [3:0]  misses;
 
-  assign acquire = ~locked & sav_seen & candidate_valid & eav_in_line & at_candidate;
+  assign acquire = ~locked & sav_seen & armed & at_candidate;
   assign moved   = (sav_seen & ~line_start) | (eav_seen & ~eav_place);
 
+  // armed is the rest of acquire for the next clock. It needs no SAV now, so
+  // candidate_valid keeps its value into that clock, and eav_in_line takes an EAV of
+  // this clock. A lock that ends now clears candidate_valid, which ~locked stands in for.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       line_start   <= 1'b0;
       line_end     <= 1'b0;
       eav_place    <= 1'b0;
       at_candidate <= 1'b0;
+      armed        <= 1'b0;
     end else begin
       line_start   <= locked & line_end;
       line_end     <= locked & (position == line_penultimate);
       eav_place    <= locked & (position == eav_last);
-      at_candidate <= ~sav_seen & (position == candidate_last);
+      at_candidate <= position == candidate_last;
+      armed        <= ~locked & ~sav_seen & candidate_valid & (eav_in_line | eav_seen);
     end
+
+  // misses moves only at a line start or an unlock, so its compare can lag a clock
+  always_ff @(posedge clk or posedge rst)
+    if (rst) exhausted <= 1'b0;
+    else     exhausted <= misses >= flywheel_lines;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -147,7 +161,7 @@ module vin_decode
       end else if (line_start) begin
         if (sav_seen) begin
           misses <= '0;
-        end else if (misses >= flywheel_lines) begin
+        end else if (exhausted) begin
           locked          <= 1'b0;
           sav_before      <= 1'b0;
           candidate_valid <= 1'b0;
@@ -186,11 +200,12 @@ module vin_decode
   // line counts of the last frame, so the frame start survives a bridged line too.
   logic [10:0] line_index, active_last, frame_last;
   logic        vertical_blank, first_line, last_active, last_line;
-  logic        new_line, v_next, frame_start;
+  logic        new_line, code_line, v_next, frame_start;
 
   // While unlocked the V bit still follows the codes, so that acquiring on the first
   // active line is recognised as a frame start and acquiring later is not.
-  assign new_line = line_start | acquire;
+  assign new_line  = line_start | acquire;
+  assign code_line = sav_seen & (line_start | (~locked & armed & at_candidate));
 
   always_comb begin
     if (sav_seen)
@@ -224,14 +239,16 @@ module vin_decode
         vertical_blank <= v_next;
         first_line     <= frame_start;
         line_index     <= frame_start ? 11'd0 : line_index + 11'd1;
-        if (frame_start & sav_seen)
-          frame_last <= line_index;
-        if (~vertical_blank & v_next & sav_seen)
-          active_last <= line_index;
       end else if (~locked & sav_seen) begin
         vertical_blank <= xyz.fvh[1];
         first_line     <= 1'b0;
       end
+
+      // With a code present, v_next is its V bit, which keeps these enables shallow.
+      if (code_line & vertical_blank & ~xyz.fvh[1])
+        frame_last <= line_index;
+      if (code_line & ~vertical_blank & xyz.fvh[1])
+        active_last <= line_index;
     end
 
   // Pair assembly

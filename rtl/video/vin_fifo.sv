@@ -65,7 +65,7 @@ module vin_fifo
   );
 
   // Write side
-  logic [DEPTH_LOG2:0] write_gray, read_gray_write;
+  logic [DEPTH_LOG2:0] write_gray, write_gray_next, read_gray_write, full_gray;
   logic                writing, full, write_aligned, write_overflow;
 
   logic [DEPTH_LOG2:0] read_gray;
@@ -74,30 +74,41 @@ module vin_fifo
     .clk(wclk), .rst(wrst), .d(read_gray), .q(read_gray_write)
   );
 
-  assign full = write_gray == {~read_gray_write[DEPTH_LOG2:DEPTH_LOG2-1],
-                               read_gray_write[DEPTH_LOG2-2:0]};
+  assign full_gray    = {~read_gray_write[DEPTH_LOG2:DEPTH_LOG2-1],
+                         read_gray_write[DEPTH_LOG2-2:0]};
   assign write_enable = pair_valid & ~full & ~align_write
                         & (writing | (pair_frame & codes_locked));
 
+  // Full flag
+  // full is registered from the pointer this write leaves behind, compared with the
+  // read pointer of this clock. It can stay set one clock after a read frees a place,
+  // which only adds a clock to the stale view, and keeps the compare off the enable.
+  always_ff @(posedge wclk or posedge wrst)
+    if (wrst) full <= 1'b0;
+    else      full <= write_enable ? write_gray_next == full_gray : write_gray == full_gray;
+
   always_ff @(posedge wclk or posedge wrst)
     if (wrst) begin
-      write_pointer  <= '0;
-      write_gray     <= '0;
-      writing        <= 1'b0;
-      write_aligned  <= 1'b0;
-      write_overflow <= 1'b0;
+      write_pointer   <= '0;
+      write_gray      <= '0;
+      write_gray_next <= to_gray((DEPTH_LOG2 + 1)'(1));
+      writing         <= 1'b0;
+      write_aligned   <= 1'b0;
+      write_overflow  <= 1'b0;
     end else if (align_write) begin
-      write_pointer  <= '0;
-      write_gray     <= '0;
-      writing        <= 1'b0;
-      write_aligned  <= 1'b1;
-      write_overflow <= 1'b0;
+      write_pointer   <= '0;
+      write_gray      <= '0;
+      write_gray_next <= to_gray((DEPTH_LOG2 + 1)'(1));
+      writing         <= 1'b0;
+      write_aligned   <= 1'b1;
+      write_overflow  <= 1'b0;
     end else begin
       write_aligned <= 1'b0;
       if (write_enable) begin
-        write_pointer <= write_pointer + 1'b1;
-        write_gray    <= to_gray(write_pointer + 1'b1);
-        writing       <= 1'b1;
+        write_pointer   <= write_pointer + 1'b1;
+        write_gray      <= write_gray_next;
+        write_gray_next <= to_gray(write_pointer + 2'd2);
+        writing         <= 1'b1;
       end
       if (pair_valid & full & writing)
         write_overflow <= 1'b1;
