@@ -425,9 +425,20 @@ def run_stage(stage, clone, logs):
     except Exception as error:  # a parser crash is a failed check, never a pass
         stage.figures = Figures()
         stage.figures.problem("parser crashed: %r" % error)
-    failed = [" ".join(c) for c, s in zip(stage.commands, stage.statuses) if s != 0]
-    for command in failed:
-        stage.figures.problem("`%s` exited non-zero" % command)
+    # Failed commands go first in the record, each with the first line of its output
+    # that says why
+    segments = re.split(r"^\$ .*$", read(stage.log) or "", flags=re.M)[1:]
+    failures = []
+    for index, (command, status) in enumerate(zip(stage.commands, stage.statuses)):
+        if status == 0:
+            continue
+        text = segments[index] if index < len(segments) else ""
+        reason = None
+        for pattern in (r"^%Error.*$", r"^(ERROR|FAIL)\b.*$", r"^.*No such file.*$", r"^make.*\*\*\*.*$"):
+            reason = reason or re.search(pattern, text, re.M)
+        failures.append("`%s` exited with status %d%s" % (" ".join(command), status,
+                                                        ": " + reason.group(0).strip()[:160] if reason else ""))
+    stage.figures.problems[:0] = failures
     stage.state = "failed" if stage.figures.problems else "passed"
     print("release: %-14s %s in %.0f min" % (stage.name, stage.state, stage.seconds / 60), flush=True)
 

@@ -22,7 +22,8 @@ The stages run in three lanes side by side, each in the order above: the seeds a
 bitstream on four cores, the netlist smoke test on about one, and the rest one after another
 on four. The record lists them in the order of the table whatever the lanes did.
 `--serial` runs them one after another, and `--only NAME ...` runs some of them, which
-leaves the others as not run and the target failed. A stage is stopped after eight hours. A
+leaves the others as not run and the target failed. A stage is stopped after eight hours. A failed command is listed first in the record,
+with the first line of its output that says why. A
 seed gets four hours before nextpnr is cut off, because a full-size seed takes about 90
 minutes and the flow's own limit is one hour.
 
@@ -73,6 +74,7 @@ F007 not judged and on every active row that its report does not hold.
 | `release.py --only coverage` | 2754703 | stage passed in 10 min, 94.6% (3067 of 3242 RTL lines) |
 | `release.py --only ci` | 01e3899 | stage passed in 31 min on a loaded machine, testbench 61 passed and 1 failed (refresh_contention, listed), planted faults 4 of 4 caught |
 | `release.py --only bitstream`, no routed seed in its folder | 92feeeb | stage failed on the missing configuration and the missing size line, as it must |
+| `release.py --only netlist-smoke` | 40c170c, again at 30a31b5 | stage failed within a minute: the primitive check of `sim/netlist` does not build, because the PLL wrappers now instance `DCCA`, which neither `primitives.sv` nor the installation's `cells_sim.v` models |
 
 Each of these runs also failed as a whole, because `--only` leaves the other stages not
 run. The whole release has not been run.
