@@ -27,7 +27,8 @@ a unit directly. Each drives a one-stage copy per unit, and the copy drives that
 flip-flops. A copy is asserted together with its synchronizer, without a clock edge,
 and released one clock after it. These three domains therefore leave reset four clocks
 after the synchronizer input falls, and every unit of a domain leaves on the same
-clock. The order between units is the same as with one synchronizer per domain.
+clock. The order between units is the same as with one synchronizer per domain. The
+sink counts are cell inputs in the flat synthesis of 1c63b38, before packing.
 
 .. list-table::
    :header-rows: 1
@@ -35,40 +36,49 @@ clock. The order between units is the same as with one synchronizer per domain.
    * - Domain
      - Copy
      - Loads
+     - Sinks
    * - proc
      - proc_rst
      - processing register file, processing raster, status lights, the proc side of
        the register crossing and the interrupt sources
+     - 1,150
    * - proc
      - channel_rst[c]
      - channel c from its FIFO read side to the output words, and its input clock
        monitor
+     - 990 each
    * - vout
      - vout_rst
      - the vout side of the register crossing and the realign interrupt source
+     - 8
    * - vout
      - reference_rst
      - reference timing and REF registers
+     - 129
    * - vout
      - output_rst[c]
      - channel c's output unit and output pins
+     - 61 each
    * - sdram
      - sdram_rst
      - controller, arbiter, PHY, SDRAM registers, the sdram side of the register
        crossing and the miss interrupt source
+     - 808
    * - sdram
      - base_sdram_rst[c]
      - the sdram side of channel c's row writer and reader
+     - 142 each
 
 We added the stage because one synchronizer per domain gave one reset net across the
 die. In run F the vout synchronizer was placed at the left edge beside the host link,
 and its net reached the reference timing and channel 3's output registers at the right
 edge with 6.1 to 6.4 ns of routing against the 6.73 ns vout period. The proc reset
-was one net of 5,042 sinks. A copy's net stays inside its unit, and the net from a
-synchronizer to its copies has at most six sinks, so the placer can keep it short.
-The copies share their clock and input, so yosys would merge them into one flop.
-reset_sync keeps its flops for that reason, and the crossing check finds the copies
-as reset chains by their source.
+was one net of 5,042 sinks in the same run. A copy's net stays inside its unit, and
+the net from a synchronizer to its copies has at most six sinks, so the placer can
+keep it short. The copies share their clock and input, so yosys would merge them into
+one flop. reset_sync keeps its flops for that reason, and the crossing check finds
+the copies as reset chains by their source. No routed run of the copies has been made
+yet, so where the placer puts them is still to be seen.
 
 The output pins still take their reset through a flop of their own in the I/O cell
 wrapper, so they leave reset one clock after the rest of their channel. The vin and
@@ -81,6 +91,7 @@ Each domain alone
 .. list-table::
    :header-rows: 1
 
+     - 142 each
    * - Reset
      - What stops and restarts
      - What the other domains see
