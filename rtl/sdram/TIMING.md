@@ -99,6 +99,8 @@ The new search and the register file's request stage were checked with `equiv.sh
 
 Without `stage` the same runs differ on 15,703, 39,591, 39,702, 15,515 and 58,991 clocks and fail. The differences the runs print are register answers a clock apart.
 
+At 8c342d0 the unit tests gave the figures of 92feeeb, `check-fails` caught both broken models, the planted fault F003 was caught by the unit testbench (`tools/faults/run.py --only F003`), the top-level testbench from an export of the commit passed 69 of 69 runs, and `make -C sim fourstate` passed with 5486 SDRAM commands in the run.
+
 Against 5701266^, whose arbiter was still combinational, the same runs differ on most clocks, and a copy of the engine with the planted fault F003 differs within the first run. The sparse run was needed to reach a grant in the clock where a refresh falls due with the banks idle. A copy without the grant term of `refresh_ready` passed the busy runs and failed the sparse one on the flag check.
 
 ## Open
