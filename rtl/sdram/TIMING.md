@@ -13,7 +13,7 @@ Out of context nextpnr refuses I/O cell registers, ODDRX1F and tristate pins, so
 | 3 | 156.6 MHz | 191.1 MHz | 200.1 MHz | 197.8 MHz | 1.12 ns |
 | 4 | 164.9 MHz | 189.8 MHz | 205.3 MHz | 217.7 MHz | 0.94 ns |
 
-All figures are from `run_ooc.sh`. At 92feeeb `make -C flow ooc` gave 196.4 MHz (189.9 MHz at f947521). Every seed meets 178 MHz with at least 11.1% in hand. At 8c342d0 the run uses 1211 LUT4, 150 CCU2C and 1054 flip-flops (1202, 150 and 1026 at 92feeeb, 1274, 149 and 835 at f947521, 1300, 153 and 779 at 9180934). The 28 new flip-flops are the arbiter's `upper` vector and the register file's request stage. The clk to clk_shift figure is the longest path into the command pad registers. Out of context nextpnr reports it as a delay, not as a constrained path, and in the device it has T less the 0.701 ns lead of the shifted clock, 6.78 ns.
+All figures are from `run_ooc.sh`. `make -C flow ooc` gave 207.5 MHz at 8c342d0 (196.4 MHz at 92feeeb, 189.9 MHz at f947521). Every seed meets 178 MHz with at least 11.1% in hand. At 8c342d0 the run uses 1211 LUT4, 150 CCU2C and 1054 flip-flops (1202, 150 and 1026 at 92feeeb, 1274, 149 and 835 at f947521, 1300, 153 and 779 at 9180934). The 28 new flip-flops are the arbiter's `upper` vector and the register file's request stage. The clk to clk_shift figure is the longest path into the command pad registers. Out of context nextpnr reports it as a delay, not as a constrained path, and in the device it has T less the 0.701 ns lead of the shifted clock, 6.78 ns.
 
 ## What was changed
 
