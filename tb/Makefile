@@ -32,7 +32,7 @@ BINARY_0 := $(BUILD_DIR)/phase0/Vtb_top
 BINARY_1 := $(BUILD_DIR)/phase1/Vtb_top
 BINARY_COVERAGE := $(BUILD_DIR)/coverage/Vtb_top
 
-.PHONY: all binaries test full coverage model clean
+.PHONY: all binaries test full coverage model clean phase-planted
 
 all: $(BINARY_0) $(BINARY_1)
 
@@ -68,6 +68,23 @@ full: binaries
 coverage: $(BINARY_COVERAGE)
 	-$(RUN) --set ci --coverage
 	./coverage_report.py --build $(BUILD_DIR) --root $(SOURCE_ROOT)
+
+# Planted phase
+# The copy inverts the processing phase flag, so the serializer takes pair_words on
+# the vout edges that are also proc edges. serializer_load_phase must stop co_timed.
+PLANT      := $(BUILD_DIR)/phase_planted
+PLANT_FILE := rtl/video/ref_timing.sv
+
+phase-planted:
+	rm -rf $(PLANT) && mkdir -p $(PLANT)/tree
+	git -C $(ROOT) archive $(COMMIT) | tar -x -C $(PLANT)/tree
+	test "$$(grep -c 'proc_phase  <= proc_toggle != toggle_seen;' $(PLANT)/tree/$(PLANT_FILE))" = 1
+	sed -i 's/proc_phase  <= proc_toggle != toggle_seen;/proc_phase  <= proc_toggle == toggle_seen;/' \
+	  $(PLANT)/tree/$(PLANT_FILE)
+	$(MAKE) -C $(PLANT)/tree/tb BUILD_DIR=$(PLANT)/build JOBS=$(JOBS) $(PLANT)/build/phase0/Vtb_top
+	cd $(PLANT)/tree && ! $(PLANT)/build/phase0/Vtb_top +test=co_timed > $(PLANT)/co_timed.log 2>&1
+	grep "serializer_load_phase" $(PLANT)/co_timed.log
+	@echo "phase-planted: the inverted phase was caught"
 
 clean:
 	rm -rf $(BUILD_DIR)

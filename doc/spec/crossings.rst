@@ -165,8 +165,10 @@ budgets instead of crossing bounds. The reference frame pulse is synchronous to 
 reference clock and is budgeted with the vout I/O.
 
 No multicycle path is used inside any clock. The proc to vout path is timed at one
-vout period, the tighter of the two edges it could be captured on, so it needs no
-exception. Its hold is judged at the coinciding edge. nextpnr's own hold check sees no
+vout period, the tighter of the two edges it could be captured on, so its setup needs no
+exception. Its hold is judged at the coinciding edge, except at the serializer pins
+that `serializer_load_phase` covers, which are judged one vout period earlier as the
+I/O timing section describes. nextpnr's own hold check sees no
 skew on a global clock, so the flow judges hold on every same-clock and related-clock
 input itself, with the clock skew figures and the margins given in the I/O timing
 section.

@@ -395,7 +395,8 @@ Neither document is in our reference set, and a search of public pages and code 
 turn up either table, so both figures are our placeholders and must be replaced from
 the documents. They are the defaults of `--global-skew` and `--pll-skew` in the checker.
 
-On the routed run F seeds (3c93636), rechecked with these figures:
+On the routed run F seeds (3c93636), rechecked with these figures and the phase_enabled
+row below:
 
 .. list-table::
    :header-rows: 1
@@ -421,22 +422,41 @@ On the routed run F seeds (3c93636), rechecked with these figures:
      - +0.349 ns
      - processing raster origin flip-flop
    * - proc_clk to vout_clk
-     - -0.023 ns
-     - -0.034 ns
-     - -0.034 ns
-     - `second_word` of `video_output`, D from `pair_words`
+     - +0.116 ns
+     - +0.239 ns
+     - +0.319 ns
+     - reference timing flip-flops (`proc_phase` and the origin compare)
+   * - proc_clk to vout_clk, phase_enabled
+     - +6.711 ns
+     - +6.700 ns
+     - +6.700 ns
+     - `second_word` of `video_output`, M from `pair_words`, 160 pins credited
    * - sdram_clk to the shifted clock
      - +1.242 ns
      - +1.338 ns
      - +1.280 ns
      - command and address output registers
 
-The proc to vout pair fails by up to 34 ps and tolerates 0.466 ns of skew. Its failing
-endpoints, two or three a seed, are all `second_word` flip-flops, whose D input comes
-straight from a `pair_words` flip-flop (0.698 ns arrival). They load only while `proc_phase` is low
-(their CE pin is `proc_phase` inverted), which is the vout edge halfway through a proc
-period. On the coinciding edge, where the checker puts the hold edge, they don't load, so
-in operation their D input has a whole vout period of hold. The checker does not know
-that. Crediting those pins with that period needs an assertion that `proc_phase` is high
-at every vout edge that coincides with a proc edge, and until then the pair fails. The
-other related and same-clock classes pass with at least 27 ps.
+Before the exception below, the proc to vout pair failed by up to 34 ps on these seeds,
+at two or three `second_word` flip-flops a seed whose M input comes straight from a
+`pair_words` flip-flop (0.698 ns arrival). The serializer loads `second_word` and
+`word_now` from `pair_words` only while `proc_phase` is low, which is the vout edge
+halfway through a proc period. On the coinciding edge, where the hold edge lies, they
+keep their value, so the data launched there have one vout period of hold. The
+`phase_enabled` row of `flow/crossings.csv` names the launch clock (proc_clk), the
+enable net (proc_phase) and the simulation assertion `serializer_load_phase` in
+`video_output`, which fails at any vout edge that is also a proc edge and on which the
+serializer takes a `pair_words` that changes on that edge. The assertion has to allow
+the load itself, because `proc_phase` is low on the first vout edge after a vout reset
+until it has been measured. With `SIM_PROC_PHASE` 1 that edge is a proc edge, and a
+version that judged the enable alone stopped every such testbench run at 2,033.67 ns,
+while the proc domain was still in reset and `pair_words` was steady. For the flip-flops of that file that take proc_clk data
+in the vout clock, the checker moves the hold edge one vout period earlier (6.734 ns),
+for their proc_clk launches only, and prints their margin on a line of its own. It
+credits a flip-flop only if its clock enable is `proc_phase` inverted, or if its data
+come through one LUT that ignores every proc_clk input while `proc_phase` is high. It
+fails if no flip-flop qualifies, if one of them that takes proc_clk data does not, or if
+the assertion is missing from the source. yosys names the `second_word` flip-flops after
+their data net (for example `pair_words_TRELLIS_FF_DI_Q_LUT4_D_Z_LUT4_Z_14_C_TRELLIS_FF_Q_1`),
+so the row names no cells and the checker finds them by their source file and their
+structure. The other related and same-clock classes pass with at least 27 ps.

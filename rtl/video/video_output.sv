@@ -234,21 +234,28 @@ module video_output
 `ifndef SYNTHESIS
   // Serializer load phase
   // The flow's hold check credits second_word and word_now with one vout period on
-  // their data from pair_words. That holds only while they never take pair_words on a
-  // vout edge that is also a proc edge, so we check it at the falling edge after each
-  // load, once both clocks have settled. A toggle of our own marks the proc edges.
-  logic proc_edge_toggle, toggle_before_edge, pair_loaded;
+  // their data from pair_words. That holds only while they never take a new pair_words
+  // on a vout edge that is also a proc edge, so we check it at the falling edge after
+  // each load, once both clocks have settled. A toggle of our own marks the proc edges.
+  // proc_phase is still low on the first edges after a vout reset, and a load there is
+  // harmless only because pair_words does not change on that edge.
+  logic            proc_edge_toggle, toggle_before_edge, pair_loaded;
+  logic [1:0][19:0] pair_before_edge;
 
   always @(posedge clk) proc_edge_toggle <= ~proc_edge_toggle;
 
-  always @(posedge vout_clk) toggle_before_edge <= proc_edge_toggle;
+  always @(posedge vout_clk) begin
+    toggle_before_edge <= proc_edge_toggle;
+    pair_before_edge   <= pair_words;
+  end
 
   always @(posedge vout_clk or posedge vout_rst)
     if (vout_rst) pair_loaded <= 1'b0;
     else          pair_loaded <= ~proc_phase;
 
   always @(negedge vout_clk)
-    serializer_load_phase: assert (!(pair_loaded && proc_edge_toggle != toggle_before_edge))
+    serializer_load_phase: assert (!(pair_loaded && proc_edge_toggle != toggle_before_edge
+                                     && pair_words != pair_before_edge))
       else $error("serializer_load_phase: second_word loaded from pair_words on a proc edge");
 `endif
 
