@@ -1690,7 +1690,7 @@ for (genvar c = 0; c < 4; c++) begin : cool_watch
   end
 end
 
-// Withholds the grants from hold_start to release, both in proc clocks after the last event
+// Withholds the grants from hold_start to release_clock, both in proc clocks from the next event
 task automatic withhold_grants(input bit reader, input int hold_start, input int release_clock);
   real base, period;
   period = 4.0 * REF_HALF;
