@@ -446,17 +446,23 @@ keep their value, so the data launched there have one vout period of hold. The
 `phase_enabled` row of `flow/crossings.csv` names the launch clock (proc_clk), the
 enable net (proc_phase) and the simulation assertion `serializer_load_phase` in
 `video_output`, which fails at any vout edge that is also a proc edge and on which the
-serializer takes a `pair_words` that changes on that edge. The assertion has to allow
-the load itself, because `proc_phase` is low on the first vout edge after a vout reset
-until it has been measured. With `SIM_PROC_PHASE` 1 that edge is a proc edge, and a
-version that judged the enable alone stopped every such testbench run at 2,033.67 ns,
-while the proc domain was still in reset and `pair_words` was steady. For the flip-flops of that file that take proc_clk data
-in the vout clock, the checker moves the hold edge one vout period earlier (6.734 ns),
-for their proc_clk launches only, and prints their margin on a line of its own. It
-credits a flip-flop only if its clock enable is `proc_phase` inverted, or if its data
-come through one LUT that ignores every proc_clk input while `proc_phase` is high. It
-fails if no flip-flop qualifies, if one of them that takes proc_clk data does not, or if
-the assertion is missing from the source. yosys names the `second_word` flip-flops after
-their data net (for example `pair_words_TRELLIS_FF_DI_Q_LUT4_D_Z_LUT4_Z_14_C_TRELLIS_FF_Q_1`),
-so the row names no cells and the checker finds them by their source file and their
-structure. The other related and same-clock classes pass with at least 27 ps.
+serializer takes a `pair_words` that changes on that edge. For the flip-flops of that
+file that take proc_clk data in the vout clock, the checker moves the hold edge one vout
+period earlier (6.734 ns), for their proc_clk launches only, and prints their margin on
+a line of its own. It credits a flip-flop only if its clock enable is `proc_phase`
+inverted, or if its data come through one LUT that ignores every proc_clk input while
+`proc_phase` is high. It fails if no flip-flop qualifies, if one of them that takes
+proc_clk data does not, or if the assertion is missing from the source. yosys names the
+`second_word` flip-flops after their data net (for example
+`pair_words_TRELLIS_FF_DI_Q_LUT4_D_Z_LUT4_Z_14_C_TRELLIS_FF_Q_1`), so the row names no
+cells and the checker finds them by their source file and their structure. The other
+related and same-clock classes pass with at least 27 ps.
+
+The assertion has to allow the load itself, because `proc_phase` is low on the first
+vout edge after a vout reset until it has been measured. With `SIM_PROC_PHASE` 1 that
+edge is a proc edge, and a version that judged the enable alone stopped every such
+testbench run at 2,033.67 ns, while the proc domain was still in reset and `pair_words`
+was steady. After a vout reset alone the proc domain keeps running, so `pair_words` can
+change on that edge. The assertion then stops `first_access_after_reset_vout` at
+262,451.15 ns, and the test is a known miss. The exception does not hold on the first
+two vout edges after such a reset, and a word sent then can be wrong.
