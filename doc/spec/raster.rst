@@ -30,6 +30,14 @@ frame-start fill measures the offset one to one. A depth of 1024 leaves 64 pairs
 above the largest offset we keep. The lower limit is set by the write-to-read delay
 through the RAM and the pointer synchronizers, a few clocks.
 
+The write side takes no pair into a full FIFO and sets the overflow flag instead, which
+the lock state machine treats like a fill outside the keep bounds. The full flag is a
+register, loaded from the write pointer that the current clock leaves behind and the
+synchronized read pointer of that clock. It can therefore stay set for one vin clock
+after a read frees a place. With the reader stopped the FIFO takes exactly 1024 pairs,
+and one more for every pair read after that. The flag matters only above the keep
+bounds, so it moves none of the fills, windows or latencies given here.
+
 Accept window and keep bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -7,11 +7,11 @@ $(shell mkdir -p $(BUILD_DIR))
 
 VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Itests
 
-.PHONY: test test_decode test_decode_fault test_lock test_lock_fault test_output \
-  test_output_fault test_xcheck test_xcheck_fault test_regs test_regs_fault ooc
+.PHONY: test test_decode test_decode_fault test_fifo test_fifo_fault test_lock test_lock_fault \
+  test_output test_output_fault test_xcheck test_xcheck_fault test_regs test_regs_fault ooc
 
-test: test_decode test_decode_fault test_lock test_lock_fault test_output test_output_fault \
-  test_xcheck test_xcheck_fault test_regs test_regs_fault
+test: test_decode test_decode_fault test_fifo test_fifo_fault test_lock test_lock_fault \
+  test_output test_output_fault test_xcheck test_xcheck_fault test_regs test_regs_fault
 
 # Decoder
 $(BUILD_DIR)/tb_vin_decode/tb: vin_decode.sv tests/tb_vin_decode.sv tests/video_source.svh \
@@ -25,6 +25,30 @@ test_decode: $(BUILD_DIR)/tb_vin_decode/tb
 # The testbench must notice that correction is off.
 test_decode_fault: $(BUILD_DIR)/tb_vin_decode/tb
 	! $< +no_correction | grep -q "^PASS"
+
+# Input FIFO filled to its depth and drained
+FIFO_FILES := $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/cdc_sync.sv vin_fifo.sv \
+  tests/tb_vin_fifo.sv
+
+$(BUILD_DIR)/tb_vin_fifo/tb: $(FIFO_FILES)
+	$(VERILATOR) --top-module tb_vin_fifo -Mdir $(BUILD_DIR)/tb_vin_fifo -o tb $(FIFO_FILES)
+
+test_fifo: $(BUILD_DIR)/tb_vin_fifo/tb
+	$< | tee $(BUILD_DIR)/tb_vin_fifo.log | grep -q "^PASS"
+
+# The testbench must notice a registered full flag that ignores this clock's write,
+# which lets pairs in over unread ones.
+UNPREDICTED := s/write_enable ? write_gray_next == full_gray : write_gray == full_gray/write_gray == full_gray/
+
+$(BUILD_DIR)/tb_vin_fifo_fault/tb: $(FIFO_FILES)
+	mkdir -p $(BUILD_DIR)/tb_vin_fifo_fault
+	sed '$(UNPREDICTED)' vin_fifo.sv > $(BUILD_DIR)/tb_vin_fifo_fault/vin_fifo.sv
+	! cmp -s vin_fifo.sv $(BUILD_DIR)/tb_vin_fifo_fault/vin_fifo.sv
+	$(VERILATOR) --top-module tb_vin_fifo -Mdir $(BUILD_DIR)/tb_vin_fifo_fault -o tb \
+	  $(patsubst vin_fifo.sv,$(BUILD_DIR)/tb_vin_fifo_fault/vin_fifo.sv,$(FIFO_FILES))
+
+test_fifo_fault: $(BUILD_DIR)/tb_vin_fifo_fault/tb
+	! $< | grep -q "^PASS"
 
 # Lock state machine with FIFO and raster
 LOCK_FILES := $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/cdc_sync.sv \

@@ -15,25 +15,20 @@ frequencies from the nextpnr log.
 
 | Unit | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| `video_input` | vin_clk | 215.7 | 208.5 | 206.7 | 213.4 |
-| `video_input` | clk (proc) | 125.0 | 132.2 | 132.8 | 132.8 |
+| `video_input` | vin_clk | 245.8 | 236.6 | 235.1 | 241.4 |
+| `video_input` | clk (proc) | 127.9 | 137.2 | 127.2 | 130.0 |
 | `ref_timing` | clk (vout) | 231.6 | 232.9 | 214.2 | 247.8 |
 | `video_output` | vout_clk | 739.1 | 804.5 | 765.1 | 688.2 |
 | `video_output` | clk (proc) | 122.2 | 116.5 | 120.7 | 120.2 |
 
-All figures are in MHz. Every run meets the 198 MHz and 99 MHz goals.
-
-These figures predate the request stage of `vin_regs`. With the stage and the shorter
-read decode (83f14dc), the same runs of `video_input` give 197.6, 216.9, 199.0 and 192.2
-MHz on vin_clk for seeds 1 to 4, so seeds 1 and 4 miss the goal. Seed 1 ends in the
-decoder's line-start logic and seed 4 in the FIFO's write enable, whose mapping moves by
-one or two LUT levels whenever the rest of the unit changes. Neither runs through the
-register file. `ref_timing` seed 1 gave 249.1 MHz with its stage (59faf5e).
-`runs/register-request-stage.md` has the paths and the depth counts.
+All figures are in MHz. Every run meets the 198 MHz and 99 MHz goals. The
+`video_input` rows are from 30a31b5, the other units from the earlier runs that the
+next section describes. `ref_timing` seed 1 gave 249.1 MHz with its request stage
+(59faf5e).
 
 | Unit | LUT4 | CCU2C | Flip-flops | DP16KD |
 |---|---|---|---|---|
-| `video_input` | 439 | 125 | 683 | 3 |
+| `video_input` | 457 | 130 | 717 | 3 |
 | `ref_timing` | 103 | 40 | 126 | 0 |
 | `video_output` | 423 | 91 | 252 | 0 |
 
@@ -60,6 +55,62 @@ chains and stood in front of the code flags. The syndrome form is one level of X
 a small decode. After that the longest paths ran through the position compares into
 `acquire` and `new_line`, which fan out to most of the decoder, so every compare that
 feeds them now comes from a register.
+
+## Write side after the register request stage
+
+The request stage of `vin_regs` left the decoder and the FIFO unchanged, yet at 83f14dc
+`video_input` reached only 197.6, 216.9, 199.0 and 192.2 MHz on vin_clk (seeds 1 to 4).
+Seed 1 ended in the decoder's line-start logic and seed 4 in the FIFO write enable.
+ABC mapped that enable between 5 and 7 LUT levels deep depending on the rest of the
+unit, because it contained the 11-bit full compare. We count levels with
+`rtl/sdram/timing/levels.py` on the unit-alone netlist of the `ooc` target.
+
+We took the wide logic off the fan-out nets:
+
+- The FIFO's full flag is a register. It is loaded with the compare of the write pointer
+  that this clock leaves behind (`write_gray_next` if a pair is written, `write_gray`
+  if not) against this clock's copy of the read pointer. The flag can stay set one
+  clock after a read frees a place, which is the same as one more synchronizer stage on
+  the read pointer. The write enable now depends on six flip-flops and nothing wider.
+- The decoder checks every incoming word as an XYZ word on its way into `word_1`, so
+  `sav_seen` and `eav_seen` gate a registered verdict with the preamble.
+- `acquire` is built from two registers, the position match (`at_candidate`) and the
+  qualifiers (`armed`), both set a clock ahead. The miss limit is compared a clock
+  early (`exhausted`), since the miss count moves at most once a line.
+- The frame and active line counts are loaded with the code's own V bit, which is
+  what `v_next` is whenever a code is present.
+
+None of this moves a pair. Pairs, `pair_frame` and `line_toggle` leave the decoder on
+the same clocks as before, and the write enable and RAM write are unchanged, so the
+nominal fill, the accept window, the lock times and the latency D stay as they were.
+At the depth the FIFO takes exactly 1024 pairs with the reader stopped, and one more
+for every pair read (`tb_vin_fifo`, which the older FIFO passes too).
+
+| Registers, vin_clk side | LUT levels at 83f14dc | at 30a31b5 |
+|---|---|---|
+| FIFO `write_pointer`, `write_gray` enables | 6 | 3 |
+| FIFO `full` | (inside the enable) | 5 |
+| Decoder, deepest | 6 | 5 |
+| Decoder, line counts (`line_index`, `frame_last`, `active_last`) | 5 | 4 |
+| `vin_regs`, deepest | 4 | 4 |
+
+Two registers are still 5 levels deep, and both have a fan-out of two or three. One is
+`full` itself (two 11-bit compares and the select by the write enable), and it is the
+worst path of seed 4 at 4.14 ns. The other is a 12-bit position compare in the decoder
+(the `line_end` or `eav_place` match, the netlist names do not tell which), which ABC
+maps as a chain. On the processing side the `fill` subtraction stays 7 levels deep,
+well inside 99 MHz.
+
+| `video_input`, vin_clk | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 83f14dc | 197.6 | 216.9 | 199.0 | 192.2 |
+| 30a31b5 | 245.8 | 236.6 | 235.1 | 241.4 |
+
+The 30a31b5 runs used the same yosys and nextpnr commands as `make -C rtl/video ooc`,
+with one synthesis shared by the four seeds. The worst vin_clk path ends at the 5-level
+position compare on seed 1, at the clock enable of the decoder's line counts on seeds 2
+and 3, and at `full` on seed 4. The full device has not been placed and
+routed with this change.
 
 ## Not covered here
 
