@@ -16,9 +16,11 @@ parser = argparse.ArgumentParser()
 parser.add_argument("log")
 parser.add_argument("--top", type=int, default=10)
 parser.add_argument("--last", type=int, help="count only the last this many routes")
+parser.add_argument("--window", type=int, default=4, help="tiles per side when ripped wires are counted by place")
 args = parser.parse_args()
 
 sequence = []
+route_rips = []
 arc_totals = {}
 ripped_wires = Counter()
 ripped_nets = Counter()
@@ -36,11 +38,14 @@ with handle:
         if match:
             current = match.group(2)
             sequence.append((current, int(match.group(1))))
+            route_rips.append([])
             arc_totals[current] = int(match.group(3))
             continue
         match = RIPUP_WIRE.match(line)
         if match:
             ripped_wires[(current, match.group(1))] += 1
+            if route_rips:
+                route_rips[-1].append(match.group(1))
             continue
         match = RIPUP_NET.match(line)
         if match:
@@ -86,3 +91,22 @@ if ripped_nets:
     print("Whole nets ripped (net being routed, victim)")
     for (net, victim), count in ripped_nets.most_common(args.top):
         print(f"  {count:6d}  {net}  {victim}")
+
+# Where the ripped wires of the counted routes lie
+place = Counter()
+for wires in (route_rips[-args.last:] if args.last else route_rips):
+    for wire in wires:
+        match = re.match(r"X(\d+)/Y(\d+)/", wire)
+        if match:
+            place[(int(match.group(1)) // args.window * args.window,
+                   int(match.group(2)) // args.window * args.window)] += 1
+if place:
+    ripped = sum(place.values())
+    print()
+    print(f"Ripped wires by {args.window} x {args.window} tile window ({ripped} in all)")
+    for (x, y), count in place.most_common(args.top):
+        print(f"  {count:6d}  {100 * count / ripped:4.1f}%  X{x} Y{y}")
+    rows = Counter()
+    for (x, y), count in place.items():
+        rows[y] += count
+    print("  by window row: " + ", ".join(f"Y{y} {100 * n / ripped:.0f}%" for y, n in rows.most_common(6)))
