@@ -106,6 +106,11 @@ well inside 99 MHz.
 | 83f14dc | 197.6 | 216.9 | 199.0 | 192.2 |
 | 30a31b5 | 245.8 | 236.6 | 235.1 | 241.4 |
 
+`make -C flow ooc UNIT=video_input FREQ=198` (heap placer, both clocks at 198 MHz) gives
+vin_clk 181.5 MHz on a checkout of 67f1b83, whose video files are those of 83f14dc, and
+241.3 MHz on 0331d06, which carries this change. The processing clock misses 198 MHz in
+both runs (139.2 and 135.6 MHz), which is expected because its own goal is 99 MHz.
+
 The 30a31b5 runs used the same yosys and nextpnr commands as `make -C rtl/video ooc`,
 with one synthesis shared by the four seeds. The worst vin_clk path ends at the 5-level
 position compare on seed 1, at the clock enable of the decoder's line counts on seeds 2
