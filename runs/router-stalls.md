@@ -121,7 +121,24 @@ lines for the nine global nets:
 | Seed 2 placement, clocks constrained | Ripup in the first 1,000 | Left at iteration 3,000 | End |
 |---|---|---|---|
 | As placed (control) | 950 | 271,729 | still 271,729 at iteration 7,000 (1,249 s), stopped |
-| Reset on global 5, all ten globals routed | 202 | 269,508 | 16,262 left at iteration 429,000 (1,643 s), still routing when this record was written |
+| Reset on global 5, all ten globals routed | 202 | 269,508 | routed at iteration 456,603 (1,852 s) |
+
+`timing_check.py` on the routed trial (the flow's check, with the nine constraints
+restored) gives the figures below next to run F seed 2, which routed the same placement
+without the edit. vout_clk now meets with room, because the reset arcs no longer run on
+fabric. proc_clk is on a routed global this time. sdram_clk and vin0_clk miss, on paths
+we did not read, so the check fails.
+
+| Clock (MHz) | Constraint | Run F seed 2 | Seed 2, reset on a global |
+|---|---|---|---|
+| proc_clk | 74.25 | 81.51 (clock unrouted) | 82.03 |
+| vout_clk | 148.5 | 132.49 | 180.21 |
+| vin0_clk to vin3_clk | 148.5 | 146.6 to 182.0 | 146.22 to 177.05 |
+| sdram_clk | 133.65 | 129.95 | 132.96 |
+| host_clk | 100.0 | 130.11 | 134.66 |
+| Hold violations reported by nextpnr, hold bound | | 0, +0.090 ns | 0, +0.027 ns |
+| Recursion loop slack | | +3.513 ns | +3.456 ns |
+| Global clock buffers routed | | 8 of 9 (nextpnr log) | 10 of 10 |
 
 ## Congestion
 
@@ -203,9 +220,11 @@ windows from Y52 to Y75, with the busiest windows at X52 to X63 and Y64 to Y79.
 1. Give each vout unit (each channel's output unit and the reference timing) a reset
    copy of its own that the placer keeps beside it, so that no vout reset net with many
    sinks crosses the die within one clock. This is also the fix for the vout_clk misses
-   on the same net. Moving the net onto a global removes the stall (above), but it takes
-   one of the eight globals that reach fabric pins, and seven clocks already need them,
-   so it works only if vout_clk and sdram_shift_clk are routed on globals 8 to 15.
+   on the same net. Moving the net onto a global removes the stall, and on seed 2 it
+   took vout_clk to 180.21 MHz (above), but it takes one of the eight globals that reach
+   fabric pins, and seven clocks already need them. It works only if vout_clk and
+   sdram_shift_clk are routed on globals 8 to 15, which nextpnr 0.11.1 does only when
+   their buffers sort first by name.
 2. Treat proc_rst, sdram_rst and host_rst the same way, as per-unit copies, to cut the
    rerouting of their arcs.
 3. Relieve the multiplier row at Y58. Every multiplier site there is used, so the
@@ -239,7 +258,7 @@ on run B's netlist (`full-size-routed.md`).
 | Placement of seeds 1 and 4, `--placer static --no-route` | seed 1 placed as in run F (SA 1,414 s on the loaded machine), seed 4 stopped after SA iteration 20, identical to run F so far |
 | Seed 2, `--debug-router`, 5 minutes | stall reproduced, 3,824 routes on four arcs |
 | Seed 2, control | stall reproduced, with and without the clock constraints |
-| Seed 2, `target_rst[1]` on a global | no stall, routed without the constraints, unfinished with them |
+| Seed 2, `target_rst[1]` on a global | no stall, routed with and without the constraints, vout_clk 180.21 MHz, sdram_clk and vin0_clk miss |
 | Seed 1, `--debug-router` with the route and ripup lines kept | 13,287 arcs left at iteration 544,000 (3,440 s), stopped unfinished (run F seed 1 had 20,400 left at 561,000) |
 | `congestion.py` on seeds 1 to 4 | above |
 | Heap placer, seed 1, four settings | no legal placement |
