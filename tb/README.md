@@ -276,7 +276,10 @@ With the RTL and model of 6db7b6c (`make -C tb test SOURCE=head`, four jobs), al
 runs and proc_phase_parity pass, and known_misses.txt is empty. refresh_contention now
 reaches its case, and accept_window_upper_edge, channel_enable and
 row_handshake_cool_down are new. Each of the four `_must_fail` runs fails on the check
-its wrong expectation aims at.
+its wrong expectation aims at. Run again at c48b50a, after the SDRAM arbiter was
+rebuilt, 67 of 69 pass. The two misses are first_access_after_reset_vout and its
+wrong-expectation run, which serializer_load_phase stops (listed), and the new tests
+pass with both PLL phases.
 
 | Test | What the run showed |
 |---|---|
