@@ -251,72 +251,199 @@ Y'CbCr products moved into multipliers and need 72 now.
 Regions
 ~~~~~~~
 
-Each channel flows left to right, from its input bank to its output bank. Channels 0
-and 1 sit in the upper half beside banks 7 and 2, channels 2 and 3 in the lower half
-beside banks 6 and 3. The host link and the SDRAM controller run along the top edge,
-next to banks 0 and 1, and the row buffers of all four channels sit beside the
-controller, so the long wires are on the slow processing side of their crossings.
+Each channel is a horizontal band that reaches from its input pins on the left edge to
+its output pins on the right, in channel order from the top. The host link and the SDRAM
+controller share a band along the top edge, under their pins in banks 0 and 1.
+``flow/regions.csv`` gives every region as rectangles in nextpnr's tile coordinates, one
+row per region and kind of site: ``logic`` for LUTs, flip-flops and LUT RAM, ``ram`` for
+DP16KD and ``mult`` for MULT18X18D. A slice row holds 984 LUT sites (123 tiles of eight),
+and rows 10, 22, 34, 46, 58, 70 and 82 hold only multipliers or block RAMs, so a band's
+LUT sites are 984 times its slice rows.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Rows
-     - Columns
-     - MULT sites
+     - Logic rows
      - DP16KD sites
+     - MULT18X18D sites
+     - LUT sites
      - Holds
-     - MULT needed
-     - DP16KD needed
    * - Top
-     - 1 to 9, plus R22
-     - all, R22 at 4 to 13 and 96 to 120
-     - 0
-     - 17
-     - host link, SDRAM controller, all twelve row buffers
-     - 0
-     - 17
+     - 0 to 9
+     - 5 (R22 at 4 to 13)
+     - none
+     - 7,872
+     - host link, SDRAM controller
    * - Channel 0
-     - 10 to 28
-     - all, R22 at 15 to 93
-     - 52 (R10)
-     - 35 (R22)
-     - channel 0 without its row buffers
-     - 36
-     - 33
+     - 11 to 29
+     - 47 (R22 at 15 to 120)
+     - 48 (R10 at 4 to 110)
+     - 17,712
+     - channel 0
    * - Channel 1
-     - 29 to 52
-     - all
-     - 52 (R34)
+     - 30 to 50
      - 52 (R46)
-     - channel 1 without its row buffers
-     - 36
-     - 33
+     - 36 (R34 at 4 to 74, R10 at 114 to 119)
+     - 18,696
+     - channel 1
    * - Channel 2
-     - 53 to 76
-     - all, R58 at 4 to 59
-     - 26 (R58)
+     - 51 to 71
      - 52 (R70)
-     - channel 2 without its row buffers, tone and gamut RAMs of channel 3
-     - 36
-     - 46
+     - 36 (R34 at 78 to 119, R58 at 4 to 36)
+     - 18,696
+     - channel 2
    * - Channel 3
-     - 59 to 94
-     - R58 at 62 to 119, rows 77 to 94 elsewhere
-     - 26 (R58)
+     - 72 to 93
      - 52 (R82)
-     - channel 3 without its row buffers, tone and gamut RAMs
-     - 36
-     - 20
+     - 36 (R58 at 40 to 119)
+     - 20,664
+     - channel 3
 
-The table was drawn for 26 multipliers a channel. Since gamut expansion moved its ten
-fixed Y'CbCr products of a pair into multipliers, a channel needs 36, so every channel's
-MULT needed reads 36, and the lower half needs 72 sites where R58 has 52.
-The 20 missing sites must come from the 16 spare in R34 and the 16 spare in R10, which
-puts part of channel 2's and channel 3's gamut far from their block RAMs. The better
-fix is to move those products back into LUTs once the numerics make the colour units
-smaller. Before the rework, channel 3's tone and gamut took the right part of R58, up
-against channel 2, with their 13 block RAMs from R70 next to them.
+``flow/floorplan.py`` is a nextpnr ``--pre-place`` script. It builds one nextpnr region
+for every region and kind from exactly the sites listed, and constrains every LUT,
+flip-flop, LUT RAM, block RAM and multiplier cell whose name starts with ``host.``,
+``sdram.`` or ``channel[n].``. The reset synchronizers, the reference timing, the
+processing register file and raster, the I/O cells, the PLLs and the global buffers are
+left to the placer. A carry chain, a LUT with the flip-flop on its DI input, and a LUT
+RAM with its write port are each placed as one cluster. We therefore join cells along
+the FCI, DI, WD and WAD inputs and give the whole cluster the region of most of its
+cells, because a cluster split across two regions can never be legalised. On run G's
+netlist that puts 1,180 cells in the region of their cluster rather than of their own name.
 
-The regions are not yet applied to the placer. The full-size run records give the
-routed utilization, and the regions will be compared with it once they are applied.
+Before it constrains anything, the script counts every region's cells against its sites
+and stops nextpnr when a region has fewer sites than cells of some type, or when its
+LUTs or flip-flops would fill more than 85%. Run with ``--run`` instead of
+``--pre-place``, it packs the design, prints the counts and places nothing, which takes
+about 40 seconds. On the netlist of e491ffd (run G) the counts are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - LUTs
+     - Flip-flops
+     - DP16KD
+     - MULT18X18D
+   * - Top
+     - 3,594 (45.7%)
+     - 2,903 (36.9%)
+     - 5 of 5
+     - 0
+   * - Channel 0
+     - 14,393 (81.3%)
+     - 13,688 (77.3%)
+     - 43 of 47
+     - 36 of 48
+   * - Channel 1
+     - 15,186 (81.2%)
+     - 14,022 (75.0%)
+     - 43 of 52
+     - 36 of 36
+   * - Channel 2
+     - 14,412 (77.1%)
+     - 13,688 (73.2%)
+     - 43 of 52
+     - 36 of 36
+   * - Channel 3
+     - 14,464 (70.0%)
+     - 13,785 (66.7%)
+     - 43 of 52
+     - 36 of 36
+
+1,984 LUT, flip-flop and LUT RAM cells are left free.
+
+Multipliers
+^^^^^^^^^^^
+
+There are three multiplier rows for four channels, and a channel needs 36. R34 and R58
+together hold 104 sites, and channels 1 to 3 need 108, so at least four multipliers of
+a lower channel must sit in R10 whatever the bands are. We move each channel's share up
+by one row instead of sending one channel's whole gamut far away. Channel 3 takes 36
+sites at the right of R58, near its output pins, and channel 2 takes the other 16 and
+the 20 at the right of R34. Channel 1 keeps the 32 left in R34 and takes four at the
+right end of R10, and channel 0 keeps the other 48. The longest distance from a
+multiplier to its own band is then 17 rows (channel 2 in R34) and 21 rows (channel 1's
+four in R10). Every multiplier is in the processing domain, with its 13.47 ns period.
+
+Block RAMs
+^^^^^^^^^^
+
+A channel needs 43 block RAMs. The earlier plan put the host link's five and all twelve
+base-layer row buffers in R22 beside the controller, which leaves 35 for channel 0. That
+plan dates from before linearize grew to 11 block RAMs, and channel 0 now needs 40 without
+its row buffers. Each channel therefore keeps its row buffers in its own band, and only
+the host link's five block RAMs come to R22 (columns 4 to 13, under the USB pins). The
+SDRAM side of each row buffer now faces a long route to the controller, at sdram_clk.
+
+Legalisation with regions
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A region must hold a site of every type its cells need. In nextpnr's source, the static
+placer's strict legaliser searches outward from each cell's unconstrained position and
+has no limit per cell, so a cell with no site in its region is never placed and the
+placer runs on without an error. An earlier trial with two regions beside the top
+pins (host link and SDRAM controller) did not finish legalisation, and its script was not
+kept. Any such region that stops above row 22 has no DP16KD for the host link's five block
+RAMs, which fits what was seen. ``flow/tests/regions_no_host_ram.csv`` is our table with
+that fault, and the script refuses it with ``ERROR top needs 5 DP16KD and has 0 sites``.
+
+In the same source, the heap placer's legaliser limits a region cell's search window to
+half its region's size around the position that spreading gave it, so a cell that
+spreading leaves more than half a band away from its band is never placed. nextpnr 0.11.1 with the
+heap placer stops after 10,001 attempts on one cell
+(a channel 2 flip-flop with this table, on seeds 2 and 4).
+
+Placement with the regions
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We placed the netlist of e491ffd (run G) with the flow's nextpnr command (nextpnr 0.11.1,
+two threads) and ``--pre-place flow/floorplan.py``, choosing which kinds of region to
+apply with ``FLOORPLAN_KINDS``. The static placer spreads the cells analytically and
+legalises block RAMs and multipliers once their overlap is under 15%, then the logic
+once its overlap is under 10%. Run G's own seeds, without regions, went from 28% to
+under 10% logic overlap within 100 iterations of legalising their block RAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Regions applied
+     - Placer, seed
+     - Outcome
+   * - all
+     - heap, 2 and 4
+     - stopped by nextpnr after 10,001 attempts on one flip-flop, about 11 minutes in
+   * - all
+     - static, 2 and 4
+     - block RAMs and multipliers legalised into their regions, then the logic overlap
+       stayed between 20% and 21.5% for 133 and 245 iterations while the wirelength
+       rose from 0.66 to 1.05 million (seed 2) and from 0.70 to 1.37 million (seed 4),
+       stopped
+   * - logic
+     - static, 2 and 4
+     - the same, 20.3% and 20.5% after about 150 iterations, stopped
+   * - block RAMs and multipliers
+     - static, 4
+     - multiplier overlap stayed near 19% for 200 iterations, stopped
+   * - block RAMs and multipliers
+     - static, 2
+     - legalised after 13 minutes. At SA refinement iteration 20 the wirelength was
+       613,746 and the timing cost 2,705, against 704,286 and 1,867 for run G seed 2
+   * - block RAMs
+     - static, 4
+     - legalised after 11 minutes. At SA refinement iteration 10 the wirelength was
+       662,587 and the timing cost 4,524, against 734,500 and 2,509 for run G seed 4
+
+With regions, the static placer's first step already differs from the run without them
+(a step length of 1.66 against 1.24 at iteration 0), so nextpnr 0.11.1 uses the regions
+during its analytic phase too. We think the bands hold their cells while the density
+field pushes them across the band edges, so cells pile up along the edges and the logic
+overlap never reaches 10%. A multiplier region filled to 100% behaves the same way on
+some seeds.
+
+So far the regions do not help. Logic regions cannot be placed by either placer, and
+anchoring only the block RAMs and multipliers gives about 10% less wire but a worse
+timing cost than the same seed without regions. No placement with regions has been
+routed yet, and the run without regions stays the flow's default. The wirelength and
+timing cost are nextpnr's own placer figures, and run G's seeds were stopped during
+SA refinement, so they are compared at the same SA iteration.
