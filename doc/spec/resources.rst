@@ -427,8 +427,9 @@ under 10% logic overlap within 100 iterations of legalising their block RAMs.
      - multiplier overlap stayed near 19% for 200 iterations, stopped
    * - block RAMs and multipliers
      - static, 2
-     - legalised after 13 minutes. At SA refinement iteration 20 the wirelength was
-       613,746 and the timing cost 2,705, against 704,286 and 1,867 for run G seed 2
+     - legalised after 13 minutes and placed after 1,223 s of SA refinement
+       (wirelength 612,345). At SA iteration 20 the wirelength was 613,746 and the
+       timing cost 2,705, against 704,286 and 1,867 for run G seed 2
    * - block RAMs
      - static, 4
      - legalised after 11 minutes. At SA refinement iteration 10 the wirelength was
@@ -440,6 +441,12 @@ during its analytic phase too. We think the bands hold their cells while the den
 field pushes them across the band edges, so cells pile up along the edges and the logic
 overlap never reaches 10%. A multiplier region filled to 100% behaves the same way on
 some seeds.
+
+After placement, nextpnr estimated proc_clk at 56.3 MHz, sdram_clk at 85.8 MHz and vout_clk
+at 102.7 MHz for seed 2 with block RAM and multiplier regions, and vin0_clk and vin3_clk
+failed at 122.2 and 114.5 MHz. Run G's seeds were stopped before that point, and run F
+seed 2 (the older netlist of 3c93636) had estimates of 65.1, 99.7 and 88.1 MHz for the
+first three.
 
 So far the regions do not help. Logic regions cannot be placed by either placer, and
 anchoring only the block RAMs and multipliers gives about 10% less wire but a worse
