@@ -74,6 +74,7 @@ F007 not judged and on every active row that its report does not hold.
 | `release.py --only coverage` | 2754703 | stage passed in 10 min, 94.6% (3067 of 3242 RTL lines) |
 | `release.py --only ci` | 01e3899 | stage passed in 31 min on a loaded machine, testbench 61 passed and 1 failed (refresh_contention, listed), planted faults 4 of 4 caught |
 | `release.py --only bitstream`, no routed seed in its folder | 92feeeb | stage failed on the missing configuration and the missing size line, as it must |
+| `release.py --only faults` | 0b397cc | stage passed in 26 min: 13 of 13 anchors found, every active row caught (F001 to F007, F012 by the pack check, F013), F011 proved equivalent, F008 to F010 equivalent on their written arguments |
 | `release.py --only netlist-smoke` | 40c170c, again at 30a31b5 | stage failed within a minute: the primitive check of `sim/netlist` does not build, because the PLL wrappers now instance `DCCA`, which neither `primitives.sv` nor the installation's `cells_sim.v` models |
 
 Each of these runs also failed as a whole, because `--only` leaves the other stages not
