@@ -432,8 +432,11 @@ under 10% logic overlap within 100 iterations of legalising their block RAMs.
        timing cost 2,705, against 704,286 and 1,867 for run G seed 2
    * - block RAMs
      - static, 4
-     - legalised after 11 minutes. At SA refinement iteration 10 the wirelength was
-       662,587 and the timing cost 4,524, against 734,500 and 2,509 for run G seed 4
+     - legalised after 11 minutes and placed after 682 s of SA refinement. At SA
+       iteration 10 the wirelength was 662,587 and the timing cost 4,524, against 734,500
+       and 2,509 for run G seed 4. Estimates after placement were 54.3 MHz for proc_clk,
+       99.8 for sdram_clk and 85.8 for vout_clk, against 65.4, 96.0 and 104.1 for run F
+       seed 4
 
 With regions, the static placer's first step already differs from the run without them
 (a step length of 1.66 against 1.24 at iteration 0), so nextpnr 0.11.1 uses the regions
