@@ -35,15 +35,20 @@ module ref_timing
   // Processing clock phase
   // proc_toggle comes from a processing register and is timed as a related-clock
   // path. proc_phase is high in the output cycle that ends on a processing edge.
-  logic toggle_seen;
+  // It is held high through reset and the first clock after it, until toggle_seen
+  // is valid, because the serializers load the proc-side pair register only while
+  // it is low, and a load on a proc edge would break that path's hold.
+  logic toggle_seen, phase_known;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       toggle_seen <= 1'b0;
-      proc_phase  <= 1'b0;
+      phase_known <= 1'b0;
+      proc_phase  <= 1'b1;
     end else begin
       toggle_seen <= proc_toggle;
-      proc_phase  <= proc_toggle != toggle_seen;
+      phase_known <= 1'b1;
+      proc_phase  <= ~phase_known | (proc_toggle != toggle_seen);
     end
 
   // Reference pulse, its edge registered from the stage before

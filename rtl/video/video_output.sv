@@ -237,8 +237,6 @@ module video_output
   // their data from pair_words. That holds only while they never take a new pair_words
   // on a vout edge that is also a proc edge, so we check it at the falling edge after
   // each load, once both clocks have settled. A toggle of our own marks the proc edges.
-  // proc_phase is still low on the first edges after a vout reset, and a load there is
-  // harmless only because pair_words does not change on that edge.
   logic            proc_edge_toggle, toggle_before_edge, pair_loaded;
   logic [1:0][19:0] pair_before_edge;
 

@@ -358,6 +358,14 @@ module ODDRX1F (
   assign Q = SCLK ? first : second;
 endmodule
 
+// Global clock buffer
+module DCCA (
+  input  CLKI, CE,
+  output CLKO
+);
+  assign CLKO = CE & CLKI;
+endmodule
+
 // Input delay line
 // The delay is left out. The capture window at the video and reference pins comes from
 // the interface budget, and a run without board delays cannot judge it.
