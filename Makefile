@@ -53,6 +53,7 @@ pack: synth
 	$(MAKE) -C flow carry-test
 	$(MAKE) -C flow pack
 	$(MAKE) -C flow facts
+	$(MAKE) -C flow floorplan-check
 
 # Outside CI
 model:

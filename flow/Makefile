@@ -10,7 +10,7 @@ DEVICE := --85k --package CABGA756 --speed 8
 LPF    := $(BUILD)/itm.lpf
 RTL    := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/$(FILES)))
 
-.PHONY: synth units pack pnr seeds bitstream ooc facts carry-test
+.PHONY: synth units pack pnr seeds bitstream ooc facts carry-test floorplan-check
 
 # Synthesis
 SYNTH := $(BUILD)/synth
@@ -69,10 +69,17 @@ LOOP_DRIVER ?= u_loop_adder
 # A placer that stops converging is cut off, and the run fails
 PNR_LIMIT ?= 3600
 
+# Regions of regions.csv for the placer, FLOORPLAN=1 to apply them. Off by default:
+# nextpnr 0.11.1 cannot legalise the logic regions (doc/spec/resources.rst, Regions)
+FLOORPLAN       ?=
+FLOORPLAN_KINDS ?= logic,ram,mult
+
 pnr: $(PACKED)
 	rm -rf $(RUN)
 	mkdir -p $(RUN)
+	FLOORPLAN_REPORT=$(RUN)/floorplan.txt FLOORPLAN_KINDS=$(FLOORPLAN_KINDS) \
 	timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --placer static --seed $(SEED) \
+	  $(if $(FLOORPLAN),--pre-place $(CURDIR)/floorplan.py) \
 	  --router $(ROUTER) $(if $(THREADS),--threads $(THREADS)) \
 	  --report $(RUN)/report.json --detailed-timing-report --write $(RUN)/routed.json \
 	  --textcfg $(RUN)/$(TOP).config -l $(RUN)/nextpnr.log -q; echo $$? > $(RUN)/nextpnr.status
@@ -90,6 +97,18 @@ seeds: $(PACKED)
 
 seed-%:
 	$(MAKE) pnr SEED=$*
+
+# Region counts of the netlist, and the table without the host link's block RAMs refused
+FLOORPLAN_CHECK := $(BUILD)/floorplan
+
+floorplan-check: $(SYNTH)/$(TOP).json $(LPF) floorplan.py regions.csv
+	mkdir -p $(FLOORPLAN_CHECK)
+	nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --run floorplan.py \
+	  -q -l $(FLOORPLAN_CHECK)/check.log > $(FLOORPLAN_CHECK)/check.txt
+	! FLOORPLAN_REGIONS=tests/regions_no_host_ram.csv nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json \
+	  --lpf $(LPF) --run floorplan.py -q -l $(FLOORPLAN_CHECK)/bad.log > $(FLOORPLAN_CHECK)/bad.txt 2>&1
+	grep -q "ERROR top needs 5 DP16KD and has 0 sites" $(FLOORPLAN_CHECK)/bad.txt
+	cat $(FLOORPLAN_CHECK)/check.txt
 
 # Packs the routed configuration of SEED, run after pnr
 bitstream:
