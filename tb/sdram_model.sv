@@ -58,6 +58,7 @@ module sdram_model
 
   // Bank state
   longint cycle;
+  longint data_beats = 0;
   bit     row_open [4];
   int     open_row [4];
   longint activated [4], precharged [4], write_last [4];
@@ -160,6 +161,7 @@ module sdram_model
         tb_sdram_write(burst_bank, burst_row, (burst_column + int'(cycle - burst_start)) % 512, int'(dq),
                        int'(dqm));
         write_last[burst_bank] = cycle;
+        if (dqm != 2'b11) data_beats++;
       end
     end
     if (burst_write && cycle >= burst_end) burst_write = 0;
@@ -209,6 +211,7 @@ module sdram_model
           if (!controller_drives) fail("write beat with the data bus undriven");
           tb_sdram_write(burst_bank, burst_row, burst_column, int'(dq), int'(dqm));
           write_last[ba] = cycle;
+          if (dqm != 2'b11) data_beats++;
         end
       end
       CMD_BST: begin
@@ -292,6 +295,7 @@ module sdram_model
       beat_valid = 1;
       beat_data = 16'(tb_sdram_read(drain_bank, drain_row, (drain_column + int'(sample_edge - drain_start)) % 512));
     end
+    if (beat_valid) data_beats++;
     if (burst_read && sample_edge >= burst_end) burst_read = 0;
     if (drain_read && sample_edge >= drain_end) drain_read = 0;
 
@@ -305,6 +309,10 @@ module sdram_model
       end
     join_none
   end
+
+  function automatic longint beats();
+    return data_beats;
+  endfunction
 
   function automatic void summary();
     $display("SDRAM model: %0d activates, %0d reads, %0d writes, %0d refreshes since the last mode register load, %s",

@@ -201,14 +201,50 @@ task automatic check_timing(input int mask);
 endtask
 
 // Scenarios
+longint proc_clocks = 0;
+
+always @(posedge dut.proc_clk) proc_clocks++;
+
+// Waits for output c to finish comparing a frame, and returns the processing clock count,
+// the frame count and the SDRAM data beats at that edge
+task automatic frame_edge(input int c, output longint clocks, output int count, output longint beats);
+  int start;
+  start = tb_checker_count(c, 0);
+  while (tb_checker_count(c, 0) == start) @(posedge dut.proc_clk);
+  clocks = proc_clocks;
+  count = tb_checker_count(c, 0);
+  beats = sdram.beats();
+endtask
+
 task automatic test_co_timed();
-  int count;
+  int     count, first [4], last [4];
+  longint clocks_first [4], clocks_last [4], beats_first [4], beats_last [4];
   count = 6;
   void'($value$plusargs("frames=%d", count));
   bring_up();
+  // Rates are measured between two frame ends of each output, so that the window holds
+  // whole frames only
+  fork
+    frame_edge(0, clocks_first[0], first[0], beats_first[0]);
+    frame_edge(1, clocks_first[1], first[1], beats_first[1]);
+    frame_edge(2, clocks_first[2], first[2], beats_first[2]);
+    frame_edge(3, clocks_first[3], first[3], beats_first[3]);
+  join
   steady(count);
+  fork
+    frame_edge(0, clocks_last[0], last[0], beats_last[0]);
+    frame_edge(1, clocks_last[1], last[1], beats_last[1]);
+    frame_edge(2, clocks_last[2], last[2], beats_last[2]);
+    frame_edge(3, clocks_last[3], last[3], beats_last[3]);
+  join
   check_timing('hF);
   check_sdram_clean();
+
+  // Each compared frame carries h_active / 2 * v_active pairs, and every beat moves two bytes
+  for (int c = 0; c < 4; c++)
+    $display("rate: output %0d pairs_per_proc_clock=%0.4f", c,
+             real'(last[c] - first[c]) * (h_active / 2) * v_active / real'(clocks_last[c] - clocks_first[c]));
+  $display("sdram: bytes_per_frame=%0d", (beats_last[0] - beats_first[0]) * 2 / (last[0] - first[0]));
 endtask
 
 task automatic test_checker_must_fail();
@@ -265,6 +301,7 @@ task automatic check_sdram_clean();
   read_ok(SDRAM_STATUS, status);
   read_ok(SDRAM_MISSES, misses);
   read_ok(SDRAM_MAX_WAIT, wait_clocks);
+  $display("sdram: SDRAM_MAX_WAIT=%0d SDRAM_MISSES=%0d", wait_clocks, misses);
   check(status[0] && !status[8] && status[7:4] < 2, $sformatf("SDRAM_STATUS 0x%03x", status));
   check(misses == 0, $sformatf("SDRAM_MISSES %0d", misses));
   check(wait_clocks <= 3445, $sformatf("SDRAM_MAX_WAIT %0d clocks", wait_clocks));

@@ -34,10 +34,8 @@ runner's reason.
 
 ## Lines the full-size test must print
 
-`latency_full_size` is the `co_timed` scenario at 2200 x 1125. At the commit of this
-script it prints its timing, the frame history of each output and the SDRAM model's
-summary, but not the rates below, so the release fails on them until the testbench
-prints these lines:
+`latency_full_size` is the `co_timed` scenario at 2200 x 1125. Besides its timing, the frame
+history of each output and the SDRAM model's summary, `co_timed` prints these lines:
 
 ```
 rate: output <c> pairs_per_proc_clock=<x>
@@ -45,10 +43,14 @@ sdram: bytes_per_frame=<n>
 sdram: SDRAM_MAX_WAIT=<n> SDRAM_MISSES=<n>
 ```
 
-The first needs a count of the active pairs that each output checker compares and of the
-processing clocks between the first and the last compared frame. The second needs the SDRAM
-model to count unmasked data beats of each frame, and the third only a print of the two
-values that `check_sdram_clean` already reads.
+The rate of each output is the active pairs of the frames that its checker compared, over
+the processing clocks between two frame ends of that output, so that the window holds whole
+frames only; at the reduced raster of the CI set (64 x 16 active of 160 x 24) it reads
+0.2667, which is 64 x 16 / (160 x 24). The bytes per frame are the SDRAM model's unmasked
+data beats over the same window of output 0, two bytes a beat, divided by its frames; at
+the reduced raster they read 1,024, which is four channels writing and reading a 16 x 4
+base layer of two bytes a sample. `SDRAM_MAX_WAIT` and `SDRAM_MISSES` are the values that
+`check_sdram_clean` reads from the registers.
 
 ## Checks of the parsing
 
