@@ -107,7 +107,7 @@ module vin_fifo
       if (write_enable) begin
         write_pointer   <= write_pointer + 1'b1;
         write_gray      <= write_gray_next;
-        write_gray_next <= to_gray(write_pointer + 2'd2);
+        write_gray_next <= to_gray(write_pointer + (DEPTH_LOG2 + 1)'(2));
         writing         <= 1'b1;
       end
       if (pair_valid & full & writing)
