@@ -61,9 +61,9 @@ the run output and the unit READMEs.
        about 26 us, and the next row starts arriving after about 1 us.
      - medium
      - Two-row writer buffer, with a deadline of one row period.
-     - tb_sdram case_all_eight (exists). refresh_contention checks the order,
-       contents and waits of all-eight rounds, but its rounds have not yet ended on a
-       writer.
+     - tb_sdram case_all_eight, and refresh_contention at the top level, whose
+       raster of 128 active samples a line gives all-eight rounds that serve a
+       writer last (exist)
    * - R7
      - The input FIFO was re-aligned only while the input clock was absent. After a vin
        reset in mid-traffic the channel stayed black or showed a shifted picture.
