@@ -201,50 +201,59 @@ task automatic check_timing(input int mask);
 endtask
 
 // Scenarios
-longint proc_clocks = 0;
 
-always @(posedge dut.proc_clk) proc_clocks++;
-
-// Waits for output c to finish comparing a frame, and returns the processing clock count,
-// the frame count and the SDRAM data beats at that edge
-task automatic frame_edge(input int c, output longint clocks, output int count, output longint beats);
-  int start;
-  start = tb_checker_count(c, 0);
-  while (tb_checker_count(c, 0) == start) @(posedge dut.proc_clk);
-  clocks = proc_clocks;
-  count = tb_checker_count(c, 0);
-  beats = sdram.beats();
+// Counts the vout clocks of each output and the SDRAM model's data beats over `frames`
+// whole frames of that output, from the end of one compared frame to the end of another.
+// The clock is taken at an output pin, so that the netlist harness can run this too.
+task automatic measure_rates(input int frames, output longint clocks [4], output longint beats);
+  int     start [4], count;
+  bit     started [4], done [4];
+  longint now, first [4], first_beats;
+  now = 0;
+  for (int c = 0; c < 4; c++) begin
+    start[c] = tb_checker_count(c, 0);
+    started[c] = 0;
+    done[c] = 0;
+  end
+  while (!(done[0] && done[1] && done[2] && done[3])) begin
+    @(posedge vout_clk[0]);
+    now++;
+    for (int c = 0; c < 4; c++) begin
+      count = tb_checker_count(c, 0);
+      if (!started[c] && count != start[c]) begin
+        started[c] = 1;
+        start[c] = count;
+        first[c] = now;
+        if (c == 0) first_beats = sdram.beats();
+      end else if (started[c] && !done[c] && count - start[c] >= frames) begin
+        done[c] = 1;
+        clocks[c] = now - first[c];
+        if (c == 0) beats = sdram.beats() - first_beats;
+      end
+    end
+  end
 endtask
 
 task automatic test_co_timed();
-  int     count, first [4], last [4];
-  longint clocks_first [4], clocks_last [4], beats_first [4], beats_last [4];
+  int     count, measured;
+  longint clocks [4], beats;
   count = 6;
   void'($value$plusargs("frames=%d", count));
+  measured = count > 2 ? count - 2 : 1;
   bring_up();
-  // Rates are measured between two frame ends of each output, so that the window holds
-  // whole frames only
   fork
-    frame_edge(0, clocks_first[0], first[0], beats_first[0]);
-    frame_edge(1, clocks_first[1], first[1], beats_first[1]);
-    frame_edge(2, clocks_first[2], first[2], beats_first[2]);
-    frame_edge(3, clocks_first[3], first[3], beats_first[3]);
-  join
-  steady(count);
-  fork
-    frame_edge(0, clocks_last[0], last[0], beats_last[0]);
-    frame_edge(1, clocks_last[1], last[1], beats_last[1]);
-    frame_edge(2, clocks_last[2], last[2], beats_last[2]);
-    frame_edge(3, clocks_last[3], last[3], beats_last[3]);
+    steady(count);
+    measure_rates(measured, clocks, beats);
   join
   check_timing('hF);
   check_sdram_clean();
 
-  // Each compared frame carries h_active / 2 * v_active pairs, and every beat moves two bytes
+  // A processing clock is two vout clocks, a compared frame carries h_active / 2 * v_active
+  // pairs, and a beat moves two bytes
   for (int c = 0; c < 4; c++)
     $display("rate: output %0d pairs_per_proc_clock=%0.4f", c,
-             real'(last[c] - first[c]) * (h_active / 2) * v_active / real'(clocks_last[c] - clocks_first[c]));
-  $display("sdram: bytes_per_frame=%0d", (beats_last[0] - beats_first[0]) * 2 / (last[0] - first[0]));
+             real'(measured) * (h_active / 2) * v_active / (real'(clocks[c]) / 2.0));
+  $display("sdram: bytes_per_frame=%0d", beats * 2 / measured);
 endtask
 
 task automatic test_checker_must_fail();

@@ -12,7 +12,7 @@ import sys
 
 DECLARATION = re.compile(r"^(localparam|parameter|int|integer|bit|logic|real|longint|string|event)\b")
 SUBPROGRAM = re.compile(r"^(task|function)\s+(automatic\s+)?(\w+\s+)*?(\w+)\s*\(")
-BLOCK = re.compile(r"^(always|always_ff|always_comb|initial|final)\b")
+BLOCK = re.compile(r"^(always|always_ff|always_comb|initial|final|for \(genvar)\b")
 ENDING = re.compile(r"^(end|endtask|endfunction|join)\b")
 
 
