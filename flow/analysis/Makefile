@@ -1,10 +1,10 @@
-# Router stall analysis of a nextpnr run
+# Router stall and placement analysis of a nextpnr run
 PYTHON ?= python3
 BUILD  ?= $(abspath ../../build/flow)
 SEED   ?= 1
 RUN    ?= $(BUILD)/pnr/seed$(SEED)
 
-.PHONY: congestion progress must-fail
+.PHONY: congestion progress placement placement-check must-fail
 
 # Demand map of a routed design, or of one written with --no-route
 congestion:
@@ -13,10 +13,39 @@ congestion:
 progress:
 	$(PYTHON) router_progress.py $(wildcard $(BUILD)/pnr/seed*/nextpnr.log)
 
+# Where each unit was placed, as text and as an RST table for the hand-off
+DESIGN        ?= $(RUN)/routed.json
+PLACEMENT_OUT ?= $(RUN)
+
+placement:
+	mkdir -p $(PLACEMENT_OUT)
+	$(PYTHON) unit_placement.py $(DESIGN) --rst $(PLACEMENT_OUT)/unit_placement.rst > $(PLACEMENT_OUT)/unit_placement.txt
+	cat $(PLACEMENT_OUT)/unit_placement.txt
+
+# A hand-placed case gives its expected table. An unplaced cell, a cell outside every
+# unit and one from an unlisted source file each stop the script
+CASES := ../../tests/cases/unit_placement
+CHECK := $(BUILD)/unit_placement_check
+
+placement-check:
+	mkdir -p $(CHECK)
+	$(PYTHON) unit_placement.py $(CASES)/placed.json --rst $(CHECK)/placed.rst > $(CHECK)/placed.txt
+	diff $(CASES)/placed.expected $(CHECK)/placed.txt
+	grep -qxF '   * - ``channel[1].path.tone_expansion``' $(CHECK)/placed.rst
+	! $(PYTHON) unit_placement.py $(CASES)/no_bel.json > $(CHECK)/no_bel.txt 2>&1
+	grep -q "cell channel\[0\].path.linear.sum_TRELLIS_FF_Q (TRELLIS_FF) has no NEXTPNR_BEL" $(CHECK)/no_bel.txt
+	! $(PYTHON) unit_placement.py $(CASES)/unknown_unit.json > $(CHECK)/unknown_unit.txt 2>&1
+	grep -q "cell sharpen.edge_TRELLIS_FF_Q (TRELLIS_FF) belongs to no unit of itm_top" $(CHECK)/unknown_unit.txt
+	! $(PYTHON) unit_placement.py $(CASES)/unlisted_source.json > $(CHECK)/unlisted_source.txt 2>&1
+	grep -q "comes from rtl/color/sharpen.sv, which the source table" $(CHECK)/unlisted_source.txt
+	! $(PYTHON) unit_placement.py $(CASES)/missing.json > $(CHECK)/missing.txt 2>&1
+	grep -q "no such file" $(CHECK)/missing.txt
+
 # Every script must refuse input that is not what it reads
 must-fail:
 	! $(PYTHON) congestion.py Makefile
 	! $(PYTHON) router_progress.py Makefile
+	! $(PYTHON) unit_placement.py Makefile
 	! $(PYTHON) ripup_tally.py Makefile
 	! $(PYTHON) strip_routing.py Makefile /dev/null
 	! $(PYTHON) net_on_global.py Makefile /dev/null --net proc_rst --bel X3/Y46/LDCC4
