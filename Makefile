@@ -40,6 +40,7 @@ unit-host:
 
 tb:
 	$(MAKE) -C tb test
+	$(MAKE) -C tb phase-planted
 
 # Planted faults that the checks above must catch, and the runner's and the proof's own failures
 faults:
@@ -54,6 +55,7 @@ pack: synth
 	$(MAKE) -C flow pack
 	$(MAKE) -C flow facts
 	$(MAKE) -C flow floorplan-check
+	$(MAKE) -C flow/analysis placement-check must-fail
 
 # Outside CI
 model:

@@ -77,9 +77,9 @@ PLANT_FILE := rtl/video/ref_timing.sv
 
 phase-planted:
 	rm -rf $(PLANT) && mkdir -p $(PLANT)/tree
-	git -C $(ROOT) archive $(COMMIT) | tar -x -C $(PLANT)/tree
-	test "$$(grep -c 'proc_phase  <= proc_toggle != toggle_seen;' $(PLANT)/tree/$(PLANT_FILE))" = 1
-	sed -i 's/proc_phase  <= proc_toggle != toggle_seen;/proc_phase  <= proc_toggle == toggle_seen;/' \
+	tar -C $(ROOT) -c rtl model tb | tar -x -C $(PLANT)/tree
+	test "$$(grep -c 'proc_phase  <= ~phase_known | (proc_toggle != toggle_seen);' $(PLANT)/tree/$(PLANT_FILE))" = 1
+	sed -i 's/proc_phase  <= ~phase_known | (proc_toggle != toggle_seen);/proc_phase  <= ~phase_known | (proc_toggle == toggle_seen);/' \
 	  $(PLANT)/tree/$(PLANT_FILE)
 	$(MAKE) -C $(PLANT)/tree/tb BUILD_DIR=$(PLANT)/build JOBS=$(JOBS) $(PLANT)/build/phase0/Vtb_top
 	cd $(PLANT)/tree && ! $(PLANT)/build/phase0/Vtb_top +test=co_timed > $(PLANT)/co_timed.log 2>&1

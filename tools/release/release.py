@@ -17,6 +17,11 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 
 # Demand and supply of the base layers, in MB/s
+# Variables of the make that started the run must not reach the clone's own makes, where
+# BUILD would send every stage's outputs into the release folder
+STAGE_ENVIRONMENT = {name: value for name, value in os.environ.items()
+                     if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "BUILD")}
+
 SDRAM_DEMAND = 124.4
 SDRAM_AVAILABLE = 187.0
 FRAME_RATE = 60.0
@@ -404,7 +409,7 @@ def run_stage(stage, clone, logs):
             log.flush()
             try:
                 process = subprocess.Popen(command, cwd=clone, stdout=log, stderr=subprocess.STDOUT,
-                                           start_new_session=True)
+                                           start_new_session=True, env=STAGE_ENVIRONMENT)
             except OSError as error:
                 log.write("release: %s\n" % error)
                 stage.statuses.append(127)
