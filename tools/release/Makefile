@@ -44,6 +44,9 @@ test:
 	  > $(CHECKS)/seed4_malformed.txt
 	! $(PARSE) seeds seed4=$(CHECKS)/seed4_malformed.txt > $(CHECKS)/seeds_malformed.out
 	grep -q "^FAIL seed4/timing.txt: malformed the loop slack" $(CHECKS)/seeds_malformed.out
+	grep -v "^Crossings" $(CASES)/seed4_timing.txt > $(CHECKS)/seed4_no_crossings.txt
+	! $(PARSE) seeds seed4=$(CHECKS)/seed4_no_crossings.txt > $(CHECKS)/seeds_no_crossings.out
+	grep -q "^FAIL seed4/timing.txt: no crossing section" $(CHECKS)/seeds_no_crossings.out
 
 	@# Full-size testbench run, whose log does not yet print the rates
 	! $(PARSE) tb-full output=$(CASES)/tb_full_output.txt latency_full_size=$(CASES)/latency_full_size.txt \

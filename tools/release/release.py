@@ -290,7 +290,11 @@ def parse_seeds(texts):
         bound = figures.line(text, source, "the hold bound", r"^Hold bound:", r"^Hold bound: worst ([+-][\d.]+) ns")
         loop = figures.line(text, source, "the loop slack", r"^Recursion loop slack:",
                             r"^Recursion loop slack: ([+-][\d.]+) ns")
-        crossings = re.findall(r"^  \S+\s+-> \S+\s+.*\s(PASS|FAIL)\s", text, re.M)
+        # Only the crossing section, since the hold section prints related pairs the same way
+        section = re.search(r"^Crossings.*?\n(.*?)^\S", text, re.M | re.S)
+        if not section:
+            figures.problem("%s: no crossing section" % source)
+        crossings = re.findall(r"^  \S+\s+-> \S+\s+.*\s(PASS|FAIL)\s", section.group(1) if section else "", re.M)
         short = ", ".join("%s %s of %s" % (c, a, f) for c, a, f, v in clocks if v != "PASS")
         figures.add("seed %d" % seed, "%s, %s; hold violations %s, hold bound %s ns, loop slack %s ns, "
                     "crossings %d of %d within bound" % (

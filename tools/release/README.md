@@ -61,7 +61,7 @@ a copy with one figure removed or spoiled, which must fail and name that figure.
 |---|---|---|
 | `fourstate.txt` | `make -C sim fourstate` at 52d3f66 | verdict line removed, port count malformed |
 | `coverage.txt` | the per-file report of `make -C tb coverage` at 908eafb, last file and total | percent sign dropped from the total |
-| `seed4_timing.txt` | `timing_check.py` of run F seed 4 | sign dropped from the loop slack |
+| `seed4_timing.txt` | `timing_check.py` of run F seed 4 | sign dropped from the loop slack, crossing header removed |
 | `latency_full_size.txt`, `tb_full_output.txt` | the hand-run full-size log at 7f38bca, and summary lines in the format of `run_tests.py` | SAV offset malformed |
 | `faults_report.md`, `faults_anchors.txt`, `faults_equiv.txt` | a `run.py` report of a set in which F007's baseline failed, and lines in the formats of `run.py --anchors` and `equiv.py` | anchor count malformed |
 
@@ -79,8 +79,14 @@ F007 not judged and on every active row that its report does not hold.
 | `release.py --only faults` | 0b397cc | stage passed in 26 min: 13 of 13 anchors found, every active row caught (F001 to F007, F012 by the pack check, F013), F011 proved equivalent, F008 to F010 equivalent on their written arguments |
 | `release.py --only netlist-smoke` | 40c170c, again at 30a31b5 | stage failed within a minute: the primitive check of `sim/netlist` does not build, because the PLL wrappers now instance `DCCA`, which neither `primitives.sv` nor the installation's `cells_sim.v` models |
 
-Each of these runs also failed as a whole, because `--only` leaves the other stages not
-run. The whole release has not been run.
+| `make release` | 1b74a26 | ci failed on a lint warning of the input FIFO, run stopped |
+| `make release` | ece41e8 | failed: the netlist smoke test could not extract its scenarios (a generate loop in the testbench), and the fault stage's report was written outside the clone because the stages inherited the top make's `BUILD`; every other stage passed |
+| `make release` | 3af721b | passed in 40 minutes, every stage (`runs/release-1.0.md`) |
+
+Each `--only` run also failed as a whole, because `--only` leaves the other stages not
+run. The release record of 3af721b counted 31 crossings a seed, because the parser also
+took the four related pairs of the hold section. It now reads the crossing section only
+and fails when the section is missing, and each seed has 27.
 
 ## Pin-plan tables
 
