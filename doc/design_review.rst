@@ -53,9 +53,13 @@ the run output and the unit READMEs.
      - Equal horizontal bands left channel 3 with no multiplier row. Multipliers exist
        only in rows R10, R34 and R58.
      - medium
-     - Regions drawn from the site map with per-region counts. Channel 3's tone and
-       gamut take the right part of R58, and the lower statistics multipliers go to R34.
-     - floorplan against the routed utilization in the full-size run record (planned)
+     - Regions drawn from the site map with per-region counts, each channel's
+       multipliers moved up one row so that channel 3 takes the right part of R58.
+       Routed with the block RAM and multiplier regions, proc_clk lost 8 MHz on two
+       seeds, and logic regions cannot be legalised, so the released run is placed
+       without regions.
+     - routed seeds 1 and 2 with and without the regions, and the unit placement of
+       the released seed, in the release 1.0 run record (exist)
    * - R6
      - A one-row writer buffer is overwritten. A writer served last of eight waits
        about 26 us, and the next row starts arriving after about 1 us.

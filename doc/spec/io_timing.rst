@@ -395,55 +395,62 @@ Neither document is in our reference set, and a search of public pages and code 
 turn up either table, so both figures are our placeholders and must be replaced from
 the documents. They are the defaults of `--global-skew` and `--pll-skew` in the checker.
 
-On the routed run F seeds (3c93636), rechecked with these figures and the phase_enabled
-row below:
+On the four seeds of the release run (3af721b), with these figures and the
+phase_enabled row below:
 
 .. list-table::
    :header-rows: 1
 
    * - Path class
+     - Seed 1
      - Seed 2
      - Seed 3
      - Seed 4
      - Worst endpoint
    * - proc_clk
+     - +0.107 ns
      - +0.027 ns
      - +0.027 ns
      - +0.027 ns
-     - block RAM port B address (0.413 ns arrival)
+     - block RAM port B address
    * - vin0 to vin3, vout, sdram, host
+     - +0.107 ns
      - +0.107 ns
      - +0.107 ns
      - +0.107 ns
      - flip-flop M input (0.639 ns arrival)
    * - vout_clk to proc_clk
-     - +0.207 ns
-     - +0.207 ns
+     - +0.041 ns
+     - +0.041 ns
      - +0.349 ns
+     - +0.476 ns
      - processing raster origin flip-flop
    * - proc_clk to vout_clk
-     - +0.116 ns
-     - +0.239 ns
-     - +0.319 ns
-     - reference timing flip-flops (`proc_phase` and the origin compare)
+     - +0.324 ns
+     - +0.113 ns
+     - +0.131 ns
+     - +0.353 ns
+     - reference timing and processing raster flip-flops
    * - proc_clk to vout_clk, phase_enabled
+     - +6.700 ns
      - +6.711 ns
-     - +6.700 ns
-     - +6.700 ns
-     - `second_word` of `video_output`, M from `pair_words`, 160 pins credited
+     - +6.707 ns
+     - +6.707 ns
+     - `second_word` of `video_output`, M from `pair_words`
    * - sdram_clk to the shifted clock
-     - +1.242 ns
+     - +1.237 ns
+     - +1.437 ns
      - +1.338 ns
-     - +1.280 ns
+     - +1.338 ns
      - command and address output registers
 
-Before the exception below, the proc to vout pair failed by up to 34 ps on these seeds,
-at two or three `second_word` flip-flops a seed whose M input comes straight from a
-`pair_words` flip-flop (0.698 ns arrival). The serializer loads `second_word` and
-`word_now` from `pair_words` only while `proc_phase` is low, which is the vout edge
-halfway through a proc period. On the coinciding edge, where the hold edge lies, they
-keep their value, so the data launched there have one vout period of hold. The
-`phase_enabled` row of `flow/crossings.csv` names the launch clock (proc_clk), the
+Before the exception below, the proc to vout pair failed by up to 34 ps on the seeds of
+run F (3c93636), at two or three `second_word` flip-flops a seed whose M input comes
+straight from a `pair_words` flip-flop (0.698 ns arrival). The serializer loads
+`second_word` and `word_now` from `pair_words` only while `proc_phase` is low, which is
+the vout edge halfway through a proc period. On the coinciding edge, where the hold edge
+lies, they keep their value, so the data launched there have one vout period of hold.
+The `phase_enabled` row of `flow/crossings.csv` names the launch clock (proc_clk), the
 enable net (proc_phase) and the simulation assertion `serializer_load_phase` in
 `video_output`, which fails at any vout edge that is also a proc edge and on which the
 serializer takes a `pair_words` that changes on that edge. For the flip-flops of that
@@ -458,11 +465,10 @@ proc_clk data does not, or if the assertion is missing from the source. yosys na
 cells and the checker finds them by their source file and their structure. The other
 related and same-clock classes pass with at least 27 ps.
 
-The assertion has to allow the load itself, because `proc_phase` is low on the first
-vout edge after a vout reset until it has been measured. With `SIM_PROC_PHASE` 1 that
-edge is a proc edge, and a version that judged the enable alone stopped every such
-testbench run at 2,033.67 ns, while the proc domain was still in reset and `pair_words`
-was steady. After a vout reset alone the proc domain keeps running, so `pair_words` can
-change on that edge. The assertion then stops `first_access_after_reset_vout` at
-262,451.15 ns, and the test is a known miss. The exception does not hold on the first
-two vout edges after such a reset, and a word sent then can be wrong.
+The assertion allows the load on a proc edge where `pair_words` is steady, because
+`proc_phase` used to be low on the first vout edge after a vout reset until it had been
+measured. After a vout reset alone the proc domain keeps running, so `pair_words` could
+change on that edge, and the assertion stopped `first_access_after_reset_vout`. The
+reference timing now holds `proc_phase` high through its reset and its first clock after
+it (`phase_known`), so the serializer takes no `pair_words` on those edges, and that test
+passes.

@@ -451,9 +451,66 @@ failed at 122.2 and 114.5 MHz. Run G's seeds were stopped before that point, and
 seed 2 (the older netlist of 3c93636) had estimates of 65.1, 99.7 and 88.1 MHz for the
 first three.
 
-So far the regions do not help. Logic regions cannot be placed by either placer, and
+So the regions do not help. Logic regions cannot be placed by either placer, and
 anchoring only the block RAMs and multipliers gives about 10% less wire but a worse
-timing cost than the same seed without regions. No placement with regions has been
-routed yet, and the run without regions stays the flow's default. The wirelength and
+timing cost than the same seed without regions. The routed comparison below confirms
+this, and the run without regions stays the flow's default. The wirelength and
 timing cost are nextpnr's own placer figures, and run G's seeds were stopped during
 SA refinement, so they are compared at the same SA iteration.
+
+Routed with block RAM and multiplier regions
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We routed seeds 1 and 2 of the release netlist with ``FLOORPLAN=1
+FLOORPLAN_KINDS=ram,mult`` and compared them with the same seeds of the release run,
+which has no regions. The netlist was synthesized at 1b74a26, whose RTL differs from
+the release commit only in a width cast, and it is identical to the release netlist
+apart from the source paths in its attributes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Regions
+     - proc_clk (MHz)
+     - sdram_clk (MHz)
+     - vout_clk (MHz)
+     - Placer wirelength
+     - Router time
+   * - 1
+     - none
+     - 82.85
+     - 160.82
+     - 171.94
+     - 716,305
+     - 950 s
+   * - 1
+     - block RAM and multiplier
+     - 74.85
+     - 159.34
+     - 200.12
+     - 647,378
+     - 1,356 s
+   * - 2
+     - none
+     - 80.81
+     - 171.97
+     - 169.43
+     - 704,229
+     - 1,009 s
+   * - 2
+     - block RAM and multiplier
+     - 72.34 (misses 74.25)
+     - 147.54
+     - 184.88
+     - 627,847
+     - 881 s
+
+Every other clock, hold and crossing passes on all four. The regions save about 10% of
+the wire and cost proc_clk 8 MHz on both seeds. On seed 2 the proc_clk path starts at
+channel 1's gamut operand adder at tile (109,35), crosses 5.0 ns of routing to a
+multiplier at (27,34) in channel 1's share of R34, and returns 3.3 ns to the product
+register at (82,33). The region holds the multiplier at the left, while the placer pulls
+channel 1's gamut logic to the right towards its output pins. A region that moves the
+multiplier does not move the logic around it, and logic regions cannot be legalised.
+The released run is therefore placed without regions.

@@ -48,23 +48,51 @@ Outside CI:
 
 | Command | Does |
 |---|---|
+| `make release` | every full-size check on a clean clone of the last commit, with a record in `build/release/record.md` (`tools/release/README.md`) |
 | `make model` | Murphi models of the host link (`apt-get install rumur`) |
 | `make accuracy` | model accuracy report on the reduced-raster cases; `make -C model report-full` for 1080p |
 | `make -C flow seeds` | full-size place and route on four seeds side by side, judged by `flow/timing_check.py` |
 | `make -C flow bitstream SEED=1` | routed seed to bitstream |
-| `make -C tb full` | longer testbench cases, full-size latency run |
+| `make -C flow/analysis placement SEED=1` | where each unit of a routed seed was placed |
+| `make -C tb full` | longer testbench cases, full-size run with its rates |
 | `make -C tb coverage` | line coverage of the RTL over the CI set |
 | `make -C sim fourstate` | four-state run, no unknown control output after reset |
-| `make -C tools/faults run` | planted-fault run |
+| `make -C tools/faults full` | the whole planted-fault table |
 | `make -C sim netlist-smoke` | top-level smoke test on the synthesized netlist |
+
+## Release 1.0
+
+Release 1.0 is the complete four-channel design at commit 3af721b. `make release` ran
+every full-size check on a clean clone of that commit, and `runs/release-1.0.md` is its
+record. The committed seed (1) and two of the three other seeds meet every clock and
+hold, every crossing is within its bound in the routed delays, and the full-length
+simulation shows the stated rates. What is open is listed under known issues: seed 4
+misses sdram_clk by 2.9 MHz, the hold margins rest on assumed clock skew figures, the
+interface budgets rest on assumed device and bridge figures, and the design is above
+the requirements' resource estimates.
+
+| Release check | Result at 3af721b |
+|---|---|
+| `make -j4 ci` | passed, top-level testbench 69 of 69, planted faults of the CI set 4 of 4 caught |
+| `make -C tb full` | 72 of 72, including `latency_full_size` at 2200 x 1125 on all four channels |
+| Line coverage | 94.7%, 3114 of 3289 RTL lines, against 90% |
+| Netlist smoke test | `co_timed` passes on both proc phases on the synthesized netlist, SAV offset 1950 and latency 1216 as on the RTL |
+| Four-state run | 59,669 port values judged, 32 control outputs, none unknown after reset |
+| Planted-fault table | F001 to F007, F012 and F013 caught, F011 proved equivalent, F008 to F010 equivalent on written arguments |
+| `make -C flow seeds` | seeds 1, 2 and 3 meet every clock with no hold violation, seed 4 misses sdram_clk (130.77 of 133.65 MHz) |
+| Bitstream | seed 1 packs into 1,785,833 bytes (not committed) |
+
+The hand-off is in `doc/handoff.rst`: the pin and bank plan (section Pin and bank plan,
+with the generated tables of `doc/handoff_pins.rst`), the clock and reset plan (sections
+Clock plan, Reset plan and What each reset does at the pins) and the floorplan of the
+released seed (section Floorplan, with `doc/handoff_placement.rst`). Where requests can
+meet on one address or resource, `doc/interface.rst` gives the outcome (section Where
+requests meet).
 
 ## Status
 
-Figures name the commit and the command that made them. The design is complete in
-function at full size (four channels, every unit, real pins and PLLs), passes its
-testbenches, synthesizes, packs at 75% of the LUT sites and routes on the device. It
-does not meet the requirements' resource estimates, and the whole device has not yet met
-every clock on two seeds.
+Figures name the commit and the command that made them. Unless another commit is named,
+they come from the release run at 3af721b (`runs/release-1.0.md`).
 
 | Target | State | Figure and source |
 |---|---|---|
@@ -72,99 +100,103 @@ every clock on two seeds.
 | Hue drift from chroma expansion, reported from the model | reported | ICtCp angle, mean 1.7 to 3.8 degrees, largest 12.0 at the default gain and 20.3 at gain 2.0 on saturated reds (`model/REPORT.md`) |
 | Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 176,080 states with the registered request, no error, each seen to fail on a planted bug (`make model`, `formal/README.md`, 03c0937) |
 | Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, eight bad tables each rejected (`make pins`) |
-| Top-level testbench against the bit-exact model | 61 of 62 pass | `make -C tb test` at 3c93636 (CI set of 62 runs, including a must-fail run of every new test); the miss is listed below |
-| Testbench line coverage of the RTL, 90% | met | 94.5%, 3022 of 3197 lines at 03c0937 (`make -C tb coverage`, `tb/README.md`) |
-| Latency at most eight lines, identical on every channel | met | D = 1216 samples (0.55 lines) on all four outputs and both proc phases (`make -C rtl/top smoke`, and every top-level test checks it) |
+| Top-level testbench against the bit-exact model | met | 69 of 69 in the CI set, which holds the must-fail runs listed in `tb/README.md`, and 72 of 72 in the full set |
+| Full-length runs show the stated rates | met | `latency_full_size` at 2200 x 1125: 0.8378 active pairs per processing clock on every output (1920 x 1080 of 2200 x 1125), five frames compared on each, 2,073,600 SDRAM bytes a frame (124.4 MB/s against 124.4 demanded and 187 available), SDRAM_MAX_WAIT 3,411 clocks against the 3,445 limit, no miss |
+| Testbench line coverage of the RTL, 90% | met | 94.7%, 3114 of 3289 lines (`make -C tb coverage`) |
+| Latency at most eight lines, identical on every channel | met | D = 1216 samples (0.55 lines) on all four outputs, both proc phases and the full-size raster |
 | Output recovers within two frames of an input's return | met in simulation | 0.5 to 1.5 frames in `pulled_input_clock_stop` and `pulled_input_clock_running` |
-| Resources within the device | met | 63,074 of 83,640 LUT sites (75.4%), 58,554 flip-flops (70.0%), 177 of 208 DP16KD, 144 of 156 MULT18X18D after packing at 2a251ec (`runs/full-size-routed.md`) |
-| Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | not met | 62,623 LUTs, 177 block RAMs and 144 multipliers in the per-unit synthesis at 2a251ec (`doc/spec/resources.rst`) |
-| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met | alone +1.97 ns at 10.1 ns over four seeds (`rtl/base/TIMING.md`); in the device +1.91 to +4.11 ns at 13.47 ns over every routed seed, +2.27 and +2.24 ns on the latest (run D seed 3, run E seed 2, `runs/full-size-routed.md`) |
-| Every unit about a third faster than its clock, alone | met | colour units 122 to 152 MHz at 99 (`rtl/color/README.md`), video input 207 to 216 MHz at 198, SDRAM controller 186 to 191 MHz at 178 on four seeds (`rtl/sdram/TIMING.md`), host link 138 to 146 MHz at 133 (`rtl/host/TIMING.md`) |
-| Full-size place and route, every clock and hold met on the committed seed and one other | not met | every routed run up to run F left proc_clk without routing (nextpnr gave it no global; found and fixed at 3cdc6cd, see known issue 2), so their proc figures rest on an unrouted clock and their bitstreams do not work; with that caveat the closest was run F seed 4 (3c93636) meets every clock but vin2_clk, which misses by 0.75 MHz (147.75 against 148.5), with no hold violation, every crossing within its bound and the loop at +3.13 ns; the other routed seeds of runs E and F meet proc, host and most vin clocks and miss vout (132.5 to 147.1) and sdram (95.3 to 132.4); seed 1, the committed one, has not routed on these commits (router stalls, see known issue 2) (`runs/full-size-routed.md`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met on every seed routed since run D | 27 clock pairs, each synchronized, held by the register handshake or related, all 27 within their bounds on run D seed 3, run E seeds 2 and 4 and run F seeds 2, 3 and 4, after the held bundle was copied into target flops in cf1e3b4 (`runs/full-size-routed.md`) |
+| Resources within the device | met | 63,178 of 83,640 LUT sites (76%), 59,545 flip-flops (71%), 177 of 208 DP16KD, 144 of 156 MULT18X18D after placement |
+| Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | compared | 62,583 LUTs, 177 block RAMs and 144 multipliers in the per-unit synthesis; the estimates are not closure targets, and each unit's reason is in `doc/spec/resources.rst` |
+| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met | alone +1.97 ns at 10.1 ns over four seeds (`rtl/base/TIMING.md`); in the device +2.82 to +3.90 ns at 13.47 ns over the four release seeds |
+| Every unit about a third faster than its clock, alone | met | colour units 122 to 152 MHz at 99 (`rtl/color/README.md`), video input 235.1 to 245.8 MHz at 198 (30a31b5, `rtl/video/TIMING.md`), SDRAM controller 197.8 to 217.7 MHz at 178 (8c342d0, `rtl/sdram/TIMING.md`), host link 138 to 146 MHz at 133 (`rtl/host/TIMING.md`) |
+| Full-size place and route, every clock and hold met on the committed seed and one other | met | seed 1 (committed), 2 and 3 meet every clock with no hold violation; seed 4 misses sdram_clk at 130.77 MHz (`runs/release-1.0.md`) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 31 clock pairs, each synchronized, held by the register handshake or related, all within their bounds on all four seeds |
+| Hold on every register path, with clock skew | met on assumed figures | worst +0.027 to +0.041 ns on the four seeds with 0.30 ns skew within a clock, 0.20 ns between PLL outputs and 0.50 ns on the related pairs, figures assumed in `doc/spec/io_timing.rst` (Clock skew and hold inside the device) without a data-sheet source (known issue 3) |
 | Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`, with the input delays and the SDRAM launch phase set in the top at 63215ca; the delay step size and several device figures are assumed |
-| Planted faults in CI | met | `make faults` in CI: F003 to F006, one of them in the pin table, each caught; F007 caught by `force_black` outside the CI set (`tools/faults/README.md`) |
-| Four-state run shows no unknown control output after reset | met, outside CI | `make -C sim fourstate` at 8ee6abb, with its planted X caught |
-| Testbench smoke test on the synthesized netlist | met, outside CI | `make -C sim netlist-smoke` on the flow's netlist of 63215ca after the carry-chain pass: `co_timed` on both proc phases matches the model frame for frame, SAV 1950 and latency 1216 as on the RTL, and a flipped LUT and a corrupted carry head are each caught (`sim/netlist/README.md`) |
-| Full-length Verilator runs, bitstream of the full design | partly | one 1080p run of eight frames matched on all four outputs at an earlier commit (`tb/README.md`); the bitstream of run F seed 4 packs (1,770,022 bytes), but that seed misses vin2_clk by 0.75 MHz and its proc_clk is unrouted, so it would not run |
+| Planted faults | met | CI set 4 of 4; the whole table as one target caught F001 to F007, F012 and F013, proved F011 equivalent, and holds F008 to F010 equivalent on written arguments (`tools/faults/README.md`) |
+| Four-state run shows no unknown control output after reset | met | 59,669 port values judged, 32 control outputs known after reset (`make -C sim fourstate`) |
+| Testbench smoke test on the synthesized netlist | met | `co_timed` on both proc phases matches the model frame for frame, SAV 1950 and latency 1216 as on the RTL, and the primitive-model check catches a flipped block RAM bit (`make -C sim netlist-smoke`) |
+| Bitstream of the full design | met | seed 1 packs into 1,785,833 bytes (`make -C flow bitstream SEED=1`), not committed |
 
 ## Known issues
 
-Checks that fail today and still run are listed in `known_misses.txt`.
+Checks that fail today and still run are listed in `known_misses.txt`, which is empty at
+this commit.
 
-1. The design is above the requirements' estimates: the colour units take about 2.0
-   (linearize) and 2.4 (gamut expansion) times their LUT estimates, and the device uses
-   177 block RAMs and 144 multipliers against 148 and 100. What remains follows from the
-   float arithmetic of the numerics document (alignment, normalization, chroma limits),
-   so a further cut needs the numerics and the model to change together.
-2. The whole device has not met every clock on two seeds (`runs/full-size-routed.md`,
-   runs E and F). In every run up to run F, nextpnr's global router gave the two clocks
-   that drive no block RAM (vout_clk and sdram_shift_clk) two of the eight globals that
-   reach block RAM clock pins, and proc_clk, routed last, was left with no routing at all
-   and no message. Its timing was still reported as if ideal. Since 3cdc6cd both clocks
-   have a DCCA of their own, which the global router takes last, and `timing_check.py`
-   fails any global buffer net without routing (run F seed 4 fails it). Run F seed 4 misses only vin2_clk, by 0.75 MHz, on a register read
-   decode in channel 2 fed by the crossing's copy of the request address, which was
-   placed beside the host link. The other seeds miss vout_clk and sdram_clk. There
-   vout_clk misses on the vout reset synchronizer's net, which runs from the
-   left edge, where the synchronizer sits beside the host link's DOMAIN_RESET, to the
-   asynchronous resets of the reference timing or channel 3's output registers at the
-   right edge (6.1 to 6.4 ns against 6.73). A reset synchronizer of its own for each
-   output unit and for the reference timing would fix it. sdram_clk misses on port
-   requests that reach the arbiter through logic merged with the base layer's row reader
-   (9 LUT levels) and, on one seed, on the SDRAM register file's longest-wait logic,
-   which the placer split between the host side and the controller. Both need a register
-   at the edge of the controller's logic. Router1 stalls on many seeds at 75% fill, some
-   from the first iteration with nearly every arc ripped up, so most seeds were stopped
-   unfinished and seed 1 has not routed since run B. A router2 trial diverged, and a
-   trial with two floorplan regions did not finish legalisation.
-3. `refresh_contention` (top-level testbench) never sees an SDRAM round that serves a
-   writer last, because with co-timed channels every round ends on a reader at these
-   rasters. The R6 case is reached only by the SDRAM unit testbench. Listed miss.
+1. Seed 4 of the release run misses sdram_clk at 130.77 MHz against 133.65. Its path
+   runs from a flop of the SDRAM engine's staging logic, which the placer put at tile
+   (52,8), over 2.8 ns of routing to the command decision at (118,7), and then through
+   six LUT levels to a clock enable (7.65 ns against 7.48). Seeds 1 to 3 meet sdram_clk
+   at 153.9 to 172.0 MHz. We left the engine unchanged for the release, since a change
+   would move every seed's placement. A copy of that flop beside the command decision,
+   or a register between the decision and the clock enables, would shorten the path.
+2. The SDRAM arbiter's search is seven LUT levels deep in the flat netlist against five
+   alone, because abc9 trades the slack of shorter paths for area across the whole
+   device. `make -C rtl/sdram/tests levels` (outside CI) fails on the flat netlist for
+   that reason. The arbiter is not on a failing path of the release run.
+3. The clock skew figures of the hold check (0.30 ns within a clock on the primary
+   network, 0.20 ns between two outputs of one PLL, 0.50 ns on the related vout and proc
+   pair and on the sdram and shift pair) are assumed. No data-sheet figure was found for
+   them. nextpnr 0.11.1 checks hold only on clocks made in logic, and with the clock delay
+   reversed (`runs/nextpnr-facts.md`), so `flow/timing_check.py` makes the check itself.
+   The worst margins are +0.027 to +0.041 ns, so a larger real skew would break them.
 4. The interface budgets close with figures that are not confirmed: the input delay step
    is assumed at 25 ps (the video setting holds from 22 to 57 ps), and the ECP5 switching
    figures come from a summary of the data sheet, not from the data sheet itself. The
    bridge timing figures are assumed, because no full data sheet of the bridge part was
    found. nextpnr times a delay line as a constant 0.1 ns, so no routed report can show
    these windows.
-5. Of the drawn planted faults, F012 (a clock frequency) needs a routed run and has not
-   been run, F008 to F010 are equivalent on written arguments only, F011 is proved
-   equivalent, and F013 is caught by the four-state run outside CI. The full set has not
-   been run as one target.
-6. The top-level tests cover the accept window's lower edge only (a reduced frame has
-   512 active pairs), `sdram_deadline_miss` withholds the controller's grants so every port
-   misses at once (an SDR SDRAM cannot stall a transfer), and register writes sent behind
-   an upload meet the curve queue only while it commits. CH_CONTROL bit 0 (enable) is not
-   tested on a locked channel.
-7. Timing codes are read from the Y words alone. After an input's timing jumps, the rest
+5. The floorplan regions of the specification are built (`flow/regions.csv`,
+   `flow/floorplan.py`) but the released run is placed without them. Logic regions cannot
+   be legalised by either placer of nextpnr 0.11.1, and block RAM and multiplier regions
+   cost proc_clk 8 MHz on two routed seeds (`doc/spec/resources.rst`, Routed with block
+   RAM and multiplier regions). The lower half of the device has one multiplier row of 52
+   sites for two channels that need 72, so channels 2 and 3 use multipliers in the upper
+   half.
+6. The design is above the requirements' resource estimates: the colour units take
+   about 2.0 (linearize) and 2.4 (gamut expansion) times their LUT estimates, and the
+   device uses 177 block RAMs and 144 multipliers against 148 and 100. The estimates are
+   not closure targets, and the reasons are in `doc/spec/resources.rst`.
+7. Of the planted faults, F008 to F010 are equivalent on written arguments only, F011 is
+   proved equivalent, and F013 is caught by the four-state run, which is outside CI.
+8. `sdram_deadline_miss` withholds the controller's grants, so every port misses at once
+   (an SDR SDRAM cannot stall a transfer). `refresh_contention` reaches an all-eight round
+   that serves a writer last only at 128 active samples a line. A register write can meet
+   a table load only at its commit and polls, so the case of a write between two entries
+   is checked in the message model only (`doc/spec/host_link.rst`).
+9. Timing codes are read from the Y words alone. After an input's timing jumps, the rest
    of that line on the old timing still enters the FIFO. A jump of the processing raster
    breaks line 0 of the next output frame. A raster must be longer than 512 processing
    clocks a frame.
-8. The host link stalls register requests behind a table copy and behind a curve
-   upload's swap (up to a frame), and sends one word every three clocks (66 MB/s). Each
-   crossing access takes two more host clocks and one more target clock since the held
-   bundle is copied at the target. usb_reset_n is held high, so the board must reset the
-   bridge.
-9. A commit that a processing reset cuts off ends the upload with result 4 although its
-   swap may have happened, so the host reads CH_STATUS after any result 4.
-10. The model applies an input loss or an SDRAM error to a whole frame, so a frame in
+10. The host link stalls register requests behind a table copy and behind a curve
+    upload's swap (up to a frame), and sends one word every three clocks (66 MB/s). Each
+    crossing access takes two more host clocks and one more target clock since the held
+    bundle is copied at the target. usb_reset_n is held high, so the board must reset the
+    bridge.
+11. A commit that a processing reset cuts off ends the upload with result 4 although its
+    swap may have happened, so the host reads CH_STATUS after any result 4.
+12. The model applies an input loss or an SDRAM error to a whole frame, so a frame in
     which one of them changes cannot be compared exactly. The statistics peak is the
     largest single pixel. The HLG table inverts the display transform per component.
     Nothing has been checked with uploaded tables other than the defaults.
-11. Range-table writes must be at least two processing clocks apart. The base layer's
+13. Range-table writes must be at least two processing clocks apart. The base layer's
     SDRAM side is not held in reset during a processing reset, so it finishes a started
-    transfer. A fix to the row handshake's cool-down window has no directed test.
-12. The Murphi message model allows one reset of each end per run, one channel and a
+    transfer.
+14. The Murphi message model allows one reset of each end per run, one channel and a
     two-entry table, and leaves out the statistics queue (`formal/README.md`).
-13. The floorplan regions are derived in `doc/spec/resources.rst` but not applied to the
-    placer. The lower half of the device has one multiplier row of 52 sites for two
-    channels that need 72, so part of channel 2's and 3's gamut uses multipliers in the
-    upper half.
-14. Linearize's aligned BT.1886 table depends on a property of the table (neighbours at
+15. Linearize's aligned BT.1886 table depends on a property of the table (neighbours at
     most three binades apart), checked by `rtl/color/split_tables.py --check` and a
-    simulation assertion, not by synthesis. `const_mult.sv` shows 5.5% line coverage
-    (4 of 73 lines), and the reason has not been looked into.
-15. The carry-chain pass rewrites nextpnr's input netlist. Each rewritten head is checked
+    simulation assertion, not by synthesis. `const_mult.sv` shows 5.5% line coverage in
+    the top-level report because its constant-function lines are evaluated only during
+    elaboration (`tb/README.md`).
+16. The carry-chain pass rewrites nextpnr's input netlist. Each rewritten head is checked
     against the cell equations, and a small design is proved equal by SAT in CI, but the
     full netlist is checked only by those local checks and by the netlist smoke test,
     which runs without delays and not on the routed netlist.
+17. The proc_rst copy drives 1,150 sinks across the processing register file, raster,
+    status lights and register crossing. It met timing on every release seed, but it is
+    the largest reset net left on fabric routing.
+18. `flow/analysis/unit_placement.py` names a cell by its instance path and source file.
+    Yosys names some merged logic after a neighbouring net, so about 1,700 cells may be
+    counted in a neighbouring unit (for example 546 LUTs in channel 0's own glue, against
+    about 60 in the others).

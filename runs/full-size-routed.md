@@ -224,3 +224,9 @@ Global clock buffers routed: 8 of 9
 FAIL global clock net left unrouted: proc_clk ($gbuf$proc_clk)
 ```
 
+
+## Release run
+
+With the fixes named above, the release run at 3af721b meets every clock and hold on the
+committed seed 1 and on seeds 2 and 3, and seed 4 misses sdram_clk at 130.77 MHz. No seed
+stalled. `runs/release-1.0.md` is its record.

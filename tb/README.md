@@ -304,6 +304,15 @@ that must pass did) was 94.6%, 3083 of 3258 lines. The lowest files are `const_m
 (5.5%), `host_link.sv` (84.6%) and `host_i2c.sv` (87.5%). The crossing of the row
 handshake is at 98.2% and the row writer, row reader and arbiter at 100%.
 
+In the release run at 3af721b (`runs/release-1.0.md`) the CI set passed 69 of 69 and
+the full set 72 of 72, and line coverage was 94.7%, 3114 of 3289 lines. `co_timed` now
+prints the rates that the release reads. Each output's rate is its compared active pairs
+over the processing clocks between two of its frame ends, counted as half the vout
+clocks at its pin so that the netlist harness can run it too. The SDRAM bytes are the
+model's unmasked data beats over the same window of output 0. At the CI raster they read
+0.2667 pairs per processing clock (64 x 16 of 160 x 24) and 1,024 bytes a frame, and at
+2200 x 1125 they read 0.8378 and 2,073,600.
+
 ## Found while bringing the testbench up
 
 - The first SDRAM model dropped a write beat when a precharge of another bank fell on it,
