@@ -35,14 +35,15 @@ The test command, which CI runs through `.ci/run` on a clean checkout, is
 
 It lints the top, checks the pin table (and that each bad table fails), builds and checks
 the model and its accuracy report, runs every unit testbench with its planted-fault
-checks, runs the top-level testbench, plants drawn faults in copies of the design and
+checks, runs the top-level testbench and a copy with the processing phase inverted, which
+an assertion must stop, plants drawn faults in copies of the design and
 the pin table and requires each to be caught, synthesizes the whole design for the
 device with a per-unit resource report, proves the carry-chain pass on a small design,
 packs the design with nextpnr and checks every clock crossing on the packed netlist.
 The FPGA tools (yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus 13) come with the machine image, and `.ci/run` fails at once if one is missing.
-Build outputs go to `build/`. On a clean clone at b7f5b47 with an empty HOME the whole
-CI set took 12.5 minutes on this machine with place-and-route runs beside it.
+Build outputs go to `build/`. On a clean clone at 430b606 with an empty HOME, `.ci/run`
+took 12.6 minutes on this machine.
 
 Outside CI:
 
