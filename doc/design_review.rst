@@ -55,11 +55,10 @@ the run output and the unit READMEs.
      - medium
      - Regions drawn from the site map with per-region counts, each channel's
        multipliers moved up one row so that channel 3 takes the right part of R58.
-       Routed with the block RAM and multiplier regions, proc_clk lost 8 MHz on two
-       seeds, and logic regions cannot be legalised, so the released run is placed
-       without regions.
-     - routed seeds 1 and 2 with and without the regions, and the unit placement of
-       the released seed, in the release 1.0 run record (exist)
+       The released run is placed without them, for the reasons in the
+       specification's Regions section.
+     - routed seeds 1 and 2 with and without the regions in the release 1.0 run
+       record, and the unit placement of the released seed in the hand-off (exist)
    * - R6
      - A one-row writer buffer is overwritten. A writer served last of eight waits
        about 26 us, and the next row starts arriving after about 1 us.

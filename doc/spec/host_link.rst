@@ -86,10 +86,10 @@ from the register queue and from the curve queue share the bus one at a time.
 
 In the device, a register write can meet a table load only while the curve queue
 commits and polls, never between two of its entry writes. The receiver takes packets
-in arrival order and keeps an upload's packet until the curve queue reaches its
+in arrival order and keeps an upload's packet at least until the curve queue reaches its
 commit, so a register packet sent behind an upload reaches the register queue only
 after the last entry write. A register packet sent ahead of the upload holds the
-register bus first, and the copy's first entry write waits until it is released. The
+register bus first, and the curve queue starts the copy only after it is released. The
 case C5 below, a write between two entries, therefore exists only in the message
 model, whose queues run independently. The outcome-4 rule still covers the commit and
 the polls, where the top-level tests meet it.

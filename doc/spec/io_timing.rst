@@ -366,7 +366,7 @@ whose data come from its own clock, or from another output of the same PLL, the 
 nextpnr's arrival counts from the launching edge at the launching register and already
 contains its clock-to-output, so nothing is added for it. The hold edge is the last
 capture edge at or before the launch edge. It is 0 for vout and proc in both directions,
-because every proc edge coincides with a vout edge, and -3.741 ns from sdram_clk to the
+because every proc edge coincides with a vout edge, and -0.701 ns from sdram_clk to the
 shifted clock. The hold time is the speed 8 database's figure for that pin, the largest
 over the cell's modes (0.232 ns at a slice flip-flop, 0.086 ns at a block RAM port B
 address, 0.323 ns at a port B write enable). Inputs fed only from other clocks are

@@ -215,9 +215,8 @@ as two LUTs before the carry-chain pass. The table is ``make -C flow units`` at 
      - 49,000
      - 62,376
 
-The host link is over its estimate mostly because the estimate left out the
-processing domain's register file, which holds the upload state of four channels.
-Linearize and gamut expansion remain at about 2.0 and 2.4 times their estimates. What
+The host link is 281 LUTs (11%) over its estimate. The processing register file, which
+holds the upload state of four channels, is counted under other logic. Linearize and gamut expansion remain at about 2.0 and 2.4 times their estimates. What
 is left there follows from the arithmetic of the numerics document (the float
 alignment, normalization and chroma limits), so a further cut would need a change of
 that document and the model together. Since the estimates are not targets and the
@@ -484,7 +483,7 @@ apart from the source paths in its attributes.
      - 160.82
      - 171.94
      - 716,305
-     - 950 s
+     - 790 s
    * - 1
      - block RAM and multiplier
      - 74.85
@@ -498,7 +497,7 @@ apart from the source paths in its attributes.
      - 171.97
      - 169.43
      - 704,229
-     - 1,009 s
+     - 876 s
    * - 2
      - block RAM and multiplier
      - 72.34 (misses 74.25)
@@ -507,11 +506,13 @@ apart from the source paths in its attributes.
      - 627,847
      - 881 s
 
-Every other clock, hold and crossing passes on all four. The regions save about 10% of
-the wire and cost proc_clk 8 MHz on both seeds. On seed 2 the proc_clk path starts at
-channel 1's gamut operand adder at tile (109,35), crosses 5.0 ns of routing to a
-multiplier at (27,34) in channel 1's share of R34, and returns 3.3 ns to the product
-register at (82,33). The region holds the multiplier at the left, while the placer pulls
-channel 1's gamut logic to the right towards its output pins. A region that moves the
-multiplier does not move the logic around it, and logic regions cannot be legalised.
-The released run is therefore placed without regions.
+Every other clock, hold and crossing passes on all four. The runs with and without
+regions were made at different times beside other work, so their router times compare
+poorly. The regions save about 10% of the wire and cost proc_clk 8 MHz on both seeds. On
+seed 2 the proc_clk path starts at a luminance gain flip-flop of channel 1's gamut
+expansion at tile (109,35), runs through the operand adder beside it, crosses 5.0 ns of
+routing to a multiplier at (27,34) in channel 1's share of R34, and returns 3.3 ns to
+the product register at (82,33). The region holds the multiplier at the left, while the
+placer pulls channel 1's gamut logic to the right towards its output pins. A region that
+moves the multiplier does not move the logic around it, and logic regions cannot be
+legalised. The released run is therefore placed without regions.

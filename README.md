@@ -99,19 +99,19 @@ they come from the release run at 3af721b (`runs/release-1.0.md`).
 |---|---|---|
 | Model within one 10-bit code of the reference on 99% of pixels | met | every reduced-raster case at 99.595% or better (`model/REPORT.md`, commit f5aba44), all five 1080p cases at 99.63% or better (`model/REPORT_FULL.md`); the numerics have not changed since |
 | Hue drift from chroma expansion, reported from the model | reported | ICtCp angle, mean 1.7 to 3.8 degrees, largest 12.0 at the default gain and 20.3 at gain 2.0 on saturated reds (`model/REPORT.md`) |
-| Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 176,080 states with the registered request, no error, each seen to fail on a planted bug (`make model`, `formal/README.md`, 03c0937) |
+| Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states with the register file's request stage, no error, each seen to fail on a planted bug (`make model`, `formal/README.md`, 9b27159) |
 | Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, eight bad tables each rejected (`make pins`) |
 | Top-level testbench against the bit-exact model | met | 69 of 69 in the CI set, which holds the must-fail runs listed in `tb/README.md`, and 72 of 72 in the full set |
 | Full-length runs show the stated rates | met | `latency_full_size` at 2200 x 1125: 0.8378 active pairs per processing clock on every output (1920 x 1080 of 2200 x 1125), five frames compared on each, 2,073,600 SDRAM bytes a frame (124.4 MB/s against 124.4 demanded and 187 available), SDRAM_MAX_WAIT 3,411 clocks against the 3,445 limit, no miss |
 | Testbench line coverage of the RTL, 90% | met | 94.7%, 3114 of 3289 lines (`make -C tb coverage`) |
 | Latency at most eight lines, identical on every channel | met | D = 1216 samples (0.55 lines) on all four outputs, both proc phases and the full-size raster |
-| Output recovers within two frames of an input's return | met in simulation | 0.5 to 1.5 frames in `pulled_input_clock_stop` and `pulled_input_clock_running` |
+| Output recovers within two frames of an input's return | met in simulation | 0.61 and 0.71 frames in `pulled_input_clock_stop` and `pulled_input_clock_running` |
 | Resources within the device | met | 63,178 of 83,640 LUT sites (76%), 59,545 flip-flops (71%), 177 of 208 DP16KD, 144 of 156 MULT18X18D after placement |
 | Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | compared | 62,583 LUTs, 177 block RAMs and 144 multipliers in the per-unit synthesis; the estimates are not closure targets, and each unit's reason is in `doc/spec/resources.rst` |
 | Recursion loop about a third faster than 74.25 MHz, alone and in the device | met | alone +1.97 ns at 10.1 ns over four seeds (`rtl/base/TIMING.md`); in the device +2.82 to +3.90 ns at 13.47 ns over the four release seeds |
-| Every unit about a third faster than its clock, alone | met | colour units 122 to 152 MHz at 99 (`rtl/color/README.md`), video input 235.1 to 245.8 MHz at 198 (30a31b5, `rtl/video/TIMING.md`), SDRAM controller 197.8 to 217.7 MHz at 178 (8c342d0, `rtl/sdram/TIMING.md`), host link 138 to 146 MHz at 133 (`rtl/host/TIMING.md`) |
+| Every unit about a third faster than its clock, alone | met | colour units 122 to 152 MHz at 99 (`rtl/color/TIMING.md`), video input 235.1 to 245.8 MHz at 198 (30a31b5, `rtl/video/TIMING.md`), SDRAM controller 197.8 to 217.7 MHz at 178 (8c342d0, `rtl/sdram/TIMING.md`), host link 138 to 146 MHz at 133 (`rtl/host/TIMING.md`) |
 | Full-size place and route, every clock and hold met on the committed seed and one other | met | seed 1 (committed), 2 and 3 meet every clock with no hold violation; seed 4 misses sdram_clk at 130.77 MHz (`runs/release-1.0.md`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 31 clock pairs, each synchronized, held by the register handshake or related, all within their bounds on all four seeds |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs, each synchronized, held by the register handshake or related, all within their bounds on all four seeds |
 | Hold on every register path, with clock skew | met on assumed figures | worst +0.027 to +0.041 ns on the four seeds with 0.30 ns skew within a clock, 0.20 ns between PLL outputs and 0.50 ns on the related pairs, figures assumed in `doc/spec/io_timing.rst` (Clock skew and hold inside the device) without a data-sheet source (known issue 3) |
 | Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`, with the input delays and the SDRAM launch phase set in the top at 63215ca; the delay step size and several device figures are assumed |
 | Planted faults | met | CI set 4 of 4; the whole table as one target caught F001 to F007, F012 and F013, proved F011 equivalent, and holds F008 to F010 equivalent on written arguments (`tools/faults/README.md`) |
@@ -127,10 +127,10 @@ this commit.
 1. Seed 4 of the release run misses sdram_clk at 130.77 MHz against 133.65. Its path
    runs from a flop of the SDRAM engine's staging logic, which the placer put at tile
    (52,8), over 2.8 ns of routing to the command decision at (118,7), and then through
-   six LUT levels to a clock enable (7.65 ns against 7.48). Seeds 1 to 3 meet sdram_clk
+   seven LUT levels to a flip-flop's data input (7.65 ns against 7.48). Seeds 1 to 3 meet sdram_clk
    at 153.9 to 172.0 MHz. We left the engine unchanged for the release, since a change
    would move every seed's placement. A copy of that flop beside the command decision,
-   or a register between the decision and the clock enables, would shorten the path.
+   or a register inside the decision, would shorten the path.
 2. The SDRAM arbiter's search is seven LUT levels deep in the flat netlist against five
    alone, because abc9 trades the slack of shorter paths for area across the whole
    device. `make -C rtl/sdram/tests levels` (outside CI) fails on the flat netlist for
@@ -169,11 +169,11 @@ this commit.
    of that line on the old timing still enters the FIFO. A jump of the processing raster
    breaks line 0 of the next output frame. A raster must be longer than 512 processing
    clocks a frame.
-10. The host link stalls register requests behind a table copy and behind a curve
-    upload's swap (up to a frame), and sends one word every three clocks (66 MB/s). Each
-    crossing access takes two more host clocks and one more target clock since the held
-    bundle is copied at the target. usb_reset_n is held high, so the board must reset the
-    bridge.
+10. The host link stalls register requests behind a table copy, and behind a second upload
+    queued while the first one's swap is pending (up to a frame). It sends one word
+    every three clocks (66 MB/s). Each crossing access takes two more host clocks and
+    one more target clock since the held bundle is copied at the target. usb_reset_n
+    is held high, so the board must reset the bridge.
 11. A commit that a processing reset cuts off ends the upload with result 4 although its
     swap may have happened, so the host reads CH_STATUS after any result 4.
 12. The model applies an input loss or an SDRAM error to a whole frame, so a frame in
@@ -196,7 +196,7 @@ this commit.
     which runs without delays and not on the routed netlist.
 17. The proc_rst copy drives 1,150 sinks across the processing register file, raster,
     status lights and register crossing. It met timing on every release seed, but it is
-    the largest reset net left on fabric routing.
+    the largest reset net on fabric routing after host_rst (1,494 sinks).
 18. `flow/analysis/unit_placement.py` names a cell by its instance path and source file.
     Yosys names some merged logic after a neighbouring net, so about 1,700 cells may be
     counted in a neighbouring unit (for example 546 LUTs in channel 0's own glue, against

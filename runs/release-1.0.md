@@ -59,8 +59,8 @@ The record's own line says "crossings 31 of 31", because its parser also counted
 four related pairs of the hold section. `release.py` now reads the crossing section only,
 and fails when it is missing.
 
-Hold margin of each class, by `flow/timing_check.py` with the assumed skew of the I/O
-timing section of the specification (0.30 ns within a clock, 0.20 ns between PLL
+Hold margin of each class, by `flow/timing_check.py` with the assumed skew of the
+specification's External interface timing section (Clock skew and hold inside the device) (0.30 ns within a clock, 0.20 ns between PLL
 outputs, 0.50 ns on the related pairs):
 
 | Class | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
@@ -109,8 +109,10 @@ Each crossing's worst routed path against its bound (ns), from each seed's `timi
 
 ![placement of seed 1](release-1.0-seed1.png)
 
-Seed 1's placement, coloured by source folder (base layer red, colour units orange,
-video blue, SDRAM purple, host link green, I/O black). `doc/handoff.rst` describes it,
+Seed 1's placement, coloured by the RTL folder of each cell's source (base layer red,
+colour units orange, video blue, SDRAM purple, host link green, `rtl/io` black). Cells
+without an RTL source, which are most I/O cells, the block RAMs and about half the LUTs,
+are grey. `doc/handoff.rst` describes it,
 and `doc/handoff_placement.rst` lists each unit's position.
 
 ## What changed since run F
@@ -147,7 +149,7 @@ global buffer in a trial removed the stall. The release netlist instead gives ea
 its own reset copy (1c63b38), so no reset net crosses the die in one clock. The slow
 tail of the second kind followed the demand at the multiplier row Y58, and the seed order
 followed the placer's wirelength. In the release run no seed stalled, every seed routed
-in 11 to 15 minutes, in 439,000 to 500,000 router iterations.
+in 11 to 15 minutes, in about 440,000 to 500,000 router iterations.
 
 ## Regions
 
@@ -155,8 +157,9 @@ On the same netlist, seeds 1 and 2 were also placed with the block RAM and multi
 regions of `flow/regions.csv` (`FLOORPLAN=1 FLOORPLAN_KINDS=ram,mult`, synthesized at
 1b74a26, whose netlist differs from the release one only in source paths). Both routed.
 Seed 1 met every clock with proc_clk at 74.85 MHz and seed 2 missed proc_clk at 72.34 MHz,
-against 82.85 and 80.81 MHz without regions. On seed 2 the path is channel 1's gamut
-operand adder at tile (109,35), 5.0 ns of routing to a multiplier held at (27,34) in the
+against 82.85 and 80.81 MHz without regions. On seed 2 the path starts at a luminance gain
+flip-flop of channel 1's gamut expansion at tile (109,35), runs through the operand adder
+beside it, and takes 5.0 ns of routing to a multiplier held at (27,34) in the
 channel's share of row 34, and 3.3 ns back to the product register. `doc/spec/resources.rst`
 (Routed with block RAM and multiplier regions) gives the comparison. Logic regions still
 cannot be legalised, so the release is placed without regions.
@@ -165,25 +168,26 @@ cannot be legalised, so the release is placed without regions.
 
 - Seed 4 misses sdram_clk by 2.9 MHz. The path starts at a flop of the SDRAM engine's
   staging logic, which the placer put at (52,8), and runs 2.8 ns to the command decision
-  at (118,7) and then through six LUT levels to a clock enable, 7.65 ns against 7.48:
+  at (118,7) and then through seven LUT levels to a flip-flop's data input, 7.65 ns
+  against 7.48:
 
   ```
   clk-to-q  0.395 sdram.engine.start_due_..._TRELLIS_FF_Q          (52,8)
   routing   2.787 -> sdram.engine.start_due_..._LUT4_D             (118,7)
-  logic     0.180 ... five more LUTs, 2.6 ns of local routing
-  setup     0.000 sdram.engine.command_next_..._TRELLIS_FF_CE       (121,9)
+  logic     0.180 ... six more LUTs, 3.2 ns of local routing
+  setup     0.000 sdram.engine.command_next_..._TRELLIS_FF_CE.DI    (121,9)
   ```
 
   The engine was left unchanged for the release, since a change moves every seed's
   placement. It is known issue 1 of the README.
 - The first release attempt at 1b74a26 stopped in `make ci` on a lint warning of the
   input FIFO (a two-bit constant added to an eleven-bit pointer), fixed in ece41e8 with
-  no change of logic. The full run at ece41e8 then failed twice: the netlist smoke test
+  no change of logic. The full run at ece41e8 then failed in two stages: the netlist smoke test
   could not extract the scenarios because of a generate loop in the testbench, and the
   fault stage's report went outside the clone because the release stages inherited the
-  top make's `BUILD`. Both were fixed before 3af721b. Its place-and-route figures are
-  the same as those above to the last digit.
+  top make's `BUILD`. Both were fixed before 3af721b. Its timing reports are the same
+  as those above to the last digit, and only the placer and router times differ.
 - The hold margins rest on assumed clock skew figures, and the interface budgets on
   assumed device and bridge figures. Nothing here was run on hardware.
 - The Murphi models (`make model`) and the accuracy report (`make accuracy`) are not part
-  of the release run, and were last run at 03c0937 and f5aba44.
+  of the release run, and were last run at 9b27159 and f5aba44.

@@ -22,10 +22,11 @@ The stages run in three lanes side by side, each in the order above: the seeds a
 bitstream on four cores, the netlist smoke test on about one, and the rest one after another
 on four. The record lists them in the order of the table whatever the lanes did.
 `--serial` runs them one after another, and `--only NAME ...` runs some of them, which
-leaves the others as not run and the target failed. A stage is stopped after eight hours. A failed command is listed first in the record,
-with the first line of its output that says why. A
-seed gets four hours before nextpnr is cut off, because a full-size seed takes about 90
-minutes and the flow's own limit is one hour.
+leaves the others as not run and the target failed. A stage is stopped after eight
+hours. A failed command is listed first in the record, with the first line of its output
+that says why. A seed gets four hours before nextpnr is cut off, because the flow's own
+limit is one hour and seeds of earlier netlists ran for 90 minutes and more while router1
+stalled. The seeds of the release commit took 21 to 25 minutes each.
 
 An equivalent row of the fault table is recorded as proved when `equiv` proves it, and as
 resting on a written argument otherwise. Neither fails the run. An active row without the
@@ -78,7 +79,6 @@ F007 not judged and on every active row that its report does not hold.
 | `release.py --only bitstream`, no routed seed in its folder | 92feeeb | stage failed on the missing configuration and the missing size line, as it must |
 | `release.py --only faults` | 0b397cc | stage passed in 26 min: 13 of 13 anchors found, every active row caught (F001 to F007, F012 by the pack check, F013), F011 proved equivalent, F008 to F010 equivalent on their written arguments |
 | `release.py --only netlist-smoke` | 40c170c, again at 30a31b5 | stage failed within a minute: the primitive check of `sim/netlist` does not build, because the PLL wrappers now instance `DCCA`, which neither `primitives.sv` nor the installation's `cells_sim.v` models |
-
 | `make release` | 1b74a26 | ci failed on a lint warning of the input FIFO, run stopped |
 | `make release` | ece41e8 | failed: the netlist smoke test could not extract its scenarios (a generate loop in the testbench), and the fault stage's report was written outside the clone because the stages inherited the top make's `BUILD`; every other stage passed |
 | `make release` | 3af721b | passed in 40 minutes, every stage (`runs/release-1.0.md`) |
