@@ -126,11 +126,14 @@ this commit.
 
 1. Seed 4 of the release run misses sdram_clk at 130.77 MHz against 133.65. Its path
    runs from a flop of the SDRAM engine's staging logic, which the placer put at tile
-   (52,8), over 2.8 ns of routing to the command decision at (118,7), and then through
-   seven LUT levels to a flip-flop's data input (7.65 ns against 7.48). Seeds 1 to 3 meet sdram_clk
-   at 153.9 to 172.0 MHz. We left the engine unchanged for the release, since a change
-   would move every seed's placement. A copy of that flop beside the command decision,
-   or a register inside the decision, would shorten the path.
+   (52,8), over 2.8 ns of routing to the command decision at (118,7), and then
+   through seven LUT levels of the activate and precharge decision into the load of a
+   command timer's counter (7.65 ns against 7.48). Seeds 1 to 3 meet sdram_clk at
+   153.9 to 172.0 MHz. We left the engine unchanged for the release, since a change
+   would move every seed's placement and the engine's command order is checked clock
+   for clock against earlier versions. A copy of that flop beside the decision, or
+   loading the command timers a clock later with a value one lower, would shorten the
+   path.
 2. The SDRAM arbiter's search is seven LUT levels deep in the flat netlist against five
    alone, because abc9 trades the slack of shorter paths for area across the whole
    device. `make -C rtl/sdram/tests levels` (outside CI) fails on the flat netlist for

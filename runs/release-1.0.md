@@ -168,8 +168,8 @@ cannot be legalised, so the release is placed without regions.
 
 - Seed 4 misses sdram_clk by 2.9 MHz. The path starts at a flop of the SDRAM engine's
   staging logic, which the placer put at (52,8), and runs 2.8 ns to the command decision
-  at (118,7) and then through seven LUT levels to a flip-flop's data input, 7.65 ns
-  against 7.48:
+  at (118,7) and then through seven LUT levels of the activate and precharge decision
+  into the load of a command timer's counter (`sdram_timer`), 7.65 ns against 7.48:
 
   ```
   clk-to-q  0.395 sdram.engine.start_due_..._TRELLIS_FF_Q          (52,8)
