@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by working
 concrete cases through it and recomputing its budgets. R1 to R13 are the faults that
 review showed, each with its failing case. R14 to R16 came from a second reading of
-the plan against the requirements, with nothing run. A test marked exists is written,
+the plan against the requirements, with nothing run. R17 to R21 came from the same
+kind of review of the output peak and soft roll-off, before its design. A test marked exists is written,
 and one marked planned does not exist yet. The table records no results, which are in
 the run output and the unit READMEs.
 
@@ -150,3 +151,54 @@ the run output and the unit READMEs.
      - tb_host_link proc reset in a copy and after the commit, host_link.m in make -C
        formal model, proc_reset_during_copy_entries, proc_reset_during_copy_commit,
        proc_reset_during_copy_after (exist)
+   * - R17
+     - Roll-off on with the target and the ceiling both at 1,000 cd/m2. The curve
+       lifted a frame's peak base to 2.300 stops and the roll-off then showed it at
+       about 2.06 stops (847 cd/m2, PQ code 707 where 723 was meant), so
+       CH_TARGET_PEAK no longer said where the peak base goes.
+     - medium
+     - The slope aims the peak base at the level that the roll-off maps onto the
+       target, with the target held W/16 below the ceiling. The reset values of the
+       output peak and width put the target below the roll-off's start, so the enable
+       alone moves nothing.
+     - top-level rolloff_enable_alone (peak base at CH_TARGET_PEAK within one code,
+       RTL against model) and the model report's rolloff cases (model against
+       reference) (planned)
+   * - R18
+     - A BT.1886 code 65 pixel on the dark side of an edge at a contrast gain of 2 gave
+       out = -43,950, and out - S = -45,281 wrapped in 16 bits to +20,255, so the pixel
+       was shown white at 1,000 cd/m2. Every gain from 0x160 to 0x304 wraps on this
+       case.
+     - high
+     - out and out - S carried in 21 bits, and (out - S) / W saturated at the end of the
+       roll-off table.
+     - top-level rolloff_dark_edge at widths 1/8 and 4 stops, and the model report's
+       rolloff_dark_edge cases (planned)
+   * - R19
+     - HLG with the register ceiling at 4,000 cd/m2. The tone unit bent towards 4,000
+       (S = 2,000) while the gamut unit clamped at 1,000, so every level from 1,000 to
+       2,000 cd/m2 came out as one flat white, the hard clip the change was meant to
+       remove.
+     - medium
+     - Both units work from the effective ceiling, the lower of the register and the
+       transfer's peak.
+     - top-level rolloff_ceiling_above_transfer on PQ and HLG (output near the ceiling
+       increasing in the input, against the model) (planned)
+   * - R20
+     - The tone and gamut units latched at frame flags 22 clocks apart. A write between
+       them made one frame bend towards 4,000 cd/m2 and limit at 600, so every pixel
+       above 600 showed grey at 600, a frame the model cannot make.
+     - medium
+     - The enable, transfer bit, P and W are latched once at the tone unit's flag and
+       carried to the gamut unit, which loads them at its own flag.
+     - top-level rolloff_write_window, writes between the two flags and in mid-frame,
+       every frame whole against the model (planned)
+   * - R21
+     - A saturated red limited to 1,000 cd/m2 beside a white at 1,000 cd/m2 in one 4:2:2
+       pair. The averaged Cr lets a receiver rebuild the white's R at 1,510 to 2,280
+       cd/m2, so the ceiling held inside the gamut unit but not at the pins.
+     - low
+     - The bound is stated where it holds, R'G'B' at the gamut unit's output and Y' at
+       the pins, and the 4:2:2 effect is written in the numerics.
+     - top-level rolloff_saturated_highlight with assertions on the gamut output and on
+       Y' at the pins (planned)

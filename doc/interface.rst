@@ -391,8 +391,8 @@ link's is reached through that domain's handshake crossing.
      - VERSION
      - host
      - RO
-     - 0x00010000
-     -
+     - 0x00010100
+     - 31:16 major, 15:8 minor, 7:0 zero. 0x00010000 was the first release.
    * - 0x00002
      - SCRATCH
      - host
@@ -551,7 +551,8 @@ link's is reached through that domain's handshake crossing.
      - proc
      - RW
      - 0x5
-     - 0 enable, 1 transfer (0 PQ, 1 HLG), 2 local contrast enable, 3 force black
+     - 0 enable, 1 transfer (0 PQ, 1 HLG), 2 local contrast enable, 3 force black,
+       4 roll-off enable
    * - 0x02001 + 0x100 c
      - CH_STATUS
      - proc
@@ -635,6 +636,25 @@ link's is reached through that domain's handshake crossing.
      - RO
      - 0
      - Entries to searching
+   * - 0x0200E + 0x100 c
+     - CH_OUTPUT_PEAK
+     - proc
+     - RW
+     - 0x167D
+     - LOG16 output ceiling relative to reference white, -2048 to 5757 (51 to 9,998
+       cd/m2). The roll-off uses the lower of this and the transfer's peak.
+   * - 0x0200F + 0x100 c
+     - CH_ROLLOFF_WIDTH
+     - proc
+     - RW
+     - 3
+     - 2:0 width w, W = 2^(w-3) stops, 0 (1/8 stop) to 5 (4 stops)
+   * - 0x02010 + 0x100 c
+     - CH_ROLLOFF_COUNT
+     - proc
+     - RO
+     - 0
+     - Pixels of the last complete frame whose output level the roll-off changed
    * - 0x03000 + 0x100 c + i
      - CH_HIST
      - proc
@@ -653,6 +673,18 @@ link's is reached through that domain's handshake crossing.
      - WO
      -
      - Idle half of the range table, entry i (0 to 2047, d = i - 1024) in bits 8:0
+
+Writes are 16 bits wide for every proc register, and bits 31:16 of the written word
+are ignored. CH_CONTROL keeps bits 4:0. A CH_OUTPUT_PEAK value, read as signed, below
+-2048 or above 5757 is stored as the nearer end of that range, and a CH_ROLLOFF_WIDTH
+value of 6 or 7 in bits 2:0 is stored as 5, with the other bits ignored. A read
+returns what was stored. Both writes are answered outcome 0.
+
+CH_ROLLOFF_COUNT counts, over the active pixels that the tone unit handles between two
+of its frame flags, those whose output level out' differs from out. The tone unit
+takes the count at each frame flag, so a read returns the last complete frame. It
+counts while the channel is searching or lost too, on whatever pixels the input unit
+delivers then, and it is 0 while the roll-off is off and after a processing reset.
 
 Table upload rules
 ~~~~~~~~~~~~~~~~~~
@@ -724,9 +756,17 @@ Register bus and host registers
        a frame
      - each read returns one complete frame, but a sequence of reads that spans a frame
        end may mix two frames, order free. A statistics descriptor is such a sequence.
-   * - A write to a picture register (CH_CONTROL, the gains, knees, fraction and peak)
-       during a frame
+   * - A write to a picture register (CH_CONTROL, the gains, knees, fraction, peak,
+       output peak and width) during a frame
      - read back at once. The units use it from their next frame flag.
+   * - A write of CH_CONTROL bits 4 or 1, CH_OUTPUT_PEAK, CH_ROLLOFF_WIDTH or
+       CH_TARGET_PEAK that lands between the tone unit's frame flag and the gamut
+       unit's
+     - both units use the old value for this frame and the new one from the next.
+       The gamut unit takes these settings from the tone unit's copy, never from the
+       register.
+   * - A read of CH_ROLLOFF_COUNT in the clock the tone unit takes a new count
+     - the count of the frame before or of the frame just ended, order free
    * - A write to a geometry register during a frame
      - read back at once. The raster uses it from its next frame start, and channels
        may drop to searching for one frame.

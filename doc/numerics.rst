@@ -281,11 +281,13 @@ the parameters are not valid, knee = CH_KNEE_DEFAULT and peak = 0 (SDR white).
 
 .. code-block:: text
 
-   num   = max(CH_TARGET_PEAK - peak, 0)
+   num   = max(A - peak, 0)
    den   = max(peak - knee, 1024)
    slope = min(floor(num * 1024 / den), 3072)      unsigned Q2.10
 
-The division is exact (a restoring divider has many clocks in vertical blanking). With
+A is the aimed level of the frame's peak base. It is CH_TARGET_PEAK, except while the
+roll-off is on and the target lies above its start, where A is the level that the
+roll-off maps onto the target (see Aimed level below). The division is exact. With
 the reset values and no statistics, slope is 2355, so SDR white lands on 2^2.3 x 203 =
 1000 cd/m2. Holding den at one stop or more keeps a frame whose knee sits at its peak
 (a chart with a large white area) from being stretched to the limit, and the limit of
@@ -317,6 +319,122 @@ A curve entry is the boost at unit slope, and the slope stretches the whole curv
 the default curve, a pixel whose base lies at the frame peak is lifted exactly to
 CH_TARGET_PEAK whenever the peak is at least a stop above the knee and the slope is
 below its limit. With unit gain, G is the boost alone.
+
+Roll-off
+~~~~~~~~
+
+The output peak bends the curve over below a ceiling instead of letting the gain on
+linear light and the encode clip it. It is on while CH_CONTROL bit 4 is set, and it
+acts on the output level out of the step above, before G is formed. With it off, out
+passes unchanged and every output is bit-exact to the first release.
+
+The ceiling P is the lower of CH_OUTPUT_PEAK and the peak of the latched transfer,
+both in LOG16. The transfer peaks are P_PQ = 5757 and P_HLG = 2356, the LOG16 values of
+the LF15 peaks of the chroma limit below (9,998 and 1,000 cd/m2). The width is
+W = 2^(w + 7) for w = CH_ROLLOFF_WIDTH, from 1/8 stop (w = 0) to 4 stops (w = 5), and
+the roll-off starts at S = P - W.
+
+.. code-block:: text
+
+   P     = min(CH_OUTPUT_PEAK, hlg ? 2356 : 5757)
+   S     = P - (128 << w)
+   u     = out - S                               21-bit signed
+   u <= 0:   out' = out
+   u >= 512 << w:   i = 511, t = 32               end of the table
+   otherwise:       i = u >> w,  t = (u << (5 - w)) & 31
+   v     = 32 * F[i] + R[i] * t                   unsigned 17, f in Q0.17
+   out'  = S + rnd(v << w, 10)
+   G     = clamp(out' - L, -32768, 32767)
+
+F and R are the lower half of the roll-off table, f(x) = tanh(x) sampled every 1/128
+from 0 to 4 in units of W, with each entry's rise to the next. t is the position
+inside the entry in 1/32, and t = 32 at the end of the table takes the last entry's
+full rise, so (out - S) / W saturates at f(4) = 4093/4096. The product R[i] x t has
+6-bit operands and is a shift-and-add. Because W is a power of two, the scaling by W
+is the shift by w, and the one rounding is the rnd of out'.
+
+Every intermediate is carried wide enough not to wrap. The detail term rnd(g x d, 8)
+reaches plus or minus 2^18 (a gain of 4 on a difference of 2^16), the boost plus or
+minus 3 x 2^15 and the base plus or minus 2^15, so out and u fit 21-bit signed with
+room. A BT.1886 code 65 pixel on the dark side of an edge at a contrast gain of 2 gives
+out near -44,000 and u near -45,300, which must stay negative so that the pixel passes
+unchanged. Wrapped in 16 bits it would read +20,255 and be shown near the ceiling.
+
+f is increasing, f(0) = 0, its slope is one at zero and f < 1, so out' is
+non-decreasing in out, keeps its slope through S and never exceeds P. At W = 4 stops
+the end of the table stops 3 LOG16 steps (0.2%) short of P, and at W = 1/8 it rounds
+onto P. Levels at or below S are untouched, which includes every level of a frame
+whose brightest pixel lies below S.
+
+Aimed level
+~~~~~~~~~~~
+
+CH_TARGET_PEAK keeps its meaning while the roll-off is on: it is the level at which a
+frame's peak base is shown. Where the target lies above S, the slope aims the peak
+base at the level A that the roll-off maps onto the target, so the curve lifts it
+past S and the roll-off brings it back. The target is held W/16 below P, because f
+never reaches one and its inverse grows without limit near the ceiling.
+
+.. code-block:: text
+
+   T     = CH_TARGET_PEAK
+   Tm    = min(T, P - (8 << w))
+   roll-off off, or Tm <= S:   A = T
+   otherwise:
+   y     = (Tm - S) << (9 - w)                    (Tm - S) / W in Q0.16, at most 61,440
+   j     = y >> 7          s = y & 127
+   x     = 128 * GI[j] + GR[j] * s                atanh in Q2.18
+   A     = S + rnd(x << w, 11)
+
+GI and GR are the upper half of the roll-off table, atanh(y) sampled every 1/512 from 0
+to 15/16, with each entry's rise, so j never exceeds 480. This is one table read and a
+7-bit shift-and-add product once a frame. A then reaches at most S + 1.72 W, that is
+P + 0.72 W, and fits 17-bit signed. The slope limit of 3.0 still applies. If it binds,
+the peak base is shown below the target, as in the first release.
+
+With the reset values (ceiling at the PQ peak, width 1 stop) S is 4733, 5,000 cd/m2,
+and the default target of 2355 lies far below it, so setting the enable alone leaves
+a frame's peak base exactly where the first release showed it. With HLG the ceiling
+is 2356 and the target is held at 2292 (956 cd/m2), because the default target sits
+at the HLG peak itself.
+
+For example, with PQ, CH_OUTPUT_PEAK = 1000 cd/m2 (2356), W = 1 stop and the target
+also at 1000 cd/m2, S = 1332 and Tm = 2292. Then y = 0.9375 in Q0.16, x = atanh(0.9375)
+= 1.717 and A = 1332 + 1758 = 3090, 1.72 stops above the ceiling. A frame with its peak
+base at SDR white and its knee a stop lower gets the slope 3.0 limit (3090 against
+3072), so its peak base lands at 3072 before the roll-off and is shown at 2290, two
+LOG16 steps below Tm. A frame whose knee lies lower reaches A exactly.
+
+Latching
+~~~~~~~~
+
+The tone unit latches CH_CONTROL bits 4 and 1 (roll-off and transfer),
+CH_OUTPUT_PEAK, CH_ROLLOFF_WIDTH and CH_TARGET_PEAK at its frame flag, together with
+the registers it already takes there. It forms P, S, A and the ceiling in LF15 from
+that copy and passes the roll-off bit, the transfer bit and the LF15 ceiling to the
+gamut unit, which loads them at its own frame flag. Both units therefore use one
+frame's values, even when a write lands between their two flags. A write acts from
+the first tone frame flag after it is done and changes the picture of that frame as
+a whole.
+
+The ceiling that the gamut unit gets is the roll-off's P while the roll-off is on and
+the transfer's own peak while it is off, converted once a frame from LOG16:
+
+.. code-block:: text
+
+   Pg    = roll-off ? P : (hlg ? 2356 : 5757)
+   ceiling = {(Pg >>> 10) + 25, EXP2[Pg & 1023]}    LF15
+
+The conversion of 5757 and 2356 gives exactly 0x7A28 and 0x6CED, the transfer peaks of
+the first release, so the chroma limit is unchanged while the roll-off is off. Note
+that in the first release the gamut unit took the transfer bit at its own flag, so a
+write of CH_CONTROL bit 1 landing in the 29 clocks between the two flags now acts a
+frame later than it did then.
+
+The RTL reads the roll-off table's upper half and EXP2 in the clocks after the frame
+flag, on ports that the pixel path uses only for active pairs. The vertical blanking
+of at least 130 processing clocks (Raster limits) keeps every pair in the unit's
+later stages inactive at that time.
 
 Gain on linear light
 ~~~~~~~~~~~~~~~~~~~~
@@ -360,8 +478,11 @@ Chroma limit
 ~~~~~~~~~~~~
 
 The gain k = CH_CHROMA_GAIN (Q2.10) is lowered where the expansion would push a
-component below zero or above the peak of the transfer. The peak is PQ_PEAK =
-0x7A28 (49.25, 9,998 cd/m2) or HLG_PEAK = 0x6CED (4.926, 1,000 cd/m2), aligned to E:
+component below zero or above the ceiling. The ceiling is the LF15 value that the
+tone unit passes for the frame (see Latching), which is the transfer's peak, PQ_PEAK =
+0x7A28 (49.25, 9,998 cd/m2) or HLG_PEAK = 0x6CED (4.926, 1,000 cd/m2), while the
+roll-off is off, and the roll-off's P while it is on. With exponent eP and mantissa mP
+it is aligned to E:
 
 .. code-block:: text
 
@@ -392,6 +513,16 @@ reference.
 
 When Pa is at least 2^18 the peak cannot be reached, because Yn + k(Cmax - Yn) is below
 4 x 65504. All operands fit 18-bit ports (n below 2^18 unsigned, Tc - Yn 17-bit signed).
+
+With the roll-off on, a saturated highlight is therefore desaturated along its line
+through grey until its largest component meets P, instead of being clipped per
+component. Luminance alone does not bound the components, since a saturated pixel
+whose luminance lies just under P has a component above it. The bound holds for every
+R'G'B' component at the gamut unit's output, which never exceeds E'(P), the encode of
+Pa, except by the encode's rounding. At the pins it holds for Y', whose code is at
+most 64 + rnd(224256 x E'(P), 24). It does not hold for components that a receiver
+rebuilds from 4:2:2. Cb and Cr are pair averages, so a saturated red limited to P
+beside a white at P lets a receiver rebuild the white's R at 1.5 to 2.3 times P.
 
 A straight line through grey in linear BT.2020 keeps the direction of the chromaticity
 from white, which is not quite perceptual hue. The model report gives the hue drift
@@ -487,6 +618,14 @@ rounded half away from zero.
      - 1024 x 17
      - round(65536 x OETF((min(v x 203/1000, 1))^(1/1.2))), BT.2100 HLG
      - gamut
+   * - ``rolloff.hex``
+     - 1024 x 18
+     - i < 512: {R[i], F[i]} with F[i] = round(4096 x tanh(i/128)) and R[i] =
+       F[i+1] - F[i], F[512] = round(4096 x tanh(4)) = 4093. i >= 512, j = i - 512:
+       {GR[j], GI[j]} with GI[j] = round(2048 x atanh(j/512)) for j <= 480, GR[j] =
+       GI[j+1] - GI[j] for j < 480, GI[j] = GI[480] and GR[j] = 0 from j = 480 on.
+       Rise in bits 17:12, value in bits 11:0
+     - tone
 
 The HLG table inverts the reference OOTF (system gamma 1.2, 1000 cd/m2 peak, zero
 black) on each component rather than on luminance, because the table sees one
@@ -591,8 +730,10 @@ live at the start of frame N shapes every sample of the base stored in frame N, 
 therefore first shows in the picture of frame N+1. The curve live at the start of frame
 N is used for all of frame N. The picture registers (CH_CONTROL, CH_CONTRAST_GAIN,
 CH_CHROMA_GAIN, CH_KNEE_DEFAULT, CH_KNEE_MIN, CH_KNEE_MAX, CH_HL_FRACTION,
-CH_TARGET_PEAK) are latched at the frame flag of each unit that uses them, so a register
-write during a frame acts from the next frame on.
+CH_TARGET_PEAK, CH_OUTPUT_PEAK, CH_ROLLOFF_WIDTH) are latched at the frame flag of each
+unit that uses them, so a register write during a frame acts from the next frame on.
+The roll-off settings and the transfer bit are taken once, by the tone unit, for both
+units (see Latching).
 
 Multipliers
 -----------
@@ -602,6 +743,8 @@ variables. Everything else is shift-and-add or table in these numerics. The RTL 
 the statistics product by shift and add over sixteen clocks, so it uses no multiplier,
 and it moves gamut's ten fixed Y'CbCr products of a pair into multipliers to save LUTs
 (rtl/color/README.md), which gives 36 multipliers a channel and 144 for the device.
+The roll-off adds none, since both of its products have a 6-bit operand and are built
+by shift and add.
 
 .. list-table::
    :header-rows: 1
@@ -674,6 +817,10 @@ logic. Each derived table is generated from the tables above by
      - as above
      - 2 horizontal and 1 vertical per loop step
      - 2 or more
+   * - Roll-off
+     - as above
+     - 2, and one read of the upper half a frame
+     - 1
 
 The colour tables of one channel come to 27 block RAMs plus the range tables, against 16
 in the requirements' estimates for linearize, tone and gamut. Line, row and histogram
@@ -688,7 +835,9 @@ functions, phi(d) = a x exp(-d^2 / (2 sigma^2)) x d for abs(d) <= 4.5 stops and 
 beyond, the continuous default curve, exact divisions for the slope and the chroma
 limits, and the same clamps and limits (R'G'B' to [0, 1], log luminance at -25 stops,
 the knee limits, the floor and limit of the slope, the LF15 ceiling and the transfer
-peaks). It rounds only the output codes. The pair decisions (chroma
+peaks). Its roll-off is out' = S + W tanh(min((out - S) / W, 4)) above S, its aimed level
+is A = S + W atanh((Tm - S) / W), and its chroma limit uses 2^(P/1024) as the ceiling
+while the roll-off is on. It rounds only the output codes. The pair decisions (chroma
 mean, 2:1 decimation, block mean) are the same means taken exactly.
 
 Verification

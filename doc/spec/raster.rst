@@ -96,16 +96,17 @@ travel with the pixels, so D is one constant on every channel.
    * - Base layer
      - 7
    * - Tone expansion
-     - 22
+     - 29
    * - Gamut expansion
      - 32
    * - L
-     - 90
+     - 97
 
-With these, D = 2 (512 + 90) + 12 = 1216 samples, which is 8.19 us or 0.55 lines.
-The top-level smoke test (make -C rtl/top smoke) measured exactly this at commit
-2708e6f from the SAV of the first active line at the inputs and at all
-four outputs, with both proc clock phases, and found the four outputs equal. The
+With these, D = 2 (512 + 97) + 12 = 1230 samples, which is 8.28 us or 0.56 lines.
+The roll-off added seven clocks to the tone unit, on every channel and whether it is
+on or off. The first release had 22 there and D = 1216, which the top-level smoke
+test (make -C rtl/top smoke) measured at commit 2708e6f from the SAV of the first
+active line at the inputs and at all four outputs, with both proc clock phases. The
 unit latencies follow the RTL's exported constants and can change as units are
 retimed, so the testbench measures D from the pins rather than taking this figure.
 The requirement is at most eight lines, 17,600 samples, which leaves a large margin
