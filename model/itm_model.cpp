@@ -121,6 +121,7 @@ Tables load_tables(const std::string& directory) {
   tables.hlg = read_hex_table(path("hlg_encode"), 1024, 17, false);
   tables.phi = read_hex_table(path("phi_default"), 2048, 9, true);
   tables.curve = read_hex_table(path("curve_default"), 1024, 16, true);
+  tables.rolloff = read_hex_table(path("rolloff"), 1024, 18, false);
   return tables;
 }
 
@@ -328,18 +329,81 @@ int32_t base_upsample(const uint16_t* words, const Geometry& geometry, int row, 
   return int32_t(floor_shift(sum + 32, 6));
 }
 
+// Register storage
+uint32_t stored_control(uint32_t written) { return written & 0x1F; }
+
+uint32_t stored_output_peak(uint32_t written) {
+  return uint32_t(clamp64(sign_extend16(written), kOutputPeakLow, kOutputPeakHigh)) & 0xFFFF;
+}
+
+uint32_t stored_rolloff_width(uint32_t written) { return std::min<uint32_t>(written & 7, 5); }
+
 // Tone expansion
-ToneSetup tone_setup(const CurveParameters& parameters, const ChannelRegisters& registers) {
-  int32_t knee = parameters.valid ? parameters.knee : sign_extend16(registers.knee_default);
+lf15 ceiling_lf15(int32_t ceiling, const Tables& tables) {
+  int64_t exponent = floor_shift(ceiling, 10) + 25;
+  if (exponent < 1 || exponent > 31) throw std::invalid_argument("ceiling outside the LF15 range");
+  return lf15((exponent << 10) | tables.exp2[ceiling & 1023]);
+}
+
+int32_t rolloff_aim(int32_t target, const ToneSetup& setup, const Tables& tables) {
+  const int w = setup.width;
+  int32_t held = std::min(target, setup.ceiling - (8 << w));
+  if (held <= setup.start) return target;
+  int64_t y = int64_t(held - setup.start) << (9 - w);
+  int64_t word = tables.rolloff[kRolloffEntries + (y >> 7)];
+  int64_t x = 128 * (word & 4095) + (word >> 12) * (y & 127);
+  return int32_t(setup.start + round_shift(x << w, 11));
+}
+
+int32_t rolloff_level(int32_t out, const ToneSetup& setup, const Tables& tables) {
+  if (!setup.rolloff) return out;
+  const int w = setup.width;
+  int64_t u = int64_t(out) - setup.start;
+  if (u <= 0) return out;
+  int64_t index = kRolloffEntries - 1;
+  int64_t position = 32;
+  if (u < (int64_t(kRolloffEntries) << w)) {
+    index = u >> w;
+    position = (u << (5 - w)) & 31;
+  }
+  int64_t word = tables.rolloff[index];
+  int64_t v = 32 * (word & 4095) + (word >> 12) * position;
+  return int32_t(setup.start + round_shift(v << w, 10));
+}
+
+ToneSetup tone_setup(const CurveParameters& parameters, const ChannelRegisters& registers, const Tables& tables) {
+  ToneSetup setup;
+  setup.knee = parameters.valid ? parameters.knee : sign_extend16(registers.knee_default);
   int32_t peak = parameters.valid ? parameters.peak : 0;
-  int64_t numerator = std::max<int64_t>(sign_extend16(registers.target_peak) - int64_t(peak), 0);
-  int64_t denominator = std::max<int64_t>(int64_t(peak) - knee, 1024);
-  int64_t slope = std::min<int64_t>(numerator * 1024 / denominator, kSlopeLimit);
-  return {knee, int32_t(slope)};
+
+  setup.hlg = registers.control & kControlHlg;
+  setup.rolloff = registers.control & kControlRolloff;
+  const int32_t transfer_peak = setup.hlg ? kHlgPeakLog : kPqPeakLog;
+  const int32_t output_peak = int32_t(clamp64(sign_extend16(registers.output_peak), kOutputPeakLow, kOutputPeakHigh));
+  setup.ceiling = std::min(output_peak, transfer_peak);
+  setup.width = int(stored_rolloff_width(registers.rolloff_width));
+  setup.start = setup.ceiling - (128 << setup.width);
+
+  const int32_t target = sign_extend16(registers.target_peak);
+  setup.aim = setup.rolloff ? rolloff_aim(target, setup, tables) : target;
+  setup.gamut_ceiling = ceiling_lf15(setup.rolloff ? setup.ceiling : transfer_peak, tables);
+
+  int64_t numerator = std::max<int64_t>(int64_t(setup.aim) - peak, 0);
+  int64_t denominator = std::max<int64_t>(int64_t(peak) - setup.knee, 1024);
+  setup.slope = int32_t(std::min<int64_t>(numerator * 1024 / denominator, kSlopeLimit));
+  return setup;
 }
 
 int32_t tone_gain(int32_t logy, int32_t base, bool base_ok, const ToneSetup& setup,
-                  const ChannelRegisters& registers, const int32_t* curve) {
+                  const ChannelRegisters& registers, const int32_t* curve, const Tables& tables, bool* changed) {
+  int32_t out = tone_level(logy, base, base_ok, setup, registers, curve);
+  int32_t rolled = rolloff_level(out, setup, tables);
+  if (changed) *changed = rolled != out;
+  return int32_t(clamp64(int64_t(rolled) - logy, -32768, 32767));
+}
+
+int32_t tone_level(int32_t logy, int32_t base, bool base_ok, const ToneSetup& setup,
+                   const ChannelRegisters& registers, const int32_t* curve) {
   int64_t b = base_ok ? base : logy;
   int64_t detail = logy - b;
 
@@ -352,8 +416,7 @@ int32_t tone_gain(int32_t logy, int32_t base, bool base_ok, const ToneSetup& set
   int64_t boost = round_shift(shape * setup.slope, 10);
 
   int64_t gain = (registers.control & kControlLocalContrast) ? (registers.contrast_gain & 0x3FF) : 256;
-  int64_t out = b + boost + round_shift(gain * detail, 8);
-  return int32_t(clamp64(out - logy, -32768, 32767));
+  return int32_t(b + boost + round_shift(gain * detail, 8));
 }
 
 lf15 apply_gain(lf15 value, int32_t gain, const Tables& tables) {
@@ -382,8 +445,12 @@ lf15 apply_gain(lf15 value, int32_t gain, const Tables& tables) {
 }
 
 // Gamut expansion and encode
-void gamut_encode(const std::array<lf15, 3>& rgb, const ChannelRegisters& registers,
-                  const Tables& tables, std::array<int32_t, 3>& encoded) {
+GamutSetup gamut_setup(const ToneSetup& tone, const ChannelRegisters& registers) {
+  return {registers.chroma_gain, tone.hlg, tone.gamut_ceiling};
+}
+
+void gamut_encode(const std::array<lf15, 3>& rgb, const GamutSetup& setup, const Tables& tables,
+                  std::array<int32_t, 3>& encoded) {
   int top = top_exponent(rgb);
   if (top == 0) {
     encoded = {0, 0, 0};
@@ -399,8 +466,8 @@ void gamut_encode(const std::array<lf15, 3>& rgb, const ChannelRegisters& regist
   int64_t yn = round_shift(4304 * t[0] + 11108 * t[1] + 972 * t[2], 14);
 
   // Chroma limit
-  const bool hlg = registers.control & kControlHlg;
-  const lf15 peak = hlg ? kHlgPeak : kPqPeak;
+  const bool hlg = setup.hlg;
+  const lf15 peak = setup.ceiling;
   int peak_exponent = exponent_of(peak);
   int64_t peak_mantissa = int64_t(1024 + mantissa_of(peak)) << 5;
   int64_t peak_aligned;
@@ -419,7 +486,7 @@ void gamut_encode(const std::array<lf15, 3>& rgb, const ChannelRegisters& regist
     kpos = 0;
   else
     kpos = limit_quotient(peak_aligned - yn, cmax - yn, tables);
-  int64_t k = std::min({int64_t(registers.chroma_gain & 0xFFF), kneg, kpos, int64_t(4095)});
+  int64_t k = std::min({int64_t(setup.chroma_gain & 0xFFF), kneg, kpos, int64_t(4095)});
   int64_t ceiling = std::min<int64_t>(peak_aligned, (int64_t(1) << 18) - 1);
 
   // Encode
@@ -525,6 +592,7 @@ void Channel::processing_reset() {
   }
   statistics_valid_ = false;
   base_valid_ = false;
+  rolloff_count_ = 0;
 }
 
 ChannelStatus Channel::status() const {
@@ -549,16 +617,20 @@ std::vector<Pair422> Channel::process_frame(const std::vector<Pair422>& input, c
   const ChannelRegisters latched = registers;
   std::vector<Pair422> output(input.size(), black_pair());
 
+  // An unlocked frame is not modelled, so its roll-off count is left at 0.
   if (!frame.locked) {
     statistics_valid_ = false;
     base_valid_ = false;
+    rolloff_count_ = 0;
     return output;
   }
 
   CurveParameters parameters;
   if (statistics_valid_) parameters = {statistics_.knee, statistics_.peak, statistics_.mean, true};
   const bool base_ok = base_valid_ && !frame.sdram_error;
-  const ToneSetup setup = tone_setup(parameters, latched);
+  const ToneSetup setup = tone_setup(parameters, latched, tables_);
+  const GamutSetup gamut = gamut_setup(setup, latched);
+  uint32_t rolled = 0;
   const int32_t* curve = curve_.half[curve_.live].data();
 
   // Linearize the frame
@@ -584,9 +656,11 @@ std::vector<Pair422> Channel::process_frame(const std::vector<Pair422>& input, c
     for (int column = 0; column < width; ++column) {
       size_t i = size_t(row) * width + column;
       if (base_ok) base[i] = base_upsample(stored_base_.data(), geometry_, row, column);
-      int32_t gain = tone_gain(logy[i], base[i], base_ok, setup, latched, curve);
+      bool changed = false;
+      int32_t gain = tone_gain(logy[i], base[i], base_ok, setup, latched, curve, tables_, &changed);
+      rolled += changed;
       for (int c = 0; c < 3; ++c) toned[i][c] = apply_gain(linear[i].rgb[c], gain, tables_);
-      gamut_encode(toned[i], latched, tables_, encoded[i]);
+      gamut_encode(toned[i], gamut, tables_, encoded[i]);
     }
     for (int k = 0; k < pairs && !black; ++k) {
       size_t i = size_t(row) * width + 2 * k;
@@ -604,6 +678,8 @@ std::vector<Pair422> Channel::process_frame(const std::vector<Pair422>& input, c
     trace->statistics = frame_statistics;
     trace->parameters = parameters;
     trace->setup = setup;
+    trace->gamut = gamut;
+    trace->rolloff_count = rolled;
     trace->base_ok = base_ok;
   }
 
@@ -612,6 +688,7 @@ std::vector<Pair422> Channel::process_frame(const std::vector<Pair422>& input, c
   statistics_valid_ = true;
   stored_base_ = std::move(words);
   base_valid_ = !frame.sdram_error;
+  rolloff_count_ = rolled;
   return output;
 }
 

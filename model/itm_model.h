@@ -36,6 +36,13 @@ constexpr int32_t kSlopeLimit = 3072;
 constexpr lf15 kPqPeak = 0x7A28;
 constexpr lf15 kHlgPeak = 0x6CED;
 
+// Roll-off ceilings in LOG16: the transfers' peaks and the register range
+constexpr int32_t kPqPeakLog = 5757;
+constexpr int32_t kHlgPeakLog = 2356;
+constexpr int32_t kOutputPeakLow = -2048;
+constexpr int32_t kOutputPeakHigh = 5757;
+constexpr int kRolloffEntries = 512;
+
 // Table ROMs, as read from rtl/tables
 struct Tables {
   std::vector<int32_t> bt1886;
@@ -46,6 +53,7 @@ struct Tables {
   std::vector<int32_t> hlg;
   std::vector<int32_t> phi;
   std::vector<int32_t> curve;
+  std::vector<int32_t> rolloff;
 };
 
 std::string default_table_directory();
@@ -57,6 +65,7 @@ constexpr uint32_t kControlEnable = 1u << 0;
 constexpr uint32_t kControlHlg = 1u << 1;
 constexpr uint32_t kControlLocalContrast = 1u << 2;
 constexpr uint32_t kControlForceBlack = 1u << 3;
+constexpr uint32_t kControlRolloff = 1u << 4;
 
 struct ChannelRegisters {
   uint32_t control = 0x5;
@@ -67,7 +76,14 @@ struct ChannelRegisters {
   uint32_t knee_max = 0x0000;
   uint32_t hl_fraction = 1311;
   uint32_t target_peak = 0x0933;
+  uint32_t output_peak = 0x167D;
+  uint32_t rolloff_width = 3;
 };
+
+// Values the register file stores for a written word
+uint32_t stored_control(uint32_t written);
+uint32_t stored_output_peak(uint32_t written);
+uint32_t stored_rolloff_width(uint32_t written);
 
 struct Geometry {
   int h_active = 1920;
@@ -89,9 +105,23 @@ struct CurveParameters {
   bool valid = false;
 };
 
+// Frame settings of the tone unit, with the copy it passes to the gamut unit
 struct ToneSetup {
-  int32_t knee;
-  int32_t slope;
+  int32_t knee = 0;
+  int32_t slope = 0;
+  bool rolloff = false;
+  bool hlg = false;
+  int32_t ceiling = kPqPeakLog;   // P
+  int32_t start = 0;              // S
+  int width = 3;                  // w, W = 128 << w
+  int32_t aim = 0;                // A
+  lf15 gamut_ceiling = kPqPeak;
+};
+
+struct GamutSetup {
+  uint32_t chroma_gain = 0x500;
+  bool hlg = false;
+  lf15 ceiling = kPqPeak;
 };
 
 // Float helpers
@@ -117,13 +147,20 @@ std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, 
                                  std::vector<int32_t>* block_means = nullptr);
 int32_t base_upsample(const uint16_t* words, const Geometry& geometry, int row, int column);
 
-ToneSetup tone_setup(const CurveParameters& parameters, const ChannelRegisters& registers);
+ToneSetup tone_setup(const CurveParameters& parameters, const ChannelRegisters& registers, const Tables& tables);
+int32_t rolloff_aim(int32_t target, const ToneSetup& setup, const Tables& tables);
+int32_t rolloff_level(int32_t out, const ToneSetup& setup, const Tables& tables);
+lf15 ceiling_lf15(int32_t ceiling, const Tables& tables);
+int32_t tone_level(int32_t logy, int32_t base, bool base_ok, const ToneSetup& setup,
+                   const ChannelRegisters& registers, const int32_t* curve);
 int32_t tone_gain(int32_t logy, int32_t base, bool base_ok, const ToneSetup& setup,
-                  const ChannelRegisters& registers, const int32_t* curve);
+                  const ChannelRegisters& registers, const int32_t* curve, const Tables& tables,
+                  bool* changed = nullptr);
 lf15 apply_gain(lf15 value, int32_t gain, const Tables& tables);
 
-void gamut_encode(const std::array<lf15, 3>& rgb, const ChannelRegisters& registers,
-                  const Tables& tables, std::array<int32_t, 3>& encoded);
+GamutSetup gamut_setup(const ToneSetup& tone, const ChannelRegisters& registers);
+void gamut_encode(const std::array<lf15, 3>& rgb, const GamutSetup& setup, const Tables& tables,
+                  std::array<int32_t, 3>& encoded);
 struct OutputSums {
   int64_t y;
   int64_t cb;
@@ -144,6 +181,8 @@ struct FrameTrace {
   Statistics statistics;
   CurveParameters parameters;
   ToneSetup setup;
+  GamutSetup gamut;
+  uint32_t rolloff_count = 0;
   bool base_ok = false;
 };
 
@@ -182,6 +221,7 @@ class Channel {
 
   ChannelStatus status() const;
   const Statistics& last_statistics() const { return statistics_; }
+  uint32_t last_rolloff_count() const { return rolloff_count_; }
   const Geometry& geometry() const { return geometry_; }
 
  private:
@@ -203,6 +243,7 @@ class Channel {
   bool statistics_valid_ = false;
   std::vector<uint16_t> stored_base_;
   bool base_valid_ = false;
+  uint32_t rolloff_count_ = 0;
 };
 
 bool range_entry_accepted(int index, int32_t value);

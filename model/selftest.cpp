@@ -89,11 +89,11 @@ int main() {
 
   // Tone
   CurveParameters invalid;
-  ToneSetup setup = tone_setup(invalid, registers);
+  ToneSetup setup = tone_setup(invalid, registers, tables);
   check_equal(setup.slope, 2355, "default slope");
   check_equal(setup.knee, -1024, "default knee");
-  check_equal(tone_gain(1024, 0, false, setup, registers, tables.curve.data()), 4710, "boost two stops above the knee");
-  check_equal(tone_gain(-4096, 0, false, setup, registers, tables.curve.data()), 0, "no boost far below the knee");
+  check_equal(tone_gain(1024, 0, false, setup, registers, tables.curve.data(), tables), 4710, "boost two stops above the knee");
+  check_equal(tone_gain(-4096, 0, false, setup, registers, tables.curve.data(), tables), 0, "no boost far below the knee");
   check_equal(apply_gain(0x6400, 1024, tables), 0x6800, "gain of one stop");
   check_equal(apply_gain(0x6400, -1024, tables), 0x6000, "gain of minus one stop");
   check_equal(apply_gain(0x5123, 0, tables), 0x5123, "unit gain");
@@ -102,13 +102,13 @@ int main() {
 
   // Gamut and output
   std::array<int32_t, 3> encoded;
-  gamut_encode({0x5C00, 0x5C00, 0x5C00}, registers, tables, encoded);
+  gamut_encode({0x5C00, 0x5C00, 0x5C00}, gamut_setup(setup, registers), tables, encoded);
   check(encoded[0] == encoded[1] && encoded[1] == encoded[2], "grey stays grey");
   OutputSums top = output_sums({65536, 65536, 65536});
   Pair422 out = output_pair(top, top);
   check_equal(out.y[0], 940, "full signal is code 940");
   check_equal(out.cb, 512, "full signal has no chroma");
-  gamut_encode({0, 0, 0}, registers, tables, encoded);
+  gamut_encode({0, 0, 0}, gamut_setup(setup, registers), tables, encoded);
   check_equal(encoded[0], 0, "black encodes to zero");
 
   // Channel across frames

@@ -83,6 +83,22 @@ def curve_shape(t):
     return t
 
 
+# Roll-off: tanh from 0 to 4 widths every 1/128, then atanh from 0 to 15/16 every 1/512
+ROLLOFF_ENTRIES = 512
+INVERSE_LAST = 480
+
+
+def rolloff_words():
+    forward = [round_half_away(4096.0 * math.tanh(i / 128.0)) for i in range(ROLLOFF_ENTRIES + 1)]
+    inverse = [round_half_away(2048.0 * math.atanh(j / 512.0)) for j in range(INVERSE_LAST + 1)]
+    inverse += [inverse[-1]] * (ROLLOFF_ENTRIES - INVERSE_LAST)
+    words = []
+    for values in (forward, inverse):
+        for i in range(ROLLOFF_ENTRIES):
+            words.append(((values[i + 1] - values[i]) << 12) | values[i])
+    return words
+
+
 def build_tables():
     tables = {}
     tables["bt1886_lf15"] = (15, "BT.1886 inverse, LF15 of (min(i, 876)/876)^2.4",
@@ -103,6 +119,7 @@ def build_tables():
                              [phi_default(i - 1024) for i in range(2048)])
     tables["curve_default"] = (16, "default tone curve, soft ramp of half a stop at the knee",
                                [round_half_away(1024.0 * curve_shape((i - 512) / 64.0)) for i in range(1024)])
+    tables["rolloff"] = (18, "roll-off, tanh then atanh with each rise in bits 17:12", rolloff_words())
     return tables
 
 
@@ -118,6 +135,10 @@ def check_bounds(tables):
         high = (1 << (bits - 1)) - 1 if signed else (1 << bits) - 1
         if min(entries) < low or max(entries) > high:
             raise SystemExit(f"{name} does not fit {bits} bits")
+    for i, word in enumerate(tables["rolloff"][2]):
+        rise, value = word >> 12, word & 4095
+        if rise > 32 or (i < ROLLOFF_ENTRIES and value + rise > 4095):
+            raise SystemExit(f"rolloff entry {i} breaks the rise or ceiling bound")
 
 
 def render(name, bits, description, entries):

@@ -88,7 +88,7 @@ int main(int argc, char** argv) {
       Beat beat{flags, (flags & kActive) && settled, {}};
       if (beat.check) {
         std::array<int32_t, 3> encoded[2];
-        for (int p = 0; p < 2; ++p) itm::gamut_encode(rgb[p], registers, tables, encoded[p]);
+        for (int p = 0; p < 2; ++p) itm::gamut_encode(rgb[p], itm::GamutSetup{registers.chroma_gain, bool(registers.control & itm::kControlHlg), (registers.control & itm::kControlHlg) ? itm::kHlgPeak : itm::kPqPeak}, tables, encoded[p]);
         beat.pair = itm::output_pair(itm::output_sums(encoded[0]), itm::output_sums(encoded[1]));
       }
 

@@ -111,7 +111,7 @@ int main(int argc, char** argv) {
         dut->knee_default = registers.knee_default;
         dut->target_peak = registers.target_peak;
         dut->curve_select = select;
-        setup = itm::tone_setup(parameters, registers);
+        setup = itm::tone_setup(parameters, registers, tables);
         curve = halves[select].data();
       } else if (step == 3 * raster.line_clocks) {
         // Registers written in mid-frame act only from the next flag
@@ -144,7 +144,7 @@ int main(int argc, char** argv) {
       if ((flags & kActive) && curve && settled) {
         beat.check = true;
         for (int p = 0; p < 2; ++p) {
-          int32_t gain = itm::tone_gain(logy[p], base[p], base_ok, setup, registers, curve);
+          int32_t gain = itm::tone_gain(logy[p], base[p], base_ok, setup, registers, curve, tables);
           for (int c = 0; c < 3; ++c) beat.rgb[p][c] = itm::apply_gain(rgb[p][c], gain, tables);
         }
       }
