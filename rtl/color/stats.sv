@@ -24,8 +24,10 @@ module stats
   localparam int BINS = 64;
   localparam logic signed [15:0] BIN_FLOOR = -16'sd14336;
 
-  // Scan timing in clocks from the first vblank pair
-  localparam int SCAN_START  = 20;
+  // Scan timing in clocks from the frame end, a clock after the first vblank pair. The
+  // parameters are in place after 128 clocks of vertical blanking, within the
+  // specification's minimum of 130.
+  localparam int SCAN_START  = 16;
   localparam int SCAN_MERGED = SCAN_START + BINS + 4;
   localparam int SCAN_DONE   = SCAN_MERGED + 41;
 
@@ -63,20 +65,47 @@ module stats
     end
   end
 
+  // Raster flags of the pair stage
+  logic pair_frame, pair_active, pair_ok, pair_vblank;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pair_frame <= 1'b0;
+      pair_active <= 1'b0;
+      pair_ok <= 1'b0;
+      pair_vblank <= 1'b1;
+    end else begin
+      pair_frame <= raster_in.frame;
+      pair_active <= raster_in.active;
+      pair_ok <= channel_ok && !clearing;
+      pair_vblank <= raster_in.vblank;
+    end
+  end
+
+  // The frame totals run a clock behind the input, so the frame ends at the first vblank
+  // flag of the pair stage. Every total then holds the last pair, however short the
+  // horizontal blanking.
+  logic vblank_seen, frame_end;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) vblank_seen <= 1'b1;
+    else     vblank_seen <= pair_vblank;
+  end
+
+  assign frame_end = pair_vblank && !vblank_seen;
+
   // Scan sequence
-  logic       vblank_seen, scanning, scan_read, scan_merge;
+  logic       scanning, scan_read, scan_merge;
   logic [7:0] scan_step;
   logic [5:0] scan_bin, merge_bin;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      vblank_seen <= 1'b1;
       scanning <= 1'b0;
       scan_step <= '0;
       scan_merge <= 1'b0;
     end else begin
-      vblank_seen <= raster_in.vblank;
-      if (raster_in.vblank && !vblank_seen) begin
+      if (frame_end) begin
         scanning <= 1'b1;
         scan_step <= '0;
       end else if (scanning) begin
@@ -157,84 +186,70 @@ module stats
     end
   end
 
-  // Frame peak, sum and pixel count
+  // Larger pixel and sum of each pair
   logic signed [15:0] pair_peak;
+  logic signed [16:0] pair_sum;
+
+  always_ff @(posedge clk) begin
+    pair_peak <= (signed'(logy_in[0]) > signed'(logy_in[1])) ? signed'(logy_in[0])
+                                                             : signed'(logy_in[1]);
+    pair_sum <= 17'(signed'(logy_in[0])) + 17'(signed'(logy_in[1]));
+  end
+
+  // Frame peak, sum and pixel count
   logic signed [15:0] peak;
   logic signed [39:0] sum;
   logic [22:0]        pixels;
   logic               frame_ok;
 
-  assign pair_peak = (signed'(logy_in[0]) > signed'(logy_in[1])) ? signed'(logy_in[0])
-                                                                  : signed'(logy_in[1]);
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       peak <= LOG16_FLOOR;
+      sum <= '0;
       pixels <= '0;
       frame_ok <= 1'b0;
-    end else if (raster_in.frame) begin
+    end else if (pair_frame) begin
       peak <= pair_peak;
+      sum <= 40'(pair_sum);
       pixels <= 23'd2;
-      frame_ok <= channel_ok && !clearing;
+      frame_ok <= pair_ok;
     end else begin
-      if (raster_in.active) begin
+      if (pair_active) begin
         if (pair_peak > peak) peak <= pair_peak;
+        sum <= sum + 40'(pair_sum);
         pixels <= pixels + 23'd2;
       end
-      frame_ok <= frame_ok && channel_ok && !clearing;
+      frame_ok <= frame_ok && pair_ok;
     end
   end
 
-  // Frame totals captured when the active lines end
+  // Frame totals captured at the frame end
   logic signed [15:0] frame_peak;
   logic signed [39:0] frame_sum;
   logic [22:0]        frame_pixels;
   logic               frame_valid;
-  logic [15:0]        fraction_bits;
 
   always_ff @(posedge clk) begin
-    if (raster_in.vblank && !vblank_seen) begin
+    if (frame_end) begin
       frame_peak <= peak;
       frame_sum <= sum;
       frame_pixels <= pixels;
       frame_valid <= frame_ok;
-      fraction_bits <= frame_fraction;
     end
   end
 
-  // Sum of the frame, a clock behind the other totals so that each add has two operands.
-  // The horizontal blanking after the last active pair leaves it complete when the
-  // active lines end.
-  logic signed [16:0] pair_sum;
-  logic               sum_frame, sum_active;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      sum_frame <= 1'b0;
-      sum_active <= 1'b0;
-    end else begin
-      sum_frame <= raster_in.frame;
-      sum_active <= raster_in.active;
-    end
-  end
-
-  always_ff @(posedge clk) pair_sum <= 17'(signed'(logy_in[0])) + 17'(signed'(logy_in[1]));
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)             sum <= '0;
-    else if (sum_frame)  sum <= 40'(pair_sum);
-    else if (sum_active) sum <= sum + 40'(pair_sum);
-  end
-
-  // Threshold by shift and add, one fraction bit a clock, ahead of the bin scan
+  // Threshold by shift and add, one fraction bit a clock from the top, ahead of the bin scan
   logic [38:0] product;
   logic [31:0] threshold;
+  logic [15:0] fraction_bits;
 
   always_ff @(posedge clk) begin
-    if (raster_in.vblank && !vblank_seen) begin
+    if (frame_end) begin
       product <= '0;
+      fraction_bits <= frame_fraction;
     end else if (scanning && scan_step < 8'd16) begin
-      product <= (product << 1) + (fraction_bits[15 - scan_step[3:0]] ? 39'(frame_pixels) : 39'd0);
+      product <= (product << 1) + (fraction_bits[15] ? 39'(frame_pixels) : 39'd0);
+      fraction_bits <= fraction_bits << 1;
     end
   end
 
@@ -259,7 +274,7 @@ module stats
     merged <= lane_count[0] + lane_count[1];
     merged_bin <= merge_bin;
     above_bin <= merged_bin;
-    if (raster_in.vblank && !vblank_seen) above <= '0;
+    if (frame_end) above <= '0;
     else if (merged_valid) above <= above + merged;
   end
 
@@ -268,7 +283,7 @@ module stats
   logic [5:0] knee_bin;
 
   always_ff @(posedge clk) begin
-    if (raster_in.vblank && !vblank_seen) begin
+    if (frame_end) begin
       knee_found <= 1'b0;
       knee_bin <= 6'd63;
     end else if (above_valid && !knee_found && above >= threshold) begin
@@ -310,10 +325,13 @@ module stats
     end
   end
 
-  // Knee level before its limits
-  logic signed [15:0] knee_level;
+  // Knee level and its lower limit, a stage each so that the two compares are not chained
+  logic signed [15:0] knee_level, knee_raised;
 
-  always_ff @(posedge clk) knee_level <= BIN_FLOOR + 16'(signed'({1'b0, knee_bin, 8'd0}));
+  always_ff @(posedge clk) begin
+    knee_level <= BIN_FLOOR + 16'(signed'({1'b0, knee_bin, 8'd0}));
+    knee_raised <= (knee_level < frame_knee_min) ? frame_knee_min : knee_level;
+  end
 
   // Parameters for the next frame
   always_ff @(posedge clk or posedge rst) begin
@@ -321,13 +339,10 @@ module stats
       params <= '0;
       result_half <= 1'b0;
     end else if (scanning && scan_step == 8'(SCAN_DONE)) begin
-      logic signed [15:0] knee;
-      knee = knee_level;
-      if (knee < frame_knee_min) knee = frame_knee_min;
-      if (knee > frame_knee_max) knee = frame_knee_max;
-      params.knee <= knee;
+      params.knee <= (knee_raised > frame_knee_max) ? frame_knee_max : knee_raised;
       params.peak <= frame_peak;
-      params.mean <= negative ? 16'(-(quotient + 40'(remainder != '0))) : quotient[15:0];
+      // The floor of a negative mean is -(q + c), formed as ~q + !c in one add
+      params.mean <= negative ? ~quotient[15:0] + 16'(remainder == '0) : quotient[15:0];
       params.valid <= frame_valid && channel_ok;
       result_half <= ~result_half;
     end else if (!channel_ok) begin
