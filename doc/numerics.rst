@@ -361,7 +361,9 @@ out near -44,000 and u near -45,300, which must stay negative so that the pixel 
 unchanged. Wrapped in 16 bits it would read +20,255 and be shown near the ceiling.
 
 f is increasing, f(0) = 0, its slope is one at zero and f < 1, so out' is
-non-decreasing in out, keeps its slope through S and never exceeds P. At W = 4 stops
+non-decreasing in out, keeps its slope through S and never exceeds P. The Y' code at
+the pins can still step back by one code where out rises, because the gain on linear
+light rounds its LF15 product. At W = 4 stops
 the end of the table stops 3 LOG16 steps (0.2%) short of P, and at W = 1/8 it rounds
 onto P. Levels at or below S are untouched, which includes every level of a frame
 whose brightest pixel lies below S.
@@ -844,14 +846,51 @@ Verification
 ------------
 
 ``make -C model test`` runs the unit self-test of the model, checks the committed
-tables against their generator, runs the report below, and compares two cases stage by
-stage with ``model/numerics_check.py``, a second implementation of this document in
-Python. It then shows each of these checks failing on a corrupted table, a missing
-table or a broken case list. ``make -C model
-report`` runs every case of ``tests/cases/cases.txt`` through the model and the
+tables against their generator, runs the report below, and compares five cases stage
+by stage with ``model/numerics_check.py``, a second implementation of this document in
+Python. Two of the five have the roll-off on (``ro_sat_pq600_chroma`` and
+``ro_dark_edge_w5``). It then shows each of these checks failing on a corrupted PQ
+table, a corrupted roll-off table, a missing table or a broken case list. ``make -C
+model report`` runs every case of ``tests/cases/cases.txt`` through the model and the
 reference and writes ``build/model/report/REPORT.md``, with every miss in a file per
 case. The committed summary is ``model/REPORT.md``, which names the commit it was made
 at. The cases use reduced rasters of 512 to 1024 samples by 16 to 64 lines.
-``make -C model report-full`` runs five cases at 1920 x 1080 outside CI, with its
-summary in ``model/REPORT_FULL.md``. Uploaded tables other than the defaults are not
-part of either report.
+
+The roll-off cases have names beginning with ``ro_``. They put the output peak at 600,
+1,000 and 4,000 cd/m2 with PQ, and at 1,000 and 4,000 cd/m2 with HLG, where both give
+the effective ceiling of 1,000 cd/m2. Together they cover the widths 1/8, 1 and 4
+stops, the contrast gains 1 and 2, the charts, ramps and skin tones, a saturated-highlight
+chart (primaries and secondaries up to superwhite, each beside a white patch) and the
+dark edge of R18, a code 65 region beside white at a contrast gain of 2 with W = 1/8
+and W = 4. One case sets only the enable. Every roll-off case must meet the 99% target
+like the others, and the report adds the following for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - Rolled pixels
+     - CH_ROLLOFF_COUNT summed over the frames
+   * - Above P
+     - Pixels that the chroma limit at the transfer's own peak would leave with a
+       component above E'(P)
+   * - Largest Y', largest component
+     - The largest output of all frames in cd/m2, from the Y' code and from the R'G'B'
+       components at the gamut unit's output, against P
+   * - Bound held
+     - No component above E'(P) and no Y' code above 64 + rnd(224256 x E'(P), 24)
+   * - Sweep
+     - Grey levels from -8 stops to white on a flat base with the case's registers, the
+       knee at -8 stops and the slope at 3.0, so that out runs past the end of the table.
+       It passes when out' never falls, Y' never falls by more than one code and, above
+       S, no Y' code spans more than 64 LOG16 steps of out'.
+
+Y' can fall by one code in the sweep where the roll-off makes the gain fall as the input
+rises, because the gain on linear light rounds its LF15 product. A clip below P, as in
+R19, shows as a long run of one code. The hue drift table includes every roll-off case
+on a colour pattern, with the roll-off on in the model and in both references.
+
+``make -C model report-full`` runs seven cases at 1920 x 1080 outside CI, two of them
+with the roll-off, with its summary in ``model/REPORT_FULL.md``. Uploaded tables other
+than the defaults are not part of either report.

@@ -46,7 +46,7 @@ report-full: $(REPORT)
 	$(REPORT) --cases ../tests/cases/full.txt --out $(BUILD_DIR)/report_full --commit "$(COMMIT)" \
 	  --command "make -C model report-full"
 
-CHECKED_CASES := bars_hlg r2_fall skin_contrast
+CHECKED_CASES := bars_hlg r2_fall skin_contrast ro_sat_pq600_chroma ro_dark_edge_w5
 
 test: $(SELFTEST) $(REPORT) $(DUMP)
 	python3 ../tools/tables/gen_tables.py --check

@@ -7,8 +7,9 @@ work=$3/bad_tables
 status=0
 
 rm -rf "$work"
-mkdir -p "$work/corrupt" "$work/missing" "$work/white"
+mkdir -p "$work/corrupt" "$work/rolloff" "$work/missing" "$work/white"
 cp ../rtl/tables/*.hex "$work/corrupt/"
+cp ../rtl/tables/*.hex "$work/rolloff/"
 cp ../rtl/tables/*.hex "$work/missing/"
 cp ../rtl/tables/*.hex "$work/white/"
 sed -i '878s/.*/6401/' "$work/white/bt1886_lf15.hex"
@@ -18,6 +19,15 @@ python3 - ../rtl/tables/pq_encode.hex "$work/corrupt/pq_encode.hex" <<'PYTHON'
 import sys
 lines = open(sys.argv[1]).read().splitlines()
 for i in range(701, 801):
+    lines[i] = "%05x" % (int(lines[i], 16) + 150)
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+PYTHON
+
+# Roll-off values of entries 150 to 249 (1.17 to 1.95 widths) raised by 150, rises kept
+python3 - ../rtl/tables/rolloff.hex "$work/rolloff/rolloff.hex" <<'PYTHON'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+for i in range(151, 251):
     lines[i] = "%05x" % (int(lines[i], 16) + 150)
 open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 PYTHON
@@ -32,6 +42,16 @@ if [ $result -eq 1 ] && grep -q "targets missed" "$work/corrupt.log"; then
   grep MISSED "$work/corrupt.log"
 else
   echo "FAIL report exit $result with a corrupted PQ table"
+  status=1
+fi
+
+ITM_TABLE_DIR="$work/rolloff" "$report" --cases ../tests/cases/cases.txt --out "$work/report" > "$work/rolloff.log" 2>&1
+result=$?
+if [ $result -eq 1 ] && grep -q "targets missed" "$work/rolloff.log"; then
+  echo "ok   report misses its targets with a corrupted roll-off table"
+  grep MISSED "$work/rolloff.log"
+else
+  echo "FAIL report exit $result with a corrupted roll-off table"
   status=1
 fi
 
@@ -62,6 +82,29 @@ if python3 numerics_check.py --tables "$work/corrupt" "$work/../trace/r2_fall" >
 else
   echo "ok   numerics check fails against a corrupted PQ table"
   sed 's/^/     seen: /' "$work/numerics.log"
+fi
+
+if python3 numerics_check.py --tables "$work/rolloff" "$work/../trace/ro_sat_pq600_chroma" > "$work/numerics.log" 2>&1; then
+  echo "FAIL numerics check passed against a corrupted roll-off table"
+  status=1
+else
+  echo "ok   numerics check fails against a corrupted roll-off table"
+  sed 's/^/     seen: /' "$work/numerics.log"
+fi
+
+if python3 ../tools/tables/gen_tables.py --check --out "$work/rolloff" > "$work/generator.log" 2>&1; then
+  echo "FAIL generator check passed with a corrupted roll-off table"
+  status=1
+else
+  echo "ok   generator check fails with a corrupted roll-off table"
+fi
+
+if ITM_TABLE_DIR="$work/rolloff" "$selftest" > "$work/selftest.log" 2>&1; then
+  echo "FAIL self-test passed with a corrupted roll-off table"
+  status=1
+else
+  echo "ok   self-test fails with a corrupted roll-off table"
+  sed -n 's/^FAIL /     seen: /p' "$work/selftest.log"
 fi
 
 if ITM_TABLE_DIR="$work/white" "$selftest" > "$work/selftest.log" 2>&1; then

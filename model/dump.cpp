@@ -33,17 +33,19 @@ int main(int argc, char** argv) {
       if (c.name != argv[2]) continue;
       Channel channel(c.geometry, tables);
       ChannelRegisters& registers = channel.registers;
-      if (c.parameter("hlg", 0) != 0) registers.control |= kControlHlg;
-      registers.chroma_gain = uint32_t(c.parameter("chroma_gain", registers.chroma_gain));
-      registers.contrast_gain = uint32_t(c.parameter("contrast_gain", registers.contrast_gain));
+      patterns::apply_registers(c, registers);
       const std::vector<Pair422> input = patterns::make_frame(c);
       std::vector<int> pairs;
       for (const Pair422& p : input) pairs.insert(pairs.end(), {p.y[0], p.y[1], p.cb, p.cr});
       const std::string out = argv[3];
       write(out + "/input.txt", pairs, 4);
-      std::ofstream(out + "/geometry.txt") << c.geometry.h_active << " " << c.geometry.v_active << " "
-                                           << registers.control << " " << registers.contrast_gain << " "
-                                           << registers.chroma_gain << "\n";
+      std::ofstream(out + "/geometry.txt") << c.geometry.h_active << " " << c.geometry.v_active << "\n";
+      std::ofstream(out + "/registers.txt")
+          << "control " << registers.control << "\ncontrast_gain " << registers.contrast_gain << "\nchroma_gain "
+          << registers.chroma_gain << "\nknee_default " << registers.knee_default << "\nknee_min "
+          << registers.knee_min << "\nknee_max " << registers.knee_max << "\nhl_fraction " << registers.hl_fraction
+          << "\ntarget_peak " << registers.target_peak << "\noutput_peak " << registers.output_peak
+          << "\nrolloff_width " << registers.rolloff_width << "\n";
 
       for (int frame = 0; frame < c.frames; ++frame) {
         FrameTrace trace;
@@ -64,6 +66,11 @@ int main(int argc, char** argv) {
             << trace.base_ok << " " << trace.parameters.valid << " " << trace.parameters.knee << " "
             << trace.parameters.peak << " " << trace.setup.knee << " " << trace.setup.slope << " "
             << trace.statistics.knee << " " << trace.statistics.peak << " " << trace.statistics.mean << "\n";
+        const ToneSetup& setup = trace.setup;
+        std::ofstream(prefix + "rolloff.txt")
+            << setup.rolloff << " " << setup.hlg << " " << setup.ceiling << " " << setup.start << " " << setup.width
+            << " " << setup.aim << " " << setup.gamut_ceiling << " " << trace.gamut.ceiling << " "
+            << trace.rolloff_count << "\n";
         write(prefix + "histogram.txt", trace.statistics.histogram, 1);
       }
       return 0;

@@ -65,6 +65,11 @@ class Numerics:
         self.hlg = read_table(t / "hlg_encode.hex", 17, False)
         self.phi = read_table(t / "phi_default.hex", 9, True)
         self.curve = read_table(t / "curve_default.hex", 16, True)
+        rolloff = read_table(t / "rolloff.hex", 18, False)
+        self.rise = [word >> 12 for word in rolloff[:512]]
+        self.value = [word & 4095 for word in rolloff[:512]]
+        self.inverse_rise = [word >> 12 for word in rolloff[512:]]
+        self.inverse_value = [word & 4095 for word in rolloff[512:]]
 
     # Linearize
     def inverse_transfer(self, x):
@@ -168,14 +173,53 @@ class Numerics:
 
     # Tone expansion
     @staticmethod
-    def tone_setup(valid, knee, peak, registers):
+    def stored(registers):
+        peak = clamp(sext16(registers["output_peak"]), -2048, 5757)
+        width = min(registers["rolloff_width"] & 7, 5)
+        return registers["control"] & 0x1F, peak, width
+
+    def rolloff_setup(self, registers):
+        control, output_peak, w = self.stored(registers)
+        on, hlg = bool(control & 16), bool(control & 2)
+        transfer_peak = 2356 if hlg else 5757
+        p = min(output_peak, transfer_peak)
+        s = p - (128 << w)
+        target = sext16(registers["target_peak"])
+        tm = min(target, p - (8 << w))
+        if not on or tm <= s:
+            aim = target
+        else:
+            y = (tm - s) << (9 - w)
+            j, frac = y >> 7, y & 127
+            x = 128 * self.inverse_value[j] + self.inverse_rise[j] * frac
+            aim = s + rnd(x << w, 11)
+        pg = p if on else transfer_peak
+        ceiling = (((pg >> 10) + 25) << 10) | self.exp2[pg & 1023]
+        return {"on": on, "hlg": hlg, "ceiling": p, "start": s, "width": w, "aim": aim, "lf15": ceiling}
+
+    def rolloff(self, out, setup):
+        if not setup["on"]:
+            return out
+        s, w = setup["start"], setup["width"]
+        u = out - s
+        if u <= 0:
+            return out
+        if u >= 512 << w:
+            i, t = 511, 32
+        else:
+            i, t = u >> w, (u << (5 - w)) & 31
+        v = 32 * self.value[i] + self.rise[i] * t
+        return s + rnd(v << w, 10)
+
+    @staticmethod
+    def tone_setup(valid, knee, peak, registers, aim):
         if not valid:
             knee, peak = sext16(registers["knee_default"]), 0
-        num = max(sext16(registers["target_peak"]) - peak, 0)
+        num = max(aim - peak, 0)
         den = max(peak - knee, 1024)
         return knee, min(num * 1024 // den, 3072)
 
-    def tone_gain(self, logy, base, base_ok, knee, slope, registers):
+    def tone_gain(self, logy, base, base_ok, knee, slope, registers, setup):
         b = base if base_ok else logy
         d = logy - b
         u = clamp(b - knee + 8192, 0, 16368)
@@ -184,7 +228,8 @@ class Numerics:
         boost = rnd(c * slope, 10)
         g = registers["contrast_gain"] & 0x3FF if registers["control"] & 4 else 256
         out = b + boost + rnd(g * d, 8)
-        return clamp(out - logy, -32768, 32767)
+        rolled = self.rolloff(out, setup)
+        return clamp(rolled - logy, -32768, 32767), rolled != out
 
     def apply_gain(self, value, gain):
         e, m = fields(value)
@@ -210,7 +255,7 @@ class Numerics:
         r = ((d << 10) >> s) - 1024
         return (n * self.recip[r] + (1 << (s + 1)) - 1) >> (s + 1)
 
-    def gamut(self, rgb, registers):
+    def gamut(self, rgb, registers, ceiling):
         top = max(fields(c)[0] for c in rgb)
         if top == 0:
             return [0, 0, 0]
@@ -220,7 +265,7 @@ class Numerics:
              rnd(269 * a[0] + 1442 * a[1] + 14673 * a[2], 14)]
         yn = rnd(4304 * t[0] + 11108 * t[1] + 972 * t[2], 14)
         hlg = registers["control"] & 2
-        e_p, m_p = fields(0x6CED if hlg else 0x7A28)
+        e_p, m_p = fields(ceiling)
         if top >= e_p:
             pa = ((1024 + m_p) << 5) >> (top - e_p)
         else:
@@ -275,9 +320,8 @@ def main():
     trace = pathlib.Path(arguments.trace)
     numerics = Numerics(arguments.tables)
 
-    width, height, control, contrast_gain, chroma_gain = load(trace / "geometry.txt")[0]
-    registers = {"control": control, "contrast_gain": contrast_gain, "chroma_gain": chroma_gain, "knee_default": 0xFC00,
-                 "knee_min": 0xF400, "knee_max": 0, "hl_fraction": 1311, "target_peak": 0x0933}
+    width, height = load(trace / "geometry.txt")[0]
+    registers = {line.split()[0]: int(line.split()[1]) for line in (trace / "registers.txt").read_text().splitlines()}
     pairs = load(trace / "input.txt")
     mismatches = {}
 
@@ -319,15 +363,23 @@ def main():
         compare("histogram", statistics[0], [row[0] for row in load(trace / (prefix + "histogram.txt"))])
         compare("base layer", numerics.base_layer(logy, width, height), stored)
 
-        knee, slope = numerics.tone_setup(valid, *(statistics_previous[1:3] if valid else (0, 0)), registers)
+        setup = numerics.rolloff_setup(registers)
+        knee, slope = numerics.tone_setup(valid, *(statistics_previous[1:3] if valid else (0, 0)), registers,
+                                          setup["aim"])
         compare("tone setup", [knee, slope], frame_words[4:6])
+        rolloff_words = load(trace / (prefix + "rolloff.txt"))[0]
+        compare("roll-off setup", [int(setup["on"]), int(setup["hlg"]), setup["ceiling"], setup["start"],
+                                   setup["width"], setup["aim"], setup["lf15"], setup["lf15"]], rolloff_words[:8])
+        rolled_count = 0
         for i in range(width * height):
             r, c = divmod(i, width)
             b = numerics.upsample(stored_previous, width, height, r, c) if base_ok else 0
             compare("upsampling", b, base[i])
-            gain = numerics.tone_gain(logy[i], b, base_ok, knee, slope, registers)
+            gain, rolled = numerics.tone_gain(logy[i], b, base_ok, knee, slope, registers, setup)
+            rolled_count += rolled
             compare("tone", [numerics.apply_gain(v, gain) for v in linear[i][:3]], toned[i])
-            compare("gamut", numerics.gamut(toned[i], registers), encoded[i])
+            compare("gamut", numerics.gamut(toned[i], registers, setup["lf15"]), encoded[i])
+        compare("roll-off count", rolled_count, rolloff_words[8])
         for k in range(len(pairs)):
             compare("output", numerics.output_pair(encoded[2 * k], encoded[2 * k + 1]), output[k])
 

@@ -11,6 +11,8 @@ namespace itm::patterns {
 
 namespace {
 
+constexpr double kReferenceWhite = 203.0;
+
 struct Prime {
   double r, g, b;
 };
@@ -145,11 +147,30 @@ Pixel444 ramp_step(const Case& test_case, int, int column) {
   return grey_stops(level);
 }
 
+// Saturated primaries and secondaries at four levels up to superwhite, each beside a white patch
+Pixel444 saturated_highlights(const Case& test_case, int row, int column) {
+  static const Prime colours[6] = {{1, 0, 0}, {1, 1, 0}, {0, 1, 0}, {0, 1, 1}, {0, 0, 1}, {1, 0, 1}};
+  static const double levels[4] = {0.8, 0.9, 1.0, 1.09};
+  const Geometry& g = test_case.geometry;
+  const int slot = g.h_active / 6;
+  const double level = levels[std::min(row * 4 / g.v_active, 3)];
+  const int index = std::min(column / slot, 5);
+  if (column - index * slot >= slot * 3 / 4) return encode709({level, level, level});
+  const Prime& c = colours[index];
+  return encode709({c.r * level, c.g * level, c.b * level});
+}
+
+// Grey step between two codes, code 65 beside white by default
+Pixel444 dark_edge(const Case& test_case, int, int column) {
+  const double low = test_case.parameter("low", 65), high = test_case.parameter("high", 940);
+  return grey_code(column / 2 < edge_sample(test_case) ? low : high);
+}
+
 PixelFunction pattern_function(const std::string& name) {
   static const std::map<std::string, PixelFunction> functions = {
       {"bars", bars},     {"hue_chart", hue_chart}, {"grey_ramp", grey_ramp}, {"colour_ramps", colour_ramps},
       {"near_black", near_black}, {"highlights", highlights}, {"skin", skin}, {"skin_texture", skin_texture}, {"diagonal", diagonal}, {"step", step},
-      {"ramp_step", ramp_step}};
+      {"ramp_step", ramp_step}, {"saturated_highlights", saturated_highlights}, {"dark_edge", dark_edge}};
   auto found = functions.find(name);
   if (found == functions.end()) throw std::runtime_error("unknown pattern " + name);
   return found->second;
@@ -187,7 +208,19 @@ std::vector<Case> read_cases(const std::string& path) {
       if (equals == std::string::npos)
         throw std::runtime_error(path + ":" + std::to_string(line_number) + ": bad parameter " + word);
       std::string key = word.substr(0, equals);
-      double value = std::stod(word.substr(equals + 1));
+      std::string text = word.substr(equals + 1);
+      const bool luminance = text.size() > 2 && text.compare(text.size() - 2, 2, "cd") == 0;
+      if (luminance) text.erase(text.size() - 2);
+      size_t used = 0;
+      double value = 0;
+      try {
+        value = std::stod(text, &used);
+      } catch (const std::exception&) {
+        used = 0;
+      }
+      if (used == 0 || used != text.size() || (luminance && value <= 0))
+        throw std::runtime_error(path + ":" + std::to_string(line_number) + ": bad value in " + word);
+      if (luminance) value = std::round(1024.0 * std::log2(value / kReferenceWhite));
       if (key == "frames")
         c.frames = int(value);
       else
@@ -198,6 +231,19 @@ std::vector<Case> read_cases(const std::string& path) {
   }
   if (cases.empty()) throw std::runtime_error(path + ": no cases");
   return cases;
+}
+
+void apply_registers(const Case& test_case, ChannelRegisters& registers) {
+  auto set = [&](const char* key, uint32_t& field) {
+    field = uint32_t(int64_t(test_case.parameter(key, field))) & 0xFFFF;
+  };
+  if (test_case.parameter("hlg", 0) != 0) registers.control |= kControlHlg;
+  if (test_case.parameter("rolloff", 0) != 0) registers.control |= kControlRolloff;
+  set("chroma_gain", registers.chroma_gain);
+  set("contrast_gain", registers.contrast_gain);
+  set("target_peak", registers.target_peak);
+  set("output_peak", registers.output_peak);
+  set("width", registers.rolloff_width);
 }
 
 std::vector<Pair422> make_frame(const Case& test_case) {

@@ -186,14 +186,38 @@ double hlg_encode(double value) {
   return a * std::log(12.0 * scene - b) + c;
 }
 
-std::array<double, 3> gamut_encode(const std::array<double, 3>& rgb, const ChannelRegisters& registers) {
+RolloffSetup rolloff_setup(const ChannelRegisters& registers) {
+  RolloffSetup setup;
+  const bool hlg = registers.control & kControlHlg;
+  const double transfer_peak = lf15_value(hlg ? kHlgPeak : kPqPeak);
+  setup.on = registers.control & kControlRolloff;
+  const double output_peak = sign_extend16(stored_output_peak(registers.output_peak)) / 1024.0;
+  setup.ceiling = std::min(output_peak, std::log2(transfer_peak));
+  setup.width = std::exp2(int(stored_rolloff_width(registers.rolloff_width)) - 3);
+  setup.start = setup.ceiling - setup.width;
+  setup.gamut_ceiling = setup.on ? std::exp2(setup.ceiling) : transfer_peak;
+
+  const double target = sign_extend16(registers.target_peak) / 1024.0;
+  const double held = std::min(target, setup.ceiling - setup.width / 16.0);
+  setup.aim = target;
+  if (setup.on && held > setup.start)
+    setup.aim = setup.start + setup.width * std::atanh((held - setup.start) / setup.width);
+  return setup;
+}
+
+double rolloff_level(double out, const RolloffSetup& setup) {
+  if (!setup.on || out <= setup.start) return out;
+  return setup.start + setup.width * std::tanh(std::min((out - setup.start) / setup.width, 4.0));
+}
+
+std::array<double, 3> gamut_encode(const std::array<double, 3>& rgb, const ChannelRegisters& registers,
+                                   double peak) {
   const Matrix& m = bt709_to_bt2020();
   std::array<double, 3> t;
   for (int r = 0; r < 3; ++r) t[r] = m[r][0] * rgb[0] + m[r][1] * rgb[1] + m[r][2] * rgb[2];
   double y = kKr2020 * t[0] + (1.0 - kKr2020 - kKb2020) * t[1] + kKb2020 * t[2];
 
   const bool hlg = registers.control & kControlHlg;
-  const double peak = lf15_value(hlg ? kHlgPeak : kPqPeak);
   double cmin = std::min({t[0], t[1], t[2]});
   double cmax = std::max({t[0], t[1], t[2]});
   double kneg = cmin < y ? y / (y - cmin) : kInfinity;
@@ -266,8 +290,8 @@ std::vector<Codes> Channel::process_frame(const std::vector<Pair422>& input, con
   // Tone setup from the previous frame
   double knee = statistics_valid_ ? knee_ : sign_extend16(latched.knee_default) / 1024.0;
   double previous_peak = statistics_valid_ ? peak_ : 0.0;
-  double target = sign_extend16(latched.target_peak) / 1024.0;
-  double slope = std::min(std::max(target - previous_peak, 0.0) / std::max(previous_peak - knee, 1.0), kSlopeLimit / 1024.0);
+  const RolloffSetup rolloff = rolloff_setup(latched);
+  double slope = std::min(std::max(rolloff.aim - previous_peak, 0.0) / std::max(previous_peak - knee, 1.0), kSlopeLimit / 1024.0);
   double gain = (latched.control & kControlLocalContrast) ? (latched.contrast_gain & 0x3FF) / 256.0 : 1.0;
   const bool base_ok = base_valid_ && !frame.sdram_error;
   const double top = lf15_value(0x7FFF);
@@ -282,10 +306,10 @@ std::vector<Codes> Channel::process_frame(const std::vector<Pair422>& input, con
       double b = l;
       if (base_ok) b = base[i] = base_upsample(stored_base_, geometry_, row, column);
       double t = clamp(b - knee, -8.0, 1023.0 / 64.0 - 8.0);
-      double out = b + curve(t) * slope + gain * (l - b);
+      double out = rolloff_level(b + curve(t) * slope + gain * (l - b), rolloff);
       double g = clamp(out - l, -32.0, 32767.0 / 1024.0);
       for (int c = 0; c < 3; ++c) toned[i][c] = std::min(linear[i][c] * std::exp2(g), top);
-      encoded[i] = gamut_encode(toned[i], latched);
+      encoded[i] = gamut_encode(toned[i], latched, rolloff.gamut_ceiling);
     }
     for (int k = 0; k < pairs && !black; ++k) {
       size_t i = size_t(row) * width + 2 * k;
@@ -313,6 +337,7 @@ std::vector<Codes> Channel::process_frame(const std::vector<Pair422>& input, con
     trace->knee = knee;
     trace->peak = previous_peak;
     trace->slope = slope;
+    trace->rolloff = rolloff;
   }
 
   statistics_valid_ = true;

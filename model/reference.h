@@ -14,6 +14,16 @@ struct Codes {
   double cr;
 };
 
+// Roll-off of one frame, levels in stops
+struct RolloffSetup {
+  bool on = false;
+  double ceiling = 0.0;
+  double width = 1.0;
+  double start = 0.0;
+  double aim = 0.0;
+  double gamut_ceiling = 0.0;
+};
+
 struct Trace {
   std::vector<std::array<double, 3>> linear;
   std::vector<double> logy;
@@ -24,6 +34,7 @@ struct Trace {
   double knee = 0.0;
   double peak = 0.0;
   double slope = 0.0;
+  RolloffSetup rolloff;
 };
 
 // Unit functions, light relative to white, logs in stops
@@ -35,7 +46,10 @@ void horizontal_passes(const std::vector<double>& x, std::vector<double>& causal
                        std::vector<double>& anticausal, std::vector<double>& mean);
 std::vector<double> base_layer(const std::vector<double>& logy, const Geometry& geometry);
 double base_upsample(const std::vector<double>& quarter, const Geometry& geometry, int row, int column);
-std::array<double, 3> gamut_encode(const std::array<double, 3>& rgb, const ChannelRegisters& registers);
+RolloffSetup rolloff_setup(const ChannelRegisters& registers);
+double rolloff_level(double out, const RolloffSetup& setup);
+std::array<double, 3> gamut_encode(const std::array<double, 3>& rgb, const ChannelRegisters& registers,
+                                   double peak);
 double pq_encode(double value);
 double hlg_encode(double value);
 

@@ -21,6 +21,7 @@ constexpr double kFollowTolerance = 1.0 / 16.0;
 constexpr int kFollowBound = 8;
 constexpr double kRampTolerance = 4.0 / 128.0;
 constexpr size_t kListedMisses = 60;
+constexpr int kFlatSpan = 64;
 
 struct Miss {
   int frame, row, column;
@@ -53,9 +54,20 @@ double pq_encode_unit(double y) {
   return std::pow((c1 + c2 * p) / (1.0 + c3 * p), m2);
 }
 
-void ictcp(const std::array<double, 3>& encoded, double& hue, double& chroma) {
+// Display light over 10,000 cd/m2 of one HLG component, inverse OETF then the OOTF of a
+// 1,000 cd/m2 display, per component as in the encode table
+double hlg_decode(double e) {
+  const double a = 0.17883277, b = 1.0 - 4.0 * a, c = 0.5 - a * std::log(4.0 * a);
+  e = std::clamp(e, 0.0, 1.0);
+  double scene = e <= 0.5 ? e * e / 3.0 : (std::exp((e - c) / a) + b) / 12.0;
+  return 0.1 * std::pow(scene, 1.2);
+}
+
+double decode(double e, bool hlg) { return hlg ? hlg_decode(e) : pq_decode(e); }
+
+void ictcp(const std::array<double, 3>& encoded, bool hlg, double& hue, double& chroma) {
   double rgb[3];
-  for (int c = 0; c < 3; ++c) rgb[c] = pq_decode(encoded[c]);
+  for (int c = 0; c < 3; ++c) rgb[c] = decode(encoded[c], hlg);
   double l = (1688 * rgb[0] + 2146 * rgb[1] + 262 * rgb[2]) / 4096.0;
   double m = (683 * rgb[0] + 2951 * rgb[1] + 462 * rgb[2]) / 4096.0;
   double s = (99 * rgb[0] + 309 * rgb[1] + 3688 * rgb[2]) / 4096.0;
@@ -78,10 +90,67 @@ int settle(const std::vector<double>& value, const std::vector<double>& target, 
   return last_bad - from + 1;
 }
 
-void apply_parameters(const patterns::Case& c, ChannelRegisters& registers) {
-  if (c.parameter("hlg", 0) != 0) registers.control |= kControlHlg;
-  registers.chroma_gain = uint32_t(c.parameter("chroma_gain", registers.chroma_gain));
-  registers.contrast_gain = uint32_t(c.parameter("contrast_gain", registers.contrast_gain));
+double to_luminance(double e, bool hlg) { return 10000.0 * decode(e, hlg); }
+
+// E'(P), the signal of a grey at the frame's ceiling
+int32_t ceiling_signal(const GamutSetup& gamut, const Tables& tables) {
+  std::array<int32_t, 3> encoded;
+  gamut_encode({gamut.ceiling, gamut.ceiling, gamut.ceiling}, gamut, tables, encoded);
+  return encoded[0];
+}
+
+struct Sweep {
+  bool reached = false;
+  double top = 0.0;
+  int level_falls = 0;
+  int code_falls = 0;
+  int largest_fall = 0;
+  int flat_span = 0;
+  bool met = true;
+};
+
+// Grey pixels at every LOG16 level from -8 stops to white on a flat base, through the tone,
+// gain, gamut and Y' steps with the case's registers. The knee sits at -8 stops and the slope
+// at its limit, so the tone level runs from below S past the end of the table.
+Sweep rolloff_sweep(const ChannelRegisters& registers, const Tables& tables) {
+  ToneSetup setup = tone_setup(CurveParameters{}, registers, tables);
+  setup.knee = -8192;
+  setup.slope = kSlopeLimit;
+  const GamutSetup gamut = gamut_setup(setup, registers);
+  const int32_t* curve = tables.curve.data();
+  Sweep sweep;
+  int previous_code = -1;
+  int32_t previous_level = INT32_MIN;
+  int32_t run_start = 0;
+  int32_t top_level = INT32_MIN;
+  for (int32_t level = -8192; level <= 0; ++level) {
+    lf15 grey = ceiling_lf15(level, tables);
+    std::array<lf15, 3> rgb = {grey, grey, grey};
+    int32_t logy = log_luminance(luminance(rgb), tables);
+    int32_t out = tone_level(logy, 0, false, setup, registers, curve);
+    int32_t rolled = rolloff_level(out, setup, tables);
+    int32_t gain = tone_gain(logy, 0, false, setup, registers, curve, tables);
+    std::array<lf15, 3> toned;
+    for (int c = 0; c < 3; ++c) toned[c] = apply_gain(rgb[c], gain, tables);
+    std::array<int32_t, 3> encoded;
+    gamut_encode(toned, gamut, tables, encoded);
+    int code = output_pair(output_sums(encoded), output_sums(encoded)).y[0];
+    top_level = std::max(top_level, out);
+
+    sweep.level_falls += rolled < previous_level;
+    if (code < previous_code) {
+      sweep.code_falls += 1;
+      sweep.largest_fall = std::max(sweep.largest_fall, previous_code - code);
+    }
+    if (code != previous_code || rolled <= setup.start) run_start = rolled;
+    if (rolled > setup.start) sweep.flat_span = std::max(sweep.flat_span, rolled - run_start);
+    previous_code = code;
+    previous_level = rolled;
+  }
+  sweep.reached = setup.rolloff && top_level > setup.start;
+  sweep.top = double(top_level - setup.start) / (128 << setup.width);
+  sweep.met = sweep.level_falls == 0 && sweep.largest_fall <= 1 && sweep.flat_span <= kFlatSpan;
+  return sweep;
 }
 
 std::string or_unknown(const std::string& text) { return text.empty() ? "(unknown)" : text; }
@@ -124,7 +193,7 @@ int main(int argc, char** argv) {
   }
 
   std::vector<CaseResult> results;
-  std::ostringstream r1_table, r2_table, hue_table, hue_columns;
+  std::ostringstream r1_table, r2_table, hue_table, hue_columns, rolloff_table, rolled_hue_table;
   bool all_met = true;
 
   for (const patterns::Case& c : cases) {
@@ -133,9 +202,17 @@ int main(int argc, char** argv) {
     Channel model(c.geometry, tables);
     reference::Channel ref(c.geometry);
     reference::Channel ref_plain(c.geometry);
-    apply_parameters(c, model.registers);
-    apply_parameters(c, ref.registers);
-    apply_parameters(c, ref_plain.registers);
+    patterns::apply_registers(c, model.registers);
+    patterns::apply_registers(c, ref.registers);
+    patterns::apply_registers(c, ref_plain.registers);
+    const bool rolloff = model.registers.control & kControlRolloff;
+    const bool hlg = model.registers.control & kControlHlg;
+    int largest_code = 0;
+    int32_t largest_component = 0;
+    long above_ceiling = 0;
+    long rolled_pixels = 0;
+    long drift_count = 0;
+    double drift_sum = 0, drift_max = 0, ref_drift_max = 0;
     ref_plain.registers.chroma_gain = 1024;
 
     const std::vector<Pair422> input = patterns::make_frame(c);
@@ -148,6 +225,38 @@ int main(int argc, char** argv) {
       std::vector<Pair422> out = model.process_frame(input, FrameInput{}, &trace);
       std::vector<reference::Codes> exact = ref.process_frame(input, FrameInput{}, &ref_trace);
       ref_plain.process_frame(input, FrameInput{}, &plain_trace);
+      for (const Pair422& pair : out) largest_code = std::max({largest_code, int(pair.y[0]), int(pair.y[1])});
+      for (const auto& e : trace.encoded) largest_component = std::max({largest_component, e[0], e[1], e[2]});
+      if (rolloff) {
+        // Pixels whose chroma limit at the transfer's own peak would leave a component above P
+        const int32_t bound = ceiling_signal(trace.gamut, tables);
+        GamutSetup unlimited = trace.gamut;
+        unlimited.ceiling = hlg ? kHlgPeak : kPqPeak;
+        std::array<int32_t, 3> e;
+        for (const auto& rgb : trace.toned) {
+          gamut_encode(rgb, unlimited, tables, e);
+          above_ceiling += std::max({e[0], e[1], e[2]}) > bound;
+        }
+        rolled_pixels += trace.rolloff_count;
+
+        // Hue drift of the pixels that the roll-off changed
+        for (size_t i = 0; i < trace.toned.size(); ++i) {
+          int32_t level = tone_level(trace.linear[i].logy, trace.base[i], trace.base_ok, trace.setup,
+                                     model.registers, tables.curve.data());
+          if (rolloff_level(level, trace.setup, tables) == level) continue;
+          double plain_hue, plain_chroma, hue, chroma, ref_hue, ref_chroma;
+          ictcp(plain_trace.encoded[i], hlg, plain_hue, plain_chroma);
+          if (plain_chroma < 0.01) continue;
+          const auto& e = trace.encoded[i];
+          ictcp({e[0] / 65536.0, e[1] / 65536.0, e[2] / 65536.0}, hlg, hue, chroma);
+          ictcp(ref_trace.encoded[i], hlg, ref_hue, ref_chroma);
+          double drift = hue_difference(hue, plain_hue);
+          drift_sum += drift;
+          drift_max = std::max(drift_max, drift);
+          ref_drift_max = std::max(ref_drift_max, hue_difference(ref_hue, plain_hue));
+          drift_count += 1;
+        }
+      }
       for (int row = 0; row < c.geometry.v_active; ++row) {
         for (int k = 0; k < pairs; ++k) {
           size_t i = size_t(row) * pairs + k;
@@ -179,19 +288,44 @@ int main(int argc, char** argv) {
     double share = double(result.within) / double(result.pixels);
     result.met = share >= kShareTarget;
 
-    // Hue drift of the last frame, PQ only
-    if (c.parameter("hlg", 0) == 0 && (c.pattern == "bars" || c.pattern == "hue_chart" || c.pattern == "skin")) {
+    // Levels against the ceiling and the sweep
+    if (rolloff) {
+      const int32_t bound = ceiling_signal(trace.gamut, tables);
+      const int code_bound = int(64 + ((224256LL * bound + (1 << 23)) >> 24));
+      const bool held = largest_component <= bound && largest_code <= code_bound;
+      const Sweep sweep = rolloff_sweep(model.registers, tables);
+      result.met = result.met && held && sweep.met;
+      char top[32] = "not reached";
+      if (sweep.reached) std::snprintf(top, sizeof top, "%.2f", sweep.top);
+      char line[320];
+      std::snprintf(line, sizeof line, "| %s | %s | %.0f | %g | %ld | %ld | %.0f | %.0f | %s | %s | %d | %d (%d) | %d | %s |\n",
+                    c.name.c_str(), hlg ? "HLG" : "PQ", 203.0 * std::exp2(trace.setup.ceiling / 1024.0),
+                    std::exp2(trace.setup.width - 3), rolled_pixels, above_ceiling,
+                    to_luminance((largest_code - 64) / 876.0, hlg), to_luminance(largest_component / 65536.0, hlg),
+                    held ? "yes" : "no", top, sweep.level_falls, sweep.code_falls, sweep.largest_fall, sweep.flat_span,
+                    sweep.met ? "yes" : "no");
+      rolloff_table << line;
+      std::snprintf(line, sizeof line, "| %s | %ld | %.2f | %.2f | %.2f |\n", c.name.c_str(), drift_count,
+                    drift_count ? drift_sum / drift_count : 0.0, drift_max, ref_drift_max);
+      rolled_hue_table << line;
+    }
+
+    // Hue drift of the last frame on colour patterns
+    const bool colour = c.pattern == "bars" || c.pattern == "hue_chart" || c.pattern == "skin";
+    const bool colour_rolloff = colour || c.pattern == "skin_texture" || c.pattern == "colour_ramps" ||
+                                c.pattern == "diagonal" || c.pattern == "saturated_highlights";
+    if ((!hlg && !rolloff && colour) || (rolloff && colour_rolloff)) {
       double model_max = 0, model_sum = 0, ref_max = 0, ref_sum = 0;
       long count = 0;
       std::array<double, 12> by_hue{};
       for (size_t i = 0; i < trace.encoded.size(); ++i) {
         double plain_hue, plain_chroma, hue, chroma, ref_hue, ref_chroma;
-        ictcp(plain_trace.encoded[i], plain_hue, plain_chroma);
+        ictcp(plain_trace.encoded[i], hlg, plain_hue, plain_chroma);
         if (plain_chroma < 0.01) continue;
         std::array<double, 3> model_encoded;
         for (int k = 0; k < 3; ++k) model_encoded[k] = trace.encoded[i][k] / 65536.0;
-        ictcp(model_encoded, hue, chroma);
-        ictcp(ref_trace.encoded[i], ref_hue, ref_chroma);
+        ictcp(model_encoded, hlg, hue, chroma);
+        ictcp(ref_trace.encoded[i], hlg, ref_hue, ref_chroma);
         double dm = hue_difference(hue, plain_hue), dr = hue_difference(ref_hue, plain_hue);
         model_max = std::max(model_max, dm);
         ref_max = std::max(ref_max, dr);
@@ -285,7 +419,7 @@ int main(int argc, char** argv) {
   report << "Made by `" << command << "` at commit " << or_unknown(commit)
          << " from the case list " << case_path
          << ". Every case runs its frames (three unless the list says otherwise) through the bit-exact model "
-            "and the double-precision reference with the reset register values. A pixel counts as within when its Y and its pair's Cb and Cr "
+            "and the double-precision reference with the reset register values, except those the case list sets. A pixel counts as within when its Y and its pair's Cb and Cr "
             "are each within one 10-bit code of the rounded reference. The target is "
          << kShareTarget * 100 << "% per case.\n\n";
   report << "## Output codes\n\n| Case | Pixels | Within one code | Share | Worst | Met |\n|---|---|---|---|---|---|\n";
@@ -321,8 +455,8 @@ int main(int argc, char** argv) {
     report << "### " << r.name << "\n\n" << r.misses.size() << " components off by more than one code, in "
            << runs.size() << " runs";
     if (runs.size() > kListedMisses)
-      report << ". The first " << kListedMisses << " runs are below, and every miss is in "
-             << out_dir << "/" << r.name << ".misses";
+      report << ". The first " << kListedMisses << " runs are below, and every miss is in " << r.name
+             << ".misses beside the report in the run's output folder";
     report << ".\n\n";
     report << "| Frame | Row | Columns | Component | Model | Reference | Exact, first |\n|---|---|---|---|---|---|---|\n";
     for (size_t index = 0; index < runs.size() && index < kListedMisses; ++index) {
@@ -339,15 +473,41 @@ int main(int argc, char** argv) {
   if (!any) report << "No component of any case is off by more than one code.\n\n";
 
   report << "## Hue drift\n\nHue is the ICtCp angle (BT.2100) of each pixel of the last frame, decoded from "
-            "the PQ signal before 4:2:2. Drift is the angle between the pixel with chroma expansion and the "
+            "the PQ or HLG signal before 4:2:2. Drift is the angle between the pixel with chroma expansion and the "
             "reference pixel without it (gain 1.0), in degrees, over pixels whose unexpanded chroma is at "
-            "least 0.01. The reference columns give the drift of the method itself.\n\n";
+            "least 0.01. The reference columns give the drift of the method itself. Where a case has the roll-off "
+            "on, both have it, so the row includes any drift that the ceiling adds.\n\n";
   report << "| Case | Pixels | Model mean | Model max | Reference mean | Reference max |\n|---|---|---|---|---|---|\n"
          << hue_table.str();
   report << "\nLargest model drift per chart hue (BT.709 R'G'B' hue angle of the patch column), in degrees:\n\n"
             "| Case | 0 | 30 | 60 | 90 | 120 | 150 | 180 | 210 | 240 | 270 | 300 | 330 |\n"
             "|---|---|---|---|---|---|---|---|---|---|---|---|---|\n"
          << hue_columns.str();
+
+  report << "\n## Roll-off\n\nEvery case with the roll-off on, with the effective ceiling P and the width W of its "
+            "frames. Rolled pixels is the sum of CH_ROLLOFF_COUNT over the frames, and Above P counts the pixels "
+            "of all frames that the chroma limit at the transfer's own peak would have left with a component "
+            "above E'(P). The largest output of all frames is given in cd/m2, decoded from the largest Y' code "
+            "and from the largest R'G'B' component at the gamut unit's output. The bound holds when no "
+            "component exceeds E'(P) and no Y' code exceeds 64 + rnd(224256 x E'(P), 24).\n\n"
+            "The sweep takes grey pixels at every LOG16 level from -8 stops to white, on a flat base, through "
+            "the tone, gain, gamut and Y' steps of the model with the case's registers, but with the knee at "
+            "-8 stops and the slope at its limit, so that the tone level out runs from below S past the end of "
+            "the table. Top is its highest tone level as (out - S) / W, where the table ends at 4. The sweep is monotonic when the rolled level out' never "
+            "falls as the input rises (Level falls), the Y' code never falls by more than one code (Y' falls, "
+            "with the largest in codes), and above S no run of one Y' code spans more than "
+         << kFlatSpan << " LOG16 steps of out' (Flat span), which a clip below P would break. One-code falls "
+            "(Y' falls) are expected where the roll-off makes the gain fall as the input rises, because the "
+            "gain on linear light rounds its LF15 product. A case meets its targets only with the bound held "
+            "and a monotonic sweep.\n\n";
+  report << "| Case | Transfer | P, cd/m2 | W, stops | Rolled pixels | Above P | Largest Y', cd/m2 "
+            "| Largest component, cd/m2 | Bound held | Sweep top | Level falls | Y' falls (largest) | Flat span | Met |\n"
+            "|---|---|---|---|---|---|---|---|---|---|---|---|---|---|\n"
+         << rolloff_table.str();
+  report << "\nHue drift of the pixels of all frames whose level the roll-off changed, measured as in the hue "
+            "drift table above, in degrees. Pixels with an unexpanded chroma below 0.01 are left out.\n\n"
+            "| Case | Pixels | Model mean | Model max | Reference max |\n|---|---|---|---|---|\n"
+         << rolled_hue_table.str();
 
   report << "\n## Step following (R1)\n\nSamples are half-resolution loop samples after the step on line 0, "
             "counted until the pass stays within 1/16 stop of its input. The last column counts "

@@ -1,4 +1,5 @@
 // Unit checks of the bit-exact model
+#include <algorithm>
 #include <cstdio>
 #include <string>
 #include <vector>
@@ -100,6 +101,69 @@ int main() {
   check_equal(apply_gain(0, 4000, tables), 0, "zero stays zero");
   check_equal(apply_gain(0x7C00, 8192, tables), 0x7FFF, "gain saturates");
 
+  // Roll-off at the worked example: PQ, output peak 2356, width 1 stop, target 2355
+  ChannelRegisters rolling;
+  rolling.control |= kControlRolloff;
+  rolling.output_peak = 2356;
+  ToneSetup rolled = tone_setup(invalid, rolling, tables);
+  check_equal(rolled.ceiling, 2356, "roll-off ceiling");
+  check_equal(rolled.start, 1332, "roll-off start");
+  check_equal(rolled.aim, 3090, "aimed level");
+  check_equal(rolled.slope, kSlopeLimit, "aimed slope at its limit");
+  check_equal(rolloff_level(3090, rolled, tables), 2292, "aimed level shown at Tm = 2292");
+  check_equal(rolloff_level(3072, rolled, tables), 2290, "slope-limited peak base");
+  check_equal(rolloff_level(1332, rolled, tables), 1332, "level at S unchanged");
+  check_equal(rolloff_level(1000, rolled, tables), 1000, "level below S unchanged");
+  check_equal(rolloff_level(1333, rolled, tables), 1333, "slope one through S");
+  check_equal(rolloff_level(-43950, rolled, tables), -43950, "dark edge at a contrast gain of 2 does not wrap");
+  bool rising = true;
+  for (int32_t out = 1300; out < 1332 + 8 * 1024; ++out)
+    rising = rising && rolloff_level(out + 1, rolled, tables) >= rolloff_level(out, rolled, tables);
+  check(rising, "roll-off never falls");
+
+  // Table end, P at w = 0 and P - 3 at w = 5
+  for (int w : {0, 5}) {
+    ToneSetup end = rolled;
+    end.width = w;
+    end.start = end.ceiling - (128 << w);
+    const int32_t expected = w == 0 ? end.ceiling : end.ceiling - 3;
+    const std::string name = "table end at w = " + std::to_string(w);
+    check_equal(rolloff_level(end.start + (512 << w), end, tables), expected, name);
+    check_equal(rolloff_level(end.start + (512 << w) + 100000, end, tables), expected, name + ", saturated");
+    check_equal(rolloff_level(-43950, end, tables), -43950, "dark edge unchanged at w = " + std::to_string(w));
+  }
+  ToneSetup off = rolled;
+  off.rolloff = false;
+  check_equal(rolloff_level(3090, off, tables), 3090, "roll-off off passes the level");
+
+  // Enable alone keeps the first release's setup
+  ChannelRegisters enabled;
+  enabled.control |= kControlRolloff;
+  ToneSetup first = tone_setup(invalid, registers, tables);
+  ToneSetup second = tone_setup(invalid, enabled, tables);
+  check_equal(second.aim, first.aim, "enable alone keeps the aim");
+  check_equal(second.slope, first.slope, "enable alone keeps the slope");
+  check_equal(second.gamut_ceiling, kPqPeak, "enable alone keeps the PQ ceiling");
+  check_equal(second.aim, 2355, "enable alone aims at the target");
+  enabled.control |= kControlHlg;
+  check_equal(tone_setup(invalid, enabled, tables).aim, 3090, "HLG ceiling holds the target at 2292");
+
+  // Register storage and the LF15 ceiling
+  check_equal(stored_output_peak(5757), 5757, "output peak at its top");
+  check_equal(stored_output_peak(5758), 5757, "output peak above its top");
+  check_equal(stored_output_peak(0x7FFF), 5757, "largest positive output peak");
+  check_equal(stored_output_peak(0xF800), 0xF800, "output peak at its bottom");
+  check_equal(stored_output_peak(0xF7FF), 0xF800, "output peak below its bottom");
+  check_equal(stored_output_peak(0x8000), 0xF800, "most negative output peak");
+  check_equal(stored_output_peak(0x10000 | 2356), 2356, "output peak ignores bits 31:16");
+  check_equal(stored_rolloff_width(5), 5, "width at its top");
+  check_equal(stored_rolloff_width(6), 5, "width 6 stored as 5");
+  check_equal(stored_rolloff_width(7), 5, "width 7 stored as 5");
+  check_equal(stored_rolloff_width(8), 0, "width ignores bits above 2");
+  check_equal(stored_rolloff_width(0xD), 5, "width 13 keeps bits 2:0");
+  check_equal(ceiling_lf15(5757, tables), 0x7A28, "PQ peak in LF15");
+  check_equal(ceiling_lf15(2356, tables), 0x6CED, "HLG peak in LF15");
+
   // Gamut and output
   std::array<int32_t, 3> encoded;
   gamut_encode({0x5C00, 0x5C00, 0x5C00}, gamut_setup(setup, registers), tables, encoded);
@@ -155,6 +219,26 @@ int main() {
   std::vector<Pair422> forced = channel.process_frame(input, FrameInput{}, &trace);
   check(forced[3].y[1] == 64 && forced[3].cr == 512, "force black");
 
+  // Enable alone leaves every output code of the first release
+  {
+    Channel plain(small, tables), enabled_only(small, tables);
+    enabled_only.registers.control |= kControlRolloff;
+    std::vector<Pair422> ramp(size_t(32) * 16);
+    for (size_t i = 0; i < ramp.size(); ++i) {
+      uint16_t y = uint16_t(64 + (i * 31) % 956);
+      ramp[i] = {{y, uint16_t(std::min(1019, y + 40))}, uint16_t(400 + i % 200), uint16_t(600 - i % 150)};
+    }
+    bool same = true;
+    for (int frame = 0; frame < 3; ++frame) {
+      std::vector<Pair422> a = plain.process_frame(ramp, FrameInput{}, nullptr);
+      std::vector<Pair422> b = enabled_only.process_frame(ramp, FrameInput{}, nullptr);
+      for (size_t i = 0; i < a.size(); ++i)
+        same = same && a[i].y[0] == b[i].y[0] && a[i].y[1] == b[i].y[1] && a[i].cb == b[i].cb && a[i].cr == b[i].cr;
+    }
+    check(same, "roll-off enable alone changes no output code");
+    check_equal(enabled_only.last_rolloff_count(), 0, "roll-off count with the enable alone");
+  }
+
   // Frame sequence of the numerics example
   {
     Channel sequence(small, tables);
@@ -188,7 +272,9 @@ int main() {
     for (Pair422& pair : noise)
       pair = {{uint16_t(4 + random(1016)), uint16_t(4 + random(1016))}, uint16_t(4 + random(1016)),
               uint16_t(4 + random(1016))};
-    noisy.registers.control = random(16) | kControlEnable;
+    noisy.registers.control = random(32) | kControlEnable;
+    noisy.registers.output_peak = random(65536);
+    noisy.registers.rolloff_width = random(8);
     noisy.registers.contrast_gain = random(1024);
     noisy.registers.chroma_gain = random(4096);
     noisy.registers.knee_default = random(65536);
