@@ -675,16 +675,17 @@ link's is reached through that domain's handshake crossing.
      - Idle half of the range table, entry i (0 to 2047, d = i - 1024) in bits 8:0
 
 Writes are 16 bits wide for every proc register, and bits 31:16 of the written word
-are ignored. CH_CONTROL keeps bits 4:0. A CH_OUTPUT_PEAK value, read as signed, below
--2048 or above 5757 is stored as the nearer end of that range, and a CH_ROLLOFF_WIDTH
+are ignored. CH_CONTROL keeps bits 4:0. A CH_OUTPUT_PEAK value, bits 15:0 read as a
+signed 16-bit number, below -2048 or above 5757 is stored as the nearer end of that range, and a CH_ROLLOFF_WIDTH
 value of 6 or 7 in bits 2:0 is stored as 5, with the other bits ignored. A read
 returns what was stored. Both writes are answered outcome 0.
 
-CH_ROLLOFF_COUNT counts, over the active pixels that the tone unit handles between two
-of its frame flags, those whose output level out' differs from out. The tone unit
-takes the count at each frame flag, so a read returns the last complete frame. It
-counts while the channel is searching or lost too, on whatever pixels the input unit
-delivers then, and it is 0 while the roll-off is off and after a processing reset.
+CH_ROLLOFF_COUNT counts, over the active pixels of one frame as they leave the tone
+unit, those whose output level out' differs from out. The count is taken when the
+frame flag leaves the unit, so a read returns the last complete frame from the clock
+after that. It counts while the channel is searching or lost too, on whatever pixels
+the input unit delivers then. It is 0 for a frame during which the roll-off was off,
+and after a processing reset.
 
 Table upload rules
 ~~~~~~~~~~~~~~~~~~

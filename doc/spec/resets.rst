@@ -136,10 +136,11 @@ Each domain alone
        treats every request it had not seen answered as outcome unknown.
 
 Note that a proc reset returns the raster geometry registers to 1080p60 along with
-every other proc register. The roll-off is then off, with the output peak and width at
-their reset values and CH_ROLLOFF_COUNT at 0, and the tone and gamut units hold the
-roll-off off and the PQ ceiling until their first frame flags. A testbench running reduced rasters must write them again
-after each proc reset, before the raster aligns.
+every other proc register. A testbench running reduced rasters must write the geometry
+registers again after each proc reset, before the raster aligns. The roll-off is off
+after the reset, with the output peak and width at their reset values and
+CH_ROLLOFF_COUNT at 0, and the tone and gamut units hold the roll-off off and the PQ
+ceiling until their first frame flags.
 
 Ports in reset
 ~~~~~~~~~~~~~~

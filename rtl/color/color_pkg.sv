@@ -3,7 +3,7 @@ package color_pkg;
 
   // Unit latencies in processing clocks, input pair to output pair, and of const_mult
   localparam int LINEARIZE_LATENCY = 25;
-  localparam int TONE_LATENCY      = 22;
+  localparam int TONE_LATENCY      = 29;
   localparam int GAMUT_LATENCY     = 32;
   localparam int PRODUCT_LATENCY   = 4;
 

@@ -1,8 +1,9 @@
 // Gamut expansion converts each pixel's BT.709 linear RGB to BT.2020 on mantissas aligned
 // to its largest exponent, then pushes the components away from their luminance by the
 // chroma gain. The gain is lowered per pixel so no component drops below zero or rises
-// above the transfer's peak, using two reciprocal-table quotients. Each component is then
-// PQ or HLG encoded by an interpolated table and the pair leaves as BT.2020 4:2:2.
+// above the frame's ceiling from the tone unit, using two reciprocal-table quotients. Each
+// component is then PQ or HLG encoded by an interpolated table and the pair leaves as
+// BT.2020 4:2:2.
 module gamut
   import itm_pkg::*;
   import color_pkg::*;
@@ -16,6 +17,7 @@ module gamut
   input  logic [1:0][2:0][14:0] rgb_in,
   input  logic [11:0]           chroma_gain,
   input  logic                  hlg,
+  input  logic [14:0]           ceiling,
   output raster_t               raster_out,
   output yuv422_pair_t          pixels_out
 );
@@ -35,9 +37,8 @@ module gamut
   localparam longint CB_R = -32028, CB_G = -82660;
   localparam longint CR_G = -105464, CR_B = -9224;
 
-  // Transfer peaks in LF15
-  localparam logic [14:0] PQ_PEAK  = 15'h7A28;
-  localparam logic [14:0] HLG_PEAK = 15'h6CED;
+  // PQ peak in LF15, the ceiling until the first frame flag
+  localparam logic [14:0] PQ_PEAK = 15'h7A28;
 
   localparam logic [18:0] PEAK_SATURATED = 19'h40000;
 
@@ -55,6 +56,7 @@ module gamut
   // Frame registers
   logic [11:0] gain;
   logic        hlg_live;
+  logic [14:0] ceiling_live;
   logic [4:0]  peak_exponent;
   logic [9:0]  peak_mantissa;
 
@@ -62,18 +64,20 @@ module gamut
     if (rst) begin
       gain <= 12'h400;
       hlg_live <= 1'b0;
+      ceiling_live <= PQ_PEAK;
     end else if (raster_in.frame) begin
       gain <= chroma_gain;
       hlg_live <= hlg;
+      ceiling_live <= ceiling;
     end
   end
 
-  assign peak_exponent = hlg_live ? HLG_PEAK[14:10] : PQ_PEAK[14:10];
-  assign peak_mantissa = hlg_live ? HLG_PEAK[9:0] : PQ_PEAK[9:0];
+  assign peak_exponent = ceiling_live[14:10];
+  assign peak_mantissa = ceiling_live[9:0];
 
-  // Transfer peak aligned to a pixel exponent
-  function automatic logic [18:0] transfer_peak(input logic [4:0] exponent, input logic [4:0] top,
-                                                input logic [9:0] mantissa);
+  // Ceiling aligned to a pixel exponent
+  function automatic logic [18:0] aligned_ceiling(input logic [4:0] exponent, input logic [4:0] top,
+                                                  input logic [9:0] mantissa);
     logic [20:0] wide;
     if (exponent >= top) return 19'({1'b1, mantissa, 5'd0} >> (exponent - top));
     wide = 21'({1'b1, mantissa, 5'd0}) << (top - exponent);
@@ -184,8 +188,8 @@ module gamut
       .d({primary_extremes, exponent_extremes, zero_extremes}),
       .q({primary_products, exponent_luma_products, zero_products}));
 
-    // We align the transfer peak here from the exponent instead of carrying it from the
-    // alignment, to save 19 bits over ten stages. It then takes hlg_live ten clocks
+    // We align the ceiling here from the exponent instead of carrying it from the
+    // alignment, to save 19 bits over ten stages. It then takes ceiling_live ten clocks
     // later, which only the blanking pairs just ahead of a frame flag can notice.
     logic [15:0]      luminance;
     logic [2:0][15:0] primary_limit;
@@ -208,7 +212,7 @@ module gamut
       min_limit <= low;
       max_limit <= high;
       primary_limit <= primary_products;
-      peak_limit <= transfer_peak(exponent_luma_products, peak_exponent, peak_mantissa);
+      peak_limit <= aligned_ceiling(exponent_luma_products, peak_exponent, peak_mantissa);
       exponent_limit <= exponent_luma_products;
       zero_limit <= zero_products;
     end
@@ -363,7 +367,7 @@ module gamut
     // Expansion along the line through luminance
     logic signed [2:0][29:0] chroma_product;
     logic [15:0]             luminance_chroma;
-    logic [17:0]             ceiling;
+    logic [17:0]             component_limit;
     logic [4:0]              exponent_chroma;
     logic                    zero_chroma;
 
@@ -374,7 +378,7 @@ module gamut
         chroma_product[c] <= spread * signed'({1'b0, chroma});
       end
       luminance_chroma <= luminance_gain;
-      ceiling <= peak_gain < 19'h3FFFF ? peak_gain[17:0] : 18'h3FFFF;
+      component_limit <= peak_gain < 19'h3FFFF ? peak_gain[17:0] : 18'h3FFFF;
       exponent_chroma <= exponent_gain;
       zero_chroma <= zero_gain;
     end
@@ -388,7 +392,7 @@ module gamut
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++)
         spread_gain[c] <= 21'((signed'(chroma_product[c]) + signed'({4'd0, luminance_chroma, 10'd512})) >>> 10);
-      ceiling_spread <= ceiling;
+      ceiling_spread <= component_limit;
       exponent_spread <= exponent_chroma;
       zero_spread <= zero_chroma;
     end

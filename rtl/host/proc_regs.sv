@@ -29,7 +29,7 @@ module proc_regs
   output logic [10:0]             v_active,
   output logic [10:0]             v_start,
 
-  output logic [3:0][3:0]         ch_control,
+  output logic [3:0][4:0]         ch_control,
   output logic [3:0][9:0]         contrast_gain,
   output logic [3:0][11:0]        chroma_gain,
   output logic [3:0][15:0]        knee_default,
@@ -37,6 +37,8 @@ module proc_regs
   output logic [3:0][15:0]        knee_max,
   output logic [3:0][15:0]        hl_fraction,
   output logic [3:0][15:0]        target_peak,
+  output logic [3:0][15:0]        output_peak,
+  output logic [3:0][2:0]         rolloff_width,
 
   output logic [3:0]              curve_wr,
   output logic [3:0][9:0]         curve_addr,
@@ -56,6 +58,7 @@ module proc_regs
   input  curve_param_t [3:0]      params,
   input  logic [3:0]              curve_live,
   input  logic [3:0]              range_live,
+  input  logic [3:0][21:0]        rolloff_count,
 
   output logic [3:0]              lock_changed,
   output logic [3:0]              upload_done
@@ -83,29 +86,42 @@ module proc_regs
     end
 
   // Request decode
+  // The decode is registered ahead of the outcome and the writes, because the two ran
+  // ten LUT levels across the die in one clock in the release 1.0 routes. Requests
+  // are several clocks apart behind the handshake crossing, so no request sees the
+  // previous one's effects late.
+  logic        decoded_valid, decoded_write;
+  logic [15:0] decoded_data;
   logic [1:0]  channel;
   logic        is_global, is_channel, is_hist, is_curve, is_range;
   logic [7:0]  offset;
   logic [10:0] entry;
+  logic        range_in_bounds;
 
-  assign channel    = request_addr[15] ? request_addr[14:13] : request_addr[9:8];
-  assign is_global  = request_addr[16:8] == 9'h003 && request_addr[7:0] <= 8'h04;
-  assign is_channel = request_addr[16:10] == 7'h08 && request_addr[7:0] <= 8'h0D;
-  assign is_hist    = request_addr[16:10] == 7'h0C && request_addr[7:6] == 2'b00;
-  assign is_curve   = request_addr[16:15] == 2'b01 && request_addr[12:10] == 3'b000;
-  assign is_range   = request_addr[16:15] == 2'b01 && request_addr[12:11] == 2'b10;
-  assign offset     = request_addr[7:0];
-  assign entry      = request_addr[10:0];
+  always_ff @(posedge clk or posedge rst)
+    if (rst) decoded_valid <= 1'b0;
+    else     decoded_valid <= request_valid;
 
-  // Range entry bounds
-  logic signed [8:0]  range_value;
-  logic signed [11:0] range_d;
-  logic               range_in_bounds;
+  always_ff @(posedge clk)
+    if (request_valid) begin
+      logic signed [8:0]  range_value;
+      logic signed [11:0] range_d;
+      range_value = signed'(request_data[8:0]);
+      range_d     = signed'({1'b0, request_addr[10:0]}) - 12'sd1024;
 
-  assign range_value = signed'(request_data[8:0]);
-  assign range_d     = signed'({1'b0, entry}) - 12'sd1024;
-  assign range_in_bounds = (range_value <= 9'(PHI_M) && range_value >= -9'(PHI_M))
-                        && (range_value == '0 || (range_d <= 12'(PHI_W) && range_d >= -12'(PHI_W)));
+      decoded_write <= request_write;
+      decoded_data  <= request_data;
+      channel    <= request_addr[15] ? request_addr[14:13] : request_addr[9:8];
+      is_global  <= request_addr[16:8] == 9'h003 && request_addr[7:0] <= 8'h04;
+      is_channel <= request_addr[16:10] == 7'h08 && request_addr[7:0] <= 8'h10;
+      is_hist    <= request_addr[16:10] == 7'h0C && request_addr[7:6] == 2'b00;
+      is_curve   <= request_addr[16:15] == 2'b01 && request_addr[12:10] == 3'b000;
+      is_range   <= request_addr[16:15] == 2'b01 && request_addr[12:11] == 2'b10;
+      offset     <= request_addr[7:0];
+      entry      <= request_addr[10:0];
+      range_in_bounds <= (range_value <= 9'(PHI_M) && range_value >= -9'(PHI_M))
+                      && (range_value == '0 || (range_d <= 12'(PHI_W) && range_d >= -12'(PHI_W)));
+    end
 
   // Load state of each table
   logic [3:0][10:0] curve_next, range_next;
@@ -134,9 +150,9 @@ module proc_regs
   logic curve_accept, range_accept, commit_accept;
   logic [1:0] commit_bits;
 
-  assign write_table  = request_valid && request_write && (is_curve || is_range);
-  assign commit_table = request_valid && request_write && is_channel && offset == 8'h09;
-  assign commit_bits  = request_data[1:0];
+  assign write_table  = decoded_valid && decoded_write && (is_curve || is_range);
+  assign commit_table = decoded_valid && decoded_write && is_channel && offset == 8'h09;
+  assign commit_bits  = decoded_data[1:0];
 
   assign curve_accept = !curve_pending[channel]
                         && (entry[9:0] == '0 || !curve_broken[channel] && 11'(entry[9:0]) == curve_next[channel]);
@@ -170,7 +186,7 @@ module proc_regs
           curve_broken[channel] <= 1'b0;
           curve_wr[channel]     <= 1'b1;
           curve_addr[channel]   <= entry[9:0];
-          curve_data[channel]   <= request_data[15:0];
+          curve_data[channel]   <= decoded_data[15:0];
         end else if (!curve_pending[channel]) begin
           curve_broken[channel] <= 1'b1;
         end
@@ -182,7 +198,7 @@ module proc_regs
           range_broken[channel] <= 1'b0;
           range_wr[channel]     <= 1'b1;
           range_addr[channel]   <= entry;
-          range_data[channel]   <= request_data[8:0];
+          range_data[channel]   <= decoded_data[8:0];
         end else if (!range_pending[channel]) begin
           range_broken[channel] <= 1'b1;
         end
@@ -252,6 +268,16 @@ module proc_regs
       for (int c = 0; c < 4; c++)
         if (search_entry[c]) lock_events[c] <= lock_events[c] + 32'd1;
 
+  // Stored forms of the output peak and the roll-off width
+  logic signed [15:0] peak_written;
+  logic [15:0]        peak_stored;
+  logic [2:0]         width_stored;
+
+  assign peak_written = signed'(decoded_data);
+  assign peak_stored  = peak_written < -16'sd2048 ? 16'hF800
+                      : peak_written > 16'sd5757  ? 16'h167D : decoded_data;
+  assign width_stored = decoded_data[2:0] > 3'd5 ? 3'd5 : decoded_data[2:0];
+
   // Control registers
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -260,7 +286,7 @@ module proc_regs
       v_total       <= 11'd1125;
       v_active      <= 11'd1080;
       v_start       <= 11'd41;
-      ch_control    <= {4{4'h5}};
+      ch_control    <= {4{5'h05}};
       contrast_gain <= {4{10'h100}};
       chroma_gain   <= {4{12'h500}};
       knee_default  <= {4{16'hFC00}};
@@ -268,26 +294,30 @@ module proc_regs
       knee_max      <= {4{16'h0000}};
       hl_fraction   <= {4{16'd1311}};
       target_peak   <= {4{16'h0933}};
-    end else if (request_valid && request_write) begin
+      output_peak   <= {4{16'h167D}};
+      rolloff_width <= {4{3'd3}};
+    end else if (decoded_valid && decoded_write) begin
       if (is_global)
         case (offset)
-          8'h00: h_total  <= request_data[11:0];
-          8'h01: h_active <= request_data[11:0];
-          8'h02: v_total  <= request_data[10:0];
-          8'h03: v_active <= request_data[10:0];
-          8'h04: v_start  <= request_data[10:0];
+          8'h00: h_total  <= decoded_data[11:0];
+          8'h01: h_active <= decoded_data[11:0];
+          8'h02: v_total  <= decoded_data[10:0];
+          8'h03: v_active <= decoded_data[10:0];
+          8'h04: v_start  <= decoded_data[10:0];
           default: ;
         endcase
       if (is_channel)
         case (offset)
-          8'h00: ch_control[channel]    <= request_data[3:0];
-          8'h02: contrast_gain[channel] <= request_data[9:0];
-          8'h03: chroma_gain[channel]   <= request_data[11:0];
-          8'h04: knee_default[channel]  <= request_data[15:0];
-          8'h05: knee_min[channel]      <= request_data[15:0];
-          8'h06: knee_max[channel]      <= request_data[15:0];
-          8'h07: hl_fraction[channel]   <= request_data[15:0];
-          8'h08: target_peak[channel]   <= request_data[15:0];
+          8'h00: ch_control[channel]    <= decoded_data[4:0];
+          8'h02: contrast_gain[channel] <= decoded_data[9:0];
+          8'h03: chroma_gain[channel]   <= decoded_data[11:0];
+          8'h04: knee_default[channel]  <= decoded_data[15:0];
+          8'h05: knee_min[channel]      <= decoded_data[15:0];
+          8'h06: knee_max[channel]      <= decoded_data[15:0];
+          8'h07: hl_fraction[channel]   <= decoded_data[15:0];
+          8'h08: target_peak[channel]   <= decoded_data[15:0];
+          8'h0E: output_peak[channel]   <= peak_stored;
+          8'h0F: rolloff_width[channel] <= width_stored;
           default: ;
         endcase
     end
@@ -314,21 +344,29 @@ module proc_regs
       8'h0B: channel_word = 32'(params[channel].peak);
       8'h0C: channel_word = 32'(params[channel].mean);
       8'h0D: channel_word = lock_events[channel];
+      8'h0E: channel_word = 32'(output_peak[channel]);
+      8'h0F: channel_word = 32'(rolloff_width[channel]);
+      8'h10: channel_word = 32'(rolloff_count[channel]);
       default: ;
     endcase
   end
+
+  logic read_only;
+
+  assign read_only = is_hist || is_channel && (offset == 8'h01 || offset >= 8'h0A && offset <= 8'h0D
+                                               || offset == 8'h10);
 
   always_comb begin
     outcome = RB_OK;
     if (!(is_global || is_channel || is_hist || is_curve || is_range))
       outcome = RB_DECODE;
-    else if (request_write && (is_hist || is_channel && (offset == 8'h01 || offset >= 8'h0A)))
+    else if (decoded_write && read_only)
       outcome = RB_REJECTED;
     else if (write_table && (is_curve ? !curve_accept : !range_accept))
       outcome = RB_REJECTED;
     else if (commit_table && !commit_accept)
       outcome = RB_REJECTED;
-    else if (!request_write && is_channel && offset == 8'h09)
+    else if (!decoded_write && is_channel && offset == 8'h09)
       outcome = RB_REJECTED;
   end
 
@@ -356,10 +394,10 @@ module proc_regs
       answer_delay <= {answer_delay[READ_CLOCKS-2:0], request_valid};
       rs_valid     <= answer_delay[READ_CLOCKS-1];
 
-      if (request_valid) begin
+      if (decoded_valid) begin
         held_outcome    <= outcome;
-        held_hist       <= is_hist && !request_write;
-        held_curve_read <= !request_write && (is_curve || is_range);
+        held_hist       <= is_hist && !decoded_write;
+        held_curve_read <= !decoded_write && (is_curve || is_range);
         held_channel    <= channel;
         held_word       <= is_global ? (offset == 8'h00 ? 32'(h_total) :
                                         offset == 8'h01 ? 32'(h_active) :

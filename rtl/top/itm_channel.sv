@@ -6,6 +6,7 @@
 // comes out of gamut expansion and blacks the picture unless the channel is locked.
 module itm_channel
   import itm_pkg::*;
+  import color_pkg::*;
 #(
   parameter TABLE_DIR = "rtl/tables"
 ) (
@@ -33,7 +34,7 @@ module itm_channel
   input  logic [10:0]       v_total,
   input  logic [10:0]       v_active,
   input  logic [10:0]       v_start,
-  input  logic [3:0]        control,
+  input  logic [4:0]        control,
   input  logic [9:0]        contrast_gain,
   input  logic [11:0]       chroma_gain,
   input  logic [15:0]       knee_default,
@@ -41,6 +42,9 @@ module itm_channel
   input  logic [15:0]       knee_max,
   input  logic [15:0]       hl_fraction,
   input  logic [15:0]       target_peak,
+  input  logic [15:0]       output_peak,
+  input  logic [2:0]        rolloff_width,
+  output logic [21:0]       rolloff_count,
   input  logic              curve_wr,
   input  logic [9:0]        curve_addr,
   input  logic [15:0]       curve_data,
@@ -86,12 +90,13 @@ module itm_channel
   output logic [19:0]       vout_word
 );
 
-  logic enable, hlg, local_contrast, force_black, channel_ok;
+  logic enable, hlg, local_contrast, force_black, rolloff_enable, channel_ok;
 
   assign enable         = control[0];
   assign hlg            = control[1];
   assign local_contrast = control[2];
   assign force_black    = control[3];
+  assign rolloff_enable = control[4];
   assign channel_ok     = lock_state == LOCK_LOCKED;
 
   // Video input
@@ -171,17 +176,31 @@ module itm_channel
       if (base_frame) range_live <= range_select;
     end
 
-  // Tone and gamut expansion
+  // Tone and gamut expansion. The gamut unit takes the roll-off, the transfer and the
+  // ceiling from the copy that tone latched at its own frame flag, never from the
+  // register, so both units work on one frame's settings.
   raster_t                tone_raster;
   logic [1:0][2:0][14:0]  tone_rgb;
+  logic                   frame_hlg;
+  logic [14:0]            frame_ceiling;
+
+  // The ceiling already says whether the roll-off is on, so the gamut unit has no use
+  // for the bit itself.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                   frame_rolloff;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   tone #(.TABLE_DIR(TABLE_DIR)) tone_expansion (
     .clk(clk), .rst(rst), .bus_in(base_bus), .params(params),
     .contrast_gain(contrast_gain), .local_contrast(local_contrast),
     .knee_default(knee_default), .target_peak(target_peak),
+    .rolloff_enable(rolloff_enable), .hlg(hlg), .output_peak(output_peak),
+    .rolloff_width(rolloff_width),
     .curve_select(curve_select), .curve_live(curve_live),
     .curve_wr(curve_wr), .curve_addr(curve_addr), .curve_data(curve_data),
-    .raster_out(tone_raster), .rgb_out(tone_rgb)
+    .raster_out(tone_raster), .rgb_out(tone_rgb),
+    .frame_rolloff(frame_rolloff), .frame_hlg(frame_hlg), .frame_ceiling(frame_ceiling),
+    .rolloff_count(rolloff_count)
   );
 
   // Only the frame flag reaches the output unit, which makes the other flags from its
@@ -193,33 +212,43 @@ module itm_channel
 
   gamut gamut_expansion (
     .clk(clk), .rst(rst), .raster_in(tone_raster), .rgb_in(tone_rgb),
-    .chroma_gain(chroma_gain), .hlg(hlg),
+    .chroma_gain(chroma_gain), .hlg(frame_hlg), .ceiling(frame_ceiling),
     .raster_out(gamut_raster), .pixels_out(gamut_pixels)
   );
 
   // Picture registers of the output unit, taken at its own frame flag and acting on
   // the flagged pair itself. They come up black after a reset, when the channel is
-  // searching anyway.
-  logic force_black_frame, enable_frame, force_black_now, enable_now;
+  // searching anyway. The black decision is made a clock ahead, from a copy of gamut's
+  // frame flag, and registered, because the lock state and these registers reached the
+  // output words in one clock across most of the die in the release 1.0 routes.
+  logic frame_ahead, force_black_frame, enable_frame, force_black_now, enable_now, black;
+
+  color_delay #(.WIDTH(1), .DEPTH(GAMUT_LATENCY - 1), .RESET(1)) u_frame_ahead (
+    .clk(clk), .rst(rst), .d(tone_raster.frame), .q(frame_ahead)
+  );
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       force_black_frame <= 1'b1;
       enable_frame <= 1'b0;
-    end else if (gamut_raster.frame) begin
+    end else if (frame_ahead) begin
       force_black_frame <= force_black;
       enable_frame <= enable;
     end
   end
 
-  assign force_black_now = gamut_raster.frame ? force_black : force_black_frame;
-  assign enable_now      = gamut_raster.frame ? enable : enable_frame;
+  assign force_black_now = frame_ahead ? force_black : force_black_frame;
+  assign enable_now      = frame_ahead ? enable : enable_frame;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) black <= 1'b1;
+    else     black <= ~channel_ok | force_black_now | ~enable_now;
 
   // Output
   video_output video_out (
     .clk(clk), .rst(rst), .raster_origin(raster_origin), .raster_frame(raster.frame),
     .frame_in(gamut_raster.frame), .pixels_in(gamut_pixels),
-    .black(~channel_ok | force_black_now | ~enable_now),
+    .black(black),
     .h_total(h_total), .h_active(h_active), .v_total(v_total), .v_active(v_active),
     .v_start(v_start),
     .vout_clk(vout_clk), .vout_rst(vout_rst), .proc_phase(proc_phase),

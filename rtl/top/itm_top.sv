@@ -194,10 +194,13 @@ module itm_top
   // Processing registers
   logic [11:0]            h_total, h_active;
   logic [10:0]            v_total, v_active, v_start;
-  logic [3:0][3:0]        ch_control;
+  logic [3:0][4:0]        ch_control;
   logic [3:0][9:0]        contrast_gain;
   logic [3:0][11:0]       chroma_gain;
   logic [3:0][15:0]       knee_default, knee_min, knee_max, hl_fraction, target_peak;
+  logic [3:0][15:0]       output_peak;
+  logic [3:0][2:0]        rolloff_width;
+  logic [3:0][21:0]       rolloff_count;
   logic [3:0]             curve_wr, curve_select, curve_live;
   logic [3:0][9:0]        curve_addr;
   logic [3:0][15:0]       curve_data;
@@ -225,14 +228,16 @@ module itm_top
     .v_start(v_start),
     .ch_control(ch_control), .contrast_gain(contrast_gain), .chroma_gain(chroma_gain),
     .knee_default(knee_default), .knee_min(knee_min), .knee_max(knee_max),
-    .hl_fraction(hl_fraction), .target_peak(target_peak),
+    .hl_fraction(hl_fraction), .target_peak(target_peak), .output_peak(output_peak),
+    .rolloff_width(rolloff_width),
     .curve_wr(curve_wr), .curve_addr(curve_addr), .curve_data(curve_data),
     .curve_select(curve_select), .range_wr(range_wr), .range_addr(range_addr),
     .range_data(range_data), .range_select(range_select),
     .hist_addr(hist_addr), .hist_data(hist_data),
     .lock_state(lock_state), .search_entry(search_entry), .fill_at_frame(fill_at_frame),
     .base_valid(base_valid), .params(params), .curve_live(curve_live),
-    .range_live(range_live), .lock_changed(lock_changed), .upload_done(upload_done)
+    .range_live(range_live), .rolloff_count(rolloff_count), .lock_changed(lock_changed),
+    .upload_done(upload_done)
   );
 
   // Reference and processing raster
@@ -328,7 +333,8 @@ module itm_top
       .v_start(v_start), .control(ch_control[c]), .contrast_gain(contrast_gain[c]),
       .chroma_gain(chroma_gain[c]), .knee_default(knee_default[c]),
       .knee_min(knee_min[c]), .knee_max(knee_max[c]), .hl_fraction(hl_fraction[c]),
-      .target_peak(target_peak[c]),
+      .target_peak(target_peak[c]), .output_peak(output_peak[c]),
+      .rolloff_width(rolloff_width[c]), .rolloff_count(rolloff_count[c]),
       .curve_wr(curve_wr[c]), .curve_addr(curve_addr[c]), .curve_data(curve_data[c]),
       .curve_select(curve_select[c]), .curve_live(curve_live[c]),
       .range_wr(range_wr[c]), .range_addr(range_addr[c]), .range_data(range_data[c]),

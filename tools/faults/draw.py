@@ -55,13 +55,26 @@ def normalize(line):
 # depend on uncommitted edits.
 REVISION = "HEAD"
 
+# With a base revision, only lines that it does not hold are drawn, which aims a draw
+# at the logic added since then.
+NEW_SINCE = None
 
-def committed(name):
-    result = subprocess.run(["git", "show", "%s:%s" % (REVISION, name)], cwd=ROOT,
+
+def committed(name, revision=None):
+    revision = revision or REVISION
+    result = subprocess.run(["git", "show", "%s:%s" % (revision, name)], cwd=ROOT,
                             capture_output=True, text=True)
     if result.returncode != 0:
-        sys.exit("draw: %s is not in %s" % (name, REVISION))
+        sys.exit("draw: %s is not in %s" % (name, revision))
     return result.stdout
+
+
+def earlier_lines(name):
+    listed = subprocess.run(["git", "cat-file", "-e", "%s:%s" % (NEW_SINCE, name)], cwd=ROOT,
+                            capture_output=True)
+    if listed.returncode != 0:
+        return set()
+    return {normalize(line) for line in committed(name, NEW_SINCE).split("\n")}
 
 
 def design_files():
@@ -237,8 +250,9 @@ def rtl_candidates():
         for line in raw:
             counts[normalize(line)] = counts.get(normalize(line), 0) + 1
         resets = reset_branch_lines(raw)
+        earlier = earlier_lines(name) if NEW_SINCE else set()
         for number, line in enumerate(code):
-            if line is None or counts[normalize(raw[number])] != 1:
+            if line is None or counts[normalize(raw[number])] != 1 or normalize(raw[number]) in earlier:
                 continue
             options = []
             for operator in OPERATORS["rtl"]:
@@ -294,6 +308,8 @@ def draw_one(rng, kind, check=None):
             candidates = [candidate for candidate in candidates if candidate[3]]
             if not candidates:
                 sys.exit("draw: no line is judged by %s" % check)
+        if not candidates:
+            sys.exit("draw: no candidate line")
         name, number, line, options = rng.choice(candidates)
         operator, sites = rng.choice(options)
         original, faulty = rng.choice(sites)
@@ -329,11 +345,13 @@ def main():
     parser.add_argument("--check", help="draw only the faults that this check judges")
     parser.add_argument("--table", default=str(TABLE))
     parser.add_argument("--revision", default="HEAD", help="commit whose files are drawn from")
+    parser.add_argument("--new-since", help="draw only RTL lines that this earlier commit does not hold")
     parser.add_argument("--dry-run", action="store_true", help="print the rows, do not write")
     args = parser.parse_args()
 
-    global REVISION
+    global REVISION, NEW_SINCE
     REVISION = args.revision
+    NEW_SINCE = args.new_since
     table = pathlib.Path(args.table)
     rows = []
     if table.exists():

@@ -80,6 +80,10 @@ module tone_wrap
   input  logic        local_contrast,
   input  logic [15:0] knee_default,
   input  logic [15:0] target_peak,
+  input  logic        rolloff_enable,
+  input  logic        transfer_hlg,
+  input  logic [15:0] output_peak,
+  input  logic [2:0]  rolloff_width,
   input  logic        curve_select,
   output logic        curve_live,
   input  logic        curve_wr,
@@ -88,6 +92,10 @@ module tone_wrap
   output logic [4:0]  raster_out,
   output logic [44:0] rgb0,
   output logic [44:0] rgb1,
+  output logic        frame_rolloff,
+  output logic        frame_hlg,
+  output logic [14:0] frame_ceiling,
+  output logic [21:0] rolloff_count,
   output logic [7:0]  latency
 );
 
@@ -107,8 +115,9 @@ module tone_wrap
 
   tone #(.TABLE_DIR(TABLE_DIR)) u_dut (
     .clk, .rst, .bus_in(bus), .params(curve_param_t'(params)), .contrast_gain, .local_contrast,
-    .knee_default, .target_peak, .curve_select, .curve_live, .curve_wr, .curve_addr, .curve_data,
-    .raster_out(raster), .rgb_out(rgb)
+    .knee_default, .target_peak, .rolloff_enable, .hlg(transfer_hlg), .output_peak, .rolloff_width,
+    .curve_select, .curve_live, .curve_wr, .curve_addr, .curve_data, .raster_out(raster), .rgb_out(rgb),
+    .frame_rolloff, .frame_hlg, .frame_ceiling, .rolloff_count
   );
 
   assign raster_out = raster;
@@ -131,8 +140,11 @@ module gamut_wrap
   input  logic [44:0] rgb1_in,
   input  logic [11:0] chroma_gain,
   input  logic        transfer_hlg,
+  input  logic [14:0] ceiling,
   output logic [4:0]  raster_out,
   output logic [39:0] pixels_out,
+  output logic [50:0] encoded0,
+  output logic [50:0] encoded1,
   output logic [7:0]  latency
 );
 
@@ -143,11 +155,19 @@ module gamut_wrap
 
   gamut #(.TABLE_DIR(TABLE_DIR), .BANK_DIR(BANK_DIR)) u_dut (
     .clk, .rst, .raster_in(raster_t'(raster_in)), .rgb_in({rgb1_in, rgb0_in}), .chroma_gain,
-    .hlg(transfer_hlg), .raster_out(raster), .pixels_out(pixels)
+    .hlg(transfer_hlg), .ceiling, .raster_out(raster), .pixels_out(pixels)
   );
 
   assign raster_out = raster;
   assign pixels_out = pixels;
+
+  // Encoded R'G'B' of each pixel, brought level with its Y'CbCr codes
+  logic [3:0][1:0][2:0][16:0] encoded;
+
+  always_ff @(posedge clk) encoded <= {encoded[2:0], u_dut.signal};
+
+  assign encoded0 = encoded[3][0];
+  assign encoded1 = encoded[3][1];
 
 endmodule
 

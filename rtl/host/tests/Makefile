@@ -19,16 +19,19 @@ VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 PLANT_ready   := reg_cdc.sv|s/if (!request_seen) target_ready/if (request_seen || !request_seen) target_ready/
 PLANT_owner   := host_link.sv|s/assign register_blocked = curve_active/assign register_blocked = !curve_active \&\& curve_active/
 PLANT_discard := proc_regs.sv|s/if (link_reset) begin/if (link_reset \&\& !link_reset) begin/
-PLANTS := ready owner discard
+PLANT_saturate := proc_regs.sv|s/? 16.h167D : decoded_data;/? decoded_data : decoded_data;/
+PLANTS := ready owner discard saturate
 
 # The four-state bench must see a target ready flop that has lost its reset
 UNRESET := s/      target_ready <= 1'b0;//
 BENCH_ready   := reg_cdc
 BENCH_owner   := host_link
 BENCH_discard := host_link
+BENCH_saturate := proc_regs
 
 .PHONY: test lint planted clean
-test: $(OUT)/reg_cdc.pass $(OUT)/host_link.pass $(OUT)/reg_cdc_icarus.pass $(OUT)/held.pass
+test: $(OUT)/reg_cdc.pass $(OUT)/host_link.pass $(OUT)/proc_regs.pass $(OUT)/reg_cdc_icarus.pass \
+      $(OUT)/held.pass
 planted: $(PLANTS:%=$(OUT)/planted_%.pass) $(OUT)/planted_unreset.pass $(OUT)/planted_held.pass
 
 lint:
@@ -52,6 +55,10 @@ $(OUT)/host_link/Vtb_host_link: $(COMMON) $(HOST)/reg_cdc.sv $(LINK) target_mode
 	@mkdir -p $(OUT)
 	$(VERILATOR) --top-module tb_host_link -Mdir $(OUT)/host_link $^ > $(OUT)/host_link.build.log 2>&1 || (tail -20 $(OUT)/host_link.build.log; exit 1)
 
+$(OUT)/proc_regs/Vtb_proc_regs: $(ROOT)/rtl/common/itm_pkg.sv $(HOST)/proc_regs.sv tb_proc_regs.sv
+	@mkdir -p $(OUT)
+	$(VERILATOR) --top-module tb_proc_regs -Mdir $(OUT)/proc_regs $^ > $(OUT)/proc_regs.build.log 2>&1 || (tail -20 $(OUT)/proc_regs.build.log; exit 1)
+
 $(OUT)/reg_cdc.pass: $(OUT)/reg_cdc/Vtb_reg_cdc
 	@rm -f $@
 	$(call judge,$<,$(OUT)/reg_cdc.log)
@@ -73,8 +80,14 @@ $(OUT)/host_link.pass: $(OUT)/host_link/Vtb_host_link
 	$(call judge,$<,$(OUT)/host_link.log)
 	@touch $@
 
+$(OUT)/proc_regs.pass: $(OUT)/proc_regs/Vtb_proc_regs
+	@rm -f $@
+	$(call judge,$<,$(OUT)/proc_regs.log)
+	@touch $@
+
 # Each planted copy is built from the sources with one file replaced
-$(OUT)/planted_%.pass: $(COMMON) $(HOST)/reg_cdc.sv $(LINK) target_model.sv tb_reg_cdc.sv tb_host_link.sv
+$(OUT)/planted_%.pass: $(COMMON) $(HOST)/reg_cdc.sv $(LINK) target_model.sv tb_reg_cdc.sv tb_host_link.sv \
+                       tb_proc_regs.sv
 	@rm -f $@; mkdir -p $(OUT)/planted_$*
 	@plant='$(PLANT_$*)'; file=$${plant%%|*}; expression=$${plant#*|}; \
 	sed "$$expression" $(HOST)/$$file > $(OUT)/planted_$*/$$file; \

@@ -167,7 +167,7 @@ module tb_host_link;
     .rs_status(t_rs_status[0]), .frame_start,
     .h_total(), .h_active(), .v_total(), .v_active(), .v_start(),
     .ch_control(), .contrast_gain(), .chroma_gain(), .knee_default(), .knee_min(), .knee_max(),
-    .hl_fraction(), .target_peak(),
+    .hl_fraction(), .target_peak(), .output_peak(), .rolloff_width(), .rolloff_count('0),
     .curve_wr, .curve_addr, .curve_data, .curve_select,
     .range_wr, .range_addr, .range_data, .range_select,
     .hist_addr, .hist_data, .lock_state({4{LOCK_LOCKED}}), .search_entry('0),
@@ -419,7 +419,7 @@ module tb_host_link;
 
     $display("host registers and decode");
     read_register(17'h00000, 32'h49544D31);
-    read_register(17'h00001, 32'h00010000);
+    read_register(17'h00001, 32'h00010100);
     write_register(17'h00002, 32'hCAFE_0123);
     read_register(17'h00002, 32'hCAFE_0123);
     write_register(17'h00000, 32'h0, RB_REJECTED);
@@ -629,7 +629,7 @@ module tb_host_link;
     write_register(17'h03300, 32'h0, RB_REJECTED);
     read_register(17'h02309, 32'h0, RB_REJECTED);
     read_register(17'h0E000, 32'h0, RB_REJECTED);
-    read_register(17'h0230E, 32'h0, RB_DECODE);
+    read_register(17'h02311, 32'h0, RB_DECODE);
     read_register(17'h0230A, 32'hF803);
     read_register(17'h0230D, 32'h0);
     read_register(17'h00100, 32'h00100);

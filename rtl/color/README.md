@@ -3,8 +3,9 @@
 The colour path of a channel is four units in the processing clock. Linearize turns
 each 4:4:4 pair into linear RGB (LF15) and log2 luminance (LOG16). Highlight
 statistics count the log luminance of a frame and give the curve parameters for the
-next one. Tone expansion applies the curve and the local contrast gain as one gain on
-linear RGB, and gamut expansion widens the chroma into BT.2020, encodes PQ or HLG and
+next one. Tone expansion applies the curve and the local contrast gain, bends the level
+over below the output peak and applies the result as one gain on linear RGB, and gamut
+expansion widens the chroma into BT.2020, encodes PQ or HLG and
 packs 4:2:2. Every unit takes one pair each clock with no back-pressure, and the
 linearize, tone and gamut units delay the raster flags by exactly their latency. Their
 arithmetic is the one in the numerics document, bit for bit, and the unit testbenches
@@ -12,14 +13,15 @@ compare each unit with the model's function for it.
 
 | Unit | Module | Latency (clocks) | MULT18X18D | DP16KD |
 |---|---|---|---|---|
-| Linearize | `linearize` | `LINEARIZE_LATENCY` | 0 | 11 |
+| Linearize | `linearize` | `LINEARIZE_LATENCY` (25) | 0 | 11 |
 | Highlight statistics | `stats` | results per frame | 0 | 3 |
-| Tone expansion | `tone` | `TONE_LATENCY` | 10 | 5 |
-| Gamut expansion | `gamut` | `GAMUT_LATENCY` | 26 | 11 |
+| Tone expansion | `tone` | `TONE_LATENCY` (29) | 10 | 6 |
+| Gamut expansion | `gamut` | `GAMUT_LATENCY` (32) | 26 | 11 |
 
 The latencies are localparams of `color_pkg`. All four units share `clk` and `rst` of
 the processing domain. `rst` is asserted asynchronously and clears the raster flags,
-the statistics, the tone slope and the gamut frame registers. It leaves the tone
+the statistics, the tone slope, roll-off enable and count, the settings that tone
+passes to gamut, and the gamut frame registers. It leaves the tone
 curve's live half as it was, because the channel registers keep theirs through a
 processing reset, and the live half starts at 0 only at configuration. Pixel data are
 not reset. After a reset, statistics clear both lane histograms over 64 clocks, and a
@@ -64,17 +66,22 @@ reasons.
 | `params` | in | From statistics, taken at the frame flag |
 | `contrast_gain`, `local_contrast` | in | CH_CONTRAST_GAIN and CH_CONTROL.2, taken at the frame flag |
 | `knee_default`, `target_peak` | in | CH_KNEE_DEFAULT and CH_TARGET_PEAK, taken at the frame flag |
+| `rolloff_enable`, `hlg` | in | CH_CONTROL.4 and CH_CONTROL.1, taken at the frame flag |
+| `output_peak`, `rolloff_width` | in | CH_OUTPUT_PEAK and CH_ROLLOFF_WIDTH as stored (-2048 to 5757 and 0 to 5), taken at the frame flag |
 | `curve_select` | in | Curve half that the channel registers want live |
 | `curve_live` | out | Curve half in use, taken from `curve_select` at the frame flag |
 | `curve_wr`, `curve_addr`, `curve_data` | in | Write of one entry into the half that is not `curve_live` |
 | `raster_out`, `rgb_out` | out | Raster flags and linear RGB pair after the gain |
+| `frame_rolloff`, `frame_hlg`, `frame_ceiling` | out | Roll-off bit, transfer bit and LF15 ceiling of the frame for gamut expansion, held from 4 clocks after the frame flag to 4 clocks after the next. Reset values 0, 0 and 0x7A28. |
+| `rolloff_count` | out | CH_ROLLOFF_COUNT, the changed pixels of the last complete frame |
 
 ### gamut
 
 | Port | Direction | Meaning |
 |---|---|---|
 | `raster_in`, `rgb_in` | in | Tone expansion output |
-| `chroma_gain`, `hlg` | in | CH_CHROMA_GAIN and CH_CONTROL.1, taken at the frame flag |
+| `chroma_gain` | in | CH_CHROMA_GAIN, taken at the frame flag |
+| `hlg`, `ceiling` | in | `frame_hlg` and `frame_ceiling` of tone expansion, taken at the frame flag |
 | `raster_out`, `pixels_out` | out | Raster flags and the 4:2:2 Y'CbCr pair |
 
 The table directories are the parameters `TABLE_DIR` (default `rtl/tables`) and, for
@@ -85,9 +92,34 @@ directory the tool runs in.
 ## Frame behaviour
 
 Each unit takes its registers at the frame flag that it sees itself, so a register
-written during a frame acts from the next frame on. Tone expansion starts its slope
-division at that flag. The division takes 13 clocks, and the pixels wait for it in a
-delay line, so the first pair of the frame already uses the new slope.
+written during a frame acts from the next frame on. The exception is the roll-off, whose
+enable, transfer bit, output peak and width tone expansion takes for both units. It
+passes the enable, the transfer bit and the LF15 ceiling on, and gamut expansion loads
+them at its own flag, 29 clocks later, so both units always work on one frame's values.
+
+Tone expansion forms the frame's settings in the 15 clocks after its flag, while the
+pairs ahead of the flag in its pipeline are blanking.
+
+| Clock after the flag | Step |
+|---|---|
+| 1 to 3 | P, S, T - S and the denominator, the ceiling read through the first port of the exp2 table |
+| 4 to 9 | Aimed level through pixel 0's roll-off stages |
+| 10 to 15 | Slope by radix-4 division, two bits a clock |
+
+The pixels wait for the slope in delay lines up to stage 17, so the first pair of the
+frame already uses the new slope, and the division ends one clock earlier than it must.
+For the aimed level we put e = 4 (Tm - S) into pixel 0's excess. The pixel logic then
+reads entry j = e >> w of the upper half at the position t = s / 4, and its
+interpolation gives x / 4, so the aimed level is S + rnd(v << w, 9) where a pixel takes
+rnd(v << w, 10). Every pair in the unit at those clocks is blanking as long as the
+vertical blanking lasts the 130 clocks that statistics need, because the pixel path
+first reads the exp2 table 25 clocks and the roll-off table 20 clocks after a pair
+enters.
+
+Each pixel carries its level less S (u) in 21 bits, so the dark edge of a contrast gain
+near 4 still reads negative and passes unchanged. CH_ROLLOFF_COUNT is counted beside the
+output flags. The changed flag of each pixel waits four clocks to meet `raster_out`, and
+the count is taken at the output frame flag and is read from the clock after it.
 
 Statistics scan their bins when the active lines end, which is the first pair with
 `vblank` set. The scan merges the two lane histograms, finds the knee, divides out the
@@ -120,6 +152,7 @@ half it calls idle is still being read.
 | `rtl/tables/log2_frac.hex` | linearize | 1 | |
 | `rtl/tables/curve_default.hex` | tone | 4, two per half | |
 | `rtl/tables/exp2_frac.hex` | tone | 1 | |
+| `rtl/tables/rolloff.hex` | tone | 1, both pixels | |
 | `rtl/tables/recip.hex` | gamut | 2, one per chroma limit | |
 | `rtl/color/tables/transfer_steps.hex` | gamut | 3, one per component | rise to entry i + 1 in bits 25:17, entry i below |
 
@@ -134,7 +167,8 @@ and when BT.1886 neighbours lie more than three binades apart.
 
 Each derived table is one memory of 35 or 36 bits (26 for the transfer words) with the
 two pixels of a pair on its two ports, which yosys builds from two DP16KD in 1024 x 18
-or three in 2048 x 9. The channel's colour units then hold 30 DP16KD.
+or three in 2048 x 9. The channel's colour units then hold 31 DP16KD, with one for the
+roll-off table.
 
 ## Tests
 
@@ -146,9 +180,16 @@ or three in 2048 x 9. The channel's colour units then hold 30 DP16KD.
 | `const_mult` | Every 17-bit input, coefficients 3483, 5395, 152046 and 43690 (four to eight digits, both signs), one input | Plain multiplication |
 | `linearize` | Every Y with neutral chroma, every third Y with extreme chroma, 200,000 random pixels, a reset in mid-traffic | `itm::linearize`, every pixel, and the flags |
 | `stats` | Two reduced rasters, six level patterns, registers changed in mid-frame, a lock drop, a reset in the active lines and one in the scan | `itm::statistics`: knee, peak, mean, valid and all 64 bins |
-| `tone` | 30 frames of random levels, bases and LF15 values, valid and invalid statistics and base, curve uploads over several frames with their swaps, registers changed in mid-frame, a reset in mid-frame with half 1 live | `itm::tone_setup`, `tone_gain`, `apply_gain`, and the live half |
-| `gamut` | 16 frames of random LF15 triples up to the top binade, five chroma gains, PQ and HLG, a reset in mid-frame | `itm::gamut_encode`, `output_sums`, `output_pair` |
-| `icarus` | The four units chained, in Icarus | Known grey levels, and no unknown flag after reset |
+| `tone` | 48 frames of random levels, bases and LF15 values, valid and invalid statistics and base, curve uploads over several frames with their swaps, the roll-off on and off at every width with output peaks over the whole range, PQ and HLG, targets on both sides of S, contrast gains up to 1023 on dark and bright edges, registers changed the clock after the flag and in mid-frame, a reset in mid-frame with half 1 live, then 600 short frames with every pixel near the top of the curve | `itm::tone_setup`, `tone_gain` and `apply_gain` on every pixel, the setup's `gamut_ceiling`, `hlg` and `rolloff` on every output pair, the model's count of changed pixels of the frame before, and the live half |
+| `gamut` | 24 frames of random LF15 triples up to the top binade, a third of the pixels saturated highlights around the ceiling, five chroma gains, PQ and HLG, ceilings at the transfer peaks, across the output peak range and at any LF15 value, registers changed in mid-frame, a reset in mid-frame | `itm::gamut_encode` with the loaded ceiling on every component, `output_sums`, `output_pair`, and no component above the encode of the ceiling and no Y' above its code |
+| `icarus` | The four units chained, in Icarus, with one frame flag | Known grey levels, the settings that tone passes on, and no unknown flag, setting or count after reset |
+
+The tone testbench also fails unless it has reached pixels that the roll-off changed at
+each of the six widths, pixels past the end of the table, pixels whose level would wrap
+in 16 bits, aimed frames, HLG frames with the output peak above 2356 and frames at the
+slope limit. The gamut testbench fails unless some components land exactly on the
+encode of the ceiling. The wrapper of the gamut unit reads its encoded R'G'B' four
+clocks ahead of the codes and delays it to meet them.
 
 Each testbench was seen to fail on a fault. The product testbench found a tree that
 negated a group with an empty half twice (every input wrong for 3483, 152046 and
@@ -157,9 +198,7 @@ inputs for 3483. The three-input trees are checked through the linearize and gam
 testbenches only. The linearize testbench found a doubled
 rounding constant in the matrix. The statistics testbench fails with the bypass of the
 bin written two clocks earlier removed (88 bin mismatches) and with the knee comparison
-made strict. The tone testbench fails when the pixels wait one clock less for the slope
-(13 mismatches on first pairs of frames), and the gamut testbench fails with the HLG
-peak one code off (168 mismatches). Without the clearing sweep after a reset, the
+made strict. Without the clearing sweep after a reset, the
 statistics testbench finds bin 0 of the frame after a reset in the scan still holding
 old counts, and with the live half cleared by reset the tone testbench fails. The
 statistics unit also stops a simulation when an active pair arrives during the scan,
@@ -170,8 +209,30 @@ with the quotient rounded down instead of up (2,002), and the linearize testbenc
 the green rounding left out of the Cr table (75,088). `split_tables.py --check` fails on
 a transfer table with one rise of 724 and on a derived file with one word changed.
 
-All checks passed at the last commit. Pixel flags and timing are covered by the unit
-testbenches only. The channel and device testbenches are outside this folder.
+The roll-off checks were each seen to fail once on the RTL and testbenches as they are
+now, with the fault then taken out again.
+
+| Fault | Testbench | Mismatches |
+|---|---|---|
+| Model given the next width | tone | 61,280 |
+| Model's ceiling for gamut at the transfer peak | tone | 14,028 |
+| Model's transfer bit and roll-off bit inverted for one frame each | tone | 1,024 |
+| Model counting levels above S instead of changed ones | tone | 15,459 |
+| Output level less S carried in 16 bits (the wrap of R18) | tone | 36,643 |
+| Division started two clocks later | tone | 4,168 |
+| Divider refusing an exact remainder | tone | 1,641 |
+| Slope limit not held after the first division step | tone | 24,065 |
+| Aimed level rounded to 1/1024 like a pixel | tone | 5,048 |
+| Model at the transfer peak instead of the loaded ceiling | gamut | 75,650 |
+| Model one mantissa step below the ceiling, R'G'B' comparison only | gamut | 29,717 |
+| Bound taken from one mantissa step below the ceiling | gamut | 23,352 |
+| Ceiling loaded on every clock instead of at the flag | gamut | 94,914 |
+
+With the division started one clock later the tone testbench still passes, which is
+the clock of margin. The Icarus run fails on a wrong expected ceiling.
+
+All checks passed on the working tree on top of 8cb82cd (`make -C rtl/color/tests`).
+Pixel flags and timing are covered by the unit testbenches only. The channel and device testbenches are outside this folder.
 
 ## Area
 
@@ -195,3 +256,21 @@ commit 2a251ec.
 
 Gamut lost 27% of its LUT sites and linearize 27%, and a channel's colour units went
 from 13,795 to 10,705. `TIMING.md` gives the steps and the out-of-context timing.
+
+The roll-off added 818 LUT sites to tone and 75 to gamut, 893 a channel. Before is the
+RTL at commit 51bbabe, after is the working tree on top of 8cb82cd, where only tone,
+gamut and `color_pkg` changed.
+
+| Unit | LUT sites | LUT4 | CCU2C | Chains | DPR16X4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|
+| tone, before | 1,897 | 785 | 450 | 61 | 53 | 2,021 | 5 | 10 |
+| tone, after | 2,715 | 1,259 | 556 | 77 | 86 | 2,274 | 6 | 10 |
+| gamut, before | 5,091 | 1,805 | 1,543 | 175 | 50 | 5,848 | 11 | 26 |
+| gamut, after | 5,166 | 1,880 | 1,543 | 175 | 50 | 5,863 | 11 | 26 |
+
+In tone, most of the growth is in the two pixels' roll-off stages, mainly the
+interpolation product and the two shifts by w. The frame setup, the radix-4 divider and
+the count take most of the rest. The linear RGB now waits 27 clocks in two rings, 23
+more DPR16X4, because one ring with ten registers ahead of it cost 806 more registers
+for 97 fewer LUT sites. The longer curve wait became a ring too (10 DPR16X4). In gamut the ceiling is no longer one of two constants, so
+the alignment of the ceiling to each pixel's exponent is a full shifter.

@@ -15,7 +15,8 @@ longer routes of the full device.
 ## Results
 
 Gamut was placed at commit 274cc79, tone at 75aac53, and linearize and statistics at
-2a251ec, and none of them changed after.
+2a251ec. Tone and gamut changed for the roll-off and were placed again on the working
+tree on top of 8cb82cd, in the rows marked roll-off.
 
 | Unit | Fmax (MHz) | Critical path | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|---|
@@ -24,6 +25,8 @@ Gamut was placed at commit 274cc79, tone at 75aac53, and linearize and statistic
 | tone | 124.6 | slope division step to the dividend enable | 2,059 | 2,021 | 53 | 5 | 10 |
 | gamut | 130.8 | clamped component to the normalized encode bits | 5,363 | 5,848 | 50 | 11 | 26 |
 | channel | | | 11,286 | 11,306 | 130 | 30 | 36 |
+| tone, roll-off | 117.8 | slope division step, both trial subtractions, to the slope enable | 2,952 | 2,274 | 86 | 6 | 10 |
+| gamut, roll-off | 131.4 | luminance beside the limited gain to the chroma product | 5,442 | 5,863 | 50 | 11 | 26 |
 
 A few lines of the reports:
 
@@ -32,6 +35,14 @@ linearize  Info: Max frequency for clock 'clk': 151.72 MHz (PASS at 99.00 MHz)
 stats      Info: Max frequency for clock 'clk': 122.22 MHz (PASS at 99.00 MHz)
 tone       Info: Max frequency for clock 'clk': 124.55 MHz (PASS at 99.00 MHz)
 gamut      Info: Max frequency for clock 'clk': 130.75 MHz (PASS at 99.00 MHz)
+```
+
+and of the roll-off runs:
+
+```
+tone       Info: Max frequency for clock 'clk': 117.80 MHz (PASS at 99.00 MHz)
+tone       Info: 3.23 ns logic, 5.26 ns routing
+gamut      Info: Max frequency for clock 'clk': 131.37 MHz (PASS at 99.00 MHz)
 ```
 
 Before this pass the same runs gave 140.8 MHz for linearize, 110.1 MHz for statistics,
@@ -171,6 +182,44 @@ signed digit but gave 2,658 LUT sites against 2,656, and we kept the differences
 green. Factoring common digit groups out of the gamut rows saves at most one add a row,
 and we did not build it.
 
+## Roll-off
+
+The roll-off adds to tone a table read and interpolation per pixel, the aimed level and
+the ceiling once a frame, and a radix-4 division that must now wait for the aimed level.
+Gamut only loads its ceiling from tone instead of choosing between two constants. The
+first complete tone met 99 MHz at 129.95 MHz with the same command, but grew by 1,190
+LUT sites, where the allalin-itm architecture (Output peak and soft roll-off) allows
+about 600 to 900 a channel for the whole change, so we took it down while keeping every
+check passing. The figures are LUT sites from `tests/area.tcl` and
+`tests/area.py` on tone alone, for working trees on top of 51bbabe, whose tone and
+gamut equal those of 8cb82cd.
+
+| Step | Tone LUT sites |
+|---|---|
+| Commit 51bbabe, before the roll-off | 1,897 |
+| First complete version, with its own stages for the aimed level | 3,087 |
+| Aimed level through pixel 0's roll-off stages, interpolation product in radix-4 digits | 2,818 |
+| Start removed in the detail rounding add, count taken beside the output flags | 2,771 |
+| Division digit from two chained trials instead of three parallel ones | 2,715 |
+
+The aimed level was the largest single step. The numerics read the upper half at
+y = (Tm - S) << (9 - w) and interpolate x = 128 GI + GR s. With e = 4 (Tm - S) in place
+of a pixel's excess, the pixel logic reads entry e >> w at t = s / 4 and gives
+v = x / 4, so only the final rounding differs (1/512 instead of 1/1024), and we select
+it for that one clock. The radix-4 form of the product (0 to 3 times the rise from two
+digits and 0 to 2 times from the top one) saved 24 LUT sites a pixel against six
+shifted terms.
+
+The two chained trials made the divider the longest path, at 117.8 MHz against 129.95
+before, with 3.23 ns of logic and 5.26 ns of routing. That still leaves 19% above
+99 MHz.
+
+| Attempt | Result | Outcome |
+|---|---|---|
+| Linear RGB in one ring with ten registers ahead of it | 97 fewer LUT sites, 806 more registers | two rings kept |
+| Ceiling as the output peak limited to 2356 for HLG only, relying on the stored range | 5 fewer LUT sites | not taken, the unit would depend on the register file's clamp |
+| Changed flag from the high bits and a 13-bit compare | 4 more LUT sites | not taken |
+
 ## Against the estimates
 
 TRELLIS_COMB is the figure nextpnr counts against the 83,640 LUTs of the device, and
@@ -184,6 +233,10 @@ TRELLIS_FF against its 83,640 registers.
 | Gamut expansion | 2,200 | 5,363 | 6 | 11 | 9 | 26 |
 | Channel | 6,800 | 11,286 | 20 | 30 | 21 | 36 |
 
+With the roll-off, tone takes 2,952 TRELLIS_COMB and 6 DP16KD and gamut 5,442
+TRELLIS_COMB, which with the linearize and statistics rows above puts the channel at
+12,258 TRELLIS_COMB, 31 DP16KD and 36 MULT18X18D.
+
 The knee threshold is made by shift and add over sixteen clocks, so statistics need no
 multiplier. Linearize reads its BT.1886 words and chroma products through both ports
 of each table, one port a pixel, and tone holds two copies of each curve half, because
@@ -196,4 +249,6 @@ The flat device was neither synthesized nor placed here, so its figures above ar
 of the units, and the unit figures after the second pass were not checked against a
 synthesis of the whole device. The full-device place and route belongs to the flow.
 The top smoke test (`make -C rtl/top smoke`) passed with the RTL of commit 2a251ec on
-both processing clock phases and measured D = 1216 samples.
+both processing clock phases and measured D = 1216 samples. It was not run with the
+roll-off here, so D = 1230 is not yet measured, and the roll-off runs also report no
+hold and use one seed.

@@ -24,7 +24,8 @@ crossing and is wired by the device top.
 A packet from the host is written into a 4096-word ring as the bridge delivers it. The
 receiver scans the ring one word every three clocks, so it never loses bridge words but reads
 the bus only while at least eight words are free. Each scanned word is read on the first of the
-three clocks, registered in the fabric on the second and checked on the third. A packet that passes its checks is handed to
+three clocks, registered in the fabric on the second, once for the consumers and once for the
+scan, and checked on the third. A packet that passes its checks is handed to
 the register queue, the curve queue or the statistics queue, and the ring keeps its words until
 that queue releases it. The three queues share the register bus. A request to another domain
 goes through that domain's `reg_cdc`, and the answer comes back to the queue that asked. The
@@ -75,14 +76,16 @@ outputs are as in the interface document.
 | rq_*, rs_* | | | register target port |
 | frame_start | in | 1 | processing frame start, where an armed swap flips the live index |
 | h_total, h_active, v_total, v_active, v_start | out | 12, 12, 11, 11, 11 | raster geometry |
-| ch_control, contrast_gain, chroma_gain | out | 4 x 4, 4 x 10, 4 x 12 | CH_CONTROL and gains |
+| ch_control, contrast_gain, chroma_gain | out | 4 x 5, 4 x 10, 4 x 12 | CH_CONTROL and gains |
 | knee_default, knee_min, knee_max, hl_fraction, target_peak | out | 4 x 16 each | curve parameter registers |
+| output_peak, rolloff_width | out | 4 x 16, 4 x 3 | CH_OUTPUT_PEAK and CH_ROLLOFF_WIDTH as stored, already limited to their ranges |
 | curve_wr, curve_addr, curve_data | out | 4, 4 x 10, 4 x 16 | tone curve write port to the idle half |
 | range_wr, range_addr, range_data | out | 4, 4 x 11, 4 x 9 | range table write port to the idle half |
 | curve_select, range_select | out | 4 each | live index, set at configuration and flipped only by a swap |
 | curve_live, range_live | in | 4 each | live index that each unit latched at its own frame flag |
 | hist_addr, hist_data | out, in | 4 x 6, 4 x 32 | histogram read port, data one clock after the address |
 | lock_state, search_entry, fill_at_frame, base_valid, params | in | | channel status for CH_STATUS, CH_LOCK_EVENTS and CH_STATS_* |
+| rolloff_count | in | 4 x 22 | each tone unit's count of rolled-off pixels, read as CH_ROLLOFF_COUNT |
 | lock_changed, upload_done | out | 4 each | one-clock events for IRQ_STATUS, wired to `proc_event` |
 
 ## Crossings
@@ -149,7 +152,12 @@ receiver's checks.
 |---|---|---|---|---|---|
 | host_link | 2,073 | 2,778 | 190 | 5 | 8 |
 | host_link before the timing changes | 2,324 | 2,258 | 189 | 5 | 8 |
-| proc_regs | 1,247 | 1,033 | 89 | 0 | 0 |
+| proc_regs | 1,422 | 1,148 | 102 | 0 | 0 |
+| proc_regs of 51bbabe, before the output peak registers | 1,243 | 1,068 | 89 | 0 | 0 |
+
+Both `proc_regs` rows come from `synth_ecp5 -nowidelut -top proc_regs` on the file alone. The
+output peak registers add 80 flip-flops, and most of the 179 LUTs go to the read multiplexer
+of the 22-bit count and the limits of CH_OUTPUT_PEAK.
 
 The block RAMs are the 4096-word receive ring (four, one per four bits) and the statistics
 buffer (one). The
@@ -167,6 +175,9 @@ write, host reset pulses at 120 phases, a stopped target clock with its reset he
 target. Every write carries its own number, so the target model can count how often each one
 acted. `tb_host_link` drives the pins through a bridge model and a host that builds and parses
 packets, with `proc_regs` and stand-ins for the units in the processing domain.
+`tb_proc_regs` drives the target port of `proc_regs` directly, one access at a time as the
+proc crossing issues them, and covers the registers of the output peak (its cases are in the
+second table).
 
 | Case | What is checked |
 |---|---|
@@ -192,6 +203,17 @@ packets, with `proc_regs` and stand-ins for the units in the processing domain.
 | header cut short | a header with no more words fails after RX_TIMEOUT with cause 3 |
 | domain reset | outcome 3 while held, reset values and the kept live half after release |
 
+| Case of tb_proc_regs | What is checked |
+|---|---|
+| reset values | CH_CONTROL 0x05 with bit 4 clear, CH_OUTPUT_PEAK 0x167D, CH_ROLLOFF_WIDTH 3, on the ports and by reads |
+| CH_CONTROL | bit 4 written and read back, bits above 4 dropped |
+| CH_OUTPUT_PEAK | -2049, 0xF7FF and -32768 stored as -2048, 5758, 32767, 0x1234167D and 0x1234167E stored as 5757, values inside the range kept |
+| CH_ROLLOFF_WIDTH | 6, 7 and 0x0F stored as 5, 0 to 5 kept, bits above 2 dropped |
+| channels | each channel keeps its own values |
+| CH_ROLLOFF_COUNT | reads return the channel's input, all 22 bits, and a write answers 4 and changes nothing |
+| decode | offset 0x11 answers 1, the other read-only offsets still answer 4 to a write, a read of CH_TABLE_COMMIT answers 4 |
+| resets | a host-link reset keeps the values, a proc reset restores the reset values, and an access on the first clock after the proc reset is answered |
+
 `make test` also runs `tb_reg_cdc` in Icarus, four-state, where it checks that no control
 output of the crossing is unknown outside reset. It then synthesizes `host_link` for the
 device and runs `held_paths.py` on the netlist, which fails if any bit of a held bus
@@ -202,6 +224,7 @@ device and runs `held_paths.py` on the netlist, which fails if any bit of a held
 | tb_reg_cdc, Verilator | 932 passed, 0 failed |
 | tb_reg_cdc, Icarus | 931 passed, 0 failed |
 | tb_host_link, Verilator | 315 passed, 0 failed |
+| tb_proc_regs, Verilator | 382 passed, 0 failed |
 | held_paths.py | 42 held nets, 602 bits, every one into a flip-flop data input |
 
 A line-coverage run of `tb_host_link` (Verilator `--coverage-line`) leaves 14 lines of the
@@ -213,8 +236,9 @@ are the crossing's answer to a request that arrives while it still holds an aban
 `make planted` builds each bench once more with one fault put into a copy of the RTL, and
 passes only when the bench fails. The faults are a target that arms without seeing the request
 low, a register queue that ignores the curve queue's table, a proc register file that ignores
-the host reset, (in the Icarus run) a target ready flop without its reset, and (for the netlist
-check) a response register that zeroes its data on a cut, which puts a LUT behind the held bus.
+the host reset, one that stores CH_OUTPUT_PEAK above 5757, (in the Icarus run) a target
+ready flop without its reset, and (for the netlist check) a response register that zeroes its
+data on a cut, which puts a LUT behind the held bus.
 
 The top-level testbench's CI set (`make -C tb test`) was run on this RTL with the testbench
 of the working tree. 60 of 62 runs pass, and the two that fail, refresh_contention and

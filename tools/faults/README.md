@@ -32,7 +32,7 @@ The table is committed before anything is run on it. A row leaves the table only
 
 ## Drawing
 
-`draw.py --rtl N --constraints M` adds N faults in the RTL of `rtl/top/files.f` and M in `pins/pins.csv` and `flow/clocks.csv`. It reads these files from a commit (`--revision`, HEAD by default), never from the working tree. Row k is drawn from its own random stream, seeded from the fixed seed in the script and k, so a draw can be repeated on the commit it was made from. F001 to F012 were drawn from the working files of a shared checkout, before the script read the commit, so they can't be drawn again exactly. F013 was drawn from f947521 with `--check fourstate`, and its note names that commit. A line is drawn uniformly from all candidate lines, then an operator from those that apply to it, then a site within the line. `--check NAME` limits an RTL draw to the lines and operators that NAME judges, which we use to give every kind of check at least one fault.
+`draw.py --rtl N --constraints M` adds N faults in the RTL of `rtl/top/files.f` and M in `pins/pins.csv` and `flow/clocks.csv`. It reads these files from a commit (`--revision`, HEAD by default), never from the working tree. Row k is drawn from its own random stream, seeded from the fixed seed in the script and k, so a draw can be repeated on the commit it was made from. F001 to F012 were drawn from the working files of a shared checkout, before the script read the commit, so they can't be drawn again exactly. F013 was drawn from f947521 with `--check fourstate`, and its note names that commit. A line is drawn uniformly from all candidate lines, then an operator from those that apply to it, then a site within the line. `--check NAME` limits an RTL draw to the lines and operators that NAME judges, which we use to give every kind of check at least one fault. `--new-since REV` limits it to lines that the earlier commit REV does not hold, which aims a draw at logic added since then.
 
 Candidate RTL lines are design code whose text occurs once in its file. Comments and `ifdef` regions are left out, because they differ between simulation and synthesis.
 
