@@ -76,8 +76,11 @@ module fourstate_tb;
   // whole, because nothing on the board drives them between transfers, so only a
   // partly driven or unknown bus counts against them. The SDRAM controller's row
   // port strobes and error level are judged too, because the interface gives their
-  // level while the sdram domain is in reset.
-  localparam int PORTS = 32;
+  // level while the sdram domain is in reset. So are the values of the processing
+  // register file, which a host read returns and the channels latch, although no
+  // register is read in this run. yosys keeps the register file inside the top
+  // module, under escaped names.
+  localparam int PORTS = 33;
 
   string   port_name [PORTS];
   time     first_bad [PORTS];
@@ -129,7 +132,15 @@ module fourstate_tb;
       28: return unknown(dut.sdram.port_error);
       29: return unknown(dut.sdram.port_done);
       30: return unknown(dut.sdram.xfer_rd);
-      default: return unknown(dut.sdram.xfer_wr);
+      31: return unknown(dut.sdram.xfer_wr);
+      default: return $isunknown({
+        dut.\proc_registers.h_total , dut.\proc_registers.h_active , dut.\proc_registers.v_total ,
+        dut.\proc_registers.v_active , dut.\proc_registers.v_start , dut.\proc_registers.ch_control ,
+        dut.\proc_registers.contrast_gain , dut.\proc_registers.chroma_gain ,
+        dut.\proc_registers.knee_default , dut.\proc_registers.knee_min ,
+        dut.\proc_registers.knee_max , dut.\proc_registers.hl_fraction ,
+        dut.\proc_registers.target_peak , dut.\proc_registers.output_peak ,
+        dut.\proc_registers.rolloff_width });
     endcase
   endfunction
 
@@ -139,7 +150,8 @@ module fourstate_tb;
                   "sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n", "sdram_ba",
                   "sdram_a", "sdram_dqm", "usb_rd_n", "usb_wr_n", "usb_oe_n", "usb_siwu_n",
                   "usb_reset_n", "i2c_scl", "i2c_sda", "sdram_dq", "usb_data", "usb_be",
-                  "sdram.port_error", "sdram.port_done", "sdram.xfer_rd", "sdram.xfer_wr"};
+                  "sdram.port_error", "sdram.port_done", "sdram.xfer_rd", "sdram.xfer_wr",
+                  "proc_registers"};
     for (int p = 0; p < PORTS; p++) bad_values[p] = 0;
     judged = 0;
   end
@@ -193,6 +205,11 @@ module fourstate_tb;
   always @(dut.sdram.port_done)  judge(29);
   always @(dut.sdram.xfer_rd)    judge(30);
   always @(dut.sdram.xfer_wr)    judge(31);
+
+  always @(dut.\proc_registers.ch_control  or dut.\proc_registers.target_peak  or
+           dut.\proc_registers.output_peak  or dut.\proc_registers.rolloff_width  or
+           dut.\proc_registers.h_total  or dut.\proc_registers.v_start )
+    judge(32);
 
   // Activity seen on the outputs
   int sdram_commands, vout_changes;

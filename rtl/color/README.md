@@ -231,7 +231,7 @@ now, with the fault then taken out again.
 With the division started one clock later the tone testbench still passes, which is
 the clock of margin. The Icarus run fails on a wrong expected ceiling.
 
-All checks passed on the working tree on top of 8cb82cd (`make -C rtl/color/tests`).
+All checks passed on the tree committed as 7165ce0 (`make -C rtl/color/tests`).
 Pixel flags and timing are covered by the unit testbenches only. The channel and device testbenches are outside this folder.
 
 ## Area
@@ -258,7 +258,7 @@ Gamut lost 27% of its LUT sites and linearize 27%, and a channel's colour units 
 from 13,795 to 10,705. `TIMING.md` gives the steps and the out-of-context timing.
 
 The roll-off added 818 LUT sites to tone and 75 to gamut, 893 a channel. Before is the
-RTL at commit 51bbabe, after is the working tree on top of 8cb82cd, where only tone,
+RTL at commit 51bbabe, after is commit 7165ce0, where only tone,
 gamut and `color_pkg` changed.
 
 | Unit | LUT sites | LUT4 | CCU2C | Chains | DPR16X4 | FF | DP16KD | MULT18X18D |

@@ -15,8 +15,8 @@ longer routes of the full device.
 ## Results
 
 Gamut was placed at commit 274cc79, tone at 75aac53, and linearize and statistics at
-2a251ec. Tone and gamut changed for the roll-off and were placed again on the working
-tree on top of 8cb82cd, in the rows marked roll-off.
+2a251ec. Tone and gamut changed for the roll-off and were placed again at commit
+7165ce0, in the rows marked roll-off.
 
 | Unit | Fmax (MHz) | Critical path | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|---|
@@ -188,11 +188,11 @@ The roll-off adds to tone a table read and interpolation per pixel, the aimed le
 the ceiling once a frame, and a radix-4 division that must now wait for the aimed level.
 Gamut only loads its ceiling from tone instead of choosing between two constants. The
 first complete tone met 99 MHz at 129.95 MHz with the same command, but grew by 1,190
-LUT sites, where the allalin-itm architecture (Output peak and soft roll-off) allows
-about 600 to 900 a channel for the whole change, so we took it down while keeping every
+LUT sites, where the budget of the whole change is about 600 to 900 LUTs a
+channel (doc/spec/resources.rst), so we took it down while keeping every
 check passing. The figures are LUT sites from `tests/area.tcl` and
-`tests/area.py` on tone alone, for working trees on top of 51bbabe, whose tone and
-gamut equal those of 8cb82cd.
+`tests/area.py` on tone alone, for working trees on top of 51bbabe, whose last step is
+the tone and gamut of 7165ce0.
 
 | Step | Tone LUT sites |
 |---|---|
