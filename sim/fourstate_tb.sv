@@ -99,6 +99,12 @@ module fourstate_tb;
     return $isunknown(value & mask);
   endfunction
 
+  // The register file is judged from the first time its domain's reset is seen
+  // asserted, since it has no value before that.
+  bit register_reset_seen = 1'b0;
+
+  always @(dut.\proc_registers.rst ) if (dut.\proc_registers.rst  === 1'b1) register_reset_seen = 1'b1;
+
   function automatic bit port_unknown(input int port);
     case (port)
       0:  return unknown(vout0_clk);
@@ -133,7 +139,7 @@ module fourstate_tb;
       29: return unknown(dut.sdram.port_done);
       30: return unknown(dut.sdram.xfer_rd);
       31: return unknown(dut.sdram.xfer_wr);
-      default: return $isunknown({
+      default: return register_reset_seen && $isunknown({
         dut.\proc_registers.h_total , dut.\proc_registers.h_active , dut.\proc_registers.v_total ,
         dut.\proc_registers.v_active , dut.\proc_registers.v_start , dut.\proc_registers.ch_control ,
         dut.\proc_registers.contrast_gain , dut.\proc_registers.chroma_gain ,
