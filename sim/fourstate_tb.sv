@@ -105,6 +105,10 @@ module fourstate_tb;
 
   always @(dut.\proc_registers.rst ) if (dut.\proc_registers.rst  === 1'b1) register_reset_seen = 1'b1;
 
+  // A value that stays unknown never changes, so the register file is also judged
+  // whenever its reset changes.
+  always @(dut.\proc_registers.rst ) #1 judge(32);
+
   function automatic bit port_unknown(input int port);
     case (port)
       0:  return unknown(vout0_clk);
