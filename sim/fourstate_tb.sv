@@ -99,14 +99,19 @@ module fourstate_tb;
     return $isunknown(value & mask);
   endfunction
 
-  // The register file is judged from the first time its domain's reset is seen
-  // asserted, since it has no value before that.
-  bit register_reset_seen = 1'b0;
+  // Values of the processing register file
+  wire [435:0] register_values = {
+        dut.\proc_registers.h_total , dut.\proc_registers.h_active , dut.\proc_registers.v_total ,
+        dut.\proc_registers.v_active , dut.\proc_registers.v_start , dut.\proc_registers.ch_control ,
+        dut.\proc_registers.contrast_gain , dut.\proc_registers.chroma_gain ,
+        dut.\proc_registers.knee_default , dut.\proc_registers.knee_min ,
+        dut.\proc_registers.knee_max , dut.\proc_registers.hl_fraction ,
+        dut.\proc_registers.target_peak , dut.\proc_registers.output_peak ,
+        dut.\proc_registers.rolloff_width };
 
-  always @(dut.\proc_registers.rst ) if (dut.\proc_registers.rst  === 1'b1) register_reset_seen = 1'b1;
-
-  // A value that stays unknown never changes, so the register file is also judged
-  // whenever its reset changes.
+  // The register file is judged while its domain is out of reset, since it has no
+  // value before its first reset. A value that stays unknown raises no event, so it
+  // is also judged whenever that reset changes.
   always @(dut.\proc_registers.rst ) #1 judge(32);
 
   function automatic bit port_unknown(input int port);
@@ -143,14 +148,7 @@ module fourstate_tb;
       29: return unknown(dut.sdram.port_done);
       30: return unknown(dut.sdram.xfer_rd);
       31: return unknown(dut.sdram.xfer_wr);
-      default: return register_reset_seen && $isunknown({
-        dut.\proc_registers.h_total , dut.\proc_registers.h_active , dut.\proc_registers.v_total ,
-        dut.\proc_registers.v_active , dut.\proc_registers.v_start , dut.\proc_registers.ch_control ,
-        dut.\proc_registers.contrast_gain , dut.\proc_registers.chroma_gain ,
-        dut.\proc_registers.knee_default , dut.\proc_registers.knee_min ,
-        dut.\proc_registers.knee_max , dut.\proc_registers.hl_fraction ,
-        dut.\proc_registers.target_peak , dut.\proc_registers.output_peak ,
-        dut.\proc_registers.rolloff_width });
+      default: return dut.\proc_registers.rst  === 1'b0 && $isunknown(register_values);
     endcase
   endfunction
 
@@ -216,10 +214,7 @@ module fourstate_tb;
   always @(dut.sdram.xfer_rd)    judge(30);
   always @(dut.sdram.xfer_wr)    judge(31);
 
-  always @(dut.\proc_registers.ch_control  or dut.\proc_registers.target_peak  or
-           dut.\proc_registers.output_peak  or dut.\proc_registers.rolloff_width  or
-           dut.\proc_registers.h_total  or dut.\proc_registers.v_start )
-    judge(32);
+  always @(register_values) judge(32);
 
   // Activity seen on the outputs
   int sdram_commands, vout_changes;
