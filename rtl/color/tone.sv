@@ -313,13 +313,20 @@ module tone
     color_delay #(.WIDTH(32), .DEPTH(WAIT_STAGE - 1)) u_level_wait (
       .clk, .rst, .d({level, luma}), .q({level_wait, luma_wait}));
 
+    // The slope is copied beside the multipliers. The divider sits with the frame
+    // setup, and in the device the route from it to a multiplier took half the period.
+    // The copy uses the clock of margin that the pairs wait for the slope.
+    logic [11:0] slope_copy;
+
+    always_ff @(posedge clk) slope_copy <= slope;
+
     // Boost and detail gain
     logic signed [29:0] boost_product;
     logic signed [27:0] detail_product;
     logic signed [15:0] level_product, luma_product;
 
     always_ff @(posedge clk) begin
-      boost_product  <= curve_wait * signed'({1'b0, slope});
+      boost_product  <= curve_wait * signed'({1'b0, slope_copy});
       detail_product <= detail_wait * signed'({1'b0, gain});
       level_product  <= level_wait;
       luma_product   <= luma_wait;

@@ -67,11 +67,21 @@ module host_rx
 
   assign data_word = ring_data;
 
+  // Scan copy of the ring word
+  // ring_data also feeds the consumers and is placed toward them, so the checks
+  // read a copy of their own. It loads only for a fetched word, which also keeps
+  // synthesis from merging it with ring_data.
+  logic [15:0] scan_word;
+  logic        fetched;
+
+  always_ff @(posedge clk)
+    if (fetched) scan_word <= ring_word;
+
   // Scan, one word per three clocks: address, data from the ring, then the checks
   state_t      state;
   logic [12:0] scan, start;
   logic [2:0]  step;
-  logic        fetched, loaded;
+  logic        loaded;
   logic [1:0]  header_index;
   logic [11:0] payload_index;
   logic [15:0] crc;
@@ -90,7 +100,7 @@ module host_rx
 
   assign type_field   = header_1[15:12];
   assign queue_field  = header_1[11:8];
-  assign length_field = ring_data;
+  assign length_field = scan_word;
 
   always_comb begin
     type_ok   = 1'b0;
@@ -121,7 +131,7 @@ module host_rx
     end
 
   // Fetch pipeline. A fetch is decided from registers alone on the address step, and
-  // the checks run two clocks later from ring_data.
+  // the checks run two clocks later from scan_word.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       step       <= 3'b001;
@@ -134,6 +144,12 @@ module host_rx
       loaded     <= fetched;
       check_word <= payload_index == packet_length;
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (loaded === 1'b1 && scan_word !== ring_data)
+      $error("host_rx: scan_word differs from ring_data on a loaded clock");
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -165,7 +181,7 @@ module host_rx
         HUNT:
           if (loaded) begin
             scan <= scan + 1'b1;
-            if (ring_data == PKT_SYNC) begin
+            if (scan_word == PKT_SYNC) begin
               start        <= scan;
               header_index <= 2'd1;
               crc          <= CRC_INIT;
@@ -180,12 +196,12 @@ module host_rx
             scan <= scan + 1'b1;
             header_index <= header_index + 1'b1;
             case (header_index)
-              2'd1: begin header_1 <= ring_data; crc <= crc_word(crc, ring_data); end
+              2'd1: begin header_1 <= scan_word; crc <= crc_word(crc, scan_word); end
               2'd2: begin
-                header_2       <= ring_data[11:0];
+                header_2       <= scan_word[11:0];
                 type_ok_held   <= type_ok;
                 length_ok_held <= length_ok;
-                crc            <= crc_word(crc, ring_data);
+                crc            <= crc_word(crc, scan_word);
               end
               default: begin
                 payload_index <= '0;
@@ -194,7 +210,7 @@ module host_rx
                 packet_tag    <= header_1[7:0];
                 packet_length <= header_2;
                 packet_head   <= '0;
-                if (ring_data != crc) begin
+                if (scan_word != crc) begin
                   drop(CAUSE_CHECK, 1'b0);
                   scan <= start + 1'b1;
                   free_pointer <= start + 1'b1;
@@ -218,7 +234,7 @@ module host_rx
             scan <= scan + 1'b1;
             if (check_word) begin
               packet_base <= 12'(start + 13'd4);
-              if (ring_data == crc) begin
+              if (scan_word == crc) begin
                 packet_failed <= 1'b0;
                 packet_valid  <= 1'b1;
                 state         <= HANDED;
@@ -228,8 +244,8 @@ module host_rx
                 free_pointer <= start + 13'd4;
               end
             end else begin
-              crc <= crc_word(crc, ring_data);
-              if (payload_index < 12'd8) packet_head[payload_index[2:0]] <= ring_data;
+              crc <= crc_word(crc, scan_word);
+              if (payload_index < 12'd8) packet_head[payload_index[2:0]] <= scan_word;
               payload_index <= payload_index + 1'b1;
             end
           end else if (!word_ready && timed_out) begin

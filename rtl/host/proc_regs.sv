@@ -162,6 +162,37 @@ module proc_regs
                       && (!commit_bits[0] || curve_complete[channel] && !curve_pending[channel])
                       && (!commit_bits[1] || range_complete[channel] && !range_pending[channel]);
 
+  // Table effects
+  // The effects follow the accept decision by a clock, so the write ports and the load
+  // state are loaded from flops rather than from the decision. The outcome of the
+  // request is the decision itself.
+  logic        apply_curve, apply_range, apply_commit, break_curve, break_range;
+  logic [1:0]  apply_channel, apply_bits;
+  logic [10:0] apply_entry;
+  logic [15:0] apply_data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      apply_curve  <= 1'b0;
+      apply_range  <= 1'b0;
+      apply_commit <= 1'b0;
+      break_curve  <= 1'b0;
+      break_range  <= 1'b0;
+    end else begin
+      apply_curve  <= write_table && is_curve && curve_accept;
+      apply_range  <= write_table && is_range && range_accept;
+      apply_commit <= commit_table && commit_accept;
+      break_curve  <= write_table && is_curve && !curve_accept && !curve_pending[channel];
+      break_range  <= write_table && is_range && !range_accept && !range_pending[channel];
+    end
+
+  always_ff @(posedge clk) begin
+    apply_channel <= channel;
+    apply_bits    <= commit_bits;
+    apply_entry   <= entry;
+    apply_data    <= decoded_data;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       curve_next   <= '0;
@@ -180,33 +211,27 @@ module proc_regs
       curve_wr <= '0;
       range_wr <= '0;
 
-      if (write_table && is_curve) begin
-        if (curve_accept) begin
-          curve_next[channel]   <= 11'(entry[9:0]) + 11'd1;
-          curve_broken[channel] <= 1'b0;
-          curve_wr[channel]     <= 1'b1;
-          curve_addr[channel]   <= entry[9:0];
-          curve_data[channel]   <= decoded_data[15:0];
-        end else if (!curve_pending[channel]) begin
-          curve_broken[channel] <= 1'b1;
-        end
+      if (apply_curve) begin
+        curve_next[apply_channel]   <= 11'(apply_entry[9:0]) + 11'd1;
+        curve_broken[apply_channel] <= 1'b0;
+        curve_wr[apply_channel]     <= 1'b1;
+        curve_addr[apply_channel]   <= apply_entry[9:0];
+        curve_data[apply_channel]   <= apply_data;
       end
+      if (break_curve) curve_broken[apply_channel] <= 1'b1;
 
-      if (write_table && is_range) begin
-        if (range_accept) begin
-          range_next[channel]   <= entry + 11'd1;
-          range_broken[channel] <= 1'b0;
-          range_wr[channel]     <= 1'b1;
-          range_addr[channel]   <= entry;
-          range_data[channel]   <= decoded_data[8:0];
-        end else if (!range_pending[channel]) begin
-          range_broken[channel] <= 1'b1;
-        end
+      if (apply_range) begin
+        range_next[apply_channel]   <= apply_entry + 11'd1;
+        range_broken[apply_channel] <= 1'b0;
+        range_wr[apply_channel]     <= 1'b1;
+        range_addr[apply_channel]   <= apply_entry;
+        range_data[apply_channel]   <= apply_data[8:0];
       end
+      if (break_range) range_broken[apply_channel] <= 1'b1;
 
-      if (commit_table && commit_accept) begin
-        if (commit_bits[0]) curve_armed[channel] <= 1'b1;
-        if (commit_bits[1]) range_armed[channel] <= 1'b1;
+      if (apply_commit) begin
+        if (apply_bits[0]) curve_armed[apply_channel] <= 1'b1;
+        if (apply_bits[1]) range_armed[apply_channel] <= 1'b1;
       end
 
       // Swap at the frame start, which also ends the load

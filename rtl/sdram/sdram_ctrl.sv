@@ -53,12 +53,23 @@ module sdram_ctrl
   // The ports sit beside their channels, far from the controller, so every request,
   // row and word count passes one plain register before any controller logic sees it.
   logic [PORTS-1:0]       request;
+  logic [PORTS-1:0]       request_grant;
   logic [PORTS-1:0][9:0]  request_row;
   logic [PORTS-1:0][8:0]  request_words;
+  logic                   initialized;
 
+  // request_grant is a second copy for the engine's grant check alone, so the placer
+  // can put it beside the command decision while request also feeds the register
+  // target. It stays clear until initialization ends, when no grant is made, and
+  // that difference keeps synthesis from merging the two.
   always_ff @(posedge clk or posedge rst)
-    if (rst) request <= '0;
-    else     request <= port_req;
+    if (rst) begin
+      request       <= '0;
+      request_grant <= '0;
+    end else begin
+      request       <= port_req;
+      request_grant <= initialized ? port_req : '0;
+    end
 
   always_ff @(posedge clk) begin
     request_row   <= port_row;
@@ -71,7 +82,6 @@ module sdram_ctrl
   logic [15:0]      read_data;
   logic [PORTS-1:0] port_pending;
   logic [PORTS-1:0] port_started;
-  logic             initialized;
   logic [3:0]       refresh_debt;
 
   sdram_engine #(
@@ -81,6 +91,7 @@ module sdram_ctrl
     .clk           (clk),
     .rst           (rst),
     .request       (request),
+    .request_grant (request_grant),
     .request_row   (request_row),
     .request_words (request_words),
     .port_done     (port_done),

@@ -4,8 +4,8 @@
 // The next burst is chosen LOOKAHEAD beats before the current one ends, so its
 // activate overlaps the data of the previous burst when the banks differ, and a
 // due refresh waits at most for the burst under way. The start, activate and
-// refresh decisions come from flags that are computed a clock ahead, which keeps
-// the command choice to two LUT levels.
+// refresh decisions and the burst terminate come from flags that are computed a
+// clock ahead, which keeps the command choice to two LUT levels.
 module sdram_engine
   import sdram_pkg::*;
 #(
@@ -17,6 +17,7 @@ module sdram_engine
 
   // Ports, requests as registered at the controller's edge
   input  logic [PORTS-1:0]      request,
+  input  logic [PORTS-1:0]      request_grant,
   input  logic [PORTS-1:0][9:0] request_row,
   input  logic [PORTS-1:0][8:0] request_words,
   output logic [PORTS-1:0]      port_done,
@@ -36,9 +37,9 @@ module sdram_engine
   output logic [3:0]            refresh_debt
 );
 
-  // Counter loads: a command allowed n clocks after another loads n - 1
-  function automatic logic [3:0] gap(input int n);
-    return (n > 1) ? 4'(n - 1) : 4'd0;
+  // Timer lengths: a command allowed n clocks after another keeps its timer busy n - 1
+  function automatic int gap(input int n);
+    return (n > 1) ? n - 1 : 0;
   endfunction
 
   localparam int INIT_BITS    = $clog2(INIT_CLOCKS + 1);
@@ -82,7 +83,7 @@ module sdram_engine
   logic [BANKS-1:0] bank_close;
   logic [BANKS-1:0] ras_idle, rc_idle, rp_idle, wr_idle;
   logic [BANKS-1:0] ras_soon, rc_soon, rp_soon, wr_soon;
-  logic [BANKS-1:0] ras_load, rc_load, rp_load, wr_load;
+  logic [BANKS-1:0] ras_load, rp_load, wr_load;
   logic             rrd_idle, rfc_idle, mrd_idle, turn_idle, rcd_idle;
   logic             rrd_soon, rfc_soon, mrd_soon, turn_soon, rcd_soon;
   logic             refresh_command, mode_command, precharge_all;
@@ -90,6 +91,7 @@ module sdram_engine
 
   // Decision flags, each the registered value of its expression below
   logic             start_due;
+  logic             terminate_due;
   logic [BANKS-1:0] precharge_ready;
   logic             activate_ready;
   logic             refresh_ready;
@@ -150,7 +152,7 @@ module sdram_engine
   assign staged_bank = staged_port[2:1];
 
   always_comb begin
-    terminate   = burst_active && burst_last;
+    terminate   = terminate_due;
     start_burst = start_due;
 
     precharge      = 1'b0;
@@ -167,7 +169,7 @@ module sdram_engine
     // The arbiter picked from requests a clock old and never a port in
     // service or just done, so only the request itself is checked again.
     grant_take = grant_open && (!burst_active || burst_near)
-                 && (grant_select & request) != '0;
+                 && (grant_select & request_grant) != '0;
     grant_staged = grant_take && (grant_select & zero_words) == '0;
   end
 
@@ -181,23 +183,22 @@ module sdram_engine
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       ras_load[b] = activate && staged_bank == 2'(b);
-      rc_load[b]  = ras_load[b];
       rp_load[b]  = precharge_all || precharge && precharge_bank == 2'(b);
       wr_load[b]  = write_end && burst_port[2:1] == 2'(b);
     end
 
   for (genvar b = 0; b < BANKS; b++) begin : bank_timer
-    sdram_timer ras (.clk, .rst, .load (ras_load[b]), .value (gap(T_RAS)),    .idle (ras_idle[b]), .soon (ras_soon[b]));
-    sdram_timer rc  (.clk, .rst, .load (rc_load[b]),  .value (gap(T_RC)),     .idle (rc_idle[b]),  .soon (rc_soon[b]));
-    sdram_timer rp  (.clk, .rst, .load (rp_load[b]),  .value (gap(T_RP)),     .idle (rp_idle[b]),  .soon (rp_soon[b]));
-    sdram_timer wr  (.clk, .rst, .load (wr_load[b]),  .value (gap(T_WR - 1)), .idle (wr_idle[b]),  .soon (wr_soon[b]));
+    sdram_timer #(gap(T_RAS))    ras (.clk, .rst, .load (ras_load[b]), .idle (ras_idle[b]), .soon (ras_soon[b]));
+    sdram_timer #(gap(T_RC))     rc  (.clk, .rst, .load (ras_load[b]), .idle (rc_idle[b]),  .soon (rc_soon[b]));
+    sdram_timer #(gap(T_RP))     rp  (.clk, .rst, .load (rp_load[b]),  .idle (rp_idle[b]),  .soon (rp_soon[b]));
+    sdram_timer #(gap(T_WR - 1)) wr  (.clk, .rst, .load (wr_load[b]),  .idle (wr_idle[b]),  .soon (wr_soon[b]));
   end
 
-  sdram_timer rrd  (.clk, .rst, .load (activate),        .value (gap(T_RRD)),   .idle (rrd_idle),  .soon (rrd_soon));
-  sdram_timer rfc  (.clk, .rst, .load (refresh_command), .value (gap(T_RFC)),   .idle (rfc_idle),  .soon (rfc_soon));
-  sdram_timer mrd  (.clk, .rst, .load (mode_command),    .value (gap(T_MRD)),   .idle (mrd_idle),  .soon (mrd_soon));
-  sdram_timer rcd  (.clk, .rst, .load (activate),        .value (gap(T_RCD)),   .idle (rcd_idle),  .soon (rcd_soon));
-  sdram_timer turn (.clk, .rst, .load (read_end),        .value (4'(READ_RETURN - 1)), .idle (turn_idle), .soon (turn_soon));
+  sdram_timer #(gap(T_RRD))       rrd  (.clk, .rst, .load (activate),        .idle (rrd_idle),  .soon (rrd_soon));
+  sdram_timer #(gap(T_RFC))       rfc  (.clk, .rst, .load (refresh_command), .idle (rfc_idle),  .soon (rfc_soon));
+  sdram_timer #(gap(T_MRD))       mrd  (.clk, .rst, .load (mode_command),    .idle (mrd_idle),  .soon (mrd_soon));
+  sdram_timer #(gap(T_RCD))       rcd  (.clk, .rst, .load (activate),        .idle (rcd_idle),  .soon (rcd_soon));
+  sdram_timer #(READ_RETURN - 1)  turn (.clk, .rst, .load (read_end),        .idle (turn_idle), .soon (turn_soon));
 
   // Command word and beat strobes
   logic          fetch_valid;
@@ -340,8 +341,8 @@ module sdram_engine
   // command rules exclude: a staged burst blocks grants and refreshes, a grant
   // needs no staged burst, and only a closing bank can be precharged. The
   // simulation checks below compare every flag with its plain expression.
-  function automatic logic next_idle(input logic load, input logic [3:0] value, input logic soon);
-    return load ? value == 0 : soon;
+  function automatic logic next_idle(input logic load, input int length, input logic soon);
+    return load ? length == 0 : soon;
   endfunction
 
   logic [BANKS-1:0] free_soon;
@@ -360,6 +361,7 @@ module sdram_engine
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       start_due       <= 1'b0;
+      terminate_due   <= 1'b0;
       precharge_ready <= '0;
       activate_ready  <= 1'b0;
       refresh_ready   <= 1'b0;
@@ -368,7 +370,10 @@ module sdram_engine
       start_due <= staged_valid && staged_open && !start_burst
                    && next_idle(activate, gap(T_RCD), rcd_soon)
                    && (!burst_active || terminate)
-                   && (staged_port[0] || next_idle(read_end, 4'(READ_RETURN - 1), turn_soon));
+                   && (staged_port[0] || next_idle(read_end, READ_RETURN - 1, turn_soon));
+
+      terminate_due <= start_burst ? staged_words == 9'd1
+                                   : burst_active && !terminate && burst_left == 9'd1;
 
       // A closing bank is open, so no activate loads its tRAS timer.
       for (int b = 0; b < BANKS; b++)
@@ -397,6 +402,8 @@ module sdram_engine
       if (start_due !== (!burst_active && staged_valid && staged_open && rcd_idle
                          && (staged_port[0] || turn_idle)))
         $error("sdram_engine: start_due differs from its expression");
+      if (terminate_due !== (burst_active && burst_last))
+        $error("sdram_engine: terminate_due differs from its expression");
       if (precharge_ready !== (bank_close & ras_idle & wr_idle))
         $error("sdram_engine: precharge_ready differs from its expression");
       if (activate_ready !== (initialized && staged_valid && !staged_open && !bank_open[staged_bank]
@@ -413,6 +420,8 @@ module sdram_engine
         $error("sdram_engine: a counter flag differs from its counter");
       if (grant_valid !== (grant_select != '0))
         $error("sdram_engine: grant_select does not follow grant_valid");
+      if ((grant_select & request_grant) !== (grant_select & request))
+        $error("sdram_engine: the grant check's copy of the requests differs");
       if (grant_valid && eligible[grant_port] !== request[grant_port])
         $error("sdram_engine: granted port %0d is in service or just done", grant_port);
     end
@@ -464,14 +473,21 @@ module sdram_engine
         staged_valid <= 1'b0;
         burst_active <= 1'b1;
         burst_port   <= staged_port;
+      end else if (terminate) begin
+        burst_active                <= 1'b0;
+        bank_close[burst_port[2:1]] <= 1'b1;
+      end
+
+      // Beat counters
+      // They step on their own burst_last and leave terminate_due to the command
+      // decision. Sharing one flip-flop put it beside the counters, far from the
+      // decision, on a routed run.
+      if (start_burst) begin
         burst_col    <= 9'd1;
         burst_left   <= staged_words - 1'b1;
         burst_last   <= staged_words == 9'd1;
         burst_near   <= staged_words <= 9'(LOOKAHEAD + 1);
-      end else if (terminate) begin
-        burst_active                <= 1'b0;
-        bank_close[burst_port[2:1]] <= 1'b1;
-      end else if (burst_active) begin
+      end else if (burst_active && !burst_last) begin
         burst_col  <= burst_col + 1'b1;
         burst_left <= burst_left - 1'b1;
         burst_last <= burst_left == 9'd1;

@@ -81,6 +81,25 @@ from its last word on the bridge to the acknowledge's first word (0.39 us before
 1024-entry curve upload with a commit about 231 to 252 us. The receive scan and the
 transmitter keep their rates.
 
+## Release run
+
+The release run (3af721b) met host_clk on all four seeds, at 117.61, 105.71, 124.98 and 124.88 MHz. Seed 2 came within 10% of the 10.0 ns period. Its path started at a bit of `ring_data` that the placer had put at tile (7,59), because `ring_data` is also `data_word`, which the consumers read. It took 2.81 ns of routing to the receiver at (6,11) and then nine LUT levels of the length, type, sync and CRC checks into the enable of a scan register at (3,14), 9.46 ns with 7.45 ns of routing (79%). Seed 1's worst path (8.50 ns) was of the same kind, from `ring_data` at (6,44) into `scan`.
+
+The checks now read `scan_word`, the scan's own copy of the ring word. It loads from `ring_word` in the same clock as `ring_data`, but only when `fetched` is set, so it holds the same value in every loaded clock and yosys does not merge the two. `ring_data` keeps the consumers. A simulation check compares the two copies on every loaded clock, and a copy that loaded on `loaded` instead of `fetched` stopped the unit testbench on it.
+
+Our first try registered the checks themselves from `ring_word`, beside `ring_data`. That put the ring RAM's 4.26 ns clock-to-out in front of the compares, and a full-size run with it missed host_clk on seeds 1 and 4 (87.34 and 96.41 MHz), from the RAM through the curve length range compare into `length_ok` (11.45 ns on seed 1).
+
+Routed in the device on a clean export of 51bbabe with the working tree's SDRAM and host files, host_clk reached 133.74 MHz on seed 1 and 126.74 MHz on seed 2 (117.61 and 105.71 MHz at the release). Seed 4 was stopped before routing finished. Seed 2's worst host path now runs from the transmitter's packet choice into the bridge's output buffer, 7.89 ns with 72% routing. The runs and the seed-by-seed table are in `rtl/sdram/TIMING.md` (section In the device after the fix).
+
+| Seed | clk, 51bbabe | clk, working tree on top of 51bbabe |
+|---|---|---|
+| flow default | 148.5 MHz | 142.8 MHz |
+| 1 | 145.9 MHz | 151.5 MHz |
+| 2 | 150.7 MHz | 144.3 MHz |
+| 3 | 149.8 MHz | 135.4 MHz |
+
+These are `rtl/host/timing/run_ooc.sh` on a clean export of 51bbabe and on the same export with the working tree's `host_rx.sv`. Out of context the ring's consumers are not far away, so the copy changes little there, and the spread between seeds is that of the placer. On the working tree seed 3's worst path runs from the receiver into the transmitter's packet choice, with 5.23 ns of its 7.39 ns in routing. `make -C rtl/host/tests lint test planted` passed on the working tree (host link 315 of 315, register crossing 932, processing registers 382, every planted bug caught).
+
 ## Not run
 
 The whole device was synthesized and packed with these changes (`make -C flow pack`). The

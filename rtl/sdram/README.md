@@ -6,7 +6,7 @@ The controller moves base-layer rows between the eight row buffers and one 16-bi
 
 After reset the engine waits 200 us with DQM high, precharges all banks, issues eight refreshes and loads the mode register (0x037: full page, sequential, CAS latency 3). From then on `SDRAM_STATUS[0]` is set and requests are served.
 
-Every `port_req`, `port_row` and `port_words` passes one plain register in `sdram_ctrl` before the engine, the arbiter or the statistics see it. The ports sit beside their channels, so without the register a request crossed the die and entered the arbiter's logic in the same clock. The controller therefore sees a request one clock after the port raises it.
+Every `port_req`, `port_row` and `port_words` passes one plain register in `sdram_ctrl` before the engine, the arbiter or the statistics see it. The ports sit beside their channels, so without the register a request crossed the die and entered the arbiter's logic in the same clock. The controller therefore sees a request one clock after the port raises it. The engine's grant check reads a second copy of the request register, held clear until initialization ends, so that it can be placed beside the command decision.
 
 Each clock the engine issues at most one command, in this priority: the READ or WRITE that starts a staged burst, the burst terminate, a precharge, the activate of the staged burst, and a refresh. The next request is chosen and staged when the running burst has at most eight beats left, so its activate falls inside the running burst whenever the two use different banks. Requests are granted round robin in this order of ports:
 
