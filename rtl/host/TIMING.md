@@ -89,16 +89,16 @@ The checks now read `scan_word`, the scan's own copy of the ring word. It loads 
 
 Our first try registered the checks themselves from `ring_word`, beside `ring_data`. That put the ring RAM's 4.26 ns clock-to-out in front of the compares, and a full-size run with it missed host_clk on seeds 1 and 4 (87.34 and 96.41 MHz), from the RAM through the curve length range compare into `length_ok` (11.45 ns on seed 1).
 
-Routed in the device on a clean export of 51bbabe with the working tree's SDRAM and host files, host_clk reached 133.74 MHz on seed 1 and 126.74 MHz on seed 2 (117.61 and 105.71 MHz at the release). Seed 4 was stopped before routing finished. Seed 2's worst host path now runs from the transmitter's packet choice into the bridge's output buffer, 7.89 ns with 72% routing. The runs and the seed-by-seed table are in `rtl/sdram/TIMING.md` (section In the device after the fix).
+Routed in the device on a clean export of 51bbabe with the SDRAM and host files of ebe8df6, host_clk reached 133.74 MHz on seed 1 and 126.74 MHz on seed 2 (117.61 and 105.71 MHz at the release). Seed 4 was stopped before routing finished. Seed 2's worst host path now runs from the transmitter's packet choice into the bridge's output buffer, 7.89 ns with 72% routing. The runs and the seed-by-seed table are in `rtl/sdram/TIMING.md` (section In the device after the fix).
 
-| Seed | clk, 51bbabe | clk, working tree on top of 51bbabe |
+| Seed | clk, 51bbabe | clk, tree of ebe8df6 |
 |---|---|---|
 | flow default | 148.5 MHz | 142.8 MHz |
 | 1 | 145.9 MHz | 151.5 MHz |
 | 2 | 150.7 MHz | 144.3 MHz |
 | 3 | 149.8 MHz | 135.4 MHz |
 
-These are `rtl/host/timing/run_ooc.sh` on a clean export of 51bbabe and on the same export with the working tree's `host_rx.sv`. Out of context the ring's consumers are not far away, so the copy changes little there, and the spread between seeds is that of the placer. On the working tree seed 3's worst path runs from the receiver into the transmitter's packet choice, with 5.23 ns of its 7.39 ns in routing. `make -C rtl/host/tests lint test planted` passed on the working tree (host link 315 of 315, register crossing 932, processing registers 382, every planted bug caught).
+These are `rtl/host/timing/run_ooc.sh` on a clean export of 51bbabe and on the same export with the `host_rx.sv` of ebe8df6. Out of context the ring's consumers are not far away, so the copy changes little there, and the spread between seeds is that of the placer. At ebe8df6 seed 3's worst path runs from the receiver into the transmitter's packet choice, with 5.23 ns of its 7.39 ns in routing. `make -C rtl/host/tests lint test planted` passed on the tree of ebe8df6 (host link 315 of 315, register crossing 932, processing registers 382, every planted bug caught).
 
 ## Not run
 

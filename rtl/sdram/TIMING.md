@@ -6,14 +6,14 @@ Out of context nextpnr refuses I/O cell registers, ODDRX1F and tristate pins, so
 
 ## Result
 
-| Seed | clk at 9180934 | clk at f947521 | clk at 92feeeb | clk at 8c342d0 | clk, working tree on top of 51bbabe | clk to clk_shift, same tree |
+| Seed | clk at 9180934 | clk at f947521 | clk at 92feeeb | clk at 8c342d0 | clk, tree of ebe8df6 | clk to clk_shift, same tree |
 |---|---|---|---|---|---|---|
 | 1 | 161.4 MHz | 186.2 MHz | 203.1 MHz | 214.3 MHz | 200.8 MHz | 1.13 ns |
 | 2 | 154.3 MHz | 186.7 MHz | 194.7 MHz | 202.3 MHz | 195.2 MHz | 0.96 ns |
 | 3 | 156.6 MHz | 191.1 MHz | 200.1 MHz | 197.8 MHz | 194.6 MHz | 0.96 ns |
 | 4 | 164.9 MHz | 189.8 MHz | 205.3 MHz | 217.7 MHz | 201.9 MHz | 0.96 ns |
 
-All figures are from `run_ooc.sh`. The SDRAM sources of 51bbabe are those of 8c342d0, and `run_ooc.sh` on a clean export of 51bbabe gave the 8c342d0 column again (214.32, 202.31, 197.82 and 217.72 MHz). `make -C flow ooc` gave 228.2 MHz on the working tree on top of 51bbabe and 207.5 MHz on 51bbabe itself, as at 8c342d0 (196.4 MHz at 92feeeb, 189.9 MHz at f947521). Every seed meets 178 MHz with at least 9.3% in hand. `run_ooc.sh` puts the working tree 1% to 7% below 8c342d0 on the same seeds and `make -C flow ooc` 10% above it, so out of context the changes are within the spread of the placer. On the working tree the run uses 1066 LUT4, 150 CCU2C and 1005 flip-flops, against 1211, 150 and 1054 at 8c342d0 (1202, 150 and 1026 at 92feeeb, 1274, 149 and 835 at f947521, 1300, 153 and 779 at 9180934). At 8c342d0 the 28 new flip-flops were the arbiter's `upper` vector and the register file's request stage. The working tree's saving comes from the command timers, and its eight new flip-flops are the grant check's copy of the requests (section Seed 4 of the release run). The clk to clk_shift figure is the longest path into the command pad registers. Out of context nextpnr reports it as a delay, not as a constrained path, and in the device it has T less the 0.701 ns lead of the shifted clock, 6.78 ns.
+All figures are from `run_ooc.sh`. The SDRAM sources of 51bbabe are those of 8c342d0, and `run_ooc.sh` on a clean export of 51bbabe gave the 8c342d0 column again (214.32, 202.31, 197.82 and 217.72 MHz). `make -C flow ooc` gave 228.2 MHz on the tree of ebe8df6 and 207.5 MHz on 51bbabe itself, as at 8c342d0 (196.4 MHz at 92feeeb, 189.9 MHz at f947521). Every seed meets 178 MHz with at least 9.3% in hand. `run_ooc.sh` puts 51bbabe with the files of ebe8df6 1% to 7% below 8c342d0 on the same seeds and `make -C flow ooc` 10% above it, so out of context the changes are within the spread of the placer. At ebe8df6 the run uses 1066 LUT4, 150 CCU2C and 1005 flip-flops, against 1211, 150 and 1054 at 8c342d0 (1202, 150 and 1026 at 92feeeb, 1274, 149 and 835 at f947521, 1300, 153 and 779 at 9180934). At 8c342d0 the 28 new flip-flops were the arbiter's `upper` vector and the register file's request stage. The saving comes from the command timers, and its eight new flip-flops are the grant check's copy of the requests (section Seed 4 of the release run). The clk to clk_shift figure is the longest path into the command pad registers. Out of context nextpnr reports it as a delay, not as a constrained path, and in the device it has T less the 0.701 ns lead of the shifted clock, 6.78 ns.
 
 ## What was changed
 
@@ -79,29 +79,29 @@ We made two changes at that path. The command decision now reads `terminate_due`
 
 The command timers are now shift registers of busy clocks instead of down-counters. A load fills the register with ones and each clock shifts a zero in from the top, so `idle` is bit 0 clear and `soon` is bit 1 clear. A timer of n clocks always holds, as its count of ones, the count that the old counter held, from reset on, so both flags are the same on every clock. Each bit is one LUT of the load and the bit above it, where the counter needed the load mux, the decrement and its enable. Timers loaded by the same command share their lower bits after synthesis (tRRD with tRCD, tRAS with tRC), which is where the flip-flops went.
 
-The counts below are from `levels.py` on the flat netlists of `make -C flow synth`, at the release (3af721b) and on a clean export of 51bbabe with the working tree's `sdram_ctrl.sv`, `sdram_engine.sv`, `sdram_timer.sv` and `host_rx.sv`. The RTL of 51bbabe is that of the release.
+The counts below are from `levels.py` on the flat netlists of `make -C flow synth`, at the release (3af721b) and on a clean export of 51bbabe with the `sdram_ctrl.sv`, `sdram_engine.sv`, `sdram_timer.sv` and `host_rx.sv` of ebe8df6. The RTL of 51bbabe is that of the release.
 
-| Path | Flat, release | Flat, working tree |
+| Path | Flat, release | Flat, 51bbabe with ebe8df6's files |
 |---|---|---|
 | Deepest into the timers' flip-flops | 7, from `burst_last` through the precharge decision | 4, from the activate decision |
 | Deepest in `sdram_engine` | 6 | 6, from the arbiter's grant through `grant_take` into `activate_ready` |
 | Flip-flops of the timers | 107 | 49 |
 
-On the working tree the engine's deepest path is the grant, which was the sdram clock's critical path on seeds 2 and 3 of the release run at 5.82 and 6.50 ns. A first full-size run with the two changes above, before the request copy below, (seeds 1, 2 and 4 side by side) met the sdram clock on seed 4 at 157.38 MHz, but seed 2 fell from 171.97 to 135.46 MHz on the grant. That path started at the edge register of a reader's request at (38,9), which also feeds `port_pending` and through it the register target beside the host link, and took 5.73 ns of routing over seven LUT levels to a decision flag at (85,3).
+At ebe8df6 the engine's deepest path is the grant, which was the sdram clock's critical path on seeds 2 and 3 of the release run at 5.82 and 6.50 ns. A first full-size run with the two changes above, before the request copy below, (seeds 1, 2 and 4 side by side) met the sdram clock on seed 4 at 157.38 MHz, but seed 2 fell from 171.97 to 135.46 MHz on the grant. That path started at the edge register of a reader's request at (38,9), which also feeds `port_pending` and through it the register target beside the host link, and took 5.73 ns of routing over seven LUT levels to a decision flag at (85,3).
 
 The engine's grant check now reads `request_grant`, a second edge register of the requests with no other reader. It is cleared until initialization ends, when the arbiter sees no request and no grant is made, so the check gives the same answer on every clock. That difference also keeps yosys from merging it with `request`, which it does with two identical flip-flops even under a `keep` attribute. A simulation check compares the two copies under `grant_select` on every clock.
 
 ### In the device after the fix
 
-We placed and routed seeds 1, 2 and 4 side by side twice, each time on a clean export of 51bbabe with the working tree's SDRAM and host files at that point (`make -C flow synth pack`, then `make -C flow pnr SEED=n PNR_LIMIT=5400`, with BUILD outside the checkout). The first try had the terminate flag, the shift-register timers and the first version of the receiver change in `rtl/host/TIMING.md`, the second the working tree as it stands. The release figures are from its run record.
+We placed and routed seeds 1, 2 and 4 side by side twice, each time on a clean export of 51bbabe with the SDRAM and host files as they then stood (`make -C flow synth pack`, then `make -C flow pnr SEED=n PNR_LIMIT=5400`, with BUILD outside the checkout). The first try had the terminate flag, the shift-register timers and the first version of the receiver change in `rtl/host/TIMING.md`, the second the files of ebe8df6. The release figures are from its run record.
 
-| Seed | sdram_clk, release | sdram_clk, first try | sdram_clk, working tree | host_clk, release | host_clk, first try | host_clk, working tree |
+| Seed | sdram_clk, release | sdram_clk, first try | sdram_clk, 51bbabe with ebe8df6's files | host_clk, release | host_clk, first try | host_clk, 51bbabe with ebe8df6's files |
 |---|---|---|---|---|---|---|
 | 1 | 160.82 MHz | 168.75 MHz | 161.06 MHz | 117.61 MHz | 87.34 MHz | 133.74 MHz |
 | 2 | 171.97 MHz | 135.46 MHz | 152.28 MHz | 105.71 MHz | 106.78 MHz | 126.74 MHz |
 | 4 | **130.77 MHz** | 157.38 MHz | not finished | 124.88 MHz | 96.41 MHz | not finished |
 
-On the working tree seed 2's sdram_clk path runs from a refresh debt register through the activate decision into a decision flag, 6.57 ns with 78% routing over six LUT levels. Seed 1 of the working tree missed proc_clk at 70.13 MHz, on the processing register file's address decode (14.26 ns, 11.9 ns of it routing), a path outside the SDRAM and host units that the register file of 7165ce0 registers. Seed 2 of the first try missed hold on the proc_clk to vout_clk pair by 0.023 ns on the assumed skew, also outside these units. Seed 4 of the working tree was stopped unfinished after 62 minutes, still in routing with 16,184 overused wires at iteration 684,000, so this tree has no seed 4 figure yet. Seed 4 of the first try, with the same SDRAM logic less the grant check's request copy, met sdram_clk at 157.38 MHz, and its worst sdram_clk path was the register file's decode at 6.35 ns.
+At ebe8df6 seed 2's sdram_clk path runs from a refresh debt register through the activate decision into a decision flag, 6.57 ns with 78% routing over six LUT levels. Seed 1 of 51bbabe with the files of ebe8df6 missed proc_clk at 70.13 MHz, on the processing register file's address decode (14.26 ns, 11.9 ns of it routing), a path outside the SDRAM and host units that the register file of 7165ce0 registers. Seed 2 of the first try missed hold on the proc_clk to vout_clk pair by 0.023 ns on the assumed skew, also outside these units. Seed 4 of 51bbabe with the files of ebe8df6 was stopped unfinished after 62 minutes, still in routing with 16,184 overused wires at iteration 684,000, so this tree has no seed 4 figure yet. Seed 4 of the first try, with the same SDRAM logic less the grant check's request copy, met sdram_clk at 157.38 MHz, and its worst sdram_clk path was the register file's decode at 6.35 ns.
 
 ## Same behaviour
 
@@ -143,7 +143,7 @@ At 8c342d0 the unit tests gave the figures of 92feeeb, `check-fails` caught both
 
 Against 5701266^, whose arbiter was still combinational, the same runs differ on most clocks, and a copy of the engine with the planted fault F003 differs within the first run. The sparse run was needed to reach a grant in the clock where a refresh falls due with the banks idle. A copy without the grant term of `refresh_ready` passed the busy runs and failed the sparse one on the flag check.
 
-The terminate flag and the shift-register timers were checked with `equiv.sh 51bbabe` from the working tree on top of 51bbabe, whose controller is that of 8c342d0.
+The terminate flag and the shift-register timers were checked with `equiv.sh 51bbabe` from the tree of ebe8df6, whose controller is that of 8c342d0.
 
 | Run of `equiv.sh 51bbabe` | Clocks | Dones | Refreshes | Resets | Differing clocks |
 |---|---|---|---|---|---|
@@ -159,4 +159,4 @@ On the same tree `make -C rtl/sdram/tests lint test check-fails` passed with the
 
 The I/O paths have not been placed on the real pins, and the clk to clk_shift path must be timed as a related-clock path in the full design. The miss flags rest on a counter saturating at 65,535 clocks.
 
-The edge register did not shorten the arbiter's own choice, which was nine levels deep in the flat netlist and was the sdram clock's critical path in run E. The search from registers only brought it to seven, and `make -C rtl/sdram/tests levels` with its limit of five fails on the flat netlist of 8c342d0 and on that of the working tree on top of 51bbabe. The release run routed this search, and the arbiter was on no failing path there. If it becomes one, the next steps are a clock of latency between the group search and the grant, which would move every grant a clock later and must be carried into the schedule in the specification, or synthesis of `sdram_ctrl` in its own abc9 run.
+The edge register did not shorten the arbiter's own choice, which was nine levels deep in the flat netlist and was the sdram clock's critical path in run E. The search from registers only brought it to seven, and `make -C rtl/sdram/tests levels` with its limit of five fails on the flat netlist of 8c342d0 and on that of the tree of ebe8df6. The release run routed this search, and the arbiter was on no failing path there. If it becomes one, the next steps are a clock of latency between the group search and the grant, which would move every grant a clock later and must be carried into the schedule in the specification, or synthesis of `sdram_ctrl` in its own abc9 run.
