@@ -162,8 +162,8 @@ the run output and the unit READMEs.
        output peak and width put the target below the roll-off's start, so the enable
        alone moves nothing.
      - top-level rolloff_enable_alone (peak base at CH_TARGET_PEAK within one code,
-       RTL against model) and the model report's rolloff cases (model against
-       reference) (planned)
+       RTL against model) and the model report's ro_ cases (model against
+       reference) (exist)
    * - R18
      - A BT.1886 code 65 pixel on the dark side of an edge at a contrast gain of 2 gave
        out = -43,950, and out - S = -45,281 wrapped in 16 bits to +20,255, so the pixel
@@ -173,7 +173,7 @@ the run output and the unit READMEs.
      - out and out - S carried in 21 bits, and (out - S) / W saturated at the end of the
        roll-off table.
      - top-level rolloff_dark_edge at widths 1/8 and 4 stops, and the model report's
-       rolloff_dark_edge cases (planned)
+       ro_dark_edge_w0 and ro_dark_edge_w5 (exist)
    * - R19
      - HLG with the register ceiling at 4,000 cd/m2. The tone unit bent towards 4,000
        (S = 2,000) while the gamut unit clamped at 1,000, so every level from 1,000 to
@@ -182,8 +182,9 @@ the run output and the unit READMEs.
      - medium
      - Both units work from the effective ceiling, the lower of the register and the
        transfer's peak.
-     - top-level rolloff_ceiling_above_transfer on PQ and HLG (output near the ceiling
-       increasing in the input, against the model) (planned)
+     - top-level rolloff_ceiling_above_transfer, HLG with the register above its peak
+       and PQ with writes above its peak stored at it (Y' never falls along the ramp and
+       the levels above P keep at least two codes, against the model) (exists)
    * - R20
      - The tone and gamut units latched at frame flags 22 clocks apart. A write between
        them made one frame bend towards 4,000 cd/m2 and limit at 600, so every pixel
@@ -192,7 +193,7 @@ the run output and the unit READMEs.
      - The enable, transfer bit, P and W are latched once at the tone unit's flag and
        carried to the gamut unit, which loads them at its own flag.
      - top-level rolloff_write_window, writes between the two flags and in mid-frame,
-       every frame whole against the model (planned)
+       every frame whole against the model (exists)
    * - R21
      - A saturated red limited to 1,000 cd/m2 beside a white at 1,000 cd/m2 in one 4:2:2
        pair. The averaged Cr lets a receiver rebuild the white's R at 1,510 to 2,280
@@ -201,4 +202,4 @@ the run output and the unit READMEs.
      - The bound is stated where it holds, R'G'B' at the gamut unit's output and Y' at
        the pins, and the 4:2:2 effect is written in the numerics.
      - top-level rolloff_saturated_highlight with assertions on the gamut output and on
-       Y' at the pins (planned)
+       Y' at the pins (exists)

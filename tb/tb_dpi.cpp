@@ -1,4 +1,5 @@
 // DPI functions behind the SystemVerilog harness
+#include <algorithm>
 #include <cstdio>
 #include <memory>
 #include <string>
@@ -44,7 +45,8 @@ std::vector<itm::patterns::Case> pattern_cycle() {
 }
 
 // Tables for uploads: 0 default curve, 1 curve raised by half a stop, 2 default range table,
-// 3 range table with abs(phi) = 193 at one entry, 4 range table with phi = 1 at d = 577
+// 3 range table with abs(phi) = 193 at one entry, 4 range table with phi = 1 at d = 577,
+// 5 default range table halved, 6 default curve steepened by a quarter
 std::vector<int32_t> table(int id) {
   const itm::Tables& t = env().tables;
   std::vector<int32_t> entries;
@@ -62,6 +64,14 @@ std::vector<int32_t> table(int id) {
     case 4:
       entries = t.phi;
       entries[1024 + 577] = 1;
+      return entries;
+    case 5:
+      entries = t.phi;
+      for (auto& e : entries) e /= 2;
+      return entries;
+    case 6:
+      entries = t.curve;
+      for (auto& e : entries) e = std::clamp(e * 5 / 4, -32768, 32767);
       return entries;
     default: return {};
   }
@@ -101,6 +111,9 @@ void tb_source_blank(int c, double from, double to) { env().sources.at(size_t(c)
 void tb_source_fault(int c, long long frame, int line, int sav, int kind) {
   env().sources.at(size_t(c))->code_fault(frame, line, sav != 0, tb::CodeFault(kind));
 }
+void tb_source_patterns(int c, const char* text) {
+  env().sources.at(size_t(c))->set_cycle(tb::parse_cycle(text));
+}
 long long tb_source_frame(int c, double time) { return env().sources.at(size_t(c))->frame_at(time); }
 int tb_source_faults(int c, int kind) { return env().sources.at(size_t(c))->faults_applied(tb::CodeFault(kind)); }
 
@@ -121,6 +134,9 @@ void tb_checker_processing_reset() {
 }
 void tb_checker_register(int c, int index, int value) {
   env().checkers.at(size_t(c))->set_register(index, uint32_t(value));
+}
+void tb_checker_register_bits(int c, int index, int value, int mask) {
+  env().checkers.at(size_t(c))->set_register(index, uint32_t(value), uint32_t(mask));
 }
 void tb_checker_base_absent() {
   for (auto& checker : env().checkers) checker->base_absent();
@@ -182,6 +198,34 @@ int tb_checker_history_count(int c, int from, int letter) {
 int tb_checker_history_letter(int c, int index) {
   const std::string& h = env().checkers.at(size_t(c))->history();
   return index >= 0 && size_t(index) < h.size() ? int(h[size_t(index)]) : -1;
+}
+
+// Last matched frame of an output: its settings, pixels and the model's roll-off count
+int tb_checker_setup(int c, int what) { return env().checkers.at(size_t(c))->setup_value(what); }
+int tb_checker_level_code(int c, int level) { return env().checkers.at(size_t(c))->level_code(level); }
+int tb_checker_peak_pixel(int c) { return env().checkers.at(size_t(c))->peak_pixel(); }
+int tb_checker_shown_y(int c, int pixel) { return env().checkers.at(size_t(c))->shown_y(pixel); }
+int tb_checker_input_y(int c, int pixel) { return env().checkers.at(size_t(c))->input_y(pixel); }
+int tb_checker_model_level(int c, int pixel, int rolled) {
+  return env().checkers.at(size_t(c))->model_level(pixel, rolled != 0);
+}
+int tb_checker_max_encoded(int c) { return env().checkers.at(size_t(c))->max_encoded(); }
+int tb_checker_differences(int c, int control) {
+  return env().checkers.at(size_t(c))->differences_with_control(uint32_t(control));
+}
+int tb_checker_rolloff_count(int c) { return int(env().checkers.at(size_t(c))->model().last_rolloff_count()); }
+int tb_checker_kind(int c, int index) {
+  const std::string& k = env().checkers.at(size_t(c))->kinds();
+  return index >= 0 && size_t(index) < k.size() ? int(k[size_t(index)]) : -1;
+}
+int tb_checker_frame_rolled(int c, int index) {
+  const auto& rolled = env().checkers.at(size_t(c))->frame_rolled();
+  return index >= 0 && size_t(index) < rolled.size() ? rolled[size_t(index)] : -1;
+}
+// 0 pairs over the ceiling's code at the pins, 1 model components over E'(P)
+int tb_checker_ceiling_faults(int c, int what) {
+  const auto& checker = *env().checkers.at(size_t(c));
+  return what == 0 ? checker.pin_ceiling_faults() : checker.model_ceiling_faults();
 }
 
 // Compares both base-layer buffers of a channel's bank with the base stored by the last

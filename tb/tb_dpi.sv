@@ -14,6 +14,7 @@ import "DPI-C" function void tb_source_blank(input int c, input real from_time, 
 import "DPI-C" function void tb_source_fault(input int c, input longint frame, input int line, input int sav,
                                              input int kind);
 import "DPI-C" function int tb_source_faults(input int c, input int kind);
+import "DPI-C" function void tb_source_patterns(input int c, input string text);
 import "DPI-C" function longint tb_source_frame(input int c, input real time_now);
 
 import "DPI-C" function void tb_output_word(input int c, input int word, input real time_now);
@@ -22,6 +23,7 @@ import "DPI-C" function void tb_output_period(input real period);
 import "DPI-C" function void tb_checker_relax(input int c, input int on);
 import "DPI-C" function void tb_checker_processing_reset();
 import "DPI-C" function void tb_checker_register(input int c, input int index, input int value);
+import "DPI-C" function void tb_checker_register_bits(input int c, input int index, input int value, input int mask);
 import "DPI-C" function void tb_checker_wrong();
 import "DPI-C" function void tb_checker_fault(input int kind);
 import "DPI-C" function void tb_checker_base_absent();
@@ -36,6 +38,18 @@ import "DPI-C" function longint tb_checker_latency(input int c);
 import "DPI-C" function real tb_checker_first_picture_after(input int c, input real time_now);
 import "DPI-C" function int tb_checker_history_count(input int c, input int from_index, input int letter);
 import "DPI-C" function int tb_checker_history_letter(input int c, input int index);
+import "DPI-C" function int tb_checker_setup(input int c, input int what);
+import "DPI-C" function int tb_checker_level_code(input int c, input int level);
+import "DPI-C" function int tb_checker_peak_pixel(input int c);
+import "DPI-C" function int tb_checker_shown_y(input int c, input int pixel);
+import "DPI-C" function int tb_checker_input_y(input int c, input int pixel);
+import "DPI-C" function int tb_checker_model_level(input int c, input int pixel, input int rolled);
+import "DPI-C" function int tb_checker_max_encoded(input int c);
+import "DPI-C" function int tb_checker_differences(input int c, input int control);
+import "DPI-C" function int tb_checker_rolloff_count(input int c);
+import "DPI-C" function int tb_checker_kind(input int c, input int index);
+import "DPI-C" function int tb_checker_frame_rolled(input int c, input int index);
+import "DPI-C" function int tb_checker_ceiling_faults(input int c, input int what);
 import "DPI-C" function int tb_sdram_check_base(input int c);
 
 import "DPI-C" function void tb_sdram_write(input int bank, input int row, input int column, input int data,

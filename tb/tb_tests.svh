@@ -1,6 +1,7 @@
 // Scenarios of the top-level testbench, included in tb_top
 
 // Register map
+localparam int VERSION           = 'h00001;
 localparam int DOMAIN_RESET      = 'h00003;
 localparam int DOMAIN_READY      = 'h00004;
 localparam int IRQ_STATUS        = 'h00010;
@@ -20,7 +21,11 @@ localparam int VIN_UNCORRECTABLE = 'h01002;
 localparam int VIN_CONTROL       = 'h01003;
 localparam int CH_CONTROL        = 'h02000;
 localparam int CH_STATUS         = 'h02001;
+localparam int CH_TARGET_PEAK    = 'h02008;
 localparam int CH_TABLE_COMMIT   = 'h02009;
+localparam int CH_OUTPUT_PEAK    = 'h0200E;
+localparam int CH_ROLLOFF_WIDTH  = 'h0200F;
+localparam int CH_ROLLOFF_COUNT  = 'h02010;
 localparam int CH_CURVE          = 'h08000;
 
 localparam int ALL_DOMAINS = 'h7F;
@@ -35,6 +40,13 @@ localparam int SPOIL_NONE = 0, SPOIL_SYNC = 1, SPOIL_HEADER = 2, SPOIL_OVER_LENG
 int channel_control [4] = '{'h5, 'h7, 'h5, 'h1};
 int channel_contrast [4] = '{'h100, 'h100, 'h180, 'h100};
 int channel_chroma [4] = '{'h500, 'h500, 'h600, 'h500};
+
+// Roll-off settings, written with the picture settings only by the tests that set rolloff_setup
+bit rolloff_setup = 0;
+int channel_output_peak [4] = '{'h167D, 'h167D, 'h167D, 'h167D};
+int channel_width [4] = '{3, 3, 3, 3};
+int channel_target [4] = '{'h933, 'h933, 'h933, 'h933};
+int channel_knee_max [4] = '{0, 0, 0, 0};
 
 string test_name = "co_timed";
 int    failures = 0;
@@ -112,6 +124,20 @@ task automatic program_channels();
     tb_checker_register(c, 0, channel_control[c]);
     tb_checker_register(c, 2, channel_contrast[c]);
     tb_checker_register(c, 3, channel_chroma[c]);
+  end
+  if (rolloff_setup) program_rolloff();
+endtask
+
+task automatic program_rolloff();
+  for (int c = 0; c < 4; c++) begin
+    write_ok(CH_OUTPUT_PEAK + 'h100 * c, channel_output_peak[c]);
+    write_ok(CH_ROLLOFF_WIDTH + 'h100 * c, channel_width[c]);
+    write_ok(CH_TARGET_PEAK + 'h100 * c, channel_target[c]);
+    write_ok(CH_CONTROL + 'h100 * c + 6, channel_knee_max[c]);
+    tb_checker_register(c, 'hE, channel_output_peak[c]);
+    tb_checker_register(c, 'hF, channel_width[c]);
+    tb_checker_register(c, 8, channel_target[c]);
+    tb_checker_register(c, 6, channel_knee_max[c]);
   end
 endtask
 
@@ -1548,14 +1574,16 @@ endtask
 // Force black on channel 1. The output unit takes CH_CONTROL at its own frame flag, so
 // the model gets a new value at the first flag after the write reached the proc port,
 // and the frame that follows is judged with it.
-localparam int FORCED = 1, FORCE_BLACK = 'h8;
+// The output unit takes only the enable and force black from CH_CONTROL, and the tone
+// unit the other bits (tone_watch below).
+localparam int FORCED = 1, FORCE_BLACK = 'h8, ENABLE_BITS = 'h9;
 int  forced_value = -1, forced_frame = -1;
 real forced_write_line = -1.0, forced_flag_time = -1.0, output_flag_time = -1.0, forced_write_time = -1.0;
 
 always @(posedge dut.proc_clk) begin
   if (dut.channel[FORCED].path.video_out.frame_in) begin
     if (forced_value >= 0) begin
-      tb_checker_register(FORCED, 0, forced_value);
+      tb_checker_register_bits(FORCED, 0, forced_value, ENABLE_BITS);
       forced_value = -1;
       forced_flag_time = $realtime;
       forced_frame = tb_checker_history_length(FORCED);
@@ -2117,6 +2145,642 @@ task automatic test_first_access_after_reset_host();
   recording = 0;
 endtask
 
+// Output peak and roll-off
+
+localparam int ROLLOFF = 'h10, HLG_BIT = 'h2;
+
+// The tone unit latches the transfer, local contrast and roll-off bits of CH_CONTROL and
+// the other picture registers at its frame flag, and the gamut unit takes the roll-off
+// settings from the tone unit's copy. A write seen at the proc port therefore reaches
+// the model at the channel's next tone frame flag, the model's one latch point per frame.
+// Under early_writes a write reaches the model at once, as if it acted in the frame it lands in.
+bit  follow_writes = 0, early_writes = 0;
+int  tone_index [4][$], tone_value [4][$];
+real tone_flag_time [4] = '{-1.0, -1.0, -1.0, -1.0}, gamut_flag_time [4] = '{-1.0, -1.0, -1.0, -1.0};
+real channel_write_time [4] = '{-1.0, -1.0, -1.0, -1.0};
+int  write_after_flag [4];
+bit  write_before_gamut [4];
+
+for (genvar c = 0; c < 4; c++) begin : tone_watch
+  always @(posedge dut.proc_clk) begin
+    int address;
+    address = int'(dut.rq_addr[PROC_DOMAIN]);
+    if (dut.channel[c].path.base_bus.r.frame) begin
+      tone_flag_time[c] = $realtime;
+      while (tone_index[c].size() > 0) begin
+        tb_checker_register_bits(c, tone_index[c][0], tone_value[c][0], tone_index[c][0] == 0 ? 'h16 : -1);
+        void'(tone_index[c].pop_front());
+        void'(tone_value[c].pop_front());
+      end
+    end
+    if (dut.channel[c].path.tone_raster.frame) gamut_flag_time[c] = $realtime;
+    if (follow_writes && dut.rq_valid[PROC_DOMAIN] && dut.rq_write[PROC_DOMAIN] &&
+        address >= CH_CONTROL + 'h100 * c && address < CH_CONTROL + 'h100 * c + 'h10) begin
+      if (early_writes) begin
+        tb_checker_register_bits(c, address - CH_CONTROL - 'h100 * c, int'(dut.rq_wdata[PROC_DOMAIN]),
+                                 address == CH_CONTROL + 'h100 * c ? 'h16 : -1);
+      end else begin
+        tone_index[c].push_back(address - CH_CONTROL - 'h100 * c);
+        tone_value[c].push_back(int'(dut.rq_wdata[PROC_DOMAIN]));
+      end
+      channel_write_time[c] = $realtime;
+      write_after_flag[c] = int'(($realtime - tone_flag_time[c]) / (4.0 * REF_HALF));
+      write_before_gamut[c] = gamut_flag_time[c] < tone_flag_time[c];
+    end
+  end
+end
+
+// Encoded components at the gamut unit's output, E'16 of each pixel, against a limit
+int encoded_limit [4] = '{-1, -1, -1, -1};
+int encoded_max [4] = '{0, 0, 0, 0}, encoded_over [4] = '{0, 0, 0, 0};
+
+for (genvar c = 0; c < 4; c++) begin : encode_watch
+  always @(posedge dut.proc_clk)
+    if (encoded_limit[c] >= 0)
+      for (int p = 0; p < 2; p++)
+        for (int k = 0; k < 3; k++) begin
+          int value;
+          value = int'(dut.channel[c].path.gamut_expansion.signal[p][k]);
+          if (value > encoded_max[c]) encoded_max[c] = value;
+          if (value > encoded_limit[c]) encoded_over[c]++;
+        end
+end
+
+function automatic string transfer_name(input int control);
+  return control[1] ? "HLG" : "PQ";
+endfunction
+
+// Y' codes along one row of the last compared frame
+function automatic int row_y(input int c, input int row, input int column);
+  return tb_checker_shown_y(c, row * h_active + column);
+endfunction
+
+// R17: the enable alone, every other register at reset. Each channel shows an 8 x 8 white
+// block on dark grey, which holds the knee at CH_KNEE_MIN, three stops under the peak, and
+// gives the block's middle pixels a base at the frame's peak. With PQ the roll-off starts
+// at 5,000 cd/m2 and changes nothing. With HLG the target is held at 2292.
+task automatic test_rolloff_enable_alone();
+  string blocks [4] = '{"peak_block row=8 column=16 dark=-4", "peak_block row=16 column=40 dark=-5",
+                        "peak_block row=4 column=64 dark=-4.5", "peak_block row=20 column=96 dark=-6"};
+  int pixel, shown, due, held, ceiling, width, aim, knee, peak, differences;
+  check(h_active * v_active >= 4096, $sformatf("a frame of %0d pixels puts the block above the highlight share",
+                                                h_active * v_active));
+  channel_control = '{'h15, 'h17, 'h11, 'h13};
+  follow_writes = 1;
+  for (int c = 0; c < 4; c++) tb_source_patterns(c, blocks[c]);
+  bring_up();
+  steady(3);
+
+  for (int c = 0; c < 4; c++) begin
+    pixel = tb_checker_peak_pixel(c);
+    ceiling = tb_checker_setup(c, 0);
+    width = 128 << tb_checker_setup(c, 2);
+    aim = tb_checker_setup(c, 3);
+    knee = tb_checker_setup(c, 5);
+    peak = tb_checker_setup(c, 6);
+    held = 'h933 < ceiling - width / 16 ? 'h933 : ceiling - width / 16;
+    check(knee == -3072 && peak == 0, $sformatf("output %0d: knee %0d and peak %0d", c, knee, peak));
+    check(pixel >= 0, $sformatf("output %0d: no pixel with its base at the frame's peak", c));
+    if (pixel < 0) continue;
+    due = tb_checker_level_code(c, held);
+    shown = tb_checker_shown_y(c, pixel);
+    differences = tb_checker_differences(c, channel_control[c] & ~ROLLOFF);
+    $display("output %0d %s: P %0d, S %0d, aim %0d, slope %0d, peak base at row %0d column %0d shown at code %0d, %0d due for %0d, %0d pairs differ without the roll-off",
+             c, transfer_name(channel_control[c]), ceiling, tb_checker_setup(c, 1), aim, tb_checker_setup(c, 4),
+             pixel / h_active, pixel % h_active, shown, due, held, differences);
+    check(shown >= expected(due, due + 3) - 1 && shown <= expected(due, due + 3) + 1,
+          $sformatf("output %0d: peak base shown at code %0d, %0d due", c, shown, expected(due, due + 3)));
+    if (!channel_control[c][1]) begin
+      check(aim == 'h933, $sformatf("output %0d: aim %0d with the target below S", c, aim));
+      check(differences == 0, $sformatf("output %0d: %0d pairs change when the roll-off is turned off", c,
+                                        differences));
+    end else begin
+      check(held == 2292 && aim > ceiling, $sformatf("output %0d: target held at %0d, aim %0d", c, held, aim));
+    end
+  end
+endtask
+
+// R18: code 65 notches in white at a contrast gain of 2, widths 1/8 and 4 stops. The
+// darkest levels lie more than 2^15 below S, so they must stay negative through the roll-off.
+task automatic test_rolloff_dark_edge();
+  int lowest, lowest_start, level, shown, dark_pixels, lifted;
+  channel_control = '{'h15, 'h17, 'h15, 'h17};
+  channel_contrast = '{'h200, 'h200, 'h200, 'h200};
+  channel_output_peak = '{2356, 5757, 5757, 1601};
+  channel_width = '{0, 5, 5, 0};
+  rolloff_setup = 1;
+  follow_writes = 1;
+  for (int c = 0; c < 4; c++) tb_source_patterns(c, $sformatf("dark_notches shift=%0d", c));
+  bring_up();
+  steady(3);
+
+  for (int c = 0; c < 4; c++) begin
+    lowest = 0;
+    dark_pixels = 0;
+    lifted = 0;
+    for (int i = 0; i < h_active * v_active; i++) begin
+      if (tb_checker_input_y(c, i) != 65) continue;
+      dark_pixels++;
+      level = tb_checker_model_level(c, i, 0);
+      if (level < lowest) lowest = level;
+      shown = tb_checker_shown_y(c, i);
+      if (shown > expected(65, 63)) begin
+        if (lifted == 0) $display("output %0d: code 65 pixel at row %0d column %0d shown at %0d", c, i / h_active,
+                                  i % h_active, shown);
+        lifted++;
+      end
+    end
+    lowest_start = lowest - tb_checker_setup(c, 1);
+    $display("output %0d %s: W %0d, S %0d, lowest level %0d, %0d below S, %0d code 65 pixels, %0d above code 65", c,
+             transfer_name(channel_control[c]), 128 << tb_checker_setup(c, 2), tb_checker_setup(c, 1), lowest,
+             -lowest_start, dark_pixels, lifted);
+    check(lowest_start < -32768, $sformatf("output %0d: the darkest level lies only %0d below S", c, -lowest_start));
+    check(lifted == 0, $sformatf("output %0d: %0d code 65 pixels shown above code 65", c, lifted));
+  end
+endtask
+
+// R19: ceilings above the transfer's peak on a grey ramp. With the knee held three stops
+// down, the ramp's top reaches past P before the roll-off. Along every row Y' must never
+// fall, and the columns whose level before the roll-off lies above P, which a hard clip
+// at P would make one flat code, must show at least two codes.
+task automatic test_rolloff_ceiling_above_transfer();
+  string ramps [4] = '{"grey_ramp low=700", "grey_ramp low=650", "grey_ramp low=720", "grey_ramp low=680"};
+  int ceiling, above, lowest_above, highest_above, falls, previous, y;
+  channel_control = '{'h15, 'h17, 'h15, 'h17};
+  channel_output_peak = '{'h7FFF, 4404, 6000, 5757};
+  channel_width = '{3, 3, 4, 2};
+  channel_target = '{5757, 4404, 5757, 4404};
+  channel_knee_max = '{'hF400, 'hF400, 'hF400, 'hF400};
+  rolloff_setup = 1;
+  follow_writes = 1;
+  for (int c = 0; c < 4; c++) tb_source_patterns(c, ramps[c]);
+  bring_up();
+  steady(3);
+
+  for (int c = 0; c < 4; c++) begin
+    ceiling = tb_checker_setup(c, 0);
+    check(ceiling == (channel_control[c][1] ? 2356 : 5757),
+          $sformatf("output %0d: ceiling %0d, not the transfer's peak", c, ceiling));
+    falls = 0;
+    above = 0;
+    lowest_above = 1024;
+    highest_above = 0;
+    for (int row = 0; row < v_active; row++) begin
+      previous = 0;
+      for (int column = 0; column < h_active; column++) begin
+        y = row_y(c, row, column);
+        if (y < previous) falls++;
+        previous = y;
+        if (row == 0 && tb_checker_model_level(c, column, 0) > ceiling) begin
+          above++;
+          if (y < lowest_above) lowest_above = y;
+          if (y > highest_above) highest_above = y;
+        end
+      end
+    end
+    $display("output %0d %s: P %0d, S %0d, %0d columns above P before the roll-off shown at codes %0d to %0d, code limit %0d",
+             c, transfer_name(channel_control[c]), ceiling, tb_checker_setup(c, 1), above, lowest_above,
+             highest_above, tb_checker_setup(c, 9));
+    check(falls == 0, $sformatf("output %0d: Y' falls %0d times along the ramp", c, falls));
+    check(above >= 4, $sformatf("output %0d: only %0d columns reach above P", c, above));
+    check(highest_above > expected(lowest_above, highest_above),
+          $sformatf("output %0d: the columns above P show one flat code %0d", c, highest_above));
+  end
+endtask
+
+// Proc clocks from a host write's call to its arrival at the proc port, with the link idle
+real write_lead = -1.0;
+
+task automatic measure_write_lead(input int c, input int index, input int value);
+  real called;
+  @(posedge usb_clk);
+  called = $realtime;
+  channel_write_time[c] = -1.0;
+  write_ok(CH_CONTROL + 'h100 * c + index, value);
+  write_lead = channel_write_time[c] - called;
+  $display("a write reaches the proc port %0.3f us after it is queued", write_lead / US);
+endtask
+
+// Writes one of channel c's registers so that it reaches the proc port this many proc
+// clocks after a tone frame flag, and checks where it landed
+task automatic write_after_tone_flag(input int c, input int index, input int value, input int clocks,
+                                     input bit window);
+  real flag, issue;
+  string side;
+  flag = tone_flag_time[c];
+  while (tone_flag_time[c] == flag) @(posedge dut.proc_clk);
+  issue = tone_flag_time[c] + frame_time + clocks * 4.0 * REF_HALF - write_lead;
+  #(issue - $realtime);
+  channel_write_time[c] = -1.0;
+  write_ok(CH_CONTROL + 'h100 * c + index, value);
+  side = write_before_gamut[c] ? "before" : "after";
+  $display("channel %0d offset 0x%0x = 0x%04x reached the proc port %0d proc clocks after the tone frame flag, %s the gamut unit's",
+           c, index, value, write_after_flag[c], side);
+  if (window)
+    check(channel_write_time[c] > 0 && write_before_gamut[c],
+          $sformatf("channel %0d: write landed %0d clocks after the tone flag, outside the window", c,
+                    write_after_flag[c]));
+  else
+    check(channel_write_time[c] > 0 && write_after_flag[c] >= h_total && write_after_flag[c] <= (v_active - 2) * h_total / 2,
+          $sformatf("channel %0d: write landed %0d clocks after the tone flag, not in the active lines", c,
+                    write_after_flag[c]));
+endtask
+
+// R20: the output peak, the enable, the transfer and the width written between the tone
+// unit's frame flag and the gamut unit's, and in mid-frame. Every frame is compared, so a
+// frame that mixed the old and new settings would fail.
+task automatic test_rolloff_write_window();
+  localparam int AIM = 14;
+  int middle;
+  channel_control = '{'h15, 'h17, 'h15, 'h17};
+  channel_output_peak = '{4404, 4404, 5757, 3000};
+  channel_width = '{3, 3, 1, 4};
+  channel_target = '{4404, 'h933, 4404, 'h933};
+  rolloff_setup = 1;
+  follow_writes = 1;
+  early_writes = expect_wrong;
+  tb_source_patterns(0, "highlights; bars; colour_ramps");
+  tb_source_patterns(1, "bars; highlights; hue_chart");
+  tb_source_patterns(2, "colour_ramps; highlights");
+  tb_source_patterns(3, "highlights; diagonal; bars");
+  bring_up();
+  steady(2);
+  measure_write_lead(0, 'hE, channel_output_peak[0]);
+  middle = v_active * h_total / 4;
+
+  for (int c = 0; c < 4; c++) begin
+    write_after_tone_flag(c, 'hE, 1601, AIM, 1);
+    write_after_tone_flag(c, 0, channel_control[c] & ~ROLLOFF, AIM, 1);
+    write_after_tone_flag(c, 'hE, channel_output_peak[c], middle, 0);
+    write_after_tone_flag(c, 0, channel_control[c], middle, 0);
+  end
+  write_after_tone_flag(2, 0, channel_control[2] | HLG_BIT, AIM, 1);
+  write_after_tone_flag(3, 'hF, 0, 2 * AIM - 4, 1);
+  write_after_tone_flag(1, 'hE, 1000, 4, 1);
+  steady(3);
+  check_timing('hF);
+endtask
+
+// R21: saturated colours beside white with ceilings from 143 cd/m2 up. No encoded
+// component at the gamut unit's output may exceed E'(P), and no Y' at the pins its code.
+task automatic test_rolloff_saturated_highlight();
+  int limit, top_model, pins, model_over;
+  channel_control = '{'h15, 'h17, 'h15, 'h17};
+  channel_chroma = '{'h500, 'h500, 'h600, 'h700};
+  channel_output_peak = '{-512 & 'hFFFF, 0, 1601, 5757};
+  channel_width = '{2, 3, 0, 5};
+  channel_knee_max = '{0, 0, 'hF400, 'hF400};
+  rolloff_setup = 1;
+  follow_writes = 1;
+  for (int c = 0; c < 4; c++) tb_source_patterns(c, "saturated_pairs");
+  bring_up();
+  steady(2);
+  for (int c = 0; c < 4; c++) encoded_limit[c] = expected(tb_checker_setup(c, 8), tb_checker_setup(c, 8) - 64);
+  steady(4);
+
+  for (int c = 0; c < 4; c++) begin
+    limit = tb_checker_setup(c, 8);
+    top_model = tb_checker_max_encoded(c);
+    pins = tb_checker_ceiling_faults(c, 0);
+    model_over = tb_checker_ceiling_faults(c, 1);
+    $display("output %0d %s: P %0d, E'(P) %0d, Y' code limit %0d, largest component %0d at the gamut output and %0d in the model, %0d over E'(P), %0d pairs over the code",
+             c, transfer_name(channel_control[c]), tb_checker_setup(c, 0), limit, tb_checker_setup(c, 9),
+             encoded_max[c], top_model, encoded_over[c], pins);
+    check(encoded_over[c] == 0, $sformatf("output %0d: %0d components above E'(P) = %0d at the gamut output, largest %0d",
+                                          c, encoded_over[c], encoded_limit[c], encoded_max[c]));
+    check(pins == 0, $sformatf("output %0d: %0d pixels above the Y' code of E'(P) at the pins", c, pins));
+    check(model_over == 0, $sformatf("output %0d: %0d model components above E'(P)", c, model_over));
+    check(top_model >= limit - 2, $sformatf("output %0d: the chart reaches only %0d of E'(P) = %0d", c, top_model,
+                                            limit));
+  end
+  for (int c = 0; c < 4; c++) encoded_limit[c] = -1;
+endtask
+
+// Range ends, a target above the ceiling, a width wider than the headroom above
+// reference white, and the stored values of out-of-range writes
+task automatic test_rolloff_limits();
+  localparam int C = 3;
+  int value;
+  int peak_writes [6] = '{'h7FFF, 'h8000, 'h1770, 'hF7FF, 'h1234_0640, 'hF800};
+  int peak_stored [6] = '{'h167D, 'hF800, 'h167D, 'hF800, 'h0640, 'hF800};
+  int width_writes [5] = '{6, 7, 'hFFF9, 'h1_0004, 2};
+  int width_stored [5] = '{5, 5, 1, 4, 2};
+  channel_control = '{'h15, 'h17, 'h15, 'h17};
+  channel_output_peak = '{1601, 'hF800, 5757, 'hF800};
+  channel_width = '{5, 0, 5, 5};
+  channel_target = '{'h1000, 'h933, 5757, 'h933};
+  channel_knee_max = '{0, 0, 'hF400, 0};
+  rolloff_setup = 1;
+  follow_writes = 1;
+  bring_up();
+  read_ok(VERSION, value);
+  check(value == 'h00010100, $sformatf("VERSION 0x%08x", value));
+  steady(3);
+
+  // Read back in traffic, the model following each stored value
+  foreach (peak_writes[k]) begin
+    write_ok(CH_OUTPUT_PEAK + 'h100 * C, peak_writes[k]);
+    read_ok(CH_OUTPUT_PEAK + 'h100 * C, value);
+    check(value == expected(peak_stored[k], peak_writes[k] & 'hFFFF),
+          $sformatf("CH_OUTPUT_PEAK 0x%04x after a write of 0x%0x", value, peak_writes[k]));
+  end
+  foreach (width_writes[k]) begin
+    write_ok(CH_ROLLOFF_WIDTH + 'h100 * C, width_writes[k]);
+    read_ok(CH_ROLLOFF_WIDTH + 'h100 * C, value);
+    check(value == width_stored[k], $sformatf("CH_ROLLOFF_WIDTH %0d after a write of 0x%0x", value, width_writes[k]));
+  end
+  write_ok(CH_CONTROL + 'h100 * C, 'hFFE0 | channel_control[C]);
+  read_ok(CH_CONTROL + 'h100 * C, value);
+  check(value == channel_control[C], $sformatf("CH_CONTROL 0x%0x after a write of 0x%0x", value,
+                                               'hFFE0 | channel_control[C]));
+  steady(3);
+
+  // Both ends again, written out of range
+  write_ok(CH_OUTPUT_PEAK, 'h8000);
+  write_ok(CH_ROLLOFF_WIDTH, 0);
+  write_ok(CH_OUTPUT_PEAK + 'h100, 'h7FFF);
+  write_ok(CH_ROLLOFF_WIDTH + 'h100, 7);
+  write_ok(CH_ROLLOFF_WIDTH + 'h200, 0);
+  steady(3);
+  for (int c = 0; c < 4; c++)
+    $display("output %0d %s: P %0d, W %0d, aim %0d, %0d pixels rolled off in the last frame", c,
+             transfer_name(channel_control[c]), tb_checker_setup(c, 0), 128 << tb_checker_setup(c, 2),
+             tb_checker_setup(c, 3), tb_checker_setup(c, 7));
+endtask
+
+// The first locked frame after an input returns is shown through the global curve alone,
+// with the roll-off on. Input 1's clock stops and input 2's words are blanked.
+task automatic test_rolloff_input_return();
+  real returned, first;
+  int from [4];
+  int index, kind;
+  channel_control = '{'h15, 'h17, 'h15, 'h13};
+  channel_output_peak = '{1601, 1601, 1002, 1002};
+  channel_width = '{3, 2, 0, 5};
+  rolloff_setup = 1;
+  follow_writes = 1;
+  tb_source_patterns(1, "highlights; bars");
+  tb_source_patterns(2, "bars; highlights");
+  bring_up();
+  steady(2);
+  tb_checker_relax(1, 1);
+  tb_checker_relax(2, 1);
+  #(0.4 * frame_time);
+  vin_running[1] = 0;
+  tb_source_blank(2, $realtime, $realtime + 1.5 * frame_time);
+  #(1.5 * frame_time);
+  vin_running[1] = 1;
+  returned = $realtime;
+  for (int c = 1; c <= 2; c++) from[c] = tb_checker_history_length(c);
+  frames(4);
+
+  for (int c = 1; c <= 2; c++) begin
+    first = tb_checker_first_picture_after(c, returned);
+    check(first > 0 && first - returned <= 2.0 * frame_time,
+          $sformatf("output %0d picture back %0.2f frames after the input", c, first < 0 ? -1.0 :
+                    (first - returned) / frame_time));
+    index = from[c];
+    while (tb_checker_history_letter(c, index) inside {"B", "?"}) index++;
+    kind = tb_checker_kind(c, index);
+    $display("output %0d frames from the return: %s, first picture %s with %0d pixels rolled off", c,
+             frame_letters(c, from[c], index - from[c] + 2), kind == "G" ? "on the global curve" : "not global",
+             tb_checker_frame_rolled(c, index));
+    check(tb_checker_history_letter(c, index) == "P" && kind == expected("G", "F"),
+          $sformatf("output %0d: first frame after the return is %s of kind %c", c,
+                    frame_letters(c, index, 1), kind));
+    check(tb_checker_frame_rolled(c, index) > 0, $sformatf("output %0d: the roll-off changed nothing in that frame", c));
+    check(tb_checker_history_letter(c, index + 1) == "P" && tb_checker_kind(c, index + 1) == "F",
+          $sformatf("output %0d: second frame after the return is %s of kind %c", c, frame_letters(c, index + 1, 1),
+                    tb_checker_kind(c, index + 1)));
+  end
+  tb_checker_relax(-1, 0);
+  steady(3);
+endtask
+
+// Edges of the processing reset, and whether the host still held a proc request when it ended
+real proc_reset_start = -1.0, proc_reset_end = -1.0;
+bit  proc_held_at_release = 0, proc_rst_last = 1;
+
+always @(posedge dut.proc_rst) proc_reset_start = $realtime;
+
+always @(posedge dut.proc_clk) begin
+  if (!dut.proc_rst && proc_rst_last) begin
+    proc_reset_end = $realtime;
+    proc_held_at_release = dut.host.crossing[PROC_DOMAIN].u_cdc.request;
+  end
+  proc_rst_last = dut.proc_rst;
+end
+
+// A processing reset with the roll-off on, first by DOMAIN_RESET in mid-frame and then by
+// one proc clock at the synchronizer input, swept across the issue of a read of channel
+// 0's output peak with a read of its width queued behind. A read acting after the release
+// returns the reset value.
+task automatic test_rolloff_proc_reset();
+  localparam int TRIES = 14;
+  int first_tag, second_tag, first_outcome, second_outcome, first_data, second_data, first_acts, second_acts;
+  int value, lead, held, fresh, in_reset, due;
+  real trigger, first_act, second_act, release_time;
+  longint offset;
+  channel_control = '{'h15, 'h17, 'h11, 'h17};
+  channel_output_peak = '{1601, 2000, 3000, 'hF800};
+  channel_width = '{1, 4, 0, 5};
+  rolloff_setup = 1;
+  follow_writes = 1;
+  bring_up();
+  steady(2);
+  offset = tb_checker_sav_offset(0);
+  tb_checker_relax(-1, 1);
+  #(0.5 * frame_time);
+  reset_domain(PROC_DOMAIN, CH_ROLLOFF_COUNT, 2.0 * US);
+  tb_checker_processing_reset();
+  recording = 1;
+  held = 0;
+  fresh = 0;
+
+  // The first try measures the host clocks from queueing the reads to the first one's issue
+  for (int k = -1; k < TRIES; k++) begin
+    value = 0;
+    for (int tries = 0; tries < 100 && !value[PROC_DOMAIN]; tries++) read_ok(DOMAIN_READY, value);
+    write_ok(CH_OUTPUT_PEAK, channel_output_peak[0]);
+    write_ok(CH_ROLLOFF_WIDTH, channel_width[0]);
+    proc_reset_end = -1.0;
+    proc_held_at_release = 0;
+    proc_issue_time = -1.0;
+    @(posedge dut.host_clk);
+    trigger = $realtime;
+    first_tag = tb_host_read(CH_OUTPUT_PEAK, $realtime, SPOIL_NONE);
+    second_tag = tb_host_read(CH_ROLLOFF_WIDTH, $realtime, SPOIL_NONE);
+    if (k < 0) begin
+      @(posedge dut.host_clk iff proc_issue_time > 0);
+      lead = int'((proc_issue_time - trigger) / (2.0 * USB_HALF));
+      $display("first read issued %0d host clocks after it was queued", lead);
+    end else begin
+      repeat (lead - 6 + k) @(posedge dut.host_clk);
+      @(posedge dut.proc_clk);
+      pulse_proc_reset(1);
+    end
+    wait_answer(first_tag, first_outcome, first_data);
+    wait_answer(second_tag, second_outcome, second_data);
+    release_time = k < 0 ? 1.0e30 : proc_reset_end;
+    if (k >= 0) check(release_time > 0, $sformatf("try %0d: no release of the proc reset seen", k));
+    first_acts = accesses(PROC_DOMAIN, 0, CH_OUTPUT_PEAK, -1, trigger);
+    second_acts = accesses(PROC_DOMAIN, 0, CH_ROLLOFF_WIDTH, -1, trigger);
+    first_act = first_access_after(PROC_DOMAIN, 0, CH_OUTPUT_PEAK, trigger);
+    second_act = first_access_after(PROC_DOMAIN, 0, CH_ROLLOFF_WIDTH, trigger);
+    in_reset = k < 0 ? 0 : accesses_between(PROC_DOMAIN, proc_reset_start, release_time);
+    $display("try %2d: reset %3d host clocks from the issue, request %s at the release, output peak read %0d (%0d acts) data 0x%0x, width read %0d (%0d acts) data %0d",
+             k, k < 0 ? 0 : k - 6, proc_held_at_release ? "held" : "not held", first_outcome, first_acts,
+             first_data, second_outcome, second_acts, second_data);
+
+    // Answered once, acted at most once, and nothing taken while in reset
+    check(first_outcome inside {DONE, UNKNOWN, IN_RESET} && second_outcome inside {DONE, UNKNOWN, IN_RESET},
+          $sformatf("try %0d: reads answered %0d and %0d", k, first_outcome, second_outcome));
+    check(first_acts <= 1 && second_acts <= 1, $sformatf("try %0d: reads acted %0d and %0d times", k, first_acts,
+                                                         second_acts));
+    check((first_outcome != DONE || first_acts == 1) && (first_outcome != IN_RESET || first_acts == 0) &&
+          (second_outcome != DONE || second_acts == 1) && (second_outcome != IN_RESET || second_acts == 0),
+          $sformatf("try %0d: outcomes %0d and %0d with %0d and %0d acts", k, first_outcome, second_outcome,
+                    first_acts, second_acts));
+    check(in_reset == 0, $sformatf("try %0d: %0d accesses taken while the proc domain was in reset", k, in_reset));
+
+    // The programmed value before the reset, the reset value after it
+    if (first_outcome == DONE) begin
+      due = first_act >= release_time ? 'h167D : channel_output_peak[0];
+      check(first_data == due, $sformatf("try %0d: output peak read %s the reset answered 0x%0x where 0x%0x was due",
+                                         k, first_act >= release_time ? "after" : "before", first_data, due));
+      if (first_act >= release_time) fresh++;
+    end
+    if (second_outcome == DONE) begin
+      due = second_act >= release_time ? 3 : channel_width[0];
+      check(second_data == due, $sformatf("try %0d: width read %s the reset answered %0d where %0d was due", k,
+                                          second_act >= release_time ? "after" : "before", second_data, due));
+      if (second_act >= release_time) fresh++;
+    end
+
+    // A request still held when the reset ends is acknowledged as cut and never acts
+    if (proc_held_at_release) begin
+      held++;
+      check(first_outcome == UNKNOWN && (first_acts == 0 || first_act <= proc_reset_start),
+            $sformatf("try %0d: read held across the reset answered %0d and acted %0d times", k, first_outcome,
+                      first_acts));
+    end
+  end
+  $display("%0d tries held the request at the release, %0d reads acted after it", held, fresh);
+  check(held > 0, "no try held a request at the release of the proc reset");
+  check(fresh > 0, "no read acted after the release of the proc reset");
+  recording = 0;
+
+  // Every channel's roll-off registers at their reset values
+  value = 0;
+  for (int tries = 0; tries < 100 && !value[PROC_DOMAIN]; tries++) read_ok(DOMAIN_READY, value);
+  for (int c = 0; c < 4; c++) begin
+    int control, peak, width, count;
+    read_ok(CH_CONTROL + 'h100 * c, control);
+    read_ok(CH_OUTPUT_PEAK + 'h100 * c, peak);
+    read_ok(CH_ROLLOFF_WIDTH + 'h100 * c, width);
+    read_ok(CH_ROLLOFF_COUNT + 'h100 * c, count);
+    check(control == 'h5 && peak == 'h167D && width == expected(3, channel_width[c]) && count == 0,
+          $sformatf("channel %0d after the reset: CH_CONTROL 0x%0x, CH_OUTPUT_PEAK 0x%0x, CH_ROLLOFF_WIDTH %0d, CH_ROLLOFF_COUNT %0d",
+                    c, control, peak, width, count));
+  end
+  recover_after_proc_reset();
+  check_timing('hF);
+  check(tb_checker_sav_offset(0) == offset, "SAV offset moved");
+endtask
+
+// CH_ROLLOFF_COUNT against the model's count of the last complete frame. Each round
+// reads one channel so that the read reaches the proc port 40 proc clocks after a tone
+// frame flag, just after the flag has left the unit (29 clocks) and the count is taken,
+// or 300 in the later rounds, and the other three right behind it. The model's last
+// frame is then the one that flag ended. Channel 3 has the roll-off off until the fourth
+// round.
+task automatic test_rolloff_count();
+  localparam int ROUNDS = 8;
+  int model [4], value [4];
+  int nonzero, length, aim, landed, c;
+  real called, read_lead, issue, flag;
+  channel_control = '{'h15, 'h17, 'h11, 'h07};
+  channel_output_peak = '{0, -512 & 'hFFFF, 2356, 1002};
+  channel_width = '{3, 0, 5, 2};
+  channel_target = '{4404, 'h933, 4404, 4404};
+  rolloff_setup = 1;
+  follow_writes = 1;
+  bring_up();
+  steady(2);
+  recording = 1;
+  @(posedge usb_clk);
+  called = $realtime;
+  read_ok(CH_ROLLOFF_COUNT, value[0]);
+  read_lead = first_access_after(PROC_DOMAIN, 0, CH_ROLLOFF_COUNT, called) - called;
+  $display("a read reaches the proc port %0.3f us after it is queued", read_lead / US);
+  nonzero = 0;
+
+  for (int k = 0; k < ROUNDS; k++) begin
+    c = k % 4;
+    aim = k < 4 ? 40 : 300;
+    flag = tone_flag_time[0];
+    while (tone_flag_time[0] == flag) @(posedge dut.proc_clk);
+    issue = tone_flag_time[0] + frame_time + aim * 4.0 * REF_HALF - read_lead;
+    #(issue - $realtime);
+    length = tb_checker_history_length(0);
+    for (int i = 0; i < 4; i++) model[i] = tb_checker_rolloff_count(i);
+    for (int i = 0; i < 4; i++) read_ok(CH_ROLLOFF_COUNT + 'h100 * ((c + i) % 4), value[(c + i) % 4]);
+    landed = int'((first_access_after(PROC_DOMAIN, 0, CH_ROLLOFF_COUNT + 'h100 * c, issue) - tone_flag_time[0]) /
+                  (4.0 * REF_HALF));
+    $display("round %0d: channel %0d read %0d proc clocks after the tone frame flag, CH_ROLLOFF_COUNT %p, model %p",
+             k, c, landed, value, model);
+    check(landed > aim - 10 && landed < aim + 10, $sformatf("round %0d: read landed %0d clocks after the flag", k, landed));
+    check(tb_checker_history_length(0) == length, $sformatf("round %0d: an output frame ended during the reads", k));
+    for (int i = 0; i < 4; i++) begin
+      check(value[i] == expected(model[i], model[i] + 1),
+            $sformatf("round %0d: channel %0d CH_ROLLOFF_COUNT %0d, the model counts %0d", k, i, value[i],
+                      expected(model[i], model[i] + 1)));
+      nonzero += model[i] > 0;
+    end
+    if (k < 4) check(model[3] == 0, "the model counts on channel 3 with the roll-off off");
+    if (k == 3) write_ok(CH_CONTROL + 'h300, channel_control[3] | ROLLOFF);
+  end
+  recording = 0;
+  check(nonzero >= 2 * ROUNDS, $sformatf("only %0d of %0d counts were above zero", nonzero, 4 * ROUNDS));
+endtask
+
+// A curve and a range table other than the defaults uploaded over the curve queue, on
+// channel 0 with the roll-off on and on channel 1 with it off, and every frame compared
+// with the model given the same tables
+task automatic test_curve_upload_model();
+  int channels [2] = '{0, 1};
+  int kinds [2] = '{0, 1};
+  int curves [2] = '{6, 1};
+  int status, outcome, data, live_before;
+  channel_control = '{'h15, 'h07, 'h15, 'h05};
+  channel_output_peak = '{1601, 'h167D, 2356, 'h167D};
+  channel_width = '{3, 3, 1, 3};
+  rolloff_setup = 1;
+  follow_writes = 1;
+  bring_up();
+  steady(1);
+
+  foreach (channels[i]) begin
+    int c, table_id;
+    c = channels[i];
+    foreach (kinds[k]) begin
+      table_id = kinds[k] == 0 ? curves[i] : 5;
+      read_ok(CH_STATUS + 'h100 * c, status);
+      live_before = status[4 + kinds[k]];
+      tb_checker_expect_commit(c, kinds[k], table_id);
+      wait_answer(tb_host_upload(c, kinds[k], 1, table_id, $realtime, -1, SPOIL_NONE), outcome, data, 2000.0 * US);
+      read_ok(CH_STATUS + 'h100 * c, status);
+      $display("channel %0d %s table %0d answered result %0d, live half %0d, CH_STATUS 0x%0x", c,
+               kinds[k] == 0 ? "curve" : "range", table_id, outcome, data, status);
+      check(outcome == DONE && data == status[4 + kinds[k]] && data != live_before,
+            $sformatf("channel %0d: upload of table %0d answered %0d with live half %0d", c, table_id, outcome, data));
+      frames(3);
+      check(tb_checker_settle(c, expected(1, 0)) == 1, $sformatf("output %0d does not follow table %0d", c, table_id));
+    end
+  end
+  steady(3);
+endtask
+
 // Run
 initial begin
   void'($value$plusargs("test=%s", test_name));
@@ -2186,6 +2850,16 @@ initial begin
     "first_access_after_reset_vout": test_first_access_after_reset(VOUT_DOMAIN);
     "first_access_after_reset_sdram": test_first_access_after_reset(SDRAM_DOMAIN);
     "first_access_after_reset_host": test_first_access_after_reset_host();
+    "rolloff_enable_alone": test_rolloff_enable_alone();
+    "rolloff_dark_edge": test_rolloff_dark_edge();
+    "rolloff_ceiling_above_transfer": test_rolloff_ceiling_above_transfer();
+    "rolloff_write_window": test_rolloff_write_window();
+    "rolloff_saturated_highlight": test_rolloff_saturated_highlight();
+    "rolloff_limits": test_rolloff_limits();
+    "rolloff_input_return": test_rolloff_input_return();
+    "rolloff_proc_reset": test_rolloff_proc_reset();
+    "rolloff_count": test_rolloff_count();
+    "curve_upload_model": test_curve_upload_model();
     default: begin
       $display("unknown test %s", test_name);
       failures++;

@@ -1,9 +1,12 @@
 // Video sources, output checkers and SDRAM contents of the top-level testbench
 #include "video_model.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <functional>
 #include <sstream>
+#include <stdexcept>
 
 namespace tb {
 
@@ -62,6 +65,98 @@ void Report::error(const std::string& text) {
   if (messages_.size() < 40) messages_.push_back(text);
 }
 
+// Test patterns
+namespace {
+
+uint16_t code_of(double value) { return uint16_t(std::clamp(std::floor(value + 0.5), 4.0, 1019.0)); }
+
+// Grey whose BT.1886 luminance is 2^stops of white
+uint16_t grey_stops(double stops) { return code_of(64.0 + 876.0 * std::pow(std::exp2(stops), 1.0 / 2.4)); }
+
+itm::Pixel444 encode709(double r, double g, double b) {
+  double y = 0.2126 * r + 0.7152 * g + 0.0722 * b;
+  return {code_of(64.0 + 876.0 * y), code_of(512.0 + 896.0 * (b - y) / 1.8556),
+          code_of(512.0 + 896.0 * (r - y) / 1.5748)};
+}
+
+bool inside(int row, int column, int top, int left, int height, int width) {
+  return row >= top && row < top + height && column >= left && column < left + width;
+}
+
+}  // namespace
+
+bool test_pattern(const itm::patterns::Case& test_case, std::vector<itm::Pair422>& frame) {
+  const itm::Geometry& g = test_case.geometry;
+  std::function<itm::Pixel444(int, int)> pixel;
+
+  if (test_case.pattern == "peak_block") {
+    // An 8 x 8 white block covers two by two quarter samples, so the middle 4 x 4 pixels
+    // get a base exactly at white. The grey around it lies more than 2.6 stops lower,
+    // where the range table is zero, so no residual crosses the edge.
+    const int top = int(test_case.parameter("row", 8)), left = int(test_case.parameter("column", 16));
+    const uint16_t dark = grey_stops(test_case.parameter("dark", -4.0));
+    pixel = [=](int row, int column) {
+      return itm::Pixel444{inside(row, column, top, left, 8, 8) ? uint16_t(940) : dark, 512, 512};
+    };
+  } else if (test_case.pattern == "dark_notches") {
+    // Code 65 blocks of 2, 4 and 8 pixels and a dark band on the right, all in white
+    const int shift = int(test_case.parameter("shift", 0));
+    pixel = [=](int row, int column) {
+      bool dark = inside(row, column, 2, 4 + shift, 2, 2) || inside(row, column, 4, 16 + shift, 8, 8) ||
+                  inside(row, column, 6, 34 + shift, 4, 4) || column >= g.h_active - 12 + shift;
+      return itm::Pixel444{uint16_t(dark ? 65 : 940), 512, 512};
+    };
+  } else if (test_case.pattern == "saturated_pairs") {
+    // Groups of eight pixels: five of a colour, then white, so the third pair holds the
+    // colour beside white. Bands of level and saturation from top to bottom.
+    static const double colours[8][3] = {{1, 0, 0}, {0, 1, 0}, {0, 0, 1}, {0, 1, 1},
+                                         {1, 0, 1}, {1, 1, 0}, {1, 0.5, 0}, {1, 1, 1}};
+    static const double bands[4][2] = {{1.0, 1.0}, {0.9, 1.0}, {1.0, 0.75}, {0.8, 1.0}};
+    pixel = [=](int row, int column) {
+      const double* c = colours[(column / 8) % 8];
+      const double* band = bands[std::min(row * 4 / g.v_active, 3)];
+      const double level = band[0], saturation = band[1];
+      if (column % 8 >= 5) return encode709(level, level, level);
+      auto mix = [&](double v) { return level * (saturation * v + 1.0 - saturation); };
+      return encode709(mix(c[0]), mix(c[1]), mix(c[2]));
+    };
+  } else {
+    return false;
+  }
+
+  // Each pair carries the rounded mean of its two pixels' chroma
+  const int pairs = g.h_active / 2;
+  frame.assign(size_t(pairs) * g.v_active, itm::Pair422{});
+  for (int row = 0; row < g.v_active; ++row)
+    for (int k = 0; k < pairs; ++k) {
+      itm::Pixel444 p0 = pixel(row, 2 * k), p1 = pixel(row, 2 * k + 1);
+      frame[size_t(row) * pairs + k] = itm::Pair422{{p0.y, p1.y}, uint16_t((p0.cb + p1.cb + 1) / 2),
+                                                    uint16_t((p0.cr + p1.cr + 1) / 2)};
+    }
+  return true;
+}
+
+std::vector<itm::patterns::Case> parse_cycle(const std::string& text) {
+  std::vector<itm::patterns::Case> cycle;
+  std::istringstream cases(text);
+  std::string one;
+  while (std::getline(cases, one, ';')) {
+    std::istringstream words(one);
+    itm::patterns::Case c;
+    if (!(words >> c.pattern)) continue;
+    c.name = c.pattern;
+    std::string word;
+    while (words >> word) {
+      auto equals = word.find('=');
+      if (equals == std::string::npos) throw std::runtime_error("bad pattern parameter " + word);
+      c.parameters[word.substr(0, equals)] = std::stod(word.substr(equals + 1));
+    }
+    cycle.push_back(c);
+  }
+  if (cycle.empty()) throw std::runtime_error("no pattern in \"" + text + "\"");
+  return cycle;
+}
+
 // Source
 VideoSource::VideoSource(int channel, const Raster& raster, std::vector<itm::patterns::Case> cycle)
     : channel_(channel), raster_(raster), cycle_(std::move(cycle)) {}
@@ -114,7 +209,9 @@ const std::vector<itm::Pair422>& VideoSource::frame(int64_t frame) {
   c.geometry.h_active = raster_.h_active;
   c.geometry.v_active = raster_.v_active;
   if (frames_.size() > 64) frames_.erase(frames_.begin());
-  return frames_[frame] = itm::patterns::make_frame(c);
+  std::vector<itm::Pair422>& made = frames_[frame];
+  if (!test_pattern(c, made)) made = itm::patterns::make_frame(c);
+  return made;
 }
 
 uint32_t VideoSource::timing_word(int64_t frame, int line, int sample) {
@@ -184,16 +281,25 @@ OutputChecker::OutputChecker(int channel, const Raster& raster, VideoSource& sou
 
 void OutputChecker::relax(bool on) { relaxed_ = on; }
 
+// A processing reset returns every channel register to its reset value
 void OutputChecker::processing_reset() {
-  for (auto& h : hypotheses_) h.channel->processing_reset();
+  for (auto& h : hypotheses_) {
+    h.channel->processing_reset();
+    h.channel->registers = itm::ChannelRegisters{};
+  }
 }
 
-void OutputChecker::set_register(int index, uint32_t value) {
+void OutputChecker::set_register(int index, uint32_t value, uint32_t mask) {
+  if (index == 0x0) value = itm::stored_control(value);
+  if (index == 0xE) value = itm::stored_output_peak(value);
+  if (index == 0xF) value = itm::stored_rolloff_width(value);
   for (auto& h : hypotheses_) {
     itm::ChannelRegisters& r = h.channel->registers;
-    uint32_t* fields[] = {&r.control, nullptr, &r.contrast_gain, &r.chroma_gain, &r.knee_default,
-                          &r.knee_min, &r.knee_max, &r.hl_fraction, &r.target_peak};
-    if (index >= 0 && index < 9 && fields[index]) *fields[index] = value;
+    uint32_t* fields[] = {&r.control,    nullptr,         &r.contrast_gain, &r.chroma_gain,
+                          &r.knee_default, &r.knee_min,   &r.knee_max,      &r.hl_fraction,
+                          &r.target_peak,  nullptr,       nullptr,          nullptr,
+                          nullptr,         nullptr,       &r.output_peak,   &r.rolloff_width};
+    if (index >= 0 && index < 16 && fields[index]) *fields[index] = (*fields[index] & ~mask) | (value & mask);
   }
 }
 
@@ -417,13 +523,30 @@ void OutputChecker::frame_done() {
         stored_base_ = trace.stored_base;
       if (wrong_ && !expected.empty()) expected[0].y[0] ^= 1;
       if (first_expected.empty()) first_expected = expected;
-      if (same_frame(expected, frame_)) matched.push_back(next);
+      if (same_frame(expected, frame_)) {
+        if (matched.empty()) {
+          last_.valid = true;
+          last_.before = start.channel;
+          last_.variant = variant;
+          last_.input = input;
+          last_.captured = frame_;
+          last_.trace = std::move(trace);
+        }
+        matched.push_back(next);
+      }
       all.push_back(next);
     }
   }
 
   if (!matched.empty()) {
     hypotheses_ = matched;
+    const itm::FrameTrace& t = last_.trace;
+    if (t.stored_base.empty())
+      kinds_ += 'U';
+    else
+      kinds_ += t.parameters.valid ? (t.base_ok ? 'F' : 'C') : 'G';
+    frame_rolled_.push_back(t.stored_base.empty() ? 0 : int(t.rolloff_count));
+    if (!t.stored_base.empty()) check_ceiling(black);
     if (black) {
       counts_.black += 1;
       history_ += 'B';
@@ -436,10 +559,14 @@ void OutputChecker::frame_done() {
         latencies_.insert(std::lround((frame_time_ - source_.frame_time(input_frame)) / period_));
     }
   } else if (relaxed_) {
+    kinds_ += '-';
+    frame_rolled_.push_back(-1);
     counts_.skipped += 1;
     history_ += '?';
     hypotheses_ = all;
   } else {
+    kinds_ += '-';
+    frame_rolled_.push_back(-1);
     counts_.mismatched += 1;
     history_ += 'X';
     report_.error("output " + std::to_string(channel_) + " frame from input frame " + std::to_string(input_frame) +
@@ -447,6 +574,100 @@ void OutputChecker::frame_done() {
     hypotheses_.assign(all.begin(), all.begin() + 1);
   }
   if (hypotheses_.size() > 24) hypotheses_.resize(24);
+}
+
+// Encoded ceiling E'(P) of a frame, and the Y' code of a grey pixel at it
+namespace {
+
+int32_t encoded_grey(itm::lf15 value, const itm::GamutSetup& setup, const itm::Tables& tables) {
+  std::array<int32_t, 3> encoded;
+  itm::gamut_encode({value, value, value}, setup, tables, encoded);
+  return encoded[0];
+}
+
+int grey_code(int32_t encoded) {
+  itm::OutputSums sums = itm::output_sums({encoded, encoded, encoded});
+  return itm::output_pair(sums, sums).y[0];
+}
+
+}  // namespace
+
+void OutputChecker::check_ceiling(bool black) {
+  const itm::FrameTrace& t = last_.trace;
+  const int32_t ceiling = encoded_grey(t.gamut.ceiling, t.gamut, tables_);
+  const int bound = grey_code(ceiling);
+  for (const auto& e : t.encoded)
+    for (int c = 0; c < 3; ++c) model_ceiling_faults_ += e[size_t(c)] > ceiling;
+  if (black) return;
+  for (const auto& p : frame_) pin_ceiling_faults_ += (p.y[0] > bound) + (p.y[1] > bound);
+}
+
+// 0 P, 1 S, 2 w, 3 A, 4 slope, 5 knee, 6 peak, 7 rolled-off pixels, 8 E'(P), 9 Y' code of E'(P)
+int OutputChecker::setup_value(int what) const {
+  const itm::FrameTrace& t = last_.trace;
+  const itm::ToneSetup& s = t.setup;
+  switch (what) {
+    case 0: return s.ceiling;
+    case 1: return s.start;
+    case 2: return s.width;
+    case 3: return s.aim;
+    case 4: return s.slope;
+    case 5: return s.knee;
+    case 6: return t.parameters.valid ? t.parameters.peak : 0;
+    case 7: return int(t.rolloff_count);
+    case 8: return encoded_grey(t.gamut.ceiling, t.gamut, tables_);
+    case 9: return grey_code(encoded_grey(t.gamut.ceiling, t.gamut, tables_));
+    default: return 0;
+  }
+}
+
+// A white pixel shown at a LOG16 level gets exactly this LF15 value from the gain step
+int OutputChecker::level_code(int level) const {
+  return grey_code(encoded_grey(itm::ceiling_lf15(level, tables_), last_.trace.gamut, tables_));
+}
+
+// First pixel whose base and log luminance both sit at the frame's peak
+int OutputChecker::peak_pixel() const {
+  const itm::FrameTrace& t = last_.trace;
+  if (!t.base_ok || !t.parameters.valid) return -1;
+  for (size_t i = 0; i < t.base.size(); ++i)
+    if (t.base[i] == t.parameters.peak && t.linear[i].logy == t.parameters.peak) return int(i);
+  return -1;
+}
+
+int OutputChecker::shown_y(int pixel) const {
+  if (pixel < 0 || size_t(pixel / 2) >= last_.captured.size()) return -1;
+  return last_.captured[size_t(pixel / 2)].y[pixel % 2];
+}
+
+int OutputChecker::input_y(int pixel) const {
+  if (pixel < 0 || size_t(pixel / 2) >= last_.input.size()) return -1;
+  return last_.input[size_t(pixel / 2)].y[pixel % 2];
+}
+
+int OutputChecker::model_level(int pixel, bool rolled) const {
+  const itm::FrameTrace& t = last_.trace;
+  if (pixel < 0 || size_t(pixel) >= t.linear.size()) return 0;
+  int32_t out = itm::tone_level(t.linear[size_t(pixel)].logy, t.base[size_t(pixel)], t.base_ok, t.setup,
+                                last_.before->registers, tables_.curve.data());
+  return rolled ? itm::rolloff_level(out, t.setup, tables_) : out;
+}
+
+int OutputChecker::max_encoded() const {
+  int32_t top = 0;
+  for (const auto& e : last_.trace.encoded) top = std::max({top, e[0], e[1], e[2]});
+  return top;
+}
+
+int OutputChecker::differences_with_control(uint32_t control) const {
+  if (!last_.valid) return -1;
+  itm::Channel channel(*last_.before);
+  channel.registers.control = itm::stored_control(control);
+  std::vector<itm::Pair422> expected = channel.process_frame(last_.input, last_.variant);
+  int count = 0;
+  for (size_t i = 0; i < expected.size() && i < last_.captured.size(); ++i)
+    count += !same_pair(expected[i], last_.captured[i]);
+  return count;
 }
 
 bool OutputChecker::settle_commits(bool taken) {

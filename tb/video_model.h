@@ -43,6 +43,13 @@ class Report {
 
 enum class CodeFault { none, single, two_bits, missing };
 
+// Patterns of the testbench's own, for cases that the model's charts do not reach.
+// Returns false for a name that is not one of them.
+bool test_pattern(const itm::patterns::Case& test_case, std::vector<itm::Pair422>& frame);
+
+// Cases separated by semicolons, each a pattern name followed by key=value parameters
+std::vector<itm::patterns::Case> parse_cycle(const std::string& text);
+
 class VideoSource {
  public:
   VideoSource(int channel, const Raster& raster, std::vector<itm::patterns::Case> cycle);
@@ -62,6 +69,8 @@ class VideoSource {
   double frame_time(int64_t frame) const { return frame_times_.at(frame); }
   int64_t frame_at(double time) const;
   const std::vector<itm::Pair422>& frame(int64_t frame);
+  // Frames not yet started take their content from this cycle
+  void set_cycle(std::vector<itm::patterns::Case> cycle) { cycle_ = std::move(cycle); }
 
   int channel() const { return channel_; }
   double period() const { return period_; }
@@ -100,7 +109,9 @@ class OutputChecker {
   void expect_commit(itm::TableKind kind, const std::vector<int32_t>& entries);
   // Keeps the hypotheses that took every expected commit, or none of them, false if there are none such
   bool settle_commits(bool taken);
-  void set_register(int index, uint32_t value);
+  // Register word written at offset index of the channel's block, stored as the register
+  // file stores it. Only the bits in mask change.
+  void set_register(int index, uint32_t value, uint32_t mask = ~0u);
   void set_geometry(const Raster& raster);
   void wrong_expectation() { wrong_ = true; }
   void wrong_line_numbers() { line_offset_ = 1; }
@@ -128,10 +139,30 @@ class OutputChecker {
   const itm::Channel& model() const { return *hypotheses_.front().channel; }
   const std::vector<uint16_t>& stored_base() const { return stored_base_; }
 
+  // The last matched frame: its settings, pixels and the model run again with other
+  // registers. Levels are those of the default curve.
+  int setup_value(int what) const;
+  int level_code(int level) const;
+  int peak_pixel() const;
+  int shown_y(int pixel) const;
+  int input_y(int pixel) const;
+  int model_level(int pixel, bool rolled) const;
+  int max_encoded() const;
+  int differences_with_control(uint32_t control) const;
+  // Frame kind in order: 'G' global curve, 'C' curve without base, 'F' full, 'U' unlocked, '-' no match
+  const std::string& kinds() const { return kinds_; }
+  // The model's rolled-off pixels of each output frame, -1 where no state matched
+  const std::vector<int>& frame_rolled() const { return frame_rolled_; }
+  // Pairs whose Y' at the pins exceeds the ceiling's code, and components of the model's
+  // encode above E'(P), over every matched frame
+  int pin_ceiling_faults() const { return pin_ceiling_faults_; }
+  int model_ceiling_faults() const { return model_ceiling_faults_; }
+
  private:
   void timing_error(const std::string& text);
   void end_of_line();
   void frame_done();
+  void check_ceiling(bool black);
   std::string describe_mismatch(const std::vector<itm::Pair422>& got, const std::vector<itm::Pair422>& want);
 
   int channel_;
@@ -176,6 +207,20 @@ class OutputChecker {
   bool sdram_error_ = false;
   int line_offset_ = 0;
   bool trace_ = std::getenv("TB_TRACE") != nullptr;
+
+  struct LastFrame {
+    bool valid = false;
+    std::shared_ptr<itm::Channel> before;
+    itm::FrameInput variant;
+    std::vector<itm::Pair422> input;
+    std::vector<itm::Pair422> captured;
+    itm::FrameTrace trace;
+  };
+  LastFrame last_;
+  std::string kinds_;
+  std::vector<int> frame_rolled_;
+  int pin_ceiling_faults_ = 0;
+  int model_ceiling_faults_ = 0;
 
   std::vector<uint16_t> stored_base_;
   Counts counts_;

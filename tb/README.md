@@ -16,7 +16,7 @@ the specification requires after every processing reset.
 | `sdram_model.sv` | 256 Mbit x16 SDR SDRAM with command and timing checks |
 | `usb_bridge.sv` | bridge bus: RXF_N, TXE_N, read and write strobes, output enable |
 | `tb_dpi.sv`, `tb_dpi.cpp` | DPI functions between the harness and the C++ side |
-| `video_model.h`, `video_model.cpp` | sources, output checkers, SDRAM contents |
+| `video_model.h`, `video_model.cpp` | sources, the testbench's own patterns, output checkers, SDRAM contents |
 | `host_model.h`, `host_model.cpp` | packet framing, requests, answer and interrupt checks |
 | `run_tests.py` | runs a set of scenarios in parallel, one line each and a summary |
 | `coverage_report.py` | merges the coverage files and prints RTL line coverage |
@@ -151,12 +151,22 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | interrupts | lock changes with IRQ_MASK set | one packet per arming, none after a clear with no cause, one for a pulled input with its bit |
 | i2c_no_acknowledge | I2C write and read to an absent device | busy clears, no-acknowledge bit set |
 | bridge_pins | bring-up | usb_siwu_n and usb_reset_n never low after reset_n |
+| rolloff_enable_alone (R17) | 128 x 32 active (`+h_active=128 +v_active=32 +v_total=40`), CH_CONTROL bit 4 set with every other register at reset, PQ on channels 0 and 2, HLG on 1 and 3, local contrast off on 2 and 3, an 8 x 8 white block on dark grey at a different place on each channel | the knee at -3072 and the peak at 0, a pixel whose base and log luminance both equal the peak, its Y' within one code of the grey code of CH_TARGET_PEAK (2355) with PQ and of 2292 with HLG, and with PQ the aim at 2355 and the frame identical to the model's with the roll-off off |
+| rolloff_dark_edge (R18) | code 65 blocks of 2, 4 and 8 pixels and a dark band in white, CH_CONTRAST_GAIN 0x200, widths 1/8 and 4 stops, ceilings 1,000 cd/m2 and the transfer's peak | the model's darkest level more than 2^15 below S on every channel, every code 65 pixel shown at code 64 or 65 |
+| rolloff_ceiling_above_transfer (R19) | grey ramps from codes 650 to 720 up to white, CH_OUTPUT_PEAK 0x7FFF and 6000 (PQ), 4404 and 5757 (HLG), CH_KNEE_MAX -3072, targets above the ceiling | the ceiling equal to the transfer's peak, Y' never falling along any row, at least four columns whose level before the roll-off lies above P, and those columns showing at least two codes |
+| rolloff_write_window (R20) | CH_OUTPUT_PEAK, CH_CONTROL bit 4, bit 1 and CH_ROLLOFF_WIDTH written so that they reach the proc port between the tone and gamut frame flags, and CH_OUTPUT_PEAK and bit 4 in the middle of the active lines, on every channel | each write landing where it was aimed, every frame compared, SAV position and latency |
+| rolloff_saturated_highlight (R21) | a chart of saturated colours in groups of five pixels beside white, so one pair of each group holds both, ceilings of 143, 203, 600 and 1,000 cd/m2, chroma gains up to 0x700 | no encoded component at the gamut unit's output above E'(P) of the frame, no Y' at the pins above 64 + rnd(224256 E'(P), 24), none in the model either, and the model's largest component within two of E'(P) |
+| rolloff_limits | CH_OUTPUT_PEAK at -2048 and 5757, a target above the ceiling, 4 stops of width under a 600 cd/m2 ceiling, then out-of-range writes in traffic | VERSION 0x00010100, the read-back of six CH_OUTPUT_PEAK, five CH_ROLLOFF_WIDTH and one CH_CONTROL write (saturated, bits 31:16 and the unused bits ignored), every frame compared |
+| rolloff_input_return | input 1's clock stopped and input 2's words blanked for 1.5 frames, roll-off on with ceilings of 400 and 600 cd/m2 | picture back within two frames, the first picture after the return the model's first locked frame (global curve, no statistics, no base) with pixels rolled off, the next one a full frame |
+| rolloff_proc_reset | DOMAIN_RESET bit 0 in mid-frame with the roll-off on, then a reset of one proc clock at 14 host-clock phases from 6 before to 7 after the issue of a read of CH_OUTPUT_PEAK, a read of CH_ROLLOFF_WIDTH queued behind | as first_access_after_reset with the reset values 0x167D and 3 after the release, then CH_CONTROL 0x5, CH_OUTPUT_PEAK 0x167D, CH_ROLLOFF_WIDTH 3 and CH_ROLLOFF_COUNT 0 on every channel, recovery as in C2 |
+| rolloff_count | the default patterns with a different ceiling, width and target on each channel, channel 3 with the roll-off off for the first four rounds | in each of eight rounds one channel's read reaching the proc port 10 proc clocks after a tone frame flag (300 in the last four rounds) and the other three right behind it, every CH_ROLLOFF_COUNT equal to the model's count of the frame that flag ended, 0 with the roll-off off |
+| curve_upload_model | a curve steepened by a quarter and the range table halved uploaded over the curve queue to channel 0 (roll-off on), the raised curve and the halved range table to channel 1 (roll-off off) | each upload result 0 with the new live half, and every frame of every output compared with the model given the same tables |
 | checker_must_fail | model output changed in one pair | must fail with a picture mismatch |
 | line_numbers_must_fail | checker expects every line number one higher | must fail on a line number |
 | answer_address_must_fail | host expects every answer address one higher | must fail on an answer address |
 | sdram_trcd_must_fail | SDRAM model requires tRCD of 4 clocks | must fail on that check |
 | sdram_read_early_must_fail | read data driven 3 ns after the edge | must fail with a picture mismatch |
-| NAME_must_fail for the eighteen tests named in `WRONG_EXPECTATION` of `run_tests.py` | the test with `+expect_wrong`, which turns one of its expectations wrong | must fail on that check, whose message `run_tests.py` looks for |
+| NAME_must_fail for the 28 tests named in `WRONG_EXPECTATION` of `run_tests.py` | the test with `+expect_wrong`, which turns one of its expectations wrong | must fail on that check, whose message `run_tests.py` looks for |
 
 `make -C tb full` adds `co_timed_stalls` (30% bridge stalls over 30 frames),
 `latency_full_size` (the co-timed run at 2200 x 1125 for three compared frames, about
@@ -212,6 +222,69 @@ The vout and sdram tests therefore sweep the reset across the first read's issue
 that some tries leave the request held at the release, and the read queued behind it
 is the first fresh access. At a host reset the port is the bridge, and requests queued
 in the bridge during the reset leave a word waiting there in the first clock after it.
+
+## Roll-off tests
+
+The tone unit latches the transfer, local contrast and roll-off bits of CH_CONTROL and
+the other picture registers at its frame flag (`base_bus.r.frame` in `itm_channel`), and
+the gamut unit loads the roll-off settings from the tone unit's copy at its own flag, 29
+proc clocks later. The model latches once per frame, so the roll-off tests set
+`follow_writes`, and every write to a channel register seen at the proc port then
+reaches that channel's model at the next tone frame flag (`tone_watch`). Enable and
+force black still go at the output unit's flag, as in the force-black tests. A register
+word reaches the model as the register file stores it (`stored_control`,
+`stored_output_peak` and `stored_rolloff_width` of the model), and a processing reset
+returns the model's registers to their reset values. The checker keeps the last matched
+frame with the model's state before it, so a test can read its settings and pixels, run
+it again with another CH_CONTROL, or read the model's roll-off count.
+
+Three patterns are the testbench's own (`test_pattern` in `video_model.cpp`), and each
+pair of them carries the rounded mean of its two pixels' chroma:
+
+- `peak_block` is an 8 x 8 white block on grey 4 to 6 stops darker. The block covers two
+  by two quarter samples, so its middle 4 x 4 pixels get a base exactly at white, and the
+  step is larger than the 2.6 stops beyond which the range table is zero, so no residual
+  crosses it. At 128 x 32 active the highlight share of 1311/65536 is 81 pixels, more
+  than the block's 64, so the knee falls to CH_KNEE_MIN (-3072), three stops under the
+  peak, where the default curve is exactly linear.
+- `dark_notches` has code 65 blocks of 2, 4 and 8 pixels and a dark band in white. The
+  smallest blocks give the deepest levels, from -44,762 to -46,169 at a contrast gain
+  of 2 in the run below.
+- `saturated_pairs` has eight groups of eight pixels (red, green, blue, cyan, magenta,
+  yellow, orange, white), five of the colour and three white, in four bands of level and
+  saturation.
+
+The expected code of rolloff_enable_alone comes from the numerics rather than from the
+model's pixel. A white pixel given the gain G leaves the gain step as exactly the LF15
+value of G, so a peak base shown at level T has the Y' code of a grey pixel of that LF15
+value (`level_code`). The target is 2355 with PQ, where S is 4733, and 2292 with HLG,
+held W/16 under the ceiling of 2356.
+
+In rolloff_ceiling_above_transfer a hard clip at P would show every column whose level
+before the roll-off lies above P at one code. The test therefore asserts that Y' never
+falls from one column to the next on any row, and that those columns show at least two
+codes.
+
+rolloff_saturated_highlight reads the encoded components of the gamut unit
+(`gamut_expansion.signal`, E'16 of both pixels of a pair) at every proc clock once the
+settings have been in place for two frames, blanking pairs included, since the clamp of
+the chroma limit applies to them too. E'(P) is the model's encode of a grey pixel at the
+frame's LF15 ceiling. The bound at the pins is checked by the output checker on every
+matched frame of every test, but only this test asserts it.
+
+rolloff_count takes the model's counts just before a tone frame flag, when the output
+checker has already judged the frame that the flag ends, and reads every channel's
+register after the flag. A change of the checker's frame count during the reads fails
+the test. A read reaches the proc port 0.366 us (27 proc clocks) after it is queued, so
+each round measures where its first read landed and fails if that is more than nine
+clocks from its aim.
+
+rolloff_write_window measures the time from queueing a write to its arrival at the proc
+port once, with the link idle, and then issues each write so that it arrives 14 proc
+clocks after a tone frame flag (the last two aim at 24 and 4), or 640 proc clocks after
+it, half-way down the active lines. A write that lands outside the window it aims at
+fails the test. Under `+expect_wrong` the model takes each write at once, as if it acted
+in the frame in which it lands.
 
 ## Results
 
@@ -313,6 +386,32 @@ model's unmasked data beats over the same window of output 0. At the CI raster t
 0.2667 pairs per processing clock (64 x 16 of 160 x 24) and 1,024 bytes a frame, and at
 2200 x 1125 they read 0.8378 and 2,073,600.
 
+The roll-off tests were run on the roll-off RTL and model as they stood uncommitted on
+51bbabe (`make -C tb test`, four jobs). 88 of 89 runs and proc_phase_parity passed, and
+the one failure is the listed miss below. The set took 2 min 42 s in the run before the
+last, whose binaries were already built and whose testbench differed only in the
+numbering of the checker's settings. The ten new tests and their ten `_must_fail` runs
+took 73 s of run time together, about 20 s of the set at four jobs, whose wall time the
+two time-limited `_must_fail` runs of about 110 s still set. Every existing test kept its
+result, and each new `_must_fail` run failed on the check that its wrong expectation
+aims at.
+
+| Test | What the run showed |
+|---|---|
+| rolloff_enable_alone | with PQ the aim stayed at 2355 (slope 785) and the peak base showed at code 723, the code due, with no pair changed by the roll-off. With HLG the aim was 3090 (slope 1030) and the peak base showed at code 934, the code of 2292, with 44 and 32 pairs changed |
+| rolloff_dark_edge | darkest levels -44,762 to -46,169, 43,022 to 47,928 below S, and 228 to 276 code 65 pixels a channel, all shown at 64 or 65 |
+| rolloff_ceiling_above_transfer | 11 to 29 columns above P before the roll-off, shown over ranges of 6 to 21 codes between 910 and 936 under limits of 940 (PQ) and 939 (HLG), Y' never falling |
+| rolloff_write_window | a write reached the proc port 0.427 us after it was queued. The window writes landed 12 to 14 proc clocks after the tone frame flag (the two others at 25 and 2), the mid-frame ones at 638 to 640, and every frame matched |
+| rolloff_saturated_highlight | E'(P) of 35,702, 49,144, 45,631 and 65,474. The largest encoded component at the gamut output equalled E'(P) on every channel and none exceeded it, and no Y' at the pins exceeded its code (541, 721, 674, 939) |
+| rolloff_input_return | both outputs ran B P P from the return. The first picture was the model's global-curve frame, with 464 and 232 pixels rolled off |
+| rolloff_proc_reset | the first read issued 32 host clocks after it was queued. Resets 6 to 3 and 1 host clocks before the issue gave 3 with no act. At 2 before and from the issue on, the request was held at the release and answered 2, acting before the reset from 3 clocks after the issue on. Every width read acted after the release and read 3 |
+| rolloff_count | reads that reached the proc port 9 or 10 proc clocks after the tone frame flag returned the count of the frame before the one the flag ended on channels 0 to 2 (928 where the model counted 0, 5 for 248, 72 for 1024). Reads at 300 clocks matched the model on every channel |
+| curve_upload_model | the four uploads answered result 0 with live half 1, and every frame matched the model with the uploaded tables |
+
+| Miss | Reason |
+|---|---|
+| rolloff_count: a read in the 29 proc clocks after a tone frame flag returns the frame before the last complete one | The interface says the tone unit takes the count at each frame flag, the flag where it latches its registers. The RTL takes it at the frame flag at its output (`raster_out.frame` in `tone.sv`), which is the gamut unit's flag, TONE_LATENCY later. |
+
 ## Found while bringing the testbench up
 
 - The first SDRAM model dropped a write beat when a precharge of another bank fell on it,
@@ -383,5 +482,15 @@ model's unmasked data beats over the same window of output 0. At the CI raster t
   (`channel[1].path.video_out.frame_in`) and the proc register port. Force black and
   the enable are tested on channel 1 only. Force black runs with each PLL phase and the
   enable with phase 1, with its writes in vertical blanking only.
+- The roll-off tests read inside the device: the tone unit's frame flag at its input
+  (`base_bus.r.frame`) and the gamut unit's (`tone_raster.frame`) of every channel, the
+  gamut unit's encoded components (`gamut_expansion.signal`) and the proc register port.
+- CH_ROLLOFF_COUNT counts while a channel is searching or lost too, but the model does
+  not model an unlocked frame and leaves its count at 0, so counts are compared only on
+  locked channels.
+- CH_OUTPUT_PEAK cannot hold a ceiling above the PQ peak, since 5757 is the top of its
+  range. The PQ channels of rolloff_ceiling_above_transfer write 0x7FFF and 6000, which
+  are stored as 5757, so only the HLG channels run with the register above the
+  transfer's peak.
 - `make -C tb full` as one target and the netlist smoke test were not run. The reduced raster is 160 x 24 with
   64 x 16 active, which keeps every frame to about 26 us of simulated time.
