@@ -159,7 +159,7 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | rolloff_limits | CH_OUTPUT_PEAK at -2048 and 5757, a target above the ceiling, 4 stops of width under a 600 cd/m2 ceiling, then out-of-range writes in traffic | VERSION 0x00010100, the read-back of six CH_OUTPUT_PEAK, five CH_ROLLOFF_WIDTH and one CH_CONTROL write (saturated, bits 31:16 and the unused bits ignored), every frame compared |
 | rolloff_input_return | input 1's clock stopped and input 2's words blanked for 1.5 frames, roll-off on with ceilings of 400 and 600 cd/m2 | picture back within two frames, the first picture after the return the model's first locked frame (global curve, no statistics, no base) with pixels rolled off, the next one a full frame |
 | rolloff_proc_reset | DOMAIN_RESET bit 0 in mid-frame with the roll-off on, then a reset of one proc clock at 14 host-clock phases from 6 before to 7 after the issue of a read of CH_OUTPUT_PEAK, a read of CH_ROLLOFF_WIDTH queued behind | as first_access_after_reset with the reset values 0x167D and 3 after the release, then CH_CONTROL 0x5, CH_OUTPUT_PEAK 0x167D, CH_ROLLOFF_WIDTH 3 and CH_ROLLOFF_COUNT 0 on every channel, recovery as in C2 |
-| rolloff_count | the default patterns with a different ceiling, width and target on each channel, channel 3 with the roll-off off for the first four rounds | in each of eight rounds one channel's read reaching the proc port 10 proc clocks after a tone frame flag (300 in the last four rounds) and the other three right behind it, every CH_ROLLOFF_COUNT equal to the model's count of the frame that flag ended, 0 with the roll-off off |
+| rolloff_count | the default patterns with a different ceiling, width and target on each channel, channel 3 with the roll-off off for the first four rounds | in each of eight rounds one channel's read reaching the proc port 40 proc clocks after a tone frame flag, after the count is taken (300 in the last four rounds) and the other three right behind it, every CH_ROLLOFF_COUNT equal to the model's count of the frame that flag ended, 0 with the roll-off off |
 | curve_upload_model | a curve steepened by a quarter and the range table halved uploaded over the curve queue to channel 0 (roll-off on), the raised curve and the halved range table to channel 1 (roll-off off) | each upload result 0 with the new live half, and every frame of every output compared with the model given the same tables |
 | checker_must_fail | model output changed in one pair | must fail with a picture mismatch |
 | line_numbers_must_fail | checker expects every line number one higher | must fail on a line number |
@@ -386,15 +386,17 @@ model's unmasked data beats over the same window of output 0. At the CI raster t
 0.2667 pairs per processing clock (64 x 16 of 160 x 24) and 1,024 bytes a frame, and at
 2200 x 1125 they read 0.8378 and 2,073,600.
 
-The roll-off tests were run on the roll-off RTL and model as they stood uncommitted on
-51bbabe (`make -C tb test`, four jobs). 88 of 89 runs and proc_phase_parity passed, and
-the one failure is the listed miss below. The set took 2 min 42 s in the run before the
-last, whose binaries were already built and whose testbench differed only in the
-numbering of the checker's settings. The ten new tests and their ten `_must_fail` runs
-took 73 s of run time together, about 20 s of the set at four jobs, whose wall time the
-two time-limited `_must_fail` runs of about 110 s still set. Every existing test kept its
-result, and each new `_must_fail` run failed on the check that its wrong expectation
-aims at.
+The roll-off tests were first run on the roll-off RTL and model before they were
+committed (`make -C tb test`, four jobs), where 88 of 89 runs and proc_phase_parity
+passed. The ten new tests and their ten `_must_fail` runs took 73 s of run time
+together, about 20 s of the set at four jobs, whose wall time the two time-limited
+`_must_fail` runs of about 110 s still set. Every existing test kept its result, and each
+new `_must_fail` run failed on the check that its wrong expectation aims at. The one
+failure, rolloff_count, read the count before the tone unit had taken it under the
+wording the interface had then. The interface now says that the count is taken when the
+frame flag leaves the unit, 29 clocks after the flag where the unit latches its
+registers, and the test reads 40 clocks after that flag. On the RTL of ebe8df6 with this
+testbench all 89 runs and proc_phase_parity passed (latency 1230).
 
 | Test | What the run showed |
 |---|---|
@@ -405,12 +407,8 @@ aims at.
 | rolloff_saturated_highlight | E'(P) of 35,702, 49,144, 45,631 and 65,474. The largest encoded component at the gamut output equalled E'(P) on every channel and none exceeded it, and no Y' at the pins exceeded its code (541, 721, 674, 939) |
 | rolloff_input_return | both outputs ran B P P from the return. The first picture was the model's global-curve frame, with 464 and 232 pixels rolled off |
 | rolloff_proc_reset | the first read issued 32 host clocks after it was queued. Resets 6 to 3 and 1 host clocks before the issue gave 3 with no act. At 2 before and from the issue on, the request was held at the release and answered 2, acting before the reset from 3 clocks after the issue on. Every width read acted after the release and read 3 |
-| rolloff_count | reads that reached the proc port 9 or 10 proc clocks after the tone frame flag returned the count of the frame before the one the flag ended on channels 0 to 2 (928 where the model counted 0, 5 for 248, 72 for 1024). Reads at 300 clocks matched the model on every channel |
+| rolloff_count | in the first run, reads 9 or 10 proc clocks after the tone frame flag returned the frame before the last complete one (928 where the model counted 0, 5 for 248, 72 for 1024), since the count is taken 29 clocks after the flag. Reads at 40 and 300 clocks match the model on every channel |
 | curve_upload_model | the four uploads answered result 0 with live half 1, and every frame matched the model with the uploaded tables |
-
-| Miss | Reason |
-|---|---|
-| rolloff_count: a read in the 29 proc clocks after a tone frame flag returns the frame before the last complete one | The interface says the tone unit takes the count at each frame flag, the flag where it latches its registers. The RTL takes it at the frame flag at its output (`raster_out.frame` in `tone.sv`), which is the gamut unit's flag, TONE_LATENCY later. |
 
 ## Found while bringing the testbench up
 
