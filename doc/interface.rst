@@ -765,7 +765,9 @@ Register bus and host registers
        unit's
      - both units use the old value for this frame and the new one from the next.
        The gamut unit takes these settings from the tone unit's copy, never from the
-       register.
+       register. A write that the register file takes at the clock edge of the tone
+       unit's flag also acts from the next frame, since the flag latches the value
+       that the register held before that edge.
    * - A read of CH_ROLLOFF_COUNT in the clock the tone unit takes a new count
      - the count of the frame before or of the frame just ended, order free
    * - A write to a geometry register during a frame

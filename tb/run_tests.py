@@ -124,7 +124,7 @@ MUST_FAIL_MARKERS.update({name + "_must_fail": marker for name, marker in WRONG_
 FULL_TESTS = CI_TESTS + [
     ("co_timed_stalls", 0, ["+test=co_timed", "+usb_stall=30", "+frames=30"], "pass"),
     ("latency_full_size", 0, ["+test=co_timed", "+h_total=2200", "+h_active=1920", "+v_total=1125",
-                              "+v_active=1080", "+v_start=41", "+frames=3", "+limit_us=400000"], "pass"),
+                              "+v_active=1080", "+v_start=41", "+frames=3", "+limit_us=400000", "+rolloff"], "pass"),
     ("sdram_deadline_miss_hold", 0, ["+limit_us=25000"], "pass"),
 ]
 

@@ -266,6 +266,17 @@ task automatic test_co_timed();
   count = 6;
   void'($value$plusargs("frames=%d", count));
   measured = count > 2 ? count - 2 : 1;
+
+  // With +rolloff, the roll-off is on for channels 0 (PQ, 1,000 cd/m2, 1 stop) and 1
+  // (HLG, 600 cd/m2, 4 stops) and off for 2 and 3
+  if ($test$plusargs("rolloff")) begin
+    channel_control[0] |= 'h10;
+    channel_control[1] |= 'h10;
+    channel_output_peak[0] = 2356;
+    channel_output_peak[1] = 1601;
+    channel_width[1] = 5;
+    rolloff_setup = 1;
+  end
   bring_up();
   fork
     steady(count);

@@ -222,6 +222,50 @@ alignment, normalization and chroma limits), so a further cut would need a chang
 that document and the model together. Since the estimates are not targets and the
 design fits and meets its clocks, the numerics stay as they are.
 
+Output peak and roll-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The roll-off was budgeted before its design at one block RAM and no multiplier per
+channel, and about 600 to 900 LUTs per channel for the tone and gamut changes together,
+which would put the device near 80% of its LUT sites. Block RAMs and multipliers came in
+on budget: tone has one DP16KD more (the tanh and atanh table, 6 per channel), and the
+device has 181 of 208 DP16KD and still 144 of 156 MULT18X18D. In LUT sites of the units
+alone (`rtl/color/tests/area.py`), tone grew by 818 and gamut by 75, 893 a channel, at
+the top of the budget. The per-unit synthesis of the top (`make -C flow units`, RTL of
+ebe8df6) gives the following against the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUTs, release 1.0 (3af721b)
+     - LUTs, ebe8df6
+   * - Tone expansion (4)
+     - 7,591
+     - 10,864
+   * - Gamut expansion (4)
+     - 20,783
+     - 21,085
+   * - SDRAM controller
+     - 1,591
+     - 1,461
+   * - Highlight statistics (4)
+     - 4,256
+     - 4,283
+   * - Other logic, with the processing register file
+     - 1,895
+     - 2,227
+   * - Total of the units
+     - 62,583
+     - 66,304
+   * - Flat netlist
+     - 61,172
+     - 65,035
+
+Placed, the flat netlist of ebe8df6 takes 67,351 of 83,640 LUT sites (81%) and 61,066
+flip-flops (73%) on seed 2 of the first full-size run of that RTL, against 63,178 (76%)
+at the release. The SDRAM controller shrank with its command timers as shift registers.
+
 Site map
 ~~~~~~~~
 

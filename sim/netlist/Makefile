@@ -96,7 +96,7 @@ $(OUT)/rtl/obj/Vnetlist_tb: $(OUT)/rtl/probes.svh $(OUT)/rtl/netlist_tests.svh n
 	  > $(OUT)/rtl/verilate.log 2>&1 || { grep -E "%Error" $(OUT)/rtl/verilate.log | head -20; exit 1; }
 
 rtl: $(OUT)/rtl/obj/Vnetlist_tb
-	cd $(ROOT) && $< +test=co_timed > $(OUT)/rtl/co_timed.log 2>&1; \
+	cd $(ROOT) && $< +test=co_timed +rolloff > $(OUT)/rtl/co_timed.log 2>&1; \
 	  grep -E "^(PASS|FAIL)|^timing:" $(OUT)/rtl/co_timed.log
 	grep -q "^PASS co_timed" $(OUT)/rtl/co_timed.log
 
@@ -141,7 +141,7 @@ models: $(CHECK)/good/obj/Vmodel_check_tb $(CHECK)/planted/obj/Vmodel_check_tb
 # Runs
 # Both vout edges that proc_clk can share are run side by side. A run that ends
 # without its verdict line fails.
-RUN = $(1)/obj/Vnetlist_tb +test=co_timed +divider_slip=$(2) > $(1)/co_timed_$(2).log 2>&1
+RUN = $(1)/obj/Vnetlist_tb +test=co_timed +rolloff +divider_slip=$(2) > $(1)/co_timed_$(2).log 2>&1
 
 smoke: models $(OUT)/good/obj/Vnetlist_tb
 	$(call RUN,$(OUT)/good,0) & $(call RUN,$(OUT)/good,1) & wait
