@@ -56,9 +56,11 @@ $(PACKED): $(SYNTH)/$(TOP).json $(LPF) check_utilization.py timing_check.py cloc
 	$(PYTHON) check_utilization.py $(BUILD)/pack/nextpnr.log
 	touch $@
 
-# Place and route of one seed, judged by timing_check.py
+# Place and route of one seed, judged by timing_check.py. The committed seed is 2,
+# chosen from a run of the same RTL before the release: seeds 2 and 3 met every clock,
+# seed 2 with the larger smallest margin, and seeds 1 and 4 were still routing.
 SEED      ?= 1
-COMMITTED := 1
+COMMITTED := 2
 SEEDS     := 1 2 3 4
 ROUTER    ?= router1
 THREADS   ?=
