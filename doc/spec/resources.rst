@@ -320,28 +320,28 @@ LUT sites are 984 times its slice rows.
      - 7,872
      - host link, SDRAM controller
    * - Channel 0
-     - 11 to 29
+     - 11 to 30
      - 47 (R22 at 15 to 120)
      - 48 (R10 at 4 to 110)
-     - 17,712
+     - 18,696
      - channel 0
    * - Channel 1
-     - 30 to 50
+     - 31 to 53
      - 52 (R46)
      - 36 (R34 at 4 to 74, R10 at 114 to 119)
-     - 18,696
+     - 20,664
      - channel 1
    * - Channel 2
-     - 51 to 71
+     - 54 to 73, and row 74 at 0 to 63
      - 52 (R70)
      - 36 (R34 at 78 to 119, R58 at 4 to 36)
-     - 18,696
+     - 18,208
      - channel 2
    * - Channel 3
-     - 72 to 93
+     - row 74 at 64 to 126, and 75 to 95
      - 52 (R82)
      - 36 (R58 at 40 to 119)
-     - 20,664
+     - 18,200
      - channel 3
 
 ``flow/floorplan.py`` is a nextpnr ``--pre-place`` script. It builds one nextpnr region
@@ -349,7 +349,9 @@ for every region and kind from exactly the sites listed, and constrains every LU
 flip-flop, LUT RAM, block RAM and multiplier cell whose name starts with ``host.``,
 ``sdram.`` or ``channel[n].``. The reset synchronizers, the reference timing, the
 processing register file and raster, the I/O cells, the PLLs and the global buffers are
-left to the placer. A carry chain, a LUT with the flip-flop on its DI input, and a LUT
+left to the placer. The logic bands were moved at ebe8df6, when the roll-off made
+channels 0 and 1 too full for their release 1.0 bands at the 85% limit below, and row 74
+is split between channels 2 and 3. A carry chain, a LUT with the flip-flop on its DI input, and a LUT
 RAM with its write port are each placed as one cluster. We therefore join cells along
 the FCI, DI, WD and WAD inputs and give the whole cluster the region of most of its
 cells, because a cluster split across two regions can never be legalised. On run G's

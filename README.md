@@ -5,7 +5,9 @@ LFE5U-85F-8 in CABGA756, for a 1RU broadcast card. Each channel takes 10-bit 4:2
 video on its own 148.5 MHz clock, linearizes it, finds highlights from the previous
 frame's luminance statistics, expands tone around a recursive bilateral base layer kept at
 quarter resolution in SDRAM, expands chroma into BT.2020 and leaves as PQ or HLG 4:2:2 on
-the house-reference raster. A USB FIFO bridge carries register access, table uploads,
+the house-reference raster. Each channel can also hold its output below a peak
+luminance, with a soft roll-off of the tone curve under that ceiling and the chroma limit
+working to the same ceiling. A USB FIFO bridge carries register access, table uploads,
 statistics and interrupts in packets whose format we own on both ends.
 
 ## Where things are
@@ -15,7 +17,7 @@ statistics and interrupts in packets whose format we own on both ends.
 | `doc/spec.rst` | Specification: formats, recursion bounds, raster and lock, resets, crossings, SDRAM, resources, interface budgets, test plan |
 | `doc/interface.rst` | Pins, packets, register map, upload rules, outcome of colliding requests, unit ports |
 | `doc/numerics.rst` | Exact arithmetic of every channel unit, which the model and the RTL share |
-| `doc/design_review.rst` | Review findings R1 to R16 with their fixes and covering tests |
+| `doc/design_review.rst` | Review findings R1 to R21 with their fixes and covering tests |
 | `rtl/` | SystemVerilog: `top`, `video`, `color`, `base`, `sdram`, `host`, `io`, `clock`, `common`, generated `tables` |
 | `model/` | Bit-exact C++ model, double-precision reference, accuracy report (`model/REPORT.md`) |
 | `formal/` | Murphi models of the host-link protocol and the register crossing |
@@ -124,16 +126,7 @@ they come from the release run at 3af721b (`runs/release-1.0.md`).
 Checks that fail today and still run are listed in `known_misses.txt`, which is empty at
 this commit.
 
-1. Seed 4 of the release run misses sdram_clk at 130.77 MHz against 133.65. Its path
-   runs from a flop of the SDRAM engine's staging logic, which the placer put at tile
-   (52,8), over 2.8 ns of routing to the command decision at (118,7), and then
-   through seven LUT levels of the activate and precharge decision into the load of a
-   command timer's counter (7.65 ns against 7.48). Seeds 1 to 3 meet sdram_clk at
-   153.9 to 172.0 MHz. We left the engine unchanged for the release, since a change
-   would move every seed's placement and the engine's command order is checked clock
-   for clock against earlier versions. A copy of that flop beside the decision, or
-   loading the command timers a clock later with a value one lower, would shorten the
-   path.
+1. SEEDS_PLACEHOLDER
 2. The SDRAM arbiter's search is seven LUT levels deep in the flat netlist against five
    alone, because abc9 trades the slack of shorter paths for area across the whole
    device. `make -C rtl/sdram/tests levels` (outside CI) fails on the flat netlist for
@@ -159,10 +152,18 @@ this commit.
    half.
 6. The design is above the requirements' resource estimates: the colour units take
    about 2.0 (linearize) and 2.4 (gamut expansion) times their LUT estimates, and the
-   device uses 177 block RAMs and 144 multipliers against 148 and 100. The estimates are
-   not closure targets, and the reasons are in `doc/spec/resources.rst`.
-7. Of the planted faults, F008 to F010 are equivalent on written arguments only, F011 is
-   proved equivalent, and F013 is caught by the four-state run, which is outside CI.
+   device uses 181 block RAMs and 144 multipliers against 148 and 100. The estimates are
+   not closure targets, and the reasons are in `doc/spec/resources.rst`. The roll-off
+   took 893 LUT sites a channel, at the top of its budget of 600 to 900, and the
+   placed device is at 81% of its LUT sites.
+7. Of the planted faults, F008 to F010, F016, F018 and F019 are equivalent on written
+   arguments only, F011 is proved equivalent, and F013 and F020 are caught by the
+   four-state run, which is outside CI. `tools/faults/equiv.py` cannot elaborate
+   `stats.sv`, whose simulation-only assertion read_slang refuses, so F018 was not
+   proved. F015 (a delay line one bit wider) is caught by the width warning that fails
+   the tone testbench's build, not by a mismatch. The four-state run judged no
+   register-file value until F020, a dropped reset of CH_OUTPUT_PEAK, escaped it, and it
+   sends no host traffic, so a register is judged only as the register file holds it.
 8. `sdram_deadline_miss` withholds the controller's grants, so every port misses at once
    (an SDR SDRAM cannot stall a transfer). `refresh_contention` reaches an all-eight round
    that serves a writer last only at 128 active samples a line. A register write can meet
@@ -182,7 +183,9 @@ this commit.
 12. The model applies an input loss or an SDRAM error to a whole frame, so a frame in
     which one of them changes cannot be compared exactly. The statistics peak is the
     largest single pixel. The HLG table inverts the display transform per component.
-    Nothing has been checked with uploaded tables other than the defaults.
+    Uploaded tables other than the defaults are checked by one top-level case
+    (`curve_upload_model`, a raised curve and a halved range table on two channels), and
+    are not part of the model's accuracy report.
 13. Range-table writes must be at least two processing clocks apart. The base layer's
     SDRAM side is not held in reset during a processing reset, so it finishes a started
     transfer.
@@ -204,3 +207,28 @@ this commit.
     Yosys names some merged logic after a neighbouring net, so about 1,700 cells may be
     counted in a neighbouring unit (for example 546 LUTs in channel 0's own glue, against
     about 60 in the others).
+19. The default range table has phi(1) = 1, so after an edge the base stays one loop step
+    (8 LOG16) off a flat area, which the tone slope multiplies. At slopes near 3.0 that
+    is more than one output code. The roll-off raises the slope where the aimed level
+    lies above the ceiling. Scratch runs outside the case list, with CH_KNEE_MAX at -1.5
+    stops and the roll-off off, kept only 96.1% (HLG hue chart) to 98.5% (HLG skin) of
+    pixels within one code. Every committed case meets 99%. Rounding phi toward zero
+    would remove the step, and it would change the tables, the RTL and every figure.
+20. With the roll-off on, the Y' code can step back by one code where the level rises,
+    because the gain on linear light rounds its LF15 product (model report, sweep
+    column). With HLG, whose ceiling is its own peak, the default target is held W/16
+    below the ceiling, so the enable alone moves the peak base from 1,000 to 956 cd/m2.
+    The transfer bit is now taken at the tone unit's frame flag for both units, so a
+    write of it in the 29 clocks between the two flags acts a frame later than in
+    release 1.0.
+21. The model's largest hue drift on the roll-off case `ro_cramps_pq600` is 18.6 degrees
+    against the reference's 6.55, with equal means. It was not investigated.
+22. The model leaves CH_ROLLOFF_COUNT at 0 for a frame without lock, while the RTL counts
+    whatever pixels arrive, so the testbench compares the count on locked channels only.
+    The tone unit reads the roll-off table's upper half and the EXP2 table in the clocks
+    after its frame flag on ports that active pairs use, which relies on the raster limit
+    of 130 clocks of vertical blanking. No assertion checks that limit in the RTL.
+23. The statistics scan of release 1.0 needed 131 clocks of vertical blanking against
+    the specification's 130. The pipelined statistics of d50cfe1 fit 130 with two clocks
+    to spare, but the statistics testbench's rasters have more than 200 clocks of
+    vertical blanking and do not reach the limit.
