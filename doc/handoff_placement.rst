@@ -1,5 +1,5 @@
 .. The table is the output of flow/analysis/unit_placement.py --rst on routed.json of
-   seed 1 of the release run at 3af721b, under a title. Regenerate it rather than edit it.
+   seed 2 of the release 1.1 run at 592ae60, under a title. Regenerate it rather than edit it.
 
 Unit placement of the released seed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -22,119 +22,119 @@ Unit placement of the released seed
      - MULT in region
    * - ``channel[0]``
      - channel 0
-     - 14,874
-     - 8,349
-     - 13,801
-     - 43
+     - 15,366
+     - 8,511
+     - 13,985
+     - 44
      - 36
-     - 2,2,124,88
-     - 62.1,34.2
+     - 2,2,124,79
+     - 64.6,22.5
      - channel0
-     - 42.1%
-     - 18/43
-     - 12/36
+     - 45.3%
+     - 28/44
+     - 20/36
    * - ``channel[0].path.video_in``
      - video input
-     - 714
-     - 434
-     - 751
+     - 771
+     - 471
+     - 707
      - 3
      - 0
-     - 2,3,69,63
-     - 12.4,30.4
+     - 2,2,77,50
+     - 23.1,19.7
      - channel0
-     - 35.0%
-     - 0/3
+     - 79.0%
+     - 3/3
      - -
    * - ``channel[0].path.linear``
      - linearize
-     - 2,778
-     - 1,551
+     - 2,780
+     - 1,564
      - 2,727
      - 11
      - 0
-     - 12,14,60,86
-     - 26.7,51.7
+     - 2,2,73,65
+     - 36.0,22.5
      - channel0
-     - 7.9%
-     - 3/11
+     - 46.7%
+     - 8/11
      - -
    * - ``channel[0].path.statistics``
      - highlight statistics
-     - 1,079
-     - 608
-     - 781
+     - 1,031
+     - 574
+     - 711
      - 3
      - 0
-     - 30,48,72,85
-     - 47.9,73.3
+     - 24,52,71,79
+     - 58.2,65.2
      - channel0
      - 0.0%
      - 0/3
      - -
    * - ``channel[0].path.base_filter``
      - base layer
-     - 1,955
-     - 1,158
-     - 1,425
+     - 1,924
+     - 1,110
+     - 1,448
      - 10
      - 0
-     - 9,2,123,79
-     - 72.3,24.3
+     - 11,2,109,70
+     - 57.5,24.1
      - channel0
-     - 54.8%
-     - 5/10
+     - 62.4%
+     - 4/10
      - -
    * - ``channel[0].path.tone_expansion``
      - tone expansion
-     - 2,006
-     - 1,104
-     - 2,012
-     - 5
+     - 2,897
+     - 1,624
+     - 2,256
+     - 6
      - 10
-     - 9,5,102,88
-     - 34.8,33.4
+     - 7,2,72,70
+     - 28.5,28.5
      - channel0
-     - 50.1%
-     - 0/5
-     - 2/10
+     - 23.3%
+     - 2/6
+     - 6/10
    * - ``channel[0].path.gamut_expansion``
      - gamut expansion
-     - 5,356
-     - 2,935
-     - 5,849
+     - 5,406
+     - 2,931
+     - 5,859
      - 11
      - 26
-     - 33,2,124,77
-     - 93.7,21.3
+     - 14,2,124,60
+     - 102.2,13.0
      - channel0
-     - 64.5%
-     - 10/11
-     - 10/26
+     - 50.5%
+     - 11/11
+     - 14/26
    * - ``channel[0].path.video_out``
      - output timing
-     - 410
-     - 229
-     - 210
+     - 465
+     - 261
+     - 214
      - 0
      - 0
-     - 72,26,124,53
-     - 108.8,43.3
+     - 77,3,117,42
+     - 93.3,22.1
      - channel0
-     - 1.5%
+     - 73.6%
      - -
      - -
    * - ``channel[0].path``
      - itm_channel glue
-     - 546
-     - 405
-     - 37
+     - 62
+     - 41
+     - 54
      - 0
      - 0
-     - 13,24,120,76
-     - 38.0,58.0
+     - 24,16,88,61
+     - 47.7,35.8
      - channel0
-     - 0.7%
+     - 47.5%
      - -
      - -
    * - ``channel[0].pins``
@@ -144,153 +144,153 @@ Unit placement of the released seed
      - 9
      - 0
      - 0
-     - 2,2,124,40
-     - 66.6,13.5
+     - 2,2,124,26
+     - 66.5,11.2
      - channel0
-     - 41.0%
+     - 53.8%
      - -
      - -
    * - ``channel[0].resets``
      - reset copies (vin_reset, unit_reset)
      - 2
-     - 2
+     - 1
      - 6
      - 0
      - 0
-     - 4,20,118,48
-     - 27.0,36.1
+     - 4,2,98,27
+     - 17.1,16.5
      - channel0
-     - 12.5%
+     - 75.0%
      - -
      - -
    * - ``channel[1]``
      - channel 1
-     - 14,869
-     - 8,359
-     - 13,708
-     - 43
+     - 16,634
+     - 9,311
+     - 14,348
+     - 44
      - 36
-     - 2,2,124,85
-     - 60.0,28.6
+     - 2,2,124,93
+     - 67.3,50.1
      - channel1
-     - 39.0%
-     - 13/43
-     - 8/36
+     - 29.9%
+     - 11/44
+     - 7/36
    * - ``channel[1].path.video_in``
      - video input
-     - 758
-     - 456
-     - 707
+     - 714
+     - 431
+     - 751
      - 3
      - 0
-     - 2,6,58,72
-     - 13.0,40.8
+     - 3,18,74,93
+     - 18.9,47.5
      - channel1
-     - 72.5%
-     - 1/3
+     - 65.8%
+     - 2/3
      - -
    * - ``channel[1].path.linear``
      - linearize
-     - 2,767
-     - 1,549
+     - 2,769
+     - 1,534
      - 2,727
      - 11
      - 0
-     - 2,2,71,53
-     - 30.3,23.3
+     - 7,24,122,93
+     - 42.0,76.1
      - channel1
-     - 30.1%
-     - 3/11
+     - 2.8%
+     - 0/11
      - -
    * - ``channel[1].path.statistics``
      - highlight statistics
-     - 1,084
-     - 619
-     - 701
+     - 1,101
+     - 624
+     - 835
      - 3
      - 0
-     - 28,39,60,85
-     - 43.0,64.6
+     - 26,51,70,86
+     - 53.6,71.9
      - channel1
-     - 5.2%
+     - 0.1%
      - 0/3
      - -
    * - ``channel[1].path.base_filter``
      - base layer
-     - 2,260
-     - 1,366
-     - 1,430
+     - 1,855
+     - 1,057
+     - 1,452
      - 10
      - 0
-     - 8,2,124,73
-     - 72.9,18.2
+     - 13,2,121,92
+     - 65.5,41.4
      - channel1
-     - 5.2%
-     - 2/10
+     - 41.9%
+     - 6/10
      - -
    * - ``channel[1].path.tone_expansion``
      - tone expansion
-     - 2,030
-     - 1,119
-     - 2,012
-     - 5
+     - 2,952
+     - 1,621
+     - 2,336
+     - 6
      - 10
-     - 8,2,79,48
-     - 35.1,11.0
+     - 9,10,124,89
+     - 56.6,64.6
      - channel1
-     - 1.6%
-     - 1/5
-     - 1/10
+     - 17.9%
+     - 1/6
+     - 2/10
    * - ``channel[1].path.gamut_expansion``
      - gamut expansion
-     - 5,382
-     - 2,962
-     - 5,849
+     - 5,436
+     - 2,973
+     - 5,859
      - 11
      - 26
-     - 6,4,124,71
-     - 86.4,32.8
+     - 27,2,124,62
+     - 95.2,30.3
      - channel1
-     - 66.6%
-     - 6/11
-     - 7/26
+     - 43.9%
+     - 2/11
+     - 5/26
    * - ``channel[1].path.video_out``
      - output timing
-     - 493
-     - 298
-     - 236
+     - 706
+     - 407
+     - 325
      - 0
      - 0
-     - 59,26,121,56
-     - 85.9,39.9
+     - 64,3,123,41
+     - 81.3,29.9
      - channel1
-     - 74.3%
+     - 62.3%
      - -
      - -
    * - ``channel[1].path``
      - itm_channel glue
-     - 65
-     - 50
-     - 37
+     - 1,071
+     - 761
+     - 54
      - 0
      - 0
-     - 28,29,99,69
-     - 57.3,53.1
+     - 12,19,84,88
+     - 39.1,63.9
      - channel1
-     - 44.1%
+     - 16.7%
      - -
      - -
    * - ``channel[1].pins``
      - pins and clock monitor
      - 30
-     - 23
+     - 22
      - 9
      - 0
      - 0
-     - 2,30,124,52
-     - 67.6,43.1
+     - 2,16,124,43
+     - 67.4,26.2
      - channel1
-     - 53.8%
+     - 38.5%
      - -
      - -
    * - ``channel[1].resets``
@@ -300,140 +300,140 @@ Unit placement of the released seed
      - 6
      - 0
      - 0
-     - 5,9,89,48
-     - 25.8,38.1
+     - 2,3,88,38
+     - 14.6,20.0
      - channel1
-     - 87.5%
+     - 12.5%
      - -
      - -
    * - ``channel[2]``
      - channel 2
-     - 14,516
-     - 7,998
-     - 13,786
-     - 43
+     - 15,271
+     - 8,378
+     - 14,013
+     - 44
      - 36
      - 2,2,124,93
-     - 59.5,65.9
+     - 51.0,60.9
      - channel2
-     - 28.6%
-     - 14/43
+     - 32.0%
+     - 8/44
      - 11/36
    * - ``channel[2].path.video_in``
      - video input
-     - 710
-     - 404
+     - 719
+     - 423
      - 707
      - 3
      - 0
-     - 2,27,55,86
-     - 9.1,65.0
+     - 2,26,73,87
+     - 9.3,56.2
      - channel2
-     - 76.9%
+     - 44.2%
      - 3/3
      - -
    * - ``channel[2].path.linear``
      - linearize
-     - 2,779
-     - 1,487
+     - 2,778
+     - 1,494
      - 2,727
      - 11
      - 0
-     - 2,29,53,93
-     - 19.4,85.5
+     - 2,26,53,93
+     - 9.9,72.4
      - channel2
-     - 3.0%
-     - 6/11
+     - 27.0%
+     - 0/11
      - -
    * - ``channel[2].path.statistics``
      - highlight statistics
-     - 1,076
-     - 606
-     - 675
+     - 1,023
+     - 577
+     - 713
      - 3
      - 0
-     - 32,42,76,93
-     - 60.7,83.9
+     - 25,54,88,87
+     - 71.5,74.6
      - channel2
-     - 7.5%
-     - 1/3
+     - 36.6%
+     - 3/3
      - -
    * - ``channel[2].path.base_filter``
      - base layer
-     - 1,845
-     - 1,072
-     - 1,427
+     - 1,822
+     - 1,050
+     - 1,451
      - 10
      - 0
-     - 5,2,124,89
-     - 60.3,42.4
+     - 4,2,73,89
+     - 45.8,41.0
      - channel2
-     - 6.6%
+     - 16.9%
      - 0/10
      - -
    * - ``channel[2].path.tone_expansion``
      - tone expansion
-     - 2,007
-     - 1,122
-     - 2,012
-     - 5
+     - 2,897
+     - 1,577
+     - 2,260
+     - 6
      - 10
-     - 4,9,122,93
-     - 33.8,73.8
+     - 2,29,111,93
+     - 23.1,71.4
      - channel2
-     - 24.2%
-     - 1/5
-     - 4/10
+     - 23.0%
+     - 0/6
+     - 5/10
    * - ``channel[2].path.gamut_expansion``
      - gamut expansion
-     - 5,346
-     - 2,934
-     - 5,849
+     - 5,402
+     - 2,973
+     - 5,859
      - 11
      - 26
-     - 5,6,124,93
-     - 89.8,58.7
+     - 8,2,124,93
+     - 84.6,56.2
      - channel2
-     - 42.5%
-     - 3/11
-     - 7/26
+     - 43.1%
+     - 2/11
+     - 6/26
    * - ``channel[2].path.video_out``
      - output timing
-     - 658
-     - 383
-     - 343
+     - 515
+     - 301
+     - 233
      - 0
      - 0
-     - 63,28,124,77
-     - 108.1,54.9
+     - 59,26,119,49
+     - 98.7,40.6
      - channel2
-     - 68.3%
+     - 0.0%
      - -
      - -
    * - ``channel[2].path``
      - itm_channel glue
-     - 65
-     - 46
-     - 37
+     - 85
+     - 67
+     - 54
      - 0
      - 0
-     - 44,30,119,88
-     - 84.7,62.7
+     - 10,25,115,79
+     - 45.5,54.4
      - channel2
-     - 63.7%
+     - 17.7%
      - -
      - -
    * - ``channel[2].pins``
      - pins and clock monitor
      - 30
-     - 22
+     - 24
      - 9
      - 0
      - 0
-     - 2,43,124,65
-     - 67.8,51.8
+     - 3,30,124,65
+     - 68.7,42.7
      - channel2
-     - 48.7%
+     - 20.5%
      - -
      - -
    * - ``channel[2].resets``
@@ -443,140 +443,140 @@ Unit placement of the released seed
      - 6
      - 0
      - 0
-     - 5,9,118,48
-     - 29.9,41.0
+     - 2,3,102,38
+     - 17.8,22.9
      - channel2
      - 0.0%
      - -
      - -
    * - ``channel[3]``
      - channel 3
-     - 14,233
-     - 7,867
-     - 13,661
-     - 43
+     - 15,301
+     - 8,377
+     - 14,014
+     - 44
      - 36
      - 2,2,124,93
-     - 80.2,70.0
+     - 81.0,66.0
      - channel3
-     - 50.8%
-     - 12/43
-     - 18/36
+     - 44.1%
+     - 16/44
+     - 17/36
    * - ``channel[3].path.video_in``
      - video input
      - 718
-     - 426
+     - 429
      - 707
      - 3
      - 0
-     - 2,40,58,88
-     - 14.3,63.6
+     - 2,27,71,93
+     - 19.5,58.5
      - channel3
-     - 21.3%
+     - 12.6%
      - 0/3
      - -
    * - ``channel[3].path.linear``
      - linearize
-     - 2,776
-     - 1,533
+     - 2,779
+     - 1,566
      - 2,727
      - 11
      - 0
-     - 31,60,115,93
-     - 71.1,85.2
+     - 25,27,111,93
+     - 57.3,66.0
      - channel3
-     - 85.4%
-     - 10/11
+     - 43.1%
+     - 8/11
      - -
    * - ``channel[3].path.statistics``
      - highlight statistics
-     - 1,081
-     - 616
-     - 675
+     - 1,028
+     - 586
+     - 709
      - 3
      - 0
-     - 30,55,87,81
-     - 60.8,72.5
+     - 33,52,89,93
+     - 73.2,73.3
      - channel3
-     - 63.2%
+     - 40.6%
      - 0/3
      - -
    * - ``channel[3].path.base_filter``
      - base layer
-     - 1,833
-     - 1,054
-     - 1,426
+     - 1,862
+     - 1,082
+     - 1,458
      - 10
      - 0
-     - 17,2,124,93
-     - 76.7,44.7
+     - 14,2,115,93
+     - 58.0,35.6
      - channel3
-     - 12.4%
+     - 19.5%
      - 0/10
      - -
    * - ``channel[3].path.tone_expansion``
      - tone expansion
-     - 2,007
-     - 1,132
-     - 2,012
-     - 5
+     - 2,897
+     - 1,567
+     - 2,256
+     - 6
      - 10
-     - 8,33,115,93
-     - 66.3,72.3
+     - 28,6,121,93
+     - 89.1,79.0
      - channel3
-     - 62.2%
-     - 1/5
-     - 1/10
+     - 76.6%
+     - 6/6
+     - 4/10
    * - ``channel[3].path.gamut_expansion``
      - gamut expansion
-     - 5,337
-     - 2,911
-     - 5,849
+     - 5,401
+     - 2,866
+     - 5,859
      - 11
      - 26
-     - 7,9,124,93
-     - 100.5,70.1
+     - 5,2,124,93
+     - 103.6,70.0
      - channel3
-     - 45.4%
-     - 1/11
-     - 17/26
+     - 44.3%
+     - 2/11
+     - 13/26
    * - ``channel[3].path.video_out``
      - output timing
-     - 397
-     - 223
-     - 219
+     - 510
+     - 304
+     - 236
      - 0
      - 0
-     - 78,53,124,76
-     - 110.8,59.6
+     - 80,36,123,81
+     - 103.4,49.5
      - channel3
-     - 2.6%
+     - 1.9%
      - -
      - -
    * - ``channel[3].path``
      - itm_channel glue
+     - 76
      - 54
-     - 36
-     - 37
+     - 53
      - 0
      - 0
-     - 42,43,121,80
-     - 82.3,65.5
+     - 19,14,119,89
+     - 45.4,58.6
      - channel3
-     - 35.2%
+     - 24.4%
      - -
      - -
    * - ``channel[3].pins``
      - pins and clock monitor
      - 30
-     - 21
+     - 22
      - 9
      - 0
      - 0
-     - 2,62,124,83
-     - 67.6,71.7
+     - 2,31,124,83
+     - 66.8,54.3
      - channel3
-     - 30.8%
+     - 33.3%
      - -
      - -
    * - ``channel[3].resets``
@@ -586,73 +586,73 @@ Unit placement of the released seed
      - 6
      - 0
      - 0
-     - 3,9,118,48
-     - 30.9,40.1
+     - 2,3,103,38
+     - 16.5,28.1
      - channel3
      - 0.0%
      - -
      - -
    * - ``host``
      - host link
-     - 2,343
-     - 1,394
-     - 2,240
+     - 2,484
+     - 1,372
+     - 2,258
      - 5
      - 0
-     - 2,2,45,81
-     - 9.5,27.5
+     - 2,2,62,90
+     - 9.0,16.7
      - top
-     - 4.4%
-     - 3/5
+     - 32.5%
+     - 5/5
      - -
    * - ``sdram``
      - SDRAM controller
-     - 1,405
-     - 826
-     - 995
+     - 1,274
+     - 773
+     - 946
      - 0
      - 0
-     - 16,2,119,45
-     - 71.2,7.2
+     - 2,2,111,42
+     - 36.7,10.5
      - top
-     - 78.3%
+     - 48.2%
      - -
      - -
    * - ``proc_registers``
      - processing registers
-     - 432
-     - 263
-     - 1,068
+     - 666
+     - 407
+     - 1,218
      - 0
      - 0
-     - 9,24,82,80
-     - 39.0,51.6
+     - 7,29,74,81
+     - 38.2,54.6
      - top
      - 0.0%
      - -
      - -
    * - ``processing_raster``
      - processing raster
-     - 163
-     - 96
+     - 153
+     - 86
      - 106
      - 0
      - 0
-     - 52,45,78,62
-     - 68.4,55.4
+     - 69,32,82,38
+     - 76.9,35.1
      - top
      - 0.0%
      - -
      - -
    * - ``reference``
      - reference timing
-     - 163
-     - 100
+     - 165
+     - 97
      - 139
      - 0
      - 0
-     - 13,28,77,59
-     - 39.3,41.1
+     - 6,24,85,45
+     - 38.2,31.8
      - top
      - 0.0%
      - -
@@ -672,15 +672,15 @@ Unit placement of the released seed
      - -
    * - ``resets``
      - domain reset synchronizers
-     - 170
-     - 124
-     - 17
+     - 27
+     - 26
+     - 15
      - 0
      - 0
-     - 2,2,54,54
-     - 10.6,35.8
+     - 2,4,27,44
+     - 7.4,23.5
      - top
-     - 1.6%
+     - 9.5%
      - -
      - -
    * - ``status``
@@ -703,9 +703,9 @@ Unit placement of the released seed
      - 0
      - 0
      - 0
-     - 6,2,79,4
-     - 42.5,3.0
+     - 2,23,109,36
+     - 55.5,29.5
      - top
-     - 100.0%
+     - 0.0%
      - -
      - -

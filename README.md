@@ -44,8 +44,9 @@ device with a per-unit resource report, proves the carry-chain pass on a small d
 packs the design with nextpnr and checks every clock crossing on the packed netlist.
 The FPGA tools (yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus 13) come with the machine image, and `.ci/run` fails at once if one is missing.
-Build outputs go to `build/`. On a clean clone at 430b606 with an empty HOME, `.ci/run`
-took 12.6 minutes on this machine.
+Build outputs go to `build/`. On a clean clone at 607f95b with an empty HOME, `.ci/run`
+took 33 minutes on this machine while a release run shared it (12.6 minutes alone at
+430b606).
 
 Outside CI:
 
@@ -62,6 +63,53 @@ Outside CI:
 | `make -C sim fourstate` | four-state run, no unknown control output after reset |
 | `make -C tools/faults full` | the whole planted-fault table |
 | `make -C sim netlist-smoke` | top-level smoke test on the synthesized netlist |
+
+## Release 1.1
+
+Release 1.1 adds a per-channel output peak with soft roll-off: the tone unit bends the
+level over below the ceiling through a tanh table, the slope aims a frame's peak base at
+the level that the roll-off maps onto CH_TARGET_PEAK, and the gamut unit's chroma limit
+works to the same ceiling, which the tone unit latches once a frame for both units. The
+specification is in `doc/numerics.rst` (Roll-off, Aimed level, Latching) and
+`doc/interface.rst` (CH_CONTROL bit 4, CH_OUTPUT_PEAK, CH_ROLLOFF_WIDTH,
+CH_ROLLOFF_COUNT), and review rows R17 to R21 in `doc/design_review.rst` have their
+tests. With the enable clear every output is release 1.0's, and the latency is D = 1230
+samples on every channel (1216 before).
+
+`make release` ran at 592ae60 on a clean clone, and `runs/release-1.1.md` is its record.
+The image closes on the pins and clocks of release 1.0: the committed seed (2) and seed 3
+meet every clock and hold with every crossing bounded, and the bitstream packs. What is
+open: seeds 1 and 4 did not finish routing within the hour they had, the ci stage of the
+run failed on a stale floorplan band table that 607f95b fixed, and the items under known
+issues.
+
+| Release check | Result |
+|---|---|
+| `make -j4 ci` | at 592ae60 every check passed except `make -C flow floorplan-check` (bands too full for the larger channels); `.ci/run` at 607f95b passed every stage, top-level testbench 89 of 89, planted faults of the CI set 4 of 4 |
+| `make -C tb full` | 92 of 92 at 592ae60, including `latency_full_size` at 2200 x 1125 with the roll-off on two channels at 1,000 and 600 cd/m2 and off on two: 0.8378 pairs per processing clock on each output, five frames compared on each, SDRAM_MAX_WAIT 3,411, no miss, 2,073,598 SDRAM bytes in the one-frame window (known issue 24) |
+| Line coverage | 95.0%, 3256 of 3426 RTL lines |
+| Netlist smoke test | `co_timed` with the roll-off on two channels passes on both divider slips on the synthesized netlist, SAV 1964 and latency 1230 as on the RTL |
+| Four-state run | 59,672 values judged, 33 outputs known after reset, the register file's values among them |
+| Planted-fault table | FAULTS_LINE |
+| `make -C flow seeds` | seeds 2 (committed) and 3 meet every clock with no hold violation and 27 of 27 crossings bounded; seeds 1 and 4 stopped unrouted after an hour |
+| Bitstream | seed 2 packs into 1,843,124 bytes (not committed) |
+| `make model`, `make accuracy` | no error in either Murphi model; every accuracy case at 99% or better, the 24 roll-off cases from 99.569% up |
+
+| Clock (MHz) | Constraint | Seed 2 (committed) | Seed 3 | Release 1.0, seed 1 |
+|---|---|---|---|---|
+| proc_clk | 74.25 | 88.19 | 91.59 | 82.85 |
+| vout_clk | 148.5 | 178.86 | 189.93 | 171.94 |
+| vin0_clk to vin3_clk | 148.5 | 189.50 to 218.96 | 151.70 to 189.11 | 177.02 to 235.96 |
+| sdram_clk | 133.65 | 152.74 | 150.22 | 160.82 |
+| host_clk | 100.0 | 120.38 | 120.74 | 117.61 |
+| Recursion loop slack | | +2.982 ns | +4.075 ns | +2.818 ns |
+| Worst hold, assumed skew | | +0.027 ns | +0.027 ns | +0.041 ns |
+
+The placed design takes 67,351 of 83,640 LUT sites (81%), 181 of 208 block RAMs and 144
+of 156 multipliers, against 63,178 (76%), 177 and 144 at release 1.0. The roll-off took
+893 LUT sites and one block RAM a channel and no multiplier (`doc/spec/resources.rst`,
+Output peak and roll-off). Alone, tone runs at 121.1 MHz and gamut at 131.4 MHz against
+the 99 MHz aim (`rtl/color/TIMING.md`).
 
 ## Release 1.0
 
@@ -95,38 +143,47 @@ requests meet).
 ## Status
 
 Figures name the commit and the command that made them. Unless another commit is named,
-they come from the release run at 3af721b (`runs/release-1.0.md`).
+they come from the release 1.1 run at 592ae60 (`runs/release-1.1.md`).
 
 | Target | State | Figure and source |
 |---|---|---|
-| Model within one 10-bit code of the reference on 99% of pixels | met | every reduced-raster case at 99.595% or better (`model/REPORT.md`, commit f5aba44), all five 1080p cases at 99.63% or better (`model/REPORT_FULL.md`); the numerics have not changed since |
-| Hue drift from chroma expansion, reported from the model | reported | ICtCp angle, mean 1.7 to 3.8 degrees, largest 12.0 at the default gain and 20.3 at gain 2.0 on saturated reds (`model/REPORT.md`) |
-| Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states with the register file's request stage, no error, each seen to fail on a planted bug (`make model`, `formal/README.md`, 9b27159) |
-| Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, eight bad tables each rejected (`make pins`) |
-| Top-level testbench against the bit-exact model | met | 69 of 69 in the CI set, which holds the must-fail runs listed in `tb/README.md`, and 72 of 72 in the full set |
-| Full-length runs show the stated rates | met | `latency_full_size` at 2200 x 1125: 0.8378 active pairs per processing clock on every output (1920 x 1080 of 2200 x 1125), five frames compared on each, 2,073,600 SDRAM bytes a frame (124.4 MB/s against 124.4 demanded and 187 available), SDRAM_MAX_WAIT 3,411 clocks against the 3,445 limit, no miss |
-| Testbench line coverage of the RTL, 90% | met | 94.7%, 3114 of 3289 lines (`make -C tb coverage`) |
-| Latency at most eight lines, identical on every channel | met | D = 1216 samples (0.55 lines) on all four outputs, both proc phases and the full-size raster |
-| Output recovers within two frames of an input's return | met in simulation | 0.61 and 0.71 frames in `pulled_input_clock_stop` and `pulled_input_clock_running` |
-| Resources within the device | met | 63,178 of 83,640 LUT sites (76%), 59,545 flip-flops (71%), 177 of 208 DP16KD, 144 of 156 MULT18X18D after placement |
-| Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | compared | 62,583 LUTs, 177 block RAMs and 144 multipliers in the per-unit synthesis; the estimates are not closure targets, and each unit's reason is in `doc/spec/resources.rst` |
-| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met | alone +1.97 ns at 10.1 ns over four seeds (`rtl/base/TIMING.md`); in the device +2.82 to +3.90 ns at 13.47 ns over the four release seeds |
-| Every unit about a third faster than its clock, alone | met | colour units 122 to 152 MHz at 99 (`rtl/color/TIMING.md`), video input 235.1 to 245.8 MHz at 198 (30a31b5, `rtl/video/TIMING.md`), SDRAM controller 197.8 to 217.7 MHz at 178 (8c342d0, `rtl/sdram/TIMING.md`), host link 138 to 146 MHz at 133 (`rtl/host/TIMING.md`) |
-| Full-size place and route, every clock and hold met on the committed seed and one other | met | seed 1 (committed), 2 and 3 meet every clock with no hold violation; seed 4 misses sdram_clk at 130.77 MHz (`runs/release-1.0.md`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs, each synchronized, held by the register handshake or related, all within their bounds on all four seeds |
-| Hold on every register path, with clock skew | met on assumed figures | worst +0.027 to +0.041 ns on the four seeds with 0.30 ns skew within a clock, 0.20 ns between PLL outputs and 0.50 ns on the related pairs, figures assumed in `doc/spec/io_timing.rst` (Clock skew and hold inside the device) without a data-sheet source (known issue 3) |
+| Model within one 10-bit code of the reference on 99% of pixels | met | every reduced-raster case at 99.569% or better, the 24 roll-off cases included (`model/REPORT.md`, f81d170, and `make accuracy` at 592ae60), both 1080p roll-off cases at 99.457% or better and the five others at 99.63% or better (`model/REPORT_FULL.md`) |
+| Hue drift from chroma expansion, reported from the model | reported | ICtCp angle, mean 1.7 to 3.8 degrees, largest 12.0 at the default gain and 20.3 at gain 2.0 on saturated reds, and for the pixels that the roll-off changed in each roll-off case (`model/REPORT.md`) |
+| Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states, no error (`make model` at 592ae60), each seen to fail on a planted bug (`formal/README.md`) |
+| Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, unchanged from release 1.0, eight bad tables each rejected (`make pins`) |
+| Top-level testbench against the bit-exact model | met | 89 of 89 in the CI set, which holds the must-fail runs listed in `tb/README.md`, and 92 of 92 in the full set |
+| Full-length runs show the stated rates | met | `latency_full_size` at 2200 x 1125 with the roll-off on two channels: 0.8378 active pairs per processing clock on every output, five frames compared on each, SDRAM_MAX_WAIT 3,411 clocks against the 3,445 limit, no miss; 2,073,598 SDRAM bytes in the measured frame against 2,073,600 (known issue 24) |
+| Testbench line coverage of the RTL, 90% | met | 95.0%, 3256 of 3426 lines (`make -C tb coverage`) |
+| Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs, both proc phases and the full-size raster |
+| Output recovers within two frames of an input's return | met in simulation | 0.61 and 0.71 frames in `pulled_input_clock_stop` and `pulled_input_clock_running` (release 1.0 run, 3af721b) |
+| Resources within the device | met | 67,351 of 83,640 LUT sites (81%), 61,066 flip-flops (73%), 181 of 208 DP16KD, 144 of 156 MULT18X18D after placement |
+| Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | compared | 66,304 LUTs, 181 block RAMs and 144 multipliers in the per-unit synthesis of ebe8df6; the estimates are not closure targets, and each unit's reason is in `doc/spec/resources.rst` |
+| Roll-off budget: one block RAM and no multiplier a channel, about 600 to 900 LUTs | met | 893 LUT sites a channel (tone 818, gamut 75), one DP16KD, no multiplier (`rtl/color/README.md`) |
+| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met | alone +1.97 ns at 10.1 ns over four seeds (`rtl/base/TIMING.md`); in the device +2.98 and +4.08 ns at 13.47 ns on the two routed seeds |
+| Every unit about a third faster than its clock, alone | met | colour units 121 to 152 MHz at 99, tone 121.1 and gamut 131.4 with the roll-off (`rtl/color/TIMING.md`), video input 235.1 to 245.8 MHz at 198 (30a31b5, `rtl/video/TIMING.md`), SDRAM controller 194.6 to 201.9 MHz at 178 (ebe8df6, `rtl/sdram/TIMING.md`), host link 135.4 to 151.5 MHz at 133 (`rtl/host/TIMING.md`) |
+| Full-size place and route, every clock and hold met on the committed seed and one other | met | seed 2 (committed) and seed 3 meet every clock with no hold violation; seeds 1 and 4 did not finish routing in an hour (known issue 1) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs, each synchronized, held by the register handshake or related, all within their bounds on both routed seeds |
+| Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on both routed seeds with 0.30 ns skew within a clock, 0.20 ns between PLL outputs and 0.50 ns on the related pairs, figures assumed in `doc/spec/io_timing.rst` (Clock skew and hold inside the device) without a data-sheet source (known issue 3) |
 | Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`, with the input delays and the SDRAM launch phase set in the top at 63215ca; the delay step size and several device figures are assumed |
-| Planted faults | met | CI set 4 of 4; the whole table as one target caught F001 to F007, F012 and F013, proved F011 equivalent, and holds F008 to F010 equivalent on written arguments (`tools/faults/README.md`) |
-| Four-state run shows no unknown control output after reset | met | 59,669 port values judged, 32 control outputs known after reset (`make -C sim fourstate`) |
-| Testbench smoke test on the synthesized netlist | met | `co_timed` on both proc phases matches the model frame for frame, SAV 1950 and latency 1216 as on the RTL, and the primitive-model check catches a flipped block RAM bit (`make -C sim netlist-smoke`) |
-| Bitstream of the full design | met | seed 1 packs into 1,785,833 bytes (`make -C flow bitstream SEED=1`), not committed |
+| Planted faults | PLANTED_STATE | PLANTED_FIGURE |
+| Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset, the register file's values among them (`make -C sim fourstate`) |
+| Testbench smoke test on the synthesized netlist | met | `co_timed` with the roll-off on two channels, on both proc phases, matches the model frame for frame, SAV 1964 and latency 1230 as on the RTL (`make -C sim netlist-smoke`) |
+| Bitstream of the full design | met | seed 2 packs into 1,843,124 bytes (`make -C flow bitstream SEED=2`), not committed |
+| CI time near twenty minutes | not measured alone | `.ci/run` on a clean clone of 607f95b with an empty HOME took 33 minutes while the release run shared the machine; 12.6 minutes alone at 430b606, before the roll-off tests and cases |
 
 ## Known issues
 
 Checks that fail today and still run are listed in `known_misses.txt`, which is empty at
 this commit.
 
-1. SEEDS_PLACEHOLDER
+1. Seeds 1 and 4 of the release 1.1 run did not finish routing in the hour they had and
+   were stopped. Seed 1's router stalled with 348 to 392 wires overused, and seed 4
+   still had 14,493 after 2,600 s of routing. The committed seed routed in 1,362 s and
+   seed 3 in 1,711 s, against 642 to 876 s for every seed of release 1.0, so the
+   roll-off netlist (81% of the LUT sites against 76%) is harder to route, and another
+   change of this size may not close. Release 1.0's seed 4 sdram_clk miss is fixed at
+   its cause (a terminate flag loaded a clock ahead, ebe8df6), and sdram_clk met at
+   150.2 and 152.7 MHz on the routed seeds.
 2. The SDRAM arbiter's search is seven LUT levels deep in the flat netlist against five
    alone, because abc9 trades the slack of shorter paths for area across the whole
    device. `make -C rtl/sdram/tests levels` (outside CI) fails on the flat netlist for
@@ -232,3 +289,6 @@ this commit.
     the specification's 130. The pipelined statistics of d50cfe1 fit 130 with two clocks
     to spare, but the statistics testbench's rasters have more than 200 clocks of
     vertical blanking and do not reach the limit.
+24. `latency_full_size` counted 2,073,598 SDRAM bytes in its one-frame window where four
+    base layers move 2,073,600, and release 1.0 printed 2,073,600. One data beat fell
+    outside the window. We did not find which, and every output frame matched the model.

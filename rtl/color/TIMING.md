@@ -18,7 +18,8 @@ Gamut was placed at commit 274cc79, tone at 75aac53, and linearize and statistic
 2a251ec. Tone and gamut changed for the roll-off and were placed again at commit
 7165ce0, in the rows marked roll-off. Tone was placed once more after the slope got a
 copy beside its multipliers, in the row marked slope copy, which comes from the RTL of
-the commit that added the row.
+the commit that added the row. Statistics got its peak stages at d50cfe1 and was placed
+again on that RTL, in the row marked peak stages.
 
 | Unit | Fmax (MHz) | Critical path | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|---|
@@ -28,6 +29,7 @@ the commit that added the row.
 | gamut | 130.8 | clamped component to the normalized encode bits | 5,363 | 5,848 | 50 | 11 | 26 |
 | channel | | | 11,286 | 11,306 | 130 | 30 | 36 |
 | tone, roll-off | 117.8 | slope division step, both trial subtractions, to the slope enable | 2,952 | 2,274 | 86 | 6 | 10 |
+| stats, peak stages | 124.5 | lane histogram read to the incremented count | 1,088 | 744 | 0 | 3 | 0 |
 | tone, slope copy | 121.1 | frame setup clock to the slope enable | 2,956 | 2,286 | 86 | 6 | 10 |
 | gamut, roll-off | 131.4 | luminance beside the limited gain to the chroma product | 5,442 | 5,863 | 50 | 11 | 26 |
 
