@@ -90,7 +90,7 @@ issues.
 | Line coverage | 95.0%, 3256 of 3426 RTL lines |
 | Netlist smoke test | `co_timed` with the roll-off on two channels passes on both divider slips on the synthesized netlist, SAV 1964 and latency 1230 as on the RTL |
 | Four-state run | 59,672 values judged, 33 outputs known after reset, the register file's values among them |
-| Planted-fault table | FAULTS_LINE |
+| Planted-fault table | 20 of 20 anchors found; the 13 active rows all caught (F001 to F007, F012 to F015, F017, F020), F011 proved equivalent, F008 to F010, F016, F018 and F019 equivalent on written arguments |
 | `make -C flow seeds` | seeds 2 (committed) and 3 meet every clock with no hold violation and 27 of 27 crossings bounded; seeds 1 and 4 stopped unrouted after an hour |
 | Bitstream | seed 2 packs into 1,843,124 bytes (not committed) |
 | `make model`, `make accuracy` | no error in either Murphi model; every accuracy case at 99% or better, the 24 roll-off cases from 99.569% up |
@@ -165,7 +165,7 @@ they come from the release 1.1 run at 592ae60 (`runs/release-1.1.md`).
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs, each synchronized, held by the register handshake or related, all within their bounds on both routed seeds |
 | Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on both routed seeds with 0.30 ns skew within a clock, 0.20 ns between PLL outputs and 0.50 ns on the related pairs, figures assumed in `doc/spec/io_timing.rst` (Clock skew and hold inside the device) without a data-sheet source (known issue 3) |
 | Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`, with the input delays and the SDRAM launch phase set in the top at 63215ca; the delay step size and several device figures are assumed |
-| Planted faults | PLANTED_STATE | PLANTED_FIGURE |
+| Planted faults | met | CI set 4 of 4; the whole table as one target caught all 13 active rows, proved F011 equivalent, and holds F008 to F010, F016, F018 and F019 equivalent on written arguments (`tools/faults/README.md`) |
 | Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset, the register file's values among them (`make -C sim fourstate`) |
 | Testbench smoke test on the synthesized netlist | met | `co_timed` with the roll-off on two channels, on both proc phases, matches the model frame for frame, SAV 1964 and latency 1230 as on the RTL (`make -C sim netlist-smoke`) |
 | Bitstream of the full design | met | seed 2 packs into 1,843,124 bytes (`make -C flow bitstream SEED=2`), not committed |

@@ -1,9 +1,10 @@
 # Release 1.1 run
 
-`make release` at 592ae60, on a clean clone of that commit, started 20:20 UTC on
-2026-12-22. It is release 1.0 with the output peak and soft roll-off, the SDRAM engine's
-terminate flag, the host receiver's word copy, the register file's two-stage effects and
-the statistics' peak stages. The record that `tools/release/release.py` writes
+`make release` at 592ae60, on a clean clone of that commit, ran from 20:20 to 21:54 UTC on
+2026-12-22 and ended with ci and seeds marked failed, for the reasons below. It is
+release 1.0 with the output peak and soft roll-off, the SDRAM engine's terminate flag,
+the host receiver's word copy, the register file's two-stage effects and the statistics'
+peak stages. The record that `tools/release/release.py` writes
 (`build/release/record.md`, not committed) gives these stages.
 
 | Stage | Result | Time | Figures |
@@ -13,7 +14,7 @@ the statistics' peak stages. The record that `tools/release/release.py` writes
 | coverage (`make -C tb coverage`) | passed | 15 min | 95.0%, 3256 of 3426 RTL lines |
 | netlist-smoke (`make -C sim netlist-smoke`) | passed | 20 min | `co_timed +rolloff` passes on both divider slips, SAV 1964 and latency 1230 on each, as on the RTL |
 | fourstate (`make -C sim fourstate`) | passed | 1 min | 59,672 port values judged, 33 outputs (the 32 ports of release 1.0 and the processing register file's values) known after reset |
-| faults (`make -C tools/faults anchors`, `full`, `equiv`) | FAULTS_RESULT |
+| faults (`make -C tools/faults anchors`, `full`, `equiv`) | passed | 26 min | 20 of 20 anchors; F001 to F007, F012 to F015, F017 and F020 caught (13 of 13 active rows); F011 proved equivalent; F008 to F010, F016, F018 and F019 equivalent on written arguments |
 | seeds (`make -C flow seeds PNR_LIMIT=14400`) | failed | 66 min | seeds 2 (committed) and 3 meet every clock and hold with every crossing bounded; seeds 1 and 4 stopped unrouted |
 | bitstream (`make -C flow bitstream SEED=2`) | passed | 0 min | 1,843,124 bytes (not committed) |
 
