@@ -292,3 +292,7 @@ this commit.
 24. `latency_full_size` counted 2,073,598 SDRAM bytes in its one-frame window where four
     base layers move 2,073,600, and release 1.0 printed 2,073,600. One data beat fell
     outside the window. We did not find which, and every output frame matched the model.
+25. `tools/release/release.py` gives a failed stage the first FAIL line of its log as the
+    reason. For the ci stage of the release 1.1 run that was the expected failure of a
+    planted host-link check, while the failing command was the floorplan check
+    (`runs/release-1.1.md`).

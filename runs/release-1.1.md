@@ -26,7 +26,9 @@ applied in any run, so no other stage depends on them. 607f95b moved the band bo
 and 3), and `.ci/run` on a clean clone of 607f95b with an empty HOME then passed every
 stage in 33 minutes, sharing the machine with this run. Every other check of the ci
 stage passed at 592ae60, and 607f95b changes only the band table, its bad-case copy and
-documents.
+documents. The record's reason line for the ci stage quotes the first FAIL line of the
+log, which is the expected failure of a planted host-link check, not the floorplan
+check that stopped `make ci`.
 
 Outside the release target, on a clean clone of 592ae60: `make model` found no error in
 `host_link.m` (10,389,834 states in 97 s) or `reg_cdc.m` (179,588 states in 1 s), and
