@@ -117,8 +117,8 @@ Release 1.0 is the complete four-channel design at commit 3af721b. `make release
 every full-size check on a clean clone of that commit, and `runs/release-1.0.md` is its
 record. The committed seed (1) and two of the three other seeds meet every clock and
 hold, every crossing is within its bound in the routed delays, and the full-length
-simulation shows the stated rates. What is open is listed under known issues: seed 4
-misses sdram_clk by 2.9 MHz, the hold margins rest on assumed clock skew figures, the
+simulation shows the stated rates. What was open then: seed 4 missed sdram_clk by 2.9
+MHz (fixed at its cause for release 1.1), the hold margins rest on assumed clock skew figures, the
 interface budgets rest on assumed device and bridge figures, and the design is above
 the requirements' resource estimates.
 
