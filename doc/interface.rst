@@ -254,8 +254,9 @@ All pixel data inside a channel move two pixels per processing clock.
      - 13
      - Signed Q5.7 (1/128 stop), the base-layer recursion's own format
    * - Range table entry
-     - 9
-     - Signed, 1/128 stop. 2048 entries indexed by d from -1024 to 1023.
+     - 12
+     - Signed, 1/1024 stop (LOG16 units). 2048 entries indexed by d from -1024 to 1023
+       loop steps (1/128 stop).
    * - Tone curve entry
      - 16
      - Signed Q5.10 boost at unit slope. The tone unit scales it by the frame's slope
@@ -271,10 +272,22 @@ agree bit for bit.
 Range table bounds
 ~~~~~~~~~~~~~~~~~~
 
-A range table is accepted only if phi(d) is zero for every abs(d) > PHI_W = 576
-(4.5 stops) and abs(phi(d)) <= PHI_M = 192 (1.5 stops) everywhere. The loop input
-dx is saturated at plus or minus PHI_W + PHI_M + 1 = 769, so the table index never
-leaves plus or minus 961.
+A range table is accepted only if every entry meets three rules, entry 1024 (d = 0)
+included:
+
+- phi(d) = 0 for every abs(d) > PHI_W = 576 (4.5 stops),
+- abs(phi(d)) <= 8 PHI_M = 1536 (PHI_M = 192 loop steps, 1.5 stops),
+- phi(0) = 0 and abs(phi(d)) <= 8 abs(d) - 1 for every other d, so the table is a
+  contraction (the horizontal passes' table, phi truncated to loop steps, then has
+  abs(PHIH(d)) <= abs(d) - 1).
+
+The first two bound the index and the residual. The loop input dx is saturated at plus
+or minus PHI_W + PHI_M + 1 = 769 loop steps, so the table index never leaves plus or
+minus 961. The third makes the residual decay to exactly zero on a flat area in every
+pass (numerics document, Residual on flat areas and gentle gradients). For example, an
+entry 1025 (d = 1) of 8 breaks it, and 7 is the largest value allowed there. A table
+generated from a x exp(-d^2 / (2 sigma^2)) x d meets it for every a < 1 once its
+entries are held to 8 abs(d) - 1.
 
 Host link packets
 -----------------
@@ -356,10 +369,10 @@ Control descriptor words: D0 command (1 table load on queue 1, 2 statistics read
 queue 2), D1 channel in bits 1:0 and table kind in bits 9:8 (0 tone curve, 1 range
 table), D2 first entry (must be 0), D3 entry count (must be the full table), D4 bit 0
 commit after load, D5 to D7 zero. Table data follow, one entry a word (range entries
-sign-extended from 9 bits).
+sign-extended from 12 bits, bits 15:12 ignored).
 
 Status descriptor words: D0 command echoed, D1 channel and kind echoed, D2 result
-(0 done, 1 packet error, 2 range bounds broken, 3 swap still pending, 4 target in
+(0 done, 1 packet error, 2 range table rule broken, 3 swap still pending, 4 target in
 reset, 5 bad descriptor), D3 live half after the operation, D4 to D7 zero. A
 statistics read is followed by 64 histogram bins of two words each (high, low) and
 knee, peak and mean of the last complete frame, each two words. Those are 134 words,
@@ -391,8 +404,9 @@ link's is reached through that domain's handshake crossing.
      - VERSION
      - host
      - RO
-     - 0x00010100
-     - 31:16 major, 15:8 minor, 7:0 zero. 0x00010000 was the first release.
+     - 0x00010200
+     - 31:16 major, 15:8 minor, 7:0 zero. 0x00010000 was the first release, 0x00010100
+       added the output peak.
    * - 0x00002
      - SCRATCH
      - host
@@ -672,7 +686,7 @@ link's is reached through that domain's handshake crossing.
      - proc
      - WO
      -
-     - Idle half of the range table, entry i (0 to 2047, d = i - 1024) in bits 8:0
+     - Idle half of the range table, entry i (0 to 2047, d = i - 1024) in bits 11:0
 
 Writes are 16 bits wide for every proc register, and bits 31:16 of the written word
 are ignored. CH_CONTROL keeps bits 4:0. A CH_OUTPUT_PEAK value, bits 15:0 read as a
@@ -692,7 +706,8 @@ Table upload rules
 
 The channel owns the live half of each table, and only the idle half is written.
 A load starts with a write to entry 0 and must continue in address order. A write
-to any other entry than the next one, or a range entry that breaks the bounds, is
+to any other entry than the next one, or a range entry that breaks a rule of Range
+table bounds, is
 rejected and leaves the load broken until it restarts at entry 0. CH_TABLE_COMMIT is
 accepted only for a complete, unbroken load and with no swap of that table pending.
 The swap takes effect at the next processing frame start, where the register file
@@ -800,6 +815,11 @@ Tables
      - status result 3, nothing written
    * - A table entry write while a swap of that table is pending
      - outcome 4, the load state is unchanged
+   * - A range entry that breaks a rule of Range table bounds, by register or in an
+       upload, followed by a new load from entry 0
+     - outcome 4 for the register write, or status result 2 with nothing committed for
+       the upload. The load is broken and the live table unchanged. The new load is
+       taken as any other.
    * - CH_TABLE_COMMIT while a swap of that table is pending, or for an incomplete or
        broken load
      - outcome 4

@@ -25,6 +25,8 @@ given. The following operators are used throughout.
    * - ``rnd(a, n)``
      - ``(a + 2^(n-1)) >>> n``, round half up. Every rounding in the path is this one
        unless stated otherwise.
+   * - ``tz(a, n)``
+     - ``sign(a) x (abs(a) >> n)``, truncation toward zero
    * - ``clamp(a, lo, hi)``
      - ``min(max(a, lo), hi)``
    * - ``lz1(a)``
@@ -57,8 +59,8 @@ Number formats
      - signed 13, Q5.7
      - 1/128 stop
    * - Range entry
-     - signed 9
-     - phi(d) in 1/128 stop for d = i - 1024
+     - signed 12
+     - phi(d) in 1/1024 stop (LOG16 units) for d = i - 1024 loop steps
    * - Curve entry
      - signed 16, Q5.10
      - Boost at unit slope (see Tone expansion)
@@ -210,18 +212,21 @@ Horizontal passes
 ~~~~~~~~~~~~~~~~~
 
 A line has P = H_ACTIVE / 2 samples x[0..P-1]. The causal pass runs n = 0 to P-1 and the
-anti-causal pass runs n = P-1 down to 0 with x[n+1] in place of x[n-1].
+anti-causal pass runs n = P-1 down to 0 with x[n+1] in place of x[n-1]. Both read the
+horizontal table PHIH, which holds the live range table truncated to loop steps,
+``PHIH[i] = tz(PHI[i], 3)``. The RTL forms PHIH as each entry is written, so the loop
+itself sees a plain 9-bit table.
 
 .. code-block:: text
 
    dx[n] = x[n] - x[n-1]                     x[-1] = x[0]
    s[n]  = clamp(dx[n], -769, 769) + e[n-1]  e[-1] = 0
-   e[n]  = PHI[s[n] + 1024]                   signed 9-bit entry
+   e[n]  = PHIH[s[n] + 1024]                  signed 9-bit, loop steps
    yc[n] = z[n] - 8*e[n]                      Q5.10
 
    h[n]  = (yc[n] + ya[n] + 1) >>> 1          rounded mean of the two passes, Q5.10
 
-Because every accepted range table has phi(d) = 0 for abs(d) > 576 and abs(phi) <= 192,
+Because every accepted range table has phi(d) = 0 for abs(d) > 576 and abs(PHIH) <= 192,
 the clamp at 769 never changes a result, and s stays within plus or minus 961. The
 clamp is outside the loop, so the loop is table read, one add and table address.
 
@@ -241,15 +246,77 @@ values (19 bits signed) per quarter column over the four lines.
 Vertical pass
 ~~~~~~~~~~~~~
 
-Each quarter column j runs the same recursion down the rows, with the same live range
-table and per-column state.
+Each quarter column j runs the same recursion down the rows on the live range table
+PHI itself, with a finer residual v in 1/8 LOG16 and a linear interpolation between
+two entries. Position and interpolation weight come from s, in which one loop step is
+64 units.
 
 .. code-block:: text
 
-   w[i]   = rnd(q[i][j], 3)                  loop sample, Q5.7
-   dv[i]  = w[i] - w[i-1]                    w[-1] = w[0]
-   ev[i]  = PHI[clamp(dv[i], -769, 769) + ev[i-1] + 1024]      ev[-1] = 0
-   word   = q[i][j] - 8*ev[i]                LOG16, stored to SDRAM
+   dv[i]  = q[i][j] - q[i-1][j]                        LOG16, q[-1][j] = q[0][j]
+   s[i]   = 8*clamp(dv[i], -6152, 6152) + v[i-1]       1/8 LOG16, v[-1] = 0
+   k      = s[i] >>> 6        f = s[i] & 63
+   t      = 64*PHI[k + 1024] + f*(PHI[k + 1025] - PHI[k + 1024])      1/64 LOG16
+   v[i]   = tz(t, 3)                                   1/8 LOG16
+   word   = q[i][j] - rnd(v[i], 3)                     LOG16, stored to SDRAM
+
+t lies between 64 PHI[k + 1024] and 64 PHI[k + 1025], so abs(v) <= 8 x 1536, and the
+clamp at 6152 = 8 x 769 changes no result for the same reason as in the horizontal
+passes. k stays within plus or minus 961, so k + 1025 is at most 1986. The product is
+a 6-bit by 13-bit one, built from shifts and adds, and the column has two clocks for
+its two table reads.
+
+The state of a column between its rows is the block accumulator and v of the row
+above (15 bits). The RTL recovers q of the row above as that row's word plus
+rnd(v, 3), because the word is still in the writer buffer.
+
+Residual on flat areas and gentle gradients
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference's residual decays to zero on a flat area after an edge, and on a ramp
+of r loop steps a sample it settles at a r / (1 - a) = 3r with a = 3/4. Release 1.1
+used one table with phi rounded to the nearest loop step in every pass. Its phi(1) = 1
+kept e at one step (8 LOG16) for ever after an edge, and the tone slope, up to 3.0,
+made that 24 LOG16 in the output level. One PQ code spans 15.5 LOG16 between 600 and
+4,000 cd/m2, so the flat side of an edge could be one to two codes off.
+
+We treat the two cases apart, because a single table cannot serve both.
+
+Flat area after an edge. The range table rule (interface document, Range table
+bounds) asks phi(0) = 0 and abs(phi(d)) <= 8 abs(d) - 1 LOG16, so abs(PHIH(d)) <=
+abs(d) - 1 in loop steps. With dx = 0 the horizontal residual then shrinks by at least
+one step a sample and reaches exactly 0. In the vertical pass the interpolated value
+between two entries obeys the same bound, abs(t / 8) <= abs(s) - 1 in units of 1/8
+LOG16, and truncation toward zero keeps it, so v reaches 0 as well. With the default
+table each pass takes off a quarter of the residual a sample, as the reference does,
+until the last steps.
+
+Gentle gradient. On a horizontal ramp of r < 1 step a sample the horizontal table reads
+PHIH(1) = 0 where the reference reads 0.75, so each pass holds a smaller residual than
+the reference. The anti-causal pass sees the ramp reversed, and for an odd table
+(phi(-d) = -phi(d), as every generated table is) its residual is the negative of the
+causal one, so the mean h has none of it. The vertical pass is causal only, so nothing
+cancels its error, and that is why it carries the finer residual. On a vertical ramp of
+r LOG16 a quarter row its residual settles within 0.5 LOG16 of what the table gives
+(truncation loses less than 1/8 LOG16 a row, and the loop multiplies that by 1 / (1 -
+a) = 4). The table's own rounding adds at most four times half a LOG16, and the default
+table has none below 12 steps, where its entries are exactly 6d. At the slope limit of
+3.0 that is 1.5 LOG16 on gentle gradients, a tenth of a PQ code, and 7.5 LOG16 in the
+worst case, against 24 LOG16 in release 1.1. The model report gives both cases at 1,080
+lines (``make -C model report-full``).
+
+Options not taken:
+
+- A contracted table in every pass. It removes the flat-area step, but on a vertical
+  gradient under one step a quarter row it reads PHI(1) = 0 where the reference reads
+  0.75, so the vertical residual locks at 0 against 3r, up to three steps (24 LOG16).
+  On a skin patch at 1,080 lines (0.5 to 0.7 steps a quarter row) that is two PQ codes
+  at a slope of 2.9 on a band of the frame.
+- A finer residual in the horizontal passes too. Without interpolation a finer index
+  keeps a dead zone of its own, and a table indexed in LOG16 would need 16,384 entries a
+  half. With interpolation the loop would hold a product as well as the add, which the
+  loop's margin at 74.25 MHz does not allow.
+- Rounding the single table toward zero. That is the first option with another name.
 
 Upsampling
 ~~~~~~~~~~
@@ -603,9 +670,9 @@ rounded half away from zero.
        (t + 1/2)^2 / 2 for abs(t) < 1/2, t for t >= 1/2
      - tone, half 0 at configuration
    * - ``phi_default.hex``
-     - 2048 x 9
-     - d = i - 1024, 0 for abs(d) > 576, else round(a x exp(-d^2 / (2 sigma^2)) x d)
-       with a = 3/4 and sigma = 96 (0.75 stop)
+     - 2048 x 12
+     - d = i - 1024, 0 for abs(d) > 576, else round(8 x a x exp(-d^2 / (2 sigma^2)) x d)
+       with a = 3/4 and sigma = 96 (0.75 stop), held to abs <= 8 abs(d) - 1 and 1536
      - base, half 0 at configuration
    * - ``recip.hex``
      - 1024 x 12
@@ -632,8 +699,11 @@ rounded half away from zero.
 The HLG table inverts the reference OOTF (system gamma 1.2, 1000 cd/m2 peak, zero
 black) on each component rather than on luminance, because the table sees one
 component at a time. The reference model does the same, so this is a property of the
-product and not a model error. The default phi peaks at 44 (0.34 stop), is zero beyond
-abs(d) = 338 (2.6 stops) and so meets both bounds with room.
+product and not a model error. The default phi peaks at 349 LOG16 (0.34 stop) at d =
+92, is zero beyond abs(d) = 394 (3.1 stops) and is 6d exactly up to d = 11, so it meets
+every rule of the range table with room. The generator writes other range tables from
+a and sigma in the same way (``gen_tables.py --phi A SIGMA``), which is how the uploaded
+tables of the accuracy cases are stated.
 
 The feedback gain a is held at 3/4 by the loop resolution, not by the look. On a smooth
 ramp the table index is rounded to 1/128 stop at every step, and that error settles in
@@ -815,10 +885,14 @@ logic. Each derived table is generated from the tables above by
      - entry i with its rise to entry i + 1
      - 6 (one per component)
      - 9
+   * - PHIH, two halves, one copy a pass
+     - tz(PHI, 3), 9 bits
+     - 1 a pass per loop step
+     - 4
    * - PHI, two halves
-     - as above
-     - 2 horizontal and 1 vertical per loop step
-     - 2 or more
+     - as above, 12 bits
+     - 2 a quarter column
+     - 3 or 4
    * - Roll-off
      - as above
      - 2, and one read of the upper half a frame
@@ -834,7 +908,8 @@ Reference model
 The double-precision reference runs the same algorithm without quantization. It uses
 the exact BT.709 and BT.2020 coefficients, the continuous BT.1886, PQ and HLG
 functions, phi(d) = a x exp(-d^2 / (2 sigma^2)) x d for abs(d) <= 4.5 stops and zero
-beyond, the continuous default curve, exact divisions for the slope and the chroma
+beyond with the a and sigma of the case's range table (3/4 and 0.75 stop by default),
+the continuous form of the case's curve, exact divisions for the slope and the chroma
 limits, and the same clamps and limits (R'G'B' to [0, 1], log luminance at -25 stops,
 the knee limits, the floor and limit of the slope, the LF15 ceiling and the transfer
 peaks). Its roll-off is out' = S + W tanh(min((out - S) / W, 4)) above S, its aimed level

@@ -102,31 +102,36 @@ state by 780 codes in 200 samples, and a falling ramp wrapped the index and reve
 the sign of the correction.
 
 The vertical recursion has the same form and the same bounds, with the sample above
-in place of the sample to the left.
+in place of the sample to the left. It carries its residual in 1/8 LOG16 and
+interpolates between two entries of the fine table, and its limit is 6152 LOG16, the
+same 769 loop steps.
 
 Table check
 ~~~~~~~~~~~
 
 A range table arrives from the host over the curve queue or through the CH_RANGE
-registers. Entry i holds phi(i - 1024). Each entry is checked as it is written into
-the idle half, and the load is broken by the first entry that fails either rule:
+registers. Entry i holds phi(i - 1024) in LOG16 units. Each entry is checked as it is
+written into the idle half, and the load is broken by the first entry that fails a
+rule:
 
-- abs(phi) <= 192,
-- phi = 0 wherever abs(i - 1024) > 576.
+- abs(phi) <= 1536,
+- phi = 0 wherever abs(i - 1024) > 576,
+- phi = 0 at i = 1024, and abs(phi) <= 8 abs(i - 1024) - 1 elsewhere.
 
 A broken load cannot be committed, and the live table is unchanged. The upload rules
-in the interface document say how a load restarts. Writes into the idle half must come
-at least two processing clocks apart, because port A of the anti-causal table is
-shared with the vertical pass, which reads at most every other clock and has
-priority. A write waits one clock in a holding register when it meets such a read.
-The register file issues one write per register request, far more than two clocks
-apart. The entries beyond plus or minus
-961 are never read, but they are checked like the rest, so a table is either valid
-everywhere or rejected.
+in the interface document say how a load restarts. Each write goes to three tables of
+the idle half: the fine table of the vertical pass as written, and the causal and
+anti-causal tables truncated toward zero to loop steps. The vertical pass reads its
+own table on port B, so port A of every table takes writes only and a write can come
+in any clock. The entries beyond plus or minus 961 are never read, but they are
+checked like the rest, so a table is either valid everywhere or rejected.
 
-The check does not ask for a contracting table. Any table inside the bounds keeps
-the residual within plus or minus 192 and the output within 1.5 stops of the input,
-so a poor table can blur or ring but never overflow.
+The third rule asks for a contracting table. Release 1.1 accepted any table inside the
+first two, and its default table held the residual one loop step off a flat area after
+an edge for ever (numerics document, Residual on flat areas and gentle gradients). A
+contracting table lets the residual die out in every pass. Inside the rules the
+residual stays within plus or minus 1.5 stops, so a poor table can blur or ring but
+never overflow.
 
 Frame use
 ~~~~~~~~~
