@@ -285,9 +285,10 @@ We treat the two cases apart, because a single table cannot serve both.
 Flat area after an edge. The range table rule (interface document, Range table
 bounds) asks phi(0) = 0 and abs(phi(d)) <= 8 abs(d) - 1 LOG16, so abs(PHIH(d)) <=
 abs(d) - 1 in loop steps. With dx = 0 the horizontal residual then shrinks by at least
-one step a sample and reaches exactly 0. In the vertical pass the interpolated value
-between two entries obeys the same bound, abs(t / 8) <= abs(s) - 1 in units of 1/8
-LOG16, and truncation toward zero keeps it, so v reaches 0 as well. With the default
+one step a sample and reaches exactly 0. In the vertical pass every entry is below 8
+abs(d), so the interpolated value between two entries is below abs(s), abs(t / 8) <
+abs(s) in units of 1/8 LOG16, and truncation toward zero gives abs(v) <= abs(s) - 1.
+v therefore reaches 0 as well. With the default
 table each pass takes off a quarter of the residual a sample, as the reference does,
 until the last steps.
 
@@ -295,14 +296,17 @@ Gentle gradient. On a horizontal ramp of r < 1 step a sample the horizontal tabl
 PHIH(1) = 0 where the reference reads 0.75, so each pass holds a smaller residual than
 the reference. The anti-causal pass sees the ramp reversed, and for an odd table
 (phi(-d) = -phi(d), as every generated table is) its residual is the negative of the
-causal one, so the mean h has none of it. The vertical pass is causal only, so nothing
+causal one, so inside a line the mean h has none of it. In the last few samples of a
+line the anti-causal pass has only started, and h keeps half of the causal pass's
+error there, as the reference keeps half of its 3r. The vertical pass is causal only, so nothing
 cancels its error, and that is why it carries the finer residual. On a vertical ramp of
 r LOG16 a quarter row its residual settles within 0.5 LOG16 of what the table gives
 (truncation loses less than 1/8 LOG16 a row, and the loop multiplies that by 1 / (1 -
-a) = 4). The table's own rounding adds at most four times half a LOG16, and the default
-table has none below 12 steps, where its entries are exactly 6d. At the slope limit of
-3.0 that is 1.5 LOG16 on gentle gradients, a tenth of a PQ code, and 7.5 LOG16 in the
-worst case, against 24 LOG16 in release 1.1. The model report gives both cases at 1,080
+a) = 4). The table's own rounding adds at most four times half a LOG16. Below 12 steps
+the default entries are exactly 6d, up to 0.43 LOG16 above the continuous phi, so a
+ramp settles up to 1.26 LOG16 above the reference (at r = 22). At the slope limit of
+3.0 that is about 4 LOG16, a quarter of a PQ code, and 7.5 LOG16 in the worst case,
+against 24 LOG16 in release 1.1. The model report gives both cases at 1,080
 lines (``make -C model report-full``).
 
 Options not taken:
@@ -699,8 +703,8 @@ rounded half away from zero.
 The HLG table inverts the reference OOTF (system gamma 1.2, 1000 cd/m2 peak, zero
 black) on each component rather than on luminance, because the table sees one
 component at a time. The reference model does the same, so this is a property of the
-product and not a model error. The default phi peaks at 349 LOG16 (0.34 stop) at d =
-92, is zero beyond abs(d) = 394 (3.1 stops) and is 6d exactly up to d = 11, so it meets
+product and not a model error. The default phi peaks at 349 LOG16 (0.34 stop) from d =
+92 to 100, is zero beyond abs(d) = 394 (3.1 stops) and is 6d exactly up to d = 11, so it meets
 every rule of the range table with room. The generator writes other range tables from
 a and sigma in the same way (``gen_tables.py --phi A SIGMA``), which is how the uploaded
 tables of the accuracy cases are stated.
