@@ -22,6 +22,7 @@ constexpr int kFollowBound = 8;
 constexpr double kRampTolerance = 4.0 / 128.0;
 constexpr size_t kListedMisses = 60;
 constexpr int kFlatSpan = 64;
+constexpr double kSteadyChroma = 0.025;
 
 struct Miss {
   int frame, row, column;
@@ -315,7 +316,7 @@ int main(int argc, char** argv) {
     const bool colour_rolloff = colour || c.pattern == "skin_texture" || c.pattern == "colour_ramps" ||
                                 c.pattern == "diagonal" || c.pattern == "saturated_highlights";
     if ((!hlg && !rolloff && colour) || (rolloff && colour_rolloff)) {
-      double model_max = 0, model_sum = 0, ref_max = 0, ref_sum = 0;
+      double model_max = 0, model_sum = 0, ref_max = 0, ref_sum = 0, model_steady = 0, ref_steady = 0;
       long count = 0;
       std::array<double, 12> by_hue{};
       for (size_t i = 0; i < trace.encoded.size(); ++i) {
@@ -329,6 +330,10 @@ int main(int argc, char** argv) {
         double dm = hue_difference(hue, plain_hue), dr = hue_difference(ref_hue, plain_hue);
         model_max = std::max(model_max, dm);
         ref_max = std::max(ref_max, dr);
+        if (plain_chroma >= kSteadyChroma) {
+          model_steady = std::max(model_steady, dm);
+          ref_steady = std::max(ref_steady, dr);
+        }
         model_sum += dm;
         ref_sum += dr;
         count += 1;
@@ -346,8 +351,9 @@ int main(int argc, char** argv) {
         hue_columns << " |\n";
       }
       char line[256];
-      std::snprintf(line, sizeof line, "| %s | %ld | %.2f | %.2f | %.2f | %.2f |\n", c.name.c_str(), count,
-                    count ? model_sum / count : 0.0, model_max, count ? ref_sum / count : 0.0, ref_max);
+      std::snprintf(line, sizeof line, "| %s | %ld | %.2f | %.2f | %.2f | %.2f | %.2f | %.2f |\n", c.name.c_str(),
+                    count, count ? model_sum / count : 0.0, model_max, count ? ref_sum / count : 0.0, ref_max,
+                    model_steady, ref_steady);
       hue_table << line;
     }
 
@@ -476,8 +482,15 @@ int main(int argc, char** argv) {
             "the PQ or HLG signal before 4:2:2. Drift is the angle between the pixel with chroma expansion and the "
             "reference pixel without it (gain 1.0), in degrees, over pixels whose unexpanded chroma is at "
             "least 0.01. The reference columns give the drift of the method itself. Where a case has the roll-off "
-            "on, both have it, so the row includes any drift that the ceiling adds.\n\n";
-  report << "| Case | Pixels | Model mean | Model max | Reference mean | Reference max |\n|---|---|---|---|---|---|\n"
+            "on, both have it, so the row includes any drift that the ceiling adds.\n\n"
+            "The last two columns also leave out pixels whose unexpanded chroma is below "
+         << kSteadyChroma
+         << ". Pixel 1 of a pair takes the average of two chroma samples rounded to a whole code, where the "
+            "reference averages exactly, and on the dark end of the colour ramps that half code alone turns the "
+            "angle by up to 20 degrees (model/README.md, Hue drift near black).\n\n";
+  report << "| Case | Pixels | Model mean | Model max | Reference mean | Reference max | Model max, chroma "
+         << kSteadyChroma << " up | Reference max, chroma " << kSteadyChroma
+         << " up |\n|---|---|---|---|---|---|---|---|\n"
          << hue_table.str();
   report << "\nLargest model drift per chart hue (BT.709 R'G'B' hue angle of the patch column), in degrees:\n\n"
             "| Case | 0 | 30 | 60 | 90 | 120 | 150 | 180 | 210 | 240 | 270 | 300 | 330 |\n"

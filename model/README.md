@@ -69,3 +69,37 @@ white patch of the band's level. `dark_edge` puts BT.1886 code 65 left of its `e
 (in half-resolution samples) and white to the right. With a contrast gain of 2, the
 dark pixels next to the edge reach a tone level near -34,500, the case in which a
 16-bit out - S would wrap.
+
+## Hue drift near black
+
+The largest model drift of the reduced-raster report, 18.6 degrees on `ro_cramps_pq600`
+against 6.55 for the reference, comes from the 4:2:2 rebuild at the input and not from
+chroma expansion. The pixel is row 24, column 15 of the last frame, on the cyan ramp ten
+codes above black. Its pair carries Y 73 and 74, Cb 513 and Cr 506, and the next pair
+Cb 514 and Cr 505. Pixel 1 takes the rounded averages, Cb 514 and Cr 506, as
+`doc/numerics.rst` specifies, while the reference takes 513.5 and 505.5. At this level
+half a code of chroma is much of the colour, as the stages of the last frame show:
+
+| Stage | Model | Reference |
+|---|---|---|
+| Linear R, G, B (of white) | 6.5e-8, 3.642e-5, 4.587e-5 | 0, 3.865e-5, 3.880e-5 |
+| Log luminance, base (stops) | -15.056, -16.288 | -15.004, -16.319 |
+| Tone gain (stops) | 1.232 | 1.315 |
+| BT.2020 R, G, B (of white) | 3.295e-5, 7.994e-5, 1.0405e-4 | 3.585e-5, 8.953e-5, 9.494e-5 |
+| Chroma limit k | 1.25 (the gain) | 1.25 (kneg 1.90) |
+| PQ signal E' | 0.01485, 0.02773, 0.03217 | 0.01547, 0.02934, 0.03035 |
+| ICtCp angle (degrees) | -74.4 | -93.3 |
+
+The reference without expansion gives -93.0 degrees with an ICtCp chroma of 0.0104, just
+above the report's floor of 0.01. The model's codes for this pixel stay within one code
+of the reference. In a scratch copy of the reference that rounds the average as the
+numerics do, this pixel comes to -74.3 degrees and the model's largest drift over the
+case falls to 6.52 degrees against 6.55, so the model and the RTL follow the
+specification, and `ro_cramps_hlg4000` (9.03 against 6.54) has the same cause. The same
+copy shows that the rounding alone turns the unexpanded ramps by up to 19.7 degrees where
+the chroma is below 0.015 and still by up to 6.7 degrees between 0.025 and 0.03.
+
+The hue drift table therefore also gives the largest drift over the pixels whose
+unexpanded chroma is at least 0.025, applied to model and reference alike. There both
+ramp cases come to 6.52 degrees against 6.55 and 6.54, and no other row changes. The
+figures are from `make -C model report` on b9b28b2 with this table added.

@@ -1,6 +1,6 @@
 # Model report
 
-Made by `make -C model report` at commit f81d170 from the case list ../tests/cases/cases.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values, except those the case list sets. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
+Made by `make -C model report` at commit b9b28b2-modified from the case list ../tests/cases/cases.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values, except those the case list sets. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
 
 ## Output codes
 
@@ -339,29 +339,31 @@ Made by `make -C model report` at commit f81d170 from the case list ../tests/cas
 
 Hue is the ICtCp angle (BT.2100) of each pixel of the last frame, decoded from the PQ or HLG signal before 4:2:2. Drift is the angle between the pixel with chroma expansion and the reference pixel without it (gain 1.0), in degrees, over pixels whose unexpanded chroma is at least 0.01. The reference columns give the drift of the method itself. Where a case has the roll-off on, both have it, so the row includes any drift that the ceiling adds.
 
-| Case | Pixels | Model mean | Model max | Reference mean | Reference max |
-|---|---|---|---|---|---|
-| bars | 24576 | 2.21 | 6.50 | 2.22 | 6.54 |
-| hue_chart | 36864 | 1.72 | 11.96 | 1.73 | 11.99 |
-| skin | 32768 | 3.32 | 4.43 | 3.33 | 4.43 |
-| chart_chroma | 36864 | 3.78 | 20.33 | 3.79 | 20.39 |
-| ro_bars_pq1000 | 24576 | 2.21 | 6.50 | 2.22 | 6.54 |
-| ro_bars_hlg | 24576 | 2.21 | 6.50 | 2.22 | 6.54 |
-| ro_hue_pq600 | 36864 | 1.72 | 11.96 | 1.73 | 11.99 |
-| ro_hue_pq4000 | 36864 | 1.71 | 11.89 | 1.71 | 11.90 |
-| ro_hue_hlg4000 | 36864 | 1.71 | 11.89 | 1.71 | 11.90 |
-| ro_cramps_pq600 | 48570 | 1.97 | 18.60 | 1.98 | 6.55 |
-| ro_cramps_hlg4000 | 48568 | 1.98 | 9.03 | 1.98 | 6.54 |
-| ro_skin_pq600 | 32768 | 3.32 | 4.43 | 3.33 | 4.43 |
-| ro_skin_hlg4000 | 32768 | 3.34 | 4.50 | 3.34 | 4.48 |
-| ro_texture_pq1000 | 32768 | 3.34 | 4.68 | 3.34 | 4.62 |
-| ro_texture_hlg | 32768 | 3.32 | 4.63 | 3.33 | 4.60 |
-| ro_sat_pq600 | 27952 | 2.23 | 9.71 | 2.24 | 9.76 |
-| ro_sat_pq600_chroma | 27952 | 2.58 | 9.71 | 2.59 | 9.76 |
-| ro_sat_pq1000 | 27952 | 2.24 | 8.78 | 2.24 | 8.82 |
-| ro_sat_pq4000 | 27952 | 2.23 | 9.71 | 2.24 | 9.76 |
-| ro_sat_hlg | 27952 | 2.23 | 9.71 | 2.24 | 9.76 |
-| ro_sat_hlg4000 | 27952 | 2.24 | 8.78 | 2.24 | 8.82 |
+The last two columns also leave out pixels whose unexpanded chroma is below 0.025. Pixel 1 of a pair takes the average of two chroma samples rounded to a whole code, where the reference averages exactly, and on the dark end of the colour ramps that half code alone turns the angle by up to 20 degrees (model/README.md, Hue drift near black).
+
+| Case | Pixels | Model mean | Model max | Reference mean | Reference max | Model max, chroma 0.025 up | Reference max, chroma 0.025 up |
+|---|---|---|---|---|---|---|---|
+| bars | 24576 | 2.21 | 6.50 | 2.22 | 6.54 | 6.50 | 6.54 |
+| hue_chart | 36864 | 1.72 | 11.96 | 1.73 | 11.99 | 11.96 | 11.99 |
+| skin | 32768 | 3.32 | 4.43 | 3.33 | 4.43 | 4.43 | 4.43 |
+| chart_chroma | 36864 | 3.78 | 20.33 | 3.79 | 20.39 | 20.33 | 20.39 |
+| ro_bars_pq1000 | 24576 | 2.21 | 6.50 | 2.22 | 6.54 | 6.50 | 6.54 |
+| ro_bars_hlg | 24576 | 2.21 | 6.50 | 2.22 | 6.54 | 6.50 | 6.54 |
+| ro_hue_pq600 | 36864 | 1.72 | 11.96 | 1.73 | 11.99 | 11.96 | 11.99 |
+| ro_hue_pq4000 | 36864 | 1.71 | 11.89 | 1.71 | 11.90 | 11.89 | 11.90 |
+| ro_hue_hlg4000 | 36864 | 1.71 | 11.89 | 1.71 | 11.90 | 11.89 | 11.90 |
+| ro_cramps_pq600 | 48570 | 1.97 | 18.60 | 1.98 | 6.55 | 6.52 | 6.55 |
+| ro_cramps_hlg4000 | 48568 | 1.98 | 9.03 | 1.98 | 6.54 | 6.52 | 6.54 |
+| ro_skin_pq600 | 32768 | 3.32 | 4.43 | 3.33 | 4.43 | 4.43 | 4.43 |
+| ro_skin_hlg4000 | 32768 | 3.34 | 4.50 | 3.34 | 4.48 | 4.50 | 4.48 |
+| ro_texture_pq1000 | 32768 | 3.34 | 4.68 | 3.34 | 4.62 | 4.68 | 4.62 |
+| ro_texture_hlg | 32768 | 3.32 | 4.63 | 3.33 | 4.60 | 4.63 | 4.60 |
+| ro_sat_pq600 | 27952 | 2.23 | 9.71 | 2.24 | 9.76 | 9.71 | 9.76 |
+| ro_sat_pq600_chroma | 27952 | 2.58 | 9.71 | 2.59 | 9.76 | 9.71 | 9.76 |
+| ro_sat_pq1000 | 27952 | 2.24 | 8.78 | 2.24 | 8.82 | 8.78 | 8.82 |
+| ro_sat_pq4000 | 27952 | 2.23 | 9.71 | 2.24 | 9.76 | 9.71 | 9.76 |
+| ro_sat_hlg | 27952 | 2.23 | 9.71 | 2.24 | 9.76 | 9.71 | 9.76 |
+| ro_sat_hlg4000 | 27952 | 2.24 | 8.78 | 2.24 | 8.82 | 8.78 | 8.82 |
 
 Largest model drift per chart hue (BT.709 R'G'B' hue angle of the patch column), in degrees:
 
