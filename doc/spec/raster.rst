@@ -140,9 +140,12 @@ units that depend on them.
      - the last anti-causal and vertical passes end before the next frame flag
        latches the live table, and the reader needs rows 0 and 1 before the first
        active line
-   * - Vertical blanking of at least 130 processing clocks
+   * - Vertical blanking of at least 130 processing clocks, counted as the clocks
+       without an active pair between the last pair of a frame and the first pair of
+       the next
      - the statistics scan, which merges the histograms and forms the next frame's
-       curve parameters after the last active line
+       curve parameters after the last active line, and the tone unit's frame setup,
+       which borrows table ports of the pixel path after the frame flag
    * - A frame longer than 512 processing clocks
      - the processing raster's lag, which every strobe restarts
 

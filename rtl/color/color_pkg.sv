@@ -7,4 +7,9 @@ package color_pkg;
   localparam int GAMUT_LATENCY     = 32;
   localparam int PRODUCT_LATENCY   = 4;
 
+  // Raster limit that the statistics scan and the tone unit's frame setup rely on, in
+  // processing clocks without an active pair between the last pair of a frame and the
+  // first pair of the next
+  localparam int VBLANK_CLOCKS = 130;
+
 endpackage

@@ -5,6 +5,7 @@
 // histogram for readback, and derive the curve parameters used by the next frame.
 module stats
   import itm_pkg::*;
+  import color_pkg::*;
 (
   input  logic             clk,
   input  logic             rst,
@@ -125,6 +126,19 @@ module stats
   // A raster whose vertical blanking is shorter than the scan mixes two frames
   always @(posedge clk)
     if (scanning && raster_in.active) $error("stats: active pair during the bin scan");
+
+  // Vertical blanking against the raster limit, judged at each frame flag. A reset
+  // counts as a long blank, so the first frame after it is not judged.
+  logic [7:0] blank_clocks;
+
+  always @(posedge clk or posedge rst)
+    if (rst)                                   blank_clocks <= 8'(VBLANK_CLOCKS);
+    else if (raster_in.active)                 blank_clocks <= '0;
+    else if (blank_clocks < 8'(VBLANK_CLOCKS)) blank_clocks <= blank_clocks + 1'b1;
+
+  always @(posedge clk)
+    if (raster_in.frame && blank_clocks < 8'(VBLANK_CLOCKS))
+      $error("stats: vertical blanking of %0d clocks, below the limit of %0d", blank_clocks, VBLANK_CLOCKS);
 `endif
 
   // Lane histograms

@@ -109,6 +109,22 @@ module tone
     else if (setup_clock != '0)           setup_clock <= setup_clock + 1'b1;
   end
 
+`ifndef SYNTHESIS
+  // The setup borrows table ports that active pairs use, so the pairs in the later
+  // stages must be blanking. The raster limit on vertical blanking is checked at each
+  // frame flag, and a reset counts as a long blank.
+  logic [7:0] blank_clocks;
+
+  always @(posedge clk or posedge rst)
+    if (rst)                                   blank_clocks <= 8'(VBLANK_CLOCKS);
+    else if (bus_in.r.active)                  blank_clocks <= '0;
+    else if (blank_clocks < 8'(VBLANK_CLOCKS)) blank_clocks <= blank_clocks + 1'b1;
+
+  always @(posedge clk)
+    if (bus_in.r.frame && blank_clocks < 8'(VBLANK_CLOCKS))
+      $error("tone: vertical blanking of %0d clocks, below the limit of %0d", blank_clocks, VBLANK_CLOCKS);
+`endif
+
   // Start of the roll-off and the ceiling passed on
   logic signed [15:0] start, gamut_level;
   logic signed [16:0] target_less_peak;

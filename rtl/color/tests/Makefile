@@ -13,9 +13,9 @@ VERILATOR_FLAGS := --cc --exe --build -j 2 -O2 -Wall -Wno-UNUSEDPARAM -Wno-DECLF
 
 PRODUCT_COEFFICIENTS := 3483 5395 152046 43690
 
-.PHONY: all banks icarus const_mult area $(UNITS)
+.PHONY: all banks icarus const_mult area stats-below-limit $(UNITS)
 
-all: banks icarus const_mult $(UNITS)
+all: banks icarus const_mult $(UNITS) stats-below-limit
 
 banks:
 	cd $(ROOT) && python3 rtl/color/split_tables.py --check
@@ -29,6 +29,12 @@ $(UNITS): %: $(MODEL_BUILD)/libitm_model.a
 	  --top-module $@_wrap -Mdir $(BUILD_DIR)/$@ \
 	  $(COMMON) $(ROOT)/rtl/color/$@.sv wrappers.sv tb_$@.cpp $(MODEL_BUILD)/libitm_model.a
 	ITM_TABLE_DIR=$(TABLE_DIR) $(BUILD_DIR)/$@/V$@_wrap
+
+# A raster one clock below the vertical blanking limit, which the assertion in stats must stop
+stats-below-limit: stats
+	! ITM_TABLE_DIR=$(TABLE_DIR) $(BUILD_DIR)/stats/Vstats_wrap --below-limit > $(BUILD_DIR)/stats_below_limit.log 2>&1
+	grep "vertical blanking of 129 clocks, below the limit of 130" $(BUILD_DIR)/stats_below_limit.log
+	@echo "stats-below-limit: the assertion stopped the short raster"
 
 # Four-state run in Icarus
 icarus:

@@ -1,6 +1,8 @@
 // Highlight statistics against the model's unit function
 #include <algorithm>
 #include <memory>
+#include <string>
+#include <vector>
 
 #include "Vstats_wrap.h"
 #include "unit_tb.h"
@@ -43,10 +45,18 @@ int main(int argc, char** argv) {
     dut->eval();
   };
 
-  const Raster rasters[] = {
-      {32, 40, 16, 24, 4},     // 1,024 pixels, 320 clocks of vertical blanking
-      {96, 104, 12, 14, 1},    // 2,304 pixels, 208 clocks of vertical blanking
+  // The last raster is at the limit of vertical blanking. Given --below-limit, the bench
+  // runs one clock below it instead, where the unit's assertion must stop the run.
+  std::vector<Raster> rasters = {
+      {32, 40, 16, 24, 4},                // 1,024 pixels, 328 clocks of vertical blanking
+      {96, 104, 12, 14, 1},               // 2,304 pixels, 216 clocks
+      {32, 54, 16, 18, 1, true},          // 1,024 pixels, 130 clocks
   };
+  for (int i = 1; i < argc; ++i)
+    if (std::string(argv[i]) == "--below-limit") rasters = {{36, 55, 16, 18, 1, true}};
+  for (const Raster& raster : rasters)
+    std::printf("stats: raster of %d x %d pairs, %d clocks of vertical blanking\n", raster.active_pairs,
+                raster.active_lines, raster.vertical_blanking());
 
   dut->rst = 1;
   tick();

@@ -18,15 +18,23 @@ constexpr uint32_t kLast = 1u << 2;
 constexpr uint32_t kActive = 1u << 1;
 constexpr uint32_t kVblank = 1u << 0;
 
-// Reduced raster in processing clocks, one pair a clock
+// Reduced raster in processing clocks, one pair a clock. With active_last the active
+// pairs end the line, as in the processing raster, so the vertical blanking runs from
+// the last active pair straight into the blank lines.
 struct Raster {
   int active_pairs = 32;
   int line_clocks = 40;
   int active_lines = 16;
   int total_lines = 24;
   int first_line = 4;
+  bool active_last = false;
 
   int frame_clocks() const { return line_clocks * total_lines; }
+
+  // Clocks without an active pair between the last pair of a frame and the first of the next
+  int vertical_blanking() const {
+    return (total_lines - active_lines) * line_clocks + line_clocks - active_pairs;
+  }
 
   uint32_t flags(long clock) const {
     long in_frame = clock % frame_clocks();
@@ -34,7 +42,8 @@ struct Raster {
     int pair = int(in_frame % line_clocks);
     bool active_line = line >= first_line && line < first_line + active_lines;
     if (!active_line) return kVblank;
-    if (pair >= active_pairs) return 0;
+    if (active_last) pair -= line_clocks - active_pairs;
+    if (pair < 0 || pair >= active_pairs) return 0;
     uint32_t value = kActive;
     if (pair == 0) value |= kLine;
     if (pair == active_pairs - 1) value |= kLast;

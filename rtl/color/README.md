@@ -123,9 +123,13 @@ the count is taken at the output frame flag and is read from the clock after it.
 
 Statistics scan their bins when the active lines end, which is the first pair with
 `vblank` set. The scan merges the two lane histograms, finds the knee, divides out the
-mean and then swaps the readable histogram and `params` together, 130 clocks after
-that pair. The vertical blanking of any raster must therefore last at least 130
-processing clocks, which a reduced raster has to respect (1080p60 has 49,500). While
+mean and then swaps the readable histogram and `params` together. They are in place
+at a frame flag 128 clocks or more after that pair, and a scratch run of the testbench
+at 127 clocks read the previous frame's peak and mean. The vertical blanking of any
+raster must therefore last at least 130 processing clocks, counted as the clocks without
+an active pair between the last pair of a frame and the first pair of the next (1080p60
+has 49,640). A reduced raster has to respect it, and `stats` and `tone` each stop a
+simulation at a frame flag that comes sooner. While
 the scan runs, `hist_data` still reads the previous frame. `params.valid` is cleared
 at once when `channel_ok` falls, and it is set at the end of the scan only if
 `channel_ok` held from the frame's first active pair to the end of the scan.
@@ -179,7 +183,7 @@ roll-off table.
 | `banks` | The committed derived tables and their sources | `split_tables.py` output, the neighbour rule and the rise limit |
 | `const_mult` | Every 17-bit input, coefficients 3483, 5395, 152046 and 43690 (four to eight digits, both signs), one input | Plain multiplication |
 | `linearize` | Every Y with neutral chroma, every third Y with extreme chroma, 200,000 random pixels, a reset in mid-traffic | `itm::linearize`, every pixel, and the flags |
-| `stats` | Two reduced rasters, six level patterns, registers changed in mid-frame, a lock drop, a reset in the active lines and one in the scan | `itm::statistics`: knee, peak, mean, valid and all 64 bins |
+| `stats` | Three reduced rasters, the last with exactly 130 clocks of vertical blanking and its active pairs at the end of the line as in the processing raster, six level patterns, registers changed in mid-frame, a lock drop, a reset in the active lines and one in the scan | `itm::statistics`: knee, peak, mean, valid and all 64 bins |
 | `tone` | 48 frames of random levels, bases and LF15 values, valid and invalid statistics and base, curve uploads over several frames with their swaps, the roll-off on and off at every width with output peaks over the whole range, PQ and HLG, targets on both sides of S, contrast gains up to 1023 on dark and bright edges, registers changed the clock after the flag and in mid-frame, a reset in mid-frame with half 1 live, then 600 short frames with every pixel near the top of the curve | `itm::tone_setup`, `tone_gain` and `apply_gain` on every pixel, the setup's `gamut_ceiling`, `hlg` and `rolloff` on every output pair, the model's count of changed pixels of the frame before, and the live half |
 | `gamut` | 24 frames of random LF15 triples up to the top binade, a third of the pixels saturated highlights around the ceiling, five chroma gains, PQ and HLG, ceilings at the transfer peaks, across the output peak range and at any LF15 value, registers changed in mid-frame, a reset in mid-frame | `itm::gamut_encode` with the loaded ceiling on every component, `output_sums`, `output_pair`, and no component above the encode of the ceiling and no Y' above its code |
 | `icarus` | The four units chained, in Icarus, with one frame flag | Known grey levels, the settings that tone passes on, and no unknown flag, setting or count after reset |
@@ -202,7 +206,9 @@ made strict. Without the clearing sweep after a reset, the
 statistics testbench finds bin 0 of the frame after a reset in the scan still holding
 old counts, and with the live half cleared by reset the tone testbench fails. The
 statistics unit also stops a simulation when an active pair arrives during the scan,
-which a raster with 120 clocks of vertical blanking was seen to do. The Icarus run
+which a raster with 120 clocks of vertical blanking was seen to do. The target
+`stats-below-limit`, part of the default target, runs the statistics testbench on a
+raster with 129 clocks and passes only if the unit's blanking assertion stops it. The Icarus run
 fails on a wrong expected grey. After the second area pass the tone testbench failed
 with the gain exponent taken one pair late (50,386 mismatches), the gamut testbench
 with the quotient rounded down instead of up (2,002), and the linearize testbench with
