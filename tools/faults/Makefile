@@ -29,7 +29,7 @@ full:
 
 # Equivalent rows proved by induction. F008 to F010 rest on the arguments in their
 # notes, because a two-clock induction does not reach them.
-PROVED := F011
+PROVED := F011 F018
 
 equiv:
 	$(PYTHON) equiv.py --only $(PROVED) --build $(BUILD)/equiv

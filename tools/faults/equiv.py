@@ -19,6 +19,14 @@ DEPTH = 2
 FLOPS = "$dff,$dffe,$sdff,$sdffe,$sdffce,$dffsr,$dffsre,$aldff,$aldffe,$adff,$adffe"
 
 
+def read_command(file_list, module):
+    """read_slang as synthesis runs it. SYNTHESIS stays defined, so the simulation-only
+    checks are left out, and a device primitive is a black box."""
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                            check=True).stdout.strip()
+    return "read_slang -v %s/ecp5/cells_bb.v -f %s --top %s" % (datdir, file_list, module)
+
+
 def module_of(lines, number):
     """Name of the module that holds line number (1-based)."""
     for line in reversed(lines[:number]):
@@ -63,7 +71,7 @@ def prove(row, tree, folder):
         cone = folder / "cone.txt"
         cone_log = folder / "cone.log"
         result = subprocess.run(["yosys", "-q", "-l", str(cone_log), "-p", "; ".join([
-            "read_slang -U SYNTHESIS -f %s --top %s" % (gold_list, module),
+            read_command(gold_list, module),
             "hierarchy -top %s" % module,
             "proc; flatten; memory; opt_clean; async2sync",
             "tee -q -o %s select -list w:%s %%co*:-%s w:* %%i" % (cone, target.group(1), FLOPS),
@@ -82,13 +90,13 @@ def prove(row, tree, folder):
 
     script = folder / "equiv.ys"
     script.write_text("\n".join([
-        "read_slang -U SYNTHESIS -f %s --top %s" % (gold_list, module),
+        read_command(gold_list, module),
         "hierarchy -top %s" % module,
         "proc; flatten; memory; opt_clean",
         "hierarchy -top %s" % module,
         "rename %s gold" % module,
         "design -stash gold",
-        "read_slang -U SYNTHESIS -f %s --top %s" % (gate_list, module),
+        read_command(gate_list, module),
         "hierarchy -top %s" % module,
         "proc; flatten; memory; opt_clean",
         "hierarchy -top %s" % module,

@@ -213,14 +213,15 @@ this commit.
    not closure targets, and the reasons are in `doc/spec/resources.rst`. The roll-off
    took 893 LUT sites a channel, at the top of its budget of 600 to 900, and the
    placed device is at 81% of its LUT sites.
-7. Of the planted faults, F008 to F010, F016, F018 and F019 are equivalent on written
-   arguments only, F011 is proved equivalent, and F013 and F020 are caught by the
-   four-state run, which is outside CI. `tools/faults/equiv.py` cannot elaborate
-   `stats.sv`, whose simulation-only assertion read_slang refuses, so F018 was not
-   proved. F015 (a delay line one bit wider) is caught by the width warning that fails
-   the tone testbench's build, not by a mismatch. The four-state run judged no
-   register-file value until F020, a dropped reset of CH_OUTPUT_PEAK, escaped it, and it
-   sends no host traffic, so a register is judged only as the register file holds it.
+7. Of the planted faults, F008 to F010, F016 and F019 are equivalent on written
+   arguments only, and F011 and F018 are proved equivalent. `tools/faults/equiv.py`
+   reads the RTL as synthesis does, so the simulation-only checks of `stats.sv` are left
+   out and a device primitive is a black box. F013 and F020 are caught by the four-state
+   run, which is outside CI. F015 (a delay line one bit wider) is caught by the width
+   warning that fails the tone testbench's build, not by a mismatch. The four-state run
+   judged no register-file value until F020, a dropped reset of CH_OUTPUT_PEAK, escaped
+   it, and it sends no host traffic, so a register is judged only as the register file
+   holds it.
 8. `sdram_deadline_miss` withholds the controller's grants, so every port misses at once
    (an SDR SDRAM cannot stall a transfer). `refresh_contention` reaches an all-eight round
    that serves a writer last only at 128 active samples a line. A register write can meet
@@ -279,16 +280,24 @@ this commit.
     write of it in the 29 clocks between the two flags acts a frame later than in
     release 1.0.
 21. The model's largest hue drift on the roll-off case `ro_cramps_pq600` is 18.6 degrees
-    against the reference's 6.55, with equal means. It was not investigated.
+    against the reference's 6.55, with equal means. Pixel 1 of a pair rounds its averaged
+    chroma to a whole code, as the numerics specify, where the reference averages exactly,
+    and ten codes above black that half code turns the angle by up to 20 degrees. Over the
+    pixels whose unexpanded chroma is at least 0.025, the model's largest drift is 6.52
+    degrees against 6.55 (`model/README.md`, Hue drift near black).
 22. The model leaves CH_ROLLOFF_COUNT at 0 for a frame without lock, while the RTL counts
     whatever pixels arrive, so the testbench compares the count on locked channels only.
     The tone unit reads the roll-off table's upper half and the EXP2 table in the clocks
     after its frame flag on ports that active pairs use, which relies on the raster limit
-    of 130 clocks of vertical blanking. No assertion checks that limit in the RTL.
+    of 130 clocks of vertical blanking. A simulation assertion in `tone.sv` stops a run
+    whose frame flag follows the last active pair by fewer than 130 clocks, in
+    simulation only.
 23. The statistics scan of release 1.0 needed 131 clocks of vertical blanking against
     the specification's 130. The pipelined statistics of d50cfe1 fit 130 with two clocks
-    to spare, but the statistics testbench's rasters have more than 200 clocks of
-    vertical blanking and do not reach the limit.
+    to spare: a scratch run of the statistics testbench matched at 128 clocks and read
+    the previous frame's peak and mean at 127. The testbench runs a raster at exactly
+    130 clocks, and `stats.sv` carries the same assertion as `tone.sv`, which stops the
+    testbench's raster at 129 clocks (`make -C rtl/color/tests stats-below-limit`).
 24. `latency_full_size` counted 2,073,598 SDRAM bytes in its one-frame window where four
     base layers move 2,073,600, and release 1.0 printed 2,073,600. One data beat fell
     outside the window. We did not find which, and every output frame matched the model.

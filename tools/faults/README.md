@@ -93,9 +93,9 @@ On a fresh clone of 44f4513, `make -j3 faults` took 1 min 23 s of wall time and 
 
 ## Equivalent faults
 
-`equiv.py` proves that a fault changes no output of the module that holds it. It reads the module twice with yosys, once as committed and once with the fault, flattens both, turns asynchronous resets into synchronous ones and matches the two by signal name. The faulted register and the logic that it feeds up to the next flip-flop get no match, since they may differ while their readers are masked. Then `equiv_induct` assumes every matched signal equal for two clocks and proves them equal in the next. Every port is matched, so a proof covers the outputs. The base case is the reset, after which both copies hold the same values except the faulted register. `equiv-fails` runs the same proof on a dropped reset of the decoder's `line_start`, which toggles `line_toggle` whether or not the decoder is locked, and passes only if the proof fails.
+`equiv.py` proves that a fault changes no output of the module that holds it. It reads the module twice with yosys, once as committed and once with the fault, as synthesis reads it: SYNTHESIS is defined, so the simulation-only checks are left out, and a device primitive is a black box. It flattens both, turns asynchronous resets into synchronous ones and matches the two by signal name. The faulted register and the logic that it feeds up to the next flip-flop get no match, since they may differ while their readers are masked. Then `equiv_induct` assumes every matched signal equal for two clocks and proves them equal in the next. Every port is matched, so a proof covers the outputs. The base case is the reset, after which both copies hold the same values except the faulted register. `equiv-fails` runs the same proof on a dropped reset of the decoder's `line_start`, which toggles `line_toggle` whether or not the decoder is locked, and passes only if the proof fails.
 
-F011 is proved this way. F008 to F010 are kept as equivalent on the arguments in their notes, and the proof does not reach them. The registers of F008 and F009 differ until a later load (the first clock in HUNT for F008, the next grant for F009). Once they are unmatched, the induction no longer knows that they are equal after that load, and it fails on states in which the receiver or the engine reads them. For F010, yosys has no SAT model of the bridge's tristate buffers, and the flattened host link took 9 min before it stopped there.
+F011 and F018 are proved this way. F008 to F010 are kept as equivalent on the arguments in their notes, and the proof does not reach them. The registers of F008 and F009 differ until a later load (the first clock in HUNT for F008, the next grant for F009). Once they are unmatched, the induction no longer knows that they are equal after that load, and it fails on states in which the receiver or the engine reads them. For F010, yosys has no SAT model of the bridge's tristate buffers, and the flattened host link took 9 min before it stopped there.
 
 ## Results
 
@@ -112,6 +112,7 @@ F011 is proved this way. F008 to F010 are kept as equivalent on the arguments in
 | F011 | `fourstate` | equivalent | 44f4513 | 266 matched signals proved equal by `equiv.py` |
 | F012 | `pack` | caught | 6db7b6c, baseline 8273351 | `FAIL clock vin0_clk runs at 148.50 MHz in the packed design, the table says 150.0` |
 | F013 | `fourstate` | caught | 8ee6abb | `sdram.port_error` unknown from 100 ns |
+| F018 | `fourstate` | equivalent | b9b28b2 with the proof reading as synthesis does | 9158 matched cells proved equal in `stats` by `equiv.py`, `pair_ok` not matched |
 
 F003 makes `burst_near` rise one beat early in the middle of a burst, so the next port is chosen with nine beats left instead of eight. Every command still waits for its bank timers and the data are unchanged, so the SDRAM model saw nothing. The specification says that a refresh waits for the staged burst only if that burst was chosen in the running burst's last eight beats, and no request is chosen while the refresh debt is not zero. The SDRAM testbench now sweeps the request time against the refresh interval with two writers waiting, and checks that a debt counted by the clock with eight beats left puts the refresh first, while a later debt lets the chosen burst go first. The sweep must land on both sides of the boundary, or the case fails. With the fault the debt counted with eight beats left lost to the next burst.
 
