@@ -278,7 +278,8 @@ included:
 - phi(d) = 0 for every abs(d) > PHI_W = 576 (4.5 stops),
 - abs(phi(d)) <= 8 PHI_M = 1536 (PHI_M = 192 loop steps, 1.5 stops),
 - phi(0) = 0 and abs(phi(d)) <= 8 abs(d) - 1 for every other d, so the table is a
-  contraction (the horizontal passes' table, phi truncated to loop steps, then has
+  contraction (the horizontal passes' table, phi rounded to loop steps and held one
+  step inside abs(d), then has
   abs(PHIH(d)) <= abs(d) - 1).
 
 The first two bound the index and the residual. The loop input dx is saturated at plus

@@ -213,9 +213,15 @@ Horizontal passes
 
 A line has P = H_ACTIVE / 2 samples x[0..P-1]. The causal pass runs n = 0 to P-1 and the
 anti-causal pass runs n = P-1 down to 0 with x[n+1] in place of x[n-1]. Both read the
-horizontal table PHIH, which holds the live range table truncated to loop steps,
-``PHIH[i] = tz(PHI[i], 3)``. The RTL forms PHIH as each entry is written, so the loop
-itself sees a plain 9-bit table.
+horizontal table PHIH, which holds the live range table in loop steps, rounded half
+toward zero and held one step inside abs(d):
+
+.. code-block:: text
+
+   PHIH[i] = sign(PHI[i]) x min((abs(PHI[i]) + 3) >> 3, abs(i - 1024) - 1),   PHIH[1024] = 0
+
+The RTL forms PHIH as each entry is written, so the loop itself sees a plain 9-bit
+table. PHIH is odd whenever PHI is, and abs(PHIH) <= 192.
 
 .. code-block:: text
 
@@ -295,11 +301,16 @@ until the last steps.
 Gentle gradient. On a horizontal ramp of r < 1 step a sample the horizontal table reads
 PHIH(1) = 0 where the reference reads 0.75, so each pass holds a smaller residual than
 the reference. The anti-causal pass sees the ramp reversed, and for an odd table
-(phi(-d) = -phi(d), as every generated table is) its residual is the negative of the
-causal one, so inside a line the mean h has none of it. In the last few samples of a
+(phi(-d) = -phi(d), as every generated table is) its residual mirrors the causal one
+where both passes have the same history, and the mean h has none of it. A ramp of r
+steps a sample holds every residual e with e - PHIH(r + e) = 0, a band of at least
+three values, so where the slope changes along the line the two passes can settle at
+opposite ends of a band. On the grey ramp (about 0.95 steps a sample at its bright
+end, the causal pass arriving charged from the steep end) the passes sit 4 steps apart
+and h is 16 LOG16 low, which stays within one code there. In the last few samples of a
 line the anti-causal pass has only started, and h keeps half of the causal pass's
-error there, as the reference keeps half of its 3r. The vertical pass is causal only, so nothing
-cancels its error, and that is why it carries the finer residual. On a vertical ramp of
+error there, as the reference keeps half of its 3r. The vertical pass is causal only,
+so nothing cancels its error, and that is why it carries the finer residual. On a vertical ramp of
 r LOG16 a quarter row its residual settles within 0.5 LOG16 of what the table gives
 (truncation loses less than 1/8 LOG16 a row, and the loop multiplies that by 1 / (1 -
 a) = 4). The table's own rounding adds at most four times half a LOG16. Below 12 steps
@@ -321,6 +332,14 @@ Options not taken:
   half. With interpolation the loop would hold a product as well as the add, which the
   loop's margin at 74.25 MHz does not allow.
 - Rounding the single table toward zero. That is the first option with another name.
+- Truncating PHIH toward zero. It meets the rule with no hold, but the residual then
+  decays faster than the reference's after an edge (8, 6, 4, 3, 2, 1, 0 from 12 steps
+  against 9, 6.75, 5.06, 3.8), and the contrast gain and the tone slope turn that into
+  two HLG codes beside each edge. The HLG hue chart with CH_KNEE_MAX at -1.5 stops kept
+  98.85% of its pixels within one code and the textured skin at the top contrast gain
+  89.99%, against 99.79% and 99.85% with rounding.
+- Rounding PHIH to nearest, ties away from zero. It widens the band of a ramp of one
+  step a sample to five values, and the grey ramp with HLG fell to 97.66%.
 
 Upsampling
 ~~~~~~~~~~
@@ -890,7 +909,7 @@ logic. Each derived table is generated from the tables above by
      - 6 (one per component)
      - 9
    * - PHIH, two halves, one copy a pass
-     - tz(PHI, 3), 9 bits
+     - PHI in loop steps, 9 bits
      - 1 a pass per loop step
      - 4
    * - PHI, two halves

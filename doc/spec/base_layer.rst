@@ -121,7 +121,8 @@ rule:
 A broken load cannot be committed, and the live table is unchanged. The upload rules
 in the interface document say how a load restarts. Each write goes to three tables of
 the idle half: the fine table of the vertical pass as written, and the causal and
-anti-causal tables truncated toward zero to loop steps. The vertical pass reads its
+anti-causal tables rounded to loop steps and held one step inside abs(d) (numerics
+document, Horizontal passes). The vertical pass reads its
 own table on port B, so port A of every table takes writes only and a write can come
 in any clock. The entries beyond plus or minus 961 are never read, but they are
 checked like the rest, so a table is either valid everywhere or rejected.
