@@ -17,6 +17,7 @@ pins:
 
 model-test:
 	$(MAKE) -C model test
+	$(MAKE) -C model report-corners-reduced
 
 unit-test: unit-clock unit-color unit-base unit-video unit-sdram unit-host
 
@@ -63,6 +64,7 @@ model:
 
 accuracy:
 	$(MAKE) -C model report
+	$(MAKE) -C model report-corners
 
 pnr:
 	$(MAKE) -C flow pnr

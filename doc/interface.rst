@@ -702,6 +702,111 @@ after that. It counts while the channel is searching or lost too, on whatever pi
 the input unit delivers then. It is 0 for a frame during which the roll-off was off,
 and after a processing reset.
 
+Useful range of the picture registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every value that fits a picture register is processed as the numerics document says,
+but only part of each range changes the output or makes sense for the product. The
+table gives that useful range and the reason for each end. A hard end is one where the
+arithmetic saturates, clamps or stops changing the output. The other ends are product
+judgements, and a value beyond one still works but buys nothing. CH_CONTRAST_GAIN keeps
+bits 9:0 of a write and CH_CHROMA_GAIN bits 11:0. Levels are LOG16, so -8192 is 8 stops
+below reference white.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Lowest useful
+     - Reason
+     - Highest useful
+     - Reason
+   * - CH_CONTRAST_GAIN
+     - 0x100 (1.0)
+     - Judgement. A base error e moves the level by (1 + slope x c' - g) e, where c' is
+       the curve's rise (0 to 1 on the default curve). For g from 1 to 4 that factor
+       stays within the 3 that the slope limit is set for, and below 1 it grows to 4 at
+       g = 0, where only the base is shown. Below 1.0 the picture also keeps less local
+       contrast than its source.
+     - 0x3FF (3.996)
+     - Hard, the top of the field. The detail term then reaches plus or minus 2^18, which
+       the 21-bit level holds.
+   * - CH_CHROMA_GAIN
+     - 0x400 (1.0)
+     - Judgement. Below 1.0 the BT.2020 output is less saturated than the BT.709 input,
+       and 0 gives grey.
+     - 0xFFF (3.999)
+     - Hard, the top of the field and of k. kneg and kpos keep every component between
+       zero and the ceiling at any gain.
+   * - CH_KNEE_DEFAULT
+     - -8192 (-8 stops)
+     - Hard. The curve ends 7.98 stops above the knee (u saturates at 16368), so with a
+       lower knee the brightest levels of the first frame all get the boost of the last
+       entry.
+     - 0 (SDR white)
+     - Judgement. The first frame is treated as peaking at SDR white, and from one stop
+       below it (the reset value) upward white lands below CH_TARGET_PEAK. From 512
+       (+0.5 stop) up no input reaches the curve, and the output no longer changes.
+   * - CH_KNEE_MIN
+     - -8192 (-8 stops)
+     - Hard, for the same reason, since a frame's knee can sit this far below a white
+       peak. The statistics knee never falls below -14336 (bin 0), so lower values
+       change nothing.
+     - CH_KNEE_MAX (0 at reset)
+     - Hard. The clamp takes the upper limit last, so above CH_KNEE_MAX every frame's
+       knee is CH_KNEE_MAX.
+   * - CH_KNEE_MAX
+     - -8192 (-8 stops)
+     - Hard, as for CH_KNEE_MIN. Below CH_KNEE_MIN it sets the knee of every frame.
+     - 0 (reset)
+     - Hard. Linearize clips superwhite to 1.0, so the highest filled bin is 56 and the
+       statistics knee never exceeds 0.
+   * - CH_HL_FRACTION
+     - 0
+     - Hard. The threshold is zero, k is 63 and the knee is CH_KNEE_MAX on every frame.
+     - 32768 (half)
+     - Judgement. Above it most of the picture counts as highlight, and the knee falls
+       below the frame's median onto CH_KNEE_MIN for most pictures.
+   * - CH_TARGET_PEAK
+     - 0 (203 cd/m2)
+     - Hard for a frame that peaks at SDR white. A target at or below the frame's peak
+       gives slope 0, and the picture is shown as SDR at reference white.
+     - 5757 PQ, 2356 HLG
+     - Hard. Above the transfer's peak the gamut unit clamps and the encode saturates. With
+       PQ the slope limit binds first on a frame whose knee lies a stop below its peak,
+       from 3072 (1,624 cd/m2) on a white peak.
+   * - CH_OUTPUT_PEAK (roll-off on)
+     - -2048 (51 cd/m2)
+     - Hard, the stored range.
+     - 5757 PQ, 2356 HLG
+     - Hard. P is the lower of the register and the transfer's peak.
+   * - CH_ROLLOFF_WIDTH
+     - 0 (1/8 stop)
+     - Hard, the stored range.
+     - 5 (4 stops)
+     - Hard, 6 and 7 are stored as 5.
+   * - CH_CONTROL bit 1
+     - 0 (PQ)
+     -
+     - 1 (HLG)
+     -
+   * - CH_CONTROL bit 2
+     - 0
+     - With the bit clear the gain is 1.0 whatever CH_CONTRAST_GAIN holds, so the
+       output equals that of CH_CONTRAST_GAIN = 0x100.
+     - 1
+     -
+   * - CH_CONTROL bit 4
+     - 0
+     - With the bit clear CH_OUTPUT_PEAK and CH_ROLLOFF_WIDTH have no effect.
+     - 1
+     - With PQ and the roll-off registers at reset, setting the bit alone changes no
+       output, because S lies at 5,000 cd/m2.
+
+Two of these ends are reset values (CH_CONTRAST_GAIN at 0x100 and CH_KNEE_MAX at 0), so
+a case at reset stands for them. The model's register-corner cases
+(``tests/cases/corners.txt``) run every other end in PQ and HLG.
+
 Table upload rules
 ~~~~~~~~~~~~~~~~~~
 

@@ -2,6 +2,7 @@
 #include <cstdio>
 #include <fstream>
 #include <iostream>
+#include <stdexcept>
 #include <string>
 
 #include "itm_model.h"
@@ -23,21 +24,34 @@ void write(const std::string& path, const Values& values, int columns) {
 }  // namespace
 
 int main(int argc, char** argv) {
-  if (argc != 4) {
-    std::cerr << "usage: itm_dump CASES NAME OUT_DIR\n";
+  if (argc != 4 && argc != 5) {
+    std::cerr << "usage: itm_dump CASES NAME OUT_DIR [CASE_TABLE_DIR]\n";
     return 2;
   }
   try {
     Tables tables = load_tables(default_table_directory());
+    const std::string case_table_dir = argc == 5 ? argv[4] : "";
     for (const patterns::Case& c : patterns::read_cases(argv[1])) {
       if (c.name != argv[2]) continue;
+      const std::string out = argv[3];
+      const Tables used = patterns::case_tables(c, tables, case_table_dir);
       Channel channel(c.geometry, tables);
+      std::ofstream stated(out + "/tables.txt");
+      if (patterns::states_range(c)) {
+        if (!channel.load_idle_half(TableKind::range, used.phi) || !channel.commit(TableKind::range))
+          throw std::runtime_error("range table of " + c.name + " refused by the upload rules");
+        stated << "phi " << case_table_dir << "/" << c.name << ".phi.hex\n";
+      }
+      if (patterns::states_curve(c)) {
+        if (!channel.load_idle_half(TableKind::curve, used.curve) || !channel.commit(TableKind::curve))
+          throw std::runtime_error("curve of " + c.name + " refused by the upload rules");
+        stated << "curve " << case_table_dir << "/" << c.name << ".curve.hex\n";
+      }
       ChannelRegisters& registers = channel.registers;
       patterns::apply_registers(c, registers);
       const std::vector<Pair422> input = patterns::make_frame(c);
       std::vector<int> pairs;
       for (const Pair422& p : input) pairs.insert(pairs.end(), {p.y[0], p.y[1], p.cb, p.cr});
-      const std::string out = argv[3];
       write(out + "/input.txt", pairs, 4);
       std::ofstream(out + "/geometry.txt") << c.geometry.h_active << " " << c.geometry.v_active << "\n";
       std::ofstream(out + "/registers.txt")

@@ -119,7 +119,7 @@ Tables load_tables(const std::string& directory) {
   tables.recip = read_hex_table(path("recip"), 1024, 12, false);
   tables.pq = read_hex_table(path("pq_encode"), 1024, 17, false);
   tables.hlg = read_hex_table(path("hlg_encode"), 1024, 17, false);
-  tables.phi = read_hex_table(path("phi_default"), 2048, 9, true);
+  tables.phi = read_hex_table(path("phi_default"), 2048, 12, true);
   tables.curve = read_hex_table(path("curve_default"), 1024, 16, true);
   tables.rolloff = read_hex_table(path("rolloff"), 1024, 18, false);
   return tables;
@@ -242,7 +242,18 @@ int32_t half_sample(int32_t logy0, int32_t logy1) { return int32_t(floor_shift(i
 
 int32_t half_fine(int32_t logy0, int32_t logy1) { return int32_t(floor_shift(int64_t(logy0) + logy1 + 1, 1)); }
 
-void horizontal_passes(const int32_t* x, const int32_t* fine, int count, const int32_t* phi, int32_t* causal,
+// Halves round toward zero, because rounding them up lets a ramp of one step a sample hold
+// a wider range of residuals, and the two passes then settle apart instead of mirroring.
+std::vector<int32_t> horizontal_table(const int32_t* phi) {
+  std::vector<int32_t> phih(2048);
+  for (int i = 0; i < 2048; ++i) {
+    const int32_t step = std::min((std::abs(phi[i]) + 3) >> 3, std::max(std::abs(i - 1024) - 1, 0));
+    phih[i] = phi[i] < 0 ? -step : step;
+  }
+  return phih;
+}
+
+void horizontal_passes(const int32_t* x, const int32_t* fine, int count, const int32_t* phih, int32_t* causal,
                        int32_t* anticausal, int32_t* mean) {
   // The index wraps at 11 bits like the RAM address, so a table that breaks the bounds
   // misbehaves here exactly as in the RTL.
@@ -250,7 +261,7 @@ void horizontal_passes(const int32_t* x, const int32_t* fine, int count, const i
   for (int n = 0; n < count; ++n) {
     int32_t dx = x[n] - (n > 0 ? x[n - 1] : x[0]);
     int32_t sum = int32_t(clamp64(dx, -kPhiSaturation, kPhiSaturation)) + residual;
-    residual = phi[(sum + 1024) & 2047];
+    residual = phih[(sum + 1024) & 2047];
     causal[n] = fine[n] - 8 * residual;
   }
 
@@ -258,11 +269,22 @@ void horizontal_passes(const int32_t* x, const int32_t* fine, int count, const i
   for (int n = count - 1; n >= 0; --n) {
     int32_t dx = x[n] - (n < count - 1 ? x[n + 1] : x[count - 1]);
     int32_t sum = int32_t(clamp64(dx, -kPhiSaturation, kPhiSaturation)) + residual;
-    residual = phi[(sum + 1024) & 2047];
+    residual = phih[(sum + 1024) & 2047];
     anticausal[n] = fine[n] - 8 * residual;
   }
 
   for (int n = 0; n < count; ++n) mean[n] = int32_t(floor_shift(int64_t(causal[n]) + anticausal[n] + 1, 1));
+}
+
+// Residual in 1/8 LOG16, where one loop step of s is 64 units
+int32_t vertical_residual(int32_t dv, int32_t previous, const int32_t* phi) {
+  int64_t sum = kLog16PerStep * clamp64(dv, -kVerticalSaturation, kVerticalSaturation) + previous;
+  int64_t k = floor_shift(sum, 6);
+  int64_t f = sum & 63;
+  int64_t low = phi[(k + 1024) & 2047];
+  int64_t high = phi[(k + 1025) & 2047];
+  int64_t t = 64 * low + f * (high - low);
+  return int32_t(t < 0 ? -(-t >> 3) : t >> 3);
 }
 
 std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, const int32_t* phi,
@@ -273,6 +295,7 @@ std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, 
 
   std::vector<int32_t> x(half_width), fine(half_width), causal(half_width), anticausal(half_width),
       h(half_width);
+  const std::vector<int32_t> phih = horizontal_table(phi);
   std::vector<int64_t> block(quarter_width);
   std::vector<int32_t> previous(quarter_width), residual(quarter_width, 0);
   std::vector<uint16_t> words(size_t(quarter_rows) * quarter_width);
@@ -284,7 +307,7 @@ std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, 
       x[n] = half_sample(line[2 * n], line[2 * n + 1]);
       fine[n] = half_fine(line[2 * n], line[2 * n + 1]);
     }
-    horizontal_passes(x.data(), fine.data(), half_width, phi, causal.data(), anticausal.data(), h.data());
+    horizontal_passes(x.data(), fine.data(), half_width, phih.data(), causal.data(), anticausal.data(), h.data());
 
     if (row % 4 == 0) std::fill(block.begin(), block.end(), 0);
     for (int j = 0; j < quarter_width; ++j) block[j] += h[2 * j] + h[2 * j + 1];
@@ -295,12 +318,10 @@ std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, 
     for (int j = 0; j < quarter_width; ++j) {
       int32_t q = int32_t(floor_shift(block[j] + 4, 3));
       if (block_means) (*block_means)[size_t(i) * quarter_width + j] = q;
-      int32_t coarse = int32_t(round_shift(q, 3));
-      int32_t dv = coarse - (i > 0 ? previous[j] : coarse);
-      int32_t sum = int32_t(clamp64(dv, -kPhiSaturation, kPhiSaturation)) + (i > 0 ? residual[j] : 0);
-      residual[j] = phi[(sum + 1024) & 2047];
-      previous[j] = coarse;
-      int32_t base = q - 8 * residual[j];
+      int32_t dv = q - (i > 0 ? previous[j] : q);
+      residual[j] = vertical_residual(dv, i > 0 ? residual[j] : 0, phi);
+      previous[j] = q;
+      int32_t base = int32_t(q - round_shift(residual[j], 3));
       words[size_t(i) * quarter_width + j] = uint16_t(base & 0xFFFF);
     }
   }
@@ -531,8 +552,9 @@ Pair422 black_pair() { return Pair422{{64, 64}, 512, 512}; }
 
 // Channel
 bool range_entry_accepted(int index, int32_t value) {
-  if (std::abs(value) > kPhiBound) return false;
-  return std::abs(index - 1024) <= kPhiSupport || value == 0;
+  const int32_t d = std::abs(index - 1024);
+  if (value == 0) return true;
+  return d <= kPhiSupport && std::abs(value) <= std::min(kPhiLimit, kLog16PerStep * d - 1);
 }
 
 bool range_table_accepted(const std::vector<int32_t>& entries) {
@@ -555,7 +577,7 @@ bool Channel::write_entry(TableKind kind, int index, int32_t value) {
   if (kind == TableKind::curve)
     value = sign_extend16(uint32_t(value));
   else
-    value = (value & 0x100) ? (value & 0x1FF) - 0x200 : (value & 0x1FF);
+    value = (value & 0x800) ? (value & 0xFFF) - 0x1000 : (value & 0xFFF);
   bool in_order = index == 0 || (!t.broken && index == t.next);
   bool accepted = !t.pending && index >= 0 && index < size && in_order &&
                   (kind == TableKind::curve || range_entry_accepted(index, value));

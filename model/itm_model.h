@@ -29,9 +29,13 @@ struct LinearPixel {
 };
 
 constexpr int32_t kLogFloor = -25600;
+// Range table: d in loop steps (1/128 stop), entries in LOG16
+constexpr int32_t kLog16PerStep = 8;
 constexpr int32_t kPhiSupport = 576;
 constexpr int32_t kPhiBound = 192;
+constexpr int32_t kPhiLimit = kLog16PerStep * kPhiBound;
 constexpr int32_t kPhiSaturation = kPhiSupport + kPhiBound + 1;
+constexpr int32_t kVerticalSaturation = kLog16PerStep * kPhiSaturation;
 constexpr int32_t kSlopeLimit = 3072;
 constexpr lf15 kPqPeak = 0x7A28;
 constexpr lf15 kHlgPeak = 0x6CED;
@@ -141,8 +145,10 @@ Statistics statistics(const int32_t* logy, int count, const ChannelRegisters& re
 
 int32_t half_sample(int32_t logy0, int32_t logy1);
 int32_t half_fine(int32_t logy0, int32_t logy1);
-void horizontal_passes(const int32_t* x, const int32_t* fine, int count, const int32_t* phi, int32_t* causal,
+std::vector<int32_t> horizontal_table(const int32_t* phi);
+void horizontal_passes(const int32_t* x, const int32_t* fine, int count, const int32_t* phih, int32_t* causal,
                        int32_t* anticausal, int32_t* mean);
+int32_t vertical_residual(int32_t dv, int32_t previous, const int32_t* phi);
 std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, const int32_t* phi,
                                  std::vector<int32_t>* block_means = nullptr);
 int32_t base_upsample(const uint16_t* words, const Geometry& geometry, int row, int column);

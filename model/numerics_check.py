@@ -22,6 +22,15 @@ def rnd(a, n):
     return (a + (1 << (n - 1))) >> n
 
 
+def tz(a, n):
+    return -(-a >> n) if a < 0 else a >> n
+
+
+def loop_step(value, d):
+    step = min((abs(value) + 3) >> 3, max(abs(d) - 1, 0))
+    return -step if value < 0 else step
+
+
 def clamp(a, lo, hi):
     return min(max(a, lo), hi)
 
@@ -55,21 +64,31 @@ def fields(value):
 
 
 class Numerics:
-    def __init__(self, table_dir):
+    def __init__(self, table_dir, stated=None):
         t = pathlib.Path(table_dir)
+        stated = stated or {}
         self.bt1886 = read_table(t / "bt1886_lf15.hex", 15, False)
         self.log2 = read_table(t / "log2_frac.hex", 10, False)
         self.exp2 = read_table(t / "exp2_frac.hex", 10, False)
         self.recip = read_table(t / "recip.hex", 12, False)
         self.pq = read_table(t / "pq_encode.hex", 17, False)
         self.hlg = read_table(t / "hlg_encode.hex", 17, False)
-        self.phi = read_table(t / "phi_default.hex", 9, True)
-        self.curve = read_table(t / "curve_default.hex", 16, True)
+        self.phi = read_table(stated.get("phi", t / "phi_default.hex"), 12, True)
+        self.phih = [loop_step(value, i - 1024) for i, value in enumerate(self.phi)]
+        self.curve = read_table(stated.get("curve", t / "curve_default.hex"), 16, True)
         rolloff = read_table(t / "rolloff.hex", 18, False)
         self.rise = [word >> 12 for word in rolloff[:512]]
         self.value = [word & 4095 for word in rolloff[:512]]
         self.inverse_rise = [word >> 12 for word in rolloff[512:]]
         self.inverse_value = [word & 4095 for word in rolloff[512:]]
+
+    def range_rule_broken(self):
+        for i, value in enumerate(self.phi):
+            d = abs(i - 1024)
+            allowed = 0 if d == 0 or d > 576 else min(8 * d - 1, 1536)
+            if abs(value) > allowed:
+                return i - 1024
+        return None
 
     # Linearize
     def inverse_transfer(self, x):
@@ -129,12 +148,12 @@ class Numerics:
         e = 0
         for n in range(count):
             dx = x[n] - (x[n - 1] if n else x[0])
-            e = self.phi[clamp(dx, -769, 769) + e + 1024]
+            e = self.phih[clamp(dx, -769, 769) + e + 1024]
             out_c[n] = z[n] - 8 * e
         e = 0
         for n in range(count - 1, -1, -1):
             dx = x[n] - (x[n + 1] if n < count - 1 else x[count - 1])
-            e = self.phi[clamp(dx, -769, 769) + e + 1024]
+            e = self.phih[clamp(dx, -769, 769) + e + 1024]
             out_a[n] = z[n] - 8 * e
         return [(c + a + 1) >> 1 for c, a in zip(out_c, out_a)]
 
@@ -148,14 +167,16 @@ class Numerics:
             h_rows.append(self.passes(x, z))
         words = [0] * (rows * quarter_width)
         for j in range(quarter_width):
-            ev, w_prev = 0, None
+            v, q_prev = 0, None
             for i in range(rows):
                 q = (sum(h_rows[4 * i + r][2 * j] + h_rows[4 * i + r][2 * j + 1] for r in range(4)) + 4) >> 3
-                w = rnd(q, 3)
-                dv = w - (w_prev if i else w)
-                ev = self.phi[clamp(dv, -769, 769) + (ev if i else 0) + 1024]
-                w_prev = w
-                words[i * quarter_width + j] = q - 8 * ev
+                dv = q - (q_prev if i else q)
+                s = 8 * clamp(dv, -6152, 6152) + (v if i else 0)
+                k, f = s >> 6, s & 63
+                t = 64 * self.phi[k + 1024] + f * (self.phi[k + 1025] - self.phi[k + 1024])
+                v = tz(t, 3)
+                q_prev = q
+                words[i * quarter_width + j] = q - rnd(v, 3)
         return words
 
     @staticmethod
@@ -318,7 +339,15 @@ def main():
     parser.add_argument("--tables", default=str(pathlib.Path(__file__).resolve().parents[1] / "rtl" / "tables"))
     arguments = parser.parse_args()
     trace = pathlib.Path(arguments.trace)
-    numerics = Numerics(arguments.tables)
+    stated = {}
+    if (trace / "tables.txt").exists():
+        stated = {line.split()[0]: pathlib.Path(line.split()[1])
+                  for line in (trace / "tables.txt").read_text().splitlines() if line.strip()}
+    numerics = Numerics(arguments.tables, stated)
+    broken = numerics.range_rule_broken()
+    if broken is not None:
+        print(f"numerics_check: range table breaks a rule at d = {broken}", file=sys.stderr)
+        return 1
 
     width, height = load(trace / "geometry.txt")[0]
     registers = {line.split()[0]: int(line.split()[1]) for line in (trace / "registers.txt").read_text().splitlines()}

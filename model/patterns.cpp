@@ -160,6 +160,12 @@ Pixel444 saturated_highlights(const Case& test_case, int row, int column) {
   return encode709({c.r * level, c.g * level, c.b * level});
 }
 
+// Grey ramp in stops down the frame, constant along each line
+Pixel444 vertical_ramp(const Case& test_case, int row, int) {
+  double stops = test_case.parameter("stops", 1.5), top = test_case.parameter("top", 0.0);
+  return grey_stops(top - stops + stops * row / (test_case.geometry.v_active - 1));
+}
+
 // Grey step between two codes, code 65 beside white by default
 Pixel444 dark_edge(const Case& test_case, int, int column) {
   const double low = test_case.parameter("low", 65), high = test_case.parameter("high", 940);
@@ -170,7 +176,8 @@ PixelFunction pattern_function(const std::string& name) {
   static const std::map<std::string, PixelFunction> functions = {
       {"bars", bars},     {"hue_chart", hue_chart}, {"grey_ramp", grey_ramp}, {"colour_ramps", colour_ramps},
       {"near_black", near_black}, {"highlights", highlights}, {"skin", skin}, {"skin_texture", skin_texture}, {"diagonal", diagonal}, {"step", step},
-      {"ramp_step", ramp_step}, {"saturated_highlights", saturated_highlights}, {"dark_edge", dark_edge}};
+      {"ramp_step", ramp_step}, {"saturated_highlights", saturated_highlights}, {"dark_edge", dark_edge},
+      {"vertical_ramp", vertical_ramp}};
   auto found = functions.find(name);
   if (found == functions.end()) throw std::runtime_error("unknown pattern " + name);
   return found->second;
@@ -244,6 +251,57 @@ void apply_registers(const Case& test_case, ChannelRegisters& registers) {
   set("target_peak", registers.target_peak);
   set("output_peak", registers.output_peak);
   set("width", registers.rolloff_width);
+  set("knee_default", registers.knee_default);
+  set("knee_min", registers.knee_min);
+  set("knee_max", registers.knee_max);
+  set("hl_fraction", registers.hl_fraction);
+  if (test_case.parameters.count("local_contrast")) {
+    registers.control &= ~kControlLocalContrast;
+    if (test_case.parameter("local_contrast", 1) != 0) registers.control |= kControlLocalContrast;
+  }
+}
+
+bool states_range(const Case& test_case) {
+  return test_case.parameters.count("range_a") || test_case.parameters.count("range_sigma");
+}
+
+bool states_curve(const Case& test_case) { return test_case.parameters.count("curve_gain") != 0; }
+
+namespace {
+
+// The generator's command on the first line must match the case, so a stale file is refused
+void check_header(const std::string& path, const std::string& option, const std::vector<double>& expected) {
+  std::ifstream file(path);
+  std::string line;
+  std::getline(file, line);
+  auto position = line.find(option + " ");
+  std::istringstream words(position == std::string::npos ? "" : line.substr(position + option.size()));
+  for (double value : expected) {
+    double written = 0;
+    if (!(words >> written) || std::abs(written - value) > 1e-9 * std::max(1.0, std::abs(value)))
+      throw std::runtime_error(path + " was not generated with the parameters of its case");
+  }
+}
+
+}  // namespace
+
+Tables case_tables(const Case& test_case, const Tables& defaults, const std::string& directory) {
+  Tables tables = defaults;
+  if (!states_range(test_case) && !states_curve(test_case)) return tables;
+  if (directory.empty())
+    throw std::runtime_error("case " + test_case.name + " states its own tables, and no case table folder is given");
+  const std::string stem = directory + "/" + test_case.name;
+  if (states_range(test_case)) {
+    const std::string path = stem + ".phi.hex";
+    tables.phi = read_hex_table(path, 2048, 12, true);
+    check_header(path, "--phi", {test_case.parameter("range_a", 0.75), test_case.parameter("range_sigma", 0.75)});
+  }
+  if (states_curve(test_case)) {
+    const std::string path = stem + ".curve.hex";
+    tables.curve = read_hex_table(path, 1024, 16, true);
+    check_header(path, "--curve", {test_case.parameter("curve_gain", 1.0)});
+  }
+  return tables;
 }
 
 std::vector<Pair422> make_frame(const Case& test_case) {

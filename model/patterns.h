@@ -30,4 +30,11 @@ void apply_registers(const Case& test_case, ChannelRegisters& registers);
 // Half-resolution sample where a step or ramp pattern places its edge
 int edge_sample(const Case& test_case);
 
+// Range table and curve that a case states by range_a, range_sigma and curve_gain. They
+// are read from the files that gen_tables.py --cases writes into directory, and every
+// other table is the default.
+bool states_range(const Case& test_case);
+bool states_curve(const Case& test_case);
+Tables case_tables(const Case& test_case, const Tables& defaults, const std::string& directory);
+
 }  // namespace itm::patterns

@@ -72,8 +72,6 @@ const Matrix& bt709_to_bt2020() {
 constexpr double kKr709 = 0.2126, kKb709 = 0.0722;
 constexpr double kKr2020 = 0.2627, kKb2020 = 0.0593;
 
-constexpr double kPhiGain = 3.0 / 4.0;
-constexpr double kPhiSigma = 0.75;
 constexpr double kPhiSupport = 4.5;
 
 }  // namespace
@@ -97,9 +95,9 @@ double luminance709(const std::array<double, 3>& rgb) {
   return kKr709 * rgb[0] + (1.0 - kKr709 - kKb709) * rgb[1] + kKb709 * rgb[2];
 }
 
-double phi(double d) {
+double phi(double d, const RangeShape& range) {
   if (std::abs(d) > kPhiSupport) return 0.0;
-  return kPhiGain * std::exp(-d * d / (2.0 * kPhiSigma * kPhiSigma)) * d;
+  return range.gain * std::exp(-d * d / (2.0 * range.sigma * range.sigma)) * d;
 }
 
 double curve(double t) {
@@ -109,25 +107,25 @@ double curve(double t) {
 }
 
 void horizontal_passes(const std::vector<double>& x, std::vector<double>& causal,
-                       std::vector<double>& anticausal, std::vector<double>& mean) {
+                       std::vector<double>& anticausal, std::vector<double>& mean, const RangeShape& range) {
   const int count = int(x.size());
   causal.assign(count, 0.0);
   anticausal.assign(count, 0.0);
   mean.assign(count, 0.0);
   double residual = 0.0;
   for (int n = 0; n < count; ++n) {
-    residual = phi(x[n] - (n > 0 ? x[n - 1] : x[0]) + residual);
+    residual = phi(x[n] - (n > 0 ? x[n - 1] : x[0]) + residual, range);
     causal[n] = x[n] - residual;
   }
   residual = 0.0;
   for (int n = count - 1; n >= 0; --n) {
-    residual = phi(x[n] - (n < count - 1 ? x[n + 1] : x[count - 1]) + residual);
+    residual = phi(x[n] - (n < count - 1 ? x[n + 1] : x[count - 1]) + residual, range);
     anticausal[n] = x[n] - residual;
   }
   for (int n = 0; n < count; ++n) mean[n] = 0.5 * (causal[n] + anticausal[n]);
 }
 
-std::vector<double> base_layer(const std::vector<double>& logy, const Geometry& geometry) {
+std::vector<double> base_layer(const std::vector<double>& logy, const Geometry& geometry, const RangeShape& range) {
   const int half_width = geometry.h_active / 2;
   const int quarter_width = geometry.h_active / 4;
   const int quarter_rows = geometry.v_active / 4;
@@ -138,7 +136,7 @@ std::vector<double> base_layer(const std::vector<double>& logy, const Geometry& 
   for (int row = 0; row < quarter_rows * 4; ++row) {
     for (int n = 0; n < half_width; ++n)
       x[n] = 0.5 * (logy[size_t(row) * geometry.h_active + 2 * n] + logy[size_t(row) * geometry.h_active + 2 * n + 1]);
-    horizontal_passes(x, causal, anticausal, h);
+    horizontal_passes(x, causal, anticausal, h, range);
     if (row % 4 == 0) std::fill(block.begin(), block.end(), 0.0);
     for (int j = 0; j < quarter_width; ++j) block[j] += h[2 * j] + h[2 * j + 1];
     if (row % 4 != 3) continue;
@@ -147,7 +145,7 @@ std::vector<double> base_layer(const std::vector<double>& logy, const Geometry& 
     for (int j = 0; j < quarter_width; ++j) {
       double q = block[j] / 8.0;
       double dv = q - (i > 0 ? previous[j] : q);
-      residual[j] = phi(dv + (i > 0 ? residual[j] : 0.0));
+      residual[j] = phi(dv + (i > 0 ? residual[j] : 0.0), range);
       previous[j] = q;
       quarter[size_t(i) * quarter_width + j] = q - residual[j];
     }
@@ -285,7 +283,7 @@ std::vector<Codes> Channel::process_frame(const std::vector<Pair422>& input, con
   }
   double frame_knee = clamp(-14.0 + bin / 4.0, sign_extend16(latched.knee_min) / 1024.0,
                             sign_extend16(latched.knee_max) / 1024.0);
-  std::vector<double> quarter = base_layer(logy, geometry_);
+  std::vector<double> quarter = base_layer(logy, geometry_, range);
 
   // Tone setup from the previous frame
   double knee = statistics_valid_ ? knee_ : sign_extend16(latched.knee_default) / 1024.0;
@@ -306,7 +304,7 @@ std::vector<Codes> Channel::process_frame(const std::vector<Pair422>& input, con
       double b = l;
       if (base_ok) b = base[i] = base_upsample(stored_base_, geometry_, row, column);
       double t = clamp(b - knee, -8.0, 1023.0 / 64.0 - 8.0);
-      double out = rolloff_level(b + curve(t) * slope + gain * (l - b), rolloff);
+      double out = rolloff_level(b + curve_gain * curve(t) * slope + gain * (l - b), rolloff);
       double g = clamp(out - l, -32.0, 32767.0 / 1024.0);
       for (int c = 0; c < 3; ++c) toned[i][c] = std::min(linear[i][c] * std::exp2(g), top);
       encoded[i] = gamut_encode(toned[i], latched, rolloff.gamut_ceiling);

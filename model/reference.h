@@ -37,14 +37,21 @@ struct Trace {
   RolloffSetup rolloff;
 };
 
+// Range weight a x exp(-d^2 / (2 sigma^2)) x d, sigma in stops
+struct RangeShape {
+  double gain = 0.75;
+  double sigma = 0.75;
+};
+
 // Unit functions, light relative to white, logs in stops
 std::array<double, 3> linearize(double y, double cb, double cr);
 double luminance709(const std::array<double, 3>& rgb);
-double phi(double d);
+double phi(double d, const RangeShape& range = {});
 double curve(double t);
 void horizontal_passes(const std::vector<double>& x, std::vector<double>& causal,
-                       std::vector<double>& anticausal, std::vector<double>& mean);
-std::vector<double> base_layer(const std::vector<double>& logy, const Geometry& geometry);
+                       std::vector<double>& anticausal, std::vector<double>& mean, const RangeShape& range = {});
+std::vector<double> base_layer(const std::vector<double>& logy, const Geometry& geometry,
+                               const RangeShape& range = {});
 double base_upsample(const std::vector<double>& quarter, const Geometry& geometry, int row, int column);
 RolloffSetup rolloff_setup(const ChannelRegisters& registers);
 double rolloff_level(double out, const RolloffSetup& setup);
@@ -58,6 +65,8 @@ class Channel {
   explicit Channel(const Geometry& geometry);
 
   ChannelRegisters registers;
+  RangeShape range;
+  double curve_gain = 1.0;
 
   std::vector<Codes> process_frame(const std::vector<Pair422>& input, const FrameInput& frame,
                                    Trace* trace = nullptr);

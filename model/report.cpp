@@ -163,6 +163,7 @@ int main(int argc, char** argv) {
   std::string out_dir = "../build/model/report";
   std::string commit;
   std::string command = "make -C model report";
+  std::string case_table_dir;
   for (int i = 1; i + 1 < argc; i += 2) {
     std::string key = argv[i];
     if (key == "--cases")
@@ -173,6 +174,8 @@ int main(int argc, char** argv) {
       commit = argv[i + 1];
     else if (key == "--command")
       command = argv[i + 1];
+    else if (key == "--case-tables")
+      case_table_dir = argv[i + 1];
     else {
       std::cerr << "unknown option " << key << "\n";
       return 2;
@@ -200,9 +203,35 @@ int main(int argc, char** argv) {
   for (const patterns::Case& c : cases) {
     CaseResult result;
     result.name = c.name;
+    Tables used;
+    try {
+      used = patterns::case_tables(c, tables, case_table_dir);
+    } catch (const std::exception& error) {
+      std::cerr << "itm_report: " << error.what() << "\n";
+      return 2;
+    }
+    if (!range_table_accepted(used.phi)) {
+      std::cerr << "itm_report: the range table of case " << c.name << " breaks a range table rule\n";
+      return 2;
+    }
+
+    // Stated tables go in through the upload rules and are live from the first frame
     Channel model(c.geometry, tables);
+    bool loaded = true;
+    if (patterns::states_range(c))
+      loaded = model.load_idle_half(TableKind::range, used.phi) && model.commit(TableKind::range);
+    if (patterns::states_curve(c))
+      loaded = loaded && model.load_idle_half(TableKind::curve, used.curve) && model.commit(TableKind::curve);
+    if (!loaded) {
+      std::cerr << "itm_report: the tables of case " << c.name << " were refused by the upload rules\n";
+      return 2;
+    }
     reference::Channel ref(c.geometry);
     reference::Channel ref_plain(c.geometry);
+    for (reference::Channel* channel : {&ref, &ref_plain}) {
+      channel->range = {c.parameter("range_a", 0.75), c.parameter("range_sigma", 0.75)};
+      channel->curve_gain = c.parameter("curve_gain", 1.0);
+    }
     patterns::apply_registers(c, model.registers);
     patterns::apply_registers(c, ref.registers);
     patterns::apply_registers(c, ref_plain.registers);
@@ -230,12 +259,12 @@ int main(int argc, char** argv) {
       for (const auto& e : trace.encoded) largest_component = std::max({largest_component, e[0], e[1], e[2]});
       if (rolloff) {
         // Pixels whose chroma limit at the transfer's own peak would leave a component above P
-        const int32_t bound = ceiling_signal(trace.gamut, tables);
+        const int32_t bound = ceiling_signal(trace.gamut, used);
         GamutSetup unlimited = trace.gamut;
         unlimited.ceiling = hlg ? kHlgPeak : kPqPeak;
         std::array<int32_t, 3> e;
         for (const auto& rgb : trace.toned) {
-          gamut_encode(rgb, unlimited, tables, e);
+          gamut_encode(rgb, unlimited, used, e);
           above_ceiling += std::max({e[0], e[1], e[2]}) > bound;
         }
         rolled_pixels += trace.rolloff_count;
@@ -243,8 +272,8 @@ int main(int argc, char** argv) {
         // Hue drift of the pixels that the roll-off changed
         for (size_t i = 0; i < trace.toned.size(); ++i) {
           int32_t level = tone_level(trace.linear[i].logy, trace.base[i], trace.base_ok, trace.setup,
-                                     model.registers, tables.curve.data());
-          if (rolloff_level(level, trace.setup, tables) == level) continue;
+                                     model.registers, used.curve.data());
+          if (rolloff_level(level, trace.setup, used) == level) continue;
           double plain_hue, plain_chroma, hue, chroma, ref_hue, ref_chroma;
           ictcp(plain_trace.encoded[i], hlg, plain_hue, plain_chroma);
           if (plain_chroma < 0.01) continue;
@@ -291,10 +320,10 @@ int main(int argc, char** argv) {
 
     // Levels against the ceiling and the sweep
     if (rolloff) {
-      const int32_t bound = ceiling_signal(trace.gamut, tables);
+      const int32_t bound = ceiling_signal(trace.gamut, used);
       const int code_bound = int(64 + ((224256LL * bound + (1 << 23)) >> 24));
       const bool held = largest_component <= bound && largest_code <= code_bound;
-      const Sweep sweep = rolloff_sweep(model.registers, tables);
+      const Sweep sweep = rolloff_sweep(model.registers, used);
       result.met = result.met && held && sweep.met;
       char top[32] = "not reached";
       if (sweep.reached) std::snprintf(top, sizeof top, "%.2f", sweep.top);
@@ -367,8 +396,9 @@ int main(int argc, char** argv) {
         fine[n] = half_fine(trace.linear[2 * n].logy, trace.linear[2 * n + 1].logy);
         rx[n] = 0.5 * (ref_trace.logy[2 * n] + ref_trace.logy[2 * n + 1]);
       }
-      horizontal_passes(x.data(), fine.data(), half, tables.phi.data(), causal.data(), anticausal.data(), mean.data());
-      reference::horizontal_passes(rx, rcausal, ranticausal, rmean);
+      const std::vector<int32_t> phih = horizontal_table(used.phi.data());
+      horizontal_passes(x.data(), fine.data(), half, phih.data(), causal.data(), anticausal.data(), mean.data());
+      reference::horizontal_passes(rx, rcausal, ranticausal, rmean, ref.range);
       std::vector<double> mx(half), mcausal(half), mmean(half);
       for (int n = 0; n < half; ++n) {
         mx[n] = fine[n] / 1024.0;

@@ -73,13 +73,86 @@ int main() {
   // Base layer
   check_equal(half_sample(-1, 0), 0, "loop sample rounds half up");
   check_equal(half_fine(-1, 0), 0, "fine sample rounds half up");
-  check(range_table_accepted(tables.phi), "default range table meets the bounds");
+  check(range_table_accepted(tables.phi), "default range table meets the rules");
   std::vector<int32_t> wide = tables.phi;
   wide[1024 + 577] = 1;
   check(!range_table_accepted(wide), "entry beyond the support is rejected");
   std::vector<int32_t> tall = tables.phi;
-  tall[1024 + 10] = 193;
+  tall[1024 + 300] = 1537;
   check(!range_table_accepted(tall), "entry above the bound is rejected");
+
+  // Contraction rule, entry 1024 included
+  std::vector<int32_t> centred = tables.phi;
+  centred[1024] = 1;
+  check(!range_table_accepted(centred), "phi(0) = 1 is rejected");
+  check(!range_entry_accepted(1024, -1), "entry 1024 of -1 is rejected");
+  check(range_entry_accepted(1024, 0), "entry 1024 of 0 is accepted");
+  for (int d : {1, -1, 11, -200, 576}) {
+    const int32_t edge = std::min(8 * std::abs(d), kPhiLimit + 1) * (d < 0 ? -1 : 1);
+    std::vector<int32_t> flat_step = tables.phi;
+    flat_step[1024 + d] = edge;
+    check(!range_table_accepted(flat_step), "entry of 8 abs(d) rejected at d = " + std::to_string(d));
+    check(range_entry_accepted(1024 + d, edge - (d < 0 ? -1 : 1)), "entry of 8 abs(d) - 1 accepted at d = " + std::to_string(d));
+  }
+
+  // Horizontal table, rounded half toward zero and held to abs(d) - 1
+  std::vector<int32_t> signs(2048, 0);
+  signs[1024 + 2] = 15;
+  signs[1024 - 2] = -15;
+  signs[1024 + 3] = 16;
+  signs[1024 - 3] = -17;
+  signs[1024 + 4] = 20;
+  signs[1024 - 4] = -20;
+  signs[1024 + 5] = 21;
+  signs[1024 - 5] = -21;
+  std::vector<int32_t> rounded = horizontal_table(signs.data());
+  check_equal(rounded[1024 + 2], 1, "PHIH of 15 held to abs(d) - 1");
+  check_equal(rounded[1024 - 2], -1, "PHIH of -15 held to abs(d) - 1");
+  check_equal(rounded[1024 + 3], 2, "PHIH of 16");
+  check_equal(rounded[1024 - 3], -2, "PHIH of -17");
+  check_equal(rounded[1024 + 4], 2, "PHIH of 20 rounds half toward zero");
+  check_equal(rounded[1024 - 4], -2, "PHIH of -20 rounds half toward zero");
+  check_equal(rounded[1024 + 5], 3, "PHIH of 21 rounds up");
+  check_equal(rounded[1024 - 5], -3, "PHIH of -21 rounds up");
+  const std::vector<int32_t> phih = horizontal_table(tables.phi.data());
+  check_equal(phih[1024 + 1], 0, "default PHIH(1) from 6, held");
+  check_equal(phih[1024 - 1], 0, "default PHIH(-1) from -6, held");
+  check_equal(phih[1024 + 2], 1, "default PHIH(2) from 12");
+  check_equal(phih[1024 + 5], 4, "default PHIH(5) from 30");
+  check_equal(phih[1024 + 6], 4, "default PHIH(6) from 36");
+  check_equal(phih[1024 + 11], 8, "default PHIH(11) from 66");
+  check_equal(phih[1024 - 12], -9, "default PHIH(-12) from -71");
+  check_equal(phih[1024 + 96], 44, "default PHIH(96) from 349");
+  bool contracted = true;
+  for (int i = 0; i < 2048; ++i) contracted = contracted && std::abs(phih[i]) <= std::max(std::abs(i - 1024) - 1, 0);
+  check(contracted, "default PHIH is a contraction");
+
+  // Vertical interpolation, worked by hand on entries 6d
+  check_equal(vertical_residual(0, 100, tables.phi.data()), 75, "s = 100: k = 1, f = 36, t = 600");
+  check_equal(vertical_residual(0, -100, tables.phi.data()), -75, "s = -100: k = -2, f = 28, t = -600");
+  check_equal(vertical_residual(0, 101, tables.phi.data()), 75, "s = 101: t = 606 truncates to 75");
+  check_equal(vertical_residual(0, -101, tables.phi.data()), -75, "s = -101: t = -606 truncates to -75");
+  check_equal(vertical_residual(3, 10, tables.phi.data()), 25, "dv = 3, v = 10: s = 34, t = 204");
+  check_equal(vertical_residual(0, 1, tables.phi.data()), 0, "s = 1: t = 6 truncates to 0");
+  check_equal(vertical_residual(0, -1, tables.phi.data()), 0, "s = -1: k = -1, f = 63, t = -6");
+  check_equal(vertical_residual(12, 0, tables.phi.data()), 72, "s = 96: k = 1, f = 32, t = 576");
+  check_equal(vertical_residual(7000, 0, tables.phi.data()), 0, "dv clamped at 6152 reads beyond the support");
+  check_equal(vertical_residual(-7000, 500, tables.phi.data()), 0, "dv clamped at -6152");
+
+  // Flat area after an edge, residual reaches exactly zero in every pass
+  {
+    const int count = 64;
+    std::vector<int32_t> x(count), fine(count), causal(count), anticausal(count), mean(count);
+    for (int n = 0; n < count; ++n) {
+      x[n] = n < 8 ? -1280 : -1024;
+      fine[n] = 8 * x[n];
+    }
+    horizontal_passes(x.data(), fine.data(), count, phih.data(), causal.data(), anticausal.data(), mean.data());
+    check_equal(causal[count - 1], fine[count - 1], "causal residual reaches zero after an edge");
+    int32_t residual = vertical_residual(256, 0, tables.phi.data());
+    for (int row = 0; row < 200; ++row) residual = vertical_residual(0, residual, tables.phi.data());
+    check_equal(residual, 0, "vertical residual reaches zero after an edge");
+  }
   Geometry small{64, 16};
   std::vector<uint16_t> words(size_t(16) * 4, uint16_t(-2048 & 0xFFFF));
   check_equal(base_upsample(words.data(), small, 0, 0), -2048, "upsampling a constant, corner");
@@ -206,7 +279,10 @@ int main() {
   check_equal(channel.status().curve_live, 1, "swap at the frame start");
   check(!channel.commit(TableKind::curve), "the load ends at the swap");
   check(!channel.load_idle_half(TableKind::range, wide), "range load that breaks the bounds");
-  check(!channel.write_entry(TableKind::range, 1024 + 577, 0x1FF), "entry beyond the support, 9-bit -1");
+  check(!channel.write_entry(TableKind::range, 1024 + 577, 0xFFF), "entry beyond the support, 12-bit -1");
+  check(!channel.load_idle_half(TableKind::range, centred), "range load with phi(0) = 1");
+  check(!channel.commit(TableKind::range), "load with phi(0) = 1 cannot be committed");
+  check(channel.write_entry(TableKind::range, 0, 0xF000), "bits 15:12 of a range entry are ignored");
   check(!channel.commit(TableKind::range), "broken load cannot be committed");
   check(channel.load_idle_half(TableKind::range, tables.phi), "range load accepted");
   check(channel.commit(TableKind::range), "range commit");

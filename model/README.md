@@ -27,7 +27,7 @@ A testbench includes `model/itm_model.h` and links `build/model/libitm_model.a`.
 | 4:2:2 to 4:4:4 | `chroma_upsample` |
 | Linearize | `linearize`, `luminance`, `log_luminance` |
 | Highlight statistics | `histogram_bin`, `statistics` |
-| Base layer | `half_sample`, `half_fine`, `horizontal_passes`, `base_layer`, `base_upsample` |
+| Base layer | `half_sample`, `half_fine`, `horizontal_table`, `horizontal_passes`, `vertical_residual`, `base_layer`, `base_upsample` |
 | Tone expansion | `tone_setup`, `tone_level`, `tone_gain`, `apply_gain` |
 | Roll-off | `rolloff_level`, `rolloff_aim`, `ceiling_lf15`, `stored_output_peak`, `stored_rolloff_width` |
 | Gamut expansion and output | `gamut_setup`, `gamut_encode`, `output_sums`, `output_pair`, `black_pair` |
@@ -40,7 +40,7 @@ frame, statistics, the tone and gamut setups and the roll-off count), so a unit 
 on the data of a whole frame.
 
 `numerics_check.py` implements `doc/numerics.rst` a second time, in Python, and compares
-every stage of a trace written by `build/model/itm_dump CASES NAME DIR` bit for bit,
+every stage of a trace written by `build/model/itm_dump CASES NAME DIR [CASE_TABLE_DIR]` bit for bit,
 including the roll-off setup (P, S, W, the aimed level and the LF15 ceiling), every
 rolled level and the roll-off count.
 
@@ -58,9 +58,22 @@ following keys write registers over their reset values:
 | `contrast_gain`, `chroma_gain` | CH_CONTRAST_GAIN, CH_CHROMA_GAIN |
 | `target_peak`, `output_peak` | CH_TARGET_PEAK, CH_OUTPUT_PEAK, as LOG16 |
 | `width` | CH_ROLLOFF_WIDTH |
+| `knee_default`, `knee_min`, `knee_max` | CH_KNEE_DEFAULT, CH_KNEE_MIN, CH_KNEE_MAX, as LOG16 |
+| `hl_fraction` | CH_HL_FRACTION |
+| `local_contrast=0` or `1` | CH_CONTROL bit 2 |
 
 A value with the suffix `cd` is a luminance, read as its LOG16 level over reference
 white, so `output_peak=1000cd` writes 2356 and `600cd` writes 1601.
+
+A case can also upload its own tables, stated by their parameters. `range_a` and
+`range_sigma` (in stops) give a range table, and `curve_gain` scales the default curve.
+The reference uses the same a, sigma and gain in its continuous forms. The report
+targets first run `gen_tables.py --cases` into the output folder (`report/tables`), and
+the model uploads `NAME.phi.hex` and `NAME.curve.hex` from there through the upload
+rules before the first frame. We use the generator rather than a second C++ routine so
+that the model, the RTL testbench and any host script read one file made one way. The
+report refuses a case whose file is missing or names other parameters on its first
+line, and any range table that breaks a rule of the range table bounds.
 
 `saturated_highlights` is the chart for the ceiling. It has the three primaries and three
 secondaries in six columns and four bands at 0.8, 0.9, 1.0 and 1.09 of white (the last
@@ -103,3 +116,56 @@ The hue drift table therefore also gives the largest drift over the pixels whose
 unexpanded chroma is at least 0.025, applied to model and reference alike. There both
 ramp cases come to 6.52 degrees against 6.55 and 6.54, and no other row changes. The
 figures are from `make -C model report` on b9b28b2 with this table added.
+
+`vertical_ramp` is grey that rises by `stops` (1.5 by default) from the first line to the
+last, where it reaches `top` (0, SDR white, by default), and is constant along each line.
+At 1,080 lines a ramp of 1.5 stops is 0.71 loop steps a quarter row, the gentle vertical
+gradient that only the vertical pass sees.
+
+## Register corners
+
+`tests/cases/corners.txt` runs every picture register at both ends of the useful range
+in `doc/interface.rst` (Useful range of the picture registers), in PQ and in HLG, with
+the roll-off ceiling and width at their ends, the slope limit of 3.0, a vertical ramp
+and uploaded range tables and curves. The set runs at 1920 x 1080 outside CI, because
+the vertical residual shows only at full height. A skin patch shades by 0.5 to 0.7 loop
+steps a quarter row at 1,080 lines, where the vertical pass reads the small entries of
+the range table, but by 8 to 12 at 64 lines. `tests/cases/corners_reduced.txt` holds
+the same cases at the reduced rasters of `cases.txt` and runs in CI.
+
+```
+make -C model report-corners            # 1,080 lines, six cases at a time (CORNERS_JOBS)
+make -C model report-corners-reduced    # reduced copies, also part of make model-test
+make -C model report-corners-table BEFORE=dir AFTER=dir    # model/REPORT_CORNERS.md
+```
+
+A case named `twin.corner` is compared with its reset twin `twin`, the same pattern and
+transfer with every register at reset. The target fails when a corner's output codes
+equal its twin's in every frame, because such a case tests nothing, unless the corner
+is one of the two that must be equal (`SAME_AS_TWIN` in the Makefile: local contrast
+off, and the roll-off enable alone in PQ). It also fails on a case that misses its
+targets without an entry `corners NAME` or `corners_reduced NAME` in
+`known_misses.txt`, on a listed case that meets them, and when the reduced list stops
+being a copy of the full one. Each case's report and misses are in
+`build/model/report_corners/NAME/`, and `cases.tsv` there sums them up.
+
+`model/REPORT_CORNERS.md` compares the release 1.1 model with the model of the
+base-layer fix on both lists. The release 1.1 model has no case keys for uploaded
+tables, so its runs leave those eight cases out, and the table marks them as not run.
+Those runs used a copy of this tree at 532a285 with the table step of the per-case rule
+removed.
+
+With the release 1.1 model, 20 of the 66 cases at 1,080 lines and 6 of the 66 reduced
+copies miss, so the set fails. Among them are the knee corners of known issue 19
+(`hue.knee_max_mid` 96.450%, `hue_hlg.knee_max_mid` 94.072%, `skin_hlg.knee_max_mid`
+98.964%), the slope limit on the vertical ramp and the step (75.3% to 89.9%), and reset
+cases that the full-size report never held (`highlights` 97.480%, `highlights_hlg`
+94.847%, `vramp_hlg` 96.759%, `sat_hlg` 98.737%). The fix changes only the base layer
+and clears all of them but one, so they come from the residual.
+
+With the fix every case at 1,080 lines meets its targets except
+`texture_hlg.contrast_high` (98.130%, 80.080% before), and two reduced copies miss
+(`texture_hlg.contrast_high` 89.990%, `hue_hlg.knee_max_mid` 98.852%). Their misses are
+all in Y and only in frames that use the base, and we have not found their cause. They
+are listed in `known_misses.txt`. The full run took 2 minutes with six jobs
+and the reduced one 7 seconds with four, on this machine.

@@ -1,87 +1,20 @@
 # Model report
 
-Made by `make -C model report-full` at commit f81d170 from the case list ../tests/cases/full.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values, except those the case list sets. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
+Made by `make -C model report-full` at commit 532a285 plus this change from the case list ../tests/cases/full.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values, except those the case list sets. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
 
 ## Output codes
 
 | Case | Pixels | Within one code | Share | Worst | Met |
 |---|---|---|---|---|---|
 | bars_full | 4147200 | 4147200 | 100.000% | 1 | yes |
-| hue_chart_full | 4147200 | 4131826 | 99.629% | 2 | yes |
+| hue_chart_full | 4147200 | 4147200 | 100.000% | 1 | yes |
 | grey_ramp_full | 4147200 | 4147200 | 100.000% | 1 | yes |
 | skin_full | 4147200 | 4147200 | 100.000% | 1 | yes |
 | r1_step_4_full | 4147200 | 4147200 | 100.000% | 0 | yes |
 | ro_sat_pq600_full | 4147200 | 4146660 | 99.987% | 4 | yes |
-| ro_skin_hlg4000_full | 4147200 | 4124693 | 99.457% | 2 | yes |
+| ro_skin_hlg4000_full | 4147200 | 4147197 | 100.000% | 2 | yes |
 
 ## Misses
-
-### hue_chart_full
-
-15374 components off by more than one code, in 691 runs. The first 60 runs are below, and every miss is in hue_chart_full.misses beside the report in the run's output folder.
-
-| Frame | Row | Columns | Component | Model | Reference | Exact, first |
-|---|---|---|---|---|---|---|
-| 1 | 564 | 992 to 1072 | Y | 555 | 557 | 556.50 |
-| 1 | 565 | 984 to 1080 | Y | 555 | 557 | 556.50 |
-| 1 | 566 | 981 to 1083 | Y | 555 | 557 | 556.51 |
-| 1 | 567 | 978 to 1085 | Y | 555 | 557 | 556.50 |
-| 1 | 568 | 977 to 1086 | Y | 555 | 557 | 556.51 |
-| 1 | 569 | 976 to 1088 | Y | 555 | 557 | 556.51 |
-| 1 | 570 | 975 to 1089 | Y | 555 | 557 | 556.51 |
-| 1 | 571 | 481 | Y | 561 | 563 | 562.50 |
-| 1 | 571 | 489 | Y | 559 | 561 | 560.51 |
-| 1 | 571 | 974 to 1089 | Y | 555 | 557 | 556.51 |
-| 1 | 572 | 481 | Y | 561 | 563 | 562.52 |
-| 1 | 572 | 489 | Y | 559 | 561 | 560.52 |
-| 1 | 572 | 974 to 1090 | Y | 555 | 557 | 556.52 |
-| 1 | 573 | 481 | Y | 561 | 563 | 562.54 |
-| 1 | 573 | 489 | Y | 559 | 561 | 560.53 |
-| 1 | 573 | 973 to 1091 | Y | 555 | 557 | 556.51 |
-| 1 | 574 | 481 | Y | 561 | 563 | 562.55 |
-| 1 | 574 | 489 | Y | 559 | 561 | 560.54 |
-| 1 | 574 | 973 to 1091 | Y | 555 | 557 | 556.53 |
-| 1 | 575 | 481 | Y | 561 | 563 | 562.56 |
-| 1 | 575 | 484 | Y | 560 | 562 | 561.51 |
-| 1 | 575 | 489 | Y | 559 | 561 | 560.55 |
-| 1 | 575 | 972 to 1091 | Y | 555 | 557 | 556.51 |
-| 1 | 576 | 481 | Y | 561 | 563 | 562.57 |
-| 1 | 576 | 484 | Y | 560 | 562 | 561.52 |
-| 1 | 576 | 489 | Y | 559 | 561 | 560.56 |
-| 1 | 576 | 972 to 1092 | Y | 555 | 557 | 556.52 |
-| 1 | 577 | 481 | Y | 561 | 563 | 562.58 |
-| 1 | 577 | 484 | Y | 560 | 562 | 561.53 |
-| 1 | 577 | 489 | Y | 559 | 561 | 560.57 |
-| 1 | 577 | 972 to 1092 | Y | 555 | 557 | 556.53 |
-| 1 | 578 | 481 | Y | 561 | 563 | 562.59 |
-| 1 | 578 | 484 | Y | 560 | 562 | 561.54 |
-| 1 | 578 | 489 | Y | 559 | 561 | 560.58 |
-| 1 | 578 | 971 to 1093 | Y | 555 | 557 | 556.51 |
-| 1 | 579 | 476 | Y | 570 | 572 | 571.51 |
-| 1 | 579 | 481 | Y | 561 | 563 | 562.60 |
-| 1 | 579 | 484 | Y | 560 | 562 | 561.55 |
-| 1 | 579 | 489 | Y | 559 | 561 | 560.59 |
-| 1 | 579 | 971 to 1093 | Y | 555 | 557 | 556.52 |
-| 1 | 580 | 476 | Y | 570 | 572 | 571.52 |
-| 1 | 580 | 481 | Y | 561 | 563 | 562.61 |
-| 1 | 580 | 484 | Y | 560 | 562 | 561.55 |
-| 1 | 580 | 489 | Y | 559 | 561 | 560.59 |
-| 1 | 580 | 971 to 1093 | Y | 555 | 557 | 556.52 |
-| 1 | 581 | 476 | Y | 570 | 572 | 571.53 |
-| 1 | 581 | 481 | Y | 561 | 563 | 562.62 |
-| 1 | 581 | 484 | Y | 560 | 562 | 561.56 |
-| 1 | 581 | 489 | Y | 559 | 561 | 560.60 |
-| 1 | 581 | 970 to 1093 | Y | 555 | 557 | 556.50 |
-| 1 | 582 | 476 | Y | 570 | 572 | 571.54 |
-| 1 | 582 | 481 | Y | 561 | 563 | 562.63 |
-| 1 | 582 | 484 | Y | 560 | 562 | 561.57 |
-| 1 | 582 | 489 | Y | 559 | 561 | 560.61 |
-| 1 | 582 | 970 to 1093 | Y | 555 | 557 | 556.51 |
-| 1 | 583 | 476 | Y | 570 | 572 | 571.55 |
-| 1 | 583 | 481 | Y | 561 | 563 | 562.63 |
-| 1 | 583 | 484 | Y | 560 | 562 | 561.57 |
-| 1 | 583 | 489 | Y | 559 | 561 | 560.61 |
-| 1 | 583 | 970 to 1094 | Y | 555 | 557 | 556.52 |
 
 ### ro_sat_pq600_full
 
@@ -152,70 +85,13 @@ Made by `make -C model report-full` at commit f81d170 from the case list ../test
 
 ### ro_skin_hlg4000_full
 
-22507 components off by more than one code, in 13883 runs. The first 60 runs are below, and every miss is in ro_skin_hlg4000_full.misses beside the report in the run's output folder.
+3 components off by more than one code, in 3 runs.
 
 | Frame | Row | Columns | Component | Model | Reference | Exact, first |
 |---|---|---|---|---|---|---|
-| 1 | 6 | 462 | Y | 476 | 478 | 477.58 |
-| 1 | 6 | 468 | Y | 478 | 480 | 479.52 |
-| 1 | 17 | 467 | Y | 480 | 482 | 481.59 |
-| 1 | 17 | 473 | Y | 484 | 486 | 485.55 |
-| 1 | 17 | 475 | Y | 487 | 489 | 488.51 |
-| 1 | 18 | 459 | Y | 478 | 480 | 479.51 |
-| 1 | 18 | 472 | Y | 483 | 485 | 484.62 |
-| 1 | 19 | 460 | Y | 478 | 480 | 479.53 |
-| 1 | 19 | 465 | Y | 479 | 481 | 480.59 |
-| 1 | 19 | 472 | Y | 483 | 485 | 484.50 |
-| 1 | 19 | 474 | Y | 485 | 487 | 486.58 |
-| 1 | 20 | 468 | Y | 480 | 482 | 481.69 |
-| 1 | 20 | 471 | Y | 482 | 484 | 483.57 |
-| 1 | 21 | 468 | Y | 480 | 482 | 481.58 |
-| 1 | 21 | 941 | Y | 383 | 385 | 384.51 |
-| 1 | 22 | 457 to 458 | Y | 479 | 481 | 480.52 |
-| 1 | 22 | 942 | Y | 383 | 385 | 384.57 |
-| 1 | 22 | 946 | Y | 384 | 386 | 385.55 |
-| 1 | 23 | 458 to 459 | Y | 479 | 481 | 480.50 |
-| 1 | 23 | 473 | Y | 485 | 487 | 486.57 |
-| 1 | 23 | 475 | Y | 488 | 490 | 489.54 |
-| 1 | 24 | 459 to 460 | Y | 479 | 481 | 480.51 |
-| 1 | 24 | 712 | Y | 432 | 434 | 433.53 |
-| 1 | 24 | 943 | Y | 383 | 385 | 384.58 |
-| 1 | 25 | 460 to 461 | Y | 479 | 481 | 480.52 |
-| 1 | 25 | 465 | Y | 480 | 482 | 481.57 |
-| 1 | 25 | 471 | Y | 483 | 485 | 484.68 |
-| 1 | 25 | 474 | Y | 486 | 488 | 487.57 |
-| 1 | 25 | 695 to 697 | Y | 427 | 429 | 428.51 |
-| 1 | 25 | 707 | Y | 429 | 431 | 430.62 |
-| 1 | 25 | 947 | Y | 384 | 386 | 385.64 |
-| 1 | 26 | 461 | Y | 479 | 481 | 480.62 |
-| 1 | 26 | 465 | Y | 480 | 482 | 481.54 |
-| 1 | 26 | 468 | Y | 481 | 483 | 482.76 |
-| 1 | 26 | 471 | Y | 483 | 485 | 484.64 |
-| 1 | 26 | 474 | Y | 486 | 488 | 487.53 |
-| 1 | 26 | 697 to 699 | Y | 427 | 429 | 428.51 |
-| 1 | 26 | 704 | Y | 428 | 430 | 429.58 |
-| 1 | 26 | 939 to 940 | Y | 384 | 386 | 385.51 |
-| 1 | 26 | 945 | Y | 385 | 387 | 386.59 |
-| 1 | 26 | 948 | Y | 386 | 388 | 387.71 |
-| 1 | 27 | 455 to 458 | Y | 480 | 482 | 481.53 |
-| 1 | 27 | 463 | Y | 481 | 483 | 482.63 |
-| 1 | 27 | 699 to 700 | Y | 427 | 429 | 428.60 |
-| 1 | 27 | 705 | Y | 428 | 430 | 429.66 |
-| 1 | 27 | 710 | Y | 430 | 432 | 431.70 |
-| 1 | 27 | 715 | Y | 435 | 437 | 436.54 |
-| 1 | 27 | 940 to 941 | Y | 384 | 386 | 385.52 |
-| 1 | 27 | 948 | Y | 386 | 388 | 387.60 |
-| 1 | 27 | 956 | Y | 394 | 396 | 395.50 |
-| 1 | 28 | 457 to 459 | Y | 480 | 482 | 481.54 |
-| 1 | 28 | 464 | Y | 481 | 483 | 482.74 |
-| 1 | 28 | 469 | Y | 483 | 485 | 484.64 |
-| 1 | 28 | 473 | Y | 486 | 488 | 487.72 |
-| 1 | 28 | 700 to 701 | Y | 427 | 429 | 428.58 |
-| 1 | 28 | 705 | Y | 428 | 430 | 429.53 |
-| 1 | 28 | 708 | Y | 429 | 431 | 430.62 |
-| 1 | 28 | 710 | Y | 430 | 432 | 431.57 |
-| 1 | 28 | 941 | Y | 384 | 386 | 385.54 |
-| 1 | 29 | 458 to 460 | Y | 480 | 482 | 481.51 |
+| 1 | 970 | 1180 | Y | 424 | 426 | 425.57 |
+| 1 | 997 | 937 | Y | 501 | 503 | 502.50 |
+| 1 | 998 | 938 | Y | 501 | 503 | 502.51 |
 
 ## Hue drift
 
@@ -244,14 +120,14 @@ The sweep takes grey pixels at every LOG16 level from -8 stops to white, on a fl
 | Case | Transfer | P, cd/m2 | W, stops | Rolled pixels | Above P | Largest Y', cd/m2 | Largest component, cd/m2 | Bound held | Sweep top | Level falls | Y' falls (largest) | Flat span | Met |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|
 | ro_sat_pq600_full | PQ | 600 | 1 | 841050 | 131490 | 576 | 600 | yes | 23.39 | 0 | 4 (1) | 16 | yes |
-| ro_skin_hlg4000_full | HLG | 1000 | 4 | 580238 | 0 | 273 | 353 | yes | 6.41 | 0 | 17 (1) | 14 | yes |
+| ro_skin_hlg4000_full | HLG | 1000 | 4 | 581546 | 0 | 273 | 353 | yes | 6.41 | 0 | 17 (1) | 14 | yes |
 
 Hue drift of the pixels of all frames whose level the roll-off changed, measured as in the hue drift table above, in degrees. Pixels with an unexpanded chroma below 0.01 are left out.
 
 | Case | Pixels | Model mean | Model max | Reference max |
 |---|---|---|---|---|
 | ro_sat_pq600_full | 456030 | 1.41 | 6.36 | 6.39 |
-| ro_skin_hlg4000_full | 580238 | 1.82 | 3.05 | 2.99 |
+| ro_skin_hlg4000_full | 581546 | 1.82 | 3.05 | 2.99 |
 
 ## Step following (R1)
 
