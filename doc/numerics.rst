@@ -990,5 +990,8 @@ R19, shows as a long run of one code. The hue drift table includes every roll-of
 on a colour pattern, with the roll-off on in the model and in both references.
 
 ``make -C model report-full`` runs seven cases at 1920 x 1080 outside CI, two of them
-with the roll-off, with its summary in ``model/REPORT_FULL.md``. Uploaded tables other
-than the defaults are not part of either report.
+with the roll-off, with its summary in ``model/REPORT_FULL.md``. ``make -C model
+report-corners`` runs the register corners of ``tests/cases/corners.txt`` at 1920 x 1080,
+among them a steep and a flat range table and curve stated by their generator
+parameters, and ``make -C model test`` runs their reduced copies. Their summary is
+``model/REPORT_CORNERS.md``.

@@ -163,9 +163,11 @@ cases that the full-size report never held (`highlights` 97.480%, `highlights_hl
 94.847%, `vramp_hlg` 96.759%, `sat_hlg` 98.737%). The fix changes only the base layer
 and clears all of them but one, so they come from the residual.
 
-With the fix every case at 1,080 lines meets its targets except
-`texture_hlg.contrast_high` (98.130%, 80.080% before), and two reduced copies miss
-(`texture_hlg.contrast_high` 89.990%, `hue_hlg.knee_max_mid` 98.852%). Their misses are
-all in Y and only in frames that use the base, and we have not found their cause. They
-are listed in `known_misses.txt`. The full run took 2 minutes with six jobs
-and the reduced one 7 seconds with four, on this machine.
+With the fix (3de2c66) every case at 1,080 lines and every reduced copy meets its
+targets. The lowest are `hue_hlg.chroma_high` (99.425%) and `hue.chroma_high` at 1,080
+lines, set by the chroma gain at its top rather than by the base layer, and
+`hue_hlg.knee_max_mid` (99.787% at 1,080 lines, 99.785% reduced). Truncating the
+horizontal table instead of rounding it left `texture_hlg.contrast_high` at 98.130% and
+89.990% and the reduced `hue_hlg.knee_max_mid` at 98.852% (numerics document, Options not
+taken). The full run took 2 minutes with six jobs and the reduced one 7 seconds with
+four.

@@ -1,6 +1,6 @@
 # Model report
 
-Made by `make -C model report-full` at commit 532a285 plus this change from the case list ../tests/cases/full.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values, except those the case list sets. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
+Made by `make -C model report-full` at commit 3de2c66 from the case list ../tests/cases/full.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values, except those the case list sets. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
 
 ## Output codes
 
@@ -12,7 +12,7 @@ Made by `make -C model report-full` at commit 532a285 plus this change from the 
 | skin_full | 4147200 | 4147200 | 100.000% | 1 | yes |
 | r1_step_4_full | 4147200 | 4147200 | 100.000% | 0 | yes |
 | ro_sat_pq600_full | 4147200 | 4146660 | 99.987% | 4 | yes |
-| ro_skin_hlg4000_full | 4147200 | 4147197 | 100.000% | 2 | yes |
+| ro_skin_hlg4000_full | 4147200 | 4147200 | 100.000% | 1 | yes |
 
 ## Misses
 
@@ -83,27 +83,19 @@ Made by `make -C model report-full` at commit 532a285 plus this change from the 
 | 0 | 868 | 318 to 319 | Cb | 419 | 415 | 414.50 |
 | 0 | 869 | 318 to 319 | Cb | 419 | 415 | 414.50 |
 
-### ro_skin_hlg4000_full
-
-3 components off by more than one code, in 3 runs.
-
-| Frame | Row | Columns | Component | Model | Reference | Exact, first |
-|---|---|---|---|---|---|---|
-| 1 | 970 | 1180 | Y | 424 | 426 | 425.57 |
-| 1 | 997 | 937 | Y | 501 | 503 | 502.50 |
-| 1 | 998 | 938 | Y | 501 | 503 | 502.51 |
-
 ## Hue drift
 
 Hue is the ICtCp angle (BT.2100) of each pixel of the last frame, decoded from the PQ or HLG signal before 4:2:2. Drift is the angle between the pixel with chroma expansion and the reference pixel without it (gain 1.0), in degrees, over pixels whose unexpanded chroma is at least 0.01. The reference columns give the drift of the method itself. Where a case has the roll-off on, both have it, so the row includes any drift that the ceiling adds.
 
-| Case | Pixels | Model mean | Model max | Reference mean | Reference max |
-|---|---|---|---|---|---|
-| bars_full | 1555200 | 2.22 | 6.50 | 2.23 | 6.54 |
-| hue_chart_full | 2073600 | 1.73 | 11.96 | 1.73 | 11.99 |
-| skin_full | 2073600 | 3.33 | 4.44 | 3.33 | 4.44 |
-| ro_sat_pq600_full | 1560330 | 2.57 | 9.71 | 2.58 | 9.76 |
-| ro_skin_hlg4000_full | 2073600 | 3.33 | 4.49 | 3.33 | 4.47 |
+The last two columns also leave out pixels whose unexpanded chroma is below 0.025. Pixel 1 of a pair takes the average of two chroma samples rounded to a whole code, where the reference averages exactly, and on the dark end of the colour ramps that half code alone turns the angle by up to 20 degrees (model/README.md, Hue drift near black).
+
+| Case | Pixels | Model mean | Model max | Reference mean | Reference max | Model max, chroma 0.025 up | Reference max, chroma 0.025 up |
+|---|---|---|---|---|---|---|---|
+| bars_full | 1555200 | 2.22 | 6.50 | 2.23 | 6.54 | 6.50 | 6.54 |
+| hue_chart_full | 2073600 | 1.73 | 11.96 | 1.73 | 11.99 | 11.96 | 11.99 |
+| skin_full | 2073600 | 3.33 | 4.44 | 3.33 | 4.44 | 4.44 | 4.44 |
+| ro_sat_pq600_full | 1560330 | 2.57 | 9.71 | 2.58 | 9.76 | 9.71 | 9.76 |
+| ro_skin_hlg4000_full | 2073600 | 3.33 | 4.49 | 3.33 | 4.47 | 4.49 | 4.47 |
 
 Largest model drift per chart hue (BT.709 R'G'B' hue angle of the patch column), in degrees:
 
@@ -120,14 +112,14 @@ The sweep takes grey pixels at every LOG16 level from -8 stops to white, on a fl
 | Case | Transfer | P, cd/m2 | W, stops | Rolled pixels | Above P | Largest Y', cd/m2 | Largest component, cd/m2 | Bound held | Sweep top | Level falls | Y' falls (largest) | Flat span | Met |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|
 | ro_sat_pq600_full | PQ | 600 | 1 | 841050 | 131490 | 576 | 600 | yes | 23.39 | 0 | 4 (1) | 16 | yes |
-| ro_skin_hlg4000_full | HLG | 1000 | 4 | 581546 | 0 | 273 | 353 | yes | 6.41 | 0 | 17 (1) | 14 | yes |
+| ro_skin_hlg4000_full | HLG | 1000 | 4 | 581654 | 0 | 273 | 353 | yes | 6.41 | 0 | 17 (1) | 14 | yes |
 
 Hue drift of the pixels of all frames whose level the roll-off changed, measured as in the hue drift table above, in degrees. Pixels with an unexpanded chroma below 0.01 are left out.
 
 | Case | Pixels | Model mean | Model max | Reference max |
 |---|---|---|---|---|
 | ro_sat_pq600_full | 456030 | 1.41 | 6.36 | 6.39 |
-| ro_skin_hlg4000_full | 581546 | 1.82 | 3.05 | 2.99 |
+| ro_skin_hlg4000_full | 581654 | 1.82 | 3.05 | 2.99 |
 
 ## Step following (R1)
 
