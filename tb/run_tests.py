@@ -73,6 +73,7 @@ CI_TESTS = [
     ("answer_address_must_fail", 0, ["+test=co_timed", "+checker_fault=3"], "fail"),
     ("sdram_trcd_must_fail", 0, ["+test=co_timed", "+sdram_trcd=4"], "fail"),
     ("sdram_read_early_must_fail", 0, ["+test=co_timed", "+sdram_read_delay=3000"], "fail"),
+    ("sdram_count_must_fail", 0, ["+test=co_timed", "+sdram_drop_beat"], "fail"),
 ]
 
 # Each test named here, run once more with one expectation turned wrong (+expect_wrong),
@@ -118,6 +119,7 @@ MUST_FAIL_MARKERS = {
     "answer_address_must_fail": "names address",
     "sdram_trcd_must_fail": "activate to read or write after 3 clocks",
     "sdram_read_early_must_fail": "pairs differ",
+    "sdram_count_must_fail": "SDRAM port 0 moved",
 }
 MUST_FAIL_MARKERS.update({name + "_must_fail": marker for name, marker in WRONG_EXPECTATION.items()})
 

@@ -58,7 +58,6 @@ module sdram_model
 
   // Bank state
   longint cycle;
-  longint data_beats = 0;
   bit     row_open [4];
   int     open_row [4];
   longint activated [4], precharged [4], write_last [4];
@@ -83,8 +82,35 @@ module sdram_model
   int     drain_bank, drain_row, drain_column;
   longint drain_start, drain_end;
 
+  // Data beats of each port's frames
+  // A port is a bank and a direction (bank * 2, plus 1 for reads), as in the controller,
+  // and its frame begins with its burst to quarter row 0 of either buffer. A count by port
+  // frame holds whole frames wherever a window of output frames opens.
+  localparam int PORTS = 8;
+  longint current_frame [PORTS];
+  longint frame_beats [longint];
+  longint burst_frame, drain_frame;
+
+  // Under +sdram_drop_beat the first beat of every frame of port 0 is left out of the count,
+  // for the run that shows the count check failing
+  bit drop_beat = 0;
+
+  initial drop_beat = $test$plusargs("sdram_drop_beat");
+
+  function automatic longint frame_key(int port, longint frame);
+    return frame * PORTS + port;
+  endfunction
+
+  function automatic void count_beat(int bank, bit read, longint frame, int row, int column);
+    int port = bank * 2 + int'(read);
+    if (drop_beat && port == 0 && row % 512 == 0 && column == 0) return;
+    if (!frame_beats.exists(frame_key(port, frame))) frame_beats[frame_key(port, frame)] = 0;
+    frame_beats[frame_key(port, frame)]++;
+  endfunction
+
   initial begin
     cycle = 0;
+    for (int p = 0; p < PORTS; p++) current_frame[p] = -1;
     for (int b = 0; b < 4; b++) begin
       row_open[b] = 0;
       activated[b] = -1000;
@@ -137,6 +163,7 @@ module sdram_model
     bit          beat_valid;
     logic [15:0] beat_data;
     longint      sample_edge;
+    int          port;
 
     cycle++;
     command = cs_n ? CMD_NOP : {1'b0, ras_n, cas_n, we_n};
@@ -161,7 +188,8 @@ module sdram_model
         tb_sdram_write(burst_bank, burst_row, (burst_column + int'(cycle - burst_start)) % 512, int'(dq),
                        int'(dqm));
         write_last[burst_bank] = cycle;
-        if (dqm != 2'b11) data_beats++;
+        if (dqm != 2'b11)
+          count_beat(burst_bank, 0, burst_frame, burst_row, (burst_column + int'(cycle - burst_start)) % 512);
       end
     end
     if (burst_write && cycle >= burst_end) burst_write = 0;
@@ -196,7 +224,11 @@ module sdram_model
           drain_column = burst_column;
           drain_start = burst_start;
           drain_end = burst_end;
+          drain_frame = burst_frame;
         end
+        port = int'(ba) * 2 + int'(command == CMD_READ);
+        if (open_row[ba] % 512 == 0) current_frame[port]++;
+        burst_frame = current_frame[port];
         if (command == CMD_READ) reads++;
         else writes++;
         burst_read = command == CMD_READ;
@@ -211,7 +243,7 @@ module sdram_model
           if (!controller_drives) fail("write beat with the data bus undriven");
           tb_sdram_write(burst_bank, burst_row, burst_column, int'(dq), int'(dqm));
           write_last[ba] = cycle;
-          if (dqm != 2'b11) data_beats++;
+          if (dqm != 2'b11) count_beat(burst_bank, 0, burst_frame, burst_row, burst_column);
         end
       end
       CMD_BST: begin
@@ -291,11 +323,13 @@ module sdram_model
     beat_valid = burst_read && sample_edge >= burst_start && sample_edge < burst_end;
     beat_data = beat_valid ? 16'(tb_sdram_read(burst_bank, burst_row,
                                                (burst_column + int'(sample_edge - burst_start)) % 512)) : '0;
+    if (beat_valid)
+      count_beat(burst_bank, 1, burst_frame, burst_row, (burst_column + int'(sample_edge - burst_start)) % 512);
     if (!beat_valid && drain_read && sample_edge >= drain_start && sample_edge < drain_end) begin
       beat_valid = 1;
       beat_data = 16'(tb_sdram_read(drain_bank, drain_row, (drain_column + int'(sample_edge - drain_start)) % 512));
+      count_beat(drain_bank, 1, drain_frame, drain_row, (drain_column + int'(sample_edge - drain_start)) % 512);
     end
-    if (beat_valid) data_beats++;
     if (burst_read && sample_edge >= burst_end) burst_read = 0;
     if (drain_read && sample_edge >= drain_end) drain_read = 0;
 
@@ -310,8 +344,13 @@ module sdram_model
     join_none
   end
 
-  function automatic longint beats();
-    return data_beats;
+  // Frame under way on a port, -1 before its first, and the beats a frame of it moved
+  function automatic longint port_frame(int port);
+    return current_frame[port];
+  endfunction
+
+  function automatic longint port_frame_beats(int port, longint frame);
+    return frame_beats.exists(frame_key(port, frame)) ? frame_beats[frame_key(port, frame)] : 0;
   endfunction
 
   function automatic void summary();

@@ -228,13 +228,17 @@ endtask
 
 // Scenarios
 
-// Counts the vout clocks of each output and the SDRAM model's data beats over `frames`
-// whole frames of that output, from the end of one compared frame to the end of another.
-// The clock is taken at an output pin, so that the netlist harness can run this too.
+// Counts the vout clocks of each output over `frames` whole frames of that output, from the
+// end of one compared frame to the end of another. The clock is taken at an output pin, so
+// that the netlist harness can run this too.
+// The SDRAM beats are counted over `frames` whole frames of each port, from the frame under
+// way on that port when output 0's window opens, because an output frame can end in the
+// middle of a burst and the SDRAM clock slides against the video clocks. Every frame of a
+// port must move the whole quarter-resolution layer, one beat a sample.
 task automatic measure_rates(input int frames, output longint clocks [4], output longint beats);
   int     start [4], count;
   bit     started [4], done [4];
-  longint now, first [4], first_beats;
+  longint now, first [4], first_frame [8], layer_beats, moved;
   now = 0;
   for (int c = 0; c < 4; c++) begin
     start[c] = tb_checker_count(c, 0);
@@ -250,14 +254,27 @@ task automatic measure_rates(input int frames, output longint clocks [4], output
         started[c] = 1;
         start[c] = count;
         first[c] = now;
-        if (c == 0) first_beats = sdram.beats();
+        if (c == 0) for (int p = 0; p < 8; p++) first_frame[p] = sdram.port_frame(p);
       end else if (started[c] && !done[c] && count - start[c] >= frames) begin
         done[c] = 1;
         clocks[c] = now - first[c];
-        if (c == 0) beats = sdram.beats() - first_beats;
       end
     end
   end
+
+  // Port frames
+  for (int p = 0; p < 8; p++)
+    while (sdram.port_frame(p) < first_frame[p] + frames) @(posedge vout_clk[0]);
+  layer_beats = longint'(h_active / 4) * (v_active / 4);
+  beats = 0;
+  for (int p = 0; p < 8; p++)
+    for (int f = 0; f < frames; f++) begin
+      moved = sdram.port_frame_beats(p, first_frame[p] + f);
+      check(first_frame[p] >= 0 && moved == layer_beats,
+            $sformatf("SDRAM port %0d moved %0d beats in its frame %0d, %0d expected", p, moved,
+                      first_frame[p] + f, layer_beats));
+      beats += moved;
+    end
 endtask
 
 task automatic test_co_timed();

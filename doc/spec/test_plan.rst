@@ -28,7 +28,8 @@ Video and raster tests
    * - co_timed, co_timed_phase1
      - four co-timed inputs with each PLL phase
      - every output pair against the model, SAV at one distance from the reference on
-       all four outputs
+       all four outputs, every SDRAM port moving exactly one base layer in each of its
+       measured frames
      - exists
    * - co_timed_stalls
      - as co_timed for 30 frames, with the bridge stalling 30% of the time
@@ -47,6 +48,11 @@ Video and raster tests
      - co_timed with the SDRAM model needing one more clock of tRCD, or driving read
        data 3 ns after the clock edge
      - the run fails with the model's command check or with wrong pixels
+     - exists
+   * - sdram_count_must_fail
+     - co_timed with the SDRAM model leaving one beat of every frame of port 0 out of
+       its count
+     - the run fails on the beat count of port 0
      - exists
    * - offset_clocks
      - each input clock offset from the reference by a different amount within 100 ppm,

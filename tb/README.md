@@ -110,7 +110,7 @@ co-timed inputs and compares every output frame strictly once all channels are l
 
 | Test | Stimulus | Checks beyond the frame comparison |
 |---|---|---|
-| co_timed, co_timed_phase1 | both values of SIM_PROC_PHASE | one SAV position and one latency on all outputs, latency within eight full-size lines, SDRAM registers clean |
+| co_timed, co_timed_phase1 | both values of SIM_PROC_PHASE | one SAV position and one latency on all outputs, latency within eight full-size lines, SDRAM registers clean, every SDRAM port moving exactly one base layer in each frame it is measured over |
 | proc_phase_parity | the two runs above | same SAV position and latency in both |
 | output_parity | reference pulse moved by one vout cycle | same SAV position, REF_STATUS parity flipped, REF_REALIGNS one higher |
 | offset_clocks | inputs at +100, -100, +60 and -35 ppm | one SAV position on all outputs |
@@ -166,6 +166,7 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | answer_address_must_fail | host expects every answer address one higher | must fail on an answer address |
 | sdram_trcd_must_fail | SDRAM model requires tRCD of 4 clocks | must fail on that check |
 | sdram_read_early_must_fail | read data driven 3 ns after the edge | must fail with a picture mismatch |
+| sdram_count_must_fail | SDRAM model leaves the first beat of every frame of port 0 out of its count (`+sdram_drop_beat`) | must fail on the beat count of port 0 |
 | NAME_must_fail for the 28 tests named in `WRONG_EXPECTATION` of `run_tests.py` | the test with `+expect_wrong`, which turns one of its expectations wrong | must fail on that check, whose message `run_tests.py` looks for |
 
 `make -C tb full` adds `co_timed_stalls` (30% bridge stalls over 30 frames),
@@ -174,6 +175,24 @@ half an hour) and `sdram_deadline_miss_hold`. That one is sdram_deadline_miss fo
 by the whole error hold, about three minutes. port_error must fall 2,227,500 clocks
 (within -2 and +4) after the last passed deadline, every base valid must return, and the
 outputs are compared strictly again.
+
+The SDRAM bytes that `co_timed` prints are counted by port. A port is a bank and a
+direction, and its frame begins with its burst to quarter row 0. Each port is counted over
+as many whole frames as the rate window, from the frame under way when output 0's window
+opens, and each of those frames must move exactly H_ACTIVE / 4 x V_ACTIVE / 4 beats. At
+b9b28b2 the bytes were counted between two frame ends of output 0, and
+`latency_full_size` printed 2,073,598. A run with every burst logged showed that window
+opening and closing inside the burst of quarter row 0 of channel 0's reader (port 1,
+bank 0, SDRAM rows 0 and 512), and since the testbench's SDRAM clock (half period
+3741.115 ps) slides 2.47 ns a frame late against the video clocks, the model counted
+column 99 of that burst 0.12 ns before the window opened at 99,949,012.68 ns and 2.35 ns
+after it closed at 116,615,677.53 ns. Every burst of that run moved 480 beats and every
+port frame its 270 rows in order, so no beat was lost or repeated in the RTL and no
+output frame was affected. At 3af721b (release 1.0, latency 1216) the same logging put
+the window 94 ns earlier in the same burst, 3.1 ns after the edge of column 86, so the
+slide kept every beat on its side. Counted by port on top of b9b28b2, the case prints
+2,073,600 with every other line of its log unchanged, and `sdram_count_must_fail` fails
+with 63 beats where 64 are due in each frame of port 0.
 
 In the accept-window test the fill at a frame start falls by one pair for every two
 samples of delay while active pairs arrive, and stays level through horizontal

@@ -48,7 +48,8 @@ The rate of each output is the active pairs of the frames that its checker compa
 the processing clocks between two frame ends of that output, so that the window holds whole
 frames only; at the reduced raster of the CI set (64 x 16 active of 160 x 24) it reads
 0.2667, which is 64 x 16 / (160 x 24). The bytes per frame are the SDRAM model's unmasked
-data beats over the same window of output 0, two bytes a beat, divided by its frames; at
+data beats, two bytes a beat, over as many whole frames of each SDRAM port as the window
+holds, each port's frames starting at its burst to quarter row 0, divided by the frames; at
 the reduced raster they read 1,024, which is four channels writing and reading a 16 x 4
 base layer of two bytes a sample. `SDRAM_MAX_WAIT` and `SDRAM_MISSES` are the values that
 `check_sdram_clean` reads from the registers.
