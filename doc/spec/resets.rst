@@ -28,7 +28,10 @@ flip-flops. A copy is asserted together with its synchronizer, without a clock e
 and released one clock after it. These three domains therefore leave reset four clocks
 after the synchronizer input falls, and every unit of a domain leaves on the same
 clock. The order between units is the same as with one synchronizer per domain. The
-sink counts are cell inputs in the flat synthesis of 1c63b38, before packing.
+sink counts are cell inputs in the flat synthesis of 1c63b38, before packing, except
+the copies inside a channel, which come from the flat synthesis of the tree that
+added them (``make -C flow synth`` on b9b28b2 with the changes of the section Headroom
+levers of the resources document).
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +47,28 @@ sink counts are cell inputs in the flat synthesis of 1c63b38, before packing.
      - 1,150
    * - proc
      - channel_rst[c]
-     - channel c from its FIFO read side to the output words, and its input clock
-       monitor
-     - 990 each
+     - channel c's input clock monitor
+     - 9 each
+   * - proc
+     - base_rst in channel c
+     - base layer, its range index copy and the linear RGB line beside it
+     - 412 each
+   * - proc
+     - output_proc_rst in channel c
+     - proc side of the output unit and the black decision
+     - 205 each
+   * - proc
+     - statistics_rst in channel c
+     - highlight statistics and their input registers
+     - 161 each
+   * - proc
+     - input_proc_rst in channel c
+     - FIFO read side, lock state machine and input raster
+     - 134 each
+   * - proc
+     - tone_rst, gamut_rst, linear_rst in channel c
+     - tone expansion, gamut expansion, linearize
+     - 115, 47 and 10 each
    * - vout
      - vout_rst
      - the vout side of the register crossing and the realign interrupt source
@@ -73,12 +95,16 @@ We added the stage because one synchronizer per domain gave one reset net across
 die. In run F the vout synchronizer was placed at the left edge beside the host link,
 and its net reached the reference timing and channel 3's output registers at the right
 edge with 6.1 to 6.4 ns of routing against the 6.73 ns vout period. The proc reset
-was one net of 5,042 sinks in the same run. A copy's net stays inside its unit, and
-the net from a synchronizer to its copies has at most six sinks, so the placer can
-keep it short. The copies share their clock and input, so yosys would merge them into
-one flop. reset_sync keeps its flops for that reason, and the crossing check finds
-the copies as reset chains by their source. No routed run of the copies has been made
-yet, so where the placer puts them is still to be seen.
+was one net of 5,042 sinks in the same run. A channel then had one copy of its own,
+and in the routed seed 2 of release 1.1 that copy drove 1,094 sinks spread over 73 to
+91 rows from a flop at the top left, because a channel's units are spread over
+most of the die's height. The channel therefore makes one copy per unit from the
+synchronizer output. A copy's net stays inside its unit. The proc synchronizer's net
+reaches its 33 copies and the others at most six, one flop input each, so the placer
+can keep them short. The copies share their clock and input, so yosys would merge them
+into one flop. reset_sync keeps its flops for that reason, and the crossing check finds
+the copies as reset chains by their source. No routed run of the copies inside a
+channel has been made yet, so where the placer puts them is still to be seen.
 
 The output pins still take their reset through a flop of their own in the I/O cell
 wrapper, so they leave reset one clock after the rest of their channel. The vin and
@@ -91,7 +117,6 @@ Each domain alone
 .. list-table::
    :header-rows: 1
 
-     - 142 each
    * - Reset
      - What stops and restarts
      - What the other domains see

@@ -326,16 +326,16 @@ LUT sites are 984 times its slice rows.
      - 18,696
      - channel 0
    * - Channel 1
-     - 31 to 53
+     - 31 to 52
      - 52 (R46)
      - 36 (R34 at 4 to 74, R10 at 114 to 119)
-     - 20,664
+     - 19,680
      - channel 1
    * - Channel 2
-     - 54 to 73, and row 74 at 0 to 63
+     - 53 to 73, and row 74 at 0 to 63
      - 52 (R70)
      - 36 (R34 at 78 to 119, R58 at 4 to 36)
-     - 18,208
+     - 19,192
      - channel 2
    * - Channel 3
      - row 74 at 64 to 126, and 75 to 95
@@ -351,7 +351,8 @@ flip-flop, LUT RAM, block RAM and multiplier cell whose name starts with ``host.
 processing register file and raster, the I/O cells, the PLLs and the global buffers are
 left to the placer. The logic bands were moved at ebe8df6, when the roll-off made
 channels 0 and 1 too full for their release 1.0 bands at the 85% limit below, and row 74
-is split between channels 2 and 3. A carry chain, a LUT with the flip-flop on its DI input, and a LUT
+is split between channels 2 and 3. Row 53 moved from channel 1 to channel 2 with the
+RGB line of the section Headroom levers, which gives the reason. A carry chain, a LUT with the flip-flop on its DI input, and a LUT
 RAM with its write port are each placed as one cluster. We therefore join cells along
 the FCI, DI, WD and WAD inputs and give the whole cluster the region of most of its
 cells, because a cluster split across two regions can never be legalised. On run G's
@@ -562,3 +563,460 @@ the product register at (82,33). The region holds the multiplier at the left, wh
 placer pulls channel 1's gamut logic to the right towards its output pins. A region that
 moves the multiplier does not move the logic around it, and logic regions cannot be
 legalised. The released run is therefore placed without regions.
+
+Headroom levers
+~~~~~~~~~~~~~~~
+
+Release 1.1 places in 67,351 of 83,640 LUT sites (81%). Release 1.0 placed in 63,178
+(76%) and routed on every seed, so the next release aims at 63,178 or fewer, that is
+4,173 fewer than release 1.1, with no function cut. The router's demand is highest along
+R58, the only multiplier row of the lower half. The device uses 144 multipliers against
+104 sites in R10 and R34, so at least 40 sit in R58, and channels 2 and 3, which need 72,
+reach across the device for at least 20 of theirs. In the routed seed 2 of the release
+1.1 run (``make release`` at 592ae60) R58 is full, with 1, 11, 16 and 24 multipliers of
+channels 0 to 3, R34 holds 47 and R10 holds 45, so channels 2 and 3 have 32 multipliers
+in the upper half. We counted each lever below in LUT sites and in R58 use before
+building it.
+
+Method
+^^^^^^
+
+The LUT sites of the whole design are the TRELLIS_COMB count of ``make -C flow pack``.
+A TRELLIS_DPR16X4 packs into six of them, four LUTs in RAM mode and two in the slice
+that holds its write port, plus one TRELLIS_RAMW. The unit counts below use the weights
+of ``rtl/color/tests/area.py`` (four per DPR16X4), so they understate a LUT RAM by two
+sites per DPR16X4.
+
+Where the LUT sites of linearize and gamut expansion go was found from each unit alone,
+synthesized flat by ``rtl/color/tests/area.tcl`` at b9b28b2. Every LUT and carry cell
+was given to the flip-flops, block RAM ports and multiplier inputs that it feeds within
+its own clock, split evenly where it feeds several, and the registers were grouped by
+the block of the source they come from. A numerics lever was counted on a local edit
+of the unit at b9b28b2, synthesized alone by the same script. None of these edits is in
+the tree. Its effect on accuracy was taken from a copy of the model with the same
+change, run with ``make -C model report`` (the reduced-raster case list) and ``make -C
+model report-full``, against the unchanged reference. The nets were read from the
+routed seed 2 of the release 1.1 run, with the row of every sink.
+
+Where the arithmetic goes
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Alone, linearize takes 2,654 LUT sites and gamut expansion 5,166, 1.9 and 2.3 times the
+estimates of 1,400 and 2,200 (2.0 and 2.4 in the per-unit report of the whole design).
+The figures are per channel, both pixels of a pair together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gamut expansion block
+     - LUT sites
+     - Flip-flops
+   * - BT.709 to BT.2020 matrix, three digit trees a pixel on 16-bit aligned mantissas
+     - 1,206
+     - 1,496
+   * - Chroma-limit quotients: operands, divisor and numerator normalization, rounding
+     - 740
+     - 634
+   * - Expansion along the line through luminance, rounding and clamp
+     - 506
+     - 494
+   * - Y'CbCr sums of the multiplier products, chroma differences, code clamps
+     - 501
+     - 605
+   * - Normalization of each component for the encode
+     - 444
+     - 128
+   * - Component extremes (224) and ceiling aligned to the pixel exponent (210)
+     - 434
+     - 208
+   * - BT.2020 luminance
+     - 406
+     - 596
+   * - Alignment to the largest exponent
+     - 358
+     - 206
+   * - Delay lines and raster flags
+     - 235
+     - 319
+   * - Encode interpolation, the add after the multiplier
+     - 168
+     - 480
+   * - Limited gain and encode index
+     - 158
+     - 370
+
+.. list-table::
+   :header-rows: 1
+
+   * - Linearize block
+     - LUT sites
+     - Flip-flops
+   * - BT.1886 interpolation, step times the 4-bit fraction by shift and add
+     - 660
+     - 876
+   * - Normalization and LF15 rounding after the interpolation
+     - 533
+     - 210
+   * - Luminance weights, one digit tree a pixel
+     - 404
+     - 553
+   * - Alignment for the luminance
+     - 364
+     - 206
+   * - Matrix sums and table position
+     - 316
+     - 476
+   * - Luminance normalization and rounding
+     - 220
+     - 95
+   * - Delay lines, raster flags, log table and bus
+     - 157
+     - 150
+
+Most of both units is word width. Every aligned mantissa carries five guard bits below
+its hidden one and ten mantissa bits, so the gamut matrix, luminance, limits and
+expansion all work on 16 to 21 bits, and the BT.1886 mix weights a 15-bit step by a
+4-bit fraction.
+
+Numerics
+^^^^^^^^
+
+Each change keeps the reference algorithm (BT.709 to BT.2020 matrix, constant-hue
+chroma expansion, PQ and HLG encode, BT.1886 inverse) and changes only a width or a
+rounding. The base for the model columns is the unchanged model, whose lowest case is
+99.569% (``ro_skin_hlg4000``) on the reduced rasters and 99.457% (the same case) at
+full size. No lever changes a multiplier or a block RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Unit alone, LUT sites
+     - Saved a channel
+     - Model lines that change
+     - Lowest case, reduced and full size
+   * - G1. Gamut mantissas aligned with two guard bits instead of five, so the matrix,
+       luminance, extremes, ceiling, quotient operands, expansion and encode
+       normalization are three bits narrower (the quotient operand ring loses 8
+       DPR16X4)
+     - 5,166 to 4,598
+     - 568
+     - ``aligned`` for gamut only (shift of 2), ``peak_mantissa`` (shift of 2), the
+       three bounds at 2^18 become 2^15, binade offset 14 becomes 11
+     - 99.579%, 99.475%
+   * - G2. Encode interpolation truncated instead of rounded
+     - 5,123
+     - 43
+     - the ``encoded[c]`` line of ``gamut_encode`` without the 128
+     - with G3: 99.565%, 99.419%
+   * - G3. Y'CbCr products truncated to multiples of 2^16 before their sums
+     - 5,045
+     - 121
+     - ``output_sums``
+     - with G2, as above
+   * - G1, G2 and G3 together
+     - 4,364
+     - 802
+     -
+     -
+   * - L1. BT.1886 position to 1/8 code, 3-bit fraction
+     - 2,654 to 2,419
+     - 235
+     - ``linearize``: position rounded at 9 bits and clamped at 8,184, index and
+       fraction, weights out of 8, exponent offset 17
+     - 99.532%, 99.457%
+   * - L2. BT.1886 position to 1/4 code
+     - 2,302
+     - 352
+     - as L1 at 10 bits
+     - 99.624%, 99.295% (``hue_chart_full``)
+   * - L3. Luminance mantissas aligned with two guard bits
+     - 2,561
+     - 93
+     - ``luminance``: ``aligned`` with a shift of 2, exponent offset 26
+     - 99.569%, 99.457%
+   * - L4. LF15 mantissa truncated after the BT.1886 mix
+     - 2,492
+     - 162
+     - ``normalize_to_lf15`` in ``linearize`` replaced by a truncating form
+     - 99.552%, 99.256%
+   * - L1 and L3 together
+     - 2,320
+     - 334
+     -
+     -
+   * - L5. Mix normalized over two positions, the lower neighbour held at half the
+       upper
+     - 2,490
+     - 164
+     - ``low_aligned`` in ``linearize``
+     - 99.569% lowest, but the dark-edge cases fall to 99.740% with errors of up to
+       6 codes, because the interval above black spans more than one binade
+
+Together, G1, L1 and L3 save 902 LUT sites a channel, 3,608 for the device. The model
+with all three keeps 99.556% on the reduced rasters (worst error 2 codes, 832 pixels
+outside one code against 1,286) and 99.492% at full size. G2 and G3 add 164 a channel
+but cost 0.04 points on the full-size HLG skin case. L2 and L4 save more in linearize
+but take about 0.3 points from the full-size hue chart, and L4 0.2 from the HLG skin
+case, margin that the register-corner cases will need. With two guard bits a component
+d binades below the largest keeps min(11, 13 - d) of its 11 bits after alignment, so
+only components more than two binades down lose any. These figures are for the reset
+register values only, and the register-corner cases are not in them.
+
+Gamut's Y'CbCr products
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Gamut builds its ten fixed Y'CbCr products of a pair (three luma products for each
+pixel, four chroma products on the pair sums) in multipliers. We built them as digit
+trees (``const_mult``) instead, at the same widths, in prototypes whose latency was not
+matched to the unit's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Home
+     - Gamut alone, LUT sites
+     - Flip-flops
+     - MULT18X18D a channel
+     - Device multipliers
+     - Lower half needs, R58 has 52
+   * - Multipliers, as now
+     - 5,166
+     - 5,863
+     - 36
+     - 144
+     - 72, at least 20 in the upper half
+   * - Chroma products in LUTs
+     - 5,436 (+270)
+     - 6,259
+     - 32
+     - 128
+     - 64, at least 12 in the upper half
+   * - All ten in LUTs
+     - 5,891 (+725)
+     - 6,591
+     - 26
+     - 104
+     - 52, none in the upper half
+
+Moving all ten costs 2,900 LUT sites for the device and lets channels 2 and 3 take
+exactly R58, so no multiplier net has to cross the device. Moving the chroma products
+alone costs 1,080 and leaves 12 of the lower channels' multipliers in the upper half.
+Either only pays after a numerics lever of at least that size, so we keep the products
+in multipliers until routed runs show how much R58 weighs against the fill.
+
+Delay lines in block RAM
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A DP16KD used as a 512 x 36 delay line replaces nine DPR16X4 of a 16-entry ring, 54
+LUT sites. The device has 27 block RAMs free, and the finer range table of the base
+layer will take about 12, so 15 are counted as free. Flip-flop delay lines are not
+counted, because moving them saves no LUT site. The LUT RAM lines of a channel, with
+packed LUT sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Width x depth
+     - DPR16X4
+     - LUT sites
+     - DP16KD to move it
+     - State
+   * - Linear RGB in linearize, the base layer ring and tone's two rings
+     - 90 x 11, 90 x 7, 90 x 27
+     - 23, 23, 46
+     - 552
+     - 3, as one 90 x 45 line
+     - built
+   * - Gamut quotient operands, per pixel
+     - 2 x 89 x 6
+     - 46
+     - 276
+     - 5
+     - open
+   * - Tone level and luma wait, per pixel
+     - 2 x 32 x 16
+     - 16
+     - 96
+     - 2
+     - open
+   * - Tone curve and detail waits, per pixel
+     - 2 x 18 x 9, 2 x 17 x 15
+     - 20
+     - 120
+     - 2, with six flops ahead of the curve wait
+     - open
+   * - Base layer ring, log luminance
+     - 32 x 7
+     - 8
+     - 48
+     - 1
+     - open
+   * - Raster flags of linearize, tone, gamut and the output frame copy
+     - 5 x 25, 5 x 29, 5 x 32, 1 x 31
+     - 12
+     - 72
+     - cleared lines, none
+     - open
+
+The RGB line is the only one whose saving fits the budget on all four channels. The
+three rings that carried the RGB across three units held one word for 45 clocks, so a
+single line of three DP16KD beside the units replaces all 92 DPR16X4. The 3 block RAMs
+left over cannot move a line on every channel, and the gamut line, the next best, would
+need 20. The host link's transmit buffer (8 DPR16X4, 48 LUT sites) is read
+asynchronously and would need a register stage in the bridge.
+
+Nets that cross the device
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These levers change routing demand, not LUT sites. The largest nets by sinks and span
+in the routed seed 2 of release 1.1, leaving out clocks and constants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Sinks
+     - Rows spanned
+     - Loads
+     - Lever
+     - State
+   * - channel_rst[0] to [3]
+     - 1,094 each
+     - 73 to 91
+     - all units of the channel, the base layer 403
+     - a one-stage copy per unit inside the channel, largest 412 sinks
+     - built
+   * - host_rst
+     - 1,494
+     - 92
+     - host link, the I2C block (48 sinks down to row 90), host halves of the crossings
+     - copies for the I2C block and each crossing half
+     - open
+   * - proc_rst
+     - 1,235
+     - 81
+     - per-channel registers of the processing register file, raster, crossing
+     - a copy for each channel's registers
+     - open
+   * - Decoded channel index of the register file, two bits
+     - 507 each
+     - 52
+     - write enables of the per-channel registers and the readback multiplexer
+     - a registered select per channel, the readback pipelined
+     - open
+   * - Read addresses of the RGB rings (linearize, base layer, tone)
+     - 92 to 159 each, 16 nets a channel
+     - 35 to 55
+     - every LUT of the ring
+     - the 12 of linearize and tone gone with the RGB line, the base layer's 4 now
+       reach 8 DPR16X4 instead of 31
+     - built
+   * - Read addresses of the gamut operand rings
+     - 92 each, 8 nets a channel
+     - 40
+     - every LUT of the ring
+     - the gamut line in block RAM
+     - open
+   * - proc_phase
+     - 162
+     - 41
+     - 40 in each output unit
+     - a copy per channel in the reference timing
+     - open
+   * - Raster frame flag from the processing raster
+     - 146
+     - 62
+     - register file swaps, each channel's input, base layer and output
+     - a copy per channel
+     - open
+   * - Frame flag into tone (bus bit 159)
+     - 108
+     - 30 to 78
+     - tone's frame registers
+     - none yet, the spread is the tone unit's own
+     - open
+   * - vin0_rst to vin3_rst
+     - 306 each
+     - 19 to 44
+     - the input side of one video input unit
+     - none needed
+     -
+
+The channel resets are the worst. Each copy sat at the top left of the die and reached
+every unit of its channel, whose cells the placer spreads over most of the die's
+height. With a copy per unit, the proc synchronizer drives 33 flops and no reset net of
+a channel has more than 412 sinks, all in one unit (section Reset distribution of the
+resets document).
+
+What was built
+^^^^^^^^^^^^^^
+
+The tree on top of b9b28b2 moves the linear RGB into one block RAM line per channel
+(``RGB_ON_BUS`` clear in linearize, the base layer and tone, ``u_rgb_wait`` in
+``itm_channel``) and gives every unit of a channel its own reset copy. Both are bit
+for bit. The colour and base-layer unit testbenches pass on their default setting, and
+the top-level testbench, which compares the device setting with the model, passes its
+CI set of 89 with the latency unchanged at 1,230 samples. ``make -C flow
+floorplan-check`` then found channel 2 at 86.6% of its band (15,775 LUTs), because
+yosys had named about 1,000 cells of the register file, statistics and tone after
+channel 2's range select net, so row 53 moved from channel 1 to
+channel 2 (section Regions), and the four bands now hold 78.9%, 75.2%, 82.2% and 82.8%
+of their LUT sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make -C flow pack``
+     - b9b28b2
+     - This tree
+   * - TRELLIS_COMB (LUT sites)
+     - 67,351 (80.5%)
+     - 64,977 (77.7%)
+   * - TRELLIS_FF
+     - 61,066
+     - 60,010
+   * - TRELLIS_RAMW
+     - 784
+     - 416
+   * - DP16KD
+     - 181
+     - 193
+   * - MULT18X18D
+     - 144
+     - 144
+
+The 368 DPR16X4 that went account for 2,208 of the 2,374 LUT sites, and the ring
+counters and address subtracts for the rest. The fill is still 1,799 LUT sites above
+release 1.0's. G1, L1 and L3 would take it to about 61,400, below that point, once the
+numerics change with the model.
+
+The changed units were placed alone with ``make -C flow ooc``, the colour units at 99
+MHz with the static placer as in their timing notes, the base layer with
+``rtl/base/ooc.sdc`` and the heap placer. The device column adds ``-G RGB_ON_BUS=0`` to
+the same synthesis, and the loop slack is ``rtl/base/tests/loop_slack.py`` on the
+report. Every unit stays a third above its clock. Gamut expansion only shares the
+changed ``color_delay`` and is the same as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Default parameters (MHz)
+     - As built in the device (MHz)
+   * - linearize
+     - 166.8
+     - 150.9
+   * - tone
+     - 122.3
+     - 119.7
+   * - gamut
+     - 131.4
+     - the same
+   * - base_layer, processing clock
+     - 119.6, loop slack +2.95 ns at 10.1 ns
+     - 124.2, loop slack +2.93 ns at 10.1 ns
+   * - base_layer, SDRAM clock, against 178.6
+     - 197.0
+     - 191.4

@@ -9,7 +9,10 @@
 module base_layer
   import itm_pkg::*;
 #(
-  parameter TABLE_DIR = "rtl/tables"
+  parameter TABLE_DIR = "rtl/tables",
+  // Clear when the channel carries the linear RGB beside this unit, and bus_out.rgb
+  // is then zero
+  parameter bit RGB_ON_BUS = 1
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -257,6 +260,7 @@ module base_layer
   // Bus delay
   // The pixel words ride a 16-entry LUT RAM ring read LATENCY - 1 entries behind its
   // write, then one register. A register chain here cost about 850 flip-flops a channel.
+  // Without RGB_ON_BUS the ring holds the log luminance alone.
   raster_t raster_delay [LATENCY];
 
   always_ff @(posedge clk or posedge rst)
@@ -267,11 +271,21 @@ module base_layer
       for (int k = 1; k < LATENCY; k++) raster_delay[k] <= raster_delay[k-1];
     end
 
-  localparam int WORD_BITS = $bits(bus_in.rgb) + $bits(bus_in.logy);
+  localparam int RGB_BITS  = RGB_ON_BUS ? $bits(bus_in.rgb) : 0;
+  localparam int WORD_BITS = RGB_BITS + $bits(bus_in.logy);
 
   logic [WORD_BITS-1:0] ring [16];
   logic [3:0]           ring_write, ring_read;
-  logic [WORD_BITS-1:0] ring_out;
+  logic [WORD_BITS-1:0] ring_in, ring_out;
+
+  if (RGB_ON_BUS) begin : g_rgb_ring
+    assign ring_in = {bus_in.rgb, bus_in.logy};
+    assign {bus_out.rgb, bus_out.logy} = ring_out;
+  end else begin : g_logy_ring
+    assign ring_in = bus_in.logy;
+    assign bus_out.logy = ring_out;
+    assign bus_out.rgb  = '0;
+  end
 
   assign ring_read = ring_write - 4'(LATENCY - 1);
 
@@ -280,12 +294,11 @@ module base_layer
     else     ring_write <= ring_write + 1'b1;
 
   always_ff @(posedge clk) begin
-    ring[ring_write] <= {bus_in.rgb, bus_in.logy};
+    ring[ring_write] <= ring_in;
     ring_out <= ring[ring_read];
   end
 
   assign bus_out.r       = raster_delay[LATENCY-1];
-  assign {bus_out.rgb, bus_out.logy} = ring_out;
   assign bus_out.base    = base_valid ? base : '0;
   assign bus_out.base_ok = base_valid;
 

@@ -3,7 +3,8 @@ module color_delay #(
   parameter int WIDTH = 1,
   parameter int DEPTH = 1,
   parameter bit RESET = 0,
-  parameter int RING_DEPTH = 8
+  parameter int RING_DEPTH = 8,
+  parameter bit BLOCK_RAM = 0
 ) (
   input  logic             clk,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -15,6 +16,32 @@ module color_delay #(
 
   if (DEPTH == 0) begin : g_wire
     assign q = d;
+  end else if (BLOCK_RAM) begin : g_block
+    // A block RAM read DEPTH - 2 entries behind its write, then one register, so that
+    // the RAM's clock-to-output delay does not start the next stage's path. The RAM is
+    // not reset, so a cleared line cannot use it.
+    localparam int ADDRESS_BITS = $clog2(DEPTH);
+
+    if (RESET || DEPTH < 3) begin : g_unsupported
+      $error("color_delay: a block RAM line must be at least three deep and not cleared");
+    end
+
+    (* ram_style = "block" *) logic [WIDTH-1:0] memory [2**ADDRESS_BITS];
+    logic [ADDRESS_BITS-1:0] write_address, read_address;
+    logic [WIDTH-1:0]        ram_out;
+
+    assign read_address = write_address - ADDRESS_BITS'(DEPTH - 2);
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) write_address <= '0;
+      else     write_address <= write_address + 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      memory[write_address] <= d;
+      ram_out <= memory[read_address];
+      q <= ram_out;
+    end
   end else if (RESET && DEPTH < RING_DEPTH) begin : g_cleared
     logic [WIDTH-1:0] stage [DEPTH];
 

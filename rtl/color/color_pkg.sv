@@ -12,4 +12,8 @@ package color_pkg;
   // first pair of the next
   localparam int VBLANK_CLOCKS = 130;
 
+  // Clocks that the linear RGB waits at the end of linearize and ahead of tone's gain
+  localparam int LINEARIZE_RGB_WAIT = LINEARIZE_LATENCY - 14;
+  localparam int TONE_RGB_WAIT      = 27;
+
 endpackage

@@ -8,7 +8,10 @@ module linearize
   import color_pkg::*;
 #(
   parameter TABLE_DIR = "rtl/tables",
-  parameter BANK_DIR  = "rtl/color/tables"
+  parameter BANK_DIR  = "rtl/color/tables",
+  // Clear to send the linear RGB out LINEARIZE_RGB_WAIT clocks ahead of the rest of
+  // the bus, for a channel that delays it in a block RAM of its own
+  parameter bit RGB_ON_BUS = 1
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -337,9 +340,13 @@ module linearize
   // Bus out, with the linear RGB delayed to match the luminance path
   logic [1:0][2:0][14:0] rgb_aligned;
 
-  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_LATENCY - 14)) u_rgb_delay (
-    .clk, .rst, .d(rgb_linear), .q(rgb_aligned)
-  );
+  if (RGB_ON_BUS) begin : g_rgb_ring
+    color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_RGB_WAIT)) u_rgb_delay (
+      .clk, .rst, .d(rgb_linear), .q(rgb_aligned)
+    );
+  end else begin : g_rgb_early
+    assign rgb_aligned = rgb_linear;
+  end
 
   always_comb begin
     bus_out = '0;

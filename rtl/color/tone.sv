@@ -9,7 +9,10 @@ module tone
   import itm_pkg::*;
   import color_pkg::*;
 #(
-  parameter TABLE_DIR = "rtl/tables"
+  parameter TABLE_DIR = "rtl/tables",
+  // Clear when bus_in.rgb arrives TONE_RGB_WAIT clocks after the rest of the bus, from
+  // a block RAM line of the channel, and is used as it comes
+  parameter bit RGB_ON_BUS = 1
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -532,12 +535,22 @@ module tone
   end
 
   // Linear RGB brought level with the gain, in two rings because one ring holds 17 clocks
-  logic [1:0][2:0][14:0] rgb_middle, rgb_wait;
+  logic [1:0][2:0][14:0] rgb_wait;
 
-  color_delay #(.WIDTH(90), .DEPTH((WAIT_STAGE + 10) / 2)) u_rgb_front (
-    .clk, .rst, .d(bus_in.rgb), .q(rgb_middle));
-  color_delay #(.WIDTH(90), .DEPTH(WAIT_STAGE + 10 - (WAIT_STAGE + 10) / 2)) u_rgb_back (
-    .clk, .rst, .d(rgb_middle), .q(rgb_wait));
+  if (TONE_RGB_WAIT != WAIT_STAGE + 10) begin : g_wait_mismatch
+    $error("tone: TONE_RGB_WAIT must be WAIT_STAGE + 10");
+  end
+
+  if (RGB_ON_BUS) begin : g_rgb_rings
+    logic [1:0][2:0][14:0] rgb_middle;
+
+    color_delay #(.WIDTH(90), .DEPTH(TONE_RGB_WAIT / 2)) u_rgb_front (
+      .clk, .rst, .d(bus_in.rgb), .q(rgb_middle));
+    color_delay #(.WIDTH(90), .DEPTH(TONE_RGB_WAIT - TONE_RGB_WAIT / 2)) u_rgb_back (
+      .clk, .rst, .d(rgb_middle), .q(rgb_wait));
+  end else begin : g_rgb_given
+    assign rgb_wait = bus_in.rgb;
+  end
 
   // Mantissa products, then normalize, round and saturate
   for (genvar p = 0; p < 2; p++) begin : g_gain

@@ -92,6 +92,20 @@ module itm_channel
 
   logic enable, hlg, local_contrast, force_black, rolloff_enable, channel_ok;
 
+  // Reset copies
+  // rst comes straight from the processing synchronizer, and every unit takes a
+  // one-stage copy of its own, so all of them still leave reset on the clock of the
+  // shared copy. One copy for the whole channel reached over 90 rows of the die.
+  logic input_proc_rst, linear_rst, statistics_rst, base_rst, tone_rst, gamut_rst, output_proc_rst;
+
+  reset_sync #(.STAGES(1)) input_reset      (.clk(clk), .rst_in(rst), .rst(input_proc_rst));
+  reset_sync #(.STAGES(1)) linear_reset     (.clk(clk), .rst_in(rst), .rst(linear_rst));
+  reset_sync #(.STAGES(1)) statistics_reset (.clk(clk), .rst_in(rst), .rst(statistics_rst));
+  reset_sync #(.STAGES(1)) base_reset       (.clk(clk), .rst_in(rst), .rst(base_rst));
+  reset_sync #(.STAGES(1)) tone_reset       (.clk(clk), .rst_in(rst), .rst(tone_rst));
+  reset_sync #(.STAGES(1)) gamut_reset      (.clk(clk), .rst_in(rst), .rst(gamut_rst));
+  reset_sync #(.STAGES(1)) output_reset     (.clk(clk), .rst_in(rst), .rst(output_proc_rst));
+
   assign enable         = control[0];
   assign hlg            = control[1];
   assign local_contrast = control[2];
@@ -108,7 +122,7 @@ module itm_channel
     .vin_rq_valid(vin_rq_valid), .vin_rq_write(vin_rq_write), .vin_rq_addr(vin_rq_addr),
     .vin_rq_wdata(vin_rq_wdata), .vin_rs_valid(vin_rs_valid), .vin_rs_rdata(vin_rs_rdata),
     .vin_rs_status(vin_rs_status),
-    .clk(clk), .rst(rst), .enable(enable), .raster(raster), .raster_column(raster_column),
+    .clk(clk), .rst(input_proc_rst), .enable(enable), .raster(raster), .raster_column(raster_column),
     .column_last(raster_column_last), .clock_active(clock_active),
     .lock_state(lock_state), .search_entry(search_entry),
     .fill_at_frame(fill_at_frame), .raster_out(input_raster), .pixels_out(input_pixels)
@@ -117,8 +131,8 @@ module itm_channel
   // Linearize and statistics
   chan_bus_t linear_bus;
 
-  linearize #(.TABLE_DIR(TABLE_DIR)) linear (
-    .clk(clk), .rst(rst), .raster_in(input_raster), .pixels_in(input_pixels),
+  linearize #(.TABLE_DIR(TABLE_DIR), .RGB_ON_BUS(1'b0)) linear (
+    .clk(clk), .rst(linear_rst), .raster_in(input_raster), .pixels_in(input_pixels),
     .bus_out(linear_bus)
   );
 
@@ -129,9 +143,9 @@ module itm_channel
   logic [1:0][15:0] stats_logy;
   logic             stats_ok;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) stats_raster <= '0;
-    else     stats_raster <= linear_bus.r;
+  always_ff @(posedge clk or posedge statistics_rst)
+    if (statistics_rst) stats_raster <= '0;
+    else                stats_raster <= linear_bus.r;
 
   always_ff @(posedge clk) begin
     stats_logy <= linear_bus.logy;
@@ -139,7 +153,7 @@ module itm_channel
   end
 
   stats statistics (
-    .clk(clk), .rst(rst), .raster_in(stats_raster), .logy_in(stats_logy),
+    .clk(clk), .rst(statistics_rst), .raster_in(stats_raster), .logy_in(stats_logy),
     .channel_ok(stats_ok), .knee_min(knee_min), .knee_max(knee_max),
     .hl_fraction(hl_fraction), .params(params), .hist_addr(hist_addr),
     .hist_data(hist_data)
@@ -148,8 +162,8 @@ module itm_channel
   // Base layer
   chan_bus_t base_bus;
 
-  base_layer #(.TABLE_DIR(TABLE_DIR)) base_filter (
-    .clk(clk), .rst(rst), .h_active(h_active), .v_active(v_active),
+  base_layer #(.TABLE_DIR(TABLE_DIR), .RGB_ON_BUS(1'b0)) base_filter (
+    .clk(clk), .rst(base_rst), .h_active(h_active), .v_active(v_active),
     .bus_in(linear_bus), .bus_out(base_bus), .channel_ok(channel_ok),
     .base_valid(base_valid),
     .range_wr(range_wr), .range_addr(range_addr), .range_data(range_data),
@@ -167,14 +181,31 @@ module itm_channel
   // reporting it, so we keep a copy made at the same clock for the register file.
   logic base_frame;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge base_rst)
+    if (base_rst) begin
       base_frame <= 1'b0;
       range_live <= 1'b0;
     end else begin
       base_frame <= linear_bus.r.active & linear_bus.r.frame;
       if (base_frame) range_live <= range_select;
     end
+
+  // Linear RGB beside the base layer
+  // The RGB words leave linearize at once and wait here in one block RAM line until
+  // tone's gain meets them, instead of in LUT RAM rings in linearize, the base layer
+  // and tone.
+  chan_bus_t             tone_bus;
+  logic [1:0][2:0][14:0] rgb_wait;
+
+  color_delay #(.WIDTH(90), .DEPTH(LINEARIZE_RGB_WAIT + base_pkg::BASE_LATENCY + TONE_RGB_WAIT),
+                .BLOCK_RAM(1)) u_rgb_wait (
+    .clk(clk), .rst(base_rst), .d(linear_bus.rgb), .q(rgb_wait)
+  );
+
+  always_comb begin
+    tone_bus = base_bus;
+    tone_bus.rgb = rgb_wait;
+  end
 
   // Tone and gamut expansion. The gamut unit takes the roll-off, the transfer and the
   // ceiling from the copy that tone latched at its own frame flag, never from the
@@ -190,8 +221,8 @@ module itm_channel
   logic                   frame_rolloff;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  tone #(.TABLE_DIR(TABLE_DIR)) tone_expansion (
-    .clk(clk), .rst(rst), .bus_in(base_bus), .params(params),
+  tone #(.TABLE_DIR(TABLE_DIR), .RGB_ON_BUS(1'b0)) tone_expansion (
+    .clk(clk), .rst(tone_rst), .bus_in(tone_bus), .params(params),
     .contrast_gain(contrast_gain), .local_contrast(local_contrast),
     .knee_default(knee_default), .target_peak(target_peak),
     .rolloff_enable(rolloff_enable), .hlg(hlg), .output_peak(output_peak),
@@ -211,7 +242,7 @@ module itm_channel
   yuv422_pair_t gamut_pixels;
 
   gamut gamut_expansion (
-    .clk(clk), .rst(rst), .raster_in(tone_raster), .rgb_in(tone_rgb),
+    .clk(clk), .rst(gamut_rst), .raster_in(tone_raster), .rgb_in(tone_rgb),
     .chroma_gain(chroma_gain), .hlg(frame_hlg), .ceiling(frame_ceiling),
     .raster_out(gamut_raster), .pixels_out(gamut_pixels)
   );
@@ -224,11 +255,11 @@ module itm_channel
   logic frame_ahead, force_black_frame, enable_frame, force_black_now, enable_now, black;
 
   color_delay #(.WIDTH(1), .DEPTH(GAMUT_LATENCY - 1), .RESET(1)) u_frame_ahead (
-    .clk(clk), .rst(rst), .d(tone_raster.frame), .q(frame_ahead)
+    .clk(clk), .rst(output_proc_rst), .d(tone_raster.frame), .q(frame_ahead)
   );
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk or posedge output_proc_rst) begin
+    if (output_proc_rst) begin
       force_black_frame <= 1'b1;
       enable_frame <= 1'b0;
     end else if (frame_ahead) begin
@@ -240,13 +271,13 @@ module itm_channel
   assign force_black_now = frame_ahead ? force_black : force_black_frame;
   assign enable_now      = frame_ahead ? enable : enable_frame;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) black <= 1'b1;
-    else     black <= ~channel_ok | force_black_now | ~enable_now;
+  always_ff @(posedge clk or posedge output_proc_rst)
+    if (output_proc_rst) black <= 1'b1;
+    else            black <= ~channel_ok | force_black_now | ~enable_now;
 
   // Output
   video_output video_out (
-    .clk(clk), .rst(rst), .raster_origin(raster_origin), .raster_frame(raster.frame),
+    .clk(clk), .rst(output_proc_rst), .raster_origin(raster_origin), .raster_frame(raster.frame),
     .frame_in(gamut_raster.frame), .pixels_in(gamut_pixels),
     .black(black),
     .h_total(h_total), .h_active(h_active), .v_total(v_total), .v_active(v_active),

@@ -112,7 +112,8 @@ module itm_top
   // the placer keeps beside that unit, so no reset net has to cross the die within one
   // clock. Every copy is one stage deep, so all units of a domain still leave reset on
   // the same clock, four clocks after the synchronizer input falls. The copy named after
-  // the domain serves its register crossing and the shared logic.
+  // the domain serves its register crossing and the shared logic. A channel makes the
+  // copies for its own units, and channel_rst[c] serves its input clock monitor.
   logic       proc_rst_common, vout_rst_common, sdram_rst_common;
   logic       proc_rst, vout_rst, sdram_rst, reference_rst;
   logic [3:0] channel_rst, output_rst, base_sdram_rst;
@@ -328,7 +329,7 @@ module itm_top
       .vin_rq_addr(rq_addr[DOMAIN_VIN + c]), .vin_rq_wdata(rq_wdata[DOMAIN_VIN + c]),
       .vin_rs_valid(rs_valid[DOMAIN_VIN + c]), .vin_rs_rdata(rs_rdata[DOMAIN_VIN + c]),
       .vin_rs_status(rs_status[DOMAIN_VIN + c]),
-      .clk(proc_clk), .rst(channel_rst[c]), .raster(raster), .raster_column(raster_column),
+      .clk(proc_clk), .rst(proc_rst_common), .raster(raster), .raster_column(raster_column),
       .raster_column_last(raster_column_last), .raster_origin(raster_origin), .h_total(h_total), .h_active(h_active), .v_total(v_total), .v_active(v_active),
       .v_start(v_start), .control(ch_control[c]), .contrast_gain(contrast_gain[c]),
       .chroma_gain(chroma_gain[c]), .knee_default(knee_default[c]),

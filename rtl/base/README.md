@@ -36,6 +36,9 @@ the row reader fetches them back from the other buffer, and `base_upsample` blen
 rows and two columns around each pixel with odd-eighth weights built from shifts and
 adds. The output bus is the input bus delayed by exactly `base_pkg::BASE_LATENCY` (7)
 clocks, with `base` and `base_ok` filled in. While `base_ok` is low, `base` reads 0.
+With the parameter `RGB_ON_BUS` clear, as in the device, `bus_out.rgb` is zero and the
+bus ring holds the log luminance alone, because the channel carries the linear RGB
+past this unit in a block RAM line of its own.
 
 ## The recursion loop
 

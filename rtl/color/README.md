@@ -35,7 +35,25 @@ matrix come from tables indexed by the Cb and Cr codes, and the Y'CbCr products 
 gamut expansion are in multipliers. Delay lines of eight clocks or
 more (`color_delay`) run through LUT RAM rings, and so do the raster flag lines, which
 hold their output at zero until they have refilled after a reset. `TIMING.md` gives the
-reasons.
+reasons. With `BLOCK_RAM` set, `color_delay` is a block RAM read `DEPTH - 2` entries
+behind its write and one register, for lines that are not cleared and at least three
+deep.
+
+In the device the linear RGB does not travel with the rest of the bus. Linearize, the
+base layer and tone are built with `RGB_ON_BUS` clear, and `itm_channel` delays
+`bus_out.rgb` of linearize by `LINEARIZE_RGB_WAIT + BASE_LATENCY + TONE_RGB_WAIT`
+(11 + 7 + 27 = 45) clocks in one line of three DP16KD (90 bits, 512 x 36 each) and
+hands it to tone as `bus_in.rgb`. The three LUT RAM rings that carried it before took
+92 DPR16X4 a channel, which pack into 552 LUT sites.
+
+| Unit | `RGB_ON_BUS` set (default, unit testbenches) | `RGB_ON_BUS` clear (device) |
+|---|---|---|
+| linearize | `bus_out.rgb` delayed by `LINEARIZE_RGB_WAIT` to meet the flags | `bus_out.rgb` leaves `LINEARIZE_RGB_WAIT` clocks ahead of the flags |
+| base_layer | `bus_out.rgb` is `bus_in.rgb` delayed by `BASE_LATENCY` | `bus_out.rgb` is zero, the ring holds `logy` only |
+| tone | `bus_in.rgb` waits `TONE_RGB_WAIT` clocks in two rings | `bus_in.rgb` must arrive `TONE_RGB_WAIT` clocks after the flags and is used as it comes |
+
+The unit testbenches run the default. The device setting is checked by the top-level
+testbench, which compares every output with the model.
 
 ## Ports
 

@@ -12,9 +12,12 @@ and the SDRAM controller place their own.
 
 Each domain's reset is asserted asynchronously and released by `reset_sync` in its own
 clock. The proc, vout and sdram synchronizers each feed a one-stage `reset_sync` per
-unit (`channel_rst[c]`, `output_rst[c]`, `base_sdram_rst[c]`, `reference_rst` and the
-shared `proc_rst`, `vout_rst` and `sdram_rst`), so those domains leave reset four clocks
-after the input falls, every unit on the same clock.
+unit (`output_rst[c]`, `base_sdram_rst[c]`, `reference_rst`, `channel_rst[c]` for the
+input clock monitor and the shared `proc_rst`, `vout_rst` and `sdram_rst`), so those
+domains leave reset four clocks after the input falls, every unit on the same clock.
+`itm_channel` takes the proc synchronizer output itself and makes one copy for each of
+its units (`input_proc_rst`, `linear_rst`, `statistics_rst`, `base_rst`, `tone_rst`,
+`gamut_rst` and `output_proc_rst`).
 
 | Domain | Asserted by |
 |---|---|
