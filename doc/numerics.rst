@@ -268,7 +268,8 @@ two entries. Position and interpolation weight come from s, in which one loop st
 
 t lies between 64 PHI[k + 1024] and 64 PHI[k + 1025], so abs(v) <= 8 x 1536, and the
 clamp at 6152 = 8 x 769 changes no result for the same reason as in the horizontal
-passes. k stays within plus or minus 961, so k + 1025 is at most 1986. The product is
+passes. Any limit from 6152 to 6655 reads only zero entries beyond 6152, so the RTL,
+which limits dv to -6656 and 6655 to save two carry chains, gives the same words. k stays within plus or minus 961, so k + 1025 is at most 1986. The product is
 a 6-bit by 13-bit one, built from shifts and adds, and the column has two clocks for
 its two table reads.
 

@@ -45,7 +45,7 @@ std::vector<itm::patterns::Case> pattern_cycle() {
 }
 
 // Tables for uploads: 0 default curve, 1 curve raised by half a stop, 2 default range table,
-// 3 range table with abs(phi) = 193 at one entry, 4 range table with phi = 1 at d = 577,
+// 3 range table with abs(phi) = 1537 at one entry, 4 range table with phi = 1 at d = 577,
 // 5 default range table halved, 6 default curve steepened by a quarter
 std::vector<int32_t> table(int id) {
   const itm::Tables& t = env().tables;
@@ -59,7 +59,7 @@ std::vector<int32_t> table(int id) {
     case 2: return t.phi;
     case 3:
       entries = t.phi;
-      entries[1024 + 100] = 193;
+      entries[1024 + 300] = 1537;
       return entries;
     case 4:
       entries = t.phi;

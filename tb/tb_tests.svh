@@ -2502,7 +2502,7 @@ task automatic test_rolloff_limits();
   follow_writes = 1;
   bring_up();
   read_ok(VERSION, value);
-  check(value == 'h00010100, $sformatf("VERSION 0x%08x", value));
+  check(value == 'h00010200, $sformatf("VERSION 0x%08x", value));
   steady(3);
 
   // Read back in traffic, the model following each stored value

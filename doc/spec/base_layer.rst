@@ -54,8 +54,9 @@ and the output y[n] = z[n] - 8 e[n] (Q5.10) are formed outside the loop, where t
 can be pipelined. The loop cannot be, because every index depends on the previous
 read. The routed report gives the loop's slack on its own line, found by the loop's
 register and RAM names that the base-layer RTL documents. Out of context the worst
-loop arrival on four seeds is 7.27 ns, which leaves 2.7 ns against a 10.1 ns aim (a
-third above the processing rate) and 6.2 ns against the 13.47 ns period.
+loop arrival on four seeds of the heap placer is 8.45 ns, which leaves 1.5 ns against a
+10.1 ns aim (a third above the processing rate) and 4.9 ns against the 13.47 ns period
+(``rtl/base/TIMING.md``).
 
 Bounds and saturation
 ~~~~~~~~~~~~~~~~~~~~~

@@ -102,12 +102,12 @@ Block RAM
      - 3
      - 4
    * - Base layer
-     - range table live and idle for each horizontal pass, with the vertical pass
-       reading through a spare port (4), line store of pair sums and residuals (2),
-       column state (1), row writer (1), row reader (2)
+     - range table live and idle for each horizontal pass (4), the vertical pass's
+       fine range table, both halves in one 4096 x 12 memory (3), line store of pair
+       sums and residuals (2), column state (1), row writer (1), row reader (2)
      - 10
-     - 10
-     - 10
+     - 13
+     - 13
    * - Tone expansion
      - curve live and idle halves, each in one copy per pixel and read at idx and
        idx + 1 (4), exp2 table (1)

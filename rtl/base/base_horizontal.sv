@@ -9,7 +9,7 @@
 module base_horizontal
   import itm_pkg::*;
 #(
-  parameter TABLE_DIR = "rtl/tables"
+  parameter HORIZONTAL_DIR = "rtl/base/tables"
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -30,11 +30,8 @@ module base_horizontal
 
   input  logic               range_wr,
   input  logic [10:0]        range_addr,
-  input  logic [8:0]         range_data,
-  input  logic               range_live,
-  input  logic               side_read,
-  input  logic [10:0]        side_index,
-  output logic signed [8:0]  side_residual
+  input  logic [11:0]        range_data,
+  input  logic               range_live
 );
 
   // Half-resolution sample
@@ -64,45 +61,54 @@ module base_horizontal
     sample       <= logh_t'((pair_total + 17'sd8) >>> 4);
   end
 
-  // Range table writes
-  // A write waits in table_pending while the vertical pass holds port A. The
-  // vertical pass reads at most every other clock, so a write strobe two or
-  // more clocks after the previous one never finds the register full.
-  logic        table_pending, table_write, table_half, pending_half;
-  logic [10:0] pending_address;
-  logic [8:0]  pending_data;
-
-  assign table_write = table_pending & !side_read;
-  assign table_half  = pending_half;
+  // Range table writes in loop steps
+  // PHIH = sign(phi) x min((abs(phi) + 3) >> 3, abs(d) - 1), rounded half toward zero
+  // and held one step inside abs(d). Two stages, and a write may come every clock.
+  logic              round_write, round_half, round_negative;
+  logic [10:0]       round_address;
+  logic [8:0]        round_magnitude, round_limit;
+  logic              table_write, table_half;
+  logic [10:0]       table_address;
+  logic signed [8:0] table_data;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) table_pending <= 1'b0;
-    else     table_pending <= range_wr | (table_pending & side_read);
+    if (rst) begin
+      round_write <= 1'b0;
+      table_write <= 1'b0;
+    end else begin
+      round_write <= range_wr;
+      table_write <= round_write;
+    end
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (range_wr && table_pending && side_read)
-      $error("range table write lost: writes must be at least two clocks apart");
-`endif
-
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    logic [11:0] magnitude, distance;
+    magnitude = range_data[11] ? 12'(-$signed(range_data)) : range_data;
+    distance  = range_addr[10] ? 12'(range_addr[9:0]) : 12'(11'd1024 - range_addr);
     if (range_wr) begin
-      pending_half    <= ~range_live;
-      pending_address <= range_addr;
-      pending_data    <= range_data;
+      round_half      <= ~range_live;
+      round_address   <= range_addr;
+      round_negative  <= range_data[11];
+      round_magnitude <= 9'((magnitude + 12'd3) >> 3);
+      round_limit     <= distance == 12'd0 ? 9'd0 : distance > 12'd256 ? 9'd256 : 9'(distance - 12'd1);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (round_write) begin
+      logic [8:0] held;
+      held = round_magnitude > round_limit ? round_limit : round_magnitude;
+      table_half    <= round_half;
+      table_address <= round_address;
+      table_data    <= round_negative ? -$signed(held) : $signed(held);
     end
 
   // Causal pass
-  // Only the anti-causal table serves the vertical pass.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [8:0] causal_side_residual;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic              causal_valid;
   logic signed [8:0] causal_residual;
   logic [2:0]         first_delay, last_delay, frame_delay;
   logic signed [16:0] total_delay [3];
 
-  base_recursion #(.TABLE_DIR(TABLE_DIR)) u_causal (
+  base_recursion #(.HORIZONTAL_DIR(HORIZONTAL_DIR)) u_causal (
     .clk             (clk),
     .live            (live),
     .sample_valid    (sample_valid),
@@ -112,10 +118,8 @@ module base_horizontal
     .residual        (causal_residual),
     .table_write     (table_write),
     .table_half      (table_half),
-    .table_address   (pending_address),
-    .table_data      (pending_data),
-    .side_index      (11'd0),
-    .side_residual   (causal_side_residual)
+    .table_address   (table_address),
+    .table_data      (table_data)
   );
 
   always_ff @(posedge clk or posedge rst)
@@ -219,7 +223,7 @@ module base_horizontal
   logic signed [15:0] fine_delay [3];
   logic [2:0]         anti_first_delay;
 
-  base_recursion #(.TABLE_DIR(TABLE_DIR)) u_anticausal (
+  base_recursion #(.HORIZONTAL_DIR(HORIZONTAL_DIR)) u_anticausal (
     .clk             (clk),
     .live            (live),
     .sample_valid    (loaded_valid),
@@ -229,10 +233,8 @@ module base_horizontal
     .residual        (anti_residual),
     .table_write     (table_write),
     .table_half      (table_half),
-    .table_address   (pending_address),
-    .table_data      (pending_data),
-    .side_index      (side_index),
-    .side_residual   (side_residual)
+    .table_address   (table_address),
+    .table_data      (table_data)
   );
 
   always_ff @(posedge clk) begin

@@ -9,7 +9,8 @@
 module base_layer
   import itm_pkg::*;
 #(
-  parameter TABLE_DIR = "rtl/tables",
+  parameter TABLE_DIR      = "rtl/tables",
+  parameter HORIZONTAL_DIR = "rtl/base/tables",
   // Clear when the channel carries the linear RGB beside this unit, and bus_out.rgb
   // is then zero
   parameter bit RGB_ON_BUS = 1
@@ -29,7 +30,7 @@ module base_layer
 
   input  logic        range_wr,
   input  logic [10:0] range_addr,
-  input  logic [8:0]  range_data,
+  input  logic [11:0] range_data,
   input  logic        range_live,
 
   input  logic        sdram_clk,
@@ -119,11 +120,8 @@ module base_layer
   logic [8:0]         column_index;
   logic signed [16:0] column_sum;
   logic [10:0]        column_line;
-  logic               side_read;
-  logic [10:0]        side_index;
-  logic signed [8:0]  side_residual;
 
-  base_horizontal #(.TABLE_DIR(TABLE_DIR)) u_horizontal (
+  base_horizontal #(.HORIZONTAL_DIR(HORIZONTAL_DIR)) u_horizontal (
     .clk           (clk),
     .rst           (rst),
     .half_width    (half_width),
@@ -141,10 +139,7 @@ module base_layer
     .range_wr      (range_wr),
     .range_addr    (range_addr),
     .range_data    (range_data),
-    .range_live    (range_live),
-    .side_read     (side_read),
-    .side_index    (side_index),
-    .side_residual (side_residual)
+    .range_live    (range_live)
   );
 
   // Vertical pass
@@ -154,17 +149,19 @@ module base_layer
   logic        row_begin, row_done;
   logic [8:0]  row_index;
 
-  base_vertical u_vertical (
+  base_vertical #(.TABLE_DIR(TABLE_DIR)) u_vertical (
     .clk            (clk),
     .rst            (rst),
+    .live           (live),
     .column_valid   (column_valid),
     .column_first   (column_first),
     .column_index   (column_index),
     .column_sum     (column_sum),
     .column_line    (column_line),
-    .side_read      (side_read),
-    .side_index     (side_index),
-    .side_residual  (side_residual),
+    .range_wr       (range_wr),
+    .range_addr     (range_addr),
+    .range_data     (range_data),
+    .range_live     (range_live),
     .buffer_write   (buffer_write),
     .buffer_address (buffer_address),
     .buffer_wdata   (buffer_wdata),

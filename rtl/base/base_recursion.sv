@@ -3,12 +3,13 @@
 // Samples arrive one a clock, and the pass forms dx and limits it outside the
 // loop. The loop itself is the range table read, one add and the table
 // address: loop_residual holds the read registers of the two table halves,
-// and loop_address is formed from the live one in the carry chain. Port A of
-// each half takes writes into the idle half and, between writes, side reads.
+// and loop_address is formed from the live one in the carry chain. The table
+// holds phi already rounded to loop steps, and port A of each half takes
+// writes into the idle half only.
 module base_recursion
   import itm_pkg::*;
 #(
-  parameter TABLE_DIR = "rtl/tables"
+  parameter HORIZONTAL_DIR = "rtl/base/tables"
 ) (
   input  logic              clk,
   input  logic              live,
@@ -22,9 +23,7 @@ module base_recursion
   input  logic              table_write,
   input  logic              table_half,
   input  logic [10:0]       table_address,
-  input  logic [8:0]        table_data,
-  input  logic [10:0]       side_index,
-  output logic signed [8:0] side_residual
+  input  logic [8:0]        table_data
 );
 
   localparam logic signed [13:0] LIMIT = 14'(PHI_DX_SAT);
@@ -60,9 +59,9 @@ module base_recursion
 
   for (genvar h = 0; h < 2; h++) begin : gen_half
     (* no_rw_check *) logic [8:0] phi_table [0:PHI_ENTRIES-1];
-    logic [8:0] loop_residual, side_read;
+    logic [8:0] loop_residual;
 
-    initial $readmemh({TABLE_DIR, "/phi_default.hex"}, phi_table);
+    initial $readmemh({HORIZONTAL_DIR, "/phi_horizontal.hex"}, phi_table);
 
     // The read registers are cleared as the first sample of a line moves into
     // the step register, which gives e[-1] = 0 without a gate in the loop.
@@ -70,17 +69,9 @@ module base_recursion
       if (sample_first) loop_residual <= '0;
       else              loop_residual <= phi_table[loop_address];
 
-    // Port A, writes first
-    logic        write_here;
-    logic [10:0] port_a_address;
-
-    assign write_here     = table_write & (table_half == h[0]);
-    assign port_a_address = write_here ? table_address : {~side_index[10], side_index[9:0]};
-
-    always_ff @(posedge clk) begin
-      if (write_here) phi_table[port_a_address] <= table_data;
-      side_read <= phi_table[port_a_address];
-    end
+    // Port A, writes only
+    always_ff @(posedge clk)
+      if (table_write && table_half == h[0]) phi_table[table_address] <= table_data;
   end
 
   // Output, registered once more so the half select stays out of the next stage
@@ -91,8 +82,5 @@ module base_recursion
     residual_valid <= loop_valid;
     residual       <= $signed(live ? gen_half[1].loop_residual : gen_half[0].loop_residual);
   end
-
-
-  assign side_residual = $signed(live ? gen_half[1].side_read : gen_half[0].side_read);
 
 endmodule

@@ -17,10 +17,12 @@ package itm_pkg;
   // Base-layer loop format: signed Q5.7 (1/128 stop)
   typedef logic signed [12:0] logh_t;
 
-  // Range table (phi): 2048 entries of signed 9-bit, indexed by d in 1/128 stop, -1024..1023
+  // Range table (phi): 2048 entries of signed 12-bit in LOG16 units, indexed by d in
+  // loop steps (1/128 stop), -1024..1023
   localparam int PHI_ENTRIES = 2048;
   localparam int PHI_W = 576;              // support: phi(d) == 0 for abs(d) > PHI_W
-  localparam int PHI_M = 192;              // bound: abs(phi(d)) <= PHI_M
+  localparam int PHI_M = 192;              // bound in loop steps: abs(phi(d)) <= 8 * PHI_M LOG16
+  localparam int PHI_ENTRY_MAX = 8 * PHI_M;
   localparam int PHI_DX_SAT = PHI_W + PHI_M + 1;
 
   // Tone curve: 1024 entries of signed Q5.10 boost

@@ -303,7 +303,7 @@ module host_link
             bus_write[1]   <= 1'b1;
             bus_addr[1]    <= (curve_range ? RA_PHI_BASE : RA_CURVE_BASE)
                             + {2'd0, curve_channel, 13'd0} + {5'd0, curve_entry};
-            bus_wdata[1]   <= curve_range ? {{23{data_word[8]}}, data_word[8:0]} : {16'd0, data_word};
+            bus_wdata[1]   <= curve_range ? {{20{data_word[11]}}, data_word[11:0]} : {16'd0, data_word};
             curve_state    <= CURVE_WRITE;
           end else begin
             curve_fetched <= {curve_fetched[0], 1'b1};
@@ -706,7 +706,7 @@ module host_link
     host_status = RB_OK;
     case (bus_addr_held)
       17'h00000: host_rdata = 32'h49544D31;
-      17'h00001: host_rdata = 32'h00010100;
+      17'h00001: host_rdata = 32'h00010200;
       17'h00002: host_rdata = scratch;
       17'h00003: host_rdata = {25'd0, domain_reset};
       17'h00004: host_rdata = {25'd0, cdc_ready};

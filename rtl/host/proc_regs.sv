@@ -46,7 +46,7 @@ module proc_regs
   output logic [3:0]              curve_select,
   output logic [3:0]              range_wr,
   output logic [3:0][10:0]        range_addr,
-  output logic [3:0][8:0]         range_data,
+  output logic [3:0][11:0]        range_data,
   output logic [3:0]              range_select,
 
   output logic [3:0][5:0]         hist_addr,
@@ -104,10 +104,10 @@ module proc_regs
 
   always_ff @(posedge clk)
     if (request_valid) begin
-      logic signed [8:0]  range_value;
-      logic signed [11:0] range_d;
-      range_value = signed'(request_data[8:0]);
-      range_d     = signed'({1'b0, request_addr[10:0]}) - 12'sd1024;
+      logic [11:0] range_magnitude;
+      logic [10:0] range_distance;
+      range_magnitude = request_data[11] ? 12'(-{1'b1, request_data[11:0]}) : request_data[11:0];
+      range_distance  = request_addr[10] ? {1'b0, request_addr[9:0]} : 11'd1024 - {1'b0, request_addr[9:0]};
 
       decoded_write <= request_write;
       decoded_data  <= request_data;
@@ -119,8 +119,10 @@ module proc_regs
       is_range   <= request_addr[16:15] == 2'b01 && request_addr[12:11] == 2'b10;
       offset     <= request_addr[7:0];
       entry      <= request_addr[10:0];
-      range_in_bounds <= (range_value <= 9'(PHI_M) && range_value >= -9'(PHI_M))
-                      && (range_value == '0 || (range_d <= 12'(PHI_W) && range_d >= -12'(PHI_W)));
+      // abs(phi) < 8 abs(d) also asks phi(0) = 0
+      range_in_bounds <= request_data[11:0] == '0
+                      || (range_distance <= 11'(PHI_W) && range_magnitude <= 12'(PHI_ENTRY_MAX)
+                          && 11'(range_magnitude[11:3]) < range_distance);
     end
 
   // Load state of each table
@@ -225,7 +227,7 @@ module proc_regs
         range_broken[apply_channel] <= 1'b0;
         range_wr[apply_channel]     <= 1'b1;
         range_addr[apply_channel]   <= apply_entry;
-        range_data[apply_channel]   <= apply_data[8:0];
+        range_data[apply_channel]   <= apply_data[11:0];
       end
       if (break_range) range_broken[apply_channel] <= 1'b1;
 

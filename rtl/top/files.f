@@ -22,6 +22,7 @@ rtl/color/gamut.sv
 rtl/base/base_request_crossing.sv
 rtl/base/base_carry_cell.sv
 rtl/base/base_loop_adder.sv
+rtl/base/base_weight_product.sv
 rtl/base/base_recursion.sv
 rtl/base/base_horizontal.sv
 rtl/base/base_vertical.sv

@@ -52,7 +52,7 @@ module itm_channel
   output logic              curve_live,
   input  logic              range_wr,
   input  logic [10:0]       range_addr,
-  input  logic [8:0]        range_data,
+  input  logic [11:0]       range_data,
   input  logic              range_select,
   output logic              range_live,
   input  logic [5:0]        hist_addr,

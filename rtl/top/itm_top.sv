@@ -207,7 +207,7 @@ module itm_top
   logic [3:0][15:0]       curve_data;
   logic [3:0]             range_wr, range_select, range_live;
   logic [3:0][10:0]       range_addr;
-  logic [3:0][8:0]        range_data;
+  logic [3:0][11:0]       range_data;
   logic [3:0][5:0]        hist_addr;
   logic [3:0][31:0]       hist_data;
   lock_state_t [3:0]      lock_state;

@@ -2,7 +2,8 @@
 module base_layer_wrap
   import itm_pkg::*;
 #(
-  parameter TABLE_DIR = "rtl/tables"
+  parameter TABLE_DIR      = "rtl/tables",
+  parameter HORIZONTAL_DIR = "rtl/base/tables"
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -23,7 +24,7 @@ module base_layer_wrap
   output logic        base_valid,
   input  logic        range_wr,
   input  logic [10:0] range_addr,
-  input  logic [8:0]  range_data,
+  input  logic [11:0] range_data,
   input  logic        range_live,
   input  logic        sdram_clk,
   input  logic        sdram_rst,
@@ -55,7 +56,7 @@ module base_layer_wrap
       for (int c = 0; c < 3; c++) bus_in.rgb[p][c] = red_in ^ 15'(p * 3 + c);
   end
 
-  base_layer #(.TABLE_DIR(TABLE_DIR)) u_base (.*);
+  base_layer #(.TABLE_DIR(TABLE_DIR), .HORIZONTAL_DIR(HORIZONTAL_DIR)) u_base (.*);
 
   // Passthrough check of every rgb lane
   logic rgb_intact;

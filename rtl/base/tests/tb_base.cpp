@@ -6,6 +6,7 @@
 #include <cstring>
 #include <deque>
 #include <functional>
+#include <map>
 #include <memory>
 #include <random>
 #include <string>
@@ -49,6 +50,8 @@ struct FrameEvents {
   int writer_wait = -1;
   int reader_wait = -1;
   bool upload = false;
+  // Uploads the full-scale table instead of the small one
+  bool upload_steep = false;
   bool upload_after_reset = false;
   bool swap = false;
   // Waits up to this many SDRAM clocks, and base_ok is not predicted
@@ -58,24 +61,28 @@ struct FrameEvents {
 struct Counters {
   long checks = 0;
   long failures = 0;
+  std::map<std::string, long> kinds;
 
   void expect(bool ok, const char* what, long a = 0, long b = 0, long c = 0) {
     checks += 1;
     if (ok) return;
     failures += 1;
+    kinds[what] += 1;
     if (failures <= 30) std::printf("  mismatch: %s (%ld, %ld, %ld)\n", what, a, b, c);
   }
 };
 
 int32_t sign16(uint32_t value) { return int32_t(int16_t(uint16_t(value))); }
 
-std::vector<int32_t> other_table() {
+// Range table in LOG16 from a x exp(-d^2 / (2 sigma^2)) x d, held to the upload rules
+std::vector<int32_t> range_table(double gain, double sigma) {
   std::vector<int32_t> phi(2048, 0);
   for (int i = 0; i < 2048; ++i) {
     int d = i - 1024;
-    if (std::abs(d) > 576) continue;
-    double value = 0.75 * std::exp(-double(d) * d / (2.0 * 64.0 * 64.0)) * d;
-    phi[i] = int32_t(std::lround(value));
+    if (d == 0 || std::abs(d) > 576) continue;
+    double value = 8.0 * gain * std::exp(-double(d) * d / (2.0 * sigma * sigma)) * d;
+    int32_t limit = std::min(8 * std::abs(d) - 1, 1536);
+    phi[i] = std::max(-limit, std::min(limit, int32_t(std::lround(value))));
   }
   return phi;
 }
@@ -131,6 +138,55 @@ std::vector<int32_t> make_texture(const Raster& raster, int seed) {
   return logy;
 }
 
+// Tables that the upload rules refuse or that the numerics rejected, for the property
+// checks' own failures: release 1.1's default in LOG16, which holds phi(1) at one loop
+// step, and a table contracted in every pass, rounded down to loop steps
+std::vector<int32_t> planted_table(const std::string& name) {
+  std::vector<int32_t> phi(2048, 0);
+  for (int i = 0; i < 2048; ++i) {
+    int d = i - 1024;
+    if (std::abs(d) > 576) continue;
+    double value = 0.75 * std::exp(-double(d) * d / (2.0 * 96.0 * 96.0)) * d;
+    double steps = name == "steps" ? std::round(value) : (d < 0 ? -std::floor(-value) : std::floor(value));
+    phi[i] = 8 * int32_t(steps);
+  }
+  return phi;
+}
+
+// Flat areas after a 1.2-stop edge along the line and a 1.8-stop edge down the frame
+std::vector<int32_t> make_flat(const Raster& raster) {
+  std::vector<int32_t> logy(size_t(raster.h_active) * raster.v_active);
+  for (int r = 0; r < raster.v_active; ++r)
+    for (int c = 0; c < raster.h_active; ++c)
+      logy[size_t(r) * raster.h_active + c] = -6000 + (c >= 100 ? 1229 : 0) - (r >= 64 ? 1843 : 0);
+  return logy;
+}
+
+// Vertical ramp of 0.6 loop steps a quarter row, flat along each line
+std::vector<int32_t> make_vertical_ramp(const Raster& raster) {
+  std::vector<int32_t> logy(size_t(raster.h_active) * raster.v_active);
+  for (int r = 0; r < raster.v_active; ++r)
+    for (int c = 0; c < raster.h_active; ++c) logy[size_t(r) * raster.h_active + c] = -8000 + 6 * r / 5;
+  return logy;
+}
+
+// Uniform lines, with a step of 2.5 stops down the frame at quarter row 4 against
+// the sign of the second step at quarter row 5, so that the second one starts from a
+// residual at the table's bound
+std::vector<int32_t> make_vertical_limit(const Raster& raster, int32_t second) {
+  std::vector<int32_t> logy(size_t(raster.h_active) * raster.v_active);
+  int32_t first = second > 0 ? -2560 : 2560;
+  for (int r = 0; r < raster.v_active; ++r) {
+    int32_t level = -8000 + (r >= 16 ? first : 0) + (r >= 20 ? second : 0);
+    for (int c = 0; c < raster.h_active; ++c) logy[size_t(r) * raster.h_active + c] = level;
+  }
+  return logy;
+}
+
+// Check on the model's words and block means of one frame
+using Property = std::function<void(Counters&, const itm::Geometry&, const std::vector<uint16_t>&,
+                                    const std::vector<int32_t>&)>;
+
 class Bench {
  public:
   Bench(const Raster& raster, const itm::Tables& tables, uint32_t seed, int sdram_period, int max_wait)
@@ -149,6 +205,9 @@ class Bench {
   }
 
   Counters counters;
+  Property property;
+  // Every upload sends this table instead, if it is set
+  std::vector<int32_t> planted;
 
   // Runs the frames in order and checks every output pixel and stored row
   void run(const std::vector<std::vector<int32_t>>& images, const std::vector<FrameEvents>& events,
@@ -253,31 +312,27 @@ class Bench {
     if (at_line_start(p, ev.sdram_reset_line)) sdram_reset_left_ = 30;
     if (at_line_start(p, ev.port_error_line)) port_error_left_ = 300;
 
-    // Table upload into the idle half, one entry every other clock. Both
-    // tables are zero outside plus or minus 576, so only the middle is sent.
+    // Table upload into the idle half, one entry every clock. Both tables are
+    // zero outside plus or minus 576, so only the middle is sent.
     top_->range_wr = 0;
     if (top_->rst == 0 && upload_at_release_) {
       upload_at_release_ = false;
       upload_index_ = kUploadFirst;
-      upload_gap_ = 0;
+      upload_steep_ = false;
     }
     if (ev.upload && p.active && p.line == 0 && p.pair == 0 && upload_index_ < 0) {
       upload_index_ = kUploadFirst;
-      upload_gap_ = 0;
+      upload_steep_ = ev.upload_steep;
     }
     if (top_->rst == 0 && upload_index_ >= 0) {
-      if (upload_gap_ == 0) {
-        int idle = 1 - live_;
-        top_->range_wr = 1;
-        top_->range_addr = uint32_t(upload_index_);
-        top_->range_data = uint32_t(upload_table_[size_t(upload_index_)]) & 0x1FF;
-        halves_[idle][size_t(upload_index_)] = upload_table_[size_t(upload_index_)];
-        upload_index_ += 1;
-        if (upload_index_ > kUploadLast) upload_index_ = -1;
-        upload_gap_ = 1;
-      } else {
-        upload_gap_ -= 1;
-      }
+      const std::vector<int32_t>& table = !planted.empty() ? planted : upload_steep_ ? steep_table_ : upload_table_;
+      int idle = 1 - live_;
+      top_->range_wr = 1;
+      top_->range_addr = uint32_t(upload_index_);
+      top_->range_data = uint32_t(table[size_t(upload_index_)]) & 0xFFF;
+      halves_[idle][size_t(upload_index_)] = table[size_t(upload_index_)];
+      upload_index_ += 1;
+      if (upload_index_ > kUploadLast) upload_index_ = -1;
     }
 
     // The live half changes in blanking, ahead of the frame flag.
@@ -312,7 +367,10 @@ class Bench {
   // Expected words of a frame, from the live table at its flag
   void frame_begin(long frame) {
     if (long(words_.size()) <= frame) words_.resize(size_t(frame) + 1);
-    words_[size_t(frame)] = itm::base_layer((*images_)[size_t(frame)].data(), geometry_, halves_[live_].data());
+    std::vector<int32_t> means;
+    words_[size_t(frame)] =
+        itm::base_layer((*images_)[size_t(frame)].data(), geometry_, halves_[live_].data(), &means);
+    if (property) property(counters, geometry_, words_[size_t(frame)], means);
     check_stored(frame - 1);
     written_rows_.clear();
   }
@@ -545,9 +603,11 @@ class Bench {
   long proc_clock_ = 0, sdram_clock_ = 0;
 
   std::vector<int32_t> halves_[2];
-  std::vector<int32_t> upload_table_ = other_table();
+  std::vector<int32_t> upload_table_ = range_table(0.75, 64.0);
+  std::vector<int32_t> steep_table_ = range_table(0.99, 350.0);
   int live_ = 0;
-  int upload_index_ = -1, upload_gap_ = 0;
+  int upload_index_ = -1;
+  bool upload_steep_ = false;
   bool upload_at_release_ = false;
   int proc_reset_left_ = 0, sdram_reset_left_ = 0, port_error_left_ = 0;
 
@@ -581,6 +641,7 @@ struct Case {
   std::vector<std::vector<int32_t>> images;
   std::vector<FrameEvents> events;
   std::vector<bool> expect_ok;
+  Property property;
 };
 
 }  // namespace
@@ -589,17 +650,20 @@ int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   const char* only = nullptr;
   bool corrupt = false;
+  std::string plant;
   uint32_t seed = 12345u;
   for (int k = 1; k < argc; ++k) {
     if (std::strcmp(argv[k], "--corrupt-model-table") == 0) corrupt = true;
+    else if (std::strcmp(argv[k], "--plant-table") == 0 && k + 1 < argc) plant = argv[++k];
     else if (std::strcmp(argv[k], "--seed") == 0 && k + 1 < argc) seed = uint32_t(std::atol(argv[++k]));
     else if (argv[k][0] != '+') only = argv[k];
   }
   itm::Tables tables = itm::load_tables(itm::default_table_directory());
 
   // The self-check moves one model entry near d = 40, which every textured
-  // frame reaches, and the comparison must then fail.
-  if (corrupt) tables.phi[1024 + 40] += 1;
+  // frame reaches, by one loop step, and the comparison must then fail. One
+  // LOG16 would mostly vanish in the truncation to the horizontal table.
+  if (corrupt) tables.phi[1024 + 40] += 8;
 
   std::vector<Case> cases;
   const Raster wide{512, 16, 32, 6};
@@ -607,21 +671,21 @@ int main(int argc, char** argv) {
   const Raster full_width{1920, 8, 140, 4};
 
   {
-    Case c{"r1_steps", wide, 7482, 40, {}, {}, {}};
+    Case c{"r1_steps", wide, 7482, 40, {}, {}, {}, {}};
     for (int f = 0; f < 4; ++f) c.images.push_back(make_steps(wide, f));
     c.events.assign(4, FrameEvents{});
     c.expect_ok = {false, true, true, true};
     cases.push_back(c);
   }
   {
-    Case c{"r2_ramps", wide, 7482, 40, {}, {}, {}};
+    Case c{"r2_ramps", wide, 7482, 40, {}, {}, {}, {}};
     for (int f = 0; f < 4; ++f) c.images.push_back(make_ramps(wide, f));
     c.events.assign(4, FrameEvents{});
     c.expect_ok = {false, true, true, true};
     cases.push_back(c);
   }
   {
-    Case c{"texture_offset_clock", narrow, 7001, 40, {}, {}, {}};
+    Case c{"texture_offset_clock", narrow, 7001, 40, {}, {}, {}, {}};
     for (int f = 0; f < 6; ++f) c.images.push_back(make_texture(narrow, f));
     c.events.assign(6, FrameEvents{});
     c.expect_ok = {false, true, true, true, true, true};
@@ -630,14 +694,14 @@ int main(int argc, char** argv) {
   {
     // Three pairs and two lines of blanking, the least the unit takes
     const Raster tight{256, 16, 3, 2};
-    Case c{"short_blanking", tight, 7482, 40, {}, {}, {}};
+    Case c{"short_blanking", tight, 7482, 40, {}, {}, {}, {}};
     for (int f = 0; f < 4; ++f) c.images.push_back(make_texture(tight, f + 60));
     c.events.assign(4, FrameEvents{});
     c.expect_ok = {false, true, true, true};
     cases.push_back(c);
   }
   {
-    Case c{"full_width", full_width, 7482, 40, {}, {}, {}};
+    Case c{"full_width", full_width, 7482, 40, {}, {}, {}, {}};
     for (int f = 0; f < 3; ++f) c.images.push_back(make_texture(full_width, f + 9));
     c.events.assign(3, FrameEvents{});
     c.expect_ok = {false, true, true};
@@ -647,19 +711,81 @@ int main(int argc, char** argv) {
   {
     // Upload into the idle half during frame 1, swap before frame 2, and
     // swap back before frame 4 after a second upload.
-    Case c{"table_swap", medium, 7482, 40, {}, {}, {}};
+    Case c{"table_swap", medium, 7482, 40, {}, {}, {}, {}};
     for (int f = 0; f < 6; ++f) c.images.push_back(make_texture(medium, f + 20));
     c.events.assign(6, FrameEvents{});
     c.events[1].upload = true;
     c.events[2].swap = true;
     c.events[3].upload = true;
+    c.events[3].upload_steep = true;
     c.events[4].swap = true;
     c.expect_ok = {false, true, true, true, true, true};
     cases.push_back(c);
   }
   {
+    // The residual must die out to exactly zero away from both edges, so the
+    // far quarter rows on either side of the column edge are the block means.
+    const Raster tall{256, 320, 16, 6};
+    Case c{"flat_after_edge", tall, 7482, 40, {}, {}, {}, {}};
+    for (int f = 0; f < 3; ++f) c.images.push_back(make_flat(tall));
+    c.events.assign(3, FrameEvents{});
+    c.expect_ok = {false, true, true};
+    c.property = [](Counters& counters, const itm::Geometry& geometry, const std::vector<uint16_t>& words,
+                    const std::vector<int32_t>& means) {
+      int width = geometry.h_active / 4;
+      for (int i = 60; i < geometry.v_active / 4; ++i)
+        for (int j = 0; j < width; ++j) {
+          if (j >= 10 && j < 40) continue;
+          size_t k = size_t(i) * width + j;
+          counters.expect(sign16(words[k]) == means[k], "flat word is the block mean (row, column, word)", i, j,
+                          sign16(words[k]));
+        }
+    };
+    cases.push_back(c);
+  }
+  {
+    // 4.8 LOG16 a quarter row, where the reference's residual settles at 3r = 14.4
+    const Raster tall{64, 320, 16, 6};
+    Case c{"vertical_ramp", tall, 7482, 40, {}, {}, {}, {}};
+    for (int f = 0; f < 3; ++f) c.images.push_back(make_vertical_ramp(tall));
+    c.events.assign(3, FrameEvents{});
+    c.expect_ok = {false, true, true};
+    c.property = [](Counters& counters, const itm::Geometry& geometry, const std::vector<uint16_t>& words,
+                    const std::vector<int32_t>& means) {
+      int width = geometry.h_active / 4;
+      for (int i = 24; i < geometry.v_active / 4; ++i)
+        for (int j = 0; j < width; ++j) {
+          size_t k = size_t(i) * width + j;
+          int32_t residual = means[k] - sign16(words[k]);
+          counters.expect(residual >= 12 && residual <= 17, "ramp residual near 3r (row, column, residual)", i, j,
+                          residual);
+        }
+    };
+    cases.push_back(c);
+  }
+  {
+    // Second steps around the limit of 6152 LOG16, one a frame in both directions, on
+    // the full-scale table, which is held at 1536 around the first step and still
+    // nonzero at d = 576
+    const Raster small{64, 32, 16, 6};
+    const int32_t seconds[] = {6100, 6150, 6152, 6153, 6655, 6656, 7000};
+    Case c{"vertical_limit", small, 7482, 40, {}, {}, {}, {}};
+    for (int f = 0; f < 2; ++f) c.images.push_back(make_vertical_limit(small, 6100));
+    for (int32_t second : seconds) {
+      c.images.push_back(make_vertical_limit(small, second));
+      c.images.push_back(make_vertical_limit(small, -second));
+    }
+    c.events.assign(c.images.size(), FrameEvents{});
+    c.events[1].upload = true;
+    c.events[1].upload_steep = true;
+    c.events[2].swap = true;
+    c.expect_ok.assign(c.images.size(), true);
+    c.expect_ok[0] = false;
+    cases.push_back(c);
+  }
+  {
     // Loss in frame 1, an SDRAM error in frame 3, a late writer in frame 5
-    Case c{"loss_and_errors", narrow, 7482, 40, {}, {}, {}};
+    Case c{"loss_and_errors", narrow, 7482, 40, {}, {}, {}, {}};
     for (int f = 0; f < 9; ++f) c.images.push_back(make_texture(narrow, f + 30));
     c.events.assign(9, FrameEvents{});
     c.events[1].locked = false;
@@ -670,7 +796,7 @@ int main(int argc, char** argv) {
   }
   {
     // A late reader misses rows 0 and 1 of frame 2
-    Case c{"late_reader", narrow, 7482, 40, {}, {}, {}};
+    Case c{"late_reader", narrow, 7482, 40, {}, {}, {}, {}};
     for (int f = 0; f < 5; ++f) c.images.push_back(make_texture(narrow, f + 40));
     c.events.assign(5, FrameEvents{});
     c.events[2].reader_wait = 900;
@@ -680,7 +806,7 @@ int main(int argc, char** argv) {
   {
     // Processing reset in mid-frame 2 with a table load from the first clock
     // after it, and an SDRAM reset in mid-frame 5 during traffic
-    Case c{"resets", medium, 7482, 40, {}, {}, {}};
+    Case c{"resets", medium, 7482, 40, {}, {}, {}, {}};
     for (int f = 0; f < 9; ++f) c.images.push_back(make_texture(medium, f + 50));
     c.events.assign(9, FrameEvents{});
     c.events[2].proc_reset_line = 7;
@@ -694,7 +820,7 @@ int main(int argc, char** argv) {
   {
     // Waits often past the deadlines for twelve frames, then the port must
     // recover within two frames.
-    Case c{"loose_waits", narrow, 7482, 40, {}, {}, {}};
+    Case c{"loose_waits", narrow, 7482, 40, {}, {}, {}, {}};
     for (int f = 0; f < 16; ++f) c.images.push_back(make_texture(narrow, f + 80));
     c.events.assign(16, FrameEvents{});
     for (int f = 1; f <= 12; ++f) c.events[size_t(f)].loose_wait = 400;
@@ -705,7 +831,7 @@ int main(int argc, char** argv) {
   {
     // Full size with waits up to 26 us, run only when named
     const Raster full{1920, 1080, 140, 45};
-    Case c{"full_size", full, 7482, 3475, {}, {}, {}};
+    Case c{"full_size", full, 7482, 3475, {}, {}, {}, {}};
     for (int f = 0; f < 3; ++f) c.images.push_back(make_texture(full, f + 70));
     c.events.assign(3, FrameEvents{});
     c.expect_ok = {false, true, true};
@@ -717,13 +843,22 @@ int main(int argc, char** argv) {
   for (const Case& c : cases) {
     if (only ? std::strcmp(only, c.name) != 0 : std::strcmp(c.name, "full_size") == 0) continue;
     Bench bench(c.raster, tables, seed + uint32_t(ran), c.sdram_period, c.max_wait);
-    bench.run(c.images, c.events, c.expect_ok);
+    bench.property = c.property;
+    // A planted table goes into both halves before frame 1, for RTL and model alike.
+    std::vector<FrameEvents> events = c.events;
+    if (!plant.empty()) {
+      bench.planted = planted_table(plant);
+      events[0].upload = true;
+      events[1].swap = true;
+    }
+    bench.run(c.images, events, c.expect_ok);
     int wanted = 0;
     for (size_t f = 1; f < c.expect_ok.size(); ++f)
       wanted += c.expect_ok[f] && c.events[f].loose_wait <= 0 && c.events[f - 1].loose_wait <= 0 ? 1 : 0;
     bench.counters.expect(bench.frames_checked() == wanted, "frames compared", bench.frames_checked(), wanted);
     std::printf("%-22s %8ld checks %6ld mismatches %s\n", c.name, bench.counters.checks, bench.counters.failures,
                 bench.counters.failures == 0 ? "pass" : "FAIL");
+    for (const auto& kind : bench.counters.kinds) std::printf("  %ld of: %s\n", kind.second, kind.first.c_str());
     if (bench.counters.failures != 0) failed_cases += 1;
     ran += 1;
   }

@@ -20,7 +20,7 @@ module tb_base_x;
   base_layer u_base (
     .clk (clk), .rst (rst), .h_active (12'd64), .v_active (11'd16),
     .bus_in (bus_in), .bus_out (bus_out), .channel_ok (1'b1), .base_valid (base_valid),
-    .range_wr (1'b0), .range_addr (11'd0), .range_data (9'd0), .range_live (1'b0),
+    .range_wr (1'b0), .range_addr (11'd0), .range_data (12'd0), .range_live (1'b0),
     .sdram_clk (sdram_clk), .sdram_rst (sdram_rst),
     .writer_req (writer_req), .writer_row (writer_row), .writer_words (writer_words),
     .writer_done (writer_done), .writer_xfer_rd (writer_xfer_rd), .writer_xfer_rdata (writer_xfer_rdata),

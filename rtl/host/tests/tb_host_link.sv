@@ -150,7 +150,7 @@ module tb_host_link;
   logic [3:0][9:0]  curve_addr;
   logic [3:0][15:0] curve_data;
   logic [3:0][10:0] range_addr;
-  logic [3:0][8:0]  range_data;
+  logic [3:0][11:0] range_data;
   logic [3:0][5:0]  hist_addr;
   logic [3:0][31:0] hist_data;
   logic [3:0]       lock_changed, upload_done;
@@ -383,7 +383,7 @@ module tb_host_link;
       int d = i - 1024;
       if (!range) payload.push_back(16'(seed * 7 + i * 3));
       else if (i == bad_entry) payload.push_back(16'd1);
-      else if (d > -64 && d < 64) payload.push_back(16'(-(d + seed) / 2));
+      else if (d != 0 && d > -64 && d < 64) payload.push_back(16'(-(d + seed) / 2));
       else payload.push_back(16'd0);
     end
     if (truncate > 0) begin
@@ -419,7 +419,7 @@ module tb_host_link;
 
     $display("host registers and decode");
     read_register(17'h00000, 32'h49544D31);
-    read_register(17'h00001, 32'h00010100);
+    read_register(17'h00001, 32'h00010200);
     write_register(17'h00002, 32'hCAFE_0123);
     read_register(17'h00002, 32'hCAFE_0123);
     write_register(17'h00000, 32'h0, RB_REJECTED);
@@ -546,6 +546,7 @@ module tb_host_link;
 
     $display("range table bounds");
     upload_table(0, 1, 1, 3, 4'd2, 16'd0, 0, 1024 + 600);
+    upload_table(0, 1, 1, 3, 4'd2, 16'd0, 0, 1024);
     upload_table(0, 1, 1, 3, 4'd0, 16'd1);
     read_register(17'h02001, 32'h2E);
 

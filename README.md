@@ -173,8 +173,8 @@ they come from the release 1.1 run at 592ae60 (`runs/release-1.1.md`).
 
 ## Known issues
 
-Checks that fail today and still run are listed in `known_misses.txt`, which is empty at
-this commit.
+Checks that fail today and still run are listed in `known_misses.txt`, which holds
+`refresh_contention` (issue 26).
 
 1. Seeds 1 and 4 of the release 1.1 run did not finish routing in the hour they had and
    were stopped. Seed 1's router stalled with 348 to 392 wires overused, and seed 4
@@ -305,3 +305,10 @@ this commit.
     reason. For the ci stage of the release 1.1 run that was the expected failure of a
     planted host-link check, while the failing command was the floorplan check
     (`runs/release-1.1.md`).
+26. `refresh_contention` fails with the fine vertical pass of the base layer. None of its
+    five all-eight rounds serves a writer last, so the case it was written for, a row
+    writer waiting behind seven bursts and a refresh, is no longer reached. The vertical
+    pass now takes twelve clocks where it took six, so each row writer raises its request
+    six processing clocks later, and the channel 0 reader has been served once more by
+    then. The arbiter's order and the SDRAM model's checks pass in the same run. Rasters
+    with H_ACTIVE 120, 128 or 136 and H_TOTAL from 150 to 196 did not bring the case back.

@@ -22,14 +22,38 @@ the rounded mean of the numerics exactly, and each pair of h values is summed in
 quarter column.
 
 The vertical pass (`base_vertical`) adds the pair sums of lines 0 to 2 of each
-four-line block into a per-column accumulator. Line 3 completes the block mean q,
-rounds it to the loop sample w and runs the recursion down the column. The state
-memory holds the accumulator and w of the row above. The residual of the row above is
-not stored. It is recovered as w - ((word + 4) >>> 3) from that row's word, which is
-still in the writer buffer, and this is exact because the word is q - 8 ev. The state
-then fits one 512 x 36 block RAM. The vertical pass runs inline with the anti-causal
-pass of line 3, one column every other clock, much faster than the one sample in nine
-clocks it needs.
+four-line block into a per-column accumulator. Line 3 completes the block mean q and
+runs the recursion down the column on q itself, with its residual v in 1/8 LOG16. The
+position s = 8 dv + v, with v of the row above, gives the entry k = s >>> 6 and the
+weight f = s & 63, and the pass interpolates t = 64 PHI[k] + f (PHI[k+1] - PHI[k]) between
+two entries of its own copy of the range table. Then v = tz(t, 3), and the stored
+word is q - rnd(v, 3). The state memory holds the accumulator and v of the row above
+(19 and 15 bits). q of the row above is not stored. It is recovered as that row's
+word plus rnd(v, 3), because the word is still in the writer buffer, so the state
+still fits one 512 x 36 block RAM. The accumulator starts at 4 on the opening line,
+which makes q the total shifted right by 3 with no adder of its own.
+
+The vertical pass runs inline with the anti-causal pass of line 3, one column every
+other clock, much faster than the one sample in nine clocks it needs. Its pipeline is
+twelve stages long. Port B of the fine table reads entry k in stage 3 and entry k + 1
+in stage 4, so the two clocks of a column keep the port busy and no two columns meet
+on it. The state and the writer buffer are written in stages 10 and 11, on the other
+parity from their reads, which come as the column arrives and one clock later.
+
+The product f (PHI[k+1] - PHI[k]) is 6 by 13 bits, built from three
+`base_weight_product` chains and three adds. Each chain multiplies two bits of f by the
+rise, and its carry cells gate both terms inside their own LUTs (propagate
+(A & B) ^ (C & D), generate A & B), so the gating takes no LUT of its own. No
+multiplier is used.
+
+The numerics limit dv at plus or minus 6152 (769 loop steps). Any upper limit from
+6152 to 6655 and any lower limit from -6152 to -6656 give the same result for an
+accepted table, because abs(v) <= 12288, every position beyond plus or minus 576 x 64
+reads zero entries, and k stays inside the table. The RTL limits dv at -6656 and
+6655, whose tests look at bits 16 to 9 of the
+difference only, where the exact limit would take two 17-bit carry chains. The
+`vertical_limit` case checks the low side of this with second steps of 6100 to 7000
+LOG16 that start from v at its bound of 12288.
 
 Finished quarter rows go to SDRAM buffer N mod 2 through the row writer. In frame N+1
 the row reader fetches them back from the other buffer, and `base_upsample` blends two
@@ -46,7 +70,11 @@ The loop of each horizontal pass is the range table's read register, one 11-bit 
 and the table address. The step register carries dx already limited to plus or minus
 769 and offset by 1024, so the sum is the RAM address itself. Each table is a
 double-buffered pair of 2048 x 9 block RAMs, one per half, and both halves are read
-at the loop address every clock. The carry cells of `base_loop_adder` pick the live
+at the loop address every clock. The tables hold PHIH, the range table in loop steps
+rounded half toward zero and held one step inside abs(d), which the write path forms
+in two stages as each 12-bit entry arrives, so the loop sees a plain 9-bit table. Their initial content,
+`tables/phi_horizontal.hex`, is generated from `rtl/tables/phi_default.hex` by
+`horizontal_table.py`, which also checks the default table against the upload rules. The carry cells of `base_loop_adder` pick the live
 half inside their own LUTs (propagate A ^ (B ? D : C), whose low quarter, A alone, is
 also the generate), so there is no multiplexer level between the RAMs and the carry
 chain. In simulation the same module is a plain add, and `make -C rtl/base/tests
@@ -55,17 +83,17 @@ equiv` proves the two equal with the installed CCU2C model.
 A timing report finds the loop by its names. The read registers are
 `gen_half[0].loop_residual` and `gen_half[1].loop_residual` in `u_causal` and
 `u_anticausal`, the sum is `loop_address`, and every net from `u_loop_adder` into a
-`phi_table` address pin is part of the loop. Other paths into `phi_table` (table
-writes and the vertical pass's side reads on port A) are not. The read registers are
-cleared as the first sample of a line enters, which gives e[-1] = 0 without a gate
-inside the loop.
+`phi_table` address pin is part of the loop. The other path into `phi_table`, the
+table writes on port A, is not. The vertical pass's table is `vertical_table` in
+`u_vertical`, so no name pattern of the loop finds it. The read registers are cleared
+as the first sample of a line enters, which gives e[-1] = 0 without a gate inside the
+loop.
 
-The live index is latched from `range_live` at the frame flag. Port A of each half
-takes the writes from the register file into the idle half, and port A of the
-anti-causal pair also serves the vertical pass's table read, which has priority. A
-write waits in a one-entry register while the vertical pass holds the port. Since the
-vertical pass reads at most every other clock, writes may come as often as every other
-clock.
+The live index is latched from `range_live` at the frame flag. Each write from the
+register file goes to the idle half of all three tables: the entry as written to the
+fine table one clock later, and the rounded entry to the causal and anti-causal tables
+two clocks later. Port A of every table takes writes only, so
+writes may come in every clock.
 
 ## Ports
 
@@ -78,7 +106,7 @@ All signals not marked otherwise are in the processing clock.
 | `bus_in`, `bus_out` | in, out | `chan_bus_t`, with `bus_out` equal to `bus_in` delayed by BASE_LATENCY except `base` and `base_ok` |
 | `channel_ok` | in | Channel locked, sampled with every active pair |
 | `base_valid` | out | The same level as `base_ok`, for CH_STATUS bit 2 |
-| `range_wr`, `range_addr[10:0]`, `range_data[8:0]` | in | Range table write into the idle half, entry i holds phi(i - 1024) |
+| `range_wr`, `range_addr[10:0]`, `range_data[11:0]` | in | Range table write into the idle half, entry i holds phi(i - 1024) in LOG16 |
 | `range_live` | in | Live half of the range table, latched at the frame flag |
 | `sdram_clk`, `sdram_rst` | in | SDRAM clock and its reset |
 | `writer_req`, `writer_row[9:0]`, `writer_words[8:0]`, `writer_done` | out, out, out, in | Port 2c, SDRAM clock |
@@ -113,13 +141,15 @@ that is missing when its line starts clears `base_ok` for the rest of the frame.
 |---|---|---|---|
 | Causal range table, two halves | 2 x 2048 x 9 | 2 | proc |
 | Anti-causal range table, two halves | 2 x 2048 x 9 | 2 | proc |
+| Fine range table of the vertical pass, two halves | 2 x 2048 x 12 | 3 | proc |
 | Line store (pair sum, residual) | 1024 x 26 | 2 | proc |
-| Column state (accumulator, w) | 512 x 32 | 1 | proc |
+| Column state (accumulator, v) | 512 x 34 | 1 | proc |
 | Writer buffer | 2 x 512 x 16 | 1 | proc, sdram |
 | Reader buffer | 3 x 512 x 16 | 2 | sdram, proc |
 
-The ten block RAMs match the estimate of the requirements. The unit uses no
-multiplier.
+The fine table is one 4096 x 12 memory, which takes three block RAMs in the 4096 x 4
+shape where two separate halves would take four. The thirteen block RAMs are three
+above the estimate of the requirements. The unit uses no multiplier.
 
 ## Raster limits
 
@@ -169,19 +199,30 @@ every frame.
 
 ## Unit testbench
 
-`make -C rtl/base/tests` proves the loop adder, builds the testbench with Verilator
-against the model library, runs every case and runs the unit in Icarus. Two further
-steps pass only when their check fails on a planted fault: a loop adder with its
-select inputs swapped, and a model table moved by one code.
+`make -C rtl/base/tests` checks that `tables/phi_horizontal.hex` is up to date,
+proves the loop adder and the weight product, builds the testbench with Verilator
+against the model library, runs every case and runs the unit in Icarus. Four further
+steps pass only when their check fails on a planted fault:
+
+- a default table with phi(0) = 1 given to the table generator,
+- a loop adder with its select inputs swapped, and a weight product with one LUT entry
+  moved,
+- a model table entry moved by one loop step (8 LOG16). One LOG16 is not enough here.
+  Rounding to the horizontal table can hide it, and the texture case passed with it.
+- the two property checks below, each with a table uploaded into RTL and model alike
+  before frame 1 (`--plant-table`). Release 1.1's default table in LOG16, whose
+  phi(1) of one loop step holds the residual, must fail `flat_after_edge`, and a table
+  contracted in every pass (rounded down to loop steps) must fail `vertical_ramp`.
+  The RTL must still equal the model in both runs.
 
 A behavioural SDRAM port responder serves both ports with random waits (up to 40
 SDRAM clocks on the reduced rasters), one transfer at a time, and keeps the two buffers in memory. Every stored word is compared with
 `itm::base_layer`, and every output pixel with `base_ok` high with `itm::base_upsample`
 of the previous frame's words. The flag is checked on every pixel, and the rest of
 the bus on every clock. `make -C rtl/base/tests coverage` reports line coverage over
-all cases, and at the time of writing every line of the unit is reached. The testbench
-takes `--seed N` for the responder's waits, and 31 seeds of every case were run once
-without a mismatch. The Icarus
+all cases, and with the fine vertical pass it reaches every line of the unit (503 of
+503). The testbench takes `--seed N` for the responder's waits, and 31 seeds of every
+case ran without a mismatch on the tree of this change. The Icarus
 run (`tb_base_x.sv`) drives three frames after reset with its own small responder and
 fails on any unknown port request, row, word count, flag or base value. It caught the
 unreset SDRAM-side payload, which now resets with the SDRAM domain.
@@ -193,7 +234,10 @@ unreset SDRAM-side payload, which now resets with the SDRAM domain.
 | texture_offset_clock | 64 x 16 | Random texture with zero-light pixels, SDRAM clock at 142.8 MHz |
 | short_blanking | 256 x 16 | Three pairs of horizontal and two lines of vertical blanking, the limits above |
 | full_width | 1920 x 8 | Full line length, two quarter rows |
-| table_swap | 256 x 16 | Uploads into the idle half at one write every other clock, two swaps |
+| table_swap | 256 x 16 | Uploads of 12-bit entries into the idle half at one write every clock, two swaps, the second table full scale (a = 0.99, sigma = 350 loop steps, held at 1536 from d = 251 to 460 and 1178 at d = 576) |
+| flat_after_edge | 256 x 320 | Flat areas after a 1.2-stop edge along the line and a 1.8-stop edge down the frame. Away from both edges every stored word must equal its block mean, so the residual has died out to exactly zero in both passes |
+| vertical_ramp | 64 x 320 | A vertical ramp of 4.8 LOG16 (0.6 loop steps) a quarter row. From quarter row 24 on, q minus the stored word must lie from 12 to 17 LOG16, against 3r = 14.4 in the reference |
+| vertical_limit | 64 x 32 | One frame each for second vertical steps of plus and minus 6100, 6150, 6152, 6153, 6655, 6656 and 7000 LOG16 after a first step that puts v at its bound, on the full-scale table |
 | loss_and_errors | 64 x 16 | Loss of lock, `port_error` in mid-frame, a writer past its deadline |
 | late_reader | 64 x 16 | Row 0 of a frame arriving after the first active line |
 | resets | 256 x 16 | Processing reset in mid-frame with a table load from the first clock after it, SDRAM reset during a transfer |

@@ -80,7 +80,7 @@ outputs are as in the interface document.
 | knee_default, knee_min, knee_max, hl_fraction, target_peak | out | 4 x 16 each | curve parameter registers |
 | output_peak, rolloff_width | out | 4 x 16, 4 x 3 | CH_OUTPUT_PEAK and CH_ROLLOFF_WIDTH as stored, already limited to their ranges |
 | curve_wr, curve_addr, curve_data | out | 4, 4 x 10, 4 x 16 | tone curve write port to the idle half |
-| range_wr, range_addr, range_data | out | 4, 4 x 11, 4 x 9 | range table write port to the idle half |
+| range_wr, range_addr, range_data | out | 4, 4 x 11, 4 x 12 | range table write port to the idle half, entries in LOG16 after the upload rules |
 | curve_select, range_select | out | 4 each | live index, set at configuration and flipped only by a swap |
 | curve_live, range_live | in | 4 each | live index that each unit latched at its own frame flag |
 | hist_addr, hist_data | out, in | 4 x 6, 4 x 32 | histogram read port, data one clock after the address |
@@ -191,7 +191,7 @@ second table).
 | truncated upload | a read behind a truncated upload is answered after RX_TIMEOUT |
 | interrupts | masked causes, one packet until the clear, a new cause after the clear |
 | statistics | 144-word status while the bridge holds txe_n high for 1 to 4 clocks at random |
-| range table | an entry outside the bounds gives result 2, a good table result 0 |
+| range table | an entry outside the support and phi(0) = 1 each give result 2, a good table result 0 |
 | proc reset in a copy (C5) | result 4, and a register write of the next entry answers 4 |
 | proc reset after the commit | result 4 and the old half live |
 | host reset in a copy (C6) | a register write of the next entry and a commit answer 4 |
