@@ -813,8 +813,9 @@ Table upload rules
 The channel owns the live half of each table, and only the idle half is written.
 A load starts with a write to entry 0 and must continue in address order. A write
 to any other entry than the next one, or a range entry that breaks a rule of Range
-table bounds, is
-rejected and leaves the load broken until it restarts at entry 0. CH_TABLE_COMMIT is
+table bounds, is rejected (outcome 4) and leaves the load broken until it restarts at
+entry 0. While a load is broken, every entry write other than one to entry 0 is
+rejected in the same way. CH_TABLE_COMMIT is
 accepted only for a complete, unbroken load and with no swap of that table pending.
 The swap takes effect at the next processing frame start, where the register file
 flips its live half and ends the load. The unit latches the new half at its own frame

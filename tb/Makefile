@@ -10,7 +10,7 @@ MODEL_DIR := $(BUILD_DIR)/model
 COMMIT ?= HEAD
 ifeq ($(SOURCE),head)
 SOURCE_ROOT := $(BUILD_DIR)/head
-$(shell rm -rf $(SOURCE_ROOT) && mkdir -p $(SOURCE_ROOT) && git -C $(ROOT) archive $(COMMIT) rtl model | tar -x -C $(SOURCE_ROOT))
+$(shell rm -rf $(SOURCE_ROOT) && mkdir -p $(SOURCE_ROOT) && git -C $(ROOT) archive $(COMMIT) rtl model tools/tables | tar -x -C $(SOURCE_ROOT))
 else
 SOURCE_ROOT := $(ROOT)
 endif
@@ -19,6 +19,12 @@ RTL_FILES := $(addprefix $(SOURCE_ROOT)/,$(shell grep -v '^\s*\#' $(SOURCE_ROOT)
 TB_FILES  := tb_dpi.sv sdram_model.sv usb_bridge.sv tb_top.sv
 CPP_FILES := tb_dpi.cpp video_model.cpp host_model.cpp
 HEADERS   := video_model.h host_model.h tb_tests.svh
+
+# Tables that the scenarios upload, written by the generator into the build folder,
+# where the binaries look for them (tables/ beside their own folders)
+TABLE_OUT := $(BUILD_DIR)/tables
+GENERATOR := $(SOURCE_ROOT)/tools/tables/gen_tables.py
+GENERATED := $(addprefix $(TABLE_OUT)/,range_steep.hex range_flat.hex curve_steep.hex curve_flat.hex)
 
 MODEL_LIBRARY := $(MODEL_DIR)/libitm_model.a
 MODEL_OBJECTS := $(MODEL_DIR)/patterns.o
@@ -44,13 +50,22 @@ define verilate
 	  $(RTL_FILES) $(TB_FILES) $(CPP_FILES) $(MODEL_OBJECTS) $(MODEL_LIBRARY)
 endef
 
-$(BINARY_0): $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIBRARY)
+range_steep_OPTIONS := --phi 0.875 0.5
+range_flat_OPTIONS  := --phi 0.5 1.5
+curve_steep_OPTIONS := --curve 2.0
+curve_flat_OPTIONS  := --curve 0.5
+
+$(TABLE_OUT)/%.hex: $(GENERATOR)
+	mkdir -p $(TABLE_OUT)
+	python3 $(GENERATOR) $($*_OPTIONS) --out $@
+
+$(BINARY_0): $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIBRARY) | $(GENERATED)
 	$(call verilate,$@,-GSIM_PROC_PHASE=0)
 
-$(BINARY_1): $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIBRARY)
+$(BINARY_1): $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIBRARY) | $(GENERATED)
 	$(call verilate,$@,-GSIM_PROC_PHASE=1)
 
-$(BINARY_COVERAGE): $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIBRARY)
+$(BINARY_COVERAGE): $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIBRARY) | $(GENERATED)
 	$(call verilate,$@,-GSIM_PROC_PHASE=0 --coverage-line)
 
 RUN := ./run_tests.py --build $(BUILD_DIR) --root $(SOURCE_ROOT) --jobs $(JOBS)

@@ -1,7 +1,10 @@
 // Host side of the bridge: packet framing, requests and answer checking
 #include "host_model.h"
 
+#include <algorithm>
 #include <cstdio>
+#include <cstdlib>
+#include <filesystem>
 
 namespace tb {
 
@@ -15,7 +18,70 @@ std::string hex(uint32_t value) {
   return text;
 }
 
+std::vector<int32_t> with_entry(std::vector<int32_t> entries, int index, int32_t value) {
+  entries[size_t(index)] = value;
+  return entries;
+}
+
+// Entry i held to 8 abs(d) - 1 and 1536, and 0 at d = 0
+int32_t held(int index, int32_t value) {
+  const int32_t d = index - 1024;
+  const int32_t bound = d == 0 ? 0 : std::min(8 * std::abs(d) - 1, 1536);
+  return std::clamp(value, -bound, bound);
+}
+
+// The build writes them into tables/ beside the folder of each binary
+std::string generated_directory() {
+  std::error_code error;
+  const std::filesystem::path binary = std::filesystem::read_symlink("/proc/self/exe", error);
+  return (binary.parent_path().parent_path() / "tables").string();
+}
+
 }  // namespace
+
+std::vector<int32_t> upload_table(int id, const itm::Tables& tables, Report& report) {
+  static std::map<int, std::vector<int32_t>> generated;
+  std::vector<int32_t> entries = tables.phi;
+  switch (id) {
+    case kRangeZeroOne: return with_entry(entries, 1024, 1);
+    case kRangeStepEight: return with_entry(entries, 1025, 8);
+    case kRangeStepSeven: return with_entry(entries, 1025, 7);
+    case kRangeHalved:
+      for (auto& e : entries) e /= 2;
+      return with_entry(entries, 1025, 7);
+    case kRangeRaised:
+      for (size_t i = 0; i < entries.size(); ++i) entries[i] = held(int(i), entries[i] * 3 / 2);
+      return entries;
+    case kRangeTail:
+      for (int d = 1; d <= 7; ++d) {
+        entries[size_t(1024 + d)] = 8 * d - 1;
+        entries[size_t(1024 - d)] = -(8 * d - 1);
+      }
+      return entries;
+    default: break;
+  }
+
+  // Generated tables, read once
+  static const std::map<int, std::pair<std::string, bool>> files = {
+      {kRangeSteep, {"range_steep", true}}, {kRangeFlat, {"range_flat", true}},
+      {kCurveSteep, {"curve_steep", false}}, {kCurveFlat, {"curve_flat", false}}};
+  auto file = files.find(id);
+  if (file == files.end()) {
+    report.error("no upload table " + std::to_string(id));
+    return {};
+  }
+  if (!generated.count(id)) {
+    const std::string path = generated_directory() + "/" + file->second.first + ".hex";
+    try {
+      generated[id] = file->second.second ? itm::read_hex_table(path, 2048, 12, true)
+                                          : itm::read_hex_table(path, 1024, 16, true);
+    } catch (const std::exception& e) {
+      report.error(std::string("generated table: ") + e.what());
+      return {};
+    }
+  }
+  return generated[id];
+}
 
 uint16_t crc16(const uint16_t* words, size_t count) {
   uint16_t crc = 0xFFFF;

@@ -33,6 +33,23 @@ struct Answer {
   double answered = 0;
 };
 
+// Tables that the scenarios upload beyond those of tb_dpi.cpp. The generated ones are
+// written by the table generator into the build folder when the testbench is built.
+enum UploadTable {
+  kRangeZeroOne = 7,  // default range table with phi(0) = 1
+  kRangeStepEight,    // entry 1025 (d = 1) at 8, one above the rule
+  kRangeStepSeven,    // entry 1025 at 7, the largest value allowed there
+  kRangeHalved,       // default halved, entry 1025 at 7
+  kRangeRaised,       // default times 3/2, held to 8 abs(d) - 1
+  kRangeTail,         // default with 8 abs(d) - 1 for abs(d) up to 7, the slowest end of a decay
+  kRangeSteep,        // generated, a = 7/8, sigma 0.5 stop
+  kRangeFlat,         // generated, a = 1/2, sigma 1.5 stops
+  kCurveSteep,        // generated, gain 2.0
+  kCurveFlat,         // generated, gain 0.5
+};
+
+std::vector<int32_t> upload_table(int id, const itm::Tables& tables, Report& report);
+
 class HostModel {
  public:
   explicit HostModel(Report& report) : report_(report) {}

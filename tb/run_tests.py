@@ -68,6 +68,10 @@ CI_TESTS = [
     ("rolloff_proc_reset", 0, [], "pass"),
     ("rolloff_count", 1, [], "pass"),
     ("curve_upload_model", 0, [], "pass"),
+    ("range_contraction_upload", 0, [], "pass"),
+    ("range_contraction_registers", 1, [], "pass"),
+    ("flat_after_edge", 0, ["+v_active=64", "+v_total=72"], "pass"),
+    ("steep_flat_tables", 1, [], "pass"),
     ("checker_must_fail", 0, [], "fail"),
     ("line_numbers_must_fail", 0, ["+test=co_timed", "+checker_fault=2"], "fail"),
     ("answer_address_must_fail", 0, ["+test=co_timed", "+checker_fault=3"], "fail"),
@@ -107,6 +111,10 @@ WRONG_EXPECTATION = {
     "rolloff_proc_reset": "after the reset: CH_CONTROL",
     "rolloff_count": "round 4: channel 0 CH_ROLLOFF_COUNT",
     "curve_upload_model": "does not follow table",
+    "range_contraction_upload": "phi(0) = 0: upload answered result 0",
+    "range_contraction_registers": "phi(0) = 0: first CH_RANGE entry answered 4 is -1",
+    "flat_after_edge": "frames differ from the model",
+    "steep_flat_tables": "does not follow table",
 }
 for _name, _variant, _args, _ in list(CI_TESTS):
     if _name in WRONG_EXPECTATION:

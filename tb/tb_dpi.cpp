@@ -46,10 +46,12 @@ std::vector<itm::patterns::Case> pattern_cycle() {
 
 // Tables for uploads: 0 default curve, 1 curve raised by half a stop, 2 default range table,
 // 3 range table with abs(phi) = 1537 at one entry, 4 range table with phi = 1 at d = 577,
-// 5 default range table halved, 6 default curve steepened by a quarter
+// 5 default range table halved, 6 default curve steepened by a quarter, and from 7 on the
+// contraction and generated tables of host_model.h
 std::vector<int32_t> table(int id) {
   const itm::Tables& t = env().tables;
   std::vector<int32_t> entries;
+  if (id >= tb::kRangeZeroOne) return tb::upload_table(id, t, env().report);
   switch (id) {
     case 0: return t.curve;
     case 1:
@@ -213,6 +215,15 @@ int tb_checker_max_encoded(int c) { return env().checkers.at(size_t(c))->max_enc
 int tb_checker_differences(int c, int control) {
   return env().checkers.at(size_t(c))->differences_with_control(uint32_t(control));
 }
+int tb_checker_range_differences(int c, int table_id) {
+  return env().checkers.at(size_t(c))->differences_with_range(table(table_id));
+}
+int tb_checker_logy(int c, int pixel) { return env().checkers.at(size_t(c))->logy(pixel); }
+// A word of the base that the last matched frame stored, as a signed LOG16 value
+int tb_checker_base_word(int c, int index) {
+  const auto& base = env().checkers.at(size_t(c))->stored_base();
+  return index >= 0 && size_t(index) < base.size() ? int(int16_t(base[size_t(index)])) : -32768;
+}
 int tb_checker_rolloff_count(int c) { return int(env().checkers.at(size_t(c))->model().last_rolloff_count()); }
 int tb_checker_kind(int c, int index) {
   const std::string& k = env().checkers.at(size_t(c))->kinds();
@@ -267,6 +278,11 @@ int tb_host_write(int address, int data, double time, int spoil) {
 }
 int tb_host_read(int address, double time, int spoil) {
   return env().host->register_read(uint32_t(address), time, tb::Spoil(spoil));
+}
+int tb_table_size(int table_id) { return int(table(table_id).size()); }
+int tb_table_entry(int table_id, int index) {
+  const std::vector<int32_t> entries = table(table_id);
+  return index >= 0 && size_t(index) < entries.size() ? entries[size_t(index)] : 0;
 }
 int tb_host_upload(int c, int kind, int commit, int table_id, double time, int cut_after, int spoil) {
   return env().host->upload(c, kind, commit != 0, table(table_id), time, cut_after, tb::Spoil(spoil));

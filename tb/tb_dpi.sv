@@ -47,6 +47,9 @@ import "DPI-C" function int tb_checker_model_level(input int c, input int pixel,
 import "DPI-C" function int tb_checker_max_encoded(input int c);
 import "DPI-C" function int tb_checker_differences(input int c, input int control);
 import "DPI-C" function int tb_checker_rolloff_count(input int c);
+import "DPI-C" function int tb_checker_range_differences(input int c, input int table_id);
+import "DPI-C" function int tb_checker_logy(input int c, input int pixel);
+import "DPI-C" function int tb_checker_base_word(input int c, input int index);
 import "DPI-C" function int tb_checker_kind(input int c, input int index);
 import "DPI-C" function int tb_checker_frame_rolled(input int c, input int index);
 import "DPI-C" function int tb_checker_ceiling_faults(input int c, input int what);
@@ -59,6 +62,8 @@ import "DPI-C" function void tb_sdram_clear();
 
 import "DPI-C" function int tb_host_write(input int address, input int data, input real time_now, input int spoil);
 import "DPI-C" function int tb_host_read(input int address, input real time_now, input int spoil);
+import "DPI-C" function int tb_table_size(input int table_id);
+import "DPI-C" function int tb_table_entry(input int table_id, input int index);
 import "DPI-C" function int tb_host_upload(input int c, input int kind, input int commit, input int table_id,
                                            input real time_now, input int cut_after, input int spoil);
 import "DPI-C" function int tb_host_statistics(input int c, input real time_now);

@@ -2809,6 +2809,258 @@ task automatic test_curve_upload_model();
   steady(3);
 endtask
 
+// Range table contraction rule
+// Tables 7 and up are those of host_model.h
+localparam int CH_RANGE = 'h09000;
+localparam int RANGE_DEFAULT = 2, RANGE_ZERO_ONE = 7, RANGE_STEP_EIGHT = 8, RANGE_STEP_SEVEN = 9,
+               RANGE_HALVED = 10, RANGE_RAISED = 11, RANGE_TAIL = 12, RANGE_STEEP = 13, RANGE_FLAT = 14,
+               CURVE_STEEP = 15, CURVE_FLAT = 16;
+
+// Two tables that break only the third rule, with the entry that breaks it, and their
+// neighbours one LOG16 inside the rule, which +expect_wrong sends in their place
+int    rule_tables [2] = '{RANGE_ZERO_ONE, RANGE_STEP_EIGHT};
+int    rule_entries [2] = '{1024, 1025};
+int    rule_last_written [2] = '{2047, 1055};
+int    inside_tables [2] = '{RANGE_DEFAULT, RANGE_STEP_SEVEN};
+string rule_names [2] = '{"phi(0) = 1", "entry 1025 = 8"};
+string inside_names [2] = '{"phi(0) = 0", "entry 1025 = 7"};
+
+// The live range half of channel c must still be the one given, with no swap pending
+task automatic check_range_live(input int c, input int live, input string text);
+  int status;
+  read_ok(CH_STATUS + 'h100 * c, status);
+  $display("%s: CH_STATUS 0x%0x", text, status);
+  check(status[5] == live && !status[7], $sformatf("%s: CH_STATUS 0x%0x, live range half %0d due with no swap pending",
+                                                   text, status, live));
+endtask
+
+// The channel under test shows a dark block on white with the knee held a stop under
+// white, so that the flat area lies on the linear part of the curve and each broken table
+// would change the picture
+localparam string CONTRACTION_PICTURE = "edge_blocks flat=0 block=-1 weak=-2";
+
+task automatic contraction_setup(input int c);
+  channel_knee_max[c] = 'hFC00;
+  rolloff_setup = 1;
+  tb_source_patterns(c, CONTRACTION_PICTURE);
+endtask
+
+// A rejected table must be one that the picture would show
+task automatic check_rule_table_visible(input int c, input int k);
+  int differences;
+  differences = tb_checker_range_differences(c, rule_tables[k]);
+  $display("output %0d: a live table with %s would change %0d pairs of the last input frame", c, rule_names[k],
+           differences);
+  check(differences > 0, $sformatf("output %0d: a live table with %s changes no pair", c, rule_names[k]));
+endtask
+
+// R25 over the curve queue: each upload answered result 2 with the live half in D3, the
+// live half and the picture unchanged, then a good table uploaded and shown
+task automatic test_range_contraction_upload();
+  localparam int C = 1;
+  int status, live, outcome, data, table_id;
+  string name;
+  contraction_setup(C);
+  bring_up();
+  steady(1);
+  read_ok(CH_STATUS + 'h100 * C, status);
+  live = status[5];
+
+  for (int k = 0; k < 2; k++) begin
+    table_id = expect_wrong ? inside_tables[k] : rule_tables[k];
+    name = expect_wrong ? inside_names[k] : rule_names[k];
+    check_rule_table_visible(C, k);
+    wait_answer(tb_host_upload(C, 1, 1, table_id, $realtime, -1, SPOIL_NONE), outcome, data, 2000.0 * US);
+    $display("upload with %s answered result %0d, D3 %0d", name, outcome, data);
+    check(outcome == 2 && data == live, $sformatf("%s: upload answered result %0d with live half %0d, 2 and %0d due",
+                                                  name, outcome, data, live));
+    check_range_live(C, live, $sformatf("after the upload with %s", name));
+    steady(3);
+  end
+
+  // The next good upload is taken
+  tb_checker_expect_commit(C, 1, RANGE_HALVED);
+  wait_answer(tb_host_upload(C, 1, 1, RANGE_HALVED, $realtime, -1, SPOIL_NONE), outcome, data, 2000.0 * US);
+  read_ok(CH_STATUS + 'h100 * C, status);
+  $display("good upload answered result %0d, D3 %0d, CH_STATUS 0x%0x", outcome, data, status);
+  check(outcome == DONE && data != live && status[5] == data,
+        $sformatf("good upload answered result %0d with live half %0d, CH_STATUS 0x%0x", outcome, data, status));
+  frames(3);
+  check(tb_checker_settle(C, 1) == 1, $sformatf("output %0d does not follow the good table", C));
+  steady(3);
+endtask
+
+// Writes entries 0 to last of a table into channel c's idle range half, up to 128
+// requests at a time, and counts the outcomes. A rejected entry is answered 4.
+task automatic write_range_entries(input int c, input int table_id, input int last, output int first_rejected,
+                                   output int accepted_after);
+  int tags [$];
+  int outcome, data, entry;
+  first_rejected = -1;
+  accepted_after = 0;
+  for (int first = 0; first <= last; first += 128) begin
+    tags.delete();
+    for (int i = first; i <= last && i < first + 128; i++)
+      tags.push_back(tb_host_write(CH_RANGE + 'h2000 * c + i, tb_table_entry(table_id, i) & 'hFFFF, $realtime,
+                                   SPOIL_NONE));
+    foreach (tags[k]) begin
+      entry = first + k;
+      wait_answer(tags[k], outcome, data);
+      check(outcome == DONE || outcome == REJECTED, $sformatf("CH_RANGE entry %0d answered %0d", entry, outcome));
+      if (outcome == REJECTED && first_rejected < 0) first_rejected = entry;
+      if (outcome == DONE && first_rejected >= 0) accepted_after++;
+    end
+  end
+endtask
+
+// R25 by CH_RANGE writes: each load answered 4 at the entry that breaks the rule and at
+// every entry after it, its commit answered 4, the live half and the picture unchanged,
+// then a good load from entry 0 committed and shown. The first load is written to its
+// end, so that its commit is refused for the broken rule alone, and the second to 30
+// entries past the one that breaks it. The run under +expect_wrong ends after the first,
+// whose check is the one it aims at.
+task automatic test_range_contraction_registers();
+  localparam int C = 2;
+  int status, live, outcome, rejected, accepted_after, table_id;
+  string name;
+  real started;
+  contraction_setup(C);
+  bring_up();
+  steady(1);
+  read_ok(CH_STATUS + 'h100 * C, status);
+  live = status[5];
+
+  for (int k = 0; k < 2; k++) begin
+    table_id = expect_wrong ? inside_tables[k] : rule_tables[k];
+    name = expect_wrong ? inside_names[k] : rule_names[k];
+    check_rule_table_visible(C, k);
+    started = $realtime;
+    write_range_entries(C, table_id, rule_last_written[k], rejected, accepted_after);
+    $display("load with %s: first entry answered 4 is %0d, %0d entries after it answered 0, %0.0f us for %0d writes",
+             name, rejected, accepted_after, ($realtime - started) / US, rule_last_written[k] + 1);
+    check(rejected == rule_entries[k] && accepted_after == 0,
+          $sformatf("%s: first CH_RANGE entry answered 4 is %0d with %0d later ones answered 0, entry %0d due", name,
+                    rejected, accepted_after, rule_entries[k]));
+    reg_write(CH_TABLE_COMMIT + 'h100 * C, 2, outcome);
+    $display("commit after the load with %s answered %0d", name, outcome);
+    check(outcome == REJECTED, $sformatf("%s: commit of the broken load answered %0d", name, outcome));
+    check_range_live(C, live, $sformatf("after the load with %s", name));
+    if (expect_wrong) return;
+    steady(3);
+  end
+
+  // A new load from entry 0 is taken as any other
+  write_range_entries(C, RANGE_RAISED, 2047, rejected, accepted_after);
+  check(rejected < 0, $sformatf("good load: entry %0d answered 4", rejected));
+  tb_checker_expect_commit(C, 1, RANGE_RAISED);
+  reg_write(CH_TABLE_COMMIT + 'h100 * C, 2, outcome);
+  check(outcome == DONE, $sformatf("commit of the good load answered %0d", outcome));
+  frames(3);
+  read_ok(CH_STATUS + 'h100 * C, status);
+  $display("good load committed, CH_STATUS 0x%0x", status);
+  check(status[5] != live && !status[7], $sformatf("good load: CH_STATUS 0x%0x", status));
+  check(tb_checker_settle(C, 1) == 1, $sformatf("output %0d does not follow the good table", C));
+  steady(3);
+endtask
+
+// R22: a flat area after strong and weak edges with the tone slope at or near its limit
+// of 3.0, every frame compared with the model. Channels 0, 1 and 3 hold the knee one stop
+// under the frame's peak with the roll-off aiming at 3090 (1,000 cd/m2, one stop wide,
+// target at the ceiling), so their slope is limited to 3072. Channel 2 has the roll-off
+// off and a target of 3000, which it reaches. Each flat area lies at least half a stop
+// above the knee, where the curve is linear and the slope multiplies every base error.
+// Under +expect_wrong the model takes the slowest decay that the rule allows for the last
+// seven loop steps of a residual.
+task automatic test_flat_after_edge();
+  string pictures [4] = '{"edge_blocks flat=-0.4 block=0 weak=2", "edge_blocks flat=0 block=-1 weak=-2",
+                          "edge_blocks flat=-0.4 block=0 weak=3", "edge_blocks flat=-1.4 block=-1 weak=-1"};
+  int first [4];
+  int slope, flat_level, settled, rows, columns, word;
+  string offsets;
+  check(h_active >= 64 && v_active >= 32, $sformatf("a %0d x %0d frame does not hold the blocks and the flat area below",
+                                                    h_active, v_active));
+  channel_control = '{'h15, 'h17, 'h05, 'h11};
+  channel_contrast = '{'h100, 'h100, 'h180, 'h100};
+  channel_output_peak = '{2356, 2356, 'h167D, 2356};
+  channel_width = '{3, 3, 3, 3};
+  channel_target = '{2356, 2356, 3000, 2356};
+  channel_knee_max = '{'hFC00, 'hFC00, 'hFC00, 'hF800};
+  rolloff_setup = 1;
+  for (int c = 0; c < 4; c++) tb_source_patterns(c, pictures[c]);
+  bring_up();
+  steady(2);
+  if (expect_wrong) begin
+    for (int c = 0; c < 4; c++) tb_checker_expect_commit(c, 1, RANGE_TAIL);
+    frames(1);
+    for (int c = 0; c < 4; c++) void'(tb_checker_settle(c, 1));
+  end
+  for (int c = 0; c < 4; c++) first[c] = tb_checker_count(c, 3);
+  steady(5);
+
+  // The last quarter row lies in the flat area, so a quarter column whose residual has
+  // decayed to zero stores the flat level there
+  rows = v_active / 4;
+  columns = h_active / 4;
+  for (int c = 0; c < 4; c++) begin
+    slope = tb_checker_setup(c, 4);
+    flat_level = tb_checker_logy(c, (v_active - 1) * h_active + h_active - 1);
+    settled = 0;
+    offsets = "";
+    for (int j = 0; j < columns; j++) begin
+      word = tb_checker_base_word(c, (rows - 1) * columns + j);
+      settled += word == flat_level;
+      offsets = {offsets, $sformatf(" %0d", word - flat_level)};
+    end
+    $display("output %0d %s: knee %0d, peak %0d, aim %0d, slope %0d, flat level %0d, %0d of %0d quarter columns at it in the last quarter row, which lies off it by%s",
+             c, transfer_name(channel_control[c]), tb_checker_setup(c, 5), tb_checker_setup(c, 6),
+             tb_checker_setup(c, 3), slope, flat_level, settled, columns, offsets);
+    check(slope >= 3000, $sformatf("output %0d: slope %0d, not near 3.0", c, slope));
+    check(tb_checker_count(c, 3) == first[c], $sformatf("output %0d: %0d frames differ from the model", c,
+                                                        tb_checker_count(c, 3) - first[c]));
+  end
+  check_timing('hF);
+endtask
+
+// R22: a steep and a flat curve and range table, written by the table generator, on
+// channel 0 with the roll-off on and on channel 3 with it off, each frame compared with
+// the model given the same tables. The run under +expect_wrong ends after the first
+// table, which it expects not to be shown.
+task automatic test_steep_flat_tables();
+  int channels [2] = '{0, 3};
+  int curves [2] = '{CURVE_STEEP, CURVE_FLAT};
+  int ranges [2] = '{RANGE_STEEP, RANGE_FLAT};
+  int status, outcome, data, live_before, table_id;
+  channel_control = '{'h15, 'h07, 'h15, 'h05};
+  channel_output_peak = '{2356, 'h167D, 2356, 'h167D};
+  channel_width = '{3, 3, 1, 3};
+  rolloff_setup = 1;
+  bring_up();
+  steady(1);
+
+  foreach (channels[i]) begin
+    int c;
+    c = channels[i];
+    for (int kind = 0; kind < 2; kind++) begin
+      table_id = kind == 0 ? curves[i] : ranges[i];
+      check(tb_table_size(table_id) == (kind == 0 ? 1024 : 2048),
+            $sformatf("generated table %0d has %0d entries", table_id, tb_table_size(table_id)));
+      read_ok(CH_STATUS + 'h100 * c, status);
+      live_before = status[4 + kind];
+      tb_checker_expect_commit(c, kind, table_id);
+      wait_answer(tb_host_upload(c, kind, 1, table_id, $realtime, -1, SPOIL_NONE), outcome, data, 2000.0 * US);
+      read_ok(CH_STATUS + 'h100 * c, status);
+      $display("channel %0d %s %s answered result %0d, live half %0d, CH_STATUS 0x%0x", c, i == 0 ? "steep" : "flat",
+               kind == 0 ? "curve" : "range table", outcome, data, status);
+      check(outcome == DONE && data == status[4 + kind] && data != live_before,
+            $sformatf("channel %0d: upload of table %0d answered %0d with live half %0d", c, table_id, outcome, data));
+      frames(3);
+      check(tb_checker_settle(c, expected(1, 0)) == 1, $sformatf("output %0d does not follow table %0d", c, table_id));
+      if (expect_wrong) return;
+    end
+  end
+  steady(4);
+endtask
+
 // Run
 initial begin
   void'($value$plusargs("test=%s", test_name));
@@ -2888,6 +3140,10 @@ initial begin
     "rolloff_proc_reset": test_rolloff_proc_reset();
     "rolloff_count": test_rolloff_count();
     "curve_upload_model": test_curve_upload_model();
+    "range_contraction_upload": test_range_contraction_upload();
+    "range_contraction_registers": test_range_contraction_registers();
+    "flat_after_edge": test_flat_after_edge();
+    "steep_flat_tables": test_steep_flat_tables();
     default: begin
       $display("unknown test %s", test_name);
       failures++;

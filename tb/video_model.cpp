@@ -98,6 +98,19 @@ bool test_pattern(const itm::patterns::Case& test_case, std::vector<itm::Pair422
     pixel = [=](int row, int column) {
       return itm::Pixel444{inside(row, column, top, left, 8, 8) ? uint16_t(940) : dark, 512, 512};
     };
+  } else if (test_case.pattern == "edge_blocks") {
+    // A strong block (columns 8 to 23) and a weak one (columns 40 to 55) over the top
+    // eight rows of a flat area. The strong step lies inside the range table's reach, so
+    // the residual that crosses its right and lower edges decays over the flat area.
+    const uint16_t flat = grey_stops(test_case.parameter("flat", -1.0));
+    const uint16_t strong = grey_stops(test_case.parameter("block", 0.0));
+    const uint16_t weak = uint16_t(flat + int(test_case.parameter("weak", 2)));
+    pixel = [=](int row, int column) {
+      uint16_t y = flat;
+      if (inside(row, column, 0, 8, 8, 16)) y = strong;
+      if (inside(row, column, 0, 40, 8, 16)) y = weak;
+      return itm::Pixel444{y, 512, 512};
+    };
   } else if (test_case.pattern == "dark_notches") {
     // Code 65 blocks of 2, 4 and 8 pixels and a dark band on the right, all in white
     const int shift = int(test_case.parameter("shift", 0));
@@ -668,6 +681,31 @@ int OutputChecker::differences_with_control(uint32_t control) const {
   for (size_t i = 0; i < expected.size() && i < last_.captured.size(); ++i)
     count += !same_pair(expected[i], last_.captured[i]);
   return count;
+}
+
+int OutputChecker::differences_with_range(const std::vector<int32_t>& entries) const {
+  if (!last_.valid || entries.size() != tables_.phi.size()) return -1;
+  itm::Tables other = tables_;
+  other.phi = entries;
+  itm::Geometry geometry;
+  geometry.h_active = raster_.h_active;
+  geometry.v_active = raster_.v_active;
+  itm::Channel with(geometry, other), without(geometry, tables_);
+  with.registers = last_.before->registers;
+  without.registers = last_.before->registers;
+  std::vector<itm::Pair422> changed, kept;
+  for (int k = 0; k < 3; ++k) {
+    changed = with.process_frame(last_.input, last_.variant);
+    kept = without.process_frame(last_.input, last_.variant);
+  }
+  int count = 0;
+  for (size_t i = 0; i < changed.size() && i < kept.size(); ++i) count += !same_pair(changed[i], kept[i]);
+  return count;
+}
+
+int OutputChecker::logy(int pixel) const {
+  const itm::FrameTrace& t = last_.trace;
+  return pixel >= 0 && size_t(pixel) < t.linear.size() ? int(t.linear[size_t(pixel)].logy) : 0;
 }
 
 bool OutputChecker::settle_commits(bool taken) {

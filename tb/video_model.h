@@ -149,6 +149,10 @@ class OutputChecker {
   int model_level(int pixel, bool rolled) const;
   int max_encoded() const;
   int differences_with_control(uint32_t control) const;
+  // Pairs that a live range table of these entries would change, with the last frame's
+  // input and registers run for three frames from reset
+  int differences_with_range(const std::vector<int32_t>& entries) const;
+  int logy(int pixel) const;
   // Frame kind in order: 'G' global curve, 'C' curve without base, 'F' full, 'U' unlocked, '-' no match
   const std::string& kinds() const { return kinds_; }
   // The model's rolled-off pixels of each output frame, -1 where no state matched

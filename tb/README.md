@@ -123,7 +123,7 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | malformed_descriptors | bad sync, header check, over-length, wrong length, payload check, unknown type, unknown queue, bad descriptor words | SCRATCH unchanged, answer or silence per kind, PKT_DROPPED and PKT_LAST_ERROR |
 | truncated_upload_single_read | 1032-word upload cut after 200 words, one read | read answered, upload result 1, PKT_LAST_ERROR 3, nothing committed |
 | truncated_upload_traffic | the same with 90 reads | every read answered |
-| range_table_bounds | range uploads with abs(phi) = 193, and phi = 1 at d = 577 | result 2, live half and pending bit unchanged |
+| range_table_bounds | range uploads with abs(phi) = 1537 at d = 300, and phi = 1 at d = 577 | result 2, live half and pending bit unchanged |
 | reset_vin0, reset_vin3 | DOMAIN_RESET of one input in mid-frame | first access after the release answered 0 or 3, VIN registers at reset values, recovery within two frames |
 | reset_proc | DOMAIN_RESET bit 0 in mid-frame | first access answered 0 or 3, every output back within two frames, same SAV position and latency |
 | reset_vout | DOMAIN_RESET bit 1 in mid-frame | lock lights stay on, same SAV position and latency |
@@ -161,13 +161,17 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | rolloff_proc_reset | DOMAIN_RESET bit 0 in mid-frame with the roll-off on, then a reset of one proc clock at 14 host-clock phases from 6 before to 7 after the issue of a read of CH_OUTPUT_PEAK, a read of CH_ROLLOFF_WIDTH queued behind | as first_access_after_reset with the reset values 0x167D and 3 after the release, then CH_CONTROL 0x5, CH_OUTPUT_PEAK 0x167D, CH_ROLLOFF_WIDTH 3 and CH_ROLLOFF_COUNT 0 on every channel, recovery as in C2 |
 | rolloff_count | the default patterns with a different ceiling, width and target on each channel, channel 3 with the roll-off off for the first four rounds | in each of eight rounds one channel's read reaching the proc port 40 proc clocks after a tone frame flag, after the count is taken (300 in the last four rounds) and the other three right behind it, every CH_ROLLOFF_COUNT equal to the model's count of the frame that flag ended, 0 with the roll-off off |
 | curve_upload_model | a curve steepened by a quarter and the range table halved uploaded over the curve queue to channel 0 (roll-off on), the raised curve and the halved range table to channel 1 (roll-off off) | each upload result 0 with the new live half, and every frame of every output compared with the model given the same tables |
+| range_contraction_upload | over the curve queue to channel 1, the default range table with phi(0) = 1 and with entry 1025 (d = 1) at 8, then the default halved with entry 1025 at 7 | each broken table answered result 2 with the old live half in D3, CH_STATUS showing that half with no swap pending, the picture still the model's with the old table, the good table answered 0 with the new live half and shown from its swap on |
+| range_contraction_registers | the same two broken tables written entry by entry through CH_RANGE of channel 2, 2048 writes each, then the default raised by half and held to the rule, from entry 0 | every entry before the one that breaks the rule (1024, then 1025) answered 0, that entry and every later one 4, CH_TABLE_COMMIT answered 4, live half and picture unchanged, the good load committed with outcome 0 and shown |
+| flat_after_edge | 64 x 64 active (`+v_active=64 +v_total=72`), a block 0.4 or 1 stop off a flat area and one 1 to 3 codes off it, both over the top eight rows, the tone slope at 3000 or 3072 on every channel | a slope of at least 3000 on every channel and every frame equal to the model |
+| steep_flat_tables | tables written by the generator at build time: curve gain 2.0 and range table a = 7/8, sigma 0.5 stop to channel 0 (roll-off on, 1,000 cd/m2), curve gain 0.5 and a = 1/2, sigma 1.5 stops to channel 3 (roll-off off) | each upload answered 0 with the new live half, each output following its new tables, four more frames of every output compared |
 | checker_must_fail | model output changed in one pair | must fail with a picture mismatch |
 | line_numbers_must_fail | checker expects every line number one higher | must fail on a line number |
 | answer_address_must_fail | host expects every answer address one higher | must fail on an answer address |
 | sdram_trcd_must_fail | SDRAM model requires tRCD of 4 clocks | must fail on that check |
 | sdram_read_early_must_fail | read data driven 3 ns after the edge | must fail with a picture mismatch |
 | sdram_count_must_fail | SDRAM model leaves the first beat of every frame of port 0 out of its count (`+sdram_drop_beat`) | must fail on the beat count of port 0 |
-| NAME_must_fail for the 28 tests named in `WRONG_EXPECTATION` of `run_tests.py` | the test with `+expect_wrong`, which turns one of its expectations wrong | must fail on that check, whose message `run_tests.py` looks for |
+| NAME_must_fail for the 32 tests named in `WRONG_EXPECTATION` of `run_tests.py` | the test with `+expect_wrong`, which turns one of its expectations wrong | must fail on that check, whose message `run_tests.py` looks for |
 
 `make -C tb full` adds `co_timed_stalls` (30% bridge stalls over 30 frames),
 `latency_full_size` (the co-timed run at 2200 x 1125 for three compared frames, about
@@ -257,8 +261,8 @@ returns the model's registers to their reset values. The checker keeps the last 
 frame with the model's state before it, so a test can read its settings and pixels, run
 it again with another CH_CONTROL, or read the model's roll-off count.
 
-Three patterns are the testbench's own (`test_pattern` in `video_model.cpp`), and each
-pair of them carries the rounded mean of its two pixels' chroma:
+Three of the testbench's own patterns (`test_pattern` in `video_model.cpp`) serve the
+roll-off tests, and each pair of them carries the rounded mean of its two pixels' chroma:
 
 - `peak_block` is an 8 x 8 white block on grey 4 to 6 stops darker. The block covers two
   by two quarter samples, so its middle 4 x 4 pixels get a base exactly at white, and the
@@ -304,6 +308,57 @@ clocks after a tone frame flag (the last two aim at 24 and 4), or 640 proc clock
 it, half-way down the active lines. A write that lands outside the window it aims at
 fails the test. Under `+expect_wrong` the model takes each write at once, as if it acted
 in the frame in which it lands.
+
+## Range table and base-layer tests
+
+A range table reaches the picture one frame after its swap, because the tone unit uses
+the base that the previous frame stored. The checker's state that takes a range commit
+therefore matches the swap frame whether or not the device took the table, and only the
+strict frames after `tb_checker_settle` tell the two apart. Each of these tests compares
+at least three frames after settling.
+
+The testbench's pattern `edge_blocks` has a block of `block` stops (columns 8 to 23) and
+one of `weak` codes off the flat area (columns 40 to 55), both over the top eight rows
+of a flat area of `flat` stops. The step of the strong block lies inside the range
+table's reach, so the residual that crosses its edges decays over the flat area to its
+right and below it.
+
+The two contraction tests send tables that break only the third rule of the range table
+bounds. phi(0) = 1 leaves the horizontal table unchanged (tz(1, 3) = 0) and holds the
+vertical residual on a flat area at 19/8 LOG16, and an entry 1025 of 8 makes PHIH(1) =
+1, which keeps the horizontal residual at one loop step after an edge. The channel under
+test shows a block a stop under white with CH_KNEE_MAX at -1024, so its flat area lies a
+stop above the knee, where the curve is linear and a base error reaches the output times
+the slope. Before each upload the test runs the last input frame through the model for
+three frames with the broken table live and requires that some pair changes, so that the
+unchanged picture after the rejection does show that the live table is the old one. The
+register test writes the first broken load to its end, so that its commit is refused for
+the broken rule alone, and the second to 30 entries past the one that breaks it. It
+requires every entry after the break to be answered 4 as well, which is how we read
+"leaves the load broken until it restarts at entry 0". Writes go out 128 at a time
+without waiting for each answer. Under `+expect_wrong` the offending entry is sent one
+LOG16 inside the rule (0 at entry 1024, 7 at entry 1025), so the device takes the table
+and the rejection that the test expects does not come. The register test's run then ends
+after the first load, and steep_flat_tables' after its first table, to keep the time of
+those runs down.
+
+flat_after_edge aims the slope at its limit. With the roll-off on at 1,000 cd/m2, one
+stop wide and the target at the ceiling, the aimed level is 3090, and CH_KNEE_MAX one
+stop under the frame's peak gives den = 1024, so the slope is held at 3072. Channel 3
+does this a stop lower, with the knee held at -2048 under a peak of -1024, and channel 2
+has the roll-off off with a target of 3000, which it reaches. Each flat area lies at
+least half a stop above its knee. In the horizontal passes a residual of 39 loop steps,
+which a one-stop edge leaves, reaches zero in eleven samples. In the vertical pass it
+falls by about a quarter a quarter row, so the weak block's residual dies out over the
+14 quarter rows below it and the strong block's is still a few LOG16 in the last row.
+Under `+expect_wrong` the model takes a table whose entries for abs(d) up to 7 are 8
+abs(d) - 1, the slowest end of a decay that the rule allows, which differs from the
+default only once a residual is under eight loop steps.
+
+The generated tables of steep_flat_tables are written by `tools/tables/gen_tables.py`
+(`--phi A SIGMA_STOPS` and `--curve GAIN`) into `build/tb/tables/` when the binaries are
+built, and each binary reads them from `tables/` beside its own folder. They are not
+committed. A missing or malformed file is an error of the run.
 
 ## Results
 
@@ -428,6 +483,22 @@ testbench all 89 runs and proc_phase_parity passed (latency 1230).
 | rolloff_proc_reset | the first read issued 32 host clocks after it was queued. Resets 6 to 3 and 1 host clocks before the issue gave 3 with no act. At 2 before and from the issue on, the request was held at the release and answered 2, acting before the reset from 3 clocks after the issue on. Every width read acted after the release and read 3 |
 | rolloff_count | in the first run, reads 9 or 10 proc clocks after the tone frame flag returned the frame before the last complete one (928 where the model counted 0, 5 for 248, 72 for 1024), since the count is taken 29 clocks after the flag. Reads at 40 and 300 clocks match the model on every channel |
 | curve_upload_model | the four uploads answered result 0 with live half 1, and every frame matched the model with the uploaded tables |
+
+The four base-layer tests were first run at 532a285 with the model, RTL and testbench
+of the residual fix in the checkout, not yet committed (`make -C tb test`, four jobs).
+The CI set passed 96 of 97 runs with proc_phase_parity, refresh_contention being the
+listed miss, in 3 min 11 s on a machine at a load of 12. The four tests and their
+`_must_fail` runs took 90 s of run time together (12, 25, 7 and 15 s, and 13, 9, 6 and
+3 s), about 23 s of the set at four jobs, whose wall time the two time-limited
+`_must_fail` runs of about 125 s still set. Each new `_must_fail` run failed on the
+check that its wrong expectation aims at.
+
+| Test | What the run showed |
+|---|---|
+| range_contraction_upload | live tables with phi(0) = 1 and with entry 1025 at 8 would have changed 191 and 242 of the 512 pairs. Both uploads answered result 2 with D3 0, CH_STATUS 0xdf0e after each, and the halved table answered 0 with live half 1 |
+| range_contraction_registers | 131 and 228 pairs would have changed. The first entry answered 4 was 1024 and then 1025, with none answered 0 after it, both commits answered 4, and the good load went live (CH_STATUS 0xe02e). 2048 writes took 1050 us |
+| flat_after_edge | slopes 3072, 3072, 3000 and 3072. In the last quarter row the base was at the flat level in the eight quarter columns away from the strong block and 1 to 7 LOG16 off it below the block |
+| steep_flat_tables | the four uploads answered result 0 with live half 1, and every frame matched the model with the generated tables |
 
 ## Found while bringing the testbench up
 
