@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work, by workin
 concrete cases through it and recomputing its budgets. R1 to R13 are the faults that
 review showed, each with its failing case. R14 to R16 came from a second reading of
 the plan against the requirements, with nothing run. R17 to R21 came from the same
-kind of review of the output peak and soft roll-off, before its design. A test marked exists is written,
+kind of review of the output peak and soft roll-off, before its design, and R22 to R26
+from a review of the plan for headroom and accuracy over the register range, checked
+against the numerics document before the residual fix was specified. A test marked exists is written,
 and one marked planned does not exist yet. The table records no results, which are in
 the run output and the unit READMEs.
 
@@ -203,3 +205,68 @@ the run output and the unit READMEs.
        the pins, and the 4:2:2 effect is written in the numerics.
      - top-level rolloff_saturated_highlight with assertions on the gamut output and on
        Y' at the pins (exists)
+   * - R22
+     - The first plan contracted the one range table (phi(1) from 1 to 0). On skin_full
+       at 1,920 x 1,080 with CH_KNEE_MAX at -1.5 stops the shade gives 0.49 to 0.70 loop
+       steps a quarter row, so the vertical pass reads s = 1. It locked e at 1 before and
+       at 0 after, against 3r in the reference, and the causal-only vertical pass has no
+       second pass to cancel it. The bright band gains one step (about 12 LOG16), 2.2 to
+       2.5 PQ codes at a slope of 2.88 on about 5% of the frame.
+     - high
+     - The horizontal passes read the table rounded to loop steps and held inside
+       abs(d), where the two passes cancel ramp bias, and the vertical pass carries a
+       1/8-LOG16 residual with interpolation on the fine table. The reference is
+       unchanged.
+     - register corners skin.knee_max_mid, vramp.knee_max_mid, vramp_hlg.knee_max_mid and
+       the slope_limit cases at 1,920 x 1,080 (make -C model report-corners), with
+       reduced copies in CI; unit cases flat_after_edge and vertical_ramp with their
+       planted tables; top-level flat_after_edge (exist)
+   * - R23
+     - Release 1.1 sits at 67,351 LUT sites against release 1.0's 63,178, where every
+       seed routed. Moving flip-flop delay lines into LUT RAM adds LUT sites, 144
+       multipliers against 104 upper-half sites leave at least 40 in R58, and the one
+       trial with RAM and multiplier regions lost proc_clk about 8 MHz, so the first
+       list of levers could not find the 4,200 sites.
+     - high
+     - Aim at release 1.0's fill, count every lever in LUT sites and R58 use before
+       building it, start with the numerics of linearize and gamut, and count the fixed
+       products' home both ways.
+     - lever table in doc/spec/resources.rst (Headroom levers, exists); before-and-after
+       LUT sites, R58 use and router time per seed in the release 1.2 record, all four
+       seeds routed within the hour (planned)
+   * - R24
+     - The register corners would have run on the reduced rasters of the case list (16
+       to 64 lines). At 512 x 64 the skin shade is 8 to 12 loop steps a quarter row, so
+       entry 1 is never read vertically and R22 cannot show. The ramp cases vary along
+       the line only, where the two passes cancel, so a check of the rule against them
+       could not fail.
+     - high
+     - The corner set runs at 1,080 lines outside CI with a vertical ramp pattern, and CI
+       runs reduced copies.
+     - make -C model report-corners and model/REPORT_CORNERS.md, whose release 1.1
+       column misses 20 of 66 corners (exists); the full-height figures in the release
+       record (planned)
+   * - R25
+     - The contraction rule exempted d = 0 and the bounds allow phi(0) up to 192. A table
+       with phi(0) = 1 and phi(1) = 0 passes both, and on a flat area e runs 0, 1, 0, 1,
+       which leaves a half step in h and a one-step ripple with an eight-line period in
+       the vertical pass.
+     - medium
+     - The rule is phi(0) = 0 and abs(phi(d)) <= 8 abs(d) - 1 LOG16 elsewhere, checked
+       at upload with entry 1024 included, answered result 2 or outcome 4.
+     - top-level range_contraction_upload and range_contraction_registers (phi(0) = 1 and
+       an entry at 8 abs(d), each rejected with the live table unchanged and the next
+       good load taken); the model self-test and bad_table_test.sh (exist)
+   * - R26
+     - CH_CONTROL resets with the roll-off off, so corners of CH_OUTPUT_PEAK and
+       CH_ROLLOFF_WIDTH taken at reset are bit-exact to the reset case and test nothing.
+       The settings that drive the slope to its limit of 3 and a low ceiling where the
+       roll-off acts on nearly every pixel were never run.
+     - medium
+     - The roll-off enable is a corner of its own, the ceiling and width corners run with
+       it on in PQ and HLG, the slope-limit combination is a case, and the corner target
+       fails a corner that is bit-exact to its reset twin.
+     - register corners highlights.ro_enable, sat.ro_high_narrow, sat.ro_high_wide,
+       skin.ro_low_narrow, skin.ro_low_wide (lowest ceiling, widest width) and the
+       slope_limit cases, each in PQ and HLG; top-level steep_flat_tables with the
+       roll-off on one channel (exist)
