@@ -321,19 +321,19 @@ LUT sites are 984 times its slice rows.
      - host link, SDRAM controller
    * - Channel 0
      - 11 to 30
-     - 47 (R22 at 15 to 120)
+     - 50 (R22 at 15 to 120, R46 at 116 to 120)
      - 48 (R10 at 4 to 110)
      - 18,696
      - channel 0
    * - Channel 1
      - 31 to 52
-     - 52 (R46)
+     - 50 (R46 at 4 to 114, R70 at 4)
      - 36 (R34 at 4 to 74, R10 at 114 to 119)
      - 19,680
      - channel 1
    * - Channel 2
      - 53 to 73, and row 74 at 0 to 63
-     - 52 (R70)
+     - 51 (R70 at 6 to 120)
      - 36 (R34 at 78 to 119, R58 at 4 to 36)
      - 19,192
      - channel 2
@@ -351,7 +351,9 @@ flip-flop, LUT RAM, block RAM and multiplier cell whose name starts with ``host.
 processing register file and raster, the I/O cells, the PLLs and the global buffers are
 left to the placer. The logic bands were moved at ebe8df6, when the roll-off made
 channels 0 and 1 too full for their release 1.0 bands at the 85% limit below, and row 74
-is split between channels 2 and 3. Row 53 moved from channel 1 to channel 2 with the
+is split between channels 2 and 3. With the vertical pass's fine range table and the RGB
+line each channel holds 50 DP16KD, three more than channel 0's part of R22, so channel
+0 takes the last three sites of R46 and channel 1 the first of R70. Row 53 moved from channel 1 to channel 2 with the
 RGB line of the section Headroom levers, which gives the reason. A carry chain, a LUT with the flip-flop on its DI input, and a LUT
 RAM with its write port are each placed as one cluster. We therefore join cells along
 the FCI, DI, WD and WAD inputs and give the whole cluster the region of most of its
