@@ -371,7 +371,7 @@ module tb_host_link;
   task automatic upload_table(input int channel, input logic range, input logic commit, input int seed,
                               input logic [3:0] result, input logic [15:0] live,
                               input int truncate = 0, input int bad_entry = -1,
-                              input logic wait_answer = 1);
+                              input logic wait_answer = 1, input int bad_value = 1);
     packet_t answer;
     logic [15:0] payload [$];
     logic [7:0]  tag = next_tag++;
@@ -382,7 +382,7 @@ module tb_host_link;
     for (int i = 0; i < count; i++) begin
       int d = i - 1024;
       if (!range) payload.push_back(16'(seed * 7 + i * 3));
-      else if (i == bad_entry) payload.push_back(16'd1);
+      else if (i == bad_entry) payload.push_back(16'(bad_value));
       else if (d != 0 && d > -64 && d < 64) payload.push_back(16'(-(d + seed) / 2));
       else payload.push_back(16'd0);
     end
@@ -548,6 +548,14 @@ module tb_host_link;
     upload_table(0, 1, 1, 3, 4'd2, 16'd0, 0, 1024 + 600);
     upload_table(0, 1, 1, 3, 4'd2, 16'd0, 0, 1024);
     upload_table(0, 1, 1, 3, 4'd0, 16'd1);
+    read_register(17'h02001, 32'h2E);
+
+    // Both ends of the rule below d = 0: 8 abs(d) at d = -1 and the support at d = -576
+    $display("range table rule below d = 0");
+    upload_table(0, 1, 0, 3, 4'd2, 16'd1, 0, 1024 - 1, 1, -8);
+    upload_table(0, 1, 0, 3, 4'd0, 16'd1, 0, 1024 - 1, 1, -7);
+    upload_table(0, 1, 0, 3, 4'd0, 16'd1, 0, 1024 - 576, 1, -1);
+    upload_table(0, 1, 0, 3, 4'd2, 16'd1, 0, 1024 - 577, 1, -1);
     read_register(17'h02001, 32'h2E);
 
     $display("proc reset during a copy, then register writes continuing the load");
