@@ -56,6 +56,7 @@ pack: synth
 	$(MAKE) -C flow pack
 	$(MAKE) -C flow facts
 	$(MAKE) -C flow floorplan-check
+	$(MAKE) -C flow stall-test
 	$(MAKE) -C flow/analysis placement-check must-fail
 
 # Outside CI

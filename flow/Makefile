@@ -10,7 +10,7 @@ DEVICE := --85k --package CABGA756 --speed 8
 LPF    := $(BUILD)/itm.lpf
 RTL    := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/$(FILES)))
 
-.PHONY: synth units pack pnr seeds bitstream ooc facts carry-test floorplan-check
+.PHONY: synth units pack pnr seeds bitstream ooc facts carry-test floorplan-check stall-test
 
 # Synthesis
 SYNTH := $(BUILD)/synth
@@ -71,6 +71,10 @@ LOOP_DRIVER ?= u_loop_adder
 # A placer that stops converging is cut off, and the run fails
 PNR_LIMIT ?= 3600
 
+# A router that reaches no new lowest count of arcs left for this many seconds of
+# routing is stopped, and the seed is recorded as stalled in stall.txt
+STALL_LIMIT ?= 1800
+
 # Regions of regions.csv for the placer, FLOORPLAN=1 to apply them. Off by default:
 # nextpnr 0.11.1 cannot legalise the logic regions (doc/spec/resources.rst, Regions)
 FLOORPLAN       ?=
@@ -79,10 +83,11 @@ FLOORPLAN_KINDS ?= logic,ram,mult
 pnr: $(PACKED)
 	rm -rf $(RUN)
 	mkdir -p $(RUN)
-	FLOORPLAN_REPORT=$(RUN)/floorplan.txt FLOORPLAN_KINDS=$(FLOORPLAN_KINDS) \
+	FLOORPLAN_REPORT=$(RUN)/floorplan.txt FLOORPLAN_KINDS=$(FLOORPLAN_KINDS) PLACEMENT_DUMP=$(RUN)/placement.txt \
+	$(PYTHON) router_watch.py --stall $(STALL_LIMIT) --log $(RUN)/nextpnr.log --record $(RUN)/stall.txt -- \
 	timeout $(PNR_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --placer static --seed $(SEED) \
 	  $(if $(FLOORPLAN),--pre-place $(CURDIR)/floorplan.py) \
-	  --router $(ROUTER) $(if $(THREADS),--threads $(THREADS)) \
+	  --router $(ROUTER) $(if $(THREADS),--threads $(THREADS)) --pre-route $(CURDIR)/analysis/placement_dump.py \
 	  --report $(RUN)/report.json --detailed-timing-report --write $(RUN)/routed.json \
 	  --textcfg $(RUN)/$(TOP).config -l $(RUN)/nextpnr.log -q; echo $$? > $(RUN)/nextpnr.status
 	-$(PYTHON) place_png.py $(RUN)/routed.json $(RUN)/placement.png
@@ -99,6 +104,48 @@ seeds: $(PACKED)
 
 seed-%:
 	$(MAKE) pnr SEED=$*
+
+# The stall rule on recorded and made-up router logs, then on a stand-in router that
+# writes a stalled log and must be stopped
+STALL_CASES := ../tests/cases/router_watch
+STALL_CHECK := $(BUILD)/stall_test
+WATCH       := $(PYTHON) router_watch.py --stall $(STALL_LIMIT)
+
+stall-test:
+	rm -rf $(STALL_CHECK) && mkdir -p $(STALL_CHECK)
+	for case in seed1_converging seed4_converging start_escape; do \
+	  $(WATCH) --replay $(STALL_CASES)/$$case.txt > $(STALL_CHECK)/$$case.out || exit 1; \
+	  grep -q "^no stall: 0 arcs left" $(STALL_CHECK)/$$case.out || exit 1; \
+	done
+	for case in start_stall tail_stall; do \
+	  $(WATCH) --replay $(STALL_CASES)/$$case.txt > $(STALL_CHECK)/$$case.out; test $$? = 3 || exit 1; \
+	done
+	grep -q "^STALLED at iteration 8000 with 271729 arcs left, the lowest count 271729 was reached at iteration 1000" \
+	  $(STALL_CHECK)/start_stall.out
+	grep -q "^STALLED at iteration [0-9]* with [0-9]* arcs left, the lowest count 2 was reached" $(STALL_CHECK)/tail_stall.out
+	! $(WATCH) --replay $(STALL_CASES)/unparsed.txt > $(STALL_CHECK)/unparsed.out 2>&1
+	grep -q "unparsed router status line" $(STALL_CHECK)/unparsed.out
+	! $(WATCH) --replay $(STALL_CASES)/no_status.txt > $(STALL_CHECK)/no_status.out 2>&1
+	grep -q "has no router status lines" $(STALL_CHECK)/no_status.out
+	$(WATCH) --poll 0.2 --log $(STALL_CHECK)/live_stall.log --record $(STALL_CHECK)/live_stall.txt -- \
+	  $(PYTHON) tests/router_watch_stand_in.py $(STALL_CASES)/start_stall.txt $(STALL_CHECK)/live_stall.log 600 \
+	  2> $(STALL_CHECK)/live_stall.err; test $$? = 3
+	grep -q "^STALLED at iteration 8000 with 271729 arcs left" $(STALL_CHECK)/live_stall.txt
+	$(WATCH) --poll 0.2 --log $(STALL_CHECK)/live_converging.log --record $(STALL_CHECK)/live_converging.txt -- \
+	  $(PYTHON) tests/router_watch_stand_in.py $(STALL_CASES)/start_escape.txt $(STALL_CHECK)/live_converging.log 0
+	test ! -e $(STALL_CHECK)/live_converging.txt
+	@# A router that hangs after its first status line, judged on the wall clock
+	head -n 7 $(STALL_CASES)/start_escape.txt > $(STALL_CHECK)/hang_source.log
+	$(PYTHON) router_watch.py --stall 2 --poll 0.2 --log $(STALL_CHECK)/hang.log --record $(STALL_CHECK)/hang.txt -- \
+	  $(PYTHON) tests/router_watch_stand_in.py $(STALL_CHECK)/hang_source.log $(STALL_CHECK)/hang.log 600 \
+	  2> $(STALL_CHECK)/hang.err; test $$? = 3
+	grep -q "^STALLED at iteration 1000 with 271729 arcs left, .*, stopped at 27 s, limit 2 s" $(STALL_CHECK)/hang.txt
+	@# and one that has finished routing and takes its time over the reports
+	tail -n 3 $(STALL_CASES)/start_escape.txt > $(STALL_CHECK)/finished_source.log
+	$(PYTHON) router_watch.py --stall 2 --poll 0.2 --log $(STALL_CHECK)/finished.log --record $(STALL_CHECK)/finished.txt -- \
+	  $(PYTHON) tests/router_watch_stand_in.py $(STALL_CHECK)/finished_source.log $(STALL_CHECK)/finished.log 4
+	test ! -e $(STALL_CHECK)/finished.txt
+	@echo "stall-test: converging logs passed, stalled logs stopped, bad logs refused"
 
 # Region counts of the netlist, and the table without the host link's block RAMs refused
 FLOORPLAN_CHECK := $(BUILD)/floorplan

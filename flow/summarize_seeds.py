@@ -16,6 +16,24 @@ def main():
     rows, passing = [], []
     for path in args.summaries:
         seed = re.search(r"seed(\d+)", path).group(1)
+
+        # A run that router_watch.py stopped, or could not watch, fails whatever else it wrote
+        stall = os.path.join(os.path.dirname(path), "stall.txt")
+        if os.path.exists(stall):
+            with open(stall) as handle:
+                line = handle.readline().strip()
+            found = re.match(r"STALLED at iteration (\d+) with (\d+) arcs left, .*, limit (\d+) s$", line)
+            if found:
+                error = (f"router stalled at iteration {int(found.group(1)):,} with {int(found.group(2)):,} arcs left, "
+                         f"no new lowest count for {int(found.group(3)):,} s")
+            elif line.startswith("UNWATCHED "):
+                error = "the stall rule could not read the log: " + line[len("UNWATCHED "):]
+            else:
+                error = f"unparsed stall record: {line[:120]}"
+            rows.append(f"| {seed}{' (committed)' if seed == args.committed else ''} | FAIL, "
+                        f"{error.replace('|', '/')} | | | |")
+            continue
+
         if not os.path.exists(path):
             # Without a summary, the first error of the nextpnr log says why
             log = os.path.join(os.path.dirname(path), "nextpnr.log")

@@ -4,7 +4,7 @@ BUILD  ?= $(abspath ../../build/flow)
 SEED   ?= 1
 RUN    ?= $(BUILD)/pnr/seed$(SEED)
 
-.PHONY: congestion progress placement placement-check must-fail
+.PHONY: congestion progress placement placement-check must-fail mult-rows debug-route ripup-map
 
 # Demand map of a routed design, or of one written with --no-route
 congestion:
@@ -12,6 +12,35 @@ congestion:
 
 progress:
 	$(PYTHON) router_progress.py $(wildcard $(BUILD)/pnr/seed*/nextpnr.log)
+
+# Multipliers of each channel per multiplier row, from the placements that pnr writes
+# before routing, so that stalled seeds are counted too
+SEEDS ?= 1 2 3 4
+
+mult-rows:
+	$(PYTHON) mult_rows.py $(foreach s,$(SEEDS),$(s)=$(BUILD)/pnr/seed$(s)/placement.txt)
+
+# The flow's run of one seed again with --debug-router, keeping only the route, ripup and
+# status lines, which are a few percent of the debug output. nextpnr gives the same
+# placement and the same sequence of routes as in the flow's run.
+DEBUG       = $(BUILD)/pnr/seed$(SEED)-debug
+DEBUG_LIMIT ?= 5400
+ROOT        := $(abspath ../..)
+
+debug-route:
+	rm -rf $(DEBUG) && mkdir -p $(DEBUG)
+	{ timeout $(DEBUG_LIMIT) nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+	  --json $(BUILD)/synth/itm_top.json --lpf $(BUILD)/itm.lpf --placer static --seed $(SEED) --router router1 \
+	  --debug-router 2>&1; echo $$? > $(DEBUG)/nextpnr.status; } \
+	  | grep -E '^Info: +[0-9]+ \||^Routing arc|ripup (wire|net)|^Info: Router1 time' > $(DEBUG)/ripups.log
+	@# Cut off by DEBUG_LIMIT is the normal end of a debug run
+	grep -qxE '0|124' $(DEBUG)/nextpnr.status
+
+# Rips by phase of the router, and a picture of the rips of its last two phases
+PHASE ?= 100000
+
+ripup-map:
+	$(PYTHON) ripup_map.py $(DEBUG)/ripups.log --phase $(PHASE) --png $(DEBUG)/ripups.png | tee $(DEBUG)/ripups.md
 
 # Where each unit was placed, as text and as an RST table for the hand-off
 DESIGN        ?= $(RUN)/routed.json
@@ -47,5 +76,7 @@ must-fail:
 	! $(PYTHON) router_progress.py Makefile
 	! $(PYTHON) unit_placement.py Makefile
 	! $(PYTHON) ripup_tally.py Makefile
+	! $(PYTHON) ripup_map.py Makefile
+	! $(PYTHON) mult_rows.py 1=Makefile
 	! $(PYTHON) strip_routing.py Makefile /dev/null
 	! $(PYTHON) net_on_global.py Makefile /dev/null --net proc_rst --bel X3/Y46/LDCC4

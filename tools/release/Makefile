@@ -48,6 +48,25 @@ test:
 	! $(PARSE) seeds seed4=$(CHECKS)/seed4_no_crossings.txt > $(CHECKS)/seeds_no_crossings.out
 	grep -q "^FAIL seed4/timing.txt: no crossing section" $(CHECKS)/seeds_no_crossings.out
 
+	@# Seed stopped by the stall rule, and a stall record that does not parse
+	! $(PARSE) seeds seed4=$(CASES)/seed4_timing.txt seed1_stall=$(CASES)/seed1_stall.txt > $(CHECKS)/seeds_stall.out
+	grep -q "^seed 1: router stalled at iteration 683000 with 4 arcs left, no new lowest count for 1800 s" \
+	  $(CHECKS)/seeds_stall.out
+	grep -q "^FAIL seed 1 stalled in the router" $(CHECKS)/seeds_stall.out
+	sed 's/ arcs left/ arcs/' $(CASES)/seed1_stall.txt > $(CHECKS)/seed1_stall_malformed.txt
+	! $(PARSE) seeds seed4=$(CASES)/seed4_timing.txt seed1_stall=$(CHECKS)/seed1_stall_malformed.txt \
+	  > $(CHECKS)/seeds_stall_malformed.out
+	grep -q "^FAIL seed1/stall.txt: STALLED at iteration 683000 with 4 arcs," $(CHECKS)/seeds_stall_malformed.out
+
+	@# Reason of a failed stage: the innermost failed make target, not the expected FAIL line of a planted check
+	$(PYTHON) release.py --reason $(CASES)/ci_failed_target.txt > $(CHECKS)/reason.out
+	grep -qxF 'reason: `make -C flow floorplan-check` failed (Makefile:108, Error 1)' $(CHECKS)/reason.out
+	grep -v "^make" $(CASES)/ci_failed_target.txt > $(CHECKS)/ci_no_target.txt
+	$(PYTHON) release.py --reason $(CHECKS)/ci_no_target.txt > $(CHECKS)/reason_no_target.out
+	grep -q "^reason: FAIL crossing\[0\].u_cdc.response_cut drives LUT4" $(CHECKS)/reason_no_target.out
+	! $(PYTHON) release.py --reason $(CASES)/fourstate.txt > $(CHECKS)/reason_none.out
+	grep -qxF "reason: none found" $(CHECKS)/reason_none.out
+
 	@# Full-size testbench run, whose log does not yet print the rates
 	! $(PARSE) tb-full output=$(CASES)/tb_full_output.txt latency_full_size=$(CASES)/latency_full_size.txt \
 	  > $(CHECKS)/tb_full.out

@@ -276,6 +276,16 @@ def parse_seeds(texts):
     for seed in SEEDS:
         name = "seed%d" % seed
         text = texts.get(name)
+        stall = texts.get(name + "_stall")
+        if stall is not None:
+            found = re.match(r"STALLED at iteration (\d+) with (\d+) arcs left, .*, limit (\d+) s$", stall.strip())
+            if found:
+                figures.add("seed %d" % seed, "router stalled at iteration %s with %s arcs left, no new lowest count "
+                            "for %s s" % found.groups())
+                figures.problem("seed %d stalled in the router" % seed)
+            else:
+                figures.problem("seed%d/stall.txt: %s" % (seed, stall.strip()[:160] or "empty"))
+            continue
         if text is None:
             figures.add("seed %d" % seed, "no timing summary: %s" % texts.get(name + "_error", "not routed"))
             figures.problem("seed %d has no timing summary" % seed)
@@ -377,6 +387,9 @@ def stages(clone, build, seed):
     def seed_texts(stage):
         texts = {"seeds": read(flow / "pnr" / "seeds.md") or ""}
         for number in SEEDS:
+            stall = read(flow / "pnr" / ("seed%d" % number) / "stall.txt")
+            if stall is not None:
+                texts["seed%d_stall" % number] = stall
             text = read(flow / "pnr" / ("seed%d" % number) / "timing.txt")
             if text is not None:
                 texts["seed%d" % number] = text
@@ -441,15 +454,56 @@ def run_stage(stage, clone, logs):
     for index, (command, status) in enumerate(zip(stage.commands, stage.statuses)):
         if status == 0:
             continue
-        text = segments[index] if index < len(segments) else ""
-        reason = None
-        for pattern in (r"^%Error.*$", r"^(ERROR|FAIL)\b.*$", r"^.*No such file.*$", r"^make.*\*\*\*.*$"):
-            reason = reason or re.search(pattern, text, re.M)
+        reason = failure_reason(segments[index] if index < len(segments) else "")
         failures.append("`%s` exited with status %d%s" % (" ".join(command), status,
-                                                        ": " + reason.group(0).strip()[:160] if reason else ""))
+                                                        ": " + reason if reason else ""))
     stage.figures.problems[:0] = failures
     stage.state = "failed" if stage.figures.problems else "passed"
     print("release: %-14s %s in %.0f min" % (stage.name, stage.state, stage.seconds / 60), flush=True)
+
+
+MAKE_ERROR = re.compile(r"^make(?:\[(\d+)\])?: \*\*\* \[(?:(\S+?:\d+): )?([^\]]+)\] (.*)$")
+
+
+def failure_reason(text):
+    """The innermost make targets that failed, named by the command that made them, or else
+    the first line of the output that says why.
+
+    A test that plants a fault prints its expected FAIL line like any other, so a FAIL line
+    is only the reason when no make target failed."""
+    lines = text.splitlines()
+    errors = []
+    for line in lines:
+        match = MAKE_ERROR.match(line)
+        if match:
+            errors.append({"level": int(match.group(1) or 0), "target": match.group(3),
+                           "where": ", ".join(part for part in (match.group(2), match.group(4)) if part),
+                           "parent": None, "outer": False})
+
+    # make reports a failed sub-make after the sub-make's own error, one level up
+    for index, error in enumerate(errors):
+        child = next((earlier for earlier in reversed(errors[:index])
+                      if earlier["level"] == error["level"] + 1 and earlier["parent"] is None), None)
+        if child is not None:
+            child["parent"] = error
+            error["outer"] = True
+
+    names = []
+    for error in [error for error in errors if not error["outer"]][:3]:
+        # The echoed recipe line that started this make names it best, where it is the only one
+        echoes = [line.strip() for line in lines if line.split()[:1] == ["make"] and error["target"] in line.split()[1:]]
+        name = "`%s`" % echoes[0] if len(set(echoes)) == 1 else "make target `%s`" % error["target"]
+        if len(set(echoes)) != 1 and error["parent"]:
+            name += " under `%s`" % error["parent"]["target"]
+        names.append("%s failed (%s)" % (name, error["where"]))
+    if names:
+        return "; ".join(names)[:240]
+
+    for pattern in (r"^%Error.*$", r"^(ERROR|FAIL)\b.*$", r"^.*No such file.*$", r"^make.*\*\*\*.*$"):
+        found = re.search(pattern, text, re.M)
+        if found:
+            return found.group(0).strip()[:160]
+    return None
 
 
 def write_record(path, commit, dirty, clone, all_stages, started):
@@ -499,8 +553,14 @@ def main():
     parser.add_argument("--serial", action="store_true", help="run the stages one after another")
     parser.add_argument("--only", nargs="*", help="stages to run, the others are recorded as not run")
     parser.add_argument("--parse", metavar="STAGE", help="parse logs only: --parse STAGE NAME=FILE ...")
+    parser.add_argument("--reason", metavar="LOG", help="print the reason that the record gives a failed stage's log")
     parser.add_argument("texts", nargs="*")
     args = parser.parse_args()
+
+    if args.reason:
+        reason = failure_reason(pathlib.Path(args.reason).read_text(errors="replace"))
+        print("reason: %s" % reason if reason else "reason: none found")
+        return 0 if reason else 1
 
     # Parsing only
     if args.parse:

@@ -21,6 +21,7 @@ judges only each clock on its own (see `runs/nextpnr-facts.md`).
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context, every clock at FREQ, or per clock from `SDC=file` (a path from the repository root, like `FILES`) | under 1 min for most units |
 | `make carry-test` | the carry-chain pass on `tests/carry_arith.sv`, proved equal to its input by SAT, and both planted errors caught | about 20 s |
 | `make facts` | the small designs behind `runs/nextpnr-facts.md`, and the checks that `timing_check.py` rejects pin_demo's unsynchronized paths and a clock table with a wrong frequency | about 30 s |
+| `make stall-test` | the stall rule below on the logs of `tests/cases/router_watch/`, and a stand-in router that must be stopped | about 10 s |
 
 With `LOOP_CLOCK=clk` (the unit's name for the proc clock port), `ooc` also prints the
 recursion loop's slack line, for example
@@ -34,7 +35,8 @@ converge on the base layer alone. Each nextpnr run is cut off after `PNR_LIMIT` 
 `OOC_LIMIT` seconds and then fails.
 
 CI runs `make -C pins check`, `make -C rtl/clock/tests test`, `make -C flow -j2 units`
-(which builds both syntheses), `make -C flow pack` and `make -C flow facts`. On the full
+(which builds both syntheses), `make -C flow pack`, `make -C flow facts`,
+`make -C flow floorplan-check` and `make -C flow stall-test`. On the full
 design the two syntheses take about 12 minutes side by side, and the rest about 2 minutes.
 `make seeds` and `make bitstream` are the full-size runs outside CI.
 
@@ -112,8 +114,78 @@ Other paths into the same RAMs, such as table writes, are left out. The slack is
 period less the worst arrival at those pins and the RAM's setup time, and it has its own
 line in `timing.txt`.
 
-`make seeds` passes when the committed seed (1) and at least one of seeds 2 to 4 pass. Every
-seed's result is in the table whether it passes or not.
+`make seeds` passes when the committed seed (`COMMITTED`, now 2) and at least one of the
+other three pass. Every seed's result is in the table whether it passes or not.
+
+## Stalled router runs
+
+Router1 never lets two nets share a wire. An arc that can only be routed through wires of
+other nets takes them, and the arcs that used them go back into the queue. The router
+therefore has no overused wires, and a run that cannot converge keeps rerouting the same
+arcs. Every 1,000 iterations it prints a status line whose fifth figure is the number of
+arcs in the queue, the arcs left.
+
+`pnr` starts nextpnr through `router_watch.py`, which reads the log as it is written. The
+router makes progress when the arcs left fall below the lowest count printed so far. When
+it has routed for `STALL_LIMIT` seconds (1,800 by default) without a new lowest count,
+the watcher stops nextpnr and writes its verdict to `stall.txt` in the seed's folder:
+
+```
+STALLED at iteration 8000 with 271729 arcs left, the lowest count 271729 was reached at iteration 1000 (25 s of routing), stopped at 1825 s, limit 1800 s
+```
+
+The time is the router's own, from the last status line, plus the wall time since that
+line was read, so a router that stops printing is stopped as well. The rule ends at the
+router's closing `Router1 time` line, because the timing analysis and the outputs that
+follow can take minutes. A stopped seed fails with exit status 3 in `nextpnr.status`, has
+no `timing.txt`, and is listed as stalled by `summarize_seeds.py` and by the release
+record. Before routing, `pnr` also writes every cell's position to `placement.txt`
+(`analysis/placement_dump.py`), so that a stalled seed's placement can still be studied. A status line that the watcher cannot
+parse leaves the run going but fails it, with an `UNWATCHED` line in `stall.txt`.
+`PNR_LIMIT` still ends a run that stalls before the router starts.
+
+A slow run is not a stalled one. On the release 1.1 netlist seeds 1 and 4 route in 3,124
+and 3,843 s, and seed 1 spends 1,705 s of it on its last 10,000 arcs, with status lines
+up to 190 s apart. Its count still reaches a new low at least every 190 s. The table gives
+the longest time without a new lowest count of each full-size log on hand, as
+`make -C analysis progress` prints it:
+
+| Run | Seed | Router time (s) | Longest time without a new lowest count (s) |
+|---|---|---|---|
+| b9b28b2, `make pnr SEED=n PNR_LIMIT=9000` | 1 | 3,124 | 190 |
+| | 2 | 1,143 | 72 |
+| | 3 | 1,544 | 32 |
+| | 4 | 3,843 | 105 |
+| Release 1.1 run (592ae60) | 1 | 2,845, stopped by hand | 155 |
+| | 2 | 1,362 | 83 |
+| | 3 | 1,711 | 34 |
+| | 4 | 2,600, stopped by hand | 50 |
+| Release 1.0 run (3af721b) | 1 to 4 | 642 to 876 | 9 to 33 |
+
+The limit is nine times the longest of these, which leaves room for a machine several
+times busier, because router time grows with the load while the iterations stay the same.
+
+The stall at the start of run F seed 2 (`runs/router-stalls.md`) held its count for 1,300 s
+and then routed, so the limit must be above that. The start stalls of runs D and E held
+their counts for the whole run, and the rule ends such a run after 1,800 s of routing
+instead of at `PNR_LIMIT`.
+
+`make stall-test` replays recorded and made-up logs of `tests/cases/router_watch/` through the
+rule with the limit of the Makefile, and must find:
+
+| Log | Source | Verdict |
+|---|---|---|
+| `seed1_converging.log`, `seed4_converging.log` | status lines of seeds 1 and 4 at b9b28b2 (`make pnr SEED=n PNR_LIMIT=9000`) | no stall, routed |
+| `start_escape.log` | made up after run F seed 2, count held for 1,300 s | no stall, routed |
+| `start_stall.log` | made up after runs D and E, count held past the limit | stalled at iteration 8,000 |
+| `tail_stall.log` | made up, the last arcs ripping each other up | stalled at iteration 683,000 |
+| `unparsed.log`, `no_status.log` | a status line cut short, and a log without a router | refused |
+
+It then runs the watcher on a stand-in router that copies `start_stall.log` into its log
+and hangs, which must be stopped with exit status 3, on one that copies
+`start_escape.log`, which must end with its own status and no `stall.txt`, and on one
+that hangs after its first line with a limit of 2 s, which checks the wall-clock part, and on
+one that hangs for 4 s after the router has finished, which must not be stopped.
 
 ## Resource report
 

@@ -79,12 +79,13 @@ picosecond, as it does for one netlist and seed.
 | Global clock buffers routed | | - | 9 of 9 | 9 of 9 | - |
 | Crossings within their bounds | | - | 27 of 27 | 27 of 27 | - |
 | SA placement | | 547 s | 564 s | 654 s | 754 s |
-| Routing (router1) | | stopped with 348 wires overused | 1,362 s | 1,711 s | stopped with 14,493 wires overused |
+| Routing (router1) | | stopped with 348 arcs left | 1,362 s | 1,711 s | stopped with 14,493 arcs left |
 
 Seeds 1 and 4 were stopped at 21:25, 61 minutes after nextpnr started, to let the run
-end within the session. Seed 1 had stalled: its router spent 154 s on its last thousand
-iterations with 348 to 392 wires overused, exactly as in the earlier run of the same
-netlist. Seed 4 was still at 14,493 overused wires after 2,600 s of routing. Neither
+end within the session. Seed 1 seemed to have stalled: its router spent 154 s on its last
+thousand iterations with 348 to 392 arcs left, exactly as in the earlier run of the same
+netlist. Seed 4 still had 14,493 arcs left after 2,600 s of routing. Routed again to the
+end, both finished and met every clock (`router-congestion-1.1.md`). Neither
 has a timing figure, so the record counts them as failed. `flow/summarize_seeds.py`
 reads "Committed seed passes, 1 of 3 other seeds pass: met", which is the requirement,
 while `release.py` marks the seeds stage failed because two seeds have no summary.

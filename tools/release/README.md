@@ -15,7 +15,7 @@ parsers and the generated pin tables.
 | netlist-smoke | `make -C sim netlist-smoke` | verdict, SAV offset and latency of both proc phases, which must agree |
 | fourstate | `make -C sim fourstate` | ports judged, SDRAM commands, every unknown output |
 | faults | `make -C tools/faults anchors`, `full JOBS=3`, `equiv` | the verdict of every row of `faults.csv` |
-| seeds | `make -C flow seeds PNR_LIMIT=14400` | per seed the result, each missed clock, hold violations and bound, loop slack and crossings, then the committed seed's verdict |
+| seeds | `make -C flow seeds PNR_LIMIT=14400` | per seed the result, each missed clock, hold violations and bound, loop slack and crossings, or the stall line, then the committed seed's verdict |
 | bitstream | `make -C flow bitstream SEED=<committed>` | size of the bitstream of the seed named by `COMMITTED` in `flow/Makefile` |
 
 The stages run in three lanes side by side, each in the order above: the seeds and the
@@ -23,10 +23,15 @@ bitstream on four cores, the netlist smoke test on about one, and the rest one a
 on four. The record lists them in the order of the table whatever the lanes did.
 `--serial` runs them one after another, and `--only NAME ...` runs some of them, which
 leaves the others as not run and the target failed. A stage is stopped after eight
-hours. A failed command is listed first in the record, with the first line of its output
-that says why. A seed gets four hours before nextpnr is cut off, because the flow's own
-limit is one hour and seeds of earlier netlists ran for 90 minutes and more while router1
-stalled. The seeds of the release commit took 21 to 25 minutes each.
+hours. A failed command is listed first in the record with its reason. Where a make target
+failed, the reason names the innermost one, by the command line that started its make when
+the log holds exactly one such line (for example `` `make -C flow floorplan-check` failed
+(Makefile:108, Error 1) ``). Only a log without a failed target gets its first `%Error`,
+`ERROR` or `FAIL` line as the reason, because the planted-fault checks print their
+expected FAIL lines in passing runs. A seed gets four hours before nextpnr is cut off,
+because the flow's own limit is one hour and seeds of the release 1.1 netlist need up to
+two hours to route. A seed whose router stalls is stopped by the flow's stall rule
+(`flow/README.md`) and recorded as stalled with its iteration and arcs left.
 
 An equivalent row of the fault table is recorded as proved when `equiv` proves it, and as
 resting on a written argument otherwise. Neither fails the run. An active row without the
@@ -57,13 +62,17 @@ base layer of two bytes a sample. `SDRAM_MAX_WAIT` and `SDRAM_MISSES` are the va
 ## Checks of the parsing
 
 `make -C tools/release test` runs each parser on a case in `tests/cases/release/` and then on
-a copy with one figure removed or spoiled, which must fail and name that figure.
+a copy with one figure removed or spoiled, which must fail and name that figure. The same
+target checks the reason line with `release.py --reason LOG`, which prints the reason that
+the record would give a failed stage with that log.
 
 | Case | Source | Spoiled copies |
 |---|---|---|
 | `fourstate.txt` | `make -C sim fourstate` at 52d3f66 | verdict line removed, port count malformed |
 | `coverage.txt` | the per-file report of `make -C tb coverage` at 908eafb, last file and total | percent sign dropped from the total |
 | `seed4_timing.txt` | `timing_check.py` of run F seed 4 | sign dropped from the loop slack, crossing header removed |
+| `seed1_stall.txt` | the stall line of `router_watch.py` on `tests/cases/router_watch/tail_stall.txt` | "arcs left" cut to "arcs" |
+| `ci_failed_target.txt` | made up after the ci log of the release 1.1 run, with a planted check's expected FAIL line before the failed floorplan check | make lines removed, which must give the FAIL line instead |
 | `latency_full_size.txt`, `tb_full_output.txt` | the hand-run full-size log at 7f38bca, and summary lines in the format of `run_tests.py` | SAV offset malformed |
 | `faults_report.md`, `faults_anchors.txt`, `faults_equiv.txt` | a `run.py` report of a set in which F007's baseline failed, and lines in the formats of `run.py --anchors` and `equiv.py` | anchor count malformed |
 
