@@ -17,7 +17,7 @@ statistics and interrupts in packets whose format we own on both ends.
 | `doc/spec.rst` | Specification: formats, recursion bounds, raster and lock, resets, crossings, SDRAM, resources, interface budgets, test plan |
 | `doc/interface.rst` | Pins, packets, register map, upload rules, outcome of colliding requests, unit ports |
 | `doc/numerics.rst` | Exact arithmetic of every channel unit, which the model and the RTL share |
-| `doc/design_review.rst` | Review findings R1 to R21 with their fixes and covering tests |
+| `doc/design_review.rst` | Review findings R1 to R26 with their fixes and covering tests |
 | `rtl/` | SystemVerilog: `top`, `video`, `color`, `base`, `sdram`, `host`, `io`, `clock`, `common`, generated `tables` |
 | `model/` | Bit-exact C++ model, double-precision reference, accuracy report (`model/REPORT.md`) |
 | `formal/` | Murphi models of the host-link protocol and the register crossing |
@@ -54,7 +54,7 @@ Outside CI:
 |---|---|
 | `make release` | every full-size check on a clean clone of the last commit, with a record in `build/release/record.md` (`tools/release/README.md`) |
 | `make model` | Murphi models of the host link (`apt-get install rumur`) |
-| `make accuracy` | model accuracy report on the reduced-raster cases; `make -C model report-full` for 1080p |
+| `make accuracy` | model accuracy report on the reduced-raster cases; `make -C model report-full` for 1080p and `make -C model report-corners` for the register corners at 1,080 lines |
 | `make -C flow seeds` | full-size place and route on four seeds side by side, judged by `flow/timing_check.py` |
 | `make -C flow bitstream SEED=1` | routed seed to bitstream |
 | `make -C flow/analysis placement SEED=1` | where each unit of a routed seed was placed |
@@ -63,6 +63,43 @@ Outside CI:
 | `make -C sim fourstate` | four-state run, no unknown control output after reset |
 | `make -C tools/faults full` | the whole planted-fault table |
 | `make -C sim netlist-smoke` | top-level smoke test on the synthesized netlist |
+
+## After release 1.1: accuracy over the register range and headroom
+
+This change set is not a release. It makes the accuracy target hold over the useful range
+of every picture register, not only at reset, and starts to buy back routing headroom.
+Release 1.2 (a `make release` from a clean clone) has not been run on it.
+
+The base layer's residual no longer sticks one loop step off a flat area after an edge.
+Range table entries are now 12-bit phi in LOG16 units and must form a contraction
+(phi(0) = 0 and abs(phi(d)) <= 8 abs(d) - 1, entry 1024 included), which the register
+file and the upload path check (outcome 4, status result 2). The horizontal passes read
+the table rounded half toward zero to loop steps and held one step inside abs(d), so
+the loop itself is unchanged, and the vertical pass carries a 1/8-LOG16 residual with
+interpolation on a fine table of its own (`doc/numerics.rst`, Residual on flat areas and
+gentle gradients, with the options not taken). VERSION reads 0x00010200. **Outputs with
+the roll-off off are no longer bit-exact to releases 1.0 and 1.1**, because every frame
+that uses the base layer changes by the fix.
+
+Every accuracy case meets its target at 3de2c66 (`model/REPORT.md`, `REPORT_FULL.md`,
+`REPORT_CORNERS.md`). The register-corner set (`tests/cases/corners.txt`, 74 cases at
+1,920 x 1,080 outside CI, with reduced copies in `make model-test`) holds each picture
+register at both ends of the useful range given in `doc/interface.rst` (Useful range of
+the picture registers), in PQ and HLG, the roll-off corners, the slope limit of 3.0, a
+vertical ramp, skin at CH_KNEE_MAX -1.5 stops, and a steep and a flat uploaded curve
+and range table.
+
+| Case set (`make -C model ...`) | Release 1.1 model | This change (3de2c66) |
+|---|---|---|
+| `report`, 42 reduced cases | lowest 99.569% (ro_skin_hlg4000) | lowest 99.653% (chart_chroma), then ro_ramp_hlg 99.674% |
+| `report-full`, 7 cases at 1080p | lowest 99.457% | lowest 99.987% (ro_sat_pq600_full) |
+| `report-corners`, 1,080 lines | 20 of 66 miss, lowest 75.324% (vramp_hlg.slope_limit) | 74 of 74 met, lowest 99.425% (hue_hlg.chroma_high) |
+| reduced corner copies | 6 of 66 miss | 74 of 74 met |
+| HLG hue chart, CH_KNEE_MAX -1.5 stops, reduced / 1080p | 96.065% / 94.072% | 99.785% / 99.787% |
+| HLG skin, CH_KNEE_MAX -1.5 stops, reduced / 1080p | 98.523% / 98.964% | 100.000% / 99.987% |
+
+The release 1.1 model ran the corners without the eight cases that state uploaded tables,
+which it cannot read.
 
 ## Release 1.1
 
@@ -176,14 +213,17 @@ they come from the release 1.1 run at 592ae60 (`runs/release-1.1.md`).
 Checks that fail today and still run are listed in `known_misses.txt`, which holds
 `refresh_contention` (issue 26).
 
-1. Seeds 1 and 4 of the release 1.1 run did not finish routing in the hour they had and
-   were stopped. Seed 1's router stalled with 348 to 392 wires overused, and seed 4
-   still had 14,493 after 2,600 s of routing. The committed seed routed in 1,362 s and
-   seed 3 in 1,711 s, against 642 to 876 s for every seed of release 1.0, so the
-   roll-off netlist (81% of the LUT sites against 76%) is harder to route, and another
-   change of this size may not close. Release 1.0's seed 4 sdram_clk miss is fixed at
-   its cause (a terminate flag loaded a clock ahead, ebe8df6), and sdram_clk met at
-   150.2 and 152.7 MHz on the routed seeds.
+1. Routing is slow at this fill. The release 1.1 run stopped seeds 1 and 4 by hand, and
+   its record read router1's arcs-left column as overused wires. Run to the end on the
+   same netlist, seeds 1 and 4 routed in 3,124 and 3,843 s and met every clock (seed 4
+   with proc_clk at 78.01 MHz and only +0.374 ns of loop slack), against 1,143 and 1,544
+   s for seeds 2 and 3 and 642 to 876 s for every seed of release 1.0
+   (`runs/router-congestion-1.1.md`). The contention sits around the multiplier row R58,
+   which every seed fills with 36 to 45 of the 72 multipliers of channels 2 and 3, and in
+   seed 1's tail on the constant net that drives 2,912 LUT-RAM write enables. The flow now
+   ends a router that sets no new low of arcs left for 1,800 s and records it as stalled
+   (`flow/README.md`), but that rule has stopped only stand-in routers and a full-size
+   run forced with a 60 s limit, never a real stall, because no seed stalled.
 2. The SDRAM arbiter's search is seven LUT levels deep in the flat netlist against five
    alone, because abc9 trades the slack of shorter paths for area across the whole
    device. `make -C rtl/sdram/tests levels` (outside CI) fails on the flat netlist for
@@ -244,9 +284,9 @@ Checks that fail today and still run are listed in `known_misses.txt`, which hol
     Uploaded tables other than the defaults are checked by one top-level case
     (`curve_upload_model`, a raised curve and a halved range table on two channels), and
     are not part of the model's accuracy report.
-13. Range-table writes must be at least two processing clocks apart. The base layer's
-    SDRAM side is not held in reset during a processing reset, so it finishes a started
-    transfer.
+13. The base layer's SDRAM side is not held in reset during a processing reset, so it
+    finishes a started transfer. (Range-table writes may now come in every clock, because
+    the vertical pass reads a table of its own.)
 14. The Murphi message model allows one reset of each end per run, one channel and a
     two-entry table, and leaves out the statistics queue (`formal/README.md`).
 15. Linearize's aligned BT.1886 table depends on a property of the table (neighbours at
@@ -265,13 +305,15 @@ Checks that fail today and still run are listed in `known_misses.txt`, which hol
     Yosys names some merged logic after a neighbouring net, so about 1,700 cells may be
     counted in a neighbouring unit (for example 546 LUTs in channel 0's own glue, against
     about 60 in the others).
-19. The default range table has phi(1) = 1, so after an edge the base stays one loop step
-    (8 LOG16) off a flat area, which the tone slope multiplies. At slopes near 3.0 that
-    is more than one output code. The roll-off raises the slope where the aimed level
-    lies above the ceiling. Scratch runs outside the case list, with CH_KNEE_MAX at -1.5
-    stops and the roll-off off, kept only 96.1% (HLG hue chart) to 98.5% (HLG skin) of
-    pixels within one code. Every committed case meets 99%. Rounding phi toward zero
-    would remove the step, and it would change the tables, the RTL and every figure.
+19. No rule for the horizontal range table keeps every ramp width at 99%. The chosen
+    rounding meets every committed case, but a sweep of ramp and chart widths outside the
+    case lists (384 to 1,536 wide, 39 cases, model at 3de2c66) found three misses, among
+    them the grey ramp at 896 wide (HLG, 96.7 to 97.7%), where a ramp of about one loop
+    step a sample holds the causal and anti-causal residuals at opposite ends of a band of
+    four values (`doc/numerics.rst`, Gentle gradient). Truncation missed there too
+    (98.66%) and on committed corners. Carrying the fine entry to the output of each
+    horizontal pass would remove most of it but needs about eight more block RAMs, which
+    the device does not have (205 of 208 used).
 20. With the roll-off on, the Y' code can step back by one code where the level rises,
     because the gain on linear light rounds its LF15 product (model report, sweep
     column). With HLG, whose ceiling is its own peak, the default target is held W/16
@@ -298,13 +340,16 @@ Checks that fail today and still run are listed in `known_misses.txt`, which hol
     the previous frame's peak and mean at 127. The testbench runs a raster at exactly
     130 clocks, and `stats.sv` carries the same assertion as `tone.sv`, which stops the
     testbench's raster at 129 clocks (`make -C rtl/color/tests stats-below-limit`).
-24. `latency_full_size` counted 2,073,598 SDRAM bytes in its one-frame window where four
-    base layers move 2,073,600, and release 1.0 printed 2,073,600. One data beat fell
-    outside the window. We did not find which, and every output frame matched the model.
-25. `tools/release/release.py` gives a failed stage the first FAIL line of its log as the
-    reason. For the ci stage of the release 1.1 run that was the expected failure of a
-    planted host-link check, while the failing command was the floorplan check
-    (`runs/release-1.1.md`).
+24. The one-frame window of release 1.1's `latency_full_size` opened and closed inside
+    one reader burst, and the testbench's SDRAM clock slides 2.47 ns a frame against the
+    video clocks, so one beat of port 1 fell outside it (2,073,598 bytes printed). No beat
+    was lost, repeated or late. The count is now taken per port over whole port frames and
+    prints 2,073,600 (`tb/README.md`), but `make -C tb full` has not been run with it at
+    this commit, only `latency_full_size` on the release 1.1 RTL.
+25. `tools/release/release.py` now names the innermost failed make command of a stage
+    (`make -C tools/release test` shows it on the release 1.1 ci log, which gave the
+    first FAIL line of a planted check before). It falls back to the first FAIL line when
+    a log has no make error.
 26. `refresh_contention` fails with the fine vertical pass of the base layer. None of its
     five all-eight rounds serves a writer last, so the case it was written for, a row
     writer waiting behind seven bursts and a refresh, is no longer reached. The vertical
