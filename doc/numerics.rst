@@ -117,11 +117,11 @@ units of one luma code, so a grey pixel maps exactly onto the index grid.
    G4096 = 4096*y -  750*u - 1875*v
    B4096 = 4096*y + 7431*u
 
-   xR = clamp(rnd(R4096, 8), 0, 16368)       and the same for xG, xB
+   xR = clamp(rnd(R4096, 9), 0, 8184)        and the same for xG, xB
 
 The coefficients are 4096 x (876/896) x (1.5748, 0.1873, 0.4681, 1.8556), the BT.709
-values rescaled from chroma to luma code steps. xR carries the index in its upper ten
-bits and a 4-bit fraction below them.
+values rescaled from chroma to luma code steps. xR is the table position in 1/8 of a
+code, with the index in its upper ten bits and a 3-bit fraction below them.
 
 Inverse transfer
 ~~~~~~~~~~~~~~~~
@@ -132,19 +132,21 @@ i holds LF15((min(i, 876) / 876)^2.4). Entries above 876 hold 1.0, so the clamp 
 
 .. code-block:: text
 
-   i  = xR >> 4            f = xR & 15
+   i  = xR >> 3            f = xR & 7
    lo = BT1886[i]          hi = BT1886[min(i + 1, 1023)]      hi = 0: R = 0
    Alo = ((1024 + m_lo) << 4) >> (e_hi - e_lo)               0 if lo = 0
    Ahi = (1024 + m_hi) << 4
-   S   = Alo * (16 - f) + Ahi * f
-   R   = S normalized as under Luminance, with exponent e_hi + lz1(S) - 18
+   S   = Alo * (8 - f) + Ahi * f
+   R   = S normalized as under Luminance, with exponent e_hi + lz1(S) - 17
 
 The normalization is the same rounding as in the luminance step (M = rnd(S, p - 10),
-carry at 2048, exponent e_hi + p - 18). The weights are 4-bit, so the interpolation is
-shift-and-add. Without it the index would round R' to a whole luma code, which is up
-to 0.7% of linear light at code 244, and it moved a saturated colour by two output
-codes after chroma expansion. The RTL reads e_hi, Alo and Ahi - Alo of entry i as one word of
-a derived table (see Table reads), so each component takes one read.
+carry at 2048, exponent e_hi + p - 17). The weights are eighths, so the interpolation
+is shift-and-add. Without it the index would round R' to a whole luma code, which is
+up to 0.7% of linear light at code 244, and it moved a saturated colour by two output
+codes after chroma expansion. At 1/8 code the position is off by at most 1/16 code,
+which is 2.4 x (1/16) / 180 = 0.08% of linear light at code 244 and 0.02% at white.
+The RTL reads e_hi, Alo and Ahi - Alo of entry i as one word of a derived table (see
+Table reads), so each component takes one read.
 
 Luminance
 ~~~~~~~~~
@@ -154,15 +156,22 @@ Luminance is a weighted sum on mantissas aligned to the pixel's largest exponent
 .. code-block:: text
 
    E  = max(eR, eG, eB)                      all zero: Y = 0
-   Ac = ((1024 + mc) << 5) >> (E - ec)       per component, 0 if ec = 0
+   Ac = ((1024 + mc) << 2) >> (E - ec)       per component, 0 if ec = 0
    S  = 3483*AR + 11718*AG + 1183*AB          weights sum to 16384
    p  = lz1(S)
    M  = rnd(S, p - 10)                         if M = 2048: M = 1024, p = p + 1
-   eY = E + p - 29                             eY <= 0: Y = 0
+   eY = E + p - 26                             eY <= 0: Y = 0
    Y  = {eY, M - 1024}
 
-White (R = G = B = 1.0) gives S = 2^29 and Y = 1.0 exactly. S stays below 2^30, so eY
+White (R = G = B = 1.0) gives S = 2^26 and Y = 1.0 exactly. S stays below 2^27, so eY
 never exceeds E.
+
+The two guard bits below the mantissa keep a component exact up to two binades below
+the largest. A component further down is truncated by less than one unit of Ac, and
+the largest component is at least 4096 units. The sum is therefore short by less than
+16384 minus the largest one's weight in units, against at least that weight times 4096.
+With green the largest that is below 0.01%, with red about 0.09%, and on a saturated
+blue, the worst case, 15201 / (1183 x 4096) = 0.31% (4.6 LOG16 steps).
 
 Log luminance
 ~~~~~~~~~~~~~
@@ -554,7 +563,7 @@ Alignment and matrix
 ~~~~~~~~~~~~~~~~~~~~
 
 The three components are aligned to the largest exponent E as in the luminance step,
-``Ac = ((1024 + mc) << 5) >> (E - ec)``, so each value is Ac x 2^(E-40). A pixel with
+``Ac = ((1024 + mc) << 2) >> (E - ec)``, so each value is Ac x 2^(E-37). A pixel with
 all components zero is encoded directly as E' = 0. The BT.709 to BT.2020 matrix has
 rows that sum to 16384, so grey stays grey.
 
@@ -565,7 +574,12 @@ rows that sum to 16384, so grey stays grey.
    T_B = rnd(  269*AR +  1442*AG + 14673*AB, 14)
    Yn  = rnd( 4304*T_R + 11108*T_G + 972*T_B, 14)       BT.2020 luminance
 
-Every T and Yn is at most 65504 (16 bits).
+Every T and Yn is at most 8188 (13 bits). With two guard bits a component d binades
+below the largest keeps min(11, 13 - d) of its 11 bits, so only components more than
+two binades down lose any. One unit of T is 2^-12 of the largest component's binade
+(0.024%), and the matrix rounds to half a unit. The widths of this unit and of
+linearize were chosen against the accuracy cases, with their LUT-site cost, in the
+resources document (section Headroom levers).
 
 Chroma limit
 ~~~~~~~~~~~~
@@ -579,8 +593,8 @@ it is aligned to E:
 
 .. code-block:: text
 
-   Pa = ((1024 + mP) << 5) >> (E - eP)      if E >= eP
-   Pa = ((1024 + mP) << 5) << (eP - E)      if E <  eP, saturated at 2^18
+   Pa = ((1024 + mP) << 2) >> (E - eP)      if E >= eP
+   Pa = ((1024 + mP) << 2) << (eP - E)      if E <  eP, saturated at 2^15
 
 A limit is a quotient n / D with D > 0, computed by a reciprocal table:
 
@@ -599,13 +613,14 @@ reference.
 
    Cmin = min(T_R, T_G, T_B)     Cmax = max(T_R, T_G, T_B)
    kneg = Cmin < Yn ? q(Yn, Yn - Cmin) : 4095
-   kpos = Pa >= 2^18 ? 4095 : Cmax <= Yn ? 4095 :
+   kpos = Pa >= 2^15 ? 4095 : Cmax <= Yn ? 4095 :
           Pa <= Yn ? 0 : q(Pa - Yn, Cmax - Yn)
    k    = min(CH_CHROMA_GAIN, kneg, kpos, 4095)
-   Cc'  = clamp(Yn + rnd(k * (Tc - Yn), 10), 0, min(Pa, 2^18 - 1))    (mult, each c)
+   Cc'  = clamp(Yn + rnd(k * (Tc - Yn), 10), 0, min(Pa, 2^15 - 1))    (mult, each c)
 
-When Pa is at least 2^18 the peak cannot be reached, because Yn + k(Cmax - Yn) is below
-4 x 65504. All operands fit 18-bit ports (n below 2^18 unsigned, Tc - Yn 17-bit signed).
+When Pa is at least 2^15 the peak cannot be reached, because Yn + k(Cmax - Yn) is below
+4 x 8188 = 32752. All operands fit 18-bit ports (n below 2^15 unsigned, Tc - Yn 14-bit
+signed).
 
 With the roll-off on, a saturated highlight is therefore desaturated along its line
 through grey until its largest component meets P, instead of being clipped per
@@ -625,13 +640,13 @@ component is clamped at zero.
 Encode
 ~~~~~~
 
-Each C' (value C' x 2^(E-40)) is turned into a table index from its binade and top
+Each C' (value C' x 2^(E-37)) is turned into a table index from its binade and top
 mantissa bits, and the table is interpolated linearly.
 
 .. code-block:: text
 
    C' = 0:        E'16 = 0
-   s  = lz1(C')   bn = s + E - 14           bn < 0: E'16 = 0
+   s  = lz1(C')   bn = s + E - 11           bn < 0: E'16 = 0
    F  = (C' << (17 - s)) & 0x1FFFF          17 bits below the leading one
    i  = 32*bn + (F >> 12)                    f = (F >> 4) & 255
    E'16 = TF[i] + rnd((TF[min(i+1, 1023)] - TF[i]) * f, 8)      (mult)

@@ -47,13 +47,13 @@ int64_t clamp64(int64_t value, int64_t low, int64_t high) { return std::min(std:
 int exponent_of(lf15 value) { return (value >> 10) & 31; }
 int mantissa_of(lf15 value) { return value & 1023; }
 
-// Aligned mantissa with five guard bits
-int64_t aligned(lf15 value, int top_exponent) {
+// Mantissa with its hidden one and guard bits, aligned to the top exponent
+int64_t aligned(lf15 value, int top_exponent, int guard_bits) {
   int exponent = exponent_of(value);
   if (exponent == 0) return 0;
   int shift = top_exponent - exponent;
   if (shift > 40) return 0;
-  return (int64_t(1024 + mantissa_of(value)) << 5) >> shift;
+  return (int64_t(1024 + mantissa_of(value)) << guard_bits) >> shift;
 }
 
 int top_exponent(const std::array<lf15, 3>& rgb) {
@@ -174,9 +174,9 @@ LinearPixel linearize(const Pixel444& pixel, const Tables& tables) {
   LinearPixel out{};
   const int64_t sums[3] = {r4096, g4096, b4096};
   for (int c = 0; c < 3; ++c) {
-    int64_t position = clamp64(round_shift(sums[c], 8), 0, 16368);
-    int64_t index = position >> 4;
-    int64_t fraction = position & 15;
+    int64_t position = clamp64(round_shift(sums[c], 9), 0, 8184);
+    int64_t index = position >> 3;
+    int64_t fraction = position & 7;
     lf15 low = lf15(tables.bt1886[index]);
     lf15 high = lf15(tables.bt1886[std::min<int64_t>(index + 1, 1023)]);
     int high_exponent = exponent_of(high);
@@ -184,10 +184,10 @@ LinearPixel linearize(const Pixel444& pixel, const Tables& tables) {
       out.rgb[c] = 0;
       continue;
     }
-    int64_t low_aligned = aligned(low, high_exponent) >> 1;
+    int64_t low_aligned = aligned(low, high_exponent, 4);
     int64_t high_aligned = int64_t(1024 + mantissa_of(high)) << 4;
-    int64_t sum = low_aligned * (16 - fraction) + high_aligned * fraction;
-    out.rgb[c] = normalize_to_lf15(sum, high_exponent - 18);
+    int64_t sum = low_aligned * (8 - fraction) + high_aligned * fraction;
+    out.rgb[c] = normalize_to_lf15(sum, high_exponent - 17);
   }
 
   out.logy = log_luminance(luminance(out.rgb), tables);
@@ -197,8 +197,8 @@ LinearPixel linearize(const Pixel444& pixel, const Tables& tables) {
 lf15 luminance(const std::array<lf15, 3>& rgb) {
   int top = top_exponent(rgb);
   if (top == 0) return 0;
-  int64_t sum = 3483 * aligned(rgb[0], top) + 11718 * aligned(rgb[1], top) + 1183 * aligned(rgb[2], top);
-  return normalize_to_lf15(sum, top - 29);
+  int64_t sum = 3483 * aligned(rgb[0], top, 2) + 11718 * aligned(rgb[1], top, 2) + 1183 * aligned(rgb[2], top, 2);
+  return normalize_to_lf15(sum, top - 26);
 }
 
 int32_t log_luminance(lf15 y, const Tables& tables) {
@@ -478,7 +478,7 @@ void gamut_encode(const std::array<lf15, 3>& rgb, const GamutSetup& setup, const
     return;
   }
 
-  int64_t a[3] = {aligned(rgb[0], top), aligned(rgb[1], top), aligned(rgb[2], top)};
+  int64_t a[3] = {aligned(rgb[0], top, 2), aligned(rgb[1], top, 2), aligned(rgb[2], top, 2)};
   int64_t t[3] = {
       round_shift(10279 * a[0] + 5395 * a[1] + 710 * a[2], 14),
       round_shift(1132 * a[0] + 15066 * a[1] + 186 * a[2], 14),
@@ -490,25 +490,25 @@ void gamut_encode(const std::array<lf15, 3>& rgb, const GamutSetup& setup, const
   const bool hlg = setup.hlg;
   const lf15 peak = setup.ceiling;
   int peak_exponent = exponent_of(peak);
-  int64_t peak_mantissa = int64_t(1024 + mantissa_of(peak)) << 5;
+  int64_t peak_mantissa = int64_t(1024 + mantissa_of(peak)) << 2;
   int64_t peak_aligned;
   if (top >= peak_exponent)
     peak_aligned = peak_mantissa >> (top - peak_exponent);
   else
-    peak_aligned = std::min<int64_t>(peak_mantissa << std::min(peak_exponent - top, 20), int64_t(1) << 18);
+    peak_aligned = std::min<int64_t>(peak_mantissa << std::min(peak_exponent - top, 20), int64_t(1) << 15);
 
   int64_t cmin = std::min({t[0], t[1], t[2]});
   int64_t cmax = std::max({t[0], t[1], t[2]});
   int64_t kneg = cmin < yn ? limit_quotient(yn, yn - cmin, tables) : 4095;
   int64_t kpos;
-  if (peak_aligned >= (int64_t(1) << 18) || cmax <= yn)
+  if (peak_aligned >= (int64_t(1) << 15) || cmax <= yn)
     kpos = 4095;
   else if (peak_aligned <= yn)
     kpos = 0;
   else
     kpos = limit_quotient(peak_aligned - yn, cmax - yn, tables);
   int64_t k = std::min({int64_t(setup.chroma_gain & 0xFFF), kneg, kpos, int64_t(4095)});
-  int64_t ceiling = std::min<int64_t>(peak_aligned, (int64_t(1) << 18) - 1);
+  int64_t ceiling = std::min<int64_t>(peak_aligned, (int64_t(1) << 15) - 1);
 
   // Encode
   const std::vector<int32_t>& transfer = hlg ? tables.hlg : tables.pq;
@@ -519,7 +519,7 @@ void gamut_encode(const std::array<lf15, 3>& rgb, const GamutSetup& setup, const
       continue;
     }
     int s = leading_one(value);
-    int binade = s + top - 14;
+    int binade = s + top - 11;
     if (binade < 0) {
       encoded[c] = 0;
       continue;

@@ -92,7 +92,7 @@ class Numerics:
 
     # Linearize
     def inverse_transfer(self, x):
-        i, f = x >> 4, x & 15
+        i, f = x >> 3, x & 7
         lo, hi = self.bt1886[i], self.bt1886[min(i + 1, 1023)]
         if hi == 0:
             return 0
@@ -100,25 +100,25 @@ class Numerics:
         e_hi, m_hi = fields(hi)
         a_lo = ((1024 + m_lo) << 4) >> (e_hi - e_lo) if lo else 0
         a_hi = (1024 + m_hi) << 4
-        return normalize(a_lo * (16 - f) + a_hi * f, e_hi - 18)
+        return normalize(a_lo * (8 - f) + a_hi * f, e_hi - 17)
 
     def linearize(self, y, cb, cr):
         y, u, v = y - 64, cb - 512, cr - 512
         sums = (4096 * y + 6306 * v, 4096 * y - 750 * u - 1875 * v, 4096 * y + 7431 * u)
-        rgb = [self.inverse_transfer(clamp(rnd(s, 8), 0, 16368)) for s in sums]
+        rgb = [self.inverse_transfer(clamp(rnd(s, 9), 0, 8184)) for s in sums]
         return rgb, self.log_luminance(self.luminance(rgb))
 
     @staticmethod
     def aligned(value, top):
         e, m = fields(value)
-        return ((1024 + m) << 5) >> (top - e) if e else 0
+        return ((1024 + m) << 2) >> (top - e) if e else 0
 
     def luminance(self, rgb):
         top = max(fields(c)[0] for c in rgb)
         if top == 0:
             return 0
         a = [self.aligned(c, top) for c in rgb]
-        return normalize(3483 * a[0] + 11718 * a[1] + 1183 * a[2], top - 29)
+        return normalize(3483 * a[0] + 11718 * a[1] + 1183 * a[2], top - 26)
 
     def log_luminance(self, y):
         e, m = fields(y)
@@ -288,12 +288,12 @@ class Numerics:
         hlg = registers["control"] & 2
         e_p, m_p = fields(ceiling)
         if top >= e_p:
-            pa = ((1024 + m_p) << 5) >> (top - e_p)
+            pa = ((1024 + m_p) << 2) >> (top - e_p)
         else:
-            pa = min(((1024 + m_p) << 5) << (e_p - top), 1 << 18)
+            pa = min(((1024 + m_p) << 2) << (e_p - top), 1 << 15)
         cmin, cmax = min(t), max(t)
         kneg = self.quotient(yn, yn - cmin) if cmin < yn else 4095
-        if pa >= 1 << 18 or cmax <= yn:
+        if pa >= 1 << 15 or cmax <= yn:
             kpos = 4095
         elif pa <= yn:
             kpos = 0
@@ -303,12 +303,12 @@ class Numerics:
         table = self.hlg if hlg else self.pq
         encoded = []
         for tc in t:
-            value = clamp(yn + rnd(k * (tc - yn), 10), 0, min(pa, (1 << 18) - 1))
+            value = clamp(yn + rnd(k * (tc - yn), 10), 0, min(pa, (1 << 15) - 1))
             if value == 0:
                 encoded.append(0)
                 continue
             s = lz1(value)
-            bn = s + top - 14
+            bn = s + top - 11
             if bn < 0:
                 encoded.append(0)
                 continue

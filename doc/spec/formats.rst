@@ -69,8 +69,14 @@ entry and the gain product). The gain itself is rounded three times in LOG16, at
   4 x 2^-(m+1) + 3 x 0.034%.
 
 With m = 10 this is 0.20% + 0.10% = 0.30%, which leaves 0.22% of the half code for
-the gamut unit's roundings on its 16-bit aligned values and the encoder's table
-interpolation. With m = 9 it is 0.49%, and nothing would be left for the encoder.
+the BT.1886 table position, the gamut unit and the encoder's table interpolation. The
+position is kept to 1/8 code, which is off by at most 0.02% of linear light near SDR
+white. The gamut unit aligns a pixel's components with two guard bits, so one unit is
+at most 2^-12 (0.024%) of the largest component, and its matrix and expansion each
+round to half a unit, 0.024% together. A component d binades below the largest, with
+d above 2, is also truncated by up to 2^(d-12) of its own value (0.2% at d = 3). With
+m = 9 the LF15 roundings alone would take 0.49%, and nothing would be left for the
+encoder.
 Truncation would double the float errors and bias them downward, so every
 conversion into LF15 rounds to nearest, with a mantissa carry moving into the
 exponent.

@@ -91,8 +91,8 @@ Block RAM
      - 3
      - 2
    * - Linearize
-     - Cr and Cb matrix terms (2 each, 36 bits wide), BT.1886 steps in three copies
-       (six reads a clock, 35 bits wide, 2 each), log2 table
+     - Cr and Cb matrix terms (2 each, 35 and 34 bits wide), BT.1886 steps in three
+       copies (six reads a clock, 35 bits wide, 2 each), log2 table
      - 11
      - 11
      - 4
@@ -220,7 +220,8 @@ holds the upload state of four channels, is counted under other logic. Linearize
 is left there follows from the arithmetic of the numerics document (the float
 alignment, normalization and chroma limits), so a further cut would need a change of
 that document and the model together. Since the estimates are not targets and the
-design fits and meets its clocks, the numerics stay as they are.
+design fitted and met its clocks, the numerics stayed as they were until the routing
+headroom of release 1.1 ran out (section Headroom levers).
 
 Output peak and roll-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -675,10 +676,10 @@ The figures are per channel, both pixels of a pair together.
      - 157
      - 150
 
-Most of both units is word width. Every aligned mantissa carries five guard bits below
-its hidden one and ten mantissa bits, so the gamut matrix, luminance, limits and
-expansion all work on 16 to 21 bits, and the BT.1886 mix weights a 15-bit step by a
-4-bit fraction.
+Most of both units is word width. At b9b28b2 every aligned mantissa carried five guard
+bits below its hidden one and ten mantissa bits, so the gamut matrix, luminance, limits
+and expansion all worked on 16 to 21 bits, and the BT.1886 mix weighted a 15-bit step
+by a 4-bit fraction.
 
 Numerics
 ^^^^^^^^
@@ -1022,3 +1023,117 @@ changed ``color_delay`` and is the same as before.
    * - base_layer, SDRAM clock, against 178.6
      - 197.0
      - 191.4
+
+Numerics built
+^^^^^^^^^^^^^^
+
+G1, L1 and L3 are built on top of 81c68da, with the numerics document, the model, its
+second implementation in Python, the RTL and the unit testbenches changed together.
+Gamut and the luminance of linearize align with two guard bits, and the BT.1886 table
+position is rounded to 1/8 code. The mix then weights the step by a 3-bit fraction, and
+the chroma terms of the linearize matrix are stored rounded to 1/8 code. Linearize
+keeps its block RAMs, because the Cr and Cb words only get narrower (35 and 34 bits),
+and no latency changes.
+
+Alone, by ``rtl/color/tests/area.tcl`` and ``area.py`` on the default parameters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 81c68da, LUT sites
+     - This change, LUT sites
+     - Saved
+     - Saved by the prototypes at b9b28b2
+     - Flip-flops
+   * - linearize
+     - 2,654
+     - 2,164
+     - 490
+     - 334
+     - 2,727 to 2,555
+   * - gamut
+     - 5,166
+     - 4,582
+     - 584
+     - 568
+     - 5,863 to 5,227
+
+Linearize saves 156 more than the prototypes of L1 and L3 together. With eighths as
+weights a nonzero mix lies in [2^14, 2^18), a binade less than with sixteenths, so its
+leading-one search covers four places instead of five, which took 131 LUT sites. The
+other 25 come with the 3-bit fraction, sums one bit narrower and narrower chroma words,
+where the prototype of L1 only cleared the lowest fraction bit. In gamut the
+normalization before the encode lost its first shift stage, since a 15-bit value needs
+at most 14 places, and the quotient operand ring lost 8 of its 50 DPR16X4.
+
+The whole design, ``make -C flow pack`` (the same yosys and nextpnr 0.11.1 as CI):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make -C flow pack``
+     - 81c68da
+     - This change
+   * - TRELLIS_COMB (LUT sites)
+     - 64,977 (77.7%)
+     - 60,674 (72.5%)
+   * - TRELLIS_FF
+     - 60,010
+     - 56,778
+   * - TRELLIS_RAMW
+     - 416
+     - 384
+   * - DP16KD
+     - 193
+     - 193
+   * - MULT18X18D
+     - 144
+     - 144
+
+The device saves 4,303 LUT sites, about four times the 1,074 (4,296) of the units
+alone, and sits 2,504 below release 1.0's 63,178, which leaves room for the base-layer
+change that is still to come. ``make -C flow floorplan-check`` puts the four channel
+bands at 76.3%, 69.0%, 73.5% and 75.8% of their LUT sites.
+
+The model's accuracy against the unchanged reference, ``make -C model report``,
+``report-full``, ``report-corners-reduced`` and ``report-corners`` at 81c68da and with
+this change (``model/REPORT.md``, ``REPORT_FULL.md`` and ``REPORT_CORNERS.md``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case list
+     - Lowest at 81c68da
+     - Lowest with this change
+   * - Reduced rasters, 42 cases
+     - 99.653% (``chart_chroma``)
+     - 99.674% (``ro_ramp_hlg``, unchanged)
+   * - 1,920 x 1,080, 7 cases
+     - 99.987% (``ro_sat_pq600_full``)
+     - 99.987% (the same)
+   * - Register corners, reduced, 74 cases
+     - 99.432% (``hue_hlg.chroma_high``)
+     - 99.767% (``hue_hlg.knee_max_mid``)
+   * - Register corners, 1,920 x 1,080, 74 cases
+     - 99.425% (``hue_hlg.chroma_high``)
+     - 99.792% (``hue_hlg.knee_max_mid``)
+
+Every case stays at 99% or better, so no lever was left out. On the reduced rasters 808
+components lie outside one code against 1,120, and the worst error falls from 4 codes
+(``ro_sat_pq600_chroma``) to 3 (``ro_cramps_hlg4000``). ``chart_chroma`` went from 384
+components outside one code to none, and the two chroma-high corners rose by 0.4 to 0.5
+points. The largest loss is ``ro_hue_pq4000``, with 32 components outside one code
+where it had none (99.971%), and ``hue_hlg.knee_max_mid`` and ``ro_cramps_hlg4000`` lose
+0.02 points each. The largest hue drift of the reduced report rose from 18.60 to 18.72
+degrees (``ro_cramps_pq600``), and above the chroma floor of 0.025 from 6.52 to 6.57
+degrees against the reference's 6.55.
+
+Alone with ``make -C flow ooc`` at 99 MHz and the static placer, as in the colour
+units' timing notes, linearize runs at 168.4 MHz on its default parameters and at 167.7
+MHz as built in the device, from a copy of ``rtl/color/files.f`` that begins with
+``-GRGB_ON_BUS=0`` (166.8 and 150.9 MHz at 81c68da). Gamut runs at 118.1 MHz against
+131.4. Its longest path is the one of 81c68da, the luminance beside the limited gain
+into the chroma multiplier, with 4.37 ns of logic and 4.10 ns of routing, so we put the
+loss down to placement rather than to a longer stage. Both stay a third above the
+processing clock.

@@ -40,7 +40,7 @@ module gamut
   // PQ peak in LF15, the ceiling until the first frame flag
   localparam logic [14:0] PQ_PEAK = 15'h7A28;
 
-  localparam logic [18:0] PEAK_SATURATED = 19'h40000;
+  localparam logic [15:0] PEAK_SATURATED = 16'h8000;
 
   // Output code limits
   function automatic logic [9:0] clamp_code(input logic signed [13:0] code);
@@ -76,12 +76,12 @@ module gamut
   assign peak_mantissa = ceiling_live[9:0];
 
   // Ceiling aligned to a pixel exponent
-  function automatic logic [18:0] aligned_ceiling(input logic [4:0] exponent, input logic [4:0] top,
+  function automatic logic [15:0] aligned_ceiling(input logic [4:0] exponent, input logic [4:0] top,
                                                   input logic [9:0] mantissa);
-    logic [20:0] wide;
-    if (exponent >= top) return 19'({1'b1, mantissa, 5'd0} >> (exponent - top));
-    wide = 21'({1'b1, mantissa, 5'd0}) << (top - exponent);
-    return (top - exponent > 5'd3 || wide >= 21'(PEAK_SATURATED)) ? PEAK_SATURATED : wide[18:0];
+    logic [17:0] wide;
+    if (exponent >= top) return 16'({1'b1, mantissa, 2'd0} >> (exponent - top));
+    wide = 18'({1'b1, mantissa, 2'd0}) << (top - exponent);
+    return (top - exponent > 5'd3 || wide >= 18'(PEAK_SATURATED)) ? PEAK_SATURATED : wide[15:0];
   endfunction
 
   // Per-pixel arithmetic up to the encoded signal
@@ -107,7 +107,7 @@ module gamut
     end
 
     // Align mantissas
-    logic [2:0][15:0] aligned;
+    logic [2:0][12:0] aligned;
     logic [4:0]       exponent_aligned;
 
     always_ff @(posedge clk) begin
@@ -116,8 +116,8 @@ module gamut
         logic [14:0] component;
         component = rgb[c];
         distance = exponent_max - component[14:10];
-        if (component[14:10] == 5'd0 || distance > 5'd15) aligned[c] <= '0;
-        else aligned[c] <= {1'b1, component[9:0], 5'd0} >> distance;
+        if (component[14:10] == 5'd0 || distance > 5'd12) aligned[c] <= '0;
+        else aligned[c] <= {1'b1, component[9:0], 2'd0} >> distance;
       end
       exponent_aligned <= exponent_max;
     end
@@ -125,30 +125,30 @@ module gamut
     // Primaries. Every row sums to 16384, so each is its own component plus rounded
     // products of two component differences, which needs six products instead of nine.
     // The component and the rounding join the products as leaves of one tree.
-    logic signed [16:0] green_red, blue_green;
-    logic [2:0][15:0]   aligned_rows;
+    logic signed [13:0] green_red, blue_green;
+    logic [2:0][12:0]   aligned_rows;
     logic [4:0]         exponent_rows;
 
     always_ff @(posedge clk) begin
-      green_red  <= 17'(aligned[1]) - 17'(aligned[0]);
-      blue_green <= 17'(aligned[2]) - 17'(aligned[1]);
+      green_red  <= 14'(aligned[1]) - 14'(aligned[0]);
+      blue_green <= 14'(aligned[2]) - 14'(aligned[1]);
       aligned_rows <= aligned;
       exponent_rows <= exponent_aligned;
     end
 
-    logic signed [31:0] row [3];
+    logic signed [28:0] row [3];
 
-    const_mult #(.IN_BITS(17), .OUT_BITS(32), .COEF_A(16384), .COEF_B(RED_X), .COEF_C(RED_Y), .BIAS(8192),
+    const_mult #(.IN_BITS(14), .OUT_BITS(29), .COEF_A(16384), .COEF_B(RED_X), .COEF_C(RED_Y), .BIAS(8192),
                  .LEVELS(PRODUCT_LATENCY)) u_red (
       .clk, .a(signed'({1'b0, aligned_rows[0]})), .b(green_red), .c(blue_green), .p(row[0]));
-    const_mult #(.IN_BITS(17), .OUT_BITS(32), .COEF_A(16384), .COEF_B(-M_GR), .COEF_C(M_GB), .BIAS(8192),
+    const_mult #(.IN_BITS(14), .OUT_BITS(29), .COEF_A(16384), .COEF_B(-M_GR), .COEF_C(M_GB), .BIAS(8192),
                  .LEVELS(PRODUCT_LATENCY)) u_green (
       .clk, .a(signed'({1'b0, aligned_rows[1]})), .b(green_red), .c(blue_green), .p(row[1]));
-    const_mult #(.IN_BITS(17), .OUT_BITS(32), .COEF_A(16384), .COEF_B(BLUE_X), .COEF_C(BLUE_Y), .BIAS(8192),
+    const_mult #(.IN_BITS(14), .OUT_BITS(29), .COEF_A(16384), .COEF_B(BLUE_X), .COEF_C(BLUE_Y), .BIAS(8192),
                  .LEVELS(PRODUCT_LATENCY)) u_blue (
       .clk, .a(signed'({1'b0, aligned_rows[2]})), .b(green_red), .c(blue_green), .p(row[2]));
 
-    logic [2:0][15:0] primary;
+    logic [2:0][12:0] primary;
     logic [4:0]       exponent_primary;
     logic             zero_primary;
 
@@ -156,53 +156,53 @@ module gamut
       .clk, .rst, .d({exponent_rows, exponent_rows == 5'd0}), .q({exponent_primary, zero_primary}));
 
     for (genvar c = 0; c < 3; c++) begin : g_primary
-      assign primary[c] = 16'(row[c] >>> 14);
+      assign primary[c] = 13'(row[c] >>> 14);
     end
 
     // BT.2020 luminance in the same form around green
-    logic signed [16:0] red_luma, blue_luma;
-    logic [2:0][15:0]   primary_extremes;
+    logic signed [13:0] red_luma, blue_luma;
+    logic [2:0][12:0]   primary_extremes;
     logic [4:0]         exponent_extremes;
     logic               zero_extremes;
 
     always_ff @(posedge clk) begin
-      red_luma  <= 17'(primary[0]) - 17'(primary[1]);
-      blue_luma <= 17'(primary[2]) - 17'(primary[1]);
+      red_luma  <= 14'(primary[0]) - 14'(primary[1]);
+      blue_luma <= 14'(primary[2]) - 14'(primary[1]);
       primary_extremes <= primary;
       exponent_extremes <= exponent_primary;
       zero_extremes <= zero_primary;
     end
 
-    logic signed [31:0] luma_sum;
+    logic signed [28:0] luma_sum;
 
-    const_mult #(.IN_BITS(17), .OUT_BITS(32), .COEF_A(16384), .COEF_B(L_R), .COEF_C(L_B), .BIAS(8192),
+    const_mult #(.IN_BITS(14), .OUT_BITS(29), .COEF_A(16384), .COEF_B(L_R), .COEF_C(L_B), .BIAS(8192),
                  .LEVELS(PRODUCT_LATENCY)) u_luma (
       .clk, .a(signed'({1'b0, primary_extremes[1]})), .b(red_luma), .c(blue_luma), .p(luma_sum));
 
-    logic [2:0][15:0] primary_products;
+    logic [2:0][12:0] primary_products;
     logic [4:0]       exponent_luma_products;
     logic             zero_products;
 
-    color_delay #(.WIDTH(48 + 5 + 1), .DEPTH(PRODUCT_LATENCY - 1)) u_luma_wait (
+    color_delay #(.WIDTH(39 + 5 + 1), .DEPTH(PRODUCT_LATENCY - 1)) u_luma_wait (
       .clk, .rst,
       .d({primary_extremes, exponent_extremes, zero_extremes}),
       .q({primary_products, exponent_luma_products, zero_products}));
 
     // We align the ceiling here from the exponent instead of carrying it from the
-    // alignment, to save 19 bits over ten stages. It then takes ceiling_live ten clocks
+    // alignment, to save 16 bits over ten stages. It then takes ceiling_live ten clocks
     // later, which only the blanking pairs just ahead of a frame flag can notice.
-    logic [15:0]      luminance;
-    logic [2:0][15:0] primary_limit;
-    logic [15:0]      min_limit, max_limit;
-    logic [18:0]      peak_limit;
+    logic [12:0]      luminance;
+    logic [2:0][12:0] primary_limit;
+    logic [12:0]      min_limit, max_limit;
+    logic [15:0]      peak_limit;
     logic [4:0]       exponent_limit;
     logic             zero_limit;
 
-    assign luminance = 16'(luma_sum >>> 14);
+    assign luminance = 13'(luma_sum >>> 14);
 
     // Component extremes
     always_ff @(posedge clk) begin
-      logic [15:0] low, high;
+      logic [12:0] low, high;
       low = primary_products[0];
       high = primary_products[0];
       for (int c = 1; c < 3; c++) begin
@@ -217,44 +217,44 @@ module gamut
       zero_limit <= zero_products;
     end
 
-    // Quotient operands for the two limits. Every T and Yn is below 2**16, so both
-    // divisors fit 16 bits.
-    logic [17:0] negative_numerator, positive_numerator;
-    logic [15:0] negative_divisor, positive_divisor;
+    // Quotient operands for the two limits. Every T and Yn is below 2**13, so both
+    // divisors fit 13 bits.
+    logic [14:0] negative_numerator, positive_numerator;
+    logic [12:0] negative_divisor, positive_divisor;
     logic        negative_free, positive_free, positive_zero;
 
     always_ff @(posedge clk) begin
       negative_free <= !(min_limit < luminance);
-      negative_numerator <= 18'(luminance);
+      negative_numerator <= 15'(luminance);
       negative_divisor <= luminance - min_limit;
       positive_free <= peak_limit >= PEAK_SATURATED || max_limit <= luminance;
-      positive_zero <= 19'(peak_limit) <= 19'(luminance);
-      positive_numerator <= 18'(peak_limit - 19'(luminance));
+      positive_zero <= 16'(peak_limit) <= 16'(luminance);
+      positive_numerator <= 15'(peak_limit - 16'(luminance));
       positive_divisor <= max_limit - luminance;
     end
 
-    // Divisor normalized to bit 15, the reciprocal address is the ten bits below it
-    logic [1:0][17:0] numerator_address;
+    // Divisor normalized to bit 12, the reciprocal address is the ten bits below it
+    logic [1:0][14:0] numerator_address;
     logic [1:0][3:0]  lead_address;
     logic [1:0][9:0]  address;
 
     always_ff @(posedge clk) begin
-      logic [15:0] divisor [2];
+      logic [12:0] divisor [2];
       divisor[0] = negative_divisor;
       divisor[1] = positive_divisor;
       for (int l = 0; l < 2; l++) begin
-        logic [15:0] value;
+        logic [12:0] value;
         logic [3:0]  zeros;
         value = divisor[l];
-        zeros[3] = value[15:8] == '0;
+        zeros[3] = value[12:5] == '0;
         if (zeros[3]) value = value << 8;
-        zeros[2] = value[15:12] == '0;
+        zeros[2] = value[12:9] == '0;
         if (zeros[2]) value = value << 4;
-        zeros[1] = value[15:14] == '0;
+        zeros[1] = value[12:11] == '0;
         if (zeros[1]) value = value << 2;
-        zeros[0] = !value[15];
+        zeros[0] = !value[12];
         if (zeros[0]) value = value << 1;
-        address[l] <= value[14:5];
+        address[l] <= value[11:2];
         lead_address[l] <= zeros;
       end
       numerator_address[0] <= negative_numerator;
@@ -265,23 +265,23 @@ module gamut
     assign reciprocal_address[1][p] = address[1];
 
     // The numerator takes the same shift as its divisor, so the quotient is always the
-    // product over 2**16. A numerator pushed past 18 bits is at least 2**(s+3), whose
+    // product over 2**13. A numerator pushed past 15 bits is at least 2**(s+3), whose
     // quotient is above 4095 for any reciprocal.
-    logic [1:0][17:0] numerator_read, numerator_table;
+    logic [1:0][14:0] numerator_read, numerator_table;
     logic [1:0]       over_read, over_table, over_product;
 
     always_ff @(posedge clk) begin
       for (int l = 0; l < 2; l++) begin
-        logic [17:0] value;
+        logic [14:0] value;
         logic [3:0]  zeros;
         logic        over;
         value = numerator_address[l];
         zeros = lead_address[l];
         over = 1'b0;
-        if (zeros[3]) begin over = over | (value[17:10] != '0); value = value << 8; end
-        if (zeros[2]) begin over = over | (value[17:14] != '0); value = value << 4; end
-        if (zeros[1]) begin over = over | (value[17:16] != '0); value = value << 2; end
-        if (zeros[0]) begin over = over | value[17];            value = value << 1; end
+        if (zeros[3]) begin over = over | (value[14:7] != '0); value = value << 8; end
+        if (zeros[2]) begin over = over | (value[14:11] != '0); value = value << 4; end
+        if (zeros[1]) begin over = over | (value[14:13] != '0); value = value << 2; end
+        if (zeros[0]) begin over = over | value[14];            value = value << 1; end
         numerator_read[l] <= value;
         over_read[l] <= over;
       end
@@ -291,7 +291,7 @@ module gamut
 
     // Quotient products
     logic [1:0][11:0] reciprocal;
-    logic [1:0][29:0] quotient_product;
+    logic [1:0][26:0] quotient_product;
 
     always_ff @(posedge clk) begin
       reciprocal[0] <= reciprocal_data[0][p];
@@ -299,8 +299,8 @@ module gamut
     end
 
     always_ff @(posedge clk) begin
-      quotient_product[0] <= 30'(numerator_table[0]) * 30'(reciprocal[0]);
-      quotient_product[1] <= 30'(numerator_table[1]) * 30'(reciprocal[1]);
+      quotient_product[0] <= 27'(numerator_table[0]) * 27'(reciprocal[0]);
+      quotient_product[1] <= 27'(numerator_table[1]) * 27'(reciprocal[1]);
       over_product <= over_table;
     end
 
@@ -309,13 +309,13 @@ module gamut
 
     always_ff @(posedge clk) begin
       for (int l = 0; l < 2; l++) begin
-        logic [29:0] product;
+        logic [26:0] product;
         logic [11:0] whole;
         logic        sticky;
         product = quotient_product[l];
-        whole = product[27:16];
-        sticky = product[15:0] != '0;
-        if (over_product[l] || product[29:28] != '0 || (sticky && whole == 12'd4095)) quotient[l] <= 12'd4095;
+        whole = product[24:13];
+        sticky = product[12:0] != '0;
+        if (over_product[l] || product[26:25] != '0 || (sticky && whole == 12'd4095)) quotient[l] <= 12'd4095;
         else quotient[l] <= whole + 12'(sticky);
       end
     end
@@ -323,14 +323,14 @@ module gamut
     // Flags and operands kept beside the quotients
     localparam int QUOTIENT_WAIT = 5;
 
-    logic [2:0][15:0] primary_quotient;
-    logic [15:0]      luminance_quotient;
-    logic [18:0]      peak_quotient;
+    logic [2:0][12:0] primary_quotient;
+    logic [12:0]      luminance_quotient;
+    logic [15:0]      peak_quotient;
     logic [4:0]       exponent_quotient;
     logic             zero_quotient;
     logic             negative_free_quotient, positive_free_quotient, positive_zero_quotient;
 
-    color_delay #(.WIDTH(48 + 16 + 19 + 5 + 1), .DEPTH(QUOTIENT_WAIT + 1), .RING_DEPTH(2)) u_beside (
+    color_delay #(.WIDTH(39 + 13 + 16 + 5 + 1), .DEPTH(QUOTIENT_WAIT + 1), .RING_DEPTH(2)) u_beside (
       .clk, .rst,
       .d({primary_limit, luminance, peak_limit, exponent_limit, zero_limit}),
       .q({primary_quotient, luminance_quotient, peak_quotient, exponent_quotient, zero_quotient})
@@ -344,9 +344,9 @@ module gamut
 
     // Limited gain
     logic [11:0]      chroma;
-    logic [2:0][15:0] primary_gain;
-    logic [15:0]      luminance_gain;
-    logic [18:0]      peak_gain;
+    logic [2:0][12:0] primary_gain;
+    logic [12:0]      luminance_gain;
+    logic [15:0]      peak_gain;
     logic [4:0]       exponent_gain;
     logic             zero_gain;
 
@@ -365,49 +365,49 @@ module gamut
     end
 
     // Expansion along the line through luminance
-    logic signed [2:0][29:0] chroma_product;
-    logic [15:0]             luminance_chroma;
-    logic [17:0]             component_limit;
+    logic signed [2:0][26:0] chroma_product;
+    logic [12:0]             luminance_chroma;
+    logic [14:0]             component_limit;
     logic [4:0]              exponent_chroma;
     logic                    zero_chroma;
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
-        logic signed [17:0] spread;
-        spread = 18'(primary_gain[c]) - 18'(luminance_gain);
+        logic signed [14:0] spread;
+        spread = 15'(primary_gain[c]) - 15'(luminance_gain);
         chroma_product[c] <= spread * signed'({1'b0, chroma});
       end
       luminance_chroma <= luminance_gain;
-      component_limit <= peak_gain < 19'h3FFFF ? peak_gain[17:0] : 18'h3FFFF;
+      component_limit <= peak_gain < 16'h7FFF ? peak_gain[14:0] : 15'h7FFF;
       exponent_chroma <= exponent_gain;
       zero_chroma <= zero_gain;
     end
 
     // The rounding constant sits below the luminance bits, so Yn and the rounding are one add
-    logic signed [2:0][20:0] spread_gain;
-    logic [17:0]             ceiling_spread;
+    logic signed [2:0][17:0] spread_gain;
+    logic [14:0]             ceiling_spread;
     logic [4:0]              exponent_spread;
     logic                    zero_spread;
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++)
-        spread_gain[c] <= 21'((signed'(chroma_product[c]) + signed'({4'd0, luminance_chroma, 10'd512})) >>> 10);
+        spread_gain[c] <= 18'((signed'(chroma_product[c]) + signed'({4'd0, luminance_chroma, 10'd512})) >>> 10);
       ceiling_spread <= component_limit;
       exponent_spread <= exponent_chroma;
       zero_spread <= zero_chroma;
     end
 
-    logic [2:0][17:0] expanded;
+    logic [2:0][14:0] expanded;
     logic [4:0]       exponent_expanded;
     logic             zero_expanded;
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
-        logic signed [20:0] value;
+        logic signed [17:0] value;
         value = signed'(spread_gain[c]);
         if (value < 0)                       expanded[c] <= '0;
-        else if (value > 21'(ceiling_spread)) expanded[c] <= ceiling_spread;
-        else                                 expanded[c] <= value[17:0];
+        else if (value > 18'(ceiling_spread)) expanded[c] <= ceiling_spread;
+        else                                 expanded[c] <= value[14:0];
       end
       exponent_expanded <= exponent_spread;
       zero_expanded <= zero_spread;
@@ -415,26 +415,24 @@ module gamut
 
     // Normalize each component
     logic [2:0][13:0] normalized;
-    logic [2:0][4:0]  zeros;
+    logic [2:0][3:0]  zeros;
     logic [5:0]       exponent_normalized;
     logic             zero_normalized;
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
-        logic [17:0] value;
-        logic [4:0]  count;
+        logic [14:0] value;
+        logic [3:0]  count;
         value = expanded[c];
-        count[4] = value[17:2] == '0;
-        if (count[4]) value = value << 16;
-        count[3] = value[17:10] == '0;
+        count[3] = value[14:7] == '0;
         if (count[3]) value = value << 8;
-        count[2] = value[17:14] == '0;
+        count[2] = value[14:11] == '0;
         if (count[2]) value = value << 4;
-        count[1] = value[17:16] == '0;
+        count[1] = value[14:13] == '0;
         if (count[1]) value = value << 2;
-        count[0] = !value[17];
+        count[0] = !value[14];
         if (count[0]) value = value << 1;
-        normalized[c] <= value[17:4];
+        normalized[c] <= value[14:1];
         zeros[c] <= count;
       end
       exponent_normalized <= 6'(exponent_expanded) + 6'd3;

@@ -1,6 +1,6 @@
 // Linearize converts each BT.709 Y'CbCr pixel to linear RGB and log2 luminance.
 // A fixed shift-and-add matrix gives each R'G'B' component as a table position with a
-// 4-bit fraction, and the BT.1886 inverse is interpolated between the two neighbouring
+// 3-bit fraction, and the BT.1886 inverse is interpolated between the two neighbouring
 // LF15 entries. Luminance is summed on mantissas aligned to the pixel's largest
 // exponent, then a table gives its log2.
 module linearize
@@ -40,10 +40,10 @@ module linearize
     .clk, .rst, .d(pixels_in), .q(pixels));
 
   // Chroma products by table, Cr and Cb of both pixels on the two ports
-  logic [1:0][35:0] red_word;
-  logic [1:0][34:0] blue_word;
+  logic [1:0][34:0] red_word;
+  logic [1:0][33:0] blue_word;
 
-  color_rom #(.ADDR_BITS(10), .DATA_BITS(36), .DIR(BANK_DIR), .NAME("chroma_red.hex")) u_red_products (
+  color_rom #(.ADDR_BITS(10), .DATA_BITS(35), .DIR(BANK_DIR), .NAME("chroma_red.hex")) u_red_products (
     .clk,
     .addr_a(pixels.cr[0]),
     .addr_b(pixels.cr[1]),
@@ -51,7 +51,7 @@ module linearize
     .data_b(red_word[1])
   );
 
-  color_rom #(.ADDR_BITS(10), .DATA_BITS(35), .DIR(BANK_DIR), .NAME("chroma_blue.hex")) u_blue_products (
+  color_rom #(.ADDR_BITS(10), .DATA_BITS(34), .DIR(BANK_DIR), .NAME("chroma_blue.hex")) u_blue_products (
     .clk,
     .addr_a(pixels.cb[0]),
     .addr_b(pixels.cb[1]),
@@ -77,7 +77,7 @@ module linearize
 
     // Luma offset and the table words
     logic signed [10:0] luma;
-    logic signed [14:0] red_term, blue_term;
+    logic signed [13:0] red_term, blue_term;
     logic signed [20:0] green_red;
     logic signed [19:0] green_blue;
 
@@ -95,14 +95,14 @@ module linearize
     always_ff @(posedge clk) luma_table <= luma;
 
     // Matrix sums in table positions, the green rounding being in its Cr term
-    logic signed [16:0] sum_r, sum_b, red_wait, blue_wait;
+    logic signed [15:0] sum_r, sum_b, red_wait, blue_wait;
     logic signed [21:0] green_chroma;
     logic signed [10:0] luma_chroma;
-    logic signed [16:0] sum_g;
+    logic signed [15:0] sum_g;
 
     always_ff @(posedge clk) begin
-      red_wait <= 17'(luma_table) * 17'sd16 + 17'(red_term);
-      blue_wait <= 17'(luma_table) * 17'sd16 + 17'(blue_term);
+      red_wait <= 16'(luma_table) * 16'sd8 + 16'(red_term);
+      blue_wait <= 16'(luma_table) * 16'sd8 + 16'(blue_term);
       green_chroma <= 22'(green_red) + 22'(green_blue);
       luma_chroma <= luma_table;
     end
@@ -110,33 +110,33 @@ module linearize
     always_ff @(posedge clk) begin
       logic signed [23:0] green;
       green = 24'(green_chroma) + (24'(luma_chroma) <<< 12);
-      sum_g <= 17'(green >>> 8);
+      sum_g <= 16'(green >>> 9);
       sum_r <= red_wait;
       sum_b <= blue_wait;
     end
 
-    // Table position, index in the upper ten bits and a 4-bit fraction
-    logic [2:0][3:0] fraction;
+    // Table position, index in the upper ten bits and a 3-bit fraction
+    logic [2:0][2:0] fraction;
 
     always_ff @(posedge clk) begin
-      logic signed [16:0] sums [3];
+      logic signed [15:0] sums [3];
       sums[0] = sum_r;
       sums[1] = sum_g;
       sums[2] = sum_b;
       for (int c = 0; c < 3; c++) begin
-        logic signed [16:0] position;
+        logic signed [15:0] position;
         position = sums[c];
-        if (position < 0)          position = '0;
-        if (position > 17'sd16368) position = 17'sd16368;
-        inverse_index[p][c] <= position[13:4];
-        fraction[c] <= position[3:0];
+        if (position < 0)         position = '0;
+        if (position > 16'sd8184) position = 16'sd8184;
+        inverse_index[p][c] <= position[12:3];
+        fraction[c] <= position[2:0];
       end
     end
 
     // Table words, the lower neighbour already aligned to the upper one
     logic [2:0][14:0] low_table, step_table;
     logic [2:0][4:0]  exponent_table;
-    logic [2:0][3:0]  fraction_read, fraction_table;
+    logic [2:0][2:0]  fraction_read, fraction_table;
 
     always_ff @(posedge clk) begin
       fraction_read <= fraction;
@@ -144,26 +144,26 @@ module linearize
       for (int c = 0; c < 3; c++) {exponent_table[c], low_table[c], step_table[c]} <= inverse_word[p][c];
     end
 
-    // Mix the neighbours as low * 16 + step * f, by shift and add over f
-    logic [2:0][19:0] part_low, part_high;
-    logic [2:0][18:0] low_part;
+    // Mix the neighbours as low * 8 + step * f, by shift and add over f
+    logic [2:0][17:0] part_low, part_high;
+    logic [2:0][17:0] low_part;
     logic [2:0][4:0]  exponent_part;
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
-        logic [3:0]  weight;
-        logic [19:0] step;
+        logic [2:0]  weight;
+        logic [17:0] step;
         weight = fraction_table[c];
-        step = 20'(step_table[c]);
-        part_low[c] <= (weight[0] ? step : 20'd0) + (weight[1] ? step << 1 : 20'd0);
-        part_high[c] <= (weight[2] ? step << 2 : 20'd0) + (weight[3] ? step << 3 : 20'd0);
-        low_part[c] <= {low_table[c], 4'd0};
+        step = 18'(step_table[c]);
+        part_low[c] <= (weight[0] ? step : 18'd0) + (weight[1] ? step << 1 : 18'd0);
+        part_high[c] <= weight[2] ? step << 2 : 18'd0;
+        low_part[c] <= {low_table[c], 3'd0};
       end
       exponent_part <= exponent_table;
     end
 
-    logic [2:0][19:0] steps;
-    logic [2:0][18:0] low_steps;
+    logic [2:0][17:0] steps;
+    logic [2:0][17:0] low_steps;
     logic [2:0][4:0]  exponent_steps;
 
     always_ff @(posedge clk) begin
@@ -172,29 +172,29 @@ module linearize
       exponent_steps <= exponent_part;
     end
 
-    logic [2:0][19:0] mixed;
+    logic [2:0][17:0] mixed;
     logic [2:0][4:0]  exponent_mixed;
 
     always_ff @(posedge clk) begin
-      for (int c = 0; c < 3; c++) mixed[c] <= 20'(low_steps[c]) + steps[c];
+      for (int c = 0; c < 3; c++) mixed[c] <= 18'(low_steps[c]) + steps[c];
       exponent_mixed <= exponent_steps;
     end
 
     // Leading one and the top twelve bits from it down. A nonzero mix lies in
-    // [2**14, 2**19) with those neighbours, so only bits 18 to 14 are searched.
+    // [2**14, 2**18) with those neighbours, so only bits 17 to 14 are searched.
     logic [2:0][11:0]       shifted;
     logic signed [2:0][7:0] exponent_shifted;
     logic [2:0]             empty;
 
     always_ff @(posedge clk) begin
       for (int c = 0; c < 3; c++) begin
-        logic [19:0] value;
-        logic [2:0]  lead;
+        logic [17:0] value;
+        logic [1:0]  lead;
         value = mixed[c];
         lead = '0;
-        for (int i = 0; i < 5; i++) if (value[14 + i]) lead = 3'(i);
+        for (int i = 0; i < 4; i++) if (value[14 + i]) lead = 2'(i);
         shifted[c] <= 12'(value >> (5'd3 + 5'(lead)));
-        exponent_shifted[c] <= 8'(exponent_mixed[c]) + 8'(lead) - 8'sd4;
+        exponent_shifted[c] <= 8'(exponent_mixed[c]) + 8'(lead) - 8'sd3;
         empty[c] <= exponent_mixed[c] == 5'd0 || value == '0;
       end
     end
@@ -239,7 +239,7 @@ module linearize
     end
 
     // Align mantissas
-    logic [2:0][15:0] aligned;
+    logic [2:0][12:0] aligned;
     logic [4:0]       exponent_aligned;
 
     always_ff @(posedge clk) begin
@@ -248,29 +248,29 @@ module linearize
         logic [4:0]  distance;
         component = rgb[c];
         distance = exponent_max - component[14:10];
-        if (component[14:10] == 5'd0 || distance > 5'd15) aligned[c] <= '0;
-        else aligned[c] <= {1'b1, component[9:0], 5'd0} >> distance;
+        if (component[14:10] == 5'd0 || distance > 5'd12) aligned[c] <= '0;
+        else aligned[c] <= {1'b1, component[9:0], 2'd0} >> distance;
       end
       exponent_aligned <= exponent_max;
     end
 
     // Weighted sum. The weights sum to 16384, so green enters as a shift and the other
     // two as products of their difference to green.
-    logic signed [16:0] red_green, blue_green, green;
+    logic signed [13:0] red_green, blue_green, green;
     logic [4:0]         exponent_difference;
 
     always_ff @(posedge clk) begin
-      red_green  <= 17'(aligned[0]) - 17'(aligned[1]);
-      blue_green <= 17'(aligned[2]) - 17'(aligned[1]);
+      red_green  <= 14'(aligned[0]) - 14'(aligned[1]);
+      blue_green <= 14'(aligned[2]) - 14'(aligned[1]);
       green <= signed'({1'b0, aligned[1]});
       exponent_difference <= exponent_aligned;
     end
 
-    logic signed [29:0] weighted_sum;
-    logic [29:0]        weighted;
+    logic signed [26:0] weighted_sum;
+    logic [26:0]        weighted;
     logic [4:0]         exponent_sum;
 
-    const_mult #(.IN_BITS(17), .OUT_BITS(30), .COEF_A(16384), .COEF_B(W_R), .COEF_C(W_B),
+    const_mult #(.IN_BITS(14), .OUT_BITS(27), .COEF_A(16384), .COEF_B(W_R), .COEF_C(W_B),
                  .LEVELS(PRODUCT_LATENCY)) u_weights (
       .clk, .a(green), .b(red_green), .c(blue_green), .p(weighted_sum));
 
@@ -280,8 +280,8 @@ module linearize
     assign weighted = weighted_sum;
 
     // Leading one and the top twelve bits from it down, then round to LF15. The largest
-    // component is at least 2**15 after alignment and the smallest weight exceeds 2**10,
-    // so a nonzero sum lies in [2**25, 2**30).
+    // component is at least 2**12 after alignment and the smallest weight exceeds 2**10,
+    // so a nonzero sum lies in [2**22, 2**27).
     logic [11:0]       shifted;
     logic signed [7:0] exponent_shifted;
     logic              empty;
@@ -289,8 +289,8 @@ module linearize
     always_ff @(posedge clk) begin
       logic [2:0] lead;
       lead = '0;
-      for (int i = 0; i < 5; i++) if (weighted[25 + i]) lead = 3'(i);
-      shifted <= 12'(weighted >> (5'd14 + 5'(lead)));
+      for (int i = 0; i < 5; i++) if (weighted[22 + i]) lead = 3'(i);
+      shifted <= 12'(weighted >> (5'd11 + 5'(lead)));
       exponent_shifted <= 8'(exponent_sum) + 8'(lead) - 8'sd4;
       empty <= weighted == '0;
     end

@@ -94,14 +94,14 @@ def signed_field(value, bits):
 
 
 def chroma_products():
-    # Indexed by the Cr or Cb code. The red and blue words hold their rounded matrix term
-    # in bits 14:0 and the exact green term above it, the red one with the rounding of
-    # the green sum.
+    # Indexed by the Cr or Cb code. The red and blue words hold their matrix term rounded
+    # to 1/8 code in bits 13:0 and the exact green term above it, the red one with the
+    # rounding of the green sum.
     red, blue = [], []
     for code in range(1024):
         offset = code - 512
-        red.append(signed_field(-K_GV * offset + 128, 21) << 15 | signed_field(rounded(K_RV * offset, 8), 15))
-        blue.append(signed_field(-K_GU * offset, 20) << 15 | signed_field(rounded(K_BU * offset, 8), 15))
+        red.append(signed_field(-K_GV * offset + 256, 21) << 14 | signed_field(rounded(K_RV * offset, 9), 14))
+        blue.append(signed_field(-K_GU * offset, 20) << 14 | signed_field(rounded(K_BU * offset, 9), 14))
     return {
         "chroma_red": render("chroma_red", "Cr products of the linearize matrix", 9, red, "its coefficients"),
         "chroma_blue": render("chroma_blue", "Cb products of the linearize matrix", 9, blue, "its coefficients"),

@@ -1,4 +1,5 @@
 // Gamut expansion and encode against the model's unit functions
+#include <algorithm>
 #include <deque>
 #include <memory>
 
@@ -34,6 +35,17 @@ std::array<itm::lf15, 3> saturated_highlight(std::mt19937& random, itm::lf15 cei
     rgb[c] = exponent < 1 || random() % 5 == 0 ? 0 : itm::lf15((exponent << 10) | (random() & 1023));
   }
   rgb[random() % 3] = itm::lf15((top << 10) | (random() & 1023));
+  return rgb;
+}
+
+// One component on the top binade and one 0 to 15 binades below it, across the point
+// where alignment leaves nothing of the lower one
+std::array<itm::lf15, 3> binade_spread(std::mt19937& random) {
+  const int top = 16 + int(random() % 16);
+  const int distance = int(random() % 16);
+  std::array<itm::lf15, 3> rgb = {itm::lf15((top << 10) | (random() & 1023)),
+                                  itm::lf15(((top - distance) << 10) | (random() & 1023)), random_lf15(random, top)};
+  std::shuffle(rgb.begin(), rgb.end(), random);
   return rgb;
 }
 
@@ -126,6 +138,7 @@ int main(int argc, char** argv) {
         for (int c = 0; c < 3; ++c) rgb[p][c] = random_lf15(random, top);
         if (random() % 16 == 0) rgb[p] = {rgb[p][0], rgb[p][0], rgb[p][0]};
         if (random() % 3 == 0) rgb[p] = saturated_highlight(random, setup.ceiling);
+        if (random() % 8 == 0) rgb[p] = binade_spread(random);
       }
 
       Beat beat{flags, (flags & kActive) && settled, {}, {}, top_encoded[0], top_y};

@@ -30,9 +30,14 @@ int main(int argc, char** argv) {
   auto dut = std::make_unique<Vlinearize_wrap>();
   std::mt19937 random(1);
 
-  // Inputs: grey ramp, every Y with extreme chroma, then random pixels
+  // Inputs: grey ramp, every chroma code at mid grey, every Y with extreme chroma, then
+  // random pixels
   std::vector<itm::Pixel444> inputs;
   for (int y = 0; y < 1024; ++y) inputs.push_back({uint16_t(y), 512, 512});
+  for (int code = 0; code < 1024; ++code) {
+    inputs.push_back({502, uint16_t(code), 512});
+    inputs.push_back({502, 512, uint16_t(code)});
+  }
   const uint16_t corners[] = {0, 4, 64, 512, 960, 1019, 1023};
   for (int y = 0; y < 1024; y += 3)
     for (uint16_t cb : corners)

@@ -321,11 +321,11 @@ Checks that fail today and still run are listed in `known_misses.txt`, which hol
     The transfer bit is now taken at the tone unit's frame flag for both units, so a
     write of it in the 29 clocks between the two flags acts a frame later than in
     release 1.0.
-21. The model's largest hue drift on the roll-off case `ro_cramps_pq600` is 18.6 degrees
+21. The model's largest hue drift on the roll-off case `ro_cramps_pq600` is 18.7 degrees
     against the reference's 6.55, with equal means. Pixel 1 of a pair rounds its averaged
     chroma to a whole code, as the numerics specify, where the reference averages exactly,
     and ten codes above black that half code turns the angle by up to 20 degrees. Over the
-    pixels whose unexpanded chroma is at least 0.025, the model's largest drift is 6.52
+    pixels whose unexpanded chroma is at least 0.025, the model's largest drift is 6.57
     degrees against 6.55 (`model/README.md`, Hue drift near black).
 22. The model leaves CH_ROLLOFF_COUNT at 0 for a frame without lock, while the RTL counts
     whatever pixels arrive, so the testbench compares the count on locked channels only.

@@ -115,7 +115,10 @@ the chroma is below 0.015 and still by up to 6.7 degrees between 0.025 and 0.03.
 The hue drift table therefore also gives the largest drift over the pixels whose
 unexpanded chroma is at least 0.025, applied to model and reference alike. There both
 ramp cases come to 6.52 degrees against 6.55 and 6.54, and no other row changes. The
-figures are from `make -C model report` on b9b28b2 with this table added.
+figures are from `make -C model report` on b9b28b2 with this table added. With two
+guard bits in the gamut alignment and the BT.1886 position to 1/8 code (81c68da plus
+that change) the largest drifts of `ro_cramps_pq600` and `ro_cramps_hlg4000` are 18.72
+and 9.54 degrees, and above the floor they come to 6.57 and 6.53 degrees.
 
 `vertical_ramp` is grey that rises by `stops` (1.5 by default) from the first line to the
 last, where it reaches `top` (0, SDR white, by default), and is constant along each line.
@@ -149,11 +152,17 @@ targets without an entry `corners NAME` or `corners_reduced NAME` in
 being a copy of the full one. Each case's report and misses are in
 `build/model/report_corners/NAME/`, and `cases.tsv` there sums them up.
 
-`model/REPORT_CORNERS.md` compares the release 1.1 model with the model of the
-base-layer fix on both lists. The release 1.1 model has no case keys for uploaded
-tables, so its runs leave those eight cases out, and the table marks them as not run.
-Those runs used a copy of this tree at 532a285 with the table step of the per-case rule
-removed.
+`model/REPORT_CORNERS.md` compares the model at 81c68da with the model of 81c68da plus
+two guard bits in the gamut and luminance alignment and the BT.1886 table position to
+1/8 code, on both lists. Every case meets its targets in both. The lowest at 1,080
+lines goes from `hue_hlg.chroma_high` (99.425%) to `hue_hlg.knee_max_mid` (99.792%),
+because the chroma-high corners rise by about half a point, and on the reduced copies
+from 99.432% to 99.767% for the same cases.
+
+An earlier version of the table compared the release 1.1 model with the model of the
+base-layer fix. The release 1.1 model has no case keys for uploaded tables, so its
+runs left those eight cases out. Those runs used a copy of this tree at 532a285 with
+the table step of the per-case rule removed.
 
 With the release 1.1 model, 20 of the 66 cases at 1,080 lines and 6 of the 66 reduced
 copies miss, so the set fails. Among them are the knee corners of known issue 19

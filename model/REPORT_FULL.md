@@ -1,6 +1,6 @@
 # Model report
 
-Made by `make -C model report-full` at commit 3de2c66 from the case list ../tests/cases/full.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values, except those the case list sets. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
+Made by `make -C model report-full` at commit 81c68da plus this change from the case list ../tests/cases/full.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values, except those the case list sets. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
 
 ## Output codes
 
@@ -11,7 +11,7 @@ Made by `make -C model report-full` at commit 3de2c66 from the case list ../test
 | grey_ramp_full | 4147200 | 4147200 | 100.000% | 1 | yes |
 | skin_full | 4147200 | 4147200 | 100.000% | 1 | yes |
 | r1_step_4_full | 4147200 | 4147200 | 100.000% | 0 | yes |
-| ro_sat_pq600_full | 4147200 | 4146660 | 99.987% | 4 | yes |
+| ro_sat_pq600_full | 4147200 | 4146660 | 99.987% | 2 | yes |
 | ro_skin_hlg4000_full | 4147200 | 4147200 | 100.000% | 1 | yes |
 
 ## Misses
@@ -22,66 +22,66 @@ Made by `make -C model report-full` at commit 3de2c66 from the case list ../test
 
 | Frame | Row | Columns | Component | Model | Reference | Exact, first |
 |---|---|---|---|---|---|---|
-| 0 | 810 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 811 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 812 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 813 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 814 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 815 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 816 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 817 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 818 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 819 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 820 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 821 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 822 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 823 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 824 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 825 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 826 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 827 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 828 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 829 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 830 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 831 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 832 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 833 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 834 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 835 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 836 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 837 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 838 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 839 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 840 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 841 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 842 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 843 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 844 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 845 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 846 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 847 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 848 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 849 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 850 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 851 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 852 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 853 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 854 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 855 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 856 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 857 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 858 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 859 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 860 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 861 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 862 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 863 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 864 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 865 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 866 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 867 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 868 | 318 to 319 | Cb | 419 | 415 | 414.50 |
-| 0 | 869 | 318 to 319 | Cb | 419 | 415 | 414.50 |
+| 0 | 810 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 811 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 812 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 813 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 814 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 815 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 816 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 817 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 818 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 819 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 820 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 821 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 822 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 823 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 824 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 825 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 826 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 827 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 828 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 829 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 830 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 831 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 832 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 833 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 834 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 835 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 836 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 837 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 838 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 839 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 840 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 841 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 842 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 843 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 844 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 845 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 846 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 847 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 848 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 849 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 850 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 851 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 852 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 853 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 854 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 855 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 856 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 857 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 858 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 859 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 860 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 861 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 862 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 863 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 864 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 865 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 866 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 867 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 868 | 318 to 319 | Cb | 417 | 415 | 414.50 |
+| 0 | 869 | 318 to 319 | Cb | 417 | 415 | 414.50 |
 
 ## Hue drift
 
@@ -92,16 +92,16 @@ The last two columns also leave out pixels whose unexpanded chroma is below 0.02
 | Case | Pixels | Model mean | Model max | Reference mean | Reference max | Model max, chroma 0.025 up | Reference max, chroma 0.025 up |
 |---|---|---|---|---|---|---|---|
 | bars_full | 1555200 | 2.22 | 6.50 | 2.23 | 6.54 | 6.50 | 6.54 |
-| hue_chart_full | 2073600 | 1.73 | 11.96 | 1.73 | 11.99 | 11.96 | 11.99 |
-| skin_full | 2073600 | 3.33 | 4.44 | 3.33 | 4.44 | 4.44 | 4.44 |
-| ro_sat_pq600_full | 1560330 | 2.57 | 9.71 | 2.58 | 9.76 | 9.71 | 9.76 |
-| ro_skin_hlg4000_full | 2073600 | 3.33 | 4.49 | 3.33 | 4.47 | 4.49 | 4.47 |
+| hue_chart_full | 2073600 | 1.73 | 12.01 | 1.73 | 11.99 | 12.01 | 11.99 |
+| skin_full | 2073600 | 3.33 | 4.47 | 3.33 | 4.44 | 4.47 | 4.44 |
+| ro_sat_pq600_full | 1560330 | 2.57 | 9.70 | 2.58 | 9.76 | 9.70 | 9.76 |
+| ro_skin_hlg4000_full | 2073600 | 3.33 | 4.52 | 3.33 | 4.47 | 4.52 | 4.47 |
 
 Largest model drift per chart hue (BT.709 R'G'B' hue angle of the patch column), in degrees:
 
 | Case | 0 | 30 | 60 | 90 | 120 | 150 | 180 | 210 | 240 | 270 | 300 | 330 |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|
-| hue_chart_full | 12.0 | 8.1 | 1.0 | 2.8 | 3.1 | 2.4 | 2.3 | 2.9 | 2.3 | 1.0 | 1.2 | 0.2 |
+| hue_chart_full | 12.0 | 8.1 | 1.0 | 2.8 | 3.1 | 2.4 | 2.3 | 2.9 | 2.3 | 1.1 | 1.2 | 0.2 |
 
 ## Roll-off
 
@@ -112,14 +112,14 @@ The sweep takes grey pixels at every LOG16 level from -8 stops to white, on a fl
 | Case | Transfer | P, cd/m2 | W, stops | Rolled pixels | Above P | Largest Y', cd/m2 | Largest component, cd/m2 | Bound held | Sweep top | Level falls | Y' falls (largest) | Flat span | Met |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|
 | ro_sat_pq600_full | PQ | 600 | 1 | 841050 | 131490 | 576 | 600 | yes | 23.39 | 0 | 4 (1) | 16 | yes |
-| ro_skin_hlg4000_full | HLG | 1000 | 4 | 581654 | 0 | 273 | 353 | yes | 6.41 | 0 | 17 (1) | 14 | yes |
+| ro_skin_hlg4000_full | HLG | 1000 | 4 | 581651 | 0 | 273 | 353 | yes | 6.41 | 0 | 17 (1) | 14 | yes |
 
 Hue drift of the pixels of all frames whose level the roll-off changed, measured as in the hue drift table above, in degrees. Pixels with an unexpanded chroma below 0.01 are left out.
 
 | Case | Pixels | Model mean | Model max | Reference max |
 |---|---|---|---|---|
-| ro_sat_pq600_full | 456030 | 1.41 | 6.36 | 6.39 |
-| ro_skin_hlg4000_full | 581654 | 1.82 | 3.05 | 2.99 |
+| ro_sat_pq600_full | 456030 | 1.40 | 6.36 | 6.39 |
+| ro_skin_hlg4000_full | 581651 | 1.82 | 3.08 | 2.99 |
 
 ## Step following (R1)
 

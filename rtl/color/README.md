@@ -168,8 +168,8 @@ half it calls idle is still being read.
 
 | File | Unit | Copies | Word |
 |---|---|---|---|
-| `rtl/color/tables/chroma_red.hex` | linearize | 1, both pixels | rnd(6306 v, 8) in bits 14:0, -1875 v + 128 above |
-| `rtl/color/tables/chroma_blue.hex` | linearize | 1, both pixels | rnd(7431 u, 8) in bits 14:0, -750 u above |
+| `rtl/color/tables/chroma_red.hex` | linearize | 1, both pixels | rnd(6306 v, 9) in bits 13:0, -1875 v + 256 above |
+| `rtl/color/tables/chroma_blue.hex` | linearize | 1, both pixels | rnd(7431 u, 9) in bits 13:0, -750 u above |
 | `rtl/color/tables/bt1886_steps.hex` | linearize | 3, one per component | exponent of entry i + 1, entry i aligned to it, step to it |
 | `rtl/tables/log2_frac.hex` | linearize | 1 | |
 | `rtl/tables/curve_default.hex` | tone | 4, two per half | |
@@ -200,10 +200,10 @@ roll-off table.
 |---|---|---|
 | `banks` | The committed derived tables and their sources | `split_tables.py` output, the neighbour rule and the rise limit |
 | `const_mult` | Every 17-bit input, coefficients 3483, 5395, 152046 and 43690 (four to eight digits, both signs), one input | Plain multiplication |
-| `linearize` | Every Y with neutral chroma, every third Y with extreme chroma, 200,000 random pixels, a reset in mid-traffic | `itm::linearize`, every pixel, and the flags |
+| `linearize` | Every Y with neutral chroma, every Cb and every Cr code at Y 502, every third Y with extreme chroma, 200,000 random pixels, a reset in mid-traffic | `itm::linearize`, every pixel, and the flags |
 | `stats` | Three reduced rasters, the last with exactly 130 clocks of vertical blanking and its active pairs at the end of the line as in the processing raster, six level patterns, registers changed in mid-frame, a lock drop, a reset in the active lines and one in the scan | `itm::statistics`: knee, peak, mean, valid and all 64 bins |
 | `tone` | 48 frames of random levels, bases and LF15 values, valid and invalid statistics and base, curve uploads over several frames with their swaps, the roll-off on and off at every width with output peaks over the whole range, PQ and HLG, targets on both sides of S, contrast gains up to 1023 on dark and bright edges, registers changed the clock after the flag and in mid-frame, a reset in mid-frame with half 1 live, then 600 short frames with every pixel near the top of the curve | `itm::tone_setup`, `tone_gain` and `apply_gain` on every pixel, the setup's `gamut_ceiling`, `hlg` and `rolloff` on every output pair, the model's count of changed pixels of the frame before, and the live half |
-| `gamut` | 24 frames of random LF15 triples up to the top binade, a third of the pixels saturated highlights around the ceiling, five chroma gains, PQ and HLG, ceilings at the transfer peaks, across the output peak range and at any LF15 value, registers changed in mid-frame, a reset in mid-frame | `itm::gamut_encode` with the loaded ceiling on every component, `output_sums`, `output_pair`, and no component above the encode of the ceiling and no Y' above its code |
+| `gamut` | 24 frames of random LF15 triples up to the top binade, a third of the pixels saturated highlights around the ceiling, one in eight with a component 0 to 15 binades below the largest, five chroma gains, PQ and HLG, ceilings at the transfer peaks, across the output peak range and at any LF15 value, registers changed in mid-frame, a reset in mid-frame | `itm::gamut_encode` with the loaded ceiling on every component, `output_sums`, `output_pair`, and no component above the encode of the ceiling and no Y' above its code |
 | `icarus` | The four units chained, in Icarus, with one frame flag | Known grey levels, the settings that tone passes on, and no unknown flag, setting or count after reset |
 
 The tone testbench also fails unless it has reached pixels that the roll-off changed at
@@ -255,7 +255,10 @@ now, with the fault then taken out again.
 With the division started one clock later the tone testbench still passes, which is
 the clock of margin. The Icarus run fails on a wrong expected ceiling.
 
-All checks passed on the tree committed as 7165ce0 (`make -C rtl/color/tests`).
+All checks passed on the tree committed as 7165ce0 (`make -C rtl/color/tests`). They passed
+again on 81c68da with the two guard bits and the 1/8-code table position. With the
+gamut alignment cut one binade short (a component 12 binades down dropped) the gamut
+testbench found 304 mismatches, and the same cut in the linearize luminance gave 770.
 Pixel flags and timing are covered by the unit testbenches only. The channel and device testbenches are outside this folder.
 
 ## Area
@@ -298,3 +301,17 @@ the count take most of the rest. The linear RGB now waits 27 clocks in two rings
 more DPR16X4, because one ring with ten registers ahead of it cost 806 more registers
 for 97 fewer LUT sites. The longer curve wait became a ring too (10 DPR16X4). In gamut the ceiling is no longer one of two constants, so
 the alignment of the ceiling to each pixel's exponent is a full shifter.
+
+Two guard bits in the gamut and luminance alignment and the BT.1886 table position to
+1/8 code (`doc/numerics.rst`, Linearize and Gamut expansion and encode) took 490 LUT
+sites from linearize and 584 from gamut, 1,074 a channel. Of the 490, 131 come from the
+mix's leading-one search, which covers four places instead of five because a nonzero
+mix of eighths lies in [2^14, 2^18). Before is 81c68da, after is
+81c68da with that change. The block RAMs and multipliers stay as they were.
+
+| Unit | LUT sites | LUT4 | CCU2C | Chains | DPR16X4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|
+| linearize, before | 2,654 | 1,290 | 628 | 100 | 27 | 2,727 | 11 | 0 |
+| linearize, after | 2,164 | 960 | 548 | 94 | 27 | 2,555 | 11 | 0 |
+| gamut, before | 5,166 | 1,880 | 1,543 | 175 | 50 | 5,863 | 11 | 26 |
+| gamut, after | 4,582 | 1,652 | 1,381 | 175 | 42 | 5,227 | 11 | 26 |

@@ -19,7 +19,10 @@ Gamut was placed at commit 274cc79, tone at 75aac53, and linearize and statistic
 7165ce0, in the rows marked roll-off. Tone was placed once more after the slope got a
 copy beside its multipliers, in the row marked slope copy, which comes from the RTL of
 the commit that added the row. Statistics got its peak stages at d50cfe1 and was placed
-again on that RTL, in the row marked peak stages.
+again on that RTL, in the row marked peak stages. Linearize and gamut were placed again
+on 81c68da with two guard bits in their alignment and the BT.1886 position to 1/8 code,
+in the rows marked guard bits. The device row of linearize clears `RGB_ON_BUS` as the
+channel does, from a copy of `files.f` that begins with `-GRGB_ON_BUS=0`.
 
 | Unit | Fmax (MHz) | Critical path | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|---|
@@ -32,6 +35,9 @@ again on that RTL, in the row marked peak stages.
 | stats, peak stages | 124.5 | lane histogram read to the incremented count | 1,088 | 744 | 0 | 3 | 0 |
 | tone, slope copy | 121.1 | frame setup clock to the slope enable | 2,956 | 2,286 | 86 | 6 | 10 |
 | gamut, roll-off | 131.4 | luminance beside the limited gain to the chroma product | 5,442 | 5,863 | 50 | 11 | 26 |
+| linearize, guard bits | 168.4 | LF15 output to the largest luminance exponent | 2,298 | 2,555 | 27 | 11 | 0 |
+| linearize, guard bits, as in the device | 167.7 | shifted mix through the LF15 rounding to the output clear | 2,156 | 2,461 | 4 | 11 | 0 |
+| gamut, guard bits | 118.1 | luminance beside the limited gain to the chroma product | 4,842 | 5,227 | 42 | 11 | 26 |
 
 A few lines of the reports:
 
@@ -49,6 +55,19 @@ tone       Info: Max frequency for clock 'clk': 117.80 MHz (PASS at 99.00 MHz)
 tone       Info: 3.23 ns logic, 5.26 ns routing
 gamut      Info: Max frequency for clock 'clk': 131.37 MHz (PASS at 99.00 MHz)
 ```
+
+and of the guard-bit runs:
+
+```
+linearize  Info: Max frequency for clock 'clk': 168.35 MHz (PASS at 99.00 MHz)
+linearize  Info: Max frequency for clock 'clk': 167.73 MHz (PASS at 99.00 MHz)   RGB_ON_BUS=0
+gamut      Info: Max frequency for clock 'clk': 118.09 MHz (PASS at 99.00 MHz)
+gamut      Info: 4.37 ns logic, 4.10 ns routing
+```
+
+Gamut lost 13 MHz on the same path as before, whose multiplier input now comes
+from a 15-bit subtract instead of an 18-bit one, so we put it down to placement. It
+still leaves 19% above 99 MHz.
 
 Before this pass the same runs gave 140.8 MHz for linearize, 110.1 MHz for statistics,
 116.0 MHz for tone and 110.6 MHz for gamut.
@@ -87,10 +106,12 @@ a bit. A product by 152046, for example, took 149 LUTs and 17 carry cells as one
 and takes 38 carry cells and no LUTs as a three-level tree.
 
 The narrowed searches in linearize rest on two facts. A luminance sum lies in
-[2^25, 2^30) because the largest aligned component is at least 2^15 and the smallest
-weight is above 2^10. An interpolated BT.1886 mix lies in [2^14, 2^19) because
-neighbouring entries of the table are at most two binades apart, which
-`split_tables.py --check` enforces for any new table.
+[2^22, 2^27) because the largest aligned component is at least 2^12 with two guard bits
+and the smallest weight is above 2^10 (it was [2^25, 2^30) with five). An interpolated
+BT.1886 mix lies in [2^14, 2^18) with eighths as weights ([2^14, 2^19) with
+sixteenths) because neighbouring entries of the table are at most three binades apart,
+which `split_tables.py --check` enforces for any new table. The search over four places
+instead of five saved 131 LUT sites.
 
 ## Fitting the device
 
@@ -156,8 +177,10 @@ LUT sites (LUT4, two per CCU2C, four per TRELLIS_DPR16X4) from
 | Exponent sum formed beside the mantissa product | | | 1,897 | |
 | Bin count bypass selects its operand before one increment | | 2,654 | | 1,063 |
 
-The quotient step did most for gamut. Every T and Yn is below 2^16, so a divisor is
-normalized to bit 15 by a shift of t places, and the numerator takes the same shift.
+The quotient step did most for gamut. Every T and Yn was below 2^16 at the time (2^13
+once the guard bits went from five to two, which makes every width below three bits
+shorter), so a divisor is normalized to bit 15 by a shift of t places, and the numerator
+takes the same shift.
 The quotient is then always the product over 2^16, so its rounding is a 16-bit sticky
 bit and a 12-bit increment. A numerator pushed past 18 bits by the shift is at least
 2^(s+3), and its quotient exceeds 4 x 1025 for any reciprocal, so the shift reports it
