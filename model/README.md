@@ -172,11 +172,12 @@ cases that the full-size report never held (`highlights` 97.480%, `highlights_hl
 94.847%, `vramp_hlg` 96.759%, `sat_hlg` 98.737%). The fix changes only the base layer
 and clears all of them but one, so they come from the residual.
 
-With the fix (3de2c66) every case at 1,080 lines and every reduced copy meets its
-targets. The lowest are `hue_hlg.chroma_high` (99.425%) and `hue.chroma_high` at 1,080
-lines, set by the chroma gain at its top rather than by the base layer, and
-`hue_hlg.knee_max_mid` (99.787% at 1,080 lines, 99.785% reduced). Truncating the
-horizontal table instead of rounding it left `texture_hlg.contrast_high` at 98.130% and
-89.990% and the reduced `hue_hlg.knee_max_mid` at 98.852% (numerics document, Options not
-taken). The full run took 2 minutes with six jobs and the reduced one 7 seconds with
-four.
+With the fix every case at 1,080 lines and every reduced copy meets its targets. At
+3de2c66 the lowest were `hue_hlg.chroma_high` (99.425% at 1,080 lines), set by the
+chroma gain at its top rather than by the base layer, and `hue_hlg.knee_max_mid`
+(99.787%). With the narrower alignment of linearize and gamut expansion that followed
+(74d6942) the lowest is `hue_hlg.knee_max_mid`, 99.792% at 1,080 lines and 99.767%
+reduced. Truncating the horizontal table instead of rounding it left
+`texture_hlg.contrast_high` at 98.130% and 89.990% and the reduced
+`hue_hlg.knee_max_mid` at 98.852% (numerics document, Options not taken). The full run
+took 2 minutes with six jobs and the reduced one 7 seconds with four.

@@ -1,6 +1,6 @@
 # Model report
 
-Made by `make -C model report-full` at commit 81c68da plus this change from the case list ../tests/cases/full.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values, except those the case list sets. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
+Made by `make -C model report-full` at commit 74d6942 from the case list ../tests/cases/full.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values, except those the case list sets. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
 
 ## Output codes
 
