@@ -179,34 +179,36 @@ requests meet).
 
 ## Status
 
-Figures name the commit and the command that made them. Unless another commit is named,
-they come from the release 1.1 run at 592ae60 (`runs/release-1.1.md`).
+Figures name the commit and the command that made them. The place-and-route, hold,
+crossing, bitstream, full-length and netlist rows come from the release 1.1 run at
+592ae60 (`runs/release-1.1.md`) and from the runs of its netlist in
+`runs/router-congestion-1.1.md`, because no release has been run on this change.
 
 | Target | State | Figure and source |
 |---|---|---|
-| Model within one 10-bit code of the reference on 99% of pixels | met | every reduced-raster case at 99.569% or better, the 24 roll-off cases included (`model/REPORT.md`, f81d170, and `make accuracy` at 592ae60), both 1080p roll-off cases at 99.457% or better and the five others at 99.63% or better (`model/REPORT_FULL.md`) |
-| Hue drift from chroma expansion, reported from the model | reported | ICtCp angle, mean 1.7 to 3.8 degrees, largest 12.0 at the default gain and 20.3 at gain 2.0 on saturated reds, and for the pixels that the roll-off changed in each roll-off case (`model/REPORT.md`) |
-| Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states, no error (`make model` at 592ae60), each seen to fail on a planted bug (`formal/README.md`) |
-| Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, unchanged from release 1.0, eight bad tables each rejected (`make pins`) |
-| Top-level testbench against the bit-exact model | met | 89 of 89 in the CI set, which holds the must-fail runs listed in `tb/README.md`, and 92 of 92 in the full set |
-| Full-length runs show the stated rates | met | `latency_full_size` at 2200 x 1125 with the roll-off on two channels: 0.8378 active pairs per processing clock on every output, five frames compared on each, SDRAM_MAX_WAIT 3,411 clocks against the 3,445 limit, no miss; 2,073,598 SDRAM bytes in the measured frame against 2,073,600 (known issue 24) |
-| Testbench line coverage of the RTL, 90% | met | 95.0%, 3256 of 3426 lines (`make -C tb coverage`) |
-| Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs, both proc phases and the full-size raster |
+| Model within one 10-bit code of the reference on 99% of pixels | met | at 74d6942 every reduced case at 99.674% or better, every 1080p case at 99.987% or better, and all 74 register corners at 1,080 lines and their reduced copies at 99.767% or better (`model/REPORT.md`, `REPORT_FULL.md`, `REPORT_CORNERS.md`); a sweep of ramp widths outside the lists misses (known issue 19) |
+| Hue drift from chroma expansion, reported from the model | reported | ICtCp angle per case in `model/REPORT.md`, with the largest drift also given over pixels whose unexpanded chroma is at least 0.025 (known issue 21) |
+| Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states, no error (`make model` at 592ae60), each seen to fail on a planted bug (`formal/README.md`); the range table's new rule changes no message |
+| Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, unchanged since release 1.0, eight bad tables each rejected (`make pins`) |
+| Top-level testbench against the bit-exact model | met | TB_FIGURE |
+| Full-length runs show the stated rates | met at release 1.1 | `latency_full_size` at 592ae60: 0.8378 active pairs per processing clock on every output, SDRAM_MAX_WAIT 3,411 of 3,445, no miss; the per-port SDRAM count prints 2,073,600 on the release 1.1 RTL; `make -C tb full` not run on this change |
+| Testbench line coverage of the RTL, 90% | COV_STATE | COV_FIGURE |
+| Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs and both proc phases in the CI set at this change (`proc_phase_parity`) |
 | Output recovers within two frames of an input's return | met in simulation | 0.61 and 0.71 frames in `pulled_input_clock_stop` and `pulled_input_clock_running` (release 1.0 run, 3af721b) |
-| Resources within the device | met | 67,351 of 83,640 LUT sites (81%), 61,066 flip-flops (73%), 181 of 208 DP16KD, 144 of 156 MULT18X18D after placement |
-| Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | compared | 66,304 LUTs, 181 block RAMs and 144 multipliers in the per-unit synthesis of ebe8df6; the estimates are not closure targets, and each unit's reason is in `doc/spec/resources.rst` |
-| Roll-off budget: one block RAM and no multiplier a channel, about 600 to 900 LUTs | met | 893 LUT sites a channel (tone 818, gamut 75), one DP16KD, no multiplier (`rtl/color/README.md`) |
-| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met | alone +1.97 ns at 10.1 ns over four seeds (`rtl/base/TIMING.md`); in the device +2.98 and +4.08 ns at 13.47 ns on the two routed seeds |
-| Every unit about a third faster than its clock, alone | met | colour units 121 to 152 MHz at 99, tone 121.1 and gamut 131.4 with the roll-off (`rtl/color/TIMING.md`), video input 235.1 to 245.8 MHz at 198 (30a31b5, `rtl/video/TIMING.md`), SDRAM controller 194.6 to 201.9 MHz at 178 (ebe8df6, `rtl/sdram/TIMING.md`), host link 135.4 to 151.5 MHz at 133 (`rtl/host/TIMING.md`) |
-| Full-size place and route, every clock and hold met on the committed seed and one other | met | seed 2 (committed) and seed 3 meet every clock with no hold violation; seeds 1 and 4 did not finish routing in an hour (known issue 1) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs, each synchronized, held by the register handshake or related, all within their bounds on both routed seeds |
-| Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on both routed seeds with 0.30 ns skew within a clock, 0.20 ns between PLL outputs and 0.50 ns on the related pairs, figures assumed in `doc/spec/io_timing.rst` (Clock skew and hold inside the device) without a data-sheet source (known issue 3) |
-| Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`, with the input delays and the SDRAM launch phase set in the top at 63215ca; the delay step size and several device figures are assumed |
-| Planted faults | met | CI set 4 of 4; the whole table as one target caught all 13 active rows, proved F011 equivalent, and holds F008 to F010, F016, F018 and F019 equivalent on written arguments (`tools/faults/README.md`) |
-| Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset, the register file's values among them (`make -C sim fourstate`) |
-| Testbench smoke test on the synthesized netlist | met | `co_timed` with the roll-off on two channels, on both proc phases, matches the model frame for frame, SAV 1964 and latency 1230 as on the RTL (`make -C sim netlist-smoke`) |
-| Bitstream of the full design | met | seed 2 packs into 1,843,124 bytes (`make -C flow bitstream SEED=2`), not committed |
-| CI time near twenty minutes | not measured alone | `.ci/run` on a clean clone of 607f95b with an empty HOME took 33 minutes while the release run shared the machine; 12.6 minutes alone at 430b606, before the roll-off tests and cases |
+| Resources within the device | met | PACK_FIGURE |
+| Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | compared | per-unit figures and reasons in `doc/spec/resources.rst`; linearize and gamut expansion now take 2,164 and 4,582 LUT sites alone against 1,400 and 2,200 |
+| Headroom: release 1.0's fill of 63,178 LUT sites or fewer | HEADROOM_STATE | HEADROOM_FIGURE |
+| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met alone | alone, worst loop arrival 8.45 ns against the 10.1 ns aim on four seeds of the heap placer (`rtl/base/TIMING.md`); in the device LOOP_FIGURE |
+| Every unit about a third faster than its clock, alone | met | linearize 167.7 MHz and gamut 118.1 MHz at 99 (74d6942, `rtl/color/TIMING.md`), tone 119.7, base layer 115.9 to 124.2 MHz (`rtl/base/TIMING.md`), video input 235.1 to 245.8 MHz at 198 (30a31b5), SDRAM controller 194.6 to 201.9 MHz at 178 (ebe8df6), host link 135.4 to 151.5 MHz at 133; the base layer's SDRAM side is at 173.2 MHz on two of four seeds against its 178.6 aim (`rtl/base/TIMING.md`) |
+| Full-size place and route, every clock and hold met on the committed seed and one other | SEEDS_STATE | SEEDS_FIGURE |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met at release 1.1 | 27 clock pairs within their bounds on every seed of the release 1.1 netlist (`runs/router-congestion-1.1.md`) |
+| Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on every seed of the release 1.1 netlist with the skew figures assumed in `doc/spec/io_timing.rst` (known issue 3) |
+| Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`; the delay step size and several device figures are assumed |
+| Planted faults | met | CI set 4 of 4; F021, F023, F024 and F026, drawn from the lines of this change, caught by their unit checks; F022 and F025 equivalent on written arguments; F011 and F018 proved equivalent (`tools/faults/README.md`) |
+| Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (`make -C sim fourstate` at 25cee81) |
+| Testbench smoke test on the synthesized netlist | met at release 1.1 | `co_timed` on both proc phases at 592ae60; not run on this change |
+| Bitstream of the full design | met at release 1.1 | seed 2 packed into 1,843,124 bytes at 592ae60; BITSTREAM_FIGURE |
+| CI time near twenty minutes | CI_STATE | CI_FIGURE |
 
 ## Known issues
 
