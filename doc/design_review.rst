@@ -67,9 +67,9 @@ the run output and the unit READMEs.
        about 26 us, and the next row starts arriving after about 1 us.
      - medium
      - Two-row writer buffer, with a deadline of one row period.
-     - tb_sdram case_all_eight, and refresh_contention at the top level, whose
-       raster of 128 active samples a line gives all-eight rounds that serve a
-       writer last (exist)
+     - tb_sdram case_all_eight, and refresh_contention at the top level, which
+       withholds the grants from each reader restart until all eight ports request,
+       so that every such round serves a writer last (exist)
    * - R7
      - The input FIFO was re-aligned only while the input clock was absent. After a vin
        reset in mid-traffic the channel stayed black or showed a shifted picture.

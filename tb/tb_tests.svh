@@ -444,7 +444,48 @@ always @(posedge sdram_clk) begin
   end
 end
 
+// Request trace in SDRAM clocks
+longint sdram_clocks = 0;
+bit [7:0] traced_requests = '0;
+
+always @(posedge dut.sdram_clk_int) begin
+  sdram_clocks++;
+  if ($test$plusargs("trace_requests")) begin
+    for (int p = 0; p < 8; p++)
+      if (dut.port_req[p] && !traced_requests[p]) $display("clock %0d: port %0d requests", sdram_clocks, p);
+    if (!sdram_cs_n && sdram_ras_n && !sdram_cas_n)
+      $display("clock %0d: port %0d burst", sdram_clocks, 2 * int'(sdram_ba) + int'(sdram_we_n));
+    if (!sdram_cs_n && !sdram_ras_n && !sdram_cas_n && sdram_we_n) $display("clock %0d: refresh", sdram_clocks);
+  end
+  traced_requests = dut.port_req;
+end
+
+// Grants held at each reader restart
+// The last transfers before the restart are the writers' third rows, so the last port
+// served is a writer. The grants are withheld from the restart until all eight ports
+// request, and the round then starts at the slot after that writer and ends on it,
+// whatever the pipeline delays between the readers' and the writers' requests.
+bit hold_at_restart = 0;
+int hold_limit = 1000, hold_timeouts = 0;
+
+always @(posedge dut.proc_clk)
+  if (hold_at_restart && dut.channel[0].path.base_filter.restart) begin
+    int waited;
+    force dut.sdram.engine.grant_take = 1'b0;
+    waited = 0;
+    while (dut.port_req != 8'hFF && waited < hold_limit) begin
+      @(posedge dut.sdram_clk_int);
+      waited++;
+    end
+    if (dut.port_req != 8'hFF) hold_timeouts++;
+
+    // The edge register, the arbiter's requests and its registered choice take three clocks
+    repeat (4) @(posedge dut.sdram_clk_int);
+    release dut.sdram.engine.grant_take;
+  end
+
 task automatic test_refresh_contention();
+  localparam int ROUND_FRAMES = 10;
   bring_up();
 
   // Rounds count from steady operation, since the first ones after SDRAM initialization
@@ -453,8 +494,14 @@ task automatic test_refresh_contention();
   order_faults = 0;
   writer_last = 0;
   writer_last_refreshed = 0;
-  steady(5);
+  hold_timeouts = 0;
+  void'($value$plusargs("hold_limit=%d", hold_limit));
+  hold_at_restart = !$test$plusargs("no_hold");
+  steady(ROUND_FRAMES);
+  hold_at_restart = 0;
   check_sdram_clean();
+  check(hold_timeouts == 0, $sformatf("all eight ports not requesting %0d clocks after %0d reader restarts",
+                                      hold_limit, hold_timeouts));
   check(all_eight_events > 0, "all eight ports never requested together");
   check(order_faults == 0, $sformatf("%0d of %0d all-eight rounds out of order", order_faults, all_eight_events));
   check(writer_last > 0, "no all-eight round served a writer last");

@@ -277,9 +277,9 @@ SDRAM tests
      - Checks
      - Status
    * - refresh_contention
-     - all eight ports requesting together at the end of every frame, on a raster of
-       128 active samples a line, where the writers' requests rise just after the
-       readers' and a base-layer writer is served last
+     - grants withheld from each reader restart until all eight ports request, on a
+       raster of 128 active samples a line, so that the round after the writers'
+       third rows serves a base-layer writer last, over ten frames
      - round-robin order, a writer served last in a round with a refresh inside it,
        SDRAM model contents match the model's base layers, no deadline miss,
        SDRAM_MAX_WAIT within the worst-case wait

@@ -213,7 +213,7 @@ crossing, bitstream, full-length and netlist rows come from the release 1.1 run 
 ## Known issues
 
 Checks that fail today and still run are listed in `known_misses.txt`, which holds
-`refresh_contention` (issue 26).
+none at present.
 
 1. Routing is slow at this fill. The release 1.1 run stopped seeds 1 and 4 by hand, and
    its record read router1's arcs-left column as overused wires. Run to the end on the
@@ -266,7 +266,8 @@ Checks that fail today and still run are listed in `known_misses.txt`, which hol
    holds it.
 8. `sdram_deadline_miss` withholds the controller's grants, so every port misses at once
    (an SDR SDRAM cannot stall a transfer). `refresh_contention` reaches an all-eight round
-   that serves a writer last only at 128 active samples a line. A register write can meet
+   that serves a writer last only with the grants withheld at each reader restart until
+   all eight ports request (`tb/README.md`). A register write can meet
    a table load only at its commit and polls, so the case of a write between two entries
    is checked in the message model only (`doc/spec/host_link.rst`).
 9. Timing codes are read from the Y words alone. After an input's timing jumps, the rest
@@ -352,10 +353,10 @@ Checks that fail today and still run are listed in `known_misses.txt`, which hol
     (`make -C tools/release test` shows it on the release 1.1 ci log, which gave the
     first FAIL line of a planted check before). It falls back to the first FAIL line when
     a log has no make error.
-26. `refresh_contention` fails with the fine vertical pass of the base layer. None of its
-    five all-eight rounds serves a writer last, so the case it was written for, a row
-    writer waiting behind seven bursts and a refresh, is no longer reached. The vertical
-    pass now takes twelve clocks where it took six, so each row writer raises its request
-    six processing clocks later, and the channel 0 reader has been served once more by
-    then. The arbiter's order and the SDRAM model's checks pass in the same run. Rasters
-    with H_ACTIVE 120, 128 or 136 and H_TOTAL from 150 to 196 did not bring the case back.
+26. `refresh_contention` no longer reaches a round that serves a writer last on its own.
+    Since the vertical pass grew to twelve stages every round at a frame end ends on reader
+    0, and no raster moves the writers against the readers. The test therefore withholds
+    the grants from each reader restart until all eight ports request, the
+    specification's worst case of eight requests in one clock, and then passes
+    (`tb/README.md`). The writer's buffer deadline of R6 is still tested hard only by the
+    SDRAM unit testbench's all-eight case.

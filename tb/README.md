@@ -114,7 +114,7 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | proc_phase_parity | the two runs above | same SAV position and latency in both |
 | output_parity | reference pulse moved by one vout cycle | same SAV position, REF_STATUS parity flipped, REF_REALIGNS one higher |
 | offset_clocks | inputs at +100, -100, +60 and -35 ppm | one SAV position on all outputs |
-| refresh_contention | 128 active samples a line (`+h_active=128`), so the writers' row requests rise a few clocks after the readers' and all eight ports request together at the end of every frame | round-robin order in every all-eight round, a round with a writer served last and one with a refresh inside it as well, SDRAM_MISSES 0, SDRAM_MAX_WAIT within 3445, both base-layer buffers against the model's stored base |
+| refresh_contention | 128 active samples a line (`+h_active=128`), ten frames with the grants withheld from each reader restart until all eight ports request | round-robin order in every all-eight round, every hold ending with all eight requesting, a round with a writer served last and one with a refresh inside it as well, SDRAM_MISSES 0, SDRAM_MAX_WAIT within 3445, both base-layer buffers against the model's stored base |
 | pulled_input_clock_stop | vin1 clock stopped for 1.5 frames | other outputs unchanged, picture back within two frames, then strict again |
 | pulled_input_clock_running | vin2 words blanked for 1.5 frames | as above |
 | drifting_input | vin0 1.5% slow until unlocked, then co-timed again | only output 0 black, recovery within two frames |
@@ -219,14 +219,23 @@ samples while its active pairs arrive, and not at all across horizontal blanking
 co-timed input with a fill of 415 is in the middle of a line, so a fill of 880 is 465
 pairs and seven blankings of 32 samples away, 1154 samples early, and 881 is 1156.
 
-In refresh_contention the order rule is the arbiter's, not the pins'. The engine takes
-its next grant during the running burst, and at 128 active samples the readers' row
-requests rise a few clocks before the writers'. The first grant of a round then goes to
-reader 1, taken while writer 0 was not yet requesting, and the round runs 1, 3, 5, 7,
-0, 2, 4, 6 with writer 6 last. The test therefore accepts as the first port any
-round-robin successor of the last burst's port among the requests of a clock since that
-burst, and requires the other seven in slot order after it. At 64 active samples every
-round ended on a reader, because the readers were the later ones.
+In refresh_contention the grants are withheld (`grant_take` forced low) from each
+reader restart until all eight ports request, and released four SDRAM clocks later. At
+128 active samples the writers' last-row requests rise 148 SDRAM clocks after the
+readers' first, and the last transfers before the restart are the writers' third rows,
+so the round starts after port 6 and runs 1, 3, 5, 7, 0, 2, 4, 6 with port 6 (writer 3)
+last. A frame of 3456 SDRAM clocks moves the refresh tick 324 clocks against the round
+each frame (modulo 1044), so the test's ten frames put it at ten phases no more than
+180 clocks apart, and at least one falls in the 253 clocks between the all-eight clock
+and the round's last grant (bursts of 32 words start 33 clocks apart).
+
+Without the hold no round at a frame end serves a writer last. The readers are served
+1, 3, 5, 7 from their restart, port 7 asks for its next row 53 clocks after its burst
+starts, and by then port 1's second burst has begun, so all eight request together
+only after port 1 and the round ends on it. The engine takes its next grant during the
+running burst, so the test accepts as the first port of a round any round-robin
+successor of the last burst's port among the requests of a clock since that burst, and
+requires the other seven in slot order after it.
 
 In row_handshake_cool_down the transfer's done is the proc-side `done` of channel 0's
 crossing, and a frame event falls in the cool-down when the crossing has no transfer
@@ -500,6 +509,20 @@ check that its wrong expectation aims at.
 | flat_after_edge | slopes 3072, 3072, 3000 and 3072. In the last quarter row the base was at the flat level in the eight quarter columns away from the strong block and 1 to 7 LOG16 off it below the block |
 | steep_flat_tables | the four uploads answered result 0 with live half 1, and every frame matched the model with the generated tables |
 
+refresh_contention was moved to its grant hold on the RTL of 6e92ac4, where the vertical
+pass had grown from 6 to 12 stages and no natural round served a writer last any more.
+With the hold the CI set (`make -C tb test`, four jobs) passed 90 of 90, and
+known_misses.txt is empty again. The clock figures above come from
+`+test=refresh_contention +h_active=128 +trace_requests` on the same tree, with and
+without `+no_hold`.
+
+| Run | What it showed |
+|---|---|
+| refresh_contention | ten all-eight rounds, each after port 6 and each running 1, 3, 5, 7, 0, 2, 4, 6, three with a refresh inside. SDRAM_MAX_WAIT 272 and no miss |
+| refresh_contention_must_fail | failed on `3 all-eight rounds served a writer last with a refresh inside` alone |
+| `+no_hold` | ten rounds, each after port 1 and ending on it, so no writer served last |
+| `+hold_limit=100` | every hold released before the writers requested, `all eight ports not requesting 100 clocks after 10 reader restarts`, and no writer served last |
+
 ## Found while bringing the testbench up
 
 - The first SDRAM model dropped a write beat when a precharge of another bank fell on it,
@@ -551,8 +574,8 @@ check that its wrong expectation aims at.
   channel leaves locked but not the fill at which it does.
 - row_handshake_cool_down reads the crossing's `waiting`, `ready` and `done` inside each
   base layer, and forces the engine's `grant_take` low as sdram_deadline_miss does.
-  refresh_contention reaches its case only at 128 active samples a line, not at the
-  default raster.
+  refresh_contention forces it low too, from each reader restart until all eight ports
+  request, because no round at a frame end serves a writer last without the hold.
 - The C1 write in the first host clock after the release is at the pins a write whose
   nine words wait in the bridge during the reset, so it reaches the crossing after the
   receiver has taken and checked them.
