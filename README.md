@@ -128,7 +128,7 @@ issues.
 | Netlist smoke test | `co_timed` with the roll-off on two channels passes on both divider slips on the synthesized netlist, SAV 1964 and latency 1230 as on the RTL |
 | Four-state run | 59,672 values judged, 33 outputs known after reset, the register file's values among them |
 | Planted-fault table | 20 of 20 anchors found; the 13 active rows all caught (F001 to F007, F012 to F015, F017, F020), F011 proved equivalent, F008 to F010, F016, F018 and F019 equivalent on written arguments |
-| `make -C flow seeds` | seeds 2 (committed) and 3 meet every clock with no hold violation and 27 of 27 crossings bounded; seeds 1 and 4 stopped unrouted after an hour |
+| `make -C flow seeds` | seeds 2 (committed) and 3 meet every clock with no hold violation and 27 of 27 crossings bounded; seeds 1 and 4 stopped unrouted after an hour, and run to the end later on the same netlist they routed in 3,124 and 3,843 s and met every clock (`runs/router-congestion-1.1.md`) |
 | Bitstream | seed 2 packs into 1,843,124 bytes (not committed) |
 | `make model`, `make accuracy` | no error in either Murphi model; every accuracy case at 99% or better, the 24 roll-off cases from 99.569% up |
 
