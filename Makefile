@@ -3,10 +3,10 @@
 BUILD ?= $(CURDIR)/build
 JOBS  ?= 4
 
-.PHONY: ci faults lint pins model-test unit-test unit-clock unit-color unit-base unit-video unit-sdram unit-host tb synth pack model accuracy pnr release clean
+.PHONY: ci release-test faults lint pins model-test unit-test unit-clock unit-color unit-base unit-video unit-sdram unit-host tb synth pack model accuracy pnr release clean
 
 # CI set
-ci: lint pins model-test unit-test tb synth pack faults
+ci: lint pins model-test unit-test tb synth pack faults release-test
 	@echo "ci: all stages passed, listed misses in known_misses.txt"
 
 lint:
@@ -42,6 +42,10 @@ unit-host:
 tb:
 	$(MAKE) -C tb test
 	$(MAKE) -C tb phase-planted
+
+# Parsers of the release record, each on its good and its bad cases
+release-test:
+	$(MAKE) -C tools/release test
 
 # Planted faults that the checks above must catch, and the runner's and the proof's own failures
 faults:

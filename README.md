@@ -36,12 +36,14 @@ The test command, which CI runs through `.ci/run` on a clean checkout, is
     make -j4 ci
 
 It lints the top, checks the pin table (and that each bad table fails), builds and checks
-the model and its accuracy report, runs every unit testbench with its planted-fault
-checks, runs the top-level testbench and a copy with the processing phase inverted, which
-an assertion must stop, plants drawn faults in copies of the design and
-the pin table and requires each to be caught, synthesizes the whole design for the
-device with a per-unit resource report, proves the carry-chain pass on a small design,
-packs the design with nextpnr and checks every clock crossing on the packed netlist.
+the model and its accuracy report with the reduced register corners, runs every unit
+testbench with its planted-fault checks, runs the top-level testbench and a copy with the
+processing phase inverted, which an assertion must stop, plants drawn faults in copies of
+the design and the pin table and requires each to be caught, synthesizes the whole design
+for the device with a per-unit resource report, proves the carry-chain pass on a small
+design, packs the design with nextpnr, checks every clock crossing on the packed netlist,
+replays the router stall rule on recorded and made-up logs and checks the release
+record's parsers on good and bad cases.
 The FPGA tools (yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus 13) come with the machine image, and `.ci/run` fails at once if one is missing.
 Build outputs go to `build/`. On a clean clone at 607f95b with an empty HOME, `.ci/run`
