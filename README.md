@@ -103,6 +103,29 @@ and range table.
 The release 1.1 model ran the corners without the eight cases that state uploaded tables,
 which it cannot read.
 
+The headroom work found why release 1.1 routed slowly and bought back LUT sites. Run to
+the end, every seed of the release 1.1 netlist routes and meets every clock; the router
+fights over the wires around the multiplier row R58, which every seed fills, and in one
+seed's tail over a constant net (`runs/router-congestion-1.1.md`). Each lever was
+counted in LUT sites and R58 use before it was built (`doc/spec/resources.rst`,
+Headroom levers). Three were built: the linear RGB's LUT-RAM rings moved into one
+block-RAM line a channel, each unit given its own copy of the channel reset, and the
+alignment of linearize and gamut expansion narrowed to two guard bits with the BT.1886
+position at 1/8 code, which keeps every accuracy case at 99%. Gamut's fixed products stay
+in multipliers, because moving all ten would cost 2,900 LUT sites. The flow now ends a
+router that makes no progress for 1,800 s and records it as stalled, and the release
+record names the make command that failed.
+
+| Figure (`runs/headroom-seeds.md`) | Release 1.1 (b9b28b2), seeds 1 / 2 / 3 / 4 | This change (0e5a273), seeds 1 / 2 / 3 / 4 |
+|---|---|---|
+| Packed LUT sites | 67,351 (81%) | 61,344 (73%) |
+| DP16KD, MULT18X18D | 181, 144 | 205, 144 |
+| Router1 time (s) | 3,124 / 1,143 / 1,544 / 3,843 | 2,121 / 941 / 1,143 / 1,531 |
+| proc_clk (MHz) | 88.00 / 88.19 / 91.59 / 78.01 | 92.34 / 94.83 / 86.33 / 85.19 |
+| Recursion loop slack (ns) | +3.692 / +2.982 / +4.075 / +0.374 | +2.588 / +4.138 / +2.540 / +2.403 |
+| Every clock and hold met | every seed | seeds 1, 2 and 3; seed 4 misses vin3_clk (146.91 MHz) |
+| R58 multipliers of channels 2 and 3 | 45 / 40 / 36 / 41 | 39 / 40 / 44 / 38 |
+
 ## Release 1.1
 
 Release 1.1 adds a per-channel output peak with soft roll-off: the tone unit bends the
@@ -192,24 +215,24 @@ crossing, bitstream, full-length and netlist rows come from the release 1.1 run 
 | Hue drift from chroma expansion, reported from the model | reported | ICtCp angle per case in `model/REPORT.md`, with the largest drift also given over pixels whose unexpanded chroma is at least 0.025 (known issue 21) |
 | Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states, no error (`make model` at 592ae60), each seen to fail on a planted bug (`formal/README.md`); the range table's new rule changes no message |
 | Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, unchanged since release 1.0, eight bad tables each rejected (`make pins`) |
-| Top-level testbench against the bit-exact model | met | TB_FIGURE |
+| Top-level testbench against the bit-exact model | met | 98 of 98 in the CI set at 198b112, which holds the must-fail runs listed in `tb/README.md`, the new range-table, flat-area and uploaded-table tests among them (`make -C tb test`); the full set was last run at 592ae60 (92 of 92) |
 | Full-length runs show the stated rates | met at release 1.1 | `latency_full_size` at 592ae60: 0.8378 active pairs per processing clock on every output, SDRAM_MAX_WAIT 3,411 of 3,445, no miss; the per-port SDRAM count prints 2,073,600 on the release 1.1 RTL; `make -C tb full` not run on this change |
-| Testbench line coverage of the RTL, 90% | COV_STATE | COV_FIGURE |
+| Testbench line coverage of the RTL, 90% | met | 95.1%, 3315 of 3485 RTL lines at 198b112 (`make -C tb coverage`) |
 | Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs and both proc phases in the CI set at this change (`proc_phase_parity`) |
 | Output recovers within two frames of an input's return | met in simulation | 0.61 and 0.71 frames in `pulled_input_clock_stop` and `pulled_input_clock_running` (release 1.0 run, 3af721b) |
-| Resources within the device | met | PACK_FIGURE |
+| Resources within the device | met | 61,344 of 83,640 LUT sites (73%), 58,706 flip-flops, 205 of 208 DP16KD, 144 of 156 MULT18X18D packed at 0e5a273 (`make pack`) |
 | Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | compared | per-unit figures and reasons in `doc/spec/resources.rst`; linearize and gamut expansion now take 2,164 and 4,582 LUT sites alone against 1,400 and 2,200 |
-| Headroom: release 1.0's fill of 63,178 LUT sites or fewer | HEADROOM_STATE | HEADROOM_FIGURE |
-| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met alone | alone, worst loop arrival 8.45 ns against the 10.1 ns aim on four seeds of the heap placer (`rtl/base/TIMING.md`); in the device LOOP_FIGURE |
+| Headroom: release 1.0's fill of 63,178 LUT sites or fewer | met before release | 61,344 LUT sites at 0e5a273 against 67,351 at release 1.1, from the levers counted and built in `doc/spec/resources.rst` (Headroom levers) |
+| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met alone | alone, worst loop arrival 8.45 ns against the 10.1 ns aim on four seeds of the heap placer (`rtl/base/TIMING.md`); in the device +2.403 to +4.138 ns at 13.47 ns on four seeds of the 0e5a273 netlist (`runs/headroom-seeds.md`) |
 | Every unit about a third faster than its clock, alone | met | linearize 167.7 MHz and gamut 118.1 MHz at 99 (74d6942, `rtl/color/TIMING.md`), tone 119.7, base layer 115.9 to 124.2 MHz (`rtl/base/TIMING.md`), video input 235.1 to 245.8 MHz at 198 (30a31b5), SDRAM controller 194.6 to 201.9 MHz at 178 (ebe8df6), host link 135.4 to 151.5 MHz at 133; the base layer's SDRAM side is at 173.2 MHz on two of four seeds against its 178.6 aim (`rtl/base/TIMING.md`) |
-| Full-size place and route, every clock and hold met on the committed seed and one other | SEEDS_STATE | SEEDS_FIGURE |
+| Full-size place and route, every clock and hold met on the committed seed and one other | met before release | on the 0e5a273 netlist (`runs/headroom-seeds.md`) every seed routed within the flow's hour (941 to 2,121 s), the committed seed 2 and seeds 1 and 3 meet every clock and hold with 27 of 27 crossings bounded, and seed 4 misses vin3_clk at 146.91 MHz (known issue 27); release 1.2 has not been run |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met at release 1.1 | 27 clock pairs within their bounds on every seed of the release 1.1 netlist (`runs/router-congestion-1.1.md`) |
 | Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on every seed of the release 1.1 netlist with the skew figures assumed in `doc/spec/io_timing.rst` (known issue 3) |
 | Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`; the delay step size and several device figures are assumed |
 | Planted faults | met | CI set 4 of 4; F021, F023, F024 and F026, drawn from the lines of this change, caught by their unit checks; F022 and F025 equivalent on written arguments; F011 and F018 proved equivalent (`tools/faults/README.md`) |
 | Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (`make -C sim fourstate` at 25cee81) |
 | Testbench smoke test on the synthesized netlist | met at release 1.1 | `co_timed` on both proc phases at 592ae60; not run on this change |
-| Bitstream of the full design | met at release 1.1 | seed 2 packed into 1,843,124 bytes at 592ae60; BITSTREAM_FIGURE |
+| Bitstream of the full design | met at release 1.1 | seed 2 packed into 1,843,124 bytes at 592ae60; not packed from this change's seeds |
 | CI time near twenty minutes | CI_STATE | CI_FIGURE |
 
 ## Known issues
@@ -251,14 +274,14 @@ none at present.
    RAM and multiplier regions). The lower half of the device has one multiplier row of 52
    sites for two channels that need 72, so channels 2 and 3 use multipliers in the upper
    half.
-6. The design is above the requirements' resource estimates: the colour units take
-   about 2.0 (linearize) and 2.4 (gamut expansion) times their LUT estimates, and the
-   device uses 181 block RAMs and 144 multipliers against 148 and 100. The estimates are
-   not closure targets, and the reasons are in `doc/spec/resources.rst`. The roll-off
-   took 893 LUT sites a channel, at the top of its budget of 600 to 900, and the
-   placed device is at 81% of its LUT sites.
-7. Of the planted faults, F008 to F010, F016 and F019 are equivalent on written
-   arguments only, and F011 and F018 are proved equivalent. `tools/faults/equiv.py`
+6. The design is above the requirements' resource estimates: linearize and gamut
+   expansion take 2,164 and 4,582 LUT sites alone against 1,400 and 2,200, and the
+   device uses 205 block RAMs and 144 multipliers against 148 and 100. The estimates are
+   not closure targets, and the reasons are in `doc/spec/resources.rst`. Only 3 block
+   RAMs are left, so channels 0 and 1 fill their floorplan bands' block RAM sites
+   exactly, and no further delay line can move into block RAM.
+7. Of the planted faults, F008 to F010, F016, F019, F022 and F025 are equivalent on
+   written arguments only, and F011 and F018 are proved equivalent. `tools/faults/equiv.py`
    reads the RTL as synthesis does, so the simulation-only checks of `stats.sv` are left
    out and a device primitive is a black box. F013 and F020 are caught by the four-state
    run, which is outside CI. F015 (a delay line one bit wider) is caught by the width
@@ -295,8 +318,9 @@ none at present.
 14. The Murphi message model allows one reset of each end per run, one channel and a
     two-entry table, and leaves out the statistics queue (`formal/README.md`).
 15. Linearize's aligned BT.1886 table depends on a property of the table (neighbours at
-    most three binades apart), checked by `rtl/color/split_tables.py --check` and a
-    simulation assertion, not by synthesis. `const_mult.sv` shows 5.5% line coverage in
+    most three binades apart), checked by `rtl/color/split_tables.py --check` only, not
+    by synthesis or by an assertion. The four-place leading-one search after the BT.1886
+    mix relies on it too. `const_mult.sv` shows 5.5% line coverage in
     the top-level report because its constant-function lines are evaluated only during
     elaboration (`tb/README.md`).
 16. The carry-chain pass rewrites nextpnr's input netlist. Each rewritten head is checked
@@ -362,3 +386,17 @@ none at present.
     specification's worst case of eight requests in one clock, and then passes
     (`tb/README.md`). The writer's buffer deadline of R6 is still tested hard only by the
     SDRAM unit testbench's all-eight case.
+27. Seed 4 of the 0e5a273 netlist misses vin3_clk at 146.91 MHz against 148.5. The
+    write enable of channel 3's input FIFO is combinational into block RAMs that the
+    placer put at the top and the bottom of the device, because 205 of the 208 block
+    RAMs are in use (`runs/headroom-seeds.md`). A registered write port or fewer block
+    RAMs would remove the long route. Neither was tried.
+28. The base layer's SDRAM side reaches 173.2 and 173.5 MHz alone on two of four seeds
+    against its aim of 178.6, on the unchanged writer-buffer read (`rtl/base/TIMING.md`).
+    It has 1.7 ns to spare at 133.65 MHz and met on every seed of the device run.
+29. The colour unit testbenches run linearize and tone with the RGB on the channel bus
+    (`RGB_ON_BUS=1`). The device carries the RGB in the channel's block-RAM line instead,
+    which only the top-level testbench runs.
+30. `hue_hlg.knee_max_mid` meets 99% but its worst pixel is 48 codes off in Cb, on the
+    saturated yellow and green bands near the HLG peak, where the chroma limit reacts
+    sharply to small level changes.
