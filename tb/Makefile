@@ -92,7 +92,7 @@ PLANT_FILE := rtl/video/ref_timing.sv
 
 phase-planted:
 	rm -rf $(PLANT) && mkdir -p $(PLANT)/tree
-	tar -C $(ROOT) -c rtl model tb | tar -x -C $(PLANT)/tree
+	tar -C $(ROOT) -c rtl model tb tools/tables | tar -x -C $(PLANT)/tree
 	test "$$(grep -c 'proc_phase  <= ~phase_known | (proc_toggle != toggle_seen);' $(PLANT)/tree/$(PLANT_FILE))" = 1
 	sed -i 's/proc_phase  <= ~phase_known | (proc_toggle != toggle_seen);/proc_phase  <= ~phase_known | (proc_toggle == toggle_seen);/' \
 	  $(PLANT)/tree/$(PLANT_FILE)
