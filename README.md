@@ -46,9 +46,8 @@ replays the router stall rule on recorded and made-up logs and checks the releas
 record's parsers on good and bad cases.
 The FPGA tools (yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus 13) come with the machine image, and `.ci/run` fails at once if one is missing.
-Build outputs go to `build/`. On a clean clone at 607f95b with an empty HOME, `.ci/run`
-took 33 minutes on this machine while a release run shared it (12.6 minutes alone at
-430b606).
+Build outputs go to `build/`. On a clean clone of f566a85 with an empty HOME, `.ci/run`
+passed every stage in 36.2 minutes with nothing else on the machine.
 
 Outside CI:
 
@@ -233,7 +232,7 @@ crossing, bitstream, full-length and netlist rows come from the release 1.1 run 
 | Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (`make -C sim fourstate` at 25cee81) |
 | Testbench smoke test on the synthesized netlist | met at release 1.1 | `co_timed` on both proc phases at 592ae60; not run on this change |
 | Bitstream of the full design | met at release 1.1 | seed 2 packed into 1,843,124 bytes at 592ae60; not packed from this change's seeds |
-| CI time near twenty minutes | CI_STATE | CI_FIGURE |
+| CI time near twenty minutes | not met | `.ci/run` on a clean clone of f566a85 with an empty HOME took 36.2 minutes with nothing else on the machine (known issue 31) |
 
 ## Known issues
 
@@ -400,3 +399,7 @@ none at present.
 30. `hue_hlg.knee_max_mid` meets 99% but its worst pixel is 48 codes off in Cb, on the
     saturated yellow and green bands near the HLG peak, where the chroma limit reacts
     sharply to small level changes.
+31. CI takes 36.2 minutes alone (f566a85) against the aim of about twenty. Most of it is
+    the top-level testbench: three Verilator builds of the whole design (both proc
+    phases and the planted-phase copy) and two time-limited must-fail runs of about 165 s
+    each. It was not profiled stage by stage.
