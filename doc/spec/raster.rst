@@ -37,6 +37,9 @@ follows the write pointer by the same clock, so it changes in the clock in which
 RAM takes the pair it counts. The fill that the processing side sees therefore never
 counts a pair that is not yet in the RAM, whatever the ratio of the two clocks, and
 the write-to-read delay is one vin clock longer than with a combinational write port.
+The fill is a processing-clock register, loaded every clock with the synchronized
+published pointer less the read pointer that already counts this clock's read, so a
+reader that reads only while the fill is nonzero never passes the newest pair in the RAM.
 The full flag and the overflow flag use the write pointer itself, so the FIFO still
 takes exactly 1024 pairs with the reader stopped.
 
