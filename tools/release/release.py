@@ -30,7 +30,8 @@ LATENCY_LINES = 8
 CHANNELS = 4
 SEEDS = (1, 2, 3, 4)
 
-# A full-size seed takes about 90 minutes, so the flow's one-hour default would cut it off.
+# Seeds of the release 1.1 netlist needed up to two hours, so a seed gets four here, and the
+# router times in each seed's nextpnr.log show whether it finished within the flow's own hour.
 # A stage that runs past its limit is stopped and fails.
 PNR_LIMIT = 4 * 3600
 STAGE_LIMIT = 8 * 3600
