@@ -407,7 +407,8 @@ link's is reached through that domain's handshake crossing.
      - RO
      - 0x00010200
      - 31:16 major, 15:8 minor, 7:0 zero. 0x00010000 was the first release, 0x00010100
-       added the output peak.
+       added the output peak, and 0x00010200 the contraction rule of the range table
+       with the finer residual of the vertical pass.
    * - 0x00002
      - SCRATCH
      - host
