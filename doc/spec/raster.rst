@@ -30,19 +30,6 @@ frame-start fill measures the offset one to one. A depth of 1024 leaves 64 pairs
 above the largest offset we keep. The lower limit is set by the write-to-read delay
 through the RAM and the pointer synchronizers, a few clocks.
 
-The RAM's write port is driven from registers: the pair, its address and the write
-enable reach the RAM one vin clock after the write pointer counts the pair. The copy
-of the write pointer that crosses to the processing side, the published pointer,
-follows the write pointer by the same clock, so it changes in the clock in which the
-RAM takes the pair it counts. The fill that the processing side sees therefore never
-counts a pair that is not yet in the RAM, whatever the ratio of the two clocks, and
-the write-to-read delay is one vin clock longer than with a combinational write port.
-The fill is a processing-clock register, loaded every clock with the synchronized
-published pointer less the read pointer that already counts this clock's read, so a
-reader that reads only while the fill is nonzero never passes the newest pair in the RAM.
-The full flag and the overflow flag use the write pointer itself, so the FIFO still
-takes exactly 1024 pairs with the reader stopped.
-
 The write side takes no pair into a full FIFO and sets the overflow flag instead, which
 the lock state machine treats like a fill outside the keep bounds. The full flag is a
 register, loaded from the write pointer that the current clock leaves behind and the

@@ -7,13 +7,11 @@ $(shell mkdir -p $(BUILD_DIR))
 
 VERILATOR := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Itests
 
-.PHONY: test test_decode test_decode_fault test_fifo test_fifo_fault test_fifo_fill \
-  test_fifo_fill_fault test_lock test_lock_fault test_output test_output_fault test_xcheck \
-  test_xcheck_fault test_regs test_regs_fault ooc
+.PHONY: test test_decode test_decode_fault test_fifo test_fifo_fault test_lock test_lock_fault \
+  test_output test_output_fault test_xcheck test_xcheck_fault test_regs test_regs_fault ooc
 
-test: test_decode test_decode_fault test_fifo test_fifo_fault test_fifo_fill test_fifo_fill_fault \
-  test_lock test_lock_fault test_output test_output_fault test_xcheck test_xcheck_fault \
-  test_regs test_regs_fault
+test: test_decode test_decode_fault test_fifo test_fifo_fault test_lock test_lock_fault \
+  test_output test_output_fault test_xcheck test_xcheck_fault test_regs test_regs_fault
 
 # Decoder
 $(BUILD_DIR)/tb_vin_decode/tb: vin_decode.sv tests/tb_vin_decode.sv tests/video_source.svh \
@@ -50,30 +48,6 @@ $(BUILD_DIR)/tb_vin_fifo_fault/tb: $(FIFO_FILES)
 	  $(patsubst vin_fifo.sv,$(BUILD_DIR)/tb_vin_fifo_fault/vin_fifo.sv,$(FIFO_FILES))
 
 test_fifo_fault: $(BUILD_DIR)/tb_vin_fifo_fault/tb
-	! $< | grep -q "^PASS"
-
-# Input FIFO read as soon as the fill shows a pair, read clocks up to four times the input
-FILL_FILES := $(ROOT)/rtl/common/itm_pkg.sv $(ROOT)/rtl/clock/cdc_sync.sv vin_fifo.sv \
-  tests/tb_vin_fifo_fill.sv
-
-$(BUILD_DIR)/tb_vin_fifo_fill/tb: $(FILL_FILES)
-	$(VERILATOR) --top-module tb_vin_fifo_fill -Mdir $(BUILD_DIR)/tb_vin_fifo_fill -o tb $(FILL_FILES)
-
-test_fifo_fill: $(BUILD_DIR)/tb_vin_fifo_fill/tb
-	$< | tee $(BUILD_DIR)/tb_vin_fifo_fill.log | grep -q "^PASS"
-
-# The testbench must notice a reader synchronizer fed from the write pointer itself, whose
-# fill counts a pair one vin clock before the RAM takes it.
-UNPUBLISHED := s/\.d(write_gray_published)/.d(write_gray)/
-
-$(BUILD_DIR)/tb_vin_fifo_fill_fault/tb: $(FILL_FILES)
-	mkdir -p $(BUILD_DIR)/tb_vin_fifo_fill_fault
-	sed '$(UNPUBLISHED)' vin_fifo.sv > $(BUILD_DIR)/tb_vin_fifo_fill_fault/vin_fifo.sv
-	! cmp -s vin_fifo.sv $(BUILD_DIR)/tb_vin_fifo_fill_fault/vin_fifo.sv
-	$(VERILATOR) --top-module tb_vin_fifo_fill -Mdir $(BUILD_DIR)/tb_vin_fifo_fill_fault -o tb \
-	  $(patsubst vin_fifo.sv,$(BUILD_DIR)/tb_vin_fifo_fill_fault/vin_fifo.sv,$(FILL_FILES))
-
-test_fifo_fill_fault: $(BUILD_DIR)/tb_vin_fifo_fill_fault/tb
 	! $< | grep -q "^PASS"
 
 # Lock state machine with FIFO and raster

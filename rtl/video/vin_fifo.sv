@@ -39,30 +39,12 @@ module vin_fifo
   endfunction
 
   // Storage
-  // The RAM's write port is driven from registers one vin clock behind the write
-  // pointer, so the long route to block RAMs placed away from the input starts at a
-  // flip-flop. The pointer that the reader sees is held back by the same clock
-  // (write_gray_published), so it never covers a pair that is not yet in the RAM,
-  // whatever the two clocks are.
   yuv422_pair_t              memory [DEPTH];
   logic                      write_enable;
   logic [DEPTH_LOG2:0]       write_pointer, read_pointer;
 
-  logic                      memory_write;
-  logic [DEPTH_LOG2-1:0]     memory_address;
-  yuv422_pair_t              memory_data;
-
-  always_ff @(posedge wclk or posedge wrst)
-    if (wrst) memory_write <= 1'b0;
-    else      memory_write <= write_enable;
-
-  always_ff @(posedge wclk) begin
-    memory_address <= write_pointer[DEPTH_LOG2-1:0];
-    memory_data    <= pair;
-  end
-
   always_ff @(posedge wclk)
-    if (memory_write) memory[memory_address] <= memory_data;
+    if (write_enable) memory[write_pointer[DEPTH_LOG2-1:0]] <= pair;
 
   yuv422_pair_t read_word;
 
@@ -83,7 +65,7 @@ module vin_fifo
   );
 
   // Write side
-  logic [DEPTH_LOG2:0] write_gray, write_gray_next, write_gray_published, read_gray_write, full_gray;
+  logic [DEPTH_LOG2:0] write_gray, write_gray_next, read_gray_write, full_gray;
   logic                writing, full, write_aligned, write_overflow;
 
   logic [DEPTH_LOG2:0] read_gray;
@@ -104,12 +86,6 @@ module vin_fifo
   always_ff @(posedge wclk or posedge wrst)
     if (wrst) full <= 1'b0;
     else      full <= write_enable ? write_gray_next == full_gray : write_gray == full_gray;
-
-  // The published pointer follows write_gray one clock later, the clock in which the
-  // RAM takes the pair that write_gray has just counted.
-  always_ff @(posedge wclk or posedge wrst)
-    if (wrst) write_gray_published <= '0;
-    else      write_gray_published <= write_gray;
 
   always_ff @(posedge wclk or posedge wrst)
     if (wrst) begin
@@ -144,7 +120,7 @@ module vin_fifo
   logic [DEPTH_LOG2:0] write_gray_read;
 
   cdc_sync #(.WIDTH(DEPTH_LOG2 + 1)) write_pointer_sync (
-    .clk(rclk), .rst(rrst), .d(write_gray_published), .q(write_gray_read)
+    .clk(rclk), .rst(rrst), .d(write_gray), .q(write_gray_read)
   );
 
   cdc_sync #(.WIDTH(2)) status_sync (

@@ -181,14 +181,13 @@ path of one output period.
 
 ## Tests
 
-`make -C rtl/video test` builds and runs the unit testbenches, six with Verilator and
+`make -C rtl/video test` builds and runs the unit testbenches, five with Verilator and
 a four-state one with Icarus. Each has a fault run that must fail.
 
 | Testbench | Covers | Fault run |
 |---|---|---|
 | `tb_vin_decode` | acquisition, one-bit correction of SAV and EAV, four bridged lines, a damaged code on the first active line, five lost preambles and re-acquisition, correction off | `+no_correction` |
 | `tb_vin_fifo` | the FIFO alone, reader stopped until it holds 1024 pairs and one more taken per pair read, occupancy from the binary pointers never above 1024, every pair read back in order, overflow flag at a full FIFO | a copy whose registered full flag ignores this clock's write |
-| `tb_vin_fifo_fill` | the FIFO alone, read in the clock in which the fill first shows a pair, at read clocks of 200, 454 and 602 MHz against 148.5 MHz, bursts, a pair every other clock and random gaps, 1000 pairs held and shown by the fill, every fill and every read checked against the time its newest pair reaches the RAM (one vin clock after it is counted), every pair read back in order, overflow never set | a copy whose reader synchronizer takes the write pointer instead of the published one |
 | `tb_vin_lock` | co-timed lock and picture, pulled clock, lost codes, vin reset, proc reset, timing jump, line starts jittering across the column wrap, fill 96 locks and 95 does not, fill 880 locks and 881 does not, a locked input 2% fast holds past the accept window up to the keep bound and then searches, a feed nine clocks per eight lines off never locks | `+ignore_phase` |
 | `tb_video_output` | latency from the pulse to the first SAV with both proc phases, a phase flip, pulse moves of one and two cycles followed from the first frame, vout and proc resets, Cb first after SAV, every line's CRC words against an MSB-first recomputation, line numbers stepping by one | `+no_compensation` |
 | `tb_video_regs` | every VIN and REF register read, written and at an unused offset through the real crossings, the code counters, rs_valid exactly two target clocks after rq_valid with the request held until then, a vin reset at 40 phases of a VIN_CONTROL write, the first read after a vin reset released at 8 phases, a vout reset at 20 phases of a read | a copy of `vin_regs` that answers from rq_valid, ahead of its request stage |

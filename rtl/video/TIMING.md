@@ -117,26 +117,22 @@ position compare on seed 1, at the clock enable of the decoder's line counts on 
 and 3, and at `full` on seed 4. The full device has not been placed and
 routed with this change.
 
-## Registered FIFO write port
+## Registered FIFO write port, tried and taken back
 
-Seed 4 of the full device at 0e5a273 missed vin3_clk at 146.91 MHz. Its path ran from
-the align synchronizer through the two LUTs of channel 3's write enable and then 3.7 ns
-of routing to one of the FIFO's three block RAMs. With 205 of 208 block RAMs in use the
-placer had put them at X69/Y22, X42/Y22 and X17/Y82, far from the input logic beside
-bank 6. The RAM's write enable, address and data now come from registers one vin clock
-behind the write pointer, and the pointer that crosses to the processing side is held
-back by the same clock, so the long route starts at a flip-flop and the reader still
-never sees a pair before the RAM has it (`tb_vin_fifo_fill`).
+Seed 4 of the full device at 0e5a273 misses vin3_clk at 146.91 MHz, on channel 3's FIFO
+write enable routed 3.7 ns to block RAMs that the placer had put far from the input,
+because 205 of 208 block RAMs are in use. We tried driving the RAM's write enable,
+address and data from registers one vin clock behind the write pointer, with the
+pointer that crosses to the processing side held back by the same clock, and a unit
+testbench whose reader follows the fill at read clocks up to four times the input's.
+Alone, `video_input` reached 226.71 to 255.23 MHz on vin_clk at 198 (seeds 1 to 4).
 
-`make -C rtl/video ooc UNIT=video_input SEED=n` at 863c7f9:
-
-| `video_input` | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|
-| vin_clk (MHz, aim 198) | 226.71 | 235.35 | 255.23 | 243.66 |
-| proc clock (MHz, aim 99) | 130.43 | 129.37 | 131.49 | 137.87 |
-
-Out of context the block RAMs sit next to the input, so these runs do not show the gain.
-The full device run of the same RTL is the release 1.2 record.
+In the full device (`make -C flow seeds`, `runs/headroom-seeds.md`) it made things worse.
+Seeds 3 and 4 missed vin2_clk at 143.64 and 135.61 MHz, and the committed seed 2 missed
+the hold bound by 0.020 ns on a proc to vout path. Channel 2's input flip-flops spread
+from row 8 to row 90 after FIFO block RAMs at rows 46, 70 and 82, and the decoder's
+`acquire` to `new_line` path then crossed 46 rows. The change was taken back, so the
+RTL is that of 0e5a273 again.
 
 ## Not covered here
 
