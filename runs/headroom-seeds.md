@@ -68,6 +68,40 @@ had. Registering the write enable, address and data in front of the FIFO memory,
 giving back block RAMs, would remove the long route from the combinational enable. Neither
 was tried in this run.
 
+## Registered FIFO write port, tried on the full device
+
+To remove the combinational write enable from the path above, 863c7f9 drove the FIFO
+RAM's write enable, address and data from registers one vin clock behind the write
+pointer, with the pointer that crosses to the processing side held back by the same
+clock. `make -C flow seeds` ran on that netlist (61,315 LUT sites, 58,954 flip-flops,
+205 DP16KD, 144 MULT18X18D), sharing the machine with the top-level testbench for its
+first half hour. It was worse:
+
+| Figure | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Router1 time (s) | over 2,706, stopped | 1,953 | 1,349 | 1,266 |
+| proc_clk (MHz) | | 91.36 | 89.50 | 86.45 |
+| Lowest vin clock (MHz) | | 181.36 (vin1) | **143.64 (vin2)** | **135.61 (vin2)** |
+| Hold bound (ns) | | **-0.020** (proc to vout) | +0.027 | +0.107 |
+| Recursion loop slack (ns) | | +2.344 | +2.200 | +3.968 |
+| R58 multipliers, channels 0/1/2/3 | | 5/12/16/19 | 3/5/24/20 | 3/5/16/28 |
+
+The vin2_clk misses of seeds 3 and 4 run from the decoder's `acquire` through `new_line`
+into the FIFO's write side, four LUT levels with 5.9 and 6.3 ns of routing:
+
+    routing  1.81  4.03 Net channel[2].path.video_in.decode.acquire (4,47) -> (6,77)
+    routing  0.83  5.05 Net channel[2].path.video_in.decode.new_line (6,77) -> (6,86)
+    routing  2.15  7.37 Net channel[2].path.video_in.fifo.write_enable_..._Q_DI ...
+
+On seed 4 channel 2's pins lie in rows 47 to 65, but its input flip-flops spread from
+row 8 to row 90 (242 of 746 in rows 80 to 89), following FIFO block RAMs placed at rows
+46, 70 and 82. The registers in front of the RAM gave the placer cells to pull toward
+the far block RAMs, and the decoder's logic went with them. Seed 1 was stopped after
+2,706 s of routing with 7,407 arcs left, once the change had been taken back. The RTL
+went back to that of 0e5a273 in db5743c, and the long write enable stays known issue 27.
+Freeing block RAMs near the inputs, or a block RAM region for the input FIFOs alone,
+would address the cause. Neither was tried.
+
 ## Not checked
 
 No bitstream was packed from these seeds, the netlist smoke test was not run on this
