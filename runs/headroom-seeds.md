@@ -79,7 +79,7 @@ first half hour. It was worse:
 
 | Figure | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 |
 |---|---|---|---|---|
-| Router1 time (s) | over 2,706, stopped | 1,953 | 1,349 | 1,266 |
+| Router1 time (s) | over 2,830, stopped | 1,953 | 1,349 | 1,266 |
 | proc_clk (MHz) | | 91.36 | 89.50 | 86.45 |
 | Lowest vin clock (MHz) | | 181.36 (vin1) | **143.64 (vin2)** | **135.61 (vin2)** |
 | Hold bound (ns) | | **-0.020** (proc to vout) | +0.027 | +0.107 |
@@ -97,7 +97,7 @@ On seed 4 channel 2's pins lie in rows 47 to 65, but its input flip-flops spread
 row 8 to row 90 (242 of 746 in rows 80 to 89), following FIFO block RAMs placed at rows
 46, 70 and 82. The registers in front of the RAM gave the placer cells to pull toward
 the far block RAMs, and the decoder's logic went with them. Seed 1 was stopped after
-2,706 s of routing with 7,407 arcs left, once the change had been taken back. The RTL
+2,830 s of routing with 4,251 arcs left, once the change had been taken back. The RTL
 went back to that of 0e5a273 in db5743c, and the long write enable stays known issue 27.
 Freeing block RAMs near the inputs, or a block RAM region for the input FIFOs alone,
 would address the cause. Neither was tried.
