@@ -3,10 +3,10 @@
 BUILD ?= $(CURDIR)/build
 JOBS  ?= 4
 
-.PHONY: ci release-test faults lint pins model-test unit-test unit-clock unit-color unit-base unit-video unit-sdram unit-host tb synth pack model accuracy pnr release clean
+.PHONY: ci release-test faults lint pins model-test unit-test unit-clock unit-color unit-base unit-video unit-sdram unit-host tb tb-planted synth pack model accuracy pnr release clean
 
 # CI set
-ci: lint pins model-test unit-test tb synth pack faults release-test
+ci: lint pins model-test unit-test tb tb-planted synth pack faults release-test
 	@echo "ci: all stages passed, listed misses in known_misses.txt"
 
 lint:
@@ -41,6 +41,9 @@ unit-host:
 
 tb:
 	$(MAKE) -C tb test
+
+# Its own build of the top-level testbench, so it runs beside the one above
+tb-planted:
 	$(MAKE) -C tb phase-planted
 
 # Parsers of the release record, each on its good and its bad cases
