@@ -50,9 +50,10 @@ tb-planted:
 release-test:
 	$(MAKE) -C tools/release test
 
-# Planted faults that the checks above must catch, and the runner's and the proof's own failures
+# Every row of the fault table still finds its line, then the planted faults that the checks
+# above must catch, and the runner's and the proof's own failures
 faults:
-	$(MAKE) -C tools/faults ci check-fails equiv equiv-fails
+	$(MAKE) -C tools/faults anchors ci check-fails equiv equiv-fails
 
 # Flat and per-unit synthesis, then packing with the crossing walk and the timing checker's own faults
 synth:
