@@ -1,5 +1,5 @@
 .. The table is the output of flow/analysis/unit_placement.py --rst on routed.json of
-   seed 2 of the release 1.1 run at 592ae60, under a title. Regenerate it rather than edit it.
+   seed 2 of the release 1.2 run at 4e24a9c, under a title. Regenerate it rather than edit it.
 
 Unit placement of the released seed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -22,624 +22,624 @@ Unit placement of the released seed
      - MULT in region
    * - ``channel[0]``
      - channel 0
-     - 15,366
-     - 8,511
-     - 13,985
-     - 44
+     - 13,768
+     - 7,690
+     - 13,460
+     - 50
      - 36
-     - 2,2,124,79
-     - 64.6,22.5
+     - 2,2,124,83
+     - 64.7,31.2
      - channel0
-     - 45.3%
-     - 28/44
-     - 20/36
+     - 28.7%
+     - 17/50
+     - 16/36
    * - ``channel[0].path.video_in``
      - video input
-     - 771
-     - 471
-     - 707
+     - 651
+     - 397
+     - 705
      - 3
      - 0
-     - 2,2,77,50
-     - 23.1,19.7
+     - 2,5,87,82
+     - 16.1,34.1
      - channel0
-     - 79.0%
-     - 3/3
+     - 50.4%
+     - 0/3
      - -
    * - ``channel[0].path.linear``
      - linearize
-     - 2,780
-     - 1,564
-     - 2,727
+     - 2,146
+     - 1,216
+     - 2,461
      - 11
      - 0
-     - 2,2,73,65
-     - 36.0,22.5
+     - 2,7,93,83
+     - 40.2,51.9
      - channel0
-     - 46.7%
-     - 8/11
+     - 0.9%
+     - 0/11
      - -
    * - ``channel[0].path.statistics``
      - highlight statistics
-     - 1,031
-     - 574
-     - 711
+     - 1,013
+     - 592
+     - 739
      - 3
      - 0
-     - 24,52,71,79
-     - 58.2,65.2
+     - 27,43,73,83
+     - 52.3,71.6
      - channel0
      - 0.0%
      - 0/3
      - -
    * - ``channel[0].path.base_filter``
      - base layer
-     - 1,924
-     - 1,110
-     - 1,448
-     - 10
+     - 1,878
+     - 1,069
+     - 1,838
+     - 13
      - 0
-     - 11,2,109,70
-     - 57.5,24.1
+     - 11,2,93,70
+     - 52.2,19.9
      - channel0
-     - 62.4%
-     - 4/10
+     - 40.9%
+     - 7/13
      - -
    * - ``channel[0].path.tone_expansion``
      - tone expansion
-     - 2,897
-     - 1,624
-     - 2,256
+     - 2,603
+     - 1,444
+     - 2,084
      - 6
      - 10
-     - 7,2,72,70
-     - 28.5,28.5
+     - 3,2,87,82
+     - 24.6,37.8
      - channel0
-     - 23.3%
-     - 2/6
-     - 6/10
+     - 3.6%
+     - 0/6
+     - 5/10
    * - ``channel[0].path.gamut_expansion``
      - gamut expansion
-     - 5,406
-     - 2,931
-     - 5,859
+     - 4,793
+     - 2,583
+     - 5,223
      - 11
      - 26
-     - 14,2,124,60
-     - 102.2,13.0
+     - 43,2,124,59
+     - 105.5,15.3
      - channel0
-     - 50.5%
-     - 11/11
-     - 14/26
+     - 49.7%
+     - 9/11
+     - 11/26
    * - ``channel[0].path.video_out``
      - output timing
-     - 465
-     - 261
-     - 214
+     - 469
+     - 274
+     - 240
      - 0
      - 0
-     - 77,3,117,42
-     - 93.3,22.1
+     - 66,21,121,39
+     - 105.2,31.1
      - channel0
-     - 73.6%
+     - 39.6%
      - -
      - -
    * - ``channel[0].path``
      - itm_channel glue
-     - 62
-     - 41
-     - 54
+     - 185
+     - 125
+     - 161
+     - 3
      - 0
-     - 0
-     - 24,16,88,61
-     - 47.7,35.8
+     - 14,6,118,78
+     - 58.7,39.6
      - channel0
-     - 47.5%
-     - -
+     - 35.1%
+     - 1/3
      - -
    * - ``channel[0].pins``
      - pins and clock monitor
      - 30
-     - 24
+     - 25
      - 9
      - 0
      - 0
-     - 2,2,124,26
-     - 66.5,11.2
+     - 23,6,124,30
+     - 76.3,16.0
      - channel0
      - 53.8%
      - -
      - -
    * - ``channel[0].resets``
      - reset copies (vin_reset, unit_reset)
-     - 2
-     - 1
+     - 12
+     - 8
      - 6
      - 0
      - 0
-     - 4,2,98,27
-     - 17.1,16.5
+     - 14,7,112,38
+     - 26.1,15.1
      - channel0
-     - 75.0%
+     - 33.3%
      - -
      - -
    * - ``channel[1]``
      - channel 1
-     - 16,634
-     - 9,311
-     - 14,348
-     - 44
+     - 13,884
+     - 7,770
+     - 13,476
+     - 50
      - 36
      - 2,2,124,93
-     - 67.3,50.1
+     - 48.8,48.0
      - channel1
-     - 29.9%
-     - 11/44
-     - 7/36
+     - 18.4%
+     - 16/50
+     - 9/36
    * - ``channel[1].path.video_in``
      - video input
-     - 714
-     - 431
-     - 751
+     - 660
+     - 397
+     - 703
      - 3
      - 0
-     - 3,18,74,93
-     - 18.9,47.5
+     - 2,26,69,86
+     - 10.8,56.5
      - channel1
-     - 65.8%
-     - 2/3
+     - 34.8%
+     - 1/3
      - -
    * - ``channel[1].path.linear``
      - linearize
-     - 2,769
-     - 1,534
-     - 2,727
+     - 2,148
+     - 1,173
+     - 2,461
      - 11
      - 0
-     - 7,24,122,93
-     - 42.0,76.1
+     - 2,14,61,93
+     - 20.1,81.9
      - channel1
-     - 2.8%
-     - 0/11
+     - 2.3%
+     - 2/11
      - -
    * - ``channel[1].path.statistics``
      - highlight statistics
-     - 1,101
-     - 624
-     - 835
+     - 1,006
+     - 582
+     - 741
      - 3
      - 0
-     - 26,51,70,86
-     - 53.6,71.9
+     - 18,44,83,91
+     - 64.0,74.8
      - channel1
-     - 0.1%
-     - 0/3
+     - 9.6%
+     - 1/3
      - -
    * - ``channel[1].path.base_filter``
      - base layer
-     - 1,855
-     - 1,057
-     - 1,452
-     - 10
+     - 1,868
+     - 1,077
+     - 1,847
+     - 13
      - 0
-     - 13,2,121,92
-     - 65.5,41.4
+     - 4,2,81,86
+     - 24.7,24.7
      - channel1
-     - 41.9%
-     - 6/10
+     - 12.0%
+     - 5/13
      - -
    * - ``channel[1].path.tone_expansion``
      - tone expansion
-     - 2,952
-     - 1,621
-     - 2,336
+     - 2,607
+     - 1,459
+     - 2,088
      - 6
      - 10
-     - 9,10,124,89
-     - 56.6,64.6
+     - 2,2,88,86
+     - 24.7,70.7
      - channel1
-     - 17.9%
+     - 10.6%
      - 1/6
-     - 2/10
+     - 4/10
    * - ``channel[1].path.gamut_expansion``
      - gamut expansion
-     - 5,436
-     - 2,973
-     - 5,859
+     - 4,794
+     - 2,624
+     - 5,223
      - 11
      - 26
-     - 27,2,124,62
-     - 95.2,30.3
+     - 7,4,124,80
+     - 83.0,25.9
      - channel1
-     - 43.9%
-     - 2/11
+     - 26.3%
+     - 5/11
      - 5/26
    * - ``channel[1].path.video_out``
      - output timing
-     - 706
-     - 407
-     - 325
+     - 494
+     - 285
+     - 244
      - 0
      - 0
-     - 64,3,123,41
-     - 81.3,29.9
+     - 63,2,116,48
+     - 74.1,29.2
      - channel1
-     - 62.3%
+     - 83.7%
      - -
      - -
    * - ``channel[1].path``
      - itm_channel glue
-     - 1,071
-     - 761
-     - 54
+     - 277
+     - 192
+     - 160
+     - 3
      - 0
-     - 0
-     - 12,19,84,88
-     - 39.1,63.9
+     - 10,19,79,93
+     - 45.4,53.4
      - channel1
-     - 16.7%
-     - -
+     - 20.3%
+     - 1/3
      - -
    * - ``channel[1].pins``
      - pins and clock monitor
      - 30
-     - 22
+     - 25
      - 9
      - 0
      - 0
-     - 2,16,124,43
-     - 67.4,26.2
+     - 2,27,124,48
+     - 65.1,32.2
      - channel1
-     - 38.5%
+     - 43.6%
      - -
      - -
    * - ``channel[1].resets``
      - reset copies (vin_reset, unit_reset)
-     - 2
-     - 2
-     - 6
+     - 14
+     - 11
+     - 8
      - 0
      - 0
-     - 2,3,88,38
-     - 14.6,20.0
+     - 2,19,91,65
+     - 9.7,47.0
      - channel1
-     - 12.5%
+     - 13.6%
      - -
      - -
    * - ``channel[2]``
      - channel 2
-     - 15,271
-     - 8,378
-     - 14,013
-     - 44
+     - 13,820
+     - 7,776
+     - 13,500
+     - 50
      - 36
      - 2,2,124,93
-     - 51.0,60.9
+     - 76.1,51.9
      - channel2
-     - 32.0%
-     - 8/44
-     - 11/36
+     - 40.1%
+     - 14/50
+     - 8/36
    * - ``channel[2].path.video_in``
      - video input
-     - 719
-     - 423
-     - 707
+     - 741
+     - 439
+     - 747
      - 3
      - 0
-     - 2,26,73,87
-     - 9.3,56.2
+     - 2,13,81,92
+     - 20.9,57.7
      - channel2
-     - 44.2%
-     - 3/3
+     - 54.0%
+     - 2/3
      - -
    * - ``channel[2].path.linear``
      - linearize
-     - 2,778
-     - 1,494
-     - 2,727
+     - 2,144
+     - 1,233
+     - 2,461
      - 11
      - 0
-     - 2,26,53,93
-     - 9.9,72.4
+     - 40,7,116,87
+     - 72.1,65.8
      - channel2
-     - 27.0%
-     - 0/11
+     - 24.5%
+     - 1/11
      - -
    * - ``channel[2].path.statistics``
      - highlight statistics
-     - 1,023
-     - 577
-     - 713
+     - 1,005
+     - 588
+     - 739
      - 3
      - 0
-     - 25,54,88,87
-     - 71.5,74.6
+     - 34,51,100,88
+     - 76.3,72.9
      - channel2
-     - 36.6%
+     - 68.7%
      - 3/3
      - -
    * - ``channel[2].path.base_filter``
      - base layer
-     - 1,822
-     - 1,050
-     - 1,451
-     - 10
+     - 1,883
+     - 1,098
+     - 1,841
+     - 13
      - 0
-     - 4,2,73,89
-     - 45.8,41.0
+     - 29,2,100,70
+     - 69.5,19.9
      - channel2
-     - 16.9%
-     - 0/10
+     - 1.5%
+     - 2/13
      - -
    * - ``channel[2].path.tone_expansion``
      - tone expansion
-     - 2,897
-     - 1,577
-     - 2,260
+     - 2,599
+     - 1,497
+     - 2,084
      - 6
      - 10
-     - 2,29,111,93
-     - 23.1,71.4
+     - 18,15,124,82
+     - 63.3,53.7
      - channel2
-     - 23.0%
+     - 59.6%
      - 0/6
-     - 5/10
+     - 4/10
    * - ``channel[2].path.gamut_expansion``
      - gamut expansion
-     - 5,402
-     - 2,973
-     - 5,859
+     - 4,787
+     - 2,622
+     - 5,223
      - 11
      - 26
-     - 8,2,124,93
-     - 84.6,56.2
+     - 18,7,124,93
+     - 92.8,52.8
      - channel2
-     - 43.1%
-     - 2/11
-     - 6/26
+     - 47.7%
+     - 4/11
+     - 4/26
    * - ``channel[2].path.video_out``
      - output timing
-     - 515
-     - 301
-     - 233
+     - 509
+     - 295
+     - 236
      - 0
      - 0
-     - 59,26,119,49
-     - 98.7,40.6
+     - 65,35,124,68
+     - 100.2,39.4
      - channel2
-     - 0.0%
+     - 1.3%
      - -
      - -
    * - ``channel[2].path``
      - itm_channel glue
-     - 85
-     - 67
-     - 54
+     - 122
+     - 78
+     - 160
+     - 3
      - 0
-     - 0
-     - 10,25,115,79
-     - 45.5,54.4
+     - 26,12,111,86
+     - 71.2,62.2
      - channel2
-     - 17.7%
-     - -
+     - 58.1%
+     - 2/3
      - -
    * - ``channel[2].pins``
      - pins and clock monitor
      - 30
-     - 24
+     - 23
      - 9
      - 0
      - 0
-     - 3,30,124,65
-     - 68.7,42.7
+     - 2,11,124,65
+     - 66.0,35.8
      - channel2
-     - 20.5%
+     - 38.5%
      - -
      - -
    * - ``channel[2].resets``
      - reset copies (vin_reset, unit_reset)
-     - 2
-     - 2
-     - 6
+     - 14
+     - 10
+     - 8
      - 0
      - 0
-     - 2,3,102,38
-     - 17.8,22.9
+     - 2,19,106,92
+     - 10.8,60.1
      - channel2
-     - 0.0%
+     - 13.6%
      - -
      - -
    * - ``channel[3]``
      - channel 3
-     - 15,301
-     - 8,377
-     - 14,014
-     - 44
+     - 14,284
+     - 7,973
+     - 13,547
+     - 50
      - 36
      - 2,2,124,93
-     - 81.0,66.0
+     - 75.9,67.9
      - channel3
-     - 44.1%
-     - 16/44
-     - 17/36
+     - 53.5%
+     - 22/50
+     - 16/36
    * - ``channel[3].path.video_in``
      - video input
-     - 718
-     - 429
-     - 707
+     - 660
+     - 395
+     - 711
      - 3
      - 0
-     - 2,27,71,93
-     - 19.5,58.5
+     - 2,11,88,90
+     - 16.3,59.2
      - channel3
-     - 12.6%
-     - 0/3
+     - 19.7%
+     - 2/3
      - -
    * - ``channel[3].path.linear``
      - linearize
-     - 2,779
-     - 1,566
-     - 2,727
+     - 2,144
+     - 1,202
+     - 2,461
      - 11
      - 0
-     - 25,27,111,93
-     - 57.3,66.0
+     - 23,31,114,93
+     - 83.7,86.2
      - channel3
-     - 43.1%
+     - 97.2%
      - 8/11
      - -
    * - ``channel[3].path.statistics``
      - highlight statistics
-     - 1,028
-     - 586
-     - 709
+     - 1,005
+     - 574
+     - 757
      - 3
      - 0
-     - 33,52,89,93
-     - 73.2,73.3
+     - 28,46,102,93
+     - 70.8,85.4
      - channel3
-     - 40.6%
-     - 0/3
+     - 91.8%
+     - 2/3
      - -
    * - ``channel[3].path.base_filter``
      - base layer
-     - 1,862
-     - 1,082
-     - 1,458
-     - 10
+     - 2,043
+     - 1,230
+     - 1,840
+     - 13
      - 0
-     - 14,2,115,93
-     - 58.0,35.6
+     - 13,2,78,92
+     - 37.9,28.3
      - channel3
-     - 19.5%
-     - 0/10
+     - 2.5%
+     - 0/13
      - -
    * - ``channel[3].path.tone_expansion``
      - tone expansion
-     - 2,897
-     - 1,567
-     - 2,256
+     - 2,661
+     - 1,496
+     - 2,100
      - 6
      - 10
-     - 28,6,121,93
-     - 89.1,79.0
+     - 2,34,124,93
+     - 47.3,81.7
      - channel3
-     - 76.6%
-     - 6/6
-     - 4/10
+     - 76.7%
+     - 5/6
+     - 6/10
    * - ``channel[3].path.gamut_expansion``
      - gamut expansion
-     - 5,401
-     - 2,866
-     - 5,859
+     - 4,953
+     - 2,701
+     - 5,223
      - 11
      - 26
-     - 5,2,124,93
-     - 103.6,70.0
+     - 2,21,124,93
+     - 107.4,68.5
      - channel3
-     - 44.3%
+     - 44.9%
      - 2/11
-     - 13/26
+     - 10/26
    * - ``channel[3].path.video_out``
      - output timing
-     - 510
-     - 304
-     - 236
+     - 514
+     - 288
+     - 288
      - 0
      - 0
-     - 80,36,123,81
-     - 103.4,49.5
+     - 68,21,124,79
+     - 106.3,41.3
      - channel3
-     - 1.9%
+     - 1.7%
      - -
      - -
    * - ``channel[3].path``
      - itm_channel glue
-     - 76
-     - 54
-     - 53
+     - 274
+     - 208
+     - 158
+     - 3
      - 0
-     - 0
-     - 19,14,119,89
-     - 45.4,58.6
+     - 16,21,120,93
+     - 62.1,69.1
      - channel3
-     - 24.4%
-     - -
+     - 42.4%
+     - 3/3
      - -
    * - ``channel[3].pins``
      - pins and clock monitor
      - 30
-     - 22
+     - 21
      - 9
      - 0
      - 0
-     - 2,31,124,83
-     - 66.8,54.3
+     - 2,28,124,81
+     - 67.2,53.8
      - channel3
      - 33.3%
      - -
      - -
    * - ``channel[3].resets``
      - reset copies (vin_reset, unit_reset)
-     - 2
-     - 2
-     - 6
+     - 17
+     - 13
+     - 8
      - 0
      - 0
-     - 2,3,103,38
-     - 16.5,28.1
+     - 2,19,112,69
+     - 10.4,46.8
      - channel3
      - 0.0%
      - -
      - -
    * - ``host``
      - host link
-     - 2,484
-     - 1,372
-     - 2,258
+     - 2,474
+     - 1,443
+     - 2,257
      - 5
      - 0
-     - 2,2,62,90
-     - 9.0,16.7
+     - 2,2,58,90
+     - 9.9,19.5
      - top
-     - 32.5%
-     - 5/5
+     - 25.6%
+     - 2/5
      - -
    * - ``sdram``
      - SDRAM controller
-     - 1,274
-     - 773
+     - 1,255
+     - 781
      - 946
      - 0
      - 0
-     - 2,2,111,42
-     - 36.7,10.5
+     - 17,2,107,43
+     - 41.3,14.2
      - top
-     - 48.2%
+     - 41.1%
      - -
      - -
    * - ``proc_registers``
      - processing registers
-     - 666
-     - 407
-     - 1,218
+     - 1,353
+     - 946
+     - 1,230
      - 0
      - 0
-     - 7,29,74,81
-     - 38.2,54.6
+     - 18,16,90,81
+     - 40.6,54.5
      - top
      - 0.0%
      - -
      - -
    * - ``processing_raster``
      - processing raster
-     - 153
-     - 86
+     - 264
+     - 162
      - 106
      - 0
      - 0
-     - 69,32,82,38
-     - 76.9,35.1
+     - 19,28,77,50
+     - 63.5,38.5
      - top
      - 0.0%
      - -
@@ -647,12 +647,12 @@ Unit placement of the released seed
    * - ``reference``
      - reference timing
      - 165
-     - 97
+     - 105
      - 139
      - 0
      - 0
-     - 6,24,85,45
-     - 38.2,31.8
+     - 6,24,77,49
+     - 38.9,35.6
      - top
      - 0.0%
      - -
@@ -672,15 +672,15 @@ Unit placement of the released seed
      - -
    * - ``resets``
      - domain reset synchronizers
-     - 27
-     - 26
+     - 18
+     - 18
      - 15
      - 0
      - 0
-     - 2,4,27,44
-     - 7.4,23.5
+     - 2,8,58,78
+     - 14.2,26.8
      - top
-     - 9.5%
+     - 9.1%
      - -
      - -
    * - ``status``
@@ -703,8 +703,8 @@ Unit placement of the released seed
      - 0
      - 0
      - 0
-     - 2,23,109,36
-     - 55.5,29.5
+     - 2,27,3,27
+     - 2.5,27.0
      - top
      - 0.0%
      - -

@@ -110,7 +110,7 @@ SOURCE_KIND = {
     "rtl/clock/pll_host.sv": "clocks",
 }
 for stem in ("layer", "horizontal", "vertical", "recursion", "loop_adder", "carry_cell", "upsample",
-             "reader", "writer", "request_crossing"):
+             "reader", "writer", "request_crossing", "weight_product"):
     SOURCE_KIND[f"rtl/base/base_{stem}.sv"] = "base_filter"
 for stem in ("host_link", "host_bridge", "host_crc", "host_i2c", "host_rx", "host_tx", "reg_cdc", "event_cross"):
     SOURCE_KIND[f"rtl/host/{stem}.sv"] = "host"
@@ -334,21 +334,31 @@ def assign(module):
         owner[name] = unit
 
     # Channel of a per-channel source file, from the cell's neighbours
-    for name, kind in deferred.items():
-        votes = Counter()
-        for bits in cells[name]["connections"].values():
-            for bit in bits:
-                if not isinstance(bit, int) or len(users.get(bit, [])) > VOTE_FANOUT:
-                    continue
-                for other, _ in users[bit]:
-                    unit = owner.get(other)
-                    if other != name and unit and kind_of(unit) == kind and channel_of(unit) is not None:
-                        votes[channel_of(unit)] += 1
-        if not votes:
+    # A carry chain named after another unit has only its own links and that unit as
+    # neighbours, so cells placed in one pass vote in the next, from the chain's ends inward.
+    pending = dict(deferred)
+    while pending:
+        placed = {}
+        for name, kind in pending.items():
+            votes = Counter()
+            for bits in cells[name]["connections"].values():
+                for bit in bits:
+                    if not isinstance(bit, int) or len(users.get(bit, [])) > VOTE_FANOUT:
+                        continue
+                    for other, _ in users[bit]:
+                        unit = owner.get(other)
+                        if other != name and unit and kind_of(unit) == kind and channel_of(unit) is not None:
+                            votes[channel_of(unit)] += 1
+            if votes:
+                channel = votes.most_common(1)[0][0]
+                placed[name] = f"channel[{channel}]" + ("" if kind == "path" else ".path") + f".{kind}"
+        if not placed:
+            name, kind = next(iter(pending.items()))
             fail(f"cell {name} comes from a {kind} source file, and neither its name nor its neighbours give the channel")
-        channel = votes.most_common(1)[0][0]
-        owner[name] = f"channel[{channel}]" + ("" if kind == "path" else ".path") + f".{kind}"
-        by_source += 1
+        owner.update(placed)
+        by_source += len(placed)
+        for name in placed:
+            del pending[name]
 
     # Carry cells that the packer added
     by_chain = 0
