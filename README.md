@@ -65,11 +65,41 @@ Outside CI:
 | `make -C tools/faults full` | the whole planted-fault table |
 | `make -C sim netlist-smoke` | top-level smoke test on the synthesized netlist |
 
-## After release 1.1: accuracy over the register range and headroom
+## Release 1.2
 
-This change set is not a release. It makes the accuracy target hold over the useful range
-of every picture register, not only at reset, and starts to buy back routing headroom.
-Release 1.2 (a `make release` from a clean clone) has not been run on it.
+Release 1.2 makes the accuracy target hold over the useful range of every picture
+register, not only at reset, and buys back the routing headroom that release 1.1 had
+used up, on the pins and clocks of release 1.1. `make release` ran at 4e24a9c on a clean
+clone, and `runs/release-1.2.md` is its record. Every seed routed within the flow's hour,
+and the committed seed (2) and seeds 1 and 3 meet every clock and hold with every
+crossing bounded and at least +2.4 ns of loop slack. What is open: seed 4 misses vin3_clk
+by 1.6 MHz (known issue 27), the faults stage failed on two stale rows of the fault table
+and passed once they were fixed (6da7667), and the items under known issues.
+
+| Release check | Result |
+|---|---|
+| `make -j4 ci` | passed at 4e24a9c, top-level testbench 98 of 98, planted faults of the CI set 4 of 4 |
+| `make -C tb full` | 101 of 101, including `latency_full_size` at 2200 x 1125 with the roll-off on two channels and off on two: 0.8378 pairs per processing clock on each output, five frames compared on each, SDRAM_MAX_WAIT 3,411, no miss, 2,073,600 SDRAM bytes a frame |
+| Line coverage | 95.1%, 3315 of 3485 RTL lines |
+| Netlist smoke test | `co_timed` passes on both divider slips on the synthesized netlist, SAV 1964 and latency 1230 as on the RTL |
+| Four-state run | 59,672 values judged, 33 outputs known after reset |
+| Planted-fault table | failed at 4e24a9c: F016 and F019 had lost their line since 74d6942; re-anchored in 6da7667 and run alone on a clean clone of it, see the record |
+| `make -C flow seeds` | seeds 1, 2 (committed) and 3 meet every clock and hold with 27 of 27 crossings bounded; seed 4 misses vin3_clk at 146.91 MHz; router1 941 to 1,998 s |
+| Bitstream | seed 2 packs into 1,839,044 bytes (not committed) |
+| `make model`, `make accuracy` | at 4e24a9c, no error in either Murphi model; every case at 99% or better, the 74 register corners at 1,080 lines from 99.792% up |
+
+| Figure (`runs/release-1.2.md`) | Release 1.1 (592ae60), seeds 1 / 2 / 3 / 4 | Release 1.2 (4e24a9c), seeds 1 / 2 / 3 / 4 |
+|---|---|---|
+| LUT sites | 67,351 (81%) | 61,344 (73%) |
+| DP16KD, MULT18X18D | 181, 144 | 205, 144 |
+| Router1 time (s) | 3,124 / 1,362 / 1,711 / 3,843 | 1,998 / 941 / 1,188 / 1,560 |
+| proc_clk (MHz) | 88.00 / 88.19 / 91.59 / 78.01 | 92.34 / 94.83 / 86.33 / 85.19 |
+| Recursion loop slack (ns) | +3.692 / +2.982 / +4.075 / +0.374 | +2.588 / +4.138 / +2.540 / +2.403 |
+| Every clock and hold met | every seed, seeds 1 and 4 only when run past the hour | seeds 1, 2 and 3 |
+| R58 multipliers of channels 2 and 3 | 45 / 40 / 36 / 41 | 39 / 40 / 44 / 38 |
+
+The hand-off (`doc/handoff.rst`, sections Range table and residual and Floorplan, with
+`doc/handoff_placement.rst`) and the interface document are brought up to this release.
 
 The base layer's residual no longer sticks one loop step off a flat area after an edge.
 Range table entries are now 12-bit phi in LOG16 units and must form a contraction
@@ -82,22 +112,23 @@ gentle gradients, with the options not taken). VERSION reads 0x00010200. **Outpu
 the roll-off off are no longer bit-exact to releases 1.0 and 1.1**, because every frame
 that uses the base layer changes by the fix.
 
-Every accuracy case meets its target at 3de2c66 (`model/REPORT.md`, `REPORT_FULL.md`,
-`REPORT_CORNERS.md`). The register-corner set (`tests/cases/corners.txt`, 74 cases at
-1,920 x 1,080 outside CI, with reduced copies in `make model-test`) holds each picture
+Every accuracy case meets its target (`model/REPORT.md`, `REPORT_FULL.md`,
+`REPORT_CORNERS.md`, made at 74d6942, and `make accuracy` at 4e24a9c). The
+register-corner set (`tests/cases/corners.txt`, 74 cases at 1,920 x 1,080 outside CI,
+with reduced copies in `make model-test`) holds each picture
 register at both ends of the useful range given in `doc/interface.rst` (Useful range of
 the picture registers), in PQ and HLG, the roll-off corners, the slope limit of 3.0, a
 vertical ramp, skin at CH_KNEE_MAX -1.5 stops, and a steep and a flat uploaded curve
 and range table.
 
-| Case set (`make -C model ...`) | Release 1.1 model | This change (3de2c66) |
-|---|---|---|
-| `report`, 42 reduced cases | lowest 99.569% (ro_skin_hlg4000) | lowest 99.653% (chart_chroma), then ro_ramp_hlg 99.674% |
-| `report-full`, 7 cases at 1080p | lowest 99.457% | lowest 99.987% (ro_sat_pq600_full) |
-| `report-corners`, 1,080 lines | 20 of 66 miss, lowest 75.324% (vramp_hlg.slope_limit) | 74 of 74 met, lowest 99.425% (hue_hlg.chroma_high) |
-| reduced corner copies | 6 of 66 miss | 74 of 74 met |
-| HLG hue chart, CH_KNEE_MAX -1.5 stops, reduced / 1080p | 96.065% / 94.072% | 99.785% / 99.787% |
-| HLG skin, CH_KNEE_MAX -1.5 stops, reduced / 1080p | 98.523% / 98.964% | 100.000% / 99.987% |
+| Case set (`make -C model ...`) | Release 1.1 model | 3de2c66 | Release 1.2 (4e24a9c) |
+|---|---|---|---|
+| `report`, 42 reduced cases | lowest 99.569% (ro_skin_hlg4000) | lowest 99.653% (chart_chroma), then ro_ramp_hlg 99.674% | lowest 99.674% (ro_ramp_hlg) |
+| `report-full`, 7 cases at 1080p | lowest 99.457% | lowest 99.987% (ro_sat_pq600_full) | 99.987% at 74d6942, not run at 4e24a9c |
+| `report-corners`, 1,080 lines | 20 of 66 miss, lowest 75.324% (vramp_hlg.slope_limit) | 74 of 74 met, lowest 99.425% (hue_hlg.chroma_high) | 74 of 74 met, lowest 99.792% (hue_hlg.knee_max_mid) |
+| reduced corner copies | 6 of 66 miss | 74 of 74 met | 74 of 74 met (release ci stage) |
+| HLG hue chart, CH_KNEE_MAX -1.5 stops, reduced / 1080p | 96.065% / 94.072% | 99.785% / 99.787% | 99.767% / 99.792% |
+| HLG skin, CH_KNEE_MAX -1.5 stops, reduced / 1080p | 98.523% / 98.964% | 100.000% / 99.987% | 100.000% / 99.986% |
 
 The release 1.1 model ran the corners without the eight cases that state uploaded tables,
 which it cannot read.
@@ -115,15 +146,9 @@ in multipliers, because moving all ten would cost 2,900 LUT sites. The flow now 
 router that makes no progress for 1,800 s and records it as stalled, and the release
 record names the make command that failed.
 
-| Figure (`runs/headroom-seeds.md`) | Release 1.1 (b9b28b2), seeds 1 / 2 / 3 / 4 | This change (0e5a273), seeds 1 / 2 / 3 / 4 |
-|---|---|---|
-| Packed LUT sites | 67,351 (81%) | 61,344 (73%) |
-| DP16KD, MULT18X18D | 181, 144 | 205, 144 |
-| Router1 time (s) | 3,124 / 1,143 / 1,544 / 3,843 | 2,121 / 941 / 1,143 / 1,531 |
-| proc_clk (MHz) | 88.00 / 88.19 / 91.59 / 78.01 | 92.34 / 94.83 / 86.33 / 85.19 |
-| Recursion loop slack (ns) | +3.692 / +2.982 / +4.075 / +0.374 | +2.588 / +4.138 / +2.540 / +2.403 |
-| Every clock and hold met | every seed | seeds 1, 2 and 3; seed 4 misses vin3_clk (146.91 MHz) |
-| R58 multipliers of channels 2 and 3 | 45 / 40 / 36 / 41 | 39 / 40 / 44 / 38 |
+The seeds of 0e5a273, the same RTL, are in `runs/headroom-seeds.md`, with a registered
+FIFO write port that was tried for seed 4's miss and taken back because it made three
+seeds worse.
 
 ## Release 1.1
 
@@ -204,34 +229,34 @@ requests meet).
 ## Status
 
 Figures name the commit and the command that made them. The place-and-route, hold,
-crossing, bitstream, full-length and netlist rows come from the release 1.1 run at
-592ae60 (`runs/release-1.1.md`) and from the runs of its netlist in
-`runs/router-congestion-1.1.md`, because no release has been run on this change.
+crossing, bitstream, full-length, coverage and netlist rows come from the release 1.2 run
+at 4e24a9c (`runs/release-1.2.md`). The commits after it change documents, the fault
+table, the CI order and the placement table script, not the RTL.
 
 | Target | State | Figure and source |
 |---|---|---|
 | Model within one 10-bit code of the reference on 99% of pixels | met | at 74d6942 every reduced case at 99.674% or better, every 1080p case at 99.987% or better, and all 74 register corners at 1,080 lines and their reduced copies at 99.767% or better (`model/REPORT.md`, `REPORT_FULL.md`, `REPORT_CORNERS.md`); a sweep of ramp widths outside the lists misses (known issue 19) |
 | Hue drift from chroma expansion, reported from the model | reported | ICtCp angle per case in `model/REPORT.md`, with the largest drift also given over pixels whose unexpanded chroma is at least 0.025 (known issue 21) |
-| Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states, no error (`make model` at 592ae60), each seen to fail on a planted bug (`formal/README.md`); the range table's new rule changes no message |
+| Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states, no error (`make model` at 4e24a9c), each seen to fail on a planted bug (`formal/README.md`); the range table's new rule changes no message |
 | Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, unchanged since release 1.0, eight bad tables each rejected (`make pins`) |
-| Top-level testbench against the bit-exact model | met | 98 of 98 in the CI set at 198b112, which holds the must-fail runs listed in `tb/README.md`, the new range-table, flat-area and uploaded-table tests among them (`make -C tb test`); the full set was last run at 592ae60 (92 of 92) |
-| Full-length runs show the stated rates | met at release 1.1 | `latency_full_size` at 592ae60: 0.8378 active pairs per processing clock on every output, SDRAM_MAX_WAIT 3,411 of 3,445, no miss; the per-port SDRAM count prints 2,073,600 on the release 1.1 RTL; `make -C tb full` not run on this change |
-| Testbench line coverage of the RTL, 90% | met | 95.1%, 3315 of 3485 RTL lines at 198b112 (`make -C tb coverage`) |
-| Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs and both proc phases in the CI set at this change (`proc_phase_parity`) |
+| Top-level testbench against the bit-exact model | met | 98 of 98 in the CI set and 101 of 101 in the full set at 4e24a9c, with the must-fail runs listed in `tb/README.md`, the range-table, flat-area and uploaded-table tests among them |
+| Full-length runs show the stated rates | met | `latency_full_size` at 4e24a9c: 0.8378 active pairs per processing clock on every output, SDRAM_MAX_WAIT 3,411 of 3,445, no miss, 2,073,600 SDRAM bytes a frame |
+| Testbench line coverage of the RTL, 90% | met | 95.1%, 3315 of 3485 RTL lines at 4e24a9c (`make -C tb coverage`) |
+| Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs and both proc phases at 4e24a9c (`proc_phase_parity`, `latency_full_size`) |
 | Output recovers within two frames of an input's return | met in simulation | 0.61 and 0.71 frames in `pulled_input_clock_stop` and `pulled_input_clock_running` (release 1.0 run, 3af721b) |
-| Resources within the device | met | 61,344 of 83,640 LUT sites (73%), 58,706 flip-flops, 205 of 208 DP16KD, 144 of 156 MULT18X18D packed at 0e5a273 (`make pack`) |
+| Resources within the device | met | 61,344 of 83,640 LUT sites (73%), 58,706 flip-flops, 205 of 208 DP16KD, 144 of 156 MULT18X18D in the release 1.2 run |
 | Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | compared | per-unit figures and reasons in `doc/spec/resources.rst`; linearize and gamut expansion now take 2,164 and 4,582 LUT sites alone against 1,400 and 2,200 |
-| Headroom: release 1.0's fill of 63,178 LUT sites or fewer | met before release | 61,344 LUT sites at 0e5a273 against 67,351 at release 1.1, from the levers counted and built in `doc/spec/resources.rst` (Headroom levers) |
-| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met alone | alone, worst loop arrival 8.45 ns against the 10.1 ns aim on four seeds of the heap placer (`rtl/base/TIMING.md`); in the device +2.403 to +4.138 ns at 13.47 ns on four seeds of the 0e5a273 netlist (`runs/headroom-seeds.md`) |
+| Headroom: release 1.0's fill of 63,178 LUT sites or fewer | met | 61,344 LUT sites in the release 1.2 run against 67,351 at release 1.1, from the levers counted and built in `doc/spec/resources.rst` (Headroom levers) |
+| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met alone | alone, worst loop arrival 8.45 ns against the 10.1 ns aim on four seeds of the heap placer (`rtl/base/TIMING.md`); in the device +2.403 to +4.138 ns at 13.47 ns on the four release 1.2 seeds, so arrivals of 8.9 to 10.6 ns |
 | Every unit about a third faster than its clock, alone | met | linearize 167.7 MHz and gamut 118.1 MHz at 99 (74d6942, `rtl/color/TIMING.md`), tone 119.7, base layer 115.9 to 124.2 MHz (`rtl/base/TIMING.md`), video input 235.1 to 245.8 MHz at 198 (30a31b5), SDRAM controller 194.6 to 201.9 MHz at 178 (ebe8df6), host link 135.4 to 151.5 MHz at 133; the base layer's SDRAM side is at 173.2 MHz on two of four seeds against its 178.6 aim (`rtl/base/TIMING.md`) |
-| Full-size place and route, every clock and hold met on the committed seed and one other | met before release | on the 0e5a273 netlist (`runs/headroom-seeds.md`) every seed routed within the flow's hour (941 to 2,121 s), the committed seed 2 and seeds 1 and 3 meet every clock and hold with 27 of 27 crossings bounded, and seed 4 misses vin3_clk at 146.91 MHz (known issue 27); release 1.2 has not been run |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met at release 1.1 | 27 clock pairs within their bounds on every seed of the release 1.1 netlist (`runs/router-congestion-1.1.md`) |
-| Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on every seed of the release 1.1 netlist with the skew figures assumed in `doc/spec/io_timing.rst` (known issue 3) |
+| Full-size place and route, every clock and hold met on the committed seed and one other | met | release 1.2: every seed routed within the flow's hour (router1 941 to 1,998 s), the committed seed 2 and seeds 1 and 3 meet every clock and hold with 27 of 27 crossings bounded, and seed 4 misses vin3_clk at 146.91 MHz (known issue 27) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs within their bounds on every release 1.2 seed, the worst at 4.617 of 6.734 ns |
+| Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on the release 1.2 seeds with the skew figures assumed in `doc/spec/io_timing.rst` (known issue 3) |
 | Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`; the delay step size and several device figures are assumed |
-| Planted faults | met | CI set 4 of 4; F021, F023, F024 and F026, drawn from the lines of this change, caught by their unit checks; F022 and F025 equivalent on written arguments; F011 and F018 proved equivalent (`tools/faults/README.md`) |
-| Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (`make -C sim fourstate` at 25cee81) |
-| Testbench smoke test on the synthesized netlist | met at release 1.1 | `co_timed` on both proc phases at 592ae60; not run on this change |
-| Bitstream of the full design | met at release 1.1 | seed 2 packed into 1,843,124 bytes at 592ae60; not packed from this change's seeds |
+| Planted faults | see the record | CI set 4 of 4 at 4e24a9c; the release's whole-table stage failed on two lost anchors and was run again at 6da7667 (`runs/release-1.2.md`); F011 and F018 proved equivalent, seven rows equivalent on written arguments (`tools/faults/README.md`) |
+| Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (release 1.2 run) |
+| Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 4e24a9c, SAV 1964 and latency 1230 as on the RTL |
+| Bitstream of the full design | met | seed 2 packed into 1,839,044 bytes at 4e24a9c |
 | CI time near twenty minutes | not met | `.ci/run` on a clean clone of f566a85 with an empty HOME took 36.2 minutes with nothing else on the machine (known issue 31) |
 
 ## Known issues
@@ -239,17 +264,16 @@ crossing, bitstream, full-length and netlist rows come from the release 1.1 run 
 Checks that fail today and still run are listed in `known_misses.txt`, which holds
 none at present.
 
-1. Routing is slow at this fill. The release 1.1 run stopped seeds 1 and 4 by hand, and
-   its record read router1's arcs-left column as overused wires. Run to the end on the
-   same netlist, seeds 1 and 4 routed in 3,124 and 3,843 s and met every clock (seed 4
-   with proc_clk at 78.01 MHz and only +0.374 ns of loop slack), against 1,143 and 1,544
-   s for seeds 2 and 3 and 642 to 876 s for every seed of release 1.0
-   (`runs/router-congestion-1.1.md`). The contention sits around the multiplier row R58,
-   which every seed fills with 36 to 45 of the 72 multipliers of channels 2 and 3, and in
-   seed 1's tail on the constant net that drives 2,912 LUT-RAM write enables. The flow now
-   ends a router that sets no new low of arcs left for 1,800 s and records it as stalled
-   (`flow/README.md`), but that rule has stopped only stand-in routers and a full-size
-   run forced with a 60 s limit, never a real stall, because no seed stalled.
+1. Routing takes up to 2,000 s at this fill. In the release 1.2 run router1 took 941
+   to 1,998 s and every nextpnr run ended within 44 minutes of the pack, against 1,362
+   s to 3,843 s for release 1.1 (`runs/release-1.2.md`). The contention sits around the
+   multiplier row R58, which every seed still fills with 38 to 44 of the 72 multipliers
+   of channels 2 and 3, because no lever moved a multiplier
+   (`runs/router-congestion-1.1.md`). The flow ends a router that sets no new low of arcs
+   left for 1,800 s and records it as stalled (`flow/README.md`), but that rule has
+   stopped only stand-in routers and a full-size run forced with a 60 s limit, never a
+   real stall, because no seed stalled. The release target gives a seed four hours, so
+   the flow's hour is judged from the logs in the record, not enforced by the run.
 2. The SDRAM arbiter's search is seven LUT levels deep in the flat netlist against five
    alone, because abc9 trades the slack of shorter paths for area across the whole
    device. `make -C rtl/sdram/tests levels` (outside CI) fails on the flat netlist for
@@ -280,7 +304,10 @@ none at present.
    RAMs are left, so channels 0 and 1 fill their floorplan bands' block RAM sites
    exactly, and no further delay line can move into block RAM.
 7. Of the planted faults, F008 to F010, F016, F019, F022 and F025 are equivalent on
-   written arguments only, and F011 and F018 are proved equivalent. `tools/faults/equiv.py`
+   written arguments only, and F011 and F018 are proved equivalent. F016 and F019 lost
+   their line when 74d6942 narrowed gamut's chroma limit, and only the release run's
+   whole-table stage noticed, because CI applied the CI set alone. CI now runs the
+   anchor check of every row. `tools/faults/equiv.py`
    reads the RTL as synthesis does, so the simulation-only checks of `stats.sv` are left
    out and a device primitive is a black box. F013 and F020 are caught by the four-state
    run, which is outside CI. F015 (a delay line one bit wider) is caught by the width
@@ -371,9 +398,8 @@ none at present.
 24. The one-frame window of release 1.1's `latency_full_size` opened and closed inside
     one reader burst, and the testbench's SDRAM clock slides 2.47 ns a frame against the
     video clocks, so one beat of port 1 fell outside it (2,073,598 bytes printed). No beat
-    was lost, repeated or late. The count is now taken per port over whole port frames and
-    prints 2,073,600 (`tb/README.md`), but `make -C tb full` has not been run with it at
-    this commit, only `latency_full_size` on the release 1.1 RTL.
+    was lost, repeated or late. The count is now taken per port over whole port frames
+    and printed 2,073,600 in the release 1.2 run (`tb/README.md`).
 25. `tools/release/release.py` now names the innermost failed make command of a stage
     (`make -C tools/release test` shows it on the release 1.1 ci log, which gave the
     first FAIL line of a planted check before). It falls back to the first FAIL line when
@@ -385,11 +411,15 @@ none at present.
     specification's worst case of eight requests in one clock, and then passes
     (`tb/README.md`). The writer's buffer deadline of R6 is still tested hard only by the
     SDRAM unit testbench's all-eight case.
-27. Seed 4 of the 0e5a273 netlist misses vin3_clk at 146.91 MHz against 148.5. The
+27. Seed 4 of the release 1.2 netlist misses vin3_clk at 146.91 MHz against 148.5. The
     write enable of channel 3's input FIFO is combinational into block RAMs that the
     placer put at the top and the bottom of the device, because 205 of the 208 block
-    RAMs are in use (`runs/headroom-seeds.md`). A registered write port or fewer block
-    RAMs would remove the long route. Neither was tried.
+    RAMs are in use (`runs/headroom-seeds.md`). A registered write port (863c7f9) was
+    tried on the full device and taken back: the placer pulled channel 2's input logic
+    after its far block RAMs, so seeds 3 and 4 missed vin2_clk (143.64 and 135.61 MHz)
+    and the committed seed missed the hold bound by 0.020 ns (`rtl/video/TIMING.md`).
+    Freeing block RAMs near the inputs, or a block-RAM region for the input FIFOs alone,
+    was not tried.
 28. The base layer's SDRAM side reaches 173.2 and 173.5 MHz alone on two of four seeds
     against its aim of 178.6, on the unchanged writer-buffer read (`rtl/base/TIMING.md`).
     It has 1.7 ns to spare at 133.65 MHz and met on every seed of the device run.
