@@ -74,7 +74,7 @@ clone, and `runs/release-1.2.md` is its record. Every seed routed within the flo
 and the committed seed (2) and seeds 1 and 3 meet every clock and hold with every
 crossing bounded and at least +2.4 ns of loop slack. What is open: seed 4 misses vin3_clk
 by 1.6 MHz (known issue 27), the faults stage failed on two stale rows of the fault table
-and passed once they were fixed (6da7667), and the items under known issues.
+and passed once they were fixed (6da7667, run alone), and the items under known issues.
 
 | Release check | Result |
 |---|---|
@@ -83,7 +83,7 @@ and passed once they were fixed (6da7667), and the items under known issues.
 | Line coverage | 95.1%, 3315 of 3485 RTL lines |
 | Netlist smoke test | `co_timed` passes on both divider slips on the synthesized netlist, SAV 1964 and latency 1230 as on the RTL |
 | Four-state run | 59,672 values judged, 33 outputs known after reset |
-| Planted-fault table | failed at 4e24a9c: F016 and F019 had lost their line since 74d6942; re-anchored in 6da7667 and run alone on a clean clone of it, see the record |
+| Planted-fault table | failed at 4e24a9c: F016 and F019 had lost their line since 74d6942; re-anchored in 6da7667 and run alone on a clean clone of it: 26 of 26 anchors, the 17 active rows all caught, F011 and F018 proved equivalent, seven rows equivalent on written arguments |
 | `make -C flow seeds` | seeds 1, 2 (committed) and 3 meet every clock and hold with 27 of 27 crossings bounded; seed 4 misses vin3_clk at 146.91 MHz; router1 941 to 1,998 s |
 | Bitstream | seed 2 packs into 1,839,044 bytes (not committed) |
 | `make model`, `make accuracy` | at 4e24a9c, no error in either Murphi model; every case at 99% or better, the 74 register corners at 1,080 lines from 99.792% up |
@@ -253,7 +253,7 @@ table, the CI order and the placement table script, not the RTL.
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs within their bounds on every release 1.2 seed, the worst at 4.617 of 6.734 ns |
 | Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on the release 1.2 seeds with the skew figures assumed in `doc/spec/io_timing.rst` (known issue 3) |
 | Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`; the delay step size and several device figures are assumed |
-| Planted faults | see the record | CI set 4 of 4 at 4e24a9c; the release's whole-table stage failed on two lost anchors and was run again at 6da7667 (`runs/release-1.2.md`); F011 and F018 proved equivalent, seven rows equivalent on written arguments (`tools/faults/README.md`) |
+| Planted faults | met at 6da7667 | CI set 4 of 4 at 4e24a9c; the whole table at 6da7667 after two lost anchors failed the release's stage: 17 of 17 active rows caught, F011 and F018 proved equivalent, seven rows equivalent on written arguments (`runs/release-1.2.md`, `tools/faults/README.md`) |
 | Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (release 1.2 run) |
 | Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 4e24a9c, SAV 1964 and latency 1230 as on the RTL |
 | Bitstream of the full design | met | seed 2 packed into 1,839,044 bytes at 4e24a9c |

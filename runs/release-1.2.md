@@ -15,7 +15,7 @@ of 0e5a273, whose four seeds (`headroom-seeds.md`) fixed the committed seed at 2
 | coverage (`make -C tb coverage`) | passed | 17 min | 95.1%, 3315 of 3485 RTL lines |
 | netlist-smoke (`make -C sim netlist-smoke`) | passed | 21 min | `co_timed` passes on both divider slips, SAV 1964 and latency 1230 on each, as on the RTL |
 | fourstate (`make -C sim fourstate`) | passed | 1 min | 59,672 port values judged, 33 outputs known after reset |
-| faults (`make -C tools/faults anchors`, `full`, `equiv`) | failed, then passed at 6da7667 | 28 min | see below |
+| faults (`make -C tools/faults anchors`, `full`, `equiv`) | failed, then passed at 6da7667 | 28 and 29 min | 24 of 26 anchors at 4e24a9c; at 6da7667 26 of 26, 17 of 17 active rows caught |
 | seeds (`make -C flow seeds PNR_LIMIT=14400`) | passed | 52 min | committed seed 2 and seeds 1 and 3 meet every clock and hold with every crossing bounded; seed 4 misses vin3_clk |
 | bitstream (`make -C flow bitstream SEED=2`) | passed | 0 min | 1,839,044 bytes (not committed) |
 
@@ -25,8 +25,11 @@ bits. Both are equivalent rows, and `make ci` does not apply the whole table, so
 had shown it. 6da7667 re-anchors both on the narrowed line, where each is still
 equivalent by the bound of the numerics document (Chroma limit), and `make ci` now runs
 the anchor check. The faults stage was then run alone on a clean clone of 6da7667
-(`release.py --only faults`), which changes only the fault table and the top Makefile
-against 4e24a9c; its result is below.
+(`release.py --only faults`), whose changes against 4e24a9c are the fault table, the
+top Makefile, documents and the placement table script. It passed in 29 minutes: 26 of
+26 anchors found, the 17 active rows all caught (F001 to F007, F012 to F015, F017, F020,
+F021, F023, F024 and F026), F011 and F018 proved equivalent, and F008 to F010, F016,
+F019, F022 and F025 equivalent on written arguments.
 
 `latency_full_size` runs `co_timed` at 2200 x 1125 with the roll-off on for channels 0
 and 1 and off for channels 2 and 3, every output compared with the model:
