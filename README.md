@@ -38,16 +38,17 @@ The test command, which CI runs through `.ci/run` on a clean checkout, is
 It lints the top, checks the pin table (and that each bad table fails), builds and checks
 the model and its accuracy report with the reduced register corners, runs every unit
 testbench with its planted-fault checks, runs the top-level testbench and a copy with the
-processing phase inverted, which an assertion must stop, plants drawn faults in copies of
-the design and the pin table and requires each to be caught, synthesizes the whole design
+processing phase inverted, which an assertion must stop, checks that every row of the
+fault table still finds its line, plants drawn faults in copies of the design and the
+pin table and requires each to be caught, synthesizes the whole design
 for the device with a per-unit resource report, proves the carry-chain pass on a small
 design, packs the design with nextpnr, checks every clock crossing on the packed netlist,
 replays the router stall rule on recorded and made-up logs and checks the release
 record's parsers on good and bad cases.
 The FPGA tools (yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus 13) come with the machine image, and `.ci/run` fails at once if one is missing.
-Build outputs go to `build/`. On a clean clone of f566a85 with an empty HOME, `.ci/run`
-passed every stage in 36.2 minutes with nothing else on the machine.
+Build outputs go to `build/`. On a clean clone of 2ac57b0 with an empty HOME, `.ci/run`
+passed every stage in 19.3 minutes (1,159 s) with nothing else on the machine.
 
 Outside CI:
 
@@ -257,7 +258,7 @@ table, the CI order and the placement table script, not the RTL.
 | Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (release 1.2 run) |
 | Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 4e24a9c, SAV 1964 and latency 1230 as on the RTL |
 | Bitstream of the full design | met | seed 2 packed into 1,839,044 bytes at 4e24a9c |
-| CI time near twenty minutes | not met | `.ci/run` on a clean clone of f566a85 with an empty HOME took 36.2 minutes with nothing else on the machine (known issue 31) |
+| CI time near twenty minutes | met | `.ci/run` on a clean clone of 2ac57b0 with an empty HOME took 19.3 minutes with nothing else on the machine, against 36.2 at f566a85 (known issue 31) |
 
 ## Known issues
 
@@ -429,7 +430,9 @@ none at present.
 30. `hue_hlg.knee_max_mid` meets 99% but its worst pixel is 48 codes off in Cb, on the
     saturated yellow and green bands near the HLG peak, where the chroma limit reacts
     sharply to small level changes.
-31. CI takes 36.2 minutes alone (f566a85) against the aim of about twenty. Most of it is
-    the top-level testbench: three Verilator builds of the whole design (both proc
-    phases and the planted-phase copy) and two time-limited must-fail runs of about 165 s
-    each. It was not profiled stage by stage.
+31. CI took 36.2 minutes alone at f566a85, and 19.3 minutes at 2ac57b0 once the
+    planted-phase build of the top-level testbench ran beside the testbench instead of
+    after it. Most of it is still the top-level testbench: three Verilator builds of the
+    whole design and two time-limited must-fail runs of about 165 s each. The stages were
+    timed from the output files of the release's ci stage, on a busy machine, not
+    profiled alone.
