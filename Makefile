@@ -3,7 +3,7 @@
 BUILD ?= $(CURDIR)/build
 JOBS  ?= 4
 
-.PHONY: ci release-test faults lint pins model-test unit-test unit-clock unit-color unit-base unit-video unit-sdram unit-host tb tb-planted synth pack model accuracy pnr release clean
+.PHONY: ci release-test faults lint pins model-test unit-test unit-clock unit-color unit-base unit-video unit-sdram unit-host tb tb-planted synth pack model accuracy ramps pnr release clean
 
 # CI set
 ci: lint pins model-test unit-test tb tb-planted synth pack faults release-test
@@ -74,6 +74,12 @@ model:
 accuracy:
 	$(MAKE) -C model report
 	$(MAKE) -C model report-corners
+	$(MAKE) -C model report-sweep
+
+# The held-out set is run only once the fix of the horizontal residual is frozen
+ramps:
+	$(MAKE) -C model report-sweep
+	$(MAKE) -C model report-heldout
 
 pnr:
 	$(MAKE) -C flow pnr

@@ -1011,3 +1011,12 @@ report-corners`` runs the register corners of ``tests/cases/corners.txt`` at 192
 among them a steep and a flat range table and curve stated by their generator
 parameters, and ``make -C model test`` runs their reduced copies. Their summary is
 ``model/REPORT_CORNERS.md``.
+
+Two ramp sets hold the target on ramps of any width and slope, and
+``tools/cases/ramp_sets.py`` writes both. ``make -C model report-sweep`` runs the
+development sweep of ``tests/cases/sweep.txt``, horizontal ramps at every width from 256
+to 1,920 in steps of 64, which the fix may be tuned on. ``make -C model report-heldout``
+runs the held-out set of ``tests/cases/heldout.txt``, drawn from a fixed seed before the
+fix of the horizontal residual is chosen and run only once that fix is frozen. Every case
+of both sets must keep 99% of its pixels within one code, and the summaries
+(``model/REPORT_SWEEP.md``, ``model/REPORT_HELDOUT.md``) give each case's worst pixel.

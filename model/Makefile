@@ -9,7 +9,7 @@ LIBRARY_SOURCES := itm_model.cpp
 REPORT_SOURCES := reference.cpp patterns.cpp report.cpp
 HEADERS := $(wildcard *.h)
 
-COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD -- . ../rtl/tables ../tests/cases 2>/dev/null || echo -modified)
+COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD -- . ../rtl/tables ../tests/cases ../tools/tables ../tools/cases 2>/dev/null || echo -modified)
 
 LIBRARY := $(BUILD_DIR)/libitm_model.a
 REPORT := $(BUILD_DIR)/itm_report
@@ -66,6 +66,7 @@ test: $(SELFTEST) $(REPORT) $(DUMP)
 	  python3 numerics_check.py $(BUILD_DIR)/trace/$$name || exit 1; \
 	done
 	./bad_table_test.sh $(REPORT) $(SELFTEST) $(BUILD_DIR)
+	$(MAKE) ramp-sets-check
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -171,3 +172,56 @@ report-corners-table:
 	          after_share, after_met, x[4], same, x[7], x[8] }'; \
 	  done; } > REPORT_CORNERS.md
 	@echo "wrote model/REPORT_CORNERS.md"
+
+# Ramp case sets
+# Both lists come from ramp_sets.py, and a list that differs from its output fails. The sweep
+# may be tuned on. The held-out set is run only once the fix of the horizontal residual is
+# frozen, and its steepest range table is the one that the upload rule of the tree accepts.
+RAMP_SETS := python3 ../tools/cases/ramp_sets.py
+SET_REPORT := python3 case_set_report.py
+STEEPEST_SIGMA := 0.5
+
+.PHONY: report-sweep report-heldout ramp-sets-check
+
+report-sweep: $(REPORT) $(DUMP)
+	$(RAMP_SETS) sweep --check
+	@start=$$(date +%s); status=0; \
+	$(MAKE) corner-run CORNER_KEY=sweep || status=1; \
+	$(SET_REPORT) --key sweep --list ../tests/cases/sweep.txt --run $(BUILD_DIR)/report_sweep \
+	  --command "make -C model report-sweep" --jobs $(CORNERS_JOBS) --seconds $$(($$(date +%s) - start)) \
+	  --out REPORT_SWEEP.md || status=1; \
+	exit $$status
+
+report-heldout: $(REPORT) $(DUMP)
+	$(RAMP_SETS) heldout --check
+	gain=$$($(GENERATE) --steepest-range $(STEEPEST_SIGMA)) && echo $$gain > $(BUILD_DIR)/heldout_steepest.txt && \
+	sed "s/range_a=steepest range_sigma=$(STEEPEST_SIGMA)\( \|$$\)/range_a=$$gain range_sigma=$(STEEPEST_SIGMA)\1/" \
+	  ../tests/cases/heldout.txt > $(BUILD_DIR)/heldout.txt
+	@! sed 's/#.*//' $(BUILD_DIR)/heldout.txt | grep -n '=steepest' || { echo "FAIL a steepest range table is left in $(BUILD_DIR)/heldout.txt"; exit 1; }
+	@start=$$(date +%s); status=0; gain=$$(cat $(BUILD_DIR)/heldout_steepest.txt); \
+	$(MAKE) corner-run CORNER_KEY=heldout CORNER_LIST=$(BUILD_DIR)/heldout.txt || status=1; \
+	$(SET_REPORT) --key heldout --list ../tests/cases/heldout.txt --run $(BUILD_DIR)/report_heldout \
+	  --command "make -C model report-heldout" --jobs $(CORNERS_JOBS) --seconds $$(($$(date +%s) - start)) \
+	  --note "The steepest range table is a = $$gain at sigma $(STEEPEST_SIGMA) stop, from gen_tables.py --steepest-range." \
+	  --out REPORT_HELDOUT.md || status=1; \
+	exit $$status
+
+# Each list with one changed line, and a case list holding a held-out width, must fail the
+# check, and the report must refuse a summary line that it cannot read
+ramp-sets-check:
+	$(RAMP_SETS) all --check
+	@lists=$(BUILD_DIR)/ramp_lists; for fault in sweep heldout clash; do \
+	  rm -rf $$lists && mkdir -p $$lists && cp ../tests/cases/*.txt $$lists/ && \
+	  case $$fault in \
+	    sweep) sed -i '0,/high=700/s//high=701/' $$lists/sweep.txt ;; \
+	    heldout) sed -i '0,/hlg=1/s//hlg=0/' $$lists/heldout.txt ;; \
+	    clash) awk '$$1 ~ /^h001_/ { print "clash grey_ramp", $$3, 16 }' $$lists/heldout.txt >> $$lists/cases.txt ;; \
+	  esac; \
+	  if $(RAMP_SETS) all --check --lists $$lists; then echo "FAIL ramp_sets.py --check passed the $$fault fault"; exit 1; fi; \
+	  echo "ramp_sets.py --check failed on the $$fault fault, as it must"; \
+	done
+	@run=$(BUILD_DIR)/set_report_bad; rm -rf $$run && mkdir -p $$run && echo test > $$run/state.txt && \
+	printf 'grey_w256_full_pq\t256 x 16\t99.5\t1\tmet\ttwin\t1024\t\n' > $$run/cases.tsv && \
+	if $(SET_REPORT) --key sweep --list ../tests/cases/sweep.txt --run $$run --command test --jobs 1 --seconds 0 \
+	  --out $$run/REPORT.md; then echo "FAIL case_set_report.py read a share without its percent sign"; exit 1; fi; \
+	echo "case_set_report.py failed on an unparsed summary line, as it must"

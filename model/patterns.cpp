@@ -73,11 +73,14 @@ Pixel444 grey_ramp(const Case& test_case, int, int column) {
   return grey_code(low + (high - low) * column / (test_case.geometry.h_active - 1));
 }
 
+// Primaries and secondaries in bands, each ramping from code low to high
 Pixel444 colour_ramps(const Case& test_case, int row, int column) {
   static const Prime directions[6] = {{1, 0, 0}, {0, 1, 0}, {0, 0, 1}, {0, 1, 1}, {1, 0, 1}, {1, 1, 0}};
   const Geometry& g = test_case.geometry;
   const Prime& d = directions[std::min(row * 6 / g.v_active, 5)];
-  double v = double(column) / (g.h_active - 1);
+  double low = (test_case.parameter("low", 64) - 64) / 876;
+  double high = (test_case.parameter("high", 940) - 64) / 876;
+  double v = low + (high - low) * column / (g.h_active - 1);
   return encode709({d.r * v, d.g * v, d.b * v});
 }
 
@@ -122,6 +125,16 @@ Pixel444 diagonal(const Case& test_case, int row, int column) {
   const Geometry& g = test_case.geometry;
   double u = double(column) / (g.h_active - 1), v = double(row) / (g.v_active - 1);
   return encode709(from_hue(360.0 * u, 0.6, 0.3 + 0.7 * (0.5 * u + 0.5 * v)));
+}
+
+// Level ramp from code low at the top left to high at the bottom right, grey unless a
+// saturation is given
+Pixel444 diagonal_ramp(const Case& test_case, int row, int column) {
+  const Geometry& g = test_case.geometry;
+  double low = test_case.parameter("low", 64), high = test_case.parameter("high", 940);
+  double position = 0.5 * column / (g.h_active - 1) + 0.5 * row / (g.v_active - 1);
+  double value = (low + (high - low) * position - 64) / 876;
+  return encode709(from_hue(test_case.parameter("hue", 0), test_case.parameter("saturation", 0), value));
 }
 
 Pixel444 step(const Case& test_case, int, int column) {
@@ -175,7 +188,7 @@ Pixel444 dark_edge(const Case& test_case, int, int column) {
 PixelFunction pattern_function(const std::string& name) {
   static const std::map<std::string, PixelFunction> functions = {
       {"bars", bars},     {"hue_chart", hue_chart}, {"grey_ramp", grey_ramp}, {"colour_ramps", colour_ramps},
-      {"near_black", near_black}, {"highlights", highlights}, {"skin", skin}, {"skin_texture", skin_texture}, {"diagonal", diagonal}, {"step", step},
+      {"near_black", near_black}, {"highlights", highlights}, {"skin", skin}, {"skin_texture", skin_texture}, {"diagonal", diagonal}, {"diagonal_ramp", diagonal_ramp}, {"step", step},
       {"ramp_step", ramp_step}, {"saturated_highlights", saturated_highlights}, {"dark_edge", dark_edge},
       {"vertical_ramp", vertical_ramp}};
   auto found = functions.find(name);

@@ -315,6 +315,17 @@ Model, synthesis and flow
    * - model report on a corrupted table
      - the report fails
      - exists
+   * - development sweep (make -C model report-sweep)
+     - 99% within one code on every horizontal ramp of tests/cases/sweep.txt, misses
+       listed
+     - exists, 65 of 648 cases listed as misses on the release 1.2 model
+   * - held-out ramp set (make -C model report-heldout)
+     - 99% within one code on every case of tests/cases/heldout.txt, run once the fix
+       of the horizontal residual is frozen
+     - exists, not run
+   * - ramp_sets.py --check on changed copies of both lists
+     - the check fails
+     - exists
    * - tb_base (cases r1_steps, r2_ramps), tb_linearize, tb_stats, tb_tone, tb_gamut
      - bit-exact unit outputs against the model's unit functions
      - exists

@@ -72,17 +72,19 @@ PHI_M = 192
 PHI_LIMIT = LOG16_PER_STEP * PHI_M
 
 
-def phi_entry(d, gain, sigma_stops):
+def phi_entry(d, gain, sigma_stops, clamp=True):
     if d == 0 or abs(d) > PHI_W:
         return 0
     sigma = sigma_stops * LOOP_STEPS_PER_STOP
     value = round_half_away(LOG16_PER_STEP * gain * math.exp(-d * d / (2.0 * sigma ** 2)) * d)
+    if not clamp:
+        return value
     bound = min(LOG16_PER_STEP * abs(d) - 1, PHI_LIMIT)
     return min(max(value, -bound), bound)
 
 
-def phi_table(gain=PHI_GAIN, sigma_stops=PHI_SIGMA_STOPS):
-    return [phi_entry(i - 1024, gain, sigma_stops) for i in range(2048)]
+def phi_table(gain=PHI_GAIN, sigma_stops=PHI_SIGMA_STOPS, clamp=True):
+    return [phi_entry(i - 1024, gain, sigma_stops, clamp) for i in range(2048)]
 
 
 def curve_shape(t):
@@ -144,6 +146,26 @@ def range_rule_broken(entries):
         if value != 0 and abs(value) > LOG16_PER_STEP * abs(d) - 1:
             return d
     return None
+
+
+# Steepest accepted range table
+# The search looks at the unclamped entries, because the clamp of phi_entry would make every
+# gain pass. Every entry grows with the gain, so the first refused gain ends the search.
+GAIN_STEP = 1.0 / 1024.0
+GAIN_SEARCH_END = 4096
+
+
+def steepest_range_gain(sigma_stops):
+    accepted = 0
+    for step in range(1, GAIN_SEARCH_END + 1):
+        if range_rule_broken(phi_table(step * GAIN_STEP, sigma_stops, clamp=False)) is not None:
+            break
+        accepted = step
+    else:
+        raise SystemExit(f"every gain up to {GAIN_SEARCH_END * GAIN_STEP:g} passes the range table rule")
+    if accepted == 0:
+        raise SystemExit(f"no gain of sigma {sigma_stops:g} passes the range table rule")
+    return accepted * GAIN_STEP
 
 
 def check_bounds(tables):
@@ -217,7 +239,15 @@ def main():
                         help="write the default curve times GAIN to --out")
     parser.add_argument("--cases", metavar="FILE",
                         help="write the range and curve tables that the cases of FILE state into --out")
+    parser.add_argument("--steepest-range", type=float, metavar="SIGMA_STOPS",
+                        help="print the largest gain, to 1/1024, whose range table of width SIGMA_STOPS the rule accepts")
     arguments = parser.parse_args()
+
+    if arguments.steepest_range is not None:
+        if arguments.steepest_range <= 0:
+            parser.error("--steepest-range needs a width above zero")
+        print(f"{steepest_range_gain(arguments.steepest_range):.10g}")
+        return 0
 
     if arguments.phi or arguments.curve is not None or arguments.cases:
         if not arguments.out:

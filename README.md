@@ -25,7 +25,7 @@ statistics and interrupts in packets whose format we own on both ends.
 | `flow/` | Synthesis, per-unit resources, pack, place and route, timing and crossing checks |
 | `tb/` | Self-checking top-level Verilator testbench with SDRAM, bridge, host and video models |
 | `sim/` | Four-state Icarus run of the device top |
-| `tools/` | Table generator, planted-fault draw and runner |
+| `tools/` | Table generator, ramp case-set generator, planted-fault draw and runner |
 | `tests/cases/` | Inputs the project writes (model case lists, pin-check tables live in `pins/tests/`) |
 | `runs/` | Records of the runs that decided something, with report excerpts |
 
@@ -56,7 +56,8 @@ Outside CI:
 |---|---|
 | `make release` | every full-size check on a clean clone of the last commit, with a record in `build/release/record.md` (`tools/release/README.md`) |
 | `make model` | Murphi models of the host link (`apt-get install rumur`) |
-| `make accuracy` | model accuracy report on the reduced-raster cases; `make -C model report-full` for 1080p and `make -C model report-corners` for the register corners at 1,080 lines |
+| `make accuracy` | model accuracy report on the reduced-raster cases, the register corners at 1,080 lines and the development sweep; `make -C model report-full` for 1080p |
+| `make ramps` | development sweep of ramp widths and the held-out ramp set (`model/README.md`, Ramp case sets); the held-out set is run only once the fix of the horizontal residual is frozen |
 | `make -C flow seeds` | full-size place and route on four seeds side by side, judged by `flow/timing_check.py` |
 | `make -C flow bitstream SEED=1` | routed seed to bitstream |
 | `make -C flow/analysis placement SEED=1` | where each unit of a routed seed was placed |
@@ -263,7 +264,7 @@ table, the CI order and the placement table script, not the RTL.
 ## Known issues
 
 Checks that fail today and still run are listed in `known_misses.txt`, which holds
-none at present.
+the 65 cases of the development sweep that the release 1.2 model misses (known issue 19).
 
 1. Routing takes up to 2,000 s at this fill. In the release 1.2 run router1 took 941
    to 1,998 s and every nextpnr run ended within 44 minutes of the pack, against 1,362
@@ -369,7 +370,15 @@ none at present.
     four values (`doc/numerics.rst`, Gentle gradient). Truncation missed there too
     (98.66%) and on committed corners. Carrying the fine entry to the output of each
     horizontal pass would remove most of it but needs about eight more block RAMs, which
-    the device does not have (205 of 208 used).
+    the device does not have (205 of 208 used). The development sweep
+    (`tests/cases/sweep.txt`, 648 horizontal ramps at widths 256 to 1,920 in steps of 64)
+    shows the extent. On the release 1.2 model (52a619e with the sweep added) `make -C
+    model report-sweep` misses 8 of 216 cases at reset, the lowest the grey HLG ramp 576
+    wide over codes 300 to 700 at 92.593%, and 30 and 27 of 216 with CH_KNEE_MAX at -1.5
+    stops and at the slope limit, down to 86.458%. Every miss sits where the ramp climbs
+    about one, two or three loop steps a sample. They are listed in `known_misses.txt`
+    under `sweep`. A held-out set (`tests/cases/heldout.txt`, 302 cases from seed 4127)
+    is committed to judge the fix and has not been run.
 20. With the roll-off on, the Y' code can step back by one code where the level rises,
     because the gain on linear light rounds its LF15 product (model report, sweep
     column). With HLG, whose ceiling is its own peak, the default target is held W/16

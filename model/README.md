@@ -83,6 +83,15 @@ white patch of the band's level. `dark_edge` puts BT.1886 code 65 left of its `e
 dark pixels next to the edge reach a tone level near -34,500, the case in which a
 16-bit out - S would wrap.
 
+`grey_ramp` and `colour_ramps` run from code `low` to code `high` across the line (64
+and 940 by default). In `colour_ramps` the two codes are levels of the ramping primary or
+secondary, so its defaults give exactly the ramps of 0 to 1 that it had before.
+`diagonal_ramp` rises from `low` at the top left to `high` at the bottom right, half of
+the span across the line and half down the frame. It is grey unless `saturation` is
+given, and then it keeps one `hue` (in degrees) over the whole frame. We did not add a
+span to `diagonal`, because its hue turns through 360 degrees across the line and that
+sets its luminance slope far more than the level does.
+
 ## Hue drift near black
 
 The largest model drift of the reduced-raster report, 18.6 degrees on `ro_cramps_pq600`
@@ -181,3 +190,93 @@ reduced. Truncating the horizontal table instead of rounding it left
 `texture_hlg.contrast_high` at 98.130% and 89.990% and the reduced
 `hue_hlg.knee_max_mid` at 98.852% (numerics document, Options not taken). The full run
 took 2 minutes with six jobs and the reduced one 7 seconds with four.
+
+## Ramp case sets
+
+A ramp of about one loop step a half-resolution sample can leave the two horizontal
+passes at opposite ends of a band of residuals (numerics document, Gentle gradient), so
+the committed widths do not show how the model does on ramps in general. Two more lists
+judge that, and both are written by `tools/cases/ramp_sets.py`. Its `--check` fails when a
+committed list differs from what it writes, so neither list is edited by hand, and
+`make -C model test` also runs it on copies with one changed line, which must fail.
+
+```
+make -C model report-sweep      # development sweep, model/REPORT_SWEEP.md, about a minute
+make -C model report-heldout    # held-out set, model/REPORT_HELDOUT.md, only once the fix is frozen
+make ramps                      # both
+```
+
+Both run through `corner-run` with their own key, so a case that misses fails the target
+unless `known_misses.txt` lists it under `sweep` or `heldout`, and a listed case that
+meets fails it too. Case names carry no dot, so no case has a reset twin.
+
+The slope of a ramp is given in loop steps (1/128 stop) a half-resolution sample. A grey
+or primary level at code c has luminance ((c - 64) / 876)^2.4, so a ramp from `low` to
+`high` over W pixels climbs 886.4 (high - low) / ((W - 1) (c - 64)) steps a sample at
+code c. The 576-wide grey ramp from 300 to 700 climbs 1.06 steps a sample at code 648,
+where its misses sit. A vertical ramp of s stops over V lines climbs 512 s / (V - 1)
+steps a quarter row.
+
+### Development sweep
+
+`tests/cases/sweep.txt` holds horizontal ramps at every width from 256 to 1,920 in steps
+of 64, and we may tune the fix on it. At each width it has `grey_ramp` at 16 lines and
+`colour_ramps` at 48 lines, each over the full span and over codes 300 to 700, in PQ and
+HLG, with the registers at reset, with CH_KNEE_MAX at -1.5 stops and with the slope-limit
+registers of `corners.txt`. That is 648 cases, named like `grey_w576_p300_700_hlg_knee`.
+
+On the release 1.2 model (52a619e, with these lists and the pattern parameters above,
+which change no existing case) `make -C model report-sweep` took 57 s with six jobs.
+65 cases miss, and all of them are listed, so the target passes. Every miss sits where
+its ramp climbs about one, two or three steps a sample.
+
+| Registers | Cases | Missed | Lowest |
+|---|---|---|---|
+| Reset | 216 | 8 | `grey_w576_p300_700_hlg` 92.593% |
+| CH_KNEE_MAX -1.5 stops | 216 | 30 | `grey_w640_p300_700_hlg_knee` 86.458% |
+| Slope limit | 216 | 27 | `grey_w1088_full_hlg_slope` 90.870% |
+
+The knee and slope-limit rows miss at the committed width too (`grey_w1024_full_hlg_knee`
+93.750%), because the register corners of `corners.txt` hold no ramp at those registers.
+
+### Held-out set
+
+`tests/cases/heldout.txt` is drawn from seed 4127 before the fix is chosen, and it is run
+only once the fix is frozen. Its generator reads the case lists and nothing else. It has
+302 cases:
+
+- drawn ramps, with two thirds over a partial span whose slope at mid-span is drawn
+  evenly in log between 0.05 and 4 steps a sample (`grey_ramp`, `colour_ramps`,
+  `diagonal_ramp` grey and coloured), and vertical ramps whose stops and top are drawn
+  for 0.05 to 4 steps a quarter row;
+- drawn hue charts, skin patches, textured skin and `diagonal` charts;
+- 16 cases with the steepest range table that the upload rule accepts and 16 with the
+  slope-limit registers, each crossed with drawn ramp widths and spans, in PQ and HLG.
+
+Each drawn case takes the reset registers (two in five) or the registers of a corner
+drawn from `corners.txt`, taken from its row of the same transfer. The corner names are
+frozen in the generator, so a corner added to `corners.txt` later does not change the
+draw. One case in eight of each kind is at 1,920 x 1,080 with two frames, and every other
+case is at a width that is a multiple of 8 but not of 64 (200 to 1,912) and a height that
+is a multiple of 4 but not of 16 (20 to 92). The generator fails if any of these widths or
+heights is in another case list. Every line ends with the slope of its ramp as a
+comment.
+
+| Pattern | Cases | | Registers | Cases |
+|---|---|---|---|---|
+| `grey_ramp` | 82 | | reset | 102 |
+| `colour_ramps` | 62 | | drawn corner | 168 |
+| `vertical_ramp` | 34 | | steepest range table, by rule | 16 |
+| `diagonal_ramp`, grey / coloured | 29 / 25 | | slope limit, by rule | 16 |
+| `hue_chart` | 30 | | | |
+| `skin`, `skin_texture` | 20 / 10 | | PQ / HLG | 152 / 150 |
+| `diagonal` | 10 | | reduced / 1,920 x 1,080 | 265 / 37 |
+
+The list names the steepest table `range_a=steepest range_sigma=0.5`, because the upload
+rule of the fix is not decided yet. `report-heldout` asks `gen_tables.py
+--steepest-range 0.5` for the largest gain a, in steps of 1/1024, whose table passes
+the rule, and runs a copy of the list in `build/model` with that gain written in. The
+search looks at the entries before the generator's clamp, because the clamp alone would
+let every gain pass, and the reference could not follow a clamped table. Under the rule
+of release 1.2 the bound is entry 1, where round(8 a) must stay at 7 or below, so the
+gain is 0.9375.
