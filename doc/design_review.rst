@@ -7,7 +7,9 @@ review showed, each with its failing case. R14 to R16 came from a second reading
 the plan against the requirements, with nothing run. R17 to R21 came from the same
 kind of review of the output peak and soft roll-off, before its design, and R22 to R26
 from a review of the plan for headroom and accuracy over the register range, checked
-against the numerics document before the residual fix was specified. A test marked exists is written,
+against the numerics document before the residual fix was specified. R27 to R32 came
+from a review of the plan for accuracy on ramps of every width and slope and the block
+RAMs to pay for it, before the horizontal loop state was chosen. A test marked exists is written,
 and one marked planned does not exist yet. The table records no results, which are in
 the run output and the unit READMEs.
 
@@ -270,3 +272,62 @@ the run output and the unit READMEs.
        skin.ro_low_narrow, skin.ro_low_wide (lowest ceiling, widest width) and the
        slope_limit cases, each in PQ and HLG; top-level steep_flat_tables with the
        roll-off on one channel (exist)
+   * - R27
+     - The first plan read a fine entry phi(s) at the output of each pass and kept the
+       loop state in whole steps. On a ramp of one step a sample with the default table
+       every e in {1, 2, 3, 4} is a fixed point of the causal pass against the
+       reference's 3, and the anti-causal band is its mirror. With the passes at 4 and
+       -1 h is 1.5 steps off, and the fine read-out (phi(5) = 3.75, phi(-2) = -1.5) only
+       brings that to 1.125 steps, about one HLG code at a tone slope of 1.
+     - high
+     - The loop state is LOG16 (1/8 step), from a fine table for abs(s) < 32 steps and a
+       coarse one beyond, with no product in the loop and its DP16KD and loop delay
+       counted before it was built.
+     - development sweep and held-out set (make ramps, model/REPORT_SWEEP.md and
+       model/REPORT_HELDOUT.md); top-level horizontal_ramp against the model with its
+       must-fail run on the release 1.2 loop (planned)
+   * - R28
+     - The upload rule allowed abs(phi(d)) up to 8 abs(d) - 1, so a table of slope near 1
+       was accepted, and on a ramp of one step a sample every e from 0 to the bound is a
+       fixed point whatever the state's resolution.
+     - high
+     - The rise rule phi(d) - phi(d - 1) <= 7 LOG16 bounds the slope at 7/8, and a table
+       that breaks it is rejected at upload with the live table unchanged.
+     - held-out cases with the steepest accepted table; top-level upload of a table
+       rising by 8 once, rejected with the live table unchanged (planned)
+   * - R29
+     - One DP16KD pair shared by both horizontal passes has both ports reading the live
+       half through active video, so the host-clock write of the idle half has no port,
+       and a mux between the loop address and a write address adds a LUT level to the
+       loop.
+     - high
+     - The host writes only the vertical pass's table. After a commit the base layer
+       copies the new half into the horizontal tables on the causal pass's port in its
+       idle clocks, with the write address in the loop's offset register and the table
+       output cleared, so no mux sits on the loop address. The swap waits for the copy.
+     - unit case of a copy broken up by active lines, with the write-slot assertion;
+       top-level commits just before a frame start and in mid-line against the model;
+       loop slack of every seed in the release record (planned)
+   * - R30
+     - Register corners drawn at random for the held-out set can leave out the pairings
+       that set the worst error, the steepest accepted range table and the slope-limit
+       combination on a gentle ramp.
+     - medium
+     - Those corners are put in by rule, crossed with drawn ramp widths and spans, and the
+       rest is drawn.
+     - tests/cases/heldout.txt, committed before the fix, and its run after the fix was
+       frozen (planned)
+   * - R31
+     - Eight free DP16KD counted for the whole device can all sit in the lower half, so
+       the input FIFOs of channels 0 and 1 would still get no site near their pins.
+     - medium
+     - Free sites are counted per floorplan region, and each input FIFO's block RAMs are
+       placed by constraint near its input.
+     - floorplan table of free DP16KD per region and every seed's vin clocks in the
+       release record (planned)
+   * - R32
+     - Saturating dx at plus or minus (W + M) lets a true s of W + 5 read a nonzero entry
+       at W.
+     - low
+     - The saturation is at W + M + 1 loop steps (6152 LOG16), as in the vertical pass.
+     - model self-test at the clamp (exists)

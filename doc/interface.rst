@@ -272,23 +272,26 @@ agree bit for bit.
 Range table bounds
 ~~~~~~~~~~~~~~~~~~
 
-A range table is accepted only if every entry meets three rules, entry 1024 (d = 0)
+A range table is accepted only if every entry meets four rules, entry 1024 (d = 0)
 included:
 
 - phi(d) = 0 for every abs(d) > PHI_W = 576 (4.5 stops),
 - abs(phi(d)) <= 8 PHI_M = 1536 (PHI_M = 192 loop steps, 1.5 stops),
 - phi(0) = 0 and abs(phi(d)) <= 8 abs(d) - 1 for every other d, so the table is a
-  contraction (the horizontal passes' table, phi rounded to loop steps and held one
-  step inside abs(d), then has
-  abs(PHIH(d)) <= abs(d) - 1).
+  contraction,
+- phi(d) - phi(d - 1) <= PHI_RISE = 7 for every d from -1023 to 1023, so the table
+  rises by at most 7/8 LOG16 per LOG16. A fall of any size is accepted.
 
-The first two bound the index and the residual. The loop input dx is saturated at plus
-or minus PHI_W + PHI_M + 1 = 769 loop steps, so the table index never leaves plus or
-minus 961. The third makes the residual decay to exactly zero on a flat area in every
-pass (numerics document, Residual on flat areas and gentle gradients). For example, an
-entry 1025 (d = 1) of 8 breaks it, and 7 is the largest value allowed there. A table
-generated from a x exp(-d^2 / (2 sigma^2)) x d meets it for every a < 1 once its
-entries are held to 8 abs(d) - 1.
+The first two bound the index and the residual. The loop input is saturated at plus
+or minus 8 (PHI_W + PHI_M + 1) = 6152 LOG16, so the table index never leaves plus or
+minus 961 loop steps. The third makes the residual decay to exactly zero on a flat area
+in every pass, and the fourth bounds the band of residuals that a ramp can hold
+(numerics document, Residual on flat areas and gentle gradients). For example, an
+entry 1025 (d = 1) of 8 breaks the third rule, and 7 is the largest value allowed
+there. With entry 1025 at 7, entry 1026 may be at most 14 by the fourth. A table
+generated from a x exp(-d^2 / (2 sigma^2)) x d and held to 8 abs(d) - 1 meets every
+rule for a <= 7/8. Because a load always runs from entry 0 upwards, the fourth rule is
+checked against the entry written just before.
 
 Host link packets
 -----------------
@@ -405,10 +408,11 @@ link's is reached through that domain's handshake crossing.
      - VERSION
      - host
      - RO
-     - 0x00010200
+     - 0x00010300
      - 31:16 major, 15:8 minor, 7:0 zero. 0x00010000 was the first release, 0x00010100
-       added the output peak, and 0x00010200 the contraction rule of the range table
-       with the finer residual of the vertical pass.
+       added the output peak, 0x00010200 the contraction rule of the range table
+       with the finer residual of the vertical pass, and 0x00010300 the rise rule of
+       the range table with the finer residual of the horizontal passes.
    * - 0x00002
      - SCRATCH
      - host

@@ -3,8 +3,8 @@ Numerics
 
 The channel path carries video as 10-bit codes at its two ends and as two internal
 number systems in between. Linear light is the short float LF15, and everything that
-is filtered or compared in stops is a fixed-point log2 value (LOG16, or the Q5.7 loop
-sample inside the base layer). This document gives the exact integer arithmetic of
+is filtered or compared in stops is a fixed-point log2 value (LOG16), with the range
+table of the base layer indexed in loop steps of 1/128 stop. This document gives the exact integer arithmetic of
 every unit in the order of the path. The bit-exact model (``model/``) implements it
 line for line, and every table ROM is generated once by ``tools/tables/gen_tables.py``
 into ``rtl/tables/``, which both the RTL and the model read.
@@ -210,40 +210,46 @@ Base layer
 Half-resolution sample
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each pair gives two versions of its mean log luminance. The loop sample
-``x = (logy0 + logy1 + 8) >>> 4`` (Q5.7, -3200 to 0) feeds the recursion, and the fine
-sample ``z = (logy0 + logy1 + 1) >>> 1`` (Q5.10) carries the signal past it. Only the
-residual lives in the loop format. We keep the signal at Q5.10 because an 1/256-stop
-rounding of the base is multiplied by the tone slope (up to 3) and would by itself take
-a third of a PQ code.
+Each pair gives one sample, its mean log luminance ``z = (logy0 + logy1 + 1) >>> 1``
+in LOG16. The recursion, its residual and the output all use z, so the residual is
+carried in 1/8 loop step. The range table is still indexed in loop steps (1/128 stop).
 
 Horizontal passes
 ~~~~~~~~~~~~~~~~~
 
-A line has P = H_ACTIVE / 2 samples x[0..P-1]. The causal pass runs n = 0 to P-1 and the
-anti-causal pass runs n = P-1 down to 0 with x[n+1] in place of x[n-1]. Both read the
-horizontal table PHIH, which holds the live range table in loop steps, rounded half
-toward zero and held one step inside abs(d):
+A line has P = H_ACTIVE / 2 samples z[0..P-1]. The causal pass runs n = 0 to P-1 and
+the anti-causal pass runs n = P-1 down to 0 with z[n+1] in place of z[n-1]. Both read
+one horizontal table, made from the live range table PHI in two parts. Near zero the
+fine part holds phi interpolated at every LOG16 position of s, and beyond it the coarse
+part holds phi in whole loop steps at the middle of each loop step.
 
 .. code-block:: text
 
-   PHIH[i] = sign(PHI[i]) x min((abs(PHI[i]) + 3) >> 3, abs(i - 1024) - 1),   PHIH[1024] = 0
+   FINE[s]   for -256 <= s <= 255, with k = s >>> 3 and f = s & 7
+             t = (8 - f) PHI[k + 1024] + f PHI[k + 1025]                    1/8 LOG16
+             FINE[s] = sign(t) x min((abs(t) + 3) >> 3, max(abs(s) - 1, 0))   LOG16
 
-The RTL forms PHIH as each entry is written, so the loop itself sees a plain 9-bit
-table. PHIH is odd whenever PHI is, and abs(PHIH) <= 192.
+   COARSE[k] for -1024 <= k <= 1023
+             u = PHI[k + 1024] + PHI[k + 1025]        PHI[2048] reads 0
+             COARSE[k] = 8 sign(u) x min((abs(u) + 7) >> 4, max(abs(k) - 1, 0))
 
-.. code-block:: text
+   dz[n] = z[n] - z[n-1]                      z[-1] = z[0]
+   s[n]  = clamp(dz[n], -6152, 6152) + e[n-1]  e[-1] = 0, LOG16
+   k     = s[n] >>> 3
+   e[n]  = FINE[s[n]] if -32 <= k <= 31, else COARSE[k]
+   yc[n] = z[n] - e[n]
 
-   dx[n] = x[n] - x[n-1]                     x[-1] = x[0]
-   s[n]  = clamp(dx[n], -769, 769) + e[n-1]  e[-1] = 0
-   e[n]  = PHIH[s[n] + 1024]                  signed 9-bit, loop steps
-   yc[n] = z[n] - 8*e[n]                      Q5.10
+   h[n]  = (yc[n] + ya[n] + 1) >>> 1           rounded mean of the two passes
 
-   h[n]  = (yc[n] + ya[n] + 1) >>> 1          rounded mean of the two passes, Q5.10
-
-Because every accepted range table has phi(d) = 0 for abs(d) > 576 and abs(PHIH) <= 192,
-the clamp at 769 never changes a result, and s stays within plus or minus 961. The
-clamp is outside the loop, so the loop is table read, one add and table address.
+Both parts round half toward zero and hold every entry inside abs(s), one LOG16 for
+the fine part and one loop step of k for the coarse part, so abs(e) <= abs(s) - 1 for
+every s. abs(FINE) <= 255 and abs(COARSE) <= 1536, so e is 12 bits signed. Every
+accepted range table has phi(d) = 0 for abs(d) > 576, so COARSE[k] = 0 for k >= 576
+and k <= -578, and any limit of dz from 6152 to 6655 gives the same e, as in the
+vertical pass. s stays within plus or minus 7688. The RTL keeps the sum as s + 8192 in
+14 bits, so the coarse index is bits 13 to 3 of the sum and the fine index bits 8 to 0.
+The table contents are formed when a committed range table is copied into the
+horizontal passes, and the loop is still table read, one add and table address.
 
 Quarter resolution
 ~~~~~~~~~~~~~~~~~~
@@ -299,57 +305,85 @@ made that 24 LOG16 in the output level. One PQ code spans 15.5 LOG16 between 600
 We treat the two cases apart, because a single table cannot serve both.
 
 Flat area after an edge. The range table rule (interface document, Range table
-bounds) asks phi(0) = 0 and abs(phi(d)) <= 8 abs(d) - 1 LOG16, so abs(PHIH(d)) <=
-abs(d) - 1 in loop steps. With dx = 0 the horizontal residual then shrinks by at least
-one step a sample and reaches exactly 0. In the vertical pass every entry is below 8
+bounds) asks phi(0) = 0 and abs(phi(d)) <= 8 abs(d) - 1 LOG16, and every horizontal
+entry is held inside abs(s). With dz = 0 the horizontal residual then shrinks by at
+least one LOG16 a sample and reaches exactly 0. In the vertical pass every entry is below 8
 abs(d), so the interpolated value between two entries is below abs(s), abs(t / 8) <
 abs(s) in units of 1/8 LOG16, and truncation toward zero gives abs(v) <= abs(s) - 1.
 v therefore reaches 0 as well. With the default
 table each pass takes off a quarter of the residual a sample, as the reference does,
 until the last steps.
 
-Gentle gradient. On a horizontal ramp of r < 1 step a sample the horizontal table reads
-PHIH(1) = 0 where the reference reads 0.75, so each pass holds a smaller residual than
-the reference. The anti-causal pass sees the ramp reversed, and for an odd table
-(phi(-d) = -phi(d), as every generated table is) its residual mirrors the causal one
-where both passes have the same history, and the mean h has none of it. A ramp of r
-steps a sample holds every residual e with e - PHIH(r + e) = 0, a band of at least
-three values, so where the slope changes along the line the two passes can settle at
-opposite ends of a band. On the grey ramp (about 0.95 steps a sample at its bright
-end, the causal pass arriving charged from the steep end) the passes sit 4 steps apart
-and h is 16 LOG16 low, which stays within one code there. In the last few samples of a
-line the anti-causal pass has only started, and h keeps half of the causal pass's
-error there, as the reference keeps half of its 3r. The vertical pass is causal only,
-so nothing cancels its error, and that is why it carries the finer residual. On a vertical ramp of
-r LOG16 a quarter row its residual settles within 0.5 LOG16 of what the table gives
-(truncation loses less than 1/8 LOG16 a row, and the loop multiplies that by 1 / (1 -
-a) = 4). The table's own rounding adds at most four times half a LOG16. Below 12 steps
-the default entries are exactly 6d, up to 0.43 LOG16 above the continuous phi, so a
-ramp settles up to 1.26 LOG16 above the reference (at r = 22). At the slope limit of
-3.0 that is about 4 LOG16, a quarter of a PQ code, and 7.5 LOG16 in the worst case,
-against 24 LOG16 in release 1.1. The model report gives both cases at 1,080
-lines (``make -C model report-full``).
+Gentle gradient. A ramp of r LOG16 a sample holds every residual e with
+e = phi(r + e) after rounding. With the continuous phi of slope a near the ramp's s,
+the reference's residual is e* = a r / (1 - a) = 3r for a = 3/4, and the rounded
+table holds a band of residuals about 1 / (1 - a) states wide around it, four states
+at a = 3/4. Where the slope of the image changes along the line the passes arrive at a
+ramp from opposite sides and can settle at opposite ends of their bands, and h keeps
+half the gap. The band is counted in the loop's own unit. Release 1.2 carried e in
+whole loop steps, so on a ramp of one step a sample the default table held {1, 2, 3,
+4} steps in the causal pass against the reference's 3, the anti-causal band was its
+mirror, and with the causal pass at 4 and the anti-causal pass at -1 h was 1.5 steps
+(12 LOG16) off. One HLG code is about 10 LOG16 in the upper part of the signal, and the tone
+slope of up to 3 multiplies the base error, so the worst ramps were three codes off.
+The development sweep found 59 of 324 ramp cases below 99% at the reset registers,
+CH_KNEE_MAX at -1.5 stops and the slope limit (``model/REPORT_SWEEP.md``, release 1.2
+column).
+
+With e in LOG16 the same band is four LOG16 wide, and h is at most 2 LOG16 off, about
+six LOG16 at the slope limit of 3, under one HLG code. The fine part covers abs(s) <
+256 LOG16 (32 loop steps), which holds the residual of every ramp up to 4 loop steps a
+sample at a = 3/4 (s = 4r = 16 steps) and at a = 7/8 (s = 8r = 32 steps at the edge).
+Beyond it the coarse part reads phi at the middle of a loop step, which is only met
+beside edges, where the residual decays by a = 3/4 a sample.
+
+Slope of the range table. The band of a ramp grows as 1 / (1 - a), and it is unbounded
+as the local slope a of phi reaches 1. The upload rules therefore bound the rise of phi
+between neighbouring entries to 7 LOG16 a loop step, a slope of 7/8 (interface
+document, Range table bounds). A fall of any size is accepted, because a falling table
+holds no band and a generated table falls to zero at d = 576. The default table rises
+by 6 and the steepest corner table (a = 7/8, sigma 0.5 stop) by 7. The bound comes from
+the model. Before the rule existed, a scratch run of this loop on grey ramps of 16
+lines at widths 256 to 1,920 in steps of 128, full and partial spans, PQ and HLG, met
+99% on all 56 cases at every gain from 3/4 to 7/8 with sigma 0.5 and 1.5 stops, but at
+a = 15/16 three of the 56 missed with sigma 1.5 stops (lowest 91.4%), and at a = 0.99
+sixteen (lowest 86.7%). Release 1.2's loop missed 3 to 14 of the 56 at gains from 3/4
+to 7/8.
+
+In the last few samples of a line the anti-causal pass has only started, and h keeps
+half of the causal pass's error there, as the reference keeps half of its 3r. The
+vertical pass is causal only, so nothing cancels its error, and it carries a residual
+of 1/8 LOG16 with interpolation. On a vertical ramp of r LOG16 a quarter row its
+residual settles within 0.5 LOG16 of what the table gives (truncation loses less than
+1/8 LOG16 a row, and the loop multiplies that by 1 / (1 - a) = 4). The table's own
+rounding adds at most four times half a LOG16. Below 12 steps the default entries are
+exactly 6d, up to 0.43 LOG16 above the continuous phi, so a ramp settles up to 1.26
+LOG16 above the reference (at r = 22). At the slope limit of 3.0 that is about 4 LOG16,
+a quarter of a PQ code, and 7.5 LOG16 in the worst case. The model report gives both
+cases at 1,080 lines (``make -C model report-full``).
 
 Options not taken:
 
+- A fine read-out of phi(s) at the output of each pass, with the loop still in whole
+  steps. The passes still settle anywhere in their coarse bands, and the read-out only
+  scales the error by a. On the ramp above it gives phi(5) = 3.75 and phi(-2) = -1.5
+  steps, a mean of 1.125 steps, about one HLG code at a tone slope of 1.
+- Interpolating between two entries in the horizontal loop, as the vertical pass does.
+  It puts a product in the loop, which the loop's margin at 74.25 MHz does not allow.
+- A fine table over the whole index range. It needs 15,377 entries a half, eight
+  DP16KD a half in place of the one and a half of the fine and coarse parts.
+- A fine part of plus or minus 512 LOG16. Its entries need 10 bits, so both halves no
+  longer fit one DP16KD, and the live half would become a LUT input of the loop.
+- Carrying the fraction of s into the next sum with a table in whole steps. Its
+  residual dithers by up to a step from sample to sample, six LOG16 at a = 3/4 before
+  the tone slope.
 - A contracted table in every pass. It removes the flat-area step, but on a vertical
   gradient under one step a quarter row it reads PHI(1) = 0 where the reference reads
   0.75, so the vertical residual locks at 0 against 3r, up to three steps (24 LOG16).
-  On a skin patch at 1,080 lines (0.5 to 0.7 steps a quarter row) that is two PQ codes
-  at a slope of 2.9 on a band of the frame.
-- A finer residual in the horizontal passes too. Without interpolation a finer index
-  keeps a dead zone of its own, and a table indexed in LOG16 would need 16,384 entries a
-  half. With interpolation the loop would hold a product as well as the add, which the
-  loop's margin at 74.25 MHz does not allow.
-- Rounding the single table toward zero. That is the first option with another name.
-- Truncating PHIH toward zero. It meets the rule with no hold, but the residual then
-  decays faster than the reference's after an edge (8, 6, 4, 3, 2, 1, 0 from 12 steps
-  against 9, 6.75, 5.06, 3.8), and the contrast gain and the tone slope turn that into
-  two HLG codes beside each edge. The HLG hue chart with CH_KNEE_MAX at -1.5 stops kept
-  98.85% of its pixels within one code and the textured skin at the top contrast gain
-  89.99%, against 99.79% and 99.85% with rounding.
-- Rounding PHIH to nearest, ties away from zero. It widens the band of a ramp of one
-  step a sample to five values, and the grey ramp with HLG fell to 97.66%.
+- Truncating the entries toward zero. It meets the rule with no hold, but the residual
+  then decays faster than the reference's after an edge, and release 1.1's HLG hue chart
+  with CH_KNEE_MAX at -1.5 stops kept 98.85% of its pixels within one code and the
+  textured skin at the top contrast gain 89.99%.
 
 Upsampling
 ~~~~~~~~~~
@@ -924,10 +958,14 @@ logic. Each derived table is generated from the tables above by
      - entry i with its rise to entry i + 1
      - 6 (one per component)
      - 9
-   * - PHIH, two halves, one copy a pass
-     - PHI in loop steps, 9 bits
-     - 1 a pass per loop step
-     - 4
+   * - FINE, two halves, shared by both passes
+     - 9 bits, LOG16
+     - 1 a pass per sample
+     - 1
+   * - COARSE, two halves, shared by both passes
+     - 9 bits in loop steps and a flag for the fine range of k
+     - 1 a pass per sample
+     - 3
    * - PHI, two halves
      - as above, 12 bits
      - 2 a quarter column

@@ -242,35 +242,49 @@ int32_t half_sample(int32_t logy0, int32_t logy1) { return int32_t(floor_shift(i
 
 int32_t half_fine(int32_t logy0, int32_t logy1) { return int32_t(floor_shift(int64_t(logy0) + logy1 + 1, 1)); }
 
-// Halves round toward zero, because rounding them up lets a ramp of one step a sample hold
-// a wider range of residuals, and the two passes then settle apart instead of mirroring.
-std::vector<int32_t> horizontal_table(const int32_t* phi) {
-  std::vector<int32_t> phih(2048);
-  for (int i = 0; i < 2048; ++i) {
-    const int32_t step = std::min((std::abs(phi[i]) + 3) >> 3, std::max(std::abs(i - 1024) - 1, 0));
-    phih[i] = phi[i] < 0 ? -step : step;
+// Entries round half toward zero and are held one LOG16 inside abs(s), or one loop step
+// inside abs(k) for the coarse entries, so the residual of every pass decays to zero.
+HorizontalTable horizontal_table(const int32_t* phi) {
+  HorizontalTable table;
+  table.fine.assign(kHorizontalFineEntries, 0);
+  table.coarse.assign(2048, 0);
+  auto entry = [phi](int32_t k) { return k >= -1024 && k < 1024 ? int64_t(phi[k + 1024]) : int64_t(0); };
+  for (int32_t s = -kHorizontalFineRadius; s < kHorizontalFineRadius; ++s) {
+    const int32_t k = int32_t(floor_shift(s, 3));
+    const int64_t f = s & 7;
+    const int64_t t = (8 - f) * entry(k) + f * entry(k + 1);
+    const int64_t held = std::min<int64_t>((std::abs(t) + 3) >> 3, std::max(std::abs(s) - 1, 0));
+    table.fine[size_t(s & (kHorizontalFineEntries - 1))] = int32_t(t < 0 ? -held : held);
   }
-  return phih;
+  for (int32_t k = -1024; k < 1024; ++k) {
+    const int64_t u = entry(k) + entry(k + 1);
+    const int64_t held = std::min<int64_t>((std::abs(u) + 7) >> 4, std::max(std::abs(k) - 1, 0));
+    table.coarse[size_t(k + 1024)] = int32_t(kLog16PerStep * (u < 0 ? -held : held));
+  }
+  return table;
 }
 
-void horizontal_passes(const int32_t* x, const int32_t* fine, int count, const int32_t* phih, int32_t* causal,
+int32_t horizontal_residual(int32_t sum, const HorizontalTable& table) {
+  const int32_t k = int32_t(floor_shift(sum, 3));
+  if (k >= -kHorizontalFineRadius / 8 && k < kHorizontalFineRadius / 8)
+    return table.fine[size_t(sum & (kHorizontalFineEntries - 1))];
+  return table.coarse[size_t((k + 1024) & 2047)];
+}
+
+void horizontal_passes(const int32_t* z, int count, const HorizontalTable& table, int32_t* causal,
                        int32_t* anticausal, int32_t* mean) {
-  // The index wraps at 11 bits like the RAM address, so a table that breaks the bounds
-  // misbehaves here exactly as in the RTL.
   int32_t residual = 0;
   for (int n = 0; n < count; ++n) {
-    int32_t dx = x[n] - (n > 0 ? x[n - 1] : x[0]);
-    int32_t sum = int32_t(clamp64(dx, -kPhiSaturation, kPhiSaturation)) + residual;
-    residual = phih[(sum + 1024) & 2047];
-    causal[n] = fine[n] - 8 * residual;
+    int32_t dz = z[n] - (n > 0 ? z[n - 1] : z[0]);
+    residual = horizontal_residual(int32_t(clamp64(dz, -kVerticalSaturation, kVerticalSaturation)) + residual, table);
+    causal[n] = z[n] - residual;
   }
 
   residual = 0;
   for (int n = count - 1; n >= 0; --n) {
-    int32_t dx = x[n] - (n < count - 1 ? x[n + 1] : x[count - 1]);
-    int32_t sum = int32_t(clamp64(dx, -kPhiSaturation, kPhiSaturation)) + residual;
-    residual = phih[(sum + 1024) & 2047];
-    anticausal[n] = fine[n] - 8 * residual;
+    int32_t dz = z[n] - (n < count - 1 ? z[n + 1] : z[count - 1]);
+    residual = horizontal_residual(int32_t(clamp64(dz, -kVerticalSaturation, kVerticalSaturation)) + residual, table);
+    anticausal[n] = z[n] - residual;
   }
 
   for (int n = 0; n < count; ++n) mean[n] = int32_t(floor_shift(int64_t(causal[n]) + anticausal[n] + 1, 1));
@@ -293,9 +307,8 @@ std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, 
   const int quarter_width = geometry.h_active / 4;
   const int quarter_rows = geometry.v_active / 4;
 
-  std::vector<int32_t> x(half_width), fine(half_width), causal(half_width), anticausal(half_width),
-      h(half_width);
-  const std::vector<int32_t> phih = horizontal_table(phi);
+  std::vector<int32_t> fine(half_width), causal(half_width), anticausal(half_width), h(half_width);
+  const HorizontalTable table = horizontal_table(phi);
   std::vector<int64_t> block(quarter_width);
   std::vector<int32_t> previous(quarter_width), residual(quarter_width, 0);
   std::vector<uint16_t> words(size_t(quarter_rows) * quarter_width);
@@ -303,11 +316,8 @@ std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, 
 
   for (int row = 0; row < quarter_rows * 4; ++row) {
     const int32_t* line = logy + size_t(row) * geometry.h_active;
-    for (int n = 0; n < half_width; ++n) {
-      x[n] = half_sample(line[2 * n], line[2 * n + 1]);
-      fine[n] = half_fine(line[2 * n], line[2 * n + 1]);
-    }
-    horizontal_passes(x.data(), fine.data(), half_width, phih.data(), causal.data(), anticausal.data(), h.data());
+    for (int n = 0; n < half_width; ++n) fine[n] = half_fine(line[2 * n], line[2 * n + 1]);
+    horizontal_passes(fine.data(), half_width, table, causal.data(), anticausal.data(), h.data());
 
     if (row % 4 == 0) std::fill(block.begin(), block.end(), 0);
     for (int j = 0; j < quarter_width; ++j) block[j] += h[2 * j] + h[2 * j + 1];
@@ -557,10 +567,13 @@ bool range_entry_accepted(int index, int32_t value) {
   return d <= kPhiSupport && std::abs(value) <= std::min(kPhiLimit, kLog16PerStep * d - 1);
 }
 
+bool range_step_accepted(int32_t previous, int32_t value) { return value - previous <= kPhiSlope; }
+
 bool range_table_accepted(const std::vector<int32_t>& entries) {
   if (entries.size() != 2048) return false;
   for (int i = 0; i < 2048; ++i)
-    if (!range_entry_accepted(i, entries[i])) return false;
+    if (!range_entry_accepted(i, entries[i]) || (i > 0 && !range_step_accepted(entries[i - 1], entries[i])))
+      return false;
   return true;
 }
 
@@ -580,7 +593,9 @@ bool Channel::write_entry(TableKind kind, int index, int32_t value) {
     value = (value & 0x800) ? (value & 0xFFF) - 0x1000 : (value & 0xFFF);
   bool in_order = index == 0 || (!t.broken && index == t.next);
   bool accepted = !t.pending && index >= 0 && index < size && in_order &&
-                  (kind == TableKind::curve || range_entry_accepted(index, value));
+                  (kind == TableKind::curve ||
+                   (range_entry_accepted(index, value) &&
+                    (index == 0 || range_step_accepted(t.half[t.live ^ 1][size_t(index - 1)], value))));
   if (accepted) {
     t.half[t.live ^ 1][index] = value;
     t.next = index + 1;

@@ -34,6 +34,7 @@ constexpr int32_t kLog16PerStep = 8;
 constexpr int32_t kPhiSupport = 576;
 constexpr int32_t kPhiBound = 192;
 constexpr int32_t kPhiLimit = kLog16PerStep * kPhiBound;
+constexpr int32_t kPhiSlope = 7;
 constexpr int32_t kPhiSaturation = kPhiSupport + kPhiBound + 1;
 constexpr int32_t kVerticalSaturation = kLog16PerStep * kPhiSaturation;
 constexpr int32_t kSlopeLimit = 3072;
@@ -145,8 +146,16 @@ Statistics statistics(const int32_t* logy, int count, const ChannelRegisters& re
 
 int32_t half_sample(int32_t logy0, int32_t logy1);
 int32_t half_fine(int32_t logy0, int32_t logy1);
-std::vector<int32_t> horizontal_table(const int32_t* phi);
-void horizontal_passes(const int32_t* x, const int32_t* fine, int count, const int32_t* phih, int32_t* causal,
+// Horizontal range table: fine entries in LOG16 for s from -256 to 255 at index s & 511,
+// coarse entries in LOG16 (whole loop steps) at index (s >> 3) + 1024
+constexpr int32_t kHorizontalFineRadius = 256;
+constexpr int32_t kHorizontalFineEntries = 2 * kHorizontalFineRadius;
+struct HorizontalTable {
+  std::vector<int32_t> fine, coarse;
+};
+HorizontalTable horizontal_table(const int32_t* phi);
+int32_t horizontal_residual(int32_t sum, const HorizontalTable& table);
+void horizontal_passes(const int32_t* z, int count, const HorizontalTable& table, int32_t* causal,
                        int32_t* anticausal, int32_t* mean);
 int32_t vertical_residual(int32_t dv, int32_t previous, const int32_t* phi);
 std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, const int32_t* phi,
@@ -253,6 +262,7 @@ class Channel {
 };
 
 bool range_entry_accepted(int index, int32_t value);
+bool range_step_accepted(int32_t previous, int32_t value);
 bool range_table_accepted(const std::vector<int32_t>& entries);
 
 }  // namespace itm

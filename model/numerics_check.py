@@ -26,9 +26,9 @@ def tz(a, n):
     return -(-a >> n) if a < 0 else a >> n
 
 
-def loop_step(value, d):
-    step = min((abs(value) + 3) >> 3, max(abs(d) - 1, 0))
-    return -step if value < 0 else step
+def held(value, shift, hold):
+    magnitude = min((abs(value) + (1 << (shift - 1)) - 1) >> shift, hold)
+    return -magnitude if value < 0 else magnitude
 
 
 def clamp(a, lo, hi):
@@ -74,7 +74,12 @@ class Numerics:
         self.pq = read_table(t / "pq_encode.hex", 17, False)
         self.hlg = read_table(t / "hlg_encode.hex", 17, False)
         self.phi = read_table(stated.get("phi", t / "phi_default.hex"), 12, True)
-        self.phih = [loop_step(value, i - 1024) for i, value in enumerate(self.phi)]
+        entry = lambda k: self.phi[k + 1024] if -1024 <= k < 1024 else 0
+        self.fine = {}
+        for s in range(-256, 256):
+            k, f = s >> 3, s & 7
+            self.fine[s] = held((8 - f) * entry(k) + f * entry(k + 1), 3, max(abs(s) - 1, 0))
+        self.coarse = [8 * held(entry(k) + entry(k + 1), 4, max(abs(k) - 1, 0)) for k in range(-1024, 1024)]
         self.curve = read_table(stated.get("curve", t / "curve_default.hex"), 16, True)
         rolloff = read_table(t / "rolloff.hex", 18, False)
         self.rise = [word >> 12 for word in rolloff[:512]]
@@ -86,7 +91,7 @@ class Numerics:
         for i, value in enumerate(self.phi):
             d = abs(i - 1024)
             allowed = 0 if d == 0 or d > 576 else min(8 * d - 1, 1536)
-            if abs(value) > allowed:
+            if abs(value) > allowed or (i and value - self.phi[i - 1] > 7):
                 return i - 1024
         return None
 
@@ -142,19 +147,20 @@ class Numerics:
         return histogram, knee, max(logy), sum(logy) // n
 
     # Base layer
-    def passes(self, x, z):
-        count = len(x)
+    def residual(self, s):
+        return self.fine[s] if -256 <= s < 256 else self.coarse[(s >> 3) + 1024]
+
+    def passes(self, z):
+        count = len(z)
         out_c, out_a = [0] * count, [0] * count
         e = 0
         for n in range(count):
-            dx = x[n] - (x[n - 1] if n else x[0])
-            e = self.phih[clamp(dx, -769, 769) + e + 1024]
-            out_c[n] = z[n] - 8 * e
+            e = self.residual(clamp(z[n] - (z[n - 1] if n else z[0]), -6152, 6152) + e)
+            out_c[n] = z[n] - e
         e = 0
         for n in range(count - 1, -1, -1):
-            dx = x[n] - (x[n + 1] if n < count - 1 else x[count - 1])
-            e = self.phih[clamp(dx, -769, 769) + e + 1024]
-            out_a[n] = z[n] - 8 * e
+            e = self.residual(clamp(z[n] - (z[n + 1] if n < count - 1 else z[count - 1]), -6152, 6152) + e)
+            out_a[n] = z[n] - e
         return [(c + a + 1) >> 1 for c, a in zip(out_c, out_a)]
 
     def base_layer(self, logy, width, height):
@@ -162,9 +168,8 @@ class Numerics:
         h_rows = []
         for r in range(height):
             line = logy[r * width:(r + 1) * width]
-            x = [(line[2 * n] + line[2 * n + 1] + 8) >> 4 for n in range(width // 2)]
             z = [(line[2 * n] + line[2 * n + 1] + 1) >> 1 for n in range(width // 2)]
-            h_rows.append(self.passes(x, z))
+            h_rows.append(self.passes(z))
         words = [0] * (rows * quarter_width)
         for j in range(quarter_width):
             v, q_prev = 0, None

@@ -389,15 +389,14 @@ int main(int argc, char** argv) {
     // R1 follow distance and R2 ramp exactness on line 0
     if (c.pattern == "step" || c.pattern == "ramp_step") {
       const int half = width / 2;
-      std::vector<int32_t> x(half), fine(half), causal(half), anticausal(half), mean(half);
+      std::vector<int32_t> fine(half), causal(half), anticausal(half), mean(half);
       std::vector<double> rx(half), rcausal, ranticausal, rmean;
       for (int n = 0; n < half; ++n) {
-        x[n] = half_sample(trace.linear[2 * n].logy, trace.linear[2 * n + 1].logy);
         fine[n] = half_fine(trace.linear[2 * n].logy, trace.linear[2 * n + 1].logy);
         rx[n] = 0.5 * (ref_trace.logy[2 * n] + ref_trace.logy[2 * n + 1]);
       }
-      const std::vector<int32_t> phih = horizontal_table(used.phi.data());
-      horizontal_passes(x.data(), fine.data(), half, phih.data(), causal.data(), anticausal.data(), mean.data());
+      horizontal_passes(fine.data(), half, horizontal_table(used.phi.data()), causal.data(), anticausal.data(),
+                        mean.data());
       reference::horizontal_passes(rx, rcausal, ranticausal, rmean, ref.range);
       std::vector<double> mx(half), mcausal(half), mmean(half);
       for (int n = 0; n < half; ++n) {

@@ -95,37 +95,60 @@ int main() {
     check(range_entry_accepted(1024 + d, edge - (d < 0 ? -1 : 1)), "entry of 8 abs(d) - 1 accepted at d = " + std::to_string(d));
   }
 
-  // Horizontal table, rounded half toward zero and held to abs(d) - 1
+  // Rise rule between neighbouring entries, falls of any size accepted
+  check(range_step_accepted(7, 14), "a rise of 7 is accepted");
+  check(!range_step_accepted(7, 15), "a rise of 8 is rejected");
+  check(range_step_accepted(26, 0), "a fall of 26 at the support end is accepted");
+  std::vector<int32_t> risen = tables.phi;
+  risen[1024 + 3] += 2;
+  check(!range_table_accepted(risen), "default with entry 1027 raised by 2 rises by 8 and is rejected");
+  check(range_table_accepted(tables.phi), "default table is accepted");
+
+  // Horizontal table, fine entries worked by hand on entries 6d
+  const HorizontalTable horizontal = horizontal_table(tables.phi.data());
+  auto fine_entry = [&horizontal](int32_t s) { return horizontal.fine[size_t(s & (kHorizontalFineEntries - 1))]; };
+  check_equal(fine_entry(1), 0, "fine s = 1: t = 6 rounds to 1, held to 0");
+  check_equal(fine_entry(-1), 0, "fine s = -1: t = -6, held to 0");
+  check_equal(fine_entry(2), 1, "fine s = 2: t = 12");
+  check_equal(fine_entry(4), 3, "fine s = 4: t = 24");
+  check_equal(fine_entry(5), 4, "fine s = 5: t = 30 rounds up");
+  check_equal(fine_entry(-5), -4, "fine s = -5: k = -1, f = 3, t = -30");
+  check_equal(fine_entry(8), 6, "fine s = 8: entry 1025 itself");
+  check_equal(fine_entry(44), 33, "fine s = 44: k = 5, f = 4, t = 264");
+  bool fine_contracted = true;
+  for (int32_t s = -kHorizontalFineRadius; s < kHorizontalFineRadius; ++s)
+    fine_contracted = fine_contracted && std::abs(fine_entry(s)) <= std::max(std::abs(s) - 1, 0);
+  check(fine_contracted, "default fine entries are a contraction");
+
+  // Coarse entries, the rounded mean of entries k and k + 1 held to abs(k) - 1 steps
   std::vector<int32_t> signs(2048, 0);
-  signs[1024 + 2] = 15;
-  signs[1024 - 2] = -15;
-  signs[1024 + 3] = 16;
-  signs[1024 - 3] = -17;
-  signs[1024 + 4] = 20;
-  signs[1024 - 4] = -20;
-  signs[1024 + 5] = 21;
-  signs[1024 - 5] = -21;
-  std::vector<int32_t> rounded = horizontal_table(signs.data());
-  check_equal(rounded[1024 + 2], 1, "PHIH of 15 held to abs(d) - 1");
-  check_equal(rounded[1024 - 2], -1, "PHIH of -15 held to abs(d) - 1");
-  check_equal(rounded[1024 + 3], 2, "PHIH of 16");
-  check_equal(rounded[1024 - 3], -2, "PHIH of -17");
-  check_equal(rounded[1024 + 4], 2, "PHIH of 20 rounds half toward zero");
-  check_equal(rounded[1024 - 4], -2, "PHIH of -20 rounds half toward zero");
-  check_equal(rounded[1024 + 5], 3, "PHIH of 21 rounds up");
-  check_equal(rounded[1024 - 5], -3, "PHIH of -21 rounds up");
-  const std::vector<int32_t> phih = horizontal_table(tables.phi.data());
-  check_equal(phih[1024 + 1], 0, "default PHIH(1) from 6, held");
-  check_equal(phih[1024 - 1], 0, "default PHIH(-1) from -6, held");
-  check_equal(phih[1024 + 2], 1, "default PHIH(2) from 12");
-  check_equal(phih[1024 + 5], 4, "default PHIH(5) from 30");
-  check_equal(phih[1024 + 6], 4, "default PHIH(6) from 36");
-  check_equal(phih[1024 + 11], 8, "default PHIH(11) from 66");
-  check_equal(phih[1024 - 12], -9, "default PHIH(-12) from -71");
-  check_equal(phih[1024 + 96], 44, "default PHIH(96) from 349");
-  bool contracted = true;
-  for (int i = 0; i < 2048; ++i) contracted = contracted && std::abs(phih[i]) <= std::max(std::abs(i - 1024) - 1, 0);
-  check(contracted, "default PHIH is a contraction");
+  signs[1024 + 40] = 100;
+  signs[1024 + 41] = 108;
+  signs[1024 - 41] = -120;
+  signs[1024 - 40] = -100;
+  signs[1024 + 33] = 264;
+  signs[1024 + 34] = 272;
+  const HorizontalTable rounded = horizontal_table(signs.data());
+  check_equal(rounded.coarse[1024 + 40], 104, "coarse k = 40: u = 208, 13 steps");
+  check_equal(rounded.coarse[1024 - 41], -112, "coarse k = -41: u = -220, 14 steps");
+  check_equal(rounded.coarse[1024 + 33], 256, "coarse k = 33: u = 536 held to 32 steps");
+  check_equal(horizontal_residual(323, rounded), 104, "s = 323 reads coarse k = 40");
+  check_equal(horizontal_residual(-326, rounded), -112, "s = -326 reads coarse k = -41");
+  check_equal(horizontal_residual(255, horizontal), fine_entry(255), "s = 255 is the last fine entry");
+  check_equal(horizontal_residual(-256, horizontal), fine_entry(-256), "s = -256 is the first fine entry");
+  check_equal(horizontal_residual(256, horizontal), horizontal.coarse[1024 + 32], "s = 256 reads coarse k = 32");
+  check_equal(horizontal_residual(-257, horizontal), horizontal.coarse[1024 - 33], "s = -257 reads coarse k = -33");
+  {
+    // A step of 25 stops is limited to 6152 LOG16, past the support of every accepted table
+    std::vector<int32_t> step{-25600, 0, 0}, causal(3), anticausal(3), mean(3);
+    horizontal_passes(step.data(), 3, horizontal, causal.data(), anticausal.data(), mean.data());
+    check_equal(causal[1], 0, "causal residual is zero after a step beyond the limit");
+    check_equal(horizontal_residual(6152 - 1536, horizontal), 0, "s = 4616 reads coarse k = 577, zero");
+  }
+  bool coarse_contracted = true;
+  for (int k = -1024; k < 1024; ++k)
+    coarse_contracted = coarse_contracted && std::abs(horizontal.coarse[size_t(k + 1024)]) <= 8 * std::max(std::abs(k) - 1, 0);
+  check(coarse_contracted, "default coarse entries are a contraction");
 
   // Vertical interpolation, worked by hand on entries 6d
   check_equal(vertical_residual(0, 100, tables.phi.data()), 75, "s = 100: k = 1, f = 36, t = 600");
@@ -142,12 +165,9 @@ int main() {
   // Flat area after an edge, residual reaches exactly zero in every pass
   {
     const int count = 64;
-    std::vector<int32_t> x(count), fine(count), causal(count), anticausal(count), mean(count);
-    for (int n = 0; n < count; ++n) {
-      x[n] = n < 8 ? -1280 : -1024;
-      fine[n] = 8 * x[n];
-    }
-    horizontal_passes(x.data(), fine.data(), count, phih.data(), causal.data(), anticausal.data(), mean.data());
+    std::vector<int32_t> fine(count), causal(count), anticausal(count), mean(count);
+    for (int n = 0; n < count; ++n) fine[n] = n < 8 ? -10240 : -8192;
+    horizontal_passes(fine.data(), count, horizontal, causal.data(), anticausal.data(), mean.data());
     check_equal(causal[count - 1], fine[count - 1], "causal residual reaches zero after an edge");
     int32_t residual = vertical_residual(256, 0, tables.phi.data());
     for (int row = 0; row < 200; ++row) residual = vertical_residual(0, residual, tables.phi.data());

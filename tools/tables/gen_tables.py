@@ -70,6 +70,7 @@ PHI_SIGMA_STOPS = 0.75
 PHI_W = 576
 PHI_M = 192
 PHI_LIMIT = LOG16_PER_STEP * PHI_M
+PHI_RISE = 7
 
 
 def phi_entry(d, gain, sigma_stops, clamp=True):
@@ -144,6 +145,8 @@ def range_rule_broken(entries):
         if abs(value) > PHI_LIMIT or (abs(d) > PHI_W and value != 0):
             return d
         if value != 0 and abs(value) > LOG16_PER_STEP * abs(d) - 1:
+            return d
+        if i > 0 and value - entries[i - 1] > PHI_RISE:
             return d
     return None
 
