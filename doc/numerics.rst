@@ -671,6 +671,132 @@ from white, which is not quite perceptual hue. The model report gives the hue dr
 that this leaves, measured as an ICtCp angle. It is largest on saturated reds, where a
 component is clamped at zero.
 
+Near the ceiling the limit is steep in the level. Scaling a pixel's light by 1 + e moves
+kpos by about -e P / (Cmax - Y), and the limited value of a component d below Y moves by
+d times that change. On the yellow patch of the HLG hue chart with CH_KNEE_MAX at -1.5
+stops (corner ``hue_hlg.knee_max_mid``) a tone slope of 2.51 puts Y at 94% of P, P /
+(Cmax - Y) is 20 and blue lies 3.3 below Y, so one LOG16 of output level moves Cb by 5
+to 6 codes. A base difference well inside one loop step then shows as tens of Cb codes
+while Y' moves by a few. The rows just below the paler band are hit, because the
+vertical pass still carries that band's brighter base (24 to 26 LOG16 above the block
+mean in the band's first whole quarter row). Further down, kpos in both exceeds the
+chroma gain of 1.25.
+
+The table traces the worst pair of that corner in frame 1, at release 1.2 (52a619e, row
+684, column 342) and with the horizontal residual in LOG16 (row 687, column 450). It was
+made by ``build/model/itm_pixel tests/cases/corners.txt hue_hlg.knee_max_mid 1 ROW
+COLUMN``, built on the model and reference of each state. The block mean is the one
+under the pixel with the largest weight, and the linear values are relative to HDR
+white.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 52a619e model
+     - Reference
+     - LOG16 residual model
+     - Reference
+   * - Log luminance L (LOG16)
+     - -462
+     - -462.21
+     - -462
+     - -462.21
+   * - Block mean q (LOG16)
+     - -464
+     - -469.20
+     - -462
+     - -463.19
+   * - Base b (LOG16)
+     - -448
+     - -453.04
+     - -450
+     - -451.03
+   * - Output level (LOG16)
+     - 2271
+     - 2257.89
+     - 2266
+     - 2262.93
+   * - Luminance Y
+     - 4.652
+     - 4.611
+     - 4.637
+     - 4.627
+   * - P - Y (P = 4.926)
+     - 0.273
+     - 0.315
+     - 0.289
+     - 0.299
+   * - kpos
+     - 1.112
+     - 1.290
+     - 1.176
+     - 1.222
+   * - k
+     - 1.112
+     - 1.250
+     - 1.176
+     - 1.222
+   * - Limited blue
+     - 0.980
+     - 0.521
+     - 0.769
+     - 0.615
+   * - Encoded B'
+     - 0.746
+     - 0.639
+     - 0.706
+     - 0.669
+   * - Pixel Cb (codes)
+     - 399.32
+     - 351.30
+     - 381.35
+     - 364.15
+
+The same program replaces the reference's stages by the model's one at a time. The base
+alone makes most of the difference, and the rounding of the toned light to LF15 most of
+the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cb with the model's stages up to
+     - 52a619e
+     - LOG16 residual
+   * - None (reference)
+     - 351.30
+     - 364.15
+   * - Base
+     - 397.53
+     - 377.42
+   * - Gain G
+     - 398.35
+     - 378.63
+   * - Linear light
+     - 397.93
+     - 378.06
+   * - Toned light in LF15
+     - 399.59
+     - 381.76
+   * - Gamut unit (model)
+     - 399.32
+     - 381.35
+
+The base is high for the same reason in both states. At 52a619e the causal residual
+after the orange to yellow edge at column 320 falls by whole loop steps to 0 at half
+sample 171, where the reference still holds 12 LOG16 (see Residual on flat areas and
+gentle gradients), so the block mean is 5.2 LOG16 high. With the residual in LOG16 the
+anti-causal one before the yellow to green edge at column 480 is held inside abs(s) in
+the same way. It is 0 at half sample 223, where the reference holds 1.25 LOG16, and the
+block mean is 1.2 LOG16 high, half a LOG16 of it from its own rounding. At the pixel the
+vertical pass and the upsampling change the difference by less than half a LOG16.
+Neither state is a model error, since ``numerics_check.py`` finds both bit-exact on the
+whole corner. The reference is not at fault either, because it runs this algorithm
+without quantization. The misses come from the gain of the limit near P. One code at
+such a pixel needs the output level within about 0.2 LOG16, which is finer than its own
+rounding and the LF15 mantissa's, and the model's gamut unit fed the reference's toned
+light in LF15 is already 0.8 and 1.5 codes off at columns 450 and 451.
+
 Encode
 ~~~~~~
 

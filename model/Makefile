@@ -15,10 +15,11 @@ LIBRARY := $(BUILD_DIR)/libitm_model.a
 REPORT := $(BUILD_DIR)/itm_report
 SELFTEST := $(BUILD_DIR)/itm_selftest
 DUMP := $(BUILD_DIR)/itm_dump
+PIXEL := $(BUILD_DIR)/itm_pixel
 
 .PHONY: all report report-full test clean
 
-all: $(LIBRARY) $(REPORT) $(SELFTEST) $(DUMP)
+all: $(LIBRARY) $(REPORT) $(SELFTEST) $(DUMP) $(PIXEL)
 
 $(BUILD_DIR)/%.o: %.cpp $(HEADERS) | $(BUILD_DIR)
 	$(CXX) $(CPPFLAGS) $(CXXFLAGS) -c $< -o $@
@@ -34,6 +35,9 @@ $(SELFTEST): $(BUILD_DIR)/selftest.o $(LIBRARY)
 	$(CXX) $(CXXFLAGS) $^ -o $@
 
 $(DUMP): $(BUILD_DIR)/dump.o $(BUILD_DIR)/patterns.o $(LIBRARY)
+	$(CXX) $(CXXFLAGS) $^ -o $@
+
+$(PIXEL): $(BUILD_DIR)/pixel_trace.o $(BUILD_DIR)/reference.o $(BUILD_DIR)/patterns.o $(LIBRARY)
 	$(CXX) $(CXXFLAGS) $^ -o $@
 
 $(BUILD_DIR):

@@ -436,9 +436,23 @@ the 65 cases of the development sweep that the release 1.2 model misses (known i
 29. The colour unit testbenches run linearize and tone with the RGB on the channel bus
     (`RGB_ON_BUS=1`). The device carries the RGB in the channel's block-RAM line instead,
     which only the top-level testbench runs.
-30. `hue_hlg.knee_max_mid` meets 99% but its worst pixel is 48 codes off in Cb, on the
-    saturated yellow and green bands near the HLG peak, where the chroma limit reacts
-    sharply to small level changes.
+30. `hue_hlg.knee_max_mid` meets 99%, but its worst pair is 48 codes off in Cb at 52a619e
+    (frame 1, row 684, columns 342 and 343, model 399 against 351.31, and 5 codes in Y')
+    and 18 codes with the LOG16 horizontal residual (row 687, columns 450 and 451, 381
+    against 363.007). Both pairs lie on the yellow patch of the HLG chart a few lines
+    below the paler band, whose brighter base the vertical pass still carries. There the
+    tone slope of 2.51 puts the BT.2020 luminance at 94% of the HLG ceiling, and the
+    chroma limit moves by 20 times any relative change of level. The blue component, 3.3
+    below Y, turns that into 5 to 6 Cb codes per LOG16 of output level. The model's level
+    is 13.1 LOG16 high at 52a619e and 3.1 with the LOG16 residual, mostly 2.5 times a base
+    difference of 5.0 and 1.0 LOG16. The base is high because the horizontal residual
+    after the hue edge ends in held steps before the reference's decay does
+    (`doc/numerics.rst`, Residual on flat areas and gentle gradients). Fed the reference's
+    toned light, the model's gamut unit is at most 0.4 codes off on the first pair and 1.5
+    on the second. Neither model nor reference is at fault. One code there would need the
+    level within about 0.2 LOG16, finer than the output level and the LF15 mantissa are
+    rounded. The stage by stage figures are in `doc/numerics.rst` (Chroma limit), from
+    `build/model/itm_pixel`.
 31. CI took 36.2 minutes alone at f566a85, and 19.3 minutes at 2ac57b0 once the
     planted-phase build of the top-level testbench ran beside the testbench instead of
     after it. Most of it is still the top-level testbench: three Verilator builds of the

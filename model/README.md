@@ -7,7 +7,7 @@ arithmetic is the one in `doc/numerics.rst`, and the table contents come from
 ## Build and run
 
 ```
-make -C model                 # library, report program and self-test in build/model
+make -C model                 # library, report, self-test, dump and pixel trace in build/model
 make -C model test            # self-test, report, Python cross-check, failing-input checks
 make -C model report          # reduced-raster cases, build/model/report/REPORT.md
 make -C model report-full     # full-size cases, outside CI (about 40 seconds)
@@ -43,6 +43,14 @@ on the data of a whole frame.
 every stage of a trace written by `build/model/itm_dump CASES NAME DIR [CASE_TABLE_DIR]` bit for bit,
 including the roll-off setup (P, S, W, the aimed level and the LF15 ceiling), every
 rolled level and the roll-off count.
+
+`build/model/itm_pixel CASES NAME FRAME ROW COLUMN [CASE_TABLE_DIR]` follows one pair
+through every stage in the model and the reference side by side, from linear light and
+the block means under it to the chroma limit and Cb and Cr. It also gives the
+reference's Cb with the model's stages put in one at a time, and the reference's Cb at
+small offsets of the output level. We use it on the worst pixels of a `.misses` file. It
+recomputes the chroma limit and encode of both from `doc/numerics.rst` and stops if
+either differs from the unit it traces.
 
 ## Cases
 
