@@ -282,9 +282,8 @@ included:
 - phi(d) - phi(d - 1) <= PHI_RISE = 7 for every d from -1023 to 1023, so the table
   rises by at most 7/8 LOG16 per LOG16. A fall of any size is accepted.
 
-The first two bound the index and the residual. The loop input is saturated at plus
-or minus 8 (PHI_W + PHI_M + 1) = 6152 LOG16, so the table index never leaves plus or
-minus 961 loop steps. The third makes the residual decay to exactly zero on a flat area
+The first two bound the index and the residual, so the horizontal loop's sum stays in
+14 bits and the vertical pass's index within plus or minus 961 loop steps. The third makes the residual decay to exactly zero on a flat area
 in every pass, and the fourth bounds the band of residuals that a ramp can hold
 (numerics document, Residual on flat areas and gentle gradients). For example, an
 entry 1025 (d = 1) of 8 breaks the third rule, and 7 is the largest value allowed

@@ -234,7 +234,7 @@ part holds phi in whole loop steps at the middle of each loop step.
              COARSE[k] = 8 sign(u) x min((abs(u) + 7) >> 4, max(abs(k) - 1, 0))
 
    dz[n] = z[n] - z[n-1]                      z[-1] = z[0]
-   s[n]  = clamp(dz[n], -6152, 6152) + e[n-1]  e[-1] = 0, LOG16
+   s[n]  = clamp(dz[n], -6656, 6655) + e[n-1]  e[-1] = 0, LOG16
    k     = s[n] >>> 3
    e[n]  = FINE[s[n]] if -32 <= k <= 31, else COARSE[k]
    yc[n] = z[n] - e[n]
@@ -243,11 +243,13 @@ part holds phi in whole loop steps at the middle of each loop step.
 
 Both parts round half toward zero and hold every entry inside abs(s), one LOG16 for
 the fine part and one loop step of k for the coarse part, so abs(e) <= abs(s) - 1 for
-every s. abs(FINE) <= 255 and abs(COARSE) <= 1536, so e is 12 bits signed. Every
-accepted range table has phi(d) = 0 for abs(d) > 576, so COARSE[k] = 0 for k >= 576
-and k <= -578, and any limit of dz from 6152 to 6655 gives the same e, as in the
-vertical pass. s stays within plus or minus 7688. The RTL keeps the sum as s + 8192 in
-14 bits, so the coarse index is bits 13 to 3 of the sum and the fine index bits 8 to 0.
+every s. abs(FINE) <= 255 and abs(COARSE) <= 1536, so e is 12 bits signed. The limits
+of dz are the ends that keep s within 14 bits (-8192 to 8191). Every accepted range
+table has phi(d) = 0 for abs(d) > 576, so COARSE[k] = 0 for k >= 577 and k <= -578,
+and any limit of at least 6153 on each side gives the same e. 6152 is not enough below,
+because COARSE[-577] is half of phi(-576), so s = -6152 + 1536 would still read it. The
+RTL keeps the sum as s + 8192 in 14 bits, so the coarse index is bits 13 to 3 of the
+sum and the fine index bits 8 to 0.
 The table contents are formed when a committed range table is copied into the
 horizontal passes, and the loop is still table read, one add and table address.
 
@@ -282,8 +284,9 @@ two entries. Position and interpolation weight come from s, in which one loop st
    word   = q[i][j] - rnd(v[i], 3)                     LOG16, stored to SDRAM
 
 t lies between 64 PHI[k + 1024] and 64 PHI[k + 1025], so abs(v) <= 8 x 1536, and the
-clamp at 6152 = 8 x 769 changes no result for the same reason as in the horizontal
-passes. Any limit from 6152 to 6655 reads only zero entries beyond 6152, so the RTL,
+clamp at 6152 = 8 x 769 changes no result, because with abs(v) <= 12288 a limited s
+stays at or beyond 577 loop steps, where t reads only zero entries (at s = -36928 with
+f = 0). Any limit from 6152 to 6655 reads only zero entries beyond 6152, so the RTL,
 which limits dv to -6656 and 6655 to save two carry chains, gives the same words. k stays within plus or minus 961, so k + 1025 is at most 1986. The product is
 a 6-bit by 13-bit one, built from shifts and adds, and the column has two clocks for
 its two table reads.

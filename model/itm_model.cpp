@@ -276,14 +276,14 @@ void horizontal_passes(const int32_t* z, int count, const HorizontalTable& table
   int32_t residual = 0;
   for (int n = 0; n < count; ++n) {
     int32_t dz = z[n] - (n > 0 ? z[n - 1] : z[0]);
-    residual = horizontal_residual(int32_t(clamp64(dz, -kVerticalSaturation, kVerticalSaturation)) + residual, table);
+    residual = horizontal_residual(int32_t(clamp64(dz, kHorizontalLowerLimit, kHorizontalUpperLimit)) + residual, table);
     causal[n] = z[n] - residual;
   }
 
   residual = 0;
   for (int n = count - 1; n >= 0; --n) {
     int32_t dz = z[n] - (n < count - 1 ? z[n + 1] : z[count - 1]);
-    residual = horizontal_residual(int32_t(clamp64(dz, -kVerticalSaturation, kVerticalSaturation)) + residual, table);
+    residual = horizontal_residual(int32_t(clamp64(dz, kHorizontalLowerLimit, kHorizontalUpperLimit)) + residual, table);
     anticausal[n] = z[n] - residual;
   }
 

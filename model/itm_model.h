@@ -150,6 +150,10 @@ int32_t half_fine(int32_t logy0, int32_t logy1);
 // coarse entries in LOG16 (whole loop steps) at index (s >> 3) + 1024
 constexpr int32_t kHorizontalFineRadius = 256;
 constexpr int32_t kHorizontalFineEntries = 2 * kHorizontalFineRadius;
+// Limits of dz, the ends that a 14-bit sum can take with abs(e) <= 1536. Any limit of at
+// least 6153 gives the same residual, because coarse entry -577 may still be nonzero.
+constexpr int32_t kHorizontalLowerLimit = -6656;
+constexpr int32_t kHorizontalUpperLimit = 6655;
 struct HorizontalTable {
   std::vector<int32_t> fine, coarse;
 };

@@ -155,11 +155,11 @@ class Numerics:
         out_c, out_a = [0] * count, [0] * count
         e = 0
         for n in range(count):
-            e = self.residual(clamp(z[n] - (z[n - 1] if n else z[0]), -6152, 6152) + e)
+            e = self.residual(clamp(z[n] - (z[n - 1] if n else z[0]), -6656, 6655) + e)
             out_c[n] = z[n] - e
         e = 0
         for n in range(count - 1, -1, -1):
-            e = self.residual(clamp(z[n] - (z[n + 1] if n < count - 1 else z[count - 1]), -6152, 6152) + e)
+            e = self.residual(clamp(z[n] - (z[n + 1] if n < count - 1 else z[count - 1]), -6656, 6655) + e)
             out_a[n] = z[n] - e
         return [(c + a + 1) >> 1 for c, a in zip(out_c, out_a)]
 

@@ -139,11 +139,16 @@ int main() {
   check_equal(horizontal_residual(256, horizontal), horizontal.coarse[1024 + 32], "s = 256 reads coarse k = 32");
   check_equal(horizontal_residual(-257, horizontal), horizontal.coarse[1024 - 33], "s = -257 reads coarse k = -33");
   {
-    // A step of 25 stops is limited to 6152 LOG16, past the support of every accepted table
+    // A step of 25 stops is limited to 6655 LOG16, past the support of every accepted table
     std::vector<int32_t> step{-25600, 0, 0}, causal(3), anticausal(3), mean(3);
     horizontal_passes(step.data(), 3, horizontal, causal.data(), anticausal.data(), mean.data());
     check_equal(causal[1], 0, "causal residual is zero after a step beyond the limit");
     check_equal(horizontal_residual(6152 - 1536, horizontal), 0, "s = 4616 reads coarse k = 577, zero");
+    std::vector<int32_t> edge(2048, 0);
+    edge[1024 - 576] = -100;
+    const HorizontalTable edge_table = horizontal_table(edge.data());
+    check_equal(horizontal_residual(-4616, edge_table), -48, "s = -4616 reads coarse k = -577, half of phi(-576)");
+    check_equal(horizontal_residual(kHorizontalLowerLimit + 1536, edge_table), 0, "the lower limit with e = 1536 reads zero");
   }
   bool coarse_contracted = true;
   for (int k = -1024; k < 1024; ++k)

@@ -28,17 +28,20 @@ module base_horizontal
   output logic signed [16:0] column_sum,
   output logic [10:0]        column_line,
 
-  input  logic               range_wr,
-  input  logic [10:0]        range_addr,
-  input  logic [11:0]        range_data,
-  input  logic               range_live
+  input  logic               causal_half,
+  output logic               copy_free,
+  input  logic               write_request,
+  input  logic [13:0]        write_offset,
+  input  logic               write_near,
+  input  logic signed [8:0]  write_fine,
+  input  logic signed [8:0]  write_steps
 );
 
   // Half-resolution sample
-  // The loop runs on x in Q5.7, but the pair sum travels beside it so the
-  // output can be formed from the finer mean z in Q5.10.
+  // Both passes run on the fine mean z in LOG16, and the pair sum travels beside
+  // it into the line store.
   logic               sample_valid, sample_first, sample_last, sample_frame;
-  logh_t              sample;
+  log16_t             sample;
   logic signed [16:0] sample_total;
 
   always_ff @(posedge clk or posedge rst)
@@ -58,68 +61,66 @@ module base_horizontal
     logic signed [16:0] pair_total;
     pair_total   = 17'(pair_logy[0]) + 17'(pair_logy[1]);
     sample_total <= pair_total;
-    sample       <= logh_t'((pair_total + 17'sd8) >>> 4);
+    sample       <= 16'((pair_total + 17'sd1) >>> 1);
   end
 
-  // Range table writes in loop steps
-  // PHIH = sign(phi) x min((abs(phi) + 3) >> 3, abs(d) - 1), rounded half toward zero
-  // and held one step inside abs(d). Two stages, and a write may come every clock.
-  logic              round_write, round_half, round_negative;
-  logic [10:0]       round_address;
-  logic [8:0]        round_magnitude, round_limit;
-  logic              table_write, table_half;
-  logic [10:0]       table_address;
-  logic signed [8:0] table_data;
+  // Free clocks of the causal pass
+  // A copy write may be loaded only when no sample enters the offset register and
+  // none entered it the clock before. No sample may enter the sample register
+  // either, because the write lands in the next clock, and the read register's
+  // clear for a first sample would block it.
+  logic copy_slot;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      round_write <= 1'b0;
-      table_write <= 1'b0;
-    end else begin
-      round_write <= range_wr;
-      table_write <= round_write;
-    end
+    if (rst) copy_slot <= 1'b0;
+    else     copy_slot <= !pair_active && !sample_valid;
 
-  always_ff @(posedge clk) begin
-    logic [11:0] magnitude, distance;
-    magnitude = range_data[11] ? 12'(-$signed(range_data)) : range_data;
-    distance  = range_addr[10] ? 12'(range_addr[9:0]) : 12'(11'd1024 - range_addr);
-    if (range_wr) begin
-      round_half      <= ~range_live;
-      round_address   <= range_addr;
-      round_negative  <= range_data[11];
-      round_magnitude <= 9'((magnitude + 12'd3) >> 3);
-      round_limit     <= distance == 12'd0 ? 9'd0 : distance > 12'd256 ? 9'd256 : 9'(distance - 12'd1);
-    end
-  end
+  assign copy_free = copy_slot && !pair_active;
 
-  always_ff @(posedge clk)
-    if (round_write) begin
-      logic [8:0] held;
-      held = round_magnitude > round_limit ? round_limit : round_magnitude;
-      table_half    <= round_half;
-      table_address <= round_address;
-      table_data    <= round_negative ? -$signed(held) : $signed(held);
-    end
+  // Residual tables of both passes
+  logic [13:0]       causal_address, anti_address;
+  logic              causal_clear, anti_clear;
+  logic signed [8:0] causal_fine, anti_fine;
+  logic [9:0]        causal_coarse, anti_coarse;
+
+  base_horizontal_tables #(.HORIZONTAL_DIR(HORIZONTAL_DIR)) u_tables (
+    .clk            (clk),
+    .rst            (rst),
+    .live           (live),
+    .causal_half    (causal_half),
+    .causal_address (causal_address),
+    .causal_clear   (causal_clear),
+    .causal_fine    (causal_fine),
+    .causal_coarse  (causal_coarse),
+    .anti_address   (anti_address),
+    .anti_clear     (anti_clear),
+    .anti_fine      (anti_fine),
+    .anti_coarse    (anti_coarse),
+    .write_request  (write_request),
+    .write_near     (write_near),
+    .write_fine     (write_fine),
+    .write_steps    (write_steps)
+  );
 
   // Causal pass
-  logic              causal_valid;
-  logic signed [8:0] causal_residual;
+  logic               causal_valid;
+  logic signed [11:0] causal_residual;
   logic [2:0]         first_delay, last_delay, frame_delay;
   logic signed [16:0] total_delay [3];
 
-  base_recursion #(.HORIZONTAL_DIR(HORIZONTAL_DIR)) u_causal (
-    .clk             (clk),
-    .live            (live),
-    .sample_valid    (sample_valid),
-    .sample_first    (sample_first),
-    .sample          (sample),
-    .residual_valid  (causal_valid),
-    .residual        (causal_residual),
-    .table_write     (table_write),
-    .table_half      (table_half),
-    .table_address   (table_address),
-    .table_data      (table_data)
+  base_recursion u_causal (
+    .clk            (clk),
+    .sample_valid   (sample_valid),
+    .sample_first   (sample_first),
+    .sample         (sample),
+    .residual_valid (causal_valid),
+    .residual       (causal_residual),
+    .loop_address   (causal_address),
+    .table_clear    (causal_clear),
+    .table_fine     (causal_fine),
+    .table_coarse   (causal_coarse),
+    .write_request  (write_request),
+    .write_offset   (write_offset)
   );
 
   always_ff @(posedge clk or posedge rst)
@@ -140,7 +141,7 @@ module base_horizontal
   end
 
   // Line store, pair sum over causal residual
-  (* no_rw_check *) logic [25:0] line_store [0:1023];
+  (* no_rw_check *) logic [28:0] line_store [0:1023];
 
   logic        write_reverse;
   logic [9:0]  write_count, write_position, write_address;
@@ -200,41 +201,40 @@ module base_horizontal
       end
     end
 
-  logic [25:0]        stored;
-  logh_t              loaded_sample;
-  logic signed [15:0] loaded_fine;
-  logic signed [8:0]  loaded_residual;
+  logic [28:0]        stored;
+  log16_t             loaded_fine;
+  logic signed [11:0] loaded_residual;
 
   always_ff @(posedge clk) stored <= line_store[read_address];
 
-  // Loop sample and fine mean of the stored pair
+  // Fine mean of the stored pair
   always_ff @(posedge clk) begin
     logic signed [16:0] total;
-    total           = $signed(stored[25:9]);
-    loaded_sample   <= logh_t'((total + 17'sd8) >>> 4);
+    total           = $signed(stored[28:12]);
     loaded_fine     <= 16'((total + 17'sd1) >>> 1);
-    loaded_residual <= $signed(stored[8:0]);
+    loaded_residual <= $signed(stored[11:0]);
   end
 
   // Anti-causal pass
   logic               anti_valid;
-  logic signed [8:0]  anti_residual;
-  logic signed [8:0]  causal_delay [3];
+  logic signed [11:0] anti_residual;
+  logic signed [11:0] causal_delay [3];
   logic signed [15:0] fine_delay [3];
   logic [2:0]         anti_first_delay;
 
-  base_recursion #(.HORIZONTAL_DIR(HORIZONTAL_DIR)) u_anticausal (
-    .clk             (clk),
-    .live            (live),
-    .sample_valid    (loaded_valid),
-    .sample_first    (loaded_first),
-    .sample          (loaded_sample),
-    .residual_valid  (anti_valid),
-    .residual        (anti_residual),
-    .table_write     (table_write),
-    .table_half      (table_half),
-    .table_address   (table_address),
-    .table_data      (table_data)
+  base_recursion u_anticausal (
+    .clk            (clk),
+    .sample_valid   (loaded_valid),
+    .sample_first   (loaded_first),
+    .sample         (loaded_fine),
+    .residual_valid (anti_valid),
+    .residual       (anti_residual),
+    .loop_address   (anti_address),
+    .table_clear    (anti_clear),
+    .table_fine     (anti_fine),
+    .table_coarse   (anti_coarse),
+    .write_request  (1'b0),
+    .write_offset   (14'd0)
   );
 
   always_ff @(posedge clk) begin
@@ -251,8 +251,8 @@ module base_horizontal
     else     anti_first_delay <= {anti_first_delay[1:0], loaded_first};
 
   // Mean of the passes
-  // (yc + ya + 1) >>> 1 with yc = z - 8 ec and ya = z - 8 ea is exactly
-  // z - 4 (ec + ea), because the rounding bit never reaches the result.
+  // (yc + ya + 1) >>> 1 with yc = z - ec and ya = z - ea is exactly
+  // z - ((ec + ea) >>> 1).
   logic               mean_valid, mean_first;
   logic signed [15:0] mean;
 
@@ -266,9 +266,9 @@ module base_horizontal
     end
 
   always_ff @(posedge clk) begin
-    logic signed [9:0] residual_sum;
-    residual_sum = 10'(causal_delay[2]) + 10'(anti_residual);
-    mean <= fine_delay[2] - (16'(residual_sum) <<< 2);
+    logic signed [12:0] residual_sum;
+    residual_sum = 13'(causal_delay[2]) + 13'(anti_residual);
+    mean <= fine_delay[2] - 16'(residual_sum >>> 1);
   end
 
   // Pair sums

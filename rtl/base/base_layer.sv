@@ -32,6 +32,7 @@ module base_layer
   input  logic [10:0] range_addr,
   input  logic [11:0] range_data,
   input  logic        range_live,
+  output logic        range_used,
 
   input  logic        sdram_clk,
   input  logic        sdram_rst,
@@ -90,7 +91,6 @@ module base_layer
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      live         <= 1'b0;
       write_buffer <= 1'b0;
       frame_locked <= 1'b0;
       frame_error  <= 1'b0;
@@ -98,7 +98,6 @@ module base_layer
       rows_missing <= 1'b0;
     end else begin
       if (frame_start) begin
-        live         <= range_live;
         write_buffer <= ~write_buffer;
         read_ok      <= frame_written & frame_locked & !frame_error;
         frame_locked <= pair_ok;
@@ -114,6 +113,32 @@ module base_layer
     end
 
   assign base_valid = read_ok & frame_locked & !frame_error & !reader_fault & !rows_missing;
+
+  // Live range half and the copy into the horizontal tables
+  logic               causal_half, copy_free, write_request, write_near;
+  logic [13:0]        write_offset;
+  logic signed [8:0]  write_fine, write_steps;
+  logic [11:0]        copy_address, copy_entry;
+
+  base_table_copy u_copy (
+    .clk           (clk),
+    .rst           (rst),
+    .frame_start   (frame_start),
+    .range_live    (range_live),
+    .range_wr      (range_wr),
+    .live          (live),
+    .causal_half   (causal_half),
+    .read_address  (copy_address),
+    .read_entry    (copy_entry),
+    .free          (copy_free),
+    .write_request (write_request),
+    .write_offset  (write_offset),
+    .write_near    (write_near),
+    .write_fine    (write_fine),
+    .write_steps   (write_steps)
+  );
+
+  assign range_used = live;
 
   // Horizontal passes
   logic               column_valid, column_first;
@@ -136,10 +161,13 @@ module base_layer
     .column_index  (column_index),
     .column_sum    (column_sum),
     .column_line   (column_line),
-    .range_wr      (range_wr),
-    .range_addr    (range_addr),
-    .range_data    (range_data),
-    .range_live    (range_live)
+    .causal_half   (causal_half),
+    .copy_free     (copy_free),
+    .write_request (write_request),
+    .write_offset  (write_offset),
+    .write_near    (write_near),
+    .write_fine    (write_fine),
+    .write_steps   (write_steps)
   );
 
   // Vertical pass
@@ -162,6 +190,8 @@ module base_layer
     .range_addr     (range_addr),
     .range_data     (range_data),
     .range_live     (range_live),
+    .copy_address   (copy_address),
+    .copy_entry     (copy_entry),
     .buffer_write   (buffer_write),
     .buffer_address (buffer_address),
     .buffer_wdata   (buffer_wdata),

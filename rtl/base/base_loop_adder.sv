@@ -1,35 +1,29 @@
-// Loop address: the offset step plus the residual of the live table half
+// Loop sum: the offset step plus the fine or coarse residual, as the near bit picks
 module base_loop_adder (
-  input  logic        live,
-  input  logic [10:0] offset,
-  input  logic [8:0]  residual_lower,
-  input  logic [8:0]  residual_upper,
-  output logic [10:0] address
+  input  logic              near,
+  input  logic [13:0]       offset,
+  input  logic signed [8:0] fine,
+  input  logic signed [8:0] steps,
+  output logic [13:0]       sum
 );
 
-  logic [10:0] lower, upper;
+  logic [13:0] fine_bits, coarse_bits;
 
-  assign lower = {{2{residual_lower[8]}}, residual_lower};
-  assign upper = {{2{residual_upper[8]}}, residual_upper};
+  assign fine_bits   = 14'(fine);
+  assign coarse_bits = {steps[8], steps[8], steps, 3'b000};
 
 `ifdef SYNTHESIS
-  // Each carry cell selects the live half inside its own LUT, so the loop has
-  // no multiplexer level between the table and the carry chain. The LUT gives
-  // propagate A ^ (B ? D : C), and its low quarter, A alone, is the generate.
-  logic [6:0]  carry;
-  logic [11:0] sum;
+  // Each carry cell picks the fine or the coarse bit inside its own LUT, so the
+  // loop has no multiplexer level between the tables and the carry chain. The
+  // LUT gives propagate A ^ (B ? D : C), and its low quarter, A alone, is the
+  // generate.
+  logic [7:0] carry;
 
   assign carry[0] = 1'b0;
 
-  for (genvar i = 0; i < 6; i++) begin : gen_cell
+  for (genvar i = 0; i < 7; i++) begin : gen_cell
     localparam int LOW  = 2 * i;
     localparam int HIGH = 2 * i + 1;
-
-    logic a1, c1, d1;
-
-    assign a1 = HIGH <= 10 ? offset[HIGH > 10 ? 10 : HIGH] : 1'b0;
-    assign c1 = HIGH <= 10 ? lower[HIGH > 10 ? 10 : HIGH] : 1'b0;
-    assign d1 = HIGH <= 10 ? upper[HIGH > 10 ? 10 : HIGH] : 1'b0;
 
     CCU2C #(
       .INIT0     (16'h569A),
@@ -39,23 +33,20 @@ module base_loop_adder (
     ) u_cell (
       .CIN  (carry[i]),
       .A0   (offset[LOW]),
-      .B0   (live),
-      .C0   (lower[LOW]),
-      .D0   (upper[LOW]),
-      .A1   (a1),
-      .B1   (live),
-      .C1   (c1),
-      .D1   (d1),
+      .B0   (near),
+      .C0   (coarse_bits[LOW]),
+      .D0   (fine_bits[LOW]),
+      .A1   (offset[HIGH]),
+      .B1   (near),
+      .C1   (coarse_bits[HIGH]),
+      .D1   (fine_bits[HIGH]),
       .S0   (sum[LOW]),
       .S1   (sum[HIGH]),
       .COUT (carry[i+1])
     );
   end
-
-  assign address = sum[10:0];
 `else
-  assign address = offset + (live ? upper : lower);
+  assign sum = offset + (near ? fine_bits : coarse_bits);
 `endif
 
 endmodule
-

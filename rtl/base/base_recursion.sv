@@ -1,86 +1,86 @@
-// One horizontal pass of the edge-preserving recursion e[n] = phi(dx[n] + e[n-1]).
+// One horizontal pass of the edge-preserving recursion e[n] = R(dz[n] + e[n-1]) in LOG16.
 //
-// Samples arrive one a clock, and the pass forms dx and limits it outside the
-// loop. The loop itself is the range table read, one add and the table
-// address: loop_residual holds the read registers of the two table halves,
-// and loop_address is formed from the live one in the carry chain. The table
-// holds phi already rounded to loop steps, and port A of each half takes
-// writes into the idle half only.
+// Samples of the fine mean z arrive one a clock, and the pass forms dz and limits it
+// outside the loop. The loop is the table read, one add and the table address: the
+// fine and coarse tables are read at the loop sum every clock, and the near bit that
+// comes with the coarse word picks between them inside the carry chain. The tables
+// themselves are shared with the other pass, and the causal pass also takes the copy
+// engine's writes, whose address it loads into the offset register in free clocks.
 module base_recursion
   import itm_pkg::*;
-#(
-  parameter HORIZONTAL_DIR = "rtl/base/tables"
-) (
-  input  logic              clk,
-  input  logic              live,
+(
+  input  logic               clk,
 
-  input  logic              sample_valid,
-  input  logic              sample_first,
-  input  logh_t             sample,
-  output logic              residual_valid,
-  output logic signed [8:0] residual,
+  input  logic               sample_valid,
+  input  logic               sample_first,
+  input  log16_t             sample,
+  output logic               residual_valid,
+  output logic signed [11:0] residual,
 
-  input  logic              table_write,
-  input  logic              table_half,
-  input  logic [10:0]       table_address,
-  input  logic [8:0]        table_data
+  output logic [13:0]        loop_address,
+  output logic               table_clear,
+  input  logic signed [8:0]  table_fine,
+  input  logic [9:0]         table_coarse,
+
+  input  logic               write_request,
+  input  logic [13:0]        write_offset
 );
 
-  localparam logic signed [13:0] LIMIT = 14'(PHI_DX_SAT);
+  localparam logic signed [16:0] LOWER_LIMIT = -17'sd6656;
+  localparam logic [13:0] CENTRE = 14'd8192;
 
   // Difference and limit
-  // The step carries the table offset of 1024, so the loop sum is the RAM
-  // address with no inverter after the carry chain.
-  logh_t              previous;
-  logic signed [13:0] difference;
-  logic [10:0]        loop_offset;
+  // The offset carries 8192, so the loop sum is the table address with no inverter
+  // after the carry chain. The limits are -6656 and 6655, the ends of the 14-bit sum,
+  // and the upper one is decided from the top bits of dz.
+  log16_t             previous;
+  logic signed [16:0] difference;
+  logic               above_limit, below_limit;
+  logic [13:0]        loop_offset;
   logic               step_valid;
 
-  assign difference = sample_first ? 14'sd0 : 14'(sample) - 14'(previous);
+  assign difference  = sample_first ? 17'sd0 : 17'(sample) - 17'(previous);
+  assign above_limit = !difference[16] && (|difference[15:13] || &difference[12:11] && |difference[10:9]);
+  assign below_limit = difference < LOWER_LIMIT;
 
   always_ff @(posedge clk) begin
     if (sample_valid) previous <= sample;
     step_valid <= sample_valid;
-    if (difference > LIMIT)       loop_offset <= 11'(1024 + PHI_DX_SAT);
-    else if (difference < -LIMIT) loop_offset <= 11'(1024 - PHI_DX_SAT);
-    else                          loop_offset <= 11'(difference + 14'sd1024);
+    if (write_request)    loop_offset <= write_offset;
+    else if (above_limit) loop_offset <= CENTRE + 14'd6655;
+    else if (below_limit) loop_offset <= CENTRE - 14'd6656;
+    else                  loop_offset <= CENTRE + difference[13:0];
   end
 
   // Loop
-  logic [10:0] loop_address;
+  // The table read registers are cleared as the first sample of a line or a write
+  // address moves into the offset register, which gives e[-1] = 0 and makes the
+  // loop sum the write address without a gate in the loop.
+  assign table_clear = sample_first | write_request;
 
   base_loop_adder u_loop_adder (
-    .live           (live),
-    .offset         (loop_offset),
-    .residual_lower (gen_half[0].loop_residual),
-    .residual_upper (gen_half[1].loop_residual),
-    .address        (loop_address)
+    .near   (table_coarse[9]),
+    .offset (loop_offset),
+    .fine   (table_fine),
+    .steps  (table_coarse[8:0]),
+    .sum    (loop_address)
   );
 
-  for (genvar h = 0; h < 2; h++) begin : gen_half
-    (* no_rw_check *) logic [8:0] phi_table [0:PHI_ENTRIES-1];
-    logic [8:0] loop_residual;
-
-    initial $readmemh({HORIZONTAL_DIR, "/phi_horizontal.hex"}, phi_table);
-
-    // The read registers are cleared as the first sample of a line moves into
-    // the step register, which gives e[-1] = 0 without a gate in the loop.
-    always_ff @(posedge clk)
-      if (sample_first) loop_residual <= '0;
-      else              loop_residual <= phi_table[loop_address];
-
-    // Port A, writes only
-    always_ff @(posedge clk)
-      if (table_write && table_half == h[0]) phi_table[table_address] <= table_data;
-  end
-
-  // Output, registered once more so the half select stays out of the next stage
+  // Output, registered once more so the fine or coarse pick stays out of the next stage
   logic loop_valid;
 
   always_ff @(posedge clk) begin
     loop_valid     <= step_valid;
     residual_valid <= loop_valid;
-    residual       <= $signed(live ? gen_half[1].loop_residual : gen_half[0].loop_residual);
+    residual       <= table_coarse[9] ? 12'(table_fine) : {table_coarse[8:0], 3'b000};
   end
+
+`ifndef SYNTHESIS
+  // A write clears the read of the clock it is loaded in, so neither a sample nor
+  // the residual of the sample before may be in the loop then.
+  always_ff @(posedge clk)
+    if (write_request === 1'b1 && (sample_valid !== 1'b0 || step_valid !== 1'b0))
+      $error("base_recursion: table write on a needed loop read");
+`endif
 
 endmodule

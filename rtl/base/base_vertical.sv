@@ -26,6 +26,8 @@ module base_vertical
   input  logic [10:0]        range_addr,
   input  logic [11:0]        range_data,
   input  logic               range_live,
+  input  logic [11:0]        copy_address,
+  output logic [11:0]        copy_entry,
 
   output logic               buffer_write,
   output logic [9:0]         buffer_address,
@@ -85,12 +87,13 @@ module base_vertical
     if (state_write) state[state_write_address] <= state_write_data;
 
   // Fine range table, both halves in one memory
-  // Port A takes every write in the clock after it arrives, and port B reads
-  // for the column in stage 3 and then for the one in stage 4.
+  // Port A takes every write in the clock after it arrives and otherwise reads for
+  // the horizontal copy, which never runs while a write can come. Port B reads for
+  // the column in stage 3 and then for the one in stage 4.
   (* no_rw_check *) logic [11:0] vertical_table [0:2*PHI_ENTRIES-1];
 
   logic        table_write;
-  logic [11:0] table_write_address;
+  logic [11:0] table_write_address, port_address;
   logic [11:0] table_data;
   logic [10:0] read_index;
   logic [11:0] table_read;
@@ -110,8 +113,11 @@ module base_vertical
       table_data          <= range_data;
     end
 
+  assign port_address = table_write ? table_write_address : copy_address;
+
   always_ff @(posedge clk) begin
-    if (table_write) vertical_table[table_write_address] <= table_data;
+    if (table_write) vertical_table[port_address] <= table_data;
+    copy_entry <= vertical_table[port_address];
     table_read <= vertical_table[{live, read_index}];
   end
 

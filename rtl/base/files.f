@@ -6,6 +6,8 @@ rtl/base/base_carry_cell.sv
 rtl/base/base_loop_adder.sv
 rtl/base/base_weight_product.sv
 rtl/base/base_recursion.sv
+rtl/base/base_horizontal_tables.sv
+rtl/base/base_table_copy.sv
 rtl/base/base_horizontal.sv
 rtl/base/base_vertical.sv
 rtl/base/base_writer.sv

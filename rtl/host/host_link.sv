@@ -706,7 +706,7 @@ module host_link
     host_status = RB_OK;
     case (bus_addr_held)
       17'h00000: host_rdata = 32'h49544D31;
-      17'h00001: host_rdata = 32'h00010200;
+      17'h00001: host_rdata = 32'h00010300;
       17'h00002: host_rdata = scratch;
       17'h00003: host_rdata = {25'd0, domain_reset};
       17'h00004: host_rdata = {25'd0, cdc_ready};

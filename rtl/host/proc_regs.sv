@@ -97,6 +97,7 @@ module proc_regs
   logic [7:0]  offset;
   logic [10:0] entry;
   logic        range_in_bounds;
+  logic [3:0][11:0] range_last;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) decoded_valid <= 1'b0;
@@ -106,12 +107,16 @@ module proc_regs
     if (request_valid) begin
       logic [11:0] range_magnitude;
       logic [10:0] range_distance;
+      logic [1:0]  request_channel;
+      logic signed [12:0] range_rise;
       range_magnitude = request_data[11] ? 12'(-{1'b1, request_data[11:0]}) : request_data[11:0];
       range_distance  = request_addr[10] ? {1'b0, request_addr[9:0]} : 11'd1024 - {1'b0, request_addr[9:0]};
+      request_channel = request_addr[15] ? request_addr[14:13] : request_addr[9:8];
+      range_rise      = 13'($signed(request_data[11:0])) - 13'($signed(range_last[request_channel]));
 
       decoded_write <= request_write;
       decoded_data  <= request_data;
-      channel    <= request_addr[15] ? request_addr[14:13] : request_addr[9:8];
+      channel    <= request_channel;
       is_global  <= request_addr[16:8] == 9'h003 && request_addr[7:0] <= 8'h04;
       is_channel <= request_addr[16:10] == 7'h08 && request_addr[7:0] <= 8'h10;
       is_hist    <= request_addr[16:10] == 7'h0C && request_addr[7:6] == 2'b00;
@@ -119,10 +124,12 @@ module proc_regs
       is_range   <= request_addr[16:15] == 2'b01 && request_addr[12:11] == 2'b10;
       offset     <= request_addr[7:0];
       entry      <= request_addr[10:0];
-      // abs(phi) < 8 abs(d) also asks phi(0) = 0
-      range_in_bounds <= request_data[11:0] == '0
-                      || (range_distance <= 11'(PHI_W) && range_magnitude <= 12'(PHI_ENTRY_MAX)
-                          && 11'(range_magnitude[11:3]) < range_distance);
+      // abs(phi) < 8 abs(d) also asks phi(0) = 0. The rise from the entry before is
+      // judged against the last accepted entry, because a load only goes on in order.
+      range_in_bounds <= (request_data[11:0] == '0
+                          || (range_distance <= 11'(PHI_W) && range_magnitude <= 12'(PHI_ENTRY_MAX)
+                              && 11'(range_magnitude[11:3]) < range_distance))
+                      && (request_addr[10:0] == '0 || range_rise <= 13'(PHI_SLOPE));
     end
 
   // Load state of each table
@@ -199,6 +206,7 @@ module proc_regs
     if (rst) begin
       curve_next   <= '0;
       range_next   <= '0;
+      range_last   <= '0;
       curve_broken <= '0;
       range_broken <= '0;
       curve_armed  <= '0;
@@ -223,6 +231,7 @@ module proc_regs
       if (break_curve) curve_broken[apply_channel] <= 1'b1;
 
       if (apply_range) begin
+        range_last[apply_channel]   <= apply_data[11:0];
         range_next[apply_channel]   <= apply_entry + 11'd1;
         range_broken[apply_channel] <= 1'b0;
         range_wr[apply_channel]     <= 1'b1;

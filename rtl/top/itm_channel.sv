@@ -167,7 +167,7 @@ module itm_channel
     .bus_in(linear_bus), .bus_out(base_bus), .channel_ok(channel_ok),
     .base_valid(base_valid),
     .range_wr(range_wr), .range_addr(range_addr), .range_data(range_data),
-    .range_live(range_select),
+    .range_live(range_select), .range_used(range_live),
     .sdram_clk(sdram_clk), .sdram_rst(sdram_rst),
     .writer_req(writer_req), .writer_row(writer_row), .writer_words(writer_words),
     .writer_done(writer_done), .writer_xfer_rd(writer_xfer_rd),
@@ -177,18 +177,6 @@ module itm_channel
     .xfer_col(xfer_col), .port_error(port_error)
   );
 
-  // The base layer takes the range half at the clock after its frame flag without
-  // reporting it, so we keep a copy made at the same clock for the register file.
-  logic base_frame;
-
-  always_ff @(posedge clk or posedge base_rst)
-    if (base_rst) begin
-      base_frame <= 1'b0;
-      range_live <= 1'b0;
-    end else begin
-      base_frame <= linear_bus.r.active & linear_bus.r.frame;
-      if (base_frame) range_live <= range_select;
-    end
 
   // Linear RGB beside the base layer
   // The RGB words leave linearize at once and wait here in one block RAM line until

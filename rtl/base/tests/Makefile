@@ -12,9 +12,9 @@ SOURCES := $(UNIT_FILES) base_layer_wrap.sv
 VERILATOR_FLAGS := --cc --exe --build -j 2 -O2 -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME \
   -CFLAGS "-O2 -std=c++17 -I$(ROOT)/model"
 
-.PHONY: all tables tables-fails run full check-fails property-fails equiv equiv-fails four-state coverage ooc
+.PHONY: all tables tables-fails run full check-fails property-fails slot-fails equiv equiv-fails four-state coverage ooc
 
-all: tables tables-fails equiv equiv-fails run check-fails property-fails four-state
+all: tables tables-fails equiv equiv-fails run check-fails property-fails slot-fails four-state
 
 # Horizontal tables up to date with phi_default, which must meet the upload rules
 tables:
@@ -26,14 +26,14 @@ tables-fails:
 	awk '!/^\/\// { n++ } { print (n == 1025 ? "001" : $$0) }' $(TABLE_DIR)/phi_default.hex \
 	  > $(BUILD_DIR)/tables_bad/phi_default.hex
 	! python3 ../horizontal_table.py --source $(BUILD_DIR)/tables_bad/phi_default.hex \
-	  --out $(BUILD_DIR)/tables_bad/phi_horizontal.hex > $(BUILD_DIR)/tables_bad/check.log 2>&1
+	  --out $(BUILD_DIR)/tables_bad > $(BUILD_DIR)/tables_bad/check.log 2>&1
 	grep -q "entry 1024: abs(phi) 1 above 8 abs(d) - 1" $(BUILD_DIR)/tables_bad/check.log
 	@echo "tables-fails: the generator refused phi(0) = 1"
 
 $(MODEL_BUILD)/libitm_model.a: $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
 	$(MAKE) -C $(ROOT)/model BUILD_DIR=$(MODEL_BUILD) $@
 
-$(BUILD_DIR)/sim/Vbase_layer_wrap: $(SOURCES) tb_base.cpp $(MODEL_BUILD)/libitm_model.a $(HORIZONTAL_DIR)/phi_horizontal.hex
+$(BUILD_DIR)/sim/Vbase_layer_wrap: $(SOURCES) tb_base.cpp $(MODEL_BUILD)/libitm_model.a $(HORIZONTAL_DIR)/phi_fine.hex $(HORIZONTAL_DIR)/phi_coarse.hex
 	verilator $(VERILATOR_FLAGS) $(PARAMETERS) --top-module base_layer_wrap \
 	  -Mdir $(BUILD_DIR)/sim $(SOURCES) tb_base.cpp $(MODEL_BUILD)/libitm_model.a
 
@@ -60,6 +60,23 @@ property-fails: $(BUILD_DIR)/sim/Vbase_layer_wrap
 	grep -q "of: ramp residual near 3r" $(BUILD_DIR)/plant_floor.log
 	test "$$(grep -c " of: " $(BUILD_DIR)/plant_floor.log)" = 1
 	@echo "property-fails: both property checks caught their planted tables"
+
+# Passes only when the write-slot assertion stops a copy of the unit whose copy writes may
+# be loaded in the clock after the last sample of a line enters the loop, whose read they
+# would clear
+SLOT_BAD := $(BUILD_DIR)/slot_bad
+
+slot-fails: $(MODEL_BUILD)/libitm_model.a
+	mkdir -p $(SLOT_BAD)/rtl
+	sed "s/copy_slot <= !pair_active \&\& !sample_valid;/copy_slot <= !pair_active;/" \
+	  $(ROOT)/rtl/base/base_horizontal.sv > $(SLOT_BAD)/rtl/base_horizontal.sv
+	grep -q "copy_slot <= !pair_active;" $(SLOT_BAD)/rtl/base_horizontal.sv
+	verilator $(VERILATOR_FLAGS) $(PARAMETERS) --top-module base_layer_wrap -Mdir $(SLOT_BAD)/sim \
+	  $(subst $(ROOT)/rtl/base/base_horizontal.sv,$(SLOT_BAD)/rtl/base_horizontal.sv,$(SOURCES)) \
+	  tb_base.cpp $(MODEL_BUILD)/libitm_model.a > $(SLOT_BAD)/build.log 2>&1
+	! $(SLOT_BAD)/sim/Vbase_layer_wrap table_swap > $(SLOT_BAD)/run.log 2>&1
+	grep -q "base_recursion: table write on a needed loop read" $(SLOT_BAD)/run.log
+	@echo "slot-fails: the write-slot assertion stopped the planted slot fault"
 
 # Carry-cell loop adder and weight product proved equal to their behavioural forms
 equiv:
@@ -99,16 +116,21 @@ four-state:
 # Out-of-context place and route of the unit with the loop on its own line, run outside CI.
 # The static placer stopped converging once the unit had 13 block RAMs (RAM overlap still
 # 15% after 10,000 iterations), so this uses the heap placer like the flow's ooc target.
-OOC := $(ROOT)/build/base/ooc
 SEED ?= 1
+OOC := $(ROOT)/build/base/ooc
+OOC_SEED := $(OOC)/seed$(SEED)
 
-ooc:
+# One synthesis serves every seed, so seeds may run side by side once it is made.
+$(OOC)/base_layer.json: $(UNIT_FILES) $(HORIZONTAL_DIR)/phi_fine.hex $(HORIZONTAL_DIR)/phi_coarse.hex
 	mkdir -p $(OOC)
 	cd $(ROOT) && TOP=base_layer FILES=rtl/base/files.f OUT=$(OOC) yosys -q -l $(OOC)/yosys.log -c flow/synth.tcl
-	python3 $(ROOT)/flow/carry_chains.py $(OOC)/base_layer.yosys.json $(OOC)/base_layer.json --top base_layer \
+	python3 $(ROOT)/flow/carry_chains.py $(OOC)/base_layer.yosys.json $@ --top base_layer \
 	  --report $(OOC)/carry_chains.txt
+
+ooc: $(OOC)/base_layer.json
+	mkdir -p $(OOC_SEED)
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(OOC)/base_layer.json --out-of-context \
-	  --placer heap --seed $(SEED) --sdc $(ROOT)/rtl/base/ooc.sdc --report $(OOC)/report.json \
-	  --detailed-timing-report -l $(OOC)/nextpnr.log -q
-	grep -E "Max frequency" $(OOC)/nextpnr.log | tail -n 2
-	python3 loop_slack.py $(OOC)/report.json --period 10.1
+	  --placer heap --seed $(SEED) --sdc $(ROOT)/rtl/base/ooc.sdc --report $(OOC_SEED)/report.json \
+	  --detailed-timing-report -l $(OOC_SEED)/nextpnr.log -q
+	grep -E "Max frequency" $(OOC_SEED)/nextpnr.log | tail -n 2
+	python3 loop_slack.py $(OOC_SEED)/report.json --period 10.1

@@ -26,6 +26,7 @@ module base_layer_wrap
   input  logic [10:0] range_addr,
   input  logic [11:0] range_data,
   input  logic        range_live,
+  output logic        range_used,
   input  logic        sdram_clk,
   input  logic        sdram_rst,
   output logic        writer_req,

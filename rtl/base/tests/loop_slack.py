@@ -17,15 +17,16 @@ def main():
     if "detailed_net_timings" not in report:
         sys.exit("loop_slack: report has no detailed_net_timings")
 
-    # The loop is every net from a loop adder into a range table address pin.
+    # The loop is every net from a loop adder into a range table address pin. Both passes
+    # share the tables, so each loop is named by the pass of its adder.
     worst = {}
     for net in report["detailed_net_timings"]:
-        if "u_loop_adder" not in net["driver"]:
+        if ".u_loop_adder" not in net["driver"]:
             continue
+        instance = net["driver"].split(".u_loop_adder")[0]
         for endpoint in net["endpoints"]:
             if ".phi_table" not in endpoint["cell"] or not endpoint["port"].startswith("AD"):
                 continue
-            instance = endpoint["cell"].split(".gen_half")[0]
             arrival = endpoint["delay"][1]
             if instance not in worst or arrival > worst[instance][0]:
                 worst[instance] = (arrival, f"{endpoint['cell']}.{endpoint['port']}")

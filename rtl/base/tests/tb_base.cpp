@@ -23,6 +23,13 @@ namespace {
 
 constexpr int kLatency = 7;
 
+// A copy of the new half into the horizontal tables makes 2,496 writes, each in a free
+// clock of the causal pass (no pair in it or in the two clocks before) and never two in
+// consecutive clocks. The unit's sequence fills its pipeline first, which costs it a
+// few of those write clocks.
+constexpr long kCopyWrites = 2496;
+constexpr long kCopyMargin = 8;
+
 constexpr uint32_t kFrame = 1u << 4;
 constexpr uint32_t kLine = 1u << 3;
 constexpr uint32_t kLast = 1u << 2;
@@ -183,6 +190,23 @@ std::vector<int32_t> make_vertical_limit(const Raster& raster, int32_t second) {
   return logy;
 }
 
+// Lines of one step of 2560 LOG16 that puts the causal residual at the table's bound,
+// then a second step against it at once, of a size that depends on the line
+std::vector<int32_t> make_horizontal_limit(const Raster& raster) {
+  const int32_t seconds[] = {6100, 6150, 6152, 6153, 6655, 6656, 7000};
+  std::vector<int32_t> logy(size_t(raster.h_active) * raster.v_active);
+  for (int r = 0; r < raster.v_active; ++r) {
+    int32_t sign = r % 2 ? -1 : 1;
+    int32_t second = seconds[(r / 2) % 7];
+    for (int c = 0; c < raster.h_active; ++c) {
+      int n = c / 2;
+      int32_t level = -8000 + (n >= 8 ? sign * 2560 : 0) - (n >= 9 ? sign * second : 0);
+      logy[size_t(r) * raster.h_active + c] = level;
+    }
+  }
+  return logy;
+}
+
 // Check on the model's words and block means of one frame
 using Property = std::function<void(Counters&, const itm::Geometry&, const std::vector<uint16_t>&,
                                     const std::vector<int32_t>&)>;
@@ -327,6 +351,7 @@ class Bench {
     if (top_->rst == 0 && upload_index_ >= 0) {
       const std::vector<int32_t>& table = !planted.empty() ? planted : upload_steep_ ? steep_table_ : upload_table_;
       int idle = 1 - live_;
+      counters.expect(live_ == int(top_->range_used), "range write while a swap is pending", proc_clock_);
       top_->range_wr = 1;
       top_->range_addr = uint32_t(upload_index_);
       top_->range_data = uint32_t(table[size_t(upload_index_)]) & 0xFFF;
@@ -336,7 +361,10 @@ class Bench {
     }
 
     // The live half changes in blanking, ahead of the frame flag.
-    if (ev.swap && p.line == -1 && p.pair == 0) live_ = 1 - live_;
+    if (ev.swap && p.line == -1 && p.pair == 0) {
+      counters.expect(live_ == int(top_->range_used), "swap while one is pending", proc_clock_);
+      live_ = 1 - live_;
+    }
     top_->range_live = uint32_t(live_);
 
     // Pixels
@@ -362,17 +390,59 @@ class Bench {
     top_->channel_ok = ev.locked ? 1 : 0;
     history_.push_back({raster, top_->logy0_in, top_->logy1_in, top_->red_in});
     if (history_.size() > 64) history_.pop_front();
+    count_copy_slots();
   }
 
-  // Expected words of a frame, from the live table at its flag
+  // Clocks in which a copy write could be made since a swap was asked for or since the
+  // last processing reset, whichever is later, taken greedily
+  void count_copy_slots() {
+    bool pending = live_ != int(top_->range_used);
+    bool counted = false;
+    if (top_->rst || !pending) {
+      copy_slots_ = 0;
+      copy_started_ = false;
+    } else {
+      size_t n = history_.size();
+      bool free = n >= 3 && !reset_recent_;
+      for (size_t k = 1; free && k <= 3; ++k) free = !(history_[n - k].raster & kActive);
+      counted = copy_started_ && free && !slot_counted_;
+      copy_slots_ += counted;
+      copy_started_ = true;
+    }
+    slot_counted_ = counted;
+  }
+
+  // Expected words of a frame, from the half that the unit latched at its flag. The
+  // unit may take a new half only once its copy can be complete, and must take it at
+  // the first frame start after that.
   void frame_begin(long frame) {
     if (long(words_.size()) <= frame) words_.resize(size_t(frame) + 1);
-    std::vector<int32_t> means;
-    words_[size_t(frame)] =
-        itm::base_layer((*images_)[size_t(frame)].data(), geometry_, halves_[live_].data(), &means);
-    if (property) property(counters, geometry_, words_[size_t(frame)], means);
+    latch_frame_ = frame;
+    latch_clock_ = proc_clock_ + 3;
+    latch_slots_ = copy_slots_;
+    latch_pending_ = live_ != int(top_->range_used);
     check_stored(frame - 1);
     written_rows_.clear();
+  }
+
+  void frame_latched() {
+    long frame = latch_frame_;
+    latch_frame_ = -1;
+    int used = int(top_->range_used);
+    if (used != used_) {
+      counters.expect(latch_pending_ && used == live_, "unit took a half that was not asked for (frame)", frame);
+      counters.expect(latch_slots_ >= kCopyWrites, "swap taken before its copy could end (frame, free clocks)",
+                      frame, latch_slots_);
+      std::printf("  frame %ld takes half %d after %ld free clocks\n", frame, used, latch_slots_);
+    } else if (latch_pending_) {
+      counters.expect(latch_slots_ < kCopyWrites + kCopyMargin, "swap not taken after its copy (frame, free clocks)",
+                      frame, latch_slots_);
+    }
+    used_ = used;
+    std::vector<int32_t> means;
+    words_[size_t(frame)] =
+        itm::base_layer((*images_)[size_t(frame)].data(), geometry_, halves_[used].data(), &means);
+    if (property) property(counters, geometry_, words_[size_t(frame)], means);
   }
 
   // The rows of the previous frame must all be in one SDRAM buffer
@@ -407,6 +477,9 @@ class Bench {
   }
 
   void proc_outputs() {
+    if (latch_frame_ >= 0 && proc_clock_ >= latch_clock_) frame_latched();
+    reset_recent_ = top_->rst != 0;
+
     // Passthrough, except while the delay line refills after a reset
     reset_guard_ = top_->rst ? kLatency + 1 : std::max(reset_guard_ - 1, 0);
     if (history_.size() >= size_t(kLatency) && reset_guard_ == 0) {
@@ -606,6 +679,15 @@ class Bench {
   std::vector<int32_t> upload_table_ = range_table(0.75, 64.0);
   std::vector<int32_t> steep_table_ = range_table(0.99, 350.0);
   int live_ = 0;
+  int used_ = 0;
+  long copy_slots_ = 0;
+  bool copy_started_ = false;
+  bool slot_counted_ = false;
+  bool reset_recent_ = false;
+  long latch_frame_ = -1;
+  long latch_clock_ = 0;
+  long latch_slots_ = 0;
+  bool latch_pending_ = false;
   int upload_index_ = -1;
   bool upload_steep_ = false;
   bool upload_at_release_ = false;
@@ -709,17 +791,35 @@ int main(int argc, char** argv) {
   }
   const Raster medium{256, 16, 32, 6};
   {
-    // Upload into the idle half during frame 1, swap before frame 2, and
-    // swap back before frame 4 after a second upload.
+    // Upload into the idle half during frame 1 and swap before frame 2. The copy
+    // into the horizontal tables runs in the free clocks of the next frames, between
+    // their active lines, and on this raster the new table shows from frame 6. A
+    // second upload in frame 8 swaps back the same way from frame 12.
     Case c{"table_swap", medium, 7482, 40, {}, {}, {}, {}};
-    for (int f = 0; f < 6; ++f) c.images.push_back(make_texture(medium, f + 20));
-    c.events.assign(6, FrameEvents{});
+    for (int f = 0; f < 14; ++f) c.images.push_back(make_texture(medium, f + 20));
+    c.events.assign(14, FrameEvents{});
     c.events[1].upload = true;
     c.events[2].swap = true;
-    c.events[3].upload = true;
-    c.events[3].upload_steep = true;
-    c.events[4].swap = true;
-    c.expect_ok = {false, true, true, true, true, true};
+    c.events[8].upload = true;
+    c.events[8].upload_steep = true;
+    c.events[9].swap = true;
+    c.expect_ok.assign(14, true);
+    c.expect_ok[0] = false;
+    cases.push_back(c);
+  }
+  {
+    // A processing reset in frame 4 cuts the copy of the swap asked for before
+    // frame 2. The copy starts again after the reset, so the new table shows from
+    // frame 8, where a copy that went on after the reset would show it from frame 6.
+    Case c{"swap_reset", medium, 7482, 40, {}, {}, {}, {}};
+    for (int f = 0; f < 10; ++f) c.images.push_back(make_texture(medium, f + 100));
+    c.events.assign(10, FrameEvents{});
+    c.events[1].upload = true;
+    c.events[2].swap = true;
+    c.events[4].proc_reset_line = 4;
+    c.expect_ok.assign(10, true);
+    c.expect_ok[0] = false;
+    c.expect_ok[5] = false;
     cases.push_back(c);
   }
   {
@@ -727,9 +827,9 @@ int main(int argc, char** argv) {
     // far quarter rows on either side of the column edge are the block means.
     const Raster tall{256, 320, 16, 6};
     Case c{"flat_after_edge", tall, 7482, 40, {}, {}, {}, {}};
-    for (int f = 0; f < 3; ++f) c.images.push_back(make_flat(tall));
-    c.events.assign(3, FrameEvents{});
-    c.expect_ok = {false, true, true};
+    for (int f = 0; f < 4; ++f) c.images.push_back(make_flat(tall));
+    c.events.assign(4, FrameEvents{});
+    c.expect_ok = {false, true, true, true};
     c.property = [](Counters& counters, const itm::Geometry& geometry, const std::vector<uint16_t>& words,
                     const std::vector<int32_t>& means) {
       int width = geometry.h_active / 4;
@@ -747,9 +847,9 @@ int main(int argc, char** argv) {
     // 4.8 LOG16 a quarter row, where the reference's residual settles at 3r = 14.4
     const Raster tall{64, 320, 16, 6};
     Case c{"vertical_ramp", tall, 7482, 40, {}, {}, {}, {}};
-    for (int f = 0; f < 3; ++f) c.images.push_back(make_vertical_ramp(tall));
-    c.events.assign(3, FrameEvents{});
-    c.expect_ok = {false, true, true};
+    for (int f = 0; f < 4; ++f) c.images.push_back(make_vertical_ramp(tall));
+    c.events.assign(4, FrameEvents{});
+    c.expect_ok = {false, true, true, true};
     c.property = [](Counters& counters, const itm::Geometry& geometry, const std::vector<uint16_t>& words,
                     const std::vector<int32_t>& means) {
       int width = geometry.h_active / 4;
@@ -766,15 +866,31 @@ int main(int argc, char** argv) {
   {
     // Second steps around the limit of 6152 LOG16, one a frame in both directions, on
     // the full-scale table, which is held at 1536 around the first step and still
-    // nonzero at d = 576
-    const Raster small{64, 32, 16, 6};
+    // nonzero at d = 576. Wide blanking lets the copy of the new table end within
+    // frame 2.
+    const Raster small{64, 32, 160, 6};
     const int32_t seconds[] = {6100, 6150, 6152, 6153, 6655, 6656, 7000};
     Case c{"vertical_limit", small, 7482, 40, {}, {}, {}, {}};
-    for (int f = 0; f < 2; ++f) c.images.push_back(make_vertical_limit(small, 6100));
+    for (int f = 0; f < 3; ++f) c.images.push_back(make_vertical_limit(small, 6100));
     for (int32_t second : seconds) {
       c.images.push_back(make_vertical_limit(small, second));
       c.images.push_back(make_vertical_limit(small, -second));
     }
+    c.events.assign(c.images.size(), FrameEvents{});
+    c.events[1].upload = true;
+    c.events[1].upload_steep = true;
+    c.events[2].swap = true;
+    c.expect_ok.assign(c.images.size(), true);
+    c.expect_ok[0] = false;
+    cases.push_back(c);
+  }
+  {
+    // The same second steps along the line, from a causal residual of plus or minus
+    // 1536. At -6153 the limit of -6152 reads coarse entry -577, which averages the
+    // full-scale table's phi(-576) and is not zero.
+    const Raster small{64, 16, 200, 6};
+    Case c{"horizontal_limit", small, 7482, 40, {}, {}, {}, {}};
+    for (int f = 0; f < 7; ++f) c.images.push_back(make_horizontal_limit(small));
     c.events.assign(c.images.size(), FrameEvents{});
     c.events[1].upload = true;
     c.events[1].upload_steep = true;

@@ -367,7 +367,8 @@ module tb_host_link;
       check(data == expected, $sformatf("read %h gave %h, expected %h", address, data, expected));
   endtask
 
-  // Tone curves get a ramp, range tables a small odd phi inside the bounds
+  // Tone curves get a ramp, range tables a small phi inside the bounds that rises by
+  // at most 7 an entry
   task automatic upload_table(input int channel, input logic range, input logic commit, input int seed,
                               input logic [3:0] result, input logic [15:0] live,
                               input int truncate = 0, input int bad_entry = -1,
@@ -383,7 +384,7 @@ module tb_host_link;
       int d = i - 1024;
       if (!range) payload.push_back(16'(seed * 7 + i * 3));
       else if (i == bad_entry) payload.push_back(16'(bad_value));
-      else if (d != 0 && d > -64 && d < 64) payload.push_back(16'(-(d + seed) / 2));
+      else if (d != 0 && d > -64 && d < 64) payload.push_back(16'((d + seed) / 2));
       else payload.push_back(16'd0);
     end
     if (truncate > 0) begin
@@ -419,7 +420,7 @@ module tb_host_link;
 
     $display("host registers and decode");
     read_register(17'h00000, 32'h49544D31);
-    read_register(17'h00001, 32'h00010200);
+    read_register(17'h00001, 32'h00010300);
     write_register(17'h00002, 32'hCAFE_0123);
     read_register(17'h00002, 32'hCAFE_0123);
     write_register(17'h00000, 32'h0, RB_REJECTED);
@@ -556,6 +557,12 @@ module tb_host_link;
     upload_table(0, 1, 0, 3, 4'd0, 16'd1, 0, 1024 - 1, 1, -7);
     upload_table(0, 1, 0, 3, 4'd0, 16'd1, 0, 1024 - 576, 1, -1);
     upload_table(0, 1, 0, 3, 4'd2, 16'd1, 0, 1024 - 577, 1, -1);
+    read_register(17'h02001, 32'h2E);
+
+    // Entry d = 9 is 6, so 14 at d = 10 rises by 8 and 13 by 7
+    $display("range table slope rule");
+    upload_table(0, 1, 0, 3, 4'd2, 16'd1, 0, 1024 + 10, 1, 14);
+    upload_table(0, 1, 0, 3, 4'd0, 16'd1, 0, 1024 + 10, 1, 13);
     read_register(17'h02001, 32'h2E);
 
     $display("proc reset during a copy, then register writes continuing the load");

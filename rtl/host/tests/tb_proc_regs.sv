@@ -144,6 +144,27 @@ module tb_proc_regs;
     '{32'h0000_0004, 16'd4}
   };
 
+  // Range loads by register, entry by entry in order. A load of 7d from d = -100 to 0
+  // falls by 700 at d = -100 and then rises by 7 an entry, which the rule accepts, and
+  // rises on to 14 at d = 2. The rise at entry bad_index is made 8, which must break the
+  // load there, and the next entry is then out of order.
+  function automatic logic [11:0] slope_entry(input int i, input int bad_index);
+    int d = i - 1024;
+    if (i == bad_index) return 12'(i == 1024 + 2 ? 15 : 7 * d + 8);
+    if (d >= -100 && d <= 2) return 12'(7 * d);
+    if (d == 3) return 12'd8;
+    return 12'd0;
+  endfunction
+
+  task automatic range_load(input int channel, input int bad_index);
+    for (int i = 0; i < 2048; i++) begin
+      logic [2:0] outcome;
+      outcome = bad_index >= 0 && i >= bad_index ? RB_REJECTED : RB_OK;
+      write_register(RA_PHI_BASE + 17'(channel) * 17'h2000 + 17'(i), 32'(slope_entry(i, bad_index)), outcome);
+      if (bad_index >= 0 && i > bad_index) break;
+    end
+  endtask
+
   initial begin
     for (int c = 0; c < 4; c++) rolloff_count[c] = 22'h2A5A5A ^ 22'(c * 22'h011111);
     #100 rst = 0;
@@ -210,6 +231,15 @@ module tb_proc_regs;
     read_register(channel_address(0, 8'h09), 32'h0, RB_REJECTED);
     read_register(channel_address(0, 8'h0D), 32'h0);
     read_register(channel_address(2, 8'h0A), 32'hF802);
+
+    $display("range slope rule, rises of at most 7 from the entry before");
+    range_load(1, 1024 + 2);
+    write_register(channel_address(1, 8'h09), 32'h2, RB_REJECTED);
+    range_load(1, 1024 - 50);
+    write_register(channel_address(1, 8'h09), 32'h2, RB_REJECTED);
+    range_load(1, -1);
+    write_register(channel_address(1, 8'h09), 32'h2);
+    check(dut.range_armed[1] === 1'b1, "range swap of channel 1 armed after a load within the slope rule");
 
     $display("host-link reset keeps the values");
     write_register(channel_address(3, 8'h00), 32'h11);

@@ -8,18 +8,18 @@ bit-exact model word for word and pixel for pixel.
 
 ## Data path
 
-A pair of LOG16 values enters every processing clock. We reduce it to the loop sample
-x in Q5.7 and keep the pair sum beside it, because the output is formed from the finer
-mean z in Q5.10. The causal pass (`base_recursion`, instance `u_causal`) runs along the
+A pair of LOG16 values enters every processing clock. Both horizontal passes run on
+its fine mean z = (logy0 + logy1 + 1) >>> 1 in LOG16, and the pair sum goes into the
+line store beside the residual. The causal pass (`base_recursion`, instance `u_causal`) runs along the
 line as it arrives and stores the pair sum and its residual in the line store.
 
 When the line ends, the anti-causal pass (`u_anticausal`) reads the line back in
 reverse. Every other line is written in reverse address order, so the backward read of
 line L and the forward write of line L+1 visit each address in the same order, and the
 read is always ahead. One 1024-entry store therefore does the work of a ping-pong pair
-and saves a block RAM. The two passes are averaged as h = z - 4 (ec + ea), which is
-the rounded mean of the numerics exactly, and each pair of h values is summed into one
-quarter column.
+and saves a block RAM. The two passes are averaged as h = z - ((ec + ea) >>> 1), which
+is the rounded mean (yc + ya + 1) >>> 1 of the numerics exactly, and each pair of h
+values is summed into one quarter column.
 
 The vertical pass (`base_vertical`) adds the pair sums of lines 0 to 2 of each
 four-line block into a per-column accumulator. Line 3 completes the block mean q and
@@ -66,34 +66,73 @@ past this unit in a block RAM line of its own.
 
 ## The recursion loop
 
-The loop of each horizontal pass is the range table's read register, one 11-bit add
-and the table address. The step register carries dx already limited to plus or minus
-769 and offset by 1024, so the sum is the RAM address itself. Each table is a
-double-buffered pair of 2048 x 9 block RAMs, one per half, and both halves are read
-at the loop address every clock. The tables hold PHIH, the range table in loop steps
-rounded half toward zero and held one step inside abs(d), which the write path forms
-in two stages as each 12-bit entry arrives, so the loop sees a plain 9-bit table. Their initial content,
-`tables/phi_horizontal.hex`, is generated from `rtl/tables/phi_default.hex` by
-`horizontal_table.py`, which also checks the default table against the upload rules. The carry cells of `base_loop_adder` pick the live
-half inside their own LUTs (propagate A ^ (B ? D : C), whose low quarter, A alone, is
-also the generate), so there is no multiplexer level between the RAMs and the carry
-chain. In simulation the same module is a plain add, and `make -C rtl/base/tests
-equiv` proves the two equal with the installed CCU2C model.
+Each horizontal pass computes s = limit(dz) + e[n-1] and reads its residual e from two
+tables. FINE holds a LOG16 entry for every s from -256 to 255 at address s & 511, and
+COARSE holds a whole number of loop steps for every k = s >>> 3 at address k + 1024,
+with a near bit that is set for k from -32 to 31, where FINE answers. Both tables are
+formed from the range table exactly as the numerics document gives them (Base layer),
+and each entry is held inside abs(s) - 1 or abs(k) - 1 steps, so the residual decays
+to zero on a flat area.
 
-A timing report finds the loop by its names. The read registers are
-`gen_half[0].loop_residual` and `gen_half[1].loop_residual` in `u_causal` and
-`u_anticausal`, the sum is `loop_address`, and every net from `u_loop_adder` into a
-`phi_table` address pin is part of the loop. The other path into `phi_table`, the
-table writes on port A, is not. The vertical pass's table is `vertical_table` in
-`u_vertical`, so no name pattern of the loop finds it. The read registers are cleared
-as the first sample of a line enters, which gives e[-1] = 0 without a gate inside the
-loop.
+The loop is the tables' read registers, one 14-bit add and the table address. The
+offset register carries limit(dz) + 8192, so the sum is s + 8192, and its bits 8 to 0
+address FINE and bits 13 to 3 address COARSE with no logic between. The carry cells of
+`base_loop_adder` pick the fine or the coarse bit inside their own LUTs, with the near
+bit from the coarse word as select (propagate A ^ (B ? D : C), whose low quarter, A
+alone, is also the generate), so there is no multiplexer level between the RAMs and
+the carry chain. In simulation the same module is a plain add, and `make -C
+rtl/base/tests equiv` proves the two equal with the installed CCU2C model.
 
-The live index is latched from `range_live` at the frame flag. Each write from the
-register file goes to the idle half of all three tables: the entry as written to the
-fine table one clock later, and the rounded entry to the causal and anti-causal tables
-two clocks later. Port A of every table takes writes only, so
-writes may come in every clock.
+The limit of dz is 6655 above, which the top bits of dz decide, and exactly -6152
+below. Above, any limit from 6152 to 6655 gives the same sums, because every coarse
+entry from k = 577 up is zero. Below it does not, because coarse entry -577 averages
+phi(-576) and phi(-577), and with e at +1536 a limit of -6152 reads it where a wider
+limit would read zero. The `horizontal_limit` case fails with the cheaper limit of
+-6656. With these limits s + 8192 stays from 504 to 16383.
+
+Both passes share one pair of memories. `u_tables` (`base_horizontal_tables`) holds
+`phi_table_fine` (1024 x 9, one DP16KD) and `phi_table_coarse` (4096 x 10, three
+DP16KD), each with both halves, and the live half is an address bit. The causal pass
+reads port A and the anti-causal pass port B. Their read registers are the loop
+registers, and every net from a `u_loop_adder` into a `phi_table` address pin is part
+of the loop. The registers are cleared as the first sample of a line enters, which
+gives e[-1] = 0 without a gate inside the loop. The initial content of both halves,
+`tables/phi_fine.hex` and `tables/phi_coarse.hex`, is generated from
+`rtl/tables/phi_default.hex` by `horizontal_table.py`, which also checks the default
+table against the upload rules.
+
+## Table writes and the live half
+
+Writes from the register file go only to the idle half of the vertical pass's fine
+table, one clock after they arrive. The horizontal tables are filled from it by the
+copy engine (`base_table_copy`) after a swap. When `range_live` names a half that
+differs from the live one and whose copy flag is clear, the engine reads that half of
+the vertical table in order through port A, forms COARSE for every k and the eight
+FINE entries of each near k, and writes the 2,496 entries into the same half of the
+horizontal tables. The unit takes the new half at the first frame flag after the copy
+is complete, and reports it on `range_used`, which the register file reads as the
+channel's live index. The swap therefore stays pending until then, and no write can
+come while the engine reads.
+
+A copy write goes through the causal pass's port A. Its address is loaded into the
+offset register while the read registers are cleared, so the loop sum is the write
+address in the next clock, when the write lands. A write is loaded only in a clock
+where no sample enters the offset register, none entered it the clock before, and none
+enters the sample register, and never in the clock after another write. The first two
+keep the clear off a loop read that is needed. The other two keep the write off a
+clock with a clear, because a DP16KD read reset also blocks a write on its port (TIMING
+Horizontal tables and the copy). Samples always win. A free clock has no pair in it or
+in the two clocks before, and a copy takes 4,998 of them from the clock after
+`range_live` changes (2,496 writes, and the engine advances in 2,503). At full size
+that is about 36 lines, so a range swap takes effect one frame after the frame flag
+where the register file flips its live index.
+
+There is one copy flag per half. A write from the register file clears the flag of the
+half it writes, and a finished copy sets it. The flags and the live half have no
+reset, and their configuration values are both flags set and half 0, because the
+initial files hold the default table in both halves. A processing reset during a copy
+leaves the flag clear, so the copy starts again from the beginning and the unit stays
+on the old half until it ends.
 
 ## Ports
 
@@ -139,10 +178,10 @@ that is missing when its line starts clears `base_ok` for the rest of the frame.
 
 | Memory | Size | Block RAMs | Clocks |
 |---|---|---|---|
-| Causal range table, two halves | 2 x 2048 x 9 | 2 | proc |
-| Anti-causal range table, two halves | 2 x 2048 x 9 | 2 | proc |
+| FINE residual table of both passes, two halves | 2 x 512 x 9 | 1 | proc |
+| COARSE residual table of both passes, two halves | 2 x 2048 x 10 | 3 | proc |
 | Fine range table of the vertical pass, two halves | 2 x 2048 x 12 | 3 | proc |
-| Line store (pair sum, residual) | 1024 x 26 | 2 | proc |
+| Line store (pair sum, residual) | 1024 x 29 | 2 | proc |
 | Column state (accumulator, v) | 512 x 34 | 1 | proc |
 | Writer buffer | 2 x 512 x 16 | 1 | proc, sdram |
 | Reader buffer | 3 x 512 x 16 | 2 | sdram, proc |
@@ -199,7 +238,8 @@ every frame.
 
 ## Unit testbench
 
-`make -C rtl/base/tests` checks that `tables/phi_horizontal.hex` is up to date,
+`make -C rtl/base/tests` checks that `tables/phi_fine.hex` and `tables/phi_coarse.hex`
+are up to date,
 proves the loop adder and the weight product, builds the testbench with Verilator
 against the model library, runs every case and runs the unit in Icarus. Four further
 steps pass only when their check fails on a planted fault:
@@ -209,6 +249,9 @@ steps pass only when their check fails on a planted fault:
   moved,
 - a model table entry moved by one loop step (8 LOG16). One LOG16 is not enough here.
   Rounding to the horizontal table can hide it, and the texture case passed with it.
+- a copy of the unit whose copy writes may be loaded in the clock after the last sample
+  of a line enters the loop, which the write-slot assertion of `base_recursion` must
+  stop (`slot-fails`),
 - the two property checks below, each with a table uploaded into RTL and model alike
   before frame 1 (`--plant-table`). Release 1.1's default table in LOG16, whose
   phi(1) of one loop step holds the residual, must fail `flat_after_edge`, and a table
@@ -234,12 +277,14 @@ unreset SDRAM-side payload, which now resets with the SDRAM domain.
 | texture_offset_clock | 64 x 16 | Random texture with zero-light pixels, SDRAM clock at 142.8 MHz |
 | short_blanking | 256 x 16 | Three pairs of horizontal and two lines of vertical blanking, the limits above |
 | full_width | 1920 x 8 | Full line length, two quarter rows |
-| table_swap | 256 x 16 | Uploads of 12-bit entries into the idle half at one write every clock, two swaps, the second table full scale (a = 0.99, sigma = 350 loop steps, held at 1536 from d = 251 to 460 and 1178 at d = 576) |
+| table_swap | 256 x 16 | Uploads of 12-bit entries into the idle half at one write every clock, two swaps whose copies run between the active lines of four frames, the second table full scale (a = 0.99, sigma = 350 loop steps, held at 1536 from d = 251 to 460 and 1178 at d = 576). The testbench takes the half that the unit reports at each frame flag, fails if it takes a new half before 2,496 writes could have been made, or keeps the old one when 2,504 could |
+| swap_reset | 256 x 16 | Processing reset during the copy of a swap, after which the copy starts again and the new half shows two frames later than without the reset |
 | flat_after_edge | 256 x 320 | Flat areas after a 1.2-stop edge along the line and a 1.8-stop edge down the frame. Away from both edges every stored word must equal its block mean, so the residual has died out to exactly zero in both passes |
 | vertical_ramp | 64 x 320 | A vertical ramp of 4.8 LOG16 (0.6 loop steps) a quarter row. From quarter row 24 on, q minus the stored word must lie from 12 to 17 LOG16, against 3r = 14.4 in the reference |
 | vertical_limit | 64 x 32 | One frame each for second vertical steps of plus and minus 6100, 6150, 6152, 6153, 6655, 6656 and 7000 LOG16 after a first step that puts v at its bound, on the full-scale table |
 | loss_and_errors | 64 x 16 | Loss of lock, `port_error` in mid-frame, a writer past its deadline |
 | late_reader | 64 x 16 | Row 0 of a frame arriving after the first active line |
 | resets | 256 x 16 | Processing reset in mid-frame with a table load from the first clock after it, SDRAM reset during a transfer |
+| horizontal_limit | 64 x 16 | Second steps of plus and minus 6100 to 7000 LOG16 along the line, straight after a first step that puts the causal residual at plus or minus 1536 on the full-scale table |
 | loose_waits | 64 x 16 | Twelve frames with waits up to 400 SDRAM clocks, often past the deadlines, where only pixels shown with `base_ok` are checked, then recovery within two frames |
 | full_size | 1920 x 1080 | Three full frames with random port waits up to 26 us, run by `make -C rtl/base/tests full` outside CI |

@@ -23,66 +23,91 @@ carry-chain pass followed by
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer heap
       --seed n --sdc rtl/base/ooc.sdc --report report.json --detailed-timing-report
 
-with both clocks constrained by `rtl/base/ooc.sdc`. `loop_slack.py` takes every net
-from a loop adder into a range-table address pin out of the detailed report and prints
-the worst arrival of each of the two loops, with a setup of 0.17 ns. It fails if it
-finds no loop or a negative slack. Where nextpnr stopped on the SDRAM clock, the same
-command was run by hand into a folder of its own, so that its report could be read.
+with both clocks constrained by `rtl/base/ooc.sdc`. One synthesis serves the four seeds,
+each of which places into `build/base/ooc/seed<n>`, so they can run side by side once
+`build/base/ooc/base_layer.json` is made. `loop_slack.py` takes every net from a loop
+adder into a range-table address pin out of the detailed report and prints the worst
+arrival of each of the two loops, named by the pass of the adder, because both passes
+now share the tables. It uses a setup of 0.17 ns and fails if it finds no loop or a
+negative slack. Where nextpnr stopped on the SDRAM clock, the same command with
+`--timing-allow-fail` was run by hand into a folder of its own, so that its report
+could be read.
 
-The figures below come from commit 532a285 for the release 1.1 unit and from the
-worktree of the fine vertical pass (532a285 with this change, not committed) for the
-new one, both on a machine shared with other runs.
+The figures below come from the worktree of the finer horizontal loop state (52a619e
+with this change, not committed) and, for release 1.2, from this file's earlier run of
+the fine vertical pass, both on a machine shared with other runs.
 
 ## Results
 
 The flow's run, heap placer at its default seed:
 
-| | Release 1.1 unit | Fine vertical pass |
+| | Release 1.2 | Finer horizontal state |
 |---|---|---|
-| proc clock | 123.32 MHz | 123.27 MHz |
-| SDRAM clock | 198.61 MHz | 189.29 MHz |
-| Loop arrival (worst of both loops) | 6.861 ns | 7.224 ns |
-| Loop slack at 10.1 ns, `timing_check.py` | +2.791 ns | +2.428 ns |
-| TRELLIS_COMB after packing (LUT sites) | 1,896 | 1,966 |
-| LUT4 / CCU2C / TRELLIS_DPR16X4 from yosys | 791 / 431 / 31 | 754 / 482 / 31 |
-| TRELLIS_FF | 1,454 | 1,902 |
-| DP16KD | 10 | 13 |
+| proc clock | 123.27 MHz | 125.91 MHz |
+| SDRAM clock | 189.29 MHz | 183.96 MHz |
+| Loop arrival (worst of both loops) | 7.224 ns | 7.047 ns |
+| Loop slack at 10.1 ns, `timing_check.py` | +2.428 ns | +2.605 ns |
+| TRELLIS_COMB after packing (LUT sites) | 1,966 | 2,372 |
+| LUT4 / CCU2C / TRELLIS_DPR16X4 from yosys, 52a619e and new | 798 / 506 / 31 | 945 / 586 / 31 |
+| TRELLIS_FF from yosys, 52a619e and new | 1,933 | 2,251 |
+| DP16KD | 13 | 13 |
 | MULT18X18D | 0 | 0 |
 
 Four seeds with `rtl/base/ooc.sdc`:
 
-| Seed | proc clock, 1.1 / new | SDRAM clock, 1.1 / new | Worst loop arrival, 1.1 / new | Worst loop slack at 10.1 ns, new |
-|---|---|---|---|---|
-| 1 | 122.94 / 127.96 MHz | 198.61 / 173.49 MHz | 6.856 / 6.844 ns | +3.086 ns |
-| 2 | 122.19 / 129.67 MHz | 194.25 / 173.19 MHz | 6.844 / 6.860 ns | +3.070 ns |
-| 3 | 123.95 / 115.93 MHz | 196.23 / 198.57 MHz | 6.945 / 8.452 ns | +1.478 ns |
-| 4 | 120.70 / 123.12 MHz | 180.54 / 189.29 MHz | 8.111 / 6.800 ns | +3.130 ns |
+| Seed | proc clock, 1.2 / new | SDRAM clock, 1.2 / new | Worst loop arrival, 1.2 / new | Causal / anti-causal arrival, new | Worst loop slack at 10.1 ns, new |
+|---|---|---|---|---|---|
+| 1 | 127.96 / 125.30 MHz | 173.49 / 173.49 MHz | 6.844 / 7.218 ns | 6.957 / 7.218 ns | +2.712 ns |
+| 2 | 129.67 / 121.23 MHz | 173.19 / 173.52 MHz | 6.860 / 7.053 ns | 7.053 / 6.997 ns | +2.877 ns |
+| 3 | 115.93 / 122.91 MHz | 198.57 / 182.18 MHz | 8.452 / 7.090 ns | 6.982 / 7.090 ns | +2.840 ns |
+| 4 | 123.12 / 124.44 MHz | 189.29 / 179.99 MHz | 6.800 / 7.101 ns | 7.101 / 7.078 ns | +2.829 ns |
 
-The loop keeps its structure, so its arrival moves only with the placement, from 6.74
-to 8.45 ns on the new unit against 6.74 to 8.11 ns before. At the device's 74.25 MHz
-(13.47 ns) the worst slack is 13.47 - 8.45 - 0.17 = +4.85 ns. The processing clock
-meets 99 MHz on every seed, from 115.9 MHz up.
+The loop is still the block RAM clock-to-output, one net into the carry chain, the carry
+cells and one net back to the address pins, now seven cells for the 14-bit sum and four
+block RAMs on the net instead of two. Its arrival stays from 6.96 to 7.22 ns on every
+seed, against 6.80 to 8.45 ns before. At the device's 74.25 MHz (13.47 ns) the worst
+slack is 13.47 - 7.22 - 0.17 = +6.08 ns out of context. The processing clock meets
+99 MHz on every seed, from 121.2 MHz up. Seeds 1 and 2 miss the SDRAM clock's 5.6 ns
+aim by 0.17 ns on the writer buffer's read, the same path as in release 1.2 below, and
+nextpnr stopped on it, so those two were run by hand.
 
-The SDRAM clock misses its 5.6 ns aim on seeds 1 and 2 of the new unit, by 0.17 ns. In
-both the path is the writer buffer's read on the SDRAM side, the block RAM's
-clock-to-output of 4.26 ns and then 1.51 ns of routing from the RAM row at y = 22 to
-the `xfer_rdata` flip-flop at y = 7:
+## Horizontal tables and the copy
 
-    clk-to-q  4.26  4.26  u_writer.row_store.0.0.DOB0
-    routing   1.51  5.77  u_writer.store_data[0] (58,22) -> (59,7)
-    setup     0.00  5.77  u_writer.xfer_rdata_TRELLIS_FF_Q.M
+Both passes now read one FINE table (1024 x 9, one DP16KD) and one COARSE table
+(4096 x 10 in the 4096 x 4 shape, three DP16KD), the causal pass on port A and the
+anti-causal pass on port B. The copy engine writes the idle half on port A. The block
+RAM count stays at 13.
 
-That path did not change. The placer puts its flip-flop further from the RAM row now
-that the unit has three more block RAMs and more logic beside them. In the device the
-SDRAM clock is 133.65 MHz (7.48 ns), where 5.77 ns leaves 1.7 ns.
+The first build of this change put the causal loop at 9.00 to 9.27 ns on the four seeds,
+against 7.20 to 7.48 ns for the anti-causal loop. The path had a LUT between the fine
+table's output and the carry chain:
 
-The static placer, which `rtl/base/tests` used before, no longer converges on the new
-unit. On seed 1 its block RAM overlap was still 15.4% after 9,946 iterations, and we
-stopped it after about five minutes. The release 1.1 unit placed with it in 26 s.
+    clk-to-q  4.10  4.10  u_horizontal.u_tables.phi_table_fine.0.0.DOA0
+    routing   1.77  5.87  u_horizontal.u_tables.phi_table_fine.0.0_DOA0[1]
+    logic     0.18  6.05  u_horizontal.u_tables.causal_fine_LUT4_Z_1.F
 
-## Where the LUT sites went
+In a DP16KD the read reset of a port also blocks a write on that port in the same
+clock, which yosys models as `block_wr`. Our copy wrote in consecutive clocks, so a
+write could land in the clock where the next write's clear was asserted, and yosys kept
+the RTL's meaning by emulating the reset in fabric on port A. We now never let a write
+land in a clock with a clear: the engine makes no request in the clock after a request,
+and none in a clock whose pair enters the sample register, since that sample's clear
+would fall on the landing clock. The RTL gates the write with the clear, as the RAM
+does, so yosys maps the reset into the block RAM, and the testbench asserts that the two
+never meet. The causal loop then fell to 6.96 to 7.10 ns. The cost is copy time: 2,496
+writes now take 4,998 free clocks of the causal pass instead of 2,503, about 36 lines
+at full size.
 
-The new unit takes 70 more LUT sites than release 1.1 (1,966 against 1,896). The fine
+The unit grows by 406 LUT sites and 318 flip-flops. Most of it is the copy engine (the
+read sequence, the interpolation and rounding of every entry, and a six-stage pipeline
+that advances only in free clocks), and the rest is the wider state. The residuals are
+now 12 bits instead of 9 through the delay lines and the line store, the pass input is
+z in 16 bits instead of x in 13, and the limit of dz needs an exact 17-bit compare on
+its lower side (README, Data path).
+
+## Fine vertical pass (release 1.2)
+
+The release 1.2 unit took 70 more LUT sites than release 1.1 (1,966 against 1,896). The fine
 vertical pass brings an 18-bit interpolation with three weight products, the position
 adder, the k + 1 index and the truncation and rounding of v. We kept the growth down in
 three places:
@@ -103,7 +128,7 @@ pipeline of the vertical pass, which carries the block total and v of the row ab
 ten stages to the state write. The three block RAMs hold the fine table, one 4096 x 12
 memory in the 4096 x 4 shape.
 
-## Before this change
+## Earlier loop structure
 
 The first version inferred each range table as one 4096 x 9 memory. yosys split it by
 address bit 11 into two block RAMs and put a multiplexer on their outputs, and the sign
