@@ -826,6 +826,17 @@ flips its live half and ends the load. The unit latches the new half at its own 
 flag, which follows the processing frame start by the latency of the units ahead of
 it.
 
+A range swap takes one step more. The horizontal passes of the base layer read tables
+formed from the range table (numerics document, Horizontal passes), and the base layer
+forms them by copying the new half from its vertical pass's table once the register
+file has flipped. The copy makes 2,496 writes on the causal pass's table port, one in
+every other clock in which neither that clock nor the two before it carry an active
+pair, so it needs 4,998 such clocks. A 1080p line has 138 of them, and the copy ends
+about 36 lines into the frame. The base layer latches the new half at the first frame
+flag after its copy has ended, normally one frame after the flip, and on a reduced
+raster with short blanking up to several frames later. The swap stays pending until
+then.
+
 A swap of a table is pending from the accepted commit until the unit's latched half
 equals the register file's. While it is pending, a write to any entry of that table
 and a commit naming it are answered outcome 4, and neither the next expected entry
@@ -833,9 +844,9 @@ nor the broken state of the load changes. A write can therefore never land in a 
 that the unit still reads.
 
 A processing reset discards a pending swap and a partial load, and leaves the live
-half as it was. The base layer's latched range half restarts at 0 and is taken again
-at its first frame flag, so after a reset with range half 1 live the range swap reads
-pending until then. A host-link reset discards a partial load and keeps a pending
+half as it was. The base layer's latched range half and its record of which halves
+have been copied keep their values through the reset, and a copy that the reset cut
+off is made again, with the old half live until it ends. A host-link reset discards a partial load and keeps a pending
 swap. The live halves are set to 0 only at configuration.
 
 Where requests meet

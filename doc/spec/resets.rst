@@ -231,14 +231,17 @@ separated from its partner is therefore corrected within one frame, and the base
 layer does not trust its buffers until a whole frame has run without a reset.
 
 Each channel holds two double-buffered tables, the tone curve and the range table.
-Their live indices in the register file, and the tone unit's latched curve half, are
-flip-flops with a configuration value of zero and no reset. The base layer's latched
-range half is reset with proc and taken again at the first frame flag, which costs
-nothing because the layer of that partial frame is never used.
+Their live indices in the register file, the tone unit's latched curve half and the
+base layer's latched range half are flip-flops with a configuration value of zero and
+no reset. The base layer also keeps one flag a half that says its horizontal tables
+hold a copy of that half of the vertical table. Both flags are set at configuration,
+cleared by any write to their half and set when a copy of it ends, with no reset, so
+a processing reset in mid-copy leaves the flag clear and the copy is made again.
 Register writes to CH_CURVE and CH_RANGE always go to the idle half. A commit is
 accepted only for a complete, unbroken load with no swap of that table pending, and
 the swap takes effect at the next processing frame start, where the live index
-flips. The pending bit clears only when the unit reports that it has latched the new
+flips, or for the range table once the base layer has copied the new half after that
+(interface document, Tables). The pending bit clears only when the unit reports that it has latched the new
 index at its own frame flag, so no write can land in a half that the unit is still
 reading. That report is the swap's acknowledge, which the host sees as the pending
 bit clearing in CH_STATUS and as the channel's upload-finished interrupt. The host
