@@ -75,10 +75,13 @@ PNR_LIMIT ?= 3600
 # routing is stopped, and the seed is recorded as stalled in stall.txt
 STALL_LIMIT ?= 1800
 
-# Regions of regions.csv for the placer, FLOORPLAN=1 to apply them. Off by default:
-# nextpnr 0.11.1 cannot legalise the logic regions (doc/spec/resources.rst, Regions)
-FLOORPLAN       ?=
-FLOORPLAN_KINDS ?= logic,ram,mult
+# Regions of regions.csv for the placer. By default only the input FIFOs' block RAMs
+# are placed by region, beside their pins, because nextpnr 0.11.1 cannot legalise the
+# logic regions and the block RAM and multiplier regions cost proc_clk
+# (doc/spec/resources.rst, Regions). FLOORPLAN_KINDS=logic,ram,mult,fifo applies every
+# region, and an empty FLOORPLAN none.
+FLOORPLAN       ?= 1
+FLOORPLAN_KINDS ?= fifo
 
 pnr: $(PACKED)
 	rm -rf $(RUN)
@@ -147,7 +150,9 @@ stall-test:
 	test ! -e $(STALL_CHECK)/finished.txt
 	@echo "stall-test: converging logs passed, stalled logs stopped, bad logs refused"
 
-# Region counts of the netlist, and the table without the host link's block RAMs refused
+# Region counts of the netlist, then the table without the host link's block RAMs, the
+# one with two sites for channel 0's input FIFO and the one with a FIFO region that no
+# FIFO has refused
 FLOORPLAN_CHECK := $(BUILD)/floorplan
 
 floorplan-check: $(SYNTH)/$(TOP).json $(LPF) floorplan.py regions.csv
@@ -157,6 +162,14 @@ floorplan-check: $(SYNTH)/$(TOP).json $(LPF) floorplan.py regions.csv
 	! FLOORPLAN_REGIONS=tests/regions_no_host_ram.csv nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json \
 	  --lpf $(LPF) --run floorplan.py -q -l $(FLOORPLAN_CHECK)/bad.log > $(FLOORPLAN_CHECK)/bad.txt 2>&1
 	grep -q "ERROR top needs 5 DP16KD and has 0 sites" $(FLOORPLAN_CHECK)/bad.txt
+	! FLOORPLAN_REGIONS=tests/regions_short_fifo.csv FLOORPLAN_KINDS=fifo nextpnr-ecp5 $(DEVICE) \
+	  --json $(SYNTH)/$(TOP).json --lpf $(LPF) --run floorplan.py -q -l $(FLOORPLAN_CHECK)/short_fifo.log \
+	  > $(FLOORPLAN_CHECK)/short_fifo.txt 2>&1
+	grep -q "ERROR channel0_fifo needs 3 DP16KD and has 2 sites" $(FLOORPLAN_CHECK)/short_fifo.txt
+	! FLOORPLAN_REGIONS=tests/regions_unknown_fifo.csv FLOORPLAN_KINDS=fifo nextpnr-ecp5 $(DEVICE) \
+	  --json $(SYNTH)/$(TOP).json --lpf $(LPF) --run floorplan.py -q -l $(FLOORPLAN_CHECK)/unknown_fifo.log \
+	  > $(FLOORPLAN_CHECK)/unknown_fifo.txt 2>&1
+	grep -q "ERROR channel4_fifo has no input FIFO block RAM among the cells" $(FLOORPLAN_CHECK)/unknown_fifo.txt
 	cat $(FLOORPLAN_CHECK)/check.txt
 
 # Packs the routed configuration of SEED, run after pnr
@@ -198,14 +211,15 @@ SDC        ?=
 OOC_PLACER ?= heap
 LOOP_CLOCK ?=
 OOC_LIMIT  ?= 900
-OOC   = $(BUILD)/ooc/$(UNIT)
+OOC_SEED   ?=
+OOC   = $(BUILD)/ooc/$(UNIT)$(if $(OOC_SEED),-seed$(OOC_SEED))
 
 ooc:
 	mkdir -p $(OOC)
 	cd $(ROOT) && TOP=$(UNIT) FILES=$(FILES) OUT=$(OOC) yosys -q -l $(OOC)/yosys.log -c flow/synth.tcl
 	$(PYTHON) carry_chains.py $(OOC)/$(UNIT).yosys.json $(OOC)/$(UNIT).json --top $(UNIT) --report $(OOC)/carry_chains.txt
 	timeout $(OOC_LIMIT) nextpnr-ecp5 $(DEVICE) --json $(OOC)/$(UNIT).json --out-of-context \
-	  --placer $(OOC_PLACER) --freq $(FREQ) \
+	  --placer $(OOC_PLACER) --freq $(FREQ) $(if $(OOC_SEED),--seed $(OOC_SEED)) \
 	  $(if $(SDC),--sdc $(ROOT)/$(SDC)) \
 	  --report $(OOC)/report.json --detailed-timing-report --write $(OOC)/routed.json \
 	  -l $(OOC)/nextpnr.log -q; echo $$? > $(OOC)/nextpnr.status

@@ -12,6 +12,15 @@ KIND = {
     "MULT18X18D": "mult",
 }
 
+# Site type of each kind of region. A fifo region holds the block RAMs of one
+# video input FIFO, beside its pins, and no other cell.
+SITES = {
+    "logic": {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"},
+    "ram": {"DP16KD"},
+    "fifo": {"DP16KD"},
+    "mult": {"MULT18X18D"},
+}
+
 # Units by cell name prefix; anything else is left to the placer
 UNITS = [
     ("host.", "top"),
@@ -21,6 +30,9 @@ UNITS = [
     ("channel[2].", "channel2"),
     ("channel[3].", "channel3"),
 ]
+
+# Input FIFO block RAMs by cell name prefix
+FIFOS = [(f"channel[{n}].path.video_in.fifo.", f"channel{n}_fifo") for n in range(4)]
 
 # Logic fill above which a region is refused
 FILL_LIMIT = 0.85
@@ -46,7 +58,7 @@ def read_table(path):
     rectangles = collections.defaultdict(list)
     with open(path) as handle:
         for row in csv.DictReader(handle):
-            if row["kind"] not in set(KIND.values()):
+            if row["kind"] not in SITES:
                 raise ValueError(f"floorplan: unknown kind '{row['kind']}' in {path}")
             box = tuple(int(row[key]) for key in ("x0", "y0", "x1", "y1"))
             rectangles[(row["region"], row["kind"])].append(box)
@@ -57,19 +69,19 @@ def region_bels(rectangles):
     bels = collections.defaultdict(list)
     owner = {}
     for bel in ctx.getBels():
-        kind = KIND.get(ctx.getBelType(bel))
-        if kind is None:
+        bel_type = ctx.getBelType(bel)
+        if bel_type not in KIND:
             continue
         loc = ctx.getBelLocation(bel)
         for (region, region_kind), boxes in rectangles.items():
-            if region_kind != kind:
+            if bel_type not in SITES[region_kind]:
                 continue
             if any(x0 <= loc.x <= x1 and y0 <= loc.y <= y1 for x0, y0, x1, y1 in boxes):
                 key = (loc.x, loc.y, loc.z)
                 if key in owner:
-                    raise ValueError(f"floorplan: {kind} site at X{loc.x}/Y{loc.y} is in both {owner[key]} and {region}")
+                    raise ValueError(f"floorplan: {bel_type} site at X{loc.x}/Y{loc.y} is in both {owner[key]} and {region}")
                 owner[key] = region
-                bels[(region, kind)].append(bel)
+                bels[(region, region_kind)].append(bel)
     return bels
 
 
@@ -80,8 +92,14 @@ def unit_of(name):
     return None
 
 
+def kind_of(name, cell_type):
+    if cell_type == "DP16KD" and any(name.startswith(prefix) for prefix, _ in FIFOS):
+        return "fifo"
+    return KIND.get(cell_type)
+
+
 def assign_cells(kinds):
-    cells = {name: cell for name, cell in entries(ctx.cells) if KIND.get(cell.type) in kinds}
+    cells = {name: cell for name, cell in entries(ctx.cells) if kind_of(name, cell.type) in kinds}
 
     # Clusters joined by dedicated wires
     parent = {name: name for name in cells}
@@ -107,6 +125,10 @@ def assign_cells(kinds):
     assignment = {}
     moved = 0
     for name, cell in cells.items():
+        kind = kind_of(name, cell.type)
+        if kind == "fifo":
+            assignment[name] = (next(region for prefix, region in FIFOS if name.startswith(prefix)), kind)
+            continue
         counts = votes[find(name)]
         counts.pop(None, None)
         if not counts:
@@ -114,7 +136,7 @@ def assign_cells(kinds):
         region = counts.most_common(1)[0][0]
         if region != unit_of(name):
             moved += 1
-        assignment[name] = (region, KIND[cell.type])
+        assignment[name] = (region, kind)
     return cells, assignment, moved
 
 
@@ -139,14 +161,17 @@ def check(cells, assignment, bels):
             limit = FILL_LIMIT if cell_type in ("TRELLIS_COMB", "TRELLIS_FF") else 1.0
             if need and fill > limit:
                 errors.append(f"{region} needs {need} {cell_type} and has {have} sites (limit {100 * limit:.0f}%)")
+        # A FIFO prefix that matches nothing would leave the FIFO free without a word
+        if kind == "fifo" and not demand[key]:
+            errors.append(f"{region} has no input FIFO block RAM among the cells")
     return lines, errors
 
 
 table = os.environ.get("FLOORPLAN_REGIONS") or os.path.join(os.path.dirname(os.path.abspath(__file__)), "regions.csv")
 report = os.environ.get("FLOORPLAN_REPORT")
-kinds = set(os.environ.get("FLOORPLAN_KINDS", "logic,ram,mult").split(","))
-if not kinds <= set(KIND.values()):
-    raise SystemExit(f"floorplan: FLOORPLAN_KINDS must be a list of {sorted(set(KIND.values()))}")
+kinds = set(os.environ.get("FLOORPLAN_KINDS", "logic,ram,mult,fifo").split(","))
+if not kinds <= set(SITES):
+    raise SystemExit(f"floorplan: FLOORPLAN_KINDS must be a list of {sorted(SITES)}")
 
 # Run alone with --run, the script packs and checks, and places nothing
 check_only = not any(cell.type == "TRELLIS_COMB" for _, cell in entries(ctx.cells))

@@ -102,17 +102,18 @@ Block RAM
      - 3
      - 4
    * - Base layer
-     - range table live and idle for each horizontal pass (4), the vertical pass's
-       fine range table, both halves in one 4096 x 12 memory (3), line store of pair
-       sums and residuals (2), column state (1), row writer (1), row reader (2)
-     - 10
+     - horizontal fine and coarse tables, both halves, shared by the two passes on
+       ports A and B (1 + 3), the vertical pass's fine range table, both halves in one
+       4096 x 12 memory (3), line store of pair sums and 12-bit residuals (2), column
+       state (1), row writer (1), row reader (2)
+     - 13
      - 13
      - 13
    * - Tone expansion
      - curve live and idle halves, each in one copy per pixel and read at idx and
-       idx + 1 (4), exp2 table (1)
-     - 5
-     - 5
+       idx + 1 (4), exp2 table (1), roll-off table (1)
+     - 6
+     - 6
      - 6
    * - Gamut expansion
      - reciprocal table in two copies, PQ and HLG entries with their rise in three
@@ -120,6 +121,11 @@ Block RAM
      - 11
      - 11
      - 6
+   * - Linear RGB line
+     - 45 clocks of both pixels' RGB, 90 bits wide
+     - 3
+     - 3
+     -
    * - Output timing
      - none
      - 0
@@ -127,8 +133,8 @@ Block RAM
      - 1
    * - Device
      -
-     - 5 + 4 x 43 = 177 of 208 (85%)
-     - 177 of 208 (85%)
+     - 5 + 4 x 50 = 205 of 208 (99%)
+     - 205 of 208 (99%)
      - 148 of 208 (71%)
 
 The numerics document counts two block RAMs for the tone curve. Each half must give
@@ -301,7 +307,10 @@ its output pins on the right, in channel order from the top. The host link and t
 controller share a band along the top edge, under their pins in banks 0 and 1.
 ``flow/regions.csv`` gives every region as rectangles in nextpnr's tile coordinates, one
 row per region and kind of site: ``logic`` for LUTs, flip-flops and LUT RAM, ``ram`` for
-DP16KD and ``mult`` for MULT18X18D. A slice row holds 984 LUT sites (123 tiles of eight),
+DP16KD, ``mult`` for MULT18X18D and ``fifo`` for the DP16KD of one video input FIFO.
+Each input FIFO has a region of its own at the three leftmost block RAM sites of its
+channel's rows, beside its data pins on the left edge, and the channel's ``ram`` region
+leaves those sites out. A slice row holds 984 LUT sites (123 tiles of eight),
 and rows 10, 22, 34, 46, 58, 70 and 82 hold only multipliers or block RAMs, so a band's
 LUT sites are 984 times its slice rows.
 
@@ -322,25 +331,25 @@ LUT sites are 984 times its slice rows.
      - host link, SDRAM controller
    * - Channel 0
      - 11 to 30
-     - 50 (R22 at 15 to 120, R46 at 116 to 120)
+     - 47 (R22 at 22 to 120, R46 at 116 to 120), input FIFO 3 (R22 at 15 to 19)
      - 48 (R10 at 4 to 110)
      - 18,696
      - channel 0
    * - Channel 1
      - 31 to 52
-     - 50 (R46 at 4 to 114, R70 at 4)
+     - 47 (R46 at 10 to 114, R70 at 4), input FIFO 3 (R46 at 4 to 8)
      - 36 (R34 at 4 to 74, R10 at 114 to 119)
      - 19,680
      - channel 1
    * - Channel 2
      - 53 to 73, and row 74 at 0 to 63
-     - 51 (R70 at 6 to 120)
+     - 48 (R70 at 13 to 120), input FIFO 3 (R70 at 6 to 10)
      - 36 (R34 at 78 to 119, R58 at 4 to 36)
      - 19,192
      - channel 2
    * - Channel 3
      - row 74 at 64 to 126, and 75 to 95
-     - 52 (R82)
+     - 49 (R82 at 10 to 120), input FIFO 3 (R82 at 4 to 8)
      - 36 (R58 at 40 to 119)
      - 18,200
      - channel 3
@@ -348,7 +357,9 @@ LUT sites are 984 times its slice rows.
 ``flow/floorplan.py`` is a nextpnr ``--pre-place`` script. It builds one nextpnr region
 for every region and kind from exactly the sites listed, and constrains every LUT,
 flip-flop, LUT RAM, block RAM and multiplier cell whose name starts with ``host.``,
-``sdram.`` or ``channel[n].``. The reset synchronizers, the reference timing, the
+``sdram.`` or ``channel[n].``. A block RAM under ``channel[n].path.video_in.fifo.`` goes
+to the channel's ``fifo`` region instead, and a ``fifo`` region that receives no cell
+stops the run, because a renamed FIFO would otherwise be left to the placer unnoticed. The reset synchronizers, the reference timing, the
 processing register file and raster, the I/O cells, the PLLs and the global buffers are
 left to the placer. The logic bands were moved at ebe8df6, when the roll-off made
 channels 0 and 1 too full for their release 1.0 bands at the 85% limit below, and row 74
@@ -1137,3 +1148,271 @@ MHz as built in the device, from a copy of ``rtl/color/files.f`` that begins wit
 into the chroma multiplier, with 4.37 ns of logic and 4.10 ns of routing, so we put the
 loss down to placement rather than to a longer stage. Both stay a third above the
 processing clock.
+
+Block RAM levers
+~~~~~~~~~~~~~~~~
+
+Release 1.2 uses 205 of the 208 DP16KD (host link 5, each channel 50), and the ramp fix
+of the base layer keeps the base layer at 13 because both horizontal passes share one
+set of loop tables. We aim to leave at least eight DP16KD free after that fix, counted
+per floorplan region rather than for the device, because the upper half is full and the
+input FIFOs of channels 0 and 1 need sites beside their pins. Each lever below was
+counted before it was built. A DP16KD gives two reads a clock as 1024 x 18 or 2048 x 9,
+so a table copied only for read ports can lose copies when it is read at twice the
+processing clock. vout_clk is that clock, from the same PLL as proc_clk with the same
+coarse phase, so each lever brings a related-clock crossing into its unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - DP16KD a channel
+     - LUT sites and flip-flops a channel
+     - Timing
+     - State
+   * - T0. The base layer's horizontal loop tables, one fine (512 x 9) and one coarse
+       (2048 x 10) table a half, shared by the two passes on ports A and B, with the
+       idle half written by a copy engine in the causal pass's free clocks
+     - 8 to 4 (one set a pass would need both halves of both tables twice)
+     - the copy engine, about 400 LUT sites and 320 flip-flops (base layer alone 1,966
+       to 2,372 TRELLIS_COMB)
+     - no LUT level added to the loop, whose carry chain grows from 6 to 7 cells; loop
+       arrival alone 7.05 to 7.22 ns on four seeds (``rtl/base/TIMING.md``)
+     - built with the ramp fix
+   * - T1. Gamut's PQ and HLG table (2048 x 26, 3 DP16KD a copy) in two copies, one
+       read at vout_clk for R and G of both pixels, one at proc_clk for B
+     - 9 to 6
+     - an address select per port, the read order and 104 vout flip-flops that hold
+       the words to the processing edge (the unit alone had 13 fewer TRELLIS_COMB and
+       107 more TRELLIS_FF)
+     - block RAM clock-to-output of 4.10 ns inside one vout period, proc to vout and
+       back in one vout period
+     - tried on the device and taken back
+   * - T2. Linearize's BT.1886 steps (1024 x 35, 2 a copy) in two copies at vout_clk
+     - 6 to 4
+     - the same form on 10-bit addresses, about 145 vout flip-flops
+     - as T1
+     - open
+   * - T3. Gamut's reciprocal table (1024 x 12) in one copy at vout_clk for both
+       limits of both pixels
+     - 2 to 1
+     - two 10-bit address selects, about 50 vout flip-flops
+     - as T1, in front of the quotient multipliers
+     - open
+   * - T4. Tone's curve halves in one copy each at vout_clk, both pixels at idx and
+       idx + 1
+     - 4 to 2
+     - as T1, and the upload writes of the idle half moved onto the table clock
+     - as T1, and a proc to vout crossing for the writes
+     - open
+
+No table is wider than its data by a whole DP16KD. Gamut's entries use 26 of 27 bits,
+the BT.1886 and chroma words 34 or 35 of 36, the input FIFO 40 bits of 54 (two DP16KD
+hold only 1024 x 36), and the 10-bit log2 and exp2 and the 12-bit reciprocal tables
+have one DP16KD each already. The other tables held in copies are the statistics banks,
+one per pixel, which read and write one bin each a clock, so a shared bank would need
+forwarding between the pixels of a pair, and tone's curve (T4).
+
+Any of these levers makes vout_clk drive block RAM clock pins. nextpnr 0.11.1 routes
+such a clock only on globals 0 to 7, and proc_clk, sdram_clk, host_clk and the four vin
+clocks take seven of them, so vout_clk takes the last one (global 7 in the T1 runs, with
+sdram_shift_clk on 8). T2 to T4 need no further global, but no other clock or reset
+could then go onto a global that reaches block RAM or fabric inputs.
+
+Free DP16KD per region, counted as sites less cells of ``flow/regions.csv`` with the
+levers taken in the order of the table. The tree holds release 1.2's 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Sites
+     - Release 1.2
+     - T1
+     - T1, T2
+     - T1 to T3
+     - T1 to T4
+   * - Top
+     - 5
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Channel 0
+     - 50
+     - 0
+     - 3
+     - 5
+     - 6
+     - 8
+   * - Channel 1
+     - 50
+     - 0
+     - 3
+     - 5
+     - 6
+     - 8
+   * - Channel 2
+     - 51
+     - 1
+     - 4
+     - 6
+     - 7
+     - 9
+   * - Channel 3
+     - 52
+     - 2
+     - 5
+     - 7
+     - 8
+     - 10
+   * - Device
+     - 208
+     - 3
+     - 15
+     - 23
+     - 27
+     - 35
+
+T1 alone would reach the aim for the device with 15 free and give every channel region
+three or more, at the least cost, so we built it first.
+
+T1 on the device
+^^^^^^^^^^^^^^^^
+
+In the trial each port of the shared table took one pixel's R address on the vout edge
+between two processing edges and its G address on the edge that coincides with the next
+one, with the phase taken from a processing toggle inside the unit. Two vout registers
+held the words up to the processing edge on which the unit took the table word before,
+so no latency and no output changed. ``make -C rtl/color/tests`` passed (gamut 434,330
+checks, 0 mismatches, and 104,643 mismatches with the read order swapped), and so did
+the top-level testbench (``make -C tb test``, 98 of 98).
+
+Gamut alone, with ``make -C flow ooc UNIT=gamut FILES=rtl/color/files.f
+OOC_PLACER=static OOC_SEED=n`` and an SDC file of clk at 99 MHz and clk2x at 198 MHz,
+against the unit of 52a619e on the same seeds at 99 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - proc_clk, 52a619e (MHz)
+     - proc_clk, T1 (MHz)
+     - vout_clk, T1 (MHz)
+   * - 1
+     - 135.65
+     - 124.50
+     - 191.50
+   * - 2
+     - 135.23
+     - 129.03
+     - 193.27
+   * - 3
+     - 132.40
+     - 136.95
+     - 197.24
+   * - 4
+     - 123.85
+     - 129.43
+     - 193.24
+
+vout_clk missed its aim of 198 MHz on every seed, on the path from the shared table's
+output to its first vout register, of which the block RAM's clock-to-output is 4.10 to
+4.26 ns. The paths between the clocks took at most 3.43 ns.
+
+The whole device (``make -C flow pnr``, seeds 2 and 4 side by side, with the input FIFO
+regions below) placed 193 DP16KD, and router1 took 953 and 1,280 s. Both seeds failed,
+where release 1.2 had vout_clk at 166.33 and 162.18 MHz on the same seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seed 2
+     - Seed 4
+   * - vout_clk (MHz, 148.5)
+     - **142.01**
+     - **137.59**
+   * - proc_clk (MHz, 74.25)
+     - 91.40
+     - 90.26
+   * - vin0_clk to vin3_clk (MHz, 148.5)
+     - 190.95, 186.36, 213.77, 219.35
+     - 174.67, 177.90, 172.00, 177.56
+   * - Recursion loop slack (ns)
+     - +3.426
+     - +3.575
+   * - Hold, vout to proc (ns)
+     - **-0.034**
+     - **-0.034**
+   * - Global clock buffers routed
+     - 9 of 9
+     - 9 of 9
+
+The vout_clk paths run from the shared table of channel 1 (seed 2) and channel 3
+(seed 4) to its first vout register, with 4.10 ns in the block RAM and 2.94 and 3.17 ns of
+routing, from tile (75,70) to (69,21) and from (109,70) to (54,57), because the placer
+put the block RAM far from the logic around it. The hold failures are the vout registers straight into gamut's proc
+registers (``entry`` and ``rise``), 0.698 ns of arrival against 0.5 ns of assumed skew
+and 0.232 ns of hold. We took T1 back.
+
+Two changes would answer both causes, and neither was built. The DP16KD output register
+(0.70 ns clock-to-output) leaves almost the whole vout period for routing, but yosys
+0.69 maps every inferred block RAM without it, so the table would be a primitive with
+its initial values written by a generator. The word that still needs a vout register
+then needs a hold margin of its own, from logic in front of the proc register or a
+credit in ``timing_check.py`` like the serializer's ``phase_enabled`` row, since that
+register changes only on the vout edge between processing edges.
+
+Input FIFO regions
+^^^^^^^^^^^^^^^^^^
+
+With the RTL of 52a619e, ``make pack`` at the top passes, and ``make -C flow
+floorplan-check`` gives 47 of 47, 47 of 47, 47 of 48 and 47 of 49 DP16KD in the channel
+regions, 3 of 3 in each FIFO region and 5 of 5 in the top region. It refuses
+``flow/tests/regions_short_fifo.csv``, which gives channel 0's FIFO two sites (``ERROR
+channel0_fifo needs 3 DP16KD and has 2 sites``), and ``flow/tests/regions_unknown_fifo.csv``,
+whose last FIFO region no FIFO matches. ``make -C flow -j2 seed-2 seed-4`` on that netlist
+with the FIFO regions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seed 2, release 1.2
+     - Seed 2, FIFO regions
+     - Seed 4, release 1.2
+     - Seed 4, FIFO regions
+   * - vin0_clk to vin3_clk (MHz)
+     - 190.59, 219.97, 211.69, 204.42
+     - 206.27, 187.13, 229.41, 217.20
+     - 156.62, 214.04, 177.18, **146.91**
+     - 182.55, 195.62, 207.13, 177.59
+   * - proc_clk, vout_clk (MHz)
+     - 94.83, 166.33
+     - 93.32, 167.81
+     - 85.19, 162.18
+     - 86.51, 172.12
+   * - Recursion loop slack (ns)
+     - +4.138
+     - +2.953
+     - +2.403
+     - +1.633
+   * - Hold bound (ns)
+     - +0.027
+     - +0.107
+     - +0.027
+     - +0.027
+   * - Router1 (s)
+     - 941
+     - 1,533
+     - 1,560
+     - 2,070
+
+Both seeds meet every clock and hold with 27 of 27 crossings bounded. nextpnr 0.11.1 does
+not hold every FIFO block RAM inside its region, though. On seed 2 four of the twelve
+are outside (channel 0 at X24/Y22, channel 1 at X10/Y46 and X15/Y46, channel 2 at
+X4/Y70), and on seed 4 three (channel 0 at X10/Y22, channel 1 at X10/Y46, channel 2 at
+X4/Y70), each within a few sites of its region at the left end of its channel's row. No check of the
+flow yet compares the placed block RAMs with their regions.

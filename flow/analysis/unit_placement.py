@@ -245,6 +245,10 @@ def read_regions(path):
             box = tuple(int(row[key]) for key in ("x0", "y0", "x1", "y1"))
         except (KeyError, TypeError, ValueError):
             fail(f"{path} line {number} is not region,kind,x0,y0,x1,y1")
+        if row["kind"] == "fifo":
+            # An input FIFO's sites are block RAM sites of its own channel
+            boxes[(row["region"].removesuffix("_fifo"), "ram")].append(box)
+            continue
         if row["kind"] not in set(KIND.values()):
             fail(f"{path} line {number} has unknown kind '{row['kind']}'")
         boxes[(row["region"], row["kind"])].append(box)

@@ -293,7 +293,9 @@ the 65 cases of the development sweep that the release 1.2 model misses (known i
    found. nextpnr times a delay line as a constant 0.1 ns, so no routed report can show
    these windows.
 5. The floorplan regions of the specification are built (`flow/regions.csv`,
-   `flow/floorplan.py`) but the released run is placed without them. Logic regions cannot
+   `flow/floorplan.py`) but the released run is placed without them. Since then the
+   flow places only the input FIFOs' block RAMs by region, at the leftmost sites of
+   their channel's rows (`FLOORPLAN_KINDS=fifo`). Logic regions cannot
    be legalised by either placer of nextpnr 0.11.1, and block RAM and multiplier regions
    cost proc_clk 8 MHz on two routed seeds (`doc/spec/resources.rst`, Routed with block
    RAM and multiplier regions). The lower half of the device has one multiplier row of 52
@@ -304,7 +306,7 @@ the 65 cases of the development sweep that the release 1.2 model misses (known i
    device uses 205 block RAMs and 144 multipliers against 148 and 100. The estimates are
    not closure targets, and the reasons are in `doc/spec/resources.rst`. Only 3 block
    RAMs are left, so channels 0 and 1 fill their floorplan bands' block RAM sites
-   exactly, and no further delay line can move into block RAM.
+   exactly, and no further delay line can move into block RAM (known issue 32).
 7. Of the planted faults, F008 to F010, F016, F019, F022 and F025 are equivalent on
    written arguments only, and F011 and F018 are proved equivalent. F016 and F019 lost
    their line when 74d6942 narrowed gamut's chroma limit, and only the release run's
@@ -428,8 +430,12 @@ the 65 cases of the development sweep that the release 1.2 model misses (known i
     tried on the full device and taken back: the placer pulled channel 2's input logic
     after its far block RAMs, so seeds 3 and 4 missed vin2_clk (143.64 and 135.61 MHz)
     and the committed seed missed the hold bound by 0.020 ns (`rtl/video/TIMING.md`).
-    Freeing block RAMs near the inputs, or a block-RAM region for the input FIFOs alone,
-    was not tried.
+    The flow now gives each input FIFO's block RAMs a region at the leftmost sites of
+    its channel's rows. On the same RTL seeds 2 and 4 then meet every clock and hold,
+    with vin3_clk at 217.20 and 177.59 MHz and loop slack of +2.953 and +1.633 ns, but
+    nextpnr 0.11.1 left four and three of the twelve FIFO block RAMs a few sites outside
+    their regions, and no check compares the placement with the regions yet
+    (`doc/spec/resources.rst`, Input FIFO regions). Seeds 1 and 3 were not run.
 28. The base layer's SDRAM side reaches 173.2 and 173.5 MHz alone on two of four seeds
     against its aim of 178.6, on the unchanged writer-buffer read (`rtl/base/TIMING.md`).
     It has 1.7 ns to spare at 133.65 MHz and met on every seed of the device run.
@@ -459,3 +465,13 @@ the 65 cases of the development sweep that the release 1.2 model misses (known i
     whole design and two time-limited must-fail runs of about 165 s each. The stages were
     timed from the output files of the release's ci stage, on a busy machine, not
     profiled alone.
+32. The aim of eight free block RAMs after the base layer's ramp fix is not met: 3 of
+    208 are free, none in the top band or the bands of channels 0 and 1. The lever
+    counted cheapest, gamut's R and G transfer table read at vout_clk (9 to 6 DP16KD a
+    channel, 15 free), was tried and taken back. Alone it reached 191.5 to 197.2 MHz at
+    clk2x against 198, and on the device vout_clk reached 142.01 and 137.59 MHz on seeds
+    2 and 4, because the block RAM's 4.1 ns clock-to-output leaves 2.6 ns of routing and
+    the placer put the table far from its registers (49 rows on seed 2, 55 columns on
+    seed 4). The hold bound from those registers into the proc side was -0.034 ns. The
+    levers, the per-region counts and the changes that would be needed are in
+    `doc/spec/resources.rst` (Block RAM levers).

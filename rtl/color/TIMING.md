@@ -248,6 +248,35 @@ before, with 3.23 ns of logic and 5.26 ns of routing. That still leaves 19% abov
 | Ceiling as the output peak limited to 2356 for HLG only, relying on the stored range | 5 fewer LUT sites | not taken, the unit would depend on the register file's clamp |
 | Changed flag from the high bits and a 13-bit compare | 4 more LUT sites | not taken |
 
+## Shared transfer table, tried and taken back
+
+To free three block RAMs a channel, gamut's R and G transfer words were read from one
+table at twice the processing clock (a `clk2x` port, vout_clk in the device), with the B
+table left at the processing clock. The unit took 8 DP16KD instead of 11, 4,829
+TRELLIS_COMB and 5,334 TRELLIS_FF, and every unit testbench passed. It was placed with
+`OOC_SEED=1` to `4`, clk at 99 MHz and clk2x at 198 MHz from an SDC file, and the
+unchanged unit on the same seeds at 99 MHz:
+
+| Seed | clk, unchanged (MHz) | clk, shared table (MHz) | clk2x, shared table (MHz) |
+|---|---|---|---|
+| 1 | 135.65 | 124.50 | 191.50 |
+| 2 | 135.23 | 129.03 | 193.27 |
+| 3 | 132.40 | 136.95 | 197.24 |
+| 4 | 123.85 | 129.43 | 193.24 |
+
+```
+gamut  ERROR: Max frequency for clock 'clk2x': 191.50 MHz (FAIL at 198.02 MHz)
+gamut  Info:   clk-to-q  4.26  4.26 Source u_shared_rom.mem.0.2.DOB6
+gamut  Info: 4.26 ns logic, 0.96 ns routing
+```
+
+clk2x missed 198 MHz on every seed, on the table output into its first clk2x register,
+because the block RAM's clock-to-output takes 4.10 to 4.26 ns of the 5.05 ns. On the
+full device vout_clk then missed 148.5 MHz on seeds 2 and 4 on the same path, and the
+clk2x registers straight into the proc registers broke the hold bound, so the change was
+taken back. The resources section of the specification (Block RAM levers) has the device
+figures and the two changes that would be needed.
+
 ## Against the estimates
 
 TRELLIS_COMB is the figure nextpnr counts against the 83,640 LUTs of the device, and
