@@ -133,7 +133,8 @@ module proc_regs
     end
 
   // Load state of each table
-  logic [3:0][10:0] curve_next, range_next;
+  logic [3:0][10:0] curve_next;
+  logic [3:0][11:0] range_next;
   logic [3:0]       curve_broken, range_broken;
   logic [3:0]       curve_armed, range_armed;
   logic [3:0]       curve_pending, range_pending;
@@ -151,7 +152,7 @@ module proc_regs
       curve_pending[c]  = curve_armed[c] || curve_select[c] != curve_live[c];
       range_pending[c]  = range_armed[c] || range_select[c] != range_live[c];
       curve_complete[c] = curve_next[c] == 11'(CURVE_ENTRIES) && !curve_broken[c];
-      range_complete[c] = range_next[c] == 11'(PHI_ENTRIES) && !range_broken[c];
+      range_complete[c] = range_next[c] == 12'(PHI_ENTRIES) && !range_broken[c];
     end
 
   // Table writes and commits
@@ -166,7 +167,7 @@ module proc_regs
   assign curve_accept = !curve_pending[channel]
                         && (entry[9:0] == '0 || !curve_broken[channel] && 11'(entry[9:0]) == curve_next[channel]);
   assign range_accept = range_in_bounds && !range_pending[channel]
-                        && (entry == '0 || !range_broken[channel] && entry == range_next[channel]);
+                        && (entry == '0 || !range_broken[channel] && 12'(entry) == range_next[channel]);
   assign commit_accept = commit_bits != '0
                       && (!commit_bits[0] || curve_complete[channel] && !curve_pending[channel])
                       && (!commit_bits[1] || range_complete[channel] && !range_pending[channel]);
@@ -232,7 +233,7 @@ module proc_regs
 
       if (apply_range) begin
         range_last[apply_channel]   <= apply_data[11:0];
-        range_next[apply_channel]   <= apply_entry + 11'd1;
+        range_next[apply_channel]   <= 12'(apply_entry) + 12'd1;
         range_broken[apply_channel] <= 1'b0;
         range_wr[apply_channel]     <= 1'b1;
         range_addr[apply_channel]   <= apply_entry;

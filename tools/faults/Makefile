@@ -47,11 +47,13 @@ equiv-fails:
 	@echo "equiv-fails: the proof failed on the dropped line_start reset"
 
 # The runner must fail on an escaped fault, a lost anchor and a fault that does not
-# build. The tables are written here, since they only exercise the runner.
+# build, and must quote the failing line of a caught fault's log, never a passing one.
+# The tables are written here, since they only exercise the runner.
 SELF := $(BUILD)/self
 HEADER := id,file,anchor,operator,original,faulty,check,status,note
 
 check-fails:
+	$(PYTHON) test_reason.py
 	rm -rf $(SELF) && mkdir -p $(SELF)
 	printf '%s\n%s\n' '$(HEADER)' \
 	  'S001,pins/pins.csv,reset_n,change_io_type,io_type=LVCMOS33,io_type=LVCMOS18,lint,active,' \

@@ -159,15 +159,26 @@ def run_commands(commands, tree, log_path, timeout):
     return True, False, time.time() - start
 
 
+# Lines that report a failure. A count only counts when it is not zero, because a
+# passing testbench also prints "0 mismatches" or "0 failed".
+VERDICT = re.compile(r"^(?:\S+: )?FAIL\b")
+FAILING = re.compile(r"\bFAIL(?:ED|S)?\b|%Error|\bERROR\b|\b(?:[A-Z]\w*)?Error\b|\berror:"
+                     r"|Assertion failed|\bmismatch\b(?!es)|table says"
+                     r"|(?<!of )\b[1-9]\d* (?:of \d+ )?(?:[a-z]+ )?(?:mismatch(?:es)?|failures?|errors?|failed)\b")
+MAKE_NOISE = re.compile(r"^make(?:\[\d+\])?: (?:Entering|Leaving|Nothing)|^make -")
+
+
 def reason(log_path):
-    """The first line of a log that says why a check failed."""
+    """The first line of a log that reports a failure, a check's own FAIL verdict first."""
     lines = [line.strip() for line in log_path.read_text(errors="replace").split("\n") if line.strip()]
-    lines = [line for line in lines if not line.startswith(("$ ", "make", "run.py:"))]
-    for pattern in (r"^FAIL", r"\b(FAIL|[Ee]rror|ERROR)\b|mismatch|failed|table says"):
-        matches = [line for line in lines if re.search(pattern, line)]
+    lines = [line for line in lines if not line.startswith(("$ ", "run.py:")) and not MAKE_NOISE.search(line)]
+    for pattern in (VERDICT, FAILING):
+        matches = [line for line in lines if pattern.search(line)]
         if matches:
             return matches[0][:160]
-    return lines[-1][:160] if lines else "empty log"
+    if not lines:
+        return "empty log"
+    return ("no line reports a failure, the log ends: " + " / ".join(lines[-2:]))[:200]
 
 
 def run_baseline(check, build):

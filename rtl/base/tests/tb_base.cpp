@@ -29,6 +29,7 @@ constexpr int kLatency = 7;
 // few of those write clocks.
 constexpr long kCopyWrites = 2496;
 constexpr long kCopyMargin = 8;
+constexpr long kCopyFreeClocks = 4998;
 
 constexpr uint32_t kFrame = 1u << 4;
 constexpr uint32_t kLine = 1u << 3;
@@ -61,6 +62,9 @@ struct FrameEvents {
   bool upload_steep = false;
   bool upload_after_reset = false;
   bool swap = false;
+  // Processing reset in the clock after this many free clocks of the copy that the swap
+  // starts
+  int copy_reset_free = -1;
   // Waits up to this many SDRAM clocks, and base_ok is not predicted
   int loose_wait = -1;
 };
@@ -326,6 +330,12 @@ class Bench {
 
     // Resets and errors
     if (at_line_start(p, ev.proc_reset_line)) proc_reset_left_ = 20;
+    if (copy_reset_at_ >= 0 && copy_free_ == copy_reset_at_) {
+      std::printf("  reset after free clock %ld of the copy, frame %ld line %d pair %d\n", copy_free_, p.frame,
+                  p.line, p.pair);
+      proc_reset_left_ = 20;
+      copy_reset_at_ = -1;
+    }
     if (proc_reset_left_ > 0) {
       top_->rst = 1;
       proc_reset_left_ -= 1;
@@ -364,6 +374,7 @@ class Bench {
     if (ev.swap && p.line == -1 && p.pair == 0) {
       counters.expect(live_ == int(top_->range_used), "swap while one is pending", proc_clock_);
       live_ = 1 - live_;
+      copy_reset_at_ = ev.copy_reset_free;
     }
     top_->range_live = uint32_t(live_);
 
@@ -394,12 +405,14 @@ class Bench {
   }
 
   // Clocks in which a copy write could be made since a swap was asked for or since the
-  // last processing reset, whichever is later, taken greedily
+  // last processing reset, whichever is later, taken greedily. copy_free_ counts every
+  // free clock of the same stretch.
   void count_copy_slots() {
     bool pending = live_ != int(top_->range_used);
     bool counted = false;
     if (top_->rst || !pending) {
       copy_slots_ = 0;
+      copy_free_ = 0;
       copy_started_ = false;
     } else {
       size_t n = history_.size();
@@ -407,6 +420,7 @@ class Bench {
       for (size_t k = 1; free && k <= 3; ++k) free = !(history_[n - k].raster & kActive);
       counted = copy_started_ && free && !slot_counted_;
       copy_slots_ += counted;
+      copy_free_ += copy_started_ && free;
       copy_started_ = true;
     }
     slot_counted_ = counted;
@@ -681,6 +695,8 @@ class Bench {
   int live_ = 0;
   int used_ = 0;
   long copy_slots_ = 0;
+  long copy_free_ = 0;
+  long copy_reset_at_ = -1;
   bool copy_started_ = false;
   bool slot_counted_ = false;
   bool reset_recent_ = false;
@@ -820,6 +836,30 @@ int main(int argc, char** argv) {
     c.expect_ok.assign(10, true);
     c.expect_ok[0] = false;
     c.expect_ok[5] = false;
+    cases.push_back(c);
+  }
+  {
+    // Sixteen swaps, each with a processing reset in the clock after one of the last 16
+    // free clocks of its copy (4,983 to 4,998). Every reset cuts the copy off, so it
+    // must start again and the new half shows one frame later than without the reset.
+    // The resets that find the last entries still in the copy's pipeline matter most,
+    // because those entries must not complete the copy after the reset.
+    const Raster small{64, 32, 160, 6};
+    const int offsets = 16;
+    Case c{"copy_end_reset", small, 7482, 40, {}, {}, {}, {}};
+    size_t frames = 2 + 4 * offsets;
+    for (size_t f = 0; f < frames; ++f) c.images.push_back(make_texture(small, int(f) + 140));
+    c.events.assign(frames, FrameEvents{});
+    c.expect_ok.assign(frames, true);
+    c.expect_ok[0] = false;
+    for (int k = 0; k < offsets; ++k) {
+      size_t f = 1 + 4 * size_t(k);
+      c.events[f].upload = true;
+      c.events[f].upload_steep = k % 2 == 0;
+      c.events[f + 1].swap = true;
+      c.events[f + 1].copy_reset_free = int(kCopyFreeClocks) - offsets + 1 + k;
+      c.expect_ok[f + 2] = false;
+    }
     cases.push_back(c);
   }
   {

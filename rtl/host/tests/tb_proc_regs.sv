@@ -232,6 +232,10 @@ module tb_proc_regs;
     read_register(channel_address(0, 8'h0D), 32'h0);
     read_register(channel_address(2, 8'h0A), 32'hF802);
 
+    // The load count must reach 2048, not wrap to the 0 that a reset leaves
+    $display("empty range commit");
+    write_register(channel_address(2, 8'h09), 32'h2, RB_REJECTED);
+
     $display("range slope rule, rises of at most 7 from the entry before");
     range_load(1, 1024 + 2);
     write_register(channel_address(1, 8'h09), 32'h2, RB_REJECTED);

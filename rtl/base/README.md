@@ -279,6 +279,7 @@ unreset SDRAM-side payload, which now resets with the SDRAM domain.
 | full_width | 1920 x 8 | Full line length, two quarter rows |
 | table_swap | 256 x 16 | Uploads of 12-bit entries into the idle half at one write every clock, two swaps whose copies run between the active lines of four frames, the second table full scale (a = 0.99, sigma = 350 loop steps, held at 1536 from d = 251 to 460 and 1178 at d = 576). The testbench takes the half that the unit reports at each frame flag, fails if it takes a new half before 2,496 writes could have been made, or keeps the old one when 2,504 could |
 | swap_reset | 256 x 16 | Processing reset during the copy of a swap, after which the copy starts again and the new half shows two frames later than without the reset |
+| copy_end_reset | 64 x 32 | Sixteen swaps, each with a processing reset after one of the last 16 of the 4,998 free clocks of its copy. Each copy must start again, so the new half shows one frame later than without the reset, also when the reset finds the last entries still in the copy's pipeline |
 | flat_after_edge | 256 x 320 | Flat areas after a 1.2-stop edge along the line and a 1.8-stop edge down the frame. Away from both edges every stored word must equal its block mean, so the residual has died out to exactly zero in both passes |
 | vertical_ramp | 64 x 320 | A vertical ramp of 4.8 LOG16 (0.6 loop steps) a quarter row. From quarter row 24 on, q minus the stored word must lie from 12 to 17 LOG16, against 3r = 14.4 in the reference |
 | vertical_limit | 64 x 32 | One frame each for second vertical steps of plus and minus 6100, 6150, 6152, 6153, 6655, 6656 and 7000 LOG16 after a first step that puts v at its bound, on the full-scale table |

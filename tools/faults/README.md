@@ -76,7 +76,7 @@ The check is the cheapest one that must catch the fault. A colour or video unit,
 | `not applied` | the anchor or the original text was not found exactly once | fails |
 | `not judged` | the check fails on the unmodified tree | fails |
 
-The report goes to `report.md` in the run's build folder, with the first line of each check's log that says why it failed.
+The report goes to `report.md` in the run's build folder. The evidence of a caught fault is the line of its check's log that failed. A check's own verdict that starts with FAIL (`FAIL clock ...`, `fourstate: FAIL ...`) comes first. Otherwise it is the first line that reports a failure: FAIL, ERROR, `%Error` or another error message, a failed assertion, a reported mismatch, a pin table difference, a nonzero count of mismatches, failures, errors or failed cases, or the make target that failed. A count of zero is a passing line (`0 mismatches pass`, `0 of 16 cases failed`) and is never quoted. Where no line reports a failure, the evidence says so and gives the last two lines of the log.
 
 ## CI set
 
@@ -97,6 +97,8 @@ On a fresh clone of 44f4513, `make -j3 faults` took 1 min 23 s of wall time and 
 
 F011 and F018 are proved this way. F008 to F010 are kept as equivalent on the arguments in their notes, and the proof does not reach them. The registers of F008 and F009 differ until a later load (the first clock in HUNT for F008, the next grant for F009). Once they are unmatched, the induction no longer knows that they are equal after that load, and it fails on states in which the receiver or the engine reads them. For F010, yosys has no SAT model of the bridge's tristate buffers, and the flattened host link took 9 min before it stopped there.
 
+F027 and F028 are also kept on their arguments. F027 changes the write offset of the anti-causal pass, whose write request is tied to 0, and `base_recursion` reads the offset only in the load of `loop_offset` that the request selects. The proof of `base_horizontal` stopped after 5 min 38 s, because yosys has no SAT model of the loop adder's CCU2C cells. F028 leaves `range_last` out of the proc reset. It is read only by the rise check of a range entry other than 0, and such an entry is accepted only when it equals `range_next`, which the reset clears and which only an accepted entry, loading `range_last` as well, makes nonzero. The proof of `proc_regs` took 8 s and proved 1336 of 1337 cells. It stopped at `range_in_bounds`, which does differ after a reset but is masked in `range_accept`, and the induction can't know that `range_next` is 0 whenever `range_last` differs.
+
 ## Results
 
 | Fault | Check | Verdict | Tree | Evidence |
@@ -113,6 +115,13 @@ F011 and F018 are proved this way. F008 to F010 are kept as equivalent on the ar
 | F012 | `pack` | caught | 6db7b6c, baseline 8273351 | `FAIL clock vin0_clk runs at 148.50 MHz in the packed design, the table says 150.0` |
 | F013 | `fourstate` | caught | 8ee6abb | `sdram.port_error` unknown from 100 ns |
 | F018 | `fourstate` | equivalent | b9b28b2 with the proof reading as synthesis does | 9158 matched cells proved equal in `stats` by `equiv.py`, `pair_ok` not matched |
+| F021 | `unit:base:run` | caught | dff9718 with the changes below | `mismatch: stored word (frame, row, column) (6, 0, 0)` |
+| F023 | `unit:base:run` | caught | dff9718 with the changes below | `mismatch: stored word (frame, row, column) (0, 0, 45)` |
+| F026 | `unit:base:run` | caught | dff9718 with the changes below | `mismatch: stored word (frame, row, column) (6, 0, 0)` |
+| F027 | `unit:base:run` | equivalent | dff9718 | escaped, the anti-causal pass has no write request |
+| F028 | `fourstate` | equivalent | dff9718 | escaped, `equiv.py` proves all but `range_in_bounds` |
+| F029 | `unit:base:run` | caught | dff9718 with the `copy_end_reset` case | `mismatch: swap taken before its copy could end (frame, free clocks) (23, 695, 0)`. With the earlier check `fourstate` it escaped |
+| F030 | `unit:base:run` | caught | dff9718 with the changes below | `%Error: base_table_copy.sv:235: Assertion failed ... live half flipped during a copy` |
 
 F003 makes `burst_near` rise one beat early in the middle of a burst, so the next port is chosen with nine beats left instead of eight. Every command still waits for its bank timers and the data are unchanged, so the SDRAM model saw nothing. The specification says that a refresh waits for the staged burst only if that burst was chosen in the running burst's last eight beats, and no request is chosen while the refresh debt is not zero. The SDRAM testbench now sweeps the request time against the refresh interval with two writers waiting, and checks that a debt counted by the clock with eight beats left puts the refresh first, while a later debt lets the chosen burst go first. The sweep must land on both sides of the boundary, or the case fails. With the fault the debt counted with eight beats left lost to the next burst.
 
@@ -120,11 +129,15 @@ Two faults of the SDRAM testbench came up on the way. Its `make test` piped the 
 
 F011 drops the reset of `line_end` in the timing-code decoder. `line_end` is read only together with `locked`, which reset clears, and `locked` can't rise in the first clock after reset, in which `line_end` is loaded again from `locked` and the position. So the fault is equivalent, and `equiv.py` proves it. We drew F013 in its place, a dropped reset of `port_error` in the SDRAM registers. Without it, `port_error` is X from power-up until the first clock after reset, although the interface requires it high throughout reset, and in a reset in mid-traffic it keeps its old level. Every device output stayed known, and the four-state run passed at b9355c0. A side run of the SDRAM testbench on the same fault failed with `port_error low in reset`, but the row names the four-state run, which the draw gives every dropped reset. The run now also judges the SDRAM controller's `port_error` and row strobes, and fails on the fault.
 
+F029 drops the reset of `stage_valid`, the valid bits of the copy engine's entry pipeline. The draw gave it the four-state run, which passed because its inputs are idle and its only reset comes before any copy. The fault needs a processing reset during a copy. A reset clears `output_valid` and the item sequence, so the copy starts again from entry 0, but with the fault the entries still in stages 2 to 5 go on and are written. That is harmless until the last entry, COARSE[1023], is among them. Its write then completes the copy a few clocks after the reset, the flag of the half is set, and the unit takes the new half one frame early. The entries lost at the reset lie beyond k = 577 and are zero in every accepted table, so the tables hold the right values, but the interface requires that a copy cut off by a reset is made again with the old half live until it ends. The base layer's `copy_end_reset` case makes sixteen swaps, each with a reset after one of the last 16 free clocks of its copy (4,983 to 4,998), and on the clean tree every copy starts again. With the fault the resets after free clocks 4,988 to 4,995 let the copy end early, and 8 of the 16 swaps fail. The row's check is now `unit:base:run`.
+
+The evidence of F021, F026 and F030 used to be `r1_steps 106968 checks 0 mismatches pass`, the first line with the word mismatch in it. The line that failed came later (for F030 the assertion above). With `python3 tools/faults/run.py --only F021 F023 F026 F027 F028 F029 F030 --jobs 2` on dff9718 with these changes the rows above were caught in 10 to 11 s each, after a 10 s baseline, and F027 and F028 were not run as equivalent.
+
 F007 swaps `|` for `&` in the black select of the output unit, so a locked channel with force black set is not blacked, and an unlocked channel is blacked only by its input unit. The top-level testbench has no case that sets force black (CH_CONTROL bit 3) on a locked channel, and the input unit's own black pixels hide the other half. The `force_black` test, which sets force black on a locked channel, now catches it. The line was rewritten twice since the draw, when force black and enable moved to the output unit's frame flag, and the row follows it.
 
 ## The runner's own failures
 
-`check-fails` runs the runner on three bad tables from the committed tree. Each run must fail, and for the reason listed.
+`check-fails` first runs `test_reason.py`, which gives the evidence rule six logs typed in from real checks and fails if any of them is quoted wrongly. The rule that quoted the first line naming a mismatch got four of them wrong. Then it runs the runner on three bad tables from the committed tree. Each run must fail, and for the reason listed.
 
 ```
 S001 ESCAPED        lint                   change_io_type      16 s  check passed with the fault at line 240
