@@ -301,6 +301,43 @@ int32_t vertical_residual(int32_t dv, int32_t previous, const int32_t* phi) {
   return int32_t(t < 0 ? -(-t >> 3) : t >> 3);
 }
 
+#ifdef ITM_RELEASE_1_2_LOOP
+// Release 1.2 horizontal loop, which carries its residual in whole loop steps. Only the
+// testbench's must-fail build defines ITM_RELEASE_1_2_LOOP.
+namespace {
+
+void release_1_2_passes(const int32_t* line, int count, const int32_t* phi, int32_t* causal, int32_t* anticausal,
+                        int32_t* mean) {
+  std::vector<int32_t> x(count), fine(count), phih(2048);
+  for (int i = 0; i < 2048; ++i) {
+    const int32_t step = std::min((std::abs(phi[i]) + 3) >> 3, std::max(std::abs(i - 1024) - 1, 0));
+    phih[i] = phi[i] < 0 ? -step : step;
+  }
+  for (int n = 0; n < count; ++n) {
+    x[n] = half_sample(line[2 * n], line[2 * n + 1]);
+    fine[n] = half_fine(line[2 * n], line[2 * n + 1]);
+  }
+
+  int32_t residual = 0;
+  for (int n = 0; n < count; ++n) {
+    int32_t dx = x[n] - (n > 0 ? x[n - 1] : x[0]);
+    residual = phih[(int32_t(clamp64(dx, -kPhiSaturation, kPhiSaturation)) + residual + 1024) & 2047];
+    causal[n] = fine[n] - 8 * residual;
+  }
+
+  residual = 0;
+  for (int n = count - 1; n >= 0; --n) {
+    int32_t dx = x[n] - (n < count - 1 ? x[n + 1] : x[count - 1]);
+    residual = phih[(int32_t(clamp64(dx, -kPhiSaturation, kPhiSaturation)) + residual + 1024) & 2047];
+    anticausal[n] = fine[n] - 8 * residual;
+  }
+
+  for (int n = 0; n < count; ++n) mean[n] = int32_t(floor_shift(int64_t(causal[n]) + anticausal[n] + 1, 1));
+}
+
+}  // namespace
+#endif
+
 std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, const int32_t* phi,
                                  std::vector<int32_t>* block_means) {
   const int half_width = geometry.h_active / 2;
@@ -316,8 +353,12 @@ std::vector<uint16_t> base_layer(const int32_t* logy, const Geometry& geometry, 
 
   for (int row = 0; row < quarter_rows * 4; ++row) {
     const int32_t* line = logy + size_t(row) * geometry.h_active;
+#ifdef ITM_RELEASE_1_2_LOOP
+    release_1_2_passes(line, half_width, phi, causal.data(), anticausal.data(), h.data());
+#else
     for (int n = 0; n < half_width; ++n) fine[n] = half_fine(line[2 * n], line[2 * n + 1]);
     horizontal_passes(fine.data(), half_width, table, causal.data(), anticausal.data(), h.data());
+#endif
 
     if (row % 4 == 0) std::fill(block.begin(), block.end(), 0);
     for (int j = 0; j < quarter_width; ++j) block[j] += h[2 * j] + h[2 * j + 1];

@@ -27,7 +27,7 @@ GENERATOR := $(SOURCE_ROOT)/tools/tables/gen_tables.py
 GENERATED := $(addprefix $(TABLE_OUT)/,range_steep.hex range_flat.hex curve_steep.hex curve_flat.hex)
 
 MODEL_LIBRARY := $(MODEL_DIR)/libitm_model.a
-MODEL_OBJECTS := $(MODEL_DIR)/patterns.o
+MODEL_OBJECTS := $(MODEL_DIR)/patterns.o $(MODEL_DIR)/reference.o
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
   -j $(JOBS) -CFLAGS "-O1 -std=c++17 -I$(SOURCE_ROOT)/model" \
@@ -38,12 +38,12 @@ BINARY_0 := $(BUILD_DIR)/phase0/Vtb_top
 BINARY_1 := $(BUILD_DIR)/phase1/Vtb_top
 BINARY_COVERAGE := $(BUILD_DIR)/coverage/Vtb_top
 
-.PHONY: all binaries test full coverage model clean phase-planted
+.PHONY: all binaries test full coverage model clean phase-planted release-1.2-loop
 
 all: $(BINARY_0) $(BINARY_1)
 
 $(MODEL_LIBRARY) $(MODEL_OBJECTS): $(wildcard $(SOURCE_ROOT)/model/*.cpp $(SOURCE_ROOT)/model/*.h)
-	$(MAKE) -C $(SOURCE_ROOT)/model BUILD_DIR=$(MODEL_DIR) $(MODEL_DIR)/libitm_model.a $(MODEL_DIR)/patterns.o
+	$(MAKE) -C $(SOURCE_ROOT)/model BUILD_DIR=$(MODEL_DIR) $(MODEL_LIBRARY) $(MODEL_OBJECTS)
 
 define verilate
 	verilator $(VERILATOR_FLAGS) $(2) -Mdir $(dir $(1)) -o Vtb_top \
@@ -68,11 +68,31 @@ $(BINARY_1): $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIBRARY) |
 $(BINARY_COVERAGE): $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIBRARY) | $(GENERATED)
 	$(call verilate,$@,-GSIM_PROC_PHASE=0 --coverage-line)
 
+# Release 1.2 loop
+# The model library again with the release 1.2 horizontal loop, linked with the objects of
+# the phase 0 build, so that no second Verilator run is needed. horizontal_ramp must fail
+# against it.
+LOOP_DIR     := $(BUILD_DIR)/release_1_2
+LOOP_LIBRARY := $(LOOP_DIR)/model/libitm_model.a
+LOOP_BINARY  := $(LOOP_DIR)/Vtb_top
+
+$(LOOP_LIBRARY): $(wildcard $(SOURCE_ROOT)/model/*.cpp $(SOURCE_ROOT)/model/*.h)
+	$(MAKE) -C $(SOURCE_ROOT)/model BUILD_DIR=$(LOOP_DIR)/model \
+	  CXXFLAGS="-O2 -std=c++17 -Wall -Wextra -Werror -DITM_RELEASE_1_2_LOOP" $@
+
+$(LOOP_BINARY): $(BINARY_0) $(LOOP_LIBRARY) relink.mk
+	$(MAKE) -C $(BUILD_DIR)/phase0 -f Vtb_top.mk -f $(CURDIR)/relink.mk relink RELINK_OUT=$@ \
+	  VM_USER_LDLIBS="$(MODEL_OBJECTS) $(LOOP_LIBRARY)"
+
 RUN := ./run_tests.py --build $(BUILD_DIR) --root $(SOURCE_ROOT) --jobs $(JOBS)
 
 # The two variants build side by side with half the cores each
 binaries:
 	$(MAKE) -j2 JOBS=$$(( $(JOBS) / 2 > 0 ? $(JOBS) / 2 : 1 )) $(BINARY_0) $(BINARY_1)
+	$(MAKE) $(LOOP_BINARY)
+
+release-1.2-loop: $(LOOP_BINARY)
+	$(RUN) --only horizontal_ramp_release_1_2_must_fail
 
 test: binaries
 	$(RUN) --set ci

@@ -30,6 +30,27 @@ int32_t held(int index, int32_t value) {
   return std::clamp(value, -bound, bound);
 }
 
+// Entries for d from first to last moved by the same amount, so that only the differences at
+// both ends change
+std::vector<int32_t> shifted(std::vector<int32_t> entries, int first, int last, int32_t by) {
+  for (int d = first; d <= last; ++d) entries[size_t(1024 + d)] += by;
+  return entries;
+}
+
+// Walks out from d = 0 and holds every rise in load order to 7, so the entries above
+// d = 0 rise by at most 7 outwards and those below fall by at most 7 outwards
+std::vector<int32_t> sloped(std::vector<int32_t> entries) {
+  for (int d = 1; d <= 1024; ++d) {
+    if (d < 1024) {
+      int32_t& upper = entries[size_t(1024 + d)];
+      upper = std::min(upper, entries[size_t(1023 + d)] + 7);
+    }
+    int32_t& lower = entries[size_t(1024 - d)];
+    lower = std::max(lower, entries[size_t(1025 - d)] - 7);
+  }
+  return entries;
+}
+
 // The build writes them into tables/ beside the folder of each binary
 std::string generated_directory() {
   std::error_code error;
@@ -58,6 +79,18 @@ std::vector<int32_t> upload_table(int id, const itm::Tables& tables, Report& rep
         entries[size_t(1024 - d)] = -(8 * d - 1);
       }
       return entries;
+    case kRangeRaisedSloped:
+      for (size_t i = 0; i < entries.size(); ++i) entries[i] = held(int(i), entries[i] * 3 / 2);
+      return sloped(entries);
+    case kRangeTailSeven:
+      for (int d = 1; d <= 7; ++d) {
+        entries[size_t(1024 + d)] = 7 * d;
+        entries[size_t(1024 - d)] = -7 * d;
+      }
+      return entries;
+    case kRangeSlopeEight: return shifted(entries, 40, 80, 3);
+    case kRangeSlopeSeven: return shifted(entries, 40, 80, 2);
+    case kRangeSlopeDrop: return shifted(entries, 166, 250, -5);
     default: break;
   }
 
@@ -81,6 +114,15 @@ std::vector<int32_t> upload_table(int id, const itm::Tables& tables, Report& rep
     }
   }
   return generated[id];
+}
+
+int range_rule_break(const std::vector<int32_t>& entries) {
+  for (size_t i = 0; i < entries.size(); ++i) {
+    const int32_t d = int32_t(i) - 1024, value = entries[i];
+    const bool inside = value == held(int(i), value) && (std::abs(d) <= 576 || value == 0);
+    if (!inside || (i > 0 && value - entries[i - 1] > 7)) return int(i);
+  }
+  return -1;
 }
 
 uint16_t crc16(const uint16_t* words, size_t count) {

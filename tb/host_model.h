@@ -40,15 +40,24 @@ enum UploadTable {
   kRangeStepEight,    // entry 1025 (d = 1) at 8, one above the rule
   kRangeStepSeven,    // entry 1025 at 7, the largest value allowed there
   kRangeHalved,       // default halved, entry 1025 at 7
-  kRangeRaised,       // default times 3/2, held to 8 abs(d) - 1
-  kRangeTail,         // default with 8 abs(d) - 1 for abs(d) up to 7, the slowest end of a decay
+  kRangeRaised,       // default times 3/2, held to 8 abs(d) - 1, rises by 8 or more from d = -46
+  kRangeTail,         // default with 8 abs(d) - 1 for abs(d) up to 7, rises by 8 at d = -6
   kRangeSteep,        // generated, a = 7/8, sigma 0.5 stop
   kRangeFlat,         // generated, a = 1/2, sigma 1.5 stops
   kCurveSteep,        // generated, gain 2.0
   kCurveFlat,         // generated, gain 0.5
+  kRangeRaisedSloped, // kRangeRaised held to the rise rule, so 7 d up to d = 67
+  kRangeTailSeven,    // default with 7 abs(d) for abs(d) up to 7, the slowest end of a decay
+  kRangeSlopeEight,   // default raised by 3 for d from 40 to 80, so phi(40) - phi(39) = 8
+  kRangeSlopeSeven,   // default raised by 2 there, so phi(40) - phi(39) = 7
+  kRangeSlopeDrop,    // default lowered by 5 for d from 166 to 250, a fall of 8 at d = 166
 };
 
 std::vector<int32_t> upload_table(int id, const itm::Tables& tables, Report& report);
+
+// First entry in load order that breaks a rule of the range table bounds, the rise
+// phi(d) - phi(d - 1) <= 7 included, or -1
+int range_rule_break(const std::vector<int32_t>& entries);
 
 class HostModel {
  public:

@@ -11,7 +11,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECKOUT = ROOT
 
-# Name, build variant, plusargs, expected verdict
+# Name, build variant (a PLL phase, or the folder of another build), plusargs, expected verdict
 CI_TESTS = [
     ("co_timed", 0, [], "pass"),
     ("co_timed_phase1", 1, ["+test=co_timed"], "pass"),
@@ -72,6 +72,13 @@ CI_TESTS = [
     ("range_contraction_registers", 1, [], "pass"),
     ("flat_after_edge", 0, ["+v_active=64", "+v_total=72"], "pass"),
     ("steep_flat_tables", 1, [], "pass"),
+    ("range_slope_upload", 0, [], "pass"),
+    ("range_slope_registers", 1, [], "pass"),
+    ("horizontal_ramp", 1, [], "pass"),
+    ("range_swap_before_frame", 0, [], "pass"),
+    ("range_swap_mid_line", 1, [], "pass"),
+    ("horizontal_ramp_release_1_2_must_fail", "release_1_2", ["+test=horizontal_ramp"], "fail"),
+    ("range_copy_bound_must_fail", 1, ["+test=range_slope_registers", "+range_copy_clocks=1000"], "fail"),
     ("checker_must_fail", 0, [], "fail"),
     ("line_numbers_must_fail", 0, ["+test=co_timed", "+checker_fault=2"], "fail"),
     ("answer_address_must_fail", 0, ["+test=co_timed", "+checker_fault=3"], "fail"),
@@ -115,6 +122,9 @@ WRONG_EXPECTATION = {
     "range_contraction_registers": "phi(0) = 0: first CH_RANGE entry answered 4 is -1",
     "flat_after_edge": "frames differ from the model",
     "steep_flat_tables": "does not follow table",
+    "range_slope_upload": "a rise of 7 at d = 40: upload answered result 0",
+    "range_slope_registers": "rise of 8: first CH_RANGE entry answered 4 is -1",
+    "range_swap_before_frame": "new table first used by the base of frame start",
 }
 for _name, _variant, _args, _ in list(CI_TESTS):
     if _name in WRONG_EXPECTATION:
@@ -128,6 +138,8 @@ MUST_FAIL_MARKERS = {
     "sdram_trcd_must_fail": "activate to read or write after 3 clocks",
     "sdram_read_early_must_fail": "pairs differ",
     "sdram_count_must_fail": "SDRAM port 0 moved",
+    "horizontal_ramp_release_1_2_must_fail": "frames differ from the model",
+    "range_copy_bound_must_fail": "range swap still pending 4 frames after the commit",
 }
 MUST_FAIL_MARKERS.update({name + "_must_fail": marker for name, marker in WRONG_EXPECTATION.items()})
 
@@ -146,7 +158,8 @@ def base_absent():
 
 def run(test, build, coverage, timeout):
     name, variant, plusargs, expected = test
-    binary = os.path.join(os.path.abspath(build), "coverage" if coverage else f"phase{variant}", "Vtb_top")
+    folder = variant if isinstance(variant, str) else f"phase{variant}"
+    binary = os.path.join(os.path.abspath(build), "coverage" if coverage else folder, "Vtb_top")
     args = [binary] + (plusargs if any(a.startswith("+test=") for a in plusargs) else [f"+test={name}"] + plusargs)
     if base_absent():
         args.append("+base_absent")

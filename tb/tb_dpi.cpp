@@ -159,6 +159,7 @@ void tb_checker_expect_commit(int c, int kind, int table_id) {
   env().checkers.at(size_t(c))->expect_commit(itm::TableKind(kind), table(table_id));
 }
 int tb_checker_settle(int c, int taken) { return env().checkers.at(size_t(c))->settle_commits(taken != 0) ? 1 : 0; }
+double tb_checker_commit_time(int c) { return env().checkers.at(size_t(c))->settled_commit_time(); }
 
 // 0 compared, 1 black, 2 skipped, 3 mismatched, 4 timing errors, 5 relaxed timing errors
 int tb_checker_count(int c, int what) {
@@ -219,6 +220,13 @@ int tb_checker_range_differences(int c, int table_id) {
   return env().checkers.at(size_t(c))->differences_with_range(table(table_id));
 }
 int tb_checker_logy(int c, int pixel) { return env().checkers.at(size_t(c))->logy(pixel); }
+// Per mille of the pixels within one code of the reference, of the captured frame (shown 1)
+// or the model's (shown 0), and the worst difference in codes, -1 without a matched frame
+int tb_checker_reference_share(int c, int shown, int* worst) {
+  int pixels = 0;
+  const int within = env().checkers.at(size_t(c))->within_reference(shown != 0, pixels, *worst);
+  return within < 0 || pixels == 0 ? -1 : int(1000LL * within / pixels);
+}
 // A word of the base that the last matched frame stored, as a signed LOG16 value
 int tb_checker_base_word(int c, int index) {
   const auto& base = env().checkers.at(size_t(c))->stored_base();
@@ -280,6 +288,7 @@ int tb_host_read(int address, double time, int spoil) {
   return env().host->register_read(uint32_t(address), time, tb::Spoil(spoil));
 }
 int tb_table_size(int table_id) { return int(table(table_id).size()); }
+int tb_table_first_break(int table_id) { return tb::range_rule_break(table(table_id)); }
 int tb_table_entry(int table_id, int index) {
   const std::vector<int32_t> entries = table(table_id);
   return index >= 0 && size_t(index) < entries.size() ? entries[size_t(index)] : 0;

@@ -30,6 +30,7 @@ import "DPI-C" function void tb_checker_base_absent();
 import "DPI-C" function void tb_checker_sdram_error(input int c, input int on);
 import "DPI-C" function void tb_checker_expect_commit(input int c, input int kind, input int table_id);
 import "DPI-C" function int tb_checker_settle(input int c, input int taken);
+import "DPI-C" function real tb_checker_commit_time(input int c);
 import "DPI-C" function int tb_checker_count(input int c, input int what);
 import "DPI-C" function int tb_checker_history_length(input int c);
 import "DPI-C" function void tb_checker_print(input int c);
@@ -49,6 +50,7 @@ import "DPI-C" function int tb_checker_differences(input int c, input int contro
 import "DPI-C" function int tb_checker_rolloff_count(input int c);
 import "DPI-C" function int tb_checker_range_differences(input int c, input int table_id);
 import "DPI-C" function int tb_checker_logy(input int c, input int pixel);
+import "DPI-C" function int tb_checker_reference_share(input int c, input int shown, output int worst);
 import "DPI-C" function int tb_checker_base_word(input int c, input int index);
 import "DPI-C" function int tb_checker_kind(input int c, input int index);
 import "DPI-C" function int tb_checker_frame_rolled(input int c, input int index);
@@ -63,6 +65,7 @@ import "DPI-C" function void tb_sdram_clear();
 import "DPI-C" function int tb_host_write(input int address, input int data, input real time_now, input int spoil);
 import "DPI-C" function int tb_host_read(input int address, input real time_now, input int spoil);
 import "DPI-C" function int tb_table_size(input int table_id);
+import "DPI-C" function int tb_table_first_break(input int table_id);
 import "DPI-C" function int tb_table_entry(input int table_id, input int index);
 import "DPI-C" function int tb_host_upload(input int c, input int kind, input int commit, input int table_id,
                                            input real time_now, input int cut_after, input int spoil);

@@ -2549,7 +2549,7 @@ task automatic test_rolloff_limits();
   follow_writes = 1;
   bring_up();
   read_ok(VERSION, value);
-  check(value == 'h00010200, $sformatf("VERSION 0x%08x", value));
+  check(value == 'h00010300, $sformatf("VERSION 0x%08x", value));
   steady(3);
 
   // Read back in traffic, the model following each stored value
@@ -2861,7 +2861,8 @@ endtask
 localparam int CH_RANGE = 'h09000;
 localparam int RANGE_DEFAULT = 2, RANGE_ZERO_ONE = 7, RANGE_STEP_EIGHT = 8, RANGE_STEP_SEVEN = 9,
                RANGE_HALVED = 10, RANGE_RAISED = 11, RANGE_TAIL = 12, RANGE_STEEP = 13, RANGE_FLAT = 14,
-               CURVE_STEEP = 15, CURVE_FLAT = 16;
+               CURVE_STEEP = 15, CURVE_FLAT = 16, RANGE_RAISED_SLOPED = 17, RANGE_TAIL_SEVEN = 18,
+               RANGE_SLOPE_EIGHT = 19, RANGE_SLOPE_SEVEN = 20, RANGE_SLOPE_DROP = 21;
 
 // Two tables that break only the third rule, with the entry that breaks it, and their
 // neighbours one LOG16 inside the rule, which +expect_wrong sends in their place
@@ -2879,6 +2880,33 @@ task automatic check_range_live(input int c, input int live, input string text);
   $display("%s: CH_STATUS 0x%0x", text, status);
   check(status[5] == live && !status[7], $sformatf("%s: CH_STATUS 0x%0x, live range half %0d due with no swap pending",
                                                    text, status, live));
+endtask
+
+// A committed range half is copied into the base layer's horizontal tables in 4,998 free
+// clocks of its causal pass (no pair in the clock or the two before), and the swap stays
+// pending until the frame start after the copy. CH_STATUS is read once a frame after a
+// commit by register, up to the frames that the copy takes on this raster and two more.
+// +range_copy_clocks shortens the copy for the run that must fail on that bound.
+// Frames for the copy, then one for the flip, one for the unit's frame flag after the
+// copy ends and one for the status read, which lags the reference pulse
+function automatic int range_copy_frames();
+  int copy_clocks = 4998, free_clocks;
+  void'($value$plusargs("range_copy_clocks=%d", copy_clocks));
+  free_clocks = v_active * (h_total / 2 - h_active / 2 - 2) + (v_total - v_active) * h_total / 2;
+  return (copy_clocks + free_clocks - 1) / free_clocks + 3;
+endfunction
+
+task automatic wait_range_swap(input int c, input string text);
+  int status, bound, waited;
+  bound = range_copy_frames();
+  waited = 0;
+  do begin
+    frames(1);
+    waited++;
+    read_ok(CH_STATUS + 'h100 * c, status);
+  end while (status[7] && waited < bound);
+  $display("%s: CH_STATUS 0x%0x %0d frames after the commit", text, status, waited);
+  check(!status[7], $sformatf("%s: range swap still pending %0d frames after the commit", text, waited));
 endtask
 
 // The channel under test shows a dark block on white with the knee held a stop under
@@ -2962,13 +2990,14 @@ endtask
 
 // R25 by CH_RANGE writes: each load answered 4 at the entry that breaks the rule and at
 // every entry after it, its commit answered 4, the live half and the picture unchanged,
-// then a good load from entry 0 committed and shown. The first load is written to its
-// end, so that its commit is refused for the broken rule alone, and the second to 30
-// entries past the one that breaks it. The run under +expect_wrong ends after the first,
-// whose check is the one it aims at.
+// then the default raised by half refused for the rise rule and a good load from entry 0
+// committed and shown. The first load is written to its end, so that its commit is
+// refused for the broken rule alone, and the others to 30 entries past the one that
+// breaks it. The run under +expect_wrong ends after the first, whose check is the one it
+// aims at.
 task automatic test_range_contraction_registers();
   localparam int C = 2;
-  int status, live, outcome, rejected, accepted_after, table_id;
+  int status, live, outcome, rejected, accepted_after, table_id, due;
   string name;
   real started;
   contraction_setup(C);
@@ -2996,13 +3025,28 @@ task automatic test_range_contraction_registers();
     steady(3);
   end
 
+  // The default raised by half keeps the contraction but breaks the rise rule, so its load
+  // is refused from the first rise above 7 on
+  due = tb_table_first_break(RANGE_RAISED);
+  write_range_entries(C, RANGE_RAISED, due + 30, rejected, accepted_after);
+  $display("load of the raised table: first entry answered 4 is %0d, %0d entries after it answered 0", rejected,
+           accepted_after);
+  check(due > 0 && rejected == due && accepted_after == 0,
+        $sformatf("raised table: first CH_RANGE entry answered 4 is %0d with %0d later ones answered 0, entry %0d due",
+                  rejected, accepted_after, due));
+  reg_write(CH_TABLE_COMMIT + 'h100 * C, 2, outcome);
+  check(outcome == REJECTED, $sformatf("raised table: commit of the broken load answered %0d", outcome));
+  check_range_live(C, live, "after the load of the raised table");
+  steady(3);
+
   // A new load from entry 0 is taken as any other
-  write_range_entries(C, RANGE_RAISED, 2047, rejected, accepted_after);
+  write_range_entries(C, RANGE_RAISED_SLOPED, 2047, rejected, accepted_after);
   check(rejected < 0, $sformatf("good load: entry %0d answered 4", rejected));
-  tb_checker_expect_commit(C, 1, RANGE_RAISED);
+  tb_checker_expect_commit(C, 1, RANGE_RAISED_SLOPED);
   reg_write(CH_TABLE_COMMIT + 'h100 * C, 2, outcome);
   check(outcome == DONE, $sformatf("commit of the good load answered %0d", outcome));
-  frames(3);
+  wait_range_swap(C, "good load");
+  frames(2);
   read_ok(CH_STATUS + 'h100 * C, status);
   $display("good load committed, CH_STATUS 0x%0x", status);
   check(status[5] != live && !status[7], $sformatf("good load: CH_STATUS 0x%0x", status));
@@ -3016,8 +3060,9 @@ endtask
 // target at the ceiling), so their slope is limited to 3072. Channel 2 has the roll-off
 // off and a target of 3000, which it reaches. Each flat area lies at least half a stop
 // above the knee, where the curve is linear and the slope multiplies every base error.
-// Under +expect_wrong the model takes the slowest decay that the rule allows for the last
-// seven loop steps of a residual.
+// Under +expect_wrong the model takes the slowest decay that the rise rule allows for the
+// last seven loop steps of a residual (7 abs(d)), after refusing the contraction rule's own
+// slowest (8 abs(d) - 1).
 task automatic test_flat_after_edge();
   string pictures [4] = '{"edge_blocks flat=-0.4 block=0 weak=2", "edge_blocks flat=0 block=-1 weak=-2",
                           "edge_blocks flat=-0.4 block=0 weak=3", "edge_blocks flat=-1.4 block=-1 weak=-1"};
@@ -3038,6 +3083,14 @@ task automatic test_flat_after_edge();
   steady(2);
   if (expect_wrong) begin
     for (int c = 0; c < 4; c++) tb_checker_expect_commit(c, 1, RANGE_TAIL);
+    frames(1);
+    for (int c = 0; c < 4; c++)
+      check(tb_checker_settle(c, 1) == 0, $sformatf("output %0d: the model took 8 abs(d) - 1 against the rise rule", c));
+    for (int c = 0; c < 4; c++) begin
+      check(tb_checker_range_differences(c, RANGE_TAIL_SEVEN) > 0,
+            $sformatf("output %0d: a live table with 7 abs(d) changes no pair", c));
+      tb_checker_expect_commit(c, 1, RANGE_TAIL_SEVEN);
+    end
     frames(1);
     for (int c = 0; c < 4; c++) void'(tb_checker_settle(c, 1));
   end
@@ -3106,6 +3159,261 @@ task automatic test_steep_flat_tables();
     end
   end
   steady(4);
+endtask
+
+// Range table rise rule
+// Tables that keep the first three rules and rise by 8 once, each shown on channel 1,
+// whose loop reads the entries that break the rule. A fall of any size is accepted, so the
+// table with a fall of 8 goes the accepted path. It lies where the default falls, so it
+// goes to channel 0 with a step of 1.5 stops, which reaches d = 166.
+localparam string SLOPE_DROP_PICTURE = "edge_blocks flat=0 block=-1.5 weak=-2";
+int    slope_tables [3] = '{RANGE_SLOPE_EIGHT, RANGE_RAISED, RANGE_TAIL};
+string slope_names [3] = '{"a rise of 8 at d = 40", "the default raised by half", "8 abs(d) - 1 up to d = 7"};
+
+// Over the curve queue: each upload that breaks the rule answered result 2 with the live
+// half in D3, the live half and the picture unchanged, then the fall of 8 and the
+// steepest table that the rule accepts uploaded and shown. Under +expect_wrong the first
+// upload rises by 7 in place of 8, and the run ends there.
+task automatic test_range_slope_upload();
+  int status, live [2], outcome, data, table_id, differences;
+  string name;
+  contraction_setup(1);
+  channel_knee_max[0] = 'hFC00;
+  tb_source_patterns(0, SLOPE_DROP_PICTURE);
+  bring_up();
+  steady(1);
+  for (int k = 0; k < 2; k++) begin
+    read_ok(CH_STATUS + 'h100 * k, status);
+    live[k] = status[5];
+  end
+
+  foreach (slope_tables[k]) begin
+    table_id = expect_wrong ? RANGE_SLOPE_SEVEN : slope_tables[k];
+    name = expect_wrong ? "a rise of 7 at d = 40" : slope_names[k];
+    differences = tb_checker_range_differences(1, slope_tables[k]);
+    $display("output 1: a live table with %s would change %0d pairs of the last input frame, first break at entry %0d",
+             slope_names[k], differences, tb_table_first_break(slope_tables[k]));
+    check(differences > 0, $sformatf("output 1: a live table with %s changes no pair", slope_names[k]));
+    wait_answer(tb_host_upload(1, 1, 1, table_id, $realtime, -1, SPOIL_NONE), outcome, data, 2000.0 * US);
+    $display("upload with %s answered result %0d, D3 %0d", name, outcome, data);
+    check(outcome == 2 && data == live[1], $sformatf("%s: upload answered result %0d with live half %0d, 2 and %0d due",
+                                                     name, outcome, data, live[1]));
+    check_range_live(1, live[1], $sformatf("after the upload with %s", name));
+    if (expect_wrong) return;
+    steady(3);
+  end
+
+  // A fall of 8 and the steepest table that the rule accepts are taken
+  differences = tb_checker_range_differences(0, RANGE_SLOPE_DROP);
+  $display("output 0: a live table with a fall of 8 at d = 166 would change %0d pairs of the last input frame, first break at entry %0d",
+           differences, tb_table_first_break(RANGE_SLOPE_DROP));
+  check(differences > 0 && tb_table_first_break(RANGE_SLOPE_DROP) < 0,
+        "output 0: a live table with a fall of 8 changes no pair or breaks a rule");
+  for (int k = 0; k < 2; k++) begin
+    table_id = k == 0 ? RANGE_SLOPE_DROP : RANGE_RAISED_SLOPED;
+    name = k == 0 ? "a fall of 8 at d = 166" : "the raised table held to the rise rule";
+    tb_checker_expect_commit(k, 1, table_id);
+    wait_answer(tb_host_upload(k, 1, 1, table_id, $realtime, -1, SPOIL_NONE), outcome, data, 2000.0 * US);
+    read_ok(CH_STATUS + 'h100 * k, status);
+    $display("upload with %s answered result %0d, D3 %0d, CH_STATUS 0x%0x", name, outcome, data, status);
+    check(outcome == DONE && data != live[k] && status[5] == data && !status[7],
+          $sformatf("%s: upload answered result %0d with live half %0d, CH_STATUS 0x%0x", name, outcome, data, status));
+    frames(2);
+    check(tb_checker_settle(k, 1) == 1, $sformatf("output %0d does not follow the table with %s", k, name));
+  end
+  steady(3);
+endtask
+
+// By CH_RANGE writes on channel 2: the load with a rise of 8 answered 4 from that
+// entry on, its commit answered 4, the live half and the picture unchanged, then the
+// slowest decay that the rule allows loaded from entry 0, committed and shown. Under
+// +expect_wrong the load rises by 7 there, and the run ends after it.
+task automatic test_range_slope_registers();
+  localparam int C = 2;
+  int status, live, outcome, rejected, accepted_after, due, table_id;
+  contraction_setup(C);
+  bring_up();
+  steady(1);
+  read_ok(CH_STATUS + 'h100 * C, status);
+  live = status[5];
+
+  due = tb_table_first_break(RANGE_SLOPE_EIGHT);
+  table_id = expect_wrong ? RANGE_SLOPE_SEVEN : RANGE_SLOPE_EIGHT;
+  $display("output %0d: a live table with a rise of 8 at d = 40 would change %0d pairs of the last input frame", C,
+           tb_checker_range_differences(C, RANGE_SLOPE_EIGHT));
+  check(tb_checker_range_differences(C, RANGE_SLOPE_EIGHT) > 0,
+        $sformatf("output %0d: a live table with a rise of 8 changes no pair", C));
+  write_range_entries(C, table_id, due + 30, rejected, accepted_after);
+  $display("load with a rise of %0d at d = 40: first entry answered 4 is %0d, %0d entries after it answered 0",
+           expect_wrong ? 7 : 8, rejected, accepted_after);
+  check(due == 1024 + 40 && rejected == due && accepted_after == 0,
+        $sformatf("rise of 8: first CH_RANGE entry answered 4 is %0d with %0d later ones answered 0, entry %0d due",
+                  rejected, accepted_after, due));
+  reg_write(CH_TABLE_COMMIT + 'h100 * C, 2, outcome);
+  $display("commit after the load with a rise of 8 answered %0d", outcome);
+  check(outcome == REJECTED, $sformatf("rise of 8: commit of the broken load answered %0d", outcome));
+  check_range_live(C, live, "after the load with a rise of 8");
+  if (expect_wrong) return;
+  steady(3);
+
+  write_range_entries(C, RANGE_TAIL_SEVEN, 2047, rejected, accepted_after);
+  check(rejected < 0, $sformatf("load of 7 abs(d): entry %0d answered 4", rejected));
+  tb_checker_expect_commit(C, 1, RANGE_TAIL_SEVEN);
+  reg_write(CH_TABLE_COMMIT + 'h100 * C, 2, outcome);
+  check(outcome == DONE, $sformatf("commit of 7 abs(d) answered %0d", outcome));
+  wait_range_swap(C, "load of 7 abs(d)");
+  frames(2);
+  read_ok(CH_STATUS + 'h100 * C, status);
+  $display("load of 7 abs(d) committed, CH_STATUS 0x%0x", status);
+  check(status[5] != live && !status[7], $sformatf("load of 7 abs(d): CH_STATUS 0x%0x", status));
+  check(tb_checker_settle(C, 1) == 1, $sformatf("output %0d does not follow the table of 7 abs(d)", C));
+  steady(3);
+endtask
+
+// Horizontal ramps of about one loop step a sample. The release 1.2 loop carried whole
+// loop steps, so on these ramps its causal and anti-causal passes settled at opposite ends
+// of a band of fixed points. Every frame is compared with the model, and the last frame of
+// each output is judged against the reference as the model report judges a case.
+string ramp_pictures [4] = '{"grey_ramp low=480 high=510", "grey_ramp low=480 high=520",
+                             "grey_ramp low=500 high=540", "grey_ramp low=600 high=650"};
+
+task automatic test_horizontal_ramp();
+  int first [4];
+  int shown, own, worst_shown, worst_own;
+  channel_control = '{'h5, 'h7, 'h7, 'h7};
+  for (int c = 0; c < 4; c++) tb_source_patterns(c, ramp_pictures[c]);
+  bring_up();
+  steady(1);
+  for (int c = 0; c < 4; c++) first[c] = tb_checker_count(c, 3);
+  steady(4);
+  for (int c = 0; c < 4; c++) begin
+    shown = tb_checker_reference_share(c, 1, worst_shown);
+    own = tb_checker_reference_share(c, 0, worst_own);
+    $display("output %0d %s %s: %0.1f%% of the pixels shown within one code of the reference (worst %0d), %0.1f%% of the model's (worst %0d)",
+             c, transfer_name(channel_control[c]), ramp_pictures[c], shown / 10.0, worst_shown, own / 10.0, worst_own);
+    check(tb_checker_count(c, 3) == first[c], $sformatf("output %0d: %0d frames differ from the model", c,
+                                                        tb_checker_count(c, 3) - first[c]));
+    check(shown >= 990 && own >= 990, $sformatf("output %0d: %0.1f%% shown and %0.1f%% of the model within one code",
+                                                c, shown / 10.0, own / 10.0));
+  end
+  check_timing('hF);
+endtask
+
+// Range swap timing
+// Processing frame starts, and the landing at the proc port of writes to one address
+real proc_frame_times [$];
+int  watch_address = -1;
+real watch_time = -1.0;
+int  watch_frames, watch_clocks;
+bit  watch_active;
+
+always @(posedge dut.proc_clk) begin
+  if (dut.raster.frame) proc_frame_times.push_back($realtime);
+  if (dut.rq_valid[PROC_DOMAIN] && dut.rq_write[PROC_DOMAIN] && int'(dut.rq_addr[PROC_DOMAIN]) == watch_address) begin
+    watch_time = $realtime;
+    watch_frames = proc_frame_times.size();
+    watch_clocks = watch_frames > 0 ? int'(($realtime - proc_frame_times[watch_frames - 1]) / (4.0 * REF_HALF)) : -1;
+    watch_active = dut.raster.active;
+  end
+end
+
+// A range table is uploaded to channel c without its commit, and CH_TABLE_COMMIT is then
+// written so that it lands at the proc port either a few clocks before a processing frame
+// start or in the middle of an active line. CH_STATUS is read once a frame until the swap
+// is no longer pending. The register file must flip its live half at the first frame start
+// after the landing, and the base layer must take the new table at the frame start at
+// which the pending bit clears, at least one frame later, because it first copies the
+// half into its horizontal tables. The frame at which the model's hypotheses took the
+// commit gives the frame start whose base used it. Under +expect_wrong the test expects
+// the table to be used from the flip.
+task automatic test_range_swap(input bit mid_line);
+  localparam int AIM_BEFORE = 6;
+  int c, table_id, status, live, outcome, data, frame_clocks, line_clocks, aim, row, column;
+  int landed, flipped, cleared, pending_at_flip, taken, polled;
+  real lead, called, issue, taken_time;
+  c = mid_line ? 2 : 1;
+  table_id = mid_line ? RANGE_HALVED : RANGE_RAISED_SLOPED;
+  frame_clocks = h_total * v_total / 2;
+  line_clocks = h_total / 2;
+  contraction_setup(c);
+  bring_up();
+  steady(1);
+  $display("output %0d: the new table would change %0d pairs of the last input frame", c,
+           tb_checker_range_differences(c, table_id));
+  check(tb_checker_range_differences(c, table_id) > 0, $sformatf("output %0d: the new table changes no pair", c));
+  read_ok(CH_STATUS + 'h100 * c, status);
+  live = status[5];
+  wait_answer(tb_host_upload(c, 1, 0, table_id, $realtime, -1, SPOIL_NONE), outcome, data, 2000.0 * US);
+  read_ok(CH_STATUS + 'h100 * c, status);
+  $display("upload without its commit answered result %0d, D3 %0d, CH_STATUS 0x%0x", outcome, data, status);
+  check(outcome == DONE && data == live && status[5] == live && !status[7],
+        $sformatf("upload without commit answered %0d with live half %0d, CH_STATUS 0x%0x", outcome, data, status));
+
+  // Lead of a write from its call to the proc port, with the link idle
+  watch_address = CH_CONTROL + 'h100 * c;
+  @(posedge usb_clk);
+  called = $realtime;
+  write_ok(watch_address, channel_control[c]);
+  lead = watch_time - called;
+  $display("a write reaches the proc port %0.3f us after it is queued", lead / US);
+
+  // The commit
+  aim = mid_line ? v_active / 2 * line_clocks + h_active / 4 : frame_clocks - AIM_BEFORE;
+  watch_address = CH_TABLE_COMMIT + 'h100 * c;
+  watch_time = -1.0;
+  polled = proc_frame_times.size();
+  while (proc_frame_times.size() == polled) @(posedge dut.proc_clk);
+  issue = proc_frame_times[proc_frame_times.size() - 1] + aim * 4.0 * REF_HALF - lead;
+  #(issue - $realtime);
+  tb_checker_expect_commit(c, 1, table_id);
+  reg_write(watch_address, 2, outcome);
+  landed = watch_frames;
+  row = watch_clocks / line_clocks;
+  column = watch_clocks % line_clocks;
+  $display("commit answered %0d, landed %0d proc clocks after a frame start (row %0d, pair %0d, %s), aimed at %0d",
+           outcome, watch_clocks, row, column, watch_active ? "active" : "blanking", aim);
+  check(outcome == DONE && watch_time > 0, $sformatf("commit answered %0d", outcome));
+  if (mid_line)
+    check(watch_active && row >= 1 && row <= v_active - 2 && column >= 4 && column < h_active / 2 - 4,
+          $sformatf("commit landed at row %0d pair %0d, not in the middle of an active line", row, column));
+  else
+    check(watch_clocks >= frame_clocks - 16 && watch_clocks < frame_clocks,
+          $sformatf("commit landed %0d clocks before a frame start, not within 16", frame_clocks - watch_clocks));
+
+  // CH_STATUS 200 clocks after each frame start, frames counted from the landing
+  flipped = -1;
+  cleared = -1;
+  pending_at_flip = 0;
+  polled = landed;
+  while (cleared < 0 && polled < landed + range_copy_frames()) begin
+    while (proc_frame_times.size() <= polled) @(posedge dut.proc_clk);
+    polled = proc_frame_times.size();
+    while ($realtime < proc_frame_times[polled - 1] + 200 * 4.0 * REF_HALF) @(posedge dut.proc_clk);
+    read_ok(CH_STATUS + 'h100 * c, status);
+    $display("frame start %0d after the commit: CH_STATUS 0x%0x", polled - landed, status);
+    if (flipped < 0 && status[5] != live) begin
+      flipped = polled - landed;
+      pending_at_flip = status[7];
+    end
+    if (flipped >= 0 && !status[7]) cleared = polled - landed;
+  end
+
+  // The frame whose base took the new table
+  frames(3);
+  check(tb_checker_settle(c, 1) == 1, $sformatf("output %0d does not follow the new table", c));
+  taken_time = tb_checker_commit_time(c);
+  taken = -1;
+  foreach (proc_frame_times[i])
+    if (proc_frame_times[i] <= taken_time) taken = i + 1 - landed;
+  $display("live half flipped at frame start %0d with pending %0d, pending cleared at %0d, new table first used by the base of frame start %0d",
+           flipped, pending_at_flip, cleared, taken);
+  check(flipped == 1 && pending_at_flip, $sformatf("live half flipped at frame start %0d with pending %0d, 1 and 1 due",
+                                                   flipped, pending_at_flip));
+  check(cleared >= 2, cleared < 0 ? $sformatf("swap still pending %0d frame starts after the commit", range_copy_frames())
+                                  : $sformatf("swap no longer pending at frame start %0d", cleared));
+  check(taken_time > 0 && taken == expected(cleared, flipped),
+        $sformatf("new table first used by the base of frame start %0d, %0d due", taken, expected(cleared, flipped)));
+  steady(3);
 endtask
 
 // Run
@@ -3191,6 +3499,11 @@ initial begin
     "range_contraction_registers": test_range_contraction_registers();
     "flat_after_edge": test_flat_after_edge();
     "steep_flat_tables": test_steep_flat_tables();
+    "range_slope_upload": test_range_slope_upload();
+    "range_slope_registers": test_range_slope_registers();
+    "horizontal_ramp": test_horizontal_ramp();
+    "range_swap_before_frame": test_range_swap(0);
+    "range_swap_mid_line": test_range_swap(1);
     default: begin
       $display("unknown test %s", test_name);
       failures++;

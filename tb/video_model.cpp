@@ -1,5 +1,6 @@
 // Video sources, output checkers and SDRAM contents of the top-level testbench
 #include "video_model.h"
+#include "reference.h"
 
 #include <algorithm>
 #include <cmath>
@@ -521,7 +522,7 @@ void OutputChecker::frame_done() {
       const PendingCommit& commit = pending_[h.commits];
       auto branch = std::make_shared<itm::Channel>(*h.channel);
       if (branch->load_idle_half(commit.kind, commit.entries) && branch->commit(commit.kind))
-        starts.push_back({branch, h.commits + 1});
+        starts.push_back({branch, h.commits + 1, frame_time_});
     }
   }
 
@@ -529,7 +530,7 @@ void OutputChecker::frame_done() {
   std::vector<itm::Pair422> first_expected;
   for (auto& start : starts) {
     for (const auto& variant : variants) {
-      Hypothesis next{std::make_shared<itm::Channel>(*start.channel), start.commits};
+      Hypothesis next{std::make_shared<itm::Channel>(*start.channel), start.commits, start.taken_at};
       itm::FrameTrace trace;
       std::vector<itm::Pair422> expected = next.channel->process_frame(input, variant, &trace);
       if (!trace.stored_base.empty() && (same_frame(expected, frame_) || (!relaxed_ && first_expected.empty())))
@@ -708,10 +709,46 @@ int OutputChecker::logy(int pixel) const {
   return pixel >= 0 && size_t(pixel) < t.linear.size() ? int(t.linear[size_t(pixel)].logy) : 0;
 }
 
+int OutputChecker::within_reference(bool shown, int& pixels, int& worst) const {
+  pixels = 0;
+  worst = 0;
+  if (!last_.valid) return -1;
+  itm::Geometry geometry;
+  geometry.h_active = raster_.h_active;
+  geometry.v_active = raster_.v_active;
+  itm::Channel model(geometry, tables_);
+  itm::reference::Channel reference(geometry);
+  model.registers = last_.before->registers;
+  reference.registers = last_.before->registers;
+  std::vector<itm::Pair422> own;
+  std::vector<itm::reference::Codes> exact;
+  for (int k = 0; k < 3; ++k) {
+    own = model.process_frame(last_.input, last_.variant);
+    exact = reference.process_frame(last_.input, last_.variant);
+  }
+  const std::vector<itm::Pair422>& judged = shown ? last_.captured : own;
+  int within = 0;
+  for (size_t i = 0; i < judged.size() && i < exact.size(); ++i) {
+    const itm::Pair422 rounded = itm::reference::round_codes(exact[i]);
+    const int chroma = std::max(std::abs(int(judged[i].cb) - int(rounded.cb)), std::abs(int(judged[i].cr) - int(rounded.cr)));
+    for (int p = 0; p < 2; ++p) {
+      const int difference = std::max(std::abs(int(judged[i].y[p]) - int(rounded.y[p])), chroma);
+      worst = std::max(worst, difference);
+      within += difference <= 1;
+      pixels += 1;
+    }
+  }
+  return within;
+}
+
 bool OutputChecker::settle_commits(bool taken) {
   std::vector<Hypothesis> done;
+  settled_commit_time_ = -1;
   for (auto& h : hypotheses_)
-    if (h.commits == (taken ? pending_.size() : 0)) done.push_back({h.channel, 0});
+    if (h.commits == (taken ? pending_.size() : 0)) {
+      if (taken) settled_commit_time_ = done.empty() || settled_commit_time_ == h.taken_at ? h.taken_at : -2;
+      done.push_back({h.channel, 0});
+    }
   pending_.clear();
   if (done.empty()) {
     for (auto& h : hypotheses_) h.commits = 0;

@@ -109,6 +109,9 @@ class OutputChecker {
   void expect_commit(itm::TableKind kind, const std::vector<int32_t>& entries);
   // Keeps the hypotheses that took every expected commit, or none of them, false if there are none such
   bool settle_commits(bool taken);
+  // Time of the output frame whose base took the last settled commit, -1 if none was
+  // taken and -2 if the hypotheses kept took it at different frames
+  double settled_commit_time() const { return settled_commit_time_; }
   // Register word written at offset index of the channel's block, stored as the register
   // file stores it. Only the bits in mask change.
   void set_register(int index, uint32_t value, uint32_t mask = ~0u);
@@ -153,6 +156,11 @@ class OutputChecker {
   // input and registers run for three frames from reset
   int differences_with_range(const std::vector<int32_t>& entries) const;
   int logy(int pixel) const;
+  // Pixels of the last matched frame whose Y and pair's Cb and Cr all lie within one code
+  // of the double-precision reference with the default tables, run for three frames from
+  // reset on that frame's input. With shown false the model's own output is judged instead
+  // of the captured one. Returns -1 without a matched frame.
+  int within_reference(bool shown, int& pixels, int& worst) const;
   // Frame kind in order: 'G' global curve, 'C' curve without base, 'F' full, 'U' unlocked, '-' no match
   const std::string& kinds() const { return kinds_; }
   // The model's rolled-off pixels of each output frame, -1 where no state matched
@@ -198,6 +206,7 @@ class OutputChecker {
   struct Hypothesis {
     std::shared_ptr<itm::Channel> channel;
     size_t commits;
+    double taken_at = -1;
   };
   std::vector<Hypothesis> hypotheses_;
   struct PendingCommit {
@@ -205,6 +214,7 @@ class OutputChecker {
     std::vector<int32_t> entries;
   };
   std::vector<PendingCommit> pending_;
+  double settled_commit_time_ = -1;
   bool relaxed_ = false;
   bool wrong_ = false;
   bool base_absent_ = false;

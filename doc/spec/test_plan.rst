@@ -134,6 +134,12 @@ Video and raster tests
      - latency from the pulse to the first SAV the same in every case, Cb first after
        SAV, and its fault run fails
      - exists
+   * - horizontal_ramp, horizontal_ramp_release_1_2_must_fail
+     - grey ramps of about one loop step a sample across the reduced raster, PQ and HLG
+     - outputs match the model, and the last frames are within one code of the reference
+       on 99% of their pixels. The same run against a model built with the release 1.2
+       horizontal loop fails
+     - exists
    * - latency_full_size
      - full-length Verilator run at 1920 x 1080, co-timed inputs
      - D is within eight lines and the same on every channel, rates as stated
@@ -167,6 +173,21 @@ Host-link tests
    * - range_table_bounds
      - uploads with abs(phi) = 193 at one entry, and with phi = 1 at d = 577
      - each load broken and its commit rejected, the live table unchanged
+     - exists
+   * - range_slope_upload, range_slope_registers
+     - range tables that keep the other rules of the range table bounds and rise by 8
+       once, over the curve queue and by register, and one that falls by 8 once
+     - each load that rises by 8 broken from that entry and its commit rejected, the live
+       table and the picture unchanged, then the fall of 8 and the steepest tables that
+       the rule accepts taken and shown
+     - exists
+   * - range_swap_before_frame, range_swap_mid_line, range_copy_bound_must_fail
+     - a range commit landing just before a processing frame start, or in the middle of an
+       active line
+     - the live half flips at the next frame start with the swap pending, and the base
+       layer takes the table at the frame start at which the swap stops pending, at least
+       one frame later and within the frames of the 4,998-clock copy and two more,
+       bit-exact to the model. A bound worked out from a copy of 1,000 clocks fails
      - exists
    * - tb_reg_cdc
      - unit testbench of one register crossing: target reset pulses of 1 to 40 ns at

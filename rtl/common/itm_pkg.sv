@@ -24,7 +24,7 @@ package itm_pkg;
   localparam int PHI_M = 192;              // bound in loop steps: abs(phi(d)) <= 8 * PHI_M LOG16
   localparam int PHI_ENTRY_MAX = 8 * PHI_M;
   localparam int PHI_DX_SAT = PHI_W + PHI_M + 1;
-  localparam int PHI_SLOPE = 7;            // largest rise phi(d) - phi(d - 1), LOG16
+  localparam int PHI_RISE = 7;            // largest rise phi(d) - phi(d - 1), LOG16
 
   // Tone curve: 1024 entries of signed Q5.10 boost
   localparam int CURVE_ENTRIES = 1024;

@@ -129,7 +129,7 @@ module proc_regs
       range_in_bounds <= (request_data[11:0] == '0
                           || (range_distance <= 11'(PHI_W) && range_magnitude <= 12'(PHI_ENTRY_MAX)
                               && 11'(range_magnitude[11:3]) < range_distance))
-                      && (request_addr[10:0] == '0 || range_rise <= 13'(PHI_SLOPE));
+                      && (request_addr[10:0] == '0 || range_rise <= 13'(PHI_RISE));
     end
 
   // Load state of each table

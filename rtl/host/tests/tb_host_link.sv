@@ -367,6 +367,31 @@ module tb_host_link;
       check(data == expected, $sformatf("read %h gave %h, expected %h", address, data, expected));
   endtask
 
+  // Register writes of consecutive entries from address first on, up to 128 in flight,
+  // each answered with its own outcome
+  task automatic write_entries(input logic [16:0] first, input int values [$], input logic [2:0] outcomes [$]);
+    logic [7:0]  tags [$];
+    logic [16:0] address;
+    packet_t     answer;
+    for (int start = 0; start < values.size(); start += 128) begin
+      tags = {};
+      for (int i = start; i < values.size() && i < start + 128; i++) begin
+        address = first + 17'(i);
+        tags.push_back(next_tag);
+        send(PT_REG_WRITE, Q_REGISTER, next_tag++,
+             '{{15'd0, address[16]}, address[15:0], 16'(values[i] >>> 16), 16'(values[i])});
+      end
+      foreach (tags[k]) begin
+        expect_answer(PT_REG_ACK, tags[k], answer);
+        if (answer.words.size() == 5)
+          check(answer.words[2] == 16'(outcomes[start + k]),
+                $sformatf("entry %0d of %0d answered %0d, expected %0d", start + k, values[start + k],
+                          answer.words[2], outcomes[start + k]));
+        else fail("register acknowledge of the wrong length");
+      end
+    end
+  endtask
+
   // Tone curves get a ramp, range tables a small phi inside the bounds that rises by
   // at most 7 an entry
   task automatic upload_table(input int channel, input logic range, input logic commit, input int seed,
@@ -564,6 +589,24 @@ module tb_host_link;
     upload_table(0, 1, 0, 3, 4'd2, 16'd1, 0, 1024 + 10, 1, 14);
     upload_table(0, 1, 0, 3, 4'd0, 16'd1, 0, 1024 + 10, 1, 13);
     read_register(17'h02001, 32'h2E);
+
+    // Both signs of the rise rule by register on channel 1, from d = -576 where the
+    // support begins: steps of +7, -7, -8 and +7 taken, then +8 answered 4 and the load
+    // broken after it
+    $display("range table slope rule by register");
+    begin
+      int         values [$];
+      logic [2:0] outcomes [$];
+      for (int i = 0; i <= 448; i++) begin
+        values.push_back(0);
+        outcomes.push_back(RB_OK);
+      end
+      values = {values, 7, 0, -8, -1, 7, 7};
+      outcomes = {outcomes, RB_OK, RB_OK, RB_OK, RB_OK, RB_REJECTED, RB_REJECTED};
+      write_entries(17'h0B000, values, outcomes);
+      write_register(17'h02109, 32'h2, RB_REJECTED);
+      read_register(17'h02101, 32'h1E);
+    end
 
     $display("proc reset during a copy, then register writes continuing the load");
     fork

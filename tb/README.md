@@ -37,7 +37,9 @@ edited in the checkout do not enter the run. A single scenario runs as
 `build/tb/logs/`. For a closer look, `+trace_pulses`, `+trace_sdram` and `+trace_grants`
 print the reference pulses, SDRAM commands and arbitration rounds, and the environment
 variable `TB_TRACE` prints SAV times and a map of the mismatching pairs. Two binaries
-are built, with `SIM_PROC_PHASE` 0 and 1, and a third with line coverage.
+are built, with `SIM_PROC_PHASE` 0 and 1, and a third with line coverage. The objects of
+the first are linked once more with a model library built with `-DITM_RELEASE_1_2_LOOP`
+into `build/tb/release_1_2/Vtb_top`, which `make -C tb release-1.2-loop` runs alone.
 
 ## How a frame is judged
 
@@ -162,16 +164,22 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | rolloff_count | the default patterns with a different ceiling, width and target on each channel, channel 3 with the roll-off off for the first four rounds | in each of eight rounds one channel's read reaching the proc port 40 proc clocks after a tone frame flag, after the count is taken (300 in the last four rounds) and the other three right behind it, every CH_ROLLOFF_COUNT equal to the model's count of the frame that flag ended, 0 with the roll-off off |
 | curve_upload_model | a curve steepened by a quarter and the range table halved uploaded over the curve queue to channel 0 (roll-off on), the raised curve and the halved range table to channel 1 (roll-off off) | each upload result 0 with the new live half, and every frame of every output compared with the model given the same tables |
 | range_contraction_upload | over the curve queue to channel 1, the default range table with phi(0) = 1 and with entry 1025 (d = 1) at 8, then the default halved with entry 1025 at 7 | each broken table answered result 2 with the old live half in D3, CH_STATUS showing that half with no swap pending, the picture still the model's with the old table, the good table answered 0 with the new live half and shown from its swap on |
-| range_contraction_registers | the same two broken tables written entry by entry through CH_RANGE of channel 2, 2048 writes each, then the default raised by half and held to the rule, from entry 0 | every entry before the one that breaks the rule (1024, then 1025) answered 0, that entry and every later one 4, CH_TABLE_COMMIT answered 4, live half and picture unchanged, the good load committed with outcome 0 and shown |
+| range_contraction_registers | the same two broken tables written entry by entry through CH_RANGE of channel 2, then the default raised by half and held to 8 abs(d) - 1, which breaks the rise rule, then that table held to the rise rule as well, from entry 0 | every entry before the one that breaks a rule (1024, 1025, then 978) answered 0, that entry and every later one 4, CH_TABLE_COMMIT answered 4, live half and picture unchanged, the good load committed with outcome 0, its swap no longer pending within the bound of the copy, and the table shown |
 | flat_after_edge | 64 x 64 active (`+v_active=64 +v_total=72`), a block 0.4 or 1 stop off a flat area and one 1 to 3 codes off it, both over the top eight rows, the tone slope at 3000 or 3072 on every channel | a slope of at least 3000 on every channel and every frame equal to the model |
 | steep_flat_tables | tables written by the generator at build time: curve gain 2.0 and range table a = 7/8, sigma 0.5 stop to channel 0 (roll-off on, 1,000 cd/m2), curve gain 0.5 and a = 1/2, sigma 1.5 stops to channel 3 (roll-off off) | each upload answered 0 with the new live half, each output following its new tables, four more frames of every output compared |
+| range_slope_upload | over the curve queue to channel 1, the default raised by 3 for d from 40 to 80 (a rise of 8 at d = 40), the default raised by half and 8 abs(d) - 1 up to d = 7, then the default lowered by 5 for d from 166 to 250 (a fall of 8 at d = 166) to channel 0 and the raised table held to the rise rule to channel 1 | the three tables that rise by 8 as in range_contraction_upload, the fall of 8 and the held table each answered 0 with the new live half and shown |
+| range_slope_registers | the table with a rise of 8 at d = 40 written through CH_RANGE of channel 2 to 30 entries past it, then the default with 7 abs(d) up to d = 7 from entry 0 | as range_contraction_registers, the first entry answered 4 being 1064 |
+| horizontal_ramp | grey ramps across the 64 active samples: codes 480 to 510 with PQ on channel 0, 480 to 520, 500 to 540 and 600 to 650 with HLG on channels 1 to 3 | every frame equal to the model, and 99% of the pixels of the last frame of each output, shown and of the model, within one code of the reference |
+| range_swap_before_frame, range_swap_mid_line | a range table uploaded without its commit to channel 1 or 2, then CH_TABLE_COMMIT landing at the proc port 1 to 16 proc clocks before a processing frame start or in the middle of an active line in the middle of the frame, CH_STATUS read 200 proc clocks after each frame start | the commit landing where it was aimed, the live half flipped with the swap pending at the first frame start after it, the pending bit clear from a frame start at least two after it and within the bound of the copy, the model's frame that took the commit being the one whose base began at that frame start, and the picture following the new table |
+| horizontal_ramp_release_1_2_must_fail | horizontal_ramp against the model built with the release 1.2 horizontal loop (`build/tb/release_1_2`) | must fail with frames that differ from the model |
+| range_copy_bound_must_fail | range_slope_registers with `+range_copy_clocks=1000`, which shortens the copy that the swap waits for to a bound of 4 frames | must fail with the range swap still pending |
 | checker_must_fail | model output changed in one pair | must fail with a picture mismatch |
 | line_numbers_must_fail | checker expects every line number one higher | must fail on a line number |
 | answer_address_must_fail | host expects every answer address one higher | must fail on an answer address |
 | sdram_trcd_must_fail | SDRAM model requires tRCD of 4 clocks | must fail on that check |
 | sdram_read_early_must_fail | read data driven 3 ns after the edge | must fail with a picture mismatch |
 | sdram_count_must_fail | SDRAM model leaves the first beat of every frame of port 0 out of its count (`+sdram_drop_beat`) | must fail on the beat count of port 0 |
-| NAME_must_fail for the 32 tests named in `WRONG_EXPECTATION` of `run_tests.py` | the test with `+expect_wrong`, which turns one of its expectations wrong | must fail on that check, whose message `run_tests.py` looks for |
+| NAME_must_fail for the 35 tests named in `WRONG_EXPECTATION` of `run_tests.py` | the test with `+expect_wrong`, which turns one of its expectations wrong | must fail on that check, whose message `run_tests.py` looks for |
 
 `make -C tb full` adds `co_timed_stalls` (30% bridge stalls over 30 frames),
 `latency_full_size` (the co-timed run at 2200 x 1125 for three compared frames, about
@@ -332,10 +340,9 @@ of a flat area of `flat` stops. The step of the strong block lies inside the ran
 table's reach, so the residual that crosses its edges decays over the flat area to its
 right and below it.
 
-The two contraction tests send tables that break only the third rule of the range table
-bounds. phi(0) = 1 leaves the horizontal table unchanged (tz(1, 3) = 0) and holds the
-vertical residual on a flat area at 19/8 LOG16, and an entry 1025 of 8 makes PHIH(1) =
-1, which keeps the horizontal residual at one loop step after an edge. The channel under
+The two contraction tests send tables that break the third rule of the range table
+bounds. phi(0) = 1 breaks it alone and holds the vertical residual on a flat area at 19/8
+LOG16, and an entry 1025 of 8 breaks it and the rise rule. The channel under
 test shows a block a stop under white with CH_KNEE_MAX at -1024, so its flat area lies a
 stop above the knee, where the curve is linear and a base error reaches the output times
 the slope. Before each upload the test runs the last input frame through the model for
@@ -360,9 +367,71 @@ least half a stop above its knee. In the horizontal passes a residual of 39 loop
 which a one-stop edge leaves, reaches zero in eleven samples. In the vertical pass it
 falls by about a quarter a quarter row, so the weak block's residual dies out over the
 14 quarter rows below it and the strong block's is still a few LOG16 in the last row.
-Under `+expect_wrong` the model takes a table whose entries for abs(d) up to 7 are 8
-abs(d) - 1, the slowest end of a decay that the rule allows, which differs from the
-default only once a residual is under eight loop steps.
+Under `+expect_wrong` the model is first offered a table whose entries for abs(d) up to 7
+are 8 abs(d) - 1, the slowest end of a decay that the contraction rule allows, and must
+refuse it for the rise rule. It then takes 7 abs(d) there, the slowest that the rise
+rule allows, which differs from the default only once a residual is under eight loop
+steps.
+
+The slope tests send tables that keep the three other rules of the range table bounds
+and rise by 8 once. A single entry moved by a few LOG16 is seldom read by the loop, so
+the table with a rise of 8 moves a run of 41 entries up by 3, and only the differences at
+the two ends of the run change. A fall of any size is accepted, so a run of 85 entries
+moved down by 5 from d = 166, a fall of 8, must be taken and shown. It lies where the
+default falls, and a step of 1.5 stops (channel 0) reaches it, while the contraction
+picture reaches the run at d = 40. The first entry that breaks a rule is worked out by
+the testbench from the rules themselves (`range_rule_break` in `host_model.cpp`), not by
+the model. Under `+expect_wrong` the first table rises by 7 at d = 40, so the device
+takes it.
+
+horizontal_ramp puts grey ramps of 30 to 50 codes across the 64 active samples, about one
+loop step a sample, where the release 1.2 loop settled its two horizontal passes at
+opposite ends of a band of fixed points. Besides the frame comparison it judges the last
+matched frame of each output against the double-precision reference run for three frames
+on the same input, as the model report does. The four ramps were chosen from the model
+report (`build/model/itm_report` on each ramp as a 64 x 16 case with the registers of its
+channel, model of a1af707 with and without `-DITM_RELEASE_1_2_LOOP`), as ramps that the
+release 1.2 loop misses and the present one meets:
+
+| Output | Ramp | Release 1.2 loop | Present loop |
+|---|---|---|---|
+| 0 (PQ) | codes 480 to 510 | 98.958% | 100.000% |
+| 1 (HLG) | codes 480 to 520 | 81.250% | 100.000% |
+| 2 (HLG, contrast 1.5) | codes 500 to 540 | 95.833% | 100.000% |
+| 3 (HLG) | codes 600 to 650 | 88.542% | 100.000% |
+
+With the release 1.2 RTL and the release 1.2 library (RTL of 52a619e and the present
+testbench), every frame matched and 98.4, 71.8, 93.7 and 82.8% of the pixels of the last
+frames were within one code. On the RTL of a1af707 every frame matches the model and
+100.0% of the pixels of every output are within one code, while the release 1.2 library
+(`horizontal_ramp_release_1_2_must_fail`) fails with four frames of every output that
+differ from the model.
+
+The swap tests upload a table without its commit and write CH_TABLE_COMMIT so that it
+lands where it is aimed, from the lead of a CH_CONTROL write measured with the link idle.
+The checker branches on the commit at every output frame, and the branch that survives
+`tb_checker_settle` names the output frame whose base first used the new table. The
+testbench records every processing frame start (`raster.frame` in `itm_top`) and maps
+that output frame to the latest frame start before its first active word, which is
+exact because the output follows the processing raster by less than a frame. Under
+`+expect_wrong` the test expects the table to be used from the frame start at which the
+live half flipped, as if the base layer needed no copy.
+
+A range swap waits for the base layer's copy of the new half, 4,998 free clocks of its
+causal pass. A free clock has no pair in it or in the two clocks before, so the 64 x 16
+raster (160 x 24 total) has 16 x 46 + 8 x 80 = 1,376 of them a frame and the copy ends in
+the fourth frame after the flip. Every test that commits a range table by register
+therefore reads CH_STATUS once a frame until the swap is no longer pending, and fails
+once ceil(4998 / free clocks) + 3 frames (7 here) have passed. On the RTL of a1af707
+both swap tests see the live half flip at the first frame start after the commit and
+the swap stop pending at the fifth, four frames after the flip, and the base takes the
+new table at that fifth frame start. range_contraction_registers and range_slope_registers
+read CH_STATUS just after each reference pulse, and both saw the swap clear at the sixth
+read, one before the bound, which gives one frame for the flip, one for the base layer's
+frame flag after the copy and one for the read's lag behind the reference pulse. `range_copy_bound_must_fail` runs range_slope_registers with the copy
+taken as 1,000 clocks, a bound of 4 frames, and must fail on it. An upload over the curve
+queue needs no such wait, because the queue answers only once the swap is no longer
+pending.
 
 The generated tables of steep_flat_tables are written by `tools/tables/gen_tables.py`
 (`--phi A SIGMA_STOPS` and `--curve GAIN`) into `build/tb/tables/` when the binaries are

@@ -192,6 +192,7 @@ second table).
 | interrupts | masked causes, one packet until the clear, a new cause after the clear |
 | statistics | 144-word status while the bridge holds txe_n high for 1 to 4 clocks at random |
 | range table | an entry outside the support and phi(0) = 1 each give result 2, a good table result 0 |
+| range rise rule | an upload to channel 0 rising by 8 at d = 10 gives result 2, and one rising by 7 there result 0. CH_RANGE writes on channel 1 from d = -576 on: steps of +7, -7, -8 and +7 answer 0, one of +8 answers 4, the entry after it 4 and the commit 4 |
 | proc reset in a copy (C5) | result 4, and a register write of the next entry answers 4 |
 | proc reset after the commit | result 4 and the old half live |
 | host reset in a copy (C6) | a register write of the next entry and a commit answer 4 |
