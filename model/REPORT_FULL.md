@@ -1,6 +1,6 @@
 # Model report
 
-Made by `make -C model report-full` at commit 74d6942 from the case list ../tests/cases/full.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values, except those the case list sets. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
+Made by `make -C model report-full` at commit 101bec7 from the case list ../tests/cases/full.txt. Every case runs its frames (three unless the list says otherwise) through the bit-exact model and the double-precision reference with the reset register values, except those the case list sets. A pixel counts as within when its Y and its pair's Cb and Cr are each within one 10-bit code of the rounded reference. The target is 99% per case.
 
 ## Output codes
 
@@ -112,14 +112,14 @@ The sweep takes grey pixels at every LOG16 level from -8 stops to white, on a fl
 | Case | Transfer | P, cd/m2 | W, stops | Rolled pixels | Above P | Largest Y', cd/m2 | Largest component, cd/m2 | Bound held | Sweep top | Level falls | Y' falls (largest) | Flat span | Met |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|
 | ro_sat_pq600_full | PQ | 600 | 1 | 841050 | 131490 | 576 | 600 | yes | 23.39 | 0 | 4 (1) | 16 | yes |
-| ro_skin_hlg4000_full | HLG | 1000 | 4 | 581651 | 0 | 273 | 353 | yes | 6.41 | 0 | 17 (1) | 14 | yes |
+| ro_skin_hlg4000_full | HLG | 1000 | 4 | 581705 | 0 | 273 | 353 | yes | 6.41 | 0 | 17 (1) | 14 | yes |
 
 Hue drift of the pixels of all frames whose level the roll-off changed, measured as in the hue drift table above, in degrees. Pixels with an unexpanded chroma below 0.01 are left out.
 
 | Case | Pixels | Model mean | Model max | Reference max |
 |---|---|---|---|---|
 | ro_sat_pq600_full | 456030 | 1.40 | 6.36 | 6.39 |
-| ro_skin_hlg4000_full | 581651 | 1.82 | 3.08 | 2.99 |
+| ro_skin_hlg4000_full | 581705 | 1.82 | 3.05 | 2.99 |
 
 ## Step following (R1)
 
