@@ -284,8 +284,9 @@ the run output and the unit READMEs.
        coarse one beyond, with no product in the loop and its DP16KD and loop delay
        counted before it was built.
      - development sweep and held-out set (make ramps, model/REPORT_SWEEP.md and
-       model/REPORT_HELDOUT.md); top-level horizontal_ramp against the model with its
-       must-fail run on the release 1.2 loop (planned)
+       model/REPORT_HELDOUT.md), with the grey HLG ramps 576 wide at codes 300 to 700
+       and 960 wide among the sweep's cases; top-level horizontal_ramp against the model
+       with its must-fail run on a model with the release 1.2 loop (exist)
    * - R28
      - The upload rule allowed abs(phi(d)) up to 8 abs(d) - 1, so a table of slope near 1
        was accepted, and on a ramp of one step a sample every e from 0 to the bound is a
@@ -293,8 +294,9 @@ the run output and the unit READMEs.
      - high
      - The rise rule phi(d) - phi(d - 1) <= 7 LOG16 bounds the slope at 7/8, and a table
        that breaks it is rejected at upload with the live table unchanged.
-     - held-out cases with the steepest accepted table; top-level upload of a table
-       rising by 8 once, rejected with the live table unchanged (planned)
+     - held-out cases with the steepest accepted table; top-level range_slope_upload and
+       range_slope_registers, a table rising by 8 once rejected with the live table
+       unchanged (exist)
    * - R29
      - One DP16KD pair shared by both horizontal passes has both ports reading the live
        half through active video, so the host-clock write of the idle half has no port,
@@ -305,9 +307,10 @@ the run output and the unit READMEs.
        copies the new half into the horizontal tables on the causal pass's port in its
        idle clocks, with the write address in the loop's offset register and the table
        output cleared, so no mux sits on the loop address. The swap waits for the copy.
-     - unit case of a copy broken up by active lines, with the write-slot assertion;
-       top-level commits just before a frame start and in mid-line against the model;
-       loop slack of every seed in the release record (planned)
+     - unit cases table_swap, swap_reset and copy_end_reset with the write-slot
+       assertion and its slot-fails plant; top-level range_swap_before_frame and
+       range_swap_mid_line against the model (exist); loop slack of every seed in the
+       release record (planned, two seeds of a1af707 in runs/ramp-fix-seeds.md)
    * - R30
      - Register corners drawn at random for the held-out set can leave out the pairings
        that set the worst error, the steepest accepted range table and the slope-limit
@@ -315,16 +318,17 @@ the run output and the unit READMEs.
      - medium
      - Those corners are put in by rule, crossed with drawn ramp widths and spans, and the
        rest is drawn.
-     - tests/cases/heldout.txt, committed before the fix, and its run after the fix was
-       frozen (planned)
+     - tests/cases/heldout.txt, committed at 50e7f16 before the fix, and its run after
+       the fix was frozen at 968c89b (exists)
    * - R31
      - Eight free DP16KD counted for the whole device can all sit in the lower half, so
        the input FIFOs of channels 0 and 1 would still get no site near their pins.
      - medium
      - Free sites are counted per floorplan region, and each input FIFO's block RAMs are
        placed by constraint near its input.
-     - floorplan table of free DP16KD per region and every seed's vin clocks in the
-       release record (planned)
+     - FIFO regions in flow/regions.csv with two bad tables that floorplan-check must
+       refuse (exist); floorplan table of free DP16KD per region and every seed's vin
+       clocks in the release record (planned)
    * - R32
      - Saturating dx at plus or minus (W + M) lets a true s of W + 5 read a nonzero entry
        at W.

@@ -67,6 +67,49 @@ Outside CI:
 | `make -C tools/faults full` | the whole planted-fault table |
 | `make -C sim netlist-smoke` | top-level smoke test on the synthesized netlist |
 
+## Ramp accuracy after release 1.2
+
+Release 1.2 met the 99% target on every listed case, but horizontal ramps of other
+widths and slopes missed, because the base layer's horizontal passes held their
+residual in whole loop steps (known issue 19). The passes now carry it in LOG16 (1/8
+loop step), from a fine table for abs(s) under 32 loop steps and a coarse one beyond,
+with no product in the loop (`doc/numerics.rst`, Horizontal passes). A range table
+may rise by at most 7 LOG16 a loop step, a slope of 7/8, and a steeper one is rejected
+at upload with the live table unchanged (`doc/interface.rst`, Range table bounds).
+Both passes share one set of tables, one DP16KD of fine and three of coarse entries,
+so the base layer keeps its 13 DP16KD, and a copy engine fills the idle half from the
+vertical pass's table in the causal pass's free clocks before a range swap. VERSION
+reads 0x00010300. Release 1.3 has not been made, and the place-and-route figures of
+the status table below are still those of release 1.2.
+
+A held-out set of 302 cases (`tests/cases/heldout.txt`, seed 4127) was committed at
+50e7f16, before the fix was chosen, and run only after it was frozen at 968c89b. The
+development sweep was the only set the fix was tuned on.
+
+| Set (`make accuracy`, `make ramps`) | Release 1.2 model (50e7f16) | LOG16 horizontal residual |
+|---|---|---|
+| Development sweep, 648 ramps | 65 missed, lowest `grey_w640_p300_700_hlg_knee` 86.458%, worst pixel 5 codes | 0 missed, every case 100.000%, worst pixel 1 code (101bec7) |
+| Held-out set, 302 cases | 12 missed, lowest `h279_greyh_984x88_hlg_steepest` 89.770%, worst pixel 167 codes | 2 missed, lowest `h264_diagonal_504x68_hlg_chroma_high` 97.958%, worst pixel 115 codes (968c89b and 2afa17d, known issue 33) |
+| Reduced case list | 42 cases, lowest `ro_ramp_hlg` 99.674%, worst pixel 3 codes | 48 cases with six sweep ramps added, lowest `ro_hue_pq4000` 99.971%, worst pixel 2 codes (101bec7) |
+| 1080p cases, 7 | lowest `ro_sat_pq600_full` 99.987%, worst pixel 2 codes | the same (101bec7) |
+| Register corners at 1,080 lines, 74 | lowest `hue_hlg.knee_max_mid` 99.792%, worst pixel 48 codes | lowest `hue_hlg.knee_max_mid` 99.934%, worst pixel 18 codes (101bec7, known issue 30) |
+| Their reduced copies, 74 | lowest `hue_hlg.knee_max_mid` 99.767%, worst pixel 18 codes | lowest `hue_hlg.chroma_high` 99.826%, worst pixel 18 codes (101bec7) |
+
+The steepest table of the held-out set is the largest generated gain that the upload
+rule accepts, 0.9375 under release 1.2's rule and 0.8887 under the rise rule, at sigma
+0.5 stop. The base layer alone (`rtl/base/TIMING.md`) has its worst loop arrival at
+7.05 to 7.22 ns on four seeds against the 10.1 ns aim, and the processing clock at
+121.2 to 125.9 MHz. On the full device at a1af707 seeds 3 and 4 meet every clock and
+hold with loop slack of +2.013 and +3.066 ns, and seeds 1 and 2 were ended by the
+flow's hour (`runs/ramp-fix-seeds.md`, known issue 34). The aim of eight free DP16KD
+is not met (known issue 32). Each input FIFO's block RAMs now have a region beside the
+input pins (`doc/spec/resources.rst`, Input FIFO regions).
+
+`make release` of 52a619e from a clean clone also passed every stage in one run of 93
+minutes, with the seeds' clocks, hold, loop slack and crossings equal to
+`runs/release-1.2.md` and router times of 2,231, 994, 1,184 and 1,699 s (seeds 1 to 4),
+so release 1.2 stands whole at 52a619e.
+
 ## Release 1.2
 
 Release 1.2 makes the accuracy target hold over the useful range of every picture
@@ -232,16 +275,17 @@ requests meet).
 
 Figures name the commit and the command that made them. The place-and-route, hold,
 crossing, bitstream, full-length, coverage and netlist rows come from the release 1.2 run
-at 4e24a9c (`runs/release-1.2.md`). The commits after it change documents, the fault
-table, the CI order and the placement table script, not the RTL.
+at 4e24a9c (`runs/release-1.2.md`). The RTL has changed since, in the base layer's
+horizontal passes and in proc_regs (section Ramp accuracy after release 1.2), and those
+rows have not been run again on it except where a row says so.
 
 | Target | State | Figure and source |
 |---|---|---|
-| Model within one 10-bit code of the reference on 99% of pixels | met | at 74d6942 every reduced case at 99.674% or better, every 1080p case at 99.987% or better, and all 74 register corners at 1,080 lines and their reduced copies at 99.767% or better (`model/REPORT.md`, `REPORT_FULL.md`, `REPORT_CORNERS.md`); a sweep of ramp widths outside the lists misses (known issue 19) |
+| Model within one 10-bit code of the reference on 99% of pixels | met but for two held-out cases | at 101bec7 every reduced case at 99.971% or better, every 1080p case at 99.987% or better, all 74 register corners at 1,080 lines at 99.934% or better and their reduced copies at 99.826%, and all 648 ramps of the development sweep at 100.000% (`model/REPORT.md`, `REPORT_FULL.md`, `REPORT_CORNERS.md`, `REPORT_SWEEP.md`); 300 of the 302 held-out cases at 2afa17d (`REPORT_HELDOUT.md`, known issue 33) |
 | Hue drift from chroma expansion, reported from the model | reported | ICtCp angle per case in `model/REPORT.md`, with the largest drift also given over pixels whose unexpanded chroma is at least 0.025 (known issue 21) |
 | Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states, no error (`make model` at 4e24a9c), each seen to fail on a planted bug (`formal/README.md`); the range table's new rule changes no message |
 | Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, unchanged since release 1.0, eight bad tables each rejected (`make pins`) |
-| Top-level testbench against the bit-exact model | met | 98 of 98 in the CI set and 101 of 101 in the full set at 4e24a9c, with the must-fail runs listed in `tb/README.md`, the range-table, flat-area and uploaded-table tests among them |
+| Top-level testbench against the bit-exact model | met | 108 of 108 in the CI set on the RTL of a1af707 with the tests of 4263400 (`make tb`), with the must-fail runs listed in `tb/README.md`, the horizontal ramp against a model with the release 1.2 loop, the rise rule and the range swap timing among them; 101 of 101 in the full set at 4e24a9c |
 | Full-length runs show the stated rates | met | `latency_full_size` at 4e24a9c: 0.8378 active pairs per processing clock on every output, SDRAM_MAX_WAIT 3,411 of 3,445, no miss, 2,073,600 SDRAM bytes a frame |
 | Testbench line coverage of the RTL, 90% | met | 95.1%, 3315 of 3485 RTL lines at 4e24a9c (`make -C tb coverage`) |
 | Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs and both proc phases at 4e24a9c (`proc_phase_parity`, `latency_full_size`) |
@@ -249,13 +293,13 @@ table, the CI order and the placement table script, not the RTL.
 | Resources within the device | met | 61,344 of 83,640 LUT sites (73%), 58,706 flip-flops, 205 of 208 DP16KD, 144 of 156 MULT18X18D in the release 1.2 run |
 | Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | compared | per-unit figures and reasons in `doc/spec/resources.rst`; linearize and gamut expansion now take 2,164 and 4,582 LUT sites alone against 1,400 and 2,200 |
 | Headroom: release 1.0's fill of 63,178 LUT sites or fewer | met | 61,344 LUT sites in the release 1.2 run against 67,351 at release 1.1, from the levers counted and built in `doc/spec/resources.rst` (Headroom levers) |
-| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met alone | alone, worst loop arrival 8.45 ns against the 10.1 ns aim on four seeds of the heap placer (`rtl/base/TIMING.md`); in the device +2.403 to +4.138 ns at 13.47 ns on the four release 1.2 seeds, so arrivals of 8.9 to 10.6 ns |
+| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met alone | alone, worst loop arrival 7.22 ns of the LOG16 loop against the 10.1 ns aim on four seeds of the heap placer (`rtl/base/TIMING.md`); in the device +2.013 and +3.066 ns at 13.47 ns on the two seeds of a1af707 that routed (`runs/ramp-fix-seeds.md`), and +2.403 to +4.138 ns on the four release 1.2 seeds |
 | Every unit about a third faster than its clock, alone | met | linearize 167.7 MHz and gamut 118.1 MHz at 99 (74d6942, `rtl/color/TIMING.md`), tone 119.7, base layer 115.9 to 124.2 MHz (`rtl/base/TIMING.md`), video input 235.1 to 245.8 MHz at 198 (30a31b5), SDRAM controller 194.6 to 201.9 MHz at 178 (ebe8df6), host link 135.4 to 151.5 MHz at 133; the base layer's SDRAM side is at 173.2 MHz on two of four seeds against its 178.6 aim (`rtl/base/TIMING.md`) |
 | Full-size place and route, every clock and hold met on the committed seed and one other | met | release 1.2: every seed routed within the flow's hour (router1 941 to 1,998 s), the committed seed 2 and seeds 1 and 3 meet every clock and hold with 27 of 27 crossings bounded, and seed 4 misses vin3_clk at 146.91 MHz (known issue 27) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs within their bounds on every release 1.2 seed, the worst at 4.617 of 6.734 ns |
 | Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on the release 1.2 seeds with the skew figures assumed in `doc/spec/io_timing.rst` (known issue 3) |
 | Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`; the delay step size and several device figures are assumed |
-| Planted faults | met at 6da7667 | CI set 4 of 4 at 4e24a9c; the whole table at 6da7667 after two lost anchors failed the release's stage: 17 of 17 active rows caught, F011 and F018 proved equivalent, seven rows equivalent on written arguments (`runs/release-1.2.md`, `tools/faults/README.md`) |
+| Planted faults | met at 6da7667 for F001 to F026 | CI set 4 of 4 at 4e24a9c; the whole table at 6da7667 after two lost anchors failed the release's stage: 17 of 17 active rows caught, F011 and F018 proved equivalent, seven rows equivalent on written arguments (`runs/release-1.2.md`, `tools/faults/README.md`). Of the eight rows drawn over the new lines since (`--new-since 4e24a9c`), F029, F030, F033 and F034 are caught by the base layer's unit testbench (`run.py --only`, 4263400 and 101bec7) and F027, F028, F031 and F032 are equivalent on written arguments; the whole table has not been run on the new RTL |
 | Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (release 1.2 run) |
 | Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 4e24a9c, SAV 1964 and latency 1230 as on the RTL |
 | Bitstream of the full design | met | seed 2 packed into 1,839,044 bytes at 4e24a9c |
@@ -264,7 +308,7 @@ table, the CI order and the placement table script, not the RTL.
 ## Known issues
 
 Checks that fail today and still run are listed in `known_misses.txt`, which holds
-the 65 cases of the development sweep that the release 1.2 model misses (known issue 19).
+the two held-out cases that the model misses (known issue 33).
 
 1. Routing takes up to 2,000 s at this fill. In the release 1.2 run router1 took 941
    to 1,998 s and every nextpnr run ended within 44 minutes of the pack, against 1,362
@@ -364,23 +408,13 @@ the 65 cases of the development sweep that the release 1.2 model misses (known i
     Yosys names some merged logic after a neighbouring net, so about 1,700 cells may be
     counted in a neighbouring unit (for example 546 LUTs in channel 0's own glue, against
     about 60 in the others).
-19. No rule for the horizontal range table keeps every ramp width at 99%. The chosen
-    rounding meets every committed case, but a sweep of ramp and chart widths outside the
-    case lists (384 to 1,536 wide, 39 cases, model at 3de2c66) found three misses, among
-    them the grey ramp at 896 wide (HLG, 96.7 to 97.7%), where a ramp of about one loop
-    step a sample holds the causal and anti-causal residuals at opposite ends of a band of
-    four values (`doc/numerics.rst`, Gentle gradient). Truncation missed there too
-    (98.66%) and on committed corners. Carrying the fine entry to the output of each
-    horizontal pass would remove most of it but needs about eight more block RAMs, which
-    the device does not have (205 of 208 used). The development sweep
-    (`tests/cases/sweep.txt`, 648 horizontal ramps at widths 256 to 1,920 in steps of 64)
-    shows the extent. On the release 1.2 model (52a619e with the sweep added) `make -C
-    model report-sweep` misses 8 of 216 cases at reset, the lowest the grey HLG ramp 576
-    wide over codes 300 to 700 at 92.593%, and 30 and 27 of 216 with CH_KNEE_MAX at -1.5
-    stops and at the slope limit, down to 86.458%. Every miss sits where the ramp climbs
-    about one, two or three loop steps a sample. They are listed in `known_misses.txt`
-    under `sweep`. A held-out set (`tests/cases/heldout.txt`, 302 cases from seed 4127)
-    is committed to judge the fix and has not been run.
+19. Release 1.2's horizontal passes held their residual in whole loop steps, so a ramp
+    of about one, two or three steps a sample held the causal and anti-causal residuals
+    at opposite ends of a band of fixed points. On the release 1.2 model the development
+    sweep (`tests/cases/sweep.txt`, 648 horizontal ramps at widths 256 to 1,920 in steps
+    of 64) missed 65 cases at 50e7f16, down to 86.458%, and the held-out set 12 of 302.
+    The residual is now carried in LOG16 (`doc/numerics.rst`, Horizontal passes), and
+    the sweep meets every case. What is left is in known issue 33.
 20. With the roll-off on, the Y' code can step back by one code where the level rises,
     because the gain on linear light rounds its LF15 product (model report, sweep
     column). With HLG, whose ceiling is its own peak, the default target is held W/16
@@ -475,3 +509,31 @@ the 65 cases of the development sweep that the release 1.2 model misses (known i
     seed 4). The hold bound from those registers into the proc side was -0.034 ns. The
     levers, the per-region counts and the changes that would be needed are in
     `doc/spec/resources.rst` (Block RAM levers).
+33. Two of the 302 held-out cases miss on the LOG16 horizontal residual, out of 12 on
+    the release 1.2 model (`make -C model report-heldout` at 968c89b, and again at
+    2afa17d with every output bit-identical, `model/REPORT_HELDOUT.md`). The colour ramp
+    `h112_colourh_1248x56_hlg_contrast_high` keeps 98.986% (89.935% before), its worst
+    pair 115 codes off in Cb. There the base is 1.1 to 1.9 LOG16 high, inside the band
+    that the LOG16 state allows, the top contrast gain and the tone slope turn that into
+    an output level 4.8 to 5.7 LOG16 low near the HLG ceiling, and the reference's own
+    Cb at that pair jumps from 65 to 211 codes between level offsets of +3 and +5 LOG16
+    (`build/model/itm_pixel` on frame 2, row 47, column 1082). The diagonal
+    `h264_diagonal_504x68_hlg_chroma_high` keeps 97.958% (97.851% before) and does not
+    depend on the loop. At the top chroma gain the gamut unit's expanded green rounds to
+    0 where the reference has 0.0003, and HLG's square root near black makes that about 28
+    codes of G', seen in Y', Cb and Cr (row 65, column 330). One attempt at the loop
+    state has been made, so the first case is not yet one that three attempts missed.
+34. The base layer's copy engine and wider residual add 1,212 LUT sites and 1,272
+    flip-flops (62,556 TRELLIS_COMB, 74%), and two of four seeds at a1af707, the
+    committed seed 2 among them, were still routing when the flow's hour ended them,
+    with 12,281 and 28,090 wires overused (`runs/ramp-fix-seeds.md`). Seeds 3 and 4
+    meet every clock and hold with loop slack of +2.013 and +3.066 ns. The input FIFO
+    regions of 72b5927 have not been run on this RTL. Release 1.3 needs routing headroom
+    back before its run.
+35. A range swap now waits for the copy of the new half into the horizontal tables, 4,998
+    free clocks. On the CI raster that is four frames after the flip, and the top-level
+    register commits wait for it with a bound of ceil(4998 / free clocks) + 3 frames,
+    one frame more than the swap was seen to take. A faster copy would need a write in
+    consecutive free clocks, which a DP16KD's read reset on the same port does not
+    allow.
+
