@@ -122,6 +122,10 @@ F027 and F028 are also kept on their arguments. F027 changes the write offset of
 | F028 | `fourstate` | equivalent | dff9718 | escaped, `equiv.py` proves all but `range_in_bounds` |
 | F029 | `unit:base:run` | caught | dff9718 with the `copy_end_reset` case | `mismatch: swap taken before its copy could end (frame, free clocks) (23, 695, 0)`. With the earlier check `fourstate` it escaped |
 | F030 | `unit:base:run` | caught | dff9718 with the changes below | `%Error: base_table_copy.sv:235: Assertion failed ... live half flipped during a copy` |
+| F031 | `unit:base:run` | equivalent | 87e01a8 | escaped, the hold only changes the coarse entry of a near k, whose steps are never selected |
+| F032 | `unit:base:run` | equivalent | 87e01a8 | escaped, the sums differ only at a pair sum of 0, whose entry is 0 with either sign |
+| F033 | `unit:base:run` | caught | 101bec7 | `mismatch: swap taken before its copy could end (frame, free clocks) (5, 660, 0)` |
+| F034 | `unit:base:run` | caught | 101bec7 | `mismatch: stored word (frame, row, column) (5, 0, 0)` |
 
 F003 makes `burst_near` rise one beat early in the middle of a burst, so the next port is chosen with nine beats left instead of eight. Every command still waits for its bank timers and the data are unchanged, so the SDRAM model saw nothing. The specification says that a refresh waits for the staged burst only if that burst was chosen in the running burst's last eight beats, and no request is chosen while the refresh debt is not zero. The SDRAM testbench now sweeps the request time against the refresh interval with two writers waiting, and checks that a debt counted by the clock with eight beats left puts the refresh first, while a later debt lets the chosen burst go first. The sweep must land on both sides of the boundary, or the case fails. With the fault the debt counted with eight beats left lost to the next burst.
 
