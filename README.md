@@ -285,7 +285,7 @@ rows have not been run again on it except where a row says so.
 | Hue drift from chroma expansion, reported from the model | reported | ICtCp angle per case in `model/REPORT.md`, with the largest drift also given over pixels whose unexpanded chroma is at least 0.025 (known issue 21) |
 | Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states, no error (`make model` at 4e24a9c), each seen to fail on a planted bug (`formal/README.md`); the range table's new rule changes no message |
 | Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, unchanged since release 1.0, eight bad tables each rejected (`make pins`) |
-| Top-level testbench against the bit-exact model | met | 108 of 108 in the CI set on the RTL of a1af707 with the tests of 4263400 (`make tb`), with the must-fail runs listed in `tb/README.md`, the horizontal ramp against a model with the release 1.2 loop, the rise rule and the range swap timing among them; 101 of 101 in the full set at 4e24a9c |
+| Top-level testbench against the bit-exact model | met | 108 of 108 in the CI set at 101bec7 (`.ci/run` on a clean clone), with the must-fail runs listed in `tb/README.md`, the horizontal ramp against a model with the release 1.2 loop, the rise rule and the range swap timing among them; 101 of 101 in the full set at 4e24a9c |
 | Full-length runs show the stated rates | met | `latency_full_size` at 4e24a9c: 0.8378 active pairs per processing clock on every output, SDRAM_MAX_WAIT 3,411 of 3,445, no miss, 2,073,600 SDRAM bytes a frame |
 | Testbench line coverage of the RTL, 90% | met | 95.1%, 3315 of 3485 RTL lines at 4e24a9c (`make -C tb coverage`) |
 | Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs and both proc phases at 4e24a9c (`proc_phase_parity`, `latency_full_size`) |
@@ -303,7 +303,7 @@ rows have not been run again on it except where a row says so.
 | Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (release 1.2 run) |
 | Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 4e24a9c, SAV 1964 and latency 1230 as on the RTL |
 | Bitstream of the full design | met | seed 2 packed into 1,839,044 bytes at 4e24a9c |
-| CI time near twenty minutes | met | `.ci/run` on a clean clone of 2ac57b0 with an empty HOME took 19.3 minutes with nothing else on the machine, against 36.2 at f566a85 (known issue 31) |
+| CI time near twenty minutes | not met at 101bec7 | `.ci/run` on a clean clone of 101bec7 with an empty HOME passed in 1,621 s (27.0 minutes) with other runs on the machine for its first minutes, not timed alone; 19.3 minutes alone at 2ac57b0 (known issue 31) |
 
 ## Known issues
 
@@ -498,7 +498,10 @@ the two held-out cases that the model misses (known issue 33).
     after it. Most of it is still the top-level testbench: three Verilator builds of the
     whole design and two time-limited must-fail runs of about 165 s each. The stages were
     timed from the output files of the release's ci stage, on a busy machine, not
-    profiled alone.
+    profiled alone. At 101bec7 `.ci/run` took 27.0 minutes on a clean clone, with the
+    model's accuracy runs beside it for its first minutes. Three compiles of the
+    testbench's largest Verilator C++ files ran for about 13 minutes each, and the
+    run was not repeated alone.
 32. The aim of eight free block RAMs after the base layer's ramp fix is not met: 3 of
     208 are free, none in the top band or the bands of channels 0 and 1. The lever
     counted cheapest, gamut's R and G transfer table read at vout_clk (9 to 6 DP16KD a
