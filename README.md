@@ -303,7 +303,7 @@ rows have not been run again on it except where a row says so.
 | Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (release 1.2 run) |
 | Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 4e24a9c, SAV 1964 and latency 1230 as on the RTL |
 | Bitstream of the full design | met | seed 2 packed into 1,839,044 bytes at 4e24a9c |
-| CI time near twenty minutes | not met at 101bec7 | `.ci/run` on a clean clone of 101bec7 with an empty HOME passed in 1,621 s (27.0 minutes) with other runs on the machine for its first minutes, not timed alone; 19.3 minutes alone at 2ac57b0 (known issue 31) |
+| CI time near twenty minutes | not met | `.ci/run` on a clean clone of 51495da with an empty HOME passed in 1,676 s (27.9 minutes) with nothing else on the machine, and in 1,621 s at 101bec7 with other runs beside it; 19.3 minutes alone at 2ac57b0 (known issue 31) |
 
 ## Known issues
 
@@ -498,10 +498,10 @@ the two held-out cases that the model misses (known issue 33).
     after it. Most of it is still the top-level testbench: three Verilator builds of the
     whole design and two time-limited must-fail runs of about 165 s each. The stages were
     timed from the output files of the release's ci stage, on a busy machine, not
-    profiled alone. At 101bec7 `.ci/run` took 27.0 minutes on a clean clone, with the
-    model's accuracy runs beside it for its first minutes. Three compiles of the
-    testbench's largest Verilator C++ files ran for about 13 minutes each, and the
-    run was not repeated alone.
+    profiled alone. At 51495da `.ci/run` took 27.9 minutes alone on a clean clone. Three
+    compiles of the testbench's largest Verilator C++ files ran for about 13 minutes
+    each in the run at 101bec7, which took 27.0 minutes beside other runs, so the
+    testbench build is again most of the time.
 32. The aim of eight free block RAMs after the base layer's ramp fix is not met: 3 of
     208 are free, none in the top band or the bands of channels 0 and 1. The lever
     counted cheapest, gamut's R and G transfer table read at vout_clk (9 to 6 DP16KD a
