@@ -61,6 +61,8 @@ synth:
 
 pack: synth
 	$(MAKE) -C flow carry-test
+	$(MAKE) -C flow constants-test
+	$(MAKE) -C flow fifo-sites-test
 	$(MAKE) -C flow pack
 	$(MAKE) -C flow facts
 	$(MAKE) -C flow floorplan-check

@@ -10,17 +10,19 @@ DEVICE := --85k --package CABGA756 --speed 8
 LPF    := $(BUILD)/itm.lpf
 RTL    := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/$(FILES)))
 
-.PHONY: synth units pack pnr seeds bitstream ooc facts carry-test floorplan-check stall-test
+.PHONY: synth units pack pnr seeds bitstream ooc facts carry-test constants-test fifo-sites-test floorplan-check stall-test
 
 # Synthesis
 SYNTH := $(BUILD)/synth
 
 synth: $(SYNTH)/$(TOP).json
 
-$(SYNTH)/$(TOP).json: $(RTL) $(ROOT)/$(FILES) synth.tcl carry_chains.py $(ROOT)/pins/pins.csv
+$(SYNTH)/$(TOP).json: $(RTL) $(ROOT)/$(FILES) synth.tcl carry_chains.py local_constants.py $(ROOT)/pins/pins.csv
 	mkdir -p $(SYNTH)
 	cd $(ROOT) && TOP=$(TOP) FILES=$(FILES) OUT=$(SYNTH) yosys -q -l $(SYNTH)/yosys.log -c flow/synth.tcl
-	$(PYTHON) carry_chains.py $(SYNTH)/$(TOP).yosys.json $@ --top $(TOP) --report $(SYNTH)/carry_chains.txt
+	$(PYTHON) carry_chains.py $(SYNTH)/$(TOP).yosys.json $(SYNTH)/$(TOP).carry.json --top $(TOP) \
+	  --report $(SYNTH)/carry_chains.txt
+	$(PYTHON) local_constants.py $(SYNTH)/$(TOP).carry.json $@ --top $(TOP) --report $(SYNTH)/local_constants.txt
 	$(PYTHON) $(ROOT)/pins/check_pins.py $(ROOT)/pins/pins.csv --netlist $@ --top $(TOP)
 
 # Per-unit resources
@@ -83,6 +85,10 @@ STALL_LIMIT ?= 1800
 FLOORPLAN       ?= 1
 FLOORPLAN_KINDS ?= fifo
 
+# With fifo regions each FIFO block RAM is fixed to a site of its region, and the
+# routed run fails if one is found elsewhere (fifo_sites.txt)
+FIFO_FIXED = $(if $(FLOORPLAN),$(findstring fifo,$(FLOORPLAN_KINDS)))
+
 pnr: $(PACKED)
 	rm -rf $(RUN)
 	mkdir -p $(RUN)
@@ -94,10 +100,13 @@ pnr: $(PACKED)
 	  --report $(RUN)/report.json --detailed-timing-report --write $(RUN)/routed.json \
 	  --textcfg $(RUN)/$(TOP).config -l $(RUN)/nextpnr.log -q; echo $$? > $(RUN)/nextpnr.status
 	-$(PYTHON) place_png.py $(RUN)/routed.json $(RUN)/placement.png
+	$(if $(FIFO_FIXED),$(PYTHON) fifo_sites.py $(RUN)/routed.json --regions regions.csv \
+	  --output $(RUN)/fifo_sites.txt; echo $$? > $(RUN)/fifo_sites.status)
 	$(PYTHON) timing_check.py --report $(RUN)/report.json --log $(RUN)/nextpnr.log --routed $(RUN)/routed.json \
 	  --clocks clocks.csv --crossings crossings.csv --loop '$(LOOP)' --loop-driver '$(LOOP_DRIVER)' \
 	  --output $(RUN)/timing.txt
 	test "$$(cat $(RUN)/nextpnr.status)" = 0
+	$(if $(FIFO_FIXED),test "$$(cat $(RUN)/fifo_sites.status)" = 0)
 
 # Four seeds side by side, all reported
 seeds: $(PACKED)
@@ -201,6 +210,48 @@ carry-test:
 	  nextpnr-ecp5 $(DEVICE) --json $(CARRY)/$$netlist.json --pack-only -q -l $(CARRY)/$$netlist.pack.log || exit 1; \
 	done
 	grep -h TRELLIS_COMB $(CARRY)/before.pack.log $(CARRY)/after.pack.log
+
+# The local-constants pass on a small design: each kind of pin moved, the planted
+# wrong driver refused by the check, and the result packed by nextpnr
+CONSTANTS := $(BUILD)/constants
+
+constants-test:
+	mkdir -p $(CONSTANTS)
+	yosys -q -l $(CONSTANTS)/yosys.log -p "read_slang tests/constants_demo.sv --top constants_demo; \
+	  synth_ecp5 -nowidelut -top constants_demo -json $(CONSTANTS)/before.json"
+	$(PYTHON) local_constants.py $(CONSTANTS)/before.json $(CONSTANTS)/after.json --top constants_demo \
+	  > $(CONSTANTS)/counts.txt
+	grep -q "^TRELLIS_DPR16X4 WRE pins: 2$$" $(CONSTANTS)/counts.txt
+	grep -q "^MULT18X18D SIGNEDA pins: 2$$" $(CONSTANTS)/counts.txt
+	grep -q "^MULT18X18D SOURCEB pins: 2$$" $(CONSTANTS)/counts.txt
+	grep -q "^drivers added: 3$$" $(CONSTANTS)/counts.txt
+	! $(PYTHON) local_constants.py $(CONSTANTS)/before.json $(CONSTANTS)/planted.json --top constants_demo \
+	  --plant > $(CONSTANTS)/planted.txt 2>&1
+	grep -q "check failed: added LUT .* has INIT 1111111111111110, not a constant" $(CONSTANTS)/planted.txt
+	! $(PYTHON) local_constants.py $(CONSTANTS)/after.json $(CONSTANTS)/again.json --top constants_demo \
+	  > $(CONSTANTS)/again.txt 2>&1
+	grep -q "nothing to judge" $(CONSTANTS)/again.txt
+	nextpnr-ecp5 $(DEVICE) --json $(CONSTANTS)/after.json --pack-only --out-of-context -q -l $(CONSTANTS)/pack.log
+	grep -h TRELLIS_COMB $(CONSTANTS)/pack.log
+	cat $(CONSTANTS)/counts.txt
+
+# The FIFO site check on made-up placements: all twelve in their regions, one block
+# RAM outside, and one without a site
+FIFO_CASES := ../tests/cases/fifo_sites
+FIFO_CHECK := $(BUILD)/fifo_sites_test
+
+fifo-sites-test:
+	mkdir -p $(FIFO_CHECK)
+	$(PYTHON) fifo_sites.py $(FIFO_CASES)/inside.json --regions regions.csv > $(FIFO_CHECK)/inside.txt
+	grep -q "^FIFO block RAMs in their regions: 12 of 12$$" $(FIFO_CHECK)/inside.txt
+	! $(PYTHON) fifo_sites.py $(FIFO_CASES)/outside.json --regions regions.csv > $(FIFO_CHECK)/outside.txt
+	grep -q "X60/Y70/EBR0 *OUTSIDE channel2_fifo" $(FIFO_CHECK)/outside.txt
+	! $(PYTHON) fifo_sites.py $(FIFO_CASES)/unplaced.json --regions regions.csv > $(FIFO_CHECK)/unplaced.txt 2>&1
+	grep -q "has no placed site" $(FIFO_CHECK)/unplaced.txt
+	! $(PYTHON) fifo_sites.py $(FIFO_CASES)/inside.json --regions tests/regions_no_host_ram.csv \
+	  > $(FIFO_CHECK)/no_regions.txt 2>&1
+	grep -q "must have a fifo region" $(FIFO_CHECK)/no_regions.txt
+	@echo "fifo-sites-test: placement in the regions passed, one outside and one unplaced refused"
 
 # Out-of-context timing of one unit
 # The static placer ran for 30 min without converging on the base layer out of

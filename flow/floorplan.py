@@ -194,11 +194,31 @@ if errors:
     raise SystemExit(f"floorplan: {len(errors)} shortfall(s), the regions cannot hold their cells")
 
 if not check_only:
+    # A region constraint leaves nextpnr 0.11.1's static placer free to put a block
+    # RAM a few sites outside it, so each FIFO block RAM is fixed to a site of its
+    # region instead, in name order from the left.
+    fixed = []
     for (region, kind), members in bels.items():
+        if kind != "fifo":
+            continue
+        names = sorted(cell for cell, key in assignment.items() if key == (region, kind))
+        sites = sorted(members, key=lambda bel: (ctx.getBelLocation(bel).x, ctx.getBelLocation(bel).z))
+        for cell, bel in zip(names, sites):
+            ctx.cells[cell].setAttr("BEL", str(bel))
+            fixed.append(f"{cell} fixed at {bel}")
+    for (region, kind), members in bels.items():
+        if kind == "fifo":
+            continue
         name = f"{region}.{kind}"
         # An empty rectangle, so that only the listed sites belong to the region
         ctx.createRectangularRegion(name, 1, 1, 0, 0)
         for bel in members:
             ctx.addBelToRegion(name, bel)
     for cell, (region, kind) in assignment.items():
-        ctx.constrainCellToRegion(cell, f"{region}.{kind}")
+        if kind != "fifo":
+            ctx.constrainCellToRegion(cell, f"{region}.{kind}")
+    if fixed:
+        print("\n".join(fixed))
+        if report:
+            with open(report, "a") as handle:
+                handle.write("\n".join(fixed) + "\n")

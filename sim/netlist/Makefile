@@ -21,7 +21,7 @@ NETLIST    ?= $(FLOW_BUILD)/synth/$(TOP).json
 PRE_PASS   := $(dir $(NETLIST))$(TOP).yosys.json
 RTL        := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/top/files.f)) $(ROOT)/rtl/top/files.f
 
-$(FLOW_BUILD)/synth/$(TOP).json: $(RTL) $(ROOT)/flow/synth.tcl $(ROOT)/flow/carry_chains.py
+$(FLOW_BUILD)/synth/$(TOP).json: $(RTL) $(ROOT)/flow/synth.tcl $(ROOT)/flow/carry_chains.py $(ROOT)/flow/local_constants.py
 	$(MAKE) -C $(ROOT)/flow synth BUILD=$(FLOW_BUILD)
 
 # Variants

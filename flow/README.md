@@ -12,7 +12,7 @@ judges only each clock on its own (see `runs/nextpnr-facts.md`).
 
 | Target | Does | Time |
 |---|---|---|
-| `make synth` | flat synthesis into `build/flow/synth/itm_top.json` through the carry-chain pass below, then the pin table is compared with the top's ports | about 4 min |
+| `make synth` | flat synthesis into `build/flow/synth/itm_top.json` through the carry-chain and local-constants passes below, then the pin table is compared with the top's ports | about 4 min |
 | `make -j2 units` | per-unit synthesis beside the flat one, and `build/flow/units/units.md` against the estimates | about 5 min |
 | `make pack` | nextpnr packing only, for CI, then the crossing and output-register checks on the packed netlist (`build/flow/pack/crossings.txt`), failing also when any resource is used beyond the device | about 1 min after synthesis |
 | `make pnr SEED=n` | after `pack`, place and route of one seed into `build/flow/pnr/seed<n>/`, with the PNG and `timing.txt`, the input FIFOs' block RAMs held in their regions of `regions.csv` | see the run records |
@@ -20,6 +20,7 @@ judges only each clock on its own (see `runs/nextpnr-facts.md`).
 | `make bitstream SEED=n` | ecppack of the routed configuration that `pnr` left for that seed | 4 s |
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context, every clock at FREQ, or per clock from `SDC=file` (a path from the repository root, like `FILES`), on nextpnr's default seed or `OOC_SEED=n` into `build/flow/ooc/<unit>-seed<n>/` | under 1 min for most units |
 | `make carry-test` | the carry-chain pass on `tests/carry_arith.sv`, proved equal to its input by SAT, and both planted errors caught | about 20 s |
+| `make constants-test` | the local-constants pass on `tests/constants_demo.sv`: each kind of pin moved, a planted wrong driver refused by its check, the result packed | about 10 s |
 | `make facts` | the small designs behind `runs/nextpnr-facts.md`, and the checks that `timing_check.py` rejects pin_demo's unsynchronized paths and a clock table with a wrong frequency | about 30 s |
 | `make stall-test` | the stall rule below on the logs of `tests/cases/router_watch/`, and a stand-in router that must be stopped | about 10 s |
 
