@@ -231,6 +231,7 @@ constants-test:
 	! $(PYTHON) local_constants.py $(CONSTANTS)/after.json $(CONSTANTS)/again.json --top constants_demo \
 	  > $(CONSTANTS)/again.txt 2>&1
 	grep -q "nothing to judge" $(CONSTANTS)/again.txt
+	yosys -q -l $(CONSTANTS)/read_back.log -p "read_json $(CONSTANTS)/after.json"
 	nextpnr-ecp5 $(DEVICE) --json $(CONSTANTS)/after.json --pack-only --out-of-context -q -l $(CONSTANTS)/pack.log
 	grep -h TRELLIS_COMB $(CONSTANTS)/pack.log
 	cat $(CONSTANTS)/counts.txt

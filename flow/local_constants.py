@@ -86,7 +86,9 @@ def rewrite(module, plant=False):
                 "port_directions": dict(LUT_PORTS),
                 "connections": {"A": ["x"], "B": ["x"], "C": ["x"], "D": ["x"], "Z": [fresh]},
             }
-            module["netnames"][driver] = {"hide_name": 0, "bits": [fresh], "attributes": {}}
+            # yosys keeps cells and wires in one namespace, so the net gets a name of its own
+            module["netnames"][driver.replace("$local_", "$local_net_")] = {
+                "hide_name": 0, "bits": [fresh], "attributes": {}}
             drivers[key] = fresh
             fresh += 1
             counts["drivers added"] += 1
@@ -137,6 +139,8 @@ def check(before, after):
             for b in bits:
                 if b in drivers and name in old and port not in TARGETS.get(cell["type"], ()):
                     return f"{name}.{port} reads an added constant net"
+    if set(after["netnames"]) & set(new):
+        return "a net shares its name with a cell"
     if constant_pins(new):
         return "targeted pins are still tied to a constant"
     return None

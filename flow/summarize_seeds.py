@@ -65,6 +65,8 @@ def main():
     met = args.committed in passing and len(others) >= 1
     print(f"\nCommitted seed {'passes' if args.committed in passing else 'fails'}, "
           f"{len(others)} of {len(args.summaries) - 1} other seeds pass: {'met' if met else 'not met'}")
+    # The product's bar: the committed seed and two others
+    print(f"Committed seed and two others: {'met' if args.committed in passing and len(others) >= 2 else 'not met'}")
     sys.exit(0 if met else 1)
 
 

@@ -4,7 +4,7 @@ BUILD  ?= $(abspath ../../build/flow)
 SEED   ?= 1
 RUN    ?= $(BUILD)/pnr/seed$(SEED)
 
-.PHONY: congestion progress placement placement-check must-fail mult-rows debug-route ripup-map
+.PHONY: congestion progress placement placement-check must-fail mult-rows debug-route ripup-map bram-map
 
 # Demand map of a routed design, or of one written with --no-route
 congestion:
@@ -51,6 +51,14 @@ placement:
 	$(PYTHON) unit_placement.py $(DESIGN) --rst $(PLACEMENT_OUT)/unit_placement.rst > $(PLACEMENT_OUT)/unit_placement.txt
 	cat $(PLACEMENT_OUT)/unit_placement.txt
 
+# Every block RAM's memory, site and region, as text and as an RST table for the hand-off
+REGIONS := ../regions.csv
+
+bram-map:
+	mkdir -p $(PLACEMENT_OUT)
+	$(PYTHON) bram_map.py $(DESIGN) --regions $(REGIONS) --rst $(PLACEMENT_OUT)/bram_map.rst > $(PLACEMENT_OUT)/bram_map.txt
+	cat $(PLACEMENT_OUT)/bram_map.txt
+
 # A hand-placed case gives its expected table. An unplaced cell, a cell outside every
 # unit and one from an unlisted source file each stop the script
 CASES := ../../tests/cases/unit_placement
@@ -69,12 +77,19 @@ placement-check:
 	grep -q "comes from rtl/color/sharpen.sv, which the source table" $(CHECK)/unlisted_source.txt
 	! $(PYTHON) unit_placement.py $(CASES)/missing.json > $(CHECK)/missing.txt 2>&1
 	grep -q "no such file" $(CHECK)/missing.txt
+	$(PYTHON) bram_map.py ../../tests/cases/fifo_sites/inside.json --regions $(REGIONS) > $(CHECK)/bram_map.txt
+	grep -qE "^channel\[2\].path.video_in +channel\[2\].path.video_in.fifo.mem +3  Y70: X6, X8, X10  channel2_fifo$$" \
+	  $(CHECK)/bram_map.txt
+	grep -qx "DP16KD placed: 13" $(CHECK)/bram_map.txt
+	! $(PYTHON) bram_map.py ../../tests/cases/fifo_sites/unplaced.json --regions $(REGIONS) > $(CHECK)/bram_unplaced.txt 2>&1
+	grep -q "has no block RAM site" $(CHECK)/bram_unplaced.txt
 
 # Every script must refuse input that is not what it reads
 must-fail:
 	! $(PYTHON) congestion.py Makefile
 	! $(PYTHON) router_progress.py Makefile
 	! $(PYTHON) unit_placement.py Makefile
+	! $(PYTHON) bram_map.py Makefile --regions $(REGIONS)
 	! $(PYTHON) ripup_tally.py Makefile
 	! $(PYTHON) ripup_map.py Makefile
 	! $(PYTHON) mult_rows.py 1=Makefile

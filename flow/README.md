@@ -67,6 +67,28 @@ models. The pass leaves alone a head whose carry input, C0 or D0 is not a consta
 | As yosys writes it | 82,683 (98.9%) |
 | After `carry_chains.py` (2,250 heads rewritten, 1,032 bit-0 LUTs, 1,948 COUTs disconnected) | 75,319 (90.1%) |
 
+## Local constants
+
+nextpnr-ecp5 ties every constant input that has no configuration bit of its own to one
+of two nets, each driven by one LUT. In this design those are the write enable of every
+distributed RAM, which is always on, and the SIGNEDA, SIGNEDB, SOURCEA and SOURCEB pins
+of every multiplier. On the packed netlist of eb37703 that put 1,312 pins on the VCC net
+and 576 multiplier pins on the two nets, besides the I/O cells' own constant pins, and
+the router reached all of them from two LUTs at one place on the die. In the release 1.1
+analysis the VCC net led the rips of the slowest seeds' last iterations
+(`runs/router-congestion-1.1.md`).
+
+`local_constants.py` runs after the carry-chain pass. It gives each distributed RAM (by
+its memory name) and each group of four multipliers of a unit a LUT4 of its own, with
+INIT all ones or all zeros and no input connected, and moves those pins to it. It then
+reads both netlists and stops unless every difference is such a pin moved to a LUT4 that
+gives that pin's constant, and unless no such pin is left on a constant. On the netlist
+of eb37703 it adds 116 LUT4s (62,643 to 62,759 LUT sites after packing) and leaves 304
+pins on the VCC net and 506 on the GND net: I/O cell, PLL and clock buffer pins, 144 flip-flop
+data inputs and 48 LUT inputs.
+`constants-test` runs it on a small design, where a planted wrong INIT must be refused,
+and the netlist smoke test simulates the full netlist after it.
+
 An SDC file for `ooc` holds one `create_clock -period <ns> [get_ports <clock>]` line per
 clock port. nextpnr reads nothing else from it that has an effect.
 
