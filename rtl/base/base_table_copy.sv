@@ -62,20 +62,59 @@ module base_table_copy (
 
   assign slot = free && !write_landing;
 
+  // Prefetch of the vertical table
+  // The table is read ahead into a queue of up to three entries from a fetch index of
+  // its own, so that the block RAM's address comes from flops alone: a free clock is
+  // known only in its own clock, from the channel bus, and must not reach the address.
+  // A read is issued while the queue, with the read in flight, has room, and the
+  // entry of a read is in read_entry in the next clock.
+  logic [11:0]       fetch, head;
+  logic              fetching, issue, available;
+  logic [1:0]        queued;
+  logic [2:0][11:0]  queue;
+  logic              item_valid, item_near, finishing, move;
+
+  assign issue        = busy && fetch != 12'd2049 && 3'(queued) + 3'(fetching) < 3'd3;
+  assign available    = queued != 2'd0 || fetching;
+  assign head         = queued != 2'd0 ? queue[0] : read_entry;
+  assign read_address = {range_live, fetch[10:0]};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fetch    <= '0;
+      fetching <= 1'b0;
+      queued   <= '0;
+    end else begin
+      fetching <= issue;
+      if (!busy) begin
+        fetch  <= '0;
+        queued <= '0;
+      end else begin
+        if (issue) fetch <= fetch + 12'd1;
+        queued <= queued + 2'(fetching) - 2'(move);
+      end
+    end
+
+  // A move takes the head; an entry that arrives lands behind those left
+  always_ff @(posedge clk) begin
+    if (move && queued != 2'd0) begin
+      queue[0] <= queue[1];
+      queue[1] <= queue[2];
+    end
+    if (fetching && !(move && queued == 2'd0)) queue[move ? queued - 2'd1 : queued] <= read_entry;
+  end
+
   // Item sequence
-  // The read register always holds PHI[index], because the address is the index of
-  // the next clock. A move takes that entry as the upper one of the next k. A near k
-  // stays for eight free clocks, one for each fraction, and every other k for one.
-  logic               item_valid, item_near, finishing, move;
-  logic [11:0]        index, index_next;
+  // A move takes the head of the queue, PHI[index], as the upper entry of the next k.
+  // A near k stays for eight free clocks, one for each fraction, and every other k
+  // for one.
+  logic [11:0]        index;
   logic [10:0]        item_k;
   logic [2:0]         item_fraction;
   logic signed [11:0] lower_entry, upper_entry;
 
-  assign finishing    = !item_valid || !item_near || item_fraction == 3'd7;
-  assign move         = slot && busy && finishing && index != 12'd2049;
-  assign index_next   = move ? index + 12'd1 : index;
-  assign read_address = {range_live, index_next[10:0]};
+  assign finishing = !item_valid || !item_near || item_fraction == 3'd7;
+  assign move      = slot && busy && finishing && index != 12'd2049 && available;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -83,7 +122,7 @@ module base_table_copy (
       index      <= '0;
       item_valid <= 1'b0;
     end else begin
-      index <= busy ? index_next : '0;
+      index <= !busy ? '0 : move ? index + 12'd1 : index;
       if (!busy)           busy <= range_live != live && !copied[range_live];
       else if (copy_done)  busy <= 1'b0;
       if (move)                      item_valid <= index != '0;
@@ -95,7 +134,7 @@ module base_table_copy (
       logic [11:0] k_index;
       k_index       = index - 12'd1;
       lower_entry   <= upper_entry;
-      upper_entry   <= index[11] ? 12'sd0 : $signed(read_entry);
+      upper_entry   <= index[11] ? 12'sd0 : $signed(head);
       item_k        <= k_index[10:0];
       item_fraction <= '0;
       item_near     <= k_index >= 12'd992 && k_index < 12'd1056;

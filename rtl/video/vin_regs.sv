@@ -80,6 +80,19 @@ module vin_regs
                                                         : {24'd0, flywheel_lines, 3'b000, correct_enable};
     endcase
 
+  // Write stage
+  // A write takes effect one clock after its response is formed, so that the request
+  // flops, which the placer may leave between the crossing and this unit, reach the
+  // settings' enables through a flop of their own.
+  logic       write_strobe;
+  logic [4:0] write_data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) write_strobe <= 1'b0;
+    else     write_strobe <= request_valid && offset_known && control_write;
+
+  always_ff @(posedge clk) write_data <= request_data;
+
   // Access
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -93,9 +106,9 @@ module vin_regs
       rs_rdata  <= request_valid && offset_known ? read_word : '0;
       rs_status <= !request_valid || offset_known && (!request_write || control_write) ? RB_OK
                  : offset_known ? RB_REJECTED : RB_DECODE;
-      if (request_valid && offset_known && control_write) begin
-        correct_enable <= request_data[0];
-        flywheel_lines <= request_data[4:1];
+      if (write_strobe) begin
+        correct_enable <= write_data[0];
+        flywheel_lines <= write_data[4:1];
       end
     end
 

@@ -107,7 +107,8 @@ Writes from the register file go only to the idle half of the vertical pass's fi
 table, one clock after they arrive. The horizontal tables are filled from it by the
 copy engine (`base_table_copy`) after a swap. When `range_live` names a half that
 differs from the live one and whose copy flag is clear, the engine reads that half of
-the vertical table in order through port A, forms COARSE for every k and the eight
+the vertical table in order through port A, into a queue of up to three entries whose
+read address comes from a fetch counter alone, forms COARSE for every k and the eight
 FINE entries of each near k, and writes the 2,496 entries into the same half of the
 horizontal tables. The unit takes the new half at the first frame flag after the copy
 is complete, and reports it on `range_used`, which the register file reads as the

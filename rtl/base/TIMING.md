@@ -98,6 +98,26 @@ never meet. The causal loop then fell to 6.96 to 7.10 ns. The cost is copy time:
 writes now take 4,998 free clocks of the causal pass instead of 2,503, about 36 lines
 at full size.
 
+On the device the copy's read of the vertical table became the processing clock's
+longest path. The engine moved to the next entry in a free clock, and the read address
+was the index of the next clock, so a pair on the channel bus, known only in its own
+clock, reached the vertical table's address through the free-clock decision, the move
+and the port's address select. On seeds 1 and 4 of the four-seed run at eb37703 with
+the FIFO regions (`runs/release-1.3-seeds.md`) that path took 14.13 and 14.58 ns
+against 13.47, for 70.78 and 68.57 MHz, 12.09 and 12.37 ns of it routing between
+linearize's raster flags, the engine and the table:
+
+    routing  3.31  7.13  Net channel[1].path.linear_bus[156] (89,32) -> (28,18)
+    logic    0.18  7.31  Source channel[1].path.base_filter.u_copy.slot_LUT4_Z.F
+    ...
+    routing  3.01 13.93  Net channel[1].path.base_filter.u_vertical.port_address[9] (22,33) -> (22,82)
+
+The engine now reads ahead into a queue of up to three entries from a fetch counter
+that only its own flops drive, issuing a read while the queue and the read in flight
+leave room, and a move takes the head of the queue. The free clock then reaches only
+flops of the engine. The entries and the order of the writes are unchanged, and the
+base layer's unit testbench gives the same free-clock counts for every swap.
+
 The unit grows by 406 LUT sites and 318 flip-flops. Most of it is the copy engine (the
 read sequence, the interpolation and rounding of every entry, and a six-stage pipeline
 that advances only in free clocks), and the rest is the wider state. The residuals are
