@@ -327,8 +327,11 @@ the run output and the unit READMEs.
      - Free sites are counted per floorplan region, and each input FIFO's block RAMs are
        placed by constraint near its input.
      - FIFO regions in flow/regions.csv with two bad tables that floorplan-check must
-       refuse (exist); floorplan table of free DP16KD per region and every seed's vin
-       clocks in the release record (planned)
+       refuse (exist); each FIFO block RAM fixed to a site of its region and
+       ``flow/fifo_sites.py`` failing a routed run with one elsewhere, seen to fail on
+       made-up placements in ``make -C flow fifo-sites-test`` (exists); floorplan table
+       of free DP16KD per region and every seed's vin clocks in the release record
+       (planned)
    * - R32
      - Saturating dx at plus or minus (W + M) lets a true s of W + 5 read a nonzero entry
        at W.

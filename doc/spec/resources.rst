@@ -1414,5 +1414,15 @@ Both seeds meet every clock and hold with 27 of 27 crossings bounded. nextpnr 0.
 not hold every FIFO block RAM inside its region, though. On seed 2 four of the twelve
 are outside (channel 0 at X24/Y22, channel 1 at X10/Y46 and X15/Y46, channel 2 at
 X4/Y70), and on seed 4 three (channel 0 at X10/Y22, channel 1 at X10/Y46, channel 2 at
-X4/Y70), each within a few sites of its region at the left end of its channel's row. No check of the
-flow yet compares the placed block RAMs with their regions.
+X4/Y70), each within a few sites of its region at the left end of its channel's row.
+On the RTL of eb37703 the four seeds of ``make -C flow seeds`` left 10, 11, 10 and 10 of
+the twelve inside (``runs/release-1.3-seeds.md``).
+
+The pre-place script therefore no longer gives the FIFO block RAMs a region. It fixes
+each of them to a site of its region, in name order from the left, through the cell's
+``BEL`` attribute, which nextpnr's placers take as a fixed placement. After routing,
+``flow/fifo_sites.py`` reads every FIFO block RAM's site from the routed netlist and
+fails the run if one lies outside its region (``fifo_sites.txt`` in the seed's
+folder). ``make -C flow fifo-sites-test`` runs it on made-up placements: twelve inside,
+one block RAM moved out of channel 2's region, and one without a site, the last two
+refused.

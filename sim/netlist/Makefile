@@ -60,8 +60,9 @@ $(OUT)/carry/$(TOP).json: $(NETLIST) prepare_netlist.py $(ROOT)/flow/carry_chain
 # Model library of the testbench
 MODEL := $(OUT)/model
 
-$(MODEL)/libitm_model.a $(MODEL)/patterns.o: $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
-	$(MAKE) -C $(ROOT)/model BUILD_DIR=$(MODEL) $(MODEL)/libitm_model.a $(MODEL)/patterns.o
+# The testbench's output checker also reads the double-precision reference
+$(MODEL)/libitm_model.a $(MODEL)/patterns.o $(MODEL)/reference.o: $(wildcard $(ROOT)/model/*.cpp $(ROOT)/model/*.h)
+	$(MAKE) -C $(ROOT)/model BUILD_DIR=$(MODEL) $(MODEL)/libitm_model.a $(MODEL)/patterns.o $(MODEL)/reference.o
 
 # Build
 # The installation's cells_sim.v is a library, so the models in primitives.sv take the
@@ -71,12 +72,12 @@ TB_SOURCES := $(TB)/tb_dpi.sv $(TB)/sdram_model.sv $(TB)/usb_bridge.sv
 TB_CPP     := $(TB)/tb_dpi.cpp $(TB)/video_model.cpp $(TB)/host_model.cpp
 
 %/obj/Vnetlist_tb: %/$(TOP).v %/probes.svh %/netlist_tests.svh primitives.sv netlist_tb.sv $(TB_SOURCES) $(TB_CPP) \
-               $(MODEL)/libitm_model.a $(MODEL)/patterns.o
+               $(MODEL)/libitm_model.a $(MODEL)/patterns.o $(MODEL)/reference.o
 	verilator --binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
 	  --top-module netlist_tb -j $(JOBS) --output-split 20000 -CFLAGS "-O0 -std=c++17 -I$(ROOT)/model" \
 	  -Mdir $*/obj -o Vnetlist_tb -I$* +incdir+$(DATDIR)/ecp5 \
 	  $(TB)/tb_dpi.sv primitives.sv $*/$(TOP).v -v $(DATDIR)/ecp5/cells_sim.v \
-	  $(TB)/sdram_model.sv $(TB)/usb_bridge.sv netlist_tb.sv $(TB_CPP) $(MODEL)/patterns.o $(MODEL)/libitm_model.a \
+	  $(TB)/sdram_model.sv $(TB)/usb_bridge.sv netlist_tb.sv $(TB_CPP) $(MODEL)/patterns.o $(MODEL)/reference.o $(MODEL)/libitm_model.a \
 	  > $*/verilate.log 2>&1 || { grep -E "%Error" $*/verilate.log | head -20; exit 1; }
 
 # The same harness on the RTL, with its simulation PLLs and its full SDRAM power-up
@@ -88,11 +89,11 @@ $(OUT)/rtl/probes.svh: rtl_probes.svh
 	cp $< $@
 
 $(OUT)/rtl/obj/Vnetlist_tb: $(OUT)/rtl/probes.svh $(OUT)/rtl/netlist_tests.svh netlist_tb.sv $(RTL_SOURCES) \
-                            $(TB_SOURCES) $(TB_CPP) $(MODEL)/libitm_model.a $(MODEL)/patterns.o
+                            $(TB_SOURCES) $(TB_CPP) $(MODEL)/libitm_model.a $(MODEL)/patterns.o $(MODEL)/reference.o
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module netlist_tb -j $(JOBS) \
 	  -CFLAGS "-O1 -std=c++17 -I$(ROOT)/model" -Mdir $(OUT)/rtl/obj -o Vnetlist_tb -I$(OUT)/rtl \
 	  $(ROOT)/rtl/top/lint.vlt $(TB)/tb_dpi.sv $(RTL_SOURCES) $(TB)/sdram_model.sv $(TB)/usb_bridge.sv netlist_tb.sv \
-	  $(TB_CPP) $(MODEL)/patterns.o $(MODEL)/libitm_model.a \
+	  $(TB_CPP) $(MODEL)/patterns.o $(MODEL)/reference.o $(MODEL)/libitm_model.a \
 	  > $(OUT)/rtl/verilate.log 2>&1 || { grep -E "%Error" $(OUT)/rtl/verilate.log | head -20; exit 1; }
 
 rtl: $(OUT)/rtl/obj/Vnetlist_tb
