@@ -59,8 +59,9 @@ $(PACKED): $(SYNTH)/$(TOP).json $(LPF) check_utilization.py timing_check.py cloc
 	touch $@
 
 # Place and route of one seed, judged by timing_check.py. The committed seed is 2,
-# chosen from a run of the same RTL before the release: seeds 2 and 3 met every clock,
-# seed 2 with the larger smallest margin, and seeds 1 and 4 were still routing.
+# chosen from a run of the same RTL and flow before release 1.3 (runs/release-1.3-seeds.md):
+# seeds 1, 2 and 3 met every clock and hold, seed 2 with the largest loop slack
+# (+2.644 ns) and the shortest routing, and seed 4 was still routing.
 SEED      ?= 1
 COMMITTED := 2
 SEEDS     := 1 2 3 4
