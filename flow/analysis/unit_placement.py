@@ -110,7 +110,7 @@ SOURCE_KIND = {
     "rtl/clock/pll_host.sv": "clocks",
 }
 for stem in ("layer", "horizontal", "vertical", "recursion", "loop_adder", "carry_cell", "upsample",
-             "reader", "writer", "request_crossing", "weight_product"):
+             "reader", "writer", "request_crossing", "weight_product", "table_copy", "horizontal_tables"):
     SOURCE_KIND[f"rtl/base/base_{stem}.sv"] = "base_filter"
 for stem in ("host_link", "host_bridge", "host_crc", "host_i2c", "host_rx", "host_tx", "reg_cdc", "event_cross"):
     SOURCE_KIND[f"rtl/host/{stem}.sv"] = "host"
