@@ -105,7 +105,7 @@ of its region. The pack has 63,092 TRELLIS_COMB (75%), 60,210 TRELLIS_FF, 205 DP
 
 | Clock (MHz) | Constraint | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| proc_clk | 74.25 | 83.15 | 82.46 | 85.89 | still routing |
+| proc_clk | 74.25 | 83.15 | 82.46 | 85.89 | ended at the hour |
 | vout_clk | 148.5 | 165.62 | 165.34 | 185.43 | |
 | vin0_clk | 148.5 | 181.55 | 188.04 | 185.94 | |
 | vin1_clk | 148.5 | 227.74 | 167.08 | 200.40 | |
@@ -118,13 +118,22 @@ of its region. The pack has 63,092 TRELLIS_COMB (75%), 60,210 TRELLIS_FF, 205 DP
 | Recursion loop slack (ns) | | +1.414 | +2.644 | +1.550 | |
 | FIFO block RAMs in their regions | | 12 of 12 | 12 of 12 | 12 of 12 | |
 | SA placement (s) | | 395 | 500 | 488 | 449 |
-| Routing, router1 (s) | | 1,722 | 1,379 | 1,607 | past 1,943 |
+| Routing, router1 (s) | | 1,722 | 1,379 | 1,607 | 9,804 arcs left at 2,833 |
 
 Seeds 1, 2 and 3 meet every clock and hold with every crossing within its bound. The
 committed seed in `flow/Makefile` stays 2: it meets every clock, has the largest loop
 slack, which is the release's tightest bar, and routed in the shortest time. Seed 4
 had 39,829 arcs left after 1,943 s of routing when the seed was fixed and the release
-run started.
+run started, and the flow's hour then ended it with 9,804 arcs left after 2,833 s of
+routing (nextpnr exit status 124). `seeds.md` of the run:
+
+    | 1 | PASS | +11.5% (vout_clk) | +1.414 ns | +0.107 ns |
+    | 2 (committed) | PASS | +8.5% (sdram_clk) | +2.644 ns | +0.027 ns |
+    | 3 | PASS | +15.7% (proc_clk) | +1.550 ns | +0.027 ns |
+    | 4 | FAIL, no summary | | | |
+
+    Committed seed passes, 2 of 3 other seeds pass: met
+    Committed seed and two others: met
 
     Recursion loop slack: +2.644 ns (arrival 10.375 ns at channel[3].path.base_filter.u_horizontal.u_tables.phi_table_coarse.0.0.ADB11, period 13.468 ns, setup 0.449 ns)
     Hold bound: worst +0.027 ns at channel[1].path.statistics.result.0.0.ADB6 (proc_clk), global skew 0.300 ns, PLL output skew 0.200 ns
