@@ -37,6 +37,14 @@ test:
 
 	@# Routed seed
 	! $(PARSE) seeds seed4=$(CASES)/seed4_timing.txt > $(CHECKS)/seeds.out
+	@# The summary of the release 1.3 run, whose product's bar line once hid the verdict
+	! $(PARSE) seeds seed4=$(CASES)/seed4_timing.txt seeds=$(CASES)/seeds_summary.md > $(CHECKS)/summary.out
+	grep -q "^committed seed: passes" $(CHECKS)/summary.out
+	grep -q "^committed seed and two others: met" $(CHECKS)/summary.out
+	! grep -q "malformed the verdict" $(CHECKS)/summary.out
+	grep -v "^Committed seed passes" $(CASES)/seeds_summary.md > $(CHECKS)/seeds_no_verdict.md
+	! $(PARSE) seeds seed4=$(CASES)/seed4_timing.txt seeds=$(CHECKS)/seeds_no_verdict.md > $(CHECKS)/no_verdict.out
+	grep -q "^FAIL seeds.md: no line for the verdict" $(CHECKS)/no_verdict.out
 	grep -q "^seed 4: FAIL, misses vin2_clk 147.75 of 148.50; .* loop slack +3.128 ns, crossings 27 of 27" \
 	  $(CHECKS)/seeds.out
 	grep -q "^FAIL seed 1 has no timing summary" $(CHECKS)/seeds.out

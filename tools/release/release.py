@@ -312,13 +312,18 @@ def parse_seeds(texts):
                         result[0] if result else "unparsed", "misses " + short if short else "every clock met",
                         hold[0] if hold else "?", bound[0] if bound else "?", loop[0] if loop else "?",
                         crossings.count("PASS"), len(crossings)))
-    summary = figures.line(texts.get("seeds", ""), "seeds.md", "the verdict", r"^Committed seed",
+    # seeds.md also states the product's bar on a line that begins the same way
+    summary = figures.line(texts.get("seeds", ""), "seeds.md", "the verdict", r"^Committed seed (passes|fails)",
                            r"^Committed seed (passes|fails), (\d+) of (\d+) other seeds pass: (met|not met)$")
     if summary:
         figures.add("committed seed", summary[0])
         figures.add("other seeds passing", "%s of %s" % (summary[1], summary[2]))
         if summary[3] != "met":
             figures.problem("the committed seed and one other do not both meet every clock")
+    product = figures.line(texts.get("seeds", ""), "seeds.md", "the product's bar", r"^Committed seed and two",
+                           r"^Committed seed and two others: (met|not met)$")
+    if product:
+        figures.add("committed seed and two others", product[0])
     return figures
 
 

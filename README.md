@@ -337,9 +337,10 @@ the two held-out cases that the model misses (known issue 33).
    found. nextpnr times a delay line as a constant 0.1 ns, so no routed report can show
    these windows.
 5. The floorplan regions of the specification are built (`flow/regions.csv`,
-   `flow/floorplan.py`) but the released run is placed without them. Since then the
-   flow places only the input FIFOs' block RAMs by region, at the leftmost sites of
-   their channel's rows (`FLOORPLAN_KINDS=fifo`). Logic regions cannot
+   `flow/floorplan.py`), but of them the released run applies only the input FIFOs':
+   each FIFO block RAM is fixed to a site at the left end of its channel's row
+   (`FLOORPLAN_KINDS=fifo`), because nextpnr 0.11.1 left two of the twelve outside
+   their regions on three of four seeds when they were given as regions. Logic regions cannot
    be legalised by either placer of nextpnr 0.11.1, and block RAM and multiplier regions
    cost proc_clk 8 MHz on two routed seeds (`doc/spec/resources.rst`, Routed with block
    RAM and multiplier regions). The lower half of the device has one multiplier row of 52
@@ -400,7 +401,11 @@ the two held-out cases that the model misses (known issue 33).
 16. The carry-chain pass rewrites nextpnr's input netlist. Each rewritten head is checked
     against the cell equations, and a small design is proved equal by SAT in CI, but the
     full netlist is checked only by those local checks and by the netlist smoke test,
-    which runs without delays and not on the routed netlist.
+    which runs without delays and not on the routed netlist. The local-constants pass
+    after it (`flow/README.md`, Local constants) is checked by comparing the two
+    netlists cell by cell, not by a proof, and it has not shown a gain in router time
+    on the seeds where it was compared (`runs/release-1.3-seeds.md`); it stays because
+    it takes about 1,900 constant pins off two device-wide nets for 116 LUT sites.
 17. The proc_rst copy drives 1,150 sinks across the processing register file, raster,
     status lights and register crossing. It met timing on every release seed, but it is
     the largest reset net on fabric routing after host_rst (1,494 sinks).
@@ -472,7 +477,11 @@ the two held-out cases that the model misses (known issue 33).
     (`doc/spec/resources.rst`, Input FIFO regions). Seeds 1 and 3 were not run.
 28. The base layer's SDRAM side reaches 173.2 and 173.5 MHz alone on two of four seeds
     against its aim of 178.6, on the unchanged writer-buffer read (`rtl/base/TIMING.md`).
-    It has 1.7 ns to spare at 133.65 MHz and met on every seed of the device run.
+    It has 1.7 ns to spare at 133.65 MHz alone, but on the device it depends on where
+    the writer's row store lands: seed 4 of ed15f46 put channel 2's at X4/Y70, and the
+    read took 4.26 ns out of the block RAM and 4.04 ns to the transfer register at
+    (54,37), 120.44 MHz against 133.65 (`runs/release-1.3-seeds.md`). A registered
+    block RAM output would need one more clock in the SDRAM transfer.
 29. The colour unit testbenches run linearize and tone with the RGB on the channel bus
     (`RGB_ON_BUS=1`). The device carries the RGB in the channel's block-RAM line instead,
     which only the top-level testbench runs.

@@ -71,6 +71,7 @@ the record would give a failed stage with that log.
 | `fourstate.txt` | `make -C sim fourstate` at 52d3f66 | verdict line removed, port count malformed |
 | `coverage.txt` | the per-file report of `make -C tb coverage` at 908eafb, last file and total | percent sign dropped from the total |
 | `seed4_timing.txt` | `timing_check.py` of run F seed 4 | sign dropped from the loop slack, crossing header removed |
+| `seeds_summary.md` | `seeds.md` of the release 1.3 run at 386e7f6, whose last line, the product's bar, the verdict's parser read in place of the verdict | the verdict line removed |
 | `seed1_stall.txt` | the stall line of `router_watch.py` on `tests/cases/router_watch/tail_stall.txt` | "arcs left" cut to "arcs" |
 | `ci_failed_target.txt` | made up after the ci log of the release 1.1 run, with a planted check's expected FAIL line before the failed floorplan check | make lines removed, which must give the FAIL line instead |
 | `latency_full_size.txt`, `tb_full_output.txt` | the hand-run full-size log at 7f38bca, and summary lines in the format of `run_tests.py` | SAV offset malformed |
