@@ -1,5 +1,5 @@
 .. The table is the output of flow/analysis/unit_placement.py --rst on routed.json of
-   seed 2 of the release 1.2 run at 4e24a9c, under a title. Regenerate it rather than edit it.
+   seed 2 of the release 1.3 run at 947b1e1, under a title. Regenerate it rather than edit it.
 
 Unit placement of the released seed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -22,119 +22,119 @@ Unit placement of the released seed
      - MULT in region
    * - ``channel[0]``
      - channel 0
-     - 13,768
-     - 7,690
-     - 13,460
+     - 14,365
+     - 8,041
+     - 13,859
      - 50
      - 36
-     - 2,2,124,83
-     - 64.7,31.2
+     - 2,2,124,93
+     - 62.9,34.4
      - channel0
-     - 28.7%
-     - 17/50
-     - 16/36
+     - 34.6%
+     - 26/50
+     - 18/36
    * - ``channel[0].path.video_in``
      - video input
-     - 651
-     - 397
-     - 705
+     - 718
+     - 418
+     - 713
      - 3
      - 0
-     - 2,5,87,82
-     - 16.1,34.1
+     - 9,2,64,65
+     - 22.1,19.5
      - channel0
-     - 50.4%
-     - 0/3
+     - 42.6%
+     - 3/3
      - -
    * - ``channel[0].path.linear``
      - linearize
-     - 2,146
-     - 1,216
+     - 2,143
+     - 1,217
      - 2,461
      - 11
      - 0
-     - 2,7,93,83
-     - 40.2,51.9
+     - 4,3,74,83
+     - 32.9,45.2
      - channel0
-     - 0.9%
-     - 0/11
+     - 16.3%
+     - 4/11
      - -
    * - ``channel[0].path.statistics``
      - highlight statistics
-     - 1,013
-     - 592
-     - 739
+     - 987
+     - 582
+     - 711
      - 3
      - 0
-     - 27,43,73,83
-     - 52.3,71.6
+     - 27,68,116,92
+     - 74.2,80.1
      - channel0
      - 0.0%
      - 0/3
      - -
    * - ``channel[0].path.base_filter``
      - base layer
-     - 1,878
-     - 1,069
-     - 1,838
+     - 2,277
+     - 1,331
+     - 2,216
      - 13
      - 0
-     - 11,2,93,70
-     - 52.2,19.9
+     - 19,3,86,76
+     - 49.6,30.3
      - channel0
-     - 40.9%
-     - 7/13
+     - 45.2%
+     - 9/13
      - -
    * - ``channel[0].path.tone_expansion``
      - tone expansion
-     - 2,603
-     - 1,444
-     - 2,084
+     - 2,620
+     - 1,469
+     - 2,067
      - 6
      - 10
-     - 3,2,87,82
-     - 24.6,37.8
+     - 2,7,71,93
+     - 18.3,60.7
      - channel0
-     - 3.6%
-     - 0/6
-     - 5/10
+     - 10.8%
+     - 1/6
+     - 6/10
    * - ``channel[0].path.gamut_expansion``
      - gamut expansion
-     - 4,793
-     - 2,583
+     - 4,806
+     - 2,608
      - 5,223
      - 11
      - 26
-     - 43,2,124,59
-     - 105.5,15.3
+     - 22,2,124,71
+     - 103.2,13.8
      - channel0
-     - 49.7%
-     - 9/11
-     - 11/26
+     - 48.7%
+     - 8/11
+     - 12/26
    * - ``channel[0].path.video_out``
      - output timing
-     - 469
-     - 274
-     - 240
+     - 541
+     - 298
+     - 300
      - 0
      - 0
-     - 66,21,121,39
-     - 105.2,31.1
+     - 74,9,124,40
+     - 107.2,26.9
      - channel0
-     - 39.6%
+     - 91.9%
      - -
      - -
    * - ``channel[0].path``
      - itm_channel glue
-     - 185
-     - 125
-     - 161
+     - 243
+     - 164
+     - 159
      - 3
      - 0
-     - 14,6,118,78
-     - 58.7,39.6
+     - 9,11,124,92
+     - 71.6,41.9
      - channel0
-     - 35.1%
+     - 47.5%
      - 1/3
      - -
    * - ``channel[0].pins``
@@ -144,517 +144,517 @@ Unit placement of the released seed
      - 9
      - 0
      - 0
-     - 23,6,124,30
-     - 76.3,16.0
+     - 6,2,124,31
+     - 68.8,11.3
      - channel0
-     - 53.8%
+     - 51.3%
      - -
      - -
    * - ``channel[0].resets``
      - reset copies (vin_reset, unit_reset)
-     - 12
-     - 8
+     - 2
+     - 2
      - 6
      - 0
      - 0
-     - 14,7,112,38
-     - 26.1,15.1
+     - 3,8,112,27
+     - 29.4,15.9
      - channel0
-     - 33.3%
+     - 87.5%
      - -
      - -
    * - ``channel[1]``
      - channel 1
-     - 13,884
-     - 7,770
-     - 13,476
+     - 14,434
+     - 8,169
+     - 13,800
      - 50
      - 36
      - 2,2,124,93
-     - 48.8,48.0
+     - 60.4,48.9
      - channel1
-     - 18.4%
-     - 16/50
-     - 9/36
+     - 31.2%
+     - 10/50
+     - 15/36
    * - ``channel[1].path.video_in``
      - video input
-     - 660
-     - 397
-     - 703
+     - 763
+     - 461
+     - 713
      - 3
      - 0
-     - 2,26,69,86
-     - 10.8,56.5
+     - 2,2,63,91
+     - 13.8,40.3
      - channel1
-     - 34.8%
-     - 1/3
+     - 51.0%
+     - 3/3
      - -
    * - ``channel[1].path.linear``
      - linearize
-     - 2,148
-     - 1,173
+     - 2,147
+     - 1,182
      - 2,461
      - 11
      - 0
-     - 2,14,61,93
-     - 20.1,81.9
+     - 4,43,75,93
+     - 37.7,88.1
      - channel1
-     - 2.3%
-     - 2/11
+     - 1.5%
+     - 0/11
      - -
    * - ``channel[1].path.statistics``
      - highlight statistics
-     - 1,006
-     - 582
-     - 741
+     - 981
+     - 568
+     - 722
      - 3
      - 0
-     - 18,44,83,91
-     - 64.0,74.8
+     - 28,61,103,93
+     - 71.7,78.4
      - channel1
-     - 9.6%
-     - 1/3
+     - 0.0%
+     - 0/3
      - -
    * - ``channel[1].path.base_filter``
      - base layer
-     - 1,868
-     - 1,077
-     - 1,847
+     - 2,408
+     - 1,452
+     - 2,209
      - 13
      - 0
-     - 4,2,81,86
-     - 24.7,24.7
+     - 15,2,124,81
+     - 74.2,25.0
      - channel1
-     - 12.0%
-     - 5/13
+     - 7.1%
+     - 2/13
      - -
    * - ``channel[1].path.tone_expansion``
      - tone expansion
-     - 2,607
-     - 1,459
-     - 2,088
+     - 2,620
+     - 1,506
+     - 2,071
      - 6
      - 10
-     - 2,2,88,86
-     - 24.7,70.7
+     - 2,2,70,82
+     - 19.7,53.1
      - channel1
-     - 10.6%
-     - 1/6
-     - 4/10
+     - 50.3%
+     - 0/6
+     - 8/10
    * - ``channel[1].path.gamut_expansion``
      - gamut expansion
-     - 4,794
-     - 2,624
+     - 4,827
+     - 2,682
      - 5,223
      - 11
      - 26
-     - 7,4,124,80
-     - 83.0,25.9
+     - 32,7,122,87
+     - 85.6,37.5
      - channel1
-     - 26.3%
-     - 5/11
-     - 5/26
+     - 51.4%
+     - 4/11
+     - 7/26
    * - ``channel[1].path.video_out``
      - output timing
-     - 494
-     - 285
-     - 244
+     - 527
+     - 301
+     - 234
      - 0
      - 0
-     - 63,2,116,48
-     - 74.1,29.2
+     - 59,20,123,59
+     - 96.2,30.4
      - channel1
-     - 83.7%
+     - 4.6%
      - -
      - -
    * - ``channel[1].path``
      - itm_channel glue
-     - 277
-     - 192
-     - 160
+     - 131
+     - 85
+     - 158
      - 3
      - 0
-     - 10,19,79,93
-     - 45.4,53.4
+     - 7,23,111,93
+     - 58.2,60.7
      - channel1
-     - 20.3%
+     - 28.5%
      - 1/3
      - -
    * - ``channel[1].pins``
-     - pins and clock monitor
-     - 30
-     - 25
-     - 9
-     - 0
-     - 0
-     - 2,27,124,48
-     - 65.1,32.2
-     - channel1
-     - 43.6%
-     - -
-     - -
-   * - ``channel[1].resets``
-     - reset copies (vin_reset, unit_reset)
-     - 14
-     - 11
-     - 8
-     - 0
-     - 0
-     - 2,19,91,65
-     - 9.7,47.0
-     - channel1
-     - 13.6%
-     - -
-     - -
-   * - ``channel[2]``
-     - channel 2
-     - 13,820
-     - 7,776
-     - 13,500
-     - 50
-     - 36
-     - 2,2,124,93
-     - 76.1,51.9
-     - channel2
-     - 40.1%
-     - 14/50
-     - 8/36
-   * - ``channel[2].path.video_in``
-     - video input
-     - 741
-     - 439
-     - 747
-     - 3
-     - 0
-     - 2,13,81,92
-     - 20.9,57.7
-     - channel2
-     - 54.0%
-     - 2/3
-     - -
-   * - ``channel[2].path.linear``
-     - linearize
-     - 2,144
-     - 1,233
-     - 2,461
-     - 11
-     - 0
-     - 40,7,116,87
-     - 72.1,65.8
-     - channel2
-     - 24.5%
-     - 1/11
-     - -
-   * - ``channel[2].path.statistics``
-     - highlight statistics
-     - 1,005
-     - 588
-     - 739
-     - 3
-     - 0
-     - 34,51,100,88
-     - 76.3,72.9
-     - channel2
-     - 68.7%
-     - 3/3
-     - -
-   * - ``channel[2].path.base_filter``
-     - base layer
-     - 1,883
-     - 1,098
-     - 1,841
-     - 13
-     - 0
-     - 29,2,100,70
-     - 69.5,19.9
-     - channel2
-     - 1.5%
-     - 2/13
-     - -
-   * - ``channel[2].path.tone_expansion``
-     - tone expansion
-     - 2,599
-     - 1,497
-     - 2,084
-     - 6
-     - 10
-     - 18,15,124,82
-     - 63.3,53.7
-     - channel2
-     - 59.6%
-     - 0/6
-     - 4/10
-   * - ``channel[2].path.gamut_expansion``
-     - gamut expansion
-     - 4,787
-     - 2,622
-     - 5,223
-     - 11
-     - 26
-     - 18,7,124,93
-     - 92.8,52.8
-     - channel2
-     - 47.7%
-     - 4/11
-     - 4/26
-   * - ``channel[2].path.video_out``
-     - output timing
-     - 509
-     - 295
-     - 236
-     - 0
-     - 0
-     - 65,35,124,68
-     - 100.2,39.4
-     - channel2
-     - 1.3%
-     - -
-     - -
-   * - ``channel[2].path``
-     - itm_channel glue
-     - 122
-     - 78
-     - 160
-     - 3
-     - 0
-     - 26,12,111,86
-     - 71.2,62.2
-     - channel2
-     - 58.1%
-     - 2/3
-     - -
-   * - ``channel[2].pins``
      - pins and clock monitor
      - 30
      - 23
      - 9
      - 0
      - 0
-     - 2,11,124,65
-     - 66.0,35.8
+     - 2,7,124,41
+     - 66.7,23.5
+     - channel1
+     - 41.0%
+     - -
+     - -
+   * - ``channel[1].resets``
+     - reset copies (vin_reset, unit_reset)
+     - 2
+     - 2
+     - 6
+     - 0
+     - 0
+     - 3,8,112,27
+     - 27.4,18.4
+     - channel1
+     - 0.0%
+     - -
+     - -
+   * - ``channel[2]``
+     - channel 2
+     - 15,254
+     - 8,711
+     - 14,024
+     - 50
+     - 36
+     - 2,2,124,93
+     - 78.7,58.7
+     - channel2
+     - 22.8%
+     - 12/50
+     - 7/36
+   * - ``channel[2].path.video_in``
+     - video input
+     - 711
+     - 424
+     - 757
+     - 3
+     - 0
+     - 2,16,103,93
+     - 16.7,55.0
+     - channel2
+     - 36.6%
+     - 3/3
+     - -
+   * - ``channel[2].path.linear``
+     - linearize
+     - 2,146
+     - 1,229
+     - 2,461
+     - 11
+     - 0
+     - 50,17,122,93
+     - 93.1,60.9
+     - channel2
+     - 20.3%
+     - 1/11
+     - -
+   * - ``channel[2].path.statistics``
+     - highlight statistics
+     - 1,063
+     - 596
+     - 828
+     - 3
+     - 0
+     - 31,68,123,93
+     - 85.6,83.8
+     - channel2
+     - 0.1%
+     - 1/3
+     - -
+   * - ``channel[2].path.base_filter``
+     - base layer
+     - 2,235
+     - 1,308
+     - 2,212
+     - 13
+     - 0
+     - 21,2,87,93
+     - 55.3,38.1
+     - channel2
+     - 5.1%
+     - 1/13
+     - -
+   * - ``channel[2].path.tone_expansion``
+     - tone expansion
+     - 2,681
+     - 1,520
+     - 2,143
+     - 6
+     - 10
+     - 17,21,118,93
+     - 82.9,80.8
+     - channel2
+     - 16.7%
+     - 1/6
+     - 2/10
+   * - ``channel[2].path.gamut_expansion``
+     - gamut expansion
+     - 4,826
+     - 2,660
+     - 5,223
+     - 11
+     - 26
+     - 4,9,124,93
+     - 89.6,51.7
+     - channel2
+     - 37.1%
+     - 2/11
+     - 5/26
+   * - ``channel[2].path.video_out``
+     - output timing
+     - 441
+     - 247
+     - 233
+     - 0
+     - 0
+     - 72,28,124,66
+     - 95.4,43.6
+     - channel2
+     - 3.4%
+     - -
+     - -
+   * - ``channel[2].path``
+     - itm_channel glue
+     - 1,121
+     - 800
+     - 158
+     - 3
+     - 0
+     - 3,25,119,93
+     - 57.9,68.7
+     - channel2
+     - 30.8%
+     - 3/3
+     - -
+   * - ``channel[2].pins``
+     - pins and clock monitor
+     - 30
+     - 20
+     - 9
+     - 0
+     - 0
+     - 2,3,124,65
+     - 67.8,32.8
      - channel2
      - 38.5%
      - -
      - -
    * - ``channel[2].resets``
      - reset copies (vin_reset, unit_reset)
-     - 14
-     - 10
-     - 8
+     - 2
+     - 2
+     - 6
      - 0
      - 0
-     - 2,19,106,92
-     - 10.8,60.1
+     - 3,8,102,42
+     - 26.2,21.1
      - channel2
-     - 13.6%
+     - 0.0%
      - -
      - -
    * - ``channel[3]``
      - channel 3
-     - 14,284
-     - 7,973
-     - 13,547
+     - 14,248
+     - 8,045
+     - 13,806
      - 50
      - 36
      - 2,2,124,93
-     - 75.9,67.9
+     - 61.8,58.1
      - channel3
-     - 53.5%
-     - 22/50
+     - 28.6%
+     - 19/50
      - 16/36
    * - ``channel[3].path.video_in``
      - video input
-     - 660
-     - 395
-     - 711
+     - 699
+     - 403
+     - 713
      - 3
      - 0
-     - 2,11,88,90
-     - 16.3,59.2
-     - channel3
-     - 19.7%
-     - 2/3
-     - -
-   * - ``channel[3].path.linear``
-     - linearize
-     - 2,144
-     - 1,202
-     - 2,461
-     - 11
-     - 0
-     - 23,31,114,93
-     - 83.7,86.2
-     - channel3
-     - 97.2%
-     - 8/11
-     - -
-   * - ``channel[3].path.statistics``
-     - highlight statistics
-     - 1,005
-     - 574
-     - 757
-     - 3
-     - 0
-     - 28,46,102,93
-     - 70.8,85.4
-     - channel3
-     - 91.8%
-     - 2/3
-     - -
-   * - ``channel[3].path.base_filter``
-     - base layer
-     - 2,043
-     - 1,230
-     - 1,840
-     - 13
-     - 0
-     - 13,2,78,92
-     - 37.9,28.3
-     - channel3
-     - 2.5%
-     - 0/13
-     - -
-   * - ``channel[3].path.tone_expansion``
-     - tone expansion
-     - 2,661
-     - 1,496
-     - 2,100
-     - 6
-     - 10
-     - 2,34,124,93
-     - 47.3,81.7
-     - channel3
-     - 76.7%
-     - 5/6
-     - 6/10
-   * - ``channel[3].path.gamut_expansion``
-     - gamut expansion
-     - 4,953
-     - 2,701
-     - 5,223
-     - 11
-     - 26
-     - 2,21,124,93
-     - 107.4,68.5
-     - channel3
-     - 44.9%
-     - 2/11
-     - 10/26
-   * - ``channel[3].path.video_out``
-     - output timing
-     - 514
-     - 288
-     - 288
-     - 0
-     - 0
-     - 68,21,124,79
-     - 106.3,41.3
-     - channel3
-     - 1.7%
-     - -
-     - -
-   * - ``channel[3].path``
-     - itm_channel glue
-     - 274
-     - 208
-     - 158
-     - 3
-     - 0
-     - 16,21,120,93
-     - 62.1,69.1
+     - 2,19,58,93
+     - 6.2,55.7
      - channel3
      - 42.4%
      - 3/3
      - -
+   * - ``channel[3].path.linear``
+     - linearize
+     - 2,142
+     - 1,234
+     - 2,461
+     - 11
+     - 0
+     - 2,9,81,93
+     - 19.4,65.3
+     - channel3
+     - 44.8%
+     - 7/11
+     - -
+   * - ``channel[3].path.statistics``
+     - highlight statistics
+     - 987
+     - 572
+     - 715
+     - 3
+     - 0
+     - 32,44,114,84
+     - 74.7,70.9
+     - channel3
+     - 45.4%
+     - 0/3
+     - -
+   * - ``channel[3].path.base_filter``
+     - base layer
+     - 2,278
+     - 1,322
+     - 2,211
+     - 13
+     - 0
+     - 3,2,97,81
+     - 40.5,21.2
+     - channel3
+     - 0.0%
+     - 0/13
+     - -
+   * - ``channel[3].path.tone_expansion``
+     - tone expansion
+     - 2,623
+     - 1,479
+     - 2,075
+     - 6
+     - 10
+     - 17,10,112,93
+     - 45.0,73.4
+     - channel3
+     - 48.3%
+     - 4/6
+     - 5/10
+   * - ``channel[3].path.gamut_expansion``
+     - gamut expansion
+     - 4,833
+     - 2,648
+     - 5,223
+     - 11
+     - 26
+     - 7,7,124,93
+     - 102.1,62.4
+     - channel3
+     - 21.1%
+     - 3/11
+     - 11/26
+   * - ``channel[3].path.video_out``
+     - output timing
+     - 471
+     - 268
+     - 241
+     - 0
+     - 0
+     - 77,29,122,84
+     - 93.7,50.7
+     - channel3
+     - 1.8%
+     - -
+     - -
+   * - ``channel[3].path``
+     - itm_channel glue
+     - 185
+     - 138
+     - 158
+     - 3
+     - 0
+     - 3,14,111,92
+     - 57.9,69.2
+     - channel3
+     - 44.9%
+     - 2/3
+     - -
    * - ``channel[3].pins``
      - pins and clock monitor
      - 30
-     - 21
+     - 23
      - 9
      - 0
      - 0
-     - 2,28,124,81
-     - 67.2,53.8
+     - 2,4,124,80
+     - 66.5,41.8
      - channel3
-     - 33.3%
+     - 28.2%
      - -
      - -
    * - ``channel[3].resets``
      - reset copies (vin_reset, unit_reset)
-     - 17
-     - 13
-     - 8
+     - 2
+     - 2
+     - 6
      - 0
      - 0
-     - 2,19,112,69
-     - 10.4,46.8
+     - 3,8,102,42
+     - 26.4,20.2
      - channel3
      - 0.0%
      - -
      - -
    * - ``host``
      - host link
-     - 2,474
-     - 1,443
-     - 2,257
+     - 2,357
+     - 1,370
+     - 2,256
      - 5
      - 0
-     - 2,2,58,90
-     - 9.9,19.5
+     - 2,2,91,92
+     - 12.1,14.7
      - top
-     - 25.6%
+     - 33.4%
      - 2/5
      - -
    * - ``sdram``
      - SDRAM controller
-     - 1,255
-     - 781
+     - 1,251
+     - 766
      - 946
      - 0
      - 0
-     - 17,2,107,43
-     - 41.3,14.2
+     - 19,2,124,26
+     - 39.9,10.9
      - top
-     - 41.1%
+     - 49.5%
      - -
      - -
    * - ``proc_registers``
      - processing registers
-     - 1,353
-     - 946
-     - 1,230
+     - 698
+     - 443
+     - 1,234
      - 0
      - 0
-     - 18,16,90,81
-     - 40.6,54.5
+     - 18,26,74,86
+     - 46.4,58.1
      - top
      - 0.0%
      - -
      - -
    * - ``processing_raster``
      - processing raster
-     - 264
-     - 162
+     - 163
+     - 99
      - 106
      - 0
      - 0
-     - 19,28,77,50
-     - 63.5,38.5
+     - 33,19,80,33
+     - 62.7,25.7
      - top
      - 0.0%
      - -
      - -
    * - ``reference``
      - reference timing
-     - 165
-     - 105
+     - 162
+     - 98
      - 139
      - 0
      - 0
-     - 6,24,77,49
-     - 38.9,35.6
+     - 5,7,69,33
+     - 43.5,24.1
      - top
-     - 0.0%
+     - 3.0%
      - -
      - -
    * - ``clocks``
@@ -672,15 +672,15 @@ Unit placement of the released seed
      - -
    * - ``resets``
      - domain reset synchronizers
-     - 18
-     - 18
-     - 15
+     - 150
+     - 106
+     - 16
      - 0
      - 0
-     - 2,8,58,78
-     - 14.2,26.8
+     - 2,3,92,88
+     - 16.2,20.8
      - top
-     - 9.1%
+     - 11.4%
      - -
      - -
    * - ``status``
@@ -703,8 +703,8 @@ Unit placement of the released seed
      - 0
      - 0
      - 0
-     - 2,27,3,27
-     - 2.5,27.0
+     - 2,45,7,55
+     - 4.5,50.0
      - top
      - 0.0%
      - -

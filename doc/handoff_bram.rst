@@ -1,0 +1,664 @@
+.. The tables are the output of flow/analysis/bram_map.py --rst on routed.json of seed 2
+   of the release 1.3 run at 947b1e1 (make -C flow/analysis bram-map), under a title.
+   Regenerate them rather than edit them.
+
+Block RAM map of the released seed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every block RAM memory of the design with its DP16KD sites (row and column of the tile
+grid, row 0 at the top) and the floorplan regions of ``flow/regions.csv`` that hold them, then
+the DP16KD in each region of each block RAM row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Memory
+     - DP16KD
+     - Sites
+     - Regions
+   * - ``channel[0].path.base_filter``
+     - ``u_horizontal.line_store``
+     - 2
+     - Y22: X55; Y46: X73
+     - channel0, channel1
+   * - ``channel[0].path.base_filter``
+     - ``u_horizontal.u_tables.phi_table_coarse``
+     - 3
+     - Y22: X60, X73, X75
+     - channel0
+   * - ``channel[0].path.base_filter``
+     - ``u_horizontal.u_tables.phi_table_fine``
+     - 1
+     - Y46: X55
+     - channel1
+   * - ``channel[0].path.base_filter``
+     - ``u_reader.row_store``
+     - 2
+     - Y22: X51, X53
+     - channel0
+   * - ``channel[0].path.base_filter``
+     - ``u_vertical.state``
+     - 1
+     - Y46: X37
+     - channel1
+   * - ``channel[0].path.base_filter``
+     - ``u_vertical.vertical_table``
+     - 3
+     - Y22: X28, X35; Y46: X19
+     - channel0, channel1
+   * - ``channel[0].path.base_filter``
+     - ``u_writer.row_store``
+     - 1
+     - Y22: X49
+     - channel0
+   * - ``channel[0].path.gamut_expansion``
+     - ``g_reciprocal[0].u_rom.mem``
+     - 1
+     - Y46: X107
+     - channel1
+   * - ``channel[0].path.gamut_expansion``
+     - ``g_reciprocal[1].u_rom.mem``
+     - 1
+     - Y22: X111
+     - channel0
+   * - ``channel[0].path.gamut_expansion``
+     - ``g_transfer[0].u_rom.mem``
+     - 3
+     - Y22: X120; Y46: X118, X120
+     - channel0
+   * - ``channel[0].path.gamut_expansion``
+     - ``g_transfer[1].u_rom.mem``
+     - 3
+     - Y22: X114, X116, X118
+     - channel0
+   * - ``channel[0].path.gamut_expansion``
+     - ``g_transfer[2].u_rom.mem``
+     - 3
+     - Y46: X114, X116; Y70: X111
+     - channel0, channel1, channel2
+   * - ``channel[0].path.linear``
+     - ``g_inverse[0].u_rom.mem``
+     - 2
+     - Y22: X71; Y46: X28
+     - channel0, channel1
+   * - ``channel[0].path.linear``
+     - ``g_inverse[1].u_rom.mem``
+     - 2
+     - Y22: X37, X44
+     - channel0
+   * - ``channel[0].path.linear``
+     - ``g_inverse[2].u_rom.mem``
+     - 2
+     - Y22: X13; Y70: X37
+     - channel2, top
+   * - ``channel[0].path.linear``
+     - ``u_blue_products.mem``
+     - 2
+     - Y46: X15; Y82: X73
+     - channel1, channel3
+   * - ``channel[0].path.linear``
+     - ``u_log.mem``
+     - 1
+     - Y70: X44
+     - channel2
+   * - ``channel[0].path.linear``
+     - ``u_red_products.mem``
+     - 2
+     - Y22: X6, X24
+     - channel0, top
+   * - ``channel[0].path.statistics``
+     - ``g_lane[0].memory``
+     - 1
+     - Y82: X58
+     - channel3
+   * - ``channel[0].path.statistics``
+     - ``g_lane[1].memory``
+     - 1
+     - Y70: X64
+     - channel2
+   * - ``channel[0].path.statistics``
+     - ``result``
+     - 1
+     - Y70: X51
+     - channel2
+   * - ``channel[0].path.tone_expansion``
+     - ``g_pixel[0].g_half[0].memory``
+     - 1
+     - Y70: X28
+     - channel2
+   * - ``channel[0].path.tone_expansion``
+     - ``g_pixel[0].g_half[1].memory``
+     - 1
+     - Y70: X71
+     - channel2
+   * - ``channel[0].path.tone_expansion``
+     - ``g_pixel[1].g_half[0].memory``
+     - 1
+     - Y70: X17
+     - channel2
+   * - ``channel[0].path.tone_expansion``
+     - ``g_pixel[1].g_half[1].memory``
+     - 1
+     - Y70: X4
+     - channel1
+   * - ``channel[0].path.tone_expansion``
+     - ``u_exp2.mem``
+     - 1
+     - Y46: X13
+     - channel1
+   * - ``channel[0].path.tone_expansion``
+     - ``u_rolloff.mem``
+     - 1
+     - Y22: X22
+     - channel0
+   * - ``channel[0].path.u_rgb_wait``
+     - ``g_block.memory``
+     - 3
+     - Y22: X40; Y46: X35, X40
+     - channel0, channel1
+   * - ``channel[0].path.video_in``
+     - ``fifo.memory``
+     - 3
+     - Y22: X15, X17, X19
+     - channel0_fifo
+   * - ``channel[1].path.base_filter``
+     - ``u_horizontal.line_store``
+     - 2
+     - Y22: X96; Y70: X96
+     - channel0, channel2
+   * - ``channel[1].path.base_filter``
+     - ``u_horizontal.u_tables.phi_table_coarse``
+     - 3
+     - Y22: X105, X107; Y46: X98
+     - channel0, channel1
+   * - ``channel[1].path.base_filter``
+     - ``u_horizontal.u_tables.phi_table_fine``
+     - 1
+     - Y22: X98
+     - channel0
+   * - ``channel[1].path.base_filter``
+     - ``u_reader.row_store``
+     - 2
+     - Y70: X46, X75
+     - channel2
+   * - ``channel[1].path.base_filter``
+     - ``u_vertical.state``
+     - 1
+     - Y22: X93
+     - channel0
+   * - ``channel[1].path.base_filter``
+     - ``u_vertical.vertical_table``
+     - 3
+     - Y22: X64, X80, X82
+     - channel0
+   * - ``channel[1].path.base_filter``
+     - ``u_writer.row_store``
+     - 1
+     - Y46: X87
+     - channel1
+   * - ``channel[1].path.gamut_expansion``
+     - ``g_reciprocal[0].u_rom.mem``
+     - 1
+     - Y70: X89
+     - channel2
+   * - ``channel[1].path.gamut_expansion``
+     - ``g_reciprocal[1].u_rom.mem``
+     - 1
+     - Y22: X87
+     - channel0
+   * - ``channel[1].path.gamut_expansion``
+     - ``g_transfer[0].u_rom.mem``
+     - 3
+     - Y46: X96, X100; Y70: X100
+     - channel1, channel2
+   * - ``channel[1].path.gamut_expansion``
+     - ``g_transfer[1].u_rom.mem``
+     - 3
+     - Y22: X102; Y46: X102, X105
+     - channel0, channel1
+   * - ``channel[1].path.gamut_expansion``
+     - ``g_transfer[2].u_rom.mem``
+     - 3
+     - Y22: X89, X91, X100
+     - channel0
+   * - ``channel[1].path.linear``
+     - ``g_inverse[0].u_rom.mem``
+     - 2
+     - Y70: X49; Y82: X75
+     - channel2, channel3
+   * - ``channel[1].path.linear``
+     - ``g_inverse[1].u_rom.mem``
+     - 2
+     - Y82: X53, X55
+     - channel3
+   * - ``channel[1].path.linear``
+     - ``g_inverse[2].u_rom.mem``
+     - 2
+     - Y82: X28, X49
+     - channel3
+   * - ``channel[1].path.linear``
+     - ``u_blue_products.mem``
+     - 2
+     - Y82: X26, X40
+     - channel3
+   * - ``channel[1].path.linear``
+     - ``u_log.mem``
+     - 1
+     - Y82: X51
+     - channel3
+   * - ``channel[1].path.linear``
+     - ``u_red_products.mem``
+     - 2
+     - Y82: X35, X37
+     - channel3
+   * - ``channel[1].path.statistics``
+     - ``g_lane[0].memory``
+     - 1
+     - Y70: X60
+     - channel2
+   * - ``channel[1].path.statistics``
+     - ``g_lane[1].memory``
+     - 1
+     - Y70: X55
+     - channel2
+   * - ``channel[1].path.statistics``
+     - ``result``
+     - 1
+     - Y70: X53
+     - channel2
+   * - ``channel[1].path.tone_expansion``
+     - ``g_pixel[0].g_half[0].memory``
+     - 1
+     - Y82: X69
+     - channel3
+   * - ``channel[1].path.tone_expansion``
+     - ``g_pixel[0].g_half[1].memory``
+     - 1
+     - Y70: X24
+     - channel2
+   * - ``channel[1].path.tone_expansion``
+     - ``g_pixel[1].g_half[0].memory``
+     - 1
+     - Y70: X13
+     - channel2
+   * - ``channel[1].path.tone_expansion``
+     - ``g_pixel[1].g_half[1].memory``
+     - 1
+     - Y70: X15
+     - channel2
+   * - ``channel[1].path.tone_expansion``
+     - ``u_exp2.mem``
+     - 1
+     - Y70: X42
+     - channel2
+   * - ``channel[1].path.tone_expansion``
+     - ``u_rolloff.mem``
+     - 1
+     - Y22: X8
+     - top
+   * - ``channel[1].path.u_rgb_wait``
+     - ``g_block.memory``
+     - 3
+     - Y46: X22; Y70: X26, X69
+     - channel1, channel2
+   * - ``channel[1].path.video_in``
+     - ``fifo.memory``
+     - 3
+     - Y46: X4, X6, X8
+     - channel1_fifo
+   * - ``channel[2].path.base_filter``
+     - ``u_horizontal.line_store``
+     - 2
+     - Y22: X84; Y46: X84
+     - channel0, channel1
+   * - ``channel[2].path.base_filter``
+     - ``u_horizontal.u_tables.phi_table_coarse``
+     - 3
+     - Y22: X69; Y46: X62; Y70: X62
+     - channel0, channel1, channel2
+   * - ``channel[2].path.base_filter``
+     - ``u_horizontal.u_tables.phi_table_fine``
+     - 1
+     - Y22: X62
+     - channel0
+   * - ``channel[2].path.base_filter``
+     - ``u_reader.row_store``
+     - 2
+     - Y46: X60, X64
+     - channel1
+   * - ``channel[2].path.base_filter``
+     - ``u_vertical.state``
+     - 1
+     - Y46: X51
+     - channel1
+   * - ``channel[2].path.base_filter``
+     - ``u_vertical.vertical_table``
+     - 3
+     - Y22: X78; Y46: X58, X75
+     - channel0, channel1
+   * - ``channel[2].path.base_filter``
+     - ``u_writer.row_store``
+     - 1
+     - Y46: X49
+     - channel1
+   * - ``channel[2].path.gamut_expansion``
+     - ``g_reciprocal[0].u_rom.mem``
+     - 1
+     - Y46: X111
+     - channel1
+   * - ``channel[2].path.gamut_expansion``
+     - ``g_reciprocal[1].u_rom.mem``
+     - 1
+     - Y22: X109
+     - channel0
+   * - ``channel[2].path.gamut_expansion``
+     - ``g_transfer[0].u_rom.mem``
+     - 3
+     - Y46: X89, X91, X93
+     - channel1
+   * - ``channel[2].path.gamut_expansion``
+     - ``g_transfer[1].u_rom.mem``
+     - 3
+     - Y46: X80; Y70: X80, X82
+     - channel1, channel2
+   * - ``channel[2].path.gamut_expansion``
+     - ``g_transfer[2].u_rom.mem``
+     - 3
+     - Y46: X78, X82, X109
+     - channel1
+   * - ``channel[2].path.linear``
+     - ``g_inverse[0].u_rom.mem``
+     - 2
+     - Y82: X107, X109
+     - channel3
+   * - ``channel[2].path.linear``
+     - ``g_inverse[1].u_rom.mem``
+     - 2
+     - Y82: X98, X100
+     - channel3
+   * - ``channel[2].path.linear``
+     - ``g_inverse[2].u_rom.mem``
+     - 2
+     - Y82: X102, X111
+     - channel3
+   * - ``channel[2].path.linear``
+     - ``u_blue_products.mem``
+     - 2
+     - Y82: X87, X89
+     - channel3
+   * - ``channel[2].path.linear``
+     - ``u_log.mem``
+     - 1
+     - Y70: X84
+     - channel2
+   * - ``channel[2].path.linear``
+     - ``u_red_products.mem``
+     - 2
+     - Y82: X93, X96
+     - channel3
+   * - ``channel[2].path.statistics``
+     - ``g_lane[0].memory``
+     - 1
+     - Y82: X80
+     - channel3
+   * - ``channel[2].path.statistics``
+     - ``g_lane[1].memory``
+     - 1
+     - Y82: X82
+     - channel3
+   * - ``channel[2].path.statistics``
+     - ``result``
+     - 1
+     - Y70: X78
+     - channel2
+   * - ``channel[2].path.tone_expansion``
+     - ``g_pixel[0].g_half[0].memory``
+     - 1
+     - Y82: X64
+     - channel3
+   * - ``channel[2].path.tone_expansion``
+     - ``g_pixel[0].g_half[1].memory``
+     - 1
+     - Y82: X78
+     - channel3
+   * - ``channel[2].path.tone_expansion``
+     - ``g_pixel[1].g_half[0].memory``
+     - 1
+     - Y82: X62
+     - channel3
+   * - ``channel[2].path.tone_expansion``
+     - ``g_pixel[1].g_half[1].memory``
+     - 1
+     - Y82: X60
+     - channel3
+   * - ``channel[2].path.tone_expansion``
+     - ``u_exp2.mem``
+     - 1
+     - Y70: X87
+     - channel2
+   * - ``channel[2].path.tone_expansion``
+     - ``u_rolloff.mem``
+     - 1
+     - Y82: X91
+     - channel3
+   * - ``channel[2].path.u_rgb_wait``
+     - ``g_block.memory``
+     - 3
+     - Y70: X91, X93, X98
+     - channel2
+   * - ``channel[2].path.video_in``
+     - ``fifo.memory``
+     - 3
+     - Y70: X6, X8, X10
+     - channel2_fifo
+   * - ``channel[3].path.base_filter``
+     - ``u_horizontal.line_store``
+     - 2
+     - Y22: X58; Y46: X71
+     - channel0, channel1
+   * - ``channel[3].path.base_filter``
+     - ``u_horizontal.u_tables.phi_table_coarse``
+     - 3
+     - Y46: X42, X44, X69
+     - channel1
+   * - ``channel[3].path.base_filter``
+     - ``u_horizontal.u_tables.phi_table_fine``
+     - 1
+     - Y22: X46
+     - channel0
+   * - ``channel[3].path.base_filter``
+     - ``u_reader.row_store``
+     - 2
+     - Y46: X33, X53
+     - channel1
+   * - ``channel[3].path.base_filter``
+     - ``u_vertical.state``
+     - 1
+     - Y22: X26
+     - channel0
+   * - ``channel[3].path.base_filter``
+     - ``u_vertical.vertical_table``
+     - 3
+     - Y46: X24, X26; Y70: X35
+     - channel1, channel2
+   * - ``channel[3].path.base_filter``
+     - ``u_writer.row_store``
+     - 1
+     - Y22: X42
+     - channel0
+   * - ``channel[3].path.gamut_expansion``
+     - ``g_reciprocal[0].u_rom.mem``
+     - 1
+     - Y82: X114
+     - channel3
+   * - ``channel[3].path.gamut_expansion``
+     - ``g_reciprocal[1].u_rom.mem``
+     - 1
+     - Y82: X116
+     - channel3
+   * - ``channel[3].path.gamut_expansion``
+     - ``g_transfer[0].u_rom.mem``
+     - 3
+     - Y70: X107, X109, X120
+     - channel2
+   * - ``channel[3].path.gamut_expansion``
+     - ``g_transfer[1].u_rom.mem``
+     - 3
+     - Y70: X114, X116, X118
+     - channel2
+   * - ``channel[3].path.gamut_expansion``
+     - ``g_transfer[2].u_rom.mem``
+     - 3
+     - Y70: X102, X105; Y82: X105
+     - channel2, channel3
+   * - ``channel[3].path.linear``
+     - ``g_inverse[0].u_rom.mem``
+     - 2
+     - Y22: X33; Y82: X33
+     - channel0, channel3
+   * - ``channel[3].path.linear``
+     - ``g_inverse[1].u_rom.mem``
+     - 2
+     - Y82: X19, X42
+     - channel3
+   * - ``channel[3].path.linear``
+     - ``g_inverse[2].u_rom.mem``
+     - 2
+     - Y70: X31; Y82: X10
+     - channel2, channel3
+   * - ``channel[3].path.linear``
+     - ``u_blue_products.mem``
+     - 2
+     - Y82: X13, X17
+     - channel3
+   * - ``channel[3].path.linear``
+     - ``u_log.mem``
+     - 1
+     - Y46: X17
+     - channel1
+   * - ``channel[3].path.linear``
+     - ``u_red_products.mem``
+     - 2
+     - Y70: X19; Y82: X15
+     - channel2, channel3
+   * - ``channel[3].path.statistics``
+     - ``g_lane[0].memory``
+     - 1
+     - Y46: X46
+     - channel1
+   * - ``channel[3].path.statistics``
+     - ``g_lane[1].memory``
+     - 1
+     - Y70: X58
+     - channel2
+   * - ``channel[3].path.statistics``
+     - ``result``
+     - 1
+     - Y70: X73
+     - channel2
+   * - ``channel[3].path.tone_expansion``
+     - ``g_pixel[0].g_half[0].memory``
+     - 1
+     - Y82: X31
+     - channel3
+   * - ``channel[3].path.tone_expansion``
+     - ``g_pixel[0].g_half[1].memory``
+     - 1
+     - Y46: X31
+     - channel1
+   * - ``channel[3].path.tone_expansion``
+     - ``g_pixel[1].g_half[0].memory``
+     - 1
+     - Y70: X33
+     - channel2
+   * - ``channel[3].path.tone_expansion``
+     - ``g_pixel[1].g_half[1].memory``
+     - 1
+     - Y82: X71
+     - channel3
+   * - ``channel[3].path.tone_expansion``
+     - ``u_exp2.mem``
+     - 1
+     - Y82: X46
+     - channel3
+   * - ``channel[3].path.tone_expansion``
+     - ``u_rolloff.mem``
+     - 1
+     - Y82: X44
+     - channel3
+   * - ``channel[3].path.u_rgb_wait``
+     - ``g_block.memory``
+     - 3
+     - Y70: X40; Y82: X22, X24
+     - channel2, channel3
+   * - ``channel[3].path.video_in``
+     - ``fifo.memory``
+     - 3
+     - Y82: X4, X6, X8
+     - channel3_fifo
+   * - ``host``
+     - ``stats_ram``
+     - 1
+     - Y22: X4
+     - top
+   * - ``host``
+     - ``u_rx.nibble[0].bits``
+     - 1
+     - Y70: X22
+     - channel2
+   * - ``host``
+     - ``u_rx.nibble[1].bits``
+     - 1
+     - Y46: X10
+     - channel1
+   * - ``host``
+     - ``u_rx.nibble[2].bits``
+     - 1
+     - Y22: X31
+     - channel0
+   * - ``host``
+     - ``u_rx.nibble[3].bits``
+     - 1
+     - Y22: X10
+     - top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Region
+     - DP16KD
+   * - Y22
+     - channel0
+     - 44
+   * - Y22
+     - channel0_fifo
+     - 3
+   * - Y22
+     - top
+     - 5
+   * - Y46
+     - channel0
+     - 3
+   * - Y46
+     - channel1
+     - 46
+   * - Y46
+     - channel1_fifo
+     - 3
+   * - Y70
+     - channel1
+     - 1
+   * - Y70
+     - channel2
+     - 48
+   * - Y70
+     - channel2_fifo
+     - 3
+   * - Y82
+     - channel3
+     - 46
+   * - Y82
+     - channel3_fifo
+     - 3

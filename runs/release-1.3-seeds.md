@@ -139,4 +139,4 @@ routing (nextpnr exit status 124). `seeds.md` of the run:
     Hold bound: worst +0.027 ns at channel[1].path.statistics.result.0.0.ADB6 (proc_clk), global skew 0.300 ns, PLL output skew 0.200 ns
     FIFO block RAMs in their regions: 12 of 12
 
-![placement of seed 2](release-1.3-seeds-seed2.png)
+![placement of seed 2](release-1.3-seed2.png)
