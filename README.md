@@ -47,8 +47,9 @@ replays the router stall rule on recorded and made-up logs and checks the releas
 record's parsers on good and bad cases.
 The FPGA tools (yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus 13) come with the machine image, and `.ci/run` fails at once if one is missing.
-Build outputs go to `build/`. On a clean clone of 2ac57b0 with an empty HOME, `.ci/run`
-passed every stage in 19.3 minutes (1,159 s) with nothing else on the machine.
+Build outputs go to `build/`. On a clean clone of 947b1e1 with an empty HOME, `.ci/run`
+passed every stage in 26.5 minutes (1,587 s) beside the release run, and at 51495da in
+27.9 minutes with nothing else on the machine (known issue 31).
 
 Outside CI:
 
@@ -67,6 +68,66 @@ Outside CI:
 | `make -C tools/faults full` | the whole planted-fault table |
 | `make -C sim netlist-smoke` | top-level smoke test on the synthesized netlist |
 
+## Release 1.3
+
+Release 1.3 closes the image again after the ramp-accuracy work, on the pins and clocks
+of release 1.2 (`git diff 4e24a9c 947b1e1 -- pins/pins.csv flow/clocks.csv` is empty).
+`make release` ran at 947b1e1 on a clean clone and passed every stage in one run
+(`runs/release-1.3.md`). All four seeds meet every clock and hold with every crossing
+within its bound and at least +1.414 ns of loop slack, and every input FIFO's block
+RAMs sit beside their input on every seed. What is open: seed 4 needed 3,170 s of
+routing, so nextpnr ended 66 minutes after the pack, past the flow's own hour (known
+issue 34), and the items under known issues.
+
+| Release check (947b1e1) | Result |
+|---|---|
+| `make -j4 ci` | passed, top-level testbench 108 of 108, planted faults of the CI set 4 of 4 |
+| `make -C tb full` | 111 of 111, including `latency_full_size` at 2200 x 1125 with the roll-off on two channels and off on two: 0.8378 pairs per processing clock on each output, SDRAM_MAX_WAIT 3,411, no miss, 2,073,600 SDRAM bytes a frame |
+| Line coverage | 95.4%, 3450 of 3617 RTL lines |
+| Netlist smoke test | `co_timed` passes on both divider slips on the synthesized netlist, SAV 1964 and latency 1230 as on the RTL |
+| Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (release 1.3 run) |
+| Planted-fault table | 34 of 34 anchors found; the 22 active rows all caught, each with the line that failed (F021, F023 and F026 `mismatch: stored word (frame, row, column) ...`), F011 and F018 proved equivalent, 10 rows equivalent on written arguments |
+| `make -C flow seeds` | every seed meets every clock and hold with 27 of 27 crossings bounded; loop slack +1.414 to +3.020 ns; router1 1,743 / 1,453 / 1,707 / 3,170 s |
+| Bitstream | seed 2 packs into 1,874,736 bytes (not committed) |
+| `make model`, `make accuracy`, held-out and 1080p reports | at 947b1e1: no error in either Murphi model (host_link.m 10,389,834 states and reg_cdc.m 179,588, run at 386e7f6, whose model inputs 947b1e1 leaves unchanged); every reduced case at 99.971% or better, the 74 register corners at 1,080 lines at 99.934% or better, the 648 sweep ramps at 100.000%, the 7 full-size cases at 99.987% or better, and 300 of the 302 held-out cases (the two listed misses of known issue 33) |
+
+| Figure (`runs/release-1.3.md`) | Release 1.2 (4e24a9c), seeds 1 / 2 / 3 / 4 | Release 1.3 (947b1e1), seeds 1 / 2 / 3 / 4 |
+|---|---|---|
+| LUT sites | 61,344 (73%) | 63,092 (75%) |
+| DP16KD, MULT18X18D | 205, 144 | 205, 144 |
+| Router1 time (s) | 1,998 / 941 / 1,188 / 1,560 | 1,743 / 1,453 / 1,707 / 3,170 |
+| Seeds ended within the flow's hour | 4 of 4 | 3 of 4 |
+| proc_clk (MHz) | 92.34 / 94.83 / 86.33 / 85.19 | 83.15 / 82.46 / 85.89 / 83.74 |
+| Lowest vin clock (MHz) | 156.37 / 190.59 / 163.37 / 146.91 | 181.55 / 167.08 / 185.94 / 174.86 |
+| Recursion loop slack (ns) | +2.588 / +4.138 / +2.540 / +2.403 | +1.414 / +2.644 / +1.550 / +3.020 |
+| Every clock and hold met | seeds 1, 2 and 3 | every seed |
+| FIFO block RAMs in their regions | not placed by constraint | 12 of 12 on every seed |
+| R58 multipliers of channels 2 and 3 | 39 / 40 / 44 / 38 | 39 / 42 / 37 / 39 |
+| Development sweep, 648 ramps | 65 missed (50e7f16 model) | 0 missed |
+| Held-out set, 302 cases | 12 missed (50e7f16 model) | 2 missed |
+| Lowest reduced case / register corner at 1,080 lines | 99.674% / 99.792% | 99.971% / 99.934% |
+| VERSION | 0x00010200 | 0x00010300 |
+
+Before the run, the seeds of the ramp-fix RTL were made to route and meet timing again
+(`runs/release-1.3-seeds.md`). With the FIFO regions every seed routed within the hour,
+but two seeds missed proc_clk on the base layer's copy engine, whose read address of
+the vertical table depended in the same clock on a free clock decided from the channel
+bus, and one missed vin3_clk on the vin register write. The engine now reads the table
+ahead into a three-entry queue from its own fetch counter, and the vin register write
+goes through a registered strobe (b45db79), both checked by their unit testbenches and
+the top-level set. router2 diverged on this design again, and the local constant
+drivers (`flow/README.md`, Local constants) showed no gain in router time but are
+kept. The FIFO regions had left two of the twelve FIFO block RAMs outside on three
+seeds, so the flow now fixes each to a site and fails a run that finds one elsewhere.
+The netlist smoke test had not linked since the ramp work, because the testbench's
+checker now reads the reference; it was found before the run and fixed.
+
+The hand-off (`doc/handoff.rst`, sections Range table and residual and Floorplan, with
+`doc/handoff_placement.rst` and the new block RAM map `doc/handoff_bram.rst`) and the
+interface document (Range table bounds, VERSION) are brought up to this release.
+**Outputs are not bit-exact to release 1.2**, because the base layer of every frame
+changes with the LOG16 horizontal residual.
+
 ## Ramp accuracy after release 1.2
 
 Release 1.2 met the 99% target on every listed case, but horizontal ramps of other
@@ -79,8 +140,7 @@ at upload with the live table unchanged (`doc/interface.rst`, Range table bounds
 Both passes share one set of tables, one DP16KD of fine and three of coarse entries,
 so the base layer keeps its 13 DP16KD, and a copy engine fills the idle half from the
 vertical pass's table in the causal pass's free clocks before a range swap. VERSION
-reads 0x00010300. Release 1.3 has not been made, and the place-and-route figures of
-the status table below are still those of release 1.2.
+reads 0x00010300. Release 1.3 (above) closes the image with this change.
 
 A held-out set of 302 cases (`tests/cases/heldout.txt`, seed 4127) was committed at
 50e7f16, before the fix was chosen, and run only after it was frozen at 968c89b. The
@@ -274,47 +334,46 @@ requests meet).
 ## Status
 
 Figures name the commit and the command that made them. The place-and-route, hold,
-crossing, bitstream, full-length, coverage and netlist rows come from the release 1.2 run
-at 4e24a9c (`runs/release-1.2.md`). The RTL has changed since, in the base layer's
-horizontal passes and in proc_regs (section Ramp accuracy after release 1.2), and those
-rows have not been run again on it except where a row says so.
+crossing, bitstream, full-length, coverage, netlist, four-state, planted-fault and
+model rows come from the release 1.3 run at 947b1e1 (`runs/release-1.3.md`). Commits
+after it change documents and records only.
 
 | Target | State | Figure and source |
 |---|---|---|
-| Model within one 10-bit code of the reference on 99% of pixels | met but for two held-out cases | at 101bec7 every reduced case at 99.971% or better, every 1080p case at 99.987% or better, all 74 register corners at 1,080 lines at 99.934% or better and their reduced copies at 99.826%, and all 648 ramps of the development sweep at 100.000% (`model/REPORT.md`, `REPORT_FULL.md`, `REPORT_CORNERS.md`, `REPORT_SWEEP.md`); 300 of the 302 held-out cases at 2afa17d (`REPORT_HELDOUT.md`, known issue 33) |
+| Model within one 10-bit code of the reference on 99% of pixels | met but for two held-out cases | at 947b1e1 every reduced case at 99.971% or better, every 1080p case at 99.987% or better, all 74 register corners at 1,080 lines at 99.934% or better, and all 648 ramps of the development sweep at 100.000% (`model/REPORT.md`, `REPORT_FULL.md`, `REPORT_CORNERS.md`, `REPORT_SWEEP.md`, the same figures as at 101bec7); 300 of the 302 held-out cases (`REPORT_HELDOUT.md`, known issue 33) |
 | Hue drift from chroma expansion, reported from the model | reported | ICtCp angle per case in `model/REPORT.md`, with the largest drift also given over pixels whose unexpanded chroma is at least 0.025 (known issue 21) |
-| Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states, no error (`make model` at 4e24a9c), each seen to fail on a planted bug (`formal/README.md`); the range table's new rule changes no message |
+| Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states, no error (`make model` at 386e7f6, whose inputs 947b1e1 leaves unchanged), each seen to fail on a planted bug (`formal/README.md`); the range table's rules change no message |
 | Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, unchanged since release 1.0, eight bad tables each rejected (`make pins`) |
-| Top-level testbench against the bit-exact model | met | 108 of 108 in the CI set at 101bec7 (`.ci/run` on a clean clone), with the must-fail runs listed in `tb/README.md`, the horizontal ramp against a model with the release 1.2 loop, the rise rule and the range swap timing among them; 101 of 101 in the full set at 4e24a9c |
-| Full-length runs show the stated rates | met | `latency_full_size` at 4e24a9c: 0.8378 active pairs per processing clock on every output, SDRAM_MAX_WAIT 3,411 of 3,445, no miss, 2,073,600 SDRAM bytes a frame |
-| Testbench line coverage of the RTL, 90% | met | 95.1%, 3315 of 3485 RTL lines at 4e24a9c (`make -C tb coverage`) |
-| Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs and both proc phases at 4e24a9c (`proc_phase_parity`, `latency_full_size`) |
+| Top-level testbench against the bit-exact model | met | 108 of 108 in the CI set and 111 of 111 in the full set at 947b1e1, with the must-fail runs listed in `tb/README.md`, the horizontal ramp against a model with the release 1.2 loop, the rise rule and the range swap timing among them |
+| Full-length runs show the stated rates | met | `latency_full_size` at 947b1e1: 0.8378 active pairs per processing clock on every output, SDRAM_MAX_WAIT 3,411 of 3,445, no miss, 2,073,600 SDRAM bytes a frame |
+| Testbench line coverage of the RTL, 90% | met | 95.4%, 3450 of 3617 RTL lines at 947b1e1 (`make -C tb coverage`) |
+| Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs and both proc phases at 947b1e1 (`proc_phase_parity`, `latency_full_size`) |
 | Output recovers within two frames of an input's return | met in simulation | 0.61 and 0.71 frames in `pulled_input_clock_stop` and `pulled_input_clock_running` (release 1.0 run, 3af721b) |
-| Resources within the device | met | 61,344 of 83,640 LUT sites (73%), 58,706 flip-flops, 205 of 208 DP16KD, 144 of 156 MULT18X18D in the release 1.2 run |
+| Resources within the device | met | 63,092 of 83,640 LUT sites (75%), 60,210 flip-flops, 205 of 208 DP16KD, 144 of 156 MULT18X18D in the release 1.3 run |
 | Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | compared | per-unit figures and reasons in `doc/spec/resources.rst`; linearize and gamut expansion now take 2,164 and 4,582 LUT sites alone against 1,400 and 2,200 |
-| Headroom: release 1.0's fill of 63,178 LUT sites or fewer | met | 61,344 LUT sites in the release 1.2 run against 67,351 at release 1.1, from the levers counted and built in `doc/spec/resources.rst` (Headroom levers) |
-| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met alone | alone, worst loop arrival 7.22 ns of the LOG16 loop against the 10.1 ns aim on four seeds of the heap placer (`rtl/base/TIMING.md`); in the device +2.013 and +3.066 ns at 13.47 ns on the two seeds of a1af707 that routed (`runs/ramp-fix-seeds.md`), and +2.403 to +4.138 ns on the four release 1.2 seeds |
+| Headroom: release 1.0's fill of 63,178 LUT sites or fewer | met | 63,092 LUT sites in the release 1.3 run (61,344 at release 1.2); of the 1,748 added, the LOG16 residual and copy engine took 1,299, the local constant drivers 116, and the copy engine's prefetch and the vin register write stage 333 (`make -C flow pack` of 4e24a9c, of eb37703 without and with the pass, and of b45db79) |
+| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met alone; at least +1 ns in the device | alone, worst loop arrival 7.22 ns of the LOG16 loop against the 10.1 ns aim on four seeds of the heap placer (`rtl/base/TIMING.md`); in the device +1.414, +2.644, +1.550 and +3.020 ns at 13.47 ns on the four release 1.3 seeds, arrivals up to 11.6 ns (known issue 36) |
 | Every unit about a third faster than its clock, alone | met | linearize 167.7 MHz and gamut 118.1 MHz at 99 (74d6942, `rtl/color/TIMING.md`), tone 119.7, base layer 115.9 to 124.2 MHz (`rtl/base/TIMING.md`), video input 235.1 to 245.8 MHz at 198 (30a31b5), SDRAM controller 194.6 to 201.9 MHz at 178 (ebe8df6), host link 135.4 to 151.5 MHz at 133; the base layer's SDRAM side is at 173.2 MHz on two of four seeds against its 178.6 aim (`rtl/base/TIMING.md`) |
-| Full-size place and route, every clock and hold met on the committed seed and one other | met | release 1.2: every seed routed within the flow's hour (router1 941 to 1,998 s), the committed seed 2 and seeds 1 and 3 meet every clock and hold with 27 of 27 crossings bounded, and seed 4 misses vin3_clk at 146.91 MHz (known issue 27) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs within their bounds on every release 1.2 seed, the worst at 4.617 of 6.734 ns |
-| Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on the release 1.2 seeds with the skew figures assumed in `doc/spec/io_timing.rst` (known issue 3) |
+| Full-size place and route, every clock and hold met on the committed seed and one other | met | release 1.3: every seed meets every clock and hold with 27 of 27 crossings bounded; seeds 1 to 3 ended within the flow's hour, seed 4 after 66 minutes (known issue 34) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs within their bounds on every release 1.3 seed, the worst at 5.256 of 6.734 ns (host to vin2, seed 3) |
+| Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on the release 1.3 seeds with the skew figures assumed in `doc/spec/io_timing.rst` (known issue 3) |
 | Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`; the delay step size and several device figures are assumed |
-| Planted faults | met at 6da7667 for F001 to F026 | CI set 4 of 4 at 4e24a9c; the whole table at 6da7667 after two lost anchors failed the release's stage: 17 of 17 active rows caught, F011 and F018 proved equivalent, seven rows equivalent on written arguments (`runs/release-1.2.md`, `tools/faults/README.md`). Of the eight rows drawn over the new lines since (`--new-since 4e24a9c`), F029, F030, F033 and F034 are caught by the base layer's unit testbench (`run.py --only`, 4263400 and 101bec7) and F027, F028, F031 and F032 are equivalent on written arguments; the whole table has not been run on the new RTL |
+| Planted faults | met at 947b1e1 for F001 to F034 | the whole table in the release 1.3 run: 34 of 34 anchors, 22 of 22 active rows caught, each reason quoting the line that failed (F021, F023 and F026 now read `mismatch: stored word (frame, row, column) ...` rather than a passing line), F011 and F018 proved equivalent, 10 rows equivalent on written arguments (`runs/release-1.3.md`, `tools/faults/README.md`) |
 | Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (release 1.2 run) |
-| Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 4e24a9c, SAV 1964 and latency 1230 as on the RTL |
-| Bitstream of the full design | met | seed 2 packed into 1,839,044 bytes at 4e24a9c |
-| CI time near twenty minutes | not met | `.ci/run` on a clean clone of 51495da with an empty HOME passed in 1,676 s (27.9 minutes) with nothing else on the machine, and in 1,621 s at 101bec7 with other runs beside it; 19.3 minutes alone at 2ac57b0 (known issue 31) |
+| Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 947b1e1, SAV 1964 and latency 1230 as on the RTL, after the carry-chain and local-constants passes |
+| Bitstream of the full design | met | seed 2 packed into 1,874,736 bytes at 947b1e1 |
+| CI time near twenty minutes | not met | `.ci/run` on a clean clone of 947b1e1 with an empty HOME passed in 1,587 s (26.5 minutes) beside the release run; alone it took 1,676 s (27.9 minutes) at 51495da and 19.3 minutes at 2ac57b0 (known issue 31) |
 
 ## Known issues
 
 Checks that fail today and still run are listed in `known_misses.txt`, which holds
 the two held-out cases that the model misses (known issue 33).
 
-1. Routing takes up to 2,000 s at this fill. In the release 1.2 run router1 took 941
-   to 1,998 s and every nextpnr run ended within 44 minutes of the pack, against 1,362
-   s to 3,843 s for release 1.1 (`runs/release-1.2.md`). The contention sits around the
-   multiplier row R58, which every seed still fills with 38 to 44 of the 72 multipliers
-   of channels 2 and 3, because no lever moved a multiplier
+1. Routing takes up to about an hour at this fill. In the release 1.3 run router1 took
+   1,453 to 3,170 s, and nextpnr ended 39 to 66 minutes after the pack, against 941
+   to 1,998 s and 44 minutes for release 1.2 (`runs/release-1.3.md`). The contention
+   sits around the multiplier row R58, which every seed still fills with 37 to 42 of
+   the 72 multipliers of channels 2 and 3, because no lever moved a multiplier
    (`runs/router-congestion-1.1.md`). The flow ends a router that sets no new low of arcs
    left for 1,800 s and records it as stalled (`flow/README.md`), but that rule has
    stopped only stand-in routers and a full-size run forced with a 60 s limit, never a
@@ -462,19 +521,14 @@ the two held-out cases that the model misses (known issue 33).
     specification's worst case of eight requests in one clock, and then passes
     (`tb/README.md`). The writer's buffer deadline of R6 is still tested hard only by the
     SDRAM unit testbench's all-eight case.
-27. Seed 4 of the release 1.2 netlist misses vin3_clk at 146.91 MHz against 148.5. The
-    write enable of channel 3's input FIFO is combinational into block RAMs that the
-    placer put at the top and the bottom of the device, because 205 of the 208 block
-    RAMs are in use (`runs/headroom-seeds.md`). A registered write port (863c7f9) was
-    tried on the full device and taken back: the placer pulled channel 2's input logic
-    after its far block RAMs, so seeds 3 and 4 missed vin2_clk (143.64 and 135.61 MHz)
-    and the committed seed missed the hold bound by 0.020 ns (`rtl/video/TIMING.md`).
-    The flow now gives each input FIFO's block RAMs a region at the leftmost sites of
-    its channel's rows. On the same RTL seeds 2 and 4 then meet every clock and hold,
-    with vin3_clk at 217.20 and 177.59 MHz and loop slack of +2.953 and +1.633 ns, but
-    nextpnr 0.11.1 left four and three of the twelve FIFO block RAMs a few sites outside
-    their regions, and no check compares the placement with the regions yet
-    (`doc/spec/resources.rst`, Input FIFO regions). Seeds 1 and 3 were not run.
+27. Seed 4 of the release 1.2 netlist missed vin3_clk at 146.91 MHz against 148.5, on
+    the write enable of channel 3's input FIFO into block RAMs that the placer had put
+    at the top and the bottom of the device. Each FIFO block RAM is now fixed to a site
+    at the left end of its channel's row, beside the input, and `flow/fifo_sites.py`
+    fails a routed run that finds one elsewhere. In the release 1.3 run all twelve are
+    in place on every seed and the lowest vin clock is 167.08 MHz (seed 2, vin1_clk).
+    Given only as regions, nextpnr 0.11.1 had left one or two outside on every seed
+    (`runs/release-1.3-seeds.md`).
 28. The base layer's SDRAM side reaches 173.2 and 173.5 MHz alone on two of four seeds
     against its aim of 178.6, on the unchanged writer-buffer read (`rtl/base/TIMING.md`).
     It has 1.7 ns to spare at 133.65 MHz alone, but on the device it depends on where
@@ -510,7 +564,9 @@ the two held-out cases that the model misses (known issue 33).
     profiled alone. At 51495da `.ci/run` took 27.9 minutes alone on a clean clone. Three
     compiles of the testbench's largest Verilator C++ files ran for about 13 minutes
     each in the run at 101bec7, which took 27.0 minutes beside other runs, so the
-    testbench build is again most of the time.
+    testbench build is again most of the time. At 947b1e1 it passed in 1,587 s (26.5
+    minutes) on a clean clone beside the release 1.3 run; it was not timed alone for
+    this release, because the release run held the machine until the session's end.
 32. The aim of eight free block RAMs after the base layer's ramp fix is not met: 3 of
     208 are free, none in the top band or the bands of channels 0 and 1. The lever
     counted cheapest, gamut's R and G transfer table read at vout_clk (9 to 6 DP16KD a
@@ -535,17 +591,26 @@ the two held-out cases that the model misses (known issue 33).
     0 where the reference has 0.0003, and HLG's square root near black makes that about 28
     codes of G', seen in Y', Cb and Cr (row 65, column 330). One attempt at the loop
     state has been made, so the first case is not yet one that three attempts missed.
-34. The base layer's copy engine and wider residual add 1,212 LUT sites and 1,272
-    flip-flops (62,556 TRELLIS_COMB, 74%), and two of four seeds at a1af707, the
-    committed seed 2 among them, were still routing when the flow's hour ended them,
-    with 12,281 and 28,090 wires overused (`runs/ramp-fix-seeds.md`). Seeds 3 and 4
-    meet every clock and hold with loop slack of +2.013 and +3.066 ns. The input FIFO
-    regions of 72b5927 have not been run on this RTL. Release 1.3 needs routing headroom
-    back before its run.
+34. Seed 4 of the release 1.3 netlist routes, and meets every clock and hold, but only
+    after 3,170 s of routing, so nextpnr ended 66 minutes after the pack, past the
+    flow's own hour; the other three seeds ended within 39 to 43 minutes of the pack in the
+    release run. This misses the release's bar that all four seeds finish within the
+    hour. Three attempts were made on this RTL before the run
+    (`runs/release-1.3-seeds.md`): the FIFO regions (every seed within the hour on
+    eb37703, whose RTL then failed timing on two seeds), router2 (diverged on both seeds
+    tried) and local constant drivers (no gain in router time). The fill is 63,092 LUT
+    sites (75%) against 61,344 at release 1.2, from the LOG16 residual, the copy engine
+    and its prefetch, and R58 is full on every seed. The seeds compared ran on a machine
+    loaded with other runs, so their router times compare only roughly.
 35. A range swap now waits for the copy of the new half into the horizontal tables, 4,998
     free clocks. On the CI raster that is four frames after the flip, and the top-level
     register commits wait for it with a bound of ceil(4998 / free clocks) + 3 frames,
     one frame more than the swap was seen to take. A faster copy would need a write in
     consecutive free clocks, which a DP16KD's read reset on the same port does not
     allow.
-
+36. The recursion loop keeps +1.414 to +3.020 ns on the four release 1.3 seeds, below the
+    +2.4 to +4.1 ns of release 1.2, because the LOG16 loop reads four shared block RAMs
+    (one fine, three coarse table) that the placer spreads over two or three block RAM
+    rows (`doc/handoff_bram.rst`). Its worst arrival is 11.6 ns on the device against
+    7.2 ns for the unit alone. Seed 2 of the first seeds run at eb37703 had +0.836 ns.
+    No constraint holds the four tables together.
