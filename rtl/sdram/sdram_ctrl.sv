@@ -26,6 +26,7 @@ module sdram_ctrl
   output logic [PORTS-1:0]       xfer_wr,
   output logic [15:0]            xfer_wdata,
   output logic                   port_error,
+  output logic                   deadline_miss,
 
   // Register target
   input  logic                   rq_valid,
@@ -142,6 +143,7 @@ module sdram_ctrl
     .initialized  (initialized),
     .refresh_debt (refresh_debt),
     .port_error   (port_error),
+    .deadline_miss(deadline_miss),
     .rq_valid     (rq_valid),
     .rq_write     (rq_write),
     .rq_addr      (rq_addr),

@@ -14,6 +14,7 @@ module sdram_regs
   input  logic             initialized,
   input  logic [3:0]       refresh_debt,
   output logic             port_error,
+  output logic             deadline_miss,
 
   input  logic             rq_valid,
   input  logic             rq_write,
@@ -158,6 +159,33 @@ module sdram_regs
         hold_count <= hold_count - 1'b1;
       end
       port_error <= !initialized || |miss_event || hold_count > 1;
+    end
+
+  // The deadline-miss interrupt cause: one pulse for each clock with a miss, so a
+  // miss inside the error hold of an earlier one raises it again. Pulses leave at
+  // least EVENT_GAP clocks apart (29.9 ns), so that the toggle crossing into the
+  // host clock (10 ns) holds each level for two of its clocks; a miss inside the
+  // gap leaves with the next pulse.
+  localparam int EVENT_GAP = 4;
+  localparam int GAP_BITS  = $clog2(EVENT_GAP);
+  logic                miss_waiting;
+  logic [GAP_BITS-1:0] event_gap;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      miss_waiting  <= 1'b0;
+      event_gap     <= '0;
+      deadline_miss <= 1'b0;
+    end else begin
+      deadline_miss <= 1'b0;
+      if ((miss_waiting || |miss_event) && event_gap == 0) begin
+        deadline_miss <= 1'b1;
+        miss_waiting  <= 1'b0;
+        event_gap     <= GAP_BITS'(EVENT_GAP - 1);
+      end else begin
+        if (|miss_event) miss_waiting <= 1'b1;
+        if (event_gap != 0) event_gap <= event_gap - 1'b1;
+      end
     end
 
   // Register target

@@ -285,7 +285,7 @@ module itm_top
     .port_req(port_req), .port_row(port_row), .port_words(port_words),
     .port_done(port_done), .xfer_col(xfer_col), .xfer_rd(xfer_rd),
     .xfer_rdata(xfer_rdata), .xfer_wr(xfer_wr), .xfer_wdata(xfer_wdata),
-    .port_error(port_error),
+    .port_error(port_error), .deadline_miss(sdram_miss),
     .rq_valid(rq_valid[DOMAIN_SDRAM]), .rq_write(rq_write[DOMAIN_SDRAM]),
     .rq_addr(rq_addr[DOMAIN_SDRAM]), .rq_wdata(rq_wdata[DOMAIN_SDRAM]),
     .rs_valid(rs_valid[DOMAIN_SDRAM]), .rs_rdata(rs_rdata[DOMAIN_SDRAM]),
@@ -294,18 +294,6 @@ module itm_top
     .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
     .sdram_ba(sdram_ba), .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq)
   );
-
-  // The deadline-miss interrupt is the rising edge of the held port_error level.
-  logic port_error_last;
-
-  always_ff @(posedge sdram_clk_int or posedge sdram_rst)
-    if (sdram_rst) begin
-      port_error_last <= 1'b0;
-      sdram_miss      <= 1'b0;
-    end else begin
-      port_error_last <= port_error;
-      sdram_miss      <= port_error & ~port_error_last;
-    end
 
   // Channels
   logic [3:0][19:0] vin_data, vin_word, vout_word;

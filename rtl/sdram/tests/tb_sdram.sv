@@ -39,6 +39,7 @@ module tb_sdram;
   logic [PORTS-1:0]       xfer_wr;
   logic [15:0]            xfer_wdata;
   logic                   port_error;
+  logic                   deadline_miss;
   logic                   rq_valid = 1'b0;
   logic                   rq_write = 1'b0;
   logic [16:0]            rq_addr = '0;

@@ -30,6 +30,7 @@ A burst of n words occupies the bus for n + 1 clocks. The gaps between bursts co
 | port_req, port_row, port_words, port_done | | row ports as in the interface document |
 | xfer_col, xfer_rd, xfer_rdata, xfer_wr, xfer_wdata | | beat strobes as in the interface document |
 | port_error | out | high in reset, until initialization ends, and for ERROR_HOLD clocks after a miss |
+| deadline_miss | out | one-clock pulse for each clock with a miss, pulses at least four clocks apart, low in reset; the SDRAM deadline interrupt cause |
 | rq_*, rs_* | | register target port |
 | sdram_* | | pads, `sdram_dq` bidirectional |
 
