@@ -140,8 +140,9 @@ Frame use
 
 Frame N writes its quarter-resolution layer to SDRAM buffer N mod 2 and reads
 frame N-1's layer from the other buffer. base_ok is high at the start of frame N only
-if frame N-1 was locked from its first active pair to its last, every row of it was
-written within the writer's deadline, and no SDRAM error or SDRAM reset was seen from
+if the channel stayed locked from frame N-1's first active pair to frame N's, blanking
+between them included, every row of frame N-1 was written within the writer's
+deadline, and no SDRAM error or SDRAM reset was seen from
 frame N-1's flag to frame N's. Otherwise base_ok is low for the whole of frame N.
 
 base_ok can also fall within a frame. It falls on loss of lock, on port_error, on an

@@ -63,7 +63,7 @@ module base_layer
   assign quarter_rows  = v_active[10:2];
 
   // Frame control
-  logic frame_start, pair_active, pair_ok, write_buffer, live;
+  logic frame_start, pair_ok, write_buffer, live;
   logic frame_locked, frame_error, read_ok, rows_missing;
   logic error_seen, writer_partner_reset, reader_partner_reset;
   logic frame_written, reader_fault, row_missing;
@@ -74,11 +74,9 @@ module base_layer
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       frame_start <= 1'b0;
-      pair_active <= 1'b0;
       pair_ok     <= 1'b0;
     end else begin
       frame_start <= bus_in.r.active & bus_in.r.frame;
-      pair_active <= bus_in.r.active;
       pair_ok     <= channel_ok;
     end
 
@@ -108,7 +106,7 @@ module base_layer
       // An SDRAM error or reset spoils both the layer being written and the
       // one being read.
       if (error_seen || writer_partner_reset || reader_partner_reset) frame_error <= 1'b1;
-      if (pair_active && !pair_ok) frame_locked <= 1'b0;
+      if (!pair_ok) frame_locked <= 1'b0;
       if (row_missing) rows_missing <= 1'b1;
     end
 

@@ -203,8 +203,8 @@ and 45 lines.
 
 ## Frame flags and validity
 
-`base_ok` is high in frame N+1 only if frame N was locked from its first active pair
-to its last, all of its rows were written without a missed deadline, and no SDRAM
+`base_ok` is high in frame N+1 only if the channel stayed locked from frame N's first
+active pair to frame N+1's, blanking between them included, all of frame N's rows were written without a missed deadline, and no SDRAM
 error or SDRAM reset was seen from frame N's flag to frame N+1's flag. Within frame
 N+1 it falls and stays low on loss of lock, `port_error`, an SDRAM reset or a missing
 reader row. After a processing reset the partly processed frame is not used, so the
