@@ -112,7 +112,7 @@ pnr: $(PACKED)
 # Four seeds side by side, all reported
 seeds: $(PACKED)
 	-$(MAKE) -j4 $(addprefix seed-,$(SEEDS))
-	$(PYTHON) summarize_seeds.py --committed $(COMMITTED) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/timing.txt) \
+	$(PYTHON) summarize_seeds.py --committed $(COMMITTED) $(if $(FIFO_FIXED),,--without-fifo-sites) $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/timing.txt) \
 	  > $(BUILD)/pnr/seeds.md; status=$$?; cat $(BUILD)/pnr/seeds.md; exit $$status
 
 seed-%:

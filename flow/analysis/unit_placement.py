@@ -68,11 +68,11 @@ TOP_INSTANCES = {
     "led_pins": "status",
 }
 
-# Cells that belong to no instance of itm_top. The constant drivers are added by
-# nextpnr's packer, and the two registers are the SDRAM deadline-miss edge that
-# itm_top writes itself.
+# Cells that belong to no instance of itm_top: the constant drivers of nextpnr's packer
 GLUE = {"$PACKER_GND", "$PACKER_VCC"}
-GLUE_NETS = ("port_error_last", "sdram_miss")
+
+# yosys can name a unit's register after the top-level net it drives
+TOP_NETS = {"sdram_miss": "sdram"}
 
 # Top-level ports by unit, for the I/O cells
 PORT_UNITS = [
@@ -185,7 +185,10 @@ def unit_from_name(name):
         return TOP_INSTANCES[parts[0]]
     if name.startswith("$gbuf$"):
         return "clocks"
-    if name in GLUE or re.match(rf"({'|'.join(GLUE_NETS)})(_|$)", name):
+    for net, unit in TOP_NETS.items():
+        if re.match(rf"{net}(_|$)", name):
+            return unit
+    if name in GLUE:
         return "glue"
     return None
 

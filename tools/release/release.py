@@ -272,6 +272,31 @@ def parse_faults(texts):
     return figures
 
 
+def seed_gates(figures, texts, seed):
+    """The gates of make pnr besides timing, for one seed: nextpnr's exit status and
+    the FIFO sites. A gate that failed or left no record is a problem of the release."""
+    name = "seed%d" % seed
+    status = texts.get(name + "_nextpnr_status")
+    if status is None:
+        figures.problem("seed %d has no nextpnr exit status" % seed)
+    elif status.strip() != "0":
+        figures.problem("seed %d: nextpnr exit status %s" % (seed, status.strip()[:20] or "empty"))
+    table, check = texts.get(name + "_fifo"), texts.get(name + "_fifo_status")
+    if table is None or check is None:
+        figures.problem("seed %d: the FIFO-site check did not run" % seed)
+        return "not checked"
+    sites = figures.line(table, name + "/fifo_sites.txt", "the FIFO-site count", r"^FIFO block RAMs in their",
+                         r"^FIFO block RAMs in their regions: (\d+) of (\d+)$")
+    if not sites:
+        return "unparsed"
+    outside = re.findall(r"^(\S+)\s+\S+\s+OUTSIDE ", table, re.M)
+    if check.strip() != "0" or sites[0] != sites[1] or outside or sites[1] == "0":
+        figures.problem("seed %d: FIFO block RAMs in their regions %s of %s, check status %s%s" % (
+            seed, sites[0], sites[1], check.strip()[:20] or "empty",
+            ", outside: " + " ".join(outside[:4]) if outside else ""))
+    return "%s of %s" % sites
+
+
 def parse_seeds(texts):
     figures = Figures()
     for seed in SEEDS:
@@ -308,10 +333,10 @@ def parse_seeds(texts):
         crossings = re.findall(r"^  \S+\s+-> \S+\s+.*\s(PASS|FAIL)\s", section.group(1) if section else "", re.M)
         short = ", ".join("%s %s of %s" % (c, a, f) for c, a, f, v in clocks if v != "PASS")
         figures.add("seed %d" % seed, "%s, %s; hold violations %s, hold bound %s ns, loop slack %s ns, "
-                    "crossings %d of %d within bound" % (
+                    "crossings %d of %d within bound, FIFO block RAMs in their regions %s" % (
                         result[0] if result else "unparsed", "misses " + short if short else "every clock met",
                         hold[0] if hold else "?", bound[0] if bound else "?", loop[0] if loop else "?",
-                        crossings.count("PASS"), len(crossings)))
+                        crossings.count("PASS"), len(crossings), seed_gates(figures, texts, seed)))
     # seeds.md also states the product's bar on a line that begins the same way
     summary = figures.line(texts.get("seeds", ""), "seeds.md", "the verdict", r"^Committed seed (passes|fails)",
                            r"^Committed seed (passes|fails), (\d+) of (\d+) other seeds pass: (met|not met)$")
@@ -396,6 +421,11 @@ def stages(clone, build, seed):
             stall = read(flow / "pnr" / ("seed%d" % number) / "stall.txt")
             if stall is not None:
                 texts["seed%d_stall" % number] = stall
+            for key, file in (("_fifo", "fifo_sites.txt"), ("_fifo_status", "fifo_sites.status"),
+                              ("_nextpnr_status", "nextpnr.status")):
+                record = read(flow / "pnr" / ("seed%d" % number) / file)
+                if record is not None:
+                    texts["seed%d%s" % (number, key)] = record
             text = read(flow / "pnr" / ("seed%d" % number) / "timing.txt")
             if text is not None:
                 texts["seed%d" % number] = text
