@@ -364,8 +364,8 @@ of the declared length and one payload check word.
 
 Register outcome codes: 0 done, 1 no register at this address, 2 outcome unknown
 (the target's reset cut the request off), 3 target in reset (request not issued),
-4 rejected (read-only register, read of a table entry, live table half, or an
-upload rule), 5 packet error
+4 rejected (read-only register, read of a write-only register or a table entry, live
+table half, or an upload rule), 5 packet error
 (the request's own packet failed its payload check, length rule or receive timeout).
 
 Control descriptor words: D0 command (1 table load on queue 1, 2 statistics read on
@@ -376,10 +376,11 @@ sign-extended from 12 bits, bits 15:12 ignored).
 
 Status descriptor words: D0 command echoed, D1 channel and kind echoed, D2 result
 (0 done, 1 packet error, 2 range table rule broken, 3 swap still pending, 4 target in
-reset, 5 bad descriptor), D3 live half after the operation, D4 to D7 zero. A
-statistics read is followed by 64 histogram bins of two words each (high, low) and
-knee, peak and mean of the last complete frame, each two words. Those are 134 words,
-and two zero words make up the 136 of the length rule.
+reset, 5 bad descriptor), D3 live half after the operation (zero for a statistics
+read), D4 to D7 zero. A statistics read is followed by 64 histogram bins of two words
+each (high, low) and knee, peak and mean of the last complete frame, each two words
+with a zero high word. Those are 134 words, and two zero words make up the 136 of the
+length rule.
 
 Register map
 ------------
@@ -459,7 +460,8 @@ link's is reached through that domain's handshake crossing.
      - host
      - RO
      - 0
-     - 1 payload check, 2 length, 3 timeout, 4 unknown type or queue
+     - 1 header or payload check, 2 length, 3 timeout (a header's included), 4 unknown
+       type or queue
    * - 0x00100
      - SDRAM_STATUS
      - sdram
@@ -528,7 +530,11 @@ link's is reached through that domain's handshake crossing.
      - host
      - WO
      -
-     - 7:0 write data, 14:8 device address, 15 read, 23:16 register address, 31 start
+     - 7:0 write data, 14:8 device address, 15 read, 23:16 register address, 31 start.
+       A write sends S, the device address with W, the register address, the data byte
+       and P. A read sends S, the device address with W, the register address, a
+       repeated start, the device address with R, reads one byte without acknowledge
+       and sends P.
    * - 0x00401
      - I2C_STATUS
      - host
@@ -546,7 +552,8 @@ link's is reached through that domain's handshake crossing.
      - vin c
      - RO
      -
-     - 0 timing codes locked, 1 flywheel running, 15:4 learned line length
+     - 0 timing codes locked, 1 set while a missed or damaged SAV is being bridged,
+       15:4 learned line length
    * - 0x01001 + 0x100 c
      - VIN_CORRECTED
      - vin c
@@ -697,7 +704,7 @@ Writes are 16 bits wide for every proc register, and bits 31:16 of the written w
 are ignored. CH_CONTROL keeps bits 4:0. A CH_OUTPUT_PEAK value, bits 15:0 read as a
 signed 16-bit number, below -2048 or above 5757 is stored as the nearer end of that range, and a CH_ROLLOFF_WIDTH
 value of 6 or 7 in bits 2:0 is stored as 5, with the other bits ignored. A read
-returns what was stored. Both writes are answered outcome 0.
+returns what was stored, with bits 31:16 zero. Both writes are answered outcome 0.
 
 CH_ROLLOFF_COUNT counts, over the active pixels of one frame as they leave the tone
 unit, those whose output level out' differs from out. The count is taken when the
@@ -1047,7 +1054,8 @@ Channel units
 ~~~~~~~~~~~~~
 
 The channel units run in the processing clock without back-pressure. Each has a
-fixed latency and delays the raster flags (raster_t) with its pixels. The order is
+fixed latency and delays the raster flags (raster_t) with its pixels. The frame flag
+travels with the first active pair of each frame. The order is
 video input FIFO, 4:2:2 to 4:4:4, linearize, base layer, tone expansion, gamut
 expansion. The linearize, base layer and tone units exchange chan_bus_t. Highlight
 statistics read the log luminance beside the bus and present curve_param_t for the

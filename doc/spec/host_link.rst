@@ -12,17 +12,18 @@ Receiving
 ~~~~~~~~~
 
 The receiver hunts for the sync word. After a sync it reads three more header words
-and checks H3. A header that fails its check, or times out before H3, is counted and
-not answered, because its type and tag cannot be trusted, and the hunt resumes at the
-word after the sync. A header that passes gives the type, queue and length. An
-unknown type or queue is counted with cause 4 and not answered, since there is no
-answer type for it. A length that breaks the type's rule fails the packet at once.
-Otherwise the payload and its check word are buffered. A packet with a good header
-that fails its length rule, payload check or receive timeout is dropped, counted in
-PKT_DROPPED with its cause in PKT_LAST_ERROR, and answered with an error (outcome 5
-for a register request, result 1 for a control descriptor). The hunt then resumes at
-the word after the failed header, so the words that followed it are scanned again
-and a truncated packet loses only itself.
+and checks H3. A header that fails its check (cause 1), or times out before H3
+(cause 3), is counted and not answered, because its type and tag cannot be trusted,
+and the hunt resumes at the word after the sync. A header that passes gives the type,
+queue and length. Only a host-to-FPGA type on a queue that the interface document's
+type table gives it is known. An unknown type or queue is counted with cause 4 and not
+answered, since there is no answer type for it. A length that breaks the type's rule
+fails the packet at once. Otherwise the payload and its check word are buffered. A
+packet with a good header that fails its length rule, payload check or receive timeout
+is dropped, counted in PKT_DROPPED with its cause in PKT_LAST_ERROR, and answered with
+an error (outcome 5 for a register request, result 1 for a control descriptor). The
+hunt then resumes at the word after the failed header, so the words that followed it
+are scanned again and a truncated packet loses only itself.
 
 The receive timeout closes the one case the length rule cannot. A partly received
 packet, one whose sync has been seen, fails after RX_TIMEOUT host clocks (1 ms at the

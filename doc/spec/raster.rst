@@ -148,6 +148,10 @@ units that depend on them.
        which borrows table ports of the pixel path after the frame flag
    * - A frame longer than 512 processing clocks
      - the processing raster's lag, which every strobe restarts
+   * - At least 99 active pairs within the first 512 processing clocks from the
+       first active pair
+     - a co-timed input's fill at the frame start, 3 pairs fewer, then reaches the
+       accept window
 
 Lock state machine
 ~~~~~~~~~~~~~~~~~~
@@ -253,9 +257,11 @@ the PLL came up with.
 The parity is recorded again at every origin of the output raster, that is at every
 frame and at every alignment to a reference pulse, not only after PLL lock. The
 raster aligns at the first pulse after a vout or proc reset and whenever a pulse
-finds the running raster anywhere but at its origin, which REF_REALIGNS counts. A
-reference that moves by one vout cycle with the PLL locked therefore flips the
-recorded parity, and the compensation follows it within the same frame. The proc
+finds the running raster anywhere but at its origin, which REF_REALIGNS counts. The
+first pulse after a vout reset counts too, since the counter leaves the reset one clock
+past its origin. A proc reset alone leaves the counter running. A reference that moves by one vout
+cycle with the PLL locked therefore flips the recorded parity, and the compensation
+follows it within the same frame. The proc
 toggle that the phase signal comes from has no reset, so the phase signal keeps
 running through a proc reset and vout never loses track of the proc edges. After a
 vout reset the phase detection restarts, and the next origin records the parity

@@ -119,8 +119,6 @@ acknowledge.
 - Register reads of CH_CURVE and CH_RANGE are answered with outcome 4, because the units'
   table ports only write.
 - A commit that names both tables is accepted only if both may be committed.
-- A header that fails its check is counted with PKT_LAST_ERROR 1 and not answered. A header of
-  an unknown type or queue is counted with cause 4 and not answered either.
 - The statistics status carries 8 descriptor words, 134 words of bins, knee, peak and mean, and
   2 zero words to make up the interface document's length of 144.
 - A curve upload's D3 is the live half from the queue's last CH_STATUS read. The queue keeps
