@@ -238,7 +238,7 @@ constants-test:
 	cat $(CONSTANTS)/counts.txt
 
 # The FIFO site check on made-up placements: all twelve in their regions, one block
-# RAM outside, and one without a site
+# RAM outside, one without a site, and one whose name lost its FIFO
 FIFO_CASES := ../tests/cases/fifo_sites
 FIFO_CHECK := $(BUILD)/fifo_sites_test
 
@@ -253,7 +253,11 @@ fifo-sites-test:
 	! $(PYTHON) fifo_sites.py $(FIFO_CASES)/inside.json --regions tests/regions_no_host_ram.csv \
 	  > $(FIFO_CHECK)/no_regions.txt 2>&1
 	grep -q "must have a fifo region" $(FIFO_CHECK)/no_regions.txt
-	@echo "fifo-sites-test: placement in the regions passed, one outside and one unplaced refused"
+	sed 's/channel\[3\]\.path\.video_in\.fifo\.mem\.0\.2/channel[3].path.video_in.renamed.mem.0.2/' \
+	  $(FIFO_CASES)/inside.json > $(FIFO_CHECK)/renamed.json
+	! $(PYTHON) fifo_sites.py $(FIFO_CHECK)/renamed.json --regions regions.csv > $(FIFO_CHECK)/renamed.txt 2>&1
+	grep -q "FIFOs have 3/3/3/2 block RAMs" $(FIFO_CHECK)/renamed.txt
+	@echo "fifo-sites-test: placement in the regions passed, one outside, one unplaced and one renamed refused"
 
 # Out-of-context timing of one unit
 # The static placer ran for 30 min without converging on the base layer out of

@@ -53,6 +53,11 @@ def main():
         lines.append(f"{name:60s} {bel:16s} {'in ' + region if ok else 'OUTSIDE ' + region}")
     if total == 0:
         sys.exit(f"fifo_sites: no input FIFO block RAM in {args.placed}")
+    per_channel = [sum(name.startswith(prefix) for name in cells if cells[name]["type"] == "DP16KD")
+                   for prefix, _ in FIFOS]
+    if len(set(per_channel)) != 1:
+        sys.exit(f"fifo_sites: the channels' FIFOs have {'/'.join(map(str, per_channel))} block RAMs, "
+                 "where every channel must have as many")
     lines.append(f"FIFO block RAMs in their regions: {inside} of {total}")
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)

@@ -37,6 +37,12 @@ def fifo_gate(folder):
     count = f"{inside} of {total}"
     if status != "0" or inside != total or outside or total == 0:
         return f"FIFO block RAMs in their regions {count} (check status {status[:20] or 'empty'})", count
+
+    # Every channel's FIFO has its rows, as many as the others, and the rows make up the count
+    rows = re.findall(r"^\S+\s+\S+\s+(?:in|OUTSIDE) channel(\d)_fifo$", table, re.MULTILINE)
+    per_channel = [rows.count(str(channel)) for channel in range(4)]
+    if len(set(per_channel)) != 1 or per_channel[0] == 0 or len(rows) != total:
+        return f"FIFO-site rows per channel {'/'.join(map(str, per_channel))} do not make up {count}", count
     return None, count
 
 

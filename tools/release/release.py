@@ -290,15 +290,23 @@ def seed_gates(figures, texts, seed):
     if not sites:
         return "unparsed"
     outside = re.findall(r"^(\S+)\s+\S+\s+OUTSIDE ", table, re.M)
-    if check.strip() != "0" or sites[0] != sites[1] or outside or sites[1] == "0":
-        figures.problem("seed %d: FIFO block RAMs in their regions %s of %s, check status %s%s" % (
-            seed, sites[0], sites[1], check.strip()[:20] or "empty",
+    inside, total = int(sites[0]), int(sites[1])
+    if check.strip() != "0" or inside != total or outside or total == 0:
+        figures.problem("seed %d: FIFO block RAMs in their regions %d of %d, check status %s%s" % (
+            seed, inside, total, check.strip()[:20] or "empty",
             ", outside: " + " ".join(outside[:4]) if outside else ""))
-    return "%s of %s" % sites
+    # Every channel's FIFO has its rows, as many as the others, and the rows make up the count
+    rows = re.findall(r"^\S+\s+\S+\s+(?:in|OUTSIDE) channel(\d)_fifo$", table, re.M)
+    per_channel = [rows.count(str(channel)) for channel in range(4)]
+    if len(set(per_channel)) != 1 or per_channel[0] == 0 or len(rows) != total:
+        figures.problem("seed %d: FIFO-site rows per channel %s do not make up the count %d" % (
+            seed, "/".join(str(count) for count in per_channel), total))
+    return "%d of %d" % (inside, total)
 
 
 def parse_seeds(texts):
     figures = Figures()
+    passing = []
     for seed in SEEDS:
         name = "seed%d" % seed
         text = texts.get(name)
@@ -332,11 +340,27 @@ def parse_seeds(texts):
             figures.problem("%s: no crossing section" % source)
         crossings = re.findall(r"^  \S+\s+-> \S+\s+.*\s(PASS|FAIL)\s", section.group(1) if section else "", re.M)
         short = ", ".join("%s %s of %s" % (c, a, f) for c, a, f, v in clocks if v != "PASS")
+        problems = len(figures.problems)
+        sites = seed_gates(figures, texts, seed)
+        if result and result[0] == "PASS" and len(figures.problems) == problems:
+            passing.append(seed)
         figures.add("seed %d" % seed, "%s, %s; hold violations %s, hold bound %s ns, loop slack %s ns, "
                     "crossings %d of %d within bound, FIFO block RAMs in their regions %s" % (
                         result[0] if result else "unparsed", "misses " + short if short else "every clock met",
                         hold[0] if hold else "?", bound[0] if bound else "?", loop[0] if loop else "?",
-                        crossings.count("PASS"), len(crossings), seed_gates(figures, texts, seed)))
+                        crossings.count("PASS"), len(crossings), sites))
+    # The verdict again from the seeds' own records, for the seed that seeds.md marks committed
+    marked = re.findall(r"^\| (\d+) \(committed\) \|", texts.get("seeds", ""), re.M)
+    if len(marked) != 1:
+        figures.problem("seeds.md: %d rows marked committed" % len(marked))
+    else:
+        committed = int(marked[0])
+        own = committed in passing and len(passing) >= 2
+        figures.add("verdict from the seed records", "%s, %d of %d other seeds pass" % (
+            "committed seed passes" if committed in passing else "committed seed fails",
+            len([seed for seed in passing if seed != committed]), len(SEEDS) - 1))
+        if not own:
+            figures.problem("the seed records do not show the committed seed and one other passing")
     # seeds.md also states the product's bar on a line that begins the same way
     summary = figures.line(texts.get("seeds", ""), "seeds.md", "the verdict", r"^Committed seed (passes|fails)",
                            r"^Committed seed (passes|fails), (\d+) of (\d+) other seeds pass: (met|not met)$")

@@ -15,7 +15,7 @@ parsers and the generated pin tables.
 | netlist-smoke | `make -C sim netlist-smoke` | verdict, SAV offset and latency of both proc phases, which must agree |
 | fourstate | `make -C sim fourstate` | ports judged, SDRAM commands, every unknown output |
 | faults | `make -C tools/faults anchors`, `full JOBS=3`, `equiv` | the verdict of every row of `faults.csv` |
-| seeds | `make -C flow seeds PNR_LIMIT=14400` | per seed the result, each missed clock, hold violations and bound, loop slack and crossings, or the stall line, then the committed seed's verdict |
+| seeds | `make -C flow seeds PNR_LIMIT=14400` | per seed the result, each missed clock, hold violations and bound, loop slack, crossings, nextpnr's exit status and the FIFO block RAMs in their regions, or the stall line, then the committed seed's verdict, checked against the verdict that the seed records give |
 | bitstream | `make -C flow bitstream SEED=<committed>` | size of the bitstream of the seed named by `COMMITTED` in `flow/Makefile` |
 
 The stages run in three lanes side by side, each in the order above: the seeds and the
@@ -72,10 +72,22 @@ the record would give a failed stage with that log.
 | `coverage.txt` | the per-file report of `make -C tb coverage` at 908eafb, last file and total | percent sign dropped from the total |
 | `seed4_timing.txt` | `timing_check.py` of run F seed 4 | sign dropped from the loop slack, crossing header removed |
 | `seeds_summary.md` | `seeds.md` of the release 1.3 run at 386e7f6, whose last line, the product's bar, the verdict's parser read in place of the verdict | the verdict line removed |
+| `seed_timing_pass.txt` | `seed4_timing.txt` edited by hand to pass, with vin2_clk at 151.37 MHz, its FAIL line removed and the result PASS | none, it stands for the timing of all four seeds |
+| `seed_fifo_sites.txt` | `flow/fifo_sites.py` on `tests/cases/fifo_sites/inside.json` with `flow/regions.csv` | one block RAM moved outside its region with status 1 (the table that `outside.json` gives), 11 of 12 with status 0, count malformed or removed, table or status removed |
+| `seed_status.txt` | an exit status of 0, written by hand, for both `fifo_sites.status` and `nextpnr.status` | 1, 124 (the time limit), empty, removed |
 | `seed1_stall.txt` | the stall line of `router_watch.py` on `tests/cases/router_watch/tail_stall.txt` | "arcs left" cut to "arcs" |
 | `ci_failed_target.txt` | made up after the ci log of the release 1.1 run, with a planted check's expected FAIL line before the failed floorplan check | make lines removed, which must give the FAIL line instead |
 | `latency_full_size.txt`, `tb_full_output.txt` | the hand-run full-size log at 7f38bca, and summary lines in the format of `run_tests.py` | SAV offset malformed |
 | `faults_report.md`, `faults_anchors.txt`, `faults_equiv.txt` | a `run.py` report of a set in which F007's baseline failed, and lines in the formats of `run.py --anchors` and `equiv.py` | anchor count malformed |
+
+The last three cases make a run of four seeds that passes every gate of `make pnr`. The
+parser must accept it and fail a seed, committed or not, whose FIFO-site check failed or left
+no record, or whose nextpnr exit status is missing or not 0. The same target copies the cases
+into seed folders as `make pnr` leaves them and runs `flow/summarize_seeds.py` on them, which
+must give the verdict "Committed seed fails" with the seed's FAIL row for the same faults on
+seed 2, and must pass folders without FIFO-site records under `--without-fifo-sites`. A table
+without channel 3's rows, a count of 0 of 0, and a committed seed whose own timing fails under
+a summary that says met must fail too.
 
 The full-size log was run by hand and has no command line, so its case must also fail on
 the raster check, and on the three rate lines above. The fault case must fail too, on
