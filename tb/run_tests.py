@@ -77,6 +77,8 @@ CI_TESTS = [
     ("horizontal_ramp", 1, [], "pass"),
     ("range_swap_before_frame", 0, [], "pass"),
     ("range_swap_mid_line", 1, [], "pass"),
+    ("sdram_miss_interrupt", 1, [], "pass"),
+    ("loss_in_blanking", 0, ["+h_active=128", "+v_total=30", "+v_start=8"], "pass"),
     ("horizontal_ramp_release_1_2_must_fail", "release_1_2", ["+test=horizontal_ramp"], "fail"),
     ("range_copy_bound_must_fail", 1, ["+test=range_slope_registers", "+range_copy_clocks=1000"], "fail"),
     ("checker_must_fail", 0, [], "fail"),
@@ -125,6 +127,8 @@ WRONG_EXPECTATION = {
     "range_slope_upload": "a rise of 7 at d = 40: upload answered result 0",
     "range_slope_registers": "rise of 8: first CH_RANGE entry answered 4 is -1",
     "range_swap_before_frame": "new table first used by the base of frame start",
+    "sdram_miss_interrupt": "IRQ_STATUS bit 8 is 0 after the first miss",
+    "loss_in_blanking": "line 1: first locked frame after searching is",
 }
 for _name, _variant, _args, _ in list(CI_TESTS):
     if _name in WRONG_EXPECTATION:

@@ -155,6 +155,9 @@ void tb_checker_wrong() {
   for (auto& checker : env().checkers) checker->wrong_expectation();
 }
 void tb_checker_sdram_error(int c, int on) { env().checkers.at(size_t(c))->sdram_error(on != 0); }
+void tb_checker_loss_between_frames(int c, int on) {
+  env().checkers.at(size_t(c))->loss_between_frames(on != 0);
+}
 void tb_checker_expect_commit(int c, int kind, int table_id) {
   env().checkers.at(size_t(c))->expect_commit(itm::TableKind(kind), table(table_id));
 }
@@ -236,6 +239,14 @@ int tb_checker_rolloff_count(int c) { return int(env().checkers.at(size_t(c))->m
 int tb_checker_kind(int c, int index) {
   const std::string& k = env().checkers.at(size_t(c))->kinds();
   return index >= 0 && size_t(index) < k.size() ? int(k[size_t(index)]) : -1;
+}
+// Kinds that matched an output frame as bits: 1 G, 2 C, 4 F, 8 U
+int tb_checker_kinds(int c, int index) {
+  const auto& kinds = env().checkers.at(size_t(c))->matched_kinds();
+  if (index < 0 || size_t(index) >= kinds.size()) return -1;
+  int bits = 0;
+  for (char k : kinds[size_t(index)]) bits |= k == 'G' ? 1 : k == 'C' ? 2 : k == 'F' ? 4 : 8;
+  return bits;
 }
 int tb_checker_frame_rolled(int c, int index) {
   const auto& rolled = env().checkers.at(size_t(c))->frame_rolled();

@@ -1308,6 +1308,7 @@ longint sdram_clock = 0, request_clock [8], done_clock [8];
 bit     port_busy [8];
 int     late_transfers = 0, near_deadline = 0;
 longint first_miss_clock = -1, last_miss_clock = -1, error_rise = -1, error_fall = -1;
+int     error_rises = 0;
 bit     error_last = 1, watch_transfers = 0;
 
 always @(posedge dut.sdram_clk_int) begin
@@ -1332,25 +1333,30 @@ always @(posedge dut.sdram_clk_int) begin
       request_clock[p] = sdram_clock;
     end
   end
-  if (dut.port_error && !error_last) error_rise = sdram_clock;
+  if (dut.port_error && !error_last) begin
+    error_rise = sdram_clock;
+    error_rises++;
+  end
   if (!dut.port_error && error_last) error_fall = sdram_clock;
   error_last = dut.port_error;
 end
 
+// Grants withheld from the next request for 600 clocks past the deadline
+task automatic withhold_past_deadline();
+  @(posedge dut.sdram_clk_int iff dut.port_req != 0);
+  force dut.sdram.engine.grant_take = 1'b0;
+  repeat (DEADLINE + 600) @(posedge dut.sdram_clk_int);
+  release dut.sdram.engine.grant_take;
+endtask
+
 task automatic test_sdram_deadline_miss(input bit whole_hold);
-  localparam int STALL = DEADLINE + 600;
   int misses, status, irq;
-  longint stall_start;
   bring_up();
   steady(2);
   tb_checker_relax(-1, 1);
   watch_transfers = 1;
 
-  @(posedge dut.sdram_clk_int iff dut.port_req != 0);
-  stall_start = sdram_clock;
-  force dut.sdram.engine.grant_take = 1'b0;
-  repeat (STALL) @(posedge dut.sdram_clk_int);
-  release dut.sdram.engine.grant_take;
+  withhold_past_deadline();
   frames(2);
   for (int c = 0; c < 4; c++) tb_checker_sdram_error(c, 1);
   tb_checker_relax(-1, 0);
@@ -1392,6 +1398,138 @@ task automatic test_sdram_deadline_miss(input bit whole_hold);
       check(status[2], $sformatf("channel %0d base not valid after the hold", c));
     end
   end
+endtask
+
+// SDRAM deadline interrupt. IRQ_STATUS bit 8 must read clear after power-up, a reset_n
+// pulse and an sdram reset, where port_error rises with no miss. A miss sets it, and a
+// second miss while port_error is still held by the first sets it again after the host
+// has cleared it.
+task automatic wait_sdram_initialized(input string after);
+  int status;
+  status = 0;
+  for (int tries = 0; tries < 400 && !status[0]; tries++) read_ok(SDRAM_STATUS, status);
+  check(status[0], $sformatf("SDRAM_STATUS 0x%03x, not initialized after %s", status, after));
+endtask
+
+task automatic check_miss_cause_clear(input string after);
+  int irq, misses, status;
+  read_ok(IRQ_STATUS, irq);
+  read_ok(SDRAM_MISSES, misses);
+  read_ok(SDRAM_STATUS, status);
+  $display("after %s: IRQ_STATUS 0x%03x, SDRAM_MISSES %0d, SDRAM_STATUS 0x%03x", after, irq, misses, status);
+  check(!irq[8], $sformatf("IRQ_STATUS 0x%03x after %s, with SDRAM_MISSES %0d and SDRAM_STATUS 0x%03x", irq, after,
+                           misses, status));
+  check(misses == 0 && !status[8], $sformatf("SDRAM_MISSES %0d and SDRAM_STATUS 0x%03x after %s", misses, status,
+                                             after));
+endtask
+
+task automatic check_misses_counted(input string after, output int misses);
+  int irq, status;
+  read_ok(IRQ_STATUS, irq);
+  read_ok(SDRAM_MISSES, misses);
+  read_ok(SDRAM_STATUS, status);
+  $display("after %s: IRQ_STATUS 0x%03x, SDRAM_MISSES %0d, SDRAM_STATUS 0x%03x, %0d late transfers, %0d near the deadline",
+           after, irq, misses, status, late_transfers, near_deadline);
+  check(misses == late_transfers || (near_deadline > 0 && misses >= late_transfers - near_deadline &&
+        misses <= late_transfers + near_deadline),
+        $sformatf("SDRAM_MISSES %0d for %0d late transfers after %s", misses, late_transfers, after));
+  check(status[8], $sformatf("SDRAM_STATUS 0x%03x after %s", status, after));
+  check(irq[8] == expected(1, 0), $sformatf("IRQ_STATUS bit 8 is %0d after %s", irq[8], after));
+endtask
+
+task automatic sdram_reset_alone(input string after);
+  write_ok(DOMAIN_RESET, 1 << SDRAM_DOMAIN);
+  #(5.0 * US);
+  write_ok(DOMAIN_RESET, 0);
+  wait_sdram_initialized(after);
+  check_miss_cause_clear(after);
+endtask
+
+task automatic test_sdram_miss_interrupt();
+  int irq, first_misses, misses, late_before, rises;
+
+  // Power-up, IRQ_STATUS read before any write
+  reset_n = 1'b0;
+  #(2.0 * US);
+  reset_n = 1'b1;
+  wait_domains_ready();
+  wait_sdram_initialized("power-up");
+  check_miss_cause_clear("power-up");
+
+  reset_n = 1'b0;
+  #(2.0 * US);
+  reset_n = 1'b1;
+  wait_domains_ready();
+  wait_sdram_initialized("a reset_n pulse");
+  check_miss_cause_clear("a reset_n pulse");
+
+  write_ok(IRQ_STATUS, 'h7FF);
+  read_ok(IRQ_STATUS, irq);
+  check(irq == 0, $sformatf("IRQ_STATUS 0x%03x after a write of 0x7ff", irq));
+  sdram_reset_alone("an sdram reset with no traffic");
+
+  // Video up, then an sdram reset in mid-traffic
+  program_geometry();
+  program_channels();
+  frames(1);
+  fork
+    start_source(0, 0);
+    start_source(1, 0);
+    start_source(2, 0);
+    start_source(3, 0);
+  join
+  wait_locked('hF);
+  frames(2);
+  tb_checker_relax(-1, 0);
+  steady(2);
+  write_ok(IRQ_STATUS, 'h7FF);
+  tb_checker_relax(-1, 1);
+  #(0.5 * frame_time);
+  sdram_reset_alone("an sdram reset in mid-traffic");
+  frames(4);
+  tb_checker_relax(-1, 0);
+  steady(2);
+  check_miss_cause_clear("four frames of traffic after the sdram reset");
+
+  // First miss
+  tb_checker_relax(-1, 1);
+  watch_transfers = 1;
+  withhold_past_deadline();
+  frames(2);
+  for (int c = 0; c < 4; c++) tb_checker_sdram_error(c, 1);
+  tb_checker_relax(-1, 0);
+  check(late_transfers > 0, "no transfer missed its deadline in the first stall");
+  check_misses_counted("the first miss", first_misses);
+
+  // Cleared by the host, then a second miss inside the error hold
+  write_ok(IRQ_STATUS, 'h100);
+  read_ok(IRQ_STATUS, irq);
+  check(!irq[8], $sformatf("IRQ_STATUS 0x%03x after a write of 0x100", irq));
+  steady(2);
+  late_before = late_transfers;
+  rises = error_rises;
+  check(dut.port_error && error_fall < error_rise, "port_error not held from the first miss at the second stall");
+  tb_checker_relax(-1, 1);
+  withhold_past_deadline();
+  frames(2);
+  tb_checker_relax(-1, 0);
+  check(late_transfers > late_before, "no transfer missed its deadline in the second stall");
+  check(error_rises == rises && dut.port_error, $sformatf("port_error rose %0d times and reads %0d after the second stall",
+                                                          error_rises - rises, dut.port_error));
+  check_misses_counted("the second miss, inside the error hold", misses);
+  check(misses > first_misses, $sformatf("SDRAM_MISSES %0d after the second miss, %0d after the first", misses,
+                                         first_misses));
+  steady(2);
+
+  // An sdram reset inside the error hold returns the bases and leaves the cause clear
+  write_ok(IRQ_STATUS, 'h100);
+  tb_checker_relax(-1, 1);
+  sdram_reset_alone("an sdram reset inside the error hold");
+  for (int c = 0; c < 4; c++) tb_checker_sdram_error(c, 0);
+  frames(4);
+  tb_checker_relax(-1, 0);
+  steady(3);
+  check_miss_cause_clear("four frames of traffic after that reset");
 endtask
 
 // C1: a host-link reset one host clock after a write to a processing register is issued,
@@ -2632,6 +2770,101 @@ task automatic test_rolloff_input_return();
   steady(3);
 endtask
 
+// Input 3 loses its timing codes in the vertical blanking ahead of its active lines, at
+// line 1 and then at each line up to 7, with no flywheel. Every loss must clear both
+// valid flags, so the first locked frame after searching is shown through the global
+// curve alone and the next one is fully processed, while the other outputs stay fully
+// processed throughout.
+localparam int LOSS = 3;
+bit  loss_armed = 0, loss_seen = 0, codes_dropped = 0;
+int  relock_frame = -1;
+
+always @(posedge dut.proc_clk)
+  if (loss_armed) begin
+    if (!loss_seen && !dut.channel_locked[LOSS]) loss_seen = 1;
+    if (loss_seen && relock_frame < 0 && dut.channel[LOSS].path.video_out.frame_in && dut.channel_locked[LOSS])
+      relock_frame = tb_checker_history_length(LOSS);
+  end
+
+always @(posedge vin_clk[LOSS])
+  if (loss_armed && !dut.channel[LOSS].path.video_in.codes_locked) codes_dropped = 1;
+
+function automatic string kind_letters(input int bits);
+  string text = "";
+  if (bits < 0) return "none";
+  if (bits[0]) text = {text, "G"};
+  if (bits[1]) text = {text, "C"};
+  if (bits[2]) text = {text, "F"};
+  if (bits[3]) text = {text, "U"};
+  return bits == 0 ? "none" : text;
+endfunction
+
+task automatic test_loss_in_blanking();
+  localparam int G = 1, F = 4;
+  int events_before, events_after, from, first_kinds, next_kinds;
+  int first [4];
+  longint frame;
+
+  // Lines 1 to 7 must lie in the blanking ahead of the active lines
+  check(v_start >= 8 && v_total - v_active >= v_start, $sformatf("raster with V_START %0d and V_TOTAL %0d", v_start,
+                                                                 v_total));
+  // Every pixel of near_black lies below any knee that the statistics can give, so its
+  // first locked frame could not tell the global curve from the statistics curve.
+  channel_control[LOSS] = 'h5;
+  tb_source_patterns(LOSS, "skin_texture; bars; hue_chart; diagonal; highlights; colour_ramps");
+  bring_up();
+  write_ok(VIN_CONTROL + 'h100 * LOSS, 'h01);
+  steady(3);
+  for (int c = 0; c < 4; c++) first[c] = tb_checker_history_length(c);
+  tb_checker_loss_between_frames(LOSS, 1);
+
+  for (int line = 1; line <= 7; line++) begin
+    read_ok(CH_CONTROL + 'h100 * LOSS + 'hD, events_before);
+    tb_checker_relax(LOSS, 1);
+    frame = tb_source_frame(LOSS, $realtime) + 2;
+    tb_source_fault(LOSS, frame, line, 1, 3);
+    from = tb_checker_history_length(LOSS);
+    loss_seen = 0;
+    codes_dropped = 0;
+    relock_frame = -1;
+    loss_armed = 1;
+    while (tb_source_frame(LOSS, $realtime) < frame) @(posedge ref_clk);
+    frames(4);
+    loss_armed = 0;
+    read_ok(CH_CONTROL + 'h100 * LOSS + 'hD, events_after);
+
+    first_kinds = tb_checker_kinds(LOSS, relock_frame);
+    next_kinds = tb_checker_kinds(LOSS, relock_frame + 1);
+    $display("line %0d: %0d entries to searching, output %0d frames %s from the loss, first locked frame %0d of kinds %s, next %s",
+             line, events_after - events_before, LOSS, frame_letters(LOSS, from, tb_checker_history_length(LOSS) - from),
+             relock_frame - from, kind_letters(first_kinds), kind_letters(next_kinds));
+    check(codes_dropped && loss_seen, $sformatf("line %0d: codes dropped %0d, channel left locked %0d", line,
+                                                codes_dropped, loss_seen));
+    check(events_after - events_before == 1, $sformatf("line %0d: CH_LOCK_EVENTS rose by %0d", line,
+                                                       events_after - events_before));
+    check(relock_frame >= 0 && tb_checker_history_letter(LOSS, relock_frame) == "P" &&
+          first_kinds == expected(G, F),
+          $sformatf("line %0d: first locked frame after searching is %s of kinds %s", line,
+                    frame_letters(LOSS, relock_frame, 1), kind_letters(first_kinds)));
+    check(relock_frame >= 0 && tb_checker_history_letter(LOSS, relock_frame + 1) == "P" && next_kinds == F,
+          $sformatf("line %0d: frame after the first locked one is %s of kinds %s", line,
+                    frame_letters(LOSS, relock_frame + 1, 1), kind_letters(next_kinds)));
+    tb_checker_relax(LOSS, 0);
+    steady(2);
+  end
+
+  for (int c = 0; c < 4; c++) begin
+    int faults;
+    if (c == LOSS) continue;
+    faults = 0;
+    for (int i = first[c]; i < tb_checker_history_length(c); i++)
+      if (tb_checker_history_letter(c, i) != "P" || tb_checker_kinds(c, i) != F) faults++;
+    check(faults == 0, $sformatf("output %0d: %0d of %0d frames not fully processed", c, faults,
+                                 tb_checker_history_length(c) - first[c]));
+  end
+  check_timing('hF);
+endtask
+
 // Edges of the processing reset, and whether the host still held a proc request when it ended
 real proc_reset_start = -1.0, proc_reset_end = -1.0;
 bit  proc_held_at_release = 0, proc_rst_last = 1;
@@ -3472,6 +3705,8 @@ initial begin
     "vin_register_near_timeout": test_vin_register_near_timeout();
     "sdram_deadline_miss": test_sdram_deadline_miss(0);
     "sdram_deadline_miss_hold": test_sdram_deadline_miss(1);
+    "sdram_miss_interrupt": test_sdram_miss_interrupt();
+    "loss_in_blanking": test_loss_in_blanking();
     "host_reset_then_write": test_host_reset_then_write();
     "proc_reset_read_in_flight": test_proc_reset_read_in_flight();
     "proc_reset_every_phase": test_proc_reset_every_phase();

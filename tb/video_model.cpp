@@ -514,6 +514,8 @@ void OutputChecker::frame_done() {
     variants = {{true, base_absent_}, {true, true}, {false, false}};
   else
     variants = {itm::FrameInput{true, base_absent_ || sdram_error_}};
+  const size_t after_loss = variants.size();
+  if (relaxed_ && loss_between_frames_) variants.push_back({true, base_absent_});
 
   std::vector<Hypothesis> starts;
   for (auto& h : hypotheses_) {
@@ -528,9 +530,17 @@ void OutputChecker::frame_done() {
 
   std::vector<Hypothesis> matched, all;
   std::vector<itm::Pair422> first_expected;
+  std::string matched_kinds;
   for (auto& start : starts) {
-    for (const auto& variant : variants) {
-      Hypothesis next{std::make_shared<itm::Channel>(*start.channel), start.commits, start.taken_at};
+    for (size_t v = 0; v < variants.size(); ++v) {
+      const itm::FrameInput& variant = variants[v];
+      // The loss is modelled as an unlocked frame run just before this one
+      std::shared_ptr<itm::Channel> before = start.channel;
+      if (v >= after_loss) {
+        before = std::make_shared<itm::Channel>(*start.channel);
+        before->process_frame(input, itm::FrameInput{false, false});
+      }
+      Hypothesis next{std::make_shared<itm::Channel>(*before), start.commits, start.taken_at};
       itm::FrameTrace trace;
       std::vector<itm::Pair422> expected = next.channel->process_frame(input, variant, &trace);
       if (!trace.stored_base.empty() && (same_frame(expected, frame_) || (!relaxed_ && first_expected.empty())))
@@ -538,9 +548,12 @@ void OutputChecker::frame_done() {
       if (wrong_ && !expected.empty()) expected[0].y[0] ^= 1;
       if (first_expected.empty()) first_expected = expected;
       if (same_frame(expected, frame_)) {
+        const char kind =
+            trace.stored_base.empty() ? 'U' : trace.parameters.valid ? (trace.base_ok ? 'F' : 'C') : 'G';
+        if (matched_kinds.find(kind) == std::string::npos) matched_kinds += kind;
         if (matched.empty()) {
           last_.valid = true;
-          last_.before = start.channel;
+          last_.before = before;
           last_.variant = variant;
           last_.input = input;
           last_.captured = frame_;
@@ -587,6 +600,7 @@ void OutputChecker::frame_done() {
                   ": " + describe_mismatch(frame_, first_expected));
     hypotheses_.assign(all.begin(), all.begin() + 1);
   }
+  matched_kinds_.push_back(matched_kinds);
   if (hypotheses_.size() > 24) hypotheses_.resize(24);
 }
 

@@ -122,6 +122,9 @@ class OutputChecker {
   void base_absent() { base_absent_ = true; }
   // Strict frames are expected with the SDRAM error held, so without the base layer
   void sdram_error(bool on) { sdram_error_ = on; }
+  // Relaxed frames may also be locked frames that follow a loss between two frames, which
+  // clears both valid flags without blacking a frame
+  void loss_between_frames(bool on) { loss_between_frames_ = on; }
 
   struct Counts {
     int compared = 0;
@@ -163,6 +166,8 @@ class OutputChecker {
   int within_reference(bool shown, int& pixels, int& worst) const;
   // Frame kind in order: 'G' global curve, 'C' curve without base, 'F' full, 'U' unlocked, '-' no match
   const std::string& kinds() const { return kinds_; }
+  // Every kind among the model states that matched each output frame, empty where none did
+  const std::vector<std::string>& matched_kinds() const { return matched_kinds_; }
   // The model's rolled-off pixels of each output frame, -1 where no state matched
   const std::vector<int>& frame_rolled() const { return frame_rolled_; }
   // Pairs whose Y' at the pins exceeds the ceiling's code, and components of the model's
@@ -219,6 +224,7 @@ class OutputChecker {
   bool wrong_ = false;
   bool base_absent_ = false;
   bool sdram_error_ = false;
+  bool loss_between_frames_ = false;
   int line_offset_ = 0;
   bool trace_ = std::getenv("TB_TRACE") != nullptr;
 
@@ -232,6 +238,7 @@ class OutputChecker {
   };
   LastFrame last_;
   std::string kinds_;
+  std::vector<std::string> matched_kinds_;
   std::vector<int> frame_rolled_;
   int pin_ceiling_faults_ = 0;
   int model_ceiling_faults_ = 0;

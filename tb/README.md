@@ -70,7 +70,12 @@ pair for pair, and a black frame is a mismatch. Around a disturbance (bring-up, 
 input, a reset) the scenario relaxes that output. A relaxed frame may then be any of
 locked, locked with an SDRAM error, or unlocked, and a frame that matches none (a lock
 lost in mid-frame) is skipped. The checker keeps every model state that is consistent
-with what it has seen, and later strict frames decide between them. A table upload that
+with what it has seen, and later strict frames decide between them. A scenario can also let a
+relaxed frame be a locked frame that follows a loss between two frames
+(`tb_checker_loss_between_frames`). The model has no such frame, so the checker runs an
+unlocked frame just before it, which clears both valid flags without a black frame. The
+kinds of every model state that matched a frame are kept (`tb_checker_kinds`), so a test
+can require that a frame fits one kind and no other. A table upload that
 the scenario expects to commit branches the states the same way, once per frame, until
 the scenario settles it against the live half that CH_STATUS reports.
 
@@ -171,6 +176,8 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | range_slope_registers | the table with a rise of 8 at d = 40 written through CH_RANGE of channel 2 to 30 entries past it, then the default with 7 abs(d) up to d = 7 from entry 0 | as range_contraction_registers, the first entry answered 4 being 1064 |
 | horizontal_ramp | grey ramps across the 64 active samples: codes 480 to 510 with PQ on channel 0, 480 to 520, 500 to 540 and 600 to 650 with HLG on channels 1 to 3 | every frame equal to the model, and 99% of the pixels of the last frame of each output, shown and of the model, within one code of the reference |
 | range_swap_before_frame, range_swap_mid_line | a range table uploaded without its commit to channel 1 or 2, then CH_TABLE_COMMIT landing at the proc port 1 to 16 proc clocks before a processing frame start or in the middle of an active line in the middle of the frame, CH_STATUS read 200 proc clocks after each frame start | the commit landing where it was aimed, the live half flipped with the swap pending at the first frame start after it, the pending bit clear from a frame start at least two after it and within the bound of the copy, the model's frame that took the commit being the one whose base began at that frame start, and the picture following the new table |
+| sdram_miss_interrupt | power-up and a reset_n pulse with no video, IRQ_STATUS read before any write, an sdram reset with no traffic and one in mid-traffic, the grants withheld for 8520 SDRAM clocks, IRQ_STATUS bit 8 cleared, the grants withheld again inside the error hold, then an sdram reset inside the hold | IRQ_STATUS bit 8, SDRAM_MISSES and SDRAM_STATUS bit 8 clear after power-up, the pulse and each sdram reset, bit 8 set by each stall, SDRAM_MISSES equal to the late transfers of both stalls, port_error held across the second stall with no new rise |
+| loss_in_blanking | 128 x 16 active in 160 x 30 lines with V_START 8 (`+h_active=128 +v_total=30 +v_start=8`), local contrast on every channel, input 3 without the near_black pattern, VIN_CONTROL of input 3 at 0x01, the SAV of blanking line 1 of input 3 replaced by blanking words, then of each line up to 7, a few frames apart | the decoder and the channel unlocked and CH_LOCK_EVENTS one higher for each loss, the first output frame whose flag finds channel 3 locked again matching only the model's global-curve frame and the next only a fully processed one, every frame of outputs 0 to 2 fully processed |
 | horizontal_ramp_release_1_2_must_fail | horizontal_ramp against the model built with the release 1.2 horizontal loop (`build/tb/release_1_2`) | must fail with frames that differ from the model |
 | range_copy_bound_must_fail | range_slope_registers with `+range_copy_clocks=1000`, which shortens the copy that the swap waits for to a bound of 4 frames | must fail with the range swap still pending |
 | checker_must_fail | model output changed in one pair | must fail with a picture mismatch |
@@ -179,7 +186,7 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | sdram_trcd_must_fail | SDRAM model requires tRCD of 4 clocks | must fail on that check |
 | sdram_read_early_must_fail | read data driven 3 ns after the edge | must fail with a picture mismatch |
 | sdram_count_must_fail | SDRAM model leaves the first beat of every frame of port 0 out of its count (`+sdram_drop_beat`) | must fail on the beat count of port 0 |
-| NAME_must_fail for the 35 tests named in `WRONG_EXPECTATION` of `run_tests.py` | the test with `+expect_wrong`, which turns one of its expectations wrong | must fail on that check, whose message `run_tests.py` looks for |
+| NAME_must_fail for the 37 tests named in `WRONG_EXPECTATION` of `run_tests.py` | the test with `+expect_wrong`, which turns one of its expectations wrong | must fail on that check, whose message `run_tests.py` looks for |
 
 `make -C tb full` adds `co_timed_stalls` (30% bridge stalls over 30 frames),
 `latency_full_size` (the co-timed run at 2200 x 1125 for three compared frames, about
@@ -672,5 +679,11 @@ without `+no_hold`.
   range. The PQ channels of rolloff_ceiling_above_transfer write 0x7FFF and 6000, which
   are stored as 5757, so only the HLG channels run with the register above the
   transfer's peak.
+- loss_in_blanking takes the first locked frame after each loss from channel 3's lock
+  state (`channel_locked`) at the output unit's frame flag (`video_out.frame_in`), and
+  reads the decoder's `codes_locked` to see that the codes were lost.
+- sdram_miss_interrupt forces `grant_take` low as sdram_deadline_miss does, and runs with
+  the testbench's shortened SDRAM power-up wait (SDRAM_INIT_CLOCKS 400). It was not run
+  with the default wait of 200 us.
 - `make -C tb full` as one target and the netlist smoke test were not run. The reduced raster is 160 x 24 with
   64 x 16 active, which keeps every frame to about 26 us of simulated time.
