@@ -58,12 +58,12 @@ $(PACKED): $(SYNTH)/$(TOP).json $(LPF) check_utilization.py timing_check.py cloc
 	$(PYTHON) check_utilization.py $(BUILD)/pack/nextpnr.log
 	touch $@
 
-# Place and route of one seed, judged by timing_check.py. The committed seed is 2,
-# chosen from a run of the same RTL and flow before release 1.3 (runs/release-1.3-seeds.md):
-# seeds 1, 2 and 3 met every clock and hold, seed 2 with the largest loop slack
-# (+2.644 ns) and the shortest routing, and seed 4 was still routing.
+# Place and route of one seed, judged by timing_check.py. The committed seed is 1,
+# chosen from a run of the same netlist before release 1.4 (runs/release-1.4.md): seeds 1
+# and 4 met every clock and hold, seed 1 with the shortest routing (1,588 s), and seed 2
+# missed vin3_clk.
 SEED      ?= 1
-COMMITTED := 2
+COMMITTED := 1
 SEEDS     := 1 2 3 4
 ROUTER    ?= router1
 THREADS   ?=
