@@ -127,7 +127,7 @@ WRONG_EXPECTATION = {
     "range_slope_upload": "a rise of 7 at d = 40: upload answered result 0",
     "range_slope_registers": "rise of 8: first CH_RANGE entry answered 4 is -1",
     "range_swap_before_frame": "new table first used by the base of frame start",
-    "sdram_miss_interrupt": "IRQ_STATUS bit 8 is 0 after the first miss",
+    "sdram_miss_interrupt": "IRQ_STATUS bit 8 is 1 after the first miss",
     "loss_in_blanking": "line 1: first locked frame after searching is",
 }
 for _name, _variant, _args, _ in list(CI_TESTS):
@@ -224,7 +224,9 @@ def main():
     parser.add_argument("--set", choices=["ci", "full"], default="ci")
     parser.add_argument("--coverage", action="store_true")
     parser.add_argument("--only", nargs="*")
-    parser.add_argument("--timeout", type=int, default=300)
+    # The release runs the set beside four place-and-route seeds, where the slowest
+    # must-fail runs passed 300 s
+    parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
     ROOT = os.path.abspath(args.root)
