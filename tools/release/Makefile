@@ -76,7 +76,7 @@ test:
 	  > $(CHECKS)/seeds_stall_malformed.out
 	grep -q "^FAIL seed1/stall.txt: STALLED at iteration 683000 with 4 arcs," $(CHECKS)/seeds_stall_malformed.out
 
-	@# Gates of make pnr besides timing: FIFO sites and nextpnr exit status on every seed
+	@# Gates of make pnr besides timing: FIFO sites on every seed, nextpnr exit status in each seed's pass
 	sed -e 's|^\(channel\[2\]\.path\.video_in\.fifo\.mem\.0\.1  *\)X8/Y70/EBR1      in |\1X60/Y70/EBR0     OUTSIDE |' \
 	  -e 's/ 12 of 12$$/ 11 of 12/' $(CASES)/seed_fifo_sites.txt > $(CHECKS)/fifo_outside.txt
 	grep -q "X60/Y70/EBR0 *OUTSIDE channel2_fifo" $(CHECKS)/fifo_outside.txt
@@ -130,11 +130,28 @@ test:
 	! $(PARSE) seeds $(OTHER_SEEDS) seed2=$(CASES)/seed_timing_pass.txt seed2_fifo=$(CASES)/seed_fifo_sites.txt \
 	  seed2_fifo_status=$(CASES)/seed_status.txt seed2_nextpnr_status=$(CHECKS)/status_timeout.txt \
 	  seeds=$(CASES)/seeds_summary.md > $(CHECKS)/gates_timeout.out
-	grep -qx "FAIL seed 2: nextpnr exit status 124" $(CHECKS)/gates_timeout.out
+	grep -qx "seed 2 nextpnr exit status: 124" $(CHECKS)/gates_timeout.out
+	grep -qx "FAIL the seed records do not show the committed seed and one other passing" $(CHECKS)/gates_timeout.out
 	! $(PARSE) seeds $(OTHER_SEEDS) seed2=$(CASES)/seed_timing_pass.txt seed2_fifo=$(CASES)/seed_fifo_sites.txt \
 	  seed2_fifo_status=$(CASES)/seed_status.txt seed2_nextpnr_status=$(CHECKS)/status_empty.txt \
 	  seeds=$(CASES)/seeds_summary.md > $(CHECKS)/gates_empty_status.out
-	grep -qx "FAIL seed 2: nextpnr exit status empty" $(CHECKS)/gates_empty_status.out
+	grep -qx "seed 2 nextpnr exit status: empty" $(CHECKS)/gates_empty_status.out
+	grep -qx "FAIL the seed records do not show the committed seed and one other passing" $(CHECKS)/gates_empty_status.out
+
+	@# The records of the release 1.4 run, where nextpnr exited with 1 on the two seeds that
+	@# missed vin3_clk: the verdict is met, and the exit status alone is not a problem
+	$(PARSE) seeds seeds=$(CASES)/seeds_1_4/seeds.md $(foreach seed,1 2 3 4,seed$(seed)=$(CASES)/seeds_1_4/seed$(seed)_timing.txt \
+	  seed$(seed)_fifo=$(CASES)/seeds_1_4/seed$(seed)_fifo_sites.txt seed$(seed)_fifo_status=$(CASES)/seeds_1_4/seed$(seed)_fifo_sites.status \
+	  seed$(seed)_nextpnr_status=$(CASES)/seeds_1_4/seed$(seed)_nextpnr.status) > $(CHECKS)/seeds_1_4.out
+	grep -qx "verdict from the seed records: committed seed passes, 1 of 3 other seeds pass" $(CHECKS)/seeds_1_4.out
+	grep -qx "seed 3 nextpnr exit status: 1" $(CHECKS)/seeds_1_4.out
+	sed 's/^0$$/1/' $(CASES)/seeds_1_4/seed1_nextpnr.status > $(CHECKS)/seed1_status_one.txt
+	! $(PARSE) seeds seeds=$(CASES)/seeds_1_4/seeds.md $(foreach seed,2 3 4,seed$(seed)=$(CASES)/seeds_1_4/seed$(seed)_timing.txt \
+	  seed$(seed)_fifo=$(CASES)/seeds_1_4/seed$(seed)_fifo_sites.txt seed$(seed)_fifo_status=$(CASES)/seeds_1_4/seed$(seed)_fifo_sites.status \
+	  seed$(seed)_nextpnr_status=$(CASES)/seeds_1_4/seed$(seed)_nextpnr.status) seed1=$(CASES)/seeds_1_4/seed1_timing.txt \
+	  seed1_fifo=$(CASES)/seeds_1_4/seed1_fifo_sites.txt seed1_fifo_status=$(CASES)/seeds_1_4/seed1_fifo_sites.status \
+	  seed1_nextpnr_status=$(CHECKS)/seed1_status_one.txt > $(CHECKS)/seeds_1_4_committed_status.out
+	grep -qx "FAIL the seed records do not show the committed seed and one other passing" $(CHECKS)/seeds_1_4_committed_status.out
 
 	@# A table short of a channel's rows, a count of zero, and a committed seed whose own
 	@# timing fails under a summary that says met

@@ -272,15 +272,23 @@ def parse_faults(texts):
     return figures
 
 
-def seed_gates(figures, texts, seed):
-    """The gates of make pnr besides timing, for one seed: nextpnr's exit status and
-    the FIFO sites. A gate that failed or left no record is a problem of the release."""
-    name = "seed%d" % seed
-    status = texts.get(name + "_nextpnr_status")
+def nextpnr_passed(figures, texts, seed):
+    """Whether nextpnr exited with 0. It exits with 1 on a missed clock, so a non-zero
+    status only keeps the seed from passing, while a missing record is a problem."""
+    status = texts.get("seed%d_nextpnr_status" % seed)
     if status is None:
         figures.problem("seed %d has no nextpnr exit status" % seed)
-    elif status.strip() != "0":
-        figures.problem("seed %d: nextpnr exit status %s" % (seed, status.strip()[:20] or "empty"))
+        return False
+    if status.strip() != "0":
+        figures.add("seed %d nextpnr exit status" % seed, status.strip()[:20] or "empty")
+        return False
+    return True
+
+
+def seed_gates(figures, texts, seed):
+    """The FIFO sites of one seed. A check that failed or left no record is a problem
+    of the release on any seed."""
+    name = "seed%d" % seed
     table, check = texts.get(name + "_fifo"), texts.get(name + "_fifo_status")
     if table is None or check is None:
         figures.problem("seed %d: the FIFO-site check did not run" % seed)
@@ -342,7 +350,8 @@ def parse_seeds(texts):
         short = ", ".join("%s %s of %s" % (c, a, f) for c, a, f, v in clocks if v != "PASS")
         problems = len(figures.problems)
         sites = seed_gates(figures, texts, seed)
-        if result and result[0] == "PASS" and len(figures.problems) == problems:
+        exited = nextpnr_passed(figures, texts, seed)
+        if result and result[0] == "PASS" and exited and len(figures.problems) == problems:
             passing.append(seed)
         figures.add("seed %d" % seed, "%s, %s; hold violations %s, hold bound %s ns, loop slack %s ns, "
                     "crossings %d of %d within bound, FIFO block RAMs in their regions %s" % (

@@ -15,7 +15,7 @@ parsers and the generated pin tables.
 | netlist-smoke | `make -C sim netlist-smoke` | verdict, SAV offset and latency of both proc phases, which must agree |
 | fourstate | `make -C sim fourstate` | ports judged, SDRAM commands, every unknown output |
 | faults | `make -C tools/faults anchors`, `full JOBS=3`, `equiv` | the verdict of every row of `faults.csv` |
-| seeds | `make -C flow seeds PNR_LIMIT=14400` | per seed the result, each missed clock, hold violations and bound, loop slack, crossings, nextpnr's exit status and the FIFO block RAMs in their regions, or the stall line, then the committed seed's verdict, checked against the verdict that the seed records give |
+| seeds | `make -C flow seeds PNR_LIMIT=14400` | per seed the result, each missed clock, hold violations and bound, loop slack, crossings, a non-zero nextpnr exit status and the FIFO block RAMs in their regions, or the stall line, then the committed seed's verdict, checked against the verdict that the seed records give |
 | bitstream | `make -C flow bitstream SEED=<committed>` | size of the bitstream of the seed named by `COMMITTED` in `flow/Makefile` |
 
 The stages run in three lanes side by side, each in the order above: the seeds and the
@@ -75,14 +75,18 @@ the record would give a failed stage with that log.
 | `seed_timing_pass.txt` | `seed4_timing.txt` edited by hand to pass, with vin2_clk at 151.37 MHz, its FAIL line removed and the result PASS | none, it stands for the timing of all four seeds |
 | `seed_fifo_sites.txt` | `flow/fifo_sites.py` on `tests/cases/fifo_sites/inside.json` with `flow/regions.csv` | one block RAM moved outside its region with status 1 (the table that `outside.json` gives), 11 of 12 with status 0, count malformed or removed, table or status removed |
 | `seed_status.txt` | an exit status of 0, written by hand, for both `fifo_sites.status` and `nextpnr.status` | 1, 124 (the time limit), empty, removed |
+| `seeds_1_4/` | `seeds.md` and each seed's `timing.txt`, `fifo_sites.txt`, `fifo_sites.status` and `nextpnr.status` of the release 1.4 run at 6c6bc5f, where seeds 2 and 3 missed vin3_clk and nextpnr exited with 1 | the committed seed's exit status set to 1 |
 | `seed1_stall.txt` | the stall line of `router_watch.py` on `tests/cases/router_watch/tail_stall.txt` | "arcs left" cut to "arcs" |
 | `ci_failed_target.txt` | made up after the ci log of the release 1.1 run, with a planted check's expected FAIL line before the failed floorplan check | make lines removed, which must give the FAIL line instead |
 | `latency_full_size.txt`, `tb_full_output.txt` | the hand-run full-size log at 7f38bca, and summary lines in the format of `run_tests.py` | SAV offset malformed |
 | `faults_report.md`, `faults_anchors.txt`, `faults_equiv.txt` | a `run.py` report of a set in which F007's baseline failed, and lines in the formats of `run.py --anchors` and `equiv.py` | anchor count malformed |
 
-The last three cases make a run of four seeds that passes every gate of `make pnr`. The
-parser must accept it and fail a seed, committed or not, whose FIFO-site check failed or left
-no record, or whose nextpnr exit status is missing or not 0. The same target copies the cases
+The three cases `seed_timing_pass.txt`, `seed_fifo_sites.txt` and `seed_status.txt` make a
+run of four seeds that passes every gate of `make pnr`. The parser must accept it and fail
+the release on a seed, committed or not, whose FIFO-site check failed or left no record, or
+whose nextpnr exit status is missing. A non-zero exit status only keeps the seed from
+passing, because nextpnr exits with 1 on a missed clock, so the records of the release 1.4
+run, with two seeds missing a clock, must pass. The same target copies the cases
 into seed folders as `make pnr` leaves them and runs `flow/summarize_seeds.py` on them, which
 must give the verdict "Committed seed fails" with the seed's FAIL row for the same faults on
 seed 2, and must pass folders without FIFO-site records under `--without-fifo-sites`. A table
