@@ -16,7 +16,9 @@ TABLE = ROOT / "tools" / "faults" / "faults.csv"
 
 # Checks that need place and route run only with --set full
 SLOW_CHECKS = {"timing"}
-TIMEOUT = {"timing": 7200, "tb": 1800, "pack": 1800}
+# A top-level testbench check builds the whole design first, which took more than 1,800 s
+# beside the release's seeds and coverage build
+TIMEOUT = {"timing": 7200, "tb": 3600, "pack": 1800}
 DEFAULT_TIMEOUT = 900
 
 BUILD_COMMAND = ["verilator", "--lint-only", "-Wno-fatal", "-Wno-lint", "-Wno-style",
