@@ -1,5 +1,5 @@
 .. The table is the output of flow/analysis/unit_placement.py --rst on routed.json of
-   seed 2 of the release 1.3 run at 947b1e1, under a title. Regenerate it rather than edit it.
+   seed 1 of the release 1.4 run at 6c6bc5f, under a title. Regenerate it rather than edit it.
 
 Unit placement of the released seed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -22,120 +22,120 @@ Unit placement of the released seed
      - MULT in region
    * - ``channel[0]``
      - channel 0
-     - 14,365
-     - 8,041
-     - 13,859
+     - 14,948
+     - 8,477
+     - 13,926
      - 50
      - 36
-     - 2,2,124,93
-     - 62.9,34.4
+     - 2,2,124,92
+     - 76.1,31.8
      - channel0
-     - 34.6%
+     - 40.8%
      - 26/50
-     - 18/36
+     - 19/36
    * - ``channel[0].path.video_in``
      - video input
-     - 718
-     - 418
-     - 713
+     - 777
+     - 465
+     - 739
      - 3
      - 0
-     - 9,2,64,65
-     - 22.1,19.5
+     - 2,2,86,75
+     - 28.6,21.7
      - channel0
-     - 42.6%
+     - 36.3%
      - 3/3
      - -
    * - ``channel[0].path.linear``
      - linearize
-     - 2,143
-     - 1,217
+     - 2,148
+     - 1,236
      - 2,461
      - 11
      - 0
-     - 4,3,74,83
-     - 32.9,45.2
+     - 42,12,116,70
+     - 85.8,25.3
      - channel0
-     - 16.3%
-     - 4/11
+     - 80.9%
+     - 6/11
      - -
    * - ``channel[0].path.statistics``
      - highlight statistics
-     - 987
-     - 582
-     - 711
+     - 1,012
+     - 578
+     - 759
      - 3
      - 0
-     - 27,68,116,92
-     - 74.2,80.1
+     - 27,63,107,92
+     - 77.9,83.8
      - channel0
      - 0.0%
      - 0/3
      - -
    * - ``channel[0].path.base_filter``
      - base layer
-     - 2,277
-     - 1,331
-     - 2,216
+     - 2,457
+     - 1,471
+     - 2,215
      - 13
      - 0
-     - 19,3,86,76
-     - 49.6,30.3
+     - 17,2,110,82
+     - 61.3,22.8
      - channel0
-     - 45.2%
+     - 57.2%
      - 9/13
      - -
    * - ``channel[0].path.tone_expansion``
      - tone expansion
-     - 2,620
-     - 1,469
-     - 2,067
+     - 2,685
+     - 1,522
+     - 2,121
      - 6
      - 10
-     - 2,7,71,93
-     - 18.3,60.7
+     - 15,7,108,85
+     - 45.3,48.4
      - channel0
-     - 10.8%
-     - 1/6
-     - 6/10
+     - 11.6%
+     - 0/6
+     - 5/10
    * - ``channel[0].path.gamut_expansion``
      - gamut expansion
-     - 4,806
-     - 2,608
+     - 4,817
+     - 2,626
      - 5,223
      - 11
      - 26
-     - 22,2,124,71
-     - 103.2,13.8
+     - 44,2,124,70
+     - 99.3,21.8
      - channel0
-     - 48.7%
-     - 8/11
-     - 12/26
+     - 36.2%
+     - 6/11
+     - 14/26
    * - ``channel[0].path.video_out``
      - output timing
-     - 541
-     - 298
-     - 300
+     - 533
+     - 294
+     - 240
      - 0
      - 0
-     - 74,9,124,40
-     - 107.2,26.9
+     - 54,20,122,78
+     - 108.0,36.0
      - channel0
-     - 91.9%
+     - 55.2%
      - -
      - -
    * - ``channel[0].path``
      - itm_channel glue
-     - 243
-     - 164
+     - 489
+     - 381
      - 159
      - 3
      - 0
-     - 9,11,124,92
-     - 71.6,41.9
+     - 12,9,106,90
+     - 51.9,53.3
      - channel0
-     - 47.5%
-     - 1/3
+     - 27.8%
+     - 2/3
      - -
    * - ``channel[0].pins``
      - pins and clock monitor
@@ -144,10 +144,10 @@ Unit placement of the released seed
      - 9
      - 0
      - 0
-     - 6,2,124,31
-     - 68.8,11.3
+     - 4,4,124,30
+     - 67.7,16.1
      - channel0
-     - 51.3%
+     - 89.7%
      - -
      - -
    * - ``channel[0].resets``
@@ -157,140 +157,140 @@ Unit placement of the released seed
      - 6
      - 0
      - 0
-     - 3,8,112,27
-     - 29.4,15.9
+     - 7,16,92,44
+     - 29.4,21.2
      - channel0
      - 87.5%
      - -
      - -
    * - ``channel[1]``
      - channel 1
-     - 14,434
-     - 8,169
-     - 13,800
+     - 14,193
+     - 7,958
+     - 13,836
      - 50
      - 36
-     - 2,2,124,93
-     - 60.4,48.9
+     - 2,2,124,85
+     - 62.1,41.0
      - channel1
-     - 31.2%
-     - 10/50
-     - 15/36
+     - 48.9%
+     - 20/50
+     - 17/36
    * - ``channel[1].path.video_in``
      - video input
-     - 763
-     - 461
-     - 713
+     - 710
+     - 408
+     - 719
      - 3
      - 0
-     - 2,2,63,91
-     - 13.8,40.3
+     - 2,23,47,80
+     - 11.8,38.0
      - channel1
-     - 51.0%
+     - 75.6%
      - 3/3
      - -
    * - ``channel[1].path.linear``
      - linearize
-     - 2,147
-     - 1,182
+     - 2,143
+     - 1,229
      - 2,461
      - 11
      - 0
-     - 4,43,75,93
-     - 37.7,88.1
+     - 6,5,90,85
+     - 46.5,33.6
      - channel1
-     - 1.5%
-     - 0/11
+     - 43.7%
+     - 1/11
      - -
    * - ``channel[1].path.statistics``
      - highlight statistics
-     - 981
-     - 568
-     - 722
+     - 1,002
+     - 570
+     - 743
      - 3
      - 0
-     - 28,61,103,93
-     - 71.7,78.4
+     - 17,61,80,84
+     - 60.5,75.4
      - channel1
      - 0.0%
      - 0/3
      - -
    * - ``channel[1].path.base_filter``
      - base layer
-     - 2,408
-     - 1,452
+     - 2,258
+     - 1,322
      - 2,209
      - 13
      - 0
-     - 15,2,124,81
-     - 74.2,25.0
+     - 3,2,107,70
+     - 45.4,21.1
      - channel1
-     - 7.1%
-     - 2/13
+     - 25.3%
+     - 6/13
      - -
    * - ``channel[1].path.tone_expansion``
      - tone expansion
-     - 2,620
-     - 1,506
-     - 2,071
+     - 2,621
+     - 1,464
+     - 2,081
      - 6
      - 10
-     - 2,2,70,82
-     - 19.7,53.1
+     - 2,8,85,74
+     - 21.1,46.9
      - channel1
-     - 50.3%
-     - 0/6
-     - 8/10
+     - 55.9%
+     - 5/6
+     - 7/10
    * - ``channel[1].path.gamut_expansion``
      - gamut expansion
-     - 4,827
-     - 2,682
+     - 4,803
+     - 2,670
      - 5,223
      - 11
      - 26
-     - 32,7,122,87
-     - 85.6,37.5
+     - 31,7,124,82
+     - 99.9,44.8
      - channel1
-     - 51.4%
+     - 61.1%
      - 4/11
-     - 7/26
+     - 10/26
    * - ``channel[1].path.video_out``
      - output timing
-     - 527
-     - 301
-     - 234
+     - 491
+     - 277
+     - 233
      - 0
      - 0
-     - 59,20,123,59
-     - 96.2,30.4
+     - 67,32,124,63
+     - 111.3,43.1
      - channel1
-     - 4.6%
+     - 85.1%
      - -
      - -
    * - ``channel[1].path``
      - itm_channel glue
-     - 131
-     - 85
+     - 135
+     - 94
      - 158
      - 3
      - 0
-     - 7,23,111,93
-     - 58.2,60.7
+     - 6,11,81,84
+     - 56.2,45.2
      - channel1
-     - 28.5%
+     - 33.6%
      - 1/3
      - -
    * - ``channel[1].pins``
      - pins and clock monitor
      - 30
-     - 23
+     - 25
      - 9
      - 0
      - 0
-     - 2,7,124,41
-     - 66.7,23.5
+     - 5,14,124,44
+     - 68.5,26.4
      - channel1
-     - 41.0%
+     - 48.7%
      - -
      - -
    * - ``channel[1].resets``
@@ -300,138 +300,138 @@ Unit placement of the released seed
      - 6
      - 0
      - 0
-     - 3,8,112,27
-     - 27.4,18.4
+     - 5,16,116,40
+     - 35.0,25.8
      - channel1
-     - 0.0%
+     - 25.0%
      - -
      - -
    * - ``channel[2]``
      - channel 2
-     - 15,254
-     - 8,711
-     - 14,024
+     - 14,170
+     - 7,942
+     - 13,827
      - 50
      - 36
      - 2,2,124,93
-     - 78.7,58.7
+     - 65.6,60.9
      - channel2
-     - 22.8%
-     - 12/50
-     - 7/36
+     - 35.6%
+     - 23/50
+     - 10/36
    * - ``channel[2].path.video_in``
      - video input
-     - 711
-     - 424
-     - 757
+     - 715
+     - 414
+     - 719
      - 3
      - 0
-     - 2,16,103,93
-     - 16.7,55.0
+     - 2,13,64,80
+     - 6.7,49.1
      - channel2
-     - 36.6%
+     - 52.5%
      - 3/3
      - -
    * - ``channel[2].path.linear``
      - linearize
-     - 2,146
-     - 1,229
+     - 2,143
+     - 1,214
      - 2,461
      - 11
      - 0
-     - 50,17,122,93
-     - 93.1,60.9
+     - 2,33,65,89
+     - 39.1,60.7
      - channel2
-     - 20.3%
-     - 1/11
+     - 27.9%
+     - 5/11
      - -
    * - ``channel[2].path.statistics``
      - highlight statistics
-     - 1,063
-     - 596
-     - 828
+     - 1,004
+     - 575
+     - 737
      - 3
      - 0
-     - 31,68,123,93
-     - 85.6,83.8
+     - 31,63,91,91
+     - 60.8,73.9
      - channel2
-     - 0.1%
-     - 1/3
+     - 60.5%
+     - 3/3
      - -
    * - ``channel[2].path.base_filter``
      - base layer
-     - 2,235
-     - 1,308
+     - 2,243
+     - 1,291
      - 2,212
      - 13
      - 0
-     - 21,2,87,93
-     - 55.3,38.1
+     - 21,2,124,89
+     - 94.9,32.1
      - channel2
-     - 5.1%
-     - 1/13
+     - 8.6%
+     - 2/13
      - -
    * - ``channel[2].path.tone_expansion``
      - tone expansion
-     - 2,681
-     - 1,520
-     - 2,143
+     - 2,616
+     - 1,469
+     - 2,077
      - 6
      - 10
-     - 17,21,118,93
-     - 82.9,80.8
+     - 4,11,82,93
+     - 46.1,82.0
      - channel2
-     - 16.7%
+     - 20.4%
      - 1/6
-     - 2/10
+     - 6/10
    * - ``channel[2].path.gamut_expansion``
      - gamut expansion
-     - 4,826
-     - 2,660
+     - 4,818
+     - 2,663
      - 5,223
      - 11
      - 26
-     - 4,9,124,93
-     - 89.6,51.7
+     - 5,4,124,91
+     - 81.5,63.7
      - channel2
-     - 37.1%
-     - 2/11
-     - 5/26
+     - 52.0%
+     - 7/11
+     - 4/26
    * - ``channel[2].path.video_out``
      - output timing
-     - 441
-     - 247
-     - 233
+     - 462
+     - 264
+     - 231
      - 0
      - 0
-     - 72,28,124,66
-     - 95.4,43.6
+     - 71,41,124,79
+     - 87.9,53.3
      - channel2
-     - 3.4%
+     - 20.6%
      - -
      - -
    * - ``channel[2].path``
      - itm_channel glue
-     - 1,121
-     - 800
+     - 139
+     - 96
      - 158
      - 3
      - 0
-     - 3,25,119,93
-     - 57.9,68.7
+     - 2,29,116,86
+     - 65.0,68.0
      - channel2
-     - 30.8%
-     - 3/3
+     - 50.8%
+     - 2/3
      - -
    * - ``channel[2].pins``
      - pins and clock monitor
      - 30
-     - 20
+     - 23
      - 9
      - 0
      - 0
-     - 2,3,124,65
-     - 67.8,32.8
+     - 4,14,124,65
+     - 67.6,37.9
      - channel2
      - 38.5%
      - -
@@ -443,140 +443,140 @@ Unit placement of the released seed
      - 6
      - 0
      - 0
-     - 3,8,102,42
-     - 26.2,21.1
+     - 3,16,92,44
+     - 25.6,22.8
      - channel2
      - 0.0%
      - -
      - -
    * - ``channel[3]``
      - channel 3
-     - 14,248
-     - 8,045
-     - 13,806
+     - 14,289
+     - 7,971
+     - 13,900
      - 50
      - 36
      - 2,2,124,93
-     - 61.8,58.1
+     - 59.4,66.2
      - channel3
-     - 28.6%
-     - 19/50
-     - 16/36
+     - 50.2%
+     - 23/50
+     - 14/36
    * - ``channel[3].path.video_in``
      - video input
-     - 699
-     - 403
-     - 713
+     - 710
+     - 401
+     - 719
      - 3
      - 0
-     - 2,19,58,93
-     - 6.2,55.7
+     - 2,23,51,92
+     - 5.4,62.2
      - channel3
-     - 42.4%
+     - 43.9%
      - 3/3
      - -
    * - ``channel[3].path.linear``
      - linearize
-     - 2,142
-     - 1,234
+     - 2,147
+     - 1,218
      - 2,461
      - 11
      - 0
-     - 2,9,81,93
-     - 19.4,65.3
+     - 2,23,62,93
+     - 24.1,76.8
      - channel3
-     - 44.8%
+     - 60.9%
      - 7/11
      - -
    * - ``channel[3].path.statistics``
      - highlight statistics
-     - 987
-     - 572
-     - 715
+     - 1,004
+     - 598
+     - 737
      - 3
      - 0
-     - 32,44,114,84
-     - 74.7,70.9
+     - 22,43,57,78
+     - 44.0,60.8
      - channel3
-     - 45.4%
+     - 7.2%
      - 0/3
      - -
    * - ``channel[3].path.base_filter``
      - base layer
-     - 2,278
-     - 1,322
-     - 2,211
+     - 2,235
+     - 1,313
+     - 2,212
      - 13
      - 0
-     - 3,2,97,81
-     - 40.5,21.2
+     - 4,2,101,93
+     - 41.3,20.8
      - channel3
-     - 0.0%
+     - 2.2%
      - 0/13
      - -
    * - ``channel[3].path.tone_expansion``
      - tone expansion
-     - 2,623
-     - 1,479
-     - 2,075
+     - 2,620
+     - 1,464
+     - 2,077
      - 6
      - 10
-     - 17,10,112,93
-     - 45.0,73.4
+     - 2,7,120,93
+     - 37.8,84.3
      - channel3
-     - 48.3%
-     - 4/6
-     - 5/10
+     - 87.7%
+     - 6/6
+     - 3/10
    * - ``channel[3].path.gamut_expansion``
      - gamut expansion
-     - 4,833
-     - 2,648
+     - 4,809
+     - 2,602
      - 5,223
      - 11
      - 26
-     - 7,7,124,93
-     - 102.1,62.4
+     - 8,4,124,93
+     - 99.8,75.6
      - channel3
-     - 21.1%
-     - 3/11
+     - 62.1%
+     - 5/11
      - 11/26
    * - ``channel[3].path.video_out``
      - output timing
-     - 471
-     - 268
-     - 241
+     - 522
+     - 293
+     - 304
      - 0
      - 0
-     - 77,29,122,84
-     - 93.7,50.7
+     - 71,25,124,76
+     - 106.9,55.8
      - channel3
-     - 1.8%
+     - 1.6%
      - -
      - -
    * - ``channel[3].path``
      - itm_channel glue
-     - 185
-     - 138
+     - 212
+     - 141
      - 158
      - 3
      - 0
-     - 3,14,111,92
-     - 57.9,69.2
+     - 6,11,124,90
+     - 69.9,56.4
      - channel3
-     - 44.9%
+     - 24.7%
      - 2/3
      - -
    * - ``channel[3].pins``
      - pins and clock monitor
      - 30
-     - 23
+     - 21
      - 9
      - 0
      - 0
-     - 2,4,124,80
-     - 66.5,41.8
+     - 2,13,124,79
+     - 67.3,46.3
      - channel3
-     - 28.2%
+     - 33.3%
      - -
      - -
    * - ``channel[3].resets``
@@ -586,75 +586,75 @@ Unit placement of the released seed
      - 6
      - 0
      - 0
-     - 3,8,102,42
-     - 26.4,20.2
+     - 7,16,110,44
+     - 28.6,24.5
      - channel3
      - 0.0%
      - -
      - -
    * - ``host``
      - host link
-     - 2,357
-     - 1,370
-     - 2,256
+     - 2,363
+     - 1,399
+     - 2,253
      - 5
      - 0
-     - 2,2,91,92
-     - 12.1,14.7
+     - 2,2,71,79
+     - 12.3,17.6
      - top
-     - 33.4%
+     - 27.3%
      - 2/5
      - -
    * - ``sdram``
      - SDRAM controller
-     - 1,251
-     - 766
-     - 946
+     - 1,282
+     - 777
+     - 950
      - 0
      - 0
-     - 19,2,124,26
-     - 39.9,10.9
+     - 20,2,124,42
+     - 63.3,8.2
      - top
-     - 49.5%
+     - 70.6%
      - -
      - -
    * - ``proc_registers``
      - processing registers
-     - 698
-     - 443
+     - 1,347
+     - 920
      - 1,234
      - 0
      - 0
-     - 18,26,74,86
-     - 46.4,58.1
+     - 11,18,82,85
+     - 35.7,56.6
      - top
      - 0.0%
      - -
      - -
    * - ``processing_raster``
      - processing raster
-     - 163
-     - 99
+     - 153
+     - 91
      - 106
      - 0
      - 0
-     - 33,19,80,33
-     - 62.7,25.7
+     - 39,39,87,50
+     - 71.3,44.4
      - top
      - 0.0%
      - -
      - -
    * - ``reference``
      - reference timing
-     - 162
-     - 98
+     - 168
+     - 102
      - 139
      - 0
      - 0
-     - 5,7,69,33
-     - 43.5,24.1
+     - 16,28,109,56
+     - 41.2,41.1
      - top
-     - 3.0%
+     - 0.0%
      - -
      - -
    * - ``clocks``
@@ -672,15 +672,15 @@ Unit placement of the released seed
      - -
    * - ``resets``
      - domain reset synchronizers
-     - 150
-     - 106
-     - 16
+     - 145
+     - 104
+     - 17
      - 0
      - 0
-     - 2,3,92,88
-     - 16.2,20.8
+     - 2,2,77,63
+     - 13.0,20.9
      - top
-     - 11.4%
+     - 6.8%
      - -
      - -
    * - ``status``
@@ -703,8 +703,8 @@ Unit placement of the released seed
      - 0
      - 0
      - 0
-     - 2,45,7,55
-     - 4.5,50.0
+     - 18,31,21,33
+     - 19.5,32.0
      - top
      - 0.0%
      - -

@@ -60,7 +60,7 @@ $(PACKED): $(SYNTH)/$(TOP).json $(LPF) check_utilization.py timing_check.py cloc
 
 # Place and route of one seed, judged by timing_check.py. The committed seed is 1,
 # chosen from a run of the same netlist before release 1.4 (runs/release-1.4.md): seeds 1
-# and 4 met every clock and hold, seed 1 with the shortest routing (1,588 s), and seed 2
+# and 4 met every clock and hold, seed 1 with the shortest routing (1,589 s), and seed 2
 # missed vin3_clk.
 SEED      ?= 1
 COMMITTED := 1

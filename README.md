@@ -47,9 +47,11 @@ replays the router stall rule on recorded and made-up logs and checks the releas
 record's parsers on good and bad cases.
 The FPGA tools (yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus 13) come with the machine image, and `.ci/run` fails at once if one is missing.
-Build outputs go to `build/`. On a clean clone of 947b1e1 with an empty HOME, `.ci/run`
-passed every stage in 26.5 minutes (1,587 s) beside the release run, and at 51495da in
-27.9 minutes with nothing else on the machine (known issue 31).
+Build outputs go to `build/`. In the release 1.4 run, `make -j4 ci` on a clean clone of
+6c6bc5f passed in 50 minutes beside the four seeds and the netlist smoke test. On a
+clean clone of 947b1e1 with an empty HOME, `.ci/run` passed in 26.5 minutes (1,587 s)
+beside the release run, and at 51495da in 27.9 minutes with nothing else on the
+machine (known issue 31).
 
 Outside CI:
 
@@ -67,6 +69,51 @@ Outside CI:
 | `make -C sim fourstate` | four-state run, no unknown control output after reset |
 | `make -C tools/faults full` | the whole planted-fault table |
 | `make -C sim netlist-smoke` | top-level smoke test on the synthesized netlist |
+
+## Release 1.4
+
+Release 1.4 is release 1.3 with three mends, on the same pins, clocks, registers and
+VERSION (`git diff 947b1e1 6c6bc5f -- pins/pins.csv flow/clocks.csv` is empty).
+IRQ_STATUS bit 8 is set by each SDRAM deadline miss and by nothing else. The first
+locked frame after any loss of lock is shown through the global curve alone. A seed whose
+FIFO-site check fails or did not run fails the seeds verdict and the release.
+`make release` ran at 6c6bc5f on a clean clone (`runs/release-1.4.md`) and failed two
+stages. The seeds stage failed only in the record's parser, whose new gate counted
+nextpnr's exit status 1 on seeds 2 and 3, which nextpnr gives for a missed clock, as a
+release problem, although the verdict of the committed seed and one other is met. The
+faults stage left F007 not judged, because its baseline's testbench build ran past the
+runner's 1,800 s limit. e263c9e fixes the parser and afa8d86 raises the limit, but
+`make release` has not been run with them, so release 1.4 is not signed off (known issue
+40).
+Seeds 1 (committed) and 4 meet every clock and hold, and seeds 2 and 3 miss vin3_clk on
+channel 3's timing-code decoder (known issue 37), so the product's bar of the committed
+seed and two others is not met. Every seed has its twelve FIFO block RAMs on their
+sites, judged by the run. Seeds 2 to 4 ended past the flow's hour (known issue 34), and
+seed 4 keeps +0.017 ns of loop slack (known issue 36).
+
+| Release check (6c6bc5f) | Result |
+|---|---|
+| `make -j4 ci` | passed, top-level testbench 112 of 112 with `sdram_miss_interrupt` and `loss_in_blanking` and their must-fail twins, planted faults of the CI set 4 of 4 |
+| `make -C tb full` | 115 of 115, including `latency_full_size` at 2200 x 1125: 0.8378 pairs per processing clock on each output, SDRAM_MAX_WAIT 3,411, no miss, 2,073,600 SDRAM bytes a frame |
+| Line coverage | 95.4%, 3455 of 3622 RTL lines |
+| Netlist smoke test | `co_timed` passes on both divider slips on the synthesized netlist, SAV 1964 and latency 1230 as on the RTL |
+| Four-state run | 59,672 values judged, 33 outputs known after reset |
+| Planted-fault table | failed: 34 of 34 anchors; 21 of the 22 active rows caught, each with the line that failed, F007 not judged (baseline build timed out at 1,800 s); F011 and F018 proved equivalent, 10 rows equivalent on written arguments |
+| `make -C flow seeds` | seeds 1 and 4 meet every clock and hold, seeds 2 and 3 miss vin3_clk at 144.63 and 127.23 MHz; 0 hold violations, hold bound +0.027 ns, 27 of 27 crossings and 12 of 12 FIFO block RAMs in their regions on every seed; loop slack +1.965 / +1.621 / +1.999 / +0.017 ns; router1 1,739 / 4,664 / 6,389 / 3,475 s |
+| Bitstream | seed 1 packs into 1,870,157 bytes (not committed) |
+| `make model`, `make accuracy`, held-out and 1080p reports | at 1ae1278, whose model inputs 6c6bc5f leaves unchanged: the figures of release 1.3 (no error in either Murphi model, every reduced case at 99.971% or better, the 74 register corners at 99.934% or better, the 648 sweep ramps at 100.000%, the 7 full-size cases at 99.987% or better, 300 of the 302 held-out cases) |
+
+| Figure (`runs/release-1.4.md`) | Release 1.3 (947b1e1), seeds 1 / 2 / 3 / 4 | Release 1.4 (6c6bc5f), seeds 1 / 2 / 3 / 4 |
+|---|---|---|
+| Committed seed | 2 | 1 |
+| Every clock and hold met | every seed | seeds 1 and 4 |
+| Lowest vin clock (MHz) | 181.55 / 167.08 / 185.94 / 174.86 | 159.06 / 144.63 / 127.23 / 195.69 |
+| proc_clk (MHz) | 83.15 / 82.46 / 85.89 / 83.74 | 87.40 / 86.42 / 88.09 / 75.73 |
+| Recursion loop slack (ns) | +1.414 / +2.644 / +1.550 / +3.020 | +1.965 / +1.621 / +1.999 / +0.017 |
+| Router1 time (s) | 1,743 / 1,453 / 1,707 / 3,170 | 1,739 / 4,664 / 6,389 / 3,475 |
+| Seeds ended within the flow's hour | 3 of 4 | 1 of 4 |
+| FIFO block RAMs in their regions | 12 of 12 on every seed, not judged by the run | 12 of 12 on every seed, judged by the run |
+| LUT sites, flip-flops | 63,092, 60,210 | 63,068, 60,212 |
 
 ## Release 1.3
 
@@ -334,9 +381,11 @@ requests meet).
 ## Status
 
 Figures name the commit and the command that made them. The place-and-route, hold,
-crossing, bitstream, full-length, coverage, netlist, four-state, planted-fault and
-model rows come from the release 1.3 run at 947b1e1 (`runs/release-1.3.md`). Commits
-after it change documents and records only.
+crossing, bitstream, full-length, coverage, netlist, four-state and planted-fault rows
+come from the release 1.4 run at 6c6bc5f (`runs/release-1.4.md`). The model rows come
+from release 1.3, and `make model` and `make accuracy` at 1ae1278, whose model inputs
+6c6bc5f leaves unchanged, gave the same figures. Commits after 6c6bc5f change documents
+and records only.
 
 | Target | State | Figure and source |
 |---|---|---|
@@ -344,35 +393,36 @@ after it change documents and records only.
 | Hue drift from chroma expansion, reported from the model | reported | ICtCp angle per case in `model/REPORT.md`, with the largest drift also given over pixels whose unexpanded chroma is at least 0.025 (known issue 21) |
 | Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states, no error (`make model` at 386e7f6, whose inputs 947b1e1 leaves unchanged), each seen to fail on a planted bug (`formal/README.md`); the range table's rules change no message |
 | Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, unchanged since release 1.0, eight bad tables each rejected (`make pins`) |
-| Top-level testbench against the bit-exact model | met | 108 of 108 in the CI set and 111 of 111 in the full set at 947b1e1, with the must-fail runs listed in `tb/README.md`, the horizontal ramp against a model with the release 1.2 loop, the rise rule and the range swap timing among them |
-| Full-length runs show the stated rates | met | `latency_full_size` at 947b1e1: 0.8378 active pairs per processing clock on every output, SDRAM_MAX_WAIT 3,411 of 3,445, no miss, 2,073,600 SDRAM bytes a frame |
-| Testbench line coverage of the RTL, 90% | met | 95.4%, 3450 of 3617 RTL lines at 947b1e1 (`make -C tb coverage`) |
-| Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs and both proc phases at 947b1e1 (`proc_phase_parity`, `latency_full_size`) |
+| Top-level testbench against the bit-exact model | met | 112 of 112 in the CI set and 115 of 115 in the full set at 6c6bc5f, with the must-fail runs listed in `tb/README.md`, the horizontal ramp against a model with the release 1.2 loop, the rise rule, the range swap timing, the deadline interrupt after resets and a loss between two frames among them |
+| Full-length runs show the stated rates | met | `latency_full_size` at 6c6bc5f: 0.8378 active pairs per processing clock on every output, SDRAM_MAX_WAIT 3,411 of 3,445, no miss, 2,073,600 SDRAM bytes a frame |
+| Testbench line coverage of the RTL, 90% | met | 95.4%, 3455 of 3622 RTL lines at 6c6bc5f (`make -C tb coverage`) |
+| Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs and both proc phases at 6c6bc5f (`proc_phase_parity`, `latency_full_size`) |
 | Output recovers within two frames of an input's return | met in simulation | 0.61 and 0.71 frames in `pulled_input_clock_stop` and `pulled_input_clock_running` (release 1.0 run, 3af721b) |
-| Resources within the device | met | 63,092 of 83,640 LUT sites (75%), 60,210 flip-flops, 205 of 208 DP16KD, 144 of 156 MULT18X18D in the release 1.3 run |
+| Resources within the device | met | 63,068 of 83,640 LUT sites (75%), 60,212 flip-flops, 205 of 208 DP16KD, 144 of 156 MULT18X18D in the release 1.4 run |
 | Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | compared | per-unit figures and reasons in `doc/spec/resources.rst`; linearize and gamut expansion now take 2,164 and 4,582 LUT sites alone against 1,400 and 2,200 |
-| Headroom: release 1.0's fill of 63,178 LUT sites or fewer | met | 63,092 LUT sites in the release 1.3 run (61,344 at release 1.2); of the 1,748 added, the LOG16 residual and copy engine took 1,299, the local constant drivers 116, and the copy engine's prefetch and the vin register write stage 333 (`make -C flow pack` of 4e24a9c, of eb37703 without and with the pass, and of b45db79) |
-| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met alone; at least +1 ns in the device | alone, worst loop arrival 7.22 ns of the LOG16 loop against the 10.1 ns aim on four seeds of the heap placer (`rtl/base/TIMING.md`); in the device +1.414, +2.644, +1.550 and +3.020 ns at 13.47 ns on the four release 1.3 seeds, arrivals up to 11.6 ns (known issue 36) |
+| Headroom: release 1.0's fill of 63,178 LUT sites or fewer | met | 63,068 LUT sites in the release 1.4 run (63,092 at release 1.3, 61,344 at release 1.2); of the 1,748 added at release 1.3, the LOG16 residual and copy engine took 1,299, the local constant drivers 116, and the copy engine's prefetch and the vin register write stage 333 (`make -C flow pack` of 4e24a9c, of eb37703 without and with the pass, and of b45db79) |
+| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met alone; at least +1 ns in the device on three of four seeds | alone, worst loop arrival 7.22 ns of the LOG16 loop against the 10.1 ns aim on four seeds of the heap placer (`rtl/base/TIMING.md`); in the device +1.965, +1.621, +1.999 and +0.017 ns at 13.47 ns on the four release 1.4 seeds, arrivals up to 13.0 ns (known issue 36) |
 | Every unit about a third faster than its clock, alone | met | linearize 167.7 MHz and gamut 118.1 MHz at 99 (74d6942, `rtl/color/TIMING.md`), tone 119.7, base layer 115.9 to 124.2 MHz (`rtl/base/TIMING.md`), video input 235.1 to 245.8 MHz at 198 (30a31b5), SDRAM controller 194.6 to 201.9 MHz at 178 (ebe8df6), host link 135.4 to 151.5 MHz at 133; the base layer's SDRAM side is at 173.2 MHz on two of four seeds against its 178.6 aim (`rtl/base/TIMING.md`) |
-| Full-size place and route, every clock and hold met on the committed seed and one other | met | release 1.3: every seed meets every clock and hold with 27 of 27 crossings bounded; seeds 1 to 3 ended within the flow's hour, seed 4 after 66 minutes (known issue 34) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs within their bounds on every release 1.3 seed, the worst at 5.256 of 6.734 ns (host to vin2, seed 3) |
-| Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on the release 1.3 seeds with the skew figures assumed in `doc/spec/io_timing.rst` (known issue 3) |
+| Full-size place and route, every clock and hold met on the committed seed and one other | met; the product's bar of two others not met | release 1.4: seeds 1 (committed) and 4 meet every clock and hold, seeds 2 and 3 miss vin3_clk at 144.63 and 127.23 MHz (known issue 37); seed 1 ended within the flow's hour, seeds 2 to 4 after 96, 128 and 75 minutes (known issue 34) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs within their bounds on every release 1.4 seed, the worst at 6.162 of 6.781 ns (sdram to sdram_shift, seed 2) |
+| Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on the release 1.4 seeds with the skew figures assumed in `doc/spec/io_timing.rst` (known issue 3) |
 | Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`; the delay step size and several device figures are assumed |
-| Planted faults | met at 947b1e1 for F001 to F034 | the whole table in the release 1.3 run: 34 of 34 anchors, 22 of 22 active rows caught, each reason quoting the line that failed (F021, F023 and F026 now read `mismatch: stored word (frame, row, column) ...` rather than a passing line), F011 and F018 proved equivalent, 10 rows equivalent on written arguments (`runs/release-1.3.md`, `tools/faults/README.md`) |
-| Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (release 1.2 run) |
-| Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 947b1e1, SAV 1964 and latency 1230 as on the RTL, after the carry-chain and local-constants passes |
-| Bitstream of the full design | met | seed 2 packed into 1,874,736 bytes at 947b1e1 |
-| CI time near twenty minutes | not met | `.ci/run` on a clean clone of 947b1e1 with an empty HOME passed in 1,587 s (26.5 minutes) beside the release run; alone it took 1,676 s (27.9 minutes) at 51495da and 19.3 minutes at 2ac57b0 (known issue 31) |
+| Planted faults | met at 947b1e1 for F001 to F034; at 6c6bc5f F007 not judged (known issue 40) | the whole table in the release 1.3 run: 34 of 34 anchors, 22 of 22 active rows caught, each reason quoting the line that failed (F021, F023 and F026 now read `mismatch: stored word (frame, row, column) ...` rather than a passing line), F011 and F018 proved equivalent, 10 rows equivalent on written arguments (`runs/release-1.3.md`, `tools/faults/README.md`) |
+| Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (release 1.4 run) |
+| Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 6c6bc5f, SAV 1964 and latency 1230 as on the RTL, after the carry-chain and local-constants passes |
+| Bitstream of the full design | met | seed 1 packed into 1,870,157 bytes at 6c6bc5f |
+| CI time near twenty minutes | not met | `make -j4 ci` of 6c6bc5f took 50 minutes beside the release 1.4 seeds, and `.ci/run` on a clean clone of 947b1e1 with an empty HOME passed in 1,587 s (26.5 minutes) beside the release 1.3 run; alone it took 1,676 s (27.9 minutes) at 51495da and 19.3 minutes at 2ac57b0 (known issue 31) |
 
 ## Known issues
 
 Checks that fail today and still run are listed in `known_misses.txt`, which holds
 the two held-out cases that the model misses (known issue 33).
 
-1. Routing takes up to about an hour at this fill. In the release 1.3 run router1 took
-   1,453 to 3,170 s, and nextpnr ended 39 to 66 minutes after the pack, against 941
-   to 1,998 s and 44 minutes for release 1.2 (`runs/release-1.3.md`). The contention
-   sits around the multiplier row R58, which every seed still fills with 37 to 42 of
+1. Routing takes more than an hour on most seeds at this fill. In the release 1.4 run
+   router1 took 1,739 to 6,389 s, and nextpnr ended 49 to 128 minutes after the pack,
+   against 1,453 to 3,170 s and 39 to 66 minutes for release 1.3 on a netlist 24 LUT
+   sites larger (`runs/release-1.4.md`). The contention
+   sits around the multiplier row R58, which every seed still fills with 36 to 45 of
    the 72 multipliers of channels 2 and 3, because no lever moved a multiplier
    (`runs/router-congestion-1.1.md`). The flow ends a router that sets no new low of arcs
    left for 1,800 s and records it as stalled (`flow/README.md`), but that rule has
@@ -525,8 +575,10 @@ the two held-out cases that the model misses (known issue 33).
     the write enable of channel 3's input FIFO into block RAMs that the placer had put
     at the top and the bottom of the device. Each FIFO block RAM is now fixed to a site
     at the left end of its channel's row, beside the input, and `flow/fifo_sites.py`
-    fails a routed run that finds one elsewhere. In the release 1.3 run all twelve are
-    in place on every seed and the lowest vin clock is 167.08 MHz (seed 2, vin1_clk).
+    fails a routed run that finds one elsewhere. The seeds verdict and the release fail
+    a seed whose check failed or left no record. In the release 1.4 run all twelve are
+    in place on every seed, judged by the run, but vin3_clk misses on two seeds on
+    another path (known issue 37).
     Given only as regions, nextpnr 0.11.1 had left one or two outside on every seed
     (`runs/release-1.3-seeds.md`).
 28. The base layer's SDRAM side reaches 173.2 and 173.5 MHz alone on two of four seeds
@@ -565,8 +617,11 @@ the two held-out cases that the model misses (known issue 33).
     compiles of the testbench's largest Verilator C++ files ran for about 13 minutes
     each in the run at 101bec7, which took 27.0 minutes beside other runs, so the
     testbench build is again most of the time. At 947b1e1 it passed in 1,587 s (26.5
-    minutes) on a clean clone beside the release 1.3 run; it was not timed alone for
-    this release, because the release run held the machine until the session's end.
+    minutes) on a clean clone beside the release 1.3 run. At 6c6bc5f the release's ci
+    stage (`make -j4 ci`, without the package step of `.ci/run`) passed in 50 minutes
+    beside the four seeds, with its two slowest must-fail runs at 283 and 287 s.
+    `.ci/run` was not timed alone for release 1.4, because the release run held the
+    machine.
 32. The aim of eight free block RAMs after the base layer's ramp fix is not met: 3 of
     208 are free, none in the top band or the bands of channels 0 and 1. The lever
     counted cheapest, gamut's R and G transfer table read at vout_clk (9 to 6 DP16KD a
@@ -591,26 +646,49 @@ the two held-out cases that the model misses (known issue 33).
     0 where the reference has 0.0003, and HLG's square root near black makes that about 28
     codes of G', seen in Y', Cb and Cr (row 65, column 330). One attempt at the loop
     state has been made, so the first case is not yet one that three attempts missed.
-34. Seed 4 of the release 1.3 netlist routes, and meets every clock and hold, but only
-    after 3,170 s of routing, so nextpnr ended 66 minutes after the pack, past the
-    flow's own hour; the other three seeds ended within 39 to 43 minutes of the pack in the
-    release run. This misses the release's bar that all four seeds finish within the
-    hour. Three attempts were made on this RTL before the run
-    (`runs/release-1.3-seeds.md`): the FIFO regions (every seed within the hour on
-    eb37703, whose RTL then failed timing on two seeds), router2 (diverged on both seeds
-    tried) and local constant drivers (no gain in router time). The fill is 63,092 LUT
-    sites (75%) against 61,344 at release 1.2, from the LOG16 residual, the copy engine
-    and its prefetch, and R58 is full on every seed. The seeds compared ran on a machine
-    loaded with other runs, so their router times compare only roughly.
+34. Only seed 1 of the release 1.4 netlist ended within the flow's own hour. nextpnr
+    ended 49, 96, 128 and 75 minutes after the pack on seeds 1 to 4, with router1 at
+    1,739, 4,664, 6,389 and 3,475 s, against 39 to 66 minutes on the release 1.3 netlist,
+    from which this one differs by 24 LUT sites in the SDRAM and base layer control. This
+    misses the release's bar that all four seeds finish within the hour. Release 1.3
+    tried the FIFO regions, router2 (diverged) and local constant drivers (no gain) on this
+    problem (`runs/release-1.3-seeds.md`), and R58 is full on every seed. The release
+    gives a seed four hours. The seeds ran on a machine loaded with other runs, so their
+    router times compare only roughly.
 35. A range swap now waits for the copy of the new half into the horizontal tables, 4,998
     free clocks. On the CI raster that is four frames after the flip, and the top-level
     register commits wait for it with a bound of ceil(4998 / free clocks) + 3 frames,
     one frame more than the swap was seen to take. A faster copy would need a write in
     consecutive free clocks, which a DP16KD's read reset on the same port does not
     allow.
-36. The recursion loop keeps +1.414 to +3.020 ns on the four release 1.3 seeds, below the
-    +2.4 to +4.1 ns of release 1.2, because the LOG16 loop reads four shared block RAMs
+36. The recursion loop keeps +1.965, +1.621, +1.999 and +0.017 ns on the four release 1.4
+    seeds (+1.414 to +3.020 ns at release 1.3, +2.4 to +4.1 ns at release 1.2), so seed 4
+    misses the +1 ns aim, because the LOG16 loop reads four shared block RAMs
     (one fine, three coarse table) that the placer spreads over two or three block RAM
-    rows (`doc/handoff_bram.rst`). Its worst arrival is 11.6 ns on the device against
+    rows, and on seed 1 channel 0's fine table sits in channel 3's row
+    (`doc/handoff_bram.rst`). Its worst arrival is 13.0 ns on the device (seed 4) against
     7.2 ns for the unit alone. Seed 2 of the first seeds run at eb37703 had +0.836 ns.
     No constraint holds the four tables together.
+37. The timing-code decoder's path from its preamble register through `acquire` and
+    `new_line` to the input FIFO's write enable is four LUT levels in the vin clock. On
+    seeds 2 and 3 of the release 1.4 netlist the placer spread channel 3's cells of it
+    along the left edge, up to 41 rows apart, and vin3_clk reached 144.63 and 127.23 MHz
+    against 148.5 (`runs/release-1.4.md`). Seeds 1 and 4 meet it at 227.43 and 195.69
+    MHz. A register on `new_line` would cut the path at the cost of one vin clock of the
+    FIFO write, which has not been made.
+38. VERSION reads 0x00010300 in release 1.4 as in 1.3, because the release adds no
+    register or rule, so a host cannot tell the two images apart by it. Only their
+    behaviour after an sdram reset (IRQ_STATUS bit 8) and after a loss between two
+    frames differs.
+39. The interface document does not say that an I2C byte without acknowledge ends the
+    command with a stop and sets I2C_STATUS bit 1, which `host_i2c.sv` does. The resets
+    table's proc row says the raster aligns at the next reference pulse, while a proc
+    reset alone leaves the output counter running and the processing raster restarts at
+    its next origin, which is the same only while the reference is steady.
+40. Release 1.4 has no passing `make release`. The run at 6c6bc5f failed two stages. Its
+    seeds parser failed the stage on nextpnr's exit status 1 for the two seeds that missed
+    vin3_clk, which e263c9e fixes with that run's seed records as a case that it passes and
+    the parser of 6c6bc5f fails. Its faults stage left F007 not judged, because the
+    baseline build of the top-level testbench ran past 1,800 s beside the seeds, and
+    afa8d86 raises that limit to 3,600 s, untried in a release. The release has to run
+    again at afa8d86 or later (`runs/release-1.4.md`).
