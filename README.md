@@ -384,8 +384,9 @@ Figures name the commit and the command that made them. The place-and-route, hol
 crossing, bitstream, full-length, coverage, netlist, four-state and planted-fault rows
 come from the release 1.4 run at 6c6bc5f (`runs/release-1.4.md`). The model rows come
 from release 1.3, and `make model` and `make accuracy` at 1ae1278, whose model inputs
-6c6bc5f leaves unchanged, gave the same figures. Commits after 6c6bc5f change documents
-and records only.
+6c6bc5f leaves unchanged, gave the same figures. Commits after 6c6bc5f change the
+release parser and the fault runner's time limit (known issue 40), documents and records,
+and nothing that the design or its testbenches build.
 
 | Target | State | Figure and source |
 |---|---|---|
