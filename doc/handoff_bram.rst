@@ -1,5 +1,5 @@
 .. The tables are the output of flow/analysis/bram_map.py --rst on routed.json of seed 1
-   of the release 1.4 run at 6c6bc5f (make -C flow/analysis bram-map), under a title.
+   of the release 1.4 run at 5963be0 (make -C flow/analysis bram-map), under a title.
    Regenerate them rather than edit them.
 
 Block RAM map of the released seed

@@ -1,5 +1,5 @@
 .. The table is the output of flow/analysis/unit_placement.py --rst on routed.json of
-   seed 1 of the release 1.4 run at 6c6bc5f, under a title. Regenerate it rather than edit it.
+   seed 1 of the release 1.4 run at 5963be0, under a title. Regenerate it rather than edit it.
 
 Unit placement of the released seed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -38,7 +38,7 @@ BINARY_0 := $(BUILD_DIR)/phase0/Vtb_top
 BINARY_1 := $(BUILD_DIR)/phase1/Vtb_top
 BINARY_COVERAGE := $(BUILD_DIR)/coverage/Vtb_top
 
-.PHONY: all binaries test full coverage model clean phase-planted release-1.2-loop
+.PHONY: all binaries test full coverage model clean phase-planted release-1.2-loop init-wait
 
 all: $(BINARY_0) $(BINARY_1)
 
@@ -103,6 +103,36 @@ full: binaries
 coverage: $(BINARY_COVERAGE)
 	-$(RUN) --set ci --coverage
 	./coverage_report.py --build $(BUILD_DIR) --root $(SOURCE_ROOT)
+
+# Default SDRAM power-up wait
+# The CI and full sets run with a power-up wait of 400 SDRAM clocks. These two builds keep
+# the controller's 200 us and run sdram_miss_interrupt on each processing phase. The
+# target is outside CI and the release. Its failure is a listed miss (known_misses.txt):
+# the target then passes with a KNOWN MISS line, and fails once the case passes.
+INIT_WAIT_BINARIES := $(BUILD_DIR)/init_wait_0/Vtb_top $(BUILD_DIR)/init_wait_1/Vtb_top
+
+$(BUILD_DIR)/init_wait_%/Vtb_top: $(TB_FILES) $(CPP_FILES) $(HEADERS) $(RTL_FILES) $(MODEL_LIBRARY) | $(GENERATED)
+	$(call verilate,$@,-GSIM_PROC_PHASE=$* +define+TB_DEFAULT_INIT_WAIT)
+
+init-wait:
+	$(MAKE) -j2 JOBS=$$(( $(JOBS) / 2 > 0 ? $(JOBS) / 2 : 1 )) $(INIT_WAIT_BINARIES)
+	status=0; for phase in 0 1; do \
+	  log=$(BUILD_DIR)/init_wait_$$phase/sdram_miss_interrupt.log; \
+	  (cd $(SOURCE_ROOT) && timeout 3600 $(BUILD_DIR)/init_wait_$$phase/Vtb_top +test=sdram_miss_interrupt) \
+	    > $$log 2>&1; code=$$?; \
+	  if [ $$code = 0 ] && grep -q '^PASS sdram_miss_interrupt$$' $$log; then \
+	    echo "PASS sdram_miss_interrupt, phase $$phase, 200 us power-up wait"; \
+	  else \
+	    echo "FAIL sdram_miss_interrupt, phase $$phase, 200 us power-up wait, exit status $$code, log $$log"; \
+	    grep -E '^FAIL|check failed|error:' $$log | head -20; status=1; \
+	  fi; \
+	done; \
+	listed=$$(grep -cE '^tb-init-wait +sdram_miss_interrupt( |$$)' $(ROOT)/known_misses.txt); \
+	if [ $$status = 1 ] && [ $$listed = 1 ]; then \
+	  echo "KNOWN MISS sdram_miss_interrupt with the 200 us wait (listed in known_misses.txt and the README)"; \
+	elif [ $$status = 0 ] && [ $$listed = 1 ]; then \
+	  echo "FAIL sdram_miss_interrupt passes with the 200 us wait but is listed as a known miss, remove the entry"; exit 1; \
+	else exit $$status; fi
 
 # Planted phase
 # The copy inverts the processing phase flag, so the serializer takes pair_words on

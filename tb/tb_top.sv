@@ -4,7 +4,13 @@ module tb_top
   import tb_dpi::*;
 #(
   parameter bit SIM_PROC_PHASE    = 1'b0,
+  // The CI and full sets shorten the SDRAM power-up wait. TB_DEFAULT_INIT_WAIT keeps the
+  // controller's own 200 us (make -C tb init-wait).
+`ifdef TB_DEFAULT_INIT_WAIT
+  parameter int SDRAM_INIT_CLOCKS = sdram_pkg::INIT_WAIT
+`else
   parameter int SDRAM_INIT_CLOCKS = 400
+`endif
 );
 
   // Clock half periods in ps, rounded to the femtosecond

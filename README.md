@@ -48,10 +48,11 @@ record's parsers on good and bad cases.
 The FPGA tools (yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus 13) come with the machine image, and `.ci/run` fails at once if one is missing.
 Build outputs go to `build/`. In the release 1.4 run, `make -j4 ci` on a clean clone of
-6c6bc5f passed in 50 minutes beside the four seeds and the netlist smoke test. On a
-clean clone of 947b1e1 with an empty HOME, `.ci/run` passed in 26.5 minutes (1,587 s)
-beside the release run, and at 51495da in 27.9 minutes with nothing else on the
-machine (known issue 31).
+5963be0 passed in 52 minutes beside the four seeds and the netlist smoke test, and CI's
+own `.ci/run` on a clean checkout of 5963be0 passed in 2,821 s (47 minutes). On a clean
+clone of 947b1e1 with an empty HOME, `.ci/run` passed in 26.5 minutes (1,587 s) beside
+the release run, and at 51495da in 27.9 minutes with nothing else on the machine (known
+issue 31).
 
 Outside CI:
 
@@ -66,6 +67,7 @@ Outside CI:
 | `make -C flow/analysis placement SEED=1` | where each unit of a routed seed was placed |
 | `make -C tb full` | longer testbench cases, full-size run with its rates |
 | `make -C tb coverage` | line coverage of the RTL over the CI set |
+| `make -C tb init-wait` | `sdram_miss_interrupt` with the controller's 200 us SDRAM power-up wait on both processing phases, a listed miss (known issue 40) |
 | `make -C sim fourstate` | four-state run, no unknown control output after reset |
 | `make -C tools/faults full` | the whole planted-fault table |
 | `make -C sim netlist-smoke` | top-level smoke test on the synthesized netlist |
@@ -73,44 +75,41 @@ Outside CI:
 ## Release 1.4
 
 Release 1.4 is release 1.3 with three mends, on the same pins, clocks, registers and
-VERSION (`git diff 947b1e1 6c6bc5f -- pins/pins.csv flow/clocks.csv` is empty).
+VERSION (`git diff 947b1e1 5963be0 -- pins/pins.csv flow/clocks.csv` is empty).
 IRQ_STATUS bit 8 is set by each SDRAM deadline miss and by nothing else. The first
 locked frame after any loss of lock is shown through the global curve alone. A seed whose
 FIFO-site check fails or did not run fails the seeds verdict and the release.
-`make release` ran at 6c6bc5f on a clean clone (`runs/release-1.4.md`) and failed two
-stages. The seeds stage failed only in the record's parser, whose new gate counted
-nextpnr's exit status 1 on seeds 2 and 3, which nextpnr gives for a missed clock, as a
-release problem, although the verdict of the committed seed and one other is met. The
-faults stage left F007 not judged, because its baseline's testbench build ran past the
-runner's 1,800 s limit. e263c9e fixes the parser and afa8d86 raises the limit, but
-`make release` has not been run with them, so release 1.4 is not signed off (known issue
-40).
-Seeds 1 (committed) and 4 meet every clock and hold, and seeds 2 and 3 miss vin3_clk on
-channel 3's timing-code decoder (known issue 37), so the product's bar of the committed
-seed and two others is not met. Every seed has its twelve FIFO block RAMs on their
-sites, judged by the run. Seeds 2 to 4 ended past the flow's hour (known issue 34), and
-seed 4 keeps +0.017 ns of loop slack (known issue 36).
+`make release` ran at 5963be0 on a clean clone and passed every stage in one run
+(`runs/release-1.4.md`). Seeds 1 (committed) and 4 meet every clock and hold, and seeds
+2 and 3 miss vin3_clk on channel 3's timing-code decoder (known issue 37), so the
+verdict of the committed seed and one other is met and the product's bar of the
+committed seed and two others is not. Every seed has its twelve FIFO block RAMs on
+their sites, judged by the run. Seeds 2 to 4 ended past the flow's hour (known issue
+34), and seed 4 keeps +0.017 ns of loop slack (known issue 36). An earlier run at
+6c6bc5f failed its seeds stage in the record's parser and its faults stage on a time
+limit; e263c9e and afa8d86 fixed both, and 5963be0 builds the same netlist. The image
+is built from the RTL alone: the tree holds no ECO script or netlist patch.
 
-| Release check (6c6bc5f) | Result |
+| Release check (5963be0) | Result |
 |---|---|
 | `make -j4 ci` | passed, top-level testbench 112 of 112 with `sdram_miss_interrupt` and `loss_in_blanking` and their must-fail twins, planted faults of the CI set 4 of 4 |
 | `make -C tb full` | 115 of 115, including `latency_full_size` at 2200 x 1125: 0.8378 pairs per processing clock on each output, SDRAM_MAX_WAIT 3,411, no miss, 2,073,600 SDRAM bytes a frame |
 | Line coverage | 95.4%, 3455 of 3622 RTL lines |
 | Netlist smoke test | `co_timed` passes on both divider slips on the synthesized netlist, SAV 1964 and latency 1230 as on the RTL |
 | Four-state run | 59,672 values judged, 33 outputs known after reset |
-| Planted-fault table | failed: 34 of 34 anchors; 21 of the 22 active rows caught, each with the line that failed, F007 not judged (baseline build timed out at 1,800 s); F011 and F018 proved equivalent, 10 rows equivalent on written arguments |
-| `make -C flow seeds` | seeds 1 and 4 meet every clock and hold, seeds 2 and 3 miss vin3_clk at 144.63 and 127.23 MHz; 0 hold violations, hold bound +0.027 ns, 27 of 27 crossings and 12 of 12 FIFO block RAMs in their regions on every seed; loop slack +1.965 / +1.621 / +1.999 / +0.017 ns; router1 1,739 / 4,664 / 6,389 / 3,475 s |
+| Planted-fault table | 34 of 34 anchors; the 22 active rows all caught, each with the line that failed (F007 in 2,107 s, inside the runner's 3,600 s); F011 and F018 proved equivalent, 10 rows equivalent on written arguments |
+| `make -C flow seeds` | seeds 1 and 4 meet every clock and hold, seeds 2 and 3 miss vin3_clk at 144.63 and 127.23 MHz; 0 hold violations, hold bound +0.027 ns, 27 of 27 crossings and 12 of 12 FIFO block RAMs in their regions on every seed; loop slack +1.965 / +1.621 / +1.999 / +0.017 ns; router1 1,593 / 4,491 / 6,060 / 3,324 s |
 | Bitstream | seed 1 packs into 1,870,157 bytes (not committed) |
-| `make model`, `make accuracy`, held-out and 1080p reports | at 1ae1278, whose model inputs 6c6bc5f leaves unchanged: the figures of release 1.3 (no error in either Murphi model, every reduced case at 99.971% or better, the 74 register corners at 99.934% or better, the 648 sweep ramps at 100.000%, the 7 full-size cases at 99.987% or better, 300 of the 302 held-out cases) |
+| `make model`, `make accuracy`, held-out and 1080p reports | at 1ae1278, whose model inputs 5963be0 leaves unchanged: the figures of release 1.3 (no error in either Murphi model, every reduced case at 99.971% or better, the 74 register corners at 99.934% or better, the 648 sweep ramps at 100.000%, the 7 full-size cases at 99.987% or better, 300 of the 302 held-out cases) |
 
-| Figure (`runs/release-1.4.md`) | Release 1.3 (947b1e1), seeds 1 / 2 / 3 / 4 | Release 1.4 (6c6bc5f), seeds 1 / 2 / 3 / 4 |
+| Figure (`runs/release-1.4.md`) | Release 1.3 (947b1e1), seeds 1 / 2 / 3 / 4 | Release 1.4 (5963be0), seeds 1 / 2 / 3 / 4 |
 |---|---|---|
 | Committed seed | 2 | 1 |
 | Every clock and hold met | every seed | seeds 1 and 4 |
 | Lowest vin clock (MHz) | 181.55 / 167.08 / 185.94 / 174.86 | 159.06 / 144.63 / 127.23 / 195.69 |
 | proc_clk (MHz) | 83.15 / 82.46 / 85.89 / 83.74 | 87.40 / 86.42 / 88.09 / 75.73 |
 | Recursion loop slack (ns) | +1.414 / +2.644 / +1.550 / +3.020 | +1.965 / +1.621 / +1.999 / +0.017 |
-| Router1 time (s) | 1,743 / 1,453 / 1,707 / 3,170 | 1,739 / 4,664 / 6,389 / 3,475 |
+| Router1 time (s) | 1,743 / 1,453 / 1,707 / 3,170 | 1,593 / 4,491 / 6,060 / 3,324 |
 | Seeds ended within the flow's hour | 3 of 4 | 1 of 4 |
 | FIFO block RAMs in their regions | 12 of 12 on every seed, not judged by the run | 12 of 12 on every seed, judged by the run |
 | LUT sites, flip-flops | 63,092, 60,210 | 63,068, 60,212 |
@@ -382,11 +381,12 @@ requests meet).
 
 Figures name the commit and the command that made them. The place-and-route, hold,
 crossing, bitstream, full-length, coverage, netlist, four-state and planted-fault rows
-come from the release 1.4 run at 6c6bc5f (`runs/release-1.4.md`). The model rows come
+come from the release 1.4 run at 5963be0 (`runs/release-1.4.md`). The model rows come
 from release 1.3, and `make model` and `make accuracy` at 1ae1278, whose model inputs
-6c6bc5f leaves unchanged, gave the same figures. Commits after 6c6bc5f change the
-release parser and the fault runner's time limit (known issue 40), documents and records,
-and nothing that the design or its testbenches build.
+5963be0 leaves unchanged, gave the same figures. Commits after 5963be0 change no RTL.
+They add a switch to `tb/tb_top.sv` for the SDRAM power-up wait, off in every CI and
+release build, and the target `make -C tb init-wait` that turns it on (known issue 40),
+and change documents and records.
 
 | Target | State | Figure and source |
 |---|---|---|
@@ -394,33 +394,34 @@ and nothing that the design or its testbenches build.
 | Hue drift from chroma expansion, reported from the model | reported | ICtCp angle per case in `model/REPORT.md`, with the largest drift also given over pixels whose unexpanded chroma is at least 0.025 (known issue 21) |
 | Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states, no error (`make model` at 386e7f6, whose inputs 947b1e1 leaves unchanged), each seen to fail on a planted bug (`formal/README.md`); the range table's rules change no message |
 | Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, unchanged since release 1.0, eight bad tables each rejected (`make pins`) |
-| Top-level testbench against the bit-exact model | met | 112 of 112 in the CI set and 115 of 115 in the full set at 6c6bc5f, with the must-fail runs listed in `tb/README.md`, the horizontal ramp against a model with the release 1.2 loop, the rise rule, the range swap timing, the deadline interrupt after resets and a loss between two frames among them |
-| Full-length runs show the stated rates | met | `latency_full_size` at 6c6bc5f: 0.8378 active pairs per processing clock on every output, SDRAM_MAX_WAIT 3,411 of 3,445, no miss, 2,073,600 SDRAM bytes a frame |
-| Testbench line coverage of the RTL, 90% | met | 95.4%, 3455 of 3622 RTL lines at 6c6bc5f (`make -C tb coverage`) |
-| Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs and both proc phases at 6c6bc5f (`proc_phase_parity`, `latency_full_size`) |
+| Top-level testbench against the bit-exact model | met | 112 of 112 in the CI set and 115 of 115 in the full set at 5963be0, with the must-fail runs listed in `tb/README.md`, the horizontal ramp against a model with the release 1.2 loop, the rise rule, the range swap timing, the deadline interrupt after resets and a loss between two frames among them; `sdram_miss_interrupt` with the controller's 200 us SDRAM power-up wait (`make -C tb init-wait`, outside CI) fails on two testbench checks, a listed miss (known issue 40) |
+| Full-length runs show the stated rates | met | `latency_full_size` at 5963be0: 0.8378 active pairs per processing clock on every output, SDRAM_MAX_WAIT 3,411 of 3,445, no miss, 2,073,600 SDRAM bytes a frame |
+| Testbench line coverage of the RTL, 90% | met | 95.4%, 3455 of 3622 RTL lines at 5963be0 (`make -C tb coverage`) |
+| Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs and both proc phases at 5963be0 (`proc_phase_parity`, `latency_full_size`) |
 | Output recovers within two frames of an input's return | met in simulation | 0.61 and 0.71 frames in `pulled_input_clock_stop` and `pulled_input_clock_running` (release 1.0 run, 3af721b) |
 | Resources within the device | met | 63,068 of 83,640 LUT sites (75%), 60,212 flip-flops, 205 of 208 DP16KD, 144 of 156 MULT18X18D in the release 1.4 run |
 | Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | compared | per-unit figures and reasons in `doc/spec/resources.rst`; linearize and gamut expansion now take 2,164 and 4,582 LUT sites alone against 1,400 and 2,200 |
 | Headroom: release 1.0's fill of 63,178 LUT sites or fewer | met | 63,068 LUT sites in the release 1.4 run (63,092 at release 1.3, 61,344 at release 1.2); of the 1,748 added at release 1.3, the LOG16 residual and copy engine took 1,299, the local constant drivers 116, and the copy engine's prefetch and the vin register write stage 333 (`make -C flow pack` of 4e24a9c, of eb37703 without and with the pass, and of b45db79) |
 | Recursion loop about a third faster than 74.25 MHz, alone and in the device | met alone; at least +1 ns in the device on three of four seeds | alone, worst loop arrival 7.22 ns of the LOG16 loop against the 10.1 ns aim on four seeds of the heap placer (`rtl/base/TIMING.md`); in the device +1.965, +1.621, +1.999 and +0.017 ns at 13.47 ns on the four release 1.4 seeds, arrivals up to 13.0 ns (known issue 36) |
 | Every unit about a third faster than its clock, alone | met | linearize 167.7 MHz and gamut 118.1 MHz at 99 (74d6942, `rtl/color/TIMING.md`), tone 119.7, base layer 115.9 to 124.2 MHz (`rtl/base/TIMING.md`), video input 235.1 to 245.8 MHz at 198 (30a31b5), SDRAM controller 194.6 to 201.9 MHz at 178 (ebe8df6), host link 135.4 to 151.5 MHz at 133; the base layer's SDRAM side is at 173.2 MHz on two of four seeds against its 178.6 aim (`rtl/base/TIMING.md`) |
-| Full-size place and route, every clock and hold met on the committed seed and one other | met; the product's bar of two others not met | release 1.4: seeds 1 (committed) and 4 meet every clock and hold, seeds 2 and 3 miss vin3_clk at 144.63 and 127.23 MHz (known issue 37); seed 1 ended within the flow's hour, seeds 2 to 4 after 96, 128 and 75 minutes (known issue 34) |
+| Full-size place and route, every clock and hold met on the committed seed and one other | met; the product's bar of two others not met | release 1.4: seeds 1 (committed) and 4 meet every clock and hold, seeds 2 and 3 miss vin3_clk at 144.63 and 127.23 MHz (known issue 37); seed 1 ended within the flow's hour, seeds 2 to 4 after 94, 124 and 73 minutes (known issue 34) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs within their bounds on every release 1.4 seed, the worst at 6.162 of 6.781 ns (sdram to sdram_shift, seed 2) |
 | Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on the release 1.4 seeds with the skew figures assumed in `doc/spec/io_timing.rst` (known issue 3) |
 | Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`; the delay step size and several device figures are assumed |
-| Planted faults | met at 947b1e1 for F001 to F034; at 6c6bc5f F007 not judged (known issue 40) | the whole table in the release 1.3 run: 34 of 34 anchors, 22 of 22 active rows caught, each reason quoting the line that failed (F021, F023 and F026 now read `mismatch: stored word (frame, row, column) ...` rather than a passing line), F011 and F018 proved equivalent, 10 rows equivalent on written arguments (`runs/release-1.3.md`, `tools/faults/README.md`) |
+| Planted faults | met | the whole table in the release 1.4 run at 5963be0: 34 of 34 anchors, 22 of 22 active rows caught, each reason quoting the line that failed (F021, F023 and F026 read `mismatch: stored word (frame, row, column) ...`), F011 and F018 proved equivalent, 10 rows equivalent on written arguments (`runs/release-1.4.md`, `tools/faults/README.md`) |
 | Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (release 1.4 run) |
-| Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 6c6bc5f, SAV 1964 and latency 1230 as on the RTL, after the carry-chain and local-constants passes |
-| Bitstream of the full design | met | seed 1 packed into 1,870,157 bytes at 6c6bc5f |
-| CI time near twenty minutes | not met | `make -j4 ci` of 6c6bc5f took 50 minutes beside the release 1.4 seeds, and `.ci/run` on a clean clone of 947b1e1 with an empty HOME passed in 1,587 s (26.5 minutes) beside the release 1.3 run; alone it took 1,676 s (27.9 minutes) at 51495da and 19.3 minutes at 2ac57b0 (known issue 31) |
+| Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 5963be0, SAV 1964 and latency 1230 as on the RTL, after the carry-chain and local-constants passes |
+| Bitstream of the full design | met | seed 1 packed into 1,870,157 bytes at 5963be0 |
+| CI time near twenty minutes | not met | CI's `.ci/run` on a clean checkout of 5963be0 passed in 2,821 s (47 minutes), `make -j4 ci` of 5963be0 took 52 minutes beside the release 1.4 seeds, and `.ci/run` on a clean clone of 947b1e1 with an empty HOME passed in 1,587 s (26.5 minutes) beside the release 1.3 run; alone it took 1,676 s (27.9 minutes) at 51495da and 19.3 minutes at 2ac57b0 (known issue 31) |
 
 ## Known issues
 
 Checks that fail today and still run are listed in `known_misses.txt`, which holds
-the two held-out cases that the model misses (known issue 33).
+the two held-out cases that the model misses (known issue 33) and `sdram_miss_interrupt`
+with the 200 us SDRAM power-up wait (known issue 40).
 
 1. Routing takes more than an hour on most seeds at this fill. In the release 1.4 run
-   router1 took 1,739 to 6,389 s, and nextpnr ended 49 to 128 minutes after the pack,
+   router1 took 1,593 to 6,060 s, and nextpnr ended 48 to 124 minutes after the pack,
    against 1,453 to 3,170 s and 39 to 66 minutes for release 1.3 on a netlist 24 LUT
    sites larger (`runs/release-1.4.md`). The contention
    sits around the multiplier row R58, which every seed still fills with 36 to 45 of
@@ -618,11 +619,11 @@ the two held-out cases that the model misses (known issue 33).
     compiles of the testbench's largest Verilator C++ files ran for about 13 minutes
     each in the run at 101bec7, which took 27.0 minutes beside other runs, so the
     testbench build is again most of the time. At 947b1e1 it passed in 1,587 s (26.5
-    minutes) on a clean clone beside the release 1.3 run. At 6c6bc5f the release's ci
-    stage (`make -j4 ci`, without the package step of `.ci/run`) passed in 50 minutes
-    beside the four seeds, with its two slowest must-fail runs at 283 and 287 s.
-    `.ci/run` was not timed alone for release 1.4, because the release run held the
-    machine.
+    minutes) on a clean clone beside the release 1.3 run. At 5963be0 the release's ci
+    stage (`make -j4 ci`, without the package step of `.ci/run`) passed in 52 minutes
+    beside the four seeds, with its two slowest must-fail runs at 291 and 336 s, and CI's
+    own `.ci/run` on a clean checkout passed in 2,821 s (47 minutes). `.ci/run` was not
+    timed alone on this machine for release 1.4, because the release runs held it.
 32. The aim of eight free block RAMs after the base layer's ramp fix is not met: 3 of
     208 are free, none in the top band or the bands of channels 0 and 1. The lever
     counted cheapest, gamut's R and G transfer table read at vout_clk (9 to 6 DP16KD a
@@ -648,9 +649,10 @@ the two held-out cases that the model misses (known issue 33).
     codes of G', seen in Y', Cb and Cr (row 65, column 330). One attempt at the loop
     state has been made, so the first case is not yet one that three attempts missed.
 34. Only seed 1 of the release 1.4 netlist ended within the flow's own hour. nextpnr
-    ended 49, 96, 128 and 75 minutes after the pack on seeds 1 to 4, with router1 at
-    1,739, 4,664, 6,389 and 3,475 s, against 39 to 66 minutes on the release 1.3 netlist,
-    from which this one differs by 24 LUT sites in the SDRAM and base layer control. This
+    ended 48, 94, 124 and 73 minutes after the pack on seeds 1 to 4 in the release run
+    at 5963be0, with router1 at 1,593, 4,491, 6,060 and 3,324 s, against 39 to 66
+    minutes on the release 1.3 netlist, from which this one differs by 24 LUT sites in
+    the SDRAM and base layer control. This
     misses the release's bar that all four seeds finish within the hour. Release 1.3
     tried the FIFO regions, router2 (diverged) and local constant drivers (no gain) on this
     problem (`runs/release-1.3-seeds.md`), and R58 is full on every seed. The release
@@ -686,10 +688,20 @@ the two held-out cases that the model misses (known issue 33).
     table's proc row says the raster aligns at the next reference pulse, while a proc
     reset alone leaves the output counter running and the processing raster restarts at
     its next origin, which is the same only while the reference is steady.
-40. Release 1.4 has no passing `make release`. The run at 6c6bc5f failed two stages. Its
-    seeds parser failed the stage on nextpnr's exit status 1 for the two seeds that missed
-    vin3_clk, which e263c9e fixes with that run's seed records as a case that it passes and
-    the parser of 6c6bc5f fails. Its faults stage left F007 not judged, because the
-    baseline build of the top-level testbench ran past 1,800 s beside the seeds, and
-    afa8d86 raises that limit to 3,600 s, untried in a release. The release has to run
-    again at afa8d86 or later (`runs/release-1.4.md`).
+40. `sdram_miss_interrupt` fails with the controller's own 200 us SDRAM power-up wait on
+    both processing phases (`make -C tb init-wait` on the RTL of 5963be0, outside CI and
+    the release), while the CI set runs it with a wait of 400 SDRAM clocks. IRQ_STATUS bit 8
+    and SDRAM_MISSES read as in the CI set: bit 8 clear after power-up, the reset_n pulse
+    and each sdram reset, and set by each of the two stalls. The case fails on the
+    testbench's side, twice. Its read of IRQ_STATUS right after the write of 0x7FF finds
+    bit 9 (reference realigned), because before the geometry registers are written every
+    reference pulse of the reduced raster realigns the 1080p output counter, and the
+    longer wait puts a pulse between the write and the read. The SDRAM model reports the
+    refresh more than eight intervals behind ten times, in the reset and the 200 us wait
+    of each re-initialization, because it counts refreshes from the last mode register
+    load and does not know that the contents are lost while refresh stops, as the resets
+    table of the specification says. Neither the case nor the model has been changed.
+    The other top-level cases assume the SDRAM ready from the first frame, which the
+    shortened wait gives: at the reduced raster 200 us is about eight frames, at 1080p
+    1.2% of one. With the 200 us wait `co_timed` and `sdram_deadline_miss`, run once each,
+    failed on their frame counts, SDRAM beat counts and pictures, not studied further.

@@ -1,23 +1,23 @@
 # Release 1.4 run
 
-`make release` at 6c6bc5f, on a clean clone of that commit, ran from 21:44 UTC
-on 2026-12-24 to 00:32 UTC on 2026-12-25 and failed two stages, seeds and faults. Release 1.4 is release 1.3 with three mends: the SDRAM deadline interrupt
-is raised by each miss, a loss of lock between two frames clears the base layer's frame
-lock flag, and the seeds verdict and the release judge each seed's FIFO sites and
-nextpnr exit status. The committed seed (1) was fixed before the run from a run of the
-same netlist (Seeds before the release, below). The record that
-`tools/release/release.py` writes (`build/release/record.md`, not committed) gives these
-stages.
+`make release` at 5963be0, on a clean clone of that commit, ran from 01:35 to 05:00 UTC
+on 2026-12-25 and passed every stage. Release 1.4 is release 1.3 with three mends: the
+SDRAM deadline interrupt is raised by each miss, a loss of lock between two frames clears
+the base layer's frame lock flag, and the seeds verdict and the release judge each
+seed's FIFO sites and nextpnr exit status. The committed seed (1) was fixed before the
+release from a run of the same netlist (Seeds before the release, below). The record
+that `tools/release/release.py` writes (`build/release/record.md`, not committed) gives
+these stages.
 
 | Stage | Result | Time | Figures |
 |---|---|---|---|
-| ci (`make -j4 ci`) | passed | 48 min | top-level testbench 112 of 112, planted faults of the CI set 4 of 4 |
-| tb-full (`make -C tb full`) | passed | 38 min | 115 of 115; `latency_full_size` below |
+| ci (`make -j4 ci`) | passed | 52 min | top-level testbench 112 of 112, planted faults of the CI set 4 of 4 |
+| tb-full (`make -C tb full`) | passed | 39 min | 115 of 115; `latency_full_size` below |
 | coverage (`make -C tb coverage`) | passed | 40 min | 95.4%, 3455 of 3622 RTL lines |
-| netlist-smoke (`make -C sim netlist-smoke`) | passed | 33 min | `co_timed` passes on both divider slips, SAV 1964 and latency 1230 on each, as on the RTL |
-| fourstate (`make -C sim fourstate`) | passed | 2 min | 59,672 port values judged, 33 outputs known after reset |
-| faults (`make -C tools/faults anchors`, `full`, `equiv`) | failed | 41 min | 34 of 34 anchors; 21 of the 22 active rows caught, F007 not judged because its baseline timed out; F011 and F018 proved equivalent, 10 rows equivalent on written arguments |
-| seeds (`make -C flow seeds PNR_LIMIT=14400`) | failed in the parser | 137 min | seeds 1 (committed) and 4 meet every clock and hold, 2 and 3 miss vin3_clk; `seeds.md` verdict met |
+| netlist-smoke (`make -C sim netlist-smoke`) | passed | 34 min | `co_timed` passes on both divider slips, SAV 1964 and latency 1230 on each, as on the RTL |
+| fourstate (`make -C sim fourstate`) | passed | 1 min | 59,672 port values judged, 33 outputs known after reset |
+| faults (`make -C tools/faults anchors`, `full`, `equiv`) | passed | 72 min | 34 of 34 anchors; the 22 active rows all caught, each with the line that failed, F007 by `FAIL force_black: 3 failed checks, 5 errors`; F011 and F018 proved equivalent, 10 rows equivalent on written arguments |
+| seeds (`make -C flow seeds PNR_LIMIT=14400`) | passed | 135 min | seeds 1 (committed) and 4 meet every clock and hold, 2 and 3 miss vin3_clk; verdict met |
 | bitstream (`make -C flow bitstream SEED=1`) | passed | 0 min | 1,870,157 bytes (not committed) |
 
 `latency_full_size` runs `co_timed` at 2200 x 1125 with the roll-off on for channels 0
@@ -30,7 +30,46 @@ rate: output 0 pairs_per_proc_clock=0.8378
 sdram: bytes_per_frame=2073600
 ```
 
-## The seeds stage failed in the parser
+The seeds stage's verdict, from `seeds.md`:
+
+```
+| 1 (committed) | PASS | +7.1% (vin2_clk) | +1.965 ns | +0.027 ns | 12 of 12 |
+| 2 | FAIL, nextpnr exit status 1 | -2.6% (vin3_clk) | +1.621 ns | +0.027 ns | 12 of 12 |
+| 3 | FAIL, nextpnr exit status 1 | -14.3% (vin3_clk) | +1.999 ns | +0.027 ns | 12 of 12 |
+| 4 | PASS | +0.6% (vout_clk) | +0.017 ns | +0.027 ns | 12 of 12 |
+
+Committed seed passes, 1 of 3 other seeds pass: met
+Committed seed and two others: not met
+```
+
+F007's baseline, the scenario `force_black` on the unmodified design, passed in 2,124 s,
+and F007 itself was caught in 2,107 s, both inside the runner's limit of 3,600 s for a
+testbench check and past the 1,800 s of the run at 6c6bc5f (below); most of each is the
+Verilator build.
+
+The design and its netlist are those of the run at 6c6bc5f: the commits between change
+the release parser, the fault runner's time limit, documents and records. The
+synthesized `itm_top.json` has MD5 674538e3e36941c3f037a8b00f7074e8, and every seed's
+`timing.txt`, `fifo_sites.txt`, `fifo_sites.status` and `nextpnr.status` is byte for
+byte that of the run at 6c6bc5f, which `tests/cases/release/seeds_1_4/` holds. Seed 1's
+placement picture and bitstream size are the same too, and `make -C flow/analysis
+placement bram-map` on this run's seed 1 gives the tables of `doc/handoff_placement.rst`
+and `doc/handoff_bram.rst` unchanged. Only the placer's and router's times differ, with
+the load of the machine.
+
+## The first run, at 6c6bc5f
+
+`make release` at 6c6bc5f, on a clean clone of that commit, ran from 21:44 UTC on
+2026-12-24 to 00:32 UTC on 2026-12-25 and failed two stages, seeds and faults. Every
+other stage passed with the figures above; its times were ci 48 min, tb-full 38,
+coverage 40, netlist-smoke 33, fourstate 2, faults 41 and seeds 137.
+
+| Stage | Result | Figures |
+|---|---|---|
+| faults | failed | 34 of 34 anchors; 21 of the 22 active rows caught, F007 not judged because its baseline timed out; F011 and F018 proved equivalent, 10 rows equivalent on written arguments |
+| seeds | failed in the parser | seeds 1 (committed) and 4 meet every clock and hold, 2 and 3 miss vin3_clk; `seeds.md` verdict met |
+
+### The seeds stage failed in the parser
 
 The seeds stage ran to its end, and `seeds.md` gave the verdict met (committed seed 1
 passes, 1 of 3 other seeds pass). The record still failed the stage, on two lines of its
@@ -45,21 +84,10 @@ The gate of 5cb1e43 made any non-zero nextpnr exit status a problem of the relea
 nextpnr exits with 1 on a missed clock, so two non-committed seeds that missed vin3_clk
 failed the release although the verdict allows them. e263c9e makes a non-zero status
 keep the seed from passing and leaves only a missing status a problem, with this run's
-seed records as a parser case that the parser of 6c6bc5f fails. Parsed again by the
-parser of e263c9e, the same records give the stage no problem:
+seed records as a parser case (`tests/cases/release/seeds_1_4/`) that the parser of
+6c6bc5f fails.
 
-```
-verdict from the seed records: committed seed passes, 1 of 3 other seeds pass
-committed seed: passes
-other seeds passing: 1 of 3
-committed seed and two others: not met
-```
-
-e263c9e changes only the parser, its cases and documents, so nothing that a stage builds,
-but `make release` has not been run at it, so release 1.4 is not signed off by one
-passing run.
-
-## The faults stage failed on a time limit
+### The faults stage failed on a time limit
 
 F007 is judged by the top-level scenario `force_black`, and its baseline, the scenario on
 the unmodified design, must pass first. The baseline's Verilator build was still
@@ -70,10 +98,8 @@ baseline tb:force_black           timed out (1800 s): no line reports a failure,
 F007 not judged     tb:force_black         swap_logic              baseline of tb:force_black fails
 ```
 
-The build ran beside the four seeds and the coverage build. afa8d86 raises
-that limit to 3,600 s in `tools/faults/run.py`. Every other active row was caught with
-the line that failed, as in release 1.3. F007 itself was caught in release 1.3 and its
-line is unchanged, but it was not judged in this run.
+The build ran beside the four seeds and the coverage build. afa8d86 raises that limit
+to 3,600 s in `tools/faults/run.py`.
 
 ## The mends
 
@@ -129,10 +155,10 @@ Info:    routing  0.73  6.20 Net channel[3].path.video_in.decode.new_line (3,50)
 Info: 1.12 ns logic, 5.80 ns routing
 ```
 
-Seed 2 is shown, and seed 3 took 1.83, 1.07, 1.33 and 2.15 ns on the same nets, 7.86 ns in all. The
-release's seeds gave the same results, as they must on the same netlist and seeds:
-the same nextpnr checksums, `timing.txt` and `fifo_sites.txt` on all four, and the same
-placement picture of seed 1.
+Seed 2 is shown, and seed 3 took 1.83, 1.07, 1.33 and 2.15 ns on the same nets, 7.86 ns
+in all. The seeds of both release runs gave the same results, as they must on the same
+netlist and seeds: the same nextpnr checksums, `timing.txt` and `fifo_sites.txt` on all
+four, and the same placement picture of seed 1.
 
 A first `make release` at dd21f8d was stopped 18 minutes in, before its ci stage reached
 the top-level testbench, because the must-fail marker of `sdram_miss_interrupt` looked
@@ -164,9 +190,9 @@ netlist smoke test on the same machine.
 | Worst crossing against its bound | | 3.761 of 6.734 ns (vin1 to host) | 6.162 of 6.781 ns (sdram to shift) | 4.724 of 6.734 ns (vin2 to host) | 5.188 of 6.781 ns (sdram to shift) |
 | FIFO block RAMs in their regions, judged by the stage | | 12 of 12 | 12 of 12 | 12 of 12 | 12 of 12 |
 | nextpnr exit status | | 0 | 1 | 1 | 0 |
-| SA placement (s) | | 703 | 619 | 752 | 531 |
-| Routing, router1 (s) | | 1,739 | 4,664 | 6,389 | 3,475 |
-| nextpnr ended, minutes after the pack | | 49 | 96 | 128 | 75 |
+| SA placement (s) | | 774 | 646 | 860 | 549 |
+| Routing, router1 (s) | | 1,593 | 4,491 | 6,060 | 3,324 |
+| nextpnr ended, minutes after the pack | | 48 | 94 | 124 | 73 |
 | R58 multipliers, channels 0/1/2/3 | | 4/5/21/22 | 8/6/13/25 | 5/2/21/24 | 10/6/17/19 |
 
 Placement and router times are the release's own, on a machine loaded with its other
@@ -183,14 +209,14 @@ The committed seed's report lines:
 
 ```
 Info: Max frequency for clock               '$glbnet$proc_clk': 87.40 MHz (PASS at 74.25 MHz)
-Info: SA placement time 703.42s
-Info: Router1 time 1739.26s
+Info: SA placement time 773.56s
+Info: Router1 time 1592.67s
 Hold bound: worst +0.027 ns at channel[1].path.gamut_expansion.g_reciprocal[1].u_rom.mem.0.0.ADB11 (proc_clk), global skew 0.300 ns, PLL output skew 0.200 ns
 Recursion loop slack: +1.965 ns (arrival 11.054 ns at channel[0].path.base_filter.u_horizontal.u_tables.phi_table_fine.0.0.ADA5, period 13.468 ns, setup 0.449 ns)
 FIFO block RAMs in their regions: 12 of 12
 ```
 
-The pins and clocks are those of release 1.3: `git diff 947b1e1 6c6bc5f -- pins/pins.csv
+The pins and clocks are those of release 1.3: `git diff 947b1e1 5963be0 -- pins/pins.csv
 flow/clocks.csv` prints nothing.
 
 ![placement of seed 1](release-1.4-seed1.png)
@@ -204,7 +230,7 @@ describes it, `doc/handoff_placement.rst` lists each unit's position and
 The model and its inputs (`model/`, `formal/`, `rtl/tables/`, `tests/cases/`) are
 those of 947b1e1 but for the release parser's cases. `make model`, `make accuracy`,
 `make -C model report-heldout` and `report-full` ran at 1ae1278, whose model inputs
-6c6bc5f leaves unchanged, and gave the figures of release 1.3: no error in either Murphi
+5963be0 leaves unchanged, and gave the figures of release 1.3: no error in either Murphi
 model (`host_link.m` 10,389,834 states, `reg_cdc.m` 179,588), 48 reduced cases every
 target met, 74 of 74 register corners met, 648 sweep ramps 0 missed, 302 held-out cases
 with the 2 listed misses (lowest 97.958%), 7 full-size cases every target met.
@@ -213,14 +239,14 @@ with the 2 listed misses (lowest 97.958%), 7 full-size cases every target met.
 
 Before is release 1.3 (`release-1.3.md`, 947b1e1).
 
-| Figure | Release 1.3 (947b1e1), seeds 1 / 2 / 3 / 4 | Release 1.4 (6c6bc5f), seeds 1 / 2 / 3 / 4 |
+| Figure | Release 1.3 (947b1e1), seeds 1 / 2 / 3 / 4 | Release 1.4 (5963be0), seeds 1 / 2 / 3 / 4 |
 |---|---|---|
 | Committed seed | 2 | 1 |
 | Seeds meeting every clock and hold | 4 of 4 | 2 of 4 (1 and 4) |
 | Lowest vin clock (MHz) | 181.55 / 167.08 / 185.94 / 174.86 | 159.06 / 144.63 / 127.23 / 195.69 |
 | proc_clk (MHz) | 83.15 / 82.46 / 85.89 / 83.74 | 87.40 / 86.42 / 88.09 / 75.73 |
 | Recursion loop slack (ns) | +1.414 / +2.644 / +1.550 / +3.020 | +1.965 / +1.621 / +1.999 / +0.017 |
-| Router1 (s) | 1,743 / 1,453 / 1,707 / 3,170 | 1,739 / 4,664 / 6,389 / 3,475 |
+| Router1 (s) | 1,743 / 1,453 / 1,707 / 3,170 | 1,593 / 4,491 / 6,060 / 3,324 |
 | Seeds ended within the flow's hour | 3 of 4 | 1 of 4 |
 | FIFO sites | 12 of 12 on every seed, read by hand | 12 of 12 on every seed, judged by the stage |
 | LUT sites, flip-flops | 63,092, 60,210 | 63,068, 60,212 |
@@ -234,10 +260,14 @@ Before is release 1.3 (`release-1.3.md`, 947b1e1).
   vin3_clk on the decoder path above (README known issue 37).
 - Three seeds ended past the flow's hour (README known issue 34), and seed 4's loop
   slack is +0.017 ns against the +1 ns aim (known issue 36).
-- `sdram_miss_interrupt` ran only with the shortened SDRAM power-up wait, and the two new
-  cases ran on the old RTL with phase 0 only.
+- In the CI set `sdram_miss_interrupt` runs with the shortened SDRAM power-up wait. With
+  the controller's 200 us (`make -C tb init-wait`, outside CI and the release) bit 8 and
+  SDRAM_MISSES read right on both phases, but the case fails on two testbench checks: a
+  reference realignment sets bit 9 between its write of 0x7FF and its read, and the SDRAM
+  model reports refresh behind in each re-initialization (README known issue 41).
+- The two new cases ran on the old RTL with phase 0 only.
 - VERSION still reads 0x00010300, so a host cannot tell release 1.4 from 1.3 by it
   (README known issue 38).
-- The release's seeds stage failed in its parser on the exit status of seeds 2 and 3,
-  and its faults stage on the time limit of F007's baseline build (above). `make release`
-  with both fixes has not been run.
+- The first run at 6c6bc5f failed its seeds stage in the parser and its faults stage on
+  the time limit of F007's baseline build (above). The run at 5963be0, with both fixes,
+  passed every stage.

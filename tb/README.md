@@ -28,6 +28,7 @@ make -C tb test                # both builds side by side, then the CI set, five
 make -C tb full                # CI set plus long runs, outside CI
 make -C tb coverage            # line-coverage build, CI set, per-file report
 make -C tb test SOURCE=head    # build from the last commit instead of the checkout
+make -C tb init-wait           # sdram_miss_interrupt with the 200 us SDRAM power-up wait, both phases, outside CI (listed miss)
 ```
 
 Builds go to `build/tb/` (or `BUILD_DIR=...`) and use at most four cores (`JOBS=...`). `SOURCE=head` extracts `rtl/` and
@@ -682,8 +683,26 @@ without `+no_hold`.
 - loss_in_blanking takes the first locked frame after each loss from channel 3's lock
   state (`channel_locked`) at the output unit's frame flag (`video_out.frame_in`), and
   reads the decoder's `codes_locked` to see that the codes were lost.
-- sdram_miss_interrupt forces `grant_take` low as sdram_deadline_miss does, and runs with
-  the testbench's shortened SDRAM power-up wait (SDRAM_INIT_CLOCKS 400). It was not run
-  with the default wait of 200 us.
-- `make -C tb full` as one target and the netlist smoke test were not run. The reduced raster is 160 x 24 with
-  64 x 16 active, which keeps every frame to about 26 us of simulated time.
+- sdram_miss_interrupt forces `grant_take` low as sdram_deadline_miss does, and runs in
+  the CI set with the testbench's shortened SDRAM power-up wait (SDRAM_INIT_CLOCKS 400).
+  `make -C tb init-wait` builds the testbench with the controller's own 200 us
+  (TB_DEFAULT_INIT_WAIT) on both processing phases and runs the case there, where it
+  fails, a listed miss (README known issue 40). IRQ_STATUS bit 8 and SDRAM_MISSES read
+  as in the CI set, and two other checks fail. The read of IRQ_STATUS right after the
+  write of 0x7FF finds bit 9 (reference realigned) set: before the geometry registers
+  are written, every reference pulse of the reduced raster finds the 1080p output
+  counter away from its origin and realigns it, and with the longer wait a pulse falls
+  between the write and the read. The SDRAM model reports the refresh more than eight
+  intervals behind ten times, during the reset and the 200 us wait of each of the four
+  re-initializations (the reset_n pulse and the three sdram resets), because it counts
+  refreshes from the last mode register load. The resets table of the specification
+  says the contents are lost while refresh stops, a rule that the model does not have.
+  The other cases assume the SDRAM ready from the first frame. At the reduced raster
+  200 us is about eight frames, where at 1080p it is 1.2% of one, and the sets' 400
+  clocks (3 us) are about a tenth of a reduced frame. Run once each with the 200 us
+  wait, `co_timed` failed on its compared frames and per-frame SDRAM beat counts and
+  `sdram_deadline_miss` on output pictures from input frame 3; neither was studied
+  further.
+- `make -C tb full` and the netlist smoke test run in the release, not in CI. The reduced
+  raster is 160 x 24 with 64 x 16 active, which keeps every frame to about 26 us of
+  simulated time.
