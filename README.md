@@ -48,11 +48,12 @@ record's parsers on good and bad cases.
 The FPGA tools (yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus 13) come with the machine image, and `.ci/run` fails at once if one is missing.
 Build outputs go to `build/`. In the release 1.4 run, `make -j4 ci` on a clean clone of
-5963be0 passed in 52 minutes beside the four seeds and the netlist smoke test, and CI's
-own `.ci/run` on a clean checkout of 5963be0 passed in 2,821 s (47 minutes). On a clean
-clone of 947b1e1 with an empty HOME, `.ci/run` passed in 26.5 minutes (1,587 s) beside
-the release run, and at 51495da in 27.9 minutes with nothing else on the machine (known
-issue 31).
+5963be0 passed in 52 minutes beside the four seeds and the netlist smoke test, CI's own
+`.ci/run` on a clean checkout of 5963be0 passed in 2,821 s (47 minutes), and `.ci/run`
+on a clean clone of 875b0ff with an empty HOME passed in 2,829 s with nothing else on
+the machine. On a clean clone of 947b1e1 with an empty HOME, `.ci/run` passed in 26.5
+minutes (1,587 s) beside the release run, and at 51495da in 27.9 minutes with nothing
+else on the machine (known issue 31).
 
 Outside CI:
 
@@ -412,7 +413,7 @@ and change documents and records.
 | Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (release 1.4 run) |
 | Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 5963be0, SAV 1964 and latency 1230 as on the RTL, after the carry-chain and local-constants passes |
 | Bitstream of the full design | met | seed 1 packed into 1,870,157 bytes at 5963be0 |
-| CI time near twenty minutes | not met | CI's `.ci/run` on a clean checkout of 5963be0 passed in 2,821 s (47 minutes), `make -j4 ci` of 5963be0 took 52 minutes beside the release 1.4 seeds, and `.ci/run` on a clean clone of 947b1e1 with an empty HOME passed in 1,587 s (26.5 minutes) beside the release 1.3 run; alone it took 1,676 s (27.9 minutes) at 51495da and 19.3 minutes at 2ac57b0 (known issue 31) |
+| CI time near twenty minutes | not met | `.ci/run` on a clean clone of 875b0ff with an empty HOME passed in 2,829 s (47 minutes) alone, CI's `.ci/run` on a clean checkout of 5963be0 in 2,821 s, `make -j4 ci` of 5963be0 took 52 minutes beside the release 1.4 seeds, and `.ci/run` on a clean clone of 947b1e1 with an empty HOME passed in 1,587 s (26.5 minutes) beside the release 1.3 run; alone it took 1,676 s (27.9 minutes) at 51495da and 19.3 minutes at 2ac57b0 (known issue 31) |
 
 ## Known issues
 
@@ -622,8 +623,9 @@ with the 200 us SDRAM power-up wait (known issue 40).
     minutes) on a clean clone beside the release 1.3 run. At 5963be0 the release's ci
     stage (`make -j4 ci`, without the package step of `.ci/run`) passed in 52 minutes
     beside the four seeds, with its two slowest must-fail runs at 291 and 336 s, and CI's
-    own `.ci/run` on a clean checkout passed in 2,821 s (47 minutes). `.ci/run` was not
-    timed alone on this machine for release 1.4, because the release runs held it.
+    own `.ci/run` on a clean checkout passed in 2,821 s (47 minutes). Alone, on a clean
+    clone of 875b0ff with an empty HOME, `.ci/run` took 2,829 s, so the load was not what
+    made it slower than at 947b1e1; where the time now goes has not been profiled.
 32. The aim of eight free block RAMs after the base layer's ramp fix is not met: 3 of
     208 are free, none in the top band or the bands of channels 0 and 1. The lever
     counted cheapest, gamut's R and G transfer table read at vout_clk (9 to 6 DP16KD a
