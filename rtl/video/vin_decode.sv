@@ -200,11 +200,12 @@ module vin_decode
   // line counts of the last frame, so the frame start survives a bridged line too.
   logic [10:0] line_index, active_last, frame_last;
   logic        vertical_blank, first_line, last_active, last_line;
-  logic        new_line, code_line, v_next, frame_start;
+  logic        line_begins, code_line, v_next, frame_start;
+  logic        new_line, new_line_v, new_line_frame;
 
   // While unlocked the V bit still follows the codes, so that acquiring on the first
   // active line is recognised as a frame start and acquiring later is not.
-  assign new_line  = line_start | acquire;
+  assign line_begins = line_start | acquire;
   assign code_line = sav_seen & (line_start | (~locked & armed & at_candidate));
 
   always_comb begin
@@ -219,6 +220,22 @@ module vin_decode
   end
 
   assign frame_start = vertical_blank & ~v_next;
+
+  // A line's counts and flags are loaded a clock after its start, from registers, so
+  // that acquire, which is deep in the code detection, drives no clock enable of its
+  // own. vertical_blank and first_line are first read by the pair at position 1, two
+  // clocks after the start, so no pair, frame flag or lock moves; line_toggle leaves a
+  // clock later.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      new_line       <= 1'b0;
+      new_line_v     <= 1'b1;
+      new_line_frame <= 1'b0;
+    end else begin
+      new_line       <= line_begins;
+      new_line_v     <= v_next;
+      new_line_frame <= frame_start;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -236,9 +253,9 @@ module vin_decode
 
       if (new_line) begin
         line_toggle    <= ~line_toggle;
-        vertical_blank <= v_next;
-        first_line     <= frame_start;
-        line_index     <= frame_start ? 11'd0 : line_index + 11'd1;
+        vertical_blank <= new_line_v;
+        first_line     <= new_line_frame;
+        line_index     <= new_line_frame ? 11'd0 : line_index + 11'd1;
       end else if (~locked & sav_seen) begin
         vertical_blank <= xyz.fvh[1];
         first_line     <= 1'b0;
