@@ -13,11 +13,13 @@ KIND = {
 }
 
 # Site type of each kind of region. A fifo region holds the block RAMs of one
-# video input FIFO, beside its pins, and no other cell.
+# video input FIFO, beside its pins, and a loop region the four residual tables of one
+# channel's horizontal recursion, side by side, and no other cell.
 SITES = {
     "logic": {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"},
     "ram": {"DP16KD"},
     "fifo": {"DP16KD"},
+    "loop": {"DP16KD"},
     "mult": {"MULT18X18D"},
 }
 
@@ -33,6 +35,12 @@ UNITS = [
 
 # Input FIFO block RAMs by cell name prefix
 FIFOS = [(f"channel[{n}].path.video_in.fifo.", f"channel{n}_fifo") for n in range(4)]
+
+# Residual tables of the horizontal recursion by cell name prefix
+LOOPS = [(f"channel[{n}].path.base_filter.u_horizontal.u_tables.phi_table", f"channel{n}_loop") for n in range(4)]
+
+# Kinds whose block RAMs are each fixed to a site of their region
+FIXED = {"fifo": FIFOS, "loop": LOOPS}
 
 # Logic fill above which a region is refused
 FILL_LIMIT = 0.85
@@ -92,14 +100,18 @@ def unit_of(name):
     return None
 
 
-def kind_of(name, cell_type):
-    if cell_type == "DP16KD" and any(name.startswith(prefix) for prefix, _ in FIFOS):
-        return "fifo"
+def kind_of(name, cell_type, kinds):
+    # A residual table goes to its channel's ram region when loop regions are not applied
+    if cell_type == "DP16KD":
+        if any(name.startswith(prefix) for prefix, _ in FIFOS):
+            return "fifo"
+        if "loop" in kinds and any(name.startswith(prefix) for prefix, _ in LOOPS):
+            return "loop"
     return KIND.get(cell_type)
 
 
 def assign_cells(kinds):
-    cells = {name: cell for name, cell in entries(ctx.cells) if kind_of(name, cell.type) in kinds}
+    cells = {name: cell for name, cell in entries(ctx.cells) if kind_of(name, cell.type, kinds) in kinds}
 
     # Clusters joined by dedicated wires
     parent = {name: name for name in cells}
@@ -125,9 +137,9 @@ def assign_cells(kinds):
     assignment = {}
     moved = 0
     for name, cell in cells.items():
-        kind = kind_of(name, cell.type)
-        if kind == "fifo":
-            assignment[name] = (next(region for prefix, region in FIFOS if name.startswith(prefix)), kind)
+        kind = kind_of(name, cell.type, kinds)
+        if kind in FIXED:
+            assignment[name] = (next(region for prefix, region in FIXED[kind] if name.startswith(prefix)), kind)
             continue
         counts = votes[find(name)]
         counts.pop(None, None)
@@ -161,9 +173,11 @@ def check(cells, assignment, bels):
             limit = FILL_LIMIT if cell_type in ("TRELLIS_COMB", "TRELLIS_FF") else 1.0
             if need and fill > limit:
                 errors.append(f"{region} needs {need} {cell_type} and has {have} sites (limit {100 * limit:.0f}%)")
-        # A FIFO prefix that matches nothing would leave the FIFO free without a word
+        # A prefix that matches nothing would leave its block RAMs free without a word
         if kind == "fifo" and not demand[key]:
             errors.append(f"{region} has no input FIFO block RAM among the cells")
+        if kind == "loop" and not demand[key]:
+            errors.append(f"{region} has no residual table block RAM among the cells")
     return lines, errors
 
 
@@ -195,11 +209,11 @@ if errors:
 
 if not check_only:
     # A region constraint leaves nextpnr 0.11.1's static placer free to put a block
-    # RAM a few sites outside it, so each FIFO block RAM is fixed to a site of its
-    # region instead, in name order from the left.
+    # RAM a few sites outside it, so each FIFO block RAM and residual table is fixed to
+    # a site of its region instead, in name order from the left.
     fixed = []
     for (region, kind), members in bels.items():
-        if kind != "fifo":
+        if kind not in FIXED:
             continue
         names = sorted(cell for cell, key in assignment.items() if key == (region, kind))
         sites = sorted(members, key=lambda bel: (ctx.getBelLocation(bel).x, ctx.getBelLocation(bel).z))
@@ -207,7 +221,7 @@ if not check_only:
             ctx.cells[cell].setAttr("BEL", str(bel))
             fixed.append(f"{cell} fixed at {bel}")
     for (region, kind), members in bels.items():
-        if kind == "fifo":
+        if kind in FIXED:
             continue
         name = f"{region}.{kind}"
         # An empty rectangle, so that only the listed sites belong to the region
@@ -215,7 +229,7 @@ if not check_only:
         for bel in members:
             ctx.addBelToRegion(name, bel)
     for cell, (region, kind) in assignment.items():
-        if kind != "fifo":
+        if kind not in FIXED:
             ctx.constrainCellToRegion(cell, f"{region}.{kind}")
     if fixed:
         print("\n".join(fixed))

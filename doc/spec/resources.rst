@@ -1426,3 +1426,47 @@ fails the run if one lies outside its region (``fifo_sites.txt`` in the seed's
 folder). ``make -C flow fifo-sites-test`` runs it on made-up placements: twelve inside,
 one block RAM moved out of channel 2's region, and one without a site, the last two
 refused.
+
+Residual table sites
+^^^^^^^^^^^^^^^^^^^^
+
+The horizontal recursion of each channel closes its loop through four DP16KD, the fine
+residual table and the three of the coarse table, read at the loop sums and feeding the
+loop adders in the same processing clock. Out of context the loop arrives in about
+7.2 ns of the 13.47 ns period, but in the full device the placer spread one channel's
+four tables over two or three block RAM rows, and on seed 4 of the release 1.4 netlist
+channel 3's loop arrived in 13.0 ns through a table 60 rows from the others.
+
+The pre-place script therefore fixes each channel's four tables, in name order from the
+left, to the four sites of one block RAM tile group, in the same way as the FIFO block
+RAMs (``loop`` regions of ``flow/regions.csv``, applied with the flow's default
+``FLOORPLAN_KINDS=fifo,loop``). The loop adders and the rest of the horizontal pass are
+left to the placer, which draws them to the tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Row
+     - Columns
+   * - 0
+     - R22
+     - 40 to 46
+   * - 1
+     - R46
+     - 40 to 46
+   * - 2
+     - R46
+     - 78 to 84
+   * - 3
+     - R22
+     - 78 to 84
+
+The rows are those of the SDRAM side of the base layer. On all four seeds of the release
+1.4 netlist the cells of every channel's horizontal pass lay at a mean row between 18
+and 49, and those of its SDRAM writer and reader at a mean row between 4 and 22, near the
+controller on the top edge, whatever the channel's band. With every region applied (``FLOORPLAN_KINDS=
+logic,ram,mult,fifo``) the tables stay in their channels' ``ram`` regions, and asking
+for ``ram`` and ``loop`` together is refused, because the sites overlap. ``make -C flow
+floorplan-check`` counts 4 of 4 in each loop region and refuses
+``flow/tests/regions_short_loop.csv``, which gives channel 0 three sites.

@@ -117,6 +117,25 @@ position compare on seed 1, at the clock enable of the decoder's line counts on 
 and 3, and at `full` on seed 4. The full device has not been placed and
 routed with this change.
 
+## Line loads from registers
+
+In the full device the decoder's path from the code flags through `acquire` and
+`new_line` to the clock enables of the line counts was four LUT levels, and on two
+seeds of the release 1.4 netlist channel 3's cells of it lay up to 41 rows apart on the
+left edge and missed vin3_clk. `new_line`, `v_next` and `frame_start` are now registered
+and the line counts, `vertical_blank`, `first_line` and `line_toggle` load one clock
+after the line start. The flags are first read for the pair at position 1, two clocks
+after the start, so every pair, `pair_frame` and the lock keep their clocks, and only
+`line_toggle` leaves a clock later, into a synchronizer.
+
+| `video_input`, vin_clk | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| fae841f | 238.7 | 261.0 | 258.9 | 226.9 |
+
+The worst path of seeds 1, 2 and 4 now runs through the FIFO's write-side compares, and
+that of seed 3 is a five-level path inside the decoder whose netlist names do not tell
+which compare it is. None passes through `acquire` or `new_line`.
+
 ## Registered FIFO write port, tried and taken back
 
 Seed 4 of the full device at 0e5a273 misses vin3_clk at 146.91 MHz, on channel 3's FIFO
