@@ -643,19 +643,19 @@ link's is reached through that domain's handshake crossing.
      - proc
      - RO
      -
-     - LOG16, last complete frame
+     - LOG16 in bits 15:0, bits 31:16 zero, last complete frame
    * - 0x0200B + 0x100 c
      - CH_STATS_PEAK
      - proc
      - RO
      -
-     - LOG16, last complete frame
+     - LOG16 in bits 15:0, bits 31:16 zero, last complete frame
    * - 0x0200C + 0x100 c
      - CH_STATS_MEAN
      - proc
      - RO
      -
-     - LOG16, last complete frame
+     - LOG16 in bits 15:0, bits 31:16 zero, last complete frame
    * - 0x0200D + 0x100 c
      - CH_LOCK_EVENTS
      - proc
