@@ -201,7 +201,7 @@ module vin_decode
   logic [10:0] line_index, active_last, frame_last;
   logic        vertical_blank, first_line, last_active, last_line;
   logic        line_begins, code_line, v_next, frame_start;
-  logic        new_line, new_line_v, new_line_frame;
+  logic        new_line, new_line_v, new_line_frame, frame_last_load, active_last_load;
 
   // While unlocked the V bit still follows the codes, so that acquiring on the first
   // active line is recognised as a frame start and acquiring later is not.
@@ -228,13 +228,18 @@ module vin_decode
   // clock later.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      new_line       <= 1'b0;
-      new_line_v     <= 1'b1;
-      new_line_frame <= 1'b0;
+      new_line         <= 1'b0;
+      new_line_v       <= 1'b1;
+      new_line_frame   <= 1'b0;
+      frame_last_load  <= 1'b0;
+      active_last_load <= 1'b0;
     end else begin
-      new_line       <= line_begins;
-      new_line_v     <= v_next;
-      new_line_frame <= frame_start;
+      new_line         <= line_begins;
+      new_line_v       <= v_next;
+      new_line_frame   <= frame_start;
+      // With a code present, v_next is its V bit, which keeps these shallow.
+      frame_last_load  <= code_line & vertical_blank & ~xyz.fvh[1];
+      active_last_load <= code_line & ~vertical_blank & xyz.fvh[1];
     end
 
   always_ff @(posedge clk or posedge rst)
@@ -261,29 +266,31 @@ module vin_decode
         first_line     <= 1'b0;
       end
 
-      // With a code present, v_next is its V bit, which keeps these enables shallow.
-      if (code_line & vertical_blank & ~xyz.fvh[1])
+      if (frame_last_load)
         frame_last <= line_index;
-      if (code_line & ~vertical_blank & xyz.fvh[1])
+      if (active_last_load)
         active_last <= line_index;
     end
 
   // Pair assembly
+  // Every SAV met while unlocked restarts the output position, not only the acquiring
+  // one, and counts as locked for a clock. That clock holds the even word at position 0,
+  // which makes no pair, so the pairs are those of acquire alone without its depth.
   logic [19:0] out_word, even_word;
   logic [11:0] out_position;
   logic        out_locked, out_active;
 
   always_ff @(posedge clk) begin
     out_word     <= word_1;
-    out_position <= acquire ? 12'd0 : position;
-    out_active   <= acquire | (position < active_length);
+    out_position <= (sav_seen & ~locked) ? 12'd0 : position;
+    out_active   <= position < active_length;
     if (~out_position[0])
       even_word <= out_word;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) out_locked <= 1'b0;
-    else     out_locked <= locked | acquire;
+    else     out_locked <= locked | sav_seen;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

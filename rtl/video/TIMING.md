@@ -119,22 +119,31 @@ routed with this change.
 
 ## Line loads from registers
 
-In the full device the decoder's path from the code flags through `acquire` and
-`new_line` to the clock enables of the line counts was four LUT levels, and on two
-seeds of the release 1.4 netlist channel 3's cells of it lay up to 41 rows apart on the
-left edge and missed vin3_clk. `new_line`, `v_next` and `frame_start` are now registered
-and the line counts, `vertical_blank`, `first_line` and `line_toggle` load one clock
-after the line start. The flags are first read for the pair at position 1, two clocks
-after the start, so every pair, `pair_frame` and the lock keep their clocks, and only
-`line_toggle` leaves a clock later, into a synchronizer.
+In the full device the decoder's paths from the code flags through `acquire` were up to
+four LUT levels into clock enables and synchronous resets across the decoder, and on two
+seeds of the release 1.4 netlist channel 3's cells of them lay up to 41 rows apart on
+the left edge and missed vin3_clk. `acquire` now drives only the lock registers and the
+registered line start:
+
+- `new_line`, `v_next` and `frame_start` are registered, and the line counts,
+  `vertical_blank`, `first_line` and `line_toggle` load one clock after the line start.
+  The flags are first read for the pair at position 1, two clocks after the start.
+- The loads of the frame and active line counts are registered and land a clock later,
+  long before the next line start compares against them.
+- The output position restarts at every SAV met while unlocked, and `out_locked` is set
+  for that clock, instead of at the acquiring SAV alone. That clock carries the even
+  word at position 0, which makes no pair, and `out_active` only matters at odd
+  positions, so it no longer needs `acquire` either.
+
+Every pair, `pair_frame` and the lock keep their clocks, and only `line_toggle` leaves
+a clock later, into a synchronizer.
 
 | `video_input`, vin_clk | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
-| fae841f | 238.7 | 261.0 | 258.9 | 226.9 |
+| this change | 229.9 | 238.6 | 247.8 | 253.6 |
 
-The worst path of seeds 1, 2 and 4 now runs through the FIFO's write-side compares, and
-that of seed 3 is a five-level path inside the decoder whose netlist names do not tell
-which compare it is. None passes through `acquire` or `new_line`.
+The worst path of every seed is now a 12-bit compare of `position`, from register to
+register inside the decoder, and none passes through `acquire`.
 
 ## Registered FIFO write port, tried and taken back
 
