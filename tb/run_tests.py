@@ -56,6 +56,8 @@ CI_TESTS = [
     ("first_access_after_reset_sdram", 0, [], "pass"),
     ("first_access_after_reset_host", 0, [], "pass"),
     ("accept_window_upper_edge", 0, ["+h_active=128"], "pass"),
+    ("decoder_lock_edges", 0, [], "pass"),
+    ("decoder_lock_edges_phase1", 1, ["+test=decoder_lock_edges"], "pass"),
     ("channel_enable", 1, [], "pass"),
     ("row_handshake_cool_down", 0, [], "pass"),
     ("rolloff_enable_alone", 0, ["+h_active=128", "+v_active=32", "+v_total=40"], "pass"),
@@ -108,6 +110,7 @@ WRONG_EXPECTATION = {
     "first_access_after_reset_host": "SCRATCH read",
     "refresh_contention": "served a writer last with a refresh inside",
     "accept_window_upper_edge": "check failed: inside input locked",
+    "decoder_lock_edges": "check failed: input 1: first frame flag at",
     "channel_enable": "entered searching",
     "row_handshake_cool_down": "writer frame flags fell in a cool-down",
     "rolloff_enable_alone": "peak base shown at code",
@@ -209,10 +212,22 @@ def known_misses():
     return names
 
 
+# Tests run on both processing phases, with the name of the line that compares them.
+# proc_phase_parity must stay last, because the release parser reads the summary from
+# the line right after it.
+PHASE_TWINS = [
+    ("decoder_lock_phase_parity", "decoder_lock_edges", "decoder_lock_edges_phase1"),
+    ("proc_phase_parity", "co_timed", "co_timed_phase1"),
+]
+
+
+def phase_twins_same(results):
+    return {parity: results[first][2] != "" and results[first][2] == results[second][2]
+            for parity, first, second in PHASE_TWINS if first in results and second in results}
+
+
 def same_phase_ok(results):
-    if "co_timed" in results and "co_timed_phase1" in results:
-        return results["co_timed"][2] != "" and results["co_timed"][2] == results["co_timed_phase1"][2]
-    return True
+    return all(phase_twins_same(results).values())
 
 
 def main():
@@ -262,12 +277,13 @@ def main():
         print(f"FAIL {name} passes but is listed as a known miss, remove the entry")
 
     # The SAV position and latency must not depend on the processing clock's phase
-    if "co_timed" in results and "co_timed_phase1" in results:
-        same = results["co_timed"][2] != "" and results["co_timed"][2] == results["co_timed_phase1"][2]
-        print(f"{'PASS' if same else 'FAIL'} proc_phase_parity ({results['co_timed'][2]} and "
-              f"{results['co_timed_phase1'][2]})")
-        passed += same
-        failed += not same
+    same_phase = phase_twins_same(results)
+    for parity, first, second in PHASE_TWINS:
+        if parity in same_phase:
+            same = same_phase[parity]
+            print(f"{'PASS' if same else 'FAIL'} {parity} ({results[first][2]} and {results[second][2]})")
+            passed += same
+            failed += not same
 
     print(f"{passed} passed, {failed} failed")
     return 0 if not unlisted and not stale and same_phase_ok(results) else 1

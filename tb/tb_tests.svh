@@ -169,11 +169,12 @@ task automatic wait_locked(input int mask, input int frame_limit = 10);
 endtask
 
 // Starts source c at the next reference pulse, moved by offset samples
+real source_origin [4] = '{-1.0, -1.0, -1.0, -1.0};
+
 task automatic start_source(input int c, input int offset);
-  real origin;
   @(reference_event);
-  origin = last_pulse + frame_time + offset * 2.0 * vin_half[c];
-  tb_source_start(c, origin, 2.0 * vin_half[c]);
+  source_origin[c] = last_pulse + frame_time + offset * 2.0 * vin_half[c];
+  tb_source_start(c, source_origin[c], 2.0 * vin_half[c]);
 endtask
 
 task automatic bring_up();
@@ -1172,6 +1173,12 @@ function automatic int window_early_offset(input int fill_co_timed, input int fi
 endfunction
 
 task automatic test_accept_window_edges(input bit upper);
+  bring_up();
+  steady(1);
+  window_edge_pair(upper);
+endtask
+
+task automatic window_edge_pair(input bit upper);
   localparam int INSIDE = 1, OUTSIDE = 2, ACCEPT_LOW = 96, ACCEPT_HIGH = 880;
   int status, inside_offset, outside_offset, events_before, events_after, locked_inside, searching_outside;
   int inside_fill, outside_fill;
@@ -1180,8 +1187,6 @@ task automatic test_accept_window_edges(input bit upper);
   outside_fill = upper ? ACCEPT_HIGH + 1 : ACCEPT_LOW - 1;
   check(h_active / 2 * v_active > ACCEPT_HIGH + 1 || !upper,
         $sformatf("a frame of %0d pairs cannot reach a fill of %0d", h_active / 2 * v_active, ACCEPT_HIGH + 1));
-  bring_up();
-  steady(1);
 
   read_ok(CH_STATUS + 'h100 * INSIDE, status);
   inside_offset = upper ? -window_early_offset(status[18:8], inside_fill) : window_edge_offset(status[18:8]);
@@ -1238,6 +1243,147 @@ task automatic test_accept_window_edges(input bit upper);
       check(tb_checker_sav_offset(c) >= 0 && tb_checker_sav_offset(c) == tb_checker_sav_offset(0),
             $sformatf("output %0d SAV offset %0d", c, tb_checker_sav_offset(c)));
   steady(2, 'hF & ~(1 << OUTSIDE));
+endtask
+
+// Decoder lock on restarted inputs
+// The FIFO's writer is armed only after the lock state machine has seen the codes locked,
+// so the frame in which the decoder locks never reaches the pins. Its frame flag and
+// pairs are read where the FIFO takes them.
+bit  decoder_watch = 0;
+bit  decoder_unlocked [4];
+int  decoder_flags [4];
+int  decoder_pairs [4][2];
+real decoder_lock_time [4];
+real decoder_flag_time [4][2];
+
+for (genvar c = 1; c <= 2; c++) begin : decoder_probe
+  always @(posedge vin_clk[c])
+    if (decoder_watch) begin
+      if (!dut.channel[c].path.video_in.codes_locked) decoder_unlocked[c] = 1;
+      else if (decoder_unlocked[c] && decoder_lock_time[c] < 0.0) decoder_lock_time[c] = $realtime;
+
+      if (decoder_lock_time[c] >= 0.0 && decoder_flags[c] < 2 && dut.channel[c].path.video_in.pair_valid) begin
+        if (dut.channel[c].path.video_in.pair_frame) begin
+          decoder_flag_time[c][decoder_flags[c]] = $realtime;
+          decoder_flags[c]++;
+        end
+        if (decoder_flags[c] < 2) decoder_pairs[c][decoder_flags[c]]++;
+      end
+    end
+end
+
+// Source sample at a vin edge, and the edge of a sample
+function automatic longint source_sample(input int c, input real when);
+  return longint'($floor((when - source_origin[c]) / (2.0 * vin_half[c]) + 0.5));
+endfunction
+
+function automatic real sample_time(input int c, input longint sample);
+  return source_origin[c] + sample * 2.0 * vin_half[c];
+endfunction
+
+function automatic string frame_and_line(input int c, input real when);
+  longint sample;
+  if (when < 0.0) return "never";
+  sample = source_sample(c, when);
+  return $sformatf("frame %0d line %0d", sample / (h_total * v_total), sample % (h_total * v_total) / h_total);
+endfunction
+
+task automatic test_decoder_lock_edges();
+  localparam int LATENCY = 1230;
+  int     status, fill_before [4], events_before [4], events_after [4];
+  longint frame, frame_samples, offset, acquire_line, flag_frame, first_pairs, shown;
+  real    period, resume [4], first;
+
+  frame_samples = h_total * v_total;
+  period = 2.0 * REF_HALF;
+  bring_up();
+  steady(3);
+  check_timing('hF);
+  offset = tb_checker_sav_offset(0);
+  check(tb_checker_latency(0) == expected(LATENCY, LATENCY + 1),
+        $sformatf("latency %0d samples, the specification's D is %0d", tb_checker_latency(0), LATENCY));
+
+  for (int c = 1; c <= 2; c++) begin
+    read_ok(CH_STATUS + 'h100 * c, status);
+    fill_before[c] = status[18:8];
+    read_ok(CH_CONTROL + 'h100 * c + 'hD, events_before[c]);
+  end
+
+  // Words back after the EAV of line V_START - 2 on input 1 and of V_START - 1 on input 2,
+  // so that the third SAV falls on the first active line and on the line after it
+  frame = tb_source_frame(1, $realtime) + 2;
+  for (int c = 1; c <= 2; c++) begin
+    resume[c] = sample_time(c, frame * frame_samples + (v_start - 3 + c) * h_total + 8) - vin_half[c];
+    tb_checker_relax(c, 1);
+    tb_source_blank(c, resume[c] - frame_time, resume[c]);
+    decoder_unlocked[c] = 0;
+    decoder_flags[c] = 0;
+    decoder_lock_time[c] = -1.0;
+    for (int k = 0; k < 2; k++) begin
+      decoder_pairs[c][k] = 0;
+      decoder_flag_time[c][k] = -1.0;
+    end
+  end
+  decoder_watch = 1;
+  while ((decoder_flags[1] < 2 || decoder_flags[2] < 2) && $realtime < resume[2] + 3.0 * frame_time)
+    @(posedge ref_clk);
+  decoder_watch = 0;
+
+  // Decoder
+  // Only a third SAV on the first active line makes its own frame a frame start. Under
+  // +expect_wrong each input is judged by the other's rule.
+  for (int c = 1; c <= 2; c++) begin
+    acquire_line = v_start + (expect_wrong ? 2 - c : c - 1);
+    flag_frame = acquire_line == v_start ? frame : frame + 1;
+    first_pairs = acquire_line == v_start ? 0 : (v_start + v_active - acquire_line) * (h_active / 2);
+    $display("input %0d: words back at %s, locked at %s, frame flags at %s and %s, %0d pairs before the first and %0d from it to the next",
+             c, frame_and_line(c, resume[c] + vin_half[c]), frame_and_line(c, decoder_lock_time[c]),
+             frame_and_line(c, decoder_flag_time[c][0]), frame_and_line(c, decoder_flag_time[c][1]),
+             decoder_pairs[c][0], decoder_pairs[c][1]);
+    check(decoder_unlocked[c] && frame_and_line(c, decoder_lock_time[c]) ==
+          frame_and_line(c, sample_time(c, frame * frame_samples + acquire_line * h_total)),
+          $sformatf("input %0d: decoder locked at %s, codes lost before %0d", c,
+                    frame_and_line(c, decoder_lock_time[c]), decoder_unlocked[c]));
+    check(decoder_flags[c] == 2 && frame_and_line(c, decoder_flag_time[c][0]) ==
+          frame_and_line(c, sample_time(c, flag_frame * frame_samples + v_start * h_total)) &&
+          decoder_pairs[c][0] == first_pairs && decoder_pairs[c][1] == h_active / 2 * v_active,
+          $sformatf("input %0d: first frame flag at %s after %0d pairs, %0d pairs to the next", c,
+                    frame_and_line(c, decoder_flag_time[c][0]), decoder_pairs[c][0], decoder_pairs[c][1]));
+  end
+
+  // Channels
+  // The writer starts at the frame after the acquiring one on both inputs, so the first
+  // picture is that frame's, and the strict frames after it keep the co-timed latency.
+  wait_locked('h6);
+  frames(3);
+  for (int c = 1; c <= 2; c++) begin
+    first = tb_checker_first_picture_after(c, resume[c]);
+    shown = first < 0.0 ? -1 : tb_source_frame(c, first - LATENCY * period);
+    $display("input %0d: first picture of input frame %0d, %0.2f frames after the words came back", c, shown,
+             (first - resume[c]) / frame_time);
+    check(shown == frame + expected(1, 0), $sformatf("input %0d: first picture after the restart shows input frame %0d",
+                                                     c, shown));
+    tb_checker_relax(c, 0);
+  end
+  steady(3);
+
+  for (int c = 1; c <= 2; c++) begin
+    read_ok(CH_CONTROL + 'h100 * c + 'hD, events_after[c]);
+    check(events_after[c] - events_before[c] == expected(1, 2),
+          $sformatf("input %0d: CH_LOCK_EVENTS rose by %0d", c, events_after[c] - events_before[c]));
+    read_ok(CH_STATUS + 'h100 * c, status);
+    check(status[1:0] == 2'd2 && status[18:8] == fill_before[c] + expected(0, 1),
+          $sformatf("input %0d: CH_STATUS 0x%0x, fill %0d before the restart", c, status, fill_before[c]));
+    read_ok(VIN_STATUS + 'h100 * c, status);
+    check(status[0] && status[15:4] == h_total + expected(0, 1), $sformatf("input %0d: VIN_STATUS 0x%0x", c, status));
+  end
+  check_timing('hF);
+  for (int c = 0; c < 4; c++)
+    check(tb_checker_sav_offset(c) == offset + expected(0, 1),
+          $sformatf("output %0d SAV offset %0d, %0d before the restarts", c, tb_checker_sav_offset(c), offset));
+
+  // Accept window
+  window_edge_pair(0);
 endtask
 
 // A VIN_CONTROL write in flight while vin0's clock is stopped, with the clock back at
@@ -3702,6 +3848,7 @@ initial begin
     "proc_reset_during_copy_after": test_proc_reset_during_copy(2);
     "accept_window_edges": test_accept_window_edges(0);
     "accept_window_upper_edge": test_accept_window_edges(1);
+    "decoder_lock_edges": test_decoder_lock_edges();
     "vin_register_near_timeout": test_vin_register_near_timeout();
     "sdram_deadline_miss": test_sdram_deadline_miss(0);
     "sdram_deadline_miss_hold": test_sdram_deadline_miss(1);

@@ -143,6 +143,7 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | vin_register_near_timeout | VIN_CONTROL write issued while vin0's clock is stopped, the clock back from 0.24 us before to 0.24 us after the moment the clock monitor cuts the request, in 40 ns steps | one answer each, 0 without a cut and 0 or 2 with one, at most one act at vin0's register port and one for an answer 0, VIN_CONTROL showing the write only if it acted after the last vin0 reset, both outcomes seen over the sweep, recovery within two frames |
 | accept_window_edges | inputs 1 and 2 moved late from co-timed until their frame-start fills are 96 and 95 pairs, one pair inside and one outside the accept window | those fills at eight frame starts in a row, input 1 locked and input 2 searching at each, no entry to searching on input 1, light 1 on and light 2 off throughout, output 2 black, outputs 0, 1 and 3 compared |
 | accept_window_upper_edge | 128 active samples a line (1024 pairs a frame), inputs 1 and 2 moved early until their frame-start fills are 880 and 881 pairs | as accept_window_edges |
+| decoder_lock_edges, decoder_lock_edges_phase1 | both values of SIM_PROC_PHASE. The words of inputs 1 and 2 blanked for one frame and back after the EAV of lines V_START - 2 and V_START - 1 of one frame, so that the third SAV falls on the first active line of input 1 and on the line after it on input 2, then the moves of accept_window_edges on the same inputs | before and after the restarts one SAV position and a latency of 1230 samples on all outputs. Each decoder unlocked and locked again on the line of its third SAV, a frame flag on the first pair of input 1's acquiring frame, none on input 2's 480 pairs before its next frame, 512 pairs between the first two flags, the first picture on both outputs from the frame after the acquiring one, CH_LOCK_EVENTS one higher, the co-timed fill again and a line length of 160 in VIN_STATUS. Then the checks of accept_window_edges, and the same SAV position and latency on both phases (decoder_lock_phase_parity) |
 | sdram_deadline_miss | the controller's grants withheld for 8520 SDRAM clocks | SDRAM_MISSES equal to the transfers whose port_done came 7920 or more clocks after their request, SDRAM_STATUS bit 8 and IRQ_STATUS bit 8 set, port_error rising at the first passed deadline and still high after six frames, base valid clear on every channel, four frames compared strictly against the model without a base layer |
 | host_reset_then_write (C1) | host-link reset, the host PLL's lock dropped for one host clock, one host clock after a CH_CONTRAST_GAIN write is issued, a second write waiting in the bridge | each write acting at most once at the proc port, the second answered 0 or 3 and acting exactly when answered 0, no access that no request asked for, every output compared throughout |
 | proc_reset_read_in_flight (C2) | proc reset synchronizer input held for 1 or 2 proc clocks, 0 to 9 proc clocks after a CH_STATUS read is issued | answer 0 or 2, at most one act and one for an answer 0, the next read (V_TOTAL, once DOMAIN_READY bit 0 is back) answered 0 with 1125, pictures back within two frames of the registers being written again |
@@ -187,7 +188,7 @@ co-timed inputs and compares every output frame strictly once all channels are l
 | sdram_trcd_must_fail | SDRAM model requires tRCD of 4 clocks | must fail on that check |
 | sdram_read_early_must_fail | read data driven 3 ns after the edge | must fail with a picture mismatch |
 | sdram_count_must_fail | SDRAM model leaves the first beat of every frame of port 0 out of its count (`+sdram_drop_beat`) | must fail on the beat count of port 0 |
-| NAME_must_fail for the 37 tests named in `WRONG_EXPECTATION` of `run_tests.py` | the test with `+expect_wrong`, which turns one of its expectations wrong | must fail on that check, whose message `run_tests.py` looks for |
+| NAME_must_fail for the 38 tests named in `WRONG_EXPECTATION` of `run_tests.py` | the test with `+expect_wrong`, which turns one of its expectations wrong | must fail on that check, whose message `run_tests.py` looks for |
 
 `make -C tb full` adds `co_timed_stalls` (30% bridge stalls over 30 frames),
 `latency_full_size` (the co-timed run at 2200 x 1125 for three compared frames, about
@@ -234,6 +235,21 @@ active samples a line. Moving an input early raises its fill by one pair every t
 samples while its active pairs arrive, and not at all across horizontal blanking. A
 co-timed input with a fill of 415 is in the middle of a line, so a fill of 880 is 465
 pairs and seven blankings of 32 samples away, 1154 samples early, and 881 is 1156.
+
+decoder_lock_edges restarts inputs 1 and 2 without moving them. Their words are blanked
+for one frame, so the decoder unlocks after the four bridged lines that VIN_CONTROL
+allows at reset. The words come back at sample 8 of line V_START - 2 on input 1 and of
+V_START - 1 on input 2, after that line's EAV, line number and CRC, so the first code
+the decoder sees is that line's SAV and the third is on line V_START or V_START + 1.
+The lock state machine arms the FIFO's writer only once it has seen the codes locked,
+which is after the first pair of the acquiring frame, so the writer starts at the next
+frame on both inputs and their outputs cannot tell the two cases apart. The test
+therefore reads the frame flag and the pairs where the FIFO takes them, and at the pins
+it requires the first picture to come from the frame after the acquiring one, with the
+fill that the input had before. Under `+expect_wrong` each input is judged by the rule
+of the other, the first picture is expected from the acquiring frame, the inside input
+of the accept window is expected to stay searching, and every figure that the test
+compares is expected one higher, so each of its checks fails in that run.
 
 In refresh_contention the grants are withheld (`grant_take` forced low) from each
 reader restart until all eight ports request, and released four SDRAM clocks later. At
@@ -600,6 +616,21 @@ without `+no_hold`.
 | `+no_hold` | ten rounds, each after port 1 and ending on it, so no writer served last |
 | `+hold_limit=100` | every hold released before the writers requested, `all eight ports not requesting 100 clocks after 10 reader restarts`, and no writer served last |
 
+decoder_lock_edges was first run on the RTL of fae841f, where the decoder loads its
+line counts and flags a clock after the line start, and on that of aa1dace before it
+(`make -C tb binaries`, the second with `SOURCE=head COMMIT=aa1dace`). Both gave the same figures on both phases, and
+accept_window_edges, accept_window_upper_edge, co_timed and co_timed_phase1 kept theirs.
+On fae841f the CI set passed 114 of 114 runs with both parity lines in 9 min 8 s at four
+jobs, where the three new runs took 18, 16 and 15 s. A copy of the fae841f tree whose
+decoder loads `first_line` from the unregistered `frame_start`, built apart as
+`phase-planted` builds its copy, failed the test at the decoder and at the pins.
+
+| Run | What it showed |
+|---|---|
+| decoder_lock_edges, decoder_lock_edges_phase1 | SAV 1964 and latency 1230 on every output before and after the restarts. Input 1 locked on line 4 of frame 8 and flagged that line's first pair, input 2 locked on line 5 and sent 480 pairs before its first flag on line 4 of frame 9, and both had 512 pairs from the first flag to the next. Both first pictures were of frame 9, 1.43 and 1.38 frames after the words came back. Co-timed fills 223 (phase 0) and 224 (phase 1), the inputs moved 638 and 640 samples late with phase 0 and 640 and 642 with phase 1, fills 96 and 95 at all eight frame starts |
+| decoder_lock_edges_must_fail | 18 failed checks, every check of the test failing once |
+| first_line from `frame_start` | the words came back in frame 9, input 1 flagged first at frame 11 after 1024 pairs and input 2 not within two frames, and the first pictures were of frames 11 and 12 where 10 was due. 4 failed checks |
+
 ## Found while bringing the testbench up
 
 - The first SDRAM model dropped a write beat when a precharge of another bank fell on it,
@@ -646,6 +677,9 @@ without `+no_hold`.
   before the copy's first entry is issued, since register requests are served one at a
   time in arrival order. The case of a write arriving between entries therefore exists
   only in the message model.
+- decoder_lock_edges reads `codes_locked`, `pair_valid` and `pair_frame` of inputs 1
+  and 2 at the input unit (`video_in`), because the frame in which a decoder locks never
+  reaches the pins.
 - accept_window_edges and accept_window_upper_edge cover both edges of the accept
   window. The keep bounds are reached only by drifting_input, which checks that the
   channel leaves locked but not the fill at which it does.
