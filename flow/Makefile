@@ -79,17 +79,18 @@ PNR_LIMIT ?= 3600
 STALL_LIMIT ?= 1800
 
 # Regions of regions.csv for the placer. By default only the input FIFOs' block RAMs,
-# beside their pins, and each channel's four residual tables of the horizontal
-# recursion, side by side, are placed by region, because nextpnr 0.11.1 cannot legalise
-# the logic regions and the block RAM and multiplier regions cost proc_clk
-# (doc/spec/resources.rst, Regions). FLOORPLAN_KINDS=logic,ram,mult,fifo applies every
-# other region, with the residual tables in the ram regions, and an empty FLOORPLAN none.
+# beside their pins, each channel's four residual tables of the horizontal recursion,
+# side by side, and each SDRAM writer's row store, under the controller, are placed by
+# region, because nextpnr 0.11.1 cannot legalise the logic regions and the block RAM and
+# multiplier regions cost proc_clk (doc/spec/resources.rst, Regions).
+# FLOORPLAN_KINDS=logic,ram,mult,fifo applies every other region, with the residual
+# tables and row stores in the ram regions, and an empty FLOORPLAN none.
 FLOORPLAN       ?= 1
-FLOORPLAN_KINDS ?= fifo,loop
+FLOORPLAN_KINDS ?= fifo,loop,writer
 
-# With fifo and loop regions each FIFO block RAM and residual table is fixed to a site
-# of its region, and the routed run fails if a FIFO block RAM is found elsewhere
-# (fifo_sites.txt)
+# With these regions each FIFO block RAM, residual table and writer row store is fixed
+# to a site of its region, and the routed run fails if a FIFO block RAM is found
+# elsewhere (fifo_sites.txt)
 FIFO_FIXED = $(if $(FLOORPLAN),$(findstring fifo,$(FLOORPLAN_KINDS)))
 
 pnr: $(PACKED)
@@ -183,9 +184,12 @@ floorplan-check: $(SYNTH)/$(TOP).json $(LPF) floorplan.py regions.csv
 	  > $(FLOORPLAN_CHECK)/unknown_fifo.txt 2>&1
 	grep -q "ERROR channel4_fifo has no input FIFO block RAM among the cells" $(FLOORPLAN_CHECK)/unknown_fifo.txt
 	@# The flow's own kinds, then a residual table region one site short
-	FLOORPLAN_KINDS=fifo,loop nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) --run floorplan.py \
-	  -q -l $(FLOORPLAN_CHECK)/flow_kinds.log > $(FLOORPLAN_CHECK)/flow_kinds.txt
-	for n in 0 1 2 3; do grep -q "^channel$${n}_loop DP16KD  *4 of  *4 " $(FLOORPLAN_CHECK)/flow_kinds.txt || exit 1; done
+	FLOORPLAN_KINDS=$(FLOORPLAN_KINDS) nextpnr-ecp5 $(DEVICE) --json $(SYNTH)/$(TOP).json --lpf $(LPF) \
+	  --run floorplan.py -q -l $(FLOORPLAN_CHECK)/flow_kinds.log > $(FLOORPLAN_CHECK)/flow_kinds.txt
+	for n in 0 1 2 3; do \
+	  grep -q "^channel$${n}_loop DP16KD  *4 of  *4 " $(FLOORPLAN_CHECK)/flow_kinds.txt || exit 1; \
+	  grep -q "^channel$${n}_writer DP16KD  *1 of  *1 " $(FLOORPLAN_CHECK)/flow_kinds.txt || exit 1; \
+	done
 	! FLOORPLAN_REGIONS=tests/regions_short_loop.csv FLOORPLAN_KINDS=fifo,loop nextpnr-ecp5 $(DEVICE) \
 	  --json $(SYNTH)/$(TOP).json --lpf $(LPF) --run floorplan.py -q -l $(FLOORPLAN_CHECK)/short_loop.log \
 	  > $(FLOORPLAN_CHECK)/short_loop.txt 2>&1

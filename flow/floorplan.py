@@ -13,13 +13,15 @@ KIND = {
 }
 
 # Site type of each kind of region. A fifo region holds the block RAMs of one
-# video input FIFO, beside its pins, and a loop region the four residual tables of one
-# channel's horizontal recursion, side by side, and no other cell.
+# video input FIFO, beside its pins, a loop region the four residual tables of one
+# channel's horizontal recursion, side by side, and a writer region the row store of one
+# channel's SDRAM writer, under the controller, and no other cell.
 SITES = {
     "logic": {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"},
     "ram": {"DP16KD"},
     "fifo": {"DP16KD"},
     "loop": {"DP16KD"},
+    "writer": {"DP16KD"},
     "mult": {"MULT18X18D"},
 }
 
@@ -39,8 +41,11 @@ FIFOS = [(f"channel[{n}].path.video_in.fifo.", f"channel{n}_fifo") for n in rang
 # Residual tables of the horizontal recursion by cell name prefix
 LOOPS = [(f"channel[{n}].path.base_filter.u_horizontal.u_tables.phi_table", f"channel{n}_loop") for n in range(4)]
 
+# Row stores that the SDRAM writer reads in the SDRAM clock
+WRITERS = [(f"channel[{n}].path.base_filter.u_writer.row_store", f"channel{n}_writer") for n in range(4)]
+
 # Kinds whose block RAMs are each fixed to a site of their region
-FIXED = {"fifo": FIFOS, "loop": LOOPS}
+FIXED = {"fifo": FIFOS, "loop": LOOPS, "writer": WRITERS}
 
 # Logic fill above which a region is refused
 FILL_LIMIT = 0.85
@@ -101,12 +106,14 @@ def unit_of(name):
 
 
 def kind_of(name, cell_type, kinds):
-    # A residual table goes to its channel's ram region when loop regions are not applied
+    # A residual table or writer row store goes to its channel's ram region when its own
+    # kind of region is not applied
     if cell_type == "DP16KD":
         if any(name.startswith(prefix) for prefix, _ in FIFOS):
             return "fifo"
-        if "loop" in kinds and any(name.startswith(prefix) for prefix, _ in LOOPS):
-            return "loop"
+        for kind in ("loop", "writer"):
+            if kind in kinds and any(name.startswith(prefix) for prefix, _ in FIXED[kind]):
+                return kind
     return KIND.get(cell_type)
 
 
@@ -178,6 +185,8 @@ def check(cells, assignment, bels):
             errors.append(f"{region} has no input FIFO block RAM among the cells")
         if kind == "loop" and not demand[key]:
             errors.append(f"{region} has no residual table block RAM among the cells")
+        if kind == "writer" and not demand[key]:
+            errors.append(f"{region} has no writer row store among the cells")
     return lines, errors
 
 
@@ -209,8 +218,8 @@ if errors:
 
 if not check_only:
     # A region constraint leaves nextpnr 0.11.1's static placer free to put a block
-    # RAM a few sites outside it, so each FIFO block RAM and residual table is fixed to
-    # a site of its region instead, in name order from the left.
+    # RAM a few sites outside it, so each FIFO block RAM, residual table and writer row
+    # store is fixed to a site of its region instead, in name order from the left.
     fixed = []
     for (region, kind), members in bels.items():
         if kind not in FIXED:

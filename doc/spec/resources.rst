@@ -1440,7 +1440,7 @@ channel 3's loop arrived in 13.0 ns through a table 60 rows from the others.
 The pre-place script therefore fixes each channel's four tables, in name order from the
 left, to the four sites of one block RAM tile group, in the same way as the FIFO block
 RAMs (``loop`` regions of ``flow/regions.csv``, applied with the flow's default
-``FLOORPLAN_KINDS=fifo,loop``). The loop adders and the rest of the horizontal pass are
+``FLOORPLAN_KINDS=fifo,loop,writer``). The loop adders and the rest of the horizontal pass are
 left to the placer, which draws them to the tables.
 
 .. list-table::
@@ -1470,3 +1470,19 @@ logic,ram,mult,fifo``) the tables stay in their channels' ``ram`` regions, and a
 for ``ram`` and ``loop`` together is refused, because the sites overlap. ``make -C flow
 floorplan-check`` counts 4 of 4 in each loop region and refuses
 ``flow/tests/regions_short_loop.csv``, which gives channel 0 three sites.
+
+Writer row store sites
+^^^^^^^^^^^^^^^^^^^^^^
+
+The SDRAM writer of each channel reads its row store in the SDRAM clock, straight from
+the block RAM's output (4.26 ns clock-to-output, since yosys maps the memory without the
+output register) into the transfer register ``xfer_rdata``, which the placer keeps near
+the controller. That leaves about 3.2 ns of the 7.48 ns period for the route. The
+placer is free to put the row store in any block RAM row, and with the residual tables
+fixed it put channel 2's in R70 on one seed, 53 rows from the controller, where the
+route took 3.27 ns and sdram_clk reached 132.70 MHz against 133.65. Each writer's row store is therefore fixed to one
+site of R22 under the controller (``writer`` regions, columns 58, 60, 62 and 64 for
+channels 0 to 3), and its processing-clock port, with the whole 13.47 ns period, takes
+the long route instead. The readers' row stores are written in the SDRAM clock
+from registers and read in the processing clock, so no SDRAM-clock path leaves their
+outputs, and they stay free.

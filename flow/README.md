@@ -15,7 +15,7 @@ judges only each clock on its own (see `runs/nextpnr-facts.md`).
 | `make synth` | flat synthesis into `build/flow/synth/itm_top.json` through the carry-chain and local-constants passes below, then the pin table is compared with the top's ports | about 4 min |
 | `make -j2 units` | per-unit synthesis beside the flat one, and `build/flow/units/units.md` against the estimates | about 5 min |
 | `make pack` | nextpnr packing only, for CI, then the crossing and output-register checks on the packed netlist (`build/flow/pack/crossings.txt`), failing also when any resource is used beyond the device | about 1 min after synthesis |
-| `make pnr SEED=n` | after `pack`, place and route of one seed into `build/flow/pnr/seed<n>/`, with the PNG, `timing.txt` and `fifo_sites.txt`, each input FIFO block RAM and each channel's four residual tables of the horizontal recursion fixed to sites of their regions in `regions.csv`, and the run failed if a FIFO block RAM is found elsewhere | see the run records |
+| `make pnr SEED=n` | after `pack`, place and route of one seed into `build/flow/pnr/seed<n>/`, with the PNG, `timing.txt` and `fifo_sites.txt`, each input FIFO block RAM, each channel's four residual tables of the horizontal recursion and each SDRAM writer's row store fixed to sites of their regions in `regions.csv`, and the run failed if a FIFO block RAM is found elsewhere | see the run records |
 | `make seeds` | seeds 1 to 4 side by side and `build/flow/pnr/seeds.md`, where a seed passes only with `timing.txt` passing, nextpnr's exit status 0 and every FIFO block RAM in its region, and a missing record fails it | as one seed, four cores |
 | `make bitstream SEED=n` | ecppack of the routed configuration that `pnr` left for that seed | 4 s |
 | `make ooc UNIT=name FREQ=mhz` | one unit out of context, every clock at FREQ, or per clock from `SDC=file` (a path from the repository root, like `FILES`), on nextpnr's default seed or `OOC_SEED=n` into `build/flow/ooc/<unit>-seed<n>/` | under 1 min for most units |

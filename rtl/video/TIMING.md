@@ -140,7 +140,7 @@ a clock later, into a synchronizer.
 
 | `video_input`, vin_clk | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
-| this change | 229.9 | 238.6 | 247.8 | 253.6 |
+| 186f13d | 229.9 | 238.6 | 247.8 | 253.6 |
 
 The worst path of every seed is now a 12-bit compare of `position`, from register to
 register inside the decoder, and none passes through `acquire`.
