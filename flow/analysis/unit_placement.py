@@ -252,6 +252,9 @@ def read_regions(path):
             # An input FIFO's sites are block RAM sites of its own channel
             boxes[(row["region"].removesuffix("_fifo"), "ram")].append(box)
             continue
+        if row["kind"] in ("loop", "writer"):
+            # These sites lie inside the ram regions of the bands that hold them
+            continue
         if row["kind"] not in set(KIND.values()):
             fail(f"{path} line {number} has unknown kind '{row['kind']}'")
         boxes[(row["region"], row["kind"])].append(box)
