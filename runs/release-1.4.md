@@ -264,7 +264,7 @@ Before is release 1.3 (`release-1.3.md`, 947b1e1).
   the controller's 200 us (`make -C tb init-wait`, outside CI and the release) bit 8 and
   SDRAM_MISSES read right on both phases, but the case fails on two testbench checks: a
   reference realignment sets bit 9 between its write of 0x7FF and its read, and the SDRAM
-  model reports refresh behind in each re-initialization (README known issue 41).
+  model reports refresh behind in each re-initialization (README known issue 40).
 - The two new cases ran on the old RTL with phase 0 only.
 - VERSION still reads 0x00010300, so a host cannot tell release 1.4 from 1.3 by it
   (README known issue 38).
