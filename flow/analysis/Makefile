@@ -25,13 +25,15 @@ mult-rows:
 # placement and the same sequence of routes as in the flow's run.
 DEBUG       = $(BUILD)/pnr/seed$(SEED)-debug
 DEBUG_LIMIT ?= 5400
+# The fixed block RAM sites of the flow's pnr, which change the placement
+FLOORPLAN_KINDS ?= fifo,loop,writer
 ROOT        := $(abspath ../..)
 
 debug-route:
 	rm -rf $(DEBUG) && mkdir -p $(DEBUG)
-	{ timeout $(DEBUG_LIMIT) nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+	{ FLOORPLAN_KINDS=$(FLOORPLAN_KINDS) timeout $(DEBUG_LIMIT) nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
 	  --json $(BUILD)/synth/itm_top.json --lpf $(BUILD)/itm.lpf --placer static --seed $(SEED) --router router1 \
-	  --debug-router 2>&1; echo $$? > $(DEBUG)/nextpnr.status; } \
+	  --pre-place $(ROOT)/flow/floorplan.py --debug-router 2>&1; echo $$? > $(DEBUG)/nextpnr.status; } \
 	  | grep -E '^Info: +[0-9]+ \||^Routing arc|ripup (wire|net)|^Info: Router1 time' > $(DEBUG)/ripups.log
 	@# Cut off by DEBUG_LIMIT is the normal end of a debug run
 	grep -qxE '0|124' $(DEBUG)/nextpnr.status

@@ -363,6 +363,10 @@ def assign(module):
                 channel = votes.most_common(1)[0][0]
                 placed[name] = f"channel[{channel}]" + ("" if kind == "path" else ".path") + f".{kind}"
         if not placed:
+            # Logic that yosys shares between the channels' copies of a source file has
+            # no channel of its own, so it stays with the unit its name gives
+            placed = {name: unit_from_name(name) for name in pending if unit_from_name(name) is not None}
+        if not placed:
             name, kind = next(iter(pending.items()))
             fail(f"cell {name} comes from a {kind} source file, and neither its name nor its neighbours give the channel")
         owner.update(placed)
