@@ -1,5 +1,5 @@
 .. The tables are the output of flow/analysis/bram_map.py --rst on routed.json of seed 1
-   of the release 1.4 run at 5963be0 (make -C flow/analysis bram-map), under a title.
+   of the release 1.5 run at 653e162 (make -C flow/analysis bram-map), under a title.
    Regenerate them rather than edit them.
 
 Block RAM map of the released seed
@@ -20,142 +20,142 @@ the DP16KD in each region of each block RAM row.
    * - ``channel[0].path.base_filter``
      - ``u_horizontal.line_store``
      - 2
-     - Y22: X62, X75
-     - channel0
+     - Y22: X28; Y46: X28
+     - channel0, channel1
    * - ``channel[0].path.base_filter``
      - ``u_horizontal.u_tables.phi_table_coarse``
      - 3
-     - Y22: X64, X80; Y46: X80
-     - channel0, channel1
+     - Y22: X40, X42, X44
+     - channel0
    * - ``channel[0].path.base_filter``
      - ``u_horizontal.u_tables.phi_table_fine``
      - 1
-     - Y82: X82
-     - channel3
+     - Y22: X46
+     - channel0
    * - ``channel[0].path.base_filter``
      - ``u_reader.row_store``
      - 2
-     - Y22: X60; Y46: X44
-     - channel0, channel1
+     - Y46: X35; Y82: X55
+     - channel1, channel3
    * - ``channel[0].path.base_filter``
      - ``u_vertical.state``
      - 1
-     - Y22: X37
+     - Y22: X69
      - channel0
    * - ``channel[0].path.base_filter``
      - ``u_vertical.vertical_table``
      - 3
-     - Y22: X51, X53; Y46: X51
+     - Y22: X55; Y46: X37, X55
      - channel0, channel1
    * - ``channel[0].path.base_filter``
      - ``u_writer.row_store``
      - 1
-     - Y22: X33
+     - Y22: X58
      - channel0
    * - ``channel[0].path.gamut_expansion``
      - ``g_reciprocal[0].u_rom.mem``
      - 1
-     - Y22: X91
+     - Y22: X102
      - channel0
    * - ``channel[0].path.gamut_expansion``
      - ``g_reciprocal[1].u_rom.mem``
      - 1
-     - Y22: X107
-     - channel0
+     - Y70: X62
+     - channel2
    * - ``channel[0].path.gamut_expansion``
      - ``g_transfer[0].u_rom.mem``
      - 3
-     - Y22: X105; Y46: X109; Y70: X107
-     - channel0, channel1, channel2
+     - Y22: X105, X114; Y46: X62
+     - channel0, channel1
    * - ``channel[0].path.gamut_expansion``
      - ``g_transfer[1].u_rom.mem``
      - 3
-     - Y46: X107, X114, X118
+     - Y22: X93, X98; Y46: X98
      - channel0, channel1
    * - ``channel[0].path.gamut_expansion``
      - ``g_transfer[2].u_rom.mem``
      - 3
-     - Y22: X89, X118; Y46: X105
+     - Y22: X100; Y46: X105, X114
      - channel0, channel1
    * - ``channel[0].path.linear``
      - ``g_inverse[0].u_rom.mem``
      - 2
-     - Y22: X98, X100
-     - channel0
+     - Y22: X26; Y70: X26
+     - channel0, channel2
    * - ``channel[0].path.linear``
      - ``g_inverse[1].u_rom.mem``
      - 2
-     - Y22: X111, X114
-     - channel0
+     - Y22: X91; Y46: X31
+     - channel0, channel1
    * - ``channel[0].path.linear``
      - ``g_inverse[2].u_rom.mem``
      - 2
-     - Y22: X84; Y70: X96
-     - channel0, channel2
+     - Y46: X58; Y70: X71
+     - channel1, channel2
    * - ``channel[0].path.linear``
      - ``u_blue_products.mem``
      - 2
-     - Y22: X109; Y46: X82
-     - channel0, channel1
+     - Y70: X55, X60
+     - channel2
    * - ``channel[0].path.linear``
      - ``u_log.mem``
      - 1
-     - Y46: X78
-     - channel1
+     - Y22: X24
+     - channel0
    * - ``channel[0].path.linear``
      - ``u_red_products.mem``
      - 2
-     - Y46: X100, X111
-     - channel1
+     - Y70: X28, X42
+     - channel2
    * - ``channel[0].path.statistics``
      - ``g_lane[0].memory``
      - 1
-     - Y82: X87
-     - channel3
+     - Y46: X73
+     - channel1
    * - ``channel[0].path.statistics``
      - ``g_lane[1].memory``
      - 1
-     - Y82: X78
-     - channel3
+     - Y46: X19
+     - channel1
    * - ``channel[0].path.statistics``
      - ``result``
      - 1
-     - Y82: X84
-     - channel3
+     - Y46: X53
+     - channel1
    * - ``channel[0].path.tone_expansion``
      - ``g_pixel[0].g_half[0].memory``
      - 1
-     - Y82: X69
-     - channel3
+     - Y70: X24
+     - channel2
    * - ``channel[0].path.tone_expansion``
      - ``g_pixel[0].g_half[1].memory``
      - 1
-     - Y82: X64
+     - Y82: X24
      - channel3
    * - ``channel[0].path.tone_expansion``
      - ``g_pixel[1].g_half[0].memory``
      - 1
-     - Y82: X60
-     - channel3
+     - Y70: X37
+     - channel2
    * - ``channel[0].path.tone_expansion``
      - ``g_pixel[1].g_half[1].memory``
      - 1
-     - Y82: X58
-     - channel3
+     - Y46: X87
+     - channel1
    * - ``channel[0].path.tone_expansion``
      - ``u_exp2.mem``
      - 1
-     - Y46: X75
-     - channel1
+     - Y70: X35
+     - channel2
    * - ``channel[0].path.tone_expansion``
      - ``u_rolloff.mem``
      - 1
-     - Y82: X24
-     - channel3
+     - Y70: X33
+     - channel2
    * - ``channel[0].path.u_rgb_wait``
      - ``g_block.memory``
      - 3
-     - Y22: X82, X87; Y46: X96
+     - Y22: X71; Y46: X17, X91
      - channel0, channel1
    * - ``channel[0].path.video_in``
      - ``fifo.memory``
@@ -165,142 +165,142 @@ the DP16KD in each region of each block RAM row.
    * - ``channel[1].path.base_filter``
      - ``u_horizontal.line_store``
      - 2
-     - Y46: X62, X73
-     - channel1
+     - Y22: X53, X89
+     - channel0
    * - ``channel[1].path.base_filter``
      - ``u_horizontal.u_tables.phi_table_coarse``
      - 3
-     - Y22: X46; Y46: X49, X69
-     - channel0, channel1
+     - Y46: X40, X42, X44
+     - channel1
    * - ``channel[1].path.base_filter``
      - ``u_horizontal.u_tables.phi_table_fine``
      - 1
-     - Y22: X49
-     - channel0
+     - Y46: X46
+     - channel1
    * - ``channel[1].path.base_filter``
      - ``u_reader.row_store``
      - 2
-     - Y46: X40; Y70: X58
-     - channel1, channel2
+     - Y46: X33; Y82: X46
+     - channel1, channel3
    * - ``channel[1].path.base_filter``
      - ``u_vertical.state``
      - 1
-     - Y46: X24
-     - channel1
+     - Y22: X37
+     - channel0
    * - ``channel[1].path.base_filter``
      - ``u_vertical.vertical_table``
      - 3
-     - Y22: X8, X24, X73
-     - channel0, top
+     - Y22: X13, X51; Y70: X51
+     - channel0, channel2, top
    * - ``channel[1].path.base_filter``
      - ``u_writer.row_store``
      - 1
-     - Y22: X28
+     - Y22: X60
      - channel0
    * - ``channel[1].path.gamut_expansion``
      - ``g_reciprocal[0].u_rom.mem``
      - 1
-     - Y46: X120
-     - channel0
+     - Y70: X84
+     - channel2
    * - ``channel[1].path.gamut_expansion``
      - ``g_reciprocal[1].u_rom.mem``
      - 1
-     - Y22: X120
-     - channel0
+     - Y46: X75
+     - channel1
    * - ``channel[1].path.gamut_expansion``
      - ``g_transfer[0].u_rom.mem``
      - 3
-     - Y46: X89, X91; Y70: X87
-     - channel1, channel2
+     - Y70: X75; Y82: X75, X102
+     - channel2, channel3
    * - ``channel[1].path.gamut_expansion``
      - ``g_transfer[1].u_rom.mem``
      - 3
-     - Y46: X84; Y70: X91, X93
-     - channel1, channel2
+     - Y70: X89, X91, X93
+     - channel2
    * - ``channel[1].path.gamut_expansion``
      - ``g_transfer[2].u_rom.mem``
      - 3
-     - Y46: X64; Y70: X82; Y82: X93
-     - channel1, channel2, channel3
+     - Y70: X73, X87; Y82: X105
+     - channel2, channel3
    * - ``channel[1].path.linear``
      - ``g_inverse[0].u_rom.mem``
      - 2
-     - Y70: X37; Y82: X89
-     - channel2, channel3
+     - Y46: X15; Y70: X49
+     - channel1, channel2
    * - ``channel[1].path.linear``
      - ``g_inverse[1].u_rom.mem``
      - 2
-     - Y22: X71; Y70: X46
+     - Y22: X35; Y70: X69
      - channel0, channel2
    * - ``channel[1].path.linear``
      - ``g_inverse[2].u_rom.mem``
      - 2
-     - Y22: X78; Y70: X78
-     - channel0, channel2
+     - Y22: X10; Y46: X13
+     - channel1, top
    * - ``channel[1].path.linear``
      - ``u_blue_products.mem``
      - 2
-     - Y22: X55; Y46: X60
-     - channel0, channel1
+     - Y70: X17; Y82: X15
+     - channel2, channel3
    * - ``channel[1].path.linear``
      - ``u_log.mem``
      - 1
-     - Y22: X31
-     - channel0
+     - Y70: X4
+     - channel1
    * - ``channel[1].path.linear``
      - ``u_red_products.mem``
      - 2
-     - Y22: X44; Y70: X69
-     - channel0, channel2
+     - Y22: X8; Y70: X31
+     - channel2, top
    * - ``channel[1].path.statistics``
      - ``g_lane[0].memory``
      - 1
-     - Y70: X64
+     - Y70: X58
      - channel2
    * - ``channel[1].path.statistics``
      - ``g_lane[1].memory``
      - 1
-     - Y70: X62
-     - channel2
+     - Y22: X31
+     - channel0
    * - ``channel[1].path.statistics``
      - ``result``
      - 1
-     - Y82: X80
-     - channel3
+     - Y46: X26
+     - channel1
    * - ``channel[1].path.tone_expansion``
      - ``g_pixel[0].g_half[0].memory``
      - 1
-     - Y46: X10
+     - Y46: X22
      - channel1
    * - ``channel[1].path.tone_expansion``
      - ``g_pixel[0].g_half[1].memory``
      - 1
-     - Y70: X4
-     - channel1
+     - Y70: X19
+     - channel2
    * - ``channel[1].path.tone_expansion``
      - ``g_pixel[1].g_half[0].memory``
      - 1
-     - Y46: X13
-     - channel1
+     - Y70: X13
+     - channel2
    * - ``channel[1].path.tone_expansion``
      - ``g_pixel[1].g_half[1].memory``
      - 1
-     - Y46: X15
-     - channel1
+     - Y70: X15
+     - channel2
    * - ``channel[1].path.tone_expansion``
      - ``u_exp2.mem``
      - 1
-     - Y70: X28
-     - channel2
+     - Y22: X49
+     - channel0
    * - ``channel[1].path.tone_expansion``
      - ``u_rolloff.mem``
      - 1
-     - Y46: X22
+     - Y46: X69
      - channel1
    * - ``channel[1].path.u_rgb_wait``
      - ``g_block.memory``
      - 3
-     - Y22: X58, X69; Y46: X58
+     - Y22: X33; Y46: X24, X51
      - channel0, channel1
    * - ``channel[1].path.video_in``
      - ``fifo.memory``
@@ -310,143 +310,143 @@ the DP16KD in each region of each block RAM row.
    * - ``channel[2].path.base_filter``
      - ``u_horizontal.line_store``
      - 2
-     - Y46: X93, X98
-     - channel1
+     - Y70: X96; Y82: X96
+     - channel2, channel3
    * - ``channel[2].path.base_filter``
      - ``u_horizontal.u_tables.phi_table_coarse``
      - 3
-     - Y22: X102; Y46: X102; Y70: X102
-     - channel0, channel1, channel2
+     - Y46: X78, X80, X82
+     - channel1
    * - ``channel[2].path.base_filter``
      - ``u_horizontal.u_tables.phi_table_fine``
      - 1
-     - Y70: X100
-     - channel2
+     - Y46: X84
+     - channel1
    * - ``channel[2].path.base_filter``
      - ``u_reader.row_store``
      - 2
-     - Y22: X42; Y46: X42
-     - channel0, channel1
+     - Y22: X73, X75
+     - channel0
    * - ``channel[2].path.base_filter``
      - ``u_vertical.state``
      - 1
-     - Y46: X87
-     - channel1
+     - Y70: X109
+     - channel2
    * - ``channel[2].path.base_filter``
      - ``u_vertical.vertical_table``
      - 3
-     - Y22: X96, X116; Y46: X116
-     - channel0
+     - Y46: X100, X102; Y82: X109
+     - channel1, channel3
    * - ``channel[2].path.base_filter``
      - ``u_writer.row_store``
      - 1
-     - Y22: X93
+     - Y22: X62
      - channel0
    * - ``channel[2].path.gamut_expansion``
      - ``g_reciprocal[0].u_rom.mem``
      - 1
-     - Y70: X105
+     - Y70: X102
      - channel2
    * - ``channel[2].path.gamut_expansion``
      - ``g_reciprocal[1].u_rom.mem``
      - 1
-     - Y82: X105
-     - channel3
+     - Y46: X120
+     - channel0
    * - ``channel[2].path.gamut_expansion``
      - ``g_transfer[0].u_rom.mem``
      - 3
-     - Y70: X71, X75, X80
-     - channel2
+     - Y46: X107, X109; Y82: X111
+     - channel1, channel3
    * - ``channel[2].path.gamut_expansion``
      - ``g_transfer[1].u_rom.mem``
      - 3
-     - Y70: X89, X98; Y82: X96
-     - channel2, channel3
+     - Y22: X116, X118, X120
+     - channel0
    * - ``channel[2].path.gamut_expansion``
      - ``g_transfer[2].u_rom.mem``
      - 3
-     - Y70: X84; Y82: X98, X100
-     - channel2, channel3
+     - Y22: X107, X109, X111
+     - channel0
    * - ``channel[2].path.linear``
      - ``g_inverse[0].u_rom.mem``
      - 2
-     - Y82: X35, X37
-     - channel3
+     - Y70: X64; Y82: X107
+     - channel2, channel3
    * - ``channel[2].path.linear``
      - ``g_inverse[1].u_rom.mem``
      - 2
-     - Y70: X31, X33
-     - channel2
+     - Y82: X42, X60
+     - channel3
    * - ``channel[2].path.linear``
      - ``g_inverse[2].u_rom.mem``
      - 2
-     - Y46: X26; Y70: X24
-     - channel1, channel2
+     - Y82: X49, X51
+     - channel3
    * - ``channel[2].path.linear``
      - ``u_blue_products.mem``
      - 2
-     - Y70: X22; Y82: X19
-     - channel2, channel3
+     - Y82: X28, X31
+     - channel3
    * - ``channel[2].path.linear``
      - ``u_log.mem``
      - 1
-     - Y46: X46
-     - channel1
+     - Y70: X82
+     - channel2
    * - ``channel[2].path.linear``
      - ``u_red_products.mem``
      - 2
-     - Y70: X15; Y82: X31
-     - channel2, channel3
+     - Y82: X26, X37
+     - channel3
    * - ``channel[2].path.statistics``
      - ``g_lane[0].memory``
      - 1
-     - Y70: X51
+     - Y70: X46
      - channel2
    * - ``channel[2].path.statistics``
      - ``g_lane[1].memory``
      - 1
-     - Y70: X55
+     - Y70: X40
      - channel2
    * - ``channel[2].path.statistics``
      - ``result``
      - 1
-     - Y70: X53
-     - channel2
+     - Y46: X60
+     - channel1
    * - ``channel[2].path.tone_expansion``
      - ``g_pixel[0].g_half[0].memory``
      - 1
-     - Y82: X75
+     - Y82: X69
      - channel3
    * - ``channel[2].path.tone_expansion``
      - ``g_pixel[0].g_half[1].memory``
      - 1
-     - Y70: X73
-     - channel2
+     - Y82: X64
+     - channel3
    * - ``channel[2].path.tone_expansion``
      - ``g_pixel[1].g_half[0].memory``
      - 1
-     - Y82: X73
+     - Y82: X82
      - channel3
    * - ``channel[2].path.tone_expansion``
      - ``g_pixel[1].g_half[1].memory``
      - 1
-     - Y82: X71
+     - Y82: X80
      - channel3
    * - ``channel[2].path.tone_expansion``
      - ``u_exp2.mem``
      - 1
-     - Y82: X55
-     - channel3
+     - Y70: X80
+     - channel2
    * - ``channel[2].path.tone_expansion``
      - ``u_rolloff.mem``
      - 1
-     - Y82: X40
+     - Y82: X73
      - channel3
    * - ``channel[2].path.u_rgb_wait``
      - ``g_block.memory``
      - 3
-     - Y70: X42, X44; Y82: X44
-     - channel2, channel3
+     - Y82: X62, X91, X93
+     - channel3
    * - ``channel[2].path.video_in``
      - ``fifo.memory``
      - 3
@@ -455,142 +455,142 @@ the DP16KD in each region of each block RAM row.
    * - ``channel[3].path.base_filter``
      - ``u_horizontal.line_store``
      - 2
-     - Y46: X71; Y70: X60
-     - channel1, channel2
+     - Y22: X87; Y46: X64
+     - channel0, channel1
    * - ``channel[3].path.base_filter``
      - ``u_horizontal.u_tables.phi_table_coarse``
      - 3
-     - Y22: X10, X35, X40
-     - channel0, top
+     - Y22: X78, X80, X82
+     - channel0
    * - ``channel[3].path.base_filter``
      - ``u_horizontal.u_tables.phi_table_fine``
      - 1
-     - Y46: X35
-     - channel1
+     - Y22: X84
+     - channel0
    * - ``channel[3].path.base_filter``
      - ``u_reader.row_store``
      - 2
-     - Y46: X55; Y70: X49
-     - channel1, channel2
+     - Y70: X53; Y82: X53
+     - channel2, channel3
    * - ``channel[3].path.base_filter``
      - ``u_vertical.state``
      - 1
-     - Y22: X22
-     - channel0
+     - Y46: X89
+     - channel1
    * - ``channel[3].path.base_filter``
      - ``u_vertical.vertical_table``
      - 3
-     - Y22: X26; Y46: X31, X33
+     - Y22: X96; Y46: X93, X96
      - channel0, channel1
    * - ``channel[3].path.base_filter``
      - ``u_writer.row_store``
      - 1
-     - Y22: X13
-     - top
+     - Y22: X64
+     - channel0
    * - ``channel[3].path.gamut_expansion``
      - ``g_reciprocal[0].u_rom.mem``
      - 1
-     - Y82: X102
-     - channel3
+     - Y70: X114
+     - channel2
    * - ``channel[3].path.gamut_expansion``
      - ``g_reciprocal[1].u_rom.mem``
      - 1
-     - Y82: X111
+     - Y82: X114
      - channel3
    * - ``channel[3].path.gamut_expansion``
      - ``g_transfer[0].u_rom.mem``
      - 3
-     - Y70: X118, X120; Y82: X118
-     - channel2, channel3
+     - Y70: X105, X107, X116
+     - channel2
    * - ``channel[3].path.gamut_expansion``
      - ``g_transfer[1].u_rom.mem``
      - 3
-     - Y70: X111, X114, X116
-     - channel2
+     - Y46: X118; Y70: X118, X120
+     - channel0, channel2
    * - ``channel[3].path.gamut_expansion``
      - ``g_transfer[2].u_rom.mem``
      - 3
-     - Y70: X109; Y82: X107, X109
-     - channel2, channel3
+     - Y46: X111, X116; Y70: X111
+     - channel0, channel1, channel2
    * - ``channel[3].path.linear``
      - ``g_inverse[0].u_rom.mem``
      - 2
-     - Y82: X13, X42
+     - Y82: X98, X100
      - channel3
    * - ``channel[3].path.linear``
      - ``g_inverse[1].u_rom.mem``
      - 2
-     - Y46: X28; Y82: X10
-     - channel1, channel3
+     - Y82: X78, X84
+     - channel3
    * - ``channel[3].path.linear``
      - ``g_inverse[2].u_rom.mem``
      - 2
-     - Y82: X46, X62
+     - Y82: X44, X58
      - channel3
    * - ``channel[3].path.linear``
      - ``u_blue_products.mem``
      - 2
-     - Y70: X17; Y82: X33
-     - channel2, channel3
+     - Y82: X10, X13
+     - channel3
    * - ``channel[3].path.linear``
      - ``u_log.mem``
      - 1
-     - Y70: X19
-     - channel2
+     - Y82: X22
+     - channel3
    * - ``channel[3].path.linear``
      - ``u_red_products.mem``
      - 2
-     - Y70: X26; Y82: X26
-     - channel2, channel3
+     - Y82: X19, X40
+     - channel3
    * - ``channel[3].path.statistics``
      - ``g_lane[0].memory``
      - 1
-     - Y46: X37
-     - channel1
+     - Y70: X78
+     - channel2
    * - ``channel[3].path.statistics``
      - ``g_lane[1].memory``
      - 1
-     - Y70: X40
-     - channel2
+     - Y46: X71
+     - channel1
    * - ``channel[3].path.statistics``
      - ``result``
      - 1
-     - Y46: X53
-     - channel1
+     - Y82: X71
+     - channel3
    * - ``channel[3].path.tone_expansion``
      - ``g_pixel[0].g_half[0].memory``
      - 1
-     - Y82: X15
+     - Y82: X33
      - channel3
    * - ``channel[3].path.tone_expansion``
      - ``g_pixel[0].g_half[1].memory``
      - 1
-     - Y82: X17
+     - Y82: X35
      - channel3
    * - ``channel[3].path.tone_expansion``
      - ``g_pixel[1].g_half[0].memory``
      - 1
-     - Y82: X22
-     - channel3
+     - Y70: X22
+     - channel2
    * - ``channel[3].path.tone_expansion``
      - ``g_pixel[1].g_half[1].memory``
      - 1
-     - Y82: X28
+     - Y82: X17
      - channel3
    * - ``channel[3].path.tone_expansion``
      - ``u_exp2.mem``
      - 1
-     - Y82: X91
+     - Y82: X87
      - channel3
    * - ``channel[3].path.tone_expansion``
      - ``u_rolloff.mem``
      - 1
-     - Y82: X49
-     - channel3
+     - Y70: X44
+     - channel2
    * - ``channel[3].path.u_rgb_wait``
      - ``g_block.memory``
      - 3
-     - Y70: X35; Y82: X51, X53
+     - Y70: X98, X100; Y82: X89
      - channel2, channel3
    * - ``channel[3].path.video_in``
      - ``fifo.memory``
@@ -600,28 +600,28 @@ the DP16KD in each region of each block RAM row.
    * - ``host``
      - ``stats_ram``
      - 1
-     - Y46: X19
+     - Y46: X49
      - channel1
    * - ``host``
      - ``u_rx.nibble[0].bits``
      - 1
-     - Y22: X4
-     - top
+     - Y46: X10
+     - channel1
    * - ``host``
      - ``u_rx.nibble[1].bits``
      - 1
-     - Y22: X6
-     - top
+     - Y22: X22
+     - channel0
    * - ``host``
      - ``u_rx.nibble[2].bits``
      - 1
-     - Y70: X13
-     - channel2
+     - Y22: X4
+     - top
    * - ``host``
      - ``u_rx.nibble[3].bits``
      - 1
-     - Y46: X17
-     - channel1
+     - Y22: X6
+     - top
 
 .. list-table::
    :header-rows: 1

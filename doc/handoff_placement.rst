@@ -1,5 +1,5 @@
 .. The table is the output of flow/analysis/unit_placement.py --rst on routed.json of
-   seed 1 of the release 1.4 run at 5963be0, under a title. Regenerate it rather than edit it.
+   seed 1 of the release 1.5 run at 653e162, under a title. Regenerate it rather than edit it.
 
 Unit placement of the released seed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -22,132 +22,132 @@ Unit placement of the released seed
      - MULT in region
    * - ``channel[0]``
      - channel 0
-     - 14,948
-     - 8,477
-     - 13,926
+     - 15,038
+     - 8,563
+     - 14,031
      - 50
      - 36
-     - 2,2,124,92
-     - 76.1,31.8
+     - 5,2,124,91
+     - 56.6,32.2
      - channel0
-     - 40.8%
-     - 26/50
-     - 19/36
+     - 41.1%
+     - 21/50
+     - 18/36
    * - ``channel[0].path.video_in``
      - video input
-     - 777
-     - 465
-     - 739
+     - 726
+     - 431
+     - 756
      - 3
      - 0
-     - 2,2,86,75
-     - 28.6,21.7
+     - 5,2,84,74
+     - 22.8,25.0
      - channel0
-     - 36.3%
+     - 16.9%
      - 3/3
      - -
    * - ``channel[0].path.linear``
      - linearize
-     - 2,148
-     - 1,236
+     - 2,144
+     - 1,206
      - 2,461
      - 11
      - 0
-     - 42,12,116,70
-     - 85.8,25.3
+     - 9,13,91,74
+     - 31.1,35.8
      - channel0
-     - 80.9%
-     - 6/11
+     - 41.2%
+     - 3/11
      - -
    * - ``channel[0].path.statistics``
      - highlight statistics
-     - 1,012
-     - 578
-     - 759
+     - 1,066
+     - 615
+     - 837
      - 3
      - 0
-     - 27,63,107,92
-     - 77.9,83.8
+     - 18,43,99,91
+     - 55.0,63.2
      - channel0
      - 0.0%
      - 0/3
      - -
    * - ``channel[0].path.base_filter``
      - base layer
-     - 2,457
-     - 1,471
-     - 2,215
+     - 2,192
+     - 1,277
+     - 2,217
      - 13
      - 0
-     - 17,2,110,82
-     - 61.3,22.8
+     - 20,2,83,82
+     - 45.4,25.7
      - channel0
-     - 57.2%
-     - 9/13
+     - 62.1%
+     - 8/13
      - -
    * - ``channel[0].path.tone_expansion``
      - tone expansion
-     - 2,685
-     - 1,522
-     - 2,121
+     - 2,682
+     - 1,529
+     - 2,132
      - 6
      - 10
-     - 15,7,108,85
-     - 45.3,48.4
+     - 8,8,87,89
+     - 37.4,56.1
      - channel0
-     - 11.6%
+     - 12.6%
      - 0/6
-     - 5/10
+     - 3/10
    * - ``channel[0].path.gamut_expansion``
      - gamut expansion
-     - 4,817
-     - 2,626
+     - 4,820
+     - 2,640
      - 5,223
      - 11
      - 26
-     - 44,2,124,70
-     - 99.3,21.8
+     - 44,2,121,70
+     - 85.1,13.1
      - channel0
-     - 36.2%
+     - 59.4%
      - 6/11
-     - 14/26
+     - 15/26
    * - ``channel[0].path.video_out``
      - output timing
-     - 533
-     - 294
-     - 240
+     - 469
+     - 262
+     - 237
      - 0
      - 0
-     - 54,20,122,78
-     - 108.0,36.0
+     - 99,2,122,71
+     - 104.3,32.2
      - channel0
-     - 55.2%
+     - 57.5%
      - -
      - -
    * - ``channel[0].path``
      - itm_channel glue
-     - 489
-     - 381
+     - 909
+     - 653
      - 159
      - 3
      - 0
-     - 12,9,106,90
-     - 51.9,53.3
+     - 11,6,105,90
+     - 48.1,70.0
      - channel0
-     - 27.8%
-     - 2/3
+     - 4.5%
+     - 1/3
      - -
    * - ``channel[0].pins``
      - pins and clock monitor
      - 30
-     - 25
+     - 26
      - 9
      - 0
      - 0
-     - 4,4,124,30
-     - 67.7,16.1
+     - 21,11,124,26
+     - 75.2,17.7
      - channel0
-     - 89.7%
+     - 100.0%
      - -
      - -
    * - ``channel[0].resets``
@@ -157,138 +157,138 @@ Unit placement of the released seed
      - 6
      - 0
      - 0
-     - 7,16,92,44
-     - 29.4,21.2
+     - 19,6,108,50
+     - 31.9,21.0
      - channel0
-     - 87.5%
+     - 75.0%
      - -
      - -
    * - ``channel[1]``
      - channel 1
-     - 14,193
-     - 7,958
-     - 13,836
+     - 14,292
+     - 8,018
+     - 13,897
      - 50
      - 36
-     - 2,2,124,85
-     - 62.1,41.0
+     - 2,2,124,91
+     - 50.6,48.7
      - channel1
-     - 48.9%
-     - 20/50
-     - 17/36
+     - 41.2%
+     - 17/50
+     - 10/36
    * - ``channel[1].path.video_in``
      - video input
-     - 710
-     - 408
-     - 719
+     - 716
+     - 414
+     - 720
      - 3
      - 0
-     - 2,23,47,80
-     - 11.8,38.0
+     - 2,21,73,73
+     - 11.1,43.7
      - channel1
-     - 75.6%
+     - 69.2%
      - 3/3
      - -
    * - ``channel[1].path.linear``
      - linearize
-     - 2,143
-     - 1,229
+     - 2,147
+     - 1,213
      - 2,461
      - 11
      - 0
-     - 6,5,90,85
-     - 46.5,33.6
+     - 2,16,75,91
+     - 15.5,54.7
      - channel1
-     - 43.7%
-     - 1/11
+     - 55.7%
+     - 3/11
      - -
    * - ``channel[1].path.statistics``
      - highlight statistics
-     - 1,002
-     - 570
-     - 743
+     - 991
+     - 574
+     - 716
      - 3
      - 0
-     - 17,61,80,84
-     - 60.5,75.4
+     - 22,14,90,90
+     - 52.0,61.2
      - channel1
-     - 0.0%
-     - 0/3
+     - 16.3%
+     - 1/3
      - -
    * - ``channel[1].path.base_filter``
      - base layer
-     - 2,258
-     - 1,322
+     - 2,174
+     - 1,256
      - 2,209
      - 13
      - 0
-     - 3,2,107,70
-     - 45.4,21.1
+     - 2,4,90,82
+     - 40.1,32.6
      - channel1
-     - 25.3%
-     - 6/13
+     - 33.7%
+     - 5/13
      - -
    * - ``channel[1].path.tone_expansion``
      - tone expansion
-     - 2,621
-     - 1,464
-     - 2,081
+     - 2,616
+     - 1,479
+     - 2,072
      - 6
      - 10
-     - 2,8,85,74
-     - 21.1,46.9
+     - 2,7,69,80
+     - 23.4,56.9
      - channel1
-     - 55.9%
-     - 5/6
-     - 7/10
+     - 15.8%
+     - 2/6
+     - 1/10
    * - ``channel[1].path.gamut_expansion``
      - gamut expansion
      - 4,803
-     - 2,670
+     - 2,655
      - 5,223
      - 11
      - 26
-     - 31,7,124,82
-     - 99.9,44.8
+     - 17,8,122,83
+     - 83.8,48.0
      - channel1
-     - 61.1%
-     - 4/11
-     - 10/26
+     - 49.0%
+     - 1/11
+     - 9/26
    * - ``channel[1].path.video_out``
      - output timing
-     - 491
-     - 277
-     - 233
+     - 671
+     - 391
+     - 329
      - 0
      - 0
-     - 67,32,124,63
-     - 111.3,43.1
+     - 63,2,115,68
+     - 103.5,47.8
      - channel1
-     - 85.1%
+     - 55.3%
      - -
      - -
    * - ``channel[1].path``
      - itm_channel glue
-     - 135
-     - 94
+     - 144
+     - 89
      - 158
      - 3
      - 0
-     - 6,11,81,84
-     - 56.2,45.2
+     - 7,11,109,77
+     - 57.6,46.5
      - channel1
-     - 33.6%
-     - 1/3
+     - 25.0%
+     - 2/3
      - -
    * - ``channel[1].pins``
      - pins and clock monitor
      - 30
-     - 25
+     - 24
      - 9
      - 0
      - 0
-     - 5,14,124,44
-     - 68.5,26.4
+     - 2,12,124,44
+     - 63.3,26.4
      - channel1
      - 48.7%
      - -
@@ -300,128 +300,128 @@ Unit placement of the released seed
      - 6
      - 0
      - 0
-     - 5,16,116,40
-     - 35.0,25.8
+     - 2,6,106,35
+     - 22.6,19.4
      - channel1
-     - 25.0%
+     - 12.5%
      - -
      - -
    * - ``channel[2]``
      - channel 2
-     - 14,170
-     - 7,942
-     - 13,827
+     - 14,171
+     - 7,932
+     - 13,780
      - 50
      - 36
      - 2,2,124,93
-     - 65.6,60.9
+     - 84.3,54.1
      - channel2
-     - 35.6%
-     - 23/50
+     - 20.8%
+     - 11/50
      - 10/36
    * - ``channel[2].path.video_in``
      - video input
-     - 715
-     - 414
-     - 719
+     - 726
+     - 431
+     - 720
      - 3
      - 0
-     - 2,13,64,80
-     - 6.7,49.1
+     - 2,3,75,93
+     - 11.2,49.7
      - channel2
-     - 52.5%
+     - 40.2%
      - 3/3
      - -
    * - ``channel[2].path.linear``
      - linearize
-     - 2,143
-     - 1,214
+     - 2,142
+     - 1,198
      - 2,461
      - 11
      - 0
-     - 2,33,65,89
-     - 39.1,60.7
+     - 18,67,109,93
+     - 81.2,85.9
      - channel2
-     - 27.9%
-     - 5/11
+     - 2.4%
+     - 2/11
      - -
    * - ``channel[2].path.statistics``
      - highlight statistics
-     - 1,004
-     - 575
-     - 737
+     - 988
+     - 579
+     - 711
      - 3
      - 0
-     - 31,63,91,91
-     - 60.8,73.9
+     - 30,46,90,92
+     - 55.7,70.0
      - channel2
-     - 60.5%
-     - 3/3
+     - 76.8%
+     - 2/3
      - -
    * - ``channel[2].path.base_filter``
      - base layer
-     - 2,243
-     - 1,291
-     - 2,212
+     - 2,260
+     - 1,323
+     - 2,211
      - 13
      - 0
-     - 21,2,124,89
-     - 94.9,32.1
+     - 26,2,124,86
+     - 76.7,49.2
      - channel2
-     - 8.6%
+     - 35.2%
      - 2/13
      - -
    * - ``channel[2].path.tone_expansion``
      - tone expansion
-     - 2,616
-     - 1,469
-     - 2,077
+     - 2,619
+     - 1,464
+     - 2,076
      - 6
      - 10
-     - 4,11,82,93
-     - 46.1,82.0
+     - 18,5,124,93
+     - 67.7,77.9
      - channel2
-     - 20.4%
+     - 12.9%
      - 1/6
-     - 6/10
+     - 3/10
    * - ``channel[2].path.gamut_expansion``
      - gamut expansion
-     - 4,818
-     - 2,663
+     - 4,806
+     - 2,609
      - 5,223
      - 11
      - 26
-     - 5,4,124,91
-     - 81.5,63.7
+     - 23,2,124,82
+     - 110.2,28.9
      - channel2
-     - 52.0%
-     - 7/11
-     - 4/26
+     - 14.0%
+     - 1/11
+     - 7/26
    * - ``channel[2].path.video_out``
      - output timing
-     - 462
-     - 264
-     - 231
+     - 453
+     - 268
+     - 211
      - 0
      - 0
-     - 71,41,124,79
-     - 87.9,53.3
+     - 101,2,123,65
+     - 114.2,43.4
      - channel2
-     - 20.6%
+     - 16.0%
      - -
      - -
    * - ``channel[2].path``
      - itm_channel glue
-     - 139
-     - 96
+     - 147
+     - 106
      - 158
      - 3
      - 0
-     - 2,29,116,86
-     - 65.0,68.0
+     - 9,9,124,92
+     - 88.3,65.5
      - channel2
-     - 50.8%
-     - 2/3
+     - 43.0%
+     - 0/3
      - -
    * - ``channel[2].pins``
      - pins and clock monitor
@@ -430,10 +430,10 @@ Unit placement of the released seed
      - 9
      - 0
      - 0
-     - 4,14,124,65
-     - 67.6,37.9
+     - 4,8,123,52
+     - 66.7,30.4
      - channel2
-     - 38.5%
+     - 0.0%
      - -
      - -
    * - ``channel[2].resets``
@@ -443,140 +443,140 @@ Unit placement of the released seed
      - 6
      - 0
      - 0
-     - 3,16,92,44
-     - 25.6,22.8
+     - 2,6,107,42
+     - 22.5,18.0
      - channel2
      - 0.0%
      - -
      - -
    * - ``channel[3]``
      - channel 3
-     - 14,289
-     - 7,971
-     - 13,900
+     - 14,419
+     - 8,093
+     - 13,788
      - 50
      - 36
      - 2,2,124,93
-     - 59.4,66.2
+     - 72.2,65.3
      - channel3
-     - 50.2%
-     - 23/50
-     - 14/36
+     - 46.0%
+     - 22/50
+     - 15/36
    * - ``channel[3].path.video_in``
      - video input
-     - 710
-     - 401
-     - 719
+     - 738
+     - 442
+     - 720
      - 3
      - 0
-     - 2,23,51,92
-     - 5.4,62.2
+     - 2,3,83,93
+     - 11.8,60.4
      - channel3
-     - 43.9%
+     - 47.1%
      - 3/3
      - -
    * - ``channel[3].path.linear``
      - linearize
      - 2,147
-     - 1,218
+     - 1,237
      - 2,461
      - 11
      - 0
-     - 2,23,62,93
-     - 24.1,76.8
+     - 5,62,108,93
+     - 56.5,78.2
      - channel3
-     - 60.9%
-     - 7/11
+     - 64.5%
+     - 11/11
      - -
    * - ``channel[3].path.statistics``
      - highlight statistics
-     - 1,004
-     - 598
-     - 737
+     - 988
+     - 570
+     - 712
      - 3
      - 0
-     - 22,43,57,78
-     - 44.0,60.8
+     - 30,32,106,91
+     - 78.3,68.0
      - channel3
-     - 7.2%
-     - 0/3
+     - 40.5%
+     - 1/3
      - -
    * - ``channel[3].path.base_filter``
      - base layer
-     - 2,235
-     - 1,313
-     - 2,212
+     - 2,374
+     - 1,382
+     - 2,211
      - 13
      - 0
-     - 4,2,101,93
-     - 41.3,20.8
+     - 13,2,105,89
+     - 64.0,34.3
      - channel3
-     - 2.2%
-     - 0/13
+     - 13.4%
+     - 1/13
      - -
    * - ``channel[3].path.tone_expansion``
      - tone expansion
-     - 2,620
-     - 1,464
-     - 2,077
+     - 2,616
+     - 1,457
+     - 2,076
      - 6
      - 10
-     - 2,7,120,93
-     - 37.8,84.3
+     - 2,9,116,93
+     - 35.4,83.1
      - channel3
-     - 87.7%
-     - 6/6
-     - 3/10
+     - 78.4%
+     - 4/6
+     - 4/10
    * - ``channel[3].path.gamut_expansion``
      - gamut expansion
-     - 4,809
-     - 2,602
+     - 4,802
+     - 2,606
      - 5,223
      - 11
      - 26
-     - 8,4,124,93
-     - 99.8,75.6
+     - 5,9,124,93
+     - 105.4,65.7
      - channel3
-     - 62.1%
-     - 5/11
+     - 40.6%
+     - 1/11
      - 11/26
    * - ``channel[3].path.video_out``
      - output timing
-     - 522
-     - 293
-     - 304
+     - 482
+     - 273
+     - 218
      - 0
      - 0
-     - 71,25,124,76
-     - 106.9,55.8
+     - 92,48,121,85
+     - 111.9,60.7
      - channel3
-     - 1.6%
+     - 10.9%
      - -
      - -
    * - ``channel[3].path``
      - itm_channel glue
-     - 212
-     - 141
+     - 242
+     - 177
      - 158
      - 3
      - 0
-     - 6,11,124,90
-     - 69.9,56.4
+     - 2,32,109,93
+     - 75.6,64.3
      - channel3
-     - 24.7%
-     - 2/3
+     - 43.5%
+     - 1/3
      - -
    * - ``channel[3].pins``
      - pins and clock monitor
      - 30
-     - 21
+     - 24
      - 9
      - 0
      - 0
-     - 2,13,124,79
-     - 67.3,46.3
+     - 2,9,124,80
+     - 66.1,46.1
      - channel3
-     - 33.3%
+     - 28.2%
      - -
      - -
    * - ``channel[3].resets``
@@ -586,75 +586,75 @@ Unit placement of the released seed
      - 6
      - 0
      - 0
-     - 7,16,110,44
-     - 28.6,24.5
+     - 2,6,107,42
+     - 22.5,18.8
      - channel3
      - 0.0%
      - -
      - -
    * - ``host``
      - host link
-     - 2,363
-     - 1,399
-     - 2,253
+     - 2,385
+     - 1,391
+     - 2,255
      - 5
      - 0
-     - 2,2,71,79
-     - 12.3,17.6
+     - 2,2,76,90
+     - 12.9,15.8
      - top
-     - 27.3%
+     - 27.6%
      - 2/5
      - -
    * - ``sdram``
      - SDRAM controller
-     - 1,282
-     - 777
+     - 1,249
+     - 739
      - 950
      - 0
      - 0
-     - 20,2,124,42
-     - 63.3,8.2
+     - 13,2,109,23
+     - 39.9,7.1
      - top
-     - 70.6%
+     - 80.1%
      - -
      - -
    * - ``proc_registers``
      - processing registers
-     - 1,347
-     - 920
+     - 1,031
+     - 685
      - 1,234
      - 0
      - 0
-     - 11,18,82,85
-     - 35.7,56.6
+     - 21,16,98,92
+     - 51.8,61.3
      - top
      - 0.0%
      - -
      - -
    * - ``processing_raster``
      - processing raster
-     - 153
-     - 91
-     - 106
+     - 186
+     - 114
+     - 119
      - 0
      - 0
-     - 39,39,87,50
-     - 71.3,44.4
+     - 71,41,120,87
+     - 90.5,67.2
      - top
      - 0.0%
      - -
      - -
    * - ``reference``
      - reference timing
-     - 168
+     - 164
      - 102
      - 139
      - 0
      - 0
-     - 16,28,109,56
-     - 41.2,41.1
+     - 20,6,99,69
+     - 53.6,43.5
      - top
-     - 0.0%
+     - 0.3%
      - -
      - -
    * - ``clocks``
@@ -672,15 +672,15 @@ Unit placement of the released seed
      - -
    * - ``resets``
      - domain reset synchronizers
-     - 145
-     - 104
-     - 17
+     - 117
+     - 80
+     - 15
      - 0
      - 0
-     - 2,2,77,63
-     - 13.0,20.9
+     - 3,2,74,74
+     - 13.4,22.6
      - top
-     - 6.8%
+     - 3.8%
      - -
      - -
    * - ``status``
@@ -703,8 +703,8 @@ Unit placement of the released seed
      - 0
      - 0
      - 0
-     - 18,31,21,33
-     - 19.5,32.0
+     - 7,40,83,67
+     - 45.0,53.5
      - top
      - 0.0%
      - -
