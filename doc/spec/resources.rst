@@ -1433,15 +1433,14 @@ Residual table sites
 The horizontal recursion of each channel closes its loop through four DP16KD, the fine
 residual table and the three of the coarse table, read at the loop sums and feeding the
 loop adders in the same processing clock. Out of context the loop arrives in about
-7.2 ns of the 13.47 ns period, but in the full device the placer spread one channel's
-four tables over two or three block RAM rows, and on seed 4 of the release 1.4 netlist
-channel 3's loop arrived in 13.0 ns through a table 60 rows from the others.
+7.2 ns of the 13.47 ns period. Left to itself, the placer spreads one channel's four
+tables over two or three block RAM rows, and the loop then crosses the die.
 
 The pre-place script therefore fixes each channel's four tables, in name order from the
 left, to the four sites of one block RAM tile group, in the same way as the FIFO block
 RAMs (``loop`` regions of ``flow/regions.csv``, applied with the flow's default
-``FLOORPLAN_KINDS=fifo,loop,writer``). The loop adders and the rest of the horizontal pass are
-left to the placer, which draws them to the tables.
+``FLOORPLAN_KINDS=fifo,loop,writer``). The loop adders and the rest of the horizontal
+pass are left to the placer, which draws them to the tables.
 
 .. list-table::
    :header-rows: 1
@@ -1462,13 +1461,14 @@ left to the placer, which draws them to the tables.
      - R22
      - 78 to 84
 
-The rows are those of the SDRAM side of the base layer. On all four seeds of the release
-1.4 netlist the cells of every channel's horizontal pass lay at a mean row between 18
-and 49, and those of its SDRAM writer and reader at a mean row between 4 and 22, near the
-controller on the top edge, whatever the channel's band. With every region applied (``FLOORPLAN_KINDS=
-logic,ram,mult,fifo``) the tables stay in their channels' ``ram`` regions, and asking
-for ``ram`` and ``loop`` together is refused, because the sites overlap. ``make -C flow
-floorplan-check`` counts 4 of 4 in each loop region and refuses
+The rows are those of the SDRAM side of the base layer. Without the fixed sites the
+cells of every channel's horizontal pass lay at a mean row between 18 and 49, and those
+of its SDRAM writer and reader at a mean row between 4 and 22, near the controller on
+the top edge, whatever the channel's band (four seeds of the release 1.4 netlist). With
+every region applied (``FLOORPLAN_KINDS=logic,ram,mult,fifo``) the tables stay in their
+channels' ``ram`` regions, and asking for ``ram`` and ``loop`` together is refused,
+because the sites overlap. ``make -C flow floorplan-check`` counts 4 of 4 in each loop
+region and 1 of 1 in each writer region, and refuses
 ``flow/tests/regions_short_loop.csv``, which gives channel 0 three sites.
 
 Writer row store sites
@@ -1477,12 +1477,10 @@ Writer row store sites
 The SDRAM writer of each channel reads its row store in the SDRAM clock, straight from
 the block RAM's output (4.26 ns clock-to-output, since yosys maps the memory without the
 output register) into the transfer register ``xfer_rdata``, which the placer keeps near
-the controller. That leaves about 3.2 ns of the 7.48 ns period for the route. The
-placer is free to put the row store in any block RAM row, and with the residual tables
-fixed it put channel 2's in R70 on one seed, 53 rows from the controller, where the
-route took 3.27 ns and sdram_clk reached 132.70 MHz against 133.65. Each writer's row store is therefore fixed to one
-site of R22 under the controller (``writer`` regions, columns 58, 60, 62 and 64 for
-channels 0 to 3), and its processing-clock port, with the whole 13.47 ns period, takes
-the long route instead. The readers' row stores are written in the SDRAM clock
-from registers and read in the processing clock, so no SDRAM-clock path leaves their
-outputs, and they stay free.
+the controller. That leaves about 3.2 ns of the 7.48 ns period for the route, which a
+row store in R70 or R82, 50 rows or more from the controller, can miss. Each writer's
+row store is therefore fixed to one site of R22 under the controller (``writer``
+regions, columns 58, 60, 62 and 64 for channels 0 to 3), and its processing-clock port,
+with the whole 13.47 ns period, takes the long route instead. The readers' row stores
+are written in the SDRAM clock from registers and read in the processing clock, so no
+SDRAM-clock path leaves their outputs, and they stay free.

@@ -119,11 +119,10 @@ routed with this change.
 
 ## Line loads from registers
 
-In the full device the decoder's paths from the code flags through `acquire` were up to
-four LUT levels into clock enables and synchronous resets across the decoder, and on two
-seeds of the release 1.4 netlist channel 3's cells of them lay up to 41 rows apart on
-the left edge and missed vin3_clk. `acquire` now drives only the lock registers and the
-registered line start:
+The decoder's paths from the code flags through `acquire` were up to four LUT levels
+into clock enables and synchronous resets across the decoder, and in the full device
+the placer can spread their cells tens of rows apart along the left edge. `acquire` now
+drives only the lock registers and the registered line start:
 
 - `new_line`, `v_next` and `frame_start` are registered, and the line counts,
   `vertical_blank`, `first_line` and `line_toggle` load one clock after the line start.
