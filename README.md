@@ -47,11 +47,13 @@ replays the router stall rule on recorded and made-up logs and checks the releas
 record's parsers on good and bad cases.
 The FPGA tools (yosys with read_slang, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus 13) come with the machine image, and `.ci/run` fails at once if one is missing.
-Build outputs go to `build/`. In the release 1.4 run, `make -j4 ci` on a clean clone of
-5963be0 passed in 52 minutes beside the four seeds and the netlist smoke test, CI's own
-`.ci/run` on a clean checkout of 5963be0 passed in 2,821 s (47 minutes), and `.ci/run`
-on a clean clone of 875b0ff with an empty HOME passed in 2,829 s with nothing else on
-the machine. On a clean clone of 947b1e1 with an empty HOME, `.ci/run` passed in 26.5
+Build outputs go to `build/`. In the release 1.5 run, `make -j4 ci` on a clean clone of
+653e162 passed in 48 minutes beside the four seeds and the netlist smoke test, and
+`.ci/run` on a clean clone of 11d3fd0 with an empty HOME passed in 2,990 s beside the
+release's later stages. In the release 1.4 run `make -j4 ci` of 5963be0 took 52
+minutes, CI's own `.ci/run` on a clean checkout of 5963be0 passed in 2,821 s (47
+minutes), and `.ci/run` on a clean clone of 875b0ff with an empty HOME passed in 2,829 s
+with nothing else on the machine. On a clean clone of 947b1e1 with an empty HOME, `.ci/run` passed in 26.5
 minutes (1,587 s) beside the release run, and at 51495da in 27.9 minutes with nothing
 else on the machine (known issue 31).
 
@@ -73,6 +75,53 @@ Outside CI:
 | `make -C tools/faults full` | the whole planted-fault table |
 | `make -C sim netlist-smoke` | top-level smoke test on the synthesized netlist |
 
+## Release 1.5
+
+Release 1.5 is release 1.4 laid out again, on the same pins, clocks, registers, VERSION
+and outputs (`git diff 5963be0 653e162 -- pins/pins.csv flow/clocks.csv` is empty). The
+timing-code decoder loads its line counts and flags one vin clock after each line start,
+so `acquire` no longer reaches any clock enable or synchronous reset outside the lock
+registers, and every pair, frame flag and lock keeps its clock (`rtl/video/TIMING.md`,
+Line loads from registers). The place-and-route fixes each channel's four residual
+tables side by side in one block RAM tile group and each SDRAM writer's row store in R22
+under the controller (`doc/spec/resources.rst`, Residual table sites, Writer row store
+sites). `make release` ran at 653e162 on a clean clone and passed every stage in one run
+(`runs/release-1.5.md`). Seeds 1 (committed), 3 and 4 meet every clock and hold, so the
+product's bar of the committed seed and two others is met again; seed 2 misses
+sdram_clk on the SDRAM arbiter (known issue 36). Every seed keeps at least +4.690 ns of
+loop slack and ended within the flow's hour. The image is built from the RTL alone: the
+tree holds no ECO script or netlist patch.
+
+| Release check (653e162) | Result |
+|---|---|
+| `make -j4 ci` | passed in 48 minutes, top-level testbench 116 of 116 with `decoder_lock_edges` on both phases and its must-fail twin, planted faults of the CI set 4 of 4 |
+| `make -C tb full` | 119 of 119, including `latency_full_size` at 2200 x 1125: 0.8378 pairs per processing clock on each output, SDRAM_MAX_WAIT 3,411, no miss, 2,073,600 SDRAM bytes a frame |
+| Line coverage | 95.4%, 3468 of 3635 RTL lines |
+| Netlist smoke test | `co_timed` passes on both divider slips on the synthesized netlist, SAV 1964 and latency 1230 as on the RTL |
+| Four-state run | 59,672 values judged, 33 outputs known after reset |
+| Planted-fault table | 34 of 34 anchors; the 22 active rows all caught, each with the line that failed (F007 in 2,248 s, inside the runner's 3,600 s); F011 and F018 proved equivalent, 10 rows equivalent on written arguments |
+| `make -C flow seeds` | seeds 1, 3 and 4 meet every clock and hold, seed 2 misses sdram_clk at 114.47 MHz; 0 hold violations, hold bound +0.027 ns, 27 of 27 crossings and 12 of 12 FIFO block RAMs in their regions on every seed; loop slack +4.690 / +5.065 / +4.972 / +4.896 ns; router1 2,184 / 1,230 / 2,062 / 2,038 s |
+| Bitstream | seed 1 packs into 1,877,410 bytes (not committed) |
+| `make model`, `make accuracy`, held-out and 1080p reports | at 1ae1278, whose model inputs 653e162 leaves unchanged: the figures of release 1.3 |
+
+| Figure (`runs/release-1.5.md`) | Release 1.4 (5963be0), seeds 1 / 2 / 3 / 4 | Release 1.5 (653e162), seeds 1 / 2 / 3 / 4 |
+|---|---|---|
+| Committed seed | 1 | 1 |
+| Every clock and hold met | seeds 1 and 4 | seeds 1, 3 and 4 |
+| vin3_clk (MHz, constraint 148.5) | 227.43 / 144.63 / 127.23 / 195.69 | 192.05 / 218.29 / 239.58 / 228.62 |
+| sdram_clk (MHz, constraint 133.65) | 157.68 / 144.38 / 143.62 / 150.63 | 155.28 / 114.47 / 172.47 / 165.04 |
+| Recursion loop slack (ns) | +1.965 / +1.621 / +1.999 / +0.017 | +4.690 / +5.065 / +4.972 / +4.896 |
+| Router1 (s) | 1,593 / 4,491 / 6,060 / 3,324 | 2,184 / 1,230 / 2,062 / 2,038 |
+| Router iterations | 493,011 / 702,338 / 786,266 / 636,177 | 581,698 / 462,685 / 565,483 / 572,787 |
+| nextpnr ended, minutes after the pack | 48 / 94 / 124 / 73 | 54 / 38 / 53 / 53 |
+| LUT sites, flip-flops | 63,068, 60,212 | 63,062, 60,232 |
+| Top-level CI set | 112 of 112 | 116 of 116 |
+
+Release 1.3's four seeds took 1,743, 1,453, 1,707 and 3,170 s of router1, so the slowest
+seed of release 1.5 routes faster than release 1.3's slowest and every seed ends within
+the hour. Router time follows how much wiring the placement leaves in the middle of the
+die, not the mends of this release (`runs/release-1.5.md`, Router time, known issue 34).
+
 ## Release 1.4
 
 Release 1.4 is release 1.3 with three mends, on the same pins, clocks, registers and
@@ -82,11 +131,11 @@ locked frame after any loss of lock is shown through the global curve alone. A s
 FIFO-site check fails or did not run fails the seeds verdict and the release.
 `make release` ran at 5963be0 on a clean clone and passed every stage in one run
 (`runs/release-1.4.md`). Seeds 1 (committed) and 4 meet every clock and hold, and seeds
-2 and 3 miss vin3_clk on channel 3's timing-code decoder (known issue 37), so the
-verdict of the committed seed and one other is met and the product's bar of the
-committed seed and two others is not. Every seed has its twelve FIFO block RAMs on
-their sites, judged by the run. Seeds 2 to 4 ended past the flow's hour (known issue
-34), and seed 4 keeps +0.017 ns of loop slack (known issue 36). An earlier run at
+2 and 3 miss vin3_clk on channel 3's timing-code decoder, so the verdict of the
+committed seed and one other is met and the product's bar of the committed seed and two
+others is not. Every seed has its twelve FIFO block RAMs on their sites, judged by the
+run. Seeds 2 to 4 ended past the flow's hour, and seed 4 keeps +0.017 ns of loop slack.
+Release 1.5 mends all three. An earlier run at
 6c6bc5f failed its seeds stage in the record's parser and its faults stage on a time
 limit; e263c9e and afa8d86 fixed both, and 5963be0 builds the same netlist. The image
 is built from the RTL alone: the tree holds no ECO script or netlist patch.
@@ -382,12 +431,13 @@ requests meet).
 
 Figures name the commit and the command that made them. The place-and-route, hold,
 crossing, bitstream, full-length, coverage, netlist, four-state and planted-fault rows
-come from the release 1.4 run at 5963be0 (`runs/release-1.4.md`). The model rows come
+come from the release 1.5 run at 653e162 (`runs/release-1.5.md`). The model rows come
 from release 1.3, and `make model` and `make accuracy` at 1ae1278, whose model inputs
-5963be0 leaves unchanged, gave the same figures. Commits after 5963be0 change no RTL.
-They add a switch to `tb/tb_top.sv` for the SDRAM power-up wait, off in every CI and
-release build, and the target `make -C tb init-wait` that turns it on (known issue 40),
-and change documents and records.
+653e162 leaves unchanged, gave the same figures. Commits after 653e162 change no RTL,
+constraint or flow step of the build. They add the router-time scripts
+(`flow/analysis/routing_study/`), mend two analysis targets outside CI and the release
+(`unit_placement.py` on shared channel logic, `debug-route` with the fixed sites), and
+change documents and records.
 
 | Target | State | Figure and source |
 |---|---|---|
@@ -395,25 +445,25 @@ and change documents and records.
 | Hue drift from chroma expansion, reported from the model | reported | ICtCp angle per case in `model/REPORT.md`, with the largest drift also given over pixels whose unexpanded chroma is at least 0.025 (known issue 21) |
 | Host-link protocol model-checked before its RTL | met | `host_link.m` 10.4 million states and `reg_cdc.m` 179,588 states, no error (`make model` at 386e7f6, whose inputs 947b1e1 leaves unchanged), each seen to fail on a planted bug (`formal/README.md`); the range table's rules change no message |
 | Every port has its pin and I/O standard, checked against the Trellis database | met | 243 pins in `pins/pins.csv`, unchanged since release 1.0, eight bad tables each rejected (`make pins`) |
-| Top-level testbench against the bit-exact model | met | 112 of 112 in the CI set and 115 of 115 in the full set at 5963be0, with the must-fail runs listed in `tb/README.md`, the horizontal ramp against a model with the release 1.2 loop, the rise rule, the range swap timing, the deadline interrupt after resets and a loss between two frames among them; `sdram_miss_interrupt` with the controller's 200 us SDRAM power-up wait (`make -C tb init-wait`, outside CI) fails on two testbench checks, a listed miss (known issue 40) |
-| Full-length runs show the stated rates | met | `latency_full_size` at 5963be0: 0.8378 active pairs per processing clock on every output, SDRAM_MAX_WAIT 3,411 of 3,445, no miss, 2,073,600 SDRAM bytes a frame |
-| Testbench line coverage of the RTL, 90% | met | 95.4%, 3455 of 3622 RTL lines at 5963be0 (`make -C tb coverage`) |
-| Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs and both proc phases at 5963be0 (`proc_phase_parity`, `latency_full_size`) |
+| Top-level testbench against the bit-exact model | met | 116 of 116 in the CI set and 119 of 119 in the full set at 653e162, with the must-fail runs listed in `tb/README.md`, the horizontal ramp against a model with the release 1.2 loop, the rise rule, the range swap timing, the deadline interrupt after resets, a loss between two frames and the decoder's lock on restarted inputs (`decoder_lock_edges`) among them; `sdram_miss_interrupt` with the controller's 200 us SDRAM power-up wait (`make -C tb init-wait`, outside CI) fails on two testbench checks, a listed miss (known issue 40) |
+| Full-length runs show the stated rates | met | `latency_full_size` at 653e162: 0.8378 active pairs per processing clock on every output, SDRAM_MAX_WAIT 3,411 of 3,445, no miss, 2,073,600 SDRAM bytes a frame |
+| Testbench line coverage of the RTL, 90% | met | 95.4%, 3468 of 3635 RTL lines at 653e162 (`make -C tb coverage`) |
+| Latency at most eight lines, identical on every channel | met | D = 1230 samples (0.56 lines) on all four outputs and both proc phases at 653e162 (`proc_phase_parity`, `decoder_lock_phase_parity`, `latency_full_size`) |
 | Output recovers within two frames of an input's return | met in simulation | 0.61 and 0.71 frames in `pulled_input_clock_stop` and `pulled_input_clock_running` (release 1.0 run, 3af721b) |
-| Resources within the device | met | 63,068 of 83,640 LUT sites (75%), 60,212 flip-flops, 205 of 208 DP16KD, 144 of 156 MULT18X18D in the release 1.4 run |
+| Resources within the device | met | 63,062 of 83,640 LUT sites (75%), 60,232 flip-flops, 205 of 208 DP16KD, 144 of 156 MULT18X18D in the release 1.5 run |
 | Resources against the requirements' estimates (49,000 LUTs, 148 RAMs, 100 multipliers) | compared | per-unit figures and reasons in `doc/spec/resources.rst`; linearize and gamut expansion now take 2,164 and 4,582 LUT sites alone against 1,400 and 2,200 |
-| Headroom: release 1.0's fill of 63,178 LUT sites or fewer | met | 63,068 LUT sites in the release 1.4 run (63,092 at release 1.3, 61,344 at release 1.2); of the 1,748 added at release 1.3, the LOG16 residual and copy engine took 1,299, the local constant drivers 116, and the copy engine's prefetch and the vin register write stage 333 (`make -C flow pack` of 4e24a9c, of eb37703 without and with the pass, and of b45db79) |
-| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met alone; at least +1 ns in the device on three of four seeds | alone, worst loop arrival 7.22 ns of the LOG16 loop against the 10.1 ns aim on four seeds of the heap placer (`rtl/base/TIMING.md`); in the device +1.965, +1.621, +1.999 and +0.017 ns at 13.47 ns on the four release 1.4 seeds, arrivals up to 13.0 ns (known issue 36) |
-| Every unit about a third faster than its clock, alone | met | linearize 167.7 MHz and gamut 118.1 MHz at 99 (74d6942, `rtl/color/TIMING.md`), tone 119.7, base layer 115.9 to 124.2 MHz (`rtl/base/TIMING.md`), video input 235.1 to 245.8 MHz at 198 (30a31b5), SDRAM controller 194.6 to 201.9 MHz at 178 (ebe8df6), host link 135.4 to 151.5 MHz at 133; the base layer's SDRAM side is at 173.2 MHz on two of four seeds against its 178.6 aim (`rtl/base/TIMING.md`) |
-| Full-size place and route, every clock and hold met on the committed seed and one other | met; the product's bar of two others not met | release 1.4: seeds 1 (committed) and 4 meet every clock and hold, seeds 2 and 3 miss vin3_clk at 144.63 and 127.23 MHz (known issue 37); seed 1 ended within the flow's hour, seeds 2 to 4 after 94, 124 and 73 minutes (known issue 34) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs within their bounds on every release 1.4 seed, the worst at 6.162 of 6.781 ns (sdram to sdram_shift, seed 2) |
-| Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on the release 1.4 seeds with the skew figures assumed in `doc/spec/io_timing.rst` (known issue 3) |
+| Headroom: release 1.0's fill of 63,178 LUT sites or fewer | met | 63,062 LUT sites in the release 1.5 run (63,068 at release 1.4, 63,092 at release 1.3, 61,344 at release 1.2); of the 1,748 added at release 1.3, the LOG16 residual and copy engine took 1,299, the local constant drivers 116, and the copy engine's prefetch and the vin register write stage 333 (`make -C flow pack` of 4e24a9c, of eb37703 without and with the pass, and of b45db79) |
+| Recursion loop about a third faster than 74.25 MHz, alone and in the device | met | alone, worst loop arrival 7.22 ns of the LOG16 loop against the 10.1 ns aim on four seeds of the heap placer (`rtl/base/TIMING.md`); in the device +4.690, +5.065, +4.972 and +4.896 ns at 13.47 ns on the four release 1.5 seeds, arrivals up to 8.33 ns, with each channel's residual tables on fixed sites |
+| Every unit about a third faster than its clock, alone | met | linearize 167.7 MHz and gamut 118.1 MHz at 99 (74d6942, `rtl/color/TIMING.md`), tone 119.7, base layer 115.9 to 124.2 MHz (`rtl/base/TIMING.md`), video input 229.9 to 253.6 MHz at 198 (186f13d, `rtl/video/TIMING.md`), SDRAM controller 194.6 to 201.9 MHz at 178 (ebe8df6), host link 135.4 to 151.5 MHz at 133; the base layer's SDRAM side is at 173.2 MHz on two of four seeds against its 178.6 aim (`rtl/base/TIMING.md`) |
+| Full-size place and route, every clock and hold met on the committed seed and one other | met, and the product's bar of two others | release 1.5: seeds 1 (committed), 3 and 4 meet every clock and hold, seed 2 misses sdram_clk at 114.47 MHz (known issue 36); every seed ended within the flow's hour, 38 to 54 minutes after the pack (known issue 34) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | met | 27 clock pairs within their bounds on every release 1.5 seed, the worst at 5.667 of 6.781 ns (sdram to sdram_shift, seed 3) |
+| Hold on every register path, with clock skew | met on assumed figures | worst +0.027 ns on the release 1.5 seeds with the skew figures assumed in `doc/spec/io_timing.rst` (known issue 3) |
 | Each external interface has a timing budget with assumed figures marked | closed on paper | `doc/spec/io_timing.rst`; the delay step size and several device figures are assumed |
-| Planted faults | met | the whole table in the release 1.4 run at 5963be0: 34 of 34 anchors, 22 of 22 active rows caught, each reason quoting the line that failed (F021, F023 and F026 read `mismatch: stored word (frame, row, column) ...`), F011 and F018 proved equivalent, 10 rows equivalent on written arguments (`runs/release-1.4.md`, `tools/faults/README.md`) |
-| Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (release 1.4 run) |
-| Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 5963be0, SAV 1964 and latency 1230 as on the RTL, after the carry-chain and local-constants passes |
-| Bitstream of the full design | met | seed 1 packed into 1,870,157 bytes at 5963be0 |
-| CI time near twenty minutes | not met | `.ci/run` on a clean clone of 875b0ff with an empty HOME passed in 2,829 s (47 minutes) alone, CI's `.ci/run` on a clean checkout of 5963be0 in 2,821 s, `make -j4 ci` of 5963be0 took 52 minutes beside the release 1.4 seeds, and `.ci/run` on a clean clone of 947b1e1 with an empty HOME passed in 1,587 s (26.5 minutes) beside the release 1.3 run; alone it took 1,676 s (27.9 minutes) at 51495da and 19.3 minutes at 2ac57b0 (known issue 31) |
+| Planted faults | met | the whole table in the release 1.5 run at 653e162: 34 of 34 anchors, 22 of 22 active rows caught, each reason quoting the line that failed (F021, F023 and F026 read `mismatch: stored word (frame, row, column) ...`), F011 and F018 proved equivalent, 10 rows equivalent on written arguments (`runs/release-1.5.md`, `tools/faults/README.md`) |
+| Four-state run shows no unknown control output after reset | met | 59,672 values judged, 33 outputs known after reset (release 1.5 run) |
+| Testbench smoke test on the synthesized netlist | met | `co_timed` on both divider slips at 653e162, SAV 1964 and latency 1230 as on the RTL, after the carry-chain and local-constants passes |
+| Bitstream of the full design | met | seed 1 packed into 1,877,410 bytes at 653e162 |
+| CI time near twenty minutes | not met | `.ci/run` on a clean clone of 11d3fd0 with an empty HOME passed in 2,990 s (50 minutes) beside the release 1.5 run's coverage and planted-fault stages, `make -j4 ci` of 653e162 took 48 minutes beside the release 1.5 seeds, `.ci/run` on a clean clone of 875b0ff with an empty HOME passed in 2,829 s (47 minutes) alone, CI's `.ci/run` on a clean checkout of 5963be0 in 2,821 s, `make -j4 ci` of 5963be0 took 52 minutes beside the release 1.4 seeds, and `.ci/run` on a clean clone of 947b1e1 with an empty HOME passed in 1,587 s (26.5 minutes) beside the release 1.3 run; alone it took 1,676 s (27.9 minutes) at 51495da and 19.3 minutes at 2ac57b0 (known issue 31) |
 
 ## Known issues
 
@@ -421,21 +471,21 @@ Checks that fail today and still run are listed in `known_misses.txt`, which hol
 the two held-out cases that the model misses (known issue 33) and `sdram_miss_interrupt`
 with the 200 us SDRAM power-up wait (known issue 40).
 
-1. Routing takes more than an hour on most seeds at this fill. In the release 1.4 run
-   router1 took 1,593 to 6,060 s, and nextpnr ended 48 to 124 minutes after the pack,
-   against 1,453 to 3,170 s and 39 to 66 minutes for release 1.3 on a netlist 24 LUT
-   sites larger (`runs/release-1.4.md`). The contention
-   sits around the multiplier row R58, which every seed still fills with 36 to 45 of
-   the 72 multipliers of channels 2 and 3, because no lever moved a multiplier
-   (`runs/router-congestion-1.1.md`). The flow ends a router that sets no new low of arcs
-   left for 1,800 s and records it as stalled (`flow/README.md`), but that rule has
-   stopped only stand-in routers and a full-size run forced with a 60 s limit, never a
-   real stall, because no seed stalled. The release target gives a seed four hours, so
-   the flow's hour is judged from the logs in the record, not enforced by the run.
+1. Routing time depends on the placement's wiring demand in the middle of the die, and
+   nothing in the flow bounds it. In the release 1.5 run router1 took 1,230 to 2,184 s
+   and nextpnr ended 38 to 54 minutes after the pack, every seed within the flow's hour,
+   against 1,593 to 6,060 s and 48 to 124 minutes on the release 1.4 netlist
+   (`runs/release-1.5.md`, Router time, and known issue 34). The flow ends a router that
+   sets no new low of arcs left for 1,800 s and records it as stalled
+   (`flow/README.md`), but that rule has stopped only stand-in routers and a full-size
+   run forced with a 60 s limit, never a real stall, because no seed stalled. The
+   release target gives a seed four hours, so the flow's hour is judged from the logs in
+   the record, not enforced by the run.
 2. The SDRAM arbiter's search is seven LUT levels deep in the flat netlist against five
    alone, because abc9 trades the slack of shorter paths for area across the whole
    device. `make -C rtl/sdram/tests levels` (outside CI) fails on the flat netlist for
-   that reason. The arbiter is not on a failing path of the release run.
+   that reason. On seed 2 of the release 1.5 run that path misses sdram_clk (known
+   issue 36).
 3. The clock skew figures of the hold check (0.30 ns within a clock on the primary
    network, 0.20 ns between two outputs of one PLL, 0.50 ns on the related vout and proc
    pair and on the sdram and shift pair) are assumed. No data-sheet figure was found for
@@ -449,13 +499,19 @@ with the 200 us SDRAM power-up wait (known issue 40).
    found. nextpnr times a delay line as a constant 0.1 ns, so no routed report can show
    these windows.
 5. The floorplan regions of the specification are built (`flow/regions.csv`,
-   `flow/floorplan.py`), but of them the released run applies only the input FIFOs':
-   each FIFO block RAM is fixed to a site at the left end of its channel's row
-   (`FLOORPLAN_KINDS=fifo`), because nextpnr 0.11.1 left two of the twelve outside
-   their regions on three of four seeds when they were given as regions. Logic regions cannot
-   be legalised by either placer of nextpnr 0.11.1, and block RAM and multiplier regions
-   cost proc_clk 8 MHz on two routed seeds (`doc/spec/resources.rst`, Routed with block
-   RAM and multiplier regions). The lower half of the device has one multiplier row of 52
+   `flow/floorplan.py`), but of them the released run applies only three kinds of fixed
+   block RAM sites (`FLOORPLAN_KINDS=fifo,loop,writer`): each FIFO block RAM at the left
+   end of its channel's row, each channel's four residual tables side by side, and each
+   SDRAM writer's row store in R22 (`doc/spec/resources.rst`, Input FIFO regions,
+   Residual table sites, Writer row store sites). Only the FIFO sites are checked in the
+   routed netlist (`fifo_sites.txt`); the others rest on nextpnr honouring the BEL
+   attribute, as it does for the FIFOs. Logic regions cannot be legalised by either
+   placer of nextpnr 0.11.1 (a trial on the netlist of fae841f with small regions for
+   each video input's decoder, FIFO and registers, at 25% to 29% fill, was still in
+   strict legalisation after about ten minutes on two seeds and was stopped, so whether
+   it would have finished is not known), and block RAM and
+   multiplier regions cost proc_clk 8 MHz on two routed seeds (`doc/spec/resources.rst`,
+   Routed with block RAM and multiplier regions). The lower half of the device has one multiplier row of 52
    sites for two channels that need 72, so channels 2 and 3 use multipliers in the upper
    half.
 6. The design is above the requirements' resource estimates: linearize and gamut
@@ -579,9 +635,8 @@ with the 200 us SDRAM power-up wait (known issue 40).
     at the top and the bottom of the device. Each FIFO block RAM is now fixed to a site
     at the left end of its channel's row, beside the input, and `flow/fifo_sites.py`
     fails a routed run that finds one elsewhere. The seeds verdict and the release fail
-    a seed whose check failed or left no record. In the release 1.4 run all twelve are
-    in place on every seed, judged by the run, but vin3_clk misses on two seeds on
-    another path (known issue 37).
+    a seed whose check failed or left no record. In the release 1.5 run all twelve are
+    in place on every seed, judged by the run, and every seed meets vin3_clk.
     Given only as regions, nextpnr 0.11.1 had left one or two outside on every seed
     (`runs/release-1.3-seeds.md`).
 28. The base layer's SDRAM side reaches 173.2 and 173.5 MHz alone on two of four seeds
@@ -625,7 +680,10 @@ with the 200 us SDRAM power-up wait (known issue 40).
     beside the four seeds, with its two slowest must-fail runs at 291 and 336 s, and CI's
     own `.ci/run` on a clean checkout passed in 2,821 s (47 minutes). Alone, on a clean
     clone of 875b0ff with an empty HOME, `.ci/run` took 2,829 s, so the load was not what
-    made it slower than at 947b1e1; where the time now goes has not been profiled.
+    made it slower than at 947b1e1; where the time now goes has not been profiled. At
+    653e162 the release's ci stage passed in 48 minutes beside the four seeds, and at
+    11d3fd0 `.ci/run` on a clean clone with an empty HOME passed in 2,990 s beside the
+    release's later stages.
 32. The aim of eight free block RAMs after the base layer's ramp fix is not met: 3 of
     208 are free, none in the top band or the bands of channels 0 and 1. The lever
     counted cheapest, gamut's R and G transfer table read at vout_clk (9 to 6 DP16KD a
@@ -650,41 +708,44 @@ with the 200 us SDRAM power-up wait (known issue 40).
     0 where the reference has 0.0003, and HLG's square root near black makes that about 28
     codes of G', seen in Y', Cb and Cr (row 65, column 330). One attempt at the loop
     state has been made, so the first case is not yet one that three attempts missed.
-34. Only seed 1 of the release 1.4 netlist ended within the flow's own hour. nextpnr
-    ended 48, 94, 124 and 73 minutes after the pack on seeds 1 to 4 in the release run
-    at 5963be0, with router1 at 1,593, 4,491, 6,060 and 3,324 s, against 39 to 66
-    minutes on the release 1.3 netlist, from which this one differs by 24 LUT sites in
-    the SDRAM and base layer control. This
-    misses the release's bar that all four seeds finish within the hour. Release 1.3
-    tried the FIFO regions, router2 (diverged) and local constant drivers (no gain) on this
-    problem (`runs/release-1.3-seeds.md`), and R58 is full on every seed. The release
-    gives a seed four hours. The seeds ran on a machine loaded with other runs, so their
-    router times compare only roughly.
+34. Router time is a chance result of the placement. Over the eight seeds of releases 1.1
+    and 1.4 the router's iterations follow the number of 4 x 4 windows whose estimated
+    horizontal demand before routing is at or above the supply (r = 0.96), and the
+    slow seeds of release 1.4 carried more demand in columns 16 to 79 and rows 32 to 79,
+    the rows of R34 to R70, while holding the same logic there (`runs/release-1.5.md`,
+    Router time). The resets and the register bus are 4.9% of the arcs and took 17.7% of
+    the extra routes of release 1.4's slowest seed. Release 1.5's seeds have 15 to 27
+    such windows and 462,685 to 581,698 iterations, a range too narrow for the count to
+    rank them (r = 0.28; 0.88 over all twelve seeds), and all ended within the hour, but
+    another netlist can draw placements like release 1.4's seeds 2 and 3 (27 and 35
+    windows). Three changes that the data
+    supports have not been made: a registered copy of the register bus and resets for
+    each channel, multiplier columns for channels 2 and 3 across R10, R34 and R58, and a
+    congestion count on each seed's placement, known about 20 minutes into a run.
 35. A range swap now waits for the copy of the new half into the horizontal tables, 4,998
     free clocks. On the CI raster that is four frames after the flip, and the top-level
     register commits wait for it with a bound of ceil(4998 / free clocks) + 3 frames,
     one frame more than the swap was seen to take. A faster copy would need a write in
     consecutive free clocks, which a DP16KD's read reset on the same port does not
     allow.
-36. The recursion loop keeps +1.965, +1.621, +1.999 and +0.017 ns on the four release 1.4
-    seeds (+1.414 to +3.020 ns at release 1.3, +2.4 to +4.1 ns at release 1.2), so seed 4
-    misses the +1 ns aim, because the LOG16 loop reads four shared block RAMs
-    (one fine, three coarse table) that the placer spreads over two or three block RAM
-    rows, and on seed 1 channel 0's fine table sits in channel 3's row
-    (`doc/handoff_bram.rst`). Its worst arrival is 13.0 ns on the device (seed 4) against
-    7.2 ns for the unit alone. Seed 2 of the first seeds run at eb37703 had +0.836 ns.
-    No constraint holds the four tables together.
-37. The timing-code decoder's path from its preamble register through `acquire` and
-    `new_line` to the input FIFO's write enable is four LUT levels in the vin clock. On
-    seeds 2 and 3 of the release 1.4 netlist the placer spread channel 3's cells of it
-    along the left edge, up to 41 rows apart, and vin3_clk reached 144.63 and 127.23 MHz
-    against 148.5 (`runs/release-1.4.md`). Seeds 1 and 4 meet it at 227.43 and 195.69
-    MHz. A register on `new_line` would cut the path at the cost of one vin clock of the
-    FIFO write, which has not been made.
-38. VERSION reads 0x00010300 in release 1.4 as in 1.3, because the release adds no
-    register or rule, so a host cannot tell the two images apart by it. Only their
-    behaviour after an sdram reset (IRQ_STATUS bit 8) and after a loss between two
-    frames differs.
+36. Seed 2 of the release 1.5 run misses sdram_clk at 114.47 MHz against 133.65. The
+    placer split the SDRAM controller's engine along the top edge (its cells from column
+    29 to 123 between the 10th and 90th percentiles, against 12 to 66 on the other three
+    seeds), and the arbiter path from `initialized` through a writer's `port_done` and
+    the arbiter's `seen_next` into a bank timer crosses 80 columns twice (7.44 ns of
+    routing). Seeds 1, 3 and 4 meet it at 155.28 to 172.47 MHz. The arbiter's depth
+    (known issue 2) and the controller's spread between the SDRAM pins at columns 85
+    to 119 and the writers' row stores at columns 58 to 64 are both open.
+37. The residual tables' and writer row stores' fixed sites are set through the BEL
+    attribute before placement, and only the FIFO block RAMs' sites are read back from
+    the routed netlist (`fifo_sites.txt`). The loop slack of every seed (+4.690 to
+    +5.065 ns in the release 1.5 run) and the placement tables of seed 1
+    (`doc/handoff_bram.rst`) show the tables on their sites, but no check of the flow
+    fails a seed that has one elsewhere.
+38. VERSION reads 0x00010300 in releases 1.4 and 1.5 as in 1.3, because neither adds a
+    register or rule, so a host cannot tell the three images apart by it. Release 1.4
+    differs from 1.3 in its behaviour after an sdram reset (IRQ_STATUS bit 8) and after a
+    loss between two frames, and release 1.5 from 1.4 only in its layout.
 39. The interface document does not say that an I2C byte without acknowledge ends the
     command with a stop and sets I2C_STATUS bit 1, which `host_i2c.sv` does. The resets
     table's proc row says the raster aligns at the next reference pulse, while a proc

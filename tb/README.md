@@ -623,7 +623,9 @@ accept_window_edges, accept_window_upper_edge, co_timed and co_timed_phase1 kept
 On fae841f the CI set passed 114 of 114 runs with both parity lines in 9 min 8 s at four
 jobs, where the three new runs took 18, 16 and 15 s. A copy of the fae841f tree whose
 decoder loads `first_line` from the unregistered `frame_start`, built apart as
-`phase-planted` builds its copy, failed the test at the decoder and at the pins.
+`phase-planted` builds its copy, failed the test at the decoder and at the pins. On the
+RTL of 653e162, whose decoder also takes `acquire` off the output position, the CI set of
+the release 1.5 run passed 116 of 116 with the same figures on both phases.
 
 | Run | What it showed |
 |---|---|
